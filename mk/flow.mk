@@ -1,0 +1,45 @@
+# ============================================================================
+# flow.mk  --  whole-device synthesis, packing, place and route
+# ============================================================================
+TOP        := bretten_ccu
+DEVICE     := --85k --package CABGA381
+SPEED      ?= 8
+SEED       ?= 1
+SEEDS      ?= 1 2 3 4
+LPF        := constraints/bretten_ccu.lpf
+SYNTH_DIR  := $(BUILD)/synth
+PNR_DIR    := $(BUILD)/pnr-g$(SPEED)
+FLOW_FILES  = $(RTL_FILES) scripts/flow/synth.sh
+
+.PHONY: FORCE synth pack pnr pnr-seeds lint
+
+# ---------------------------------------------------------------- lint
+lint:
+	verilator --lint-only -Wall --timing -Wno-fatal --top-module $(TOP) \
+	    $(RTL_FILES) sim/ecp5/*.v sim/ecp5/*.sv 2>&1 | tee $(BUILD)/lint.log
+	@! grep -q '%Warning\|%Error' $(BUILD)/lint.log || { echo "FAIL lint"; exit 1; }
+
+# ---------------------------------------------------------------- synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@scripts/content_stamp.sh $@ $(FLOW_FILES)
+
+$(SYNTH_DIR)/$(TOP).json: $(SYNTH_DIR)/inputs.sha
+	scripts/flow/synth.sh $(TOP) $@ $(RTL_FILES)
+
+synth: $(SYNTH_DIR)/$(TOP).json
+
+# ---------------------------------------------------------------- packing
+pack: $(SYNTH_DIR)/$(TOP).json $(LPF)
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json $< --lpf $(LPF) --pack-only \
+	    --log $(BUILD)/pack/pack.log
+	@grep -q 'Info: Packing' $(BUILD)/pack/pack.log || { echo "FAIL pack: no packing report"; exit 1; }
+
+# ---------------------------------------------------------------- place and route
+pnr: $(SYNTH_DIR)/$(TOP).json $(LPF)
+	scripts/flow/pnr.sh $(SPEED) $(SEED) $< $(LPF) $(PNR_DIR)/seed$(SEED)
+
+pnr-seeds: $(SYNTH_DIR)/$(TOP).json $(LPF)
+	for seed in $(SEEDS); do \
+	    scripts/flow/pnr.sh $(SPEED) $$seed $< $(LPF) $(PNR_DIR)/seed$$seed & \
+	done; wait
