@@ -1,0 +1,311 @@
+// ============================================================================
+// cluster_model.cpp  --  bit-exact clustering of a stimulus
+// ============================================================================
+#include "cluster_model.hpp"
+
+#include <algorithm>
+#include <numeric>
+
+namespace ccu {
+
+// ============================================================================
+// Word decoding and drop rules
+// ============================================================================
+
+int64_t extend_time(int64_t chip_time, int64_t send, int64_t offset)
+{
+    int64_t reference = send - offset;
+    int64_t delta = (chip_time - reference) & (chip_time_span - 1);
+    if (delta >= chip_time_span / 2) delta -= chip_time_span;
+    return send + delta;
+}
+
+namespace {
+
+int frame_of(const std::vector<Frame>& frames, int64_t time)
+{
+    auto after = std::upper_bound(frames.begin(), frames.end(), time,
+                                  [](int64_t t, const Frame& f) { return t < f.open; });
+    if (after == frames.begin()) return -1;
+    --after;
+    return time < after->close ? int(after - frames.begin()) : -1;
+}
+
+}  // namespace
+
+Classified classify_word(const Stimulus& stim, const LinkWord& word)
+{
+    Classified result{Fate::ignored, 0, -1, false};
+    unsigned type = word_type(word.bits);
+    bool counted = type != word_marker && type != word_calib;
+
+    // link state first
+    for (const Outage& outage : stim.outages) {
+        if (outage.chip == word.chip && word.send >= outage.down && word.send < outage.up) {
+            if (counted) result.fate = Fate::link_lost;
+            return result;
+        }
+    }
+    if (!counted) return result;
+    if (type != word_hit) {
+        result.fate = Fate::link_error;
+        return result;
+    }
+
+    // time extension and chip faults
+    HitWord hit = decode_hit(word.bits);
+    result.module_time = extend_time(chip_time_of(hit), word.send, word.offset);
+    if (word.send - result.module_time > disorder_limit) {
+        result.fate = Fate::late;
+        return result;
+    }
+    result.frame = frame_of(stim.frames, result.module_time);
+    if (result.module_time > word.send || result.frame < 0) {
+        result.fate = Fate::out_of_range;
+        return result;
+    }
+
+    // link lost earlier in this exposure
+    int64_t open = stim.frames[result.frame].open;
+    for (const Outage& outage : stim.outages)
+        if (outage.chip == word.chip && outage.down <= word.send && outage.up > open)
+            result.degraded = true;
+
+    result.fate = Fate::accepted;
+    return result;
+}
+
+// ============================================================================
+// Clustering
+// ============================================================================
+
+namespace {
+
+struct Hit {
+    int64_t t;
+    int     x;
+    int     y;
+    int     tot;
+    int     chip;
+    int     frame;
+    bool    degraded;
+};
+
+struct DisjointSets {
+    std::vector<uint32_t> parent;
+    std::vector<uint32_t> rank;
+
+    explicit DisjointSets(size_t n) : parent(n), rank(n, 0)
+    {
+        std::iota(parent.begin(), parent.end(), 0u);
+    }
+    uint32_t find(uint32_t a)
+    {
+        while (parent[a] != a) {
+            parent[a] = parent[parent[a]];
+            a = parent[a];
+        }
+        return a;
+    }
+    void unite(uint32_t a, uint32_t b)
+    {
+        a = find(a);
+        b = find(b);
+        if (a == b) return;
+        if (rank[a] < rank[b]) std::swap(a, b);
+        parent[b] = a;
+        if (rank[a] == rank[b]) ++rank[a];
+    }
+};
+
+struct Sums {
+    i128     q       = 0;
+    i128     sx      = 0;
+    i128     sy      = 0;
+    i128     tot_t   = 0;
+    int64_t  size    = 0;
+    int64_t  t_first = 0;
+    int64_t  t_last  = 0;
+    unsigned chip_set = 0;
+    bool     degraded = false;
+    bool     split    = false;
+    int      frame    = -1;
+};
+
+// ---------------------------------------------------------------- field limits
+constexpr i128 q_max    = (i128(1) << 26) - 1;
+constexpr i128 sx_max   = (i128(1) << 37) - 1;
+constexpr i128 sy_max   = (i128(1) << 36) - 1;
+constexpr i128 st_max   = (i128(1) << 44) - 1;
+constexpr int64_t size_max = (int64_t(1) << 16) - 1;
+
+i128 rounded_ratio(i128 numerator, i128 q) { return (2 * numerator + q) / (2 * q); }
+
+OutputItem make_record(const Sums& s)
+{
+    bool saturated = false;
+    auto clamp = [&](i128 value, i128 limit) {
+        if (value > limit) {
+            saturated = true;
+            return limit;
+        }
+        return value;
+    };
+    i128 q = clamp(s.q, q_max);
+    i128 sx = clamp(s.sx, sx_max);
+    i128 sy = clamp(s.sy, sy_max);
+    i128 st = clamp(s.tot_t - s.q * s.t_first, st_max);
+    int64_t size = int64_t(clamp(s.size, size_max));
+
+    // centroids, rounded once
+    Record r{};
+    int64_t key;
+    if (q == 0) {
+        r.x = r.y = 0xFFFF;
+        key = 16 * s.t_first;
+    } else {
+        r.x = unsigned(std::min<i128>(rounded_ratio(32 * sx, q), 0xFFFF));
+        r.y = unsigned(std::min<i128>(rounded_ratio(32 * sy, q), 0xFFFF));
+        key = 16 * s.t_first + int64_t(rounded_ratio(16 * st, q));
+    }
+    r.t = uint32_t(uint64_t(key));
+
+    // record fields
+    if (q > 0xFFFF || size > 0xFF) saturated = true;
+    r.charge = unsigned(std::min<i128>(q, 0xFFFF));
+    r.size = unsigned(std::min<int64_t>(size, 0xFF));
+    r.flags = 0;
+    if (__builtin_popcount(s.chip_set) > 1) r.flags |= flag_seam;
+    if (s.degraded) r.flags |= flag_degraded;
+    if (s.split) r.flags |= flag_split;
+    if (saturated) r.flags |= flag_saturated;
+    return OutputItem{false, pack_record(r), key};
+}
+
+bool canonical_order(const OutputItem& a, const OutputItem& b)
+{
+    if (a.key != b.key) return a.key < b.key;
+    if (a.marker != b.marker) return a.marker;
+    return a.bits < b.bits;
+}
+
+}  // namespace
+
+ModelResult run_model(const Stimulus& stim)
+{
+    ModelResult result;
+    std::vector<Hit> hits;
+
+    // decode and drop
+    for (const LinkWord& word : stim.words) {
+        Classified c = classify_word(stim, word);
+        ChipCounts& count = result.counts[word.chip];
+        switch (c.fate) {
+        case Fate::ignored: continue;
+        case Fate::link_error: count.link_error++; break;
+        case Fate::link_lost: count.link_lost++; break;
+        case Fate::late: count.late++; break;
+        case Fate::out_of_range: count.out_of_range++; break;
+        case Fate::accepted: {
+            HitWord h = decode_hit(word.bits);
+            hits.push_back(Hit{c.module_time, module_x(word.chip, int(h.column)),
+                               module_y(word.chip, int(h.row)), int(h.tot), word.chip, c.frame,
+                               c.degraded});
+            count.clustered++;
+            break;
+        }
+        }
+        count.received++;
+    }
+
+    // neighbour search in time order over a per-pixel history
+    std::stable_sort(hits.begin(), hits.end(), [](const Hit& a, const Hit& b) { return a.t < b.t; });
+    DisjointSets sets(hits.size());
+    std::vector<char> split(hits.size(), 0);
+    std::vector<std::vector<uint32_t>> history(size_t(module_columns) * module_rows);
+    const int64_t window = stim.window;
+
+    for (uint32_t j = 0; j < hits.size(); ++j) {
+        const Hit& hj = hits[j];
+        int64_t coarse_j = hj.t >> coarse_shift;
+        int64_t epoch_j = hj.t >> epoch_shift;
+        for (int dx = -1; dx <= 1; ++dx) {
+            int x = hj.x + dx;
+            if (x < 0 || x >= module_columns) continue;
+            for (int dy = -1; dy <= 1; ++dy) {
+                int y = hj.y + dy;
+                if (y < 0 || y >= module_rows) continue;
+                const auto& list = history[size_t(x) * module_rows + y];
+                for (auto it = list.rbegin(); it != list.rend(); ++it) {
+                    const Hit& hi = hits[*it];
+                    if (hi.frame != hj.frame || coarse_j - (hi.t >> coarse_shift) > window) break;
+                    if ((hi.t >> epoch_shift) == epoch_j) {
+                        sets.unite(*it, j);
+                    } else {
+                        split[*it] = 1;
+                        split[j] = 1;
+                    }
+                }
+            }
+        }
+        history[size_t(hj.x) * module_rows + hj.y].push_back(j);
+    }
+
+    // running sums per cluster
+    std::vector<int32_t> slot(hits.size(), -1);
+    std::vector<Sums> clusters;
+    for (uint32_t j = 0; j < hits.size(); ++j) {
+        uint32_t root = sets.find(j);
+        if (slot[root] < 0) {
+            slot[root] = int32_t(clusters.size());
+            clusters.emplace_back();
+            clusters.back().t_first = hits[j].t;
+            clusters.back().frame = hits[j].frame;
+        }
+        Sums& s = clusters[size_t(slot[root])];
+        const Hit& h = hits[j];
+        s.q += h.tot;
+        s.sx += i128(h.tot) * (2 * h.x + 1);
+        s.sy += i128(h.tot) * (2 * h.y + 1);
+        s.tot_t += i128(h.tot) * h.t;
+        s.size += 1;
+        s.t_first = std::min(s.t_first, h.t);
+        s.t_last = std::max(s.t_last, h.t);
+        s.chip_set |= 1u << h.chip;
+        s.degraded |= h.degraded;
+        s.split |= split[j] != 0;
+    }
+    result.clusters = clusters.size();
+
+    // frames with their markers
+    for (const Frame& f : stim.frames) {
+        FrameResult fr{f, {}};
+        int64_t first_periodic = (f.open + marker_period - 1) / marker_period * marker_period;
+        for (int64_t m = first_periodic; m < f.close; m += marker_period) {
+            if (m == f.open) continue;
+            fr.items.push_back(OutputItem{true, pack_marker(Marker{m, 0, reason_periodic}), 16 * m});
+        }
+        result.frames.push_back(std::move(fr));
+    }
+    for (const Sums& s : clusters) result.frames[size_t(s.frame)].items.push_back(make_record(s));
+    for (FrameResult& fr : result.frames) {
+        std::sort(fr.items.begin(), fr.items.end(), canonical_order);
+        unsigned open_reason = reason_open | (fr.frame.open % marker_period == 0 ? reason_periodic : 0);
+        fr.items.insert(fr.items.begin(),
+                        OutputItem{true, pack_marker(Marker{fr.frame.open, 0, open_reason}), 16 * fr.frame.open});
+        fr.items.push_back(OutputItem{true, pack_marker(Marker{fr.frame.close, 0, reason_close}),
+                                      16 * fr.frame.close});
+    }
+    return result;
+}
+
+void write_result(std::ostream& out, const ModelResult& result, const std::string& header)
+{
+    out << header << '\n';
+    for (const FrameResult& fr : result.frames)
+        for (const OutputItem& item : fr.items)
+            out << (item.marker ? "marker " : "record ") << hex96(item.bits) << '\n';
+    for (int chip = 0; chip < chips; ++chip) out << format_counts(chip, result.counts[chip]) << '\n';
+}
+
+}  // namespace ccu
