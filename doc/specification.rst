@@ -107,6 +107,148 @@ the marker leaves the chip. The wait of a calibration answer is the time in
 fine bins from the arrival of the calibration pulse to the first bit of the
 answer, measured by the chip.
 
+3.2 Framing and errors
+----------------------
+
+Each lane is one LVDS pair at 480 Mb/s with its own 8b/10b coding, and a
+word travels whole on one lane in 125 ns. The chip spreads its words over
+both lanes, so the lanes need no deskew and the sorter restores the order
+between them. A lane carries 48 M characters per second, or 8 M words per
+second, and the two lanes of a chip carry 16 M words per second.
+
+The chip sends a K28.5 comma at least every 256 words on each lane and only
+between words, and it sends commas while it has nothing else to send. The
+receiver frames words by counting six data characters from a comma. Once a
+lane is framed, a comma is accepted only at a word boundary, and the lane
+moves to a new boundary only when two consecutive commas agree on it.
+
+The link errors and the words they discard are listed below. Discarded
+words are counted as link_error.
+
+============================================  ==================================================
+Error                                         Words discarded
+============================================  ==================================================
+code error (a character not in the code)      the word it falls in and every unconfirmed word
+disparity error                               the word it falls in and every unconfirmed word
+comma inside a word                           that word, the next one and every unconfirmed word
+invalid type code                             that word
+============================================  ==================================================
+
+3.3 Disparity confirmation
+--------------------------
+
+A single bit error can turn a character into another valid character of the
+wrong disparity. The running disparity then disagrees with the sender, and
+the error shows only at the next sub-block that is unbalanced or has a
+disparity-specific form. The receiver therefore holds every word until the
+running disparity is confirmed, and discards held words on an error.
+
+A word is confirmed when a later sub-block on the same lane is unbalanced
+or disparity-specific and decodes without error. Every hit word begins with
+a type byte of the form 0x9X, coded as D.x.4 with the unbalanced 4-bit
+sub-block 1101 or 0010. Every marker begins with 0x6X, coded as D.x.3 with
+the disparity-specific sub-block 1100 or 0011, and K28.5 is unbalanced.
+Only a calibration answer (type byte 0xCX, D.x.6, neutral) may fail to
+confirm its predecessor, and the chip never sends two calibration answers
+in a row. A word is thus confirmed at the latest by the first character of
+the second word or comma after it, so the hold is at most 13 characters
+(270.8 ns). The hold needs no extra commas, and the link peak stays at
+16 M words per second per chip. It enters the sorter guard of Section 14.2.
+
+3.4 Training
+------------
+
+One training controller per chip trains both of its lanes together. It
+raises prbs_request for the chip, and chip control sends MODE = 1 over the
+serial control bus. In training mode the chip sends raw PRBS-7
+(x^7 + x^6 + 1) on both lanes without 8b/10b coding. The controller waits
+10 us for the chip to switch, then scans both lanes over all 128 DELAYF
+taps at once, dwelling TRAIN_DWELL word-clock cycles on each tap. A tap is
+error-free when the PRBS-7 checker finds no error during its dwell. Each
+lane takes the widest run of error-free taps and sets its tap to the middle
+of it, rounded down. Training a delay to the middle of its error-free
+window on a pseudo-random pattern follows *Multiboard trigger link
+synchronization and diagnostics for the soft X-ray plasma radiation
+measurements*, Section 3.
+
+When both scans have finished, the controller lowers prbs_request, and chip
+control sends MODE = 0. Each lane then searches all ten bit positions for
+K28.5 and is framed when two consecutive commas agree. The chip is up when
+both lanes are framed.
+
+An attempt fails when either lane has no error-free run of at least 8 taps,
+or when either lane is not framed within 100 us of the MODE = 0 frame. A
+failed attempt starts again with a new MODE = 1 frame, so a chip that
+missed a command receives it again. If the PRBS-7 pattern first locks on a
+lane part way through a scan, the scan restarts from tap 0 for both lanes.
+An attempt starts only when either lane of the chip shows line activity.
+
+3.5 Lane loss and retraining
+----------------------------
+
+A lane is declared lost when LOSS_ERRORS link errors occur with fewer than
+256 error-free words between them, or when no comma and no valid word
+arrives for LOSS_SILENCE word-clock cycles. The words that the lane still
+holds unconfirmed are discarded and counted as link_lost. The chip is down
+from the loss of either lane until both lanes are framed again, and its
+controller retrains both lanes. The other lane keeps delivering until the
+chip leaves data mode, and the words it then holds unconfirmed are counted
+as link_lost. The other seven chips are not affected.
+
+A chip must be back in data mode within 1 ms of its return, which is the
+moment it drives its lanes again after a power cycle. The worst case is a
+return just after a MODE = 1 frame that the chip missed. That attempt scans
+to its end and fails, and the next one succeeds. Every serial frame may
+wait behind one frame for each of the other seven chips. The timeline is
+given below, with D the dwell per tap.
+
+=====================================================  ====================
+Step                                                   Time
+=====================================================  ====================
+rest of the missed attempt, with return to tap 0       128 D + 2.2 us
+MODE = 1 frame behind seven others (8 x 1.7 us)        13.6 us
+chip switch to PRBS-7 (assumed)                        10 us
+scan of both lanes                                     128 D
+taps set to the window middle                          2.2 us
+MODE = 0 frame behind seven others                     13.6 us
+chip switch to data mode (assumed)                     10 us
+framing, two commas at link peak (2 x 32.0 us)         64.0 us
+total                                                  256 D + 115.6 us
+=====================================================  ====================
+
+The limit of 1 ms allows D up to 3.45 us, so TRAIN_DWELL is limited to 400
+cycles (3.33 us, 969 us in total). The default of 384 cycles (3.2 us) gives
+935 us.
+
+3.6 Shutter line and calibration pulse
+--------------------------------------
+
+The shared shutter line is driven from clk_ref. It is held high while the
+shutter is open. While it is closed, a single 40 MHz cycle high is a
+calibration pulse, and every chip answers it with one calibration answer.
+The chips count time from the shutter opening edge as they receive it.
+
+3.7 Chip properties
+-------------------
+
+The design relies on the chip properties below, which the chip model of
+the testbench obeys.
+
+* A hit leaves the chip no later than 20 us after its ToA.
+* A time marker is sent at least every 2 us, in the shutter's open and
+  closed states alike.
+* Hits are sent only for ToAs while the shutter is open.
+* A calibration answer is sent within 5 us of the pulse, and two answers
+  are never sent back to back.
+* After power-up the chip is in data mode and sends commas.
+* The mode changes within 10 us of the MODE frame.
+
+Note that the markers take part of the link. At 16 M words per second, one
+comma per 256 words leaves 15.99 M words per second (16 x 1536 / 1537), and
+markers every 2 us take 0.5 M of these, so a chip that is busy on both
+lanes delivers at most 15.49 Mhit/s. The design is still sized for the
+16 Mhit/s of the requirements.
+
 4 Clustering
 ============
 
@@ -367,6 +509,10 @@ Address  Name            Type  Reset        Content
 0x0014   SHUTTER_STATUS  R     0            bit 0 shutter open, bit 1 open pending, bit 2 calibration
                                             busy, bit 3 counter clear pending, bit 4 frame draining,
                                             [31:16] frame number, counts shutter openings, wraps
+0x0018   CHIP_RESET      RW    0            bit c set holds chip_rst_n[c] low
+0x001C   DOMAIN_RESET    W     0            write 1 to pulse a domain reset: bit 0 clk_word_left, bit 1
+                                            clk_word_right, bit 2 clk_core, bit 3 clk_ref, bit 4
+                                            clk_sys (after the reply is sent), bit 5 clk_rx0, bit 6 clk_rx1
 =======  ==============  ====  ===========  ===========================================================
 
 8.2 Status
@@ -399,7 +545,7 @@ range answers bad value and leaves the register unchanged.
 Address  Name               Type  Reset    Range        Content
 =======  =================  ====  =======  ===========  ==================================================
 0x0100   JOIN_WINDOW        RW    4        1 to 15      [3:0] join window W in coarse ticks, idle-only
-0x0104   TRAIN_DWELL        RW    384      8 to 420     [15:0] dwell per tap in word-clock cycles (8.33 ns)
+0x0104   TRAIN_DWELL        RW    384      8 to 400     [15:0] dwell per tap in word-clock cycles (8.33 ns)
 0x0108   LOSS_ERRORS        RW    8        1 to 255     [7:0] link errors that declare a lane lost
 0x010C   LOSS_SILENCE       RW    240      12 to 65535  [15:0] word-clock cycles without a comma or valid
                                                         word that declare a lane lost
@@ -423,6 +569,8 @@ Address          Name             Type  Reset  Content
                                                idle-only
 0x0220 + 4 c     MEASURED_DELAY   R     0      [15:0] one-way delay in fine bins, [27:16] chip wait of the
                                                last calibration answer, bit 31 valid
+0x0240 + 4 c     DOWN_TIME        R     0      time t at which the chip was last declared down in this
+                                               frame, 0 when it has not been down
 ===============  ===============  ====  =====  =============================================================
 
 The offset of chip c is MEASURED_DELAY + OFFSET_TRIM, and module time equals
@@ -538,6 +686,506 @@ cycle together with RING_PEAK, SDRAM_STATUS bit 2 and the training attempts
 of LANE_TAP. Bit 3 of SHUTTER_STATUS is set while the clear waits. A shutter
 open command that arrives while a clear waits is held until the clear is
 done.
+
+9 Processing Rules
+==================
+
+9.1 Timestamp extension
+-----------------------
+
+The sorter extends the 18-bit chip time c (coarse and fine ToA, wrapping
+every 409.6 us) to module time. With M the module time at which the word
+enters the sorter, the extended time T is the value congruent to
+c + offset modulo 2^18 that lies nearest to M. A time more than 1 us ahead
+of M is not trusted. Such a hit is dropped as out_of_range, and such a word
+never moves the release point. Markers are extended the same way. Chip time
+and module time both restart at the shutter opening, and the opening waits
+until the previous frame has drained (Section 11), so no hit is extended
+against the wrong frame.
+
+9.2 Sorter release
+------------------
+
+The sorter keeps a calendar queue with one bucket per coarse tick over a
+span of 1024 ticks and a pool of 512 hits (Section 14.2). For each chip,
+T_latest is the latest trusted hit or marker time. The release point is::
+
+    R = max(T_latest - 20 us - G, M - 23.5 us)
+
+with the guard G = 20 coarse ticks (500 ns), and it never decreases. A
+bucket is released once R has passed it, so the output is non-decreasing
+in coarse time. A hit with T < R is dropped as late. A hit at or beyond
+R + 1024 ticks, or one that finds the pool full, is dropped as
+out_of_range. Both break the chip properties of Section 3.7 and are chip
+faults, never overload.
+
+For a chip that keeps its properties, T_latest is never more than 3 us
+behind M (a marker every 2 us and at most 1 us of link latency), so the
+first term governs. The second term advances the release point from module
+time when a chip sends nothing, as while it is down.
+
+9.3 Lost chip
+-------------
+
+While a chip is down, no word of it is accepted. Its sorter releases
+everything it holds within 23.5 us through the second term of the release
+point, and its engine closes its clusters by the normal rules. Its engine
+reports its normal watermark until the sorter and the engine are empty and
+every fragment and dropped edge list has reached the merger. From then
+until the chip is up again it reports an unlimited watermark. When the
+chip comes up, its release point is raised to the largest release point
+among the chips that are up. A union is released only when every
+watermark has passed its last time + W, and no watermark passes its
+engine's release point, so no returning hit can touch a union released
+while the chip was down. The next shutter opening
+never waits for a down chip.
+
+DOWN_TIME of chip c holds D_c, the time t at which it was last declared
+down in the current frame. For every chip declared down in a frame, a
+record gets the chip link degraded flag when it holds a hit of chip c, or a
+hit on a seam edge that faces chip c, and its t_last satisfies::
+
+    t_last >= D_c - 20 us - G - (W + 1) ticks - LOSS_SILENCE
+
+The flag is applied until the shutter closes, so every later cluster of a
+returned chip is flagged. A record with an earlier t_last is complete,
+because all its hits and every hit that could have joined it left the chip
+before its link stopped.
+
+9.4 Engine overload
+-------------------
+
+The engine takes one hit every two clk_core cycles, plus one cycle for each
+cluster beyond the first that the hit merges. It merges every cluster that
+the hit touches, whatever their number. When the live-hit store has no
+room for a hit, the engine never stores part of a cluster. It opens a
+quarantine region that covers the pixel and time of that hit, drops the hit
+and every open cluster that touches the region, takes the live hits of the
+dropped clusters into the region, and extends the region while later hits
+touch it. Every hit that touches the region is dropped. The region ends
+when the current coarse time exceeds its last time + W + 1, the same rule
+as for a live hit. Dropped hits are counted as overload for their chip.
+
+When an engine drops an open cluster that holds edge hits, it sends the
+cluster's full edge-hit list to the merger, marked dropped, before its
+watermark passes the earliest of those hits. A region within one pixel of
+a seam edge is posted to the merger at once. The merger drops whole every
+union that touches a dropped edge list or a posted region. This rule keeps
+the expired edge hits of a dropped cluster in view, so the part of a seam
+cluster on the neighbouring chip is never sent as if it were whole.
+
+A record gets the overload neighbour flag when its engine had a quarantine
+region open at any time between its first hit and its closing.
+
+9.5 Seam merger
+---------------
+
+Each engine sends a cluster with no seam-edge hit to the divider and a
+cluster with one to the merger as a fragment with its edge-hit list. The
+merger looks up each edge hit against the facing edge of the neighbouring
+chip, and at the three four-chip corners also against the corner pixel of
+the diagonally opposite chip. Fragments that touch are joined, chains that
+return to a chip included. Each engine reports a watermark, the earlier of
+the first edge-hit time still held in any of its open clusters and its
+current time less one tick. A union is released when every engine that can
+still add to it reports a watermark past its last time + W. The epoch rule
+applies as in the engines.
+
+The merger never holds back an engine. A union that does not fit in its
+tables is dropped whole, counted as overload. Released unions go to the
+divider with the seam flag. The messages between the engines and the
+merger and their order are specified in Section 15.
+
+9.6 Accept point
+----------------
+
+The accept point is the input of the record FIFO in clk_core. A cluster
+record enters when the FIFO has room for it and one marker. Its per-chip
+hit counts are then added to clustered. Otherwise the record is dropped
+whole, its per-chip hit counts are added to buffer_full, and an after-drop
+marker falls due. Nothing before the accept point waits for the output,
+and nothing after it drops a record except a domain reset. The record FIFO
+holds 512 records and carries them into clk_sys.
+
+9.7 SDRAM ring
+--------------
+
+Records are packed into chunks of at most 170 whole records, and each chunk
+is written to the ring as one full-row burst of 2 KB. A partial chunk is
+written CHUNK_TIMEOUT after its first record, so latency stays bounded at
+low rates. The ring holds 32768 chunks (64 MB). A full ring stops the
+writes, the record FIFO then fills, and records are dropped at the accept
+point.
+
+When a chunk waits to be written and a port waits for data from a
+non-empty ring, reads and writes alternate chunk by chunk. When only one
+waits, it is served at once. Refresh is issued between bursts. The rates
+are given below against the 350 MB/s of the requirements, with 237 MB/s of
+port drain and a 100 ms host stall at the sustained 144 MB/s, which leaves
+14.4 MB in the ring.
+
+====================================  =========  ==========  ==========  ===============================
+Case                                  In, MB/s   Writes      Reads       Outcome
+====================================  =========  ==========  ==========  ===============================
+sustained, host draining              144        144         144         ring stays near empty
+after the stall, alternation          144        144 of 175  206         backlog drains in 232 ms, no loss
+after the stall, read priority        144        113         237         3.6 MB dropped over 116 ms
+link peak on all chips, alternation   384        175         175         209 MB/s dropped whole
+====================================  =========  ==========  ==========  ===============================
+
+Alternation gives the writes up to 175 MB/s, above the 144 MB/s that can
+arrive, so a host stall that the ring can hold never drops a record. Read
+priority leaves the writes 113 MB/s and drops 31 MB/s until the backlog
+has drained. Write priority is not used because under overload it would
+starve the ports until the ring filled, for about 0.18 s.
+
+9.8 Data packets and PAUSE
+--------------------------
+
+The reader takes records from the ring in order and forms packets of up to
+120 records. A packet closes early when the ring has no further record.
+The two ports take packets in turn when free. A port whose DATA_ENABLE is
+clear, or that is paused, takes none, and with no port taking packets the
+records stay in the ring.
+
+A port that receives a PAUSE frame (MAC control opcode 0x0001, to
+01-80-C2-00-00-01 or to its own MAC) starts no new frame for the requested
+number of quanta of 512 bit times. A frame already being sent is
+completed. A new PAUSE frame replaces the remaining time, and a request of
+0 quanta ends the pause at once. The pause holds register replies and ARP
+replies too.
+
+10 Counters and Drops
+=====================
+
+The counters of each chip balance at every idle point (Section 11)::
+
+    received = clustered + link_error + link_lost + late + out_of_range
+               + overload + buffer_full + reset
+
+received counts every hit word delivered whole to the sorter and every
+word discarded before the sorter, whatever its type, because the type of a
+discarded word is not trusted. Markers and calibration answers delivered
+whole are not counted. The place where each drop is counted is given
+below.
+
+============  =======================================  ==========================================
+Counter       Counted at                               Unit
+============  =======================================  ==========================================
+link_error    lane receiver (Section 3.2)              words
+link_lost     lane receiver (Section 3.5)              words
+late          sorter input (Section 9.2)               hits
+out_of_range  sorter input (Sections 9.1, 9.2, 11)     hits
+overload      engine and merger (Sections 9.4, 9.5)    hits, per chip
+buffer_full   accept point (Section 9.6)               hits, per chip, from chip_hits
+clustered     accept point (Section 9.6)               hits, per chip, from chip_hits
+reset         where a reset discards data (Sect. 12)   words before the sorter, hits after it
+============  =======================================  ==========================================
+
+Every cluster carries its unsaturated hit count per chip beside the record
+until the accept point, so seam records and saturated records still
+balance per chip. Records lost after the accept point by a reset of clk_sys
+are counted as records reset (module counter 3), and the per-chip
+counters do not change.
+
+11 Shutter Frames
+=================
+
+A shutter open command raises the shutter line at the next clk_ref edge.
+Module time is zeroed at that edge, the frame number is incremented, the
+degraded state of every chip is cleared, and a marker with reason shutter
+open enters the record FIFO before any record of the frame. A shutter close
+command lowers the line at the next clk_ref edge at module time T_close. A
+hit whose extended time lies beyond T_close is dropped as out_of_range.
+
+The frame drains after the close. Draining ends when the release point of
+every sorter has passed T_close, every engine, the merger and the divider
+are empty, and a marker with reason shutter close has entered the record
+FIFO behind the last record of the frame. SHUTTER_STATUS bit 4 is set while
+the frame drains. The release point passes T_close within 23.5 us, the last
+live hits expire within W + 2 ticks (0.43 us at W = 15), and the merger,
+divider and accept pipeline take less than 1 us (assumed), so draining
+ends within 25 us of the close. This is the minimum reopen gap. An open
+command issued earlier sets bit 1 (open pending) and is carried out when
+draining ends.
+
+A calibration start command is carried out only while the shutter is
+closed and no frame drains, and it answers busy otherwise. It sends eight
+calibration pulses 20 us apart and is busy for 160 us (Section 13). Shutter
+commands never wait for a chip that is down or training. A chip that
+misses the opening edge while it is powered down rebuilds its offset as
+described in Section 13.3.
+
+12 Resets
+=========
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a three-stage synchronizer after its PLL locks. No port accepts a
+transfer while the logic behind it is in reset, so every ready output is
+low during reset. A crossing FIFO is reset as one unit. A reset on either
+side is passed across by handshake, both pointers are cleared, the flags
+stay forced until both sides have acknowledged, and the entries discarded
+are counted. Counters are never changed by a domain reset. What a reset of
+each domain alone does is given below.
+
+==========================  ===========================================================================
+Domain                      Effect of its reset alone
+==========================  ===========================================================================
+clk_word_left or _right     The four chips of that side are down and retrain (Section 3.5). Words held
+                            in their lanes and lane FIFOs are counted as received and reset. The side
+                            loses its word-clock phase, which is measured again at the next shutter
+                            edge or calibration pulse (Section 13).
+clk_core                    Every hit held in the sorters, engines, merger and divider is lost and
+                            counted as reset for its chip, so that the balance closes. Module time
+                            restarts at 0 and an open shutter is closed. The lane FIFOs and the record
+                            FIFO reset as units. Discarded lane words count as received and reset,
+                            discarded records as records reset.
+clk_ref                     The shutter line is forced low and a calibration pulse in progress is cut.
+                            An open frame ends as after a close command. The forwarded references
+                            keep running, because their output cells take constant data.
+clk_sys                     Every register except the counters returns to its reset value, which
+                            closes an open shutter and clears DATA_ENABLE. The ring is emptied, the
+                            packet being sent is cut short and fails its FCS, requests in progress
+                            get no reply, and the data sequence restarts at 0. Records lost from the
+                            record FIFO, chunk buffers and ring count as records reset. Chip control
+                            sends the MODE frame again for every chip whose prbs_request is high.
+clk_rx0 or clk_rx1          The frame being received on that port is discarded and the receive FIFO
+                            resets as a unit. Transmission and a running pause continue.
+==========================  ===========================================================================
+
+A loss of lock of PLL A resets clk_word_left, clk_word_right, clk_core and
+clk_ref, and a loss of lock of PLL B resets clk_sys. The counter block
+counts the hits lost by a clk_core reset as the difference that closes each
+chip's balance once every event from before the reset has been counted.
+
+13 Time Alignment
+=================
+
+13.1 Method
+-----------
+
+Module time starts at the shutter opening edge at the device pin, and chip
+c starts its own time when the edge reaches it, d_c later. Its offset is
+therefore d_c, the one-way delay from the shutter pin to the chip, plus the
+host trim. The delay is measured as half of a round trip, with both ends
+timed in the word clock of the chip's side.
+
+A calibration sends eight pulses 20 us apart on the shutter line, and each
+returns through the board loopback into shutter_loop_p of each side. Chip c answers it with a
+calibration answer that carries its wait w_c, the time from the pulse's
+arrival to the first transmitted bit of the answer. Two arrival times are
+taken in the side's word clock, from the word, bit and DELAYF tap at which
+the edge arrives:
+
+* L, the rising edge of the pulse at the loopback input,
+* A_c, the first bit of the answer at the lane input.
+
+The chip reports its wait truncated to whole fine bins, so half a bin is
+added back. The wait is subtracted before halving, and the result is
+rounded once to whole fine bins::
+
+    MEASURED_DELAY_c = round((A_c - L - (w_c + 0.5 bin)) / 2)
+    offset_c         = MEASURED_DELAY_c + OFFSET_TRIM_c
+
+Subtracting the far end's own delay before halving a loopback time follows
+*Multiboard trigger link synchronization and diagnostics for the soft X-ray
+plasma radiation measurements*, Section 3, equation 6. Without it the
+answer's wait for a free word slot, up to one word (125 ns), would add up
+to 40 fine bins to the offset. The board loopback delay enters every chip
+of a side equally, and OFFSET_TRIM takes up the difference between the
+sides.
+
+A lane's trained tap places the answer's bit edges to within a tap. The
+loopback input has no training pattern, so its DELAYF is moved by binary
+search between the first seven pulses until the pulse edge is placed to one
+tap, and the answers to the eighth pulse give A_c and w_c. Every pulse
+leaves on a clk_ref edge, whose phase against the word clock is fixed
+while the clocks run.
+
+The two arrival times share one word clock, so neither the phase of CLKDIVF
+nor the clk_ref crossing enters the result. The loopback also gives the
+word-clock phase of module time. A reset of the word clock can move that
+phase by whole bits only, so the first shutter edge or calibration pulse
+after the reset restores it at bit resolution. A chip that does not answer
+within 10 us of a pulse keeps its previous MEASURED_DELAY and valid bit.
+
+13.2 Error budget
+-----------------
+
+The error of an offset against the true shutter edge is given below as a
+worst-case sum of the terms. Figures marked assumed are not measured and
+must be confirmed on the board.
+
+==========================================================  ==========  ===========
+Term                                                        Round trip  Offset
+==========================================================  ==========  ===========
+edge timing, 2 taps per edge, 25 ps per tap (assumed)       +/-100 ps   +/-50 ps
+tap step spread +/-10 % over 83 taps, one bit (assumed)     +/-210 ps   +/-105 ps
+chip wait in whole fine bins, half a bin added              +/-781 ps   +/-391 ps
+forward and return path mismatch, 0.2 ns (assumed)          +/-200 ps   +/-100 ps
+loopback mismatch between the sides, 0.2 ns (assumed)       +/-200 ps   +/-100 ps
+rounding of the offset to whole fine bins                               +/-781 ps
+total                                                                   +/-1527 ps
+limit, one fine bin                                                     1562.5 ps
+==========================================================  ==========  ===========
+
+The budget closes with 35 ps to spare, so the assumed figures must hold.
+The root-sum-square of the same terms is 0.89 ns. Tap nonuniformity of
+delay lines is discussed in *Towards pico-seconds Time Digitization in
+FPGAs*, in its part on nonlinearity and bin-by-bin calibration.
+
+13.3 Offset after a retrain
+---------------------------
+
+A chip that was power cycled restarts its time at an unknown point. After
+every retrain within a frame, the chip's offset is rebuilt from its first
+marker, whose time is that of its first transmitted bit. With A_m the
+arrival of that bit in module time, taken from the side's word-clock phase
+measured at the shutter opening, the rebuilt offset is::
+
+    offset_c = (A_m - MEASURED_DELAY_c - marker time) mod 2^18
+
+The chip's wait does not enter, so the budget of Section 13.2 holds with
+the wait term replaced by the marker's own rounding to a fine bin (up to
++/-781 ps), and the rebuilt offset is within 2 fine bins. The chip's
+records are flagged degraded for the rest of the frame (Section 9.3). When
+the side's word clock was reset after the opening, no phase is valid, and
+the chip's hits are dropped as out_of_range until the frame ends.
+
+14 Sizing
+=========
+
+14.1 Sum widths
+---------------
+
+The largest cluster that the links can deliver within one epoch holds every
+hit that the eight chips can send in an epoch plus the disorder bound::
+
+    8 chips x 16 Mhit/s x (409.6 us + 20 us) = 54,989 hits < 2^16
+
+The widths of Section 5.1 follow from this count N = 54,989 with the
+largest term of each sum, as given below.
+
+==========  ==================================  ===============  ===============  ======
+Field       Largest term                        Largest sum      Limit            Width
+==========  ==================================  ===============  ===============  ======
+size        1                                   54,989           65,535           16
+q           ToT 1023                            5.63 x 10^7      6.71 x 10^7      26
+sx          1023 x 2047                         1.152 x 10^11    1.374 x 10^11    37
+sy          1023 x 1023                         5.755 x 10^10    6.872 x 10^10    36
+st          1023 x (2^18 - 1)                   1.475 x 10^13    1.759 x 10^13    44
+chip_hits   1, one chip at 16 Mhit/s, 429.6 us  6,874            65,535           16
+==========  ==================================  ===============  ===============  ======
+
+The time term of st stays below 2^18 bins because a cluster never outlives
+its epoch. Saturation is therefore out of reach at the link rates and is
+kept only as a defence.
+
+14.2 Sorter guard, span and pool
+--------------------------------
+
+The guard G covers the largest difference in latency, from the time a word
+carries to its arrival at the sorter, between any two words of one chip. A
+marker's time is its first transmitted bit and a hit is sent at or after
+its ToA, so serialization cancels and only the terms below remain.
+
+===========================================================  ==========
+Term                                                         Bound
+===========================================================  ==========
+board skew between the two lanes of a chip (assumed)         1.0 ns
+DELAYF setting, 127 taps x 25 ps (assumed step)              3.2 ns
+deserializer and character alignment, 14 bit times           29.2 ns
+disparity hold, 13 characters (Section 3.3)                  270.8 ns
+lane-to-core crossing, 1 word-clock and 3 clk_core cycles    45.8 ns
+sorter input shared by two lanes, 1 clk_core cycle           12.5 ns
+total                                                        362.5 ns
+guard G, 20 coarse ticks                                     500 ns
+===========================================================  ==========
+
+The latency of any word, serialization included, is below 1 us with up to
+100 ns of cable (assumed). The release point can thus lag module time by
+20 us + G + 1 us + 2 us (the marker interval) = 23.5 us, and a trusted time
+can lead it by 1 us, so the span must cover 24.5 us. 1024 buckets of one
+coarse tick (25.6 us) leave 1.1 us. A hit stays in the sorter for at most
+24.5 us, which at 16 Mhit/s is 392 hits, held in a pool of 512.
+
+14.3 Live-hit store and open-cluster table
+------------------------------------------
+
+A hit stays live for at most W + 2 coarse ticks after its own time. At the
+link peak of 0.4 hits per tick, the mean number of live hits is given
+below.
+
+========  ==============  ===============  =====================
+W         Live ticks      Mean live hits   Store of 32 / mean
+========  ==============  ===============  =====================
+4         6               2.4              13.3
+15        17              6.8              4.7
+========  ==============  ===============  =====================
+
+Every open cluster holds at least one live hit, so the 32-entry table
+never fills before the 32-entry store. More than 32 live hits arise only
+when the density of hit times exceeds 32 hits in W + 2 ticks, which the
+chip can deliver from its 20 us of disorder in bursts. The engine then
+drops whole clusters by the quarantine rule of Section 9.4, counted as
+overload, and the other engines are not affected. The engine's capacity of
+40 Mhit/s is 2.5 times the link peak, which leaves one cycle per hit for
+merges.
+
+14.4 SDRAM bandwidth
+--------------------
+
+The SDRAM is one 16M x 32 SDR device at 125 MHz with CAS latency 3, 4 banks
+of 8192 rows of 512 columns. A full row is 2 KB, which is one chunk and one
+burst. The cost of a chunk is given below, with the device timing assumed
+for a part of the 166 MHz grade.
+
+======================================================  ==============
+Item                                                    Cycles (8 ns)
+======================================================  ==============
+activate and tRCD 18 ns (assumed)                       3
+512 data words                                          512
+CAS latency (reads)                                     3
+write recovery and precharge with tRP 18 ns (assumed)   5
+bus turnaround                                          1
+total per chunk                                         524
+======================================================  ==============
+
+A chunk of 2048 bytes in 524 cycles gives 489 MB/s. Refresh takes 8192
+commands per 64 ms, one every 7.8 us, at tRFC 60 ns (8 cycles, assumed),
+which is 0.8 %, so the arithmetic gives about 485 MB/s. The requirements
+give about 350 MB/s usable, and that external figure is kept as the design
+figure, which leaves 135 MB/s of margin for the assumed timing. The
+records need 144 MB/s in and 144 MB/s out, 288 MB/s together. A write
+waits at most one read chunk and one refresh (4.3 us), which at
+144 MB/s is 620 bytes, or 52 records of the 512 that the record FIFO holds.
+
+14.5 Ethernet load
+------------------
+
+A full data packet carries 120 records (1440 bytes) and its 16-byte header.
+With the UDP, IPv4 and Ethernet headers, the FCS, the preamble and the
+inter-frame gap, it takes 1522 bytes on the wire. The 12 M records per
+second of the sustained rate make 100,000 packets per second, or
+152.2 MB/s, which is 76.1 MB/s and 60.9 % on each of the two ports. Each
+port can send 118.3 MB/s of records (125 MB/s x 1440 / 1522), 236.5 MB/s
+for both. Markers, about ten per second, do not count.
+
+14.6 Figures kept from the requirements
+---------------------------------------
+
+Where the arithmetic differs from a figure of the requirements, the
+external figure is kept, as listed below.
+
+======================  ================  ==================================================
+Figure                  Kept              Arithmetic
+======================  ================  ==================================================
+chip link peak          16 Mhit/s         15.99 M words/s with a comma every 256 words
+                                          (Section 3.7), 15.49 Mhit/s with markers
+port load               about 60 %        60.9 % (Section 14.5)
+I/O count               about 160         161 of 205 pins, with the two shutter loopbacks
+usable SDRAM rate       about 350 MB/s    485 MB/s from the assumed timing (Section 14.4)
+======================  ================  ==================================================
 
 15 Engine-to-Merger Protocol
 ============================
