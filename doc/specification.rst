@@ -206,19 +206,19 @@ given below, with D the dwell per tap.
 Step                                                   Time
 =====================================================  ====================
 rest of the missed attempt, with return to tap 0       128 D + 2.2 us
-MODE = 1 frame behind seven others (8 x 1.7 us)        13.6 us
+MODE = 1 frame behind seven others (8 x 1.8 us)        14.4 us
 chip switch to PRBS-7 (assumed)                        10 us
 scan of both lanes                                     128 D
 taps set to the window middle                          2.2 us
-MODE = 0 frame behind seven others                     13.6 us
+MODE = 0 frame behind seven others                     14.4 us
 chip switch to data mode (assumed)                     10 us
 framing, two commas at link peak (2 x 32.0 us)         64.0 us
-total                                                  256 D + 115.6 us
+total                                                  256 D + 117.2 us
 =====================================================  ====================
 
 The limit of 1 ms allows D up to 3.45 us, so TRAIN_DWELL is limited to 400
-cycles (3.33 us, 969 us in total). The default of 384 cycles (3.2 us) gives
-935 us.
+cycles (3.33 us, 971 us in total). The default of 384 cycles (3.2 us) gives
+936 us.
 
 3.6 Shutter line and calibration pulse
 --------------------------------------
@@ -510,6 +510,9 @@ Address  Name            Type  Reset        Content
                                             busy, bit 3 counter clear pending, bit 4 frame draining,
                                             [31:16] frame number, counts shutter openings, wraps
 0x0018   CHIP_RESET      RW    0            bit c set holds chip_rst_n[c] low
+0x0030   CHIP_SPI        RW    0            write: [26:24] chip, [15] write, [14:8] chip register, [7:0]
+                                            data, sends one serial frame. read: bit 31 busy, [7:0] data
+                                            shifted in during the last frame
 0x001C   DOMAIN_RESET    W     0            write 1 to pulse a domain reset: bit 0 clk_word_left, bit 1
                                             clk_word_right, bit 2 clk_core, bit 3 clk_ref, bit 4
                                             clk_sys (after the reply is sent), bit 5 clk_rx0, bit 6 clk_rx1
@@ -612,7 +615,7 @@ Offset          Name            Type  Reset            Content
 0x14            DEST_MAC_LOW    RW    0                host MAC bytes 2 to 5 for data
 0x18            DEST_IP         RW    0                host IPv4 address for data
 0x1C            DEST_PORT       RW    0x0000CC00       [15:0] host UDP port for data
-0x20            PORT_CONTROL    RW    0                bit 0 data enable
+0x20            PORT_CONTROL    RW    0                bit 0 data enable, bit 1 holds eth<p>_rst_n low
 0x24            PORT_STATUS     R     0                bit 0 receive clock running, bit 1 paused now
 0x28            MDIO            RW    0                write: [31:30] 01 write or 10 read, [25:21] PHY address,
                                                        [20:16] register, [15:0] data. read: bit 31 busy,
