@@ -1,0 +1,61 @@
+# ============================================================================
+# sort.mk  --  time sorter smoke test and out-of-context timing
+# ============================================================================
+SORT_RTL    := rtl/common/ccu_pkg.sv rtl/sort/sort_ram.sv rtl/sort/time_sorter.sv
+SORT_TB     := tb/sort_smoke/sort_smoke_tb.sv
+SORT_BUILD  := $(BUILD)/sort
+SORT_CASES  := tests/cases/sort_smoke_good.stim tests/cases/sort_smoke_late.stim
+SORT_SIM    := $(SORT_BUILD)/smoke/Vsort_smoke_tb
+
+RTL_FILES   += rtl/sort/sort_ram.sv rtl/sort/time_sorter.sv
+TESTS       += test-sort-smoke
+FULL        += sort-ooc
+
+.PHONY: test-sort-smoke sort-ooc
+
+# ---------------------------------------------------------------- smoke test
+# Lane 1 trails lane 0 by 900 ns. The late case breaks the 20 us bound of
+# the chip, and the testbench must report it.
+SORT_GOOD   := +stim=tests/cases/sort_smoke_good.stim +expect_late=2 +expect_range=2 +lane1_delay=736
+SORT_LATE   := +stim=tests/cases/sort_smoke_late.stim +expect_late=2 +expect_range=2 +lane1_delay=736
+SORT_WRAP   := +time_base=4294890496
+
+test-sort-smoke: $(SORT_RTL) $(SORT_TB) $(SORT_CASES)
+	@mkdir -p $(SORT_BUILD)
+	verilator --lint-only -Wall --timing --top-module sort_smoke_tb $(SORT_RTL) $(SORT_TB) \
+	    > $(SORT_BUILD)/lint.log 2>&1 || true
+	@! grep '%' $(SORT_BUILD)/lint.log | grep -q 'rtl/sort\|tb/sort_smoke' \
+	    || { echo "FAIL test-sort-smoke: lint warnings"; grep 'rtl/sort\|tb/sort_smoke' $(SORT_BUILD)/lint.log; exit 1; }
+	yosys -q -l $(SORT_BUILD)/read.log -p "read_slang $(SORT_RTL) --top time_sorter; hierarchy -check"
+	verilator --binary --timing -O2 -Wno-fatal -Wno-lint --top-module sort_smoke_tb \
+	    -Mdir $(SORT_BUILD)/smoke $(SORT_RTL) $(SORT_TB) > $(SORT_BUILD)/build.log 2>&1
+	$(SORT_SIM) $(SORT_GOOD) | tee $(SORT_BUILD)/good.log | grep -q '^PASS sort_smoke' \
+	    || { echo "FAIL test-sort-smoke: good case"; tail -n 20 $(SORT_BUILD)/good.log; exit 1; }
+	$(SORT_SIM) $(SORT_GOOD) $(SORT_WRAP) | tee $(SORT_BUILD)/wrap.log | grep -q '^PASS sort_smoke' \
+	    || { echo "FAIL test-sort-smoke: good case across the 2^32 wrap"; tail -n 20 $(SORT_BUILD)/wrap.log; exit 1; }
+	! $(SORT_SIM) $(SORT_LATE) > $(SORT_BUILD)/late.log 2>&1 \
+	    || { echo "FAIL test-sort-smoke: late case was not caught"; exit 1; }
+	grep -q '^FAIL sort_smoke' $(SORT_BUILD)/late.log \
+	    || { echo "FAIL test-sort-smoke: late case ended without a FAIL line"; exit 1; }
+	iverilog -g2012 -s sort_smoke_tb -o $(SORT_BUILD)/smoke.vvp $(SORT_RTL) $(SORT_TB)
+	vvp -n $(SORT_BUILD)/smoke.vvp $(SORT_GOOD) | tee $(SORT_BUILD)/icarus.log | grep -q '^PASS sort_smoke' \
+	    || { echo "FAIL test-sort-smoke: Icarus good case"; tail -n 20 $(SORT_BUILD)/icarus.log; exit 1; }
+	@echo "PASS test-sort-smoke"
+
+# ---------------------------------------------------------------- out-of-context timing
+# One sorter is placed and routed alone at 107 MHz, a third above clk_core.
+SORT_OOC    := $(SORT_BUILD)/ooc
+SORT_FREQ   := 107
+
+sort-ooc: $(SORT_RTL)
+	@mkdir -p $(SORT_OOC)
+	yosys -l $(SORT_OOC)/synth.log -p "read_slang $(SORT_RTL) --top time_sorter; \
+	    synth_ecp5 -top time_sorter -nowidelut -json $(SORT_OOC)/time_sorter.json; \
+	    tee -o $(SORT_OOC)/stat.txt stat" > /dev/null
+	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --out-of-context \
+	    --json $(SORT_OOC)/time_sorter.json --freq $(SORT_FREQ) --seed $(SEED) \
+	    --report $(SORT_OOC)/report.json --log $(SORT_OOC)/pnr.log
+	@grep -q 'Max frequency for clock' $(SORT_OOC)/pnr.log \
+	    || { echo "FAIL sort-ooc: no timing report"; exit 1; }
+	@grep 'Max frequency for clock\|TRELLIS_COMB\|DP16KD' $(SORT_OOC)/pnr.log | tail -n 4
+	@echo "PASS sort-ooc"

@@ -1,0 +1,312 @@
+// ============================================================================
+// sort_smoke_tb.sv  --  smoke testbench of one time sorter
+// ============================================================================
+module sort_smoke_tb;
+  import ccu_pkg::*;
+
+  parameter int CHIP = 5;
+
+  localparam int  MAX_WORDS   = 8192;
+  localparam int  WORD_BINS   = 80;
+  localparam int  LAG_TICKS   = 840;
+  localparam int  DRAIN_LIMIT = 6400;
+
+  // ==========================================================================
+  // Clock, reset and module time
+  // ==========================================================================
+  logic               clk;
+  logic               rst = 1'b1;
+  logic [MTIME_W-1:0] module_time;
+  longint             time_base;
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) module_time <= MTIME_W'(time_base);
+    else     module_time <= module_time + MTIME_W'(8);
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  link_word_t [1:0]  lane_word;
+  logic [1:0]        lane_valid;
+  logic [1:0]        lane_ready;
+  logic [31:0]       chip_offset;
+  logic              chip_down;
+  sort_t             sort_data;
+  logic              sort_valid;
+  logic              sort_ready;
+  logic              count_received;
+  logic              count_late;
+  logic              count_out_of_range;
+  logic [TIME_W-1:0] release_time;
+  logic              store_empty;
+
+  time_sorter #(.CHIP(CHIP)) dut (
+    .clk                (clk),
+    .rst                (rst),
+    .lane_word          (lane_word),
+    .lane_valid         (lane_valid),
+    .lane_ready         (lane_ready),
+    .module_time        (module_time),
+    .chip_offset        (chip_offset),
+    .chip_down          (chip_down),
+    .sort_data          (sort_data),
+    .sort_valid         (sort_valid),
+    .sort_ready         (sort_ready),
+    .count_received     (count_received),
+    .count_late         (count_late),
+    .count_out_of_range (count_out_of_range),
+    .release_time       (release_time),
+    .store_empty        (store_empty)
+  );
+
+  // ==========================================================================
+  // Stimulus and expected hits
+  // ==========================================================================
+  int           word_total;
+  int           lane_total   [0:1];
+  int           lane_next    [0:1];
+  int           lane_index   [0:1][0:MAX_WORDS-1];
+  longint       word_arrival [0:MAX_WORDS-1];
+  logic [47:0]  word_data    [0:MAX_WORDS-1];
+  longint       lane_delay   [0:1];
+
+  int           hit_total;
+  logic [31:0]  hit_time     [0:MAX_WORDS-1];
+  logic [9:0]   hit_x        [0:MAX_WORDS-1];
+  logic [8:0]   hit_y        [0:MAX_WORDS-1];
+  logic [9:0]   hit_tot      [0:MAX_WORDS-1];
+  bit           hit_seen     [0:MAX_WORDS-1];
+
+  int           expect_late;
+  int           expect_range;
+  int           errors;
+
+  function automatic logic [31:0] expected_time(logic [31:0] send, logic [17:0] chip_time,
+                                                logic [17:0] offset);
+    logic [17:0] delta;
+    delta = chip_time + offset - send[17:0];
+    return send + {{14{delta[17]}}, delta};
+  endfunction
+
+  task automatic read_stimulus(input string path);
+    int          fd;
+    int          chip;
+    int          lane;
+    longint      send;
+    int          value;
+    logic [47:0] word;
+    string       line;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("FAIL sort_smoke: cannot open %s", path);
+      $fatal(1);
+    end
+    while (!$feof(fd)) begin
+      if ($fgets(line, fd) == 0) break;
+      if ($sscanf(line, "offset %d %d", chip, value) == 2) begin
+        // a run moved by time_base keeps the chip counter where it was
+        chip_offset = value + 32'(time_base);
+      end else if ($sscanf(line, "word %d %d %d %h", chip, lane, send, word) == 4) begin
+        if (chip != CHIP || lane < 0 || lane > 1) begin
+          $display("FAIL sort_smoke: word for chip %0d lane %0d", chip, lane);
+          $fatal(1);
+        end
+        send = send + time_base;
+        word_data[word_total]    = word;
+        word_arrival[word_total] = send + longint'(WORD_BINS) + lane_delay[lane];
+        lane_index[lane][lane_total[lane]] = word_total;
+        lane_total[lane] = lane_total[lane] + 1;
+        if (word[47:44] == WORD_HIT) begin
+          hit_time[hit_total] = expected_time(32'(send), word[27:10], chip_offset[17:0]);
+          hit_x[hit_total]    = (CHIP < 4) ? 10'(256 * (CHIP % 4) + int'(word[43:36]))
+                                           : 10'(256 * (CHIP % 4) + 255 - int'(word[43:36]));
+          hit_y[hit_total]    = (CHIP < 4) ? 9'(word[35:28]) : 9'(511 - int'(word[35:28]));
+          hit_tot[hit_total]  = word[9:0];
+          hit_seen[hit_total] = 1'b0;
+          hit_total = hit_total + 1;
+        end
+        word_total = word_total + 1;
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // ==========================================================================
+  // Lane drivers
+  // ==========================================================================
+  always @(negedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!rst && lane_next[lane] < lane_total[lane]
+          && longint'(module_time) >= word_arrival[lane_index[lane][lane_next[lane]]]) begin
+        lane_valid[lane] <= 1'b1;
+        lane_word[lane]  <= word_data[lane_index[lane][lane_next[lane]]];
+      end else begin
+        lane_valid[lane] <= 1'b0;
+        lane_word[lane]  <= '0;
+      end
+    end
+    sort_ready <= ($urandom_range(9) < 7);
+  end
+
+  initial forever @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++)
+      if (lane_valid[lane] && lane_ready[lane]) lane_next[lane] = lane_next[lane] + 1;
+    if (rst && lane_ready != 2'b00) begin
+      $display("ERROR lane ready during reset");
+      errors = errors + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Output checks
+  // ==========================================================================
+  int          received;
+  int          late;
+  int          out_of_range;
+  int          matched;
+  int          advances;
+  bit          any_item;
+  logic [27:0] last_coarse;
+  logic [27:0] last_advance;
+
+  initial forever @(posedge clk) begin
+    if (!rst) begin
+      received     = received + int'(count_received);
+      late         = late + int'(count_late);
+      out_of_range = out_of_range + int'(count_out_of_range);
+    end
+    if (!rst && sort_valid && sort_ready) begin
+      logic [27:0] coarse;
+      logic [27:0] step;
+      bit          found;
+      coarse = sort_data.hit.t[31:4];
+      step   = coarse - last_coarse;
+      if (any_item && $signed(step) < 0) begin
+        $display("ERROR item at coarse %0d follows coarse %0d", coarse, last_coarse);
+        errors = errors + 1;
+      end
+      any_item    = 1'b1;
+      last_coarse = coarse;
+      if (sort_data.kind == SORT_ADVANCE) begin
+        advances     = advances + 1;
+        last_advance = coarse;
+      end else begin
+        found = 1'b0;
+        for (int i = 0; i < hit_total && !found; i++) begin
+          if (!hit_seen[i] && hit_time[i] == sort_data.hit.t && hit_x[i] == sort_data.hit.x
+              && hit_y[i] == sort_data.hit.y && hit_tot[i] == sort_data.hit.tot) begin
+            hit_seen[i] = 1'b1;
+            found       = 1'b1;
+          end
+        end
+        if (found) matched = matched + 1;
+        else begin
+          $display("ERROR unexpected hit x %0d y %0d t %0d tot %0d", sort_data.hit.x,
+                   sort_data.hit.y, sort_data.hit.t, sort_data.hit.tot);
+          errors = errors + 1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    string   path;
+    longint  delay;
+    int      waited;
+    logic [27:0] lag;
+
+    errors       = 0;
+    word_total   = 0;
+    hit_total    = 0;
+    lane_total   = '{0, 0};
+    lane_next    = '{0, 0};
+    received     = 0;
+    late         = 0;
+    out_of_range = 0;
+    matched      = 0;
+    advances     = 0;
+    any_item     = 1'b0;
+    last_coarse  = '0;
+    last_advance = '0;
+    chip_down    = 1'b0;
+    chip_offset  = '0;
+    lane_valid   = 2'b00;
+    lane_word    = '0;
+    sort_ready   = 1'b0;
+
+    if (!$value$plusargs("stim=%s", path)) path = "tests/cases/sort_smoke_good.stim";
+    if (!$value$plusargs("time_base=%d", time_base)) time_base = 0;
+    if (!$value$plusargs("expect_late=%d", expect_late)) expect_late = 0;
+    if (!$value$plusargs("expect_range=%d", expect_range)) expect_range = 0;
+    if (!$value$plusargs("lane0_delay=%d", delay)) delay = 160;
+    lane_delay[0] = delay;
+    if (!$value$plusargs("lane1_delay=%d", delay)) delay = 160;
+    lane_delay[1] = delay;
+    read_stimulus(path);
+
+    // reset
+    repeat (10) @(negedge clk);
+    rst = 1'b0;
+
+    // traffic
+    while (lane_next[0] < lane_total[0] || lane_next[1] < lane_total[1]) @(posedge clk);
+    repeat (160) @(negedge clk);
+
+    // drain with the chip down
+    chip_down = 1'b1;
+    waited = 0;
+    while (!(store_empty && matched + late + out_of_range == hit_total) && waited < DRAIN_LIMIT) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    repeat (20) @(posedge clk);
+
+    // results
+    lag = module_time[31:4] - last_advance;
+    if (release_time[3:0] != 4'd0 || release_time[31:4] - last_advance > 28'd4) begin
+      $display("ERROR last advance %0d trails the release point %0d", last_advance,
+               release_time[31:4]);
+      errors = errors + 1;
+    end
+    if (received != hit_total) begin
+      $display("ERROR received %0d of %0d hit words", received, hit_total);
+      errors = errors + 1;
+    end
+    if (late != expect_late || out_of_range != expect_range) begin
+      $display("ERROR late %0d (expected %0d), out of range %0d (expected %0d)",
+               late, expect_late, out_of_range, expect_range);
+      errors = errors + 1;
+    end
+    if (matched + late + out_of_range != hit_total) begin
+      $display("ERROR %0d hits out, %0d dropped, of %0d", matched, late + out_of_range, hit_total);
+      errors = errors + 1;
+    end
+    if (!store_empty) begin
+      $display("ERROR store not empty after the chip went down");
+      errors = errors + 1;
+    end
+    if (lag > 28'(LAG_TICKS + 64)) begin
+      $display("ERROR release point lags module time by %0d ticks while the chip is down", lag);
+      errors = errors + 1;
+    end
+
+    $display("sort_smoke: %0d words, %0d hits out, late %0d, out of range %0d, %0d advances",
+             word_total, matched, late, out_of_range, advances);
+    if (errors == 0) $display("PASS sort_smoke");
+    else begin
+      $display("FAIL sort_smoke: %0d errors", errors);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule
