@@ -53,7 +53,8 @@ record time unit    1/16 fine bin       record field t (U28.4 fine bins)
 ==================  ==================  ============================================
 
 Module time is a 48-bit count of fine bins. It is zeroed when clk_core leaves
-reset and at every shutter opening, and it counts for the whole frame. The hit
+reset and runs on across shutter frames. The time O of each shutter opening
+is latched in module time. The hit
 time inside the core, from the sorter output onward, is
 t = module time mod 2^32. The coarse time is coarse(t) = t[31:4] and the
 epoch is epoch(t) = t[31:18]. Every comparison of two times uses their
@@ -350,7 +351,7 @@ The flag bits are listed below.
 =====  ====================  ===========================================================
 Bit    Flag                  Set when
 =====  ====================  ===========================================================
-0      seam                  the cluster was joined by the seam merger
+0      seam                  the cluster holds hits of two or more chips
 1      chip link degraded    a chip that holds or can hold part of it was down (Section 9.3)
 2      split                 the cluster was cut at an epoch boundary
 3      saturated             a sum, the charge or the size reached its limit
@@ -370,16 +371,20 @@ value congruent to t modulo 2^32 (in 1/16 fine bins) that lies nearest to
 =========  ================  ==============================================================
 Bits       Field             Content
 =========  ================  ==============================================================
-[95:48]    module time       fine bins, at entry into the record FIFO
+[95:48]    module time       fine bins, the time of the event that caused it
 [47:24]    dropped records   running count of records dropped as buffer full, wraps
 [23:16]    reason            bit 0 shutter open, bit 1 periodic, bit 2 after drop, bit 3 shutter close
 [15:8]     size              0
 [7:0]      flags             0
 =========  ================  ==============================================================
 
-A marker is inserted at shutter open, every 2^26 fine bins of module time
+A marker is inserted at the shutter opening with time O, at every module
+time that is a multiple of 2^26 fine bins while the shutter is open
 (104.9 ms, a quarter of the record time wrap), before the first record
-accepted after any drop, and at shutter close. Markers are never dropped.
+accepted after any drop, and at the shutter close with time T_close. A
+periodic time equal to O gives one marker with both reasons. The time of an
+after-drop marker is the module time at which it falls due. Markers are
+never dropped.
 The record FIFO admits a cluster record only while it has room for that
 record and one marker, and a marker that is due while the FIFO is full waits
 in a single marker slot. A second marker that falls due while the slot is
@@ -576,7 +581,8 @@ Address          Name             Type  Reset  Content
                                                frame, 0 when it has not been down
 ===============  ===============  ====  =====  =============================================================
 
-The offset of chip c is MEASURED_DELAY + OFFSET_TRIM, and module time equals
+The offset of chip c is O + MEASURED_DELAY + OFFSET_TRIM, with O the module
+time of the shutter opening, and module time equals
 chip time plus the offset.
 
 8.5 Record path
@@ -702,9 +708,9 @@ enters the sorter, the extended time T is the value congruent to
 c + offset modulo 2^18 that lies nearest to M. A time more than 1 us ahead
 of M is not trusted. Such a hit is dropped as out_of_range, and such a word
 never moves the release point. Markers are extended the same way. Chip time
-and module time both restart at the shutter opening, and the opening waits
-until the previous frame has drained (Section 11), so no hit is extended
-against the wrong frame.
+restarts at each shutter opening, the offset changes with it, and the
+opening waits until the previous frame has drained (Section 11), so no hit
+is extended against the wrong frame.
 
 9.2 Sorter release
 ------------------
@@ -895,7 +901,7 @@ counters do not change.
 =================
 
 A shutter open command raises the shutter line at the next clk_ref edge.
-Module time is zeroed at that edge, the frame number is incremented, the
+The module time O of that edge is latched, the frame number is incremented, the
 degraded state of every chip is cleared, and a marker with reason shutter
 open enters the record FIFO before any record of the frame. A shutter close
 command lowers the line at the next clk_ref edge at module time T_close. A
@@ -967,10 +973,10 @@ chip's balance once every event from before the reset has been counted.
 13.1 Method
 -----------
 
-Module time starts at the shutter opening edge at the device pin, and chip
-c starts its own time when the edge reaches it, d_c later. Its offset is
-therefore d_c, the one-way delay from the shutter pin to the chip, plus the
-host trim. The delay is measured as half of a round trip, with both ends
+Chip c starts its own time when the opening edge, which leaves the device
+pin at module time O, reaches it d_c later. Its offset is therefore
+O + d_c, with d_c the one-way delay from the shutter pin to the chip, plus
+the host trim. The delay is measured as half of a round trip, with both ends
 timed in the word clock of the chip's side.
 
 A calibration sends eight pulses 20 us apart on the shutter line, and each
@@ -988,7 +994,7 @@ added back. The wait is subtracted before halving, and the result is
 rounded once to whole fine bins::
 
     MEASURED_DELAY_c = round((A_c - L - (w_c + 0.5 bin)) / 2)
-    offset_c         = MEASURED_DELAY_c + OFFSET_TRIM_c
+    offset_c         = O + MEASURED_DELAY_c + OFFSET_TRIM_c
 
 Subtracting the far end's own delay before halving a loopback time follows
 *Multiboard trigger link synchronization and diagnostics for the soft X-ray
