@@ -220,10 +220,12 @@ counters               see Section 4
 A counter is updated by hardware only. A write to it answers read only. A
 LOW read takes a snapshot of the whole 48-bit value in one clk_sys cycle,
 and the HIGH read returns the upper part of that snapshot. Events that
-arise in other domains reach the counter through a crossing and are
-counted within 8 clk_sys cycles of the event. None is lost, also while
-clk_sys is in reset, because each source keeps a pending count until the
-counter block takes it.
+arise in other domains reach the counter block as running totals of each
+source, and the block adds the difference from the last total it took, so
+a transfer cancelled by a reset of either side is made up by the next one.
+An event is counted within 8 clk_sys cycles of the event when neither side
+is in reset. The last totals, like the counters, keep their values through
+a clk_sys reset, and they restart at zero with their source domain.
 
 A counter clear waits for the idle point of the specification, Section 10,
 and then zeroes every counter in one clk_sys cycle. At the idle point no

@@ -52,8 +52,8 @@ epoch               2^14 ticks          409.6 us, the longest life of a cluster
 record time unit    1/16 fine bin       record field t (U28.4 fine bins)
 ==================  ==================  ============================================
 
-Module time is a 48-bit count of fine bins. It is zeroed when clk_core leaves
-reset and runs on across shutter frames. The time O of each shutter opening
+Module time is a 48-bit count of fine bins. It is zeroed when clk_core or
+clk_ref leaves reset and runs on across shutter frames. The time O of each shutter opening
 is latched in module time. The hit
 time inside the core, from the sorter output onward, is
 t = module time mod 2^32. The coarse time is coarse(t) = t[31:4] and the
@@ -950,7 +950,7 @@ clk_core                    Every hit held in the sorters, engines, merger and d
                             FIFO reset as units. Discarded lane words count as received and reset,
                             discarded records as records reset.
 clk_ref                     The shutter line is forced low and a calibration pulse in progress is cut.
-                            An open frame ends as after a close command. The forwarded references
+                            An open frame ends as after a close command, and module time restarts at 0. The forwarded references
                             keep running, because their output cells take constant data.
 clk_sys                     Every register except the counters returns to its reset value, which
                             closes an open shutter and clears DATA_ENABLE. The ring is emptied, the
