@@ -71,16 +71,17 @@ and adds the offset. Equivalently, module time = ``send + d``, where ``d`` is
 3.2 Fate of a word
 ------------------
 
-Every word gets exactly one fate, decided by the first rule that applies in the order below. Time
-markers (type 6) and calibration answers (type C) are link control and never enter the counters. Every
-other word is counted as received, so received = clustered + link_error + link_lost + late + out_of_range
-holds for every chip.
+Every word gets exactly one fate, decided by the first rule that applies in the order below. A word of
+any type that is lost with its link counts as received and as link_lost. Otherwise, time markers (type 6)
+and calibration answers (type C) are link control and never enter the counters. Every other word is
+counted as received, so received = clustered + link_error + link_lost + late + out_of_range holds for
+every chip.
 
 ====  ==================================================================  ==============
 Rule  Condition                                                           Fate
 ====  ==================================================================  ==============
-1     Type 6 or C                                                         not counted
-2     Send time in [down, up) of its chip                                 link_lost
+1     Send time in [down, up) of its chip                                 link_lost
+2     Type 6 or C                                                         not counted
 3     Type other than 9                                                   link_error
 4     send - module time > 12,800 (20 us)                                 late
 5     module time > send, or module time outside every shutter frame      out_of_range

@@ -23,12 +23,16 @@ add_library(ccu_model_lib STATIC
   src/stimulus_check.cpp
   src/cluster_model.cpp
   src/result_compare.cpp
+  src/stimulus_generator.cpp
 )
 target_include_directories(ccu_model_lib PUBLIC src)
 
 # ---------------------------------------------------------------- tools
 add_executable(ccu_model tools/ccu_model.cpp)
 target_link_libraries(ccu_model PRIVATE ccu_model_lib)
+
+add_executable(ccu_gen tools/ccu_gen.cpp)
+target_link_libraries(ccu_gen PRIVATE ccu_model_lib)
 
 
 # ---------------------------------------------------------------- tests

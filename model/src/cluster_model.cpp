@@ -39,10 +39,10 @@ Classified classify_word(const Stimulus& stim, const LinkWord& word)
     unsigned type = word_type(word.bits);
     bool counted = type != word_marker && type != word_calib;
 
-    // link state first
+    // link state first, for every word type
     for (const Outage& outage : stim.outages) {
         if (outage.chip == word.chip && word.send >= outage.down && word.send < outage.up) {
-            if (counted) result.fate = Fate::link_lost;
+            result.fate = Fate::link_lost;
             return result;
         }
     }

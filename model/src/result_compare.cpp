@@ -3,10 +3,11 @@
 // ============================================================================
 #include "result_compare.hpp"
 
+#include <algorithm>
 #include <cstdio>
+#include <cstdlib>
 #include <limits>
 #include <sstream>
-#include <tuple>
 
 namespace ccu {
 
@@ -82,15 +83,11 @@ ResultFile read_result(std::istream& in, const std::string& name)
 
 namespace {
 
-constexpr int64_t none_frame = -1;
-
-using Key = std::tuple<int64_t, int, u128>;
-
 struct Placed {
-    int64_t frame;
+    int     frame;      // ordinal of the shutter frame in its file, -1 outside every frame
     bool    marker;
-    u128    value;
-    int64_t full_time;
+    u128    bits;       // record with masked flags, or marker reason
+    int64_t time;       // record: full time in 1/16 fine bins, marker: module time
 };
 
 // Records are placed by their own time, unwrapped against the last marker before them,
@@ -101,21 +98,21 @@ std::vector<Placed> place(const ResultFile& file, const CompareOptions& options)
         int64_t open;
         int64_t close;
     };
+    constexpr int64_t endless = std::numeric_limits<int64_t>::max() / 32;
     std::vector<Span> spans;
     for (const ResultEntry& e : file.entries) {
         if (!e.marker) continue;
         Marker m = unpack_marker(e.bits);
-        if (m.reason & reason_open) spans.push_back(Span{m.time, std::numeric_limits<int64_t>::max()});
-        if ((m.reason & reason_close) && !spans.empty() && spans.back().close == std::numeric_limits<int64_t>::max())
+        if (m.reason & reason_open) spans.push_back(Span{m.time, endless});
+        if ((m.reason & reason_close) && !spans.empty() && spans.back().close == endless)
             spans.back().close = m.time;
     }
+    const int64_t slack = options.marker_tolerance;
     auto frame_of = [&](int64_t sixteenths) {
-        for (const Span& s : spans) {
-            bool after_open = sixteenths >= 16 * s.open;
-            bool before_close = s.close == std::numeric_limits<int64_t>::max() || sixteenths <= 16 * s.close;
-            if (after_open && before_close) return s.open;
-        }
-        return none_frame;
+        for (size_t i = 0; i < spans.size(); ++i)
+            if (sixteenths >= 16 * (spans[i].open - slack) && sixteenths <= 16 * (spans[i].close + slack))
+                return int(i);
+        return -1;
     };
 
     std::vector<Placed> placed;
@@ -126,7 +123,7 @@ std::vector<Placed> place(const ResultFile& file, const CompareOptions& options)
             reference = 16 * m.time;
             unsigned reason = m.reason & ~options.skip_reasons;
             if (reason == 0) continue;
-            placed.push_back(Placed{frame_of(reference), true, (u128(reason) << 48) | u128(m.time), reference});
+            placed.push_back(Placed{frame_of(reference), true, u128(reason), m.time});
         } else {
             if (reference < 0)
                 throw InputError(file.name + ":" + std::to_string(e.line) + ": record before the first marker");
@@ -141,9 +138,9 @@ std::vector<Placed> place(const ResultFile& file, const CompareOptions& options)
     return placed;
 }
 
-std::string frame_name(int64_t frame)
+std::string frame_name(int frame)
 {
-    return frame == none_frame ? std::string("outside every frame") : "frame opened at " + std::to_string(frame);
+    return frame < 0 ? std::string("outside every frame") : "frame " + std::to_string(frame);
 }
 
 }  // namespace
@@ -161,38 +158,58 @@ CompareSummary compare_results(const ResultFile& a, const ResultFile& b, const C
                                std::ostream& out)
 {
     CompareSummary summary;
-    std::map<Key, std::pair<long, long>> tally;
-    std::map<Key, int64_t> times;
-    std::map<int64_t, int> frames;
+    std::map<std::pair<int, u128>, std::pair<long, long>> records;
+    std::map<std::pair<int, u128>, int64_t> record_time;
+    std::map<std::pair<int, unsigned>, std::pair<std::vector<int64_t>, std::vector<int64_t>>> markers;
+    std::map<int, int> frames;
 
     for (int side = 0; side < 2; ++side) {
         for (const Placed& p : place(side == 0 ? a : b, options)) {
-            Key key{p.frame, p.marker ? 0 : 1, p.value};
-            auto& count = tally[key];
-            (side == 0 ? count.first : count.second)++;
-            times[key] = p.full_time;
             frames[p.frame] = 1;
-            if (side == 0) (p.marker ? summary.markers : summary.records)++;
+            if (p.marker) {
+                auto& times = markers[{p.frame, unsigned(p.bits)}];
+                (side == 0 ? times.first : times.second).push_back(p.time);
+                if (side == 0) summary.markers++;
+            } else {
+                auto& count = records[{p.frame, p.bits}];
+                (side == 0 ? count.first : count.second)++;
+                record_time[{p.frame, p.bits}] = p.time;
+                if (side == 0) summary.records++;
+            }
         }
     }
     summary.frames = frames.size();
 
-    // multiset difference per frame
-    for (const auto& [key, count] : tally) {
+    // markers by reason, matched in time order within the tolerance
+    char reason_text[8];
+    for (auto& [key, times] : markers) {
+        auto& [in_a, in_b] = times;
+        std::sort(in_a.begin(), in_a.end());
+        std::sort(in_b.begin(), in_b.end());
+        std::snprintf(reason_text, sizeof reason_text, "0x%02x", key.second);
+        size_t i = 0, j = 0;
+        while (i < in_a.size() || j < in_b.size()) {
+            bool take_a = j == in_b.size() || (i < in_a.size() && in_a[i] < in_b[j]);
+            if (i < in_a.size() && j < in_b.size() &&
+                std::llabs(in_a[i] - in_b[j]) <= options.marker_tolerance) {
+                ++i;
+                ++j;
+                continue;
+            }
+            int64_t time = take_a ? in_a[i++] : in_b[j++];
+            if (options.subset && !take_a) continue;
+            out << frame_name(key.first) << ": marker reason " << reason_text << " time " << time << ": only in "
+                << (take_a ? a.name : b.name) << '\n';
+            ++summary.differences;
+        }
+    }
+
+    // records as a multiset per frame
+    for (const auto& [key, count] : records) {
         if (count.first == count.second) continue;
         if (options.subset && count.first < count.second) continue;
-        const auto& [frame, kind, value] = key;
-        std::string what;
-        if (kind == 0) {
-            what = "marker reason 0x" + [&] {
-                char t[8];
-                std::snprintf(t, sizeof t, "%02x", unsigned(value >> 48));
-                return std::string(t);
-            }() + " time " + std::to_string(int64_t(value & ((u128(1) << 48) - 1)));
-        } else {
-            what = "record " + hex96(value) + " (" + describe_record(value, times[key]) + ")";
-        }
-        out << frame_name(frame) << ": " << what << ": " << count.first << " in " << a.name << ", "
+        out << frame_name(key.first) << ": record " << hex96(key.second) << " ("
+            << describe_record(key.second, record_time[key]) << "): " << count.first << " in " << a.name << ", "
             << count.second << " in " << b.name << '\n';
         ++summary.differences;
     }

@@ -32,6 +32,7 @@ struct CompareOptions {
     unsigned skip_reasons  = 0;
     bool     subset        = false;
     bool     ignore_counts = false;
+    int64_t  marker_tolerance = 0;
 };
 
 struct CompareSummary {

@@ -17,7 +17,7 @@ const char* usage =
     "usage: ccu_model [-o OUT.rec] [--stats] IN.stim\n"
     "       ccu_model --check IN.stim\n"
     "       ccu_model --compare A.rec B.rec [--mask-flags HEX] [--skip-reasons HEX]\n"
-    "                 [--subset] [--ignore-counts]\n";
+    "                 [--marker-tolerance FINE] [--subset] [--ignore-counts]\n";
 
 [[noreturn]] void usage_error(const std::string& what)
 {
@@ -43,6 +43,14 @@ unsigned parse_mask(const std::string& text)
     return unsigned(value);
 }
 
+int64_t parse_count(const std::string& text)
+{
+    char* end;
+    long long value = std::strtoll(text.c_str(), &end, 10);
+    if (text.empty() || *end || value < 0) usage_error("expected a non-negative number: " + text);
+    return value;
+}
+
 // ---------------------------------------------------------------- compare mode
 int run_compare(const std::vector<std::string>& args)
 {
@@ -53,6 +61,7 @@ int run_compare(const std::vector<std::string>& args)
         else if (args[i] == "--skip-reasons" && i + 1 < args.size()) options.skip_reasons = parse_mask(args[++i]);
         else if (args[i] == "--subset") options.subset = true;
         else if (args[i] == "--ignore-counts") options.ignore_counts = true;
+        else if (args[i] == "--marker-tolerance" && i + 1 < args.size()) options.marker_tolerance = parse_count(args[++i]);
         else if (!args[i].empty() && args[i][0] == '-') usage_error("unknown option " + args[i]);
         else files.push_back(args[i]);
     }
