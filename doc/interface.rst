@@ -151,7 +151,8 @@ so no path depends on the phase relation of the two clocks.
 2.6 Serial control and MDIO
 ---------------------------
 
-ctl_sclk is clk_sys divided by 13 (9.62 MHz, 104 ns). ctl_mosi changes on
+ctl_sclk is clk_sys divided by 13 (9.62 MHz, 104 ns), the fastest rate
+not above the chips' 10 MHz that clk_sys divides into. ctl_mosi changes on
 the falling edge and the chip samples it on the rising edge, which leaves
 52 ns against a chip setup of 10 ns (assumed). ctl_miso is driven by the
 chip within 20 ns of the falling edge (assumed) and sampled with the

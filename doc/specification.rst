@@ -189,12 +189,11 @@ An attempt starts only when either lane of the chip shows line activity.
 
 A lane is declared lost when LOSS_ERRORS link errors occur with fewer than
 256 error-free words between them, or when no comma and no valid word
-arrives for LOSS_SILENCE word-clock cycles. The words that the lane still
-holds unconfirmed are discarded and counted as link_lost. The chip is down
-from the loss of either lane until both lanes are framed again, and its
-controller retrains both lanes. The other lane keeps delivering until the
-chip leaves data mode, and the words it then holds unconfirmed are counted
-as link_lost. The other seven chips are not affected.
+arrives for LOSS_SILENCE word-clock cycles. The chip is down from the loss
+of either lane until both lanes are framed again, and its controller
+retrains both lanes. Both lanes discard the words they hold unconfirmed
+and every word that arrives while the chip is down, and these words are
+counted as link_lost. The other seven chips are not affected.
 
 A chip must be back in data mode within 1 ms of its return, which is the
 moment it drives its lanes again after a power cycle. The worst case is a
@@ -563,7 +562,10 @@ Address  Name               Type  Reset    Range        Content
 
 The error count of a lane is cleared after 256 consecutive words without a
 link error. PILEUP_THRESHOLD stores its value and has no effect until the
-second moments are built.
+second moments are built. The pile-up test compares the charge-weighted
+spatial variance with the threshold, in the way of the variance check of
+*Data Processing Electronics for an Ultra-Fast Single-Photon Counting
+Camera*, Section 2.4.3.
 
 8.4 Time alignment
 ------------------
@@ -737,7 +739,7 @@ time when a chip sends nothing, as while it is down.
 -------------
 
 While a chip is down, no word of it is accepted. Its sorter releases
-everything it holds within 23.5 us through the second term of the release
+everything it holds within 24.5 us through the second term of the release
 point, and its engine closes its clusters by the normal rules. Its engine
 reports its normal watermark until the sorter and the engine are empty and
 every fragment and dropped edge list has reached the merger. From then
