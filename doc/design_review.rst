@@ -59,7 +59,7 @@ S1     After a 100 ms stall, read priority leaves 113 MB/s for the     serious  
        144 MB/s of writes and drops 3.6 MB as buffer full.                       both wait, which gives writes up to 175 MB/s
                                                                                  and reads at least 206 MB/s (9.7).
 S2     A lost chip's release point freezes, seam halves leave as two   serious   The release point advances from module time,       test-top-chip-down-seam (planned)
-       records, and the next opening waits forever.                             and the watermark becomes unlimited only once
+       records, and the next opening waits forever.                              and the watermark becomes unlimited only once
                                                                                  the chip's sorter and engine are empty (9.2,
                                                                                  9.3).
 S3     One lane's PRBS-7 command knocks out the other lane, whose      serious   One controller trains both lanes of a chip with    test-link-lane-loss (planned)
