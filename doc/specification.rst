@@ -748,8 +748,8 @@ chip comes up, its release point is raised to the largest release point
 among the chips that are up. A union is released only when every
 watermark has passed its last time + W, and no watermark passes its
 engine's release point, so no returning hit can touch a union released
-while the chip was down. The next shutter opening
-never waits for a down chip.
+while the chip was down. The next shutter opening never waits for a down
+chip.
 
 DOWN_TIME of chip c holds D_c, the time t at which it was last declared
 down in the current frame. For every chip declared down in a frame, a
