@@ -1,0 +1,237 @@
+// ============================================================================
+// record_path.sv  --  accept point, record FIFO, SDRAM ring, output
+// ============================================================================
+module record_path
+  import ccu_pkg::*;
+  import record_pkg::*;
+#(
+  parameter int RING_LOG2      = 15,
+  parameter int INIT_CYCLES    = 25000,
+  parameter int REFRESH_CYCLES = 960,
+  parameter int READ_LATENCY   = 7
+) (
+  // ---------------------------------------------------------------- clk_core
+  input  logic                         clk_core,
+  input  logic                         core_rst,
+
+  input  rec_t                         in_rec,
+  input  logic                         in_valid,
+  output logic                         in_ready,
+
+  input  logic [MTIME_W-1:0]           module_time,
+  input  logic                         shutter_open,
+
+  output logic [CHIPS*CHIP_HITS_W-1:0] count_clustered_add,
+  output logic [CHIPS*CHIP_HITS_W-1:0] count_buffer_full_add,
+  output logic [CHIPS*CHIP_HITS_W-1:0] count_reset_add,
+
+  // ---------------------------------------------------------------- clk_sys
+  input  logic                         clk_sys,
+  input  logic                         sys_rst,
+
+  input  logic [23:0]                  chunk_timeout,
+  input  logic [15:0]                  group_timeout,
+
+  output logic [RECORD_W-1:0]          out_record,
+  output logic                         out_last,
+  output logic                         out_valid,
+  input  logic                         out_ready,
+
+  output logic [15:0]                  ring_level,
+  output logic                         sdram_ready,
+
+  output logic                         sdram_cke,
+  output logic                         sdram_cs_n,
+  output logic                         sdram_ras_n,
+  output logic                         sdram_cas_n,
+  output logic                         sdram_we_n,
+  output logic [1:0]                   sdram_ba,
+  output logic [12:0]                  sdram_a,
+  output logic [31:0]                  sdram_dq_out,
+  output logic                         sdram_dq_oe,
+  output logic [3:0]                   sdram_dqm,
+  input  logic [31:0]                  sdram_dq_in
+);
+
+  // ==========================================================================
+  // Accept point (clk_core)
+  // ==========================================================================
+  logic [ENTRY_W-1:0]      write_data;
+  logic                    write_valid;
+  logic                    write_ready;
+  logic [RETIRE_MSG_W-1:0] retire_core;
+  logic                    retire_core_valid;
+
+  record_accept accept_point (
+    .clk                   (clk_core),
+    .rst                   (core_rst),
+    .in_rec                (in_rec),
+    .in_valid              (in_valid),
+    .in_ready              (in_ready),
+    .module_time           (module_time),
+    .shutter_open          (shutter_open),
+    .fifo_data             (write_data),
+    .fifo_valid            (write_valid),
+    .fifo_ready            (write_ready),
+    .retire_data           (retire_core),
+    .retire_valid          (retire_core_valid),
+    .count_clustered_add   (count_clustered_add),
+    .count_buffer_full_add (count_buffer_full_add),
+    .count_reset_add       (count_reset_add)
+  );
+
+  // ==========================================================================
+  // Crossings
+  // ==========================================================================
+  logic [ENTRY_W-1:0]       read_data;
+  logic                     read_valid;
+  logic                     read_ready;
+  logic                     discard_valid;
+  logic [FIFO_DEPTH_LOG2:0] discard_count;
+  logic [RETIRE_MSG_W-1:0]  retire_sys;
+  logic                     retire_sys_valid;
+  logic                     retire_sys_ready;
+
+  cdc_fifo #(.WIDTH(ENTRY_W), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) record_fifo (
+    .write_clk     (clk_core),
+    .write_rst     (core_rst),
+    .write_data    (write_data),
+    .write_valid   (write_valid),
+    .write_ready   (write_ready),
+    .read_clk      (clk_sys),
+    .read_rst      (sys_rst),
+    .read_data     (read_data),
+    .read_valid    (read_valid),
+    .read_ready    (read_ready),
+    .discard_valid (discard_valid),
+    .discard_count (discard_count)
+  );
+
+  handshake_xfer #(.WIDTH(RETIRE_MSG_W)) retire_xfer (
+    .src_clk   (clk_sys),
+    .src_rst   (sys_rst),
+    .src_data  (retire_sys),
+    .src_valid (retire_sys_valid),
+    .src_ready (retire_sys_ready),
+    .dst_clk   (clk_core),
+    .dst_rst   (core_rst),
+    .dst_data  (retire_core),
+    .dst_valid (retire_core_valid),
+    .dst_ready (1'b1)
+  );
+
+  // ==========================================================================
+  // Chunk writer (clk_sys)
+  // ==========================================================================
+  logic                        chunk_ready;
+  logic                        write_grant;
+  logic                        read_grant;
+  logic                        fetch_enable;
+  logic [CHUNK_WORDS_LOG2-1:0] fetch_address;
+  logic [31:0]                 fetch_data;
+
+  record_chunker chunker (
+    .clk           (clk_sys),
+    .rst           (sys_rst),
+    .fifo_data     (read_data),
+    .fifo_valid    (read_valid),
+    .fifo_ready    (read_ready),
+    .discard_valid (discard_valid),
+    .discard_count (discard_count),
+    .retire_data   (retire_sys),
+    .retire_valid  (retire_sys_valid),
+    .retire_ready  (retire_sys_ready),
+    .chunk_timeout (chunk_timeout),
+    .chunk_ready   (chunk_ready),
+    .chunk_granted (write_grant),
+    .fetch_enable  (fetch_enable),
+    .fetch_address (fetch_address),
+    .fetch_data    (fetch_data)
+  );
+
+  // ==========================================================================
+  // Ring pointers
+  // ==========================================================================
+  logic [RING_LOG2:0] write_pointer;
+  logic [RING_LOG2:0] read_pointer;
+  logic [RING_LOG2:0] level;
+  logic               buffer_free;
+  logic               write_request;
+  logic               read_request;
+
+  assign level         = write_pointer - read_pointer;
+  assign write_request = chunk_ready && !level[RING_LOG2];
+  assign read_request  = buffer_free && level != '0;
+  assign ring_level    = 16'(level);
+
+  always_ff @(posedge clk_sys) begin
+    if (sys_rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else begin
+      if (write_grant)
+        write_pointer <= write_pointer + 1'b1;
+      if (read_grant)
+        read_pointer <= read_pointer + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // SDRAM controller
+  // ==========================================================================
+  logic                        capture_valid;
+  logic [CHUNK_WORDS_LOG2-1:0] capture_address;
+  logic                        capture_done;
+
+  sdram_ctrl #(
+    .INIT_CYCLES    (INIT_CYCLES),
+    .REFRESH_CYCLES (REFRESH_CYCLES),
+    .READ_LATENCY   (READ_LATENCY)
+  ) controller (
+    .clk             (clk_sys),
+    .rst             (sys_rst),
+    .ready           (sdram_ready),
+    .write_request   (write_request),
+    .write_chunk     (15'(write_pointer[RING_LOG2-1:0])),
+    .write_grant     (write_grant),
+    .read_request    (read_request),
+    .read_chunk      (15'(read_pointer[RING_LOG2-1:0])),
+    .read_grant      (read_grant),
+    .fetch_enable    (fetch_enable),
+    .fetch_address   (fetch_address),
+    .fetch_data      (fetch_data),
+    .capture_valid   (capture_valid),
+    .capture_address (capture_address),
+    .capture_done    (capture_done),
+    .sdram_cke       (sdram_cke),
+    .sdram_cs_n      (sdram_cs_n),
+    .sdram_ras_n     (sdram_ras_n),
+    .sdram_cas_n     (sdram_cas_n),
+    .sdram_we_n      (sdram_we_n),
+    .sdram_ba        (sdram_ba),
+    .sdram_a         (sdram_a),
+    .sdram_dq_out    (sdram_dq_out),
+    .sdram_dq_oe     (sdram_dq_oe),
+    .sdram_dqm       (sdram_dqm)
+  );
+
+  // ==========================================================================
+  // Reader
+  // ==========================================================================
+  record_reader reader (
+    .clk             (clk_sys),
+    .rst             (sys_rst),
+    .buffer_free     (buffer_free),
+    .chunk_granted   (read_grant),
+    .capture_valid   (capture_valid),
+    .capture_address (capture_address),
+    .capture_data    (sdram_dq_in),
+    .capture_done    (capture_done),
+    .group_timeout   (group_timeout),
+    .out_record      (out_record),
+    .out_last        (out_last),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready)
+  );
+
+endmodule

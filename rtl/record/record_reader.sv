@@ -1,0 +1,223 @@
+// ============================================================================
+// record_reader.sv  --  read chunk buffers and output record groups
+// ============================================================================
+module record_reader
+  import ccu_pkg::*;
+  import record_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+
+  output logic                        buffer_free,
+  input  logic                        chunk_granted,
+  input  logic                        capture_valid,
+  input  logic [CHUNK_WORDS_LOG2-1:0] capture_address,
+  input  logic [31:0]                 capture_data,
+  input  logic                        capture_done,
+
+  input  logic [15:0]                 group_timeout,
+
+  output logic [RECORD_W-1:0]         out_record,
+  output logic                        out_last,
+  output logic                        out_valid,
+  input  logic                        out_ready
+);
+
+  // ==========================================================================
+  // Buffer states
+  // ==========================================================================
+  logic [1:0] full;
+  logic [1:0] filling;
+  logic       fill_select;
+  logic       capture_select;
+  logic       drain_select;
+  logic       release_buffer;
+
+  assign buffer_free = !full[fill_select] && !filling[fill_select];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full           <= '0;
+      filling        <= '0;
+      fill_select    <= 1'b0;
+      capture_select <= 1'b0;
+      drain_select   <= 1'b0;
+    end else begin
+      if (chunk_granted) begin
+        filling[fill_select] <= 1'b1;
+        capture_select       <= fill_select;
+        fill_select          <= ~fill_select;
+      end
+      if (capture_done) begin
+        filling[capture_select] <= 1'b0;
+        full[capture_select]    <= 1'b1;
+      end
+      if (release_buffer) begin
+        full[drain_select] <= 1'b0;
+        drain_select       <= ~drain_select;
+      end
+    end
+  end
+
+  logic [31:0]                 read_data [2];
+  logic                        read_enable;
+  logic [CHUNK_WORDS_LOG2-1:0] read_address;
+
+  for (genvar b = 0; b < 2; b++) begin : gen_buffer
+    record_ram #(.WIDTH(32), .DEPTH_LOG2(CHUNK_WORDS_LOG2)) buffer (
+      .clk           (clk),
+      .write_enable  (capture_valid && capture_select == 1'(b)),
+      .write_address (capture_address),
+      .write_data    (capture_data),
+      .read_enable   (read_enable && drain_select == 1'(b)),
+      .read_address  (read_address),
+      .read_data     (read_data[b])
+    );
+  end
+
+  // ==========================================================================
+  // Record assembly
+  // ==========================================================================
+  typedef enum logic [2:0] {IDLE, HEADER, NEXT, WORD0, WORD1, WORD2} step_t;
+
+  step_t                       step;
+  logic [7:0]                  remaining;
+  logic [CHUNK_WORDS_LOG2-1:0] word_pointer;
+  logic [31:0]                 word0;
+  logic [31:0]                 word1;
+  logic [31:0]                 current_data;
+  logic [RECORD_W-1:0]         staged;
+  logic                        staged_valid;
+  logic                        staged_chunk_end;
+  logic                        staged_taken;
+
+  assign current_data   = read_data[drain_select];
+  assign release_buffer = (step == HEADER && current_data[7:0] == 8'd0) ||
+                          (step == WORD2 && remaining == 8'd1);
+
+  always_comb begin
+    read_enable  = 1'b0;
+    read_address = word_pointer;
+    case (step)
+      IDLE: begin
+        read_enable  = full[drain_select];
+        read_address = '0;
+      end
+      NEXT:    read_enable = !staged_valid;
+      WORD0,
+      WORD1:   read_enable = 1'b1;
+      default: read_enable = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step             <= IDLE;
+      remaining        <= '0;
+      word_pointer     <= '0;
+      word0            <= '0;
+      word1            <= '0;
+      staged           <= '0;
+      staged_valid     <= 1'b0;
+      staged_chunk_end <= 1'b0;
+    end else begin
+      if (staged_taken)
+        staged_valid <= 1'b0;
+
+      case (step)
+        IDLE: begin
+          if (full[drain_select])
+            step <= HEADER;
+        end
+        HEADER: begin
+          remaining    <= current_data[7:0];
+          word_pointer <= CHUNK_WORDS_LOG2'(1);
+          if (current_data[7:0] == 8'd0)
+            step <= IDLE;
+          else
+            step <= NEXT;
+        end
+        NEXT: begin
+          if (!staged_valid) begin
+            word_pointer <= word_pointer + 1'b1;
+            step         <= WORD0;
+          end
+        end
+        WORD0: begin
+          word0        <= current_data;
+          word_pointer <= word_pointer + 1'b1;
+          step         <= WORD1;
+        end
+        WORD1: begin
+          word1        <= current_data;
+          word_pointer <= word_pointer + 1'b1;
+          step         <= WORD2;
+        end
+        default: begin
+          staged           <= {word0, word1, current_data};
+          staged_valid     <= 1'b1;
+          staged_chunk_end <= remaining == 8'd1;
+          remaining        <= remaining - 1'b1;
+          if (remaining == 8'd1)
+            step <= IDLE;
+          else
+            step <= NEXT;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Output groups
+  // ==========================================================================
+  // At the end of a chunk the last record waits up to group_timeout cycles
+  // for the next chunk, so groups at high rates reach the full 120 records.
+  logic [6:0]  group_count;
+  logic [15:0] hold_time;
+  logic        group_full;
+  logic        next_chunk_ready;
+  logic        load;
+  logic        load_last;
+
+  assign group_full       = group_count == 7'(GROUP_RECORDS - 1);
+  assign next_chunk_ready = full[drain_select];
+
+  always_comb begin
+    load      = 1'b0;
+    load_last = group_full;
+    if (staged_valid && (!out_valid || out_ready)) begin
+      if (!staged_chunk_end || group_full || next_chunk_ready) begin
+        load = 1'b1;
+      end else if (hold_time >= group_timeout) begin
+        load      = 1'b1;
+        load_last = 1'b1;
+      end
+    end
+  end
+
+  assign staged_taken = load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_record  <= '0;
+      out_last    <= 1'b0;
+      out_valid   <= 1'b0;
+      group_count <= '0;
+      hold_time   <= '0;
+    end else begin
+      if (load) begin
+        out_record  <= staged;
+        out_last    <= load_last;
+        out_valid   <= 1'b1;
+        group_count <= load_last ? 7'd0 : group_count + 1'b1;
+        hold_time   <= '0;
+      end else begin
+        if (out_ready)
+          out_valid <= 1'b0;
+        if (staged_valid && staged_chunk_end && hold_time != '1)
+          hold_time <= hold_time + 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,379 @@
+// ============================================================================
+// record_smoke_tb.sv  --  record path through the SDRAM model
+// ============================================================================
+`timescale 1ns/1ps
+
+module record_smoke_tb;
+
+  import ccu_pkg::*;
+
+  localparam int RING_LOG2     = 4;
+  localparam int CHUNK_TIMEOUT = 2000;
+  localparam int GROUP_TIMEOUT = 100;
+  localparam int STALL_RECORDS = 3400;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic clk_core = 1'b0;
+  logic clk_sys  = 1'b0;
+  logic core_rst = 1'b1;
+  logic sys_rst  = 1'b1;
+
+  always #6.25 clk_core = ~clk_core;
+  always #4.0  clk_sys  = ~clk_sys;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  rec_t                         in_rec;
+  logic                         in_valid;
+  logic                         in_ready;
+  logic [MTIME_W-1:0]           module_time;
+  logic                         shutter_open;
+  logic [CHIPS*CHIP_HITS_W-1:0] count_clustered_add;
+  logic [CHIPS*CHIP_HITS_W-1:0] count_buffer_full_add;
+  logic [CHIPS*CHIP_HITS_W-1:0] count_reset_add;
+  logic [RECORD_W-1:0]          out_record;
+  logic                         out_last;
+  logic                         out_valid;
+  logic                         out_ready;
+  logic [15:0]                  ring_level;
+  logic                         sdram_ready;
+
+  logic                         cke, cs_n, ras_n, cas_n, we_n, dq_oe;
+  logic [1:0]                   ba;
+  logic [12:0]                  a;
+  logic [31:0]                  dq_out;
+  logic [3:0]                   dqm;
+  logic [31:0]                  dq_in;
+
+  record_path #(
+    .RING_LOG2      (RING_LOG2),
+    .INIT_CYCLES    (200),
+    .REFRESH_CYCLES (960),
+    .READ_LATENCY   (7)
+  ) dut (
+    .clk_core              (clk_core),
+    .core_rst              (core_rst),
+    .in_rec                (in_rec),
+    .in_valid              (in_valid),
+    .in_ready              (in_ready),
+    .module_time           (module_time),
+    .shutter_open          (shutter_open),
+    .count_clustered_add   (count_clustered_add),
+    .count_buffer_full_add (count_buffer_full_add),
+    .count_reset_add       (count_reset_add),
+    .clk_sys               (clk_sys),
+    .sys_rst               (sys_rst),
+    .chunk_timeout         (24'(CHUNK_TIMEOUT)),
+    .group_timeout         (16'(GROUP_TIMEOUT)),
+    .out_record            (out_record),
+    .out_last              (out_last),
+    .out_valid             (out_valid),
+    .out_ready             (out_ready),
+    .ring_level            (ring_level),
+    .sdram_ready           (sdram_ready),
+    .sdram_cke             (cke),
+    .sdram_cs_n            (cs_n),
+    .sdram_ras_n           (ras_n),
+    .sdram_cas_n           (cas_n),
+    .sdram_we_n            (we_n),
+    .sdram_ba              (ba),
+    .sdram_a               (a),
+    .sdram_dq_out          (dq_out),
+    .sdram_dq_oe           (dq_oe),
+    .sdram_dqm             (dqm),
+    .sdram_dq_in           (dq_in)
+  );
+
+  // ==========================================================================
+  // I/O ring stand-in
+  // ==========================================================================
+  // Output registers in the I/O cells, the SDRAM clock forwarded inverted,
+  // capture on the falling clk_sys edge and a second register in clk_sys.
+  // +clock_to_out and +extra_capture_stage plant timing faults.
+  real         clock_to_out = 1.0;
+  logic        extra_capture_stage = 1'b0;
+  logic        pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_oe;
+  logic [1:0]  pin_ba;
+  logic [12:0] pin_a;
+  logic [31:0] pin_dq_out;
+  logic [3:0]  pin_dqm;
+  logic [31:0] captured;
+  wire  [31:0] sdram_dq;
+  wire         sdram_clk = ~clk_sys;
+
+  logic [31:0] captured_late;
+
+  initial begin
+    {pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_oe} = 6'b011110;
+    pin_ba = '0; pin_a = '0; pin_dq_out = '0; pin_dqm = '1;
+    if ($value$plusargs("clock_to_out=%f", clock_to_out))
+      $display("I/O ring clock to out %.2f ns", clock_to_out);
+    if ($test$plusargs("extra_capture_stage")) begin
+      extra_capture_stage = 1'b1;
+      $display("I/O ring with an extra capture stage");
+    end
+  end
+
+  always @(posedge clk_sys) begin
+    pin_cke       <= #(clock_to_out) cke;
+    pin_cs_n      <= #(clock_to_out) cs_n;
+    pin_ras_n     <= #(clock_to_out) ras_n;
+    pin_cas_n     <= #(clock_to_out) cas_n;
+    pin_we_n      <= #(clock_to_out) we_n;
+    pin_ba        <= #(clock_to_out) ba;
+    pin_a         <= #(clock_to_out) a;
+    pin_dq_out    <= #(clock_to_out) dq_out;
+    pin_oe        <= #(clock_to_out) dq_oe;
+    pin_dqm       <= #(clock_to_out) dqm;
+    captured_late <= captured;
+    dq_in         <= extra_capture_stage ? captured_late : captured;
+  end
+
+  always @(negedge clk_sys)
+    captured <= sdram_dq;
+
+  assign sdram_dq = pin_oe ? pin_dq_out : 'z;
+
+  sdram_model #(
+    .ADDRESS_W (RING_LOG2 + 9),
+    .T_INIT    (1000.0)
+  ) sdram (
+    .clk   (sdram_clk),
+    .cke   (pin_cke),
+    .cs_n  (pin_cs_n),
+    .ras_n (pin_ras_n),
+    .cas_n (pin_cas_n),
+    .we_n  (pin_we_n),
+    .ba    (pin_ba),
+    .a     (pin_a),
+    .dqm   (pin_dqm),
+    .dq    (sdram_dq)
+  );
+
+  // ==========================================================================
+  // Records
+  // ==========================================================================
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("%.1f ns ERROR %s", $realtime, message);
+  endtask
+
+  function automatic rec_t make_record(input int index);
+    rec_t                   item;
+    logic [31:0]            number;
+    logic [7:0]             size;
+    int                     chip;
+    number = 32'(index);
+    size   = 8'(1 + index % 200);
+    chip   = index % CHIPS;
+    item.record    = {number[15:0], number[31:16] ^ 16'h5a5a, number * 32'd977,
+                      ~number[15:0], size, number[7:0] & 8'h1f};
+    item.chip_hits = '0;
+    item.chip_hits[chip*CHIP_HITS_W +: CHIP_HITS_W] = 16'(size);
+    if (index % 7 == 3)
+      item.chip_hits[((chip + 1) % CHIPS)*CHIP_HITS_W +: CHIP_HITS_W] = 16'd5;
+    if (index % 97 == 50) begin
+      item.chip_hits[((chip + 3) % CHIPS)*CHIP_HITS_W +: CHIP_HITS_W] = 16'd40000;
+      item.chip_hits[((chip + 5) % CHIPS)*CHIP_HITS_W +: CHIP_HITS_W] = 16'd65535;
+    end
+    return item;
+  endfunction
+
+  logic [RECORD_W-1:0] expected [$];
+  longint              sent_hits      [CHIPS];
+  longint              clustered_hits [CHIPS];
+  longint              full_hits      [CHIPS];
+  longint              reset_hits     [CHIPS];
+  int                  next_index = 0;
+
+  initial
+    for (int c = 0; c < CHIPS; c++) begin
+      sent_hits[c]      = 0;
+      clustered_hits[c] = 0;
+      full_hits[c]      = 0;
+      reset_hits[c]     = 0;
+    end
+
+  // Inputs change 1 ns after the clk_core edge, and in_ready, which comes
+  // from registers, is sampled on the falling edge.
+  task automatic send(input int count, input int gap);
+    rec_t item;
+    logic taken;
+    @(posedge clk_core);
+    #1;
+    for (int n = 0; n < count; n++) begin
+      item = make_record(next_index);
+      next_index++;
+      in_rec   = item;
+      in_valid = 1'b1;
+      do begin
+        @(negedge clk_core);
+        taken = in_ready;
+        @(posedge clk_core);
+        #1;
+      end while (!taken);
+      expected.push_back(item.record);
+      for (int c = 0; c < CHIPS; c++)
+        sent_hits[c] += longint'(item.chip_hits[c*CHIP_HITS_W +: CHIP_HITS_W]);
+      in_valid = 1'b0;
+      repeat (gap - 1) @(posedge clk_core);
+      #1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Time base and counters (clk_core)
+  // ==========================================================================
+  always @(posedge clk_core) begin
+    if (core_rst)
+      module_time <= 48'(64'd67108864 - 64'd8 * 64'd12000);
+    else
+      module_time <= module_time + 48'd8;
+    for (int c = 0; c < CHIPS; c++) begin
+      clustered_hits[c] += longint'(count_clustered_add[c*CHIP_HITS_W +: CHIP_HITS_W]);
+      full_hits[c]      += longint'(count_buffer_full_add[c*CHIP_HITS_W +: CHIP_HITS_W]);
+      reset_hits[c]     += longint'(count_reset_add[c*CHIP_HITS_W +: CHIP_HITS_W]);
+    end
+    if (count_buffer_full_add != '0)
+      fail("record dropped at the accept point");
+  end
+
+  // ==========================================================================
+  // Output monitor (clk_sys)
+  // ==========================================================================
+  int      delivered = 0;
+  int      group_size = 0;
+  int      markers_open = 0;
+  int      markers_periodic = 0;
+  int      markers_close = 0;
+  int      items_seen = 0;
+  int      last_reason = 0;
+  int      max_level = 0;
+  realtime last_output = 0.0;
+  logic    random_ready = 1'b1;
+  logic    stall = 1'b0;
+  logic [15:0] lfsr = 16'hace1;
+
+  always @(posedge clk_sys) begin
+    lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+    out_ready <= !sys_rst && !stall && (!random_ready || lfsr[1:0] != 2'b00);
+    if (int'(ring_level) > max_level)
+      max_level = int'(ring_level);
+
+    if (out_valid && out_ready) begin
+      items_seen++;
+      last_output = $realtime;
+      group_size++;
+      if (out_last)
+        group_size = 0;
+      else if (group_size >= 120)
+        fail("group longer than 120 records");
+
+      if (out_record[15:8] == 8'd0) begin
+        last_reason = int'(out_record[23:16]);
+        if (out_record[16]) markers_open++;
+        if (out_record[17]) markers_periodic++;
+        if (out_record[18]) fail("marker after drop");
+        if (out_record[19]) markers_close++;
+        if (items_seen == 1 && !out_record[16])
+          fail("first item is not the shutter-open marker");
+      end else if (expected.size() == 0) begin
+        fail($sformatf("unexpected record %h", out_record));
+      end else begin
+        if (out_record != expected[0])
+          fail($sformatf("record %0d is %h, expected %h", delivered, out_record, expected[0]));
+        void'(expected.pop_front());
+        delivered++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  task automatic drain(input string phase, input realtime limit);
+    realtime start;
+    start = $realtime;
+    while (expected.size() != 0 && $realtime - start < limit)
+      @(posedge clk_sys);
+    if (expected.size() != 0)
+      fail($sformatf("%s: %0d records still missing", phase, expected.size()));
+  endtask
+
+  initial begin
+    realtime sent_at;
+    in_valid     = 1'b0;
+    in_rec       = '0;
+    shutter_open = 1'b0;
+    out_ready    = 1'b0;
+
+    repeat (20) @(posedge clk_sys);
+    #1 sys_rst = 1'b0;
+    @(posedge clk_core);
+    #1 core_rst = 1'b0;
+    wait (sdram_ready);
+    @(posedge clk_core);
+    #1 shutter_open = 1'b1;
+
+    // steady traffic with a ragged output
+    send(1200, 5);
+    drain("steady", 200_000.0);
+
+    // output stall long enough to fill the ring
+    stall = 1'b1;
+    send(STALL_RECORDS, 6);
+    repeat (2000) @(posedge clk_sys);
+    if (max_level != (1 << RING_LOG2))
+      fail($sformatf("ring never filled, highest level %0d", max_level));
+    stall = 1'b0;
+    drain("stall", 1_000_000.0);
+
+    // partial chunk written after the timeout
+    repeat (500) @(posedge clk_core);
+    sent_at = $realtime;
+    send(17, 4);
+    drain("partial chunk", 200_000.0);
+    if (last_output - sent_at > 8.0 * (CHUNK_TIMEOUT + GROUP_TIMEOUT + 3000))
+      fail($sformatf("partial chunk took %.0f ns", last_output - sent_at));
+
+    // shutter close
+    @(posedge clk_core);
+    #1 shutter_open = 1'b0;
+    repeat (CHUNK_TIMEOUT + 4000) @(posedge clk_sys);
+
+    if (markers_open != 1)     fail($sformatf("%0d shutter-open markers", markers_open));
+    if (markers_periodic != 1) fail($sformatf("%0d periodic markers", markers_periodic));
+    if (markers_close != 1)    fail($sformatf("%0d shutter-close markers", markers_close));
+    if (last_reason != 8)      fail("last item is not the shutter-close marker");
+    for (int c = 0; c < CHIPS; c++) begin
+      if (clustered_hits[c] != sent_hits[c])
+        fail($sformatf("chip %0d: %0d hits sent, %0d counted clustered",
+                       c, sent_hits[c], clustered_hits[c]));
+      if (full_hits[c] != 0 || reset_hits[c] != 0)
+        fail($sformatf("chip %0d: buffer_full %0d, reset %0d", c, full_hits[c], reset_hits[c]));
+    end
+    if (sdram.errors != 0)
+      fail($sformatf("%0d SDRAM model errors", sdram.errors));
+
+    $display("records %0d, ring peak %0d chunks, SDRAM model errors %0d",
+             delivered, max_level, sdram.errors);
+    if (errors == 0)
+      $display("PASS record_smoke");
+    else
+      $display("FAIL record_smoke: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL record_smoke: time-out");
+    $finish;
+  end
+
+endmodule
