@@ -220,26 +220,130 @@ Hits                    No hit is late, out of range or of an invalid type (Sect
 =============
 
 ``ccu_model --compare A.rec B.rec`` compares two result files as multisets per shutter frame. Frames are
-taken from the opening and closing markers of each file. A record is placed by its own time, unwrapped to
-the value congruent to t modulo 2^32 nearest to 16 times the time of the last marker before it in the
+numbered in each file from its opening and closing markers. A record is placed by its own time, unwrapped
+to the value congruent to t modulo 2^32 nearest to 16 times the time of the last marker before it in the
 file, so a frame's records may follow its closing marker. Records are compared on all 96 bits and markers
 on their reason and time (the dropped-record count is not compared). The counters are compared per chip
 when either file has them. The options are listed below.
 
-=======================  ==========================================================================
-Option                   Effect
-=======================  ==========================================================================
-``--mask-flags HEX``     Clears these flag bits in every record before comparing
-``--skip-reasons HEX``   Clears these reason bits in every marker and skips markers left at 0
-``--subset``             Reports only items of A missing from B (every record of A is a B cluster)
-``--ignore-counts``      Skips the counters
-=======================  ==========================================================================
+===========================  ======================================================================
+Option                       Effect
+===========================  ======================================================================
+``--mask-flags HEX``         Clears these flag bits in every record before comparing
+``--skip-reasons HEX``       Clears these reason bits in every marker and skips markers left at 0
+``--marker-tolerance FINE``  Matches markers of equal reason whose times differ by up to FINE
+                             fine bins, and widens each frame by as much for placing records
+``--subset``                 Reports only items of A missing from B
+``--ignore-counts``          Skips the counters
+===========================  ======================================================================
 
-Every difference is printed on one line with its frame, the decoded record and the number of copies in
-each file.
+The design stamps a marker with the module time at which it enters the record FIFO, a few cycles after
+the event, so a comparison with the design's output uses ``--marker-tolerance``. Under overload,
+``--subset --mask-flags 10 --skip-reasons 04 --ignore-counts`` checks that every record of the design is
+a model cluster. Every difference is printed on one line with its frame, the decoded record and the number
+of copies in each file.
 
-10. Commands
-============
+10. Stimulus generator
+======================
+
+10.1 Photons
+------------
+
+``ccu_gen`` draws photons as a Poisson process over each frame at a quarter of the requested hit rate,
+uniformly over the module unless a seam or corner share is requested. Each photon deposits a charge of
+ToT 300 (standard deviation 30) in a Gaussian cloud of 0.36 pixel standard deviation, shared by pixel
+area over the 5 x 5 pixels around it. A pixel fires when its share reaches ToT 12. This gives a mean
+cluster size of 3.97 hits at a uniform position. A pixel fires 600 / ToT fine bins (time walk) plus 0 to
+7 fine bins after the photon, so the hits of one photon lie within about three coarse ticks. Photons start
+one path delay (at most 320 fine bins) after each opening. Hits at or after the closing are not kept.
+
+10.2 Chip words and lanes
+-------------------------
+
+Each chip restarts its counter at every opening, with a path delay drawn once per chip, and its offset
+is written at the opening. A power-cycled chip restarts its counter when it comes back. Words are placed
+on the lanes of their chip in the order below.
+
+1. Time markers every 1,200 fine bins from the opening until 12,800 fine bins after the closing, each
+   carrying the chip time of its own send time.
+2. Two percent of the hits at exactly 12,800 fine bins after arrival, where a lane is free at that time.
+3. The other hits in order of a wanted send time, drawn uniformly from arrival to 12,800 fine bins after
+   it. A hit takes the earliest free slot of either lane at or after that time, or the latest free slot
+   before its deadline, and is left out of the stimulus when both lanes are full for the whole 20 us.
+
+Lane words sit on a grid of 80 fine bins, and one grid point per 16,000 fine bins is kept free for a
+comma. Above about 12 Mhit/s on one chip, bursts of clusters fill both lanes for 20 us, and the header
+line counts the hits left out. The lanes then run at their peak.
+
+10.3 Options
+------------
+
+The generator is controlled by the options below. Link event times count from the first opening.
+
+==================================  ===============================================================
+Option                              Effect (default)
+==================================  ===============================================================
+``--seed N``                        Random seed (drawn and written into the header)
+``--frames N``                      Shutter frames (1)
+``--duration-us US``                Open time of each frame (20)
+``--gap-us US``                     Closed time between frames, at least 23 (30)
+``--start FINE``                    Module time of the first opening (1024)
+``--rate MHITS``                    Module hit rate (8)
+``--chip-rate CHIP:MHITS``          Additional hit rate on one chip, up to 16 per chip in total
+``--noise MHITS``                   Single noise hits of ToT 1 to 40 over the module (0)
+``--seam-fraction F``               Share of photons centred on one of the ten seams (0)
+``--corner-fraction F``             Share of photons centred on a four-chip corner (0)
+``--exact-fraction F``              Share of hits sent exactly 20 us after arrival (0.02)
+``--window W``                      Join window written into the stimulus (4)
+``--path-delay FINE``               Largest shutter path delay of a chip (320)
+``--pattern NAME[:N]``              Directed pattern, N times (Section 10.4)
+``--link-down CHIP:FROM:TO``        Link lost over [FROM, TO) us, words still written
+``--power-cycle CHIP:FROM:TO``      Chip off over [FROM, TO) us, no words, new offset at TO
+``--fault-invalid N``               Words of an invalid type, spread over the chips
+``--fault-late N``                  Hits sent 10 to 20 us after their deadline
+``--fault-ahead N``                 Hits with a time 62 to 187 us after their send time
+==================================  ===============================================================
+
+The model applies the late and ahead limits exactly, while the design's sorter judges both against its
+release point with a guard. Injected faults therefore lie far beyond both limits, and a stimulus with hits
+near a limit tests the guard of the specification rather than the model.
+
+10.4 Directed patterns
+----------------------
+
+The patterns below are placed at random times inside a frame, away from its edges.
+
+===================  ==============================================================================
+Pattern              Hits
+===================  ==============================================================================
+``corner-diagonal``  At each of the three four-chip corners, two hits on the diagonal only (chips
+                     0 and 5, 1 and 6, 2 and 7, or the other diagonal on every second use)
+``six-merge``        Four corner clusters at coarse tick c - W and two edge clusters at c + W
+                     around a centre pixel that fires at c and again at c + W, so one hit joins six
+                     clusters that are not neighbours of each other
+``epoch-straddle``   A 2 x 2 block with hits one tick before and after an epoch boundary, giving
+                     two split clusters. The frame must contain a boundary (``--start``)
+``saturate``         A track of 300 hits of ToT 300 inside one chip and epoch, so record charge and
+                     size saturate
+``seam``             One photon centred on a seam
+``corner``           One photon centred on a four-chip corner
+===================  ==============================================================================
+
+Note that no hit can meet more than four open clusters when hits arrive in time order, because at most
+four of the pixels around it are not neighbours of each other within the window. In the six-merge pattern
+the engine therefore merges four clusters at the centre hit, and the two edge clusters join later.
+
+10.5 Header and reproducibility
+-------------------------------
+
+The first line of a stimulus names ``ccu_gen``, the seed and the full command. The second line counts
+photons, hits sent, hits sent at exactly 20 us, hits not sendable in time, hits lost while a chip was off
+and words. The generator draws from a 64-bit Mersenne twister through its own distributions, so a seed gives the
+same file with any C++17 standard library. The charge cloud uses the C library's error function, and
+another C library may move a hit across a threshold.
+
+11. Commands and tests
+======================
 
 The commands and their exit status are listed below.
 
@@ -249,4 +353,24 @@ Command                                         Exit status
 ``ccu_model [-o OUT.rec] [--stats] IN.stim``    0 written, 2 unreadable input
 ``ccu_model --check IN.stim``                   0 rules obeyed, 1 violations, 2 unreadable input
 ``ccu_model --compare A.rec B.rec [options]``   0 equal, 1 differences, 2 unreadable input
+``ccu_gen [options] [-o OUT.stim]``             0 written, 2 bad option or impossible request
 ==============================================  ======================================================
+
+The make targets below build and test the model.
+
+=======================  ==========================================================================
+Target                   Action
+=======================  ==========================================================================
+``model-build``          Builds both tools into ``build/model`` with CMake
+``model-cases``          Regenerates the stimulus and result files in ``tests/cases/model``
+``test-model-smoke``     Generates a case with faults, checks the counter balance, the fault count
+                         of ``--check``, and that ``--compare`` passes a result against itself and
+                         fails on a changed flag bit
+``test-model-cases``     Regenerates every committed stimulus from its header and compares it, runs
+                         the model and an all-pairs clustering on it, checks the chip rules, and
+                         asserts that the bad inputs in ``tests/cases/model/bad`` fail
+``test-model-unit``      Runs the unit tests of ``model/tests`` through ctest
+=======================  ==========================================================================
+
+The model handles 0.5 ms of beam at 48 Mhit/s (23,400 hits) in 0.04 s and 10 ms at the same rate
+(477,000 hits) in 0.5 s, including reading and writing the files.

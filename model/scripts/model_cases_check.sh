@@ -31,6 +31,11 @@ for stim in "$cases"/*.stim; do
     "$bin/ccu_model" "$stim" -o "$work/$base.rec" || fail "ccu_model failed on $base.stim"
     "$bin/ccu_model" --compare "$cases/$base.rec" "$work/$base.rec" > "$work/$base.txt" ||
         fail "$base.rec differs: $(head -n 1 "$work/$base.txt")"
+    # an all-pairs clustering written separately gives the same file
+    python3 model/scripts/naive_model.py "$stim" "$work/$base.naive" || fail "naive_model.py failed on $base.stim"
+    cmp -s <(tail -n +2 "$cases/$base.rec") <(tail -n +2 "$work/$base.naive") ||
+        fail "$base.rec differs from the all-pairs clustering"
+
     if [ "$base" != links ]; then
         "$bin/ccu_model" --check "$stim" > "$work/$base.check" || fail "$base.stim breaks a chip rule"
     fi

@@ -3,7 +3,6 @@
 // ============================================================================
 #include "ccu_format.hpp"
 
-#include <cctype>
 #include <sstream>
 
 namespace ccu {

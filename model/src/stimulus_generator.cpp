@@ -8,7 +8,7 @@
 
 #include <algorithm>
 #include <cmath>
-#include <map>
+#include <cstdio>
 #include <random>
 #include <set>
 
@@ -22,6 +22,7 @@ constexpr int64_t comma_period    = 16000;
 constexpr int     tot_threshold   = 12;
 constexpr double  mean_size       = 4.0;
 constexpr int64_t no_slot         = -1;
+constexpr double  pi              = 3.14159265358979323846;
 
 // ============================================================================
 // Random numbers
@@ -39,7 +40,7 @@ public:
     {
         double u = 1.0 - uniform();
         double v = uniform();
-        return mean + sd * std::sqrt(-2.0 * std::log(u)) * std::cos(2.0 * M_PI * v);
+        return mean + sd * std::sqrt(-2.0 * std::log(u)) * std::cos(2.0 * pi * v);
     }
 
 private:
@@ -548,36 +549,41 @@ GeneratorReport generate_stimulus(const GeneratorOptions& options, const std::st
             send_hit(*h, lane, s);
         }
 
-        // injected chip faults
-        auto fault_time = [&]() {
+        // Injected chip faults stay far from the late and ahead limits, because the sorter judges
+        // both against its release point and not against the exact bound.
+        auto fault_time = [&](int64_t margin) {
             const Window& f = frames[size_t(random.integer(0, int64_t(frames.size()) - 1))];
-            return random.integer(f.open + guard, f.close - 1);
+            if (f.close - 1 - margin < f.open + guard) throw GeneratorError("frame too short for late faults");
+            return random.integer(f.open + guard, f.close - 1 - margin);
         };
-        auto fault_pixel = [&](int64_t t, int tot) {
-            int64_t chip_time = t - offset_at(offsets[chip], t);
-            HitWord word{unsigned(random.integer(0, 255)), unsigned(random.integer(0, 255)),
-                         unsigned(chip_time >> coarse_shift) & 0x3FFF, unsigned(chip_time) & 0xF, unsigned(tot)};
-            return encode_hit(word);
+        auto fault_pixel = [&](int64_t t, int64_t send) {
+            int64_t chip_time = t - offset_at(offsets[chip], send);
+            unsigned column = unsigned(random.integer(0, 255));
+            unsigned row = unsigned(random.integer(0, 255));
+            unsigned tot = unsigned(random.integer(1, 200));
+            return encode_hit(HitWord{column, row, unsigned(chip_time >> coarse_shift) & 0x3FFF,
+                                      unsigned(chip_time) & 0xF, tot});
         };
         auto share = [&](int total) { return total / chips + (chip < total % chips ? 1 : 0); };
         for (int n = 0; n < share(options.fault_invalid); ++n) {
             static const unsigned invalid[] = {0x0, 0x1, 0x2, 0x3, 0x4, 0x5, 0x7, 0x8, 0xA, 0xB, 0xD, 0xE, 0xF};
             int lane;
-            int64_t s = earliest(fault_time(), lane);
-            uint64_t payload = (uint64_t(random.integer(0, (int64_t(1) << 44) - 1)));
+            int64_t s = earliest(fault_time(0), lane);
+            uint64_t payload = uint64_t(random.integer(0, (int64_t(1) << 44) - 1));
             emit(lane, s, (uint64_t(invalid[random.integer(0, 12)]) << 44) | payload);
         }
         for (int n = 0; n < share(options.fault_late); ++n) {
-            int64_t t = fault_time();
+            int64_t excess = random.integer(10 * fine_per_us, 20 * fine_per_us);
+            int64_t t = fault_time(excess);
             int lane;
-            int64_t s = earliest(t + disorder_limit + random.integer(1, 1200), lane);
-            emit(lane, s, fault_pixel(t, int(random.integer(1, 200))));
+            int64_t s = earliest(t + disorder_limit + excess, lane);
+            emit(lane, s, fault_pixel(t, s));
         }
         for (int n = 0; n < share(options.fault_ahead); ++n) {
             int lane;
-            int64_t s = earliest(fault_time(), lane);
-            int64_t ahead = s + random.integer(1, 1000);
-            emit(lane, s, fault_pixel(ahead, int(random.integer(1, 200))));
+            int64_t s = earliest(fault_time(0), lane);
+            int64_t ahead = s + random.integer(40000, 120000);
+            emit(lane, s, fault_pixel(ahead, s));
         }
     }
 
