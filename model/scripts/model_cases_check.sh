@@ -46,21 +46,26 @@ done
 # ---------------------------------------------------------------- bad inputs must fail
 bad=$cases/bad
 "$bin/ccu_model" --compare "$cases/basic.rec" "$bad/altered.rec" > "$work/altered.txt"
-[ $? -eq 1 ] || fail "--compare did not report altered.rec"
+status=$?
+[ $status -eq 1 ] || fail "--compare gave status $status on altered.rec, 1 expected"
 [ "$(grep -c '^frame 0: record' "$work/altered.txt")" -eq 2 ] || fail "altered.rec not shown as one record each way"
 
 "$bin/ccu_model" --compare "$cases/basic.rec" "$bad/truncated.rec" > /dev/null 2>&1
-[ $? -eq 2 ] || fail "--compare did not reject truncated.rec as unreadable"
+status=$?
+[ $status -eq 2 ] || fail "--compare gave status $status on truncated.rec, 2 expected"
 
 "$bin/ccu_model" "$bad/unknown_item.stim" > /dev/null 2>&1
-[ $? -eq 2 ] || fail "ccu_model did not reject unknown_item.stim as unreadable"
+status=$?
+[ $status -eq 2 ] || fail "ccu_model gave status $status on unknown_item.stim, 2 expected"
 
 "$bin/ccu_model" --check "$bad/lane_spacing.stim" > "$work/lane.txt"
-[ $? -eq 1 ] || fail "--check passed lane_spacing.stim"
+status=$?
+[ $status -eq 1 ] || fail "--check gave status $status on lane_spacing.stim, 1 expected"
 grep -q 'less than 80 fine bins apart' "$work/lane.txt" || fail "--check missed the lane spacing fault"
 grep -q 'no time marker' "$work/lane.txt" || fail "--check missed the missing time markers"
 
 "$bin/ccu_model" --check "$cases/links.stim" > "$work/links.check"
-[ $? -eq 1 ] || fail "--check passed the injected faults of links.stim"
+status=$?
+[ $status -eq 1 ] || fail "--check gave status $status on the injected faults of links.stim, 1 expected"
 
 echo "PASS $name ($count cases)"

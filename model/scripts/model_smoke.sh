@@ -18,7 +18,8 @@ args=(--seed 4242 --duration-us 40 --rate 12 --seam-fraction 0.2 --pattern six-m
 "$bin/ccu_gen" "${args[@]}" -o "$work/again.stim" 2>/dev/null || fail "ccu_gen failed"
 cmp -s <(tail -n +2 "$stim") <(tail -n +2 "$work/again.stim") || fail "one seed gave two different stimulus files"
 "$bin/ccu_model" --check "$stim" > "$work/check.txt"
-[ $? -eq 1 ] || fail "--check passed a stimulus with injected faults"
+status=$?
+[ $status -eq 1 ] || fail "--check gave status $status on a stimulus with injected faults, 1 expected"
 violations=$(grep -c 'line [0-9]*:' "$work/check.txt")
 [ "$violations" -eq 8 ] || fail "--check reported $violations word faults, 8 were injected"
 
@@ -46,7 +47,8 @@ awk '/^record/ && !done {
      }
      { print }' "$rec" > "$work/modified.rec"
 "$bin/ccu_model" --compare "$rec" "$work/modified.rec" > "$work/compare.txt"
-[ $? -eq 1 ] || fail "--compare did not report a changed flag bit"
+status=$?
+[ $status -eq 1 ] || fail "--compare gave status $status on a changed flag bit, 1 expected"
 grep -q 'record' "$work/compare.txt" || fail "--compare printed no record difference"
 "$bin/ccu_model" --compare --mask-flags 01 "$rec" "$work/modified.rec" > /dev/null ||
     fail "--mask-flags 01 did not hide a change of flag bit 0"
