@@ -105,15 +105,18 @@ module record_accept
   logic                 busy;
   hits_t                sequence_hits;
   logic [RECORD_W-1:0]  sequence_record;
-  logic [REASON_W-1:0]  marker_reason;
+  logic [REASON_W-1:0]  event_reason;
+  logic                 drop_pending;
   logic [MTIME_W-1:0]   marker_time;
   logic [DROPPED_W-1:0] dropped_records;
   logic                 shutter_last;
   logic                 period_last;
+  logic                 overflow;
 
   logic [INDEX_W-1:0]   occupancy;
   logic [4:0]           slots;
-  logic                 marker_pending;
+  logic                 event_pending;
+  logic [REASON_W-1:0]  marker_reason;
   logic                 marker_fits;
   logic                 record_fits;
   hits_t                current_hits;
@@ -127,16 +130,19 @@ module record_accept
 
   assign occupancy      = write_index - walk_index;
   assign slots          = slots_needed(in_rec.chip_hits);
-  assign marker_pending = |marker_reason;
+  assign event_pending  = |event_reason;
+  assign marker_reason  = event_reason | (REASON_W'(drop_pending) << MARK_AFTER_DROP);
   assign marker_fits    = occupancy < INDEX_W'(FIFO_DEPTH);
-  assign record_fits    = (occupancy + INDEX_W'(slots)) < INDEX_W'(FIFO_DEPTH);
+  assign record_fits    = (occupancy + INDEX_W'(slots)) < INDEX_W'(FIFO_DEPTH) &&
+                          (!overflow || occupancy < INDEX_W'(LOW_WATER));
 
   assign current_hits   = busy ? sequence_hits : in_rec.chip_hits;
   assign slot           = first_slot(current_hits);
   assign remaining_hits = current_hits - slot_hits(slot);
   assign last_slot      = remaining_hits == '0;
 
-  assign marker_entry   = {1'b0, marker_time, dropped_records, 4'b0, marker_reason, 16'h0000};
+  assign marker_entry   = {1'b0, event_pending ? marker_time : module_time, dropped_records,
+                           4'b0, marker_reason, 16'h0000};
 
   // Entry mux
   // In the accept branch valid follows write_ready, which the FIFO drives from
@@ -153,13 +159,13 @@ module record_accept
     end else if (busy) begin
       fifo_valid = 1'b1;
       fifo_data  = {~last_slot, sequence_record};
-    end else if (marker_pending && marker_fits) begin
+    end else if (marker_fits && (event_pending || (drop_pending && in_valid && record_fits))) begin
       fifo_valid   = 1'b1;
       fifo_data    = marker_entry;
       write_marker = 1'b1;
     end else begin
       in_ready   = 1'b1;
-      accept     = in_valid && record_fits && fifo_ready && !marker_pending;
+      accept     = in_valid && record_fits && fifo_ready && !event_pending && !drop_pending;
       drop       = in_valid && !accept;
       fifo_valid = accept;
       fifo_data  = {~last_slot, in_rec.record};
@@ -171,26 +177,30 @@ module record_accept
   logic                open_event;
   logic                close_event;
   logic                period_event;
-  logic [REASON_W-1:0] new_reasons;
-  logic [REASON_W-1:0] kept_reasons;
+  logic                marker_done;
+  logic [REASON_W-1:0] new_events;
+  logic [REASON_W-1:0] kept_events;
 
   assign transfer     = fifo_valid && fifo_ready;
   assign open_event   = shutter_open && !shutter_last;
   assign close_event  = !shutter_open && shutter_last;
   assign period_event = module_time[26] != period_last;
-  assign new_reasons  = {close_event, drop, period_event, open_event};
-  assign kept_reasons = (write_marker && transfer) ? '0 : marker_reason;
+  assign marker_done  = write_marker && transfer;
+  assign new_events   = {close_event, 1'b0, period_event, open_event};
+  assign kept_events  = marker_done ? '0 : event_reason;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy                  <= 1'b0;
       sequence_hits         <= '0;
       sequence_record       <= '0;
-      marker_reason         <= '0;
+      event_reason          <= '0;
+      drop_pending          <= 1'b0;
       marker_time           <= '0;
       dropped_records       <= '0;
       shutter_last          <= 1'b0;
       period_last           <= 1'b0;
+      overflow              <= 1'b0;
       count_buffer_full_add <= '0;
     end else begin
       shutter_last <= shutter_open;
@@ -203,9 +213,19 @@ module record_accept
           sequence_record <= in_rec.record;
       end
 
-      marker_reason <= kept_reasons | new_reasons;
-      if (kept_reasons == '0 && new_reasons != '0)
+      // The after-drop marker waits for the next record that fits, so a run
+      // of drops yields one marker.
+      event_reason <= kept_events | new_events;
+      if (kept_events == '0 && new_events != '0)
         marker_time <= module_time;
+      drop_pending <= (drop_pending && !marker_done) || drop;
+
+      // After a drop the FIFO must fall to LOW_WATER before records enter
+      // again, so an overload costs one marker per episode, not per record.
+      if (drop)
+        overflow <= 1'b1;
+      else if (occupancy < INDEX_W'(LOW_WATER))
+        overflow <= 1'b0;
 
       count_buffer_full_add <= drop ? in_rec.chip_hits : '0;
       if (drop)

@@ -8,6 +8,7 @@ package record_pkg;
   // ---------------------------------------------------------------- record FIFO
   localparam int FIFO_DEPTH_LOG2   = 9;
   localparam int FIFO_DEPTH        = 1 << FIFO_DEPTH_LOG2;
+  localparam int LOW_WATER         = FIFO_DEPTH / 2;
   localparam int ENTRY_W           = RECORD_W + 1;
   localparam int ENTRY_FILLER      = RECORD_W;
 

@@ -240,13 +240,25 @@ module record_smoke_tb;
       full_hits[c]      += longint'(count_buffer_full_add[c*CHIP_HITS_W +: CHIP_HITS_W]);
       reset_hits[c]     += longint'(count_reset_add[c*CHIP_HITS_W +: CHIP_HITS_W]);
     end
-    if (count_buffer_full_add != '0)
-      fail("record dropped at the accept point");
+    if (count_buffer_full_add != '0) begin
+      dropped++;
+      if (!allow_gaps)
+        fail("record dropped at the accept point");
+    end
   end
 
   // ==========================================================================
   // Output monitor (clk_sys)
   // ==========================================================================
+  // With allow_gaps set, records may be missing from the output but never
+  // repeated or reordered. A gap left by the accept point must follow an
+  // after-drop marker.
+  logic    allow_gaps = 1'b0;
+  logic    gaps_need_marker = 1'b0;
+  logic    after_drop_seen = 1'b0;
+  int      dropped = 0;
+  int      skipped = 0;
+  int      markers_after_drop = 0;
   int      delivered = 0;
   int      group_size = 0;
   int      markers_open = 0;
@@ -279,17 +291,41 @@ module record_smoke_tb;
         last_reason = int'(out_record[23:16]);
         if (out_record[16]) markers_open++;
         if (out_record[17]) markers_periodic++;
-        if (out_record[18]) fail("marker after drop");
+        if (out_record[18]) begin
+          markers_after_drop++;
+          after_drop_seen = 1'b1;
+          if (!allow_gaps)
+            fail("marker after drop");
+        end
         if (out_record[19]) markers_close++;
         if (items_seen == 1 && !out_record[16])
           fail("first item is not the shutter-open marker");
       end else if (expected.size() == 0) begin
         fail($sformatf("unexpected record %h", out_record));
-      end else begin
-        if (out_record != expected[0])
-          fail($sformatf("record %0d is %h, expected %h", delivered, out_record, expected[0]));
+      end else if (out_record == expected[0]) begin
         void'(expected.pop_front());
         delivered++;
+        after_drop_seen = 1'b0;
+      end else if (!allow_gaps) begin
+        fail($sformatf("record %0d is %h, expected %h", delivered, out_record, expected[0]));
+        void'(expected.pop_front());
+        delivered++;
+      end else begin
+        int position;
+        position = -1;
+        foreach (expected[i])
+          if (position < 0 && expected[i] == out_record)
+            position = i;
+        if (position < 0) begin
+          fail($sformatf("record %h repeated, reordered or never sent", out_record));
+        end else begin
+          if (gaps_need_marker && !after_drop_seen)
+            fail($sformatf("gap of %0d records without an after-drop marker", position));
+          skipped += position;
+          repeat (position + 1) void'(expected.pop_front());
+          delivered++;
+        end
+        after_drop_seen = 1'b0;
       end
     end
   end
@@ -304,6 +340,41 @@ module record_smoke_tb;
       @(posedge clk_sys);
     if (expected.size() != 0)
       fail($sformatf("%s: %0d records still missing", phase, expected.size()));
+  endtask
+
+  function automatic longint reset_total();
+    longint total;
+    total = 0;
+    for (int c = 0; c < CHIPS; c++)
+      total += reset_hits[c];
+    return total;
+  endfunction
+
+  // Every hit sent is counted once as clustered, buffer_full or reset.
+  task automatic check_hits(input string phase, input logic clean);
+    repeat (100) @(posedge clk_core);
+    for (int c = 0; c < CHIPS; c++) begin
+      if (clustered_hits[c] + full_hits[c] + reset_hits[c] != sent_hits[c])
+        fail($sformatf("%s, chip %0d: sent %0d, clustered %0d + buffer_full %0d + reset %0d",
+                       phase, c, sent_hits[c], clustered_hits[c], full_hits[c], reset_hits[c]));
+      if (clean && (full_hits[c] != 0 || reset_hits[c] != 0))
+        fail($sformatf("%s, chip %0d: buffer_full %0d, reset %0d", phase, c, full_hits[c],
+                       reset_hits[c]));
+    end
+  endtask
+
+  // Records lost with the ring at a reset leave the expected list here.
+  task automatic settle(input string phase);
+    realtime quiet;
+    quiet = $realtime;
+    while ($realtime - quiet < 100_000.0) begin
+      @(posedge clk_sys);
+      if (out_valid)
+        quiet = $realtime;
+    end
+    if (expected.size() != 0)
+      $display("%s: %0d records lost with the ring", phase, expected.size());
+    expected.delete();
   endtask
 
   initial begin
@@ -351,18 +422,73 @@ module record_smoke_tb;
     if (markers_periodic != 1) fail($sformatf("%0d periodic markers", markers_periodic));
     if (markers_close != 1)    fail($sformatf("%0d shutter-close markers", markers_close));
     if (last_reason != 8)      fail("last item is not the shutter-close marker");
-    for (int c = 0; c < CHIPS; c++) begin
-      if (clustered_hits[c] != sent_hits[c])
-        fail($sformatf("chip %0d: %0d hits sent, %0d counted clustered",
-                       c, sent_hits[c], clustered_hits[c]));
-      if (full_hits[c] != 0 || reset_hits[c] != 0)
-        fail($sformatf("chip %0d: buffer_full %0d, reset %0d", c, full_hits[c], reset_hits[c]));
+    check_hits("clean run", 1'b1);
+    $display("clean run: %0d records, ring peak %0d chunks", delivered, max_level);
+
+    // overload with the output stalled, then running
+    allow_gaps       = 1'b1;
+    gaps_need_marker = 1'b1;
+    @(posedge clk_core);
+    #1 shutter_open = 1'b1;
+    stall = 1'b1;
+    send(6000, 1);
+    stall = 1'b0;
+    send(2000, 2);
+    send(20, 40);
+    drain("overload", 2_000_000.0);
+    if (markers_after_drop == 0 || dropped == 0)
+      fail($sformatf("overload: %0d drops, %0d after-drop markers", dropped, markers_after_drop));
+    if (skipped != dropped)
+      fail($sformatf("overload: %0d records dropped, %0d missing at the output", dropped, skipped));
+    check_hits("overload", 1'b0);
+    $display("overload: %0d dropped whole, %0d after-drop markers", dropped, markers_after_drop);
+
+    // clk_sys reset with the ring full and records in the FIFO
+    gaps_need_marker = 1'b0;
+    stall = 1'b1;
+    send(STALL_RECORDS, 6);
+    repeat (200) @(posedge clk_sys);
+    #1 sys_rst = 1'b1;
+    repeat (30) @(posedge clk_sys);
+    #1 sys_rst = 1'b0;
+    stall = 1'b0;
+    wait (sdram_ready);
+    send(300, 6);
+    settle("clk_sys reset");
+    check_hits("clk_sys reset", 1'b0);
+    if (reset_total() == 0)
+      fail("clk_sys reset discarded nothing");
+    $display("clk_sys reset: %0d hits counted as reset", reset_total());
+
+    // clk_core reset with records in the FIFO
+    stall = 1'b1;
+    send(STALL_RECORDS, 6);
+    repeat (200) @(posedge clk_core);
+    #1 core_rst = 1'b1;
+    repeat (20) @(posedge clk_core);
+    #1 core_rst = 1'b0;
+    stall = 1'b0;
+    begin
+      longint reset_before;
+      reset_before = reset_total();
+      send(300, 6);
+      settle("clk_core reset");
+      check_hits("clk_core reset", 1'b0);
+      if (reset_total() == reset_before)
+        fail("clk_core reset discarded nothing");
+      $display("clk_core reset: %0d hits counted as reset", reset_total() - reset_before);
     end
+
+    // exact again after the resets
+    allow_gaps = 1'b0;
+    send(500, 6);
+    drain("after resets", 500_000.0);
+    check_hits("after resets", 1'b0);
+
     if (sdram.errors != 0)
       fail($sformatf("%0d SDRAM model errors", sdram.errors));
 
-    $display("records %0d, ring peak %0d chunks, SDRAM model errors %0d",
-             delivered, max_level, sdram.errors);
+    $display("records %0d delivered, SDRAM model errors %0d", delivered, sdram.errors);
     if (errors == 0)
       $display("PASS record_smoke");
     else
@@ -371,7 +497,7 @@ module record_smoke_tb;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $display("FAIL record_smoke: time-out");
     $finish;
   end
