@@ -4,7 +4,7 @@
 SORT_RTL    := rtl/common/ccu_pkg.sv rtl/sort/sort_ram.sv rtl/sort/time_sorter.sv
 SORT_TB     := tb/sort_smoke/sort_smoke_tb.sv
 SORT_BUILD  := $(BUILD)/sort
-SORT_CASES  := tests/cases/sort_smoke_good.stim tests/cases/sort_smoke_late.stim
+SORT_CASES  := $(addprefix tests/cases/sort_smoke_,good.stim late.stim burst.stim)
 SORT_SIM    := $(SORT_BUILD)/smoke/Vsort_smoke_tb
 
 RTL_FILES   += rtl/sort/sort_ram.sv rtl/sort/time_sorter.sv
@@ -14,11 +14,16 @@ FULL        += sort-ooc
 .PHONY: test-sort-smoke sort-ooc
 
 # ---------------------------------------------------------------- smoke test
-# Lane 1 trails lane 0 by 900 ns. The late case breaks the 20 us bound of
-# the chip, and the testbench must report it.
-SORT_GOOD   := +stim=tests/cases/sort_smoke_good.stim +expect_late=2 +expect_range=2 +lane1_delay=736
-SORT_LATE   := +stim=tests/cases/sort_smoke_late.stim +expect_late=2 +expect_range=2 +lane1_delay=736
-SORT_WRAP   := +time_base=4294890496
+# Lane 1 trails lane 0 by 375 ns and the shutter closes at 140.625 us. The
+# burst case stalls the output for 20 us while one bucket holds 278 hits, so
+# the pool fills. The late case breaks the 20 us bound of the chip, and the
+# testbench must report it.
+SORT_COMMON := +expect_late=2 +expect_range=2 +lane1_delay=400 +close_at=90000
+SORT_GOOD   := +stim=tests/cases/sort_smoke_good.stim $(SORT_COMMON)
+SORT_WRAP   := $(SORT_GOOD) +time_base=4294890496
+SORT_BURST  := +stim=tests/cases/sort_smoke_burst.stim $(SORT_COMMON) \
+               +stall_from=60000 +stall_for=12800 +range_at_least=1
+SORT_LATE   := +stim=tests/cases/sort_smoke_late.stim $(SORT_COMMON)
 
 test-sort-smoke: $(SORT_RTL) $(SORT_TB) $(SORT_CASES)
 	@mkdir -p $(SORT_BUILD)
@@ -31,8 +36,10 @@ test-sort-smoke: $(SORT_RTL) $(SORT_TB) $(SORT_CASES)
 	    -Mdir $(SORT_BUILD)/smoke $(SORT_RTL) $(SORT_TB) > $(SORT_BUILD)/build.log 2>&1
 	$(SORT_SIM) $(SORT_GOOD) | tee $(SORT_BUILD)/good.log | grep -q '^PASS sort_smoke' \
 	    || { echo "FAIL test-sort-smoke: good case"; tail -n 20 $(SORT_BUILD)/good.log; exit 1; }
-	$(SORT_SIM) $(SORT_GOOD) $(SORT_WRAP) | tee $(SORT_BUILD)/wrap.log | grep -q '^PASS sort_smoke' \
+	$(SORT_SIM) $(SORT_WRAP) | tee $(SORT_BUILD)/wrap.log | grep -q '^PASS sort_smoke' \
 	    || { echo "FAIL test-sort-smoke: good case across the 2^32 wrap"; tail -n 20 $(SORT_BUILD)/wrap.log; exit 1; }
+	$(SORT_SIM) $(SORT_BURST) | tee $(SORT_BUILD)/burst.log | grep -q '^PASS sort_smoke' \
+	    || { echo "FAIL test-sort-smoke: burst case with a full pool"; tail -n 20 $(SORT_BUILD)/burst.log; exit 1; }
 	! $(SORT_SIM) $(SORT_LATE) > $(SORT_BUILD)/late.log 2>&1 \
 	    || { echo "FAIL test-sort-smoke: late case was not caught"; exit 1; }
 	grep -q '^FAIL sort_smoke' $(SORT_BUILD)/late.log \
@@ -55,7 +62,7 @@ sort-ooc: $(SORT_RTL)
 	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --out-of-context \
 	    --json $(SORT_OOC)/time_sorter.json --freq $(SORT_FREQ) --seed $(SEED) \
 	    --report $(SORT_OOC)/report.json --log $(SORT_OOC)/pnr.log
-	@grep -q 'Max frequency for clock' $(SORT_OOC)/pnr.log \
-	    || { echo "FAIL sort-ooc: no timing report"; exit 1; }
-	@grep 'Max frequency for clock\|TRELLIS_COMB\|DP16KD' $(SORT_OOC)/pnr.log | tail -n 4
+	@grep 'Max frequency for clock' $(SORT_OOC)/pnr.log | tail -n 1 | grep -q 'PASS at' \
+	    || { echo "FAIL sort-ooc: routed timing missing or failed"; exit 1; }
+	@grep 'TRELLIS_COMB:\|DP16KD:\|Max frequency for clock' $(SORT_OOC)/pnr.log | tail -n 3
 	@echo "PASS sort-ooc"

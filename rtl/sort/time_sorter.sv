@@ -5,8 +5,8 @@ module time_sorter
   import ccu_pkg::*;
 #(
   parameter int CHIP       = 0,
-  parameter int GUARD_FINE = 640,
-  parameter int AHEAD_FINE = 2048
+  parameter int GUARD_FINE = 320,
+  parameter int AHEAD_FINE = 640
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -16,8 +16,12 @@ module time_sorter
   output logic [1:0]         lane_ready,
 
   input  logic [MTIME_W-1:0] module_time,
-  input  logic [31:0]        chip_offset,
+  input  logic [17:0]        chip_offset,
+  input  logic               offset_valid,
   input  logic               chip_down,
+  input  logic [TIME_W-1:0]  release_floor,
+  input  logic               close_valid,
+  input  logic [TIME_W-1:0]  close_time,
 
   output sort_t              sort_data,
   output logic               sort_valid,
@@ -35,13 +39,17 @@ module time_sorter
   // Sizes
   // ==========================================================================
   localparam int DISORDER_FINE = 12800;
+  localparam int LATENCY_FINE  = 640;
+  localparam int MARKER_FINE   = 1280;
   localparam int LAG_FINE      = DISORDER_FINE + GUARD_FINE;
+  localparam int SILENT_FINE   = LAG_FINE + LATENCY_FINE + MARKER_FINE;
   localparam int CHIP_TIME_W   = COARSE_W + FINE_W;
   localparam int TICK_W        = TIME_W - FINE_W;
-  localparam int BUCKET_W      = 11;
-  localparam int POOL_W        = 10;
+  localparam int BUCKET_W      = 10;
+  localparam int POOL_W        = 9;
   localparam int COUNT_W       = POOL_W + 1;
-  localparam int POOL_LAST     = (1 << POOL_W) - 1;
+  localparam int POOL_SIZE     = 1 << POOL_W;
+  localparam int LINK_W        = POOL_W + 1;
 
   typedef struct packed {
     logic [X_W-1:0]    x;
@@ -50,18 +58,25 @@ module time_sorter
     logic [TOT_W-1:0]  tot;
   } entry_t;
 
+  // valid marks a bucket with a list, or a link with a successor
+  typedef struct packed {
+    logic              valid;
+    logic [POOL_W-1:0] index;
+  } link_t;
+
   localparam int ENTRY_W = $bits(entry_t);
 
   // ==========================================================================
-  // Control state shared by several stages
+  // State shared between stages
   // ==========================================================================
   logic                  init_busy;
   logic [BUCKET_W-1:0]   init_index;
-  logic [1:0]            rebase_count;
+  logic                  time_restart;
+  logic [2:0]            rebase_count;
   logic                  settle;
 
   logic [TICK_W-1:0]     release_coarse;
-  logic [TICK_W-1:0]     release_target;
+  logic [TICK_W-1:0]     release_point;
   logic [TIME_W-1:0]     trusted_time;
 
   logic [POOL_W-1:0]     free_head;
@@ -69,11 +84,8 @@ module time_sorter
   logic                  free_second_valid;
   logic [POOL_W-1:0]     free_tail;
   logic [COUNT_W-1:0]    free_count;
-  logic                  prefetch_pending;
 
-  logic                  time_restart;
-
-  assign settle = init_busy || time_restart || (rebase_count != 2'd0);
+  assign settle = init_busy || time_restart || (rebase_count != 3'd0);
 
   // ==========================================================================
   // Lane arbitration
@@ -106,8 +118,7 @@ module time_sorter
   // Time extension
   // ==========================================================================
   // The hit time is the value congruent to chip time plus offset, modulo the
-  // 18-bit chip time range, that lies nearest to module time. Only the low
-  // 18 bits of the offset can change that value.
+  // 18-bit chip time range, that lies nearest to module time.
   logic                   ext_valid;
   logic [3:0]             ext_kind;
   logic [CHIP_TIME_W-1:0] ext_delta;
@@ -120,8 +131,7 @@ module time_sorter
     if (rst) ext_valid <= 1'b0;
     else     ext_valid <= in_valid;
     ext_kind  <= in_word.kind;
-    ext_delta <= in_word.payload[27:10] + chip_offset[CHIP_TIME_W-1:0]
-               - module_time[CHIP_TIME_W-1:0];
+    ext_delta <= in_word.payload[27:10] + chip_offset - module_time[CHIP_TIME_W-1:0];
     ext_base  <= module_time[TIME_W-1:0];
     ext_x     <= module_x(CHIP, in_word.payload[43:36]);
     ext_y     <= module_y(CHIP, in_word.payload[35:28]);
@@ -141,7 +151,8 @@ module time_sorter
     else     chk_valid <= ext_valid;
     chk_kind  <= ext_kind;
     chk_time  <= ext_base + {{(TIME_W - CHIP_TIME_W){ext_delta[CHIP_TIME_W-1]}}, ext_delta};
-    chk_ahead <= !ext_delta[CHIP_TIME_W-1] && (ext_delta > CHIP_TIME_W'(AHEAD_FINE));
+    chk_ahead <= !offset_valid
+              || (!ext_delta[CHIP_TIME_W-1] && (ext_delta > CHIP_TIME_W'(AHEAD_FINE)));
     chk_x     <= ext_x;
     chk_y     <= ext_y;
     chk_tot   <= ext_tot;
@@ -151,33 +162,41 @@ module time_sorter
   // Admission
   // ==========================================================================
   logic [TICK_W-1:0]     chk_coarse;
+  logic [TICK_W-1:0]     chk_behind;
   logic [TICK_W-1:0]     chk_distance;
+  logic [TIME_W-1:0]     chk_after_close;
+  logic [TIME_W-1:0]     trusted_step;
   logic                  chk_late;
   logic                  chk_beyond;
+  logic                  chk_closed;
   logic                  chk_hit;
   logic                  chk_marker;
+  logic                  chk_newer;
   logic                  pool_ready;
   logic                  insert;
   logic                  drop_late;
   logic                  drop_range;
-  logic [TIME_W-1:0]     trusted_step;
-  logic                  chk_newer;
 
-  assign chk_coarse   = chk_time[TIME_W-1:FINE_W];
-  assign chk_distance = chk_coarse - release_coarse;
-  assign chk_late     = chk_distance[TICK_W-1];
-  assign chk_beyond   = !chk_late && (chk_distance[TICK_W-2:BUCKET_W] != '0);
-  assign chk_hit      = chk_valid && (chk_kind == WORD_HIT);
-  assign chk_marker   = chk_valid && (chk_kind == WORD_MARKER);
-  assign pool_ready   = free_second_valid && (free_count >= COUNT_W'(2));
+  assign chk_coarse      = chk_time[TIME_W-1:FINE_W];
+  assign chk_behind      = chk_coarse - release_point;
+  assign chk_distance    = chk_coarse - release_coarse;
+  assign chk_after_close = close_time - chk_time;
+  assign trusted_step    = chk_time - trusted_time;
 
-  assign insert       = chk_hit && !chk_ahead && !chk_late && !chk_beyond && pool_ready;
-  assign drop_late    = chk_hit && !chk_ahead && chk_late;
-  assign drop_range   = chk_hit && !insert && !drop_late;
+  assign chk_late    = chk_behind[TICK_W-1];
+  assign chk_beyond  = chk_distance[TICK_W-1:BUCKET_W] != '0;
+  assign chk_closed  = close_valid && chk_after_close[TIME_W-1];
+  assign chk_hit     = chk_valid && (chk_kind == WORD_HIT);
+  assign chk_marker  = chk_valid && (chk_kind == WORD_MARKER);
+  assign chk_newer   = (chk_hit || chk_marker) && !chk_ahead
+                    && !trusted_step[TIME_W-1] && (trusted_step != '0);
+  assign pool_ready  = (free_count >= COUNT_W'(2)) ? free_second_valid
+                                                   : (free_count == COUNT_W'(1));
 
-  assign trusted_step = chk_time - trusted_time;
-  assign chk_newer    = (chk_hit || chk_marker) && !chk_ahead
-                     && !trusted_step[TIME_W-1] && (trusted_step != '0);
+  assign insert      = chk_hit && !chk_ahead && !chk_late && !chk_beyond && !chk_closed
+                    && pool_ready;
+  assign drop_late   = chk_hit && !chk_ahead && chk_late;
+  assign drop_range  = chk_hit && !insert && !drop_late;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -194,39 +213,61 @@ module time_sorter
   // ==========================================================================
   // Release point
   // ==========================================================================
-  // Module time restarts at every shutter opening. The release point is then
-  // moved back with it, so no word may be stored or in flight at that moment.
+  // Module time restarts at every shutter opening and the release point
+  // restarts with it. The frame has drained by then, so nothing is stored.
   logic [MTIME_W-1:0]    module_previous;
-  logic [TIME_W-1:0]     lagged_time;
-  logic [TICK_W-1:0]     target_gap;
+  logic                  down_previous;
+  logic [TIME_W-1:0]     trusted_lagged;
+  logic [TIME_W-1:0]     module_lagged;
+  logic [TICK_W-1:0]     term_trusted;
+  logic [TICK_W-1:0]     term_module;
+  logic [TICK_W-1:0]     term_choice;
+  logic [TICK_W-1:0]     term_larger;
+  logic [TICK_W-1:0]     point_gain;
+  logic [TICK_W-1:0]     floor_gain;
+  logic [TICK_W-1:0]     walk_gap;
   logic                  walk_want;
   logic                  walk_issue;
-  logic                  queue_room;
 
-  assign lagged_time = trusted_time - TIME_W'(LAG_FINE);
-  assign target_gap  = release_target - release_coarse;
-  assign walk_want   = !target_gap[TICK_W-1] && (target_gap != '0);
+  assign trusted_lagged = trusted_time - TIME_W'(LAG_FINE);
+  assign module_lagged  = module_time[TIME_W-1:0] - TIME_W'(SILENT_FINE);
+  assign term_choice    = term_trusted - term_module;
+  assign point_gain     = term_larger - release_point;
+  assign floor_gain     = release_floor[TIME_W-1:FINE_W] - release_point;
+  assign walk_gap       = release_point - release_coarse;
+  assign walk_want      = !walk_gap[TICK_W-1] && (walk_gap != '0);
 
   always_ff @(posedge clk) begin
     module_previous <= module_time;
+    down_previous   <= chip_down;
     if (rst) time_restart <= 1'b0;
     else     time_restart <= (module_time < module_previous);
   end
 
   always_ff @(posedge clk) begin
-    if (rst) rebase_count <= 2'd0;
-    else if (time_restart) rebase_count <= 2'd3;
-    else if (rebase_count != 2'd0) rebase_count <= rebase_count - 2'd1;
+    if (rst) rebase_count <= 3'd0;
+    else if (time_restart) rebase_count <= 3'd5;
+    else if (rebase_count != 3'd0) rebase_count <= rebase_count - 3'd1;
   end
 
   always_ff @(posedge clk) begin
-    if (settle || chip_down) trusted_time <= module_time[TIME_W-1:0];
-    else if (chk_newer)      trusted_time <= chk_time;
-    release_target <= lagged_time[TIME_W-1:FINE_W];
+    if (settle)         trusted_time <= module_time[TIME_W-1:0];
+    else if (chk_newer) trusted_time <= chk_time;
+
+    term_trusted <= trusted_lagged[TIME_W-1:FINE_W];
+    term_module  <= module_lagged[TIME_W-1:FINE_W];
+    term_larger  <= term_choice[TICK_W-1] ? term_module : term_trusted;
+
+    if (settle)
+      release_point <= term_larger;
+    else if (down_previous && !chip_down && !floor_gain[TICK_W-1])
+      release_point <= release_floor[TIME_W-1:FINE_W];
+    else if (!point_gain[TICK_W-1])
+      release_point <= term_larger;
   end
 
   always_ff @(posedge clk) begin
-    if (settle)          release_coarse <= release_target;
+    if (settle)          release_coarse <= release_point;
     else if (walk_issue) release_coarse <= release_coarse + TICK_W'(1);
   end
 
@@ -235,38 +276,46 @@ module time_sorter
   // ==========================================================================
   // Bucket table
   // ==========================================================================
-  // A bucket holds the head of a list that is pushed at the front, so an
-  // insertion is one read and one write of the bucket and one link write.
-  // The bucket written in stage 1 is forwarded to a read of it in the same
-  // cycle.
+  // A list is pushed at its front, so an insertion is one read and one write
+  // of the bucket and one link write. The read is issued for every hit in
+  // the check stage before admission is decided, which keeps the admission
+  // compares off the RAM control inputs. A bucket written in stage 1 is
+  // forwarded to a read of it in the same cycle.
   logic                  s1_insert;
   logic                  s1_walk;
   logic [BUCKET_W-1:0]   s1_bucket;
   logic [POOL_W-1:0]     s1_entry;
   logic [TICK_W-1:0]     s1_coarse;
   logic                  s1_forward;
-  logic [POOL_W-1:0]     s1_forward_head;
+  link_t                 s1_forward_head;
+
+  logic                  s2_insert;
+  logic                  s2_walk;
+  logic [POOL_W-1:0]     s2_entry;
+  logic [TICK_W-1:0]     s2_coarse;
+  link_t                 s2_head;
 
   logic                  bucket_read_enable;
   logic [BUCKET_W-1:0]   bucket_read_address;
-  logic [POOL_W-1:0]     bucket_read_data;
-  logic [POOL_W-1:0]     bucket_head;
+  link_t                 bucket_read_data;
+  link_t                 bucket_head;
   logic                  bucket_write_enable;
   logic [BUCKET_W-1:0]   bucket_write_address;
-  logic [POOL_W-1:0]     bucket_write_data;
+  link_t                 bucket_write_data;
 
-  logic [1:0]            queue_count;
+  logic [4:0]            queue_count;
+  logic                  queue_room;
 
-  assign queue_room = (queue_count == 2'd0) || (queue_count == 2'd1 && !s1_walk);
+  assign queue_room = queue_count < 5'd14;
   assign walk_issue = !settle && walk_want && queue_room && !chk_valid;
 
-  assign bucket_read_enable   = insert || walk_issue;
-  assign bucket_read_address  = insert ? chk_coarse[BUCKET_W-1:0] : release_coarse[BUCKET_W-1:0];
+  assign bucket_read_enable   = !init_busy;
+  assign bucket_read_address  = chk_hit ? chk_coarse[BUCKET_W-1:0] : release_coarse[BUCKET_W-1:0];
   assign bucket_head          = s1_forward ? s1_forward_head : bucket_read_data;
 
   assign bucket_write_enable  = init_busy || s1_insert || s1_walk;
   assign bucket_write_address = init_busy ? init_index : s1_bucket;
-  assign bucket_write_data    = (init_busy || !s1_insert) ? '0 : s1_entry;
+  assign bucket_write_data    = {s1_insert && !init_busy, s1_entry};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -280,10 +329,24 @@ module time_sorter
     s1_entry        <= free_head;
     s1_coarse       <= release_coarse;
     s1_forward      <= (s1_insert || s1_walk) && (bucket_read_address == s1_bucket);
-    s1_forward_head <= s1_insert ? s1_entry : '0;
+    s1_forward_head <= {s1_insert, s1_entry};
   end
 
-  sort_ram #(.ADDR_W(BUCKET_W), .DATA_W(POOL_W)) bucket_table (
+  // The bucket head is registered before use because the EBR output is slow.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_insert <= 1'b0;
+      s2_walk   <= 1'b0;
+    end else begin
+      s2_insert <= s1_insert;
+      s2_walk   <= s1_walk;
+    end
+    s2_entry  <= s1_entry;
+    s2_coarse <= s1_coarse;
+    s2_head   <= bucket_head;
+  end
+
+  sort_ram #(.ADDR_W(BUCKET_W), .DATA_W(LINK_W)) bucket_table (
     .clk           (clk),
     .write_enable  (bucket_write_enable),
     .write_address (bucket_write_address),
@@ -306,8 +369,15 @@ module time_sorter
   // ==========================================================================
   // Head queue
   // ==========================================================================
-  logic [POOL_W-1:0]     queue_head   [0:1];
-  logic [TICK_W-1:0]     queue_coarse [0:1];
+  typedef struct packed {
+    logic [POOL_W-1:0] head;
+    logic [TICK_W-1:0] coarse;
+  } queued_t;
+
+  queued_t               queue_store [0:15];
+  queued_t               queue_front;
+  logic [3:0]            queue_write_pointer;
+  logic [3:0]            queue_read_pointer;
   logic                  queue_push;
   logic                  queue_pop;
 
@@ -315,76 +385,75 @@ module time_sorter
   logic                  list_wait;
   logic                  splice_pending;
 
-  assign queue_push = s1_walk && (bucket_head != '0);
-  assign queue_pop  = !list_active && (queue_count != 2'd0) && !splice_pending;
+  assign queue_push  = s2_walk && s2_head.valid;
+  assign queue_front = queue_store[queue_read_pointer];
+  assign queue_pop  = !list_active && (queue_count != '0) && !splice_pending;
 
   always_ff @(posedge clk) begin
-    if (rst) queue_count <= 2'd0;
-    else     queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
-
-    if (queue_pop) begin
-      queue_head[0]   <= queue_head[1];
-      queue_coarse[0] <= queue_coarse[1];
+    if (rst) begin
+      queue_count         <= '0;
+      queue_write_pointer <= '0;
+      queue_read_pointer  <= '0;
+    end else begin
+      queue_count <= queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
+      if (queue_push) queue_write_pointer <= queue_write_pointer + 4'd1;
+      if (queue_pop)  queue_read_pointer  <= queue_read_pointer + 4'd1;
     end
-    if (queue_push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-        queue_head[0]   <= bucket_head;
-        queue_coarse[0] <= s1_coarse;
-      end else begin
-        queue_head[1]   <= bucket_head;
-        queue_coarse[1] <= s1_coarse;
-      end
-    end
+    if (queue_push) queue_store[queue_write_pointer] <= {s2_head.index, s2_coarse};
   end
 
   // ==========================================================================
   // Entry pool
   // ==========================================================================
-  // Entry 0 is the list terminator and never holds a hit. The free list is
-  // threaded through the link RAM and keeps at least one entry, so its tail
-  // is always valid for a splice.
+  // The free list is threaded through the link RAM. Its second entry is read
+  // ahead for every hit in the check stage, and a released list is spliced
+  // onto its tail in one write. The hit is written to the free head before
+  // admission is known, which is harmless while the free list is not empty.
   logic [POOL_W-1:0]     list_pointer;
   logic [POOL_W-1:0]     list_first;
+  logic [POOL_W-1:0]     list_second;
   logic [TICK_W-1:0]     list_coarse;
-  logic [POOL_W-1:0]     list_length;
+  logic [COUNT_W-1:0]    list_length;
   logic                  list_issue;
   logic                  out_free;
 
   logic [POOL_W-1:0]     splice_head;
+  logic [POOL_W-1:0]     splice_second;
   logic [POOL_W-1:0]     splice_tail;
-  logic [POOL_W-1:0]     splice_length;
+  logic [COUNT_W-1:0]    splice_length;
   logic                  splice_now;
   logic                  prefetch_now;
+  logic                  prefetch_pending;
 
   logic                  link_write_enable;
   logic [POOL_W-1:0]     link_write_address;
-  logic [POOL_W-1:0]     link_write_data;
+  link_t                 link_write_data;
   logic                  link_read_enable;
   logic [POOL_W-1:0]     link_read_address;
-  logic [POOL_W-1:0]     link_read_data;
+  link_t                 link_read_data;
+  logic [POOL_W-1:0]     init_entry;
 
   entry_t                entry_write_data;
   entry_t                entry_read_data;
 
   assign prefetch_now = insert && (free_count >= COUNT_W'(3));
-  assign splice_now   = splice_pending && !init_busy && !insert && !s1_insert;
+  assign splice_now   = splice_pending && !init_busy && !insert && !s2_insert;
   assign out_free     = !sort_valid || sort_ready;
-  assign list_issue   = list_active && !list_wait && out_free && !prefetch_now;
+  assign list_issue   = list_active && !list_wait && out_free && !chk_hit;
 
-  // link RAM write port
-  logic [POOL_W-1:0]     init_entry;
-
+  // link RAM ports
   assign init_entry         = init_index[POOL_W-1:0];
-  assign link_write_enable  = init_busy ? !init_index[BUCKET_W-1] : (s1_insert || splice_now);
+  assign link_write_enable  = init_busy ? !init_index[BUCKET_W-1]
+                            : s2_insert || (splice_now && free_count != '0);
   assign link_write_address = init_busy ? init_entry
-                            : s1_insert ? s1_entry : free_tail;
-  assign link_write_data    = init_busy ? init_entry + POOL_W'(1)
-                            : s1_insert ? bucket_head : splice_head;
+                            : s2_insert ? s2_entry : free_tail;
+  assign link_write_data    = init_busy ? {1'b1, init_entry + POOL_W'(1)}
+                            : s2_insert ? s2_head : {1'b1, splice_head};
 
-  assign link_read_enable  = prefetch_now || list_issue;
-  assign link_read_address = prefetch_now ? free_second : list_pointer;
+  assign link_read_enable   = chk_hit || list_issue;
+  assign link_read_address  = chk_hit ? free_second : list_pointer;
 
-  sort_ram #(.ADDR_W(POOL_W), .DATA_W(POOL_W)) link_table (
+  sort_ram #(.ADDR_W(POOL_W), .DATA_W(LINK_W)) link_table (
     .clk           (clk),
     .write_enable  (link_write_enable),
     .write_address (link_write_address),
@@ -398,7 +467,7 @@ module time_sorter
 
   sort_ram #(.ADDR_W(POOL_W), .DATA_W(ENTRY_W)) entry_table (
     .clk           (clk),
-    .write_enable  (insert),
+    .write_enable  (chk_hit && free_count != '0),
     .write_address (free_head),
     .write_data    (entry_write_data),
     .read_enable   (list_issue),
@@ -409,27 +478,33 @@ module time_sorter
   // free list
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_head         <= POOL_W'(1);
-      free_second       <= POOL_W'(2);
+      free_head         <= POOL_W'(0);
+      free_second       <= POOL_W'(1);
       free_second_valid <= 1'b1;
-      free_tail         <= POOL_W'(POOL_LAST);
-      free_count        <= COUNT_W'(POOL_LAST);
+      free_tail         <= POOL_W'(POOL_SIZE - 1);
+      free_count        <= COUNT_W'(POOL_SIZE);
       prefetch_pending  <= 1'b0;
     end else begin
+      prefetch_pending <= prefetch_now;
       if (prefetch_pending) begin
-        free_second       <= link_read_data;
+        free_second       <= link_read_data.index;
         free_second_valid <= 1'b1;
       end
-      prefetch_pending <= prefetch_now;
 
       if (insert) begin
-        free_head         <= free_second;
-        free_count        <= free_count - COUNT_W'(1);
-        free_second_valid <= 1'b0;
+        free_count <= free_count - COUNT_W'(1);
+        if (free_count >= COUNT_W'(2)) begin
+          free_head         <= free_second;
+          free_second_valid <= 1'b0;
+        end
       end else if (splice_now) begin
+        free_count <= free_count + splice_length;
         free_tail  <= splice_tail;
-        free_count <= free_count + COUNT_W'(splice_length);
-        if (free_count == COUNT_W'(1)) begin
+        if (free_count == '0) begin
+          free_head         <= splice_head;
+          free_second       <= splice_second;
+          free_second_valid <= splice_length >= COUNT_W'(2);
+        end else if (free_count == COUNT_W'(1)) begin
           free_second       <= splice_head;
           free_second_valid <= 1'b1;
         end
@@ -449,23 +524,25 @@ module time_sorter
 
       if (queue_pop) begin
         list_active <= 1'b1;
-      end else if (list_wait && link_read_data == '0) begin
+      end else if (list_wait && !link_read_data.valid) begin
         list_active    <= 1'b0;
         splice_pending <= 1'b1;
       end
     end
 
     if (queue_pop) begin
-      list_pointer <= queue_head[0];
-      list_first   <= queue_head[0];
-      list_coarse  <= queue_coarse[0];
+      list_pointer <= queue_front.head;
+      list_first   <= queue_front.head;
+      list_coarse  <= queue_front.coarse;
       list_length  <= '0;
     end else if (list_wait) begin
-      list_pointer <= link_read_data;
-      list_length  <= list_length + POOL_W'(1);
-      splice_head  <= list_first;
-      splice_tail  <= list_pointer;
-      splice_length <= list_length + POOL_W'(1);
+      list_pointer  <= link_read_data.index;
+      list_length   <= list_length + COUNT_W'(1);
+      if (list_length == '0) list_second <= link_read_data.index;
+      splice_head   <= list_first;
+      splice_second <= (list_length == '0) ? link_read_data.index : list_second;
+      splice_tail   <= list_pointer;
+      splice_length <= list_length + COUNT_W'(1);
     end
   end
 
@@ -474,9 +551,13 @@ module time_sorter
   // ==========================================================================
   logic                  advance_due;
   logic                  load_advance;
+  logic [TICK_W-1:0]     advance_coarse;
 
-  assign load_advance = advance_due && !settle && !list_active && !list_wait
-                     && (queue_count == 2'd0) && !s1_walk && out_free;
+  // A bucket still in the walk pipeline may yet hold hits, so the advance
+  // stops at the oldest one.
+  assign advance_coarse = s2_walk ? s2_coarse : s1_walk ? s1_coarse : release_coarse;
+  assign load_advance   = advance_due && !settle && !list_active && !list_wait
+                       && (queue_count == '0) && out_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -487,7 +568,7 @@ module time_sorter
       else if (sort_ready)            sort_valid <= 1'b0;
 
       if (walk_issue)        advance_due <= 1'b1;
-      else if (load_advance) advance_due <= 1'b0;
+      else if (load_advance) advance_due <= s1_walk || s2_walk;
     end
 
     if (list_wait) begin
@@ -500,7 +581,7 @@ module time_sorter
       sort_data.kind    <= SORT_ADVANCE;
       sort_data.hit.x   <= '0;
       sort_data.hit.y   <= '0;
-      sort_data.hit.t   <= release_time;
+      sort_data.hit.t   <= {advance_coarse, {FINE_W{1'b0}}};
       sort_data.hit.tot <= '0;
     end
   end
@@ -510,13 +591,14 @@ module time_sorter
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (rst) store_empty <= 1'b0;
-    else     store_empty <= !init_busy && (free_count == COUNT_W'(POOL_LAST))
+    else     store_empty <= !init_busy && (free_count == COUNT_W'(POOL_SIZE))
                          && !in_valid && !ext_valid && !chk_valid
                          && !(sort_valid && sort_data.kind == SORT_HIT);
   end
 
   logic unused_bits;
-  assign unused_bits = ^{module_time[MTIME_W-1:TIME_W], chip_offset[31:CHIP_TIME_W],
-                         lagged_time[FINE_W-1:0]};
+  assign unused_bits = ^{module_time[MTIME_W-1:TIME_W], trusted_lagged[FINE_W-1:0],
+                         module_lagged[FINE_W-1:0], release_floor[FINE_W-1:0],
+                         chk_distance[BUCKET_W-1:0]};
 
 endmodule

@@ -23,7 +23,7 @@ def marker_word(chip_time):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--case", choices=["good", "late"], default="good")
+    parser.add_argument("--case", choices=["good", "late", "burst"], default="good")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--chip", type=int, default=5)
     parser.add_argument("--offset", type=int, default=1000003)
@@ -47,6 +47,10 @@ def main():
     ahead_slots = set(lane1[300:302])
     broken_slots = set(lane1[400:405]) if args.case == "late" else set()
 
+    # burst case: every hit of a 20 us stretch carries the ToA of its start
+    burst_start = args.start + args.length // 4
+    burst_end = burst_start + DISORDER if args.case == "burst" else burst_start
+
     for index, (send, lane) in enumerate(slots):
         if lane == 0 and send - last_marker >= MARKER_GAP:
             last_marker = send
@@ -60,6 +64,8 @@ def main():
             toa = send - 24 * 640
         elif rng.random() > 0.9:
             continue
+        elif burst_start <= send < burst_end:
+            toa = burst_start
         elif lane == 1 and rng.random() < 0.15:
             toa = send - DISORDER
         else:

@@ -8,7 +8,7 @@ module sort_smoke_tb;
 
   localparam int  MAX_WORDS   = 8192;
   localparam int  WORD_BINS   = 80;
-  localparam int  LAG_TICKS   = 840;
+  localparam int  SILENT_TICKS = 940;
   localparam int  DRAIN_LIMIT = 6400;
 
   // ==========================================================================
@@ -18,6 +18,7 @@ module sort_smoke_tb;
   logic               rst = 1'b1;
   logic [MTIME_W-1:0] module_time;
   longint             time_base;
+  logic               shutter_open;
 
   initial begin
     clk = 1'b0;
@@ -25,8 +26,9 @@ module sort_smoke_tb;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) module_time <= MTIME_W'(time_base);
-    else     module_time <= module_time + MTIME_W'(8);
+    if (rst)               module_time <= MTIME_W'(time_base);
+    else if (shutter_open) module_time <= '0;
+    else                   module_time <= module_time + MTIME_W'(8);
   end
 
   // ==========================================================================
@@ -35,8 +37,12 @@ module sort_smoke_tb;
   link_word_t [1:0]  lane_word;
   logic [1:0]        lane_valid;
   logic [1:0]        lane_ready;
-  logic [31:0]       chip_offset;
+  logic [17:0]       chip_offset;
+  logic              offset_valid;
   logic              chip_down;
+  logic [TIME_W-1:0] release_floor;
+  logic              close_valid;
+  logic [TIME_W-1:0] close_time;
   sort_t             sort_data;
   logic              sort_valid;
   logic              sort_ready;
@@ -54,7 +60,11 @@ module sort_smoke_tb;
     .lane_ready         (lane_ready),
     .module_time        (module_time),
     .chip_offset        (chip_offset),
+    .offset_valid       (offset_valid),
     .chip_down          (chip_down),
+    .release_floor      (release_floor),
+    .close_valid        (close_valid),
+    .close_time         (close_time),
     .sort_data          (sort_data),
     .sort_valid         (sort_valid),
     .sort_ready         (sort_ready),
@@ -85,6 +95,9 @@ module sort_smoke_tb;
 
   int           expect_late;
   int           expect_range;
+  int           range_at_least;
+  longint       stall_from;
+  longint       stall_until;
   int           errors;
 
   function automatic logic [31:0] expected_time(logic [31:0] send, logic [17:0] chip_time,
@@ -111,7 +124,7 @@ module sort_smoke_tb;
       if ($fgets(line, fd) == 0) break;
       if ($sscanf(line, "offset %d %d", chip, value) == 2) begin
         // a run moved by time_base keeps the chip counter where it was
-        chip_offset = value + 32'(time_base);
+        chip_offset = 18'(value + 32'(time_base));
       end else if ($sscanf(line, "word %d %d %d %h", chip, lane, send, word) == 4) begin
         if (chip != CHIP || lane < 0 || lane > 1) begin
           $display("FAIL sort_smoke: word for chip %0d lane %0d", chip, lane);
@@ -123,7 +136,7 @@ module sort_smoke_tb;
         lane_index[lane][lane_total[lane]] = word_total;
         lane_total[lane] = lane_total[lane] + 1;
         if (word[47:44] == WORD_HIT) begin
-          hit_time[hit_total] = expected_time(32'(send), word[27:10], chip_offset[17:0]);
+          hit_time[hit_total] = expected_time(32'(send), word[27:10], chip_offset);
           hit_x[hit_total]    = (CHIP < 4) ? 10'(256 * (CHIP % 4) + int'(word[43:36]))
                                            : 10'(256 * (CHIP % 4) + 255 - int'(word[43:36]));
           hit_y[hit_total]    = (CHIP < 4) ? 9'(word[35:28]) : 9'(511 - int'(word[35:28]));
@@ -151,7 +164,10 @@ module sort_smoke_tb;
         lane_word[lane]  <= '0;
       end
     end
-    sort_ready <= ($urandom_range(9) < 7);
+    if (longint'(module_time) >= stall_from && longint'(module_time) < stall_until)
+      sort_ready <= 1'b0;
+    else
+      sort_ready <= ($urandom_range(9) < 7);
   end
 
   initial forever @(posedge clk) begin
@@ -219,10 +235,14 @@ module sort_smoke_tb;
   // Sequence
   // ==========================================================================
   initial begin
-    string   path;
-    longint  delay;
-    int      waited;
+    string       path;
+    longint      delay;
+    longint      close_at;
+    int          waited;
+    int          closed;
     logic [27:0] lag;
+    logic [27:0] floor_step;
+    logic [27:0] restart_lag;
 
     errors       = 0;
     word_total   = 0;
@@ -237,8 +257,13 @@ module sort_smoke_tb;
     any_item     = 1'b0;
     last_coarse  = '0;
     last_advance = '0;
+    shutter_open = 1'b0;
     chip_down    = 1'b0;
     chip_offset  = '0;
+    offset_valid = 1'b1;
+    release_floor = '0;
+    close_valid  = 1'b0;
+    close_time   = '0;
     lane_valid   = 2'b00;
     lane_word    = '0;
     sort_ready   = 1'b0;
@@ -247,11 +272,28 @@ module sort_smoke_tb;
     if (!$value$plusargs("time_base=%d", time_base)) time_base = 0;
     if (!$value$plusargs("expect_late=%d", expect_late)) expect_late = 0;
     if (!$value$plusargs("expect_range=%d", expect_range)) expect_range = 0;
+    if (!$value$plusargs("range_at_least=%d", range_at_least)) range_at_least = 0;
+    if (!$value$plusargs("stall_from=%d", stall_from)) stall_from = 0;
+    if (!$value$plusargs("stall_for=%d", delay)) delay = 0;
+    stall_from  = stall_from + time_base;
+    stall_until = stall_from + delay;
     if (!$value$plusargs("lane0_delay=%d", delay)) delay = 160;
     lane_delay[0] = delay;
     if (!$value$plusargs("lane1_delay=%d", delay)) delay = 160;
     lane_delay[1] = delay;
     read_stimulus(path);
+
+    // hits after a shutter close count as out of range
+    closed = 0;
+    if ($value$plusargs("close_at=%d", close_at)) begin
+      logic [31:0] after;
+      close_valid = 1'b1;
+      close_time  = 32'(close_at + time_base);
+      for (int i = 0; i < hit_total; i++) begin
+        after = hit_time[i] - close_time;
+        if (!after[31] && after != 0) closed = closed + 1;
+      end
+    end
 
     // reset
     repeat (10) @(negedge clk);
@@ -269,21 +311,43 @@ module sort_smoke_tb;
       waited = waited + 1;
     end
     repeat (20) @(posedge clk);
-
-    // results
     lag = module_time[31:4] - last_advance;
-    if (release_time[3:0] != 4'd0 || release_time[31:4] - last_advance > 28'd4) begin
-      $display("ERROR last advance %0d trails the release point %0d", last_advance,
-               release_time[31:4]);
+
+    // coming up raises the release point to the floor
+    release_floor = {release_time[31:4] + 28'd200, 4'd0};
+    @(negedge clk);
+    chip_down = 1'b0;
+    repeat (400) @(negedge clk);
+    floor_step = release_time[31:4] - release_floor[31:4];
+    if ($signed(floor_step) < 0) begin
+      $display("ERROR release point %0d stayed below the floor %0d after coming up",
+               release_time[31:4], release_floor[31:4]);
       errors = errors + 1;
     end
+
+    // a shutter opening restarts module time and the release point with it
+    shutter_open = 1'b1;
+    @(negedge clk);
+    shutter_open = 1'b0;
+    repeat (4) @(negedge clk);
+    any_item = 1'b0;
+    repeat (100) @(negedge clk);
+    restart_lag = module_time[31:4] - release_time[31:4];
+    if (restart_lag < 28'(SILENT_TICKS - 160) || restart_lag > 28'(SILENT_TICKS) || lane_ready == 2'b00) begin
+      $display("ERROR release point %0d at module time %0d after a restart", release_time[31:4],
+               module_time[31:4]);
+      errors = errors + 1;
+    end
+
+    // results
     if (received != hit_total) begin
       $display("ERROR received %0d of %0d hit words", received, hit_total);
       errors = errors + 1;
     end
-    if (late != expect_late || out_of_range != expect_range) begin
+    if (late != expect_late || out_of_range < expect_range + closed
+        || (range_at_least == 0 && out_of_range != expect_range + closed)) begin
       $display("ERROR late %0d (expected %0d), out of range %0d (expected %0d)",
-               late, expect_late, out_of_range, expect_range);
+               late, expect_late, out_of_range, expect_range + closed);
       errors = errors + 1;
     end
     if (matched + late + out_of_range != hit_total) begin
@@ -294,7 +358,11 @@ module sort_smoke_tb;
       $display("ERROR store not empty after the chip went down");
       errors = errors + 1;
     end
-    if (lag > 28'(LAG_TICKS + 64)) begin
+    if (release_time[3:0] != 4'd0) begin
+      $display("ERROR release time %0d is not on a coarse tick", release_time);
+      errors = errors + 1;
+    end
+    if (lag > 28'(SILENT_TICKS + 64)) begin
       $display("ERROR release point lags module time by %0d ticks while the chip is down", lag);
       errors = errors + 1;
     end
