@@ -1,0 +1,62 @@
+# ============================================================================
+# divide.mk  --  centroid divider: smoke test and out-of-context timing
+# ============================================================================
+DIVIDE_RTL   := rtl/common/ccu_pkg.sv $(sort $(wildcard rtl/divide/*.sv))
+DIVIDE_TB    := tb/divide_smoke
+DIVIDE_BUILD := $(BUILD)/divide
+DIVIDE_OOC   := $(DIVIDE_BUILD)/ooc
+
+RTL_FILES += $(sort $(wildcard rtl/divide/*.sv))
+TESTS     += test-divide-smoke
+FULL      += divide-ooc
+
+.PHONY: test-divide-smoke divide-ooc
+
+# ---------------------------------------------------------------- smoke test
+$(DIVIDE_BUILD)/divider_check: $(DIVIDE_TB)/divider_check.cpp
+	mkdir -p $(DIVIDE_BUILD)
+	g++ -O2 -std=c++17 -Wall -Wextra -pthread $< -o $@
+
+test-divide-smoke: $(DIVIDE_BUILD)/divider_check
+	verilator --lint-only -Wall --top-module centroid_divider $(DIVIDE_TB)/lint.vlt $(DIVIDE_RTL) \
+	    > $(DIVIDE_BUILD)/lint.log 2>&1 || true
+	@! grep -q '%Warning\|%Error' $(DIVIDE_BUILD)/lint.log \
+	    || { cat $(DIVIDE_BUILD)/lint.log; echo "FAIL divide-lint"; exit 1; }
+	@echo "PASS divide-lint"
+	TMPDIR=/tmp yosys -q -p "read_slang $(DIVIDE_RTL) --top centroid_divider; hierarchy -check" \
+	    > $(DIVIDE_BUILD)/slang.log 2>&1 || { cat $(DIVIDE_BUILD)/slang.log; echo "FAIL divide-slang"; exit 1; }
+	@echo "PASS divide-slang"
+	$(DIVIDE_BUILD)/divider_check sweep 1
+	@echo "PASS divide-sweep"
+	@if $(DIVIDE_BUILD)/divider_check --weakened sweep 97 > $(DIVIDE_BUILD)/weakened.log 2>&1; then \
+	    echo "FAIL divide-sweep-planted: a weakened reciprocal passed"; exit 1; fi
+	@echo "PASS divide-sweep-planted"
+	$(DIVIDE_BUILD)/divider_check vectors 5000 1 > $(DIVIDE_BUILD)/smoke.vec
+	verilator --binary --timing -Wall -Wno-fatal --top-module divider_tb -Mdir $(DIVIDE_BUILD)/obj_tb \
+	    -o divider_tb $(DIVIDE_RTL) $(DIVIDE_TB)/divider_tb.sv > $(DIVIDE_BUILD)/verilate.log 2>&1 \
+	    || { tail -n 30 $(DIVIDE_BUILD)/verilate.log; echo "FAIL divide-verilate"; exit 1; }
+	$(DIVIDE_BUILD)/obj_tb/divider_tb +vectors=$(DIVIDE_BUILD)/smoke.vec | tee $(DIVIDE_BUILD)/smoke.log
+	@grep -q '^PASS divide-smoke' $(DIVIDE_BUILD)/smoke.log
+	$(DIVIDE_BUILD)/obj_tb/divider_tb +vectors=tests/cases/divide_corrupt.vec \
+	    > $(DIVIDE_BUILD)/corrupt.log 2>&1 || true
+	@grep -q '^error: record .*, expected ' $(DIVIDE_BUILD)/corrupt.log && grep -q '^FAIL' $(DIVIDE_BUILD)/corrupt.log \
+	    || { cat $(DIVIDE_BUILD)/corrupt.log; echo "FAIL divide-corrupt: a wrong expectation passed"; exit 1; }
+	@echo "PASS divide-corrupt"
+	$(DIVIDE_BUILD)/divider_check vectors 1500 2 > $(DIVIDE_BUILD)/icarus.vec
+	iverilog -g2012 -s divider_tb -o $(DIVIDE_BUILD)/divider_tb.vvp $(DIVIDE_RTL) $(DIVIDE_TB)/divider_tb.sv
+	vvp -n $(DIVIDE_BUILD)/divider_tb.vvp +vectors=$(DIVIDE_BUILD)/icarus.vec | tee $(DIVIDE_BUILD)/icarus.log
+	@grep -q '^PASS divide-smoke' $(DIVIDE_BUILD)/icarus.log
+	@echo "PASS test-divide-smoke"
+
+# ---------------------------------------------------------------- out-of-context timing
+# Ports stay inside the fabric. The budget and the 80 MHz clock are the
+# specification's, and the margin asked of this unit is a third (107 MHz).
+$(DIVIDE_OOC)/divider.json: $(DIVIDE_RTL)
+	mkdir -p $(DIVIDE_OOC)
+	TMPDIR=/tmp yosys -l $(DIVIDE_OOC)/synth.log -p "read_slang $(DIVIDE_RTL) --top centroid_divider; \
+	    synth_ecp5 -top centroid_divider -nowidelut -json $@; tee -o $(DIVIDE_OOC)/stat.txt stat"
+
+divide-ooc: $(DIVIDE_OOC)/divider.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 80 --seed 1 \
+	    --json $< --report $(DIVIDE_OOC)/report.json --log $(DIVIDE_OOC)/pnr.log
+	python3 $(DIVIDE_TB)/ooc_check.py $(DIVIDE_OOC)/pnr.log

@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+# ============================================================================
+# ooc_check.py  --  divider out-of-context figures against the budget
+# ============================================================================
+import re
+import sys
+
+# ---------------------------------------------------------------- limits
+LUT_LIMIT   = 3200
+EBR_LIMIT   = 2
+MULT_LIMIT  = 24
+CLOCK_MHZ   = 80.0
+MARGIN_MHZ  = CLOCK_MHZ * 4 / 3
+
+
+def fail(reason):
+    print(f"FAIL divide-ooc: {reason}")
+    sys.exit(1)
+
+
+def main():
+    if len(sys.argv) != 2:
+        fail("usage: ooc_check.py PNR_LOG")
+    try:
+        text = open(sys.argv[1]).read()
+    except OSError as error:
+        fail(f"cannot read {sys.argv[1]}: {error}")
+
+    # the last report is the one after routing
+    frequencies = re.findall(r"Max frequency for clock\s+'clk': ([0-9.]+) MHz \((PASS|FAIL)", text)
+    if not frequencies:
+        fail("no routed frequency for clk in the log")
+    fmax = float(frequencies[-1][0])
+
+    usage = {}
+    for name in ("Total LUT4s", "DP16KD", "MULT18X18D", "TRELLIS_FF"):
+        found = re.findall(rf"{name}:\s+(\d+)/\s*\d+", text)
+        if not found:
+            fail(f"no {name} line in the log")
+        usage[name] = int(found[-1])
+
+    print(f"fmax {fmax:.2f} MHz, LUT4 {usage['Total LUT4s']}, EBR {usage['DP16KD']}, "
+          f"MULT18X18D {usage['MULT18X18D']}, FF {usage['TRELLIS_FF']}")
+    problems = []
+    if fmax < CLOCK_MHZ:
+        problems.append(f"fmax {fmax:.2f} MHz below the {CLOCK_MHZ:.0f} MHz clock")
+    elif fmax < MARGIN_MHZ:
+        problems.append(f"fmax {fmax:.2f} MHz below the {MARGIN_MHZ:.1f} MHz margin")
+    if usage["Total LUT4s"] > LUT_LIMIT:
+        problems.append(f"{usage['Total LUT4s']} LUT4 over {LUT_LIMIT}")
+    if usage["DP16KD"] > EBR_LIMIT:
+        problems.append(f"{usage['DP16KD']} EBR over {EBR_LIMIT}")
+    if usage["MULT18X18D"] > MULT_LIMIT:
+        problems.append(f"{usage['MULT18X18D']} multipliers over {MULT_LIMIT}")
+    if problems:
+        fail(", ".join(problems))
+    print("PASS divide-ooc")
+
+
+if __name__ == "__main__":
+    main()
