@@ -1,0 +1,196 @@
+// ============================================================================
+// link_receiver.sv  --  both lanes of one chip into clk_core
+// ============================================================================
+module link_receiver
+  import ccu_pkg::*;
+#(
+  parameter int HOLD_WORDS      = 2,
+  parameter int FIFO_DEPTH_LOG2 = 4
+) (
+  input  logic                     clk_word,
+  input  logic                     rst_word,
+  input  logic                     clk_core,
+  input  logic                     rst_core,
+
+  // I/O ring, lane 2n and 2n+1 of chip n
+  input  logic [1:0][3:0]          lane_bits,
+  output logic [1:0]               delay_load_n,
+  output logic [1:0]               delay_move,
+  output logic [1:0]               delay_direction,
+  input  logic [1:0]               delay_cflag,
+  input  logic [3:0]               loop_bits,
+
+  // chip control
+  output logic                     prbs_request,
+  input  logic                     mode_done,
+
+  // settings, held steady while the lanes train
+  input  logic [15:0]              train_dwell,
+  input  logic [7:0]               loss_errors,
+  input  logic [15:0]              loss_silence,
+
+  // status
+  output logic                     chip_up,
+  output logic [1:0]               lane_aligned,
+  output logic [1:0]               lane_training,
+  output logic [1:0][6:0]          lane_tap,
+  output logic [1:0][6:0]          window_first,
+  output logic [1:0][6:0]          window_last,
+  output logic                     train_attempt,
+
+  // counter pulses
+  output logic [1:0]               link_error,
+  output logic [1:0]               link_lost,
+  output logic [1:0]               overflow,
+
+  // calibration round trip
+  output logic                     delay_valid,
+  output logic [15:0]              delay_fine,
+  output logic [11:0]              delay_wait,
+
+  // words in clk_core
+  output link_word_t               core_word,
+  output logic                     core_lane,
+  output logic                     core_valid,
+  input  logic                     core_ready,
+  output logic                     core_discard_valid,
+  output logic [FIFO_DEPTH_LOG2:0] core_discard_count
+);
+
+  // ---------------------------------------------------------------- time base
+  logic [15:0] cycle_count;
+
+  always_ff @(posedge clk_word)
+    cycle_count <= rst_word ? '0 : cycle_count + 16'd1;
+
+  // ---------------------------------------------------------------- training
+  logic            tap_reload;
+  logic [1:0][6:0] tap_target;
+  logic [1:0]      tap_settled, tap_at_end;
+  logic            check_clear;
+  logic [1:0]      check_pass, lane_active;
+  logic            words_enable, loss_enable;
+  logic [1:0]      aligned, lost;
+  logic            training;
+
+  link_training training_control (
+    .clk          (clk_word),
+    .rst          (rst_word),
+    .train_dwell  (train_dwell),
+    .prbs_request (prbs_request),
+    .mode_done    (mode_done),
+    .lane_active  (lane_active),
+    .tap_reload   (tap_reload),
+    .tap_target   (tap_target),
+    .tap_settled  (tap_settled),
+    .tap_at_end   (tap_at_end),
+    .check_clear  (check_clear),
+    .check_pass   (check_pass),
+    .words_enable (words_enable),
+    .loss_enable  (loss_enable),
+    .lane_aligned (aligned),
+    .lane_lost    (lost),
+    .chip_up      (chip_up),
+    .training     (training),
+    .window_first (window_first),
+    .window_last  (window_last),
+    .attempt      (train_attempt)
+  );
+
+  assign lane_aligned  = aligned & {2{words_enable}};
+  assign lane_training = {2{training}};
+
+  // ---------------------------------------------------------------- lanes
+  link_word_t       word [2];
+  logic [1:0]       word_valid, word_ready;
+  logic [1:0]       answer_valid, answer_confirmed, answer_dropped;
+  logic [1:0][17:0] answer_stamp;
+  logic [1:0][11:0] answer_wait;
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    lane_receiver #(.HOLD_WORDS(HOLD_WORDS)) lane (
+      .clk              (clk_word),
+      .rst              (rst_word),
+      .lane_bits        (lane_bits[l]),
+      .delay_load_n     (delay_load_n[l]),
+      .delay_move       (delay_move[l]),
+      .delay_direction  (delay_direction[l]),
+      .delay_cflag      (delay_cflag[l]),
+      .tap_reload       (tap_reload),
+      .tap_target       (tap_target[l]),
+      .tap              (lane_tap[l]),
+      .tap_settled      (tap_settled[l]),
+      .tap_at_end       (tap_at_end[l]),
+      .check_clear      (check_clear),
+      .check_pass       (check_pass[l]),
+      .active           (lane_active[l]),
+      .words_enable     (words_enable),
+      .loss_enable      (loss_enable),
+      .aligned          (aligned[l]),
+      .lost             (lost[l]),
+      .loss_errors      (loss_errors),
+      .loss_silence     (loss_silence),
+      .cycle_count      (cycle_count),
+      .word             (word[l]),
+      .word_valid       (word_valid[l]),
+      .word_ready       (word_ready[l]),
+      .answer_valid     (answer_valid[l]),
+      .answer_stamp     (answer_stamp[l]),
+      .answer_wait      (answer_wait[l]),
+      .answer_confirmed (answer_confirmed[l]),
+      .answer_dropped   (answer_dropped[l]),
+      .link_error       (link_error[l]),
+      .link_lost        (link_lost[l]),
+      .overflow         (overflow[l])
+    );
+  end
+
+  // ---------------------------------------------------------------- round trip
+  round_trip timing (
+    .clk              (clk_word),
+    .rst              (rst_word),
+    .cycle_count      (cycle_count),
+    .loop_bits        (loop_bits),
+    .answer_valid     (answer_valid),
+    .answer_stamp     (answer_stamp),
+    .answer_wait      (answer_wait),
+    .answer_tap       (lane_tap),
+    .answer_confirmed (answer_confirmed),
+    .answer_dropped   (answer_dropped),
+    .delay_valid      (delay_valid),
+    .delay_fine       (delay_fine),
+    .delay_wait       (delay_wait)
+  );
+
+  // ---------------------------------------------------------------- crossing
+  // Lane 0 goes first. Each lane offers at most one word in 15 cycles, so
+  // lane 1 never waits more than a cycle.
+  logic       write_ready;
+  logic       pick;
+  link_word_t core_data_word;
+
+  assign pick          = !word_valid[0];
+  assign word_ready[0] = write_ready;
+  assign word_ready[1] = write_ready && pick;
+
+  cdc_fifo #(
+    .WIDTH      ($bits(link_word_t) + 1),
+    .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
+  ) crossing (
+    .write_clk     (clk_word),
+    .write_rst     (rst_word),
+    .write_data    ({pick, pick ? word[1] : word[0]}),
+    .write_valid   (|word_valid),
+    .write_ready   (write_ready),
+    .read_clk      (clk_core),
+    .read_rst      (rst_core),
+    .read_data     ({core_lane, core_data_word}),
+    .read_valid    (core_valid),
+    .read_ready    (core_ready),
+    .discard_valid (core_discard_valid),
+    .discard_count (core_discard_count)
+  );
+
+  assign core_word = core_data_word;
+
+endmodule
