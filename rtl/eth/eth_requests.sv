@@ -1,0 +1,323 @@
+// ============================================================================
+// eth_requests.sv  --  request slots and register master
+// ============================================================================
+module eth_requests
+  import eth_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst,
+
+  // ---------------------------------------------------------------- parsers
+  input  logic [PORTS-1:0]                    slot_write_enable,
+  input  logic [PORTS-1:0][SLOT_WORDS_W:0]    slot_write_address,
+  input  logic [PORTS-1:0][31:0]              slot_write_data,
+  input  logic [PORTS-1:0]                    commit,
+  input  logic [PORTS-1:0]                    commit_slot,
+  input  request_meta_t [PORTS-1:0]           commit_meta,
+  output logic [PORTS-1:0]                    slot_free_valid,
+  output logic [PORTS-1:0]                    slot_free,
+
+  // ---------------------------------------------------------------- transmitters
+  output logic [PORTS-1:0]                    reply_ready,
+  output logic [PORTS-1:0]                    reply_slot,
+  output request_meta_t [PORTS-1:0]           reply_meta,
+  input  logic [PORTS-1:0]                    reply_start,
+  input  logic [PORTS-1:0]                    reply_done,
+  input  logic [PORTS-1:0]                    reply_read_enable,
+  input  logic [PORTS-1:0][SLOT_WORDS_W:0]    reply_read_address,
+  output logic [PORTS-1:0][31:0]              reply_read_data,
+
+  // ---------------------------------------------------------------- register bus
+  output logic [15:0]                         reg_addr,
+  output logic [31:0]                         reg_wdata,
+  output logic                                reg_write,
+  output logic                                reg_read,
+  input  logic [31:0]                         reg_rdata,
+  input  logic [7:0]                          reg_status,
+  input  logic                                reg_ack,
+
+  output logic [PORTS-1:0]                    count_requests,
+  output logic                                requests_idle
+);
+
+  typedef enum logic [2:0] {
+    SLOT_FREE,
+    SLOT_QUEUED,
+    SLOT_EXECUTE,
+    SLOT_REPLY,
+    SLOT_SEND
+  } slot_state_t;
+
+  typedef enum logic [3:0] {
+    MASTER_IDLE,
+    MASTER_READ_OP,
+    MASTER_READ_DATA,
+    MASTER_SETTLE,
+    MASTER_CHECK,
+    MASTER_BUS,
+    MASTER_WRITE_OP,
+    MASTER_WRITE_DATA
+  } master_state_t;
+
+  slot_state_t   slot_state [PORTS][2];
+  request_meta_t slot_meta  [2 * PORTS];
+  request_meta_t head_meta;
+  logic [PORTS-1:0] older;
+
+  master_state_t    master_state;
+  logic             master_port;
+  logic             master_slot;
+  logic [5:0]       operation;
+  logic [31:0]      op_word;
+  logic [31:0]      op_data;
+  logic [7:0]       op_status;
+  logic             master_read_request;
+  logic             master_write_request;
+  logic             master_word;
+  logic [31:0]      master_write_data;
+  logic [SLOT_WORDS_W:0] master_address;
+  logic             read_granted;
+  logic             write_granted;
+  logic             capture;
+  logic             capture_data;
+  logic             start;
+  logic             finish;
+
+  // ==========================================================================
+  // Slot memories
+  // ==========================================================================
+  logic [PORTS-1:0]                 read_enable;
+  logic [PORTS-1:0][SLOT_WORDS_W:0] read_address;
+  logic [PORTS-1:0]                 write_enable;
+  logic [PORTS-1:0][SLOT_WORDS_W:0] write_address;
+  logic [PORTS-1:0][31:0]           write_data;
+
+  assign master_address = {master_slot, operation, master_word};
+  assign read_granted   = master_read_request  && !reply_read_enable[master_port];
+  assign write_granted  = master_write_request && !slot_write_enable[master_port];
+
+  // The parser never waits, so it owns the write port whenever it writes, and
+  // the transmitter likewise owns the read port. The master takes the gaps.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      read_enable[p]   = reply_read_enable[p] || (read_granted && master_port == 1'(p));
+      read_address[p]  = reply_read_enable[p] ? reply_read_address[p] : master_address;
+      write_enable[p]  = slot_write_enable[p] || (write_granted && master_port == 1'(p));
+      write_address[p] = slot_write_enable[p] ? slot_write_address[p] : master_address;
+      write_data[p]    = slot_write_enable[p] ? slot_write_data[p] : master_write_data;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_memory
+    logic [31:0] memory [2 << SLOT_WORDS_W];
+
+    always_ff @(posedge clk)
+      if (write_enable[p])
+        memory[write_address[p]] <= write_data[p];
+
+    always_ff @(posedge clk)
+      if (read_enable[p])
+        reply_read_data[p] <= memory[read_address[p]];
+  end
+
+  // ==========================================================================
+  // Slot states
+  // ==========================================================================
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic free0, free1;
+      free0 = slot_state[p][0] == SLOT_FREE && !(commit[p] && !commit_slot[p]);
+      free1 = slot_state[p][1] == SLOT_FREE && !(commit[p] &&  commit_slot[p]);
+      slot_free_valid[p] = free0 || free1;
+      slot_free[p]       = !free0;
+      reply_slot[p]      = (slot_state[p][older[p]] == SLOT_REPLY) ? older[p] : !older[p];
+      reply_ready[p]     = slot_state[p][reply_slot[p]] == SLOT_REPLY;
+      reply_meta[p]      = slot_meta[{1'(p), reply_slot[p]}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (rst)
+          slot_state[p][s] <= SLOT_FREE;
+        else if (commit[p] && commit_slot[p] == 1'(s))
+          slot_state[p][s] <= SLOT_QUEUED;
+        else if (start && master_port == 1'(p) && master_slot == 1'(s))
+          slot_state[p][s] <= SLOT_EXECUTE;
+        else if (finish && master_port == 1'(p) && master_slot == 1'(s))
+          slot_state[p][s] <= SLOT_REPLY;
+        else if (reply_start[p] && reply_slot[p] == 1'(s))
+          slot_state[p][s] <= SLOT_SEND;
+        else if (reply_done[p] && slot_state[p][s] == SLOT_SEND)
+          slot_state[p][s] <= SLOT_FREE;
+      end
+
+      if (commit[p]) begin
+        slot_meta[{1'(p), commit_slot[p]}] <= commit_meta[p];
+        older[p] <= (slot_state[p][!commit_slot[p]] == SLOT_FREE) ? commit_slot[p] : !commit_slot[p];
+      end
+    end
+  end
+
+  always_comb begin
+    requests_idle = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      for (int s = 0; s < 2; s++)
+        if (slot_state[p][s] != SLOT_FREE && slot_state[p][s] != SLOT_QUEUED)
+          requests_idle = 1'b0;
+  end
+
+  // ==========================================================================
+  // Arrival order
+  // ==========================================================================
+  // Four slots in all, so four entries never overflow. Commits in the same
+  // cycle enter port 0 first.
+  logic [7:0]      order;
+  logic [2:0]      order_count;
+
+  always_ff @(posedge clk) begin
+    logic [7:0]      next_order;
+    logic [2:0]      next_count;
+    next_order = order;
+    next_count = order_count;
+    if (start) begin
+      next_order = {2'b00, order[7:2]};
+      next_count = next_count - 1'b1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (commit[p]) begin
+        next_order[2 * next_count[1:0] +: 2] = {1'(p), commit_slot[p]};
+        next_count = next_count + 1'b1;
+      end
+    end
+    if (rst) begin
+      order       <= '0;
+      order_count <= '0;
+    end else begin
+      order       <= next_order;
+      order_count <= next_count;
+    end
+  end
+
+  // ==========================================================================
+  // Register master
+  // ==========================================================================
+  logic [7:0]  opcode;
+  logic [15:0] address;
+  logic [6:0]  last_operation;
+  logic [1:0]  head;
+
+  assign opcode         = op_word[31:24];
+  assign address        = op_word[15:0];
+  assign head           = {master_port, master_slot};
+  assign head_meta      = slot_meta[head];
+  assign last_operation = head_meta.count - 7'd1;
+  assign start          = master_state == MASTER_IDLE && order_count != '0 && !rst;
+  assign finish         = master_state == MASTER_WRITE_DATA && write_granted &&
+                          {1'b0, operation} == last_operation;
+
+  always_comb begin
+    master_read_request  = 1'b0;
+    master_write_request = 1'b0;
+    master_word          = 1'b0;
+    master_write_data    = op_data;
+    case (master_state)
+      MASTER_READ_OP:    master_read_request = 1'b1;
+      MASTER_READ_DATA: begin
+        master_read_request = 1'b1;
+        master_word         = 1'b1;
+      end
+      MASTER_WRITE_OP: begin
+        master_write_request = 1'b1;
+        master_write_data    = {opcode, op_status, address};
+      end
+      MASTER_WRITE_DATA: begin
+        master_write_request = 1'b1;
+        master_word          = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      master_state   <= MASTER_IDLE;
+      master_port    <= 1'b0;
+      master_slot    <= 1'b0;
+      capture        <= 1'b0;
+      reg_read       <= 1'b0;
+      reg_write      <= 1'b0;
+      count_requests <= '0;
+    end else begin
+      count_requests <= '0;
+      capture        <= read_granted;
+      capture_data   <= master_word;
+      if (capture) begin
+        if (capture_data)
+          op_data <= reply_read_data[master_port];
+        else
+          op_word <= reply_read_data[master_port];
+      end
+
+      case (master_state)
+        MASTER_IDLE:
+          if (start) begin
+            master_port  <= order[1];
+            master_slot  <= order[0];
+            operation    <= '0;
+            master_state <= MASTER_READ_OP;
+          end
+        MASTER_READ_OP:
+          if (read_granted)
+            master_state <= MASTER_READ_DATA;
+        MASTER_READ_DATA:
+          if (read_granted)
+            master_state <= MASTER_SETTLE;
+        MASTER_SETTLE:
+          master_state <= MASTER_CHECK;
+        MASTER_CHECK: begin
+          reg_addr  <= address;
+          reg_wdata <= op_data;
+          if (opcode != 8'h01 && opcode != 8'h02) begin
+            op_status    <= STATUS_BAD_OPCODE;
+            op_data      <= '0;
+            master_state <= MASTER_WRITE_OP;
+          end else if (address[1:0] != 2'b00) begin
+            op_status    <= STATUS_UNALIGNED;
+            op_data      <= '0;
+            master_state <= MASTER_WRITE_OP;
+          end else begin
+            reg_read     <= opcode == 8'h01;
+            reg_write    <= opcode == 8'h02;
+            master_state <= MASTER_BUS;
+          end
+        end
+        MASTER_BUS:
+          if (reg_ack) begin
+            reg_read     <= 1'b0;
+            reg_write    <= 1'b0;
+            op_status    <= reg_status;
+            op_data      <= reg_rdata;
+            master_state <= MASTER_WRITE_OP;
+          end
+        MASTER_WRITE_OP:
+          if (write_granted)
+            master_state <= MASTER_WRITE_DATA;
+        MASTER_WRITE_DATA:
+          if (write_granted) begin
+            if (finish) begin
+              count_requests[master_port] <= 1'b1;
+              master_state                <= MASTER_IDLE;
+            end else begin
+              operation    <= operation + 1'b1;
+              master_state <= MASTER_READ_OP;
+            end
+          end
+        default:
+          master_state <= MASTER_IDLE;
+      endcase
+    end
+  end
+
+endmodule

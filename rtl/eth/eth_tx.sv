@@ -1,0 +1,508 @@
+// ============================================================================
+// eth_tx.sv  --  transmit frames: data groups, replies, ARP
+// ============================================================================
+module eth_tx
+  import eth_pkg::*;
+#(
+  parameter logic [7:0] PORT_NUMBER = 8'd0
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  port_config_t               settings,
+
+  // ---------------------------------------------------------------- pause
+  input  logic                       pause_load,
+  input  logic [15:0]                pause_quanta,
+  output logic                       paused,
+
+  // ---------------------------------------------------------------- record groups
+  output logic                       group_space,
+  input  logic                       group_write_enable,
+  input  logic [GROUP_WORDS_W-1:0]   group_write_address,
+  input  logic [31:0]                group_write_data,
+  input  logic                       group_close,
+  input  logic [6:0]                 group_count,
+  input  logic [31:0]                group_sequence,
+  input  logic                       group_marker,
+
+  // ---------------------------------------------------------------- replies
+  input  logic                       reply_ready,
+  input  logic                       reply_slot,
+  input  request_meta_t              reply_meta,
+  output logic                       reply_start,
+  output logic                       reply_done,
+  output logic                       reply_read_enable,
+  output logic [SLOT_WORDS_W:0]      reply_read_address,
+  input  logic [31:0]                reply_read_data,
+
+  // ---------------------------------------------------------------- ARP
+  input  logic                       arp_load,
+  input  logic [47:0]                arp_mac,
+  input  logic [31:0]                arp_ip,
+
+  // ---------------------------------------------------------------- GMII towards the I/O ring
+  output logic [7:0]                 tx_data,
+  output logic                       tx_en,
+  output logic                       tx_er,
+
+  output logic                       count_data_packets,
+  output logic [6:0]                 count_records,
+  output logic                       count_arp_replies,
+  output logic                       active
+);
+
+  typedef enum logic [1:0] {
+    KIND_DATA,
+    KIND_REPLY,
+    KIND_ARP
+  } kind_t;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_PREAMBLE,
+    PHASE_BODY,
+    PHASE_FCS,
+    PHASE_GAP
+  } phase_t;
+
+  // ==========================================================================
+  // Record groups
+  // ==========================================================================
+  logic [31:0] group_memory [2 << GROUP_WORDS_W];
+  logic [1:0]  half_full;
+  logic [6:0]  half_count    [2];
+  logic [31:0] half_sequence [2];
+  logic [1:0]  half_marker;
+  logic        fill_half;
+  logic        send_half;
+  logic        group_read_enable;
+  logic [GROUP_WORDS_W-1:0] group_read_address;
+  logic [31:0] group_read_data;
+  logic        group_release;
+
+  assign group_space = !half_full[fill_half];
+
+  always_ff @(posedge clk)
+    if (group_write_enable)
+      group_memory[{fill_half, group_write_address}] <= group_write_data;
+
+  always_ff @(posedge clk)
+    if (group_read_enable)
+      group_read_data <= group_memory[{send_half, group_read_address}];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_full <= '0;
+      fill_half <= 1'b0;
+      send_half <= 1'b0;
+    end else begin
+      if (group_close) begin
+        half_full[fill_half]     <= 1'b1;
+        half_count[fill_half]    <= group_count;
+        half_sequence[fill_half] <= group_sequence;
+        half_marker[fill_half]   <= group_marker;
+        fill_half                <= !fill_half;
+      end
+      if (group_release) begin
+        half_full[send_half] <= 1'b0;
+        send_half            <= !send_half;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pause and ARP
+  // ==========================================================================
+  // The pause runs down only while no frame or gap is in progress, so a PAUSE
+  // that arrives during a frame starts after its gap.
+  logic [21:0] pause_time;
+  logic        arp_pending;
+  logic [47:0] arp_target_mac;
+  logic [31:0] arp_target_ip;
+  phase_t      phase;
+  logic        start;
+  kind_t       start_kind;
+
+  assign paused = pause_time != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pause_time  <= '0;
+      arp_pending <= 1'b0;
+    end else begin
+      if (pause_load)
+        pause_time <= {pause_quanta, 6'd0};
+      else if (phase == PHASE_IDLE && paused)
+        pause_time <= pause_time - 1'b1;
+
+      if (arp_load) begin
+        arp_pending    <= 1'b1;
+        arp_target_mac <= arp_mac;
+        arp_target_ip  <= arp_ip;
+      end else if (start && start_kind == KIND_ARP) begin
+        arp_pending <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Frame selection
+  // ==========================================================================
+  kind_t       kind;
+  logic [47:0] dest_mac;
+  logic [31:0] dest_ip;
+  logic [15:0] source_port;
+  logic [15:0] dest_port;
+  logic [15:0] udp_length;
+  logic [15:0] ip_total;
+  logic [10:0] payload_start;
+  logic [10:0] payload_end;
+  logic [10:0] frame_end;
+  logic [6:0]  record_count;
+  logic [31:0] sequence_number;
+  logic        marker;
+  logic [31:0] tag;
+  logic        slot;
+
+  always_comb begin
+    start      = 1'b0;
+    start_kind = KIND_DATA;
+    if (phase == PHASE_IDLE && !paused && !rst) begin
+      if (reply_ready) begin
+        start      = 1'b1;
+        start_kind = KIND_REPLY;
+      end else if (arp_pending) begin
+        start      = 1'b1;
+        start_kind = KIND_ARP;
+      end else if (half_full[send_half]) begin
+        start = 1'b1;
+      end
+    end
+  end
+
+  assign reply_start = start && start_kind == KIND_REPLY;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      kind <= start_kind;
+      case (start_kind)
+        KIND_REPLY: begin
+          dest_mac      <= reply_meta.mac;
+          dest_ip       <= reply_meta.ip;
+          source_port   <= settings.register_port;
+          dest_port     <= reply_meta.port_number;
+          udp_length    <= 16'd16 + {6'd0, reply_meta.count, 3'd0};
+          ip_total      <= 16'd36 + {6'd0, reply_meta.count, 3'd0};
+          payload_start <= 11'd50;
+          payload_end   <= 11'd50 + {1'b0, reply_meta.count, 3'd0};
+          frame_end     <= 11'd50 + {1'b0, reply_meta.count, 3'd0};
+          record_count  <= reply_meta.count;
+          tag           <= reply_meta.tag;
+          slot          <= reply_slot;
+        end
+        KIND_ARP: begin
+          dest_mac      <= arp_target_mac;
+          dest_ip       <= arp_target_ip;
+          source_port   <= '0;
+          dest_port     <= '0;
+          udp_length    <= '0;
+          ip_total      <= '0;
+          payload_start <= 11'd42;
+          payload_end   <= 11'd42;
+          frame_end     <= 11'(MIN_FRAME);
+        end
+        default: begin
+          dest_mac        <= settings.dest_mac;
+          dest_ip         <= settings.dest_ip;
+          source_port     <= settings.data_port;
+          dest_port       <= settings.dest_port;
+          udp_length      <= 16'd24 + 16'(half_count[send_half]) * 16'd12;
+          ip_total        <= 16'd44 + 16'(half_count[send_half]) * 16'd12;
+          payload_start   <= 11'd58;
+          payload_end     <= 11'd58 + 11'(half_count[send_half]) * 11'd12;
+          frame_end       <= 11'd58 + 11'(half_count[send_half]) * 11'd12;
+          record_count    <= half_count[send_half];
+          sequence_number <= half_sequence[send_half];
+          marker          <= half_marker[send_half];
+        end
+      endcase
+    end else if (phase == PHASE_PREAMBLE && frame_end < 11'(MIN_FRAME)) begin
+      frame_end <= 11'(MIN_FRAME);
+    end
+  end
+
+  // ==========================================================================
+  // Byte sequence
+  // ==========================================================================
+  logic [10:0] index;
+  logic        done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= PHASE_IDLE;
+      index <= '0;
+    end else begin
+      case (phase)
+        PHASE_IDLE:
+          if (start) begin
+            phase <= PHASE_PREAMBLE;
+            index <= '0;
+          end
+        PHASE_PREAMBLE:
+          if (index == 11'd7) begin
+            phase <= PHASE_BODY;
+            index <= '0;
+          end else begin
+            index <= index + 1'b1;
+          end
+        PHASE_BODY:
+          if (index == frame_end - 11'd1) begin
+            phase <= PHASE_FCS;
+            index <= '0;
+          end else begin
+            index <= index + 1'b1;
+          end
+        PHASE_FCS:
+          if (index == 11'd3) begin
+            phase <= PHASE_GAP;
+            index <= '0;
+          end else begin
+            index <= index + 1'b1;
+          end
+        default:
+          if (done)
+            phase <= PHASE_IDLE;
+          else
+            index <= index + 1'b1;
+      endcase
+    end
+  end
+
+  assign done          = phase == PHASE_GAP && index == 11'(GAP_BYTES - 2);
+  assign group_release = done && kind == KIND_DATA;
+  assign reply_done    = done && kind == KIND_REPLY;
+  assign active        = phase != PHASE_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_data_packets <= 1'b0;
+      count_records      <= '0;
+      count_arp_replies  <= 1'b0;
+    end else begin
+      count_data_packets <= done && kind == KIND_DATA;
+      count_records      <= (done && kind == KIND_DATA) ? record_count : 7'd0;
+      count_arp_replies  <= done && kind == KIND_ARP;
+    end
+  end
+
+  // ==========================================================================
+  // IP header checksum
+  // ==========================================================================
+  // Summed one term per preamble cycle, long before byte 24 needs it.
+  logic [19:0] checksum_sum;
+  logic [15:0] checksum_term;
+  logic [15:0] checksum;
+
+  always_comb begin
+    case (index[2:0])
+      3'd0:    checksum_term = 16'hC511;
+      3'd1:    checksum_term = ip_total;
+      3'd2:    checksum_term = settings.own_ip[31:16];
+      3'd3:    checksum_term = settings.own_ip[15:0];
+      3'd4:    checksum_term = dest_ip[31:16];
+      3'd5:    checksum_term = dest_ip[15:0];
+      default: checksum_term = 16'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_IDLE)
+      checksum_sum <= '0;
+    else if (phase == PHASE_PREAMBLE && index < 11'd6)
+      checksum_sum <= checksum_sum + 20'(checksum_term);
+    else if (phase == PHASE_PREAMBLE)
+      checksum_sum <= 20'(checksum_sum[15:0]) + 20'(checksum_sum[19:16]);
+  end
+
+  assign checksum = ~checksum_sum[15:0];
+
+  // ==========================================================================
+  // Header bytes
+  // ==========================================================================
+  function automatic logic [7:0] pick(input logic [47:0] value, input int position);
+    return value[47 - 8 * position -: 8];
+  endfunction
+
+  logic [7:0] header;
+
+  always_comb begin
+    header = 8'h00;
+    case (index[5:0])
+      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
+        header = pick(dest_mac, int'(index[2:0]));
+      6'd6:  header = settings.own_mac[47:40];
+      6'd7:  header = settings.own_mac[39:32];
+      6'd8:  header = settings.own_mac[31:24];
+      6'd9:  header = settings.own_mac[23:16];
+      6'd10: header = settings.own_mac[15:8];
+      6'd11: header = settings.own_mac[7:0];
+      6'd12: header = 8'h08;
+      6'd13: header = (kind == KIND_ARP) ? 8'h06 : 8'h00;
+      default:
+        if (kind == KIND_ARP) begin
+          case (index[5:0])
+            6'd15: header = 8'h01;
+            6'd16: header = 8'h08;
+            6'd18: header = 8'h06;
+            6'd19: header = 8'h04;
+            6'd21: header = 8'h02;
+            6'd22: header = settings.own_mac[47:40];
+            6'd23: header = settings.own_mac[39:32];
+            6'd24: header = settings.own_mac[31:24];
+            6'd25: header = settings.own_mac[23:16];
+            6'd26: header = settings.own_mac[15:8];
+            6'd27: header = settings.own_mac[7:0];
+            6'd28: header = settings.own_ip[31:24];
+            6'd29: header = settings.own_ip[23:16];
+            6'd30: header = settings.own_ip[15:8];
+            6'd31: header = settings.own_ip[7:0];
+            6'd32: header = dest_mac[47:40];
+            6'd33: header = dest_mac[39:32];
+            6'd34: header = dest_mac[31:24];
+            6'd35: header = dest_mac[23:16];
+            6'd36: header = dest_mac[15:8];
+            6'd37: header = dest_mac[7:0];
+            6'd38: header = dest_ip[31:24];
+            6'd39: header = dest_ip[23:16];
+            6'd40: header = dest_ip[15:8];
+            6'd41: header = dest_ip[7:0];
+            default: ;
+          endcase
+        end else begin
+          case (index[5:0])
+            6'd14: header = 8'h45;
+            6'd16: header = ip_total[15:8];
+            6'd17: header = ip_total[7:0];
+            6'd20: header = 8'h40;
+            6'd22: header = 8'h40;
+            6'd23: header = 8'h11;
+            6'd24: header = checksum[15:8];
+            6'd25: header = checksum[7:0];
+            6'd26: header = settings.own_ip[31:24];
+            6'd27: header = settings.own_ip[23:16];
+            6'd28: header = settings.own_ip[15:8];
+            6'd29: header = settings.own_ip[7:0];
+            6'd30: header = dest_ip[31:24];
+            6'd31: header = dest_ip[23:16];
+            6'd32: header = dest_ip[15:8];
+            6'd33: header = dest_ip[7:0];
+            6'd34: header = source_port[15:8];
+            6'd35: header = source_port[7:0];
+            6'd36: header = dest_port[15:8];
+            6'd37: header = dest_port[7:0];
+            6'd38: header = udp_length[15:8];
+            6'd39: header = udp_length[7:0];
+            6'd42: header = (kind == KIND_REPLY) ? REQUEST_MAGIC[15:8] : DATA_MAGIC[15:8];
+            6'd43: header = (kind == KIND_REPLY) ? REQUEST_MAGIC[7:0]  : DATA_MAGIC[7:0];
+            6'd44: header = 8'h01;
+            6'd45: header = (kind == KIND_REPLY) ? {1'b0, record_count} : PORT_NUMBER;
+            6'd46: header = (kind == KIND_REPLY) ? tag[31:24] : sequence_number[31:24];
+            6'd47: header = (kind == KIND_REPLY) ? tag[23:16] : sequence_number[23:16];
+            6'd48: header = (kind == KIND_REPLY) ? tag[15:8]  : sequence_number[15:8];
+            6'd49: header = (kind == KIND_REPLY) ? tag[7:0]   : sequence_number[7:0];
+            6'd51: header = {1'b0, record_count};
+            6'd53: header = {7'd0, marker};
+            default: ;
+          endcase
+        end
+    endcase
+  end
+
+  // ==========================================================================
+  // Payload reads
+  // ==========================================================================
+  logic [10:0] payload_offset;
+  logic        payload_word;
+  logic        in_payload;
+
+  assign payload_offset     = index - payload_start;
+  assign in_payload         = phase == PHASE_BODY && index >= payload_start && index < payload_end;
+  assign payload_word       = in_payload && payload_offset[1:0] == 2'b00;
+  assign group_read_enable  = payload_word && kind == KIND_DATA;
+  assign group_read_address = GROUP_WORDS_W'(payload_offset >> 2);
+  assign reply_read_enable  = payload_word && kind == KIND_REPLY;
+  assign reply_read_address = {slot, SLOT_WORDS_W'(payload_offset >> 2)};
+
+  // ==========================================================================
+  // Output pipeline
+  // ==========================================================================
+  phase_t      stage_phase;
+  logic [1:0]  stage_lane;
+  logic        stage_header;
+  logic        stage_payload;
+  logic        stage_word;
+  logic        stage_sfd;
+  logic [7:0]  stage_byte;
+  logic [31:0] word_hold;
+  logic [31:0] word;
+  logic [31:0] crc;
+  logic [31:0] crc_final;
+  phase_t      out_phase;
+  logic [7:0]  next_byte;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_phase <= PHASE_IDLE;
+    end else begin
+      stage_phase <= phase;
+    end
+    stage_header  <= index < payload_start;
+    stage_payload <= in_payload;
+    stage_word    <= payload_word;
+    stage_sfd     <= index == 11'd7;
+    stage_byte    <= header;
+    stage_lane    <= (phase == PHASE_BODY) ? payload_offset[1:0] : index[1:0];
+  end
+
+  assign word = stage_word ? ((kind == KIND_REPLY) ? reply_read_data : group_read_data) : word_hold;
+
+  always_ff @(posedge clk)
+    word_hold <= word;
+
+  assign crc_final = (out_phase == PHASE_BODY) ? crc32_next(crc, tx_data) : crc;
+
+  always_comb begin
+    next_byte = 8'h00;
+    case (stage_phase)
+      PHASE_PREAMBLE: next_byte = stage_sfd ? 8'hD5 : 8'h55;
+      PHASE_BODY:
+        if (stage_header)
+          next_byte = stage_byte;
+        else if (stage_payload)
+          next_byte = word[31 - 8 * stage_lane -: 8];
+      PHASE_FCS:
+        next_byte = ~crc_final[8 * stage_lane +: 8];
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_phase <= PHASE_IDLE;
+      tx_en     <= 1'b0;
+      tx_data   <= 8'h00;
+    end else begin
+      out_phase <= stage_phase;
+      tx_en     <= stage_phase == PHASE_PREAMBLE || stage_phase == PHASE_BODY ||
+                   stage_phase == PHASE_FCS;
+      tx_data   <= next_byte;
+    end
+    if (out_phase == PHASE_PREAMBLE)
+      crc <= '1;
+    else if (out_phase == PHASE_BODY)
+      crc <= crc32_next(crc, tx_data);
+  end
+
+  assign tx_er = 1'b0;
+
+endmodule
