@@ -48,21 +48,6 @@ module record_accept
     return (total == '0) ? 5'd1 : total;
   endfunction
 
-  function automatic slot_t first_slot(input hits_t hits);
-    slot_t                  slot;
-    logic [CHIP_HITS_W-1:0] count;
-    slot = '0;
-    for (int c = CHIPS - 1; c >= 0; c--) begin
-      count = hits[c*CHIP_HITS_W +: CHIP_HITS_W];
-      if (count != '0) begin
-        slot.chip  = CHIP_W'(c);
-        slot.count = (count > CHIP_HITS_W'(SLOT_COUNT_MAX)) ? SLOT_COUNT_W'(SLOT_COUNT_MAX)
-                                                           : count[SLOT_COUNT_W-1:0];
-      end
-    end
-    return slot;
-  endfunction
-
   function automatic hits_t slot_hits(input slot_t slot);
     hits_t hits;
     hits = '0;
@@ -137,9 +122,33 @@ module record_accept
                           (!overflow || occupancy < INDEX_W'(LOW_WATER));
 
   assign current_hits   = busy ? sequence_hits : in_rec.chip_hits;
-  assign slot           = first_slot(current_hits);
-  assign remaining_hits = current_hits - slot_hits(slot);
-  assign last_slot      = remaining_hits == '0;
+
+  // Slot of the lowest chip with hits, split per chip to keep it shallow
+  logic [CHIPS-1:0] nonzero;
+  logic [CHIPS-1:0] oversized;
+  logic [CHIPS-1:0] first;
+
+  always_comb begin
+    logic [CHIP_HITS_W-1:0] count;
+    slot           = '0;
+    remaining_hits = current_hits;
+    for (int c = 0; c < CHIPS; c++) begin
+      count      = current_hits[c*CHIP_HITS_W +: CHIP_HITS_W];
+      nonzero[c] = count != '0;
+      oversized[c]   = count > CHIP_HITS_W'(SLOT_COUNT_MAX);
+    end
+    first = nonzero & ~(nonzero - 1'b1);
+    for (int c = 0; c < CHIPS; c++) begin
+      count = current_hits[c*CHIP_HITS_W +: CHIP_HITS_W];
+      if (first[c]) begin
+        slot.chip  = slot.chip | CHIP_W'(c);
+        slot.count = oversized[c] ? SLOT_COUNT_W'(SLOT_COUNT_MAX) : count[SLOT_COUNT_W-1:0];
+        remaining_hits[c*CHIP_HITS_W +: CHIP_HITS_W] =
+          oversized[c] ? count - CHIP_HITS_W'(SLOT_COUNT_MAX) : '0;
+      end
+    end
+    last_slot = (nonzero & ~first) == '0 && (first & oversized) == '0;
+  end
 
   assign marker_entry   = {1'b0, event_pending ? marker_time : module_time, dropped_records,
                            4'b0, marker_reason, 16'h0000};

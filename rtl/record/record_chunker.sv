@@ -30,28 +30,99 @@ module record_chunker
   localparam logic [CHUNK_WORDS_LOG2-1:0] RELEASE_WORD = 8;
 
   typedef enum logic [1:0] {GATHER, FULL, DRAIN} state_t;
+  typedef enum logic [1:0] {IDLE, ENTRY, WORD1, WORD2} phase_t;
 
   state_t                      state;
+  phase_t                      phase;
   logic [7:0]                  record_count;
   logic [CHUNK_WORDS_LOG2-1:0] word_address;
-  logic [1:0]                  phase;
-  logic [63:0]                 held;
+  logic [ENTRY_W-1:0]          entry;
   logic [23:0]                 age;
+  logic                        timed_out;
+  logic                        gather_open;
+
+  state_t                      state_next;
+  phase_t                      phase_next;
+  logic [7:0]                  count_next;
+  logic [CHUNK_WORDS_LOG2-1:0] address_next;
+  logic [23:0]                 age_next;
+  logic                        timed_out_next;
 
   logic                        close_now;
   logic                        take;
-  logic                        take_record;
+  logic                        entry_record;
 
   // ==========================================================================
   // Gather
   // ==========================================================================
-  assign close_now   = state == GATHER && phase == 2'd0 &&
-                       (record_count == 8'(CHUNK_RECORDS) ||
-                        (record_count != 8'd0 && age >= chunk_timeout));
-  assign fifo_ready  = !rst && state == GATHER && phase == 2'd0 && !close_now;
-  assign take        = fifo_valid && fifo_ready;
-  assign take_record = take && !fifo_data[ENTRY_FILLER];
-  assign chunk_ready = state == FULL;
+  // The FIFO output goes to a register before any decision, and read_ready
+  // comes straight from a register, because the FIFO turns it into its next
+  // read pointer and fill flag in the same cycle.
+  assign close_now    = state == GATHER && phase == IDLE &&
+                        (record_count == 8'(CHUNK_RECORDS) || timed_out);
+  assign fifo_ready   = gather_open && !rst;
+  assign take         = fifo_valid && fifo_ready;
+  assign entry_record = phase == ENTRY && !entry[ENTRY_FILLER];
+  assign chunk_ready  = state == FULL;
+
+  always_comb begin
+    state_next     = state;
+    phase_next     = phase;
+    count_next     = record_count;
+    address_next   = word_address;
+    age_next       = age;
+    timed_out_next = state == GATHER && record_count != 8'd0 && age >= chunk_timeout;
+    case (state)
+      GATHER: begin
+        if (close_now)
+          state_next = FULL;
+        case (phase)
+          ENTRY: begin
+            if (entry_record) begin
+              phase_next   = WORD1;
+              count_next   = record_count + 1'b1;
+              address_next = word_address + 1'b1;
+            end else if (!take) begin
+              phase_next   = IDLE;
+            end
+          end
+          WORD1: begin
+            phase_next   = WORD2;
+            address_next = word_address + 1'b1;
+          end
+          WORD2: begin
+            phase_next   = IDLE;
+            address_next = word_address + 1'b1;
+            if (take)
+              phase_next = ENTRY;
+          end
+          default: begin
+            if (take)
+              phase_next = ENTRY;
+          end
+        endcase
+        if (record_count == 8'd0 && phase == IDLE && !take)
+          age_next = '0;
+        else if (age != '1)
+          age_next = age + 1'b1;
+      end
+      FULL: begin
+        if (chunk_granted)
+          state_next = DRAIN;
+      end
+      default: begin
+        // The burst reads the buffer one word per cycle without stalls, so
+        // gathering restarts behind it once it is a few words in.
+        if (fetch_enable && fetch_address == RELEASE_WORD) begin
+          state_next     = GATHER;
+          count_next     = '0;
+          address_next   = CHUNK_WORDS_LOG2'(1);
+          age_next       = '0;
+          timed_out_next = 1'b0;
+        end
+      end
+    endcase
+  end
 
   // Buffer write port
   logic                        buffer_write;
@@ -61,15 +132,15 @@ module record_chunker
   always_comb begin
     buffer_write   = 1'b1;
     buffer_address = word_address;
-    buffer_data    = held[63:32];
+    buffer_data    = entry[95:64];
     if (close_now) begin
       buffer_address = '0;
       buffer_data    = {24'h000000, record_count};
-    end else if (take_record) begin
-      buffer_data    = fifo_data[95:64];
-    end else if (phase == 2'd2) begin
-      buffer_data    = held[31:0];
-    end else if (phase != 2'd1) begin
+    end else if (phase == WORD1) begin
+      buffer_data    = entry[63:32];
+    end else if (phase == WORD2) begin
+      buffer_data    = entry[31:0];
+    end else if (!entry_record) begin
       buffer_write   = 1'b0;
     end
   end
@@ -77,48 +148,24 @@ module record_chunker
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= GATHER;
+      phase        <= IDLE;
       record_count <= '0;
       word_address <= CHUNK_WORDS_LOG2'(1);
-      phase        <= '0;
-      held         <= '0;
+      entry        <= '0;
       age          <= '0;
+      timed_out    <= 1'b0;
+      gather_open  <= 1'b0;
     end else begin
-      case (state)
-        GATHER: begin
-          if (close_now)
-            state <= FULL;
-          if (take_record) begin
-            held         <= fifo_data[63:0];
-            phase        <= 2'd1;
-            word_address <= word_address + 1'b1;
-          end else if (phase == 2'd1) begin
-            phase        <= 2'd2;
-            word_address <= word_address + 1'b1;
-          end else if (phase == 2'd2) begin
-            phase        <= 2'd0;
-            word_address <= word_address + 1'b1;
-            record_count <= record_count + 1'b1;
-          end
-          if (record_count == 8'd0 && phase == 2'd0 && !take_record)
-            age <= '0;
-          else if (age != '1)
-            age <= age + 1'b1;
-        end
-        FULL: begin
-          if (chunk_granted)
-            state <= DRAIN;
-        end
-        default: begin
-          // The burst reads the buffer one word per cycle without stalls, so
-          // gathering restarts behind it once it is a few words in.
-          if (fetch_enable && fetch_address == RELEASE_WORD) begin
-            state        <= GATHER;
-            record_count <= '0;
-            word_address <= CHUNK_WORDS_LOG2'(1);
-            age          <= '0;
-          end
-        end
-      endcase
+      state        <= state_next;
+      phase        <= phase_next;
+      record_count <= count_next;
+      word_address <= address_next;
+      age          <= age_next;
+      timed_out    <= timed_out_next;
+      gather_open  <= state_next == GATHER && (phase_next == IDLE || phase_next == WORD2) &&
+                      count_next != 8'(CHUNK_RECORDS) && !timed_out_next;
+      if (take)
+        entry <= fifo_data;
     end
   end
 

@@ -159,20 +159,24 @@ module record_path
   logic               write_request;
   logic               read_request;
 
-  assign level         = write_pointer - read_pointer;
-  assign write_request = chunk_ready && !level[RING_LOG2];
-  assign read_request  = buffer_free && level != '0;
-  assign ring_level    = 16'(level);
+  assign level      = write_pointer - read_pointer;
+  assign ring_level = 16'(level);
 
+  // Requests are registered. The controller spends at least T_RCD cycles away
+  // from its idle state after a grant, so it never sees a stale request.
   always_ff @(posedge clk_sys) begin
     if (sys_rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      write_request <= 1'b0;
+      read_request  <= 1'b0;
     end else begin
       if (write_grant)
         write_pointer <= write_pointer + 1'b1;
       if (read_grant)
         read_pointer <= read_pointer + 1'b1;
+      write_request <= chunk_ready && !level[RING_LOG2] && !write_grant;
+      read_request  <= buffer_free && level != '0 && !read_grant;
     end
   end
 

@@ -92,7 +92,7 @@ module record_reader
   logic                        staged_taken;
 
   assign current_data   = read_data[drain_select];
-  assign release_buffer = (step == HEADER && current_data[7:0] == 8'd0) ||
+  assign release_buffer = (step == NEXT && remaining == 8'd0) ||
                           (step == WORD2 && remaining == 8'd1);
 
   always_comb begin
@@ -103,7 +103,7 @@ module record_reader
         read_enable  = full[drain_select];
         read_address = '0;
       end
-      NEXT:    read_enable = !staged_valid;
+      NEXT:    read_enable = remaining != 8'd0 && !staged_valid;
       WORD0,
       WORD1:   read_enable = 1'b1;
       default: read_enable = 1'b0;
@@ -132,13 +132,12 @@ module record_reader
         HEADER: begin
           remaining    <= current_data[7:0];
           word_pointer <= CHUNK_WORDS_LOG2'(1);
-          if (current_data[7:0] == 8'd0)
-            step <= IDLE;
-          else
-            step <= NEXT;
+          step         <= NEXT;
         end
         NEXT: begin
-          if (!staged_valid) begin
+          if (remaining == 8'd0) begin
+            step <= IDLE;
+          end else if (!staged_valid) begin
             word_pointer <= word_pointer + 1'b1;
             step         <= WORD0;
           end
