@@ -11,18 +11,18 @@ module sort_ram #(
   input  logic [ADDR_W-1:0] write_address,
   input  logic [DATA_W-1:0] write_data,
 
-  input  logic              read_enable,
   input  logic [ADDR_W-1:0] read_address,
   output logic [DATA_W-1:0] read_data
 );
 
   logic [DATA_W-1:0] memory [0:(1 << ADDR_W) - 1];
 
-  // A read of the address written in the same cycle is undefined in the
-  // EBR, so callers never rely on it.
+  // The read port has no enable because holding the output costs a LUT
+  // level behind the slow EBR output. A read of the address written in the
+  // same cycle is undefined in the EBR, so callers never rely on it.
   always_ff @(posedge clk) begin
     if (write_enable) memory[write_address] <= write_data;
-    if (read_enable)  read_data <= memory[read_address];
+    read_data <= memory[read_address];
   end
 
 endmodule

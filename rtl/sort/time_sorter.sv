@@ -78,6 +78,7 @@ module time_sorter
   logic [TICK_W-1:0]     release_coarse;
   logic [TICK_W-1:0]     release_point;
   logic [TIME_W-1:0]     trusted_time;
+  logic [TICK_W-1:0]     term_choice;
 
   logic [POOL_W-1:0]     free_head;
   logic [POOL_W-1:0]     free_second;
@@ -188,8 +189,12 @@ module time_sorter
   assign chk_closed  = close_valid && chk_after_close[TIME_W-1];
   assign chk_hit     = chk_valid && (chk_kind == WORD_HIT);
   assign chk_marker  = chk_valid && (chk_kind == WORD_MARKER);
+  // Any trusted time is taken while the module term of the release point
+  // governs, so a latest time left behind by a silent chip can never wrap
+  // round and look newer than the words that follow.
   assign chk_newer   = (chk_hit || chk_marker) && !chk_ahead
-                    && !trusted_step[TIME_W-1] && (trusted_step != '0);
+                    && (term_choice[TICK_W-1]
+                        || (!trusted_step[TIME_W-1] && (trusted_step != '0)));
   assign pool_ready  = (free_count >= COUNT_W'(2)) ? free_second_valid
                                                    : (free_count == COUNT_W'(1));
 
@@ -221,7 +226,6 @@ module time_sorter
   logic [TIME_W-1:0]     module_lagged;
   logic [TICK_W-1:0]     term_trusted;
   logic [TICK_W-1:0]     term_module;
-  logic [TICK_W-1:0]     term_choice;
   logic [TICK_W-1:0]     term_larger;
   logic [TICK_W-1:0]     point_gain;
   logic [TICK_W-1:0]     floor_gain;
@@ -295,7 +299,6 @@ module time_sorter
   logic [TICK_W-1:0]     s2_coarse;
   link_t                 s2_head;
 
-  logic                  bucket_read_enable;
   logic [BUCKET_W-1:0]   bucket_read_address;
   link_t                 bucket_read_data;
   link_t                 bucket_head;
@@ -309,7 +312,6 @@ module time_sorter
   assign queue_room = queue_count < 5'd14;
   assign walk_issue = !settle && walk_want && queue_room && !chk_valid;
 
-  assign bucket_read_enable   = !init_busy;
   assign bucket_read_address  = chk_hit ? chk_coarse[BUCKET_W-1:0] : release_coarse[BUCKET_W-1:0];
   assign bucket_head          = s1_forward ? s1_forward_head : bucket_read_data;
 
@@ -351,7 +353,6 @@ module time_sorter
     .write_enable  (bucket_write_enable),
     .write_address (bucket_write_address),
     .write_data    (bucket_write_data),
-    .read_enable   (bucket_read_enable),
     .read_address  (bucket_read_address),
     .read_data     (bucket_read_data)
   );
@@ -428,7 +429,6 @@ module time_sorter
   logic                  link_write_enable;
   logic [POOL_W-1:0]     link_write_address;
   link_t                 link_write_data;
-  logic                  link_read_enable;
   logic [POOL_W-1:0]     link_read_address;
   link_t                 link_read_data;
   logic [POOL_W-1:0]     init_entry;
@@ -450,7 +450,6 @@ module time_sorter
   assign link_write_data    = init_busy ? {1'b1, init_entry + POOL_W'(1)}
                             : s2_insert ? s2_head : {1'b1, splice_head};
 
-  assign link_read_enable   = chk_hit || list_issue;
   assign link_read_address  = chk_hit ? free_second : list_pointer;
 
   sort_ram #(.ADDR_W(POOL_W), .DATA_W(LINK_W)) link_table (
@@ -458,7 +457,6 @@ module time_sorter
     .write_enable  (link_write_enable),
     .write_address (link_write_address),
     .write_data    (link_write_data),
-    .read_enable   (link_read_enable),
     .read_address  (link_read_address),
     .read_data     (link_read_data)
   );
@@ -470,7 +468,6 @@ module time_sorter
     .write_enable  (chk_hit && free_count != '0),
     .write_address (free_head),
     .write_data    (entry_write_data),
-    .read_enable   (list_issue),
     .read_address  (list_pointer),
     .read_data     (entry_read_data)
   );
@@ -486,10 +483,6 @@ module time_sorter
       prefetch_pending  <= 1'b0;
     end else begin
       prefetch_pending <= prefetch_now;
-      if (prefetch_pending) begin
-        free_second       <= link_read_data.index;
-        free_second_valid <= 1'b1;
-      end
 
       if (insert) begin
         free_count <= free_count - COUNT_W'(1);
@@ -508,6 +501,12 @@ module time_sorter
           free_second       <= splice_head;
           free_second_valid <= 1'b1;
         end
+      end
+
+      // a prefetch never meets a splice onto a list of one or none
+      if (prefetch_pending) begin
+        free_second       <= link_read_data.index;
+        free_second_valid <= 1'b1;
       end
     end
   end

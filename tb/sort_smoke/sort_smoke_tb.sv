@@ -177,6 +177,12 @@ module sort_smoke_tb;
       $display("ERROR lane ready during reset");
       errors = errors + 1;
     end
+    // reduction rather than $isunknown, which misreads wide vectors in Icarus
+    if (!rst && (^{lane_ready, sort_valid, count_received, count_late, count_out_of_range,
+                   store_empty, release_time}) === 1'bx) begin
+      $display("ERROR unknown control output at module time %0d", module_time);
+      errors = errors + 1;
+    end
   end
 
   // ==========================================================================

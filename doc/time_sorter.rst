@@ -1,0 +1,264 @@
+.. ============================================================================
+.. time_sorter.rst  --  time sorter datasheet
+.. ============================================================================
+
+=============
+Time Sorter
+=============
+
+1 Design
+========
+
+One time sorter serves each chip. It runs in clk_core at 80 MHz, takes the
+words of the chip's two lanes after their crossing FIFOs, and hands the
+chip's hits to the cluster engine in non-decreasing coarse time. Each hit
+time is extended from the 18-bit chip time to module time, checked against
+the release point, and stored in a calendar queue with one bucket per
+coarse tick. The release point follows the latest trusted time of the chip
+as the specification defines it, and a walk releases every bucket that it
+has passed. Time advance items tell the engine how far the release point
+has come when no hit is waiting.
+
+The calendar queue is built from three block RAMs. The bucket table holds
+the head of a linked list for each of 1024 coarse ticks. The link table and
+the entry table form a pool of 512 hits that every bucket shares. A hit is
+pushed at the front of its bucket's list, so the order inside one coarse
+tick is not kept, which the clustering rule does not need. Free entries are
+kept as one more linked list in the link table, and a released bucket's
+list is returned to it in a single write.
+
+The module is ``time_sorter`` in rtl/sort/time_sorter.sv. Its block RAMs
+are instances of ``sort_ram`` (rtl/sort/sort_ram.sv), which synthesis maps
+to DP16KD cells.
+
+2 Interface
+===========
+
+2.1 Ports
+---------
+
+The ports are listed below. Every port is in clk_core, and every output
+except lane_ready is registered.
+
+====================  =====  ======  ==================================================================
+Port                  Dir    Width   Function
+====================  =====  ======  ==================================================================
+clk                   in     1       clk_core
+rst                   in     1       synchronous reset, active high
+lane_word             in     2 x 48  link_word_t of lane 0 and lane 1
+lane_valid            in     2       word valid per lane
+lane_ready            out    2       word taken per lane, low during reset and initialisation
+module_time           in     48      module time in fine bins, bits [47:32] serve restart detection only
+chip_offset           in     18      chip offset in fine bins, modulo 2^18
+offset_valid          in     1       offset is valid, otherwise every hit is out of range
+chip_down             in     1       chip declared down, its falling edge applies release_floor
+release_floor         in     32      largest release point among the chips that are up, fine bins
+close_valid           in     1       the shutter has closed in this frame
+close_time            in     32      module time t of the close, fine bins
+sort_data             out    62      sort_t item, a hit or a time advance
+sort_valid            out    1       item valid
+sort_ready            in     1       item taken
+count_received        out    1       one pulse per hit word taken from a lane
+count_late            out    1       one pulse per hit dropped as late
+count_out_of_range    out    1       one pulse per hit dropped as out of range
+release_time          out    32      walked release point, fine bins, bits [3:0] zero
+store_empty           out    1       no hit is held in the sorter
+====================  =====  ======  ==================================================================
+
+2.2 Parameters
+--------------
+
+The parameters are listed below.
+
+============  =========  ===============================================================
+Parameter     Default    Function
+============  =========  ===============================================================
+CHIP          0          chip number, sets the module coordinates of its pixels
+GUARD_FINE    320        release guard G in fine bins (500 ns, Section 5.1)
+AHEAD_FINE    640        trust limit in fine bins (1 us)
+============  =========  ===============================================================
+
+3 Operation
+===========
+
+3.1 Input and time extension
+----------------------------
+
+The two lanes share one input. A word is taken from one lane at most every
+second cycle, and the lanes take turns when both are valid, so a lane waits
+two cycles at most. The input takes 40 M words per second against the
+16 M words per second that a chip delivers at link peak.
+
+With M the module time when the word is taken, the extended time is::
+
+    T = M + sext18((c + offset - M) mod 2^18)
+
+where c is the 18-bit chip time of the word. T is the value congruent to
+c + offset that lies nearest to M, and only T mod 2^32 is kept. A word with
+T more than AHEAD_FINE ahead of M is not trusted. The pixel is converted to
+module coordinates on the way in.
+
+3.2 Admission
+-------------
+
+A hit word is counted as received and then stored or dropped by the first
+rule below that applies. Markers and calibration answers are taken and
+discarded, because the arrival time that the time alignment needs exists
+only on the link side.
+
+===============================================  ===============
+Condition                                        Result
+===============================================  ===============
+offset_valid low, or T more than 1 us ahead      out of range
+T before the release point R                     late
+T at or beyond the walked point W + 1024 ticks   out of range
+T after close_time while close_valid is high     out of range
+no free entry in the pool                        out of range
+otherwise                                        stored
+===============================================  ===============
+
+Each drop is a chip fault, never overload. A full pool is counted as out of
+range because the sorter holds no cluster and the pool fills only when the
+chip breaks its rate or order properties or the engine stops taking hits
+for longer than the span.
+
+3.3 Release point and walk
+--------------------------
+
+The release point follows the rule of the specification, in coarse ticks::
+
+    R = max(T_latest - 20 us - G, M - 23.5 us)
+
+T_latest is the latest trusted hit or marker time. R never decreases
+within a frame. The walk reads the bucket at W, clears it, queues its list
+if it holds one, and moves W up by one tick while W < R. It reads one
+bucket per cycle when the input stage holds no word and the list queue has
+room, against the half tick per cycle that R advances by.
+
+Queued lists are read one entry every two cycles, each entry becoming one
+hit of the output. Each list is then spliced onto the free list.
+
+3.4 Output stream
+-----------------
+
+A hit leaves with kind SORT_HIT, its module pixel and its time
+t = {bucket coarse time, fine bits}. A time advance leaves with kind
+SORT_ADVANCE, zero pixel and charge, and t equal to the oldest bucket still
+in the walk, with bits [3:0] zero. No hit that leaves later has a smaller
+coarse time. An advance is sent whenever W has moved, no list is queued or
+being read, and the output register is free. Hits take precedence.
+
+4 Special Cases
+===============
+
+4.1 Chip down and back up
+-------------------------
+
+While a chip is down and sends nothing, the second term of R moves the
+release point with module time, so the store drains within 23.5 us plus the
+walk. store_empty then goes high, which the engine uses before it reports
+an unlimited watermark. On the falling edge of chip_down, R is raised to
+release_floor if that is larger.
+
+4.2 Shutter close and opening
+-----------------------------
+
+Hits after close_time are dropped while close_valid is high, and markers
+still move the release point, so the frame drains past the close. A
+shutter opening restarts module time. The sorter detects module time moving
+backwards, holds lane_ready low for six cycles, and restarts T_latest, R
+and W from the new module time. The first advance after the opening is
+therefore smaller than the last one of the previous frame. The frame must
+have drained by then, because the store is not cleared.
+
+4.3 Reset and initialisation
+----------------------------
+
+After rst falls the sorter clears the bucket table and builds the free list
+in 1024 cycles (12.8 us), with lane_ready low. The hits held at a reset are
+lost, and the sorter does not count them.
+
+5 Sizing
+========
+
+5.1 Guard
+---------
+
+The guard G covers the largest difference in latency, from the time that a
+word carries to its admission, between two words of one chip. The terms
+are listed below. The link terms are those of the specification, and the
+sorter's own input wait is two cycles.
+
+===========================================================  ==========
+Term                                                         Bound
+===========================================================  ==========
+board skew between the two lanes (assumed)                   1.0 ns
+DELAYF setting, 127 taps x 25 ps (assumed step)              3.2 ns
+deserializer and character alignment, 14 bit times           29.2 ns
+disparity hold, 13 characters                                270.8 ns
+lane-to-core crossing, 1 word-clock and 3 clk_core cycles    45.8 ns
+sorter input wait, 2 clk_core cycles                         25.0 ns
+total                                                        375.0 ns
+guard G, 20 coarse ticks                                     500.0 ns
+===========================================================  ==========
+
+5.2 Span
+--------
+
+A conforming chip keeps T_latest within 3 us of M, so M - R never exceeds
+20 us + G + 3 us = 23.5 us, and a trusted time leads M by 1 us at most. A
+stored hit therefore lies within 24.5 us (980 ticks) of R. The 1024 buckets
+leave 44 ticks for W to trail R. In the smoke test at 14.4 Mhit/s with the
+engine ready 70 % of the time, the largest distance of a hit from W was
+878 ticks.
+
+5.3 Pool
+--------
+
+A hit stays at most 24.5 us in the sorter, which is 392 hits at 16 Mhit/s.
+The pool holds 512.
+
+5.4 Storage
+-----------
+
+The memories are listed below.
+
+==============  ============  =====  ======================================
+Memory          Words x bits  EBRs   Content
+==============  ============  =====  ======================================
+bucket table    1024 x 10     1      list head and valid, per coarse tick
+link table      512 x 10      1      next entry and valid, per entry
+entry table     512 x 33      1      x, y, fine time, ToT, per entry
+list queue      16 x 37       0      LUT RAM, head and coarse time
+==============  ============  =====  ======================================
+
+6 Results
+=========
+
+The results of one sorter placed and routed out of context are listed
+below (``make sort-ooc``, CHIP = 0, constrained to 107 MHz). The budget is
+1,400 LUTs and 6 EBRs.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Seed 1      Seed 2      Seed 3      Seed 4
+==========================  ==========  ==========  ==========  ==========
+LUTs (TRELLIS_COMB)         1293        1293        1293        1293
+flip-flops                  830         830         830         830
+EBRs                        3           3           3           3
+Fmax, grade 8               131.56 MHz  127.02 MHz  136.84 MHz  145.39 MHz
+Fmax, grade 7               113.16 MHz  115.77 MHz  113.39 MHz  117.27 MHz
+==========================  ==========  ==========  ==========  ==========
+
+7 Verification
+==============
+
+The smoke test (``make test-sort-smoke``) drives both lanes from a
+stimulus file near link peak, with lane 1 trailing lane 0 by 375 ns and a
+random engine stall. It checks every hit that leaves against the one that
+was sent, the order of all items, the received, late and out-of-range
+counts, the drain after chip_down, the raise to release_floor and the
+restart at a shutter opening. It runs once with module time crossing
+2^32, once with a 278-hit bucket and a full pool, and once with hits sent
+24 us after their ToA, which it must report as a failure. It does not cover
+offset_valid, a reset in mid-traffic, or a splice onto a free list of one
+entry.
