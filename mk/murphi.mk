@@ -1,0 +1,35 @@
+# ============================================================================
+# murphi.mk  --  protocol and pipeline models, outside CI
+# ============================================================================
+MURPHI_RUN := formal/murphi/run.sh
+MURPHI_DIR := formal/murphi
+
+# ---------------------------------------------------------------- seam protocol
+MURPHI_RUNS := murphi-seam-corner murphi-seam-chain \
+               murphi-seam-no-edge-list murphi-seam-late-down murphi-seam-unlimited
+
+murphi-seam-corner:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-corner pass
+
+murphi-seam-chain:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-chain pass \
+	    HITS_A=4 HITS_B=1 EPOCH_TICK=7 LINK_LOSS=0
+
+murphi-seam-no-edge-list:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-no-edge-list "record beside a dropped hit" \
+	    HITS_A=4 HITS_B=1 EPOCH_TICK=7 LINK_LOSS=0 VARIANT=1
+
+murphi-seam-late-down:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-late-down "not flagged" VARIANT=2 LINK_BACK=0
+
+murphi-seam-unlimited:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-unlimited "split" VARIANT=3
+
+.PHONY: model $(MURPHI_RUNS)
+
+model:
+	@failed=0; \
+	for run in $(MURPHI_RUNS); do \
+	    $(MAKE) --no-print-directory $$run || failed=1; \
+	done; \
+	exit $$failed
