@@ -45,3 +45,26 @@ test-link-smoke: $(SMOKE_SIM)
 	@grep -q 'error: round trip off' $(SMOKE_DIR)/wrong.log && grep -q '^FAIL link-smoke' $(SMOKE_DIR)/wrong.log || \
 	    { echo "FAIL test-link-smoke: wrong reference was not caught"; exit 1; }
 	@echo "PASS test-link-smoke"
+
+# ---------------------------------------------------------------- out-of-context timing
+# One chip's receiver, both lanes, with clk_word asked a third above 120 MHz.
+OOC_DIR    := $(LINK_DIR)/ooc
+OOC_SRC    := rtl/common/ccu_pkg.sv $(COMMON_RTL) $(LINK_RTL)
+
+FULL       += link-ooc
+
+.PHONY: link-ooc
+
+link-ooc:
+	@mkdir -p $(OOC_DIR)
+	yosys -l $(OOC_DIR)/synth.log -p "read_slang $(OOC_SRC) --top link_receiver; \
+	    synth_ecp5 -top link_receiver -nowidelut -json $(OOC_DIR)/link_receiver.json; \
+	    tee -o $(OOC_DIR)/stat.txt stat" > /dev/null
+	printf 'ctx.addClock("clk_word", 160)\nctx.addClock("clk_core", 107)\n' > $(OOC_DIR)/clocks.py
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1 \
+	    --json $(OOC_DIR)/link_receiver.json --pre-pack $(OOC_DIR)/clocks.py \
+	    --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log > /dev/null 2>&1 || true
+	@grep -q 'Max frequency for clock .clk_word' $(OOC_DIR)/pnr.log || { echo "FAIL link-ooc: no timing report"; exit 1; }
+	@grep 'Max frequency for clock' $(OOC_DIR)/pnr.log
+	@! grep -q 'Max frequency for clock.*FAIL' $(OOC_DIR)/pnr.log || { echo "FAIL link-ooc: timing not met"; exit 1; }
+	@echo "PASS link-ooc"

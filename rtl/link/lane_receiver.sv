@@ -160,9 +160,11 @@ module lane_receiver
   // ==========================================================================
   // Framing (stage A)
   // ==========================================================================
-  // recent[0] is the newest bit; a character ending at age k is recent[k+9:k]
-  // with its first bit on top.
+  // window[0] is the newest bit; a character ending at age k is
+  // window[k+9:k] with its first bit on top. Commas are found one stage
+  // earlier to keep the search out of the framing path.
   logic [12:0] recent;
+  logic [12:0] window;
   logic [3:0]  comma_here;
   logic        framed;
   logic [3:0]  fill;
@@ -171,12 +173,12 @@ module lane_receiver
   logic [3:0]  candidate_fill;
   logic [2:0]  candidate_position;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     recent <= {recent[8:0], bits[0], bits[1], bits[2], bits[3]};
-
-  always_comb
+    window <= recent;
     for (int k = 0; k < 4; k++)
-      comma_here[k] = (recent[k+9 -: 10] == COMMA_MINUS) || (recent[k+9 -: 10] == COMMA_PLUS);
+      comma_here[k] <= (recent[k+9 -: 10] == COMMA_MINUS) || (recent[k+9 -: 10] == COMMA_PLUS);
+  end
 
   logic [3:0] fill_total, candidate_total;
   logic [1:0] end_age, candidate_age;
@@ -225,7 +227,7 @@ module lane_receiver
       candidate  <= 1'b0;
       a_valid    <= 1'b1;
       a_restart  <= 1'b1;
-      a_symbol   <= recent[4'(candidate_age) + 4'd9 -: 10];
+      a_symbol   <= window[4'(candidate_age) + 4'd9 -: 10];
       a_comma    <= 1'b1;
       a_position <= '0;
       a_stamp    <= {cycle_count, 2'b11} - 18'(candidate_age) - 18'd9;
@@ -233,7 +235,7 @@ module lane_receiver
       if (char_end) begin
         fill       <= 4'(end_age);
         a_valid    <= 1'b1;
-        a_symbol   <= recent[4'(end_age) + 4'd9 -: 10];
+        a_symbol   <= window[4'(end_age) + 4'd9 -: 10];
         a_comma    <= comma_here[end_age];
         a_position <= position;
         a_stamp    <= {cycle_count, 2'b11} - 18'(end_age) - 18'd9;

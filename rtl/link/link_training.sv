@@ -44,6 +44,7 @@ module link_training #(
     SCAN_MOVE,
     SCAN_SETTLE,
     SCAN_DWELL,
+    SCAN_SUM,
     SCAN_DONE,
     CENTRE,
     WAIT_DATA,
@@ -85,6 +86,8 @@ module link_training #(
   logic [1:0]      wider;
   logic [1:0]      late_lock;
   logic [1:0][7:0] centre;
+  logic [1:0][6:0] centre_tap;
+  logic            usable;
 
   always_comb
     for (int l = 0; l < 2; l++) begin
@@ -93,6 +96,15 @@ module link_training #(
       late_lock[l] = check_pass[l] && !locked[l] && scan_tap >= 7'(LATE_LOCK_TAPS);
       centre[l]    = (8'(window_first[l]) + 8'(window_last[l])) >> 1;
     end
+
+  // window results are registered, so the scan spends one cycle in SCAN_SUM
+  always_ff @(posedge clk) begin
+    centre_tap[0] <= centre[0][6:0];
+    centre_tap[1] <= centre[1][6:0];
+    usable        <= found == 2'b11 &&
+                     window_last[0] - window_first[0] >= 7'(MIN_WINDOW - 1) &&
+                     window_last[1] - window_first[1] >= 7'(MIN_WINDOW - 1);
+  end
 
   // ---------------------------------------------------------------- sequence
   always_ff @(posedge clk) begin
@@ -173,7 +185,7 @@ module link_training #(
               end
             end
             if (|tap_at_end) begin
-              state <= SCAN_DONE;
+              state <= SCAN_SUM;
             end else begin
               scan_tap   <= scan_tap + 7'd1;
               tap_target <= {2{scan_tap + 7'd1}};
@@ -181,15 +193,15 @@ module link_training #(
             end
           end
 
+        SCAN_SUM:
+          state <= SCAN_DONE;
+
         SCAN_DONE:
-          if (found != 2'b11 ||
-              window_last[0] - window_first[0] < 7'(MIN_WINDOW - 1) ||
-              window_last[1] - window_first[1] < 7'(MIN_WINDOW - 1)) begin
+          if (!usable) begin
             state <= GIVE_UP;
           end else begin
-            tap_target[0] <= centre[0][6:0];
-            tap_target[1] <= centre[1][6:0];
-            state         <= CENTRE;
+            tap_target <= centre_tap;
+            state      <= CENTRE;
           end
 
         CENTRE:

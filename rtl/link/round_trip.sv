@@ -21,15 +21,16 @@ module round_trip (
 );
 
   // ---------------------------------------------------------------- loopback edge
-  // Two registers match the lane path from lane_bits to the framing stage,
-  // so both stamps count bit periods from the same origin.
-  logic [3:0]  loop_first, loop_second;
+  // Three registers match the lane path from lane_bits to the framing
+  // stage, so both stamps count bit periods from the same origin.
+  logic [3:0]  loop_first, loop_middle, loop_second;
   logic        loop_last;
   logic [17:0] edge_stamp;
 
   always_ff @(posedge clk) begin
     loop_first  <= loop_bits;
-    loop_second <= loop_first;
+    loop_middle <= loop_first;
+    loop_second <= loop_middle;
     loop_last   <= loop_second[3];
     for (int j = 3; j >= 0; j--)
       if (loop_second[j] && !(j == 0 ? loop_last : loop_second[j-1]))

@@ -1,0 +1,190 @@
+.. ============================================================================
+.. link_receiver.rst  --  link receiver of one chip
+.. ============================================================================
+
+=====================
+Link Receiver
+=====================
+
+1 Design
+========
+
+One ``link_receiver`` serves one chip. It trains the input delay of both lanes
+on PRBS-7, frames each lane on K28.5 commas, decodes 8b/10b with running
+disparity, holds each word until its disparity is confirmed, and writes the
+words of both lanes into one ``cdc_fifo`` towards clk_core. It also times the
+looped-back shutter edge and the chip's calibration answers to report the
+one-way path delay. Everything except the FIFO read side runs in the word
+clock of the chip's side (120 MHz).
+
+2 Ports
+=======
+
+The ports are listed below. Lane 0 of chip n is lane 2n of the module.
+
+==========================  ===  ========  ===================================================
+Port                        Dir  Clock     Function
+==========================  ===  ========  ===================================================
+lane_bits[1:0][3:0]         in   word      IDDRX2F Q0 to Q3 of each lane, Q0 received first
+delay_load_n[1:0]           out  word      DELAYF LOADN, tap 0 when low
+delay_move[1:0]             out  word      DELAYF MOVE, one tap per rising edge
+delay_direction[1:0]        out  word      DELAYF DIRECTION, 1 decreases the delay
+delay_cflag[1:0]            in   word      DELAYF CFLAG
+loop_bits[3:0]              in   word      shutter loopback of the side, sampled as a lane at tap 0
+prbs_request                out  word      level, high asks chip control for PRBS-7 mode
+mode_done                   in   sys       toggle from chip control, synchronized inside
+train_dwell[15:0]           in   static    TRAIN_DWELL, word-clock cycles per tap
+loss_errors[7:0]            in   static    LOSS_ERRORS
+loss_silence[15:0]          in   static    LOSS_SILENCE, word-clock cycles
+chip_up                     out  word      both lanes trained and aligned
+lane_aligned[1:0]           out  word      LANE_ALIGNED bits of the chip
+lane_training[1:0]          out  word      LANE_TRAINING bits of the chip
+lane_tap[1:0][6:0]          out  word      tracked tap of each lane
+window_first[1:0][6:0]      out  word      first error-free tap of the chosen window
+window_last[1:0][6:0]       out  word      last error-free tap of the chosen window
+train_attempt               out  word      pulse per training attempt
+link_error[1:0]             out  word      pulse per word discarded as link error
+link_lost[1:0]              out  word      pulse per word discarded as link lost
+overflow[1:0]               out  word      pulse per word refused because the crossing was full
+delay_valid                 out  word      pulse, new one-way delay
+delay_fine[15:0]            out  word      one-way delay in fine bins (MEASURED_DELAY [15:0])
+delay_wait[11:0]            out  word      wait field of that answer (MEASURED_DELAY [27:16])
+core_word                   out  core      link_word_t
+core_lane                   out  core      lane within the chip
+core_valid, core_ready      -    core      word transfer
+core_discard_valid          out  core      pulse after a crossing reset
+core_discard_count[4:0]     out  core      words thrown away by that reset (reason reset)
+==========================  ===  ========  ===================================================
+
+The settings are sampled without synchronizers, so chip control must change
+them only while the lanes are not training. The counter pulses are in the
+word clock and must be counted there or crossed as counts.
+
+3 Training
+==========
+
+Training is joint for the two lanes of a chip. An attempt starts only when
+both lanes show activity, which means a transition in each of the last two
+64-cycle windows. The controller raises ``prbs_request``, waits for
+``mode_done`` and scans taps 0 to 127 on both lanes together. At every tap it
+waits 17 cycles for the delay and the checker to settle, then checks PRBS-7
+for ``train_dwell`` cycles. A tap passes when no bit breaks the recurrence and
+both levels were seen. Each lane keeps its widest run of passing taps, and
+the tap is then moved to the middle of that run, (first + last) / 2. The
+controller drops the request, waits for ``mode_done`` and aligns. The chip is
+up when both lanes have framed.
+
+The training parameters are listed below.
+
+=================  =======  ======================================================
+Parameter          Default  Rule
+=================  =======  ======================================================
+LATE_LOCK_TAPS     40       a lane whose first passing tap is at or above this tap
+                            restarts the scan from tap 0, once per attempt
+MIN_WINDOW         8        a window narrower than this fails the attempt
+SETTLE_CYCLES      16       wait after each tap move before checking
+TIMEOUT_LOG2       14       mode change and alignment wait at most 2^14 cycles
+=================  =======  ======================================================
+
+A late first lock means that the chip entered PRBS-7 while the scan was under
+way. With an assumed tap step of 25 ps, 40 taps are 1 ns, and an eye crossing
+that wide would leave no usable eye. A tap costs ``train_dwell`` + 22 cycles,
+so a scan at the default TRAIN_DWELL of 384 takes 128 x 406 cycles = 433 us.
+An aborted scan, a full scan, two mode frames and alignment at link peak
+(two commas, at most 64 us) then take about 0.94 ms, inside the 1 ms of the
+specification. Any failed attempt drops the request and waits for
+``mode_done`` or the timeout before the next attempt.
+
+4 Framing and Decoding
+======================
+
+A comma is searched for at every bit position. Once framed, a comma is
+accepted only where a word may start. A comma anywhere else, or inside a
+word, marks a candidate boundary, and the lane moves to it only when a second
+comma lands on the candidate framing at a word start. The first framing after
+training uses the same rule. Adopting a candidate sets the running disparity
+from the adopting comma. Words are six data characters counted from the
+boundary, most significant byte first.
+
+A character with a code error, a disparity error or a comma inside a word
+makes its word errored. An errored word and the following word are discarded
+and counted as link error. A word with a type other than hit, time marker or
+calibration answer is discarded and counted as link error alone.
+
+5 Disparity Hold
+================
+
+A bit error can turn one valid character into another with the wrong
+disparity, and it then shows only at the next unbalanced sub-block. For that
+reason a complete word is held until a sub-block with non-zero disparity that
+lies wholly after the word decodes without error. Such a sub-block confirms
+every word held before it. An error discards every unconfirmed word together
+with the errored word and the next one, all counted as link error. A reframe
+discards the unconfirmed words in the same way.
+
+The hold is bounded by HOLD_WORDS (default 2). When a word completes while
+HOLD_WORDS words are already waiting, the oldest is released unconfirmed.
+A word therefore waits at most HOLD_WORDS word times (250 ns) plus the
+pipeline, and the sorter's guard must include this. Commas and most data
+characters are unbalanced, so a word is normally confirmed within the next
+character.
+
+6 Loss and Retraining
+=====================
+
+While the chip is up, each lane counts errored words. The count is cleared
+after 256 consecutive good words. A lane is lost when the count reaches
+LOSS_ERRORS or when LOSS_SILENCE cycles pass without a good comma or a good
+word. Loss of either lane ends the up state of the chip. Words still held
+unconfirmed are then discarded and counted as link lost. Words already
+confirmed, and words in the crossing, go on to the sorter. The controller
+then waits for activity and starts a new attempt.
+
+7 Crossing
+==========
+
+The words of both lanes enter one ``cdc_fifo`` of 16 entries and 49 bits in
+distributed RAM, with lane 0 served first. Each lane offers at most one word
+in 15 cycles, so neither lane waits more than one cycle while the FIFO has
+room. A word that finds the hold full because the FIFO refuses it is dropped
+with an ``overflow`` pulse. This happens only while clk_core is in reset or
+the sorter stalls. A reset of either side clears the FIFO as one unit through
+the handshake of ``reset_bridge`` and reports the discarded words once in
+clk_core.
+
+8 Round Trip
+============
+
+Every rising edge on ``loop_bits`` is stamped in bit periods from a 16-bit
+word-clock count and the bit position. A calibration answer is stamped at the
+first bit of its first character. When the answer is confirmed, the one-way
+delay is
+
+``delay = floor((256 b - 3 t - 192 w + 192) / 384)``
+
+in fine bins, where b is the answer stamp less the edge stamp in bit periods,
+t the lane's tap and w the answer's wait field. The units are 1/192 fine bin:
+a bit period is 256 of them, a fine bin 192 and an assumed 25 ps tap 3. The
+division is bit-serial and takes 21 cycles. An answer discarded by the hold
+gives no result. The loopback input is assumed to pass the same register
+stages as a lane at tap 0 and to have a board delay equal to the shutter
+output's, as the specification's error budget states.
+
+9 Resources and Timing
+======================
+
+The figures below are for one chip, synthesized out of context (run record
+link-ooc).
+
+=====================  ================  ======================
+Item                   Result            Budget
+=====================  ================  ======================
+TRELLIS_COMB           1934              600 LUTs
+LUT4, CCU2C            1244, 219
+DPR16X4, EBR           13, 0             1 EBR
+clk_word               134.05 MHz        120 MHz, 160 MHz aim
+clk_core               161.00 MHz        80 MHz
+=====================  ================  ======================
+
+The receiver meets 120 MHz but not the 160 MHz aim, and it is more than three
+times over its LUT budget.
