@@ -331,6 +331,26 @@ module record_smoke_tb;
   end
 
   // ==========================================================================
+  // Arbitration
+  // ==========================================================================
+  // When a read and a write both wait, grants must alternate.
+  int   both_waiting = 0;
+  logic both_before = 1'b0;
+  logic read_before = 1'b0;
+
+  always @(posedge clk_sys) begin
+    if (dut.read_grant || dut.write_grant) begin
+      if (both_before) begin
+        both_waiting++;
+        if (dut.read_grant == read_before)
+          fail("read and write waited, but the same kind was granted twice");
+      end
+      read_before = dut.read_grant;
+    end
+    both_before = dut.controller.want_read && dut.write_request;
+  end
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   task automatic drain(input string phase, input realtime limit);
@@ -405,6 +425,17 @@ module record_smoke_tb;
     stall = 1'b0;
     drain("stall", 1_000_000.0);
 
+    // host stall at the sustained rate, recovered with the input running
+    fork
+      send(6000, 7);
+      begin
+        stall = 1'b1;
+        repeat (20000) @(posedge clk_sys);
+        stall = 1'b0;
+      end
+    join
+    drain("stall recovery", 1_000_000.0);
+
     // partial chunk written after the timeout
     repeat (500) @(posedge clk_core);
     sent_at = $realtime;
@@ -441,7 +472,10 @@ module record_smoke_tb;
     if (skipped != dropped)
       fail($sformatf("overload: %0d records dropped, %0d missing at the output", dropped, skipped));
     check_hits("overload", 1'b0);
-    $display("overload: %0d dropped whole, %0d after-drop markers", dropped, markers_after_drop);
+    $display("overload: %0d dropped whole, %0d after-drop markers, %0d grants with both waiting",
+             dropped, markers_after_drop, both_waiting);
+    if (both_waiting == 0)
+      fail("read and write never waited together");
 
     // clk_sys reset with the ring full and records in the FIFO
     gaps_need_marker = 1'b0;
