@@ -163,12 +163,12 @@ IOBUF  PORT "eth0_rxd[0]"  IO_TYPE=LVCMOS25;
 IOBUF  PORT "eth0_rxd[1]"  IO_TYPE=LVCMOS25;
 IOBUF  PORT "eth0_rxd[2]"  IO_TYPE=LVCMOS25;
 IOBUF  PORT "eth0_rxd[3]"  IO_TYPE=LVCMOS25;
-IOBUF  PORT "eth0_txc"     IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF  PORT "eth0_tx_ctl"  IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF  PORT "eth0_txd[0]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF  PORT "eth0_txd[1]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF  PORT "eth0_txd[2]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF  PORT "eth0_txd[3]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
+IOBUF  PORT "eth0_txc"     IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "eth0_tx_ctl"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "eth0_txd[0]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "eth0_txd[1]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "eth0_txd[2]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "eth0_txd[3]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 IOBUF  PORT "eth0_mdc"     IO_TYPE=LVCMOS25;
 IOBUF  PORT "eth0_mdio"    IO_TYPE=LVCMOS25 PULLMODE=UP;
 IOBUF  PORT "eth0_rst_n"   IO_TYPE=LVCMOS25;
@@ -199,12 +199,12 @@ IOBUF  PORT "eth1_rxd[0]"  IO_TYPE=LVCMOS25;
 IOBUF  PORT "eth1_rxd[1]"  IO_TYPE=LVCMOS25;
 IOBUF  PORT "eth1_rxd[2]"  IO_TYPE=LVCMOS25;
 IOBUF  PORT "eth1_rxd[3]"  IO_TYPE=LVCMOS25;
-IOBUF  PORT "eth1_txc"     IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF  PORT "eth1_tx_ctl"  IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF  PORT "eth1_txd[0]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF  PORT "eth1_txd[1]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF  PORT "eth1_txd[2]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
-IOBUF  PORT "eth1_txd[3]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST DRIVE=8;
+IOBUF  PORT "eth1_txc"     IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "eth1_tx_ctl"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "eth1_txd[0]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "eth1_txd[1]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "eth1_txd[2]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+IOBUF  PORT "eth1_txd[3]"  IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 IOBUF  PORT "eth1_mdc"     IO_TYPE=LVCMOS25;
 IOBUF  PORT "eth1_mdio"    IO_TYPE=LVCMOS25 PULLMODE=UP;
 IOBUF  PORT "eth1_rst_n"   IO_TYPE=LVCMOS25;

@@ -40,3 +40,39 @@ test-pins:
 	fi; \
 	if [ $$cases -lt 3 ]; then echo "FAIL test-pins: only $$cases fault cases"; exit 1; fi; \
 	[ $$failed -eq 0 ] && echo "PASS test-pins ($$cases faulty copies caught)" || exit 1
+
+# ---------------------------------------------------------------- pinout proof
+# The I/O ring with a token core, placed and routed with the real LPF, then
+# packed. Run outside CI, record in runs/pins-ring/.
+PINS_TOP    := bretten_ccu_ring_test
+PINS_SEED   ?= 1
+PINS_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
+PINS_RTL    := rtl/common/ccu_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
+               $(PINS_MODELS) rtl/top/ccu_io.sv tests/cases/pins/$(PINS_TOP).sv
+
+FULL += pins-pnr
+
+.PHONY: pins-pnr
+
+pins-pnr:
+	@mkdir -p $(PINS_DIR)
+	yosys -q -l $(PINS_DIR)/synth.log -p "read_slang $(PINS_RTL) --top $(PINS_TOP); \
+	    synth_ecp5 -top $(PINS_TOP) -json $(PINS_DIR)/ring.json"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed $(PINS_SEED) \
+	    --json $(PINS_DIR)/ring.json --lpf $(PINS_LPF) \
+	    --textcfg $(PINS_DIR)/ring.config --write $(PINS_DIR)/ring_routed.json \
+	    --log $(PINS_DIR)/pnr.log >/dev/null 2>&1 \
+	    || { echo "FAIL pins-pnr: nextpnr stopped, see $(PINS_DIR)/pnr.log"; exit 1; }
+	ecppack --compress $(PINS_DIR)/ring.config $(PINS_DIR)/ring.bit \
+	    || { echo "FAIL pins-pnr: ecppack"; exit 1; }
+	@sed -n '/Routing complete/,$$p' $(PINS_DIR)/pnr.log > $(PINS_DIR)/routed_timing.log
+	@test $$(grep -c "Max frequency for clock.*PASS" $(PINS_DIR)/routed_timing.log) -eq 8 \
+	    || { echo "FAIL pins-pnr: routed report lacks eight passing clocks"; exit 1; }
+	@! grep -E "FAIL at" $(PINS_DIR)/routed_timing.log \
+	    || { echo "FAIL pins-pnr: routed timing failure"; exit 1; }
+	@! grep -E "^Warning" $(PINS_DIR)/pnr.log \
+	    || { echo "FAIL pins-pnr: nextpnr warning in $(PINS_DIR)/pnr.log"; exit 1; }
+	scripts/placement_png.py $(PINS_DIR)/ring_routed.json $(PINS_DIR)/placement.png \
+	    lanes='lane|loop|g_divider|edge' references='ref_p|shutter_p|g_reference|shutter_out' rgmii='g_rgmii|eth' sdram='g_data|g_command|g_address|sdram|mem_' control='ctl_|chip_' \
+	    clocks='pll|reset|osc_sync|g_edge_start' core='.'
+	@echo "PASS pins-pnr"
