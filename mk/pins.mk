@@ -6,9 +6,9 @@ PINS_LPF    := constraints/bretten_ccu.lpf
 PINS_PORTS  := $(firstword $(wildcard rtl/top/bretten_ccu.sv) constraints/ports.txt)
 PINS_CASES  := tests/cases/pins
 
-TESTS += test-pins
+TESTS += test-pins test-ring
 
-.PHONY: test-pins
+.PHONY: test-pins test-ring
 
 # ---------------------------------------------------------------- pin check
 # The real LPF must pass, and every faulty copy must fail with its message.
@@ -40,6 +40,32 @@ test-pins:
 	fi; \
 	if [ $$cases -lt 3 ]; then echo "FAIL test-pins: only $$cases fault cases"; exit 1; fi; \
 	[ $$failed -eq 0 ] && echo "PASS test-pins ($$cases faulty copies caught)" || exit 1
+
+# ---------------------------------------------------------------- ring on the own models
+# The ring testbench must pass in Verilator and in Icarus. ccu_pkg goes ahead
+# of the testbench, whose timescale then covers every model after it.
+RING_SIM := rtl/common/ccu_pkg.sv tests/cases/pins/ccu_io_tb.sv rtl/common/sync_bits.sv \
+            rtl/common/reset_sync.sv $(sort $(wildcard sim/ecp5/*.sv)) rtl/top/ccu_io.sv
+
+test-ring:
+	@mkdir -p $(PINS_DIR)/verilator $(PINS_DIR)/iverilog
+	@for top in $(patsubst sim/ecp5/%.sv,%,$(sort $(wildcard sim/ecp5/*.sv))); do \
+	    verilator --lint-only -Wall --timing sim/ecp5/$$top.sv --top-module $$top; \
+	done > $(PINS_DIR)/models_lint.log 2>&1; \
+	! grep -q '%Warning\|%Error' $(PINS_DIR)/models_lint.log \
+	    || { echo "FAIL test-ring: model lint, see $(PINS_DIR)/models_lint.log"; exit 1; }
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module ccu_io_tb \
+	    -Mdir $(PINS_DIR)/verilator -o ring_tb $(RING_SIM) >$(PINS_DIR)/verilator.log 2>&1 \
+	    || { echo "FAIL test-ring: Verilator build"; exit 1; }
+	@$(PINS_DIR)/verilator/ring_tb > $(PINS_DIR)/verilator_run.log 2>&1; \
+	grep -q "^PASS ccu_io_tb" $(PINS_DIR)/verilator_run.log \
+	    || { cat $(PINS_DIR)/verilator_run.log; echo "FAIL test-ring: Verilator run"; exit 1; }
+	@iverilog -g2012 -s ccu_io_tb -o $(PINS_DIR)/iverilog/ring.vvp $(RING_SIM) \
+	    || { echo "FAIL test-ring: Icarus build"; exit 1; }
+	@timeout 600 vvp -n $(PINS_DIR)/iverilog/ring.vvp > $(PINS_DIR)/iverilog_run.log 2>&1; \
+	grep -q "^PASS ccu_io_tb" $(PINS_DIR)/iverilog_run.log \
+	    || { cat $(PINS_DIR)/iverilog_run.log; echo "FAIL test-ring: Icarus run"; exit 1; }
+	@echo "PASS test-ring (Verilator and Icarus)"
 
 # ---------------------------------------------------------------- pinout proof
 # The I/O ring with a token core, placed and routed with the real LPF, then

@@ -161,14 +161,14 @@ module EHXPLLL #(
   assign {CLKOS3, CLKOS2, CLKOS, CLKOP} = outputs;
 
   task automatic drive(input bit [1:0] index, input int divider, input int cphase, input int fphase,
-                       input string enable);
+                       input bit enabled);
     real     period;
     real     start;
     longint  count;
     real     next;
     outputs[index] = 1'b0;
     forever begin
-      wait (running && enable == "ENABLED");
+      wait (running && enabled);
       period = vco_period * real'(divider);
       start  = origin + phase_offset(divider, cphase, fphase, vco_period);
       count  = 0;
@@ -185,10 +185,10 @@ module EHXPLLL #(
     end
   endtask
 
-  initial drive(0, CLKOP_DIV,  CLKOP_CPHASE,  CLKOP_FPHASE,  CLKOP_ENABLE);
-  initial drive(1, CLKOS_DIV,  CLKOS_CPHASE,  CLKOS_FPHASE,  CLKOS_ENABLE);
-  initial drive(2, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_ENABLE);
-  initial drive(3, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_ENABLE);
+  initial drive(0, CLKOP_DIV,  CLKOP_CPHASE,  CLKOP_FPHASE,  CLKOP_ENABLE == "ENABLED");
+  initial drive(1, CLKOS_DIV,  CLKOS_CPHASE,  CLKOS_FPHASE,  CLKOS_ENABLE == "ENABLED");
+  initial drive(2, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_ENABLE == "ENABLED");
+  initial drive(3, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_ENABLE == "ENABLED");
   /* verilator lint_on SYNCASYNCNET */
   /* verilator lint_on ZERODLY */
   /* verilator lint_on BLKSEQ */
