@@ -42,6 +42,9 @@ test-divide-smoke: $(DIVIDE_BUILD)/divider_check
 	@grep -q '^error: record .*, expected ' $(DIVIDE_BUILD)/corrupt.log && grep -q '^FAIL' $(DIVIDE_BUILD)/corrupt.log \
 	    || { cat $(DIVIDE_BUILD)/corrupt.log; echo "FAIL divide-corrupt: a wrong expectation passed"; exit 1; }
 	@echo "PASS divide-corrupt"
+	@if python3 $(DIVIDE_TB)/ooc_check.py tests/cases/divide_ooc_unrouted.log > $(DIVIDE_BUILD)/unrouted.log; then \
+	    echo "FAIL divide-ooc-check: an unrouted log passed"; exit 1; fi
+	@echo "PASS divide-ooc-check"
 	$(DIVIDE_BUILD)/divider_check vectors 1500 2 > $(DIVIDE_BUILD)/icarus.vec
 	iverilog -g2012 -s divider_tb -o $(DIVIDE_BUILD)/divider_tb.vvp $(DIVIDE_RTL) $(DIVIDE_TB)/divider_tb.sv
 	vvp -n $(DIVIDE_BUILD)/divider_tb.vvp +vectors=$(DIVIDE_BUILD)/icarus.vec | tee $(DIVIDE_BUILD)/icarus.log
@@ -49,14 +52,25 @@ test-divide-smoke: $(DIVIDE_BUILD)/divider_check
 	@echo "PASS test-divide-smoke"
 
 # ---------------------------------------------------------------- out-of-context timing
-# Ports stay inside the fabric. The budget and the 80 MHz clock are the
-# specification's, and the margin asked of this unit is a third (107 MHz).
+# Ports stay inside the fabric. A second run wraps the array in registers on
+# its valid and ready ports, because nextpnr leaves port paths untimed and the
+# stall fans out to every clock enable.
+DIVIDE_HARNESS := $(DIVIDE_TB)/ooc_harness.sv
+
 $(DIVIDE_OOC)/divider.json: $(DIVIDE_RTL)
 	mkdir -p $(DIVIDE_OOC)
 	TMPDIR=/tmp yosys -l $(DIVIDE_OOC)/synth.log -p "read_slang $(DIVIDE_RTL) --top centroid_divider; \
 	    synth_ecp5 -top centroid_divider -nowidelut -json $@; tee -o $(DIVIDE_OOC)/stat.txt stat"
 
-divide-ooc: $(DIVIDE_OOC)/divider.json
+$(DIVIDE_OOC)/harness.json: $(DIVIDE_RTL) $(DIVIDE_HARNESS)
+	mkdir -p $(DIVIDE_OOC)
+	TMPDIR=/tmp yosys -l $(DIVIDE_OOC)/harness_synth.log -p "read_slang $(DIVIDE_RTL) $(DIVIDE_HARNESS) \
+	    --top divider_ooc_harness; synth_ecp5 -top divider_ooc_harness -nowidelut -json $@"
+
+divide-ooc: $(DIVIDE_OOC)/divider.json $(DIVIDE_OOC)/harness.json
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 80 --seed 1 \
-	    --json $< --report $(DIVIDE_OOC)/report.json --log $(DIVIDE_OOC)/pnr.log
+	    --json $(DIVIDE_OOC)/divider.json --report $(DIVIDE_OOC)/report.json --log $(DIVIDE_OOC)/pnr.log
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 80 --seed 1 \
+	    --json $(DIVIDE_OOC)/harness.json --log $(DIVIDE_OOC)/harness_pnr.log
 	python3 $(DIVIDE_TB)/ooc_check.py $(DIVIDE_OOC)/pnr.log
+	python3 $(DIVIDE_TB)/ooc_check.py $(DIVIDE_OOC)/harness_pnr.log

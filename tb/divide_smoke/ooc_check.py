@@ -26,11 +26,16 @@ def main():
     except OSError as error:
         fail(f"cannot read {sys.argv[1]}: {error}")
 
-    # the last report is the one after routing
-    frequencies = re.findall(r"Max frequency for clock\s+'clk': ([0-9.]+) MHz \((PASS|FAIL)", text)
+    # only the report after routing counts, and the run must have ended
+    if "Program finished normally." not in text:
+        fail("the run did not finish")
+    routed = text.split("Info: Routing complete.", 1)
+    if len(routed) != 2:
+        fail("no routing in the log")
+    frequencies = re.findall(r"Max frequency for clock\s+'clk': ([0-9.]+) MHz", routed[1])
     if not frequencies:
         fail("no routed frequency for clk in the log")
-    fmax = float(frequencies[-1][0])
+    fmax = float(frequencies[0])
 
     usage = {}
     for name in ("Total LUT4s", "DP16KD", "MULT18X18D", "TRELLIS_FF"):
