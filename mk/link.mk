@@ -68,3 +68,34 @@ link-ooc:
 	@grep 'Max frequency for clock' $(OOC_DIR)/pnr.log
 	@! grep -q 'Max frequency for clock.*FAIL' $(OOC_DIR)/pnr.log || { echo "FAIL link-ooc: timing not met"; exit 1; }
 	@echo "PASS link-ooc"
+
+# ---------------------------------------------------------------- decode table netlist
+# The table is built by a function at elaboration, so the contents that yosys
+# computes are checked entry by entry against the simulated RTL. The check
+# stops before technology mapping, where the contents become EBR init words.
+ROM_DIR    := $(LINK_DIR)/rom
+
+TESTS      += test-link-rom
+
+.PHONY: test-link-rom
+
+# The bad case sets the invalid-code flag in a default arm, which yosys
+# evaluates for every entry, so its check must fail.
+define link_rom_check
+	yosys -q -l $(ROM_DIR)/$(1).synth.log -p "read_slang $(2) --top decode_rom; \
+	    proc; opt_clean; rename decode_rom decode_rom_netlist; \
+	    write_verilog -noattr $(ROM_DIR)/$(1).v" > /dev/null
+	iverilog -g2012 -o $(ROM_DIR)/$(1).vvp -s decode_rom_netlist_tb tb/link_smoke/decode_rom_netlist_tb.sv \
+	    $(2) $(ROM_DIR)/$(1).v > $(ROM_DIR)/$(1).build.log 2>&1
+	vvp -n $(ROM_DIR)/$(1).vvp > $(ROM_DIR)/$(1).log
+endef
+
+test-link-rom:
+	@mkdir -p $(ROM_DIR)
+	$(call link_rom_check,table,rtl/link/decode_rom.sv)
+	$(call link_rom_check,default_arm,tests/cases/decode_rom_default_arm.sv)
+	@cat $(ROM_DIR)/table.log
+	@grep -q '^PASS decode-rom-netlist' $(ROM_DIR)/table.log || { echo "FAIL test-link-rom: table differs"; exit 1; }
+	@grep -q '^FAIL decode-rom-netlist' $(ROM_DIR)/default_arm.log || \
+	    { echo "FAIL test-link-rom: default-arm case was not caught"; exit 1; }
+	@echo "PASS test-link-rom"

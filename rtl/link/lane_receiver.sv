@@ -37,6 +37,10 @@ module lane_receiver
   // time base
   input  logic [15:0] cycle_count,
 
+  // shared decode table
+  output logic [9:0]  symbol,
+  input  logic [15:0] entry,
+
   // words towards the crossing
   output link_word_t  word,
   output logic        word_valid,
@@ -202,9 +206,10 @@ module lane_receiver
       stray[k] = comma_here[k] && !(boundary_comma && end_age == 2'(k)) &&
                  !(agree && candidate_age == 2'(k));
 
+  assign symbol = agree ? window[4'(candidate_age) + 4'd9 -: 10] : window[4'(end_age) + 4'd9 -: 10];
+
   // stage A outputs
   logic        a_valid;
-  logic [9:0]  a_symbol;
   logic        a_restart;
   logic        a_comma;
   logic [2:0]  a_position;
@@ -227,7 +232,6 @@ module lane_receiver
       candidate  <= 1'b0;
       a_valid    <= 1'b1;
       a_restart  <= 1'b1;
-      a_symbol   <= window[4'(candidate_age) + 4'd9 -: 10];
       a_comma    <= 1'b1;
       a_position <= '0;
       a_stamp    <= {cycle_count, 2'b11} - 18'(candidate_age) - 18'd9;
@@ -235,7 +239,6 @@ module lane_receiver
       if (char_end) begin
         fill       <= 4'(end_age);
         a_valid    <= 1'b1;
-        a_symbol   <= window[4'(end_age) + 4'd9 -: 10];
         a_comma    <= comma_here[end_age];
         a_position <= position;
         a_stamp    <= {cycle_count, 2'b11} - 18'(end_age) - 18'd9;
@@ -265,24 +268,20 @@ module lane_receiver
   // ==========================================================================
   // Decode (stage B)
   // ==========================================================================
+  // The table entry of the symbol taken in stage A arrives from the shared
+  // EBR in this cycle.
+  // A restart takes the running disparity from the adopted comma itself.
   logic       disparity;
-  logic [7:0] decoded;
-  logic       decoded_comma, code_error, disparity_error, disparity_next, unbalanced;
   logic       disparity_in;
+  logic       code_error, disparity_error, disparity_next, unbalanced;
+  logic [7:0] decoded;
 
-  // A restart sets the running disparity from the adopted comma itself.
-  assign disparity_in = a_restart ? (a_symbol == COMMA_PLUS) : disparity;
-
-  decode_8b10b decoder (
-    .symbol          (a_symbol),
-    .disparity       (disparity_in),
-    .data            (decoded),
-    .comma           (decoded_comma),
-    .code_error      (code_error),
-    .disparity_error (disparity_error),
-    .disparity_next  (disparity_next),
-    .unbalanced      (unbalanced)
-  );
+  assign disparity_in    = a_restart ? entry[9] : disparity;
+  assign decoded         = entry[7:0];
+  assign code_error      = entry[10];
+  assign disparity_error = disparity_in ? entry[12] : entry[11];
+  assign disparity_next  = disparity_in ? entry[14] : entry[13];
+  assign unbalanced      = entry[15];
 
   logic        b_valid;
   logic        b_restart;
@@ -299,8 +298,7 @@ module lane_receiver
       disparity <= disparity_next;
     b_restart  <= a_restart;
     b_comma    <= a_comma && a_position == 3'd0;
-    b_error    <= code_error || disparity_error || (a_comma && a_position != 3'd0) ||
-                  (a_comma && !decoded_comma);
+    b_error    <= code_error || disparity_error || (a_comma && a_position != 3'd0);
     b_checked  <= unbalanced;
     b_data     <= decoded;
     b_position <= a_position;
@@ -484,8 +482,8 @@ module lane_receiver
   always_ff @(posedge clk) begin
     link_error       <= pop && slot_state[0] == SLOT_ERROR;
     link_lost        <= pop && slot_state[0] == SLOT_LOST;
-    answer_confirmed <= pop && slot_state[0] == SLOT_CONFIRMED && slot_word[0].kind == WORD_CALIB;
-    answer_dropped   <= pop && slot_state[0] != SLOT_CONFIRMED && slot_word[0].kind == WORD_CALIB;
+    answer_confirmed <= pop && slot_state[0] == SLOT_CONFIRMED && slot_word[0][47:44] == WORD_CALIB;
+    answer_dropped   <= pop && slot_state[0] != SLOT_CONFIRMED && slot_word[0][47:44] == WORD_CALIB;
     overflow         <= push && !frees[SLOTS-1];
 
     if (rst) begin

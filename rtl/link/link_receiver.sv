@@ -106,6 +106,16 @@ module link_receiver
   logic [1:0]       answer_valid, answer_confirmed, answer_dropped;
   logic [1:0][17:0] answer_stamp;
   logic [1:0][11:0] answer_wait;
+  logic [1:0][9:0]  symbol;
+  logic [1:0][15:0] entry;
+
+  decode_rom decode_table (
+    .clk      (clk_word),
+    .symbol_a (symbol[0]),
+    .symbol_b (symbol[1]),
+    .entry_a  (entry[0]),
+    .entry_b  (entry[1])
+  );
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     lane_receiver #(.HOLD_WORDS(HOLD_WORDS)) lane (
@@ -131,6 +141,8 @@ module link_receiver
       .loss_errors      (loss_errors),
       .loss_silence     (loss_silence),
       .cycle_count      (cycle_count),
+      .symbol           (symbol[l]),
+      .entry            (entry[l]),
       .word             (word[l]),
       .word_valid       (word_valid[l]),
       .word_ready       (word_ready[l]),

@@ -6,3 +6,7 @@
 // The shared package serves every unit, so a link-only lint leaves most of
 // its constants unused.
 lint_off -rule UNUSEDPARAM -file "*/ccu_pkg.sv"
+
+// The lane finds commas itself, so the comma bit of the decode table entry
+// serves only the testbench sweep.
+lint_off -rule UNUSEDSIGNAL -file "*/lane_receiver.sv" -match "*'entry'*"

@@ -141,34 +141,33 @@ module link_smoke_tb;
   endfunction
 
   // ---------------------------------------------------------------- decoder sweep
-  logic [9:0] sweep_symbol;
-  logic       sweep_rd;
-  logic [7:0] sweep_data;
-  logic       sweep_comma, sweep_code_error, sweep_disparity_error, sweep_rd_next, sweep_unbalanced;
+  // Every data byte and the comma from both disparities through the table.
+  logic [9:0]  sweep_symbol = '0;
+  logic [15:0] sweep_entry, sweep_unused;
+  logic        sweep_clk = 1'b0;
 
-  decode_8b10b sweep (
-    .symbol          (sweep_symbol),
-    .disparity       (sweep_rd),
-    .data            (sweep_data),
-    .comma           (sweep_comma),
-    .code_error      (sweep_code_error),
-    .disparity_error (sweep_disparity_error),
-    .disparity_next  (sweep_rd_next),
-    .unbalanced      (sweep_unbalanced)
+  decode_rom sweep (
+    .clk      (sweep_clk),
+    .symbol_a (sweep_symbol),
+    .symbol_b (10'd0),
+    .entry_a  (sweep_entry),
+    .entry_b  (sweep_unused)
   );
 
   task automatic sweep_decoder();
-    logic rd, rd_after;
+    logic rd, rd_after, wrong, next;
     for (int start = 0; start < 2; start++)
       for (int value = 0; value < 257; value++) begin
         rd           = start[0];
         rd_after     = rd;
         sweep_symbol = encode(8'(value), value == 256, rd_after);
-        sweep_rd     = rd;
-        #1;
-        if (sweep_code_error || sweep_disparity_error || sweep_rd_next != rd_after ||
-            (value < 256 && (sweep_data != 8'(value) || sweep_comma)) ||
-            (value == 256 && !sweep_comma))
+        #1 sweep_clk = 1'b1;
+        #1 sweep_clk = 1'b0;
+        wrong = rd ? sweep_entry[12] : sweep_entry[11];
+        next  = rd ? sweep_entry[14] : sweep_entry[13];
+        if (sweep_entry[10] || wrong || next != rd_after ||
+            (value < 256 && (sweep_entry[7:0] != 8'(value) || sweep_entry[8])) ||
+            (value == 256 && !sweep_entry[8]))
           fail($sformatf("decoder sweep: value %0d disparity %0d", value, start));
       end
   endtask
