@@ -1,0 +1,565 @@
+// ============================================================================
+// ccu_regs.sv  --  registers, counters, chip control and module time
+// ============================================================================
+module ccu_regs
+  import ccu_pkg::*;
+#(
+  parameter logic [31:0] VERSION       = 32'h0001_0008,
+  parameter int          DRAIN_CYCLES  = 1640,
+  parameter int          PULSE_SPACING = 800
+) (
+  // ==========================================================================
+  // clk_sys
+  // ==========================================================================
+  input  logic                            clk_sys,
+  input  logic                            sys_rst,
+
+  input  logic [15:0]                     bus_addr,
+  input  logic [31:0]                     bus_wdata,
+  input  logic                            bus_write,
+  input  logic                            bus_read,
+  output logic [31:0]                     bus_rdata,
+  output logic [2:0]                      bus_status,
+  output logic                            bus_ack,
+
+  output logic [15:0]                     chunk_timeout,
+  output logic [1:0][47:0]                own_mac,
+  output logic [1:0][31:0]                own_ip,
+  output logic [1:0][31:0]                udp_ports,
+  output logic [1:0][47:0]                dest_mac,
+  output logic [1:0][31:0]                dest_ip,
+  output logic [1:0][15:0]                dest_port,
+  output logic [1:0][1:0]                 port_control,
+  output logic [6:0]                      domain_reset,
+  output logic [1:0]                      mdio_start,
+  output logic [31:0]                     mdio_command,
+
+  input  logic                            pll_a_locked,
+  input  logic                            pll_b_locked,
+  input  logic [1:0]                      rx_clock_running,
+  input  logic [1:0]                      port_paused,
+  input  logic [1:0]                      mdio_busy,
+  input  logic [1:0][15:0]                mdio_data,
+  input  logic [15:0]                     ring_level,
+  input  logic                            sdram_ready,
+  input  logic                            ring_full,
+  input  logic                            record_fifo_full,
+
+  input  logic [1:0][8:0][15:0]           port_count_add,
+  input  logic [15:0]                     records_reset_add,
+  input  logic                            chunk_written,
+  input  logic                            chunk_read,
+
+  output logic                            ctl_sclk,
+  output logic                            ctl_mosi,
+  output logic [CHIPS-1:0]                ctl_sel_n,
+  input  logic                            ctl_miso,
+  output logic [CHIPS-1:0]                chip_rst_n,
+
+  // ==========================================================================
+  // clk_core
+  // ==========================================================================
+  input  logic                            clk_core,
+  input  logic                            core_rst,
+
+  input  logic [CHIPS-1:0]                count_received,
+  input  logic [CHIPS-1:0]                count_late,
+  input  logic [CHIPS-1:0]                count_out_of_range,
+  input  logic [CHIPS-1:0]                lane_discard_valid,
+  input  logic [CHIPS-1:0][4:0]           lane_discard_count,
+  input  logic [CHIPS*CHIP_HITS_W-1:0]    count_overload_add,
+  input  logic [CHIPS*CHIP_HITS_W-1:0]    count_accepted_add,
+  input  logic [CHIPS*CHIP_HITS_W-1:0]    count_clustered_add,
+  input  logic [CHIPS*CHIP_HITS_W-1:0]    count_buffer_full_add,
+  input  logic [CHIPS*CHIP_HITS_W-1:0]    count_reset_add,
+  input  logic                            record_accepted,
+  input  logic                            record_dropped,
+  input  logic                            marker_written,
+
+  input  logic [CHIPS-1:0]                chip_down,
+  input  logic [CHIPS-1:0][TIME_W-1:0]    release_time,
+  input  logic                            pipeline_empty,
+
+  output logic [MTIME_W-1:0]              module_time,
+  output logic                            shutter_open,
+  output logic [MTIME_W-1:0]              record_time,
+  output logic                            close_valid,
+  output logic [TIME_W-1:0]               close_time,
+  output logic [CHIPS-1:0][17:0]          chip_offset,
+  output logic [CHIPS-1:0]                offset_valid,
+  output logic [3:0]                      join_window,
+  output logic [15:0]                     pileup_threshold,
+
+  // ==========================================================================
+  // clk_ref
+  // ==========================================================================
+  input  logic                            clk_ref,
+  input  logic                            ref_rst,
+  output logic                            shutter_d0,
+  output logic                            shutter_d1,
+  output logic [CHIPS-1:0]                reference_d0,
+  output logic [CHIPS-1:0]                reference_d1,
+
+  // ==========================================================================
+  // clk_word_left, clk_word_right: index 0 left (chips 0 to 3), 1 right
+  // ==========================================================================
+  input  logic [1:0]                      clk_word,
+  input  logic [1:0]                      word_rst,
+  input  logic [1:0][3:0]                 prbs_request,
+  output logic [1:0][3:0]                 mode_done,
+  input  logic [1:0][3:0][1:0]            link_error,
+  input  logic [1:0][3:0][1:0]            link_lost,
+  input  logic [1:0][3:0]                 train_attempt,
+  input  logic [1:0][3:0]                 chip_up,
+  input  logic [1:0][7:0]                 lane_aligned,
+  input  logic [1:0][7:0]                 lane_training,
+  input  logic [1:0][7:0][6:0]            lane_tap,
+  input  logic [1:0][7:0][6:0]            window_first,
+  input  logic [1:0][7:0][6:0]            window_last,
+  input  logic [1:0][3:0]                 delay_valid,
+  input  logic [1:0][3:0][15:0]           delay_fine,
+  input  logic [1:0][3:0][11:0]           delay_wait,
+  output logic [1:0][15:0]                word_train_dwell,
+  output logic [1:0][7:0]                 word_loss_errors,
+  output logic [1:0][15:0]                word_loss_silence,
+  output logic [1:0]                      word_calibration_toggle
+);
+
+  localparam int WIDTH = 16;
+
+  // ==========================================================================
+  // Word-clock sides
+  // ==========================================================================
+  logic [1:0][3:0]              sys_prbs_request;
+  logic [CHIPS-1:0]             sys_mode_done;
+  logic [1:0][11:0][WIDTH-1:0]  side_totals;
+  logic [1:0]                   side_totals_valid;
+  logic [1:0]                   side_totals_ready;
+  logic [1:0][3:0]              sys_chip_up;
+  logic [1:0][7:0]              sys_lane_aligned;
+  logic [1:0][7:0]              sys_lane_training;
+  logic [1:0][7:0][6:0]         sys_lane_tap;
+  logic [1:0][7:0][6:0]         sys_window_first;
+  logic [1:0][7:0][6:0]         sys_window_last;
+  logic [1:0][3:0]              sys_delay_valid;
+  logic [1:0][3:0][15:0]        sys_delay_fine;
+  logic [1:0][3:0][11:0]        sys_delay_wait;
+
+  logic [15:0]                  train_dwell;
+  logic [7:0]                   loss_errors;
+  logic [15:0]                  loss_silence;
+  logic                         calibration_toggle;
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    word_side #(.SIDE_CHIPS(4), .WIDTH(WIDTH)) crossing (
+      .clk_word                (clk_word[side]),
+      .word_rst                (word_rst[side]),
+      .prbs_request            (prbs_request[side]),
+      .mode_done               (mode_done[side]),
+      .link_error              (link_error[side]),
+      .link_lost               (link_lost[side]),
+      .train_attempt           (train_attempt[side]),
+      .chip_up                 (chip_up[side]),
+      .lane_aligned            (lane_aligned[side]),
+      .lane_training           (lane_training[side]),
+      .lane_tap                (lane_tap[side]),
+      .window_first            (window_first[side]),
+      .window_last             (window_last[side]),
+      .delay_valid             (delay_valid[side]),
+      .delay_fine              (delay_fine[side]),
+      .delay_wait              (delay_wait[side]),
+      .word_train_dwell        (word_train_dwell[side]),
+      .word_loss_errors        (word_loss_errors[side]),
+      .word_loss_silence       (word_loss_silence[side]),
+      .word_calibration_toggle (word_calibration_toggle[side]),
+      .clk_sys                 (clk_sys),
+      .sys_rst                 (sys_rst),
+      .sys_prbs_request        (sys_prbs_request[side]),
+      .sys_mode_done           (sys_mode_done[side*4 +: 4]),
+      .sys_totals              (side_totals[side]),
+      .sys_totals_valid        (side_totals_valid[side]),
+      .sys_totals_ready        (side_totals_ready[side]),
+      .sys_chip_up             (sys_chip_up[side]),
+      .sys_lane_aligned        (sys_lane_aligned[side]),
+      .sys_lane_training       (sys_lane_training[side]),
+      .sys_lane_tap            (sys_lane_tap[side]),
+      .sys_window_first        (sys_window_first[side]),
+      .sys_window_last         (sys_window_last[side]),
+      .sys_delay_valid         (sys_delay_valid[side]),
+      .sys_delay_fine          (sys_delay_fine[side]),
+      .sys_delay_wait          (sys_delay_wait[side]),
+      .train_dwell             (train_dwell),
+      .loss_errors             (loss_errors),
+      .loss_silence            (loss_silence),
+      .calibration_toggle      (calibration_toggle)
+    );
+  end
+
+  // ==========================================================================
+  // clk_core events and time
+  // ==========================================================================
+  localparam int CORE_SOURCES = CHIPS * 7 + 3;
+
+  logic [CORE_SOURCES-1:0][WIDTH-1:0] core_add;
+  logic [CORE_SOURCES-1:0][WIDTH-1:0] core_totals;
+  logic                               core_totals_valid;
+  logic                               core_totals_ready;
+
+  core_events #(.WIDTH(WIDTH)) events (
+    .clk                (clk_core),
+    .rst                (core_rst),
+    .received           (count_received),
+    .late               (count_late),
+    .out_of_range       (count_out_of_range),
+    .lane_discard_valid (lane_discard_valid),
+    .lane_discard_count (lane_discard_count),
+    .overload_add       (count_overload_add),
+    .accepted_add       (count_accepted_add),
+    .clustered_add      (count_clustered_add),
+    .buffer_full_add    (count_buffer_full_add),
+    .reset_add          (count_reset_add),
+    .record_accepted    (record_accepted),
+    .record_dropped     (record_dropped),
+    .marker_written     (marker_written),
+    .add                (core_add)
+  );
+
+  counter_totals #(.SOURCES(CORE_SOURCES), .WIDTH(WIDTH)) core_crossing (
+    .src_clk      (clk_core),
+    .src_rst      (core_rst),
+    .add          (core_add),
+    .dst_clk      (clk_sys),
+    .dst_rst      (sys_rst),
+    .totals       (core_totals),
+    .totals_valid (core_totals_valid),
+    .totals_ready (core_totals_ready)
+  );
+
+  // ---------------------------------------------------------------- clk_ref
+  logic [MTIME_W-5:0] time_gray;
+  logic [MTIME_W:0]   ref_event_data, core_event_data;
+  logic               ref_event_valid, ref_event_ready, core_event_valid, core_event_ready;
+  logic               command_open, command_close, command_calibrate;
+  logic               sys_command_valid, sys_command_ready, ref_command_valid, ref_command_ready;
+  logic [2:0]         ref_command;
+  logic               core_restart_valid, core_restart_ready, ref_restart_valid, ref_restart_ready;
+  logic               shutter_line, calibration_busy;
+  logic               restart_unused;
+
+  handshake_xfer #(.WIDTH(3)) command_crossing (
+    .src_clk   (clk_sys),
+    .src_rst   (sys_rst),
+    .src_data  ({command_open, command_close, command_calibrate}),
+    .src_valid (sys_command_valid),
+    .src_ready (sys_command_ready),
+    .dst_clk   (clk_ref),
+    .dst_rst   (ref_rst),
+    .dst_data  (ref_command),
+    .dst_valid (ref_command_valid),
+    .dst_ready (ref_command_ready)
+  );
+
+  handshake_xfer #(.WIDTH(1)) restart_crossing (
+    .src_clk   (clk_core),
+    .src_rst   (core_rst),
+    .src_data  (1'b1),
+    .src_valid (core_restart_valid),
+    .src_ready (core_restart_ready),
+    .dst_clk   (clk_ref),
+    .dst_rst   (ref_rst),
+    .dst_data  (restart_unused),
+    .dst_valid (ref_restart_valid),
+    .dst_ready (ref_restart_ready)
+  );
+
+  time_base #(.PULSE_SPACING(PULSE_SPACING)) base (
+    .clk               (clk_ref),
+    .rst               (ref_rst),
+    .command_open      (ref_command[2]),
+    .command_close     (ref_command[1]),
+    .command_calibrate (ref_command[0]),
+    .command_valid     (ref_command_valid),
+    .command_ready     (ref_command_ready),
+    .restart_valid     (ref_restart_valid),
+    .restart_ready     (ref_restart_ready),
+    .time_gray         (time_gray),
+    .event_data        (ref_event_data),
+    .event_valid       (ref_event_valid),
+    .event_ready       (ref_event_ready),
+    .shutter_line      (shutter_line),
+    .calibration_busy  (calibration_busy),
+    .shutter_d0        (shutter_d0),
+    .shutter_d1        (shutter_d1),
+    .reference_d0      (reference_d0),
+    .reference_d1      (reference_d1)
+  );
+
+  handshake_xfer #(.WIDTH(MTIME_W + 1)) event_crossing (
+    .src_clk   (clk_ref),
+    .src_rst   (ref_rst),
+    .src_data  (ref_event_data),
+    .src_valid (ref_event_valid),
+    .src_ready (ref_event_ready),
+    .dst_clk   (clk_core),
+    .dst_rst   (core_rst),
+    .dst_data  (core_event_data),
+    .dst_valid (core_event_valid),
+    .dst_ready (core_event_ready)
+  );
+
+  // ---------------------------------------------------------------- clk_core
+  logic [CHIPS-1:0][15:0]       offset_base;
+  logic [CHIPS-1:0]             offset_known;
+  logic                         core_draining;
+  logic [CHIPS-1:0][TIME_W-1:0] down_time;
+  logic [CHIPS-1:0]             degraded;
+  logic                         core_restart_request;
+
+  assign core_restart_valid = core_restart_request;
+
+  time_core #(.DRAIN_CYCLES(DRAIN_CYCLES)) core_time (
+    .clk            (clk_core),
+    .rst            (core_rst),
+    .time_gray      (time_gray),
+    .event_data     (core_event_data),
+    .event_valid    (core_event_valid),
+    .event_ready    (core_event_ready),
+    .restart_valid  (core_restart_request),
+    .restart_ready  (core_restart_ready),
+    .offset_base    (offset_base),
+    .offset_known   (offset_known),
+    .chip_down      (chip_down),
+    .release_time   (release_time),
+    .pipeline_empty (pipeline_empty),
+    .module_time    (module_time),
+    .shutter_open   (shutter_open),
+    .record_time    (record_time),
+    .close_valid    (close_valid),
+    .close_time     (close_time),
+    .chip_offset    (chip_offset),
+    .offset_valid   (offset_valid),
+    .draining       (core_draining),
+    .down_time      (down_time),
+    .degraded       (degraded)
+  );
+
+  // ==========================================================================
+  // clk_sys
+  // ==========================================================================
+  logic [CHIPS-1:0][15:0]        offset_trim;
+  logic [CHIPS-1:0][15:0]        sys_offset_base;
+  logic [CHIPS-1:0]              sys_delay_valid_flat;
+  logic [CHIPS-1:0][15:0]        sys_delay_fine_flat;
+  logic [CHIPS-1:0][11:0]        sys_delay_wait_flat;
+  logic [3:0]                    sys_join_window;
+  logic [15:0]                   sys_pileup;
+
+  assign sys_delay_valid_flat = sys_delay_valid;
+  assign sys_delay_fine_flat  = sys_delay_fine;
+  assign sys_delay_wait_flat  = sys_delay_wait;
+
+  always_ff @(posedge clk_sys) begin
+    for (int c = 0; c < CHIPS; c++)
+      sys_offset_base[c] <= sys_delay_fine_flat[c] + offset_trim[c];
+  end
+
+  snapshot_xfer #(.WIDTH(4 + 16 + CHIPS * 17), .RESET({4'd4, 16'd0, {(CHIPS * 17){1'b0}}})) core_settings (
+    .src_clk  (clk_sys),
+    .src_rst  (sys_rst),
+    .src_data ({sys_join_window, sys_pileup, sys_offset_base, sys_delay_valid_flat}),
+    .dst_clk  (clk_core),
+    .dst_rst  (core_rst),
+    .dst_data ({join_window, pileup_threshold, offset_base, offset_known})
+  );
+
+  // ---------------------------------------------------------------- status from clk_core
+  logic                          sys_draining;
+  logic [CHIPS-1:0][TIME_W-1:0]  sys_down_time;
+  logic [CHIPS-1:0]              sys_degraded;
+  logic [CHIPS-1:0]              sys_offset_valid;
+
+  snapshot_xfer #(.WIDTH(CHIPS * (TIME_W + 2))) core_status (
+    .src_clk  (clk_core),
+    .src_rst  (core_rst),
+    .src_data ({down_time, degraded, offset_valid}),
+    .dst_clk  (clk_sys),
+    .dst_rst  (sys_rst),
+    .dst_data ({sys_down_time, sys_degraded, sys_offset_valid})
+  );
+
+  // core_draining is high through a clk_core reset, so a close that the
+  // reset swallows still ends in a drain seen here.
+  logic core_draining_level;
+  assign core_draining_level = core_draining | core_rst;
+
+  sync_bits #(.WIDTH(1)) draining_sync (
+    .clk (clk_sys),
+    .rst (sys_rst),
+    .in  (core_draining_level),
+    .out (sys_draining)
+  );
+
+  logic sys_shutter_line, sys_calibration_busy;
+
+  sync_bits #(.WIDTH(2)) shutter_sync (
+    .clk (clk_sys),
+    .rst (sys_rst),
+    .in  ({shutter_line, calibration_busy}),
+    .out ({sys_shutter_line, sys_calibration_busy})
+  );
+
+  logic sys_pll_a, sys_pll_b;
+
+  sync_bits #(.WIDTH(2)) lock_sync (
+    .clk (clk_sys),
+    .rst (1'b0),
+    .in  ({pll_a_locked, pll_b_locked}),
+    .out ({sys_pll_a, sys_pll_b})
+  );
+
+  // ---------------------------------------------------------------- counters
+  logic        counter_read, counter_done, counter_clear, counter_clear_busy;
+  logic [6:0]  counter_index;
+  logic [47:0] counter_value;
+  logic [7:0]  balanced;
+  logic [20:0][WIDTH-1:0] sys_add;
+
+  logic [17:0][WIDTH-1:0] port_add_flat;
+  assign port_add_flat = port_count_add;
+
+  always_comb begin
+    for (int k = 0; k < 18; k++)
+      sys_add[k] = port_add_flat[k];
+    sys_add[18] = records_reset_add;
+    sys_add[19] = WIDTH'(chunk_written);
+    sys_add[20] = WIDTH'(chunk_read);
+  end
+
+  counter_bank #(.WIDTH(WIDTH), .CORE_SOURCES(CORE_SOURCES)) counters (
+    .clk           (clk_sys),
+    .rst           (sys_rst),
+    .core_totals   (core_totals),
+    .core_valid    (core_totals_valid),
+    .core_ready    (core_totals_ready),
+    .left_totals   (side_totals[0]),
+    .left_valid    (side_totals_valid[0]),
+    .left_ready    (side_totals_ready[0]),
+    .right_totals  (side_totals[1]),
+    .right_valid   (side_totals_valid[1]),
+    .right_ready   (side_totals_ready[1]),
+    .sys_add       (sys_add),
+    .read_request  (counter_read),
+    .read_index    (counter_index),
+    .read_done     (counter_done),
+    .read_value    (counter_value),
+    .clear_request (counter_clear),
+    .clear_busy    (counter_clear_busy),
+    .balanced      (balanced)
+  );
+
+  // ---------------------------------------------------------------- chip control
+  logic        spi_valid, spi_busy;
+  logic [2:0]  spi_chip;
+  logic [15:0] spi_frame;
+  logic [7:0]  spi_data;
+  logic [CHIPS-1:0] chip_reset;
+
+  serial_control serial (
+    .clk          (clk_sys),
+    .rst          (sys_rst),
+    .prbs_request (sys_prbs_request),
+    .mode_done    (sys_mode_done),
+    .host_valid   (spi_valid),
+    .host_chip    (spi_chip),
+    .host_frame   (spi_frame),
+    .host_busy    (spi_busy),
+    .host_data    (spi_data),
+    .ctl_sclk     (ctl_sclk),
+    .ctl_mosi     (ctl_mosi),
+    .ctl_sel_n    (ctl_sel_n),
+    .ctl_miso     (ctl_miso)
+  );
+
+  initial chip_rst_n = '0;
+
+  always_ff @(posedge clk_sys)
+    chip_rst_n <= ~(chip_reset | {CHIPS{~sys_pll_a}});
+
+  // ---------------------------------------------------------------- register file
+  register_file #(.VERSION(VERSION)) registers (
+    .clk                (clk_sys),
+    .rst                (sys_rst),
+    .bus_addr           (bus_addr),
+    .bus_wdata          (bus_wdata),
+    .bus_write          (bus_write),
+    .bus_read           (bus_read),
+    .bus_rdata          (bus_rdata),
+    .bus_status         (bus_status),
+    .bus_ack            (bus_ack),
+    .join_window        (sys_join_window),
+    .train_dwell        (train_dwell),
+    .loss_errors        (loss_errors),
+    .loss_silence       (loss_silence),
+    .pileup_threshold   (sys_pileup),
+    .offset_trim        (offset_trim),
+    .chunk_timeout      (chunk_timeout),
+    .own_mac            (own_mac),
+    .own_ip             (own_ip),
+    .udp_ports          (udp_ports),
+    .dest_mac           (dest_mac),
+    .dest_ip            (dest_ip),
+    .dest_port          (dest_port),
+    .port_control       (port_control),
+    .chip_reset         (chip_reset),
+    .domain_reset       (domain_reset),
+    .mdio_start         (mdio_start),
+    .mdio_command       (mdio_command),
+    .calibration_toggle (calibration_toggle),
+    .lane_aligned       (sys_lane_aligned),
+    .lane_training      (sys_lane_training),
+    .lane_tap           (sys_lane_tap),
+    .window_first       (sys_window_first),
+    .window_last        (sys_window_last),
+    .chip_up            (sys_chip_up),
+    .degraded           (sys_degraded),
+    .offset_valid       (sys_offset_valid),
+    .delay_valid        (sys_delay_valid_flat),
+    .delay_fine         (sys_delay_fine_flat),
+    .delay_wait         (sys_delay_wait_flat),
+    .down_time          (sys_down_time),
+    .pll_a_locked       (sys_pll_a),
+    .pll_b_locked       (sys_pll_b),
+    .rx_clock_running   (rx_clock_running),
+    .port_paused        (port_paused),
+    .mdio_busy          (mdio_busy),
+    .mdio_data          (mdio_data),
+    .ring_level         (ring_level),
+    .sdram_ready        (sdram_ready),
+    .ring_full          (ring_full),
+    .record_fifo_full   (record_fifo_full),
+    .shutter_line       (sys_shutter_line),
+    .calibration_busy   (sys_calibration_busy),
+    .core_draining      (sys_draining),
+    .command_open       (command_open),
+    .command_close      (command_close),
+    .command_calibrate  (command_calibrate),
+    .command_valid      (sys_command_valid),
+    .command_ready      (sys_command_ready),
+    .counter_read       (counter_read),
+    .counter_index      (counter_index),
+    .counter_done       (counter_done),
+    .counter_value      (counter_value),
+    .counter_clear      (counter_clear),
+    .counter_clear_busy (counter_clear_busy),
+    .balanced           (balanced),
+    .spi_valid          (spi_valid),
+    .spi_chip           (spi_chip),
+    .spi_frame          (spi_frame),
+    .spi_busy           (spi_busy),
+    .spi_data           (spi_data)
+  );
+
+  logic unused;
+  assign unused = restart_unused;
+
+endmodule

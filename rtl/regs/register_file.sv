@@ -1,0 +1,617 @@
+// ============================================================================
+// register_file.sv  --  register map, commands and shutter sequencing
+// ============================================================================
+module register_file
+  import ccu_pkg::*;
+#(
+  parameter logic [31:0] VERSION = 32'h0001_0008
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  // register bus
+  input  logic [15:0]               bus_addr,
+  input  logic [31:0]               bus_wdata,
+  input  logic                      bus_write,
+  input  logic                      bus_read,
+  output logic [31:0]               bus_rdata,
+  output logic [2:0]                bus_status,
+  output logic                      bus_ack,
+
+  // settings
+  output logic [3:0]                join_window,
+  output logic [15:0]               train_dwell,
+  output logic [7:0]                loss_errors,
+  output logic [15:0]               loss_silence,
+  output logic [15:0]               pileup_threshold,
+  output logic [CHIPS-1:0][15:0]    offset_trim,
+  output logic [15:0]               chunk_timeout,
+  output logic [1:0][47:0]          own_mac,
+  output logic [1:0][31:0]          own_ip,
+  output logic [1:0][31:0]          udp_ports,
+  output logic [1:0][47:0]          dest_mac,
+  output logic [1:0][31:0]          dest_ip,
+  output logic [1:0][15:0]          dest_port,
+  output logic [1:0][1:0]           port_control,
+  output logic [CHIPS-1:0]          chip_reset,
+  output logic [6:0]                domain_reset,
+  output logic [1:0]                mdio_start,
+  output logic [31:0]               mdio_command,
+  output logic                      calibration_toggle,
+
+  // status
+  input  logic [LANES-1:0]          lane_aligned,
+  input  logic [LANES-1:0]          lane_training,
+  input  logic [LANES-1:0][6:0]     lane_tap,
+  input  logic [LANES-1:0][6:0]     window_first,
+  input  logic [LANES-1:0][6:0]     window_last,
+  input  logic [CHIPS-1:0]          chip_up,
+  input  logic [CHIPS-1:0]          degraded,
+  input  logic [CHIPS-1:0]          offset_valid,
+  input  logic [CHIPS-1:0]          delay_valid,
+  input  logic [CHIPS-1:0][15:0]    delay_fine,
+  input  logic [CHIPS-1:0][11:0]    delay_wait,
+  input  logic [CHIPS-1:0][31:0]    down_time,
+  input  logic                      pll_a_locked,
+  input  logic                      pll_b_locked,
+  input  logic [1:0]                rx_clock_running,
+  input  logic [1:0]                port_paused,
+  input  logic [1:0]                mdio_busy,
+  input  logic [1:0][15:0]          mdio_data,
+  input  logic [15:0]               ring_level,
+  input  logic                      sdram_ready,
+  input  logic                      ring_full,
+  input  logic                      record_fifo_full,
+
+  // shutter, levels already in clk_sys
+  input  logic                      shutter_line,
+  input  logic                      calibration_busy,
+  input  logic                      core_draining,
+  output logic                      command_open,
+  output logic                      command_close,
+  output logic                      command_calibrate,
+  output logic                      command_valid,
+  input  logic                      command_ready,
+
+  // counters
+  output logic                      counter_read,
+  output logic [6:0]                counter_index,
+  input  logic                      counter_done,
+  input  logic [47:0]               counter_value,
+  output logic                      counter_clear,
+  input  logic                      counter_clear_busy,
+  input  logic [7:0]                balanced,
+
+  // serial bus
+  output logic                      spi_valid,
+  output logic [2:0]                spi_chip,
+  output logic [15:0]               spi_frame,
+  input  logic                      spi_busy,
+  input  logic [7:0]                spi_data
+);
+
+  // ==========================================================================
+  // Status codes and addresses
+  // ==========================================================================
+  localparam logic [2:0] ST_OK          = 3'h0;
+  localparam logic [2:0] ST_NO_REGISTER = 3'h1;
+  localparam logic [2:0] ST_BAD_VALUE   = 3'h2;
+  localparam logic [2:0] ST_READ_ONLY   = 3'h3;
+  localparam logic [2:0] ST_BUSY        = 3'h4;
+  localparam logic [2:0] ST_UNALIGNED   = 3'h6;
+
+  localparam logic [15:0] A_ID             = 16'h0000;
+  localparam logic [15:0] A_VERSION        = 16'h0004;
+  localparam logic [15:0] A_SCRATCH        = 16'h0008;
+  localparam logic [15:0] A_COMMAND        = 16'h0010;
+  localparam logic [15:0] A_SHUTTER_STATUS = 16'h0014;
+  localparam logic [15:0] A_CHIP_RESET     = 16'h0018;
+  localparam logic [15:0] A_DOMAIN_RESET   = 16'h001C;
+  localparam logic [15:0] A_LANE_ALIGNED   = 16'h0020;
+  localparam logic [15:0] A_LANE_TRAINING  = 16'h0024;
+  localparam logic [15:0] A_CHIP_STATUS    = 16'h0028;
+  localparam logic [15:0] A_CLOCK_STATUS   = 16'h002C;
+  localparam logic [15:0] A_CHIP_SPI       = 16'h0030;
+  localparam logic [15:0] A_BALANCE        = 16'h0034;
+  localparam logic [15:0] A_JOIN_WINDOW    = 16'h0100;
+  localparam logic [15:0] A_TRAIN_DWELL    = 16'h0104;
+  localparam logic [15:0] A_LOSS_ERRORS    = 16'h0108;
+  localparam logic [15:0] A_LOSS_SILENCE   = 16'h010C;
+  localparam logic [15:0] A_PILEUP         = 16'h0110;
+  localparam logic [15:0] A_CHUNK_TIMEOUT  = 16'h0300;
+  localparam logic [15:0] A_RING_LEVEL     = 16'h0304;
+  localparam logic [15:0] A_RING_PEAK      = 16'h0308;
+  localparam logic [15:0] A_SDRAM_STATUS   = 16'h030C;
+
+  localparam logic [31:0] ID_VALUE         = 32'h4343_5530;
+  localparam int          TRAIN_BASE       = 96;
+
+  // ==========================================================================
+  // Shutter sequencing
+  // ==========================================================================
+  logic        frame_open;
+  logic        open_pending;
+  logic        close_recent;
+  logic        clear_pending;
+  logic        clear_started;
+  logic        line_last;
+  logic [15:0] frame_number;
+  logic        draining;
+  logic        idle;
+
+  logic        issue_open;
+  logic        bus_command_open_held;
+  logic        bus_command_close;
+  logic        bus_command_clear;
+  logic        bus_clear_a;
+  logic        bus_clear_b;
+  logic        issue_close;
+  logic        issue_calibrate;
+  logic        auto_open;
+  logic        force_close;
+
+  assign draining = close_recent || core_draining;
+  assign idle     = !frame_open && !draining;
+
+  // A clear waits for the idle point, and an open waits for the clear.
+  assign auto_open   = open_pending && idle && !clear_pending && !counter_clear_busy && !command_valid;
+  assign force_close = shutter_line && !frame_open && !close_recent && !command_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_open        <= 1'b0;
+      open_pending      <= 1'b0;
+      close_recent      <= 1'b0;
+      clear_pending     <= 1'b0;
+      clear_started     <= 1'b0;
+      line_last         <= 1'b0;
+      frame_number      <= '0;
+      command_valid     <= 1'b0;
+      command_open      <= 1'b0;
+      command_close     <= 1'b0;
+      command_calibrate <= 1'b0;
+    end else begin
+      line_last <= shutter_line;
+
+      if (command_valid && command_ready)
+        command_valid <= 1'b0;
+
+      if (issue_open || auto_open) begin
+        command_valid     <= 1'b1;
+        {command_open, command_close, command_calibrate} <= 3'b100;
+        frame_open        <= 1'b1;
+        open_pending      <= 1'b0;
+        frame_number      <= frame_number + 1'b1;
+      end else if (issue_close || force_close) begin
+        command_valid     <= 1'b1;
+        {command_open, command_close, command_calibrate} <= 3'b010;
+        frame_open        <= 1'b0;
+        close_recent      <= 1'b1;
+      end else if (issue_calibrate) begin
+        command_valid     <= 1'b1;
+        {command_open, command_close, command_calibrate} <= 3'b001;
+      end
+
+      // A line that falls without a close was cut by a reset of clk_ref.
+      if (frame_open && line_last && !shutter_line && !command_valid) begin
+        frame_open   <= 1'b0;
+        close_recent <= 1'b1;
+      end
+
+      if (core_draining)
+        close_recent <= 1'b0;
+
+      if (bus_command_open_held)
+        open_pending <= 1'b1;
+      if (bus_command_close)
+        open_pending <= 1'b0;
+      if (bus_command_clear)
+        clear_pending <= 1'b1;
+      if (counter_clear)
+        clear_started <= 1'b1;
+      else if (clear_started && !counter_clear_busy) begin
+        clear_started <= 1'b0;
+        clear_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign counter_clear = clear_pending && !clear_started && idle && !counter_clear_busy;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  logic [31:0]           scratch;
+  logic [1:0][15:0]      mac_high;
+  logic [1:0][31:0]      mac_low;
+  logic [1:0][15:0]      dest_mac_high;
+  logic [1:0][31:0]      dest_mac_low;
+  logic                  a_seen, b_seen, a_lost, b_lost;
+  logic                  full_seen;
+  logic [15:0]           ring_peak;
+  logic [15:0]           latched_high;
+
+  // The lock flags are sticky through a reset of clk_sys, because a loss of
+  // PLL B lock is itself what resets clk_sys.
+  initial {a_seen, b_seen, a_lost, b_lost} = '0;
+
+  always_ff @(posedge clk) begin
+    if (pll_a_locked) a_seen <= 1'b1;
+    if (pll_b_locked) b_seen <= 1'b1;
+    if (a_seen && !pll_a_locked) a_lost <= 1'b1;
+    if (b_seen && !pll_b_locked) b_lost <= 1'b1;
+    if (bus_clear_a) a_lost <= 1'b0;
+    if (bus_clear_b) b_lost <= 1'b0;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_mac
+    assign own_mac[p]  = {mac_high[p], mac_low[p]};
+    assign dest_mac[p] = {dest_mac_high[p], dest_mac_low[p]};
+  end
+
+  // ==========================================================================
+  // Bus access
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    BUS_IDLE,
+    BUS_EXEC,
+    BUS_COUNTER,
+    BUS_COMMAND,
+    BUS_DONE
+  } bus_state_t;
+
+  bus_state_t  bus_state;
+  logic [15:0] address;
+  logic [31:0] data;
+  logic        writing;
+  logic [31:0] reply;
+  logic [2:0]  status;
+
+
+  // ---------------------------------------------------------------- decode
+  logic        is_chip_counter, is_port_counter, is_module_counter, is_counter;
+  logic [6:0]  index;
+  logic        counter_high;
+  logic        is_lane_tap;
+  logic [3:0]  lane;
+  logic        is_trim, is_delay, is_down;
+  logic [2:0]  chip;
+  logic        is_net;
+  logic        port;
+  logic [3:0]  net_register;
+
+  always_comb begin
+    is_chip_counter   = address[15:10] == 6'b000100 && address[6:3] < 4'd9;
+    is_port_counter   = address[15:8] == 8'h14 && address[6:3] < 4'd9;
+    is_module_counter = address[15:6] == 10'h054 && address[5:3] < 3'd6;
+    is_counter        = is_chip_counter || is_port_counter || is_module_counter;
+    counter_high      = address[2];
+    if (is_chip_counter)
+      index = 7'(address[9:7] * 9 + address[6:3]);
+    else if (is_port_counter)
+      index = 7'(72 + address[7] * 9 + address[6:3]);
+    else
+      index = 7'(90 + address[5:3]);
+
+    is_lane_tap  = address[15:6] == 10'h001;
+    lane         = address[5:2];
+    is_trim      = address[15:5] == 11'h010;
+    is_delay     = address[15:5] == 11'h011;
+    is_down      = address[15:5] == 11'h012;
+    chip         = address[4:2];
+    is_net       = address[15:7] == 9'h008 && address[5:2] < 4'd11;
+    port         = address[6];
+    net_register = address[5:2];
+  end
+
+  // ---------------------------------------------------------------- read values
+  logic [31:0] value;
+  logic        known;
+  logic        writable;
+
+  always_comb begin
+    value    = '0;
+    known    = 1'b1;
+    writable = 1'b0;
+    if (is_lane_tap) begin
+      value = {8'h00, 1'b0, window_last[lane], 1'b0, window_first[lane], 1'b0, lane_tap[lane]};
+    end else if (is_trim) begin
+      value    = {16'h0000, offset_trim[chip]};
+      writable = 1'b1;
+    end else if (is_delay) begin
+      value = {delay_valid[chip], 3'b000, delay_wait[chip], delay_fine[chip]};
+    end else if (is_down) begin
+      value = down_time[chip];
+    end else if (is_net) begin
+      writable = net_register != 4'h9;
+      case (net_register)
+        4'h0: value = {16'h0000, mac_high[port]};
+        4'h1: value = mac_low[port];
+        4'h2: value = own_ip[port];
+        4'h3: value = udp_ports[port];
+        4'h4: value = {16'h0000, dest_mac_high[port]};
+        4'h5: value = dest_mac_low[port];
+        4'h6: value = dest_ip[port];
+        4'h7: value = {16'h0000, dest_port[port]};
+        4'h8: value = {30'h0, port_control[port]};
+        4'h9: value = {30'h0, port_paused[port], rx_clock_running[port]};
+        default: value = {mdio_busy[port], 15'h0000, mdio_data[port]};
+      endcase
+    end else begin
+      case (address)
+        A_ID:             value = ID_VALUE;
+        A_VERSION:        value = VERSION;
+        A_SCRATCH:        begin value = scratch; writable = 1'b1; end
+        A_COMMAND:        writable = 1'b1;
+        A_SHUTTER_STATUS: value = {frame_number, 11'h000, draining, clear_pending,
+                                   calibration_busy, open_pending, shutter_line};
+        A_CHIP_RESET:     begin value = {24'h0, chip_reset}; writable = 1'b1; end
+        A_DOMAIN_RESET:   writable = 1'b1;
+        A_LANE_ALIGNED:   value = {16'h0000, lane_aligned};
+        A_LANE_TRAINING:  value = {16'h0000, lane_training};
+        A_CHIP_STATUS:    value = {8'h00, offset_valid, degraded, chip_up};
+        A_CLOCK_STATUS:   begin
+                            value    = {26'h0, rx_clock_running, b_lost, a_lost, pll_b_locked, pll_a_locked};
+                            writable = 1'b1;
+                          end
+        A_CHIP_SPI:       begin value = {spi_busy, 23'h0, spi_data}; writable = 1'b1; end
+        A_BALANCE:        value = {24'h0, balanced};
+        A_JOIN_WINDOW:    begin value = {28'h0, join_window}; writable = 1'b1; end
+        A_TRAIN_DWELL:    begin value = {16'h0, train_dwell}; writable = 1'b1; end
+        A_LOSS_ERRORS:    begin value = {24'h0, loss_errors}; writable = 1'b1; end
+        A_LOSS_SILENCE:   begin value = {16'h0, loss_silence}; writable = 1'b1; end
+        A_PILEUP:         begin value = {16'h0, pileup_threshold}; writable = 1'b1; end
+        A_CHUNK_TIMEOUT:  begin value = {16'h0, chunk_timeout}; writable = 1'b1; end
+        A_RING_LEVEL:     value = {16'h0, ring_level};
+        A_RING_PEAK:      value = {16'h0, ring_peak};
+        A_SDRAM_STATUS:   value = {28'h0, record_fifo_full, full_seen, ring_full, sdram_ready};
+        default:          known = 1'b0;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------- write checks
+  logic        in_range;
+  logic        idle_only;
+
+  always_comb begin
+    in_range  = 1'b1;
+    idle_only = is_trim;
+    case (address)
+      A_COMMAND:       in_range = !(data[0] && data[1]);
+      A_JOIN_WINDOW:   begin in_range = data >= 32'd1 && data <= 32'd15; idle_only = 1'b1; end
+      A_TRAIN_DWELL:   in_range = data >= 32'd8 && data <= 32'd400;
+      A_LOSS_ERRORS:   in_range = data >= 32'd1 && data <= 32'd255;
+      A_LOSS_SILENCE:  in_range = data >= 32'd12 && data <= 32'd65535;
+      A_CHUNK_TIMEOUT: in_range = data >= 32'd1 && data <= 32'd65535;
+      A_CHIP_SPI:      in_range = data[14:8] != 7'h01;
+      default:         in_range = 1'b1;
+    endcase
+  end
+
+  // ---------------------------------------------------------------- access
+  logic calibrate_allowed;
+
+  assign calibrate_allowed = idle && !data[0] && !calibration_busy;
+
+  always_comb begin
+    issue_open            = 1'b0;
+    issue_close           = 1'b0;
+    issue_calibrate       = 1'b0;
+    bus_command_open_held = 1'b0;
+    bus_command_close     = 1'b0;
+    bus_command_clear     = 1'b0;
+    bus_clear_a           = 1'b0;
+    bus_clear_b           = 1'b0;
+    if (bus_state == BUS_EXEC && writing && address == A_COMMAND && in_range && !command_valid) begin
+      if (data[0] && !frame_open) begin
+        if (idle && !clear_pending && !counter_clear_busy && !command_valid)
+          issue_open = 1'b1;
+        else
+          bus_command_open_held = 1'b1;
+      end
+      if (data[1]) begin
+        bus_command_close = 1'b1;
+        issue_close       = frame_open;
+      end
+      if (data[2] && calibrate_allowed && !command_valid)
+        issue_calibrate = 1'b1;
+      if (data[3])
+        bus_command_clear = 1'b1;
+    end
+    if (bus_state == BUS_EXEC && writing && address == A_CLOCK_STATUS) begin
+      bus_clear_a = data[2];
+      bus_clear_b = data[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_state          <= BUS_IDLE;
+      bus_ack            <= 1'b0;
+      bus_rdata          <= '0;
+      bus_status         <= ST_OK;
+      counter_read       <= 1'b0;
+      spi_valid          <= 1'b0;
+      domain_reset       <= '0;
+      mdio_start         <= '0;
+      scratch            <= '0;
+      chip_reset         <= '0;
+      join_window        <= 4'd4;
+      train_dwell        <= 16'd384;
+      loss_errors        <= 8'd8;
+      loss_silence       <= 16'd240;
+      pileup_threshold   <= '0;
+      offset_trim        <= '0;
+      chunk_timeout      <= 16'd100;
+      calibration_toggle <= 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        mac_high[p]      <= 16'h0243;
+        mac_low[p]       <= 32'h4355_0000 | 32'(p);
+        own_ip[p]        <= 32'hC0A8_0A0A + 32'(p);
+        udp_ports[p]     <= 32'hCC01_CC00;
+        dest_mac_high[p] <= '0;
+        dest_mac_low[p]  <= '0;
+        dest_ip[p]       <= '0;
+        dest_port[p]     <= 16'hCC00;
+        port_control[p]  <= '0;
+      end
+      ring_peak          <= '0;
+      full_seen          <= 1'b0;
+      latched_high       <= '0;
+    end else begin
+      bus_ack      <= 1'b0;
+      counter_read <= 1'b0;
+      spi_valid    <= 1'b0;
+      domain_reset <= '0;
+      mdio_start   <= '0;
+
+      if (ring_level > ring_peak)
+        ring_peak <= ring_level;
+      if (ring_full)
+        full_seen <= 1'b1;
+      if (counter_clear) begin
+        ring_peak <= '0;
+        full_seen <= 1'b0;
+      end
+
+      case (bus_state)
+        BUS_IDLE: if (bus_write || bus_read) begin
+          address   <= bus_addr;
+          writing   <= bus_write;
+          data      <= bus_wdata;
+          bus_state <= BUS_EXEC;
+        end
+
+        // A command waits here while the previous one is still on its way
+        // to clk_ref.
+        BUS_EXEC: if (!(writing && address == A_COMMAND && command_valid)) begin
+          reply   <= value;
+          status  <= ST_OK;
+          if (address[1:0] != 2'b00) begin
+            reply     <= '0;
+            status    <= ST_UNALIGNED;
+            bus_state <= BUS_DONE;
+          end else if (is_counter) begin
+            if (writing) begin
+              reply     <= '0;
+              status    <= ST_READ_ONLY;
+              bus_state <= BUS_DONE;
+            end else if (counter_high) begin
+              reply     <= {16'h0000, latched_high};
+              bus_state <= BUS_DONE;
+            end else begin
+              counter_read  <= 1'b1;
+              counter_index <= index;
+              bus_state     <= BUS_COUNTER;
+            end
+          end else if (is_lane_tap && !writing) begin
+            counter_read  <= 1'b1;
+            counter_index <= 7'(TRAIN_BASE + lane[3:1]);
+            bus_state     <= BUS_COUNTER;
+          end else if (!known) begin
+            reply     <= '0;
+            status    <= ST_NO_REGISTER;
+            bus_state <= BUS_DONE;
+          end else if (!writing) begin
+            bus_state <= BUS_DONE;
+          end else if (!writable) begin
+            status    <= ST_READ_ONLY;
+            bus_state <= BUS_DONE;
+          end else if (!in_range) begin
+            status    <= ST_BAD_VALUE;
+            bus_state <= BUS_DONE;
+          end else if (idle_only && !idle) begin
+            status    <= ST_BUSY;
+            bus_state <= BUS_DONE;
+          end else begin
+            bus_state <= BUS_DONE;
+            if (is_trim) begin
+              offset_trim[chip] <= data[15:0];
+              reply             <= {16'h0000, data[15:0]};
+            end else if (is_net) begin
+              case (net_register)
+                4'h0: begin mac_high[port]      <= data[15:0]; reply <= {16'h0, data[15:0]}; end
+                4'h1: begin mac_low[port]       <= data;       reply <= data; end
+                4'h2: begin own_ip[port]        <= data;       reply <= data; end
+                4'h3: begin udp_ports[port]     <= data;       reply <= data; end
+                4'h4: begin dest_mac_high[port] <= data[15:0]; reply <= {16'h0, data[15:0]}; end
+                4'h5: begin dest_mac_low[port]  <= data;       reply <= data; end
+                4'h6: begin dest_ip[port]       <= data;       reply <= data; end
+                4'h7: begin dest_port[port]     <= data[15:0]; reply <= {16'h0, data[15:0]}; end
+                4'h8: begin port_control[port]  <= data[1:0];  reply <= {30'h0, data[1:0]}; end
+                default: begin
+                  if (mdio_busy[port]) begin
+                    status <= ST_BUSY;
+                  end else begin
+                    mdio_start[port] <= 1'b1;
+                    mdio_command     <= data;
+                    reply            <= {1'b1, value[30:0]};
+                  end
+                end
+              endcase
+            end else begin
+              case (address)
+                A_SCRATCH:       begin scratch <= data; reply <= data; end
+                A_CHIP_RESET:    begin chip_reset <= data[7:0]; reply <= {24'h0, data[7:0]}; end
+                A_DOMAIN_RESET:  domain_reset <= data[6:0];
+                A_JOIN_WINDOW:   begin join_window <= data[3:0]; reply <= data; end
+                A_TRAIN_DWELL:   begin train_dwell <= data[15:0]; reply <= data; end
+                A_LOSS_ERRORS:   begin loss_errors <= data[7:0]; reply <= data; end
+                A_LOSS_SILENCE:  begin loss_silence <= data[15:0]; reply <= data; end
+                A_PILEUP:        begin pileup_threshold <= data[15:0]; reply <= {16'h0, data[15:0]}; end
+                A_CHUNK_TIMEOUT: begin chunk_timeout <= data[15:0]; reply <= data; end
+                A_CLOCK_STATUS:  reply <= value & ~{28'h0, data[3:2], 2'b00};
+                A_CHIP_SPI: begin
+                  if (spi_busy) begin
+                    status <= ST_BUSY;
+                  end else begin
+                    spi_valid <= 1'b1;
+                    spi_chip  <= data[26:24];
+                    spi_frame <= data[15:0];
+                    reply     <= {1'b1, value[30:0]};
+                  end
+                end
+                A_COMMAND: begin
+                  reply <= '0;
+                  if (data[2] && !calibrate_allowed)
+                    status <= ST_BUSY;
+                  else if (data[2])
+                    calibration_toggle <= ~calibration_toggle;
+                  if (issue_open || issue_close || issue_calibrate)
+                    bus_state <= BUS_COMMAND;
+                end
+                default: ;
+              endcase
+            end
+          end
+        end
+
+        BUS_COUNTER: if (counter_done) begin
+          if (is_lane_tap)
+            reply <= {(counter_value[47:8] != '0) ? 8'hFF : counter_value[7:0], reply[23:0]};
+          else begin
+            reply        <= counter_value[31:0];
+            latched_high <= counter_value[47:32];
+          end
+          bus_state <= BUS_DONE;
+        end
+
+        // the reply waits until clk_ref has taken the command
+        BUS_COMMAND: if (!command_valid)
+          bus_state <= BUS_DONE;
+
+        default: begin
+          bus_ack    <= 1'b1;
+          bus_rdata  <= reply;
+          bus_status <= status;
+          bus_state  <= BUS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  logic unused;
+  assign unused = ^{data, writing, address[1:0]};
+
+endmodule

@@ -1,0 +1,177 @@
+// ============================================================================
+// time_base.sv  --  module time, shutter line and calibration pulses
+// ============================================================================
+module time_base
+  import ccu_pkg::*;
+#(
+  parameter int PULSES        = 8,
+  parameter int PULSE_SPACING = 800,
+  parameter int OUTPUT_TICKS  = 1
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  // commands from clk_sys
+  input  logic                      command_open,
+  input  logic                      command_close,
+  input  logic                      command_calibrate,
+  input  logic                      command_valid,
+  output logic                      command_ready,
+
+  // restart request after a clk_core reset
+  input  logic                      restart_valid,
+  output logic                      restart_ready,
+
+  // module time in coarse ticks, Gray coded for the clk_core crossing
+  output logic [MTIME_W-5:0]        time_gray,
+
+  // frame events to clk_core: {close, time}
+  output logic [MTIME_W:0]          event_data,
+  output logic                      event_valid,
+  input  logic                      event_ready,
+
+  // state for clk_sys
+  output logic                      shutter_line,
+  output logic                      calibration_busy,
+
+  // output cells
+  output logic                      shutter_d0,
+  output logic                      shutter_d1,
+  output logic [CHIPS-1:0]          reference_d0,
+  output logic [CHIPS-1:0]          reference_d1
+);
+
+  localparam int TICK_W = MTIME_W - 4;
+
+  // ---------------------------------------------------------------- module time
+  logic [TICK_W-1:0] ticks;
+  logic [TICK_W-1:0] ticks_next;
+  logic              restart;
+
+  assign restart_ready = ~rst;
+  assign restart       = restart_valid && restart_ready;
+  assign ticks_next    = ticks + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart)
+      ticks <= '0;
+    else
+      ticks <= ticks_next;
+    time_gray <= ticks ^ (ticks >> 1);
+  end
+
+  // ---------------------------------------------------------------- shutter
+  // O and T_close are taken at the edge that changes the line register, plus
+  // the latency of the output cell, so they give the time of the pin edge.
+  logic                        opened;
+  logic [$clog2(PULSES+1)-1:0] pulses_left;
+  logic [9:0]                  spacing;
+  logic                        pulse;
+  logic                        open_now;
+  logic                        close_now;
+  logic                        pending_open;
+  logic                        pending_close;
+  logic [MTIME_W-1:0]          open_time;
+  logic [MTIME_W-1:0]          close_time;
+  logic                        was_open;
+  logic                        reset_close;
+  initial was_open = 1'b0;
+
+  assign command_ready = ~rst;
+  assign open_now      = command_valid && command_open && !opened;
+  assign close_now     = (command_valid && command_close) || (restart && opened);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      opened      <= 1'b0;
+      pulse       <= 1'b0;
+      pulses_left <= '0;
+      spacing     <= '0;
+    end else begin
+      if (open_now) begin
+        opened      <= 1'b1;
+        pulses_left <= '0;
+        open_time   <= {ticks_next + TICK_W'(OUTPUT_TICKS), 4'b0};
+      end else if (reset_close) begin
+        close_time  <= '0;
+      end else if (close_now) begin
+        opened      <= 1'b0;
+        close_time  <= {ticks_next + TICK_W'(OUTPUT_TICKS), 4'b0};
+      end
+
+      // calibration pulses, one cycle high each while closed
+      pulse <= 1'b0;
+      if (command_valid && command_calibrate && !opened && !open_now && pulses_left == '0) begin
+        pulses_left <= ($clog2(PULSES+1))'(PULSES);
+        spacing     <= '0;
+      end else if (pulses_left != '0 && !open_now && !restart) begin
+        if (spacing == '0) begin
+          pulse       <= 1'b1;
+          pulses_left <= pulses_left - 1'b1;
+          spacing     <= 10'(PULSE_SPACING - 1);
+        end else begin
+          spacing <= spacing - 1'b1;
+        end
+      end else if (restart) begin
+        pulses_left <= '0;
+      end
+    end
+  end
+
+  // was_open survives a reset of clk_ref, so the open frame that the reset
+  // ends is closed towards clk_core at module time 0.
+  always_ff @(posedge clk) begin
+    if (!rst)
+      was_open <= opened;
+  end
+
+  // ---------------------------------------------------------------- events
+  logic close_first;
+  logic close_sent;
+  logic open_sent;
+
+  assign close_sent = event_valid && event_ready && event_data[MTIME_W];
+  assign open_sent  = event_valid && event_ready && !event_data[MTIME_W];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_open  <= 1'b0;
+      pending_close <= was_open;
+      reset_close   <= was_open;
+      close_first   <= 1'b0;
+    end else begin
+      reset_close <= 1'b0;
+      if (open_now && (pending_close || reset_close))
+        close_first <= 1'b1;
+      else if (close_sent)
+        close_first <= 1'b0;
+
+      if (open_now)
+        pending_open <= 1'b1;
+      else if (open_sent)
+        pending_open <= 1'b0;
+
+      if (close_now || reset_close)
+        pending_close <= 1'b1;
+      else if (close_sent)
+        pending_close <= 1'b0;
+    end
+  end
+
+  // Events leave in the order they happened.
+  assign event_valid = pending_open || pending_close;
+  assign event_data  = (pending_open && !close_first) ? {1'b0, open_time} : {1'b1, close_time};
+
+  // ---------------------------------------------------------------- outputs
+  assign shutter_line     = opened;
+  assign calibration_busy = pulses_left != '0;
+
+  assign shutter_d0 = opened || pulse;
+  assign shutter_d1 = opened || pulse;
+
+  // The references are constant data into their output cells, so they keep
+  // running through every reset.
+  assign reference_d0 = '1;
+  assign reference_d1 = '0;
+
+endmodule

@@ -1,0 +1,225 @@
+// ============================================================================
+// time_core.sv  --  module time, frames and offsets in clk_core
+// ============================================================================
+module time_core
+  import ccu_pkg::*;
+#(
+  parameter int DRAIN_CYCLES = 1640
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+
+  // module time from clk_ref
+  input  logic [MTIME_W-5:0]            time_gray,
+
+  // frame events from clk_ref: {close, time}
+  input  logic [MTIME_W:0]              event_data,
+  input  logic                          event_valid,
+  output logic                          event_ready,
+
+  // restart request to clk_ref
+  output logic                          restart_valid,
+  input  logic                          restart_ready,
+
+  // settings from clk_sys
+  input  logic [CHIPS-1:0][15:0]        offset_base,
+  input  logic [CHIPS-1:0]              offset_known,
+
+  // pipeline state
+  input  logic [CHIPS-1:0]              chip_down,
+  input  logic [CHIPS-1:0][TIME_W-1:0]  release_time,
+  input  logic                          pipeline_empty,
+
+  // outputs in clk_core
+  output logic [MTIME_W-1:0]            module_time,
+  output logic                          shutter_open,
+  output logic [MTIME_W-1:0]            record_time,
+  output logic                          close_valid,
+  output logic [TIME_W-1:0]             close_time,
+  output logic [CHIPS-1:0][17:0]        chip_offset,
+  output logic [CHIPS-1:0]              offset_valid,
+  output logic                          draining,
+  output logic [CHIPS-1:0][TIME_W-1:0]  down_time,
+  output logic [CHIPS-1:0]              degraded
+);
+
+  localparam int TICK_W  = MTIME_W - 4;
+  localparam int BLOCK_W = 11;
+  localparam int BLOCKS  = TICK_W / BLOCK_W;
+
+  // ==========================================================================
+  // Module time
+  // ==========================================================================
+  logic [TICK_W-1:0] gray_sync;
+
+  sync_bits #(.WIDTH(TICK_W)) time_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .in  (time_gray),
+    .out (gray_sync)
+  );
+
+  // Gray decode in two stages: prefix within each 11-bit block, then the
+  // parity of every higher block.
+  logic [TICK_W-1:0] partial;
+  logic [BLOCKS-1:0] block_parity;
+  logic [TICK_W-1:0] decoded;
+  logic [TICK_W-1:0] decoded_last;
+  logic [TICK_W-1:0] ticks;
+  logic [TICK_W-1:0] step;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BLOCKS; b++) begin
+      for (int i = BLOCK_W - 1; i >= 0; i--)
+        partial[b*BLOCK_W + i] <= ^(gray_sync[b*BLOCK_W +: BLOCK_W] >> i);
+      block_parity[b] <= ^gray_sync[b*BLOCK_W +: BLOCK_W];
+    end
+  end
+
+  always_comb begin
+    logic carry;
+    carry = 1'b0;
+    for (int b = BLOCKS - 1; b >= 0; b--) begin
+      for (int i = 0; i < BLOCK_W; i++)
+        decoded[b*BLOCK_W + i] = partial[b*BLOCK_W + i] ^ carry;
+      carry = carry ^ block_parity[b];
+    end
+  end
+
+  // A sample is taken only when it is at most 3 ticks past the one before.
+  // A sample caught while clk_ref restarts the count can mix two values, and
+  // the next consistent pair replaces it.
+  logic              accept;
+  logic [TICK_W-1:0] advance;
+
+  assign step    = decoded - decoded_last;
+  assign accept  = step < TICK_W'(4);
+  assign advance = decoded - ticks;
+
+  always_ff @(posedge clk) begin
+    decoded_last <= decoded;
+    if (accept)
+      ticks <= decoded;
+  end
+
+  assign module_time = {ticks, 4'b0};
+
+  // ---------------------------------------------------------------- restart
+  // After its own reset clk_core asks clk_ref to start module time again.
+  always_ff @(posedge clk) begin
+    if (rst)
+      restart_valid <= 1'b1;
+    else if (restart_ready)
+      restart_valid <= 1'b0;
+  end
+
+  // ==========================================================================
+  // Frames
+  // ==========================================================================
+  logic              event_close;
+  logic [MTIME_W-1:0] event_time;
+  logic              apply_open;
+  logic              apply_close;
+  logic              restarted;
+  logic [17:0]       open_time;
+  logic [10:0]       drain_timer;
+  logic              check_release;
+  logic [CHIPS-1:0]  released;
+
+  assign event_ready = ~rst;
+  assign event_close = event_data[MTIME_W];
+  assign event_time  = event_data[MTIME_W-1:0];
+  assign apply_open  = event_valid && event_ready && !event_close && !shutter_open;
+  assign apply_close = event_valid && event_ready && event_close;
+
+  // Module time that runs backwards means clk_ref was reset. An open frame
+  // is then closed at the last time seen, and no sorter time is compared.
+  assign restarted = accept && advance[TICK_W-1] && shutter_open;
+
+  always_comb begin
+    for (int c = 0; c < CHIPS; c++)
+      released[c] = chip_down[c] || $signed(release_time[c] - close_time) > 0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shutter_open  <= 1'b0;
+      close_valid   <= 1'b1;
+      close_time    <= '0;
+      open_time     <= '0;
+      draining      <= 1'b1;
+      drain_timer   <= '0;
+      check_release <= 1'b0;
+      record_time   <= '0;
+    end else begin
+      record_time <= {ticks, 4'b0};
+
+      if (apply_open) begin
+        shutter_open <= 1'b1;
+        close_valid  <= 1'b0;
+        open_time    <= event_time[17:0];
+        record_time  <= event_time;
+      end else if (apply_close || restarted) begin
+        shutter_open  <= 1'b0;
+        close_valid   <= 1'b1;
+        close_time    <= apply_close ? event_time[TIME_W-1:0] : {ticks[TIME_W-5:0], 4'b0};
+        record_time   <= apply_close ? event_time : {ticks, 4'b0};
+        draining      <= 1'b1;
+        drain_timer   <= 11'(DRAIN_CYCLES);
+        check_release <= apply_close;
+      end else if (draining) begin
+        if (drain_timer != '0)
+          drain_timer <= drain_timer - 1'b1;
+        else if (pipeline_empty && (!check_release || &released))
+          draining <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- lost chips
+  logic [CHIPS-1:0] down_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      down_last <= '0;
+      down_time <= '0;
+      degraded  <= '0;
+    end else begin
+      down_last <= chip_down;
+      for (int c = 0; c < CHIPS; c++) begin
+        if (apply_open) begin
+          down_time[c] <= '0;
+          degraded[c]  <= chip_down[c];
+        end else if (chip_down[c] && !down_last[c]) begin
+          down_time[c] <= {ticks[TIME_W-5:0], 4'b0};
+          degraded[c]  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Chip offsets
+  // ==========================================================================
+  // One chip per cycle: offset = O + measured delay + trim, modulo 2^18.
+  logic [2:0]  offset_chip;
+  logic [15:0] offset_selected;
+
+  assign offset_selected = offset_base[offset_chip];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offset_chip  <= '0;
+      chip_offset  <= '0;
+      offset_valid <= '0;
+    end else begin
+      offset_chip <= offset_chip + 1'b1;
+      chip_offset[offset_chip] <= open_time + {{2{offset_selected[15]}}, offset_selected};
+      if (apply_open)
+        offset_valid <= '0;
+      else
+        offset_valid[offset_chip] <= offset_known[offset_chip];
+    end
+  end
+
+endmodule

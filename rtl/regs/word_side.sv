@@ -1,0 +1,130 @@
+// ============================================================================
+// word_side.sv  --  crossings between one word-clock side and clk_sys
+// ============================================================================
+module word_side
+  import ccu_pkg::*;
+#(
+  parameter int SIDE_CHIPS = 4,
+  parameter int WIDTH      = 16
+) (
+  // ---------------------------------------------------------------- clk_word
+  input  logic                                   clk_word,
+  input  logic                                   word_rst,
+
+  input  logic [SIDE_CHIPS-1:0]                  prbs_request,
+  output logic [SIDE_CHIPS-1:0]                  mode_done,
+  input  logic [SIDE_CHIPS-1:0][1:0]             link_error,
+  input  logic [SIDE_CHIPS-1:0][1:0]             link_lost,
+  input  logic [SIDE_CHIPS-1:0]                  train_attempt,
+
+  input  logic [SIDE_CHIPS-1:0]                  chip_up,
+  input  logic [2*SIDE_CHIPS-1:0]                lane_aligned,
+  input  logic [2*SIDE_CHIPS-1:0]                lane_training,
+  input  logic [2*SIDE_CHIPS-1:0][6:0]           lane_tap,
+  input  logic [2*SIDE_CHIPS-1:0][6:0]           window_first,
+  input  logic [2*SIDE_CHIPS-1:0][6:0]           window_last,
+  input  logic [SIDE_CHIPS-1:0]                  delay_valid,
+  input  logic [SIDE_CHIPS-1:0][15:0]            delay_fine,
+  input  logic [SIDE_CHIPS-1:0][11:0]            delay_wait,
+
+  output logic [15:0]                            word_train_dwell,
+  output logic [7:0]                             word_loss_errors,
+  output logic [15:0]                            word_loss_silence,
+  output logic                                   word_calibration_toggle,
+
+  // ---------------------------------------------------------------- clk_sys
+  input  logic                                   clk_sys,
+  input  logic                                   sys_rst,
+
+  output logic [SIDE_CHIPS-1:0]                  sys_prbs_request,
+  input  logic [SIDE_CHIPS-1:0]                  sys_mode_done,
+
+  output logic [SIDE_CHIPS*3-1:0][WIDTH-1:0]     sys_totals,
+  output logic                                   sys_totals_valid,
+  input  logic                                   sys_totals_ready,
+
+  output logic [SIDE_CHIPS-1:0]                  sys_chip_up,
+  output logic [2*SIDE_CHIPS-1:0]                sys_lane_aligned,
+  output logic [2*SIDE_CHIPS-1:0]                sys_lane_training,
+  output logic [2*SIDE_CHIPS-1:0][6:0]           sys_lane_tap,
+  output logic [2*SIDE_CHIPS-1:0][6:0]           sys_window_first,
+  output logic [2*SIDE_CHIPS-1:0][6:0]           sys_window_last,
+  output logic [SIDE_CHIPS-1:0]                  sys_delay_valid,
+  output logic [SIDE_CHIPS-1:0][15:0]            sys_delay_fine,
+  output logic [SIDE_CHIPS-1:0][11:0]            sys_delay_wait,
+
+  input  logic [15:0]                            train_dwell,
+  input  logic [7:0]                             loss_errors,
+  input  logic [15:0]                            loss_silence,
+  input  logic                                   calibration_toggle
+);
+
+  // ---------------------------------------------------------------- MODE handshake
+  sync_bits #(.WIDTH(SIDE_CHIPS)) request_sync (
+    .clk (clk_sys),
+    .rst (sys_rst),
+    .in  (prbs_request),
+    .out (sys_prbs_request)
+  );
+
+  sync_bits #(.WIDTH(SIDE_CHIPS)) done_sync (
+    .clk (clk_word),
+    .rst (1'b0),
+    .in  (sys_mode_done),
+    .out (mode_done)
+  );
+
+  // ---------------------------------------------------------------- event totals
+  logic [SIDE_CHIPS*3-1:0][WIDTH-1:0] add;
+  logic [2*SIDE_CHIPS-1:0]            error_lanes;
+  logic [2*SIDE_CHIPS-1:0]            lost_lanes;
+
+  assign error_lanes = link_error;
+  assign lost_lanes  = link_lost;
+
+  always_comb begin
+    for (int c = 0; c < SIDE_CHIPS; c++) begin
+      add[c * 3 + 0] = WIDTH'(error_lanes[2 * c]) + WIDTH'(error_lanes[2 * c + 1]);
+      add[c * 3 + 1] = WIDTH'(lost_lanes[2 * c]) + WIDTH'(lost_lanes[2 * c + 1]);
+      add[c * 3 + 2] = WIDTH'(train_attempt[c]);
+    end
+  end
+
+  counter_totals #(.SOURCES(SIDE_CHIPS * 3), .WIDTH(WIDTH)) event_totals (
+    .src_clk      (clk_word),
+    .src_rst      (word_rst),
+    .add          (add),
+    .dst_clk      (clk_sys),
+    .dst_rst      (sys_rst),
+    .totals       (sys_totals),
+    .totals_valid (sys_totals_valid),
+    .totals_ready (sys_totals_ready)
+  );
+
+  // ---------------------------------------------------------------- status
+  localparam int STATUS_W = SIDE_CHIPS * (1 + 1 + 16 + 12) + 2 * SIDE_CHIPS * (1 + 1 + 21);
+
+  snapshot_xfer #(.WIDTH(STATUS_W)) status (
+    .src_clk  (clk_word),
+    .src_rst  (word_rst),
+    .src_data ({chip_up, lane_aligned, lane_training, lane_tap, window_first, window_last,
+                delay_valid, delay_fine, delay_wait}),
+    .dst_clk  (clk_sys),
+    .dst_rst  (sys_rst),
+    .dst_data ({sys_chip_up, sys_lane_aligned, sys_lane_training, sys_lane_tap, sys_window_first,
+                sys_window_last, sys_delay_valid, sys_delay_fine, sys_delay_wait})
+  );
+
+  // ---------------------------------------------------------------- settings
+  localparam logic [40:0] SETTINGS_RESET = {16'd384, 8'd8, 16'd240, 1'b0};
+
+  snapshot_xfer #(.WIDTH(41), .RESET(SETTINGS_RESET)) settings (
+    .src_clk  (clk_sys),
+    .src_rst  (sys_rst),
+    .src_data ({train_dwell, loss_errors, loss_silence, calibration_toggle}),
+    .dst_clk  (clk_word),
+    .dst_rst  (word_rst),
+    .dst_data ({word_train_dwell, word_loss_errors, word_loss_silence, word_calibration_toggle})
+  );
+
+endmodule

@@ -1,0 +1,502 @@
+// ============================================================================
+// regs_smoke_tb.sv  --  smoke test of counters, shutter and serial bus
+// ============================================================================
+`timescale 1ns / 1ps
+
+module regs_smoke_tb;
+  import ccu_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic clk_sys = 0, clk_core = 0, clk_ref = 0;
+  logic [1:0] clk_word = '0;
+  logic sys_rst = 1, core_rst = 1, ref_rst = 1;
+  logic [1:0] word_rst = '1;
+
+  always #4.0    clk_sys     = ~clk_sys;
+  always #6.25   clk_core    = ~clk_core;
+  always #12.5   clk_ref     = ~clk_ref;
+  always #4.1667 clk_word[0] = ~clk_word[0];
+  always #4.1671 clk_word[1] = ~clk_word[1];
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic [15:0] bus_addr = '0;
+  logic [31:0] bus_wdata = '0;
+  logic        bus_write = 0, bus_read = 0;
+  logic [31:0] bus_rdata;
+  logic [2:0]  bus_status;
+  logic        bus_ack;
+
+  logic [1:0][8:0][15:0] port_count_add = '0;
+  logic [15:0] records_reset_add = '0;
+  logic        chunk_written = 0, chunk_read = 0;
+  logic        ctl_sclk, ctl_mosi, ctl_miso;
+  logic [7:0]  ctl_sel_n, chip_rst_n;
+
+  logic [7:0]  count_received = '0, count_late = '0, count_out_of_range = '0;
+  logic [7:0]  lane_discard_valid = '0;
+  logic [7:0][4:0] lane_discard_count = '0;
+  logic [CHIPS*CHIP_HITS_W-1:0] overload_add = '0, accepted_add = '0, clustered_add = '0;
+  logic [CHIPS*CHIP_HITS_W-1:0] buffer_full_add = '0, reset_add = '0;
+  logic        record_accepted = 0, record_dropped = 0, marker_written = 0;
+  logic [7:0]  chip_down = '0;
+  logic [7:0][31:0] release_time = '0;
+  logic        pipeline_empty = 1;
+
+  logic [47:0] module_time, record_time;
+  logic        shutter_open, close_valid;
+  logic [31:0] close_time;
+  logic [7:0][17:0] chip_offset;
+  logic [7:0]  offset_valid;
+  logic [3:0]  join_window;
+  logic [15:0] pileup_threshold;
+  logic        shutter_d0, shutter_d1;
+  logic [7:0]  reference_d0, reference_d1;
+
+  logic [1:0][3:0] prbs_request = '0, mode_done;
+  logic [1:0][3:0][1:0] link_error = '0, link_lost = '0;
+  logic [1:0][3:0] train_attempt = '0;
+
+  ccu_regs #(.DRAIN_CYCLES(1640), .PULSE_SPACING(800)) dut (
+    .clk_sys, .sys_rst, .bus_addr, .bus_wdata, .bus_write, .bus_read, .bus_rdata, .bus_status, .bus_ack,
+    .chunk_timeout (), .own_mac (), .own_ip (), .udp_ports (), .dest_mac (), .dest_ip (), .dest_port (),
+    .port_control (), .domain_reset (), .mdio_start (), .mdio_command (),
+    .pll_a_locked (1'b1), .pll_b_locked (1'b1), .rx_clock_running (2'b11), .port_paused (2'b00),
+    .mdio_busy (2'b00), .mdio_data ('0), .ring_level (16'd0), .sdram_ready (1'b1), .ring_full (1'b0),
+    .record_fifo_full (1'b0), .port_count_add, .records_reset_add, .chunk_written, .chunk_read,
+    .ctl_sclk, .ctl_mosi, .ctl_sel_n, .ctl_miso, .chip_rst_n,
+    .clk_core, .core_rst, .count_received, .count_late, .count_out_of_range, .lane_discard_valid,
+    .lane_discard_count, .count_overload_add (overload_add), .count_accepted_add (accepted_add),
+    .count_clustered_add (clustered_add), .count_buffer_full_add (buffer_full_add),
+    .count_reset_add (reset_add), .record_accepted, .record_dropped, .marker_written,
+    .chip_down, .release_time, .pipeline_empty,
+    .module_time, .shutter_open, .record_time, .close_valid, .close_time, .chip_offset, .offset_valid,
+    .join_window, .pileup_threshold,
+    .clk_ref, .ref_rst, .shutter_d0, .shutter_d1, .reference_d0, .reference_d1,
+    .clk_word, .word_rst, .prbs_request, .mode_done, .link_error, .link_lost, .train_attempt,
+    .chip_up ('0), .lane_aligned ('0), .lane_training ('0), .lane_tap ('0), .window_first ('0),
+    .window_last ('0), .delay_valid ('1), .delay_fine ('0), .delay_wait ('0),
+    .word_train_dwell (), .word_loss_errors (), .word_loss_silence (), .word_calibration_toggle ()
+  );
+
+  assign ctl_miso = 1'b1;
+
+  // ==========================================================================
+  // Result bookkeeping
+  // ==========================================================================
+  int errors = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("error: %s", what);
+  endtask
+
+  // ---------------------------------------------------------------- bus
+  task automatic access(input logic write, input logic [15:0] address, input logic [31:0] value,
+                        output logic [31:0] data, output logic [2:0] status);
+    @(posedge clk_sys);
+    while (sys_rst) @(posedge clk_sys);
+    bus_addr  <= address;
+    bus_wdata <= value;
+    bus_write <= write;
+    bus_read  <= !write;
+    @(posedge clk_sys);
+    bus_write <= 0;
+    bus_read  <= 0;
+    while (!bus_ack) @(posedge clk_sys);
+    data   = bus_rdata;
+    status = bus_status;
+  endtask
+
+  task automatic expect_access(input logic write, input logic [15:0] address, input logic [31:0] value,
+                               input logic [2:0] want_status, input logic [31:0] want_data,
+                               input logic check_data);
+    logic [31:0] data;
+    logic [2:0]  status;
+    access(write, address, value, data, status);
+    if (status != want_status || (check_data && data != want_data))
+      fail($sformatf("%s 0x%04h: status %0d data 0x%08h, expected status %0d data 0x%08h",
+                     write ? "write" : "read", address, status, data, want_status, want_data));
+  endtask
+
+  task automatic read_counter(input logic [15:0] address, output logic [47:0] value);
+    logic [31:0] low, high;
+    logic [2:0]  status;
+    access(0, address, 0, low, status);
+    access(0, address + 16'd4, 0, high, status);
+    value = {high[15:0], low};
+  endtask
+
+  // ==========================================================================
+  // Event traffic with its expected counts
+  // ==========================================================================
+  longint expect_count [8][9];
+  longint open_hits [8];
+  longint fifo_hits [8];
+  longint module_expect [3];
+  longint port_expect [2][9];
+  bit     traffic = 0;
+  bit     miscount = 0;
+
+  localparam int R_RECEIVED = 0, R_CLUSTERED = 1, R_LINK_ERROR = 2, R_LINK_LOST = 3, R_LATE = 4,
+                 R_OUT_OF_RANGE = 5, R_OVERLOAD = 6, R_BUFFER_FULL = 7, R_RESET = 8;
+
+  // clk_core events: hits enter, some drop, the rest leave in records
+  always @(posedge clk_core) begin
+    count_received     <= '0;
+    count_late         <= '0;
+    count_out_of_range <= '0;
+    lane_discard_valid <= '0;
+    overload_add       <= '0;
+    accepted_add       <= '0;
+    clustered_add      <= '0;
+    buffer_full_add    <= '0;
+    record_accepted    <= 0;
+    record_dropped     <= 0;
+
+    // the ledger keeps counting through a clk_core reset
+    for (int c = 0; c < 8; c++) begin
+      if (fifo_hits[c] > 0 && $urandom_range(0, 7) == 0) begin
+        int n;
+        n = (fifo_hits[c] > 3) ? 3 : int'(fifo_hits[c]);
+        clustered_add[c*16 +: 16] <= 16'(n);
+        fifo_hits[c] -= n;
+        expect_count[c][R_CLUSTERED] += n;
+        break;
+      end
+    end
+
+    if (core_rst) begin
+      for (int c = 0; c < 8; c++) begin
+        expect_count[c][R_RESET] += open_hits[c];
+        open_hits[c] = 0;
+      end
+    end else if (traffic) begin
+      bit planted;
+      planted = miscount && $urandom_range(0, 499) == 0;
+
+      // planted fault: a hit that the expected counts never see
+      if (planted) begin
+        count_received[3] <= 1;
+        open_hits[3]++;
+      end
+
+      for (int c = 0; c < 8; c++) begin
+        if (!(planted && c == 3) && $urandom_range(0, 3) == 0) begin
+          count_received[c] <= 1;
+          expect_count[c][R_RECEIVED]++;
+          case ($urandom_range(0, 19))
+            0: begin count_late[c] <= 1;         expect_count[c][R_LATE]++; end
+            1: begin count_out_of_range[c] <= 1; expect_count[c][R_OUT_OF_RANGE]++; end
+            default: open_hits[c]++;
+          endcase
+        end
+        if ($urandom_range(0, 499) == 0) begin
+          int n;
+          n = $urandom_range(1, 16);
+          lane_discard_valid[c] <= 1;
+          lane_discard_count[c] <= 5'(n);
+          expect_count[c][R_RECEIVED] += n;
+          expect_count[c][R_RESET]    += n;
+        end
+      end
+
+      // one outcome per cycle, whole clusters only
+      begin
+        int c, n;
+        c = $urandom_range(0, 7);
+        n = (open_hits[c] > 5) ? 5 : int'(open_hits[c]);
+        if (n > 0) begin
+          case ($urandom_range(0, 9))
+            0: begin overload_add[c*16 +: 16] <= 16'(n);    expect_count[c][R_OVERLOAD] += n;    open_hits[c] -= n; end
+            1: begin buffer_full_add[c*16 +: 16] <= 16'(n); expect_count[c][R_BUFFER_FULL] += n; open_hits[c] -= n;
+                     record_dropped <= 1; module_expect[1]++; end
+            2, 3, 4: begin accepted_add[c*16 +: 16] <= 16'(n); fifo_hits[c] += n; open_hits[c] -= n;
+                     record_accepted <= 1; module_expect[0]++; end
+            default: ;
+          endcase
+        end
+      end
+
+
+    end
+  end
+
+  // clk_word events: lane errors, losses and training attempts
+  for (genvar side = 0; side < 2; side++) begin : g_word
+    always @(posedge clk_word[side]) begin
+      link_error[side]    <= '0;
+      link_lost[side]     <= '0;
+      train_attempt[side] <= '0;
+      if (traffic && !word_rst[side]) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int l = 0; l < 2; l++) begin
+            if ($urandom_range(0, 63) == 0) begin
+              link_error[side][c][l] <= 1;
+              expect_count[side*4 + c][R_LINK_ERROR]++;
+              expect_count[side*4 + c][R_RECEIVED]++;
+            end
+            if ($urandom_range(0, 127) == 0) begin
+              link_lost[side][c][l] <= 1;
+              expect_count[side*4 + c][R_LINK_LOST]++;
+              expect_count[side*4 + c][R_RECEIVED]++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // clk_sys events: port counters keep counting through a clk_sys reset
+  always @(posedge clk_sys) begin
+    port_count_add <= '0;
+    if (traffic) begin
+      int p, k, n;
+      p = $urandom_range(0, 1);
+      k = $urandom_range(0, 8);
+      n = $urandom_range(0, 3);
+      port_count_add[p][k] <= 16'(n);
+      port_expect[p][k] += n;
+    end
+  end
+
+  // ==========================================================================
+  // Serial bus monitor
+  // ==========================================================================
+  logic [15:0] frame_bits;
+  int          frame_bit_count;
+  int          frame_chip;
+  logic [15:0] last_frame [8];
+  int          frames_seen [8];
+
+  always @(negedge ctl_sel_n[0] or negedge ctl_sel_n[1] or negedge ctl_sel_n[2] or negedge ctl_sel_n[3] or
+           negedge ctl_sel_n[4] or negedge ctl_sel_n[5] or negedge ctl_sel_n[6] or negedge ctl_sel_n[7]) begin
+    frame_bit_count = 0;
+    frame_bits      = '0;
+    for (int c = 0; c < 8; c++)
+      if (!ctl_sel_n[c]) frame_chip = c;
+  end
+
+  always @(posedge ctl_sclk) begin
+    frame_bits = {frame_bits[14:0], ctl_mosi};
+    frame_bit_count++;
+  end
+
+  always @(posedge ctl_sel_n[0] or posedge ctl_sel_n[1] or posedge ctl_sel_n[2] or posedge ctl_sel_n[3] or
+           posedge ctl_sel_n[4] or posedge ctl_sel_n[5] or posedge ctl_sel_n[6] or posedge ctl_sel_n[7]) begin
+    if (!sys_rst) begin
+      if (frame_bit_count != 16)
+        fail($sformatf("serial frame to chip %0d had %0d bits", frame_chip, frame_bit_count));
+      last_frame[frame_chip] = frame_bits;
+      frames_seen[frame_chip]++;
+    end
+  end
+
+  // ==========================================================================
+  // Shutter line monitor
+  // ==========================================================================
+  realtime line_rise, line_fall;
+  int      pulses;
+  logic    line_last = 0;
+  int      high_cycles;
+
+  always @(posedge clk_ref) begin
+    line_last <= shutter_d0;
+    if (shutter_d0 && !line_last) begin
+      line_rise   = $realtime;
+      high_cycles = 1;
+    end else if (shutter_d0) begin
+      high_cycles++;
+    end
+    if (!shutter_d0 && line_last) begin
+      line_fall = $realtime;
+      if (high_cycles == 1) pulses++;
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    logic [31:0] data;
+    logic [2:0]  status;
+    logic [47:0] value;
+    realtime     close_at, reopen_at;
+
+    for (int c = 0; c < 8; c++) begin
+      open_hits[c] = 0;
+      fifo_hits[c] = 0;
+      for (int r = 0; r < 9; r++) expect_count[c][r] = 0;
+    end
+    foreach (module_expect[k]) module_expect[k] = 0;
+    for (int p = 0; p < 2; p++) for (int k = 0; k < 9; k++) port_expect[p][k] = 0;
+    if ($test$plusargs("miscount")) miscount = 1;
+
+    #200;
+    @(posedge clk_ref)     ref_rst  = 0;
+    @(posedge clk_core)    core_rst = 0;
+    @(posedge clk_word[0]) word_rst[0] = 0;
+    @(posedge clk_word[1]) word_rst[1] = 0;
+    @(posedge clk_sys)     sys_rst  = 0;
+    #2000;
+
+    // ---------------------------------------------------------------- register map
+    $display("%0t: register map", $realtime);
+    expect_access(0, 16'h0000, 0, 3'h0, 32'h4343_5530, 1);
+    expect_access(0, 16'h0002, 0, 3'h6, 0, 0);
+    expect_access(0, 16'h0F00, 0, 3'h1, 0, 1);
+    expect_access(1, 16'h0000, 5, 3'h3, 0, 0);
+    expect_access(1, 16'h0008, 32'hA5A5_0001, 3'h0, 32'hA5A5_0001, 1);
+    expect_access(0, 16'h0008, 0, 3'h0, 32'hA5A5_0001, 1);
+    expect_access(1, 16'h0100, 16, 3'h2, 0, 0);
+    expect_access(1, 16'h0100, 7, 3'h0, 7, 1);
+    expect_access(1, 16'h0010, 3, 3'h2, 0, 0);
+    expect_access(1, 16'h1000, 1, 3'h3, 0, 0);
+    expect_access(1, 16'h0030, 32'h0000_0155, 3'h2, 0, 0);
+
+    // ---------------------------------------------------------------- counters under resets
+    $display("%0t: counters under resets", $realtime);
+    traffic = 1;
+    #20000;
+    @(posedge clk_core) core_rst = 1;
+    repeat (5) @(posedge clk_core);
+    core_rst = 0;
+    #15000;
+    @(posedge clk_sys) sys_rst = 1;
+    repeat (12) @(posedge clk_sys);
+    sys_rst = 0;
+    // an access in the first cycle after the reset ends
+    bus_addr  <= 16'h0000;
+    bus_read  <= 1;
+    @(posedge clk_sys);
+    bus_read  <= 0;
+    while (!bus_ack) @(posedge clk_sys);
+    $display("%0t: first access after clk_sys reset", $realtime);
+    if (bus_rdata != 32'h4343_5530 || bus_status != 0)
+      fail("read in the first cycle after a clk_sys reset");
+    #15000;
+    @(posedge clk_word[0]) word_rst[0] = 1;
+    repeat (16) @(posedge clk_word[0]);
+    word_rst[0] = 0;
+    #10000;
+    @(posedge clk_core) core_rst = 1;
+    repeat (16) @(posedge clk_core);
+    core_rst = 0;
+    #20000;
+    traffic = 0;
+    $display("%0t: traffic stopped", $realtime);
+
+    // drain: every hit in flight leaves in a record
+    while (1) begin
+      bit busy;
+      busy = 0;
+      for (int c = 0; c < 8; c++) begin
+        if (open_hits[c] > 0) begin
+          busy = 1;
+          @(posedge clk_core);
+          accepted_add[c*16 +: 16] <= 16'(open_hits[c]);
+          fifo_hits[c] += open_hits[c];
+          open_hits[c] = 0;
+          @(posedge clk_core);
+          accepted_add <= '0;
+        end
+      end
+      for (int c = 0; c < 8; c++) if (fifo_hits[c] > 0) busy = 1;
+      if (!busy) break;
+      #1000;
+    end
+    #5000;
+    $display("%0t: drained", $realtime);
+
+    for (int c = 0; c < 8; c++) begin
+      for (int r = 0; r < 9; r++) begin
+        read_counter(16'h1000 + 16'(c * 'h80 + r * 8), value);
+        if (value != 48'(expect_count[c][r]))
+          fail($sformatf("chip %0d counter %0d reads %0d, expected %0d", c, r, value, expect_count[c][r]));
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      read_counter(16'h1500 + 16'(k * 8), value);
+      if (value != 48'(module_expect[k]))
+        fail($sformatf("module counter %0d reads %0d, expected %0d", k, value, module_expect[k]));
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 9; k++) begin
+        read_counter(16'h1400 + 16'(p * 'h80 + k * 8), value);
+        if (value != 48'(port_expect[p][k]))
+          fail($sformatf("port %0d counter %0d reads %0d, expected %0d", p, k, value, port_expect[p][k]));
+      end
+    end
+    #2000;
+    expect_access(0, 16'h0034, 0, 3'h0, 32'h0000_00FF, 1);
+
+    // ---------------------------------------------------------------- counter clear
+    $display("%0t: counter clear", $realtime);
+    expect_access(1, 16'h0010, 8, 3'h0, 0, 0);
+    #3000;
+    for (int c = 0; c < 8; c++) begin
+      read_counter(16'h1000 + 16'(c * 'h80), value);
+      if (value != 0) fail($sformatf("chip %0d received reads %0d after the clear", c, value));
+    end
+
+    // ---------------------------------------------------------------- shutter
+    $display("%0t: shutter", $realtime);
+    expect_access(1, 16'h0010, 1, 3'h0, 0, 0);
+    #2000;
+    access(0, 16'h0014, 0, data, status);
+    if (!data[0]) fail("shutter did not open");
+    if (!shutter_open) fail("clk_core did not see the opening");
+    expect_access(1, 16'h0100, 5, 3'h4, 0, 0);
+    #5000;
+    for (int c = 0; c < 8; c++) release_time[c] = module_time[31:0] - 32'd12800;
+    chip_down[6] = 1;
+    expect_access(1, 16'h0010, 2, 3'h0, 0, 0);
+    close_at = $realtime;
+    expect_access(1, 16'h0010, 1, 3'h0, 0, 0);
+    access(0, 16'h0014, 0, data, status);
+    if (!data[1] || !data[4]) fail($sformatf("reopen not held: status 0x%08h", data));
+    #30000;
+    if (shutter_d0) fail("shutter reopened before every sorter released past the close");
+    for (int c = 0; c < 8; c++) if (c != 6) release_time[c] = close_time + 32'd16;
+    #3000;
+    if (!shutter_d0) fail("shutter did not reopen after the drain");
+    reopen_at = line_rise;
+    if (reopen_at - line_fall < 20500.0)
+      fail($sformatf("reopen gap %0t is below 20.5 us", reopen_at - line_fall));
+    expect_access(1, 16'h0010, 2, 3'h0, 0, 0);
+    #30000;
+    for (int c = 0; c < 8; c++) release_time[c] = close_time + 32'd16;
+    #2000;
+
+    // ---------------------------------------------------------------- calibration
+    $display("%0t: calibration", $realtime);
+    pulses = 0;
+    expect_access(1, 16'h0010, 4, 3'h0, 0, 0);
+    #170000;
+    if (pulses != 8) fail($sformatf("%0d calibration pulses, expected 8", pulses));
+
+    // ---------------------------------------------------------------- serial bus
+    $display("%0t: serial bus", $realtime);
+    prbs_request[0][2] = 1;
+    #4000;
+    if (last_frame[2] != 16'h8101) fail($sformatf("MODE frame to chip 2 was 0x%04h", last_frame[2]));
+    if (mode_done[0][2] != 1) fail("mode_done of chip 2 did not toggle");
+    expect_access(1, 16'h0030, 32'h0500_8280, 3'h0, 0, 0);
+    #4000;
+    if (last_frame[5] != 16'h8280) fail($sformatf("host frame to chip 5 was 0x%04h", last_frame[5]));
+
+    if (errors == 0) $display("PASS regs_smoke");
+    else             $display("FAIL regs_smoke: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #3ms;
+    $display("FAIL regs_smoke: time-out");
+    $finish;
+  end
+
+endmodule
