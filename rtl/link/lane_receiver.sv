@@ -93,13 +93,14 @@ module lane_receiver
 
   assign check_pass = check_clean & check_toggled;
 
-  // activity over two 64-cycle windows
+  // activity over two 64-cycle windows, forgotten on loss so that a chip
+  // that has just died does not start the next attempt
   logic [5:0] activity_cycle;
   logic [1:0] activity_windows;
   logic       activity_seen;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || lost) begin
       activity_cycle   <= '0;
       activity_windows <= '0;
       activity_seen    <= 1'b0;

@@ -2,7 +2,7 @@
 // link_training.sv  --  joint training of both lanes of one chip
 // ============================================================================
 module link_training #(
-  parameter int LATE_LOCK_TAPS = 40,
+  parameter int LATE_LOCK_TAPS = 88,
   parameter int MIN_WINDOW     = 8,
   parameter int SETTLE_CYCLES  = 16,
   parameter int TIMEOUT_LOG2   = 14
@@ -69,59 +69,100 @@ module link_training #(
 
   assign mode_answered = mode_synced != mode_seen;
 
-  // ---------------------------------------------------------------- timers
-  logic [TIMEOUT_LOG2-1:0] timer;
-  logic                    timed_out;
-  logic [15:0]             dwell;
-  logic [6:0]              scan_tap;
-  logic                    restarted;
+  // ---------------------------------------------------------------- timer
+  // One counter serves settling, dwell and the waits for chip control.
+  logic [15:0] timer;
+  logic        timer_clear;
+  logic        timed_out;
+  logic        dwell_done;
 
-  assign timed_out = &timer;
+  assign timed_out  = timer[TIMEOUT_LOG2];
+  assign dwell_done = timer == train_dwell;
+
+  always_ff @(posedge clk)
+    timer <= (rst || timer_clear) ? '0 : timer + 16'(!timed_out);
 
   // ---------------------------------------------------------------- windows
+  // A run of passing taps starts after the last failing one, so its first
+  // tap is always known without a subtraction.
+  logic [6:0]      scan_tap;
+  logic [6:0]      scan_next;
+  logic            restarted;
+  logic            centring;
   logic [1:0][6:0] run_first;
-  logic [1:0]      in_run;
+  logic [1:0][6:0] run_length;
+  logic [1:0][6:0] best_length;
   logic [1:0]      locked;
-  logic [1:0]      found;
   logic [1:0]      wider;
   logic [1:0]      late_lock;
-  logic [1:0][7:0] centre;
-  logic [1:0][6:0] centre_tap;
+  logic [1:0][6:0] centre;
   logic            usable;
+  logic            record;
+  logic            scan_begin;
+
+  assign scan_next = scan_tap + 7'd1;
 
   always_comb
     for (int l = 0; l < 2; l++) begin
-      wider[l]     = !found[l] || (scan_tap - (in_run[l] ? run_first[l] : scan_tap)) >
-                                  (window_last[l] - window_first[l]);
-      late_lock[l] = check_pass[l] && !locked[l] && scan_tap >= 7'(LATE_LOCK_TAPS);
-      centre[l]    = (8'(window_first[l]) + 8'(window_last[l])) >> 1;
+      wider[l]      = run_length[l] >= best_length[l];
+      late_lock[l]  = check_pass[l] && !locked[l] && scan_tap >= 7'(LATE_LOCK_TAPS);
+      tap_target[l] = centring ? centre[l] : scan_tap;
     end
 
-  // window results are registered, so the scan spends one cycle in SCAN_SUM
   always_ff @(posedge clk) begin
-    centre_tap[0] <= centre[0][6:0];
-    centre_tap[1] <= centre[1][6:0];
-    usable        <= found == 2'b11 &&
-                     window_last[0] - window_first[0] >= 7'(MIN_WINDOW - 1) &&
-                     window_last[1] - window_first[1] >= 7'(MIN_WINDOW - 1);
+    for (int l = 0; l < 2; l++) begin
+      if (scan_begin) begin
+        run_first[l]   <= '0;
+        run_length[l]  <= '0;
+        best_length[l] <= '0;
+        locked[l]      <= 1'b0;
+      end else if (record) begin
+        locked[l] <= locked[l] | check_pass[l];
+        if (check_pass[l]) begin
+          run_length[l] <= run_length[l] + 7'd1;
+          if (wider[l]) begin
+            best_length[l]  <= run_length[l] + 7'd1;
+            window_first[l] <= run_first[l];
+            window_last[l]  <= scan_tap;
+          end
+        end else begin
+          run_first[l]  <= scan_next;
+          run_length[l] <= '0;
+        end
+      end
+      centre[l] <= 7'((8'(window_first[l]) + 8'(window_last[l])) >> 1);
+    end
+    usable <= best_length[0] >= 7'(MIN_WINDOW) && best_length[1] >= 7'(MIN_WINDOW);
   end
 
   // ---------------------------------------------------------------- sequence
+  always_comb begin
+    scan_begin  = state == SCAN_START;
+    record      = state == SCAN_DWELL && dwell_done && !(|late_lock && !restarted);
+    timer_clear = 1'b0;
+    case (state)
+      WAIT_ACTIVITY: timer_clear = 1'b1;
+      SCAN_MOVE:     timer_clear = 1'b1;
+      SCAN_SETTLE:   timer_clear = timer == 16'(SETTLE_CYCLES);
+      CENTRE:        timer_clear = 1'b1;
+      WAIT_DATA:     timer_clear = mode_answered;
+      GIVE_UP:       timer_clear = prbs_request;
+      default:       timer_clear = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     tap_reload  <= 1'b0;
     check_clear <= 1'b0;
     attempt     <= 1'b0;
-    timer       <= timed_out ? timer : timer + 1'b1;
 
     if (rst) begin
       state        <= WAIT_ACTIVITY;
       prbs_request <= 1'b0;
       mode_seen    <= mode_synced;
-      timer        <= '0;
-      found        <= '0;
+      centring     <= 1'b0;
       window_first <= '0;
       window_last  <= '0;
-      tap_target   <= '0;
     end else begin
       if (mode_answered)
         mode_seen <= mode_synced;
@@ -132,7 +173,6 @@ module link_training #(
             attempt      <= 1'b1;
             prbs_request <= 1'b1;
             restarted    <= 1'b0;
-            timer        <= '0;
             state        <= WAIT_PRBS;
           end
 
@@ -144,80 +184,58 @@ module link_training #(
 
         SCAN_START: begin
           tap_reload <= 1'b1;
-          tap_target <= '0;
+          centring   <= 1'b0;
           scan_tap   <= '0;
-          found      <= '0;
-          in_run     <= '0;
-          locked     <= '0;
           state      <= SCAN_MOVE;
         end
 
         SCAN_MOVE:
-          if (&tap_settled && !tap_reload) begin
-            timer <= '0;
+          if (&tap_settled && !tap_reload)
             state <= SCAN_SETTLE;
-          end
 
         SCAN_SETTLE:
-          if (timer == TIMEOUT_LOG2'(SETTLE_CYCLES)) begin
+          if (timer == 16'(SETTLE_CYCLES)) begin
             check_clear <= 1'b1;
-            dwell       <= train_dwell;
             state       <= SCAN_DWELL;
           end
 
         SCAN_DWELL:
-          if (dwell != 16'd0) begin
-            dwell <= dwell - 16'd1;
-          end else if (|late_lock && !restarted) begin
-            // the pattern appeared part way through: scan again from tap 0
-            restarted <= 1'b1;
-            state     <= SCAN_START;
-          end else begin
-            for (int l = 0; l < 2; l++) begin
-              locked[l] <= locked[l] | check_pass[l];
-              in_run[l] <= check_pass[l];
-              if (check_pass[l] && !in_run[l])
-                run_first[l] <= scan_tap;
-              if (check_pass[l] && wider[l]) begin
-                found[l]        <= 1'b1;
-                window_first[l] <= in_run[l] ? run_first[l] : scan_tap;
-                window_last[l]  <= scan_tap;
-              end
-            end
-            if (|tap_at_end) begin
+          if (dwell_done) begin
+            if (|late_lock && !restarted) begin
+              // the pattern appeared part way through: scan again from tap 0
+              restarted <= 1'b1;
+              state     <= SCAN_START;
+            end else if (|tap_at_end) begin
               state <= SCAN_SUM;
             end else begin
-              scan_tap   <= scan_tap + 7'd1;
-              tap_target <= {2{scan_tap + 7'd1}};
-              state      <= SCAN_MOVE;
+              scan_tap <= scan_next;
+              state    <= SCAN_MOVE;
             end
           end
 
+        // window and centre registers settle for one cycle
         SCAN_SUM:
           state <= SCAN_DONE;
 
         SCAN_DONE:
-          if (!usable) begin
-            state <= GIVE_UP;
+          if (usable) begin
+            centring <= 1'b1;
+            state    <= CENTRE;
           end else begin
-            tap_target <= centre_tap;
-            state      <= CENTRE;
+            state <= GIVE_UP;
           end
 
         CENTRE:
           if (&tap_settled) begin
             prbs_request <= 1'b0;
-            timer        <= '0;
             state        <= WAIT_DATA;
           end
 
         WAIT_DATA:
-          if (mode_answered) begin
-            timer <= '0;
+          if (mode_answered)
             state <= ALIGN;
-          end else if (timed_out) begin
+          else if (timed_out)
             state <= GIVE_UP;
-          end
 
         ALIGN:
           if (&lane_aligned)
@@ -229,15 +247,12 @@ module link_training #(
           if (|lane_lost)
             state <= WAIT_ACTIVITY;
 
-        default: begin
+        default:
           // drop the request and wait for chip control before the next try
-          if (prbs_request) begin
+          if (prbs_request)
             prbs_request <= 1'b0;
-            timer        <= '0;
-          end else if (mode_answered || timed_out) begin
+          else if (mode_answered || timed_out)
             state <= WAIT_ACTIVITY;
-          end
-        end
       endcase
     end
   end

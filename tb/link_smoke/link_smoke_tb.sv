@@ -63,7 +63,7 @@ module link_smoke_tb;
     .loop_bits          (loop_bits),
     .prbs_request       (prbs_request),
     .mode_done          (mode_done),
-    .train_dwell        (16'd64),
+    .train_dwell        (16'd384),
     .loss_errors        (8'd8),
     .loss_silence       (16'd240),
     .chip_up            (chip_up),
@@ -463,6 +463,15 @@ module link_smoke_tb;
     if (failures == 0) $display("PASS link-smoke");
     else               $display("FAIL link-smoke: %0d check(s) failed", failures);
     $finish;
+  end
+
+  // training trace
+  logic [3:0] state_seen = '0;
+
+  always @(posedge clk_word) begin
+    state_seen <= dut.training_control.state;
+    if ($test$plusargs("trace") && dut.training_control.state != state_seen)
+      $display("%0d ns: training state %0d", $time / 1000, dut.training_control.state);
   end
 
   // progress limit
