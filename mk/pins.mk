@@ -8,6 +8,11 @@ PINS_CASES  := tests/cases/pins
 
 TESTS += test-pins test-ring
 
+# ccu_io goes into the design. Synthesis must read ECP5_MODELS ahead of it,
+# where read_slang takes them as blackboxes and yosys swaps in its own cells.
+ECP5_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
+RTL_FILES   += rtl/top/ccu_io.sv
+
 .PHONY: test-pins test-ring
 
 # ---------------------------------------------------------------- pin check
@@ -45,11 +50,11 @@ test-pins:
 # The ring testbench must pass in Verilator and in Icarus. ccu_pkg goes ahead
 # of the testbench, whose timescale then covers every model after it.
 RING_SIM := rtl/common/ccu_pkg.sv tests/cases/pins/ccu_io_tb.sv rtl/common/sync_bits.sv \
-            rtl/common/reset_sync.sv $(sort $(wildcard sim/ecp5/*.sv)) rtl/top/ccu_io.sv
+            rtl/common/reset_sync.sv $(ECP5_MODELS) rtl/top/ccu_io.sv
 
 test-ring:
 	@mkdir -p $(PINS_DIR)/verilator $(PINS_DIR)/iverilog
-	@for top in $(patsubst sim/ecp5/%.sv,%,$(sort $(wildcard sim/ecp5/*.sv))); do \
+	@for top in $(patsubst sim/ecp5/%.sv,%,$(ECP5_MODELS)); do \
 	    verilator --lint-only -Wall --timing sim/ecp5/$$top.sv --top-module $$top; \
 	done > $(PINS_DIR)/models_lint.log 2>&1; \
 	! grep -q '%Warning\|%Error' $(PINS_DIR)/models_lint.log \
@@ -72,9 +77,8 @@ test-ring:
 # packed. Run outside CI, record in runs/pins-ring/.
 PINS_TOP    := bretten_ccu_ring_test
 PINS_SEED   ?= 1
-PINS_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
 PINS_RTL    := rtl/common/ccu_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
-               $(PINS_MODELS) rtl/top/ccu_io.sv tests/cases/pins/$(PINS_TOP).sv
+               $(ECP5_MODELS) rtl/top/ccu_io.sv tests/cases/pins/$(PINS_TOP).sv
 
 FULL += pins-pnr
 
