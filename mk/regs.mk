@@ -1,0 +1,83 @@
+# ============================================================================
+# regs.mk  --  register unit lint, smoke test, synthesis and timing
+# ============================================================================
+REGS_RTL    := rtl/regs/counter_totals.sv rtl/regs/snapshot_xfer.sv rtl/regs/counter_bank.sv \
+               rtl/regs/core_events.sv rtl/regs/time_base.sv rtl/regs/time_core.sv \
+               rtl/regs/serial_control.sv rtl/regs/register_file.sv rtl/regs/word_side.sv \
+               rtl/regs/ccu_regs.sv
+REGS_ALL    := rtl/common/ccu_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_bridge.sv \
+               rtl/common/handshake_xfer.sv $(REGS_RTL)
+REGS_TB     := tb/regs_smoke/regs_smoke_tb.sv
+REGS_DIR    := $(BUILD)/regs
+REGS_BAD    := $(sort $(wildcard tests/cases/regs/smoke_*.args))
+REGS_SIM    := $(REGS_DIR)/smoke/regs_smoke
+
+RTL_FILES   += $(REGS_RTL)
+TESTS       += lint-regs test-regs-smoke test-regs-synth
+FULL        += regs-ooc
+
+.PHONY: lint-regs test-regs-smoke test-regs-synth regs-ooc
+
+# ---------------------------------------------------------------- lint
+lint-regs:
+	@mkdir -p $(REGS_DIR)
+	verilator --lint-only -Wall rtl/regs/lint.vlt $(REGS_ALL) --top-module ccu_regs \
+	    > $(REGS_DIR)/lint.log 2>&1 || true
+	@! grep -q '%Warning\|%Error' $(REGS_DIR)/lint.log || { cat $(REGS_DIR)/lint.log; echo "FAIL lint-regs: verilator"; exit 1; }
+	iverilog -g2012 -s ccu_regs -o $(REGS_DIR)/ccu_regs.vvp $(REGS_ALL) \
+	    > $(REGS_DIR)/icarus.log 2>&1 || { cat $(REGS_DIR)/icarus.log; echo "FAIL lint-regs: icarus"; exit 1; }
+	yosys -q -l $(REGS_DIR)/slang.log -p "read_slang $(REGS_ALL) --top ccu_regs; hierarchy -check" \
+	    > /dev/null 2>&1 || { tail -20 $(REGS_DIR)/slang.log; echo "FAIL lint-regs: read_slang"; exit 1; }
+	@echo "PASS lint-regs"
+
+# ---------------------------------------------------------------- smoke test
+# The good run must pass, and every planted-fault case must fail.
+$(REGS_SIM): $(REGS_ALL) $(REGS_TB)
+	@mkdir -p $(REGS_DIR)/smoke
+	verilator --binary --timing -Wall -Wno-fatal -O2 --top-module regs_smoke_tb \
+	    -Mdir $(REGS_DIR)/smoke -o regs_smoke rtl/regs/lint.vlt $(REGS_ALL) $(REGS_TB) \
+	    > $(REGS_DIR)/smoke/build.log 2>&1 || { tail -30 $(REGS_DIR)/smoke/build.log; exit 1; }
+
+test-regs-smoke: $(REGS_SIM)
+	$(REGS_SIM) > $(REGS_DIR)/smoke/run.log 2>&1 || true
+	@grep -q '^PASS regs_smoke' $(REGS_DIR)/smoke/run.log || { tail -20 $(REGS_DIR)/smoke/run.log; echo "FAIL test-regs-smoke"; exit 1; }
+	@[ -n "$(REGS_BAD)" ] || { echo "FAIL test-regs-smoke: no planted-fault cases"; exit 1; }
+	@for case in $(REGS_BAD); do \
+	    log=$(REGS_DIR)/smoke/$$(basename $$case .args).log; \
+	    $(REGS_SIM) $$(grep -v '^#' $$case) > $$log 2>&1 || true; \
+	    grep -q '^FAIL regs_smoke' $$log || { echo "FAIL test-regs-smoke: $$case was not caught"; exit 1; }; \
+	    echo "caught $$case"; \
+	done
+	@echo "PASS test-regs-smoke"
+
+# ---------------------------------------------------------------- synthesis
+REGS_LUT_BUDGET := 3000
+REGS_EBR_BUDGET := 4
+
+$(REGS_DIR)/synth/ccu_regs.json: $(REGS_ALL)
+	@mkdir -p $(REGS_DIR)/synth
+	yosys -q -l $(REGS_DIR)/synth/synth.log -p "read_slang $(REGS_ALL) --top ccu_regs; \
+	    synth_ecp5 -top ccu_regs -nowidelut -json $@; tee -q -o $(REGS_DIR)/synth/stat.txt stat" \
+	    > /dev/null 2>&1 || { tail -20 $(REGS_DIR)/synth/synth.log; exit 1; }
+
+test-regs-synth: $(REGS_DIR)/synth/ccu_regs.json
+	@awk -v luts=$(REGS_LUT_BUDGET) -v ebrs=$(REGS_EBR_BUDGET) ' \
+	    $$2 == "LUT4" { lut4 = $$1 } $$2 == "CCU2C" { carry = $$1 } $$2 == "DP16KD" { ebr = $$1 } \
+	    $$2 == "TRELLIS_FF" { ff = $$1 } \
+	    END { if (lut4 == "" || ff == "") { print "FAIL test-regs-synth: no cell counts"; exit 1 } \
+	          total = lut4 + 2 * carry; \
+	          printf "register unit: %d LUTs (%d LUT4, %d CCU2C), %d FFs, %d EBR\n", total, lut4, carry, ff, ebr; \
+	          if (total > luts || ebr + 0 > ebrs) { print "FAIL test-regs-synth: over budget"; exit 1 } }' \
+	    $(REGS_DIR)/synth/stat.txt
+	@echo "PASS test-regs-synth"
+
+# ---------------------------------------------------------------- out-of-context timing
+regs-ooc: $(REGS_DIR)/synth/ccu_regs.json
+	@mkdir -p $(REGS_DIR)/ooc
+	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $< --out-of-context \
+	    --pre-pack rtl/regs/regs_ooc.py --report $(REGS_DIR)/ooc/report.json \
+	    --log $(REGS_DIR)/ooc/pnr.log --seed $(SEED) > /dev/null 2>&1 || true
+	@grep -q "Max frequency for clock" $(REGS_DIR)/ooc/pnr.log || { tail -20 $(REGS_DIR)/ooc/pnr.log; echo "FAIL regs-ooc: no timing report"; exit 1; }
+	@grep "Max frequency for clock" $(REGS_DIR)/ooc/pnr.log | tail -n 5
+	@! grep "Max frequency for clock" $(REGS_DIR)/ooc/pnr.log | tail -n 5 | grep -q FAIL || { echo "FAIL regs-ooc: a clock misses its target"; exit 1; }
+	@echo "PASS regs-ooc"
