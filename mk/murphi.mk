@@ -6,7 +6,8 @@ MURPHI_DIR := formal/murphi
 
 # ---------------------------------------------------------------- seam protocol
 MURPHI_RUNS := murphi-seam-corner murphi-seam-chain \
-               murphi-seam-no-edge-list murphi-seam-late-down murphi-seam-unlimited
+               murphi-seam-no-edge-list murphi-seam-late-down murphi-seam-unlimited \
+               murphi-engine murphi-engine-no-forward murphi-engine-write-forward
 
 murphi-seam-corner:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-corner pass
@@ -25,6 +26,17 @@ murphi-seam-late-down:
 murphi-seam-unlimited:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-unlimited "split" VARIANT=3
 
+# ---------------------------------------------------------------- engine pipeline
+murphi-engine:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/engine.m engine pass
+
+murphi-engine-no-forward:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/engine.m engine-no-forward "stale read" VARIANT=2
+
+murphi-engine-write-forward:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/engine.m engine-write-forward "stale read" VARIANT=1
+
+# ---------------------------------------------------------------- all
 .PHONY: model $(MURPHI_RUNS)
 
 model:
