@@ -30,18 +30,20 @@ lint-record:
 	@echo "PASS lint-record"
 
 # ---------------------------------------------------------------- smoke test
+# A fresh object folder each time, because a stale precompiled header breaks
+# Verilator's incremental build.
 $(RECORD_DIR)/smoke/record_smoke: $(RECORD_ALL) $(RECORD_TB)
-	@mkdir -p $(RECORD_DIR)/smoke
+	rm -rf $(RECORD_DIR)/smoke && mkdir -p $(RECORD_DIR)/smoke
 	verilator --binary --timing -Wall -Wno-fatal -O2 --top-module record_smoke_tb \
 	    -Mdir $(RECORD_DIR)/smoke -o record_smoke $(RECORD_ALL) $(RECORD_TB) \
-	    > $(RECORD_DIR)/smoke/build.log 2>&1 || { tail -30 $(RECORD_DIR)/smoke/build.log; exit 1; }
+	    > $(RECORD_DIR)/smoke.log 2>&1 || { tail -30 $(RECORD_DIR)/smoke.log; exit 1; }
 
 test-record-smoke: $(RECORD_DIR)/smoke/record_smoke
-	$< > $(RECORD_DIR)/smoke/run.log 2>&1 || true
-	@grep -q '^PASS record_smoke' $(RECORD_DIR)/smoke/run.log || { tail -20 $(RECORD_DIR)/smoke/run.log; echo "FAIL test-record-smoke"; exit 1; }
+	$< > $(RECORD_DIR)/smoke_run.log 2>&1 || true
+	@grep -q '^PASS record_smoke' $(RECORD_DIR)/smoke_run.log || { tail -20 $(RECORD_DIR)/smoke_run.log; echo "FAIL test-record-smoke"; exit 1; }
 	@[ -n "$(RECORD_BAD)" ] || { echo "FAIL test-record-smoke: no planted-fault cases"; exit 1; }
 	@for case in $(RECORD_BAD); do \
-	    log=$(RECORD_DIR)/smoke/$$(basename $$case .args).log; \
+	    log=$(RECORD_DIR)/$$(basename $$case .args).log; \
 	    $< $$(grep -v '^#' $$case) > $$log 2>&1 || true; \
 	    grep -q '^FAIL record_smoke' $$log || { echo "FAIL test-record-smoke: $$case was not caught"; exit 1; }; \
 	    echo "caught $$case"; \

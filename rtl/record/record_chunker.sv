@@ -4,21 +4,17 @@
 module record_chunker
   import ccu_pkg::*;
   import record_pkg::*;
-(
+#(
+  parameter int CLOCK_MHZ = 125
+) (
   input  logic                        clk,
   input  logic                        rst,
 
-  input  logic [ENTRY_W-1:0]          fifo_data,
+  input  logic [RECORD_W-1:0]         fifo_data,
   input  logic                        fifo_valid,
   output logic                        fifo_ready,
-  input  logic                        discard_valid,
-  input  logic [FIFO_DEPTH_LOG2:0]    discard_count,
 
-  output logic [RETIRE_MSG_W-1:0]     retire_data,
-  output logic                        retire_valid,
-  input  logic                        retire_ready,
-
-  input  logic [23:0]                 chunk_timeout,
+  input  logic [15:0]                 chunk_timeout,
 
   output logic                        chunk_ready,
   input  logic                        chunk_granted,
@@ -30,14 +26,16 @@ module record_chunker
   localparam logic [CHUNK_WORDS_LOG2-1:0] RELEASE_WORD = 8;
 
   typedef enum logic [1:0] {GATHER, FULL, DRAIN} state_t;
-  typedef enum logic [1:0] {IDLE, ENTRY, WORD1, WORD2} phase_t;
+  typedef enum logic [1:0] {IDLE, WORD0, WORD1, WORD2} phase_t;
 
   state_t                      state;
   phase_t                      phase;
   logic [7:0]                  record_count;
   logic [CHUNK_WORDS_LOG2-1:0] word_address;
-  logic [ENTRY_W-1:0]          entry;
-  logic [23:0]                 age;
+  logic [RECORD_W-1:0]         entry;
+  logic [6:0]                  prescaler;
+  logic                        microsecond;
+  logic [15:0]                 age;
   logic                        timed_out;
   logic                        gather_open;
 
@@ -45,12 +43,11 @@ module record_chunker
   phase_t                      phase_next;
   logic [7:0]                  count_next;
   logic [CHUNK_WORDS_LOG2-1:0] address_next;
-  logic [23:0]                 age_next;
+  logic [15:0]                 age_next;
   logic                        timed_out_next;
 
   logic                        close_now;
   logic                        take;
-  logic                        entry_record;
 
   // ==========================================================================
   // Gather
@@ -62,7 +59,6 @@ module record_chunker
                         (record_count == 8'(CHUNK_RECORDS) || timed_out);
   assign fifo_ready   = gather_open && !rst;
   assign take         = fifo_valid && fifo_ready;
-  assign entry_record = phase == ENTRY && !entry[ENTRY_FILLER];
   assign chunk_ready  = state == FULL;
 
   always_comb begin
@@ -77,14 +73,10 @@ module record_chunker
         if (close_now)
           state_next = FULL;
         case (phase)
-          ENTRY: begin
-            if (entry_record) begin
-              phase_next   = WORD1;
-              count_next   = record_count + 1'b1;
-              address_next = word_address + 1'b1;
-            end else if (!take) begin
-              phase_next   = IDLE;
-            end
+          WORD0: begin
+            phase_next   = WORD1;
+            count_next   = record_count + 1'b1;
+            address_next = word_address + 1'b1;
           end
           WORD1: begin
             phase_next   = WORD2;
@@ -94,16 +86,16 @@ module record_chunker
             phase_next   = IDLE;
             address_next = word_address + 1'b1;
             if (take)
-              phase_next = ENTRY;
+              phase_next = WORD0;
           end
           default: begin
             if (take)
-              phase_next = ENTRY;
+              phase_next = WORD0;
           end
         endcase
         if (record_count == 8'd0 && phase == IDLE && !take)
           age_next = '0;
-        else if (age != '1)
+        else if (microsecond && age != '1)
           age_next = age + 1'b1;
       end
       FULL: begin
@@ -140,7 +132,7 @@ module record_chunker
       buffer_data    = entry[63:32];
     end else if (phase == WORD2) begin
       buffer_data    = entry[31:0];
-    end else if (!entry_record) begin
+    end else if (phase != WORD0) begin
       buffer_write   = 1'b0;
     end
   end
@@ -155,7 +147,11 @@ module record_chunker
       age          <= '0;
       timed_out    <= 1'b0;
       gather_open  <= 1'b0;
+      prescaler    <= '0;
+      microsecond  <= 1'b0;
     end else begin
+      microsecond  <= prescaler == 7'(CLOCK_MHZ - 1);
+      prescaler    <= (prescaler == 7'(CLOCK_MHZ - 1)) ? '0 : prescaler + 1'b1;
       state        <= state_next;
       phase        <= phase_next;
       record_count <= count_next;
@@ -178,39 +174,5 @@ module record_chunker
     .read_address  (fetch_address),
     .read_data     (fetch_data)
   );
-
-  // ==========================================================================
-  // Retire report
-  // ==========================================================================
-  // Every entry taken or discarded retires one ledger slot in clk_core. The
-  // counts run across resets, like the ledger they index.
-  logic [INDEX_W-1:0] retired;
-  logic [INDEX_W-1:0] block_start;
-  logic [INDEX_W-1:0] block_count;
-  logic               block_toggle;
-
-  initial begin
-    retired      = '0;
-    block_start  = '0;
-    block_count  = '0;
-    block_toggle = 1'b0;
-    retire_data  = '0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (discard_valid) begin
-      block_start  <= retired;
-      block_count  <= INDEX_W'(discard_count);
-      block_toggle <= ~block_toggle;
-      retired      <= retired + INDEX_W'(discard_count) + INDEX_W'(take);
-    end else if (take) begin
-      retired      <= retired + 1'b1;
-    end
-
-    if (!retire_valid || retire_ready)
-      retire_data <= {retired, block_start, block_count, block_toggle};
-  end
-
-  assign retire_valid = !rst;
 
 endmodule

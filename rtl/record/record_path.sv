@@ -6,6 +6,7 @@ module record_path
   import record_pkg::*;
 #(
   parameter int RING_LOG2      = 15,
+  parameter int CLOCK_MHZ      = 125,
   parameter int INIT_CYCLES    = 25000,
   parameter int REFRESH_CYCLES = 960,
   parameter int READ_LATENCY   = 7
@@ -18,19 +19,21 @@ module record_path
   input  logic                         in_valid,
   output logic                         in_ready,
 
-  input  logic [MTIME_W-1:0]           module_time,
+  input  logic [MTIME_W-1:0]           record_time,
   input  logic                         shutter_open,
 
+  output logic                         marker_pending,
   output logic [CHIPS*CHIP_HITS_W-1:0] count_clustered_add,
   output logic [CHIPS*CHIP_HITS_W-1:0] count_buffer_full_add,
-  output logic [CHIPS*CHIP_HITS_W-1:0] count_reset_add,
+  output logic                         record_accepted,
+  output logic                         record_dropped,
+  output logic                         marker_written,
 
   // ---------------------------------------------------------------- clk_sys
   input  logic                         clk_sys,
   input  logic                         sys_rst,
 
-  input  logic [23:0]                  chunk_timeout,
-  input  logic [15:0]                  group_timeout,
+  input  logic [15:0]                  chunk_timeout,
 
   output logic [RECORD_W-1:0]          out_record,
   output logic                         out_last,
@@ -38,7 +41,12 @@ module record_path
   input  logic                         out_ready,
 
   output logic [15:0]                  ring_level,
+  output logic                         ring_full,
+  output logic                         record_fifo_full,
   output logic                         sdram_ready,
+  output logic [15:0]                  records_reset_add,
+  output logic                         chunk_written,
+  output logic                         chunk_read,
 
   output logic                         sdram_cke,
   output logic                         sdram_cs_n,
@@ -56,11 +64,12 @@ module record_path
   // ==========================================================================
   // Accept point (clk_core)
   // ==========================================================================
-  logic [ENTRY_W-1:0]      write_data;
-  logic                    write_valid;
-  logic                    write_ready;
-  logic [RETIRE_MSG_W-1:0] retire_core;
-  logic                    retire_core_valid;
+  logic [RECORD_W-1:0] write_data;
+  logic                write_valid;
+  logic                write_ready;
+  logic [INDEX_W-1:0]  retired_core;
+  logic                retired_core_valid;
+  logic                fifo_full_core;
 
   record_accept accept_point (
     .clk                   (clk_core),
@@ -68,31 +77,34 @@ module record_path
     .in_rec                (in_rec),
     .in_valid              (in_valid),
     .in_ready              (in_ready),
-    .module_time           (module_time),
+    .record_time           (record_time),
     .shutter_open          (shutter_open),
     .fifo_data             (write_data),
     .fifo_valid            (write_valid),
     .fifo_ready            (write_ready),
-    .retire_data           (retire_core),
-    .retire_valid          (retire_core_valid),
+    .retired               (retired_core),
+    .retired_valid         (retired_core_valid),
+    .fifo_full             (fifo_full_core),
+    .marker_pending        (marker_pending),
     .count_clustered_add   (count_clustered_add),
     .count_buffer_full_add (count_buffer_full_add),
-    .count_reset_add       (count_reset_add)
+    .record_accepted       (record_accepted),
+    .record_dropped        (record_dropped),
+    .marker_written        (marker_written)
   );
 
   // ==========================================================================
   // Crossings
   // ==========================================================================
-  logic [ENTRY_W-1:0]       read_data;
+  logic [RECORD_W-1:0]      read_data;
   logic                     read_valid;
   logic                     read_ready;
   logic                     discard_valid;
   logic [FIFO_DEPTH_LOG2:0] discard_count;
-  logic [RETIRE_MSG_W-1:0]  retire_sys;
-  logic                     retire_sys_valid;
-  logic                     retire_sys_ready;
+  logic [INDEX_W-1:0]       retired_message;
+  logic                     retired_ready;
 
-  cdc_fifo #(.WIDTH(ENTRY_W), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) record_fifo (
+  cdc_fifo #(.WIDTH(RECORD_W), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) record_fifo (
     .write_clk     (clk_core),
     .write_rst     (core_rst),
     .write_data    (write_data),
@@ -107,18 +119,72 @@ module record_path
     .discard_count (discard_count)
   );
 
-  handshake_xfer #(.WIDTH(RETIRE_MSG_W)) retire_xfer (
+  // The count of entries read or discarded is sent as a running total, so a
+  // transfer cancelled by a reset is made up by the next one.
+  handshake_xfer #(.WIDTH(INDEX_W)) retired_xfer (
     .src_clk   (clk_sys),
     .src_rst   (sys_rst),
-    .src_data  (retire_sys),
-    .src_valid (retire_sys_valid),
-    .src_ready (retire_sys_ready),
+    .src_data  (retired_message),
+    .src_valid (!sys_rst),
+    .src_ready (retired_ready),
     .dst_clk   (clk_core),
     .dst_rst   (core_rst),
-    .dst_data  (retire_core),
-    .dst_valid (retire_core_valid),
+    .dst_data  (retired_core),
+    .dst_valid (retired_core_valid),
     .dst_ready (1'b1)
   );
+
+  sync_bits #(.WIDTH(1)) fifo_full_sync (
+    .clk (clk_sys),
+    .rst (sys_rst),
+    .in  (fifo_full_core),
+    .out (record_fifo_full)
+  );
+
+  // ==========================================================================
+  // Records lost to resets (clk_sys)
+  // ==========================================================================
+  // Entries discarded by the FIFO, and every record or marker between the
+  // FIFO output and out_valid when clk_sys resets, count as records reset.
+  // These registers take their value from configuration and keep it through
+  // a reset, so the loss is still known when the reset ends.
+  logic [INDEX_W-1:0] retired_total;
+  logic [23:0]        in_flight;
+  logic [23:0]        lost;
+  logic [23:0]        lost_next;
+  logic [15:0]        lost_add;
+  logic               reset_seen;
+  logic               first_reset;
+  logic               take;
+  logic               delivered;
+
+  initial begin
+    retired_total   = '0;
+    retired_message = '0;
+    in_flight       = '0;
+    lost            = '0;
+    lost_add        = '0;
+    reset_seen      = 1'b0;
+  end
+
+  assign take              = read_valid && read_ready;
+  assign delivered         = out_valid && out_ready && !sys_rst;
+  assign first_reset       = sys_rst && !reset_seen;
+  assign records_reset_add = sys_rst ? '0 : lost_add;
+  assign lost_next         = lost + (first_reset ? in_flight : '0) +
+                             (discard_valid ? 24'(discard_count) : '0) - 24'(records_reset_add);
+
+  always_ff @(posedge clk_sys) begin
+    retired_total <= retired_total + INDEX_W'(take) +
+                     (discard_valid ? INDEX_W'(discard_count) : '0);
+    if (retired_ready)
+      retired_message <= retired_total;
+
+    reset_seen <= sys_rst;
+    in_flight  <= first_reset ? '0 : in_flight + 24'(take) - 24'(delivered);
+    lost       <= lost_next;
+    lost_add   <= (lost_next > 24'hffff) ? 16'hffff : lost_next[15:0];
+  end
 
   // ==========================================================================
   // Chunk writer (clk_sys)
@@ -130,17 +196,12 @@ module record_path
   logic [CHUNK_WORDS_LOG2-1:0] fetch_address;
   logic [31:0]                 fetch_data;
 
-  record_chunker chunker (
+  record_chunker #(.CLOCK_MHZ(CLOCK_MHZ)) chunker (
     .clk           (clk_sys),
     .rst           (sys_rst),
     .fifo_data     (read_data),
     .fifo_valid    (read_valid),
     .fifo_ready    (read_ready),
-    .discard_valid (discard_valid),
-    .discard_count (discard_count),
-    .retire_data   (retire_sys),
-    .retire_valid  (retire_sys_valid),
-    .retire_ready  (retire_sys_ready),
     .chunk_timeout (chunk_timeout),
     .chunk_ready   (chunk_ready),
     .chunk_granted (write_grant),
@@ -161,6 +222,7 @@ module record_path
 
   assign level      = write_pointer - read_pointer;
   assign ring_level = 16'(level);
+  assign ring_full  = level[RING_LOG2];
 
   // Requests are registered. The controller spends at least T_RCD cycles away
   // from its idle state after a grant, so it never sees a stale request.
@@ -170,6 +232,8 @@ module record_path
       read_pointer  <= '0;
       write_request <= 1'b0;
       read_request  <= 1'b0;
+      chunk_written <= 1'b0;
+      chunk_read    <= 1'b0;
     end else begin
       if (write_grant)
         write_pointer <= write_pointer + 1'b1;
@@ -177,6 +241,8 @@ module record_path
         read_pointer <= read_pointer + 1'b1;
       write_request <= chunk_ready && !level[RING_LOG2] && !write_grant;
       read_request  <= buffer_free && level != '0 && !read_grant;
+      chunk_written <= write_grant;
+      chunk_read    <= read_grant;
     end
   end
 
@@ -231,7 +297,7 @@ module record_path
     .capture_address (capture_address),
     .capture_data    (sdram_dq_in),
     .capture_done    (capture_done),
-    .group_timeout   (group_timeout),
+    .ring_empty      (level == '0),
     .out_record      (out_record),
     .out_last        (out_last),
     .out_valid       (out_valid),

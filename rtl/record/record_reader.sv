@@ -15,7 +15,7 @@ module record_reader
   input  logic [31:0]                 capture_data,
   input  logic                        capture_done,
 
-  input  logic [15:0]                 group_timeout,
+  input  logic                        ring_empty,
 
   output logic [RECORD_W-1:0]         out_record,
   output logic                        out_last,
@@ -169,17 +169,18 @@ module record_reader
   // ==========================================================================
   // Output groups
   // ==========================================================================
-  // At the end of a chunk the last record waits up to group_timeout cycles
-  // for the next chunk, so groups at high rates reach the full 120 records.
+  // The last record of a chunk waits while the ring still holds a chunk, so
+  // a group runs on into the next chunk and ends early only on an empty ring.
   logic [6:0]  group_count;
-  logic [15:0] hold_time;
   logic        group_full;
   logic        next_chunk_ready;
+  logic        more_coming;
   logic        load;
   logic        load_last;
 
   assign group_full       = group_count == 7'(GROUP_RECORDS - 1);
   assign next_chunk_ready = full[drain_select];
+  assign more_coming      = !ring_empty || filling != '0;
 
   always_comb begin
     load      = 1'b0;
@@ -187,7 +188,7 @@ module record_reader
     if (staged_valid && (!out_valid || out_ready)) begin
       if (!staged_chunk_end || group_full || next_chunk_ready) begin
         load = 1'b1;
-      end else if (hold_time >= group_timeout) begin
+      end else if (!more_coming) begin
         load      = 1'b1;
         load_last = 1'b1;
       end
@@ -202,19 +203,14 @@ module record_reader
       out_last    <= 1'b0;
       out_valid   <= 1'b0;
       group_count <= '0;
-      hold_time   <= '0;
     end else begin
       if (load) begin
         out_record  <= staged;
         out_last    <= load_last;
         out_valid   <= 1'b1;
         group_count <= load_last ? 7'd0 : group_count + 1'b1;
-        hold_time   <= '0;
-      end else begin
-        if (out_ready)
-          out_valid <= 1'b0;
-        if (staged_valid && staged_chunk_end && hold_time != '1)
-          hold_time <= hold_time + 1'b1;
+      end else if (out_ready) begin
+        out_valid <= 1'b0;
       end
     end
   end

@@ -77,6 +77,7 @@ module sdram_ctrl
   logic        capture_busy;
 
   assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
+  assign sdram_cke = 1'b1;
 
   // ==========================================================================
   // Refresh timer
@@ -133,7 +134,6 @@ module sdram_ctrl
       fetch_enable   <= 1'b0;
       fetch_address  <= '0;
       command        <= CMD_INHIBIT;
-      sdram_cke      <= 1'b0;
       sdram_ba       <= '0;
       sdram_a        <= '0;
       sdram_dq_out   <= '0;
@@ -141,7 +141,6 @@ module sdram_ctrl
       sdram_dqm      <= '1;
     end else begin
       command     <= CMD_NOP;
-      sdram_cke   <= 1'b1;
       write_grant <= 1'b0;
       read_grant  <= 1'b0;
 

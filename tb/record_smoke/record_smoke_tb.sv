@@ -8,8 +8,7 @@ module record_smoke_tb;
   import ccu_pkg::*;
 
   localparam int RING_LOG2     = 4;
-  localparam int CHUNK_TIMEOUT = 2000;
-  localparam int GROUP_TIMEOUT = 100;
+  localparam int CHUNK_TIMEOUT = 16;
   localparam int STALL_RECORDS = 3400;
 
   // ==========================================================================
@@ -33,7 +32,15 @@ module record_smoke_tb;
   logic                         shutter_open;
   logic [CHIPS*CHIP_HITS_W-1:0] count_clustered_add;
   logic [CHIPS*CHIP_HITS_W-1:0] count_buffer_full_add;
-  logic [CHIPS*CHIP_HITS_W-1:0] count_reset_add;
+  logic                         marker_pending;
+  logic                         record_accepted;
+  logic                         record_dropped;
+  logic                         marker_written;
+  logic                         ring_full;
+  logic                         record_fifo_full;
+  logic [15:0]                  records_reset_add;
+  logic                         chunk_written;
+  logic                         chunk_read;
   logic [RECORD_W-1:0]          out_record;
   logic                         out_last;
   logic                         out_valid;
@@ -59,20 +66,27 @@ module record_smoke_tb;
     .in_rec                (in_rec),
     .in_valid              (in_valid),
     .in_ready              (in_ready),
-    .module_time           (module_time),
+    .record_time           (module_time),
     .shutter_open          (shutter_open),
     .count_clustered_add   (count_clustered_add),
     .count_buffer_full_add (count_buffer_full_add),
-    .count_reset_add       (count_reset_add),
+    .marker_pending        (marker_pending),
+    .record_accepted       (record_accepted),
+    .record_dropped        (record_dropped),
+    .marker_written        (marker_written),
     .clk_sys               (clk_sys),
     .sys_rst               (sys_rst),
-    .chunk_timeout         (24'(CHUNK_TIMEOUT)),
-    .group_timeout         (16'(GROUP_TIMEOUT)),
+    .chunk_timeout         (16'(CHUNK_TIMEOUT)),
     .out_record            (out_record),
     .out_last              (out_last),
     .out_valid             (out_valid),
     .out_ready             (out_ready),
     .ring_level            (ring_level),
+    .ring_full             (ring_full),
+    .record_fifo_full      (record_fifo_full),
+    .records_reset_add     (records_reset_add),
+    .chunk_written         (chunk_written),
+    .chunk_read            (chunk_read),
     .sdram_ready           (sdram_ready),
     .sdram_cke             (cke),
     .sdram_cs_n            (cs_n),
@@ -90,19 +104,18 @@ module record_smoke_tb;
   // ==========================================================================
   // I/O ring stand-in
   // ==========================================================================
-  // Output registers in the I/O cells, the SDRAM clock forwarded inverted,
-  // capture on the falling clk_sys edge and a second register in clk_sys.
+  // Output and input registers in the I/O cells on clk_sys, and the SDRAM
+  // clock shifted so that the read data window spans a clk_sys edge.
   // +clock_to_out and +extra_capture_stage plant timing faults.
-  real         clock_to_out = 1.0;
+  real         clock_to_out = 3.0;
   logic        extra_capture_stage = 1'b0;
   logic        pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_oe;
   logic [1:0]  pin_ba;
   logic [12:0] pin_a;
   logic [31:0] pin_dq_out;
   logic [3:0]  pin_dqm;
-  logic [31:0] captured;
   wire  [31:0] sdram_dq;
-  wire         sdram_clk = ~clk_sys;
+  logic        sdram_clk;
 
   logic [31:0] captured_late;
 
@@ -117,23 +130,32 @@ module record_smoke_tb;
     end
   end
 
+  // In reset the command registers are preset to inhibit and the data
+  // registers cleared, as in the I/O ring.
   always @(posedge clk_sys) begin
-    pin_cke       <= #(clock_to_out) cke;
-    pin_cs_n      <= #(clock_to_out) cs_n;
-    pin_ras_n     <= #(clock_to_out) ras_n;
-    pin_cas_n     <= #(clock_to_out) cas_n;
-    pin_we_n      <= #(clock_to_out) we_n;
-    pin_ba        <= #(clock_to_out) ba;
-    pin_a         <= #(clock_to_out) a;
-    pin_dq_out    <= #(clock_to_out) dq_out;
-    pin_oe        <= #(clock_to_out) dq_oe;
-    pin_dqm       <= #(clock_to_out) dqm;
-    captured_late <= captured;
-    dq_in         <= extra_capture_stage ? captured_late : captured;
+    pin_cke       <= #(clock_to_out) sys_rst | cke;
+    pin_cs_n      <= #(clock_to_out) sys_rst | cs_n;
+    pin_ras_n     <= #(clock_to_out) sys_rst | ras_n;
+    pin_cas_n     <= #(clock_to_out) sys_rst | cas_n;
+    pin_we_n      <= #(clock_to_out) sys_rst | we_n;
+    pin_ba        <= #(clock_to_out) sys_rst ? '0 : ba;
+    pin_a         <= #(clock_to_out) sys_rst ? '0 : a;
+    pin_dq_out    <= #(clock_to_out) sys_rst ? '0 : dq_out;
+    pin_oe        <= #(clock_to_out) !sys_rst & dq_oe;
+    pin_dqm       <= #(clock_to_out) sys_rst ? '1 : dqm;
+    captured_late <= sdram_dq;
+    dq_in         <= extra_capture_stage ? captured_late : sdram_dq;
   end
 
-  always @(negedge clk_sys)
-    captured <= sdram_dq;
+  // clk_sys rises at 4 ns, the SDRAM clock 6.25 ns after every clk_sys edge
+  initial begin
+    sdram_clk = 1'b0;
+    #(4.0 + 6.25);
+    forever begin
+      sdram_clk = ~sdram_clk;
+      #4.0;
+    end
+  end
 
   assign sdram_dq = pin_oe ? pin_dq_out : 'z;
 
@@ -189,15 +211,22 @@ module record_smoke_tb;
   longint              sent_hits      [CHIPS];
   longint              clustered_hits [CHIPS];
   longint              full_hits      [CHIPS];
-  longint              reset_hits     [CHIPS];
+  longint              records_in;
+  longint              records_out;
+  longint              records_lost;
   int                  next_index = 0;
+
+  initial begin
+    records_in   = 0;
+    records_out  = 0;
+    records_lost = 0;
+  end
 
   initial
     for (int c = 0; c < CHIPS; c++) begin
       sent_hits[c]      = 0;
       clustered_hits[c] = 0;
       full_hits[c]      = 0;
-      reset_hits[c]     = 0;
     end
 
   // Inputs change 1 ns after the clk_core edge, and in_ready, which comes
@@ -238,8 +267,8 @@ module record_smoke_tb;
     for (int c = 0; c < CHIPS; c++) begin
       clustered_hits[c] += longint'(count_clustered_add[c*CHIP_HITS_W +: CHIP_HITS_W]);
       full_hits[c]      += longint'(count_buffer_full_add[c*CHIP_HITS_W +: CHIP_HITS_W]);
-      reset_hits[c]     += longint'(count_reset_add[c*CHIP_HITS_W +: CHIP_HITS_W]);
     end
+    records_in += longint'(record_accepted) + longint'(marker_written);
     if (count_buffer_full_add != '0) begin
       dropped++;
       if (!allow_gaps)
@@ -278,7 +307,9 @@ module record_smoke_tb;
     if (int'(ring_level) > max_level)
       max_level = int'(ring_level);
 
+    records_lost += longint'(records_reset_add);
     if (out_valid && out_ready) begin
+      records_out++;
       items_seen++;
       last_output = $realtime;
       group_size++;
@@ -362,25 +393,22 @@ module record_smoke_tb;
       fail($sformatf("%s: %0d records still missing", phase, expected.size()));
   endtask
 
-  function automatic longint reset_total();
-    longint total;
-    total = 0;
-    for (int c = 0; c < CHIPS; c++)
-      total += reset_hits[c];
-    return total;
-  endfunction
-
-  // Every hit sent is counted once as clustered, buffer_full or reset.
-  task automatic check_hits(input string phase, input logic clean);
+  // Every hit sent is counted once as clustered or buffer_full, and every
+  // record or marker that entered the FIFO leaves it or counts as reset.
+  task automatic check_counts(input string phase, input logic clean);
     repeat (100) @(posedge clk_core);
     for (int c = 0; c < CHIPS; c++) begin
-      if (clustered_hits[c] + full_hits[c] + reset_hits[c] != sent_hits[c])
-        fail($sformatf("%s, chip %0d: sent %0d, clustered %0d + buffer_full %0d + reset %0d",
-                       phase, c, sent_hits[c], clustered_hits[c], full_hits[c], reset_hits[c]));
-      if (clean && (full_hits[c] != 0 || reset_hits[c] != 0))
-        fail($sformatf("%s, chip %0d: buffer_full %0d, reset %0d", phase, c, full_hits[c],
-                       reset_hits[c]));
+      if (clustered_hits[c] + full_hits[c] != sent_hits[c])
+        fail($sformatf("%s, chip %0d: sent %0d, clustered %0d + buffer_full %0d",
+                       phase, c, sent_hits[c], clustered_hits[c], full_hits[c]));
+      if (clean && full_hits[c] != 0)
+        fail($sformatf("%s, chip %0d: buffer_full %0d", phase, c, full_hits[c]));
     end
+    if (records_in != records_out + records_lost)
+      fail($sformatf("%s: %0d records and markers entered, %0d left, %0d counted as reset",
+                     phase, records_in, records_out, records_lost));
+    if (clean && records_lost != 0)
+      fail($sformatf("%s: %0d records reset", phase, records_lost));
   endtask
 
   // Records lost with the ring at a reset leave the expected list here.
@@ -441,19 +469,19 @@ module record_smoke_tb;
     sent_at = $realtime;
     send(17, 4);
     drain("partial chunk", 200_000.0);
-    if (last_output - sent_at > 8.0 * (CHUNK_TIMEOUT + GROUP_TIMEOUT + 3000))
+    if (last_output - sent_at > 1000.0 * CHUNK_TIMEOUT + 20_000.0)
       fail($sformatf("partial chunk took %.0f ns", last_output - sent_at));
 
     // shutter close
     @(posedge clk_core);
     #1 shutter_open = 1'b0;
-    repeat (CHUNK_TIMEOUT + 4000) @(posedge clk_sys);
+    repeat (125 * CHUNK_TIMEOUT + 4000) @(posedge clk_sys);
 
     if (markers_open != 1)     fail($sformatf("%0d shutter-open markers", markers_open));
     if (markers_periodic != 1) fail($sformatf("%0d periodic markers", markers_periodic));
     if (markers_close != 1)    fail($sformatf("%0d shutter-close markers", markers_close));
     if (last_reason != 8)      fail("last item is not the shutter-close marker");
-    check_hits("clean run", 1'b1);
+    check_counts("clean run", 1'b1);
     $display("clean run: %0d records, ring peak %0d chunks", delivered, max_level);
 
     // overload with the output stalled, then running
@@ -471,7 +499,7 @@ module record_smoke_tb;
       fail($sformatf("overload: %0d drops, %0d after-drop markers", dropped, markers_after_drop));
     if (skipped != dropped)
       fail($sformatf("overload: %0d records dropped, %0d missing at the output", dropped, skipped));
-    check_hits("overload", 1'b0);
+    check_counts("overload", 1'b0);
     $display("overload: %0d dropped whole, %0d after-drop markers, %0d grants with both waiting",
              dropped, markers_after_drop, both_waiting);
     if (both_waiting == 0)
@@ -489,35 +517,35 @@ module record_smoke_tb;
     wait (sdram_ready);
     send(300, 6);
     settle("clk_sys reset");
-    check_hits("clk_sys reset", 1'b0);
-    if (reset_total() == 0)
+    check_counts("clk_sys reset", 1'b0);
+    if (records_lost == 0)
       fail("clk_sys reset discarded nothing");
-    $display("clk_sys reset: %0d hits counted as reset", reset_total());
+    $display("clk_sys reset: %0d records counted as reset", records_lost);
 
     // clk_core reset with records in the FIFO
-    stall = 1'b1;
-    send(STALL_RECORDS, 6);
-    repeat (200) @(posedge clk_core);
-    #1 core_rst = 1'b1;
-    repeat (20) @(posedge clk_core);
-    #1 core_rst = 1'b0;
-    stall = 1'b0;
     begin
       longint reset_before;
-      reset_before = reset_total();
+      stall = 1'b1;
+      send(STALL_RECORDS, 6);
+      repeat (200) @(posedge clk_core);
+      reset_before = records_lost;
+      #1 core_rst = 1'b1;
+      repeat (20) @(posedge clk_core);
+      #1 core_rst = 1'b0;
+      stall = 1'b0;
       send(300, 6);
       settle("clk_core reset");
-      check_hits("clk_core reset", 1'b0);
-      if (reset_total() == reset_before)
+      check_counts("clk_core reset", 1'b0);
+      if (records_lost == reset_before)
         fail("clk_core reset discarded nothing");
-      $display("clk_core reset: %0d hits counted as reset", reset_total() - reset_before);
+      $display("clk_core reset: %0d records counted as reset", records_lost - reset_before);
     end
 
     // exact again after the resets
     allow_gaps = 1'b0;
     send(500, 6);
     drain("after resets", 500_000.0);
-    check_hits("after resets", 1'b0);
+    check_counts("after resets", 1'b0);
 
     if (sdram.errors != 0)
       fail($sformatf("%0d SDRAM model errors", sdram.errors));
