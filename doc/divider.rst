@@ -233,6 +233,12 @@ Bound of Section 4.2                 1.0064 * 2^-27
 A copy of the model with the second error halved fails the
 same check, which the smoke test asserts.
 
+The RTL itself is run over every q as well (``make divide-sweep-rtl``). The
+testbench ``divider_sweep_tb`` feeds one cluster per q, with sums next to a
+quotient boundary of x, y and t, and compares each record with exact integer
+division. All 67,108,863 records match, in 84 s under Verilator. A seed table
+built from the wrong segment end fails this run.
+
 5 Special Cases
 ===============
 
@@ -301,8 +307,9 @@ grade 8, seed 1, registered flow control   129.0 MHz
 
 ``make test-divide-smoke`` lints the array with Verilator, reads it with yosys
 read_slang, runs the exhaustive check of Section 4.6 and the weakened copy,
-and runs the smoke testbench under Verilator on 5,000 clusters and under Icarus
-on 1,500. The clusters are directed cases (q = 0, 1, 2, 3, 2^25 - 1, 2^25,
+runs the smoke testbench under Verilator on 5,000 clusters and under Icarus
+on 1,500, and runs the RTL sweep on every 4,099th q (Verilator) and every
+65,537th q (Icarus). The clusters are directed cases (q = 0, 1, 2, 3, 2^25 - 1, 2^25,
 2^26 - 1, ties, the largest sums, the limits) and random ones, with expected
 records from exact integer division. The testbench drives the nine sources
 with random gaps and output stalls, then measures one record per cycle with

@@ -8,9 +8,9 @@ DIVIDE_OOC   := $(DIVIDE_BUILD)/ooc
 
 RTL_FILES += $(sort $(wildcard rtl/divide/*.sv))
 TESTS     += test-divide-smoke
-FULL      += divide-ooc
+FULL      += divide-ooc divide-sweep-rtl
 
-.PHONY: test-divide-smoke divide-ooc
+.PHONY: test-divide-smoke divide-ooc divide-sweep-rtl
 
 # ---------------------------------------------------------------- smoke test
 $(DIVIDE_BUILD)/divider_check: $(DIVIDE_TB)/divider_check.cpp
@@ -49,7 +49,24 @@ test-divide-smoke: $(DIVIDE_BUILD)/divider_check
 	iverilog -g2012 -s divider_tb -o $(DIVIDE_BUILD)/divider_tb.vvp $(DIVIDE_RTL) $(DIVIDE_TB)/divider_tb.sv
 	vvp -n $(DIVIDE_BUILD)/divider_tb.vvp +vectors=$(DIVIDE_BUILD)/icarus.vec | tee $(DIVIDE_BUILD)/icarus.log
 	@grep -q '^PASS divide-smoke' $(DIVIDE_BUILD)/icarus.log
+	$(MAKE) --no-print-directory $(DIVIDE_BUILD)/obj_sweep/divider_sweep_tb
+	$(DIVIDE_BUILD)/obj_sweep/divider_sweep_tb +stride=4099 | tee $(DIVIDE_BUILD)/sweep_short.log
+	@grep -q '^PASS divide-sweep-rtl' $(DIVIDE_BUILD)/sweep_short.log
+	iverilog -g2012 -s divider_sweep_tb -o $(DIVIDE_BUILD)/divider_sweep_tb.vvp $(DIVIDE_RTL) \
+	    $(DIVIDE_TB)/divider_sweep_tb.sv
+	vvp -n $(DIVIDE_BUILD)/divider_sweep_tb.vvp +stride=65537 | tee $(DIVIDE_BUILD)/sweep_icarus.log
+	@grep -q '^PASS divide-sweep-rtl' $(DIVIDE_BUILD)/sweep_icarus.log
 	@echo "PASS test-divide-smoke"
+
+# ---------------------------------------------------------------- every q through the RTL
+$(DIVIDE_BUILD)/obj_sweep/divider_sweep_tb: $(DIVIDE_RTL) $(DIVIDE_TB)/divider_sweep_tb.sv
+	verilator --binary --timing -Wall -Wno-fatal --top-module divider_sweep_tb -Mdir $(DIVIDE_BUILD)/obj_sweep \
+	    -o divider_sweep_tb $(DIVIDE_RTL) $(DIVIDE_TB)/divider_sweep_tb.sv > $(DIVIDE_BUILD)/verilate_sweep.log 2>&1 \
+	    || { tail -n 30 $(DIVIDE_BUILD)/verilate_sweep.log; echo "FAIL divide-verilate-sweep"; exit 1; }
+
+divide-sweep-rtl: $(DIVIDE_BUILD)/obj_sweep/divider_sweep_tb
+	$< +stride=1 | tee $(DIVIDE_BUILD)/sweep_full.log
+	@grep -q '^PASS divide-sweep-rtl' $(DIVIDE_BUILD)/sweep_full.log
 
 # ---------------------------------------------------------------- out-of-context timing
 # Ports stay inside the fabric. A second run wraps the array in registers on
