@@ -207,18 +207,20 @@ module lane_receiver
       stray[k] = comma_here[k] && !(boundary_comma && end_age == 2'(k)) &&
                  !(agree && candidate_age == 2'(k));
 
-  assign symbol = agree ? window[4'(candidate_age) + 4'd9 -: 10] : window[4'(end_age) + 4'd9 -: 10];
+  // Stamps count bit periods and mark the last bit of the character, so the
+  // first bit of a word lies nine bits earlier.
 
-  // stage A outputs
-  logic        a_valid;
-  logic        a_restart;
-  logic        a_comma;
-  logic [2:0]  a_position;
-  logic [17:0] a_stamp;
+  // character picks, one cycle ahead of the symbol they select
+  logic        pick_valid;
+  logic        pick_restart;
+  logic        pick_comma;
+  logic [1:0]  pick_age;
+  logic [2:0]  pick_position;
+  logic [17:0] pick_stamp;
 
   always_ff @(posedge clk) begin
-    a_valid   <= 1'b0;
-    a_restart <= 1'b0;
+    pick_valid   <= 1'b0;
+    pick_restart <= 1'b0;
 
     if (rst || !words_enable) begin
       framed    <= 1'b0;
@@ -231,18 +233,20 @@ module lane_receiver
       fill       <= 4'(candidate_age);
       position   <= '0;
       candidate  <= 1'b0;
-      a_valid    <= 1'b1;
-      a_restart  <= 1'b1;
-      a_comma    <= 1'b1;
-      a_position <= '0;
-      a_stamp    <= {cycle_count, 2'b11} - 18'(candidate_age) - 18'd9;
+      pick_valid    <= 1'b1;
+      pick_restart  <= 1'b1;
+      pick_comma    <= 1'b1;
+      pick_age      <= candidate_age;
+      pick_position <= '0;
+      pick_stamp    <= {cycle_count, ~candidate_age};
     end else begin
       if (char_end) begin
         fill       <= 4'(end_age);
-        a_valid    <= 1'b1;
-        a_comma    <= comma_here[end_age];
-        a_position <= position;
-        a_stamp    <= {cycle_count, 2'b11} - 18'(end_age) - 18'd9;
+        pick_valid    <= 1'b1;
+        pick_comma    <= comma_here[end_age];
+        pick_age      <= end_age;
+        pick_position <= position;
+        pick_stamp    <= {cycle_count, ~end_age};
         if (!boundary_comma)
           position <= (position == 3'd5) ? 3'd0 : position + 3'd1;
       end else if (framed) begin
@@ -264,6 +268,25 @@ module lane_receiver
         candidate_fill <= candidate_total;
       end
     end
+  end
+
+  // stage A: the picked symbol goes to the decode table
+  logic [12:0] window_late;
+  logic        a_valid;
+  logic        a_restart;
+  logic        a_comma;
+  logic [2:0]  a_position;
+  logic [17:0] a_stamp;
+
+  assign symbol = window_late[4'(pick_age) + 4'd9 -: 10];
+
+  always_ff @(posedge clk) begin
+    window_late <= window;
+    a_valid     <= pick_valid && words_enable && !rst;
+    a_restart   <= pick_restart;
+    a_comma     <= pick_comma;
+    a_position  <= pick_position;
+    a_stamp     <= pick_stamp;
   end
 
   // ==========================================================================
@@ -427,7 +450,7 @@ module lane_receiver
         if (good_run == 8'd255)
           error_count <= '0;
       end
-      if ((error_event && error_count + 8'd1 >= loss_errors) || silence >= loss_silence)
+      if ((error_event && error_count + 8'd1 == loss_errors) || silence == loss_silence)
         lost <= 1'b1;
     end
   end

@@ -39,13 +39,15 @@ module round_trip (
 
   // ---------------------------------------------------------------- round trip
   // Units of 1/192 fine bin: one bit period (2.083 ns) is 256, one fine bin
-  // 192 and one 25 ps tap 3. The one-way delay is (trip + 192) / 384.
-  localparam int SUM_W = 26;
+  // 192 and one 25 ps tap 3. The one-way delay is (trip + 192) / 384. The
+  // answer stamp marks the last bit of its first character, nine bits after
+  // the first.
+  localparam int SUM_W = 23;
 
   typedef enum logic [1:0] {IDLE, PENDING, DIVIDE} state_t;
 
   state_t             state;
-  logic [17:0]        bits_between;
+  logic [13:0]        bits_between;
   logic signed [SUM_W-1:0] trip;
   logic [SUM_W-8:0]   dividend;
   logic [1:0]         remainder;
@@ -68,13 +70,13 @@ module round_trip (
         IDLE:
           if (|answer_valid) begin
             lane         <= answer_valid[1];
-            bits_between <= answer_stamp[answer_valid[1]] - edge_stamp;
+            bits_between <= 14'(answer_stamp[answer_valid[1]] - edge_stamp);
             delay_wait   <= answer_wait[answer_valid[1]];
             state        <= PENDING;
           end
 
         PENDING: begin
-          trip <= (SUM_W'(bits_between) << 8) + SUM_W'(192) - tap_part -
+          trip <= (SUM_W'(bits_between) << 8) + SUM_W'(192 - 9 * 256) - tap_part -
                   ((SUM_W'(delay_wait) << 7) + (SUM_W'(delay_wait) << 6));
           if (answer_dropped[lane]) begin
             state <= IDLE;
