@@ -63,6 +63,8 @@ module eth_requests
   request_meta_t slot_meta  [2 * PORTS];
   request_meta_t head_meta;
   logic [PORTS-1:0] older;
+  logic [7:0]       order;
+  logic [2:0]       order_count;
 
   master_state_t    master_state;
   logic             master_port;
@@ -143,7 +145,7 @@ module eth_requests
           slot_state[p][s] <= SLOT_FREE;
         else if (commit[p] && commit_slot[p] == 1'(s))
           slot_state[p][s] <= SLOT_QUEUED;
-        else if (start && master_port == 1'(p) && master_slot == 1'(s))
+        else if (start && order[1] == 1'(p) && order[0] == 1'(s))
           slot_state[p][s] <= SLOT_EXECUTE;
         else if (finish && master_port == 1'(p) && master_slot == 1'(s))
           slot_state[p][s] <= SLOT_REPLY;
@@ -173,8 +175,6 @@ module eth_requests
   // ==========================================================================
   // Four slots in all, so four entries never overflow. Commits in the same
   // cycle enter port 0 first.
-  logic [7:0]      order;
-  logic [2:0]      order_count;
 
   always_ff @(posedge clk) begin
     logic [7:0]      next_order;

@@ -79,7 +79,11 @@ module eth_rx_buffer
   always_ff @(posedge rx_clk)
     dv_last <= rx_dv;
 
-  assign room       = POINTER_W'(committed - consumed_at_rx) <= POINTER_W'(DEPTH - ROOM);
+  // room is taken one cycle late, which only delays a frame start after a
+  // commit and keeps the pointer compare off the frame-start path.
+  always_ff @(posedge rx_clk)
+    room <= POINTER_W'(committed - consumed_at_rx) <= POINTER_W'(DEPTH - ROOM);
+
   assign truncated  = received > 11'(RX_STORE_MAX);
   assign stored     = truncated ? 11'(RX_STORE_MAX) : received;
   assign good       = (crc == CRC_RESIDUE) && !rx_error;
@@ -211,6 +215,9 @@ module eth_rx_buffer
   } read_state_t;
 
   read_state_t          read_state;
+  logic                 early_start;
+  logic                 early_valid;
+  logic                 early_end;
   logic [POINTER_W-1:0] read_pointer;
   logic [1:0]           head_flags;
   logic [2:0]           head_length;
@@ -224,13 +231,13 @@ module eth_rx_buffer
     if (rst) begin
       read_state   <= READ_IDLE;
       read_pointer <= consumed;
-      frame_start  <= 1'b0;
-      byte_valid   <= 1'b0;
-      frame_end    <= 1'b0;
+      early_start  <= 1'b0;
+      early_valid  <= 1'b0;
+      early_end    <= 1'b0;
     end else begin
-      frame_start <= 1'b0;
-      byte_valid  <= 1'b0;
-      frame_end   <= 1'b0;
+      early_start <= 1'b0;
+      early_valid <= 1'b0;
+      early_end   <= 1'b0;
       case (read_state)
         READ_IDLE:
           if (committed_at_sys != read_pointer) begin
@@ -244,9 +251,7 @@ module eth_rx_buffer
           read_state   <= READ_LENGTH;
         end
         READ_LENGTH: begin
-          frame_start     <= 1'b1;
-          frame_good      <= head_flags[1];
-          frame_truncated <= head_flags[0];
+          early_start     <= 1'b1;
           remaining       <= length;
           if (length == '0)
             read_state <= READ_FINISH;
@@ -254,14 +259,14 @@ module eth_rx_buffer
             read_state <= READ_BODY;
         end
         READ_BODY: begin
-          byte_valid   <= 1'b1;
+          early_valid  <= 1'b1;
           read_pointer <= read_pointer + 1'b1;
           remaining    <= remaining - 1'b1;
           if (remaining == 11'd1)
             read_state <= READ_FINISH;
         end
         default: begin
-          frame_end  <= 1'b1;
+          early_end  <= 1'b1;
           consumed   <= read_pointer;
           read_state <= READ_IDLE;
         end
@@ -269,7 +274,23 @@ module eth_rx_buffer
     end
   end
 
-  assign byte_data = read_data;
+  // The block RAM output is registered before the parser sees it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_start <= 1'b0;
+      byte_valid  <= 1'b0;
+      frame_end   <= 1'b0;
+    end else begin
+      frame_start <= early_start;
+      byte_valid  <= early_valid;
+      frame_end   <= early_end;
+    end
+    byte_data <= read_data;
+    if (early_start) begin
+      frame_good      <= head_flags[1];
+      frame_truncated <= head_flags[0];
+    end
+  end
 
   // ==========================================================================
   // Receive clock monitor

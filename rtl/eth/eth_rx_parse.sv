@@ -68,24 +68,67 @@ module eth_rx_parse
     endcase
   endfunction
 
+  // Positions in the first 64 bytes are decoded from constant masks, which
+  // keeps the many range checks in LUTs instead of carry chains.
+  function automatic logic [63:0] span(input int first, input int last);
+    logic [63:0] mask;
+    mask = '0;
+    for (int i = first; i <= last; i++)
+      mask[i] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [63:0] odd_span(input int first, input int last);
+    logic [63:0] mask;
+    mask = '0;
+    for (int i = first; i <= last; i += 2)
+      mask[i] = 1'b1;
+    return mask;
+  endfunction
+
+  localparam logic [63:0] AT_DEST        = span(0, 5);
+  localparam logic [63:0] AT_SOURCE      = span(6, 11);
+  localparam logic [63:0] AT_TYPE        = span(12, 13);
+  localparam logic [63:0] AT_FIELD14     = span(14, 15);
+  localparam logic [63:0] AT_FIELD16     = span(16, 17);
+  localparam logic [63:0] AT_ARP_FIXED   = span(14, 21);
+  localparam logic [63:0] AT_ARP_MAC     = span(22, 27);
+  localparam logic [63:0] AT_ARP_IP      = span(28, 31);
+  localparam logic [63:0] AT_ARP_TARGET  = span(38, 41);
+  localparam logic [63:0] AT_SOURCE_IP   = span(26, 29);
+  localparam logic [63:0] AT_DEST_IP     = span(30, 33);
+  localparam logic [63:0] AT_UDP_SOURCE  = span(34, 35);
+  localparam logic [63:0] AT_UDP_LENGTH  = span(38, 39);
+  localparam logic [63:0] AT_UDP_SUM     = span(40, 41);
+  localparam logic [63:0] AT_IP_WORD     = odd_span(15, 33);
+  localparam logic [63:0] AT_PSEUDO_WORD = odd_span(27, 33);
+  localparam logic [63:0] AT_UDP_WORD    = odd_span(35, 41);
+
   // ==========================================================================
   // Byte position
   // ==========================================================================
   logic [10:0] index;
+  logic [5:0]  position;
+  logic        early;
   logic [15:0] udp_length;
-  logic [10:0] payload_index;
-  logic [10:0] udp_offset;
+  logic [10:0] payload_left;
+  logic [9:0]  payload_count;
+  logic [7:0]  word_address;
+  logic        past_header;
   logic [7:0]  previous;
   logic [15:0] pair;
-  logic        in_udp;
   logic        in_payload;
+  logic        long_pause;
+  logic        long_arp;
 
-  assign payload_index = index - 11'd42;
-  assign udp_offset    = index - 11'd34;
-  assign pair          = {previous, byte_data};
-  assign in_udp        = index >= 11'd34 && (index < 11'd42 || udp_offset < udp_length[10:0]) &&
-                         udp_length[15:11] == '0;
-  assign in_payload    = index >= 11'd42 && in_udp;
+  assign position   = index[5:0];
+  assign early      = index[10:6] == '0;
+  assign pair       = {previous, byte_data};
+  assign in_payload = past_header && payload_left != '0;
+
+  function automatic logic at(input logic [63:0] mask, input logic [5:0] where, input logic low);
+    return low && mask[where];
+  endfunction
 
   // ==========================================================================
   // Header fields and checks
@@ -117,17 +160,17 @@ module eth_rx_parse
   logic [15:0] udp_term;
 
   always_comb begin
-    add_ip   = index >= 11'd15 && index <= 11'd33 && index[0];
+    add_ip   = at(AT_IP_WORD, position, early);
     add_udp  = 1'b0;
     udp_term = pair;
-    if (index >= 11'd27 && index <= 11'd33 && index[0])
+    if (at(AT_PSEUDO_WORD, position, early) || at(AT_UDP_WORD, position, early)) begin
       add_udp = 1'b1;
-    else if (index == 11'd40) begin
+    end else if (early && position == 6'd40) begin
       add_udp  = 1'b1;
       udp_term = udp_length;
-    end else if (in_udp && index[0])
+    end else if (in_payload && index[0]) begin
       add_udp = 1'b1;
-    else if (in_udp && !index[0] && udp_offset == udp_length[10:0] - 11'd1) begin
+    end else if (in_payload && payload_left == 11'd1) begin
       add_udp  = 1'b1;
       udp_term = {byte_data, 8'h00};
     end
@@ -136,6 +179,11 @@ module eth_rx_parse
   always_ff @(posedge clk) begin
     if (frame_start) begin
       index          <= '0;
+      past_header    <= 1'b0;
+      payload_count  <= '0;
+      word_address   <= '0;
+      long_pause     <= 1'b0;
+      long_arp       <= 1'b0;
       own_ok         <= 1'b1;
       broadcast_ok   <= 1'b1;
       pause_group_ok <= 1'b1;
@@ -156,51 +204,64 @@ module eth_rx_parse
         index <= index + 1'b1;
       previous <= byte_data;
 
-      if (index < 11'd6) begin
-        own_ok         <= own_ok & (byte_data == mac_byte(settings.own_mac, index[2:0]));
+      if (at(AT_DEST, position, early)) begin
+        own_ok         <= own_ok & (byte_data == mac_byte(settings.own_mac, position[2:0]));
         broadcast_ok   <= broadcast_ok & (byte_data == 8'hFF);
-        pause_group_ok <= pause_group_ok & (byte_data == mac_byte(PAUSE_MAC, index[2:0]));
+        pause_group_ok <= pause_group_ok & (byte_data == mac_byte(PAUSE_MAC, position[2:0]));
       end
-      if (index >= 11'd6 && index < 11'd12)
+      if (at(AT_SOURCE, position, early))
         source_mac <= {source_mac[39:0], byte_data};
-      if (index == 11'd12 || index == 11'd13)
+      if (at(AT_TYPE, position, early))
         ether_type <= {ether_type[7:0], byte_data};
-      if (index == 11'd14 || index == 11'd15)
+      if (at(AT_FIELD14, position, early))
         field14 <= {field14[7:0], byte_data};
-      if (index == 11'd16 || index == 11'd17)
+      if (at(AT_FIELD16, position, early))
         field16 <= {field16[7:0], byte_data};
+      if (early && position == 6'd21)
+        long_pause <= 1'b1;
+      if (early && position == 6'd45)
+        long_arp <= 1'b1;
 
       // ARP
-      if (index >= 11'd14 && index < 11'd22)
-        arp_ok <= arp_ok & (byte_data == arp_byte(3'(index - 11'd14)));
-      if (index >= 11'd22 && index < 11'd28)
+      if (at(AT_ARP_FIXED, position, early))
+        arp_ok <= arp_ok & (byte_data == arp_byte(position[2:0] - 3'd6));
+      if (at(AT_ARP_MAC, position, early))
         arp_mac <= {arp_mac[39:0], byte_data};
-      if (index >= 11'd28 && index < 11'd32)
+      if (at(AT_ARP_IP, position, early))
         arp_ip <= {arp_ip[23:0], byte_data};
-      if (index >= 11'd38 && index < 11'd42)
-        arp_ok <= arp_ok & (byte_data == ip_byte(settings.own_ip, 2'(index - 11'd38)));
+      if (at(AT_ARP_TARGET, position, early))
+        arp_ok <= arp_ok & (byte_data == ip_byte(settings.own_ip, position[1:0] - 2'd2));
 
       // IPv4 and UDP
-      if (index == 11'd20)
+      if (early && position == 6'd20)
         fragment_ok <= (byte_data & 8'h3F) == 8'h00;
-      if (index == 11'd21)
+      if (early && position == 6'd21)
         fragment_ok <= fragment_ok & (byte_data == 8'h00);
-      if (index == 11'd23)
+      if (early && position == 6'd23)
         protocol_ok <= byte_data == 8'd17;
-      if (index >= 11'd26 && index < 11'd30)
+      if (at(AT_SOURCE_IP, position, early))
         source_ip <= {source_ip[23:0], byte_data};
-      if (index >= 11'd30 && index < 11'd34)
-        destination_ok <= destination_ok & (byte_data == ip_byte(settings.own_ip, 2'(index - 11'd30)));
-      if (index == 11'd34 || index == 11'd35)
+      if (at(AT_DEST_IP, position, early))
+        destination_ok <= destination_ok & (byte_data == ip_byte(settings.own_ip, position[1:0] - 2'd2));
+      if (at(AT_UDP_SOURCE, position, early))
         source_port <= {source_port[7:0], byte_data};
-      if (index == 11'd36)
+      if (early && position == 6'd36)
         port_ok <= byte_data == settings.register_port[15:8];
-      if (index == 11'd37)
+      if (early && position == 6'd37)
         port_ok <= port_ok & (byte_data == settings.register_port[7:0]);
-      if (index == 11'd38 || index == 11'd39)
+      if (at(AT_UDP_LENGTH, position, early))
         udp_length <= {udp_length[7:0], byte_data};
-      if (index == 11'd40 || index == 11'd41)
+      if (at(AT_UDP_SUM, position, early))
         udp_checksum <= {udp_checksum[7:0], byte_data};
+
+      // UDP payload length, clamped so an oversized length never wraps
+      if (early && position == 6'd41) begin
+        past_header  <= 1'b1;
+        payload_left <= (udp_length[15:11] != '0) ? '1 :
+                        (udp_length[10:0] < 11'd8) ? '0 : udp_length[10:0] - 11'd8;
+      end else if (in_payload) begin
+        payload_left <= payload_left - 1'b1;
+      end
 
       if (add_ip)
         {ip_carry, ip_sum} <= 17'(ip_sum) + 17'(pair) + 17'(ip_carry);
@@ -209,37 +270,40 @@ module eth_rx_parse
 
       // request payload
       if (in_payload) begin
-        if (payload_index < 11'd2)
+        if (payload_count != '1)
+          payload_count <= payload_count + 1'b1;
+        if (payload_count < 10'd2)
           magic <= {magic[7:0], byte_data};
-        if (payload_index == 11'd2)
+        if (payload_count == 10'd2)
           version <= byte_data;
-        if (payload_index == 11'd3)
+        if (payload_count == 10'd3)
           count <= byte_data;
-        if (payload_index >= 11'd4 && payload_index < 11'd8)
+        if (payload_count[9:2] == 8'd1)
           tag <= {tag[23:0], byte_data};
-        if (payload_index >= 11'd8)
-          word_head <= {word_head[15:0], byte_data};
+        word_head <= {word_head[15:0], byte_data};
+        if (payload_count[9:3] != '0 && payload_count[1:0] == 2'b11 && !word_address[7])
+          word_address <= word_address + 1'b1;
       end
     end
   end
 
   // op words go straight into the free slot and count only once committed
   always_ff @(posedge clk) begin
-    slot_write_enable  <= byte_valid && fill_valid && in_payload && payload_index >= 11'd8 &&
-                          payload_index < 11'd520 && payload_index[1:0] == 2'b11;
-    slot_write_address <= {fill_slot, SLOT_WORDS_W'((payload_index - 11'd8) >> 2)};
+    slot_write_enable  <= byte_valid && fill_valid && in_payload && payload_count[9:3] != '0 &&
+                          payload_count[1:0] == 2'b11 && !word_address[7];
+    slot_write_address <= {fill_slot, word_address[SLOT_WORDS_W-1:0]};
     slot_write_data    <= {word_head, byte_data};
   end
 
   // ==========================================================================
   // Decision
   // ==========================================================================
-  // The sums are folded in the cycle after the last byte and judged in the
-  // next one, to keep the carry chains out of the same cycle.
+  // A sum with its carry still pending checks when it is 0xFFFF, or 0xFFFE
+  // with a carry, so no folding adder is needed.
   logic        finish;
   logic        decide;
-  logic [16:0] ip_folded;
-  logic [16:0] udp_folded;
+  logic        ip_sum_ok;
+  logic        udp_sum_ok;
   logic [15:0] ip_total;
   logic        frame_usable;
   logic        ip_ok;
@@ -252,16 +316,16 @@ module eth_rx_parse
   assign frame_usable = frame_good && !frame_truncated;
   assign ip_ok        = frame_usable && own_ok && ether_type == TYPE_IPV4 && field14[15:8] == 8'h45 &&
                         fragment_ok && protocol_ok && destination_ok &&
-                        (ip_folded[15:0] + 16'(ip_folded[16])) == 16'hFFFF &&
+                        ip_sum_ok &&
                         ip_total >= 16'd28 && 16'(index) >= ip_total + 16'd18;
   assign udp_ok       = ip_ok && port_ok && udp_length == ip_total - 16'd20 &&
-                        (udp_checksum == '0 || (udp_folded[15:0] + 16'(udp_folded[16])) == 16'hFFFF);
+                        (udp_checksum == '0 || udp_sum_ok);
   assign well_formed  = magic == REQUEST_MAGIC && version == 8'd1 && count >= 8'd1 &&
                         count <= 8'd64 && udp_length == 16'd16 + {5'd0, count, 3'd0};
   assign is_pause     = frame_usable && (own_ok || pause_group_ok) && ether_type == TYPE_CONTROL &&
-                        field14 == 16'h0001 && index >= 11'd22;
+                        field14 == 16'h0001 && long_pause;
   assign is_arp       = frame_usable && (own_ok || broadcast_ok) && ether_type == TYPE_ARP &&
-                        arp_ok && index >= 11'd46;
+                        arp_ok && long_arp;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -288,8 +352,8 @@ module eth_rx_parse
         busy <= 1'b1;
 
       if (finish) begin
-        ip_folded  <= 17'(ip_sum) + 17'(ip_carry);
-        udp_folded <= 17'(udp_sum) + 17'(udp_carry);
+        ip_sum_ok  <= ip_sum  == {15'h7FFF, !ip_carry};
+        udp_sum_ok <= udp_sum == {15'h7FFF, !udp_carry};
       end
 
       if (decide) begin

@@ -120,6 +120,7 @@ module eth_tx
   logic [47:0] arp_target_mac;
   logic [31:0] arp_target_ip;
   phase_t      phase;
+  logic [10:0] index;
   logic        start;
   kind_t       start_kind;
 
@@ -155,9 +156,11 @@ module eth_tx
   logic [15:0] dest_port;
   logic [15:0] udp_length;
   logic [15:0] ip_total;
-  logic [10:0] payload_start;
-  logic [10:0] payload_end;
-  logic [10:0] frame_end;
+  logic [5:0]  header_last;
+  logic [10:0] payload_bytes;
+  logic        needs_pad;
+  logic [6:0]  group_records;
+  logic [10:0] group_bytes;
   logic [6:0]  record_count;
   logic [31:0] sequence_number;
   logic        marker;
@@ -180,7 +183,9 @@ module eth_tx
     end
   end
 
-  assign reply_start = start && start_kind == KIND_REPLY;
+  assign reply_start   = start && start_kind == KIND_REPLY;
+  assign group_records = half_count[send_half];
+  assign group_bytes   = {1'b0, group_records, 3'd0} + {2'b00, group_records, 2'd0};
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -192,10 +197,9 @@ module eth_tx
           source_port   <= settings.register_port;
           dest_port     <= reply_meta.port_number;
           udp_length    <= 16'd16 + {6'd0, reply_meta.count, 3'd0};
-          ip_total      <= 16'd36 + {6'd0, reply_meta.count, 3'd0};
-          payload_start <= 11'd50;
-          payload_end   <= 11'd50 + {1'b0, reply_meta.count, 3'd0};
-          frame_end     <= 11'd50 + {1'b0, reply_meta.count, 3'd0};
+          header_last   <= 6'd49;
+          payload_bytes <= {1'b0, reply_meta.count, 3'd0};
+          needs_pad     <= reply_meta.count == 7'd1;
           record_count  <= reply_meta.count;
           tag           <= reply_meta.tag;
           slot          <= reply_slot;
@@ -206,36 +210,81 @@ module eth_tx
           source_port   <= '0;
           dest_port     <= '0;
           udp_length    <= '0;
-          ip_total      <= '0;
-          payload_start <= 11'd42;
-          payload_end   <= 11'd42;
-          frame_end     <= 11'(MIN_FRAME);
+          header_last   <= 6'd41;
+          payload_bytes <= '0;
+          needs_pad     <= 1'b1;
         end
         default: begin
           dest_mac        <= settings.dest_mac;
           dest_ip         <= settings.dest_ip;
           source_port     <= settings.data_port;
           dest_port       <= settings.dest_port;
-          udp_length      <= 16'd24 + 16'(half_count[send_half]) * 16'd12;
-          ip_total        <= 16'd44 + 16'(half_count[send_half]) * 16'd12;
-          payload_start   <= 11'd58;
-          payload_end     <= 11'd58 + 11'(half_count[send_half]) * 11'd12;
-          frame_end       <= 11'd58 + 11'(half_count[send_half]) * 11'd12;
-          record_count    <= half_count[send_half];
+          udp_length      <= 16'd24 + 16'(group_bytes);
+          header_last     <= 6'd57;
+          payload_bytes   <= group_bytes;
+          needs_pad       <= 1'b0;
+          record_count    <= group_records;
           sequence_number <= half_sequence[send_half];
           marker          <= half_marker[send_half];
         end
       endcase
-    end else if (phase == PHASE_PREAMBLE && frame_end < 11'(MIN_FRAME)) begin
-      frame_end <= 11'(MIN_FRAME);
     end
+    if (phase == PHASE_PREAMBLE && index == 11'd0)
+      ip_total <= udp_length + 16'd20;
   end
 
   // ==========================================================================
   // Byte sequence
   // ==========================================================================
-  logic [10:0] index;
+  typedef enum logic [1:0] {
+    REGION_HEADER,
+    REGION_PAYLOAD,
+    REGION_PAD
+  } region_t;
+
   logic        done;
+  region_t     region;
+  logic [10:0] payload_left;
+  logic [1:0]  lane;
+  logic [GROUP_WORDS_W-1:0] word_address;
+  logic        body_last;
+
+  // Frames shorter than the minimum are padded to byte 59.
+  always_comb begin
+    case (region)
+      REGION_HEADER:  body_last = index[5:0] == header_last && payload_bytes == '0 && !needs_pad;
+      REGION_PAYLOAD: body_last = payload_left == 11'd1 && !needs_pad;
+      default:        body_last = index[5:0] == 6'(MIN_FRAME - 1);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase != PHASE_BODY) begin
+      region       <= REGION_HEADER;
+      lane         <= '0;
+      word_address <= '0;
+    end else begin
+      case (region)
+        REGION_HEADER:
+          if (index[5:0] == header_last) begin
+            payload_left <= payload_bytes;
+            if (payload_bytes != '0)
+              region <= REGION_PAYLOAD;
+            else
+              region <= REGION_PAD;
+          end
+        REGION_PAYLOAD: begin
+          payload_left <= payload_left - 1'b1;
+          lane         <= lane + 1'b1;
+          if (lane == 2'd3)
+            word_address <= word_address + 1'b1;
+          if (payload_left == 11'd1)
+            region <= REGION_PAD;
+        end
+        default: ;
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -256,7 +305,7 @@ module eth_tx
             index <= index + 1'b1;
           end
         PHASE_BODY:
-          if (index == frame_end - 11'd1) begin
+          if (body_last) begin
             phase <= PHASE_FCS;
             index <= '0;
           end else begin
@@ -421,17 +470,15 @@ module eth_tx
   // ==========================================================================
   // Payload reads
   // ==========================================================================
-  logic [10:0] payload_offset;
   logic        payload_word;
   logic        in_payload;
 
-  assign payload_offset     = index - payload_start;
-  assign in_payload         = phase == PHASE_BODY && index >= payload_start && index < payload_end;
-  assign payload_word       = in_payload && payload_offset[1:0] == 2'b00;
+  assign in_payload         = phase == PHASE_BODY && region == REGION_PAYLOAD;
+  assign payload_word       = in_payload && lane == 2'd0;
   assign group_read_enable  = payload_word && kind == KIND_DATA;
-  assign group_read_address = GROUP_WORDS_W'(payload_offset >> 2);
+  assign group_read_address = word_address;
   assign reply_read_enable  = payload_word && kind == KIND_REPLY;
-  assign reply_read_address = {slot, SLOT_WORDS_W'(payload_offset >> 2)};
+  assign reply_read_address = {slot, word_address[SLOT_WORDS_W-1:0]};
 
   // ==========================================================================
   // Output pipeline
@@ -440,7 +487,6 @@ module eth_tx
   logic [1:0]  stage_lane;
   logic        stage_header;
   logic        stage_payload;
-  logic        stage_word;
   logic        stage_sfd;
   logic [7:0]  stage_byte;
   logic [31:0] word_hold;
@@ -450,24 +496,40 @@ module eth_tx
   phase_t      out_phase;
   logic [7:0]  next_byte;
 
+  // The block RAM outputs are registered before the byte select, because
+  // their clock-to-output delay alone takes most of a cycle.
+  phase_t      early_phase;
+  logic [1:0]  early_lane;
+  logic        early_header;
+  logic        early_payload;
+  logic        early_word;
+  logic        early_sfd;
+  logic [7:0]  early_byte;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      early_phase <= PHASE_IDLE;
       stage_phase <= PHASE_IDLE;
     end else begin
-      stage_phase <= phase;
+      early_phase <= phase;
+      stage_phase <= early_phase;
     end
-    stage_header  <= index < payload_start;
-    stage_payload <= in_payload;
-    stage_word    <= payload_word;
-    stage_sfd     <= index == 11'd7;
-    stage_byte    <= header;
-    stage_lane    <= (phase == PHASE_BODY) ? payload_offset[1:0] : index[1:0];
+    early_header  <= region == REGION_HEADER;
+    early_payload <= in_payload;
+    early_word    <= payload_word;
+    early_sfd     <= index == 11'd7;
+    early_byte    <= header;
+    early_lane    <= in_payload ? lane : index[1:0];
+    stage_header  <= early_header;
+    stage_payload <= early_payload;
+    stage_sfd     <= early_sfd;
+    stage_byte    <= early_byte;
+    stage_lane    <= early_lane;
+    if (early_word)
+      word_hold <= (kind == KIND_REPLY) ? reply_read_data : group_read_data;
   end
 
-  assign word = stage_word ? ((kind == KIND_REPLY) ? reply_read_data : group_read_data) : word_hold;
-
-  always_ff @(posedge clk)
-    word_hold <= word;
+  assign word = word_hold;
 
   assign crc_final = (out_phase == PHASE_BODY) ? crc32_next(crc, tx_data) : crc;
 

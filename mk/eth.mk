@@ -1,0 +1,81 @@
+# ============================================================================
+# eth.mk  --  Ethernet unit lint, smoke test, synthesis and timing
+# ============================================================================
+ETH_RTL     := rtl/eth/eth_pkg.sv rtl/eth/eth_rx_buffer.sv rtl/eth/eth_rx_parse.sv \
+               rtl/eth/eth_requests.sv rtl/eth/eth_tx.sv rtl/eth/eth_dispatch.sv \
+               rtl/eth/eth_unit.sv
+ETH_ALL     := rtl/common/sync_bits.sv rtl/common/reset_bridge.sv rtl/common/handshake_xfer.sv \
+               $(ETH_RTL)
+ETH_DIR     := $(BUILD)/eth
+ETH_TB      := tb/eth_smoke/eth_smoke_tb.sv
+ETH_SIM     := $(ETH_DIR)/smoke/eth_smoke
+ETH_BAD     := $(sort $(wildcard tests/cases/eth/smoke_*.args))
+
+RTL_FILES   += $(ETH_RTL)
+TESTS       += lint-eth test-eth-smoke test-eth-synth
+FULL        += eth-ooc
+
+.PHONY: lint-eth test-eth-smoke test-eth-synth eth-ooc
+
+# ---------------------------------------------------------------- lint
+lint-eth:
+	@mkdir -p $(ETH_DIR)
+	verilator --lint-only -Wall rtl/eth/lint.vlt $(ETH_ALL) --top-module eth_unit \
+	    > $(ETH_DIR)/lint.log 2>&1 || true
+	@! grep -q '%Warning\|%Error' $(ETH_DIR)/lint.log || { cat $(ETH_DIR)/lint.log; echo "FAIL lint-eth: verilator"; exit 1; }
+	iverilog -g2012 -s eth_unit -o $(ETH_DIR)/eth_unit.vvp $(ETH_ALL) > $(ETH_DIR)/icarus.log 2>&1 \
+	    || { cat $(ETH_DIR)/icarus.log; echo "FAIL lint-eth: icarus"; exit 1; }
+	yosys -q -l $(ETH_DIR)/slang.log -p "read_slang $(ETH_ALL) --top eth_unit; hierarchy -check" \
+	    > /dev/null 2>&1 || { tail -20 $(ETH_DIR)/slang.log; echo "FAIL lint-eth: read_slang"; exit 1; }
+	@echo "PASS lint-eth"
+
+# ---------------------------------------------------------------- smoke test
+$(ETH_SIM): $(ETH_ALL) $(ETH_TB) rtl/eth/lint.vlt
+	@mkdir -p $(ETH_DIR)/smoke
+	verilator --binary --timing -Wall -Wno-fatal -O2 --timescale 1ns/1ps --top-module eth_smoke_tb \
+	    -Mdir $(ETH_DIR)/smoke -o eth_smoke rtl/eth/lint.vlt $(ETH_ALL) $(ETH_TB) \
+	    > $(ETH_DIR)/smoke/build.log 2>&1 || { tail -30 $(ETH_DIR)/smoke/build.log; exit 1; }
+
+test-eth-smoke: $(ETH_SIM)
+	$< > $(ETH_DIR)/smoke/run.log 2>&1 || true
+	@grep -q '^PASS eth_smoke' $(ETH_DIR)/smoke/run.log \
+	    || { tail -20 $(ETH_DIR)/smoke/run.log; echo "FAIL test-eth-smoke"; exit 1; }
+	@[ -n "$(ETH_BAD)" ] || { echo "FAIL test-eth-smoke: no bad-input cases"; exit 1; }
+	@for case in $(ETH_BAD); do \
+	    log=$(ETH_DIR)/smoke/$$(basename $$case .args).log; \
+	    $< $$(grep -v '^#' $$case) > $$log 2>&1 || true; \
+	    grep -q '^FAIL eth_smoke' $$log || { echo "FAIL test-eth-smoke: $$case was not caught"; exit 1; }; \
+	    echo "caught $$case"; \
+	done
+	@echo "PASS test-eth-smoke"
+
+# ---------------------------------------------------------------- synthesis
+ETH_LUT_BUDGET := 5000
+ETH_EBR_BUDGET := 12
+
+$(ETH_DIR)/synth/eth_unit.json: $(ETH_ALL)
+	@mkdir -p $(ETH_DIR)/synth
+	yosys -q -l $(ETH_DIR)/synth/synth.log -p "read_slang $(ETH_ALL) --top eth_unit; \
+	    synth_ecp5 -top eth_unit -nowidelut -json $@; tee -q -o $(ETH_DIR)/synth/stat.txt stat" \
+	    > /dev/null 2>&1 || { tail -20 $(ETH_DIR)/synth/synth.log; exit 1; }
+
+test-eth-synth: $(ETH_DIR)/synth/eth_unit.json
+	@awk -v luts=$(ETH_LUT_BUDGET) -v ebrs=$(ETH_EBR_BUDGET) ' \
+	    $$2 == "LUT4" { lut4 = $$1 } $$2 == "CCU2C" { carry = $$1 } $$2 == "DP16KD" { ebr = $$1 } \
+	    $$2 == "TRELLIS_FF" { ff = $$1 } \
+	    END { if (lut4 == "" || ff == "") { print "FAIL test-eth-synth: no cell counts"; exit 1 } \
+	          total = lut4 + 2 * carry; \
+	          printf "ethernet unit: %d LUTs (%d LUT4, %d CCU2C), %d FFs, %d EBR\n", total, lut4, carry, ff, ebr; \
+	          if (total > luts || ebr + 0 > ebrs) { print "FAIL test-eth-synth: over budget"; exit 1 } }' \
+	    $(ETH_DIR)/synth/stat.txt
+	@echo "PASS test-eth-synth"
+
+# ---------------------------------------------------------------- out-of-context timing
+eth-ooc: $(ETH_DIR)/synth/eth_unit.json
+	@mkdir -p $(ETH_DIR)/ooc
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context \
+	    --pre-pack rtl/eth/eth_ooc.py --report $(ETH_DIR)/ooc/report.json \
+	    --log $(ETH_DIR)/ooc/pnr.log --seed 1
+	@grep -q "Max frequency for clock" $(ETH_DIR)/ooc/pnr.log || { echo "FAIL eth-ooc: no timing report"; exit 1; }
+	@grep "Max frequency for clock" $(ETH_DIR)/ooc/pnr.log | tail -n 3
+	@echo "PASS eth-ooc"
