@@ -142,7 +142,7 @@ module centroid_divider
       side_1.chip_hits <= pick_0.chip_hits;
     end
 
-  stage_delay #(.WIDTH($bits(side_t)), .DEPTH(RESULT_STAGE - 1)) side_delay (
+  divide_delay #(.WIDTH($bits(side_t)), .DEPTH(RESULT_STAGE - 1)) side_delay (
     .clk(clk), .advance(advance), .in_data(side_1), .out_data(side_result));
 
   // ---------------------------------------------------------------- overflow
@@ -159,7 +159,7 @@ module centroid_divider
       fine_shift_2 <= msb_1[2:0];
     end
 
-  stage_delay #(.WIDTH(4), .DEPTH(RESULT_STAGE - 2)) flag_delay (
+  divide_delay #(.WIDTH(4), .DEPTH(RESULT_STAGE - 2)) flag_delay (
     .clk(clk), .advance(advance),
     .in_data ({zero_2, overflow_x_2, overflow_y_2, overflow_t_2}),
     .out_data({zero_result, overflow_x_result, overflow_y_result, overflow_t_result}));
@@ -184,7 +184,7 @@ module centroid_divider
   // ---------------------------------------------------------------- reciprocal
   logic [27:0] recip;
 
-  reciprocal reciprocal (
+  divide_reciprocal reciprocal (
     .clk(clk), .advance(advance), .q(q_1), .msb(msb_1), .result(recip));
 
   // ---------------------------------------------------------------- align operands
@@ -194,12 +194,12 @@ module centroid_divider
   logic [26:0]    low_t;
   logic [Q_W-1:0] q_quotient;
 
-  stage_delay #(.WIDTH(18 + 18 + 27), .DEPTH(QUOTIENT_STAGE - 3)) top_delay (
+  divide_delay #(.WIDTH(18 + 18 + 27), .DEPTH(QUOTIENT_STAGE - 3)) top_delay (
     .clk(clk), .advance(advance),
     .in_data ({top_x_3, top_y_3, top_t_3}),
     .out_data({top_x, top_y, top_t}));
 
-  stage_delay #(.WIDTH(28 + 28 + 27 + Q_W), .DEPTH(QUOTIENT_STAGE - 1)) low_delay (
+  divide_delay #(.WIDTH(28 + 28 + 27 + Q_W), .DEPTH(QUOTIENT_STAGE - 1)) low_delay (
     .clk(clk), .advance(advance),
     .in_data ({nx_1[27:0], ny_1[27:0], nt_1[26:0], q_1}),
     .out_data({low_x, low_y, low_t, q_quotient}));
@@ -208,19 +208,19 @@ module centroid_divider
   logic [15:0] quotient_x, quotient_y, result_x, result_y;
   logic [22:0] result_t;
 
-  position_quotient divide_x (
+  divide_position divide_x (
     .clk(clk), .advance(advance), .numerator_top(top_x), .numerator_low(low_x),
     .q(q_quotient), .recip_top(recip[27:10]), .quotient(quotient_x));
 
-  position_quotient divide_y (
+  divide_position divide_y (
     .clk(clk), .advance(advance), .numerator_top(top_y), .numerator_low(low_y),
     .q(q_quotient), .recip_top(recip[27:10]), .quotient(quotient_y));
 
-  time_quotient divide_t (
+  divide_time divide_t (
     .clk(clk), .advance(advance), .numerator_top(top_t), .numerator_low(low_t),
     .q(q_quotient), .recip(recip), .quotient(result_t));
 
-  stage_delay #(.WIDTH(32), .DEPTH(TIME_LATENCY - POSITION_LATENCY)) position_delay (
+  divide_delay #(.WIDTH(32), .DEPTH(TIME_LATENCY - POSITION_LATENCY)) position_delay (
     .clk(clk), .advance(advance),
     .in_data ({quotient_x, quotient_y}),
     .out_data({result_x, result_y}));

@@ -4,8 +4,8 @@
 module divider_tb;
   import ccu_pkg::*;
 
-  localparam int SOURCES = CHIPS + 1;
-  localparam int LATENCY = 19;
+  localparam int SOURCES   = CHIPS + 1;
+  localparam int LATENCY   = 19;      // input transfer to output transfer
   localparam int MAX_ITEMS = 70000;
 
   // ---------------------------------------------------------------- clock and reset
@@ -33,13 +33,14 @@ module divider_tb;
   cluster_t     item_cluster  [MAX_ITEMS];
   rec_t         item_expected [MAX_ITEMS];
   logic [127:0] item_hits     [MAX_ITEMS];
-  int    item_count = 0;
+  int           item_count;
 
   task automatic load(input string path);
-    int        file, fields, source;
-    logic [63:0] q, sx, sy, st, size, t_first, flags, x, y, t, charge, rsize, rflags;
+    int           file, fields, source;
+    logic [63:0]  q, sx, sy, st, size, t_first, flags, x, y, t, charge, rsize, rflags;
     logic [127:0] hits_in, hits_out;
-    string     line;
+    string        line;
+    item_count = 0;
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("FAIL divide-smoke: cannot open %s", path);
@@ -125,13 +126,13 @@ module divider_tb;
 
   // ---------------------------------------------------------------- sources
   // valid holds until the transfer, as the stream rules require
-  int gap_percent = 30;
+  int gap_percent   = 30;
   int stall_percent = 20;
 
   // each source walks the vector list for its own lines, up to the limit
   int presented [SOURCES];
-  int cursor [SOURCES];
-  int limit = 0;
+  int cursor    [SOURCES];
+  int limit     = 0;
 
   function automatic int next_line(input int source, input int from);
     int line = from;

@@ -1,9 +1,9 @@
 // ============================================================================
-// time_quotient.sv  --  floor(n / q) for the time centroid offset
+// divide_time.sv  --  floor(n / q) for the time centroid offset
 // ============================================================================
 // The estimate is Q - 1 or Q, so the remainder is below 2q < 2^27 and is
 // formed modulo 2^27 only.
-module time_quotient (
+module divide_time (
   input  logic        clk,
   input  logic        advance,
   input  logic [26:0] numerator_top,

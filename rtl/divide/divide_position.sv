@@ -1,9 +1,9 @@
 // ============================================================================
-// position_quotient.sv  --  floor(n / q) for the x and y centroids
+// divide_position.sv  --  floor(n / q) for the x and y centroids
 // ============================================================================
 // The estimate lies between Q - 2 and Q, so the remainder n - estimate * q is
 // below 3q < 2^28 and is formed modulo 2^28 only.
-module position_quotient (
+module divide_position (
   input  logic        clk,
   input  logic        advance,
   input  logic [17:0] numerator_top,

@@ -1,7 +1,7 @@
 // ============================================================================
-// stage_delay.sv  --  enabled register chain for pipeline alignment
+// divide_delay.sv  --  enabled register chain for pipeline alignment
 // ============================================================================
-module stage_delay #(
+module divide_delay #(
   parameter int WIDTH = 1,
   parameter int DEPTH = 1
 ) (

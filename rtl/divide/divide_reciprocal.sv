@@ -1,8 +1,8 @@
 // ============================================================================
-// reciprocal.sv  --  normalized reciprocal of the charge sum
+// divide_reciprocal.sv  --  normalized reciprocal of the charge sum
 // ============================================================================
 // result approximates 2^53 / d from below, where d = q << (25 - msb)
-module reciprocal (
+module divide_reciprocal (
   input  logic        clk,
   input  logic        advance,
   input  logic [25:0] q,
