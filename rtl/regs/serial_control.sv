@@ -73,10 +73,12 @@ module serial_control
     next  = last_served;
     found = 1'b0;
     for (int k = 1; k <= CHIPS + 1; k++) begin
-      logic [3:0] candidate;
-      candidate = 4'((int'(last_served) + k) % (CHIPS + 1));
-      if (!found && pending[candidate]) begin
-        next  = candidate;
+      logic [4:0] candidate;
+      candidate = {1'b0, last_served} + 5'(k);
+      if (candidate > 5'(CHIPS))
+        candidate = candidate - 5'(CHIPS + 1);
+      if (!found && pending[candidate[3:0]]) begin
+        next  = candidate[3:0];
         found = 1'b1;
       end
     end

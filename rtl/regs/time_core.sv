@@ -136,9 +136,10 @@ module time_core
   // is then closed at the last time seen, and no sorter time is compared.
   assign restarted = accept && advance[TICK_W-1] && shutter_open;
 
-  always_comb begin
+  // registered, so the drain ends one cycle after the last release
+  always_ff @(posedge clk) begin
     for (int c = 0; c < CHIPS; c++)
-      released[c] = chip_down[c] || $signed(release_time[c] - close_time) > 0;
+      released[c] <= chip_down[c] || $signed(release_time[c] - close_time) > 0;
   end
 
   always_ff @(posedge clk) begin
