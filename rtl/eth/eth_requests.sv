@@ -206,16 +206,17 @@ module eth_requests
   logic [7:0]  opcode;
   logic [15:0] address;
   logic [6:0]  last_operation;
+  logic        final_operation;
   logic [1:0]  head;
 
   assign opcode         = op_word[31:24];
   assign address        = op_word[15:0];
-  assign head           = {master_port, master_slot};
+  // The last operation is known a state ahead, to keep the count compare off
+  // the slot state path.
+  assign head           = order[1:0];
   assign head_meta      = slot_meta[head];
-  assign last_operation = head_meta.count - 7'd1;
   assign start          = master_state == MASTER_IDLE && order_count != '0 && !rst;
-  assign finish         = master_state == MASTER_WRITE_DATA && write_granted &&
-                          {1'b0, operation} == last_operation;
+  assign finish         = master_state == MASTER_WRITE_DATA && write_granted && final_operation;
 
   always_comb begin
     master_read_request  = 1'b0;
@@ -263,9 +264,10 @@ module eth_requests
       case (master_state)
         MASTER_IDLE:
           if (start) begin
-            master_port  <= order[1];
-            master_slot  <= order[0];
-            operation    <= '0;
+            master_port    <= order[1];
+            master_slot    <= order[0];
+            operation      <= '0;
+            last_operation <= head_meta.count - 7'd1;
             master_state <= MASTER_READ_OP;
           end
         MASTER_READ_OP:
@@ -301,9 +303,11 @@ module eth_requests
             op_data      <= reg_rdata;
             master_state <= MASTER_WRITE_OP;
           end
-        MASTER_WRITE_OP:
+        MASTER_WRITE_OP: begin
+          final_operation <= {1'b0, operation} == last_operation;
           if (write_granted)
             master_state <= MASTER_WRITE_DATA;
+        end
         MASTER_WRITE_DATA:
           if (write_granted) begin
             if (finish) begin

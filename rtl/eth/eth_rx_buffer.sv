@@ -86,7 +86,12 @@ module eth_rx_buffer
 
   assign truncated  = received > 11'(RX_STORE_MAX);
   assign stored     = truncated ? 11'(RX_STORE_MAX) : received;
-  assign good       = (crc == CRC_RESIDUE) && !rx_error;
+  // The frame status is taken in the cycle in which rx_dv falls, when the CRC
+  // is final, and written in the two cycles after it.
+  always_ff @(posedge rx_clk)
+    if (rx_state == RX_BODY && !rx_dv)
+      good <= (crc == CRC_RESIDUE) && !rx_error;
+
   assign start_body = (rx_data == 8'hD5) && room &&
                       ((rx_state == RX_WAIT && rx_dv && !dv_last) ||
                        (rx_state == RX_PREAMBLE && rx_dv));
