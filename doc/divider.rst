@@ -80,7 +80,7 @@ ny                42      32 * sy + floor(q / 2)               below 2^42
 nt                49      16 * st + floor(q / 2)               below 2^49
 d                 26      q * 2^(25 - m)                       2^25 .. 2^26 - 1
 seed r0           18      floor(2^28 / (1025 + i)) / 2^18      1/2 .. 1
-reciprocal R      28      approximates 2^53 / d from below    2^27 .. 2^28 - 1
+reciprocal R      28      approximates 2^53 / d from below     2^27 .. 2^28 - 1
 x, y quotient     16      floor(n / q), limit 65535            U10.6 module pixels
 t offset          23      floor(nt / q), limit 2^23 - 1        U19.4 fine bins
 ================  ======  ===================================  ===========================
@@ -149,7 +149,7 @@ and with the truncation to 18 bits the first error is bounded::
 
 Since 0 < e0 < 2^-9.99, the value E = 2^43 * e0 is below 2^34 and is read from
 the low 34 bits of d * r0. The complement gives E - 1. Its upper 18 bits form
-e0' <= e0 with e0 - e0' < 2^-27, and the first step is exact::
+e0' <= e0 with e0 - e0' <= 2^-27, and the first step is exact::
 
     r1 = r0 * (1 + e0'),          e1 = 1 - u * r1 = (e0 - e0') + e0 * e0'
 
@@ -248,17 +248,17 @@ in the epoch of t_first, so st < q * 2^18 and the offset stays below 2^22. A
 cluster whose charge sum saturated keeps st <= 2^44 - 1 against
 q = 2^26 - 1, and its offset is at most 2^22.
 
-=======================  ========================================================
-Case                     Output
-=======================  ========================================================
-q = 0                    x = y = 16'hFFFF, t = 16 * t_first
-x or y at 2^16 or more   16'hFFFF (min(x, 65535) as in the reference model)
-t offset at 2^23 or more offset 2^23 - 1, flag saturated set
-q above 65535            charge 65535, flag saturated set
-size above 255           size 255, flag saturated set
-flags                    passed through, except saturated as above
-pile-up flag (bit 5)     cleared in the record stage
-=======================  ========================================================
+=========================  ========================================================
+Case                       Output
+=========================  ========================================================
+q = 0                      x = y = 16'hFFFF, t = 16 * t_first
+x or y at 2^16 or more     16'hFFFF (min(x, 65535) as in the reference model)
+t offset at 2^23 or more   offset 2^23 - 1, flag saturated set
+q above 65535              charge 65535, flag saturated set
+size above 255             size 255, flag saturated set
+flags                      passed through, except saturated as above
+pile-up flag (bit 5)       cleared in the record stage
+=========================  ========================================================
 
 The pile-up flag is cleared where the record flags are assembled. A later
 second-moment test will drive that bit in the same place.
@@ -291,7 +291,8 @@ critical.
 nextpnr does not time port paths out of context, while out_ready drives the
 enable of every register. The make target therefore also routes the array
 inside registers on in_valid, out_ready, in_ready and out_valid
-(``tb/divide_smoke/ooc_harness.sv``). The runs below were made on one netlist.
+(``tb/divide_smoke/ooc_harness.sv``). The first three rows below share one
+netlist, and seeds 2 to 4 and grade 7 were run by hand.
 
 =========================================  ===========
 Run                                        Fmax

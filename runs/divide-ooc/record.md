@@ -51,6 +51,7 @@ Info:           TRELLIS_FF:    6972/  83640     8%
 
 Out of context, nextpnr does not time paths from and to ports. In the device, out_ready comes from the accept
 point and drives the enable of about 7,000 flip-flops. The last row wraps the array in registers on in_valid,
-out_ready, in_ready and out_valid (tb/divide_smoke/ooc_harness.sv, run by hand) so that this fan-out is timed
-from a register. It closed at 129.0 MHz, but the accept point's own logic before out_ready is not included.
-Seeds 2 to 4, grade 7 and the harness were run by hand on the same netlist and are not part of the make target.
+out_ready, in_ready and out_valid (tb/divide_smoke/ooc_harness.sv, the second run of the make target) so that
+this fan-out is timed from a register. It closed at 129.0 MHz, but the accept point's own logic before out_ready
+is not included. Seeds 2 to 4 and grade 7 were run by hand on the committed netlist and are not part of the make
+target. The module renaming that followed left the seed 1 figures unchanged (126.36 and 129.00 MHz).
