@@ -315,5 +315,7 @@ on 1,500, and runs the RTL sweep on every 4,099th q (Verilator) and every
 records from exact integer division. The testbench drives the nine sources
 with random gaps and output stalls, then measures one record per cycle with
 all sources busy and with the merger alone, and resets the array in
-mid-traffic with a transfer in the first cycle after the reset. A vector file
+mid-traffic with a transfer in the first cycle after the reset. Under Icarus
+it also checks that no ready and no out_valid is unknown after the first reset
+edge. A vector file
 with one wrong expected record (tests/cases) must make it fail.

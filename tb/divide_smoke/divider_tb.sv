@@ -88,6 +88,13 @@ module divider_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // no unknown flow control once the first reset edge has passed
+  always @(negedge clk)
+    if (cycle > 1 && ($isunknown(in_ready) || $isunknown(out_valid))) begin
+      errors++;
+      $display("error: unknown ready %b or out_valid %b", in_ready, out_valid);
+    end
+
   function automatic int find_pending(input logic [127:0] hits);
     int found = -1;
     for (int k = 0; k < pending.size(); k++)
