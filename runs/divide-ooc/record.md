@@ -27,6 +27,10 @@ Info: Max frequency for clock 'clk': 126.36 MHz (PASS at 80.00 MHz)
 
 The multiplier stages were never critical. A registered 18 x 18 product takes about 5.5 ns.
 
+Most flip-flops delay the record fields and chip_hits (193 bits over 16 stages). A trial that kept them in
+16 x 4 distributed RAM saved 2,814 flip-flops, but nextpnr counts 192 RAM and 96 RAMW LUT4s for it, which put the
+array at 3,232 LUT4, over the budget. It was not adopted.
+
 ## Figures
 
 | Run | LUT4 | FF | EBR | MULT | Fmax |
@@ -39,6 +43,7 @@ The multiplier stages were never critical. A registered 18 x 18 product takes ab
 | same netlist, seed 4 | | | | | 133.44 MHz |
 | same netlist, grade 7, seed 1 | | | | | 117.29 MHz |
 | registered valid and ready around the array, seed 1 | 2,935 | 6,992 | 1 | 18 | 129.00 MHz |
+| trial: record fields delayed in distributed RAM, seed 1 | 3,232 | 4,158 | 1 | 18 | 138.48 MHz |
 
 ```
 Info:     Total LUT4s:      2935/83640     3%
