@@ -1,5 +1,426 @@
 .. ============================================================================
-.. spec_protocol.rst  --  engine-to-merger protocol and merge rules
+.. spec_protocol.rst  --  engine-to-merger protocol and engine pipeline
 .. ============================================================================
 
-This section is written together with the Murphi models of the engine-to-merger protocol and the engine pipeline.
+Each engine talks to the seam merger over its own in-order stream. The
+engine sends the fragments of clusters that hold a seam-edge hit, the edge
+hits of everything it drops, and a watermark that bounds the time of every
+edge hit it can still send. The merger joins fragments that touch into
+unions and releases a union only when no engine can still add to it. The
+merger never waits for table space, so it never holds back an engine. The
+rules of this section were model-checked with Murphi (Section 15.10), and
+the engine and merger RTL implement them as written.
+
+15.1 Stream and words
+---------------------
+
+Each engine drives one valid/ready stream into the merger in clk_core. The
+stream carries 72-bit words, a 4-bit kind in bits [71:68] and a payload in
+bits [67:0]. Words are taken in the order sent. The chip number is implied
+by the stream. Unused payload bits are 0. The word kinds are listed below.
+
+=====  ==========  ==============================================================
+Kind   Name        Payload
+=====  ==========  ==============================================================
+0x1    EDGE        edge hit of the fragment being sent: t [31:0] (fine bins),
+                   y [40:32], x [50:41] (module pixels)
+0x2    SUM_Q       q [25:0], size [41:26], flags [49:42]
+0x3    SUM_X       sx [36:0]
+0x4    SUM_Y       sy [35:0]
+0x5    SUM_T       st [43:0]
+0x6    FRAG_END    t_first [31:0], t_last [63:32], ends the fragment
+0x8    POISON      dropped edge hit, same layout as EDGE
+0x9    WMARK       watermark, coarse ticks [27:0]
+0xA    DOWN        none, the chip's link was lost
+=====  ==========  ==============================================================
+
+A fragment is one or more EDGE words followed by SUM_Q, SUM_X, SUM_Y, SUM_T
+and FRAG_END in that order. Once its first EDGE word is accepted, the engine
+keeps valid high on every following cycle until FRAG_END, and the merger
+stays on that stream until FRAG_END. A fragment carries no per-chip hit
+counts, because all its hits belong to its own chip and their number is
+size.
+
+15.2 Engine side
+----------------
+
+A closed cluster with at least one hit on a seam-edge pixel (module x of
+255, 256, 511, 512, 767 or 768, or module y of 255 or 256) is sent as a
+fragment. Its EDGE words list every seam-edge hit the cluster ever held,
+including hits that have already left the live-hit store.
+
+When the engine drops hits for overload (Section 9.4), it sends a POISON
+word for each of them that lies on a seam-edge pixel:
+
+* the hit that opened or extended the quarantine region,
+* every edge hit of every open cluster dropped with it, taken from the
+  cluster's edge-hit list, expired hits included.
+
+The POISON words are written before any later WMARK. A hit at one pixel from
+the edge needs no word, because it can reach another chip only through an
+edge hit of its own chip, and that hit is posted when it is dropped.
+
+The watermark of an engine, in coarse ticks, is::
+
+    wm = min(E, C - 1)
+
+E is the earliest coarse time of an edge hit held by any open cluster (the
+t_edge_first field of the open-cluster table). C is the coarse time of the
+latest sorter item that has left the write stage of the pipeline. Every
+EDGE or POISON word that the engine sends after a WMARK carries a coarse
+time of at least wm. A WMARK is written only when wm exceeds the last value
+sent, and only when no close is in the pipeline, so a fragment whose row has
+already been freed can never be overtaken by the watermark that its row no
+longer holds back.
+
+The engine writes DOWN as soon as the link receiver declares its chip lost,
+ahead of any later WMARK. While the chip is down, its sorter advances the
+release point from module time (Section 9.3), so the engine keeps closing
+clusters and keeps sending fragments and watermarks by the rules above.
+There is no unlimited watermark and no message for a returning chip. Its
+hits resume at or after the sorter release point, which the watermark has
+never passed.
+
+15.3 Merger state
+-----------------
+
+The merger holds the state below.
+
+==================  ========  ===========================================================
+Item                Size      Contents
+==================  ========  ===========================================================
+edge map            5120      one entry per edge pixel and side of the 10 seams: valid,
+                              poison, union row (6 bits), coarse time bits [15:0]
+union table         64 rows   per row in registers: state (FREE, OPEN, DROPPED), root
+                              (6 bits), facing chips (8 bits), t_edge_first, t_edge_last,
+                              flags; per row in EBR: q, sx, sy, st, size, t_first, t_last,
+                              chip_hits
+fragment buffer     64        edge hits of the fragment being received
+watermark           8 x 28    last WMARK of each engine, 0 at shutter open
+degraded            8 x 1     set by DOWN, cleared at shutter open
+blackout            8         active, coarse time b
+==================  ========  ===========================================================
+
+Union-find is kept flat. Every row holds its root, and a merge rewrites the
+root of every row that pointed to the absorbed root in one cycle, so a find
+is a single read. An edge-map entry names a row, and the entry belongs to
+the union of that row's root.
+
+The facing chips of an edge hit are the chips across its seam, and at the
+three four-chip corner pixels also the diagonally opposite chip. An entry
+is settled when every facing chip has a watermark above its time + W. A
+settled entry can never be touched again, so it counts as empty. A
+background scrubber clears settled entries and visits every entry at least
+once per epoch, so the 16 time bits never alias.
+
+Two edge hits touch when they are neighbours by the rule of Section 4:
+adjacent module pixels, coarse times within W, and the same epoch.
+
+15.4 Fragment commit
+--------------------
+
+The merger looks up each EDGE word of a fragment in the edge map as it
+arrives, against every facing pixel that can touch it. It collects the set
+of touched roots and notes whether any touched entry is poisoned, belongs to
+a DROPPED root, or falls under a blackout of another engine (Section 15.5).
+A match in pixel and window but not in epoch sets the split flag of both
+unions. At FRAG_END the fragment is committed by the first rule of the table
+below that applies.
+
+====  =========================================  =================================================
+Step  Condition                                  Action
+====  =========================================  =================================================
+1     a poison, DROPPED root or blackout         drop the fragment and every touched union
+      was touched
+2     more edge hits than free fragment          drop the fragment and every touched union
+      buffer or edge-map entries
+3     no union was touched and no row is FREE    drop the fragment
+4     no union was touched                       open a new row with the fragment
+5     one or more unions were touched            merge the fragment and every touched union
+                                                 into the lowest touched root
+====  =========================================  =================================================
+
+A merge adds the sums with the re-base of Section 5.1, adds chip_hits, ORs
+the flags and the facing masks, and keeps the earliest t_edge_first and the
+latest t_edge_last. The absorbed rows stay allocated under the new root
+until the union leaves. The fragment's edge hits are then entered in the
+edge map under the target row. An entry whose pixel holds an unsettled
+entry cannot be entered, which is step 2.
+
+A dropped fragment's hits are counted as overload for its chip. Its edge
+hits are entered as poison, and any that cannot be entered set the blackout
+of its engine. A dropped union changes its root to DROPPED and its
+chip_hits are counted as overload. A DROPPED row acts as poison for every
+entry that names it, and it returns to FREE by the release rule of Section
+15.6, without a record.
+
+15.5 Poison and blackout
+------------------------
+
+A POISON word is looked up like an edge hit. Every union that it touches is
+dropped, because a poison can arrive after a fragment that lies beside it.
+The poison is then entered in the edge map with the poison bit set. If its
+pixel holds an unsettled entry, the blackout of its engine is set instead.
+
+The blackout of engine e keeps the latest coarse time b of an edge hit of e
+that could not be entered. While it is active, an EDGE or POISON word of
+another engine with a coarse time at most b + W, in the epoch of b, counts
+as touching poison. Setting or raising it drops every OPEN union that holds
+an edge hit of another chip with t_edge_first at most b + W in the same
+epoch. It is cleared when every other engine's watermark exceeds b + W. A
+blackout can drop a union that did not touch the lost hit, which is allowed
+because only whole unions are dropped and each is counted.
+
+15.6 Release
+------------
+
+A root in state OPEN is released when, for every chip in its facing mask::
+
+    watermark[chip] > t_edge_last + W
+
+The release rule does not use the epoch, so a cross-epoch neighbour is
+always looked up in time to set the split flag. The released record gets
+the seam flag, and the chip link degraded flag when the degraded bit is set
+for any chip that holds hits in the union or is in its facing mask. Its
+sums go to the divider, and every row under the root becomes FREE. A
+DROPPED root becomes FREE by the same condition. Its edge-map entries are
+settled by then and need no clearing. A union may be released later than
+the earliest cycle this rule allows, because nothing can join it after
+that cycle.
+
+15.7 Link loss
+--------------
+
+DOWN sets the degraded bit of the engine, and the merger handles the engine
+as before. Because DOWN precedes every later WMARK, a union that a lost hit
+could have joined is still waiting when DOWN arrives and is flagged at its
+release. The bit stays set until the next shutter opening, so every later
+union of the returned chip, or facing it, is flagged.
+
+An unlimited watermark after the engine has drained was rejected. The
+merger would see it some cycles after the chip had come back, and in that
+time a union could leave without the returning hits that belong to it
+(MA-4 in Section 15.11). Raising the returning chip's release point to the
+latest release point of the chips that are up does not close that race.
+
+15.8 Unexpected words
+---------------------
+
+A word that the merger does not expect in its current state is a design
+error. The merger sets the sticky PROTOCOL_ERROR status bit, drops the
+fragment being received whole, and the testbench assertions fail. The cases
+are listed below.
+
+===============================  ==============================================
+State                            Unexpected word
+===============================  ==============================================
+between fragments                SUM_Q, SUM_X, SUM_Y, SUM_T, FRAG_END
+after an EDGE                    anything except EDGE or SUM_Q
+after SUM_Q to SUM_T             anything except the next word of the order
+any                              an invalid kind
+any                              EDGE or POISON older than the engine's watermark
+any                              WMARK below the engine's watermark
+===============================  ==============================================
+
+15.9 Engine pipeline
+--------------------
+
+The read-merge-write loop on the open-cluster table has four stages. The
+table is a pseudo-dual-port EBR with one read and one write port, the read
+address is sampled at a clock edge and the data appear in the next cycle,
+and a read sampled at the same edge as a write to the same row returns the
+old data. The stages are listed below.
+
+=====  =======  ===========================================================================
+Stage  Name     Work
+=====  =======  ===========================================================================
+S1     issue    searches the live-hit store, decides quarantine, writes the store entry,
+                relabels, allocates or frees rows, presents one read address
+S2     read     takes the EBR data, applies forwarding, registers the row
+S3     merge    adds the hit or the next touched row into the accumulator, re-bases St,
+                saturates, or passes a closing row to the output
+S4     write    drives the write port, then copies the write into the history register
+=====  =======  ===========================================================================
+
+S1 works in items. A hit that touches k rows (k is 0 for a new cluster)
+uses max(k, 1) issue cycles followed by one slot cycle. A time advance or
+an empty cycle uses one issue cycle and one slot cycle. The engine
+therefore takes one hit every two cycles, plus one cycle for each merged
+row beyond the first, which is 40 Mhit/s at 80 MHz without merges.
+
+In the first issue cycle of a hit, the store is searched and the hit is
+written to the lowest free store entry with the target row, which is the
+lowest touched row or, for a new cluster, the lowest FREE row. In the same
+cycle every store entry that names a touched row is relabelled to the
+target, and the touched rows other than the target are freed. A new
+cluster has no read and writes the hit's own sums at S4. A hit with k
+touched rows reads the target first and the other rows in rising order, one
+per cycle, and S3 adds them in that order.
+
+In the slot cycle the lowest-index store entry whose coarse time + W + 1 is
+below the current coarse time is removed. If no other entry names its row,
+the row closes: its read is issued in the same cycle, the row is freed, and
+S3 sends its data to the divider, or to the merger as a fragment when it
+holds an edge hit. A row freed at S1 or in a slot can be allocated by the
+next item, and its first write then comes after every read that still
+names it.
+
+At S2 the row data are chosen by the rule below, newest first.
+
+=========  ====================================================  ==================
+Priority   Condition                                             Data
+=========  ====================================================  ==================
+1          S4 holds a write to the same row                      S4 write data
+2          the history register holds a write to the same row    history data
+3          otherwise                                             EBR read data
+=========  ====================================================  ==================
+
+These two paths are sufficient, because an older write that is still in S3
+when a younger read reaches S2 cannot occur with this schedule. The
+schedule of a hit H1 that merges rows a, b and c, followed at once by a hit
+H2 that joins a, is given below.
+
+=====  ============  =============  ================  =================
+Cycle  S1            S2             S3                S4
+=====  ============  =============  ================  =================
+0      H1 read a
+1      H1 read b     a
+2      H1 read c     b              a + H1
+3      slot          c              + b
+4      H2 read a                    + c
+5      slot          a (from S4)                      write a (H1)
+6                                   a + H2
+7                                                     write a (H2)
+=====  ============  =============  ================  =================
+
+A hit is quarantined at S1 when the store has no free entry, when it opens
+a new cluster and no row is FREE, or when it touches the quarantine region.
+The hit and every touched row are dropped, the rows are freed, their store
+entries are removed and their pixels are taken into the region, and the
+POISON words of Section 15.2 are written.
+
+15.10 Model checking
+--------------------
+
+The protocol and the pipeline were checked with rumur, and ``make model``
+repeats every run. Each run must finish within 300 s on the 15-core build
+machine. The runs with a rejected rule must fail with the counterexample
+named, which shows that the check still detects it. The results are given
+below. The message model has two chips and the pipeline model one engine,
+and both use W = 1 with ticks 0 to 6.
+
+=====================  ======================================  ============  ========  ====================
+Run                    Configuration                           States        Time      Result
+=====================  ======================================  ============  ========  ====================
+seam-corner            3 + 2 hits, epoch boundary at tick 2    67,944,338    100 s     no error
+seam-chain             4 + 1 hits, one epoch, no link loss     4,059,888     5 s       no error
+seam-no-edge-list      seam-chain, live hits posted only       counterex.    1 s       MA-2
+seam-late-down         DOWN once drained, no return            counterex.    0 s       MA-3
+seam-raised-return     unlimited watermark, raised return      counterex.    1 s       MA-4
+engine                 3 rows, 4 store entries, 6 hits         12,541,446    69 s      no error
+engine-no-forward      no forwarding                           counterex.    0 s       MB-1
+engine-write-forward   forwarding from S4 only                 counterex.    0 s       MB-2, MB-3
+=====================  ======================================  ============  ========  ====================
+
+The message model (seam.m) checks, in every state:
+
+* every hit is released in exactly one record or dropped exactly once,
+  and by the end of the run every hit is one or the other,
+* a record is one connected cluster, with no neighbour outside it that is
+  still open, released in another record, or dropped,
+* a record's charge equals the sum of its hits,
+* a record beside a hit lost with its link, or holding a hit of a returned
+  chip, is flagged chip link degraded,
+* every word is expected in the merger's state, as listed in Section 15.8,
+* the run can always reach its end (no deadlock), and the merger accepts
+  every word without condition.
+
+The pipeline model (engine.m) checks, in every cycle, that every S2 read
+equals the row of a zero-latency table, that every S4 write equals that
+table, that a row is never allocated while an access or write in flight
+names it, that every live hit is held by exactly one row or close, and that
+every hit is closed or dropped by the end. It also checks that the run can
+always finish.
+
+The message model leaves out the following: more than two chips and more
+than one corner pixel, the sums other than the charge, the split and
+saturated flags, the engine's cycle timing, the word order inside a
+fragment (a fragment is one atomic message), per-pixel edge-map depth (the
+edge map is a pool of three entries), the scrubber, shutter opening and
+closing, and more than one link loss. The merger releases a union as soon
+as it may, which is the earliest and hardest case, and engines send a
+watermark with every time step. Hits arrive at the engine's current tick,
+in ticks 0 to 3 with W = 1.
+
+The pipeline model leaves out the edge-hit lists, fragment output and
+watermark, the epoch rule, the sums (a row is the set of its hits), and
+back-pressure on the output. Geometry is four pixels, a centre touching
+three pixels that do not touch each other, and time advances by one tick or
+by W + 2 ticks at once.
+
+15.11 Counterexamples and directed tests
+----------------------------------------
+
+Each counterexample found by the models is a directed test for the RTL
+testbenches. W is 1 in every test, chip 0 and chip 1 meet at the seam
+between module columns 255 and 256, and all hits of a test lie in module
+row 100 unless stated.
+
+**MA-1, poison after the fragment beside it.** Chip 0 has an edge hit at
+(255, 100) at tick 0, and a hit at (254, 100) at tick 0 finds the live-hit
+store full, so the cluster is dropped. Chip 1 has an edge hit at
+(256, 100) at tick 0, which closes at tick 3. The merger took chip 1's
+fragment before chip 0's POISON, kept the union, and released it as a
+one-hit record beside a dropped hit. The fix is the lookup of every POISON
+word (Section 15.5). The test fills chip 0's store with hits far from the
+seam, holds chip 0's stream into the merger until chip 1's fragment is
+committed, and expects no seam record and overload counts of 2 on chip 0
+and 1 on chip 1.
+
+**MA-2, expired edge hit of a dropped cluster.** Chip 0 has hits at
+(255, 100) at tick 0, (254, 100) at tick 1 and (253, 100) at tick 2. At
+tick 3 a hit at (253, 100) finds the store full and is dropped with the
+open cluster, whose edge hit has already left the store. Chip 1 has an
+edge hit at (256, 100) at tick 0. When only the live hits were posted,
+chip 1's hit was released as a whole record. The fix is the full edge-hit
+list in POISON words (Section 15.2). The test fills chip 0's store with hits
+far from the seam at tick 3 and expects no seam record and overload counts
+of 4 on chip 0 and 1 on chip 1.
+
+**MA-3, DOWN sent only after the engine drained.** Chip 0's link is lost at
+tick 0 with an edge hit at (255, 100) in flight. Chip 1 has an edge hit at
+(256, 100) at tick 0. Chip 0's watermarks passed tick 1 before DOWN, so
+chip 1's record left without the chip link degraded flag. The fix is DOWN at
+once (Section 15.2). The test expects one record from chip 1 with the
+degraded flag, and one hit of chip 0 counted as link lost.
+
+**MA-4, unlimited watermark and a returning chip.** Chip 0 has three hits at
+tick 0 with one at (255, 100). Chip 1's link is lost at tick 1, its engine
+drains and reports an unlimited watermark, and the chip returns at once,
+raised to tick 1. The merger took chip 0's fragment and the unlimited
+watermark before the return, released the union, and chip 1's next hit at
+(256, 100) at tick 1 was left for a second record. The fix is to keep the
+ordinary watermark while down (Section 15.7). The test brings chip 1 back
+before its release point passes tick 1, delays chip 1's stream into the
+merger by 20 cycles after the return, and expects one record holding the
+four accepted hits, flagged degraded.
+
+**MB-1, back-to-back join.** A hit opens a row at cycle 0, and the next hit
+joins it at cycle 2. Without forwarding, the read of cycle 2 returned the
+row without the first hit. The test sends two touching hits in one coarse
+tick at the full rate and expects one record of two hits.
+
+**MB-2, close on the edge of a write.** A hit opens a row at cycle 0, and a
+time advance of W + 2 ticks follows at cycle 2. The slot of cycle 3 closes
+the row, and its read is sampled at the edge of the row's own first write.
+With forwarding from S4 alone the close sent an empty row. The test sends
+one hit and at once a time advance of W + 2 ticks and expects one record of
+one hit.
+
+**MB-3, second read of a merge on the edge of a write.** Hits at the left
+and the right pixel open rows 0 and 1 at cycles 0 and 2, and a hit at the
+centre merges both at cycle 4. Its read of row 1 at cycle 5 is sampled at
+the edge of row 1's first write. With forwarding from S4 alone the merge
+lost the right hit. The test sends the three hits at the full rate in one
+coarse tick and expects one record of three hits, and repeats it with a
+six-row merge of Section 9.4.

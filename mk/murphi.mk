@@ -6,7 +6,7 @@ MURPHI_DIR := formal/murphi
 
 # ---------------------------------------------------------------- seam protocol
 MURPHI_RUNS := murphi-seam-corner murphi-seam-chain \
-               murphi-seam-no-edge-list murphi-seam-late-down murphi-seam-unlimited \
+               murphi-seam-no-edge-list murphi-seam-late-down murphi-seam-raised-return \
                murphi-engine murphi-engine-no-forward murphi-engine-write-forward
 
 murphi-seam-corner:
@@ -23,8 +23,8 @@ murphi-seam-no-edge-list:
 murphi-seam-late-down:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-late-down "not flagged" VARIANT=2 LINK_BACK=0
 
-murphi-seam-unlimited:
-	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-unlimited "split" VARIANT=3
+murphi-seam-raised-return:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-raised-return "already released" VARIANT=3
 
 # ---------------------------------------------------------------- engine pipeline
 murphi-engine:

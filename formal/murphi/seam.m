@@ -23,7 +23,8 @@ const
 
   -- Rejected rules, kept to show their counterexamples: 1 no dropped-cluster
   -- edge list, 2 down reported only once drained, with an unlimited watermark,
-  -- 3 down reported at once and an unlimited watermark once drained.
+  -- 3 down reported at once, an unlimited watermark once drained, and the
+  -- returning chip raised to the latest time of the chips that are up.
   VARIANT    : 0;
 
 -- ---------------------------------------------------------------- types
@@ -81,6 +82,7 @@ type
   end;
 
   owner_t   : enum { NO_ENTRY, IN_UNION, POISONED };
+  link_t    : enum { LINK_OK, LINK_LOST, LINK_DRAINED };
 
   entry_t   : record
     owner : owner_t;
@@ -97,6 +99,7 @@ var
 
   mark       : array [engine_t] of mark_t;
   degraded   : array [engine_t] of boolean;
+  link       : array [engine_t] of link_t;
   urow       : array [union_t] of record
                  valid   : boolean;
                  parent  : union_t;
@@ -601,6 +604,10 @@ begin
   undefine engine[e].queue[QUEUE - 1];
   engine[e].depth := engine[e].depth - 1;
 
+  if m.kind != LINK_UP then
+    assert link[e] != LINK_DRAINED "message from a drained engine";
+  endif;
+
   switch m.kind
   case FRAGMENT:
     assert has_edge(m.hits) "fragment without an edge hit";
@@ -617,14 +624,21 @@ begin
     assert m.time >= mark[e] "watermark moved back";
     mark[e] := m.time;
   case LINK_DOWN:
+    assert link[e] = LINK_OK | VARIANT = 0 | VARIANT = 1 "link down twice";
     degraded[e] := true;
-    if VARIANT = 2 then mark[e] := LAST_TICK + 1; endif;
+    link[e] := LINK_LOST;
+    if VARIANT = 2 then
+      mark[e] := LAST_TICK + 1;
+      link[e] := LINK_DRAINED;
+    endif;
   case DRAINED:
-    assert VARIANT = 3 "drained message not expected";
+    assert link[e] = LINK_LOST "drained without a link loss";
     mark[e] := LAST_TICK + 1;
+    link[e] := LINK_DRAINED;
   case LINK_UP:
-    assert VARIANT = 2 | VARIANT = 3 "resume message not expected";
+    assert link[e] = LINK_DRAINED "link up while not drained";
     mark[e] := m.time;
+    link[e] := LINK_OK;
   else
     error "unknown message";
   endswitch;
@@ -656,6 +670,7 @@ begin
     engine[e].depth     := 0;
     mark[e]     := 0;
     degraded[e] := false;
+    link[e]     := LINK_OK;
     undefine blackout[e];
     blackout[e].active := false;
   endfor;
@@ -836,8 +851,8 @@ ruleset e : engine_t do
   end;
 
   rule "drained engine reports an unlimited watermark"
-    (VARIANT = 2 | VARIANT = 3) & !engine[e].link_up & !engine[e].unlimited &
-    drained(e) & free_slots(e) >= 1
+    (VARIANT = 2 | VARIANT = 3) &
+    !engine[e].link_up & !engine[e].unlimited & drained(e) & free_slots(e) >= 1
   ==>
   var
     m : message_t;
@@ -849,15 +864,22 @@ ruleset e : engine_t do
     engine[e].unlimited := true;
   end;
 
+  -- While the link is down the sorter advances from module time, so the
+  -- engine keeps its own watermark and a returning chip needs no message.
   rule "link regained"
-    LINK_BACK = 1 & !engine[e].link_up & engine[e].down_sent & free_slots(e) >= 1 &
-    (engine[e].unlimited | (VARIANT != 2 & VARIANT != 3))
+    LINK_BACK = 1 & !engine[e].link_up & free_slots(e) >= 1 &
+    ((VARIANT != 2 & VARIANT != 3 & engine[e].down_sent) | engine[e].unlimited)
   ==>
   var
     m : message_t;
   begin
     engine[e].link_up := true;
     if engine[e].unlimited then
+      for f : engine_t do
+        if engine[f].link_up & engine[f].now > engine[e].now then
+          engine[e].now := engine[f].now;
+        endif;
+      endfor;
       undefine m;
       m.kind := LINK_UP;
       m.time := engine[e].now;

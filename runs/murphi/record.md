@@ -1,0 +1,100 @@
+# Murphi runs of the seam protocol and the engine pipeline
+
+Both models were checked with rumur v2025.02.02 before the engine and merger RTL
+were written. Each verifier was generated with `--deadlock-detection stuck`,
+compiled with `gcc -O2 -mcx16 -lpthread` and run on 15 threads under a 300 s
+limit. `make model` repeats the final runs. The protocol decisions are in the
+specification's Engine-to-Merger Protocol section.
+
+## Seam protocol (formal/murphi/seam.m)
+
+**Poison after a fragment.** The first model, with five hits from one pool and a
+three-word queue, failed at once.
+
+    Assertion failed: seam.m:180.11-69: record beside a dropped hit
+    30424154 states, 62229845 rules fired in 17s.
+
+Chip 0 dropped a cluster holding an edge hit at tick 0 and posted it. The merger
+took chip 1's touching fragment first and entered it as a union, and the later
+POISON only marked its own entry. The union left as a one-hit record. The
+merger now looks up every POISON word like an edge hit and drops each union it
+touches. This is MA-1.
+
+**Run too short.** The next run ended with a hit that never left the store.
+
+    invariant "every hit released or dropped at the end" failed
+    381127658 states, 937981276 rules fired in 284s.
+
+A hit at tick 3 leaves only after tick 5, and the run stopped at tick 5. This was
+a fault of the model, not of the protocol. The last tick became
+LAST_HIT + W + 2 = 6.
+
+**Cut down.** The corrected model did not finish in 300 s (347 M states with
+five hits, 251 M with four, both still growing). The cause was hit labels drawn
+from one pool, so every interleaving of the two chips relabelled the hits. Each
+chip now draws from its own id range, the queue holds two words, the merger
+releases at once after each word and the engine sends its watermark with each
+time step. The last two remove only delays, which can never let a union leave
+earlier. The corner run then finished in 86 s.
+
+**Epoch boundary hides the chain.** The run meant to show second-review case 5
+passed (44,814,602 states). A chain of three ticks cannot exist when the epoch
+boundary sits at tick 2. A second configuration, seam-chain, has four hits on
+chip 0, one on chip 1, no boundary and no link loss.
+
+**Rejected rules.** Each rejected rule is kept as a run that must fail.
+
+| Rule | Counterexample | Found in | Test |
+|---|---|---|---|
+| only live hits of a dropped cluster are posted | record beside a dropped hit | 680,799 states | MA-2 |
+| DOWN sent once the engine has drained | record beside a lost hit is not flagged | 16,394 states | MA-3 |
+| unlimited watermark once drained, return at the chip's own time | cluster split over two records | 327,084 states | MA-4 |
+| as above, return raised to the latest time of the chips that are up | hit joins a cluster already released | 151,823 states | MA-4 |
+
+The late-down run at first stopped on the return split instead of the missing
+flag. It now runs with LINK_BACK = 0 so that it shows its own fault. The raised
+return still fails because the merger sees the unlimited watermark some words
+before it sees the return, and a union leaves in between. The final protocol
+keeps the ordinary watermark while a chip is down.
+
+Reachability was probed with temporary invariants on the final model: an active
+blackout (reached after 115,190 states), a full union table (238,528 states) and a
+chain returning to the same chip (not in seam-corner, reached in seam-chain after
+9,649 states).
+
+## Engine pipeline (formal/murphi/engine.m)
+
+The four-stage pipeline with forwarding from S4 and from the history register
+passed at the first run (475,138 states). Its two weaker variants failed at once.
+
+    engine-v2: 97 states     Assertion failed: stale read    (no forwarding, MB-1)
+    engine-v1: 1,931 states  Assertion failed: stale read    (S4 only, MB-3)
+
+MB-1 is a join two cycles after the row was opened. MB-3 is the second read of a
+merge, sampled at the edge that writes the row.
+
+Probes then showed that no close ever met a write in flight and that no hit ever
+followed a close, because time moved one tick per item and the last hit came at
+tick 2. A time advance of W + 2 ticks was added and the last hit moved to tick 3.
+The model still passed (2,636,330 states), and the close probe now reached a close
+whose read needed the history register (96 states). With six hits and the
+liveness property the final run passed. The S4-only variant now stops first on
+the close case, MB-2.
+
+## Results
+
+| Run | Before | After |
+|---|---|---|
+| seam-corner | error after 30.4 M states (MA-1) | 67,944,338 states, 198,937,653 rules, 100 s, no error |
+| seam-chain | not run | 4,059,888 states, 10,605,368 rules, 5 s, no error |
+| engine | 475,138 states, 5 hits, no close after a write | 12,541,446 states, 19,394,904 rules, 69 s, no error |
+
+## Not checked
+
+The message model has two chips at one corner pixel and no third engine. It
+abstracts the sums to the charge, leaves out the split and saturated flags, the
+word order inside a fragment, per-pixel edge-map depth, the scrubber and the
+shutter. The pipeline model has no edge-hit lists, fragment output, watermark or
+epoch rule. The rule that a WMARK waits until no close is in the pipeline was
+derived by hand and is not covered by either model. The union table and edge map
+sizes of the specification were not checked against the merger's EBR estimate.
