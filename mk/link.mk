@@ -61,12 +61,12 @@ link-ooc:
 	    synth_ecp5 -top link_receiver -nowidelut -json $(OOC_DIR)/link_receiver.json; \
 	    tee -o $(OOC_DIR)/stat.txt stat" > /dev/null
 	printf 'ctx.addClock("clk_word", 160)\nctx.addClock("clk_core", 107)\n' > $(OOC_DIR)/clocks.py
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1 \
+	rc=0; nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1 \
 	    --json $(OOC_DIR)/link_receiver.json --pre-pack $(OOC_DIR)/clocks.py \
-	    --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log > /dev/null 2>&1 || true
-	@grep -q 'Max frequency for clock .clk_word' $(OOC_DIR)/pnr.log || { echo "FAIL link-ooc: no timing report"; exit 1; }
-	@grep 'Max frequency for clock' $(OOC_DIR)/pnr.log
-	@! grep -q 'Max frequency for clock.*FAIL' $(OOC_DIR)/pnr.log || { echo "FAIL link-ooc: timing not met"; exit 1; }
+	    --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log > /dev/null 2>&1 || rc=$$?; \
+	grep -q 'Max frequency for clock .clk_word' $(OOC_DIR)/pnr.log || { echo "FAIL link-ooc: no timing report"; exit 1; }; \
+	grep 'Max frequency for clock' $(OOC_DIR)/pnr.log | tail -n 2; \
+	[ $$rc -eq 0 ] || { echo "FAIL link-ooc: nextpnr exit $$rc, timing not met"; exit 1; }
 	@echo "PASS link-ooc"
 
 # ---------------------------------------------------------------- decode table netlist

@@ -135,9 +135,14 @@ module decode_rom (
     for (int i = 0; i < 1024; i++)
       table_rom[i] = entry(10'(i));
 
+  // The second register keeps the slow EBR clock-to-output off the lanes.
+  logic [15:0] read_a, read_b;
+
   always_ff @(posedge clk) begin
-    entry_a <= table_rom[symbol_a];
-    entry_b <= table_rom[symbol_b];
+    read_a  <= table_rom[symbol_a];
+    read_b  <= table_rom[symbol_b];
+    entry_a <= read_a;
+    entry_b <= read_b;
   end
 
 endmodule

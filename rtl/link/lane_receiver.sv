@@ -168,14 +168,18 @@ module lane_receiver
   // window[0] is the newest bit; a character ending at age k is
   // window[k+9:k] with its first bit on top. Commas are found one stage
   // earlier to keep the search out of the framing path.
+  //
+  // Each framing is a one-hot ring over the ten bit phases. A set bit k
+  // below 4 means that a character ends at age k in this cycle, and the
+  // ring turns by four bits a cycle, so no adder sits in the framing loop.
   logic [12:0] recent;
   logic [12:0] window;
   logic [3:0]  comma_here;
   logic        framed;
-  logic [3:0]  fill;
+  logic [9:0]  ring;
   logic [2:0]  position;
   logic        candidate;
-  logic [3:0]  candidate_fill;
+  logic [9:0]  candidate_ring;
   logic [2:0]  candidate_position;
 
   always_ff @(posedge clk) begin
@@ -185,27 +189,41 @@ module lane_receiver
       comma_here[k] <= (recent[k+9 -: 10] == COMMA_MINUS) || (recent[k+9 -: 10] == COMMA_PLUS);
   end
 
-  logic [3:0] fill_total, candidate_total;
+  function automatic logic [9:0] turn(input logic [9:0] phases);
+    return {phases[5:0], phases[9:6]};
+  endfunction
+
+  // age of the one set bit among ages 1 to 3, or 0
+  function automatic logic [1:0] age_of(input logic [2:0] upper);
+    return {upper[1] | upper[2], upper[0] | upper[2]};
+  endfunction
+
   logic [1:0] end_age, candidate_age;
   logic       char_end, candidate_end;
+  logic       end_comma, candidate_comma;
   logic       boundary_comma, agree;
   logic [3:0] stray;
 
-  assign fill_total      = fill + 4'd4;
-  assign char_end        = framed && fill_total >= 4'd10;
-  assign end_age         = 2'(fill_total - 4'd10);
-  assign candidate_total = candidate_fill + 4'd4;
-  assign candidate_end   = candidate && candidate_total >= 4'd10;
-  assign candidate_age   = 2'(candidate_total - 4'd10);
-  assign boundary_comma  = char_end && comma_here[end_age] && position == 3'd0;
-  assign agree           = candidate_end && comma_here[candidate_age] && candidate_position == 3'd0;
+  assign char_end        = framed && |ring[3:0];
+  assign end_age         = age_of(ring[3:1]);
+  assign end_comma       = |(ring[3:0] & comma_here);
+  assign candidate_end   = candidate && |candidate_ring[3:0];
+  assign candidate_age   = age_of(candidate_ring[3:1]);
+  assign candidate_comma = |(candidate_ring[3:0] & comma_here);
+  assign boundary_comma  = char_end && end_comma && position == 3'd0;
+  assign agree           = candidate_end && candidate_comma && candidate_position == 3'd0;
 
   // A comma anywhere but a word boundary of the present framing seeds a new
-  // candidate. Two commas can never sit within four bits of each other.
+  // candidate one cycle later, eight bits on in the ring. Its first boundary
+  // cannot fall in that cycle, and no other comma can lie within four bits.
+  logic [3:0] stray_late;
+
   always_comb
     for (int k = 0; k < 4; k++)
-      stray[k] = comma_here[k] && !(boundary_comma && end_age == 2'(k)) &&
-                 !(agree && candidate_age == 2'(k));
+      stray[k] = comma_here[k] && !(boundary_comma && ring[k]) && !(agree && candidate_ring[k]);
+
+  always_ff @(posedge clk)
+    stray_late <= (rst || !words_enable) ? '0 : stray;
 
   // Stamps count bit periods and mark the last bit of the character, so the
   // first bit of a word lies nine bits earlier.
@@ -221,18 +239,18 @@ module lane_receiver
   always_ff @(posedge clk) begin
     pick_valid   <= 1'b0;
     pick_restart <= 1'b0;
+    ring <= turn(ring);
 
     if (rst || !words_enable) begin
       framed    <= 1'b0;
-      fill      <= '0;
       position  <= '0;
       candidate <= 1'b0;
     end else if (agree) begin
       // second comma on the candidate boundary: adopt it
-      framed     <= 1'b1;
-      fill       <= 4'(candidate_age);
-      position   <= '0;
-      candidate  <= 1'b0;
+      framed        <= 1'b1;
+      ring          <= turn(candidate_ring);
+      position      <= '0;
+      candidate     <= 1'b0;
       pick_valid    <= 1'b1;
       pick_restart  <= 1'b1;
       pick_comma    <= 1'b1;
@@ -241,32 +259,31 @@ module lane_receiver
       pick_stamp    <= {cycle_count, ~candidate_age};
     end else begin
       if (char_end) begin
-        fill       <= 4'(end_age);
         pick_valid    <= 1'b1;
-        pick_comma    <= comma_here[end_age];
+        pick_comma    <= end_comma;
         pick_age      <= end_age;
         pick_position <= position;
         pick_stamp    <= {cycle_count, ~end_age};
         if (!boundary_comma)
           position <= (position == 3'd5) ? 3'd0 : position + 3'd1;
-      end else if (framed) begin
-        fill <= fill_total;
       end
 
-      if (|stray) begin
-        candidate          <= 1'b1;
-        candidate_position <= '0;
-        for (int k = 0; k < 4; k++)
-          if (stray[k])
-            candidate_fill <= 4'(k);
-      end else if (boundary_comma) begin
+      if (|stray_late)
+        candidate <= 1'b1;
+      else if (boundary_comma)
         candidate <= 1'b0;
-      end else if (candidate_end) begin
-        candidate_fill     <= 4'(candidate_age);
+    end
+  end
+
+  // The candidate counters ignore an adoption, which clears the candidate.
+  always_ff @(posedge clk) begin
+    if (|stray_late) begin
+      candidate_position <= '0;
+      candidate_ring     <= {stray_late[1:0], 6'b000000, stray_late[3:2]};
+    end else begin
+      candidate_ring <= turn(candidate_ring);
+      if (candidate_end)
         candidate_position <= (candidate_position == 3'd5) ? 3'd0 : candidate_position + 3'd1;
-      end else begin
-        candidate_fill <= candidate_total;
-      end
     end
   end
 
@@ -279,6 +296,20 @@ module lane_receiver
   logic [17:0] a_stamp;
 
   assign symbol = window_late[4'(pick_age) + 4'd9 -: 10];
+
+  logic        lookup_valid;
+  logic        lookup_restart;
+  logic        lookup_comma;
+  logic [2:0]  lookup_position;
+  logic [17:0] lookup_stamp;
+
+  always_ff @(posedge clk) begin
+    lookup_valid    <= a_valid && words_enable && !rst;
+    lookup_restart  <= a_restart;
+    lookup_comma    <= a_comma;
+    lookup_position <= a_position;
+    lookup_stamp    <= a_stamp;
+  end
 
   always_ff @(posedge clk) begin
     window_late <= window;
@@ -293,14 +324,14 @@ module lane_receiver
   // Decode (stage B)
   // ==========================================================================
   // The table entry of the symbol taken in stage A arrives from the shared
-  // EBR in this cycle.
+  // EBR two cycles later, together with the lookup copies.
   // A restart takes the running disparity from the adopted comma itself.
   logic       disparity;
   logic       disparity_in;
   logic       code_error, disparity_error, disparity_next, unbalanced;
   logic [7:0] decoded;
 
-  assign disparity_in    = a_restart ? entry[9] : disparity;
+  assign disparity_in    = lookup_restart ? entry[9] : disparity;
   assign decoded         = entry[7:0];
   assign code_error      = entry[10];
   assign disparity_error = disparity_in ? entry[12] : entry[11];
@@ -317,16 +348,16 @@ module lane_receiver
   logic [17:0] b_stamp;
 
   always_ff @(posedge clk) begin
-    b_valid <= a_valid && words_enable && !rst;
-    if (a_valid)
+    b_valid <= lookup_valid && words_enable && !rst;
+    if (lookup_valid)
       disparity <= disparity_next;
-    b_restart  <= a_restart;
-    b_comma    <= a_comma && a_position == 3'd0;
-    b_error    <= code_error || disparity_error || (a_comma && a_position != 3'd0);
+    b_restart  <= lookup_restart;
+    b_comma    <= lookup_comma && lookup_position == 3'd0;
+    b_error    <= code_error || disparity_error || (lookup_comma && lookup_position != 3'd0);
     b_checked  <= unbalanced;
     b_data     <= decoded;
-    b_position <= a_position;
-    b_stamp    <= a_stamp;
+    b_position <= lookup_position;
+    b_stamp    <= lookup_stamp;
   end
 
   // ==========================================================================
@@ -420,6 +451,19 @@ module lane_receiver
     end
   end
 
+  // The hold acts one cycle later, so the decisions are registered here.
+  logic       confirm_late, doom_late, push_late;
+  logic [2:0] push_state_late;
+  link_word_t push_word_late;
+
+  always_ff @(posedge clk) begin
+    confirm_late    <= confirm;
+    doom_late       <= doom;
+    push_late       <= push && !rst;
+    push_state_late <= push_state;
+    push_word_late  <= push_word;
+  end
+
   // calibration answer of the word just completed
   always_ff @(posedge clk) begin
     answer_valid <= push && push_state == SLOT_UNCONFIRMED && complete[47:44] == WORD_CALIB;
@@ -461,7 +505,9 @@ module lane_receiver
   // A word stays unconfirmed until a later unbalanced sub-block decodes
   // cleanly, because only that proves the running disparity up to its last
   // bit. The hold is a chain that ripples towards stage 0, so every stage
-  // loads from one source and needs no multiplexer.
+  // loads from one source and needs no multiplexer. A pop only empties
+  // stage 0, and the chain closes up in the next cycle, which keeps the
+  // FIFO ready off the load enables.
   link_word_t         slot_word  [SLOTS];
   logic [2:0]         slot_state [SLOTS];
   logic [2:0]         settled    [SLOTS];
@@ -485,22 +531,22 @@ module lane_receiver
       if (slot_state[i] == SLOT_UNCONFIRMED) begin
         if (!words_enable)
           settled[i] = SLOT_LOST;
-        else if (doom)
+        else if (doom_late)
           settled[i] = SLOT_ERROR;
-        else if (confirm)
+        else if (confirm_late)
           settled[i] = SLOT_CONFIRMED;
       end
       unconfirmed += COUNT_W'(settled[i] == SLOT_UNCONFIRMED);
       oldest_waiting[i] = settled[i] == SLOT_UNCONFIRMED && !earlier;
       earlier           = earlier || settled[i] == SLOT_UNCONFIRMED;
       if (i == 0)
-        frees[i] = slot_state[i] == SLOT_EMPTY || pop;
+        frees[i] = slot_state[i] == SLOT_EMPTY;
       else
         frees[i] = slot_state[i] == SLOT_EMPTY || frees[i-1];
     end
   end
 
-  assign release_oldest = push && push_state == SLOT_UNCONFIRMED &&
+  assign release_oldest = push_late && push_state_late == SLOT_UNCONFIRMED &&
                           unconfirmed == COUNT_W'(HOLD_WORDS);
 
   always_ff @(posedge clk) begin
@@ -508,7 +554,7 @@ module lane_receiver
     link_lost        <= pop && slot_state[0] == SLOT_LOST;
     answer_confirmed <= pop && slot_state[0] == SLOT_CONFIRMED && slot_word[0][47:44] == WORD_CALIB;
     answer_dropped   <= pop && slot_state[0] != SLOT_CONFIRMED && slot_word[0][47:44] == WORD_CALIB;
-    overflow         <= push && !frees[SLOTS-1];
+    overflow         <= push_late && !frees[SLOTS-1];
 
     if (rst) begin
       for (int i = 0; i < SLOTS; i++)
@@ -517,6 +563,8 @@ module lane_receiver
       for (int i = 0; i < SLOTS; i++) begin
         if (release_oldest && oldest_waiting[i])
           slot_state[i] <= SLOT_CONFIRMED;
+        else if (i == 0 && pop)
+          slot_state[i] <= SLOT_EMPTY;
         else
           slot_state[i] <= settled[i];
         if (frees[i]) begin
@@ -525,8 +573,8 @@ module lane_receiver
             slot_state[i] <= (release_oldest && oldest_waiting[i < SLOTS - 1 ? i+1 : i]) ?
                              SLOT_CONFIRMED : settled[i < SLOTS - 1 ? i+1 : i];
           end else begin
-            slot_word[i]  <= push_word;
-            slot_state[i] <= push ? push_state : SLOT_EMPTY;
+            slot_word[i]  <= push_word_late;
+            slot_state[i] <= push_late ? push_state_late : SLOT_EMPTY;
           end
         end
       end

@@ -106,7 +106,6 @@ module link_training #(
     for (int l = 0; l < 2; l++) begin
       wider[l]      = run_length[l] >= best_length[l];
       late_lock[l]  = check_pass[l] && !locked[l] && scan_tap >= 7'(LATE_LOCK_TAPS);
-      tap_target[l] = centring ? centre[l] : scan_tap;
     end
 
   always_ff @(posedge clk) begin
@@ -130,21 +129,31 @@ module link_training #(
           run_length[l] <= '0;
         end
       end
-      centre[l] <= 7'((8'(window_first[l]) + 8'(window_last[l])) >> 1);
+      centre[l]     <= 7'((8'(window_first[l]) + 8'(window_last[l])) >> 1);
+      tap_target[l] <= centring ? centre[l] : scan_tap;
     end
     usable <= best_length[0] >= 7'(MIN_WINDOW) && best_length[1] >= 7'(MIN_WINDOW);
   end
 
   // ---------------------------------------------------------------- sequence
+  // tap_target is registered, so a tap is taken as settled only after the
+  // timer has run two cycles past the change.
+  logic target_seen;
+
+  assign target_seen = timer >= 16'd2;
+
   always_comb begin
     scan_begin  = state == SCAN_START;
     record      = state == SCAN_DWELL && dwell_done && !(|late_lock && !restarted);
     timer_clear = 1'b0;
     case (state)
       WAIT_ACTIVITY: timer_clear = 1'b1;
-      SCAN_MOVE:     timer_clear = 1'b1;
+      SCAN_START:    timer_clear = 1'b1;
+      SCAN_MOVE:     timer_clear = &tap_settled && target_seen;
       SCAN_SETTLE:   timer_clear = timer == 16'(SETTLE_CYCLES);
-      CENTRE:        timer_clear = 1'b1;
+      SCAN_DWELL:    timer_clear = dwell_done;
+      SCAN_DONE:     timer_clear = 1'b1;
+      CENTRE:        timer_clear = &tap_settled && target_seen;
       WAIT_DATA:     timer_clear = mode_answered;
       GIVE_UP:       timer_clear = prbs_request;
       default:       timer_clear = 1'b0;
@@ -190,7 +199,7 @@ module link_training #(
         end
 
         SCAN_MOVE:
-          if (&tap_settled && !tap_reload)
+          if (&tap_settled && target_seen)
             state <= SCAN_SETTLE;
 
         SCAN_SETTLE:
@@ -226,7 +235,7 @@ module link_training #(
           end
 
         CENTRE:
-          if (&tap_settled) begin
+          if (&tap_settled && target_seen) begin
             prbs_request <= 1'b0;
             state        <= WAIT_DATA;
           end

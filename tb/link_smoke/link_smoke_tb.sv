@@ -91,7 +91,8 @@ module link_smoke_tb;
 
   task automatic fail(input string reason);
     failures++;
-    $display("error: %s (at %0t ps)", reason, $time);
+    if (failures <= 10)
+      $display("error: %s (at %0t ps)", reason, $time);
   endtask
 
   // ==========================================================================
@@ -161,8 +162,10 @@ module link_smoke_tb;
         rd           = start[0];
         rd_after     = rd;
         sweep_symbol = encode(8'(value), value == 256, rd_after);
-        #1 sweep_clk = 1'b1;
-        #1 sweep_clk = 1'b0;
+        repeat (2) begin
+          #1 sweep_clk = 1'b1;
+          #1 sweep_clk = 1'b0;
+        end
         wrong = rd ? sweep_entry[12] : sweep_entry[11];
         next  = rd ? sweep_entry[14] : sweep_entry[13];
         if (sweep_entry[10] || wrong || next != rd_after ||
