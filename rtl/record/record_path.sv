@@ -216,11 +216,11 @@ module record_path
   logic [RING_LOG2:0] write_pointer;
   logic [RING_LOG2:0] read_pointer;
   logic [RING_LOG2:0] level;
+  logic               ring_empty;
   logic               buffer_free;
   logic               write_request;
   logic               read_request;
 
-  assign level      = write_pointer - read_pointer;
   assign ring_level = 16'(level);
   assign ring_full  = level[RING_LOG2];
 
@@ -230,6 +230,8 @@ module record_path
     if (sys_rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      level         <= '0;
+      ring_empty    <= 1'b1;
       write_request <= 1'b0;
       read_request  <= 1'b0;
       chunk_written <= 1'b0;
@@ -239,6 +241,8 @@ module record_path
         write_pointer <= write_pointer + 1'b1;
       if (read_grant)
         read_pointer <= read_pointer + 1'b1;
+      level      <= level + (RING_LOG2 + 1)'(write_grant) - (RING_LOG2 + 1)'(read_grant);
+      ring_empty <= level == '0;
       write_request <= chunk_ready && !level[RING_LOG2] && !write_grant;
       read_request  <= buffer_free && level != '0 && !read_grant;
       chunk_written <= write_grant;
@@ -297,7 +301,7 @@ module record_path
     .capture_address (capture_address),
     .capture_data    (sdram_dq_in),
     .capture_done    (capture_done),
-    .ring_empty      (level == '0),
+    .ring_empty      (ring_empty),
     .out_record      (out_record),
     .out_last        (out_last),
     .out_valid       (out_valid),

@@ -3,7 +3,8 @@
 // ============================================================================
 module record_ram #(
   parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit OUTPUT_REG = 1'b0
 ) (
   input  logic                  clk,
 
@@ -17,12 +18,22 @@ module record_ram #(
 );
 
   logic [WIDTH-1:0] memory [1 << DEPTH_LOG2];
+  logic [WIDTH-1:0] read_word;
 
   always_ff @(posedge clk) begin
     if (write_enable)
       memory[write_address] <= write_data;
     if (read_enable)
-      read_data <= memory[read_address];
+      read_word <= memory[read_address];
+  end
+
+  // The EBR output register takes the slow clock-to-output of the array off
+  // the logic behind it, at the cost of one more cycle.
+  if (OUTPUT_REG) begin : g_output_reg
+    always_ff @(posedge clk)
+      read_data <= read_word;
+  end else begin : g_direct
+    assign read_data = read_word;
   end
 
 endmodule

@@ -64,7 +64,7 @@ module record_reader
   logic [CHUNK_WORDS_LOG2-1:0] read_address;
 
   for (genvar b = 0; b < 2; b++) begin : gen_buffer
-    record_ram #(.WIDTH(32), .DEPTH_LOG2(CHUNK_WORDS_LOG2)) buffer (
+    record_ram #(.WIDTH(32), .DEPTH_LOG2(CHUNK_WORDS_LOG2), .OUTPUT_REG(1'b1)) buffer (
       .clk           (clk),
       .write_enable  (capture_valid && capture_select == 1'(b)),
       .write_address (capture_address),
@@ -78,7 +78,9 @@ module record_reader
   // ==========================================================================
   // Record assembly
   // ==========================================================================
-  typedef enum logic [2:0] {IDLE, HEADER, NEXT, WORD0, WORD1, WORD2} step_t;
+  // The buffers read through the EBR output register, so a word arrives two
+  // cycles after its address.
+  typedef enum logic [2:0] {IDLE, HEADER_WAIT, HEADER, NEXT, FETCH, WORD0, WORD1, WORD2} step_t;
 
   step_t                       step;
   logic [7:0]                  remaining;
@@ -90,8 +92,10 @@ module record_reader
   logic                        staged_valid;
   logic                        staged_chunk_end;
   logic                        staged_taken;
+  logic                        start_record;
 
   assign current_data   = read_data[drain_select];
+  assign start_record   = step == NEXT && remaining != 8'd0 && (!staged_valid || staged_taken);
   assign release_buffer = (step == NEXT && remaining == 8'd0) ||
                           (step == WORD2 && remaining == 8'd1);
 
@@ -103,9 +107,9 @@ module record_reader
         read_enable  = full[drain_select];
         read_address = '0;
       end
-      NEXT:    read_enable = remaining != 8'd0 && !staged_valid;
-      WORD0,
-      WORD1:   read_enable = 1'b1;
+      NEXT:    read_enable = start_record;
+      FETCH,
+      WORD0:   read_enable = 1'b1;
       default: read_enable = 1'b0;
     endcase
   end
@@ -127,7 +131,10 @@ module record_reader
       case (step)
         IDLE: begin
           if (full[drain_select])
-            step <= HEADER;
+            step <= HEADER_WAIT;
+        end
+        HEADER_WAIT: begin
+          step <= HEADER;
         end
         HEADER: begin
           remaining    <= current_data[7:0];
@@ -137,10 +144,14 @@ module record_reader
         NEXT: begin
           if (remaining == 8'd0) begin
             step <= IDLE;
-          end else if (!staged_valid) begin
+          end else if (start_record) begin
             word_pointer <= word_pointer + 1'b1;
-            step         <= WORD0;
+            step         <= FETCH;
           end
+        end
+        FETCH: begin
+          word_pointer <= word_pointer + 1'b1;
+          step         <= WORD0;
         end
         WORD0: begin
           word0        <= current_data;
@@ -148,9 +159,8 @@ module record_reader
           step         <= WORD1;
         end
         WORD1: begin
-          word1        <= current_data;
-          word_pointer <= word_pointer + 1'b1;
-          step         <= WORD2;
+          word1 <= current_data;
+          step  <= WORD2;
         end
         default: begin
           staged           <= {word0, word1, current_data};
