@@ -64,14 +64,15 @@ The watermark of an engine, in coarse ticks, is::
 
     wm = min(E, C - 1)
 
-E is the earliest coarse time of an edge hit held by any open cluster (the
-t_edge_first field of the open-cluster table). C is the coarse time of the
-latest sorter item that has left the write stage of the pipeline. Every
-EDGE or POISON word that the engine sends after a WMARK carries a coarse
-time of at least wm. A WMARK is written only when wm exceeds the last value
-sent, and only when no close is in the pipeline, so a fragment whose row has
-already been freed can never be overtaken by the watermark that its row no
-longer holds back.
+E is the earliest coarse time of an edge hit held by any allocated row of
+the open-cluster table, kept per row in a t_edge_first register that S1
+updates together with the store (Section 15.9). C is the current coarse
+time of S1. Every EDGE or POISON word that the engine sends after a WMARK
+carries a coarse time of at least wm. A WMARK is computed and written in a
+slot cycle, only when wm exceeds the last value sent, and only when no close
+is between S1 and the output, the close issued in that slot included. A row
+is freed when its close is issued, so without this hold the watermark could
+overtake the fragment of that row (MB-4).
 
 The engine writes DOWN as soon as the link receiver declares its chip lost,
 ahead of any later WMARK. While the chip is down, its sorter advances the
@@ -317,9 +318,10 @@ seam-chain             4 + 1 hits, one epoch, no link loss     4,059,888     5 s
 seam-no-edge-list      seam-chain, live hits posted only       counterex.    1 s       MA-2
 seam-late-down         DOWN once drained, no return            counterex.    0 s       MA-3
 seam-raised-return     unlimited watermark, raised return      counterex.    1 s       MA-4
-engine                 3 rows, 4 store entries, 6 hits         12,541,446    69 s      no error
+engine                 3 rows, 4 store entries, 6 hits         14,386,113    104 s     no error
 engine-no-forward      no forwarding                           counterex.    0 s       MB-1
 engine-write-forward   forwarding from S4 only                 counterex.    0 s       MB-2, MB-3
+engine-early-mark      WMARK with a close in the pipeline      counterex.    0 s       MB-4
 =====================  ======================================  ============  ========  ====================
 
 The message model (seam.m) checks, in every state:
@@ -338,9 +340,10 @@ The message model (seam.m) checks, in every state:
 The pipeline model (engine.m) checks, in every cycle, that every S2 read
 equals the row of a zero-latency table, that every S4 write equals that
 table, that a row is never allocated while an access or write in flight
-names it, that every live hit is held by exactly one row or close, and that
-every hit is closed or dropped by the end. It also checks that the run can
-always finish.
+names it, that every live hit is held by exactly one row or close, that no
+closing row or dropped hit on a seam edge is older than a watermark already
+written, and that every hit is closed or dropped by the end. It also checks
+that the run can always finish.
 
 The message model leaves out the following: more than two chips and more
 than one corner pixel, the sums other than the charge, the split and
@@ -352,11 +355,11 @@ as it may, which is the earliest and hardest case, and engines send a
 watermark with every time step. Hits arrive at the engine's current tick,
 in ticks 0 to 3 with W = 1.
 
-The pipeline model leaves out the edge-hit lists, fragment output and
-watermark, the epoch rule, the sums (a row is the set of its hits), and
+The pipeline model leaves out the edge-hit list storage and the word order
+of a fragment, the epoch rule, the sums (a row is the set of its hits), and
 back-pressure on the output. Geometry is four pixels, a centre touching
-three pixels that do not touch each other, and time advances by one tick or
-by W + 2 ticks at once.
+three pixels that do not touch each other, one of them on a seam edge, and
+time advances by one tick or by W + 2 ticks at once.
 
 15.11 Counterexamples and directed tests
 ----------------------------------------
@@ -424,3 +427,12 @@ the edge of row 1's first write. With forwarding from S4 alone the merge
 lost the right hit. The test sends the three hits at the full rate in one
 coarse tick and expects one record of three hits, and repeats it with a
 six-row merge of Section 9.4.
+
+**MB-4, watermark ahead of a closing fragment.** A hit on a seam-edge pixel
+opens a row at tick 1, and a time advance of W + 2 ticks follows. The slot
+that closes the row frees it, so the watermark no longer saw the hit and
+moved to tick 3 while the fragment was still in S2. The fragment then
+reached the merger behind the watermark. The fix is to hold the WMARK while
+a close is between S1 and the output (Section 15.2). The test sends the hit
+at (255, 100) and the time advance on chip 0 with a touching hit at
+(256, 100) on chip 1, and expects one seam record and no protocol error.

@@ -7,7 +7,8 @@ MURPHI_DIR := formal/murphi
 # ---------------------------------------------------------------- seam protocol
 MURPHI_RUNS := murphi-seam-corner murphi-seam-chain \
                murphi-seam-no-edge-list murphi-seam-late-down murphi-seam-raised-return \
-               murphi-engine murphi-engine-no-forward murphi-engine-write-forward
+               murphi-engine murphi-engine-no-forward murphi-engine-write-forward \
+               murphi-engine-early-mark
 
 murphi-seam-corner:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-corner pass
@@ -35,6 +36,9 @@ murphi-engine-no-forward:
 
 murphi-engine-write-forward:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/engine.m engine-write-forward "stale read" VARIANT=1
+
+murphi-engine-early-mark:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/engine.m engine-early-mark "behind the watermark" VARIANT=3
 
 # ---------------------------------------------------------------- all
 .PHONY: model $(MURPHI_RUNS)

@@ -11,8 +11,9 @@ const
   LAST_HIT   : 3;      -- last tick at which a hit may arrive
   LAST_TICK  : 6;      -- LAST_HIT + WINDOW + 2, every hit has left
 
-  -- Rejected forwarding, kept to show its counterexample: 1 from the write
-  -- stage only, 2 none.
+  -- Rejected rules, kept to show their counterexamples: 1 forwarding from
+  -- the write stage only, 2 no forwarding, 3 a watermark written while a
+  -- close is still in the pipeline.
   VARIANT    : 0;
 
 -- ---------------------------------------------------------------- types
@@ -25,7 +26,8 @@ type
   hitset_t  : array [hit_t] of boolean;
   idset_t   : array [id_t] of boolean;
 
-  -- the centre touches every pixel, the three others touch only the centre
+  -- the centre touches every pixel, the three others touch only the centre,
+  -- and LEFT lies on a seam edge
   pixel_t   : enum { CENTRE, LEFT, RIGHT, BELOW };
   fate_t    : enum { UNUSED, LIVE, CLOSED, DROPPED };
   input_t   : enum { NOTHING, ADVANCE, JUMP, HIT_NOW, HIT_NEXT };
@@ -86,6 +88,7 @@ var
   merging  : access_t;                    -- merge accumulator
   write    : write_t;                     -- write stage
   history  : write_t;                     -- write of the previous cycle
+  mark     : tick_t;                      -- last watermark written
 
 -- ---------------------------------------------------------------- geometry
 function touches(a, b : pixel_t) : boolean;
@@ -147,7 +150,25 @@ end;
 procedure drop(h : hit_t);
 begin
   assert hit[h].fate = LIVE "hit dropped twice";
+  assert hit[h].pixel != LEFT | hit[h].time >= mark "poison behind the watermark";
   hit[h].fate := DROPPED;
+end;
+
+-- Earliest edge hit of an allocated row, else the current time less one.
+-- Rows are read as the issue stage sees them, so a row already freed for
+-- its close no longer holds the watermark back.
+function watermark() : tick_t;
+var
+  w : tick_t;
+begin
+  if now = 0 then return 0; endif;
+  w := now - 1;
+  for i : id_t do
+    for g : hit_t do
+      if shadow[i][g] & hit[g].pixel = LEFT & hit[g].time < w then w := hit[g].time; endif;
+    endfor;
+  endfor;
+  return w;
 end;
 
 -- ---------------------------------------------------------------- start
@@ -170,6 +191,7 @@ begin
   merging := no_access();
   write   := no_write();
   history := no_write();
+  mark    := 0;
 end;
 
 -- ---------------------------------------------------------------- clock
@@ -235,6 +257,7 @@ ruleset input : input_t; p : pixel_t do
       case CLOSE:
         for g : hit_t do
           if fetched.data[g] then
+            assert hit[g].pixel != LEFT | hit[g].time >= mark "fragment behind the watermark";
             assert hit[g].fate = LIVE "closed hit already closed or dropped";
             hit[g].fate := CLOSED;
           endif;
@@ -258,7 +281,7 @@ ruleset input : input_t; p : pixel_t do
     fetched := issued;
     if issued.valid & issued.role != OPEN then
       data := issued.data;
-      if VARIANT = 0 & old_hist.valid & old_hist.id = issued.id then data := old_hist.data; endif;
+      if VARIANT != 1 & VARIANT != 2 & old_hist.valid & old_hist.id = issued.id then data := old_hist.data; endif;
       if VARIANT != 2 & old_write.valid & old_write.id = issued.id then data := old_write.data; endif;
       assert data = issued.expect "stale read";
       fetched.data := data;
@@ -423,6 +446,12 @@ ruleset input : input_t; p : pixel_t do
       if region.active & now > region.last + WINDOW + 1 then
         undefine region;
         region.active := false;
+      endif;
+
+      -- watermark, held while a close is between issue and output
+      if watermark() > mark &
+         (VARIANT = 3 | !((read.valid & read.role = CLOSE) | (fetched.valid & fetched.role = CLOSE))) then
+        mark := watermark();
       endif;
       phase := ITEM;
     endswitch;

@@ -78,8 +78,19 @@ followed a close, because time moved one tick per item and the last hit came at
 tick 2. A time advance of W + 2 ticks was added and the last hit moved to tick 3.
 The model still passed (2,636,330 states), and the close probe now reached a close
 whose read needed the history register (96 states). With six hits and the
-liveness property the final run passed. The S4-only variant now stops first on
-the close case, MB-2.
+liveness property the run passed (12,541,446 states, 69 s). The S4-only variant
+now stops first on the close case, MB-2.
+
+**Watermark ahead of a fragment.** The rule that a WMARK waits while a close is in
+the pipeline was first written by hand. It was then put into the model, with the
+left pixel on a seam edge and the watermark taken from the rows that the issue
+stage sees. Without the hold the model failed.
+
+    engine-early-mark: 661 states  Assertion failed: fragment behind the watermark
+
+The slot that closes a row frees it, so the watermark no longer counts the row's
+edge hit while its fragment is still two stages from the output. This is MB-4.
+With the hold the full model passed (14,386,113 states, 104 s).
 
 ## Results
 
@@ -87,14 +98,13 @@ the close case, MB-2.
 |---|---|---|
 | seam-corner | error after 30.4 M states (MA-1) | 67,944,338 states, 198,937,653 rules, 100 s, no error |
 | seam-chain | not run | 4,059,888 states, 10,605,368 rules, 5 s, no error |
-| engine | 475,138 states, 5 hits, no close after a write | 12,541,446 states, 19,394,904 rules, 69 s, no error |
+| engine | 475,138 states, 5 hits, no close after a write | 14,386,113 states, 21,312,785 rules, 104 s, no error |
 
 ## Not checked
 
 The message model has two chips at one corner pixel and no third engine. It
 abstracts the sums to the charge, leaves out the split and saturated flags, the
 word order inside a fragment, per-pixel edge-map depth, the scrubber and the
-shutter. The pipeline model has no edge-hit lists, fragment output, watermark or
-epoch rule. The rule that a WMARK waits until no close is in the pipeline was
-derived by hand and is not covered by either model. The union table and edge map
-sizes of the specification were not checked against the merger's EBR estimate.
+shutter. The pipeline model has no edge-hit list storage, fragment word order or
+epoch rule, and its output never stalls. The union table and edge map sizes of the
+specification were not checked against the merger's EBR estimate.
