@@ -1,0 +1,75 @@
+# record-ooc -- record path placed and routed out of context
+
+`make record-ooc` synthesizes `record_path` (with its record FIFO and retire handshake from
+rtl/common) alone with yosys 0.69 and places and routes it with nextpnr-ecp5 0.11.1
+`--out-of-context` on the LFE5U-85F CABGA381, grade 8, seed 1, with clk_sys at 125 MHz and
+clk_core at 80 MHz (rtl/record/record_ooc.py). Seeds 2 to 4 and grade 7 were run by hand from
+the same netlist with the same options. Every figure below comes from the yosys statistics or
+the nextpnr log.
+
+## Cause and fix
+
+The first run failed both clocks. In clk_core the accept point split a record's per-chip hits
+into ledger slots with a 128-bit subtract behind a priority encoder, all in the cycle of the
+decision. Splitting the work per chip brought clk_core to 92 MHz. In clk_sys the chunk writer's
+read_ready came from the chunk timeout compare, and the record FIFO turns read_ready into its
+next read pointer and fill flag in the same cycle. read_ready now comes straight from a
+register computed from the next state, and the FIFO output is registered before the filler bit
+is looked at. The SDRAM requests were registered as well, which took the ring level subtract off
+the arbiter.
+
+The specification then settled that per-chip counts are taken at the accept point and that
+records lost after it count only as records reset. The hit ledger, the filler entries and the
+per-chip walk went, which halved the LUTs and freed one EBR. Grade 7 then failed clk_sys on every
+seed through the read buffers: 5.05 ns from the EBR clock to its output, then the buffer select
+mux. The buffers now read through an output register. That first moved the limit to the ring
+level, which fed the group-end decision and from there the clock enable of the read buffers, so
+the level and the empty flag are kept as registers.
+
+## Results
+
+The steps are listed below (Fmax of the routed design at grade 8, seed 1, MHz).
+
+| Step | LUTs | EBR | clk_sys | clk_core |
+|---|---|---|---|---|
+| first run, hit ledger | 2394 | 7 | 89.29 | 50.96 |
+| slot split per chip, timeout registered | 2410 | 7 | 96.50 | 92.34 |
+| read_ready from a register | 2432 | 7 | 100.26 | 102.59 |
+| FIFO entry and SDRAM requests registered | 2517 | 7 | 106.43 | 91.80 |
+| counters at the accept point, no ledger | 1261 | 6 | 133.85 | 107.17 |
+| read buffers through the output register | 1256 | 6 | 119.02 | 108.35 |
+| ring level registered (committed) | 1276 | 6 | 148.32 | 106.30 |
+
+The committed netlist on all seeds is given below (MHz, clk_sys / clk_core).
+
+| Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 8 | 148.32 / 106.30 | 152.28 / 115.94 | 144.03 / 110.47 | 148.26 / 111.36 |
+| 7 | 129.60 / 89.31 | 120.61 / 91.75 | 128.21 / 98.71 | 131.56 / 90.27 |
+
+Lines from the committed run (grade 8, seed 1):
+
+```
+Info: 	              DP16KD:       6/    208     2%
+Info: 	          TRELLIS_FF:    1460/  83640     1%
+Info: 	        TRELLIS_COMB:    1382/  83640     1%
+Info:      setup  0.00  6.74 Source lost_add_TRELLIS_FF_Q_15.DI
+Info:      setup  0.13  9.41 Source record_fifo.g_block.memory.0.0.DIB15
+Info: Max frequency for clock  'clk_sys': 148.32 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'clk_core': 106.30 MHz (PASS at 80.00 MHz)
+Info: Max delay posedge clk_core -> posedge clk_sys : 1.43 ns
+Info: Max delay posedge clk_sys  -> posedge clk_core: 1.35 ns
+```
+
+yosys counts 938 LUT4 and 169 CCU2C, 1276 LUTs against the budget of 2,600, and 6 DP16KD against
+8. The clk_core path runs from the written count through the occupancy compare and the marker
+decision into the FIFO write data, 9.41 ns.
+
+## Failed or not checked
+
+Grade 7, seed 2 stops at 120.61 MHz on clk_sys. Its path lies inside the record FIFO, from the
+reset bridge state through read_valid, the next read pointer and the fill flag. Both crossing
+paths in the report start at the reset bridge state and pass logic before the first synchronizer
+stage. The run times the unit alone with its ports unconstrained, so paths to the divider, the
+UDP senders and the I/O cells of the SDRAM are not covered, and the SDRAM interface budget is
+derived in the datasheet, not timed here. nextpnr reports no hold analysis for this run.
