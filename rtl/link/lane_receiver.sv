@@ -536,9 +536,9 @@ module lane_receiver
         else if (confirm_late)
           settled[i] = SLOT_CONFIRMED;
       end
-      unconfirmed += COUNT_W'(settled[i] == SLOT_UNCONFIRMED);
-      oldest_waiting[i] = settled[i] == SLOT_UNCONFIRMED && !earlier;
-      earlier           = earlier || settled[i] == SLOT_UNCONFIRMED;
+      unconfirmed += COUNT_W'(slot_state[i] == SLOT_UNCONFIRMED);
+      oldest_waiting[i] = slot_state[i] == SLOT_UNCONFIRMED && !earlier;
+      earlier           = earlier || slot_state[i] == SLOT_UNCONFIRMED;
       if (i == 0)
         frees[i] = slot_state[i] == SLOT_EMPTY;
       else
@@ -546,8 +546,11 @@ module lane_receiver
     end
   end
 
+  // Counted before this cycle's events: a confirmation, an error or a loss
+  // leaves nothing waiting, and then no word has to be released.
   assign release_oldest = push_late && push_state_late == SLOT_UNCONFIRMED &&
-                          unconfirmed == COUNT_W'(HOLD_WORDS);
+                          unconfirmed == COUNT_W'(HOLD_WORDS) &&
+                          !confirm_late && !doom_late && words_enable;
 
   always_ff @(posedge clk) begin
     link_error       <= pop && slot_state[0] == SLOT_ERROR;

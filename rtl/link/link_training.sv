@@ -266,9 +266,12 @@ module link_training #(
     end
   end
 
-  assign words_enable = state == ALIGN || state == UP;
-  assign loss_enable  = state == UP;
-  assign chip_up      = state == UP;
-  assign training     = state != UP && state != WAIT_ACTIVITY;
+  // registered copies of the state, for fan-out into both lanes
+  always_ff @(posedge clk) begin
+    words_enable <= !rst && (state == ALIGN || state == UP);
+    loss_enable  <= !rst && state == UP && !(|lane_lost);
+    chip_up      <= !rst && state == UP && !(|lane_lost);
+    training     <= !rst && state != UP && state != WAIT_ACTIVITY;
+  end
 
 endmodule

@@ -190,6 +190,7 @@ module link_smoke_tb;
   int          since_comma [2] = '{0, 0};
   longint      word_count [2] = '{0, 0};
   bit          inject_armed = 1'b0;
+  bit          false_comma = 1'b0;
   bit          inject_pair = 1'b0;
   bit          inject_flip = 1'b0;
   int          injected_at = -1;
@@ -260,6 +261,15 @@ module link_smoke_tb;
       injected_at  = sent[lane].size() - 1;
     end
     answer_queued = answer_queued && char_index[lane] != 5 ? answer_queued : 1'b0;
+
+    // a comma in place of a data character, as a bit error can make of D28.5
+    if (lane == 1 && false_comma && char_index[lane] == 2) begin
+      symbol      = encode(8'hBC, 1'b1, chip_rd[lane]);
+      false_comma = 1'b0;
+      for (int i = 9; i >= 0; i--) line_bits[lane].push_back(symbol[i]);
+      char_index[lane]++;
+      return;
+    end
 
     symbol = encode(data, 1'b0, chip_rd[lane]);
     if (inject_flip && lane == 0) begin
@@ -376,11 +386,18 @@ module link_smoke_tb;
   int  lost_words = 0;
   bit  injected_seen = 1'b0;
 
+  int  refused_words = 0;
+  int  discarded_words = 0;
+
   always @(posedge clk_word) begin
-    error_words += int'(link_error[0]) + int'(link_error[1]);
-    lost_words  += int'(link_lost[0]) + int'(link_lost[1]);
-    if (|overflow) fail("word refused by the crossing");
+    error_words   += int'(link_error[0]) + int'(link_error[1]);
+    lost_words    += int'(link_lost[0]) + int'(link_lost[1]);
+    refused_words += int'(overflow[0]) + int'(overflow[1]);
   end
+
+  always @(posedge clk_core)
+    if (core_discard_valid)
+      discarded_words += int'(core_discard_count);
 
   always @(posedge clk_core) begin : check_words
     int l, k;
@@ -443,6 +460,29 @@ module link_smoke_tb;
       fail("missing words differ from link_error count");
     if (!chip_up) fail("chip dropped after one error");
 
+    // comma inside a word on lane 1: no reframe, the word and the next discarded
+    skipped_before = skipped[0] + skipped[1];
+    errors_before  = error_words;
+    false_comma    = 1'b1;
+    #20_000_000;
+    if (error_words - errors_before < 2)
+      fail($sformatf("comma inside a word discarded %0d words, expected at least 2", error_words - errors_before));
+    if (skipped[0] + skipped[1] - skipped_before != error_words - errors_before)
+      fail("missing words after the false comma differ from link_error count");
+    if (!chip_up) fail("chip dropped after a false comma");
+
+    // clk_core reset in mid-traffic: every lost word is reported
+    skipped_before = skipped[0] + skipped[1];
+    @(posedge clk_core) rst_core <= 1'b1;
+    repeat (4) @(posedge clk_core);
+    rst_core <= 1'b0;
+    #20_000_000;
+    if (discarded_words + refused_words == 0)
+      $display("note: the clk_core reset found the crossing empty");
+    if (skipped[0] + skipped[1] - skipped_before != discarded_words + refused_words)
+      fail($sformatf("clk_core reset lost %0d words, reported %0d discarded and %0d refused",
+                     skipped[0] + skipped[1] - skipped_before, discarded_words, refused_words));
+
     // calibration round trip
     calibration_pulse();
     #10_000_000;
@@ -461,8 +501,9 @@ module link_smoke_tb;
         fail($sformatf("only %0d words after retraining", delivered[0] + delivered[1] - count_before));
     end
 
-    $display("delivered %0d %0d, skipped %0d %0d, link_error %0d, link_lost %0d",
-             delivered[0], delivered[1], skipped[0], skipped[1], error_words, lost_words);
+    $display("delivered %0d %0d, skipped %0d %0d, link_error %0d, link_lost %0d, reset %0d, refused %0d",
+             delivered[0], delivered[1], skipped[0], skipped[1], error_words, lost_words,
+             discarded_words, refused_words);
     if (failures == 0) $display("PASS link-smoke");
     else               $display("FAIL link-smoke: %0d check(s) failed", failures);
     $finish;
