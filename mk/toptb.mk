@@ -1,0 +1,42 @@
+# ============================================================================
+# toptb.mk  --  top-level testbench, its models and their harnesses
+# ============================================================================
+TOPTB_DIR    := $(BUILD)/toptb
+TOPTB_CASES  := tests/cases/toptb
+TOPTB_VFLAGS := --binary --timing -Wall -Wno-fatal -j 8 tb/top/lint.vlt
+TOPTB_MODELS := tb/models/line_code_pkg.sv tb/models/chip_model.sv tb/models/phy_model.sv
+TOPTB_COMMON := rtl/common/ccu_pkg.sv $(filter-out rtl/common/ccu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+TOPTB_ECP5   := $(sort $(wildcard sim/ecp5/*.sv))
+
+.PHONY: test-toptb-link test-toptb-phy lint-toptb
+
+# ---------------------------------------------------------------- link harness
+# Chip model through the I/O ring into one link receiver.
+LINK_HARNESS     := $(TOPTB_DIR)/link_harness
+LINK_HARNESS_SRC := $(TOPTB_COMMON) tb/models/line_code_pkg.sv $(TOPTB_ECP5) rtl/top/ccu_io.sv \
+                    $(sort $(wildcard rtl/link/*.sv)) rtl/regs/serial_control.sv \
+                    tb/models/chip_model.sv tb/top/link_harness_tb.sv
+
+TESTS += test-toptb-link
+
+$(LINK_HARNESS): $(LINK_HARNESS_SRC) tb/top/lint.vlt
+	@mkdir -p $(TOPTB_DIR)
+	verilator $(TOPTB_VFLAGS) --top-module link_harness_tb -Mdir $(TOPTB_DIR)/link_obj \
+	    -o ../link_harness $(LINK_HARNESS_SRC) > $(TOPTB_DIR)/link_build.log 2>&1 \
+	    || { cat $(TOPTB_DIR)/link_build.log; echo "FAIL test-toptb-link: build"; exit 1; }
+
+# Nominal and error runs must pass. The blind flip must be caught.
+test-toptb-link: $(LINK_HARNESS)
+	@status=0; \
+	for run in nominal errors blind; do \
+	    timeout 600 $(LINK_HARNESS) $$(grep -v '^#' $(TOPTB_CASES)/link_harness_$$run.args) \
+	        > $(TOPTB_DIR)/link_$$run.log 2>&1; \
+	done; \
+	for run in nominal errors; do \
+	    if grep -q '^PASS link-harness' $(TOPTB_DIR)/link_$$run.log; then echo "pass link-harness $$run"; \
+	    else grep -E '^(error|FAIL)' $(TOPTB_DIR)/link_$$run.log | head -8; echo "failed link-harness $$run"; status=1; fi; \
+	done; \
+	if grep -q '^FAIL link-harness' $(TOPTB_DIR)/link_blind.log && \
+	   grep -q 'which the link rules deliver' $(TOPTB_DIR)/link_blind.log; then echo "caught blind flip"; \
+	else echo "blind flip not caught"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "PASS test-toptb-link"; else echo "FAIL test-toptb-link: see $(TOPTB_DIR)/link_*.log"; exit 1; fi

@@ -1,0 +1,15 @@
+// ============================================================================
+// lint.vlt  --  testbench waivers for Verilator -Wall
+// ============================================================================
+`verilator_config
+// Models step their state with blocking assignments inside timed processes,
+// which is the usual testbench form and safe because nothing samples them
+// in the same time step.
+lint_off -rule BLKSEQ -file "tb/models/chip_model.sv"
+lint_off -rule BLKSEQ -file "tb/models/phy_model.sv"
+lint_off -rule BLKSEQ -file "tb/top/*"
+// Clocks start from a declared value and toggle in an always block.
+lint_off -rule PROCASSINIT -file "tb/top/*"
+// The harnesses tie off the ring ports that their unit does not use.
+lint_off -rule UNUSEDSIGNAL -file "tb/top/*"
+lint_off -rule PINCONNECTEMPTY -file "tb/top/*"
