@@ -22,6 +22,7 @@ module eth_requests
   output logic [PORTS-1:0]                    reply_slot,
   output request_meta_t [PORTS-1:0]           reply_meta,
   input  logic [PORTS-1:0]                    reply_start,
+  input  logic [PORTS-1:0]                    reply_started_slot,
   input  logic [PORTS-1:0]                    reply_done,
   input  logic [PORTS-1:0]                    reply_read_enable,
   input  logic [PORTS-1:0][SLOT_WORDS_W:0]    reply_read_address,
@@ -149,7 +150,7 @@ module eth_requests
           slot_state[p][s] <= SLOT_EXECUTE;
         else if (finish && master_port == 1'(p) && master_slot == 1'(s))
           slot_state[p][s] <= SLOT_REPLY;
-        else if (reply_start[p] && reply_slot[p] == 1'(s))
+        else if (reply_start[p] && reply_started_slot[p] == 1'(s))
           slot_state[p][s] <= SLOT_SEND;
         else if (reply_done[p] && slot_state[p][s] == SLOT_SEND)
           slot_state[p][s] <= SLOT_FREE;

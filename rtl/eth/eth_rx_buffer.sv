@@ -68,6 +68,7 @@ module eth_rx_buffer
   logic [31:0]          crc;
   logic                 rx_error;
   logic                 room;
+  logic [RX_ADDR_W-1:0] write_pointer;
   logic                 start_body;
   logic                 good;
   logic                 truncated;
@@ -126,6 +127,13 @@ module eth_rx_buffer
 
   // ---------------------------------------------------------------- body
   always_ff @(posedge rx_clk) begin
+    if (start_body)
+      write_pointer <= committed[RX_ADDR_W-1:0] + RX_ADDR_W'(2);
+    else if (write_enable && rx_state == RX_BODY)
+      write_pointer <= write_pointer + 1'b1;
+  end
+
+  always_ff @(posedge rx_clk) begin
     if (start_body) begin
       received <= '0;
       crc      <= '1;
@@ -140,7 +148,7 @@ module eth_rx_buffer
 
   always_comb begin
     write_enable  = 1'b0;
-    write_address = committed[RX_ADDR_W-1:0] + RX_ADDR_W'(2) + RX_ADDR_W'(received);
+    write_address = write_pointer;
     write_data    = rx_data;
     case (rx_state)
       RX_BODY:  write_enable = rx_dv && received < 11'(RX_STORE_MAX) && !rx_rst;
@@ -215,6 +223,7 @@ module eth_rx_buffer
     READ_IDLE,
     READ_HEAD1,
     READ_LENGTH,
+    READ_CHECK,
     READ_BODY,
     READ_FINISH
   } read_state_t;
@@ -228,9 +237,10 @@ module eth_rx_buffer
   logic [2:0]           head_length;
   logic [10:0]          remaining;
   logic [10:0]          length;
+  logic [7:0]           length_low;
 
   assign read_address = read_pointer[RX_ADDR_W-1:0];
-  assign length       = {head_length, read_data};
+  assign length       = {head_length, length_low};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -256,6 +266,10 @@ module eth_rx_buffer
           read_state   <= READ_LENGTH;
         end
         READ_LENGTH: begin
+          length_low <= read_data;
+          read_state <= READ_CHECK;
+        end
+        READ_CHECK: begin
           early_start     <= 1'b1;
           remaining       <= length;
           if (length == '0)

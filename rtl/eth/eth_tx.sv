@@ -30,6 +30,7 @@ module eth_tx
   input  logic                       reply_slot,
   input  request_meta_t              reply_meta,
   output logic                       reply_start,
+  output logic                       reply_started_slot,
   output logic                       reply_done,
   output logic                       reply_read_enable,
   output logic [SLOT_WORDS_W:0]      reply_read_address,
@@ -124,17 +125,22 @@ module eth_tx
   logic        start;
   kind_t       start_kind;
 
-  assign paused = pause_time != '0;
+  // paused is kept as its own flop to keep the counter compare off the
+  // frame-start path.
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pause_time  <= '0;
+      paused      <= 1'b0;
       arp_pending <= 1'b0;
     end else begin
-      if (pause_load)
+      if (pause_load) begin
         pause_time <= {pause_quanta, 6'd0};
-      else if (phase == PHASE_IDLE && paused)
+        paused     <= pause_quanta != '0;
+      end else if (phase == PHASE_IDLE && paused) begin
         pause_time <= pause_time - 1'b1;
+        paused     <= pause_time != 22'd1;
+      end
 
       if (arp_load) begin
         arp_pending    <= 1'b1;
@@ -183,7 +189,12 @@ module eth_tx
     end
   end
 
-  assign reply_start   = start && start_kind == KIND_REPLY;
+  // The slot moves to send one cycle after the start and carries its own
+  // index, because the slot offered may change in that cycle.
+  always_ff @(posedge clk) begin
+    reply_start        <= !rst && start && start_kind == KIND_REPLY;
+    reply_started_slot <= reply_slot;
+  end
   assign group_records = half_count[send_half];
   assign group_bytes   = {1'b0, group_records, 3'd0} + {2'b00, group_records, 2'd0};
 

@@ -66,6 +66,7 @@ module eth_unit
   logic [PORTS-1:0]                  reply_slot;
   request_meta_t [PORTS-1:0]         reply_meta;
   logic [PORTS-1:0]                  reply_start;
+  logic [PORTS-1:0]                  reply_started_slot;
   logic [PORTS-1:0]                  reply_done;
   logic [PORTS-1:0]                  reply_read_enable;
   logic [PORTS-1:0][SLOT_WORDS_W:0]  reply_read_address;
@@ -171,6 +172,7 @@ module eth_unit
       .reply_slot          (reply_slot[p]),
       .reply_meta          (reply_meta[p]),
       .reply_start         (reply_start[p]),
+      .reply_started_slot  (reply_started_slot[p]),
       .reply_done          (reply_done[p]),
       .reply_read_enable   (reply_read_enable[p]),
       .reply_read_address  (reply_read_address[p]),
@@ -210,6 +212,7 @@ module eth_unit
     .reply_slot         (reply_slot),
     .reply_meta         (reply_meta),
     .reply_start        (reply_start),
+    .reply_started_slot (reply_started_slot),
     .reply_done         (reply_done),
     .reply_read_enable  (reply_read_enable),
     .reply_read_address (reply_read_address),
