@@ -398,16 +398,20 @@ host stall and recovery        input continues at 11.4 M records/s while the bac
 partial chunk                  17 records leave within CHUNK_TIMEOUT + 20 us
 shutter and period             one opening, one periodic and one closing marker, in place
 overload                       every gap follows an after-drop marker, gaps equal drops
-clk_sys reset, ring full       per-chip counts balance, records reset closes the module count
+clk_sys reset, ring full       records and a closing marker arrive during the reset, per-chip
+                               counts balance, records reset closes the module count
 clk_core reset, FIFO full      the same, with the FIFO discard
 after the resets               exact order again
-throughout                     no SDRAM model violation, grants alternate when both wait
+throughout                     no SDRAM model violation, grants alternate when both wait, the
+                               divider is never held for more than two cycles
 =============================  ================================================================
 
 Two planted faults in the I/O ring stand-in must make the test fail: a
 capture one cycle late (tests/cases/record/smoke_late_capture.args) and
 outputs 5.5 ns after the clock (smoke_slow_outputs.args). The alternation
-check was seen to fail on a copy of the controller with read priority.
+check was seen to fail on a copy of the controller with read priority, and
+the hold check on a copy of the accept point whose marker waited for a FIFO
+in reset with in_ready low.
 ``make lint-record`` runs Verilator -Wall, Icarus and read_slang on the RTL.
 read_slang does not take the timing constructs of the SDRAM model, which is
 checked in Verilator and Icarus only.

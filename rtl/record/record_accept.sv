@@ -82,7 +82,9 @@ module record_accept
                          (!overflow || occupancy < INDEX_W'(LOW_WATER));
 
   // A marker waiting for an event goes first. The after-drop marker waits for
-  // the next record that fits and holds that record for one cycle.
+  // the next record that fits and holds that record for one cycle. While the
+  // FIFO is in reset the marker waits and records are dropped, so the divider
+  // is never held for the length of a reset.
   always_comb begin
     in_ready     = 1'b0;
     fifo_valid   = 1'b0;
@@ -92,7 +94,8 @@ module record_accept
     drop         = 1'b0;
     if (rst) begin
       in_ready = 1'b0;
-    end else if (marker_fits && (event_pending || (drop_pending && in_valid && record_fits))) begin
+    end else if (fifo_ready && marker_fits &&
+                 (event_pending || (drop_pending && in_valid && record_fits))) begin
       fifo_valid   = 1'b1;
       fifo_data    = {marker_time, dropped_records, 4'b0, marker_reason, 16'h0000};
       write_marker = 1'b1;

@@ -58,6 +58,13 @@ module sdram_ctrl
   // full-page burst, sequential, CL 3, burst writes
   localparam logic [12:0] MODE_WORD    = 13'b000_0_00_011_0_111;
 
+  if (T_RCD < 3) begin : g_rcd_check
+    $error("sdram_ctrl: the write data fetch needs T_RCD of at least 3");
+  end
+  if (READ_LATENCY < 2 || READ_LATENCY > 15) begin : g_latency_check
+    $error("sdram_ctrl: READ_LATENCY must lie in 2 to 15");
+  end
+
   localparam int INIT_REFRESHES = 2;
   localparam int BURST_WORDS    = CHUNK_WORDS;
   localparam int WRITE_END      = BURST_WORDS - 1 + T_WR;

@@ -147,7 +147,8 @@ module record_smoke_tb;
     dq_in         <= extra_capture_stage ? captured_late : sdram_dq;
   end
 
-  // clk_sys rises at 4 ns, the SDRAM clock 6.25 ns after every clk_sys edge
+  // clk_sys rises at 4 ns. The SDRAM clock follows every clk_sys edge by the
+  // 3.25 ns PLL phase plus the 3 ns clock-to-pin delay.
   initial begin
     sdram_clk = 1'b0;
     #(4.0 + 6.25);
@@ -215,6 +216,7 @@ module record_smoke_tb;
   longint              records_out;
   longint              records_lost;
   int                  next_index = 0;
+  int                  held_cycles = 0;
 
   initial begin
     records_in   = 0;
@@ -269,6 +271,12 @@ module record_smoke_tb;
       full_hits[c]      += longint'(count_buffer_full_add[c*CHIP_HITS_W +: CHIP_HITS_W]);
     end
     records_in += longint'(record_accepted) + longint'(marker_written);
+    if (in_valid && !in_ready && !core_rst)
+      held_cycles++;
+    else
+      held_cycles = 0;
+    if (held_cycles > 2)
+      fail("divider held for more than two cycles");
     if (count_buffer_full_add != '0) begin
       dropped++;
       if (!allow_gaps)
@@ -505,15 +513,26 @@ module record_smoke_tb;
     if (both_waiting == 0)
       fail("read and write never waited together");
 
-    // clk_sys reset with the ring full and records in the FIFO
+    // clk_sys reset with the ring full and records in the FIFO, while records
+    // keep arriving and a shutter-close marker falls due
     gaps_need_marker = 1'b0;
     stall = 1'b1;
     send(STALL_RECORDS, 6);
     repeat (200) @(posedge clk_sys);
-    #1 sys_rst = 1'b1;
-    repeat (30) @(posedge clk_sys);
-    #1 sys_rst = 1'b0;
-    stall = 1'b0;
+    fork
+      send(600, 2);
+      begin
+        #1 sys_rst = 1'b1;
+        repeat (100) @(posedge clk_sys);
+        @(posedge clk_core);
+        #1 shutter_open = 1'b0;
+        repeat (100) @(posedge clk_sys);
+        #1 sys_rst = 1'b0;
+        stall = 1'b0;
+      end
+    join
+    @(posedge clk_core);
+    #1 shutter_open = 1'b1;
     wait (sdram_ready);
     send(300, 6);
     settle("clk_sys reset");
