@@ -38,16 +38,16 @@ driving the slot states. The last-operation flag is now set one state ahead. The
 the frame status (a 32-bit CRC compare) and a three-input address adder in front of the RAM. Both
 were replaced by registers in run 3.
 
-In run 3 the frame-store read side compared the length byte straight from the RAM, and in run 4's
-input the pause counter compare fed the frame start and from it the slot states, with 8.5 ns of
+In run 3 the frame-store read side compared the length byte straight from the RAM. After that was
+fixed, the pause counter compare fed the frame start and from it the slot states, with 8.5 ns of
 routing between the transmitter of port 1 and the request block. The length byte, the pause flag and
 the reply start are now registered. The reply start carries its slot index, because the slot offered
 can change in the cycle it waits.
 
 The remaining clk_sys path runs from the request-slot RAM output (4.10 ns) through the two-port
 select into op_word and op_data, 7.9 ns in all. Registering that RAM output as well would add one
-cycle per read of the master. clk_rx[0] fails by 2 ns-per-mille on the frame-store write path, which
-moves between runs with placement.
+cycle per read of the master. clk_rx[0] misses by 1.2 % on the frame-store write path, which moves
+between runs with placement.
 
 ## Not done or unchecked
 
