@@ -25,7 +25,7 @@ murphi-seam-late-down:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-late-down "not flagged" VARIANT=2 LINK_BACK=0
 
 murphi-seam-raised-return:
-	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-raised-return "already released" VARIANT=3
+	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-raised-return "split" VARIANT=3
 
 # ---------------------------------------------------------------- engine pipeline
 murphi-engine:

@@ -711,7 +711,7 @@ ruleset e : engine_t; p : pixel_t; overload : boolean do
 
     for g : hit_t do
       if hit[g].fate = RELEASED & neighbours(g, h) then
-        error "hit joins a cluster already released";
+        error "cluster split: hit joins a released record";
       endif;
     endfor;
 

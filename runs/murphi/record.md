@@ -49,7 +49,11 @@ chip 0, one on chip 1, no boundary and no link loss.
 | only live hits of a dropped cluster are posted | record beside a dropped hit | 680,799 states | MA-2 |
 | DOWN sent once the engine has drained | record beside a lost hit is not flagged | 16,394 states | MA-3 |
 | unlimited watermark once drained, return at the chip's own time | cluster split over two records | 327,084 states | MA-4 |
-| as above, return raised to the latest time of the chips that are up | hit joins a cluster already released | 151,823 states | MA-4 |
+| as above, return raised to the latest time of the chips that are up | cluster split: hit joins a released record | 151,823 states | MA-4 |
+
+State counts of the failing runs differ from run to run, because the verifier's
+threads race to the first error. The raised-return run stops on either of two
+forms of the same split, so both messages now contain the word split.
 
 The late-down run at first stopped on the return split instead of the missing
 flag. It now runs with LINK_BACK = 0 so that it shows its own fault. The raised
