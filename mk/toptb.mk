@@ -40,3 +40,29 @@ test-toptb-link: $(LINK_HARNESS)
 	   grep -q 'which the link rules deliver' $(TOPTB_DIR)/link_blind.log; then echo "caught blind flip"; \
 	else echo "blind flip not caught"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "PASS test-toptb-link"; else echo "FAIL test-toptb-link: see $(TOPTB_DIR)/link_*.log"; exit 1; fi
+
+# ---------------------------------------------------------------- PHY harness
+# PHY models through the I/O ring into the Ethernet unit.
+PHY_HARNESS     := $(TOPTB_DIR)/phy_harness
+PHY_HARNESS_SRC := $(TOPTB_COMMON) tb/models/line_code_pkg.sv $(TOPTB_ECP5) rtl/top/ccu_io.sv \
+                   rtl/eth/eth_pkg.sv $(filter-out rtl/eth/eth_pkg.sv,$(sort $(wildcard rtl/eth/*.sv))) \
+                   tb/models/phy_model.sv tb/top/phy_harness_tb.sv
+
+TESTS += test-toptb-phy
+
+$(PHY_HARNESS): $(PHY_HARNESS_SRC) tb/top/lint.vlt
+	@mkdir -p $(TOPTB_DIR)
+	verilator $(TOPTB_VFLAGS) --top-module phy_harness_tb -Mdir $(TOPTB_DIR)/phy_obj \
+	    -o ../phy_harness $(PHY_HARNESS_SRC) > $(TOPTB_DIR)/phy_build.log 2>&1 \
+	    || { cat $(TOPTB_DIR)/phy_build.log; echo "FAIL test-toptb-phy: build"; exit 1; }
+
+# The nominal run must pass, and a damaged frame must fail the FCS check.
+test-toptb-phy: $(PHY_HARNESS)
+	@timeout 600 $(PHY_HARNESS) +out=$(TOPTB_DIR)/phy_nominal > $(TOPTB_DIR)/phy_nominal.log 2>&1; \
+	timeout 600 $(PHY_HARNESS) +out=$(TOPTB_DIR)/phy_corrupt $$(grep -v '^#' $(TOPTB_CASES)/phy_harness_corrupt.args) \
+	    > $(TOPTB_DIR)/phy_corrupt.log 2>&1; \
+	grep -q '^PASS phy-harness' $(TOPTB_DIR)/phy_nominal.log \
+	    || { grep -E '^(error|FAIL|phy_model)' $(TOPTB_DIR)/phy_nominal.log | head; echo "FAIL test-toptb-phy: nominal run"; exit 1; }; \
+	grep -q '^FAIL phy-harness' $(TOPTB_DIR)/phy_corrupt.log && grep -q 'bad FCS' $(TOPTB_DIR)/phy_corrupt.log \
+	    || { echo "FAIL test-toptb-phy: damaged frame not caught"; exit 1; }; \
+	echo "caught damaged frame"; echo "PASS test-toptb-phy"
