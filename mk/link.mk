@@ -60,6 +60,8 @@ link-ooc:
 	yosys -l $(OOC_DIR)/synth.log -p "read_slang $(OOC_SRC) --top link_receiver; \
 	    synth_ecp5 -top link_receiver -nowidelut -json $(OOC_DIR)/link_receiver.json; \
 	    tee -o $(OOC_DIR)/stat.txt stat" > /dev/null
+	@! grep -v 'The network is combinational' $(OOC_DIR)/synth.log | grep -q '^Warning' || \
+	    { grep '^Warning' $(OOC_DIR)/synth.log | sort -u | head; echo "FAIL link-ooc: synthesis warnings"; exit 1; }
 	printf 'ctx.addClock("clk_word", 160)\nctx.addClock("clk_core", 107)\n' > $(OOC_DIR)/clocks.py
 	rc=0; nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1 \
 	    --json $(OOC_DIR)/link_receiver.json --pre-pack $(OOC_DIR)/clocks.py \

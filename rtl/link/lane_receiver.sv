@@ -19,6 +19,7 @@ module lane_receiver
   // training controller
   input  logic        tap_reload,
   input  logic [6:0]  tap_target,
+  input  logic        tap_down,
   output logic [6:0]  tap,
   output logic        tap_settled,
   output logic        tap_at_end,
@@ -95,18 +96,15 @@ module lane_receiver
 
   // activity over two 64-cycle windows, forgotten on loss so that a chip
   // that has just died does not start the next attempt
-  logic [5:0] activity_cycle;
   logic [1:0] activity_windows;
   logic       activity_seen;
 
   always_ff @(posedge clk) begin
     if (rst || lost) begin
-      activity_cycle   <= '0;
       activity_windows <= '0;
       activity_seen    <= 1'b0;
     end else begin
-      activity_cycle <= activity_cycle + 6'd1;
-      if (activity_cycle == '1) begin
+      if (cycle_count[5:0] == '1) begin
         activity_windows <= {activity_windows[0], activity_seen | prbs_toggled};
         activity_seen    <= 1'b0;
       end else begin
@@ -142,7 +140,7 @@ module lane_receiver
       delay_load_n <= 1'b1;
       case (step_phase)
         2'd0: if (tap != tap_target) begin
-          delay_direction <= tap > tap_target;
+          delay_direction <= tap_down;
           step_phase      <= 2'd1;
         end
         2'd1: begin
@@ -160,7 +158,9 @@ module lane_receiver
   end
 
   assign tap_settled = (tap == tap_target) && (step_phase == 2'd0) && !reload_pending && delay_load_n;
-  assign tap_at_end  = (tap == 7'd127) || (delay_cflag && tap[6]);
+
+  always_ff @(posedge clk)
+    tap_at_end <= (tap == 7'd127) || (delay_cflag && tap[6]);
 
   // ==========================================================================
   // Framing (stage A)

@@ -66,6 +66,7 @@ module link_receiver
   // ---------------------------------------------------------------- training
   logic            tap_reload;
   logic [1:0][6:0] tap_target;
+  logic            tap_down;
   logic [1:0]      tap_settled, tap_at_end;
   logic            check_clear;
   logic [1:0]      check_pass, lane_active;
@@ -82,6 +83,7 @@ module link_receiver
     .lane_active  (lane_active),
     .tap_reload   (tap_reload),
     .tap_target   (tap_target),
+    .tap_down     (tap_down),
     .tap_settled  (tap_settled),
     .tap_at_end   (tap_at_end),
     .check_clear  (check_clear),
@@ -128,6 +130,7 @@ module link_receiver
       .delay_cflag      (delay_cflag[l]),
       .tap_reload       (tap_reload),
       .tap_target       (tap_target[l]),
+      .tap_down         (tap_down),
       .tap              (lane_tap[l]),
       .tap_settled      (tap_settled[l]),
       .tap_at_end       (tap_at_end[l]),
@@ -175,15 +178,31 @@ module link_receiver
   );
 
   // ---------------------------------------------------------------- crossing
-  // Lane 0 goes first. Each lane offers at most one word in 15 cycles, so
-  // lane 1 never waits more than a cycle.
+  // Lane 0 goes first. A staging register sits before the FIFO so that the
+  // FIFO's ready never reaches the hold chains. Each lane offers at most one
+  // word in 15 cycles, so one word every other cycle is ample.
   logic       write_ready;
   logic       pick;
+  logic       staged;
+  logic       staged_lane;
+  link_word_t staged_word;
   link_word_t core_data_word;
 
   assign pick          = !word_valid[0];
-  assign word_ready[0] = write_ready;
-  assign word_ready[1] = write_ready && pick;
+  assign word_ready[0] = !staged;
+  assign word_ready[1] = !staged && pick;
+
+  always_ff @(posedge clk_word) begin
+    if (rst_word) begin
+      staged <= 1'b0;
+    end else if (!staged && |word_valid) begin
+      staged      <= 1'b1;
+      staged_lane <= pick;
+      staged_word <= pick ? word[1] : word[0];
+    end else if (write_ready) begin
+      staged <= 1'b0;
+    end
+  end
 
   cdc_fifo #(
     .WIDTH      ($bits(link_word_t) + 1),
@@ -191,8 +210,8 @@ module link_receiver
   ) crossing (
     .write_clk     (clk_word),
     .write_rst     (rst_word),
-    .write_data    ({pick, pick ? word[1] : word[0]}),
-    .write_valid   (|word_valid),
+    .write_data    ({staged_lane, staged_word}),
+    .write_valid   (staged),
     .write_ready   (write_ready),
     .read_clk      (clk_core),
     .read_rst      (rst_core),

@@ -20,6 +20,7 @@ module link_training #(
   input  logic [1:0]      lane_active,
   output logic            tap_reload,
   output logic [1:0][6:0] tap_target,
+  output logic            tap_down,
   input  logic [1:0]      tap_settled,
   input  logic [1:0]      tap_at_end,
   output logic            check_clear,
@@ -76,19 +77,25 @@ module link_training #(
   logic        timed_out;
   logic        dwell_done;
 
-  assign timed_out  = timer[TIMEOUT_LOG2];
-  assign dwell_done = timer == train_dwell;
+  assign timed_out = timer[TIMEOUT_LOG2];
 
-  always_ff @(posedge clk)
-    timer <= (rst || timer_clear) ? '0 : timer + 16'(!timed_out);
+  // the end of a dwell is registered, so a tap checks one cycle longer
+  always_ff @(posedge clk) begin
+    timer      <= (rst || timer_clear) ? '0 : timer + 16'(!timed_out);
+    dwell_done <= state == SCAN_DWELL && timer == train_dwell && !dwell_done;
+  end
 
   // ---------------------------------------------------------------- windows
   // A run of passing taps starts after the last failing one, so its first
   // tap is always known without a subtraction.
   logic [6:0]      scan_tap;
   logic [6:0]      scan_next;
+  logic            scan_late;
   logic            restarted;
   logic            centring;
+
+  // the scan only climbs and the centring only descends
+  assign tap_down = centring;
   logic [1:0][6:0] run_first;
   logic [1:0][6:0] run_length;
   logic [1:0][6:0] best_length;
@@ -102,14 +109,22 @@ module link_training #(
 
   assign scan_next = scan_tap + 7'd1;
 
+  always_ff @(posedge clk)
+    scan_late <= scan_tap >= 7'(LATE_LOCK_TAPS);
+
   always_comb
     for (int l = 0; l < 2; l++) begin
       wider[l]      = run_length[l] >= best_length[l];
-      late_lock[l]  = check_pass[l] && !locked[l] && scan_tap >= 7'(LATE_LOCK_TAPS);
+      late_lock[l]  = check_pass[l] && !locked[l] && scan_late;
     end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
+      if (rst) begin
+        window_first[l] <= '0;
+        window_last[l]  <= '0;
+      end
+
       if (scan_begin) begin
         run_first[l]   <= '0;
         run_length[l]  <= '0;
@@ -170,8 +185,6 @@ module link_training #(
       prbs_request <= 1'b0;
       mode_seen    <= mode_synced;
       centring     <= 1'b0;
-      window_first <= '0;
-      window_last  <= '0;
     end else begin
       if (mode_answered)
         mode_seen <= mode_synced;
