@@ -351,8 +351,9 @@ clk_sys     The ring is emptied and the SDRAM is set up again. Every record and
 The count of entries read or discarded, the written count at the accept
 point and the loss count in clk_sys take their value from configuration and
 keep it through a reset of either domain, so the occupancy stays true and
-the loss is still known when the reset ends. The loss is presented after the
-reset, at most 65535 per cycle.
+the loss is still known when the reset ends. The loss is offered on
+records_reset_add after the reset, in every other cycle and at most 65535 at
+a time.
 
 9 Resources and Timing
 ======================
@@ -364,17 +365,17 @@ clk_core at 80 MHz (runs/record-ooc). The results are given below.
 ====================  =====================  =================
 Quantity              Result                 Budget or target
 ====================  =====================  =================
-LUTs                  1276                   2600
+LUTs                  1292                   2600
 EBR                   6                      8
-flip-flops            1460
-clk_sys, grade 8      144.0 to 152.3 MHz     125 MHz
-clk_core, grade 8     106.3 to 115.9 MHz     80 MHz
-clk_sys, grade 7      120.6 to 131.6 MHz     125 MHz
-clk_core, grade 7     89.3 to 98.7 MHz       80 MHz
+flip-flops            1485
+clk_sys, grade 8      148.4 to 155.3 MHz     125 MHz
+clk_core, grade 8     99.7 to 114.2 MHz      80 MHz
+clk_sys, grade 7      121.6 to 135.3 MHz     125 MHz
+clk_core, grade 7     85.4 to 93.9 MHz       80 MHz
 ====================  =====================  =================
 
-Each range covers seeds 1 to 4. Grade 7 misses clk_sys on seed 2 only, on a
-path inside the record FIFO.
+Each range covers seeds 1 to 4. Grade 7 misses clk_sys on seeds 1 and 3, on
+a path inside the record FIFO from its reset bridge to its fill flag.
 
 The EBRs hold the record FIFO (3), the chunk buffer (1) and the two read
 buffers (2). The read buffers are read through an output register, because

@@ -151,8 +151,10 @@ module record_path
   logic [INDEX_W-1:0] retired_total;
   logic [23:0]        in_flight;
   logic [23:0]        lost;
-  logic [23:0]        lost_next;
+  logic [23:0]        reported;
+  logic [23:0]        unreported;
   logic [15:0]        lost_add;
+  logic               present;
   logic               reset_seen;
   logic               first_reset;
   logic               take;
@@ -163,7 +165,9 @@ module record_path
     retired_message = '0;
     in_flight       = '0;
     lost            = '0;
+    reported        = '0;
     lost_add        = '0;
+    present         = 1'b0;
     reset_seen      = 1'b0;
   end
 
@@ -171,9 +175,10 @@ module record_path
   assign delivered         = out_valid && out_ready && !sys_rst;
   assign first_reset       = sys_rst && !reset_seen;
   assign records_reset_add = sys_rst ? '0 : lost_add;
-  assign lost_next         = lost + (first_reset ? in_flight : '0) +
-                             (discard_valid ? 24'(discard_count) : '0) - 24'(records_reset_add);
+  assign unreported        = lost - reported;
 
+  // The loss is offered every other cycle, so each offer is computed after
+  // the previous one has been booked.
   always_ff @(posedge clk_sys) begin
     retired_total <= retired_total + INDEX_W'(take) +
                      (discard_valid ? INDEX_W'(discard_count) : '0);
@@ -182,8 +187,12 @@ module record_path
 
     reset_seen <= sys_rst;
     in_flight  <= first_reset ? '0 : in_flight + 24'(take) - 24'(delivered);
-    lost       <= lost_next;
-    lost_add   <= (lost_next > 24'hffff) ? 16'hffff : lost_next[15:0];
+    lost       <= lost + (first_reset ? in_flight : '0) +
+                  (discard_valid ? 24'(discard_count) : '0);
+    reported   <= reported + 24'(records_reset_add);
+    present    <= !present;
+    lost_add   <= !present ? '0 :
+                  (unreported > 24'hffff) ? 16'hffff : unreported[15:0];
   end
 
   // ==========================================================================
