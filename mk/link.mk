@@ -101,3 +101,23 @@ test-link-rom:
 	@grep -q '^FAIL decode-rom-netlist' $(ROM_DIR)/default_arm.log || \
 	    { echo "FAIL test-link-rom: default-arm case was not caught"; exit 1; }
 	@echo "PASS test-link-rom"
+
+# ---------------------------------------------------------------- four-state reset check
+XCHECK_DIR := $(LINK_DIR)/xcheck
+
+TESTS      += test-link-xcheck
+
+.PHONY: test-link-xcheck
+
+# The forced-unknown case must fail, or the check is blind.
+test-link-xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -o $(XCHECK_DIR)/xcheck.vvp -s link_reset_tb rtl/common/ccu_pkg.sv $(COMMON_RTL) \
+	    $(LINK_RTL) tb/link_smoke/link_reset_tb.sv > $(XCHECK_DIR)/build.log 2>&1
+	vvp -n $(XCHECK_DIR)/xcheck.vvp | tee $(XCHECK_DIR)/xcheck.log
+	vvp -n $(XCHECK_DIR)/xcheck.vvp $$(grep -v '^#' tests/cases/link_xcheck_forced_unknown.args) \
+	    > $(XCHECK_DIR)/forced.log
+	@grep -q '^PASS link-reset-xcheck' $(XCHECK_DIR)/xcheck.log || { echo "FAIL test-link-xcheck"; exit 1; }
+	@grep -q '^FAIL link-reset-xcheck' $(XCHECK_DIR)/forced.log || \
+	    { echo "FAIL test-link-xcheck: forced unknown was not caught"; exit 1; }
+	@echo "PASS test-link-xcheck"
