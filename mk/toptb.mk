@@ -66,3 +66,27 @@ test-toptb-phy: $(PHY_HARNESS)
 	grep -q '^FAIL phy-harness' $(TOPTB_DIR)/phy_corrupt.log && grep -q 'bad FCS' $(TOPTB_DIR)/phy_corrupt.log \
 	    || { echo "FAIL test-toptb-phy: damaged frame not caught"; exit 1; }; \
 	echo "caught damaged frame"; echo "PASS test-toptb-phy"
+
+# ---------------------------------------------------------------- scoreboard check
+# Files that a device matching the model would give must pass, and the same
+# files with one record bit changed must fail.
+TESTS += test-toptb-scoreboard
+
+.PHONY: test-toptb-scoreboard
+
+test-toptb-scoreboard: model-build
+	@mkdir -p $(TOPTB_DIR)/fake
+	@rm -f $(TOPTB_DIR)/fake/*
+	@tb/top/fake_run.py --model $(BUILD)/model/ccu_model --stim $(TOPTB_CASES)/nominal.stim \
+	    --prefix $(TOPTB_DIR)/fake/good
+	@tb/top/fake_run.py --model $(BUILD)/model/ccu_model --stim $(TOPTB_CASES)/nominal.stim \
+	    --prefix $(TOPTB_DIR)/fake/damaged --damage
+	@tb/top/scoreboard.py --model $(BUILD)/model/ccu_model --stim $(TOPTB_CASES)/nominal.stim \
+	    --prefix $(TOPTB_DIR)/fake/good --name scoreboard-good > $(TOPTB_DIR)/fake/good.log 2>&1; \
+	tb/top/scoreboard.py --model $(BUILD)/model/ccu_model --stim $(TOPTB_CASES)/nominal.stim \
+	    --prefix $(TOPTB_DIR)/fake/damaged --name scoreboard-damaged > $(TOPTB_DIR)/fake/damaged.log 2>&1; \
+	grep -q '^PASS scoreboard-good' $(TOPTB_DIR)/fake/good.log \
+	    || { cat $(TOPTB_DIR)/fake/good.log; echo "FAIL test-toptb-scoreboard: matching run rejected"; exit 1; }; \
+	grep -q '^FAIL scoreboard-damaged' $(TOPTB_DIR)/fake/damaged.log \
+	    || { echo "FAIL test-toptb-scoreboard: damaged record not caught"; exit 1; }; \
+	echo "caught damaged record"; echo "PASS test-toptb-scoreboard"

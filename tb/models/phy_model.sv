@@ -169,7 +169,7 @@ module phy_model
     if (full_word(BODY + 12) != 32'h0 || frame[BODY + 10] != 8'h00 || frame[BODY + 11][7:1] != 7'h0)
       fail("data packet spare bits");
     if (record_file != 0)
-      $fdisplay(record_file, "packet %0d %0d %0d", full_word(BODY + 4), PORT, count);
+      $fdisplay(record_file, "packet %0d %0d %0d %0t", full_word(BODY + 4), PORT, count, $time);
     marker_flag = 1'b0;
     for (int r = 0; r < count && BODY + 16 + 12 * r + 11 < frame_length; r++) begin
       for (int b = 0; b < 12; b++)

@@ -1,0 +1,276 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scoreboard.py  --  top testbench outputs against the reference model
+# ============================================================================
+import argparse
+import os
+import subprocess
+import sys
+
+COUNTERS = ["received", "clustered", "link_error", "link_lost", "late",
+            "out_of_range", "overload", "buffer_full", "reset"]
+CHIPS = 8
+
+
+class Failure(Exception):
+    pass
+
+
+# ---------------------------------------------------------------- inputs
+def read_stimulus(path):
+    """Returns the window and the frames, each with its items in file order."""
+    window = 4
+    frames = []
+    current = None
+    pending_offsets = {}
+    with open(path) as handle:
+        for number, text in enumerate(handle, start=1):
+            fields = text.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "window":
+                window = int(fields[1])
+            elif fields[0] == "offset":
+                pending_offsets[int(fields[1])] = int(fields[2])
+            elif fields[0] == "shutter" and fields[1] == "open":
+                current = {"open": int(fields[2]), "close": None, "offsets": dict(pending_offsets),
+                           "words": [], "events": []}
+                if current["offsets"].keys() != set(range(CHIPS)):
+                    raise Failure(f"{path}:{number}: opening without an offset for every chip")
+                pending_offsets = {}
+                frames.append(current)
+            elif fields[0] == "shutter" and fields[1] == "close":
+                current["close"] = int(fields[2])
+            elif fields[0] == "word":
+                if current is None:
+                    raise Failure(f"{path}:{number}: word before the first opening")
+                if pending_offsets:
+                    raise Failure(f"{path}:{number}: offset outside an opening (power cycle) is not supported")
+                chip, lane, send, value = int(fields[1]), int(fields[2]), int(fields[3]), fields[4]
+                current["words"].append((number, chip, lane, send, value))
+            elif fields[0] in ("down", "up"):
+                raise Failure(f"{path}:{number}: link events are not supported by the scoreboard")
+    return window, frames
+
+
+def read_fates(prefix):
+    fates = {}
+    answers = []
+    for chip in range(CHIPS):
+        path = f"{prefix}.fates{chip}"
+        if not os.path.exists(path):
+            raise Failure(f"missing {path}")
+        with open(path) as handle:
+            for text in handle:
+                fields = text.split()
+                if fields[0] == "word":
+                    fates[int(fields[2])] = fields[3]
+                elif fields[0] == "answer":
+                    answers.append((int(fields[1]), fields[2]))
+    return fates, answers
+
+
+def read_packets(prefix):
+    """Records of both ports in sequence order. A sequence that falls back
+    to a low value starts a new run (clk_sys reset)."""
+    packets = []
+    for port in (0, 1):
+        path = f"{prefix}.port{port}"
+        if not os.path.exists(path):
+            raise Failure(f"missing {path}")
+        with open(path) as handle:
+            for text in handle:
+                fields = text.split()
+                if fields[0] == "packet":
+                    packets.append([int(fields[4]), int(fields[1]), port, []])
+                elif fields[0] in ("record", "marker"):
+                    packets[-1][3].append((fields[0], fields[1]))
+    packets.sort(key=lambda packet: packet[0])
+    run, highest, keyed = 0, -1, []
+    for arrival, sequence, port, items in packets:
+        if highest >= 0 and sequence + 1000 < highest:
+            run += 1
+            highest = -1
+        highest = max(highest, sequence)
+        keyed.append(((run, sequence), port, items))
+    keyed.sort(key=lambda packet: packet[0])
+    problems = []
+    for index in range(1, len(keyed)):
+        (run_a, seq_a), (run_b, seq_b) = keyed[index - 1][0], keyed[index][0]
+        if run_a == run_b and seq_b != seq_a + 1:
+            problems.append(f"sequence {seq_a} followed by {seq_b}")
+    items = [item for packet in keyed for item in packet[2]]
+    return items, problems
+
+
+def read_info(prefix):
+    info = {"measured": {}, "trim": {}, "judge": {}, "counters": {}}
+    path = f"{prefix}.info"
+    if not os.path.exists(path):
+        raise Failure(f"missing {path}")
+    with open(path) as handle:
+        for text in handle:
+            fields = text.split()
+            if not fields:
+                continue
+            if fields[0] == "measured":
+                key = (int(fields[1]), int(fields[2]))
+                info["measured"][key] = int(fields[3])
+                info["trim"][key] = int(fields[4])
+            elif fields[0] == "judge":
+                info["judge"][int(fields[1])] = fields[2]
+            elif fields[0] == "count":
+                chip = int(fields[1])
+                info["counters"][chip] = {fields[k]: int(fields[k + 1]) for k in range(2, len(fields), 2)}
+            elif fields[0] == "result":
+                info["result"] = fields[1]
+    return info
+
+
+# ---------------------------------------------------------------- DUT frames
+def split_frames(items):
+    """Each frame from its opening marker up to the next opening marker."""
+    frames = []
+    for kind, value in items:
+        word = int(value, 16)
+        reason = (word >> 16) & 0xFF
+        if kind == "marker" and reason & 0x01:
+            frames.append({"open": word >> 48, "close": None, "lines": []})
+        if not frames:
+            if kind == "record":
+                raise Failure("record before the first opening marker")
+            continue
+        if kind == "marker" and reason & 0x08:
+            frames[-1]["close"] = word >> 48
+        frames[-1]["lines"].append(f"{kind} {value}")
+    return frames
+
+
+# ---------------------------------------------------------------- aligned stimulus
+def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors):
+    """The stimulus frame as the device saw it: its own opening and closing
+    times, its own offsets, no word that the chip could not send, and every
+    word that the link rules discard turned into an invalid type."""
+    opening, closing = dut_frame["open"], dut_frame["close"]
+    lines = [f"# aligned from the stimulus for the device's frame at {opening}", f"window {window}"]
+    offsets = {}
+    for chip in range(CHIPS):
+        key = (index, chip)
+        if key not in info["measured"]:
+            raise Failure(f"frame {index}: no measured delay of chip {chip}")
+        offsets[chip] = opening + info["measured"][key] + info["trim"][key]
+        lines.append(f"offset {chip} {offsets[chip]}")
+    lines.append(f"shutter open {opening}")
+    words = []
+    for number, chip, lane, send, value in frame["words"]:
+        fate = fates.get(number, "pending")
+        if fate in ("unsent", "cut", "pending"):
+            continue
+        if fate not in ("delivered", "error"):
+            raise Failure(f"stimulus line {number}: word left {fate}")
+        shifted = send - frame["offsets"][chip] + offsets[chip]
+        if fate == "error":
+            value = "0" + value[1:]
+        words.append((shifted, chip, lane, value))
+    for chip in extra_errors:
+        words.append((opening, chip, 0, "000000000000"))
+    words.sort(key=lambda word: word[0])
+    for shifted, chip, lane, value in words:
+        lines.append(f"word {chip} {lane} {shifted} {value}")
+    lines.append(f"shutter close {closing}")
+    return "\n".join(lines) + "\n"
+
+
+def run(command):
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def read_counts(path):
+    counts = {}
+    with open(path) as handle:
+        for text in handle:
+            fields = text.split()
+            if fields and fields[0] == "count":
+                counts[int(fields[1])] = {fields[k]: int(fields[k + 1]) for k in range(2, len(fields), 2)}
+    return counts
+
+
+# ---------------------------------------------------------------- main
+def main():
+    parser = argparse.ArgumentParser(description="Compare a top testbench run with the reference model.")
+    parser.add_argument("--model", required=True, help="ccu_model executable")
+    parser.add_argument("--stim", required=True)
+    parser.add_argument("--prefix", required=True, help="output prefix of the testbench run")
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--counts", choices=["exact", "balance"], default="exact",
+                        help="exact: counters equal the model's, balance: received equals the sum of fates")
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        window, frames = read_stimulus(args.stim)
+        fates, answers = read_fates(args.prefix)
+        info = read_info(args.prefix)
+        if info.get("result") != "pass":
+            failures.append(f"testbench checks: {info.get('result', 'no result line')}")
+        if sorted(info["counters"]) != list(range(CHIPS)):
+            raise Failure("counters missing from the testbench output")
+        items, problems = read_packets(args.prefix)
+        failures += problems
+        dut_frames = split_frames(items)
+        if len(dut_frames) != len(frames):
+            raise Failure(f"{len(frames)} frames in the stimulus, {len(dut_frames)} opening markers from the device")
+
+        extra = [chip for chip, fate in answers if fate == "error"]
+        model_total = {chip: {name: 0 for name in COUNTERS} for chip in range(CHIPS)}
+        for index, (frame, dut_frame) in enumerate(zip(frames, dut_frames)):
+            if dut_frame["close"] is None:
+                raise Failure(f"frame {index}: no closing marker from the device")
+            judge = info["judge"].get(index, "exact")
+            stem = f"{args.prefix}.frame{index}"
+            with open(f"{stem}.stim", "w") as handle:
+                handle.write(aligned_stimulus(index, window, frame, dut_frame, info, fates, extra if index == 0 else []))
+            result = run([args.model, "-o", f"{stem}.model.rec", f"{stem}.stim"])
+            if result.returncode != 0:
+                raise Failure(f"frame {index}: ccu_model exited {result.returncode}: {result.stderr.strip()}")
+            for chip, values in read_counts(f"{stem}.model.rec").items():
+                for name in COUNTERS:
+                    model_total[chip][name] += values[name]
+            with open(f"{stem}.dut.rec", "w") as handle:
+                handle.write(f"# device records of frame {index}\n")
+                handle.write("\n".join(dut_frame["lines"]) + "\n")
+            options = ["--ignore-counts"]
+            if judge == "subset":
+                options += ["--subset", "--mask-flags", "12", "--skip-reasons", "04"]
+            result = run([args.model, "--compare", f"{stem}.dut.rec", f"{stem}.model.rec"] + options)
+            if result.returncode != 0:
+                lines = (result.stdout + result.stderr).strip().splitlines()
+                failures.append(f"frame {index} ({judge}): " + "; ".join(lines[:6]))
+            else:
+                print(f"frame {index}: {judge} comparison passes")
+
+        # counters
+        for chip in range(CHIPS):
+            dut = info["counters"][chip]
+            dropped = sum(dut[name] for name in COUNTERS[2:])
+            if dut["received"] != dut["clustered"] + dropped:
+                failures.append(f"chip {chip}: received {dut['received']} != clustered {dut['clustered']} "
+                                f"+ dropped {dropped}")
+            if args.counts == "exact":
+                for name in COUNTERS:
+                    if dut[name] != model_total[chip][name]:
+                        failures.append(f"chip {chip}: {name} {dut[name]}, model {model_total[chip][name]}")
+    except (Failure, OSError, ValueError, KeyError, IndexError) as error:
+        failures.append(str(error))
+
+    if failures:
+        for text in failures[:30]:
+            print(f"  {text}")
+        print(f"FAIL {args.name}: {len(failures)} problem(s)")
+        return 1
+    print(f"PASS {args.name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

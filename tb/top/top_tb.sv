@@ -1,0 +1,667 @@
+// ============================================================================
+// top_tb.sv  --  bretten_ccu with chips, PHYs, SDRAM and host
+// ============================================================================
+`timescale 1ps/1ps
+
+// Path of the I/O ring inside the top, for the reset release probes.
+`ifndef TOPTB_RING
+`define TOPTB_RING dut.io
+`endif
+
+module top_tb;
+  import ccu_pkg::*;
+
+  // ==========================================================================
+  // Board figures (assumed)
+  // ==========================================================================
+  // Shutter and reference reach chip c after SHUTTER_PS[c]. Its lanes return
+  // over paths of the same length plus LANE_SKEW_PS on lane 1, so forward and
+  // return paths match. The loopback is a short trace on each side.
+  localparam real SHUTTER_PS [CHIPS] = '{3100.0, 3650.0, 4200.0, 3900.0, 3300.0, 4700.0, 3500.0, 4050.0};
+  localparam real LANE_SKEW_PS       = 450.0;
+  localparam real JITTER_PS          = 120.0;
+  localparam real LOOP_PS            = 500.0;
+  localparam real SDRAM_TRACE_PS     = 500.0;
+  localparam real FINE_PS            = 1562.5;
+
+  localparam logic [47:0] HOST_MAC = 48'h0248_4F53_5400;
+  localparam logic [31:0] HOST_IP  = 32'hC0A8_0A01;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic       osc_25m = 1'b0;
+  always #20_000 osc_25m = ~osc_25m;
+
+  wire [15:0] lane_p;
+  wire [7:0]  ref_p;
+  wire        shutter_p;
+  wire [1:0]  shutter_loop_p;
+  wire        ctl_sclk, ctl_mosi, ctl_miso;
+  wire [7:0]  ctl_sel_n, chip_rst_n;
+  wire        eth0_txc, eth0_tx_ctl, eth0_rxc, eth0_rx_ctl, eth0_mdc, eth0_mdio, eth0_rst_n;
+  wire [3:0]  eth0_txd, eth0_rxd;
+  wire        eth1_txc, eth1_tx_ctl, eth1_rxc, eth1_rx_ctl, eth1_mdc, eth1_mdio, eth1_rst_n;
+  wire [3:0]  eth1_txd, eth1_rxd;
+  wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire [1:0]  sdram_ba;
+  wire [12:0] sdram_a;
+  wire [31:0] sdram_dq;
+  wire [3:0]  sdram_dqm;
+
+  bretten_ccu dut (
+    .osc_25m        (osc_25m),
+    .lane_p         (lane_p),
+    .ref_p          (ref_p),
+    .shutter_p      (shutter_p),
+    .shutter_loop_p (shutter_loop_p),
+    .ctl_sclk       (ctl_sclk),
+    .ctl_mosi       (ctl_mosi),
+    .ctl_miso       (ctl_miso),
+    .ctl_sel_n      (ctl_sel_n),
+    .chip_rst_n     (chip_rst_n),
+    .eth0_txc       (eth0_txc),
+    .eth0_txd       (eth0_txd),
+    .eth0_tx_ctl    (eth0_tx_ctl),
+    .eth0_rxc       (eth0_rxc),
+    .eth0_rxd       (eth0_rxd),
+    .eth0_rx_ctl    (eth0_rx_ctl),
+    .eth0_mdc       (eth0_mdc),
+    .eth0_mdio      (eth0_mdio),
+    .eth0_rst_n     (eth0_rst_n),
+    .eth1_txc       (eth1_txc),
+    .eth1_txd       (eth1_txd),
+    .eth1_tx_ctl    (eth1_tx_ctl),
+    .eth1_rxc       (eth1_rxc),
+    .eth1_rxd       (eth1_rxd),
+    .eth1_rx_ctl    (eth1_rx_ctl),
+    .eth1_mdc       (eth1_mdc),
+    .eth1_mdio      (eth1_mdio),
+    .eth1_rst_n     (eth1_rst_n),
+    .sdram_clk      (sdram_clk),
+    .sdram_cke      (sdram_cke),
+    .sdram_cs_n     (sdram_cs_n),
+    .sdram_ras_n    (sdram_ras_n),
+    .sdram_cas_n    (sdram_cas_n),
+    .sdram_we_n     (sdram_we_n),
+    .sdram_ba       (sdram_ba),
+    .sdram_a        (sdram_a),
+    .sdram_dq       (sdram_dq),
+    .sdram_dqm      (sdram_dqm)
+  );
+
+  // ==========================================================================
+  // Chips and board
+  // ==========================================================================
+  wire [7:0]       miso_value, miso_enable;
+  wire [7:0][1:0]  chip_lanes;
+
+  assign ctl_miso = |(miso_value & miso_enable);
+  assign #(LOOP_PS * 1ps) shutter_loop_p[0] = shutter_p;
+  assign #(LOOP_PS * 1ps) shutter_loop_p[1] = shutter_p;
+
+  for (genvar c = 0; c < CHIPS; c++) begin : g_chip
+    wire reference_at_chip, shutter_at_chip;
+
+    assign #(SHUTTER_PS[c] * 1ps) reference_at_chip = ref_p[c];
+    assign #(SHUTTER_PS[c] * 1ps) shutter_at_chip   = shutter_p;
+    assign lane_p[2 * c]     = chip_lanes[c][0];
+    assign lane_p[2 * c + 1] = chip_lanes[c][1];
+
+    chip_model #(
+      .CHIP           (c),
+      .LANE0_DELAY_PS (SHUTTER_PS[c]),
+      .LANE1_DELAY_PS (SHUTTER_PS[c] + LANE_SKEW_PS),
+      .JITTER_PS      (JITTER_PS)
+    ) chip (
+      .reference   (reference_at_chip),
+      .shutter     (shutter_at_chip),
+      .sclk        (ctl_sclk),
+      .mosi        (ctl_mosi),
+      .sel_n       (ctl_sel_n[c]),
+      .reset_n     (chip_rst_n[c]),
+      .miso        (miso_value[c]),
+      .miso_enable (miso_enable[c]),
+      .lane        (chip_lanes[c])
+    );
+  end
+
+  // ---------------------------------------------------------------- Ethernet
+  pullup (eth0_mdio);
+  pullup (eth1_mdio);
+
+  phy_model #(.PORT(0), .HOST_MAC(HOST_MAC))     phy0 (
+    .txc (eth0_txc), .txd (eth0_txd), .tx_ctl (eth0_tx_ctl),
+    .rxc (eth0_rxc), .rxd (eth0_rxd), .rx_ctl (eth0_rx_ctl)
+  );
+  phy_model #(.PORT(1), .HOST_MAC(HOST_MAC + 1)) phy1 (
+    .txc (eth1_txc), .txd (eth1_txd), .tx_ctl (eth1_tx_ctl),
+    .rxc (eth1_rxc), .rxd (eth1_rxd), .rx_ctl (eth1_rx_ctl)
+  );
+
+  // ---------------------------------------------------------------- SDRAM
+  // Clock, command and data travel equal traces, so only the read data
+  // flight back to the device adds to the budget.
+  wire        mem_clk, mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n;
+  wire [1:0]  mem_ba;
+  wire [12:0] mem_a;
+  wire [3:0]  mem_dqm;
+
+  assign #(SDRAM_TRACE_PS * 1ps) {mem_clk, mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n} =
+                                 {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+  assign #(SDRAM_TRACE_PS * 1ps) {mem_ba, mem_a, mem_dqm} = {sdram_ba, sdram_a, sdram_dqm};
+
+  sdram_model #(
+    .T_BOARD_OUT (SDRAM_TRACE_PS / 1000.0)
+  ) sdram (
+    .clk   (mem_clk),
+    .cke   (mem_cke),
+    .cs_n  (mem_cs_n),
+    .ras_n (mem_ras_n),
+    .cas_n (mem_cas_n),
+    .we_n  (mem_we_n),
+    .ba    (mem_ba),
+    .a     (mem_a),
+    .dqm   (mem_dqm),
+    .dq    (sdram_dq)
+  );
+
+  // ==========================================================================
+  // Failures and the time limit
+  // ==========================================================================
+  int    failures = 0;
+  string out_prefix;
+  string scenario;
+
+  task automatic fail(input string reason);
+    failures++;
+    if (failures <= 40)
+      $display("error: %s (at %0.3f us)", reason, $realtime / 1.0e6);
+  endtask
+
+  // Control outputs must be known from PLL lock on.
+  bit outputs_checked = 1'b0;
+
+  always @(posedge osc_25m) begin
+    if (outputs_checked && ($isunknown({ref_p, shutter_p, ctl_sclk, ctl_mosi, ctl_sel_n, chip_rst_n,
+                                        eth0_txc, eth0_txd, eth0_tx_ctl, eth1_txc, eth1_txd, eth1_tx_ctl,
+                                        eth0_mdc, eth1_mdc, eth0_rst_n, eth1_rst_n, sdram_clk, sdram_cke,
+                                        sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n})))
+      fail("unknown value on a control output");
+  end
+
+  // ==========================================================================
+  // Register access through the PHY models
+  // ==========================================================================
+  int          request_port = 0;
+  logic [31:0] next_tag     = 32'h5400_0000;
+  logic [7:0]  op_status [64];
+  logic [31:0] op_data   [64];
+
+  // One request of count operations on the given port, prepared in the
+  // request arrays of that PHY. A missing reply returns 0 after the limit.
+  task automatic transact(input int port, input int count, input real limit_ps, output bit answered);
+    int  seen;
+    real start;
+    next_tag++;
+    start = $realtime;
+    answered = 1'b0;
+    if (port == 0) begin
+      seen = phy0.replies_seen;
+      phy0.send_request(count, next_tag);
+      while ($realtime - start < limit_ps && !answered) begin
+        #100_000;
+        answered = phy0.replies_seen != seen && phy0.reply_tag == next_tag;
+      end
+      for (int k = 0; k < count; k++) begin
+        op_status[k] = phy0.reply_status[k];
+        op_data[k]   = phy0.reply_data[k];
+      end
+    end else begin
+      seen = phy1.replies_seen;
+      phy1.send_request(count, next_tag);
+      while ($realtime - start < limit_ps && !answered) begin
+        #100_000;
+        answered = phy1.replies_seen != seen && phy1.reply_tag == next_tag;
+      end
+      for (int k = 0; k < count; k++) begin
+        op_status[k] = phy1.reply_status[k];
+        op_data[k]   = phy1.reply_data[k];
+      end
+    end
+  endtask
+
+  task automatic set_op(input int port, input int k, input logic [7:0] opcode, input logic [15:0] address,
+                        input logic [31:0] data);
+    if (port == 0) begin
+      phy0.request_opcode[k] = opcode; phy0.request_address[k] = address; phy0.request_data[k] = data;
+    end else begin
+      phy1.request_opcode[k] = opcode; phy1.request_address[k] = address; phy1.request_data[k] = data;
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    bit answered;
+    set_op(request_port, 0, 8'h02, address, data);
+    transact(request_port, 1, 200.0e6, answered);
+    if (!answered)
+      fail($sformatf("no reply to the write of %h", address));
+    else if (op_status[0] != 8'h00)
+      fail($sformatf("write of %h to %h answered status %h", data, address, op_status[0]));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit answered;
+    set_op(request_port, 0, 8'h01, address, 32'h0);
+    transact(request_port, 1, 200.0e6, answered);
+    data = op_data[0];
+    if (!answered)
+      fail($sformatf("no reply to the read of %h", address));
+    else if (op_status[0] != 8'h00)
+      fail($sformatf("read of %h answered status %h", address, op_status[0]));
+  endtask
+
+  // 48-bit counter pairs, LOW then HIGH in one request
+  task automatic read_counters(input logic [15:0] base, input int count, output longint values [9]);
+    bit answered;
+    for (int k = 0; k < count; k++) begin
+      set_op(request_port, 2 * k,     8'h01, base + 16'(8 * k),     32'h0);
+      set_op(request_port, 2 * k + 1, 8'h01, base + 16'(8 * k + 4), 32'h0);
+    end
+    transact(request_port, 2 * count, 200.0e6, answered);
+    if (!answered)
+      fail($sformatf("no reply to the counter read at %h", base));
+    for (int k = 0; k < count; k++) begin
+      values[k] = {16'h0, op_data[2 * k + 1][15:0], op_data[2 * k]};
+      if (op_status[2 * k] != 8'h00 || op_status[2 * k + 1] != 8'h00)
+        fail($sformatf("counter read at %h answered status %h", base + 16'(8 * k), op_status[2 * k]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Stimulus frames
+  // ==========================================================================
+  string  stim_file;
+  int     window = 4;
+  longint stim_open [$];
+  longint stim_close [$];
+
+  task automatic read_frames();
+    int     file, code;
+    longint value;
+    string  text, keyword, what;
+    file = $fopen(stim_file, "r");
+    if (file == 0) begin
+      fail({"cannot open ", stim_file});
+      return;
+    end
+    while (!$feof(file)) begin
+      text = "";
+      code = $fgets(text, file);
+      if (code == 0)
+        break;
+      code = $sscanf(text, "%s", keyword);
+      if (code != 1)
+        continue;
+      if (keyword == "window") begin
+        code = $sscanf(text, "window %d", window);
+      end else if (keyword == "shutter") begin
+        code = $sscanf(text, "shutter %s %d", what, value);
+        if (what == "open") stim_open.push_back(value);
+        else                stim_close.push_back(value);
+      end
+    end
+    $fclose(file);
+    if (stim_open.size() == 0 || stim_open.size() != stim_close.size())
+      fail("stimulus frames unreadable");
+  endtask
+
+  // ==========================================================================
+  // Sequence steps
+  // ==========================================================================
+  int          dwell      = 64;
+  int          chunk_us   = 4;
+  real         ppm [2]    = '{0.0, 0.0};
+  int          judge [$];
+  int          measured [$];
+  int          trims [$];
+  logic [31:0] value;
+
+  task automatic configure();
+    for (int p = 0; p < 2; p++) begin
+      reg_write(16'h0410 + 16'(64 * p), 32'(HOST_MAC[47:32]));
+      reg_write(16'h0414 + 16'(64 * p), HOST_MAC[31:0] + 32'(p));
+      reg_write(16'h0418 + 16'(64 * p), HOST_IP);
+      reg_write(16'h041C + 16'(64 * p), 32'h0000_CC00);
+      reg_write(16'h0420 + 16'(64 * p), 32'h1);
+    end
+    reg_write(16'h0100, 32'(window));
+    reg_write(16'h0104, 32'(dwell));
+    reg_write(16'h0300, 32'(chunk_us));
+  endtask
+
+  task automatic wait_chips_up(input real limit_ps, input string what);
+    real start;
+    start = $realtime;
+    value = '0;
+    while (value[7:0] != 8'hFF && $realtime - start < limit_ps) begin
+      #5_000_000;
+      reg_read(16'h0028, value);
+    end
+    if (value[7:0] != 8'hFF)
+      fail($sformatf("chips not up %s: CHIP_STATUS %h", what, value));
+    else
+      $display("chips up %0.1f us after %s", ($realtime - start) / 1.0e6, what);
+  endtask
+
+  // Calibration, then the measured delays against the board figures.
+  task automatic calibrate();
+    real start, expected;
+    reg_write(16'h0010, 32'h4);
+    start = $realtime;
+    #160_000_000;
+    value = 32'h4;
+    while (value[2] && $realtime - start < 400.0e6) begin
+      #5_000_000;
+      reg_read(16'h0014, value);
+    end
+    if (value[2])
+      fail("calibration still busy");
+    for (int c = 0; c < CHIPS; c++) begin
+      reg_read(16'h0220 + 16'(4 * c), value);
+      expected = SHUTTER_PS[c] / FINE_PS;
+      if (!value[31])
+        fail($sformatf("chip %0d: MEASURED_DELAY not valid", c));
+      else if (real'($signed(value[15:0])) - expected > 1.0 || expected - real'($signed(value[15:0])) > 1.0)
+        fail($sformatf("chip %0d: measured delay %0d fine bins, path %0.2f", c, $signed(value[15:0]), expected));
+    end
+  endtask
+
+  task automatic note_offsets();
+    for (int c = 0; c < CHIPS; c++) begin
+      reg_read(16'h0220 + 16'(4 * c), value);
+      measured.push_back(int'($signed(value[15:0])));
+      reg_read(16'h0200 + 16'(4 * c), value);
+      trims.push_back(int'($signed(value[15:0])));
+    end
+  endtask
+
+  task automatic wait_idle(input string what);
+    real start;
+    start = $realtime;
+    value = 32'h10;
+    while (value[4] && $realtime - start < 200.0e6) begin
+      #2_000_000;
+      reg_read(16'h0014, value);
+    end
+    if (value[4])
+      fail({"frame still draining after ", what});
+  endtask
+
+  // ==========================================================================
+  // Scenario hooks
+  // ==========================================================================
+  int  error_chip   = 3;
+  int  pause_quanta = 0;
+  int  reset_domain = -1;
+  int  pause_packets_during = 0;
+
+  // Errors go to lane 0 of one chip: a D28.5 turned into K28.5, then one
+  // random bit.
+  task automatic arm_error(input int chip, input bit comma);
+    case (chip)
+      0: if (comma) g_chip[0].chip.arm_comma_flip(0); else g_chip[0].chip.arm_flip(0);
+      1: if (comma) g_chip[1].chip.arm_comma_flip(0); else g_chip[1].chip.arm_flip(0);
+      2: if (comma) g_chip[2].chip.arm_comma_flip(0); else g_chip[2].chip.arm_flip(0);
+      3: if (comma) g_chip[3].chip.arm_comma_flip(0); else g_chip[3].chip.arm_flip(0);
+      4: if (comma) g_chip[4].chip.arm_comma_flip(0); else g_chip[4].chip.arm_flip(0);
+      5: if (comma) g_chip[5].chip.arm_comma_flip(0); else g_chip[5].chip.arm_flip(0);
+      6: if (comma) g_chip[6].chip.arm_comma_flip(0); else g_chip[6].chip.arm_flip(0);
+      default: if (comma) g_chip[7].chip.arm_comma_flip(0); else g_chip[7].chip.arm_flip(0);
+    endcase
+  endtask
+
+  function automatic int injected();
+    int total;
+    total = g_chip[0].chip.comma_flips + g_chip[0].chip.flips_done + g_chip[1].chip.comma_flips +
+            g_chip[1].chip.flips_done + g_chip[2].chip.comma_flips + g_chip[2].chip.flips_done +
+            g_chip[3].chip.comma_flips + g_chip[3].chip.flips_done + g_chip[4].chip.comma_flips +
+            g_chip[4].chip.flips_done + g_chip[5].chip.comma_flips + g_chip[5].chip.flips_done +
+            g_chip[6].chip.comma_flips + g_chip[6].chip.flips_done + g_chip[7].chip.comma_flips +
+            g_chip[7].chip.flips_done;
+    return total;
+  endfunction
+
+  // Host stall: both ports paused across the frame and released after it.
+  task automatic pause_ports(input logic [15:0] quanta);
+    phy0.send_pause(quanta);
+    phy1.send_pause(quanta);
+  endtask
+
+  task automatic reset_in_traffic(input int domain);
+    int  port;
+    bit  answered;
+    real start;
+    port = (domain == 5) ? 1 : 0;
+    request_port = port;
+    reg_write(16'h001C, 32'(1) << domain);
+
+    // access in the first cycle after the release
+    start = $realtime;
+    case (domain)
+      0: wait (`TOPTB_RING.rst_word_left);
+      1: wait (`TOPTB_RING.rst_word_right);
+      2: wait (`TOPTB_RING.rst_core);
+      3: wait (`TOPTB_RING.rst_ref);
+      4: wait (`TOPTB_RING.rst_sys);
+      5: wait (`TOPTB_RING.rst_rx0);
+      default: wait (`TOPTB_RING.rst_rx1);
+    endcase
+    case (domain)
+      0: wait (!`TOPTB_RING.rst_word_left);
+      1: wait (!`TOPTB_RING.rst_word_right);
+      2: wait (!`TOPTB_RING.rst_core);
+      3: wait (!`TOPTB_RING.rst_ref);
+      4: wait (!`TOPTB_RING.rst_sys);
+      5: wait (!`TOPTB_RING.rst_rx0);
+      default: wait (!`TOPTB_RING.rst_rx1);
+    endcase
+    $display("domain %0d reset released after %0.2f us", domain, ($realtime - start) / 1.0e6);
+
+    // A request whose frame starts right after the release must be executed
+    // and answered.
+    request_port = (domain == 5) ? 0 : (domain == 6 ? 1 : 0);
+    if (domain >= 4) begin
+      set_op(domain == 6 ? 1 : 0, 0, 8'h01, 16'h0000, 32'h0);
+      transact(domain == 6 ? 1 : 0, 1, 200.0e6, answered);
+      if (!answered || op_data[0] != 32'h4343_5530)
+        fail($sformatf("first request after the reset of domain %0d: answered %0d, ID %h",
+                       domain, answered, op_data[0]));
+    end
+    request_port = 0;
+    if (domain == 4)
+      configure();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  longint counters [9];
+  int     info_file;
+  real    open_ps, close_due_ps;
+
+  initial begin : sequence_main
+    if (!$value$plusargs("stim=%s", stim_file))  stim_file  = "tests/cases/toptb/nominal.stim";
+    if (!$value$plusargs("out=%s", out_prefix))  out_prefix = "build/toptb/top";
+    if (!$value$plusargs("scenario=%s", scenario)) scenario = "nominal";
+    void'($value$plusargs("dwell=%d", dwell));
+    void'($value$plusargs("chunk_us=%d", chunk_us));
+    void'($value$plusargs("pause_quanta=%d", pause_quanta));
+    void'($value$plusargs("reset_domain=%d", reset_domain));
+    void'($value$plusargs("error_chip=%d", error_chip));
+    if ($test$plusargs("drift")) begin
+      ppm[0] = 100.0;
+      ppm[1] = -100.0;
+    end
+
+    read_frames();
+    for (int c = 0; c < CHIPS; c++) begin
+      int segments;
+      case (c)
+        0: segments = g_chip[0].chip.load_stimulus(stim_file);
+        1: segments = g_chip[1].chip.load_stimulus(stim_file);
+        2: segments = g_chip[2].chip.load_stimulus(stim_file);
+        3: segments = g_chip[3].chip.load_stimulus(stim_file);
+        4: segments = g_chip[4].chip.load_stimulus(stim_file);
+        5: segments = g_chip[5].chip.load_stimulus(stim_file);
+        6: segments = g_chip[6].chip.load_stimulus(stim_file);
+        default: segments = g_chip[7].chip.load_stimulus(stim_file);
+      endcase
+      if (segments != stim_open.size())
+        fail($sformatf("chip %0d: %0d segments for %0d frames", c, segments, stim_open.size()));
+    end
+    phy0.open_records({out_prefix, ".port0"});
+    phy1.open_records({out_prefix, ".port1"});
+    phy0.start_clock(ppm[0]);
+    phy1.start_clock(ppm[1]);
+
+    // bring-up: the host waits for the first reply
+    #10_000_000;
+    outputs_checked = 1'b1;
+    begin
+      bit answered;
+      answered = 1'b0;
+      for (int attempt = 0; attempt < 20 && !answered; attempt++) begin
+        set_op(0, 0, 8'h01, 16'h0000, 32'h0);
+        transact(0, 1, 20.0e6, answered);
+      end
+      if (!answered || op_data[0] != 32'h4343_5530)
+        fail("no ID reply after power-up");
+    end
+    configure();
+
+    // chips powered once the dwell is set, then trained and calibrated
+    g_chip[0].chip.power_on(); g_chip[1].chip.power_on(); g_chip[2].chip.power_on(); g_chip[3].chip.power_on();
+    g_chip[4].chip.power_on(); g_chip[5].chip.power_on(); g_chip[6].chip.power_on(); g_chip[7].chip.power_on();
+    wait_chips_up(2.0e9, "power-on");
+    calibrate();
+
+    for (int f = 0; f < stim_open.size(); f++) begin
+      judge.push_back(0);
+      reg_read(16'h0220, value);
+      if (!value[31])
+        calibrate();
+      note_offsets();
+
+      reg_write(16'h0010, 32'h1);
+      wait (shutter_p);
+      open_ps      = $realtime;
+      close_due_ps = open_ps + real'(stim_close[f] - stim_open[f]) * FINE_PS + 1.0e6;
+      $display("frame %0d open at %0.3f us", f, open_ps / 1.0e6);
+
+      // disturbances inside the first frame
+      if (f == 0) begin
+        if (pause_quanta > 0) begin
+          #2_000_000;
+          pause_ports(16'(pause_quanta));
+          pause_packets_during = phy0.data_packets + phy1.data_packets;
+        end
+        if (scenario == "errors") begin
+          #2_000_000;
+          arm_error(error_chip, 1'b1);
+          #5_000_000;
+          arm_error(error_chip, 1'b0);
+        end
+        if (reset_domain >= 0) begin
+          #8_000_000;
+          judge[0] = (reset_domain == 5 || reset_domain == 6) ? 0 : 1;
+          reset_in_traffic(reset_domain);
+        end
+      end
+
+      if ($realtime < close_due_ps)
+        #(close_due_ps - $realtime);
+      if (shutter_p)
+        reg_write(16'h0010, 32'h2);
+      if (shutter_p) wait (!shutter_p);
+      #30_000_000;
+      if (f == 0 && pause_quanta > 0) begin
+        if (phy0.data_packets + phy1.data_packets > pause_packets_during + 2)
+          fail("data packets sent during the pause");
+        pause_ports(16'd0);
+      end
+      wait_idle($sformatf("frame %0d", f));
+      if (f + 1 < stim_open.size())
+        wait_chips_up(2.0e9, $sformatf("frame %0d", f));
+    end
+
+    // drain the ring and read the counters
+    #(real'(chunk_us) * 1.0e6 + 20.0e6);
+    value = 32'h1;
+    for (int attempt = 0; attempt < 100 && value[15:0] != 0; attempt++) begin
+      #5_000_000;
+      reg_read(16'h0304, value);
+    end
+    if (value[15:0] != 0)
+      fail("ring did not drain");
+    #20_000_000;
+
+    info_file = $fopen({out_prefix, ".info"}, "w");
+    for (int k = 0; k < measured.size(); k++)
+      $fdisplay(info_file, "measured %0d %0d %0d %0d", k / CHIPS, k % CHIPS, measured[k], trims[k]);
+    for (int f = 0; f < judge.size(); f++)
+      $fdisplay(info_file, "judge %0d %s", f, judge[f] ? "subset" : "exact");
+    for (int c = 0; c < CHIPS; c++) begin
+      read_counters(16'h1000 + 16'(128 * c), 9, counters);
+      $fdisplay(info_file, "count %0d received %0d clustered %0d link_error %0d link_lost %0d late %0d out_of_range %0d overload %0d buffer_full %0d reset %0d",
+                c, counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
+                counters[7], counters[8]);
+    end
+    read_counters(16'h1500, 6, counters);
+    $fdisplay(info_file, "module accepted %0d dropped %0d markers %0d reset %0d chunks_written %0d chunks_read %0d",
+              counters[0], counters[1], counters[2], counters[3], counters[4], counters[5]);
+
+    // model-side checks
+    for (int c = 0; c < CHIPS; c++) begin
+      int errors;
+      case (c)
+        0: errors = g_chip[0].chip.errors; 1: errors = g_chip[1].chip.errors;
+        2: errors = g_chip[2].chip.errors; 3: errors = g_chip[3].chip.errors;
+        4: errors = g_chip[4].chip.errors; 5: errors = g_chip[5].chip.errors;
+        6: errors = g_chip[6].chip.errors; default: errors = g_chip[7].chip.errors;
+      endcase
+      if (errors != 0) fail($sformatf("chip model %0d reported errors", c));
+    end
+    if (phy0.errors + phy1.errors != 0)
+      fail("PHY models reported frame errors");
+    if (phy0.fcs_errors + phy1.fcs_errors != 0 && reset_domain != 4)
+      fail("frames with a bad FCS");
+    if (sdram.errors != 0)
+      fail("SDRAM model reported timing errors");
+    if (scenario == "errors" && injected() != 2)
+      fail($sformatf("%0d of 2 errors injected", injected()));
+
+    g_chip[0].chip.write_fates({out_prefix, ".fates0"}); g_chip[1].chip.write_fates({out_prefix, ".fates1"});
+    g_chip[2].chip.write_fates({out_prefix, ".fates2"}); g_chip[3].chip.write_fates({out_prefix, ".fates3"});
+    g_chip[4].chip.write_fates({out_prefix, ".fates4"}); g_chip[5].chip.write_fates({out_prefix, ".fates5"});
+    g_chip[6].chip.write_fates({out_prefix, ".fates6"}); g_chip[7].chip.write_fates({out_prefix, ".fates7"});
+    phy0.close_records();
+    phy1.close_records();
+
+    $fdisplay(info_file, "result %s", failures == 0 ? "pass" : $sformatf("%0d_testbench_failures", failures));
+    $fclose(info_file);
+    $display("simulation done at %0.1f us, %0d testbench failure(s)", $realtime / 1.0e6, failures);
+    $finish;
+  end
+
+  // time limit
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("limit_us=%f", limit_us))
+      limit_us = 5000.0;
+    #(limit_us * 1.0e6);
+    $display("FAIL top-tb: time limit of %0.0f us", limit_us);
+    $finish;
+  end
+
+endmodule
