@@ -12,10 +12,11 @@ Link Receiver
 One ``link_receiver`` serves one chip. It trains the input delay of both lanes
 on PRBS-7, frames each lane on K28.5 commas, decodes 8b/10b with running
 disparity, holds each word until its disparity is confirmed, and writes the
-words of both lanes into one ``cdc_fifo`` towards clk_core. It also times the
-looped-back shutter edge and the chip's calibration answers to report the
-one-way path delay. Everything except the FIFO read side runs in the word
-clock of the chip's side (120 MHz).
+words of both lanes into one ``cdc_fifo`` towards clk_core. The 8b/10b decode
+is a table of 1024 entries in one EBR, read by both lanes through its two
+ports. The receiver also times the looped-back shutter edge and the chip's
+calibration answers to report the one-way path delay. Everything except the
+FIFO read side runs in the word clock of the chip's side (120 MHz).
 
 2 Ports
 =======
@@ -65,46 +66,51 @@ word clock and must be counted there or crossed as counts.
 
 Training is joint for the two lanes of a chip. An attempt starts only when
 both lanes show activity, which means a transition in each of the last two
-64-cycle windows. The controller raises ``prbs_request``, waits for
-``mode_done`` and scans taps 0 to 127 on both lanes together. At every tap it
-waits 17 cycles for the delay and the checker to settle, then checks PRBS-7
-for ``train_dwell`` cycles. A tap passes when no bit breaks the recurrence and
-both levels were seen. Each lane keeps its widest run of passing taps, and
-the tap is then moved to the middle of that run, (first + last) / 2. The
-controller drops the request, waits for ``mode_done`` and aligns. The chip is
-up when both lanes have framed.
+64-cycle windows. The activity history is cleared when a lane is lost, so a
+chip that has just died starts no attempt. The controller raises
+``prbs_request``, waits for ``mode_done`` and scans taps 0 to 127 on both
+lanes together. At every tap it waits for the move and 17 cycles of settling,
+then checks PRBS-7 for ``train_dwell`` cycles. A tap passes when no bit
+breaks the recurrence and both levels were seen. Each lane keeps its widest
+run of passing taps, and the tap is then moved down to the middle of that
+run, (first + last) / 2. The controller drops the request, waits for
+``mode_done`` and aligns. The chip is up when both lanes have framed.
 
 The training parameters are listed below.
 
 =================  =======  ======================================================
 Parameter          Default  Rule
 =================  =======  ======================================================
-LATE_LOCK_TAPS     40       a lane whose first passing tap is at or above this tap
+LATE_LOCK_TAPS     88       a lane whose first passing tap is at or above this tap
                             restarts the scan from tap 0, once per attempt
 MIN_WINDOW         8        a window narrower than this fails the attempt
 SETTLE_CYCLES      16       wait after each tap move before checking
 TIMEOUT_LOG2       14       mode change and alignment wait at most 2^14 cycles
 =================  =======  ======================================================
 
-A late first lock means that the chip entered PRBS-7 while the scan was under
-way. With an assumed tap step of 25 ps, 40 taps are 1 ns, and an eye crossing
-that wide would leave no usable eye. A tap costs ``train_dwell`` + 22 cycles,
-so a scan at the default TRAIN_DWELL of 384 takes 128 x 406 cycles = 433 us.
-An aborted scan, a full scan, two mode frames and alignment at link peak
-(two commas, at most 64 us) then take about 0.94 ms, inside the 1 ms of the
-specification. Any failed attempt drops the request and waits for
-``mode_done`` or the timeout before the next attempt.
+With an assumed tap step of 25 ps, one bit period is 83 taps, so the first
+eye must begin before tap 88 if the pattern was present from the start. A
+first lock above it means that the chip entered PRBS-7 during the scan. A
+tap costs about ``train_dwell`` + 25 cycles, so a scan at the default
+TRAIN_DWELL of 384 takes about 436 us, and the smoke test measures 454 us
+from the start of an attempt to the chip being up. An aborted attempt and a
+full one therefore take about 0.9 ms, inside the 1 ms of the specification.
+Any failed attempt drops the request and waits for ``mode_done`` or the
+timeout before the next attempt.
 
 4 Framing and Decoding
 ======================
 
-A comma is searched for at every bit position. Once framed, a comma is
-accepted only where a word may start. A comma anywhere else, or inside a
-word, marks a candidate boundary, and the lane moves to it only when a second
-comma lands on the candidate framing at a word start. The first framing after
-training uses the same rule. Adopting a candidate sets the running disparity
-from the adopting comma. Words are six data characters counted from the
-boundary, most significant byte first.
+A comma is searched for at all four bit positions of every cycle. The
+present framing and a candidate framing are each held as a one-hot ring of
+the ten bit phases, which turns by four bits a cycle, so a character ends
+wherever the ring has its bit among the four newest positions. Once framed,
+a comma is accepted only where a word may start. A comma anywhere else, or
+inside a word, seeds a candidate framing one cycle later, and the lane moves
+to it only when a second comma lands on the candidate framing at a word
+start. The first framing after training uses the same rule. Adopting a
+candidate sets the running disparity from the adopting comma. Words are six
+data characters counted from the boundary, most significant byte first.
 
 A character with a code error, a disparity error or a comma inside a word
 makes its word errored. An errored word and the following word are discarded
@@ -124,10 +130,11 @@ discards the unconfirmed words in the same way.
 
 The hold is bounded by HOLD_WORDS (default 2). When a word completes while
 HOLD_WORDS words are already waiting, the oldest is released unconfirmed.
-A word therefore waits at most HOLD_WORDS word times (250 ns) plus the
-pipeline, and the sorter's guard must include this. Commas and most data
-characters are unbalanced, so a word is normally confirmed within the next
-character.
+A word therefore waits at most HOLD_WORDS word times (250 ns). With the
+pipeline and the crossing, a word reaches clk_core at most about 0.4 us
+after its last bit, and the sorter's guard must include this. Commas and
+most data characters are unbalanced, so a word is normally confirmed within
+the next character.
 
 6 Loss and Retraining
 =====================
@@ -135,7 +142,8 @@ character.
 While the chip is up, each lane counts errored words. The count is cleared
 after 256 consecutive good words. A lane is lost when the count reaches
 LOSS_ERRORS or when LOSS_SILENCE cycles pass without a good comma or a good
-word. Loss of either lane ends the up state of the chip. Words still held
+word. Both limits are compared for equality, so a setting lowered below a
+running count takes effect only after the count wraps. Loss of either lane ends the up state of the chip. Words still held
 unconfirmed are then discarded and counted as link lost. Words already
 confirmed, and words in the crossing, go on to the sorter. The controller
 then waits for activity and starts a new attempt.
@@ -143,11 +151,12 @@ then waits for activity and starts a new attempt.
 7 Crossing
 ==========
 
-The words of both lanes enter one ``cdc_fifo`` of 16 entries and 49 bits in
-distributed RAM, with lane 0 served first. Each lane offers at most one word
-in 15 cycles, so neither lane waits more than one cycle while the FIFO has
-room. A word that finds the hold full because the FIFO refuses it is dropped
-with an ``overflow`` pulse. This happens only while clk_core is in reset or
+The words of both lanes pass a staging register into one ``cdc_fifo`` of 16
+entries and 49 bits in distributed RAM, with lane 0 served first. Each lane
+offers at most one word in 15 cycles, so the staging register, which takes a
+word every other cycle, never holds a lane back while the FIFO has room. A
+word that finds the hold full because the FIFO refuses it is dropped with an
+``overflow`` pulse. This happens only while clk_core is in reset or
 the sorter stalls. A reset of either side clears the FIFO as one unit through
 the handshake of ``reset_bridge`` and reports the discarded words once in
 clk_core.
@@ -157,13 +166,14 @@ clk_core.
 
 Every rising edge on ``loop_bits`` is stamped in bit periods from a 16-bit
 word-clock count and the bit position. A calibration answer is stamped at the
-first bit of its first character. When the answer is confirmed, the one-way
-delay is
+last bit of its first character, nine bits after its first bit. When the
+answer is confirmed, the one-way delay is
 
 ``delay = floor((256 b - 3 t - 192 w + 192) / 384)``
 
-in fine bins, where b is the answer stamp less the edge stamp in bit periods,
-t the lane's tap and w the answer's wait field. The units are 1/192 fine bin:
+in fine bins, where b is the number of bit periods from the loopback edge to
+the answer's first bit (taken modulo 2^14), t the lane's tap and w the
+answer's wait field. The units are 1/192 fine bin:
 a bit period is 256 of them, a fine bin 192 and an assumed 25 ps tap 3. The
 division is bit-serial and takes 21 cycles. An answer discarded by the hold
 gives no result. The loopback input is assumed to pass the same register
@@ -173,18 +183,42 @@ output's, as the specification's error budget states.
 9 Resources and Timing
 ======================
 
-The figures below are for one chip, synthesized out of context (run record
-link-ooc).
+The figures below are for one chip, synthesized and placed out of context
+(run record link-ooc, seed 1, with seeds 2 to 4 between 164.42 and
+174.37 MHz).
 
 =====================  ================  ======================
 Item                   Result            Budget
 =====================  ================  ======================
-TRELLIS_COMB           1934              600 LUTs
-LUT4, CCU2C            1244, 219
-DPR16X4, EBR           13, 0             1 EBR
-clk_word               134.05 MHz        120 MHz, 160 MHz aim
-clk_core               161.00 MHz        80 MHz
+TRELLIS_COMB           1345              600 LUTs
+LUT4, CCU2C            909, 126
+DPR16X4, EBR           13, 1             1 EBR
+clk_word               164.66 MHz        160 MHz asked
+clk_core               181.23 MHz        107 MHz asked
 =====================  ================  ======================
 
-The receiver meets 120 MHz but not the 160 MHz aim, and it is more than three
-times over its LUT budget.
+The receiver meets the timing asked on all four seeds but is more than twice
+over its LUT budget.
+
+10 Verification
+===============
+
+The checks of the receiver are listed below. Each one that can miss a fault
+runs a bad case as well and must see it fail.
+
+==================  ============================================================
+Target              Content
+==================  ============================================================
+lint-link           Verilator -Wall on the crossing blocks and the receiver
+test-link-smoke     serial PRBS-7 and 8b/10b source, training at the default
+                    dwell, alignment, words out, a late disparity error, a
+                    comma inside a word, a clk_core reset in mid-traffic, the
+                    round trip and a power cycle. A wrong reference delay must
+                    fail.
+test-link-rom       the decode table computed by yosys against the RTL for all
+                    1024 symbols. A table that flags codes in a default arm
+                    must fail.
+test-link-xcheck    no unknown control output after reset in Icarus. A forced
+                    unknown must fail.
+link-ooc            out-of-context place and route, outside CI
+==================  ============================================================

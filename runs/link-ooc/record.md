@@ -1,63 +1,89 @@
 # link-ooc: one chip's link receiver, out of context
 
-The run synthesizes `link_receiver` (two lanes, training controller, round-trip
-timer and the crossing FIFO) with `synth_ecp5 -nowidelut` and places and routes
-it with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context`,
-seed 1. The word clock is asked for 160 MHz, a third above its 120 MHz, and
-clk_core for 107 MHz. The command is `make link-ooc`.
+`make link-ooc` synthesizes `link_receiver` (two lanes, training controller,
+decode table, round-trip timer and the crossing FIFO) with
+`synth_ecp5 -nowidelut` and places and routes it with
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context`, seed 1.
+The word clock is asked for 160 MHz, a third above its 120 MHz, and clk_core
+for 107 MHz. The target fails on a synthesis warning or on a missed clock.
+Seeds 2 to 4 were run by hand on the same netlist.
 
-## Results
+## Result
 
-Three runs were made. The table gives the routed figures of each.
+The final netlist meets 160 MHz on all four seeds.
 
-| Run | Change before the run | clk_word (MHz) | clk_core (MHz) | TRELLIS_COMB |
-|---|---|---|---|---|
-| 1 | first complete receiver | 136.35 | 166.56 | 1896 |
-| 2 | comma search moved one register ahead of the framing counters | 136.59 | 186.57 | 1896 |
-| 3 | window centre and width check registered (SCAN_SUM state) | 134.05 | 161.00 | 1934 |
-
-Run 1 failed on the framing stage: the comma flags, the candidate boundary and
-`candidate_fill` formed an eight-level path from `recent` to an LSR input.
-Registering the comma search removed that path, and run 2 then failed on the
-training controller, from `window_first` through the centre adder to the CE of
-`tap_target`. Run 3 registers the centre and the width check, and the worst
-path is again in the framing stage, ten levels from `fill` to the reset of
-`candidate_position`:
+| Seed | clk_word (MHz) | clk_core (MHz) |
+|---|---|---|
+| 1 | 164.66 | 181.23 |
+| 2 | 172.47 | 172.59 |
+| 3 | 164.42 | 176.93 |
+| 4 | 174.37 | 170.36 |
 
 ```
-Info:   clk-to-q  0.40  0.40 Source g_lane[1].lane.fill_TRELLIS_FF_Q.Q
-Info: 2.48 ns logic, 4.98 ns routing
-ERROR: Max frequency for clock 'clk_word': 134.05 MHz (FAIL at 160.00 MHz)
-Info: Max frequency for clock 'clk_core': 161.00 MHz (PASS at 107.01 MHz)
+Info: Max frequency for clock 'clk_word': 164.66 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'clk_core': 181.23 MHz (PASS at 107.01 MHz)
+Info: 	        TRELLIS_COMB:    1345/  83640     1%
+Info: 	              DP16KD:       1/    208     0%
 ```
 
-Every run meets 120 MHz on clk_word, with 12 % margin at best. The target of
-160 MHz is not met. The next step is to pipeline the candidate framing (agree
-and stray decided one cycle after the comma flags, with the candidate counters
-advanced by a registered age) so that no path crosses both framings.
+## Steps
+
+The table lists the seed-1 figures after each change.
+
+| Run | Change | clk_word (MHz) | TRELLIS_COMB |
+|---|---|---|---|
+| 1 | first complete receiver, table decoder in LUTs | 136.35 | 1896 |
+| 2 | comma search one register ahead of the framing | 136.59 | 1928 |
+| 3 | window centre and width registered | 134.05 | 1934 |
+| 4 to 13 | decode table in EBR, training rewrite, one-hot framing rings, registered hold decisions | 140.8 to 170.9 | 1282 to 1358 |
+| 14 | window registers driven from one process | 156.89 | 1357 |
+| 15 | registered dwell end and late-lock flag | 164.31 | 1359 |
+| 16 | staging register before the crossing FIFO | 175.87 | 1342 |
+| 17 | registered tap-end flag | 164.66 | 1345 |
+
+Runs 1 to 3 failed in the framing stage, where the comma flags, the
+candidate boundary and its adder formed eight to ten logic levels. The
+framing was rebuilt as two one-hot rings of the ten bit phases that turn by
+four bits a cycle, and a stray comma now seeds the candidate one cycle later,
+which takes every adder out of the loop. The EBR read is registered twice,
+because its clock-to-output of 4.26 ns left too little of the 6.25 ns period.
+
+Runs 4 to 13 are not valid. The training rewrite reset `window_first` and
+`window_last` in a second process, and yosys resolved the conflict by tying
+both registers to zero:
+
+```
+Warning: Driver-driver conflict for \training_control.window_first  between cell
+$auto$ff.cc:337:slice$3847.Q and constant 1'0 in link_receiver: Resolved using constant.
+```
+
+Verilator's lint did not report it. The registers are now driven from one
+process, and `link-ooc` fails on any synthesis warning. With the real window
+logic back, run 14 missed on the dwell and late-lock compare into the window
+enables, and seed 3 of run 16 missed on the CFLAG compare into the scan
+counter. Registering those flags closed all four seeds.
 
 ## Size
 
-Run 3 reports the cells below for one chip (`stat` after synthesis).
+The final netlist has the cells below for one chip.
 
 | Cell | Count |
 |---|---|
-| LUT4 | 1244 |
-| CCU2C | 219 |
+| LUT4 | 909 |
+| CCU2C | 126 |
 | TRELLIS_DPR16X4 | 13 |
-| TRELLIS_FF | 1229 |
-| DP16KD | 0 |
+| TRELLIS_FF | 1473 |
+| DP16KD | 1 |
 
-nextpnr counts 1934 TRELLIS_COMB for the chip, so eight receivers need about
-15,500 against the budget of 4,800 LUTs, more than three times over. No EBR is
-used (budget 8). The largest parts are the two 8b/10b decoders (about 114 LUT4
-each as a table), the training window logic and counters (165 LUT4, 55 CCU2C),
-the round-trip timer (about 128 LUT4, 27 CCU2C) and the loss counters of each
-lane.
+nextpnr counts 1345 TRELLIS_COMB per chip, so eight receivers take about
+10,760 against the budget of 4,800 LUTs. This budget is not met. The EBR
+budget of 8 is met exactly, with one decode table per chip. Synthesized on
+their own, one lane takes 273 LUT4 and 24 CCU2C, the training controller 194
+and 41, the round-trip timer 133 and 22, and the crossing FIFO 47 and 9 with
+13 DPR16X4.
 
 ## Not checked
 
-Hold time is reported by nextpnr only as part of the routed check and was not
-looked at separately. Seeds other than 1 were not run. The crossing paths
-(Gray pointers and handshake flags into the synchronizers) carry no max-delay
-constraint in this run.
+Hold slack was not looked at beyond nextpnr's own routed check. The crossing
+paths (Gray pointers and handshake flags into their synchronizers) carry no
+max-delay constraint in this run, and grade 7 was not run.
