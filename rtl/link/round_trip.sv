@@ -80,6 +80,11 @@ module round_trip (
                   ((SUM_W'(delay_wait) << 7) + (SUM_W'(delay_wait) << 6));
           if (answer_dropped[lane]) begin
             state <= IDLE;
+          end else if (|answer_valid) begin
+            // the pending answer never left the hold: take the newer one
+            lane         <= answer_valid[1];
+            bits_between <= 14'(answer_stamp[answer_valid[1]] - edge_stamp);
+            delay_wait   <= answer_wait[answer_valid[1]];
           end else if (answer_confirmed[lane]) begin
             dividend  <= '0;
             remainder <= '0;
