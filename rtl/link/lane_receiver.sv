@@ -225,9 +225,6 @@ module lane_receiver
   always_ff @(posedge clk)
     stray_late <= (rst || !words_enable) ? '0 : stray;
 
-  // Stamps count bit periods and mark the last bit of the character, so the
-  // first bit of a word lies nine bits earlier.
-
   // character picks, one cycle ahead of the symbol they select
   logic        pick_valid;
   logic        pick_restart;
@@ -258,6 +255,8 @@ module lane_receiver
       pick_position <= '0;
       pick_stamp    <= {cycle_count, ~candidate_age};
     end else begin
+      // A stamp counts bit periods to the last bit of the character, so the
+      // first bit of a word lies nine bits earlier.
       if (char_end) begin
         pick_valid    <= 1'b1;
         pick_comma    <= end_comma;
@@ -287,37 +286,33 @@ module lane_receiver
     end
   end
 
-  // stage A: the picked symbol goes to the decode table
+  // table address and lookup delay
   logic [12:0] window_late;
   logic        a_valid;
   logic        a_restart;
   logic        a_comma;
   logic [2:0]  a_position;
   logic [17:0] a_stamp;
-
-  assign symbol = window_late[4'(pick_age) + 4'd9 -: 10];
-
   logic        lookup_valid;
   logic        lookup_restart;
   logic        lookup_comma;
   logic [2:0]  lookup_position;
   logic [17:0] lookup_stamp;
 
+  assign symbol = window_late[4'(pick_age) + 4'd9 -: 10];
+
   always_ff @(posedge clk) begin
+    window_late     <= window;
+    a_valid         <= pick_valid && words_enable && !rst;
+    a_restart       <= pick_restart;
+    a_comma         <= pick_comma;
+    a_position      <= pick_position;
+    a_stamp         <= pick_stamp;
     lookup_valid    <= a_valid && words_enable && !rst;
     lookup_restart  <= a_restart;
     lookup_comma    <= a_comma;
     lookup_position <= a_position;
     lookup_stamp    <= a_stamp;
-  end
-
-  always_ff @(posedge clk) begin
-    window_late <= window;
-    a_valid     <= pick_valid && words_enable && !rst;
-    a_restart   <= pick_restart;
-    a_comma     <= pick_comma;
-    a_position  <= pick_position;
-    a_stamp     <= pick_stamp;
   end
 
   // ==========================================================================
