@@ -220,5 +220,9 @@ test-link-rom       the decode table computed by yosys against the RTL for all
                     must fail.
 test-link-xcheck    no unknown control output after reset in Icarus. A forced
                     unknown must fail.
+test-link-crossing  ``cdc_fifo`` and ``handshake_xfer`` under 300 random resets
+                    of either side or both, in Verilator and Icarus: order
+                    kept, no ready or valid in reset, every FIFO word read or
+                    reported. A run that ignores the reports must fail.
 link-ooc            out-of-context place and route, outside CI
 ==================  ============================================================

@@ -121,3 +121,28 @@ test-link-xcheck:
 	@grep -q '^FAIL link-reset-xcheck' $(XCHECK_DIR)/forced.log || \
 	    { echo "FAIL test-link-xcheck: forced unknown was not caught"; exit 1; }
 	@echo "PASS test-link-xcheck"
+
+# ---------------------------------------------------------------- crossing resets
+CROSS_DIR  := $(LINK_DIR)/crossing
+
+TESTS      += test-link-crossing
+
+.PHONY: test-link-crossing
+
+# The run that ignores the discard reports must fail, or the balance is blind.
+test-link-crossing:
+	@mkdir -p $(CROSS_DIR)
+	verilator --binary --timing -Wall -Wno-fatal -Mdir $(CROSS_DIR)/obj --top-module crossing_reset_tb \
+	    -o ../crossing $(COMMON_RTL) tb/link_smoke/crossing_reset_tb.sv > $(CROSS_DIR)/build.log 2>&1
+	iverilog -g2012 -o $(CROSS_DIR)/crossing.vvp -s crossing_reset_tb $(COMMON_RTL) \
+	    tb/link_smoke/crossing_reset_tb.sv >> $(CROSS_DIR)/build.log 2>&1
+	$(CROSS_DIR)/crossing > $(CROSS_DIR)/verilator.log 2>&1 || true
+	vvp -n $(CROSS_DIR)/crossing.vvp > $(CROSS_DIR)/icarus.log 2>&1 || true
+	$(CROSS_DIR)/crossing $$(grep -v '^#' tests/cases/crossing_reset_ignore_discards.args) \
+	    > $(CROSS_DIR)/ignored.log 2>&1 || true
+	@grep -h 'FIFO:\|PASS\|FAIL' $(CROSS_DIR)/verilator.log $(CROSS_DIR)/icarus.log
+	@grep -q '^PASS crossing-reset' $(CROSS_DIR)/verilator.log || { echo "FAIL test-link-crossing: Verilator"; exit 1; }
+	@grep -q '^PASS crossing-reset' $(CROSS_DIR)/icarus.log || { echo "FAIL test-link-crossing: Icarus"; exit 1; }
+	@grep -q '^FAIL crossing-reset' $(CROSS_DIR)/ignored.log || \
+	    { echo "FAIL test-link-crossing: ignored discards were not caught"; exit 1; }
+	@echo "PASS test-link-crossing"
