@@ -184,17 +184,17 @@ output's, as the specification's error budget states.
 ======================
 
 The figures below are for one chip, synthesized and placed out of context
-(run record link-ooc, seed 1, with seeds 2 to 4 between 164.42 and
-174.37 MHz).
+(run record link-ooc, seed 1, with seeds 2 to 4 between 163.32 and
+172.65 MHz).
 
 =====================  ================  ======================
 Item                   Result            Budget
 =====================  ================  ======================
-TRELLIS_COMB           1345              600 LUTs
-LUT4, CCU2C            909, 126
+TRELLIS_COMB           1354              600 LUTs
+LUT4, CCU2C            918, 126
 DPR16X4, EBR           13, 1             1 EBR
-clk_word               164.66 MHz        160 MHz asked
-clk_core               181.23 MHz        107 MHz asked
+clk_word               178.41 MHz        160 MHz asked
+clk_core               172.21 MHz        107 MHz asked
 =====================  ================  ======================
 
 The receiver meets the timing asked on all four seeds but is more than twice

@@ -14,15 +14,15 @@ The final netlist meets 160 MHz on all four seeds.
 
 | Seed | clk_word (MHz) | clk_core (MHz) |
 |---|---|---|
-| 1 | 164.66 | 181.23 |
-| 2 | 172.47 | 172.59 |
-| 3 | 164.42 | 176.93 |
-| 4 | 174.37 | 170.36 |
+| 1 | 178.41 | 172.21 |
+| 2 | 163.32 | 167.03 |
+| 3 | 172.65 | 165.86 |
+| 4 | 166.94 | 175.01 |
 
 ```
-Info: Max frequency for clock 'clk_word': 164.66 MHz (PASS at 160.00 MHz)
-Info: Max frequency for clock 'clk_core': 181.23 MHz (PASS at 107.01 MHz)
-Info: 	        TRELLIS_COMB:    1345/  83640     1%
+Info: Max frequency for clock 'clk_word': 178.41 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'clk_core': 172.21 MHz (PASS at 107.01 MHz)
+Info: 	        TRELLIS_COMB:    1354/  83640     1%
 Info: 	              DP16KD:       1/    208     0%
 ```
 
@@ -40,6 +40,7 @@ The table lists the seed-1 figures after each change.
 | 15 | registered dwell end and late-lock flag | 164.31 | 1359 |
 | 16 | staging register before the crossing FIFO | 175.87 | 1342 |
 | 17 | registered tap-end flag | 164.66 | 1345 |
+| 18 | round trip takes a newer answer, lane registers regrouped | 178.41 | 1354 |
 
 Runs 1 to 3 failed in the framing stage, where the comma flags, the
 candidate boundary and its adder formed eight to ten logic levels. The
@@ -69,14 +70,14 @@ The final netlist has the cells below for one chip.
 
 | Cell | Count |
 |---|---|
-| LUT4 | 909 |
+| LUT4 | 918 |
 | CCU2C | 126 |
 | TRELLIS_DPR16X4 | 13 |
 | TRELLIS_FF | 1473 |
 | DP16KD | 1 |
 
-nextpnr counts 1345 TRELLIS_COMB per chip, so eight receivers take about
-10,760 against the budget of 4,800 LUTs. This budget is not met. The EBR
+nextpnr counts 1354 TRELLIS_COMB per chip, so eight receivers take about
+10,830 against the budget of 4,800 LUTs. This budget is not met. The EBR
 budget of 8 is met exactly, with one decode table per chip. Synthesized on
 their own, one lane takes 273 LUT4 and 24 CCU2C, the training controller 194
 and 41, the round-trip timer 133 and 22, and the crossing FIFO 47 and 9 with
