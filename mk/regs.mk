@@ -1,8 +1,8 @@
 # ============================================================================
 # regs.mk  --  register unit lint, smoke test, synthesis and timing
 # ============================================================================
-REGS_RTL    := rtl/regs/counter_totals.sv rtl/regs/snapshot_xfer.sv rtl/regs/counter_bank.sv \
-               rtl/regs/core_events.sv rtl/regs/time_base.sv rtl/regs/time_core.sv \
+REGS_RTL    := rtl/regs/counter_totals.sv rtl/regs/snapshot_xfer.sv rtl/regs/core_counters.sv \
+               rtl/regs/sys_counters.sv rtl/regs/time_base.sv rtl/regs/time_core.sv \
                rtl/regs/serial_control.sv rtl/regs/register_file.sv rtl/regs/word_side.sv \
                rtl/regs/ccu_regs.sv
 REGS_ALL    := rtl/common/ccu_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_bridge.sv \
@@ -62,11 +62,12 @@ $(REGS_DIR)/synth/ccu_regs.json: $(REGS_ALL)
 
 test-regs-synth: $(REGS_DIR)/synth/ccu_regs.json
 	@awk -v luts=$(REGS_LUT_BUDGET) -v ebrs=$(REGS_EBR_BUDGET) ' \
-	    $$2 == "LUT4" { lut4 = $$1 } $$2 == "CCU2C" { carry = $$1 } $$2 == "DP16KD" { ebr = $$1 } \
+	    $$2 == "LUT4" { lut4 = $$1 } $$2 == "CCU2C" { carry = $$1 } $$2 == "DP16KD" || $$2 == "PDPW16KD" { ebr += $$1 } \
+	    $$2 ~ /^TRELLIS_DPR16X4$$/ { lutram = $$1 } \
 	    $$2 == "TRELLIS_FF" { ff = $$1 } \
 	    END { if (lut4 == "" || ff == "") { print "FAIL test-regs-synth: no cell counts"; exit 1 } \
-	          total = lut4 + 2 * carry; \
-	          printf "register unit: %d LUTs (%d LUT4, %d CCU2C), %d FFs, %d EBR\n", total, lut4, carry, ff, ebr; \
+	          total = lut4 + 2 * carry + 4 * lutram; \
+	          printf "register unit: %d LUTs (%d LUT4, %d CCU2C, %d DPR16X4), %d FFs, %d EBR\n", total, lut4, carry, lutram, ff, ebr; \
 	          if (total > luts || ebr + 0 > ebrs) { print "FAIL test-regs-synth: over budget"; exit 1 } }' \
 	    $(REGS_DIR)/synth/stat.txt
 	@echo "PASS test-regs-synth"

@@ -125,16 +125,14 @@ module ccu_regs
   output logic [1:0]                      word_calibration_toggle
 );
 
-  localparam int WIDTH = 16;
+  localparam int WORD_W = 10;
 
   // ==========================================================================
   // Word-clock sides
   // ==========================================================================
   logic [1:0][3:0]              sys_prbs_request;
   logic [CHIPS-1:0]             sys_mode_done;
-  logic [1:0][11:0][WIDTH-1:0]  side_totals;
-  logic [1:0]                   side_totals_valid;
-  logic [1:0]                   side_totals_ready;
+  logic [1:0][11:0][WORD_W-1:0] side_totals;
   logic [1:0][3:0]              sys_chip_up;
   logic [1:0][7:0]              sys_lane_aligned;
   logic [1:0][7:0]              sys_lane_training;
@@ -151,7 +149,7 @@ module ccu_regs
   logic                         calibration_toggle;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
-    word_side #(.SIDE_CHIPS(4), .WIDTH(WIDTH)) crossing (
+    word_side #(.SIDE_CHIPS(4), .WIDTH(WORD_W)) crossing (
       .clk_word                (clk_word[side]),
       .word_rst                (word_rst[side]),
       .prbs_request            (prbs_request[side]),
@@ -172,13 +170,12 @@ module ccu_regs
       .word_loss_errors        (word_loss_errors[side]),
       .word_loss_silence       (word_loss_silence[side]),
       .word_calibration_toggle (word_calibration_toggle[side]),
+      .clk_core                (clk_core),
+      .core_totals             (side_totals[side]),
       .clk_sys                 (clk_sys),
       .sys_rst                 (sys_rst),
       .sys_prbs_request        (sys_prbs_request[side]),
       .sys_mode_done           (sys_mode_done[side*4 +: 4]),
-      .sys_totals              (side_totals[side]),
-      .sys_totals_valid        (side_totals_valid[side]),
-      .sys_totals_ready        (side_totals_ready[side]),
       .sys_chip_up             (sys_chip_up[side]),
       .sys_lane_aligned        (sys_lane_aligned[side]),
       .sys_lane_training       (sys_lane_training[side]),
@@ -196,16 +193,25 @@ module ccu_regs
   end
 
   // ==========================================================================
-  // clk_core events and time
+  // clk_core counters
   // ==========================================================================
-  localparam int CORE_SOURCES = CHIPS * 7 + 3;
+  // Counter requests cross with no reset on the clk_core side, because the
+  // counter store never resets. A reply that a clk_sys reset orphans is
+  // recognised by its tag and dropped.
+  logic              core_request_valid, core_request_ready;
+  logic [12:0]       core_request;
+  logic              core_reply_valid, core_reply_ready;
+  logic [47:0]       core_reply_value;
+  logic [3:0]        core_reply_tag;
+  logic [51:0]       sys_reply;
+  logic              sys_reply_valid;
+  logic [12:0]       sys_request;
+  logic              sys_request_valid, sys_request_ready;
+  logic [3:0]        request_tag;
+  logic [CHIPS-1:0]  core_balanced;
+  logic [CHIPS-1:0]  balanced;
 
-  logic [CORE_SOURCES-1:0][WIDTH-1:0] core_add;
-  logic [CORE_SOURCES-1:0][WIDTH-1:0] core_totals;
-  logic                               core_totals_valid;
-  logic                               core_totals_ready;
-
-  core_events #(.WIDTH(WIDTH)) events (
+  core_counters #(.WORD_W(WORD_W)) core_store (
     .clk                (clk_core),
     .rst                (core_rst),
     .received           (count_received),
@@ -221,18 +227,53 @@ module ccu_regs
     .record_accepted    (record_accepted),
     .record_dropped     (record_dropped),
     .marker_written     (marker_written),
-    .add                (core_add)
+    .word_totals        (side_totals),
+    .request_valid      (core_request_valid),
+    .request_clear      (core_request[8]),
+    .request_index      (core_request[7:0]),
+    .request_ready      (core_request_ready),
+    .reply_valid        (core_reply_valid),
+    .reply_value        (core_reply_value),
+    .reply_ready        (core_reply_ready),
+    .balanced           (core_balanced)
   );
 
-  counter_totals #(.SOURCES(CORE_SOURCES), .WIDTH(WIDTH)) core_crossing (
-    .src_clk      (clk_core),
-    .src_rst      (core_rst),
-    .add          (core_add),
-    .dst_clk      (clk_sys),
-    .dst_rst      (sys_rst),
-    .totals       (core_totals),
-    .totals_valid (core_totals_valid),
-    .totals_ready (core_totals_ready)
+  // the tag of the request being served rides back with its reply
+  always_ff @(posedge clk_core)
+    if (core_request_valid && core_request_ready)
+      core_reply_tag <= core_request[12:9];
+
+  handshake_xfer #(.WIDTH(13)) request_crossing (
+    .src_clk   (clk_sys),
+    .src_rst   (sys_rst),
+    .src_data  (sys_request),
+    .src_valid (sys_request_valid),
+    .src_ready (sys_request_ready),
+    .dst_clk   (clk_core),
+    .dst_rst   (1'b0),
+    .dst_data  (core_request),
+    .dst_valid (core_request_valid),
+    .dst_ready (core_request_ready)
+  );
+
+  handshake_xfer #(.WIDTH(52)) reply_crossing (
+    .src_clk   (clk_core),
+    .src_rst   (1'b0),
+    .src_data  ({core_reply_tag, core_reply_value}),
+    .src_valid (core_reply_valid),
+    .src_ready (core_reply_ready),
+    .dst_clk   (clk_sys),
+    .dst_rst   (sys_rst),
+    .dst_data  (sys_reply),
+    .dst_valid (sys_reply_valid),
+    .dst_ready (1'b1)
+  );
+
+  sync_bits #(.WIDTH(CHIPS)) balance_sync (
+    .clk (clk_sys),
+    .rst (sys_rst),
+    .in  (core_balanced),
+    .out (balanced)
   );
 
   // ---------------------------------------------------------------- clk_ref
@@ -419,43 +460,69 @@ module ccu_regs
 
   // ---------------------------------------------------------------- counters
   logic        counter_read, counter_done, counter_clear, counter_clear_busy;
-  logic [6:0]  counter_index;
+  logic [8:0]  counter_index;
   logic [47:0] counter_value;
-  logic [7:0]  balanced;
-  logic [20:0][WIDTH-1:0] sys_add;
+  logic        local_done, local_clear_busy;
+  logic [47:0] local_value;
+  logic        core_waiting, core_clearing, core_done;
+  logic [20:0][15:0] sys_add;
+  logic [17:0][15:0] port_add_flat;
+  initial request_tag = '0;
 
-  logic [17:0][WIDTH-1:0] port_add_flat;
   assign port_add_flat = port_count_add;
 
   always_comb begin
     for (int k = 0; k < 18; k++)
       sys_add[k] = port_add_flat[k];
     sys_add[18] = records_reset_add;
-    sys_add[19] = WIDTH'(chunk_written);
-    sys_add[20] = WIDTH'(chunk_read);
+    sys_add[19] = 16'(chunk_written);
+    sys_add[20] = 16'(chunk_read);
   end
 
-  counter_bank #(.WIDTH(WIDTH), .CORE_SOURCES(CORE_SOURCES)) counters (
-    .clk           (clk_sys),
-    .rst           (sys_rst),
-    .core_totals   (core_totals),
-    .core_valid    (core_totals_valid),
-    .core_ready    (core_totals_ready),
-    .left_totals   (side_totals[0]),
-    .left_valid    (side_totals_valid[0]),
-    .left_ready    (side_totals_ready[0]),
-    .right_totals  (side_totals[1]),
-    .right_valid   (side_totals_valid[1]),
-    .right_ready   (side_totals_ready[1]),
-    .sys_add       (sys_add),
-    .read_request  (counter_read),
-    .read_index    (counter_index),
-    .read_done     (counter_done),
-    .read_value    (counter_value),
-    .clear_request (counter_clear),
-    .clear_busy    (counter_clear_busy),
-    .balanced      (balanced)
+  sys_counters #(.SOURCES(21)) sys_store (
+    .clk          (clk_sys),
+    .rst          (sys_rst),
+    .add          (sys_add),
+    .read_request (counter_read && counter_index[8]),
+    .read_index   (counter_index[4:0]),
+    .read_done    (local_done),
+    .read_value   (local_value),
+    .clear        (counter_clear),
+    .clear_busy   (local_clear_busy)
   );
+
+  // The tag counter has no reset, so a reply left over from before a clk_sys
+  // reset never matches the request that follows it.
+  always_ff @(posedge clk_sys) begin
+    if ((counter_read && !counter_index[8]) || counter_clear)
+      request_tag <= request_tag + 1'b1;
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (sys_rst) begin
+      sys_request_valid <= 1'b0;
+      core_waiting      <= 1'b0;
+      core_clearing     <= 1'b0;
+    end else begin
+      if ((counter_read && !counter_index[8]) || counter_clear) begin
+        sys_request_valid <= 1'b1;
+        sys_request       <= {request_tag + 1'b1, counter_clear, counter_index[7:0]};
+        core_waiting      <= !counter_clear;
+        core_clearing     <= counter_clear;
+      end else if (sys_request_valid && sys_request_ready) begin
+        sys_request_valid <= 1'b0;
+      end
+      if (core_done) begin
+        core_waiting  <= 1'b0;
+        core_clearing <= 1'b0;
+      end
+    end
+  end
+
+  assign core_done          = sys_reply_valid && sys_reply[51:48] == request_tag && (core_waiting || core_clearing);
+  assign counter_done       = local_done || (core_done && core_waiting);
+  assign counter_value      = local_done ? local_value : sys_reply[47:0];
+  assign counter_clear_busy = local_clear_busy || core_clearing;
 
   // ---------------------------------------------------------------- chip control
   logic        spi_valid, spi_busy;

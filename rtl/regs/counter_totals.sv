@@ -1,47 +1,50 @@
 // ============================================================================
-// counter_totals.sv  --  running event totals sent to clk_sys
+// counter_totals.sv  --  running event totals copied to another clock
 // ============================================================================
 module counter_totals #(
   parameter int SOURCES = 8,
-  parameter int WIDTH   = 16
+  parameter int WIDTH   = 10
 ) (
   input  logic                            src_clk,
-  input  logic                            src_rst,
   input  logic [SOURCES-1:0][WIDTH-1:0]   add,
 
   input  logic                            dst_clk,
-  input  logic                            dst_rst,
-  output logic [SOURCES-1:0][WIDTH-1:0]   totals,
-  output logic                            totals_valid,
-  input  logic                            totals_ready
+  output logic [SOURCES-1:0][WIDTH-1:0]   totals
 );
 
   // ---------------------------------------------------------------- totals
-  // The totals have no reset. A transfer cancelled by a reset of either side
-  // is made up by the next one, which carries every event since.
+  // Neither side has a reset, so the copy never stops for a domain reset
+  // and the gap between two copies stays a few cycles long. That is what
+  // lets the totals be as narrow as the fold period allows.
   logic [SOURCES-1:0][WIDTH-1:0] running;
   initial running = '0;
+  initial totals  = '0;
 
-  always_ff @(posedge src_clk) begin
+  always_ff @(posedge src_clk)
     for (int s = 0; s < SOURCES; s++)
       running[s] <= running[s] + add[s];
-  end
 
   // ---------------------------------------------------------------- crossing
-  logic sent;
+  logic                          sent;
+  logic                          arrived;
+  logic [SOURCES-1:0][WIDTH-1:0] crossing_data;
 
   handshake_xfer #(.WIDTH(SOURCES * WIDTH)) crossing (
     .src_clk   (src_clk),
-    .src_rst   (src_rst),
+    .src_rst   (1'b0),
     .src_data  (running),
     .src_valid (1'b1),
     .src_ready (sent),
     .dst_clk   (dst_clk),
-    .dst_rst   (dst_rst),
-    .dst_data  (totals),
-    .dst_valid (totals_valid),
-    .dst_ready (totals_ready)
+    .dst_rst   (1'b0),
+    .dst_data  (crossing_data),
+    .dst_valid (arrived),
+    .dst_ready (1'b1)
   );
+
+  always_ff @(posedge dst_clk)
+    if (arrived)
+      totals <= crossing_data;
 
   logic unused;
   assign unused = sent;

@@ -75,7 +75,7 @@ module register_file
 
   // counters
   output logic                      counter_read,
-  output logic [6:0]                counter_index,
+  output logic [8:0]                counter_index,
   input  logic                      counter_done,
   input  logic [47:0]               counter_value,
   output logic                      counter_clear,
@@ -124,7 +124,7 @@ module register_file
   localparam logic [15:0] A_SDRAM_STATUS   = 16'h030C;
 
   localparam logic [31:0] ID_VALUE         = 32'h4343_5530;
-  localparam int          TRAIN_BASE       = 96;
+  localparam logic [3:0]  ATTEMPTS_SLOT    = 4'd9;
 
   // ==========================================================================
   // Shutter sequencing
@@ -254,6 +254,7 @@ module register_file
   // ==========================================================================
   typedef enum logic [2:0] {
     BUS_IDLE,
+    BUS_SELECT,
     BUS_EXEC,
     BUS_COUNTER,
     BUS_COMMAND,
@@ -270,7 +271,7 @@ module register_file
 
   // ---------------------------------------------------------------- decode
   logic        is_chip_counter, is_port_counter, is_module_counter, is_counter;
-  logic [6:0]  index;
+  logic [8:0]  index;
   logic        counter_high;
   logic        is_lane_tap;
   logic [3:0]  lane;
@@ -286,12 +287,15 @@ module register_file
     is_module_counter = address[15:6] == 10'h054 && address[5:3] < 3'd6;
     is_counter        = is_chip_counter || is_port_counter || is_module_counter;
     counter_high      = address[2];
+    // bit 8 selects the clk_sys store, otherwise {group, slot} of clk_core
     if (is_chip_counter)
-      index = 7'(address[9:7] * 9 + address[6:3]);
+      index = {2'b00, address[9:7], address[6:3]};
     else if (is_port_counter)
-      index = 7'(72 + address[7] * 9 + address[6:3]);
+      index = {4'b1000, 5'(address[7] * 9 + address[6:3])};
+    else if (address[5:3] < 3'd3)
+      index = {5'b0_1000, 1'b0, address[5:3]};
     else
-      index = 7'(90 + address[5:3]);
+      index = {4'b1000, 5'(15 + address[5:3])};
 
     is_lane_tap  = address[15:6] == 10'h001;
     lane         = address[5:2];
@@ -305,70 +309,94 @@ module register_file
   end
 
   // ---------------------------------------------------------------- read values
+  // Three groups are selected from the address in BUS_SELECT and registered,
+  // and BUS_EXEC picks one of them.
+  logic [31:0] array_value, net_value, map_value;
+  logic [31:0] array_value_q, net_value_q, map_value_q;
+  logic        known_now, writable_now;
+  logic        known, writable;
+  logic        is_array;
   logic [31:0] value;
-  logic        known;
-  logic        writable;
+
+  assign is_array = is_lane_tap || is_trim || is_delay || is_down;
 
   always_comb begin
-    value    = '0;
-    known    = 1'b1;
-    writable = 1'b0;
-    if (is_lane_tap) begin
-      value = {8'h00, 1'b0, window_last[lane], 1'b0, window_first[lane], 1'b0, lane_tap[lane]};
-    end else if (is_trim) begin
-      value    = {16'h0000, offset_trim[chip]};
-      writable = 1'b1;
-    end else if (is_delay) begin
-      value = {delay_valid[chip], 3'b000, delay_wait[chip], delay_fine[chip]};
-    end else if (is_down) begin
-      value = down_time[chip];
+    if (is_lane_tap)
+      array_value = {8'h00, 1'b0, window_last[lane], 1'b0, window_first[lane], 1'b0, lane_tap[lane]};
+    else if (is_trim)
+      array_value = {16'h0000, offset_trim[chip]};
+    else if (is_delay)
+      array_value = {delay_valid[chip], 3'b000, delay_wait[chip], delay_fine[chip]};
+    else
+      array_value = down_time[chip];
+  end
+
+  always_comb begin
+    case (net_register)
+      4'h0:    net_value = {16'h0000, mac_high[port]};
+      4'h1:    net_value = mac_low[port];
+      4'h2:    net_value = own_ip[port];
+      4'h3:    net_value = udp_ports[port];
+      4'h4:    net_value = {16'h0000, dest_mac_high[port]};
+      4'h5:    net_value = dest_mac_low[port];
+      4'h6:    net_value = dest_ip[port];
+      4'h7:    net_value = {16'h0000, dest_port[port]};
+      4'h8:    net_value = {30'h0, port_control[port]};
+      4'h9:    net_value = {30'h0, port_paused[port], rx_clock_running[port]};
+      default: net_value = {mdio_busy[port], 15'h0000, mdio_data[port]};
+    endcase
+  end
+
+  always_comb begin
+    map_value    = '0;
+    known_now    = 1'b1;
+    writable_now = 1'b0;
+    if (is_array) begin
+      writable_now = is_trim;
     end else if (is_net) begin
-      writable = net_register != 4'h9;
-      case (net_register)
-        4'h0: value = {16'h0000, mac_high[port]};
-        4'h1: value = mac_low[port];
-        4'h2: value = own_ip[port];
-        4'h3: value = udp_ports[port];
-        4'h4: value = {16'h0000, dest_mac_high[port]};
-        4'h5: value = dest_mac_low[port];
-        4'h6: value = dest_ip[port];
-        4'h7: value = {16'h0000, dest_port[port]};
-        4'h8: value = {30'h0, port_control[port]};
-        4'h9: value = {30'h0, port_paused[port], rx_clock_running[port]};
-        default: value = {mdio_busy[port], 15'h0000, mdio_data[port]};
-      endcase
+      writable_now = net_register != 4'h9;
     end else begin
       case (address)
-        A_ID:             value = ID_VALUE;
-        A_VERSION:        value = VERSION;
-        A_SCRATCH:        begin value = scratch; writable = 1'b1; end
-        A_COMMAND:        writable = 1'b1;
-        A_SHUTTER_STATUS: value = {frame_number, 11'h000, draining, clear_pending,
-                                   calibration_busy, open_pending, shutter_line};
-        A_CHIP_RESET:     begin value = {24'h0, chip_reset}; writable = 1'b1; end
-        A_DOMAIN_RESET:   writable = 1'b1;
-        A_LANE_ALIGNED:   value = {16'h0000, lane_aligned};
-        A_LANE_TRAINING:  value = {16'h0000, lane_training};
-        A_CHIP_STATUS:    value = {8'h00, offset_valid, degraded, chip_up};
+        A_ID:             map_value = ID_VALUE;
+        A_VERSION:        map_value = VERSION;
+        A_SCRATCH:        begin map_value = scratch; writable_now = 1'b1; end
+        A_COMMAND:        writable_now = 1'b1;
+        A_SHUTTER_STATUS: map_value = {frame_number, 11'h000, draining, clear_pending,
+                                       calibration_busy, open_pending, shutter_line};
+        A_CHIP_RESET:     begin map_value = {24'h0, chip_reset}; writable_now = 1'b1; end
+        A_DOMAIN_RESET:   writable_now = 1'b1;
+        A_LANE_ALIGNED:   map_value = {16'h0000, lane_aligned};
+        A_LANE_TRAINING:  map_value = {16'h0000, lane_training};
+        A_CHIP_STATUS:    map_value = {8'h00, offset_valid, degraded, chip_up};
         A_CLOCK_STATUS:   begin
-                            value    = {26'h0, rx_clock_running, b_lost, a_lost, pll_b_locked, pll_a_locked};
-                            writable = 1'b1;
+                            map_value    = {26'h0, rx_clock_running, b_lost, a_lost, pll_b_locked, pll_a_locked};
+                            writable_now = 1'b1;
                           end
-        A_CHIP_SPI:       begin value = {spi_busy, 23'h0, spi_data}; writable = 1'b1; end
-        A_BALANCE:        value = {24'h0, balanced};
-        A_JOIN_WINDOW:    begin value = {28'h0, join_window}; writable = 1'b1; end
-        A_TRAIN_DWELL:    begin value = {16'h0, train_dwell}; writable = 1'b1; end
-        A_LOSS_ERRORS:    begin value = {24'h0, loss_errors}; writable = 1'b1; end
-        A_LOSS_SILENCE:   begin value = {16'h0, loss_silence}; writable = 1'b1; end
-        A_PILEUP:         begin value = {16'h0, pileup_threshold}; writable = 1'b1; end
-        A_CHUNK_TIMEOUT:  begin value = {16'h0, chunk_timeout}; writable = 1'b1; end
-        A_RING_LEVEL:     value = {16'h0, ring_level};
-        A_RING_PEAK:      value = {16'h0, ring_peak};
-        A_SDRAM_STATUS:   value = {28'h0, record_fifo_full, full_seen, ring_full, sdram_ready};
-        default:          known = 1'b0;
+        A_CHIP_SPI:       begin map_value = {spi_busy, 23'h0, spi_data}; writable_now = 1'b1; end
+        A_BALANCE:        map_value = {24'h0, balanced};
+        A_JOIN_WINDOW:    begin map_value = {28'h0, join_window}; writable_now = 1'b1; end
+        A_TRAIN_DWELL:    begin map_value = {16'h0, train_dwell}; writable_now = 1'b1; end
+        A_LOSS_ERRORS:    begin map_value = {24'h0, loss_errors}; writable_now = 1'b1; end
+        A_LOSS_SILENCE:   begin map_value = {16'h0, loss_silence}; writable_now = 1'b1; end
+        A_PILEUP:         begin map_value = {16'h0, pileup_threshold}; writable_now = 1'b1; end
+        A_CHUNK_TIMEOUT:  begin map_value = {16'h0, chunk_timeout}; writable_now = 1'b1; end
+        A_RING_LEVEL:     map_value = {16'h0, ring_level};
+        A_RING_PEAK:      map_value = {16'h0, ring_peak};
+        A_SDRAM_STATUS:   map_value = {28'h0, record_fifo_full, full_seen, ring_full, sdram_ready};
+        default:          known_now = 1'b0;
       endcase
     end
   end
+
+  always_ff @(posedge clk) begin
+    array_value_q <= array_value;
+    net_value_q   <= net_value;
+    map_value_q   <= map_value;
+    known         <= known_now;
+    writable      <= writable_now;
+  end
+
+  assign value = is_array ? array_value_q : is_net ? net_value_q : map_value_q;
 
   // ---------------------------------------------------------------- write checks
   logic        in_range;
@@ -480,8 +508,10 @@ module register_file
           address   <= bus_addr;
           writing   <= bus_write;
           data      <= bus_wdata;
-          bus_state <= BUS_EXEC;
+          bus_state <= BUS_SELECT;
         end
+
+        BUS_SELECT: bus_state <= BUS_EXEC;
 
         // A command waits here while the previous one is still on its way
         // to clk_ref.
@@ -500,15 +530,19 @@ module register_file
             end else if (counter_high) begin
               reply     <= {16'h0000, latched_high};
               bus_state <= BUS_DONE;
-            end else begin
+            end else if (!counter_clear_busy) begin
               counter_read  <= 1'b1;
               counter_index <= index;
               bus_state     <= BUS_COUNTER;
+            end else begin
+              bus_state     <= BUS_EXEC;
             end
           end else if (is_lane_tap && !writing) begin
-            counter_read  <= 1'b1;
-            counter_index <= 7'(TRAIN_BASE + lane[3:1]);
-            bus_state     <= BUS_COUNTER;
+            if (!counter_clear_busy) begin
+              counter_read  <= 1'b1;
+              counter_index <= {2'b00, lane[3:1], ATTEMPTS_SLOT};
+              bus_state     <= BUS_COUNTER;
+            end
           end else if (!known) begin
             reply     <= '0;
             status    <= ST_NO_REGISTER;

@@ -59,8 +59,8 @@ module time_core
     .out (gray_sync)
   );
 
-  // Gray decode in two stages: prefix within each 11-bit block, then the
-  // parity of every higher block.
+  // Gray decode in two registered stages: prefix within each 11-bit block,
+  // then the parity of every higher block.
   logic [TICK_W-1:0] partial;
   logic [BLOCKS-1:0] block_parity;
   logic [TICK_W-1:0] decoded;
@@ -76,12 +76,12 @@ module time_core
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic carry;
     carry = 1'b0;
     for (int b = BLOCKS - 1; b >= 0; b--) begin
       for (int i = 0; i < BLOCK_W; i++)
-        decoded[b*BLOCK_W + i] = partial[b*BLOCK_W + i] ^ carry;
+        decoded[b*BLOCK_W + i] <= partial[b*BLOCK_W + i] ^ carry;
       carry = carry ^ block_parity[b];
     end
   end

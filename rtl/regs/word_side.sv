@@ -5,7 +5,7 @@ module word_side
   import ccu_pkg::*;
 #(
   parameter int SIDE_CHIPS = 4,
-  parameter int WIDTH      = 16
+  parameter int WIDTH      = 10
 ) (
   // ---------------------------------------------------------------- clk_word
   input  logic                                   clk_word,
@@ -32,6 +32,10 @@ module word_side
   output logic [15:0]                            word_loss_silence,
   output logic                                   word_calibration_toggle,
 
+  // ---------------------------------------------------------------- clk_core
+  input  logic                                   clk_core,
+  output logic [SIDE_CHIPS*3-1:0][WIDTH-1:0]     core_totals,
+
   // ---------------------------------------------------------------- clk_sys
   input  logic                                   clk_sys,
   input  logic                                   sys_rst,
@@ -39,9 +43,6 @@ module word_side
   output logic [SIDE_CHIPS-1:0]                  sys_prbs_request,
   input  logic [SIDE_CHIPS-1:0]                  sys_mode_done,
 
-  output logic [SIDE_CHIPS*3-1:0][WIDTH-1:0]     sys_totals,
-  output logic                                   sys_totals_valid,
-  input  logic                                   sys_totals_ready,
 
   output logic [SIDE_CHIPS-1:0]                  sys_chip_up,
   output logic [2*SIDE_CHIPS-1:0]                sys_lane_aligned,
@@ -91,14 +92,10 @@ module word_side
   end
 
   counter_totals #(.SOURCES(SIDE_CHIPS * 3), .WIDTH(WIDTH)) event_totals (
-    .src_clk      (clk_word),
-    .src_rst      (word_rst),
-    .add          (add),
-    .dst_clk      (clk_sys),
-    .dst_rst      (sys_rst),
-    .totals       (sys_totals),
-    .totals_valid (sys_totals_valid),
-    .totals_ready (sys_totals_ready)
+    .src_clk (clk_word),
+    .add     (add),
+    .dst_clk (clk_core),
+    .totals  (core_totals)
   );
 
   // ---------------------------------------------------------------- status

@@ -141,6 +141,10 @@ module regs_smoke_tb;
   bit     traffic = 0;
   bit     miscount = 0;
 
+  // The sorter holds every hit for at least 20 us, so no hit that enters
+  // after a clk_core reset leaves within 4 us of it.
+  realtime exit_after = 0;
+
   localparam int R_RECEIVED = 0, R_CLUSTERED = 1, R_LINK_ERROR = 2, R_LINK_LOST = 3, R_LATE = 4,
                  R_OUT_OF_RANGE = 5, R_OVERLOAD = 6, R_BUFFER_FULL = 7, R_RESET = 8;
 
@@ -170,6 +174,7 @@ module regs_smoke_tb;
     end
 
     if (core_rst) begin
+      exit_after = $realtime + 4000.0;
       for (int c = 0; c < 8; c++) begin
         expect_count[c][R_RESET] += open_hits[c];
         open_hits[c] = 0;
@@ -209,7 +214,7 @@ module regs_smoke_tb;
         int c, n;
         c = $urandom_range(0, 7);
         n = (open_hits[c] > 5) ? 5 : int'(open_hits[c]);
-        if (n > 0) begin
+        if (n > 0 && $realtime >= exit_after) begin
           case ($urandom_range(0, 9))
             0: begin overload_add[c*16 +: 16] <= 16'(n);    expect_count[c][R_OVERLOAD] += n;    open_hits[c] -= n; end
             1: begin buffer_full_add[c*16 +: 16] <= 16'(n); expect_count[c][R_BUFFER_FULL] += n; open_hits[c] -= n;

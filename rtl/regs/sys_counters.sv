@@ -1,0 +1,128 @@
+// ============================================================================
+// sys_counters.sv  --  port and record counters in block RAM, clk_sys
+// ============================================================================
+module sys_counters #(
+  parameter int SOURCES = 21,
+  parameter int W       = 16
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+
+  input  logic [SOURCES-1:0][W-1:0]   add,
+
+  input  logic                        read_request,
+  input  logic [4:0]                  read_index,
+  output logic                        read_done,
+  output logic [47:0]                 read_value,
+
+  input  logic                        clear,
+  output logic                        clear_busy
+);
+
+  // ==========================================================================
+  // Accumulators
+  // ==========================================================================
+  // The inputs are registered, so a clear empties every event that arrived
+  // before its cycle and keeps the one that arrives in it. Accumulators and
+  // the store have no reset.
+  logic [4:0]                 sweep;
+  logic [SOURCES-1:0][W-1:0]  add_q;
+  logic [SOURCES-1:0][W-1:0]  accumulator;
+  logic [SOURCES-1:0][W-1:0]  sum;
+  initial begin
+    sweep       = '0;
+    accumulator = '0;
+  end
+
+  always_comb
+    for (int s = 0; s < SOURCES; s++)
+      sum[s] = accumulator[s] + add_q[s];
+
+  always_ff @(posedge clk) begin
+    add_q <= add;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (clear || sweep == 5'(s)) accumulator[s] <= '0;
+      else                          accumulator[s] <= sum[s];
+    end
+    sweep <= (sweep == 5'(SOURCES - 1)) ? '0 : sweep + 1'b1;
+  end
+
+  // ==========================================================================
+  // Read requests and clear
+  // ==========================================================================
+  logic               read_pending;
+  logic [4:0]         read_slot;
+  logic [SOURCES-1:0] zero_pending;
+  initial zero_pending = '0;
+
+  assign clear_busy = zero_pending != '0;
+
+  // ==========================================================================
+  // Fold pipeline
+  // ==========================================================================
+  // An entry comes back only after SOURCES cycles, so the store needs no
+  // forwarding.
+  logic [47:0] memory [32];
+  logic [47:0] stored;
+  initial for (int i = 0; i < 32; i++) memory[i] = '0;
+
+  logic [W-1:0] delta_b;
+  logic [4:0]   index_b, index_c, index_d;
+  logic         zero_b, zero_c, zero_d;
+  logic         hit_b, hit_c, hit_d;
+  logic [47:0]  base_c;
+  logic [W-1:0] delta_c;
+  logic [24:0]  low_d;
+  logic [23:0]  high_d;
+  logic [47:0]  value_d;
+
+  always_ff @(posedge clk) begin
+    stored  <= memory[sweep];
+    delta_b <= sum[sweep];
+    index_b <= sweep;
+    zero_b  <= zero_pending[sweep];
+    hit_b   <= read_pending && !read_request && read_slot == sweep;
+
+    index_c <= index_b;
+    zero_c  <= zero_b;
+    hit_c   <= hit_b;
+    base_c  <= zero_b ? 48'd0 : stored;
+    delta_c <= delta_b;
+
+    index_d <= index_c;
+    zero_d  <= zero_c;
+    hit_d   <= hit_c;
+    low_d   <= {1'b0, base_c[23:0]} + 25'(delta_c);
+    high_d  <= base_c[47:24];
+
+    memory[index_d] <= value_d;
+  end
+
+  assign value_d = {high_d + 24'(low_d[24]), low_d[23:0]};
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      zero_pending <= '1;
+    else
+      zero_pending[sweep] <= 1'b0;
+
+    if (rst) begin
+      read_pending <= 1'b0;
+      read_done    <= 1'b0;
+    end else begin
+      read_done <= 1'b0;
+      if (read_request) begin
+        read_pending <= 1'b1;
+        read_slot    <= read_index;
+      end else if (hit_d) begin
+        read_pending <= 1'b0;
+        read_done    <= 1'b1;
+        read_value   <= value_d;
+      end
+    end
+  end
+
+  logic unused;
+  assign unused = ^{zero_d};
+
+endmodule
