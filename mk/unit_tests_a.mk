@@ -1,0 +1,40 @@
+# ============================================================================
+# unit_tests_a.mk  --  link, sorter and divider unit testbenches
+# ============================================================================
+UNIT_A_BUILD := $(BUILD)/unit_a
+UNIT_A_CASES := tests/cases/unit_a
+UNIT_A_VLT   := verilator --binary --timing -Wall -Wno-fatal
+
+# Each target runs its bad case first and needs a FAIL line from it, so a
+# checker that cannot fail is caught before the real run counts.
+define unit_a_expect_fail
+	$(1) $$(grep -v '^#' $(2)) > $(3) 2>&1 || true
+	@grep -q '^FAIL $(4)' $(3) || { echo "FAIL $(5): bad case $(2) was not caught"; exit 1; }
+endef
+
+# ---------------------------------------------------------------- divider
+DIVIDE_UNIT_SRC := rtl/common/ccu_pkg.sv $(sort $(wildcard rtl/divide/*.sv)) tb/divide/divide_unit_tb.sv
+DIVIDE_UNIT_DIR := $(UNIT_A_BUILD)/divide
+DIVIDE_UNIT_SIM := $(DIVIDE_UNIT_DIR)/obj/divide_unit_tb
+
+TESTS += test-divide-unit
+
+.PHONY: test-divide-unit
+
+$(DIVIDE_UNIT_SIM): $(DIVIDE_UNIT_SRC)
+	@mkdir -p $(DIVIDE_UNIT_DIR)
+	$(UNIT_A_VLT) --top-module divide_unit_tb -Mdir $(DIVIDE_UNIT_DIR)/obj -o divide_unit_tb \
+	    $(DIVIDE_UNIT_SRC) > $(DIVIDE_UNIT_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(DIVIDE_UNIT_DIR)/build.log; echo "FAIL test-divide-unit: build"; exit 1; }
+
+test-divide-unit: $(DIVIDE_UNIT_SIM)
+	$(call unit_a_expect_fail,$(DIVIDE_UNIT_SIM),$(UNIT_A_CASES)/divide_floor_model.args,$(DIVIDE_UNIT_DIR)/floor.log,divide-unit,test-divide-unit)
+	$(DIVIDE_UNIT_SIM) +count=100000 > $(DIVIDE_UNIT_DIR)/verilator.log 2>&1 || true
+	@grep -v '^- ' $(DIVIDE_UNIT_DIR)/verilator.log
+	@grep -q '^PASS divide-unit' $(DIVIDE_UNIT_DIR)/verilator.log || { echo "FAIL test-divide-unit: Verilator run"; exit 1; }
+	iverilog -g2012 -s divide_unit_tb -o $(DIVIDE_UNIT_DIR)/divide_unit_tb.vvp $(DIVIDE_UNIT_SRC) \
+	    > $(DIVIDE_UNIT_DIR)/icarus_build.log 2>&1 \
+	    || { cat $(DIVIDE_UNIT_DIR)/icarus_build.log; echo "FAIL test-divide-unit: Icarus build"; exit 1; }
+	vvp -n $(DIVIDE_UNIT_DIR)/divide_unit_tb.vvp +count=3000 > $(DIVIDE_UNIT_DIR)/icarus.log 2>&1 || true
+	@grep -q '^PASS divide-unit' $(DIVIDE_UNIT_DIR)/icarus.log || { tail -n 20 $(DIVIDE_UNIT_DIR)/icarus.log; echo "FAIL test-divide-unit: Icarus run"; exit 1; }
+	@echo "PASS test-divide-unit"
