@@ -90,3 +90,95 @@ test-toptb-scoreboard: model-build
 	grep -q '^FAIL scoreboard-damaged' $(TOPTB_DIR)/fake/damaged.log \
 	    || { echo "FAIL test-toptb-scoreboard: damaged record not caught"; exit 1; }; \
 	echo "caught damaged record"; echo "PASS test-toptb-scoreboard"
+
+# ---------------------------------------------------------------- top-level scenarios
+# The whole device with eight chips, two PHYs and the SDRAM. Each scenario
+# runs the bench on its stimulus and then the scoreboard on its outputs.
+TOP_PKGS    := rtl/common/ccu_pkg.sv $(filter-out rtl/common/ccu_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
+TOP_RTL     := $(filter-out $(TOP_PKGS),$(sort $(wildcard rtl/*/*.sv)))
+TOP_SIM_SRC := $(TOP_PKGS) tb/models/line_code_pkg.sv $(TOPTB_ECP5) $(TOP_RTL) \
+               tb/models/chip_model.sv tb/models/phy_model.sv tb/models/sdram_model.sv tb/top/top_tb.sv
+TOP_SIM     := $(TOPTB_DIR)/top_sim
+TOP_MODEL   := $(BUILD)/model/ccu_model
+
+$(TOP_SIM): $(TOP_SIM_SRC) tb/top/lint.vlt
+	@mkdir -p $(TOPTB_DIR)
+	@test -f rtl/top/bretten_ccu.sv || { echo "FAIL top-sim: rtl/top/bretten_ccu.sv is missing"; exit 1; }
+	verilator $(TOPTB_VFLAGS) $(wildcard rtl/*/lint.vlt) --top-module top_tb -Mdir $(TOPTB_DIR)/top_obj \
+	    -o ../top_sim $(TOP_SIM_SRC) > $(TOPTB_DIR)/top_build.log 2>&1 \
+	    || { grep -m 20 '%Error' $(TOPTB_DIR)/top_build.log; echo "FAIL top-sim: build"; exit 1; }
+
+# run_top,<name>,<stimulus>,<plusargs>,<counter rule>
+define run_top
+	@mkdir -p $(TOPTB_DIR)/$(1)
+	@rm -f $(TOPTB_DIR)/$(1)/run.*
+	@start=$$(date +%s); \
+	timeout 1800 $(TOP_SIM) +stim=$(2) +out=$(TOPTB_DIR)/$(1)/run $(3) > $(TOPTB_DIR)/$(1)/sim.log 2>&1; \
+	status=$$?; echo "simulation of $(1): exit $$status, $$(( $$(date +%s) - start )) s"; \
+	grep -E '^(error|FAIL|simulation done|chips up|frame|domain)' $(TOPTB_DIR)/$(1)/sim.log | head -40; \
+	if [ $$status -ne 0 ] || ! grep -q '^simulation done' $(TOPTB_DIR)/$(1)/sim.log; then \
+	    echo "FAIL test-top-$(1): simulation did not end normally"; exit 1; fi
+	@tb/top/scoreboard.py --model $(TOP_MODEL) --stim $(2) --prefix $(TOPTB_DIR)/$(1)/run \
+	    --name test-top-$(1) --counts $(4)
+endef
+
+TOP_SCENARIOS := nominal pause errors drift reset-word-left reset-word-right reset-core reset-ref \
+                 reset-sys reset-rx0 reset-rx1
+TESTS += $(addprefix test-top-,$(TOP_SCENARIOS))
+
+.PHONY: top-sim $(addprefix test-top-,$(TOP_SCENARIOS)) top-long-sustained top-long-peak
+
+top-sim: $(TOP_SIM)
+
+test-top-nominal: $(TOP_SIM) model-build
+	$(call run_top,nominal,$(TOPTB_CASES)/nominal.stim,+scenario=nominal,exact)
+
+test-top-pause: $(TOP_SIM) model-build
+	$(call run_top,pause,$(TOPTB_CASES)/pause.stim,+scenario=pause +pause_quanta=200,exact)
+
+test-top-errors: $(TOP_SIM) model-build
+	$(call run_top,errors,$(TOPTB_CASES)/errors.stim,+scenario=errors +error_chip=3,exact)
+
+test-top-drift: $(TOP_SIM) model-build
+	$(call run_top,drift,$(TOPTB_CASES)/nominal.stim,+scenario=drift +drift,exact)
+
+test-top-reset-word-left: $(TOP_SIM) model-build
+	$(call run_top,reset-word-left,$(TOPTB_CASES)/nominal.stim,+scenario=reset +reset_domain=0,balance)
+
+test-top-reset-word-right: $(TOP_SIM) model-build
+	$(call run_top,reset-word-right,$(TOPTB_CASES)/nominal.stim,+scenario=reset +reset_domain=1,balance)
+
+test-top-reset-core: $(TOP_SIM) model-build
+	$(call run_top,reset-core,$(TOPTB_CASES)/nominal.stim,+scenario=reset +reset_domain=2,balance)
+
+test-top-reset-ref: $(TOP_SIM) model-build
+	$(call run_top,reset-ref,$(TOPTB_CASES)/nominal.stim,+scenario=reset +reset_domain=3,balance)
+
+test-top-reset-sys: $(TOP_SIM) model-build
+	$(call run_top,reset-sys,$(TOPTB_CASES)/nominal.stim,+scenario=reset +reset_domain=4,balance)
+
+test-top-reset-rx0: $(TOP_SIM) model-build
+	$(call run_top,reset-rx0,$(TOPTB_CASES)/nominal.stim,+scenario=reset +reset_domain=5,exact)
+
+test-top-reset-rx1: $(TOP_SIM) model-build
+	$(call run_top,reset-rx1,$(TOPTB_CASES)/nominal.stim,+scenario=reset +reset_domain=6,exact)
+
+# ---------------------------------------------------------------- long runs, outside CI
+# Stimuli are generated here from fixed seeds and never committed.
+FULL += top-long-sustained top-long-peak
+
+$(TOPTB_DIR)/long_sustained.stim: model-build
+	@mkdir -p $(TOPTB_DIR)
+	$(BUILD)/model/ccu_gen --seed 404 --duration-us 500 --rate 48 --seam-fraction 0.1 -o $@
+
+$(TOPTB_DIR)/long_peak.stim: model-build
+	@mkdir -p $(TOPTB_DIR)
+	$(BUILD)/model/ccu_gen --seed 405 --duration-us 100 --rate 128 -o $@
+
+top-long-sustained: $(TOP_SIM) $(TOPTB_DIR)/long_sustained.stim
+	$(call run_top,long-sustained,$(TOPTB_DIR)/long_sustained.stim,+scenario=long +limit_us=20000,exact)
+
+# At link peak on all chips records are dropped whole at the accept point,
+# so every record must be a model cluster and the counters must balance.
+top-long-peak: $(TOP_SIM) $(TOPTB_DIR)/long_peak.stim
+	$(call run_top,long-peak,$(TOPTB_DIR)/long_peak.stim,+scenario=long +judge=subset +limit_us=20000,balance)

@@ -5,7 +5,7 @@
 
 // Path of the I/O ring inside the top, for the reset release probes.
 `ifndef TOPTB_RING
-`define TOPTB_RING dut.io
+`define TOPTB_RING dut.u_io
 `endif
 
 module top_tb;
@@ -172,6 +172,7 @@ module top_tb;
   int    failures = 0;
   string out_prefix;
   string scenario;
+  string judge_all = "exact";
 
   task automatic fail(input string reason);
     failures++;
@@ -499,6 +500,7 @@ module top_tb;
     void'($value$plusargs("pause_quanta=%d", pause_quanta));
     void'($value$plusargs("reset_domain=%d", reset_domain));
     void'($value$plusargs("error_chip=%d", error_chip));
+    void'($value$plusargs("judge=%s", judge_all));
     if ($test$plusargs("drift")) begin
       ppm[0] = 100.0;
       ppm[1] = -100.0;
@@ -547,9 +549,9 @@ module top_tb;
     calibrate();
 
     for (int f = 0; f < stim_open.size(); f++) begin
-      judge.push_back(0);
+      judge.push_back(judge_all == "subset");
       reg_read(16'h0220, value);
-      if (!value[31])
+      if (value == 32'h0)
         calibrate();
       note_offsets();
 
@@ -610,11 +612,20 @@ module top_tb;
     for (int k = 0; k < measured.size(); k++)
       $fdisplay(info_file, "measured %0d %0d %0d %0d", k / CHIPS, k % CHIPS, measured[k], trims[k]);
     for (int f = 0; f < judge.size(); f++)
-      $fdisplay(info_file, "judge %0d %s", f, judge[f] ? "subset" : "exact");
+      if (judge[f] != 0)
+        $fdisplay(info_file, "judge %0d subset", f);
+      else
+        $fdisplay(info_file, "judge %0d exact", f);
     for (int c = 0; c < CHIPS; c++) begin
       read_counters(16'h1000 + 16'(128 * c), 9, counters);
       $fdisplay(info_file, "count %0d received %0d clustered %0d link_error %0d link_lost %0d late %0d out_of_range %0d overload %0d buffer_full %0d reset %0d",
                 c, counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
+                counters[7], counters[8]);
+    end
+    for (int p = 0; p < 2; p++) begin
+      read_counters(16'h1400 + 16'(128 * p), 9, counters);
+      $fdisplay(info_file, "port %0d packets %0d records %0d frames %0d fcs_errors %0d pause %0d quanta %0d requests %0d malformed %0d arp %0d",
+                p, counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
                 counters[7], counters[8]);
     end
     read_counters(16'h1500, 6, counters);

@@ -1,0 +1,268 @@
+.. ============================================================================
+.. verification.rst  --  top-level testbench, models and scenarios
+.. ============================================================================
+
+=====================================
+bretten-ccu Top-Level Verification
+=====================================
+
+1 Testbench Structure
+=====================
+
+The top-level testbench (tb/top/top_tb.sv) places the device top
+``bretten_ccu`` on a modelled board. Eight chip models drive the sixteen
+lanes, two PHY models sit on the RGMII ports and act as the host, and the
+SDRAM model holds the ring. A 25 MHz oscillator feeds both PLLs. The host
+sequence talks to the device only through register requests, PAUSE frames
+and the chip models, so every check is made at the pins.
+
+A run writes the records of both ports, the fate of every stimulus word,
+the measured chip delays and every counter. The scoreboard
+(tb/top/scoreboard.py) then compares these files with the reference model
+``ccu_model`` and decides the test.
+
+The parts of the testbench are listed below.
+
+=============================  ==============================================================
+File                           Content
+=============================  ==============================================================
+tb/models/line_code_pkg.sv     8b/10b encoder and code tables, PRBS-7, CRC-32
+tb/models/chip_model.sv        one chip: lanes, training pattern, serial bus, shutter,
+                               calibration answers, error injection, receiver view
+tb/models/phy_model.sv         one PHY and host port: RGMII both ways, frame checks,
+                               data packets, register requests, PAUSE
+tb/models/sdram_model.sv       the SDRAM with its timing checks (record path)
+tb/top/top_tb.sv               board, device and host sequence
+tb/top/scoreboard.py           alignment, model runs, comparison and counter checks
+tb/top/fake_run.py             run files built from the model, for the scoreboard check
+tb/top/link_harness_tb.sv      chip model through ccu_io into one link_receiver
+tb/top/phy_harness_tb.sv       PHY models through ccu_io into eth_unit
+=============================  ==============================================================
+
+2 Models
+========
+
+2.1 Chip model
+--------------
+
+The chip model takes its bit clock from the forwarded reference. Once three
+reference periods agree, bit n leaves at a fixed reference edge plus n
+twelfths of the period, so the lanes run at exactly 480 Mb/s against the
+device clocks and rounding never accumulates. Each lane adds its own delay
+and a uniformly distributed jitter before the pin.
+
+In data mode a lane sends 8b/10b characters with running disparity. A
+stimulus word starts at the first character boundary at or after its send
+time, so it leaves at most one character (13.3 fine bins) late. A K28.5 is
+sent whenever no word is due and after 256 words without one. A time
+marker carries the chip time of its own first bit, which the model writes
+into the word when it starts. A calibration pulse is answered on lane 0
+with a calibration answer that holds the chip time of the pulse and the
+wait from the pulse to the first bit of the answer. Two answers never
+follow each other. In training mode both lanes carry raw PRBS-7.
+
+The serial bus is SPI mode 0. A write frame to register 0x01 sets the
+mode after the switch time. A read frame returns the mode on ctl_miso in
+its last eight bits. Chip time restarts at the rising shutter edge of an
+opening, which is told from a calibration pulse by a level that lasts more
+than one and a half reference periods. The model is off until the host
+powers it, so that training starts only after the dwell has been written.
+
+The chip model keeps a receiver view of every lane. It follows the
+characters as sent, after any injected error, and applies the link rules
+of the specification (Section 3.2) to decide which words the receiver
+delivers and which it discards. The receiver is taken to be framed and in
+step with the sender. Each stimulus word ends with one of the fates below.
+
+============  ================================================================
+Fate          Meaning
+============  ================================================================
+delivered     confirmed by a later clean character
+error         discarded by the link rules, counted as link_error
+unsent        fell due while the chip was off, broken or in training mode
+cut           cut short by a power-down or a mode change
+============  ================================================================
+
+Errors are injected on request. A comma flip waits for the next data
+character D28.5 on the lane and flips the single bit that makes it K28.5.
+A bit flip changes one random bit of the next data character. Only data
+characters inside words are changed, because a damaged comma between words
+shifts the framing in a way that the link rules do not define. The model
+can also be powered down and up (its time restarts) or go quiet for a
+time with its state kept.
+
+The figures that the chip model assumes are given below.
+
+==================================  =======================  =========================
+Figure                              Value                    Source
+==================================  =======================  =========================
+bit period                          reference period / 12    480 Mb/s
+lane delay, serializer to pin       equal to the shutter     assumed
+                                    path, lane 1 450 ps more
+edge jitter                         uniform, +/-120 ps       assumed
+mode switch after the MODE frame    2 us                     assumed, within 10 us
+calibration answer turnaround       0.4 us                   assumed, within 5 us
+ctl_miso after the falling edge     15 ns                    assumed, within 20 ns
+==================================  =======================  =========================
+
+2.2 PHY model
+-------------
+
+The PHY model takes the device's RGMII transmit on both edges of its
+transmit clock and rebuilds each frame. It checks the preamble, the SFD,
+the FCS and TX_ER, the host addresses, the IPv4 header checksum and the
+IPv4 and UDP lengths. A data packet is checked against the packet header
+of the specification (Section 7.3) and its records and markers are written
+to the port's record file with the sequence number and arrival time of the
+packet. A register reply is checked against its request layout and kept
+for the host sequence.
+
+Towards the device the model sends register requests and PAUSE frames on
+its own receive clock, which runs at a set offset of up to +/-100 ppm from
+125 MHz. Data change a quarter period ahead of each clock edge, as from a
+PHY with its receive clock delay set. The model does not follow
+eth<p>_rst_n, because the 10 ms reset hold is far beyond any simulated
+run, and it has no MDIO.
+
+2.3 SDRAM and board
+-------------------
+
+The SDRAM model of the record path checks the command, refresh and data
+timing of the device. Clock, command and data each pass a 0.5 ns trace,
+and the read data add the same flight back to the device. The board delays
+of the chips are given below.
+
+=========================  ======================================================
+Path                       Delay (assumed)
+=========================  ======================================================
+reference and shutter      3.1 to 4.7 ns, a different length for each chip
+lanes back to the device   equal to the shutter path, lane 1 450 ps longer
+shutter loopback           0.5 ns on each side
+=========================  ======================================================
+
+3 Host Sequence
+===============
+
+Every scenario follows the same sequence.
+
+1. The host reads ID until the first reply, then sets the host addresses
+   and data enable of both ports, JOIN_WINDOW from the stimulus,
+   TRAIN_DWELL (64 cycles by default) and CHUNK_TIMEOUT (4 us).
+2. The chips are powered, and the host waits until CHIP_STATUS shows all
+   eight up.
+3. A calibration is run, and every MEASURED_DELAY must be valid and
+   within one fine bin of the chip's shutter path.
+4. For each frame of the stimulus the host reads MEASURED_DELAY and
+   OFFSET_TRIM, opens the shutter, and closes it once the frame's length in
+   the stimulus has passed plus 1 us. It then waits until the frame has
+   drained. The disturbance of the scenario is applied in the first frame.
+5. After the ring has drained, every per-chip, port and module counter is
+   read with LOW and HIGH in one request.
+
+Control outputs are checked for unknown values from 10 us after start,
+which matters only in a four-state simulator.
+
+4 Comparison and Counters
+=========================
+
+4.1 Alignment
+-------------
+
+The chips count time from the shutter edge they receive, and the device
+extends their times with its own offsets. The scoreboard therefore rebuilds
+each frame of the stimulus as the device saw it. The opening and closing
+times are taken from the device's opening and closing markers, and the
+offset of chip c is the opening time plus its MEASURED_DELAY and
+OFFSET_TRIM read before the frame. Each word keeps its chip time and gets
+the send time that this offset gives. Words that the chip did not send are
+removed, and words that the link rules discard get an invalid type code,
+which the model counts as link_error as the device does. Calibration
+answers that were discarded are added as invalid words.
+
+4.2 Judgement
+-------------
+
+The model runs on each aligned frame, and ``ccu_model --compare`` compares
+the device's records of that frame with the model's as multisets. A frame
+is judged in one of two ways.
+
+======  ========================================================================
+Judge   Rule
+======  ========================================================================
+exact   every record and marker equal, counters excluded
+subset  every device record is a model record with the overload and degraded
+        flags masked, after-drop markers skipped
+======  ========================================================================
+
+The counters are checked once for the whole run. Every chip must balance,
+with received equal to clustered plus the seven drop counters. Where the
+scenario allows no loss, each counter must also equal the sum of the
+model's counters over all frames.
+
+A test passes only when the simulation reaches its end, the testbench
+checks pass, every frame compares, the data sequence numbers have no gap
+and the counters hold. A time-out, a missing output file, a missing frame
+marker or an unknown control output fails it.
+
+5 Scenarios
+===========
+
+The CI scenarios are listed below. Each runs one or two frames of 20 to
+25 us of beam.
+
+=======================  =================  ===================================================  ========
+Target                   Stimulus           Disturbance                                          Judge
+=======================  =================  ===================================================  ========
+test-top-nominal         nominal.stim       none, two frames with seam and corner photons        exact
+test-top-pause           pause.stim         both ports paused for 200 quanta from 2 us into      exact
+                                            the frame until 30 us after the close
+test-top-errors          errors.stim        on lane 0 of chip 3, a D28.5-to-K28.5 flip and a     exact
+                                            single bit flip 5 us later
+test-top-drift           nominal.stim       receive clocks at +100 and -100 ppm                  exact
+test-top-reset-<domain>  nominal.stim       DOMAIN_RESET of one domain 8 us into the first       subset,
+                                            frame, then a register request as soon as the        then
+                                            domain leaves reset (clk_sys, clk_rx0, clk_rx1)      exact
+=======================  =================  ===================================================  ========
+
+The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
+After a reset of clk_word, clk_core, clk_ref or clk_sys the first frame is
+judged as a subset and the counters only for balance, and the second frame
+must be exact. After a reset of clk_sys the host sets the ports up again.
+A receive-clock reset loses no record, so both frames are exact.
+
+The long runs below are part of the full-size work. Their stimuli are
+generated from fixed seeds at run time.
+
+=======================  ======================================================  ==========================
+Target                   Stimulus                                                Judge
+=======================  ======================================================  ==========================
+top-long-sustained       0.5 ms at 48 Mhit/s, seed 404                           exact
+top-long-peak            100 us with all eight chips at link peak, seed 405      subset, counters balanced
+=======================  ======================================================  ==========================
+
+6 Model Checks
+==============
+
+The models are checked against the units on their own before the whole
+device runs. Each check also runs a bad case that must fail.
+
+=========================  ===============================================================  =====================
+Target                     Content                                                          Bad case
+=========================  ===============================================================  =====================
+test-toptb-link            chip model through ccu_io into link_receiver and serial_control:  a bit flip hidden
+                           training, round trip, one frame of words, power cycle, and a     from the receiver
+                           run with one comma flip and two bit flips                        view
+test-toptb-phy             PHY models at +100 and -100 ppm through ccu_io into eth_unit:    a damaged frame
+                           register requests on both ports, data packets, PAUSE
+test-toptb-scoreboard      scoreboard on files built from the model                         one changed record
+=========================  ===============================================================  =====================
+
+7 Limits of the Testbench
+=========================
+
+The receiver view assumes that the lane is framed and that no comma
+between words is damaged. The chip model counts its time from the received
+opening edge but does not restart it on chip_rst_n. The scoreboard does
+not yet align stimuli with link outages or power cycles, so the scenarios
+that need them (a chip lost and retrained inside a frame) are not part of
+the CI list. The PHY model ignores eth<p>_rst_n and MDIO.
