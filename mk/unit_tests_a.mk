@@ -38,3 +38,25 @@ test-divide-unit: $(DIVIDE_UNIT_SIM)
 	vvp -n $(DIVIDE_UNIT_DIR)/divide_unit_tb.vvp +count=3000 > $(DIVIDE_UNIT_DIR)/icarus.log 2>&1 || true
 	@grep -q '^PASS divide-unit' $(DIVIDE_UNIT_DIR)/icarus.log || { tail -n 20 $(DIVIDE_UNIT_DIR)/icarus.log; echo "FAIL test-divide-unit: Icarus run"; exit 1; }
 	@echo "PASS test-divide-unit"
+
+# ---------------------------------------------------------------- time sorter
+SORT_UNIT_SRC := rtl/common/ccu_pkg.sv rtl/sort/sort_ram.sv rtl/sort/time_sorter.sv tb/sort/sort_unit_tb.sv
+SORT_UNIT_DIR := $(UNIT_A_BUILD)/sort
+SORT_UNIT_SIM := $(SORT_UNIT_DIR)/obj/sort_unit_tb
+
+TESTS += test-sort-unit
+
+.PHONY: test-sort-unit
+
+$(SORT_UNIT_SIM): $(SORT_UNIT_SRC)
+	@mkdir -p $(SORT_UNIT_DIR)
+	$(UNIT_A_VLT) --top-module sort_unit_tb -Mdir $(SORT_UNIT_DIR)/obj -o sort_unit_tb \
+	    $(SORT_UNIT_SRC) > $(SORT_UNIT_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(SORT_UNIT_DIR)/build.log; echo "FAIL test-sort-unit: build"; exit 1; }
+
+test-sort-unit: $(SORT_UNIT_SIM)
+	$(call unit_a_expect_fail,$(SORT_UNIT_SIM),$(UNIT_A_CASES)/sort_disorder_22us.args,$(SORT_UNIT_DIR)/disorder_22us.log,sort-unit,test-sort-unit)
+	$(SORT_UNIT_SIM) > $(SORT_UNIT_DIR)/verilator.log 2>&1 || true
+	@grep -v '^- ' $(SORT_UNIT_DIR)/verilator.log
+	@grep -q '^PASS sort-unit' $(SORT_UNIT_DIR)/verilator.log || { echo "FAIL test-sort-unit: Verilator run"; exit 1; }
+	@echo "PASS test-sort-unit"
