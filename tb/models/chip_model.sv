@@ -50,7 +50,6 @@ module chip_model
   real    origin_ps    = 0.0;
   int     openings     = 0;
   int     errors       = 0;
-  string  log_name     = "";
   int     log_file     = 0;
 
   initial begin
@@ -95,7 +94,7 @@ module chip_model
 
   // Reads the words of this chip. Returns the number of segments.
   function automatic int load_stimulus(input string file_name);
-    int     file, code, chip_index, lane_index, line_number, pending;
+    int     file, code, chip_index, lane_index, line_number;
     int     seg_pending;
     longint value, send, offset;
     string  text, keyword, word_text, what;
@@ -109,7 +108,6 @@ module chip_model
     end
 
     offset      = 0;
-    pending     = 0;
     seg_pending = 0;
     line_number = 0;
     while (!$feof(file)) begin
@@ -182,7 +180,6 @@ module chip_model
   // Control from the testbench
   // ==========================================================================
   task automatic open_log(input string file_name);
-    log_name = file_name;
     log_file = $fopen(file_name, "w");
   endtask
 
@@ -353,7 +350,6 @@ module chip_model
   bit          answer_pending = 1'b0;
   real         answer_arrival = 0.0;
   real         answer_earliest = 0.0;
-  bit          answer_in_word = 1'b0;
   int          answers_sent = 0;
 
   // Skips words that fell due while the lane could not send them.

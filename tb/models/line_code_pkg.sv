@@ -13,17 +13,17 @@ package line_code_pkg;
   localparam logic [9:0] K28_5_MINUS = 10'b0011111010;
   localparam logic [9:0] K28_5_PLUS  = 10'b1100000101;
 
-  // 5b/6b codes for RD-
-  localparam logic [5:0] SIX_MINUS [32] = '{
-    6'b100111, 6'b011101, 6'b101101, 6'b110001, 6'b110101, 6'b101001, 6'b011001, 6'b111000,
-    6'b111001, 6'b100101, 6'b010101, 6'b110100, 6'b001101, 6'b101100, 6'b011100, 6'b010111,
-    6'b011011, 6'b100011, 6'b010011, 6'b110010, 6'b001011, 6'b101010, 6'b011010, 6'b111010,
-    6'b110011, 6'b100110, 6'b010110, 6'b110110, 6'b001110, 6'b101110, 6'b011110, 6'b101011
+  // 5b/6b codes for RD-, D31 first so that D0 sits in the low bits
+  localparam logic [32*6-1:0] SIX_MINUS = {
+    6'b101011, 6'b011110, 6'b101110, 6'b001110, 6'b110110, 6'b010110, 6'b100110, 6'b110011,
+    6'b111010, 6'b011010, 6'b101010, 6'b001011, 6'b110010, 6'b010011, 6'b100011, 6'b011011,
+    6'b010111, 6'b011100, 6'b101100, 6'b001101, 6'b110100, 6'b010101, 6'b100101, 6'b111001,
+    6'b111000, 6'b011001, 6'b101001, 6'b110101, 6'b110001, 6'b101101, 6'b011101, 6'b100111
   };
 
-  // 3b/4b codes for RD-, primary form of x.7
-  localparam logic [3:0] FOUR_MINUS [8] = '{
-    4'b1011, 4'b1001, 4'b0101, 4'b1100, 4'b1101, 4'b1010, 4'b0110, 4'b1110
+  // 3b/4b codes for RD-, primary form of x.7, D.7 first
+  localparam logic [8*4-1:0] FOUR_MINUS = {
+    4'b1110, 4'b0110, 4'b1010, 4'b1101, 4'b1100, 4'b0101, 4'b1001, 4'b1011
   };
 
   function automatic int ones(input logic [5:0] value);
@@ -49,13 +49,13 @@ package line_code_pkg;
 
     x   = data[4:0];
     y   = data[7:5];
-    six = SIX_MINUS[x];
+    six = SIX_MINUS[6 * x +: 6];
     if (disparity && (ones(six) != 3 || x == 5'd7))
       six = ~six;
     if (ones(six) != 3)
       disparity = ~disparity;
 
-    four = FOUR_MINUS[y];
+    four = FOUR_MINUS[4 * y +: 4];
     if (y == 3'd7 && ((!disparity && (x == 5'd17 || x == 5'd18 || x == 5'd20)) ||
                       (disparity && (x == 5'd11 || x == 5'd13 || x == 5'd14))))
       four = 4'b0111;
