@@ -1,0 +1,40 @@
+# ============================================================================
+# merge.mk  --  seam merger: smoke test and out-of-context timing
+# ============================================================================
+MERGE_RTL   := rtl/common/ccu_pkg.sv rtl/merge/merge_pkg.sv rtl/merge/merge_ram.sv rtl/merge/seam_merger.sv
+MERGE_TB    := tb/merge_smoke
+MERGE_BUILD := $(BUILD)/merge
+MERGE_OOC   := $(MERGE_BUILD)/ooc
+
+RTL_FILES += rtl/merge/merge_pkg.sv rtl/merge/merge_ram.sv rtl/merge/seam_merger.sv
+TESTS     += test-merge-smoke
+FULL      += merge-ooc
+
+.PHONY: test-merge-smoke merge-ooc
+
+# ---------------------------------------------------------------- smoke test
+test-merge-smoke:
+	mkdir -p $(MERGE_BUILD)
+	verilator --lint-only -Wall --top-module seam_merger rtl/merge/lint.vlt $(MERGE_RTL) \
+	    > $(MERGE_BUILD)/lint.log 2>&1 || true
+	@! grep -q '%Warning\|%Error' $(MERGE_BUILD)/lint.log \
+	    || { cat $(MERGE_BUILD)/lint.log; echo "FAIL merge-lint"; exit 1; }
+	@echo "PASS merge-lint"
+	TMPDIR=/tmp yosys -q -p "read_slang $(MERGE_RTL) --top seam_merger; hierarchy -check" \
+	    > $(MERGE_BUILD)/slang.log 2>&1 || { cat $(MERGE_BUILD)/slang.log; echo "FAIL merge-slang"; exit 1; }
+	@echo "PASS merge-slang"
+	verilator --binary --timing -Wall -Wno-fatal --top-module merge_smoke_tb -Mdir $(MERGE_BUILD)/obj_tb \
+	    -o merge_smoke_tb $(MERGE_RTL) $(MERGE_TB)/merge_smoke_tb.sv > $(MERGE_BUILD)/verilate.log 2>&1 \
+	    || { tail -n 30 $(MERGE_BUILD)/verilate.log; echo "FAIL merge-verilate"; exit 1; }
+	$(MERGE_BUILD)/obj_tb/merge_smoke_tb | tee $(MERGE_BUILD)/smoke.log
+	@grep -q '^PASS merge-smoke' $(MERGE_BUILD)/smoke.log
+	$(MERGE_BUILD)/obj_tb/merge_smoke_tb $$(grep -v '^#' tests/cases/merge_smoke_wrong_charge.args) \
+	    > $(MERGE_BUILD)/wrong_charge.log 2>&1 || true
+	@grep -q '^error: pair: q ' $(MERGE_BUILD)/wrong_charge.log && grep -q '^FAIL merge-smoke' $(MERGE_BUILD)/wrong_charge.log \
+	    || { cat $(MERGE_BUILD)/wrong_charge.log; echo "FAIL merge-wrong-charge: a wrong expectation passed"; exit 1; }
+	@echo "PASS merge-wrong-charge"
+	iverilog -g2012 -s merge_smoke_tb -o $(MERGE_BUILD)/merge_smoke_tb.vvp $(MERGE_RTL) $(MERGE_TB)/merge_smoke_tb.sv \
+	    > $(MERGE_BUILD)/icarus_build.log 2>&1 || { cat $(MERGE_BUILD)/icarus_build.log; echo "FAIL merge-icarus"; exit 1; }
+	vvp -n $(MERGE_BUILD)/merge_smoke_tb.vvp | tee $(MERGE_BUILD)/icarus.log
+	@grep -q '^PASS merge-smoke' $(MERGE_BUILD)/icarus.log
+	@echo "PASS test-merge-smoke"
