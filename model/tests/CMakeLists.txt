@@ -45,7 +45,7 @@ foreach(bad ${WRONG})
 endforeach()
 
 # ---------------------------------------------------------------- arrival orders give one result
-foreach(group order six_merge)
+foreach(group order six_merge dense)
   file(GLOB ORDERS CONFIGURE_DEPENDS ${CASES}/${group}_*.stim)
   add_test(NAME model_unit_same_${group}
            COMMAND ${Python3_EXECUTABLE} ${RUNNER} same --name model_unit_same_${group}

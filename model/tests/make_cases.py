@@ -262,6 +262,19 @@ def record_wrap_case():
     opening = (1 << 32) + (1 << 26)
     case.frame(opening, opening + 16000)
     case.hit(700, 400, opening + 3000, 40)
+    twins = [case.hit(900, 20, opening + 5000, 40), case.hit(5, 300, opening + 5000, 40)]
+    case.expect("records of equal time follow x",
+                lambda c: [kind for kind, text, full in c.items if full == 16 * (opening + 5000)] == ["record"] * 2
+                and [fields(int(text, 16))["x"] for kind, text, full in c.items
+                     if full == 16 * (opening + 5000)] == [64 * 5 + 32, 64 * 900 + 32])
+
+    # a close on a multiple of 2^26 gives no periodic marker
+    closing = (1 << 32) + 2 * (1 << 26)
+    case.frame(closing - 16000, closing)
+    case.hit(400, 400, closing - 9000, 40)
+    case.expect("no periodic marker at a close on a multiple of 2^26",
+                lambda c: sum(1 for kind, text, full in c.items
+                              if kind == "marker" and full == 16 * closing) == 1)
 
     def unwrap_holds(c):
         marker = None
@@ -643,6 +656,51 @@ def balance_case():
 
 
 # ============================================================================
+# Chip link degraded flag over two frames
+# ============================================================================
+def degraded_case():
+    case = Case("degraded", "chip link degraded flag against the frame opening")
+    case.frame(2000, 42000)
+    case.frame(80000, 120000)
+
+    case.link(1, 10000, 20000)
+    inside = case.chip_hit(1, 50, 50, 25000, 30)
+    next_frame = case.chip_hit(1, 50, 50, 90000, 30)
+    case.expect("outage inside the first frame flags its later hits only",
+                lambda c: record_with(c, inside)["flags"] == FLAG_DEGRADED
+                and record_with(c, next_frame)["flags"] == 0)
+
+    case.link(2, 60000, 85000)
+    earlier = case.chip_hit(2, 60, 60, 30000, 30)
+    returned = case.chip_hit(2, 60, 60, 95000, 30)
+    seam = [case.chip_hit(2, 255, 100, 100000, 30), case.chip_hit(3, 0, 100, 100004, 30)]
+    case.expect("outage over the opening flags the second frame",
+                lambda c: record_with(c, earlier)["flags"] == 0
+                and record_with(c, returned)["flags"] == FLAG_DEGRADED
+                and record_with(c, seam[0])["flags"] == FLAG_SEAM | FLAG_DEGRADED)
+
+    case.link(3, 56000, 70000)
+    gap = case.chip_hit(3, 70, 70, 92000, 30)
+    case.expect("outage between the frames flags nothing", lambda c: record_with(c, gap)["flags"] == 0)
+
+    case.link(6, 80000, 81000)
+    edge = case.chip_hit(6, 80, 80, 96000, 30)
+    case.expect("outage from the opening itself flags the frame",
+                lambda c: record_with(c, edge)["flags"] == FLAG_DEGRADED)
+
+    case.expect("lost markers are counted",
+                lambda c: c.counts[2]["link_lost"] == 5 and c.counts[6]["link_lost"] == 1
+                and c.counts[1]["link_lost"] == 8 and c.counts[3]["link_lost"] == 0)
+    return case
+
+
+def wrong_degraded(text, case):
+    hit = [h for h in case.hits if h.chip == 3 and h.col == 70][0]
+    return replace_record(text, case, hit, flags=FLAG_DEGRADED), \
+        "outage between the frames taken as degrading the second"
+
+
+# ============================================================================
 # Order independence
 # ============================================================================
 ORDER_LAGS = ("short lags in time order", "lags near the 20 us limit", "uniform lags",
@@ -684,6 +742,27 @@ def order_case(number):
             hit.lag = 12800 - rng.below(300)
         else:
             hit.lag = rng.below(12801)
+    return case
+
+
+def dense_case(number):
+    case = Case("dense_%d" % number, "dense hits at a four-chip corner over an epoch boundary, "
+                "arrival order %d" % number, window=2, seed=950 + number)
+    boundary = EPOCH_BINS
+    case.frame(boundary - 4000, boundary + 6000)
+
+    # many merges, pixels firing again, seams and the cut all in one place
+    photons = Rng(1234)
+    for _ in range(160):
+        x, y = 252 + photons.below(8), 252 + photons.below(8)
+        case.hit(x, y, boundary - 400 + photons.below(800), photons.between(0, 60))
+    case.expect("dense set gives several records and some split ones",
+                lambda c: len(c.records()) > 10
+                and any(fields(r)["flags"] & FLAG_SPLIT for r in c.records()))
+
+    rng = Rng(300 + number)
+    for hit in case.hits:
+        hit.lag = rng.below(12801) if number > 1 else rng.between(24, 300)
     return case
 
 
@@ -766,6 +845,12 @@ def wrong_order(text, case):
         "split flag added to one record"
 
 
+def wrong_dense(text, case):
+    hit = case.hits[0]
+    return replace_record(text, case, hit, size=record_with(case, hit)["size"] + 1), \
+        "one record a hit larger"
+
+
 # ============================================================================
 # Case list and output
 # ============================================================================
@@ -776,8 +861,10 @@ def all_cases():
              (saturation_limit_case(), None), (corner_case(), wrong_corner)]
     cases += [(six_merge_case(n), wrong_six_merge if n == 1 else None) for n in range(1, 7)]
     cases += [(window_case(1), None), (window_case(4), wrong_window), (window_case(15), None)]
-    cases += [(orientation_case(), wrong_orientation), (balance_case(), wrong_balance)]
+    cases += [(orientation_case(), wrong_orientation), (balance_case(), wrong_balance),
+              (degraded_case(), wrong_degraded)]
     cases += [(order_case(n), wrong_order if n == 1 else None) for n in range(1, 7)]
+    cases += [(dense_case(n), wrong_dense if n == 1 else None) for n in range(1, 4)]
     return cases
 
 
