@@ -9,7 +9,7 @@ UNIT_A_VLT   := verilator --binary --timing -Wall -Wno-fatal
 # checker that cannot fail is caught before the real run counts.
 define unit_a_expect_fail
 	$(1) $$(grep -v '^#' $(2)) > $(3) 2>&1 || true
-	@grep -q '^FAIL $(4)' $(3) || { echo "FAIL $(5): bad case $(2) was not caught"; exit 1; }
+	@grep -q '^FAIL $(4)' $(3) && grep -q '$(6)' $(3) || { echo "FAIL $(5): bad case $(2) was not caught"; exit 1; }
 endef
 
 # ---------------------------------------------------------------- divider
@@ -28,7 +28,7 @@ $(DIVIDE_UNIT_SIM): $(DIVIDE_UNIT_SRC)
 	    || { tail -n 20 $(DIVIDE_UNIT_DIR)/build.log; echo "FAIL test-divide-unit: build"; exit 1; }
 
 test-divide-unit: $(DIVIDE_UNIT_SIM)
-	$(call unit_a_expect_fail,$(DIVIDE_UNIT_SIM),$(UNIT_A_CASES)/divide_floor_model.args,$(DIVIDE_UNIT_DIR)/floor.log,divide-unit,test-divide-unit)
+	$(call unit_a_expect_fail,$(DIVIDE_UNIT_SIM),$(UNIT_A_CASES)/divide_floor_model.args,$(DIVIDE_UNIT_DIR)/floor.log,divide-unit,test-divide-unit,^error: source .* expected)
 	$(DIVIDE_UNIT_SIM) +count=100000 > $(DIVIDE_UNIT_DIR)/verilator.log 2>&1 || true
 	@grep -v '^- ' $(DIVIDE_UNIT_DIR)/verilator.log
 	@grep -q '^PASS divide-unit' $(DIVIDE_UNIT_DIR)/verilator.log || { echo "FAIL test-divide-unit: Verilator run"; exit 1; }
@@ -55,8 +55,35 @@ $(SORT_UNIT_SIM): $(SORT_UNIT_SRC)
 	    || { tail -n 20 $(SORT_UNIT_DIR)/build.log; echo "FAIL test-sort-unit: build"; exit 1; }
 
 test-sort-unit: $(SORT_UNIT_SIM)
-	$(call unit_a_expect_fail,$(SORT_UNIT_SIM),$(UNIT_A_CASES)/sort_disorder_22us.args,$(SORT_UNIT_DIR)/disorder_22us.log,sort-unit,test-sort-unit)
+	$(call unit_a_expect_fail,$(SORT_UNIT_SIM),$(UNIT_A_CASES)/sort_disorder_22us.args,$(SORT_UNIT_DIR)/disorder_22us.log,sort-unit,test-sort-unit,late drops, 0 expected)
 	$(SORT_UNIT_SIM) > $(SORT_UNIT_DIR)/verilator.log 2>&1 || true
 	@grep -v '^- ' $(SORT_UNIT_DIR)/verilator.log
 	@grep -q '^PASS sort-unit' $(SORT_UNIT_DIR)/verilator.log || { echo "FAIL test-sort-unit: Verilator run"; exit 1; }
 	@echo "PASS test-sort-unit"
+
+# ---------------------------------------------------------------- link receiver
+LINK_UNIT_SRC := rtl/common/ccu_pkg.sv $(filter-out rtl/common/ccu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                 $(sort $(wildcard rtl/link/*.sv)) tb/link/link_unit_tb.sv
+LINK_UNIT_DIR := $(UNIT_A_BUILD)/link
+LINK_UNIT_SIM := $(LINK_UNIT_DIR)/obj/link_unit_tb
+
+TESTS += test-link-unit
+
+.PHONY: test-link-unit
+
+$(LINK_UNIT_SIM): $(LINK_UNIT_SRC)
+	@mkdir -p $(LINK_UNIT_DIR)
+	$(UNIT_A_VLT) -O2 --top-module link_unit_tb -Mdir $(LINK_UNIT_DIR)/obj -o link_unit_tb \
+	    $(LINK_UNIT_SRC) > $(LINK_UNIT_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(LINK_UNIT_DIR)/build.log; echo "FAIL test-link-unit: build"; exit 1; }
+
+# The second run repeats the sequence at the largest TRAIN_DWELL.
+test-link-unit: $(LINK_UNIT_SIM)
+	$(call unit_a_expect_fail,$(LINK_UNIT_SIM),$(UNIT_A_CASES)/link_wrong_word.args,$(LINK_UNIT_DIR)/wrong_word.log,link-unit,test-link-unit,delivered a word that was not sent)
+	$(LINK_UNIT_SIM) > $(LINK_UNIT_DIR)/default_dwell.log 2>&1 || true
+	$(LINK_UNIT_SIM) $$(grep -v '^#' $(UNIT_A_CASES)/link_dwell_400.args) > $(LINK_UNIT_DIR)/dwell_400.log 2>&1 || true
+	@grep -v '^- ' $(LINK_UNIT_DIR)/default_dwell.log
+	@grep -v '^- ' $(LINK_UNIT_DIR)/dwell_400.log | grep 'power cycle\|^error\|^PASS\|^FAIL'
+	@grep -q '^PASS link-unit' $(LINK_UNIT_DIR)/default_dwell.log || { echo "FAIL test-link-unit: run at TRAIN_DWELL 384"; exit 1; }
+	@grep -q '^PASS link-unit' $(LINK_UNIT_DIR)/dwell_400.log || { echo "FAIL test-link-unit: run at TRAIN_DWELL 400"; exit 1; }
+	@echo "PASS test-link-unit"
