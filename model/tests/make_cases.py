@@ -12,7 +12,7 @@ import sys
 import tempfile
 from fractions import Fraction
 
-from case_oracle import (Case, Rng, chip_pixel, fields, host_unwrap, round_half_up,
+from case_oracle import (Case, Rng, calibration_word, chip_pixel, fields, host_unwrap, round_half_up,
                          FLAG_SEAM, FLAG_DEGRADED, FLAG_SPLIT, FLAG_SATURATED, EPOCH_BINS)
 
 COMMAND = "model/tests/make_cases.py"
@@ -26,10 +26,6 @@ def record_with(case, hit):
 
 def members_of(case, hit):
     return getattr(hit, "members", [])
-
-
-def all_records(case):
-    return [fields(record) for record in case.records()]
 
 
 # ============================================================================
@@ -598,9 +594,8 @@ def balance_case():
     case.chip_hit(3, 101, 100, 7005, 60)
     for send, kind in ((7100, 0x0), (9100, 0x5), (11100, 0xF), (13100, 0xA)):
         case.word(3, send, (kind << 44) | 0x12345678, "link_error")
-    case.word(3, 1000, (0xC << 44) | (0x123 << 32) | (500 << 10), "not_counted")
-    case.word(3, 20000, (0xC << 44) | (0x045 << 32) | ((20000 - 3000 - offset[3]) % (1 << 18)) << 10,
-              "not_counted")
+    case.word(3, 1000, calibration_word(0x123, 500), "not_counted")
+    case.word(3, 20000, calibration_word(0x045, 20000 - 3000 - offset[3]), "not_counted")
 
     # chip 4: link down over [15000, 25000)
     case.link(4, 15000, 25000)
@@ -612,7 +607,7 @@ def balance_case():
     later = [case.chip_hit(4, 195, 211, 30000, 30), case.chip_hit(4, 194, 210, 30010, 30)]
     seam = [case.chip_hit(4, 0, 111, 32000, 30), case.chip_hit(5, 255, 111, 32005, 30)]
     case.word(4, 20000, (0xF << 44) | 0xABCDE, "link_lost")
-    case.word(4, 20100, (0xC << 44) | (0x011 << 32), "link_lost")
+    case.word(4, 20100, calibration_word(0x011, 0), "link_lost")
     case.chip_hit(4, 150, 150, 17000, 30, send=17000 + 13000, fate="late")
     case.chip_hit(4, 160, 150, 19000, 30, send=19000 + 13000, fate="late")
     case.chip_hit(4, 170, 150, 12000, 30, send=16000, fate="link_lost")
