@@ -365,16 +365,16 @@ clk_core at 80 MHz (runs/record-ooc). The results are given below.
 ====================  =====================  =================
 Quantity              Result                 Budget or target
 ====================  =====================  =================
-LUTs                  1292                   2600
+LUTs                  1295                   2600
 EBR                   6                      8
 flip-flops            1485
-clk_sys, grade 8      148.4 to 155.3 MHz     125 MHz
-clk_core, grade 8     99.7 to 114.2 MHz      80 MHz
-clk_sys, grade 7      121.6 to 135.3 MHz     125 MHz
-clk_core, grade 7     85.4 to 93.9 MHz       80 MHz
+clk_sys, grade 8      137.9 to 157.8 MHz     125 MHz
+clk_core, grade 8     107.0 to 115.2 MHz     80 MHz
+clk_sys, grade 7      118.0 to 131.7 MHz     125 MHz
+clk_core, grade 7     92.4 to 97.8 MHz       80 MHz
 ====================  =====================  =================
 
-Each range covers seeds 1 to 4. Grade 7 misses clk_sys on seeds 1 and 3, on
+Each range covers seeds 1 to 4. Grade 7 misses clk_sys on seeds 1 and 4, on
 a path inside the record FIFO from its reset bridge to its fill flag.
 
 The EBRs hold the record FIFO (3), the chunk buffer (1) and the two read
@@ -413,9 +413,13 @@ outputs 5.5 ns after the clock (smoke_slow_outputs.args). The alternation
 check was seen to fail on a copy of the controller with read priority, and
 the hold check on a copy of the accept point whose marker waited for a FIFO
 in reset with in_ready low.
-``make lint-record`` runs Verilator -Wall, Icarus and read_slang on the RTL.
-read_slang does not take the timing constructs of the SDRAM model, which is
-checked in Verilator and Icarus only.
+``make lint-record`` runs Verilator -Wall, Icarus and read_slang on the RTL
+and compiles the testbench in Icarus. read_slang does not take the timing
+constructs of the SDRAM model, which is checked in Verilator and Icarus only.
+``make record-smoke-icarus`` runs the same test four-state in Icarus (a few
+minutes, outside CI) and fails on any unknown output after reset or any
+unknown data written to the SDRAM. It was seen to fail on a copy of the
+reader without the reset of out_valid.
 
 The smoke test does not run the full-size ring, an access in the first cycle
 after each reset, or the timing budget of Section 7 on the routed I/O ring.

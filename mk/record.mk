@@ -11,9 +11,9 @@ RECORD_BAD  := $(sort $(wildcard tests/cases/record/smoke_*.args))
 
 RTL_FILES   += $(RECORD_RTL)
 TESTS       += lint-record test-record-smoke test-record-synth
-FULL        += record-ooc
+FULL        += record-ooc record-smoke-icarus
 
-.PHONY: lint-record test-record-smoke test-record-synth record-ooc
+.PHONY: lint-record test-record-smoke test-record-synth record-ooc record-smoke-icarus
 
 # ---------------------------------------------------------------- lint
 lint-record:
@@ -23,8 +23,8 @@ lint-record:
 	@! grep -q '%Warning\|%Error' $(RECORD_DIR)/lint.log || { cat $(RECORD_DIR)/lint.log; echo "FAIL lint-record: verilator"; exit 1; }
 	iverilog -g2012 -s record_path -o $(RECORD_DIR)/record_path.vvp $(RECORD_ALL) \
 	    > $(RECORD_DIR)/icarus.log 2>&1 || { cat $(RECORD_DIR)/icarus.log; echo "FAIL lint-record: icarus"; exit 1; }
-	iverilog -g2012 -s sdram_model -o $(RECORD_DIR)/sdram_model.vvp tb/models/sdram_model.sv \
-	    > $(RECORD_DIR)/icarus_model.log 2>&1 || { cat $(RECORD_DIR)/icarus_model.log; echo "FAIL lint-record: icarus model"; exit 1; }
+	iverilog -g2012 -s record_smoke_tb -o $(RECORD_DIR)/lint_smoke.vvp $(RECORD_ALL) $(RECORD_TB) \
+	    > $(RECORD_DIR)/icarus_lint.log 2>&1 || { cat $(RECORD_DIR)/icarus_lint.log; echo "FAIL lint-record: icarus testbench"; exit 1; }
 	yosys -q -l $(RECORD_DIR)/slang.log -p "read_slang $(RECORD_ALL) --top record_path; hierarchy -check" \
 	    > /dev/null 2>&1 || { tail -20 $(RECORD_DIR)/slang.log; echo "FAIL lint-record: read_slang"; exit 1; }
 	@echo "PASS lint-record"
@@ -49,6 +49,15 @@ test-record-smoke: $(RECORD_DIR)/smoke/record_smoke
 	    echo "caught $$case"; \
 	done
 	@echo "PASS test-record-smoke"
+
+# Four-state run of the same test, a few minutes in Icarus
+record-smoke-icarus:
+	@mkdir -p $(RECORD_DIR)
+	iverilog -g2012 -s record_smoke_tb -o $(RECORD_DIR)/record_smoke.vvp $(RECORD_ALL) $(RECORD_TB) \
+	    > $(RECORD_DIR)/icarus_tb.log 2>&1 || { cat $(RECORD_DIR)/icarus_tb.log; exit 1; }
+	vvp -n $(RECORD_DIR)/record_smoke.vvp > $(RECORD_DIR)/smoke_icarus.log 2>&1 || true
+	@grep -q '^PASS record_smoke' $(RECORD_DIR)/smoke_icarus.log || { tail -20 $(RECORD_DIR)/smoke_icarus.log; echo "FAIL record-smoke-icarus"; exit 1; }
+	@echo "PASS record-smoke-icarus"
 
 # ---------------------------------------------------------------- synthesis
 RECORD_LUT_BUDGET := 2600

@@ -20,6 +20,12 @@ module record_ram #(
   logic [WIDTH-1:0] memory [1 << DEPTH_LOG2];
   logic [WIDTH-1:0] read_word;
 
+  // Words a burst carries beyond the last record are never written, so the
+  // array starts from zero at configuration rather than from unknown data.
+  initial
+    for (int i = 0; i < (1 << DEPTH_LOG2); i++)
+      memory[i] = '0;
+
   always_ff @(posedge clk) begin
     if (write_enable)
       memory[write_address] <= write_data;

@@ -188,23 +188,25 @@ module record_smoke_tb;
   endtask
 
   function automatic rec_t make_record(input int index);
-    rec_t                   item;
-    logic [31:0]            number;
-    logic [7:0]             size;
-    int                     chip;
+    rec_t                         item;
+    logic [CHIPS*CHIP_HITS_W-1:0] hits;
+    logic [31:0]                  number;
+    logic [7:0]                   size;
+    int                           chip;
     number = 32'(index);
     size   = 8'(1 + index % 200);
     chip   = index % CHIPS;
+    hits   = '0;
+    hits[chip*CHIP_HITS_W +: CHIP_HITS_W] = 16'(size);
+    if (index % 7 == 3)
+      hits[((chip + 1) % CHIPS)*CHIP_HITS_W +: CHIP_HITS_W] = 16'd5;
+    if (index % 97 == 50) begin
+      hits[((chip + 3) % CHIPS)*CHIP_HITS_W +: CHIP_HITS_W] = 16'd40000;
+      hits[((chip + 5) % CHIPS)*CHIP_HITS_W +: CHIP_HITS_W] = 16'd65535;
+    end
     item.record    = {number[15:0], number[31:16] ^ 16'h5a5a, number * 32'd977,
                       ~number[15:0], size, number[7:0] & 8'h1f};
-    item.chip_hits = '0;
-    item.chip_hits[chip*CHIP_HITS_W +: CHIP_HITS_W] = 16'(size);
-    if (index % 7 == 3)
-      item.chip_hits[((chip + 1) % CHIPS)*CHIP_HITS_W +: CHIP_HITS_W] = 16'd5;
-    if (index % 97 == 50) begin
-      item.chip_hits[((chip + 3) % CHIPS)*CHIP_HITS_W +: CHIP_HITS_W] = 16'd40000;
-      item.chip_hits[((chip + 5) % CHIPS)*CHIP_HITS_W +: CHIP_HITS_W] = 16'd65535;
-    end
+    item.chip_hits = hits;
     return item;
   endfunction
 
@@ -234,8 +236,9 @@ module record_smoke_tb;
   // Inputs change 1 ns after the clk_core edge, and in_ready, which comes
   // from registers, is sampled on the falling edge.
   task automatic send(input int count, input int gap);
-    rec_t item;
-    logic taken;
+    rec_t                         item;
+    logic [CHIPS*CHIP_HITS_W-1:0] hits;
+    logic                         taken;
     @(posedge clk_core);
     #1;
     for (int n = 0; n < count; n++) begin
@@ -250,13 +253,23 @@ module record_smoke_tb;
         #1;
       end while (!taken);
       expected.push_back(item.record);
+      hits = item.chip_hits;
       for (int c = 0; c < CHIPS; c++)
-        sent_hits[c] += longint'(item.chip_hits[c*CHIP_HITS_W +: CHIP_HITS_W]);
+        sent_hits[c] += longint'(hits[c*CHIP_HITS_W +: CHIP_HITS_W]);
       in_valid = 1'b0;
       repeat (gap - 1) @(posedge clk_core);
       #1;
     end
   endtask
+
+  // With allow_gaps set, records may be missing from the output but never
+  // repeated or reordered. A gap left by the accept point must follow an
+  // after-drop marker.
+  logic    allow_gaps = 1'b0;
+  logic    gaps_need_marker = 1'b0;
+  logic    after_drop_seen = 1'b0;
+  int      dropped = 0;
+  int      skipped = 0;
 
   // ==========================================================================
   // Time base and counters (clk_core)
@@ -270,6 +283,11 @@ module record_smoke_tb;
       clustered_hits[c] += longint'(count_clustered_add[c*CHIP_HITS_W +: CHIP_HITS_W]);
       full_hits[c]      += longint'(count_buffer_full_add[c*CHIP_HITS_W +: CHIP_HITS_W]);
     end
+    if (!core_rst && ($isunknown(in_ready) || $isunknown(record_accepted) ||
+                      $isunknown(record_dropped) || $isunknown(marker_written) ||
+                      $isunknown(marker_pending) || $isunknown(count_clustered_add) ||
+                      $isunknown(count_buffer_full_add)))
+      fail("unknown clk_core output");
     records_in += longint'(record_accepted) + longint'(marker_written);
     if (in_valid && !in_ready && !core_rst)
       held_cycles++;
@@ -287,14 +305,6 @@ module record_smoke_tb;
   // ==========================================================================
   // Output monitor (clk_sys)
   // ==========================================================================
-  // With allow_gaps set, records may be missing from the output but never
-  // repeated or reordered. A gap left by the accept point must follow an
-  // after-drop marker.
-  logic    allow_gaps = 1'b0;
-  logic    gaps_need_marker = 1'b0;
-  logic    after_drop_seen = 1'b0;
-  int      dropped = 0;
-  int      skipped = 0;
   int      markers_after_drop = 0;
   int      delivered = 0;
   int      group_size = 0;
@@ -305,16 +315,22 @@ module record_smoke_tb;
   int      last_reason = 0;
   int      max_level = 0;
   realtime last_output = 0.0;
-  logic    random_ready = 1'b1;
   logic    stall = 1'b0;
   logic [15:0] lfsr = 16'hace1;
 
   always @(posedge clk_sys) begin
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-    out_ready <= !sys_rst && !stall && (!random_ready || lfsr[1:0] != 2'b00);
+    out_ready <= !sys_rst && !stall && lfsr[1:0] != 2'b00;
     if (int'(ring_level) > max_level)
       max_level = int'(ring_level);
 
+    if (!sys_rst && ($isunknown(out_valid) || $isunknown(out_last) || $isunknown(ring_level) ||
+                     $isunknown(ring_full) || $isunknown(record_fifo_full) ||
+                     $isunknown(sdram_ready) || $isunknown(records_reset_add) ||
+                     $isunknown(chunk_written) || $isunknown(chunk_read) || $isunknown(cke) ||
+                     $isunknown(cs_n) || $isunknown(ras_n) || $isunknown(cas_n) ||
+                     $isunknown(we_n) || $isunknown(dq_oe) || $isunknown(dqm)))
+      fail("unknown clk_sys output");
     records_lost += longint'(records_reset_add);
     if (out_valid && out_ready) begin
       records_out++;

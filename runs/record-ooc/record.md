@@ -26,7 +26,9 @@ mux. The buffers now read through an output register. That first moved the limit
 level, which fed the group-end decision and from there the clock enable of the read buffers, so
 the level and the empty flag are kept as registers. Last, the count of records lost to a reset
 sat in a loop of a subtract, a saturating compare and the offer itself. It is now offered every
-other cycle, so each offer is computed from booked values.
+other cycle, so each offer is computed from booked values. The RAMs now start from zero at
+configuration, because the four-state run showed unknown words written with every burst (the
+word after the last record of a chunk is never written).
 
 ## Results
 
@@ -41,39 +43,40 @@ The steps are listed below (Fmax of the routed design at grade 8, seed 1, MHz).
 | counters at the accept point, no ledger | 1261 | 6 | 133.85 | 107.17 |
 | read buffers through the output register | 1256 | 6 | 119.02 | 108.35 |
 | ring level registered | 1276 | 6 | 148.32 | 106.30 |
-| markers never hold the divider, loss offered every other cycle (committed) | 1292 | 6 | 152.74 | 114.21 |
+| markers never hold the divider, loss offered every other cycle | 1292 | 6 | 152.74 | 114.21 |
+| RAMs start from zero (committed) | 1295 | 6 | 157.75 | 107.02 |
 
 The committed netlist on all seeds is given below (MHz, clk_sys / clk_core).
 
 | Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
-| 8 | 152.74 / 114.21 | 155.33 / 110.88 | 148.39 / 99.72 | 155.16 / 103.26 |
-| 7 | 122.49 / 93.92 | 130.43 / 85.35 | 121.64 / 92.26 | 135.28 / 91.41 |
+| 8 | 157.75 / 107.02 | 137.89 / 115.19 | 148.37 / 111.82 | 156.91 / 111.79 |
+| 7 | 117.95 / 92.40 | 131.70 / 96.39 | 126.04 / 97.80 | 123.21 / 92.36 |
 
 Lines from the committed run (grade 8, seed 1):
 
 ```
 Info: 	              DP16KD:       6/    208     2%
 Info: 	          TRELLIS_FF:    1485/  83640     1%
-Info: 	        TRELLIS_COMB:    1406/  83640     1%
-Info:      setup  0.00  6.55 Source record_fifo.filled_TRELLIS_FF_Q.DI
-Info:      setup  0.29  8.76 Source accept_point.count_buffer_full_add_TRELLIS_FF_Q_87.LSR
-Info: Max frequency for clock  'clk_sys': 152.74 MHz (PASS at 125.00 MHz)
-Info: Max frequency for clock 'clk_core': 114.21 MHz (PASS at 80.00 MHz)
-Info: Max delay posedge clk_core -> posedge clk_sys : 1.36 ns
-Info: Max delay posedge clk_sys  -> posedge clk_core: 1.56 ns
+Info: 	        TRELLIS_COMB:    1409/  83640     1%
+Info:      setup  0.26  6.34 Source reader.gen_buffer[0].buffer.memory.0.0.CEB
+Info:      setup  0.29  9.34 Source accept_point.count_buffer_full_add_TRELLIS_FF_Q_64.LSR
+Info: Max frequency for clock  'clk_sys': 157.75 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'clk_core': 107.02 MHz (PASS at 80.00 MHz)
+Info: Max delay posedge clk_core -> posedge clk_sys : 1.39 ns
+Info: Max delay posedge clk_sys  -> posedge clk_core: 1.54 ns
 ```
 
-yosys counts 906 LUT4 and 193 CCU2C, 1292 LUTs against the budget of 2,600, and 6 DP16KD against
-8. The clk_sys path lies inside the record FIFO, from the reset bridge state through read_valid,
-the next read pointer and the fill flag, 6.55 ns. The clk_core path runs from the written count
-through the occupancy compare and the drop decision into the clear of the buffer_full add,
-8.76 ns.
+yosys counts 909 LUT4 and 193 CCU2C, 1295 LUTs against the budget of 2,600, and 6 DP16KD against
+8. The clk_sys path runs from the group count through the group-end decision into the clock
+enable of a read buffer, 6.34 ns. The clk_core path runs from the written count through the
+occupancy compare and the drop decision into the clear of the buffer_full add, 9.34 ns.
 
 ## Failed or not checked
 
-Grade 7 misses clk_sys on seeds 1 and 3 (122.49 and 121.64 MHz), both on the record FIFO path
-above, which lies in rtl/common and is left to its owner. Both crossing paths in the report start
+Grade 7 misses clk_sys on seeds 1 and 4 (117.95 and 123.21 MHz), both on a path inside the
+record FIFO, from the reset bridge state through read_valid, the next read pointer and the fill
+flag. That path lies in rtl/common and is left to its owner. Both crossing paths in the report start
 at the reset bridge state and pass logic before the first synchronizer stage. The run times the
 unit alone with its ports unconstrained, so paths to the divider, the UDP senders and the I/O
 cells of the SDRAM are not covered, and the SDRAM interface budget is derived in the datasheet,
