@@ -5,24 +5,24 @@
 
 module sdram_model #(
   // Words modelled, as {row, bank, column}. Rows above it are reported.
-  parameter int  ADDRESS_W   = 24,
+  parameter int  ADDRESS_W     = 24,
 
   // Data sheet figures of a -6 speed part at CL 3 (assumed)
-  parameter real T_AC        = 5.4,
-  parameter real T_OH        = 2.7,
-  parameter real T_IS        = 1.5,
-  parameter real T_IH        = 0.8,
-  parameter real T_RCD       = 18.0,
-  parameter real T_RP        = 18.0,
-  parameter real T_RAS       = 42.0,
-  parameter real T_RFC       = 60.0,
-  parameter real T_WR        = 12.0,
-  parameter real T_REFI      = 7812.5,
-  parameter real T_INIT      = 100000.0,
+  parameter real T_AC          = 5.4,
+  parameter real T_OH          = 2.5,
+  parameter real T_IS          = 1.5,
+  parameter real T_IH          = 0.8,
+  parameter real T_RCD         = 18.0,
+  parameter real T_RP          = 18.0,
+  parameter real T_RAS         = 42.0,
+  parameter real T_RFC         = 60.0,
+  parameter real T_WR          = 12.0,
+  parameter real T_REFI        = 7812.5,
+  parameter real T_INIT        = 100000.0,
   parameter int  MAX_POSTPONED = 8,
 
-  // Board flight time of each direction (assumed)
-  parameter real T_BOARD_OUT = 0.0
+  // Board flight time of read data (assumed)
+  parameter real T_BOARD_OUT   = 0.0
 ) (
   input  logic        clk,
   input  logic        cke,
