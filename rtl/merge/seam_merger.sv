@@ -164,6 +164,7 @@ module seam_merger
   logic [ENTRY_ADDR_W-1:0] map_write_address;
   entry_t                  map_write_data;
   logic [ENTRY_ADDR_W-1:0] map_read_address;
+  entry_t                  map_ram_data;
   entry_t                  map_read_data;
 
   merge_ram #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES), .ADDR_W(ENTRY_ADDR_W)) edge_map (
@@ -172,8 +173,18 @@ module seam_merger
     .write_address (map_write_address),
     .write_data    (map_write_data),
     .read_address  (map_read_address),
-    .read_data     (map_read_data)
+    .read_data     (map_ram_data)
   );
+
+  // The block RAM output is registered once more, so the compares start
+  // from a flip-flop rather than from the slow RAM output.
+  always_ff @(posedge clk) map_read_data <= map_ram_data;
+
+  // watermark less the window, one cycle late, which only delays a decision
+  logic [CHIPS-1:0][STAMP_W-1:0] mark_floor;
+
+  always_ff @(posedge clk)
+    for (int f = 0; f < CHIPS; f++) mark_floor[f] <= stamp_of(watermark[f]) - window;
 
   // settled: every facing chip has a watermark past the entry's time + W
   logic [CHIPS-1:0]        settle_facing;
@@ -182,7 +193,7 @@ module seam_merger
   always_comb begin
     settled = 1'b1;
     for (int f = 0; f < CHIPS; f++)
-      if (settle_facing[f] && !later(stamp_of(watermark[f]), map_read_data.stamp + window))
+      if (settle_facing[f] && !later(mark_floor[f], map_read_data.stamp))
         settled = 1'b0;
   end
 
@@ -192,6 +203,9 @@ module seam_merger
   item_t                   item;
   logic                    poison_word;
 
+  logic                    fetch_valid;
+  logic                    fetch_own;
+  logic [ENTRY_ADDR_W-1:0] fetch_address;
   logic                    probe_valid;
   logic                    probe_own;
   logic [ENTRY_ADDR_W-1:0] probe_address;
@@ -219,9 +233,13 @@ module seam_merger
   // because that write may hold a new hit.
   logic [ENTRY_ADDR_W-1:0] scrub_pointer;
   logic                    scrub_read;
+  logic                    scrub_fetch;
   logic                    scrub_probe;
+  logic                    fetch_overwritten;
   logic                    scrub_overwritten;
+  logic [ENTRY_ADDR_W-1:0] fetch_scrub_address;
   logic [ENTRY_ADDR_W-1:0] scrub_address;
+  logic [CHIPS-1:0]        fetch_scrub_facing;
   logic [CHIPS-1:0]        scrub_facing;
   logic                    clear_pending;
   logic [ENTRY_ADDR_W-1:0] clear_address;
@@ -230,7 +248,7 @@ module seam_merger
   entry_t                  main_write_data;
   logic [X_W+Y_W-1:0]      scrub_pixel;
 
-  assign scrub_read  = step != S_INIT && step != S_LOOKUP && !clear_pending && !scrub_probe;
+  assign scrub_read  = step != S_INIT && step != S_LOOKUP && !clear_pending && !scrub_fetch && !scrub_probe;
   assign scrub_pixel = entry_pixel(scrub_pointer);
 
   assign map_read_address  = step == S_LOOKUP ? item.address : scrub_pointer;
@@ -242,16 +260,21 @@ module seam_merger
   always_ff @(posedge clk) begin
     if (rst) begin
       scrub_pointer <= '0;
+      scrub_fetch   <= 1'b0;
       scrub_probe   <= 1'b0;
       clear_pending <= 1'b0;
     end else begin
-      scrub_probe <= scrub_read;
+      scrub_fetch <= scrub_read;
+      scrub_probe <= scrub_fetch;
       if (scrub_read) begin
-        scrub_address     <= scrub_pointer;
-        scrub_facing      <= facing_chips(scrub_pixel[X_W+Y_W-1:Y_W], scrub_pixel[Y_W-1:0]);
-        scrub_overwritten <= main_write && main_write_address == scrub_pointer;
-        scrub_pointer     <= scrub_pointer == ENTRY_ADDR_W'(ENTRIES - 1) ? '0 : scrub_pointer + 1'b1;
+        fetch_scrub_address <= scrub_pointer;
+        fetch_scrub_facing  <= facing_chips(scrub_pixel[X_W+Y_W-1:Y_W], scrub_pixel[Y_W-1:0]);
+        fetch_overwritten   <= main_write && main_write_address == scrub_pointer;
+        scrub_pointer       <= scrub_pointer == ENTRY_ADDR_W'(ENTRIES - 1) ? '0 : scrub_pointer + 1'b1;
       end
+      scrub_address     <= fetch_scrub_address;
+      scrub_facing      <= fetch_scrub_facing;
+      scrub_overwritten <= fetch_overwritten || (main_write && main_write_address == fetch_scrub_address);
       if (scrub_probe && map_read_data.valid && settled && !scrub_overwritten &&
           !(main_write && main_write_address == scrub_address)) begin
         clear_pending <= 1'b1;
@@ -284,6 +307,13 @@ module seam_merger
   logic [RAM_ROW_W-1:0]    merged_bits;
 
   logic [WORD_W-1:0]       union_read_data;
+  logic [WORD_W-1:0]       row_write_data;
+
+  always_comb begin
+    row_write_data = merged_bits[0 +: WORD_W];
+    for (int w = 1; w < ROW_WORDS; w++)
+      if (row_write_word == 3'(w)) row_write_data = merged_bits[w * WORD_W +: WORD_W];
+  end
 
   assign operand     = operand_bits[UNION_W-1:0];
   assign merged_bits = RAM_ROW_W'(merged);
@@ -292,7 +322,7 @@ module seam_merger
     .clk           (clk),
     .write_enable  (row_write_issue),
     .write_address ({target, row_write_word}),
-    .write_data    (merged_bits[row_write_word * WORD_W +: WORD_W]),
+    .write_data    (row_write_data),
     .read_address  ({row_read_index, row_read_word}),
     .read_data     (union_read_data)
   );
@@ -325,7 +355,8 @@ module seam_merger
       end
       row_write_done <= row_write_issue && row_write_word == 3'(ROW_WORDS - 1);
     end
-    if (row_read_capture) operand_bits[row_read_capture_word * WORD_W +: WORD_W] <= union_read_data;
+    for (int w = 0; w < ROW_WORDS; w++)
+      if (row_read_capture && row_read_capture_word == 3'(w)) operand_bits[w * WORD_W +: WORD_W] <= union_read_data;
   end
 
   // ==========================================================================
@@ -352,7 +383,7 @@ module seam_merger
     scan_ready = row_state[scan_pointer] == ROW_OPEN || row_state[scan_pointer] == ROW_DROPPED;
     for (int f = 0; f < CHIPS; f++)
       if (scan_facing[scan_pointer][f] &&
-          !later(stamp_of(watermark[f]), scan_last[scan_pointer] + window))
+          !later(mark_floor[f], scan_last[scan_pointer]))
         scan_ready = 1'b0;
   end
 
@@ -404,6 +435,13 @@ module seam_merger
           epoch_of(word_stamp) == epoch_of(blackout_stamp[e]))
         blackout_touch = 1'b1;
   end
+
+  // fragment size in its chip's slot
+  logic [CHIPS*CHIP_HITS_W-1:0] chip_size;
+
+  always_comb
+    for (int c = 0; c < CHIPS; c++)
+      chip_size[c * CHIP_HITS_W +: CHIP_HITS_W] = chip == 3'(c) ? fragment_size : '0;
 
   // edge hits of the fragment, for the entries written at commit
   logic                    buffer_write;
@@ -458,7 +496,7 @@ module seam_merger
     fragment_union.sums.t_first     = word_time;
     fragment_union.sums.t_last      = word[63:32];
     fragment_union.sums.flags       = fragment_flags | (fragment_split ? 8'(1 << FLAG_SPLIT) : 8'd0);
-    fragment_union.sums.chip_hits   = (CHIPS * CHIP_HITS_W)'(fragment_size) << (chip * CHIP_HITS_W);
+    fragment_union.sums.chip_hits   = chip_size;
   end
 
   assign first_difference  = merged.sums.t_first - operand.sums.t_first;
@@ -589,7 +627,7 @@ module seam_merger
     clear_ready = blackout[clear_chip];
     for (int f = 0; f < CHIPS; f++)
       if (3'(f) != clear_chip &&
-          !later(stamp_of(watermark[f]), blackout_stamp[clear_chip] + window))
+          !later(mark_floor[f], blackout_stamp[clear_chip]))
         clear_ready = 1'b0;
   end
 
@@ -654,9 +692,12 @@ module seam_merger
     if (row_read_start) operand_row <= row_read_index;
 
     // ---------------------------------------------------------------- lookup pipeline
-    probe_valid   <= step == S_LOOKUP && item.valid;
-    probe_own     <= item.own;
-    probe_address <= item.address;
+    fetch_valid   <= step == S_LOOKUP && item.valid;
+    fetch_own     <= item.own;
+    fetch_address <= item.address;
+    probe_valid   <= fetch_valid;
+    probe_own     <= fetch_own;
+    probe_address <= fetch_address;
     touch_valid   <= 1'b0;
     touch_split   <= 1'b0;
     touch_row     <= map_read_data.row;
@@ -714,7 +755,7 @@ module seam_merger
         fragment_step <= fragment_next;
         if (!expected || stale) begin
           protocol_error <= 1'b1;
-          if (fragment_step >= F_SUM_X) overload_add[chip * CHIP_HITS_W +: CHIP_HITS_W] <= fragment_size;
+          if (fragment_step >= F_SUM_X) overload_add <= chip_size;
         end
         if (kind == KIND_DOWN) degraded[chip] <= 1'b1;
         if (expected && !stale) begin
@@ -756,7 +797,7 @@ module seam_merger
         if ((items_left & ~(ITEMS'(1) << item_index)) == '0) step <= S_DRAIN;
       end
 
-      S_DRAIN: if (!probe_valid && !touch_valid && !touch_split) begin
+      S_DRAIN: if (!fetch_valid && !probe_valid && !touch_valid && !touch_split) begin
         if (word_blocked) begin
           fragment_blocked <= 1'b1;
           block_stamp      <= (fragment_blocked && later(block_stamp, word_stamp)) ? block_stamp : word_stamp;
@@ -788,7 +829,7 @@ module seam_merger
           step          <= S_DROP_NEXT;
         end else if (touched == '0) begin
           if (free_rows == '0) begin
-            overload_add[chip * CHIP_HITS_W +: CHIP_HITS_W] <= fragment_size;
+            overload_add <= chip_size;
             step <= S_WAIT;
           end else begin
             target                        <= lowest_row(free_rows);
@@ -820,7 +861,7 @@ module seam_merger
       end
 
       S_DROP_FINISH: begin
-        if (drop_fragment) overload_add[chip * CHIP_HITS_W +: CHIP_HITS_W] <= fragment_size;
+        if (drop_fragment) overload_add <= chip_size;
         step <= S_WAIT;
         if (fragment_blocked) begin
           blackout[chip]       <= 1'b1;
@@ -940,6 +981,7 @@ module seam_merger
       out_valid      <= 1'b0;
       overload_add   <= '0;
       protocol_error <= 1'b0;
+      fetch_valid    <= 1'b0;
       probe_valid    <= 1'b0;
       touch_valid    <= 1'b0;
       touch_split    <= 1'b0;
