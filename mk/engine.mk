@@ -1,0 +1,53 @@
+# ============================================================================
+# engine.mk  --  cluster engine smoke test and out-of-context timing
+# ============================================================================
+ENGINE_RTL    := rtl/engine/engine_pkg.sv rtl/engine/engine_fifo.sv rtl/engine/engine_rmw.sv \
+                 rtl/engine/engine_output.sv rtl/engine/cluster_engine.sv
+ENGINE_ALL    := rtl/common/ccu_pkg.sv $(ENGINE_RTL)
+ENGINE_TB     := tb/engine_smoke/engine_smoke_tb.sv
+ENGINE_BUILD  := $(BUILD)/engine
+ENGINE_SIM    := $(ENGINE_BUILD)/smoke/Vengine_smoke_tb
+ENGINE_CASES  := $(addprefix tests/cases/engine_smoke_,good.stim overload.stim flip.stim)
+
+RTL_FILES     += $(ENGINE_RTL)
+TESTS         += test-engine-smoke
+FULL          += engine-ooc
+
+.PHONY: test-engine-smoke engine-ooc
+
+# ---------------------------------------------------------------- smoke test
+# The flip case inverts one charge bit of a record before the comparison,
+# and the testbench must report it.
+$(ENGINE_SIM): $(ENGINE_ALL) $(ENGINE_TB)
+	@mkdir -p $(ENGINE_BUILD)/smoke
+	verilator --binary --timing -O2 -Wno-fatal -Wno-lint --top-module engine_smoke_tb \
+	    -Mdir $(ENGINE_BUILD)/smoke $(ENGINE_ALL) $(ENGINE_TB) > $(ENGINE_BUILD)/build.log 2>&1 \
+	    || { tail -n 20 $(ENGINE_BUILD)/build.log; exit 1; }
+
+test-engine-smoke: $(ENGINE_SIM) $(ENGINE_CASES)
+	verilator --lint-only -Wall --top-module cluster_engine rtl/engine/lint.vlt $(ENGINE_ALL) \
+	    > $(ENGINE_BUILD)/lint.log 2>&1 || true
+	@! grep -q '%Warning\|%Error' $(ENGINE_BUILD)/lint.log \
+	    || { cat $(ENGINE_BUILD)/lint.log; echo "FAIL test-engine-smoke: lint"; exit 1; }
+	TMPDIR=/tmp yosys -q -l $(ENGINE_BUILD)/read.log -p "read_slang $(ENGINE_ALL) --top cluster_engine; hierarchy -check" \
+	    > /dev/null 2>&1 || { tail -n 20 $(ENGINE_BUILD)/read.log; echo "FAIL test-engine-smoke: read_slang"; exit 1; }
+	@for stall in 0 20 50; do \
+	    $(ENGINE_SIM) +stim=tests/cases/engine_smoke_good.stim +stall=$$stall +seed=$$stall \
+	        > $(ENGINE_BUILD)/good_$$stall.log 2>&1 || true; \
+	    grep -q '^PASS engine_smoke' $(ENGINE_BUILD)/good_$$stall.log \
+	        || { tail -n 20 $(ENGINE_BUILD)/good_$$stall.log; echo "FAIL test-engine-smoke: good case, stall $$stall"; exit 1; }; \
+	    $(ENGINE_SIM) +stim=tests/cases/engine_smoke_overload.stim +stall=$$stall +seed=$$stall \
+	        > $(ENGINE_BUILD)/overload_$$stall.log 2>&1 || true; \
+	    grep -q '^PASS engine_smoke' $(ENGINE_BUILD)/overload_$$stall.log \
+	        || { tail -n 20 $(ENGINE_BUILD)/overload_$$stall.log; echo "FAIL test-engine-smoke: overload case, stall $$stall"; exit 1; }; \
+	done
+	! $(ENGINE_SIM) +stim=tests/cases/engine_smoke_flip.stim > $(ENGINE_BUILD)/flip.log 2>&1 \
+	    || { echo "FAIL test-engine-smoke: flipped record was not caught"; exit 1; }
+	@grep -q '^FAIL engine_smoke' $(ENGINE_BUILD)/flip.log \
+	    || { echo "FAIL test-engine-smoke: flip case ended without a FAIL line"; exit 1; }
+	iverilog -g2012 -s engine_smoke_tb -o $(ENGINE_BUILD)/smoke.vvp $(ENGINE_ALL) $(ENGINE_TB) \
+	    > $(ENGINE_BUILD)/icarus_build.log 2>&1 || { cat $(ENGINE_BUILD)/icarus_build.log; exit 1; }
+	vvp -n $(ENGINE_BUILD)/smoke.vvp +stim=tests/cases/engine_smoke_overload.stim > $(ENGINE_BUILD)/icarus.log 2>&1 || true
+	@grep -q '^PASS engine_smoke' $(ENGINE_BUILD)/icarus.log \
+	    || { tail -n 20 $(ENGINE_BUILD)/icarus.log; echo "FAIL test-engine-smoke: Icarus overload case"; exit 1; }
+	@echo "PASS test-engine-smoke"

@@ -1,0 +1,690 @@
+// ============================================================================
+// cluster_engine.sv  --  per-chip cluster engine, clk_core
+// ============================================================================
+module cluster_engine
+  import ccu_pkg::*;
+  import engine_pkg::*;
+#(
+  parameter int CHIP = 0
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  logic [WINDOW_W-1:0]      join_window,
+  input  logic                     chip_down,
+
+  input  sort_t                    sort_data,
+  input  logic                     sort_valid,
+  output logic                     sort_ready,
+
+  output cluster_t                 div_data,
+  output logic                     div_valid,
+  input  logic                     div_ready,
+
+  output logic [MERGE_WORD_W-1:0]  merge_word,
+  output logic                     merge_valid,
+  input  logic                     merge_ready,
+
+  output logic                     overload_valid,
+  output logic [DROP_W-1:0]        overload_hits,
+
+  output logic                     idle
+);
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  typedef enum logic [1:0] { PHASE_ITEM, PHASE_MERGE, PHASE_DROP, PHASE_SLOT } phase_t;
+
+  // live-hit store
+  logic [STORE-1:0]      entry_valid;
+  logic [STORE-1:0]      entry_region;
+  logic [STORE-1:0]      entry_dead;
+  logic [STORE-1:0]      entry_split;
+  logic [STORE-1:0]      entry_parity;
+  logic [7:0]            entry_x    [STORE];
+  logic [7:0]            entry_y    [STORE];
+  logic [AGE_W-1:0]      entry_time [STORE];
+  logic [ROW_ID_W-1:0]      entry_row  [STORE];
+
+  // open-cluster rows
+  logic [ROWS-1:0]       row_open;
+  logic [ROWS-1:0]       row_hold;
+  logic [ROWS-1:0]       row_edge;
+  logic [ROWS-1:0]       row_split;
+  logic [ROWS-1:0]       row_over;
+
+  // quarantine box for hits that found the store full
+  logic                  box_active;
+  logic [7:0]            box_x_low, box_x_high, box_y_low, box_y_high;
+  logic [TICK_W-1:0]     box_last;
+
+  phase_t                phase;
+  logic [TICK_W-1:0]     now;
+  logic [STORE-1:0]      pending;
+  logic [ROW_ID_W-1:0]      op_target;
+  list_t                 op_list;
+  logic                  op_edge;
+
+  logic [WINDOW_W:0]     window;
+  assign window = {1'b0, join_window};
+
+  function automatic logic [TICK_W-1:0] earlier(input logic [TICK_W-1:0] a, input logic [TICK_W-1:0] b);
+    logic [TICK_W-1:0] difference;
+    difference = a - b;
+    return difference[TICK_W-1] ? a : b;
+  endfunction
+
+  // ==========================================================================
+  // Row lists, edge nodes and node allocation
+  // ==========================================================================
+  list_t                 list_ram [ROWS];
+  logic                  list_write;
+  logic [ROW_ID_W-1:0]      list_write_row;
+  list_t                 list_write_data;
+  list_t                 sel_list;
+  logic [ROW_ID_W-1:0]      out_list_row;
+  logic [NODE_W-1:0]     out_head;
+  logic [NODE_W-1:0]     out_tail;
+  logic [TICK_W-1:0]     out_first;
+  logic [ROW_ID_W-1:0]      scan_index;
+  logic [TICK_W-1:0]     scan_first;
+  list_t                 out_list;
+  list_t                 scan_list;
+
+  always_ff @(posedge clk) begin
+    if (list_write) list_ram[list_write_row] <= list_write_data;
+  end
+
+  assign out_list   = list_ram[out_list_row];
+  assign scan_list  = list_ram[scan_index];
+  assign out_head   = out_list.head;
+  assign out_tail   = out_list.tail;
+  assign out_first  = out_list.first;
+  assign scan_first = scan_list.first;
+
+  // Lane 0 holds the next pointer and offset bit 0, so a link rewrites lane 0
+  // alone and restores that bit from the tail copy kept per row.
+  (* no_rw_check *)
+  logic [35:0]           node_ram [NODES];
+  logic                  node_write;
+  logic                  node_link;
+  logic [NODE_W-1:0]     node_write_address;
+  logic [35:0]           node_write_data;
+  logic [NODE_W-1:0]     node_read_address;
+  logic [35:0]           node_read_data;
+
+  logic [3:0]            node_lanes;
+
+  assign node_lanes = node_write ? 4'b1111 : {3'b000, node_link};
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++)
+      if (node_lanes[lane]) node_ram[node_write_address][9*lane +: 9] <= node_write_data[9*lane +: 9];
+    node_read_data <= node_ram[node_read_address];
+  end
+
+  logic [NODE_W:0]       fresh_nodes;
+  logic [NODE_W-1:0]     recycled_node;
+  logic                  recycled_valid;
+  logic                  recycled_take;
+  logic                  node_take;
+  logic                  node_available;
+  logic [NODE_W-1:0]     new_node;
+  logic                  free_valid;
+  logic [NODE_W-1:0]     free_node;
+
+  assign node_available = !fresh_nodes[NODE_W] || recycled_valid;
+  assign new_node       = fresh_nodes[NODE_W] ? recycled_node : fresh_nodes[NODE_W-1:0];
+  assign recycled_take  = node_take && fresh_nodes[NODE_W];
+
+  always_ff @(posedge clk) begin
+    if (rst)                                    fresh_nodes <= '0;
+    else if (node_take && !fresh_nodes[NODE_W]) fresh_nodes <= fresh_nodes + 1'b1;
+  end
+
+  engine_fifo #(.WIDTH(NODE_W), .DEPTH_LOG2(NODE_W)) free_fifo (
+    .clk, .rst,
+    .write_data (free_node),      .write_valid (free_valid),
+    .read_data  (recycled_node),  .read_valid  (recycled_valid), .read_ready (recycled_take),
+    .full       ()
+  );
+
+  // ==========================================================================
+  // Item and search
+  // ==========================================================================
+  logic                  take;
+  logic                  take_hit;
+  hit_t                  hit;
+  logic [TICK_W-1:0]     item_tick;
+  logic [TICK_W-1:0]     step;
+  logic                  jump;
+  logic                  backwards;
+  logic [7:0]            hit_x, hit_y;
+  logic                  hit_edge;
+  logic [STORE-1:0]      near, adjacent, same_epoch, neighbour, across, expire;
+  logic [STORE-1:0]      match;
+  logic                  region_touch;
+  logic                  box_touch;
+  logic                  region_active;
+  logic                  poison_hit_full;
+
+  assign hit       = sort_data.hit;
+  assign item_tick = hit.t[TIME_W-1:FINE_W];
+  assign step      = item_tick - now;
+  assign jump      = |step[TICK_W-1:5];
+  assign backwards = step[TICK_W-1];
+  assign hit_x     = hit.x[7:0];
+  assign hit_y     = hit.y[7:0];
+  assign hit_edge  = seam_x(hit.x) || seam_y(hit.y);
+
+  assign sort_ready = !rst && phase == PHASE_ITEM && !poison_hit_full;
+  assign take       = sort_valid && sort_ready;
+  assign take_hit   = take && sort_data.kind == SORT_HIT;
+
+  // Ages are six bits wide. Every entry still live is at most W + 1 ticks
+  // old, so any step below 32 ticks keeps ages exact, and a longer one
+  // expires the whole store.
+  always_comb begin
+    for (int e = 0; e < STORE; e++) begin
+      logic [AGE_W-1:0] age;
+      logic [8:0]       dx, dy;
+      age           = item_tick[AGE_W-1:0] - entry_time[e];
+      dx            = {1'b0, entry_x[e]} - {1'b0, hit_x};
+      dy            = {1'b0, entry_y[e]} - {1'b0, hit_y};
+      near[e]       = entry_valid[e] && !entry_dead[e] && !jump && age <= AGE_W'(window);
+      expire[e]     = entry_valid[e] && (jump || age > AGE_W'(window) + 1'b1);
+      adjacent[e]   = (dx == 9'd0 || dx == 9'd1 || dx == 9'h1FF) &&
+                      (dy == 9'd0 || dy == 9'd1 || dy == 9'h1FF);
+      same_epoch[e] = entry_parity[e] == item_tick[COARSE_W];
+    end
+  end
+
+  assign neighbour = near & adjacent & same_epoch;
+  assign across     = near & adjacent & ~same_epoch;
+  assign match     = neighbour & ~entry_region;
+
+  always_comb begin
+    logic [TICK_W-1:0] since;
+    since     = item_tick - box_last;
+    box_touch = box_active && (since[TICK_W-1] || since <= TICK_W'(window)) &&
+                {1'b0, hit_x} + 9'd1 >= {1'b0, box_x_low} && {1'b0, hit_x} <= {1'b0, box_x_high} + 9'd1 &&
+                {1'b0, hit_y} + 9'd1 >= {1'b0, box_y_low} && {1'b0, hit_y} <= {1'b0, box_y_high} + 9'd1;
+  end
+
+  assign region_touch  = |(neighbour & entry_region) || box_touch;
+  assign region_active = box_active || |(entry_valid & entry_region);
+
+  // ==========================================================================
+  // Selection shared by search, merge, drop and expiry
+  // ==========================================================================
+  logic [STORE-1:0]      select_from;
+  logic                  select_any;
+  logic [ENTRY_W-1:0]    select_entry;
+  logic [ROW_ID_W-1:0]      select_row;
+  logic [STORE-1:0]      select_mates;
+  logic [STORE-1:0]      select_rest;
+  logic                  select_others;
+
+  always_comb begin
+    case (phase)
+      PHASE_ITEM:  select_from = match;
+      PHASE_SLOT:  select_from = entry_valid & entry_dead;
+      default:     select_from = pending;
+    endcase
+  end
+
+  always_comb begin
+    select_entry = '0;
+    for (int e = STORE - 1; e >= 0; e--) if (select_from[e]) select_entry = ENTRY_W'(e);
+  end
+
+  assign select_any = |select_from;
+  assign select_row = entry_row[select_entry];
+  assign sel_list   = list_ram[select_row];
+
+  always_comb begin
+    for (int e = 0; e < STORE; e++)
+      select_mates[e] = entry_valid[e] && !entry_region[e] && entry_row[e] == select_row;
+  end
+
+  assign select_rest   = select_from & ~select_mates;
+  assign select_others = |(select_mates & ~(STORE'(1) << select_entry));
+
+  // ==========================================================================
+  // Free store entry and free row
+  // ==========================================================================
+  logic [ENTRY_W-1:0]    free_entry;
+  logic                  store_full;
+  logic [ROW_ID_W-1:0]      free_row;
+  logic                  rows_full;
+  logic [ROWS-1:0]       row_free;
+
+  assign row_free   = ~(row_open | row_hold);
+  assign store_full = &entry_valid;
+  assign rows_full  = ~|row_free;
+
+  always_comb begin
+    free_entry = '0;
+    for (int e = STORE - 1; e >= 0; e--) if (!entry_valid[e]) free_entry = ENTRY_W'(e);
+    free_row = '0;
+    for (int r = ROWS - 1; r >= 0; r--) if (row_free[r]) free_row = ROW_ID_W'(r);
+  end
+
+  // ==========================================================================
+  // Issue decisions
+  // ==========================================================================
+  logic                  quarantine;
+  logic [ROW_ID_W-1:0]      target;
+  logic                  target_edge;
+  list_t                 joined_list;
+  list_t                 merged_list;
+  access_t               issue;
+  logic                  close_pending;
+  logic [ROW_ID_W-1:0]      close_next;
+  logic                  close_take;
+  logic [1:0]            close_credits;
+  logic                  close_leave;
+  logic                  poison_row_push;
+  logic [ROW_ID_W-1:0]      poison_row_id;
+  logic                  close_push;
+  logic [ROW_ID_W-1:0]      close_push_row;
+
+  assign quarantine  = store_full || region_touch || (!select_any && rows_full) ||
+                       (hit_edge && !node_available);
+  assign target      = select_any ? select_row : free_row;
+  assign target_edge = select_any && row_edge[select_row];
+
+  always_comb begin
+    joined_list = sel_list;
+    if (hit_edge) begin
+      joined_list.head = new_node;
+      if (!target_edge) begin
+        joined_list.tail     = new_node;
+        joined_list.tail_bit = hit.t[0];
+        joined_list.first    = item_tick;
+      end
+    end
+  end
+
+  always_comb begin
+    merged_list = sel_list;
+    if (op_edge) begin
+      merged_list.head  = op_list.head;
+      merged_list.first = earlier(sel_list.first, op_list.first);
+    end
+  end
+
+  assign close_take = phase == PHASE_SLOT && close_pending && close_credits != '0;
+
+  always_comb begin
+    issue        = '0;
+    issue.hit    = hit;
+    issue.target = target;
+    issue.row    = target;
+    case (phase)
+      PHASE_ITEM: if (take_hit) begin
+        issue.valid = 1'b1;
+        issue.last  = ~|select_rest;
+        if (quarantine) begin
+          issue.valid = select_any;
+          issue.role  = ROLE_DROP;
+        end else begin
+          issue.role  = role_t'(select_any ? ROLE_FIRST : ROLE_OPEN);
+        end
+      end
+      PHASE_MERGE: begin
+        issue.valid  = 1'b1;
+        issue.role   = ROLE_MORE;
+        issue.row    = select_row;
+        issue.target = op_target;
+        issue.last   = ~|select_rest;
+      end
+      PHASE_DROP: begin
+        issue.valid  = 1'b1;
+        issue.role   = ROLE_DROP;
+        issue.row    = select_row;
+        issue.last   = 1'b1;
+      end
+      PHASE_SLOT: if (close_take) begin
+        issue.valid    = 1'b1;
+        issue.role     = ROLE_CLOSE;
+        issue.row      = close_next;
+        issue.target   = close_next;
+        issue.last     = 1'b1;
+        issue.split    = row_split[close_next];
+        issue.overload = row_over[close_next];
+        issue.edges    = row_edge[close_next];
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Store, rows, lists and region
+  // ==========================================================================
+  logic                  drop_row;
+  logic                  release_close, release_poison;
+  logic [ROW_ID_W-1:0]      release_close_row, release_poison_row;
+  logic                  hit_dropped;
+  logic                  poison_hit_push;
+
+  assign drop_row = (phase == PHASE_ITEM && take_hit && quarantine && select_any) ||
+                    phase == PHASE_DROP;
+  assign poison_row_push = drop_row && row_edge[select_row];
+  assign poison_row_id   = select_row;
+  assign hit_dropped     = take_hit && quarantine;
+  assign poison_hit_push = hit_dropped && hit_edge;
+  assign node_take       = take_hit && !quarantine && hit_edge;
+
+  // list and node writes
+  always_comb begin
+    list_write         = 1'b0;
+    list_write_row     = op_target;
+    list_write_data    = merged_list;
+    node_write         = 1'b0;
+    node_link          = 1'b0;
+    node_write_address = op_list.tail;
+    node_write_data    = {27'd0, op_list.tail_bit, sel_list.head};
+    if (phase == PHASE_ITEM && node_take) begin
+      list_write         = 1'b1;
+      list_write_row     = target;
+      list_write_data    = joined_list;
+      node_write         = 1'b1;
+      node_write_address = new_node;
+      node_write_data    = {edge_code(hit.x, hit_y), hit.t[OFFSET_W-1:0], sel_list.head};
+    end else if (phase == PHASE_MERGE && row_edge[select_row]) begin
+      list_write = 1'b1;
+      node_link  = op_edge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      row_open    <= '0;
+      row_hold    <= '0;
+      row_edge    <= '0;
+      box_active  <= 1'b0;
+      phase       <= PHASE_ITEM;
+      now         <= '0;
+      pending     <= '0;
+    end else begin
+      row_over <= row_over | (row_open & {ROWS{region_active}});
+
+      case (phase)
+        // ------------------------------------------------------------ item
+        PHASE_ITEM: begin
+          phase <= PHASE_SLOT;
+          if (take) begin
+            now        <= item_tick;
+            entry_dead <= entry_dead | expire;
+          end
+          if (take_hit) begin
+            pending <= select_rest;
+            if (!quarantine) begin
+              entry_split <= entry_split | (across & ~entry_region);
+              entry_valid[free_entry]  <= 1'b1;
+              entry_region[free_entry] <= 1'b0;
+              entry_dead[free_entry]   <= 1'b0;
+              entry_split[free_entry]  <= |across;
+              entry_parity[free_entry] <= item_tick[COARSE_W];
+              entry_time[free_entry]   <= item_tick[AGE_W-1:0];
+              entry_x[free_entry]      <= hit_x;
+              entry_y[free_entry]      <= hit_y;
+              entry_row[free_entry]    <= target;
+
+              row_open[target] <= 1'b1;
+              row_edge[target] <= target_edge || hit_edge;
+              if (!select_any) begin
+                row_split[target] <= 1'b0;
+                row_over[target]  <= region_active;
+              end
+              op_target <= target;
+              op_list   <= joined_list;
+              op_edge   <= target_edge || hit_edge;
+              if (|select_rest) phase <= PHASE_MERGE;
+            end else begin
+              if (select_any) begin
+                entry_region <= entry_region | select_mates;
+                row_open[select_row] <= 1'b0;
+                if (row_edge[select_row]) row_hold[select_row] <= 1'b1;
+                if (|select_rest) phase <= PHASE_DROP;
+              end
+
+              // the dropped hit stays in view as a region entry, or in the box
+              if (!store_full) begin
+                entry_valid[free_entry]  <= 1'b1;
+                entry_region[free_entry] <= 1'b1;
+                entry_dead[free_entry]   <= 1'b0;
+                entry_parity[free_entry] <= item_tick[COARSE_W];
+                entry_time[free_entry]   <= item_tick[AGE_W-1:0];
+                entry_x[free_entry]      <= hit_x;
+                entry_y[free_entry]      <= hit_y;
+              end else if (!box_active) begin
+                box_active <= 1'b1;
+                box_x_low  <= hit_x;
+                box_x_high <= hit_x;
+                box_y_low  <= hit_y;
+                box_y_high <= hit_y;
+                box_last   <= item_tick;
+              end else begin
+                if (hit_x < box_x_low)  box_x_low  <= hit_x;
+                if (hit_x > box_x_high) box_x_high <= hit_x;
+                if (hit_y < box_y_low)  box_y_low  <= hit_y;
+                if (hit_y > box_y_high) box_y_high <= hit_y;
+                box_last <= item_tick;
+              end
+            end
+          end
+        end
+
+        // ------------------------------------------------------------ merge
+        PHASE_MERGE: begin
+          for (int e = 0; e < STORE; e++)
+            if (select_mates[e]) entry_row[e] <= op_target;
+          row_open[select_row]  <= 1'b0;
+          row_edge[select_row]  <= 1'b0;
+          row_split[op_target]  <= row_split[op_target] || row_split[select_row];
+          row_over[op_target]   <= row_over[op_target] || row_over[select_row] || region_active;
+          if (row_edge[select_row]) begin
+            row_edge[op_target] <= 1'b1;
+            op_list <= merged_list;
+            op_edge <= 1'b1;
+          end
+          pending <= select_rest;
+          if (~|select_rest) phase <= PHASE_SLOT;
+        end
+
+        // ------------------------------------------------------------ drop
+        PHASE_DROP: begin
+          entry_region <= entry_region | select_mates;
+          row_open[select_row] <= 1'b0;
+          if (row_edge[select_row]) row_hold[select_row] <= 1'b1;
+          pending <= select_rest;
+          if (~|select_rest) phase <= PHASE_SLOT;
+        end
+
+        // ------------------------------------------------------------ slot
+        PHASE_SLOT: begin
+          phase <= PHASE_ITEM;
+          if (select_any) begin
+            entry_valid[select_entry] <= 1'b0;
+            if (!entry_region[select_entry]) begin
+              row_split[select_row] <= row_split[select_row] || entry_split[select_entry];
+              if (!select_others) begin
+                row_open[select_row] <= 1'b0;
+                row_hold[select_row] <= 1'b1;
+              end
+            end
+          end
+          if (box_active) begin
+            logic [TICK_W-1:0] since;
+            since = now - box_last;
+            if (!since[TICK_W-1] && since > TICK_W'(window) + 1'b1) box_active <= 1'b0;
+          end
+        end
+      endcase
+
+      // rows handed back by the output
+      if (release_close) begin
+        row_hold[release_close_row] <= 1'b0;
+        row_edge[release_close_row] <= 1'b0;
+      end
+      if (release_poison) begin
+        row_hold[release_poison_row] <= 1'b0;
+        row_edge[release_poison_row] <= 1'b0;
+      end
+    end
+  end
+
+  assign close_push     = phase == PHASE_SLOT && select_any && !entry_region[select_entry] && !select_others;
+  assign close_push_row = select_row;
+
+  // ==========================================================================
+  // Close queue and dropped-row queue
+  // ==========================================================================
+  logic                  poison_row_valid;
+  logic                  poison_row_ready;
+  logic [ROW_ID_W-1:0]      poison_row;
+
+  engine_fifo #(.WIDTH(ROW_ID_W), .DEPTH_LOG2(ROW_ID_W)) close_fifo (
+    .clk, .rst,
+    .write_data (close_push_row), .write_valid (close_push),
+    .read_data  (close_next),     .read_valid  (close_pending), .read_ready (close_take),
+    .full       ()
+  );
+
+  engine_fifo #(.WIDTH(ROW_ID_W), .DEPTH_LOG2(ROW_ID_W)) poison_row_fifo (
+    .clk, .rst,
+    .write_data (poison_row_id),  .write_valid (poison_row_push),
+    .read_data  (poison_row),     .read_valid  (poison_row_valid), .read_ready (poison_row_ready),
+    .full       ()
+  );
+
+  edge_hit_t             poison_hit;
+  edge_hit_t             dropped_edge;
+  logic                  poison_hit_valid;
+  logic                  poison_hit_ready;
+
+  assign dropped_edge = {hit.x, hit.y, hit.t};
+
+  engine_fifo #(.WIDTH($bits(edge_hit_t)), .DEPTH_LOG2(2)) poison_hit_fifo (
+    .clk, .rst,
+    .write_data (dropped_edge),            .write_valid (poison_hit_push),
+    .read_data  (poison_hit),     .read_valid  (poison_hit_valid), .read_ready (poison_hit_ready),
+    .full       (poison_hit_full)
+  );
+
+  // ==========================================================================
+  // Read-merge-write loop
+  // ==========================================================================
+  logic                  close_valid;
+  logic [ROW_ID_W-1:0]      close_row;
+  row_t                  close_data;
+  logic                  close_split;
+  logic                  close_overload;
+  logic                  close_edge;
+  logic                  drop_valid;
+  logic [SIZE_W-1:0]     drop_size;
+  logic                  loop_busy;
+
+  engine_rmw loop (
+    .clk, .rst,
+    .issue,
+    .close_valid, .close_row, .close_data, .close_split, .close_overload, .close_edge,
+    .drop_valid,  .drop_size,
+    .busy        (loop_busy)
+  );
+
+  // three closes fit between the issue stage and the divider port
+  always_ff @(posedge clk) begin
+    if (rst)                              close_credits <= 2'd3;
+    else if (close_take && !close_leave)  close_credits <= close_credits - 1'b1;
+    else if (!close_take && close_leave)  close_credits <= close_credits + 1'b1;
+  end
+
+  // ==========================================================================
+  // Watermark scan
+  // ==========================================================================
+  // One row per cycle. Rows merged away mid-scan fold their first edge time
+  // in, and new edge hits are never older than now, so the minimum found is
+  // a bound for every edge hit still to be sent.
+  logic [TICK_W-1:0]     scan_min;
+  logic [TICK_W-1:0]     watermark;
+  logic [TICK_W-1:0]     scan_time;
+  logic [TICK_W-1:0]     fold_time;
+  logic                  scan_use;
+  logic                  fold_use;
+
+  assign scan_time = scan_first;
+  assign fold_time = sel_list.first;
+  assign scan_use  = (row_open[scan_index] || row_hold[scan_index]) && row_edge[scan_index];
+  assign fold_use  = phase == PHASE_MERGE && row_edge[select_row];
+
+  always_ff @(posedge clk) begin
+    logic [TICK_W-1:0] found;
+    found = scan_min;
+    if (scan_use) found = earlier(found, scan_time);
+    if (fold_use) found = earlier(found, fold_time);
+    if (rst) begin
+      scan_index <= '0;
+      scan_min   <= '1;
+      watermark  <= '0;
+    end else if (take && backwards) begin
+      scan_index <= '0;
+      scan_min   <= item_tick - 1'b1;
+      watermark  <= '0;
+    end else begin
+      scan_index <= scan_index + 1'b1;
+      if (scan_index == ROW_ID_W'(ROWS - 1)) begin
+        watermark <= found;
+        scan_min  <= now - 1'b1;
+      end else begin
+        scan_min  <= found;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+  logic                  output_idle;
+
+  engine_output #(.CHIP(CHIP)) out (
+    .clk, .rst,
+    .chip_down,
+    .frame_start       (take && backwards),
+    .close_valid, .close_row, .close_data, .close_split, .close_overload, .close_edge,
+    .close_leave,
+    .poison_row, .poison_row_valid, .poison_row_ready,
+    .poison_hit, .poison_hit_valid, .poison_hit_ready,
+    .list_row          (out_list_row),
+    .list_head         (out_head),
+    .list_tail         (out_tail),
+    .list_first        (out_first),
+    .node_address      (node_read_address),
+    .node_data         (node_read_data),
+    .free_valid, .free_node,
+    .release_close, .release_poison, .release_close_row, .release_poison_row,
+    .watermark,
+    .div_data, .div_valid, .div_ready,
+    .merge_word, .merge_valid, .merge_ready,
+    .idle              (output_idle)
+  );
+
+  // ==========================================================================
+  // Overload count and idle
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overload_valid <= 1'b0;
+    end else begin
+      overload_valid <= hit_dropped || drop_valid;
+    end
+    overload_hits <= DROP_W'(hit_dropped) + (drop_valid ? DROP_W'(drop_size) : '0);
+  end
+
+  assign idle = ~|entry_valid && ~|row_open && ~|row_hold && !loop_busy && !close_pending &&
+                close_credits == 2'd3 && output_idle && !box_active;
+
+endmodule

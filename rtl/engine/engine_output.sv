@@ -1,0 +1,333 @@
+// ============================================================================
+// engine_output.sv  --  closed rows to divider, fragments and words to merger
+// ============================================================================
+module engine_output
+  import ccu_pkg::*;
+  import engine_pkg::*;
+#(
+  parameter int CHIP = 0
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  logic                     chip_down,
+  input  logic                     frame_start,
+
+  // closes from the loop
+  input  logic                     close_valid,
+  input  logic [ROW_ID_W-1:0]         close_row,
+  input  row_t                     close_data,
+  input  logic                     close_split,
+  input  logic                     close_overload,
+  input  logic                     close_edge,
+  output logic                     close_leave,
+
+  // dropped rows and dropped edge hits
+  input  logic [ROW_ID_W-1:0]         poison_row,
+  input  logic                     poison_row_valid,
+  output logic                     poison_row_ready,
+  input  edge_hit_t                poison_hit,
+  input  logic                     poison_hit_valid,
+  output logic                     poison_hit_ready,
+
+  // row lists and edge nodes
+  output logic [ROW_ID_W-1:0]         list_row,
+  input  logic [NODE_W-1:0]        list_head,
+  input  logic [NODE_W-1:0]        list_tail,
+  input  logic [TICK_W-1:0]        list_first,
+  output logic [NODE_W-1:0]        node_address,
+  input  logic [35:0]              node_data,
+  output logic                     free_valid,
+  output logic [NODE_W-1:0]        free_node,
+
+  output logic                     release_close,
+  output logic                     release_poison,
+  output logic [ROW_ID_W-1:0]         release_close_row,
+  output logic [ROW_ID_W-1:0]         release_poison_row,
+
+  input  logic [TICK_W-1:0]        watermark,
+
+  output cluster_t                 div_data,
+  output logic                     div_valid,
+  input  logic                     div_ready,
+
+  output logic [MERGE_WORD_W-1:0]  merge_word,
+  output logic                     merge_valid,
+  input  logic                     merge_ready,
+
+  output logic                     idle
+);
+
+  localparam logic [1:0] COLUMN = 2'(CHIP % 4);
+  localparam logic       ROW    = 1'(CHIP / 4);
+
+  function automatic logic [EPOCH_W-1:0] epoch_of(input logic [TICK_W-1:0] tick);
+    return EPOCH_W'(tick >> (TICK_W - EPOCH_W));
+  endfunction
+
+  // ==========================================================================
+  // Close pipeline and re-base of st
+  // ==========================================================================
+  typedef struct packed {
+    logic [ROW_ID_W-1:0] row;
+    row_t                data;
+    logic                split;
+    logic                overload;
+    logic                edges;
+  } closed_t;
+
+  logic                  capture_valid, product_valid, held_valid;
+  closed_t               captured, multiplied, held_close;
+  logic [ST_W-1:0]       product;
+  logic [ST_W-1:0]       st_first;
+  logic                  held_edge;
+  logic [ROW_ID_W-1:0]   held_row;
+  logic                  held_leave;
+  logic                  move_held;
+  logic                  move_product;
+
+  assign held_edge  = held_close.edges;
+  assign held_row   = held_close.row;
+
+  assign move_held    = !held_valid || held_leave;
+  assign move_product = !product_valid || move_held;
+
+  // The loop sends a close only while the issue stage holds a credit for it,
+  // so the capture register is always free when one arrives.
+  // A saturated charge or st leaves no exact re-base, so st is held at its
+  // maximum, where the saturated flag already marks the record.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= 1'b0;
+      product_valid <= 1'b0;
+      held_valid    <= 1'b0;
+    end else begin
+      if (close_valid)       capture_valid <= 1'b1;
+      else if (move_product) capture_valid <= 1'b0;
+      if (move_product)      product_valid <= capture_valid;
+      if (move_held)         held_valid    <= product_valid;
+    end
+    if (close_valid) captured <= {close_row, close_data, close_split, close_overload, close_edge};
+    if (move_product) begin
+      multiplied <= captured;
+      product    <= ST_W'(captured.data.q * captured.data.t_first[OFFSET_W-1:0]);
+    end
+    if (move_held) begin
+      held_close <= multiplied;
+      st_first   <= (&multiplied.data.q || &multiplied.data.st) ? '1 : multiplied.data.st - product;
+    end
+  end
+
+  assign close_leave = held_valid && held_leave;
+
+  cluster_t              cluster;
+  logic [7:0]            flags;
+  logic [CHIPS*CHIP_HITS_W-1:0] chip_hits;
+
+  always_comb begin
+    flags                 = '0;
+    flags[FLAG_SPLIT]     = held_close.split;
+    flags[FLAG_SATURATED] = held_close.data.saturated;
+    flags[FLAG_OVERLOAD]  = held_close.overload;
+
+    cluster           = '0;
+    cluster.q         = held_close.data.q;
+    cluster.sx        = held_close.data.sx;
+    cluster.sy        = held_close.data.sy;
+    cluster.st        = st_first;
+    cluster.size      = held_close.data.size;
+    cluster.t_first   = held_close.data.t_first;
+    cluster.t_last    = {held_close.data.t_first[TIME_W-1:OFFSET_W], held_close.data.t_last};
+    cluster.flags     = flags;
+    chip_hits             = '0;
+    chip_hits[CHIP*CHIP_HITS_W +: CHIP_HITS_W] = held_close.data.size;
+    cluster.chip_hits     = chip_hits;
+  end
+
+  // ==========================================================================
+  // Divider port
+  // ==========================================================================
+  logic                  to_divider;
+
+  assign to_divider = held_valid && !held_edge && (!div_valid || div_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst)                        div_valid <= 1'b0;
+    else if (to_divider)            div_valid <= 1'b1;
+    else if (div_ready)             div_valid <= 1'b0;
+    if (to_divider) div_data <= cluster;
+  end
+
+  // ==========================================================================
+  // Merger stream
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    OUT_IDLE, OUT_WALK, OUT_SUM_Q, OUT_SUM_X, OUT_SUM_Y, OUT_SUM_T, OUT_END
+  } out_state_t;
+
+  out_state_t            out_state;
+  logic                  load;
+  logic                  down_seen;
+  logic                  down_pending;
+  logic [TICK_W-1:0]     mark_sent;
+  logic                  mark_due;
+  logic [TICK_W-1:0]     mark_step;
+
+  logic                  walk_fragment;
+  logic                  walk_valid;
+  logic [NODE_W-1:0]     walk_node;
+  logic [NODE_W-1:0]     walk_tail;
+  logic [EPOCH_W-1:0]    walk_epoch;
+  logic [ROW_ID_W-1:0]      walk_row;
+  logic                  walk_last;
+  logic                  start_poison;
+  logic                  start_fragment;
+  logic                  send_mark;
+  logic [EPOCH_W-1:0]    list_epoch;
+  node_data_t            node;
+  logic [NODE_W-1:0]     node_next;
+  logic [X_W-1:0]        node_x;
+  logic [Y_W-1:0]        node_y;
+
+  assign load      = !merge_valid || merge_ready;
+  assign mark_step = watermark - mark_sent;
+  assign mark_due  = !mark_step[TICK_W-1] && mark_step != '0;
+
+  assign start_poison   = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
+                          poison_row_valid;
+  assign start_fragment = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
+                          !poison_row_valid && held_valid && held_edge;
+  assign send_mark      = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
+                          !poison_row_valid && !(held_valid && held_edge) &&
+                          mark_due;
+
+  assign list_row          = poison_row_valid && out_state == OUT_IDLE ? poison_row : held_row;
+  assign poison_row_ready  = start_poison;
+  assign poison_hit_ready  = out_state == OUT_IDLE && load && !down_pending && poison_hit_valid;
+
+  assign list_epoch = epoch_of(list_first);
+
+  assign node      = node_data[35:8];
+  assign node_next = node_data[NODE_W-1:0];
+  assign node_x    = code_x(COLUMN, node.code);
+  assign node_y    = code_y(ROW, node.code[9], node.code[7:0]);
+  assign walk_last = walk_node == walk_tail;
+
+  always_comb begin
+    if (start_poison || start_fragment)            node_address = list_head;
+    else if (walk_valid && load && !walk_last)     node_address = node_next;
+    else                                           node_address = walk_node;
+  end
+
+  assign free_valid = out_state == OUT_WALK && walk_valid && load;
+  assign free_node  = walk_node;
+
+  always_ff @(posedge clk) begin
+    down_seen <= chip_down;
+    if (rst) begin
+      down_seen      <= 1'b0;
+      down_pending   <= 1'b0;
+      out_state      <= OUT_IDLE;
+      merge_valid    <= 1'b0;
+      walk_valid     <= 1'b0;
+      mark_sent      <= '0;
+      release_close  <= 1'b0;
+      release_poison <= 1'b0;
+    end else begin
+      release_close  <= 1'b0;
+      release_poison <= 1'b0;
+      if (chip_down && !down_seen) down_pending <= 1'b1;
+      if (frame_start)             mark_sent    <= '0;
+      if (merge_valid && merge_ready) merge_valid <= 1'b0;
+
+      if (close_leave) begin
+        release_close     <= 1'b1;
+        release_close_row <= held_row;
+      end
+
+      case (out_state)
+        OUT_IDLE: begin
+          if (load && down_pending) begin
+            merge_word   <= {WORD_DOWN, 68'd0};
+            merge_valid  <= 1'b1;
+            down_pending <= 1'b0;
+          end else if (poison_hit_ready) begin
+            merge_word  <= {WORD_POISON, edge_payload(poison_hit.x, poison_hit.y, poison_hit.t)};
+            merge_valid <= 1'b1;
+          end else if (start_poison || start_fragment) begin
+            walk_fragment <= start_fragment;
+            walk_valid    <= 1'b1;
+            walk_node     <= list_head;
+            walk_tail     <= list_tail;
+            walk_row      <= list_row;
+            walk_epoch    <= start_fragment ? held_close.data.t_first[TIME_W-1:OFFSET_W]
+                                            : list_epoch;
+            out_state     <= OUT_WALK;
+          end else if (send_mark) begin
+            merge_word  <= {WORD_WMARK, 40'd0, watermark};
+            merge_valid <= 1'b1;
+            mark_sent   <= watermark;
+          end
+        end
+
+        OUT_WALK: begin
+          if (walk_valid && load) begin
+            merge_word  <= {walk_fragment ? WORD_EDGE : WORD_POISON,
+                            edge_payload(node_x, node_y, {walk_epoch, node.offset})};
+            merge_valid <= 1'b1;
+            walk_node   <= node_next;
+            if (walk_last) begin
+              walk_valid <= 1'b0;
+              if (walk_fragment) begin
+                out_state <= OUT_SUM_Q;
+              end else begin
+                out_state          <= OUT_IDLE;
+                release_poison     <= 1'b1;
+                release_poison_row <= walk_row;
+              end
+            end
+          end
+        end
+
+        OUT_SUM_Q: if (load) begin
+          merge_word  <= {WORD_SUM_Q, 18'd0, cluster.flags, cluster.size, cluster.q};
+          merge_valid <= 1'b1;
+          out_state   <= OUT_SUM_X;
+        end
+
+        OUT_SUM_X: if (load) begin
+          merge_word  <= {WORD_SUM_X, 31'd0, cluster.sx};
+          merge_valid <= 1'b1;
+          out_state   <= OUT_SUM_Y;
+        end
+
+        OUT_SUM_Y: if (load) begin
+          merge_word  <= {WORD_SUM_Y, 32'd0, cluster.sy};
+          merge_valid <= 1'b1;
+          out_state   <= OUT_SUM_T;
+        end
+
+        OUT_SUM_T: if (load) begin
+          merge_word  <= {WORD_SUM_T, 24'd0, cluster.st};
+          merge_valid <= 1'b1;
+          out_state   <= OUT_END;
+        end
+
+        OUT_END: if (load) begin
+          merge_word    <= {WORD_FRAG_END, 4'd0, cluster.t_last, cluster.t_first};
+          merge_valid   <= 1'b1;
+          out_state     <= OUT_IDLE;
+        end
+
+        default: out_state <= OUT_IDLE;
+      endcase
+    end
+  end
+
+  assign held_leave = held_edge ? (out_state == OUT_END && load) : to_divider;
+
+  assign idle = out_state == OUT_IDLE && !merge_valid && !div_valid &&
+                !capture_valid && !product_valid && !held_valid &&
+                !down_pending && !poison_row_valid && !poison_hit_valid;
+
+endmodule

@@ -1,0 +1,209 @@
+// ============================================================================
+// engine_rmw.sv  --  open-cluster table read-merge-write loop
+// ============================================================================
+module engine_rmw
+  import ccu_pkg::*;
+  import engine_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+
+  input  access_t            issue,
+
+  output logic               close_valid,
+  output logic [ROW_ID_W-1:0]   close_row,
+  output row_t               close_data,
+  output logic               close_split,
+  output logic               close_overload,
+  output logic               close_edge,
+
+  output logic               drop_valid,
+  output logic [SIZE_W-1:0]  drop_size,
+
+  output logic               busy
+);
+
+  // ==========================================================================
+  // Table
+  // ==========================================================================
+  // Reads that meet a write to the same row at one edge are served by the
+  // history register, so the RAM need not define that case.
+  (* ram_style = "block", no_rw_check *)
+  row_t                  table_ram [ROWS];
+  row_t                  read_data;
+
+  typedef struct packed {
+    logic                valid;
+    logic [ROW_ID_W-1:0]    row;
+    row_t                data;
+  } write_t;
+
+  write_t                write_stage;
+  write_t                history;
+
+  always_ff @(posedge clk) begin
+    if (write_stage.valid) table_ram[write_stage.row] <= write_stage.data;
+    read_data <= table_ram[issue.row];
+  end
+
+  // ==========================================================================
+  // S2  read
+  // ==========================================================================
+  typedef struct packed {
+    logic                valid;
+    role_t               role;
+    logic [ROW_ID_W-1:0] row;
+    logic [ROW_ID_W-1:0] target;
+    logic                last;
+    logic                split;
+    logic                overload;
+    logic                edges;
+  } stage_t;
+
+  access_t               issued;
+  stage_t                fetched;
+  row_t                  fetched_row;
+  row_t                  fetched_hit;
+  row_t                  forwarded;
+  row_t                  hit_row;
+
+  always_comb begin
+    if (write_stage.valid && write_stage.row == issued.row)  forwarded = write_stage.data;
+    else if (history.valid && history.row == issued.row)     forwarded = history.data;
+    else                                                     forwarded = read_data;
+  end
+
+  // hit as a one-hit row
+  always_comb begin
+    hit_row           = '0;
+    hit_row.q         = Q_W'(issued.hit.tot);
+    hit_row.sx        = SX_W'(issued.hit.tot * {issued.hit.x, 1'b1});
+    hit_row.sy        = SY_W'(issued.hit.tot * {issued.hit.y, 1'b1});
+    hit_row.st        = ST_W'(issued.hit.tot * issued.hit.t[OFFSET_W-1:0]);
+    hit_row.size      = SIZE_W'(1);
+    hit_row.t_first   = issued.hit.t;
+    hit_row.t_last    = issued.hit.t[OFFSET_W-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued.valid  <= 1'b0;
+      fetched.valid <= 1'b0;
+    end else begin
+      issued.valid  <= issue.valid;
+      fetched.valid <= issued.valid;
+    end
+    issued.role     <= issue.role;
+    issued.row      <= issue.row;
+    issued.target   <= issue.target;
+    issued.last     <= issue.last;
+    issued.split    <= issue.split;
+    issued.overload <= issue.overload;
+    issued.edges    <= issue.edges;
+    issued.hit      <= issue.hit;
+
+    fetched.role     <= issued.role;
+    fetched.row      <= issued.row;
+    fetched.target   <= issued.target;
+    fetched.last     <= issued.last;
+    fetched.split    <= issued.split;
+    fetched.overload <= issued.overload;
+    fetched.edges    <= issued.edges;
+    fetched_row      <= forwarded;
+    fetched_hit      <= hit_row;
+  end
+
+  // ==========================================================================
+  // S3  merge
+  // ==========================================================================
+  row_t                  accumulator;
+  row_t                  merge_a;
+  row_t                  merge_b;
+  row_t                  merged;
+
+  always_comb begin
+    merge_a = accumulator;
+    merge_b = fetched_row;
+    if (fetched.role == ROLE_FIRST) merge_a = fetched_hit;
+  end
+
+  // Every row of one merge lies in one epoch, so times compare on their offsets.
+  always_comb begin
+    logic          carry_q, carry_x, carry_y, carry_t, carry_n;
+    logic [Q_W-1:0]    sum_q;
+    logic [SX_W-1:0]   sum_x;
+    logic [SY_W-1:0]   sum_y;
+    logic [ST_W-1:0]   sum_t;
+    logic [SIZE_W-1:0] sum_n;
+
+    {carry_q, sum_q} = {1'b0, merge_a.q}    + {1'b0, merge_b.q};
+    {carry_x, sum_x} = {1'b0, merge_a.sx}   + {1'b0, merge_b.sx};
+    {carry_y, sum_y} = {1'b0, merge_a.sy}   + {1'b0, merge_b.sy};
+    {carry_t, sum_t} = {1'b0, merge_a.st}   + {1'b0, merge_b.st};
+    {carry_n, sum_n} = {1'b0, merge_a.size} + {1'b0, merge_b.size};
+
+    merged.q    = carry_q ? '1 : sum_q;
+    merged.sx   = carry_x ? '1 : sum_x;
+    merged.sy   = carry_y ? '1 : sum_y;
+    merged.st   = carry_t ? '1 : sum_t;
+    merged.size = carry_n ? '1 : sum_n;
+
+    merged.t_first   = (merge_b.t_first[OFFSET_W-1:0] < merge_a.t_first[OFFSET_W-1:0])
+                     ? merge_b.t_first : merge_a.t_first;
+    merged.t_last    = (merge_b.t_last > merge_a.t_last) ? merge_b.t_last : merge_a.t_last;
+    merged.saturated = merge_a.saturated || merge_b.saturated ||
+                       carry_q || carry_x || carry_y || carry_t || carry_n;
+  end
+
+  row_t                  result;
+  logic                  writes;
+
+  assign result = (fetched.role == ROLE_OPEN) ? fetched_hit : merged;
+  assign writes = fetched.valid && fetched.last &&
+                  (fetched.role == ROLE_OPEN || fetched.role == ROLE_FIRST || fetched.role == ROLE_MORE);
+
+  always_ff @(posedge clk) begin
+    if (fetched.valid && !fetched.last &&
+        (fetched.role == ROLE_FIRST || fetched.role == ROLE_MORE))
+      accumulator <= result;
+  end
+
+  // ==========================================================================
+  // S4  write
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_stage.valid <= 1'b0;
+      history.valid     <= 1'b0;
+    end else begin
+      write_stage.valid <= writes;
+      history.valid     <= write_stage.valid;
+    end
+    write_stage.row  <= fetched.target;
+    write_stage.data <= result;
+    history.row      <= write_stage.row;
+    history.data     <= write_stage.data;
+  end
+
+  // ==========================================================================
+  // Close and drop outputs
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_valid <= 1'b0;
+      drop_valid  <= 1'b0;
+    end else begin
+      close_valid <= fetched.valid && fetched.role == ROLE_CLOSE;
+      drop_valid  <= fetched.valid && fetched.role == ROLE_DROP;
+    end
+    close_row      <= fetched.row;
+    close_data     <= fetched_row;
+    close_split    <= fetched.split;
+    close_overload <= fetched.overload;
+    close_edge     <= fetched.edges;
+    drop_size      <= fetched_row.size;
+  end
+
+  assign busy = issued.valid || fetched.valid || write_stage.valid;
+
+endmodule
