@@ -37,4 +37,18 @@ test-merge-smoke:
 	    > $(MERGE_BUILD)/icarus_build.log 2>&1 || { cat $(MERGE_BUILD)/icarus_build.log; echo "FAIL merge-icarus"; exit 1; }
 	vvp -n $(MERGE_BUILD)/merge_smoke_tb.vvp | tee $(MERGE_BUILD)/icarus.log
 	@grep -q '^PASS merge-smoke' $(MERGE_BUILD)/icarus.log
+	@if python3 $(MERGE_TB)/ooc_check.py tests/cases/merge_ooc_unrouted.log > $(MERGE_BUILD)/unrouted.log; then \
+	    echo "FAIL merge-ooc-check: an unrouted log passed"; exit 1; fi
+	@echo "PASS merge-ooc-check"
 	@echo "PASS test-merge-smoke"
+
+# ---------------------------------------------------------------- out-of-context timing
+$(MERGE_OOC)/merger.json: $(MERGE_RTL)
+	mkdir -p $(MERGE_OOC)
+	TMPDIR=/tmp yosys -l $(MERGE_OOC)/synth.log -p "read_slang $(MERGE_RTL) --top seam_merger; \
+	    synth_ecp5 -top seam_merger -nowidelut -json $@; tee -o $(MERGE_OOC)/stat.txt stat"
+
+merge-ooc: $(MERGE_OOC)/merger.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 80 --seed 1 \
+	    --json $< --report $(MERGE_OOC)/report.json --log $(MERGE_OOC)/pnr.log > /dev/null 2>&1 || true
+	python3 $(MERGE_TB)/ooc_check.py $(MERGE_OOC)/pnr.log

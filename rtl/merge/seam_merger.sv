@@ -622,6 +622,21 @@ module seam_merger
       same_root[r] = row_state[r] != ROW_FREE && row_root[r] == operand_row;
     end
 
+  // The lowest free and lowest touched rows are found a cycle ahead, which
+  // takes the priority encoders off the row enables. Neither set changes in
+  // the cycle before they are used.
+  logic [ROW_ID_W-1:0]     free_row;
+  logic                    free_any;
+  logic [ROW_ID_W-1:0]     touched_row;
+  logic                    touched_any;
+
+  always_ff @(posedge clk) begin
+    free_row    <= lowest_row(free_rows);
+    free_any    <= free_rows != '0;
+    touched_row <= lowest_row(touched);
+    touched_any <= touched != '0;
+  end
+
   // blackout clearing, one engine per cycle
   always_comb begin
     clear_ready = blackout[clear_chip];
@@ -657,8 +672,8 @@ module seam_merger
         main_write         = 1'b1;
         main_write_address = sweep[ENTRY_ADDR_W-1:0];
       end
-      S_DROP_NEXT:     row_read_start = touched != '0;
-      S_MERGE_NEXT:    row_read_start = touched != '0;
+      S_DROP_NEXT:     row_read_start = touched_any;
+      S_MERGE_NEXT:    row_read_start = touched_any;
       S_BLACKOUT_NEXT: row_read_start = row_state[blackout_pointer] == ROW_OPEN;
       S_WAIT:          row_read_start = release_go && row_state[release_row] == ROW_OPEN;
       S_WRITE_ROW: begin
@@ -679,7 +694,7 @@ module seam_merger
   always_comb begin
     row_read_index = operand_row;
     case (step)
-      S_DROP_NEXT, S_MERGE_NEXT: row_read_index = lowest_row(touched);
+      S_DROP_NEXT, S_MERGE_NEXT: row_read_index = touched_row;
       S_BLACKOUT_NEXT:           row_read_index = blackout_pointer;
       S_WAIT:                    row_read_index = release_row;
       default: ;
@@ -827,27 +842,27 @@ module seam_merger
         if (fragment_poisoned || fragment_blocked || buffer_overflow) begin
           drop_fragment <= 1'b1;
           step          <= S_DROP_NEXT;
-        end else if (touched == '0) begin
-          if (free_rows == '0) begin
+        end else if (!touched_any) begin
+          if (!free_any) begin
             overload_add <= chip_size;
             step <= S_WAIT;
           end else begin
-            target                        <= lowest_row(free_rows);
-            row_state[lowest_row(free_rows)] <= ROW_OPEN;
-            row_root[lowest_row(free_rows)]  <= lowest_row(free_rows);
-            row_split[lowest_row(free_rows)] <= 1'b0;
-            step                          <= S_WRITE_ROW;
+            target              <= free_row;
+            row_state[free_row] <= ROW_OPEN;
+            row_root[free_row]  <= free_row;
+            row_split[free_row] <= 1'b0;
+            step                <= S_WRITE_ROW;
           end
         end else begin
-          target <= lowest_row(touched);
+          target <= touched_row;
           step   <= S_MERGE_NEXT;
         end
       end
 
       // ---------------------------------------------------------------- drops
       S_DROP_NEXT: begin
-        if (touched != '0) begin
-          touched[lowest_row(touched)] <= 1'b0;
+        if (touched_any) begin
+          touched[touched_row] <= 1'b0;
           step <= S_DROP_READ;
         end else begin
           step <= S_DROP_FINISH;
@@ -897,8 +912,8 @@ module seam_merger
 
       // ---------------------------------------------------------------- merges
       S_MERGE_NEXT: begin
-        if (touched != '0) begin
-          touched[lowest_row(touched)] <= 1'b0;
+        if (touched_any) begin
+          touched[touched_row] <= 1'b0;
           step <= S_MERGE_READ;
         end else begin
           step <= S_WRITE_ROW;
