@@ -220,7 +220,6 @@ module ccu_regs
     .lane_discard_valid (lane_discard_valid),
     .lane_discard_count (lane_discard_count),
     .overload_add       (count_overload_add),
-    .accepted_add       (count_accepted_add),
     .clustered_add      (count_clustered_add),
     .buffer_full_add    (count_buffer_full_add),
     .reset_add          (count_reset_add),
@@ -626,7 +625,9 @@ module ccu_regs
     .spi_data           (spi_data)
   );
 
+  // clustered is counted at the accept point, so the accepted hit counts
+  // carry nothing the counters need
   logic unused;
-  assign unused = restart_unused;
+  assign unused = ^{restart_unused, count_accepted_add};
 
 endmodule

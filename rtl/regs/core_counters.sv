@@ -16,7 +16,6 @@ module core_counters
   input  logic [CHIPS-1:0][4:0]             lane_discard_count,
 
   input  logic [CHIPS*CHIP_HITS_W-1:0]      overload_add,
-  input  logic [CHIPS*CHIP_HITS_W-1:0]      accepted_add,
   input  logic [CHIPS*CHIP_HITS_W-1:0]      clustered_add,
   input  logic [CHIPS*CHIP_HITS_W-1:0]      buffer_full_add,
   input  logic [CHIPS*CHIP_HITS_W-1:0]      reset_add,
@@ -59,8 +58,9 @@ module core_counters
   localparam int W = CHIP_HITS_W;
 
   // Sweep order within a chip group. The link slots come first because
-  // received adds their deltas, and open comes three steps ahead of reset
-  // because reset adds the loss that open computes.
+  // received adds their deltas, open follows the three slots it subtracts,
+  // and reset comes at least three steps after open because it adds the
+  // loss that open computes.
   function automatic logic [3:0] chip_slot(input logic [3:0] step);
     case (step)
       4'd0:    return S_LINK_ERROR;
@@ -68,11 +68,11 @@ module core_counters
       4'd2:    return S_ATTEMPTS;
       4'd3:    return S_OVERLOAD;
       4'd4:    return S_FULL;
-      4'd5:    return S_OPEN;
-      4'd6:    return S_RECEIVED;
-      4'd7:    return S_LATE;
-      4'd8:    return S_RANGE;
-      4'd9:    return S_CLUSTERED;
+      4'd5:    return S_CLUSTERED;
+      4'd6:    return S_OPEN;
+      4'd7:    return S_RECEIVED;
+      4'd8:    return S_LATE;
+      4'd9:    return S_RANGE;
       default: return S_RESET;
     endcase
   endfunction
@@ -80,21 +80,21 @@ module core_counters
   // ==========================================================================
   // Input registers
   // ==========================================================================
-  logic [CHIPS-1:0]        received_q, late_q, range_q;
+  logic [CHIPS-1:0]        late_q, range_q;
   logic [CHIPS-1:0][5:0]   arrived_q;
   logic [CHIPS-1:0][4:0]   discard_q;
-  logic [CHIPS-1:0][W-1:0] overload_q, accepted_q, clustered_q, full_q, reset_q;
+  logic [CHIPS-1:0][W-1:0] overload_q, clustered_q, full_q, reset_q;
+  logic [CHIPS-1:0][1:0]   entered_q;
   logic [2:0]              module_q;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHIPS; c++) begin
-      received_q[c]  <= received[c];
       late_q[c]      <= late[c];
       range_q[c]     <= out_of_range[c];
       discard_q[c]   <= lane_discard_valid[c] ? lane_discard_count[c] : 5'd0;
       arrived_q[c]   <= 6'(received[c]) + 6'(lane_discard_valid[c] ? lane_discard_count[c] : 5'd0);
       overload_q[c]  <= overload_add[c*W +: W];
-      accepted_q[c]  <= accepted_add[c*W +: W];
+      entered_q[c]   <= 2'(received[c]) - 2'(late[c]) - 2'(out_of_range[c]);
       clustered_q[c] <= clustered_add[c*W +: W];
       full_q[c]      <= buffer_full_add[c*W +: W];
       reset_q[c]     <= reset_add[c*W +: W];
@@ -114,11 +114,11 @@ module core_counters
   logic       issue_valid;
 
   logic [CHIPS-1:0][8:0]   arrived_acc, late_acc, range_acc, discard_acc;
-  logic [CHIPS-1:0][W-1:0] overload_acc, accepted_acc, clustered_acc, full_acc, reset_acc;
+  logic [CHIPS-1:0][W-1:0] overload_acc, clustered_acc, full_acc, reset_acc;
   logic [2:0][7:0]         module_acc;
 
   logic [CHIPS-1:0][8:0]   arrived_sum, late_sum, range_sum, discard_sum;
-  logic [CHIPS-1:0][W-1:0] overload_sum, accepted_sum, clustered_sum, full_sum, reset_sum;
+  logic [CHIPS-1:0][W-1:0] overload_sum, clustered_sum, full_sum, reset_sum;
   logic [2:0][7:0]         module_sum;
 
   initial begin
@@ -127,7 +127,6 @@ module core_counters
     range_acc     = '0;
     discard_acc   = '0;
     overload_acc  = '0;
-    accepted_acc  = '0;
     clustered_acc = '0;
     full_acc      = '0;
     reset_acc     = '0;
@@ -141,7 +140,6 @@ module core_counters
       range_sum[c]     = range_acc[c] + 9'(range_q[c]);
       discard_sum[c]   = discard_acc[c] + 9'(discard_q[c]);
       overload_sum[c]  = overload_acc[c] + overload_q[c];
-      accepted_sum[c]  = accepted_acc[c] + accepted_q[c];
       clustered_sum[c] = clustered_acc[c] + clustered_q[c];
       full_sum[c]      = full_acc[c] + full_q[c];
       reset_sum[c]     = reset_acc[c] + reset_q[c];
@@ -168,8 +166,6 @@ module core_counters
       else                                           discard_acc[c] <= discard_sum[c];
       if (chip_issue[c] && issue_slot == S_OVERLOAD) overload_acc[c] <= '0;
       else                                           overload_acc[c] <= overload_sum[c];
-      if (chip_issue[c] && issue_slot == S_OVERLOAD) accepted_acc[c] <= '0;
-      else                                           accepted_acc[c] <= accepted_sum[c];
       if (chip_issue[c] && issue_slot == S_CLUSTERED) clustered_acc[c] <= '0;
       else                                            clustered_acc[c] <= clustered_sum[c];
       if (chip_issue[c] && issue_slot == S_FULL)     full_acc[c] <= '0;
@@ -188,7 +184,7 @@ module core_counters
   // ==========================================================================
   // held counts sorter entries less sorter drops. The open entry of each
   // chip holds minus the hits that have left through overload, buffer_full
-  // or the accept point, so held + open is the number of hits in flight.
+  // or clustered, so held + open is the number of hits in flight.
   // A clk_core reset loses exactly these hits. The loss is taken at the
   // first group visit after the reset, which relies on no hit entering
   // after the reset leaving within one sweep pass (the sorter holds every
@@ -204,7 +200,7 @@ module core_counters
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHIPS; c++) begin
-      held[c] <= held[c] + 16'(received_q[c]) - 16'(late_q[c]) - 16'(range_q[c]);
+      held[c] <= held[c] + 16'($signed(entered_q[c]));
       if (rst)
         held_at_reset[c] <= held[c];
     end
@@ -309,12 +305,20 @@ module core_counters
   entry_t stored;
   initial for (int i = 0; i < 256; i++) memory[i] = '0;
 
-  logic [2:0]        chip_a;
-  logic [W-1:0]      delta_a;
+  logic [2:0]                   chip_a;
+  logic [CHIPS-1:0][WORD_W-1:0] error_totals, lost_totals, attempt_totals;
+  logic [W-1:0]                 delta_a;
   logic [W-1:0]      side_a;
   logic [WORD_W-1:0] total_a;
 
   assign chip_a = issue_group[2:0];
+
+  always_comb
+    for (int c = 0; c < CHIPS; c++) begin
+      error_totals[c]   = word_totals[c * 3 + 0];
+      lost_totals[c]    = word_totals[c * 3 + 1];
+      attempt_totals[c] = word_totals[c * 3 + 2];
+    end
 
   always_comb begin
     delta_a = '0;
@@ -327,39 +331,55 @@ module core_counters
         S_RECEIVED:   delta_a = W'(arrived_sum[chip_a]);
         S_LATE:       delta_a = W'(late_sum[chip_a]);
         S_RANGE:      delta_a = W'(range_sum[chip_a]);
-        S_OVERLOAD:   begin delta_a = overload_sum[chip_a]; side_a = accepted_sum[chip_a]; end
+        S_OVERLOAD:   delta_a = overload_sum[chip_a];
         S_CLUSTERED:  delta_a = clustered_sum[chip_a];
         S_FULL:       begin delta_a = full_sum[chip_a]; side_a = W'(discard_sum[chip_a]); end
         S_RESET:      delta_a = reset_sum[chip_a];
-        S_LINK_ERROR: total_a = word_totals[chip_a * 3 + 0];
-        S_LINK_LOST:  total_a = word_totals[chip_a * 3 + 1];
-        S_ATTEMPTS:   total_a = word_totals[chip_a * 3 + 2];
+        S_LINK_ERROR: total_a = error_totals[chip_a];
+        S_LINK_LOST:  total_a = lost_totals[chip_a];
+        S_ATTEMPTS:   total_a = attempt_totals[chip_a];
         default:      ;
       endcase
     end
   end
 
-  logic              valid_b;
-  logic [7:0]        index_b;
-  logic              word_b;
-  logic [W-1:0]      delta_b;
-  logic [W-1:0]      side_b;
-  logic [WORD_W-1:0] total_b;
+  // The store output is registered once more before use, because the block
+  // RAM output alone takes about half a clk_core cycle.
+  logic              valid_p, valid_b;
+  logic [7:0]        index_p, index_b;
+  logic              word_p, word_b;
+  logic [W-1:0]      delta_p, delta_b;
+  logic [W-1:0]      side_p, side_b;
+  logic [WORD_W-1:0] total_p, total_b;
+  logic              zeroing_p, armed_p, reading_p;
   logic              zeroing_b, armed_b, reading_b;
+  entry_t            read_word;
+  initial valid_p = 1'b0;
   initial valid_b = 1'b0;
 
   always_ff @(posedge clk) begin
-    stored    <= memory[{issue_group, issue_slot}];
-    valid_b   <= issue_valid;
-    index_b   <= {issue_group, issue_slot};
-    word_b    <= issue_group != MODULE_GROUP &&
+    read_word <= memory[{issue_group, issue_slot}];
+    valid_p   <= issue_valid;
+    index_p   <= {issue_group, issue_slot};
+    word_p    <= issue_group != MODULE_GROUP &&
                  (issue_slot == S_LINK_ERROR || issue_slot == S_LINK_LOST || issue_slot == S_ATTEMPTS);
-    delta_b   <= delta_a;
-    side_b    <= side_a;
-    total_b   <= total_a;
-    zeroing_b <= zeroing;
-    armed_b   <= armed;
-    reading_b <= read_active && read_pending;
+    delta_p   <= delta_a;
+    side_p    <= side_a;
+    total_p   <= total_a;
+    zeroing_p <= zeroing;
+    armed_p   <= armed;
+    reading_p <= read_active && read_pending;
+
+    stored    <= read_word;
+    valid_b   <= valid_p;
+    index_b   <= index_p;
+    word_b    <= word_p;
+    delta_b   <= delta_p;
+    side_b    <= side_p;
+    total_b   <= total_p;
+    zeroing_b <= zeroing_p;
+    armed_b   <= armed_p;
+    reading_b <= reading_p;
   end
 
   // ==========================================================================
@@ -367,9 +387,9 @@ module core_counters
   // ==========================================================================
   // received adds both link deltas of its chip, reset adds the lane FIFO
   // discards and the loss of a clk_core reset, and open subtracts every
-  // hit that left through overload, buffer_full or the accept point.
+  // hit that left through overload, buffer_full or clustered.
   logic [W:0]        link_sum;
-  logic [W:0]        wide_sum;
+  logic [W+1:0]      wide_sum;
   logic [W-1:0]      discard_saved;
   logic [W:0]        reset_extra;
   logic [WORD_W-1:0] word_delta;
@@ -401,9 +421,10 @@ module core_counters
         S_LINK_ERROR: begin delta_c <= 24'(word_delta); link_sum <= (W+1)'(word_delta); end
         S_LINK_LOST:  begin delta_c <= 24'(word_delta); link_sum <= link_sum + (W+1)'(word_delta); end
         S_ATTEMPTS:   delta_c <= 24'(word_delta);
-        S_OVERLOAD:   begin delta_c <= 24'(delta_b); wide_sum <= (W+1)'(delta_b) + (W+1)'(side_b); end
-        S_FULL:       begin delta_c <= 24'(delta_b); wide_sum <= wide_sum + (W+1)'(delta_b);
+        S_OVERLOAD:   begin delta_c <= 24'(delta_b); wide_sum <= (W+2)'(delta_b); end
+        S_FULL:       begin delta_c <= 24'(delta_b); wide_sum <= wide_sum + (W+2)'(delta_b);
                             discard_saved <= side_b; end
+        S_CLUSTERED:  begin delta_c <= 24'(delta_b); wide_sum <= wide_sum + (W+2)'(delta_b); end
         S_OPEN:       delta_c <= -24'(wide_sum);
         S_RECEIVED:   delta_c <= 24'(delta_b) + 24'(link_sum);
         S_RESET:      delta_c <= 24'(delta_b) + 24'(reset_extra);
@@ -415,8 +436,9 @@ module core_counters
   // ==========================================================================
   // Stages C and D: 48-bit add in two halves, write back
   // ==========================================================================
-  // A slot comes back to the same entry no sooner than eleven cycles later,
-  // so the store needs no forwarding.
+  // A slot comes back to the same entry no sooner than eleven cycles later
+  // and is written five cycles after its read, so the store needs no
+  // forwarding.
   logic              valid_d;
   logic [7:0]        index_d;
   logic              word_d, zeroing_d, armed_d, reading_d;

@@ -291,7 +291,7 @@ module register_file
     if (is_chip_counter)
       index = {2'b00, address[9:7], address[6:3]};
     else if (is_port_counter)
-      index = {4'b1000, 5'(address[7] * 9 + address[6:3])};
+      index = {4'b1000, address[7] ? 5'd9 + 5'(address[6:3]) : 5'(address[6:3])};
     else if (address[5:3] < 3'd3)
       index = {5'b0_1000, 1'b0, address[5:3]};
     else
@@ -314,7 +314,6 @@ module register_file
   logic [31:0] array_value, net_value, map_value;
   logic [31:0] array_value_q, net_value_q, map_value_q;
   logic        known_now, writable_now;
-  logic        known, writable;
   logic        is_array;
   logic [31:0] value;
 
@@ -392,29 +391,111 @@ module register_file
     array_value_q <= array_value;
     net_value_q   <= net_value;
     map_value_q   <= map_value;
-    known         <= known_now;
-    writable      <= writable_now;
   end
 
   assign value = is_array ? array_value_q : is_net ? net_value_q : map_value_q;
 
   // ---------------------------------------------------------------- write checks
-  logic        in_range;
-  logic        idle_only;
+  logic        in_range_now, idle_only_now;
+  logic        in_range, idle_only;
+  logic        is_command, is_clock_status;
 
   always_comb begin
-    in_range  = 1'b1;
-    idle_only = is_trim;
+    in_range_now  = 1'b1;
+    idle_only_now = is_trim;
     case (address)
-      A_COMMAND:       in_range = !(data[0] && data[1]);
-      A_JOIN_WINDOW:   begin in_range = data >= 32'd1 && data <= 32'd15; idle_only = 1'b1; end
-      A_TRAIN_DWELL:   in_range = data >= 32'd8 && data <= 32'd400;
-      A_LOSS_ERRORS:   in_range = data >= 32'd1 && data <= 32'd255;
-      A_LOSS_SILENCE:  in_range = data >= 32'd12 && data <= 32'd65535;
-      A_CHUNK_TIMEOUT: in_range = data >= 32'd1 && data <= 32'd65535;
-      A_CHIP_SPI:      in_range = data[14:8] != 7'h01;
-      default:         in_range = 1'b1;
+      A_COMMAND:       in_range_now = !(data[0] && data[1]);
+      A_JOIN_WINDOW:   begin in_range_now = data >= 32'd1 && data <= 32'd15; idle_only_now = 1'b1; end
+      A_TRAIN_DWELL:   in_range_now = data >= 32'd8 && data <= 32'd400;
+      A_LOSS_ERRORS:   in_range_now = data >= 32'd1 && data <= 32'd255;
+      A_LOSS_SILENCE:  in_range_now = data >= 32'd12 && data <= 32'd65535;
+      A_CHUNK_TIMEOUT: in_range_now = data >= 32'd1 && data <= 32'd65535;
+      A_CHIP_SPI:      in_range_now = data[14:8] != 7'h01;
+      default:         in_range_now = 1'b1;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    in_range        <= in_range_now;
+    idle_only       <= idle_only_now;
+    is_command      <= address == A_COMMAND;
+    is_clock_status <= address == A_CLOCK_STATUS;
+  end
+
+  // ---------------------------------------------------------------- outcome
+  // Everything that depends on the address and data alone is settled in
+  // BUS_SELECT, so BUS_EXEC only adds the conditions that change with time.
+  typedef enum logic [2:0] {
+    OUT_ZERO,
+    OUT_HIGH,
+    OUT_VALUE,
+    OUT_COUNTER,
+    OUT_ATTEMPTS,
+    OUT_WRITE
+  } outcome_t;
+
+  outcome_t    outcome_now, outcome;
+  logic [2:0]  outcome_status_now, outcome_status;
+  logic [31:0] write_value_now, write_value;
+
+  always_comb begin
+    outcome_status_now = ST_OK;
+    if (address[1:0] != 2'b00) begin
+      outcome_now        = OUT_ZERO;
+      outcome_status_now = ST_UNALIGNED;
+    end else if (is_counter && writing) begin
+      outcome_now        = OUT_ZERO;
+      outcome_status_now = ST_READ_ONLY;
+    end else if (is_counter) begin
+      if (counter_high) outcome_now = OUT_HIGH;
+      else              outcome_now = OUT_COUNTER;
+    end else if (is_lane_tap && !writing) begin
+      outcome_now = OUT_ATTEMPTS;
+    end else if (!known_now) begin
+      outcome_now        = OUT_ZERO;
+      outcome_status_now = ST_NO_REGISTER;
+    end else if (!writing) begin
+      outcome_now = OUT_VALUE;
+    end else if (!writable_now) begin
+      outcome_now        = OUT_VALUE;
+      outcome_status_now = ST_READ_ONLY;
+    end else if (!in_range_now) begin
+      outcome_now        = OUT_VALUE;
+      outcome_status_now = ST_BAD_VALUE;
+    end else begin
+      outcome_now = OUT_WRITE;
+    end
+  end
+
+  // reply of a write, the register value after it
+  always_comb begin
+    write_value_now = '0;
+    if (is_trim) begin
+      write_value_now = {16'h0000, data[15:0]};
+    end else if (is_net) begin
+      case (net_register)
+        4'h0, 4'h4, 4'h7:             write_value_now = {16'h0000, data[15:0]};
+        4'h1, 4'h2, 4'h3, 4'h5, 4'h6: write_value_now = data;
+        4'h8:                         write_value_now = {30'h0, data[1:0]};
+        default:                      write_value_now = {1'b1, net_value[30:0]};
+      endcase
+    end else begin
+      case (address)
+        A_SCRATCH, A_JOIN_WINDOW, A_TRAIN_DWELL, A_LOSS_ERRORS, A_LOSS_SILENCE,
+        A_CHUNK_TIMEOUT:  write_value_now = data;
+        A_CHIP_RESET:     write_value_now = {24'h0, data[7:0]};
+        A_PILEUP:         write_value_now = {16'h0, data[15:0]};
+        A_CLOCK_STATUS:   write_value_now = map_value & ~{28'h0, data[3:2], 2'b00};
+        A_CHIP_SPI:       write_value_now = {1'b1, map_value[30:0]};
+        default:          write_value_now = '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    outcome        <= outcome_now;
+    outcome_status <= outcome_status_now;
+    write_value    <= write_value_now;
   end
 
   // ---------------------------------------------------------------- access
@@ -431,7 +512,7 @@ module register_file
     bus_command_clear     = 1'b0;
     bus_clear_a           = 1'b0;
     bus_clear_b           = 1'b0;
-    if (bus_state == BUS_EXEC && writing && address == A_COMMAND && in_range && !command_valid) begin
+    if (bus_state == BUS_EXEC && writing && is_command && in_range && !command_valid) begin
       if (data[0] && !frame_open) begin
         if (idle && !clear_pending && !counter_clear_busy && !command_valid)
           issue_open = 1'b1;
@@ -447,7 +528,7 @@ module register_file
       if (data[3])
         bus_command_clear = 1'b1;
     end
-    if (bus_state == BUS_EXEC && writing && address == A_CLOCK_STATUS) begin
+    if (bus_state == BUS_EXEC && writing && is_clock_status) begin
       bus_clear_a = data[2];
       bus_clear_b = data[3];
     end
@@ -515,110 +596,86 @@ module register_file
 
         // A command waits here while the previous one is still on its way
         // to clk_ref.
-        BUS_EXEC: if (!(writing && address == A_COMMAND && command_valid)) begin
-          reply   <= value;
-          status  <= ST_OK;
-          if (address[1:0] != 2'b00) begin
-            reply     <= '0;
-            status    <= ST_UNALIGNED;
-            bus_state <= BUS_DONE;
-          end else if (is_counter) begin
-            if (writing) begin
-              reply     <= '0;
-              status    <= ST_READ_ONLY;
-              bus_state <= BUS_DONE;
-            end else if (counter_high) begin
-              reply     <= {16'h0000, latched_high};
-              bus_state <= BUS_DONE;
-            end else if (!counter_clear_busy) begin
-              counter_read  <= 1'b1;
-              counter_index <= index;
-              bus_state     <= BUS_COUNTER;
-            end else begin
-              bus_state     <= BUS_EXEC;
+        BUS_EXEC: if (!(writing && is_command && command_valid)) begin
+          reply     <= '0;
+          status    <= outcome_status;
+          bus_state <= BUS_DONE;
+          case (outcome)
+            OUT_HIGH:  reply <= {16'h0000, latched_high};
+            OUT_VALUE: reply <= value;
+            OUT_COUNTER, OUT_ATTEMPTS: begin
+              reply <= value;
+              if (counter_clear_busy) begin
+                bus_state <= BUS_EXEC;
+              end else begin
+                counter_read  <= 1'b1;
+                counter_index <= (outcome == OUT_ATTEMPTS) ? {2'b00, lane[3:1], ATTEMPTS_SLOT} : index;
+                bus_state     <= BUS_COUNTER;
+              end
             end
-          end else if (is_lane_tap && !writing) begin
-            if (!counter_clear_busy) begin
-              counter_read  <= 1'b1;
-              counter_index <= {2'b00, lane[3:1], ATTEMPTS_SLOT};
-              bus_state     <= BUS_COUNTER;
-            end
-          end else if (!known) begin
-            reply     <= '0;
-            status    <= ST_NO_REGISTER;
-            bus_state <= BUS_DONE;
-          end else if (!writing) begin
-            bus_state <= BUS_DONE;
-          end else if (!writable) begin
-            status    <= ST_READ_ONLY;
-            bus_state <= BUS_DONE;
-          end else if (!in_range) begin
-            status    <= ST_BAD_VALUE;
-            bus_state <= BUS_DONE;
-          end else if (idle_only && !idle) begin
-            status    <= ST_BUSY;
-            bus_state <= BUS_DONE;
-          end else begin
-            bus_state <= BUS_DONE;
-            if (is_trim) begin
-              offset_trim[chip] <= data[15:0];
-              reply             <= {16'h0000, data[15:0]};
-            end else if (is_net) begin
-              case (net_register)
-                4'h0: begin mac_high[port]      <= data[15:0]; reply <= {16'h0, data[15:0]}; end
-                4'h1: begin mac_low[port]       <= data;       reply <= data; end
-                4'h2: begin own_ip[port]        <= data;       reply <= data; end
-                4'h3: begin udp_ports[port]     <= data;       reply <= data; end
-                4'h4: begin dest_mac_high[port] <= data[15:0]; reply <= {16'h0, data[15:0]}; end
-                4'h5: begin dest_mac_low[port]  <= data;       reply <= data; end
-                4'h6: begin dest_ip[port]       <= data;       reply <= data; end
-                4'h7: begin dest_port[port]     <= data[15:0]; reply <= {16'h0, data[15:0]}; end
-                4'h8: begin port_control[port]  <= data[1:0];  reply <= {30'h0, data[1:0]}; end
-                default: begin
-                  if (mdio_busy[port]) begin
-                    status <= ST_BUSY;
-                  end else begin
-                    mdio_start[port] <= 1'b1;
-                    mdio_command     <= data;
-                    reply            <= {1'b1, value[30:0]};
+            OUT_WRITE: begin
+              reply <= write_value;
+              if (idle_only && !idle) begin
+                reply  <= value;
+                status <= ST_BUSY;
+              end else if (is_trim) begin
+                offset_trim[chip] <= data[15:0];
+              end else if (is_net) begin
+                case (net_register)
+                  4'h0: mac_high[port]      <= data[15:0];
+                  4'h1: mac_low[port]       <= data;
+                  4'h2: own_ip[port]        <= data;
+                  4'h3: udp_ports[port]     <= data;
+                  4'h4: dest_mac_high[port] <= data[15:0];
+                  4'h5: dest_mac_low[port]  <= data;
+                  4'h6: dest_ip[port]       <= data;
+                  4'h7: dest_port[port]     <= data[15:0];
+                  4'h8: port_control[port]  <= data[1:0];
+                  default: begin
+                    if (mdio_busy[port]) begin
+                      reply  <= value;
+                      status <= ST_BUSY;
+                    end else begin
+                      mdio_start[port] <= 1'b1;
+                      mdio_command     <= data;
+                    end
                   end
-                end
-              endcase
-            end else begin
-              case (address)
-                A_SCRATCH:       begin scratch <= data; reply <= data; end
-                A_CHIP_RESET:    begin chip_reset <= data[7:0]; reply <= {24'h0, data[7:0]}; end
-                A_DOMAIN_RESET:  domain_reset <= data[6:0];
-                A_JOIN_WINDOW:   begin join_window <= data[3:0]; reply <= data; end
-                A_TRAIN_DWELL:   begin train_dwell <= data[15:0]; reply <= data; end
-                A_LOSS_ERRORS:   begin loss_errors <= data[7:0]; reply <= data; end
-                A_LOSS_SILENCE:  begin loss_silence <= data[15:0]; reply <= data; end
-                A_PILEUP:        begin pileup_threshold <= data[15:0]; reply <= {16'h0, data[15:0]}; end
-                A_CHUNK_TIMEOUT: begin chunk_timeout <= data[15:0]; reply <= data; end
-                A_CLOCK_STATUS:  reply <= value & ~{28'h0, data[3:2], 2'b00};
-                A_CHIP_SPI: begin
-                  if (spi_busy) begin
-                    status <= ST_BUSY;
-                  end else begin
-                    spi_valid <= 1'b1;
-                    spi_chip  <= data[26:24];
-                    spi_frame <= data[15:0];
-                    reply     <= {1'b1, value[30:0]};
+                endcase
+              end else begin
+                case (address)
+                  A_SCRATCH:       scratch <= data;
+                  A_CHIP_RESET:    chip_reset <= data[7:0];
+                  A_DOMAIN_RESET:  domain_reset <= data[6:0];
+                  A_JOIN_WINDOW:   join_window <= data[3:0];
+                  A_TRAIN_DWELL:   train_dwell <= data[15:0];
+                  A_LOSS_ERRORS:   loss_errors <= data[7:0];
+                  A_LOSS_SILENCE:  loss_silence <= data[15:0];
+                  A_PILEUP:        pileup_threshold <= data[15:0];
+                  A_CHUNK_TIMEOUT: chunk_timeout <= data[15:0];
+                  A_CHIP_SPI: begin
+                    if (spi_busy) begin
+                      reply  <= value;
+                      status <= ST_BUSY;
+                    end else begin
+                      spi_valid <= 1'b1;
+                      spi_chip  <= data[26:24];
+                      spi_frame <= data[15:0];
+                    end
                   end
-                end
-                A_COMMAND: begin
-                  reply <= '0;
-                  if (data[2] && !calibrate_allowed)
-                    status <= ST_BUSY;
-                  else if (data[2])
-                    calibration_toggle <= ~calibration_toggle;
-                  if (issue_open || issue_close || issue_calibrate)
-                    bus_state <= BUS_COMMAND;
-                end
-                default: ;
-              endcase
+                  A_COMMAND: begin
+                    if (data[2] && !calibrate_allowed)
+                      status <= ST_BUSY;
+                    else if (data[2])
+                      calibration_toggle <= ~calibration_toggle;
+                    if (issue_open || issue_close || issue_calibrate)
+                      bus_state <= BUS_COMMAND;
+                  end
+                  default: ;
+                endcase
+              end
             end
-          end
+            default: ;
+          endcase
         end
 
         BUS_COUNTER: if (counter_done) begin

@@ -69,17 +69,21 @@ module serial_control
 
   // ---------------------------------------------------------------- arbiter
 
+  // Requesters after the one served last win over those before it.
+  logic [CHIPS:0] after_last;
+  logic [CHIPS:0] upper;
+
   always_comb begin
-    next  = last_served;
-    found = 1'b0;
-    for (int k = 1; k <= CHIPS + 1; k++) begin
-      logic [4:0] candidate;
-      candidate = {1'b0, last_served} + 5'(k);
-      if (candidate > 5'(CHIPS))
-        candidate = candidate - 5'(CHIPS + 1);
-      if (!found && pending[candidate[3:0]]) begin
-        next  = candidate[3:0];
-        found = 1'b1;
+    for (int k = 0; k <= CHIPS; k++)
+      after_last[k] = 4'(k) > last_served;
+    upper = pending & after_last;
+    found = pending != '0;
+    next  = '0;
+    for (int k = CHIPS; k >= 0; k--) begin
+      if (upper != '0) begin
+        if (upper[k]) next = 4'(k);
+      end else if (pending[k]) begin
+        next = 4'(k);
       end
     end
   end

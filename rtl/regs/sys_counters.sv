@@ -62,7 +62,7 @@ module sys_counters #(
   // ==========================================================================
   // An entry comes back only after SOURCES cycles, so the store needs no
   // forwarding.
-  logic [47:0] memory [32];
+  (* ram_style = "block" *) logic [47:0] memory [32];
   logic [47:0] stored;
   initial for (int i = 0; i < 32; i++) memory[i] = '0;
 

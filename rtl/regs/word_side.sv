@@ -99,18 +99,59 @@ module word_side
   );
 
   // ---------------------------------------------------------------- status
-  localparam int STATUS_W = SIDE_CHIPS * (1 + 1 + 16 + 12) + 2 * SIDE_CHIPS * (1 + 1 + 21);
+  // Each field crosses in its own copy, which keeps the load enable of every
+  // held word small enough to route within a word-clock cycle. A chip's
+  // delay fields share one copy, so MEASURED_DELAY is never torn.
+  localparam int HALF = SIDE_CHIPS / 2;
 
-  snapshot_xfer #(.WIDTH(STATUS_W)) status (
+  snapshot_xfer #(.WIDTH(SIDE_CHIPS + 4 * SIDE_CHIPS)) flag_status (
     .src_clk  (clk_word),
     .src_rst  (word_rst),
-    .src_data ({chip_up, lane_aligned, lane_training, lane_tap, window_first, window_last,
-                delay_valid, delay_fine, delay_wait}),
+    .src_data ({chip_up, lane_aligned, lane_training}),
     .dst_clk  (clk_sys),
     .dst_rst  (sys_rst),
-    .dst_data ({sys_chip_up, sys_lane_aligned, sys_lane_training, sys_lane_tap, sys_window_first,
-                sys_window_last, sys_delay_valid, sys_delay_fine, sys_delay_wait})
+    .dst_data ({sys_chip_up, sys_lane_aligned, sys_lane_training})
   );
+
+  snapshot_xfer #(.WIDTH(14 * SIDE_CHIPS)) tap_status (
+    .src_clk  (clk_word),
+    .src_rst  (word_rst),
+    .src_data (lane_tap),
+    .dst_clk  (clk_sys),
+    .dst_rst  (sys_rst),
+    .dst_data (sys_lane_tap)
+  );
+
+  snapshot_xfer #(.WIDTH(14 * SIDE_CHIPS)) first_status (
+    .src_clk  (clk_word),
+    .src_rst  (word_rst),
+    .src_data (window_first),
+    .dst_clk  (clk_sys),
+    .dst_rst  (sys_rst),
+    .dst_data (sys_window_first)
+  );
+
+  snapshot_xfer #(.WIDTH(14 * SIDE_CHIPS)) last_status (
+    .src_clk  (clk_word),
+    .src_rst  (word_rst),
+    .src_data (window_last),
+    .dst_clk  (clk_sys),
+    .dst_rst  (sys_rst),
+    .dst_data (sys_window_last)
+  );
+
+  for (genvar half = 0; half < 2; half++) begin : g_delay
+    snapshot_xfer #(.WIDTH(HALF * 29)) delay_status (
+      .src_clk  (clk_word),
+      .src_rst  (word_rst),
+      .src_data ({delay_valid[half*HALF +: HALF], delay_fine[half*HALF +: HALF],
+                  delay_wait[half*HALF +: HALF]}),
+      .dst_clk  (clk_sys),
+      .dst_rst  (sys_rst),
+      .dst_data ({sys_delay_valid[half*HALF +: HALF], sys_delay_fine[half*HALF +: HALF],
+                  sys_delay_wait[half*HALF +: HALF]})
+    );
+  end
 
   // ---------------------------------------------------------------- settings
   localparam logic [40:0] SETTINGS_RESET = {16'd384, 8'd8, 16'd240, 1'b0};

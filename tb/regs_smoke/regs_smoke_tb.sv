@@ -135,7 +135,6 @@ module regs_smoke_tb;
   // ==========================================================================
   longint expect_count [8][9];
   longint open_hits [8];
-  longint fifo_hits [8];
   longint module_expect [3];
   longint port_expect [2][9];
   bit     traffic = 0;
@@ -160,18 +159,6 @@ module regs_smoke_tb;
     buffer_full_add    <= '0;
     record_accepted    <= 0;
     record_dropped     <= 0;
-
-    // the ledger keeps counting through a clk_core reset
-    for (int c = 0; c < 8; c++) begin
-      if (fifo_hits[c] > 0 && $urandom_range(0, 7) == 0) begin
-        int n;
-        n = (fifo_hits[c] > 3) ? 3 : int'(fifo_hits[c]);
-        clustered_add[c*16 +: 16] <= 16'(n);
-        fifo_hits[c] -= n;
-        expect_count[c][R_CLUSTERED] += n;
-        break;
-      end
-    end
 
     if (core_rst) begin
       exit_after = $realtime + 4000.0;
@@ -219,7 +206,8 @@ module regs_smoke_tb;
             0: begin overload_add[c*16 +: 16] <= 16'(n);    expect_count[c][R_OVERLOAD] += n;    open_hits[c] -= n; end
             1: begin buffer_full_add[c*16 +: 16] <= 16'(n); expect_count[c][R_BUFFER_FULL] += n; open_hits[c] -= n;
                      record_dropped <= 1; module_expect[1]++; end
-            2, 3, 4: begin accepted_add[c*16 +: 16] <= 16'(n); fifo_hits[c] += n; open_hits[c] -= n;
+            2, 3, 4: begin accepted_add[c*16 +: 16] <= 16'(n); clustered_add[c*16 +: 16] <= 16'(n);
+                     expect_count[c][R_CLUSTERED] += n; open_hits[c] -= n;
                      record_accepted <= 1; module_expect[0]++; end
             default: ;
           endcase
@@ -333,7 +321,6 @@ module regs_smoke_tb;
 
     for (int c = 0; c < 8; c++) begin
       open_hits[c] = 0;
-      fifo_hits[c] = 0;
       for (int r = 0; r < 9; r++) expect_count[c][r] = 0;
     end
     foreach (module_expect[k]) module_expect[k] = 0;
@@ -402,14 +389,15 @@ module regs_smoke_tb;
         if (open_hits[c] > 0) begin
           busy = 1;
           @(posedge clk_core);
-          accepted_add[c*16 +: 16] <= 16'(open_hits[c]);
-          fifo_hits[c] += open_hits[c];
+          accepted_add[c*16 +: 16]  <= 16'(open_hits[c]);
+          clustered_add[c*16 +: 16] <= 16'(open_hits[c]);
+          expect_count[c][R_CLUSTERED] += open_hits[c];
           open_hits[c] = 0;
           @(posedge clk_core);
-          accepted_add <= '0;
+          accepted_add  <= '0;
+          clustered_add <= '0;
         end
       end
-      for (int c = 0; c < 8; c++) if (fifo_hits[c] > 0) busy = 1;
       if (!busy) break;
       #1000;
     end
