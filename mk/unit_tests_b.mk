@@ -69,3 +69,41 @@ test-record-partial: $(RECORD_SIM_16)
 
 test-record-resets: $(RECORD_SIM_16)
 	$(call unit_b_run,$<,+scenario=resets,$(RECORD_UNIT_DIR)/resets.log,record-resets,$@)
+
+# ---------------------------------------------------------------- Ethernet unit
+ETH_UNIT_SRC := rtl/eth/lint.vlt rtl/common/sync_bits.sv rtl/common/reset_bridge.sv \
+                rtl/common/handshake_xfer.sv rtl/eth/eth_pkg.sv rtl/eth/eth_rx_buffer.sv \
+                rtl/eth/eth_rx_parse.sv rtl/eth/eth_requests.sv rtl/eth/eth_tx.sv \
+                rtl/eth/eth_dispatch.sv rtl/eth/eth_unit.sv tb/eth/eth_unit_tb.sv
+ETH_UNIT_DIR := $(UNIT_B_BUILD)/eth
+ETH_UNIT_SIM := $(ETH_UNIT_DIR)/obj/eth_unit_tb
+
+$(ETH_UNIT_SIM): $(ETH_UNIT_SRC)
+	rm -rf $(ETH_UNIT_DIR)/obj && mkdir -p $(ETH_UNIT_DIR)/obj
+	$(UNIT_B_VLT) --top-module eth_unit_tb -Mdir $(ETH_UNIT_DIR)/obj -o eth_unit_tb $(ETH_UNIT_SRC) \
+	    > $(ETH_UNIT_DIR)/obj/build.log 2>&1 \
+	    || { tail -n 20 $(ETH_UNIT_DIR)/obj/build.log; echo "FAIL Ethernet unit testbench: build"; exit 1; }
+
+TESTS += test-eth-bad-case test-eth-data test-eth-requests test-eth-request-order test-eth-pause \
+         test-eth-rx-resets
+
+.PHONY: test-eth-bad-case test-eth-data test-eth-requests test-eth-request-order test-eth-pause \
+        test-eth-rx-resets
+
+test-eth-bad-case: $(ETH_UNIT_SIM)
+	$(call unit_b_expect_fail,$<,$(UNIT_B_CASES)/eth_flipped_byte.args,$(ETH_UNIT_DIR)/bad_case.log,eth-data,$@)
+
+test-eth-data: $(ETH_UNIT_SIM)
+	$(call unit_b_run,$<,+scenario=data,$(ETH_UNIT_DIR)/data.log,eth-data,$@)
+
+test-eth-requests: $(ETH_UNIT_SIM)
+	$(call unit_b_run,$<,+scenario=requests,$(ETH_UNIT_DIR)/requests.log,eth-requests,$@)
+
+test-eth-request-order: $(ETH_UNIT_SIM)
+	$(call unit_b_run,$<,+scenario=request-order,$(ETH_UNIT_DIR)/request_order.log,eth-request-order,$@)
+
+test-eth-pause: $(ETH_UNIT_SIM)
+	$(call unit_b_run,$<,+scenario=pause,$(ETH_UNIT_DIR)/pause.log,eth-pause,$@)
+
+test-eth-rx-resets: $(ETH_UNIT_SIM)
+	$(call unit_b_run,$<,+scenario=rx-resets,$(ETH_UNIT_DIR)/rx_resets.log,eth-rx-resets,$@)
