@@ -65,15 +65,15 @@ The sequencer costs the cycles below per word.
 ==================================  =======================================
 Word                                Cycles
 ==================================  =======================================
-WMARK, DOWN, SUM_Q to SUM_T         2
-EDGE or POISON                      7 + n, n edge-map reads (3 to 7)
+WMARK, DOWN, SUM_Q to SUM_T         3
+EDGE or POISON                      8 + n, n edge-map reads (3 to 7)
 FRAG_END, new union                 11 + 3 per edge hit
 FRAG_END, each union merged         12 + bits of the first-time difference
 release of one union                12
 ==================================  =======================================
 
-A one-hit fragment that touches nothing therefore takes about 34 cycles, and
-one that joins a union about 55.
+A one-hit fragment that touches nothing therefore takes about 40 cycles, and
+one that joins a union about 60.
 
 3.2 Lookup
 ----------

@@ -62,7 +62,7 @@ module seam_merger
   // State
   // ==========================================================================
   typedef enum logic [4:0] {
-    S_INIT, S_WAIT, S_DISPATCH, S_LOOKUP, S_DRAIN, S_EDGE_DONE,
+    S_INIT, S_WAIT, S_DECODE, S_DISPATCH, S_LOOKUP, S_DRAIN, S_EDGE_DONE,
     S_COMMIT, S_DROP_NEXT, S_DROP_READ, S_DROP_FINISH,
     S_BLACKOUT_NEXT, S_BLACKOUT_READ,
     S_MERGE_NEXT, S_MERGE_READ, S_MERGE_MULTIPLY, S_MERGE_ADD,
@@ -77,6 +77,7 @@ module seam_merger
   step_t                         step;
   fragment_step_t                fragment_step;
   fragment_step_t                fragment_next;
+  fragment_step_t                fragment_held;
 
   logic [STAMP_W-1:0]            window;
   logic [CHIPS-1:0][TICK_W-1:0]  watermark;
@@ -131,7 +132,7 @@ module seam_merger
       keep  <= 1'b0;
     end else begin
       if (accept) keep <= keep_next;
-      if (step == S_DISPATCH) keep <= fragment_next != F_BETWEEN;
+      if (step == S_DISPATCH) keep <= fragment_held != F_BETWEEN;
       if (grant_found && ((accept && !keep_next) || (!keep && !engine_valid[grant]))) grant <= grant_next;
     end
     if (accept) begin
@@ -389,7 +390,7 @@ module seam_merger
 
   // A decision is kept only from a cycle that changes no row, so it still
   // holds when the release starts.
-  assign quiet      = step == S_WAIT || step == S_DISPATCH || step == S_LOOKUP || step == S_DRAIN ||
+  assign quiet      = step == S_WAIT || step == S_DECODE || step == S_DISPATCH || step == S_LOOKUP || step == S_DRAIN ||
                       step == S_EDGE_DONE;
   assign release_go = release_due && !keep && fragment_step == F_BETWEEN;
 
@@ -605,6 +606,20 @@ module seam_merger
       items_valid[i] = item_exists(word_x, word_y, 4'(i));
   end
 
+  // decode registered a cycle ahead of the dispatch
+  logic                    expected_held;
+  logic                    stale_held;
+  logic                    blackout_held;
+  logic [ITEMS-1:0]        items_held;
+
+  always_ff @(posedge clk) begin
+    expected_held <= expected;
+    stale_held    <= stale;
+    blackout_held <= blackout_touch;
+    items_held    <= items_valid;
+    fragment_held <= fragment_next;
+  end
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -761,19 +776,21 @@ module seam_merger
           if (row_state[release_row] == ROW_OPEN) step <= S_RELEASE_READ;
           else                                    step <= S_RELEASE_FREE;
         end else if (accept) begin
-          step <= S_DISPATCH;
+          step <= S_DECODE;
         end
       end
 
+      S_DECODE: step <= S_DISPATCH;
+
       S_DISPATCH: begin
         step          <= S_WAIT;
-        fragment_step <= fragment_next;
-        if (!expected || stale) begin
+        fragment_step <= fragment_held;
+        if (!expected_held || stale_held) begin
           protocol_error <= 1'b1;
           if (fragment_step >= F_SUM_X) overload_add <= chip_size;
         end
         if (kind == KIND_DOWN) degraded[chip] <= 1'b1;
-        if (expected && !stale) begin
+        if (expected_held && !stale_held) begin
           case (kind)
             KIND_EDGE, KIND_POISON: begin
               if (fragment_step == F_BETWEEN) begin
@@ -785,10 +802,10 @@ module seam_merger
                 fragment_facing   <= '0;
                 edge_count        <= '0;
               end
-              if (kind == KIND_EDGE && blackout_touch) fragment_poisoned <= 1'b1;
+              if (kind == KIND_EDGE && blackout_held) fragment_poisoned <= 1'b1;
               poison_word  <= kind == KIND_POISON;
               word_blocked <= 1'b0;
-              items_left   <= items_valid;
+              items_left   <= items_held;
               step         <= S_LOOKUP;
             end
             KIND_SUM_Q: begin
