@@ -34,7 +34,7 @@ module cluster_engine
   // ==========================================================================
   // State
   // ==========================================================================
-  typedef enum logic [1:0] { PHASE_ITEM, PHASE_MERGE, PHASE_DROP, PHASE_SLOT } phase_t;
+  typedef enum logic [1:0] { PHASE_SEARCH, PHASE_ISSUE, PHASE_MERGE, PHASE_DROP } phase_t;
 
   // live-hit store
   logic [STORE-1:0]      entry_valid;
@@ -88,7 +88,6 @@ module cluster_engine
   logic [NODE_W-1:0]     out_tail;
   logic [TICK_W-1:0]     out_first;
   logic [ROW_ID_W-1:0]      scan_index;
-  logic [TICK_W-1:0]     scan_first;
   list_t                 out_list;
   list_t                 scan_list;
 
@@ -101,7 +100,6 @@ module cluster_engine
   assign out_head   = out_list.head;
   assign out_tail   = out_list.tail;
   assign out_first  = out_list.first;
-  assign scan_first = scan_list.first;
 
   // Lane 0 holds the next pointer and offset bit 0, so a link rewrites lane 0
   // alone and restores that bit from the tail copy kept per row.
@@ -178,7 +176,7 @@ module cluster_engine
   assign hit_y     = hit.y[7:0];
   assign hit_edge  = seam_x(hit.x) || seam_y(hit.y);
 
-  assign sort_ready = !rst && phase == PHASE_ITEM && !poison_hit_full;
+  assign sort_ready = !rst && phase == PHASE_SEARCH && !poison_hit_full;
   assign take       = sort_valid && sort_ready;
   assign take_hit   = take && sort_data.kind == SORT_HIT;
 
@@ -215,6 +213,25 @@ module cluster_engine
   assign region_touch  = |(neighbour & entry_region) || box_touch;
   assign region_active = box_active || |(entry_valid & entry_region);
 
+  // search results wait one cycle for the issue
+  hit_t                  staged_hit;
+  logic [TICK_W-1:0]     staged_tick;
+  logic                  staged_edge;
+  logic [STORE-1:0]      staged_match;
+  logic                  staged_across;
+  logic                  staged_region;
+
+  always_ff @(posedge clk) begin
+    if (take_hit) begin
+      staged_hit    <= hit;
+      staged_tick   <= item_tick;
+      staged_edge   <= hit_edge;
+      staged_match  <= match;
+      staged_across <= |across;
+      staged_region <= region_touch;
+    end
+  end
+
   // ==========================================================================
   // Selection shared by search, merge, drop and expiry
   // ==========================================================================
@@ -228,8 +245,8 @@ module cluster_engine
 
   always_comb begin
     case (phase)
-      PHASE_ITEM:  select_from = match;
-      PHASE_SLOT:  select_from = entry_valid & entry_dead;
+      PHASE_SEARCH: select_from = entry_valid & entry_dead;
+      PHASE_ISSUE:  select_from = staged_match;
       default:     select_from = pending;
     endcase
   end
@@ -290,19 +307,19 @@ module cluster_engine
   logic                  close_push;
   logic [ROW_ID_W-1:0]      close_push_row;
 
-  assign quarantine  = store_full || region_touch || (!select_any && rows_full) ||
-                       (hit_edge && !node_available);
+  assign quarantine  = store_full || staged_region || (!select_any && rows_full) ||
+                       (staged_edge && !node_available);
   assign target      = select_any ? select_row : free_row;
   assign target_edge = select_any && row_edge[select_row];
 
   always_comb begin
     joined_list = sel_list;
-    if (hit_edge) begin
+    if (staged_edge) begin
       joined_list.head = new_node;
       if (!target_edge) begin
         joined_list.tail     = new_node;
-        joined_list.tail_bit = hit.t[0];
-        joined_list.first    = item_tick;
+        joined_list.tail_bit = staged_hit.t[0];
+        joined_list.first    = staged_tick;
       end
     end
   end
@@ -315,15 +332,15 @@ module cluster_engine
     end
   end
 
-  assign close_take = phase == PHASE_SLOT && close_pending && close_credits != '0;
+  assign close_take = phase == PHASE_SEARCH && close_pending && close_credits != '0;
 
   always_comb begin
     issue        = '0;
-    issue.hit    = hit;
+    issue.hit    = staged_hit;
     issue.target = target;
     issue.row    = target;
     case (phase)
-      PHASE_ITEM: if (take_hit) begin
+      PHASE_ISSUE: begin
         issue.valid = 1'b1;
         issue.last  = ~|select_rest;
         if (quarantine) begin
@@ -346,7 +363,7 @@ module cluster_engine
         issue.row    = select_row;
         issue.last   = 1'b1;
       end
-      PHASE_SLOT: if (close_take) begin
+      PHASE_SEARCH: if (close_take) begin
         issue.valid    = 1'b1;
         issue.role     = ROLE_CLOSE;
         issue.row      = close_next;
@@ -368,13 +385,12 @@ module cluster_engine
   logic                  hit_dropped;
   logic                  poison_hit_push;
 
-  assign drop_row = (phase == PHASE_ITEM && take_hit && quarantine && select_any) ||
-                    phase == PHASE_DROP;
+  assign drop_row = (phase == PHASE_ISSUE && quarantine && select_any) || phase == PHASE_DROP;
   assign poison_row_push = drop_row && row_edge[select_row];
   assign poison_row_id   = select_row;
-  assign hit_dropped     = take_hit && quarantine;
-  assign poison_hit_push = hit_dropped && hit_edge;
-  assign node_take       = take_hit && !quarantine && hit_edge;
+  assign hit_dropped     = phase == PHASE_ISSUE && quarantine;
+  assign poison_hit_push = hit_dropped && staged_edge;
+  assign node_take       = phase == PHASE_ISSUE && !quarantine && staged_edge;
 
   // list and node writes
   always_comb begin
@@ -385,13 +401,13 @@ module cluster_engine
     node_link          = 1'b0;
     node_write_address = op_list.tail;
     node_write_data    = {27'd0, op_list.tail_bit, sel_list.head};
-    if (phase == PHASE_ITEM && node_take) begin
+    if (node_take) begin
       list_write         = 1'b1;
       list_write_row     = target;
       list_write_data    = joined_list;
       node_write         = 1'b1;
       node_write_address = new_node;
-      node_write_data    = {edge_code(hit.x, hit_y), hit.t[OFFSET_W-1:0], sel_list.head};
+      node_write_data    = {edge_code(staged_hit.x, staged_hit.y[7:0]), staged_hit.t[OFFSET_W-1:0], sel_list.head};
     end else if (phase == PHASE_MERGE && row_edge[select_row]) begin
       list_write = 1'b1;
       node_link  = op_edge;
@@ -405,75 +421,95 @@ module cluster_engine
       row_hold    <= '0;
       row_edge    <= '0;
       box_active  <= 1'b0;
-      phase       <= PHASE_ITEM;
+      phase       <= PHASE_SEARCH;
       now         <= '0;
       pending     <= '0;
     end else begin
       row_over <= row_over | (row_open & {ROWS{region_active}});
 
       case (phase)
-        // ------------------------------------------------------------ item
-        PHASE_ITEM: begin
-          phase <= PHASE_SLOT;
+        // ------------------------------------------------------------ search
+        PHASE_SEARCH: begin
           if (take) begin
-            now        <= item_tick;
-            entry_dead <= entry_dead | expire;
+            now         <= item_tick;
+            entry_dead  <= entry_dead | expire;
+            entry_split <= entry_split | (across & ~entry_region);
           end
-          if (take_hit) begin
-            pending <= select_rest;
-            if (!quarantine) begin
-              entry_split <= entry_split | (across & ~entry_region);
-              entry_valid[free_entry]  <= 1'b1;
-              entry_region[free_entry] <= 1'b0;
-              entry_dead[free_entry]   <= 1'b0;
-              entry_split[free_entry]  <= |across;
-              entry_parity[free_entry] <= item_tick[COARSE_W];
-              entry_time[free_entry]   <= item_tick[AGE_W-1:0];
-              entry_x[free_entry]      <= hit_x;
-              entry_y[free_entry]      <= hit_y;
-              entry_row[free_entry]    <= target;
+          if (take_hit) phase <= PHASE_ISSUE;
 
-              row_open[target] <= 1'b1;
-              row_edge[target] <= target_edge || hit_edge;
-              if (!select_any) begin
-                row_split[target] <= 1'b0;
-                row_over[target]  <= region_active;
-              end
-              op_target <= target;
-              op_list   <= joined_list;
-              op_edge   <= target_edge || hit_edge;
-              if (|select_rest) phase <= PHASE_MERGE;
-            end else begin
-              if (select_any) begin
-                entry_region <= entry_region | select_mates;
+          // one expiry per search cycle
+          if (select_any) begin
+            entry_valid[select_entry] <= 1'b0;
+            if (!entry_region[select_entry]) begin
+              row_split[select_row] <= row_split[select_row] || entry_split[select_entry];
+              if (!select_others) begin
                 row_open[select_row] <= 1'b0;
-                if (row_edge[select_row]) row_hold[select_row] <= 1'b1;
-                if (|select_rest) phase <= PHASE_DROP;
+                row_hold[select_row] <= 1'b1;
               end
+            end
+          end
+          if (box_active) begin
+            logic [TICK_W-1:0] since;
+            since = now - box_last;
+            if (!since[TICK_W-1] && since > TICK_W'(window) + 1'b1) box_active <= 1'b0;
+          end
+        end
 
-              // the dropped hit stays in view as a region entry, or in the box
-              if (!store_full) begin
-                entry_valid[free_entry]  <= 1'b1;
-                entry_region[free_entry] <= 1'b1;
-                entry_dead[free_entry]   <= 1'b0;
-                entry_parity[free_entry] <= item_tick[COARSE_W];
-                entry_time[free_entry]   <= item_tick[AGE_W-1:0];
-                entry_x[free_entry]      <= hit_x;
-                entry_y[free_entry]      <= hit_y;
-              end else if (!box_active) begin
-                box_active <= 1'b1;
-                box_x_low  <= hit_x;
-                box_x_high <= hit_x;
-                box_y_low  <= hit_y;
-                box_y_high <= hit_y;
-                box_last   <= item_tick;
-              end else begin
-                if (hit_x < box_x_low)  box_x_low  <= hit_x;
-                if (hit_x > box_x_high) box_x_high <= hit_x;
-                if (hit_y < box_y_low)  box_y_low  <= hit_y;
-                if (hit_y > box_y_high) box_y_high <= hit_y;
-                box_last <= item_tick;
-              end
+        // ------------------------------------------------------------ issue
+        PHASE_ISSUE: begin
+          phase   <= PHASE_SEARCH;
+          pending <= select_rest;
+          if (!quarantine) begin
+            entry_valid[free_entry]  <= 1'b1;
+            entry_region[free_entry] <= 1'b0;
+            entry_dead[free_entry]   <= 1'b0;
+            entry_split[free_entry]  <= staged_across;
+            entry_parity[free_entry] <= staged_tick[COARSE_W];
+            entry_time[free_entry]   <= staged_tick[AGE_W-1:0];
+            entry_x[free_entry]      <= staged_hit.x[7:0];
+            entry_y[free_entry]      <= staged_hit.y[7:0];
+            entry_row[free_entry]    <= target;
+
+            row_open[target] <= 1'b1;
+            row_edge[target] <= target_edge || staged_edge;
+            if (!select_any) begin
+              row_split[target] <= 1'b0;
+              row_over[target]  <= region_active;
+            end
+            op_target <= target;
+            op_list   <= joined_list;
+            op_edge   <= target_edge || staged_edge;
+            if (|select_rest) phase <= PHASE_MERGE;
+          end else begin
+            if (select_any) begin
+              entry_region <= entry_region | select_mates;
+              row_open[select_row] <= 1'b0;
+              if (row_edge[select_row]) row_hold[select_row] <= 1'b1;
+              if (|select_rest) phase <= PHASE_DROP;
+            end
+
+            // the dropped hit stays in view as a region entry, or in the box
+            if (!store_full) begin
+              entry_valid[free_entry]  <= 1'b1;
+              entry_region[free_entry] <= 1'b1;
+              entry_dead[free_entry]   <= 1'b0;
+              entry_parity[free_entry] <= staged_tick[COARSE_W];
+              entry_time[free_entry]   <= staged_tick[AGE_W-1:0];
+              entry_x[free_entry]      <= staged_hit.x[7:0];
+              entry_y[free_entry]      <= staged_hit.y[7:0];
+            end else if (!box_active) begin
+              box_active <= 1'b1;
+              box_x_low  <= staged_hit.x[7:0];
+              box_x_high <= staged_hit.x[7:0];
+              box_y_low  <= staged_hit.y[7:0];
+              box_y_high <= staged_hit.y[7:0];
+              box_last   <= staged_tick;
+            end else begin
+              if (staged_hit.x[7:0] < box_x_low)  box_x_low  <= staged_hit.x[7:0];
+              if (staged_hit.x[7:0] > box_x_high) box_x_high <= staged_hit.x[7:0];
+              if (staged_hit.y[7:0] < box_y_low)  box_y_low  <= staged_hit.y[7:0];
+              if (staged_hit.y[7:0] > box_y_high) box_y_high <= staged_hit.y[7:0];
+              box_last <= staged_tick;
             end
           end
         end
@@ -492,7 +528,7 @@ module cluster_engine
             op_edge <= 1'b1;
           end
           pending <= select_rest;
-          if (~|select_rest) phase <= PHASE_SLOT;
+          if (~|select_rest) phase <= PHASE_SEARCH;
         end
 
         // ------------------------------------------------------------ drop
@@ -501,28 +537,9 @@ module cluster_engine
           row_open[select_row] <= 1'b0;
           if (row_edge[select_row]) row_hold[select_row] <= 1'b1;
           pending <= select_rest;
-          if (~|select_rest) phase <= PHASE_SLOT;
+          if (~|select_rest) phase <= PHASE_SEARCH;
         end
 
-        // ------------------------------------------------------------ slot
-        PHASE_SLOT: begin
-          phase <= PHASE_ITEM;
-          if (select_any) begin
-            entry_valid[select_entry] <= 1'b0;
-            if (!entry_region[select_entry]) begin
-              row_split[select_row] <= row_split[select_row] || entry_split[select_entry];
-              if (!select_others) begin
-                row_open[select_row] <= 1'b0;
-                row_hold[select_row] <= 1'b1;
-              end
-            end
-          end
-          if (box_active) begin
-            logic [TICK_W-1:0] since;
-            since = now - box_last;
-            if (!since[TICK_W-1] && since > TICK_W'(window) + 1'b1) box_active <= 1'b0;
-          end
-        end
       endcase
 
       // rows handed back by the output
@@ -537,7 +554,7 @@ module cluster_engine
     end
   end
 
-  assign close_push     = phase == PHASE_SLOT && select_any && !entry_region[select_entry] && !select_others;
+  assign close_push     = phase == PHASE_SEARCH && select_any && !entry_region[select_entry] && !select_others;
   assign close_push_row = select_row;
 
   // ==========================================================================
@@ -566,7 +583,7 @@ module cluster_engine
   logic                  poison_hit_valid;
   logic                  poison_hit_ready;
 
-  assign dropped_edge = {hit.x, hit.y, hit.t};
+  assign dropped_edge = {staged_hit.x, staged_hit.y, staged_hit.t};
 
   engine_fifo #(.WIDTH($bits(edge_hit_t)), .DEPTH_LOG2(2)) poison_hit_fifo (
     .clk, .rst,
@@ -606,42 +623,50 @@ module cluster_engine
   // ==========================================================================
   // Watermark scan
   // ==========================================================================
-  // One row per cycle. Rows merged away mid-scan fold their first edge time
-  // in, and new edge hits are never older than now, so the minimum found is
-  // a bound for every edge hit still to be sent.
+  // One row per cycle. A row merged away mid-scan folds its first edge time
+  // in a cycle later, and the result waits that cycle too. New edge hits are
+  // never older than now, so the minimum bounds every edge hit still to be
+  // sent.
   logic [TICK_W-1:0]     scan_min;
+  logic [TICK_W-1:0]     scan_result;
+  logic                  scan_done;
   logic [TICK_W-1:0]     watermark;
-  logic [TICK_W-1:0]     scan_time;
   logic [TICK_W-1:0]     fold_time;
-  logic                  scan_use;
   logic                  fold_use;
+  logic                  scan_use;
 
-  assign scan_time = scan_first;
-  assign fold_time = sel_list.first;
-  assign scan_use  = (row_open[scan_index] || row_hold[scan_index]) && row_edge[scan_index];
-  assign fold_use  = phase == PHASE_MERGE && row_edge[select_row];
+  assign scan_use = (row_open[scan_index] || row_hold[scan_index]) && row_edge[scan_index];
 
   always_ff @(posedge clk) begin
     logic [TICK_W-1:0] found;
     found = scan_min;
-    if (scan_use) found = earlier(found, scan_time);
+    if (scan_use) found = earlier(found, scan_list.first);
     if (fold_use) found = earlier(found, fold_time);
+
+    fold_use  <= phase == PHASE_MERGE && row_edge[select_row];
+    fold_time <= sel_list.first;
+
     if (rst) begin
       scan_index <= '0;
       scan_min   <= '1;
+      scan_done  <= 1'b0;
       watermark  <= '0;
+      fold_use   <= 1'b0;
     end else if (take && backwards) begin
       scan_index <= '0;
       scan_min   <= item_tick - 1'b1;
+      scan_done  <= 1'b0;
       watermark  <= '0;
     end else begin
       scan_index <= scan_index + 1'b1;
+      scan_done  <= scan_index == ROW_ID_W'(ROWS - 1);
       if (scan_index == ROW_ID_W'(ROWS - 1)) begin
-        watermark <= found;
-        scan_min  <= now - 1'b1;
+        scan_result <= found;
+        scan_min    <= now - 1'b1;
       end else begin
-        scan_min  <= found;
+        scan_min    <= found;
       end
+      if (scan_done) watermark <= fold_use ? earlier(scan_result, fold_time) : scan_result;
     end
   end
 
