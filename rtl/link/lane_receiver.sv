@@ -118,46 +118,44 @@ module lane_receiver
   // ==========================================================================
   // Delay tap
   // ==========================================================================
-  // A step holds DIRECTION for a cycle before and after the MOVE edge.
-  logic [1:0] step_phase;
-  logic       reload_pending;
+  // A step is two cycles, MOVE high then low. DIRECTION changes only in a
+  // cycle of its own before the first step, so it is steady around every
+  // MOVE edge.
+  logic step_high;
+  logic reload_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tap             <= '0;
-      step_phase      <= '0;
+      step_high       <= 1'b0;
       reload_pending  <= 1'b1;
       delay_load_n    <= 1'b0;
       delay_move      <= 1'b0;
       delay_direction <= 1'b0;
     end else if (tap_reload || reload_pending) begin
       tap            <= '0;
-      step_phase     <= '0;
+      step_high      <= 1'b0;
       reload_pending <= tap_reload;
       delay_load_n   <= ~tap_reload;
       delay_move     <= 1'b0;
     end else begin
       delay_load_n <= 1'b1;
-      case (step_phase)
-        2'd0: if (tap != tap_target) begin
+      if (step_high) begin
+        delay_move <= 1'b0;
+        step_high  <= 1'b0;
+      end else if (tap != tap_target) begin
+        if (delay_direction != tap_down) begin
           delay_direction <= tap_down;
-          step_phase      <= 2'd1;
-        end
-        2'd1: begin
+        end else begin
           delay_move <= 1'b1;
-          step_phase <= 2'd2;
-        end
-        2'd2: begin
-          delay_move <= 1'b0;
+          step_high  <= 1'b1;
           tap        <= delay_direction ? tap - 7'd1 : tap + 7'd1;
-          step_phase <= 2'd3;
         end
-        default: step_phase <= 2'd0;
-      endcase
+      end
     end
   end
 
-  assign tap_settled = (tap == tap_target) && (step_phase == 2'd0) && !reload_pending && delay_load_n;
+  assign tap_settled = (tap == tap_target) && !step_high && !reload_pending && delay_load_n;
 
   always_ff @(posedge clk)
     tap_at_end <= (tap == 7'd127) || (delay_cflag && tap[6]);

@@ -5,6 +5,10 @@ module link_training #(
   parameter int LATE_LOCK_TAPS = 88,
   parameter int MIN_WINDOW     = 8,
   parameter int SETTLE_CYCLES  = 16,
+  parameter int MIN_TAP_CYCLES = 24,
+  parameter int SWITCH_CYCLES  = 1200,
+  parameter int FRAMING_CYCLES = 12000,
+  parameter int RETRY_CYCLES   = 32,
   parameter int TIMEOUT_LOG2   = 14
 ) (
   input  logic            clk,
@@ -41,17 +45,17 @@ module link_training #(
   typedef enum logic [3:0] {
     WAIT_ACTIVITY,
     WAIT_PRBS,
+    SWITCH_PRBS,
     SCAN_START,
-    SCAN_MOVE,
-    SCAN_SETTLE,
-    SCAN_DWELL,
+    SCAN_LOAD,
+    SCAN_TAP,
     SCAN_SUM,
     SCAN_DONE,
     CENTRE,
     WAIT_DATA,
     ALIGN,
     UP,
-    GIVE_UP
+    RETRY
   } state_t;
 
   state_t state;
@@ -71,18 +75,24 @@ module link_training #(
   assign mode_answered = mode_synced != mode_seen;
 
   // ---------------------------------------------------------------- timer
-  // One counter serves settling, dwell and the waits for chip control.
+  // One counter serves the tap periods, the chip switch and the waits for
+  // chip control.
   logic [15:0] timer;
   logic        timer_clear;
   logic        timed_out;
+  logic [15:0] dwell_last;
   logic        dwell_done;
+  logic        settling;
 
   assign timed_out = timer[TIMEOUT_LOG2];
 
-  // the end of a dwell is registered, so a tap checks one cycle longer
+  // A tap period is counted from the move, so the dwell already holds the
+  // move and the settling. Dwells too short for that are stretched.
   always_ff @(posedge clk) begin
+    dwell_last <= (train_dwell < 16'(MIN_TAP_CYCLES)) ? 16'(MIN_TAP_CYCLES - 2) : train_dwell - 16'd2;
     timer      <= (rst || timer_clear) ? '0 : timer + 16'(!timed_out);
-    dwell_done <= state == SCAN_DWELL && timer == train_dwell && !dwell_done;
+    dwell_done <= state == SCAN_TAP && timer == dwell_last && !dwell_done && !timer_clear;
+    settling   <= state != SCAN_TAP || timer_clear || timer < 16'(SETTLE_CYCLES - 1);
   end
 
   // ---------------------------------------------------------------- windows
@@ -154,30 +164,36 @@ module link_training #(
   // tap_target is registered, so a tap is taken as settled only after the
   // timer has run two cycles past the change.
   logic target_seen;
+  logic switch_done;
+  logic framing_late;
+  logic retry_done;
 
-  assign target_seen = timer >= 16'd2;
+  assign target_seen  = timer >= 16'd2;
+  assign switch_done  = timer == 16'(SWITCH_CYCLES);
+  assign framing_late = timer == 16'(FRAMING_CYCLES);
+  assign retry_done   = timer == 16'(RETRY_CYCLES);
 
   always_comb begin
     scan_begin  = state == SCAN_START;
-    record      = state == SCAN_DWELL && dwell_done && !(|late_lock && !restarted);
+    record      = state == SCAN_TAP && dwell_done && !mode_answered && !(|late_lock && !restarted);
     timer_clear = 1'b0;
     case (state)
       WAIT_ACTIVITY: timer_clear = 1'b1;
+      WAIT_PRBS:     timer_clear = mode_answered || timed_out;
+      SWITCH_PRBS:   timer_clear = mode_answered;
       SCAN_START:    timer_clear = 1'b1;
-      SCAN_MOVE:     timer_clear = &tap_settled && target_seen;
-      SCAN_SETTLE:   timer_clear = timer == 16'(SETTLE_CYCLES);
-      SCAN_DWELL:    timer_clear = dwell_done;
+      SCAN_LOAD:     timer_clear = mode_answered || (&tap_settled && target_seen);
+      SCAN_TAP:      timer_clear = mode_answered || dwell_done;
       SCAN_DONE:     timer_clear = 1'b1;
-      CENTRE:        timer_clear = &tap_settled && target_seen;
       WAIT_DATA:     timer_clear = mode_answered;
-      GIVE_UP:       timer_clear = prbs_request;
+      RETRY:         timer_clear = retry_done;
       default:       timer_clear = 1'b0;
     endcase
   end
 
   always_ff @(posedge clk) begin
     tap_reload  <= 1'b0;
-    check_clear <= 1'b0;
+    check_clear <= settling;
     attempt     <= 1'b0;
 
     if (rst) begin
@@ -185,13 +201,14 @@ module link_training #(
       prbs_request <= 1'b0;
       mode_seen    <= mode_synced;
       centring     <= 1'b0;
+      restarted    <= 1'b0;
     end else begin
       if (mode_answered)
         mode_seen <= mode_synced;
 
       case (state)
         WAIT_ACTIVITY:
-          if (&lane_active) begin
+          if (|lane_active) begin
             attempt      <= 1'b1;
             prbs_request <= 1'b1;
             restarted    <= 1'b0;
@@ -200,29 +217,36 @@ module link_training #(
 
         WAIT_PRBS:
           if (mode_answered)
-            state <= SCAN_START;
+            state <= SWITCH_PRBS;
           else if (timed_out)
-            state <= GIVE_UP;
+            state <= RETRY;
+
+        // A frame answered here or during the scan means the chip may only
+        // now be switching, so the wait starts again and the scan with it.
+        SWITCH_PRBS:
+          if (switch_done && !mode_answered)
+            state <= SCAN_START;
 
         SCAN_START: begin
           tap_reload <= 1'b1;
           centring   <= 1'b0;
           scan_tap   <= '0;
-          state      <= SCAN_MOVE;
+          if (mode_answered)
+            state <= SWITCH_PRBS;
+          else
+            state <= SCAN_LOAD;
         end
 
-        SCAN_MOVE:
-          if (&tap_settled && target_seen)
-            state <= SCAN_SETTLE;
+        SCAN_LOAD:
+          if (mode_answered)
+            state <= SWITCH_PRBS;
+          else if (&tap_settled && target_seen)
+            state <= SCAN_TAP;
 
-        SCAN_SETTLE:
-          if (timer == 16'(SETTLE_CYCLES)) begin
-            check_clear <= 1'b1;
-            state       <= SCAN_DWELL;
-          end
-
-        SCAN_DWELL:
-          if (dwell_done) begin
+        SCAN_TAP:
+          if (mode_answered) begin
+            state <= SWITCH_PRBS;
+          end else if (dwell_done) begin
             if (|late_lock && !restarted) begin
               // the pattern appeared part way through: scan again from tap 0
               restarted <= 1'b1;
@@ -231,7 +255,6 @@ module link_training #(
               state <= SCAN_SUM;
             end else begin
               scan_tap <= scan_next;
-              state    <= SCAN_MOVE;
             end
           end
 
@@ -244,7 +267,8 @@ module link_training #(
             centring <= 1'b1;
             state    <= CENTRE;
           end else begin
-            state <= GIVE_UP;
+            prbs_request <= 1'b0;
+            state        <= RETRY;
           end
 
         CENTRE:
@@ -257,24 +281,34 @@ module link_training #(
           if (mode_answered)
             state <= ALIGN;
           else if (timed_out)
-            state <= GIVE_UP;
+            state <= WAIT_ACTIVITY;
 
         ALIGN:
           if (&lane_aligned)
             state <= UP;
-          else if (timed_out)
-            state <= GIVE_UP;
+          else if (framing_late)
+            state <= WAIT_ACTIVITY;
 
         UP:
           if (|lane_lost)
             state <= WAIT_ACTIVITY;
 
-        default:
-          // drop the request and wait for chip control before the next try
-          if (prbs_request)
-            prbs_request <= 1'b0;
-          else if (mode_answered || timed_out)
-            state <= WAIT_ACTIVITY;
+        // The request drops for a few cycles and rises again, which chip
+        // control turns into a new MODE = 1 frame without a MODE = 0 frame
+        // before it. A lane that has gone quiet waits for activity instead.
+        default: begin
+          prbs_request <= 1'b0;
+          if (retry_done) begin
+            if (|lane_active) begin
+              attempt      <= 1'b1;
+              prbs_request <= 1'b1;
+              restarted    <= 1'b0;
+              state        <= WAIT_PRBS;
+            end else begin
+              state <= WAIT_ACTIVITY;
+            end
+          end
+        end
       endcase
     end
   end
