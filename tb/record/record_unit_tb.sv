@@ -754,31 +754,39 @@ module record_unit_tb;
   // ring. Here the same share of a ring of 2^RING_LOG2 chunks is filled. The
   // input keeps the ratio of 144 to the 350 MB/s usable, scaled to the
   // 485 MB/s that the controller's bursts give, so about 200 MB/s (one
-  // record in 5 clk_core cycles, 192 MB/s). The host then drains at full
-  // speed, which the reader caps at 300 MB/s. Read priority would leave
-  // the writes 185 MB/s against 192 MB/s arriving. Alternation leaves at
-  // least 242 MB/s.
-  task automatic run_stall();
+  // record in 5 clk_core cycles on average, 192 MB/s). The host then drains
+  // at full speed, which the reader caps at 300 MB/s.
+  //
+  // At that rate read priority also holds in this unit, so a second stall
+  // runs at one record in 4 cycles (240 MB/s), just below the 242 MB/s that
+  // alternation leaves the writes. A copy of the controller with read
+  // priority drops records there.
+  task automatic stall_case(input string name, input int period);
     int      stall_records;
     realtime stall_start;
     stall_records = int'(0.225 * real'(1 << RING_LOG2) * 170.0);
-    start_up();
-    open_shutter();
     ready_mode     = 1;
     check_no_drops = 1'b1;
-    offer(2000, 5);
+    offer(2000, period);
     wait_offers();
     ready_mode  = 0;
     stall_start = $realtime;
-    offer(stall_records, 5);
+    offer(stall_records, period);
     wait_offers();
-    $display("stall: %0d records in %.0f us, ring at %0d chunks", stall_records,
+    $display("%s: %0d records in %.0f us, ring at %0d chunks", name, stall_records,
              ($realtime - stall_start) / 1000.0, ring_level);
     ready_mode = 1;
-    offer(40000, 5);
+    offer(40000, period);
     wait_offers();
-    drain("after the stall", 3_000_000.0);
+    drain(name, 3_000_000.0);
     check_no_drops = 1'b0;
+  endtask
+
+  task automatic run_stall();
+    start_up();
+    open_shutter();
+    stall_case("stall at 192 MB/s", 5);
+    stall_case("stall at 240 MB/s", 4);
     close_shutter();
     repeat (125 * 20 + 3000) @(posedge clk_sys);
     check_balance("stall");
