@@ -1,0 +1,58 @@
+# Out-of-context runs of the seam merger
+
+The merger was synthesized alone with `synth_ecp5 -nowidelut` and placed and
+routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
+--freq 80 --seed 1`, as `make merge-ooc` does. The check asks for 106.7 MHz
+routed (80 MHz and a third), at most 2,500 LUT4, 6 block RAMs and no
+multiplier. Every run below failed it.
+
+## Runs
+
+| Run | Change before the run | Routed fmax | LUT4 | EBR | FF |
+|---|---|---|---|---|---|
+| 1 | first netlist | 50.56 MHz | 6,739 LUT4 and 660 CCU2C in synthesis | 11 | 3,201 |
+| 2 | edge-map output registered, watermark less W precomputed, row words and chip slots picked by compare | 61.39 MHz | 7,658 | 11 | 3,391 |
+| 3 | lowest free and touched rows registered a cycle ahead | 59.98 MHz | 7,635 | 11 | 3,405 |
+| 4 | word decode registered a cycle ahead of the dispatch | 65.19 MHz | 7,706 | 11 | 3,405 |
+
+**Run 1.** The edge map's block RAM has no output register, so its data came
+4.26 ns after the clock and went through the stamp add, the watermark compare
+and the scrubber's clear enable.
+
+    clk-to-q  4.26  4.26 Source edge_map.memory.0.0.DOB8
+    setup     0.00 19.78 Source clear_address_TRELLIS_FF_Q_9.CE
+
+A second register after the RAM and a per-chip register of the watermark less
+W took the RAM and the add off that path. The row words and the chip slot of
+overload_add had been indexed by multiplied offsets, which synthesis built as
+shifters and one MULT18X18D. They are now chosen by compare.
+
+**Run 2.** The path ran from the row states through the priority encoders of
+the lowest free and lowest touched rows into the enables of every row root,
+25 levels deep.
+
+    clk-to-q  0.40  0.40 Source row_state_TRELLIS_FF_Q_1.Q
+    setup     0.00 16.29 Source row_root_TRELLIS_FF_Q_211.CE
+
+**Run 3.** Both encoders are registered a cycle ahead. The next path ran from
+the engine number of the held word through its watermark compare, the word
+order check and protocol_error into overload_add, 16.67 ns.
+
+**Run 4.** The word order, watermark and blackout checks are registered in a
+decode cycle, which costs one cycle per word. The path is now the third lookup
+stage, which reads the root of the touched row and then that root's state,
+two 64-way selects in a row, before it sets the touched mask.
+
+    clk-to-q  0.40  0.40 Source touch_row_TRELLIS_FF_Q.Q
+    setup     0.00 15.34 Source touched_TRELLIS_FF_Q_23.DI
+    3.45 ns logic, 11.89 ns routing
+
+## Open
+
+The merger misses all three limits. The routed clock is 65.19 MHz against
+106.7 MHz and below the 80 MHz clock itself. The root and state selects of the
+third lookup stage are the next path to split. The size is 7,706 LUT4 against
+2,500. Most of it is the 407-bit accumulator and operand of the union rows,
+their saturating adds and the per-row root and state logic of 64 rows. The
+block RAM count is 11 against 6, because the edge map of the protocol section
+alone needs 6.7 block RAMs of storage. Only seed 1 was run.
