@@ -13,7 +13,7 @@ multiplier. Every run below failed it.
 | 1 | first netlist | 50.56 MHz | 6,739 LUT4 and 660 CCU2C in synthesis | 11 | 3,201 |
 | 2 | edge-map output registered, watermark less W precomputed, row words and chip slots picked by compare | 61.39 MHz | 7,658 | 11 | 3,391 |
 | 3 | lowest free and touched rows registered a cycle ahead | 59.98 MHz | 7,635 | 11 | 3,405 |
-| 4 | word decode registered a cycle ahead of the dispatch | 65.19 MHz | 7,706 | 11 | 3,405 |
+| 4 | word decode registered a cycle ahead of the dispatch | 65.19 MHz | 7,706 | 11 | 3,418 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
