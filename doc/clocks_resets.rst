@@ -47,11 +47,11 @@ restores the phase after every start.
 1.3 Module time
 ---------------
 
-Module time is counted in clk_ref, one coarse tick per 40 MHz cycle, so
-the shutter edges fall exactly on coarse ticks. clk_core receives it as a
-Gray count through sync_bits and lags it by at most 75 ns. This lag only
-touches the uses of module time that tolerate a microsecond (extension,
-trust, the release floor and draining).
+Module time is counted in clk_ref, one coarse tick per 40 MHz cycle, so the
+shutter edges fall exactly on coarse ticks. clk_core receives it as a Gray
+count through sync_bits and lags it by at most 0.1 us (register unit
+datasheet, Section 6). This lag only touches the uses of module time that
+tolerate a microsecond (extension, trust, the release floor and draining).
 
 1.4 PLL B
 ---------
@@ -60,17 +60,21 @@ PLL B takes osc_25m and runs its VCO at 500 MHz. The input divider is 1
 and the feedback divider 5, with feedback from CLKOP. The fine phase step
 is one eighth of a VCO cycle (0.25 ns). The outputs are given below.
 
-=========  ==========  =========  =============  ============================================
-Output     Frequency   Divider    Phase          Use
-=========  ==========  =========  =============  ============================================
-CLKOP      125 MHz     4          0              clk_sys
-CLKOS      125 MHz     4          90 degrees     clk_sys_90, RGMII transmit clocks only
-CLKOS2     125 MHz     4          33.75 degrees  clk_sdram_capture, SDRAM read capture
-=========  ==========  =========  =============  ============================================
+=========  ==========  =========  ==============  ============================================
+Output     Frequency   Divider    Phase           Use
+=========  ==========  =========  ==============  ============================================
+CLKOP      125 MHz     4          0               clk_sys
+CLKOS      125 MHz     4          90 degrees      clk_sys_90, RGMII transmit clocks only
+CLKOS2     125 MHz     4          146.25 degrees  clk_sdram, forwarded SDRAM clock only
+=========  ==========  =========  ==============  ============================================
 
-clk_sys_90 drives only the ODDRX1F cells of eth0_txc and eth1_txc, whose
-data inputs are constant, so no data crosses into it. The choice of the
-capture phase is derived in the interface description, Section 2.5.
+clk_sys_90 drives only the ODDRX1F cells of eth0_txc and eth1_txc, and
+clk_sdram only the ODDRX1F cell of sdram_clk. Their data inputs are
+constant, so no data crosses into either clock. clk_sdram is clk_sys
+inverted and advanced by 0.75 ns (SDRAM_CLOCK_STEPS = 13 steps of 11.25
+degrees). The SDRAM data are registered on clk_sys in both directions,
+because the input, output and tristate registers of one I/O cell share one
+clock. The phase is derived in the interface description, Section 2.5.
 
 1.5 Receive clocks
 ------------------
@@ -96,7 +100,7 @@ clk_core            80 MHz       12.5 ns     sorters, engines, merger, divider, 
 clk_ref             40 MHz       25 ns       module time, references, shutter
 clk_sys             125 MHz      8 ns        SDRAM, MAC transmit, registers, chip control
 clk_sys_90          125 MHz      8 ns        eth0_txc and eth1_txc only
-clk_sdram_capture   125 MHz      8 ns        SDRAM read capture registers
+clk_sdram           125 MHz      8 ns        sdram_clk only
 clk_rx0, clk_rx1    125 MHz      8 ns        RGMII receive, checked at 125 MHz + 100 ppm
 ==================  ===========  ==========  ============================================
 
@@ -119,42 +123,69 @@ reset_sync       asynchronous assertion, release through three flops
 
 Every crossing is listed below with the largest routed delay, from the
 last flop in the source domain to the first flop in the destination
-domain, that it must meet. For Gray pointers and counts the bound also
-applies to the skew between the bits, so that no two changes meet in one
-sampling window.
+domain, that it must meet. The bound is one period of the destination
+clock. For Gray pointers and counts it is the shorter of the two periods,
+and it also applies to the skew between the bits, so that no two changes
+meet in one sampling window. The block that holds each crossing is named
+in parentheses.
 
-====  ==========================  ==================  ===============================================  ===============  ==========
-No.   From                        To                  Signals                                          Synchronizer     Bound
-====  ==========================  ==================  ===============================================  ===============  ==========
-1     clk_word_left               clk_core            words and link events of lanes 0 to 7            cdc_fifo x 8     8.33 ns
-2     clk_word_right              clk_core            words and link events of lanes 8 to 15           cdc_fifo x 8     8.33 ns
-3     clk_word_left, _right       clk_sys             lane status, taps, calibration results,          handshake_xfer   8.0 ns
-                                                      link_error and link_lost counts
-4     clk_word_left, _right       clk_sys             prbs_request per chip                            sync_bits        8.0 ns
-5     clk_sys                     clk_word_left,      mode_done toggle per chip                        sync_bits        8.33 ns
-                                  _right
-6     clk_sys                     clk_word_left,      TRAIN_DWELL, LOSS_ERRORS, LOSS_SILENCE,          handshake_xfer   8.33 ns
-                                  _right              calibration start
-7     clk_word_left, _right       clk_core            side phase of module time for offset rebuilds    handshake_xfer   12.5 ns
-8     clk_ref                     clk_core            module time, Gray count                          sync_bits        12.5 ns
-9     clk_ref                     clk_sys             shutter state, calibration pulse done            sync_bits        8.0 ns
-10    clk_sys                     clk_ref             shutter open and close, calibration pulse        handshake_xfer   25 ns
-11    clk_core                    clk_ref             module time restart after a clk_core reset       handshake_xfer   25 ns
-12    clk_core                    clk_sys             records, 96 bits x 512                           cdc_fifo         8.0 ns
-13    clk_core                    clk_sys             per-chip counter events, module counter events   handshake_xfer   8.0 ns
-14    clk_core                    clk_sys             drain state, idle point                          sync_bits        8.0 ns
-15    clk_sys                     clk_core            JOIN_WINDOW, offsets, counter clear, shutter     handshake_xfer   12.5 ns
-                                                      frame events
-16    clk_rx0, clk_rx1            clk_sys             received frames, bytes                           cdc_fifo x 2     8.0 ns
-17    clk_rx0, clk_rx1            clk_sys             PAUSE quanta, port counter events                handshake_xfer   8.0 ns
-18    clk_sdram_capture           clk_sys             SDRAM read data, 32 bits                         cdc_fifo         8.0 ns
-19    PLL A and PLL B lock        every domain        lock, DOMAIN_RESET bits                          reset_sync       period of
-                                                                                                                        the domain
-====  ==========================  ==================  ===============================================  ===============  ==========
+====  ======================  ======================  ==================================================  ===============  ==========
+No.   From                    To                      Signals                                             Synchronizer     Bound
+====  ======================  ======================  ==================================================  ===============  ==========
+1     clk_word_left           clk_core                words of chips 0 to 3, one FIFO of 16 x 49 per      cdc_fifo x 4     8.33 ns
+                                                      chip (link_receiver)
+2     clk_word_right          clk_core                words of chips 4 to 7, one FIFO of 16 x 49 per      cdc_fifo x 4     8.33 ns
+                                                      chip (link_receiver)
+3     clk_word_left, _right   clk_core                chip_up per chip, which gives chip_down to the      sync_bits        12.5 ns
+                                                      sorter, engine and merger (ccu_core)
+4     clk_word_left, _right   clk_core                running totals of link_error, link_lost and         handshake_xfer   12.5 ns
+                                                      training attempts per chip (word_side)
+5     clk_word_left, _right   clk_sys                 lane flags, taps, window ends and measured delays,  handshake_xfer   8.0 ns
+                                                      one copy per field (word_side)
+6     clk_word_left, _right   clk_sys                 prbs_request per chip (word_side)                   sync_bits        8.0 ns
+7     clk_sys                 clk_word_left, _right   mode_done toggle per chip (word_side, and again in  sync_bits        8.33 ns
+                                                      link_training)
+8     clk_sys                 clk_word_left, _right   TRAIN_DWELL, LOSS_ERRORS, LOSS_SILENCE,             handshake_xfer   8.33 ns
+                                                      calibration toggle (word_side)
+9     clk_ref                 clk_core                module time, Gray count of coarse ticks             sync_bits        12.5 ns
+                                                      (time_core)
+10    clk_ref                 clk_core                frame events with O and T_close (ccu_regs)          handshake_xfer   12.5 ns
+11    clk_ref                 clk_sys                 shutter line, calibration busy (ccu_regs)           sync_bits        8.0 ns
+12    clk_sys                 clk_ref                 shutter open and close, calibration start           handshake_xfer   25 ns
+                                                      (ccu_regs)
+13    clk_core                clk_ref                 module time restart after a clk_core reset          handshake_xfer   25 ns
+                                                      (ccu_regs)
+14    clk_sys                 clk_core                JOIN_WINDOW, PILEUP_THRESHOLD, offset terms         handshake_xfer   12.5 ns
+                                                      (ccu_regs)
+15    clk_core                clk_sys                 DOWN_TIME, degraded and offset valid bits           handshake_xfer   8.0 ns
+                                                      (ccu_regs)
+16    clk_core                clk_sys                 frame draining (ccu_regs)                           sync_bits        8.0 ns
+17    clk_sys                 clk_core                counter request: index, clear and tag (ccu_regs)    handshake_xfer   12.5 ns
+18    clk_core                clk_sys                 counter reply: 48-bit value and tag (ccu_regs)      handshake_xfer   8.0 ns
+19    clk_core                clk_sys                 BALANCE bits (ccu_regs)                             sync_bits        8.0 ns
+20    clk_core                clk_sys                 records and markers, 512 x 96 in EBR (record_path)  cdc_fifo         8.0 ns
+21    clk_sys                 clk_core                running count of FIFO entries read or discarded     handshake_xfer   12.5 ns
+                                                      (record_path)
+22    clk_core                clk_sys                 record FIFO full, SDRAM_STATUS bit 3 (record_path)  sync_bits        8.0 ns
+23    clk_rx0, clk_rx1        clk_sys                 committed pointer of the frame store of each port   handshake_xfer   8.0 ns
+                                                      (eth_rx_buffer)
+24    clk_sys                 clk_rx0, clk_rx1        consumed pointer of the frame store of each port    handshake_xfer   8.0 ns
+                                                      (eth_rx_buffer)
+25    clk_rx0, clk_rx1        clk_sys                 receive clock divider bit, PORT_STATUS bit 0        sync_bits        8.0 ns
+                                                      (eth_rx_buffer)
+26    PLL A and PLL B lock    clk_sys                 CLOCK_STATUS lock bits (ccu_regs)                   sync_bits        8.0 ns
+27    PLL A lock, clk_sys     osc_25m                 PLL A lock and word-clock reset requests of the     sync_bits        40 ns
+                                                      edge start sequence (ccu_io)
+28    PLL lock, clk_sys       every domain            domain resets from lock and DOMAIN_RESET (ccu_io)   reset_sync       period of
+                                                                                                                           the domain
+====  ======================  ======================  ==================================================  ===============  ==========
 
-The FIFO memories of rows 1, 2, 12, 16 and 18 are read only after the
-write pointer has passed two flops, so their data paths must meet one read
-clock period.
+The FIFO memories of rows 1, 2 and 20 and the frame stores of row 23 are
+read only after the write pointer has passed two flops, so their data
+paths must meet one read clock period. The read data of the SDRAM do not
+cross, because they are captured on clk_sys. Note that no run has yet
+checked the routed delays against these bounds. The out-of-context runs of
+the units report their crossing paths without a bound.
 
 3 Resets
 ========
@@ -173,7 +204,7 @@ clk_word_right       PLL A unlocked, DOMAIN_RESET bit 1                         
 clk_core             PLL A unlocked, DOMAIN_RESET bit 2                             after reset_sync
 clk_ref              PLL A unlocked, DOMAIN_RESET bit 3                             after reset_sync
 clk_sys              PLL B unlocked, DOMAIN_RESET bit 4 after its reply             after reset_sync
-clk_rx0, clk_rx1     DOMAIN_RESET bit 5 or 6                                        after reset_sync, on the PHY clock
+clk_rx0, clk_rx1     PLL B unlocked, DOMAIN_RESET bit 5 or 6                        after reset_sync, on the PHY clock
 ===================  =============================================================  ===================================
 
 A crossing FIFO is reset as one unit. A reset on either side is passed to

@@ -41,14 +41,15 @@ eth<p>_rx_ctl             in    LVCMOS25    clk_rx<p>                 RGMII rece
 eth<p>_mdc                out   LVCMOS25    clk_sys / 50              management clock, 2.5 MHz
 eth<p>_mdio               io    LVCMOS25    clk_sys                   management data
 eth<p>_rst_n              out   LVCMOS25    clk_sys                   PHY reset, see Section 2.6
-sdram_clk                 out   LVCMOS33    clk_sys                   SDRAM clock, ODDRX1F, inverted
+sdram_clk                 out   LVCMOS33    clk_sdram                 SDRAM clock, ODDRX1F, clk_sys inverted and
+                                                                      advanced by 0.75 ns
 sdram_cke, sdram_cs_n     out   LVCMOS33    clk_sys                   SDRAM command, output registers
 sdram_ras_n, sdram_cas_n  out   LVCMOS33    clk_sys                   SDRAM command, output registers
 sdram_we_n                out   LVCMOS33    clk_sys                   SDRAM command, output register
 sdram_ba[1:0]             out   LVCMOS33    clk_sys                   SDRAM bank address, output registers
 sdram_a[12:0]             out   LVCMOS33    clk_sys                   SDRAM address, output registers
-sdram_dq[31:0]            io    LVCMOS33    clk_sys out,              SDRAM data, output registers, input registers
-                                            clk_sdram_capture in      on the capture phase
+sdram_dq[31:0]            io    LVCMOS33    clk_sys                   SDRAM data, output, tristate and input
+                                                                      registers in the I/O cell
 sdram_dqm[3:0]            out   LVCMOS33    clk_sys                   SDRAM byte masks, output registers
 ========================  ====  ==========  ========================  ==============================================
 
@@ -112,30 +113,33 @@ margin                                              0.1 ns    1.1 ns
 2.5 SDRAM
 ---------
 
-sdram_clk is forwarded inverted, so its rising edge at the device sits
-4 ns after the command and write data leave their output registers. Both
-paths leave from I/O cells on clk_sys, so their clock-to-pin delays cancel
-except for the skew between pins. The command and write budget is given
-below.
+One I/O cell has a single clock for its input, output and tristate
+registers, so every SDRAM pin is registered on clk_sys in both directions
+and no read data cross between clocks. The phase is applied to the
+forwarded clock instead. sdram_clk is driven from clk_sdram, which is
+clk_sys inverted and advanced by 0.75 ns (146.25 degrees of PLL B), so its
+rising edge leaves 3.25 ns after the clk_sys edge that launches a command.
+Commands, write data and the clock all leave from I/O cells, and their
+clock-to-pin delays cancel except for the skew between pins. The command
+and write budget is given below.
 
 ==================================================  ========  ========
 Item                                                Setup     Hold
 ==================================================  ========  ========
-clock edge after command edge                       4.0 ns    4.0 ns
+clock edge after command edge                       3.25 ns   4.75 ns
 output skew between pins (assumed)                  -0.3 ns   -0.3 ns
 board trace mismatch (assumed)                      -0.1 ns   -0.1 ns
 SDRAM tIS and tIH (assumed)                         -1.5 ns   -0.8 ns
-margin                                              2.1 ns    2.8 ns
+margin                                              1.35 ns   3.55 ns
 ==================================================  ========  ========
 
-Read data are captured in input registers on clk_sdram_capture. With a
-clock-to-pin delay of 2.5 to 4.5 ns (assumed), 0.5 ns of trace each way
-(assumed), tAC of at most 5.4 ns and tOH of at least 2.5 ns at CAS latency
-3 (assumed), the data of a clock edge are valid at the device pins from
-6.9 ns to 10.0 ns after the clk_sys edge that launched that clock edge. The
-capture edge is placed at 8.75 ns, which is the next clk_sys edge shifted
-by 0.75 ns (33.75 degrees, three fine phase steps of 0.25 ns at a 500 MHz VCO). The
-budget is given below.
+At CAS latency 3 the SDRAM drives a word from the clock edge before the one
+at which it is due, and holds it past the due edge. With a clock-to-pin
+delay of 2.5 to 4.5 ns (assumed), 0.5 ns of trace each way (assumed), tAC
+of at most 5.4 ns and tOH of at least 2.5 ns (assumed), the data due at an
+SDRAM clock edge are valid at the device pins from 6.15 ns to 9.25 ns after
+the clk_sys edge that launched that clock edge. They are captured on the
+next clk_sys edge, at 8.0 ns. The read budget is given below.
 
 ==================================================  ========  ========
 Item                                                Setup     Hold
@@ -145,8 +149,13 @@ input register requirement (assumed)                -1.0 ns   -0.5 ns
 margin                                              0.85 ns   0.75 ns
 ==================================================  ========  ========
 
-The capture registers pass the data to clk_sys through a crossing FIFO,
-so no path depends on the phase relation of the two clocks.
+For a READ loaded into the controller at clk_sys edge E, the command leaves
+after edge E + 1, and the SDRAM registers it on the clock edge that E + 1
+launches. Word 0 is due at the clock edge that E + 4 launches, so it is
+captured in the input register at E + 5 and appears on mem_dq_in at E + 6.
+Note that the record path datasheet (Section 7) and the SDRAM model of the
+testbench drive word 0 from its due edge and capture it at E + 6, one clock
+later than this budget.
 
 2.6 Serial control and MDIO
 ---------------------------
@@ -173,8 +182,19 @@ The register fields are defined in the specification, Section 8. The host
 reaches them through register requests (specification, Section 7.4), which
 the register master in clk_sys executes one operation at a time. An
 operation that reaches another domain waits for its handshake, and the
-reply is sent only when every operation of the request has finished. When
-each access takes effect is given below.
+reply is sent only when every operation of the request has finished.
+
+The master answers a bad opcode (0x05) and an unaligned address (0x06)
+itself. Every other operation goes to the register bus. The master sets
+the address and write data, raises its read or write strobe and holds it
+until the acknowledge, and the top turns each strobe into a request of
+exactly one clk_sys cycle (bus_read or bus_write). The acknowledge
+(bus_ack) returns bus_rdata with bus_status, which carries the status code
+of the specification, Section 7.4 (0x00 ok to 0x04 busy from the register
+file). A write returns the value of the register after the write. No new
+request is issued before the acknowledge.
+
+When each access takes effect is given below.
 
 =====================  ==============================================================================
 Register               Access
@@ -191,6 +211,7 @@ SHUTTER_STATUS         read in clk_sys, up to 4 clk_sys cycles behind the shutte
 CHIP_RESET             chip_rst_n follows within 2 clk_sys cycles
 DOMAIN_RESET           each reset is held for 16 cycles of its clock. Bit 4 resets clk_sys after
                        the reply has left.
+BALANCE                set by the counter sweep, exact at an idle point, read through sync_bits
 CHIP_SPI               a write while busy answers busy. A write to chip register 0x01 answers bad
                        value, because the training controllers own MODE. The frame waits behind
                        MODE frames already queued.
@@ -219,14 +240,16 @@ counters               see Section 4
 ==========
 
 A counter is updated by hardware only. A write to it answers read only. A
-LOW read takes a snapshot of the whole 48-bit value in one clk_sys cycle,
-and the HIGH read returns the upper part of that snapshot. Events that
-arise in other domains reach the counter block as running totals of each
-source, and the block adds the difference from the last total it took, so
-a transfer cancelled by a reset of either side is made up by the next one.
-An event is counted within 8 clk_sys cycles of the event when neither side
-is in reset. The last totals, like the counters, keep their values through
-a clk_sys reset, and they restart at zero with their source domain.
+LOW read takes a snapshot of the whole 48-bit value at once, and the HIGH
+read returns the upper part of that snapshot. The per-chip counters and the
+module counters of the accept point (records accepted, records dropped,
+markers) are kept in clk_core, and the other counters in clk_sys. A read of
+a clk_core counter crosses to clk_core as a request and comes back as a
+reply. Events of the word clocks reach the clk_core counters as running
+totals of each source, and the counters add the difference from the last
+total they took, so a transfer cancelled by a reset of either side is made
+up by the next one. The running totals, like the counters, have no reset and
+keep their values through a reset of either domain.
 
 A counter clear waits for the idle point of the specification, Section 10,
 and then zeroes every counter in one clk_sys cycle. At the idle point no

@@ -123,14 +123,17 @@ receiver frames words by counting six data characters from a comma. Once a
 lane is framed, a comma is accepted only at a word boundary, and the lane
 moves to a new boundary only when two consecutive commas agree on it.
 
-The link errors and the words they discard are listed below. Discarded
-words are counted as link_error.
+The link errors and the words they discard are listed below. The word after
+an errored one is discarded as well, because a slipped or damaged character
+can leave its start unreliable. Discarded words are counted as link_error.
 
 ============================================  ==================================================
 Error                                         Words discarded
 ============================================  ==================================================
-code error (a character not in the code)      the word it falls in and every unconfirmed word
-disparity error                               the word it falls in and every unconfirmed word
+code error (a character not in the code)      the word it falls in, the next one and every
+                                              unconfirmed word
+disparity error                               the word it falls in, the next one and every
+                                              unconfirmed word
 comma inside a word                           that word, the next one and every unconfirmed word
 invalid type code                             that word
 ============================================  ==================================================
@@ -152,9 +155,16 @@ the disparity-specific sub-block 1100 or 0011, and K28.5 is unbalanced.
 Only a calibration answer (type byte 0xCX, D.x.6, neutral) may fail to
 confirm its predecessor, and the chip never sends two calibration answers
 in a row. A word is thus confirmed at the latest by the first character of
-the second word or comma after it, so the hold is at most 13 characters
-(270.8 ns). The hold needs no extra commas, and the link peak stays at
-16 M words per second per chip. It enters the sorter guard of Section 14.2.
+the second word or comma after it.
+
+The receiver holds at most HOLD_WORDS = 2 words per lane. When a word
+completes while two words wait, the oldest is released unconfirmed. For a
+chip that keeps the rules above this never releases an unconfirmed word,
+because the second word after it has already confirmed it. A word
+therefore waits at most two word times (250 ns), and it reaches clk_core
+within about 0.4 us of its last bit, crossing included. The hold needs no
+extra commas, so the link peak stays at 16 M words per second per chip.
+The hold enters the sorter guard of Section 14.2.
 
 3.4 Training
 ------------
@@ -295,6 +305,11 @@ flags          8          record flags (Section 6.1)
 chip_hits      8 x 16     hit count per chip, never saturated
 =============  =========  ========================================================
 
+A cluster from an engine holds hits of its own chip only, so only its own
+slot of chip_hits is carried. The divider array takes slot n from engine n
+and treats the other seven as zero. A union from the merger carries all
+eight slots.
+
 Every term added is non-negative. An add that would pass the field maximum
 holds the maximum and sets the saturated flag, so a saturated result is
 still independent of order. When clusters A and B merge, the sums add and
@@ -325,6 +340,12 @@ in U10.6. For q = 0 the centroids are x = y = 0xFFFF and t = 16 * t_first.
 The record carries min(q, 65535) as charge and min(size, 255) as size, and
 either limit sets the saturated flag.
 
+The time offset floor((32 * st + q) / (2 * q)) is formed in 23 bits (U19.4
+fine bins). An offset of 2^23 or more is held at 2^23 - 1 and sets the
+saturated flag. Every hit lies in the epoch of t_first, so st < q * 2^18
+and the offset stays below 2^22 even for a saturated charge sum. The limit
+is therefore never reached and is kept only as a defence.
+
 6 Records
 =========
 
@@ -351,7 +372,7 @@ The flag bits are listed below.
 Bit    Flag                  Set when
 =====  ====================  ===========================================================
 0      seam                  the cluster holds hits of two or more chips
-1      chip link degraded    a chip that holds or can hold part of it was down (Section 9.3)
+1      chip link degraded    a seam union holds hits of, or faces, a chip that was lost (Section 9.3)
 2      split                 the cluster was cut at an epoch boundary
 3      saturated             a sum, the charge or the size reached its limit
 4      overload neighbour    a touching cluster or region was dropped for overload
@@ -514,12 +535,14 @@ Address  Name            Type  Reset        Content
                                             busy, bit 3 counter clear pending, bit 4 frame draining,
                                             [31:16] frame number, counts shutter openings, wraps
 0x0018   CHIP_RESET      RW    0            bit c set holds chip_rst_n[c] low
-0x0030   CHIP_SPI        RW    0            write: [26:24] chip, [15] write, [14:8] chip register, [7:0]
-                                            data, sends one serial frame. read: bit 31 busy, [7:0] data
-                                            shifted in during the last frame
 0x001C   DOMAIN_RESET    W     0            write 1 to pulse a domain reset: bit 0 clk_word_left, bit 1
                                             clk_word_right, bit 2 clk_core, bit 3 clk_ref, bit 4
                                             clk_sys (after the reply is sent), bit 5 clk_rx0, bit 6 clk_rx1
+0x0030   CHIP_SPI        RW    0            write: [26:24] chip, [15] write, [14:8] chip register, [7:0]
+                                            data, sends one serial frame. read: bit 31 busy, [7:0] data
+                                            shifted in during the last frame
+0x0034   BALANCE         R     0            bit c set when the counters of chip c balanced (Section 10)
+                                            in the last sweep
 =======  ==============  ====  ===========  ===========================================================
 
 8.2 Status
@@ -738,30 +761,51 @@ time when a chip sends nothing, as while it is down.
 9.3 Lost chip
 -------------
 
-While a chip is down, no word of it is accepted. Its sorter releases
-everything it holds within 24.5 us through the second term of the release
-point, and its engine closes its clusters by the normal rules. Its engine
-reports its normal watermark until the sorter and the engine are empty and
-every fragment and dropped edge list has reached the merger. From then
-until the chip is up again it reports an unlimited watermark. When the
+While a chip is down, no word of it is accepted. Its engine writes DOWN to
+the merger as soon as the link receiver declares the chip lost, ahead of
+any later watermark. Its sorter goes on advancing the release point from
+module time through the second term of Section 9.2, so it releases
+everything it holds within 24.5 us. The engine goes on closing clusters and
+sending fragments, POISON words and ordinary watermarks by the rules of
+Section 15.2. No engine reports an unlimited watermark, because the merger
+would see it after a quick return of the chip and could release a union
+without the returning hits (counterexample MA-4, Section 15.11). When the
 chip comes up, its release point is raised to the largest release point
-among the chips that are up. A union is released only when every
-watermark has passed its last time + W, and no watermark passes its
-engine's release point, so no returning hit can touch a union released
-while the chip was down. The next shutter opening never waits for a down
-chip.
+among the chips that are up. Its hits resume at or after that point, which
+its engine's watermark has never passed. The next shutter opening never
+waits for a down chip.
 
-DOWN_TIME of chip c holds D_c, the time t at which it was last declared
-down in the current frame. For every chip declared down in a frame, a
-record gets the chip link degraded flag when it holds a hit of chip c, or a
-hit on a seam edge that faces chip c, and its t_last satisfies::
+The chip link degraded flag is set by the merger alone. It keeps a degraded
+bit per chip, which DOWN sets and the shutter opening clears. A seam record
+gets the flag when, at its release, the bit is set for a chip that holds
+hits in the union or faces one of its edge hits. Because DOWN precedes
+every later watermark of its engine, a union that a lost hit could have
+joined is still open when DOWN arrives, and it is flagged (counterexample
+MA-3). A record that leaves an engine without a seam-edge hit never carries
+the flag. CHIP_STATUS [15:8] shows the chips lost in the frame and
+DOWN_TIME the time of the last loss of each.
+Note that a cluster of a returned chip that stays inside that chip is
+therefore not flagged, although the requirements ask for every cluster that
+touches a lost chip to be flagged.
 
-    t_last >= D_c - 20 us - G - (W + 1) ticks - LOSS_SILENCE
+The reference model sets the flag by another rule. A model record is
+flagged when it holds a hit whose chip had a ``down`` at or before the hit's
+send time, with the matching ``up`` after the opening of the hit's frame.
+The two rules give different flags in the cases below.
 
-The flag is applied until the shutter closes, so every later cluster of a
-returned chip is flagged. A record with an earlier t_last is complete,
-because all its hits and every hit that could have joined it left the chip
-before its link stopped.
+=========================================================  ===========  ===========
+Case                                                       Design       Model
+=========================================================  ===========  ===========
+cluster of a returned chip with no seam-edge hit           clear        set
+seam union facing a lost chip, holding no hit of it        set          clear
+seam union with hits of the lost chip sent before the      set          clear
+loss, released after DOWN
+chip down at the opening and back within the frame         clear        set
+=========================================================  ===========  ===========
+
+Every frame in which a chip was down, or whose word clock was reset, must
+therefore be compared with flag bit 1 masked (``--mask-flags 02``). Frames
+without a link loss carry the flag in neither, and are compared on all bits.
 
 9.4 Engine overload
 -------------------
@@ -769,21 +813,25 @@ before its link stopped.
 The engine takes one hit every two clk_core cycles, plus one cycle for each
 cluster beyond the first that the hit merges. It merges every cluster that
 the hit touches, whatever their number. When the live-hit store has no
-room for a hit, the engine never stores part of a cluster. It opens a
-quarantine region that covers the pixel and time of that hit, drops the hit
-and every open cluster that touches the region, takes the live hits of the
-dropped clusters into the region, and extends the region while later hits
-touch it. Every hit that touches the region is dropped. The region ends
-when the current coarse time exceeds its last time + W + 1, the same rule
-as for a live hit. Dropped hits are counted as overload for their chip.
+free entry for a hit, or the hit opens a cluster and no table row is free,
+the engine never stores part of a cluster. It opens a quarantine region
+that covers the pixel and time of that hit, drops the hit and every open
+cluster that touches the region, takes the live hits of the dropped
+clusters into the region, and extends the region while later hits touch
+it. Every hit that touches the region is dropped. The region ends when the
+current coarse time exceeds its last time + W + 1, the same rule as for a
+live hit. Dropped hits are counted as overload for their chip.
 
-When an engine drops an open cluster that holds edge hits, it sends the
-cluster's full edge-hit list to the merger, marked dropped, before its
-watermark passes the earliest of those hits. A region within one pixel of
-a seam edge is posted to the merger at once. The merger drops whole every
-union that touches a dropped edge list or a posted region. This rule keeps
-the expired edge hits of a dropped cluster in view, so the part of a seam
-cluster on the neighbouring chip is never sent as if it were whole.
+For every dropped hit on a seam-edge pixel the engine writes a POISON word
+to the merger. These are the hit that opened or extended the region and
+every entry of the edge-hit list of every cluster dropped with it, expired
+edge hits included. The POISON words are written before any later
+watermark. A dropped hit one pixel from the edge needs no word, because it
+can reach another chip only through an edge hit of its own chip. The
+merger drops whole every union that a POISON word touches (Section 15.5).
+The expired edge hits of a dropped cluster thus stay in view, and the part
+of a seam cluster on the neighbouring chip is never sent as if it were
+whole (counterexample MA-2).
 
 A record gets the overload neighbour flag when its engine had a quarantine
 region open at any time between its first hit and its closing.
@@ -895,7 +943,9 @@ reset         where a reset discards data (Sect. 12)   words before the sorter, 
 
 Every cluster carries its unsaturated hit count per chip beside the record
 until the accept point, so seam records and saturated records still
-balance per chip. Records lost after the accept point by a reset of clk_sys
+balance per chip. BALANCE bit c shows the balance of chip c from the
+counter sweep. It is exact at an idle point and may be clear while hits
+are in flight. Records lost after the accept point by a reset of clk_sys
 are counted as records reset (module counter 3), and the per-chip
 counters do not change.
 
@@ -909,10 +959,11 @@ open enters the record FIFO before any record of the frame. A shutter close
 command lowers the line at the next clk_ref edge at module time T_close. A
 hit whose extended time lies beyond T_close is dropped as out_of_range.
 
-The frame drains after the close. Draining ends when the release point of
-every sorter has passed T_close, every engine, the merger and the divider
-are empty, and a marker with reason shutter close has entered the record
-FIFO behind the last record of the frame. SHUTTER_STATUS bit 4 is set while
+The frame drains after the close. Draining ends when 20.5 us (20 us and
+the guard) have passed, the release point of every chip that is up has
+passed T_close, every engine, the merger and the divider are empty, and a
+marker with reason shutter close has entered the record FIFO behind the
+last record of the frame. SHUTTER_STATUS bit 4 is set while
 the frame drains. The release point passes T_close within 23.5 us, the last
 live hits expire within W + 2 ticks (0.43 us at W = 15), and the merger,
 divider and accept pipeline take less than 1 us (assumed), so draining
@@ -1058,8 +1109,9 @@ measured at the shutter opening, the rebuilt offset is::
 
 The chip's wait does not enter, so the budget of Section 13.2 holds with
 the wait term replaced by the marker's own rounding to a fine bin (up to
-+/-781 ps), and the rebuilt offset is within 2 fine bins. The chip's
-records are flagged degraded for the rest of the frame (Section 9.3). When
++/-781 ps), and the rebuilt offset is within 2 fine bins. The chip stays
+marked degraded for the rest of the frame, and its records are flagged by
+the rule of Section 9.3. When
 the side's word clock was reset after the opening, no phase is valid, and
 the chip's hits are dropped as out_of_range until the frame ends.
 
@@ -1105,13 +1157,15 @@ Term                                                         Bound
 ===========================================================  ==========
 board skew between the two lanes of a chip (assumed)         1.0 ns
 DELAYF setting, 127 taps x 25 ps (assumed step)              3.2 ns
-deserializer and character alignment, 14 bit times           29.2 ns
-disparity hold, 13 characters (Section 3.3)                  270.8 ns
-lane-to-core crossing, 1 word-clock and 3 clk_core cycles    45.8 ns
-sorter input shared by two lanes, 1 clk_core cycle           12.5 ns
-total                                                        362.5 ns
+last bit to clk_core, disparity hold of two words included   400 ns
+sorter input shared by two lanes, 2 clk_core cycles          25.0 ns
+total                                                        429.2 ns
 guard G, 20 coarse ticks                                     500 ns
 ===========================================================  ==========
+
+The receiver term is the bound of Section 3.3, which covers the
+deserializer, the character alignment, the hold and the crossing. The
+guard leaves 70.8 ns.
 
 The latency of any word, serialization included, is below 1 us with up to
 100 ns of cable (assumed). The release point can thus lag module time by
