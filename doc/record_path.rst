@@ -48,7 +48,8 @@ Port                           Dir    Function
 clk_core, core_rst             in     80 MHz clock, synchronous reset, active high
 in_rec (rec_t)                 in     record and chip_hits from the divider array
 in_valid                       in     record offered
-in_ready                       out    low in reset and in a cycle that writes a marker
+in_ready                       out    low in reset, until the FIFO has left its reset, and in a
+                                      cycle that writes an after-drop marker
 record_time[47:0]              in     module time, or O and T_close in the cycle of the shutter edge
 shutter_open                   in     shutter state, from the time base
 marker_pending                 out    a shutter or periodic marker waits for the FIFO
@@ -96,6 +97,7 @@ Section 7 depends on is a parameter of ``sdram_ctrl``.
 Parameter        Default  Meaning
 ===============  =======  ===============================================================
 RING_LOG2        15       ring size, 2^RING_LOG2 chunks
+RESUME_LEVEL     511      FIFO occupancy below which records enter again after a drop
 CLOCK_MHZ        125      clk_sys cycles per microsecond of CHUNK_TIMEOUT
 INIT_CYCLES      25000    power-up wait before the first command, 200 us
 REFRESH_CYCLES   960      cycles between refresh requests, 7.68 us
@@ -153,12 +155,14 @@ handshake. Their difference is an occupancy that never reads lower than the
 true one. A cluster record enters when the occupancy is at most 510, which
 leaves room for itself and one marker. Otherwise it is dropped whole.
 
-After a drop, cluster records enter again only once the occupancy has fallen
-below 256. Without this the FIFO stays at the edge of full under overload,
-and almost every record accepted would follow a drop and need a marker of
-its own. With it an overload episode costs one marker. Note that this is
-stricter than the admission rule of the specification, which admits a
-record whenever it and one marker fit.
+Under overload this rule keeps the FIFO at the edge of full, so nearly every
+record accepted follows a drop and needs a marker of its own. In the overload
+phase of the smoke test 3177 records enter together with 1408 markers.
+With RESUME_LEVEL set to 256, records enter again after a drop only once the
+occupancy has fallen below 256, and an overload episode costs one marker.
+The same phase then admits 4229 records with 7 markers. The default of 511
+keeps the admission rule of the specification, which a value of 256 would
+change.
 
 4.2 Markers
 -----------
@@ -247,9 +251,13 @@ or 384 MB/s. The accept point takes one record per clk_core cycle, so the
 divider is never held. The ports drain 237 MB/s, which is less than half of
 the SDRAM, so the writes get the rest, 248 MB/s. The ring fills at 11 MB/s
 and is full after about 6 s. Meanwhile 136 MB/s are dropped whole at the
-accept point, and 147 MB/s once the ring is full. An overload episode lasts
-about 35 us (256 entries drained at 20.7 M/s and refilled at 11.3 M/s), so
-the after-drop markers take about 0.1 % of the ring.
+accept point, and 147 MB/s once the ring is full.
+
+These figures count markers as records. With the default RESUME_LEVEL
+almost every accepted record brings a marker, so up to half of the 248 MB/s
+carries markers. With RESUME_LEVEL = 256 an overload episode lasts about
+35 us (256 entries drained at 20.7 M/s and refilled at 11.3 M/s), and the
+after-drop markers take about 0.1 % of the ring.
 
 6 SDRAM Controller
 ==================
@@ -341,8 +349,10 @@ The effect of a reset of each domain alone is given below.
 Domain      Effect
 ==========  ===========================================================================
 clk_core    The accept point and the marker slot are cleared. The record FIFO resets
-            as a unit and its discarded entries count as records reset. The ring and
-            the output keep running.
+            as a unit and its discarded entries count as records reset. in_ready
+            stays low after the release until the FIFO has left its reset, about
+            nine cycles, so the first record offered is accepted. The ring and the
+            output keep running.
 clk_sys     The ring is emptied and the SDRAM is set up again. Every record and
             marker between the FIFO output and out_valid counts as records reset, and
             so do the entries that the FIFO discards.
@@ -365,22 +375,23 @@ clk_core at 80 MHz (runs/record-ooc). The results are given below.
 ====================  =====================  =================
 Quantity              Result                 Budget or target
 ====================  =====================  =================
-LUTs                  1295                   2600
+LUTs                  1283                   2600
 EBR                   6                      8
-flip-flops            1485
-clk_sys, grade 8      137.9 to 157.8 MHz     125 MHz
-clk_core, grade 8     107.0 to 115.2 MHz     80 MHz
-clk_sys, grade 7      118.0 to 131.7 MHz     125 MHz
-clk_core, grade 7     92.4 to 97.8 MHz       80 MHz
+flip-flops            1453
+clk_sys, grade 8      149.4 to 161.3 MHz     125 MHz
+clk_core, grade 8     102.7 to 112.5 MHz     80 MHz
+clk_sys, grade 7      126.9 to 137.5 MHz     125 MHz
+clk_core, grade 7     87.7 to 101.7 MHz      80 MHz
 ====================  =====================  =================
 
-Each range covers seeds 1 to 4. Grade 7 misses clk_sys on seeds 1 and 4, on
-a path inside the record FIFO from its reset bridge to its fill flag.
+Each range covers seeds 1 to 4. The clk_sys limit at grade 7 lies inside
+the record FIFO, from its reset bridge to its fill flag, and has little
+margin.
 
 The EBRs hold the record FIFO (3), the chunk buffer (1) and the two read
-buffers (2). The read buffers are read through an output register, because
-the clock-to-output of an EBR (5.05 ns at grade 7) left too little time for
-the buffer select behind it.
+buffers (2). The read buffers are read every cycle through an output
+register, because the clock-to-output of an EBR (5.05 ns at grade 7) left too
+little time for the buffer select behind it.
 
 10 Verification
 ===============

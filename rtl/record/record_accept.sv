@@ -4,7 +4,9 @@
 module record_accept
   import ccu_pkg::*;
   import record_pkg::*;
-(
+#(
+  parameter int RESUME_LEVEL = FIFO_DEPTH - 1
+) (
   input  logic                         clk,
   input  logic                         rst,
 
@@ -66,6 +68,7 @@ module record_accept
   logic                 shutter_last;
   logic                 period_last;
   logic                 overflow;
+  logic                 starting;
 
   logic                 event_pending;
   logic [REASON_W-1:0]  marker_reason;
@@ -79,12 +82,13 @@ module record_accept
   assign marker_reason = event_reason | (REASON_W'(drop_pending) << MARK_AFTER_DROP);
   assign marker_fits   = occupancy < INDEX_W'(FIFO_DEPTH);
   assign record_fits   = occupancy < INDEX_W'(FIFO_DEPTH - 1) &&
-                         (!overflow || occupancy < INDEX_W'(LOW_WATER));
+                         (!overflow || occupancy < INDEX_W'(RESUME_LEVEL));
 
   // A marker waiting for an event goes first. The after-drop marker waits for
   // the next record that fits and holds that record for one cycle. While the
   // FIFO is in reset the marker waits and records are dropped, so the divider
-  // is never held for the length of a reset.
+  // is never held for the length of a clk_sys reset. After a reset of this
+  // domain in_ready stays low until the FIFO has come out of its own reset.
   always_comb begin
     in_ready     = 1'b0;
     fifo_valid   = 1'b0;
@@ -92,7 +96,7 @@ module record_accept
     write_marker = 1'b0;
     accept       = 1'b0;
     drop         = 1'b0;
-    if (rst) begin
+    if (rst || starting) begin
       in_ready = 1'b0;
     end else if (fifo_ready && marker_fits &&
                  (event_pending || (drop_pending && in_valid && record_fits))) begin
@@ -133,6 +137,7 @@ module record_accept
       shutter_last          <= 1'b0;
       period_last           <= 1'b0;
       overflow              <= 1'b0;
+      starting              <= 1'b1;
       fifo_full             <= 1'b0;
       count_clustered_add   <= '0;
       count_buffer_full_add <= '0;
@@ -142,6 +147,8 @@ module record_accept
     end else begin
       shutter_last <= shutter_open;
       period_last  <= record_time[PERIOD_LOG2];
+      if (fifo_ready)
+        starting <= 1'b0;
 
       // A marker that falls due while one waits merges into it and takes
       // the later time.
@@ -152,11 +159,12 @@ module record_accept
       else if (new_events != '0 || drop)
         marker_time <= record_time;
 
-      // After a drop the FIFO must fall to LOW_WATER before records enter
-      // again, so an overload costs one marker per episode, not per record.
+      // After a drop, records enter again only below RESUME_LEVEL. Below
+      // FIFO_DEPTH - 1 this makes an overload cost one marker per episode
+      // instead of nearly one per accepted record.
       if (drop)
         overflow <= 1'b1;
-      else if (occupancy < INDEX_W'(LOW_WATER))
+      else if (occupancy < INDEX_W'(RESUME_LEVEL))
         overflow <= 1'b0;
       fifo_full <= !record_fits;
 

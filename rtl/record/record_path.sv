@@ -6,6 +6,7 @@ module record_path
   import record_pkg::*;
 #(
   parameter int RING_LOG2      = 15,
+  parameter int RESUME_LEVEL   = FIFO_DEPTH - 1,
   parameter int CLOCK_MHZ      = 125,
   parameter int INIT_CYCLES    = 25000,
   parameter int REFRESH_CYCLES = 960,
@@ -71,7 +72,7 @@ module record_path
   logic                retired_core_valid;
   logic                fifo_full_core;
 
-  record_accept accept_point (
+  record_accept #(.RESUME_LEVEL(RESUME_LEVEL)) accept_point (
     .clk                   (clk_core),
     .rst                   (core_rst),
     .in_rec                (in_rec),

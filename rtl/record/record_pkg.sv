@@ -6,7 +6,6 @@ package record_pkg;
   // ---------------------------------------------------------------- record FIFO
   localparam int FIFO_DEPTH_LOG2   = 9;
   localparam int FIFO_DEPTH        = 1 << FIFO_DEPTH_LOG2;
-  localparam int LOW_WATER         = FIFO_DEPTH / 2;
   localparam int INDEX_W           = FIFO_DEPTH_LOG2 + 2;
 
   // ---------------------------------------------------------------- markers

@@ -60,7 +60,6 @@ module record_reader
   end
 
   logic [31:0]                 read_data [2];
-  logic                        read_enable;
   logic [CHUNK_WORDS_LOG2-1:0] read_address;
 
   for (genvar b = 0; b < 2; b++) begin : gen_buffer
@@ -69,7 +68,7 @@ module record_reader
       .write_enable  (capture_valid && capture_select == 1'(b)),
       .write_address (capture_address),
       .write_data    (capture_data),
-      .read_enable   (read_enable && drain_select == 1'(b)),
+      .read_enable   (1'b1),
       .read_address  (read_address),
       .read_data     (read_data[b])
     );
@@ -99,20 +98,9 @@ module record_reader
   assign release_buffer = (step == NEXT && remaining == 8'd0) ||
                           (step == WORD2 && remaining == 8'd1);
 
-  always_comb begin
-    read_enable  = 1'b0;
-    read_address = word_pointer;
-    case (step)
-      IDLE: begin
-        read_enable  = full[drain_select];
-        read_address = '0;
-      end
-      NEXT:    read_enable = start_record;
-      FETCH,
-      WORD0:   read_enable = 1'b1;
-      default: read_enable = 1'b0;
-    endcase
-  end
+  // Reads have no side effect, so both buffers read every cycle and the
+  // decisions stay off the clock enables of the EBRs.
+  assign read_address = (step == IDLE) ? '0 : word_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -219,6 +219,7 @@ module record_smoke_tb;
   longint              records_lost;
   int                  next_index = 0;
   int                  held_cycles = 0;
+  int                  since_core_reset = 0;
 
   initial begin
     records_in   = 0;
@@ -289,7 +290,9 @@ module record_smoke_tb;
                       $isunknown(count_buffer_full_add)))
       fail("unknown clk_core output");
     records_in += longint'(record_accepted) + longint'(marker_written);
-    if (in_valid && !in_ready && !core_rst)
+    // in_ready may stay low while the record FIFO leaves its own reset
+    since_core_reset = core_rst ? 0 : since_core_reset + 1;
+    if (in_valid && !in_ready && since_core_reset > 32)
       held_cycles++;
     else
       held_cycles = 0;

@@ -30,6 +30,11 @@ other cycle, so each offer is computed from booked values. The RAMs now start fr
 configuration, because the four-state run showed unknown words written with every burst (the
 word after the last record of a chunk is never written).
 
+The admission hysteresis then went back to the rule of the specification (it stays available as
+RESUME_LEVEL), and clk_core holds in_ready low until the FIFO has left its reset. The group-end
+decision reached the clock enable of the read buffers again and failed grade 7 on seed 1 at
+124.55 MHz. Reads have no side effect, so both buffers now read every cycle.
+
 ## Results
 
 The steps are listed below (Fmax of the routed design at grade 8, seed 1, MHz).
@@ -44,40 +49,42 @@ The steps are listed below (Fmax of the routed design at grade 8, seed 1, MHz).
 | read buffers through the output register | 1256 | 6 | 119.02 | 108.35 |
 | ring level registered | 1276 | 6 | 148.32 | 106.30 |
 | markers never hold the divider, loss offered every other cycle | 1292 | 6 | 152.74 | 114.21 |
-| RAMs start from zero (committed) | 1295 | 6 | 157.75 | 107.02 |
+| RAMs start from zero | 1295 | 6 | 157.75 | 107.02 |
+| admission as specified, read buffers always enabled (committed) | 1283 | 6 | 152.04 | 107.20 |
 
 The committed netlist on all seeds is given below (MHz, clk_sys / clk_core).
 
 | Grade | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
-| 8 | 157.75 / 107.02 | 137.89 / 115.19 | 148.37 / 111.82 | 156.91 / 111.79 |
-| 7 | 117.95 / 92.40 | 131.70 / 96.39 | 126.04 / 97.80 | 123.21 / 92.36 |
+| 8 | 152.04 / 107.20 | 149.41 / 102.69 | 159.59 / 112.54 | 161.29 / 109.48 |
+| 7 | 134.61 / 87.68 | 137.51 / 93.26 | 126.86 / 95.97 | 127.16 / 101.69 |
 
 Lines from the committed run (grade 8, seed 1):
 
 ```
 Info: 	              DP16KD:       6/    208     2%
-Info: 	          TRELLIS_FF:    1485/  83640     1%
-Info: 	        TRELLIS_COMB:    1409/  83640     1%
-Info:      setup  0.26  6.34 Source reader.gen_buffer[0].buffer.memory.0.0.CEB
-Info:      setup  0.29  9.34 Source accept_point.count_buffer_full_add_TRELLIS_FF_Q_64.LSR
-Info: Max frequency for clock  'clk_sys': 157.75 MHz (PASS at 125.00 MHz)
-Info: Max frequency for clock 'clk_core': 107.02 MHz (PASS at 80.00 MHz)
-Info: Max delay posedge clk_core -> posedge clk_sys : 1.39 ns
-Info: Max delay posedge clk_sys  -> posedge clk_core: 1.54 ns
+Info: 	          TRELLIS_FF:    1453/  83640     1%
+Info: 	        TRELLIS_COMB:    1397/  83640     1%
+Info:      setup  0.00  6.58 Source record_fifo.filled_TRELLIS_FF_Q.DI
+Info:      setup  0.20  9.33 Source record_fifo.g_block.memory.0.0.ADA3
+Info: Max frequency for clock  'clk_sys': 152.04 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'clk_core': 107.20 MHz (PASS at 80.00 MHz)
+Info: Max delay posedge clk_core -> posedge clk_sys : 1.36 ns
+Info: Max delay posedge clk_sys  -> posedge clk_core: 1.74 ns
 ```
 
-yosys counts 909 LUT4 and 193 CCU2C, 1295 LUTs against the budget of 2,600, and 6 DP16KD against
-8. The clk_sys path runs from the group count through the group-end decision into the clock
-enable of a read buffer, 6.34 ns. The clk_core path runs from the written count through the
-occupancy compare and the drop decision into the clear of the buffer_full add, 9.34 ns.
+yosys counts 897 LUT4 and 193 CCU2C, 1283 LUTs against the budget of 2,600, and 6 DP16KD against
+8. The clk_sys path lies inside the record FIFO, from the reset bridge state through read_valid,
+the next read pointer and the fill flag, 6.58 ns. The clk_core path runs from the written count
+through the occupancy compare and the accept decision into the write address of the FIFO,
+9.33 ns.
 
 ## Failed or not checked
 
-Grade 7 misses clk_sys on seeds 1 and 4 (117.95 and 123.21 MHz), both on a path inside the
-record FIFO, from the reset bridge state through read_valid, the next read pointer and the fill
-flag. That path lies in rtl/common and is left to its owner. Both crossing paths in the report start
-at the reset bridge state and pass logic before the first synchronizer stage. The run times the
-unit alone with its ports unconstrained, so paths to the divider, the UDP senders and the I/O
-cells of the SDRAM are not covered, and the SDRAM interface budget is derived in the datasheet,
-not timed here. nextpnr reports no hold analysis for this run.
+Every seed met both clocks at both grades with the committed netlist. The record FIFO path above
+stays the limit at grade 7 on two seeds of the run before (117.95 and 123.21 MHz), so it has
+little margin there, and it lies in rtl/common. Both crossing paths in the report start at the
+reset bridge state and pass logic before the first synchronizer stage. The run times the unit
+alone with its ports unconstrained, so paths to the divider, the UDP senders and the I/O cells of
+the SDRAM are not covered, and the SDRAM interface budget is derived in the datasheet, not timed
+here. nextpnr reports no hold analysis for this run.
