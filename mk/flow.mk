@@ -9,14 +9,15 @@ SEEDS      ?= 1 2 3 4
 LPF        := constraints/bretten_ccu.lpf
 SYNTH_DIR  := $(BUILD)/synth
 PNR_DIR    := $(BUILD)/pnr-g$(SPEED)
-FLOW_FILES  = $(RTL_FILES) scripts/flow/synth.sh
+FLOW_FILES  = $(ECP5_MODELS) $(RTL_FILES) scripts/flow/synth.sh
 
 .PHONY: FORCE synth pack pnr pnr-seeds lint
 
 # ---------------------------------------------------------------- lint
 lint:
+	@mkdir -p $(BUILD)
 	verilator --lint-only -Wall --timing -Wno-fatal --top-module $(TOP) \
-	    $(RTL_FILES) sim/ecp5/*.v sim/ecp5/*.sv 2>&1 | tee $(BUILD)/lint.log
+	    $(LINT_WAIVERS) $(ECP5_MODELS) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint.log
 	@! grep -q '%Warning\|%Error' $(BUILD)/lint.log || { echo "FAIL lint"; exit 1; }
 
 # ---------------------------------------------------------------- synthesis
@@ -24,7 +25,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 	@scripts/content_stamp.sh $@ $(FLOW_FILES)
 
 $(SYNTH_DIR)/$(TOP).json: $(SYNTH_DIR)/inputs.sha
-	scripts/flow/synth.sh $(TOP) $@ $(RTL_FILES)
+	scripts/flow/synth.sh $(TOP) $@ $(ECP5_MODELS) $(RTL_FILES)
 
 synth: $(SYNTH_DIR)/$(TOP).json
 
