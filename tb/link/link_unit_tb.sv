@@ -609,8 +609,8 @@ module link_unit_tb;
     // ---------------------------------------------------------------- errors
     inject(INJECT_FALSE_K, 0, 2, "D28.5 read as K28.5");
     inject(INJECT_FALSE_K, 1, 2, "D28.5 read as K28.5");
-    inject(INJECT_LATE_HIT, 0, 2, "late disparity error, hit next");
-    inject(INJECT_LATE_CALIB, 1, 2, "late disparity error, neutral answer next");
+    inject(INJECT_LATE_HIT, 0, 3, "late disparity error, hit next");
+    inject(INJECT_LATE_CALIB, 1, 3, "late disparity error, neutral answer next");
     if (stray != 0) fail($sformatf("%0d words delivered out of order or corrupted", stray));
 
     // ---------------------------------------------------------------- clk_core reset

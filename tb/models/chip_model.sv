@@ -265,8 +265,8 @@ module chip_model
   // ==========================================================================
   // Follows every character as the receiver sees it and decides the fate of
   // each word by the framing and error rules of the link: an error discards
-  // its word and every unconfirmed word, a comma inside a word also the next
-  // word, and a clean unbalanced or disparity-specific character confirms
+  // its word, the next word and every unconfirmed word, and a clean
+  // unbalanced or disparity-specific character confirms
   // every word held so far. The receiver is taken to be framed.
   logic rx_disparity [2] = '{1'b0, 1'b0};
   int   held [2][$];
@@ -319,6 +319,7 @@ module chip_model
       doom_held(lane_index);
     end else if (verdict != CHAR_GOOD) begin
       word_doomed[lane_index] = 1'b1;
+      doom_next[lane_index]   = 1'b1;
       doom_held(lane_index);
     end else if (confirms(symbol)) begin
       confirm_held(lane_index);
