@@ -111,7 +111,8 @@ module link_training #(
   logic [1:0][6:0] best_length;
   logic [1:0]      locked;
   logic [1:0]      wider;
-  logic [1:0]      late_lock;
+  logic [1:0]      pass;
+  logic            late_lock;
   logic [1:0][6:0] centre;
   logic            usable;
   logic            record;
@@ -119,14 +120,17 @@ module link_training #(
 
   assign scan_next = scan_tap + 7'd1;
 
-  always_ff @(posedge clk)
+  // The check results are registered before they reach the window
+  // enables, so a tap is judged on its dwell less the last cycle.
+  always_ff @(posedge clk) begin
     scan_late <= scan_tap >= 7'(LATE_LOCK_TAPS);
+    pass      <= check_pass;
+    late_lock <= |(check_pass & ~locked) && scan_late && !restarted;
+  end
 
   always_comb
-    for (int l = 0; l < 2; l++) begin
-      wider[l]      = run_length[l] >= best_length[l];
-      late_lock[l]  = check_pass[l] && !locked[l] && scan_late;
-    end
+    for (int l = 0; l < 2; l++)
+      wider[l] = run_length[l] >= best_length[l];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -141,8 +145,8 @@ module link_training #(
         best_length[l] <= '0;
         locked[l]      <= 1'b0;
       end else if (record) begin
-        locked[l] <= locked[l] | check_pass[l];
-        if (check_pass[l]) begin
+        locked[l] <= locked[l] | pass[l];
+        if (pass[l]) begin
           run_length[l] <= run_length[l] + 7'd1;
           if (wider[l]) begin
             best_length[l]  <= run_length[l] + 7'd1;
@@ -162,27 +166,33 @@ module link_training #(
 
   // ---------------------------------------------------------------- sequence
   // tap_target is registered, so a tap is taken as settled only after the
-  // timer has run two cycles past the change.
+  // timer has run two cycles past the change. The flags are registered to
+  // keep the lane and timer compares off the timer reset.
   logic target_seen;
+  logic taps_settled;
   logic switch_done;
   logic framing_late;
   logic retry_done;
 
-  assign target_seen  = timer >= 16'd2;
-  assign switch_done  = timer == 16'(SWITCH_CYCLES);
-  assign framing_late = timer == 16'(FRAMING_CYCLES);
-  assign retry_done   = timer == 16'(RETRY_CYCLES);
+
+  always_ff @(posedge clk) begin
+    target_seen  <= !timer_clear && timer != '0;
+    taps_settled <= !timer_clear && target_seen && &tap_settled;
+    switch_done  <= !timer_clear && timer == 16'(SWITCH_CYCLES - 1);
+    framing_late <= !timer_clear && timer == 16'(FRAMING_CYCLES - 1);
+    retry_done   <= !timer_clear && timer == 16'(RETRY_CYCLES - 1);
+  end
 
   always_comb begin
     scan_begin  = state == SCAN_START;
-    record      = state == SCAN_TAP && dwell_done && !mode_answered && !(|late_lock && !restarted);
+    record      = state == SCAN_TAP && dwell_done && !mode_answered && !late_lock;
     timer_clear = 1'b0;
     case (state)
       WAIT_ACTIVITY: timer_clear = 1'b1;
       WAIT_PRBS:     timer_clear = mode_answered || timed_out;
       SWITCH_PRBS:   timer_clear = mode_answered;
       SCAN_START:    timer_clear = 1'b1;
-      SCAN_LOAD:     timer_clear = mode_answered || (&tap_settled && target_seen);
+      SCAN_LOAD:     timer_clear = mode_answered || taps_settled;
       SCAN_TAP:      timer_clear = mode_answered || dwell_done;
       SCAN_DONE:     timer_clear = 1'b1;
       WAIT_DATA:     timer_clear = mode_answered;
@@ -240,14 +250,14 @@ module link_training #(
         SCAN_LOAD:
           if (mode_answered)
             state <= SWITCH_PRBS;
-          else if (&tap_settled && target_seen)
+          else if (taps_settled)
             state <= SCAN_TAP;
 
         SCAN_TAP:
           if (mode_answered) begin
             state <= SWITCH_PRBS;
           end else if (dwell_done) begin
-            if (|late_lock && !restarted) begin
+            if (late_lock) begin
               // the pattern appeared part way through: scan again from tap 0
               restarted <= 1'b1;
               state     <= SCAN_START;
@@ -272,7 +282,7 @@ module link_training #(
           end
 
         CENTRE:
-          if (&tap_settled && target_seen) begin
+          if (taps_settled) begin
             prbs_request <= 1'b0;
             state        <= WAIT_DATA;
           end
