@@ -11,11 +11,13 @@ bretten-ccu Registers and Chip Control
 
 The register unit (ccu_regs) holds the register map of the specification,
 the 48-bit counters, the shutter and calibration sequencing, module time and
-the serial control bus to the chips. The register file, the counter store
-and chip control run in clk_sys. Module time and the shutter line run in
-clk_ref, and clk_core receives module time, the frame events and the chip
-offsets from the unit. Every crossing uses a common block (handshake_xfer or
-sync_bits).
+the serial control bus to the chips. The register file, the port counters
+and chip control run in clk_sys. The per-chip and record counters are kept
+in clk_core, where most of their events arise, and clk_sys reads them
+through one request and reply handshake. Module time and the shutter line
+run in clk_ref, and clk_core receives module time, the frame events and the
+chip offsets from the unit. Every crossing uses a common block
+(handshake_xfer or sync_bits).
 
 The blocks are listed below.
 
@@ -23,9 +25,9 @@ The blocks are listed below.
 Block              Clock       Function
 =================  ==========  ============================================================
 register_file      clk_sys     bus slave, map, settings, command and shutter sequencing
-counter_bank       clk_sys     104 counters of 48 bits in block RAM, atomic read, clear
-counter_totals     source      running totals of one domain, sent by handshake_xfer
-core_events        clk_core    per-chip hit events, hits in flight, loss at a reset
+core_counters      clk_core    per-chip and record counters in block RAM, hits in flight
+sys_counters       clk_sys     port and record-path counters in block RAM
+counter_totals     source      running totals of a word clock, copied into clk_core
 word_side          clk_word    totals, status and settings of one word-clock side
 time_base          clk_ref     module time, shutter line, calibration pulses
 time_core          clk_core    module time, frames, drain, offsets, lost chips
@@ -62,9 +64,9 @@ chip_rst_n[7:0]                           out     clk_sys     chip resets
 count_received, count_late,               in      clk_core    sorter events, one hit per bit and cycle
 count_out_of_range
 lane_discard_valid, lane_discard_count    in      clk_core    lane FIFO entries thrown away by a reset
-count_overload_add, count_accepted_add,   in      clk_core    per-chip hit counts, 16 bits per chip
-count_clustered_add,
+count_overload_add, count_clustered_add,  in      clk_core    per-chip hit counts, 16 bits per chip
 count_buffer_full_add, count_reset_add
+count_accepted_add                        in      clk_core    not used (clustered is counted at the accept point)
 record_accepted, record_dropped,          in      clk_core    module counter events
 marker_written
 chip_down[7:0], release_time[7:0]         in      clk_core    chip state and sorter release points
@@ -99,11 +101,18 @@ The time to the acknowledge is given below.
 ================================================  ========================
 Access                                            clk_sys cycles
 ================================================  ========================
-register read or write                            3
-counter LOW read, LANE_TAP read                   6 to 8
-counter read during a counter clear               up to 112
-COMMAND that sends a shutter or calibration step  5 plus the clk_ref handshake, about 13
+register read or write                            4
+port or record-path counter LOW read              6 to 27
+per-chip or record counter LOW read, LANE_TAP     about 20 to 70
+counter read during a counter clear               waits for the clear, up to about 250
+COMMAND that sends a shutter or calibration step  6 plus the clk_ref handshake, about 14
 ================================================  ========================
+
+The read value is taken in two registered steps. The address first selects
+one value in each of three groups (the per-lane and per-chip arrays, the
+network block of the addressed port, and the remaining map registers), and
+the next cycle picks the group. The status code and the write reply are
+settled in the same first step.
 
 The map is the one of the specification. The unit adds one register that
 the specification leaves open, listed below.
@@ -111,7 +120,7 @@ the specification leaves open, listed below.
 =======  ==========  ====  =====  ======================================================
 Address  Name        Type  Reset  Content
 =======  ==========  ====  =====  ======================================================
-0x0034   BALANCE     R     0      [7:0] the balance of chip c closed in the last sweep
+0x0034   BALANCE     R     0      [7:0] the balance of chip c closed at its last group visit
 =======  ==========  ====  =====  ======================================================
 
 A settings register that is used in another clock reaches it through a
@@ -125,94 +134,125 @@ until the next transfer arrives.
 4 Counters
 ==========
 
-4.1 Running totals
-------------------
+4.1 Stores
+----------
 
-Every source of events keeps a 16-bit running total of its own events in
-its own clock, with no reset. The totals of one domain cross to clk_sys in
-one handshake_xfer that repeats without a pause, so a transfer cancelled by
-a reset of either side is made up by the next one, which carries every
-event since. The domains and their totals are listed below.
+The counters are kept in two block RAM stores as 48-bit values. Each
+source of events has a delta accumulator in its own clock, and a sweep
+folds one accumulator per cycle into its store entry. The slot that takes
+an accumulator adds the input of that cycle and clears the accumulator
+through its synchronous reset, so no event falls between the two. Neither
+the accumulators nor the stores have a reset, so a domain reset never
+changes a count.
 
-=============  ========  ===========================================================================
-Domain         Totals    Content
-=============  ========  ===========================================================================
-clk_core       59        per chip: received, late, out_of_range, overload, clustered, buffer_full,
-                         reset, and records accepted, records dropped, markers
-clk_word       2 x 12    per chip: link_error, link_lost, training attempts
-clk_sys        21        port counters, records reset, chunks written and read
-=============  ========  ===========================================================================
+The stores are listed below.
 
-The received counter of a chip adds the received total of clk_core and the
-link_error and link_lost totals, because a word discarded before the sorter
-counts as received. A lane FIFO discard counts as received and as reset.
+=============  ========  =======  ==========================================================
+Store          Clock     Entries  Counters
+=============  ========  =======  ==========================================================
+core_counters  clk_core  99       per-chip counters, training attempts, hits in flight,
+                                  records accepted, records dropped, markers
+sys_counters   clk_sys   21       port counters, records reset, chunks written and read
+=============  ========  =======  ==========================================================
 
-A 16-bit total can carry 65,535 events across one gap in its crossing. At
-the link peak of 16 Mhit/s that covers a clk_sys reset of 4.1 ms. A longer
-reset of clk_sys under full traffic loses counts in multiples of 2^16.
+The link errors, link losses and training attempts of each chip arise in
+the word clocks. Each side keeps a 10-bit running total per chip and
+counter and copies all twelve into clk_core through one handshake_xfer that
+repeats without a pause. That crossing has no reset on either side, so a
+domain reset never stops it for longer than a few cycles. The store keeps
+the total it last folded beside the counter and adds the difference.
 
-4.2 Store and atomic read
--------------------------
+4.2 Sweep of the clk_core store
+-------------------------------
 
-The counter_bank keeps, for each of the 104 counters, a 48-bit base and the
-total that was last folded into it, in one word of block RAM. The value of a
-counter is base + (taken total - folded total). A sweep folds one counter
-per cycle, so each counter is folded every 104 cycles (0.83 us). A LOW read
-takes one slot of the same pipeline, folds the counter and returns the new
-base, so the whole 48-bit value is taken in one cycle. The upper 16 bits are
-latched for the next HIGH read. The store is read one cycle after its
-address, and the last two writes are forwarded to the read because the RAM
-returns old data for an address written in the cycle of its read.
+The clk_core store is swept by group. A group holds the eleven entries of
+one chip, or the three record counters, and takes eleven cycles. The nine
+groups make a pass of 99 cycles (1.24 us). The entry of chip c and slot s
+is at index 16 c + s, and the record counters are group 8. The slots of a
+chip group, in the order in which they are visited, are given below.
 
-The counters are numbered as given below.
+=====  ====  ============  ===============================================================
+Step   Slot  Entry         Delta folded
+=====  ====  ============  ===============================================================
+0      2     link_error    difference of the running total
+1      3     link_lost     difference of the running total
+2      9     attempts      difference of the running total (LANE_TAP [31:24])
+3      6     overload      accumulator
+4      7     buffer_full   accumulator
+5      1     clustered     accumulator
+6      10    open          minus the sum of steps 3 to 5
+7      0     received      accumulator (hits and lane FIFO discards) plus steps 0 and 1
+8      4     late          accumulator
+9      5     out_of_range  accumulator
+10     8     reset         accumulator, lane FIFO discards and the loss of a clk_core reset
+=====  ====  ============  ===============================================================
 
-===========  ===============================================
-Index        Counter
-===========  ===============================================
-9 c + r      chip c, reason r of the specification
-72 + 9 p + k port p, counter k
-90 + k       module counter k
-96 + c       training attempts of chip c (LANE_TAP [31:24])
-===========  ===============================================
+A store entry is read five cycles after its slot is issued and written
+four cycles later, in two 24-bit halves. No entry is visited twice within
+eleven cycles, so the store needs no forwarding.
 
-4.3 Latency
------------
+An accumulator must hold every event between two visits. A visit comes at
+least every second group, because a read group is never followed by a
+second one, so the longest gap is about 2 passes (198 cycles, 2.5 us).
+The 9-bit accumulators of the single-hit sources and the 16-bit ones of the
+per-chip hit counts hold this with margin. The word totals wrap at 1024,
+against at most 2 events per word-clock cycle for about 310 cycles.
 
-An event reaches the counter when its total is taken in clk_sys. With the
-crossing idle that is one source cycle and four clk_sys cycles after the
-event, 5.6 clk_sys cycles for clk_core. When the event falls just after a
-transfer left, it waits for the acknowledge of that transfer, which adds
-two source cycles and four clk_sys cycles. The worst case is then 13.3
-clk_sys cycles from clk_core and 11.2 from a word clock.
+4.3 Atomic read
+---------------
+
+A LOW read of a clk_core counter sends its index through the request
+handshake. At the next group boundary the store sweeps the group of that
+counter out of turn and returns the value written for it through the reply
+handshake. The 48-bit value therefore holds every event taken into the
+accumulators before the group started. The upper 16 bits are latched for
+the next HIGH read. Requests and replies carry a 4-bit tag from a counter
+without reset, so a reply that a clk_sys reset left behind never answers a
+later request.
+
+A LOW read of a clk_sys counter waits until the sweep of the clk_sys store
+reaches its entry, at most 21 cycles, and returns the value written there.
 
 4.4 Clear
 ---------
 
 A counter clear waits for the idle point (shutter closed, SHUTTER_STATUS
-bit 4 clear). It then holds every crossing and the clk_sys totals, writes
-base 0 and the current total into all 104 words (104 cycles) and releases
-them. Events held back meanwhile stay in their running totals and are
-counted after the clear, so the clear acts at its first cycle. RING_PEAK and
-SDRAM_STATUS bit 2 are cleared in the same cycle. A shutter open waits until
-the clear is done.
+bit 4 clear). In clk_sys it empties every accumulator in one cycle and
+marks every entry, and each marked entry is written with the delta taken
+at its next visit, so an event in the cycle of the clear reads 1. The clear
+request also crosses to clk_core, where every group is marked and written
+with zero at its next visit. At the idle point no per-chip event arrives
+in that pass. The running word totals are taken as folded at that visit.
+The open entries are left alone, because they must stay consistent with
+the hits in flight. SHUTTER_STATUS bit 3 stays set until both stores have
+finished, and counter reads wait for it.
 
-4.5 Balance and resets
-----------------------
+4.5 Hits in flight and clk_core resets
+--------------------------------------
 
-The sweep visits the nine counters of a chip in order and sets bit c of
-BALANCE when received equals the sum of the other eight. The bit is exact
-at an idle point and may be clear while hits are in flight.
+Per chip, a 16-bit register counts hits entering the sorter less the late
+and out_of_range drops, and the open entry holds minus every hit that has
+left through overload, buffer_full or clustered. Their sum is the number of
+hits in flight. A clk_core reset loses exactly these hits. The register
+value is copied in every reset cycle, and at the first visit of the chip
+group that starts after the reset, the loss is computed from the copy and
+the open entry and added to reset. The open entry is then set to minus the
+copy, so later hits start from zero.
 
-core_events counts, per chip, the hits between the sorter input and the
-accept point (received less late, out_of_range, overload, buffer_full and
-accepted). A reset of clk_core loses exactly these hits, so they are added
-to the reset total in the first reset cycle. Records already in the record
-FIFO are counted later by its own hit ledger, as clustered or reset, so no
-hit is counted twice. This gives the same count as the difference rule of
-the specification, Section 12, without waiting for every earlier event.
+This relies on no hit that enters after the reset leaving within those
+visits (at most about 2.5 us). It holds because the sorter keeps every hit
+for at least 20 us (specification, Section 9.2). A second reset before the
+visit is covered by the same computation.
 
-Counters, totals and the folded store have no reset. A reset of clk_sys
-clears the sweep and read state only.
+count_accepted_add is not used. clustered is counted at the accept point,
+as the specification defines it, so it also closes the hits in flight.
+
+4.6 Balance
+-----------
+
+The sweep sums every value written in a chip group except attempts and
+open, and sets bit c of BALANCE when the sum equals received. The bit is
+exact at an idle point and may be clear while hits are in flight.
 
 5 Shutter and Frames
 ====================
@@ -277,12 +317,12 @@ still high.
 
 Module time counts coarse ticks in clk_ref, one per cycle, as a 44-bit
 count with four zero fine bits. It crosses to clk_core as a Gray count
-through two flops and is decoded in two stages of 11-bit blocks. A sample is
-taken only when it lies 0 to 3 ticks after the sample before it, so a value
-caught while clk_ref restarts the count is not used. module_time in clk_core
-lags the count in clk_ref by at most 87.5 ns (one clk_ref cycle for the Gray
-register, one clk_core cycle of sampling and four clk_core cycles of flops
-and decode).
+through two flops and is decoded in two registered stages of 11-bit
+blocks. A sample is taken only when it lies 0 to 3 ticks after the sample
+before it, so a value caught while clk_ref restarts the count is not used.
+module_time in clk_core lags the count in clk_ref by at most 100 ns (one
+clk_ref cycle for the Gray register, one clk_core cycle of sampling and
+five clk_core cycles of flops and decode).
 
 record_time equals module_time except in the cycle in which shutter_open
 changes, where it carries O or T_close. The record path takes its marker
@@ -320,8 +360,10 @@ The crossings of the unit are listed below.
 ================  ================  ======================================  ===============
 From              To                Signals                                 Block
 ================  ================  ======================================  ===============
-clk_core          clk_sys           59 running totals                       handshake_xfer
-clk_word (each)   clk_sys           12 running totals                       handshake_xfer
+clk_sys           clk_core          counter request and clear, tag          handshake_xfer
+clk_core          clk_sys           counter reply, tag                      handshake_xfer
+clk_core          clk_sys           BALANCE                                 sync_bits
+clk_word (each)   clk_core          12 running totals                       handshake_xfer
 clk_word (each)   clk_sys           lane, training and calibration status   handshake_xfer
 clk_word (each)   clk_sys           prbs_request                            sync_bits
 clk_sys           clk_word (each)   mode_done                               sync_bits

@@ -123,6 +123,31 @@ module register_file
   localparam logic [15:0] A_RING_PEAK      = 16'h0308;
   localparam logic [15:0] A_SDRAM_STATUS   = 16'h030C;
 
+  // Registers of the map pages 0x00, 0x01 and 0x03 are decoded from a short
+  // key, which keeps the read multiplexer shallow.
+  localparam logic [6:0]  K_ID              = {1'b1, A_ID[9:8], A_ID[5:2]};
+  localparam logic [6:0]  K_VERSION         = {1'b1, A_VERSION[9:8], A_VERSION[5:2]};
+  localparam logic [6:0]  K_SCRATCH         = {1'b1, A_SCRATCH[9:8], A_SCRATCH[5:2]};
+  localparam logic [6:0]  K_COMMAND         = {1'b1, A_COMMAND[9:8], A_COMMAND[5:2]};
+  localparam logic [6:0]  K_SHUTTER_STATUS  = {1'b1, A_SHUTTER_STATUS[9:8], A_SHUTTER_STATUS[5:2]};
+  localparam logic [6:0]  K_CHIP_RESET      = {1'b1, A_CHIP_RESET[9:8], A_CHIP_RESET[5:2]};
+  localparam logic [6:0]  K_DOMAIN_RESET    = {1'b1, A_DOMAIN_RESET[9:8], A_DOMAIN_RESET[5:2]};
+  localparam logic [6:0]  K_LANE_ALIGNED    = {1'b1, A_LANE_ALIGNED[9:8], A_LANE_ALIGNED[5:2]};
+  localparam logic [6:0]  K_LANE_TRAINING   = {1'b1, A_LANE_TRAINING[9:8], A_LANE_TRAINING[5:2]};
+  localparam logic [6:0]  K_CHIP_STATUS     = {1'b1, A_CHIP_STATUS[9:8], A_CHIP_STATUS[5:2]};
+  localparam logic [6:0]  K_CLOCK_STATUS    = {1'b1, A_CLOCK_STATUS[9:8], A_CLOCK_STATUS[5:2]};
+  localparam logic [6:0]  K_CHIP_SPI        = {1'b1, A_CHIP_SPI[9:8], A_CHIP_SPI[5:2]};
+  localparam logic [6:0]  K_BALANCE         = {1'b1, A_BALANCE[9:8], A_BALANCE[5:2]};
+  localparam logic [6:0]  K_JOIN_WINDOW     = {1'b1, A_JOIN_WINDOW[9:8], A_JOIN_WINDOW[5:2]};
+  localparam logic [6:0]  K_TRAIN_DWELL     = {1'b1, A_TRAIN_DWELL[9:8], A_TRAIN_DWELL[5:2]};
+  localparam logic [6:0]  K_LOSS_ERRORS     = {1'b1, A_LOSS_ERRORS[9:8], A_LOSS_ERRORS[5:2]};
+  localparam logic [6:0]  K_LOSS_SILENCE    = {1'b1, A_LOSS_SILENCE[9:8], A_LOSS_SILENCE[5:2]};
+  localparam logic [6:0]  K_PILEUP          = {1'b1, A_PILEUP[9:8], A_PILEUP[5:2]};
+  localparam logic [6:0]  K_CHUNK_TIMEOUT   = {1'b1, A_CHUNK_TIMEOUT[9:8], A_CHUNK_TIMEOUT[5:2]};
+  localparam logic [6:0]  K_RING_LEVEL      = {1'b1, A_RING_LEVEL[9:8], A_RING_LEVEL[5:2]};
+  localparam logic [6:0]  K_RING_PEAK       = {1'b1, A_RING_PEAK[9:8], A_RING_PEAK[5:2]};
+  localparam logic [6:0]  K_SDRAM_STATUS    = {1'b1, A_SDRAM_STATUS[9:8], A_SDRAM_STATUS[5:2]};
+
   localparam logic [31:0] ID_VALUE         = 32'h4343_5530;
   localparam logic [3:0]  ATTEMPTS_SLOT    = 4'd9;
 
@@ -255,6 +280,7 @@ module register_file
   typedef enum logic [2:0] {
     BUS_IDLE,
     BUS_SELECT,
+    BUS_PICK,
     BUS_EXEC,
     BUS_COUNTER,
     BUS_COMMAND,
@@ -310,12 +336,15 @@ module register_file
 
   // ---------------------------------------------------------------- read values
   // Three groups are selected from the address in BUS_SELECT and registered,
-  // and BUS_EXEC picks one of them.
+  // BUS_PICK registers one of them, and BUS_EXEC only chooses the reply.
   logic [31:0] array_value, net_value, map_value;
+  logic [6:0]  map_key;
   logic [31:0] array_value_q, net_value_q, map_value_q;
   logic        known_now, writable_now;
   logic        is_array;
-  logic [31:0] value;
+  logic        pick_array, pick_net;
+  logic [31:0] value_now, value;
+  logic [8:0]  index_q;
 
   assign is_array = is_lane_tap || is_trim || is_delay || is_down;
 
@@ -346,6 +375,8 @@ module register_file
     endcase
   end
 
+  assign map_key = {address[15:10] == 6'd0 && address[7:6] == 2'd0, address[9:8], address[5:2]};
+
   always_comb begin
     map_value    = '0;
     known_now    = 1'b1;
@@ -355,45 +386,50 @@ module register_file
     end else if (is_net) begin
       writable_now = net_register != 4'h9;
     end else begin
-      case (address)
-        A_ID:             map_value = ID_VALUE;
-        A_VERSION:        map_value = VERSION;
-        A_SCRATCH:        begin map_value = scratch; writable_now = 1'b1; end
-        A_COMMAND:        writable_now = 1'b1;
-        A_SHUTTER_STATUS: map_value = {frame_number, 11'h000, draining, clear_pending,
+      case (map_key)
+        K_ID:             map_value = ID_VALUE;
+        K_VERSION:        map_value = VERSION;
+        K_SCRATCH:        begin map_value = scratch; writable_now = 1'b1; end
+        K_COMMAND:        writable_now = 1'b1;
+        K_SHUTTER_STATUS: map_value = {frame_number, 11'h000, draining, clear_pending,
                                        calibration_busy, open_pending, shutter_line};
-        A_CHIP_RESET:     begin map_value = {24'h0, chip_reset}; writable_now = 1'b1; end
-        A_DOMAIN_RESET:   writable_now = 1'b1;
-        A_LANE_ALIGNED:   map_value = {16'h0000, lane_aligned};
-        A_LANE_TRAINING:  map_value = {16'h0000, lane_training};
-        A_CHIP_STATUS:    map_value = {8'h00, offset_valid, degraded, chip_up};
-        A_CLOCK_STATUS:   begin
+        K_CHIP_RESET:     begin map_value = {24'h0, chip_reset}; writable_now = 1'b1; end
+        K_DOMAIN_RESET:   writable_now = 1'b1;
+        K_LANE_ALIGNED:   map_value = {16'h0000, lane_aligned};
+        K_LANE_TRAINING:  map_value = {16'h0000, lane_training};
+        K_CHIP_STATUS:    map_value = {8'h00, offset_valid, degraded, chip_up};
+        K_CLOCK_STATUS:   begin
                             map_value    = {26'h0, rx_clock_running, b_lost, a_lost, pll_b_locked, pll_a_locked};
                             writable_now = 1'b1;
                           end
-        A_CHIP_SPI:       begin map_value = {spi_busy, 23'h0, spi_data}; writable_now = 1'b1; end
-        A_BALANCE:        map_value = {24'h0, balanced};
-        A_JOIN_WINDOW:    begin map_value = {28'h0, join_window}; writable_now = 1'b1; end
-        A_TRAIN_DWELL:    begin map_value = {16'h0, train_dwell}; writable_now = 1'b1; end
-        A_LOSS_ERRORS:    begin map_value = {24'h0, loss_errors}; writable_now = 1'b1; end
-        A_LOSS_SILENCE:   begin map_value = {16'h0, loss_silence}; writable_now = 1'b1; end
-        A_PILEUP:         begin map_value = {16'h0, pileup_threshold}; writable_now = 1'b1; end
-        A_CHUNK_TIMEOUT:  begin map_value = {16'h0, chunk_timeout}; writable_now = 1'b1; end
-        A_RING_LEVEL:     map_value = {16'h0, ring_level};
-        A_RING_PEAK:      map_value = {16'h0, ring_peak};
-        A_SDRAM_STATUS:   map_value = {28'h0, record_fifo_full, full_seen, ring_full, sdram_ready};
+        K_CHIP_SPI:       begin map_value = {spi_busy, 23'h0, spi_data}; writable_now = 1'b1; end
+        K_BALANCE:        map_value = {24'h0, balanced};
+        K_JOIN_WINDOW:    begin map_value = {28'h0, join_window}; writable_now = 1'b1; end
+        K_TRAIN_DWELL:    begin map_value = {16'h0, train_dwell}; writable_now = 1'b1; end
+        K_LOSS_ERRORS:    begin map_value = {24'h0, loss_errors}; writable_now = 1'b1; end
+        K_LOSS_SILENCE:   begin map_value = {16'h0, loss_silence}; writable_now = 1'b1; end
+        K_PILEUP:         begin map_value = {16'h0, pileup_threshold}; writable_now = 1'b1; end
+        K_CHUNK_TIMEOUT:  begin map_value = {16'h0, chunk_timeout}; writable_now = 1'b1; end
+        K_RING_LEVEL:     map_value = {16'h0, ring_level};
+        K_RING_PEAK:      map_value = {16'h0, ring_peak};
+        K_SDRAM_STATUS:   map_value = {28'h0, record_fifo_full, full_seen, ring_full, sdram_ready};
         default:          known_now = 1'b0;
       endcase
     end
   end
 
+  assign value_now = pick_array ? array_value_q : pick_net ? net_value_q : map_value_q;
+
   always_ff @(posedge clk) begin
     array_value_q <= array_value;
     net_value_q   <= net_value;
     map_value_q   <= map_value;
+    pick_array    <= is_array;
+    pick_net      <= is_net;
+    index_q       <= index;
+    value         <= value_now;
   end
 
-  assign value = is_array ? array_value_q : is_net ? net_value_q : map_value_q;
 
   // ---------------------------------------------------------------- write checks
   logic        in_range_now, idle_only_now;
@@ -403,14 +439,14 @@ module register_file
   always_comb begin
     in_range_now  = 1'b1;
     idle_only_now = is_trim;
-    case (address)
-      A_COMMAND:       in_range_now = !(data[0] && data[1]);
-      A_JOIN_WINDOW:   begin in_range_now = data >= 32'd1 && data <= 32'd15; idle_only_now = 1'b1; end
-      A_TRAIN_DWELL:   in_range_now = data >= 32'd8 && data <= 32'd400;
-      A_LOSS_ERRORS:   in_range_now = data >= 32'd1 && data <= 32'd255;
-      A_LOSS_SILENCE:  in_range_now = data >= 32'd12 && data <= 32'd65535;
-      A_CHUNK_TIMEOUT: in_range_now = data >= 32'd1 && data <= 32'd65535;
-      A_CHIP_SPI:      in_range_now = data[14:8] != 7'h01;
+    case (map_key)
+      K_COMMAND:       in_range_now = !(data[0] && data[1]);
+      K_JOIN_WINDOW:   begin in_range_now = data[31:4] == '0 && data[3:0] != '0; idle_only_now = 1'b1; end
+      K_TRAIN_DWELL:   in_range_now = data[31:9] == '0 && data[8:0] >= 9'd8 && data[8:0] <= 9'd400;
+      K_LOSS_ERRORS:   in_range_now = data[31:8] == '0 && data[7:0] != '0;
+      K_LOSS_SILENCE:  in_range_now = data[31:16] == '0 && data[15:0] >= 16'd12;
+      K_CHUNK_TIMEOUT: in_range_now = data[31:16] == '0 && data[15:0] != '0;
+      K_CHIP_SPI:      in_range_now = data[14:8] != 7'h01;
       default:         in_range_now = 1'b1;
     endcase
   end
@@ -437,6 +473,8 @@ module register_file
   outcome_t    outcome_now, outcome;
   logic [2:0]  outcome_status_now, outcome_status;
   logic [31:0] write_value_now, write_value;
+  logic        write_clears_now, write_clears;
+  logic        write_starts_now, write_starts;
 
   always_comb begin
     outcome_status_now = ST_OK;
@@ -477,25 +515,38 @@ module register_file
         4'h0, 4'h4, 4'h7:             write_value_now = {16'h0000, data[15:0]};
         4'h1, 4'h2, 4'h3, 4'h5, 4'h6: write_value_now = data;
         4'h8:                         write_value_now = {30'h0, data[1:0]};
-        default:                      write_value_now = {1'b1, net_value[30:0]};
+        default:                      write_value_now = '0;
       endcase
     end else begin
-      case (address)
-        A_SCRATCH, A_JOIN_WINDOW, A_TRAIN_DWELL, A_LOSS_ERRORS, A_LOSS_SILENCE,
-        A_CHUNK_TIMEOUT:  write_value_now = data;
-        A_CHIP_RESET:     write_value_now = {24'h0, data[7:0]};
-        A_PILEUP:         write_value_now = {16'h0, data[15:0]};
-        A_CLOCK_STATUS:   write_value_now = map_value & ~{28'h0, data[3:2], 2'b00};
-        A_CHIP_SPI:       write_value_now = {1'b1, map_value[30:0]};
+      case (map_key)
+        K_SCRATCH, K_JOIN_WINDOW, K_TRAIN_DWELL, K_LOSS_ERRORS, K_LOSS_SILENCE,
+        K_CHUNK_TIMEOUT:  write_value_now = data;
+        K_CHIP_RESET:     write_value_now = {24'h0, data[7:0]};
+        K_PILEUP:         write_value_now = {16'h0, data[15:0]};
         default:          write_value_now = '0;
       endcase
     end
   end
 
+  // CLOCK_STATUS answers with the bits left after its clear, CHIP_SPI and
+  // MDIO with the busy bit of the operation just started
+  assign write_clears_now = !is_net && map_key == K_CLOCK_STATUS;
+  assign write_starts_now = (is_net && net_register == 4'hA) || (!is_net && map_key == K_CHIP_SPI);
+
+  logic [31:0] write_reply;
+
   always_ff @(posedge clk) begin
     outcome        <= outcome_now;
     outcome_status <= outcome_status_now;
     write_value    <= write_value_now;
+    write_clears   <= write_clears_now;
+    write_starts   <= write_starts_now;
+    if (write_clears)
+      write_reply <= value_now & ~{28'h0, data[3:2], 2'b00};
+    else if (write_starts)
+      write_reply <= {1'b1, value_now[30:0]};
+    else
+      write_reply <= write_value;
   end
 
   // ---------------------------------------------------------------- access
@@ -592,7 +643,9 @@ module register_file
           bus_state <= BUS_SELECT;
         end
 
-        BUS_SELECT: bus_state <= BUS_EXEC;
+        BUS_SELECT: bus_state <= BUS_PICK;
+
+        BUS_PICK:   bus_state <= BUS_EXEC;
 
         // A command waits here while the previous one is still on its way
         // to clk_ref.
@@ -609,12 +662,12 @@ module register_file
                 bus_state <= BUS_EXEC;
               end else begin
                 counter_read  <= 1'b1;
-                counter_index <= (outcome == OUT_ATTEMPTS) ? {2'b00, lane[3:1], ATTEMPTS_SLOT} : index;
+                counter_index <= (outcome == OUT_ATTEMPTS) ? {2'b00, lane[3:1], ATTEMPTS_SLOT} : index_q;
                 bus_state     <= BUS_COUNTER;
               end
             end
             OUT_WRITE: begin
-              reply <= write_value;
+              reply <= write_reply;
               if (idle_only && !idle) begin
                 reply  <= value;
                 status <= ST_BUSY;
