@@ -64,17 +64,32 @@ word clock and must be counted there or crossed as counts.
 3 Training
 ==========
 
-Training is joint for the two lanes of a chip. An attempt starts only when
-both lanes show activity, which means a transition in each of the last two
+Training is joint for the two lanes of a chip. An attempt starts when either
+lane shows activity, which means a transition in each of the last two
 64-cycle windows. The activity history is cleared when a lane is lost, so a
-chip that has just died starts no attempt. The controller raises
-``prbs_request``, waits for ``mode_done`` and scans taps 0 to 127 on both
-lanes together. At every tap it waits for the move and 17 cycles of settling,
-then checks PRBS-7 for ``train_dwell`` cycles. A tap passes when no bit
-breaks the recurrence and both levels were seen. Each lane keeps its widest
-run of passing taps, and the tap is then moved down to the middle of that
-run, (first + last) / 2. The controller drops the request, waits for
-``mode_done`` and aligns. The chip is up when both lanes have framed.
+chip that has just died starts no attempt at once. The controller raises
+``prbs_request``, waits for ``mode_done`` and then waits a further 10 us
+(1200 cycles) for the chip to switch to PRBS-7. A ``mode_done`` toggle that
+arrives during this wait or during the scan restarts the wait and the scan,
+because it means a MODE frame has only just been sent.
+
+Taps 0 to 127 are then scanned on both lanes together. Each tap takes
+exactly ``train_dwell`` cycles counted from its move, and the first 16 of
+them are left unchecked for the move and the input pipeline to settle. A
+dwell below 24 cycles is stretched to 24. A tap passes when no bit breaks
+the recurrence and both levels were seen. Each lane keeps its widest run of
+passing taps, and the tap is then stepped down to the middle of that run,
+(first + last) / 2. A step takes two cycles, so the centring needs at most
+255 cycles. The controller drops the request and searches for commas from
+the ``mode_done`` of the MODE = 0 frame. The chip is up when both lanes have
+framed.
+
+An attempt fails when either window is narrower than MIN_WINDOW, when chip
+control does not answer within 2^14 cycles, or when the lanes are not framed
+within 100 us of the MODE = 0 frame. After a failed scan the request is
+dropped for 32 cycles and raised again, which chip control turns into a new
+MODE = 1 frame without a MODE = 0 frame before it. If neither lane is active
+at that point, the controller waits for activity instead.
 
 The training parameters are listed below.
 
@@ -84,19 +99,42 @@ Parameter          Default  Rule
 LATE_LOCK_TAPS     88       a lane whose first passing tap is at or above this tap
                             restarts the scan from tap 0, once per attempt
 MIN_WINDOW         8        a window narrower than this fails the attempt
-SETTLE_CYCLES      16       wait after each tap move before checking
-TIMEOUT_LOG2       14       mode change and alignment wait at most 2^14 cycles
+SETTLE_CYCLES      16       unchecked cycles at the start of each tap
+MIN_TAP_CYCLES     24       shortest tap period
+SWITCH_CYCLES      1200     wait for the chip to enter PRBS-7 (10 us)
+FRAMING_CYCLES     12000    framing limit after the MODE = 0 frame (100 us)
+RETRY_CYCLES       32       request drop between two attempts
+TIMEOUT_LOG2       14       wait for a MODE frame at most 2^14 cycles
 =================  =======  ======================================================
 
 With an assumed tap step of 25 ps, one bit period is 83 taps, so the first
-eye must begin before tap 88 if the pattern was present from the start. A
-first lock above it means that the chip entered PRBS-7 during the scan. A
-tap costs about ``train_dwell`` + 25 cycles, so a scan at the default
-TRAIN_DWELL of 384 takes about 436 us, and the smoke test measures 454 us
-from the start of an attempt to the chip being up. An aborted attempt and a
-full one therefore take about 0.9 ms, inside the 1 ms of the specification.
-Any failed attempt drops the request and waits for ``mode_done`` or the
-timeout before the next attempt.
+eye must begin before tap 88 if the pattern was present from the start.
+
+The worst retrain is a chip that returns just after a MODE = 1 frame that it
+missed. Its steps are listed below for a dwell D per tap.
+
+=====================================================  ====================
+Step                                                   Time
+=====================================================  ====================
+switch wait and scan of the missed attempt             10.1 us + 128 D
+request drop                                           0.3 us
+MODE = 1 frame behind seven others                     14.4 us
+switch wait                                            10.0 us
+scan                                                   128 D
+centring, 255 cycles at most                           2.1 us
+MODE = 0 frame behind seven others                     14.4 us
+chip switch to data mode                               10.0 us
+framing, two commas at link peak                       64.3 us
+total                                                  256 D + 125.6 us
+=====================================================  ====================
+
+At the largest TRAIN_DWELL of 400 cycles (D = 3.33 us) this gives 978.9 us,
+and at the default of 384 it gives 944.8 us, both inside 1 ms. The
+specification's own timeline is 256 D + 117.2 us (971 us at 400 cycles).
+Note that it does not carry the 10 us switch wait of the missed attempt,
+which the same specification requires before every scan, and it allows
+2.2 us for the return to tap 0, which LOADN does in one cycle. The unit
+testbench measures 965.1 us at 400 cycles and 916.0 us at 384.
 
 4 Framing and Decoding
 ======================
@@ -184,21 +222,22 @@ output's, as the specification's error budget states.
 ======================
 
 The figures below are for one chip, synthesized and placed out of context
-(run record link-ooc, seed 1, with seeds 2 to 4 between 163.32 and
-172.65 MHz).
+(run record link-ooc, seed 1, with seeds 2 to 4 between 168.10 and
+179.95 MHz on clk_word).
 
 =====================  ================  ======================
 Item                   Result            Budget
 =====================  ================  ======================
-TRELLIS_COMB           1354              600 LUTs
-LUT4, CCU2C            918, 126
+TRELLIS_COMB           1420              600 LUTs
+LUT4, CCU2C            946, 141
 DPR16X4, EBR           13, 1             1 EBR
-clk_word               178.41 MHz        160 MHz asked
-clk_core               172.21 MHz        107 MHz asked
+clk_word               161.97 MHz        160 MHz asked
+clk_core               164.58 MHz        107 MHz asked
 =====================  ================  ======================
 
 The receiver meets the timing asked on all four seeds but is more than twice
-over its LUT budget.
+over its LUT budget. Seed 1 has 0.08 ns of slack on clk_word, on the error
+and discard decision of stage C into the loss counter enable.
 
 10 Verification
 ===============
