@@ -19,7 +19,7 @@ test:
 	@scripts/run_tests.sh $(TESTS)
 
 # --------------------------------------------------------------- CI
-ci: test
+ci: lint test synth pack plant-check
 
 # --------------------------------------------------------------- outside CI
 full: $(FULL)

@@ -11,7 +11,7 @@ SYNTH_DIR  := $(BUILD)/synth
 PNR_DIR    := $(BUILD)/pnr-g$(SPEED)
 FLOW_FILES  = $(ECP5_MODELS) $(RTL_FILES) scripts/flow/synth.sh
 
-.PHONY: FORCE synth pack pnr pnr-seeds lint
+.PHONY: FORCE synth pack pnr pnr-seeds lint plant-check
 
 # ---------------------------------------------------------------- lint
 lint:
@@ -30,11 +30,15 @@ $(SYNTH_DIR)/$(TOP).json: $(SYNTH_DIR)/inputs.sha
 synth: $(SYNTH_DIR)/$(TOP).json
 
 # ---------------------------------------------------------------- packing
+# The pack must report the 85k device's logic and put every port on its LPF
+# site and standard.
 pack: $(SYNTH_DIR)/$(TOP).json $(LPF)
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json $< --lpf $(LPF) --pack-only \
-	    --log $(BUILD)/pack/pack.log
-	@grep -q 'Info: Packing' $(BUILD)/pack/pack.log || { echo "FAIL pack: no packing report"; exit 1; }
+	    --write $(BUILD)/pack/packed.json --log $(BUILD)/pack/pack.log
+	@grep -q 'TRELLIS_COMB: *[0-9]*/ *83640 ' $(BUILD)/pack/pack.log \
+	    || { echo "FAIL pack: the log does not report the LFE5U-85F logic"; exit 1; }
+	scripts/check_packed_io.py $(BUILD)/pack/packed.json $(LPF)
 
 # ---------------------------------------------------------------- place and route
 pnr: $(SYNTH_DIR)/$(TOP).json $(LPF)
@@ -44,3 +48,7 @@ pnr-seeds: $(SYNTH_DIR)/$(TOP).json $(LPF)
 	for seed in $(SEEDS); do \
 	    scripts/flow/pnr.sh $(SPEED) $$seed $< $(LPF) $(PNR_DIR)/seed$$seed & \
 	done; wait
+
+# ---------------------------------------------------------------- planted faults
+plant-check: synth
+	scripts/plant_faults.py check
