@@ -51,3 +51,26 @@ test-engine-smoke: $(ENGINE_SIM) $(ENGINE_CASES)
 	@grep -q '^PASS engine_smoke' $(ENGINE_BUILD)/icarus.log \
 	    || { tail -n 20 $(ENGINE_BUILD)/icarus.log; echo "FAIL test-engine-smoke: Icarus overload case"; exit 1; }
 	@echo "PASS test-engine-smoke"
+
+# ---------------------------------------------------------------- out-of-context timing
+# The read-merge-write loop and the whole engine are placed and routed alone
+# at 107 MHz, a third above clk_core.
+ENGINE_OOC    := $(ENGINE_BUILD)/ooc
+ENGINE_FREQ   := 107
+
+$(ENGINE_OOC)/%.json: $(ENGINE_ALL)
+	@mkdir -p $(ENGINE_OOC)
+	TMPDIR=/tmp yosys -l $(ENGINE_OOC)/$*_synth.log -p "read_slang $(ENGINE_ALL) --top $*; \
+	    synth_ecp5 -top $* -nowidelut -json $@; tee -o $(ENGINE_OOC)/$*_stat.txt stat" > /dev/null
+
+engine-ooc: $(ENGINE_OOC)/engine_rmw.json $(ENGINE_OOC)/cluster_engine.json
+	@for top in engine_rmw cluster_engine; do \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --out-of-context \
+	        --json $(ENGINE_OOC)/$$top.json --freq $(ENGINE_FREQ) --seed $(SEED) \
+	        --report $(ENGINE_OOC)/$${top}_report.json --log $(ENGINE_OOC)/$${top}_pnr.log > /dev/null 2>&1; \
+	    grep 'Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 1 | grep -q 'PASS at' \
+	        || { grep 'Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 1; \
+	             echo "FAIL engine-ooc: $$top routed timing missing or failed"; exit 1; }; \
+	    grep 'TRELLIS_COMB:\|DP16KD:\|MULT18X18D:\|Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 4; \
+	done
+	@echo "PASS engine-ooc"

@@ -199,7 +199,7 @@ module cluster_engine
   end
 
   assign neighbour = near & adjacent & same_epoch;
-  assign across     = near & adjacent & ~same_epoch;
+  assign across    = near & adjacent & ~same_epoch;
   assign match     = neighbour & ~entry_region;
 
   always_comb begin
@@ -233,79 +233,97 @@ module cluster_engine
   end
 
   // ==========================================================================
-  // Selection shared by search, merge, drop and expiry
+  // Selection shared by issue, merge, drop and expiry
   // ==========================================================================
+  function automatic logic [STORE-1:0] lowest(input logic [STORE-1:0] vector);
+    return vector & (~vector + 1'b1);
+  endfunction
+
+  function automatic logic [ROW_ID_W-1:0] row_index(input logic [ROWS-1:0] one_hot);
+    logic [ROW_ID_W-1:0] index;
+    index = '0;
+    for (int r = 0; r < ROWS; r++) if (one_hot[r]) index = index | ROW_ID_W'(r);
+    return index;
+  endfunction
+
+  logic [STORE-1:0]      expiry_pick;
   logic [STORE-1:0]      select_from;
+  logic [STORE-1:0]      select_entry;
   logic                  select_any;
-  logic [ENTRY_W-1:0]    select_entry;
-  logic [ROW_ID_W-1:0]      select_row;
+  logic [ROW_ID_W-1:0]   select_row;
   logic [STORE-1:0]      select_mates;
   logic [STORE-1:0]      select_rest;
   logic                  select_others;
 
   always_comb begin
     case (phase)
-      PHASE_SEARCH: select_from = entry_valid & entry_dead;
+      PHASE_SEARCH: select_from = expiry_pick;
       PHASE_ISSUE:  select_from = staged_match;
-      default:     select_from = pending;
+      default:      select_from = pending;
     endcase
   end
 
+  assign select_entry = lowest(select_from);
+  assign select_any   = |select_from;
+
   always_comb begin
-    select_entry = '0;
-    for (int e = STORE - 1; e >= 0; e--) if (select_from[e]) select_entry = ENTRY_W'(e);
+    select_row = '0;
+    for (int e = 0; e < STORE; e++) if (select_entry[e]) select_row = select_row | entry_row[e];
   end
 
-  assign select_any = |select_from;
-  assign select_row = entry_row[select_entry];
-  assign sel_list   = list_ram[select_row];
+  assign sel_list = list_ram[select_row];
 
   always_comb begin
     for (int e = 0; e < STORE; e++)
-      select_mates[e] = entry_valid[e] && !entry_region[e] && entry_row[e] == select_row;
+      select_mates[e] = select_any && entry_valid[e] && !entry_region[e] && entry_row[e] == select_row;
   end
 
   assign select_rest   = select_from & ~select_mates;
-  assign select_others = |(select_mates & ~(STORE'(1) << select_entry));
+  assign select_others = |(select_mates & ~select_entry);
+
+  // The next expiry is picked a cycle ahead, so the search cycle starts from
+  // a register. A picked entry stays valid and dead until its own search.
+  always_ff @(posedge clk) begin
+    logic [STORE-1:0] candidates;
+    candidates = entry_valid & entry_dead;
+    if (phase == PHASE_SEARCH) candidates = candidates & ~expiry_pick;
+    if (rst) expiry_pick <= '0;
+    else     expiry_pick <= lowest(candidates);
+  end
 
   // ==========================================================================
   // Free store entry and free row
   // ==========================================================================
-  logic [ENTRY_W-1:0]    free_entry;
+  logic [STORE-1:0]      free_entry;
   logic                  store_full;
-  logic [ROW_ID_W-1:0]      free_row;
+  logic [ROW_ID_W-1:0]   free_row;
   logic                  rows_full;
   logic [ROWS-1:0]       row_free;
 
   assign row_free   = ~(row_open | row_hold);
   assign store_full = &entry_valid;
   assign rows_full  = ~|row_free;
-
-  always_comb begin
-    free_entry = '0;
-    for (int e = STORE - 1; e >= 0; e--) if (!entry_valid[e]) free_entry = ENTRY_W'(e);
-    free_row = '0;
-    for (int r = ROWS - 1; r >= 0; r--) if (row_free[r]) free_row = ROW_ID_W'(r);
-  end
+  assign free_entry = lowest(~entry_valid);
+  assign free_row   = row_index(row_free & (~row_free + 1'b1));
 
   // ==========================================================================
   // Issue decisions
   // ==========================================================================
   logic                  quarantine;
-  logic [ROW_ID_W-1:0]      target;
+  logic [ROW_ID_W-1:0]   target;
   logic                  target_edge;
   list_t                 joined_list;
-  list_t                 merged_list;
   access_t               issue;
+  logic                  issue_last;
   logic                  close_pending;
-  logic [ROW_ID_W-1:0]      close_next;
+  logic [ROW_ID_W-1:0]   close_next;
   logic                  close_take;
   logic [1:0]            close_credits;
   logic                  close_leave;
   logic                  poison_row_push;
-  logic [ROW_ID_W-1:0]      poison_row_id;
+  logic [ROW_ID_W-1:0]   poison_row_id;
   logic                  close_push;
-  logic [ROW_ID_W-1:0]      close_push_row;
+  logic [ROW_ID_W-1:0]   close_push_row;
 
   assign quarantine  = store_full || staged_region || (!select_any && rows_full) ||
                        (staged_edge && !node_available);
@@ -324,15 +342,11 @@ module cluster_engine
     end
   end
 
-  always_comb begin
-    merged_list = sel_list;
-    if (op_edge) begin
-      merged_list.head  = op_list.head;
-      merged_list.first = earlier(sel_list.first, op_list.first);
-    end
-  end
-
   assign close_take = phase == PHASE_SEARCH && close_pending && close_credits != '0;
+
+  // The loop takes the last flag of an access a cycle after the access, from
+  // the phase it led to, which keeps the selection off that path.
+  assign issue_last = phase != PHASE_MERGE;
 
   always_comb begin
     issue        = '0;
@@ -342,7 +356,6 @@ module cluster_engine
     case (phase)
       PHASE_ISSUE: begin
         issue.valid = 1'b1;
-        issue.last  = ~|select_rest;
         if (quarantine) begin
           issue.valid = select_any;
           issue.role  = ROLE_DROP;
@@ -355,20 +368,17 @@ module cluster_engine
         issue.role   = ROLE_MORE;
         issue.row    = select_row;
         issue.target = op_target;
-        issue.last   = ~|select_rest;
       end
       PHASE_DROP: begin
         issue.valid  = 1'b1;
         issue.role   = ROLE_DROP;
         issue.row    = select_row;
-        issue.last   = 1'b1;
       end
-      PHASE_SEARCH: if (close_take) begin
+      default: if (close_take) begin
         issue.valid    = 1'b1;
         issue.role     = ROLE_CLOSE;
         issue.row      = close_next;
         issue.target   = close_next;
-        issue.last     = 1'b1;
         issue.split    = row_split[close_next];
         issue.overload = row_over[close_next];
         issue.edges    = row_edge[close_next];
@@ -381,26 +391,38 @@ module cluster_engine
   // ==========================================================================
   logic                  drop_row;
   logic                  release_close, release_poison;
-  logic [ROW_ID_W-1:0]      release_close_row, release_poison_row;
+  logic [ROW_ID_W-1:0]   release_close_row, release_poison_row;
   logic                  hit_dropped;
   logic                  poison_hit_push;
+  logic                  absorbed_valid;
+  list_t                 absorbed_list;
+  list_t                 linked_list;
 
-  assign drop_row = (phase == PHASE_ISSUE && quarantine && select_any) || phase == PHASE_DROP;
+  assign drop_row        = (phase == PHASE_ISSUE && quarantine && select_any) || phase == PHASE_DROP;
   assign poison_row_push = drop_row && row_edge[select_row];
   assign poison_row_id   = select_row;
   assign hit_dropped     = phase == PHASE_ISSUE && quarantine;
   assign poison_hit_push = hit_dropped && staged_edge;
   assign node_take       = phase == PHASE_ISSUE && !quarantine && staged_edge;
 
+  // A merged row's list is joined to the target's a cycle after its read.
+  always_comb begin
+    linked_list = absorbed_list;
+    if (op_edge) begin
+      linked_list.head  = op_list.head;
+      linked_list.first = earlier(absorbed_list.first, op_list.first);
+    end
+  end
+
   // list and node writes
   always_comb begin
     list_write         = 1'b0;
     list_write_row     = op_target;
-    list_write_data    = merged_list;
+    list_write_data    = linked_list;
     node_write         = 1'b0;
     node_link          = 1'b0;
     node_write_address = op_list.tail;
-    node_write_data    = {27'd0, op_list.tail_bit, sel_list.head};
+    node_write_data    = {27'd0, op_list.tail_bit, absorbed_list.head};
     if (node_take) begin
       list_write         = 1'b1;
       list_write_row     = target;
@@ -408,7 +430,7 @@ module cluster_engine
       node_write         = 1'b1;
       node_write_address = new_node;
       node_write_data    = {edge_code(staged_hit.x, staged_hit.y[7:0]), staged_hit.t[OFFSET_W-1:0], sel_list.head};
-    end else if (phase == PHASE_MERGE && row_edge[select_row]) begin
+    end else if (absorbed_valid) begin
       list_write = 1'b1;
       node_link  = op_edge;
     end
@@ -416,16 +438,22 @@ module cluster_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= '0;
-      row_open    <= '0;
-      row_hold    <= '0;
-      row_edge    <= '0;
-      box_active  <= 1'b0;
-      phase       <= PHASE_SEARCH;
-      now         <= '0;
-      pending     <= '0;
+      entry_valid    <= '0;
+      row_open       <= '0;
+      row_hold       <= '0;
+      row_edge       <= '0;
+      box_active     <= 1'b0;
+      phase          <= PHASE_SEARCH;
+      now            <= '0;
+      pending        <= '0;
+      absorbed_valid <= 1'b0;
     end else begin
-      row_over <= row_over | (row_open & {ROWS{region_active}});
+      row_over       <= row_over | (row_open & {ROWS{region_active}});
+      absorbed_valid <= 1'b0;
+      if (absorbed_valid) begin
+        op_list <= linked_list;
+        op_edge <= 1'b1;
+      end
 
       case (phase)
         // ------------------------------------------------------------ search
@@ -439,9 +467,9 @@ module cluster_engine
 
           // one expiry per search cycle
           if (select_any) begin
-            entry_valid[select_entry] <= 1'b0;
-            if (!entry_region[select_entry]) begin
-              row_split[select_row] <= row_split[select_row] || entry_split[select_entry];
+            entry_valid <= entry_valid & ~select_entry;
+            if (~|(select_entry & entry_region)) begin
+              row_split[select_row] <= row_split[select_row] || |(select_entry & entry_split);
               if (!select_others) begin
                 row_open[select_row] <= 1'b0;
                 row_hold[select_row] <= 1'b1;
@@ -459,17 +487,22 @@ module cluster_engine
         PHASE_ISSUE: begin
           phase   <= PHASE_SEARCH;
           pending <= select_rest;
+          if (!quarantine || !store_full) begin
+            for (int e = 0; e < STORE; e++) begin
+              if (free_entry[e]) begin
+                entry_valid[e]  <= 1'b1;
+                entry_dead[e]   <= 1'b0;
+                entry_split[e]  <= staged_across;
+                entry_parity[e] <= staged_tick[COARSE_W];
+                entry_time[e]   <= staged_tick[AGE_W-1:0];
+                entry_x[e]      <= staged_hit.x[7:0];
+                entry_y[e]      <= staged_hit.y[7:0];
+                entry_row[e]    <= target;
+              end
+            end
+          end
           if (!quarantine) begin
-            entry_valid[free_entry]  <= 1'b1;
-            entry_region[free_entry] <= 1'b0;
-            entry_dead[free_entry]   <= 1'b0;
-            entry_split[free_entry]  <= staged_across;
-            entry_parity[free_entry] <= staged_tick[COARSE_W];
-            entry_time[free_entry]   <= staged_tick[AGE_W-1:0];
-            entry_x[free_entry]      <= staged_hit.x[7:0];
-            entry_y[free_entry]      <= staged_hit.y[7:0];
-            entry_row[free_entry]    <= target;
-
+            entry_region <= entry_region & ~free_entry;
             row_open[target] <= 1'b1;
             row_edge[target] <= target_edge || staged_edge;
             if (!select_any) begin
@@ -481,35 +514,20 @@ module cluster_engine
             op_edge   <= target_edge || staged_edge;
             if (|select_rest) phase <= PHASE_MERGE;
           end else begin
+            // the dropped hit stays in view as a region entry, or in the box
+            entry_region <= entry_region | select_mates | free_entry;
             if (select_any) begin
-              entry_region <= entry_region | select_mates;
               row_open[select_row] <= 1'b0;
               if (row_edge[select_row]) row_hold[select_row] <= 1'b1;
               if (|select_rest) phase <= PHASE_DROP;
             end
-
-            // the dropped hit stays in view as a region entry, or in the box
-            if (!store_full) begin
-              entry_valid[free_entry]  <= 1'b1;
-              entry_region[free_entry] <= 1'b1;
-              entry_dead[free_entry]   <= 1'b0;
-              entry_parity[free_entry] <= staged_tick[COARSE_W];
-              entry_time[free_entry]   <= staged_tick[AGE_W-1:0];
-              entry_x[free_entry]      <= staged_hit.x[7:0];
-              entry_y[free_entry]      <= staged_hit.y[7:0];
-            end else if (!box_active) begin
-              box_active <= 1'b1;
-              box_x_low  <= staged_hit.x[7:0];
-              box_x_high <= staged_hit.x[7:0];
-              box_y_low  <= staged_hit.y[7:0];
-              box_y_high <= staged_hit.y[7:0];
-              box_last   <= staged_tick;
-            end else begin
-              if (staged_hit.x[7:0] < box_x_low)  box_x_low  <= staged_hit.x[7:0];
-              if (staged_hit.x[7:0] > box_x_high) box_x_high <= staged_hit.x[7:0];
-              if (staged_hit.y[7:0] < box_y_low)  box_y_low  <= staged_hit.y[7:0];
-              if (staged_hit.y[7:0] > box_y_high) box_y_high <= staged_hit.y[7:0];
+            if (store_full) begin
               box_last <= staged_tick;
+              if (!box_active || staged_hit.x[7:0] < box_x_low)  box_x_low  <= staged_hit.x[7:0];
+              if (!box_active || staged_hit.x[7:0] > box_x_high) box_x_high <= staged_hit.x[7:0];
+              if (!box_active || staged_hit.y[7:0] < box_y_low)  box_y_low  <= staged_hit.y[7:0];
+              if (!box_active || staged_hit.y[7:0] > box_y_high) box_y_high <= staged_hit.y[7:0];
+              box_active <= 1'b1;
             end
           end
         end
@@ -518,15 +536,13 @@ module cluster_engine
         PHASE_MERGE: begin
           for (int e = 0; e < STORE; e++)
             if (select_mates[e]) entry_row[e] <= op_target;
-          row_open[select_row]  <= 1'b0;
-          row_edge[select_row]  <= 1'b0;
-          row_split[op_target]  <= row_split[op_target] || row_split[select_row];
-          row_over[op_target]   <= row_over[op_target] || row_over[select_row] || region_active;
-          if (row_edge[select_row]) begin
-            row_edge[op_target] <= 1'b1;
-            op_list <= merged_list;
-            op_edge <= 1'b1;
-          end
+          row_open[select_row] <= 1'b0;
+          row_edge[select_row] <= 1'b0;
+          row_split[op_target] <= row_split[op_target] || row_split[select_row];
+          row_over[op_target]  <= row_over[op_target] || row_over[select_row] || region_active;
+          if (row_edge[select_row]) row_edge[op_target] <= 1'b1;
+          absorbed_valid <= row_edge[select_row];
+          absorbed_list  <= sel_list;
           pending <= select_rest;
           if (~|select_rest) phase <= PHASE_SEARCH;
         end
@@ -539,7 +555,6 @@ module cluster_engine
           pending <= select_rest;
           if (~|select_rest) phase <= PHASE_SEARCH;
         end
-
       endcase
 
       // rows handed back by the output
@@ -554,7 +569,8 @@ module cluster_engine
     end
   end
 
-  assign close_push     = phase == PHASE_SEARCH && select_any && !entry_region[select_entry] && !select_others;
+  assign close_push     = phase == PHASE_SEARCH && select_any && ~|(select_entry & entry_region) &&
+                          !select_others;
   assign close_push_row = select_row;
 
   // ==========================================================================
@@ -607,7 +623,7 @@ module cluster_engine
 
   engine_rmw loop (
     .clk, .rst,
-    .issue,
+    .issue, .issue_last,
     .close_valid, .close_row, .close_data, .close_split, .close_overload, .close_edge,
     .drop_valid,  .drop_size,
     .busy        (loop_busy)

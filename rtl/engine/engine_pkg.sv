@@ -54,7 +54,6 @@ package engine_pkg;
     role_t               role;
     logic [ROW_ID_W-1:0]    row;
     logic [ROW_ID_W-1:0]    target;
-    logic                last;
     logic                split;
     logic                overload;
     logic                edges;

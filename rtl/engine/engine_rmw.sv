@@ -9,6 +9,7 @@ module engine_rmw
   input  logic               rst,
 
   input  access_t            issue,
+  input  logic               issue_last,
 
   output logic               close_valid,
   output logic [ROW_ID_W-1:0]   close_row,
@@ -96,7 +97,6 @@ module engine_rmw
     issued.role     <= issue.role;
     issued.row      <= issue.row;
     issued.target   <= issue.target;
-    issued.last     <= issue.last;
     issued.split    <= issue.split;
     issued.overload <= issue.overload;
     issued.edges    <= issue.edges;
@@ -105,7 +105,7 @@ module engine_rmw
     fetched.role     <= issued.role;
     fetched.row      <= issued.row;
     fetched.target   <= issued.target;
-    fetched.last     <= issued.last;
+    fetched.last     <= issue_last;
     fetched.split    <= issued.split;
     fetched.overload <= issued.overload;
     fetched.edges    <= issued.edges;

@@ -253,7 +253,7 @@ module engine_smoke_tb;
         $display("%0t take kind %0d x %0d y %0d t %0d", $time, sort_data.kind, sort_data.hit.x, sort_data.hit.y, sort_data.hit.t);
       if (dut.loop.issue.valid)
         $display("%0t issue role %0d row %0d target %0d last %0d", $time, dut.loop.issue.role, dut.loop.issue.row,
-                 dut.loop.issue.target, dut.loop.issue.last);
+                 dut.loop.issue.target, dut.issue_last);
       if (dut.take_hit && dut.quarantine)
         $display("%0t quarantine full %0d region %0d rows %0d nodes %0d open %b hold %b", $time, dut.store_full,
                  dut.region_touch, dut.rows_full, !dut.node_available, dut.row_open, dut.row_hold);
@@ -529,9 +529,10 @@ module engine_smoke_tb;
     if (errors == 0) begin
       $display("PASS engine_smoke");
       $finish;
+    end else begin
+      $display("FAIL engine_smoke: %0d errors", errors);
+      $fatal(1, "engine_smoke failed");
     end
-    $display("FAIL engine_smoke: %0d errors", errors);
-    $fatal(1, "engine_smoke failed");
   end
 
 endmodule

@@ -126,21 +126,24 @@ def random_clusters(stream, count, window, seam_share):
 
 
 def overload(stream, window):
-    tick = stream.tick
+    base = stream.tick
     # a seam cluster whose edge hit has left the store when it is dropped
     for step in range(4):
-        stream.hit(256 + step, 60, tick + 3 * step, 100 + step)
-    tick += 9
-    # isolated hits fill the store
-    for index in range(40):
-        stream.hit(300 + 3 * (index % 20), 10 + 3 * (index // 20), tick, 50 + index)
+        stream.hit(256 + step, 60, base + 3 * step, 100 + step)
+    # two groups of isolated hits fill the store at base + 9
+    for index in range(20):
+        stream.hit(300 + 3 * index, 10, base + 6, 50 + index)
+        stream.hit(300 + 3 * index, 20, base + 9, 80 + index)
     # a hit that joins the seam cluster once the store is full
-    stream.hit(260, 60, tick, 104)
-    # later hits beside the dropped ones are dropped with them
-    stream.hit(261, 61, tick + 1, 105)
-    stream.hit(300, 11, tick + 1, 106)
+    stream.hit(260, 60, base + 9, 104)
+    # once the first group has left, a hit beside the dropped cluster is
+    # kept as a region entry, and a later hit is dropped through it alone
+    for _ in range(24):
+        stream.advance(base + 12)
+    stream.hit(260, 61, base + 13, 105)
+    stream.hit(261, 62, base + 16, 106)
     # a cluster well after the region ends comes out whole
-    tick += 2 * window + 6
+    tick = base + 16 + 2 * window + 6
     stream.hit(350, 50, tick, 200)
     stream.hit(351, 50, tick, 201)
     stream.tick = tick + window + 3
