@@ -42,12 +42,26 @@ module seam_merger
     return stamp[STAMP_W-1 -: 2];
   endfunction
 
-  function automatic logic [ROW_ID_W-1:0] lowest_row(input logic [ROWS-1:0] mask);
-    logic [ROW_ID_W-1:0] index;
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] mask);
+    logic [2:0] index;
     index = '0;
-    for (int r = ROWS - 1; r >= 0; r--)
-      if (mask[r]) index = ROW_ID_W'(r);
+    for (int i = 7; i >= 0; i--)
+      if (mask[i]) index = 3'(i);
     return index;
+  endfunction
+
+  // Groups of eight are encoded in parallel and one group is then picked,
+  // which keeps the encoder a few levels deep instead of a 64-long chain.
+  function automatic logic [ROW_ID_W-1:0] lowest_row(input logic [ROWS-1:0] mask);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_low;
+    logic [2:0]      group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = mask[g * 8 +: 8] != '0;
+      group_low[g] = lowest_of_eight(mask[g * 8 +: 8]);
+    end
+    group = lowest_of_eight(group_any);
+    return {group, group_low[group]};
   endfunction
 
   function automatic logic [3:0] lowest_item(input logic [ITEMS-1:0] mask);
@@ -214,6 +228,9 @@ module seam_merger
   logic                    touch_valid;
   logic                    touch_split;
   logic [ROW_ID_W-1:0]     touch_row;
+  logic                    root_valid;
+  logic                    root_split;
+  logic [ROW_ID_W-1:0]     touch_root;
 
   logic [STAMP_W-1:0]      distance;
   logic                    in_window;
@@ -746,12 +763,16 @@ module seam_merger
         end
       end
     end
-    if (touch_valid || touch_split) begin
-      if (row_state[row_root[touch_row]] == ROW_DROPPED && touch_valid && !poison_word)
+    // root and its state are read in separate cycles
+    root_valid <= touch_valid;
+    root_split <= touch_split;
+    touch_root <= row_root[touch_row];
+    if (root_valid || root_split) begin
+      if (row_state[touch_root] == ROW_DROPPED && root_valid && !poison_word)
         fragment_poisoned <= 1'b1;
-      if (row_state[row_root[touch_row]] == ROW_OPEN) begin
-        if (touch_valid) touched[row_root[touch_row]]   <= 1'b1;
-        if (touch_split) row_split[row_root[touch_row]] <= 1'b1;
+      if (row_state[touch_root] == ROW_OPEN) begin
+        if (root_valid) touched[touch_root]   <= 1'b1;
+        if (root_split) row_split[touch_root] <= 1'b1;
       end
     end
 
@@ -829,7 +850,7 @@ module seam_merger
         if ((items_left & ~(ITEMS'(1) << item_index)) == '0) step <= S_DRAIN;
       end
 
-      S_DRAIN: if (!fetch_valid && !probe_valid && !touch_valid && !touch_split) begin
+      S_DRAIN: if (!fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid && !root_split) begin
         if (word_blocked) begin
           fragment_blocked <= 1'b1;
           block_stamp      <= (fragment_blocked && later(block_stamp, word_stamp)) ? block_stamp : word_stamp;
@@ -1017,6 +1038,8 @@ module seam_merger
       probe_valid    <= 1'b0;
       touch_valid    <= 1'b0;
       touch_split    <= 1'b0;
+      root_valid     <= 1'b0;
+      root_split     <= 1'b0;
       clear_chip     <= '0;
     end
   end

@@ -14,6 +14,8 @@ multiplier. Every run below failed it.
 | 2 | edge-map output registered, watermark less W precomputed, row words and chip slots picked by compare | 61.39 MHz | 7,658 | 11 | 3,391 |
 | 3 | lowest free and touched rows registered a cycle ahead | 59.98 MHz | 7,635 | 11 | 3,405 |
 | 4 | word decode registered a cycle ahead of the dispatch | 65.19 MHz | 7,706 | 11 | 3,418 |
+| 5 | root and root state of a touched row read in two stages | 70.52 MHz | 7,633 | 11 | 3,426 |
+| 6 | lowest-row encoders built as eight groups of eight | 77.25 MHz | 7,774 | 11 | 3,426 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
@@ -46,6 +48,22 @@ two 64-way selects in a row, before it sets the touched mask.
     clk-to-q  0.40  0.40 Source touch_row_TRELLIS_FF_Q.Q
     setup     0.00 15.34 Source touched_TRELLIS_FF_Q_23.DI
     3.45 ns logic, 11.89 ns routing
+
+**Run 5.** The touched row's root is registered before its state is read,
+so the two 64-way selects sit in separate cycles. The path moved to the
+lowest touched row, whose encoder synthesis had built as a chain of 64 LUTs
+from the loop that scans the mask from the top.
+
+    clk-to-q  0.40  0.40 Source touched_TRELLIS_FF_Q_63.Q
+    setup     0.00 14.18 Source touched_row_TRELLIS_FF_Q_2.DI
+
+**Run 6.** Both encoders now find the lowest row in each group of eight in
+parallel and then pick the group. The path is the fragment buffer's block
+RAM output through the entry address of the commit rewrite into the
+scrubber's clear enable.
+
+    clk-to-q  4.26  4.26 Source fragment_buffer.memory.0.0.DOB14
+    setup     0.00 12.94 Source clear_address_TRELLIS_FF_Q_6.CE
 
 ## Open
 
