@@ -69,6 +69,10 @@ module cluster_engine
   logic [WINDOW_W:0]     window;
   assign window = {1'b0, join_window};
 
+  function automatic logic [STORE-1:0] lowest(input logic [STORE-1:0] vector);
+    return vector & (~vector + 1'b1);
+  endfunction
+
   function automatic logic [TICK_W-1:0] earlier(input logic [TICK_W-1:0] a, input logic [TICK_W-1:0] b);
     logic [TICK_W-1:0] difference;
     difference = a - b;
@@ -218,6 +222,7 @@ module cluster_engine
   logic [TICK_W-1:0]     staged_tick;
   logic                  staged_edge;
   logic [STORE-1:0]      staged_match;
+  logic [STORE-1:0]      staged_first;
   logic                  staged_across;
   logic                  staged_region;
 
@@ -227,6 +232,7 @@ module cluster_engine
       staged_tick   <= item_tick;
       staged_edge   <= hit_edge;
       staged_match  <= match;
+      staged_first  <= lowest(match);
       staged_across <= |across;
       staged_region <= region_touch;
     end
@@ -235,10 +241,6 @@ module cluster_engine
   // ==========================================================================
   // Selection shared by issue, merge, drop and expiry
   // ==========================================================================
-  function automatic logic [STORE-1:0] lowest(input logic [STORE-1:0] vector);
-    return vector & (~vector + 1'b1);
-  endfunction
-
   function automatic logic [ROW_ID_W-1:0] row_index(input logic [ROWS-1:0] one_hot);
     logic [ROW_ID_W-1:0] index;
     index = '0;
@@ -247,6 +249,7 @@ module cluster_engine
   endfunction
 
   logic [STORE-1:0]      expiry_pick;
+  logic [STORE-1:0]      pending_first;
   logic [STORE-1:0]      select_from;
   logic [STORE-1:0]      select_entry;
   logic                  select_any;
@@ -255,16 +258,17 @@ module cluster_engine
   logic [STORE-1:0]      select_rest;
   logic                  select_others;
 
+  // Every phase starts from a registered one-hot entry, which keeps carry
+  // chains off the issue paths.
   always_comb begin
     case (phase)
-      PHASE_SEARCH: select_from = expiry_pick;
-      PHASE_ISSUE:  select_from = staged_match;
-      default:      select_from = pending;
+      PHASE_SEARCH: begin select_from = expiry_pick;  select_entry = expiry_pick;   end
+      PHASE_ISSUE:  begin select_from = staged_match; select_entry = staged_first;  end
+      default:      begin select_from = pending;      select_entry = pending_first; end
     endcase
   end
 
-  assign select_entry = lowest(select_from);
-  assign select_any   = |select_from;
+  assign select_any = |select_entry;
 
   always_comb begin
     select_row = '0;
@@ -330,15 +334,20 @@ module cluster_engine
   assign target      = select_any ? select_row : free_row;
   assign target_edge = select_any && row_edge[select_row];
 
+  // A new edge hit joins the target's list in the cycle after its issue.
+  logic                  join_valid;
+  logic [NODE_W-1:0]     join_node;
+  logic [CODE_W-1:0]     join_code;
+  logic [OFFSET_W-1:0]   join_offset;
+  logic [TICK_W-1:0]     join_tick;
+
   always_comb begin
-    joined_list = sel_list;
-    if (staged_edge) begin
-      joined_list.head = new_node;
-      if (!target_edge) begin
-        joined_list.tail     = new_node;
-        joined_list.tail_bit = staged_hit.t[0];
-        joined_list.first    = staged_tick;
-      end
+    joined_list      = op_list;
+    joined_list.head = join_node;
+    if (!op_edge) begin
+      joined_list.tail     = join_node;
+      joined_list.tail_bit = join_offset[0];
+      joined_list.first    = join_tick;
     end
   end
 
@@ -423,13 +432,12 @@ module cluster_engine
     node_link          = 1'b0;
     node_write_address = op_list.tail;
     node_write_data    = {27'd0, op_list.tail_bit, absorbed_list.head};
-    if (node_take) begin
+    if (join_valid) begin
       list_write         = 1'b1;
-      list_write_row     = target;
       list_write_data    = joined_list;
       node_write         = 1'b1;
-      node_write_address = new_node;
-      node_write_data    = {edge_code(staged_hit.x, staged_hit.y[7:0]), staged_hit.t[OFFSET_W-1:0], sel_list.head};
+      node_write_address = join_node;
+      node_write_data    = {join_code, join_offset, op_list.head};
     end else if (absorbed_valid) begin
       list_write = 1'b1;
       node_link  = op_edge;
@@ -447,9 +455,15 @@ module cluster_engine
       now            <= '0;
       pending        <= '0;
       absorbed_valid <= 1'b0;
+      join_valid     <= 1'b0;
     end else begin
       row_over       <= row_over | (row_open & {ROWS{region_active}});
       absorbed_valid <= 1'b0;
+      join_valid     <= 1'b0;
+      if (join_valid) begin
+        op_list <= joined_list;
+        op_edge <= 1'b1;
+      end
       if (absorbed_valid) begin
         op_list <= linked_list;
         op_edge <= 1'b1;
@@ -485,8 +499,9 @@ module cluster_engine
 
         // ------------------------------------------------------------ issue
         PHASE_ISSUE: begin
-          phase   <= PHASE_SEARCH;
-          pending <= select_rest;
+          phase         <= PHASE_SEARCH;
+          pending       <= select_rest;
+          pending_first <= lowest(select_rest);
           if (!quarantine || !store_full) begin
             for (int e = 0; e < STORE; e++) begin
               if (free_entry[e]) begin
@@ -509,9 +524,14 @@ module cluster_engine
               row_split[target] <= 1'b0;
               row_over[target]  <= region_active;
             end
-            op_target <= target;
-            op_list   <= joined_list;
-            op_edge   <= target_edge || staged_edge;
+            op_target   <= target;
+            op_list     <= sel_list;
+            op_edge     <= target_edge;
+            join_valid  <= staged_edge;
+            join_node   <= new_node;
+            join_code   <= edge_code(staged_hit.x, staged_hit.y[7:0]);
+            join_offset <= staged_hit.t[OFFSET_W-1:0];
+            join_tick   <= staged_tick;
             if (|select_rest) phase <= PHASE_MERGE;
           end else begin
             // the dropped hit stays in view as a region entry, or in the box
@@ -543,7 +563,8 @@ module cluster_engine
           if (row_edge[select_row]) row_edge[op_target] <= 1'b1;
           absorbed_valid <= row_edge[select_row];
           absorbed_list  <= sel_list;
-          pending <= select_rest;
+          pending       <= select_rest;
+          pending_first <= lowest(select_rest);
           if (~|select_rest) phase <= PHASE_SEARCH;
         end
 
@@ -552,7 +573,8 @@ module cluster_engine
           entry_region <= entry_region | select_mates;
           row_open[select_row] <= 1'b0;
           if (row_edge[select_row]) row_hold[select_row] <= 1'b1;
-          pending <= select_rest;
+          pending       <= select_rest;
+          pending_first <= lowest(select_rest);
           if (~|select_rest) phase <= PHASE_SEARCH;
         end
       endcase

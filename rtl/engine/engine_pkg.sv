@@ -34,6 +34,11 @@ package engine_pkg;
 
   localparam int ROW_BITS = $bits(row_t);
 
+  // merges with any row into that row
+  localparam row_t EMPTY_ROW = row_t'({{(ROW_BITS-TIME_W-OFFSET_W-1){1'b0}},
+                                       {(TIME_W-OFFSET_W){1'b0}}, {OFFSET_W{1'b1}},
+                                       {(OFFSET_W+1){1'b0}}});
+
   // ---------------------------------------------------------------- accesses
   typedef enum logic [2:0] {
     ROLE_OPEN  = 3'd0,

@@ -64,14 +64,16 @@ module engine_rmw
   access_t               issued;
   stage_t                fetched;
   row_t                  fetched_row;
-  row_t                  fetched_hit;
   row_t                  forwarded;
   row_t                  hit_row;
+  row_t                  accumulator;
+  row_t                  merged;
 
   always_comb begin
-    if (write_stage.valid && write_stage.row == issued.row)  forwarded = write_stage.data;
-    else if (history.valid && history.row == issued.row)     forwarded = history.data;
-    else                                                     forwarded = read_data;
+    if (issued.role == ROLE_OPEN)                                 forwarded = EMPTY_ROW;
+    else if (write_stage.valid && write_stage.row == issued.row)  forwarded = write_stage.data;
+    else if (history.valid && history.row == issued.row)          forwarded = history.data;
+    else                                                          forwarded = read_data;
   end
 
   // hit as a one-hit row
@@ -110,22 +112,25 @@ module engine_rmw
     fetched.overload <= issued.overload;
     fetched.edges    <= issued.edges;
     fetched_row      <= forwarded;
-    fetched_hit      <= hit_row;
+  end
+
+  // A new hit preloads the accumulator, and an opening merges it with an
+  // empty row, so the merge stage has a single form.
+  always_ff @(posedge clk) begin
+    if (issued.valid && (issued.role == ROLE_OPEN || issued.role == ROLE_FIRST))
+      accumulator <= hit_row;
+    else if (fetched.valid && !fetched.last && (fetched.role == ROLE_FIRST || fetched.role == ROLE_MORE))
+      accumulator <= merged;
   end
 
   // ==========================================================================
   // S3  merge
   // ==========================================================================
-  row_t                  accumulator;
   row_t                  merge_a;
   row_t                  merge_b;
-  row_t                  merged;
 
-  always_comb begin
-    merge_a = accumulator;
-    merge_b = fetched_row;
-    if (fetched.role == ROLE_FIRST) merge_a = fetched_hit;
-  end
+  assign merge_a = accumulator;
+  assign merge_b = fetched_row;
 
   // Every row of one merge lies in one epoch, so times compare on their offsets.
   always_comb begin
@@ -155,18 +160,11 @@ module engine_rmw
                        carry_q || carry_x || carry_y || carry_t || carry_n;
   end
 
-  row_t                  result;
   logic                  writes;
 
-  assign result = (fetched.role == ROLE_OPEN) ? fetched_hit : merged;
   assign writes = fetched.valid && fetched.last &&
                   (fetched.role == ROLE_OPEN || fetched.role == ROLE_FIRST || fetched.role == ROLE_MORE);
 
-  always_ff @(posedge clk) begin
-    if (fetched.valid && !fetched.last &&
-        (fetched.role == ROLE_FIRST || fetched.role == ROLE_MORE))
-      accumulator <= result;
-  end
 
   // ==========================================================================
   // S4  write
@@ -180,7 +178,7 @@ module engine_rmw
       history.valid     <= write_stage.valid;
     end
     write_stage.row  <= fetched.target;
-    write_stage.data <= result;
+    write_stage.data <= merged;
     history.row      <= write_stage.row;
     history.data     <= write_stage.data;
   end
