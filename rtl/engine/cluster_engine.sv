@@ -256,7 +256,6 @@ module cluster_engine
   logic [ROW_ID_W-1:0]   select_row;
   logic [STORE-1:0]      select_mates;
   logic [STORE-1:0]      select_rest;
-  logic                  select_others;
 
   // Every phase starts from a registered one-hot entry, which keeps carry
   // chains off the issue paths.
@@ -283,7 +282,6 @@ module cluster_engine
   end
 
   assign select_rest   = select_from & ~select_mates;
-  assign select_others = |(select_mates & ~select_entry);
 
   // The next expiry is picked a cycle ahead, so the search cycle starts from
   // a register. A picked entry stays valid and dead until its own search.
@@ -414,6 +412,28 @@ module cluster_engine
   assign poison_hit_push = hit_dropped && staged_edge;
   assign node_take       = phase == PHASE_ISSUE && !quarantine && staged_edge;
 
+  // The close test runs a cycle after the expiry. No hit can join a row in
+  // that cycle unless another entry still names it, and then it stays open.
+  logic                  expired_valid;
+  logic [ROW_ID_W-1:0]   expired_row;
+  logic                  expired_split;
+  logic [STORE-1:0]      expired_mates;
+
+  always_ff @(posedge clk) begin
+    if (rst) expired_valid <= 1'b0;
+    else     expired_valid <= phase == PHASE_SEARCH && select_any && ~|(select_entry & entry_region);
+    expired_row   <= select_row;
+    expired_split <= |(select_entry & entry_split);
+  end
+
+  always_comb begin
+    for (int e = 0; e < STORE; e++)
+      expired_mates[e] = entry_valid[e] && !entry_region[e] && entry_row[e] == expired_row;
+  end
+
+  assign close_push     = expired_valid && ~|expired_mates;
+  assign close_push_row = expired_row;
+
   // A merged row's list is joined to the target's a cycle after its read.
   always_comb begin
     linked_list = absorbed_list;
@@ -480,16 +500,7 @@ module cluster_engine
           if (take_hit) phase <= PHASE_ISSUE;
 
           // one expiry per search cycle
-          if (select_any) begin
-            entry_valid <= entry_valid & ~select_entry;
-            if (~|(select_entry & entry_region)) begin
-              row_split[select_row] <= row_split[select_row] || |(select_entry & entry_split);
-              if (!select_others) begin
-                row_open[select_row] <= 1'b0;
-                row_hold[select_row] <= 1'b1;
-              end
-            end
-          end
+          if (select_any) entry_valid <= entry_valid & ~select_entry;
           if (box_active) begin
             logic [TICK_W-1:0] since;
             since = now - box_last;
@@ -579,6 +590,13 @@ module cluster_engine
         end
       endcase
 
+      // A row whose last live hit left in the previous cycle closes now.
+      if (expired_valid) row_split[expired_row] <= row_split[expired_row] || expired_split;
+      if (close_push) begin
+        row_open[expired_row] <= 1'b0;
+        row_hold[expired_row] <= 1'b1;
+      end
+
       // rows handed back by the output
       if (release_close) begin
         row_hold[release_close_row] <= 1'b0;
@@ -591,9 +609,6 @@ module cluster_engine
     end
   end
 
-  assign close_push     = phase == PHASE_SEARCH && select_any && ~|(select_entry & entry_region) &&
-                          !select_others;
-  assign close_push_row = select_row;
 
   // ==========================================================================
   // Close queue and dropped-row queue
