@@ -1,0 +1,26 @@
+# ============================================================================
+# unit_tests_c.mk  --  cluster engine and seam merger unit testbenches
+# ============================================================================
+UNIT_C_BUILD := $(BUILD)/unit_c
+UNIT_C_CASES := tests/cases/unit_c
+UNIT_C_MODEL := $(BUILD)/model/ccu_model
+
+# ---------------------------------------------------------------- engines and merger
+CLUSTER_TB_SRC := rtl/common/ccu_pkg.sv rtl/engine/engine_pkg.sv rtl/engine/engine_fifo.sv \
+                  rtl/engine/engine_rmw.sv rtl/engine/engine_output.sv rtl/engine/cluster_engine.sv \
+                  rtl/merge/merge_pkg.sv rtl/merge/merge_ram.sv rtl/merge/seam_merger.sv \
+                  tb/cluster/cluster_tb.sv
+CLUSTER_TB_DIR := $(UNIT_C_BUILD)/cluster
+CLUSTER_TB_SIM := $(CLUSTER_TB_DIR)/obj/cluster_tb
+CLUSTER_RUN    := tb/cluster/run_case.sh
+
+# A fresh object folder each time, because a stale precompiled header
+# breaks Verilator's incremental build.
+$(CLUSTER_TB_SIM): $(CLUSTER_TB_SRC)
+	rm -rf $(CLUSTER_TB_DIR)/obj && mkdir -p $(CLUSTER_TB_DIR)/obj
+	verilator --binary --timing -Wall -Wno-fatal -O2 --top-module cluster_tb -Mdir $(CLUSTER_TB_DIR)/obj \
+	    -o cluster_tb $(CLUSTER_TB_SRC) > $(CLUSTER_TB_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(CLUSTER_TB_DIR)/build.log; echo "FAIL cluster testbench: build"; exit 1; }
+
+.PHONY: cluster-tb-build
+cluster-tb-build: $(CLUSTER_TB_SIM) model-build

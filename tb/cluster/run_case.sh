@@ -1,0 +1,32 @@
+#!/bin/bash
+# ============================================================================
+# run_case.sh  --  one stimulus through model, engines and merger
+# ============================================================================
+# Usage: run_case.sh NAME STIM SIM MODEL OUT_DIR [--tb DIRECTIVE]... [+plusarg]...
+name=$1 stim=$2 sim=$3 model=$4 out=$5
+shift 5
+here=$(dirname "$0")
+
+directives=()
+plusargs=()
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --tb) directives+=(--tb "$2"); shift 2 ;;
+        *)    plusargs+=("$1"); shift ;;
+    esac
+done
+
+mkdir -p "$out"
+for tool in "$sim" "$model"; do
+    [ -x "$tool" ] || { echo "FAIL $name: $tool missing"; exit 1; }
+done
+[ -f "$stim" ] || { echo "FAIL $name: $stim missing"; exit 1; }
+
+"$model" -o "$out/$name.rec" "$stim" > "$out/$name.model.log" 2>&1 \
+    || { echo "FAIL $name: model run failed"; exit 1; }
+python3 "$here/schedule.py" "$stim" -o "$out/$name.sched" "${directives[@]}" \
+    || { echo "FAIL $name: no schedule"; exit 1; }
+rm -f "$out/$name.result"
+"$sim" +schedule="$out/$name.sched" +result="$out/$name.result" "${plusargs[@]}" \
+    > "$out/$name.sim.log" 2>&1
+python3 "$here/check.py" "$name" "$stim" "$out/$name.rec" "$out/$name.result"
