@@ -223,6 +223,8 @@ module core_counters
     sweep_group   = '0;
     step          = '0;
     issue_group   = '0;
+    issue_slot    = S_LINK_ERROR;
+    issue_valid   = 1'b1;
     read_pending  = 1'b0;
     read_active   = 1'b0;
     clear_waiting = 1'b0;
@@ -231,8 +233,20 @@ module core_counters
     armed         = 1'b0;
   end
 
-  assign issue_valid   = issue_group != MODULE_GROUP || step < 4'd3;
-  assign issue_slot    = (issue_group == MODULE_GROUP) ? step : chip_slot(step);
+  // The slot of the next step is looked up a cycle early, so the
+  // accumulator multiplexer starts from flops.
+  logic [3:0] next_step;
+  logic [3:0] next_group;
+  logic       next_read;
+
+  assign next_read  = step == LAST_STEP && read_pending && !read_active;
+  assign next_step  = (step == LAST_STEP) ? '0 : step + 1'b1;
+  assign next_group = (step != LAST_STEP) ? issue_group : next_read ? read_index[7:4] : sweep_group;
+
+  always_ff @(posedge clk) begin
+    issue_slot  <= (next_group == MODULE_GROUP) ? next_step : chip_slot(next_step);
+    issue_valid <= next_group != MODULE_GROUP || next_step < 4'd3;
+  end
   assign request_ready = !read_pending && !clear_waiting && !reply_valid;
 
   logic reply_now;
@@ -250,18 +264,12 @@ module core_counters
     end
 
     // a group starts at step 0
+    step        <= next_step;
+    issue_group <= next_group;
     if (step == LAST_STEP) begin
-      step <= '0;
-      if (read_pending && !read_active) begin
-        issue_group <= read_index[7:4];
-        read_active <= 1'b1;
-      end else begin
-        issue_group <= sweep_group;
+      read_active <= next_read;
+      if (!next_read)
         sweep_group <= (sweep_group == 4'(GROUPS - 1)) ? '0 : sweep_group + 1'b1;
-        read_active <= 1'b0;
-      end
-    end else begin
-      step <= step + 1'b1;
     end
 
     if (step == '0) begin

@@ -307,12 +307,38 @@ module register_file
   logic        port;
   logic [3:0]  net_register;
 
+  // The address classes are decoded from bus_addr and registered with the
+  // address, so BUS_SELECT starts from flops.
+  logic        chip_counter_next, port_counter_next, module_counter_next;
+  logic        lane_tap_next, trim_next, delay_next, down_next, net_next;
+
   always_comb begin
-    is_chip_counter   = address[15:10] == 6'b000100 && address[6:3] < 4'd9;
-    is_port_counter   = address[15:8] == 8'h14 && address[6:3] < 4'd9;
-    is_module_counter = address[15:6] == 10'h054 && address[5:3] < 3'd6;
-    is_counter        = is_chip_counter || is_port_counter || is_module_counter;
-    counter_high      = address[2];
+    chip_counter_next   = bus_addr[15:10] == 6'b000100 && bus_addr[6:3] < 4'd9;
+    port_counter_next   = bus_addr[15:8] == 8'h14 && bus_addr[6:3] < 4'd9;
+    module_counter_next = bus_addr[15:6] == 10'h054 && bus_addr[5:3] < 3'd6;
+    lane_tap_next       = bus_addr[15:6] == 10'h001;
+    trim_next           = bus_addr[15:5] == 11'h010;
+    delay_next          = bus_addr[15:5] == 11'h011;
+    down_next           = bus_addr[15:5] == 11'h012;
+    net_next            = bus_addr[15:7] == 9'h008 && bus_addr[5:2] < 4'd11;
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_state == BUS_IDLE) begin
+      is_chip_counter   <= chip_counter_next;
+      is_port_counter   <= port_counter_next;
+      is_module_counter <= module_counter_next;
+      is_lane_tap       <= lane_tap_next;
+      is_trim           <= trim_next;
+      is_delay          <= delay_next;
+      is_down           <= down_next;
+      is_net            <= net_next;
+    end
+  end
+
+  always_comb begin
+    is_counter   = is_chip_counter || is_port_counter || is_module_counter;
+    counter_high = address[2];
     // bit 8 selects the clk_sys store, otherwise {group, slot} of clk_core
     if (is_chip_counter)
       index = {2'b00, address[9:7], address[6:3]};
@@ -323,23 +349,18 @@ module register_file
     else
       index = {4'b1000, 5'(15 + address[5:3])};
 
-    is_lane_tap  = address[15:6] == 10'h001;
     lane         = address[5:2];
-    is_trim      = address[15:5] == 11'h010;
-    is_delay     = address[15:5] == 11'h011;
-    is_down      = address[15:5] == 11'h012;
     chip         = address[4:2];
-    is_net       = address[15:7] == 9'h008 && address[5:2] < 4'd11;
     port         = address[6];
     net_register = address[5:2];
   end
 
   // ---------------------------------------------------------------- read values
-  // Three groups are selected from the address in BUS_SELECT and registered,
+  // Four groups are selected from the address in BUS_SELECT and registered,
   // BUS_PICK registers one of them, and BUS_EXEC only chooses the reply.
-  logic [31:0] array_value, net_value, map_value;
+  logic [31:0] net_value, map_value;
   logic [6:0]  map_key;
-  logic [31:0] array_value_q, net_value_q, map_value_q;
+  logic [31:0] net_value_q, map_value_q;
   logic        known_now, writable_now;
   logic        is_array;
   logic        pick_array, pick_net;
@@ -348,15 +369,20 @@ module register_file
 
   assign is_array = is_lane_tap || is_trim || is_delay || is_down;
 
+  // The chip arrays sit at 0x0200, 0x0220 and 0x0240, so address[6:5] picks
+  // one of them without a compare.
+  logic [31:0] lane_value, lane_value_q;
+  logic [31:0] chip_value, chip_value_q;
+  logic        pick_lane;
+
+  assign lane_value = {8'h00, 1'b0, window_last[lane], 1'b0, window_first[lane], 1'b0, lane_tap[lane]};
+
   always_comb begin
-    if (is_lane_tap)
-      array_value = {8'h00, 1'b0, window_last[lane], 1'b0, window_first[lane], 1'b0, lane_tap[lane]};
-    else if (is_trim)
-      array_value = {16'h0000, offset_trim[chip]};
-    else if (is_delay)
-      array_value = {delay_valid[chip], 3'b000, delay_wait[chip], delay_fine[chip]};
-    else
-      array_value = down_time[chip];
+    case (address[6:5])
+      2'd0:    chip_value = {16'h0000, offset_trim[chip]};
+      2'd1:    chip_value = {delay_valid[chip], 3'b000, delay_wait[chip], delay_fine[chip]};
+      default: chip_value = down_time[chip];
+    endcase
   end
 
   always_comb begin
@@ -375,7 +401,9 @@ module register_file
     endcase
   end
 
-  assign map_key = {address[15:10] == 6'd0 && address[7:6] == 2'd0, address[9:8], address[5:2]};
+  always_ff @(posedge clk)
+    if (bus_state == BUS_IDLE)
+      map_key <= {bus_addr[15:10] == 6'd0 && bus_addr[7:6] == 2'd0, bus_addr[9:8], bus_addr[5:2]};
 
   always_comb begin
     map_value    = '0;
@@ -418,10 +446,12 @@ module register_file
     end
   end
 
-  assign value_now = pick_array ? array_value_q : pick_net ? net_value_q : map_value_q;
+  assign value_now = pick_lane ? lane_value_q : pick_array ? chip_value_q : pick_net ? net_value_q : map_value_q;
 
   always_ff @(posedge clk) begin
-    array_value_q <= array_value;
+    lane_value_q  <= lane_value;
+    chip_value_q  <= chip_value;
+    pick_lane     <= is_lane_tap;
     net_value_q   <= net_value;
     map_value_q   <= map_value;
     pick_array    <= is_array;
