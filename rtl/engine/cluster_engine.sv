@@ -221,8 +221,6 @@ module cluster_engine
   hit_t                  staged_hit;
   logic [TICK_W-1:0]     staged_tick;
   logic                  staged_edge;
-  logic [STORE-1:0]      staged_match;
-  logic [STORE-1:0]      staged_first;
   logic                  staged_across;
   logic                  staged_region;
 
@@ -231,8 +229,6 @@ module cluster_engine
       staged_hit    <= hit;
       staged_tick   <= item_tick;
       staged_edge   <= hit_edge;
-      staged_match  <= match;
-      staged_first  <= lowest(match);
       staged_across <= |across;
       staged_region <= region_touch;
     end
@@ -257,17 +253,12 @@ module cluster_engine
   logic [STORE-1:0]      select_mates;
   logic [STORE-1:0]      select_rest;
 
-  // Every phase starts from a registered one-hot entry, which keeps carry
-  // chains off the issue paths.
-  always_comb begin
-    case (phase)
-      PHASE_SEARCH: begin select_from = expiry_pick;  select_entry = expiry_pick;   end
-      PHASE_ISSUE:  begin select_from = staged_match; select_entry = staged_first;  end
-      default:      begin select_from = pending;      select_entry = pending_first; end
-    endcase
-  end
-
-  assign select_any = |select_entry;
+  // The search loads the matches into the pending set, and every later
+  // phase starts from a registered one-hot entry, which keeps carry chains
+  // and phase muxes off the issue paths.
+  assign select_from  = pending;
+  assign select_entry = pending_first;
+  assign select_any   = |pending_first;
 
   always_comb begin
     select_row = '0;
@@ -412,18 +403,31 @@ module cluster_engine
   assign poison_hit_push = hit_dropped && staged_edge;
   assign node_take       = phase == PHASE_ISSUE && !quarantine && staged_edge;
 
-  // The close test runs a cycle after the expiry. No hit can join a row in
-  // that cycle unless another entry still names it, and then it stays open.
+  // The close test runs two cycles after the expiry. No hit can join a row
+  // in that time unless another entry still names it, and then it stays open.
+  // The entry keeps its row field until a new hit takes its place, which
+  // happens at the earliest at the end of the cycle after the expiry.
+  logic [STORE-1:0]      expired_pick;
+  logic                  expired_found;
   logic                  expired_valid;
   logic [ROW_ID_W-1:0]   expired_row;
   logic                  expired_split;
   logic [STORE-1:0]      expired_mates;
 
   always_ff @(posedge clk) begin
-    if (rst) expired_valid <= 1'b0;
-    else     expired_valid <= phase == PHASE_SEARCH && select_any && ~|(select_entry & entry_region);
-    expired_row   <= select_row;
-    expired_split <= |(select_entry & entry_split);
+    logic [ROW_ID_W-1:0] row;
+    row = '0;
+    for (int e = 0; e < STORE; e++) if (expired_pick[e]) row = row | entry_row[e];
+    if (rst) begin
+      expired_found <= 1'b0;
+      expired_valid <= 1'b0;
+    end else begin
+      expired_found <= phase == PHASE_SEARCH && |(expiry_pick & ~entry_region);
+      expired_valid <= expired_found;
+    end
+    expired_pick  <= expiry_pick;
+    expired_row   <= row;
+    expired_split <= |(expired_pick & entry_split);
   end
 
   always_comb begin
@@ -431,7 +435,9 @@ module cluster_engine
       expired_mates[e] = entry_valid[e] && !entry_region[e] && entry_row[e] == expired_row;
   end
 
-  assign close_push     = expired_valid && ~|expired_mates;
+  // A row whose last two entries left in consecutive cycles is tested twice,
+  // and only the first test finds it open.
+  assign close_push     = expired_valid && row_open[expired_row] && ~|expired_mates;
   assign close_push_row = expired_row;
 
   // A merged row's list is joined to the target's a cycle after its read.
@@ -497,10 +503,14 @@ module cluster_engine
             entry_dead  <= entry_dead | expire;
             entry_split <= entry_split | (across & ~entry_region);
           end
-          if (take_hit) phase <= PHASE_ISSUE;
+          if (take_hit) begin
+            phase         <= PHASE_ISSUE;
+            pending       <= match;
+            pending_first <= lowest(match);
+          end
 
           // one expiry per search cycle
-          if (select_any) entry_valid <= entry_valid & ~select_entry;
+          entry_valid <= entry_valid & ~expiry_pick;
           if (box_active) begin
             logic [TICK_W-1:0] since;
             since = now - box_last;
