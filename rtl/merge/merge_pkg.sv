@@ -15,7 +15,6 @@ package merge_pkg;
   localparam int BUFFER      = 64;
   localparam int BUFFER_W    = $clog2(BUFFER);
   localparam int ITEMS       = 9;
-  localparam int ROW_WORDS   = 6;
   localparam int DELTA_W     = EPOCH_LSB;
 
   // ---------------------------------------------------------------- word kinds
@@ -41,26 +40,61 @@ package merge_pkg;
 
   // ---------------------------------------------------------------- union table
   typedef enum logic [1:0] {
-    ROW_FREE    = 2'd0,
-    ROW_OPEN    = 2'd1,
-    ROW_DROPPED = 2'd2,
-    ROW_CHILD   = 2'd3
-  } row_state_t;
+    ROOT_NONE    = 2'd0,
+    ROOT_OPEN    = 2'd1,
+    ROOT_DROPPED = 2'd2
+  } root_state_t;
+
+  // per-row flags in distributed RAM, meaningful for roots only
+  typedef struct packed {
+    logic                split;
+    logic                children;
+    root_state_t         state;
+  } row_info_t;
+
+  // ---------------------------------------------------------------- union words
+  // A union row is eight 72-bit words. A zero guard bit above each summed
+  // field stops its carry, so one adder serves every word and the guard
+  // bit holds the overflow.
+  localparam int SUMS_WORD    = 0;
+  localparam int SX_WORD      = 1;
+  localparam int SY_WORD      = 2;
+  localparam int ST_WORD      = 3;
+  localparam int TIMES_WORD   = 4;
+  localparam int HITS_LO_WORD = 5;
+  localparam int HITS_HI_WORD = 6;
+  localparam int BUFFER_WORD  = 7;
+
+  localparam int Q_LSB        = 0;
+  localparam int Q_GUARD      = 26;
+  localparam int SIZE_LSB     = 27;
+  localparam int SIZE_GUARD   = 43;
+  localparam int FLAGS_LSB    = 44;
+  localparam int MEMBERS_LSB  = 52;
+  localparam int FACING_LSB   = 60;
+  localparam int SX_GUARD     = 37;
+  localparam int SY_GUARD     = 36;
+  localparam int FIRST_LSB    = 37;
+  localparam int LAST_LSB     = 53;
+  localparam int ST_GUARD     = 44;
+  localparam int LANE_W       = CHIP_HITS_W + 1;
+
+  // ---------------------------------------------------------------- union RAM reads
+  typedef enum logic [2:0] {
+    READ_APPLY   = 3'd0,
+    READ_SOURCE  = 3'd1,
+    READ_TARGET  = 3'd2,
+    READ_OUT     = 3'd3,
+    READ_DROP    = 3'd4,
+    READ_CHECK   = 3'd5,
+    READ_BUFFER  = 3'd6
+  } read_kind_t;
 
   typedef struct packed {
-    logic [CHIPS-1:0]    facing;
-    logic [CHIPS-1:0]    members;
-    logic [STAMP_W-1:0]  edge_first;
-    logic [STAMP_W-1:0]  edge_last;
-  } meta_t;
-
-  typedef struct packed {
-    meta_t               meta;
-    cluster_t            sums;
-  } union_t;
-
-  localparam int UNION_W   = $bits(union_t);
-  localparam int RAM_ROW_W = ROW_WORDS * WORD_W;
+    logic                valid;
+    read_kind_t          kind;
+    logic [2:0]          word;
+  } read_tag_t;
 
   // one edge-map access of a lookup
   typedef struct packed {

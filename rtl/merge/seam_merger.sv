@@ -75,13 +75,14 @@ module seam_merger
   // ==========================================================================
   // State
   // ==========================================================================
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     S_INIT, S_WAIT, S_DECODE, S_DISPATCH, S_LOOKUP, S_DRAIN, S_EDGE_DONE,
-    S_COMMIT, S_DROP_NEXT, S_DROP_READ, S_DROP_FINISH,
-    S_BLACKOUT_NEXT, S_BLACKOUT_READ,
-    S_MERGE_NEXT, S_MERGE_READ, S_MERGE_MULTIPLY, S_MERGE_ADD,
-    S_WRITE_ROW, S_WRITE_WAIT, S_REWRITE_READ, S_REWRITE_COLUMN, S_REWRITE_ROW,
-    S_RELEASE_READ, S_RELEASE_OUT, S_RELEASE_FREE
+    S_COMMIT, S_APPLY, S_MERGE_NEXT, S_MERGE_READ, S_REROOT, S_REROOT_INFO, S_REROOT_TARGET,
+    S_COMMIT_END, S_REWRITE_READ, S_REWRITE_WAIT, S_REWRITE_ITEMS, S_REWRITE_COLUMN, S_REWRITE_ROW,
+    S_DROP_NEXT, S_DROP_ROW, S_DROP_HIGH, S_DROP_FINISH,
+    S_BLACKOUT_NEXT, S_BLACKOUT_READ, S_BLACKOUT_WAIT, S_BLACKOUT_LOW, S_BLACKOUT_HIGH, S_BLACKOUT_STEP,
+    S_RELEASE_START, S_RELEASE_READ, S_RELEASE_WAIT, S_RELEASE_OUT, S_RELEASE_FREE, S_FREE_SWEEP,
+    S_SETTLE
   } step_t;
 
   typedef enum logic [2:0] {
@@ -98,10 +99,6 @@ module seam_merger
   logic [CHIPS-1:0]              degraded;
   logic [CHIPS-1:0]              blackout;
   logic [CHIPS-1:0][STAMP_W-1:0] blackout_stamp;
-
-  row_state_t [ROWS-1:0]         row_state;
-  logic [ROWS-1:0][ROW_ID_W-1:0] row_root;
-  logic [ROWS-1:0]               row_split;
 
   always_ff @(posedge clk) window <= STAMP_W'(join_window);
 
@@ -157,7 +154,6 @@ module seam_merger
 
   // word fields
   logic [3:0]           kind;
-  logic [TIME_W-1:0]    word_time;
   logic [X_W-1:0]       word_x;
   logic [Y_W-1:0]       word_y;
   logic [STAMP_W-1:0]   word_stamp;
@@ -165,10 +161,9 @@ module seam_merger
   logic [STAMP_W-1:0]   chip_mark;
 
   assign kind        = word[WORD_W-1 -: 4];
-  assign word_time   = word[TIME_W-1:0];
   assign word_y      = word[40:32];
   assign word_x      = word[50:41];
-  assign word_stamp  = word_time[FINE_W +: STAMP_W];
+  assign word_stamp  = word[FINE_W +: STAMP_W];
   assign word_facing = facing_chips(word_x, word_y);
   assign chip_mark   = stamp_of(watermark[chip]);
 
@@ -303,105 +298,96 @@ module seam_merger
   end
 
   // ==========================================================================
-  // Union rows in block RAM, six words each
+  // Row tables in distributed RAM
   // ==========================================================================
-  logic                    row_read_start;
-  logic [ROW_ID_W-1:0]     row_read_index;
-  logic                    row_read_issue;
-  logic [2:0]              row_read_word;
-  logic                    row_read_capture;
-  logic [2:0]              row_read_capture_word;
-  logic                    row_read_done;
-  logic [RAM_ROW_W-1:0]    operand_bits;
-  logic [ROW_ID_W-1:0]     operand_row;
-  union_t                  operand;
+  // Every row names its root. A merge repoints the rows of the absorbed
+  // root in a sweep over all 64 rows, and the release of a root with
+  // absorbed rows frees them in a second sweep. Both are rare, and a
+  // one-row write per cycle keeps the tables in distributed RAM.
+  logic [ROW_ID_W-1:0]     root_of   [ROWS];
+  row_info_t               info_of   [ROWS];
+  logic [ROW_ID_W-1:0]     free_list [ROWS];
 
-  logic                    row_write_start;
-  logic                    row_write_issue;
-  logic [2:0]              row_write_word;
-  logic                    row_write_done;
+  logic                    root_write;
+  logic [ROW_ID_W-1:0]     root_write_row;
+  logic [ROW_ID_W-1:0]     root_write_data;
+  logic                    info_write;
+  logic [ROW_ID_W-1:0]     info_write_row;
+  row_info_t               info_write_data;
+  logic                    free_push;
+  logic [ROW_ID_W-1:0]     free_push_row;
+  logic                    free_pop;
+
+  logic [ROW_ID_W-1:0]     free_head;
+  logic [ROW_ID_W-1:0]     free_tail;
+  logic [ROW_ID_W:0]       free_count;
+  logic [ROW_ID_W-1:0]     free_row;
+
   logic [ROW_ID_W-1:0]     target;
-  union_t                  merged;
-  logic [RAM_ROW_W-1:0]    merged_bits;
+  logic [ROW_ID_W-1:0]     operand_row;
+  logic [ROW_ID_W-1:0]     sweep_row;
+  logic [ROW_ID_W-1:0]     info_address;
+  row_info_t               info_touch;
+  row_info_t               info_row;
+  logic [ROW_ID_W-1:0]     sweep_root;
 
-  logic [WORD_W-1:0]       union_read_data;
-  logic [WORD_W-1:0]       row_write_data;
-
-  always_comb begin
-    row_write_data = merged_bits[0 +: WORD_W];
-    for (int w = 1; w < ROW_WORDS; w++)
-      if (row_write_word == 3'(w)) row_write_data = merged_bits[w * WORD_W +: WORD_W];
+  always_ff @(posedge clk) begin
+    if (root_write) root_of[root_write_row]   <= root_write_data;
+    if (info_write) info_of[info_write_row]   <= info_write_data;
+    if (free_push)  free_list[free_tail]      <= free_push_row;
   end
 
-  assign operand     = operand_bits[UNION_W-1:0];
-  assign merged_bits = RAM_ROW_W'(merged);
-
-  merge_ram #(.WIDTH(WORD_W), .DEPTH(ROWS * 8), .ADDR_W(ROW_ID_W + 3)) union_ram (
-    .clk           (clk),
-    .write_enable  (row_write_issue),
-    .write_address ({target, row_write_word}),
-    .write_data    (row_write_data),
-    .read_address  ({row_read_index, row_read_word}),
-    .read_data     (union_read_data)
-  );
+  assign info_address = step == S_REROOT_TARGET ? target : operand_row;
+  assign info_touch   = info_of[touch_root];
+  assign info_row     = info_of[info_address];
+  assign sweep_root   = root_of[sweep_row];
+  assign free_row     = free_list[free_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      row_read_issue   <= 1'b0;
-      row_read_capture <= 1'b0;
-      row_read_done    <= 1'b0;
-      row_write_issue  <= 1'b0;
-      row_write_done   <= 1'b0;
+      free_head  <= '0;
+      free_tail  <= '0;
+      free_count <= '0;
     end else begin
-      if (row_read_start) begin
-        row_read_issue <= 1'b1;
-        row_read_word  <= '0;
-      end else if (row_read_issue) begin
-        row_read_word <= row_read_word + 1'b1;
-        if (row_read_word == 3'(ROW_WORDS - 1)) row_read_issue <= 1'b0;
-      end
-      row_read_capture      <= row_read_issue;
-      row_read_capture_word <= row_read_word;
-      row_read_done         <= row_read_capture && row_read_capture_word == 3'(ROW_WORDS - 1);
-
-      if (row_write_start) begin
-        row_write_issue <= 1'b1;
-        row_write_word  <= '0;
-      end else if (row_write_issue) begin
-        row_write_word <= row_write_word + 1'b1;
-        if (row_write_word == 3'(ROW_WORDS - 1)) row_write_issue <= 1'b0;
-      end
-      row_write_done <= row_write_issue && row_write_word == 3'(ROW_WORDS - 1);
+      if (free_push) free_tail <= free_tail + 1'b1;
+      if (free_pop)  free_head <= free_head + 1'b1;
+      if (free_push && !free_pop) free_count <= free_count + 1'b1;
+      if (free_pop && !free_push) free_count <= free_count - 1'b1;
     end
-    for (int w = 0; w < ROW_WORDS; w++)
-      if (row_read_capture && row_read_capture_word == 3'(w)) operand_bits[w * WORD_W +: WORD_W] <= union_read_data;
   end
 
   // ==========================================================================
   // Release scan
   // ==========================================================================
-  // facing mask and last edge time of each row, kept beside the block RAM
-  // copy so the scan reads one row every cycle
+  // facing mask and last edge time of each root, copied from the union words
+  // so the scan tests one row every cycle
   logic [CHIPS-1:0]        scan_facing [ROWS];
   logic [STAMP_W-1:0]      scan_last   [ROWS];
-  logic                    scan_write;
+  logic                    facing_write;
+  logic                    last_write;
   logic [ROW_ID_W-1:0]     scan_pointer;
   logic                    scan_ready;
   logic                    release_due;
   logic [ROW_ID_W-1:0]     release_row;
   logic                    quiet;
+  row_info_t               info_scan;
+  logic [CHIPS-1:0]        facing_scan;
+  logic [STAMP_W-1:0]      last_scan;
+  logic [WORD_W-1:0]       result;
 
-  always_ff @(posedge clk)
-    if (scan_write) begin
-      scan_facing[target] <= merged.meta.facing;
-      scan_last[target]   <= merged.meta.edge_last;
-    end
+  always_ff @(posedge clk) begin
+    if (facing_write) scan_facing[target] <= result[FACING_LSB +: CHIPS];
+    if (last_write)   scan_last[target]   <= result[LAST_LSB +: STAMP_W];
+  end
+
+  assign info_scan   = info_of[scan_pointer];
+  assign facing_scan = scan_facing[scan_pointer];
+  assign last_scan   = scan_last[scan_pointer];
 
   always_comb begin
-    scan_ready = row_state[scan_pointer] == ROW_OPEN || row_state[scan_pointer] == ROW_DROPPED;
+    scan_ready = info_scan.state == ROOT_OPEN || info_scan.state == ROOT_DROPPED;
     for (int f = 0; f < CHIPS; f++)
-      if (scan_facing[scan_pointer][f] &&
-          !later(mark_floor[f], scan_last[scan_pointer]))
+      if (facing_scan[f] && !later(mark_floor[f], last_scan))
         scan_ready = 1'b0;
   end
 
@@ -444,6 +430,7 @@ module seam_merger
   logic                    blackout_touch;
   logic                    drop_fragment;
   logic                    buffer_overflow;
+  logic                    fresh;
 
   // other engines under a blackout that this word falls into
   always_comb begin
@@ -461,128 +448,207 @@ module seam_merger
     for (int c = 0; c < CHIPS; c++)
       chip_size[c * CHIP_HITS_W +: CHIP_HITS_W] = chip == 3'(c) ? fragment_size : '0;
 
-  // edge hits of the fragment, for the entries written at commit
+  // ==========================================================================
+  // Union RAM, eight words per row
+  // ==========================================================================
+  logic                    issue;
+  read_kind_t              issue_kind;
+  logic [2:0]              issue_word;
+  logic [ROW_ID_W-1:0]     issue_row;
+  read_tag_t               tag_issued;
+  read_tag_t               tag_ready;
+  logic [WORD_W-1:0]       union_ram_data;
+  logic [WORD_W-1:0]       union_data;
+  logic                    busy;
+
+  logic                    result_valid;
+  logic [2:0]              result_word;
   logic                    buffer_write;
-  logic [BUFFER_W-1:0]     buffer_read_address;
-  logic [X_W+Y_W+STAMP_W-1:0] buffer_read_data;
-  logic [BUFFER_W:0]       rewrite_index;
-  logic [X_W-1:0]          rewrite_x;
-  logic [Y_W-1:0]          rewrite_y;
-  logic [STAMP_W-1:0]      rewrite_stamp;
-  item_t                   rewrite_column;
-  item_t                   rewrite_row;
+  logic                    union_write;
+  logic [ROW_ID_W+2:0]     union_write_address;
+  logic [WORD_W-1:0]       union_write_data;
 
   assign buffer_write        = step == S_EDGE_DONE && !edge_count[BUFFER_W];
-  assign buffer_read_address = rewrite_index[BUFFER_W-1:0];
-  assign {rewrite_x, rewrite_y, rewrite_stamp} = buffer_read_data;
-  assign rewrite_column      = lookup_item(rewrite_x, rewrite_y, 4'd0);
-  assign rewrite_row         = lookup_item(rewrite_x, rewrite_y, 4'd1);
+  assign union_write         = result_valid || buffer_write;
+  assign union_write_address = result_valid ? {target, result_word} : {edge_count[BUFFER_W-1:0], 3'(BUFFER_WORD)};
+  assign union_write_data    = result_valid ? result : WORD_W'({word_x, word_y, word_stamp});
+  assign busy                = tag_issued.valid || tag_ready.valid || result_valid;
 
-  merge_ram #(.WIDTH(X_W + Y_W + STAMP_W), .DEPTH(BUFFER), .ADDR_W(BUFFER_W)) fragment_buffer (
+  merge_ram #(.WIDTH(WORD_W), .DEPTH(ROWS * 8), .ADDR_W(ROW_ID_W + 3)) union_ram (
     .clk           (clk),
-    .write_enable  (buffer_write),
-    .write_address (edge_count[BUFFER_W-1:0]),
-    .write_data    ({word_x, word_y, word_stamp}),
-    .read_address  (buffer_read_address),
-    .read_data     (buffer_read_data)
+    .write_enable  (union_write),
+    .write_address (union_write_address),
+    .write_data    (union_write_data),
+    .read_address  ({issue_row, issue_word}),
+    .read_data     (union_ram_data)
   );
 
-  // ==========================================================================
-  // Merge arithmetic
-  // ==========================================================================
-  union_t                  fragment_union;
-  logic                    accumulator_later;
-  logic [TIME_W-1:0]       first_difference;
-  logic [TIME_W-1:0]       delta;
-  logic [ST_W-1:0]         product;
-  logic [ST_W-1:0]         multiplicand;
-  logic [DELTA_W-1:0]      multiplier;
-  logic                    delta_wide;
-  union_t                  sum;
-
-  always_comb begin
-    fragment_union                  = '0;
-    fragment_union.meta.facing      = fragment_facing;
-    fragment_union.meta.members     = chip_bit(chip);
-    fragment_union.meta.edge_first  = fragment_first;
-    fragment_union.meta.edge_last   = fragment_last;
-    fragment_union.sums.q           = fragment_q;
-    fragment_union.sums.sx          = fragment_sx;
-    fragment_union.sums.sy          = fragment_sy;
-    fragment_union.sums.st          = fragment_st;
-    fragment_union.sums.size        = fragment_size;
-    fragment_union.sums.t_first     = word_time;
-    fragment_union.sums.t_last      = word[63:32];
-    fragment_union.sums.flags       = fragment_flags | (fragment_split ? 8'(1 << FLAG_SPLIT) : 8'd0);
-    fragment_union.sums.chip_hits   = chip_size;
-  end
-
-  assign first_difference  = merged.sums.t_first - operand.sums.t_first;
-  assign accumulator_later = !first_difference[TIME_W-1] && first_difference != '0;
-  assign delta             = accumulator_later ? first_difference : TIME_W'(0) - first_difference;
-
-  // sums of merged and operand, each add held at its field maximum
-  logic [Q_W:0]            q_sum;
-  logic [SX_W:0]           sx_sum;
-  logic [SY_W:0]           sy_sum;
-  logic [ST_W+1:0]         st_sum;
-  logic [SIZE_W:0]         size_sum;
-  logic [TIME_W-1:0]       last_difference;
-  logic                    saturated;
-  logic [CHIPS*CHIP_HITS_W-1:0] merged_hits;
-  logic [CHIPS*CHIP_HITS_W-1:0] operand_hits;
-  logic [CHIPS*CHIP_HITS_W-1:0] hits_sum;
-
-  always_comb begin
-    q_sum           = {1'b0, merged.sums.q} + {1'b0, operand.sums.q};
-    sx_sum          = {1'b0, merged.sums.sx} + {1'b0, operand.sums.sx};
-    sy_sum          = {1'b0, merged.sums.sy} + {1'b0, operand.sums.sy};
-    st_sum          = {2'b0, merged.sums.st} + {2'b0, operand.sums.st} + {2'b0, product};
-    size_sum        = {1'b0, merged.sums.size} + {1'b0, operand.sums.size};
-    last_difference = merged.sums.t_last - operand.sums.t_last;
-    saturated       = q_sum[Q_W] || sx_sum[SX_W] || sy_sum[SY_W] || st_sum[ST_W+1:ST_W] != '0 ||
-                      size_sum[SIZE_W] || delta_wide;
-
-    sum              = merged;
-    sum.sums.q       = q_sum[Q_W] ? '1 : q_sum[Q_W-1:0];
-    sum.sums.sx      = sx_sum[SX_W] ? '1 : sx_sum[SX_W-1:0];
-    sum.sums.sy      = sy_sum[SY_W] ? '1 : sy_sum[SY_W-1:0];
-    sum.sums.st      = (st_sum[ST_W+1:ST_W] != '0 || delta_wide) ? '1 : st_sum[ST_W-1:0];
-    sum.sums.size    = size_sum[SIZE_W] ? '1 : size_sum[SIZE_W-1:0];
-    sum.sums.t_first = accumulator_later ? operand.sums.t_first : merged.sums.t_first;
-    sum.sums.t_last  = last_difference[TIME_W-1] ? operand.sums.t_last : merged.sums.t_last;
-    sum.sums.flags   = merged.sums.flags | operand.sums.flags | (saturated ? 8'(1 << FLAG_SATURATED) : 8'd0);
-    merged_hits  = merged.sums.chip_hits;
-    operand_hits = operand.sums.chip_hits;
-    for (int c = 0; c < CHIPS; c++)
-      hits_sum[c * CHIP_HITS_W +: CHIP_HITS_W] = merged_hits[c * CHIP_HITS_W +: CHIP_HITS_W] +
-                                                 operand_hits[c * CHIP_HITS_W +: CHIP_HITS_W];
-    sum.sums.chip_hits = hits_sum;
-    sum.meta.facing     = merged.meta.facing | operand.meta.facing;
-    sum.meta.members    = merged.meta.members | operand.meta.members;
-    sum.meta.edge_first = later(merged.meta.edge_first, operand.meta.edge_first) ?
-                          operand.meta.edge_first : merged.meta.edge_first;
-    sum.meta.edge_last  = later(operand.meta.edge_last, merged.meta.edge_last) ?
-                          operand.meta.edge_last : merged.meta.edge_last;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_issued <= '0;
+      tag_ready  <= '0;
+    end else begin
+      tag_issued.valid <= issue;
+      tag_issued.kind  <= issue_kind;
+      tag_issued.word  <= issue_word;
+      tag_ready  <= tag_issued;
+    end
+    union_data <= union_ram_data;
   end
 
   // ==========================================================================
-  // Released record
+  // Start-time products
   // ==========================================================================
-  cluster_t                record;
-  logic [CHIPS-1:0]        members;
+  // st is kept relative to the start of its epoch, so unions add without a
+  // re-base. A fragment adds q times its first time within the epoch on the
+  // way in, and a record takes q times its first time off on the way out,
+  // each by shift and add over the 18 offset bits.
+  logic                    multiply_start;
+  logic                    multiply_subtract;
+  logic [ST_W-1:0]         multiply_base;
+  logic [Q_W-1:0]          multiply_factor;
+  logic [EPOCH_LSB-1:0]    multiply_offset;
 
-  logic [7:0]              record_flags;
+  logic                    multiply_busy;
+  logic                    multiply_minus;
+  logic                    multiply_over;
+  logic [ST_W-1:0]         multiply_sum;
+  logic [ST_W-1:0]         multiply_addend;
+  logic [EPOCH_LSB-1:0]    multiply_bits;
+  logic [ST_W:0]           multiply_next;
+  logic [ST_W-1:0]         multiply_result;
+
+  assign multiply_next   = multiply_minus ? {1'b0, multiply_sum} - {1'b0, multiply_addend}
+                                          : {1'b0, multiply_sum} + {1'b0, multiply_addend};
+  assign multiply_result = multiply_over ? '1 : multiply_sum;
+
+  always_ff @(posedge clk) begin
+    if (multiply_start) begin
+      multiply_sum    <= multiply_base;
+      multiply_addend <= ST_W'(multiply_factor);
+      multiply_bits   <= multiply_offset;
+      multiply_minus  <= multiply_subtract;
+      multiply_over   <= multiply_base == '1;
+      multiply_busy   <= multiply_offset != '0;
+    end else if (multiply_busy) begin
+      if (multiply_bits[0]) begin
+        multiply_sum <= multiply_next[ST_W-1:0];
+        if (multiply_next[ST_W]) multiply_over <= 1'b1;
+      end
+      multiply_addend <= multiply_addend << 1;
+      multiply_bits   <= multiply_bits >> 1;
+      multiply_busy   <= (multiply_bits >> 1) != '0;
+    end
+    if (rst) multiply_busy <= 1'b0;
+  end
+
+  // ==========================================================================
+  // Word arithmetic
+  // ==========================================================================
+  logic [WORD_W-1:0]       fragment_operand;
+  logic [WORD_W-1:0]       source_hold;
+  logic [WORD_W-1:0]       alu_a;
+  logic [WORD_W-1:0]       alu_b;
+  logic [WORD_W-1:0]       alu_sum;
+  logic [WORD_W-1:0]       alu_out;
+  logic                    alu_saturated;
+  logic                    alu_fresh;
+  logic                    merge_saturated;
+  logic [STAMP_W-1:0]      first_difference;
+  logic [STAMP_W-1:0]      last_difference;
+  logic [TIME_W-1:0]       start_difference;
+  logic [TIME_W-1:0]       end_difference;
 
   always_comb begin
-    members      = operand.meta.members;
-    record_flags = operand.sums.flags;
-    if ((members & (members - 1'b1)) != '0)                 record_flags[FLAG_SEAM]     = 1'b1;
-    if ((degraded & (members | operand.meta.facing)) != '0) record_flags[FLAG_DEGRADED] = 1'b1;
-    if (row_split[operand_row])                             record_flags[FLAG_SPLIT]    = 1'b1;
-    record       = operand.sums;
-    record.flags = record_flags;
+    fragment_operand = '0;
+    case (tag_ready.word)
+      3'(SUMS_WORD): begin
+        fragment_operand[Q_LSB +: Q_W]          = fragment_q;
+        fragment_operand[SIZE_LSB +: SIZE_W]    = fragment_size;
+        fragment_operand[FLAGS_LSB +: 8]        = fragment_flags | (fragment_split ? 8'(1 << FLAG_SPLIT) : 8'd0);
+        fragment_operand[MEMBERS_LSB +: CHIPS]  = chip_bit(chip);
+        fragment_operand[FACING_LSB +: CHIPS]   = fragment_facing;
+      end
+      3'(SX_WORD): fragment_operand[SX_W-1:0] = fragment_sx;
+      3'(SY_WORD): begin
+        fragment_operand[SY_W-1:0]              = fragment_sy;
+        fragment_operand[FIRST_LSB +: STAMP_W]  = fragment_first;
+        fragment_operand[LAST_LSB +: STAMP_W]   = fragment_last;
+      end
+      3'(ST_WORD):    fragment_operand[ST_W-1:0]     = multiply_result;
+      3'(TIMES_WORD): fragment_operand[2*TIME_W-1:0] = word[2*TIME_W-1:0];
+      3'(HITS_LO_WORD), 3'(HITS_HI_WORD):
+        for (int lane = 0; lane < 4; lane++)
+          if (chip == {~tag_ready.word[0], 2'(lane)})
+            fragment_operand[lane * LANE_W +: CHIP_HITS_W] = fragment_size;
+      default: ;
+    endcase
   end
+
+  // A fresh row ignores what the RAM held before.
+  assign alu_fresh = tag_ready.kind == READ_APPLY && fresh;
+  assign alu_a     = alu_fresh ? '0 : union_data;
+  assign alu_b     = tag_ready.kind == READ_TARGET ? source_hold : fragment_operand;
+  assign alu_sum   = alu_a + alu_b;
+
+  assign first_difference = alu_a[FIRST_LSB +: STAMP_W] - alu_b[FIRST_LSB +: STAMP_W];
+  assign last_difference  = alu_a[LAST_LSB +: STAMP_W] - alu_b[LAST_LSB +: STAMP_W];
+  assign start_difference = alu_a[TIME_W-1:0] - alu_b[TIME_W-1:0];
+  assign end_difference   = alu_a[2*TIME_W-1:TIME_W] - alu_b[2*TIME_W-1:TIME_W];
+
+  always_comb begin
+    alu_out       = '0;
+    alu_saturated = 1'b0;
+    case (tag_ready.word)
+      3'(SUMS_WORD): begin
+        alu_saturated = alu_sum[Q_GUARD] || alu_sum[SIZE_GUARD];
+        alu_out[Q_LSB +: Q_W]         = alu_sum[Q_GUARD] ? '1 : alu_sum[Q_LSB +: Q_W];
+        alu_out[SIZE_LSB +: SIZE_W]   = alu_sum[SIZE_GUARD] ? '1 : alu_sum[SIZE_LSB +: SIZE_W];
+        alu_out[FLAGS_LSB +: 8]       = alu_a[FLAGS_LSB +: 8] | alu_b[FLAGS_LSB +: 8] |
+                                        (alu_saturated || merge_saturated ? 8'(1 << FLAG_SATURATED) : 8'd0);
+        alu_out[MEMBERS_LSB +: CHIPS] = alu_a[MEMBERS_LSB +: CHIPS] | alu_b[MEMBERS_LSB +: CHIPS];
+        alu_out[FACING_LSB +: CHIPS]  = alu_a[FACING_LSB +: CHIPS] | alu_b[FACING_LSB +: CHIPS];
+      end
+      3'(SX_WORD): begin
+        alu_saturated       = alu_sum[SX_GUARD];
+        alu_out[SX_W-1:0]   = alu_saturated ? '1 : alu_sum[SX_W-1:0];
+      end
+      3'(SY_WORD): begin
+        alu_saturated       = alu_sum[SY_GUARD];
+        alu_out[SY_W-1:0]   = alu_saturated ? '1 : alu_sum[SY_W-1:0];
+        alu_out[FIRST_LSB +: STAMP_W] = alu_fresh || !first_difference[STAMP_W-1] ?
+                                        alu_b[FIRST_LSB +: STAMP_W] : alu_a[FIRST_LSB +: STAMP_W];
+        alu_out[LAST_LSB +: STAMP_W]  = alu_fresh || last_difference[STAMP_W-1] ?
+                                        alu_b[LAST_LSB +: STAMP_W] : alu_a[LAST_LSB +: STAMP_W];
+      end
+      3'(ST_WORD): begin
+        alu_saturated       = alu_sum[ST_GUARD] || (tag_ready.kind == READ_APPLY && multiply_over);
+        alu_out[ST_W-1:0]   = alu_saturated ? '1 : alu_sum[ST_W-1:0];
+      end
+      3'(TIMES_WORD): begin
+        alu_out[TIME_W-1:0]          = alu_fresh || !start_difference[TIME_W-1] ?
+                                       alu_b[TIME_W-1:0] : alu_a[TIME_W-1:0];
+        alu_out[2*TIME_W-1:TIME_W]   = alu_fresh || end_difference[TIME_W-1] ?
+                                       alu_b[2*TIME_W-1:TIME_W] : alu_a[2*TIME_W-1:TIME_W];
+      end
+      default:
+        for (int lane = 0; lane < 4; lane++)
+          alu_out[lane * LANE_W +: CHIP_HITS_W] = alu_sum[lane * LANE_W +: CHIP_HITS_W];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_ready.valid && tag_ready.kind == READ_SOURCE) source_hold <= union_data;
+    result       <= alu_out;
+    result_word  <= tag_ready.word;
+    result_valid <= !rst && tag_ready.valid && (tag_ready.kind == READ_APPLY || tag_ready.kind == READ_TARGET);
+    if (tag_ready.valid && (tag_ready.kind == READ_APPLY || tag_ready.kind == READ_TARGET) && alu_saturated)
+      merge_saturated <= 1'b1;
+    if (step == S_COMMIT) merge_saturated <= 1'b0;
+  end
+
+  assign facing_write = result_valid && result_word == 3'(SUMS_WORD);
+  assign last_write   = result_valid && result_word == 3'(SY_WORD);
 
   // ==========================================================================
   // Word order
@@ -641,30 +707,22 @@ module seam_merger
   // Sequencer
   // ==========================================================================
   logic [ENTRY_ADDR_W:0]   sweep;
-  logic [ROW_ID_W-1:0]     blackout_pointer;
   logic [2:0]              blackout_chip;
-  logic [ROWS-1:0]         free_rows;
-  logic [ROWS-1:0]         same_root;
+  logic [STAMP_W-1:0]      blackout_limit;
   logic [2:0]              clear_chip;
   logic                    clear_ready;
-
-  always_comb
-    for (int r = 0; r < ROWS; r++) begin
-      free_rows[r] = row_state[r] == ROW_FREE;
-      same_root[r] = row_state[r] != ROW_FREE && row_root[r] == operand_row;
-    end
-
-  // The lowest free and lowest touched rows are found a cycle ahead, which
-  // takes the priority encoders off the row enables. Neither set changes in
-  // the cycle before they are used.
-  logic [ROW_ID_W-1:0]     free_row;
-  logic                    free_any;
-  logic [ROW_ID_W-1:0]     touched_row;
+  logic [3:0]              word_index;
+  logic [CHIPS-1:0]        check_members;
+  logic [CHIPS-1:0]        release_members;
+  logic [CHIPS-1:0]        release_facing;
   logic                    touched_any;
+  logic [ROW_ID_W-1:0]     touched_row;
+  logic                    absorbed_split;
 
+  // The lowest touched row is found a cycle ahead, which takes the priority
+  // encoder off the row enables. The set never changes in the cycle before
+  // it is used.
   always_ff @(posedge clk) begin
-    free_row    <= lowest_row(free_rows);
-    free_any    <= free_rows != '0;
     touched_row <= lowest_row(touched);
     touched_any <= touched != '0;
   end
@@ -682,13 +740,81 @@ module seam_merger
   assign raised_stamp = (blackout[chip] && later(blackout_stamp[chip], block_stamp)) ?
                         blackout_stamp[chip] : block_stamp;
 
+  // edge hits of the fragment, entered under the union row at commit
+  logic [BUFFER_W:0]       rewrite_index;
+  logic [X_W-1:0]          rewrite_x;
+  logic [Y_W-1:0]          rewrite_y;
+  logic [STAMP_W-1:0]      rewrite_stamp;
+  item_t                   rewrite_column;
+  item_t                   rewrite_row;
+
+  // A blackout drops an open union that holds another chip's fragment with
+  // its first edge hit at most W after the blackout, in the same epoch.
+  logic                    blackout_hit;
+  logic [STAMP_W-1:0]      check_first;
+
+  assign check_first  = union_data[FIRST_LSB +: STAMP_W];
+  assign blackout_hit = (check_members & ~chip_bit(blackout_chip)) != '0 &&
+                        !later(check_first, blackout_limit) &&
+                        epoch_of(check_first) == epoch_of(blackout_stamp[blackout_chip]);
+
+  // per-chip hit counts of a dropped union
+  logic [CHIPS/2*CHIP_HITS_W-1:0] union_hits;
+
+  always_comb
+    for (int lane = 0; lane < 4; lane++)
+      union_hits[lane * CHIP_HITS_W +: CHIP_HITS_W] = union_data[lane * LANE_W +: CHIP_HITS_W];
+
+  // word orders of the bursts
+  function automatic logic [2:0] apply_word(input logic [3:0] index);
+    case (index)
+      4'd0:    return 3'(SX_WORD);
+      4'd1:    return 3'(SY_WORD);
+      4'd2:    return 3'(TIMES_WORD);
+      4'd3:    return 3'(HITS_LO_WORD);
+      4'd4:    return 3'(HITS_HI_WORD);
+      4'd5:    return 3'(ST_WORD);
+      default: return 3'(SUMS_WORD);
+    endcase
+  endfunction
+
+  function automatic logic [2:0] release_word(input logic [3:0] index);
+    case (index)
+      4'd0:    return 3'(SUMS_WORD);
+      4'd1:    return 3'(TIMES_WORD);
+      4'd2:    return 3'(ST_WORD);
+      4'd3:    return 3'(SX_WORD);
+      4'd4:    return 3'(SY_WORD);
+      4'd5:    return 3'(HITS_LO_WORD);
+      default: return 3'(HITS_HI_WORD);
+    endcase
+  endfunction
+
   always_comb begin
     main_write         = 1'b0;
     main_write_address = probe_address;
     main_write_data    = '0;
-    row_read_start     = 1'b0;
-    row_write_start    = 1'b0;
-    scan_write         = 1'b0;
+
+    issue      = 1'b0;
+    issue_kind = READ_APPLY;
+    issue_word = apply_word(word_index);
+    issue_row  = target;
+
+    root_write      = 1'b0;
+    root_write_row  = sweep_row;
+    root_write_data = target;
+    info_write      = 1'b0;
+    info_write_row  = operand_row;
+    info_write_data = info_row;
+    free_push       = 1'b0;
+    free_push_row   = operand_row;
+    free_pop        = 1'b0;
+
+    multiply_start    = 1'b0;
+    multiply_subtract = 1'b0;
+    multiply_base     = fragment_st;
+    multiply_factor   = fragment_q;
+    multiply_offset   = word[EPOCH_LSB-1:0];
 
     // own entries take the hit as poison at once and become union entries
     // at commit, so a repeated pixel in one fragment finds its first hit
@@ -699,19 +825,80 @@ module seam_merger
       main_write_data.stamp  = word_stamp;
     end
 
+    // a split found by a lookup marks the touched root
+    if (root_split && info_touch.state == ROOT_OPEN) begin
+      info_write           = 1'b1;
+      info_write_row       = touch_root;
+      info_write_data      = info_touch;
+      info_write_data.split = 1'b1;
+    end
+
     case (step)
       S_INIT: begin
         main_write         = 1'b1;
         main_write_address = sweep[ENTRY_ADDR_W-1:0];
+        if (sweep < (ENTRY_ADDR_W + 1)'(ROWS)) begin
+          root_write      = 1'b1;
+          root_write_row  = sweep[ROW_ID_W-1:0];
+          root_write_data = sweep[ROW_ID_W-1:0];
+          info_write      = 1'b1;
+          info_write_row  = sweep[ROW_ID_W-1:0];
+          info_write_data = '0;
+          free_push       = 1'b1;
+          free_push_row   = sweep[ROW_ID_W-1:0];
+        end
       end
-      S_DROP_NEXT:     row_read_start = touched_any;
-      S_MERGE_NEXT:    row_read_start = touched_any;
-      S_BLACKOUT_NEXT: row_read_start = row_state[blackout_pointer] == ROW_OPEN;
-      S_WAIT:          row_read_start = release_go && row_state[release_row] == ROW_OPEN;
-      S_WRITE_ROW: begin
-        row_write_start = 1'b1;
-        scan_write      = 1'b1;
+
+      S_COMMIT:
+        if (!(fragment_poisoned || fragment_blocked || buffer_overflow)) begin
+          multiply_start = touched_any || free_count != '0;
+          if (!touched_any && free_count != '0) begin
+            free_pop        = 1'b1;
+            root_write      = 1'b1;
+            root_write_row  = free_row;
+            root_write_data = free_row;
+            info_write      = 1'b1;
+            info_write_row  = free_row;
+            info_write_data       = '0;
+            info_write_data.state = ROOT_OPEN;
+          end
+        end
+
+      S_APPLY: begin
+        issue_word = apply_word(word_index);
+        issue      = !(word_index == 4'd5 && multiply_busy);
       end
+
+      S_MERGE_READ: begin
+        issue      = 1'b1;
+        issue_kind = READ_SOURCE;
+        if (word_index[0]) issue_kind = READ_TARGET;
+        issue_word = word_index[3:1] == 3'd6 ? 3'(SUMS_WORD) : word_index[3:1] + 3'd1;
+        issue_row  = word_index[0] ? target : operand_row;
+      end
+
+      S_REROOT: root_write = sweep_root == operand_row;
+
+      S_REROOT_INFO: begin
+        info_write      = 1'b1;
+        info_write_data = '0;
+      end
+
+      S_REROOT_TARGET: begin
+        info_write               = 1'b1;
+        info_write_row           = target;
+        info_write_data          = info_row;
+        info_write_data.children = 1'b1;
+        info_write_data.split    = info_row.split || absorbed_split;
+      end
+
+      S_REWRITE_READ: begin
+        issue      = rewrite_index != edge_count;
+        issue_kind = READ_BUFFER;
+        issue_word = 3'(BUFFER_WORD);
+        issue_row  = rewrite_index[BUFFER_W-1:0];
+      end
+
       S_REWRITE_COLUMN, S_REWRITE_ROW: begin
         main_write             = step == S_REWRITE_COLUMN ? rewrite_column.valid : rewrite_row.valid;
         main_write_address     = step == S_REWRITE_COLUMN ? rewrite_column.address : rewrite_row.address;
@@ -719,24 +906,86 @@ module seam_merger
         main_write_data.row    = target;
         main_write_data.stamp  = rewrite_stamp;
       end
+
+      S_DROP_ROW, S_BLACKOUT_LOW: begin
+        issue      = 1'b1;
+        issue_kind = READ_DROP;
+        issue_word = 3'(HITS_LO_WORD);
+        issue_row  = operand_row;
+        if (step == S_DROP_ROW) begin
+          info_write            = 1'b1;
+          info_write_data.state = ROOT_DROPPED;
+        end
+      end
+
+      S_DROP_HIGH, S_BLACKOUT_HIGH: begin
+        issue      = 1'b1;
+        issue_kind = READ_DROP;
+        issue_word = 3'(HITS_HI_WORD);
+        issue_row  = operand_row;
+      end
+
+      S_BLACKOUT_NEXT, S_BLACKOUT_READ: begin
+        issue      = info_row.state == ROOT_OPEN;
+        issue_kind = READ_CHECK;
+        issue_word = step == S_BLACKOUT_NEXT ? 3'(SUMS_WORD) : 3'(SY_WORD);
+        issue_row  = operand_row;
+      end
+
+      S_RELEASE_READ: begin
+        issue      = 1'b1;
+        issue_kind = READ_OUT;
+        issue_word = release_word(word_index);
+        issue_row  = operand_row;
+      end
+
+      S_RELEASE_FREE: begin
+        info_write      = 1'b1;
+        info_write_data = '0;
+        free_push       = 1'b1;
+      end
+
+      S_FREE_SWEEP:
+        if (sweep_root == operand_row && sweep_row != operand_row) begin
+          root_write      = 1'b1;
+          root_write_data = sweep_row;
+          free_push       = 1'b1;
+          free_push_row   = sweep_row;
+        end
+
       default: ;
     endcase
+
+    // blackout drop, decided on the second check word
+    if (step == S_BLACKOUT_WAIT && tag_ready.valid && tag_ready.word == 3'(SY_WORD) && blackout_hit) begin
+      info_write            = 1'b1;
+      info_write_data.state = ROOT_DROPPED;
+    end
+
+    // the record's st, once its first time and charge are in
+    if (tag_ready.valid && tag_ready.kind == READ_OUT && tag_ready.word == 3'(ST_WORD)) begin
+      multiply_start    = 1'b1;
+      multiply_subtract = 1'b1;
+      multiply_base     = union_data[ST_W-1:0];
+      multiply_factor   = out_data.q;
+      multiply_offset   = out_data.t_first[EPOCH_LSB-1:0];
+    end
   end
 
+  // ==========================================================================
+  // Released record
+  // ==========================================================================
+  logic [7:0]              record_flags;
+
   always_comb begin
-    row_read_index = operand_row;
-    case (step)
-      S_DROP_NEXT, S_MERGE_NEXT: row_read_index = touched_row;
-      S_BLACKOUT_NEXT:           row_read_index = blackout_pointer;
-      S_WAIT:                    row_read_index = release_row;
-      default: ;
-    endcase
+    record_flags = out_data.flags;
+    if ((release_members & (release_members - 1'b1)) != '0)         record_flags[FLAG_SEAM]     = 1'b1;
+    if ((degraded & (release_members | release_facing)) != '0)      record_flags[FLAG_DEGRADED] = 1'b1;
+    if (info_row.split)                                             record_flags[FLAG_SPLIT]    = 1'b1;
   end
 
   always_ff @(posedge clk) begin
     overload_add <= '0;
-
-    if (row_read_start) operand_row <= row_read_index;
 
     // ---------------------------------------------------------------- lookup pipeline
     fetch_valid   <= step == S_LOOKUP && item.valid;
@@ -763,18 +1012,49 @@ module seam_merger
         end
       end
     end
+
     // root and its state are read in separate cycles
     root_valid <= touch_valid;
     root_split <= touch_split;
-    touch_root <= row_root[touch_row];
-    if (root_valid || root_split) begin
-      if (row_state[touch_root] == ROW_DROPPED && root_valid && !poison_word)
-        fragment_poisoned <= 1'b1;
-      if (row_state[touch_root] == ROW_OPEN) begin
-        if (root_valid) touched[touch_root]   <= 1'b1;
-        if (root_split) row_split[touch_root] <= 1'b1;
-      end
+    touch_root <= root_of[touch_row];
+    if (root_valid) begin
+      if (info_touch.state == ROOT_DROPPED && !poison_word) fragment_poisoned <= 1'b1;
+      if (info_touch.state == ROOT_OPEN)                    touched[touch_root] <= 1'b1;
     end
+
+    // ---------------------------------------------------------------- union words read back
+    if (tag_ready.valid)
+      case (tag_ready.kind)
+        READ_DROP:
+          if (tag_ready.word == 3'(HITS_LO_WORD)) overload_add[0 +: CHIPS/2*CHIP_HITS_W] <= union_hits;
+          else overload_add[CHIPS/2*CHIP_HITS_W +: CHIPS/2*CHIP_HITS_W] <= union_hits;
+        READ_CHECK:
+          if (tag_ready.word == 3'(SUMS_WORD)) check_members <= union_data[MEMBERS_LSB +: CHIPS];
+        READ_BUFFER:
+          {rewrite_x, rewrite_y, rewrite_stamp} <= union_data[X_W+Y_W+STAMP_W-1:0];
+        READ_OUT:
+          case (tag_ready.word)
+            3'(SUMS_WORD): begin
+              out_data.q      <= union_data[Q_LSB +: Q_W];
+              out_data.size   <= union_data[SIZE_LSB +: SIZE_W];
+              out_data.flags  <= union_data[FLAGS_LSB +: 8];
+              release_members <= union_data[MEMBERS_LSB +: CHIPS];
+              release_facing  <= union_data[FACING_LSB +: CHIPS];
+            end
+            3'(SX_WORD): out_data.sx <= union_data[SX_W-1:0];
+            3'(SY_WORD): out_data.sy <= union_data[SY_W-1:0];
+            3'(TIMES_WORD): begin
+              out_data.t_first <= union_data[TIME_W-1:0];
+              out_data.t_last  <= union_data[2*TIME_W-1:TIME_W];
+            end
+            3'(HITS_LO_WORD): out_data.chip_hits <= {out_data.chip_hits[CHIPS*CHIP_HITS_W-1:CHIPS/2*CHIP_HITS_W],
+                                                     union_hits};
+            3'(HITS_HI_WORD): out_data.chip_hits <= {union_hits,
+                                                     out_data.chip_hits[CHIPS/2*CHIP_HITS_W-1:0]};
+            default: ;
+          endcase
+        default: ;
+      endcase
 
     // ---------------------------------------------------------------- blackout clearing
     clear_chip <= clear_chip + 1'b1;
@@ -783,6 +1063,8 @@ module seam_merger
     if (frame_start) degraded <= '0;
 
     if (out_valid && out_ready) out_valid <= 1'b0;
+
+    if (issue) word_index <= word_index + 1'b1;
 
     case (step)
       S_INIT: begin
@@ -794,8 +1076,7 @@ module seam_merger
       S_WAIT: begin
         if (release_go) begin
           operand_row <= release_row;
-          if (row_state[release_row] == ROW_OPEN) step <= S_RELEASE_READ;
-          else                                    step <= S_RELEASE_FREE;
+          step        <= S_RELEASE_START;
         end else if (accept) begin
           step <= S_DECODE;
         end
@@ -876,118 +1157,62 @@ module seam_merger
 
       // ---------------------------------------------------------------- commit
       S_COMMIT: begin
-        merged <= fragment_union;
+        word_index <= '0;
         if (fragment_poisoned || fragment_blocked || buffer_overflow) begin
           drop_fragment <= 1'b1;
           step          <= S_DROP_NEXT;
         end else if (!touched_any) begin
-          if (!free_any) begin
+          if (free_count == '0) begin
             overload_add <= chip_size;
-            step <= S_WAIT;
+            step         <= S_WAIT;
           end else begin
-            target              <= free_row;
-            row_state[free_row] <= ROW_OPEN;
-            row_root[free_row]  <= free_row;
-            row_split[free_row] <= 1'b0;
-            step                <= S_WRITE_ROW;
+            target <= free_row;
+            fresh  <= 1'b1;
+            step   <= S_APPLY;
           end
         end else begin
-          target <= touched_row;
-          step   <= S_MERGE_NEXT;
-        end
-      end
-
-      // ---------------------------------------------------------------- drops
-      S_DROP_NEXT: begin
-        if (touched_any) begin
+          target               <= touched_row;
           touched[touched_row] <= 1'b0;
-          step <= S_DROP_READ;
-        end else begin
-          step <= S_DROP_FINISH;
+          fresh                <= 1'b0;
+          step                 <= S_APPLY;
         end
       end
 
-      S_DROP_READ: if (row_read_done) begin
-        overload_add           <= operand.sums.chip_hits;
-        row_state[operand_row] <= ROW_DROPPED;
-        step                   <= S_DROP_NEXT;
-      end
+      // fragment words into the target row, W0 last so it takes every saturation
+      S_APPLY: if (issue && word_index == 4'd6) step <= S_MERGE_NEXT;
 
-      S_DROP_FINISH: begin
-        if (drop_fragment) overload_add <= chip_size;
-        step <= S_WAIT;
-        if (fragment_blocked) begin
-          blackout[chip]       <= 1'b1;
-          blackout_stamp[chip] <= raised_stamp;
-          blackout_chip        <= chip;
-          blackout_pointer     <= '0;
-          step                 <= S_BLACKOUT_NEXT;
-        end
-      end
-
-      // A new or raised blackout drops every open union with another chip's
-      // edge hit that could lie beside the hit that was not entered.
-      S_BLACKOUT_NEXT: begin
-        if (row_state[blackout_pointer] == ROW_OPEN) begin
-          step <= S_BLACKOUT_READ;
-        end else begin
-          blackout_pointer <= blackout_pointer + 1'b1;
-          if (blackout_pointer == ROW_ID_W'(ROWS - 1)) step <= S_WAIT;
-        end
-      end
-
-      S_BLACKOUT_READ: if (row_read_done) begin
-        if ((operand.meta.members & ~chip_bit(blackout_chip)) != '0 &&
-            !later(operand.meta.edge_first, blackout_stamp[blackout_chip] + window) &&
-            epoch_of(operand.meta.edge_first) == epoch_of(blackout_stamp[blackout_chip])) begin
-          overload_add           <= operand.sums.chip_hits;
-          row_state[operand_row] <= ROW_DROPPED;
-        end
-        blackout_pointer <= blackout_pointer + 1'b1;
-        if (blackout_pointer == ROW_ID_W'(ROWS - 1)) step <= S_WAIT;
-        else                                         step <= S_BLACKOUT_NEXT;
-      end
-
-      // ---------------------------------------------------------------- merges
-      S_MERGE_NEXT: begin
+      S_MERGE_NEXT: if (!busy) begin
+        fresh <= 1'b0;
         if (touched_any) begin
+          operand_row          <= touched_row;
           touched[touched_row] <= 1'b0;
-          step <= S_MERGE_READ;
+          word_index           <= '0;
+          step                 <= S_MERGE_READ;
         end else begin
-          step <= S_WRITE_ROW;
+          step <= S_COMMIT_END;
         end
       end
 
-      S_MERGE_READ: if (row_read_done) begin
-        if (operand_row != target) begin
-          for (int r = 0; r < ROWS; r++)
-            if (same_root[r]) row_root[r] <= target;
-          row_state[operand_row] <= ROW_CHILD;
-        end
-        if (row_split[operand_row]) merged.sums.flags <= merged.sums.flags | 8'(1 << FLAG_SPLIT);
-        product      <= '0;
-        multiplicand <= ST_W'(accumulator_later ? merged.sums.q : operand.sums.q);
-        multiplier   <= delta[DELTA_W-1:0];
-        delta_wide   <= delta[TIME_W-1:DELTA_W] != '0;
-        step         <= S_MERGE_MULTIPLY;
+      // each word of the absorbed row, then the same word of the target
+      S_MERGE_READ: if (word_index == 4'd13) begin
+        sweep_row <= '0;
+        step      <= S_REROOT;
       end
 
-      // shift and add, one bit of the time difference per cycle
-      S_MERGE_MULTIPLY: begin
-        if (multiplier[0]) product <= product + multiplicand;
-        multiplicand <= multiplicand << 1;
-        multiplier   <= multiplier >> 1;
-        if (multiplier == '0) step <= S_MERGE_ADD;
+      S_REROOT: begin
+        sweep_row <= sweep_row + 1'b1;
+        if (sweep_row == ROW_ID_W'(ROWS - 1)) step <= S_REROOT_INFO;
       end
 
-      S_MERGE_ADD: begin
-        merged <= sum;
-        step   <= S_MERGE_NEXT;
+      // the absorbed root's split flag passes to the target
+      S_REROOT_INFO: begin
+        absorbed_split <= info_row.split;
+        step             <= S_REROOT_TARGET;
       end
 
-      S_WRITE_ROW: step <= S_WRITE_WAIT;
+      S_REROOT_TARGET: step <= S_MERGE_NEXT;
 
-      S_WRITE_WAIT: if (row_write_done) begin
+      S_COMMIT_END: if (!busy) begin
         rewrite_index <= '0;
         step          <= S_REWRITE_READ;
       end
@@ -995,7 +1220,15 @@ module seam_merger
       // ---------------------------------------------------------------- edge entries
       S_REWRITE_READ:
         if (rewrite_index == edge_count) step <= S_WAIT;
-        else                             step <= S_REWRITE_COLUMN;
+        else                             step <= S_REWRITE_WAIT;
+
+      S_REWRITE_WAIT: if (tag_ready.valid) step <= S_REWRITE_ITEMS;
+
+      S_REWRITE_ITEMS: begin
+        rewrite_column <= lookup_item(rewrite_x, rewrite_y, 4'd0);
+        rewrite_row    <= lookup_item(rewrite_x, rewrite_y, 4'd1);
+        step           <= S_REWRITE_COLUMN;
+      end
 
       S_REWRITE_COLUMN: step <= S_REWRITE_ROW;
 
@@ -1004,20 +1237,86 @@ module seam_merger
         step          <= S_REWRITE_READ;
       end
 
-      // ---------------------------------------------------------------- release
-      S_RELEASE_READ: if (row_read_done) step <= S_RELEASE_OUT;
+      // ---------------------------------------------------------------- drops
+      S_DROP_NEXT: begin
+        if (touched_any) begin
+          operand_row          <= touched_row;
+          touched[touched_row] <= 1'b0;
+          step                 <= S_DROP_ROW;
+        end else begin
+          step <= S_DROP_FINISH;
+        end
+      end
 
-      S_RELEASE_OUT: if (!out_valid) begin
-        out_data  <= record;
-        out_valid <= 1'b1;
-        step      <= S_RELEASE_FREE;
+      S_DROP_ROW:  step <= S_DROP_HIGH;
+      S_DROP_HIGH: step <= S_DROP_NEXT;
+
+      S_DROP_FINISH: if (!busy) begin
+        if (drop_fragment) overload_add <= chip_size;
+        step <= S_WAIT;
+        if (fragment_blocked) begin
+          blackout[chip]       <= 1'b1;
+          blackout_stamp[chip] <= raised_stamp;
+          blackout_limit       <= raised_stamp + window;
+          blackout_chip        <= chip;
+          operand_row          <= '0;
+          step                 <= S_BLACKOUT_NEXT;
+        end
+      end
+
+      // A new or raised blackout drops every open union with another chip's
+      // edge hit that could lie beside the hit that was not entered.
+      S_BLACKOUT_NEXT:
+        if (info_row.state == ROOT_OPEN) step <= S_BLACKOUT_READ;
+        else                             step <= S_BLACKOUT_STEP;
+
+      S_BLACKOUT_READ: step <= S_BLACKOUT_WAIT;
+
+      S_BLACKOUT_WAIT:
+        if (tag_ready.valid && tag_ready.word == 3'(SY_WORD)) begin
+          if (blackout_hit) step <= S_BLACKOUT_LOW;
+          else              step <= S_BLACKOUT_STEP;
+        end
+
+      S_BLACKOUT_LOW:  step <= S_BLACKOUT_HIGH;
+      S_BLACKOUT_HIGH: step <= S_BLACKOUT_STEP;
+
+      S_BLACKOUT_STEP: begin
+        operand_row <= operand_row + 1'b1;
+        if (operand_row == ROW_ID_W'(ROWS - 1)) step <= S_SETTLE;
+        else                                    step <= S_BLACKOUT_NEXT;
+      end
+
+      // ---------------------------------------------------------------- release
+      S_RELEASE_START: begin
+        word_index <= '0;
+        if (info_row.state != ROOT_OPEN) step <= S_RELEASE_FREE;
+        else if (!out_valid)             step <= S_RELEASE_READ;
+      end
+
+      S_RELEASE_READ: if (word_index == 4'd6) step <= S_RELEASE_WAIT;
+
+      S_RELEASE_WAIT: if (!busy && !multiply_busy) step <= S_RELEASE_OUT;
+
+      S_RELEASE_OUT: begin
+        out_data.st    <= multiply_result;
+        out_data.flags <= record_flags;
+        out_valid      <= 1'b1;
+        step           <= S_RELEASE_FREE;
       end
 
       S_RELEASE_FREE: begin
-        for (int r = 0; r < ROWS; r++)
-          if (same_root[r]) row_state[r] <= ROW_FREE;
-        step <= S_WAIT;
+        sweep_row <= '0;
+        if (info_row.children) step <= S_FREE_SWEEP;
+        else                   step <= S_WAIT;
       end
+
+      S_FREE_SWEEP: begin
+        sweep_row <= sweep_row + 1'b1;
+        if (sweep_row == ROW_ID_W'(ROWS - 1)) step <= S_WAIT;
+      end
+
+      S_SETTLE: if (!busy) step <= S_WAIT;
 
       default: step <= S_WAIT;
     endcase
@@ -1029,8 +1328,6 @@ module seam_merger
       watermark      <= '0;
       degraded       <= '0;
       blackout       <= '0;
-      for (int r = 0; r < ROWS; r++) row_state[r] <= ROW_FREE;
-      row_split      <= '0;
       out_valid      <= 1'b0;
       overload_add   <= '0;
       protocol_error <= 1'b0;
@@ -1041,9 +1338,10 @@ module seam_merger
       root_valid     <= 1'b0;
       root_split     <= 1'b0;
       clear_chip     <= '0;
+      touched        <= '0;
     end
   end
 
-  assign idle = step == S_WAIT && free_rows == '1 && !out_valid && fragment_step == F_BETWEEN;
+  assign idle = step == S_WAIT && free_count == (ROW_ID_W + 1)'(ROWS) && !out_valid && fragment_step == F_BETWEEN;
 
 endmodule
