@@ -499,6 +499,11 @@ module record_unit_tb;
         watch_first_output = 1'b0;
       end
       group_length++;
+      // a group ends short of 120 records only when the ring has run dry;
+      // a chunk written in the same cycles may show in the level
+      if (out_last && group_length < 120 && int'(ring_level) >= 1)
+        fail($sformatf("group of %0d records ended with %0d chunks in the ring",
+                       group_length, ring_level));
       if (out_last)
         group_length = 0;
       else if (group_length >= 120)
