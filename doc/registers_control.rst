@@ -340,10 +340,12 @@ the degraded bits are kept in clk_core and read through a snapshot.
 The serial bus runs SPI mode 0 with 13 clk_sys cycles per bit (7 low and
 6 high, 9.62 MHz). ctl_mosi changes with the falling edge, and ctl_miso is
 sampled at the rising edge. ctl_sel_n is low for 215 cycles, and a frame
-with its gap takes 222 cycles (1.78 us).
+with its gap and the registered choice of the next requester takes 223
+cycles (1.78 us).
 
 Nine requesters share the bus in round-robin order: the MODE requests of
-the eight chips and the host frame of CHIP_SPI. A MODE request is pending
+the eight chips and the host frame of CHIP_SPI. The requesters after the
+one served last win over those before it, and the choice is registered. A MODE request is pending
 after any change of the chip's prbs_request, so a level that changes twice
 before its frame gives one frame. The frame is a write of chip register
 0x01 with the level at the start of the frame, and mode_done of the chip
@@ -386,19 +388,21 @@ The smoke test (make test-regs-smoke) runs the unit alone under Verilator
 with all five clocks. It checks the status codes of the map, drives random
 events in clk_core, both word clocks and clk_sys with a model of the hits
 in flight, and resets clk_core twice, clk_sys once and clk_word_left once
-in mid-traffic. After the drain it compares all 72 chip counters, the port
-counters and two module counters with the model and checks BALANCE. It
-reads ID in the first cycle after the clk_sys reset, clears the counters,
-opens, closes and reopens the shutter with one chip down and checks the
-20.5 us gap and the hold on the sorter release points, counts the eight
-calibration pulses and decodes a MODE frame and a host frame. The case
-tests/cases/regs/smoke_miscount.args adds hits that the model does not
-expect, and the test must fail on it.
+in mid-traffic. Because the sorter holds every hit for at least 20 us, the
+model lets no hit leave within 4 us after a clk_core reset. After the drain
+it compares all 72 chip counters, the port counters and two record counters
+with the model and checks BALANCE. It reads ID in the first cycle after the
+clk_sys reset, clears the counters, opens, closes and reopens the shutter
+with one chip down and checks the 20.5 us gap and the hold on the sorter
+release points, counts the eight calibration pulses and decodes a MODE
+frame and a host frame. The case tests/cases/regs/smoke_miscount.args adds
+hits that the model does not expect, and the test must fail on it.
 
 The following are not covered by the smoke test: resets of clk_ref and
-clk_word_right, a reset of clk_sys during a counter clear, counter reads
-during a clear, the 48-bit carry of a counter, MDIO and network register
-writes, and the offsets.
+clk_word_right, a reset of clk_sys during a counter clear or a counter read,
+counter reads during a clear, a second clk_core reset before the loss of
+the first is taken, the 48-bit carry of a counter, MDIO and network register
+writes and their replies, and the offsets.
 
 10 Open Points
 ==============
@@ -406,15 +410,24 @@ writes, and the offsets.
 The points below differ from the specification or the interface
 description, or depend on other units.
 
-* The running totals keep their values through a reset of their own
-  domain. The interface description has them restart at zero, which would
-  lose the events counted but not yet sent when the reset arrives.
-* The worst-case event latency is 13.3 clk_sys cycles (Section 4.3),
-  against 8 in the interface description.
-* The record path must provide count_accepted_add, the module events and
-  pipeline_empty, and must take its marker time from record_time.
+* The unit uses about 7,700 LUTs against the 3,000 of its budget, and
+  clk_sys reaches about 127 MHz out of context against the aim of 167 MHz
+  (see the run record of the out-of-context runs).
+* The loss of a clk_core reset is taken up to about 2.5 us after the reset.
+  It is exact only while no hit that enters after the reset leaves within
+  that time, which the sorter release rule guarantees.
+* A counter clear acts on each clk_core group at its next visit, up to one
+  pass (1.24 us) after the request, and a word-clock event in that time is
+  lost. At the idle point no such event is expected.
+* count_accepted_add is not used. The record path must count clustered at
+  the accept point, and must provide the module events and pipeline_empty
+  and take its marker time from record_time.
+* The running totals of the word clocks keep their values through a reset
+  of their own domain. The interface description has them restart at zero,
+  which would lose the events counted but not yet sent when the reset
+  arrives.
+* A counter LOW read takes up to about 70 clk_sys cycles, against the 8
+  cycles within which the interface description counts an event.
 * The register bus carries a status code (bus_status), which the bus of
   the common formats does not have.
 * BALANCE at 0x0034 is not in the register map of the specification.
-* The unit uses about three times the 3,000 LUTs of its budget (see the
-  run record of the out-of-context run).

@@ -505,6 +505,8 @@ module register_file
   logic [31:0] write_value_now, write_value;
   logic        write_clears_now, write_clears;
   logic        write_starts_now, write_starts;
+  logic        write_spi, write_mdio;
+  logic        write_blocked;
 
   always_comb begin
     outcome_status_now = ST_OK;
@@ -571,6 +573,8 @@ module register_file
     write_value    <= write_value_now;
     write_clears   <= write_clears_now;
     write_starts   <= write_starts_now;
+    write_spi      <= !is_net && map_key == K_CHIP_SPI;
+    write_mdio     <= is_net && net_register == 4'hA;
     if (write_clears)
       write_reply <= value_now & ~{28'h0, data[3:2], 2'b00};
     else if (write_starts)
@@ -580,6 +584,9 @@ module register_file
   end
 
   // ---------------------------------------------------------------- access
+  // a write that waits for idle or for a serial or MDIO operation
+  assign write_blocked = (idle_only && !idle) || (write_spi && spi_busy) || (write_mdio && mdio_busy[port]);
+
   logic calibrate_allowed;
 
   assign calibrate_allowed = idle && !data[0] && !calibration_busy;
@@ -698,7 +705,7 @@ module register_file
             end
             OUT_WRITE: begin
               reply <= write_reply;
-              if (idle_only && !idle) begin
+              if (write_blocked) begin
                 reply  <= value;
                 status <= ST_BUSY;
               end else if (is_trim) begin
@@ -715,13 +722,8 @@ module register_file
                   4'h7: dest_port[port]     <= data[15:0];
                   4'h8: port_control[port]  <= data[1:0];
                   default: begin
-                    if (mdio_busy[port]) begin
-                      reply  <= value;
-                      status <= ST_BUSY;
-                    end else begin
-                      mdio_start[port] <= 1'b1;
-                      mdio_command     <= data;
-                    end
+                    mdio_start[port] <= 1'b1;
+                    mdio_command     <= data;
                   end
                 endcase
               end else begin
@@ -736,14 +738,9 @@ module register_file
                   A_PILEUP:        pileup_threshold <= data[15:0];
                   A_CHUNK_TIMEOUT: chunk_timeout <= data[15:0];
                   A_CHIP_SPI: begin
-                    if (spi_busy) begin
-                      reply  <= value;
-                      status <= ST_BUSY;
-                    end else begin
-                      spi_valid <= 1'b1;
-                      spi_chip  <= data[26:24];
-                      spi_frame <= data[15:0];
-                    end
+                    spi_valid <= 1'b1;
+                    spi_chip  <= data[26:24];
+                    spi_frame <= data[15:0];
                   end
                   A_COMMAND: begin
                     if (data[2] && !calibrate_allowed)

@@ -69,23 +69,29 @@ module serial_control
 
   // ---------------------------------------------------------------- arbiter
 
-  // Requesters after the one served last win over those before it.
+  // Requesters after the one served last win over those before it. The
+  // choice is registered, so a request is served a cycle after it appears.
   logic [CHIPS:0] after_last;
   logic [CHIPS:0] upper;
+  logic [3:0]     choice;
 
   always_comb begin
     for (int k = 0; k <= CHIPS; k++)
       after_last[k] = 4'(k) > last_served;
-    upper = pending & after_last;
-    found = pending != '0;
-    next  = '0;
+    upper  = pending & after_last;
+    choice = '0;
     for (int k = CHIPS; k >= 0; k--) begin
       if (upper != '0) begin
-        if (upper[k]) next = 4'(k);
+        if (upper[k]) choice = 4'(k);
       end else if (pending[k]) begin
-        next = 4'(k);
+        choice = 4'(k);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    next  <= choice;
+    found <= pending != '0 && state == IDLE;
   end
 
   // ---------------------------------------------------------------- frame engine

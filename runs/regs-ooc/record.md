@@ -4,55 +4,86 @@ The register unit (ccu_regs) was synthesized alone with yosys (`synth_ecp5
 -nowidelut`) and placed and routed out of context with nextpnr-ecp5 on the
 LFE5U-85F CABGA381, speed 8, seed 1 (`make regs-ooc`). Every clock was asked a
 third above its own frequency: clk_sys 167 MHz, clk_core 107 MHz, clk_ref
-53 MHz and both word clocks 160 MHz.
+53 MHz and both word clocks 160 MHz. Size is from `make test-regs-synth`,
+counted as LUT4 plus two per CCU2C plus four per TRELLIS_DPR16X4, against a
+budget of 3,000 LUTs and 4 EBR (DP16KD and PDPW16KD).
 
-## First run
+## First design
 
-clk_sys and clk_core failed. The clk_sys path ran from the serial bus
-arbiter, whose round-robin index was formed with a modulo of 9 and became a
-divider chain. The clk_core path ran from the close time through eight
-32-bit release comparisons into the drain state.
+The first two runs timed the first design, which carried every counter source
+to clk_sys as a 16-bit running total and folded them there.
 
     ERROR: Max frequency for clock    'clk_core': 93.92 MHz (FAIL at 107.01 MHz)
     ERROR: Max frequency for clock     'clk_sys': 68.79 MHz (FAIL at 167.00 MHz)
 
-The arbiter now wraps its index with one compare and subtract, and the
-release comparisons are registered, so the drain ends one cycle later.
+The arbiter then lost its modulo and the release comparisons were
+registered. The second run failed on the counter store write-back (forwarding
+compare, 16-bit total difference and 48-bit add in one cycle) and on the Gray
+decode followed by the 44-bit step check.
 
-## Second run
-
-Both clocks still fail. The clk_sys path is now the write-back stage of
-the counter store: the forwarding compare, the 16-bit total difference and
-the 48-bit add in one cycle. The clk_core path is the second Gray decode
-stage followed by the 44-bit step check of the module time filter.
-
-    Info: Max frequency for clock 'clk_word[1]': 211.77 MHz (PASS at 160.00 MHz)
-    Info: Max frequency for clock 'clk_word[0]': 209.64 MHz (PASS at 160.00 MHz)
     ERROR: Max frequency for clock    'clk_core': 100.47 MHz (FAIL at 107.01 MHz)
     ERROR: Max frequency for clock     'clk_sys': 75.92 MHz (FAIL at 167.00 MHz)
-    Info: Max frequency for clock     'clk_ref': 167.56 MHz (PASS at 53.00 MHz)
 
-| Clock       | Target  | First run  | Second run |
-|-------------|---------|------------|------------|
-| clk_sys     | 167 MHz | 68.8 MHz   | 75.9 MHz   |
-| clk_core    | 107 MHz | 93.9 MHz   | 100.5 MHz  |
-| clk_ref     | 53 MHz  | 140.4 MHz  | 167.6 MHz  |
-| clk_word[0] | 160 MHz | 216.4 MHz  | 209.6 MHz  |
-| clk_word[1] | 160 MHz | 229.5 MHz  | 211.8 MHz  |
+At that point synthesis gave 9,157 LUTs (6,385 LUT4, 1,386 CCU2C) and 2 EBR.
+The 104-way total selector of the counter store, the register read
+multiplexer and the clk_core event block with its in-flight counts were the
+largest parts.
 
-clk_core meets its own 80 MHz but not the margin. clk_sys misses even its
-own 125 MHz. The next steps are a pipeline stage between the total
-difference and the 48-bit add of the counter store (with forwarding over
-three writes), and a register between the Gray decode and the step check.
-Neither was run.
+## Restructured counters
 
-## Size
+The per-chip and record counters now live in a block RAM store in clk_core.
+Each source has a take-and-clear delta accumulator, and a sweep visits the
+eleven entries of one chip per group, so received, reset and the hits in
+flight are formed from deltas of the same visit. The 48-bit add is split
+over two cycles and no entry returns within eleven cycles, so the store has
+no forwarding. Link and training counts cross as 10-bit running totals on a
+crossing without reset. The port and record-path counters have their own
+store in clk_sys. Counters are read through one request and reply
+handshake. The Gray decode got a register before the step check.
 
-Synthesis gives 6,398 LUT4, 1,477 CCU2C (9,352 LUTs counted as LUT4 plus
-two per CCU2C), 9,728 flip-flops and 2 DP16KD, against a budget of 3,000 LUTs
-and 4 EBR (`make test-regs-synth` fails). The largest parts, synthesized one
-by one, are the counter store with its 104-way total selector (2,178 LUT4,
-260 CCU2C), the register read multiplexer (1,990 LUT4) and the clk_core
-event block with the in-flight counts (1,064 LUT4, 152 CCU2C). The
-flip-flops are mostly the running totals, the handshake copies and the
-taken totals, about 64 per counter source. Only seed 1 was run.
+The third run found a multiplier. `chip * 3` in the word-total index became a
+MULT18X18D on the clk_core path, and the word clocks missed on the enable of
+the 304-bit status copy.
+
+    ERROR: Max frequency for clock 'clk_word[0]': 151.79 MHz (FAIL at 160.00 MHz)
+    ERROR: Max frequency for clock    'clk_core': 80.43 MHz (FAIL at 107.01 MHz)
+    ERROR: Max frequency for clock     'clk_sys': 84.90 MHz (FAIL at 167.00 MHz)
+
+The fixes that followed, one run each:
+
+* word totals split into per-kind arrays (no multiplier), serial arbiter by
+  mask instead of a nine-step rotation, clk_sys store forced into block RAM,
+* block RAM output registered once more in the clk_core store (the DP16KD
+  output took 4.1 ns), range checks and the command decode registered,
+* accepted accumulator dropped (clustered closes the hits in flight), status
+  copies split by field so each load enable stays local,
+* register outcome and write reply settled in BUS_SELECT, map decoded from a
+  7-bit key, range checks written without 32-bit compares,
+* the read value registered in a new BUS_PICK state, chip arrays picked by
+  address bits,
+* address classes and the map key registered with the address, and the next
+  sweep slot of the clk_core store looked up a cycle early.
+
+## Results
+
+The runs are given below in order.
+
+| Run | Change                                  | clk_sys | clk_core | clk_ref | clk_word[0] | clk_word[1] | LUTs  | EBR |
+|-----|-----------------------------------------|---------|----------|---------|-------------|-------------|-------|-----|
+| 2   | first design                            | 75.9    | 100.5    | 167.6   | 209.6       | 211.8       | 9,157 | 2   |
+| 3   | counters restructured                   | 84.9    | 80.4     | 153.6   | 151.8       | 174.9       | 8,526 | 2   |
+| 4   | no multiplier, mask arbiter             | 99.1    | 105.7    | 187.5   | 159.7       | 165.6       | 7,728 | 4   |
+| 5   | RAM output registered                   | 110.5   | 107.8    | 146.4   | 143.6       | 137.0       | 7,720 | 4   |
+| 6   | outcome early, status split             | 111.5   | 114.9    | 149.2   | 148.9       | 160.4       | 7,671 | 4   |
+| 7   | map key, range without compares         | 112.6   | 110.4    | 143.9   | 202.5       | 198.5       | 7,637 | 4   |
+| 8   | BUS_PICK                                | 116.6   | 109.3    | 158.7   | 220.9       | 188.4       | 7,619 | 4   |
+| 9   | chip arrays by address bits             | 117.6   | 116.4    | 157.1   | 216.9       | 206.5       | 7,646 | 4   |
+| 10  | address classes registered at IDLE      | 123.7   | 105.7    | 149.5   | 221.7       | 238.8       | 7,634 | 4   |
+| 11  | next slot a cycle early                 | RESULT  |          |         |             |             | 7,678 | 4   |
+
+Frequencies are in MHz. Run 10 failed clk_core on the slot lookup in front of
+the accumulator multiplexer, which run 11 moves a cycle earlier.
+
+## What is still missed
+
+NOTES
