@@ -24,3 +24,21 @@ $(CLUSTER_TB_SIM): $(CLUSTER_TB_SRC)
 
 .PHONY: cluster-tb-build
 cluster-tb-build: $(CLUSTER_TB_SIM) model-build
+
+# ---------------------------------------------------------------- case lists
+# Each target runs one list of tests/cases/unit_c. The bad-case list must end
+# with every run failing for the reason it names.
+CLUSTER_LISTS := bad mb1 mb2 mb3 mb4 ma1 ma2 ma3 ma4 r4 r5 r8 r10 r11 review5 window traffic
+CLUSTER_TESTS := $(addprefix test-cluster-,$(CLUSTER_LISTS))
+
+TESTS += $(CLUSTER_TESTS)
+
+.PHONY: $(CLUSTER_TESTS)
+
+$(CLUSTER_TESTS): test-cluster-%: $(CLUSTER_TB_SIM) model-build
+	@tb/cluster/run_list.sh $@ $(UNIT_C_CASES)/$*.runs $(CLUSTER_TB_SIM) $(UNIT_C_MODEL) $(CLUSTER_TB_DIR)/$*
+
+# ---------------------------------------------------------------- case files
+.PHONY: cluster-cases
+cluster-cases: model-build
+	python3 tb/cluster/make_cases.py $(UNIT_C_CASES) --generator $(BUILD)/model/ccu_gen

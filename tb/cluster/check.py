@@ -37,7 +37,7 @@ class Result:
                 elif kind == "words":
                     self.words[int(fields[1])] = [int(field) for field in fields[2:]]
                 elif kind == "stream_error":
-                    self.stream_errors.append(line.strip())
+                    self.stream_errors.append("engine stream: " + line.split(None, 1)[1].strip())
                 elif kind == "protocol_error":
                     self.protocol_error = int(fields[1])
                 elif kind == "timeout":

@@ -94,6 +94,10 @@ module cluster_tb;
   bit     corrupt_count   = 1'b0;
   bit     corrupt_monitor = 1'b0;
   bit     trace           = 1'b0;
+  int     pace            = 2;
+  bit     paced           = 1'b0;
+  longint pace_cycle      = 0;
+  int unsigned pace_tick  = 0;
   longint cycle           = 0;
   int     result_file;
 
@@ -122,8 +126,12 @@ module cluster_tb;
 
   always @(posedge clk)
     for (int chip = 0; chip < CHIPS; chip++) begin
-      if (sort_valid[chip] && sort_ready[chip])
+      if (sort_valid[chip] && sort_ready[chip]) begin
         stream_head[chip] <= stream_head[chip] + 1;
+        if (trace && sort_data[chip].kind == SORT_HIT)
+          $fwrite(result_file, "in %0d %0d %0d %0d %0d\n", chip, cycle, sort_data[chip].hit.t,
+                  sort_data[chip].hit.x, sort_data[chip].hit.y);
+      end
       sort_hold[chip] <= ($urandom_range(99) < sort_stall);
     end
 
@@ -414,6 +422,14 @@ module cluster_tb;
       "adv":    push(int'(arg[0]), SORT_ADVANCE, arg[1], 0, 0, 0);
       "sync":   @(negedge clk iff streams_empty());
       "wait":   repeat (arg[0]) @(negedge clk);
+      "tick": begin
+        if (!paced) begin
+          paced      = 1'b1;
+          pace_cycle = cycle;
+          pace_tick  = arg[0];
+        end
+        while (cycle < pace_cycle + longint'(pace) * longint'(arg[0] - pace_tick)) @(negedge clk);
+      end
       "frame": begin
         frame_start = 1'b1;
         @(negedge clk);
@@ -470,6 +486,7 @@ module cluster_tb;
     void'($value$plusargs("divider_stall=%d", divider_stall));
     void'($value$plusargs("merger_stall=%d", merger_stall));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pace=%d", pace));
     void'($value$plusargs("timeout=%d", timeout_cycles));
     corrupt_charge  = $test$plusargs("corrupt_charge");
     corrupt_count   = $test$plusargs("corrupt_count");

@@ -206,10 +206,20 @@ def r8_twice():
     case.hit(400, 30, START + 4)
     case.hit(420, 30, START)
     case.hit(420, 30, START + 5)
+    case.hit(430, 30, START)
+    case.hit(431, 31, START + 2)
+    case.hit(430, 30, START + 4)
+    case.expect("sizes 1 1 2 3")
+    return case
+
+
+def r8_twice_seam():
+    case = Case("r8_pixel_twice_seam", 4, "R8: a seam-edge pixel fires twice within one cluster")
     case.hit(255, 200, START)
     case.hit(255, 200, START + 3)
     case.hit(256, 200, START + 6)
-    case.expect("sizes 1 1 2 3")
+    case.expect("records 1")
+    case.expect("sizes 3")
     return case
 
 
@@ -217,15 +227,30 @@ def r5_epoch():
     boundary = 2 * EPOCH_TICKS
     case = Case("r5_epoch_straddle", 4, "R5: blocks one tick either side of an epoch boundary",
                 open_tick=boundary - 300)
-    for x0, y0 in ((400, 40), (255, 120)):
+    for x0, y0 in ((400, 40), (255, 120), (767, 255)):
         case.hit(x0, y0, boundary - 1, tot=50)
         case.hit(x0 + 1, y0 + 1, boundary - 1, tot=60)
         case.hit(x0 + 1, y0, boundary, tot=70)
         case.hit(x0, y0 + 1, boundary, tot=80)
-        case.hit(x0, y0, boundary + 2, tot=90)
+    case.hit(400, 40, boundary + 2, tot=90)
     case.hit(600, 200, boundary - 3, tot=30)
     case.hit(601, 200, boundary - 2, tot=40)
-    case.expect("flags 04 4")
+    case.expect("flags 04 6")
+    case.expect("flags 05 4")
+    return case
+
+
+def r5_epoch_seam_repeat():
+    boundary = 2 * EPOCH_TICKS
+    case = Case("r5_epoch_seam_repeat", 4,
+                "R5: a seam-edge pixel fires on both sides of an epoch boundary",
+                open_tick=boundary - 300)
+    case.hit(255, 120, boundary - 1, tot=50)
+    case.hit(256, 121, boundary - 1, tot=60)
+    case.hit(255, 120, boundary + 2, tot=70)
+    case.hit(256, 120, boundary, tot=80)
+    case.expect("records 2")
+    case.expect("flags 05 2")
     return case
 
 
@@ -328,15 +353,19 @@ def bad_expectation():
     return case
 
 
-CASES = (mb1, mb2, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4, r8_six, r8_twice, r5_epoch,
+CASES = (mb1, mb2, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4, r8_six, r8_twice, r8_twice_seam,
+         r5_epoch, r5_epoch_seam_repeat,
          r5_saturate, r4, r10, case5, lambda: r11("r11_chip1_longer", 1),
          lambda: r11("r11_chip0_longer", 0), lambda: window("window_4", 4),
          lambda: window("window_15", 15), bad_expectation)
 
 # ================================================================ generated traffic
 RANDOM = (
-    ("random_seams", "--seed 11 --rate 16 --duration-us 25 --seam-fraction 0.5 --corner-fraction 0.2 --window 4"),
-    ("random_dense", "--seed 12 --rate 40 --duration-us 15 --seam-fraction 0.3 --corner-fraction 0.1 --window 6"),
+    ("random_uniform", "--seed 22 --rate 48 --duration-us 25 --window 4", "exact"),
+    ("random_seams", "--seed 21 --rate 8 --duration-us 25 --seam-fraction 0.3 --corner-fraction 0.1 --window 4",
+     "exact"),
+    ("random_overload", "--seed 11 --rate 16 --duration-us 25 --seam-fraction 0.5 --corner-fraction 0.2 --window 4",
+     "overload"),
 )
 
 
@@ -352,9 +381,11 @@ def main():
         with open(os.path.join(args.directory, case.name + ".stim"), "w") as out:
             out.write("\n".join(case.lines(command)) + "\n")
     if args.generator:
-        for name, options in RANDOM:
+        for name, options, mode in RANDOM:
             path = os.path.join(args.directory, name + ".stim")
             subprocess.run([args.generator] + options.split() + ["-o", path], check=True)
+            with open(path, "a") as out:
+                out.write("# mode line below added by tb/cluster/make_cases.py\n# expect mode %s\n" % mode)
     return 0
 
 

@@ -84,6 +84,8 @@ def build(stim, options):
 
     advanced = [None] * 8
     for step in sorted(steps):
+        if options["sync"] == "on":
+            lines.append("tick %d" % step)
         for time, kind, chip in sorted(events.get(step, [])):
             if kind == "frame":
                 lines.append("frame")
