@@ -252,11 +252,8 @@ module engine_smoke_tb;
       if (sort_valid && sort_ready)
         $display("%0t take kind %0d x %0d y %0d t %0d", $time, sort_data.kind, sort_data.hit.x, sort_data.hit.y, sort_data.hit.t);
       if (dut.loop.issue.valid)
-        $display("%0t issue role %0d row %0d target %0d last %0d", $time, dut.loop.issue.role, dut.loop.issue.row,
-                 dut.loop.issue.target, dut.issue_last);
-      if (dut.take_hit && dut.quarantine)
-        $display("%0t quarantine full %0d region %0d rows %0d nodes %0d open %b hold %b", $time, dut.store_full,
-                 dut.region_touch, dut.rows_full, !dut.node_available, dut.row_open, dut.row_hold);
+        $display("%0t issue role %0d row %0d target %0d", $time, dut.loop.issue.role, dut.loop.issue.row,
+                 dut.loop.issue.target);
       if (merge_valid && merge_ready) $display("%0t word %h", $time, merge_word);
       if (dut.loop.write_stage.valid)
         $display("%0t write row %0d q %0d", $time, dut.loop.write_stage.row, dut.loop.write_stage.data.q);
@@ -518,12 +515,7 @@ module engine_smoke_tb;
       @(posedge clk);
       cycles++;
     end
-    if (!idle) begin
-      fail("engine not idle at the end");
-      if (trace) $display("store %b open %b hold %b credits %0d out idle %0d box %0d", dut.entry_valid, dut.row_open,
-                          dut.row_hold, dut.close_credits, dut.output_idle, dut.box_active);
-      if (trace) $display("out %0d merge %0d div %0d cap %0d prod %0d held %0d prow %0d phit %0d down %0d", dut.out.out_state, merge_valid, div_valid, dut.out.capture_valid, dut.out.product_valid, dut.out.held_valid, dut.out.poison_row_valid, dut.out.poison_hit_valid, dut.out.down_pending);
-    end
+    if (!idle) fail("engine not idle at the end");
 
     compare();
     if (errors == 0) begin
