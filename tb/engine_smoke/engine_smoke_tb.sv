@@ -19,6 +19,7 @@ module engine_smoke_tb;
   always #6.25 clk = !clk;
 
   logic [WINDOW_W-1:0]     join_window;
+  logic                    chip_down;
   sort_t                   sort_data;
   logic                    sort_valid;
   logic                    sort_ready;
@@ -33,7 +34,7 @@ module engine_smoke_tb;
   logic                    idle;
 
   cluster_engine #(.CHIP(CHIP)) dut (
-    .clk, .rst, .join_window, .chip_down (1'b0),
+    .clk, .rst, .join_window, .chip_down,
     .sort_data, .sort_valid, .sort_ready,
     .div_data, .div_valid, .div_ready,
     .merge_word, .merge_valid, .merge_ready,
@@ -45,12 +46,17 @@ module engine_smoke_tb;
   // ==========================================================================
   int                      item_count;
   bit                      item_advance [MAX_ITEMS];
+  bit                      item_down    [MAX_ITEMS];
+  bit                      item_restart [MAX_ITEMS];
   int unsigned             item_x   [MAX_ITEMS];
   int unsigned             item_y   [MAX_ITEMS];
   int unsigned             item_t   [MAX_ITEMS];
   int unsigned             item_tot [MAX_ITEMS];
   int                      window;
   bit                      expect_overload;
+  bit                      expect_down;
+  int                      downs;
+  int                      marks_before_down;
   int                      flip_index;
   int                      errors;
 
@@ -71,6 +77,10 @@ module engine_smoke_tb;
     item_count = 0;
     window     = 4;
     flip_index = -1;
+    for (int i = 0; i < MAX_ITEMS; i++) begin
+      item_down[i]    = 1'b0;
+      item_restart[i] = 1'b0;
+    end
     forever begin
       code = $fscanf(file, "%s", word);
       if (code != 1 || word == "end") break;
@@ -81,6 +91,11 @@ module engine_smoke_tb;
       end else if (word == "expect") begin
         code = $fscanf(file, "%s", word);
         expect_overload = 1'b1;
+      end else if (word == "down") begin
+        item_down[item_count] = 1'b1;
+        expect_down = 1'b1;
+      end else if (word == "restart") begin
+        item_restart[item_count] = 1'b1;
       end else if (word == "flip") begin
         code = $fscanf(file, "%d", flip_index);
       end else if (word == "hit") begin
@@ -301,7 +316,11 @@ module engine_smoke_tb;
               poison_y[poison_count] = payload[40:32];
               poison_t[poison_count] = payload[31:0];
               poison_count++;
+            end else if (kind == WORD_DOWN) begin
+              if (!chip_down) fail("DOWN without a lost chip");
+              downs++;
             end else if (kind == WORD_WMARK) begin
+              if (chip_down && downs == 0) marks_before_down++;
               if (mark_seen && (payload[27:0] - last_mark[27:0]) >= 28'h8000000)
                 fail("watermark moved back");
               if (mark_seen && payload[27:0] == last_mark[27:0]) fail("watermark repeated");
@@ -429,6 +448,9 @@ module engine_smoke_tb;
       fail($sformatf("%0d hits in, %0d clustered, %0d dropped", hit_total, clustered, dropped));
     if (expect_overload && dropped == 0) fail("overload case dropped nothing");
     if (marks == 0) fail("no watermark");
+    if (downs != (expect_down ? 1 : 0)) fail($sformatf("%0d DOWN words", downs));
+    // one watermark may already sit in the output register when the chip goes down
+    if (marks_before_down > 1) fail($sformatf("%0d watermarks between the loss and DOWN", marks_before_down));
     $display("engine_smoke: %0d hits, %0d records, %0d dropped, %0d poison words, %0d watermarks",
              hit_total, out_count, dropped, poison_count, marks);
   endtask
@@ -466,6 +488,10 @@ module engine_smoke_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     errors          = 0;
+    expect_down     = 1'b0;
+    chip_down       = 1'b0;
+    downs           = 0;
+    marks_before_down = 0;
     out_count       = 0;
     poison_count    = 0;
     dropped         = 0;
@@ -484,6 +510,17 @@ module engine_smoke_tb;
     @(negedge clk);
 
     for (int i = 0; i < item_count; i++) begin
+      if (item_down[i]) chip_down = 1'b1;
+      if (item_restart[i]) begin
+        // the frame drains before the next opening
+        cycles = 0;
+        while ((!idle || stream_state != WAIT_ANY) && cycles < 200000) begin
+          @(negedge clk);
+          cycles++;
+        end
+        repeat (200) @(negedge clk);
+        mark_seen = 1'b0;
+      end
       while (($urandom % 100) < stall_percent) @(negedge clk);
       sort_valid        = 1'b1;
       sort_data.kind    = item_advance[i] ? SORT_ADVANCE : SORT_HIT;
