@@ -143,6 +143,12 @@ def compare(stim, model_path, result, name):
             if model_counts[chip][field] != count:
                 errors.append("model %s of chip %d is %d, expected %d"
                               % (field, chip, model_counts[chip][field], count))
+        elif key == "words":
+            chip, kind, least = int(words[1]), int(words[2], 16), int(words[3])
+            taken = result.words.get(chip, [0] * 16)[kind]
+            if taken < least:
+                errors.append("engine %d sent %d words of kind %x, expected at least %d"
+                              % (chip, taken, kind, least))
         elif key not in ("mode", "mask"):
             errors.append("unknown expectation %s" % key)
     return errors

@@ -165,6 +165,7 @@ def ma3():
     case.expect("records 1")
     case.expect("flags 02 1")
     case.expect("model link_lost 0 1")
+    case.expect("words 0 a 1")
     return case
 
 
@@ -181,6 +182,7 @@ def ma4():
     case.expect("records 1")
     case.expect("sizes 4")
     case.expect("flags 03 1")
+    case.expect("words 1 a 1")
     return case
 
 
@@ -345,6 +347,18 @@ def window(name, width):
     return case
 
 
+def seam_reuse(gap):
+    case = Case("seam_reuse_%d" % gap, 4,
+                "Two seam clusters on the same edge pixels, %d ticks apart, in idle traffic" % gap)
+    case.hit(255, ROW, START)
+    case.hit(256, ROW, START)
+    case.hit(255, ROW, START + gap)
+    case.hit(256, ROW, START + gap)
+    case.expect("records 2")
+    case.expect("flags 01 2")
+    return case
+
+
 def bad_expectation():
     case = mb1()
     case.name = "bad_expectation"
@@ -357,13 +371,16 @@ CASES = (mb1, mb2, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4, r8_six, r8_twice, 
          r5_epoch, r5_epoch_seam_repeat,
          r5_saturate, r4, r10, case5, lambda: r11("r11_chip1_longer", 1),
          lambda: r11("r11_chip0_longer", 0), lambda: window("window_4", 4),
-         lambda: window("window_15", 15), bad_expectation)
+         lambda: window("window_15", 15), lambda: seam_reuse(8), lambda: seam_reuse(20),
+         lambda: seam_reuse(60), lambda: seam_reuse(100), bad_expectation)
 
 # ================================================================ generated traffic
 RANDOM = (
     ("random_uniform", "--seed 22 --rate 48 --duration-us 25 --window 4", "exact"),
     ("random_seams", "--seed 21 --rate 8 --duration-us 25 --seam-fraction 0.3 --corner-fraction 0.1 --window 4",
      "exact"),
+    ("random_corners", "--seed 311 --rate 36 --duration-us 20 --seam-fraction 0.04 --corner-fraction 0.02 "
+     "--noise 1 --window 4", "exact"),
     ("random_overload", "--seed 11 --rate 16 --duration-us 25 --seam-fraction 0.5 --corner-fraction 0.2 --window 4",
      "overload"),
 )
