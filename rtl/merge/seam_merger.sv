@@ -98,7 +98,8 @@ module seam_merger
   logic [CHIPS-1:0][TICK_W-1:0]  watermark;
   logic [CHIPS-1:0]              degraded;
   logic [CHIPS-1:0]              blackout;
-  logic [CHIPS-1:0][STAMP_W-1:0] blackout_stamp;
+  logic [CHIPS-1:0][STAMP_W-1:0] blackout_limits;
+  logic [CHIPS-1:0][1:0]         blackout_epochs;
 
   always_ff @(posedge clk) window <= STAMP_W'(join_window);
 
@@ -158,6 +159,7 @@ module seam_merger
   logic [Y_W-1:0]       word_y;
   logic [STAMP_W-1:0]   word_stamp;
   logic [CHIPS-1:0]     word_facing;
+  logic [CHIPS-1:0]     facing_held;
   logic [STAMP_W-1:0]   chip_mark;
 
   assign kind        = word[WORD_W-1 -: 4];
@@ -187,14 +189,19 @@ module seam_merger
   );
 
   // The block RAM output is registered once more, so the compares start
-  // from a flip-flop rather than from the slow RAM output.
-  always_ff @(posedge clk) map_read_data <= map_ram_data;
+  // from a flip-flop rather than from the slow RAM output. The entry's time
+  // + W is formed on the way.
+  logic [STAMP_W-1:0]            map_read_limit;
 
-  // watermark less the window, one cycle late, which only delays a decision
-  logic [CHIPS-1:0][STAMP_W-1:0] mark_floor;
+  always_ff @(posedge clk) begin
+    map_read_data  <= map_ram_data;
+    map_read_limit <= map_ram_data.stamp + window;
+  end
 
-  always_ff @(posedge clk)
-    for (int f = 0; f < CHIPS; f++) mark_floor[f] <= stamp_of(watermark[f]) - window;
+  logic [CHIPS-1:0][STAMP_W-1:0] mark;
+
+  always_comb
+    for (int f = 0; f < CHIPS; f++) mark[f] = stamp_of(watermark[f]);
 
   // settled: every facing chip has a watermark past the entry's time + W
   logic [CHIPS-1:0]        settle_facing;
@@ -203,7 +210,7 @@ module seam_merger
   always_comb begin
     settled = 1'b1;
     for (int f = 0; f < CHIPS; f++)
-      if (settle_facing[f] && !later(mark_floor[f], map_read_data.stamp))
+      if (settle_facing[f] && !later(mark[f], map_read_limit))
         settled = 1'b0;
   end
 
@@ -268,7 +275,7 @@ module seam_merger
   assign map_write         = main_write || clear_pending;
   assign map_write_address = main_write ? main_write_address : clear_address;
   assign map_write_data    = main_write ? main_write_data : '0;
-  assign settle_facing     = probe_valid ? word_facing : scrub_facing;
+  assign settle_facing     = probe_valid ? facing_held : scrub_facing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -359,10 +366,10 @@ module seam_merger
   // ==========================================================================
   // Release scan
   // ==========================================================================
-  // facing mask and last edge time of each root, copied from the union words
-  // so the scan tests one row every cycle
+  // facing mask and last edge time + W of each root, copied from the union
+  // words so the scan tests one row every cycle
   logic [CHIPS-1:0]        scan_facing [ROWS];
-  logic [STAMP_W-1:0]      scan_last   [ROWS];
+  logic [STAMP_W-1:0]      scan_limit  [ROWS];
   logic                    facing_write;
   logic                    last_write;
   logic [ROW_ID_W-1:0]     scan_pointer;
@@ -372,22 +379,22 @@ module seam_merger
   logic                    quiet;
   row_info_t               info_scan;
   logic [CHIPS-1:0]        facing_scan;
-  logic [STAMP_W-1:0]      last_scan;
+  logic [STAMP_W-1:0]      limit_scan;
   logic [WORD_W-1:0]       result;
 
   always_ff @(posedge clk) begin
     if (facing_write) scan_facing[target] <= result[FACING_LSB +: CHIPS];
-    if (last_write)   scan_last[target]   <= result[LAST_LSB +: STAMP_W];
+    if (last_write)   scan_limit[target]  <= result[LAST_LSB +: STAMP_W] + window;
   end
 
   assign info_scan   = info_of[scan_pointer];
   assign facing_scan = scan_facing[scan_pointer];
-  assign last_scan   = scan_last[scan_pointer];
+  assign limit_scan  = scan_limit[scan_pointer];
 
   always_comb begin
     scan_ready = info_scan.state == ROOT_OPEN || info_scan.state == ROOT_DROPPED;
     for (int f = 0; f < CHIPS; f++)
-      if (facing_scan[f] && !later(mark_floor[f], last_scan))
+      if (facing_scan[f] && !later(mark[f], limit_scan))
         scan_ready = 1'b0;
   end
 
@@ -436,8 +443,8 @@ module seam_merger
   always_comb begin
     blackout_touch = 1'b0;
     for (int e = 0; e < CHIPS; e++)
-      if (blackout[e] && 3'(e) != chip && !later(word_stamp, blackout_stamp[e] + window) &&
-          epoch_of(word_stamp) == epoch_of(blackout_stamp[e]))
+      if (blackout[e] && 3'(e) != chip && !later(word_stamp, blackout_limits[e]) &&
+          epoch_of(word_stamp) == blackout_epochs[e])
         blackout_touch = 1'b1;
   end
 
@@ -518,13 +525,14 @@ module seam_merger
   logic [ST_W:0]           multiply_next;
   logic [ST_W-1:0]         multiply_result;
 
-  assign multiply_next   = multiply_minus ? {1'b0, multiply_sum} - {1'b0, multiply_addend}
-                                          : {1'b0, multiply_sum} + {1'b0, multiply_addend};
-  assign multiply_result = multiply_over ? '1 : multiply_sum;
+  // A subtraction starts from the inverted base and inverts the result, so
+  // one adder serves both, and its carry marks an overflow either way.
+  assign multiply_next   = {1'b0, multiply_sum} + {1'b0, multiply_addend};
+  assign multiply_result = multiply_over ? '1 : multiply_minus ? ~multiply_sum : multiply_sum;
 
   always_ff @(posedge clk) begin
     if (multiply_start) begin
-      multiply_sum    <= multiply_base;
+      multiply_sum    <= multiply_subtract ? ~multiply_base : multiply_base;
       multiply_addend <= ST_W'(multiply_factor);
       multiply_bits   <= multiply_offset;
       multiply_minus  <= multiply_subtract;
@@ -696,6 +704,7 @@ module seam_merger
   logic [ITEMS-1:0]        items_held;
 
   always_ff @(posedge clk) begin
+    facing_held   <= word_facing;
     expected_held <= expected;
     stale_held    <= stale;
     blackout_held <= blackout_touch;
@@ -709,6 +718,7 @@ module seam_merger
   logic [ENTRY_ADDR_W:0]   sweep;
   logic [2:0]              blackout_chip;
   logic [STAMP_W-1:0]      blackout_limit;
+  logic [1:0]              blackout_epoch;
   logic [2:0]              clear_chip;
   logic                    clear_ready;
   logic [3:0]              word_index;
@@ -732,13 +742,16 @@ module seam_merger
     clear_ready = blackout[clear_chip];
     for (int f = 0; f < CHIPS; f++)
       if (3'(f) != clear_chip &&
-          !later(mark_floor[f], blackout_stamp[clear_chip]))
+          !later(mark[f], blackout_limits[clear_chip]))
         clear_ready = 1'b0;
   end
 
-  logic [STAMP_W-1:0]      raised_stamp;
-  assign raised_stamp = (blackout[chip] && later(blackout_stamp[chip], block_stamp)) ?
-                        blackout_stamp[chip] : block_stamp;
+  // a blackout only ever moves to a later hit
+  logic [STAMP_W-1:0]      block_limit;
+  logic                    blackout_keep;
+
+  assign block_limit   = block_stamp + window;
+  assign blackout_keep = blackout[chip] && later(blackout_limits[chip], block_limit);
 
   // edge hits of the fragment, entered under the union row at commit
   logic [BUFFER_W:0]       rewrite_index;
@@ -756,7 +769,7 @@ module seam_merger
   assign check_first  = union_data[FIRST_LSB +: STAMP_W];
   assign blackout_hit = (check_members & ~chip_bit(blackout_chip)) != '0 &&
                         !later(check_first, blackout_limit) &&
-                        epoch_of(check_first) == epoch_of(blackout_stamp[blackout_chip]);
+                        epoch_of(check_first) == blackout_epoch;
 
   // per-chip hit counts of a dropped union
   logic [CHIPS/2*CHIP_HITS_W-1:0] union_hits;
@@ -1149,7 +1162,7 @@ module seam_merger
       S_EDGE_DONE: begin
         if (edge_count[BUFFER_W]) buffer_overflow <= 1'b1;
         else                      edge_count      <= edge_count + 1'b1;
-        fragment_facing <= fragment_facing | word_facing;
+        fragment_facing <= fragment_facing | facing_held;
         if (edge_count == '0 || later(fragment_first, word_stamp)) fragment_first <= word_stamp;
         if (edge_count == '0 || later(word_stamp, fragment_last))  fragment_last  <= word_stamp;
         step <= S_WAIT;
@@ -1256,8 +1269,10 @@ module seam_merger
         step <= S_WAIT;
         if (fragment_blocked) begin
           blackout[chip]       <= 1'b1;
-          blackout_stamp[chip] <= raised_stamp;
-          blackout_limit       <= raised_stamp + window;
+          blackout_limits[chip] <= blackout_keep ? blackout_limits[chip] : block_limit;
+          blackout_epochs[chip] <= blackout_keep ? blackout_epochs[chip] : epoch_of(block_stamp);
+          blackout_limit        <= blackout_keep ? blackout_limits[chip] : block_limit;
+          blackout_epoch        <= blackout_keep ? blackout_epochs[chip] : epoch_of(block_stamp);
           blackout_chip        <= chip;
           operand_row          <= '0;
           step                 <= S_BLACKOUT_NEXT;

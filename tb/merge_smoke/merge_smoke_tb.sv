@@ -212,6 +212,41 @@ module merge_smoke_tb;
     for (int i = 0; i < CHIPS; i++) mark(i, 1620);
     expect_record("two unions", 16, 4, longint'(11) * 16, a, SEAM, hits_of(0, 2, 1, 2));
 
+    // a blocked hit's blackout drops another chip's open union, not its own
+    a = fine(2100, 0);
+    b = fine(2101, 0);
+    single(1, 256, 140, a, 5);
+    single(0, 255, 160, a, 6);
+    single(0, 255, 160, b, 7);
+    for (int i = 0; i < CHIPS; i++) mark(i, 2120);
+    expect_record("blackout pass", 6, 1, 0, a, 8'd0, hits_of(0, 1, 0, 0));
+    if (overload[0] != 1 || overload[1] != 2) begin
+      $display("error: blackout pass: overload %0d and %0d, expected 1 and 2", overload[0], overload[1]);
+      errors++;
+    end
+
+    // a word of another chip under the blackout drops what it touches
+    a = fine(2200, 0);
+    b = fine(2201, 0);
+    c = fine(2202, 0);
+    single(0, 255, 180, a, 3);
+    single(0, 255, 180, b, 4);
+    single(1, 256, 181, c, 8);
+    for (int i = 0; i < CHIPS; i++) mark(i, 2220);
+    expect_none("blackout touch");
+    if (overload[0] != 3 || overload[1] != 3) begin
+      $display("error: blackout touch: overload %0d and %0d, expected 3 and 3", overload[0], overload[1]);
+      errors++;
+    end
+
+    // late in an epoch, so the start-time products use every offset bit
+    a = fine(16380, 5);
+    b = fine(16382, 1);
+    single(0, 255, 220, a, 900);
+    single(1, 256, 220, b, 1000);
+    for (int i = 0; i < CHIPS; i++) mark(i, 16400);
+    expect_record("epoch end", 1900, 2, longint'(1000) * (b - a), a, SEAM, hits_of(0, 1, 1, 1));
+
     // a sum word between fragments is a protocol error
     if (protocol_error) begin
       $display("error: protocol error before the bad word");

@@ -16,6 +16,8 @@ multiplier. Every run below failed it.
 | 4 | word decode registered a cycle ahead of the dispatch | 65.19 MHz | 7,706 | 11 | 3,418 |
 | 5 | root and root state of a touched row read in two stages | 70.52 MHz | 7,633 | 11 | 3,426 |
 | 6 | lowest-row encoders built as eight groups of eight | 77.25 MHz | 7,774 | 11 | 3,426 |
+| 7 | union rows merged one word at a time, row tables in distributed RAM | 82.22 MHz | 5,935 | 10 | 2,298 |
+| 8 | limits (time + W) stored instead of watermark floors, one adder in the product, facing mask registered at decode | 88.97 MHz | 5,504 | 10 | 2,212 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
