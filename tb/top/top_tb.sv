@@ -22,6 +22,7 @@ module top_tb;
   localparam real JITTER_PS          = 120.0;
   localparam real LOOP_PS            = 500.0;
   localparam real SDRAM_TRACE_PS     = 500.0;
+  localparam real SDRAM_T_CO_PS      = 2500.0;
   localparam real FINE_PS            = 1562.5;
 
   localparam logic [47:0] HOST_MAC = 48'h0248_4F53_5400;
@@ -141,15 +142,22 @@ module top_tb;
 
   // ---------------------------------------------------------------- SDRAM
   // Clock, command and data travel equal traces, so only the read data
-  // flight back to the device adds to the budget.
+  // flight back to the device adds to the budget. The I/O cell models have
+  // no clock-to-pin delay, so the budget's lowest t_co is added to the
+  // clock and command pins, which puts the capture at its hold-side corner.
+  // The write data share the bidirectional pins and go without it, which
+  // shortens their hold at the SDRAM by t_co and still meets tIH. The read
+  // data flight stays below one clock period, because Verilator takes the
+  // value of a delayed assignment in the SDRAM model when the delay ends.
   wire        mem_clk, mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n;
   wire [1:0]  mem_ba;
   wire [12:0] mem_a;
   wire [3:0]  mem_dqm;
 
-  assign #(SDRAM_TRACE_PS * 1ps) {mem_clk, mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n} =
-                                 {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
-  assign #(SDRAM_TRACE_PS * 1ps) {mem_ba, mem_a, mem_dqm} = {sdram_ba, sdram_a, sdram_dqm};
+  assign #((SDRAM_T_CO_PS + SDRAM_TRACE_PS) * 1ps)
+    {mem_clk, mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n} =
+    {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+  assign #((SDRAM_T_CO_PS + SDRAM_TRACE_PS) * 1ps) {mem_ba, mem_a, mem_dqm} = {sdram_ba, sdram_a, sdram_dqm};
 
   sdram_model #(
     .T_BOARD_OUT (SDRAM_TRACE_PS / 1000.0)
@@ -336,6 +344,9 @@ module top_tb;
       reg_write(16'h041C + 16'(64 * p), 32'h0000_CC00);
       reg_write(16'h0420 + 16'(64 * p), 32'h1);
     end
+    // JOIN_WINDOW is idle-only, and the seam merger clears its edge map for
+    // 64 us after a clk_core reset, so the host waits for the drain to end
+    wait_idle("reset");
     reg_write(16'h0100, 32'(window));
     reg_write(16'h0104, 32'(dwell));
     reg_write(16'h0300, 32'(chunk_us));
