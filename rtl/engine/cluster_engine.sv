@@ -440,6 +440,84 @@ module cluster_engine
   assign close_push     = expired_valid && row_open[expired_row] && ~|expired_mates;
   assign close_push_row = expired_row;
 
+  // ==========================================================================
+  // Row state
+  // ==========================================================================
+  // Every row flag moves by set and clear masks, one decoder per row source.
+  logic [ROWS-1:0]       target_mask, select_mask, expired_mask, release_mask;
+  logic [ROWS-1:0]       open_set, open_clear, hold_set, hold_clear, edge_set, edge_clear;
+  logic [ROWS-1:0]       split_set, split_clear, over_set, over_clear;
+  logic [ROWS-1:0]       op_target_mask;
+  logic                  select_split, select_over;
+
+  assign target_mask    = ROWS'(1) << target;
+  assign select_mask    = select_any ? ROWS'(1) << select_row : '0;
+  assign expired_mask   = ROWS'(1) << expired_row;
+  assign op_target_mask = ROWS'(1) << op_target;
+  assign release_mask   = (release_close  ? ROWS'(1) << release_close_row  : '0) |
+                          (release_poison ? ROWS'(1) << release_poison_row : '0);
+  assign select_split   = |(row_split & select_mask);
+  assign select_over    = |(row_over & select_mask);
+
+  always_comb begin
+    open_set    = '0;
+    open_clear  = '0;
+    hold_set    = '0;
+    hold_clear  = release_mask;
+    edge_set    = '0;
+    edge_clear  = release_mask;
+    split_set   = (expired_valid && expired_split) ? expired_mask : '0;
+    split_clear = '0;
+    over_set    = region_active ? row_open : '0;
+    over_clear  = '0;
+    if (close_push) begin
+      open_clear = open_clear | expired_mask;
+      hold_set   = hold_set | expired_mask;
+    end
+    case (phase)
+      PHASE_ISSUE: begin
+        if (!quarantine) begin
+          open_set = target_mask;
+          if (staged_edge) edge_set = target_mask;
+          if (!select_any) begin
+            split_clear = target_mask;
+            over_clear  = target_mask;
+            if (region_active) over_set = over_set | target_mask;
+          end
+        end else begin
+          open_clear = open_clear | select_mask;
+          if (target_edge) hold_set = hold_set | select_mask;
+        end
+      end
+      PHASE_MERGE: begin
+        open_clear = open_clear | select_mask;
+        edge_clear = edge_clear | select_mask;
+        if (|(row_edge & select_mask)) edge_set = op_target_mask;
+        if (select_split)              split_set = split_set | op_target_mask;
+        if (select_over)               over_set = over_set | op_target_mask;
+      end
+      PHASE_DROP: begin
+        open_clear = open_clear | select_mask;
+        if (|(row_edge & select_mask)) hold_set = hold_set | select_mask;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_open <= '0;
+      row_hold <= '0;
+      row_edge <= '0;
+    end else begin
+      row_open  <= (row_open  & ~open_clear)  | open_set;
+      row_hold  <= (row_hold  & ~hold_clear)  | hold_set;
+      row_edge  <= (row_edge  & ~edge_clear)  | edge_set;
+      row_split <= (row_split & ~split_clear) | split_set;
+      row_over  <= (row_over  & ~over_clear)  | over_set;
+    end
+  end
+
   // A merged row's list is joined to the target's a cycle after its read.
   always_comb begin
     linked_list = absorbed_list;
@@ -473,9 +551,6 @@ module cluster_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid    <= '0;
-      row_open       <= '0;
-      row_hold       <= '0;
-      row_edge       <= '0;
       box_active     <= 1'b0;
       phase          <= PHASE_SEARCH;
       now            <= '0;
@@ -483,7 +558,6 @@ module cluster_engine
       absorbed_valid <= 1'b0;
       join_valid     <= 1'b0;
     end else begin
-      row_over       <= row_over | (row_open & {ROWS{region_active}});
       absorbed_valid <= 1'b0;
       join_valid     <= 1'b0;
       if (join_valid) begin
@@ -539,12 +613,6 @@ module cluster_engine
           end
           if (!quarantine) begin
             entry_region <= entry_region & ~free_entry;
-            row_open[target] <= 1'b1;
-            row_edge[target] <= target_edge || staged_edge;
-            if (!select_any) begin
-              row_split[target] <= 1'b0;
-              row_over[target]  <= region_active;
-            end
             op_target   <= target;
             op_list     <= sel_list;
             op_edge     <= target_edge;
@@ -557,11 +625,7 @@ module cluster_engine
           end else begin
             // the dropped hit stays in view as a region entry, or in the box
             entry_region <= entry_region | select_mates | free_entry;
-            if (select_any) begin
-              row_open[select_row] <= 1'b0;
-              if (row_edge[select_row]) row_hold[select_row] <= 1'b1;
-              if (|select_rest) phase <= PHASE_DROP;
-            end
+            if (select_any && |select_rest) phase <= PHASE_DROP;
             if (store_full) begin
               box_last <= staged_tick;
               if (!box_active || staged_hit.x[7:0] < box_x_low)  box_x_low  <= staged_hit.x[7:0];
@@ -577,11 +641,6 @@ module cluster_engine
         PHASE_MERGE: begin
           for (int e = 0; e < STORE; e++)
             if (select_mates[e]) entry_row[e] <= op_target;
-          row_open[select_row] <= 1'b0;
-          row_edge[select_row] <= 1'b0;
-          row_split[op_target] <= row_split[op_target] || row_split[select_row];
-          row_over[op_target]  <= row_over[op_target] || row_over[select_row] || region_active;
-          if (row_edge[select_row]) row_edge[op_target] <= 1'b1;
           absorbed_valid <= row_edge[select_row];
           absorbed_list  <= sel_list;
           pending       <= select_rest;
@@ -591,31 +650,13 @@ module cluster_engine
 
         // ------------------------------------------------------------ drop
         PHASE_DROP: begin
-          entry_region <= entry_region | select_mates;
-          row_open[select_row] <= 1'b0;
-          if (row_edge[select_row]) row_hold[select_row] <= 1'b1;
+          entry_region  <= entry_region | select_mates;
           pending       <= select_rest;
           pending_first <= lowest(select_rest);
           if (~|select_rest) phase <= PHASE_SEARCH;
         end
       endcase
 
-      // A row whose last live hit left in the previous cycle closes now.
-      if (expired_valid) row_split[expired_row] <= row_split[expired_row] || expired_split;
-      if (close_push) begin
-        row_open[expired_row] <= 1'b0;
-        row_hold[expired_row] <= 1'b1;
-      end
-
-      // rows handed back by the output
-      if (release_close) begin
-        row_hold[release_close_row] <= 1'b0;
-        row_edge[release_close_row] <= 1'b0;
-      end
-      if (release_poison) begin
-        row_hold[release_poison_row] <= 1'b0;
-        row_edge[release_poison_row] <= 1'b0;
-      end
     end
   end
 
