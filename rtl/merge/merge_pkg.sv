@@ -71,11 +71,11 @@ package merge_pkg;
   localparam int SIZE_GUARD   = 43;
   localparam int FLAGS_LSB    = 44;
   localparam int MEMBERS_LSB  = 52;
-  localparam int FACING_LSB   = 60;
   localparam int SX_GUARD     = 37;
+  localparam int LAST_LSB     = 38;
+  localparam int FACING_LSB   = 54;
   localparam int SY_GUARD     = 36;
   localparam int FIRST_LSB    = 37;
-  localparam int LAST_LSB     = 53;
   localparam int ST_GUARD     = 44;
   localparam int LANE_W       = CHIP_HITS_W + 1;
 
@@ -87,7 +87,8 @@ package merge_pkg;
     READ_OUT     = 3'd3,
     READ_DROP    = 3'd4,
     READ_CHECK   = 3'd5,
-    READ_BUFFER  = 3'd6
+    READ_BUFFER  = 3'd6,
+    READ_SCAN    = 3'd7
   } read_kind_t;
 
   typedef struct packed {

@@ -79,7 +79,7 @@ module seam_merger
     S_INIT, S_WAIT, S_DECODE, S_DISPATCH, S_LOOKUP, S_DRAIN, S_EDGE_DONE,
     S_COMMIT, S_APPLY, S_MERGE_NEXT, S_MERGE_READ, S_REROOT, S_REROOT_INFO, S_REROOT_TARGET,
     S_COMMIT_END, S_REWRITE_READ, S_REWRITE_WAIT, S_REWRITE_ITEMS, S_REWRITE_COLUMN, S_REWRITE_ROW,
-    S_DROP_NEXT, S_DROP_ROW, S_DROP_HIGH, S_DROP_FINISH,
+    S_DROP_NEXT, S_DROP_ROW, S_DROP_HIGH, S_DROP_FINISH, S_BLACKOUT_SET,
     S_BLACKOUT_NEXT, S_BLACKOUT_READ, S_BLACKOUT_WAIT, S_BLACKOUT_LOW, S_BLACKOUT_HIGH, S_BLACKOUT_STEP,
     S_RELEASE_START, S_RELEASE_READ, S_RELEASE_WAIT, S_RELEASE_OUT, S_RELEASE_FREE, S_FREE_SWEEP,
     S_SETTLE
@@ -95,7 +95,10 @@ module seam_merger
   fragment_step_t                fragment_held;
 
   logic [STAMP_W-1:0]            window;
-  logic [CHIPS-1:0][TICK_W-1:0]  watermark;
+  logic [ENTRY_ADDR_W:0]         sweep;
+  logic [TICK_W-1:0]             watermark [CHIPS];
+  logic [CHIPS-1:0][STAMP_W-1:0] mark;
+  logic [TICK_W-1:0]             chip_watermark;
   logic [CHIPS-1:0]              degraded;
   logic [CHIPS-1:0]              blackout;
   logic [CHIPS-1:0][STAMP_W-1:0] blackout_limits;
@@ -167,7 +170,7 @@ module seam_merger
   assign word_x      = word[50:41];
   assign word_stamp  = word[FINE_W +: STAMP_W];
   assign word_facing = facing_chips(word_x, word_y);
-  assign chip_mark   = stamp_of(watermark[chip]);
+  assign chip_mark   = stamp_of(chip_watermark);
 
   // ==========================================================================
   // Edge map
@@ -197,11 +200,6 @@ module seam_merger
     map_read_data  <= map_ram_data;
     map_read_limit <= map_ram_data.stamp + window;
   end
-
-  logic [CHIPS-1:0][STAMP_W-1:0] mark;
-
-  always_comb
-    for (int f = 0; f < CHIPS; f++) mark[f] = stamp_of(watermark[f]);
 
   // settled: every facing chip has a watermark past the entry's time + W
   logic [CHIPS-1:0]        settle_facing;
@@ -329,6 +327,8 @@ module seam_merger
   logic [ROW_ID_W-1:0]     free_tail;
   logic [ROW_ID_W:0]       free_count;
   logic [ROW_ID_W-1:0]     free_row;
+  logic [ROW_ID_W-1:0]     scan_pointer;
+  logic                    quiet;
 
   logic [ROW_ID_W-1:0]     target;
   logic [ROW_ID_W-1:0]     operand_row;
@@ -344,10 +344,25 @@ module seam_merger
     if (free_push)  free_list[free_tail]      <= free_push_row;
   end
 
-  assign info_address = step == S_REROOT_TARGET ? target : operand_row;
-  assign info_touch   = info_of[touch_root];
-  assign info_row     = info_of[info_address];
-  assign sweep_root   = root_of[sweep_row];
+  // One read port each. Lookups, sweeps, the sequencer and the release scan
+  // never need a table in the same cycle, except that the scan gives way.
+  logic [ROW_ID_W-1:0]     root_address;
+  logic [ROW_ID_W-1:0]     root_read;
+  logic                    touch_busy;
+  logic                    scan_owns;
+  row_info_t               info_read;
+
+  assign root_address = (step == S_REROOT || step == S_FREE_SWEEP) ? sweep_row : touch_row;
+  assign root_read    = root_of[root_address];
+  assign sweep_root   = root_read;
+
+  assign touch_busy   = root_valid || root_split;
+  assign scan_owns    = quiet && !touch_busy;
+  assign info_address = touch_busy ? touch_root : scan_owns ? scan_pointer :
+                        step == S_REROOT_TARGET ? target : operand_row;
+  assign info_read    = info_of[info_address];
+  assign info_touch   = info_read;
+  assign info_row     = info_read;
   assign free_row     = free_list[free_head];
 
   always_ff @(posedge clk) begin
@@ -363,57 +378,15 @@ module seam_merger
     end
   end
 
-  // ==========================================================================
-  // Release scan
-  // ==========================================================================
-  // facing mask and last edge time + W of each root, copied from the union
-  // words so the scan tests one row every cycle
-  logic [CHIPS-1:0]        scan_facing [ROWS];
-  logic [STAMP_W-1:0]      scan_limit  [ROWS];
-  logic                    facing_write;
-  logic                    last_write;
-  logic [ROW_ID_W-1:0]     scan_pointer;
-  logic                    scan_ready;
   logic                    release_due;
   logic [ROW_ID_W-1:0]     release_row;
-  logic                    quiet;
-  row_info_t               info_scan;
-  logic [CHIPS-1:0]        facing_scan;
-  logic [STAMP_W-1:0]      limit_scan;
   logic [WORD_W-1:0]       result;
-
-  always_ff @(posedge clk) begin
-    if (facing_write) scan_facing[target] <= result[FACING_LSB +: CHIPS];
-    if (last_write)   scan_limit[target]  <= result[LAST_LSB +: STAMP_W] + window;
-  end
-
-  assign info_scan   = info_of[scan_pointer];
-  assign facing_scan = scan_facing[scan_pointer];
-  assign limit_scan  = scan_limit[scan_pointer];
-
-  always_comb begin
-    scan_ready = info_scan.state == ROOT_OPEN || info_scan.state == ROOT_DROPPED;
-    for (int f = 0; f < CHIPS; f++)
-      if (facing_scan[f] && !later(mark[f], limit_scan))
-        scan_ready = 1'b0;
-  end
 
   // A decision is kept only from a cycle that changes no row, so it still
   // holds when the release starts.
   assign quiet      = step == S_WAIT || step == S_DECODE || step == S_DISPATCH || step == S_LOOKUP || step == S_DRAIN ||
                       step == S_EDGE_DONE;
   assign release_go = release_due && !keep && fragment_step == F_BETWEEN;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      scan_pointer <= '0;
-      release_due  <= 1'b0;
-    end else begin
-      release_due <= scan_ready && quiet;
-      release_row <= scan_pointer;
-      if (!scan_ready) scan_pointer <= scan_pointer + 1'b1;
-    end
-  end
 
   // ==========================================================================
   // Fragment being received
@@ -504,6 +477,67 @@ module seam_merger
   end
 
   // ==========================================================================
+  // Release scan
+  // ==========================================================================
+  // The scan reads word 1 of each open or dropped root through the union RAM
+  // in cycles that change no row. A cycle that may change a row sends it
+  // back to read the same row again.
+  typedef enum logic [1:0] {
+    SCAN_STATE, SCAN_WAIT, SCAN_TEST
+  } scan_step_t;
+
+  scan_step_t              scan_step;
+  row_info_t               info_scan;
+  logic                    scan_issue;
+  logic                    scan_flight;
+  logic                    scan_ready;
+  logic [CHIPS-1:0]        scan_facing;
+  logic [STAMP_W-1:0]      scan_limit;
+
+  assign info_scan   = info_read;
+  assign release_row = scan_pointer;
+  assign scan_flight = (tag_issued.valid && tag_issued.kind == READ_SCAN) ||
+                       (tag_ready.valid && tag_ready.kind == READ_SCAN);
+  assign scan_issue  = scan_step == SCAN_STATE && scan_owns && !scan_flight &&
+                       (info_scan.state == ROOT_OPEN || info_scan.state == ROOT_DROPPED);
+
+  always_comb begin
+    scan_ready = 1'b1;
+    for (int f = 0; f < CHIPS; f++)
+      if (scan_facing[f] && !later(mark[f], scan_limit))
+        scan_ready = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_step    <= SCAN_STATE;
+      scan_pointer <= '0;
+      release_due  <= 1'b0;
+    end else begin
+      release_due <= 1'b0;
+      case (scan_step)
+        SCAN_STATE:
+          if (scan_issue)                     scan_step    <= SCAN_WAIT;
+          else if (scan_owns && !scan_flight) scan_pointer <= scan_pointer + 1'b1;
+        SCAN_WAIT:
+          if (tag_ready.valid && tag_ready.kind == READ_SCAN) begin
+            scan_facing <= union_data[FACING_LSB +: CHIPS];
+            scan_limit  <= union_data[LAST_LSB +: STAMP_W] + window;
+            scan_step   <= SCAN_TEST;
+          end
+        default: begin
+          release_due <= scan_ready && quiet;
+          if (!scan_ready) begin
+            scan_pointer <= scan_pointer + 1'b1;
+            scan_step    <= SCAN_STATE;
+          end
+        end
+      endcase
+      if (!quiet) scan_step <= SCAN_STATE;
+    end
+  end
+
+  // ==========================================================================
   // Start-time products
   // ==========================================================================
   // st is kept relative to the start of its epoch, so unions add without a
@@ -575,13 +609,15 @@ module seam_merger
         fragment_operand[SIZE_LSB +: SIZE_W]    = fragment_size;
         fragment_operand[FLAGS_LSB +: 8]        = fragment_flags | (fragment_split ? 8'(1 << FLAG_SPLIT) : 8'd0);
         fragment_operand[MEMBERS_LSB +: CHIPS]  = chip_bit(chip);
+      end
+      3'(SX_WORD): begin
+        fragment_operand[SX_W-1:0]              = fragment_sx;
+        fragment_operand[LAST_LSB +: STAMP_W]   = fragment_last;
         fragment_operand[FACING_LSB +: CHIPS]   = fragment_facing;
       end
-      3'(SX_WORD): fragment_operand[SX_W-1:0] = fragment_sx;
       3'(SY_WORD): begin
         fragment_operand[SY_W-1:0]              = fragment_sy;
         fragment_operand[FIRST_LSB +: STAMP_W]  = fragment_first;
-        fragment_operand[LAST_LSB +: STAMP_W]   = fragment_last;
       end
       3'(ST_WORD):    fragment_operand[ST_W-1:0]     = multiply_result;
       3'(TIMES_WORD): fragment_operand[2*TIME_W-1:0] = word[2*TIME_W-1:0];
@@ -615,19 +651,19 @@ module seam_merger
         alu_out[FLAGS_LSB +: 8]       = alu_a[FLAGS_LSB +: 8] | alu_b[FLAGS_LSB +: 8] |
                                         (alu_saturated || merge_saturated ? 8'(1 << FLAG_SATURATED) : 8'd0);
         alu_out[MEMBERS_LSB +: CHIPS] = alu_a[MEMBERS_LSB +: CHIPS] | alu_b[MEMBERS_LSB +: CHIPS];
-        alu_out[FACING_LSB +: CHIPS]  = alu_a[FACING_LSB +: CHIPS] | alu_b[FACING_LSB +: CHIPS];
       end
       3'(SX_WORD): begin
         alu_saturated       = alu_sum[SX_GUARD];
         alu_out[SX_W-1:0]   = alu_saturated ? '1 : alu_sum[SX_W-1:0];
+        alu_out[LAST_LSB +: STAMP_W]  = alu_fresh || last_difference[STAMP_W-1] ?
+                                        alu_b[LAST_LSB +: STAMP_W] : alu_a[LAST_LSB +: STAMP_W];
+        alu_out[FACING_LSB +: CHIPS]  = alu_a[FACING_LSB +: CHIPS] | alu_b[FACING_LSB +: CHIPS];
       end
       3'(SY_WORD): begin
         alu_saturated       = alu_sum[SY_GUARD];
         alu_out[SY_W-1:0]   = alu_saturated ? '1 : alu_sum[SY_W-1:0];
         alu_out[FIRST_LSB +: STAMP_W] = alu_fresh || !first_difference[STAMP_W-1] ?
                                         alu_b[FIRST_LSB +: STAMP_W] : alu_a[FIRST_LSB +: STAMP_W];
-        alu_out[LAST_LSB +: STAMP_W]  = alu_fresh || last_difference[STAMP_W-1] ?
-                                        alu_b[LAST_LSB +: STAMP_W] : alu_a[LAST_LSB +: STAMP_W];
       end
       3'(ST_WORD): begin
         alu_saturated       = alu_sum[ST_GUARD] || (tag_ready.kind == READ_APPLY && multiply_over);
@@ -655,8 +691,6 @@ module seam_merger
     if (step == S_COMMIT) merge_saturated <= 1'b0;
   end
 
-  assign facing_write = result_valid && result_word == 3'(SUMS_WORD);
-  assign last_write   = result_valid && result_word == 3'(SY_WORD);
 
   // ==========================================================================
   // Word order
@@ -666,7 +700,7 @@ module seam_merger
   logic [TICK_W-1:0]       mark_step;
   logic [ITEMS-1:0]        items_valid;
 
-  assign mark_step = word[TICK_W-1:0] - watermark[chip];
+  assign mark_step = word[TICK_W-1:0] - chip_watermark;
 
   always_comb begin
     case (kind)
@@ -712,10 +746,17 @@ module seam_merger
     fragment_held <= fragment_next;
   end
 
+  // full watermarks for the order checks, cleared with the edge map
+  always_ff @(posedge clk)
+    if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) watermark[sweep[2:0]] <= '0;
+    else if (step == S_DISPATCH && kind == KIND_WMARK && expected_held && !stale_held)
+      watermark[chip] <= word[TICK_W-1:0];
+
+  assign chip_watermark = watermark[chip];
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
-  logic [ENTRY_ADDR_W:0]   sweep;
   logic [2:0]              blackout_chip;
   logic [STAMP_W-1:0]      blackout_limit;
   logic [1:0]              blackout_epoch;
@@ -748,10 +789,16 @@ module seam_merger
 
   // a blackout only ever moves to a later hit
   logic [STAMP_W-1:0]      block_limit;
+  logic [STAMP_W-1:0]      held_limit;
+  logic [1:0]              held_epoch;
+  logic                    held_active;
   logic                    blackout_keep;
+  logic [STAMP_W-1:0]      raised_limit;
+  logic [1:0]              raised_epoch;
 
-  assign block_limit   = block_stamp + window;
-  assign blackout_keep = blackout[chip] && later(blackout_limits[chip], block_limit);
+  assign blackout_keep = held_active && later(held_limit, block_limit);
+  assign raised_limit  = blackout_keep ? held_limit : block_limit;
+  assign raised_epoch  = blackout_keep ? held_epoch : epoch_of(block_stamp);
 
   // edge hits of the fragment, entered under the union row at commit
   logic [BUFFER_W:0]       rewrite_index;
@@ -969,8 +1016,17 @@ module seam_merger
       default: ;
     endcase
 
+    // release scan, in cycles the sequencer leaves the union RAM alone
+    if (scan_issue) begin
+      issue      = 1'b1;
+      issue_kind = READ_SCAN;
+      issue_word = 3'(SX_WORD);
+      issue_row  = scan_pointer;
+    end
+
     // blackout drop, decided on the second check word
-    if (step == S_BLACKOUT_WAIT && tag_ready.valid && tag_ready.word == 3'(SY_WORD) && blackout_hit) begin
+    if (step == S_BLACKOUT_WAIT && tag_ready.valid && tag_ready.kind == READ_CHECK && tag_ready.word == 3'(SY_WORD) &&
+        blackout_hit) begin
       info_write            = 1'b1;
       info_write_data.state = ROOT_DROPPED;
     end
@@ -1029,7 +1085,7 @@ module seam_merger
     // root and its state are read in separate cycles
     root_valid <= touch_valid;
     root_split <= touch_split;
-    touch_root <= root_of[touch_row];
+    touch_root <= root_read;
     if (root_valid) begin
       if (info_touch.state == ROOT_DROPPED && !poison_word) fragment_poisoned <= 1'b1;
       if (info_touch.state == ROOT_OPEN)                    touched[touch_root] <= 1'b1;
@@ -1052,9 +1108,11 @@ module seam_merger
               out_data.size   <= union_data[SIZE_LSB +: SIZE_W];
               out_data.flags  <= union_data[FLAGS_LSB +: 8];
               release_members <= union_data[MEMBERS_LSB +: CHIPS];
-              release_facing  <= union_data[FACING_LSB +: CHIPS];
             end
-            3'(SX_WORD): out_data.sx <= union_data[SX_W-1:0];
+            3'(SX_WORD): begin
+              out_data.sx    <= union_data[SX_W-1:0];
+              release_facing <= union_data[FACING_LSB +: CHIPS];
+            end
             3'(SY_WORD): out_data.sy <= union_data[SY_W-1:0];
             3'(TIMES_WORD): begin
               out_data.t_first <= union_data[TIME_W-1:0];
@@ -1132,7 +1190,7 @@ module seam_merger
             KIND_SUM_Y:    fragment_sy <= word[SY_W-1:0];
             KIND_SUM_T:    fragment_st <= word[ST_W-1:0];
             KIND_FRAG_END: step <= S_COMMIT;
-            KIND_WMARK:    watermark[chip] <= word[TICK_W-1:0];
+            KIND_WMARK:    mark[chip] <= stamp_of(word[TICK_W-1:0]);
             default: ;
           endcase
         end
@@ -1235,7 +1293,7 @@ module seam_merger
         if (rewrite_index == edge_count) step <= S_WAIT;
         else                             step <= S_REWRITE_WAIT;
 
-      S_REWRITE_WAIT: if (tag_ready.valid) step <= S_REWRITE_ITEMS;
+      S_REWRITE_WAIT: if (tag_ready.valid && tag_ready.kind == READ_BUFFER) step <= S_REWRITE_ITEMS;
 
       S_REWRITE_ITEMS: begin
         rewrite_column <= lookup_item(rewrite_x, rewrite_y, 4'd0);
@@ -1266,17 +1324,23 @@ module seam_merger
 
       S_DROP_FINISH: if (!busy) begin
         if (drop_fragment) overload_add <= chip_size;
-        step <= S_WAIT;
-        if (fragment_blocked) begin
-          blackout[chip]       <= 1'b1;
-          blackout_limits[chip] <= blackout_keep ? blackout_limits[chip] : block_limit;
-          blackout_epochs[chip] <= blackout_keep ? blackout_epochs[chip] : epoch_of(block_stamp);
-          blackout_limit        <= blackout_keep ? blackout_limits[chip] : block_limit;
-          blackout_epoch        <= blackout_keep ? blackout_epochs[chip] : epoch_of(block_stamp);
-          blackout_chip        <= chip;
-          operand_row          <= '0;
-          step                 <= S_BLACKOUT_NEXT;
-        end
+        block_limit <= block_stamp + window;
+        held_limit  <= blackout_limits[chip];
+        held_epoch  <= blackout_epochs[chip];
+        held_active <= blackout[chip];
+        if (fragment_blocked) step <= S_BLACKOUT_SET;
+        else                  step <= S_WAIT;
+      end
+
+      S_BLACKOUT_SET: begin
+        blackout[chip]        <= 1'b1;
+        blackout_limits[chip] <= raised_limit;
+        blackout_epochs[chip] <= raised_epoch;
+        blackout_limit        <= raised_limit;
+        blackout_epoch        <= raised_epoch;
+        blackout_chip         <= chip;
+        operand_row           <= '0;
+        step                  <= S_BLACKOUT_NEXT;
       end
 
       // A new or raised blackout drops every open union with another chip's
@@ -1288,7 +1352,7 @@ module seam_merger
       S_BLACKOUT_READ: step <= S_BLACKOUT_WAIT;
 
       S_BLACKOUT_WAIT:
-        if (tag_ready.valid && tag_ready.word == 3'(SY_WORD)) begin
+        if (tag_ready.valid && tag_ready.kind == READ_CHECK && tag_ready.word == 3'(SY_WORD)) begin
           if (blackout_hit) step <= S_BLACKOUT_LOW;
           else              step <= S_BLACKOUT_STEP;
         end
@@ -1340,7 +1404,7 @@ module seam_merger
       step           <= S_INIT;
       fragment_step  <= F_BETWEEN;
       sweep          <= '0;
-      watermark      <= '0;
+      mark           <= '0;
       degraded       <= '0;
       blackout       <= '0;
       out_valid      <= 1'b0;
