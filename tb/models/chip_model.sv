@@ -424,6 +424,7 @@ module chip_model
     if (char_position[lane_index] < 0) begin
       symbol = encode(8'hBC, 1'b1, tx_disparity[lane_index]);
       since_comma[lane_index] = 0;
+      last_was_answer[lane_index] = 1'b0;
       line = symbol;
       receive(lane_index, line, -1, UNKNOWN, 4'h0);
     end else begin
