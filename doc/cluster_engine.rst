@@ -199,7 +199,16 @@ because both forms are exact integer sums. The stored form stays below
 with st at its maximum, and the saturated flag marks it. Saturation cannot
 occur at the link rates (specification Section 14.1).
 
-5.3 Flags
+5.3 Row state
+-------------
+
+Each row has five flags in registers: open, hold (closing or dropped with
+edge hits, waiting for the output), edge (holds an edge hit), split and
+overload neighbour. A row is free when it is neither open nor held. Every
+flag moves by set and clear masks, with one decoder per source of a row
+number, so no flag needs a multiplexer per writer.
+
+5.4 Flags
 ---------
 
 The split flag of a row collects the split bits of its store entries as
@@ -261,6 +270,9 @@ The engine restarts its watermark at 0 when the sorter's time moves
 backwards, which the sorter guarantees at each shutter opening.
 
 DOWN is sent on each rising edge of chip_down ahead of any later WMARK.
+While the chip is down the engine goes on closing clusters and sending
+ordinary watermarks, as Section 15.7 requires. It never reports an
+unlimited watermark.
 
 7 Overload
 ==========
@@ -334,7 +346,8 @@ good                  back-to-back joins, a close on the edge of a write, a thre
                       seven-row merge, a pixel firing twice, clusters on every seam side and
                       a corner, an edge hit that expires before its cluster closes, a
                       cluster across an epoch boundary, 400 random clusters, a climb to the
-                      2^32 wrap of the fine time and the same cases across it
+                      2^32 wrap of the fine time and the same cases across it, a chip loss,
+                      and a second shutter frame with time restarting near zero
 overload              a seam cluster dropped after its edge hit has left the store, a full
                       store, a region entry that alone drops a later hit
 flip                  the good case with one record bit inverted, which must fail
@@ -343,5 +356,7 @@ flip                  the good case with one record bit inverted, which must fai
 The good and overload cases run at 0, 20 and 50 % stall in Verilator and
 the overload case once in Icarus. The Murphi counterexample tests of the
 specification's Section 15.11 belong to the unit testbench and are not
-part of the smoke test. Chip loss (DOWN) and the shutter restart are not
-exercised by it.
+part of the smoke test. The smoke test checks that DOWN comes once and that
+at most one watermark, already in the output register, passes it. It does
+not check fragments against a merger model, and it runs no grade 7 or
+top-level timing.

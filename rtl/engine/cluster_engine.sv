@@ -45,7 +45,7 @@ module cluster_engine
   logic [7:0]            entry_x    [STORE];
   logic [7:0]            entry_y    [STORE];
   logic [AGE_W-1:0]      entry_time [STORE];
-  logic [ROW_ID_W-1:0]      entry_row  [STORE];
+  logic [ROW_ID_W-1:0]   entry_row  [STORE];
 
   // open-cluster rows
   logic [ROWS-1:0]       row_open;
@@ -62,7 +62,7 @@ module cluster_engine
   phase_t                phase;
   logic [TICK_W-1:0]     now;
   logic [STORE-1:0]      pending;
-  logic [ROW_ID_W-1:0]      op_target;
+  logic [ROW_ID_W-1:0]   op_target;
   list_t                 op_list;
   logic                  op_edge;
 
@@ -84,14 +84,14 @@ module cluster_engine
   // ==========================================================================
   list_t                 list_ram [ROWS];
   logic                  list_write;
-  logic [ROW_ID_W-1:0]      list_write_row;
+  logic [ROW_ID_W-1:0]   list_write_row;
   list_t                 list_write_data;
   list_t                 sel_list;
-  logic [ROW_ID_W-1:0]      out_list_row;
+  logic [ROW_ID_W-1:0]   out_list_row;
   logic [NODE_W-1:0]     out_head;
   logic [NODE_W-1:0]     out_tail;
   logic [TICK_W-1:0]     out_first;
-  logic [ROW_ID_W-1:0]      scan_index;
+  logic [ROW_ID_W-1:0]   scan_index;
   list_t                 out_list;
   list_t                 scan_list;
 
@@ -287,17 +287,27 @@ module cluster_engine
   // ==========================================================================
   // Free store entry and free row
   // ==========================================================================
+  // Both are registered in the search cycle for the issue that follows it,
+  // from the store after the search's own expiry and the rows after its
+  // releases, so they are exact when the issue uses them.
   logic [STORE-1:0]      free_entry;
   logic                  store_full;
+  logic [ROWS-1:0]       free_row_mask;
   logic [ROW_ID_W-1:0]   free_row;
   logic                  rows_full;
-  logic [ROWS-1:0]       row_free;
+  logic [ROWS-1:0]       release_mask;
 
-  assign row_free   = ~(row_open | row_hold);
-  assign store_full = &entry_valid;
-  assign rows_full  = ~|row_free;
-  assign free_entry = lowest(~entry_valid);
-  assign free_row   = row_index(row_free & (~row_free + 1'b1));
+  always_ff @(posedge clk) begin
+    logic [STORE-1:0] kept;
+    logic [ROWS-1:0]  row_free;
+    kept          = entry_valid & ~expiry_pick;
+    row_free      = ~(row_open | row_hold) | release_mask;
+    store_full    <= &kept;
+    free_entry    <= lowest(~kept);
+    rows_full     <= ~|row_free;
+    free_row_mask <= row_free & (~row_free + 1'b1);
+    free_row      <= row_index(row_free & (~row_free + 1'b1));
+  end
 
   // ==========================================================================
   // Issue decisions
@@ -444,14 +454,14 @@ module cluster_engine
   // Row state
   // ==========================================================================
   // Every row flag moves by set and clear masks, one decoder per row source.
-  logic [ROWS-1:0]       target_mask, select_mask, expired_mask, release_mask;
+  logic [ROWS-1:0]       target_mask, select_mask, expired_mask;
   logic [ROWS-1:0]       open_set, open_clear, hold_set, hold_clear, edge_set, edge_clear;
   logic [ROWS-1:0]       split_set, split_clear, over_set, over_clear;
   logic [ROWS-1:0]       op_target_mask;
   logic                  select_split, select_over;
 
-  assign target_mask    = ROWS'(1) << target;
   assign select_mask    = select_any ? ROWS'(1) << select_row : '0;
+  assign target_mask    = select_any ? select_mask : free_row_mask;
   assign expired_mask   = ROWS'(1) << expired_row;
   assign op_target_mask = ROWS'(1) << op_target;
   assign release_mask   = (release_close  ? ROWS'(1) << release_close_row  : '0) |
@@ -666,7 +676,7 @@ module cluster_engine
   // ==========================================================================
   logic                  poison_row_valid;
   logic                  poison_row_ready;
-  logic [ROW_ID_W-1:0]      poison_row;
+  logic [ROW_ID_W-1:0]   poison_row;
 
   engine_fifo #(.WIDTH(ROW_ID_W), .DEPTH_LOG2(ROW_ID_W)) close_fifo (
     .clk, .rst,
@@ -700,7 +710,7 @@ module cluster_engine
   // Read-merge-write loop
   // ==========================================================================
   logic                  close_valid;
-  logic [ROW_ID_W-1:0]      close_row;
+  logic [ROW_ID_W-1:0]   close_row;
   row_t                  close_data;
   logic                  close_split;
   logic                  close_overload;

@@ -15,7 +15,7 @@ module engine_output
 
   // closes from the loop
   input  logic                     close_valid,
-  input  logic [ROW_ID_W-1:0]         close_row,
+  input  logic [ROW_ID_W-1:0]      close_row,
   input  row_t                     close_data,
   input  logic                     close_split,
   input  logic                     close_overload,
@@ -23,7 +23,7 @@ module engine_output
   output logic                     close_leave,
 
   // dropped rows and dropped edge hits
-  input  logic [ROW_ID_W-1:0]         poison_row,
+  input  logic [ROW_ID_W-1:0]      poison_row,
   input  logic                     poison_row_valid,
   output logic                     poison_row_ready,
   input  edge_hit_t                poison_hit,
@@ -31,7 +31,7 @@ module engine_output
   output logic                     poison_hit_ready,
 
   // row lists and edge nodes
-  output logic [ROW_ID_W-1:0]         list_row,
+  output logic [ROW_ID_W-1:0]      list_row,
   input  logic [NODE_W-1:0]        list_head,
   input  logic [NODE_W-1:0]        list_tail,
   input  logic [TICK_W-1:0]        list_first,
@@ -42,8 +42,8 @@ module engine_output
 
   output logic                     release_close,
   output logic                     release_poison,
-  output logic [ROW_ID_W-1:0]         release_close_row,
-  output logic [ROW_ID_W-1:0]         release_poison_row,
+  output logic [ROW_ID_W-1:0]      release_close_row,
+  output logic [ROW_ID_W-1:0]      release_poison_row,
 
   input  logic [TICK_W-1:0]        watermark,
 
@@ -178,7 +178,7 @@ module engine_output
   logic [NODE_W-1:0]     walk_node;
   logic [NODE_W-1:0]     walk_tail;
   logic [EPOCH_W-1:0]    walk_epoch;
-  logic [ROW_ID_W-1:0]      walk_row;
+  logic [ROW_ID_W-1:0]   walk_row;
   logic                  walk_last;
   logic                  start_poison;
   logic                  start_fragment;

@@ -57,8 +57,8 @@ package engine_pkg;
   typedef struct packed {
     logic                valid;
     role_t               role;
-    logic [ROW_ID_W-1:0]    row;
-    logic [ROW_ID_W-1:0]    target;
+    logic [ROW_ID_W-1:0] row;
+    logic [ROW_ID_W-1:0] target;
     logic                split;
     logic                overload;
     logic                edges;

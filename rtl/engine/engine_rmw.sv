@@ -5,23 +5,23 @@ module engine_rmw
   import ccu_pkg::*;
   import engine_pkg::*;
 (
-  input  logic               clk,
-  input  logic               rst,
+  input  logic                clk,
+  input  logic                rst,
 
-  input  access_t            issue,
-  input  logic               issue_last,
+  input  access_t             issue,
+  input  logic                issue_last,
 
-  output logic               close_valid,
-  output logic [ROW_ID_W-1:0]   close_row,
-  output row_t               close_data,
-  output logic               close_split,
-  output logic               close_overload,
-  output logic               close_edge,
+  output logic                close_valid,
+  output logic [ROW_ID_W-1:0] close_row,
+  output row_t                close_data,
+  output logic                close_split,
+  output logic                close_overload,
+  output logic                close_edge,
 
-  output logic               drop_valid,
-  output logic [SIZE_W-1:0]  drop_size,
+  output logic                drop_valid,
+  output logic [SIZE_W-1:0]   drop_size,
 
-  output logic               busy
+  output logic                busy
 );
 
   // ==========================================================================
@@ -35,7 +35,7 @@ module engine_rmw
 
   typedef struct packed {
     logic                valid;
-    logic [ROW_ID_W-1:0]    row;
+    logic [ROW_ID_W-1:0] row;
     row_t                data;
   } write_t;
 
