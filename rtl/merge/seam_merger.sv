@@ -27,11 +27,13 @@ module seam_merger
   // ==========================================================================
   // Helpers
   // ==========================================================================
-  // true when a is later than b on the 16-bit stamp circle
+  // True when a is later than b on the 16-bit stamp circle. Only the sign of
+  // b - a is taken, so a lead of exactly half the circle also counts as
+  // later, a distance that stamps held by the merger never reach.
   function automatic logic later(input logic [STAMP_W-1:0] a, input logic [STAMP_W-1:0] b);
     logic [STAMP_W-1:0] difference;
-    difference = a - b;
-    return !difference[STAMP_W-1] && difference != '0;
+    difference = b - a;
+    return difference[STAMP_W-1];
   endfunction
 
   function automatic logic [STAMP_W-1:0] stamp_of(input logic [TICK_W-1:0] mark);
@@ -241,7 +243,9 @@ module seam_merger
   assign item       = lookup_item(word_x, word_y, item_index);
 
   assign distance   = word_stamp - map_read_data.stamp;
-  assign in_window  = distance <= window || (STAMP_W'(0) - distance) <= window;
+  // |distance| <= W, with W below 16
+  assign in_window  = (distance[STAMP_W-1:4] == '0 && distance[3:0] <= window[3:0]) ||
+                      (distance[STAMP_W-1:4] == '1 && 5'(distance[3:0]) + 5'(window[3:0]) >= 5'd16);
   assign same_epoch = epoch_of(word_stamp) == epoch_of(map_read_data.stamp);
   assign enterable  = !map_read_data.valid || settled;
 
@@ -761,7 +765,6 @@ module seam_merger
   logic [STAMP_W-1:0]      blackout_limit;
   logic [1:0]              blackout_epoch;
   logic [2:0]              clear_chip;
-  logic                    clear_ready;
   logic [3:0]              word_index;
   logic [CHIPS-1:0]        check_members;
   logic [CHIPS-1:0]        release_members;
@@ -778,15 +781,6 @@ module seam_merger
     touched_any <= touched != '0;
   end
 
-  // blackout clearing, one engine per cycle
-  always_comb begin
-    clear_ready = blackout[clear_chip];
-    for (int f = 0; f < CHIPS; f++)
-      if (3'(f) != clear_chip &&
-          !later(mark[f], blackout_limits[clear_chip]))
-        clear_ready = 1'b0;
-  end
-
   // a blackout only ever moves to a later hit
   logic [STAMP_W-1:0]      block_limit;
   logic [STAMP_W-1:0]      held_limit;
@@ -795,6 +789,30 @@ module seam_merger
   logic                    blackout_keep;
   logic [STAMP_W-1:0]      raised_limit;
   logic [1:0]              raised_epoch;
+
+  // Blackout clearing tests one pair of engines per cycle, so a round over
+  // all blackouts takes 64 cycles. The blackout limits and a copy of the
+  // watermark stamps are also kept in distributed RAM for these reads.
+  logic [STAMP_W+1:0]      blackout_table [CHIPS];
+  logic [STAMP_W-1:0]      mark_table     [CHIPS];
+  logic [2:0]              clear_other;
+  logic                    clear_failed;
+  logic                    clear_pause;
+  logic                    clear_miss;
+  logic [STAMP_W+1:0]      table_read;
+  logic [STAMP_W-1:0]      other_mark;
+
+  always_ff @(posedge clk) begin
+    if (step == S_BLACKOUT_SET) blackout_table[chip] <= {raised_epoch, raised_limit};
+    if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) mark_table[sweep[2:0]] <= '0;
+    else if (step == S_DISPATCH && kind == KIND_WMARK && expected_held && !stale_held)
+      mark_table[chip] <= stamp_of(word[TICK_W-1:0]);
+  end
+
+  assign clear_pause = step == S_DROP_FINISH || step == S_BLACKOUT_SET;
+  assign table_read  = blackout_table[step == S_DROP_FINISH ? chip : clear_chip];
+  assign other_mark  = mark_table[clear_other];
+  assign clear_miss  = clear_other != clear_chip && !later(other_mark, table_read[STAMP_W-1:0]);
 
   assign blackout_keep = held_active && later(held_limit, block_limit);
   assign raised_limit  = blackout_keep ? held_limit : block_limit;
@@ -1128,8 +1146,15 @@ module seam_merger
       endcase
 
     // ---------------------------------------------------------------- blackout clearing
-    clear_chip <= clear_chip + 1'b1;
-    if (clear_ready) blackout[clear_chip] <= 1'b0;
+    if (!clear_pause) begin
+      clear_other  <= clear_other + 1'b1;
+      clear_failed <= clear_failed || clear_miss;
+      if (clear_other == 3'(CHIPS - 1)) begin
+        if (!clear_failed && !clear_miss) blackout[clear_chip] <= 1'b0;
+        clear_chip   <= clear_chip + 1'b1;
+        clear_failed <= 1'b0;
+      end
+    end
 
     if (frame_start) degraded <= '0;
 
@@ -1325,8 +1350,8 @@ module seam_merger
       S_DROP_FINISH: if (!busy) begin
         if (drop_fragment) overload_add <= chip_size;
         block_limit <= block_stamp + window;
-        held_limit  <= blackout_limits[chip];
-        held_epoch  <= blackout_epochs[chip];
+        held_limit  <= table_read[STAMP_W-1:0];
+        held_epoch  <= table_read[STAMP_W+1:STAMP_W];
         held_active <= blackout[chip];
         if (fragment_blocked) step <= S_BLACKOUT_SET;
         else                  step <= S_WAIT;
@@ -1339,6 +1364,8 @@ module seam_merger
         blackout_limit        <= raised_limit;
         blackout_epoch        <= raised_epoch;
         blackout_chip         <= chip;
+        clear_other           <= '0;
+        clear_failed          <= 1'b0;
         operand_row           <= '0;
         step                  <= S_BLACKOUT_NEXT;
       end
@@ -1417,6 +1444,8 @@ module seam_merger
       root_valid     <= 1'b0;
       root_split     <= 1'b0;
       clear_chip     <= '0;
+      clear_other    <= '0;
+      clear_failed   <= 1'b0;
       touched        <= '0;
     end
   end

@@ -18,6 +18,9 @@ multiplier. Every run below failed it.
 | 6 | lowest-row encoders built as eight groups of eight | 77.25 MHz | 7,774 | 11 | 3,426 |
 | 7 | union rows merged one word at a time, row tables in distributed RAM | 82.22 MHz | 5,935 | 10 | 2,298 |
 | 8 | limits (time + W) stored instead of watermark floors, one adder in the product, facing mask registered at decode | 88.97 MHz | 5,504 | 10 | 2,212 |
+| 9 | watermarks in distributed RAM, one read port per row table, blackout raise registered | 83.02 MHz | 5,633 | 10 | 2,148 |
+| 10 | release scan through the union RAM, scan copies removed | 88.44 MHz | 5,406 | 10 | 2,153 |
+| 11 | sign-only stamp compare, window test on the low bits, blackout clearing one engine pair per cycle | 93.49 MHz | 4,575 | 10 | 2,160 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
