@@ -445,70 +445,86 @@ module cluster_engine
       expired_mates[e] = entry_valid[e] && !entry_region[e] && entry_row[e] == expired_row;
   end
 
-  // A row whose last two entries left in consecutive cycles is tested twice,
-  // and only the first test finds it open.
-  assign close_push     = expired_valid && row_open[expired_row] && ~|expired_mates;
-  assign close_push_row = expired_row;
-
   // ==========================================================================
   // Row state
   // ==========================================================================
   // Every row flag moves by set and clear masks, one decoder per row source.
-  logic [ROWS-1:0]       target_mask, select_mask, expired_mask;
+  // Changes to rows named by the selection land a cycle late, which keeps
+  // the row decoder off the flag registers. Nothing reads such a row in that
+  // cycle except the close test, which skips a row about to leave.
+  logic [ROWS-1:0]       select_mask, expired_mask, op_target_mask;
   logic [ROWS-1:0]       open_set, open_clear, hold_set, hold_clear, edge_set, edge_clear;
   logic [ROWS-1:0]       split_set, split_clear, over_set, over_clear;
-  logic [ROWS-1:0]       op_target_mask;
-  logic                  select_split, select_over;
+  logic [ROWS-1:0]       late_open_clear, late_hold_set, late_edge_clear, late_edge_set;
+  logic [ROWS-1:0]       late_split_set, late_over_set;
+  logic                  select_edge, select_split, select_over;
 
   assign select_mask    = select_any ? ROWS'(1) << select_row : '0;
-  assign target_mask    = select_any ? select_mask : free_row_mask;
   assign expired_mask   = ROWS'(1) << expired_row;
   assign op_target_mask = ROWS'(1) << op_target;
   assign release_mask   = (release_close  ? ROWS'(1) << release_close_row  : '0) |
                           (release_poison ? ROWS'(1) << release_poison_row : '0);
+  assign select_edge    = |(row_edge & select_mask);
   assign select_split   = |(row_split & select_mask);
   assign select_over    = |(row_over & select_mask);
 
+  // current cycle
   always_comb begin
     open_set    = '0;
-    open_clear  = '0;
-    hold_set    = '0;
+    open_clear  = late_open_clear;
+    hold_set    = late_hold_set;
     hold_clear  = release_mask;
-    edge_set    = '0;
-    edge_clear  = release_mask;
-    split_set   = (expired_valid && expired_split) ? expired_mask : '0;
+    edge_set    = late_edge_set;
+    edge_clear  = release_mask | late_edge_clear;
+    split_set   = late_split_set | ((expired_valid && expired_split) ? expired_mask : '0);
     split_clear = '0;
-    over_set    = region_active ? row_open : '0;
+    over_set    = late_over_set | (region_active ? row_open : '0);
     over_clear  = '0;
     if (close_push) begin
       open_clear = open_clear | expired_mask;
       hold_set   = hold_set | expired_mask;
     end
+    if (phase == PHASE_ISSUE && !quarantine && !select_any) begin
+      open_set    = free_row_mask;
+      split_clear = free_row_mask;
+      over_clear  = free_row_mask;
+      if (staged_edge)   edge_set = edge_set | free_row_mask;
+      if (region_active) over_set = over_set | free_row_mask;
+    end
+  end
+
+  // A row whose last two entries left in consecutive cycles is tested twice,
+  // and only the first test finds it open.
+  assign close_push     = expired_valid && row_open[expired_row] && !late_open_clear[expired_row] &&
+                          ~|expired_mates;
+  assign close_push_row = expired_row;
+
+  // selected rows, a cycle late
+  always_ff @(posedge clk) begin
+    late_open_clear <= '0;
+    late_hold_set   <= '0;
+    late_edge_clear <= '0;
+    late_edge_set   <= '0;
+    late_split_set  <= '0;
+    late_over_set   <= '0;
     case (phase)
       PHASE_ISSUE: begin
-        if (!quarantine) begin
-          open_set = target_mask;
-          if (staged_edge) edge_set = target_mask;
-          if (!select_any) begin
-            split_clear = target_mask;
-            over_clear  = target_mask;
-            if (region_active) over_set = over_set | target_mask;
-          end
-        end else begin
-          open_clear = open_clear | select_mask;
-          if (target_edge) hold_set = hold_set | select_mask;
+        if (!quarantine && staged_edge) late_edge_set <= select_mask;
+        if (quarantine) begin
+          late_open_clear <= select_mask;
+          if (select_edge) late_hold_set <= select_mask;
         end
       end
       PHASE_MERGE: begin
-        open_clear = open_clear | select_mask;
-        edge_clear = edge_clear | select_mask;
-        if (|(row_edge & select_mask)) edge_set = op_target_mask;
-        if (select_split)              split_set = split_set | op_target_mask;
-        if (select_over)               over_set = over_set | op_target_mask;
+        late_open_clear <= select_mask;
+        late_edge_clear <= select_mask;
+        if (select_edge)  late_edge_set  <= op_target_mask;
+        if (select_split) late_split_set <= op_target_mask;
+        if (select_over)  late_over_set  <= op_target_mask;
       end
       PHASE_DROP: begin
-        open_clear = open_clear | select_mask;
-        if (|(row_edge & select_mask)) hold_set = hold_set | select_mask;
+        late_open_clear <= select_mask;
+        if (select_edge) late_hold_set <= select_mask;
       end
       default: ;
     endcase
