@@ -125,7 +125,16 @@ module seam_merger
   logic [WORD_W-1:0]             word;
   logic [2:0]                    chip;
 
-  assign in_word      = engine_word[grant];
+  // The word is picked with a one-hot grant, which maps to fewer LUTs than
+  // an eight-way select.
+  logic [CHIPS-1:0]              grant_hot;
+
+  always_comb begin
+    in_word = '0;
+    for (int e = 0; e < CHIPS; e++)
+      if (grant_hot[e]) in_word = in_word | engine_word[e];
+  end
+
   assign in_kind      = in_word[WORD_W-1 -: 4];
   assign accept       = step == S_WAIT && !release_go && engine_valid[grant] && !rst;
   assign engine_ready = (step == S_WAIT && !release_go && !rst) ? chip_bit(grant) : '0;
@@ -145,12 +154,16 @@ module seam_merger
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant <= '0;
-      keep  <= 1'b0;
+      grant     <= '0;
+      grant_hot <= CHIPS'(1);
+      keep      <= 1'b0;
     end else begin
       if (accept) keep <= keep_next;
       if (step == S_DISPATCH) keep <= fragment_held != F_BETWEEN;
-      if (grant_found && ((accept && !keep_next) || (!keep && !engine_valid[grant]))) grant <= grant_next;
+      if (grant_found && ((accept && !keep_next) || (!keep && !engine_valid[grant]))) begin
+        grant     <= grant_next;
+        grant_hot <= chip_bit(grant_next);
+      end
     end
     if (accept) begin
       word <= in_word;
@@ -341,6 +354,10 @@ module seam_merger
   row_info_t               info_touch;
   row_info_t               info_row;
   logic [ROW_ID_W-1:0]     sweep_root;
+  logic                    sweeping;
+  logic                    sweep_match;
+  logic [ROW_ID_W-1:0]     sweep_match_row;
+  logic                    sweep_last;
 
   always_ff @(posedge clk) begin
     if (root_write) root_of[root_write_row]   <= root_write_data;
@@ -356,7 +373,15 @@ module seam_merger
   logic                    scan_owns;
   row_info_t               info_read;
 
-  assign root_address = (step == S_REROOT || step == S_FREE_SWEEP) ? sweep_row : touch_row;
+  // Sweeps compare one row's root per cycle and act on it in the next.
+  assign sweeping     = step == S_REROOT || step == S_FREE_SWEEP;
+  assign root_address = sweeping ? sweep_row : touch_row;
+
+  always_ff @(posedge clk) begin
+    sweep_match     <= sweeping && sweep_root == operand_row;
+    sweep_match_row <= sweep_row;
+    sweep_last      <= sweeping && sweep_row == ROW_ID_W'(ROWS - 1);
+  end
   assign root_read    = root_of[root_address];
   assign sweep_root   = root_read;
 
@@ -425,12 +450,6 @@ module seam_merger
         blackout_touch = 1'b1;
   end
 
-  // fragment size in its chip's slot
-  logic [CHIPS*CHIP_HITS_W-1:0] chip_size;
-
-  always_comb
-    for (int c = 0; c < CHIPS; c++)
-      chip_size[c * CHIP_HITS_W +: CHIP_HITS_W] = chip == 3'(c) ? fragment_size : '0;
 
   // ==========================================================================
   // Union RAM, eight words per row
@@ -477,7 +496,9 @@ module seam_merger
       tag_issued.word  <= issue_word;
       tag_ready  <= tag_issued;
     end
-    union_data <= union_ram_data;
+    // a fresh row starts from zero, which the register's reset provides
+    if (tag_issued.valid && tag_issued.kind == READ_APPLY && fresh) union_data <= '0;
+    else                                                            union_data <= union_ram_data;
   end
 
   // ==========================================================================
@@ -635,7 +656,7 @@ module seam_merger
 
   // A fresh row ignores what the RAM held before.
   assign alu_fresh = tag_ready.kind == READ_APPLY && fresh;
-  assign alu_a     = alu_fresh ? '0 : union_data;
+  assign alu_a     = union_data;
   assign alu_b     = tag_ready.kind == READ_TARGET ? source_hold : fragment_operand;
   assign alu_sum   = alu_a + alu_b;
 
@@ -879,7 +900,7 @@ module seam_merger
     issue_row  = target;
 
     root_write      = 1'b0;
-    root_write_row  = sweep_row;
+    root_write_row  = sweep_match_row;
     root_write_data = target;
     info_write      = 1'b0;
     info_write_row  = operand_row;
@@ -903,12 +924,14 @@ module seam_merger
       main_write_data.stamp  = word_stamp;
     end
 
-    // a split found by a lookup marks the touched root
-    if (root_split && info_touch.state == ROOT_OPEN) begin
-      info_write           = 1'b1;
-      info_write_row       = touch_root;
-      info_write_data      = info_touch;
-      info_write_data.split = 1'b1;
+    // A split found by a lookup marks the touched root. The entry is written
+    // back unchanged for a root that is not open, which keeps the table read
+    // off the write address.
+    if (root_split) begin
+      info_write            = 1'b1;
+      info_write_row        = touch_root;
+      info_write_data       = info_touch;
+      info_write_data.split = info_touch.split || info_touch.state == ROOT_OPEN;
     end
 
     case (step)
@@ -955,7 +978,7 @@ module seam_merger
         issue_row  = word_index[0] ? target : operand_row;
       end
 
-      S_REROOT: root_write = sweep_root == operand_row;
+      S_REROOT: root_write = sweep_match;
 
       S_REROOT_INFO: begin
         info_write      = 1'b1;
@@ -1024,11 +1047,11 @@ module seam_merger
       end
 
       S_FREE_SWEEP:
-        if (sweep_root == operand_row && sweep_row != operand_row) begin
+        if (sweep_match && sweep_match_row != operand_row) begin
           root_write      = 1'b1;
-          root_write_data = sweep_row;
+          root_write_data = sweep_match_row;
           free_push       = 1'b1;
-          free_push_row   = sweep_row;
+          free_push_row   = sweep_match_row;
         end
 
       default: ;
@@ -1060,6 +1083,35 @@ module seam_merger
   end
 
   // ==========================================================================
+  // Overload counts
+  // ==========================================================================
+  // A dropped union's counts come straight from its hit words, half the chips
+  // at a time. A lost fragment adds its size in its own chip's slot.
+  logic                    size_lost;
+  logic [1:0]              hits_lost;
+
+  assign size_lost = (step == S_DISPATCH && (!expected_held || stale_held) && fragment_step >= F_SUM_X) ||
+                     (step == S_COMMIT && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
+                      !touched_any && free_count == '0) ||
+                     (step == S_DROP_FINISH && !busy && drop_fragment);
+
+  always_comb
+    for (int half = 0; half < 2; half++)
+      hits_lost[half] = tag_ready.valid && tag_ready.kind == READ_DROP && tag_ready.word == 3'(HITS_LO_WORD + half);
+
+  logic [CHIPS-1:0]        size_slot;
+
+  assign size_slot = size_lost ? chip_bit(chip) : '0;
+
+  always_ff @(posedge clk)
+    if (rst) overload_add <= '0;
+    else
+      for (int c = 0; c < CHIPS; c++)
+        for (int i = 0; i < CHIP_HITS_W; i++)
+          overload_add[c * CHIP_HITS_W + i] <= (hits_lost[c / 4] && union_data[(c % 4) * LANE_W + i]) ||
+                                               (size_slot[c] && fragment_size[i]);
+
+  // ==========================================================================
   // Released record
   // ==========================================================================
   logic [7:0]              record_flags;
@@ -1072,7 +1124,6 @@ module seam_merger
   end
 
   always_ff @(posedge clk) begin
-    overload_add <= '0;
 
     // ---------------------------------------------------------------- lookup pipeline
     fetch_valid   <= step == S_LOOKUP && item.valid;
@@ -1112,9 +1163,6 @@ module seam_merger
     // ---------------------------------------------------------------- union words read back
     if (tag_ready.valid)
       case (tag_ready.kind)
-        READ_DROP:
-          if (tag_ready.word == 3'(HITS_LO_WORD)) overload_add[0 +: CHIPS/2*CHIP_HITS_W] <= union_hits;
-          else overload_add[CHIPS/2*CHIP_HITS_W +: CHIPS/2*CHIP_HITS_W] <= union_hits;
         READ_CHECK:
           if (tag_ready.word == 3'(SUMS_WORD)) check_members <= union_data[MEMBERS_LSB +: CHIPS];
         READ_BUFFER:
@@ -1185,7 +1233,6 @@ module seam_merger
         fragment_step <= fragment_held;
         if (!expected_held || stale_held) begin
           protocol_error <= 1'b1;
-          if (fragment_step >= F_SUM_X) overload_add <= chip_size;
         end
         if (kind == KIND_DOWN) degraded[chip] <= 1'b1;
         if (expected_held && !stale_held) begin
@@ -1259,7 +1306,6 @@ module seam_merger
           step          <= S_DROP_NEXT;
         end else if (!touched_any) begin
           if (free_count == '0) begin
-            overload_add <= chip_size;
             step         <= S_WAIT;
           end else begin
             target <= free_row;
@@ -1297,7 +1343,7 @@ module seam_merger
 
       S_REROOT: begin
         sweep_row <= sweep_row + 1'b1;
-        if (sweep_row == ROW_ID_W'(ROWS - 1)) step <= S_REROOT_INFO;
+        if (sweep_last) step <= S_REROOT_INFO;
       end
 
       // the absorbed root's split flag passes to the target
@@ -1348,7 +1394,6 @@ module seam_merger
       S_DROP_HIGH: step <= S_DROP_NEXT;
 
       S_DROP_FINISH: if (!busy) begin
-        if (drop_fragment) overload_add <= chip_size;
         block_limit <= block_stamp + window;
         held_limit  <= table_read[STAMP_W-1:0];
         held_epoch  <= table_read[STAMP_W+1:STAMP_W];
@@ -1419,7 +1464,7 @@ module seam_merger
 
       S_FREE_SWEEP: begin
         sweep_row <= sweep_row + 1'b1;
-        if (sweep_row == ROW_ID_W'(ROWS - 1)) step <= S_WAIT;
+        if (sweep_last) step <= S_WAIT;
       end
 
       S_SETTLE: if (!busy) step <= S_WAIT;
@@ -1435,7 +1480,6 @@ module seam_merger
       degraded       <= '0;
       blackout       <= '0;
       out_valid      <= 1'b0;
-      overload_add   <= '0;
       protocol_error <= 1'b0;
       fetch_valid    <= 1'b0;
       probe_valid    <= 1'b0;

@@ -21,6 +21,9 @@ multiplier. Every run below failed it.
 | 9 | watermarks in distributed RAM, one read port per row table, blackout raise registered | 83.02 MHz | 5,633 | 10 | 2,148 |
 | 10 | release scan through the union RAM, scan copies removed | 88.44 MHz | 5,406 | 10 | 2,153 |
 | 11 | sign-only stamp compare, window test on the low bits, blackout clearing one engine pair per cycle | 93.49 MHz | 4,575 | 10 | 2,160 |
+| 12 | one-hot input select, overload counts one LUT per bit, fresh rows zeroed by the register reset | 89.11 MHz | 4,477 | 10 | 2,168 |
+| 13 | row sweeps act one cycle after the root read | 88.75 MHz | 4,283 | 10 | 2,176 |
+| 14 | split write-back kept off the table read | 91.92 MHz | 4,333 | 10 | 2,176 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
