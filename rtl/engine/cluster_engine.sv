@@ -252,6 +252,7 @@ module cluster_engine
   logic [ROW_ID_W-1:0]   select_row;
   logic [STORE-1:0]      select_mates;
   logic [STORE-1:0]      select_rest;
+  logic                  select_edge;
 
   // The search loads the matches into the pending set, and every later
   // phase starts from a registered one-hot entry, which keeps carry chains
@@ -404,11 +405,16 @@ module cluster_engine
   logic                  poison_hit_push;
   logic                  absorbed_valid;
   list_t                 absorbed_list;
+  logic [STORE-1:0]      relabel;
   list_t                 linked_list;
 
   assign drop_row        = (phase == PHASE_ISSUE && quarantine && select_any) || phase == PHASE_DROP;
-  assign poison_row_push = drop_row && row_edge[select_row];
-  assign poison_row_id   = select_row;
+  // a dropped row with edge hits is queued for its POISON words a cycle later
+  always_ff @(posedge clk) begin
+    if (rst) poison_row_push <= 1'b0;
+    else     poison_row_push <= drop_row && select_edge;
+    poison_row_id <= select_row;
+  end
   assign hit_dropped     = phase == PHASE_ISSUE && quarantine;
   assign poison_hit_push = hit_dropped && staged_edge;
   assign node_take       = phase == PHASE_ISSUE && !quarantine && staged_edge;
@@ -457,7 +463,7 @@ module cluster_engine
   logic [ROWS-1:0]       split_set, split_clear, over_set, over_clear;
   logic [ROWS-1:0]       late_open_clear, late_hold_set, late_edge_clear, late_edge_set;
   logic [ROWS-1:0]       late_split_set, late_over_set;
-  logic                  select_edge, select_split, select_over;
+  logic                  select_split, select_over;
 
   assign select_mask    = select_any ? ROWS'(1) << select_row : '0;
   assign expired_mask   = ROWS'(1) << expired_row;
@@ -583,9 +589,18 @@ module cluster_engine
       pending        <= '0;
       absorbed_valid <= 1'b0;
       join_valid     <= 1'b0;
+      relabel        <= '0;
     end else begin
       absorbed_valid <= 1'b0;
       join_valid     <= 1'b0;
+      relabel        <= '0;
+
+      // Entries of a merged row take the target a cycle after the merge. The
+      // next merge selects only among other rows, and no issue follows a
+      // merge directly.
+      for (int e = 0; e < STORE; e++)
+        if (relabel[e]) entry_row[e] <= op_target;
+
       if (join_valid) begin
         op_list <= joined_list;
         op_edge <= 1'b1;
@@ -665,8 +680,7 @@ module cluster_engine
 
         // ------------------------------------------------------------ merge
         PHASE_MERGE: begin
-          for (int e = 0; e < STORE; e++)
-            if (select_mates[e]) entry_row[e] <= op_target;
+          relabel <= select_mates;
           absorbed_valid <= row_edge[select_row];
           absorbed_list  <= sel_list;
           pending       <= select_rest;
