@@ -143,15 +143,18 @@ module ccu_core
 
     always_ff @(posedge clk_word[SIDE]) word_reset <= rst_word[SIDE];
     always_ff @(posedge clk_core)       core_reset <= rst_core;
-    logic       delay_level;
 
-    // the round trip reports one pulse per measurement; MEASURED_DELAY wants a level
-    always_ff @(posedge clk_word[SIDE]) begin
-      if (word_reset)
-        delay_level <= 1'b0;
-      else if (delay_pulse)
+    // The round trip reports one pulse per measurement, held here as the
+    // valid level of MEASURED_DELAY. It starts at zero from configuration
+    // and has no reset, because a word-clock reset leaves a measured delay
+    // valid and the chip's hits must not turn out_of_range in later frames.
+    logic delay_level;
+
+    initial delay_level = 1'b0;
+
+    always_ff @(posedge clk_word[SIDE])
+      if (delay_pulse)
         delay_level <= 1'b1;
-    end
 
     assign delay_valid[SIDE][SLOT] = delay_level;
 

@@ -417,6 +417,7 @@ module top_tb;
   int  pause_quanta = 0;
   int  reset_domain = -1;
   int  pause_packets_during = 0;
+  string reset_info [$];
 
   // Errors go to lane 0 of one chip: a D28.5 turned into K28.5, then one
   // random bit.
@@ -450,39 +451,55 @@ module top_tb;
     phy1.send_pause(quanta);
   endtask
 
+  // The domain's reset is watched from before the write, because a short
+  // reset can be over before the write's reply arrives.
+  logic [6:0] ring_resets;
+  real        reset_seen_ps;
+  real        reset_released_ps;
+
+  assign ring_resets = {`TOPTB_RING.rst_rx1, `TOPTB_RING.rst_rx0, `TOPTB_RING.rst_sys, `TOPTB_RING.rst_ref,
+                        `TOPTB_RING.rst_core, `TOPTB_RING.rst_word_right, `TOPTB_RING.rst_word_left};
+
+  int watched_domain = -1;
+
+  always @(ring_resets) begin
+    if (watched_domain >= 0) begin
+      if (ring_resets[watched_domain] && reset_seen_ps < 0.0)
+        reset_seen_ps = $realtime;
+      else if (!ring_resets[watched_domain] && reset_seen_ps >= 0.0 && reset_released_ps < 0.0)
+        reset_released_ps = $realtime;
+    end
+  end
+
+  task automatic watch_reset(input int domain);
+    reset_seen_ps     = -1.0;
+    reset_released_ps = -1.0;
+    watched_domain    = domain;
+  endtask
+
   task automatic reset_in_traffic(input int domain);
-    int  port;
     bit  answered;
     real start;
-    port = (domain == 5) ? 1 : 0;
-    request_port = port;
+    request_port = (domain == 5) ? 1 : 0;
+    watch_reset(domain);
+    start = $realtime;
     reg_write(16'h001C, 32'(1) << domain);
 
     // access in the first cycle after the release
-    start = $realtime;
-    case (domain)
-      0: wait (`TOPTB_RING.rst_word_left);
-      1: wait (`TOPTB_RING.rst_word_right);
-      2: wait (`TOPTB_RING.rst_core);
-      3: wait (`TOPTB_RING.rst_ref);
-      4: wait (`TOPTB_RING.rst_sys);
-      5: wait (`TOPTB_RING.rst_rx0);
-      default: wait (`TOPTB_RING.rst_rx1);
-    endcase
-    case (domain)
-      0: wait (!`TOPTB_RING.rst_word_left);
-      1: wait (!`TOPTB_RING.rst_word_right);
-      2: wait (!`TOPTB_RING.rst_core);
-      3: wait (!`TOPTB_RING.rst_ref);
-      4: wait (!`TOPTB_RING.rst_sys);
-      5: wait (!`TOPTB_RING.rst_rx0);
-      default: wait (!`TOPTB_RING.rst_rx1);
-    endcase
-    $display("domain %0d reset released after %0.2f us", domain, ($realtime - start) / 1.0e6);
+    while (reset_released_ps < 0.0 && $realtime - start < 100.0e6)
+      #1_000;
+    if (reset_released_ps < 0.0) begin
+      fail($sformatf("domain %0d reset not seen within 100 us of the request", domain));
+      request_port = 0;
+      return;
+    end
+    $display("domain %0d reset from %0.3f us to %0.3f us", domain, reset_seen_ps / 1.0e6,
+             reset_released_ps / 1.0e6);
+    reset_info.push_back($sformatf("reset %0d %0d %0d", domain, longint'(reset_seen_ps),
+                                   longint'(reset_released_ps)));
 
     // A request whose frame starts right after the release must be executed
     // and answered.
-    request_port = (domain == 5) ? 0 : (domain == 6 ? 1 : 0);
     if (domain >= 4) begin
       set_op(domain == 6 ? 1 : 0, 0, 8'h01, 16'h0000, 32'h0);
       transact(domain == 6 ? 1 : 0, 1, 200.0e6, answered);
@@ -622,6 +639,8 @@ module top_tb;
     info_file = $fopen({out_prefix, ".info"}, "w");
     for (int k = 0; k < measured.size(); k++)
       $fdisplay(info_file, "measured %0d %0d %0d %0d", k / CHIPS, k % CHIPS, measured[k], trims[k]);
+    foreach (reset_info[k])
+      $fdisplay(info_file, "%s", reset_info[k]);
     for (int f = 0; f < judge.size(); f++)
       if (judge[f] != 0)
         $fdisplay(info_file, "judge %0d subset", f);
@@ -680,7 +699,7 @@ module top_tb;
   initial begin
     real limit_us;
     if (!$value$plusargs("limit_us=%f", limit_us))
-      limit_us = 5000.0;
+      limit_us = 1500.0;
     #(limit_us * 1.0e6);
     $display("FAIL top-tb: time limit of %0.0f us", limit_us);
     $finish;
