@@ -78,6 +78,8 @@ package merge_pkg;
   localparam int FIRST_LSB    = 37;
   localparam int ST_GUARD     = 44;
   localparam int LANE_W       = CHIP_HITS_W + 1;
+  localparam int SPLIT_LSB    = 51;
+  localparam int EPOCH_TICK_W = EPOCH_LSB - FINE_W;
 
   // ---------------------------------------------------------------- union RAM reads
   typedef enum logic [2:0] {

@@ -103,8 +103,6 @@ module seam_merger
   logic [TICK_W-1:0]             chip_watermark;
   logic [CHIPS-1:0]              degraded;
   logic [CHIPS-1:0]              blackout;
-  logic [CHIPS-1:0][STAMP_W-1:0] blackout_limits;
-  logic [CHIPS-1:0][1:0]         blackout_epochs;
 
   always_ff @(posedge clk) window <= STAMP_W'(join_window);
 
@@ -436,19 +434,10 @@ module seam_merger
   logic [ST_W-1:0]         fragment_st;
   logic [ROWS-1:0]         touched;
   logic                    word_blocked;
-  logic                    blackout_touch;
   logic                    drop_fragment;
   logic                    buffer_overflow;
   logic                    fresh;
 
-  // other engines under a blackout that this word falls into
-  always_comb begin
-    blackout_touch = 1'b0;
-    for (int e = 0; e < CHIPS; e++)
-      if (blackout[e] && 3'(e) != chip && !later(word_stamp, blackout_limits[e]) &&
-          epoch_of(word_stamp) == blackout_epochs[e])
-        blackout_touch = 1'b1;
-  end
 
 
   // ==========================================================================
@@ -621,14 +610,14 @@ module seam_merger
   logic                    alu_saturated;
   logic                    alu_fresh;
   logic                    merge_saturated;
-  logic [STAMP_W-1:0]      first_difference;
-  logic [STAMP_W-1:0]      last_difference;
-  logic [TIME_W-1:0]       start_difference;
-  logic [TIME_W-1:0]       end_difference;
+  logic                    first_lower;
+  logic                    last_lower;
+  logic                    start_lower;
+  logic                    end_lower;
 
   always_comb begin
     fragment_operand = '0;
-    case (tag_ready.word)
+    case (tag_issued.word)
       3'(SUMS_WORD): begin
         fragment_operand[Q_LSB +: Q_W]          = fragment_q;
         fragment_operand[SIZE_LSB +: SIZE_W]    = fragment_size;
@@ -648,7 +637,7 @@ module seam_merger
       3'(TIMES_WORD): fragment_operand[2*TIME_W-1:0] = word[2*TIME_W-1:0];
       3'(HITS_LO_WORD), 3'(HITS_HI_WORD):
         for (int lane = 0; lane < 4; lane++)
-          if (chip == {~tag_ready.word[0], 2'(lane)})
+          if (chip == {~tag_issued.word[0], 2'(lane)})
             fragment_operand[lane * LANE_W +: CHIP_HITS_W] = fragment_size;
       default: ;
     endcase
@@ -657,13 +646,19 @@ module seam_merger
   // A fresh row ignores what the RAM held before.
   assign alu_fresh = tag_ready.kind == READ_APPLY && fresh;
   assign alu_a     = union_data;
-  assign alu_b     = tag_ready.kind == READ_TARGET ? source_hold : fragment_operand;
-  assign alu_sum   = alu_a + alu_b;
+  assign alu_b     = source_hold;
 
-  assign first_difference = alu_a[FIRST_LSB +: STAMP_W] - alu_b[FIRST_LSB +: STAMP_W];
-  assign last_difference  = alu_a[LAST_LSB +: STAMP_W] - alu_b[LAST_LSB +: STAMP_W];
-  assign start_difference = alu_a[TIME_W-1:0] - alu_b[TIME_W-1:0];
-  assign end_difference   = alu_a[2*TIME_W-1:TIME_W] - alu_b[2*TIME_W-1:TIME_W];
+  // No summed field crosses bit 51, so the adder is cut there to shorten
+  // the carry chain.
+  assign alu_sum[SPLIT_LSB-1:0]      = alu_a[SPLIT_LSB-1:0] + alu_b[SPLIT_LSB-1:0];
+  assign alu_sum[WORD_W-1:SPLIT_LSB] = alu_a[WORD_W-1:SPLIT_LSB] + alu_b[WORD_W-1:SPLIT_LSB];
+
+  // Every fragment of a union lies in one epoch, so times and stamps are
+  // compared by their offsets within it.
+  assign first_lower = alu_a[FIRST_LSB +: EPOCH_TICK_W] < alu_b[FIRST_LSB +: EPOCH_TICK_W];
+  assign last_lower  = alu_a[LAST_LSB +: EPOCH_TICK_W] < alu_b[LAST_LSB +: EPOCH_TICK_W];
+  assign start_lower = alu_a[EPOCH_LSB-1:0] < alu_b[EPOCH_LSB-1:0];
+  assign end_lower   = alu_a[TIME_W +: EPOCH_LSB] < alu_b[TIME_W +: EPOCH_LSB];
 
   always_comb begin
     alu_out       = '0;
@@ -680,14 +675,14 @@ module seam_merger
       3'(SX_WORD): begin
         alu_saturated       = alu_sum[SX_GUARD];
         alu_out[SX_W-1:0]   = alu_saturated ? '1 : alu_sum[SX_W-1:0];
-        alu_out[LAST_LSB +: STAMP_W]  = alu_fresh || last_difference[STAMP_W-1] ?
+        alu_out[LAST_LSB +: STAMP_W]  = alu_fresh || last_lower ?
                                         alu_b[LAST_LSB +: STAMP_W] : alu_a[LAST_LSB +: STAMP_W];
         alu_out[FACING_LSB +: CHIPS]  = alu_a[FACING_LSB +: CHIPS] | alu_b[FACING_LSB +: CHIPS];
       end
       3'(SY_WORD): begin
         alu_saturated       = alu_sum[SY_GUARD];
         alu_out[SY_W-1:0]   = alu_saturated ? '1 : alu_sum[SY_W-1:0];
-        alu_out[FIRST_LSB +: STAMP_W] = alu_fresh || !first_difference[STAMP_W-1] ?
+        alu_out[FIRST_LSB +: STAMP_W] = alu_fresh || !first_lower ?
                                         alu_b[FIRST_LSB +: STAMP_W] : alu_a[FIRST_LSB +: STAMP_W];
       end
       3'(ST_WORD): begin
@@ -695,9 +690,9 @@ module seam_merger
         alu_out[ST_W-1:0]   = alu_saturated ? '1 : alu_sum[ST_W-1:0];
       end
       3'(TIMES_WORD): begin
-        alu_out[TIME_W-1:0]          = alu_fresh || !start_difference[TIME_W-1] ?
+        alu_out[TIME_W-1:0]          = alu_fresh || !start_lower ?
                                        alu_b[TIME_W-1:0] : alu_a[TIME_W-1:0];
-        alu_out[2*TIME_W-1:TIME_W]   = alu_fresh || end_difference[TIME_W-1] ?
+        alu_out[2*TIME_W-1:TIME_W]   = alu_fresh || end_lower ?
                                        alu_b[2*TIME_W-1:TIME_W] : alu_a[2*TIME_W-1:TIME_W];
       end
       default:
@@ -707,7 +702,10 @@ module seam_merger
   end
 
   always_ff @(posedge clk) begin
-    if (tag_ready.valid && tag_ready.kind == READ_SOURCE) source_hold <= union_data;
+    // b is registered a stage early, from the absorbed row as it leaves the
+    // RAM or from the fragment registers
+    if (tag_ready.valid && tag_ready.kind == READ_SOURCE)       source_hold <= union_data;
+    else if (tag_issued.valid && tag_issued.kind == READ_APPLY) source_hold <= fragment_operand;
     result       <= alu_out;
     result_word  <= tag_ready.word;
     result_valid <= !rst && tag_ready.valid && (tag_ready.kind == READ_APPLY || tag_ready.kind == READ_TARGET);
@@ -759,14 +757,12 @@ module seam_merger
   // decode registered a cycle ahead of the dispatch
   logic                    expected_held;
   logic                    stale_held;
-  logic                    blackout_held;
   logic [ITEMS-1:0]        items_held;
 
   always_ff @(posedge clk) begin
     facing_held   <= word_facing;
     expected_held <= expected;
     stale_held    <= stale;
-    blackout_held <= blackout_touch;
     items_held    <= items_valid;
     fragment_held <= fragment_next;
   end
@@ -830,8 +826,20 @@ module seam_merger
       mark_table[chip] <= stamp_of(word[TICK_W-1:0]);
   end
 
-  assign clear_pause = step == S_DROP_FINISH || step == S_BLACKOUT_SET;
-  assign table_read  = blackout_table[step == S_DROP_FINISH ? chip : clear_chip];
+  // An edge word is tested against the blackout of every other engine that
+  // has one, one engine per cycle while its lookups run. Clearing waits.
+  logic [CHIPS-1:0]        check_left;
+  logic [2:0]              check_engine;
+  logic                    checking;
+  logic                    check_hit;
+
+  assign check_engine = lowest_of_eight(check_left);
+  assign checking     = check_left != '0;
+  assign check_hit    = !later(word_stamp, table_read[STAMP_W-1:0]) &&
+                        epoch_of(word_stamp) == table_read[STAMP_W+1:STAMP_W];
+
+  assign clear_pause = step == S_DROP_FINISH || step == S_BLACKOUT_SET || checking;
+  assign table_read  = blackout_table[checking ? check_engine : step == S_DROP_FINISH ? chip : clear_chip];
   assign other_mark  = mark_table[clear_other];
   assign clear_miss  = clear_other != clear_chip && !later(other_mark, table_read[STAMP_W-1:0]);
 
@@ -1194,6 +1202,13 @@ module seam_merger
       endcase
 
     // ---------------------------------------------------------------- blackout clearing
+    if (step == S_DISPATCH && kind == KIND_EDGE && expected_held && !stale_held) begin
+      check_left <= blackout & ~chip_bit(chip);
+    end else if (checking) begin
+      check_left[check_engine] <= 1'b0;
+      if (check_hit) fragment_poisoned <= 1'b1;
+    end
+
     if (!clear_pause) begin
       clear_other  <= clear_other + 1'b1;
       clear_failed <= clear_failed || clear_miss;
@@ -1247,7 +1262,6 @@ module seam_merger
                 fragment_facing   <= '0;
                 edge_count        <= '0;
               end
-              if (kind == KIND_EDGE && blackout_held) fragment_poisoned <= 1'b1;
               poison_word  <= kind == KIND_POISON;
               word_blocked <= 1'b0;
               items_left   <= items_held;
@@ -1274,7 +1288,8 @@ module seam_merger
         if ((items_left & ~(ITEMS'(1) << item_index)) == '0) step <= S_DRAIN;
       end
 
-      S_DRAIN: if (!fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid && !root_split) begin
+      S_DRAIN: if (!fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid && !root_split &&
+                   !checking) begin
         if (word_blocked) begin
           fragment_blocked <= 1'b1;
           block_stamp      <= (fragment_blocked && later(block_stamp, word_stamp)) ? block_stamp : word_stamp;
@@ -1404,8 +1419,6 @@ module seam_merger
 
       S_BLACKOUT_SET: begin
         blackout[chip]        <= 1'b1;
-        blackout_limits[chip] <= raised_limit;
-        blackout_epochs[chip] <= raised_epoch;
         blackout_limit        <= raised_limit;
         blackout_epoch        <= raised_epoch;
         blackout_chip         <= chip;
@@ -1490,6 +1503,7 @@ module seam_merger
       clear_chip     <= '0;
       clear_other    <= '0;
       clear_failed   <= 1'b0;
+      check_left     <= '0;
       touched        <= '0;
     end
   end
