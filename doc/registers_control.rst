@@ -101,11 +101,11 @@ The time to the acknowledge is given below.
 ================================================  ========================
 Access                                            clk_sys cycles
 ================================================  ========================
-register read or write                            4
-port or record-path counter LOW read              6 to 27
+register read or write                            5
+port or record-path counter LOW read              10 to 34
 per-chip or record counter LOW read, LANE_TAP     about 20 to 70
 counter read during a counter clear               waits for the clear, up to about 250
-COMMAND that sends a shutter or calibration step  6 plus the clk_ref handshake, about 14
+COMMAND that sends a shutter or calibration step  7 plus the clk_ref handshake, about 15
 ================================================  ========================
 
 The read value is taken in two registered steps. The address first selects
@@ -124,8 +124,10 @@ Address  Name        Type  Reset  Content
 =======  ==========  ====  =====  ======================================================
 
 A settings register that is used in another clock reaches it through a
-snapshot handshake that runs all the time. Each transfer carries the whole
-settings word, so a change lands in one destination cycle, within about
+snapshot handshake that runs all the time. The settings of one clock cross
+in a few copies of at most 68 bits, which keeps each load enable local. A
+copy carries whole fields, and the offset terms of a chip share one copy,
+so a change of one register lands in one destination cycle, within about
 250 ns. JOIN_WINDOW and OFFSET_TRIM are idle-only, so every frame runs with
 one value. TRAIN_DWELL, LOSS_ERRORS and LOSS_SILENCE may change between two
 tap steps. A reset of the destination returns its copy to the reset values
@@ -210,8 +212,11 @@ the next HIGH read. Requests and replies carry a 4-bit tag from a counter
 without reset, so a reply that a clk_sys reset left behind never answers a
 later request.
 
-A LOW read of a clk_sys counter waits until the sweep of the clk_sys store
-reaches its entry, at most 21 cycles, and returns the value written there.
+The clk_sys store is swept over 24 slots in three groups of eight, one
+slot per cycle. The taken sum is picked within its group in the cycle of
+the take and between the groups one cycle later. A LOW read of a clk_sys
+counter waits until the sweep reaches its entry, at most 24 cycles, and
+returns the value written there.
 
 4.4 Clear
 ---------
@@ -359,14 +364,14 @@ chip_rst_n is low while CHIP_RESET bit c is set or PLL A is unlocked.
 
 The crossings of the unit are listed below.
 
-================  ================  ======================================  ===============
+================  ================  ======================================  ==================
 From              To                Signals                                 Block
-================  ================  ======================================  ===============
+================  ================  ======================================  ==================
 clk_sys           clk_core          counter request and clear, tag          handshake_xfer
 clk_core          clk_sys           counter reply, tag                      handshake_xfer
 clk_core          clk_sys           BALANCE                                 sync_bits
 clk_word (each)   clk_core          12 running totals                       handshake_xfer
-clk_word (each)   clk_sys           lane, training and calibration status   handshake_xfer
+clk_word (each)   clk_sys           lane, training and calibration status   handshake_xfer x 6
 clk_word (each)   clk_sys           prbs_request                            sync_bits
 clk_sys           clk_word (each)   mode_done                               sync_bits
 clk_sys           clk_word (each)   link settings, calibration toggle       handshake_xfer
@@ -377,9 +382,9 @@ clk_core          clk_ref           module time restart                     hand
 clk_ref           clk_sys           shutter line, calibration busy          sync_bits
 clk_core          clk_sys           draining                                sync_bits
 clk_core          clk_sys           DOWN_TIME, degraded, offset valid       handshake_xfer
-clk_sys           clk_core          join window, pile-up, offset terms      handshake_xfer
+clk_sys           clk_core          join window, pile-up, offset terms      handshake_xfer x 3
 none              clk_sys           PLL A and PLL B lock                    sync_bits
-================  ================  ======================================  ===============
+================  ================  ======================================  ==================
 
 9 Verification
 ==============
@@ -410,8 +415,8 @@ writes and their replies, and the offsets.
 The points below differ from the specification or the interface
 description, or depend on other units.
 
-* The unit uses about 7,700 LUTs against the 3,000 of its budget, and
-  clk_sys reaches about 127 MHz out of context against the aim of 167 MHz
+* The unit uses about 7,760 LUTs against the 3,000 of its budget, and
+  clk_sys reaches about 151 MHz out of context against the aim of 167 MHz
   (see the run record of the out-of-context runs).
 * The loss of a clk_core reset is taken up to about 2.5 us after the reset.
   It is exact only while no hit that enters after the reset leaves within
@@ -430,4 +435,7 @@ description, or depend on other units.
   cycles within which the interface description counts an event.
 * The register bus carries a status code (bus_status), which the bus of
   the common formats does not have.
+* The busy levels of the serial bus and of MDIO are registered before they
+  block a write. mdio_busy must therefore rise within two clk_sys cycles
+  of mdio_start.
 * BALANCE at 0x0034 is not in the register map of the specification.

@@ -403,14 +403,27 @@ module ccu_regs
       sys_offset_base[c] <= sys_delay_fine_flat[c] + offset_trim[c];
   end
 
-  snapshot_xfer #(.WIDTH(4 + 16 + CHIPS * 17), .RESET({4'd4, 16'd0, {(CHIPS * 17){1'b0}}})) core_settings (
+  // The settings cross in three copies to keep each load enable local. A
+  // chip's offset terms share one copy.
+  snapshot_xfer #(.WIDTH(4 + 16), .RESET({4'd4, 16'd0})) core_settings (
     .src_clk  (clk_sys),
     .src_rst  (sys_rst),
-    .src_data ({sys_join_window, sys_pileup, sys_offset_base, sys_delay_valid_flat}),
+    .src_data ({sys_join_window, sys_pileup}),
     .dst_clk  (clk_core),
     .dst_rst  (core_rst),
-    .dst_data ({join_window, pileup_threshold, offset_base, offset_known})
+    .dst_data ({join_window, pileup_threshold})
   );
+
+  for (genvar half = 0; half < 2; half++) begin : g_offset
+    snapshot_xfer #(.WIDTH(CHIPS / 2 * 17)) core_offsets (
+      .src_clk  (clk_sys),
+      .src_rst  (sys_rst),
+      .src_data ({sys_offset_base[half*4 +: 4], sys_delay_valid_flat[half*4 +: 4]}),
+      .dst_clk  (clk_core),
+      .dst_rst  (core_rst),
+      .dst_data ({offset_base[half*4 +: 4], offset_known[half*4 +: 4]})
+    );
+  end
 
   // ---------------------------------------------------------------- status from clk_core
   logic                          sys_draining;

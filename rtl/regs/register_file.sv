@@ -360,7 +360,7 @@ module register_file
   // BUS_PICK registers one of them, and BUS_EXEC only chooses the reply.
   logic [31:0] net_value, map_value;
   logic [6:0]  map_key;
-  logic [31:0] net_value_q, map_value_q;
+  logic [31:0] map_value_q;
   logic        known_now, writable_now;
   logic        is_array;
   logic        pick_array, pick_net;
@@ -385,21 +385,28 @@ module register_file
     endcase
   end
 
+  // both ports are selected here and the port in BUS_PICK
+  logic [1:0][31:0] port_value, port_value_q;
+
   always_comb begin
-    case (net_register)
-      4'h0:    net_value = {16'h0000, mac_high[port]};
-      4'h1:    net_value = mac_low[port];
-      4'h2:    net_value = own_ip[port];
-      4'h3:    net_value = udp_ports[port];
-      4'h4:    net_value = {16'h0000, dest_mac_high[port]};
-      4'h5:    net_value = dest_mac_low[port];
-      4'h6:    net_value = dest_ip[port];
-      4'h7:    net_value = {16'h0000, dest_port[port]};
-      4'h8:    net_value = {30'h0, port_control[port]};
-      4'h9:    net_value = {30'h0, port_paused[port], rx_clock_running[port]};
-      default: net_value = {mdio_busy[port], 15'h0000, mdio_data[port]};
-    endcase
+    for (int p = 0; p < 2; p++) begin
+      case (net_register)
+        4'h0:    port_value[p] = {16'h0000, mac_high[p]};
+        4'h1:    port_value[p] = mac_low[p];
+        4'h2:    port_value[p] = own_ip[p];
+        4'h3:    port_value[p] = udp_ports[p];
+        4'h4:    port_value[p] = {16'h0000, dest_mac_high[p]};
+        4'h5:    port_value[p] = dest_mac_low[p];
+        4'h6:    port_value[p] = dest_ip[p];
+        4'h7:    port_value[p] = {16'h0000, dest_port[p]};
+        4'h8:    port_value[p] = {30'h0, port_control[p]};
+        4'h9:    port_value[p] = {30'h0, port_paused[p], rx_clock_running[p]};
+        default: port_value[p] = {mdio_busy[p], 15'h0000, mdio_data[p]};
+      endcase
+    end
   end
+
+  assign net_value = port_value_q[port];
 
   always_ff @(posedge clk)
     if (bus_state == BUS_IDLE)
@@ -446,13 +453,13 @@ module register_file
     end
   end
 
-  assign value_now = pick_lane ? lane_value_q : pick_array ? chip_value_q : pick_net ? net_value_q : map_value_q;
+  assign value_now = pick_lane ? lane_value_q : pick_array ? chip_value_q : pick_net ? net_value : map_value_q;
 
   always_ff @(posedge clk) begin
     lane_value_q  <= lane_value;
     chip_value_q  <= chip_value;
     pick_lane     <= is_lane_tap;
-    net_value_q   <= net_value;
+    port_value_q  <= port_value;
     map_value_q   <= map_value;
     pick_array    <= is_array;
     pick_net      <= is_net;
@@ -584,8 +591,20 @@ module register_file
   end
 
   // ---------------------------------------------------------------- access
-  // a write that waits for idle or for a serial or MDIO operation
-  assign write_blocked = (idle_only && !idle) || (write_spi && spi_busy) || (write_mdio && mdio_busy[port]);
+  // A write waits for idle or for a serial or MDIO operation. The levels
+  // are registered, which is safe because the next access reaches BUS_EXEC
+  // at least five cycles after a command or operation is started.
+  logic       spi_busy_q;
+  logic [1:0] mdio_busy_q;
+  logic       idle_q;
+
+  always_ff @(posedge clk) begin
+    spi_busy_q  <= spi_busy;
+    mdio_busy_q <= mdio_busy;
+    idle_q      <= idle;
+  end
+
+  assign write_blocked = (idle_only && !idle_q) || (write_spi && spi_busy_q) || (write_mdio && mdio_busy_q[port]);
 
   logic calibrate_allowed;
 

@@ -25,18 +25,24 @@ module sys_counters #(
   // The inputs are registered, so a clear empties every event that arrived
   // before its cycle and keeps the one that arrives in it. Accumulators and
   // the store have no reset.
+  // The sweep runs over 24 slots in three groups of eight. Slots beyond the
+  // sources carry nothing.
+  localparam int SLOTS = 24;
+
   logic [4:0]                 sweep;
   logic [SOURCES-1:0][W-1:0]  add_q;
   logic [SOURCES-1:0][W-1:0]  accumulator;
-  logic [SOURCES-1:0][W-1:0]  sum;
+  logic [SLOTS-1:0][W-1:0]    sum;
   initial begin
     sweep       = '0;
     accumulator = '0;
   end
 
-  always_comb
+  always_comb begin
+    sum = '0;
     for (int s = 0; s < SOURCES; s++)
       sum[s] = accumulator[s] + add_q[s];
+  end
 
   always_ff @(posedge clk) begin
     add_q <= add;
@@ -44,7 +50,7 @@ module sys_counters #(
       if (clear || sweep == 5'(s)) accumulator[s] <= '0;
       else                          accumulator[s] <= sum[s];
     end
-    sweep <= (sweep == 5'(SOURCES - 1)) ? '0 : sweep + 1'b1;
+    sweep <= (sweep == 5'(SLOTS - 1)) ? '0 : sweep + 1'b1;
   end
 
   // ==========================================================================
@@ -53,23 +59,40 @@ module sys_counters #(
   logic               read_pending;
   logic [4:0]         read_slot;
   logic [SOURCES-1:0] zero_pending;
+  logic [SOURCES-1:0] zero_next;
   initial zero_pending = '0;
+  initial clear_busy   = 1'b0;
 
-  assign clear_busy = zero_pending != '0;
+  // clear_busy is a flop, because the shutter sequencing waits on it
+  always_comb begin
+    zero_next = zero_pending;
+    if (clear)
+      zero_next = '1;
+    else if (sweep < 5'(SOURCES))
+      zero_next[sweep] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    zero_pending <= zero_next;
+    clear_busy   <= zero_next != '0;
+  end
 
   // ==========================================================================
   // Fold pipeline
   // ==========================================================================
-  // An entry comes back only after SOURCES cycles, so the store needs no
-  // forwarding.
+  // The taken sum is picked within its group in the cycle of the take and
+  // between groups one cycle later. An entry comes back only after 24
+  // cycles, so the store needs no forwarding.
   (* ram_style = "block" *) logic [47:0] memory [32];
   logic [47:0] stored;
   initial for (int i = 0; i < 32; i++) memory[i] = '0;
 
+  logic [2:0][W-1:0] part_b;
   logic [W-1:0] delta_b;
-  logic [4:0]   index_b, index_c, index_d;
-  logic         zero_b, zero_c, zero_d;
-  logic         hit_b, hit_c, hit_d;
+  logic [4:0]   index_p, index_b, index_c, index_d;
+  logic         zero_p, zero_b, zero_c, zero_d;
+  logic         hit_p, hit_b, hit_c, hit_d;
+  logic [47:0]  stored_p;
   logic [47:0]  base_c;
   logic [W-1:0] delta_c;
   logic [24:0]  low_d;
@@ -77,11 +100,18 @@ module sys_counters #(
   logic [47:0]  value_d;
 
   always_ff @(posedge clk) begin
-    stored  <= memory[sweep];
-    delta_b <= sum[sweep];
-    index_b <= sweep;
-    zero_b  <= zero_pending[sweep];
-    hit_b   <= read_pending && !read_request && read_slot == sweep;
+    stored_p <= memory[sweep];
+    for (int k = 0; k < 3; k++)
+      part_b[k] <= sum[k * 8 + int'(sweep[2:0])];
+    index_p  <= sweep;
+    zero_p   <= sweep < 5'(SOURCES) && zero_pending[sweep];
+    hit_p    <= read_pending && !read_request && read_slot == sweep;
+
+    stored  <= stored_p;
+    delta_b <= part_b[index_p[4:3]];
+    index_b <= index_p;
+    zero_b  <= zero_p;
+    hit_b   <= hit_p;
 
     index_c <= index_b;
     zero_c  <= zero_b;
@@ -95,17 +125,13 @@ module sys_counters #(
     low_d   <= {1'b0, base_c[23:0]} + 25'(delta_c);
     high_d  <= base_c[47:24];
 
-    memory[index_d] <= value_d;
+    if (index_d < 5'(SOURCES))
+      memory[index_d] <= value_d;
   end
 
   assign value_d = {high_d + 24'(low_d[24]), low_d[23:0]};
 
   always_ff @(posedge clk) begin
-    if (clear)
-      zero_pending <= '1;
-    else
-      zero_pending[sweep] <= 1'b0;
-
     if (rst) begin
       read_pending <= 1'b0;
       read_done    <= 1'b0;

@@ -62,7 +62,16 @@ The fixes that followed, one run each:
 * the read value registered in a new BUS_PICK state, chip arrays picked by
   address bits,
 * address classes and the map key registered with the address, and the next
-  sweep slot of the clk_core store looked up a cycle early.
+  sweep slot of the clk_core store looked up a cycle early,
+* the serial bus choice registered, and blocked writes decided from
+  registered flags,
+* the busy levels of the serial bus and MDIO registered before they block a
+  write, then the idle level too,
+* the clk_sys store picks its taken sum within a group of eight in the cycle
+  of the take and between groups one cycle later,
+* both network blocks selected in BUS_SELECT and the port in BUS_PICK,
+* clear_busy of the clk_sys store taken from a flop (run 17 had failed on
+  it), and the clk_core settings split into three copies like the status.
 
 ## Results
 
@@ -79,11 +88,69 @@ The runs are given below in order.
 | 8   | BUS_PICK                                | 116.6   | 109.3    | 158.7   | 220.9       | 188.4       | 7,619 | 4   |
 | 9   | chip arrays by address bits             | 117.6   | 116.4    | 157.1   | 216.9       | 206.5       | 7,646 | 4   |
 | 10  | address classes registered at IDLE      | 123.7   | 105.7    | 149.5   | 221.7       | 238.8       | 7,634 | 4   |
-| 11  | next slot a cycle early                 | RESULT  |          |         |             |             | 7,678 | 4   |
+| 11  | next slot a cycle early                 | 127.1   | 126.8    | 161.4   | 233.1       | 212.2       | 7,678 | 4   |
+| 12  | serial choice registered                | 145.0   | 123.0    | 157.5   | 202.1       | 210.7       | 7,713 | 4   |
+| 13  | blocked writes from registered flags    | 127.4   | 126.1    | 161.3   | 226.7       | 216.3       | 7,632 | 4   |
+| 14  | busy levels registered                  | 151.5   | 117.7    | 168.4   | 224.1       | 242.2       | 7,608 | 4   |
+| 15  | clk_sys store picked in two steps       | 132.2   | 127.4    | 137.3   | 207.2       | 214.2       | 7,704 | 4   |
+| 16  | network blocks per port                 | 147.7   | 134.1    | 156.5   | 246.1       | 226.2       | 7,697 | 4   |
+| 17  | idle level registered                   | 121.6   | 121.0    | 157.0   | 172.3       | 187.7       | 7,737 | 4   |
+| 18  | clk_sys store clear_busy from a flop    | 142.4   | 126.2    | 136.1   | 242.3       | 233.5       | 7,695 | 4   |
+| 19  | clk_core settings in three copies       | 151.5   | 137.7    | 141.2   | 219.5       | 209.0       | 7,761 | 4   |
 
 Frequencies are in MHz. Run 10 failed clk_core on the slot lookup in front of
-the accumulator multiplexer, which run 11 moves a cycle earlier.
+the accumulator multiplexer, which run 11 moved a cycle earlier. From run 11
+on, clk_core holds its aim with 10 to 29 % to spare and the word clocks and
+clk_ref pass with wide margins. The last run reports:
+
+    Info: Max frequency for clock 'clk_word[1]': 209.03 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock 'clk_word[0]': 219.54 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock    'clk_core': 137.70 MHz (PASS at 107.01 MHz)
+    Info: Max frequency for clock     'clk_ref': 141.20 MHz (PASS at 53.00 MHz)
+    ERROR: Max frequency for clock     'clk_sys': 151.45 MHz (FAIL at 167.00 MHz)
+
+Its clk_sys path runs from the reply crossing through the tag compare and
+the counter-done select into the enable of the reply register, 6.60 ns
+against 5.99 ns:
+
+    Info:   clk-to-q  0.40  0.40 Source reply_crossing.bridge.read_state_TRELLIS_FF_Q_2.Q
+    Info:      setup  0.00  6.60 Source registers.reply_TRELLIS_FF_Q_13.CE
 
 ## What is still missed
 
-NOTES
+clk_sys misses its aim of 167 MHz by about 10 %. Its best figure is
+151.5 MHz (run 14 and the last run), and it met its own 125 MHz in every run
+from run 11 except run 17. The remaining paths are spread over the register
+file and the counter reply and no longer share one cause. A registered
+counter-done would take the last reported path off, and was not tried. The
+figure moves by up to 20 % between runs with small changes, so further
+stages should be judged over several seeds. Only seed 1 was run.
+
+The size misses its budget by a factor of about 2.6. Per block, each
+synthesized alone with the same flow:
+
+| Block          | LUT4  | CCU2C | LUTs  |
+|----------------|-------|-------|-------|
+| core_counters  | 1,630 | 641   | 2,912 |
+| register_file  | 1,988 | 33    | 2,054 |
+| sys_counters   | 460   | 200   | 860   |
+| time_core      | 412   | 208   | 828   |
+| word_side (x2) | 129   | 60    | 249   |
+| time_base      | 127   | 49    | 225   |
+| serial_control | 155   | 0     | 155   |
+
+The counters set the floor. Every source takes an event each cycle, and 32
+per-chip sources (overload, clustered, buffer_full and reset) and the 18 port
+sources take a 16-bit add, so an accumulator cannot be narrower than 16 bits
+however fast the sweep runs. With 8 x (4 x 16 + 4 x 9) + 21 x 16 + 3 x 8 =
+1,160 accumulator bits, at one LUT per bit for the adder and about 0.7 for
+the sweep multiplexer, the accumulators alone need about 1,950 LUTs. The
+register read path has about 1,700 readable bits, most of them settings
+that must stay in flops as outputs, and costs about 1,000 LUTs as a
+multiplexer. The budget of 3,000 LUTs is therefore out of reach while the
+hit-count and port-count inputs carry a full 16-bit add per source and
+cycle. It would come closer if the record path delivered one chip's
+hit count per cycle instead of eight, and if the network and settings
+readback moved into a block RAM, which needs a fifth EBR.
+
+Not checked: seeds other than 1, grade 7, the unit inside the full design.
