@@ -114,8 +114,8 @@ RAM is declared without a defined collision behaviour. A new hit preloads
 the accumulator, and a new row is merged with an empty row whose first time
 is the latest of the epoch, so S3 has one form for every role.
 
-Three changes to the schedule of Section 15.9 were made, each of them safe
-by the argument given.
+The changes to the schedule of Section 15.9 are listed below, each with the
+reason it is safe.
 
 * The target of a merge is the row of the lowest-index matching store entry,
   not the lowest touched row, and the further rows follow in entry order.
@@ -126,6 +126,16 @@ by the argument given.
   hit can join the row in that time unless another entry still names it, in
   which case the row stays open. A row whose last two entries leave in
   consecutive cycles is tested twice, and the second test finds it closed.
+* The store entries of a merged row take the target's number a cycle after
+  the merge. The next merge selects only among rows not yet merged, and an
+  issue never follows a merge directly, so no selection sees the old number.
+* Flags of a row named by the selection (freed by a merge, dropped, or
+  joined by an edge hit) change a cycle late. A row freed this way is not
+  offered for allocation until its flags have moved, and the close test
+  skips a row whose open flag is about to clear.
+* The free store entry, the free row and both full flags are registered in
+  the search cycle from the state that the following issue will see, that
+  is after the search's own expiry and the output's releases.
 
 4 Live-Hit Store
 ================
@@ -310,23 +320,25 @@ listed below, against the budget of one engine.
 ==================  ==========================  ===========================  ==========
 Figure              engine_rmw                  cluster_engine               Budget
 ==================  ==========================  ===========================  ==========
-LUT4                782                         5,746                        2,200
+LUT4                782                         5,454
 CCU2C               102                         1,023
+TRELLIS_COMB        1,016                       8,796                        2,200
 TRELLIS_DPR16X4     0                           77
 DP16KD              6                           8                            7
 MULT18X18D          3                           5                            8
-TRELLIS_FF          1,168                       4,123
-Fmax                141.9, 142.7, 145.0 MHz     83.8, 82.2, 83.2 MHz         107 MHz
+TRELLIS_FF          1,168                       4,424
+Fmax                141.9, 142.7, 145.0 MHz     86.9, 86.1, 86.3 MHz         107 MHz
 ==================  ==========================  ===========================  ==========
 
 The loop meets its aim with a third to spare. The whole engine meets
-clk_core on every seed but misses the 107 MHz aim. Its worst path runs from
-the row field of the selected store entry through the row select and the
-relabel compares.
+clk_core on every seed with less than 9 % of margin and misses the 107 MHz
+aim. Its worst paths run from the selected store entry through the row
+select to the row compares and row decoder, and from the list RAM through
+the watermark compares.
 
-The engine is over its budget of 2,200 LUTs. The parallel search of 32
-entries and the control of 32 rows dominate, because every store entry
-carries three subtractions and every row several set and clear sources.
+The engine is about four times over its LUT budget. The parallel search of
+32 entries, the row lists, and the control of 32 entries and 32 rows make
+up most of it, as the run record breaks down.
 
 9 Verification
 ==============

@@ -126,6 +126,7 @@ module cluster_engine
     node_read_data <= node_ram[node_read_address];
   end
 
+  // node allocation
   logic [NODE_W:0]       fresh_nodes;
   logic [NODE_W-1:0]     recycled_node;
   logic                  recycled_valid;
@@ -202,10 +203,12 @@ module cluster_engine
     end
   end
 
+  // neighbour vectors
   assign neighbour = near & adjacent & same_epoch;
   assign across    = near & adjacent & ~same_epoch;
   assign match     = neighbour & ~entry_region;
 
+  // box test
   always_comb begin
     logic [TICK_W-1:0] since;
     since     = item_tick - box_last;
@@ -235,7 +238,7 @@ module cluster_engine
   end
 
   // ==========================================================================
-  // Selection shared by issue, merge, drop and expiry
+  // Selection for issue, merge and drop
   // ==========================================================================
   function automatic logic [ROW_ID_W-1:0] row_index(input logic [ROWS-1:0] one_hot);
     logic [ROW_ID_W-1:0] index;
@@ -254,13 +257,13 @@ module cluster_engine
   logic [STORE-1:0]      select_rest;
   logic                  select_edge;
 
-  // The search loads the matches into the pending set, and every later
-  // phase starts from a registered one-hot entry, which keeps carry chains
-  // and phase muxes off the issue paths.
+  // Every phase selects from one registered one-hot entry, which keeps carry
+  // chains and phase multiplexers off the issue paths.
   assign select_from  = pending;
   assign select_entry = pending_first;
   assign select_any   = |pending_first;
 
+  // row of the selected entry
   always_comb begin
     select_row = '0;
     for (int e = 0; e < STORE; e++) if (select_entry[e]) select_row = select_row | entry_row[e];
@@ -275,8 +278,7 @@ module cluster_engine
 
   assign select_rest   = select_from & ~select_mates;
 
-  // The next expiry is picked a cycle ahead, so the search cycle starts from
-  // a register. A picked entry stays valid and dead until its own search.
+  // next expiry, picked a cycle ahead
   always_ff @(posedge clk) begin
     logic [STORE-1:0] candidates;
     candidates = entry_valid & entry_dead;
@@ -329,6 +331,7 @@ module cluster_engine
   logic                  close_push;
   logic [ROW_ID_W-1:0]   close_push_row;
 
+  // quarantine and target
   assign quarantine  = store_full || staged_region || (!select_any && rows_full) ||
                        (staged_edge && !node_available);
   assign target      = select_any ? select_row : free_row;
@@ -779,6 +782,7 @@ module cluster_engine
   logic                  fold_use;
   logic                  scan_use;
 
+  // scan and fold
   assign scan_use = (row_open[scan_index] || row_hold[scan_index]) && row_edge[scan_index];
 
   always_ff @(posedge clk) begin

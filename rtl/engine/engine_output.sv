@@ -120,6 +120,7 @@ module engine_output
 
   assign close_leave = held_valid && held_leave;
 
+  // cluster record
   cluster_t              cluster;
   logic [7:0]            flags;
   logic [CHIPS*CHIP_HITS_W-1:0] chip_hits;
@@ -189,6 +190,7 @@ module engine_output
   logic [X_W-1:0]        node_x;
   logic [Y_W-1:0]        node_y;
 
+  // word sources
   assign load      = !merge_valid || merge_ready;
   assign mark_step = watermark - mark_sent;
   assign mark_due  = !mark_step[TICK_W-1] && mark_step != '0;
@@ -213,6 +215,7 @@ module engine_output
   assign node_y    = code_y(ROW, node.code[9], node.code[7:0]);
   assign walk_last = walk_node == walk_tail;
 
+  // list walk
   always_comb begin
     if (start_poison || start_fragment)            node_address = list_head;
     else if (walk_valid && load && !walk_last)     node_address = node_next;

@@ -35,39 +35,62 @@ Each later run took one link out of that chain without changing the two cycles p
 
 ```
 run 1   Info: 6.50 ns logic, 20.96 ns routing     ERROR: Max frequency for clock 'clk': 36.42 MHz
-run 6   Info: 2.56 ns logic, 9.39 ns routing      ERROR: Max frequency for clock 'clk': 83.75 MHz (FAIL at 107.00 MHz)
+run 10  Info: 3.27 ns logic, 8.35 ns routing      ERROR: Max frequency for clock 'clk': 86.07 MHz (FAIL at 107.00 MHz)
 ```
 
-| Engine run | Change | Worst path | Fmax, seed 1 |
+| Engine run | Change | Worst path | Fmax |
 |---|---|---|---|
 | 1 | one issue cycle holding search and decisions | FIFO flag, search, encoder chain, list RAM write, 27.5 ns | 36.42 MHz |
 | 2 | search and issue in separate cycles, vectors registered between | phase, encoder chain, close push, list write, 22.2 ns | 45.07 MHz |
 | 3 | one-hot lowest entry on a carry chain, expiry picked a cycle ahead, list joins a cycle after the merge read, last flag from the next phase | phase, carry chain, row select, list write, 19.1 ns | 52.50 MHz |
 | 4 | selections held in one-hot registers, new edge node joined a cycle after the issue | row select, relabel compares, close push into the queue, 14.7 ns | 67.90 MHz |
 | 5 | close test a cycle after the expiry | row select, compares, pending carry chain, 13.6 ns | 73.64 MHz |
-| 6 | matches loaded straight into the pending set, close test two cycles after the expiry | store row field, row select, relabel compares, 11.9 ns | 83.75 MHz |
+| 6 | matches loaded straight into the pending set, close test two cycles after the expiry | store row field, row select, relabel compares, 11.9 ns | 83.75 / 82.20 / 83.17 MHz |
+| 7 | row flags by set and clear masks (443 LUT4 fewer) | store full flag, quarantine, target decoder, flag masks, 13.6 ns | 73.30 / 76.91 / 76.94 MHz |
+| 8 | free entry, free row and full flags registered in the search cycle | row select, decoder, flag masks, 12.2 ns | 81.98 / 85.32 / 89.79 MHz |
+| 9 | flags of selected rows changed a cycle late from registered masks | row select, decoder, dropped-row queue write enable, 11.9 ns | 86.03 / 83.84 / 87.10 MHz |
+| 10 | relabel and dropped-row queue push a cycle late | three paths near 11.6 ns, listed below | 86.88 / 86.07 / 86.28 MHz |
 
-Run 6 on seeds 2 and 3 gave 82.20 and 83.17 MHz. The engine therefore meets clk_core on all three
-seeds, with 2.4 % to 4.5 % of margin, and misses the 107 MHz aim. The remaining path runs from the row field of the selected store
-entry through the 32-way row select and the 32 row compares into the relabel enables, and more than
-three quarters of it is routing. The next step is to hold the selected row in a register beside the
-one-hot selection, which needs its value to follow a relabel in the same cycle.
+Run 7 shows that the masks alone put the store-full flag and the target decoder in front of every
+flag register, which run 8 took back out by registering the flags the issue needs.
 
-The resources of run 6 are listed below, against the budget of one engine.
+The engine meets clk_core on all three seeds of run 10, with 7.6 % to 8.6 % of margin, and misses
+the 107 MHz aim. Three paths of about 11.6 ns remain, and more than 70 % of each is routing.
 
-| Resource | Run 6 | Budget |
-|---|---|---|
-| LUT4 (yosys) | 5,746 | |
-| CCU2C (yosys) | 1,023 | |
-| TRELLIS_COMB (nextpnr) | 9,088 | 2,200 LUTs |
-| TRELLIS_FF | 4,123 | |
-| DP16KD | 8 | 7 |
-| MULT18X18D | 5 | 8 |
-| TRELLIS_DPR16X4 | 77 | |
+```
+seed 1  entry_row -> select_row -> select_mask -> late_over_set (LSR)       11.51 ns, 9.03 ns routing
+seed 2  entry_row -> select_row -> select_mates -> lowest -> pending_first  11.62 ns, 8.35 ns routing
+seed 3  scan_index -> list RAM -> two earlier() compares -> scan_min        11.59 ns, 8.35 ns routing
+```
+
+The scan and the flag path can be registered once more without changing behaviour. The pending
+path is the merge loop itself, from the selected entry through its row and the 32 row compares to
+the next selected entry, and it needs the selected row held in a register beside the one-hot
+entry.
+
+The resources of run 10 are listed below, against the budget of one engine.
+
+| Resource | Run 1 | Run 10 | Budget |
+|---|---|---|---|
+| LUT4 (yosys) | 5,411 | 5,454 | |
+| CCU2C (yosys) | 921 | 1,023 | |
+| TRELLIS_COMB (nextpnr) | 8,517 | 8,796 | 2,200 LUTs |
+| TRELLIS_FF | 3,912 | 4,424 | |
+| DP16KD | 8 | 8 | 7 |
+| MULT18X18D | 5 | 5 | 8 |
+| TRELLIS_DPR16X4 | 77 | 77 | |
+
+Removing parts of a copy of the engine and synthesizing it again shows where the logic goes. The
+parallel search costs about 620 LUT4 and 545 CCU2C, the row lists about 450 LUT4 and all 62
+distributed RAM cells of the issue stage, the watermark scan about 220 LUT4 and 75 CCU2C, the
+expiry close test about 285 LUT4, the loop 782 LUT4 and 102 CCU2C, and the output about 420 LUT4.
+The rest is the control of the 32 store entries and the 32 rows.
 
 ## Not met or not checked
 
-The engine misses the 107 MHz aim on every seed and leaves clk_core less than 5 % of margin. It is more than three times
-over its LUT budget and one block RAM over, which the whole design cannot absorb at eight engines.
+The engine misses the 107 MHz aim on every seed, with less than 9 % of margin on clk_core. It uses
+about four times its LUT budget (8,796 TRELLIS_COMB against 2,200) and one block RAM more than its
+budget, so eight engines (about 70,000 COMB cells) do not fit the device beside the other units.
 Grade 7 was not run. The out-of-context runs give no figure for the paths into and out of the
-engine, which the top-level run must cover.
+engine, which the top-level run must cover. `make engine-ooc` fails while the engine misses
+107 MHz, as intended.
