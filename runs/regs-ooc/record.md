@@ -75,6 +75,19 @@ The fixes that followed, one run each:
 
 ## Results
 
+The design before and after is compared below (run 2 and run 19).
+
+| Figure       | Target    | Before | After |
+|--------------|-----------|--------|-------|
+| clk_sys      | 167 MHz   | 75.9   | 151.5 |
+| clk_core     | 107 MHz   | 100.5  | 137.7 |
+| clk_ref      | 53 MHz    | 167.6  | 141.2 |
+| clk_word[0]  | 160 MHz   | 209.6  | 219.5 |
+| clk_word[1]  | 160 MHz   | 211.8  | 209.0 |
+| LUTs         | 3,000     | 9,157  | 7,761 |
+| Flip-flops   |           | 9,736  | 9,477 |
+| EBR          | 4         | 2      | 4     |
+
 The runs are given below in order.
 
 | Run | Change                                  | clk_sys | clk_core | clk_ref | clk_word[0] | clk_word[1] | LUTs  | EBR |
@@ -116,15 +129,20 @@ against 5.99 ns:
     Info:   clk-to-q  0.40  0.40 Source reply_crossing.bridge.read_state_TRELLIS_FF_Q_2.Q
     Info:      setup  0.00  6.60 Source registers.reply_TRELLIS_FF_Q_13.CE
 
+A run 20 registered the counter done and value once more. clk_sys fell to
+135.6 MHz on a network readback path (clk_core 123.0, clk_ref 176.5, word
+clocks 231.4 and 226.3 MHz, 7,774 LUTs), so the change was taken back and the
+committed design is the one of run 19.
+
 ## What is still missed
 
 clk_sys misses its aim of 167 MHz by about 10 %. Its best figure is
 151.5 MHz (run 14 and the last run), and it met its own 125 MHz in every run
 from run 11 except run 17. The remaining paths are spread over the register
-file and the counter reply and no longer share one cause. A registered
-counter-done would take the last reported path off, and was not tried. The
-figure moves by up to 20 % between runs with small changes, so further
-stages should be judged over several seeds. Only seed 1 was run.
+file and the counter reply and no longer share one cause. Registering the counter done
+(run 20) moved the worst path elsewhere and lost 16 MHz on seed 1. The figure
+moves by up to 20 % between runs with small changes, so further stages
+should be judged over several seeds. Only seed 1 was run.
 
 The size misses its budget by a factor of about 2.6. Per block, each
 synthesized alone with the same flow:
