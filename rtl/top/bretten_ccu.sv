@@ -1,19 +1,17 @@
 // ============================================================================
 // bretten_ccu.sv  --  device top: I/O ring and core
 // ============================================================================
-module bretten_ccu
-  import ccu_pkg::*;
-(
+module bretten_ccu (
   input  wire                   osc_25m,
-  input  wire  [LANES-1:0]      lane_p,
-  output wire  [CHIPS-1:0]      ref_p,
+  input  wire  [15:0]           lane_p,
+  output wire  [7:0]            ref_p,
   output wire                   shutter_p,
   input  wire  [1:0]            shutter_loop_p,
   output wire                   ctl_sclk,
   output wire                   ctl_mosi,
   input  wire                   ctl_miso,
-  output wire  [CHIPS-1:0]      ctl_sel_n,
-  output wire  [CHIPS-1:0]      chip_rst_n,
+  output wire  [7:0]            ctl_sel_n,
+  output wire  [7:0]            chip_rst_n,
   output wire                   eth0_txc,
   output wire  [3:0]            eth0_txd,
   output wire                   eth0_tx_ctl,
@@ -44,6 +42,8 @@ module bretten_ccu
   output wire  [3:0]            sdram_dqm
 );
 
+  import ccu_pkg::*;
+
   // ==========================================================================
   // Core boundary
   // ==========================================================================
@@ -64,10 +64,10 @@ module bretten_ccu
   logic                  pll_a_locked;
   logic                  pll_b_locked;
   logic [6:0]            domain_reset_request;
-  logic [LANES-1:0][3:0] lane_bits;
-  logic [LANES-1:0]      lane_delay_load_n;
-  logic [LANES-1:0]      lane_delay_move;
-  logic [LANES-1:0]      lane_delay_direction;
+  logic [15:0]     [3:0] lane_bits;
+  logic [15:0]           lane_delay_load_n;
+  logic [15:0]           lane_delay_move;
+  logic [15:0]           lane_delay_direction;
   logic [LANES-1:0]      lane_delay_cflag;
   logic [1:0][3:0]       loop_bits;
   logic [1:0]            loop_delay_load_n;
