@@ -38,7 +38,7 @@ its CHIP parameter set to the chip number. The loop is ``engine_rmw``
 ---------
 
 The ports are listed below. Every port is in clk_core, and every output
-except sort_ready is registered.
+except sort_ready and idle is registered.
 
 ==================  =====  ======  ==============================================================
 Port                Dir    Width   Function
@@ -366,7 +366,7 @@ flip                  the good case with one record bit inverted, which must fai
 ====================  ======================================================================
 
 The good and overload cases run at 0, 20 and 50 % stall in Verilator and
-the overload case once in Icarus. The Murphi counterexample tests of the
+once each in Icarus. The Murphi counterexample tests of the
 specification's Section 15.11 belong to the unit testbench and are not
 part of the smoke test. The smoke test checks that DOWN comes once and that
 at most one watermark, already in the output register, passes it. It does

@@ -47,9 +47,12 @@ test-engine-smoke: $(ENGINE_SIM) $(ENGINE_CASES)
 	    || { echo "FAIL test-engine-smoke: flip case ended without a FAIL line"; exit 1; }
 	iverilog -g2012 -s engine_smoke_tb -o $(ENGINE_BUILD)/smoke.vvp $(ENGINE_ALL) $(ENGINE_TB) \
 	    > $(ENGINE_BUILD)/icarus_build.log 2>&1 || { cat $(ENGINE_BUILD)/icarus_build.log; exit 1; }
-	vvp -n $(ENGINE_BUILD)/smoke.vvp +stim=tests/cases/engine_smoke_overload.stim > $(ENGINE_BUILD)/icarus.log 2>&1 || true
-	@grep -q '^PASS engine_smoke' $(ENGINE_BUILD)/icarus.log \
-	    || { tail -n 20 $(ENGINE_BUILD)/icarus.log; echo "FAIL test-engine-smoke: Icarus overload case"; exit 1; }
+	@for case in good overload; do \
+	    vvp -n $(ENGINE_BUILD)/smoke.vvp +stim=tests/cases/engine_smoke_$$case.stim \
+	        > $(ENGINE_BUILD)/icarus_$$case.log 2>&1 || true; \
+	    grep -q '^PASS engine_smoke' $(ENGINE_BUILD)/icarus_$$case.log \
+	        || { tail -n 20 $(ENGINE_BUILD)/icarus_$$case.log; echo "FAIL test-engine-smoke: Icarus $$case case"; exit 1; }; \
+	done
 	@echo "PASS test-engine-smoke"
 
 # ---------------------------------------------------------------- out-of-context timing

@@ -158,7 +158,10 @@ module engine_smoke_tb;
   endfunction
 
   task automatic build_reference();
-    int cluster_of [MAX_ITEMS];
+    int          cluster_of [MAX_ITEMS];
+    int          scan_j;
+    bit          scanning;
+    int unsigned gap;
     hit_total = 0;
     for (int i = 0; i < item_count; i++) begin
       parent[i]     = i;
@@ -167,21 +170,27 @@ module engine_smoke_tb;
     for (int i = 0; i < item_count; i++) begin
       if (item_advance[i]) continue;
       hit_total++;
-      for (int j = i - 1; j >= 0; j--) begin
-        int unsigned gap;
-        if (item_advance[j]) continue;
-        gap = (coarse(item_t[i]) - coarse(item_t[j])) & 28'hFFFFFFF;
-        if (gap > 64) break;
-        if (gap <= window &&
-            (item_x[i] + 1 >= item_x[j]) && (item_x[j] + 1 >= item_x[i]) &&
-            (item_y[i] + 1 >= item_y[j]) && (item_y[j] + 1 >= item_y[i])) begin
-          if ((item_t[i] >> 18) == (item_t[j] >> 18)) begin
-            parent[find(i)] = find(j);
-          end else begin
-            split_mark[i] = 1'b1;
-            split_mark[j] = 1'b1;
+      // Icarus mishandles a break after a continue here, so the scan is a
+      // while loop with an explicit end.
+      scan_j   = i - 1;
+      scanning = 1'b1;
+      while (scanning && scan_j >= 0) begin
+        if (!item_advance[scan_j]) begin
+          gap = (coarse(item_t[i]) - coarse(item_t[scan_j])) & 28'hFFFFFFF;
+          if (gap > 64) begin
+            scanning = 1'b0;
+          end else if (gap <= window &&
+                       (item_x[i] + 1 >= item_x[scan_j]) && (item_x[scan_j] + 1 >= item_x[i]) &&
+                       (item_y[i] + 1 >= item_y[scan_j]) && (item_y[scan_j] + 1 >= item_y[i])) begin
+            if ((item_t[i] >> 18) == (item_t[scan_j] >> 18)) begin
+              parent[find(i)] = find(scan_j);
+            end else begin
+              split_mark[i]      = 1'b1;
+              split_mark[scan_j] = 1'b1;
+            end
           end
         end
+        scan_j--;
       end
     end
 
