@@ -413,7 +413,10 @@ module seam_merger
   // holds when the release starts.
   assign quiet      = step == S_WAIT || step == S_DECODE || step == S_DISPATCH || step == S_LOOKUP || step == S_DRAIN ||
                       step == S_EDGE_DONE;
-  assign release_go = release_due && !keep && fragment_step == F_BETWEEN;
+  // A release may come between the words of a fragment. A union that may be
+  // released cannot be touched by it, because the sending engine's
+  // watermark already lies past the union's last edge time + W.
+  assign release_go = release_due;
 
   // ==========================================================================
   // Fragment being received
@@ -554,37 +557,31 @@ module seam_merger
   // ==========================================================================
   // Start-time products
   // ==========================================================================
-  // st is kept relative to the start of its epoch, so unions add without a
-  // re-base. A fragment adds q times its first time within the epoch on the
-  // way in, and a record takes q times its first time off on the way out,
-  // each by shift and add over the 18 offset bits.
+  // st stays relative to the union's first time. When two parts merge, the
+  // later part's charge times the difference of the first times is added,
+  // by shift and add over 18 offset bits while the other words are merged.
   logic                    multiply_start;
-  logic                    multiply_subtract;
-  logic [ST_W-1:0]         multiply_base;
   logic [Q_W-1:0]          multiply_factor;
   logic [EPOCH_LSB-1:0]    multiply_offset;
-
   logic                    multiply_busy;
-  logic                    multiply_minus;
   logic                    multiply_over;
   logic [ST_W-1:0]         multiply_sum;
   logic [ST_W-1:0]         multiply_addend;
   logic [EPOCH_LSB-1:0]    multiply_bits;
   logic [ST_W:0]           multiply_next;
   logic [ST_W-1:0]         multiply_result;
+  logic [ST_W-1:0]         st_hold;
+  logic [7:0]              flags_hold;
 
-  // A subtraction starts from the inverted base and inverts the result, so
-  // one adder serves both, and its carry marks an overflow either way.
   assign multiply_next   = {1'b0, multiply_sum} + {1'b0, multiply_addend};
-  assign multiply_result = multiply_over ? '1 : multiply_minus ? ~multiply_sum : multiply_sum;
+  assign multiply_result = multiply_over ? '1 : multiply_sum;
 
   always_ff @(posedge clk) begin
     if (multiply_start) begin
-      multiply_sum    <= multiply_subtract ? ~multiply_base : multiply_base;
+      multiply_sum    <= st_hold;
       multiply_addend <= ST_W'(multiply_factor);
       multiply_bits   <= multiply_offset;
-      multiply_minus  <= multiply_subtract;
-      multiply_over   <= multiply_base == '1;
+      multiply_over   <= st_hold == '1;
       multiply_busy   <= multiply_offset != '0;
     end else if (multiply_busy) begin
       if (multiply_bits[0]) begin
@@ -614,6 +611,10 @@ module seam_merger
   logic                    last_lower;
   logic                    start_lower;
   logic                    end_lower;
+  logic                    a_earlier;
+  logic [EPOCH_LSB-1:0]    start_delta;
+  logic [WORD_W-1:0]       st_operand;
+  logic                    merging;
 
   always_comb begin
     fragment_operand = '0;
@@ -621,7 +622,6 @@ module seam_merger
       3'(SUMS_WORD): begin
         fragment_operand[Q_LSB +: Q_W]          = fragment_q;
         fragment_operand[SIZE_LSB +: SIZE_W]    = fragment_size;
-        fragment_operand[FLAGS_LSB +: 8]        = fragment_flags | (fragment_split ? 8'(1 << FLAG_SPLIT) : 8'd0);
         fragment_operand[MEMBERS_LSB +: CHIPS]  = chip_bit(chip);
       end
       3'(SX_WORD): begin
@@ -633,7 +633,6 @@ module seam_merger
         fragment_operand[SY_W-1:0]              = fragment_sy;
         fragment_operand[FIRST_LSB +: STAMP_W]  = fragment_first;
       end
-      3'(ST_WORD):    fragment_operand[ST_W-1:0]     = multiply_result;
       3'(TIMES_WORD): fragment_operand[2*TIME_W-1:0] = word[2*TIME_W-1:0];
       3'(HITS_LO_WORD), 3'(HITS_HI_WORD):
         for (int lane = 0; lane < 4; lane++)
@@ -668,8 +667,6 @@ module seam_merger
         alu_saturated = alu_sum[Q_GUARD] || alu_sum[SIZE_GUARD];
         alu_out[Q_LSB +: Q_W]         = alu_sum[Q_GUARD] ? '1 : alu_sum[Q_LSB +: Q_W];
         alu_out[SIZE_LSB +: SIZE_W]   = alu_sum[SIZE_GUARD] ? '1 : alu_sum[SIZE_LSB +: SIZE_W];
-        alu_out[FLAGS_LSB +: 8]       = alu_a[FLAGS_LSB +: 8] | alu_b[FLAGS_LSB +: 8] |
-                                        (alu_saturated || merge_saturated ? 8'(1 << FLAG_SATURATED) : 8'd0);
         alu_out[MEMBERS_LSB +: CHIPS] = alu_a[MEMBERS_LSB +: CHIPS] | alu_b[MEMBERS_LSB +: CHIPS];
       end
       3'(SX_WORD): begin
@@ -686,8 +683,10 @@ module seam_merger
                                         alu_b[FIRST_LSB +: STAMP_W] : alu_a[FIRST_LSB +: STAMP_W];
       end
       3'(ST_WORD): begin
-        alu_saturated       = alu_sum[ST_GUARD] || (tag_ready.kind == READ_APPLY && multiply_over);
+        alu_saturated       = alu_sum[ST_GUARD] || multiply_over;
         alu_out[ST_W-1:0]   = alu_saturated ? '1 : alu_sum[ST_W-1:0];
+        alu_out[FLAGS_LSB +: 8] = alu_a[FLAGS_LSB +: 8] | alu_b[FLAGS_LSB +: 8] |
+                                  (alu_saturated || merge_saturated ? 8'(1 << FLAG_SATURATED) : 8'd0);
       end
       3'(TIMES_WORD): begin
         alu_out[TIME_W-1:0]          = alu_fresh || !start_lower ?
@@ -701,11 +700,43 @@ module seam_merger
     endcase
   end
 
+  // The product starts when the sums word is merged, with the difference
+  // of the first times taken from the times word merged just before.
+  assign merging         = tag_ready.valid && (tag_ready.kind == READ_APPLY || tag_ready.kind == READ_TARGET);
+  assign multiply_start  = merging && tag_ready.word == 3'(SUMS_WORD);
+  assign multiply_factor = a_earlier ? alu_b[Q_LSB +: Q_W] : alu_a[Q_LSB +: Q_W];
+  assign multiply_offset = alu_fresh ? '0 : start_delta;
+
+  always_comb begin
+    st_operand                   = '0;
+    st_operand[ST_W-1:0]         = multiply_result;
+    st_operand[FLAGS_LSB +: 8]   = flags_hold;
+  end
+
   always_ff @(posedge clk) begin
+    if (merging && tag_ready.word == 3'(TIMES_WORD)) begin
+      a_earlier   <= start_lower;
+      start_delta <= start_lower ? alu_b[EPOCH_LSB-1:0] - alu_a[EPOCH_LSB-1:0]
+                                 : alu_a[EPOCH_LSB-1:0] - alu_b[EPOCH_LSB-1:0];
+    end
+
     // b is registered a stage early, from the absorbed row as it leaves the
-    // RAM or from the fragment registers
-    if (tag_ready.valid && tag_ready.kind == READ_SOURCE)       source_hold <= union_data;
-    else if (tag_issued.valid && tag_issued.kind == READ_APPLY) source_hold <= fragment_operand;
+    // RAM, from the fragment registers, or from the product for st
+    if (tag_ready.valid && tag_ready.kind == READ_SOURCE && tag_ready.word == 3'(ST_WORD)) begin
+      st_hold    <= union_data[ST_W-1:0];
+      flags_hold <= union_data[FLAGS_LSB +: 8];
+    end else if (tag_ready.valid && tag_ready.kind == READ_SOURCE) begin
+      source_hold <= union_data;
+    end else if (tag_issued.valid && tag_issued.word == 3'(ST_WORD) &&
+                 (tag_issued.kind == READ_APPLY || tag_issued.kind == READ_TARGET)) begin
+      source_hold <= st_operand;
+    end else if (tag_issued.valid && tag_issued.kind == READ_APPLY) begin
+      source_hold <= fragment_operand;
+    end
+    if (step == S_COMMIT) begin
+      st_hold    <= fragment_st;
+      flags_hold <= fragment_flags | (fragment_split ? 8'(1 << FLAG_SPLIT) : 8'd0);
+    end
     result       <= alu_out;
     result_word  <= tag_ready.word;
     result_valid <= !rst && tag_ready.valid && (tag_ready.kind == READ_APPLY || tag_ready.kind == READ_TARGET);
@@ -873,28 +904,37 @@ module seam_merger
       union_hits[lane * CHIP_HITS_W +: CHIP_HITS_W] = union_data[lane * LANE_W +: CHIP_HITS_W];
 
   // word orders of the bursts
+  // Times come first for the first-time difference, sums next to start the
+  // product, and st last, so that it also takes every saturation.
   function automatic logic [2:0] apply_word(input logic [3:0] index);
     case (index)
-      4'd0:    return 3'(SX_WORD);
-      4'd1:    return 3'(SY_WORD);
-      4'd2:    return 3'(TIMES_WORD);
-      4'd3:    return 3'(HITS_LO_WORD);
-      4'd4:    return 3'(HITS_HI_WORD);
-      4'd5:    return 3'(ST_WORD);
-      default: return 3'(SUMS_WORD);
+      4'd0:    return 3'(TIMES_WORD);
+      4'd1:    return 3'(SUMS_WORD);
+      4'd2:    return 3'(SX_WORD);
+      4'd3:    return 3'(SY_WORD);
+      4'd4:    return 3'(HITS_LO_WORD);
+      4'd5:    return 3'(HITS_HI_WORD);
+      default: return 3'(ST_WORD);
     endcase
   endfunction
 
-  function automatic logic [2:0] release_word(input logic [3:0] index);
+  // A row merge reads each word of the absorbed row and then of the target,
+  // except st, whose absorbed value is the base of the product.
+  function automatic logic [2:0] merge_word(input logic [3:0] index);
     case (index)
-      4'd0:    return 3'(SUMS_WORD);
-      4'd1:    return 3'(TIMES_WORD);
-      4'd2:    return 3'(ST_WORD);
-      4'd3:    return 3'(SX_WORD);
-      4'd4:    return 3'(SY_WORD);
-      4'd5:    return 3'(HITS_LO_WORD);
-      default: return 3'(HITS_HI_WORD);
+      4'd0, 4'd1:   return 3'(TIMES_WORD);
+      4'd3, 4'd4:   return 3'(SUMS_WORD);
+      4'd5, 4'd6:   return 3'(SX_WORD);
+      4'd7, 4'd8:   return 3'(SY_WORD);
+      4'd9, 4'd10:  return 3'(HITS_LO_WORD);
+      4'd11, 4'd12: return 3'(HITS_HI_WORD);
+      default:      return 3'(ST_WORD);
     endcase
+  endfunction
+
+  function automatic logic merge_target(input logic [3:0] index);
+    return index == 4'd1 || index == 4'd4 || index == 4'd6 || index == 4'd8 || index == 4'd10 ||
+           index == 4'd12 || index == 4'd13;
   endfunction
 
   always_comb begin
@@ -917,11 +957,6 @@ module seam_merger
     free_push_row   = operand_row;
     free_pop        = 1'b0;
 
-    multiply_start    = 1'b0;
-    multiply_subtract = 1'b0;
-    multiply_base     = fragment_st;
-    multiply_factor   = fragment_q;
-    multiply_offset   = word[EPOCH_LSB-1:0];
 
     // own entries take the hit as poison at once and become union entries
     // at commit, so a repeated pixel in one fragment finds its first hit
@@ -960,7 +995,6 @@ module seam_merger
 
       S_COMMIT:
         if (!(fragment_poisoned || fragment_blocked || buffer_overflow)) begin
-          multiply_start = touched_any || free_count != '0;
           if (!touched_any && free_count != '0) begin
             free_pop        = 1'b1;
             root_write      = 1'b1;
@@ -975,15 +1009,15 @@ module seam_merger
 
       S_APPLY: begin
         issue_word = apply_word(word_index);
-        issue      = !(word_index == 4'd5 && multiply_busy);
+        issue      = !(word_index == 4'd6 && multiply_busy);
       end
 
       S_MERGE_READ: begin
-        issue      = 1'b1;
+        issue      = !(word_index == 4'd13 && multiply_busy);
         issue_kind = READ_SOURCE;
-        if (word_index[0]) issue_kind = READ_TARGET;
-        issue_word = word_index[3:1] == 3'd6 ? 3'(SUMS_WORD) : word_index[3:1] + 3'd1;
-        issue_row  = word_index[0] ? target : operand_row;
+        if (merge_target(word_index)) issue_kind = READ_TARGET;
+        issue_word = merge_word(word_index);
+        issue_row  = merge_target(word_index) ? target : operand_row;
       end
 
       S_REROOT: root_write = sweep_match;
@@ -1044,7 +1078,7 @@ module seam_merger
       S_RELEASE_READ: begin
         issue      = 1'b1;
         issue_kind = READ_OUT;
-        issue_word = release_word(word_index);
+        issue_word = word_index[2:0];
         issue_row  = operand_row;
       end
 
@@ -1080,14 +1114,6 @@ module seam_merger
       info_write_data.state = ROOT_DROPPED;
     end
 
-    // the record's st, once its first time and charge are in
-    if (tag_ready.valid && tag_ready.kind == READ_OUT && tag_ready.word == 3'(ST_WORD)) begin
-      multiply_start    = 1'b1;
-      multiply_subtract = 1'b1;
-      multiply_base     = union_data[ST_W-1:0];
-      multiply_factor   = out_data.q;
-      multiply_offset   = out_data.t_first[EPOCH_LSB-1:0];
-    end
   end
 
   // ==========================================================================
@@ -1180,8 +1206,11 @@ module seam_merger
             3'(SUMS_WORD): begin
               out_data.q      <= union_data[Q_LSB +: Q_W];
               out_data.size   <= union_data[SIZE_LSB +: SIZE_W];
-              out_data.flags  <= union_data[FLAGS_LSB +: 8];
               release_members <= union_data[MEMBERS_LSB +: CHIPS];
+            end
+            3'(ST_WORD): begin
+              out_data.st    <= union_data[ST_W-1:0];
+              out_data.flags <= union_data[FLAGS_LSB +: 8];
             end
             3'(SX_WORD): begin
               out_data.sx    <= union_data[SX_W-1:0];
@@ -1351,7 +1380,7 @@ module seam_merger
       end
 
       // each word of the absorbed row, then the same word of the target
-      S_MERGE_READ: if (word_index == 4'd13) begin
+      S_MERGE_READ: if (issue && word_index == 4'd13) begin
         sweep_row <= '0;
         step      <= S_REROOT;
       end
@@ -1460,10 +1489,9 @@ module seam_merger
 
       S_RELEASE_READ: if (word_index == 4'd6) step <= S_RELEASE_WAIT;
 
-      S_RELEASE_WAIT: if (!busy && !multiply_busy) step <= S_RELEASE_OUT;
+      S_RELEASE_WAIT: if (!busy) step <= S_RELEASE_OUT;
 
       S_RELEASE_OUT: begin
-        out_data.st    <= multiply_result;
         out_data.flags <= record_flags;
         out_valid      <= 1'b1;
         step           <= S_RELEASE_FREE;

@@ -212,6 +212,14 @@ module merge_smoke_tb;
     for (int i = 0; i < CHIPS; i++) mark(i, 1620);
     expect_record("two unions", 16, 4, longint'(11) * 16, a, SEAM, hits_of(0, 2, 1, 2));
 
+    // a fragment that starts before the union it joins re-bases the union's st
+    a = fine(1700, 1);
+    b = fine(1702, 3);
+    single(1, 256, 240, b, 7);
+    single(0, 255, 241, a, 5);
+    for (int i = 0; i < CHIPS; i++) mark(i, 1720);
+    expect_record("earlier fragment", 12, 2, longint'(7) * (b - a), a, SEAM, hits_of(0, 1, 1, 1));
+
     // a blocked hit's blackout drops another chip's open union, not its own
     a = fine(2100, 0);
     b = fine(2101, 0);
