@@ -91,6 +91,7 @@ module seam_merger
     F_BETWEEN, F_EDGES, F_SUM_X, F_SUM_Y, F_SUM_T, F_END
   } fragment_step_t;
 
+  (* fsm_encoding = "one-hot" *)
   step_t                         step;
   fragment_step_t                fragment_step;
   fragment_step_t                fragment_next;
