@@ -770,51 +770,67 @@ module cluster_engine
   // ==========================================================================
   // Watermark scan
   // ==========================================================================
-  // One row per cycle. A row merged away mid-scan folds its first edge time
-  // in a cycle later, and the result waits that cycle too. New edge hits are
-  // never older than now, so the minimum bounds every edge hit still to be
-  // sent.
+  // The scan visits only rows that hold edge hits, one per cycle, so it ends
+  // a few cycles after it starts when few rows have edge hits. A row merged
+  // away mid-scan folds its first edge time in a cycle later, and the start
+  // and the result take that fold too. New edge hits are never older than
+  // now, so the minimum bounds every edge hit still to be sent.
+  typedef enum logic { SCAN_START, SCAN_RUN } scan_state_t;
+
+  scan_state_t           scan_state;
+  logic [ROWS-1:0]       scan_todo;
+  logic                  scan_read;
   logic [TICK_W-1:0]     scan_min;
   logic [TICK_W-1:0]     scan_result;
   logic                  scan_done;
   logic [TICK_W-1:0]     watermark;
   logic [TICK_W-1:0]     fold_time;
   logic                  fold_use;
-  logic                  scan_use;
-
-  // scan and fold
-  assign scan_use = (row_open[scan_index] || row_hold[scan_index]) && row_edge[scan_index];
 
   always_ff @(posedge clk) begin
     logic [TICK_W-1:0] found;
+    logic [ROWS-1:0]   pick;
     found = scan_min;
-    if (scan_use) found = earlier(found, scan_list.first);
-    if (fold_use) found = earlier(found, fold_time);
+    if (scan_read) found = earlier(found, scan_list.first);
+    if (fold_use)  found = earlier(found, fold_time);
+    pick = scan_todo & (~scan_todo + 1'b1);
 
     fold_use  <= phase == PHASE_MERGE && row_edge[select_row];
     fold_time <= sel_list.first;
 
     if (rst) begin
-      scan_index <= '0;
-      scan_min   <= '1;
+      scan_state <= SCAN_START;
+      scan_read  <= 1'b0;
       scan_done  <= 1'b0;
       watermark  <= '0;
       fold_use   <= 1'b0;
     end else if (take && backwards) begin
-      scan_index <= '0;
-      scan_min   <= item_tick - 1'b1;
+      scan_state <= SCAN_START;
+      scan_read  <= 1'b0;
       scan_done  <= 1'b0;
       watermark  <= '0;
     end else begin
-      scan_index <= scan_index + 1'b1;
-      scan_done  <= scan_index == ROW_ID_W'(ROWS - 1);
-      if (scan_index == ROW_ID_W'(ROWS - 1)) begin
-        scan_result <= found;
-        scan_min    <= now - 1'b1;
-      end else begin
-        scan_min    <= found;
-      end
-      if (scan_done) watermark <= fold_use ? earlier(scan_result, fold_time) : scan_result;
+      case (scan_state)
+        SCAN_START: begin
+          if (scan_done) watermark <= fold_use ? earlier(scan_result, fold_time) : scan_result;
+          scan_done  <= 1'b0;
+          scan_min   <= fold_use ? earlier(now - 1'b1, fold_time) : now - 1'b1;
+          scan_todo  <= row_edge & (row_open | row_hold);
+          scan_read  <= 1'b0;
+          scan_state <= SCAN_RUN;
+        end
+        SCAN_RUN: begin
+          scan_min   <= found;
+          scan_read  <= |scan_todo;
+          scan_index <= row_index(pick);
+          scan_todo  <= scan_todo & ~pick;
+          if (~|scan_todo && !scan_read) begin
+            scan_result <= found;
+            scan_done   <= 1'b1;
+            scan_state  <= SCAN_START;
+          end
+        end
+      endcase
     end
   end
 

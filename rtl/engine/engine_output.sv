@@ -195,13 +195,14 @@ module engine_output
   assign mark_step = watermark - mark_sent;
   assign mark_due  = !mark_step[TICK_W-1] && mark_step != '0;
 
-  assign start_poison   = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
-                          poison_row_valid;
-  assign start_fragment = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
-                          !poison_row_valid && held_valid && held_edge;
+  // A due watermark goes ahead of dropped rows and fragments, whose rows
+  // still hold it back, but never ahead of a dropped edge hit.
   assign send_mark      = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
-                          !poison_row_valid && !(held_valid && held_edge) &&
                           mark_due;
+  assign start_poison   = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
+                          !mark_due && poison_row_valid;
+  assign start_fragment = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
+                          !mark_due && !poison_row_valid && held_valid && held_edge;
 
   assign list_row          = poison_row_valid && out_state == OUT_IDLE ? poison_row : held_row;
   assign poison_row_ready  = start_poison;
@@ -257,6 +258,10 @@ module engine_output
           end else if (poison_hit_ready) begin
             merge_word  <= {WORD_POISON, edge_payload(poison_hit.x, poison_hit.y, poison_hit.t)};
             merge_valid <= 1'b1;
+          end else if (send_mark) begin
+            merge_word  <= {WORD_WMARK, 40'd0, watermark};
+            merge_valid <= 1'b1;
+            mark_sent   <= watermark;
           end else if (start_poison || start_fragment) begin
             walk_fragment <= start_fragment;
             walk_valid    <= 1'b1;
@@ -266,10 +271,6 @@ module engine_output
             walk_epoch    <= start_fragment ? held_close.data.t_first[TIME_W-1:OFFSET_W]
                                             : list_epoch;
             out_state     <= OUT_WALK;
-          end else if (send_mark) begin
-            merge_word  <= {WORD_WMARK, 40'd0, watermark};
-            merge_valid <= 1'b1;
-            mark_sent   <= watermark;
           end
         end
 
