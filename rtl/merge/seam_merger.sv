@@ -448,6 +448,7 @@ module seam_merger
   // Union RAM, eight words per row
   // ==========================================================================
   logic                    issue;
+  logic                    scan_issue;
   read_kind_t              issue_kind;
   logic [2:0]              issue_word;
   logic [ROW_ID_W-1:0]     issue_row;
@@ -484,7 +485,7 @@ module seam_merger
       tag_issued <= '0;
       tag_ready  <= '0;
     end else begin
-      tag_issued.valid <= issue;
+      tag_issued.valid <= issue || scan_issue;
       tag_issued.kind  <= issue_kind;
       tag_issued.word  <= issue_word;
       tag_ready  <= tag_issued;
@@ -506,7 +507,6 @@ module seam_merger
 
   scan_step_t              scan_step;
   row_info_t               info_scan;
-  logic                    scan_issue;
   logic                    scan_flight;
   logic                    scan_ready;
   logic [CHIPS-1:0]        scan_facing;
@@ -1100,9 +1100,10 @@ module seam_merger
       default: ;
     endcase
 
-    // release scan, in cycles the sequencer leaves the union RAM alone
-    if (scan_issue) begin
-      issue      = 1'b1;
+    // The release scan reads in quiet cycles, when the sequencer leaves the
+    // union RAM alone. The address follows the step alone, so the scan's
+    // table read stays off the sequencer's paths.
+    if (quiet) begin
       issue_kind = READ_SCAN;
       issue_word = 3'(SX_WORD);
       issue_row  = scan_pointer;

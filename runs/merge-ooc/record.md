@@ -27,6 +27,7 @@ multiplier. Every run below failed it.
 | 15 | b operand registered a stage early, adder cut at bit 51, times compared within the epoch, blackout test one engine per cycle | 93.15 MHz | 4,135 | 10 | 2,039 |
 | 16 | st relative to the union's first time again, product only when two parts merge, releases allowed between the words of a fragment | 90.52 MHz | 4,153 | 10 | 2,112 |
 | 17 | sequencer state one-hot | 94.08 MHz | 4,167 | 10 | 2,144 |
+| 18 | scan read address chosen by the step alone | 95.54 MHz | 4,153 | 10 | 2,144 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
