@@ -263,18 +263,19 @@ from a four-entry queue.
 -------------
 
 The watermark is min(E, C - 1) of the specification. C is the coarse time
-of the latest sorter item. E is found by a scan that reads one row's first
-edge time per cycle and takes the minimum over every row that holds an edge
-hit, whether open, closing or dropped. A row merged away during a scan
-folds its first edge time in, and the result is published a cycle after the
-scan ends to take in a fold from the scan's last cycle. Edge hits that
-arrive later are never older than C, so the scan result bounds every edge
-hit still to be sent. Closing and dropped rows keep their edge time in the
-scan until their last word has been loaded, which gives the order that
+of the latest sorter item. E is found by a scan that visits, one per cycle,
+the rows that hold an edge hit, whether open, closing or dropped, and reads
+each row's first edge time. With one such row a scan takes four cycles. A
+row merged away during a scan folds its first edge time in, and the start
+and the result of a scan take in a fold from the cycle before. Edge hits
+that arrive later are never older than C, so the scan result bounds every
+edge hit still to be sent. Closing and dropped rows keep their edge time in
+the scan until their last word has been loaded, which gives the order that
 Section 15.2 asks for without holding the watermark while a close is in the
-pipeline. A WMARK is sent only when it exceeds the last one sent, when no
-DOWN, POISON, dropped row or fragment is waiting, and never inside a
-fragment.
+pipeline. For the same reason a due WMARK may go ahead of a waiting
+fragment or dropped row. It never goes ahead of DOWN or of a dropped edge
+hit, whose time the scan does not see, and never inside a fragment. A WMARK
+is sent only when it exceeds the last one sent.
 
 The engine restarts its watermark at 0 when the sorter's time moves
 backwards, which the sorter guarantees at each shutter opening.
@@ -320,21 +321,21 @@ listed below, against the budget of one engine.
 ==================  ==========================  ===========================  ==========
 Figure              engine_rmw                  cluster_engine               Budget
 ==================  ==========================  ===========================  ==========
-LUT4                782                         5,454
-CCU2C               102                         1,023
-TRELLIS_COMB        1,016                       8,796                        2,200
+LUT4                782                         5,656
+CCU2C               102                         1,004
+TRELLIS_COMB        1,016                       8,832                        2,200
 TRELLIS_DPR16X4     0                           77
 DP16KD              6                           8                            7
 MULT18X18D          3                           5                            8
-TRELLIS_FF          1,168                       4,424
-Fmax                141.9, 142.7, 145.0 MHz     86.9, 86.1, 86.3 MHz         107 MHz
+TRELLIS_FF          1,168                       4,458
+Fmax                141.9, 142.7, 145.0 MHz     90.0, 88.8, 86.5 MHz         107 MHz
 ==================  ==========================  ===========================  ==========
 
 The loop meets its aim with a third to spare. The whole engine meets
-clk_core on every seed with less than 9 % of margin and misses the 107 MHz
+clk_core on every seed with 8 % to 13 % of margin and misses the 107 MHz
 aim. Its worst paths run from the selected store entry through the row
-select to the row compares and row decoder, and from the list RAM through
-the watermark compares.
+select to the row compares and the row decoder, and from the watermark
+through the due test to the node RAM address.
 
 The engine is about four times over its LUT budget. The parallel search of
 32 entries, the row lists, and the control of 32 entries and 32 rows make
@@ -368,7 +369,14 @@ flip                  the good case with one record bit inverted, which must fai
 The good and overload cases run at 0, 20 and 50 % stall in Verilator and
 once each in Icarus. The Murphi counterexample tests of the
 specification's Section 15.11 belong to the unit testbench and are not
-part of the smoke test. The smoke test checks that DOWN comes once and that
+part of the smoke test. They run in the cluster testbench of the eight
+engines and the seam merger (tests/cases/unit_c), where 72 runs pass. Five
+runs fail, each with a seam-edge pixel that fires again a few ticks after
+its first cluster. The merger receives the second fragment before the
+facing engine's watermark has settled the first entry of that pixel and
+drops both as overload, while the reference model keeps them.
+
+The smoke test checks that DOWN comes once and that
 at most one watermark, already in the output register, passes it. It does
 not check fragments against a merger model, and it runs no grade 7 or
 top-level timing.

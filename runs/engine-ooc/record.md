@@ -35,7 +35,7 @@ Each later run took one link out of that chain without changing the two cycles p
 
 ```
 run 1   Info: 6.50 ns logic, 20.96 ns routing     ERROR: Max frequency for clock 'clk': 36.42 MHz
-run 10  Info: 3.27 ns logic, 8.35 ns routing      ERROR: Max frequency for clock 'clk': 86.07 MHz (FAIL at 107.00 MHz)
+run 11  Info: 3.05 ns logic, 8.21 ns routing      ERROR: Max frequency for clock 'clk': 88.83 MHz (FAIL at 107.00 MHz)
 ```
 
 | Engine run | Change | Worst path | Fmax |
@@ -49,33 +49,38 @@ run 10  Info: 3.27 ns logic, 8.35 ns routing      ERROR: Max frequency for clock
 | 7 | row flags by set and clear masks (443 LUT4 fewer) | store full flag, quarantine, target decoder, flag masks, 13.6 ns | 73.30 / 76.91 / 76.94 MHz |
 | 8 | free entry, free row and full flags registered in the search cycle | row select, decoder, flag masks, 12.2 ns | 81.98 / 85.32 / 89.79 MHz |
 | 9 | flags of selected rows changed a cycle late from registered masks | row select, decoder, dropped-row queue write enable, 11.9 ns | 86.03 / 83.84 / 87.10 MHz |
-| 10 | relabel and dropped-row queue push a cycle late | three paths near 11.6 ns, listed below | 86.88 / 86.07 / 86.28 MHz |
+| 10 | relabel and dropped-row queue push a cycle late | three paths near 11.6 ns | 86.88 / 86.07 / 86.28 MHz |
+| 11 | watermark scan over rows with edge hits only, due watermark ahead of fragments | row select to the late flag masks, 11.1 to 11.6 ns | 90.04 / 88.83 / 86.50 MHz |
 
 Run 7 shows that the masks alone put the store-full flag and the target decoder in front of every
 flag register, which run 8 took back out by registering the flags the issue needs.
 
-The engine meets clk_core on all three seeds of run 10, with 7.6 % to 8.6 % of margin, and misses
-the 107 MHz aim. Three paths of about 11.6 ns remain, and more than 70 % of each is routing.
+Run 11 was made for the merger rather than for timing. The cluster testbench showed merger drops
+when a seam pixel fires again a few ticks after its first cluster, because the facing engine's
+watermark came late, and the full 32-row scan was part of that delay. The engine meets clk_core on
+all three seeds of run 11, with 8.1 % to 12.6 % of margin, and misses the 107 MHz aim. The
+remaining paths of runs 10 and 11 are listed below, and more than 70 % of each is routing.
 
 ```
-seed 1  entry_row -> select_row -> select_mask -> late_over_set (LSR)       11.51 ns, 9.03 ns routing
-seed 2  entry_row -> select_row -> select_mates -> lowest -> pending_first  11.62 ns, 8.35 ns routing
-seed 3  scan_index -> list RAM -> two earlier() compares -> scan_min        11.59 ns, 8.35 ns routing
+run 10 seed 2  entry_row -> select_row -> select_mates -> lowest -> pending_first  11.62 ns, 8.35 ns routing
+run 10 seed 3  scan_index -> list RAM -> two earlier() compares -> scan_min        11.59 ns, 8.35 ns routing
+run 11 seed 1  entry_row -> select_row -> select_mask -> late_over_set (LSR)       11.11 ns, 8.44 ns routing
+run 11 seed 2  watermark -> due test -> fragment start -> node RAM address         11.26 ns, 8.21 ns routing
 ```
 
-The scan and the flag path can be registered once more without changing behaviour. The pending
-path is the merge loop itself, from the selected entry through its row and the 32 row compares to
-the next selected entry, and it needs the selected row held in a register beside the one-hot
-entry.
+The flag path, the scan and the due test can be registered once more without changing behaviour.
+The pending path is the merge loop itself, from the selected entry through its row and the 32 row
+compares to the next selected entry, and it needs the selected row held in a register beside the
+one-hot entry.
 
-The resources of run 10 are listed below, against the budget of one engine.
+The resources of run 11 are listed below, against the budget of one engine.
 
-| Resource | Run 1 | Run 10 | Budget |
+| Resource | Run 1 | Run 11 | Budget |
 |---|---|---|---|
-| LUT4 (yosys) | 5,411 | 5,454 | |
-| CCU2C (yosys) | 921 | 1,023 | |
-| TRELLIS_COMB (nextpnr) | 8,517 | 8,796 | 2,200 LUTs |
-| TRELLIS_FF | 3,912 | 4,424 | |
+| LUT4 (yosys) | 5,411 | 5,656 | |
+| CCU2C (yosys) | 921 | 1,004 | |
+| TRELLIS_COMB (nextpnr) | 8,517 | 8,832 | 2,200 LUTs |
+| TRELLIS_FF | 3,912 | 4,458 | |
 | DP16KD | 8 | 8 | 7 |
 | MULT18X18D | 5 | 5 | 8 |
 | TRELLIS_DPR16X4 | 77 | 77 | |
@@ -88,8 +93,8 @@ The rest is the control of the 32 store entries and the 32 rows.
 
 ## Not met or not checked
 
-The engine misses the 107 MHz aim on every seed, with less than 9 % of margin on clk_core. It uses
-about four times its LUT budget (8,796 TRELLIS_COMB against 2,200) and one block RAM more than its
+The engine misses the 107 MHz aim on every seed, with 8 % to 13 % of margin on clk_core. It uses
+about four times its LUT budget (8,832 TRELLIS_COMB against 2,200) and one block RAM more than its
 budget, so eight engines (about 70,000 COMB cells) do not fit the device beside the other units.
 Grade 7 was not run. The out-of-context runs give no figure for the paths into and out of the
 engine, which the top-level run must cover. `make engine-ooc` fails while the engine misses
