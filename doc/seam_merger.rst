@@ -16,11 +16,13 @@ through one sequencer that takes a single stream word at a time. Its rules are
 those of the Engine-to-Merger Protocol section of the specification (Section
 15), and this datasheet gives the implementation.
 
-Three stores hold the state. The edge map is one block RAM entry per seam-edge
-pixel and side of the ten seams. The union table keeps the state and root of
-its 64 rows in registers, and their sums in block RAM. The fragment buffer
-holds the edge hits of the fragment being received, so that their entries can
-be written under the union row at commit.
+The state is split by how it is accessed. The edge map is one block RAM entry
+per seam-edge pixel and side of the ten seams. The union table has 64 rows.
+Each row's root, state and two flags sit in distributed RAM, and its sums sit
+in a second block RAM as eight 72-bit words, of which seven hold the union and
+the eighth serves as one slot of the fragment buffer. Unions are merged one
+word at a time through a single 72-bit adder, so no register holds a whole
+union.
 
 2 Ports
 =======
@@ -46,7 +48,7 @@ idle               out    logic                no union held, no word or record 
 =================  =====  ===================  ==============================================
 
 Every ready output is low while rst is high and while the edge map is cleared
-after reset (Section 6).
+after reset (Section 5).
 
 3 Operation
 ===========
@@ -54,26 +56,28 @@ after reset (Section 6).
 3.1 Stream words
 ----------------
 
-A registered round-robin grant points at one engine. While the sequencer waits
-and no release is due, ready is raised for that engine, and its word is taken
-into a holding register. After the first EDGE word of a fragment the grant
-stays on that engine until FRAG_END. Words that arrive in an order the protocol
-does not allow set protocol_error (Section 3.6).
+A registered one-hot grant points at one engine. While the sequencer waits and
+no release is due, ready is raised for that engine and its word is taken into a
+holding register. After the first EDGE word of a fragment the grant stays on
+that engine until FRAG_END. The word is decoded in the next cycle and acted on
+in the one after, so every word costs at least three cycles.
 
-The sequencer costs the cycles below per word.
+The cycle costs measured in simulation with one-hit fragments are listed
+below.
 
-==================================  =======================================
-Word                                Cycles
-==================================  =======================================
-WMARK, DOWN, SUM_Q to SUM_T         3
-EDGE or POISON                      8 + n, n edge-map reads (3 to 7)
-FRAG_END, new union                 11 + 3 per edge hit
-FRAG_END, each union merged         12 + bits of the first-time difference
-release of one union                12
-==================================  =======================================
+====================================  ==============
+Work                                  Cycles
+====================================  ==============
+WMARK, DOWN, SUM_Q to SUM_T           3
+EDGE or POISON                        4 + n + 4, n edge-map reads (3 to 9)
+one-hit fragment, new union           45
+one-hit fragment joining a union      51
+release of one union                  about 20
+====================================  ==============
 
-A one-hit fragment that touches nothing therefore takes about 40 cycles, and
-one that joins a union about 60.
+A merge of two existing unions adds 14 union-RAM reads and a 64-cycle sweep
+(Section 3.3). A release adds the same sweep when the union has absorbed other
+rows.
 
 3.2 Lookup
 ----------
@@ -81,49 +85,101 @@ one that joins a union about 60.
 Each EDGE or POISON word reads up to nine edge-map entries: the one or two own
 entries of its pixel (a corner pixel sits on a column and a row seam), the
 three facing entries across each seam, and at the three four-chip corners the
-diagonal pixel of the opposite chip. The entry address is
-{seam, side, position}, with seams 0 to 5 for the column seams and 6 to 9 for
-the row seams. The entry holds valid, poison, the union row and coarse time
-bits [15:0] (the stamp).
+diagonal pixel of the opposite chip. The entry address is {seam, side,
+position}, with seams 0 to 5 for the column seams and 6 to 9 for the row
+seams. The entry holds valid, poison, the union row and coarse time bits
+[15:0] (the stamp).
 
-An own entry that is valid and not settled cannot be entered, and the word is
-marked blocked. Otherwise the hit is written at once as a poison entry with its
-stamp, so a pixel that repeats within the fragment finds its own first hit. The
-commit then rewrites the entry under the union row. A facing entry touches the
-word when the stamps lie within W and in the same epoch (stamp bits [15:14]).
-A poison entry, or a row whose root is DROPPED, poisons the fragment. A touched
-OPEN root is added to a 64-bit touched mask. A facing entry within W in another
-epoch sets the split flag of the fragment and of that root.
+The lookup is a pipeline of six stages: item address, RAM read, RAM output
+register, compare, root read and root state read. An own entry that is valid
+and not settled cannot be entered, and the word is marked blocked. Otherwise
+the hit is written at once as a poison entry, so a pixel that repeats within
+the fragment finds its own first hit, and the commit rewrites the entry under
+the union row. A facing entry touches the word when the stamps lie within W
+and in the same epoch (stamp bits [15:14]). A poison entry, or a row whose
+root is DROPPED, poisons the fragment. A touched OPEN root is added to a
+64-bit touched mask. A facing entry within W in another epoch sets the split
+flag of the fragment and of that root.
 
-The edge-map output passes through a second register, so the settled and
-window compares start from flip-flops. An entry is settled when every facing
-chip of its pixel has a watermark less W above its stamp. The watermarks less
-W are registered once per cycle, which can delay a decision by one cycle but
-never brings it forward.
+An entry is settled when every facing chip of its pixel has a watermark above
+its stamp + W. The stamp + W is formed as the RAM output is registered, and
+each of the eight watermark stamps is compared with it in parallel.
 
 3.3 Commit
 ----------
 
-At FRAG_END the first matching rule of Section 15.4 is applied. A drop counts
-the fragment's size for its chip, and each touched union is read, counted from
-its chip_hits and set DROPPED. A new union takes the lowest FREE row. A merge
-reads the touched roots in rising order into one accumulator and writes it to
-the lowest, and every row that named an absorbed root is pointed at the target
-in one cycle. Merging adds the sums with saturation and the re-base of Section
-5.1, where the product of charge and first-time difference is formed by shift
-and add, one bit per cycle. A difference of 2^18 bins or more cannot arise
-within one epoch and saturates st. The edge hits of the fragment are then
-entered under the target row.
+At FRAG_END the first matching rule of Section 15.4 is applied. The target of
+a new union is the row at the head of a free list, and the target of a merge
+is the lowest touched root. The fragment's words are then merged into the
+target, and each other touched root is merged into it as a row, in rising
+order.
 
-3.4 Release
+A merge issues one union-RAM read per cycle and writes each result three
+cycles later. For a fragment the b operand comes from the fragment registers.
+For a row it comes from the absorbed row, read one cycle before the same word
+of the target. The times word goes first, so that the difference of the two
+first times is known, and the sums word second, which starts the product of
+Section 3.4. The st word goes last and also takes every saturation of the
+merge into the flags. A new union is written as a fresh row, whose old RAM
+contents are replaced by zeros at the RAM output register.
+
+After the words, every row that named the absorbed root is pointed at the
+target by a sweep over the 64 entries of the root table, one per cycle, and
+the absorbed root's split flag passes to the target. The fragment's edge hits
+are then read back from the fragment buffer and entered under the target row,
+three cycles each.
+
+3.4 Union words
+---------------
+
+The layout of a union row is given below. A zero guard bit above each summed
+field stops its carry, so one adder serves every word and the guard bit gives
+the overflow. The adder is cut at bit 51, which no summed field crosses.
+
+=====  ===========================================================================
+Word   Fields (bits)
+=====  ===========================================================================
+0      q [25:0], guard [26], size [42:27], guard [43], member chips [51:44]
+1      sx [36:0], guard [37], last edge stamp [53:38], facing chips [61:54]
+2      sy [35:0], guard [36], first edge stamp [52:37]
+3      st [43:0], guard [44], flags [52:45]
+4      t_first [31:0], t_last [63:32]
+5      chip_hits of chips 0 to 3, 16 bits each at [15:0], [32:17], [49:34], [66:51]
+6      chip_hits of chips 4 to 7, same lanes
+7      fragment buffer slot: x, y and stamp of one edge hit [34:0]
+=====  ===========================================================================
+
+The sums and chip_hits are added, each sum held at its field maximum with
+the saturated flag. Member chips, facing chips and flags are ORed. The first
+time and first edge stamp take the minimum, and the last time and last edge
+stamp the maximum. All fragments of a union lie in one epoch, so these
+compares use only the offset within the epoch (18 bits of a time, 14 bits of
+a stamp).
+
+st is kept relative to the union's first time, as in the record. When two
+parts merge, the later part's charge times the difference of the first times
+is added to the sum of both st values. The product is formed by shift and add,
+one bit of the 18-bit difference per cycle, while the other words are merged,
+so it costs no cycles unless the difference has more than about ten bits. A
+new union and a release need no product.
+
+3.5 Release
 -----------
 
-A scan visits one row per cycle and tests the release rule of Section 15.6 on
-a distributed copy of each row's facing mask and last edge stamp. A result is
-kept only from a cycle that changes no row, so it still holds when the
-sequencer acts on it between fragments. An OPEN root is read, flagged and
-registered at out_data, and every row under it becomes FREE. A DROPPED root
-becomes FREE without a record.
+A scan tests the release rule of Section 15.6 on one root at a time. It reads
+the root's state from the row table and, for an OPEN or DROPPED root, word 1
+of its union row through the union RAM, then compares the last edge stamp + W
+with the watermark of every facing chip. The scan runs only in cycles that
+change no row (waiting, decoding and dispatching a word, lookups), and a cycle
+that may change a row sends it back to read the same root again. A passing root
+stays due until the sequencer starts the release, which it may do between any
+two stream words, including the words of one fragment. A root that may be
+released cannot be touched by the fragment in progress, because the sending
+engine's watermark already lies past the root's last edge stamp + W.
+
+An OPEN root is read, flagged and registered at out_data once the previous
+record has been taken. Its row, and through a sweep every row under it, returns
+to the free list. A DROPPED root is freed the same way without a record.
 
 The record flags are set as listed below.
 
@@ -138,19 +194,24 @@ saturated           a fragment carried it, or a merge add saturated
 overload neighbour  a fragment carried it
 ==================  =========================================================
 
-3.5 Poison and blackout
+3.6 Poison and blackout
 -----------------------
 
 A POISON word is looked up like an EDGE word, every touched union is dropped,
-and the hit is entered as poison. A blocked poison, or a dropped fragment with
-a blocked hit, sets or raises the blackout of its engine with the latest
-blocked stamp. A raise is followed by a pass over every OPEN root, each read
-from block RAM, that drops those holding another chip's fragment with a first
-edge stamp at most the blackout stamp plus W in the same epoch. One engine per
-cycle is tested for clearing, when every other engine's watermark exceeds the
-blackout stamp plus W.
+and the hit is entered as poison. A dropped union's chip_hits are sent to
+overload_add from words 5 and 6 as they are read, four chips at a time.
 
-3.6 Unexpected words
+A blocked poison, or a dropped fragment with a blocked hit, sets or raises the
+blackout of its engine. Each blackout is kept as its limit (stamp + W) and
+epoch in distributed RAM. A raise is followed by a pass over every OPEN root,
+reading words 0 and 2, which drops those holding another chip's fragment with
+a first edge stamp at most the limit in the same epoch. An EDGE word is tested
+against the blackout of each other engine that has one, one engine per cycle
+while its lookups run. Clearing tests one pair of engines per cycle, so a
+blackout is cleared within 64 cycles of every other watermark passing its
+limit.
+
+3.7 Unexpected words
 --------------------
 
 A word outside the order of Section 15.8, an EDGE or POISON below its engine's
@@ -164,22 +225,30 @@ A DOWN word always sets the degraded bit.
 
 The stores and their sizes are listed below.
 
-=================  ===========================  =============  ===========
-Store              Contents                     Size           Cell
-=================  ===========================  =============  ===========
-edge map           valid, poison, row, stamp    5120 x 24      block RAM
-union sums         meta and cluster_t, padded   64 x 6 x 72    block RAM
-fragment buffer    x, y, stamp                  64 x 35        block RAM
-row state, root    state, root, split flag      64 x 9         registers
-scan copy          facing mask, last stamp      64 x 24        distributed
-watermarks         coarse ticks                 8 x 28         registers
-blackouts          active, stamp                8 x 17         registers
-=================  ===========================  =============  ===========
+=================  ============================  =============  ===============
+Store              Contents                      Size           Cell
+=================  ============================  =============  ===============
+edge map           valid, poison, row, stamp     5120 x 24      8 block RAMs
+union words        Section 3.4                   512 x 72       2 block RAMs
+root table         root row                      64 x 6         distributed
+row table          state, absorbed rows, split   64 x 4         distributed
+free list          free rows in order of release 64 x 6         distributed
+watermarks         coarse ticks                  8 x 28         distributed
+watermark stamps   low 16 bits, two copies       8 x 16         registers, dist.
+blackouts          active, limit, epoch          8 x 19         registers, dist.
+touched mask       roots touched by a fragment   64             registers
+=================  ============================  =============  ===============
 
-The edge map needs 5120 x 24 = 122,880 bits, which is 6.7 block RAMs of
-18,432 bits before any layout loss. The union sums need 64 x 407 bits, held as
-six 72-bit words per row in two block RAMs. These two stores alone exceed the
-budget of 6 block RAMs (Section 8).
+The edge map of the protocol section needs 5120 x 24 = 122,880 bits, which is
+7 block RAMs of 18,432 bits by capacity alone. At a depth of 5120 a block RAM
+gives 2 bits (8K x 2) in one block, 4 bits in two (4K x 4), 9 bits in three
+(2K x 9) or 18 bits in five (1K x 18). The cheapest split of a 24-bit entry
+that is read in one access is 18 bits in five blocks and 6 bits in three, so
+the map takes 8 block RAMs. Seven would need entries packed across RAM words
+and written by read-modify-write. The union words need 64 x 7 x 72 = 32,256
+bits and a 72-bit port, which is two blocks. The merger therefore needs 10
+block RAMs as built and at least 9 by capacity. The budget of 6 block RAMs
+cannot be met with the edge map that the protocol section specifies.
 
 The stamp keeps 16 bits. An entry can stay unsettled while a facing engine
 holds an open cluster with an older edge hit, which is at most one epoch
@@ -188,16 +257,21 @@ settled entries in the read cycles that lookups leave free, at least one for
 each word taken, so one pass over 5120 entries takes at most about 56,000
 cycles (28,000 ticks) under continuous EDGE traffic. An entry is therefore
 compared with watermarks at most about 17,300 ticks below or 28,000 ticks
-above its stamp, both within the 32,768 ticks of a modular compare.
+above its stamp, both within the 32,768 ticks of a modular compare. Stamp
+compares take the sign of the difference only, which differs from a strict
+compare only at a distance of exactly 32,768 ticks.
 
 5 Reset and frame start
 =======================
 
 After rst the sequencer writes every edge-map entry to zero, one per cycle,
-which takes 5120 cycles (64 us), and only then raises ready. Watermarks,
-degraded bits, blackouts and the union table are cleared by rst.
-frame_start clears the degraded bits. Watermarks are not cleared at a frame
-start because module time runs on across frames and every compare is modular.
+which takes 5120 cycles (64 us), and only then raises ready. In the first 64
+of these cycles it also clears the row tables, fills the free list and clears
+the watermarks. Degraded bits, blackouts and the touched mask are cleared by
+rst. frame_start clears the degraded bits. Watermarks are not cleared at a
+frame start because module time runs on across frames and every compare is
+modular. join_window must not change while unions or blackouts are held,
+because a blackout keeps the limit formed with the W of its raise.
 
 6 Decisions beyond the protocol
 ===============================
@@ -213,7 +287,11 @@ as stated.
 * The watermarks keep 28 bits, and compares use their low 16 bits.
 * An abandoned fragment after a protocol error is counted as overload from its
   SUM_Q size, and its entries stay as poison.
-* Releases wait while a fragment is being received.
+* A release may come between the words of a fragment, for the reason given in
+  Section 3.5. Without it, a release would need four quiet cycles after a
+  commit and steady traffic would hold every union back.
+* New unions take rows in the order in which rows were freed, not the lowest
+  free row.
 * Section 9.3 still describes an unlimited watermark after a lost chip has
   drained. The merger follows Section 15.7, which keeps the ordinary watermark.
 
@@ -222,11 +300,12 @@ as stated.
 
 The smoke testbench ``tb/merge_smoke`` runs the cases below in Verilator and
 Icarus with W = 4 (``make test-merge-smoke``). Each case checks charge, size,
-st, t_first, flags and chip_hits of the record.
+st, t_first, flags and chip_hits of the record, and the overload counts where
+the case drops hits.
 
-=====================  ====================================================  ==========
+=====================  ====================================================  ==============
 Case                   Stimulus                                              Expected
-=====================  ====================================================  ==========
+=====================  ====================================================  ==============
 pair                   one-hit fragments at (255, 100) and (256, 101)        one record
 lone                   one fragment at (511, 50), nothing beside it          no seam flag
 corner                 (255, 255) on chip 0 and (256, 256) on chip 5         one record
@@ -234,19 +313,26 @@ poison after fragment  fragment at (256, 150), then POISON at (255, 150)      no
 down                   DOWN of chip 3, fragment of chip 2 at (767, 20)       degraded
 chain                  chips 0, 1 and 0 again, three first times             one record
 two unions             a two-hit fragment joins two unions of chip 1         one record
+earlier fragment       a fragment that starts before the union it joins      re-based st
+blackout pass          a blocked hit drops an open union of another chip     own union kept
+blackout touch         a word of another chip under the blackout             no record
+epoch end              a pair 4 ticks before an epoch boundary               full product
 protocol error         SUM_Q between fragments                               flag set
-=====================  ====================================================  ==========
+=====================  ====================================================  ==============
 
 The same run with every expected charge raised by one must fail
 (tests/cases/merge_smoke_wrong_charge.args), and the report check must reject
-a log without routing (tests/cases/merge_ooc_unrouted.log). The unit testbench
-with the counterexample tests of Section 15.11 and reset in mid-traffic is not
-part of this smoke test.
+a log without routing (tests/cases/merge_ooc_unrouted.log). The smoke run ends
+with the merger idle, which also checks that every row returned to the free
+list. The unit testbench with the counterexample tests of Section 15.11 and
+reset in mid-traffic is not part of this smoke test.
 
 8 Implementation
 ================
 
-``make merge-ooc`` synthesizes the merger alone and places and routes it
-out of context on the LFE5U-85F, grade 8, at 80 MHz, then checks the figures
-against the budget and a routed frequency of 106.7 MHz. The figures are kept
-in the out-of-context run record.
+``make merge-ooc`` synthesizes the merger alone and places and routes it out
+of context on the LFE5U-85F, grade 8, at 80 MHz with seed 1, then checks the
+figures against the budget and a routed frequency of 106.7 MHz. The figures
+of each run are kept in the out-of-context run record. The run meets the
+80 MHz clock but misses the margin, the LUT budget of 2,500 and the block RAM
+budget of 6 (Section 4).

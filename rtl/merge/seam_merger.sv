@@ -230,6 +230,7 @@ module seam_merger
   logic [ITEMS-1:0]        items_left;
   logic [3:0]              item_index;
   item_t                   item;
+  item_t                   lookup;
   logic                    poison_word;
 
   logic                    fetch_valid;
@@ -282,10 +283,10 @@ module seam_merger
   entry_t                  main_write_data;
   logic [X_W+Y_W-1:0]      scrub_pixel;
 
-  assign scrub_read  = step != S_INIT && step != S_LOOKUP && !clear_pending && !scrub_fetch && !scrub_probe;
+  assign scrub_read  = step != S_INIT && !lookup.valid && !clear_pending && !scrub_fetch && !scrub_probe;
   assign scrub_pixel = entry_pixel(scrub_pointer);
 
-  assign map_read_address  = step == S_LOOKUP ? item.address : scrub_pointer;
+  assign map_read_address  = lookup.valid ? lookup.address : scrub_pointer;
   assign map_write         = main_write || clear_pending;
   assign map_write_address = main_write ? main_write_address : clear_address;
   assign map_write_data    = main_write ? main_write_data : '0;
@@ -848,6 +849,10 @@ module seam_merger
   logic                    clear_failed;
   logic                    clear_pause;
   logic                    clear_miss;
+  logic                    tested;
+  logic                    tested_miss;
+  logic                    tested_last;
+  logic [2:0]              tested_chip;
   logic [STAMP_W+1:0]      table_read;
   logic [STAMP_W-1:0]      other_mark;
 
@@ -1162,9 +1167,12 @@ module seam_merger
   always_ff @(posedge clk) begin
 
     // ---------------------------------------------------------------- lookup pipeline
-    fetch_valid   <= step == S_LOOKUP && item.valid;
-    fetch_own     <= item.own;
-    fetch_address <= item.address;
+    // each item's address is registered before it goes to the RAM
+    lookup        <= item;
+    lookup.valid  <= step == S_LOOKUP && item.valid;
+    fetch_valid   <= lookup.valid;
+    fetch_own     <= lookup.own;
+    fetch_address <= lookup.address;
     probe_valid   <= fetch_valid;
     probe_own     <= fetch_own;
     probe_address <= fetch_address;
@@ -1240,14 +1248,18 @@ module seam_merger
       if (check_hit) fragment_poisoned <= 1'b1;
     end
 
+    // each pair's result is acted on a cycle after its test
+    tested      <= !clear_pause;
+    tested_miss <= clear_miss;
+    tested_last <= clear_other == 3'(CHIPS - 1);
+    tested_chip <= clear_chip;
     if (!clear_pause) begin
-      clear_other  <= clear_other + 1'b1;
-      clear_failed <= clear_failed || clear_miss;
-      if (clear_other == 3'(CHIPS - 1)) begin
-        if (!clear_failed && !clear_miss) blackout[clear_chip] <= 1'b0;
-        clear_chip   <= clear_chip + 1'b1;
-        clear_failed <= 1'b0;
-      end
+      clear_other <= clear_other + 1'b1;
+      if (clear_other == 3'(CHIPS - 1)) clear_chip <= clear_chip + 1'b1;
+    end
+    if (tested) begin
+      clear_failed <= (clear_failed || tested_miss) && !tested_last;
+      if (tested_last && !clear_failed && !tested_miss) blackout[tested_chip] <= 1'b0;
     end
 
     if (frame_start) degraded <= '0;
@@ -1319,8 +1331,8 @@ module seam_merger
         if ((items_left & ~(ITEMS'(1) << item_index)) == '0) step <= S_DRAIN;
       end
 
-      S_DRAIN: if (!fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid && !root_split &&
-                   !checking) begin
+      S_DRAIN: if (!lookup.valid && !fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid &&
+                   !root_split && !checking) begin
         if (word_blocked) begin
           fragment_blocked <= 1'b1;
           block_stamp      <= (fragment_blocked && later(block_stamp, word_stamp)) ? block_stamp : word_stamp;
@@ -1524,6 +1536,7 @@ module seam_merger
       blackout       <= '0;
       out_valid      <= 1'b0;
       protocol_error <= 1'b0;
+      lookup.valid   <= 1'b0;
       fetch_valid    <= 1'b0;
       probe_valid    <= 1'b0;
       touch_valid    <= 1'b0;
@@ -1533,6 +1546,7 @@ module seam_merger
       clear_chip     <= '0;
       clear_other    <= '0;
       clear_failed   <= 1'b0;
+      tested         <= 1'b0;
       check_left     <= '0;
       touched        <= '0;
     end

@@ -240,8 +240,16 @@ module merge_smoke_tb;
     single(0, 255, 180, a, 3);
     single(0, 255, 180, b, 4);
     single(1, 256, 181, c, 8);
+    if (dut.blackout != 8'h01) begin
+      $display("error: blackout touch: blackouts %b, expected chip 0 only", dut.blackout);
+      errors++;
+    end
     for (int i = 0; i < CHIPS; i++) mark(i, 2220);
     expect_none("blackout touch");
+    if (dut.blackout != '0) begin
+      $display("error: blackout touch: blackouts %b left after every watermark passed", dut.blackout);
+      errors++;
+    end
     if (overload[0] != 3 || overload[1] != 3) begin
       $display("error: blackout touch: overload %0d and %0d, expected 3 and 3", overload[0], overload[1]);
       errors++;

@@ -28,6 +28,8 @@ multiplier. Every run below failed it.
 | 16 | st relative to the union's first time again, product only when two parts merge, releases allowed between the words of a fragment | 90.52 MHz | 4,153 | 10 | 2,112 |
 | 17 | sequencer state one-hot | 94.08 MHz | 4,167 | 10 | 2,144 |
 | 18 | scan read address chosen by the step alone | 95.54 MHz | 4,153 | 10 | 2,144 |
+| 19 | lookup item address registered before the edge-map RAM | 94.46 MHz | 4,104 | 10 | 2,159 |
+| 20 | blackout clearing acts a cycle after each test | 101.13 MHz | 4,155 | 10 | 2,165 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
