@@ -330,8 +330,11 @@ module engine_output
 
   assign held_leave = held_edge ? (out_state == OUT_END && load) : to_divider;
 
-  assign idle = out_state == OUT_IDLE && !merge_valid && !div_valid &&
-                !capture_valid && !product_valid && !held_valid &&
+  // A waiting watermark word carries no hit, so it leaves the engine idle.
+  // Counting it as busy kept the pipeline from ever being empty, because the
+  // watermarks of eight engines keep the merger busy as module time runs.
+  assign idle = out_state == OUT_IDLE && !(merge_valid && merge_word[MERGE_WORD_W-1 -: 4] != WORD_WMARK) &&
+                !div_valid && !capture_valid && !product_valid && !held_valid &&
                 !down_pending && !poison_row_valid && !poison_hit_valid;
 
 endmodule
