@@ -42,3 +42,18 @@ $(CLUSTER_TESTS): test-cluster-%: $(CLUSTER_TB_SIM) model-build
 .PHONY: cluster-cases
 cluster-cases: model-build
 	python3 tb/cluster/make_cases.py $(UNIT_C_CASES) --generator $(BUILD)/model/ccu_gen
+
+# ---------------------------------------------------------------- Icarus
+CLUSTER_VVP := $(CLUSTER_TB_DIR)/icarus/cluster_tb.vvp
+
+$(CLUSTER_VVP): $(CLUSTER_TB_SRC)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -s cluster_tb -o $@ $(CLUSTER_TB_SRC) > $(CLUSTER_TB_DIR)/icarus/build.log 2>&1 \
+	    || { grep -v 'sorry: constant selects' $(CLUSTER_TB_DIR)/icarus/build.log | tail -n 20; \
+	         echo "FAIL test-cluster-icarus: build"; exit 1; }
+
+TESTS += test-cluster-icarus
+
+.PHONY: test-cluster-icarus
+test-cluster-icarus: $(CLUSTER_VVP) model-build
+	@tb/cluster/run_list.sh $@ $(UNIT_C_CASES)/icarus.runs $(CLUSTER_VVP) $(UNIT_C_MODEL) $(CLUSTER_TB_DIR)/icarus

@@ -9,8 +9,8 @@ module cluster_tb;
 
   localparam int SOURCES    = CHIPS + 1;
   localparam int MERGER     = CHIPS;
-  localparam int DEPTH      = 16384;
-  localparam int COMMANDS   = 400000;
+  localparam int DEPTH      = 4096;
+  localparam int COMMANDS   = 65536;
   localparam int DRAIN_IDLE = 400;
 
   // ==========================================================================
@@ -127,10 +127,12 @@ module cluster_tb;
   always @(posedge clk)
     for (int chip = 0; chip < CHIPS; chip++) begin
       if (sort_valid[chip] && sort_ready[chip]) begin
+        sort_t taken;
+        taken = sort_data[chip];
         stream_head[chip] <= stream_head[chip] + 1;
-        if (trace && sort_data[chip].kind == SORT_HIT)
-          $fwrite(result_file, "in %0d %0d %0d %0d %0d\n", chip, cycle, sort_data[chip].hit.t,
-                  sort_data[chip].hit.x, sort_data[chip].hit.y);
+        if (trace && taken.kind == SORT_HIT)
+          $fwrite(result_file, "in %0d %0d %0d %0d %0d\n", chip, cycle, taken.hit.t,
+                  taken.hit.x, taken.hit.y);
       end
       sort_hold[chip] <= ($urandom_range(99) < sort_stall);
     end
@@ -138,8 +140,7 @@ module cluster_tb;
   task automatic push(input int chip, input logic kind, input int unsigned t,
                       input int x, input int y, input int tot);
     sort_t item;
-    if (stream_tail[chip] - stream_head[chip] >= DEPTH - 1)
-      @(negedge clk iff (stream_tail[chip] - stream_head[chip] < DEPTH - 1));
+    while (stream_tail[chip] - stream_head[chip] >= DEPTH - 1) @(negedge clk);
     item.kind    = kind;
     item.hit.x   = X_W'(x);
     item.hit.y   = Y_W'(y);
@@ -188,7 +189,9 @@ module cluster_tb;
     end
 
   function automatic logic [3:0] word_kind(input int chip);
-    return merge_word[chip][71:68];
+    logic [MERGE_WORD_W-1:0] word;
+    word = merge_word[chip];
+    return word[71:68];
   endfunction
 
   always @(posedge clk)
@@ -242,14 +245,16 @@ module cluster_tb;
 
   // An engine carries only its own slot of chip_hits.
   task automatic write_cluster(input int source, input cluster_t sums);
-    longint unsigned charge;
-    charge = longint'(sums.q);
+    longint unsigned              charge;
+    logic [CHIPS*CHIP_HITS_W-1:0] chip_hits;
+    charge    = longint'(sums.q);
+    chip_hits = sums.chip_hits;
     if (corrupt_charge && clusters_seen == 0) charge = charge + 1;
     $fwrite(result_file, "cluster %0d %0d %0d %0d %0d %0d %0d %0d %0d", source, charge,
             sums.sx, sums.sy, sums.st, sums.size, sums.t_first, sums.t_last, sums.flags);
     for (int chip = 0; chip < CHIPS; chip++)
       if (source == MERGER || source == chip)
-        $fwrite(result_file, " %0d", sums.chip_hits[chip*CHIP_HITS_W +: CHIP_HITS_W]);
+        $fwrite(result_file, " %0d", chip_hits[chip*CHIP_HITS_W +: CHIP_HITS_W]);
       else
         $fwrite(result_file, " 0");
     $fwrite(result_file, "\n");
@@ -416,45 +421,42 @@ module cluster_tb;
     int unsigned arg [5];
     name = command_name[index];
     for (int n = 0; n < 5; n++) arg[n] = command_arg[index][n];
-    case (name)
-      "window": join_window = WINDOW_W'(arg[0]);
-      "hit":    push(int'(arg[0]), SORT_HIT, arg[1], int'(arg[2]), int'(arg[3]), int'(arg[4]));
-      "adv":    push(int'(arg[0]), SORT_ADVANCE, arg[1], 0, 0, 0);
-      "sync":   @(negedge clk iff streams_empty());
-      "wait":   repeat (arg[0]) @(negedge clk);
-      "tick": begin
-        if (!paced) begin
-          paced      = 1'b1;
-          pace_cycle = cycle;
-          pace_tick  = arg[0];
-        end
-        while (cycle < pace_cycle + longint'(pace) * longint'(arg[0] - pace_tick)) @(negedge clk);
+    if (name == "window") join_window = WINDOW_W'(arg[0]);
+    else if (name == "hit") push(int'(arg[0]), SORT_HIT, arg[1], int'(arg[2]), int'(arg[3]), int'(arg[4]));
+    else if (name == "adv") push(int'(arg[0]), SORT_ADVANCE, arg[1], 0, 0, 0);
+    else if (name == "sync") while (!streams_empty()) @(negedge clk);
+    else if (name == "wait") repeat (arg[0]) @(negedge clk);
+    else if (name == "tick") begin
+      if (!paced) begin
+        paced      = 1'b1;
+        pace_cycle = cycle;
+        pace_tick  = arg[0];
       end
-      "frame": begin
-        frame_start = 1'b1;
-        @(negedge clk);
-        frame_start = 1'b0;
-      end
-      "down": chip_down[arg[0]] = 1'b1;
-      "up": begin
-        chip_down[arg[0]] = 1'b0;
-        if (hold_up_delay[arg[0]] > 0) begin
-          link_hold[arg[0]]    = 1'b1;
-          hold_release[arg[0]] = cycle + longint'(hold_up_delay[arg[0]]);
-        end
-      end
-      "holdfrag": begin
+      while (cycle < pace_cycle + longint'(pace) * longint'(arg[0] - pace_tick)) @(negedge clk);
+    end
+    else if (name == "frame") begin
+      frame_start = 1'b1;
+      @(negedge clk);
+      frame_start = 1'b0;
+    end
+    else if (name == "down") chip_down[arg[0]] = 1'b1;
+    else if (name == "up") begin
+      chip_down[arg[0]] = 1'b0;
+      if (hold_up_delay[arg[0]] > 0) begin
         link_hold[arg[0]]    = 1'b1;
-        hold_partner[arg[0]] = int'(arg[1]);
-        hold_delay[arg[0]]   = int'(arg[2]);
+        hold_release[arg[0]] = cycle + longint'(hold_up_delay[arg[0]]);
       end
-      "holdup": hold_up_delay[arg[0]] = int'(arg[1]);
-      "end": ;
-      default: begin
-        $display("FAIL cluster-tb: unknown schedule command %s", name);
-        $finish;
-      end
-    endcase
+    end
+    else if (name == "holdfrag") begin
+      link_hold[arg[0]]    = 1'b1;
+      hold_partner[arg[0]] = int'(arg[1]);
+      hold_delay[arg[0]]   = int'(arg[2]);
+    end
+    else if (name == "holdup") hold_up_delay[arg[0]] = int'(arg[1]);
+    else if (name != "end") begin
+      $display("FAIL cluster-tb: unknown schedule command %s", name);
+      $finish;
+    end
   endtask
 
   // ==========================================================================

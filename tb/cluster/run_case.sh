@@ -17,9 +17,10 @@ while [ $# -gt 0 ]; do
 done
 
 mkdir -p "$out"
-for tool in "$sim" "$model"; do
-    [ -x "$tool" ] || { echo "FAIL $name: $tool missing"; exit 1; }
-done
+[ -x "$model" ] || { echo "FAIL $name: $model missing"; exit 1; }
+[ -f "$sim" ] || { echo "FAIL $name: $sim missing"; exit 1; }
+runner=("$sim")
+[[ "$sim" == *.vvp ]] && runner=(vvp -n "$sim")
 [ -f "$stim" ] || { echo "FAIL $name: $stim missing"; exit 1; }
 
 "$model" -o "$out/$name.rec" "$stim" > "$out/$name.model.log" 2>&1 \
@@ -27,6 +28,6 @@ done
 python3 "$here/schedule.py" "$stim" -o "$out/$name.sched" "${directives[@]}" \
     || { echo "FAIL $name: no schedule"; exit 1; }
 rm -f "$out/$name.result"
-"$sim" +schedule="$out/$name.sched" +result="$out/$name.result" "${plusargs[@]}" \
+"${runner[@]}" +schedule="$out/$name.sched" +result="$out/$name.result" "${plusargs[@]}" \
     > "$out/$name.sim.log" 2>&1
 python3 "$here/check.py" "$name" "$stim" "$out/$name.rec" "$out/$name.result"
