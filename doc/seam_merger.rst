@@ -207,9 +207,8 @@ epoch in distributed RAM. A raise is followed by a pass over every OPEN root,
 reading words 0 and 2, which drops those holding another chip's fragment with
 a first edge stamp at most the limit in the same epoch. An EDGE word is tested
 against the blackout of each other engine that has one, one engine per cycle
-while its lookups run. Clearing tests one pair of engines per cycle, so a
-blackout is cleared within 64 cycles of every other watermark passing its
-limit.
+while its lookups run. Clearing tests one pair of engines per free cycle, so
+a round over all blackouts takes 64 such cycles.
 
 3.7 Unexpected words
 --------------------
@@ -315,7 +314,7 @@ chain                  chips 0, 1 and 0 again, three first times             one
 two unions             a two-hit fragment joins two unions of chip 1         one record
 earlier fragment       a fragment that starts before the union it joins      re-based st
 blackout pass          a blocked hit drops an open union of another chip     own union kept
-blackout touch         a word of another chip under the blackout             no record
+blackout touch         a word of another chip under the blackout             no record, cleared
 epoch end              a pair 4 ticks before an epoch boundary               full product
 protocol error         SUM_Q between fragments                               flag set
 =====================  ====================================================  ==============
@@ -324,8 +323,17 @@ The same run with every expected charge raised by one must fail
 (tests/cases/merge_smoke_wrong_charge.args), and the report check must reject
 a log without routing (tests/cases/merge_ooc_unrouted.log). The smoke run ends
 with the merger idle, which also checks that every row returned to the free
-list. The unit testbench with the counterexample tests of Section 15.11 and
-reset in mid-traffic is not part of this smoke test.
+list.
+
+A second bench (``merge_rate_tb``) sends a noisy seam pixel pair, 40 one-hit
+fragments of chips 0 and 1 at (255, 100) and (256, 100), 8 ticks apart, each
+followed by its engine's WMARK. It passes when at least 30 unions are released
+while the fragments still arrive, each fragment takes at most 70 cycles, and
+all 40 records leave with no drop. The same run asking for 41 releases must
+fail (tests/cases/merge_rate_strict.args).
+
+The unit testbench with the counterexample tests of Section 15.11 and reset in
+mid-traffic is not part of these tests.
 
 8 Implementation
 ================

@@ -37,6 +37,16 @@ test-merge-smoke:
 	    > $(MERGE_BUILD)/icarus_build.log 2>&1 || { cat $(MERGE_BUILD)/icarus_build.log; echo "FAIL merge-icarus"; exit 1; }
 	vvp -n $(MERGE_BUILD)/merge_smoke_tb.vvp | tee $(MERGE_BUILD)/icarus.log
 	@grep -q '^PASS merge-smoke' $(MERGE_BUILD)/icarus.log
+	verilator --binary --timing -Wall -Wno-fatal --top-module merge_rate_tb -Mdir $(MERGE_BUILD)/obj_rate \
+	    -o merge_rate_tb $(MERGE_RTL) $(MERGE_TB)/merge_rate_tb.sv > $(MERGE_BUILD)/verilate_rate.log 2>&1 \
+	    || { tail -n 30 $(MERGE_BUILD)/verilate_rate.log; echo "FAIL merge-rate-verilate"; exit 1; }
+	$(MERGE_BUILD)/obj_rate/merge_rate_tb | tee $(MERGE_BUILD)/rate.log
+	@grep -q '^PASS merge-rate' $(MERGE_BUILD)/rate.log
+	$(MERGE_BUILD)/obj_rate/merge_rate_tb $$(grep -v '^#' tests/cases/merge_rate_strict.args) \
+	    > $(MERGE_BUILD)/rate_strict.log 2>&1 || true
+	@grep -q '^FAIL merge-rate: .* (at least 41)' $(MERGE_BUILD)/rate_strict.log \
+	    || { cat $(MERGE_BUILD)/rate_strict.log; echo "FAIL merge-rate-strict: an impossible rate passed"; exit 1; }
+	@echo "PASS merge-rate-strict"
 	@if python3 $(MERGE_TB)/ooc_check.py tests/cases/merge_ooc_unrouted.log > $(MERGE_BUILD)/unrouted.log; then \
 	    echo "FAIL merge-ooc-check: an unrouted log passed"; exit 1; fi
 	@echo "PASS merge-ooc-check"

@@ -279,6 +279,8 @@ module seam_merger
   logic                    clear_pending;
   logic [ENTRY_ADDR_W-1:0] clear_address;
   logic                    main_write;
+  logic                    write_possible;
+  logic                    clear_go;
   logic [ENTRY_ADDR_W-1:0] main_write_address;
   entry_t                  main_write_data;
   logic [X_W+Y_W-1:0]      scrub_pixel;
@@ -287,9 +289,14 @@ module seam_merger
   assign scrub_pixel = entry_pixel(scrub_pointer);
 
   assign map_read_address  = lookup.valid ? lookup.address : scrub_pointer;
-  assign map_write         = main_write || clear_pending;
-  assign map_write_address = main_write ? main_write_address : clear_address;
-  assign map_write_data    = main_write ? main_write_data : '0;
+  // The scrubber yields to any cycle in which the merger may write, which
+  // keeps the settled compare of an own entry off the scrubber's logic.
+  assign write_possible    = (probe_valid && probe_own) || step == S_INIT || step == S_REWRITE_COLUMN ||
+                             step == S_REWRITE_ROW;
+  assign clear_go          = clear_pending && !write_possible;
+  assign map_write         = main_write || clear_go;
+  assign map_write_address = clear_go ? clear_address : main_write_address;
+  assign map_write_data    = clear_go ? '0 : main_write_data;
   assign settle_facing     = probe_valid ? facing_held : scrub_facing;
 
   always_ff @(posedge clk) begin
@@ -304,18 +311,19 @@ module seam_merger
       if (scrub_read) begin
         fetch_scrub_address <= scrub_pointer;
         fetch_scrub_facing  <= facing_chips(scrub_pixel[X_W+Y_W-1:Y_W], scrub_pixel[Y_W-1:0]);
-        fetch_overwritten   <= main_write && main_write_address == scrub_pointer;
+        fetch_overwritten   <= write_possible && main_write_address == scrub_pointer;
         scrub_pointer       <= scrub_pointer == ENTRY_ADDR_W'(ENTRIES - 1) ? '0 : scrub_pointer + 1'b1;
       end
       scrub_address     <= fetch_scrub_address;
       scrub_facing      <= fetch_scrub_facing;
-      scrub_overwritten <= fetch_overwritten || (main_write && main_write_address == fetch_scrub_address);
+      scrub_overwritten <= fetch_overwritten || (write_possible && main_write_address == fetch_scrub_address);
       if (scrub_probe && map_read_data.valid && settled && !scrub_overwritten &&
-          !(main_write && main_write_address == scrub_address)) begin
+          !(write_possible && main_write_address == scrub_address)) begin
         clear_pending <= 1'b1;
         clear_address <= scrub_address;
       end
-      if (clear_pending && (!main_write || main_write_address == clear_address)) clear_pending <= 1'b0;
+      if (clear_go || (clear_pending && write_possible && main_write_address == clear_address))
+        clear_pending <= 1'b0;
     end
   end
 
@@ -1266,7 +1274,10 @@ module seam_merger
 
     if (out_valid && out_ready) out_valid <= 1'b0;
 
-    if (issue) word_index <= word_index + 1'b1;
+    // word counts of the bursts, kept apart from the other reads' conditions
+    if ((step == S_APPLY && !(word_index == 4'd6 && multiply_busy)) ||
+        (step == S_MERGE_READ && !(word_index == 4'd13 && multiply_busy)) || step == S_RELEASE_READ)
+      word_index <= word_index + 1'b1;
 
     case (step)
       S_INIT: begin
@@ -1379,7 +1390,7 @@ module seam_merger
       end
 
       // fragment words into the target row, W0 last so it takes every saturation
-      S_APPLY: if (issue && word_index == 4'd6) step <= S_MERGE_NEXT;
+      S_APPLY: if (word_index == 4'd6 && !multiply_busy) step <= S_MERGE_NEXT;
 
       S_MERGE_NEXT: if (!busy) begin
         fresh <= 1'b0;
@@ -1394,7 +1405,7 @@ module seam_merger
       end
 
       // each word of the absorbed row, then the same word of the target
-      S_MERGE_READ: if (issue && word_index == 4'd13) begin
+      S_MERGE_READ: if (word_index == 4'd13 && !multiply_busy) begin
         sweep_row <= '0;
         step      <= S_REROOT;
       end
