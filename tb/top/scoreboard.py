@@ -54,6 +54,7 @@ def read_stimulus(path):
 
 
 def read_fates(prefix):
+    """Fate and send time (ps) of every stimulus line, and the answer fates."""
     fates = {}
     answers = []
     for chip in range(CHIPS):
@@ -64,7 +65,7 @@ def read_fates(prefix):
             for text in handle:
                 fields = text.split()
                 if fields[0] == "word":
-                    fates[int(fields[2])] = fields[3]
+                    fates[int(fields[2])] = (fields[3], float(fields[4]))
                 elif fields[0] == "answer":
                     answers.append((int(fields[1]), fields[2]))
     return fates, answers
@@ -104,7 +105,7 @@ def read_packets(prefix):
 
 
 def read_info(prefix):
-    info = {"measured": {}, "trim": {}, "judge": {}, "counters": {}}
+    info = {"measured": {}, "trim": {}, "judge": {}, "counters": {}, "resets": []}
     path = f"{prefix}.info"
     if not os.path.exists(path):
         raise Failure(f"missing {path}")
@@ -117,6 +118,8 @@ def read_info(prefix):
                 key = (int(fields[1]), int(fields[2]))
                 info["measured"][key] = int(fields[3])
                 info["trim"][key] = int(fields[4])
+            elif fields[0] == "reset":
+                info["resets"].append((int(fields[1]), int(fields[2]), int(fields[3])))
             elif fields[0] == "judge":
                 info["judge"][int(fields[1])] = fields[2]
             elif fields[0] == "count":
@@ -147,10 +150,11 @@ def split_frames(items):
 
 
 # ---------------------------------------------------------------- aligned stimulus
-def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors):
+def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors, lost=None):
     """The stimulus frame as the device saw it: its own opening and closing
     times, its own offsets, no word that the chip could not send, and every
-    word that the link rules discard turned into an invalid type."""
+    word that the link rules discard turned into an invalid type. Words in
+    lost (stimulus line numbers) are left out."""
     opening, closing = dut_frame["open"], dut_frame["close"]
     lines = [f"# aligned from the stimulus for the device's frame at {opening}", f"window {window}"]
     offsets = {}
@@ -163,8 +167,8 @@ def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors)
     lines.append(f"shutter open {opening}")
     words = []
     for number, chip, lane, send, value in frame["words"]:
-        fate = fates.get(number, "pending")
-        if fate in ("unsent", "cut", "pending"):
+        fate = fates.get(number, ("pending", 0.0))[0]
+        if fate in ("unsent", "cut", "pending") or (lost and number in lost):
             continue
         if fate not in ("delivered", "error"):
             raise Failure(f"stimulus line {number}: word left {fate}")
@@ -179,6 +183,38 @@ def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors)
         lines.append(f"word {chip} {lane} {shifted} {value}")
     lines.append(f"shutter close {closing}")
     return "\n".join(lines) + "\n"
+
+
+# A word-clock reset discards what the side's lanes hold and everything that
+# arrives until the chips are retrained. Of each affected chip the sorter
+# therefore got the words sent before some cut shortly ahead of the reset.
+# Every cut within RESET_GUARD_PS of the reset is tried.
+RESET_GUARD_PS = 2.0e6
+SIDE_CHIPS = {0: range(0, 4), 1: range(4, 8)}
+
+
+def reset_cuts(frame, fates, resets):
+    """Sets of stimulus lines lost under each possible cut, or [None] when no
+    word-clock reset falls into the frame."""
+    cuts = [None]
+    for domain, seen_ps, _released_ps in resets:
+        if domain not in SIDE_CHIPS:
+            continue
+        chips = SIDE_CHIPS[domain]
+        times = []
+        for number, chip, _lane, _send, _value in frame["words"]:
+            fate, sent_ps = fates.get(number, ("pending", 0.0))
+            if chip in chips and fate in ("delivered", "error") and sent_ps >= seen_ps - RESET_GUARD_PS:
+                times.append((sent_ps, number))
+        if not times:
+            continue
+        times.sort()
+        certain = {number for sent_ps, number in times if sent_ps >= seen_ps}
+        uncertain = [(sent_ps, number) for sent_ps, number in times if sent_ps < seen_ps]
+        cuts = []
+        for k in range(len(uncertain) + 1):
+            cuts.append(certain | {number for _sent, number in uncertain[k:]})
+    return cuts
 
 
 def run(command):
@@ -228,14 +264,27 @@ def main():
                 raise Failure(f"frame {index}: no closing marker from the device")
             judge = info["judge"].get(index, "exact")
             stem = f"{args.prefix}.frame{index}"
-            with open(f"{stem}.stim", "w") as handle:
-                handle.write(aligned_stimulus(index, window, frame, dut_frame, info, fates, extra if index == 0 else []))
-            result = run([args.model, "-o", f"{stem}.model.rec", f"{stem}.stim"])
-            if result.returncode != 0:
-                raise Failure(f"frame {index}: ccu_model exited {result.returncode}: {result.stderr.strip()}")
-            for chip, values in read_counts(f"{stem}.model.rec").items():
-                for name in COUNTERS:
-                    model_total[chip][name] += values[name]
+            cuts = reset_cuts(frame, fates, info["resets"]) if judge == "subset" else [None]
+            model_lines = []
+            for cut_index, lost in enumerate(cuts):
+                cut_stem = stem if lost is None else f"{stem}.cut{cut_index}"
+                with open(f"{cut_stem}.stim", "w") as handle:
+                    handle.write(aligned_stimulus(index, window, frame, dut_frame, info, fates,
+                                                  extra if index == 0 else [], lost))
+                result = run([args.model, "-o", f"{cut_stem}.model.rec", f"{cut_stem}.stim"])
+                if result.returncode != 0:
+                    raise Failure(f"frame {index}: ccu_model exited {result.returncode}: {result.stderr.strip()}")
+                with open(f"{cut_stem}.model.rec") as handle:
+                    model_lines += [text for text in handle if text.split()[:1] in (["record"], ["marker"])]
+                if cut_index == 0:
+                    for chip, values in read_counts(f"{cut_stem}.model.rec").items():
+                        for name in COUNTERS:
+                            model_total[chip][name] += values[name]
+            if cuts != [None]:
+                print(f"frame {index}: model run for {len(cuts)} cuts ahead of the word-clock reset")
+                with open(f"{stem}.model.rec", "w") as handle:
+                    handle.write(f"# model records of frame {index} under every cut\n")
+                    handle.writelines(model_lines)
             with open(f"{stem}.dut.rec", "w") as handle:
                 handle.write(f"# device records of frame {index}\n")
                 handle.write("\n".join(dut_frame["lines"]) + "\n")
