@@ -186,19 +186,35 @@ module cluster_engine
   assign take_hit   = take && sort_data.kind == SORT_HIT;
 
   // Ages are six bits wide. Every entry still live is at most W + 1 ticks
-  // old, so any step below 32 ticks keeps ages exact, and a longer one
-  // expires the whole store.
+  // old, so any step below 32 ticks keeps ages below 48, and a longer one
+  // expires the whole store. Each entry then needs one subtraction, of its
+  // time from the item tick less W + 1, whose result lies in -16 .. 45 and is
+  // read modulo 64: 48 and above is inside the window, 1 to 47 has expired.
+  logic [AGE_W-1:0]      age_base;
+  logic [7:0]            hit_x_before, hit_y_before;
+  logic [3:0]            x_offsets, y_offsets;
+
+  assign age_base     = item_tick[AGE_W-1:0] - AGE_W'(window) - 1'b1;
+  assign hit_x_before = hit_x - 1'b1;
+  assign hit_y_before = hit_y - 1'b1;
+
+  // Offsets of the entry from the pixel before the hit, where offset 0 of
+  // pixel 0 and offset 2 of pixel 255 wrapped around the chip.
+  assign x_offsets    = {1'b0, hit_x != 8'hFF, 1'b1, hit_x != 8'h00};
+  assign y_offsets    = {1'b0, hit_y != 8'hFF, 1'b1, hit_y != 8'h00};
+
   always_comb begin
     for (int e = 0; e < STORE; e++) begin
-      logic [AGE_W-1:0] age;
-      logic [8:0]       dx, dy;
-      age           = item_tick[AGE_W-1:0] - entry_time[e];
-      dx            = {1'b0, entry_x[e]} - {1'b0, hit_x};
-      dy            = {1'b0, entry_y[e]} - {1'b0, hit_y};
-      near[e]       = entry_valid[e] && !entry_dead[e] && !jump && age <= AGE_W'(window);
-      expire[e]     = entry_valid[e] && (jump || age > AGE_W'(window) + 1'b1);
-      adjacent[e]   = (dx == 9'd0 || dx == 9'd1 || dx == 9'h1FF) &&
-                      (dy == 9'd0 || dy == 9'd1 || dy == 9'h1FF);
+      logic [AGE_W-1:0] late;
+      logic [7:0]       dx, dy;
+      logic             in_window;
+      late          = age_base - entry_time[e];
+      dx            = entry_x[e] - hit_x_before;
+      dy            = entry_y[e] - hit_y_before;
+      in_window     = late[AGE_W-1] && late[AGE_W-2];
+      near[e]       = entry_valid[e] && !entry_dead[e] && !jump && in_window;
+      expire[e]     = entry_valid[e] && (jump || (!in_window && late != '0));
+      adjacent[e]   = dx[7:2] == '0 && x_offsets[dx[1:0]] && dy[7:2] == '0 && y_offsets[dy[1:0]];
       same_epoch[e] = entry_parity[e] == item_tick[COARSE_W];
     end
   end
@@ -583,6 +599,20 @@ module cluster_engine
     end
   end
 
+  // Entries of a merged row take the target a cycle after the merge. The
+  // next merge selects only among other rows, and no issue follows a merge
+  // directly, so the relabel and the new entry share one row value.
+  logic [ROW_ID_W-1:0]   row_label;
+  logic [STORE-1:0]      row_write;
+
+  assign row_label = phase == PHASE_ISSUE ? target : op_target;
+  assign row_write = relabel | ((phase == PHASE_ISSUE && (!quarantine || !store_full)) ? free_entry : '0);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < STORE; e++)
+      if (row_write[e]) entry_row[e] <= row_label;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid    <= '0;
@@ -597,12 +627,6 @@ module cluster_engine
       absorbed_valid <= 1'b0;
       join_valid     <= 1'b0;
       relabel        <= '0;
-
-      // Entries of a merged row take the target a cycle after the merge. The
-      // next merge selects only among other rows, and no issue follows a
-      // merge directly.
-      for (int e = 0; e < STORE; e++)
-        if (relabel[e]) entry_row[e] <= op_target;
 
       if (join_valid) begin
         op_list <= joined_list;
@@ -651,7 +675,6 @@ module cluster_engine
                 entry_time[e]   <= staged_tick[AGE_W-1:0];
                 entry_x[e]      <= staged_hit.x[7:0];
                 entry_y[e]      <= staged_hit.y[7:0];
-                entry_row[e]    <= target;
               end
             end
           end

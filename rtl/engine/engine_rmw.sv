@@ -27,11 +27,13 @@ module engine_rmw
   // ==========================================================================
   // Table
   // ==========================================================================
-  // Reads that meet a write to the same row at one edge are served by the
-  // history register, so the RAM need not define that case.
+  // The RAM is written from the merge result at the edge that loads S4, so
+  // a read at that edge is the only one left to forward, from S4. The RAM
+  // need not define that case.
   (* ram_style = "block", no_rw_check *)
   row_t                  table_ram [ROWS];
   row_t                  read_data;
+  logic                  writes;
 
   typedef struct packed {
     logic                valid;
@@ -40,12 +42,6 @@ module engine_rmw
   } write_t;
 
   write_t                write_stage;
-  write_t                history;
-
-  always_ff @(posedge clk) begin
-    if (write_stage.valid) table_ram[write_stage.row] <= write_stage.data;
-    read_data <= table_ram[issue.row];
-  end
 
   // ==========================================================================
   // S2  read
@@ -72,7 +68,6 @@ module engine_rmw
   always_comb begin
     if (issued.role == ROLE_OPEN)                                 forwarded = EMPTY_ROW;
     else if (write_stage.valid && write_stage.row == issued.row)  forwarded = write_stage.data;
-    else if (history.valid && history.row == issued.row)          forwarded = history.data;
     else                                                          forwarded = read_data;
   end
 
@@ -160,8 +155,6 @@ module engine_rmw
                        carry_q || carry_x || carry_y || carry_t || carry_n;
   end
 
-  logic                  writes;
-
   assign writes = fetched.valid && fetched.last &&
                   (fetched.role == ROLE_OPEN || fetched.role == ROLE_FIRST || fetched.role == ROLE_MORE);
 
@@ -170,17 +163,15 @@ module engine_rmw
   // S4  write
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_stage.valid <= 1'b0;
-      history.valid     <= 1'b0;
-    end else begin
-      write_stage.valid <= writes;
-      history.valid     <= write_stage.valid;
-    end
+    if (rst) write_stage.valid <= 1'b0;
+    else     write_stage.valid <= writes;
     write_stage.row  <= fetched.target;
     write_stage.data <= merged;
-    history.row      <= write_stage.row;
-    history.data     <= write_stage.data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (writes && !rst) table_ram[fetched.target] <= merged;
+    read_data <= table_ram[issue.row];
   end
 
   // ==========================================================================
