@@ -61,7 +61,6 @@ module lane_receiver
 );
 
   localparam int         SLOTS       = HOLD_WORDS + 1;
-  localparam int         COUNT_W     = $clog2(SLOTS + 1);
   localparam logic [9:0] COMMA_MINUS = 10'b0011111010;
   localparam logic [9:0] COMMA_PLUS  = 10'b1100000101;
 
@@ -149,7 +148,7 @@ module lane_receiver
         end else begin
           delay_move <= 1'b1;
           step_high  <= 1'b1;
-          tap        <= delay_direction ? tap - 7'd1 : tap + 7'd1;
+          tap        <= tap + {{6{delay_direction}}, 1'b1};
         end
       end
     end
@@ -175,10 +174,10 @@ module lane_receiver
   logic [3:0]  comma_here;
   logic        framed;
   logic [9:0]  ring;
-  logic [2:0]  position;
+  logic [5:0]  position;
   logic        candidate;
   logic [9:0]  candidate_ring;
-  logic [2:0]  candidate_position;
+  logic [5:0]  candidate_position;
 
   always_ff @(posedge clk) begin
     recent <= {recent[8:0], bits[0], bits[1], bits[2], bits[3]};
@@ -189,6 +188,11 @@ module lane_receiver
 
   function automatic logic [9:0] turn(input logic [9:0] phases);
     return {phases[5:0], phases[9:6]};
+  endfunction
+
+  // character counts within a word are one-hot as well
+  function automatic logic [5:0] advance(input logic [5:0] characters);
+    return {characters[4:0], characters[5]};
   endfunction
 
   // age of the one set bit among ages 1 to 3, or 0
@@ -208,8 +212,8 @@ module lane_receiver
   assign candidate_end   = candidate && |candidate_ring[3:0];
   assign candidate_age   = age_of(candidate_ring[3:1]);
   assign candidate_comma = |(candidate_ring[3:0] & comma_here);
-  assign boundary_comma  = char_end && end_comma && position == 3'd0;
-  assign agree           = candidate_end && candidate_comma && candidate_position == 3'd0;
+  assign boundary_comma  = char_end && end_comma && position[0];
+  assign agree           = candidate_end && candidate_comma && candidate_position[0];
 
   // A comma anywhere but a word boundary of the present framing seeds a new
   // candidate one cycle later, eight bits on in the ring. Its first boundary
@@ -227,8 +231,9 @@ module lane_receiver
   logic        pick_valid;
   logic        pick_restart;
   logic        pick_comma;
-  logic [1:0]  pick_age;
-  logic [2:0]  pick_position;
+  logic        pick_upper;
+  logic        pick_first;
+  logic        pick_last;
   logic [17:0] pick_stamp;
 
   always_ff @(posedge clk) begin
@@ -238,19 +243,20 @@ module lane_receiver
 
     if (rst || !words_enable) begin
       framed    <= 1'b0;
-      position  <= '0;
+      position  <= 6'b000001;
       candidate <= 1'b0;
     end else if (agree) begin
       // second comma on the candidate boundary: adopt it
       framed        <= 1'b1;
       ring          <= turn(candidate_ring);
-      position      <= '0;
+      position      <= 6'b000001;
       candidate     <= 1'b0;
       pick_valid    <= 1'b1;
       pick_restart  <= 1'b1;
       pick_comma    <= 1'b1;
-      pick_age      <= candidate_age;
-      pick_position <= '0;
+      pick_upper    <= candidate_age[1];
+      pick_first    <= 1'b1;
+      pick_last     <= 1'b0;
       pick_stamp    <= {cycle_count, ~candidate_age};
     end else begin
       // A stamp counts bit periods to the last bit of the character, so the
@@ -258,11 +264,12 @@ module lane_receiver
       if (char_end) begin
         pick_valid    <= 1'b1;
         pick_comma    <= end_comma;
-        pick_age      <= end_age;
-        pick_position <= position;
+        pick_upper    <= end_age[1];
+        pick_first    <= position[0];
+        pick_last     <= position[5];
         pick_stamp    <= {cycle_count, ~end_age};
         if (!boundary_comma)
-          position <= (position == 3'd5) ? 3'd0 : position + 3'd1;
+          position <= advance(position);
       end
 
       if (|stray_late)
@@ -275,41 +282,49 @@ module lane_receiver
   // The candidate counters ignore an adoption, which clears the candidate.
   always_ff @(posedge clk) begin
     if (|stray_late) begin
-      candidate_position <= '0;
+      candidate_position <= 6'b000001;
       candidate_ring     <= {stray_late[1:0], 6'b000000, stray_late[3:2]};
     end else begin
       candidate_ring <= turn(candidate_ring);
       if (candidate_end)
-        candidate_position <= (candidate_position == 3'd5) ? 3'd0 : candidate_position + 3'd1;
+        candidate_position <= advance(candidate_position);
     end
   end
 
   // table address and lookup delay
-  logic [12:0] window_late;
+  logic [11:0] window_late;
+  logic        shift_odd;
   logic        a_valid;
   logic        a_restart;
   logic        a_comma;
-  logic [2:0]  a_position;
+  logic        a_first;
+  logic        a_last;
   logic [17:0] a_stamp;
   logic        lookup_valid;
   logic        lookup_restart;
   logic        lookup_comma;
-  logic [2:0]  lookup_position;
+  logic        lookup_first;
+  logic        lookup_last;
   logic [17:0] lookup_stamp;
 
-  assign symbol = window_late[4'(pick_age) + 4'd9 -: 10];
+  // The character is taken in two shifts, by the low age bit as the window
+  // is registered and by the high bit after it.
+  assign shift_odd = agree ? candidate_age[0] : end_age[0];
+  assign symbol    = pick_upper ? window_late[11:2] : window_late[9:0];
 
   always_ff @(posedge clk) begin
-    window_late     <= window;
+    window_late     <= shift_odd ? window[12:1] : window[11:0];
     a_valid         <= pick_valid && words_enable && !rst;
     a_restart       <= pick_restart;
     a_comma         <= pick_comma;
-    a_position      <= pick_position;
+    a_first         <= pick_first;
+    a_last          <= pick_last;
     a_stamp         <= pick_stamp;
     lookup_valid    <= a_valid && words_enable && !rst;
     lookup_restart  <= a_restart;
     lookup_comma    <= a_comma;
-    lookup_position <= a_position;
+    lookup_first    <= a_first;
+    lookup_last     <= a_last;
     lookup_stamp    <= a_stamp;
   end
 
@@ -337,7 +352,8 @@ module lane_receiver
   logic        b_error;
   logic        b_checked;
   logic [7:0]  b_data;
-  logic [2:0]  b_position;
+  logic        b_first;
+  logic        b_last;
   logic [17:0] b_stamp;
 
   always_ff @(posedge clk) begin
@@ -345,11 +361,12 @@ module lane_receiver
     if (lookup_valid)
       disparity <= disparity_next;
     b_restart  <= lookup_restart;
-    b_comma    <= lookup_comma && lookup_position == 3'd0;
-    b_error    <= code_error || disparity_error || (lookup_comma && lookup_position != 3'd0);
+    b_comma    <= lookup_comma && lookup_first;
+    b_error    <= code_error || disparity_error || (lookup_comma && !lookup_first);
     b_checked  <= unbalanced;
     b_data     <= decoded;
-    b_position <= lookup_position;
+    b_first    <= lookup_first;
+    b_last     <= lookup_last;
     b_stamp    <= lookup_stamp;
   end
 
@@ -399,12 +416,12 @@ module lane_receiver
         good_comma = 1'b1;
       end else if (b_error) begin
         doom        = 1'b1;
-        error_event = b_comma || (b_position == 3'd5);
+        error_event = b_comma || b_last;
       end else if (b_checked) begin
         confirm = 1'b1;
       end
 
-      if (!b_restart && !b_comma && b_position == 3'd5) begin
+      if (!b_restart && !b_comma && b_last) begin
         push = 1'b1;
         if (word_bad || b_error) begin
           push_state  = SLOT_ERROR;
@@ -432,13 +449,13 @@ module lane_receiver
         discard_next <= discard_next | b_error;
       end else begin
         partial <= {partial[31:0], b_data};
-        if (b_position == 3'd0) begin
+        if (b_first) begin
           word_stamp <= b_stamp;
           word_bad   <= b_error;
         end else begin
           word_bad <= word_bad | b_error;
         end
-        if (b_position == 3'd5)
+        if (b_last)
           discard_next <= word_bad | b_error;
       end
     end
@@ -467,27 +484,29 @@ module lane_receiver
   end
 
   // loss monitor
-  logic [7:0]  error_count;
+  // error_rank holds the count that the next error will reach, so the limit
+  // compare needs no adder.
+  logic [7:0]  error_rank;
   logic [7:0]  good_run;
   logic [15:0] silence;
 
   always_ff @(posedge clk) begin
     lost <= 1'b0;
     if (rst || !loss_enable) begin
-      error_count <= '0;
-      good_run    <= '0;
-      silence     <= '0;
+      error_rank <= 8'd1;
+      good_run   <= '0;
+      silence    <= '0;
     end else begin
       silence <= (good_comma || good_word) ? '0 : silence + 16'd1;
       if (error_event) begin
-        error_count <= error_count + 8'd1;
-        good_run    <= '0;
+        error_rank <= error_rank + 8'd1;
+        good_run   <= '0;
       end else if (good_word) begin
         good_run <= good_run + 8'd1;
         if (good_run == 8'd255)
-          error_count <= '0;
+          error_rank <= 8'd1;
       end
-      if ((error_event && error_count + 8'd1 == loss_errors) || silence == loss_silence)
+      if ((error_event && error_rank == loss_errors) || silence == loss_silence)
         lost <= 1'b1;
     end
   end
@@ -506,7 +525,7 @@ module lane_receiver
   logic [2:0]         settled    [SLOTS];
   logic [SLOTS-1:0]   frees;
   logic [SLOTS-1:0]   oldest_waiting;
-  logic [COUNT_W-1:0] unconfirmed;
+  logic [SLOTS:0]     unconfirmed;
   logic               pop;
   logic               release_oldest;
 
@@ -517,7 +536,7 @@ module lane_receiver
 
   always_comb begin
     logic earlier;
-    unconfirmed = '0;
+    unconfirmed = 1;
     earlier     = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
       settled[i] = slot_state[i];
@@ -529,7 +548,8 @@ module lane_receiver
         else if (confirm_late)
           settled[i] = SLOT_CONFIRMED;
       end
-      unconfirmed += COUNT_W'(slot_state[i] == SLOT_UNCONFIRMED);
+      if (slot_state[i] == SLOT_UNCONFIRMED)
+        unconfirmed = unconfirmed << 1;
       oldest_waiting[i] = slot_state[i] == SLOT_UNCONFIRMED && !earlier;
       earlier           = earlier || slot_state[i] == SLOT_UNCONFIRMED;
       if (i == 0)
@@ -542,7 +562,7 @@ module lane_receiver
   // Counted before this cycle's events: a confirmation, an error or a loss
   // leaves nothing waiting, and then no word has to be released.
   assign release_oldest = push_late && push_state_late == SLOT_UNCONFIRMED &&
-                          unconfirmed == COUNT_W'(HOLD_WORDS) &&
+                          unconfirmed[HOLD_WORDS] &&
                           !confirm_late && !doom_late && words_enable;
 
   always_ff @(posedge clk) begin
