@@ -19,6 +19,7 @@ class Result:
         self.protocol_error = None
         self.timed_out = False
         self.done = False
+        self.resets = 0
         with open(path) as source:
             for line in source:
                 fields = line.split()
@@ -40,6 +41,9 @@ class Result:
                     self.stream_errors.append("engine stream: " + line.split(None, 1)[1].strip())
                 elif kind == "protocol_error":
                     self.protocol_error = int(fields[1])
+                elif kind == "reset":
+                    self.clusters = []
+                    self.resets += 1
                 elif kind == "timeout":
                     self.timed_out = True
                 elif kind == "done":
@@ -71,6 +75,18 @@ def compare(stim, model_path, result, name):
         for field, value in stim.counts[chip].items():
             if model_counts.get(chip, {}).get(field) != value:
                 return ["hit fates disagree with the model: chip %d %s" % (chip, field)]
+
+    # a reset loses everything before it
+    resets = [int(words[1]) for words in stim.directives if words[0] == "reset"]
+    if resets:
+        since = max(resets)
+        if result.resets != len(resets):
+            return ["%d resets in the schedule, %d in the result" % (len(resets), result.resets)]
+        for cluster in reference:
+            ticks = [hit.tick for hit in cluster.hits]
+            if min(ticks) < since <= max(ticks):
+                return ["a model cluster straddles the reset at tick %d" % since]
+        reference = [cluster for cluster in reference if cluster.hits[0].tick >= since]
 
     # run health
     if not result.done:

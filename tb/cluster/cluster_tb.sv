@@ -93,6 +93,7 @@ module cluster_tb;
   bit     corrupt_charge  = 1'b0;
   bit     corrupt_count   = 1'b0;
   bit     corrupt_monitor = 1'b0;
+  bit     corrupt_ready   = 1'b0;
   bit     trace           = 1'b0;
   int     pace            = 2;
   bit     paced           = 1'b0;
@@ -318,6 +319,10 @@ module cluster_tb;
   endtask
 
   always @(posedge clk)
+    if (rst && cycle > 2 && ((|sort_ready) || (|merger_ready) || corrupt_ready))
+      stream_error(0, $sformatf("ready high during reset (sort %b, merger %b)", sort_ready, merger_ready));
+
+  always @(posedge clk)
     if (!rst)
       for (int chip = 0; chip < CHIPS; chip++) begin
         if (in_fragment[chip] && !merge_valid[chip])
@@ -416,6 +421,26 @@ module cluster_tb;
     $fclose(file);
   endtask
 
+  // A clk_core reset loses every hit in the sorters, engines and merger, so
+  // the streams are emptied and the bookkeeping restarts with it.
+  task automatic apply_reset(input int cycles);
+    rst = 1'b1;
+    for (int chip = 0; chip < CHIPS; chip++) begin
+      stream_head[chip]     = stream_tail[chip];
+      chip_down[chip]       = 1'b0;
+      in_fragment[chip]     = 1'b0;
+      monitor_state[chip]   = EXPECT_ANY;
+      mark_seen[chip]       = 1'b0;
+      engine_overload[chip] = 0;
+      merger_drops[chip]    = 0;
+      link_hold[chip]       = 1'b0;
+      hold_release[chip]    = -1;
+    end
+    $fwrite(result_file, "reset %0d\n", cycle);
+    repeat (cycles) @(negedge clk);
+    rst = 1'b0;
+  endtask
+
   task automatic run_command(input int index);
     string       name;
     int unsigned arg [5];
@@ -453,6 +478,7 @@ module cluster_tb;
       hold_delay[arg[0]]   = int'(arg[2]);
     end
     else if (name == "holdup") hold_up_delay[arg[0]] = int'(arg[1]);
+    else if (name == "reset") apply_reset(int'(arg[0]));
     else if (name != "end") begin
       $display("FAIL cluster-tb: unknown schedule command %s", name);
       $finish;
@@ -493,6 +519,7 @@ module cluster_tb;
     corrupt_charge  = $test$plusargs("corrupt_charge");
     corrupt_count   = $test$plusargs("corrupt_count");
     corrupt_monitor = $test$plusargs("corrupt_monitor");
+    corrupt_ready   = $test$plusargs("corrupt_ready");
     trace           = $test$plusargs("trace");
     void'($urandom(seed));
 

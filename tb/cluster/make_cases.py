@@ -20,6 +20,7 @@ class Case:
         self.name, self.window, self.title = name, window, title
         self.open = open_tick * TICK
         self.hits = []
+        self.frames = []
         self.links = []
         self.notes = []
 
@@ -49,7 +50,9 @@ class Case:
                "# " + self.title]
         out += self.notes
         out.append("window %d" % self.window)
-        out.append("shutter open %d" % self.open)
+        if not self.frames:
+            close = max(time for _, _, time, _, _ in self.hits) + 400 * TICK
+            self.frames = [(self.open, close)]
         words = []
         last_send = 0
         for x, y, time, tot, send in self.hits:
@@ -62,10 +65,10 @@ class Case:
                 | ((chip_time & 15) << 10) | tot
             words.append((send, "word %d %d %d %012x" % (chip, len(words) % 2, send, word)))
         events = [(time, "%s %d %d" % (kind, chip, time)) for kind, chip, time in self.links]
+        for opened, closed in self.frames:
+            events += [(opened, "shutter open %d" % opened), (closed, "shutter close %d" % closed)]
         # stable sort keeps the file order of words sent together
-        out += [text for _, text in sorted(words + events, key=lambda item: item[0])]
-        close = max(time for _, _, time, _, _ in self.hits) + 400 * TICK
-        out.append("shutter close %d" % close)
+        out += [text for _, text in sorted(events + words, key=lambda item: item[0])]
         return out
 
 
@@ -359,6 +362,36 @@ def seam_reuse(gap):
     return case
 
 
+def reset_mid_traffic():
+    reset = START + 50
+    case = Case("reset_mid_traffic", 4,
+                "clk_core reset with open clusters and fragments in flight, then a new frame")
+    case.frames = [(1000 * TICK, reset * TICK), (reset * TICK + 1, (reset + 3000) * TICK)]
+    case.tb("reset %d 20" % reset)
+    for step in range(10):
+        tick = START + 5 * step
+        case.hit(255, 100 + 4 * step, tick)
+        case.hit(256, 100 + 4 * step, tick + 1)
+        case.hit(600 + 3 * step, 40, tick)
+        case.hit(511, 255, tick + 2)
+        case.hit(512, 256, tick + 3)
+    case.hit(300, 200, reset, fine=1)
+    case.hit(301, 200, reset, fine=2)
+    for step in range(6):
+        tick = reset + 1 + 7 * step
+        case.hit(255, 100 + 4 * step, tick)
+        case.hit(256, 100 + 4 * step, tick)
+    for step, corner in enumerate((256, 512, 768)):
+        case.hit(corner - 1, 255, reset + 3 + 9 * step)
+        case.hit(corner, 256, reset + 4 + 9 * step)
+    for step in range(6):
+        tick = reset + 2700 + 7 * step
+        case.hit(255, 100 + 4 * step, tick)
+        case.hit(256, 100 + 4 * step, tick)
+    case.expect("records 16")
+    return case
+
+
 def bad_expectation():
     case = mb1()
     case.name = "bad_expectation"
@@ -372,7 +405,7 @@ CASES = (mb1, mb2, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4, r8_six, r8_twice, 
          r5_saturate, r4, r10, case5, lambda: r11("r11_chip1_longer", 1),
          lambda: r11("r11_chip0_longer", 0), lambda: window("window_4", 4),
          lambda: window("window_15", 15), lambda: seam_reuse(8), lambda: seam_reuse(20),
-         lambda: seam_reuse(60), lambda: seam_reuse(100), bad_expectation)
+         lambda: seam_reuse(60), lambda: seam_reuse(100), reset_mid_traffic, bad_expectation)
 
 # ================================================================ generated traffic
 RANDOM = (

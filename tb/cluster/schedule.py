@@ -11,7 +11,7 @@ import ccu_case
 
 def parse_options(stim, overrides):
     options = dict(order="file", seed=1, sync="on", ticks="dense", lead={}, holds=[],
-                   down_gap=20, idle=0)
+                   down_gap=20, idle=0, resets=[])
     for words in stim.directives + [item.split() for item in overrides]:
         key, values = words[0], words[1:]
         if key == "order":
@@ -26,6 +26,8 @@ def parse_options(stim, overrides):
             options["holds"].append(values)
         elif key == "down-gap":
             options["down_gap"] = int(values[0])
+        elif key == "reset":
+            options["resets"].append((int(values[0]), int(values[1])))
         elif key == "idle":
             options["idle"] = int(values[0])
         else:
@@ -60,6 +62,8 @@ def build(stim, options):
             events.setdefault(time // ccu_case.TICK - lead.get(chip, 0), []).append((time, kind, chip))
     for time in stim.opens:
         events.setdefault(time // ccu_case.TICK, []).append((time, "frame", -1))
+    for tick, cycles in options["resets"]:
+        events.setdefault(tick, []).append((tick * ccu_case.TICK, "reset", cycles))
 
     # steps of the global schedule
     hit_steps = {tick - lead.get(chip, 0) for chip, tick in per_tick}
@@ -89,6 +93,8 @@ def build(stim, options):
         for time, kind, chip in sorted(events.get(step, [])):
             if kind == "frame":
                 lines.append("frame")
+            elif kind == "reset":
+                lines.append("reset %d" % chip)
             else:
                 lines.append("%s %d" % (kind, chip))
                 if kind == "down":
@@ -120,8 +126,8 @@ def main():
         stim = ccu_case.Stimulus(args.stim)
     except ccu_case.CaseError as error:
         ccu_case.fatal("FAIL schedule: %s" % error)
-    if len(stim.opens) != 1:
-        ccu_case.fatal("FAIL schedule: %s needs exactly one shutter frame" % args.stim)
+    if not stim.opens:
+        ccu_case.fatal("FAIL schedule: %s has no shutter frame" % args.stim)
     lines = build(stim, parse_options(stim, args.tb))
     with open(args.output, "w") as out:
         out.write("\n".join(lines) + "\n")
