@@ -105,7 +105,7 @@ def read_packets(prefix):
 
 
 def read_info(prefix):
-    info = {"measured": {}, "trim": {}, "judge": {}, "counters": {}, "resets": []}
+    info = {"measured": {}, "trim": {}, "judge": {}, "counters": {}, "resets": [], "opened": {}}
     path = f"{prefix}.info"
     if not os.path.exists(path):
         raise Failure(f"missing {path}")
@@ -118,6 +118,8 @@ def read_info(prefix):
                 key = (int(fields[1]), int(fields[2]))
                 info["measured"][key] = int(fields[3])
                 info["trim"][key] = int(fields[4])
+            elif fields[0] == "opened":
+                info["opened"][int(fields[1])] = int(fields[2])
             elif fields[0] == "reset":
                 info["resets"].append((int(fields[1]), int(fields[2]), int(fields[3])))
             elif fields[0] == "judge":
@@ -131,21 +133,41 @@ def read_info(prefix):
 
 
 # ---------------------------------------------------------------- DUT frames
-def split_frames(items):
-    """Each frame from its opening marker up to the next opening marker."""
+def split_frames(items, info):
+    """Each frame from its opening marker up to the next opening marker. A
+    clk_sys reset empties the ring, so the opening marker of the frame that
+    was open can be lost. That frame then starts at the first item, and its
+    opening time follows from another frame's marker and the times at which
+    the testbench saw both openings at the shutter pin."""
     frames = []
+    sys_reset = any(domain == 4 for domain, _seen, _released in info["resets"])
     for kind, value in items:
         word = int(value, 16)
         reason = (word >> 16) & 0xFF
         if kind == "marker" and reason & 0x01:
             frames.append({"open": word >> 48, "close": None, "lines": []})
         if not frames:
-            if kind == "record":
-                raise Failure("record before the first opening marker")
-            continue
+            if not sys_reset:
+                if kind == "record":
+                    raise Failure("record before the first opening marker")
+                continue
+            frames.append({"open": None, "close": None, "lines": []})
         if kind == "marker" and reason & 0x08:
             frames[-1]["close"] = word >> 48
         frames[-1]["lines"].append(f"{kind} {value}")
+    if frames and frames[0]["open"] is None:
+        known = [index for index, frame in enumerate(frames) if frame["open"] is not None]
+        if not known or 0 not in info["opened"] or known[0] not in info["opened"]:
+            raise Failure("opening marker lost and no frame to take the opening time from")
+        reference = known[0]
+        gap_ps = info["opened"][reference] - info["opened"][0]
+        if gap_ps % 25000 != 0:
+            raise Failure(f"openings {gap_ps} ps apart, not on the 25 ns shutter grid")
+        frames[0]["open"] = frames[reference]["open"] - gap_ps * 2 // 3125
+        # the comparison needs the marker, so it is put back without a drop count
+        marker = (frames[0]["open"] << 48) | (0x01 << 16)
+        frames[0]["lines"][0:0] = [f"# opening marker lost, time taken from frame {reference}",
+                                   f"marker {marker:024x}"]
     return frames
 
 
@@ -253,7 +275,7 @@ def main():
             raise Failure("counters missing from the testbench output")
         items, problems = read_packets(args.prefix)
         failures += problems
-        dut_frames = split_frames(items)
+        dut_frames = split_frames(items, info)
         if len(dut_frames) != len(frames):
             raise Failure(f"{len(frames)} frames in the stimulus, {len(dut_frames)} opening markers from the device")
 

@@ -332,6 +332,12 @@ module top_tb;
   int          chunk_us   = 4;
   real         ppm [2]    = '{0.0, 0.0};
   int          judge [$];
+  real         opened_ps [$];
+  real         shutter_rise_ps = 0.0;
+
+  // the reply to the open command can arrive after the edge
+  always @(posedge shutter_p)
+    shutter_rise_ps = $realtime;
   int          measured [$];
   int          trims [$];
   logic [31:0] value;
@@ -585,7 +591,8 @@ module top_tb;
 
       reg_write(16'h0010, 32'h1);
       wait (shutter_p);
-      open_ps      = $realtime;
+      open_ps      = shutter_rise_ps;
+      opened_ps.push_back(open_ps);
       close_due_ps = open_ps + real'(stim_close[f] - stim_open[f]) * FINE_PS + 1.0e6;
       $display("frame %0d open at %0.3f us", f, open_ps / 1.0e6);
 
@@ -639,6 +646,8 @@ module top_tb;
     info_file = $fopen({out_prefix, ".info"}, "w");
     for (int k = 0; k < measured.size(); k++)
       $fdisplay(info_file, "measured %0d %0d %0d %0d", k / CHIPS, k % CHIPS, measured[k], trims[k]);
+    foreach (opened_ps[k])
+      $fdisplay(info_file, "opened %0d %0d", k, longint'(opened_ps[k]));
     foreach (reset_info[k])
       $fdisplay(info_file, "%s", reset_info[k]);
     for (int f = 0; f < judge.size(); f++)
