@@ -4,6 +4,7 @@
 # ============================================================================
 import argparse
 import os
+import random
 import subprocess
 import sys
 
@@ -392,6 +393,22 @@ def reset_mid_traffic():
     return case
 
 
+def burst(seed):
+    generator = random.Random(seed)
+    case = Case("burst_seam_%d" % seed, 2 + seed % 3,
+                "Bursts of hits around the seam of chips 0 and 1 that overflow chip 0's store")
+    case.tb("order shuffle %d" % seed)
+    case.expect("mode overload")
+    for burst_number in range(4):
+        base = START + 25 * burst_number
+        for _ in range(60):
+            x = generator.randrange(236, 262) if generator.random() < 0.85 else generator.randrange(256, 276)
+            case.hit(x, generator.randrange(90, 131), base + generator.randrange(5),
+                     tot=generator.randrange(5, 200), fine=generator.randrange(16))
+    case.hits.sort(key=lambda hit: hit[2])
+    return case
+
+
 def bad_expectation():
     case = mb1()
     case.name = "bad_expectation"
@@ -405,7 +422,8 @@ CASES = (mb1, mb2, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4, r8_six, r8_twice, 
          r5_saturate, r4, r10, case5, lambda: r11("r11_chip1_longer", 1),
          lambda: r11("r11_chip0_longer", 0), lambda: window("window_4", 4),
          lambda: window("window_15", 15), lambda: seam_reuse(8), lambda: seam_reuse(20),
-         lambda: seam_reuse(60), lambda: seam_reuse(100), reset_mid_traffic, bad_expectation)
+         lambda: seam_reuse(60), lambda: seam_reuse(100), reset_mid_traffic, lambda: burst(1),
+         lambda: burst(2), lambda: burst(3), bad_expectation)
 
 # ================================================================ generated traffic
 RANDOM = (
