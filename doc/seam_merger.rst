@@ -59,8 +59,9 @@ after reset (Section 5).
 A registered one-hot grant points at one engine. While the sequencer waits and
 no release is due, ready is raised for that engine and its word is taken into a
 holding register. After the first EDGE word of a fragment the grant stays on
-that engine until FRAG_END. The word is decoded in the next cycle and acted on
-in the one after, so every word costs at least three cycles.
+that engine until FRAG_END. A word is decoded in the cycle after it is taken
+and acted on in the one after that. The next word is taken in that same cycle
+unless a lookup or a commit follows.
 
 The cycle costs measured in simulation with one-hit fragments are listed
 below.
@@ -68,10 +69,10 @@ below.
 ====================================  ==============
 Work                                  Cycles
 ====================================  ==============
-WMARK, DOWN, SUM_Q to SUM_T           3
+WMARK, DOWN, SUM_Q to SUM_T           2
 EDGE or POISON                        4 + n + 4, n edge-map reads (3 to 9)
-one-hit fragment, new union           45
-one-hit fragment joining a union      51
+one-hit fragment, new union           37
+one-hit fragment joining a union      43
 release of one union                  about 20
 ====================================  ==============
 
@@ -127,7 +128,7 @@ After the words, every row that named the absorbed root is pointed at the
 target by a sweep over the 64 entries of the root table, one per cycle, and
 the absorbed root's split flag passes to the target. The fragment's edge hits
 are then read back from the fragment buffer and entered under the target row,
-three cycles each.
+three cycles each, while the last writes of the merge complete.
 
 3.4 Union words
 ---------------

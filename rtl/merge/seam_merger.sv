@@ -80,7 +80,7 @@ module seam_merger
   typedef enum logic [5:0] {
     S_INIT, S_WAIT, S_DECODE, S_DISPATCH, S_LOOKUP, S_DRAIN, S_EDGE_DONE,
     S_COMMIT, S_APPLY, S_MERGE_NEXT, S_MERGE_READ, S_REROOT, S_REROOT_INFO, S_REROOT_TARGET,
-    S_COMMIT_END, S_REWRITE_READ, S_REWRITE_WAIT, S_REWRITE_ITEMS, S_REWRITE_COLUMN, S_REWRITE_ROW,
+    S_REWRITE_READ, S_REWRITE_WAIT, S_REWRITE_COLUMN, S_REWRITE_ROW,
     S_DROP_NEXT, S_DROP_ROW, S_DROP_HIGH, S_DROP_FINISH, S_BLACKOUT_SET,
     S_BLACKOUT_NEXT, S_BLACKOUT_READ, S_BLACKOUT_WAIT, S_BLACKOUT_LOW, S_BLACKOUT_HIGH, S_BLACKOUT_STEP,
     S_RELEASE_START, S_RELEASE_READ, S_RELEASE_WAIT, S_RELEASE_OUT, S_RELEASE_FREE, S_FREE_SWEEP,
@@ -123,6 +123,9 @@ module seam_merger
 
   logic [WORD_W-1:0]             word;
   logic [2:0]                    chip;
+  logic                          dispatch_returns;
+  logic                          taking;
+  fragment_step_t                fragment_after;
 
   // The word is picked with a one-hot grant, which maps to fewer LUTs than
   // an eight-way select.
@@ -135,9 +138,18 @@ module seam_merger
   end
 
   assign in_kind      = in_word[WORD_W-1 -: 4];
-  assign accept       = step == S_WAIT && !release_go && engine_valid[grant] && !rst;
-  assign engine_ready = (step == S_WAIT && !release_go && !rst) ? chip_bit(grant) : '0;
-  assign keep_next    = in_kind != KIND_FRAG_END && (in_kind == KIND_EDGE || fragment_step != F_BETWEEN);
+  // A word is taken while waiting, or while the previous word is dispatched
+  // when nothing follows its dispatch. The fragment step is then the one the
+  // dispatch leaves.
+  assign taking         = (step == S_WAIT || (step == S_DISPATCH && dispatch_returns)) && !release_go && !rst;
+  assign accept         = taking && engine_valid[grant];
+  assign engine_ready   = taking ? chip_bit(grant) : '0;
+  assign keep_next      = in_kind != KIND_FRAG_END && (in_kind == KIND_EDGE || fragment_after != F_BETWEEN);
+
+  always_comb begin
+    fragment_after = fragment_step;
+    if (step == S_DISPATCH) fragment_after = fragment_held;
+  end
 
   // rotating pick, starting after the current grant
   always_comb begin
@@ -157,8 +169,8 @@ module seam_merger
       grant_hot <= CHIPS'(1);
       keep      <= 1'b0;
     end else begin
-      if (accept) keep <= keep_next;
-      if (step == S_DISPATCH) keep <= fragment_held != F_BETWEEN;
+      if (accept)                  keep <= keep_next;
+      else if (step == S_DISPATCH) keep <= fragment_held != F_BETWEEN;
       if (grant_found && ((accept && !keep_next) || (!keep && !engine_valid[grant]))) begin
         grant     <= grant_next;
         grant_hot <= chip_bit(grant_next);
@@ -808,6 +820,9 @@ module seam_merger
     fragment_held <= fragment_next;
   end
 
+  assign dispatch_returns = !(expected_held && !stale_held &&
+                              (kind == KIND_EDGE || kind == KIND_POISON || kind == KIND_FRAG_END));
+
   // full watermarks for the order checks, cleared with the edge map
   always_ff @(posedge clk)
     if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) watermark[sweep[2:0]] <= '0;
@@ -894,8 +909,9 @@ module seam_merger
 
   // edge hits of the fragment, entered under the union row at commit
   logic [BUFFER_W:0]       rewrite_index;
-  logic [X_W-1:0]          rewrite_x;
-  logic [Y_W-1:0]          rewrite_y;
+  logic [BUFFER_W:0]       buffer_index;
+  logic [X_W-1:0]          buffer_x;
+  logic [Y_W-1:0]          buffer_y;
   logic [STAMP_W-1:0]      rewrite_stamp;
   item_t                   rewrite_column;
   item_t                   rewrite_row;
@@ -909,6 +925,8 @@ module seam_merger
   assign blackout_hit = (check_members & ~chip_bit(blackout_chip)) != '0 &&
                         !later(check_first, blackout_limit) &&
                         epoch_of(check_first) == blackout_epoch;
+
+  assign {buffer_x, buffer_y} = union_data[STAMP_W +: X_W + Y_W];
 
   // per-chip hit counts of a dropped union
   logic [CHIPS/2*CHIP_HITS_W-1:0] union_hits;
@@ -1049,13 +1067,18 @@ module seam_merger
         info_write_data.split    = info_row.split || absorbed_split;
       end
 
-      S_REWRITE_READ: begin
-        issue      = rewrite_index != edge_count;
+      // the next buffer read goes out while the current hit is written
+      S_REWRITE_READ, S_REWRITE_COLUMN: begin
+        issue      = step == S_REWRITE_READ || buffer_index != edge_count;
         issue_kind = READ_BUFFER;
         issue_word = 3'(BUFFER_WORD);
-        issue_row  = rewrite_index[BUFFER_W-1:0];
+        issue_row  = buffer_index[BUFFER_W-1:0];
       end
 
+      default: ;
+    endcase
+
+    case (step)
       S_REWRITE_COLUMN, S_REWRITE_ROW: begin
         main_write             = step == S_REWRITE_COLUMN ? rewrite_column.valid : rewrite_row.valid;
         main_write_address     = step == S_REWRITE_COLUMN ? rewrite_column.address : rewrite_row.address;
@@ -1218,7 +1241,11 @@ module seam_merger
         READ_CHECK:
           if (tag_ready.word == 3'(SUMS_WORD)) check_members <= union_data[MEMBERS_LSB +: CHIPS];
         READ_BUFFER:
-          {rewrite_x, rewrite_y, rewrite_stamp} <= union_data[X_W+Y_W+STAMP_W-1:0];
+        begin
+          rewrite_column <= lookup_item(buffer_x, buffer_y, 4'd0);
+          rewrite_row    <= lookup_item(buffer_x, buffer_y, 4'd1);
+          rewrite_stamp  <= union_data[STAMP_W-1:0];
+        end
         READ_OUT:
           case (tag_ready.word)
             3'(SUMS_WORD): begin
@@ -1299,6 +1326,7 @@ module seam_merger
 
       S_DISPATCH: begin
         step          <= S_WAIT;
+        if (accept) step <= S_DECODE;
         fragment_step <= fragment_held;
         if (!expected_held || stale_held) begin
           protocol_error <= 1'b1;
@@ -1392,17 +1420,21 @@ module seam_merger
       // fragment words into the target row, W0 last so it takes every saturation
       S_APPLY: if (word_index == 4'd6 && !multiply_busy) step <= S_MERGE_NEXT;
 
-      S_MERGE_NEXT: if (!busy) begin
-        fresh <= 1'b0;
+      // A row merge waits for the writes in flight to its target. The edge
+      // entries read only buffer words, so they need not wait.
+      S_MERGE_NEXT:
         if (touched_any) begin
-          operand_row          <= touched_row;
-          touched[touched_row] <= 1'b0;
-          word_index           <= '0;
-          step                 <= S_MERGE_READ;
+          if (!busy) begin
+            operand_row          <= touched_row;
+            touched[touched_row] <= 1'b0;
+            word_index           <= '0;
+            step                 <= S_MERGE_READ;
+          end
         end else begin
-          step <= S_COMMIT_END;
+          rewrite_index <= '0;
+          buffer_index  <= '0;
+          step          <= S_REWRITE_READ;
         end
-      end
 
       // each word of the absorbed row, then the same word of the target
       S_MERGE_READ: if (word_index == 4'd13 && !multiply_busy) begin
@@ -1423,29 +1455,23 @@ module seam_merger
 
       S_REROOT_TARGET: step <= S_MERGE_NEXT;
 
-      S_COMMIT_END: if (!busy) begin
-        rewrite_index <= '0;
-        step          <= S_REWRITE_READ;
-      end
-
       // ---------------------------------------------------------------- edge entries
-      S_REWRITE_READ:
-        if (rewrite_index == edge_count) step <= S_WAIT;
-        else                             step <= S_REWRITE_WAIT;
-
-      S_REWRITE_WAIT: if (tag_ready.valid && tag_ready.kind == READ_BUFFER) step <= S_REWRITE_ITEMS;
-
-      S_REWRITE_ITEMS: begin
-        rewrite_column <= lookup_item(rewrite_x, rewrite_y, 4'd0);
-        rewrite_row    <= lookup_item(rewrite_x, rewrite_y, 4'd1);
-        step           <= S_REWRITE_COLUMN;
+      S_REWRITE_READ: begin
+        buffer_index <= buffer_index + 1'b1;
+        step         <= S_REWRITE_WAIT;
       end
 
-      S_REWRITE_COLUMN: step <= S_REWRITE_ROW;
+      S_REWRITE_WAIT: if (tag_ready.valid && tag_ready.kind == READ_BUFFER) step <= S_REWRITE_COLUMN;
+
+      S_REWRITE_COLUMN: begin
+        if (buffer_index != edge_count) buffer_index <= buffer_index + 1'b1;
+        step <= S_REWRITE_ROW;
+      end
 
       S_REWRITE_ROW: begin
         rewrite_index <= rewrite_index + 1'b1;
-        step          <= S_REWRITE_READ;
+        if (rewrite_index + 1'b1 == edge_count) step <= S_SETTLE;
+        else                                    step <= S_REWRITE_WAIT;
       end
 
       // ---------------------------------------------------------------- drops

@@ -31,6 +31,8 @@ multiplier. Every run below failed it.
 | 19 | lookup item address registered before the edge-map RAM | 94.46 MHz | 4,104 | 10 | 2,159 |
 | 20 | blackout clearing acts a cycle after each test | 101.13 MHz | 4,155 | 10 | 2,165 |
 | 21 | scrubber yields to every possible merger write, burst counts kept off the other reads | 96.31 MHz | 4,170 | 10 | 2,165 |
+| 22 | edge entries written three cycles per hit, no wait before them | 98.05 MHz | 4,090 | 10 | 2,151 |
+| 23 | next word taken while the previous one is dispatched | 99.96 MHz | 4,107 | 10 | 2,151 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
