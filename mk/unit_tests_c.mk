@@ -57,3 +57,36 @@ TESTS += test-cluster-icarus
 .PHONY: test-cluster-icarus
 test-cluster-icarus: $(CLUSTER_VVP) model-build
 	@tb/cluster/run_list.sh $@ $(UNIT_C_CASES)/icarus.runs $(CLUSTER_VVP) $(UNIT_C_MODEL) $(CLUSTER_TB_DIR)/icarus
+
+# ---------------------------------------------------------------- merger stream words
+MERGE_PROTOCOL_SRC := rtl/common/ccu_pkg.sv rtl/merge/merge_pkg.sv rtl/merge/merge_ram.sv \
+                      rtl/merge/seam_merger.sv tb/merge/merge_protocol_tb.sv
+MERGE_PROTOCOL_DIR := $(UNIT_C_BUILD)/merge
+MERGE_PROTOCOL_SIM := $(MERGE_PROTOCOL_DIR)/obj/merge_protocol_tb
+MERGE_SCENARIOS    := legal sum-between end-between mark-after-edge sums-out-of-order invalid-kind \
+                      edge-below-mark poison-below-mark mark-below-mark edge-at-mark
+
+$(MERGE_PROTOCOL_SIM): $(MERGE_PROTOCOL_SRC)
+	rm -rf $(MERGE_PROTOCOL_DIR)/obj && mkdir -p $(MERGE_PROTOCOL_DIR)/obj
+	verilator --binary --timing -Wall -Wno-fatal -O2 --top-module merge_protocol_tb \
+	    -Mdir $(MERGE_PROTOCOL_DIR)/obj -o merge_protocol_tb $(MERGE_PROTOCOL_SRC) \
+	    > $(MERGE_PROTOCOL_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(MERGE_PROTOCOL_DIR)/build.log; echo "FAIL test-merge-protocol: build"; exit 1; }
+
+TESTS += test-merge-protocol
+
+# The legal scenario run with the expectation inverted is the bad case.
+.PHONY: test-merge-protocol
+test-merge-protocol: $(MERGE_PROTOCOL_SIM)
+	@$< +scenario=legal $$(grep -v '^#' $(UNIT_C_CASES)/merge_protocol_inverted.args) \
+	    > $(MERGE_PROTOCOL_DIR)/inverted.log 2>&1 || true
+	@grep -q '^FAIL merge-protocol legal' $(MERGE_PROTOCOL_DIR)/inverted.log \
+	    || { echo "FAIL test-merge-protocol: inverted expectation was not reported"; exit 1; }
+	@echo "bad case caught: $$(grep '^error' $(MERGE_PROTOCOL_DIR)/inverted.log)"
+	@failed=""; for scenario in $(MERGE_SCENARIOS); do \
+	    $< +scenario=$$scenario > $(MERGE_PROTOCOL_DIR)/$$scenario.log 2>&1; \
+	    grep '^PASS\|^FAIL\|^error' $(MERGE_PROTOCOL_DIR)/$$scenario.log; \
+	    grep -q "^PASS merge-protocol $$scenario" $(MERGE_PROTOCOL_DIR)/$$scenario.log || failed="$$failed $$scenario"; \
+	done; \
+	[ -z "$$failed" ] || { echo "FAIL test-merge-protocol:$$failed"; exit 1; }
+	@echo "PASS test-merge-protocol"
