@@ -140,6 +140,7 @@ def ma1():
     case.expect("records 31")
     case.expect("overload 0 2")
     case.expect("overload 1 1")
+    case.expect("flags 10 31")
     return case
 
 
@@ -156,6 +157,7 @@ def ma2():
     case.expect("records 30")
     case.expect("overload 0 4")
     case.expect("overload 1 1")
+    case.expect("flags 10 30")
     return case
 
 
@@ -186,6 +188,27 @@ def ma4():
     case.expect("records 1")
     case.expect("sizes 4")
     case.expect("flags 03 1")
+    case.expect("words 1 a 1")
+    return case
+
+
+def degraded():
+    case = Case("degraded_rules", 1, "Chip link degraded flag of the merger after chip 1 was lost and back")
+    down = START * TICK + 2
+    case.link("down", 1, down)
+    case.link("up", 1, down + 20)
+    case.hit(300, 50, START + 10)
+    case.hit(301, 50, START + 10)
+    case.hit(511, 60, START + 20)
+    case.hit(512, 60, START + 20)
+    case.hit(100, 255, START + 30)
+    case.hit(100, 256, START + 30)
+    case.hit(255, 70, START + 40)
+    case.hit(256, 70, START + 40)
+    case.expect("mask 02")
+    case.expect("records 4")
+    case.expect("flags 03 2")
+    case.expect("flags 02 2")
     case.expect("words 1 a 1")
     return case
 
@@ -303,6 +326,7 @@ def r10():
     case.expect("records 34")
     case.expect("overload 0 3")
     case.expect("overload 1 3")
+    case.expect("flags 10 33")
     return case
 
 
@@ -321,6 +345,7 @@ def case5():
     case.expect("records 30")
     case.expect("overload 0 5")
     case.expect("overload 1 1")
+    case.expect("flags 10 30")
     return case
 
 
@@ -417,7 +442,7 @@ def bad_expectation():
     return case
 
 
-CASES = (mb1, mb2, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4, r8_six, r8_twice, r8_twice_seam,
+CASES = (mb1, mb2, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4, degraded, r8_six, r8_twice, r8_twice_seam,
          r5_epoch, r5_epoch_seam_repeat,
          r5_saturate, r4, r10, case5, lambda: r11("r11_chip1_longer", 1),
          lambda: r11("r11_chip0_longer", 0), lambda: window("window_4", 4),
