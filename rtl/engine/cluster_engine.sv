@@ -42,8 +42,10 @@ module cluster_engine
   logic [STORE-1:0]      entry_dead;
   logic [STORE-1:0]      entry_split;
   logic [STORE-1:0]      entry_parity;
-  logic [7:0]            entry_x    [STORE];
-  logic [7:0]            entry_y    [STORE];
+  logic [6:0]            entry_x_pair  [STORE];
+  logic [7:0]            entry_x_shift [STORE];
+  logic [6:0]            entry_y_pair  [STORE];
+  logic [7:0]            entry_y_shift [STORE];
   logic [AGE_W-1:0]      entry_time [STORE];
   logic [ROW_ID_W-1:0]   entry_row  [STORE];
 
@@ -56,8 +58,9 @@ module cluster_engine
 
   // quarantine box for hits that found the store full
   logic                  box_active;
-  logic [7:0]            box_x_low, box_x_high, box_y_low, box_y_high;
+  logic [7:0]            box_x_from, box_x_high, box_y_from, box_y_high;
   logic [TICK_W-1:0]     box_last;
+  logic                  box_stale;
 
   phase_t                phase;
   logic [TICK_W-1:0]     now;
@@ -192,29 +195,28 @@ module cluster_engine
   // read modulo 64: 48 and above is inside the window, 1 to 47 has expired.
   logic [AGE_W-1:0]      age_base;
   logic [7:0]            hit_x_before, hit_y_before;
-  logic [3:0]            x_offsets, y_offsets;
+  logic [7:0]            hit_x_shift, hit_y_shift;
 
   assign age_base     = item_tick[AGE_W-1:0] - AGE_W'(window) - 1'b1;
   assign hit_x_before = hit_x - 1'b1;
   assign hit_y_before = hit_y - 1'b1;
 
-  // Offsets of the entry from the pixel before the hit, where offset 0 of
-  // pixel 0 and offset 2 of pixel 255 wrapped around the chip.
-  assign x_offsets    = {1'b0, hit_x != 8'hFF, 1'b1, hit_x != 8'h00};
-  assign y_offsets    = {1'b0, hit_y != 8'hFF, 1'b1, hit_y != 8'h00};
+  // Two pixels are at most one apart exactly when they share a pair
+  // {2k, 2k + 1} or a shifted pair {2k - 1, 2k}, so each entry keeps both
+  // pair numbers and the test is two equalities per axis.
+  assign hit_x_shift  = {1'b0, hit_x[7:1]} + hit_x[0];
+  assign hit_y_shift  = {1'b0, hit_y[7:1]} + hit_y[0];
 
   always_comb begin
     for (int e = 0; e < STORE; e++) begin
       logic [AGE_W-1:0] late;
-      logic [7:0]       dx, dy;
       logic             in_window;
       late          = age_base - entry_time[e];
-      dx            = entry_x[e] - hit_x_before;
-      dy            = entry_y[e] - hit_y_before;
       in_window     = late[AGE_W-1] && late[AGE_W-2];
       near[e]       = entry_valid[e] && !entry_dead[e] && !jump && in_window;
       expire[e]     = entry_valid[e] && (jump || (!in_window && late != '0));
-      adjacent[e]   = dx[7:2] == '0 && x_offsets[dx[1:0]] && dy[7:2] == '0 && y_offsets[dy[1:0]];
+      adjacent[e]   = (entry_x_pair[e] == hit_x[7:1] || entry_x_shift[e] == hit_x_shift) &&
+                      (entry_y_pair[e] == hit_y[7:1] || entry_y_shift[e] == hit_y_shift);
       same_epoch[e] = entry_parity[e] == item_tick[COARSE_W];
     end
   end
@@ -225,13 +227,20 @@ module cluster_engine
   assign match     = neighbour & ~entry_region;
 
   // box test
-  always_comb begin
-    logic [TICK_W-1:0] since;
-    since     = item_tick - box_last;
-    box_touch = box_active && (since[TICK_W-1] || since <= TICK_W'(window)) &&
-                {1'b0, hit_x} + 9'd1 >= {1'b0, box_x_low} && {1'b0, hit_x} <= {1'b0, box_x_high} + 9'd1 &&
-                {1'b0, hit_y} + 9'd1 >= {1'b0, box_y_low} && {1'b0, hit_y} <= {1'b0, box_y_high} + 9'd1;
-  end
+  // The box keeps its low edges less one (x_from, y_from), so the touch needs
+  // no adders. The time since the box's last hit is found once per item and
+  // its expiry kept for the search cycles that follow.
+  logic [TICK_W-1:0]     box_since;
+  logic                  box_recent, box_expired;
+
+  assign box_since   = item_tick - box_last;
+  assign box_recent  = box_since[TICK_W-1] || (~|box_since[TICK_W-2:5] && box_since[4:0] <= window);
+  assign box_expired = !box_since[TICK_W-1] &&
+                       !(~|box_since[TICK_W-2:5] && box_since[4:0] <= window + 1'b1);
+
+  assign box_touch = box_active && box_recent &&
+                     hit_x >= box_x_from && (hit_x == 8'd0 || hit_x_before <= box_x_high) &&
+                     hit_y >= box_y_from && (hit_y == 8'd0 || hit_y_before <= box_y_high);
 
   assign region_touch  = |(neighbour & entry_region) || box_touch;
   assign region_active = box_active || |(entry_valid & entry_region);
@@ -242,6 +251,8 @@ module cluster_engine
   logic                  staged_edge;
   logic                  staged_across;
   logic                  staged_region;
+  logic [7:0]            staged_x_from, staged_y_from;
+  logic [7:0]            staged_x_shift, staged_y_shift;
 
   always_ff @(posedge clk) begin
     if (take_hit) begin
@@ -250,6 +261,10 @@ module cluster_engine
       staged_edge   <= hit_edge;
       staged_across <= |across;
       staged_region <= region_touch;
+      staged_x_from <= hit_x == 8'd0 ? 8'd0 : hit_x_before;
+      staged_y_from <= hit_y == 8'd0 ? 8'd0 : hit_y_before;
+      staged_x_shift <= hit_x_shift;
+      staged_y_shift <= hit_y_shift;
     end
   end
 
@@ -653,11 +668,8 @@ module cluster_engine
 
           // one expiry per search cycle
           entry_valid <= entry_valid & ~expiry_pick;
-          if (box_active) begin
-            logic [TICK_W-1:0] since;
-            since = now - box_last;
-            if (!since[TICK_W-1] && since > TICK_W'(window) + 1'b1) box_active <= 1'b0;
-          end
+          if (take) box_stale <= box_expired;
+          if (box_stale) box_active <= 1'b0;
         end
 
         // ------------------------------------------------------------ issue
@@ -673,8 +685,10 @@ module cluster_engine
                 entry_split[e]  <= staged_across;
                 entry_parity[e] <= staged_tick[COARSE_W];
                 entry_time[e]   <= staged_tick[AGE_W-1:0];
-                entry_x[e]      <= staged_hit.x[7:0];
-                entry_y[e]      <= staged_hit.y[7:0];
+                entry_x_pair[e]  <= staged_hit.x[7:1];
+                entry_x_shift[e] <= staged_x_shift;
+                entry_y_pair[e]  <= staged_hit.y[7:1];
+                entry_y_shift[e] <= staged_y_shift;
               end
             end
           end
@@ -694,10 +708,11 @@ module cluster_engine
             entry_region <= entry_region | select_mates | free_entry;
             if (select_any && |select_rest) phase <= PHASE_DROP;
             if (store_full) begin
-              box_last <= staged_tick;
-              if (!box_active || staged_hit.x[7:0] < box_x_low)  box_x_low  <= staged_hit.x[7:0];
+              box_last  <= staged_tick;
+              box_stale <= 1'b0;
+              if (!box_active || staged_x_from < box_x_from)     box_x_from <= staged_x_from;
               if (!box_active || staged_hit.x[7:0] > box_x_high) box_x_high <= staged_hit.x[7:0];
-              if (!box_active || staged_hit.y[7:0] < box_y_low)  box_y_low  <= staged_hit.y[7:0];
+              if (!box_active || staged_y_from < box_y_from)     box_y_from <= staged_y_from;
               if (!box_active || staged_hit.y[7:0] > box_y_high) box_y_high <= staged_hit.y[7:0];
               box_active <= 1'b1;
             end
