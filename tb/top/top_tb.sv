@@ -583,7 +583,7 @@ module top_tb;
     calibrate();
 
     for (int f = 0; f < stim_open.size(); f++) begin
-      judge.push_back(judge_all == "subset");
+      judge.push_back(int'(judge_all == "subset"));
       reg_read(16'h0220, value);
       if (value == 32'h0)
         calibrate();
