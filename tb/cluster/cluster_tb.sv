@@ -320,7 +320,8 @@ module cluster_tb;
 
   always @(posedge clk)
     if (rst && cycle > 2 && ((|sort_ready) || (|merger_ready) || corrupt_ready))
-      stream_error(0, $sformatf("ready high during reset (sort %b, merger %b)", sort_ready, merger_ready));
+      $fwrite(result_file, "stream_error cycle %0d: ready high during reset (sort %b, merger %b)\n",
+              cycle, sort_ready, merger_ready);
 
   always @(posedge clk)
     if (!rst)

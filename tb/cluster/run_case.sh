@@ -2,7 +2,6 @@
 # ============================================================================
 # run_case.sh  --  one stimulus through model, engines and merger
 # ============================================================================
-# Usage: run_case.sh NAME STIM SIM MODEL OUT_DIR [--tb DIRECTIVE]... [+plusarg]...
 name=$1 stim=$2 sim=$3 model=$4 out=$5
 shift 5
 here=$(dirname "$0")

@@ -2,11 +2,9 @@
 # ============================================================================
 # run_list.sh  --  run a list of cluster testbench cases
 # ============================================================================
-# Usage: run_list.sh TARGET LIST SIM MODEL OUT_DIR
-#
-# Each line of LIST is: run name, stimulus file in the list's folder, then
-# plusargs and tb:<directive> words (colons stand for spaces). A last word
-# !<text> marks a bad case, which must fail with <text> in its FAIL line.
+# A list line holds the run name, a stimulus file beside the list, then
+# plusargs and tb:<directive> words (colons for spaces). A word !<text>
+# (underscores for spaces) marks a bad case, which must fail with <text>.
 target=$1 list=$2 sim=$3 model=$4 out=$5
 here=$(dirname "$0")
 cases=$(dirname "$list")
