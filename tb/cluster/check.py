@@ -112,7 +112,7 @@ def compare(stim, model_path, result, name):
             continue
         cluster = wanted[key].pop()
         if sums["t_last"] != cluster.sums["t_last"]:
-            errors.append("record %s has t_last %d, model cluster %d"
+            errors.append("record %s has last time %d, model cluster %d"
                           % (ccu_case.decode(value), sums["t_last"], cluster.sums["t_last"]))
         seam = len({hit.chip for hit in cluster.hits}) > 1 or any(
             ccu_case.is_edge(hit.x, hit.y) for hit in cluster.hits)

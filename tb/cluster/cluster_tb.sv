@@ -91,6 +91,8 @@ module cluster_tb;
   int     seed            = 1;
   longint timeout_cycles  = 2000000;
   bit     corrupt_charge  = 1'b0;
+  bit     corrupt_last    = 1'b0;
+  bit     corrupt_source  = 1'b0;
   bit     corrupt_count   = 1'b0;
   bit     corrupt_monitor = 1'b0;
   bit     corrupt_ready   = 1'b0;
@@ -247,12 +249,20 @@ module cluster_tb;
   // An engine carries only its own slot of chip_hits.
   task automatic write_cluster(input int source, input cluster_t sums);
     longint unsigned              charge;
+    logic [TIME_W-1:0]            last;
     logic [CHIPS*CHIP_HITS_W-1:0] chip_hits;
+    int                           shown;
     charge    = longint'(sums.q);
+    last      = sums.t_last;
     chip_hits = sums.chip_hits;
-    if (corrupt_charge && clusters_seen == 0) charge = charge + 1;
-    $fwrite(result_file, "cluster %0d %0d %0d %0d %0d %0d %0d %0d %0d", source, charge,
-            sums.sx, sums.sy, sums.st, sums.size, sums.t_first, sums.t_last, sums.flags);
+    shown     = source;
+    if (clusters_seen == 0) begin
+      if (corrupt_charge) charge = charge + 1;
+      if (corrupt_last)   last   = last + 1;
+      if (corrupt_source) shown  = (source == MERGER) ? 0 : MERGER;
+    end
+    $fwrite(result_file, "cluster %0d %0d %0d %0d %0d %0d %0d %0d %0d", shown, charge,
+            sums.sx, sums.sy, sums.st, sums.size, sums.t_first, last, sums.flags);
     for (int chip = 0; chip < CHIPS; chip++)
       if (source == MERGER || source == chip)
         $fwrite(result_file, " %0d", chip_hits[chip*CHIP_HITS_W +: CHIP_HITS_W]);
@@ -518,6 +528,8 @@ module cluster_tb;
     void'($value$plusargs("pace=%d", pace));
     void'($value$plusargs("timeout=%d", timeout_cycles));
     corrupt_charge  = $test$plusargs("corrupt_charge");
+    corrupt_last    = $test$plusargs("corrupt_last");
+    corrupt_source  = $test$plusargs("corrupt_source");
     corrupt_count   = $test$plusargs("corrupt_count");
     corrupt_monitor = $test$plusargs("corrupt_monitor");
     corrupt_ready   = $test$plusargs("corrupt_ready");

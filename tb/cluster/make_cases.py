@@ -442,13 +442,21 @@ def bad_expectation():
     return case
 
 
+def bad_down_expectation():
+    case = mb1()
+    case.name = "bad_down_expectation"
+    case.title = "Bad case: MB-1 expecting a DOWN word that no engine sends"
+    case.expect("words 0 a 1")
+    return case
+
+
 CASES = (mb1, mb2, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4, degraded, r8_six, r8_twice, r8_twice_seam,
          r5_epoch, r5_epoch_seam_repeat,
          r5_saturate, r4, r10, case5, lambda: r11("r11_chip1_longer", 1),
          lambda: r11("r11_chip0_longer", 0), lambda: window("window_4", 4),
          lambda: window("window_15", 15), lambda: seam_reuse(8), lambda: seam_reuse(20),
          lambda: seam_reuse(60), lambda: seam_reuse(100), reset_mid_traffic, lambda: burst(1),
-         lambda: burst(2), lambda: burst(3), bad_expectation)
+         lambda: burst(2), lambda: burst(3), bad_expectation, bad_down_expectation)
 
 # ================================================================ generated traffic
 RANDOM = (
