@@ -146,3 +146,27 @@ test-link-crossing:
 	@grep -q '^FAIL crossing-reset' $(CROSS_DIR)/ignored.log || \
 	    { echo "FAIL test-link-crossing: ignored discards were not caught"; exit 1; }
 	@echo "PASS test-link-crossing"
+
+# ---------------------------------------------------------------- round-trip timer
+RTT_DIR    := $(LINK_DIR)/round_trip
+RTT_SRC    := rtl/link/round_trip.sv tb/link_smoke/round_trip_tb.sv
+
+TESTS      += test-link-round-trip
+
+.PHONY: test-link-round-trip
+
+# The case that weighs the tap by two must fail, or the formula check is blind.
+test-link-round-trip:
+	@mkdir -p $(RTT_DIR)
+	verilator --binary --timing -Wall -Wno-fatal -Mdir $(RTT_DIR)/obj --top-module round_trip_tb \
+	    -o ../round_trip $(RTT_SRC) > $(RTT_DIR)/build.log 2>&1
+	iverilog -g2012 -o $(RTT_DIR)/round_trip.vvp -s round_trip_tb $(RTT_SRC) >> $(RTT_DIR)/build.log 2>&1
+	$(RTT_DIR)/round_trip > $(RTT_DIR)/verilator.log 2>&1 || true
+	vvp -n $(RTT_DIR)/round_trip.vvp > $(RTT_DIR)/icarus.log 2>&1 || true
+	$(RTT_DIR)/round_trip $$(grep -v '^#' tests/cases/round_trip_tap_weight_two.args) > $(RTT_DIR)/weight.log 2>&1 || true
+	@grep -h '^round trip\|^error\|PASS\|FAIL' $(RTT_DIR)/verilator.log $(RTT_DIR)/icarus.log
+	@grep -q '^PASS round-trip' $(RTT_DIR)/verilator.log || { echo "FAIL test-link-round-trip: Verilator"; exit 1; }
+	@grep -q '^PASS round-trip' $(RTT_DIR)/icarus.log || { echo "FAIL test-link-round-trip: Icarus"; exit 1; }
+	@grep -q '^FAIL round-trip' $(RTT_DIR)/weight.log || \
+	    { echo "FAIL test-link-round-trip: wrong tap weight was not caught"; exit 1; }
+	@echo "PASS test-link-round-trip"

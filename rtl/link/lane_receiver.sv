@@ -36,7 +36,7 @@ module lane_receiver
   input  logic [15:0] loss_silence,
 
   // time base
-  input  logic [15:0] cycle_count,
+  input  logic [11:0] cycle_count,
 
   // shared decode table
   output logic [9:0]  symbol,
@@ -49,7 +49,7 @@ module lane_receiver
 
   // calibration answers
   output logic        answer_valid,
-  output logic [17:0] answer_stamp,
+  output logic [13:0] answer_stamp,
   output logic [11:0] answer_wait,
   output logic        answer_confirmed,
   output logic        answer_dropped,
@@ -234,7 +234,7 @@ module lane_receiver
   logic        pick_upper;
   logic        pick_first;
   logic        pick_last;
-  logic [17:0] pick_stamp;
+  logic [13:0] pick_stamp;
 
   always_ff @(posedge clk) begin
     pick_valid   <= 1'b0;
@@ -299,13 +299,13 @@ module lane_receiver
   logic        a_comma;
   logic        a_first;
   logic        a_last;
-  logic [17:0] a_stamp;
+  logic [13:0] a_stamp;
   logic        lookup_valid;
   logic        lookup_restart;
   logic        lookup_comma;
   logic        lookup_first;
   logic        lookup_last;
-  logic [17:0] lookup_stamp;
+  logic [13:0] lookup_stamp;
 
   // The character is taken in two shifts, by the low age bit as the window
   // is registered and by the high bit after it.
@@ -354,7 +354,7 @@ module lane_receiver
   logic [7:0]  b_data;
   logic        b_first;
   logic        b_last;
-  logic [17:0] b_stamp;
+  logic [13:0] b_stamp;
 
   always_ff @(posedge clk) begin
     b_valid <= lookup_valid && words_enable && !rst;
@@ -374,7 +374,7 @@ module lane_receiver
   // Words, errors and loss (stage C)
   // ==========================================================================
   logic [39:0] partial;
-  logic [17:0] word_stamp;
+  logic [13:0] word_stamp;
   logic        word_bad;
   logic        discard_next;
   logic        confirm, doom;
@@ -462,16 +462,17 @@ module lane_receiver
   end
 
   // The hold acts one cycle later, so the decisions are registered here.
-  logic       confirm_late, doom_late, push_late;
+  logic       confirm_late, doom_late, push_late, push_waiting_late;
   logic [2:0] push_state_late;
   link_word_t push_word_late;
 
   always_ff @(posedge clk) begin
-    confirm_late    <= confirm;
-    doom_late       <= doom;
-    push_late       <= push && !rst;
-    push_state_late <= push_state;
-    push_word_late  <= push_word;
+    confirm_late      <= confirm;
+    doom_late         <= doom;
+    push_late         <= push && !rst;
+    push_waiting_late <= push && !rst && push_state == SLOT_UNCONFIRMED;
+    push_state_late   <= push_state;
+    push_word_late    <= push_word;
   end
 
   // calibration answer of the word just completed
@@ -490,25 +491,31 @@ module lane_receiver
   logic [7:0]  good_run;
   logic [15:0] silence;
 
+  // Each counter has one clear condition and one count enable, so the
+  // clears map onto the flip-flop resets.
+  logic monitor_off;
+  logic rank_clear;
+  logic run_clear;
+  logic silence_clear;
+
+  assign monitor_off   = rst || !loss_enable;
+  assign rank_clear    = monitor_off || (!error_event && good_word && good_run == 8'd255);
+  assign run_clear     = monitor_off || error_event;
+  assign silence_clear = monitor_off || good_comma || good_word;
+
   always_ff @(posedge clk) begin
-    lost <= 1'b0;
-    if (rst || !loss_enable) begin
+    if (rank_clear)
       error_rank <= 8'd1;
-      good_run   <= '0;
-      silence    <= '0;
-    end else begin
-      silence <= (good_comma || good_word) ? '0 : silence + 16'd1;
-      if (error_event) begin
-        error_rank <= error_rank + 8'd1;
-        good_run   <= '0;
-      end else if (good_word) begin
-        good_run <= good_run + 8'd1;
-        if (good_run == 8'd255)
-          error_rank <= 8'd1;
-      end
-      if ((error_event && error_rank == loss_errors) || silence == loss_silence)
-        lost <= 1'b1;
-    end
+    else if (error_event)
+      error_rank <= error_rank + 8'd1;
+
+    if (run_clear)
+      good_run <= '0;
+    else if (good_word)
+      good_run <= good_run + 8'd1;
+
+    silence <= silence_clear ? '0 : silence + 16'd1;
+    lost    <= !monitor_off && ((error_event && error_rank == loss_errors) || silence == loss_silence);
   end
 
   // ==========================================================================
@@ -561,9 +568,8 @@ module lane_receiver
 
   // Counted before this cycle's events: a confirmation, an error or a loss
   // leaves nothing waiting, and then no word has to be released.
-  assign release_oldest = push_late && push_state_late == SLOT_UNCONFIRMED &&
-                          unconfirmed[HOLD_WORDS] &&
-                          !confirm_late && !doom_late && words_enable;
+  assign release_oldest = push_waiting_late && unconfirmed[HOLD_WORDS] && !confirm_late && !doom_late &&
+                          words_enable;
 
   always_ff @(posedge clk) begin
     link_error       <= pop && slot_state[0] == SLOT_ERROR;

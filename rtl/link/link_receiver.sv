@@ -58,10 +58,10 @@ module link_receiver
 );
 
   // ---------------------------------------------------------------- time base
-  logic [15:0] cycle_count;
+  logic [11:0] cycle_count;
 
   always_ff @(posedge clk_word)
-    cycle_count <= rst_word ? '0 : cycle_count + 16'd1;
+    cycle_count <= rst_word ? '0 : cycle_count + 12'd1;
 
   // ---------------------------------------------------------------- training
   logic            tap_reload;
@@ -77,7 +77,7 @@ module link_receiver
   link_training training_control (
     .clk          (clk_word),
     .rst          (rst_word),
-    .train_dwell  (train_dwell),
+    .train_dwell  (train_dwell[8:0]),
     .prbs_request (prbs_request),
     .mode_done    (mode_done),
     .lane_active  (lane_active),
@@ -106,7 +106,7 @@ module link_receiver
   link_word_t       word [2];
   logic [1:0]       word_valid, word_ready;
   logic [1:0]       answer_valid, answer_confirmed, answer_dropped;
-  logic [1:0][17:0] answer_stamp;
+  logic [1:0][13:0] answer_stamp;
   logic [1:0][11:0] answer_wait;
   logic [1:0][9:0]  symbol;
   logic [1:0][15:0] entry;
@@ -181,12 +181,22 @@ module link_receiver
   // Lane 0 goes first. A staging register sits before the FIFO so that the
   // FIFO's ready never reaches the hold chains. Each lane offers at most one
   // word in 15 cycles, so one word every other cycle is ample.
-  logic       write_ready;
-  logic       pick;
-  logic       staged;
-  logic       staged_lane;
-  link_word_t staged_word;
-  link_word_t core_data_word;
+  //
+  // Only hits, markers and calibration answers leave the lanes, and their
+  // type codes (9, 6 and C) differ in the upper two bits. Those two bits
+  // cross alone, which keeps the FIFO at 47 bits and twelve DPR16X4.
+  localparam int CODE_W = $bits(link_word_t) - 2;
+
+  logic              write_ready;
+  logic              pick;
+  logic              staged;
+  logic              staged_lane;
+  logic [CODE_W-1:0] staged_word;
+  logic [CODE_W-1:0] core_code_word;
+
+  function automatic logic [CODE_W-1:0] compact(input link_word_t full);
+    return {full.kind[3:2], full.payload};
+  endfunction
 
   assign pick          = !word_valid[0];
   assign word_ready[0] = !staged;
@@ -198,14 +208,14 @@ module link_receiver
     end else if (!staged && |word_valid) begin
       staged      <= 1'b1;
       staged_lane <= pick;
-      staged_word <= pick ? word[1] : word[0];
+      staged_word <= pick ? compact(word[1]) : compact(word[0]);
     end else if (write_ready) begin
       staged <= 1'b0;
     end
   end
 
   cdc_fifo #(
-    .WIDTH      ($bits(link_word_t) + 1),
+    .WIDTH      (CODE_W + 1),
     .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
   ) crossing (
     .write_clk     (clk_word),
@@ -215,13 +225,16 @@ module link_receiver
     .write_ready   (write_ready),
     .read_clk      (clk_core),
     .read_rst      (rst_core),
-    .read_data     ({core_lane, core_data_word}),
+    .read_data     ({core_lane, core_code_word}),
     .read_valid    (core_valid),
     .read_ready    (core_ready),
     .discard_valid (core_discard_valid),
     .discard_count (core_discard_count)
   );
 
-  assign core_word = core_data_word;
+  // upper bits 10, 01, 11 restore 9, 6, C
+  assign core_word.kind    = {core_code_word[CODE_W-1 -: 2], core_code_word[CODE_W-1:CODE_W-2] == 2'b01,
+                              core_code_word[CODE_W-1:CODE_W-2] == 2'b10};
+  assign core_word.payload = core_code_word[CODE_W-3:0];
 
 endmodule

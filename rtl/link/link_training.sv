@@ -14,7 +14,7 @@ module link_training #(
   input  logic            clk,
   input  logic            rst,
 
-  input  logic [15:0]     train_dwell,
+  input  logic [8:0]      train_dwell,
 
   // chip control
   output logic            prbs_request,
@@ -76,23 +76,53 @@ module link_training #(
 
   // ---------------------------------------------------------------- timer
   // One counter serves the tap periods, the chip switch and the waits for
-  // chip control.
-  logic [15:0] timer;
-  logic        timer_clear;
-  logic        timed_out;
-  logic [15:0] dwell_last;
-  logic        dwell_done;
-  logic        settling;
+  // chip control. It stops at 2^TIMEOUT_LOG2.
+  localparam int TIMER_W = TIMEOUT_LOG2 + 1;
+  localparam int DWELL_W = 9;
+
+  logic [TIMER_W-1:0] timer;
+  logic               timer_clear;
+  logic               timed_out;
+  logic [DWELL_W-1:0] dwell_limit;
+  logic               tap_start;
+  logic               dwell_done;
+  logic               settling;
 
   assign timed_out = timer[TIMEOUT_LOG2];
 
+  // The timer runs up from zero in every state that reads a limit, so it
+  // first holds all set bits of a constant limit at the limit itself.
+  function automatic logic reached(input logic [TIMER_W-1:0] count, input logic [TIMER_W-1:0] limit);
+    return (count & limit) == limit;
+  endfunction
+
+  // constant compare kept out of the carry chain
+  function automatic logic below(input logic [TIMER_W-1:0] count, input logic [TIMER_W-1:0] limit);
+    logic decided, result;
+    decided = 1'b0;
+    result  = 1'b0;
+    for (int i = TIMER_W - 1; i >= 0; i--)
+      if (!decided && count[i] != limit[i]) begin
+        decided = 1'b1;
+        result  = !count[i];
+      end
+    return result;
+  endfunction
+
   // A tap period is counted from the move, so the dwell already holds the
-  // move and the settling. Dwells too short for that are stretched.
+  // move and the settling. Dwells too short for that are stretched. The
+  // timer starts a tap at 2 so that the dwell is compared without an adder
+  // for the two cycles of the registered end flag.
+  assign tap_start = (state == SCAN_LOAD || state == SCAN_TAP) && !mode_answered;
+
   always_ff @(posedge clk) begin
-    dwell_last <= (train_dwell < 16'(MIN_TAP_CYCLES)) ? 16'(MIN_TAP_CYCLES - 2) : train_dwell - 16'd2;
-    timer      <= (rst || timer_clear) ? '0 : timer + 16'(!timed_out);
-    dwell_done <= state == SCAN_TAP && timer == dwell_last && !dwell_done && !timer_clear;
-    settling   <= state != SCAN_TAP || timer_clear || timer < 16'(SETTLE_CYCLES - 1);
+    dwell_limit <= below(TIMER_W'(train_dwell), TIMER_W'(MIN_TAP_CYCLES)) ? DWELL_W'(MIN_TAP_CYCLES) : train_dwell;
+    if (rst || timer_clear)
+      timer <= tap_start && !rst ? TIMER_W'(2) : '0;
+    else
+      timer <= timer + TIMER_W'(!timed_out);
+    dwell_done <= state == SCAN_TAP && timer == TIMER_W'(dwell_limit) && !dwell_done && !timer_clear;
+    settling   <= state != SCAN_TAP || timer_clear || below(timer, TIMER_W'(SETTLE_CYCLES + 1));
   end
 
   // ---------------------------------------------------------------- windows
@@ -178,9 +208,9 @@ module link_training #(
   always_ff @(posedge clk) begin
     target_seen  <= !timer_clear && timer != '0;
     taps_settled <= !timer_clear && target_seen && &tap_settled;
-    switch_done  <= !timer_clear && timer == 16'(SWITCH_CYCLES - 1);
-    framing_late <= !timer_clear && timer == 16'(FRAMING_CYCLES - 1);
-    retry_done   <= !timer_clear && timer == 16'(RETRY_CYCLES - 1);
+    switch_done  <= !timer_clear && reached(timer, TIMER_W'(SWITCH_CYCLES - 1));
+    framing_late <= !timer_clear && reached(timer, TIMER_W'(FRAMING_CYCLES - 1));
+    retry_done   <= !timer_clear && reached(timer, TIMER_W'(RETRY_CYCLES - 1));
   end
 
   always_comb begin

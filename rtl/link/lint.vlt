@@ -10,3 +10,7 @@ lint_off -rule UNUSEDPARAM -file "*/ccu_pkg.sv"
 // The lane finds commas itself, so the comma bit of the decode table entry
 // serves only the testbench sweep.
 lint_off -rule UNUSEDSIGNAL -file "*/lane_receiver.sv" -match "*'entry'*"
+
+// TRAIN_DWELL is limited to 400 by its register, so only its low nine bits
+// are read.
+lint_off -rule UNUSEDSIGNAL -file "*/link_receiver.sv" -match "*'train_dwell'*"

@@ -4,12 +4,12 @@
 module round_trip (
   input  logic             clk,
   input  logic             rst,
-  input  logic [15:0]      cycle_count,
+  input  logic [11:0]      cycle_count,
 
   input  logic [3:0]       loop_bits,
 
   input  logic [1:0]       answer_valid,
-  input  logic [1:0][17:0] answer_stamp,
+  input  logic [1:0][13:0] answer_stamp,
   input  logic [1:0][11:0] answer_wait,
   input  logic [1:0][6:0]  answer_tap,
   input  logic [1:0]       answer_confirmed,
@@ -25,7 +25,7 @@ module round_trip (
   // stage, so both stamps count bit periods from the same origin.
   logic [3:0]  loop_first, loop_middle, loop_second;
   logic        loop_last;
-  logic [17:0] edge_stamp;
+  logic [13:0] edge_stamp;
 
   always_ff @(posedge clk) begin
     loop_first  <= loop_bits;
@@ -39,75 +39,171 @@ module round_trip (
 
   // ---------------------------------------------------------------- round trip
   // Units of 1/192 fine bin: one bit period (2.083 ns) is 256, one fine bin
-  // 192 and one 25 ps tap 3. The one-way delay is (trip + 192) / 384. The
-  // answer stamp marks the last bit of its first character, nine bits after
-  // the first.
-  localparam int SUM_W = 23;
+  // 192 and one 25 ps tap 3. With b the bit periods from the edge to the
+  // answer stamp, which marks the last bit of the first character,
+  //   trip  = 256 b - 9 * 256 + 192 - 3 tap - 192 wait
+  //   delay = trip < 0 ? 0 : floor(trip / 384).
+  // The answers are rare, so both steps are bit-serial, least significant
+  // bit first. The sum takes 23 cycles. The division by 3 of x = trip / 128
+  // takes 16 more and is exact on x less its residue, which the sum leaves.
+  localparam int SUM_W      = 23;
+  localparam int QUOTIENT_W = SUM_W - 7;
 
-  typedef enum logic [1:0] {IDLE, PENDING, DIVIDE} state_t;
+  typedef enum logic [1:0] {IDLE, PENDING, SUM, DIVIDE} state_t;
 
-  state_t             state;
-  logic [13:0]        bits_between;
-  logic signed [SUM_W-1:0] trip;
-  logic [SUM_W-8:0]   dividend;
-  logic [1:0]         remainder;
-  logic [4:0]         step;
-  logic               lane;
-  logic [2:0]         partial;
+  state_t           state;
+  logic             lane;
+  logic             start;
+  logic             last_step;
+  logic [SUM_W-2:0] elapsed;
+  logic             odd;
 
-  logic [SUM_W-1:0] tap_part;
+  // operand streams
+  logic [13:0] between;
+  logic [11:0] wait_bits;
+  logic [7:0]  tap_bits;
+  logic        between_bit, wait_bit, wait_last, constant_bit;
 
-  assign partial  = {remainder, dividend[SUM_W-8]};
-  assign tap_part = SUM_W'(answer_tap[lane]) + SUM_W'({answer_tap[lane], 1'b0});
+  // sum columns: 256 b + constant - (3 tap + 192 wait)
+  logic [2:0]  product_sum;
+  logic [1:0]  product_carry;
+  logic        product_bit;
+  logic [1:0]  trip_carry, trip_carry_next;
+  logic        trip_bit;
+  logic        negative;
+  logic [1:0]  residue, residue_next;
+  logic [QUOTIENT_W-1:0] dividend;
+
+  // exact division
+  logic [1:0]  residue_bits;
+  logic        dividend_bit, difference_bit, quotient_bit, quotient_kept;
+  logic        difference_borrow, quotient_carry, quotient_last;
+  logic [QUOTIENT_W-2:0] quotient;
+
+  // elapsed[k] is set from step k + 1 of the sum or the division
+  assign last_step = state == SUM ? elapsed[SUM_W-2] : elapsed[QUOTIENT_W-2];
+
+  // b enters at weight 256 and wait at 64 and 128
+  assign between_bit = elapsed[7] && between[0];
+  assign wait_bit    = elapsed[5] && wait_bits[0];
+
+  // -9 * 256 + 192 = -2112 in 23 bits: bits 6 to 10 and 12 up are set
+  assign constant_bit = elapsed[5] && !(elapsed[10] && !elapsed[11]);
+
+  assign product_sum = 3'(tap_bits[1]) + 3'(tap_bits[0]) + 3'(wait_bit) + 3'(wait_last) + 3'(product_carry);
+  assign product_bit = product_sum[0];
+
+  // column of 256 b + constant - product, with a signed carry of -1 to 1
+  always_comb begin
+    logic [2:0] column;
+    column          = 3'(between_bit) + 3'(constant_bit) - 3'(product_bit) + {trip_carry[1], trip_carry};
+    trip_bit        = column[0];
+    trip_carry_next = column[2:1];
+  end
+
+  // residue of x modulo 3: bit k of x weighs 1 when k is even
+  always_comb begin
+    logic [2:0] weight;
+    weight       = !trip_bit || !elapsed[6] ? 3'd0 : odd ? 3'd1 : 3'd2;
+    residue_next = 2'((3'(residue) + weight) % 3'd3);
+  end
+
+  // q = (x - r) / 3 as q + 2q = x - r
+  assign dividend_bit   = dividend[0];
+  assign difference_bit = dividend_bit ^ residue_bits[0] ^ difference_borrow;
+  assign quotient_bit   = difference_bit ^ quotient_last ^ quotient_carry;
+  assign quotient_kept  = quotient_bit && !negative;
+
+  assign start = state == PENDING && !answer_dropped[lane] && !(|answer_valid) && answer_confirmed[lane];
 
   always_ff @(posedge clk) begin
     delay_valid <= 1'b0;
+
+    // answer taken
+    if (!rst && (state == IDLE || (state == PENDING && !answer_dropped[lane])) && |answer_valid) begin
+      lane       <= answer_valid[1];
+      between    <= 14'(answer_stamp[answer_valid[1]] - edge_stamp);
+      delay_wait <= answer_wait[answer_valid[1]];
+    end else if (state == SUM && elapsed[7]) begin
+      between <= {1'b0, between[13:1]};
+    end
+
+    // operands loaded
+    if (start) begin
+      wait_bits <= delay_wait;
+      tap_bits  <= {answer_tap[lane], 1'b0};
+    end else begin
+      if (elapsed[5])
+        wait_bits <= {1'b0, wait_bits[11:1]};
+      tap_bits <= {1'b0, tap_bits[7:1]};
+    end
+
+    // step count
+    if (start || last_step)
+      elapsed <= '0;
+    else
+      elapsed <= {elapsed[SUM_W-3:0], 1'b1};
+    odd <= !start && !odd;
+
+    // serial sum
+    if (start) begin
+      product_carry <= '0;
+      trip_carry    <= '0;
+      residue       <= '0;
+      wait_last     <= 1'b0;
+    end else if (state == SUM) begin
+      product_carry <= product_sum[2:1];
+      trip_carry    <= trip_carry_next;
+      residue       <= residue_next;
+      wait_last     <= wait_bit;
+      negative      <= trip_bit;
+    end
+
+    // serial division
+    if (state == SUM) begin
+      residue_bits      <= residue_next;
+      difference_borrow <= 1'b0;
+      quotient_last     <= 1'b0;
+      quotient_carry    <= 1'b0;
+    end else if (state == DIVIDE) begin
+      residue_bits      <= {1'b0, residue_bits[1]};
+      difference_borrow <= (!dividend_bit && (residue_bits[0] || difference_borrow)) ||
+                           (residue_bits[0] && difference_borrow);
+      quotient_last     <= quotient_bit;
+      quotient_carry    <= (quotient_bit && quotient_last) || (quotient_bit && quotient_carry) ||
+                           (quotient_last && quotient_carry);
+      quotient          <= {quotient_kept, quotient[QUOTIENT_W-2:1]};
+    end
+
+    // The sum shifts in at the top and the division reads at the bottom.
+    if (state == SUM || state == DIVIDE)
+      dividend <= {state == SUM && trip_bit, dividend[QUOTIENT_W-1:1]};
 
     if (rst) begin
       state <= IDLE;
     end else begin
       case (state)
         IDLE:
-          if (|answer_valid) begin
-            lane         <= answer_valid[1];
-            bits_between <= 14'(answer_stamp[answer_valid[1]] - edge_stamp);
-            delay_wait   <= answer_wait[answer_valid[1]];
-            state        <= PENDING;
-          end
+          if (|answer_valid)
+            state <= PENDING;
 
-        PENDING: begin
-          trip <= (SUM_W'(bits_between) << 8) + SUM_W'(192 - 9 * 256) - tap_part -
-                  ((SUM_W'(delay_wait) << 7) + (SUM_W'(delay_wait) << 6));
-          if (answer_dropped[lane]) begin
+        // the pending answer never left the hold when a newer one comes
+        PENDING:
+          if (answer_dropped[lane])
             state <= IDLE;
-          end else if (|answer_valid) begin
-            // the pending answer never left the hold: take the newer one
-            lane         <= answer_valid[1];
-            bits_between <= 14'(answer_stamp[answer_valid[1]] - edge_stamp);
-            delay_wait   <= answer_wait[answer_valid[1]];
-          end else if (answer_confirmed[lane]) begin
-            dividend  <= '0;
-            remainder <= '0;
-            step      <= '0;
-            state     <= DIVIDE;
-          end
-        end
+          else if (start)
+            state <= SUM;
 
-        default: begin
-          // bit-serial division by 3 of trip / 128
-          if (step == 5'd0) begin
-            dividend <= trip[SUM_W-1] ? '0 : trip[SUM_W-1:7];
-            step     <= 5'd1;
-          end else if (step <= 5'(SUM_W - 7)) begin
-            dividend  <= {dividend[SUM_W-9:0], partial >= 3'd3};
-            remainder <= partial >= 3'd3 ? 2'(partial - 3'd3) : partial[1:0];
-            step      <= step + 5'd1;
-          end else begin
-            delay_fine  <= 16'(dividend);
+        SUM:
+          if (last_step)
+            state <= DIVIDE;
+
+        default:
+          if (last_step) begin
+            delay_fine  <= {quotient_kept, quotient};
             delay_valid <= 1'b1;
             state       <= IDLE;
           end
-        end
       endcase
     end
   end
