@@ -95,18 +95,16 @@ module cluster_engine
   logic [NODE_W-1:0]     out_tail;
   logic [TICK_W-1:0]     out_first;
   logic [ROW_ID_W-1:0]   scan_index;
-  list_t                 out_list;
-  list_t                 scan_list;
+  logic                  out_list_wanted;
+  logic                  list_free;
+  logic                  scan_served;
+  logic [ROW_ID_W-1:0]   list_read_row;
+  list_t                 list_read;
 
   always_ff @(posedge clk) begin
     if (list_write) list_ram[list_write_row] <= list_write_data;
   end
 
-  assign out_list   = list_ram[out_list_row];
-  assign scan_list  = list_ram[scan_index];
-  assign out_head   = out_list.head;
-  assign out_tail   = out_list.tail;
-  assign out_first  = out_list.first;
 
   // Lane 0 holds the next pointer and offset bit 0, so a link rewrites lane 0
   // alone and restores that bit from the tail copy kept per row.
@@ -300,7 +298,18 @@ module cluster_engine
     for (int e = 0; e < STORE; e++) if (select_entry[e]) select_row = select_row | entry_row[e];
   end
 
-  assign sel_list = list_ram[select_row];
+  // One read port serves the issue, the output and the watermark scan, in
+  // that order. Issue and merge cycles read the selected row. In search
+  // cycles the output may start a list, and the scan reads whenever the
+  // output does not want the port.
+  assign list_free     = phase == PHASE_SEARCH;
+  assign scan_served   = list_free && !out_list_wanted;
+  assign list_read_row = !list_free ? select_row : out_list_wanted ? out_list_row : scan_index;
+  assign list_read     = list_ram[list_read_row];
+  assign sel_list      = list_read;
+  assign out_head      = list_read.head;
+  assign out_tail      = list_read.tail;
+  assign out_first     = list_read.first;
 
   always_comb begin
     for (int e = 0; e < STORE; e++)
@@ -489,36 +498,40 @@ module cluster_engine
   // Row state
   // ==========================================================================
   // Every row flag moves by set and clear masks, one decoder per row source.
-  // Changes to rows named by the selection land a cycle late, which keeps
-  // the row decoder off the flag registers. Nothing reads such a row in that
-  // cycle except the close test, which skips a row about to leave.
-  logic [ROWS-1:0]       select_mask, expired_mask, op_target_mask;
+  // Changes to rows named by the selection land a cycle late, from the
+  // registered row number and one bit per change, which keeps the row
+  // decoder off the selection path. Nothing reads such a row in that cycle
+  // except the close test, which skips a row about to leave. Changes to the
+  // target use op_target itself, which no merge cycle changes.
+  logic [ROWS-1:0]       late_mask, expired_mask, op_target_mask;
   logic [ROWS-1:0]       open_set, open_clear, hold_set, hold_clear, edge_set, edge_clear;
   logic [ROWS-1:0]       split_set, split_clear, over_set, over_clear;
-  logic [ROWS-1:0]       late_open_clear, late_hold_set, late_edge_clear, late_edge_set;
-  logic [ROWS-1:0]       late_split_set, late_over_set;
+  logic [ROW_ID_W-1:0]   late_row;
+  logic                  late_open_clear, late_hold_set, late_edge_clear, late_edge_set;
+  logic                  late_target_edge, late_target_split, late_target_over;
   logic                  select_split, select_over;
 
-  assign select_mask    = select_any ? ROWS'(1) << select_row : '0;
+  assign late_mask      = ROWS'(1) << late_row;
   assign expired_mask   = ROWS'(1) << expired_row;
   assign op_target_mask = ROWS'(1) << op_target;
   assign release_mask   = (release_close  ? ROWS'(1) << release_close_row  : '0) |
                           (release_poison ? ROWS'(1) << release_poison_row : '0);
-  assign select_edge    = |(row_edge & select_mask);
-  assign select_split   = |(row_split & select_mask);
-  assign select_over    = |(row_over & select_mask);
+  assign select_edge    = select_any && row_edge[select_row];
+  assign select_split   = select_any && row_split[select_row];
+  assign select_over    = select_any && row_over[select_row];
 
   // current cycle
   always_comb begin
     open_set    = '0;
-    open_clear  = late_open_clear;
-    hold_set    = late_hold_set;
+    open_clear  = late_open_clear ? late_mask : '0;
+    hold_set    = late_hold_set ? late_mask : '0;
     hold_clear  = release_mask;
-    edge_set    = late_edge_set;
-    edge_clear  = release_mask | late_edge_clear;
-    split_set   = late_split_set | ((expired_valid && expired_split) ? expired_mask : '0);
+    edge_set    = (late_edge_set ? late_mask : '0) | (late_target_edge ? op_target_mask : '0);
+    edge_clear  = release_mask | (late_edge_clear ? late_mask : '0);
+    split_set   = (late_target_split ? op_target_mask : '0) |
+                  ((expired_valid && expired_split) ? expired_mask : '0);
     split_clear = '0;
-    over_set    = late_over_set | (region_active ? row_open : '0);
+    over_set    = (late_target_over ? op_target_mask : '0) | (region_active ? row_open : '0);
     over_clear  = '0;
     if (close_push) begin
       open_clear = open_clear | expired_mask;
@@ -535,39 +548,43 @@ module cluster_engine
 
   // A row whose last two entries left in consecutive cycles is tested twice,
   // and only the first test finds it open.
-  assign close_push     = expired_valid && row_open[expired_row] && !late_open_clear[expired_row] &&
-                          ~|expired_mates;
+  assign close_push     = expired_valid && row_open[expired_row] &&
+                          !(late_open_clear && late_row == expired_row) && ~|expired_mates;
   assign close_push_row = expired_row;
 
   // selected rows, a cycle late
   always_ff @(posedge clk) begin
-    late_open_clear <= '0;
-    late_hold_set   <= '0;
-    late_edge_clear <= '0;
-    late_edge_set   <= '0;
-    late_split_set  <= '0;
-    late_over_set   <= '0;
-    case (phase)
-      PHASE_ISSUE: begin
-        if (!quarantine && staged_edge) late_edge_set <= select_mask;
-        if (quarantine) begin
-          late_open_clear <= select_mask;
-          if (select_edge) late_hold_set <= select_mask;
+    late_row          <= select_row;
+    late_open_clear   <= 1'b0;
+    late_hold_set     <= 1'b0;
+    late_edge_clear   <= 1'b0;
+    late_edge_set     <= 1'b0;
+    late_target_edge  <= 1'b0;
+    late_target_split <= 1'b0;
+    late_target_over  <= 1'b0;
+    if (!rst) begin
+      case (phase)
+        PHASE_ISSUE: begin
+          if (!quarantine && staged_edge) late_edge_set <= select_any;
+          if (quarantine) begin
+            late_open_clear <= select_any;
+            late_hold_set   <= select_edge;
+          end
         end
-      end
-      PHASE_MERGE: begin
-        late_open_clear <= select_mask;
-        late_edge_clear <= select_mask;
-        if (select_edge)  late_edge_set  <= op_target_mask;
-        if (select_split) late_split_set <= op_target_mask;
-        if (select_over)  late_over_set  <= op_target_mask;
-      end
-      PHASE_DROP: begin
-        late_open_clear <= select_mask;
-        if (select_edge) late_hold_set <= select_mask;
-      end
-      default: ;
-    endcase
+        PHASE_MERGE: begin
+          late_open_clear   <= select_any;
+          late_edge_clear   <= select_any;
+          late_target_edge  <= select_edge;
+          late_target_split <= select_split;
+          late_target_over  <= select_over;
+        end
+        PHASE_DROP: begin
+          late_open_clear <= select_any;
+          late_hold_set   <= select_edge;
+        end
+        default: ;
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -829,7 +846,7 @@ module cluster_engine
     logic [TICK_W-1:0] found;
     logic [ROWS-1:0]   pick;
     found = scan_min;
-    if (scan_read) found = earlier(found, scan_list.first);
+    if (scan_read && scan_served) found = earlier(found, list_read.first);
     if (fold_use)  found = earlier(found, fold_time);
     pick = scan_todo & (~scan_todo + 1'b1);
 
@@ -858,14 +875,16 @@ module cluster_engine
           scan_state <= SCAN_RUN;
         end
         SCAN_RUN: begin
-          scan_min   <= found;
-          scan_read  <= |scan_todo;
-          scan_index <= row_index(pick);
-          scan_todo  <= scan_todo & ~pick;
-          if (~|scan_todo && !scan_read) begin
-            scan_result <= found;
-            scan_done   <= 1'b1;
-            scan_state  <= SCAN_START;
+          scan_min <= found;
+          if (scan_served || !scan_read) begin
+            scan_read  <= |scan_todo;
+            scan_index <= row_index(pick);
+            scan_todo  <= scan_todo & ~pick;
+            if (~|scan_todo && !scan_read) begin
+              scan_result <= found;
+              scan_done   <= 1'b1;
+              scan_state  <= SCAN_START;
+            end
           end
         end
       endcase
@@ -886,6 +905,8 @@ module cluster_engine
     .poison_row, .poison_row_valid, .poison_row_ready,
     .poison_hit, .poison_hit_valid, .poison_hit_ready,
     .list_row          (out_list_row),
+    .list_wanted       (out_list_wanted),
+    .list_free,
     .list_head         (out_head),
     .list_tail         (out_tail),
     .list_first        (out_first),

@@ -32,6 +32,8 @@ module engine_output
 
   // row lists and edge nodes
   output logic [ROW_ID_W-1:0]      list_row,
+  output logic                     list_wanted,
+  input  logic                     list_free,
   input  logic [NODE_W-1:0]        list_head,
   input  logic [NODE_W-1:0]        list_tail,
   input  logic [TICK_W-1:0]        list_first,
@@ -199,12 +201,13 @@ module engine_output
   // still hold it back, but never ahead of a dropped edge hit.
   assign send_mark      = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
                           mark_due;
-  assign start_poison   = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
+  assign start_poison   = out_state == OUT_IDLE && load && list_free && !down_pending && !poison_hit_valid &&
                           !mark_due && poison_row_valid;
-  assign start_fragment = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
+  assign start_fragment = out_state == OUT_IDLE && load && list_free && !down_pending && !poison_hit_valid &&
                           !mark_due && !poison_row_valid && held_valid && held_edge;
 
   assign list_row          = poison_row_valid && out_state == OUT_IDLE ? poison_row : held_row;
+  assign list_wanted       = out_state == OUT_IDLE && (poison_row_valid || (held_valid && held_edge));
   assign poison_row_ready  = start_poison;
   assign poison_hit_ready  = out_state == OUT_IDLE && load && !down_pending && poison_hit_valid;
 
