@@ -1540,7 +1540,10 @@ module seam_merger
 
       S_RELEASE_READ: if (word_index == 4'd6) step <= S_RELEASE_WAIT;
 
-      S_RELEASE_WAIT: if (!busy) step <= S_RELEASE_OUT;
+      // the record goes out in the cycle after its last word arrives
+      S_RELEASE_WAIT:
+        if (tag_ready.valid && tag_ready.kind == READ_OUT && tag_ready.word == 3'(HITS_HI_WORD))
+          step <= S_RELEASE_OUT;
 
       S_RELEASE_OUT: begin
         out_data.flags <= record_flags;

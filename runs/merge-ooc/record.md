@@ -4,7 +4,25 @@ The merger was synthesized alone with `synth_ecp5 -nowidelut` and placed and
 routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
 --freq 80 --seed 1`, as `make merge-ooc` does. The check asks for 106.7 MHz
 routed (80 MHz and a third), at most 2,500 LUT4, 6 block RAMs and no
-multiplier. Every run below failed it.
+multiplier. Every run below failed it. From run 7 on, every run meets the
+80 MHz clock itself.
+
+## Before and after
+
+The table below compares run 4, the state handed over, with run 23. The cycle
+counts are from simulation with one-hit fragments and W = 4.
+
+| Figure | Run 4 | Run 23 | Limit |
+|---|---|---|---|
+| Routed fmax, seed 1 | 65.19 MHz | 99.96 MHz | 80 MHz clock, 106.7 MHz margin |
+| Routed fmax, seeds 2 to 5 | not run | 102.64, 102.43, 93.84, 94.51 MHz | |
+| LUT4 | 7,706 | 4,107 | 2,500 |
+| Block RAM | 11 | 10 | 6 |
+| Flip-flops | 3,418 | 2,151 | |
+| Multipliers | 0 | 0 | 0 |
+| One-hit fragment, new union | 38 cycles | 37 cycles | 16 cycles (noisy pixel pair) |
+| One-hit fragment joining a union | 57 cycles | 43 cycles | |
+| Release of one union | about 14 cycles | about 20 cycles | |
 
 ## Runs
 
@@ -33,6 +51,8 @@ multiplier. Every run below failed it.
 | 21 | scrubber yields to every possible merger write, burst counts kept off the other reads | 96.31 MHz | 4,170 | 10 | 2,165 |
 | 22 | edge entries written three cycles per hit, no wait before them | 98.05 MHz | 4,090 | 10 | 2,151 |
 | 23 | next word taken while the previous one is dispatched | 99.96 MHz | 4,107 | 10 | 2,151 |
+| 24 | release record sent as its row is freed, one step fewer (reverted) | 91.33 MHz | 4,181 | 10 | 2,151 |
+| 25 | run 23 with the record sent a cycle after its last word | 103.43 MHz | 4,124 | 10 | 2,151 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
@@ -82,12 +102,72 @@ scrubber's clear enable.
     clk-to-q  4.26  4.26 Source fragment_buffer.memory.0.0.DOB14
     setup     0.00 12.94 Source clear_address_TRELLIS_FF_Q_6.CE
 
+**Run 7.** The 407-bit accumulator, operand and output registers with their
+saturating adds, the row roots and states in registers with 64-way selects,
+and the scan copies made up most of the area. The union rows were changed to
+eight 72-bit words merged one at a time through one adder, with a zero guard
+bit above each summed field to stop carries. Roots, row states and the free
+rows moved to distributed RAM, where a merge repoints the absorbed rows in a
+64-cycle sweep instead of in one cycle. The fragment buffer moved into the
+eighth word of each union row, which frees one block RAM.
+
+**Runs 8 to 15.** Most of what remained were compares against the eight
+watermarks and the logic around the blackouts. The entry time + W is formed
+once as the RAM output is registered, instead of eight watermark floors. The
+release scan reads each root's word 1 through the union RAM in quiet cycles
+rather than a copy in distributed RAM. Stamp compares take only the sign of
+the difference. Blackout clearing and the blackout test of an edge word go one
+engine per cycle from distributed RAM. The input word is picked with a
+one-hot grant, and the overload counts take one LUT per bit. Run 9 lost
+5 MHz on a path through the shared row-table read port, which run 14 took off
+the write address.
+
+**Run 16.** A bench of a noisy seam pixel pair showed that with the
+four-cycle release scan no union was released while fragments kept arriving,
+because a release had to start between fragments. Releases may now come
+between any two words, which is safe because a union that may be released
+cannot be touched by the fragment in progress. The same bench is now part of
+`test-merge-smoke`. In the same run st went back to being relative to the
+union's first time, so that new unions and releases need no product.
+
+**Runs 17 to 23.** The sequencer state is one-hot, the scan's RAM address
+follows the step alone, the lookup address is registered before the edge-map
+RAM, blackout clearing and the scrubber were cut off the settled compare, and
+a word is taken while the previous one is dispatched. The worst path of run
+23 runs from the sequencer state through the row-table read address and read
+to the row-table write data, and is mostly routing.
+
+    clk-to-q  0.40  0.40 Source step_TRELLIS_FF_Q_8.Q
+    setup     0.00 10.00 Source info_of.0.1$DPRAM_COMB3.WD
+    1.98 ns logic, 7.63 ns routing
+
+    Info:     Total LUT4s:      4107/83640     4%
+    Info:               DP16KD:      10/    208     4%
+    Info:           TRELLIS_FF:    2151/  83640     2%
+    Info: Max frequency for clock 'clk': 99.96 MHz (PASS at 80.00 MHz)
+
 ## Open
 
-The merger misses all three limits. The routed clock is 65.19 MHz against
-106.7 MHz and below the 80 MHz clock itself. The root and state selects of the
-third lookup stage are the next path to split. The size is 7,706 LUT4 against
-2,500. Most of it is the 407-bit accumulator and operand of the union rows,
-their saturating adds and the per-row root and state logic of 64 rows. The
-block RAM count is 11 against 6, because the edge map of the protocol section
-alone needs 6.7 block RAMs of storage. Only seed 1 was run.
+The merger still misses three limits. The routed clock of 99.96 MHz meets
+80 MHz on all five seeds that were run (93.84 MHz at the lowest) but not the
+margin of 106.7 MHz. The remaining paths are control paths through the row
+tables in distributed RAM, with about three quarters of the delay in routing.
+
+The size is 4,107 LUT4 against 2,500. Tracing every LUT to the registers it
+feeds gives about 1,220 for the word datapath and the product, 810 for the
+edge-map lookup and scrubber, 300 for the input select, 310 for watermarks,
+blackouts and order checks, 220 for the row tables, 140 for the overload
+counts and 1,100 for the sequencer, the release scan and logic shared between
+them. No single part is large enough that removing it would reach the budget.
+
+The block RAM count is 10 against 6. The edge map of the protocol section
+alone needs 7 block RAMs by capacity and 8 in any layout that reads one entry
+per access, and the union words need two more, as derived in the datasheet.
+
+A one-hit fragment takes 37 cycles and a release about 20, against the 16
+cycles per fragment of a noisy seam pixel pair, so such a pair backs up into
+its two engines. Reaching 16 would need the intake of one fragment to overlap
+the commit of the one before. The edge map still takes 5120 cycles (64 us) to
+clear after reset. The scrubber and the blackout clearing are not visible at
+the ports and are covered only by the smoke bench's internal check of the
+blackout bits.
