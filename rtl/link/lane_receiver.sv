@@ -488,7 +488,8 @@ module lane_receiver
   // error_rank holds the count that the next error will reach, so the limit
   // compare needs no adder.
   logic [7:0]  error_rank;
-  logic [7:0]  good_run;
+  logic [8:0]  good_run;
+  logic        run_full;
   logic [15:0] silence;
 
   // Each counter has one clear condition and one count enable, so the
@@ -499,8 +500,28 @@ module lane_receiver
   logic silence_clear;
 
   assign monitor_off   = rst || !loss_enable;
-  assign rank_clear    = monitor_off || (!error_event && good_word && good_run == 8'd255);
-  assign run_clear     = monitor_off || error_event;
+  // The run of good words is counted by a nine-bit LFSR (x^9 + x^5 + 1),
+  // which needs no carry chain. Its state after 255 steps marks the count
+  // that the 256th good word completes.
+  localparam logic [8:0] RUN_START = 9'h1FF;
+
+  function automatic logic [8:0] run_step(input logic [8:0] state);
+    return {state[7:0], state[8] ^ state[4]};
+  endfunction
+
+  function automatic logic [8:0] run_after(input int steps);
+    logic [8:0] state;
+    state = RUN_START;
+    for (int i = 0; i < steps; i++)
+      state = run_step(state);
+    return state;
+  endfunction
+
+  localparam logic [8:0] RUN_LAST = run_after(255);
+
+  assign run_full      = good_run == RUN_LAST;
+  assign rank_clear    = monitor_off || (!error_event && good_word && run_full);
+  assign run_clear     = monitor_off || error_event || (good_word && run_full);
   assign silence_clear = monitor_off || good_comma || good_word;
 
   always_ff @(posedge clk) begin
@@ -510,9 +531,9 @@ module lane_receiver
       error_rank <= error_rank + 8'd1;
 
     if (run_clear)
-      good_run <= '0;
+      good_run <= RUN_START;
     else if (good_word)
-      good_run <= good_run + 8'd1;
+      good_run <= run_step(good_run);
 
     silence <= silence_clear ? '0 : silence + 16'd1;
     lost    <= !monitor_off && ((error_event && error_rank == loss_errors) || silence == loss_silence);

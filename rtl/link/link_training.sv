@@ -121,7 +121,7 @@ module link_training #(
       timer <= tap_start && !rst ? TIMER_W'(2) : '0;
     else
       timer <= timer + TIMER_W'(!timed_out);
-    dwell_done <= state == SCAN_TAP && timer == TIMER_W'(dwell_limit) && !dwell_done && !timer_clear;
+    dwell_done <= !rst && state == SCAN_TAP && timer == TIMER_W'(dwell_limit) && !dwell_done && !timer_clear;
     settling   <= state != SCAN_TAP || timer_clear || below(timer, TIMER_W'(SETTLE_CYCLES + 1));
   end
 
@@ -158,36 +158,48 @@ module link_training #(
     late_lock <= |(check_pass & ~locked) && scan_late && !restarted;
   end
 
-  always_comb
-    for (int l = 0; l < 2; l++)
-      wider[l] = run_length[l] >= best_length[l];
+  logic [1:0][6:0] run_longer;
 
+  always_comb
+    for (int l = 0; l < 2; l++) begin
+      run_longer[l] = run_length[l] + 7'd1;
+      wider[l]      = run_length[l] >= best_length[l];
+    end
+
+  // Every register here has one clear and one load condition, so the
+  // clears map onto the flip-flop resets and the loads onto the enables.
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
+      // present run
+      if (scan_begin || (record && !pass[l]))
+        run_length[l] <= '0;
+      else if (record)
+        run_length[l] <= run_longer[l];
+
+      if (scan_begin)
+        run_first[l] <= '0;
+      else if (record && !pass[l])
+        run_first[l] <= scan_next;
+
+      if (scan_begin)
+        locked[l] <= 1'b0;
+      else if (record && pass[l])
+        locked[l] <= 1'b1;
+
+      // widest run
+      if (scan_begin)
+        best_length[l] <= '0;
+      else if (record && pass[l] && wider[l])
+        best_length[l] <= run_longer[l];
+
       if (rst) begin
         window_first[l] <= '0;
         window_last[l]  <= '0;
+      end else if (record && pass[l] && wider[l]) begin
+        window_first[l] <= run_first[l];
+        window_last[l]  <= scan_tap;
       end
 
-      if (scan_begin) begin
-        run_first[l]   <= '0;
-        run_length[l]  <= '0;
-        best_length[l] <= '0;
-        locked[l]      <= 1'b0;
-      end else if (record) begin
-        locked[l] <= locked[l] | pass[l];
-        if (pass[l]) begin
-          run_length[l] <= run_length[l] + 7'd1;
-          if (wider[l]) begin
-            best_length[l]  <= run_length[l] + 7'd1;
-            window_first[l] <= run_first[l];
-            window_last[l]  <= scan_tap;
-          end
-        end else begin
-          run_first[l]  <= scan_next;
-          run_length[l] <= '0;
-        end
-      end
       centre[l]     <= 7'((8'(window_first[l]) + 8'(window_last[l])) >> 1);
       tap_target[l] <= centring ? centre[l] : scan_tap;
     end
@@ -213,9 +225,11 @@ module link_training #(
     retry_done   <= !timer_clear && reached(timer, TIMER_W'(RETRY_CYCLES - 1));
   end
 
+  // dwell_done is high only in a cycle that is still in SCAN_TAP, so the
+  // window enables take it without the state decode.
   always_comb begin
     scan_begin  = state == SCAN_START;
-    record      = state == SCAN_TAP && dwell_done && !mode_answered && !late_lock;
+    record      = dwell_done && !mode_answered && !late_lock;
     timer_clear = 1'b0;
     case (state)
       WAIT_ACTIVITY: timer_clear = 1'b1;
