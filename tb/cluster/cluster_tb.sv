@@ -96,6 +96,7 @@ module cluster_tb;
   bit     corrupt_count   = 1'b0;
   bit     corrupt_monitor = 1'b0;
   bit     corrupt_ready   = 1'b0;
+  bit     corrupt_grant   = 1'b0;
   bit     trace           = 1'b0;
   int     pace            = 2;
   bit     paced           = 1'b0;
@@ -328,10 +329,28 @@ module cluster_tb;
       stream_error(chip, $sformatf("%s at tick %0d is below the watermark %0d", name, tick, last_mark[chip]));
   endtask
 
+  logic protocol_error_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (trace && !rst && protocol_error && !protocol_error_seen)
+      $fwrite(result_file, "protocol_error_set %0d\n", cycle);
+    protocol_error_seen <= protocol_error && !rst;
+  end
+
   always @(posedge clk)
     if (rst && cycle > 2 && ((|sort_ready) || (|merger_ready) || corrupt_ready))
       $fwrite(result_file, "stream_error cycle %0d: ready high during reset (sort %b, merger %b)\n",
               cycle, sort_ready, merger_ready);
+
+  // The merger must stay on a stream from its first EDGE word to FRAG_END.
+  always @(posedge clk)
+    if (!rst)
+      for (int chip = 0; chip < CHIPS; chip++)
+        for (int other = 0; other < CHIPS; other++)
+          if (other != chip && (in_fragment[other] || (corrupt_grant && other == CHIPS - 1))
+              && merger_valid[chip] && merger_ready[chip])
+            $fwrite(result_file, "stream_error cycle %0d: merger took a word of engine %0d inside a fragment of engine %0d\n",
+                    cycle, chip, other);
 
   always @(posedge clk)
     if (!rst)
@@ -533,6 +552,7 @@ module cluster_tb;
     corrupt_count   = $test$plusargs("corrupt_count");
     corrupt_monitor = $test$plusargs("corrupt_monitor");
     corrupt_ready   = $test$plusargs("corrupt_ready");
+    corrupt_grant   = $test$plusargs("corrupt_grant");
     trace           = $test$plusargs("trace");
     void'($urandom(seed));
 

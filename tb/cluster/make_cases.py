@@ -94,6 +94,37 @@ def mb2():
     return case
 
 
+def mb2_far():
+    case = Case("mb2_close_far", 1, "MB-2 with time advances of 5000 ticks, across an epoch boundary")
+    case.tb("sync off")
+    case.tb("ticks sparse")
+    case.hit(100, ROW, START)
+    case.hit(255, ROW, START + 5000)
+    case.hit(256, ROW, START + 5000)
+    case.hit(400, ROW, START + 20000)
+    case.expect("records 3")
+    case.expect("sizes 1 1 2")
+    return case
+
+
+def time_wrap():
+    wrap = (1 << 32) // TICK
+    case = Case("time_wrap", 4, "Clusters on both sides of the 2^32 wrap of the hit time",
+                open_tick=wrap - 400)
+    for x0, y0 in ((100, 40), (255, 120), (511, 255)):
+        case.hit(x0, y0, wrap - 1, tot=50)
+        case.hit(x0 + 1, y0, wrap - 1, tot=60)
+        case.hit(x0, y0 + 1, wrap, tot=70)
+        case.hit(x0 + 1, y0 + 1, wrap + 1, tot=80)
+    case.hit(700, 30, wrap - 30)
+    case.hit(701, 30, wrap - 28)
+    case.hit(700, 90, wrap + 30)
+    case.hit(767, 90, wrap + 40)
+    case.hit(768, 91, wrap + 42)
+    case.expect("flags 04 6")
+    return case
+
+
 def mb3():
     case = Case("mb3_merge", 1, "MB-3: left and right open rows, the centre merges both")
     case.tb("sync off")
@@ -450,7 +481,7 @@ def bad_down_expectation():
     return case
 
 
-CASES = (mb1, mb2, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4, degraded, r8_six, r8_twice, r8_twice_seam,
+CASES = (mb1, mb2, mb2_far, time_wrap, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4, degraded, r8_six, r8_twice, r8_twice_seam,
          r5_epoch, r5_epoch_seam_repeat,
          r5_saturate, r4, r10, case5, lambda: r11("r11_chip1_longer", 1),
          lambda: r11("r11_chip0_longer", 0), lambda: window("window_4", 4),

@@ -86,7 +86,15 @@ def build(stim, options):
         else:
             ccu_case.fatal("FAIL schedule: unknown hold %s" % " ".join(values))
 
+    # Module time starts at 0 after reset, so a case that begins late first
+    # walks the engines there in steps well inside the modular compare range.
     advanced = [None] * 8
+    walk = 1 << 25
+    for tick in range(0, min(steps) - walk, walk):
+        for chip in range(8):
+            lines.append("adv %d %d" % (chip, (tick * ccu_case.TICK) % (1 << 32)))
+        lines.append("sync")
+        lines.append("wait 200")
     for step in sorted(steps):
         if options["sync"] == "on":
             lines.append("tick %d" % step)
