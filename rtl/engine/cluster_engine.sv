@@ -829,12 +829,16 @@ module cluster_engine
   // a few cycles after it starts when few rows have edge hits. A row merged
   // away mid-scan folds its first edge time in a cycle later, and the start
   // and the result take that fold too. New edge hits are never older than
-  // now, so the minimum bounds every edge hit still to be sent.
+  // now, so the minimum bounds every edge hit still to be sent. The first
+  // time read from the shared list port is registered before its compare,
+  // because the port address also carries the selected row.
   typedef enum logic { SCAN_START, SCAN_RUN } scan_state_t;
 
   scan_state_t           scan_state;
   logic [ROWS-1:0]       scan_todo;
   logic                  scan_read;
+  logic                  scan_taken;
+  logic [TICK_W-1:0]     scan_first;
   logic [TICK_W-1:0]     scan_min;
   logic [TICK_W-1:0]     scan_result;
   logic                  scan_done;
@@ -846,22 +850,27 @@ module cluster_engine
     logic [TICK_W-1:0] found;
     logic [ROWS-1:0]   pick;
     found = scan_min;
-    if (scan_read && scan_served) found = earlier(found, list_read.first);
+    if (scan_taken) found = earlier(found, scan_first);
     if (fold_use)  found = earlier(found, fold_time);
     pick = scan_todo & (~scan_todo + 1'b1);
 
     fold_use  <= phase == PHASE_MERGE && row_edge[select_row];
     fold_time <= sel_list.first;
 
+    scan_taken <= scan_state == SCAN_RUN && scan_read && scan_served;
+    scan_first <= list_read.first;
+
     if (rst) begin
       scan_state <= SCAN_START;
       scan_read  <= 1'b0;
+      scan_taken <= 1'b0;
       scan_done  <= 1'b0;
       watermark  <= '0;
       fold_use   <= 1'b0;
     end else if (take && backwards) begin
       scan_state <= SCAN_START;
       scan_read  <= 1'b0;
+      scan_taken <= 1'b0;
       scan_done  <= 1'b0;
       watermark  <= '0;
     end else begin
