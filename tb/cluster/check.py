@@ -88,6 +88,16 @@ def compare(stim, model_path, result, name):
                 return ["a model cluster straddles the reset at tick %d" % since]
         reference = [cluster for cluster in reference if cluster.hits[0].tick >= since]
 
+    # module time restarted without a reset: shift the later clusters back
+    restarts = [words for words in stim.directives if words[0] == "restart"]
+    if restarts:
+        shift = (int(restarts[0][1]) - int(restarts[0][2])) * ccu_case.TICK
+        first = min(hit.t for hit in stim.hits)
+        for _, sums, _ in result.clusters:
+            if sums["t_first"] < first:
+                sums["t_first"] += shift
+                sums["t_last"] += shift
+
     # run health
     if not result.done:
         errors.append("result file incomplete (simulation ended early)")

@@ -465,6 +465,25 @@ def burst(seed):
     return case
 
 
+def time_restart():
+    first, restart = 20000, 20400
+    case = Case("time_restart", 4,
+                "Module time restarts at 0 without a clk_core reset, as after a clk_ref reset",
+                open_tick=first - 100)
+    case.frames = [((first - 100) * TICK, restart * TICK), (restart * TICK + 1, (restart + 2000) * TICK)]
+    case.tb("restart %d 400" % restart)
+    case.hit(255, 100, first)
+    case.hit(256, 100, first)
+    case.hit(600, 50, first + 10)
+    case.hit(255, 100, restart + 20)
+    case.hit(256, 100, restart + 20)
+    case.hit(600, 50, restart + 30)
+    case.hit(767, 40, restart + 60)
+    case.hit(768, 40, restart + 60)
+    case.expect("records 5")
+    return case
+
+
 def bad_expectation():
     case = mb1()
     case.name = "bad_expectation"
@@ -486,7 +505,7 @@ CASES = (mb1, mb2, mb2_far, time_wrap, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4
          r5_saturate, r4, r10, case5, lambda: r11("r11_chip1_longer", 1),
          lambda: r11("r11_chip0_longer", 0), lambda: window("window_4", 4),
          lambda: window("window_15", 15), lambda: seam_reuse(8), lambda: seam_reuse(20),
-         lambda: seam_reuse(60), lambda: seam_reuse(100), reset_mid_traffic, lambda: burst(1),
+         lambda: seam_reuse(60), lambda: seam_reuse(100), reset_mid_traffic, time_restart, lambda: burst(1),
          lambda: burst(2), lambda: burst(3), bad_expectation, bad_down_expectation)
 
 # ================================================================ generated traffic

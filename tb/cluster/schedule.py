@@ -11,7 +11,7 @@ import ccu_case
 
 def parse_options(stim, overrides):
     options = dict(order="file", seed=1, sync="on", ticks="dense", lead={}, holds=[],
-                   down_gap=20, idle=0, resets=[])
+                   down_gap=20, idle=0, resets=[], restart=None)
     for words in stim.directives + [item.split() for item in overrides]:
         key, values = words[0], words[1:]
         if key == "order":
@@ -28,6 +28,8 @@ def parse_options(stim, overrides):
             options["down_gap"] = int(values[0])
         elif key == "reset":
             options["resets"].append((int(values[0]), int(values[1])))
+        elif key == "restart":
+            options["restart"] = (int(values[0]), int(values[1]))
         elif key == "idle":
             options["idle"] = int(values[0])
         else:
@@ -88,6 +90,13 @@ def build(stim, options):
 
     # Module time starts at 0 after reset, so a case that begins late first
     # walks the engines there in steps well inside the modular compare range.
+    # After a restart the engines see module time from the new start.
+    def shown(step, time):
+        restart = options["restart"]
+        if restart and step >= restart[0]:
+            time -= (restart[0] - restart[1]) * ccu_case.TICK
+        return time % (1 << 32)
+
     advanced = [None] * 8
     walk = 1 << 25
     for tick in range(0, min(steps) - walk, walk):
@@ -110,16 +119,16 @@ def build(stim, options):
         for chip in range(8):
             tick = step + lead.get(chip, 0)
             if advanced[chip] is None or tick > advanced[chip]:
-                lines.append("adv %d %d" % (chip, (tick * ccu_case.TICK) % (1 << 32)))
+                lines.append("adv %d %d" % (chip, shown(step, tick * ccu_case.TICK)))
                 advanced[chip] = tick
             for hit in arrange(per_tick.get((chip, tick), []), options["order"], generator):
-                lines.append("hit %d %d %d %d %d" % (chip, hit.t % (1 << 32), hit.x, hit.y, hit.tot))
+                lines.append("hit %d %d %d %d %d" % (chip, shown(step, hit.t), hit.x, hit.y, hit.tot))
         if options["sync"] == "on":
             lines.append("sync")
             if options["idle"]:
                 lines.append("wait %d" % options["idle"])
     for chip in range(8):
-        lines.append("adv %d %d" % (chip, ((final + lead.get(chip, 0)) * ccu_case.TICK) % (1 << 32)))
+        lines.append("adv %d %d" % (chip, shown(final, (final + lead.get(chip, 0)) * ccu_case.TICK)))
     lines.append("end")
     return lines
 
