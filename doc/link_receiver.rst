@@ -34,7 +34,7 @@ delay_cflag[1:0]            in   word      DELAYF CFLAG
 loop_bits[3:0]              in   word      shutter loopback of the side, sampled as a lane at tap 0
 prbs_request                out  word      level, high asks chip control for PRBS-7 mode
 mode_done                   in   sys       toggle from chip control, synchronized inside
-train_dwell[15:0]           in   static    TRAIN_DWELL, word-clock cycles per tap
+train_dwell[15:0]           in   static    TRAIN_DWELL, word-clock cycles per tap, [8:0] read
 loss_errors[7:0]            in   static    LOSS_ERRORS
 loss_silence[15:0]          in   static    LOSS_SILENCE, word-clock cycles
 chip_up                     out  word      both lanes trained and aligned
@@ -58,8 +58,12 @@ core_discard_count[4:0]     out  core      words thrown away by that reset (reas
 ==========================  ===  ========  ===================================================
 
 The settings are sampled without synchronizers, so chip control must change
-them only while the lanes are not training. The counter pulses are in the
-word clock and must be counted there or crossed as counts.
+them only while the lanes are not training. Only the low nine bits of
+TRAIN_DWELL are read, which covers its register range of 8 to 400. The
+counter pulses are in the word clock and must be counted there or crossed as
+counts. MEASURED_DELAY is taken from ``delay_fine`` and ``delay_wait`` as
+levels, so both change only when a new answer is taken or a result is
+reported.
 
 3 Training
 ==========
@@ -190,7 +194,11 @@ then waits for activity and starts a new attempt.
 ==========
 
 The words of both lanes pass a staging register into one ``cdc_fifo`` of 16
-entries and 49 bits in distributed RAM, with lane 0 served first. Each lane
+entries and 47 bits in distributed RAM, with lane 0 served first. Only hits,
+markers and calibration answers leave the lanes, and their type codes (0x9,
+0x6 and 0xC) differ in the upper two bits. The FIFO therefore carries the
+lane, these two bits and the 44-bit payload, and the full type code is
+restored on the clk_core side. Each lane
 offers at most one word in 15 cycles, so the staging register, which takes a
 word every other cycle, never holds a lane back while the FIFO has room. A
 word that finds the hold full because the FIFO refuses it is dropped with an
@@ -211,10 +219,16 @@ answer is confirmed, the one-way delay is
 
 in fine bins, where b is the number of bit periods from the loopback edge to
 the answer's first bit (taken modulo 2^14), t the lane's tap and w the
-answer's wait field. The units are 1/192 fine bin:
-a bit period is 256 of them, a fine bin 192 and an assumed 25 ps tap 3. The
-division is bit-serial and takes 21 cycles. An answer discarded by the hold
-gives no result. The loopback input is assumed to pass the same register
+answer's wait field. A negative numerator gives 0. The units are 1/192 fine
+bin: a bit period is 256 of them, a fine bin 192 and an assumed 25 ps tap 3.
+An answer discarded by the hold gives no result, and a newer answer that
+arrives before the pending one is confirmed replaces it.
+
+Answers are rare, so the arithmetic is bit-serial, least significant bit
+first. The numerator over 128 (x) is summed in 23 cycles, which also leave
+x modulo 3. The division by 3 then runs over 16 cycles and is exact on x less
+that residue, so no remainder has to be carried from the top. A result is
+reported 40 cycles after the answer is confirmed. The loopback input is assumed to pass the same register
 stages as a lane at tap 0 and to have a board delay equal to the shutter
 output's, as the specification's error budget states.
 
@@ -222,22 +236,43 @@ output's, as the specification's error budget states.
 ======================
 
 The figures below are for one chip, synthesized and placed out of context
-(run record link-ooc, seed 1, with seeds 2 to 4 between 168.10 and
-179.95 MHz on clk_word).
+(run record link-ooc, seed 1, with seeds 2 to 4 between 166.03 and
+180.70 MHz on clk_word).
 
 =====================  ================  ======================
 Item                   Result            Budget
 =====================  ================  ======================
-TRELLIS_COMB           1420              600 LUTs
-LUT4, CCU2C            946, 141
-DPR16X4, EBR           13, 1             1 EBR
-clk_word               161.97 MHz        160 MHz asked
-clk_core               164.58 MHz        107 MHz asked
+TRELLIS_COMB           1135              600 LUTs
+LUT4, CCU2C            809, 88
+DPR16X4, EBR           12, 1             1 EBR
+clk_word               175.87 MHz        160 MHz asked
+clk_core               162.97 MHz        107 MHz asked
 =====================  ================  ======================
 
-The receiver meets the timing asked on all four seeds but is more than twice
-over its LUT budget. Seed 1 has 0.08 ns of slack on clk_word, on the error
-and discard decision of stage C into the loss counter enable.
+The receiver meets the timing asked on all four seeds but is still almost
+twice over its LUT budget. Eight receivers take 9,080 TRELLIS_COMB against
+4,800. The critical clk_word path on seed 1 runs from the candidate framing
+of lane 1 to the enable of its character pick (5.69 ns, of which 4.39 ns is
+routing).
+
+TRELLIS_COMB counts every LUT4, two cells per CCU2C and six per DPR16X4.
+nextpnr also adds two feed CCU2C to every carry chain, which here are 76
+cells for 19 chains. A short counter in a carry chain therefore costs about
+as much as the same counter built from LUT4s.
+
+The blocks synthesized on their own give the cells below.
+
+=====================  ======  =====  =======
+Block                  LUT4    CCU2C  DPR16X4
+=====================  ======  =====  =======
+lane_receiver, each    244     16     0
+link_training          136     34     0
+round_trip             118     7      0
+=====================  ======  =====  =======
+
+The remainder of the full netlist, 67 LUT4 and 15 CCU2C, is the crossing
+FIFO with its staging register, the lane select in front of it (46 LUT4) and
+the cycle count.
 
 10 Verification
 ===============
@@ -259,6 +294,11 @@ test-link-rom       the decode table computed by yosys against the RTL for all
                     must fail.
 test-link-xcheck    no unknown control output after reset in Icarus. A forced
                     unknown must fail.
+test-link-round-    ``round_trip`` against the delay formula of Section 8 in
+trip                Verilator and Icarus: field extremes, negative and zero
+                    results, a replaced and a dropped answer, 3000 random
+                    answers and a reset during the division. A reference that
+                    weighs the tap by two must fail.
 test-link-crossing  ``cdc_fifo`` and ``handshake_xfer`` under 300 random resets
                     of either side or both, in Verilator and Icarus: order
                     kept, no ready or valid in reset, every FIFO word read or

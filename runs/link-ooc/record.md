@@ -10,22 +10,107 @@ Seeds 2 to 4 were run by hand on the same netlist.
 
 ## Result
 
-The netlist after the training changes below meets 160 MHz on all four
-seeds. Seeds 2 to 4 were run by hand on the same netlist.
+The netlist after the LUT reduction below has 1135 TRELLIS_COMB, down from
+1420, and meets 160 MHz on the word clock on all four seeds. Seeds 2 to 4
+were run by hand on the same netlist.
 
 | Seed | clk_word (MHz) | clk_core (MHz) |
 |---|---|---|
-| 1 | 161.97 | 164.58 |
-| 2 | 168.10 | 172.38 |
-| 3 | 179.95 | 183.76 |
-| 4 | 172.74 | 168.18 |
+| 1 | 175.87 | 162.97 |
+| 2 | 180.70 | not noted |
+| 3 | 166.03 | not noted |
+| 4 | 177.78 | not noted |
 
 ```
-Info: Max frequency for clock 'clk_word': 161.97 MHz (PASS at 160.00 MHz)
-Info: Max frequency for clock 'clk_core': 164.58 MHz (PASS at 107.01 MHz)
-Info: 	        TRELLIS_COMB:    1420/  83640     1%
-Info: 	              DP16KD:       1/    208     0%
+Info: Max frequency for clock 'clk_word': 175.87 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'clk_core': 162.97 MHz (PASS at 107.01 MHz)
+Info: 	          TRELLIS_FF:    1551/  83640     1%
+Info: 	        TRELLIS_COMB:    1135/  83640     1%
+Info: 	        TRELLIS_RAMW:      12/  10455     0%
 ```
+
+The budget of 600 LUTs per chip is still not met. Eight receivers take
+9,080 TRELLIS_COMB against 4,800.
+
+## LUT reduction
+
+One chip's receiver took 1420 TRELLIS_COMB, which puts the eight receivers
+more than twice over their share of the device. Each block was synthesized
+alone with `synth_ecp5 -nowidelut` and its cells traced back to the
+registers that they feed. Three causes stood out. The round-trip sum was
+mapped by yosys as a multi-operand adder into 62 LUT4 and 13 CCU2C, for a
+result needed a few times per exposure. Many registers with a clear and a
+load in separate branches got a multiplexer per bit in front of them, where
+a flip-flop reset and enable would do (the window registers alone took 28
+LUT4). And nextpnr adds two feed CCU2C to every carry chain, so each short
+counter or constant compare in a chain cost four cells more than `stat`
+shows (84 cells for 22 chains at run 26).
+
+The changes are listed below with the seed-1 figures after each.
+
+| Run | Change | TRELLIS_COMB | clk_word (MHz) |
+|---|---|---|---|
+| 21 | starting point | 1420 | 161.97 |
+| 22 | lane: tap step on one adder, one-hot character counts with only first and last flags piped, error count held one ahead so the limit compare needs no adder, hold count one-hot, character taken in two shifts | 1340 | 178.51 |
+| 23 | training timer of 15 bits, constant limits compared on their set bits, dwell read on nine bits and compared without an adder | 1292 | 154.25 (fail) |
+| 24 | release decision of the hold taken from a registered flag | 1296 | 177.34 |
+| 25 | round-trip timer bit-serial, stamps of 14 bits | 1228 | 168.29 |
+| 26 | loss counters cleared through flip-flop resets, type codes cross on two bits (FIFO 47 bits, 12 DPR16X4) | 1206 | 170.04 |
+| 27 | good-word run counted by an LFSR, window registers with one clear and one load each | 1151 | 156.94 (fail) |
+| 28 | window enables taken from the registered dwell end without the state decode | 1135 | 175.87 |
+
+Run 23 missed on the release decision of the hold, which went through the
+new one-hot count and the pushed state into the slot-state reset (seven LUT
+levels). The pushed word's waiting flag is now registered with the push.
+Run 27 missed on seed 1 only (seeds 2 to 4 gave 172.18 to 173.97 MHz), on
+the path from the training state through `record` into the enables of the
+window registers. `dwell_done` can only be high in a cycle that is still in
+SCAN_TAP, so `record` no longer decodes the state.
+
+```
+Info: Max frequency for clock 'clk_word': 154.25 MHz (FAIL at 160.00 MHz)   run 23
+Info: Max frequency for clock 'clk_word': 156.94 MHz (FAIL at 160.00 MHz)   run 27
+```
+
+The round-trip timer now sums 256 b + constant - (3 tap + 192 wait) one bit
+a cycle, least significant first, and keeps the residue of the sum over 128
+modulo 3 as it goes. The division by 3 then runs on the difference, which is
+a multiple of 3, and is exact from the bottom up. The result comes 40 cycles
+after the answer is confirmed instead of about 20. A new testbench
+(`make test-link-round-trip`) checks it against the datasheet formula over
+the field extremes, negative results, replaced and dropped answers and 3000
+random answers. The former timer, wrapped to the narrower stamps, passed the
+same testbench in Icarus before it was replaced.
+
+Three other changes were synthesized and not kept, because they gained
+nothing: the comma compare written as three overlapping groups of four bits
+(249 LUT4 for the lane either way), a `wider` flag kept by an equality
+compare instead of the carry-chain compare (16 LUT4 more for 6 CCU2C less),
+and one-hot coding of the training state (131 against 128 LUT4). Seven-bit
+increments built from gates in the training controller gave 1131 cells
+against 1135 and were not kept either.
+
+The per-block figures, each block synthesized alone, are below.
+
+| Block | LUT4 / CCU2C at run 21 | LUT4 / CCU2C at run 28 |
+|---|---|---|
+| lane_receiver, each | 274 / 24 | 244 / 16 |
+| link_training | 181 / 56 | 136 / 34 |
+| round_trip | 136 / 22 | 118 / 7 |
+| whole receiver | 946 / 141 | 809 / 88 |
+
+The retrain times of `make test-link-unit` are unchanged (916.0 us at
+TRAIN_DWELL 384 and 965.1 us at 400), and so are the windows and taps that
+it reports. The link targets lint-link, test-link-smoke, test-link-rom,
+test-link-xcheck, test-link-crossing, test-link-unit and test-link-round-trip
+pass on the run-28 sources.
+
+The remaining logic is spread thinly. Each lane holds about 30 LUT4 of comma
+search over four bit positions, 22 of character selects in front of the
+decode table, 45 of disparity hold and 30 of loss monitoring. The crossing
+takes 72 cells of distributed RAM and 46 LUT4 of lane select. Reaching 600
+would take a different partition, for example one framing and hold path
+shared by both lanes of a chip, and was not attempted.
 
 ## Training timeline rework
 
@@ -102,7 +187,8 @@ counter. Registering those flags closed all four seeds.
 
 ## Size
 
-The final netlist has the cells below for one chip.
+The run-21 netlist had the cells below for one chip, against 809 LUT4, 88
+CCU2C, 12 DPR16X4 and 1551 TRELLIS_FF at run 28.
 
 | Cell | Count |
 |---|---|
@@ -112,17 +198,12 @@ The final netlist has the cells below for one chip.
 | TRELLIS_FF | 1492 |
 | DP16KD | 1 |
 
-nextpnr counts 1420 TRELLIS_COMB per chip, so eight receivers take about
-11,360 against the budget of 4,800 LUTs. This budget is not met. The EBR
-budget of 8 is met exactly, with one decode table per chip. Synthesized on
-their own, one lane takes 273 LUT4 and 24 CCU2C, the training controller 194
-and 41, the round-trip timer 133 and 22, and the crossing FIFO 47 and 9 with
-13 DPR16X4. These block figures date from run 18 and were not taken again
-after the training rework.
+The EBR budget of 8 is met exactly, with one decode table per chip.
 
 ## Not checked
 
 Hold slack was not looked at beyond nextpnr's own routed check. The crossing
 paths (Gray pointers and handshake flags into their synchronizers) carry no
-max-delay constraint in this run, and grade 7 was not run. Seed 1 passes
-with 0.08 ns of slack, so small changes elsewhere in the receiver can tip it.
+max-delay constraint in this run, and grade 7 was not run. Seed 1 now passes
+with 0.56 ns of slack, and the lowest of the four seeds (seed 3) with
+0.23 ns.
