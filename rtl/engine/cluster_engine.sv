@@ -211,7 +211,7 @@ module cluster_engine
       logic             in_window;
       late          = age_base - entry_time[e];
       in_window     = late[AGE_W-1] && late[AGE_W-2];
-      near[e]       = entry_valid[e] && !entry_dead[e] && !jump && in_window;
+      near[e]       = entry_valid[e] && !entry_dead[e] && in_window;
       expire[e]     = entry_valid[e] && (jump || (!in_window && late != '0));
       adjacent[e]   = (entry_x_pair[e] == hit_x[7:1] || entry_x_shift[e] == hit_x_shift) &&
                       (entry_y_pair[e] == hit_y[7:1] || entry_y_shift[e] == hit_y_shift);
@@ -220,6 +220,9 @@ module cluster_engine
   end
 
   // neighbour vectors
+  // A jump of 32 ticks or more leaves no neighbour. It clears the results
+  // at their registers instead of entering every entry's test, because the
+  // step is a 28-bit subtraction.
   assign neighbour = near & adjacent & same_epoch;
   assign across    = near & adjacent & ~same_epoch;
   assign match     = neighbour & ~entry_region;
@@ -240,7 +243,7 @@ module cluster_engine
                      hit_x >= box_x_from && (hit_x == 8'd0 || hit_x_before <= box_x_high) &&
                      hit_y >= box_y_from && (hit_y == 8'd0 || hit_y_before <= box_y_high);
 
-  assign region_touch  = |(neighbour & entry_region) || box_touch;
+  assign region_touch  = (!jump && |(neighbour & entry_region)) || box_touch;
   assign region_active = box_active || |(entry_valid & entry_region);
 
   // search results wait one cycle for the issue
@@ -257,7 +260,7 @@ module cluster_engine
       staged_hit    <= hit;
       staged_tick   <= item_tick;
       staged_edge   <= hit_edge;
-      staged_across <= |across;
+      staged_across <= !jump && |across;
       staged_region <= region_touch;
       staged_x_from <= hit_x == 8'd0 ? 8'd0 : hit_x_before;
       staged_y_from <= hit_y == 8'd0 ? 8'd0 : hit_y_before;
@@ -675,12 +678,12 @@ module cluster_engine
           if (take) begin
             now         <= item_tick;
             entry_dead  <= entry_dead | expire;
-            entry_split <= entry_split | (across & ~entry_region);
+            if (!jump) entry_split <= entry_split | (across & ~entry_region);
           end
           if (take_hit) begin
             phase         <= PHASE_ISSUE;
-            pending       <= match;
-            pending_first <= lowest(match);
+            pending       <= jump ? '0 : match;
+            pending_first <= jump ? '0 : lowest(match);
           end
 
           // one expiry per search cycle
