@@ -333,6 +333,15 @@ while the fragments still arrive, each fragment takes at most 70 cycles, and
 all 40 records leave with no drop. The same run asking for 41 releases must
 fail (tests/cases/merge_rate_strict.args).
 
+A third bench (``merge_random_tb``) sends 400 random steps of fragments with
+one to three edge hits, POISON and DOWN words and watermark advances, starting
+14 ticks before an epoch boundary, with three seeds and spreads of the hit
+positions (20, 60 and 120 pixels). It passes when, for every chip, the hits
+released in records plus those counted as overload equal the hits sent, with
+no protocol error and the merger idle at the end. The same run with one hit
+left out of the count must fail (tests/cases/merge_random_lose.args). This
+bench checks the accounting only, not the grouping of hits into records.
+
 The unit testbench with the counterexample tests of Section 15.11 and reset in
 mid-traffic is not part of these tests.
 

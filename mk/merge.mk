@@ -47,6 +47,17 @@ test-merge-smoke:
 	@grep -q '^FAIL merge-rate: .* (at least 41)' $(MERGE_BUILD)/rate_strict.log \
 	    || { cat $(MERGE_BUILD)/rate_strict.log; echo "FAIL merge-rate-strict: an impossible rate passed"; exit 1; }
 	@echo "PASS merge-rate-strict"
+	verilator --binary --timing -Wall -Wno-fatal --top-module merge_random_tb -Mdir $(MERGE_BUILD)/obj_random \
+	    -o merge_random_tb $(MERGE_RTL) $(MERGE_TB)/merge_random_tb.sv > $(MERGE_BUILD)/verilate_random.log 2>&1 \
+	    || { tail -n 30 $(MERGE_BUILD)/verilate_random.log; echo "FAIL merge-random-verilate"; exit 1; }
+	for run in "+seed=1 +spread=20" "+seed=2 +spread=60" "+seed=3 +spread=120"; do \
+	    $(MERGE_BUILD)/obj_random/merge_random_tb $$run; done | tee $(MERGE_BUILD)/random.log
+	@test $$(grep -c '^PASS merge-random' $(MERGE_BUILD)/random.log) -eq 3
+	$(MERGE_BUILD)/obj_random/merge_random_tb $$(grep -v '^#' tests/cases/merge_random_lose.args) \
+	    > $(MERGE_BUILD)/random_lose.log 2>&1 || true
+	@grep -q '^error: chip 0: ' $(MERGE_BUILD)/random_lose.log && grep -q '^FAIL merge-random' $(MERGE_BUILD)/random_lose.log \
+	    || { cat $(MERGE_BUILD)/random_lose.log; echo "FAIL merge-random-lose: a lost hit passed"; exit 1; }
+	@echo "PASS merge-random-lose"
 	@if python3 $(MERGE_TB)/ooc_check.py tests/cases/merge_ooc_unrouted.log > $(MERGE_BUILD)/unrouted.log; then \
 	    echo "FAIL merge-ooc-check: an unrouted log passed"; exit 1; fi
 	@echo "PASS merge-ooc-check"
