@@ -90,3 +90,10 @@ test-merge-protocol: $(MERGE_PROTOCOL_SIM)
 	done; \
 	[ -z "$$failed" ] || { echo "FAIL test-merge-protocol:$$failed"; exit 1; }
 	@echo "PASS test-merge-protocol"
+
+# ---------------------------------------------------------------- many seeds, outside CI
+FULL += cluster-fuzz
+
+.PHONY: cluster-fuzz
+cluster-fuzz: $(CLUSTER_TB_SIM) model-build
+	@tb/cluster/fuzz.sh $(CLUSTER_TB_SIM) $(BUILD)/model $(CLUSTER_TB_DIR)/fuzz 48
