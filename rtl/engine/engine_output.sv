@@ -175,6 +175,7 @@ module engine_output
   logic [TICK_W-1:0]     mark_sent;
   logic                  mark_due;
   logic [TICK_W-1:0]     mark_step;
+  logic [TICK_W-1:0]     mark_value;
 
   logic                  walk_fragment;
   logic                  walk_valid;
@@ -195,7 +196,15 @@ module engine_output
   // word sources
   assign load      = !merge_valid || merge_ready;
   assign mark_step = watermark - mark_sent;
-  assign mark_due  = !mark_step[TICK_W-1] && mark_step != '0;
+
+  // The due test is registered together with the value it passed, which
+  // takes its subtraction off the output decisions. A WMARK then carries a
+  // watermark at most a cycle old, which only holds the merger back longer.
+  always_ff @(posedge clk) begin
+    mark_value <= watermark;
+    if (rst) mark_due <= 1'b0;
+    else     mark_due <= !mark_step[TICK_W-1] && mark_step != '0 && !send_mark && !frame_start;
+  end
 
   // A due watermark goes ahead of dropped rows and fragments, whose rows
   // still hold it back, but never ahead of a dropped edge hit.
@@ -262,9 +271,9 @@ module engine_output
             merge_word  <= {WORD_POISON, edge_payload(poison_hit.x, poison_hit.y, poison_hit.t)};
             merge_valid <= 1'b1;
           end else if (send_mark) begin
-            merge_word  <= {WORD_WMARK, 40'd0, watermark};
+            merge_word  <= {WORD_WMARK, 40'd0, mark_value};
             merge_valid <= 1'b1;
-            mark_sent   <= watermark;
+            mark_sent   <= mark_value;
           end else if (start_poison || start_fragment) begin
             walk_fragment <= start_fragment;
             walk_valid    <= 1'b1;
