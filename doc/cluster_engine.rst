@@ -81,8 +81,9 @@ port.
 ==========
 
 The issue stage of the specification's Section 15.9 is split into a search
-cycle and an issue cycle, and the loop stages S2 to S4 follow it unchanged.
-The stages are listed below.
+cycle and an issue cycle, and the loop stages S2 to S4 follow it. The table
+write is taken one stage earlier, as described below. The stages are listed
+below.
 
 ==========  ===========================================================================
 Stage       Work
@@ -95,9 +96,10 @@ issue       decides quarantine, writes the store entry, allocates or picks the t
 merge       one cycle per further touched row, relabels its store entries to the target and
             issues its read
 drop        one cycle per further touched row of a quarantined hit
-S2 read     takes the table data with forwarding from S4 and the history register
-S3 merge    adds the row into the accumulator, or passes a closing row to the output
-S4 write    writes the target row and copies the write into the history register
+S2 read     takes the table data with forwarding from S4
+S3 merge    adds the row into the accumulator and writes the result into the table, or
+            passes a closing row to the output
+S4 write    holds the last write for forwarding
 ==========  ===========================================================================
 
 The search registers its results, so the issue starts from registers and no
@@ -107,10 +109,15 @@ hit left it. The access that a phase issues learns whether it was the last
 of its hit one cycle later, from the phase that follows, and the loop takes
 the flag at S2.
 
-The forwarding rule is the specification's, newest first: the write held in
-S4, then the history register, then the block RAM. A read sampled at the
-edge of a write to the same row therefore never uses the RAM data, and the
-RAM is declared without a defined collision behaviour. A new hit preloads
+The table is written from the merge result at the edge that loads S4, one
+cycle ahead of the specification's S4 write. Every write that the
+specification serves from its history register is then already in the
+RAM, and the one write that a read can meet at the same edge is held in
+S4. The data seen by every read are those of the specification's rule, with
+one forwarding source instead of two. The cases MB-2 and MB-3 of the
+cluster testbench cover both collisions. A read sampled at the edge of a
+write to the same row never uses the RAM data, so the RAM is declared
+without a defined collision behaviour. A new hit preloads
 the accumulator, and a new row is merged with an empty row whose first time
 is the latest of the epoch, so S3 has one form for every role.
 
@@ -136,6 +143,13 @@ reason it is safe.
 * The free store entry, the free row and both full flags are registered in
   the search cycle from the state that the following issue will see, that
   is after the search's own expiry and the output's releases.
+* The row lists have one read port. Issue and merge cycles read the
+  selected row, the output starts a list walk only in a search cycle, and
+  the watermark scan reads in the search cycles that the output leaves
+  free.
+* A WMARK is sent on the due test of the cycle before and carries the
+  watermark that passed it, so it can be one cycle older than the current
+  watermark.
 
 4 Live-Hit Store
 ================
@@ -145,7 +159,10 @@ Each store entry holds the fields below.
 ============  =====  ============================================================
 Field         Bits   Content
 ============  =====  ============================================================
-x, y          8, 8   pixel inside the chip's 256 x 256 block of module pixels
+x pair        7      x div 2, with x the column inside the chip's block
+x shift       8      (x + 1) div 2
+y pair        7      y div 2, with y the row inside the chip's block
+y shift       8      (y + 1) div 2
 time          6      coarse time, low bits
 parity        1      coarse time bit 14, the epoch parity
 row           5      open-cluster row
@@ -165,8 +182,17 @@ W + 1, which is the specification's rule, and one expired entry is removed
 in every search cycle. A hit can never join an entry that has expired, so a
 removal that waits does not change any cluster.
 
-Pixel differences are computed on nine bits, so pixel 255 of one chip
-column never looks adjacent to pixel 0.
+Each entry takes one 6-bit subtraction per item, of its time from the item's
+coarse time less W + 1. The true value of that difference lies between -16
+and 45, so it is read modulo 64: 48 to 63 is inside the window, 1 to 47 has
+expired and 0 is neither. A jump of 32 ticks or more clears the search
+results at their registers.
+
+Two coordinates differ by at most one exactly when they fall in the same
+pair {2k, 2k + 1} or in the same shifted pair {2k - 1, 2k}. The entry keeps
+both pair numbers of x and y, so the pixel test is two equalities per axis
+and needs no adder. Pixel 255 of one chip column never looks adjacent to
+pixel 0, because the coordinates are never wrapped.
 
 5 Open-Cluster Table
 ====================
@@ -216,7 +242,9 @@ Each row has five flags in registers: open, hold (closing or dropped with
 edge hits, waiting for the output), edge (holds an edge hit), split and
 overload neighbour. A row is free when it is neither open nor held. Every
 flag moves by set and clear masks, with one decoder per source of a row
-number, so no flag needs a multiplexer per writer.
+number, so no flag needs a multiplexer per writer. Changes to the selected
+row are registered as its number and one bit per change and decoded a
+cycle later, which keeps the decoder off the selection path.
 
 5.4 Flags
 ---------
@@ -265,7 +293,10 @@ from a four-entry queue.
 The watermark is min(E, C - 1) of the specification. C is the coarse time
 of the latest sorter item. E is found by a scan that visits, one per cycle,
 the rows that hold an edge hit, whether open, closing or dropped, and reads
-each row's first edge time. With one such row a scan takes four cycles. A
+each row's first edge time. The scan shares the list read port and waits
+in cycles that the issue or the output takes. The time it reads is
+registered before the compare. With one such row and no other use of the
+port a scan takes four cycles. A
 row merged away during a scan folds its first edge time in, and the start
 and the result of a scan take in a fold from the cycle before. Edge hits
 that arrive later are never older than C, so the scan result bounds every
@@ -311,9 +342,10 @@ itself, and the size of each dropped row as its read passes S3.
 8 Resources and Timing
 ======================
 
-The figures below come from yosys synth_ecp5 and nextpnr-ecp5 on grade 8
-out of context, target ``engine-ooc``. The run record gives the paths and
-the history.
+The figures below come from yosys synth_ecp5 -nowidelut and nextpnr-ecp5 on
+grade 8 out of context, target ``engine-ooc``. TRELLIS_COMB is the count
+after packing, in which a CCU2C and a distributed RAM cell take more than
+one. The run record gives the paths and the history.
 
 The resources and the routed maximum frequency of seeds 1, 2 and 3 are
 listed below, against the budget of one engine.
@@ -321,25 +353,43 @@ listed below, against the budget of one engine.
 ==================  ==========================  ===========================  ==========
 Figure              engine_rmw                  cluster_engine               Budget
 ==================  ==========================  ===========================  ==========
-LUT4                782                         5,656
-CCU2C               102                         1,004
-TRELLIS_COMB        1,016                       8,832                        2,200
-TRELLIS_DPR16X4     0                           77
+LUT4                566                         5,272
+CCU2C               102                         534
+TRELLIS_COMB        800                         6,928                        2,200
+TRELLIS_DPR16X4     0                           45
 DP16KD              6                           8                            7
 MULT18X18D          3                           5                            8
-TRELLIS_FF          1,168                       4,458
-Fmax                141.9, 142.7, 145.0 MHz     90.0, 88.8, 86.5 MHz         107 MHz
+TRELLIS_FF          952                         4,568
+Fmax                156.3, 152.5, 155.3 MHz     96.6, 89.9, 89.7 MHz         107 MHz
 ==================  ==========================  ===========================  ==========
 
-The loop meets its aim with a third to spare. The whole engine meets
-clk_core on every seed with 8 % to 13 % of margin and misses the 107 MHz
-aim. Its worst paths run from the selected store entry through the row
-select to the row compares and the row decoder, and from the watermark
-through the due test to the node RAM address.
+The loop meets its aim with almost half to spare. The whole engine meets
+clk_core on every seed with 12 % to 21 % of margin and misses the 107 MHz
+aim. Its worst path is the selection loop, from the selected store entry
+through its row number and the 32 row compares to the next selected entry.
 
-The engine is about four times over its LUT budget. The parallel search of
-32 entries, the row lists, and the control of 32 entries and 32 rows make
-up most of it, as the run record breaks down.
+The share of each structure was measured by synthesizing the engine with 16
+store entries, with 16 rows, and without the row lists. It is given below.
+
+==========================================  ==============  ==================
+Structure                                   TRELLIS_COMB    Per unit
+==========================================  ==============  ==================
+live-hit store, 32 entries                  2,870           90 per entry
+open-cluster rows, 32 rows                  1,930           60 per row
+row lists, joins, links and scan reads      800
+read-merge-write loop                       800
+output and the rest                         about 530
+==========================================  ==============  ==================
+
+About a third of the 90 per entry is the search itself (one 6-bit
+subtraction and four equalities), and the rest is the selection, relabel,
+close test, expiry and free-entry logic. The loop alone needs 800 for its
+210-bit row. With 32 entries searched in one cycle, the search and the loop
+already take about 1,900 of the 2,200, so the budget cannot be met by
+trimming this structure. The engine stays about three times over it, and eight engines
+take about 55,400 of the device's 83,640 LUTs. The block RAM count is one
+over its budget, with six blocks for the table, one for the node pool and
+one for the FIFO of returned nodes.
 
 9 Verification
 ==============

@@ -7,10 +7,22 @@ a third above clk_core. `make engine-ooc` repeats the final runs on the committe
 
 ## Loop
 
-The loop met the aim from the first run and stayed there. Its worst path starts at the block RAM
-output, which has no output register, and passes the two-level forwarding multiplexer into the S2
-register. The merge stage itself is shorter, because the charge-weighted time is kept against the
-start of the epoch and needs no multiply in the loop.
+The loop met the aim from the first run and stayed there. In runs 1 and 2 its worst path started
+at the block RAM output, which has no output register, and passed the two-level forwarding
+multiplexer into the S2 register. The merge stage itself is shorter, because the charge-weighted
+time is kept against the start of the epoch and needs no multiply in the loop.
+
+Run 3 writes the table from the merge result at the edge that loads S4 instead of from S4. The
+history register and one level of the forwarding multiplexer went away (216 LUT4 and 216 flip-flops
+fewer), and the worst path is now the adders into the RAM data input.
+
+```
+Info:   clk-to-q  0.40  0.40 Source fetched_row_TRELLIS_FF_Q_200.Q
+...
+Info:      setup  0.18  6.40 Source table_ram.0.0.DIA0
+Info: 2.62 ns logic, 3.77 ns routing
+Info: Max frequency for clock 'clk': 156.27 MHz (PASS at 107.00 MHz)
+```
 
 ```
 Info:   clk-to-q  4.10  4.10 Source table_ram.0.0.DOA14
@@ -25,6 +37,7 @@ Info: Max frequency for clock 'clk': 141.88 MHz (PASS at 107.00 MHz)
 |---|---|---|---|---|---|---|
 | 1 | first version, hit and open rows through a result multiplexer | 913 | 102 | 6 | 3 | 145.20 / - / - MHz |
 | 2 | accumulator preloaded with the hit, one merge form | 782 | 102 | 6 | 3 | 141.88 / 142.65 / 144.99 MHz |
+| 3 | table written from the merge result, S4 the only forwarding source | 566 | 102 | 6 | 3 | 156.27 / 152.51 / 155.26 MHz |
 
 ## Engine
 
@@ -51,6 +64,12 @@ run 11  Info: 3.05 ns logic, 8.21 ns routing      ERROR: Max frequency for clock
 | 9 | flags of selected rows changed a cycle late from registered masks | row select, decoder, dropped-row queue write enable, 11.9 ns | 86.03 / 83.84 / 87.10 MHz |
 | 10 | relabel and dropped-row queue push a cycle late | three paths near 11.6 ns | 86.88 / 86.07 / 86.28 MHz |
 | 11 | watermark scan over rows with edge hits only, due watermark ahead of fragments | row select to the late flag masks, 11.1 to 11.6 ns | 90.04 / 88.83 / 86.50 MHz |
+| 12 | one 6-bit time subtraction per entry, pixels against the hit less one | row select to the late flag masks, 12.1 ns | 82.74 / - / - MHz |
+| 17 | late row flag changes kept as a row number and change bits | watermark due test to the walk start; time step to the pending entry | 87.06 / 91.84 / 87.04 MHz |
+| 18 | one list read port for issue, output and scan | selected row through the list port into the scan compare, 14.9 ns | 67.19 / 68.76 / 67.72 MHz |
+| 19 | scan read registered before its compare | time step through the search to the pending entry, 11.6 to 12.1 ns | 86.01 / 82.89 / 85.09 MHz |
+| 20 | a time jump clears the search results at their registers | due test to the walk start; selection loop | 95.00 / 95.31 / 91.86 MHz |
+| 21 | watermark due test registered | selection loop, 10.3 to 11.2 ns | 96.63 / 89.86 / 89.73 MHz |
 
 Run 7 shows that the masks alone put the store-full flag and the target decoder in front of every
 flag register, which run 8 took back out by registering the flags the issue needs.
@@ -73,29 +92,72 @@ The pending path is the merge loop itself, from the selected entry through its r
 compares to the next selected entry, and it needs the selected row held in a register beside the
 one-hot entry.
 
-The resources of run 11 are listed below, against the budget of one engine.
+## Logic reduction, runs 12 to 21
 
-| Resource | Run 1 | Run 11 | Budget |
-|---|---|---|---|
-| LUT4 (yosys) | 5,411 | 5,656 | |
-| CCU2C (yosys) | 921 | 1,004 | |
-| TRELLIS_COMB (nextpnr) | 8,517 | 8,832 | 2,200 LUTs |
-| TRELLIS_FF | 3,912 | 4,458 | |
-| DP16KD | 8 | 8 | 7 |
-| MULT18X18D | 5 | 5 | 8 |
-| TRELLIS_DPR16X4 | 77 | 77 | |
+Run 11 was four times over the budget of 2,200 LUTs. Runs 12 to 21 took out logic that the
+function does not need, without changing a size or a port, and every run passed the smoke test
+and the cluster testbench with the same 72 runs passing. The count below is TRELLIS_COMB after
+nextpnr packing (`--pack-only`), which is what the budget is held against. Runs 13 to 16 were
+synthesized only.
 
-Removing parts of a copy of the engine and synthesizing it again shows where the logic goes. The
-parallel search costs about 620 LUT4 and 545 CCU2C, the row lists about 450 LUT4 and all 62
-distributed RAM cells of the issue stage, the watermark scan about 220 LUT4 and 75 CCU2C, the
-expiry close test about 285 LUT4, the loop 782 LUT4 and 102 CCU2C, and the output about 420 LUT4.
-The rest is the control of the 32 store entries and the 32 rows.
+| Run | Change | TRELLIS_COMB |
+|---|---|---|
+| 11 | starting point | 8,832 |
+| 12 | per entry one 6-bit subtraction of its time from the item tick less W + 1, read modulo 64, instead of an age, two compares and two 9-bit pixel subtractions | 8,128 |
+| 13 | relabel and new entry write one shared row value, so each entry's row field has an enable instead of a multiplexer | 7,971 |
+| 14 | table written from the merge result, history register removed (loop run 3) | 7,702 |
+| 15 | quarantine box keeps its low edges less one and finds the time since its last hit once per item | 7,568 |
+| 16 | each entry keeps pair and shifted-pair numbers of x and y, so adjacency is two equalities per axis | 7,212 |
+| 17 | late row flag changes as a row number and change bits | 7,205 |
+| 18 | one read port on the row lists instead of three | 6,942 |
+| 19 | scan read registered | 6,913 |
+| 20, 21 | time jump at the registers, due test registered | 6,928 |
+
+The search was the largest single item. Its per-entry age compares and nine-bit pixel
+subtractions took 545 CCU2C, and the two equalities per axis of run 16 need no adder at all. The
+row lists had three copies of the distributed RAM, one per read port. The issue reads them only
+in issue and merge cycles, so the output now starts a list walk in a search cycle and the scan
+takes the search cycles that the output leaves free, and 32 of the 77 RAM cells went away.
+
+Run 18 fell to 67 MHz, because the timer followed the selected row through the shared port into
+the scan's 28-bit compare, a path that the phase never enables. Run 19 registered the scan's
+read and was back at 83 to 86 MHz. Run 20 took the 28-bit time step out of every entry's
+neighbour test, and run 21 took the due test out of the output decisions.
+
+```
+run 18 seed 1  pending_first -> select_row -> list_read_row -> list RAM -> scan compare -> scan_min  14.9 ns
+run 21 seed 3  pending_first -> select_row -> select_mates -> lowest -> pending_first              11.2 ns
+Info: 3.40 ns logic, 7.74 ns routing
+```
+
+The resources before and after are listed below, against the budget of one engine.
+
+| Resource | Run 1 | Run 11 | Run 21 | Budget |
+|---|---|---|---|---|
+| LUT4 (yosys) | 5,411 | 5,656 | 5,272 | |
+| CCU2C (yosys) | 921 | 1,004 | 534 | |
+| TRELLIS_COMB (nextpnr) | 8,517 | 8,832 | 6,928 | 2,200 LUTs |
+| TRELLIS_FF | 3,912 | 4,458 | 4,568 | |
+| DP16KD | 8 | 8 | 8 | 7 |
+| MULT18X18D | 5 | 5 | 5 | 8 |
+| TRELLIS_DPR16X4 | 77 | 77 | 45 | |
+
+Synthesizing run 21 with 16 store entries (5,495) and with 16 rows (5,963) puts 90 COMB on each
+store entry and 60 on each row, and removing the list writes takes away 800. Removing the time
+test and the pixel test of run 15 one at a time took away 411 and 1,029, and run 16 cut the pixel
+test by 356, so about 34 of the 90 per entry are the search. The rest is the selection, relabel,
+close test, expiry and free-entry logic. The search of 32 entries and the loop alone come to
+about 1,900.
 
 ## Not met or not checked
 
-The engine misses the 107 MHz aim on every seed, with 8 % to 13 % of margin on clk_core. It uses
-about four times its LUT budget (8,832 TRELLIS_COMB against 2,200) and one block RAM more than its
-budget, so eight engines (about 70,000 COMB cells) do not fit the device beside the other units.
-Grade 7 was not run. The out-of-context runs give no figure for the paths into and out of the
-engine, which the top-level run must cover. `make engine-ooc` fails while the engine misses
-107 MHz, as intended.
+The engine uses 6,928 TRELLIS_COMB against its budget of 2,200, about three times over, so eight
+engines (about 55,400) still do not fit beside the other units. The 32-entry store searched in one
+cycle and the 210-bit loop already take about 1,900 of the budget, so the budget needs another
+structure, for example a store searched over two cycles at a lower hit rate than the
+specification's 40 Mhit/s, or fewer entries than the specification's Section 14.3 sizes. Neither
+was tried. The engine uses one block RAM more than its budget. It misses the 107 MHz aim on every
+seed, with 12 % to 21 % of margin on clk_core. Grade 7 was not run. The out-of-context runs give
+no figure for the paths into and out of the engine, which the top-level run must cover. `make
+engine-ooc` fails while the engine misses 107 MHz, as intended. The whole-device synthesis was
+not rerun with these changes.
