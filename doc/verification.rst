@@ -129,8 +129,20 @@ run, and it has no MDIO.
 
 The SDRAM model of the record path checks the command, refresh and data
 timing of the device. Clock, command and data each pass a 0.5 ns trace,
-and the read data add the same flight back to the device. The board delays
-of the chips are given below.
+and the read data add the same flight back to the device. The models of
+the I/O cells have no clock-to-pin delay, so the lowest t_co of the
+interface budget (2.5 ns, assumed) is added to the SDRAM clock, command,
+address and mask pins. This places the read capture at the hold side of
+its window. The write data share the bidirectional pins and leave without
+t_co, which shortens their hold at the SDRAM from 4.25 ns to 1.75 ns, still
+above tIH.
+
+The read data delay inside the SDRAM model (tAC plus the trace) must stay
+below one clock period. Verilator 5.046 takes the value of a delayed
+non-blocking assignment from an unpacked array when the delay expires,
+not when it is scheduled, so a longer delay returns the following word.
+
+The board delays of the chips are given below.
 
 =========================  ======================================================
 Path                       Delay (assumed)
@@ -146,8 +158,11 @@ shutter loopback           0.5 ns on each side
 Every scenario follows the same sequence.
 
 1. The host reads ID until the first reply, then sets the host addresses
-   and data enable of both ports, JOIN_WINDOW from the stimulus,
-   TRAIN_DWELL (64 cycles by default) and CHUNK_TIMEOUT (4 us).
+   and data enable of both ports. It waits until SHUTTER_STATUS bit 4 is
+   clear, because the seam merger clears its edge map for 64 us after a
+   clk_core reset and JOIN_WINDOW is idle-only. It then sets JOIN_WINDOW
+   from the stimulus, TRAIN_DWELL (64 cycles by default) and CHUNK_TIMEOUT
+   (4 us).
 2. The chips are powered, and the host waits until CHIP_STATUS shows all
    eight up.
 3. A calibration is run, and every MEASURED_DELAY must be valid and
@@ -160,7 +175,8 @@ Every scenario follows the same sequence.
    read with LOW and HIGH in one request.
 
 Control outputs are checked for unknown values from 10 us after start,
-which matters only in a four-state simulator.
+which matters only in a four-state simulator. A run that has not ended
+after 1500 us of simulated time fails (``+limit_us`` changes the limit).
 
 4 Comparison and Counters
 =========================
@@ -179,6 +195,12 @@ removed, and words that the link rules discard get an invalid type code,
 which the model counts as link_error as the device does. Calibration
 answers that were discarded are added as invalid words.
 
+A clk_sys reset empties the ring, so the opening marker of the frame that
+was open can be lost. The opening time of that frame is then taken from
+the marker of another frame and the times at which the testbench saw the
+two openings at shutter_p, 16 fine bins per 25 ns. A marker with that time
+and no drop count is put in its place for the comparison.
+
 4.2 Judgement
 -------------
 
@@ -193,6 +215,15 @@ exact   every record and marker equal, counters excluded
 subset  every device record is a model record with the overload and degraded
         flags masked, after-drop markers skipped
 ======  ========================================================================
+
+A word-clock reset discards the words held in the lanes of its side and
+every word that arrives until the chips are retrained, so clusters of
+those chips that straddle the reset come out partial. For each affected
+chip the sorter has received the words sent before some cut shortly
+ahead of the reset. In a subset frame the scoreboard therefore runs the
+model once for every cut between the words sent in the last 2 us before
+the reset, leaves out all later words of the side, and accepts a device
+record that equals a model record of any cut.
 
 The counters are checked once for the whole run. Every chip must balance,
 with received equal to clustered plus the seven drop counters. Where the
@@ -240,6 +271,42 @@ top-long-sustained       0.5 ms at 48 Mhit/s, seed 404                          
 top-long-peak            100 us with all eight chips at link peak, seed 405      subset, counters balanced
 =======================  ======================================================  ==========================
 
+5.1 Results
+-----------
+
+The CI scenarios were run with ``make -j11`` on a clean checkout of the
+commit that brought the cluster stage's watermark pacing, on the machine
+of the project (15 cores, load about 30 from other work). The shared
+Verilator build of the device took 194 s, and all eleven scenarios ran in
+43 s of wall time. The results are listed below.
+
+=========================  ======  ====  ======================================================
+Target                     Result  Time  Cause of a failure
+=========================  ======  ====  ======================================================
+test-top-nominal           pass    29 s
+test-top-pause             pass    29 s
+test-top-errors            pass    26 s
+test-top-drift             pass    31 s
+test-top-reset-word-left   pass    32 s
+test-top-reset-word-right  pass    31 s
+test-top-reset-core        fail    42 s  The close that follows the reset carries the module
+                                         time from before the restart, so the frame drains
+                                         for about 430 us instead of 25 us, and the frame
+                                         gets no closing marker.
+test-top-reset-ref         fail    34 s  Module time restarts at 0 while the sorters, engines
+                                         and merger keep the old time base. Hits of the open
+                                         frame come out with times near 2^32 after its
+                                         closing marker, hits stay held in the sorters and
+                                         merger, and no chip balances at the end.
+test-top-reset-sys         fail    33 s  The SDRAM controller repeats its 200 us power-up
+                                         wait without refresh, and the SDRAM model reports
+                                         the refresh rate. Both frames compare correctly.
+test-top-reset-rx0         pass    33 s
+test-top-reset-rx1         pass    32 s
+=========================  ======  ====  ======================================================
+
+The long runs were not part of this set.
+
 6 Model Checks
 ==============
 
@@ -266,3 +333,10 @@ opening edge but does not restart it on chip_rst_n. The scoreboard does
 not yet align stimuli with link outages or power cycles, so the scenarios
 that need them (a chip lost and retrained inside a frame) are not part of
 the CI list. The PHY model ignores eth<p>_rst_n and MDIO.
+
+The cuts of a word-clock reset are taken by send time for all lanes of a
+side together. Two words of one chip sent within the lane skew (450 ps) of
+each other on different lanes could reach the sorter in the other order,
+which no cut covers. The SDRAM write data leave without t_co (Section
+2.3), so the write hold at the SDRAM is checked with less margin than the
+board has, and only the lowest t_co of the budget is simulated.
