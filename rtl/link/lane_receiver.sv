@@ -379,18 +379,13 @@ module lane_receiver
   logic        discard_next;
   logic        confirm, doom;
   logic        push;
-  logic [2:0]  push_state;
+  logic        push_error;
   link_word_t  push_word;
   logic        error_event;
   logic        good_word;
   logic        good_comma;
   logic [47:0] complete;
 
-  localparam logic [2:0] SLOT_EMPTY       = 3'd0;
-  localparam logic [2:0] SLOT_UNCONFIRMED = 3'd1;
-  localparam logic [2:0] SLOT_CONFIRMED   = 3'd2;
-  localparam logic [2:0] SLOT_ERROR       = 3'd3;
-  localparam logic [2:0] SLOT_LOST        = 3'd4;
 
   function automatic logic known_type(input logic [3:0] kind);
     return kind == WORD_HIT || kind == WORD_MARKER || kind == WORD_CALIB;
@@ -402,7 +397,7 @@ module lane_receiver
     confirm     = 1'b0;
     doom        = 1'b0;
     push        = 1'b0;
-    push_state  = SLOT_UNCONFIRMED;
+    push_error  = 1'b0;
     push_word   = complete;
     error_event = 1'b0;
     good_word   = 1'b0;
@@ -424,12 +419,12 @@ module lane_receiver
       if (!b_restart && !b_comma && b_last) begin
         push = 1'b1;
         if (word_bad || b_error) begin
-          push_state  = SLOT_ERROR;
+          push_error  = 1'b1;
           error_event = 1'b1;
         end else if (discard_next) begin
-          push_state = SLOT_ERROR;
+          push_error = 1'b1;
         end else if (!known_type(complete[47:44])) begin
-          push_state  = SLOT_ERROR;
+          push_error  = 1'b1;
           error_event = 1'b1;
         end else begin
           good_word = 1'b1;
@@ -463,21 +458,21 @@ module lane_receiver
 
   // The hold acts one cycle later, so the decisions are registered here.
   logic       confirm_late, doom_late, push_late, push_waiting_late;
-  logic [2:0] push_state_late;
+  logic       push_error_late;
   link_word_t push_word_late;
 
   always_ff @(posedge clk) begin
     confirm_late      <= confirm;
     doom_late         <= doom;
     push_late         <= push && !rst;
-    push_waiting_late <= push && !rst && push_state == SLOT_UNCONFIRMED;
-    push_state_late   <= push_state;
+    push_waiting_late <= push && !rst && !push_error;
+    push_error_late   <= push_error;
     push_word_late    <= push_word;
   end
 
   // calibration answer of the word just completed
   always_ff @(posedge clk) begin
-    answer_valid <= push && push_state == SLOT_UNCONFIRMED && complete[47:44] == WORD_CALIB;
+    answer_valid <= push && !push_error && complete[47:44] == WORD_CALIB;
     if (push) begin
       answer_stamp <= word_stamp;
       answer_wait  <= complete[43:32];
@@ -499,7 +494,6 @@ module lane_receiver
   logic run_clear;
   logic silence_clear;
 
-  assign monitor_off   = rst || !loss_enable;
   // The run of good words is counted by a nine-bit LFSR (x^9 + x^5 + 1),
   // which needs no carry chain. Its state after 255 steps marks the count
   // that the 256th good word completes.
@@ -519,6 +513,7 @@ module lane_receiver
 
   localparam logic [8:0] RUN_LAST = run_after(255);
 
+  assign monitor_off   = rst || !loss_enable;
   assign run_full      = good_run == RUN_LAST;
   assign rank_clear    = monitor_off || (!error_event && good_word && run_full);
   assign run_clear     = monitor_off || error_event || (good_word && run_full);
@@ -548,42 +543,40 @@ module lane_receiver
   // loads from one source and needs no multiplexer. A pop only empties
   // stage 0, and the chain closes up in the next cycle, which keeps the
   // FIFO ready off the load enables.
-  link_word_t         slot_word  [SLOTS];
-  logic [2:0]         slot_state [SLOTS];
-  logic [2:0]         settled    [SLOTS];
-  logic [SLOTS-1:0]   frees;
-  logic [SLOTS-1:0]   oldest_waiting;
-  logic [SLOTS:0]     unconfirmed;
-  logic               pop;
-  logic               release_oldest;
+  //
+  // A stage holds a word (full), which may still wait for its confirmation.
+  // The fate of a word that no longer waits is confirmed, error or lost. The
+  // fate bits of a waiting word are rewritten every cycle from the events, so
+  // they are right in the cycle that it stops waiting.
+  link_word_t       slot_word [SLOTS];
+  logic [SLOTS-1:0] slot_full, slot_waiting, slot_error, slot_lost;
+  logic [SLOTS-1:0] next_waiting, next_error, next_lost;
+  logic [SLOTS-1:0] frees;
+  logic [SLOTS-1:0] oldest_waiting;
+  logic [SLOTS:0]   unconfirmed;
+  logic             settled_out;
+  logic             pop;
+  logic             release_oldest;
 
-  assign word       = slot_word[0];
-  assign word_valid = slot_state[0] == SLOT_CONFIRMED;
-  assign pop        = (word_valid && word_ready) || slot_state[0] == SLOT_ERROR ||
-                      slot_state[0] == SLOT_LOST;
+  assign word        = slot_word[0];
+  assign settled_out = slot_full[0] && !slot_waiting[0];
+  assign word_valid  = settled_out && !slot_error[0] && !slot_lost[0];
+  assign pop         = settled_out && (slot_error[0] || slot_lost[0] || word_ready);
 
+  // one-hot count of the waiting words, oldest waiting word, free stages
   always_comb begin
     logic earlier;
     unconfirmed = 1;
     earlier     = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
-      settled[i] = slot_state[i];
-      if (slot_state[i] == SLOT_UNCONFIRMED) begin
-        if (!words_enable)
-          settled[i] = SLOT_LOST;
-        else if (doom_late)
-          settled[i] = SLOT_ERROR;
-        else if (confirm_late)
-          settled[i] = SLOT_CONFIRMED;
-      end
-      if (slot_state[i] == SLOT_UNCONFIRMED)
+      if (slot_waiting[i])
         unconfirmed = unconfirmed << 1;
-      oldest_waiting[i] = slot_state[i] == SLOT_UNCONFIRMED && !earlier;
-      earlier           = earlier || slot_state[i] == SLOT_UNCONFIRMED;
+      oldest_waiting[i] = slot_waiting[i] && !earlier;
+      earlier           = earlier || slot_waiting[i];
       if (i == 0)
-        frees[i] = slot_state[i] == SLOT_EMPTY;
+        frees[i] = !slot_full[i];
       else
-        frees[i] = slot_state[i] == SLOT_EMPTY || frees[i-1];
+        frees[i] = !slot_full[i] || frees[i-1];
     end
   end
 
@@ -592,35 +585,46 @@ module lane_receiver
   assign release_oldest = push_waiting_late && unconfirmed[HOLD_WORDS] && !confirm_late && !doom_late &&
                           words_enable;
 
+  // a released word is confirmed, which the fate bits already say
+  always_comb
+    for (int i = 0; i < SLOTS; i++) begin
+      next_waiting[i] = slot_waiting[i] && words_enable && !doom_late && !confirm_late &&
+                        !(release_oldest && oldest_waiting[i]);
+      next_error[i]   = slot_waiting[i] ? words_enable && doom_late : slot_error[i];
+      next_lost[i]    = slot_waiting[i] ? !words_enable : slot_lost[i];
+    end
+
   always_ff @(posedge clk) begin
-    link_error       <= pop && slot_state[0] == SLOT_ERROR;
-    link_lost        <= pop && slot_state[0] == SLOT_LOST;
-    answer_confirmed <= pop && slot_state[0] == SLOT_CONFIRMED && slot_word[0][47:44] == WORD_CALIB;
-    answer_dropped   <= pop && slot_state[0] != SLOT_CONFIRMED && slot_word[0][47:44] == WORD_CALIB;
+    link_error       <= pop && slot_error[0];
+    link_lost        <= pop && slot_lost[0];
+    answer_confirmed <= pop && !slot_error[0] && !slot_lost[0] && slot_word[0][47:44] == WORD_CALIB;
+    answer_dropped   <= pop && (slot_error[0] || slot_lost[0]) && slot_word[0][47:44] == WORD_CALIB;
     overflow         <= push_late && !frees[SLOTS-1];
 
-    if (rst) begin
-      for (int i = 0; i < SLOTS; i++)
-        slot_state[i] <= SLOT_EMPTY;
-    end else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (release_oldest && oldest_waiting[i])
-          slot_state[i] <= SLOT_CONFIRMED;
-        else if (i == 0 && pop)
-          slot_state[i] <= SLOT_EMPTY;
-        else
-          slot_state[i] <= settled[i];
-        if (frees[i]) begin
-          if (i < SLOTS - 1) begin
-            slot_word[i]  <= slot_word[i < SLOTS - 1 ? i+1 : i];
-            slot_state[i] <= (release_oldest && oldest_waiting[i < SLOTS - 1 ? i+1 : i]) ?
-                             SLOT_CONFIRMED : settled[i < SLOTS - 1 ? i+1 : i];
-          end else begin
-            slot_word[i]  <= push_word_late;
-            slot_state[i] <= push_late ? push_state_late : SLOT_EMPTY;
-          end
-        end
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!frees[i]) begin
+        slot_full[i]    <= !(i == 0 && pop);
+        slot_waiting[i] <= next_waiting[i];
+        slot_error[i]   <= next_error[i];
+        slot_lost[i]    <= next_lost[i];
+      end else if (i < SLOTS - 1) begin
+        slot_word[i]    <= slot_word[i < SLOTS - 1 ? i+1 : i];
+        slot_full[i]    <= slot_full[i < SLOTS - 1 ? i+1 : i];
+        slot_waiting[i] <= next_waiting[i < SLOTS - 1 ? i+1 : i];
+        slot_error[i]   <= next_error[i < SLOTS - 1 ? i+1 : i];
+        slot_lost[i]    <= next_lost[i < SLOTS - 1 ? i+1 : i];
+      end else begin
+        slot_word[i]    <= push_word_late;
+        slot_full[i]    <= push_late;
+        slot_waiting[i] <= push_waiting_late;
+        slot_error[i]   <= push_error_late;
+        slot_lost[i]    <= 1'b0;
       end
+    end
+
+    if (rst) begin
+      slot_full    <= '0;
+      slot_waiting <= '0;
     end
   end
 
