@@ -236,24 +236,24 @@ output's, as the specification's error budget states.
 ======================
 
 The figures below are for one chip, synthesized and placed out of context
-(run record link-ooc, seed 1, with seeds 2 to 4 between 166.03 and
-180.70 MHz on clk_word).
+(run record link-ooc, seed 1, with seeds 2 to 4 between 184.06 and
+191.28 MHz on clk_word).
 
 =====================  ================  ======================
 Item                   Result            Budget
 =====================  ================  ======================
-TRELLIS_COMB           1135              600 LUTs
-LUT4, CCU2C            809, 88
+TRELLIS_COMB           1118              600 LUTs
+LUT4, CCU2C            792, 88
 DPR16X4, EBR           12, 1             1 EBR
-clk_word               175.87 MHz        160 MHz asked
-clk_core               162.97 MHz        107 MHz asked
+clk_word               175.72 MHz        160 MHz asked
+clk_core               173.70 MHz        107 MHz asked
 =====================  ================  ======================
 
 The receiver meets the timing asked on all four seeds but is still almost
-twice over its LUT budget. Eight receivers take 9,080 TRELLIS_COMB against
-4,800. The critical clk_word path on seed 1 runs from the candidate framing
-of lane 1 to the enable of its character pick (5.69 ns, of which 4.39 ns is
-routing).
+twice over its LUT budget. Eight receivers take 8,944 TRELLIS_COMB against
+4,800. The critical clk_word path on seed 1 is the clock-to-output of the
+decode table EBR into its first output register (5.69 ns, of which 4.26 ns
+is the EBR).
 
 TRELLIS_COMB counts every LUT4, two cells per CCU2C and six per DPR16X4.
 nextpnr also adds two feed CCU2C to every carry chain, which here are 76
@@ -265,12 +265,12 @@ The blocks synthesized on their own give the cells below.
 =====================  ======  =====  =======
 Block                  LUT4    CCU2C  DPR16X4
 =====================  ======  =====  =======
-lane_receiver, each    244     16     0
+lane_receiver, each    227     16     0
 link_training          136     34     0
 round_trip             118     7      0
 =====================  ======  =====  =======
 
-The remainder of the full netlist, 67 LUT4 and 15 CCU2C, is the crossing
+The remainder of the full netlist, 84 LUT4 and 15 CCU2C, is the crossing
 FIFO with its staging register, the lane select in front of it (46 LUT4) and
 the cycle count.
 

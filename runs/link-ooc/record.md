@@ -10,27 +10,29 @@ Seeds 2 to 4 were run by hand on the same netlist.
 
 ## Result
 
-The netlist after the LUT reduction below has 1135 TRELLIS_COMB, down from
+The netlist after the LUT reduction below has 1118 TRELLIS_COMB, down from
 1420, and meets 160 MHz on the word clock on all four seeds. Seeds 2 to 4
 were run by hand on the same netlist.
 
 | Seed | clk_word (MHz) | clk_core (MHz) |
 |---|---|---|
-| 1 | 175.87 | 162.97 |
-| 2 | 180.70 | not noted |
-| 3 | 166.03 | not noted |
-| 4 | 177.78 | not noted |
+| 1 | 175.72 | 173.70 |
+| 2 | 190.01 | 178.00 |
+| 3 | 191.28 | 180.31 |
+| 4 | 184.06 | 174.55 |
 
 ```
-Info: Max frequency for clock 'clk_word': 175.87 MHz (PASS at 160.00 MHz)
-Info: Max frequency for clock 'clk_core': 162.97 MHz (PASS at 107.01 MHz)
-Info: 	          TRELLIS_FF:    1551/  83640     1%
-Info: 	        TRELLIS_COMB:    1135/  83640     1%
+Info: Max frequency for clock 'clk_word': 175.72 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'clk_core': 173.70 MHz (PASS at 107.01 MHz)
+Info: 	          TRELLIS_FF:    1557/  83640     1%
+Info: 	        TRELLIS_COMB:    1118/  83640     1%
 Info: 	        TRELLIS_RAMW:      12/  10455     0%
 ```
 
-The budget of 600 LUTs per chip is still not met. Eight receivers take
-9,080 TRELLIS_COMB against 4,800.
+The critical clk_word path on seed 1 is now the clock-to-output of the
+decode table EBR into its first output register (4.26 ns of 5.69 ns). The
+budget of 600 LUTs per chip is still not met. Eight receivers take 8,944
+TRELLIS_COMB against 4,800.
 
 ## LUT reduction
 
@@ -58,6 +60,7 @@ The changes are listed below with the seed-1 figures after each.
 | 26 | loss counters cleared through flip-flop resets, type codes cross on two bits (FIFO 47 bits, 12 DPR16X4) | 1206 | 170.04 |
 | 27 | good-word run counted by an LFSR, window registers with one clear and one load each | 1151 | 156.94 (fail) |
 | 28 | window enables taken from the registered dwell end without the state decode | 1135 | 175.87 |
+| 29 | disparity hold kept as full, waiting and fate bits per stage | 1118 | 175.72 |
 
 Run 23 missed on the release decision of the hold, which went through the
 new one-hot count and the pushed state into the slot-state reset (seven LUT
@@ -71,6 +74,17 @@ SCAN_TAP, so `record` no longer decodes the state.
 Info: Max frequency for clock 'clk_word': 154.25 MHz (FAIL at 160.00 MHz)   run 23
 Info: Max frequency for clock 'clk_word': 156.94 MHz (FAIL at 160.00 MHz)   run 27
 ```
+
+The disparity hold of run 29 keeps a full bit, a waiting bit and two fate
+bits (error, lost) per stage instead of a three-bit state. The fate bits of a
+waiting word are rewritten from the events every cycle, so they are already
+right in the cycle that the word stops waiting, and a released word needs
+only its waiting bit cleared. Before it went in, the new hold and the former
+one were run side by side in Verilator and Icarus on 4 million cycles of
+random pushes, confirmations, errors, losses, stalls and resets with no
+difference in any output. A copy with a planted fault in the loss rule gave
+1267 differences. The harness is not part of the repository, because it
+needs the former hold as its reference.
 
 The round-trip timer now sums 256 b + constant - (3 tap + 192 wait) one bit
 a cycle, least significant first, and keeps the residue of the sum over 128
@@ -90,24 +104,25 @@ and one-hot coding of the training state (131 against 128 LUT4). Seven-bit
 increments built from gates in the training controller gave 1131 cells
 against 1135 and were not kept either.
 
-The per-block figures, each block synthesized alone, are below.
+The per-block figures, each block synthesized alone, are below (the last
+column is taken at run 29).
 
-| Block | LUT4 / CCU2C at run 21 | LUT4 / CCU2C at run 28 |
+| Block | LUT4 / CCU2C at run 21 | LUT4 / CCU2C at run 29 |
 |---|---|---|
-| lane_receiver, each | 274 / 24 | 244 / 16 |
+| lane_receiver, each | 274 / 24 | 227 / 16 |
 | link_training | 181 / 56 | 136 / 34 |
 | round_trip | 136 / 22 | 118 / 7 |
-| whole receiver | 946 / 141 | 809 / 88 |
+| whole receiver | 946 / 141 | 792 / 88 |
 
 The retrain times of `make test-link-unit` are unchanged (916.0 us at
 TRAIN_DWELL 384 and 965.1 us at 400), and so are the windows and taps that
 it reports. The link targets lint-link, test-link-smoke, test-link-rom,
 test-link-xcheck, test-link-crossing, test-link-unit and test-link-round-trip
-pass on the run-28 sources.
+pass on the run-29 sources.
 
 The remaining logic is spread thinly. Each lane holds about 30 LUT4 of comma
 search over four bit positions, 22 of character selects in front of the
-decode table, 45 of disparity hold and 30 of loss monitoring. The crossing
+decode table, about 30 of disparity hold and 30 of loss monitoring. The crossing
 takes 72 cells of distributed RAM and 46 LUT4 of lane select. Reaching 600
 would take a different partition, for example one framing and hold path
 shared by both lanes of a chip, and was not attempted.
@@ -187,8 +202,8 @@ counter. Registering those flags closed all four seeds.
 
 ## Size
 
-The run-21 netlist had the cells below for one chip, against 809 LUT4, 88
-CCU2C, 12 DPR16X4 and 1551 TRELLIS_FF at run 28.
+The run-21 netlist had the cells below for one chip, against 792 LUT4, 88
+CCU2C, 12 DPR16X4 and 1557 TRELLIS_FF at run 29.
 
 | Cell | Count |
 |---|---|
@@ -205,5 +220,4 @@ The EBR budget of 8 is met exactly, with one decode table per chip.
 Hold slack was not looked at beyond nextpnr's own routed check. The crossing
 paths (Gray pointers and handshake flags into their synchronizers) carry no
 max-delay constraint in this run, and grade 7 was not run. Seed 1 now passes
-with 0.56 ns of slack, and the lowest of the four seeds (seed 3) with
-0.23 ns.
+with 0.56 ns of slack on clk_word, the least of the four seeds.
