@@ -115,17 +115,17 @@ module seam_merger
   logic                          release_go;
   logic                          accept;
   logic [WORD_W-1:0]             in_word;
-  logic [3:0]                    in_kind;
   logic                          keep_next;
+  logic                          accepted;
   logic [CHIPS-1:0]              candidates;
   logic [2:0]                    grant_next;
   logic                          grant_found;
 
   logic [WORD_W-1:0]             word;
+  logic [3:0]                    kind;
   logic [2:0]                    chip;
   logic                          dispatch_returns;
   logic                          taking;
-  fragment_step_t                fragment_after;
 
   // The word is picked with a one-hot grant, which maps to fewer LUTs than
   // an eight-way select.
@@ -137,23 +137,18 @@ module seam_merger
       if (grant_hot[e]) in_word = in_word | engine_word[e];
   end
 
-  assign in_kind      = in_word[WORD_W-1 -: 4];
   // A word is taken while waiting, or while the previous word is dispatched
-  // when nothing follows its dispatch. The fragment step is then the one the
-  // dispatch leaves.
+  // when nothing follows its dispatch. The grant moves on in the cycle after
+  // a word is taken, judged from the registered word, which keeps the input
+  // select off the grant. No word is taken in that cycle.
   assign taking         = (step == S_WAIT || (step == S_DISPATCH && dispatch_returns)) && !release_go && !rst;
   assign accept         = taking && engine_valid[grant];
   assign engine_ready   = taking ? chip_bit(grant) : '0;
-  assign keep_next      = in_kind != KIND_FRAG_END && (in_kind == KIND_EDGE || fragment_after != F_BETWEEN);
-
-  always_comb begin
-    fragment_after = fragment_step;
-    if (step == S_DISPATCH) fragment_after = fragment_held;
-  end
+  assign keep_next      = kind != KIND_FRAG_END && (kind == KIND_EDGE || fragment_step != F_BETWEEN);
 
   // rotating pick, starting after the current grant
   always_comb begin
-    candidates  = engine_valid & ~(accept ? chip_bit(grant) : '0);
+    candidates  = engine_valid & ~(accepted ? chip_bit(grant) : '0);
     grant_next  = grant;
     grant_found = 1'b0;
     for (int offset = 1; offset <= CHIPS; offset++)
@@ -168,10 +163,12 @@ module seam_merger
       grant     <= '0;
       grant_hot <= CHIPS'(1);
       keep      <= 1'b0;
+      accepted  <= 1'b0;
     end else begin
-      if (accept)                  keep <= keep_next;
-      else if (step == S_DISPATCH) keep <= fragment_held != F_BETWEEN;
-      if (grant_found && ((accept && !keep_next) || (!keep && !engine_valid[grant]))) begin
+      accepted <= accept;
+      if (accepted)                           keep <= keep_next;
+      else if (step == S_DISPATCH && !accept) keep <= fragment_held != F_BETWEEN;
+      if (grant_found && ((accepted && !keep_next) || (!accepted && !keep && !engine_valid[grant]))) begin
         grant     <= grant_next;
         grant_hot <= chip_bit(grant_next);
       end
@@ -183,7 +180,6 @@ module seam_merger
   end
 
   // word fields
-  logic [3:0]           kind;
   logic [X_W-1:0]       word_x;
   logic [Y_W-1:0]       word_y;
   logic [STAMP_W-1:0]   word_stamp;
@@ -385,12 +381,12 @@ module seam_merger
     if (free_push)  free_list[free_tail]      <= free_push_row;
   end
 
-  // One read port each. Lookups, sweeps, the sequencer and the release scan
-  // never need a table in the same cycle, except that the scan gives way.
+  // Lookups, sweeps and the sequencer never need a table in the same cycle,
+  // so they share one read port. The release scan reads the row table
+  // through a port of its own, which keeps the step off the read address.
   logic [ROW_ID_W-1:0]     root_address;
   logic [ROW_ID_W-1:0]     root_read;
   logic                    touch_busy;
-  logic                    scan_owns;
   row_info_t               info_read;
 
   // Sweeps compare one row's root per cycle and act on it in the next.
@@ -406,9 +402,7 @@ module seam_merger
   assign sweep_root   = root_read;
 
   assign touch_busy   = root_valid || root_split;
-  assign scan_owns    = quiet && !touch_busy;
-  assign info_address = touch_busy ? touch_root : scan_owns ? scan_pointer :
-                        step == S_REROOT_TARGET ? target : operand_row;
+  assign info_address = touch_busy ? touch_root : operand_row;
   assign info_read    = info_of[info_address];
   assign info_touch   = info_read;
   assign info_row     = info_read;
@@ -533,11 +527,11 @@ module seam_merger
   logic [CHIPS-1:0]        scan_facing;
   logic [STAMP_W-1:0]      scan_limit;
 
-  assign info_scan   = info_read;
+  assign info_scan   = info_of[scan_pointer];
   assign release_row = scan_pointer;
   assign scan_flight = (tag_issued.valid && tag_issued.kind == READ_SCAN) ||
                        (tag_ready.valid && tag_ready.kind == READ_SCAN);
-  assign scan_issue  = scan_step == SCAN_STATE && scan_owns && !scan_flight &&
+  assign scan_issue  = scan_step == SCAN_STATE && quiet && !scan_flight &&
                        (info_scan.state == ROOT_OPEN || info_scan.state == ROOT_DROPPED);
 
   always_comb begin
@@ -557,7 +551,7 @@ module seam_merger
       case (scan_step)
         SCAN_STATE:
           if (scan_issue)                     scan_step    <= SCAN_WAIT;
-          else if (scan_owns && !scan_flight) scan_pointer <= scan_pointer + 1'b1;
+          else if (quiet && !scan_flight)     scan_pointer <= scan_pointer + 1'b1;
         SCAN_WAIT:
           if (tag_ready.valid && tag_ready.kind == READ_SCAN) begin
             scan_facing <= union_data[FACING_LSB +: CHIPS];
@@ -1450,6 +1444,7 @@ module seam_merger
       // the absorbed root's split flag passes to the target
       S_REROOT_INFO: begin
         absorbed_split <= info_row.split;
+        operand_row    <= target;
         step             <= S_REROOT_TARGET;
       end
 

@@ -53,6 +53,7 @@ counts are from simulation with one-hit fragments and W = 4.
 | 23 | next word taken while the previous one is dispatched | 99.96 MHz | 4,107 | 10 | 2,151 |
 | 24 | release record sent as its row is freed, one step fewer (reverted) | 91.33 MHz | 4,181 | 10 | 2,151 |
 | 25 | run 23 with the record sent a cycle after its last word | 103.43 MHz | 4,124 | 10 | 2,151 |
+| 26 | release scan on its own row-table read port, grant moved a cycle after each word is taken | 103.67 MHz | 4,112 | 10 | 2,158 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
