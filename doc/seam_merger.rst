@@ -73,7 +73,7 @@ WMARK, DOWN, SUM_Q to SUM_T           2
 EDGE or POISON                        n + 9, n edge-map reads (3 to 9)
 one-hit fragment, new union           37
 one-hit fragment joining a union      43
-release of one union                  about 20
+release of one union                  about 19
 ====================================  ==============
 
 A merge of two existing unions adds 14 union-RAM reads and a 64-cycle sweep
@@ -352,8 +352,9 @@ mid-traffic is not part of these tests.
 of context on the LFE5U-85F, grade 8, at 80 MHz with seed 1, then checks the
 figures against the budget and a routed frequency of 106.7 MHz. The figures
 of each run are kept in the out-of-context run record. The merger meets the
-80 MHz clock on seed 1 and on four other seeds, but misses the margin of
-106.7 MHz, the LUT budget of 2,500 and the block RAM budget of 6 (Section 4).
+80 MHz clock on seed 1 and on four other seeds, two of which also reach
+106.7 MHz. Seed 1 misses that margin, and the merger misses the LUT budget of
+2,500 and the block RAM budget of 6 (Section 4).
 
 The split of the LUTs below was estimated from the synthesized netlist by
 tracing each LUT to the registers that it feeds. A carry cell counts as two
@@ -362,11 +363,11 @@ LUTs and a distributed RAM cell as six.
 =====================================  ==========
 Part                                   LUT4
 =====================================  ==========
-word datapath and product              1,220
-edge-map lookup and scrubber           810
-input select and grant                 300
+word datapath and product              1,270
+edge-map lookup and scrubber           820
+input select and grant                 280
 watermarks, blackouts, order checks    310
-row tables in distributed RAM          220
+row tables in distributed RAM          240
 overload counts                        140
-sequencer, release scan, shared        1,100
+sequencer, release scan, shared        1,060
 =====================================  ==========

@@ -9,20 +9,21 @@ multiplier. Every run below failed it. From run 7 on, every run meets the
 
 ## Before and after
 
-The table below compares run 4, the state handed over, with run 23. The cycle
+The table below compares run 4, the state handed over, with run 26. The cycle
 counts are from simulation with one-hit fragments and W = 4.
 
-| Figure | Run 4 | Run 23 | Limit |
+| Figure | Run 4 | Run 26 | Limit |
 |---|---|---|---|
-| Routed fmax, seed 1 | 65.19 MHz | 99.96 MHz | 80 MHz clock, 106.7 MHz margin |
-| Routed fmax, seeds 2 to 5 | not run | 102.64, 102.43, 93.84, 94.51 MHz | |
-| LUT4 | 7,706 | 4,107 | 2,500 |
+| Routed fmax, seed 1 | 65.19 MHz | 103.67 MHz | 80 MHz clock, 106.7 MHz margin |
+| Routed fmax, seeds 2 to 5 | not run | 103.30, 108.42, 103.57, 108.68 MHz | |
+| LUT4 | 7,706 | 4,112 | 2,500 |
 | Block RAM | 11 | 10 | 6 |
-| Flip-flops | 3,418 | 2,151 | |
+| Flip-flops | 3,418 | 2,158 | |
 | Multipliers | 0 | 0 | 0 |
 | One-hit fragment, new union | 38 cycles | 37 cycles | 16 cycles (noisy pixel pair) |
 | One-hit fragment joining a union | 57 cycles | 43 cycles | |
-| Release of one union | about 14 cycles | about 20 cycles | |
+| Release of one union | about 14 cycles | about 19 cycles | |
+| Noisy pair bench, per fragment | 50 cycles | 52 cycles | 16 cycles |
 
 ## Runs
 
@@ -131,41 +132,55 @@ cannot be touched by the fragment in progress. The same bench is now part of
 `test-merge-smoke`. In the same run st went back to being relative to the
 union's first time, so that new unions and releases need no product.
 
-**Runs 17 to 23.** The sequencer state is one-hot, the scan's RAM address
+**Runs 17 to 26.** The sequencer state is one-hot, the scan's RAM address
 follows the step alone, the lookup address is registered before the edge-map
 RAM, blackout clearing and the scrubber were cut off the settled compare, and
-a word is taken while the previous one is dispatched. The worst path of run
-23 runs from the sequencer state through the row-table read address and read
-to the row-table write data, and is mostly routing.
+a word is taken while the previous one is dispatched. Run 24 also freed the
+released row in the step that sends the record. It saved a cycle per release
+but lost about 6 MHz over five seeds on the row-table write path, so it was
+reverted. In run 26 the release scan reads the row table through its own
+port, which takes the step off the shared read address, and the grant moves
+a cycle after each word is taken, which takes the input select off it. Two of
+five seeds then reach the margin. The worst path of seed 1 runs from the
+edge-map RAM output through the adder of the entry time + W.
 
-    clk-to-q  0.40  0.40 Source step_TRELLIS_FF_Q_8.Q
-    setup     0.00 10.00 Source info_of.0.1$DPRAM_COMB3.WD
-    1.98 ns logic, 7.63 ns routing
+    clk-to-q  4.26  4.26 Source edge_map.memory.0.1.DOB12
+    setup     0.00  9.65 Source map_read_limit_TRELLIS_FF_Q_15.DI
+    1.54 ns logic, 3.85 ns routing
 
-    Info:     Total LUT4s:      4107/83640     4%
+    Info:     Total LUT4s:      4112/83640     4%
     Info:               DP16KD:      10/    208     4%
-    Info:           TRELLIS_FF:    2151/  83640     2%
-    Info: Max frequency for clock 'clk': 99.96 MHz (PASS at 80.00 MHz)
+    Info:           TRELLIS_FF:    2158/  83640     2%
+    Info: Max frequency for clock 'clk': 103.67 MHz (PASS at 80.00 MHz)
+
+Besides the smoke, rate and random benches of `test-merge-smoke`, the merger
+of each run from 19 on was compared in simulation with the merger of run 4 on
+the same random traffic. With no blocked hit, 122 seeds gave the same records
+and overload counts. With blocked hits the two differ in which unions a
+blackout drops, which depends on when unions are released, and both keep
+every hit in exactly one record or overload count. That comparison needs the
+run 4 sources and is not part of the repository.
 
 ## Open
 
-The merger still misses three limits. The routed clock of 99.96 MHz meets
-80 MHz on all five seeds that were run (93.84 MHz at the lowest) but not the
-margin of 106.7 MHz. The remaining paths are control paths through the row
-tables in distributed RAM, with about three quarters of the delay in routing.
+The merger still misses three limits. The routed clock of 103.67 MHz meets
+80 MHz on all five seeds that were run (103.30 MHz at the lowest), and two
+seeds reach the margin of 106.7 MHz, but seed 1 does not. Its worst path
+starts at the edge-map block RAM output, which has no output register in the
+inferred RAM, and passes through the adder of the entry time + W.
 
-The size is 4,107 LUT4 against 2,500. Tracing every LUT to the registers it
-feeds gives about 1,220 for the word datapath and the product, 810 for the
-edge-map lookup and scrubber, 300 for the input select, 310 for watermarks,
-blackouts and order checks, 220 for the row tables, 140 for the overload
-counts and 1,100 for the sequencer, the release scan and logic shared between
+The size is 4,112 LUT4 against 2,500. Tracing every LUT to the registers it
+feeds gives about 1,270 for the word datapath and the product, 820 for the
+edge-map lookup and scrubber, 280 for the input select, 310 for watermarks,
+blackouts and order checks, 240 for the row tables, 140 for the overload
+counts and 1,060 for the sequencer, the release scan and logic shared between
 them. No single part is large enough that removing it would reach the budget.
 
 The block RAM count is 10 against 6. The edge map of the protocol section
 alone needs 7 block RAMs by capacity and 8 in any layout that reads one entry
 per access, and the union words need two more, as derived in the datasheet.
 
-A one-hit fragment takes 37 cycles and a release about 20, against the 16
+A one-hit fragment takes 37 cycles and a release about 19, against the 16
 cycles per fragment of a noisy seam pixel pair, so such a pair backs up into
 its two engines. Reaching 16 would need the intake of one fragment to overlap
 the commit of the one before. The edge map still takes 5120 cycles (64 us) to
