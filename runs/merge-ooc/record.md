@@ -153,10 +153,10 @@ edge-map RAM output through the adder of the entry time + W.
     Info:           TRELLIS_FF:    2158/  83640     2%
     Info: Max frequency for clock 'clk': 103.67 MHz (PASS at 80.00 MHz)
 
-Besides the smoke, rate and random benches of `test-merge-smoke`, the merger
-of each run from 19 on was compared in simulation with the merger of run 4 on
-the same random traffic. With no blocked hit, 122 seeds gave the same records
-and overload counts. With blocked hits the two differ in which unions a
+Besides the smoke, rate and random benches of `test-merge-smoke`, the mergers
+of runs 25 and 26 were compared in simulation with the merger of run 4 on the
+same random traffic. With no blocked hit, 101 seeds on run 25 and 61 on run 26
+gave the same records and overload counts. With blocked hits the two differ in which unions a
 blackout drops, which depends on when unions are released, and both keep
 every hit in exactly one record or overload count. That comparison needs the
 run 4 sources and is not part of the repository.
