@@ -429,20 +429,18 @@ module ccu_core
   logic [1:0][8:0][15:0]        port_count_add;
 
   for (genvar port = 0; port < 2; port++) begin : g_port_settings
-    assign port_settings[port] = '{
-      own_mac:       own_mac[port],
-      own_ip:        own_ip[port],
-      data_port:     udp_ports[port][15:0],
-      register_port: udp_ports[port][31:16],
-      dest_mac:      dest_mac[port],
-      dest_ip:       dest_ip[port],
-      dest_port:     dest_port[port],
-      data_enable:   port_control[port][0]
-    };
+    assign port_settings[port].own_mac       = own_mac[port];
+    assign port_settings[port].own_ip        = own_ip[port];
+    assign port_settings[port].data_port     = udp_ports[port][15:0];
+    assign port_settings[port].register_port = udp_ports[port][31:16];
+    assign port_settings[port].dest_mac      = dest_mac[port];
+    assign port_settings[port].dest_ip       = dest_ip[port];
+    assign port_settings[port].dest_port     = dest_port[port];
+    assign port_settings[port].data_enable   = port_control[port][0];
 
     assign phy_reset_n[port] = !port_control[port][1];
 
-    assign port_count_add[port] = '{
+    assign port_count_add[port] = {
       16'(count_arp_replies[port]),
       16'(count_malformed[port]),
       16'(count_requests[port]),

@@ -14,10 +14,22 @@ module top_tb;
   // ==========================================================================
   // Board figures (assumed)
   // ==========================================================================
-  // Shutter and reference reach chip c after SHUTTER_PS[c]. Its lanes return
+  // Shutter and reference reach chip c after shutter_ps(c). Its lanes return
   // over paths of the same length plus LANE_SKEW_PS on lane 1, so forward and
   // return paths match. The loopback is a short trace on each side.
-  localparam real SHUTTER_PS [CHIPS] = '{3100.0, 3650.0, 4200.0, 3900.0, 3300.0, 4700.0, 3500.0, 4050.0};
+  function automatic real shutter_ps(input int c);
+    case (c)
+      0:       return 3100.0;
+      1:       return 3650.0;
+      2:       return 4200.0;
+      3:       return 3900.0;
+      4:       return 3300.0;
+      5:       return 4700.0;
+      6:       return 3500.0;
+      default: return 4050.0;
+    endcase
+  endfunction
+
   localparam real LANE_SKEW_PS       = 450.0;
   localparam real JITTER_PS          = 120.0;
   localparam real LOOP_PS            = 500.0;
@@ -102,17 +114,19 @@ module top_tb;
   assign #(LOOP_PS * 1ps) shutter_loop_p[1] = shutter_p;
 
   for (genvar c = 0; c < CHIPS; c++) begin : g_chip
+    localparam real PATH_PS = shutter_ps(c);
+
     wire reference_at_chip, shutter_at_chip;
 
-    assign #(SHUTTER_PS[c] * 1ps) reference_at_chip = ref_p[c];
-    assign #(SHUTTER_PS[c] * 1ps) shutter_at_chip   = shutter_p;
+    assign #(PATH_PS * 1ps) reference_at_chip = ref_p[c];
+    assign #(PATH_PS * 1ps) shutter_at_chip   = shutter_p;
     assign lane_p[2 * c]     = chip_lanes[c][0];
     assign lane_p[2 * c + 1] = chip_lanes[c][1];
 
     chip_model #(
       .CHIP           (c),
-      .LANE0_DELAY_PS (SHUTTER_PS[c]),
-      .LANE1_DELAY_PS (SHUTTER_PS[c] + LANE_SKEW_PS),
+      .LANE0_DELAY_PS (PATH_PS),
+      .LANE1_DELAY_PS (PATH_PS + LANE_SKEW_PS),
       .JITTER_PS      (JITTER_PS)
     ) chip (
       .reference   (reference_at_chip),
@@ -387,7 +401,7 @@ module top_tb;
       fail("calibration still busy");
     for (int c = 0; c < CHIPS; c++) begin
       reg_read(16'h0220 + 16'(4 * c), value);
-      expected = SHUTTER_PS[c] / FINE_PS;
+      expected = shutter_ps(c) / FINE_PS;
       if (!value[31])
         fail($sformatf("chip %0d: MEASURED_DELAY not valid", c));
       else if (real'($signed(value[15:0])) - expected > 1.0 || expected - real'($signed(value[15:0])) > 1.0)
