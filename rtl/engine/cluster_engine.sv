@@ -46,8 +46,8 @@ module cluster_engine
   logic [7:0]            entry_x_shift [STORE];
   logic [6:0]            entry_y_pair  [STORE];
   logic [7:0]            entry_y_shift [STORE];
-  logic [AGE_W-1:0]      entry_time [STORE];
-  logic [ROW_ID_W-1:0]   entry_row  [STORE];
+  logic [AGE_W-1:0]      entry_time    [STORE];
+  logic [ROW_ID_W-1:0]   entry_row     [STORE];
 
   // open-cluster rows
   logic [ROWS-1:0]       row_open;
@@ -104,7 +104,6 @@ module cluster_engine
   always_ff @(posedge clk) begin
     if (list_write) list_ram[list_write_row] <= list_write_data;
   end
-
 
   // Lane 0 holds the next pointer and offset bit 0, so a link rewrites lane 0
   // alone and restores that bit from the tail copy kept per row.
@@ -189,8 +188,9 @@ module cluster_engine
   // Ages are six bits wide. Every entry still live is at most W + 1 ticks
   // old, so any step below 32 ticks keeps ages below 48, and a longer one
   // expires the whole store. Each entry then needs one subtraction, of its
-  // time from the item tick less W + 1, whose result lies in -16 .. 45 and is
-  // read modulo 64: 48 and above is inside the window, 1 to 47 has expired.
+  // time from the item tick less W + 1. The result lies in -16 .. 45 and is
+  // read modulo 64, where 48 and above is inside the window and 1 to 47 has
+  // expired.
   logic [AGE_W-1:0]      age_base;
   logic [7:0]            hit_x_before, hit_y_before;
   logic [7:0]            hit_x_shift, hit_y_shift;
@@ -257,13 +257,13 @@ module cluster_engine
 
   always_ff @(posedge clk) begin
     if (take_hit) begin
-      staged_hit    <= hit;
-      staged_tick   <= item_tick;
-      staged_edge   <= hit_edge;
-      staged_across <= !jump && |across;
-      staged_region <= region_touch;
-      staged_x_from <= hit_x == 8'd0 ? 8'd0 : hit_x_before;
-      staged_y_from <= hit_y == 8'd0 ? 8'd0 : hit_y_before;
+      staged_hit     <= hit;
+      staged_tick    <= item_tick;
+      staged_edge    <= hit_edge;
+      staged_across  <= !jump && |across;
+      staged_region  <= region_touch;
+      staged_x_from  <= hit_x == 8'd0 ? 8'd0 : hit_x_before;
+      staged_y_from  <= hit_y == 8'd0 ? 8'd0 : hit_y_before;
       staged_x_shift <= hit_x_shift;
       staged_y_shift <= hit_y_shift;
     end
@@ -700,11 +700,11 @@ module cluster_engine
           if (!quarantine || !store_full) begin
             for (int e = 0; e < STORE; e++) begin
               if (free_entry[e]) begin
-                entry_valid[e]  <= 1'b1;
-                entry_dead[e]   <= 1'b0;
-                entry_split[e]  <= staged_across;
-                entry_parity[e] <= staged_tick[COARSE_W];
-                entry_time[e]   <= staged_tick[AGE_W-1:0];
+                entry_valid[e]   <= 1'b1;
+                entry_dead[e]    <= 1'b0;
+                entry_split[e]   <= staged_across;
+                entry_parity[e]  <= staged_tick[COARSE_W];
+                entry_time[e]    <= staged_tick[AGE_W-1:0];
                 entry_x_pair[e]  <= staged_hit.x[7:1];
                 entry_x_shift[e] <= staged_x_shift;
                 entry_y_pair[e]  <= staged_hit.y[7:1];
