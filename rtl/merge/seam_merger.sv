@@ -929,7 +929,6 @@ module seam_merger
     for (int lane = 0; lane < 4; lane++)
       union_hits[lane * CHIP_HITS_W +: CHIP_HITS_W] = union_data[lane * LANE_W +: CHIP_HITS_W];
 
-  // word orders of the bursts
   // Times come first for the first-time difference, sums next to start the
   // product, and st last, so that it also takes every saturation.
   function automatic logic [2:0] apply_word(input logic [3:0] index);
@@ -1411,7 +1410,7 @@ module seam_merger
         end
       end
 
-      // fragment words into the target row, W0 last so it takes every saturation
+      // fragment words into the target row
       S_APPLY: if (word_index == 4'd6 && !multiply_busy) step <= S_MERGE_NEXT;
 
       // A row merge waits for the writes in flight to its target. The edge
