@@ -95,8 +95,9 @@ one-hot entry.
 ## Logic reduction, runs 12 to 21
 
 Run 11 was four times over the budget of 2,200 LUTs. Runs 12 to 21 took out logic that the
-function does not need, without changing a size or a port, and every run passed the smoke test
-and the cluster testbench with the same 72 runs passing. The count below is TRELLIS_COMB after
+function does not need, without changing a size or a port. Every committed state passed the
+smoke test and the cluster testbench with the same 72 runs passing and the same five seam re-fire
+runs failing. The count below is TRELLIS_COMB after
 nextpnr packing (`--pack-only`), which is what the budget is held against. Runs 13 to 16 were
 synthesized only.
 
@@ -141,6 +142,9 @@ The resources before and after are listed below, against the budget of one engin
 | DP16KD | 8 | 8 | 8 | 7 |
 | MULT18X18D | 5 | 5 | 5 | 8 |
 | TRELLIS_DPR16X4 | 77 | 77 | 45 | |
+
+A run that moved the lowest pending entry from a register into the selection path (a carry
+chain on the pending set) saved 102 COMB but fell to 73.7 to 76.7 MHz, and was not kept.
 
 Synthesizing run 21 with 16 store entries (5,495) and with 16 rows (5,963) puts 90 COMB on each
 store entry and 60 on each row, and removing the list writes takes away 800. Removing the time
