@@ -118,7 +118,11 @@ The retrain times of `make test-link-unit` are unchanged (916.0 us at
 TRAIN_DWELL 384 and 965.1 us at 400), and so are the windows and taps that
 it reports. The link targets lint-link, test-link-smoke, test-link-rom,
 test-link-xcheck, test-link-crossing, test-link-unit and test-link-round-trip
-pass on the run-29 sources.
+pass on the run-29 sources. At the repository head with these sources,
+test-top-nominal and test-top-reset-word-left pass, and test-top-nominal
+prints the same lines as with the run-21 receiver sources, calibration and
+both exact frame comparisons included. The other top-level scenarios were
+not run.
 
 The remaining logic is spread thinly. Each lane holds about 30 LUT4 of comma
 search over four bit positions, 22 of character selects in front of the
