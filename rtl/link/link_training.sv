@@ -90,8 +90,8 @@ module link_training #(
 
   assign timed_out = timer[TIMEOUT_LOG2];
 
-  // The timer runs up from zero in every state that reads a limit, so it
-  // first holds all set bits of a constant limit at the limit itself.
+  // The timer runs up from zero in every state that reads a constant limit,
+  // so it first holds all set bits of the limit at the limit itself.
   function automatic logic reached(input logic [TIMER_W-1:0] count, input logic [TIMER_W-1:0] limit);
     return (count & limit) == limit;
   endfunction

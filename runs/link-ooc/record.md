@@ -224,4 +224,7 @@ The EBR budget of 8 is met exactly, with one decode table per chip.
 Hold slack was not looked at beyond nextpnr's own routed check. The crossing
 paths (Gray pointers and handshake flags into their synchronizers) carry no
 max-delay constraint in this run, and grade 7 was not run. Seed 1 now passes
-with 0.56 ns of slack on clk_word, the least of the four seeds.
+with 0.56 ns of slack on clk_word, the least of the four seeds. The figures
+move by a few cells with incidental source edits. Moving one declaration in
+the training controller gave 1123 TRELLIS_COMB and 171.32 MHz, and it was
+moved back.
