@@ -124,6 +124,14 @@ prints the same lines as with the run-21 receiver sources, calibration and
 both exact frame comparisons included. The other top-level scenarios were
 not run.
 
+Of the two feed cells per chain, the one at the top is added even where
+nothing uses the carry-out. yosys leaves the last CCU2C's COUT on a net
+without loads, and nextpnr then places a feed-out CCU2C for it. With those
+17 COUT pins disconnected in the run-29 JSON (an edit for this measurement
+only, not part of the flow), seed 1 gives 1084 TRELLIS_COMB and 177.59 MHz.
+The same edit in the device flow would save two cells on every carry chain
+of every unit.
+
 The remaining logic is spread thinly. Each lane holds about 30 LUT4 of comma
 search over four bit positions, 22 of character selects in front of the
 decode table, about 30 of disparity hold and 30 of loss monitoring. The crossing
