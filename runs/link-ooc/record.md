@@ -102,10 +102,10 @@ nothing: the comma compare written as three overlapping groups of four bits
 compare instead of the carry-chain compare (16 LUT4 more for 6 CCU2C less),
 and one-hot coding of the training state (131 against 128 LUT4). Seven-bit
 increments built from gates in the training controller gave 1131 cells
-against 1135 and were not kept either. Nor was one adder for the tap,
-error and silence counts of a lane with zero bits between the fields, meant
-to save the feed cells of two chains: yosys split it again at the constant
-bits into three chains, and the receiver grew to 1126 cells.
+against 1135 and were not kept either. One adder for the tap, error and
+silence counts of a lane, with zero bits between the fields, was meant to
+save the feed cells of two chains. yosys split it again at the constant bits
+into three chains, and the receiver grew to 1126 cells, so it was not kept.
 
 The per-block figures, each block synthesized alone, are below (the last
 column is taken at run 29).
