@@ -163,5 +163,13 @@ specification's 40 Mhit/s, or fewer entries than the specification's Section 14.
 was tried. The engine uses one block RAM more than its budget. It misses the 107 MHz aim on every
 seed, with 12 % to 21 % of margin on clk_core. Grade 7 was not run. The out-of-context runs give
 no figure for the paths into and out of the engine, which the top-level run must cover. `make
-engine-ooc` fails while the engine misses 107 MHz, as intended. The whole-device synthesis was
-not rerun with these changes.
+engine-ooc` fails while the engine misses 107 MHz, as intended.
+
+`make synth pack` on the repository with run 21 and the other units as they stood gave the lines
+below, so the device is still 14 % over, and the eight engines are 55,400 of the 96,100.
+
+```
+Info: 	              DP16KD:     125/    208    60%
+Info: 	          MULT18X18D:      58/    156    37%
+Info: 	        TRELLIS_COMB:   96096/  83640   114%
+```
