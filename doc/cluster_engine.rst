@@ -184,9 +184,9 @@ removal that waits does not change any cluster.
 
 Each entry takes one 6-bit subtraction per item, of its time from the item's
 coarse time less W + 1. The true value of that difference lies between -16
-and 45, so it is read modulo 64: 48 to 63 is inside the window, 1 to 47 has
-expired and 0 is neither. A jump of 32 ticks or more clears the search
-results at their registers.
+and 45, so it is read modulo 64, with 48 to 63 inside the window, 1 to 47
+expired and 0 neither. A jump of 32 ticks or more clears the search results
+at their registers.
 
 Two coordinates differ by at most one exactly when they fall in the same
 pair {2k, 2k + 1} or in the same shifted pair {2k - 1, 2k}. The entry keeps
@@ -368,8 +368,10 @@ clk_core on every seed with 12 % to 21 % of margin and misses the 107 MHz
 aim. Its worst path is the selection loop, from the selected store entry
 through its row number and the 32 row compares to the next selected entry.
 
-The share of each structure was measured by synthesizing the engine with 16
-store entries, with 16 rows, and without the row lists. It is given below.
+The cost of each structure was measured by synthesizing the engine with 16
+store entries, with 16 rows, and without the row lists, and the loop alone.
+The results are listed below. The row and list figures overlap, because
+the list RAM grows with the rows.
 
 ==========================================  ==============  ==================
 Structure                                   TRELLIS_COMB    Per unit
@@ -378,7 +380,6 @@ live-hit store, 32 entries                  2,870           90 per entry
 open-cluster rows, 32 rows                  1,930           60 per row
 row lists, joins, links and scan reads      800
 read-merge-write loop                       800
-output and the rest                         about 530
 ==========================================  ==============  ==================
 
 About a third of the 90 per entry is the search itself (one 6-bit
@@ -386,10 +387,10 @@ subtraction and four equalities), and the rest is the selection, relabel,
 close test, expiry and free-entry logic. The loop alone needs 800 for its
 210-bit row. With 32 entries searched in one cycle, the search and the loop
 already take about 1,900 of the 2,200, so the budget cannot be met by
-trimming this structure. The engine stays about three times over it, and eight engines
-take about 55,400 of the device's 83,640 LUTs. The block RAM count is one
-over its budget, with six blocks for the table, one for the node pool and
-one for the FIFO of returned nodes.
+trimming this structure. The engine stays about three times over it, and
+eight engines take about 55,400 of the device's 83,640 LUTs. The block RAM
+count is one over its budget, with six blocks for the table, one for the
+node pool and one for the FIFO of returned nodes.
 
 9 Verification
 ==============
