@@ -156,20 +156,21 @@ being read, and the output register is free. Hits take precedence.
 
 While a chip is down and sends nothing, the second term of R moves the
 release point with module time, so the store drains within 23.5 us plus the
-walk. store_empty then goes high, which the engine uses before it reports
-an unlimited watermark. On the falling edge of chip_down, R is raised to
+walk, and the chip's engine keeps sending ordinary watermarks (specification,
+Section 15.7). On the falling edge of chip_down, R is raised to
 release_floor if that is larger.
 
 4.2 Shutter close and opening
 -----------------------------
 
 Hits after close_time are dropped while close_valid is high, and markers
-still move the release point, so the frame drains past the close. A
-shutter opening restarts module time. The sorter detects module time moving
-backwards, holds lane_ready low for six cycles, and restarts T_latest, R
-and W from the new module time. The first advance after the opening is
-therefore smaller than the last one of the previous frame. The frame must
-have drained by then, because the store is not cleared.
+still move the release point, so the frame drains past the close. Module
+time runs on across shutter frames and restarts only when clk_core or
+clk_ref leaves reset (specification, Section 2.1). The sorter detects module
+time moving backwards, holds lane_ready low for six cycles, and restarts
+T_latest, R and W from the new module time. The first advance after such a
+restart is therefore smaller than the last one before it, and hits still in
+the store are not cleared.
 
 4.3 Reset and initialisation
 ----------------------------
@@ -184,23 +185,11 @@ lost, and the sorter does not count them.
 5.1 Guard
 ---------
 
-The guard G covers the largest difference in latency, from the time that a
-word carries to its admission, between two words of one chip. The terms
-are listed below. The link terms are those of the specification, and the
-sorter's own input wait is two cycles.
-
-===========================================================  ==========
-Term                                                         Bound
-===========================================================  ==========
-board skew between the two lanes (assumed)                   1.0 ns
-DELAYF setting, 127 taps x 25 ps (assumed step)              3.2 ns
-deserializer and character alignment, 14 bit times           29.2 ns
-disparity hold, 13 characters                                270.8 ns
-lane-to-core crossing, 1 word-clock and 3 clk_core cycles    45.8 ns
-sorter input wait, 2 clk_core cycles                         25.0 ns
-total                                                        375.0 ns
-guard G, 20 coarse ticks                                     500.0 ns
-===========================================================  ==========
+The guard G of 500 ns (20 coarse ticks, parameter GUARD_FINE) is derived in
+the specification, Section 14.2, where the receiver term includes the
+disparity hold of two words and the crossing into clk_core. The sorter's
+own share is its input wait of two clk_core cycles (25 ns), because both
+lanes of a chip share one input.
 
 5.2 Span
 --------
