@@ -103,8 +103,9 @@ root is DROPPED, poisons the fragment. A touched OPEN root is added to a
 flag of the fragment and of that root.
 
 An entry is settled when every facing chip of its pixel has a watermark above
-its stamp + W. The stamp + W is formed as the RAM output is registered, and
-each of the eight watermark stamps is compared with it in parallel.
+its stamp + W. Each engine's watermark stamp less W is formed when its WMARK
+is taken, and the eight of them are compared with the entry's stamp in
+parallel.
 
 3.3 Commit
 ----------
@@ -234,7 +235,8 @@ root table         root row                      64 x 6         distributed
 row table          state, absorbed rows, split   64 x 4         distributed
 free list          free rows in order of release 64 x 6         distributed
 watermarks         coarse ticks                  8 x 28         distributed
-watermark stamps   low 16 bits, two copies       8 x 16         registers, dist.
+watermark stamps   low 16 bits less W            8 x 16         registers
+watermark stamps   low 16 bits, for clearing     8 x 16         distributed
 blackouts          active, limit, epoch          8 x 19         registers, dist.
 touched mask       roots touched by a fragment   64             registers
 =================  ============================  =============  ===============
@@ -271,7 +273,8 @@ the watermarks. Degraded bits, blackouts and the touched mask are cleared by
 rst. frame_start clears the degraded bits. Watermarks are not cleared at a
 frame start because module time runs on across frames and every compare is
 modular. join_window must not change while unions or blackouts are held,
-because a blackout keeps the limit formed with the W of its raise.
+because each watermark and each blackout keeps the W with which it was taken
+or raised.
 
 6 Decisions beyond the protocol
 ===============================
@@ -351,9 +354,8 @@ mid-traffic is not part of these tests.
 ``make merge-ooc`` synthesizes the merger alone and places and routes it out
 of context on the LFE5U-85F, grade 8, at 80 MHz with seed 1, then checks the
 figures against the budget and a routed frequency of 106.7 MHz. The figures
-of each run are kept in the out-of-context run record. The merger meets the
-80 MHz clock on seed 1 and on four other seeds, two of which also reach
-106.7 MHz. Seed 1 misses that margin, and the merger misses the LUT budget of
+of each run are kept in the out-of-context run record. The merger reaches
+106.7 MHz on seed 1 and on four other seeds, and misses the LUT budget of
 2,500 and the block RAM budget of 6 (Section 4).
 
 The split of the LUTs below was estimated from the synthesized netlist by

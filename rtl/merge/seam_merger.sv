@@ -100,7 +100,7 @@ module seam_merger
   logic [STAMP_W-1:0]            window;
   logic [ENTRY_ADDR_W:0]         sweep;
   logic [TICK_W-1:0]             watermark [CHIPS];
-  logic [CHIPS-1:0][STAMP_W-1:0] mark;
+  logic [CHIPS-1:0][STAMP_W-1:0] mark_floor;
   logic [TICK_W-1:0]             chip_watermark;
   logic [CHIPS-1:0]              degraded;
   logic [CHIPS-1:0]              blackout;
@@ -214,23 +214,19 @@ module seam_merger
   );
 
   // The block RAM output is registered once more, so the compares start
-  // from a flip-flop rather than from the slow RAM output. The entry's time
-  // + W is formed on the way.
-  logic [STAMP_W-1:0]            map_read_limit;
+  // from a flip-flop rather than from the slow RAM output.
+  always_ff @(posedge clk) map_read_data <= map_ram_data;
 
-  always_ff @(posedge clk) begin
-    map_read_data  <= map_ram_data;
-    map_read_limit <= map_ram_data.stamp + window;
-  end
-
-  // settled: every facing chip has a watermark past the entry's time + W
+  // Settled: every facing chip has a watermark past the entry's time + W.
+  // Each engine's watermark stamp less W is kept from its last WMARK, so no
+  // adder follows the RAM.
   logic [CHIPS-1:0]        settle_facing;
   logic                    settled;
 
   always_comb begin
     settled = 1'b1;
     for (int f = 0; f < CHIPS; f++)
-      if (settle_facing[f] && !later(mark[f], map_read_limit))
+      if (settle_facing[f] && !later(mark_floor[f], map_read_data.stamp))
         settled = 1'b0;
   end
 
@@ -525,7 +521,7 @@ module seam_merger
   logic                    scan_flight;
   logic                    scan_ready;
   logic [CHIPS-1:0]        scan_facing;
-  logic [STAMP_W-1:0]      scan_limit;
+  logic [STAMP_W-1:0]      scan_last;
 
   assign info_scan   = info_of[scan_pointer];
   assign release_row = scan_pointer;
@@ -537,7 +533,7 @@ module seam_merger
   always_comb begin
     scan_ready = 1'b1;
     for (int f = 0; f < CHIPS; f++)
-      if (scan_facing[f] && !later(mark[f], scan_limit))
+      if (scan_facing[f] && !later(mark_floor[f], scan_last))
         scan_ready = 1'b0;
   end
 
@@ -555,7 +551,7 @@ module seam_merger
         SCAN_WAIT:
           if (tag_ready.valid && tag_ready.kind == READ_SCAN) begin
             scan_facing <= union_data[FACING_LSB +: CHIPS];
-            scan_limit  <= union_data[LAST_LSB +: STAMP_W] + window;
+            scan_last  <= union_data[LAST_LSB +: STAMP_W];
             scan_step   <= SCAN_TEST;
           end
         default: begin
@@ -1351,7 +1347,7 @@ module seam_merger
             KIND_SUM_Y:    fragment_sy <= word[SY_W-1:0];
             KIND_SUM_T:    fragment_st <= word[ST_W-1:0];
             KIND_FRAG_END: step <= S_COMMIT;
-            KIND_WMARK:    mark[chip] <= stamp_of(word[TICK_W-1:0]);
+            KIND_WMARK:    mark_floor[chip] <= stamp_of(word[TICK_W-1:0]) - window;
             default: ;
           endcase
         end
@@ -1565,7 +1561,7 @@ module seam_merger
       step           <= S_INIT;
       fragment_step  <= F_BETWEEN;
       sweep          <= '0;
-      mark           <= '0;
+      for (int f = 0; f < CHIPS; f++) mark_floor[f] <= STAMP_W'(0) - window;
       degraded       <= '0;
       blackout       <= '0;
       out_valid      <= 1'b0;

@@ -9,16 +9,16 @@ multiplier. Every run below failed it. From run 7 on, every run meets the
 
 ## Before and after
 
-The table below compares run 4, the state handed over, with run 26. The cycle
+The table below compares run 4, the state handed over, with run 27. The cycle
 counts are from simulation with one-hit fragments and W = 4.
 
-| Figure | Run 4 | Run 26 | Limit |
+| Figure | Run 4 | Run 27 | Limit |
 |---|---|---|---|
-| Routed fmax, seed 1 | 65.19 MHz | 103.67 MHz | 80 MHz clock, 106.7 MHz margin |
-| Routed fmax, seeds 2 to 5 | not run | 103.30, 108.42, 103.57, 108.68 MHz | |
-| LUT4 | 7,706 | 4,112 | 2,500 |
+| Routed fmax, seed 1 | 65.19 MHz | 125.02 MHz | 80 MHz clock, 106.7 MHz margin |
+| Routed fmax, seeds 2 to 5 | not run | 121.40, 120.82, 125.02, 117.00 MHz | |
+| LUT4 | 7,706 | 4,132 | 2,500 |
 | Block RAM | 11 | 10 | 6 |
-| Flip-flops | 3,418 | 2,158 | |
+| Flip-flops | 3,418 | 2,142 | |
 | Multipliers | 0 | 0 | 0 |
 | One-hit fragment, new union | 38 cycles | 37 cycles | 16 cycles (noisy pixel pair) |
 | One-hit fragment joining a union | 57 cycles | 43 cycles | |
@@ -55,6 +55,7 @@ counts are from simulation with one-hit fragments and W = 4.
 | 24 | release record sent as its row is freed, one step fewer (reverted) | 91.33 MHz | 4,181 | 10 | 2,151 |
 | 25 | run 23 with the record sent a cycle after its last word | 103.43 MHz | 4,124 | 10 | 2,151 |
 | 26 | release scan on its own row-table read port, grant moved a cycle after each word is taken | 103.67 MHz | 4,112 | 10 | 2,158 |
+| 27 | watermark stamps kept less W from each WMARK, no adder after the edge-map RAM | 125.02 MHz | 4,132 | 10 | 2,142 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
@@ -140,18 +141,27 @@ released row in the step that sends the record. It saved a cycle per release
 but lost about 6 MHz over five seeds on the row-table write path, so it was
 reverted. In run 26 the release scan reads the row table through its own
 port, which takes the step off the shared read address, and the grant moves
-a cycle after each word is taken, which takes the input select off it. Two of
-five seeds then reach the margin. The worst path of seed 1 runs from the
-edge-map RAM output through the adder of the entry time + W.
+a cycle after each word is taken, which takes the input select off it. The
+worst path of seed 1 then ran from the edge-map RAM output, which has no
+output register in the inferred RAM, through the adder of the entry time + W.
 
     clk-to-q  4.26  4.26 Source edge_map.memory.0.1.DOB12
     setup     0.00  9.65 Source map_read_limit_TRELLIS_FF_Q_15.DI
-    1.54 ns logic, 3.85 ns routing
 
-    Info:     Total LUT4s:      4112/83640     4%
+**Run 27.** Each engine's watermark stamp less W is now formed once when its
+WMARK is taken, and the entry's stamp is compared with it directly, so no
+adder follows the RAM. The release scan uses the same values. All five seeds
+pass 106.7 MHz. The worst path of seed 1 runs from the held word through the
+window compare of a lookup into the split flag.
+
+    clk-to-q  0.40  0.40 Source word_TRELLIS_FF_Q_3.Q
+    setup     0.29  8.00 Source touch_split_TRELLIS_FF_Q.LSR
+    2.10 ns logic, 5.20 ns routing
+
+    Info:     Total LUT4s:      4132/83640     4%
     Info:               DP16KD:      10/    208     4%
-    Info:           TRELLIS_FF:    2158/  83640     2%
-    Info: Max frequency for clock 'clk': 103.67 MHz (PASS at 80.00 MHz)
+    Info:           TRELLIS_FF:    2142/  83640     2%
+    Info: Max frequency for clock 'clk': 125.02 MHz (PASS at 80.00 MHz)
 
 Besides the smoke, rate and random benches of `test-merge-smoke`, the mergers
 of runs 25 and 26 were compared in simulation with the merger of run 4 on the
@@ -170,18 +180,16 @@ merger gives on the same cases.
 
 ## Open
 
-The merger still misses three limits. The routed clock of 103.67 MHz meets
-80 MHz on all five seeds that were run (103.30 MHz at the lowest), and two
-seeds reach the margin of 106.7 MHz, but seed 1 does not. Its worst path
-starts at the edge-map block RAM output, which has no output register in the
-inferred RAM, and passes through the adder of the entry time + W.
+The merger meets the clock with its margin on all five seeds that were run
+(117.00 MHz at the lowest) and still misses two limits.
 
-The size is 4,112 LUT4 against 2,500. Tracing every LUT to the registers it
-feeds gives about 1,270 for the word datapath and the product, 820 for the
-edge-map lookup and scrubber, 280 for the input select, 310 for watermarks,
-blackouts and order checks, 240 for the row tables, 140 for the overload
-counts and 1,060 for the sequencer, the release scan and logic shared between
-them. No single part is large enough that removing it would reach the budget.
+The size is 4,132 LUT4 against 2,500. Tracing every LUT to the registers it
+feeds (run 26) gives about 1,270 for the word datapath and the product, 820
+for the edge-map lookup and scrubber, 280 for the input select, 310 for
+watermarks, blackouts and order checks, 240 for the row tables, 140 for the
+overload counts and 1,060 for the sequencer, the release scan and logic
+shared between them. No single part is large enough that removing it would
+reach the budget.
 
 The block RAM count is 10 against 6. The edge map of the protocol section
 alone needs 7 block RAMs by capacity and 8 in any layout that reads one entry
