@@ -164,14 +164,15 @@ window compare of a lookup into the split flag.
     Info: Max frequency for clock 'clk': 125.02 MHz (PASS at 80.00 MHz)
 
 Besides the smoke, rate and random benches of `test-merge-smoke`, the mergers
-of runs 25 and 26 were compared in simulation with the merger of run 4 on the
-same random traffic. With no blocked hit, 101 seeds on run 25 and 61 on run 26
-gave the same records and overload counts. With blocked hits the two differ in which unions a
+of runs 25, 26 and 27 were compared in simulation with the merger of run 4 on
+the same random traffic. With no blocked hit, 101 seeds on run 25 and 61 each
+on runs 26 and 27 gave the same records and overload counts. With blocked hits the two differ in which unions a
 blackout drops, which depends on when unions are released, and both keep
 every hit in exactly one record or overload count. That comparison needs the
 run 4 sources and is not part of the repository.
 
-The merger unit testbenches of the cluster stage were also run on run 26.
+The merger unit testbenches of the cluster stage were also run on runs 26
+and 27, with the same results.
 test-merge-protocol, test-cluster-icarus and 16 of the 21 test-cluster lists
 pass. The lists r5, r8, reuse, restart and traffic fail on the cases
 r5_epoch_seam_repeat, r8_pixel_twice_seam, seam_reuse_8, seam_reuse_20,
