@@ -204,14 +204,36 @@ module seam_merger
   entry_t                  map_ram_data;
   entry_t                  map_read_data;
 
-  merge_ram #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES), .ADDR_W(ENTRY_ADDR_W)) edge_map (
+  // The map is split at entry 4096, so the first eight seams fill block RAMs
+  // four bits wide at full depth and only one two-way select follows them.
+  // A single 5120-deep RAM would be stacked by depth behind a wider select.
+  localparam int MAIN_ENTRIES = 4096;
+
+  entry_t                  main_data;
+  entry_t                  tail_data;
+  logic                    tail_read;
+
+  merge_ram #(.WIDTH(ENTRY_W), .DEPTH(MAIN_ENTRIES), .ADDR_W(ENTRY_ADDR_W - 1)) edge_map (
     .clk           (clk),
-    .write_enable  (map_write),
-    .write_address (map_write_address),
+    .write_enable  (map_write && !map_write_address[ENTRY_ADDR_W-1]),
+    .write_address (map_write_address[ENTRY_ADDR_W-2:0]),
     .write_data    (map_write_data),
-    .read_address  (map_read_address),
-    .read_data     (map_ram_data)
+    .read_address  (map_read_address[ENTRY_ADDR_W-2:0]),
+    .read_data     (main_data)
   );
+
+  merge_ram #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES - MAIN_ENTRIES), .ADDR_W(ENTRY_ADDR_W - 3)) edge_map_tail (
+    .clk           (clk),
+    .write_enable  (map_write && map_write_address[ENTRY_ADDR_W-1]),
+    .write_address (map_write_address[ENTRY_ADDR_W-4:0]),
+    .write_data    (map_write_data),
+    .read_address  (map_read_address[ENTRY_ADDR_W-4:0]),
+    .read_data     (tail_data)
+  );
+
+  always_ff @(posedge clk) tail_read <= map_read_address[ENTRY_ADDR_W-1];
+
+  assign map_ram_data = tail_read ? tail_data : main_data;
 
   // The block RAM output is registered once more, so the compares start
   // from a flip-flop rather than from the slow RAM output.

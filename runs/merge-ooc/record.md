@@ -56,6 +56,7 @@ counts are from simulation with one-hit fragments and W = 4.
 | 25 | run 23 with the record sent a cycle after its last word | 103.43 MHz | 4,124 | 10 | 2,151 |
 | 26 | release scan on its own row-table read port, grant moved a cycle after each word is taken | 103.67 MHz | 4,112 | 10 | 2,158 |
 | 27 | watermark stamps kept less W from each WMARK, no adder after the edge-map RAM | 125.02 MHz | 4,132 | 10 | 2,142 |
+| 28 | edge map split at entry 4096, a two-way select after the RAMs | 116.12 MHz | 4,089 | 10 | 2,141 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
