@@ -247,7 +247,9 @@ gives 2 bits (8K x 2) in one block, 4 bits in two (4K x 4), 9 bits in three
 (2K x 9) or 18 bits in five (1K x 18). The cheapest split of a 24-bit entry
 that is read in one access is 18 bits in five blocks and 6 bits in three, so
 the map takes 8 block RAMs. Seven would need entries packed across RAM words
-and written by read-modify-write. The union words need 64 x 7 x 72 = 32,256
+and written by read-modify-write. As built, entries 0 to 4095 (seams 0 to 7)
+sit in six blocks four bits wide and entries 4096 to 5119 in two more, so a
+single two-way select follows the RAMs. The union words need 64 x 7 x 72 = 32,256
 bits and a 72-bit port, which is two blocks. The merger therefore needs 10
 block RAMs as built and at least 9 by capacity. The budget of 6 block RAMs
 cannot be met with the edge map that the protocol section specifies.
@@ -365,10 +367,10 @@ LUTs and a distributed RAM cell as six.
 =====================================  ==========
 Part                                   LUT4
 =====================================  ==========
-word datapath and product              1,270
-edge-map lookup and scrubber           820
-input select and grant                 280
-watermarks, blackouts, order checks    310
+word datapath and product              1,210
+edge-map lookup and scrubber           760
+input select and grant                 290
+watermarks, blackouts, order checks    380
 row tables in distributed RAM          240
 overload counts                        140
 sequencer, release scan, shared        1,060

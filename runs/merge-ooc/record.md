@@ -9,16 +9,16 @@ multiplier. Every run below failed it. From run 7 on, every run meets the
 
 ## Before and after
 
-The table below compares run 4, the state handed over, with run 27. The cycle
+The table below compares run 4, the state handed over, with run 28. The cycle
 counts are from simulation with one-hit fragments and W = 4.
 
-| Figure | Run 4 | Run 27 | Limit |
+| Figure | Run 4 | Run 28 | Limit |
 |---|---|---|---|
-| Routed fmax, seed 1 | 65.19 MHz | 125.02 MHz | 80 MHz clock, 106.7 MHz margin |
-| Routed fmax, seeds 2 to 5 | not run | 121.40, 120.82, 125.02, 117.00 MHz | |
-| LUT4 | 7,706 | 4,132 | 2,500 |
+| Routed fmax, seed 1 | 65.19 MHz | 116.12 MHz | 80 MHz clock, 106.7 MHz margin |
+| Routed fmax, seeds 2 to 5 | not run | 120.50, 118.69, 117.97, 118.64 MHz | |
+| LUT4 | 7,706 | 4,089 | 2,500 |
 | Block RAM | 11 | 10 | 6 |
-| Flip-flops | 3,418 | 2,142 | |
+| Flip-flops | 3,418 | 2,141 | |
 | Multipliers | 0 | 0 | 0 |
 | One-hit fragment, new union | 38 cycles | 37 cycles | 16 cycles (noisy pixel pair) |
 | One-hit fragment joining a union | 57 cycles | 43 cycles | |
@@ -149,31 +149,35 @@ output register in the inferred RAM, through the adder of the entry time + W.
     clk-to-q  4.26  4.26 Source edge_map.memory.0.1.DOB12
     setup     0.00  9.65 Source map_read_limit_TRELLIS_FF_Q_15.DI
 
-**Run 27.** Each engine's watermark stamp less W is now formed once when its
-WMARK is taken, and the entry's stamp is compared with it directly, so no
-adder follows the RAM. The release scan uses the same values. All five seeds
-pass 106.7 MHz. The worst path of seed 1 runs from the held word through the
-window compare of a lookup into the split flag.
+**Runs 27 and 28.** Each engine's watermark stamp less W is now formed once
+when its WMARK is taken, and the entry's stamp is compared with it directly,
+so no adder follows the RAM. The release scan uses the same values. All five
+seeds then passed 106.7 MHz. Run 28 splits the edge map at entry 4096, so that
+the first eight seams fill block RAMs four bits wide at full depth and a
+single two-way select follows the RAMs instead of the select of a RAM stacked
+by depth. It saves 43 LUT4 for about 3 MHz on average over the five seeds. The
+worst path of seed 1 runs from the held word through the window compare of a
+lookup into the touch flag.
 
-    clk-to-q  0.40  0.40 Source word_TRELLIS_FF_Q_3.Q
-    setup     0.29  8.00 Source touch_split_TRELLIS_FF_Q.LSR
-    2.10 ns logic, 5.20 ns routing
+    clk-to-q  0.40  0.40 Source word_TRELLIS_FF_Q_17.Q
+    setup     0.29  8.61 Source touch_valid_TRELLIS_FF_Q.LSR
+    1.62 ns logic, 6.30 ns routing
 
-    Info:     Total LUT4s:      4132/83640     4%
+    Info:     Total LUT4s:      4089/83640     4%
     Info:               DP16KD:      10/    208     4%
-    Info:           TRELLIS_FF:    2142/  83640     2%
-    Info: Max frequency for clock 'clk': 125.02 MHz (PASS at 80.00 MHz)
+    Info:           TRELLIS_FF:    2141/  83640     2%
+    Info: Max frequency for clock 'clk': 116.12 MHz (PASS at 80.00 MHz)
 
 Besides the smoke, rate and random benches of `test-merge-smoke`, the mergers
-of runs 25, 26 and 27 were compared in simulation with the merger of run 4 on
-the same random traffic. With no blocked hit, 101 seeds on run 25 and 61 each
-on runs 26 and 27 gave the same records and overload counts. With blocked hits the two differ in which unions a
+of runs 25 to 28 were compared in simulation with the merger of run 4 on the
+same random traffic. With no blocked hit, 101 seeds on run 25 and 61 each on
+runs 26, 27 and 28 gave the same records and overload counts. With blocked hits the two differ in which unions a
 blackout drops, which depends on when unions are released, and both keep
 every hit in exactly one record or overload count. That comparison needs the
 run 4 sources and is not part of the repository.
 
-The merger unit testbenches of the cluster stage were also run on runs 26
-and 27, with the same results.
+The merger unit testbenches of the cluster stage were also run on runs 26,
+27 and 28, with the same results.
 test-merge-protocol, test-cluster-icarus and 16 of the 21 test-cluster lists
 pass. The lists r5, r8, reuse, restart and traffic fail on the cases
 r5_epoch_seam_repeat, r8_pixel_twice_seam, seam_reuse_8, seam_reuse_20,
@@ -183,14 +187,14 @@ merger gives on the same cases.
 ## Open
 
 The merger meets the clock with its margin on all five seeds that were run
-(117.00 MHz at the lowest) and still misses two limits.
+(116.12 MHz at the lowest) and still misses two limits.
 
-The size is 4,132 LUT4 against 2,500. Tracing every LUT to the registers it
-feeds (run 26) gives about 1,270 for the word datapath and the product, 820
-for the edge-map lookup and scrubber, 280 for the input select, 310 for
-watermarks, blackouts and order checks, 240 for the row tables, 140 for the
-overload counts and 1,060 for the sequencer, the release scan and logic
-shared between them. No single part is large enough that removing it would
+The size is 4,089 LUT4 against 2,500. Tracing every LUT to the registers it
+feeds gives about 1,210 for the word datapath and the product, 760 for the
+edge-map lookup and scrubber, 290 for the input select, 380 for watermarks,
+blackouts and order checks, 240 for the row tables, 140 for the overload
+counts and 1,060 for the sequencer, the release scan and logic shared between
+them. No single part is large enough that removing it would
 reach the budget.
 
 The block RAM count is 10 against 6. The edge map of the protocol section
