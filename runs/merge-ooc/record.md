@@ -171,15 +171,15 @@ lookup into the touch flag.
 Besides the smoke, rate and random benches of `test-merge-smoke`, the mergers
 of runs 25 to 28 were compared in simulation with the merger of run 4 on the
 same random traffic. With no blocked hit, 101 seeds on run 25 and 61 each on
-runs 26, 27 and 28 gave the same records and overload counts. With blocked hits the two differ in which unions a
-blackout drops, which depends on when unions are released, and both keep
-every hit in exactly one record or overload count. That comparison needs the
-run 4 sources and is not part of the repository.
+runs 26, 27 and 28 gave the same records and overload counts. With blocked
+hits the two differ in which unions a blackout drops, which depends on when
+unions are released, and both keep every hit in exactly one record or
+overload count. That comparison needs the run 4 sources and is not part of
+the repository.
 
 The merger unit testbenches of the cluster stage were also run on runs 26,
-27 and 28, with the same results.
-test-merge-protocol, test-cluster-icarus and 16 of the 21 test-cluster lists
-pass. The lists r5, r8, reuse, restart and traffic fail on the cases
+27 and 28, with the same results. test-merge-protocol, test-cluster-icarus
+and 16 of the 21 test-cluster lists pass. The lists r5, r8, reuse, restart and traffic fail on the cases
 r5_epoch_seam_repeat, r8_pixel_twice_seam, seam_reuse_8, seam_reuse_20,
 time_restart and random_corners, with the same messages that the run 4
 merger gives on the same cases.
@@ -194,8 +194,8 @@ feeds gives about 1,210 for the word datapath and the product, 760 for the
 edge-map lookup and scrubber, 290 for the input select, 380 for watermarks,
 blackouts and order checks, 240 for the row tables, 140 for the overload
 counts and 1,060 for the sequencer, the release scan and logic shared between
-them. No single part is large enough that removing it would
-reach the budget.
+them. No single part is large enough that removing it would reach the
+budget.
 
 The block RAM count is 10 against 6. The edge map of the protocol section
 alone needs 7 block RAMs by capacity and 8 in any layout that reads one entry
