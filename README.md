@@ -63,3 +63,66 @@ place and route has completed (see the known issues).
 Every missed target, failing test and unbuilt part is listed here with its reason. Test targets that
 fail are also listed in tests/known_failures.txt, so they keep running in CI and are reported as
 known failures; a listed target that starts to pass fails the run until it is taken off the list.
+
+### Missed targets
+
+1. The whole design does not fit the LFE5U-85F. At commit 0b468a9 it packs to 96,213 of 83,640
+   logic cells (115 %) and 78,493 of 83,640 flip-flops (93 %), and the placer stops in
+   legalisation (runs/device-g8). No whole-device routing, clock figure, hold check, placement
+   picture or bitstream exists yet, so grade 8 closure is open.
+2. The cluster engine is 6,928 logic cells against its estimate of 2,200, with 8 block RAMs against
+   7. Two attempts brought it from 8,832 (runs/engine-ooc): the first built the 32-entry one-cycle
+   search and per-row control, the second narrowed every compare and shared the list RAM. The
+   32-entry search and the loop alone need about 1,900 cells, so the budget needs a search over
+   several cycles or a smaller store, which changes the specification's sizing.
+3. The engine routes out of context at 89.7 to 96.6 MHz on three seeds against the 107 MHz aim
+   (clk_core is 80 MHz and is met).
+4. The link receiver is 1,118 logic cells per chip against 600 (runs/link-ooc, two attempts).
+5. The register unit is 7,761 LUTs against 3,000, and clk_sys reaches 151.5 MHz out of context
+   against the 167 MHz aim (runs/regs-ooc, two attempts). 32 per-chip and 18 per-port counter
+   inputs can each add a 16-bit value every cycle, which fixes about 1,950 LUTs of accumulators.
+6. The Ethernet unit is 5,327 LUTs against 5,000, and clk_sys reaches 126 MHz out of context
+   against the 167 MHz aim; 125 MHz is met (runs/eth-ooc).
+7. The seam merger is 4,089 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). The
+   edge map of the protocol alone needs 7 block RAMs by capacity. A one-hit fragment takes 37
+   cycles against the 16-cycle fragment rate of a noisy seam pixel pair (R6), so such a pair backs
+   up into its two engines.
+8. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
+   are not built.
+
+### Failing tests
+
+| Target | Reason |
+|---|---|
+| test-eth-synth | the Ethernet unit is over its LUT estimate |
+| test-regs-synth | the register unit is over its LUT estimate |
+| test-eth-request-order | requests run in the order their parsing ends, not the order their frames passed the FCS check (interface, Section 5) |
+| test-cluster-r5, test-cluster-r8, test-cluster-reuse, test-cluster-traffic | the merger drops a seam or corner pixel that fires again before the facing engine's watermark settles its first edge-map entry, and the blackout then drops the earlier union too; every drop is whole and counted |
+| test-cluster-restart | a module-time restart under running engines raises the merger's protocol error and loses a hit uncounted |
+| test-top-reset-core | after a clk_core reset in mid-traffic the frame does not finish draining |
+| test-top-reset-ref | after a clk_ref reset in mid-traffic records and counters differ from the model |
+| test-top-reset-sys | a clk_sys reset in mid-traffic leaves the SDRAM with a command that breaks its timing in the model |
+
+### Unbuilt parts and weaknesses
+
+- Release checks not built or not run: the routed-delay check of the crossing list, line coverage,
+  the smoke test on the synthesized netlist, the four-state Icarus run of the whole device, the
+  long Verilator runs at the stated rates (`top-long-*`) and the seeds 2 to 4 of the whole device.
+- The MDIO master is not built, and the merger's protocol error bit has no register.
+- The loopback delay search of the time alignment is not built. The round trip is timed to the
+  nearest bit, and the link smoke test measures 4 fine bins against a true 2.94, which is more
+  than the one-fine-bin limit.
+- The chip link degraded flag follows a rule that differs from the reference model's; frames with
+  a lost chip are compared with that flag masked, and no CI scenario has a lost link.
+- The SDRAM model drives read data from the CAS-latency edge, while a real SDR device drives it
+  from the edge before, so READ_LATENCY 7 may capture one clock late on hardware; the interface
+  budget gives 6. The simulation cannot show this because controller and model agree.
+- The reset bridge of the crossing FIFOs feeds its synchronizers from decoded state logic, not a
+  register, so a glitch can be sampled.
+- Records lost after the accept point by a clk_sys reset are counted as records reset, not per
+  chip, and words refused by a link crossing while the sorter initialises after a clk_core reset
+  (12.8 us) are counted under no drop reason.
+- The link retrain takes 256 D + 125.6 us in the RTL against the specification's 256 D + 117.2 us;
+  both stay within 1 ms at the largest dwell of 400 cycles (965.1 us measured).
+- With time-ordered input one hit can touch at most four clusters, so the six-cluster case of R8 is
+  tested as a four-row merge plus later joins.
