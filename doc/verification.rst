@@ -305,7 +305,13 @@ test-top-reset-rx0         pass    33 s
 test-top-reset-rx1         pass    32 s
 =========================  ======  ====  ======================================================
 
-The long runs were not part of this set.
+top-long-sustained was run once on the same commit and fails. Its run of
+1138 us of simulated time took 47 s. Over 180 us of the frame the seam
+merger took a word from engine 1 only every 88 clk_core cycles, so that
+engine's merger port was blocked in 98 % of the cycles (7 % by the
+watermark pacing) and its sorter in 44 %. Of the 23,958 hits, 9,126 were dropped as out_of_range
+and 11,450 as overload, and 3,382 were clustered. The counters balance.
+top-long-peak was not run.
 
 6 Model Checks
 ==============
