@@ -856,7 +856,18 @@ module seam_merger
   logic [CHIPS-1:0]        release_facing;
   logic                    touched_any;
   logic [ROW_ID_W-1:0]     touched_row;
+  logic                    touched_write;
+  logic [ROW_ID_W-1:0]     touched_index;
   logic                    absorbed_split;
+
+  // a touched root is set at the root state stage and the lowest one cleared
+  // when a commit or drop takes it
+  assign touched_index = root_valid ? touch_root : touched_row;
+  assign touched_write = (root_valid && info_touch.state == ROOT_OPEN) ||
+                         (step == S_COMMIT && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
+                          touched_any) ||
+                         (step == S_MERGE_NEXT && touched_any && !busy) ||
+                         (step == S_DROP_NEXT && touched_any);
 
   // The lowest touched row is found a cycle ahead, which takes the priority
   // encoder off the row enables. The set never changes in the cycle before
@@ -1243,8 +1254,11 @@ module seam_merger
     touch_root <= root_read;
     if (root_valid) begin
       if (info_touch.state == ROOT_DROPPED && !poison_word) fragment_poisoned <= 1'b1;
-      if (info_touch.state == ROOT_OPEN)                    touched[touch_root] <= 1'b1;
     end
+
+    // The mask is set during lookups and cleared during commits and drops,
+    // never in the same cycle, so both share one row decoder.
+    if (touched_write) touched[touched_index] <= root_valid;
 
     // ---------------------------------------------------------------- union words read back
     if (tag_ready.valid)
@@ -1421,10 +1435,9 @@ module seam_merger
             step   <= S_APPLY;
           end
         end else begin
-          target               <= touched_row;
-          touched[touched_row] <= 1'b0;
-          fresh                <= 1'b0;
-          step                 <= S_APPLY;
+          target <= touched_row;
+          fresh  <= 1'b0;
+          step   <= S_APPLY;
         end
       end
 
@@ -1436,10 +1449,9 @@ module seam_merger
       S_MERGE_NEXT:
         if (touched_any) begin
           if (!busy) begin
-            operand_row          <= touched_row;
-            touched[touched_row] <= 1'b0;
-            word_index           <= '0;
-            step                 <= S_MERGE_READ;
+            operand_row <= touched_row;
+            word_index  <= '0;
+            step        <= S_MERGE_READ;
           end
         end else begin
           rewrite_index <= '0;
@@ -1489,9 +1501,8 @@ module seam_merger
       // ---------------------------------------------------------------- drops
       S_DROP_NEXT: begin
         if (touched_any) begin
-          operand_row          <= touched_row;
-          touched[touched_row] <= 1'b0;
-          step                 <= S_DROP_ROW;
+          operand_row <= touched_row;
+          step        <= S_DROP_ROW;
         end else begin
           step <= S_DROP_FINISH;
         end

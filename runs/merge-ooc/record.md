@@ -9,14 +9,14 @@ multiplier. Every run below failed it. From run 7 on, every run meets the
 
 ## Before and after
 
-The table below compares run 4, the state handed over, with run 28. The cycle
+The table below compares run 4, the state handed over, with run 29. The cycle
 counts are from simulation with one-hit fragments and W = 4.
 
-| Figure | Run 4 | Run 28 | Limit |
+| Figure | Run 4 | Run 29 | Limit |
 |---|---|---|---|
-| Routed fmax, seed 1 | 65.19 MHz | 116.12 MHz | 80 MHz clock, 106.7 MHz margin |
-| Routed fmax, seeds 2 to 5 | not run | 120.50, 118.69, 117.97, 118.64 MHz | |
-| LUT4 | 7,706 | 4,089 | 2,500 |
+| Routed fmax, seed 1 | 65.19 MHz | 119.01 MHz | 80 MHz clock, 106.7 MHz margin |
+| Routed fmax, seeds 2 to 5 | not run | 121.09, 112.04, 118.33, 122.09 MHz | |
+| LUT4 | 7,706 | 4,073 | 2,500 |
 | Block RAM | 11 | 10 | 6 |
 | Flip-flops | 3,418 | 2,141 | |
 | Multipliers | 0 | 0 | 0 |
@@ -57,6 +57,7 @@ counts are from simulation with one-hit fragments and W = 4.
 | 26 | release scan on its own row-table read port, grant moved a cycle after each word is taken | 103.67 MHz | 4,112 | 10 | 2,158 |
 | 27 | watermark stamps kept less W from each WMARK, no adder after the edge-map RAM | 125.02 MHz | 4,132 | 10 | 2,142 |
 | 28 | edge map split at entry 4096, a two-way select after the RAMs | 116.12 MHz | 4,089 | 10 | 2,141 |
+| 29 | one row decoder shared by setting and clearing the touched mask | 119.01 MHz | 4,073 | 10 | 2,141 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
@@ -155,23 +156,26 @@ so no adder follows the RAM. The release scan uses the same values. All five
 seeds then passed 106.7 MHz. Run 28 splits the edge map at entry 4096, so that
 the first eight seams fill block RAMs four bits wide at full depth and a
 single two-way select follows the RAMs instead of the select of a RAM stacked
-by depth. It saves 43 LUT4 for about 3 MHz on average over the five seeds. The
-worst path of seed 1 runs from the held word through the window compare of a
-lookup into the touch flag.
+by depth. It saves 43 LUT4 for about 3 MHz on average over the five seeds.
 
-    clk-to-q  0.40  0.40 Source word_TRELLIS_FF_Q_17.Q
-    setup     0.29  8.61 Source touch_valid_TRELLIS_FF_Q.LSR
-    1.62 ns logic, 6.30 ns routing
+**Run 29.** Setting and clearing the touched mask never happen in the same
+cycle, so they now share one row decoder, which saves 16 LUT4. The worst path
+of seed 1 runs from the sequencer's row through the row-table read into the
+row-table write data.
 
-    Info:     Total LUT4s:      4089/83640     4%
+    clk-to-q  0.40  0.40 Source operand_row_TRELLIS_FF_Q.Q
+    setup     0.00  8.40 Source info_of.1.2$DPRAM_COMB3.WD
+    1.44 ns logic, 6.57 ns routing
+
+    Info:     Total LUT4s:      4073/83640     4%
     Info:               DP16KD:      10/    208     4%
     Info:           TRELLIS_FF:    2141/  83640     2%
-    Info: Max frequency for clock 'clk': 116.12 MHz (PASS at 80.00 MHz)
+    Info: Max frequency for clock 'clk': 119.01 MHz (PASS at 80.00 MHz)
 
 Besides the smoke, rate and random benches of `test-merge-smoke`, the mergers
-of runs 25 to 28 were compared in simulation with the merger of run 4 on the
+of runs 25 to 29 were compared in simulation with the merger of run 4 on the
 same random traffic. With no blocked hit, 101 seeds on run 25 and 61 each on
-runs 26, 27 and 28 gave the same records and overload counts. With blocked
+runs 26 to 29 gave the same records and overload counts. With blocked
 hits the two differ in which unions a blackout drops, which depends on when
 unions are released, and both keep every hit in exactly one record or
 overload count. That comparison needs the run 4 sources and is not part of
@@ -187,9 +191,9 @@ merger gives on the same cases.
 ## Open
 
 The merger meets the clock with its margin on all five seeds that were run
-(116.12 MHz at the lowest) and still misses two limits.
+(112.04 MHz at the lowest) and still misses two limits.
 
-The size is 4,089 LUT4 against 2,500. Tracing every LUT to the registers it
+The size is 4,073 LUT4 against 2,500. Tracing every LUT to the registers it
 feeds gives about 1,210 for the word datapath and the product, 760 for the
 edge-map lookup and scrubber, 290 for the input select, 380 for watermarks,
 blackouts and order checks, 240 for the row tables, 140 for the overload
