@@ -17,17 +17,16 @@ Section 15.11. Each row gives the failing case, its severity, the fix and
 the make target that covers it. The fixes are specified in the
 specification at the sections named.
 
-The results below are those of the unit and model targets on the committed
-design. The top-level scenarios (``test-top-*``) and the full-size targets were
-not run for this table and are marked not run. A target marked planned
-does not exist yet.
+The results below are those of ``make test`` and ``make model`` on the
+committed design. The full-size targets were not run for this table and are
+marked not run. A target marked planned does not exist yet.
 
 =====  ==================================================  ========  ============================================  ============================================
 Id     Failing case                                        Severity  Fix                                           Covered by
 =====  ==================================================  ========  ============================================  ============================================
-R1     At link peak on all chips, 384 MB/s of records      serious   One accept point at the record FIFO input     test-record-admission: fails (a record
-       meet 237 MB/s of drain. The backed-up FIFO stalls             drops whole records, and nothing before it    dropped with 510 of 512 entries in use).
-       the sorters, which drop single hits as late and               waits (9.6).                                  top-long-peak: full size, not run.
+R1     At link peak on all chips, 384 MB/s of records      serious   One accept point at the record FIFO input     test-record-seam-balance and
+       meet 237 MB/s of drain. The backed-up FIFO stalls             drops whole records, and nothing before it    test-record-admission: pass. top-long-peak:
+       the sorters, which drop single hits as late and               waits (9.6).                                  not run.
        leave partial clusters.
 R2     A 0.8 s host stall drops the epoch markers with     serious   Markers are never dropped, and an after-drop  test-record-stall-wrap: passes.
        the records, and later records unwrap one 419 ms              marker precedes the next record (6.2).
@@ -35,85 +34,87 @@ R2     A 0.8 s host stall drops the epoch markers with     serious   Markers are
 R3     A hit sent 20 us after its ToA on the slower lane   moderate  The release point subtracts a guard for the   test-sort-unit: passes.
        arrives after the release point passed it and is              lane-to-lane latency (9.2, 14.2).
        dropped as late.
-R4     A corner photon fires (255,255) on chip 0 and       moderate  The merger also looks up the diagonal corner  test-merge-smoke (corner case) and
-       (256,256) on chip 5, and no seam lookup joins                 pixel (9.5).                                  test-model-unit: pass.
+R4     A corner photon fires (255,255) on chip 0 and       moderate  The merger also looks up the diagonal corner  test-cluster-r4, test-merge-smoke (corner
+       (256,256) on chip 5, and no seam lookup joins                 pixel (9.5).                                  case) and test-model-unit: pass.
        them.
 R5     A size limit closes a cluster at a hit that         moderate  No size limit. Clusters are cut at epochs     test-model-unit (epoch and saturation
-       depends on arrival order, which the model cannot              and flagged split, and sums saturate (4,      cases): passes. Engine epoch test: planned.
-       follow.                                                       5.1).
-R6     Two noisy pixels facing across a seam make a union  serious   The epoch rule bounds unions, and a union     Planned, no test yet.
-       that grows forever and backs the merger into two              that does not fit is dropped whole (9.5).
-       healthy engines.
+       depends on arrival order, which the model cannot              and flagged split, and sums saturate (4,      cases): passes. test-cluster-r5: fails on a
+       follow.                                                       5.1).                                         re-fired seam pixel (known issue).
+R6     Two noisy pixels facing across a seam make a union  serious   The epoch rule bounds unions, and a union     test-merge-smoke (noisy pair rate bench):
+       that grows forever and backs the merger into two              that does not fit is dropped whole (9.5).     passes; the merger takes 37 cycles per
+       healthy engines.                                                                                            fragment against 16 (known issue).
 R7     A dropped seam record carries only its saturating   moderate  Unsaturated per-chip hit counts travel to     test-record-seam-balance: passes.
        size, so the per-chip balance cannot close.                   the accept point (9.6, 10).
-R8     One hit touches six clusters, and the engine        moderate  Every touched cluster is merged, one cycle    test-engine-smoke (six-cluster case) and
-       merges four.                                                  each beyond the first (9.4).                  test-model-unit: pass.
-R9     Timing the answer in clk_word against a pulse from  serious   Both ends are timed in one word clock         test-top-nominal (calibration check): not
-       clk_ref gives up to 2.7 fine bins of offset error.            through a board loopback (13.1).              run.
-R10    A quarantine drops one chip's part of a seam        serious   Regions end one tick later and take in the    test-engine-smoke (overload case): passes.
-       cluster while the other part is released, and a               live hits of dropped clusters. Every dropped  make model seam-no-edge-list: counterexample
-       region one tick short lets a neighbour through.               edge hit is sent as POISON (9.4).             found as expected.
-R11    A fragment closes before its neighbour's cluster,   serious   The watermark is the earlier of the first     make model seam-corner and seam-chain: no
-       and the merger releases it alone.                             held edge-hit time and the current time less  error. test-merge-smoke (chain case):
-                                                                     one tick (9.5).                               passes.
+R8     One hit touches six clusters, and the engine        moderate  Every touched cluster is merged, one cycle    test-engine-smoke (merge cases) and
+       merges four.                                                  each beyond the first (9.4).                  test-model-unit: pass. test-cluster-r8:
+                                                                                                                   fails on a pixel firing twice at a seam
+                                                                                                                   (known issue).
+R9     Timing the answer in clk_word against a pulse from  serious   Both ends are timed in one word clock         test-top-nominal (calibration): passes.
+       clk_ref gives up to 2.7 fine bins of offset error.            through a board loopback (13.1).
+R10    A quarantine drops one chip's part of a seam        serious   Regions end one tick later and take in the    test-cluster-r10 and test-engine-smoke
+       cluster while the other part is released, and a               live hits of dropped clusters. Every dropped  (overload case): pass. make model
+       region one tick short lets a neighbour through.               edge hit is sent as POISON (9.4).             seam-no-edge-list: counterexample found as
+                                                                                                                   expected.
+R11    A fragment closes before its neighbour's cluster,   serious   The watermark is the earlier of the first     test-cluster-r11 and test-merge-smoke (chain
+       and the merger releases it alone.                             held edge-hit time and the current time less  case): pass. make model seam-corner and
+                                                                     one tick (9.5).                               seam-chain: no error.
 R12    The shutter reopens 2 us after a close, and an old  moderate  The opening waits until the frame has         test-regs-smoke (reopen gap): passes.
        hit is extended against the new frame and dropped.            drained (11).
 R13    A chip returns inside a missed attempt and is back  serious   Attempts start on activity and resend the     test-link-unit (power cycle at TRAIN_DWELL
-       after 1.63 ms, with good hits flushed uncounted.              command, the dwell is bounded, and only       384 and 400): fails, back after 1.025 ms at
-                                                                     unconfirmed words are dropped as link_lost    400.
+       after 1.63 ms, with good hits flushed uncounted.              command, the dwell is bounded, and only       384 and 400, back after 916.0 and 965.1 us):
+                                                                     unconfirmed words are dropped as link_lost    passes.
                                                                      (3.4, 3.5).
-R14    A reset of clk_sys alone restarts one FIFO pointer  serious   Crossing FIFOs reset as one unit by           test-link-crossing: passes.
-       and sends 13 records twice, and clears the                    handshake, and counters ignore domain resets  test-record-resets: fails (a record in the
-       counters mid-frame.                                           (12).                                         first cycle after a clk_core reset is
-                                                                                                                   dropped). test-top-reset scenarios: not run.
-R15    With no commas at link peak, one bit error makes a  serious   A comma at least every 256 words, commas      test-link-unit (D28.5-to-K28.5 flip): fails
-       false comma, and every later word is garbage with             only at word boundaries, reframing on two     on other checks. test-top-errors: not run.
+R14    A reset of clk_sys alone restarts one FIFO pointer  serious   Crossing FIFOs reset as one unit by           test-link-crossing, test-record-resets and
+       and sends 13 records twice, and clears the                    handshake, and counters ignore domain resets  test-top-reset-word-left and -right: pass.
+       counters mid-frame.                                           (12).                                         test-top-reset-core, -ref and -sys: fail
+                                                                                                                   (known issues).
+R15    With no commas at link peak, one bit error makes a  serious   A comma at least every 256 words, commas      test-link-unit (D28.5-to-K28.5 flip) and
+       false comma, and every later word is garbage with             only at word boundaries, reframing on two     test-top-errors: pass.
        no error count.                                               agreeing commas (3.2).
-S1     After a 100 ms stall, read priority leaves 113      serious   Reads and writes alternate chunk by chunk     test-record-stall-resume: passes.
-       MB/s for the 144 MB/s of writes and drops 3.6 MB              when both wait, which gives writes up to 175
-       as buffer full.                                               MB/s and reads at least 206 MB/s (9.7).
-S2     A lost chip's release point freezes, seam halves    serious   The release point advances from module time,  test-sort-unit (chip down drain): passes.
-       leave as two records, and the next opening waits              DOWN is sent at once, and the watermark       test-merge-smoke (down case): passes. Top
-       forever.                                                      stays ordinary while the chip is down (9.2,   scenario with a lost chip: planned.
-                                                                     9.3).
-S3     One lane's PRBS-7 command knocks out the other      serious   One controller trains both lanes of a chip    test-link-unit (joint training): fails, lane
-       lane, whose scan then ends off centre, and the two            with one command and one scan (3.4).          1 window starts at tap 3 instead of 0.
+S1     After a 100 ms stall, read priority leaves 113      serious   Reads and writes alternate chunk by chunk     test-record-stall-resume (including a 240
+       MB/s for the 144 MB/s of writes and drops 3.6 MB              when both wait, which gives writes up to 175  MB/s phase that read priority fails):
+       as buffer full.                                               MB/s and reads at least 206 MB/s (9.7).       passes.
+S2     A lost chip's release point freezes, seam halves    serious   The release point advances from module time,  test-sort-unit (chip down drain),
+       leave as two records, and the next opening waits              DOWN is sent at once, and the watermark       test-cluster-ma3 and -ma4, test-regs-smoke
+       forever.                                                      stays ordinary while the chip is down (9.2,   (reopen with a chip down): pass. Top
+                                                                     9.3).                                         scenario with a lost chip: planned.
+S3     One lane's PRBS-7 command knocks out the other      serious   One controller trains both lanes of a chip    test-link-unit (joint training, window
+       lane, whose scan then ends off centre, and the two            with one command and one scan (3.4).          centre): passes.
        lanes can alternate past 1 ms.
-S4     The answer's wait for a free word slot, up to 125   serious   The answer carries the chip's wait, which is  test-link-smoke (round trip): passes.
-       ns, adds up to 40 fine bins to the offset.                    subtracted before halving, and a marker's     test-top-nominal: not run.
-                                                                     time is its first transmitted bit (3.1, 13).
-S5     A dropped cluster's expired edge hit is forgotten,  serious   Every edge hit of a dropped cluster goes to   See MA-2.
-       and the neighbour chip's part leaves as a whole               the merger as POISON before a later
+S4     The answer's wait for a free word slot, up to 125   serious   The answer carries the chip's wait, which is  test-link-round-trip and test-top-nominal:
+       ns, adds up to 40 fine bins to the offset.                    subtracted before halving, and a marker's     pass. The round trip is timed to the nearest
+                                                                     time is its first transmitted bit (3.1, 13).  bit, 1.06 fine bins off in the link smoke
+                                                                                                                   test (known issue).
+S5     A dropped cluster's expired edge hit is forgotten,  serious   Every edge hit of a dropped cluster goes to   test-cluster-review5 and test-cluster-ma2:
+       and the neighbour chip's part leaves as a whole               the merger as POISON before a later           pass.
        cluster.                                                      watermark, and touched unions are dropped
                                                                      (9.4).
-S6     A bit error that makes a valid character of the     serious   Words are held until a later sub-block        test-link-unit (late disparity): fails,
-       wrong disparity is found one word later, so the               confirms the running disparity, at most two   because the receiver also drops the next
-       bad word is kept and two good ones dropped.                   words, which the sorter guard covers (3.3,    word (3.2), which the testbench does not
-                                                                     14.2).                                        expect.
+S6     A bit error that makes a valid character of the     serious   Words are held until a later sub-block        test-link-unit (late disparity with a hit
+       wrong disparity is found one word later, so the               confirms the running disparity, at most two   and with a neutral answer next): passes.
+       bad word is kept and two good ones dropped.                   words, which the sorter guard covers (3.3,
+                                                                     14.2).
 MA-1   The merger takes a fragment before the POISON       serious   Every POISON word is looked up and drops the  make model seam-corner and seam-chain: no
-       beside it and releases the union beside a dropped             unions it touches (15.5).                     error. test-merge-smoke (poison after
-       hit.                                                                                                        fragment): passes.
+       beside it and releases the union beside a dropped             unions it touches (15.5).                     error. test-cluster-ma1: passes.
+       hit.
 MA-2   An edge hit that left the store before its cluster  serious   The whole edge-hit list of a dropped cluster  make model seam-no-edge-list: counterexample
-       was dropped is never posted, and the neighbour's              is sent as POISON (15.2).                     found as expected. RTL directed test:
-       hit leaves as a whole record.                                                                               planned.
+       was dropped is never posted, and the neighbour's              is sent as POISON (15.2).                     found as expected. test-cluster-ma2: passes.
+       hit leaves as a whole record.
 MA-3   DOWN is sent only once the engine has drained, so   serious   DOWN is sent as soon as the link is lost      make model seam-late-down: counterexample
-       a record beside a lost hit leaves unflagged.                  (15.2).                                       found as expected. test-merge-smoke (down
-                                                                                                                   case): passes.
-MA-4   An unlimited watermark from a drained engine lets   serious   Ordinary watermarks continue while the chip   make model seam-raised-return: fails in 1 of
-       a union leave before the hit of a chip that                   is down (15.7).                               4 runs, stopping on another assertion than
-       returns at once.                                                                                            the expected split.
+       a record beside a lost hit leaves unflagged.                  (15.2).                                       found as expected. test-cluster-ma3: passes.
+MA-4   An unlimited watermark from a drained engine lets   serious   Ordinary watermarks continue while the chip   make model seam-raised-return:
+       a union leave before the hit of a chip that                   is down (15.7).                               counterexample found in 1 of 4 runs on
+       returns at once.                                                                                            another assertion. test-cluster-ma4: passes.
 MB-1   A hit joins a row opened two cycles earlier, and    serious   S2 forwards from S4 and from the history      make model engine-no-forward: counterexample
-       the read returns the row without the first hit.               register (15.9).                              found as expected. test-engine-smoke
-                                                                                                                   (back-to-back join): passes.
+       the read returns the row without the first hit.               register (15.9).                              found as expected. test-cluster-mb1: passes.
 MB-2   A close is read on the edge of the row's first      serious   Forwarding from the history register (15.9).  make model engine-write-forward:
        write and sends an empty row.                                                                               counterexample found as expected.
-                                                                                                                   test-engine-smoke: passes.
+                                                                                                                   test-cluster-mb2: passes.
 MB-3   The second read of a merge falls on the edge of a   serious   Forwarding from the history register (15.9).  make model engine-write-forward:
        write and loses a hit.                                                                                      counterexample found as expected.
-                                                                                                                   test-engine-smoke (centre merge): passes.
+                                                                                                                   test-cluster-mb3: passes.
 MB-4   A close frees its row, the watermark passes the     serious   No WMARK while a close is between S1 and the  make model engine-early-mark: counterexample
-       edge hit, and the fragment reaches the merger                 output (15.2).                                found as expected. RTL directed test:
-       behind it.                                                                                                  planned.
+       edge hit, and the fragment reaches the merger                 output (15.2).                                found as expected. test-cluster-mb4: passes.
+       behind it.
 =====  ==================================================  ========  ============================================  ============================================
 
 2 Protocol Models
