@@ -181,8 +181,8 @@ unions are released, and both keep every hit in exactly one record or
 overload count. That comparison needs the run 4 sources and is not part of
 the repository.
 
-The merger unit testbenches of the cluster stage were also run on runs 26,
-27 and 28, with the same results. test-merge-protocol, test-cluster-icarus
+The merger unit testbenches of the cluster stage were also run on runs 26
+to 29, with the same results. test-merge-protocol, test-cluster-icarus
 and 16 of the 21 test-cluster lists pass. The lists r5, r8, reuse, restart and traffic fail on the cases
 r5_epoch_seam_repeat, r8_pixel_twice_seam, seam_reuse_8, seam_reuse_20,
 time_restart and random_corners, with the same messages that the run 4
