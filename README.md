@@ -83,10 +83,11 @@ known failures; a listed target that starts to pass fails the run until it is ta
    inputs can each add a 16-bit value every cycle, which fixes about 1,950 LUTs of accumulators.
 6. The Ethernet unit is 5,327 LUTs against 5,000, and clk_sys reaches 126 MHz out of context
    against the 167 MHz aim; 125 MHz is met (runs/eth-ooc).
-7. The seam merger is 4,089 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). The
-   edge map of the protocol alone needs 7 block RAMs by capacity. A one-hit fragment takes 37
-   cycles against the 16-cycle fragment rate of a noisy seam pixel pair (R6), so such a pair backs
-   up into its two engines.
+7. The seam merger is 4,073 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc, two
+   attempts; it now routes at 112 to 122 MHz out of context on seeds 1 to 5). The edge map of the
+   protocol alone needs 7 block RAMs by capacity. A one-hit fragment takes 37 to 52 cycles against
+   the 16-cycle fragment rate of a noisy seam pixel pair (R6), so such a pair backs up into its two
+   engines.
 8. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
    are not built.
 
