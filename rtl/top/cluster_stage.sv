@@ -63,10 +63,10 @@ module cluster_stage
   // ==========================================================================
   // Watermark pacing
   // ==========================================================================
-  // Watermark words wait during the second half of every 64 cycles. The
-  // merger reports idle only while it waits for a word, and with eight
-  // engines sending a watermark on every tick it never waits, so the frame
-  // would never drain. Holding a watermark back only delays a release.
+  // Watermark words wait during the last 8 of every 64 cycles. The merger
+  // reports idle only while it waits for a word, and with eight engines
+  // sending a watermark on every tick it never waits, so the frame would
+  // never drain. Holding a watermark back only delays a release.
   logic [5:0]                         pace;
   logic [CHIPS-1:0]                   mark_held;
   logic [CHIPS-1:0]                   paced_valid;
@@ -75,7 +75,7 @@ module cluster_stage
   always_ff @(posedge clk) pace <= rst ? '0 : pace + 6'd1;
 
   for (genvar chip = 0; chip < CHIPS; chip++) begin : g_pace
-    assign mark_held[chip]   = pace[5] && merge_word[chip][MERGE_WORD_W-1 -: 4] == WORD_WMARK;
+    assign mark_held[chip]   = (&pace[5:3]) && merge_word[chip][MERGE_WORD_W-1 -: 4] == WORD_WMARK;
     assign paced_valid[chip] = merge_valid[chip] && !mark_held[chip];
     assign merge_ready[chip] = paced_ready[chip] && !mark_held[chip];
   end
