@@ -59,7 +59,7 @@ coverage: model-build
 	@rm -rf $(addprefix $(COV_DIR)/,$(COV_SCENARIOS) merged) $(COV_DIR)/report.txt
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j 8 coverage-runs || exit 1; \
-	echo "coverage runs: $$(( $$(date +%s) - start )) s wall"
+	echo "coverage build and runs: $$(( $$(date +%s) - start )) s wall"
 	@scripts/coverage_report.py --dir $(COV_DIR) --scenarios $(COV_SCENARIOS) --selftest
 	@scripts/coverage_report.py --dir $(COV_DIR) --scenarios $(COV_SCENARIOS) \
 	    --report $(COV_DIR)/report.txt

@@ -27,6 +27,7 @@ TARGET = 90.0
 POINT  = re.compile(r"^C '(.*)' (\d+)$")
 TOTAL  = re.compile(r"^Total coverage \((\d+)/(\d+)\)")
 KINDS  = {"line", "branch"}
+RETURN = re.compile(r"\breturn\b")
 KEPT   = ("exit", "seconds", "sim.log", "scoreboard", "coverage.dat")
 
 
@@ -158,7 +159,7 @@ def unit_of(path):
 # Gaps
 # ============================================================================
 def gaps(table):
-    """Runs of uncovered counted lines per file, largest first."""
+    """Runs of uncovered lines per file, largest first, return lines left out."""
     by_file = defaultdict(list)
     for (path, line), covered in table.items():
         by_file[path].append((line, covered))
@@ -167,7 +168,7 @@ def gaps(table):
         lines.sort()
         current = []
         for line, covered in lines + [(None, True)]:
-            if not covered:
+            if not covered and not RETURN.search(source_text(path, line)):
                 current.append(line)
             elif current:
                 runs.append((path, current[0], current[-1], len(current)))
@@ -176,15 +177,15 @@ def gaps(table):
     return runs
 
 
+SOURCES = {}
+
+
 def source_text(path, line):
-    try:
+    if path not in SOURCES:
         with open(path, errors="replace") as handle:
-            for number, text in enumerate(handle, 1):
-                if number == line:
-                    return text.strip()[:70]
-    except OSError:
-        pass
-    return "?"
+            SOURCES[path] = handle.read().split("\n")
+    lines = SOURCES[path]
+    return lines[line - 1].strip()[:70] if line <= len(lines) else ""
 
 
 # ============================================================================
@@ -207,10 +208,20 @@ def report(directory, names, work):
         raise CoverageError(f"line count {covered}/{len(table)} differs from "
                             f"verilator_coverage's {tool_covered}/{tool_lines}")
 
-    units = defaultdict(lambda: [0, 0])
-    for (path, _), hit in table.items():
-        units[unit_of(path)][0] += hit
-        units[unit_of(path)][1] += 1
+    # Lines that some point reached but another did not
+    reached = set()
+    for keys, count in points:
+        if count > 0:
+            reached.update((keys["f"], line) for line in span_lines(keys))
+
+    # Verilator 5.046 never counts a case or if arm that ends in return, so
+    # uncovered lines holding a return are listed apart as possible false misses.
+    units = defaultdict(lambda: [0, 0, 0, 0])
+    for where, hit in table.items():
+        units[unit_of(where[0])][0] += hit
+        units[unit_of(where[0])][1] += 1
+        units[unit_of(where[0])][2] += (not hit) and where in reached
+        units[unit_of(where[0])][3] += (not hit) and RETURN.search(source_text(*where)) is not None
 
     seen = {k["f"] for k, _ in points}
     unseen = sorted(path for path in
@@ -222,12 +233,18 @@ def report(directory, names, work):
     for s in scenarios:
         out.append(f"{s['name']:<18} {s['sim_us']:7.1f}  {s['seconds']:7d}")
     out.append("")
-    out.append("unit        covered    lines   coverage")
+    out.append("unit        covered    lines   coverage   partial   return")
     for unit in sorted(units):
-        hit, total = units[unit]
-        out.append(f"{unit:<10} {hit:8d} {total:8d}   {100.0 * hit / total:6.2f} %")
+        hit, total, partial, returns = units[unit]
+        out.append(f"{unit:<10} {hit:8d} {total:8d}   {100.0 * hit / total:6.2f} %  {partial:7d}  {returns:7d}")
     total_pct = 100.0 * covered / len(table)
-    out.append(f"{'total':<10} {covered:8d} {len(table):8d}   {total_pct:6.2f} %")
+    partial = sum(unit[2] for unit in units.values())
+    returns = sum(unit[3] for unit in units.values())
+    out.append(f"{'total':<10} {covered:8d} {len(table):8d}   {total_pct:6.2f} %  {partial:7d}  {returns:7d}")
+    out.append("partial: uncovered lines on which another point was reached")
+    out.append("return:  uncovered lines holding a return statement, which Verilator never counts")
+    out.append(f"total with every return line taken as covered: "
+               f"{100.0 * (covered + returns) / len(table):.2f} %")
     out.append(f"verilator_coverage total: {tool_covered}/{tool_lines}")
     out.append("files of rtl/ without line points: " + (", ".join(unseen) if unseen else "none"))
     out.append("")
