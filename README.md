@@ -88,7 +88,10 @@ known failures; a listed target that starts to pass fails the run until it is ta
    protocol alone needs 7 block RAMs by capacity. A one-hit fragment takes 37 to 52 cycles against
    the 16-cycle fragment rate of a noisy seam pixel pair (R6), so such a pair backs up into its two
    engines.
-8. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
+8. Line coverage of the RTL by the top-level scenarios that pass is 86.82 % (4,070 of 4,688
+   lines) against the 90 % target (runs/coverage, `make coverage`). Overload, error and lost-link
+   handling in the merger, engine, Ethernet and register units is not reached by any CI scenario.
+9. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
    are not built.
 
 ### Failing tests
@@ -106,8 +109,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
 
 ### Unbuilt parts and weaknesses
 
-- Release checks not built or not run: the routed-delay check of the crossing list, line coverage,
-  the smoke test on the synthesized netlist, the four-state Icarus run of the whole device, the
+- Release checks not built or not run: the routed-delay check of the crossing list, the smoke test
+  on the synthesized netlist, the four-state Icarus run of the whole device, the
   long Verilator runs at the stated rates (`top-long-*`) and the seeds 2 to 4 of the whole device.
 - The MDIO master is not built, and the merger's protocol error bit has no register.
 - The loopback delay search of the time alignment is not built. The round trip is timed to the
