@@ -41,22 +41,29 @@ committed files; synthesis reruns only when the content of its inputs changes.
 
 ## Status
 
-The figures below come from the runs recorded in runs/ and name their commit there. The whole
-design lints clean and synthesizes. It does not yet fit the device, so no whole-device
-place and route has completed (see the known issues).
+The whole design lints clean, synthesizes and packs, and `make test` passes every target except
+the eleven listed below. It does not yet fit the device, so no whole-device place and route has
+completed. The table below gives what is met and what is open, with the run record that holds the
+figures and the commit that last changed that record. The unit timing runs are out of context on
+grade 8.
 
-| Item | State | Source |
-|---|---|---|
-| Pinout, 134 ports on 161 pins, proven by place and route of the I/O ring on grade 8 | met | runs/pins-ring |
-| Murphi models of the engine-to-merger protocol and the engine pipeline | met, with what they leave out listed | runs/murphi |
-| Reference model and its 78 ctest unit tests | met | `make test-model-unit` |
-| Link receiver, 160 MHz out of context on seeds 1 to 4 | met | runs/link-ooc |
-| Time sorter, 107 MHz out of context on seeds 1 to 4 | met | runs/sort-ooc |
-| Centroid divider, exact rounding over every q, 107 MHz out of context | met | runs/divide-ooc |
-| Record path, 125 and 80 MHz out of context | met | runs/record-ooc |
-| Top-level nominal scenario against the reference model | met | `make test-top-nominal` |
-| Whole device placed and routed on grade 8 | open | runs/ (see known issues) |
-| Grade 7 image, second moments and pile-up flag | not built | |
+| Item | State | Record | Commit |
+|---|---|---|---|
+| Pinout, 134 ports on 161 pins, I/O ring placed and routed on grade 8 with every clock met | met | runs/pins-ring | d1f4230 |
+| Murphi models of the engine-to-merger protocol and the engine pipeline | met, with what they leave out listed | runs/murphi | fef044c |
+| Reference model with 78 ctest unit tests | met | `make test-model-unit` | |
+| Link receiver at 160 MHz on seeds 1 to 4 | met; size open | runs/link-ooc | 625e361 |
+| Time sorter at 107 MHz on seeds 1 to 4, 1,293 LUTs and 3 EBR | met | runs/sort-ooc | 383bfa2 |
+| Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
+| Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
+| Seam merger at 112 to 122 MHz | met; size open | runs/merge-ooc | 7275c9b |
+| Cluster engine at 80 MHz (89.7 to 96.6 MHz) | met; 107 MHz aim and size open | runs/engine-ooc | f31246e |
+| Ethernet unit at 125 MHz (126 MHz) | met; 167 MHz aim and size open | runs/eth-ooc | f00a9f6 |
+| Register unit at 125 and 80 MHz | met; clk_sys aim and size open | runs/regs-ooc | 6ba94ce |
+| Top-level scenarios against the reference model | 8 of 11 pass | `make test` | |
+| Line coverage by the top-level scenarios, 86.82 % | open, target 90 % | runs/coverage | 2b82b5a |
+| Whole device placed and routed on grade 8 | open, does not fit (115 % of logic) | runs/device-g8 | e82194e |
+| Grade 7 image, second moments and pile-up flag | not built | | |
 
 ## Known issues
 
