@@ -274,44 +274,44 @@ top-long-peak            100 us with all eight chips at link peak, seed 405     
 5.1 Results
 -----------
 
-The CI scenarios were run with ``make -j11`` on a clean checkout of the
-commit that brought the cluster stage's watermark pacing, on the machine
-of the project (15 cores, load about 30 from other work). The shared
-Verilator build of the device took 194 s, and all eleven scenarios ran in
-43 s of wall time. The results are listed below.
+The CI scenarios were run with ``make -j11`` on a clean checkout with the
+cluster stage's watermark pacing at 8 of 64 cycles, on the machine of the
+project (15 cores, load about 10 from other work). The shared Verilator
+build of the device took 266 s (126 s at a lower load), and all eleven
+scenarios ran in 56 s of wall time. The results are listed below.
 
 =========================  ======  ====  ======================================================
 Target                     Result  Time  Cause of a failure
 =========================  ======  ====  ======================================================
-test-top-nominal           pass    29 s
-test-top-pause             pass    29 s
-test-top-errors            pass    26 s
-test-top-drift             pass    31 s
-test-top-reset-word-left   pass    32 s
-test-top-reset-word-right  pass    31 s
-test-top-reset-core        fail    42 s  The close that follows the reset carries the module
+test-top-nominal           pass    42 s
+test-top-pause             pass    39 s
+test-top-errors            pass    35 s
+test-top-drift             pass    39 s
+test-top-reset-word-left   pass    45 s
+test-top-reset-word-right  pass    39 s
+test-top-reset-core        fail    54 s  The close that follows the reset carries the module
                                          time from before the restart, so the frame drains
                                          for about 430 us instead of 25 us, and the frame
                                          gets no closing marker.
-test-top-reset-ref         fail    34 s  Module time restarts at 0 while the sorters, engines
+test-top-reset-ref         fail    41 s  Module time restarts at 0 while the sorters, engines
                                          and merger keep the old time base. Hits of the open
                                          frame come out with times near 2^32 after its
                                          closing marker, hits stay held in the sorters and
                                          merger, and no chip balances at the end.
-test-top-reset-sys         fail    33 s  The SDRAM controller repeats its 200 us power-up
+test-top-reset-sys         fail    40 s  The SDRAM controller repeats its 200 us power-up
                                          wait without refresh, and the SDRAM model reports
                                          the refresh rate. Both frames compare correctly.
-test-top-reset-rx0         pass    33 s
-test-top-reset-rx1         pass    32 s
+test-top-reset-rx0         pass    39 s
+test-top-reset-rx1         pass    39 s
 =========================  ======  ====  ======================================================
 
-top-long-sustained was run once on the same commit and fails. Its run of
-1138 us of simulated time took 47 s. Over 180 us of the frame the seam
+top-long-sustained was run once on the same checkout and fails. Its run
+of 1132 us of simulated time took 54 s. Over 180 us of the frame the seam
 merger took a word from engine 1 only every 88 clk_core cycles, so that
-engine's merger port was blocked in 98 % of the cycles (7 % by the
-watermark pacing) and its sorter in 44 %. Of the 23,958 hits, 9,126 were dropped as out_of_range
-and 11,450 as overload, and 3,382 were clustered. The counters balance.
-top-long-peak was not run.
+engine's merger port was blocked in 98 % of the cycles (3 % by the
+watermark pacing) and its sorter in 46 %. Of the 23,958 hits, 9,307 were
+dropped as out_of_range and 10,380 as overload, and 4,271 were clustered.
+The counters balance. top-long-peak was not run.
 
 6 Model Checks
 ==============
