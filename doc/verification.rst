@@ -346,3 +346,8 @@ each other on different lanes could reach the sorter in the other order,
 which no cut covers. The SDRAM write data leave without t_co (Section
 2.3), so the write hold at the SDRAM is checked with less margin than the
 board has, and only the lowest t_co of the budget is simulated.
+
+The bench runs in Verilator only. The chip, PHY and code-table models use
+functions with output and ref arguments and queues of arrays, which
+Icarus 13 does not accept. The device itself compiles in Icarus, so the
+four-state run needs a smaller bench of its own or reworked models.
