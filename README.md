@@ -110,11 +110,23 @@ known failures; a listed target that starts to pass fails the run until it is ta
 | test-eth-request-order | requests run in the order their parsing ends, not the order their frames passed the FCS check (interface, Section 5) |
 | test-cluster-r5, test-cluster-r8, test-cluster-reuse, test-cluster-traffic | the merger drops a seam or corner pixel that fires again before the facing engine's watermark settles its first edge-map entry, and the blackout then drops the earlier union too; every drop is whole and counted |
 | test-cluster-restart | a module-time restart under running engines raises the merger's protocol error and loses a hit uncounted |
-| test-top-reset-core | after a clk_core reset in mid-traffic the frame does not finish draining |
-| test-top-reset-ref | after a clk_ref reset in mid-traffic records and counters differ from the model |
-| test-top-reset-sys | a clk_sys reset in mid-traffic leaves the SDRAM with a command that breaks its timing in the model |
+| test-top-reset-core | after a clk_core reset in an open frame the close event keeps the module time from before the restart, so draining takes about 430 us instead of at most 25 us, and the closing marker is lost |
+| test-top-reset-ref | after a clk_ref reset module time restarts at 0 while the sorters' release points and the merger's watermarks keep the old time base, so hits of the open frame come out after its closing marker and counters do not balance |
+| test-top-reset-sys | after a clk_sys reset the SDRAM controller repeats its 200 us power-up wait without refresh, which the SDRAM model reports as a refresh-rate error; both frames compare correctly |
 
 ### Unbuilt parts and weaknesses
+
+- The stated rates are not shown. `top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam photons)
+  ran once and clustered 4,271 of 23,958 hits: the merger's port of engine 1 was blocked 98 % of
+  the time, so 10,380 hits were dropped whole as overload and 9,307 as out of range in the
+  backed-up sorters. `top-long-peak` was not run.
+- The seam merger's idle output is true only in its waiting state, so continuous watermark words
+  kept frames from draining. rtl/top/cluster_stage.sv works around it by holding watermark words
+  back in the last 8 of every 64 cycles, which can only delay a release.
+- A calibration answer is paired with the latest loopback edge, including the shutter opening,
+  without the 10 us limit of the specification (Section 13.1), and a negative round trip becomes 0.
+- SHUTTER_STATUS bit 4 stays set for about 64 us after a clk_core reset while the merger clears its
+  edge map, which the register description does not say.
 
 - Release checks not built or not run: the routed-delay check of the crossing list, the smoke test
   on the synthesized netlist, the four-state Icarus run of the whole device, the
