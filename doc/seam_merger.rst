@@ -44,7 +44,7 @@ out_valid          out    logic                out_data valid
 out_ready          in     logic                divider takes out_data
 overload_add       out    [127:0]              hits dropped in this cycle, 16 bits per chip
 protocol_error     out    logic                sticky PROTOCOL_ERROR status
-idle               out    logic                no union held, no word or record pending
+idle               out    logic                nothing held that can lead to a record or drop
 =================  =====  ===================  ==============================================
 
 Every ready output is low while rst is high and while the edge map is cleared
@@ -221,25 +221,58 @@ abandoned, with its size counted as overload once SUM_Q has arrived. The hits
 that it had already entered stay as poison and no union it touched is dropped.
 A DOWN word always sets the degraded bit.
 
+3.8 Idle
+--------
+
+The idle output is registered and is asserted while the merger holds nothing
+that can still lead to a record or an overload drop. Every condition in the
+table below must hold in the cycle before.
+
+=====================  ===============================================================
+Condition              Meaning
+=====================  ===============================================================
+no union               all 64 rows are on the free list, so no OPEN or DROPPED root
+no record              out_valid is low
+no fragment            between fragments, and the sequencer waits or decodes or
+                       dispatches a WMARK or DOWN word
+no word taken          no word other than WMARK or DOWN is taken in that cycle
+no blackout            no engine has a blackout
+no poison              every poison entry left behind is settled
+=====================  ===============================================================
+
+A WMARK or DOWN word never leaves the word steps, so the steady watermarks of
+the eight engines keep the merger idle. Any other word clears idle in the
+cycle after it is taken rather than a cycle later at its decode, so idle is
+never high while the merger works on a word that has already left its engine.
+
+Poison entries are left in the edge map by a dropped fragment, a POISON word,
+a fragment lost for want of a free row and a fragment abandoned after a
+protocol error. Such an entry still drops a later neighbour until it is
+settled (Section 3.2). Only the latest stamp of these entries and the union of
+their facing chips are kept, and the poison condition holds once each of
+those chips' watermark stamp less W lies above that stamp. It can therefore
+hold idle low somewhat longer than the entries themselves need.
+
 4 Storage
 =========
 
 The stores and their sizes are listed below.
 
-=================  ============================  =============  ===============
-Store              Contents                      Size           Cell
-=================  ============================  =============  ===============
-edge map           valid, poison, row, stamp     5120 x 24      8 block RAMs
-union words        Section 3.4                   512 x 72       2 block RAMs
-root table         root row                      64 x 6         distributed
-row table          state, absorbed rows, split   64 x 4         distributed
-free list          free rows in order of release 64 x 6         distributed
-watermarks         coarse ticks                  8 x 28         distributed
-watermark stamps   low 16 bits less W            8 x 16         registers
-watermark stamps   low 16 bits, for clearing     8 x 16         distributed
-blackouts          active, limit, epoch          8 x 19         registers, dist.
-touched mask       roots touched by a fragment   64             registers
-=================  ============================  =============  ===============
+=================  ==============================  =============  ===============
+Store              Contents                        Size           Cell
+=================  ==============================  =============  ===============
+edge map           valid, poison, row, stamp       5120 x 24      8 block RAMs
+union words        Section 3.4                     512 x 72       2 block RAMs
+root table         root row                        64 x 6         distributed
+row table          state, absorbed rows, split     64 x 4         distributed
+free list          free rows in order of release   64 x 6         distributed
+watermarks         coarse ticks                    8 x 28         distributed
+watermark stamps   low 16 bits less W              8 x 16         registers
+watermark stamps   low 16 bits, for clearing       8 x 16         distributed
+blackouts          active, limit, epoch            8 x 19         registers, dist.
+touched mask       roots touched by a fragment     64             registers
+poison left        latest stamp, facing chips      16 + 8         registers
+=================  ==============================  =============  ===============
 
 The edge map of the protocol section needs 5120 x 24 = 122,880 bits, which is
 7 block RAMs of 18,432 bits by capacity alone. At a depth of 5120 a block RAM

@@ -1615,6 +1615,62 @@ module seam_merger
     end
   end
 
-  assign idle = step == S_WAIT && free_count == (ROW_ID_W + 1)'(ROWS) && !out_valid && fragment_step == F_BETWEEN;
+  // ==========================================================================
+  // Idle
+  // ==========================================================================
+  // Poison left in the edge map by a dropped, lost or abandoned fragment
+  // still drops a later neighbour, so idle waits until every facing engine's
+  // watermark has passed it. Only the latest stamp and the union of the
+  // facing chips are kept, which can hold idle back a little longer.
+  logic                    poison_left;
+  logic [STAMP_W-1:0]      poison_left_stamp;
+  logic [CHIPS-1:0]        poison_left_facing;
+  logic                    poison_pending;
+  logic [STAMP_W-1:0]      poison_stamp;
+  logic [CHIPS-1:0]        poison_facing;
+  logic                    poison_passed;
+
+  assign poison_left        = (step == S_DROP_FINISH && !busy) ||
+                              (step == S_COMMIT && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
+                               !touched_any && free_count == '0) ||
+                              (step == S_DISPATCH && (!expected_held || stale_held) && fragment_step != F_BETWEEN);
+  assign poison_left_stamp  = step == S_DROP_FINISH && !drop_fragment ? word_stamp : fragment_last;
+  assign poison_left_facing = step == S_DROP_FINISH && !drop_fragment ? facing_held : fragment_facing;
+
+  always_comb begin
+    poison_passed = 1'b1;
+    for (int f = 0; f < CHIPS; f++)
+      if (poison_facing[f] && !later(mark_floor[f], poison_stamp))
+        poison_passed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      poison_pending <= 1'b0;
+      poison_facing  <= '0;
+    end else if (poison_left) begin
+      poison_pending <= 1'b1;
+      poison_facing  <= poison_facing | poison_left_facing;
+      if (!poison_pending || later(poison_left_stamp, poison_stamp)) poison_stamp <= poison_left_stamp;
+    end else if (poison_pending && poison_passed) begin
+      poison_pending <= 1'b0;
+      poison_facing  <= '0;
+    end
+  end
+
+  // WMARK and DOWN words leave the merger idle. Any other word ends idle in
+  // the cycle after it is taken, not at its decode, so idle never shows
+  // while a word that has already left its engine is being worked on.
+  logic                    mark_word;
+  logic                    mark_taken;
+  logic                    word_steps;
+
+  assign mark_word  = kind == KIND_WMARK || kind == KIND_DOWN;
+  assign mark_taken = in_word[WORD_W-1 -: 4] == KIND_WMARK || in_word[WORD_W-1 -: 4] == KIND_DOWN;
+  assign word_steps = step == S_WAIT || ((step == S_DECODE || step == S_DISPATCH) && mark_word);
+
+  always_ff @(posedge clk)
+    idle <= !rst && word_steps && !(accept && !mark_taken) && fragment_step == F_BETWEEN &&
+            free_count == (ROW_ID_W + 1)'(ROWS) && !out_valid && blackout == '0 && !poison_pending;
 
 endmodule

@@ -61,26 +61,6 @@ module cluster_stage
   end
 
   // ==========================================================================
-  // Watermark pacing
-  // ==========================================================================
-  // Watermark words wait during the last 8 of every 64 cycles. The merger
-  // reports idle only while it waits for a word, and with eight engines
-  // sending a watermark on every tick it never waits, so the frame would
-  // never drain. Holding a watermark back only delays a release.
-  logic [5:0]                         pace;
-  logic [CHIPS-1:0]                   mark_held;
-  logic [CHIPS-1:0]                   paced_valid;
-  logic [CHIPS-1:0]                   paced_ready;
-
-  always_ff @(posedge clk) pace <= rst ? '0 : pace + 6'd1;
-
-  for (genvar chip = 0; chip < CHIPS; chip++) begin : g_pace
-    assign mark_held[chip]   = (&pace[5:3]) && merge_word[chip][MERGE_WORD_W-1 -: 4] == WORD_WMARK;
-    assign paced_valid[chip] = merge_valid[chip] && !mark_held[chip];
-    assign merge_ready[chip] = paced_ready[chip] && !mark_held[chip];
-  end
-
-  // ==========================================================================
   // Seam merger
   // ==========================================================================
   logic                         shutter_was_open;
@@ -98,8 +78,8 @@ module cluster_stage
     .join_window    (join_window),
     .frame_start    (frame_start),
     .engine_word    (merge_word),
-    .engine_valid   (paced_valid),
-    .engine_ready   (paced_ready),
+    .engine_valid   (merge_valid),
+    .engine_ready   (merge_ready),
     .out_data       (cluster_data[CHIPS]),
     .out_valid      (cluster_valid[CHIPS]),
     .out_ready      (cluster_ready[CHIPS]),

@@ -58,6 +58,7 @@ counts are from simulation with one-hit fragments and W = 4.
 | 27 | watermark stamps kept less W from each WMARK, no adder after the edge-map RAM | 125.02 MHz | 4,132 | 10 | 2,142 |
 | 28 | edge map split at entry 4096, a two-way select after the RAMs | 116.12 MHz | 4,089 | 10 | 2,141 |
 | 29 | one row decoder shared by setting and clearing the touched mask | 119.01 MHz | 4,073 | 10 | 2,141 |
+| 30 | idle registered, held through WMARK and DOWN words, poison left in the edge map tracked | 116.75 MHz | 4,258 | 10 | 2,167 |
 
 **Run 1.** The edge map's block RAM has no output register, so its data came
 4.26 ns after the clock and went through the stamp add, the watermark compare
@@ -188,17 +189,46 @@ r5_epoch_seam_repeat, r8_pixel_twice_seam, seam_reuse_8, seam_reuse_20,
 time_restart and random_corners, with the same messages that the run 4
 merger gives on the same cases.
 
+**Run 30.** The idle output had been true only in the waiting step. Because
+the next word is taken during a dispatch, the per-tick WMARK words of eight
+engines kept the merger out of that step even with no union held, and frames
+did not drain. The cluster stage had held watermark words back in the last 8
+of every 64 cycles to get around it. Idle is now a register that stays high
+through the decode and dispatch of a WMARK or DOWN word and also requires no
+blackout and no unsettled poison left by a dropped, lost or abandoned
+fragment. The cluster stage passes the merger words straight through again.
+The worst path of seed 1 ends at the row-table write data, as in run 29, and
+does not pass through idle. A synthesis without the poison term gives 405 CCU2C and 3,024 LUT4
+against 477 and 3,064 with it, so nearly all of the 185 added LUT4 are its
+eight stamp compares and its latest-stamp compare. The same netlist placed and
+routed with seeds 2 to 5 and otherwise the same options reaches 118.93,
+118.84, 120.58 and 120.88 MHz.
+
+    clk-to-q  0.40  0.40 Source root_split_TRELLIS_FF_Q.Q
+    setup     0.00  8.56 Source info_of.1.2$DPRAM_COMB3.WD
+
+    Info:     Total LUT4s:      4258/83640     5%
+    Info:               DP16KD:      10/    208     4%
+    Info:           TRELLIS_FF:    2167/  83640     2%
+    Info: Max frequency for clock 'clk': 116.75 MHz (PASS at 80.00 MHz)
+
+On run 30, test-merge-smoke, test-merge-protocol, test-cluster-icarus and the
+same 16 test-cluster lists pass, and r5, r8, reuse, restart and traffic fail on
+the same cases and messages as on run 29. The rate bench still takes 52 cycles
+per fragment.
+
 ## Open
 
-The merger meets the clock with its margin on all five seeds that were run
-(112.04 MHz at the lowest) and still misses two limits.
+The merger meets the clock with its margin on all five seeds of run 30 (116.75
+MHz at the lowest) and still misses two limits.
 
-The size is 4,073 LUT4 against 2,500. Tracing every LUT to the registers it
-feeds gives about 1,210 for the word datapath and the product, 760 for the
-edge-map lookup and scrubber, 290 for the input select, 380 for watermarks,
-blackouts and order checks, 240 for the row tables, 140 for the overload
-counts and 1,060 for the sequencer, the release scan and logic shared between
-them. No single part is large enough that removing it would reach the
+The size is 4,258 LUT4 against 2,500, of which about 185 are the idle logic of
+run 30 and the rest were split as follows on run 29. Tracing every LUT to the
+registers it feeds gives about 1,210 for the word datapath and the product,
+760 for the edge-map lookup and scrubber, 290 for the input select, 380 for
+watermarks, blackouts and order checks, 240 for the row tables, 140 for the
+overload counts and 1,060 for the sequencer, the release scan and logic shared
+between them. No single part is large enough that removing it would reach the
 budget.
 
 The block RAM count is 10 against 6. The edge map of the protocol section
