@@ -217,6 +217,21 @@ same 16 test-cluster lists pass, and r5, r8, reuse, restart and traffic fail on
 the same cases and messages as on run 29. The rate bench still takes 52 cycles
 per fragment.
 
+The top-level scenarios test-top-nominal, test-top-pause and
+test-top-reset-word-left pass with the pacing removed, so frames still drain.
+top-long-sustained was run once and still fails on merger throughput, but the
+merger now takes more of the load. Its counts before and after run 30 are
+listed below. Both runs balance the counters over the 23,958 hits.
+
+| Hits of top-long-sustained | Pacing, last 8 of 64 cycles | Run 30, no pacing |
+|---|---|---|
+| clustered | 4,271 | 6,627 |
+| out_of_range | 9,307 | 7,850 |
+| overload | 10,380 | 9,481 |
+
+The run 30 figures were taken on a working tree that also held uncommitted
+changes to the record path and the time base.
+
 ## Open
 
 The merger meets the clock with its margin on all five seeds of run 30 (116.75
