@@ -66,6 +66,8 @@ module sdram_ctrl
   end
 
   localparam int INIT_REFRESHES = 2;
+  // covers tRAS of a row and tRFC of a refresh cut short by the reset
+  localparam int REPEAT_WAIT    = 16;
   localparam int BURST_WORDS    = CHUNK_WORDS;
   localparam int WRITE_END      = BURST_WORDS - 1 + T_WR;
 
@@ -82,6 +84,11 @@ module sdram_ctrl
   logic [3:0]  command;
   logic        last_was_read;
   logic        capture_busy;
+
+  // Set after the first initialisation and cleared only by configuration. A
+  // later clk_sys reset finds the device powered and refreshed, so it skips
+  // the 200 us power-up wait, which would otherwise break the refresh rate.
+  logic        powered = 1'b0;
 
   assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
   assign sdram_cke = 1'b1;
@@ -130,7 +137,7 @@ module sdram_ctrl
     if (rst) begin
       state          <= INIT_WAIT;
       after_wait     <= INIT_WAIT;
-      timer          <= 16'(INIT_CYCLES - 1);
+      timer          <= powered ? 16'(REPEAT_WAIT - 1) : 16'(INIT_CYCLES - 1);
       init_refreshes <= 2'(INIT_REFRESHES);
       ready          <= 1'b0;
       burst_write    <= 1'b0;
@@ -188,7 +195,8 @@ module sdram_ctrl
         end
 
         IDLE: begin
-          ready <= 1'b1;
+          ready   <= 1'b1;
+          powered <= 1'b1;
           if (refresh_due) begin
             command    <= CMD_REFRESH;
             timer      <= 16'(T_RFC - 1);

@@ -42,7 +42,7 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the eleven listed below. It does not yet fit the device, so no whole-device place and route has
+the ten listed below. It does not yet fit the device, so no whole-device place and route has
 completed. The table below gives what is met and what is open, with the run record that holds the
 figures and the commit that last changed that record. The unit timing runs are out of context on
 grade 8.
@@ -56,11 +56,11 @@ grade 8.
 | Time sorter at 107 MHz on seeds 1 to 4, 1,293 LUTs and 3 EBR | met | runs/sort-ooc | 383bfa2 |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
-| Seam merger at 112 to 122 MHz | met; size open | runs/merge-ooc | 7275c9b |
+| Seam merger at 116.75 to 120.88 MHz | met; size open | runs/merge-ooc | f8c7da6 |
 | Cluster engine at 80 MHz (89.7 to 96.6 MHz) | met; 107 MHz aim and size open | runs/engine-ooc | f31246e |
 | Ethernet unit at 125 MHz (126 MHz) | met; 167 MHz aim and size open | runs/eth-ooc | f00a9f6 |
 | Register unit at 125 and 80 MHz | met; clk_sys aim and size open | runs/regs-ooc | 6ba94ce |
-| Top-level scenarios against the reference model | 8 of 11 pass | `make test` | |
+| Top-level scenarios against the reference model | 9 of 11 pass | `make test` | |
 | Line coverage by the top-level scenarios, 86.82 % | open, target 90 % | runs/coverage | 2b82b5a |
 | Four-state Icarus run, no unknown control output after reset | met on an idle board | runs/xcheck | 3538428 |
 | Whole device placed and routed on grade 8 | open, does not fit (115 % of logic) | runs/device-g8 | e82194e |
@@ -91,8 +91,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
    inputs can each add a 16-bit value every cycle, which fixes about 1,950 LUTs of accumulators.
 6. The Ethernet unit is 5,327 LUTs against 5,000, and clk_sys reaches 126 MHz out of context
    against the 167 MHz aim; 125 MHz is met (runs/eth-ooc).
-7. The seam merger is 4,073 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc, two
-   attempts; it now routes at 112 to 122 MHz out of context on seeds 1 to 5). The edge map of the
+7. The seam merger is 4,258 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc, two
+   attempts; it routes at 116.75 to 120.88 MHz out of context on seeds 1 to 5). The edge map of the
    protocol alone needs 7 block RAMs by capacity. A one-hit fragment takes 37 to 52 cycles against
    the 16-cycle fragment rate of a noisy seam pixel pair (R6), so such a pair backs up into its two
    engines.
@@ -113,17 +113,14 @@ known failures; a listed target that starts to pass fails the run until it is ta
 | test-cluster-restart | a module-time restart under running engines raises the merger's protocol error and loses a hit uncounted |
 | test-top-reset-core | after a clk_core reset in an open frame the close event keeps the module time from before the restart, so draining takes about 430 us instead of at most 25 us, and the closing marker is lost |
 | test-top-reset-ref | after a clk_ref reset module time restarts at 0 while the sorters' release points and the merger's watermarks keep the old time base, so hits of the open frame come out after its closing marker and counters do not balance |
-| test-top-reset-sys | after a clk_sys reset the SDRAM controller repeats its 200 us power-up wait without refresh, which the SDRAM model reports as a refresh-rate error; both frames compare correctly |
 
 ### Unbuilt parts and weaknesses
 
 - The stated rates are not shown. `top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam photons)
-  ran once and clustered 4,271 of 23,958 hits: the merger's port of engine 1 was blocked 98 % of
-  the time, so 10,380 hits were dropped whole as overload and 9,307 as out of range in the
-  backed-up sorters. `top-long-peak` was not run.
-- The seam merger's idle output is true only in its waiting state, so continuous watermark words
-  kept frames from draining. rtl/top/cluster_stage.sv works around it by holding watermark words
-  back in the last 8 of every 64 cycles, which can only delay a release.
+  ran once at commit f8c7da6 and clustered 6,627 of 23,958 hits: the merger cannot take the
+  fragments as fast as the engines send them, so 9,481 hits were dropped whole as overload and
+  7,850 as out of range in the backed-up sorters, with every counter balanced (runs/merge-ooc).
+  `top-long-peak` was not run.
 - A calibration answer is paired with the latest loopback edge, including the shutter opening,
   without the 10 us limit of the specification (Section 13.1), and a negative round trip becomes 0.
 - SHUTTER_STATUS bit 4 stays set for about 64 us after a clk_core reset while the merger clears its
