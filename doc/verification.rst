@@ -274,8 +274,8 @@ top-long-peak            100 us with all eight chips at link peak, seed 405     
 5.1 Results
 -----------
 
-The CI scenarios were run with ``make -j11`` on a clean checkout with the
-cluster stage's watermark pacing at 8 of 64 cycles, on the machine of the
+The CI scenarios were run with ``make -j11`` on a clean checkout of commit
+0ae71ba, with the cluster stage's watermark pacing at 8 of 64 cycles, on the machine of the
 project (15 cores, load about 10 from other work). The shared Verilator
 build of the device took 266 s (126 s at a lower load), and all eleven
 scenarios ran in 56 s of wall time. The results are listed below.
@@ -312,6 +312,12 @@ engine's merger port was blocked in 98 % of the cycles (3 % by the
 watermark pacing) and its sorter in 46 %. Of the 23,958 hits, 9,307 were
 dropped as out_of_range and 10,380 as overload, and 4,271 were clustered.
 The counters balance. top-long-peak was not run.
+
+Two later changes moved these results. The merger's idle output was fixed
+and the pacing removed (commit 624d609), after which top-long-sustained
+clustered 6,627 hits, dropping 7,850 as out_of_range and 9,481 as overload.
+The SDRAM controller now skips the power-up wait after a clk_sys reset,
+after which test-top-reset-sys passes.
 
 6 Model Checks
 ==============
