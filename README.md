@@ -18,7 +18,7 @@ make ci
 committed pinout, checks every port against the LPF in the packed netlist, and runs the
 planted-fault check. `.ci/run` installs the packages it needs, checks the FPGA tools and calls it.
 Outside CI, `make full` runs the out-of-context timing runs, the pinout proof, the long top-level
-runs and the divider sweep, `make pnr` places and routes the whole device (`SPEED`, `SEED`), and
+runs, the line coverage, the four-state Icarus run of the device and the divider sweep, `make pnr` places and routes the whole device (`SPEED`, `SEED`), and
 `make model` runs the Murphi models.
 
 `build/` holds every result and is never committed. One command rebuilds each result from the
