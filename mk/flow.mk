@@ -44,6 +44,9 @@ pack: $(SYNTH_DIR)/$(TOP).json $(LPF)
 pnr: $(SYNTH_DIR)/$(TOP).json $(LPF)
 	scripts/flow/pnr.sh $(SPEED) $(SEED) $< $(LPF) $(PNR_DIR)/seed$(SEED)
 
+# the committed seed and three others, side by side, for a release
+FULL += pnr-seeds
+
 pnr-seeds: $(SYNTH_DIR)/$(TOP).json $(LPF)
 	for seed in $(SEEDS); do \
 	    scripts/flow/pnr.sh $(SPEED) $$seed $< $(LPF) $(PNR_DIR)/seed$$seed & \
