@@ -311,11 +311,20 @@ always completes.
 
 A reset of clk_ref zeroes module time and lowers the line. A frame that it
 cuts is closed in clk_core at the last module time seen before the restart,
-and no sorter release is compared for that drain. A reset of clk_core
-closes the frame in clk_core, asks clk_ref to restart module time, and
-holds the draining flag high while it lasts. A reset of clk_sys returns the
-settings to their reset values and sends a close to clk_ref when the line is
-still high.
+and no sorter release is compared for that drain. A reset of clk_sys returns
+the settings to their reset values and sends a close to clk_ref when the line
+is still high.
+
+A reset of clk_core holds the draining flag high and asks clk_ref to restart
+module time. If the shutter was open, clk_ref lowers the line at the restart
+edge and sends a close with T_close in the count of the frame, just before
+the restart. shutter_open in clk_core has no reset and stays high until that
+close arrives, and record_time stays at 0 meanwhile, so no periodic marker
+falls due. The accept point keeps its copy of shutter_open through the reset
+as well and writes the closing marker with this T_close on the falling
+edge. The sorters restart with module time, so close_time is set to 0 for
+them, which is where the new count began as the line fell. Their release
+points pass it after the 20 us hold of the sorter.
 
 6 Module Time
 =============
@@ -330,7 +339,8 @@ clk_ref cycle for the Gray register, one clk_core cycle of sampling and
 five clk_core cycles of flops and decode).
 
 record_time equals module_time except in the cycle in which shutter_open
-changes, where it carries O or T_close. The record path takes its marker
+changes, where it carries O or T_close, and while a frame cut by a clk_core
+reset waits for its close, where it is 0. The record path takes its marker
 time from record_time, so the opening and closing markers hold the exact
 times.
 
@@ -439,3 +449,10 @@ description, or depend on other units.
   block a write. mdio_busy must therefore rise within two clk_sys cycles
   of mdio_start.
 * BALANCE at 0x0034 is not in the register map of the specification.
+* After a clk_core reset in an open frame, clk_core waits for the close
+  from clk_ref. A close handed to the crossing in the few cycles before the
+  reset is cleared by its joint reset and is not sent again, and the frame
+  then stays open in clk_core until the next close command.
+* A reset of clk_ref alone restarts module time while the sorters, engines
+  and merger keep the old time base, so the frame that it cuts does not
+  balance.

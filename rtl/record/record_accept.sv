@@ -128,13 +128,20 @@ module record_accept
   assign period_event = shutter_open && shutter_last && record_time[PERIOD_LOG2] != period_last;
   assign new_events   = {close_event, 1'b0, period_event, open_event};
 
+  // shutter_last has no reset. The frame stays open across a reset of this
+  // domain until its close arrives, and the closing marker is written on that
+  // falling edge.
+  initial shutter_last = 1'b0;
+
+  always_ff @(posedge clk)
+    shutter_last <= shutter_open;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       event_reason          <= '0;
       drop_pending          <= 1'b0;
       marker_time           <= '0;
       dropped_records       <= '0;
-      shutter_last          <= 1'b0;
       period_last           <= 1'b0;
       overflow              <= 1'b0;
       starting              <= 1'b1;
@@ -145,7 +152,6 @@ module record_accept
       record_dropped        <= 1'b0;
       marker_written        <= 1'b0;
     end else begin
-      shutter_last <= shutter_open;
       period_last  <= record_time[PERIOD_LOG2];
       if (fifo_ready)
         starting <= 1'b0;

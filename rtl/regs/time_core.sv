@@ -121,6 +121,7 @@ module time_core
   logic              apply_open;
   logic              apply_close;
   logic              restarted;
+  logic              closing;
   logic [17:0]       open_time;
   logic [10:0]       drain_timer;
   logic              check_release;
@@ -134,7 +135,7 @@ module time_core
 
   // Module time that runs backwards means clk_ref was reset. An open frame
   // is then closed at the last time seen, and no sorter time is compared.
-  assign restarted = accept && advance[TICK_W-1] && shutter_open;
+  assign restarted = accept && advance[TICK_W-1] && shutter_open && !closing;
 
   // registered, so the drain ends one cycle after the last release
   always_ff @(posedge clk) begin
@@ -142,9 +143,16 @@ module time_core
       released[c] <= chip_down[c] || $signed(release_time[c] - close_time) > 0;
   end
 
+  // A reset of this domain in an open frame leaves shutter_open high until
+  // the close from clk_ref arrives, so the accept point sees the falling edge
+  // and writes the closing marker with T_close of the old count. record_time
+  // stays at 0 meanwhile to avoid a periodic marker. The restarted sorters
+  // are compared with 0, where the new count began as the line fell.
+  initial shutter_open = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      shutter_open  <= 1'b0;
+      closing       <= shutter_open;
       close_valid   <= 1'b1;
       close_time    <= '0;
       open_time     <= '0;
@@ -153,7 +161,8 @@ module time_core
       check_release <= 1'b0;
       record_time   <= '0;
     end else begin
-      record_time <= {ticks, 4'b0};
+      if (!closing)
+        record_time <= {ticks, 4'b0};
 
       if (apply_open) begin
         shutter_open <= 1'b1;
@@ -162,8 +171,10 @@ module time_core
         record_time  <= event_time;
       end else if (apply_close || restarted) begin
         shutter_open  <= 1'b0;
+        closing       <= 1'b0;
         close_valid   <= 1'b1;
-        close_time    <= apply_close ? event_time[TIME_W-1:0] : {ticks[TIME_W-5:0], 4'b0};
+        close_time    <= closing     ? '0 :
+                         apply_close ? event_time[TIME_W-1:0] : {ticks[TIME_W-5:0], 4'b0};
         record_time   <= apply_close ? event_time : {ticks, 4'b0};
         draining      <= 1'b1;
         drain_timer   <= 11'(DRAIN_CYCLES);
@@ -171,7 +182,7 @@ module time_core
       end else if (draining) begin
         if (drain_timer != '0)
           drain_timer <= drain_timer - 1'b1;
-        else if (pipeline_empty && (!check_release || &released))
+        else if (pipeline_empty && !closing && (!check_release || &released))
           draining <= 1'b0;
       end
     end
