@@ -417,7 +417,8 @@ The following are not covered by the smoke test: resets of clk_ref and
 clk_word_right, a reset of clk_sys during a counter clear or a counter read,
 counter reads during a clear, a second clk_core reset before the loss of
 the first is taken, the 48-bit carry of a counter, MDIO and network register
-writes and their replies, and the offsets.
+writes and their replies, and the offsets. A clk_core reset in an open frame
+is checked only by the top-level scenario test-top-reset-core.
 
 10 Open Points
 ==============
@@ -453,6 +454,10 @@ description, or depend on other units.
   from clk_ref. A close handed to the crossing in the few cycles before the
   reset is cleared by its joint reset and is not sent again, and the frame
   then stays open in clk_core until the next close command.
+* After a clk_core reset, pipeline_empty stays low for about 64 us while
+  the seam merger clears its edge map, so the drain ends about 64 us after
+  the reset instead of within the 25 us of the specification. The sorter
+  release points pass the close about 24 us after the reset.
 * A reset of clk_ref alone restarts module time while the sorters, engines
   and merger keep the old time base, so the frame that it cuts does not
   balance.

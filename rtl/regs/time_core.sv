@@ -164,6 +164,10 @@ module time_core
       if (!closing)
         record_time <= {ticks, 4'b0};
 
+      // only a close ends it, because restarted is held off meanwhile
+      if (apply_close)
+        closing <= 1'b0;
+
       if (apply_open) begin
         shutter_open <= 1'b1;
         close_valid  <= 1'b0;
@@ -171,7 +175,6 @@ module time_core
         record_time  <= event_time;
       end else if (apply_close || restarted) begin
         shutter_open  <= 1'b0;
-        closing       <= 1'b0;
         close_valid   <= 1'b1;
         close_time    <= closing     ? '0 :
                          apply_close ? event_time[TIME_W-1:0] : {ticks[TIME_W-5:0], 4'b0};
