@@ -134,6 +134,49 @@ A run 20 registered the counter done and value once more. clk_sys fell to
 clocks 231.4 and 226.3 MHz, 7,774 LUTs), so the change was taken back and the
 committed design is the one of run 19.
 
+## Close after a clk_core reset
+
+A clk_core reset in an open frame lost the closing marker and left the frame
+draining for about 430 us. clk_ref timed the close in the count of the frame
+(260,704 fine bins in test-top-reset-core), and clk_core compared the
+restarted sorter release points with it. shutter_open in clk_core and the
+accept point's copy of it were both cleared by the reset, so no falling edge
+reached the accept point. shutter_open and that copy now have no reset, so
+the frame stays open in clk_core until the close arrives and gets its
+closing marker at that time, and the sorters are compared with 0. A probe
+bound into time_core for one run of the scenario (not committed) gave these
+times:
+
+    probe 409.815 us: rst 0 open 0 closing 0 draining 1 check 1 released 11111111 empty 0 timer 1640 close_time 0
+    probe 433.428 us: rst 0 open 0 closing 0 draining 1 check 1 released 11111111 empty 0 timer 0 close_time 0
+    probe 473.702 us: rst 0 open 0 closing 0 draining 0 check 1 released 11111111 empty 1 timer 0 close_time 0
+
+The release points pass the close 24.1 us after the reset. pipeline_empty
+rises only 64.2 us after it, while the seam merger clears its edge map, so
+the drain still ends later than the 25 us of the specification.
+
+The first version cleared the new closing flag in the close branch, which
+put the 44-bit step check in front of its reset input (clk_core 119.2 MHz,
+run 21). Clearing it on the close alone gave run 22. Both runs are compared
+with run 19 below.
+
+| Figure       | Target    | Run 19 | Run 21 | Run 22 |
+|--------------|-----------|--------|--------|--------|
+| clk_sys      | 167 MHz   | 151.5  | 141.9  | 137.4  |
+| clk_core     | 107 MHz   | 137.7  | 119.2  | 122.1  |
+| clk_ref      | 53 MHz    | 141.2  | 133.9  | 146.9  |
+| clk_word[0]  | 160 MHz   | 219.5  | 226.2  | 218.9  |
+| clk_word[1]  | 160 MHz   | 209.0  | 218.3  | 227.8  |
+| LUTs         | 3,000     | 7,761  | 7,730  | 7,736  |
+| EBR          | 4         | 4      | 4      | 4      |
+
+The clk_core path of run 22 still starts at the Gray decode and now ends on
+the enable of record_time, 8.19 ns against 9.35 ns. clk_sys lost 14 MHz
+without a change in its own logic, which is within the spread between runs
+noted below. Only seed 1 was run. The closing-marker path was checked in
+test-top-reset-core, test-top-nominal and the record path tests, and the
+clk_ref restart of test-top-reset-ref still fails as before.
+
 ## What is still missed
 
 clk_sys misses its aim of 167 MHz by about 10 %. Its best figure is
