@@ -152,7 +152,7 @@ times:
     probe 473.702 us: rst 0 open 0 closing 0 draining 0 check 1 released 11111111 empty 1 timer 0 close_time 0
 
 The release points pass the close 24.1 us after the reset. pipeline_empty
-rises only 64.2 us after it, while the seam merger clears its edge map, so
+rises only 64.4 us after it, while the seam merger clears its edge map, so
 the drain still ends later than the 25 us of the specification.
 
 The first version cleared the new closing flag in the close branch, which
