@@ -42,7 +42,7 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the ten listed below. It does not yet fit the device, so no whole-device place and route has
+the nine listed below. It does not yet fit the device, so no whole-device place and route has
 completed. The table below gives what is met and what is open, with the run record that holds the
 figures and the commit that last changed that record. The unit timing runs are out of context on
 grade 8.
@@ -59,8 +59,8 @@ grade 8.
 | Seam merger at 116.75 to 120.88 MHz | met; size open | runs/merge-ooc | f8c7da6 |
 | Cluster engine at 80 MHz (89.7 to 96.6 MHz) | met; 107 MHz aim and size open | runs/engine-ooc | f31246e |
 | Ethernet unit at 125 MHz (126 MHz) | met; 167 MHz aim and size open | runs/eth-ooc | f00a9f6 |
-| Register unit at 125 and 80 MHz | met; clk_sys aim and size open | runs/regs-ooc | 6ba94ce |
-| Top-level scenarios against the reference model | 9 of 11 pass | `make test` | |
+| Register unit at 125 and 80 MHz | met; clk_sys aim and size open | runs/regs-ooc | 7195028 |
+| Top-level scenarios against the reference model | 10 of 11 pass | `make test` | |
 | Line coverage by the top-level scenarios, 86.82 % | open, target 90 % | runs/coverage | 2b82b5a |
 | Four-state Icarus run, no unknown control output after reset | met on an idle board | runs/xcheck | 3538428 |
 | Whole device placed and routed on grade 8 | open, does not fit (115 % of logic) | runs/device-g8 | e82194e |
@@ -86,8 +86,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
 3. The engine routes out of context at 89.7 to 96.6 MHz on three seeds against the 107 MHz aim
    (clk_core is 80 MHz and is met).
 4. The link receiver is 1,118 logic cells per chip against 600 (runs/link-ooc, two attempts).
-5. The register unit is 7,761 LUTs against 3,000, and clk_sys reaches 151.5 MHz out of context
-   against the 167 MHz aim (runs/regs-ooc, two attempts). 32 per-chip and 18 per-port counter
+5. The register unit is 7,736 LUTs against 3,000, and clk_sys reaches 137.4 MHz out of context
+   against the 167 MHz aim (runs/regs-ooc, two attempts; 125 MHz is met). 32 per-chip and 18 per-port counter
    inputs can each add a 16-bit value every cycle, which fixes about 1,950 LUTs of accumulators.
 6. The Ethernet unit is 5,327 LUTs against 5,000, and clk_sys reaches 126 MHz out of context
    against the 167 MHz aim; 125 MHz is met (runs/eth-ooc).
@@ -111,7 +111,6 @@ known failures; a listed target that starts to pass fails the run until it is ta
 | test-eth-request-order | requests run in the order their parsing ends, not the order their frames passed the FCS check (interface, Section 5) |
 | test-cluster-r5, test-cluster-r8, test-cluster-reuse, test-cluster-traffic | the merger drops a seam or corner pixel that fires again before the facing engine's watermark settles its first edge-map entry, and the blackout then drops the earlier union too; every drop is whole and counted |
 | test-cluster-restart | a module-time restart under running engines raises the merger's protocol error and loses a hit uncounted |
-| test-top-reset-core | after a clk_core reset in an open frame the close event keeps the module time from before the restart, so draining takes about 430 us instead of at most 25 us, and the closing marker is lost |
 | test-top-reset-ref | after a clk_ref reset module time restarts at 0 while the sorters' release points and the merger's watermarks keep the old time base, so hits of the open frame come out after its closing marker and counters do not balance |
 
 ### Unbuilt parts and weaknesses
@@ -124,7 +123,10 @@ known failures; a listed target that starts to pass fails the run until it is ta
 - A calibration answer is paired with the latest loopback edge, including the shutter opening,
   without the 10 us limit of the specification (Section 13.1), and a negative round trip becomes 0.
 - SHUTTER_STATUS bit 4 stays set for about 64 us after a clk_core reset while the merger clears its
-  edge map, which the register description does not say.
+  edge map, so the drain after such a reset lasts longer than the specification's 25 us.
+- A close command handed to the clk_ref to clk_core crossing in the few cycles before a clk_core
+  reset is dropped by the crossing's joint reset, and the frame then stays open in clk_core until
+  the next close command.
 
 - Release checks not built or not run: the routed-delay check of the crossing list, the smoke test
   on the synthesized netlist and the seeds 2 to 4 of the whole device. The four-state Icarus run
