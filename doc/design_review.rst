@@ -65,9 +65,9 @@ R13    A chip returns inside a missed attempt and is back  serious   Attempts st
                                                                      unconfirmed words are dropped as link_lost    passes.
                                                                      (3.4, 3.5).
 R14    A reset of clk_sys alone restarts one FIFO pointer  serious   Crossing FIFOs reset as one unit by           test-link-crossing, test-record-resets and
-       and sends 13 records twice, and clears the                    handshake, and counters ignore domain resets  test-top-reset-word-left and -right: pass.
-       counters mid-frame.                                           (12).                                         test-top-reset-core, -ref and -sys: fail
-                                                                                                                   (known issues).
+       and sends 13 records twice, and clears the                    handshake, and counters ignore domain resets  test-top-reset-word-left, -right, -core,
+       counters mid-frame.                                           (12).                                         -sys, -rx0 and -rx1: pass.
+                                                                                                                   test-top-reset-ref: fails (known issue).
 R15    With no commas at link peak, one bit error makes a  serious   A comma at least every 256 words, commas      test-link-unit (D28.5-to-K28.5 flip) and
        false comma, and every later word is garbage with             only at word boundaries, reframing on two     test-top-errors: pass.
        no error count.                                               agreeing commas (3.2).
