@@ -148,5 +148,17 @@ known failures; a listed target that starts to pass fails the run until it is ta
   (12.8 us) are counted under no drop reason.
 - The link retrain takes 256 D + 125.6 us in the RTL against the specification's 256 D + 117.2 us;
   both stay within 1 ms at the largest dwell of 400 cycles (965.1 us measured).
+- The engine's pipeline departs from the Murphi pipeline model in five places (merge target, row
+  release after output, close test timing, late relabels and flags, registered free entry and
+  row); doc/cluster_engine.rst argues each, and none is model-checked.
+- Under overload nearly every accepted record follows a drop and so brings its own after-drop
+  marker, as the specification's admission rule asks (1,408 markers for 3,177 records in the
+  record smoke test).
+- Each Ethernet port holds two register requests; a third that arrives while both are busy is
+  dropped with no reply and no count, a limit the specification does not state.
+- The divider clamps the time offset at 2^23 - 1 with the saturated flag, where the reference
+  model takes it modulo 2^32; only sums that no cluster of the links can reach tell them apart.
+- read_slang evaluates default arms of a case inside a constant function used to fill a memory
+  as if they always matched; test-link-rom guards the one table built that way.
 - With time-ordered input one hit can touch at most four clusters, so the six-cluster case of R8 is
   tested as a four-row merge plus later joins.
