@@ -19,7 +19,7 @@ test:
 	@scripts/run_tests.sh $(TESTS)
 
 # --------------------------------------------------------------- CI
-ci: lint test synth pack plant-check
+ci: lint test synth pack crossings plant-check
 
 # --------------------------------------------------------------- outside CI
 full: $(FULL)

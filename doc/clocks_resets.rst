@@ -129,63 +129,78 @@ and it also applies to the skew between the bits, so that no two changes
 meet in one sampling window. The block that holds each crossing is named
 in parentheses.
 
-====  ======================  ======================  ==================================================  ===============  ==========
-No.   From                    To                      Signals                                             Synchronizer     Bound
-====  ======================  ======================  ==================================================  ===============  ==========
-1     clk_word_left           clk_core                words of chips 0 to 3, one FIFO of 16 x 49 per      cdc_fifo x 4     8.33 ns
-                                                      chip (link_receiver)
-2     clk_word_right          clk_core                words of chips 4 to 7, one FIFO of 16 x 49 per      cdc_fifo x 4     8.33 ns
-                                                      chip (link_receiver)
-3     clk_word_left, _right   clk_core                chip_up per chip, which gives chip_down to the      sync_bits        12.5 ns
-                                                      sorter, engine and merger (ccu_core)
-4     clk_word_left, _right   clk_core                running totals of link_error, link_lost and         handshake_xfer   12.5 ns
-                                                      training attempts per chip (word_side)
-5     clk_word_left, _right   clk_sys                 lane flags, taps, window ends and measured delays,  handshake_xfer   8.0 ns
-                                                      one copy per field (word_side)
-6     clk_word_left, _right   clk_sys                 prbs_request per chip (word_side)                   sync_bits        8.0 ns
-7     clk_sys                 clk_word_left, _right   mode_done toggle per chip (word_side, and again in  sync_bits        8.33 ns
-                                                      link_training)
-8     clk_sys                 clk_word_left, _right   TRAIN_DWELL, LOSS_ERRORS, LOSS_SILENCE,             handshake_xfer   8.33 ns
-                                                      calibration toggle (word_side)
-9     clk_ref                 clk_core                module time, Gray count of coarse ticks             sync_bits        12.5 ns
-                                                      (time_core)
-10    clk_ref                 clk_core                frame events with O and T_close (ccu_regs)          handshake_xfer   12.5 ns
-11    clk_ref                 clk_sys                 shutter line, calibration busy (ccu_regs)           sync_bits        8.0 ns
-12    clk_sys                 clk_ref                 shutter open and close, calibration start           handshake_xfer   25 ns
-                                                      (ccu_regs)
-13    clk_core                clk_ref                 module time restart after a clk_core reset          handshake_xfer   25 ns
-                                                      (ccu_regs)
-14    clk_sys                 clk_core                JOIN_WINDOW, PILEUP_THRESHOLD, offset terms         handshake_xfer   12.5 ns
-                                                      (ccu_regs)
-15    clk_core                clk_sys                 DOWN_TIME, degraded and offset valid bits           handshake_xfer   8.0 ns
-                                                      (ccu_regs)
-16    clk_core                clk_sys                 frame draining (ccu_regs)                           sync_bits        8.0 ns
-17    clk_sys                 clk_core                counter request: index, clear and tag (ccu_regs)    handshake_xfer   12.5 ns
-18    clk_core                clk_sys                 counter reply: 48-bit value and tag (ccu_regs)      handshake_xfer   8.0 ns
-19    clk_core                clk_sys                 BALANCE bits (ccu_regs)                             sync_bits        8.0 ns
-20    clk_core                clk_sys                 records and markers, 512 x 96 in EBR (record_path)  cdc_fifo         8.0 ns
-21    clk_sys                 clk_core                running count of FIFO entries read or discarded     handshake_xfer   12.5 ns
-                                                      (record_path)
-22    clk_core                clk_sys                 record FIFO full, SDRAM_STATUS bit 3 (record_path)  sync_bits        8.0 ns
-23    clk_rx0, clk_rx1        clk_sys                 committed pointer of the frame store of each port   handshake_xfer   8.0 ns
-                                                      (eth_rx_buffer)
-24    clk_sys                 clk_rx0, clk_rx1        consumed pointer of the frame store of each port    handshake_xfer   8.0 ns
-                                                      (eth_rx_buffer)
-25    clk_rx0, clk_rx1        clk_sys                 receive clock divider bit, PORT_STATUS bit 0        sync_bits        8.0 ns
-                                                      (eth_rx_buffer)
-26    PLL A and PLL B lock    clk_sys                 CLOCK_STATUS lock bits (ccu_regs)                   sync_bits        8.0 ns
-27    PLL A lock, clk_sys     osc_25m                 PLL A lock and word-clock reset requests of the     sync_bits        40 ns
-                                                      edge start sequence (ccu_io)
-28    PLL lock, clk_sys       every domain            domain resets from lock and DOMAIN_RESET (ccu_io)   reset_sync       period of
-                                                                                                                           the domain
-====  ======================  ======================  ==================================================  ===============  ==========
+====  ==============================  ==============================  ==================================================  ===============  ==========
+No.   From                            To                              Signals                                             Synchronizer     Bound
+====  ==============================  ==============================  ==================================================  ===============  ==========
+1     clk_word_left                   clk_core                        words of chips 0 to 3, one FIFO of 16 x 49 per      cdc_fifo x 4     8.33 ns
+                                                                      chip (link_receiver)
+2     clk_word_right                  clk_core                        words of chips 4 to 7, one FIFO of 16 x 49 per      cdc_fifo x 4     8.33 ns
+                                                                      chip (link_receiver)
+3     clk_word_left, clk_word_right   clk_core                        chip_up per chip, which gives chip_down to the      sync_bits        12.5 ns
+                                                                      sorter, engine and merger (ccu_core)
+4     clk_word_left, clk_word_right   clk_core                        running totals of link_error, link_lost and         handshake_xfer   12.5 ns
+                                                                      training attempts per chip (word_side)
+5     clk_word_left, clk_word_right   clk_sys                         lane flags, taps, window ends and measured delays,  handshake_xfer   8.0 ns
+                                                                      one copy per field (word_side)
+6     clk_word_left, clk_word_right   clk_sys                         prbs_request per chip (word_side)                   sync_bits        8.0 ns
+7     clk_sys                         clk_word_left, clk_word_right   mode_done toggle per chip (word_side, and again in  sync_bits        8.33 ns
+                                                                      link_training)
+8     clk_sys                         clk_word_left, clk_word_right   TRAIN_DWELL, LOSS_ERRORS, LOSS_SILENCE,             handshake_xfer   8.33 ns
+                                                                      calibration toggle (word_side)
+9     clk_ref                         clk_core                        module time, Gray count of coarse ticks             sync_bits        12.5 ns
+                                                                      (time_core)
+10    clk_ref                         clk_core                        frame events with O and T_close (ccu_regs)          handshake_xfer   12.5 ns
+11    clk_ref                         clk_sys                         shutter line, calibration busy (ccu_regs)           sync_bits        8.0 ns
+12    clk_sys                         clk_ref                         shutter open and close, calibration start           handshake_xfer   25 ns
+                                                                      (ccu_regs)
+13    clk_core                        clk_ref                         module time restart after a clk_core reset          handshake_xfer   25 ns
+                                                                      (ccu_regs)
+14    clk_sys                         clk_core                        JOIN_WINDOW, PILEUP_THRESHOLD, offset terms         handshake_xfer   12.5 ns
+                                                                      (ccu_regs)
+15    clk_core                        clk_sys                         DOWN_TIME, degraded and offset valid bits           handshake_xfer   8.0 ns
+                                                                      (ccu_regs)
+16    clk_core                        clk_sys                         frame draining (ccu_regs)                           sync_bits        8.0 ns
+17    clk_sys                         clk_core                        counter request: index, clear and tag (ccu_regs)    handshake_xfer   12.5 ns
+18    clk_core                        clk_sys                         counter reply: 48-bit value and tag (ccu_regs)      handshake_xfer   8.0 ns
+19    clk_core                        clk_sys                         BALANCE bits (ccu_regs)                             sync_bits        8.0 ns
+20    clk_core                        clk_sys                         records and markers, 512 x 96 in EBR (record_path)  cdc_fifo         8.0 ns
+21    clk_sys                         clk_core                        running count of FIFO entries read or discarded     handshake_xfer   12.5 ns
+                                                                      (record_path)
+22    clk_core                        clk_sys                         record FIFO full, SDRAM_STATUS bit 3 (record_path)  sync_bits        8.0 ns
+23    clk_rx0, clk_rx1                clk_sys                         committed pointer of the frame store of each port   handshake_xfer   8.0 ns
+                                                                      (eth_rx_buffer)
+24    clk_sys                         clk_rx0, clk_rx1                consumed pointer of the frame store of each port    handshake_xfer   8.0 ns
+                                                                      (eth_rx_buffer)
+25    clk_rx0, clk_rx1                clk_sys                         receive clock divider bit, PORT_STATUS bit 0        sync_bits        8.0 ns
+                                                                      (eth_rx_buffer)
+26    pll_lock                        clk_sys                         CLOCK_STATUS lock bits (ccu_regs)                   sync_bits        8.0 ns
+27    pll_lock, clk_sys               osc_25m                         PLL A lock and word-clock reset requests of the     sync_bits        40 ns
+                                                                      edge start sequence (ccu_io)
+28    pll_lock, clk_sys               clk_core, clk_ref, clk_rx0,     resets of clk_core, clk_ref and the receive         reset_sync       none
+                                      clk_rx1                         clocks from lock and DOMAIN_RESET (ccu_io)
+29    pll_lock                        clk_sys                         clk_sys reset from PLL B lock (ccu_io)              reset_sync       none
+30    clk_sys, osc_25m                clk_word_left, clk_word_right   word-clock resets from DOMAIN_RESET and the edge    reset_sync       none
+                                                                      start sequence (ccu_io)
+====  ==============================  ==============================  ==================================================  ===============  ==========
 
 The FIFO memories of rows 1, 2 and 20 and the frame stores of row 23 are
 read only after the write pointer has passed two flops, so their data
-paths must meet one read clock period. The read data of the SDRAM do not
-cross, because they are captured on clk_sys. Note that no run has yet
-checked the routed delays against these bounds. The out-of-context runs of
-the units report their crossing paths without a bound.
+paths must meet one read clock period. A handshake_xfer or cdc_fifo row
+also covers the acknowledge or read pointer that returns to the source
+domain, with the same bound. The read data of the SDRAM do not cross,
+because they are captured on clk_sys. PLL lock is not a clock and a
+domain reset is asserted asynchronously and released through three flops,
+so rows 26, 28, 29 and 30 and the lock input of row 27 have no routed
+bound.
+
+scripts/check_crossings.py reads this table. On the synthesized netlist
+it finds every path from a flop, memory or PLL lock output of one domain
+to a clocked input of another, fails when one ends neither in a
+sync_bits or reset_sync stage nor starts at handshake_xfer's held word or
+a FIFO memory, and fails when a pair of domains is found that no row
+lists or a row lists a pair that has no path. Given nextpnr timing
+reports, it also compares the worst routed path of each listed pair with
+the row's bound.
 
 3 Resets
 ========

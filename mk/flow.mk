@@ -44,13 +44,24 @@ pack: $(SYNTH_DIR)/$(TOP).json $(LPF)
 pnr: $(SYNTH_DIR)/$(TOP).json $(LPF)
 	scripts/flow/pnr.sh $(SPEED) $(SEED) $< $(LPF) $(PNR_DIR)/seed$(SEED)
 
-# the committed seed and three others, side by side, for a release
+# The committed seed and three others run side by side. A release needs the
+# committed seed and at least one other to pass, and all four are reported.
 FULL += pnr-seeds
 
 pnr-seeds: $(SYNTH_DIR)/$(TOP).json $(LPF)
+	mkdir -p $(PNR_DIR)
 	for seed in $(SEEDS); do \
-	    scripts/flow/pnr.sh $(SPEED) $$seed $< $(LPF) $(PNR_DIR)/seed$$seed & \
+	    scripts/flow/pnr.sh $(SPEED) $$seed $< $(LPF) $(PNR_DIR)/seed$$seed \
+	        > $(PNR_DIR)/seed$$seed.out 2>&1 & \
 	done; wait
+	@passed=0; for seed in $(SEEDS); do \
+	    tail -n 1 $(PNR_DIR)/seed$$seed.out; \
+	    grep -q '^PASS pnr' $(PNR_DIR)/seed$$seed.out && passed=$$((passed + 1)); \
+	done; \
+	grep -q '^PASS pnr' $(PNR_DIR)/seed$(SEED).out \
+	    || { echo "FAIL pnr-seeds: committed seed $(SEED) failed"; exit 1; }; \
+	[ $$passed -ge 2 ] || { echo "FAIL pnr-seeds: no seed but the committed one passed"; exit 1; }; \
+	echo "PASS pnr-seeds: $$passed of $(words $(SEEDS)) seeds"
 
 # ---------------------------------------------------------------- planted faults
 plant-check: synth
