@@ -35,6 +35,7 @@ synth: $(SYNTH_DIR)/$(TOP).json
 pack: $(SYNTH_DIR)/$(TOP).json $(LPF)
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json $< --lpf $(LPF) --pack-only \
+	    --pre-pack scripts/flow/prepack.py \
 	    --write $(BUILD)/pack/packed.json --log $(BUILD)/pack/pack.log
 	@grep -q 'TRELLIS_COMB: *[0-9]*/ *83640 ' $(BUILD)/pack/pack.log \
 	    || { echo "FAIL pack: the log does not report the LFE5U-85F logic"; exit 1; }

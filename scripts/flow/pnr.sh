@@ -16,10 +16,11 @@ mkdir -p "$outdir"
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" \
     --json "$netlist" --lpf "$lpf" \
     --seed "$seed" --placer static \
+    --pre-pack scripts/flow/prepack.py \
     --report "$outdir/report.json" \
     --write "$outdir/routed.json" \
     --textcfg "$outdir/bretten_ccu.config" \
-    --log "$outdir/pnr.log" > /dev/null 2>&1
+    --log "$outdir/pnr.log" > "$outdir/pnr.stdout" 2>&1
 routed=$?
 echo "nextpnr exit status $routed" > "$outdir/status.txt"
 
