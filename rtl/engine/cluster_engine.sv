@@ -34,20 +34,16 @@ module cluster_engine
   // ==========================================================================
   // State
   // ==========================================================================
-  typedef enum logic [1:0] { PHASE_SEARCH, PHASE_ISSUE, PHASE_MERGE, PHASE_DROP } phase_t;
+  typedef enum logic [2:0] {
+    PHASE_SEARCH, PHASE_ISSUE, PHASE_MERGE, PHASE_DROP, PHASE_SPLIT
+  } phase_t;
 
-  // live-hit store
+  // live-hit store, a ring in arrival order
+  logic [ENTRY_W:0]      head, tail;
+  logic [STORE-1:0]      head_slot, tail_slot;
   logic [STORE-1:0]      entry_valid;
   logic [STORE-1:0]      entry_region;
-  logic [STORE-1:0]      entry_dead;
-  logic [STORE-1:0]      entry_split;
-  logic [STORE-1:0]      entry_parity;
-  logic [6:0]            entry_x_pair  [STORE];
-  logic [7:0]            entry_x_shift [STORE];
-  logic [6:0]            entry_y_pair  [STORE];
-  logic [7:0]            entry_y_shift [STORE];
-  logic [AGE_W-1:0]      entry_time    [STORE];
-  logic [ROW_ID_W-1:0]   entry_row     [STORE];
+  logic [ROW_ID_W-1:0]   entry_row [STORE];
 
   // open-cluster rows
   logic [ROWS-1:0]       row_open;
@@ -65,6 +61,8 @@ module cluster_engine
   phase_t                phase;
   logic [TICK_W-1:0]     now;
   logic [STORE-1:0]      pending;
+  logic [STORE-1:0]      pending_first;
+  logic [STORE-1:0]      split_pending;
   logic [ROW_ID_W-1:0]   op_target;
   list_t                 op_list;
   logic                  op_edge;
@@ -80,6 +78,27 @@ module cluster_engine
     logic [TICK_W-1:0] difference;
     difference = a - b;
     return difference[TICK_W-1] ? a : b;
+  endfunction
+
+  // The base is the item tick less W + 1. A live entry is at most 47 ticks
+  // old when it is compared, so the difference lies in -16 .. 46 and is read
+  // modulo 64: 48 and above is inside the window, 1 to 46 has expired.
+  function automatic logic expired(input logic [AGE_W-1:0] base, input logic [AGE_W-1:0] tick);
+    logic [AGE_W-1:0] late;
+    late = base - tick;
+    return !(late[AGE_W-1] && late[AGE_W-2]) && late != '0;
+  endfunction
+
+  function automatic logic recent(input logic [AGE_W-1:0] base, input logic [AGE_W-1:0] tick);
+    logic [AGE_W-1:0] late;
+    late = base - tick;
+    return late[AGE_W-1] && late[AGE_W-2];
+  endfunction
+
+  function automatic logic touches(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] difference;
+    difference = a - b;
+    return difference == 8'd0 || difference == 8'd1 || difference == 8'hFF;
   endfunction
 
   // ==========================================================================
@@ -154,8 +173,20 @@ module cluster_engine
   );
 
   // ==========================================================================
-  // Item and search
+  // Item, expiry and scan
   // ==========================================================================
+  typedef struct packed {
+    logic [7:0]          x;
+    logic [7:0]          y;
+    logic [AGE_W-1:0]    tick;
+    logic                parity;
+  } probe_t;
+
+  typedef struct packed {
+    logic [AGE_W-1:0]    tick;
+    logic [ROW_ID_W-1:0] row;
+  } order_t;
+
   logic                  take;
   logic                  take_hit;
   hit_t                  hit;
@@ -163,76 +194,200 @@ module cluster_engine
   logic [TICK_W-1:0]     step;
   logic                  jump;
   logic                  backwards;
-  logic [7:0]            hit_x, hit_y;
   logic                  hit_edge;
-  logic [STORE-1:0]      near, adjacent, same_epoch, neighbour, across, expire;
-  logic [STORE-1:0]      match;
-  logic                  region_touch;
-  logic                  box_touch;
-  logic                  region_active;
   logic                  poison_hit_full;
+  logic [TICK_W-1:0]     reference;
+  logic [AGE_W-1:0]      base;
+  logic                  parity;
+  logic [7:0]            probe_x, probe_y;
+
+  hit_t                  staged_hit;
+  logic [TICK_W-1:0]     staged_tick;
+  logic                  staged_edge;
+  logic                  staged_box;
+  logic                  staged_across;
+  logic                  staged_region;
+  logic [7:0]            staged_x_from, staged_y_from;
+
+  logic                  sweeping;
+  logic                  settling;
+  logic                  settle_hit;
+  logic [GROUP_W-1:0]    sweep_group;
+  logic [GROUP_W-1:0]    sweep_last;
+  logic [GROUP_W-1:0]    group;
+  logic [GROUP_W-1:0]    last_group;
+  logic                  probing;
+  logic                  held;
+  logic                  sweep_done;
+  logic                  to_issue;
+
+  logic                  insert;
+  logic                  store_full;
+  logic                  nonempty;
+  logic [ENTRY_W:0]      tail_next;
+  logic                  flushing;
+  logic [ENTRY_W:0]      flush_mark;
+  order_t                order_tail;
+  logic [AGE_W-1:0]      next_tick;
+  logic                  tail_due, next_due, due_after;
+  logic                  pop;
 
   assign hit       = sort_data.hit;
   assign item_tick = hit.t[TIME_W-1:FINE_W];
   assign step      = item_tick - now;
   assign jump      = |step[TICK_W-1:5];
   assign backwards = step[TICK_W-1];
-  assign hit_x     = hit.x[7:0];
-  assign hit_y     = hit.y[7:0];
   assign hit_edge  = seam_x(hit.x) || seam_y(hit.y);
 
-  assign sort_ready = !rst && phase == PHASE_SEARCH && !poison_hit_full;
+  // A new item is taken only when the last one has left the search, so
+  // every entry is at most W + 1 ticks behind now when the next one arrives.
+  assign sort_ready = !rst && phase == PHASE_SEARCH && !sweeping && !settling && !poison_hit_full;
   assign take       = sort_valid && sort_ready;
   assign take_hit   = take && sort_data.kind == SORT_HIT;
 
-  // Ages are six bits wide. Every entry still live is at most W + 1 ticks
-  // old, so any step below 32 ticks keeps ages below 48, and a longer one
-  // expires the whole store. Each entry then needs one subtraction, of its
-  // time from the item tick less W + 1. The result lies in -16 .. 45 and is
-  // read modulo 64, where 48 and above is inside the window and 1 to 47 has
-  // expired.
-  logic [AGE_W-1:0]      age_base;
-  logic [7:0]            hit_x_before, hit_y_before;
-  logic [7:0]            hit_x_shift, hit_y_shift;
+  assign reference  = take ? item_tick : now;
+  assign base       = reference[AGE_W-1:0] - AGE_W'(window) - 1'b1;
+  assign parity     = reference[COARSE_W];
+  assign probe_x    = take ? hit.x[7:0] : staged_hit.x[7:0];
+  assign probe_y    = take ? hit.y[7:0] : staged_hit.y[7:0];
 
-  assign age_base     = item_tick[AGE_W-1:0] - AGE_W'(window) - 1'b1;
-  assign hit_x_before = hit_x - 1'b1;
-  assign hit_y_before = hit_y - 1'b1;
+  // ---------------------------------------------------------------- ring pointers
+  assign nonempty   = head != tail;
+  assign store_full = head[ENTRY_W] != tail[ENTRY_W] && head[ENTRY_W-1:0] == tail[ENTRY_W-1:0];
+  assign tail_next  = tail + 1'b1;
 
-  // Two pixels are at most one apart exactly when they share a pair
-  // {2k, 2k + 1} or a shifted pair {2k - 1, 2k}, so each entry keeps both
-  // pair numbers and the test is two equalities per axis.
-  assign hit_x_shift  = {1'b0, hit_x[7:1]} + hit_x[0];
-  assign hit_y_shift  = {1'b0, hit_y[7:1]} + hit_y[0];
+  // tick and row of the two oldest entries, even and odd entries apart
+  order_t                order_even [STORE/2];
+  order_t                order_odd  [STORE/2];
+  order_t                order_write;
+
+  always_ff @(posedge clk) begin
+    if (insert && !head[0]) order_even[head[ENTRY_W-1:1]] <= order_write;
+    if (insert &&  head[0]) order_odd[head[ENTRY_W-1:1]]  <= order_write;
+  end
+
+  // An even tail reads both banks at tail / 2, an odd one the even bank a
+  // word further on, so each bank has one read address.
+  order_t                even_read, odd_read;
+
+  assign even_read  = order_even[tail_next[ENTRY_W-1:1]];
+  assign odd_read   = order_odd[tail[ENTRY_W-1:1]];
+  assign order_tail = tail[0] ? odd_read : even_read;
+  assign next_tick  = tail[0] ? even_read.tick : odd_read.tick;
+
+  // ---------------------------------------------------------------- expiry at the tail
+  // Entries leave in order from the tail, one per search cycle. A jump of
+  // 32 ticks or more expires every entry older than the item, and those are
+  // flushed without a time test.
+  assign tail_due  = nonempty && ((flushing && tail != flush_mark) || expired(base, order_tail.tick));
+  assign next_due  = tail_next != head &&
+                     ((flushing && tail_next != flush_mark) || expired(base, next_tick));
+  assign due_after = tail_due && next_due;
+  assign pop       = phase == PHASE_SEARCH && tail_due;
+
+  // ---------------------------------------------------------------- scan lanes
+  // Lane k holds the entries whose index is k modulo BANKS, so one read of
+  // every lane covers one group of consecutive entries.
+  probe_t                probe_write;
+  logic [BANKS-1:0]      lane_near;
+  logic [BANKS-1:0]      lane_across;
+
+  assign probing    = take_hit || sweeping;
+  assign held       = sweeping || settling;
+  assign group      = sweeping ? sweep_group : tail[ENTRY_W-1:BANK_W];
+  assign last_group = store_full ? tail[ENTRY_W-1:BANK_W] - 1'b1
+                                 : GROUP_W'((head[ENTRY_W-1:0] - 1'b1) >> BANK_W);
+
+  for (genvar lane = 0; lane < BANKS; lane++) begin : g_lane
+    probe_t bank [GROUPS];
+    probe_t entry;
+    logic   near;
+
+    always_ff @(posedge clk) begin
+      if (insert && head[BANK_W-1:0] == BANK_W'(lane)) bank[head[ENTRY_W-1:BANK_W]] <= probe_write;
+    end
+
+    assign entry             = bank[group];
+    assign near              = recent(base, entry.tick) && touches(entry.x, probe_x) && touches(entry.y, probe_y);
+    assign lane_near[lane]   = near && entry.parity == parity;
+    assign lane_across[lane] = near && entry.parity != parity;
+  end
+
+  // ---------------------------------------------------------------- results over the groups
+  // The first match in scan order is kept one-hot, so the issue starts
+  // without a priority chain over the whole store.
+  logic [STORE-1:0]      found_near, found_across, found_first;
+  logic [STORE-1:0]      near_now, across_now, match_now, first_now;
+  logic                  found_any;
 
   always_comb begin
+    logic [BANKS-1:0] group_match;
+    logic [BANKS-1:0] group_first;
     for (int e = 0; e < STORE; e++) begin
-      logic [AGE_W-1:0] late;
-      logic             in_window;
-      late          = age_base - entry_time[e];
-      in_window     = late[AGE_W-1] && late[AGE_W-2];
-      near[e]       = entry_valid[e] && !entry_dead[e] && in_window;
-      expire[e]     = entry_valid[e] && (jump || (!in_window && late != '0));
-      adjacent[e]   = (entry_x_pair[e] == hit_x[7:1] || entry_x_shift[e] == hit_x_shift) &&
-                      (entry_y_pair[e] == hit_y[7:1] || entry_y_shift[e] == hit_y_shift);
-      same_epoch[e] = entry_parity[e] == item_tick[COARSE_W];
+      logic in_group;
+      in_group      = probing && GROUP_W'(e / BANKS) == group;
+      near_now[e]   = entry_valid[e] && ((held && found_near[e])   || (in_group && lane_near[e % BANKS]));
+      across_now[e] = entry_valid[e] && ((held && found_across[e]) || (in_group && lane_across[e % BANKS]));
+    end
+    match_now = near_now & ~entry_region;
+    for (int k = 0; k < BANKS; k++) group_match[k] = match_now[{group, BANK_W'(k)}];
+    group_first = group_match & (~group_match + 1'b1);
+    first_now   = found_first;
+    if (!(held && found_any)) begin
+      first_now = '0;
+      for (int k = 0; k < BANKS; k++) first_now[{group, BANK_W'(k)}] = probing && group_first[k];
     end
   end
 
-  // neighbour vectors
-  // A jump of 32 ticks or more leaves no neighbour. It clears the results
-  // at their registers instead of entering every entry's test, because the
-  // step is a 28-bit subtraction.
-  assign neighbour = near & adjacent & same_epoch;
-  assign across    = near & adjacent & ~same_epoch;
-  assign match     = neighbour & ~entry_region;
+  assign sweep_done = sweeping ? sweep_group == sweep_last : (jump || !nonempty || group == last_group);
+  assign to_issue  = phase == PHASE_SEARCH && !due_after &&
+                     ((probing && sweep_done && !(take && jump)) || (settling && settle_hit));
 
-  // box test
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweeping  <= 1'b0;
+      settling  <= 1'b0;
+      flushing  <= 1'b0;
+      found_any <= 1'b0;
+    end else if (phase == PHASE_SEARCH) begin
+      if (probing) begin
+        found_near   <= take && jump ? '0 : near_now;
+        found_across <= take && jump ? '0 : across_now;
+        found_first  <= first_now;
+        found_any    <= !(take && jump) && |match_now;
+        sweeping     <= !sweep_done;
+        sweep_group   <= group + 1'b1;
+      end
+      if (take) begin
+        sweep_last  <= last_group;
+        settle_hit <= take_hit;
+      end
+      if (take && jump) begin
+        flushing   <= 1'b1;
+        flush_mark <= head;
+      end else if (tail == flush_mark) begin
+        flushing   <= 1'b0;
+      end
+      if ((take && !take_hit) || (probing && sweep_done)) settling <= due_after || (take && jump);
+      else if (settling && !due_after)                  settling <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------- box test
   // The box keeps its low edges less one (x_from, y_from), so the touch needs
   // no adders. The time since the box's last hit is found once per item and
   // its expiry kept for the search cycles that follow.
+  logic [7:0]            hit_x, hit_y;
+  logic [7:0]            hit_x_before, hit_y_before;
   logic [TICK_W-1:0]     box_since;
   logic                  box_recent, box_expired;
+  logic                  box_touch;
+  logic                  region_active;
+
+  assign hit_x        = hit.x[7:0];
+  assign hit_y        = hit.y[7:0];
+  assign hit_x_before = hit_x - 1'b1;
+  assign hit_y_before = hit_y - 1'b1;
 
   assign box_since   = item_tick - box_last;
   assign box_recent  = box_since[TICK_W-1] || (~|box_since[TICK_W-2:5] && box_since[4:0] <= window);
@@ -243,34 +398,28 @@ module cluster_engine
                      hit_x >= box_x_from && (hit_x == 8'd0 || hit_x_before <= box_x_high) &&
                      hit_y >= box_y_from && (hit_y == 8'd0 || hit_y_before <= box_y_high);
 
-  assign region_touch  = (!jump && |(neighbour & entry_region)) || box_touch;
   assign region_active = box_active || |(entry_valid & entry_region);
 
-  // search results wait one cycle for the issue
-  hit_t                  staged_hit;
-  logic [TICK_W-1:0]     staged_tick;
-  logic                  staged_edge;
-  logic                  staged_across;
-  logic                  staged_region;
-  logic [7:0]            staged_x_from, staged_y_from;
-  logic [7:0]            staged_x_shift, staged_y_shift;
-
+  // the item waits here for the issue
   always_ff @(posedge clk) begin
     if (take_hit) begin
       staged_hit     <= hit;
       staged_tick    <= item_tick;
       staged_edge    <= hit_edge;
-      staged_across  <= !jump && |across;
-      staged_region  <= region_touch;
+      staged_box     <= box_touch;
       staged_x_from  <= hit_x == 8'd0 ? 8'd0 : hit_x_before;
       staged_y_from  <= hit_y == 8'd0 ? 8'd0 : hit_y_before;
-      staged_x_shift <= hit_x_shift;
-      staged_y_shift <= hit_y_shift;
+    end
+    if (to_issue) begin
+      staged_across  <= |across_now;
+      staged_region  <= |(near_now & entry_region) || (take ? box_touch : staged_box);
     end
   end
 
+  assign probe_write = {staged_hit.x[7:0], staged_hit.y[7:0], staged_tick[AGE_W-1:0], staged_tick[COARSE_W]};
+
   // ==========================================================================
-  // Selection for issue, merge and drop
+  // Selection for issue, merge, drop and split
   // ==========================================================================
   function automatic logic [ROW_ID_W-1:0] row_index(input logic [ROWS-1:0] one_hot);
     logic [ROW_ID_W-1:0] index;
@@ -279,8 +428,6 @@ module cluster_engine
     return index;
   endfunction
 
-  logic [STORE-1:0]      expiry_pick;
-  logic [STORE-1:0]      pending_first;
   logic [STORE-1:0]      select_from;
   logic [STORE-1:0]      select_entry;
   logic                  select_any;
@@ -321,42 +468,24 @@ module cluster_engine
 
   assign select_rest   = select_from & ~select_mates;
 
-  // next expiry, picked a cycle ahead
-  always_ff @(posedge clk) begin
-    logic [STORE-1:0] candidates;
-    candidates = entry_valid & entry_dead;
-    if (phase == PHASE_SEARCH) candidates = candidates & ~expiry_pick;
-    if (rst) expiry_pick <= '0;
-    else     expiry_pick <= lowest(candidates);
-  end
-
   // ==========================================================================
-  // Free store entry and free row
+  // Free row
   // ==========================================================================
-  // Both are registered in the search cycle for the issue that follows it,
-  // from the store after the search's own expiry and the rows after its
-  // releases, so they are exact when the issue uses them.
-  logic [STORE-1:0]      free_entry;
-  logic                  store_full;
+  // Registered in every search cycle from the rows after their releases, so
+  // it is exact when the issue uses it.
   logic [ROWS-1:0]       free_row_mask;
   logic [ROW_ID_W-1:0]   free_row;
   logic                  rows_full;
   logic [ROWS-1:0]       release_mask;
 
   always_ff @(posedge clk) begin
-    logic [STORE-1:0] kept;
     logic [ROWS-1:0]  row_free;
-    kept          = entry_valid & ~expiry_pick;
     row_free      = ~(row_open | row_hold) | release_mask;
-    store_full    <= &kept;
-    free_entry    <= lowest(~kept);
     rows_full     <= ~|row_free;
     free_row_mask <= row_free & (~row_free + 1'b1);
     free_row      <= row_index(row_free & (~row_free + 1'b1));
   end
 
-  // ==========================================================================
-  // Issue decisions
   // ==========================================================================
   logic                  quarantine;
   logic [ROW_ID_W-1:0]   target;
@@ -465,36 +594,25 @@ module cluster_engine
   assign poison_hit_push = hit_dropped && staged_edge;
   assign node_take       = phase == PHASE_ISSUE && !quarantine && staged_edge;
 
-  // The close test runs two cycles after the expiry. No hit can join a row
-  // in that time unless another entry still names it, and then it stays open.
-  // The entry keeps its row field until a new hit takes its place, which
-  // happens at the earliest at the end of the cycle after the expiry.
-  logic [STORE-1:0]      expired_pick;
-  logic                  expired_found;
-  logic                  expired_valid;
-  logic [ROW_ID_W-1:0]   expired_row;
-  logic                  expired_split;
-  logic [STORE-1:0]      expired_mates;
+  // Each row keeps the index of its newest entry. A row closes when the
+  // entry that leaves the tail is its newest, tested a cycle after the pop.
+  // The row in the order record is the row at the entry's insertion. A row
+  // merged away since then no longer names the entry as newest, and the test
+  // of a row that was opened again fails because its newest is still live.
+  logic [ENTRY_W-1:0]    newest_ram [ROWS];
+  logic                  popped_valid;
+  logic [ENTRY_W-1:0]    popped_index;
+  logic [ROW_ID_W-1:0]   popped_row;
 
   always_ff @(posedge clk) begin
-    logic [ROW_ID_W-1:0] row;
-    row = '0;
-    for (int e = 0; e < STORE; e++) if (expired_pick[e]) row = row | entry_row[e];
-    if (rst) begin
-      expired_found <= 1'b0;
-      expired_valid <= 1'b0;
-    end else begin
-      expired_found <= phase == PHASE_SEARCH && |(expiry_pick & ~entry_region);
-      expired_valid <= expired_found;
-    end
-    expired_pick  <= expiry_pick;
-    expired_row   <= row;
-    expired_split <= |(expired_pick & entry_split);
+    if (insert && !quarantine) newest_ram[target] <= head[ENTRY_W-1:0];
   end
 
-  always_comb begin
-    for (int e = 0; e < STORE; e++)
-      expired_mates[e] = entry_valid[e] && !entry_region[e] && entry_row[e] == expired_row;
+  always_ff @(posedge clk) begin
+    if (rst) popped_valid <= 1'b0;
+    else     popped_valid <= pop;
+    popped_index <= tail[ENTRY_W-1:0];
+    popped_row   <= order_tail.row;
   end
 
   // ==========================================================================
@@ -506,16 +624,16 @@ module cluster_engine
   // decoder off the selection path. Nothing reads such a row in that cycle
   // except the close test, which skips a row about to leave. Changes to the
   // target use op_target itself, which no merge cycle changes.
-  logic [ROWS-1:0]       late_mask, expired_mask, op_target_mask;
+  logic [ROWS-1:0]       late_mask, popped_mask, op_target_mask;
   logic [ROWS-1:0]       open_set, open_clear, hold_set, hold_clear, edge_set, edge_clear;
   logic [ROWS-1:0]       split_set, split_clear, over_set, over_clear;
   logic [ROW_ID_W-1:0]   late_row;
-  logic                  late_open_clear, late_hold_set, late_edge_clear, late_edge_set;
+  logic                  late_open_clear, late_hold_set, late_edge_clear, late_edge_set, late_split_set;
   logic                  late_target_edge, late_target_split, late_target_over;
   logic                  select_split, select_over;
 
   assign late_mask      = ROWS'(1) << late_row;
-  assign expired_mask   = ROWS'(1) << expired_row;
+  assign popped_mask    = ROWS'(1) << popped_row;
   assign op_target_mask = ROWS'(1) << op_target;
   assign release_mask   = (release_close  ? ROWS'(1) << release_close_row  : '0) |
                           (release_poison ? ROWS'(1) << release_poison_row : '0);
@@ -531,14 +649,13 @@ module cluster_engine
     hold_clear  = release_mask;
     edge_set    = (late_edge_set ? late_mask : '0) | (late_target_edge ? op_target_mask : '0);
     edge_clear  = release_mask | (late_edge_clear ? late_mask : '0);
-    split_set   = (late_target_split ? op_target_mask : '0) |
-                  ((expired_valid && expired_split) ? expired_mask : '0);
+    split_set   = (late_target_split ? op_target_mask : '0) | (late_split_set ? late_mask : '0);
     split_clear = '0;
     over_set    = (late_target_over ? op_target_mask : '0) | (region_active ? row_open : '0);
     over_clear  = '0;
     if (close_push) begin
-      open_clear = open_clear | expired_mask;
-      hold_set   = hold_set | expired_mask;
+      open_clear = open_clear | popped_mask;
+      hold_set   = hold_set | popped_mask;
     end
     if (phase == PHASE_ISSUE && !quarantine && !select_any) begin
       open_set    = free_row_mask;
@@ -546,14 +663,12 @@ module cluster_engine
       over_clear  = free_row_mask;
       if (staged_edge)   edge_set = edge_set | free_row_mask;
       if (region_active) over_set = over_set | free_row_mask;
+      if (staged_across) split_set = split_set | free_row_mask;
     end
   end
 
-  // A row whose last two entries left in consecutive cycles is tested twice,
-  // and only the first test finds it open.
-  assign close_push     = expired_valid && row_open[expired_row] &&
-                          !(late_open_clear && late_row == expired_row) && ~|expired_mates;
-  assign close_push_row = expired_row;
+  assign close_push     = popped_valid && row_open[popped_row] && newest_ram[popped_row] == popped_index;
+  assign close_push_row = popped_row;
 
   // selected rows, a cycle late
   always_ff @(posedge clk) begin
@@ -562,13 +677,15 @@ module cluster_engine
     late_hold_set     <= 1'b0;
     late_edge_clear   <= 1'b0;
     late_edge_set     <= 1'b0;
+    late_split_set    <= 1'b0;
     late_target_edge  <= 1'b0;
     late_target_split <= 1'b0;
     late_target_over  <= 1'b0;
     if (!rst) begin
       case (phase)
         PHASE_ISSUE: begin
-          if (!quarantine && staged_edge) late_edge_set <= select_any;
+          if (!quarantine && staged_edge)   late_edge_set  <= select_any;
+          if (!quarantine && staged_across) late_split_set <= select_any;
           if (quarantine) begin
             late_open_clear <= select_any;
             late_hold_set   <= select_edge;
@@ -585,6 +702,7 @@ module cluster_engine
           late_open_clear <= select_any;
           late_hold_set   <= select_edge;
         end
+        PHASE_SPLIT: late_split_set <= select_any;
         default: ;
       endcase
     end
@@ -639,22 +757,58 @@ module cluster_engine
   // directly, so the relabel and the new entry share one row value.
   logic [ROW_ID_W-1:0]   row_label;
   logic [STORE-1:0]      row_write;
+  logic                  finish;
 
-  assign row_label = phase == PHASE_ISSUE ? target : op_target;
-  assign row_write = relabel | ((phase == PHASE_ISSUE && (!quarantine || !store_full)) ? free_entry : '0);
+  assign insert      = phase == PHASE_ISSUE && (!quarantine || !store_full);
+  assign order_write = {staged_tick[AGE_W-1:0], target};
+  assign row_label   = phase == PHASE_ISSUE ? target : op_target;
+  assign row_write   = relabel | (insert ? head_slot : '0);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < STORE; e++)
       if (row_write[e]) entry_row[e] <= row_label;
   end
 
+  // The rows of entries from the other epoch get the split flag after the
+  // hit, in a pass of their own like the merge.
+  always_comb begin
+    finish = 1'b0;
+    case (phase)
+      PHASE_ISSUE:              finish = quarantine ? !(select_any && |select_rest) : ~|select_rest;
+      PHASE_MERGE, PHASE_DROP:  finish = ~|select_rest;
+      default:                  finish = 1'b0;
+    endcase
+  end
+
+  // ring pointers
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid    <= '0;
+      head        <= '0;
+      tail        <= '0;
+      head_slot   <= STORE'(1);
+      tail_slot   <= STORE'(1);
+      entry_valid <= '0;
+    end else begin
+      if (insert) begin
+        head      <= head + 1'b1;
+        head_slot <= {head_slot[STORE-2:0], head_slot[STORE-1]};
+      end
+      if (pop) begin
+        tail      <= tail_next;
+        tail_slot <= {tail_slot[STORE-2:0], tail_slot[STORE-1]};
+      end
+      entry_valid <= (entry_valid & ~(pop ? tail_slot : '0)) | (insert ? head_slot : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       box_active     <= 1'b0;
       phase          <= PHASE_SEARCH;
       now            <= '0;
       pending        <= '0;
+      pending_first  <= '0;
+      split_pending  <= '0;
       absorbed_valid <= 1'b0;
       join_valid     <= 1'b0;
       relabel        <= '0;
@@ -675,19 +829,13 @@ module cluster_engine
       case (phase)
         // ------------------------------------------------------------ search
         PHASE_SEARCH: begin
-          if (take) begin
-            now         <= item_tick;
-            entry_dead  <= entry_dead | expire;
-            if (!jump) entry_split <= entry_split | (across & ~entry_region);
-          end
-          if (take_hit) begin
+          if (take) now <= item_tick;
+          if (to_issue) begin
             phase         <= PHASE_ISSUE;
-            pending       <= jump ? '0 : match;
-            pending_first <= jump ? '0 : lowest(match);
+            pending       <= match_now;
+            pending_first <= first_now;
+            split_pending <= across_now & ~entry_region;
           end
-
-          // one expiry per search cycle
-          entry_valid <= entry_valid & ~expiry_pick;
           if (take) box_stale <= box_expired;
           if (box_stale) box_active <= 1'b0;
         end
@@ -697,23 +845,8 @@ module cluster_engine
           phase         <= PHASE_SEARCH;
           pending       <= select_rest;
           pending_first <= lowest(select_rest);
-          if (!quarantine || !store_full) begin
-            for (int e = 0; e < STORE; e++) begin
-              if (free_entry[e]) begin
-                entry_valid[e]   <= 1'b1;
-                entry_dead[e]    <= 1'b0;
-                entry_split[e]   <= staged_across;
-                entry_parity[e]  <= staged_tick[COARSE_W];
-                entry_time[e]    <= staged_tick[AGE_W-1:0];
-                entry_x_pair[e]  <= staged_hit.x[7:1];
-                entry_x_shift[e] <= staged_x_shift;
-                entry_y_pair[e]  <= staged_hit.y[7:1];
-                entry_y_shift[e] <= staged_y_shift;
-              end
-            end
-          end
           if (!quarantine) begin
-            entry_region <= entry_region & ~free_entry;
+            entry_region <= entry_region & ~head_slot;
             op_target   <= target;
             op_list     <= sel_list;
             op_edge     <= target_edge;
@@ -725,7 +858,7 @@ module cluster_engine
             if (|select_rest) phase <= PHASE_MERGE;
           end else begin
             // the dropped hit stays in view as a region entry, or in the box
-            entry_region <= entry_region | select_mates | free_entry;
+            entry_region <= entry_region | select_mates | (store_full ? '0 : head_slot);
             if (select_any && |select_rest) phase <= PHASE_DROP;
             if (store_full) begin
               box_last  <= staged_tick;
@@ -756,11 +889,25 @@ module cluster_engine
           pending_first <= lowest(select_rest);
           if (~|select_rest) phase <= PHASE_SEARCH;
         end
+
+        // ------------------------------------------------------------ split
+        PHASE_SPLIT: begin
+          pending       <= select_rest;
+          pending_first <= lowest(select_rest);
+          if (select_any && ~|select_rest) phase <= PHASE_SEARCH;
+        end
+
+        default: phase <= PHASE_SEARCH;
       endcase
 
+      if (finish && |split_pending) begin
+        phase         <= PHASE_SPLIT;
+        pending       <= split_pending;
+        pending_first <= '0;
+        split_pending <= '0;
+      end
     end
   end
-
 
   // ==========================================================================
   // Close queue and dropped-row queue

@@ -6,10 +6,14 @@ package engine_pkg;
 
   // ---------------------------------------------------------------- sizes
   localparam int STORE      = 32;
+  localparam int BANKS      = 4;
+  localparam int GROUPS     = STORE / BANKS;
   localparam int ROWS       = 32;
   localparam int NODES      = 256;
   localparam int ENTRY_W    = $clog2(STORE);
-  localparam int ROW_ID_W      = $clog2(ROWS);
+  localparam int BANK_W     = $clog2(BANKS);
+  localparam int GROUP_W    = $clog2(GROUPS);
+  localparam int ROW_ID_W   = $clog2(ROWS);
   localparam int NODE_W     = $clog2(NODES);
   localparam int TICK_W     = TIME_W - FINE_W;
   localparam int OFFSET_W   = EPOCH_LSB;
