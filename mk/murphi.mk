@@ -4,12 +4,15 @@
 MURPHI_RUN := formal/murphi/run.sh
 MURPHI_DIR := formal/murphi
 
-# ---------------------------------------------------------------- seam protocol
+# ---------------------------------------------------------------- runs
 MURPHI_RUNS := murphi-seam-corner murphi-seam-chain \
                murphi-seam-no-edge-list murphi-seam-late-down murphi-seam-raised-return \
                murphi-engine murphi-engine-no-forward murphi-engine-write-forward \
-               murphi-engine-early-mark
+               murphi-engine-early-mark \
+               murphi-ring murphi-ring-region-close murphi-ring-relabel-matched \
+               murphi-ring-full-drop murphi-ring-free-push murphi-ring-no-forward
 
+# ---------------------------------------------------------------- seam protocol
 murphi-seam-corner:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-corner pass
 
@@ -39,6 +42,29 @@ murphi-engine-write-forward:
 
 murphi-engine-early-mark:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/engine.m engine-early-mark "behind the watermark" VARIANT=3
+
+# ---------------------------------------------------------------- ring-store engine
+murphi-ring:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring pass
+
+murphi-ring-region-close:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-region-close "close of a row that is not open" \
+	    HITS=5 STORE=3 VARIANT=1
+
+murphi-ring-relabel-matched:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-relabel-matched "every live entry names an open row" \
+	    HITS=4 ROWS=2 VARIANT=2
+
+murphi-ring-full-drop:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-full-drop "hit dropped while the store holds an expired entry" \
+	    HITS=4 ROWS=2 STORE=3 VARIANT=3
+
+murphi-ring-free-push:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-free-push "two rows pushed into the free FIFO" \
+	    HITS=5 STORE=3 VARIANT=4
+
+murphi-ring-no-forward:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-no-forward "stale read" HITS=4 ROWS=2 STORE=3 VARIANT=5
 
 # ---------------------------------------------------------------- all
 .PHONY: model $(MURPHI_RUNS)

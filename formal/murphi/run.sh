@@ -3,6 +3,7 @@
 # run.sh  --  build and run one Murphi configuration with rumur
 # ============================================================================
 # usage: run.sh <model.m> <run name> <pass | "expected error text"> [CONST=value ...]
+# MURPHI_THREADS sets the verifier threads, 0 for every hardware thread.
 set -u
 model=$1
 name=$2
@@ -25,7 +26,7 @@ for setting in "$@"; do
 done
 
 # generate and compile
-if ! rumur --deadlock-detection stuck --output "$out/$name.c" "$out/$name.m" >"$out/rumur.log" 2>&1; then
+if ! rumur --threads "${MURPHI_THREADS:-0}" --deadlock-detection stuck --output "$out/$name.c" "$out/$name.m" >"$out/rumur.log" 2>&1; then
     echo "FAIL murphi-$name: rumur rejected the model"
     cat "$out/rumur.log"
     exit 1
