@@ -13,6 +13,7 @@ import make_cases  # noqa: E402
 
 Case = make_cases.Case
 START = make_cases.START
+TICK = make_cases.TICK
 STORE = 32                # live-hit store entries of the specification
 
 
@@ -162,13 +163,31 @@ def region_at_tail_seam(window):
     return case
 
 
+def restart_full(window):
+    first = 20000
+    restart = first + window + 1
+    case = Case("ring_restart_full_w%d" % window, window,
+                "Module time restarts while the store is full of live entries",
+                open_tick=first - 100)
+    case.frames = [((first - 100) * TICK, restart * TICK),
+                   (restart * TICK + 1, (restart + 2000) * TICK)]
+    case.tb("restart %d 400" % restart)
+    case.fillers(0, first, STORE)
+    for number in range(16):
+        x = 20 + 6 * number
+        case.hit(x, 60, restart + 20)
+        case.hit(x + 1, 60, restart + 20, fine=2)
+    case.expect("records %d" % (STORE + 16))
+    return case
+
+
 def ring_cases():
     cases = []
     for window in (1, 15):
         cases += [jump_full(window), region_tail(window), relabel_unmatched(window, False),
                   relabel_unmatched(window, True), close_merge(window), full_wrap(window, 10),
                   full_wrap(window, 11), relabelled_newest(window), newest_same_tick(window),
-                  close_edge(window), region_at_tail_seam(window)]
+                  close_edge(window), region_at_tail_seam(window), restart_full(window)]
     for window in (2, 15):
         cases.append(merge_tail_pop(window))
     return cases
