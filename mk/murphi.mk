@@ -10,7 +10,8 @@ MURPHI_RUNS := murphi-seam-corner murphi-seam-chain \
                murphi-engine murphi-engine-no-forward murphi-engine-write-forward \
                murphi-engine-early-mark \
                murphi-ring murphi-ring-region-close murphi-ring-relabel-matched \
-               murphi-ring-full-drop murphi-ring-free-push murphi-ring-no-forward
+               murphi-ring-full-drop murphi-ring-row-drop murphi-ring-free-push \
+               murphi-ring-no-forward
 
 # ---------------------------------------------------------------- seam protocol
 murphi-seam-corner:
@@ -58,6 +59,10 @@ murphi-ring-relabel-matched:
 murphi-ring-full-drop:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-full-drop "hit dropped while the store holds an expired entry" \
 	    HITS=4 ROWS=2 STORE=3 VARIANT=3
+
+murphi-ring-row-drop:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-row-drop "hit dropped for a row while a row is held" \
+	    HITS=4 ROWS=2 STORE=3 VARIANT=6
 
 murphi-ring-free-push:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-free-push "two rows pushed into the free FIFO" \

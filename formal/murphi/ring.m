@@ -19,6 +19,8 @@ const
   --   4  a merged row goes back to the free FIFO from the issue stage while
   --      closes and drops go back from the merge stage
   --   5  no forwarding into the read stage
+  --   6  a hit that needs a row while none is free is dropped without
+  --      waiting for a held row to come back
   VARIANT    : 0;
 
 -- ---------------------------------------------------------------- types
@@ -198,6 +200,17 @@ begin
   return fill() = STORE & expired(tail % STORE, t);
 end;
 
+-- A hit that opens a cluster waits while the free FIFO is empty and a row is
+-- on its way back to it.
+function must_wait_row(p : pixel_t; t : tick_t) : boolean;
+begin
+  return free_count = 0 &
+         (exists i : row_t do rows[i].state = HELD endexists) &
+         !(exists e : slot_t do stored(e) & neighbours(ring[e].hit, p, t) endexists) &
+         !(box.active & t <= box.last + WINDOW &
+           exists q : pixel_t do box.pixels[q] & touches(q, p) endexists);
+end;
+
 -- ---------------------------------------------------------------- rows
 -- A row is still referenced while any access or write in flight names it.
 -- A close or drop has sampled its row when it leaves the issue stage.
@@ -309,9 +322,11 @@ ruleset input : input_t; p : pixel_t do
     (input != ADVANCE | now < LAST_TICK) &
     (input != JUMP | now + WINDOW + 2 <= LAST_TICK) &
     (input != HIT_NOW | (used < HITS & now <= LAST_HIT &
-                         (VARIANT = 3 | !must_wait(now)))) &
+                         (VARIANT = 3 | !must_wait(now)) &
+                         (VARIANT = 6 | !must_wait_row(p, now)))) &
     (input != HIT_NEXT | (used < HITS & now < LAST_HIT &
-                          (VARIANT = 3 | !must_wait(now + 1))))
+                          (VARIANT = 3 | !must_wait(now + 1)) &
+                          (VARIANT = 6 | !must_wait_row(p, now + 1))))
   ==>
   var
     read       : access_t;
@@ -456,6 +471,8 @@ ruleset input : input_t; p : pixel_t do
 
         if quarantine then
           assert room | !expired(tail % STORE, t) "hit dropped while the store holds an expired entry";
+          assert any | in_region | !room | !exists i : row_t do rows[i].state = HELD endexists
+                 "hit dropped for a row while a row is held";
           drop(h);
           if room then
             s := head % STORE;
