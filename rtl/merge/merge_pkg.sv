@@ -29,14 +29,17 @@ package merge_pkg;
   localparam logic [3:0] KIND_DOWN     = 4'hA;
 
   // ---------------------------------------------------------------- edge map
+  // A poison entry names no union, so it takes the row code that is never
+  // allocated. The generation bit retires every entry at a time restart.
   typedef struct packed {
     logic                valid;
-    logic                poison;
+    logic                generation;
     logic [ROW_ID_W-1:0] row;
     logic [STAMP_W-1:0]  stamp;
   } entry_t;
 
-  localparam int ENTRY_W = $bits(entry_t);
+  localparam int                  ENTRY_W    = $bits(entry_t);
+  localparam logic [ROW_ID_W-1:0] POISON_ROW = '1;
 
   // ---------------------------------------------------------------- union table
   typedef enum logic [1:0] {

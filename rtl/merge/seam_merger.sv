@@ -4,7 +4,9 @@
 module seam_merger
   import ccu_pkg::*;
   import merge_pkg::*;
-(
+#(
+  parameter int SPILL = 8
+) (
   input  logic                            clk,
   input  logic                            rst,
 
@@ -78,7 +80,7 @@ module seam_merger
   // State
   // ==========================================================================
   typedef enum logic [5:0] {
-    S_INIT, S_WAIT, S_DECODE, S_DISPATCH, S_LOOKUP, S_DRAIN, S_EDGE_DONE,
+    S_INIT, S_WAIT, S_DECODE, S_DISPATCH, S_LOOKUP, S_SPILL, S_DRAIN, S_EDGE_DONE,
     S_COMMIT, S_APPLY, S_MERGE_NEXT, S_MERGE_READ, S_REROOT, S_REROOT_INFO, S_REROOT_TARGET,
     S_REWRITE_READ, S_REWRITE_WAIT, S_REWRITE_COLUMN, S_REWRITE_ROW,
     S_DROP_NEXT, S_DROP_ROW, S_DROP_HIGH, S_DROP_FINISH, S_BLACKOUT_SET,
@@ -236,8 +238,16 @@ module seam_merger
   assign map_ram_data = tail_read ? tail_data : main_data;
 
   // The block RAM output is registered once more, so the compares start
-  // from a flip-flop rather than from the slow RAM output.
-  always_ff @(posedge clk) map_read_data <= map_ram_data;
+  // from a flip-flop rather than from the slow RAM output. A spilled entry
+  // enters the lookup at the same register.
+  logic                    fetch_spill;
+  entry_t                  fetch_spill_entry;
+  logic                    map_generation;
+  logic                    entry_live;
+
+  always_ff @(posedge clk) map_read_data <= fetch_spill ? fetch_spill_entry : map_ram_data;
+
+  assign entry_live = map_read_data.valid && map_read_data.generation == map_generation;
 
   // Settled: every facing chip has a watermark past the entry's time + W.
   // Each engine's watermark stamp less W is kept from its last WMARK, so no
@@ -286,7 +296,7 @@ module seam_merger
   assign in_window  = (distance[STAMP_W-1:4] == '0 && distance[3:0] <= window[3:0]) ||
                       (distance[STAMP_W-1:4] == '1 && 5'(distance[3:0]) + 5'(window[3:0]) >= 5'd16);
   assign same_epoch = epoch_of(word_stamp) == epoch_of(map_read_data.stamp);
-  assign enterable  = !map_read_data.valid || settled;
+  assign enterable  = !entry_live || settled;
 
   // ---------------------------------------------------------------- scrubber
   // Settled entries are cleared in read cycles the lookups leave free. A
@@ -343,7 +353,7 @@ module seam_merger
       scrub_address     <= fetch_scrub_address;
       scrub_facing      <= fetch_scrub_facing;
       scrub_overwritten <= fetch_overwritten || (write_possible && main_write_address == fetch_scrub_address);
-      if (scrub_probe && map_read_data.valid && settled && !scrub_overwritten &&
+      if (scrub_probe && map_read_data.valid && (settled || !entry_live) && !scrub_overwritten &&
           !(write_possible && main_write_address == scrub_address)) begin
         clear_pending <= 1'b1;
         clear_address <= scrub_address;
@@ -445,12 +455,97 @@ module seam_merger
 
   // A decision is kept only from a cycle that changes no row, so it still
   // holds when the release starts.
-  assign quiet      = step == S_WAIT || step == S_DECODE || step == S_DISPATCH || step == S_LOOKUP || step == S_DRAIN ||
+  assign quiet      = step == S_WAIT || step == S_DECODE || step == S_DISPATCH || step == S_LOOKUP || step == S_SPILL || step == S_DRAIN ||
                       step == S_EDGE_DONE;
   // A release may come between the words of a fragment. A union that may be
   // released cannot be touched by it, because the sending engine's
   // watermark already lies past the union's last edge time + W.
   assign release_go = release_due;
+
+  // ==========================================================================
+  // Spill store
+  // ==========================================================================
+  // An own entry that is still unsettled when its pixel fires again moves
+  // here, so that the map can take the new hit while facing lookups still
+  // see the old one. Only a full store blocks the hit.
+  localparam int SPILL_W = SPILL > 1 ? $clog2(SPILL) : 1;
+
+  logic [SPILL-1:0]        spill_valid;
+  logic [ROW_ID_W-1:0]     spill_row   [SPILL];
+  logic [STAMP_W-1:0]      spill_stamp [SPILL];
+  logic [X_W-1:0]          spill_x     [SPILL];
+  logic [Y_W-1:0]          spill_y     [SPILL];
+  logic                    spill_room;
+  logic [SPILL_W-1:0]      spill_free;
+  logic [SPILL-1:0]        spill_left;
+  logic [SPILL_W-1:0]      spill_pick;
+  logic                    spill_adjacent;
+  logic [SPILL_W-1:0]      spill_check;
+  logic                    spill_settled;
+  logic                    spill_insert;
+  logic                    spill_flush;
+  logic [X_W+Y_W-1:0]      probe_pixel;
+  logic [STAMP_W-1:0]      rewrite_stamp;
+  logic [X_W-1:0]          rewrite_x;
+  logic [Y_W-1:0]          rewrite_y;
+  logic [X_W:0]            spill_dx;
+  logic [Y_W:0]            spill_dy;
+  logic                    lookup_spill;
+  entry_t                  lookup_spill_entry;
+
+  always_comb begin
+    spill_free = '0;
+    spill_pick = '0;
+    for (int i = SPILL - 1; i >= 0; i--) begin
+      if (!spill_valid[i]) spill_free = SPILL_W'(i);
+      if (spill_left[i])   spill_pick = SPILL_W'(i);
+    end
+  end
+
+  assign spill_room     = spill_valid != '1;
+  assign spill_insert   = probe_valid && probe_own && !enterable && spill_room;
+  assign probe_pixel    = entry_pixel(probe_address);
+
+  // a spilled hit of another chip within one pixel
+  assign spill_dx       = {1'b0, spill_x[spill_pick]} - {1'b0, word_x};
+  assign spill_dy       = {1'b0, spill_y[spill_pick]} - {1'b0, word_y};
+  assign spill_adjacent = (spill_dx[X_W:1] == '0 || spill_dx == '1) && (spill_dy[Y_W:1] == '0 || spill_dy == '1) &&
+                          {spill_y[spill_pick][Y_W-1], spill_x[spill_pick][X_W-1 -: 2]} !=
+                          {word_y[Y_W-1], word_x[X_W-1 -: 2]};
+
+  // one entry per cycle is tested and cleared once settled
+  always_comb begin
+    logic [CHIPS-1:0] facing;
+    facing        = facing_chips(spill_x[spill_check], spill_y[spill_check]);
+    spill_settled = 1'b1;
+    for (int f = 0; f < CHIPS; f++)
+      if (facing[f] && !later(mark_floor[f], spill_stamp[spill_check]))
+        spill_settled = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || spill_flush) begin
+      spill_valid <= '0;
+      spill_check <= '0;
+    end else begin
+      spill_check <= spill_check == SPILL_W'(SPILL - 1) ? '0 : spill_check + 1'b1;
+      if (spill_valid[spill_check] && spill_settled) spill_valid[spill_check] <= 1'b0;
+      if (spill_insert) begin
+        spill_valid[spill_free] <= 1'b1;
+        spill_row[spill_free]   <= map_read_data.row;
+        spill_stamp[spill_free] <= map_read_data.stamp;
+        spill_x[spill_free]     <= probe_pixel[X_W+Y_W-1:Y_W];
+        spill_y[spill_free]     <= probe_pixel[Y_W-1:0];
+      end
+    end
+
+    // a spilled hit of the fragment being committed joins its union
+    if (step == S_REWRITE_COLUMN)
+      for (int i = 0; i < SPILL; i++)
+        if (spill_row[i] == POISON_ROW && spill_x[i] == rewrite_x && spill_y[i] == rewrite_y &&
+            spill_stamp[i] == rewrite_stamp)
+          spill_row[i] <= target;
+  end
 
   // ==========================================================================
   // Fragment being received
@@ -801,8 +896,7 @@ module seam_merger
       KIND_FRAG_END:                       expected = fragment_step == F_END;
       default:                             expected = 1'b0;
     endcase
-    stale = ((kind == KIND_EDGE || kind == KIND_POISON) && later(chip_mark, word_stamp)) ||
-            (kind == KIND_WMARK && mark_step[TICK_W-1]);
+    stale = (kind == KIND_EDGE || kind == KIND_POISON) && later(chip_mark, word_stamp);
 
     fragment_next = F_BETWEEN;
     if (expected && !stale)
@@ -822,12 +916,16 @@ module seam_merger
   // decode registered a cycle ahead of the dispatch
   logic                    expected_held;
   logic                    stale_held;
+  logic                    restart_held;
+  logic                    restart_first;
+  logic [CHIPS-1:0]        restart_waiting;
   logic [ITEMS-1:0]        items_held;
 
   always_ff @(posedge clk) begin
     facing_held   <= word_facing;
     expected_held <= expected;
     stale_held    <= stale;
+    restart_held  <= kind == KIND_WMARK && mark_step[TICK_W-1];
     items_held    <= items_valid;
     fragment_held <= fragment_next;
   end
@@ -842,6 +940,9 @@ module seam_merger
       watermark[chip] <= word[TICK_W-1:0];
 
   assign chip_watermark = watermark[chip];
+  assign restart_first  = step == S_DISPATCH && kind == KIND_WMARK && expected_held && restart_held &&
+                          restart_waiting == '0;
+  assign spill_flush    = restart_first;
 
   // ==========================================================================
   // Sequencer
@@ -935,7 +1036,6 @@ module seam_merger
   logic [BUFFER_W:0]       buffer_index;
   logic [X_W-1:0]          buffer_x;
   logic [Y_W-1:0]          buffer_y;
-  logic [STAMP_W-1:0]      rewrite_stamp;
   item_t                   rewrite_column;
   item_t                   rewrite_row;
 
@@ -1014,11 +1114,12 @@ module seam_merger
 
     // own entries take the hit as poison at once and become union entries
     // at commit, so a repeated pixel in one fragment finds its first hit
-    if (probe_valid && probe_own && enterable) begin
-      main_write             = 1'b1;
-      main_write_data.valid  = 1'b1;
-      main_write_data.poison = 1'b1;
-      main_write_data.stamp  = word_stamp;
+    if (probe_valid && probe_own && (enterable || spill_room)) begin
+      main_write                 = 1'b1;
+      main_write_data.valid      = 1'b1;
+      main_write_data.generation = map_generation;
+      main_write_data.row        = POISON_ROW;
+      main_write_data.stamp      = word_stamp;
     end
 
     // A split found by a lookup marks the touched root. The entry is written
@@ -1035,6 +1136,7 @@ module seam_merger
       S_INIT: begin
         main_write         = 1'b1;
         main_write_address = sweep[ENTRY_ADDR_W-1:0];
+        // the last row code marks poison and is never allocated
         if (sweep < (ENTRY_ADDR_W + 1)'(ROWS)) begin
           root_write      = 1'b1;
           root_write_row  = sweep[ROW_ID_W-1:0];
@@ -1042,7 +1144,7 @@ module seam_merger
           info_write      = 1'b1;
           info_write_row  = sweep[ROW_ID_W-1:0];
           info_write_data = '0;
-          free_push       = 1'b1;
+          free_push       = sweep[ROW_ID_W-1:0] != POISON_ROW;
           free_push_row   = sweep[ROW_ID_W-1:0];
         end
       end
@@ -1104,9 +1206,10 @@ module seam_merger
       S_REWRITE_COLUMN, S_REWRITE_ROW: begin
         main_write             = step == S_REWRITE_COLUMN ? rewrite_column.valid : rewrite_row.valid;
         main_write_address     = step == S_REWRITE_COLUMN ? rewrite_column.address : rewrite_row.address;
-        main_write_data.valid  = 1'b1;
-        main_write_data.row    = target;
-        main_write_data.stamp  = rewrite_stamp;
+        main_write_data.valid      = 1'b1;
+        main_write_data.generation = map_generation;
+        main_write_data.row        = target;
+        main_write_data.stamp      = rewrite_stamp;
       end
 
       S_DROP_ROW, S_BLACKOUT_LOW: begin
@@ -1221,8 +1324,14 @@ module seam_merger
 
     // ---------------------------------------------------------------- lookup pipeline
     // each item's address is registered before it goes to the RAM
-    lookup        <= item;
-    lookup.valid  <= step == S_LOOKUP && item.valid;
+    lookup             <= item;
+    lookup.valid       <= (step == S_LOOKUP && item.valid) ||
+                          (step == S_SPILL && spill_valid[spill_pick] && spill_adjacent);
+    lookup.own         <= step == S_LOOKUP && item.own;
+    lookup_spill       <= step == S_SPILL;
+    lookup_spill_entry <= {1'b1, map_generation, spill_row[spill_pick], spill_stamp[spill_pick]};
+    fetch_spill        <= lookup_spill;
+    fetch_spill_entry  <= lookup_spill_entry;
     fetch_valid   <= lookup.valid;
     fetch_own     <= lookup.own;
     fetch_address <= lookup.address;
@@ -1233,14 +1342,14 @@ module seam_merger
     touch_split   <= 1'b0;
     touch_row     <= map_read_data.row;
     if (probe_valid) begin
-      if (probe_own && !enterable) begin
+      if (probe_own && !enterable && !spill_room) begin
         word_blocked <= 1'b1;
       end
-      if (!probe_own && map_read_data.valid && in_window) begin
+      if (!probe_own && entry_live && in_window) begin
         if (!same_epoch) begin
           fragment_split <= 1'b1;
-          touch_split    <= !map_read_data.poison;
-        end else if (map_read_data.poison) begin
+          touch_split    <= map_read_data.row != POISON_ROW;
+        end else if (map_read_data.row == POISON_ROW) begin
           if (!poison_word) fragment_poisoned <= 1'b1;
         end else begin
           touch_valid <= 1'b1;
@@ -1270,6 +1379,8 @@ module seam_merger
           rewrite_column <= lookup_item(buffer_x, buffer_y, 4'd0);
           rewrite_row    <= lookup_item(buffer_x, buffer_y, 4'd1);
           rewrite_stamp  <= union_data[STAMP_W-1:0];
+          rewrite_x      <= buffer_x;
+          rewrite_y      <= buffer_y;
         end
         READ_OUT:
           case (tag_ready.word)
@@ -1322,7 +1433,10 @@ module seam_merger
       if (tested_last && !clear_failed && !tested_miss) blackout[tested_chip] <= 1'b0;
     end
 
-    if (frame_start) degraded <= '0;
+    if (frame_start) begin
+      degraded        <= '0;
+      restart_waiting <= '0;
+    end
 
     if (out_valid && out_ready) out_valid <= 1'b0;
 
@@ -1383,7 +1497,21 @@ module seam_merger
             KIND_SUM_Y:    fragment_sy <= word[SY_W-1:0];
             KIND_SUM_T:    fragment_st <= word[ST_W-1:0];
             KIND_FRAG_END: step <= S_COMMIT;
-            KIND_WMARK:    mark_floor[chip] <= stamp_of(word[TICK_W-1:0]) - window;
+            // A WMARK below the last one restarts the engine's time base.
+            // The first restart of a round retires the map and brings every
+            // engine's floor down to the new time, and the other engines'
+            // restarts complete the round.
+            KIND_WMARK: begin
+              if (restart_first) begin
+                for (int f = 0; f < CHIPS; f++) mark_floor[f] <= stamp_of(word[TICK_W-1:0]) - window;
+                restart_waiting <= ~chip_bit(chip);
+                blackout        <= '0;
+                map_generation  <= !map_generation;
+              end else begin
+                if (restart_held) restart_waiting[chip] <= 1'b0;
+                mark_floor[chip] <= stamp_of(word[TICK_W-1:0]) - window;
+              end
+            end
             default: ;
           endcase
         end
@@ -1392,7 +1520,16 @@ module seam_merger
       // ---------------------------------------------------------------- edge and poison lookups
       S_LOOKUP: begin
         items_left[item_index] <= 1'b0;
-        if ((items_left & ~(ITEMS'(1) << item_index)) == '0) step <= S_DRAIN;
+        spill_left             <= spill_valid;
+        if ((items_left & ~(ITEMS'(1) << item_index)) == '0) begin
+          if (spill_valid != '0) step <= S_SPILL;
+          else                   step <= S_DRAIN;
+        end
+      end
+
+      S_SPILL: begin
+        spill_left[spill_pick] <= 1'b0;
+        if ((spill_left & ~(SPILL'(1) << spill_pick)) == '0) step <= S_DRAIN;
       end
 
       S_DRAIN: if (!lookup.valid && !fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid &&
@@ -1599,6 +1736,8 @@ module seam_merger
       blackout       <= '0;
       out_valid      <= 1'b0;
       protocol_error <= 1'b0;
+      restart_waiting <= '0;
+      map_generation <= 1'b0;
       lookup.valid   <= 1'b0;
       fetch_valid    <= 1'b0;
       probe_valid    <= 1'b0;
@@ -1648,6 +1787,9 @@ module seam_merger
     if (rst) begin
       poison_pending <= 1'b0;
       poison_facing  <= '0;
+    end else if (restart_first) begin
+      poison_pending <= 1'b0;
+      poison_facing  <= '0;
     end else if (poison_left) begin
       poison_pending <= 1'b1;
       poison_facing  <= poison_facing | poison_left_facing;
@@ -1671,6 +1813,7 @@ module seam_merger
 
   always_ff @(posedge clk)
     idle <= !rst && word_steps && !(accept && !mark_taken) && fragment_step == F_BETWEEN &&
-            free_count == (ROW_ID_W + 1)'(ROWS) && !out_valid && blackout == '0 && !poison_pending;
+            free_count == (ROW_ID_W + 1)'(ROWS - 1) && !out_valid && blackout == '0 && !poison_pending &&
+            spill_valid == '0;
 
 endmodule

@@ -141,10 +141,18 @@ module cluster_tb;
       sort_hold[chip] <= ($urandom_range(99) < sort_stall);
     end
 
+  // time fed to each engine; a step back allows one lower WMARK
+  int unsigned fed_time     [CHIPS];
+  bit          time_restart [CHIPS];
+
   task automatic push(input int chip, input logic kind, input int unsigned t,
                       input int x, input int y, input int tot);
-    sort_t item;
+    sort_t       item;
+    int unsigned step;
     while (stream_tail[chip] - stream_head[chip] >= DEPTH - 1) @(negedge clk);
+    step = t - fed_time[chip];
+    if (step[31]) time_restart[chip] = 1'b1;
+    fed_time[chip] = t;
     item.kind    = kind;
     item.hit.x   = X_W'(x);
     item.hit.y   = Y_W'(y);
@@ -399,8 +407,9 @@ module cluster_tb;
               if (kind == WORD_POISON) check_hit_word(chip, word, "POISON");
               if (kind == WORD_WMARK) begin
                 step = word[27:0] - last_mark[chip];
-                if (mark_seen[chip] && (step == '0 || step[27]))
+                if (mark_seen[chip] && (step == '0 || (step[27] && !time_restart[chip])))
                   stream_error(chip, $sformatf("WMARK %0d does not exceed %0d", word[27:0], last_mark[chip]));
+                if (step[27]) time_restart[chip] = 1'b0;
                 last_mark[chip] = word[27:0];
                 if (corrupt_monitor && !mark_seen[chip]) last_mark[chip] = word[27:0] + 28'd4096;
                 mark_seen[chip] = 1'b1;

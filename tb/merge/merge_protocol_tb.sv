@@ -168,7 +168,9 @@ module merge_protocol_tb;
       mark(0, TICK + 10);
       poison(0, 255, 100, TICK + 9);
     end
+    // a lower WMARK restarts the engine's time base and is no error
     else if (name == "mark-below-mark") begin
+      want_error = 1'b0;
       mark(0, TICK + 10);
       mark(0, TICK + 9);
     end

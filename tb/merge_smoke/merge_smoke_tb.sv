@@ -21,7 +21,8 @@ module merge_smoke_tb;
 
   always #6.25 clk = ~clk;
 
-  seam_merger dut (
+  // one spill entry, so that a third firing of a pixel is blocked
+  seam_merger #(.SPILL(1)) dut (
     .clk            (clk),
     .rst            (rst),
     .join_window    (4'd4),
@@ -110,6 +111,39 @@ module merge_smoke_tb;
       $display("error: %s: q %0d size %0d st %0d t_first %0d flags %h, expected %0d %0d %0d %0d %h",
                name, last_record.q, last_record.size, last_record.st, last_record.t_first,
                last_record.flags, q + corrupt, size, st, first, flags);
+      errors++;
+    end
+    records = 0;
+  endtask
+
+  task automatic expect_count(input string name, input int count);
+    repeat (300) @(posedge clk);
+    if (records != count) begin
+      $display("error: %s: %0d records, expected %0d", name, records, count);
+      errors++;
+    end
+    records = 0;
+  endtask
+
+  // the seam record of a pair and the lone record after it, in either order
+  task automatic expect_pair(input string name, input int q, input int size, input logic [TIME_W-1:0] first,
+                             input int lone_q);
+    int seen;
+    seen = 0;
+    repeat (300) begin
+      @(posedge clk);
+      #1;
+      if (out_valid) begin
+        if (out_data.q == Q_W'(q + corrupt) && out_data.size == SIZE_W'(size) && out_data.t_first == first &&
+            out_data.flags == 8'(1 << FLAG_SEAM))
+          seen |= 1;
+        else if (out_data.q == Q_W'(lone_q) && out_data.size == SIZE_W'(1) && out_data.flags == 8'd0)
+          seen |= 2;
+      end
+    end
+    if (seen != 3 || records != 2) begin
+      $display("error: %s: %0d records, seam record %s, lone record %s", name, records,
+               seen[0] ? "seen" : "missing", seen[1] ? "seen" : "missing");
       errors++;
     end
     records = 0;
@@ -220,14 +254,26 @@ module merge_smoke_tb;
     for (int i = 0; i < CHIPS; i++) mark(i, 1720);
     expect_record("earlier fragment", 12, 2, longint'(7) * (b - a), a, SEAM, hits_of(0, 1, 1, 1));
 
+    // a re-fired pixel keeps its first hit visible to the facing chip
+    a = fine(1800, 0);
+    b = fine(1808, 0);
+    c = fine(1801, 2);
+    single(0, 255, 170, a, 4);
+    single(0, 255, 170, b, 9);
+    single(1, 256, 171, c, 6);
+    for (int i = 0; i < CHIPS; i++) mark(i, 1820);
+    expect_pair("re-fire", 10, 2, a, 9);
+
     // a blocked hit's blackout drops another chip's open union, not its own
     a = fine(2100, 0);
     b = fine(2101, 0);
+    c = fine(2101, 3);
     single(1, 256, 140, a, 5);
     single(0, 255, 160, a, 6);
+    single(0, 255, 160, c, 2);
     single(0, 255, 160, b, 7);
     for (int i = 0; i < CHIPS; i++) mark(i, 2120);
-    expect_record("blackout pass", 6, 1, 0, a, 8'd0, hits_of(0, 1, 0, 0));
+    expect_count("blackout pass", 2);
     if (overload[0] != 1 || overload[1] != 2) begin
       $display("error: blackout pass: overload %0d and %0d, expected 1 and 2", overload[0], overload[1]);
       errors++;
@@ -238,6 +284,7 @@ module merge_smoke_tb;
     b = fine(2201, 0);
     c = fine(2202, 0);
     single(0, 255, 180, a, 3);
+    single(0, 255, 180, a + 1, 5);
     single(0, 255, 180, b, 4);
     single(1, 256, 181, c, 8);
     if (dut.blackout != 8'h01) begin
@@ -250,8 +297,8 @@ module merge_smoke_tb;
       $display("error: blackout touch: blackouts %b left after every watermark passed", dut.blackout);
       errors++;
     end
-    if (overload[0] != 3 || overload[1] != 3) begin
-      $display("error: blackout touch: overload %0d and %0d, expected 3 and 3", overload[0], overload[1]);
+    if (overload[0] != 4 || overload[1] != 3) begin
+      $display("error: blackout touch: overload %0d and %0d, expected 4 and 3", overload[0], overload[1]);
       errors++;
     end
 
