@@ -246,7 +246,6 @@ module register_file
   // ==========================================================================
   // Settings
   // ==========================================================================
-  logic [31:0]           scratch;
   logic [1:0][15:0]      mac_high;
   logic [1:0][31:0]      mac_low;
   logic [1:0][15:0]      dest_mac_high;
@@ -378,11 +377,10 @@ module register_file
   assign lane_value = {8'h00, 1'b0, window_last[lane], 1'b0, window_first[lane], 1'b0, lane_tap[lane]};
 
   always_comb begin
-    case (address[6:5])
-      2'd0:    chip_value = {16'h0000, offset_trim[chip]};
-      2'd1:    chip_value = {delay_valid[chip], 3'b000, delay_wait[chip], delay_fine[chip]};
-      default: chip_value = down_time[chip];
-    endcase
+    if (address[6])
+      chip_value = down_time[chip];
+    else
+      chip_value = {delay_valid[chip], 3'b000, delay_wait[chip], delay_fine[chip]};
   end
 
   // both ports are selected here and the port in BUS_PICK
@@ -390,19 +388,10 @@ module register_file
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      case (net_register)
-        4'h0:    port_value[p] = {16'h0000, mac_high[p]};
-        4'h1:    port_value[p] = mac_low[p];
-        4'h2:    port_value[p] = own_ip[p];
-        4'h3:    port_value[p] = udp_ports[p];
-        4'h4:    port_value[p] = {16'h0000, dest_mac_high[p]};
-        4'h5:    port_value[p] = dest_mac_low[p];
-        4'h6:    port_value[p] = dest_ip[p];
-        4'h7:    port_value[p] = {16'h0000, dest_port[p]};
-        4'h8:    port_value[p] = {30'h0, port_control[p]};
-        4'h9:    port_value[p] = {30'h0, port_paused[p], rx_clock_running[p]};
-        default: port_value[p] = {mdio_busy[p], 15'h0000, mdio_data[p]};
-      endcase
+      if (net_register[1])
+        port_value[p] = {mdio_busy[p], 15'h0000, mdio_data[p]};
+      else
+        port_value[p] = {30'h0, port_paused[p], rx_clock_running[p]};
     end
   end
 
@@ -424,11 +413,11 @@ module register_file
       case (map_key)
         K_ID:             map_value = ID_VALUE;
         K_VERSION:        map_value = VERSION;
-        K_SCRATCH:        begin map_value = scratch; writable_now = 1'b1; end
+        K_SCRATCH:        writable_now = 1'b1;
         K_COMMAND:        writable_now = 1'b1;
         K_SHUTTER_STATUS: map_value = {frame_number, 11'h000, draining, clear_pending,
                                        calibration_busy, open_pending, shutter_line};
-        K_CHIP_RESET:     begin map_value = {24'h0, chip_reset}; writable_now = 1'b1; end
+        K_CHIP_RESET:     writable_now = 1'b1;
         K_DOMAIN_RESET:   writable_now = 1'b1;
         K_LANE_ALIGNED:   map_value = {16'h0000, lane_aligned};
         K_LANE_TRAINING:  map_value = {16'h0000, lane_training};
@@ -439,12 +428,12 @@ module register_file
                           end
         K_CHIP_SPI:       begin map_value = {spi_busy, 23'h0, spi_data}; writable_now = 1'b1; end
         K_BALANCE:        map_value = {24'h0, balanced};
-        K_JOIN_WINDOW:    begin map_value = {28'h0, join_window}; writable_now = 1'b1; end
-        K_TRAIN_DWELL:    begin map_value = {16'h0, train_dwell}; writable_now = 1'b1; end
-        K_LOSS_ERRORS:    begin map_value = {24'h0, loss_errors}; writable_now = 1'b1; end
-        K_LOSS_SILENCE:   begin map_value = {16'h0, loss_silence}; writable_now = 1'b1; end
-        K_PILEUP:         begin map_value = {16'h0, pileup_threshold}; writable_now = 1'b1; end
-        K_CHUNK_TIMEOUT:  begin map_value = {16'h0, chunk_timeout}; writable_now = 1'b1; end
+        K_JOIN_WINDOW:    writable_now = 1'b1;
+        K_TRAIN_DWELL:    writable_now = 1'b1;
+        K_LOSS_ERRORS:    writable_now = 1'b1;
+        K_LOSS_SILENCE:   writable_now = 1'b1;
+        K_PILEUP:         writable_now = 1'b1;
+        K_CHUNK_TIMEOUT:  writable_now = 1'b1;
         K_RING_LEVEL:     map_value = {16'h0, ring_level};
         K_RING_PEAK:      map_value = {16'h0, ring_peak};
         K_SDRAM_STATUS:   map_value = {28'h0, record_fifo_full, full_seen, ring_full, sdram_ready};
@@ -466,7 +455,6 @@ module register_file
     index_q       <= index;
     value         <= value_now;
   end
-
 
   // ---------------------------------------------------------------- write checks
   logic        in_range_now, idle_only_now;
@@ -604,7 +592,16 @@ module register_file
     idle_q      <= idle;
   end
 
-  assign write_blocked = (idle_only && !idle_q) || (write_spi && spi_busy_q) || (write_mdio && mdio_busy_q[port]);
+  // The block and the write itself are decided in BUS_PICK, so every load
+  // enable in BUS_EXEC comes from two flops.
+  logic write_now;
+
+  always_ff @(posedge clk) begin
+    if (bus_state == BUS_PICK)
+      write_blocked <= (idle_only && !idle_q) || (write_spi && spi_busy_q) || (write_mdio && mdio_busy_q[port]);
+    write_now <= bus_state == BUS_PICK && outcome == OUT_WRITE &&
+                 !((idle_only && !idle_q) || (write_spi && spi_busy_q) || (write_mdio && mdio_busy_q[port]));
+  end
 
   logic calibrate_allowed;
 
@@ -641,27 +638,130 @@ module register_file
     end
   end
 
+  // ---------------------------------------------------------------- settings store
+  // Settings are read back from a block RAM copy instead of the multiplexer.
+  // The copy is rewritten with the reset values after every clk_sys reset
+  // (256 cycles), and a request waits in BUS_SELECT until that has ended.
+  logic        from_store_now, from_store;
+  logic        loading, store_ready;
+  logic [7:0]  load_index;
+  logic        store_write;
+  logic [7:0]  store_write_index;
+  logic [31:0] store_write_value;
+  logic [31:0] store_read, store_value;
+  logic [31:0] load_value;
+  logic [7:0]  store_index;
+
+  (* ram_style = "block" *) logic [31:0] store [256];
+
+  assign store_index = {address[10:8], address[6:2]};
+
+  always_comb begin
+    from_store_now = is_trim || (is_net && net_register < 4'h9);
+    if (!is_array && !is_net)
+      case (map_key)
+        K_SCRATCH, K_CHIP_RESET, K_JOIN_WINDOW, K_TRAIN_DWELL, K_LOSS_ERRORS, K_LOSS_SILENCE,
+        K_PILEUP, K_CHUNK_TIMEOUT: from_store_now = 1'b1;
+        default:                   ;
+      endcase
+  end
+
+  // reset values by store index {address[10:8], address[6:2]}
+  always_comb begin
+    case (load_index)
+      8'h21:        load_value = 32'd384;
+      8'h22:        load_value = 32'd8;
+      8'h23:        load_value = 32'd240;
+      8'h60:        load_value = 32'd100;
+      8'h80:        load_value = 32'h0000_0243;
+      8'h81:        load_value = 32'h4355_0000;
+      8'h82:        load_value = 32'hC0A8_0A0A;
+      8'h83, 8'h93: load_value = 32'hCC01_CC00;
+      8'h87, 8'h97: load_value = 32'h0000_CC00;
+      8'h90:        load_value = 32'h0000_0243;
+      8'h91:        load_value = 32'h4355_0001;
+      8'h92:        load_value = 32'hC0A8_0A0B;
+      8'h20:        load_value = 32'd4;
+      default:      load_value = '0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      bus_state          <= BUS_IDLE;
-      bus_ack            <= 1'b0;
-      bus_rdata          <= '0;
-      bus_status         <= ST_OK;
-      counter_read       <= 1'b0;
-      spi_valid          <= 1'b0;
-      domain_reset       <= '0;
-      mdio_start         <= '0;
-      scratch            <= '0;
-      chip_reset         <= '0;
-      join_window        <= 4'd4;
-      train_dwell        <= 16'd384;
-      loss_errors        <= 8'd8;
-      loss_silence       <= 16'd240;
-      pileup_threshold   <= '0;
-      offset_trim        <= '0;
-      chunk_timeout      <= 16'd100;
-      calibration_toggle <= 1'b0;
-      for (int p = 0; p < 2; p++) begin
+      loading     <= 1'b1;
+      load_index  <= '0;
+      store_ready <= 1'b0;
+    end else begin
+      if (loading)
+        load_index <= load_index + 1'b1;
+      if (load_index == 8'hFF)
+        loading <= 1'b0;
+      store_ready <= !loading && !store_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    from_store        <= from_store_now;
+    store_write       <= loading || (write_now && from_store);
+    store_write_index <= loading ? load_index : store_index;
+    store_write_value <= loading ? load_value : write_reply;
+    if (store_write)
+      store[store_write_index] <= store_write_value;
+    store_read  <= store[store_index];
+    store_value <= store_read;
+  end
+
+
+  // ---------------------------------------------------------------- settings writes
+  logic [CHIPS-1:0] target_trim;
+  logic [9:0]       target_net [2];
+  logic             target_chip_reset, target_domain_reset, target_join, target_dwell;
+  logic             target_errors, target_silence, target_pileup, target_chunk, target_spi;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHIPS; c++)
+      target_trim[c] <= is_trim && chip == 3'(c);
+    for (int r = 0; r < 10; r++) begin
+      target_net[0][r] <= is_net && !port && (r == 9 ? net_register == 4'hA : net_register == 4'(r));
+      target_net[1][r] <= is_net && port && (r == 9 ? net_register == 4'hA : net_register == 4'(r));
+    end
+    target_chip_reset   <= !is_net && map_key == K_CHIP_RESET;
+    target_domain_reset <= !is_net && map_key == K_DOMAIN_RESET;
+    target_join         <= !is_net && map_key == K_JOIN_WINDOW;
+    target_dwell        <= !is_net && map_key == K_TRAIN_DWELL;
+    target_errors       <= !is_net && map_key == K_LOSS_ERRORS;
+    target_silence      <= !is_net && map_key == K_LOSS_SILENCE;
+    target_pileup       <= !is_net && map_key == K_PILEUP;
+    target_chunk        <= !is_net && map_key == K_CHUNK_TIMEOUT;
+    target_spi          <= !is_net && map_key == K_CHIP_SPI;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chip_reset       <= '0;
+      join_window      <= 4'd4;
+      train_dwell      <= 16'd384;
+      loss_errors      <= 8'd8;
+      loss_silence     <= 16'd240;
+      pileup_threshold <= '0;
+      offset_trim      <= '0;
+      chunk_timeout    <= 16'd100;
+    end else if (write_now) begin
+      for (int c = 0; c < CHIPS; c++)
+        if (target_trim[c]) offset_trim[c] <= data[15:0];
+      if (target_chip_reset) chip_reset       <= data[7:0];
+      if (target_join)       join_window      <= data[3:0];
+      if (target_dwell)      train_dwell      <= data[15:0];
+      if (target_errors)     loss_errors      <= data[7:0];
+      if (target_silence)    loss_silence     <= data[15:0];
+      if (target_pileup)     pileup_threshold <= data[15:0];
+      if (target_chunk)      chunk_timeout    <= data[15:0];
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_net
+    always_ff @(posedge clk) begin
+      if (rst) begin
         mac_high[p]      <= 16'h0243;
         mac_low[p]       <= 32'h4355_0000 | 32'(p);
         own_ip[p]        <= 32'hC0A8_0A0A + 32'(p);
@@ -671,16 +771,53 @@ module register_file
         dest_ip[p]       <= '0;
         dest_port[p]     <= 16'hCC00;
         port_control[p]  <= '0;
+        mdio_start[p]    <= 1'b0;
+      end else begin
+        if (write_now && target_net[p][0]) mac_high[p]      <= data[15:0];
+        if (write_now && target_net[p][1]) mac_low[p]       <= data;
+        if (write_now && target_net[p][2]) own_ip[p]        <= data;
+        if (write_now && target_net[p][3]) udp_ports[p]     <= data;
+        if (write_now && target_net[p][4]) dest_mac_high[p] <= data[15:0];
+        if (write_now && target_net[p][5]) dest_mac_low[p]  <= data;
+        if (write_now && target_net[p][6]) dest_ip[p]       <= data;
+        if (write_now && target_net[p][7]) dest_port[p]     <= data[15:0];
+        if (write_now && target_net[p][8]) port_control[p]  <= data[1:0];
+        mdio_start[p] <= write_now && target_net[p][9];
       end
+    end
+  end
+
+  // one-cycle requests
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spi_valid    <= 1'b0;
+      domain_reset <= '0;
+    end else begin
+      spi_valid    <= write_now && target_spi;
+      domain_reset <= (write_now && target_domain_reset) ? data[6:0] : '0;
+    end
+    if (write_now && target_spi) begin
+      spi_chip  <= data[26:24];
+      spi_frame <= data[15:0];
+    end
+    if (write_now && (target_net[0][9] || target_net[1][9]))
+      mdio_command <= data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_state          <= BUS_IDLE;
+      bus_ack            <= 1'b0;
+      bus_rdata          <= '0;
+      bus_status         <= ST_OK;
+      counter_read       <= 1'b0;
+      calibration_toggle <= 1'b0;
       ring_peak          <= '0;
       full_seen          <= 1'b0;
       latched_high       <= '0;
     end else begin
       bus_ack      <= 1'b0;
       counter_read <= 1'b0;
-      spi_valid    <= 1'b0;
-      domain_reset <= '0;
-      mdio_start   <= '0;
 
       if (ring_level > ring_peak)
         ring_peak <= ring_level;
@@ -699,7 +836,7 @@ module register_file
           bus_state <= BUS_SELECT;
         end
 
-        BUS_SELECT: bus_state <= BUS_PICK;
+        BUS_SELECT: if (store_ready) bus_state <= BUS_PICK;
 
         BUS_PICK:   bus_state <= BUS_EXEC;
 
@@ -711,7 +848,7 @@ module register_file
           bus_state <= BUS_DONE;
           case (outcome)
             OUT_HIGH:  reply <= {16'h0000, latched_high};
-            OUT_VALUE: reply <= value;
+            OUT_VALUE: reply <= from_store ? store_value : value;
             OUT_COUNTER, OUT_ATTEMPTS: begin
               reply <= value;
               if (counter_clear_busy) begin
@@ -725,52 +862,15 @@ module register_file
             OUT_WRITE: begin
               reply <= write_reply;
               if (write_blocked) begin
-                reply  <= value;
+                reply  <= from_store ? store_value : value;
                 status <= ST_BUSY;
-              end else if (is_trim) begin
-                offset_trim[chip] <= data[15:0];
-              end else if (is_net) begin
-                case (net_register)
-                  4'h0: mac_high[port]      <= data[15:0];
-                  4'h1: mac_low[port]       <= data;
-                  4'h2: own_ip[port]        <= data;
-                  4'h3: udp_ports[port]     <= data;
-                  4'h4: dest_mac_high[port] <= data[15:0];
-                  4'h5: dest_mac_low[port]  <= data;
-                  4'h6: dest_ip[port]       <= data;
-                  4'h7: dest_port[port]     <= data[15:0];
-                  4'h8: port_control[port]  <= data[1:0];
-                  default: begin
-                    mdio_start[port] <= 1'b1;
-                    mdio_command     <= data;
-                  end
-                endcase
-              end else begin
-                case (address)
-                  A_SCRATCH:       scratch <= data;
-                  A_CHIP_RESET:    chip_reset <= data[7:0];
-                  A_DOMAIN_RESET:  domain_reset <= data[6:0];
-                  A_JOIN_WINDOW:   join_window <= data[3:0];
-                  A_TRAIN_DWELL:   train_dwell <= data[15:0];
-                  A_LOSS_ERRORS:   loss_errors <= data[7:0];
-                  A_LOSS_SILENCE:  loss_silence <= data[15:0];
-                  A_PILEUP:        pileup_threshold <= data[15:0];
-                  A_CHUNK_TIMEOUT: chunk_timeout <= data[15:0];
-                  A_CHIP_SPI: begin
-                    spi_valid <= 1'b1;
-                    spi_chip  <= data[26:24];
-                    spi_frame <= data[15:0];
-                  end
-                  A_COMMAND: begin
-                    if (data[2] && !calibrate_allowed)
-                      status <= ST_BUSY;
-                    else if (data[2])
-                      calibration_toggle <= ~calibration_toggle;
-                    if (issue_open || issue_close || issue_calibrate)
-                      bus_state <= BUS_COMMAND;
-                  end
-                  default: ;
-                endcase
+              end else if (is_command) begin
+                if (data[2] && !calibrate_allowed)
+                  status <= ST_BUSY;
+                else if (data[2])
+                  calibration_toggle <= ~calibration_toggle;
+                if (issue_open || issue_close || issue_calibrate)
+                  bus_state <= BUS_COMMAND;
               end
             end
             default: ;

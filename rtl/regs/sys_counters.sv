@@ -83,9 +83,15 @@ module sys_counters #(
   // The taken sum is picked within its group in the cycle of the take and
   // between groups one cycle later. An entry comes back only after 24
   // cycles, so the store needs no forwarding.
-  (* ram_style = "block" *) logic [47:0] memory [32];
+  // Bits [35:0] fill one block RAM and bits [47:36] sit in distributed RAM,
+  // which keeps the store to a single EBR.
+  (* ram_style = "block" *)       logic [35:0] memory_low  [32];
+  (* ram_style = "distributed" *) logic [11:0] memory_high [32];
   logic [47:0] stored;
-  initial for (int i = 0; i < 32; i++) memory[i] = '0;
+  initial for (int i = 0; i < 32; i++) begin
+    memory_low[i]  = '0;
+    memory_high[i] = '0;
+  end
 
   logic [2:0][W-1:0] part_b;
   logic [W-1:0] delta_b;
@@ -100,7 +106,7 @@ module sys_counters #(
   logic [47:0]  value_d;
 
   always_ff @(posedge clk) begin
-    stored_p <= memory[sweep];
+    stored_p <= {memory_high[sweep], memory_low[sweep]};
     for (int k = 0; k < 3; k++)
       part_b[k] <= sum[k * 8 + int'(sweep[2:0])];
     index_p  <= sweep;
@@ -125,8 +131,10 @@ module sys_counters #(
     low_d   <= {1'b0, base_c[23:0]} + 25'(delta_c);
     high_d  <= base_c[47:24];
 
-    if (index_d < 5'(SOURCES))
-      memory[index_d] <= value_d;
+    if (index_d < 5'(SOURCES)) begin
+      memory_low[index_d]  <= value_d[35:0];
+      memory_high[index_d] <= value_d[47:36];
+    end
   end
 
   assign value_d = {high_d + 24'(low_d[24]), low_d[23:0]};

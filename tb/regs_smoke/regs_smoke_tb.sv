@@ -31,6 +31,11 @@ module regs_smoke_tb;
   logic        bus_ack;
 
   logic [1:0][8:0][15:0] port_count_add = '0;
+  logic [15:0] chunk_timeout;
+  logic [1:0][47:0] own_mac, dest_mac;
+  logic [1:0][31:0] own_ip, udp_ports, dest_ip;
+  logic [1:0][15:0] dest_port;
+  logic [1:0][1:0]  port_control;
   logic [15:0] records_reset_add = '0;
   logic        chunk_written = 0, chunk_read = 0;
   logic        ctl_sclk, ctl_mosi, ctl_miso;
@@ -62,8 +67,8 @@ module regs_smoke_tb;
 
   ccu_regs #(.DRAIN_CYCLES(1640), .PULSE_SPACING(800)) dut (
     .clk_sys, .sys_rst, .bus_addr, .bus_wdata, .bus_write, .bus_read, .bus_rdata, .bus_status, .bus_ack,
-    .chunk_timeout (), .own_mac (), .own_ip (), .udp_ports (), .dest_mac (), .dest_ip (), .dest_port (),
-    .port_control (), .domain_reset (), .mdio_start (), .mdio_command (),
+    .chunk_timeout, .own_mac, .own_ip, .udp_ports, .dest_mac, .dest_ip, .dest_port,
+    .port_control, .domain_reset (), .mdio_start (), .mdio_command (),
     .pll_a_locked (1'b1), .pll_b_locked (1'b1), .rx_clock_running (2'b11), .port_paused (2'b00),
     .mdio_busy (2'b00), .mdio_data ('0), .ring_level (16'd0), .sdram_ready (1'b1), .ring_full (1'b0),
     .record_fifo_full (1'b0), .port_count_add, .records_reset_add, .chunk_written, .chunk_read,
@@ -120,6 +125,36 @@ module regs_smoke_tb;
     if (status != want_status || (check_data && data != want_data))
       fail($sformatf("%s 0x%04h: status %0d data 0x%08h, expected status %0d data 0x%08h",
                      write ? "write" : "read", address, status, data, want_status, want_data));
+  endtask
+
+  // reset values of every stored setting
+  task automatic expect_settings_reset();
+    expect_access(0, 16'h0008, 0, 3'h0, 32'h0000_0000, 1);
+    expect_access(0, 16'h0018, 0, 3'h0, 32'h0000_0000, 1);
+    expect_access(0, 16'h0100, 0, 3'h0, 32'd4, 1);
+    expect_access(0, 16'h0104, 0, 3'h0, 32'd384, 1);
+    expect_access(0, 16'h0108, 0, 3'h0, 32'd8, 1);
+    expect_access(0, 16'h010C, 0, 3'h0, 32'd240, 1);
+    expect_access(0, 16'h0110, 0, 3'h0, 32'd0, 1);
+    expect_access(0, 16'h0300, 0, 3'h0, 32'd100, 1);
+    for (int c = 0; c < 8; c++)
+      expect_access(0, 16'h0200 + 16'(4 * c), 0, 3'h0, 32'd0, 1);
+    for (int p = 0; p < 2; p++) begin
+      expect_access(0, 16'h0400 + 16'(p * 'h40), 0, 3'h0, 32'h0000_0243, 1);
+      expect_access(0, 16'h0404 + 16'(p * 'h40), 0, 3'h0, 32'h4355_0000 + 32'(p), 1);
+      expect_access(0, 16'h0408 + 16'(p * 'h40), 0, 3'h0, 32'hC0A8_0A0A + 32'(p), 1);
+      expect_access(0, 16'h040C + 16'(p * 'h40), 0, 3'h0, 32'hCC01_CC00, 1);
+      expect_access(0, 16'h0410 + 16'(p * 'h40), 0, 3'h0, 32'h0000_0000, 1);
+      expect_access(0, 16'h0414 + 16'(p * 'h40), 0, 3'h0, 32'h0000_0000, 1);
+      expect_access(0, 16'h0418 + 16'(p * 'h40), 0, 3'h0, 32'h0000_0000, 1);
+      expect_access(0, 16'h041C + 16'(p * 'h40), 0, 3'h0, 32'h0000_CC00, 1);
+      expect_access(0, 16'h0420 + 16'(p * 'h40), 0, 3'h0, 32'h0000_0000, 1);
+      if (own_mac[p] != {32'h0243_4355, 16'(p)} || own_ip[p] != 32'hC0A8_0A0A + 32'(p) ||
+          udp_ports[p] != 32'hCC01_CC00 || dest_mac[p] != '0 || dest_ip[p] != '0 ||
+          dest_port[p] != 16'hCC00 || port_control[p] != '0)
+        fail($sformatf("network outputs of port %0d are not at their reset values", p));
+    end
+    if (chunk_timeout != 16'd100) fail("chunk_timeout output is not at its reset value");
   endtask
 
   task automatic read_counter(input logic [15:0] address, output logic [47:0] value);
@@ -349,6 +384,25 @@ module regs_smoke_tb;
     expect_access(1, 16'h1000, 1, 3'h3, 0, 0);
     expect_access(1, 16'h0030, 32'h0000_0155, 3'h2, 0, 0);
 
+    // ---------------------------------------------------------------- settings
+    $display("%0t: settings", $realtime);
+    expect_access(1, 16'h0100, 4, 3'h0, 4, 1);
+    expect_access(1, 16'h0008, 0, 3'h0, 0, 1);
+    expect_settings_reset();
+    expect_access(1, 16'h0204, 32'h1234_ABCD, 3'h0, 32'h0000_ABCD, 1);
+    expect_access(0, 16'h0204, 0, 3'h0, 32'h0000_ABCD, 1);
+    expect_access(1, 16'h0450, 32'hFFFF_1234, 3'h0, 32'h0000_1234, 1);
+    expect_access(1, 16'h0454, 32'h89AB_CDEF, 3'h0, 32'h89AB_CDEF, 1);
+    expect_access(0, 16'h0450, 0, 3'h0, 32'h0000_1234, 1);
+    expect_access(0, 16'h0410, 0, 3'h0, 32'h0000_0000, 1);
+    if (dest_mac[1] != 48'h1234_89AB_CDEF || dest_mac[0] != '0)
+      fail($sformatf("dest_mac output reads 0x%012h after its write", dest_mac[1]));
+    expect_access(1, 16'h0424, 5, 3'h3, 0, 0);
+    expect_access(1, 16'h0108, 0, 3'h2, 32'd8, 1);
+    expect_access(1, 16'h0108, 9, 3'h0, 32'd9, 1);
+    expect_access(0, 16'h0108, 0, 3'h0, 32'd9, 1);
+    expect_access(1, 16'h0008, 32'hA5A5_0001, 3'h0, 32'hA5A5_0001, 1);
+
     // ---------------------------------------------------------------- counters under resets
     $display("%0t: counters under resets", $realtime);
     traffic = 1;
@@ -358,6 +412,8 @@ module regs_smoke_tb;
     core_rst = 0;
     #15000;
     @(posedge clk_sys) sys_rst = 1;
+    // planted fault: the settings store is not rewritten after the reset
+    if ($test$plusargs("skip_reload")) force dut.registers.loading = 1'b0;
     repeat (12) @(posedge clk_sys);
     sys_rst = 0;
     // an access in the first cycle after the reset ends
@@ -369,6 +425,8 @@ module regs_smoke_tb;
     $display("%0t: first access after clk_sys reset", $realtime);
     if (bus_rdata != 32'h4343_5530 || bus_status != 0)
       fail("read in the first cycle after a clk_sys reset");
+    expect_settings_reset();
+    release dut.registers.loading;
     #15000;
     @(posedge clk_word[0]) word_rst[0] = 1;
     repeat (16) @(posedge clk_word[0]);
