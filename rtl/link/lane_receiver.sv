@@ -36,7 +36,7 @@ module lane_receiver
   input  logic [15:0] loss_silence,
 
   // time base
-  input  logic [11:0] cycle_count,
+  input  logic        activity_tick,
 
   // shared decode table
   output logic [9:0]  symbol,
@@ -49,8 +49,7 @@ module lane_receiver
 
   // calibration answers
   output logic        answer_valid,
-  output logic [13:0] answer_stamp,
-  output logic [11:0] answer_wait,
+  output logic [1:0]  answer_bit,
   output logic        answer_confirmed,
   output logic        answer_dropped,
 
@@ -103,7 +102,7 @@ module lane_receiver
       activity_windows <= '0;
       activity_seen    <= 1'b0;
     end else begin
-      if (cycle_count[5:0] == '1) begin
+      if (activity_tick) begin
         activity_windows <= {activity_windows[0], activity_seen | prbs_toggled};
         activity_seen    <= 1'b0;
       end else begin
@@ -234,7 +233,6 @@ module lane_receiver
   logic        pick_upper;
   logic        pick_first;
   logic        pick_last;
-  logic [13:0] pick_stamp;
 
   always_ff @(posedge clk) begin
     pick_valid   <= 1'b0;
@@ -257,17 +255,18 @@ module lane_receiver
       pick_upper    <= candidate_age[1];
       pick_first    <= 1'b1;
       pick_last     <= 1'b0;
-      pick_stamp    <= {cycle_count, ~candidate_age};
     end else begin
-      // A stamp counts bit periods to the last bit of the character, so the
-      // first bit of a word lies nine bits earlier.
       if (char_end) begin
         pick_valid    <= 1'b1;
         pick_comma    <= end_comma;
         pick_upper    <= end_age[1];
         pick_first    <= position[0];
         pick_last     <= position[5];
-        pick_stamp    <= {cycle_count, ~end_age};
+        // Bit of the last character's end within its cycle. It holds until
+        // the next word ends, so the round-trip timer reads it with
+        // answer_valid five cycles later.
+        if (position[5])
+          answer_bit <= ~end_age;
         if (!boundary_comma)
           position <= advance(position);
       end
@@ -299,13 +298,11 @@ module lane_receiver
   logic        a_comma;
   logic        a_first;
   logic        a_last;
-  logic [13:0] a_stamp;
   logic        lookup_valid;
   logic        lookup_restart;
   logic        lookup_comma;
   logic        lookup_first;
   logic        lookup_last;
-  logic [13:0] lookup_stamp;
 
   // The character is taken in two shifts, by the low age bit as the window
   // is registered and by the high bit after it.
@@ -319,13 +316,11 @@ module lane_receiver
     a_comma         <= pick_comma;
     a_first         <= pick_first;
     a_last          <= pick_last;
-    a_stamp         <= pick_stamp;
     lookup_valid    <= a_valid && words_enable && !rst;
     lookup_restart  <= a_restart;
     lookup_comma    <= a_comma;
     lookup_first    <= a_first;
     lookup_last     <= a_last;
-    lookup_stamp    <= a_stamp;
   end
 
   // ==========================================================================
@@ -354,7 +349,6 @@ module lane_receiver
   logic [7:0]  b_data;
   logic        b_first;
   logic        b_last;
-  logic [13:0] b_stamp;
 
   always_ff @(posedge clk) begin
     b_valid <= lookup_valid && words_enable && !rst;
@@ -367,38 +361,34 @@ module lane_receiver
     b_data     <= decoded;
     b_first    <= lookup_first;
     b_last     <= lookup_last;
-    b_stamp    <= lookup_stamp;
   end
 
   // ==========================================================================
   // Words, errors and loss (stage C)
   // ==========================================================================
-  logic [39:0] partial;
-  logic [13:0] word_stamp;
+  logic [47:0] partial;
   logic        word_bad;
   logic        discard_next;
   logic        confirm, doom;
   logic        push;
   logic        push_error;
-  link_word_t  push_word;
   logic        error_event;
   logic        good_word;
   logic        good_comma;
-  logic [47:0] complete;
-
+  logic [3:0]  complete_type;
 
   function automatic logic known_type(input logic [3:0] kind);
     return kind == WORD_HIT || kind == WORD_MARKER || kind == WORD_CALIB;
   endfunction
 
-  assign complete = {partial, b_data};
+  // type of the word that the present character completes
+  assign complete_type = partial[39:36];
 
   always_comb begin
     confirm     = 1'b0;
     doom        = 1'b0;
     push        = 1'b0;
     push_error  = 1'b0;
-    push_word   = complete;
     error_event = 1'b0;
     good_word   = 1'b0;
     good_comma  = 1'b0;
@@ -423,7 +413,7 @@ module lane_receiver
           error_event = 1'b1;
         end else if (discard_next) begin
           push_error = 1'b1;
-        end else if (!known_type(complete[47:44])) begin
+        end else if (!known_type(complete_type)) begin
           push_error  = 1'b1;
           error_event = 1'b1;
         end else begin
@@ -432,6 +422,12 @@ module lane_receiver
       end
     end
   end
+
+  // The whole word stays in partial for the cycle after the push, because
+  // characters are at least two cycles apart, and the hold loads it there.
+  always_ff @(posedge clk)
+    if (b_valid && !b_restart && !b_comma)
+      partial <= {partial[39:0], b_data};
 
   always_ff @(posedge clk) begin
     if (rst || !words_enable) begin
@@ -443,10 +439,8 @@ module lane_receiver
       end else if (b_comma) begin
         discard_next <= discard_next | b_error;
       end else begin
-        partial <= {partial[31:0], b_data};
         if (b_first) begin
-          word_stamp <= b_stamp;
-          word_bad   <= b_error;
+          word_bad <= b_error;
         end else begin
           word_bad <= word_bad | b_error;
         end
@@ -457,9 +451,8 @@ module lane_receiver
   end
 
   // The hold acts one cycle later, so the decisions are registered here.
-  logic       confirm_late, doom_late, push_late, push_waiting_late;
-  logic       push_error_late;
-  link_word_t push_word_late;
+  logic confirm_late, doom_late, push_late, push_waiting_late;
+  logic push_error_late;
 
   always_ff @(posedge clk) begin
     confirm_late      <= confirm;
@@ -467,17 +460,11 @@ module lane_receiver
     push_late         <= push && !rst;
     push_waiting_late <= push && !rst && !push_error;
     push_error_late   <= push_error;
-    push_word_late    <= push_word;
   end
 
   // calibration answer of the word just completed
-  always_ff @(posedge clk) begin
-    answer_valid <= push && !push_error && complete[47:44] == WORD_CALIB;
-    if (push) begin
-      answer_stamp <= word_stamp;
-      answer_wait  <= complete[43:32];
-    end
-  end
+  always_ff @(posedge clk)
+    answer_valid <= push && !push_error && complete_type == WORD_CALIB;
 
   // loss monitor
   // error_rank holds the count that the next error will reach, so the limit
@@ -614,7 +601,7 @@ module lane_receiver
         slot_error[i]   <= next_error[i < SLOTS - 1 ? i+1 : i];
         slot_lost[i]    <= next_lost[i < SLOTS - 1 ? i+1 : i];
       end else begin
-        slot_word[i]    <= push_word_late;
+        slot_word[i]    <= partial;
         slot_full[i]    <= push_late;
         slot_waiting[i] <= push_waiting_late;
         slot_error[i]   <= push_error_late;

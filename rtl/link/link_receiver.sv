@@ -57,11 +57,14 @@ module link_receiver
   output logic [FIFO_DEPTH_LOG2:0] core_discard_count
 );
 
-  // ---------------------------------------------------------------- time base
-  logic [11:0] cycle_count;
+  // ---------------------------------------------------------------- activity windows
+  logic [5:0] cycle_count;
+  logic       activity_tick;
 
-  always_ff @(posedge clk_word)
-    cycle_count <= rst_word ? '0 : cycle_count + 12'd1;
+  always_ff @(posedge clk_word) begin
+    cycle_count   <= rst_word ? '0 : cycle_count + 6'd1;
+    activity_tick <= !rst_word && cycle_count == 6'd62;
+  end
 
   // ---------------------------------------------------------------- training
   logic            tap_reload;
@@ -106,8 +109,7 @@ module link_receiver
   link_word_t       word [2];
   logic [1:0]       word_valid, word_ready;
   logic [1:0]       answer_valid, answer_confirmed, answer_dropped;
-  logic [1:0][13:0] answer_stamp;
-  logic [1:0][11:0] answer_wait;
+  logic [1:0][1:0]  answer_bit;
   logic [1:0][9:0]  symbol;
   logic [1:0][15:0] entry;
 
@@ -143,15 +145,14 @@ module link_receiver
       .lost             (lost[l]),
       .loss_errors      (loss_errors),
       .loss_silence     (loss_silence),
-      .cycle_count      (cycle_count),
+      .activity_tick    (activity_tick),
       .symbol           (symbol[l]),
       .entry            (entry[l]),
       .word             (word[l]),
       .word_valid       (word_valid[l]),
       .word_ready       (word_ready[l]),
       .answer_valid     (answer_valid[l]),
-      .answer_stamp     (answer_stamp[l]),
-      .answer_wait      (answer_wait[l]),
+      .answer_bit       (answer_bit[l]),
       .answer_confirmed (answer_confirmed[l]),
       .answer_dropped   (answer_dropped[l]),
       .link_error       (link_error[l]),
@@ -159,23 +160,6 @@ module link_receiver
       .overflow         (overflow[l])
     );
   end
-
-  // ---------------------------------------------------------------- round trip
-  round_trip timing (
-    .clk              (clk_word),
-    .rst              (rst_word),
-    .cycle_count      (cycle_count),
-    .loop_bits        (loop_bits),
-    .answer_valid     (answer_valid),
-    .answer_stamp     (answer_stamp),
-    .answer_wait      (answer_wait),
-    .answer_tap       (lane_tap),
-    .answer_confirmed (answer_confirmed),
-    .answer_dropped   (answer_dropped),
-    .delay_valid      (delay_valid),
-    .delay_fine       (delay_fine),
-    .delay_wait       (delay_wait)
-  );
 
   // ---------------------------------------------------------------- crossing
   // Lane 0 goes first. A staging register sits before the FIFO so that the
@@ -236,5 +220,23 @@ module link_receiver
   assign core_word.kind    = {core_code_word[CODE_W-1 -: 2], core_code_word[CODE_W-1:CODE_W-2] == 2'b01,
                               core_code_word[CODE_W-1:CODE_W-2] == 2'b10};
   assign core_word.payload = core_code_word[CODE_W-3:0];
+
+  // ---------------------------------------------------------------- round trip
+  // A confirmed answer sits in the staging register in the cycle that
+  // answer_confirmed is high, so its wait is read there.
+  round_trip timing (
+    .clk              (clk_word),
+    .rst              (rst_word),
+    .loop_bits        (loop_bits),
+    .answer_valid     (answer_valid),
+    .answer_bit       (answer_bit),
+    .answer_tap       (lane_tap),
+    .answer_confirmed (answer_confirmed),
+    .answer_dropped   (answer_dropped),
+    .confirmed_wait   (staged_word[43:32]),
+    .delay_valid      (delay_valid),
+    .delay_fine       (delay_fine),
+    .delay_wait       (delay_wait)
+  );
 
 endmodule

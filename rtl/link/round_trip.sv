@@ -2,47 +2,61 @@
 // round_trip.sv  --  shutter loopback to calibration answer delay
 // ============================================================================
 module round_trip (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic [11:0]      cycle_count,
+  input  logic            clk,
+  input  logic            rst,
 
-  input  logic [3:0]       loop_bits,
+  input  logic [3:0]      loop_bits,
 
-  input  logic [1:0]       answer_valid,
-  input  logic [1:0][13:0] answer_stamp,
-  input  logic [1:0][11:0] answer_wait,
-  input  logic [1:0][6:0]  answer_tap,
-  input  logic [1:0]       answer_confirmed,
-  input  logic [1:0]       answer_dropped,
+  input  logic [1:0]      answer_valid,
+  input  logic [1:0][1:0] answer_bit,
+  input  logic [1:0][6:0] answer_tap,
+  input  logic [1:0]      answer_confirmed,
+  input  logic [1:0]      answer_dropped,
+  input  logic [11:0]     confirmed_wait,
 
-  output logic             delay_valid,
-  output logic [15:0]      delay_fine,
-  output logic [11:0]      delay_wait
+  output logic            delay_valid,
+  output logic [15:0]     delay_fine,
+  output logic [11:0]     delay_wait
 );
 
   // ---------------------------------------------------------------- loopback edge
   // Three registers match the lane path from lane_bits to the framing
-  // stage, so both stamps count bit periods from the same origin.
+  // stage, so the edge and the answer are seen at the same depth.
   logic [3:0]  loop_first, loop_middle, loop_second;
   logic        loop_last;
-  logic [13:0] edge_stamp;
+  logic [3:0]  rising;
+  logic [1:0]  edge_bit;
+  logic [11:0] since_edge;
+
+  assign rising = loop_second & ~{loop_second[2:0], loop_last};
 
   always_ff @(posedge clk) begin
     loop_first  <= loop_bits;
     loop_middle <= loop_first;
     loop_second <= loop_middle;
     loop_last   <= loop_second[3];
-    for (int j = 3; j >= 0; j--)
-      if (loop_second[j] && !(j == 0 ? loop_last : loop_second[j-1]))
-        edge_stamp <= {cycle_count, 2'(j)};
+
+    if (|rising) begin
+      since_edge <= '0;
+      edge_bit   <= rising[0] ? 2'd0 : rising[1] ? 2'd1 : rising[2] ? 2'd2 : 2'd3;
+    end else begin
+      since_edge <= since_edge + 12'd1;
+    end
   end
 
   // ---------------------------------------------------------------- round trip
   // Units of 1/192 fine bin: one bit period (2.083 ns) is 256, one fine bin
-  // 192 and one 25 ps tap 3. With b the bit periods from the edge to the
-  // answer stamp, which marks the last bit of the first character,
+  // 192 and one 25 ps tap 3. The answer is taken at n = 4 since_edge +
+  // answer_bit, which counts from the edge bit j to the last bit of the
+  // answer's sixth character, four cycles up the lane pipeline. With b the
+  // bit periods from the edge to the last bit of the first character,
+  // b = n - 50 - 16 - j and
   //   trip  = 256 b - 9 * 256 + 192 - 3 tap - 192 wait
+  //         = 256 n - 19008 - 256 j - 3 tap - 192 wait
   //   delay = trip < 0 ? 0 : floor(trip / 384).
+  // The counter wraps after 4096 cycles (34 us), far beyond the 5 us in
+  // which a chip answers.
+  //
   // The answers are rare, so both steps are bit-serial, least significant
   // bit first. The sum takes 23 cycles. The division by 3 of x = trip / 128
   // takes 16 more and is exact on x less its residue, which the sum leaves.
@@ -60,6 +74,7 @@ module round_trip (
 
   // operand streams
   logic [13:0] between;
+  logic [1:0]  between_edge;
   logic [11:0] wait_bits;
   logic [7:0]  tap_bits;
   logic        between_bit, wait_bit, wait_last, constant_bit;
@@ -87,8 +102,12 @@ module round_trip (
   assign between_bit = elapsed[7] && between[0];
   assign wait_bit    = elapsed[5] && wait_bits[0];
 
-  // -9 * 256 + 192 = -2112 in 23 bits: bits 6 to 10 and 12 up are set
-  assign constant_bit = elapsed[5] && !(elapsed[10] && !elapsed[11]);
+  // -19008 - 256 j in 23 bits: bits 6, 7, 12, 13 and 15 up are set, bit 8
+  // for even j, bit 9 for j of 2 or 3 and bit 10 for j of 0 or 1
+  assign constant_bit = elapsed[5] && !(elapsed[10] && !elapsed[11]) && !(elapsed[13] && !elapsed[14]) &&
+                        !(elapsed[7] && !elapsed[8] && between_edge[0]) &&
+                        !(elapsed[8] && !elapsed[9] && !between_edge[1]) &&
+                        !(elapsed[9] && !elapsed[10] && between_edge[1]);
 
   assign product_sum = 3'(tap_bits[1]) + 3'(tap_bits[0]) + 3'(wait_bit) + 3'(wait_last) + 3'(product_carry);
   assign product_bit = product_sum[0];
@@ -121,16 +140,17 @@ module round_trip (
 
     // answer taken
     if (!rst && (state == IDLE || (state == PENDING && !answer_dropped[lane])) && |answer_valid) begin
-      lane       <= answer_valid[1];
-      between    <= 14'(answer_stamp[answer_valid[1]] - edge_stamp);
-      delay_wait <= answer_wait[answer_valid[1]];
+      lane         <= answer_valid[1];
+      between      <= {since_edge, answer_bit[answer_valid[1]]};
+      between_edge <= edge_bit;
     end else if (state == SUM && elapsed[7]) begin
       between <= {1'b0, between[13:1]};
     end
 
-    // operands loaded
+    // operands loaded, the wait from the confirmed word itself
     if (start) begin
-      wait_bits <= delay_wait;
+      wait_bits  <= confirmed_wait;
+      delay_wait <= confirmed_wait;
       tap_bits  <= {answer_tap[lane], 1'b0};
     end else begin
       if (elapsed[5])

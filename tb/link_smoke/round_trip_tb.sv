@@ -13,14 +13,13 @@ module round_trip_tb;
   // ==========================================================================
   // Device under test
   // ==========================================================================
-  logic [11:0]      cycle_count = '0;
   logic [3:0]       loop_bits = '0;
   logic [1:0]       answer_valid = '0;
-  logic [1:0][13:0] answer_stamp = '0;
-  logic [1:0][11:0] answer_wait = '0;
+  logic [1:0][1:0]  answer_bit = '0;
   logic [1:0][6:0]  answer_tap = '0;
   logic [1:0]       answer_confirmed = '0;
   logic [1:0]       answer_dropped = '0;
+  logic [11:0]      confirmed_wait = '0;
   logic             delay_valid;
   logic [15:0]      delay_fine;
   logic [11:0]      delay_wait;
@@ -28,21 +27,22 @@ module round_trip_tb;
   round_trip dut (
     .clk              (clk),
     .rst              (rst),
-    .cycle_count      (cycle_count),
     .loop_bits        (loop_bits),
     .answer_valid     (answer_valid),
-    .answer_stamp     (answer_stamp),
-    .answer_wait      (answer_wait),
+    .answer_bit       (answer_bit),
     .answer_tap       (answer_tap),
     .answer_confirmed (answer_confirmed),
     .answer_dropped   (answer_dropped),
+    .confirmed_wait   (confirmed_wait),
     .delay_valid      (delay_valid),
     .delay_fine       (delay_fine),
     .delay_wait       (delay_wait)
   );
 
+  int cycle = 0;
+
   always @(posedge clk)
-    cycle_count <= cycle_count + 12'd1;
+    cycle <= cycle + 1;
 
   int failures = 0;
   int checked  = 0;
@@ -57,66 +57,90 @@ module round_trip_tb;
   // ==========================================================================
   // Reference
   // ==========================================================================
-  // Units of 1/192 fine bin, as the datasheet gives them.
+  // Units of 1/192 fine bin, as the datasheet gives them. b counts bit
+  // periods from the loopback edge to the last bit of the answer's first
+  // character.
   function automatic int expected(input int between, input int tap, input int wait_bins);
     int trip;
     trip = 256 * between + 192 - 9 * 256 - tap_weight * tap - 192 * wait_bins;
     return trip < 0 ? 0 : trip / 384;
   endfunction
 
+  // Largest b that the 12-bit edge counter reaches for every edge bit
+  localparam int B_MAX = 4 * 4096 - 1 - 66 - 3;
+
   // ==========================================================================
   // Stimulus
   // ==========================================================================
-  logic [13:0] edge_stamp;
-  int          edge_seen = 0;
+  // Every input changes at the falling edge, so the cycle in which it is
+  // high is the one whose closing rising edge samples it.
+  int edge_cycle;
+  int edge_bit;
+  int edge_seen = 0;
 
-  // A rising edge at bit j of one cycle is stamped with the count three
-  // cycles later. The line is driven at the falling clock edge to keep the
-  // count read free of races.
+  // A rising edge at bit j of cycle X reaches the counter in cycle X + 3.
   task automatic loop_edge(input int j);
-    logic [11:0] at;
     @(negedge clk);
-    loop_bits = 4'b1111 << j;
-    at        = cycle_count + 12'd3;
+    loop_bits  = 4'b1111 << j;
+    edge_cycle = cycle + 3;
+    edge_bit   = j;
     @(negedge clk);
     loop_bits = 4'b1111;
     repeat (4) @(negedge clk);
     loop_bits = '0;
-    edge_stamp = {at, 2'(j)};
-    if (dut.edge_stamp !== edge_stamp)
-      fail($sformatf("edge at bit %0d stamped %h, expected %h", j, dut.edge_stamp, edge_stamp));
+    if (dut.edge_bit !== 2'(j) || int'(dut.since_edge) != cycle - edge_cycle - 1)
+      fail($sformatf("edge at bit %0d seen as bit %0d, %0d cycles ago, expected %0d", j, dut.edge_bit,
+                     dut.since_edge, cycle - edge_cycle - 1));
     edge_seen++;
   endtask
 
-  task automatic answer(input int lane, input int between, input int tap, input int wait_bins);
-    @(posedge clk);
-    answer_valid[lane]       <= 1'b1;
-    answer_stamp[lane]       <= 14'(int'(edge_stamp) + between);
-    answer_wait[lane]        <= 12'(wait_bins);
-    answer_tap[lane]         <= 7'(tap);
-    answer_tap[1 - lane]     <= 7'($urandom);
-    answer_wait[1 - lane]    <= 12'($urandom);
-    answer_stamp[1 - lane]   <= 14'($urandom);
-    @(posedge clk);
-    answer_valid <= '0;
+  // The lane raises answer_valid five cycles after the pick of the last
+  // character, so the answer of a first character ending b bits after the
+  // edge is seen 66 + j bits after the edge cycle's bit j.
+  task automatic answer(input int lane, input int between, input int tap);
+    int bits;
+    int at;
+    bits = between + 66 + edge_bit;
+    at   = edge_cycle + bits / 4 + 1;
+    @(negedge clk);
+    if (cycle > at) fail($sformatf("b %0d is too short for the stimulus", between));
+    while (cycle < at) @(negedge clk);
+    answer_valid[lane]     = 1'b1;
+    answer_bit[lane]       = 2'(bits % 4);
+    answer_tap[lane]       = 7'(tap);
+    answer_bit[1 - lane]   = 2'($urandom);
+    answer_tap[1 - lane]   = 7'($urandom);
+    @(negedge clk);
+    answer_valid = '0;
+    answer_bit   = 4'($urandom);
   endtask
 
-  task automatic settle(input int lane, input bit confirm);
-    repeat ($urandom_range(1, 20)) @(posedge clk);
-    if (confirm) answer_confirmed[lane] <= 1'b1;
-    else         answer_dropped[lane]   <= 1'b1;
-    @(posedge clk);
-    answer_confirmed <= '0;
-    answer_dropped   <= '0;
+  task automatic settle(input int lane, input int wait_bins, input bit confirm);
+    repeat ($urandom_range(1, 20)) begin
+      @(negedge clk);
+      confirmed_wait = 12'($urandom);
+    end
+    @(negedge clk);
+    if (confirm) begin
+      answer_confirmed[lane] = 1'b1;
+      confirmed_wait         = 12'(wait_bins);
+    end else begin
+      answer_dropped[lane] = 1'b1;
+    end
+    @(negedge clk);
+    answer_confirmed = '0;
+    answer_dropped   = '0;
+    confirmed_wait   = 12'($urandom);
   endtask
 
   // One measurement: the result must come with the expected value and the
   // wait of the answer, or not at all for a dropped answer.
   task automatic measure(input int lane, input int between, input int tap, input int wait_bins,
-                         input bit confirm);
+                         input bit confirm, input bit new_edge = 1'b1);
     int waited;
-    answer(lane, between, tap, wait_bins);
-    settle(lane, confirm);
+    if (new_edge) loop_edge($urandom_range(0, 3));
+    answer(lane, between, tap);
+    settle(lane, wait_bins, confirm);
     waited = 0;
     while (!delay_valid && waited < 100) begin
       @(posedge clk);
@@ -132,8 +156,8 @@ module round_trip_tb;
     end
     checked++;
     if (int'(delay_fine) != expected(between, tap, wait_bins))
-      fail($sformatf("b %0d, tap %0d, wait %0d: delay %0d, expected %0d", between, tap, wait_bins,
-                     delay_fine, expected(between, tap, wait_bins)));
+      fail($sformatf("b %0d, tap %0d, wait %0d, edge bit %0d: delay %0d, expected %0d", between, tap,
+                     wait_bins, edge_bit, delay_fine, expected(between, tap, wait_bins)));
     if (int'(delay_wait) != wait_bins)
       fail($sformatf("wait %0d reported as %0d", wait_bins, delay_wait));
     @(posedge clk);
@@ -152,17 +176,23 @@ module round_trip_tb;
     // directed corners: extremes of every field, zero and negative trips
     for (int j = 0; j < 4; j++) begin
       loop_edge(j);
-      measure(j % 2, 16383, 0, 0, 1'b1);
-      measure(j % 2, 16383, 127, 4095, 1'b1);
-      measure(1 - j % 2, 0, 127, 4095, 1'b1);
-      measure(1 - j % 2, 9, 0, 0, 1'b1);
-      measure(j % 2, 10, 64, 1, 1'b1);
-      measure(j % 2, 8, 0, 0, 1'b1);
+      measure(j % 2, B_MAX, 0, 0, 1'b1, 1'b0);
+      loop_edge(j);
+      measure(j % 2, B_MAX, 127, 4095, 1'b1, 1'b0);
+      loop_edge(j);
+      measure(1 - j % 2, 0, 127, 4095, 1'b1, 1'b0);
+      loop_edge(j);
+      measure(1 - j % 2, 9, 0, 0, 1'b1, 1'b0);
+      loop_edge(j);
+      measure(j % 2, 10, 64, 1, 1'b1, 1'b0);
+      loop_edge(j);
+      measure(j % 2, 8, 0, 0, 1'b1, 1'b0);
     end
 
     // a newer answer replaces a pending one
-    answer(0, 3000, 10, 100);
-    measure(1, 2500, 20, 50, 1'b1);
+    loop_edge(1);
+    answer(0, 2500, 10);
+    measure(1, 3000, 20, 50, 1'b1, 1'b0);
 
     // a dropped answer gives nothing and the next one is measured
     measure(0, 4000, 30, 200, 1'b0);
@@ -171,18 +201,18 @@ module round_trip_tb;
     // random answers near real delays and over the whole range
     for (int n = 0; n < 3000; n++) begin
       int between, tap, wait_bins;
-      if (n % 50 == 0) loop_edge($urandom_range(0, 3));
       wait_bins = $urandom_range(0, 4095);
       tap       = $urandom_range(0, 127);
       if (n % 2 == 0) between = (192 * wait_bins + 2112 + 3 * tap) / 256 + $urandom_range(0, 600);
-      else            between = $urandom_range(0, 16383);
-      if (between > 16383) between = 16383;
+      else            between = $urandom_range(0, B_MAX);
+      if (between > B_MAX) between = B_MAX;
       measure($urandom_range(0, 1), between, tap, wait_bins, $urandom_range(0, 9) != 0);
     end
 
     // reset in the middle of a division, then a clean measurement
-    answer(1, 5000, 40, 300);
-    settle(1, 1'b1);
+    loop_edge(2);
+    answer(1, 5000, 40);
+    settle(1, 300, 1'b1);
     repeat (5) @(posedge clk);
     rst <= 1'b1;
     @(posedge clk);
