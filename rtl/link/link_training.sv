@@ -90,8 +90,8 @@ module link_training #(
 
   assign timed_out = timer[TIMEOUT_LOG2];
 
-  // The timer runs up from zero in every state that reads a constant limit,
-  // so it first holds all set bits of the limit at the limit itself.
+  // The timer runs up from below every limit that it is compared with, so it
+  // first holds all set bits of the limit at the limit itself.
   function automatic logic reached(input logic [TIMER_W-1:0] count, input logic [TIMER_W-1:0] limit);
     return (count & limit) == limit;
   endfunction
@@ -121,7 +121,7 @@ module link_training #(
       timer <= tap_start && !rst ? TIMER_W'(2) : '0;
     else
       timer <= timer + TIMER_W'(!timed_out);
-    dwell_done <= !rst && state == SCAN_TAP && timer == TIMER_W'(dwell_limit) && !dwell_done && !timer_clear;
+    dwell_done <= !rst && state == SCAN_TAP && reached(timer, TIMER_W'(dwell_limit)) && !dwell_done && !timer_clear;
     settling   <= state != SCAN_TAP || timer_clear || below(timer, TIMER_W'(SETTLE_CYCLES + 1));
   end
 
@@ -143,7 +143,6 @@ module link_training #(
   logic [1:0]      wider;
   logic [1:0]      pass;
   logic            late_lock;
-  logic [1:0][6:0] centre;
   logic            usable;
   logic            record;
   logic            scan_begin;
@@ -158,12 +157,14 @@ module link_training #(
     late_lock <= |(check_pass & ~locked) && scan_late && !restarted;
   end
 
+  // The present run never outgrows the widest one, which it follows once it
+  // has caught up, so an equality compare finds the taps that widen it.
   logic [1:0][6:0] run_longer;
 
   always_comb
     for (int l = 0; l < 2; l++) begin
       run_longer[l] = run_length[l] + 7'd1;
-      wider[l]      = run_length[l] >= best_length[l];
+      wider[l]      = run_length[l] == best_length[l];
     end
 
   // Every register here has one clear and one load condition, so the
@@ -200,8 +201,7 @@ module link_training #(
         window_last[l]  <= scan_tap;
       end
 
-      centre[l]     <= 7'((8'(window_first[l]) + 8'(window_last[l])) >> 1);
-      tap_target[l] <= centring ? centre[l] : scan_tap;
+      tap_target[l] <= centring ? 7'((8'(window_first[l]) + 8'(window_last[l])) >> 1) : scan_tap;
     end
     usable <= best_length[0] >= 7'(MIN_WINDOW) && best_length[1] >= 7'(MIN_WINDOW);
   end
@@ -312,7 +312,7 @@ module link_training #(
             end
           end
 
-        // window and centre registers settle for one cycle
+        // window registers settle for one cycle
         SCAN_SUM:
           state <= SCAN_DONE;
 

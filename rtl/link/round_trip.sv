@@ -93,7 +93,6 @@ module round_trip (
   logic [1:0]  residue_bits;
   logic        dividend_bit, difference_bit, quotient_bit, quotient_kept;
   logic        difference_borrow, quotient_carry, quotient_last;
-  logic [QUOTIENT_W-2:0] quotient;
 
   // elapsed[k] is set from step k + 1 of the sum or the division
   assign last_step = state == SUM ? elapsed[SUM_W-2] : elapsed[QUOTIENT_W-2];
@@ -103,11 +102,14 @@ module round_trip (
   assign wait_bit    = elapsed[5] && wait_bits[0];
 
   // -19008 - 256 j in 23 bits: bits 6, 7, 12, 13 and 15 up are set, bit 8
-  // for even j, bit 9 for j of 2 or 3 and bit 10 for j of 0 or 1
-  assign constant_bit = elapsed[5] && !(elapsed[10] && !elapsed[11]) && !(elapsed[13] && !elapsed[14]) &&
-                        !(elapsed[7] && !elapsed[8] && between_edge[0]) &&
-                        !(elapsed[8] && !elapsed[9] && !between_edge[1]) &&
-                        !(elapsed[9] && !elapsed[10] && between_edge[1]);
+  // for even j, bit 9 for j of 2 or 3 and bit 10 for j of 0 or 1. Each bit
+  // is registered a step ahead, to keep its decode out of the sum column.
+  logic constant_next;
+
+  assign constant_next = elapsed[4] && !(elapsed[9] && !elapsed[10]) && !(elapsed[12] && !elapsed[13]) &&
+                         !(elapsed[6] && !elapsed[7] && between_edge[0]) &&
+                         !(elapsed[7] && !elapsed[8] && !between_edge[1]) &&
+                         !(elapsed[8] && !elapsed[9] && between_edge[1]);
 
   assign product_sum = 3'(tap_bits[1]) + 3'(tap_bits[0]) + 3'(wait_bit) + 3'(wait_last) + 3'(product_carry);
   assign product_bit = product_sum[0];
@@ -158,6 +160,8 @@ module round_trip (
       tap_bits <= {1'b0, tap_bits[7:1]};
     end
 
+    constant_bit <= !start && constant_next;
+
     // step count
     if (start || last_step)
       elapsed <= '0;
@@ -192,12 +196,12 @@ module round_trip (
       quotient_last     <= quotient_bit;
       quotient_carry    <= (quotient_bit && quotient_last) || (quotient_bit && quotient_carry) ||
                            (quotient_last && quotient_carry);
-      quotient          <= {quotient_kept, quotient[QUOTIENT_W-2:1]};
     end
 
-    // The sum shifts in at the top and the division reads at the bottom.
+    // The sum shifts in at the top and the division reads at the bottom,
+    // where the quotient takes the place of the bits already read.
     if (state == SUM || state == DIVIDE)
-      dividend <= {state == SUM && trip_bit, dividend[QUOTIENT_W-1:1]};
+      dividend <= {state == SUM ? trip_bit : quotient_kept, dividend[QUOTIENT_W-1:1]};
 
     if (rst) begin
       state <= IDLE;
@@ -220,7 +224,7 @@ module round_trip (
 
         default:
           if (last_step) begin
-            delay_fine  <= {quotient_kept, quotient};
+            delay_fine  <= {quotient_kept, dividend[QUOTIENT_W-1:1]};
             delay_valid <= 1'b1;
             state       <= IDLE;
           end
