@@ -7,6 +7,8 @@ package eth_pkg;
   localparam int PORTS          = 2;
   localparam int RX_ADDR_W      = 11;
   localparam int RX_STORE_MAX   = 768;
+  localparam int RX_HEAD        = 4;
+  localparam int STAMP_W        = 16;
   localparam int SLOT_WORDS_W   = 7;
   localparam int GROUP_WORDS_W  = 9;
   localparam int GROUP_MAX      = 120;

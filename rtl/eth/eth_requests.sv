@@ -14,6 +14,9 @@ module eth_requests
   input  logic [PORTS-1:0]                    commit,
   input  logic [PORTS-1:0]                    commit_slot,
   input  request_meta_t [PORTS-1:0]           commit_meta,
+  input  logic [PORTS-1:0][STAMP_W-1:0]       frame_stamp,
+  input  logic [PORTS-1:0]                    frame_pending,
+  input  logic [PORTS-1:0]                    frame_busy,
   output logic [PORTS-1:0]                    slot_free_valid,
   output logic [PORTS-1:0]                    slot_free,
 
@@ -43,6 +46,7 @@ module eth_requests
 
   typedef enum logic [2:0] {
     SLOT_FREE,
+    SLOT_HELD,
     SLOT_QUEUED,
     SLOT_EXECUTE,
     SLOT_REPLY,
@@ -61,9 +65,16 @@ module eth_requests
   } master_state_t;
 
   slot_state_t   slot_state [PORTS][2];
+  logic [STAMP_W-1:0] slot_stamp [PORTS][2];
   request_meta_t slot_meta  [2 * PORTS];
   request_meta_t head_meta;
   logic [PORTS-1:0] older;
+  logic [PORTS-1:0]              push;
+  logic [PORTS-1:0]              push_slot;
+  logic [PORTS-1:0]              held;
+  logic [PORTS-1:0][STAMP_W-1:0] held_stamp;
+  logic [PORTS-1:0]              known;
+  logic [PORTS-1:0][STAMP_W-1:0] waiting_stamp;
   logic [7:0]       order;
   logic [2:0]       order_count;
 
@@ -145,6 +156,8 @@ module eth_requests
         if (rst)
           slot_state[p][s] <= SLOT_FREE;
         else if (commit[p] && commit_slot[p] == 1'(s))
+          slot_state[p][s] <= SLOT_HELD;
+        else if (push[p] && push_slot[p] == 1'(s))
           slot_state[p][s] <= SLOT_QUEUED;
         else if (start && order[1] == 1'(p) && order[0] == 1'(s))
           slot_state[p][s] <= SLOT_EXECUTE;
@@ -157,7 +170,8 @@ module eth_requests
       end
 
       if (commit[p]) begin
-        slot_meta[{1'(p), commit_slot[p]}] <= commit_meta[p];
+        slot_meta[{1'(p), commit_slot[p]}]  <= commit_meta[p];
+        slot_stamp[p][commit_slot[p]]       <= frame_stamp[p];
         older[p] <= (slot_state[p][!commit_slot[p]] == SLOT_FREE) ? commit_slot[p] : !commit_slot[p];
       end
     end
@@ -167,14 +181,53 @@ module eth_requests
     requests_idle = 1'b1;
     for (int p = 0; p < PORTS; p++)
       for (int s = 0; s < 2; s++)
-        if (slot_state[p][s] != SLOT_FREE && slot_state[p][s] != SLOT_QUEUED)
+        if (slot_state[p][s] != SLOT_FREE && slot_state[p][s] != SLOT_HELD &&
+            slot_state[p][s] != SLOT_QUEUED)
           requests_idle = 1'b0;
+  end
+
+  // ==========================================================================
+  // FCS order
+  // ==========================================================================
+  // A committed request is held until no frame on the other port that passed
+  // its FCS check earlier is still undecided. The stamp of a frame not yet
+  // opened is unknown and holds the other port too. A stamp pair exactly half
+  // the count apart holds neither, so two held requests never wait on each
+  // other.
+  function automatic logic earlier(input logic [STAMP_W-1:0] first, input logic [STAMP_W-1:0] second);
+    logic [STAMP_W-1:0] difference;
+    difference = second - first;
+    return difference != '0 && !difference[STAMP_W-1];
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic oldest;
+      oldest        = (slot_state[p][older[p]] == SLOT_HELD) ? older[p] : !older[p];
+      held[p]       = slot_state[p][oldest] == SLOT_HELD;
+      push_slot[p]  = oldest;
+      held_stamp[p] = slot_stamp[p][oldest];
+      known[p]      = held[p] || frame_busy[p] || commit[p];
+      waiting_stamp[p] = held[p] ? held_stamp[p] : frame_stamp[p];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int q;
+      q = 1 - p;
+      push[p] = held[p] && !rst;
+      if (known[q]) begin
+        if (earlier(waiting_stamp[q], held_stamp[p]) ||
+            (q < p && waiting_stamp[q] == held_stamp[p]))
+          push[p] = 1'b0;
+      end else if (frame_pending[q]) begin
+        push[p] = 1'b0;
+      end
+    end
   end
 
   // ==========================================================================
   // Arrival order
   // ==========================================================================
-  // Four slots in all, so four entries never overflow. Commits in the same
+  // Four slots in all, so four entries never overflow. Pushes in the same
   // cycle enter port 0 first.
 
   always_ff @(posedge clk) begin
@@ -187,8 +240,8 @@ module eth_requests
       next_count = next_count - 1'b1;
     end
     for (int p = 0; p < PORTS; p++) begin
-      if (commit[p]) begin
-        next_order[2 * next_count[1:0] +: 2] = {1'(p), commit_slot[p]};
+      if (push[p]) begin
+        next_order[2 * next_count[1:0] +: 2] = {1'(p), push_slot[p]};
         next_count = next_count + 1'b1;
       end
     end

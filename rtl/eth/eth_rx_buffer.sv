@@ -14,9 +14,12 @@ module eth_rx_buffer
   // ---------------------------------------------------------------- clk_sys
   input  logic       clk,
   input  logic       rst,
+  input  logic [STAMP_W-1:0] stamp_gray,
   output logic       frame_start,
   output logic       frame_good,
   output logic       frame_truncated,
+  output logic [STAMP_W-1:0] frame_stamp,
+  output logic       frame_pending,
   output logic       byte_valid,
   output logic [7:0] byte_data,
   output logic       frame_end,
@@ -25,13 +28,13 @@ module eth_rx_buffer
 
   localparam int DEPTH     = 1 << RX_ADDR_W;
   localparam int POINTER_W = RX_ADDR_W + 1;
-  localparam int ROOM      = RX_STORE_MAX + 2;
+  localparam int ROOM      = RX_STORE_MAX + RX_HEAD;
 
   // ==========================================================================
   // Frame store
   // ==========================================================================
-  // Each frame is kept as a two-byte head {good, truncated, length} and at
-  // most RX_STORE_MAX bytes. The pointers have no reset: a reset on either
+  // Each frame is kept as a four-byte head {good, truncated, length, stamp}
+  // and at most RX_STORE_MAX bytes. The pointers have no reset: a reset on either
   // side only rewinds its own working pointer to the last committed frame
   // boundary, so neither side ever sees the other jump backwards.
   logic [7:0]           memory [DEPTH];
@@ -56,7 +59,9 @@ module eth_rx_buffer
     RX_PREAMBLE,
     RX_BODY,
     RX_HEAD0,
-    RX_HEAD1
+    RX_HEAD1,
+    RX_HEAD2,
+    RX_HEAD3
   } rx_state_t;
 
   rx_state_t            rx_state;
@@ -72,6 +77,9 @@ module eth_rx_buffer
   logic                 start_body;
   logic                 good;
   logic                 truncated;
+  logic [STAMP_W-1:0]   stamp_at_rx;
+  logic [STAMP_W-1:0]   stamp_count;
+  logic [STAMP_W-1:0]   stamp;
   initial committed      = '0;
   initial consumed_at_rx = '0;
 
@@ -90,8 +98,24 @@ module eth_rx_buffer
   // The frame status is taken in the cycle in which rx_dv falls, when the CRC
   // is final, and written in the two cycles after it.
   always_ff @(posedge rx_clk)
-    if (rx_state == RX_BODY && !rx_dv)
-      good <= (crc == CRC_RESIDUE) && !rx_error;
+    if (rx_state == RX_BODY && !rx_dv) begin
+      good  <= (crc == CRC_RESIDUE) && !rx_error;
+      stamp <= stamp_count;
+    end
+
+  // ---------------------------------------------------------------- FCS stamp
+  // The clk_sys cycle count arrives as a Gray code, so the synchronized value
+  // is always one of two neighbouring counts.
+  sync_bits #(.WIDTH(STAMP_W)) stamp_sync (
+    .clk (rx_clk),
+    .rst (1'b0),
+    .in  (stamp_gray),
+    .out (stamp_at_rx)
+  );
+
+  always_ff @(posedge rx_clk)
+    for (int i = 0; i < STAMP_W; i++)
+      stamp_count[i] <= ^(stamp_at_rx >> i);
 
   assign start_body = (rx_data == 8'hD5) && room &&
                       ((rx_state == RX_WAIT && rx_dv && !dv_last) ||
@@ -117,9 +141,13 @@ module eth_rx_buffer
             rx_state <= RX_HEAD0;
         RX_HEAD0:
           rx_state <= RX_HEAD1;
+        RX_HEAD1:
+          rx_state <= RX_HEAD2;
+        RX_HEAD2:
+          rx_state <= RX_HEAD3;
         default: begin
           rx_state  <= RX_WAIT;
-          committed <= committed + POINTER_W'(stored) + POINTER_W'(2);
+          committed <= committed + POINTER_W'(stored) + POINTER_W'(RX_HEAD);
         end
       endcase
     end
@@ -128,7 +156,7 @@ module eth_rx_buffer
   // ---------------------------------------------------------------- body
   always_ff @(posedge rx_clk) begin
     if (start_body)
-      write_pointer <= committed[RX_ADDR_W-1:0] + RX_ADDR_W'(2);
+      write_pointer <= committed[RX_ADDR_W-1:0] + RX_ADDR_W'(RX_HEAD);
     else if (write_enable && rx_state == RX_BODY)
       write_pointer <= write_pointer + 1'b1;
   end
@@ -161,6 +189,16 @@ module eth_rx_buffer
         write_enable  = !rx_rst;
         write_address = committed[RX_ADDR_W-1:0] + RX_ADDR_W'(1);
         write_data    = stored[7:0];
+      end
+      RX_HEAD2: begin
+        write_enable  = !rx_rst;
+        write_address = committed[RX_ADDR_W-1:0] + RX_ADDR_W'(2);
+        write_data    = stamp[15:8];
+      end
+      RX_HEAD3: begin
+        write_enable  = !rx_rst;
+        write_address = committed[RX_ADDR_W-1:0] + RX_ADDR_W'(3);
+        write_data    = stamp[7:0];
       end
       default: ;
     endcase
@@ -223,6 +261,8 @@ module eth_rx_buffer
     READ_IDLE,
     READ_HEAD1,
     READ_LENGTH,
+    READ_STAMP_HIGH,
+    READ_STAMP_LOW,
     READ_CHECK,
     READ_BODY,
     READ_FINISH
@@ -238,6 +278,7 @@ module eth_rx_buffer
   logic [10:0]          remaining;
   logic [10:0]          length;
   logic [7:0]           length_low;
+  logic [STAMP_W-1:0]   head_stamp;
 
   assign read_address = read_pointer[RX_ADDR_W-1:0];
   assign length       = {head_length, length_low};
@@ -266,8 +307,18 @@ module eth_rx_buffer
           read_state   <= READ_LENGTH;
         end
         READ_LENGTH: begin
-          length_low <= read_data;
-          read_state <= READ_CHECK;
+          length_low   <= read_data;
+          read_pointer <= read_pointer + 1'b1;
+          read_state   <= READ_STAMP_HIGH;
+        end
+        READ_STAMP_HIGH: begin
+          head_stamp[15:8] <= read_data;
+          read_pointer     <= read_pointer + 1'b1;
+          read_state       <= READ_STAMP_LOW;
+        end
+        READ_STAMP_LOW: begin
+          head_stamp[7:0] <= read_data;
+          read_state      <= READ_CHECK;
         end
         READ_CHECK: begin
           early_start     <= 1'b1;
@@ -308,8 +359,13 @@ module eth_rx_buffer
     if (early_start) begin
       frame_good      <= head_flags[1];
       frame_truncated <= head_flags[0];
+      frame_stamp     <= head_stamp;
     end
   end
+
+  // A frame is pending from the cycle its commit is seen until the parser
+  // holds its stamp.
+  assign frame_pending = read_state != READ_IDLE || committed_at_sys != read_pointer;
 
   // ==========================================================================
   // Receive clock monitor

@@ -83,7 +83,22 @@ module eth_unit
   logic                              group_marker;
 
   logic [PORTS-1:0]                  parser_busy;
+  logic [PORTS-1:0][STAMP_W-1:0]     frame_stamp;
+  logic [PORTS-1:0]                  frame_pending;
+  logic [STAMP_W-1:0]                stamp_count;
+  logic [STAMP_W-1:0]                stamp_gray;
   logic [PORTS-1:0]                  transmit_active;
+
+  // ==========================================================================
+  // FCS time stamps
+  // ==========================================================================
+  initial stamp_count = '0;
+  initial stamp_gray  = '0;
+
+  always_ff @(posedge clk_sys) begin
+    stamp_count <= stamp_count + 1'b1;
+    stamp_gray  <= stamp_count ^ (stamp_count >> 1);
+  end
 
   // ==========================================================================
   // Ports
@@ -115,9 +130,12 @@ module eth_unit
       .rx_er           (rx_er[p]),
       .clk             (clk_sys),
       .rst             (sys_rst),
+      .stamp_gray      (stamp_gray),
       .frame_start     (frame_start),
       .frame_good      (frame_good),
       .frame_truncated (frame_truncated),
+      .frame_stamp     (frame_stamp[p]),
+      .frame_pending   (frame_pending[p]),
       .byte_valid      (byte_valid),
       .byte_data       (byte_data),
       .frame_end       (frame_end),
@@ -206,6 +224,9 @@ module eth_unit
     .commit             (commit),
     .commit_slot        (commit_slot),
     .commit_meta        (commit_meta),
+    .frame_stamp        (frame_stamp),
+    .frame_pending      (frame_pending),
+    .frame_busy         (parser_busy),
     .slot_free_valid    (slot_free_valid),
     .slot_free          (slot_free),
     .reply_ready        (reply_ready),
