@@ -9,7 +9,7 @@ package eth_pkg;
   localparam int RX_STORE_MAX   = 768;
   localparam int RX_HEAD        = 4;
   localparam int STAMP_W        = 16;
-  localparam int SLOT_WORDS_W   = 7;
+  localparam int SLOT_WORDS_W   = 8;
   localparam int GROUP_WORDS_W  = 9;
   localparam int GROUP_MAX      = 120;
   localparam int MIN_FRAME      = 60;
@@ -41,13 +41,13 @@ package eth_pkg;
   } port_config_t;
 
   // ---------------------------------------------------------------- request slot
-  typedef struct packed {
-    logic [47:0] mac;
-    logic [31:0] ip;
-    logic [15:0] port_number;
-    logic [31:0] tag;
-    logic [6:0]  count;
-  } request_meta_t;
+  // A slot holds the operation words and, from word 128 on, the words of the
+  // request header that the reply needs.
+  localparam logic [2:0] META_IP       = 3'd0;
+  localparam logic [2:0] META_MAC_HIGH = 3'd1;
+  localparam logic [2:0] META_MAC_LOW  = 3'd2;
+  localparam logic [2:0] META_PORT     = 3'd3;
+  localparam logic [2:0] META_TAG      = 3'd4;
 
   // ---------------------------------------------------------------- CRC-32
   // Reflected form, one byte per call. Sent as the complement, low byte first.

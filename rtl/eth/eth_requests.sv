@@ -13,7 +13,7 @@ module eth_requests
   input  logic [PORTS-1:0][31:0]              slot_write_data,
   input  logic [PORTS-1:0]                    commit,
   input  logic [PORTS-1:0]                    commit_slot,
-  input  request_meta_t [PORTS-1:0]           commit_meta,
+  input  logic [PORTS-1:0][6:0]               commit_count,
   input  logic [PORTS-1:0][STAMP_W-1:0]       frame_stamp,
   input  logic [PORTS-1:0]                    frame_pending,
   input  logic [PORTS-1:0]                    frame_busy,
@@ -23,7 +23,7 @@ module eth_requests
   // ---------------------------------------------------------------- transmitters
   output logic [PORTS-1:0]                    reply_ready,
   output logic [PORTS-1:0]                    reply_slot,
-  output request_meta_t [PORTS-1:0]           reply_meta,
+  output logic [PORTS-1:0][6:0]               reply_count,
   input  logic [PORTS-1:0]                    reply_start,
   input  logic [PORTS-1:0]                    reply_started_slot,
   input  logic [PORTS-1:0]                    reply_done,
@@ -58,6 +58,7 @@ module eth_requests
     MASTER_READ_OP,
     MASTER_READ_DATA,
     MASTER_SETTLE,
+    MASTER_STAGE,
     MASTER_CHECK,
     MASTER_BUS,
     MASTER_WRITE_OP,
@@ -66,8 +67,7 @@ module eth_requests
 
   slot_state_t   slot_state [PORTS][2];
   logic [STAMP_W-1:0] slot_stamp [PORTS][2];
-  request_meta_t slot_meta  [2 * PORTS];
-  request_meta_t head_meta;
+  logic [6:0]    slot_count [2 * PORTS];
   logic [PORTS-1:0] older;
   logic [PORTS-1:0]              push;
   logic [PORTS-1:0]              push_slot;
@@ -94,6 +94,9 @@ module eth_requests
   logic             write_granted;
   logic             capture;
   logic             capture_data;
+  logic             stage_valid;
+  logic             stage_data;
+  logic [PORTS-1:0][31:0] read_stage;
   logic             start;
   logic             finish;
 
@@ -106,7 +109,7 @@ module eth_requests
   logic [PORTS-1:0][SLOT_WORDS_W:0] write_address;
   logic [PORTS-1:0][31:0]           write_data;
 
-  assign master_address = {master_slot, operation, master_word};
+  assign master_address = {master_slot, 1'b0, operation, master_word};
   assign read_granted   = master_read_request  && !reply_read_enable[master_port];
   assign write_granted  = master_write_request && !slot_write_enable[master_port];
 
@@ -132,6 +135,11 @@ module eth_requests
     always_ff @(posedge clk)
       if (read_enable[p])
         reply_read_data[p] <= memory[read_address[p]];
+
+    // The master takes the block RAM output only through a register, because
+    // its clock-to-output delay leaves no room for the port select.
+    always_ff @(posedge clk)
+      read_stage[p] <= reply_read_data[p];
   end
 
   // ==========================================================================
@@ -146,7 +154,7 @@ module eth_requests
       slot_free[p]       = !free0;
       reply_slot[p]      = (slot_state[p][older[p]] == SLOT_REPLY) ? older[p] : !older[p];
       reply_ready[p]     = slot_state[p][reply_slot[p]] == SLOT_REPLY;
-      reply_meta[p]      = slot_meta[{1'(p), reply_slot[p]}];
+      reply_count[p]     = slot_count[{1'(p), reply_slot[p]}];
     end
   end
 
@@ -170,7 +178,7 @@ module eth_requests
       end
 
       if (commit[p]) begin
-        slot_meta[{1'(p), commit_slot[p]}]  <= commit_meta[p];
+        slot_count[{1'(p), commit_slot[p]}] <= commit_count[p];
         slot_stamp[p][commit_slot[p]]       <= frame_stamp[p];
         older[p] <= (slot_state[p][!commit_slot[p]] == SLOT_FREE) ? commit_slot[p] : !commit_slot[p];
       end
@@ -268,7 +276,6 @@ module eth_requests
   // The last operation is known a state ahead, to keep the count compare off
   // the slot state path.
   assign head           = order[1:0];
-  assign head_meta      = slot_meta[head];
   assign start          = master_state == MASTER_IDLE && order_count != '0 && !rst;
   assign finish         = master_state == MASTER_WRITE_DATA && write_granted && final_operation;
 
@@ -301,6 +308,7 @@ module eth_requests
       master_port    <= 1'b0;
       master_slot    <= 1'b0;
       capture        <= 1'b0;
+      stage_valid    <= 1'b0;
       reg_read       <= 1'b0;
       reg_write      <= 1'b0;
       count_requests <= '0;
@@ -308,11 +316,13 @@ module eth_requests
       count_requests <= '0;
       capture        <= read_granted;
       capture_data   <= master_word;
-      if (capture) begin
-        if (capture_data)
-          op_data <= reply_read_data[master_port];
+      stage_valid    <= capture;
+      stage_data     <= capture_data;
+      if (stage_valid) begin
+        if (stage_data)
+          op_data <= read_stage[master_port];
         else
-          op_word <= reply_read_data[master_port];
+          op_word <= read_stage[master_port];
       end
 
       case (master_state)
@@ -321,7 +331,7 @@ module eth_requests
             master_port    <= order[1];
             master_slot    <= order[0];
             operation      <= '0;
-            last_operation <= head_meta.count - 7'd1;
+            last_operation <= slot_count[head] - 7'd1;
             master_state <= MASTER_READ_OP;
           end
         MASTER_READ_OP:
@@ -331,6 +341,8 @@ module eth_requests
           if (read_granted)
             master_state <= MASTER_SETTLE;
         MASTER_SETTLE:
+          master_state <= MASTER_STAGE;
+        MASTER_STAGE:
           master_state <= MASTER_CHECK;
         MASTER_CHECK: begin
           reg_addr  <= address;

@@ -22,7 +22,7 @@ module eth_rx_parse
   output logic [31:0]             slot_write_data,
   output logic                    commit,
   output logic                    commit_slot,
-  output request_meta_t           commit_meta,
+  output logic [6:0]              commit_count,
 
   output logic                    pause_load,
   output logic [15:0]             pause_quanta,
@@ -87,7 +87,6 @@ module eth_rx_parse
   endfunction
 
   localparam logic [63:0] AT_DEST        = span(0, 5);
-  localparam logic [63:0] AT_SOURCE      = span(6, 11);
   localparam logic [63:0] AT_TYPE        = span(12, 13);
   localparam logic [63:0] AT_FIELD14     = span(14, 15);
   localparam logic [63:0] AT_FIELD16     = span(16, 17);
@@ -95,9 +94,7 @@ module eth_rx_parse
   localparam logic [63:0] AT_ARP_MAC     = span(22, 27);
   localparam logic [63:0] AT_ARP_IP      = span(28, 31);
   localparam logic [63:0] AT_ARP_TARGET  = span(38, 41);
-  localparam logic [63:0] AT_SOURCE_IP   = span(26, 29);
   localparam logic [63:0] AT_DEST_IP     = span(30, 33);
-  localparam logic [63:0] AT_UDP_SOURCE  = span(34, 35);
   localparam logic [63:0] AT_UDP_LENGTH  = span(38, 39);
   localparam logic [63:0] AT_UDP_SUM     = span(40, 41);
   localparam logic [63:0] AT_IP_WORD     = odd_span(15, 33);
@@ -138,14 +135,10 @@ module eth_rx_parse
   logic [15:0] ether_type;
   logic [15:0] field14;
   logic [15:0] field16;
-  logic [47:0] source_mac;
-  logic [31:0] source_ip;
-  logic [15:0] source_port;
   logic [15:0] udp_checksum;
   logic [15:0] magic;
   logic [7:0]  version;
   logic [7:0]  count;
-  logic [31:0] tag;
   logic [23:0] word_head;
   logic        fill_valid;
   logic        fill_slot;
@@ -202,15 +195,14 @@ module eth_rx_parse
     end else if (byte_valid) begin
       if (index != '1)
         index <= index + 1'b1;
-      previous <= byte_data;
+      previous  <= byte_data;
+      word_head <= {word_head[15:0], byte_data};
 
       if (at(AT_DEST, position, early)) begin
         own_ok         <= own_ok & (byte_data == mac_byte(settings.own_mac, position[2:0]));
         broadcast_ok   <= broadcast_ok & (byte_data == 8'hFF);
         pause_group_ok <= pause_group_ok & (byte_data == mac_byte(PAUSE_MAC, position[2:0]));
       end
-      if (at(AT_SOURCE, position, early))
-        source_mac <= {source_mac[39:0], byte_data};
       if (at(AT_TYPE, position, early))
         ether_type <= {ether_type[7:0], byte_data};
       if (at(AT_FIELD14, position, early))
@@ -239,12 +231,8 @@ module eth_rx_parse
         fragment_ok <= fragment_ok & (byte_data == 8'h00);
       if (early && position == 6'd23)
         protocol_ok <= byte_data == 8'd17;
-      if (at(AT_SOURCE_IP, position, early))
-        source_ip <= {source_ip[23:0], byte_data};
       if (at(AT_DEST_IP, position, early))
         destination_ok <= destination_ok & (byte_data == ip_byte(settings.own_ip, position[1:0] - 2'd2));
-      if (at(AT_UDP_SOURCE, position, early))
-        source_port <= {source_port[7:0], byte_data};
       if (early && position == 6'd36)
         port_ok <= byte_data == settings.register_port[15:8];
       if (early && position == 6'd37)
@@ -278,20 +266,40 @@ module eth_rx_parse
           version <= byte_data;
         if (payload_count == 10'd3)
           count <= byte_data;
-        if (payload_count[9:2] == 8'd1)
-          tag <= {tag[23:0], byte_data};
-        word_head <= {word_head[15:0], byte_data};
         if (payload_count[9:3] != '0 && payload_count[1:0] == 2'b11 && !word_address[7])
           word_address <= word_address + 1'b1;
       end
     end
   end
 
-  // op words go straight into the free slot and count only once committed
+  // Op words and the reply's header words go straight into the free slot.
+  // They count only once the request is committed.
+  logic       op_word_end;
+  logic       meta_word_end;
+  logic [2:0] meta_word;
+
+  assign op_word_end = in_payload && payload_count[9:3] != '0 && payload_count[1:0] == 2'b11 &&
+                       !word_address[7];
+
+  always_comb begin
+    meta_word_end = 1'b1;
+    meta_word     = META_TAG;
+    if (early && position == 6'd9)
+      meta_word = META_MAC_HIGH;
+    else if (early && position == 6'd13)
+      meta_word = META_MAC_LOW;
+    else if (early && position == 6'd29)
+      meta_word = META_IP;
+    else if (early && position == 6'd35)
+      meta_word = META_PORT;
+    else if (!(in_payload && payload_count == 10'd7))
+      meta_word_end = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    slot_write_enable  <= byte_valid && fill_valid && in_payload && payload_count[9:3] != '0 &&
-                          payload_count[1:0] == 2'b11 && !word_address[7];
-    slot_write_address <= {fill_slot, word_address[SLOT_WORDS_W-1:0]};
+    slot_write_enable  <= byte_valid && fill_valid && (op_word_end || meta_word_end);
+    slot_write_address <= op_word_end ? {fill_slot, 1'b0, word_address[6:0]} :
+                                        {fill_slot, 1'b1, 4'd0, meta_word};
     slot_write_data    <= {word_head, byte_data};
   end
 
@@ -370,10 +378,6 @@ module eth_rx_parse
 
   assign pause_quanta = field16;
   assign commit_slot  = fill_slot;
-  assign commit_meta.mac         = source_mac;
-  assign commit_meta.ip          = source_ip;
-  assign commit_meta.port_number = source_port;
-  assign commit_meta.tag         = tag;
-  assign commit_meta.count       = count[6:0];
+  assign commit_count = count[6:0];
 
 endmodule

@@ -28,7 +28,7 @@ module eth_tx
   // ---------------------------------------------------------------- replies
   input  logic                       reply_ready,
   input  logic                       reply_slot,
-  input  request_meta_t              reply_meta,
+  input  logic [6:0]                 reply_count,
   output logic                       reply_start,
   output logic                       reply_started_slot,
   output logic                       reply_done,
@@ -51,6 +51,26 @@ module eth_tx
   output logic                       count_arp_replies,
   output logic                       active
 );
+
+  function automatic logic [7:0] mac_byte(input logic [47:0] value, input logic [2:0] position);
+    case (position)
+      3'd0:    return value[47:40];
+      3'd1:    return value[39:32];
+      3'd2:    return value[31:24];
+      3'd3:    return value[23:16];
+      3'd4:    return value[15:8];
+      default: return value[7:0];
+    endcase
+  endfunction
+
+  function automatic logic [7:0] word_byte(input logic [31:0] value, input logic [1:0] lane);
+    case (lane)
+      2'd0:    return value[31:24];
+      2'd1:    return value[23:16];
+      2'd2:    return value[15:8];
+      default: return value[7:0];
+    endcase
+  endfunction
 
   typedef enum logic [1:0] {
     KIND_DATA,
@@ -155,11 +175,12 @@ module eth_tx
   // ==========================================================================
   // Frame selection
   // ==========================================================================
+  // Data frames take their addresses from the settings, which hold still
+  // while a frame is sent. Replies read theirs from the request slot as the
+  // header goes out, and only the ARP target is copied.
   kind_t       kind;
-  logic [47:0] dest_mac;
-  logic [31:0] dest_ip;
-  logic [15:0] source_port;
-  logic [15:0] dest_port;
+  logic [47:0] arp_mac_copy;
+  logic [31:0] arp_ip_copy;
   logic [15:0] udp_length;
   logic [15:0] ip_total;
   logic [5:0]  header_last;
@@ -168,10 +189,13 @@ module eth_tx
   logic [6:0]  group_records;
   logic [10:0] group_bytes;
   logic [6:0]  record_count;
-  logic [31:0] sequence_number;
-  logic        marker;
-  logic [31:0] tag;
   logic        slot;
+  logic [31:0] reply_hold;
+  logic        is_reply;
+  logic        is_arp;
+
+  assign is_reply = kind == KIND_REPLY;
+  assign is_arp   = kind == KIND_ARP;
 
   always_comb begin
     start      = 1'b0;
@@ -203,43 +227,33 @@ module eth_tx
       kind <= start_kind;
       case (start_kind)
         KIND_REPLY: begin
-          dest_mac      <= reply_meta.mac;
-          dest_ip       <= reply_meta.ip;
-          source_port   <= settings.register_port;
-          dest_port     <= reply_meta.port_number;
-          udp_length    <= 16'd16 + {6'd0, reply_meta.count, 3'd0};
+          udp_length    <= 16'd16 + {6'd0, reply_count, 3'd0};
           header_last   <= 6'd49;
-          payload_bytes <= {1'b0, reply_meta.count, 3'd0};
-          needs_pad     <= reply_meta.count == 7'd1;
-          record_count  <= reply_meta.count;
-          tag           <= reply_meta.tag;
-          slot          <= reply_slot;
+          payload_bytes <= {1'b0, reply_count, 3'd0};
+          needs_pad     <= reply_count == 7'd1;
+          record_count  <= reply_count;
         end
         KIND_ARP: begin
-          dest_mac      <= arp_target_mac;
-          dest_ip       <= arp_target_ip;
-          source_port   <= '0;
-          dest_port     <= '0;
           udp_length    <= '0;
           header_last   <= 6'd41;
           payload_bytes <= '0;
           needs_pad     <= 1'b1;
         end
         default: begin
-          dest_mac        <= settings.dest_mac;
-          dest_ip         <= settings.dest_ip;
-          source_port     <= settings.data_port;
-          dest_port       <= settings.dest_port;
-          udp_length      <= 16'd24 + 16'(group_bytes);
-          header_last     <= 6'd57;
-          payload_bytes   <= group_bytes;
-          needs_pad       <= 1'b0;
-          record_count    <= group_records;
-          sequence_number <= half_sequence[send_half];
-          marker          <= half_marker[send_half];
+          udp_length    <= 16'd24 + 16'(group_bytes);
+          header_last   <= 6'd57;
+          payload_bytes <= group_bytes;
+          needs_pad     <= 1'b0;
+          record_count  <= group_records;
         end
       endcase
     end
+    if (start && start_kind == KIND_ARP) begin
+      arp_mac_copy <= arp_target_mac;
+      arp_ip_copy  <= arp_target_ip;
+    end
+    if (start)
+      slot <= reply_slot;
     if (phase == PHASE_PREAMBLE && index == 11'd0)
       ip_total <= udp_length + 16'd20;
   end
@@ -369,8 +383,8 @@ module eth_tx
       3'd1:    checksum_term = ip_total;
       3'd2:    checksum_term = settings.own_ip[31:16];
       3'd3:    checksum_term = settings.own_ip[15:0];
-      3'd4:    checksum_term = dest_ip[31:16];
-      3'd5:    checksum_term = dest_ip[15:0];
+      3'd4:    checksum_term = is_reply ? reply_hold[31:16] : settings.dest_ip[31:16];
+      3'd5:    checksum_term = is_reply ? reply_hold[15:0]  : settings.dest_ip[15:0];
       default: checksum_term = 16'd0;
     endcase
   end
@@ -389,17 +403,24 @@ module eth_tx
   // ==========================================================================
   // Header bytes
   // ==========================================================================
-  function automatic logic [7:0] pick(input logic [47:0] value, input int position);
-    return value[47 - 8 * position -: 8];
-  endfunction
-
+  // A reply's addresses and tag come from the word read for them, at the
+  // lane given by the byte position.
   logic [7:0] header;
+  logic       header_word;
+  logic [1:0] header_lane;
+  logic       slot_read;
+  logic [2:0] slot_word;
+
+  assign header_lane = {index[1] ^ (index[5:0] >= 6'd30), index[0]};
 
   always_comb begin
-    header = 8'h00;
+    header      = 8'h00;
+    header_word = 1'b0;
     case (index[5:0])
-      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
-        header = pick(dest_mac, int'(index[2:0]));
+      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: begin
+        header      = mac_byte(is_arp ? arp_mac_copy : settings.dest_mac, index[2:0]);
+        header_word = is_reply;
+      end
       6'd6:  header = settings.own_mac[47:40];
       6'd7:  header = settings.own_mac[39:32];
       6'd8:  header = settings.own_mac[31:24];
@@ -407,9 +428,9 @@ module eth_tx
       6'd10: header = settings.own_mac[15:8];
       6'd11: header = settings.own_mac[7:0];
       6'd12: header = 8'h08;
-      6'd13: header = (kind == KIND_ARP) ? 8'h06 : 8'h00;
+      6'd13: header = is_arp ? 8'h06 : 8'h00;
       default:
-        if (kind == KIND_ARP) begin
+        if (is_arp) begin
           case (index[5:0])
             6'd15: header = 8'h01;
             6'd16: header = 8'h08;
@@ -426,16 +447,16 @@ module eth_tx
             6'd29: header = settings.own_ip[23:16];
             6'd30: header = settings.own_ip[15:8];
             6'd31: header = settings.own_ip[7:0];
-            6'd32: header = dest_mac[47:40];
-            6'd33: header = dest_mac[39:32];
-            6'd34: header = dest_mac[31:24];
-            6'd35: header = dest_mac[23:16];
-            6'd36: header = dest_mac[15:8];
-            6'd37: header = dest_mac[7:0];
-            6'd38: header = dest_ip[31:24];
-            6'd39: header = dest_ip[23:16];
-            6'd40: header = dest_ip[15:8];
-            6'd41: header = dest_ip[7:0];
+            6'd32: header = arp_mac_copy[47:40];
+            6'd33: header = arp_mac_copy[39:32];
+            6'd34: header = arp_mac_copy[31:24];
+            6'd35: header = arp_mac_copy[23:16];
+            6'd36: header = arp_mac_copy[15:8];
+            6'd37: header = arp_mac_copy[7:0];
+            6'd38: header = arp_ip_copy[31:24];
+            6'd39: header = arp_ip_copy[23:16];
+            6'd40: header = arp_ip_copy[15:8];
+            6'd41: header = arp_ip_copy[7:0];
             default: ;
           endcase
         end else begin
@@ -452,30 +473,54 @@ module eth_tx
             6'd27: header = settings.own_ip[23:16];
             6'd28: header = settings.own_ip[15:8];
             6'd29: header = settings.own_ip[7:0];
-            6'd30: header = dest_ip[31:24];
-            6'd31: header = dest_ip[23:16];
-            6'd32: header = dest_ip[15:8];
-            6'd33: header = dest_ip[7:0];
-            6'd34: header = source_port[15:8];
-            6'd35: header = source_port[7:0];
-            6'd36: header = dest_port[15:8];
-            6'd37: header = dest_port[7:0];
+            6'd30, 6'd31, 6'd32, 6'd33: begin
+              header      = word_byte(settings.dest_ip, header_lane);
+              header_word = is_reply;
+            end
+            6'd34: header = is_reply ? settings.register_port[15:8] : settings.data_port[15:8];
+            6'd35: header = is_reply ? settings.register_port[7:0]  : settings.data_port[7:0];
+            6'd36: begin
+              header      = settings.dest_port[15:8];
+              header_word = is_reply;
+            end
+            6'd37: begin
+              header      = settings.dest_port[7:0];
+              header_word = is_reply;
+            end
             6'd38: header = udp_length[15:8];
             6'd39: header = udp_length[7:0];
-            6'd42: header = (kind == KIND_REPLY) ? REQUEST_MAGIC[15:8] : DATA_MAGIC[15:8];
-            6'd43: header = (kind == KIND_REPLY) ? REQUEST_MAGIC[7:0]  : DATA_MAGIC[7:0];
+            6'd42: header = is_reply ? REQUEST_MAGIC[15:8] : DATA_MAGIC[15:8];
+            6'd43: header = is_reply ? REQUEST_MAGIC[7:0]  : DATA_MAGIC[7:0];
             6'd44: header = 8'h01;
-            6'd45: header = (kind == KIND_REPLY) ? {1'b0, record_count} : PORT_NUMBER;
-            6'd46: header = (kind == KIND_REPLY) ? tag[31:24] : sequence_number[31:24];
-            6'd47: header = (kind == KIND_REPLY) ? tag[23:16] : sequence_number[23:16];
-            6'd48: header = (kind == KIND_REPLY) ? tag[15:8]  : sequence_number[15:8];
-            6'd49: header = (kind == KIND_REPLY) ? tag[7:0]   : sequence_number[7:0];
+            6'd45: header = is_reply ? {1'b0, record_count} : PORT_NUMBER;
+            6'd46, 6'd47, 6'd48, 6'd49: begin
+              header      = word_byte(half_sequence[send_half], header_lane);
+              header_word = is_reply;
+            end
             6'd51: header = {1'b0, record_count};
-            6'd53: header = {7'd0, marker};
+            6'd53: header = {7'd0, half_marker[send_half]};
             default: ;
           endcase
         end
     endcase
+  end
+
+  // reply header words, each read at the position of its first byte
+  always_comb begin
+    slot_read = 1'b0;
+    slot_word = META_IP;
+    if (is_reply && phase == PHASE_PREAMBLE && index == 11'd0) begin
+      slot_read = 1'b1;
+    end else if (is_reply && phase == PHASE_BODY && region == REGION_HEADER) begin
+      case (index[5:0])
+        6'd0:  begin slot_read = 1'b1; slot_word = META_MAC_HIGH; end
+        6'd4:  begin slot_read = 1'b1; slot_word = META_MAC_LOW;  end
+        6'd30: begin slot_read = 1'b1; slot_word = META_IP;       end
+        6'd36: begin slot_read = 1'b1; slot_word = META_PORT;     end
+        6'd46: begin slot_read = 1'b1; slot_word = META_TAG;      end
+        default: ;
+      endcase
+    end
   end
 
   // ==========================================================================
@@ -488,8 +533,9 @@ module eth_tx
   assign payload_word       = in_payload && lane == 2'd0;
   assign group_read_enable  = payload_word && kind == KIND_DATA;
   assign group_read_address = word_address;
-  assign reply_read_enable  = payload_word && kind == KIND_REPLY;
-  assign reply_read_address = {slot, word_address[SLOT_WORDS_W-1:0]};
+  assign reply_read_enable  = (payload_word && is_reply) || slot_read;
+  assign reply_read_address = slot_read ? {slot, 1'b1, 4'd0, slot_word} :
+                                          {slot, 1'b0, word_address[6:0]};
 
   // ==========================================================================
   // Output pipeline
@@ -497,10 +543,11 @@ module eth_tx
   phase_t      stage_phase;
   logic [1:0]  stage_lane;
   logic        stage_header;
+  logic        stage_from_word;
   logic        stage_payload;
   logic        stage_sfd;
   logic [7:0]  stage_byte;
-  logic [31:0] word_hold;
+  logic [31:0] group_hold;
   logic [31:0] word;
   logic [31:0] crc;
   logic [31:0] crc_final;
@@ -512,8 +559,10 @@ module eth_tx
   phase_t      early_phase;
   logic [1:0]  early_lane;
   logic        early_header;
+  logic        early_from_word;
   logic        early_payload;
   logic        early_word;
+  logic        early_read;
   logic        early_sfd;
   logic [7:0]  early_byte;
 
@@ -525,22 +574,27 @@ module eth_tx
       early_phase <= phase;
       stage_phase <= early_phase;
     end
-    early_header  <= region == REGION_HEADER;
-    early_payload <= in_payload;
-    early_word    <= payload_word;
-    early_sfd     <= index == 11'd7;
-    early_byte    <= header;
-    early_lane    <= in_payload ? lane : index[1:0];
-    stage_header  <= early_header;
-    stage_payload <= early_payload;
+    early_header    <= region == REGION_HEADER && !(header_word && phase == PHASE_BODY);
+    early_from_word <= region == REGION_HEADER && header_word && phase == PHASE_BODY;
+    early_payload   <= in_payload;
+    early_word      <= payload_word;
+    early_read      <= slot_read;
+    early_sfd       <= index == 11'd7;
+    early_byte      <= header;
+    early_lane      <= in_payload ? lane : (phase == PHASE_BODY) ? header_lane : index[1:0];
+    stage_header    <= early_header;
+    stage_from_word <= early_from_word;
+    stage_payload   <= early_payload;
     stage_sfd     <= early_sfd;
     stage_byte    <= early_byte;
     stage_lane    <= early_lane;
     if (early_word)
-      word_hold <= (kind == KIND_REPLY) ? reply_read_data : group_read_data;
+      group_hold <= group_read_data;
+    if (early_word || early_read)
+      reply_hold <= reply_read_data;
   end
 
-  assign word = word_hold;
+  assign word = (kind == KIND_REPLY) ? reply_hold : group_hold;
 
   assign crc_final = (out_phase == PHASE_BODY) ? crc32_next(crc, tx_data) : crc;
 
@@ -551,8 +605,8 @@ module eth_tx
       PHASE_BODY:
         if (stage_header)
           next_byte = stage_byte;
-        else if (stage_payload)
-          next_byte = word[31 - 8 * stage_lane -: 8];
+        else if (stage_payload || stage_from_word)
+          next_byte = word_byte(word, stage_lane);
       PHASE_FCS:
         next_byte = ~crc_final[8 * stage_lane +: 8];
       default: ;

@@ -58,13 +58,13 @@ module eth_unit
   logic [PORTS-1:0][31:0]            slot_write_data;
   logic [PORTS-1:0]                  commit;
   logic [PORTS-1:0]                  commit_slot;
-  request_meta_t [PORTS-1:0]         commit_meta;
+  logic [PORTS-1:0][6:0]             commit_count;
   logic [PORTS-1:0]                  slot_free_valid;
   logic [PORTS-1:0]                  slot_free;
 
   logic [PORTS-1:0]                  reply_ready;
   logic [PORTS-1:0]                  reply_slot;
-  request_meta_t [PORTS-1:0]         reply_meta;
+  logic [PORTS-1:0][6:0]             reply_count;
   logic [PORTS-1:0]                  reply_start;
   logic [PORTS-1:0]                  reply_started_slot;
   logic [PORTS-1:0]                  reply_done;
@@ -159,7 +159,7 @@ module eth_unit
       .slot_write_data    (slot_write_data[p]),
       .commit             (commit[p]),
       .commit_slot        (commit_slot[p]),
-      .commit_meta        (commit_meta[p]),
+      .commit_count       (commit_count[p]),
       .pause_load         (pause_load),
       .pause_quanta       (pause_quanta),
       .arp_load           (arp_load),
@@ -188,7 +188,7 @@ module eth_unit
       .group_marker        (group_marker),
       .reply_ready         (reply_ready[p]),
       .reply_slot          (reply_slot[p]),
-      .reply_meta          (reply_meta[p]),
+      .reply_count         (reply_count[p]),
       .reply_start         (reply_start[p]),
       .reply_started_slot  (reply_started_slot[p]),
       .reply_done          (reply_done[p]),
@@ -223,7 +223,7 @@ module eth_unit
     .slot_write_data    (slot_write_data),
     .commit             (commit),
     .commit_slot        (commit_slot),
-    .commit_meta        (commit_meta),
+    .commit_count       (commit_count),
     .frame_stamp        (frame_stamp),
     .frame_pending      (frame_pending),
     .frame_busy         (parser_busy),
@@ -231,7 +231,7 @@ module eth_unit
     .slot_free          (slot_free),
     .reply_ready        (reply_ready),
     .reply_slot         (reply_slot),
-    .reply_meta         (reply_meta),
+    .reply_count        (reply_count),
     .reply_start        (reply_start),
     .reply_started_slot (reply_started_slot),
     .reply_done         (reply_done),

@@ -12,6 +12,3 @@ lint_off -rule UNUSEDSIGNAL -file "*/eth_tx.sv" -match "*'settings'*"
 
 // The spare byte of an operation is not echoed, the status takes its place.
 lint_off -rule UNUSEDSIGNAL -file "*/eth_requests.sv" -match "*'op_word'*"
-
-// The master needs only the operation count of the request it executes.
-lint_off -rule UNUSEDSIGNAL -file "*/eth_requests.sv" -match "*'head_meta'*"
