@@ -273,6 +273,10 @@ module eth_requests
 
   assign opcode         = op_word[31:24];
   assign address        = op_word[15:0];
+
+  // op_word and op_data hold still from the check until the acknowledge.
+  assign reg_addr       = address;
+  assign reg_wdata      = op_data;
   // The last operation is known a state ahead, to keep the count compare off
   // the slot state path.
   assign head           = order[1:0];
@@ -345,8 +349,6 @@ module eth_requests
         MASTER_STAGE:
           master_state <= MASTER_CHECK;
         MASTER_CHECK: begin
-          reg_addr  <= address;
-          reg_wdata <= op_data;
           if (opcode != 8'h01 && opcode != 8'h02) begin
             op_status    <= STATUS_BAD_OPCODE;
             op_data      <= '0;

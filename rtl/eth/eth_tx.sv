@@ -141,7 +141,7 @@ module eth_tx
   logic [47:0] arp_target_mac;
   logic [31:0] arp_target_ip;
   phase_t      phase;
-  logic [10:0] index;
+  logic [5:0]  index;
   logic        start;
   kind_t       start_kind;
 
@@ -254,7 +254,7 @@ module eth_tx
     end
     if (start)
       slot <= reply_slot;
-    if (phase == PHASE_PREAMBLE && index == 11'd0)
+    if (phase == PHASE_PREAMBLE && index == 6'd0)
       ip_total <= udp_length + 16'd20;
   end
 
@@ -274,12 +274,13 @@ module eth_tx
   logic [GROUP_WORDS_W-1:0] word_address;
   logic        body_last;
 
-  // Frames shorter than the minimum are padded to byte 59.
+  // Frames shorter than the minimum are padded to byte 59. The index wraps
+  // in a long payload, where only the payload count is used.
   always_comb begin
     case (region)
-      REGION_HEADER:  body_last = index[5:0] == header_last && payload_bytes == '0 && !needs_pad;
+      REGION_HEADER:  body_last = index == header_last && payload_bytes == '0 && !needs_pad;
       REGION_PAYLOAD: body_last = payload_left == 11'd1 && !needs_pad;
-      default:        body_last = index[5:0] == 6'(MIN_FRAME - 1);
+      default:        body_last = index == 6'(MIN_FRAME - 1);
     endcase
   end
 
@@ -291,7 +292,7 @@ module eth_tx
     end else begin
       case (region)
         REGION_HEADER:
-          if (index[5:0] == header_last) begin
+          if (index == header_last) begin
             payload_left <= payload_bytes;
             if (payload_bytes != '0)
               region <= REGION_PAYLOAD;
@@ -323,7 +324,7 @@ module eth_tx
             index <= '0;
           end
         PHASE_PREAMBLE:
-          if (index == 11'd7) begin
+          if (index == 6'd7) begin
             phase <= PHASE_BODY;
             index <= '0;
           end else begin
@@ -337,7 +338,7 @@ module eth_tx
             index <= index + 1'b1;
           end
         PHASE_FCS:
-          if (index == 11'd3) begin
+          if (index == 6'd3) begin
             phase <= PHASE_GAP;
             index <= '0;
           end else begin
@@ -352,7 +353,7 @@ module eth_tx
     end
   end
 
-  assign done          = phase == PHASE_GAP && index == 11'(GAP_BYTES - 2);
+  assign done          = phase == PHASE_GAP && index == 6'(GAP_BYTES - 2);
   assign group_release = done && kind == KIND_DATA;
   assign reply_done    = done && kind == KIND_REPLY;
   assign active        = phase != PHASE_IDLE;
@@ -392,7 +393,7 @@ module eth_tx
   always_ff @(posedge clk) begin
     if (phase == PHASE_IDLE)
       checksum_sum <= '0;
-    else if (phase == PHASE_PREAMBLE && index < 11'd6)
+    else if (phase == PHASE_PREAMBLE && index < 6'd6)
       checksum_sum <= checksum_sum + 20'(checksum_term);
     else if (phase == PHASE_PREAMBLE)
       checksum_sum <= 20'(checksum_sum[15:0]) + 20'(checksum_sum[19:16]);
@@ -411,12 +412,12 @@ module eth_tx
   logic       slot_read;
   logic [2:0] slot_word;
 
-  assign header_lane = {index[1] ^ (index[5:0] >= 6'd30), index[0]};
+  assign header_lane = {index[1] ^ (index >= 6'd30), index[0]};
 
   always_comb begin
     header      = 8'h00;
     header_word = 1'b0;
-    case (index[5:0])
+    case (index)
       6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: begin
         header      = mac_byte(is_arp ? arp_mac_copy : settings.dest_mac, index[2:0]);
         header_word = is_reply;
@@ -431,7 +432,7 @@ module eth_tx
       6'd13: header = is_arp ? 8'h06 : 8'h00;
       default:
         if (is_arp) begin
-          case (index[5:0])
+          case (index)
             6'd15: header = 8'h01;
             6'd16: header = 8'h08;
             6'd18: header = 8'h06;
@@ -460,7 +461,7 @@ module eth_tx
             default: ;
           endcase
         end else begin
-          case (index[5:0])
+          case (index)
             6'd14: header = 8'h45;
             6'd16: header = ip_total[15:8];
             6'd17: header = ip_total[7:0];
@@ -509,10 +510,10 @@ module eth_tx
   always_comb begin
     slot_read = 1'b0;
     slot_word = META_IP;
-    if (is_reply && phase == PHASE_PREAMBLE && index == 11'd0) begin
+    if (is_reply && phase == PHASE_PREAMBLE && index == 6'd0) begin
       slot_read = 1'b1;
     end else if (is_reply && phase == PHASE_BODY && region == REGION_HEADER) begin
-      case (index[5:0])
+      case (index)
         6'd0:  begin slot_read = 1'b1; slot_word = META_MAC_HIGH; end
         6'd4:  begin slot_read = 1'b1; slot_word = META_MAC_LOW;  end
         6'd30: begin slot_read = 1'b1; slot_word = META_IP;       end
@@ -579,7 +580,7 @@ module eth_tx
     early_payload   <= in_payload;
     early_word      <= payload_word;
     early_read      <= slot_read;
-    early_sfd       <= index == 11'd7;
+    early_sfd       <= index == 6'd7;
     early_byte      <= header;
     early_lane      <= in_payload ? lane : (phase == PHASE_BODY) ? header_lane : index[1:0];
     stage_header    <= early_header;
