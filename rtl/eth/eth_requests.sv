@@ -13,14 +13,17 @@ module eth_requests
   input  logic [PORTS-1:0][31:0]              slot_write_data,
   input  logic [PORTS-1:0]                    commit,
   input  logic [PORTS-1:0]                    commit_slot,
-  input  request_meta_t [PORTS-1:0]           commit_meta,
+  input  logic [PORTS-1:0][6:0]               commit_count,
+  input  logic [PORTS-1:0][STAMP_W-1:0]       frame_stamp,
+  input  logic [PORTS-1:0]                    frame_pending,
+  input  logic [PORTS-1:0]                    frame_busy,
   output logic [PORTS-1:0]                    slot_free_valid,
   output logic [PORTS-1:0]                    slot_free,
 
   // ---------------------------------------------------------------- transmitters
   output logic [PORTS-1:0]                    reply_ready,
   output logic [PORTS-1:0]                    reply_slot,
-  output request_meta_t [PORTS-1:0]           reply_meta,
+  output logic [PORTS-1:0][6:0]               reply_count,
   input  logic [PORTS-1:0]                    reply_start,
   input  logic [PORTS-1:0]                    reply_started_slot,
   input  logic [PORTS-1:0]                    reply_done,
@@ -43,6 +46,7 @@ module eth_requests
 
   typedef enum logic [2:0] {
     SLOT_FREE,
+    SLOT_HELD,
     SLOT_QUEUED,
     SLOT_EXECUTE,
     SLOT_REPLY,
@@ -54,6 +58,7 @@ module eth_requests
     MASTER_READ_OP,
     MASTER_READ_DATA,
     MASTER_SETTLE,
+    MASTER_STAGE,
     MASTER_CHECK,
     MASTER_BUS,
     MASTER_WRITE_OP,
@@ -61,9 +66,15 @@ module eth_requests
   } master_state_t;
 
   slot_state_t   slot_state [PORTS][2];
-  request_meta_t slot_meta  [2 * PORTS];
-  request_meta_t head_meta;
+  logic [STAMP_W-1:0] slot_stamp [PORTS][2];
+  logic [6:0]    slot_count [2 * PORTS];
   logic [PORTS-1:0] older;
+  logic [PORTS-1:0]              push;
+  logic [PORTS-1:0]              push_slot;
+  logic [PORTS-1:0]              held;
+  logic [PORTS-1:0][STAMP_W-1:0] held_stamp;
+  logic [PORTS-1:0]              known;
+  logic [PORTS-1:0][STAMP_W-1:0] waiting_stamp;
   logic [7:0]       order;
   logic [2:0]       order_count;
 
@@ -83,6 +94,9 @@ module eth_requests
   logic             write_granted;
   logic             capture;
   logic             capture_data;
+  logic             stage_valid;
+  logic             stage_data;
+  logic [PORTS-1:0][31:0] read_stage;
   logic             start;
   logic             finish;
 
@@ -95,7 +109,7 @@ module eth_requests
   logic [PORTS-1:0][SLOT_WORDS_W:0] write_address;
   logic [PORTS-1:0][31:0]           write_data;
 
-  assign master_address = {master_slot, operation, master_word};
+  assign master_address = {master_slot, 1'b0, operation, master_word};
   assign read_granted   = master_read_request  && !reply_read_enable[master_port];
   assign write_granted  = master_write_request && !slot_write_enable[master_port];
 
@@ -121,6 +135,11 @@ module eth_requests
     always_ff @(posedge clk)
       if (read_enable[p])
         reply_read_data[p] <= memory[read_address[p]];
+
+    // The master takes the block RAM output only through a register, because
+    // its clock-to-output delay leaves no room for the port select.
+    always_ff @(posedge clk)
+      read_stage[p] <= reply_read_data[p];
   end
 
   // ==========================================================================
@@ -135,7 +154,7 @@ module eth_requests
       slot_free[p]       = !free0;
       reply_slot[p]      = (slot_state[p][older[p]] == SLOT_REPLY) ? older[p] : !older[p];
       reply_ready[p]     = slot_state[p][reply_slot[p]] == SLOT_REPLY;
-      reply_meta[p]      = slot_meta[{1'(p), reply_slot[p]}];
+      reply_count[p]     = slot_count[{1'(p), reply_slot[p]}];
     end
   end
 
@@ -145,6 +164,8 @@ module eth_requests
         if (rst)
           slot_state[p][s] <= SLOT_FREE;
         else if (commit[p] && commit_slot[p] == 1'(s))
+          slot_state[p][s] <= SLOT_HELD;
+        else if (push[p] && push_slot[p] == 1'(s))
           slot_state[p][s] <= SLOT_QUEUED;
         else if (start && order[1] == 1'(p) && order[0] == 1'(s))
           slot_state[p][s] <= SLOT_EXECUTE;
@@ -157,7 +178,8 @@ module eth_requests
       end
 
       if (commit[p]) begin
-        slot_meta[{1'(p), commit_slot[p]}] <= commit_meta[p];
+        slot_count[{1'(p), commit_slot[p]}] <= commit_count[p];
+        slot_stamp[p][commit_slot[p]]       <= frame_stamp[p];
         older[p] <= (slot_state[p][!commit_slot[p]] == SLOT_FREE) ? commit_slot[p] : !commit_slot[p];
       end
     end
@@ -167,14 +189,53 @@ module eth_requests
     requests_idle = 1'b1;
     for (int p = 0; p < PORTS; p++)
       for (int s = 0; s < 2; s++)
-        if (slot_state[p][s] != SLOT_FREE && slot_state[p][s] != SLOT_QUEUED)
+        if (slot_state[p][s] != SLOT_FREE && slot_state[p][s] != SLOT_HELD &&
+            slot_state[p][s] != SLOT_QUEUED)
           requests_idle = 1'b0;
+  end
+
+  // ==========================================================================
+  // FCS order
+  // ==========================================================================
+  // A committed request is held until no frame on the other port that passed
+  // its FCS check earlier is still undecided. The stamp of a frame not yet
+  // opened is unknown and holds the other port too. A stamp pair exactly half
+  // the count apart holds neither, so two held requests never wait on each
+  // other.
+  function automatic logic earlier(input logic [STAMP_W-1:0] first, input logic [STAMP_W-1:0] second);
+    logic [STAMP_W-1:0] difference;
+    difference = second - first;
+    return difference != '0 && !difference[STAMP_W-1];
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic oldest;
+      oldest        = (slot_state[p][older[p]] == SLOT_HELD) ? older[p] : !older[p];
+      held[p]       = slot_state[p][oldest] == SLOT_HELD;
+      push_slot[p]  = oldest;
+      held_stamp[p] = slot_stamp[p][oldest];
+      known[p]      = held[p] || frame_busy[p] || commit[p];
+      waiting_stamp[p] = held[p] ? held_stamp[p] : frame_stamp[p];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int q;
+      q = 1 - p;
+      push[p] = held[p] && !rst;
+      if (known[q]) begin
+        if (earlier(waiting_stamp[q], held_stamp[p]) ||
+            (q < p && waiting_stamp[q] == held_stamp[p]))
+          push[p] = 1'b0;
+      end else if (frame_pending[q]) begin
+        push[p] = 1'b0;
+      end
+    end
   end
 
   // ==========================================================================
   // Arrival order
   // ==========================================================================
-  // Four slots in all, so four entries never overflow. Commits in the same
+  // Four slots in all, so four entries never overflow. Pushes in the same
   // cycle enter port 0 first.
 
   always_ff @(posedge clk) begin
@@ -187,8 +248,8 @@ module eth_requests
       next_count = next_count - 1'b1;
     end
     for (int p = 0; p < PORTS; p++) begin
-      if (commit[p]) begin
-        next_order[2 * next_count[1:0] +: 2] = {1'(p), commit_slot[p]};
+      if (push[p]) begin
+        next_order[2 * next_count[1:0] +: 2] = {1'(p), push_slot[p]};
         next_count = next_count + 1'b1;
       end
     end
@@ -212,10 +273,13 @@ module eth_requests
 
   assign opcode         = op_word[31:24];
   assign address        = op_word[15:0];
+
+  // op_word and op_data hold still from the check until the acknowledge.
+  assign reg_addr       = address;
+  assign reg_wdata      = op_data;
   // The last operation is known a state ahead, to keep the count compare off
   // the slot state path.
   assign head           = order[1:0];
-  assign head_meta      = slot_meta[head];
   assign start          = master_state == MASTER_IDLE && order_count != '0 && !rst;
   assign finish         = master_state == MASTER_WRITE_DATA && write_granted && final_operation;
 
@@ -248,6 +312,7 @@ module eth_requests
       master_port    <= 1'b0;
       master_slot    <= 1'b0;
       capture        <= 1'b0;
+      stage_valid    <= 1'b0;
       reg_read       <= 1'b0;
       reg_write      <= 1'b0;
       count_requests <= '0;
@@ -255,11 +320,13 @@ module eth_requests
       count_requests <= '0;
       capture        <= read_granted;
       capture_data   <= master_word;
-      if (capture) begin
-        if (capture_data)
-          op_data <= reply_read_data[master_port];
+      stage_valid    <= capture;
+      stage_data     <= capture_data;
+      if (stage_valid) begin
+        if (stage_data)
+          op_data <= read_stage[master_port];
         else
-          op_word <= reply_read_data[master_port];
+          op_word <= read_stage[master_port];
       end
 
       case (master_state)
@@ -268,7 +335,7 @@ module eth_requests
             master_port    <= order[1];
             master_slot    <= order[0];
             operation      <= '0;
-            last_operation <= head_meta.count - 7'd1;
+            last_operation <= slot_count[head] - 7'd1;
             master_state <= MASTER_READ_OP;
           end
         MASTER_READ_OP:
@@ -278,10 +345,10 @@ module eth_requests
           if (read_granted)
             master_state <= MASTER_SETTLE;
         MASTER_SETTLE:
+          master_state <= MASTER_STAGE;
+        MASTER_STAGE:
           master_state <= MASTER_CHECK;
         MASTER_CHECK: begin
-          reg_addr  <= address;
-          reg_wdata <= op_data;
           if (opcode != 8'h01 && opcode != 8'h02) begin
             op_status    <= STATUS_BAD_OPCODE;
             op_data      <= '0;
