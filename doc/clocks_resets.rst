@@ -216,3 +216,36 @@ cancelled on both sides. Paths that must not lose an event therefore send
 running totals, as the counter events do (interface description,
 Section 4). The handshake flops of the common blocks take their initial
 value from configuration and have no reset.
+
+3.1 Reset of clk_ref alone
+--------------------------
+
+Module time is counted by a register without reset, so it runs on through
+a reset of clk_ref. The sorters, the engines, the merger and the accept
+point therefore keep one time base, and no time comparison in clk_core
+has to know of the reset. The count restarts at 0 only on the request of
+clk_core, after a reset of clk_core or a loss of lock of PLL A.
+
+A reset in an open frame lowers the shutter line at the first clk_ref edge
+of the reset, and T_close is taken at that edge exactly as for a close
+command. The frame events and the source side of their crossing to
+clk_core have no reset either, so the close reaches clk_core about 0.1 us
+after the line falls, as a commanded close does. The open frame then
+drains and ends with its closing marker as after a close command. Hits
+with an extended time at or after T_close are dropped as out_of_range,
+and the chips receive no shutter edge until the host opens the next frame.
+
+Note that a close held back by the reset of its crossing would arrive
+about 0.6 us late, and a hit timed just past T_close could then reach its
+sorter first and be clustered.
+
+The table below lists what the reset changes and what it leaves alone.
+
+==========================  =====================================================
+Kept through the reset      Changed by the reset
+==========================  =====================================================
+module time count           shutter line forced low, open frame closed at T_close
+frame events to clk_core    calibration pulses in progress cut
+references (constant data)  shutter, calibration and restart commands refused
+                            while in reset
+==========================  =====================================================

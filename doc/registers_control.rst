@@ -309,9 +309,11 @@ always completes.
 5.4 Resets
 ----------
 
-A reset of clk_ref zeroes module time and lowers the line. A frame that it
-cuts is closed in clk_core at the last module time seen before the restart,
-and no sorter release is compared for that drain. A reset of clk_sys returns
+A reset of clk_ref lowers the line and leaves module time running. A frame
+that it cuts is closed at the first edge of the reset as by a close
+command, and the close event is sent at once, because the events and their
+crossing have no reset on the clk_ref side. The sorters take close_time as
+T_close - 1, the last fine bin of the frame. A reset of clk_sys returns
 the settings to their reset values and sends a close to clk_ref when the line
 is still high.
 

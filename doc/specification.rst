@@ -957,7 +957,7 @@ The module time O of that edge is latched, the frame number is incremented, the
 degraded state of every chip is cleared, and a marker with reason shutter
 open enters the record FIFO before any record of the frame. A shutter close
 command lowers the line at the next clk_ref edge at module time T_close. A
-hit whose extended time lies beyond T_close is dropped as out_of_range.
+hit whose extended time lies at or after T_close is dropped as out_of_range.
 
 The frame drains after the close. Draining ends when 20.5 us (20 us and
 the guard) have passed, the release point of every chip that is up has
@@ -1003,8 +1003,10 @@ clk_core                    Every hit held in the sorters, engines, merger and d
                             FIFO reset as units. Discarded lane words count as received and reset,
                             discarded records as records reset.
 clk_ref                     The shutter line is forced low and a calibration pulse in progress is cut.
-                            An open frame ends as after a close command, and module time restarts at 0. The forwarded references
-                            keep running, because their output cells take constant data.
+                            An open frame ends as after a close command, with T_close at the first edge
+                            of the reset. Module time and the frame events run on through the reset.
+                            The forwarded references keep running, because their output cells take
+                            constant data.
 clk_sys                     Every register except the counters returns to its reset value, which
                             closes an open shutter and clears DATA_ENABLE. The ring is emptied, the
                             packet being sent is cut short and fails its FCS, requests in progress

@@ -3,7 +3,7 @@
 # ============================================================================
 TOPTB_DIR    := $(BUILD)/toptb
 TOPTB_CASES  := tests/cases/toptb
-TOPTB_VFLAGS := --binary --timing -Wall -Wno-fatal -j 8 tb/top/lint.vlt
+TOPTB_VFLAGS := --binary --timing -Wall -Wno-fatal -j 3 tb/top/lint.vlt
 TOPTB_MODELS := tb/models/line_code_pkg.sv tb/models/chip_model.sv tb/models/phy_model.sv
 TOPTB_COMMON := rtl/common/ccu_pkg.sv $(filter-out rtl/common/ccu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 TOPTB_ECP5   := $(sort $(wildcard sim/ecp5/*.sv))

@@ -336,7 +336,7 @@ module ccu_regs
 
   handshake_xfer #(.WIDTH(MTIME_W + 1)) event_crossing (
     .src_clk   (clk_ref),
-    .src_rst   (ref_rst),
+    .src_rst   (1'b0),
     .src_data  (ref_event_data),
     .src_valid (ref_event_valid),
     .src_ready (ref_event_ready),

@@ -52,8 +52,12 @@ module time_base
   assign restart       = restart_valid && restart_ready;
   assign ticks_next    = ticks + 1'b1;
 
+  // The count has no reset and runs on through a reset of this domain, so
+  // the sorters and the merger keep one time base. Only clk_core restarts it.
+  initial ticks = '0;
+
   always_ff @(posedge clk) begin
-    if (rst || restart)
+    if (restart)
       ticks <= '0;
     else
       ticks <= ticks_next;
@@ -73,13 +77,11 @@ module time_base
   logic                        pending_close;
   logic [MTIME_W-1:0]          open_time;
   logic [MTIME_W-1:0]          close_time;
-  logic                        was_open;
-  logic                        reset_close;
-  initial was_open = 1'b0;
 
+  // A reset in an open frame closes it at the edge that lowers the line.
   assign command_ready = ~rst;
   assign open_now      = command_valid && command_open && !opened;
-  assign close_now     = (command_valid && command_close) || (restart && opened);
+  assign close_now     = (command_valid && command_close) || ((restart || rst) && opened);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -87,13 +89,13 @@ module time_base
       pulse       <= 1'b0;
       pulses_left <= '0;
       spacing     <= '0;
+      if (close_now)
+        close_time <= {ticks_next + TICK_W'(OUTPUT_TICKS), 4'b0};
     end else begin
       if (open_now) begin
         opened      <= 1'b1;
         pulses_left <= '0;
         open_time   <= {ticks_next + TICK_W'(OUTPUT_TICKS), 4'b0};
-      end else if (reset_close) begin
-        close_time  <= '0;
       end else if (close_now) begin
         opened      <= 1'b0;
         close_time  <= {ticks_next + TICK_W'(OUTPUT_TICKS), 4'b0};
@@ -118,14 +120,10 @@ module time_base
     end
   end
 
-  // was_open survives a reset of clk_ref, so the open frame that the reset
-  // ends is closed towards clk_core at module time 0.
-  always_ff @(posedge clk) begin
-    if (!rst)
-      was_open <= opened;
-  end
-
   // ---------------------------------------------------------------- events
+  // The events and their crossing run on through a reset of this domain, so
+  // the close that a reset makes reaches the sorters as soon as a commanded
+  // one would. A later close would let hits past T_close into them.
   logic close_first;
   logic close_sent;
   logic open_sent;
@@ -133,29 +131,25 @@ module time_base
   assign close_sent = event_valid && event_ready && event_data[MTIME_W];
   assign open_sent  = event_valid && event_ready && !event_data[MTIME_W];
 
+  initial pending_open  = 1'b0;
+  initial pending_close = 1'b0;
+  initial close_first   = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pending_open  <= 1'b0;
-      pending_close <= was_open;
-      reset_close   <= was_open;
-      close_first   <= 1'b0;
-    end else begin
-      reset_close <= 1'b0;
-      if (open_now && (pending_close || reset_close))
-        close_first <= 1'b1;
-      else if (close_sent)
-        close_first <= 1'b0;
+    if (open_now && pending_close)
+      close_first <= 1'b1;
+    else if (close_sent)
+      close_first <= 1'b0;
 
-      if (open_now)
-        pending_open <= 1'b1;
-      else if (open_sent)
-        pending_open <= 1'b0;
+    if (open_now)
+      pending_open <= 1'b1;
+    else if (open_sent)
+      pending_open <= 1'b0;
 
-      if (close_now || reset_close)
-        pending_close <= 1'b1;
-      else if (close_sent)
-        pending_close <= 1'b0;
-    end
+    if (close_now)
+      pending_close <= 1'b1;
+    else if (close_sent)
+      pending_close <= 1'b0;
   end
 
   // Events leave in the order they happened.

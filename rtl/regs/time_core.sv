@@ -90,11 +90,9 @@ module time_core
   // A sample caught while clk_ref restarts the count can mix two values, and
   // the next consistent pair replaces it.
   logic              accept;
-  logic [TICK_W-1:0] advance;
 
-  assign step    = decoded - decoded_last;
-  assign accept  = step < TICK_W'(4);
-  assign advance = decoded - ticks;
+  assign step   = decoded - decoded_last;
+  assign accept = step < TICK_W'(4);
 
   always_ff @(posedge clk) begin
     decoded_last <= decoded;
@@ -120,7 +118,6 @@ module time_core
   logic [MTIME_W-1:0] event_time;
   logic              apply_open;
   logic              apply_close;
-  logic              restarted;
   logic              closing;
   logic [17:0]       open_time;
   logic [10:0]       drain_timer;
@@ -133,16 +130,15 @@ module time_core
   assign apply_open  = event_valid && event_ready && !event_close && !shutter_open;
   assign apply_close = event_valid && event_ready && event_close;
 
-  // Module time that runs backwards means clk_ref was reset. An open frame
-  // is then closed at the last time seen, and no sorter time is compared.
-  assign restarted = accept && advance[TICK_W-1] && shutter_open && !closing;
-
   // registered, so the drain ends one cycle after the last release
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHIPS; c++)
       released[c] <= chip_down[c] || $signed(release_time[c] - close_time) > 0;
   end
 
+  // The sorters keep hits up to close_time, so it is the last fine bin
+  // before T_close, which the frame no longer holds.
+  //
   // A reset of this domain in an open frame leaves shutter_open high until
   // the close from clk_ref arrives, so the accept point sees the falling edge
   // and writes the closing marker with T_close of the old count. record_time
@@ -164,7 +160,6 @@ module time_core
       if (!closing)
         record_time <= {ticks, 4'b0};
 
-      // only a close ends it, because restarted is held off meanwhile
       if (apply_close)
         closing <= 1'b0;
 
@@ -173,15 +168,14 @@ module time_core
         close_valid  <= 1'b0;
         open_time    <= event_time[17:0];
         record_time  <= event_time;
-      end else if (apply_close || restarted) begin
+      end else if (apply_close) begin
         shutter_open  <= 1'b0;
         close_valid   <= 1'b1;
-        close_time    <= closing     ? '0 :
-                         apply_close ? event_time[TIME_W-1:0] : {ticks[TIME_W-5:0], 4'b0};
-        record_time   <= apply_close ? event_time : {ticks, 4'b0};
+        close_time    <= closing ? '0 : event_time[TIME_W-1:0] - 1'b1;
+        record_time   <= event_time;
         draining      <= 1'b1;
         drain_timer   <= 11'(DRAIN_CYCLES);
-        check_release <= apply_close;
+        check_release <= 1'b1;
       end else if (draining) begin
         if (drain_timer != '0)
           drain_timer <= drain_timer - 1'b1;
