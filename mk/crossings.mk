@@ -1,17 +1,12 @@
 # ============================================================================
 # crossings.mk  --  clock-crossing check of the netlist and routed delays
 # ============================================================================
-CROSSINGS_DOC   := doc/clocks_resets.rst
 CROSSINGS_BUILD := $(BUILD)/crossings
 CROSSINGS_CASES := tests/cases/crossings
 
 TESTS += test-crossings
 
-.PHONY: crossings test-crossings
-
-# ---------------------------------------------------------------- whole design
-crossings: $(SYNTH_DIR)/$(TOP).json
-	scripts/check_crossings.py $< $(CROSSINGS_DOC)
+.PHONY: test-crossings
 
 # ---------------------------------------------------------------- check's own cases
 # The direct case and the slow report must fail, the synchronized case with

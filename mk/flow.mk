@@ -41,6 +41,13 @@ pack: $(SYNTH_DIR)/$(TOP).json $(LPF)
 	    || { echo "FAIL pack: the log does not report the LFE5U-85F logic"; exit 1; }
 	scripts/check_packed_io.py $(BUILD)/pack/packed.json $(LPF)
 
+# ---------------------------------------------------------------- crossings
+# Every clock crossing of the synthesized netlist against the crossing table
+# of the clock document (scripts/check_crossings.py).
+.PHONY: crossings
+crossings: $(SYNTH_DIR)/$(TOP).json
+	scripts/check_crossings.py $< doc/clocks_resets.rst
+
 # ---------------------------------------------------------------- place and route
 pnr: $(SYNTH_DIR)/$(TOP).json $(LPF)
 	scripts/flow/pnr.sh $(SPEED) $(SEED) $< $(LPF) $(PNR_DIR)/seed$(SEED)
