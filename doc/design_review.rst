@@ -13,8 +13,12 @@ The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. Rows R1 to R15 come from that review and
 rows S1 to S6 from a second pass over the same plan. Rows MA-1 to MB-4 are
 the counterexamples of the protocol models, described in the specification,
-Section 15.11. Each row gives the failing case, its severity, the fix and
-the make target that covers it. The fixes are specified in the
+Section 15.11. Rows MR-1 to MR-6 are the counterexamples of the ring-store
+model of the restructured engine and rows RS-1 and RS-2 come from working
+cases through that restructure, both described in the specification,
+Section 15.9.1. MR-5 repeats MB-1 and has no row of its own. Each row
+gives the failing case, its severity, the fix and the make target that
+covers it. The fixes are specified in the
 specification at the sections named.
 
 The results below are those of ``make test`` and ``make model`` on the
@@ -115,6 +119,35 @@ MB-3   The second read of a merge falls on the edge of a   serious   Forwarding 
 MB-4   A close frees its row, the watermark passes the     serious   No WMARK while a close is between S1 and the  make model engine-early-mark: counterexample
        edge hit, and the fragment reaches the merger                 output (15.2).                                found as expected. test-cluster-mb4: passes.
        behind it.
+MR-1   A full ring whose tail has expired meets a hit in   serious   The hit waits with sort_ready low until the   make model ring-full-drop: counterexample
+       the cycle before the slot pops it, and the hit is             tail pops (15.9.1).                           found as expected. test-cluster-ring
+       dropped although the store has room by the expiry                                                           (ring_jump_full, ring_full_wrap): fails on
+       rule.                                                                                                       the current engine (RS-1).
+MR-2   A dropped row's entry reaches the tail as a region  serious   A region entry never closes a row (15.9.1).   make model ring-region-close: counterexample
+       entry, and the freed row's newest index still                                                               found as expected. test-cluster-ring
+       names it, so a free row is closed and freed twice.                                                          (ring_region_tail): fails on the current
+                                                                                                                   engine (RS-1).
+MR-3   A merge relabels only the entries that matched the  serious   Every entry whose row field names the merged  make model ring-relabel-matched:
+       hit, so an older entry of the merged row names a              row is relabelled (15.9.1).                   counterexample found as expected.
+       freed row that a later hit joins.                                                                           test-cluster-ring (ring_relabel_unmatched):
+                                                                                                                   passes on the current engine.
+MR-4   A close issued in a slot is followed by a merge of  moderate  Every row returns when its last read passes   make model ring-free-push: counterexample
+       two rows, and both rows go back to the free FIFO              S3, one per cycle (15.9.1).                   found as expected. test-cluster-ring
+       in one cycle.                                                                                               (ring_close_merge): passes on the current
+                                                                                                                   engine.
+MR-6   All 32 rows are open, the first pop after a time    moderate  A hit that opens a cluster waits while a row  make model ring-row-drop: counterexample
+       jump closes one, and the next hit finds no free               is held and none is free (15.9.1).            found as expected. test-cluster-ring
+       row while that row is two stages from the FIFO. It                                                          (ring_jump_full fast runs): fails on the
+       is dropped.                                                                                                 current engine (RS-1).
+RS-1   On the current engine, 10 hits refill a store       moderate  None yet in the current engine. The ring      test-cluster-ring: 14 runs fail on the
+       whose 10 oldest entries expire at that tick. The              store waits for the pop (MR-1, MR-6).         current engine.
+       full flag is registered before the hit's own
+       expiry, so 7 hits are dropped, and each drop
+       widens the region box over the next.
+RS-2   Module time restarts while the ring holds 32 live   serious   An item behind the tail entry's time, or      test-cluster-ring (ring_restart_full):
+       entries. The tail's time is then ahead of the                 beyond the age range, expires every entry     records and counts match on the current
+       current time, so it never expires, and every later            (15.9.1).                                     engine, which fails on the known watermark
+       hit meets a full ring.                                                                                      error after a restart.
 =====  ==================================================  ========  ============================================  ============================================
 
 2 Protocol Models

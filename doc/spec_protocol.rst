@@ -300,7 +300,107 @@ The hit and every touched row are dropped, the rows are freed, their store
 entries are removed and their pixels are taken into the region, and the
 POISON words of Section 15.2 are written.
 
-15.10 Model checking
+15.9.1 Ring store
+~~~~~~~~~~~~~~~~~
+
+The restructured engine keeps the live-hit store as a ring of 32 entries
+in arrival order. Because the sorter's output is non-decreasing in coarse
+time, the entries from tail to head are in time order, and a row closes
+when the entry that pops is the newest entry of its row. The loop S2 to S4
+and its forwarding are unchanged. The rules below were model-checked
+(Section 15.9.2), and each one marked with a counterexample is needed.
+
+==============  ==============================================================  ==========
+Item            Rule                                                            Counterex.
+==============  ==============================================================  ==========
+write           every stored hit, live or region, is written at the head with
+                a wrap bit, and the ring is full when head and tail differ in
+                the wrap bit alone
+pop             in each slot cycle the tail entry leaves when the current
+                coarse time exceeds its time + W + 1
+close           the popped entry closes its row when it is not a region entry   MR-2
+                and its index with wrap bit equals the row's newest index
+newest          set to the hit's own entry when the hit opens, joins or merges
+                a row, so the merged row's newest is the merging hit
+merge           one touched row per cycle: the row of the lowest pending entry
+                is taken and its pending mates are cleared, and every entry     MR-3
+                whose row field names that row takes the target row
+free rows       a FIFO of row numbers; a row returns to it when its last read   MR-4
+                (merge, close or drop) passes S3, one row per cycle, and can
+                be allocated from the next cycle
+wait, store     a hit waits, with sort_ready low, while the ring is full and    MR-1
+                its tail has expired
+wait, row       a hit that opens a cluster waits while the FIFO is empty and    MR-6
+                a closing or dropped row has not yet passed S3
+quarantine      the ring is full with a live tail, the hit opens a cluster
+                with no row free or held, or the hit touches a region entry or
+                the region box; dropped rows are read one per cycle for their
+                size and their entries become region entries in place
+time restart    an item whose coarse time is behind the tail entry's time, or
+                more than the age range ahead of it, expires every entry, and
+                the entries pop one per slot cycle with their closes
+watermark       a closing or dropped row keeps its first edge time in the
+                watermark until its last word is written
+==============  ==============================================================  ==========
+
+A time jump that expires a full ring therefore costs one slot cycle per
+entry, 64 cycles (0.8 us) for 32 entries, during which later hits wait only
+while the ring is full. The closes follow at the same rate and hold the
+watermark back by that time at most. At the 16 Mhit/s link peak an item
+comes every five cycles, so the pops keep pace with the writes 2.5 times
+over.
+
+15.9.2 Ring store model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring store was checked with formal/murphi/ring.m, in the geometry and
+time steps of the pipeline model of Section 15.10 with W = 1. A run with a
+rejected rule must fail with the counterexample named. The runs are listed
+below, at three verifier threads.
+
+=====================  ========================================  ============  =====  ==========
+Run                    Configuration                             States        Time   Result
+=====================  ========================================  ============  =====  ==========
+ring                   6 hits, 3 rows, 4 entries                 14,155,373    191 s  no error
+ring-wrap              6 hits, 3 rows, 3 entries                 10,822,216    143 s  no error
+ring-full-drop         a full ring drops beside an expired tail  counterex.    0 s    MR-1
+ring-region-close      region entries take the close test        counterex.    0 s    MR-2
+ring-relabel-matched   only matched entries are relabelled       counterex.    0 s    MR-3
+ring-free-push         merged rows freed at S1, others at S3     counterex.    0 s    MR-4
+ring-no-forward        no forwarding                             counterex.    0 s    MR-5
+ring-row-drop          no wait for a held row                    counterex.    0 s    MR-6
+=====================  ========================================  ============  =====  ==========
+
+Besides the checks of Section 15.10, the ring model checks in every state
+that every live entry names an open row that holds its hit, that the newest
+index of every open row names its latest live entry, that the ring is in
+time order, that the free FIFO holds exactly the free rows, once each, that
+a closed row has no neighbour outside it, dropped or not, and that no hit
+is dropped while the ring holds an expired entry or while a row is held. It
+leaves out time restarts, the epoch rule, the edge-hit lists and output
+back-pressure, and it takes the watermark from every edge hit not yet sent.
+
+The counterexamples are directed tests of test-cluster-ring, each at W = 1
+and W = 15, on a store of 32 entries and 32 rows.
+
+* MR-1, a full ring expires on a time jump: 32 single hits at one tick,
+  then 32 hits 200 ticks later at the full rate. Every hit must be
+  clustered (ring_jump_full).
+* MR-2, a region entry at the tail: 32 single hits fill the store, a hit
+  beside the oldest one drops both, and 20 new clusters follow once the
+  region entry has popped. Exactly 2 hits are dropped (ring_region_tail,
+  and ring_region_tail_seam with the dropped cluster on a seam).
+* MR-3, an entry that the merge did not match: rows {(900, 100),
+  (901, 100)} and {(904, 100), (903, 100)}, a merging hit at (902, 100)
+  and a later hit at (905, 100) beside (904, 100). One record of 6 hits
+  (ring_relabel_unmatched, and its mirror).
+* MR-4, a close just before a merge: a hit at (850, 100) at tick t, the
+  same pixel at t + W + 1, then (852, 100) and (851, 100) at t + W + 2.
+  Records of 1 and 3 hits (ring_close_merge).
+* MR-6, no row while one is held: the case of MR-1, whose first pop after
+  the jump holds one row while all others are open.
+
+
 --------------------
 
 The protocol and the pipeline were checked with rumur, and ``make model``

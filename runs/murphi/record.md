@@ -96,6 +96,86 @@ The slot that closes a row frees it, so the watermark no longer counts the row's
 edge hit while its fragment is still two stages from the output. This is MB-4.
 With the hold the full model passed (14,386,113 states, 104 s).
 
+## Ring-store engine (formal/murphi/ring.m)
+
+The restructured engine keeps the live hits in a ring written at the head
+and popped at the tail, closes a row when the popped entry is the row's
+newest, relabels the entries of merged rows, and takes free rows from a
+FIFO. The read-merge-write loop and its forwarding are those of engine.m.
+The model was written from that description before the RTL. All ring runs
+used `MURPHI_THREADS=3`. Geometry and time follow engine.m, with W = 1.
+
+**Drop beside an expired tail.** The first model let a hit that met a full
+ring be quarantined at once. With the full test ahead of the slot's pop,
+a hit that arrives with the time step fails the check that no hit is
+dropped while the store holds an expired entry.
+
+    ring-full-drop: 996 states    Assertion failed: hit dropped while the store holds an expired entry
+
+A hit now waits, with sort_ready low, while the ring is full and its tail
+has expired (MR-1).
+
+**Region entry at the tail.** The close test first compared the row's
+newest index with the popped index alone. A dropped row's entries stay in
+the ring as region entries, and the row's newest register still names one
+of them after the row is freed, so that entry closed a free row.
+
+    ring-region-close: 3,408 states    Assertion failed: close of a row that is not open
+
+A region entry never closes a row (MR-2).
+
+**Relabel by match.** Relabelling only the entries that matched the hit
+leaves older entries of a merged row naming a freed row.
+
+    ring-relabel-matched: 25,464 states    invariant "every live entry names an open row that holds its hit" failed
+
+Every entry whose row field equals the merged row is relabelled (MR-3).
+
+**Two frees in a cycle.** Merged rows first went back to the FIFO from the
+issue stage and closed rows from the merge stage. A close issued in a slot
+followed by a merge of two rows frees both in one cycle.
+
+    ring-free-push: 9,428 states    Assertion failed: two rows pushed into the free FIFO in one cycle
+
+Every row now goes back from the merge stage, when its last read passes it
+(MR-4).
+
+**No row while one is held.** A hit that opens a cluster while the FIFO is
+empty was quarantined even when a closing row was two stages from being
+freed.
+
+    ring-row-drop: 1,472 states    Assertion failed: hit dropped for a row while a row is held
+
+The hit now waits for the held row (MR-6). The model without forwarding
+still fails at once (ring-no-forward, 93 states, MB-1 again, listed as
+MR-5).
+
+Probes with temporary invariants reached a ring full after its head had
+wrapped (161 states), a region entry expiring at the tail (12,556 states),
+a three-row merge (12,522 states), a dropped row with a second one pending
+(4,801 states), a close whose read needs the history register (136
+states), a close read in S2 beside a merge read in S3 (6,914 states with
+four entries) and a hit waiting for the tail (467 states).
+
+The directed cases of these counterexamples are in test-cluster-ring. On
+the current register-store engine 24 of its 41 runs pass. The 14 runs that
+refill a store of expired entries fail with 3 to 8 hits dropped where 0 to
+2 are expected, because the free entry and the full flag are registered
+before the entries that expire in the hit's own search are removed, and
+each dropped hit then extends the bounding box over the next hits. The
+three restart runs fail on the known watermark error after a time restart,
+with records and counts correct.
+
+| Run | Before | After |
+|---|---|---|
+| ring, 6 hits, 3 rows, 4 entries | counterexamples MR-1, MR-2 | 14,155,373 states, 20,147,887 rules, 191 s, no error |
+| ring-wrap, 6 hits, 3 rows, 3 entries | not run | 10,822,216 states, 15,362,620 rules, 143 s, no error |
+
+The ring model leaves out a time restart, since its ticks never go back.
+The directed restart cases cover it. It also leaves out the epoch rule,
+the edge-hit lists, the watermark scan as the RTL builds it (the model
+takes every live edge hit) and output back-pressure, like engine.m.
+
 ## Results
 
 | Run | Before | After |
