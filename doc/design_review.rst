@@ -14,7 +14,7 @@ it and recomputing its budgets. Rows R1 to R15 come from that review and
 rows S1 to S6 from a second pass over the same plan. Rows MA-1 to MB-4 are
 the counterexamples of the protocol models, described in the specification,
 Section 15.11. Rows MR-1 to MR-6 are the counterexamples of the ring-store
-model of the restructured engine and rows RS-1 and RS-2 come from working
+model of the restructured engine and rows RS-1 to RS-4 come from working
 cases through that restructure, both described in the specification,
 Section 15.9.1. MR-5 repeats MB-1 and has no row of its own. Each row
 gives the failing case, its severity, the fix and the make target that
@@ -148,6 +148,15 @@ RS-2   Module time restarts while the ring holds 32 live   serious   An item beh
        entries. The tail's time is then ahead of the                 beyond the age range, expires every entry     records and counts match on the current
        current time, so it never expires, and every later            (15.9.1).                                     engine, which fails on the known watermark
        hit meets a full ring.                                                                                      error after a restart.
+RS-3   One chip at 15.9 Mhit/s with W = 15 (ccu_gen seed   serious   None chosen. The scan width and the ring      planned: a rate run of ring_peak_w15 that
+       5, 307 hits in 1,538 cycles of traffic) takes                 depth are to be sized together so that a      compares engine cycles with the traffic's
+       1,561 engine cycles when the ring is searched four            full ring is searched within the five cycles  duration.
+       entries per cycle, so the engine has no margin at             of a hit at link peak (15.9.1).
+       its link peak. With W = 4 it takes 1,255.
+RS-4   The same traffic holds 36 live entries at its peak  moderate  None chosen. A deeper ring costs distributed  test-cluster-ring (ring_peak_w15): passes,
+       against 32, and 8 hits (2 clusters of 77) are                 RAM and scan cycles (RS-3). Drops stay whole  drops whole and balanced.
+       dropped as overload. One of eight generated 20 us             and counted.
+       frames passes 32 entries.
 =====  ==================================================  ========  ============================================  ============================================
 
 2 Protocol Models

@@ -350,6 +350,22 @@ watermark back by that time at most. At the 16 Mhit/s link peak an item
 comes every five cycles, so the pops keep pace with the writes 2.5 times
 over.
 
+The search is where the ring costs time. An entry stays stored for
+W + 1.5 ticks on average, so at the link peak the ring holds 6.6 entries
+at W = 15 and 2.2 at W = 4, and generated traffic reaches 36 at W = 15. A
+search that reads k entries per cycle takes about n / k cycles over n
+stored entries, on top of the two cycles of a hit. The measured cost of one
+chip at 15.9 Mhit/s with a search of four entries per cycle is listed
+below, against the 1,538 cycles that the traffic lasts (RS-3).
+
+======  ==================  =====================  ===============
+W       Parallel search     Four entries a cycle   Cycles per hit
+======  ==================  =====================  ===============
+1       784                 1,120                  2.56 and 3.66
+4       784                 1,255                  2.56 and 4.10
+15      784                 1,561                  2.56 and 5.10
+======  ==================  =====================  ===============
+
 15.9.2 Ring store model
 ~~~~~~~~~~~~~~~~~~~~~~~
 

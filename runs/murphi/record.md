@@ -158,7 +158,7 @@ states), a close read in S2 beside a merge read in S3 (6,914 states with
 four entries) and a hit waiting for the tail (467 states).
 
 The directed cases of these counterexamples are in test-cluster-ring. On
-the current register-store engine 24 of its 41 runs pass. The 14 runs that
+the current register-store engine 26 of its 43 runs pass. The 14 runs that
 refill a store of expired entries fail with 3 to 8 hits dropped where 0 to
 2 are expected, because the free entry and the full flag are registered
 before the entries that expire in the hit's own search are removed, and
@@ -170,6 +170,23 @@ with records and counts correct.
 |---|---|---|
 | ring, 6 hits, 3 rows, 4 entries | counterexamples MR-1, MR-2 | 14,155,373 states, 20,147,887 rules, 191 s, no error |
 | ring-wrap, 6 hits, 3 rows, 3 entries | not run | 10,822,216 states, 15,362,620 rules, 143 s, no error |
+
+The same list was run on the restructured engine's first ring version,
+which searches the ring four entries per cycle. All 43 runs pass except the
+three restart runs, which fail on the same watermark error as the current
+engine. Its rate was then measured with the testbench's item trace, one
+chip at 15.9 Mhit/s (ccu_gen seed 5, 307 hits), time advances only at hit
+ticks and the sorter unpaced. The traffic lasts 1,538 cycles.
+
+| W | Current engine | Four entries a cycle |
+|---|---|---|
+| 1 | 784 cycles | 1,120 cycles |
+| 4 | 784 cycles | 1,255 cycles |
+| 15 | 784 cycles | 1,561 cycles |
+
+At W = 15 the scan leaves no margin at the link peak (RS-3). The traffic
+also holds 36 live entries at its peak, and both engines drop 8 hits whole
+(RS-4).
 
 The ring model leaves out a time restart, since its ticks never go back.
 The directed restart cases cover it. It also leaves out the epoch rule,
