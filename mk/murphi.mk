@@ -9,7 +9,7 @@ MURPHI_RUNS := murphi-seam-corner murphi-seam-chain \
                murphi-seam-no-edge-list murphi-seam-late-down murphi-seam-raised-return \
                murphi-engine murphi-engine-no-forward murphi-engine-write-forward \
                murphi-engine-early-mark \
-               murphi-ring murphi-ring-wrap murphi-ring-region-close murphi-ring-relabel-matched \
+               murphi-ring murphi-ring-wrap murphi-ring-origin murphi-ring-region-close murphi-ring-relabel-matched \
                murphi-ring-full-drop murphi-ring-row-drop murphi-ring-free-push \
                murphi-ring-no-forward
 
@@ -50,6 +50,9 @@ murphi-ring:
 
 murphi-ring-wrap:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-wrap pass STORE=3
+
+murphi-ring-origin:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-origin pass VARIANT=7
 
 murphi-ring-region-close:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-region-close "close of a row that is not open" \

@@ -21,6 +21,9 @@ const
   --   5  no forwarding into the read stage
   --   6  a hit that needs a row while none is free is dropped without
   --      waiting for a held row to come back
+  -- Alternative kept as a passing run:
+  --   7  the close test takes the row the entry was written for and the
+  --      row's open flag, and compares slots without the wrap bit
   VARIANT    : 0;
 
 -- ---------------------------------------------------------------- types
@@ -55,6 +58,7 @@ type
     hit    : hit_t;
     row    : row_t;             -- undefined for a dropped hit of its own
     region : boolean;
+    origin : row_t;             -- row at the write, variant 7 only
   end;
 
   -- one table access from issue to merge
@@ -232,7 +236,7 @@ begin
   rows[x].state := FREE;
   -- the register keeps its old value; the model forgets it unless the
   -- close test looks at it
-  if VARIANT != 1 then undefine rows[x].newest; endif;
+  if VARIANT != 1 & VARIANT != 7 then undefine rows[x].newest; endif;
 end;
 
 procedure drop(h : hit_t);
@@ -534,6 +538,7 @@ ruleset input : input_t; p : pixel_t do
           ring[s].hit    := h;
           ring[s].row    := target;
           ring[s].region := false;
+          if VARIANT = 7 then ring[s].origin := target; else undefine ring[s].origin; endif;
           rows[target].newest := head;
           head := (head + 1) % (2*STORE);
         endif;
@@ -597,6 +602,10 @@ ruleset input : input_t; p : pixel_t do
         if VARIANT = 1 then
           closes := !isundefined(gone.row) & !isundefined(rows[gone.row].newest) &
                     rows[gone.row].newest = popped;
+        elsif VARIANT = 7 then
+          closes := !isundefined(gone.origin) & rows[gone.origin].state = ACTIVE &
+                    rows[gone.origin].newest % STORE = popped % STORE;
+          if closes then gone.row := gone.origin; endif;
         else
           closes := !gone.region & rows[gone.row].newest = popped;
         endif;
