@@ -319,7 +319,9 @@ write           every stored hit, live or region, is written at the head with
 pop             in each slot cycle the tail entry leaves when the current
                 coarse time exceeds its time + W + 1
 close           the popped entry closes its row when it is not a region entry   MR-2
-                and its index with wrap bit equals the row's newest index
+                and its index with wrap bit equals the row's newest index, or
+                equally when the row it was written for is open and has the
+                entry's slot as newest
 newest          set to the hit's own entry when the hit opens, joins or merges
                 a row, so the merged row's newest is the merging hit
 merge           one touched row per cycle: the row of the lowest pending entry
@@ -379,6 +381,7 @@ Run                    Configuration                             States        T
 =====================  ========================================  ============  =====  ==========
 ring                   6 hits, 3 rows, 4 entries                 14,155,373    191 s  no error
 ring-wrap              6 hits, 3 rows, 3 entries                 10,822,216    143 s  no error
+ring-origin            close by the written row and open flag    14,155,373    205 s  no error
 ring-full-drop         a full ring drops beside an expired tail  counterex.    0 s    MR-1
 ring-region-close      region entries take the close test        counterex.    0 s    MR-2
 ring-relabel-matched   only matched entries are relabelled       counterex.    0 s    MR-3

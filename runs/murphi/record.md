@@ -146,7 +146,14 @@ freed.
 
     ring-row-drop: 1,472 states    Assertion failed: hit dropped for a row while a row is held
 
-The hit now waits for the held row (MR-6). The model without forwarding
+The hit now waits for the held row (MR-6).
+
+**Close by the written row.** A close test that keeps, for each entry, the
+row it was written for and closes that row when it is open and names the
+entry's slot as newest needs neither the region bit nor the wrap bit. It
+passed as ring-origin with the same state count as ring, because the table
+rows still hold the data that tell the two apart. With the open flag
+removed it closed a freed row at once (close of a row that is not open). The model without forwarding
 still fails at once (ring-no-forward, 93 states, MB-1 again, listed as
 MR-5).
 
@@ -170,6 +177,7 @@ with records and counts correct.
 |---|---|---|
 | ring, 6 hits, 3 rows, 4 entries | counterexamples MR-1, MR-2 | 14,155,373 states, 20,147,887 rules, 191 s, no error |
 | ring-wrap, 6 hits, 3 rows, 3 entries | not run | 10,822,216 states, 15,362,620 rules, 143 s, no error |
+| ring-origin, close by the written row and its open flag | not run | 14,155,373 states, 20,147,887 rules, 205 s, no error |
 
 The same list was run on the restructured engine's first ring version,
 which searches the ring four entries per cycle. All 43 runs pass except the
