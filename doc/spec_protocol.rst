@@ -324,20 +324,20 @@ close           the popped entry closes its row when it is not a region entry   
                 entry's slot as newest
 newest          set to the hit's own entry when the hit opens, joins or merges
                 a row, so the merged row's newest is the merging hit
-merge           one touched row per cycle: the row of the lowest pending entry
-                is taken and its pending mates are cleared, and every entry     MR-3
-                whose row field names that row takes the target row
-free rows       a FIFO of row numbers; a row returns to it when its last read   MR-4
-                (merge, close or drop) passes S3, one row per cycle, and can
-                be allocated from the next cycle
+merge           one touched row is taken per cycle, the row of the lowest
+                pending entry, and its pending mates are cleared, and every     MR-3
+                entry whose row field names that row takes the target row
+free rows       row numbers wait in a FIFO, and a row returns to it when its    MR-4
+                last read (merge, close or drop) passes S3, one row per cycle,
+                to be allocated from the next cycle
 wait, store     a hit waits, with sort_ready low, while the ring is full and    MR-1
                 its tail has expired
 wait, row       a hit that opens a cluster waits while the FIFO is empty and    MR-6
                 a closing or dropped row has not yet passed S3
 quarantine      the ring is full with a live tail, the hit opens a cluster
                 with no row free or held, or the hit touches a region entry or
-                the region box; dropped rows are read one per cycle for their
-                size and their entries become region entries in place
+                the region box, and dropped rows are read one per cycle for
+                their size while their entries become region entries in place
 time restart    an item whose coarse time is behind the tail entry's time, or
                 more than the age range ahead of it, expires every entry, and
                 the entries pop one per slot cycle with their closes
@@ -419,7 +419,7 @@ and W = 15, on a store of 32 entries and 32 rows.
 * MR-6, no row while one is held: the case of MR-1, whose first pop after
   the jump holds one row while all others are open.
 
-
+15.10 Model checking
 --------------------
 
 The protocol and the pipeline were checked with rumur, and ``make model``
