@@ -139,7 +139,7 @@ MR-6   All 32 rows are open, the first pop after a time    moderate  A hit that 
        jump closes one, and the next hit finds no free               is held and none is free (15.9.1).            found as expected. test-cluster-ring
        row while that row is two stages from the FIFO. It                                                          (ring_jump_full fast runs): fails on the
        is dropped.                                                                                                 current engine (RS-1).
-RS-1   On the current engine, 10 hits refill a store       moderate  None yet in the current engine. The ring      test-cluster-ring: 14 runs fail on the
+RS-1   On the current engine, 10 hits refill a store       moderate  None yet in the current engine. The ring      test-cluster-ring: 16 runs fail on the
        whose 10 oldest entries expire at that tick. The              store waits for the pop (MR-1, MR-6).         current engine.
        full flag is registered before the hit's own
        expiry, so 7 hits are dropped, and each drop

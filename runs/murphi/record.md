@@ -146,16 +146,16 @@ freed.
 
     ring-row-drop: 1,472 states    Assertion failed: hit dropped for a row while a row is held
 
-The hit now waits for the held row (MR-6).
+The hit now waits for the held row (MR-6). The model without forwarding
+still fails at once (ring-no-forward, 93 states, MB-1 again, listed as
+MR-5).
 
 **Close by the written row.** A close test that keeps, for each entry, the
 row it was written for and closes that row when it is open and names the
 entry's slot as newest needs neither the region bit nor the wrap bit. It
 passed as ring-origin with the same state count as ring, because the table
 rows still hold the data that tell the two apart. With the open flag
-removed it closed a freed row at once (close of a row that is not open). The model without forwarding
-still fails at once (ring-no-forward, 93 states, MB-1 again, listed as
-MR-5).
+removed it closed a freed row at once (close of a row that is not open).
 
 Probes with temporary invariants reached a ring full after its head had
 wrapped (161 states), a region entry expiring at the tail (12,556 states),
@@ -165,7 +165,7 @@ states), a close read in S2 beside a merge read in S3 (6,914 states with
 four entries) and a hit waiting for the tail (467 states).
 
 The directed cases of these counterexamples are in test-cluster-ring. On
-the current register-store engine 26 of its 43 runs pass. The 14 runs that
+the current register-store engine 26 of its 45 runs pass. The 16 runs that
 refill a store of expired entries fail with 3 to 8 hits dropped where 0 to
 2 are expected, because the free entry and the full flag are registered
 before the entries that expire in the hit's own search are removed, and
@@ -180,7 +180,7 @@ with records and counts correct.
 | ring-origin, close by the written row and its open flag | not run | 14,155,373 states, 20,147,887 rules, 205 s, no error |
 
 The same list was run on the restructured engine's first ring version,
-which searches the ring four entries per cycle. All 43 runs pass except the
+which searches the ring four entries per cycle. All 45 runs pass except the
 three restart runs, which fail on the same watermark error as the current
 engine. Its rate was then measured with the testbench's item trace, one
 chip at 15.9 Mhit/s (ccu_gen seed 5, 307 hits), time advances only at hit
