@@ -56,7 +56,7 @@ type
 
   entry_t   : record
     hit    : hit_t;
-    row    : row_t;             -- undefined for a dropped hit of its own
+    row    : row_t;             -- undefined for a dropped hit's own entry
     region : boolean;
     origin : row_t;             -- row at the write, variant 7 only
   end;
@@ -217,7 +217,6 @@ end;
 
 -- ---------------------------------------------------------------- rows
 -- A row is still referenced while any access or write in flight names it.
--- A close or drop has sampled its row when it leaves the issue stage.
 function in_flight(x : row_t) : boolean;
 begin
   return (exists s : slot_t do pending[s] & stored(s) & ring[s].row = x endexists) |
@@ -234,8 +233,8 @@ begin
   free[free_count] := x;
   free_count := free_count + 1;
   rows[x].state := FREE;
-  -- the register keeps its old value; the model forgets it unless the
-  -- close test looks at it
+  -- The register keeps its old value, which the model forgets unless the
+  -- close test of the variant reads it.
   if VARIANT != 1 & VARIANT != 7 then undefine rows[x].newest; endif;
 end;
 
