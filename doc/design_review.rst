@@ -171,3 +171,8 @@ nine runs, eight gave their expected result. seam-raised-return stopped on
 the assertion of a record beside a dropped hit in one of four runs instead
 of the expected split, so its expected-error check depends on the thread
 interleaving.
+
+The restructured engine's ring store was checked with a third model before
+its RTL was merged. Its nine runs, three that must pass and six with a
+rejected rule that must fail, all gave their expected result
+(specification, Section 15.9.2).
