@@ -131,10 +131,10 @@ MR-3   A merge relabels only the entries that matched the  serious   Every entry
        hit, so an older entry of the merged row names a              row is relabelled (15.9.1).                   counterexample found as expected.
        freed row that a later hit joins.                                                                           test-cluster-ring (ring_relabel_unmatched):
                                                                                                                    passes on the current engine.
-MR-4   A close issued in a slot is followed by a merge of  moderate  Every row returns when its last read passes   make model ring-free-push: counterexample
+MR-4   A close issued in a slot is followed by a merge of  serious   Every row returns when its last read passes   make model ring-free-push: counterexample
        two rows, and both rows go back to the free FIFO              S3, one per cycle (15.9.1).                   found as expected. test-cluster-ring
-       in one cycle.                                                                                               (ring_close_merge): passes on the current
-                                                                                                                   engine.
+       in one cycle. A FIFO with one write port loses a                                                            (ring_close_merge): passes on the current
+       row for good.                                                                                               engine.
 MR-6   All 32 rows are open, the first pop after a time    moderate  A hit that opens a cluster waits while a row  make model ring-row-drop: counterexample
        jump closes one, and the next hit finds no free               is held and none is free (15.9.1).            found as expected. test-cluster-ring
        row while that row is two stages from the FIFO. It                                                          (ring_jump_full fast runs): fails on the
