@@ -55,7 +55,7 @@ module cluster_engine
   // quarantine box for hits that found the store full
   logic                  box_active;
   logic [7:0]            box_x_from, box_x_high, box_y_from, box_y_high;
-  logic [TICK_W-1:0]     box_last;
+  logic [AGE_W-1:0]      box_last;
   logic                  box_stale;
 
   phase_t                phase;
@@ -63,6 +63,7 @@ module cluster_engine
   logic [STORE-1:0]      pending;
   logic [STORE-1:0]      pending_first;
   logic [STORE-1:0]      split_pending;
+  logic                  split_wanted;
   logic [ROW_ID_W-1:0]   op_target;
   list_t                 op_list;
   logic                  op_edge;
@@ -196,8 +197,7 @@ module cluster_engine
   logic                  backwards;
   logic                  hit_edge;
   logic                  poison_hit_full;
-  logic [TICK_W-1:0]     reference;
-  logic [AGE_W-1:0]      base;
+  logic [AGE_W-1:0]      item_base, now_base, base;
   logic                  parity;
   logic [7:0]            probe_x, probe_y;
 
@@ -212,13 +212,16 @@ module cluster_engine
   logic                  sweeping;
   logic                  settling;
   logic                  settle_hit;
+  logic                  busy;
   logic [GROUP_W-1:0]    sweep_group;
   logic [GROUP_W-1:0]    sweep_last;
   logic [GROUP_W-1:0]    group;
   logic [GROUP_W-1:0]    last_group;
   logic                  probing;
-  logic                  held;
   logic                  sweep_done;
+  logic                  collect;
+  logic                  collect_last;
+  logic [GROUP_W-1:0]    collect_group;
   logic                  to_issue;
 
   logic                  insert;
@@ -241,20 +244,22 @@ module cluster_engine
 
   // A new item is taken only when the last one has left the search, so
   // every entry is at most W + 1 ticks behind now when the next one arrives.
-  assign sort_ready = !rst && phase == PHASE_SEARCH && !sweeping && !settling && !poison_hit_full;
+  assign busy       = sweeping || collect || settling;
+  assign sort_ready = !rst && phase == PHASE_SEARCH && !busy && !split_wanted && !poison_hit_full;
   assign take       = sort_valid && sort_ready;
   assign take_hit   = take && sort_data.kind == SORT_HIT;
 
-  assign reference  = take ? item_tick : now;
-  assign base       = reference[AGE_W-1:0] - AGE_W'(window) - 1'b1;
-  assign parity     = reference[COARSE_W];
-  assign probe_x    = take ? hit.x[7:0] : staged_hit.x[7:0];
-  assign probe_y    = take ? hit.y[7:0] : staged_hit.y[7:0];
+  // The item is compared straight from the port in its first cycle and from
+  // its staged copy after that. Only the enables see the handshake.
+  assign item_base  = item_tick[AGE_W-1:0] - AGE_W'(window) - 1'b1;
+  assign base       = busy ? now_base : item_base;
+  assign parity     = busy ? now[COARSE_W] : item_tick[COARSE_W];
+  assign probe_x    = busy ? staged_hit.x[7:0] : hit.x[7:0];
+  assign probe_y    = busy ? staged_hit.y[7:0] : hit.y[7:0];
 
   // ---------------------------------------------------------------- ring pointers
   assign nonempty   = head != tail;
   assign store_full = head[ENTRY_W] != tail[ENTRY_W] && head[ENTRY_W-1:0] == tail[ENTRY_W-1:0];
-  assign tail_next  = tail + 1'b1;
 
   // tick and row of the two oldest entries, even and odd entries apart
   order_t                order_even [STORE/2];
@@ -283,20 +288,21 @@ module cluster_engine
   assign next_due  = tail_next != head &&
                      ((flushing && tail_next != flush_mark) || expired(base, next_tick));
   assign due_after = tail_due && next_due;
-  assign pop       = phase == PHASE_SEARCH && tail_due;
+  assign pop       = phase == PHASE_SEARCH && (take || busy) && tail_due;
 
   // ---------------------------------------------------------------- scan lanes
   // Lane k holds the entries whose index is k modulo BANKS, so one read of
-  // every lane covers one group of consecutive entries.
+  // every lane covers one group of consecutive entries. The lane results are
+  // registered and gathered over the store a cycle later.
   probe_t                probe_write;
-  logic [BANKS-1:0]      lane_near;
-  logic [BANKS-1:0]      lane_across;
+  logic [BANKS-1:0]      lane_near, lane_across;
+  logic [BANKS-1:0]      near_group, across_group;
 
   assign probing    = take_hit || sweeping;
-  assign held       = sweeping || settling;
   assign group      = sweeping ? sweep_group : tail[ENTRY_W-1:BANK_W];
   assign last_group = store_full ? tail[ENTRY_W-1:BANK_W] - 1'b1
                                  : GROUP_W'((head[ENTRY_W-1:0] - 1'b1) >> BANK_W);
+  assign sweep_done = sweeping ? sweep_group == sweep_last : !nonempty || group == last_group;
 
   for (genvar lane = 0; lane < BANKS; lane++) begin : g_lane
     probe_t bank [GROUPS];
@@ -313,6 +319,12 @@ module cluster_engine
     assign lane_across[lane] = near && entry.parity != parity;
   end
 
+  always_ff @(posedge clk) begin
+    near_group    <= lane_near;
+    across_group  <= lane_across;
+    collect_group <= group;
+  end
+
   // ---------------------------------------------------------------- results over the groups
   // The first match in scan order is kept one-hot, so the issue starts
   // without a priority chain over the whole store.
@@ -325,42 +337,52 @@ module cluster_engine
     logic [BANKS-1:0] group_first;
     for (int e = 0; e < STORE; e++) begin
       logic in_group;
-      in_group      = probing && GROUP_W'(e / BANKS) == group;
-      near_now[e]   = entry_valid[e] && ((held && found_near[e])   || (in_group && lane_near[e % BANKS]));
-      across_now[e] = entry_valid[e] && ((held && found_across[e]) || (in_group && lane_across[e % BANKS]));
+      in_group      = collect && GROUP_W'(e / BANKS) == collect_group;
+      near_now[e]   = entry_valid[e] && (found_near[e]   || (in_group && near_group[e % BANKS]));
+      across_now[e] = entry_valid[e] && (found_across[e] || (in_group && across_group[e % BANKS]));
     end
     match_now = near_now & ~entry_region;
-    for (int k = 0; k < BANKS; k++) group_match[k] = match_now[{group, BANK_W'(k)}];
+    for (int k = 0; k < BANKS; k++) group_match[k] = match_now[{collect_group, BANK_W'(k)}];
     group_first = group_match & (~group_match + 1'b1);
     first_now   = found_first;
-    if (!(held && found_any)) begin
+    if (!found_any) begin
       first_now = '0;
-      for (int k = 0; k < BANKS; k++) first_now[{group, BANK_W'(k)}] = probing && group_first[k];
+      for (int k = 0; k < BANKS; k++) first_now[{collect_group, BANK_W'(k)}] = collect && group_first[k];
     end
   end
 
-  assign sweep_done = sweeping ? sweep_group == sweep_last : (jump || !nonempty || group == last_group);
-  assign to_issue  = phase == PHASE_SEARCH && !due_after &&
-                     ((probing && sweep_done && !(take && jump)) || (settling && settle_hit));
+  assign to_issue = phase == PHASE_SEARCH && settle_hit && !due_after &&
+                    ((collect && collect_last) || settling);
 
+  // A jump leaves nothing to compare, so its hit waits for the flush alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweeping  <= 1'b0;
+      collect   <= 1'b0;
       settling  <= 1'b0;
       flushing  <= 1'b0;
       found_any <= 1'b0;
     end else if (phase == PHASE_SEARCH) begin
-      if (probing) begin
-        found_near   <= take && jump ? '0 : near_now;
-        found_across <= take && jump ? '0 : across_now;
-        found_first  <= first_now;
-        found_any    <= !(take && jump) && |match_now;
-        sweeping     <= !sweep_done;
-        sweep_group   <= group + 1'b1;
-      end
+      collect <= 1'b0;
       if (take) begin
-        sweep_last  <= last_group;
-        settle_hit <= take_hit;
+        found_near   <= '0;
+        found_across <= '0;
+        found_first  <= '0;
+        found_any    <= 1'b0;
+        now_base     <= item_base;
+        sweep_last   <= last_group;
+        settle_hit   <= take_hit;
+      end else if (collect) begin
+        found_near   <= near_now;
+        found_across <= across_now;
+        found_first  <= first_now;
+        found_any    <= |match_now;
+      end
+      if (probing && !(take && jump)) begin
+        collect      <= 1'b1;
+        collect_last <= sweep_done;
+        sweeping     <= !sweep_done;
+        sweep_group  <= group + 1'b1;
       end
       if (take && jump) begin
         flushing   <= 1'b1;
@@ -368,18 +390,19 @@ module cluster_engine
       end else if (tail == flush_mark) begin
         flushing   <= 1'b0;
       end
-      if ((take && !take_hit) || (probing && sweep_done)) settling <= due_after || (take && jump);
-      else if (settling && !due_after)                  settling <= 1'b0;
+      if (take && (!take_hit || jump)) settling <= due_after || jump;
+      else if (collect && collect_last)  settling <= due_after;
+      else if (settling && !due_after)   settling <= 1'b0;
     end
   end
 
   // ---------------------------------------------------------------- box test
   // The box keeps its low edges less one (x_from, y_from), so the touch needs
-  // no adders. The time since the box's last hit is found once per item and
-  // its expiry kept for the search cycles that follow.
+  // no adders. Its expiry is found once per item and kept for the search
+  // cycles that follow.
   logic [7:0]            hit_x, hit_y;
   logic [7:0]            hit_x_before, hit_y_before;
-  logic [TICK_W-1:0]     box_since;
+  logic [AGE_W-1:0]      box_since;
   logic                  box_recent, box_expired;
   logic                  box_touch;
   logic                  region_active;
@@ -389,10 +412,12 @@ module cluster_engine
   assign hit_x_before = hit_x - 1'b1;
   assign hit_y_before = hit_y - 1'b1;
 
-  assign box_since   = item_tick - box_last;
-  assign box_recent  = box_since[TICK_W-1] || (~|box_since[TICK_W-2:5] && box_since[4:0] <= window);
-  assign box_expired = !box_since[TICK_W-1] &&
-                       !(~|box_since[TICK_W-2:5] && box_since[4:0] <= window + 1'b1);
+  // The box is tested at every item, so its last time is at most W + 1
+  // ticks behind now, and six bits of the difference are exact unless the
+  // item jumps. A restart leaves the box in view, as a later hit would.
+  assign box_since   = item_tick[AGE_W-1:0] - box_last;
+  assign box_recent  = backwards || (!jump && box_since <= AGE_W'(window));
+  assign box_expired = !backwards && (jump || box_since > AGE_W'(window) + 1'b1);
 
   assign box_touch = box_active && box_recent &&
                      hit_x >= box_x_from && (hit_x == 8'd0 || hit_x_before <= box_x_high) &&
@@ -412,7 +437,7 @@ module cluster_engine
     end
     if (to_issue) begin
       staged_across  <= |across_now;
-      staged_region  <= |(near_now & entry_region) || (take ? box_touch : staged_box);
+      staged_region  <= |(near_now & entry_region) || staged_box;
     end
   end
 
@@ -466,7 +491,7 @@ module cluster_engine
       select_mates[e] = select_any && entry_valid[e] && !entry_region[e] && entry_row[e] == select_row;
   end
 
-  assign select_rest   = select_from & ~select_mates;
+  assign select_rest   = select_from & ~select_mates & ~select_entry;
 
   // ==========================================================================
   // Free row
@@ -526,7 +551,17 @@ module cluster_engine
     end
   end
 
-  assign close_take = phase == PHASE_SEARCH && close_pending && close_credits != '0;
+  // A close stays in the output's capture stage for two cycles while its
+  // product is formed, so closes leave the issue stage at most every third
+  // cycle.
+  logic [1:0]            close_taken;
+
+  assign close_take = phase == PHASE_SEARCH && close_pending && close_credits != '0 && ~|close_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) close_taken <= '0;
+    else     close_taken <= {close_taken[0], close_take};
+  end
 
   // The loop takes the last flag of an access a cycle after the access, from
   // the phase it led to, which keeps the selection off that path.
@@ -757,7 +792,6 @@ module cluster_engine
   // directly, so the relabel and the new entry share one row value.
   logic [ROW_ID_W-1:0]   row_label;
   logic [STORE-1:0]      row_write;
-  logic                  finish;
 
   assign insert      = phase == PHASE_ISSUE && (!quarantine || !store_full);
   assign order_write = {staged_tick[AGE_W-1:0], target};
@@ -769,22 +803,12 @@ module cluster_engine
       if (row_write[e]) entry_row[e] <= row_label;
   end
 
-  // The rows of entries from the other epoch get the split flag after the
-  // hit, in a pass of their own like the merge.
-  always_comb begin
-    finish = 1'b0;
-    case (phase)
-      PHASE_ISSUE:              finish = quarantine ? !(select_any && |select_rest) : ~|select_rest;
-      PHASE_MERGE, PHASE_DROP:  finish = ~|select_rest;
-      default:                  finish = 1'b0;
-    endcase
-  end
-
   // ring pointers
   always_ff @(posedge clk) begin
     if (rst) begin
       head        <= '0;
       tail        <= '0;
+      tail_next   <= (ENTRY_W+1)'(1);
       head_slot   <= STORE'(1);
       tail_slot   <= STORE'(1);
       entry_valid <= '0;
@@ -795,6 +819,7 @@ module cluster_engine
       end
       if (pop) begin
         tail      <= tail_next;
+        tail_next <= tail_next + 1'b1;
         tail_slot <= {tail_slot[STORE-2:0], tail_slot[STORE-1]};
       end
       entry_valid <= (entry_valid & ~(pop ? tail_slot : '0)) | (insert ? head_slot : '0);
@@ -808,7 +833,7 @@ module cluster_engine
       now            <= '0;
       pending        <= '0;
       pending_first  <= '0;
-      split_pending  <= '0;
+      split_wanted   <= 1'b0;
       absorbed_valid <= 1'b0;
       join_valid     <= 1'b0;
       relabel        <= '0;
@@ -835,6 +860,16 @@ module cluster_engine
             pending       <= match_now;
             pending_first <= first_now;
             split_pending <= across_now & ~entry_region;
+            split_wanted  <= |(across_now & ~entry_region);
+          end
+
+          // The rows of entries from the other epoch get the split flag
+          // after the hit, in a pass of their own like the merge.
+          if (split_wanted) begin
+            phase         <= PHASE_SPLIT;
+            pending       <= split_pending;
+            pending_first <= '0;
+            split_wanted  <= 1'b0;
           end
           if (take) box_stale <= box_expired;
           if (box_stale) box_active <= 1'b0;
@@ -861,7 +896,7 @@ module cluster_engine
             entry_region <= entry_region | select_mates | (store_full ? '0 : head_slot);
             if (select_any && |select_rest) phase <= PHASE_DROP;
             if (store_full) begin
-              box_last  <= staged_tick;
+              box_last  <= staged_tick[AGE_W-1:0];
               box_stale <= 1'b0;
               if (!box_active || staged_x_from < box_x_from)     box_x_from <= staged_x_from;
               if (!box_active || staged_hit.x[7:0] > box_x_high) box_x_high <= staged_hit.x[7:0];
@@ -900,12 +935,6 @@ module cluster_engine
         default: phase <= PHASE_SEARCH;
       endcase
 
-      if (finish && |split_pending) begin
-        phase         <= PHASE_SPLIT;
-        pending       <= split_pending;
-        pending_first <= '0;
-        split_pending <= '0;
-      end
     end
   end
 
@@ -965,9 +994,9 @@ module cluster_engine
     .busy        (loop_busy)
   );
 
-  // three closes fit between the issue stage and the divider port
+  // two closes fit between the issue stage and the divider port
   always_ff @(posedge clk) begin
-    if (rst)                              close_credits <= 2'd3;
+    if (rst)                              close_credits <= 2'd2;
     else if (close_take && !close_leave)  close_credits <= close_credits - 1'b1;
     else if (!close_take && close_leave)  close_credits <= close_credits + 1'b1;
   end
@@ -977,8 +1006,8 @@ module cluster_engine
   // ==========================================================================
   // The scan visits only rows that hold edge hits, one per cycle, so it ends
   // a few cycles after it starts when few rows have edge hits. A row merged
-  // away mid-scan folds its first edge time in a cycle later, and the start
-  // and the result take that fold too. New edge hits are never older than
+  // away mid-scan folds its first edge time in a cycle later, and a new scan
+  // starts only after such a fold. New edge hits are never older than
   // now, so the minimum bounds every edge hit still to be sent. The first
   // time read from the shared list port is registered before its compare,
   // because the port address also carries the selected row.
@@ -990,7 +1019,6 @@ module cluster_engine
   logic                  scan_taken;
   logic [TICK_W-1:0]     scan_first;
   logic [TICK_W-1:0]     scan_min;
-  logic [TICK_W-1:0]     scan_result;
   logic                  scan_done;
   logic [TICK_W-1:0]     watermark;
   logic [TICK_W-1:0]     fold_time;
@@ -999,10 +1027,9 @@ module cluster_engine
   always_ff @(posedge clk) begin
     logic [TICK_W-1:0] found;
     logic [ROWS-1:0]   pick;
-    found = scan_min;
-    if (scan_taken) found = earlier(found, scan_first);
-    if (fold_use)  found = earlier(found, fold_time);
-    pick = scan_todo & (~scan_todo + 1'b1);
+    // a fold follows a merge cycle and a scan read a search cycle, never both
+    found = earlier(scan_min, fold_use ? fold_time : scan_first);
+    pick  = scan_todo & (~scan_todo + 1'b1);
 
     fold_use  <= phase == PHASE_MERGE && row_edge[select_row];
     fold_time <= sel_list.first;
@@ -1024,26 +1051,23 @@ module cluster_engine
       scan_done  <= 1'b0;
       watermark  <= '0;
     end else begin
+      if (fold_use || scan_taken) scan_min <= found;
       case (scan_state)
-        SCAN_START: begin
-          if (scan_done) watermark <= fold_use ? earlier(scan_result, fold_time) : scan_result;
+        SCAN_START: if (!fold_use) begin
+          if (scan_done) watermark <= scan_min;
           scan_done  <= 1'b0;
-          scan_min   <= fold_use ? earlier(now - 1'b1, fold_time) : now - 1'b1;
+          scan_min   <= now - 1'b1;
           scan_todo  <= row_edge & (row_open | row_hold);
           scan_read  <= 1'b0;
           scan_state <= SCAN_RUN;
         end
-        SCAN_RUN: begin
-          scan_min <= found;
-          if (scan_served || !scan_read) begin
-            scan_read  <= |scan_todo;
-            scan_index <= row_index(pick);
-            scan_todo  <= scan_todo & ~pick;
-            if (~|scan_todo && !scan_read) begin
-              scan_result <= found;
-              scan_done   <= 1'b1;
-              scan_state  <= SCAN_START;
-            end
+        SCAN_RUN: if (scan_served || !scan_read) begin
+          scan_read  <= |scan_todo;
+          scan_index <= row_index(pick);
+          scan_todo  <= scan_todo & ~pick;
+          if (~|scan_todo && !scan_read) begin
+            scan_done  <= 1'b1;
+            scan_state <= SCAN_START;
           end
         end
       endcase
@@ -1092,6 +1116,6 @@ module cluster_engine
   end
 
   assign idle = ~|entry_valid && ~|row_open && ~|row_hold && !loop_busy && !close_pending &&
-                close_credits == 2'd3 && output_idle && !box_active;
+                close_credits == 2'd2 && output_idle && !box_active;
 
 endmodule

@@ -79,23 +79,23 @@ module engine_output
   } closed_t;
 
   logic                  capture_valid, product_valid, held_valid;
-  closed_t               captured, multiplied, held_close;
+  closed_t               captured, held_close;
   logic [ST_W-1:0]       product;
   logic [ST_W-1:0]       st_first;
   logic                  held_edge;
   logic [ROW_ID_W-1:0]   held_row;
   logic                  held_leave;
   logic                  move_held;
-  logic                  move_product;
 
+  assign captured   = {close_row, close_data, close_split, close_overload, close_edge};
   assign held_edge  = held_close.edges;
   assign held_row   = held_close.row;
-
-  assign move_held    = !held_valid || held_leave;
-  assign move_product = !product_valid || move_held;
+  assign move_held  = product_valid && (!held_valid || held_leave);
 
   // The loop sends a close only while the issue stage holds a credit for it,
-  // so the capture register is always free when one arrives.
+  // so its close register, which serves as the capture stage, is free when
+  // one arrives. The close stays there while its product is formed and moves
+  // to the held stage with it.
   // A saturated charge or st leaves no exact re-base, so st is held at its
   // maximum, where the saturated flag already marks the record.
   always_ff @(posedge clk) begin
@@ -104,19 +104,17 @@ module engine_output
       product_valid <= 1'b0;
       held_valid    <= 1'b0;
     end else begin
-      if (close_valid)       capture_valid <= 1'b1;
-      else if (move_product) capture_valid <= 1'b0;
-      if (move_product)      product_valid <= capture_valid;
-      if (move_held)         held_valid    <= product_valid;
+      if (close_valid)     capture_valid <= 1'b1;
+      else if (move_held)  capture_valid <= 1'b0;
+      if (move_held)       product_valid <= 1'b0;
+      else if (capture_valid) product_valid <= 1'b1;
+      if (move_held)       held_valid    <= 1'b1;
+      else if (held_leave) held_valid    <= 1'b0;
     end
-    if (close_valid) captured <= {close_row, close_data, close_split, close_overload, close_edge};
-    if (move_product) begin
-      multiplied <= captured;
-      product    <= ST_W'(captured.data.q * captured.data.t_first[OFFSET_W-1:0]);
-    end
+    product <= ST_W'(captured.data.q * captured.data.t_first[OFFSET_W-1:0]);
     if (move_held) begin
-      held_close <= multiplied;
-      st_first   <= (&multiplied.data.q || &multiplied.data.st) ? '1 : multiplied.data.st - product;
+      held_close <= captured;
+      st_first   <= (&captured.data.q || &captured.data.st) ? '1 : captured.data.st - product;
     end
   end
 
@@ -150,16 +148,9 @@ module engine_output
   // ==========================================================================
   // Divider port
   // ==========================================================================
-  logic                  to_divider;
-
-  assign to_divider = held_valid && !held_edge && (!div_valid || div_ready);
-
-  always_ff @(posedge clk) begin
-    if (rst)                        div_valid <= 1'b0;
-    else if (to_divider)            div_valid <= 1'b1;
-    else if (div_ready)             div_valid <= 1'b0;
-    if (to_divider) div_data <= cluster;
-  end
+  // The held close is the divider port register.
+  assign div_valid = held_valid && !held_edge;
+  assign div_data  = cluster;
 
   // ==========================================================================
   // Merger stream
@@ -340,13 +331,13 @@ module engine_output
     end
   end
 
-  assign held_leave = held_edge ? (out_state == OUT_END && load) : to_divider;
+  assign held_leave = held_edge ? (out_state == OUT_END && load) : div_ready;
 
   // A waiting watermark word carries no hit, so it leaves the engine idle.
   // Counting it as busy kept the pipeline from ever being empty, because the
   // watermarks of eight engines keep the merger busy as module time runs.
   assign idle = out_state == OUT_IDLE && !(merge_valid && merge_word[MERGE_WORD_W-1 -: 4] != WORD_WMARK) &&
-                !div_valid && !capture_valid && !product_valid && !held_valid &&
+                !capture_valid && !product_valid && !held_valid &&
                 !down_pending && !poison_row_valid && !poison_hit_valid;
 
 endmodule

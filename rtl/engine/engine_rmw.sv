@@ -27,21 +27,16 @@ module engine_rmw
   // ==========================================================================
   // Table
   // ==========================================================================
-  // The RAM is written from the merge result at the edge that loads S4, so
-  // a read at that edge is the only one left to forward, from S4. The RAM
-  // need not define that case.
+  // The RAM is written from the merge result two cycles after the last access
+  // of a hit. The issue stage puts at least three cycles between the last
+  // access of one hit and the first of the next, and a closing row was last
+  // written long before, so no read needs forwarding.
+  // Rows are kept exclusive-or the empty row, so the read register's
+  // synchronous reset gives the empty row that an opening merges with.
   (* ram_style = "block", no_rw_check *)
   row_t                  table_ram [ROWS];
   row_t                  read_data;
   logic                  writes;
-
-  typedef struct packed {
-    logic                valid;
-    logic [ROW_ID_W-1:0] row;
-    row_t                data;
-  } write_t;
-
-  write_t                write_stage;
 
   // ==========================================================================
   // S2  read
@@ -60,16 +55,12 @@ module engine_rmw
   access_t               issued;
   stage_t                fetched;
   row_t                  fetched_row;
-  row_t                  forwarded;
+  row_t                  read_row;
   row_t                  hit_row;
   row_t                  accumulator;
   row_t                  merged;
 
-  always_comb begin
-    if (issued.role == ROLE_OPEN)                                 forwarded = EMPTY_ROW;
-    else if (write_stage.valid && write_stage.row == issued.row)  forwarded = write_stage.data;
-    else                                                          forwarded = read_data;
-  end
+  assign read_row = read_data ^ EMPTY_ROW;
 
   // hit as a one-hit row
   always_comb begin
@@ -106,7 +97,7 @@ module engine_rmw
     fetched.split    <= issued.split;
     fetched.overload <= issued.overload;
     fetched.edges    <= issued.edges;
-    fetched_row      <= forwarded;
+    fetched_row      <= read_row;
   end
 
   // A new hit preloads the accumulator, and an opening merges it with an
@@ -160,18 +151,12 @@ module engine_rmw
 
 
   // ==========================================================================
-  // S4  write
+  // Write and read
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst) write_stage.valid <= 1'b0;
-    else     write_stage.valid <= writes;
-    write_stage.row  <= fetched.target;
-    write_stage.data <= merged;
-  end
-
-  always_ff @(posedge clk) begin
-    if (writes && !rst) table_ram[fetched.target] <= merged;
-    read_data <= table_ram[issue.row];
+    if (writes && !rst) table_ram[fetched.target] <= merged ^ EMPTY_ROW;
+    if (issue.role == ROLE_OPEN) read_data <= '0;
+    else                         read_data <= table_ram[issue.row];
   end
 
   // ==========================================================================
@@ -185,14 +170,17 @@ module engine_rmw
       close_valid <= fetched.valid && fetched.role == ROLE_CLOSE;
       drop_valid  <= fetched.valid && fetched.role == ROLE_DROP;
     end
-    close_row      <= fetched.row;
-    close_data     <= fetched_row;
-    close_split    <= fetched.split;
-    close_overload <= fetched.overload;
-    close_edge     <= fetched.edges;
+    // the output keeps using these until its next close
+    if (fetched.valid && fetched.role == ROLE_CLOSE) begin
+      close_row      <= fetched.row;
+      close_data     <= fetched_row;
+      close_split    <= fetched.split;
+      close_overload <= fetched.overload;
+      close_edge     <= fetched.edges;
+    end
     drop_size      <= fetched_row.size;
   end
 
-  assign busy = issued.valid || fetched.valid || write_stage.valid;
+  assign busy = issued.valid || fetched.valid;
 
 endmodule

@@ -279,8 +279,8 @@ module engine_smoke_tb;
         $display("%0t issue role %0d row %0d target %0d", $time, dut.loop.issue.role, dut.loop.issue.row,
                  dut.loop.issue.target);
       if (merge_valid && merge_ready) $display("%0t word %h", $time, merge_word);
-      if (dut.loop.write_stage.valid)
-        $display("%0t write row %0d q %0d", $time, dut.loop.write_stage.row, dut.loop.write_stage.data.q);
+      if (dut.loop.writes)
+        $display("%0t write row %0d q %0d", $time, dut.loop.fetched.target, dut.loop.merged.q);
     end
   end
 
