@@ -64,6 +64,7 @@ module cluster_engine
   logic [STORE-1:0]      pending_first;
   logic [STORE-1:0]      split_pending;
   logic                  split_wanted;
+  phase_t                pending_phase;
   logic [ROW_ID_W-1:0]   op_target;
   list_t                 op_list;
   logic                  op_edge;
@@ -245,7 +246,7 @@ module cluster_engine
   // A new item is taken only when the last one has left the search, so
   // every entry is at most W + 1 ticks behind now when the next one arrives.
   assign busy       = sweeping || collect || settling;
-  assign sort_ready = !rst && phase == PHASE_SEARCH && !busy && !split_wanted && !poison_hit_full;
+  assign sort_ready = !rst && phase == PHASE_SEARCH && !busy && !split_wanted && ~|pending && !poison_hit_full;
   assign take       = sort_valid && sort_ready;
   assign take_hit   = take && sort_data.kind == SORT_HIT;
 
@@ -564,8 +565,8 @@ module cluster_engine
   end
 
   // The loop takes the last flag of an access a cycle after the access, from
-  // the phase it led to, which keeps the selection off that path.
-  assign issue_last = phase != PHASE_MERGE;
+  // the rows still pending, which keeps the selection off that path.
+  assign issue_last = ~|pending;
 
   always_comb begin
     issue        = '0;
@@ -863,12 +864,16 @@ module cluster_engine
             split_wanted  <= |(across_now & ~entry_region);
           end
 
+          // Each further row of a hit is picked in a search cycle of its
+          // own, which keeps the priority chain out of the row selection.
           // The rows of entries from the other epoch get the split flag
           // after the hit, in a pass of their own like the merge.
-          if (split_wanted) begin
-            phase         <= PHASE_SPLIT;
+          if (|pending) begin
+            phase         <= pending_phase;
+            pending_first <= lowest(pending);
+          end else if (split_wanted) begin
             pending       <= split_pending;
-            pending_first <= '0;
+            pending_phase <= PHASE_SPLIT;
             split_wanted  <= 1'b0;
           end
           if (take) box_stale <= box_expired;
@@ -879,7 +884,8 @@ module cluster_engine
         PHASE_ISSUE: begin
           phase         <= PHASE_SEARCH;
           pending       <= select_rest;
-          pending_first <= lowest(select_rest);
+          pending_first <= '0;
+          pending_phase <= phase_t'(quarantine ? PHASE_DROP : PHASE_MERGE);
           if (!quarantine) begin
             entry_region <= entry_region & ~head_slot;
             op_target   <= target;
@@ -890,11 +896,9 @@ module cluster_engine
             join_code   <= edge_code(staged_hit.x, staged_hit.y[7:0]);
             join_offset <= staged_hit.t[OFFSET_W-1:0];
             join_tick   <= staged_tick;
-            if (|select_rest) phase <= PHASE_MERGE;
           end else begin
             // the dropped hit stays in view as a region entry, or in the box
             entry_region <= entry_region | select_mates | (store_full ? '0 : head_slot);
-            if (select_any && |select_rest) phase <= PHASE_DROP;
             if (store_full) begin
               box_last  <= staged_tick[AGE_W-1:0];
               box_stale <= 1'b0;
@@ -909,27 +913,27 @@ module cluster_engine
 
         // ------------------------------------------------------------ merge
         PHASE_MERGE: begin
-          relabel <= select_mates;
+          phase          <= PHASE_SEARCH;
+          relabel        <= select_mates;
           absorbed_valid <= row_edge[select_row];
           absorbed_list  <= sel_list;
-          pending       <= select_rest;
-          pending_first <= lowest(select_rest);
-          if (~|select_rest) phase <= PHASE_SEARCH;
+          pending        <= select_rest;
+          pending_first  <= '0;
         end
 
         // ------------------------------------------------------------ drop
         PHASE_DROP: begin
+          phase         <= PHASE_SEARCH;
           entry_region  <= entry_region | select_mates;
           pending       <= select_rest;
-          pending_first <= lowest(select_rest);
-          if (~|select_rest) phase <= PHASE_SEARCH;
+          pending_first <= '0;
         end
 
         // ------------------------------------------------------------ split
         PHASE_SPLIT: begin
+          phase         <= PHASE_SEARCH;
           pending       <= select_rest;
-          pending_first <= lowest(select_rest);
-          if (select_any && ~|select_rest) phase <= PHASE_SEARCH;
+          pending_first <= '0;
         end
 
         default: phase <= PHASE_SEARCH;
