@@ -62,7 +62,6 @@ module cluster_engine
   logic [TICK_W-1:0]     now;
   logic [STORE-1:0]      pending;
   logic [STORE-1:0]      pending_first;
-  logic [STORE-1:0]      split_pending;
   logic                  split_wanted;
   phase_t                pending_phase;
   logic [ROW_ID_W-1:0]   op_target;
@@ -542,6 +541,12 @@ module cluster_engine
   logic [OFFSET_W-1:0]   join_offset;
   logic [TICK_W-1:0]     join_tick;
 
+  // The join follows the issue by one cycle, and no later item is staged
+  // before the end of that cycle.
+  assign join_code   = edge_code(staged_hit.x, staged_hit.y[7:0]);
+  assign join_offset = staged_hit.t[OFFSET_W-1:0];
+  assign join_tick   = staged_tick;
+
   always_comb begin
     joined_list      = op_list;
     joined_list.head = join_node;
@@ -860,7 +865,6 @@ module cluster_engine
             phase         <= PHASE_ISSUE;
             pending       <= match_now;
             pending_first <= first_now;
-            split_pending <= across_now & ~entry_region;
             split_wanted  <= |(across_now & ~entry_region);
           end
 
@@ -872,7 +876,7 @@ module cluster_engine
             phase         <= pending_phase;
             pending_first <= lowest(pending);
           end else if (split_wanted) begin
-            pending       <= split_pending;
+            pending       <= found_across & ~entry_region;
             pending_phase <= PHASE_SPLIT;
             split_wanted  <= 1'b0;
           end
@@ -893,9 +897,6 @@ module cluster_engine
             op_edge     <= target_edge;
             join_valid  <= staged_edge;
             join_node   <= new_node;
-            join_code   <= edge_code(staged_hit.x, staged_hit.y[7:0]);
-            join_offset <= staged_hit.t[OFFSET_W-1:0];
-            join_tick   <= staged_tick;
           end else begin
             // the dropped hit stays in view as a region entry, or in the box
             entry_region <= entry_region | select_mates | (store_full ? '0 : head_slot);

@@ -220,11 +220,9 @@ module engine_output
   assign walk_last = walk_node == walk_tail;
 
   // list walk
-  always_comb begin
-    if (start_poison || start_fragment)            node_address = list_head;
-    else if (walk_valid && load && !walk_last)     node_address = node_next;
-    else                                           node_address = walk_node;
-  end
+  // The head is read a cycle after the start, which keeps the list port off
+  // the node address.
+  assign node_address = walk_valid && load && !walk_last ? node_next : walk_node;
 
   assign free_valid = out_state == OUT_WALK && walk_valid && load;
   assign free_node  = walk_node;
@@ -267,7 +265,7 @@ module engine_output
             mark_sent   <= mark_value;
           end else if (start_poison || start_fragment) begin
             walk_fragment <= start_fragment;
-            walk_valid    <= 1'b1;
+            walk_valid    <= 1'b0;
             walk_node     <= list_head;
             walk_tail     <= list_tail;
             walk_row      <= list_row;
@@ -278,7 +276,9 @@ module engine_output
         end
 
         OUT_WALK: begin
-          if (walk_valid && load) begin
+          if (!walk_valid) begin
+            walk_valid <= 1'b1;
+          end else if (load) begin
             merge_word  <= {walk_fragment ? WORD_EDGE : WORD_POISON,
                             edge_payload(node_x, node_y, {walk_epoch, node.offset})};
             merge_valid <= 1'b1;
