@@ -29,7 +29,7 @@ The design is sized for the rates below.
 Point                   Rate                            Capacity
 ======================  ==============================  ===========================
 Lane                    480 Mb/s, 8 Mword/s             4 bits per 120 MHz cycle
-Chip                    16 Mhit/s link peak             engine 40 Mhit/s
+Chip                    16 Mhit/s link peak             engine 18 to 27 Mhit/s
 Module                  48 Mhit/s, 12 M clusters/s      divider 80 M clusters/s
 SDRAM ring              144 MB/s in, 144 MB/s out       about 350 MB/s usable
 Ethernet                144 MB/s of records             2 x 118 MB/s of records
@@ -810,8 +810,10 @@ without a link loss carry the flag in neither, and are compared on all bits.
 9.4 Engine overload
 -------------------
 
-The engine takes one hit every two clk_core cycles, plus one cycle for each
-cluster beyond the first that the hit merges. It merges every cluster that
+The engine takes one hit every three clk_core cycles while the live hits it
+compares fit in one group of four store entries, and one cycle more for
+each further group. Each cluster beyond the first that the hit merges or
+drops takes two cycles more (Section 14.3). It merges every cluster that
 the hit touches, whatever their number. When the live-hit store has no
 free entry for a hit, or the hit opens a cluster and no table row is free,
 the engine never stores part of a cluster. It opens a quarantine region
@@ -1193,9 +1195,26 @@ never fills before the 32-entry store. More than 32 live hits arise only
 when the density of hit times exceeds 32 hits in W + 2 ticks, which the
 chip can deliver from its 20 us of disorder in bursts. The engine then
 drops whole clusters by the quarantine rule of Section 9.4, counted as
-overload, and the other engines are not affected. The engine's capacity of
-40 Mhit/s is 2.5 times the link peak, which leaves one cycle per hit for
-merges.
+overload, and the other engines are not affected.
+
+The store is a ring in arrival order, so its entries leave from the tail
+in time order. Each table row keeps the index of its newest entry, and a
+cluster closes when that entry leaves. A hit is compared with one group of
+four consecutive entries per cycle, from the group of the tail to the group
+of the newest entry. L live hits at a random alignment span (L + 3) / 4
+groups on average, and a hit takes two cycles besides its groups. The
+capacity at the link peak follows from the table above.
+
+========  =================  ==============  ==========  ================
+W         Cycles per hit     Capacity        Link peak   Merges per hit
+========  =================  ==============  ==========  ================
+4         3.35               23.9 Mhit/s     1.49        0.82
+15        4.45               18.0 Mhit/s     1.12        0.27
+========  =================  ==============  ==========  ================
+
+The link peak allows five cycles per hit at 80 MHz. The last column gives
+the extra merged clusters per hit, at two cycles each, that the remaining
+cycles cover. With no live hit to compare the capacity is 26.7 Mhit/s.
 
 14.4 SDRAM bandwidth
 --------------------

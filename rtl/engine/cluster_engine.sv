@@ -512,6 +512,8 @@ module cluster_engine
   end
 
   // ==========================================================================
+  // Issue decisions
+  // ==========================================================================
   logic                  quarantine;
   logic [ROW_ID_W-1:0]   target;
   logic                  target_edge;
@@ -534,15 +536,15 @@ module cluster_engine
   assign target      = select_any ? select_row : free_row;
   assign target_edge = select_any && row_edge[select_row];
 
-  // A new edge hit joins the target's list in the cycle after its issue.
+  // A new edge hit joins the target's list in the cycle after its issue. No
+  // later item is staged before the end of that cycle, so the join reads the
+  // staged hit.
   logic                  join_valid;
   logic [NODE_W-1:0]     join_node;
   logic [CODE_W-1:0]     join_code;
   logic [OFFSET_W-1:0]   join_offset;
   logic [TICK_W-1:0]     join_tick;
 
-  // The join follows the issue by one cycle, and no later item is staged
-  // before the end of that cycle.
   assign join_code   = edge_code(staged_hit.x, staged_hit.y[7:0]);
   assign join_offset = staged_hit.t[OFFSET_W-1:0];
   assign join_tick   = staged_tick;
@@ -662,9 +664,10 @@ module cluster_engine
   // Every row flag moves by set and clear masks, one decoder per row source.
   // Changes to rows named by the selection land a cycle late, from the
   // registered row number and one bit per change, which keeps the row
-  // decoder off the selection path. Nothing reads such a row in that cycle
-  // except the close test, which skips a row about to leave. Changes to the
-  // target use op_target itself, which no merge cycle changes.
+  // decoder off the selection path. Nothing reads such a row in that cycle,
+  // because pops start with the next item and the close test follows a pop
+  // by a cycle. Changes to the target use op_target itself, which no merge
+  // cycle changes.
   logic [ROWS-1:0]       late_mask, popped_mask, op_target_mask;
   logic [ROWS-1:0]       open_set, open_clear, hold_set, hold_clear, edge_set, edge_clear;
   logic [ROWS-1:0]       split_set, split_clear, over_set, over_clear;

@@ -11,8 +11,3 @@ lint_off -rule UNUSEDPARAM -file "*/engine_pkg.sv"
 // The close, dropped-row and free-node queues are deeper than anything they
 // can hold, so their full flags stay open.
 lint_off -rule PINCONNECTEMPTY -file "*/cluster_engine.sv" -match "*'full'*"
-
-// Each list read port returns the whole entry, and the output and the
-// watermark scan take only the fields they need.
-lint_off -rule UNUSEDSIGNAL -file "*/cluster_engine.sv" -match "*'out_list'*"
-lint_off -rule UNUSEDSIGNAL -file "*/cluster_engine.sv" -match "*'scan_list'*"
