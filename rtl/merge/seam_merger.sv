@@ -5,7 +5,7 @@ module seam_merger
   import ccu_pkg::*;
   import merge_pkg::*;
 #(
-  parameter int SPILL = 8
+  parameter int SPILL = 4
 ) (
   input  logic                            clk,
   input  logic                            rst,
@@ -492,6 +492,14 @@ module seam_merger
   logic [Y_W:0]            spill_dy;
   logic                    lookup_spill;
   entry_t                  lookup_spill_entry;
+  logic                    pick_valid;
+  logic                    lookup_twin;
+  logic                    fetch_twin;
+  logic                    probe_twin;
+  logic [X_W-1:0]          pick_x;
+  logic [Y_W-1:0]          pick_y;
+  logic [ROW_ID_W-1:0]     pick_row;
+  logic [STAMP_W-1:0]      pick_stamp;
 
   always_comb begin
     spill_free = '0;
@@ -503,15 +511,27 @@ module seam_merger
   end
 
   assign spill_room     = spill_valid != '1;
-  assign spill_insert   = probe_valid && probe_own && !enterable && spill_room;
+  // The row entry of a corner pixel holds the same hit as its column entry,
+  // so only the column entry is spilled.
+  assign spill_insert   = probe_valid && probe_own && !probe_twin && !enterable && spill_room;
   assign probe_pixel    = entry_pixel(probe_address);
 
+  // The picked entry is registered before its neighbour test, which keeps
+  // the select off the subtractors.
+  always_ff @(posedge clk) begin
+    pick_valid <= step == S_SPILL && spill_valid[spill_pick];
+    pick_x     <= spill_x[spill_pick];
+    pick_y     <= spill_y[spill_pick];
+    pick_row   <= spill_row[spill_pick];
+    pick_stamp <= spill_stamp[spill_pick];
+  end
+
   // a spilled hit of another chip within one pixel
-  assign spill_dx       = {1'b0, spill_x[spill_pick]} - {1'b0, word_x};
-  assign spill_dy       = {1'b0, spill_y[spill_pick]} - {1'b0, word_y};
-  assign spill_adjacent = (spill_dx[X_W:1] == '0 || spill_dx == '1) && (spill_dy[Y_W:1] == '0 || spill_dy == '1) &&
-                          {spill_y[spill_pick][Y_W-1], spill_x[spill_pick][X_W-1 -: 2]} !=
-                          {word_y[Y_W-1], word_x[X_W-1 -: 2]};
+  assign spill_dx       = {1'b0, pick_x} - {1'b0, word_x};
+  assign spill_dy       = {1'b0, pick_y} - {1'b0, word_y};
+  assign spill_adjacent = pick_valid &&
+                          (spill_dx[X_W:1] == '0 || spill_dx == '1) && (spill_dy[Y_W:1] == '0 || spill_dy == '1) &&
+                          {pick_y[Y_W-1], pick_x[X_W-1 -: 2]} != {word_y[Y_W-1], word_x[X_W-1 -: 2]};
 
   // one entry per cycle is tested and cleared once settled
   always_comb begin
@@ -1114,7 +1134,7 @@ module seam_merger
 
     // own entries take the hit as poison at once and become union entries
     // at commit, so a repeated pixel in one fragment finds its first hit
-    if (probe_valid && probe_own && (enterable || spill_room)) begin
+    if (probe_valid && probe_own && (enterable || (probe_twin ? !word_blocked : spill_room))) begin
       main_write                 = 1'b1;
       main_write_data.valid      = 1'b1;
       main_write_data.generation = map_generation;
@@ -1325,11 +1345,13 @@ module seam_merger
     // ---------------------------------------------------------------- lookup pipeline
     // each item's address is registered before it goes to the RAM
     lookup             <= item;
-    lookup.valid       <= (step == S_LOOKUP && item.valid) ||
-                          (step == S_SPILL && spill_valid[spill_pick] && spill_adjacent);
+    lookup.valid       <= (step == S_LOOKUP && item.valid) || spill_adjacent;
     lookup.own         <= step == S_LOOKUP && item.own;
-    lookup_spill       <= step == S_SPILL;
-    lookup_spill_entry <= {1'b1, map_generation, spill_row[spill_pick], spill_stamp[spill_pick]};
+    lookup_twin        <= item_index == 4'd1 && on_column_seam(word_x);
+    fetch_twin         <= lookup_twin;
+    probe_twin         <= fetch_twin;
+    lookup_spill       <= spill_adjacent;
+    lookup_spill_entry <= {1'b1, map_generation, pick_row, pick_stamp};
     fetch_spill        <= lookup_spill;
     fetch_spill_entry  <= lookup_spill_entry;
     fetch_valid   <= lookup.valid;
@@ -1342,7 +1364,7 @@ module seam_merger
     touch_split   <= 1'b0;
     touch_row     <= map_read_data.row;
     if (probe_valid) begin
-      if (probe_own && !enterable && !spill_room) begin
+      if (probe_own && !probe_twin && !enterable && !spill_room) begin
         word_blocked <= 1'b1;
       end
       if (!probe_own && entry_live && in_window) begin
@@ -1532,7 +1554,7 @@ module seam_merger
         if ((spill_left & ~(SPILL'(1) << spill_pick)) == '0) step <= S_DRAIN;
       end
 
-      S_DRAIN: if (!lookup.valid && !fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid &&
+      S_DRAIN: if (!pick_valid && !lookup.valid && !fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid &&
                    !root_split && !checking) begin
         if (word_blocked) begin
           fragment_blocked <= 1'b1;
