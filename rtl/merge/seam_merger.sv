@@ -188,6 +188,7 @@ module seam_merger
   logic [CHIPS-1:0]     word_facing;
   logic [CHIPS-1:0]     facing_held;
   logic [STAMP_W-1:0]   chip_mark;
+  logic                 mark_word;
 
   assign kind        = word[WORD_W-1 -: 4];
   assign word_y      = word[40:32];
@@ -390,6 +391,9 @@ module seam_merger
   logic [ROW_ID_W-1:0]     free_row;
   logic [ROW_ID_W-1:0]     scan_pointer;
   logic                    quiet;
+  logic                    scan_quiet;
+  logic                    applying;
+  logic                    leave_busy;
 
   logic [ROW_ID_W-1:0]     target;
   logic [ROW_ID_W-1:0]     operand_row;
@@ -460,7 +464,7 @@ module seam_merger
   // A release may come between the words of a fragment. A union that may be
   // released cannot be touched by it, because the sending engine's
   // watermark already lies past the union's last edge time + W.
-  assign release_go = release_due;
+
 
   // ==========================================================================
   // Spill store
@@ -605,6 +609,16 @@ module seam_merger
   logic [WORD_W-1:0]       union_ram_data;
   logic [WORD_W-1:0]       union_data;
   logic                    busy;
+  logic                    apply_flight;
+  logic                    commit_hold;
+  logic                    committing;
+  logic                    dropping;
+  logic                    background;
+  logic [X_W-1:0]          first_x;
+  logic [Y_W-1:0]          first_y;
+  logic [STAMP_W-1:0]      first_stamp;
+  logic [2:0]              fragment_chip;
+  logic [2*TIME_W-1:0]     fragment_times;
 
   logic                    result_valid;
   logic [2:0]              result_word;
@@ -613,11 +627,19 @@ module seam_merger
   logic [ROW_ID_W+2:0]     union_write_address;
   logic [WORD_W-1:0]       union_write_data;
 
-  assign buffer_write        = step == S_EDGE_DONE && !edge_count[BUFFER_W];
+  assign buffer_write        = step == S_EDGE_DONE && !edge_count[BUFFER_W] && !result_valid;
   assign union_write         = result_valid || buffer_write;
   assign union_write_address = result_valid ? {target, result_word} : {edge_count[BUFFER_W-1:0], 3'(BUFFER_WORD)};
   assign union_write_data    = result_valid ? result : WORD_W'({word_x, word_y, word_stamp});
   assign busy                = tag_issued.valid || tag_ready.valid || result_valid;
+
+  // A commit or drop waits for the release beside the words and for the
+  // writes of a fresh row still in flight.
+  assign apply_flight = (tag_issued.valid && tag_issued.kind == READ_APPLY) ||
+                        (tag_ready.valid && tag_ready.kind == READ_APPLY) || result_valid;
+  assign commit_hold  = leave_busy || applying || apply_flight;
+  assign committing   = step == S_COMMIT && !commit_hold;
+  assign dropping     = step == S_DROP_NEXT && !commit_hold;
 
   merge_ram #(.WIDTH(WORD_W), .DEPTH(ROWS * 8), .ADDR_W(ROW_ID_W + 3)) union_ram (
     .clk           (clk),
@@ -664,7 +686,7 @@ module seam_merger
   assign release_row = scan_pointer;
   assign scan_flight = (tag_issued.valid && tag_issued.kind == READ_SCAN) ||
                        (tag_ready.valid && tag_ready.kind == READ_SCAN);
-  assign scan_issue  = scan_step == SCAN_STATE && quiet && !scan_flight &&
+  assign scan_issue  = scan_step == SCAN_STATE && scan_quiet && !scan_flight &&
                        (info_scan.state == ROOT_OPEN || info_scan.state == ROOT_DROPPED);
 
   always_comb begin
@@ -684,7 +706,7 @@ module seam_merger
       case (scan_step)
         SCAN_STATE:
           if (scan_issue)                     scan_step    <= SCAN_WAIT;
-          else if (quiet && !scan_flight)     scan_pointer <= scan_pointer + 1'b1;
+          else if (scan_quiet && !scan_flight) scan_pointer <= scan_pointer + 1'b1;
         SCAN_WAIT:
           if (tag_ready.valid && tag_ready.kind == READ_SCAN) begin
             scan_facing <= union_data[FACING_LSB +: CHIPS];
@@ -692,15 +714,65 @@ module seam_merger
             scan_step   <= SCAN_TEST;
           end
         default: begin
-          release_due <= scan_ready && quiet;
+          release_due <= scan_ready && scan_quiet;
           if (!scan_ready) begin
             scan_pointer <= scan_pointer + 1'b1;
             scan_step    <= SCAN_STATE;
           end
         end
       endcase
-      if (!quiet) scan_step <= SCAN_STATE;
+      if (!scan_quiet) scan_step <= SCAN_STATE;
     end
+  end
+
+  // ---------------------------------------------------------------- release beside the words
+  // A root without absorbed rows is released while the sequencer handles
+  // stream words, which use neither the union RAM nor the free list. A
+  // commit or drop waits for it. A root with absorbed rows needs the row
+  // sweep and is released by the sequencer.
+  typedef enum logic [2:0] {
+    LEAVE_IDLE, LEAVE_READ, LEAVE_WAIT, LEAVE_OUT, LEAVE_FREE
+  } leave_step_t;
+
+  leave_step_t             leave_step;
+  logic [ROW_ID_W-1:0]     leave_row;
+  logic [2:0]              leave_index;
+  logic                    leave_start;
+  logic                    leave_free;
+  logic                    release_split;
+
+  assign leave_busy  = leave_step != LEAVE_IDLE;
+  assign scan_quiet  = quiet && !leave_busy && !applying;
+  assign leave_start = release_due && quiet && !leave_busy && !applying && !busy && !info_scan.children &&
+                       (info_scan.state != ROOT_OPEN || !out_valid);
+  assign leave_free  = leave_step == LEAVE_FREE && !root_split;
+  assign release_go  = release_due && info_scan.children && !leave_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      leave_step <= LEAVE_IDLE;
+    end else begin
+      case (leave_step)
+        LEAVE_IDLE:
+          if (leave_start) begin
+            leave_row     <= scan_pointer;
+            leave_index   <= '0;
+            release_split <= info_scan.split;
+            if (info_scan.state == ROOT_OPEN) leave_step <= LEAVE_READ;
+            else                              leave_step <= LEAVE_FREE;
+          end
+        LEAVE_READ: begin
+          leave_index <= leave_index + 1'b1;
+          if (leave_index == 3'(HITS_HI_WORD)) leave_step <= LEAVE_WAIT;
+        end
+        LEAVE_WAIT:
+          if (tag_ready.valid && tag_ready.kind == READ_OUT && tag_ready.word == 3'(HITS_HI_WORD))
+            leave_step <= LEAVE_OUT;
+        LEAVE_OUT:  leave_step <= LEAVE_FREE;
+        default:    if (leave_free) leave_step <= LEAVE_IDLE;
+      endcase
+    end
+    if (step == S_RELEASE_START) release_split <= info_row.split;
   end
 
   // ==========================================================================
@@ -771,7 +843,7 @@ module seam_merger
       3'(SUMS_WORD): begin
         fragment_operand[Q_LSB +: Q_W]          = fragment_q;
         fragment_operand[SIZE_LSB +: SIZE_W]    = fragment_size;
-        fragment_operand[MEMBERS_LSB +: CHIPS]  = chip_bit(chip);
+        fragment_operand[MEMBERS_LSB +: CHIPS]  = chip_bit(fragment_chip);
       end
       3'(SX_WORD): begin
         fragment_operand[SX_W-1:0]              = fragment_sx;
@@ -782,10 +854,10 @@ module seam_merger
         fragment_operand[SY_W-1:0]              = fragment_sy;
         fragment_operand[FIRST_LSB +: STAMP_W]  = fragment_first;
       end
-      3'(TIMES_WORD): fragment_operand[2*TIME_W-1:0] = word[2*TIME_W-1:0];
+      3'(TIMES_WORD): fragment_operand[2*TIME_W-1:0] = fragment_times;
       3'(HITS_LO_WORD), 3'(HITS_HI_WORD):
         for (int lane = 0; lane < 4; lane++)
-          if (chip == {~tag_issued.word[0], 2'(lane)})
+          if (fragment_chip == {~tag_issued.word[0], 2'(lane)})
             fragment_operand[lane * LANE_W +: CHIP_HITS_W] = fragment_size;
       default: ;
     endcase
@@ -882,7 +954,7 @@ module seam_merger
     end else if (tag_issued.valid && tag_issued.kind == READ_APPLY) begin
       source_hold <= fragment_operand;
     end
-    if (step == S_COMMIT) begin
+    if (committing) begin
       st_hold    <= fragment_st;
       flags_hold <= fragment_flags | (fragment_split ? 8'(1 << FLAG_SPLIT) : 8'd0);
     end
@@ -891,7 +963,7 @@ module seam_merger
     result_valid <= !rst && tag_ready.valid && (tag_ready.kind == READ_APPLY || tag_ready.kind == READ_TARGET);
     if (tag_ready.valid && (tag_ready.kind == READ_APPLY || tag_ready.kind == READ_TARGET) && alu_saturated)
       merge_saturated <= 1'b1;
-    if (step == S_COMMIT) merge_saturated <= 1'b0;
+    if (committing) merge_saturated <= 1'b0;
   end
 
 
@@ -985,10 +1057,10 @@ module seam_merger
   // when a commit or drop takes it
   assign touched_index = root_valid ? touch_root : touched_row;
   assign touched_write = (root_valid && info_touch.state == ROOT_OPEN) ||
-                         (step == S_COMMIT && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
+                         (committing && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
                           touched_any) ||
                          (step == S_MERGE_NEXT && touched_any && !busy) ||
-                         (step == S_DROP_NEXT && touched_any);
+                         (dropping && touched_any);
 
   // The lowest touched row is found a cycle ahead, which takes the priority
   // encoder off the row enables. The set never changes in the cycle before
@@ -1170,7 +1242,7 @@ module seam_merger
       end
 
       S_COMMIT:
-        if (!(fragment_poisoned || fragment_blocked || buffer_overflow)) begin
+        if (!commit_hold && !(fragment_poisoned || fragment_blocked || buffer_overflow)) begin
           if (!touched_any && free_count != '0) begin
             free_pop        = 1'b1;
             root_write      = 1'b1;
@@ -1290,6 +1362,28 @@ module seam_merger
       issue_row  = scan_pointer;
     end
 
+    // release and fresh-row writes beside the words
+    if (leave_step == LEAVE_READ) begin
+      issue      = 1'b1;
+      issue_kind = READ_OUT;
+      issue_word = leave_index;
+      issue_row  = leave_row;
+    end
+    if (applying) begin
+      issue      = 1'b1;
+      issue_kind = READ_APPLY;
+      issue_word = apply_word(word_index);
+      issue_row  = target;
+    end
+
+    if (leave_free) begin
+      info_write      = 1'b1;
+      info_write_row  = leave_row;
+      info_write_data = '0;
+      free_push       = 1'b1;
+      free_push_row   = leave_row;
+    end
+
     // blackout drop, decided on the second check word
     if (step == S_BLACKOUT_WAIT && tag_ready.valid && tag_ready.kind == READ_CHECK && tag_ready.word == 3'(SY_WORD) &&
         blackout_hit) begin
@@ -1308,7 +1402,7 @@ module seam_merger
   logic [1:0]              hits_lost;
 
   assign size_lost = (step == S_DISPATCH && (!expected_held || stale_held) && fragment_step >= F_SUM_X) ||
-                     (step == S_COMMIT && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
+                     (committing && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
                       !touched_any && free_count == '0) ||
                      (step == S_DROP_FINISH && !busy && drop_fragment);
 
@@ -1337,7 +1431,7 @@ module seam_merger
     record_flags = out_data.flags;
     if ((release_members & (release_members - 1'b1)) != '0)         record_flags[FLAG_SEAM]     = 1'b1;
     if ((degraded & (release_members | release_facing)) != '0)      record_flags[FLAG_DEGRADED] = 1'b1;
-    if (info_row.split)                                             record_flags[FLAG_SPLIT]    = 1'b1;
+    if (release_split)                                              record_flags[FLAG_SPLIT]    = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -1461,9 +1555,14 @@ module seam_merger
     end
 
     if (out_valid && out_ready) out_valid <= 1'b0;
+    if (leave_step == LEAVE_OUT) begin
+      out_data.flags <= record_flags;
+      out_valid      <= 1'b1;
+    end
 
     // word counts of the bursts, kept apart from the other reads' conditions
-    if ((step == S_APPLY && !(word_index == 4'd6 && multiply_busy)) ||
+    if (applying && word_index == 4'd6 && !multiply_busy) applying <= 1'b0;
+    if (((step == S_APPLY || applying) && !(word_index == 4'd6 && multiply_busy)) ||
         (step == S_MERGE_READ && !(word_index == 4'd13 && multiply_busy)) || step == S_RELEASE_READ)
       word_index <= word_index + 1'b1;
 
@@ -1483,7 +1582,8 @@ module seam_merger
         end
       end
 
-      S_DECODE: step <= S_DISPATCH;
+      // fragment words wait while a fresh row still reads the fragment registers
+      S_DECODE: if (!applying || mark_word) step <= S_DISPATCH;
 
       S_DISPATCH: begin
         step          <= S_WAIT;
@@ -1518,7 +1618,11 @@ module seam_merger
             KIND_SUM_X:    fragment_sx <= word[SX_W-1:0];
             KIND_SUM_Y:    fragment_sy <= word[SY_W-1:0];
             KIND_SUM_T:    fragment_st <= word[ST_W-1:0];
-            KIND_FRAG_END: step <= S_COMMIT;
+            KIND_FRAG_END: begin
+              fragment_chip  <= chip;
+              fragment_times <= word[2*TIME_W-1:0];
+              step           <= S_COMMIT;
+            end
             // A WMARK below the last one restarts the engine's time base.
             // The first restart of a round retires the map and brings every
             // engine's floor down to the new time, and the other engines'
@@ -1570,17 +1674,22 @@ module seam_merger
         end
       end
 
-      S_EDGE_DONE: begin
+      S_EDGE_DONE: if (!result_valid) begin
         if (edge_count[BUFFER_W]) buffer_overflow <= 1'b1;
         else                      edge_count      <= edge_count + 1'b1;
         fragment_facing <= fragment_facing | facing_held;
         if (edge_count == '0 || later(fragment_first, word_stamp)) fragment_first <= word_stamp;
         if (edge_count == '0 || later(word_stamp, fragment_last))  fragment_last  <= word_stamp;
+        if (edge_count == '0) begin
+          first_x     <= word_x;
+          first_y     <= word_y;
+          first_stamp <= word_stamp;
+        end
         step <= S_WAIT;
       end
 
       // ---------------------------------------------------------------- commit
-      S_COMMIT: begin
+      S_COMMIT: if (!commit_hold) begin
         word_index <= '0;
         if (fragment_poisoned || fragment_blocked || buffer_overflow) begin
           drop_fragment <= 1'b1;
@@ -1592,6 +1701,20 @@ module seam_merger
             target <= free_row;
             fresh  <= 1'b1;
             step   <= S_APPLY;
+            // A fresh row of one edge hit is written beside the next words,
+            // and its edge entries come from registers.
+            if (edge_count == (BUFFER_W + 1)'(1)) begin
+              applying       <= 1'b1;
+              background     <= 1'b1;
+              rewrite_column <= lookup_item(first_x, first_y, 4'd0);
+              rewrite_row    <= lookup_item(first_x, first_y, 4'd1);
+              rewrite_stamp  <= first_stamp;
+              rewrite_x      <= first_x;
+              rewrite_y      <= first_y;
+              rewrite_index  <= '0;
+              buffer_index   <= edge_count;
+              step           <= S_REWRITE_COLUMN;
+            end
           end
         end else begin
           target <= touched_row;
@@ -1658,7 +1781,7 @@ module seam_merger
       end
 
       // ---------------------------------------------------------------- drops
-      S_DROP_NEXT: begin
+      S_DROP_NEXT: if (!commit_hold) begin
         if (touched_any) begin
           operand_row <= touched_row;
           step        <= S_DROP_ROW;
@@ -1744,7 +1867,10 @@ module seam_merger
         if (sweep_last) step <= S_WAIT;
       end
 
-      S_SETTLE: if (!busy) step <= S_WAIT;
+      S_SETTLE: if (!busy || background) begin
+        background <= 1'b0;
+        step       <= S_WAIT;
+      end
 
       default: step <= S_WAIT;
     endcase
@@ -1760,6 +1886,8 @@ module seam_merger
       protocol_error <= 1'b0;
       restart_waiting <= '0;
       map_generation <= 1'b0;
+      applying       <= 1'b0;
+      background     <= 1'b0;
       lookup.valid   <= 1'b0;
       fetch_valid    <= 1'b0;
       probe_valid    <= 1'b0;
@@ -1792,7 +1920,7 @@ module seam_merger
   logic                    poison_passed;
 
   assign poison_left        = (step == S_DROP_FINISH && !busy) ||
-                              (step == S_COMMIT && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
+                              (committing && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
                                !touched_any && free_count == '0) ||
                               (step == S_DISPATCH && (!expected_held || stale_held) && fragment_step != F_BETWEEN);
   assign poison_left_stamp  = step == S_DROP_FINISH && !drop_fragment ? word_stamp : fragment_last;
@@ -1825,7 +1953,6 @@ module seam_merger
   // WMARK and DOWN words leave the merger idle. Any other word ends idle in
   // the cycle after it is taken, not at its decode, so idle never shows
   // while a word that has already left its engine is being worked on.
-  logic                    mark_word;
   logic                    mark_taken;
   logic                    word_steps;
 
