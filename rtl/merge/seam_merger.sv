@@ -115,6 +115,7 @@ module seam_merger
   logic [2:0]                    grant;
   logic                          keep;
   logic                          release_go;
+  logic                          result_valid;
   logic                          accept;
   logic [WORD_W-1:0]             in_word;
   logic                          keep_next;
@@ -143,7 +144,8 @@ module seam_merger
   // when nothing follows its dispatch. The grant moves on in the cycle after
   // a word is taken, judged from the registered word, which keeps the input
   // select off the grant. No word is taken in that cycle.
-  assign taking         = (step == S_WAIT || (step == S_DISPATCH && dispatch_returns)) && !release_go && !rst;
+  assign taking         = (step == S_WAIT || (step == S_DISPATCH && dispatch_returns) ||
+                           (step == S_EDGE_DONE && !result_valid)) && !release_go && !rst;
   assign accept         = taking && engine_valid[grant];
   assign engine_ready   = taking ? chip_bit(grant) : '0;
   assign keep_next      = kind != KIND_FRAG_END && (kind == KIND_EDGE || fragment_step != F_BETWEEN);
@@ -270,6 +272,18 @@ module seam_merger
   item_t                   lookup;
   logic                    poison_word;
 
+  // The word's stamp and facing chips travel with its items, so the next
+  // word can be taken before the lookups drain.
+  logic [STAMP_W-1:0]      lookup_stamp;
+  logic [STAMP_W-1:0]      fetch_stamp;
+  logic [STAMP_W-1:0]      probe_stamp;
+  logic [CHIPS-1:0]        lookup_facing;
+  logic [CHIPS-1:0]        fetch_facing;
+  logic [CHIPS-1:0]        probe_facing;
+  logic                    touch_settle;
+  logic                    lookup_busy;
+  logic                    early_done;
+
   logic                    fetch_valid;
   logic                    fetch_own;
   logic [ENTRY_ADDR_W-1:0] fetch_address;
@@ -292,11 +306,11 @@ module seam_merger
   assign item_index = lowest_item(items_left);
   assign item       = lookup_item(word_x, word_y, item_index);
 
-  assign distance   = word_stamp - map_read_data.stamp;
+  assign distance   = probe_stamp - map_read_data.stamp;
   // |distance| <= W, with W below 16
   assign in_window  = (distance[STAMP_W-1:4] == '0 && distance[3:0] <= window[3:0]) ||
                       (distance[STAMP_W-1:4] == '1 && 5'(distance[3:0]) + 5'(window[3:0]) >= 5'd16);
-  assign same_epoch = epoch_of(word_stamp) == epoch_of(map_read_data.stamp);
+  assign same_epoch = epoch_of(probe_stamp) == epoch_of(map_read_data.stamp);
   assign enterable  = !entry_live || settled;
 
   // ---------------------------------------------------------------- scrubber
@@ -334,7 +348,7 @@ module seam_merger
   assign map_write         = main_write || clear_go;
   assign map_write_address = clear_go ? clear_address : main_write_address;
   assign map_write_data    = clear_go ? '0 : main_write_data;
-  assign settle_facing     = probe_valid ? facing_held : scrub_facing;
+  assign settle_facing     = probe_valid ? probe_facing : scrub_facing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -505,16 +519,27 @@ module seam_merger
   logic [ROW_ID_W-1:0]     pick_row;
   logic [STAMP_W-1:0]      pick_stamp;
 
+  // An insert is written a cycle after its probe, which keeps the settled
+  // compare off the store's enables. The slot is held as taken meanwhile.
+  logic                    insert_pending;
+  logic [SPILL_W-1:0]      insert_slot;
+  logic [ROW_ID_W-1:0]     insert_row;
+  logic [STAMP_W-1:0]      insert_stamp;
+  logic [X_W+Y_W-1:0]      insert_pixel;
+  logic [SPILL-1:0]        spill_taken;
+
   always_comb begin
+    spill_taken = spill_valid;
+    if (insert_pending) spill_taken[insert_slot] = 1'b1;
     spill_free = '0;
     spill_pick = '0;
     for (int i = SPILL - 1; i >= 0; i--) begin
-      if (!spill_valid[i]) spill_free = SPILL_W'(i);
+      if (!spill_taken[i]) spill_free = SPILL_W'(i);
       if (spill_left[i])   spill_pick = SPILL_W'(i);
     end
   end
 
-  assign spill_room     = spill_valid != '1;
+  assign spill_room     = spill_taken != '1;
   // The row entry of a corner pixel holds the same hit as its column entry,
   // so only the column entry is spilled.
   assign spill_insert   = probe_valid && probe_own && !probe_twin && !enterable && spill_room;
@@ -548,18 +573,24 @@ module seam_merger
   end
 
   always_ff @(posedge clk) begin
+    insert_slot  <= spill_free;
+    insert_row   <= map_read_data.row;
+    insert_stamp <= map_read_data.stamp;
+    insert_pixel <= probe_pixel;
     if (rst || spill_flush) begin
-      spill_valid <= '0;
-      spill_check <= '0;
+      spill_valid    <= '0;
+      spill_check    <= '0;
+      insert_pending <= 1'b0;
     end else begin
-      spill_check <= spill_check == SPILL_W'(SPILL - 1) ? '0 : spill_check + 1'b1;
+      insert_pending <= spill_insert;
+      spill_check    <= spill_check == SPILL_W'(SPILL - 1) ? '0 : spill_check + 1'b1;
       if (spill_valid[spill_check] && spill_settled) spill_valid[spill_check] <= 1'b0;
-      if (spill_insert) begin
-        spill_valid[spill_free] <= 1'b1;
-        spill_row[spill_free]   <= map_read_data.row;
-        spill_stamp[spill_free] <= map_read_data.stamp;
-        spill_x[spill_free]     <= probe_pixel[X_W+Y_W-1:Y_W];
-        spill_y[spill_free]     <= probe_pixel[Y_W-1:0];
+      if (insert_pending) begin
+        spill_valid[insert_slot] <= 1'b1;
+        spill_row[insert_slot]   <= insert_row;
+        spill_stamp[insert_slot] <= insert_stamp;
+        spill_x[insert_slot]     <= insert_pixel[X_W+Y_W-1:Y_W];
+        spill_y[insert_slot]     <= insert_pixel[Y_W-1:0];
       end
     end
 
@@ -620,7 +651,6 @@ module seam_merger
   logic [2:0]              fragment_chip;
   logic [2*TIME_W-1:0]     fragment_times;
 
-  logic                    result_valid;
   logic [2:0]              result_word;
   logic                    buffer_write;
   logic                    union_write;
@@ -637,7 +667,7 @@ module seam_merger
   // writes of a fresh row still in flight.
   assign apply_flight = (tag_issued.valid && tag_issued.kind == READ_APPLY) ||
                         (tag_ready.valid && tag_ready.kind == READ_APPLY) || result_valid;
-  assign commit_hold  = leave_busy || applying || apply_flight;
+  assign commit_hold  = leave_busy || applying || apply_flight || lookup_busy;
   assign committing   = step == S_COMMIT && !commit_hold;
   assign dropping     = step == S_DROP_NEXT && !commit_hold;
 
@@ -744,9 +774,10 @@ module seam_merger
   assign leave_busy  = leave_step != LEAVE_IDLE;
   assign scan_quiet  = quiet && !leave_busy && !applying;
   assign leave_start = release_due && quiet && !leave_busy && !applying && !busy && !info_scan.children &&
+                       !(kind == KIND_FRAG_END && (step == S_DECODE || step == S_DISPATCH)) &&
                        (info_scan.state != ROOT_OPEN || !out_valid);
   assign leave_free  = leave_step == LEAVE_FREE && !root_split;
-  assign release_go  = release_due && info_scan.children && !leave_busy;
+  assign release_go  = release_due && info_scan.children && !leave_busy && !lookup_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1111,6 +1142,13 @@ module seam_merger
 
   assign check_engine = lowest_of_eight(check_left);
   assign checking     = check_left != '0;
+
+  // An edge word with no blackout to test leaves its lookups to drain
+  // behind the next words. A commit waits for them.
+  assign early_done  = !poison_word && !checking && check_left == '0;
+  assign lookup_busy = pick_valid || lookup.valid || fetch_valid || probe_valid || touch_valid || touch_split ||
+                       root_valid || root_split || touch_settle;
+
   assign check_hit    = !later(word_stamp, table_read[STAMP_W-1:0]) &&
                         epoch_of(word_stamp) == table_read[STAMP_W+1:STAMP_W];
 
@@ -1211,7 +1249,7 @@ module seam_merger
       main_write_data.valid      = 1'b1;
       main_write_data.generation = map_generation;
       main_write_data.row        = POISON_ROW;
-      main_write_data.stamp      = word_stamp;
+      main_write_data.stamp      = probe_stamp;
     end
 
     // A split found by a lookup marks the touched root. The entry is written
@@ -1441,6 +1479,13 @@ module seam_merger
     lookup             <= item;
     lookup.valid       <= (step == S_LOOKUP && item.valid) || spill_adjacent;
     lookup.own         <= step == S_LOOKUP && item.own;
+    lookup_stamp       <= word_stamp;
+    fetch_stamp        <= lookup_stamp;
+    probe_stamp        <= fetch_stamp;
+    lookup_facing      <= word_facing;
+    fetch_facing       <= lookup_facing;
+    probe_facing       <= fetch_facing;
+    touch_settle       <= root_valid || root_split;
     lookup_twin        <= item_index == 4'd1 && on_column_seam(word_x);
     fetch_twin         <= lookup_twin;
     probe_twin         <= fetch_twin;
@@ -1460,6 +1505,10 @@ module seam_merger
     if (probe_valid) begin
       if (probe_own && !probe_twin && !enterable && !spill_room) begin
         word_blocked <= 1'b1;
+        if (!poison_word) begin
+          fragment_blocked <= 1'b1;
+          if (!fragment_blocked || later(probe_stamp, block_stamp)) block_stamp <= probe_stamp;
+        end
       end
       if (!probe_own && entry_live && in_window) begin
         if (!same_epoch) begin
@@ -1648,8 +1697,9 @@ module seam_merger
         items_left[item_index] <= 1'b0;
         spill_left             <= spill_valid;
         if ((items_left & ~(ITEMS'(1) << item_index)) == '0) begin
-          if (spill_valid != '0) step <= S_SPILL;
-          else                   step <= S_DRAIN;
+          if (spill_valid != '0)  step <= S_SPILL;
+          else if (early_done)    step <= S_EDGE_DONE;
+          else                    step <= S_DRAIN;
         end
       end
 
@@ -1660,10 +1710,6 @@ module seam_merger
 
       S_DRAIN: if (!pick_valid && !lookup.valid && !fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid &&
                    !root_split && !checking) begin
-        if (word_blocked) begin
-          fragment_blocked <= 1'b1;
-          block_stamp      <= (fragment_blocked && later(block_stamp, word_stamp)) ? block_stamp : word_stamp;
-        end
         if (poison_word) begin
           drop_fragment    <= 1'b0;
           fragment_blocked <= word_blocked;
@@ -1685,7 +1731,8 @@ module seam_merger
           first_y     <= word_y;
           first_stamp <= word_stamp;
         end
-        step <= S_WAIT;
+        if (accept) step <= S_DECODE;
+        else        step <= S_WAIT;
       end
 
       // ---------------------------------------------------------------- commit
@@ -1963,6 +2010,6 @@ module seam_merger
   always_ff @(posedge clk)
     idle <= !rst && word_steps && !(accept && !mark_taken) && fragment_step == F_BETWEEN &&
             free_count == (ROW_ID_W + 1)'(ROWS - 1) && !out_valid && blackout == '0 && !poison_pending &&
-            spill_valid == '0;
+            spill_valid == '0 && !insert_pending;
 
 endmodule
