@@ -5,7 +5,7 @@ module seam_merger
   import ccu_pkg::*;
   import merge_pkg::*;
 #(
-  parameter int SPILL = 8
+  parameter int SPILL = 4
 ) (
   input  logic                            clk,
   input  logic                            rst,
@@ -115,6 +115,7 @@ module seam_merger
   logic [2:0]                    grant;
   logic                          keep;
   logic                          release_go;
+  logic                          result_valid;
   logic                          accept;
   logic [WORD_W-1:0]             in_word;
   logic                          keep_next;
@@ -143,7 +144,8 @@ module seam_merger
   // when nothing follows its dispatch. The grant moves on in the cycle after
   // a word is taken, judged from the registered word, which keeps the input
   // select off the grant. No word is taken in that cycle.
-  assign taking         = (step == S_WAIT || (step == S_DISPATCH && dispatch_returns)) && !release_go && !rst;
+  assign taking         = (step == S_WAIT || (step == S_DISPATCH && dispatch_returns) ||
+                           (step == S_EDGE_DONE && !result_valid)) && !release_go && !rst;
   assign accept         = taking && engine_valid[grant];
   assign engine_ready   = taking ? chip_bit(grant) : '0;
   assign keep_next      = kind != KIND_FRAG_END && (kind == KIND_EDGE || fragment_step != F_BETWEEN);
@@ -188,6 +190,7 @@ module seam_merger
   logic [CHIPS-1:0]     word_facing;
   logic [CHIPS-1:0]     facing_held;
   logic [STAMP_W-1:0]   chip_mark;
+  logic                 mark_word;
 
   assign kind        = word[WORD_W-1 -: 4];
   assign word_y      = word[40:32];
@@ -269,6 +272,18 @@ module seam_merger
   item_t                   lookup;
   logic                    poison_word;
 
+  // The word's stamp and facing chips travel with its items, so the next
+  // word can be taken before the lookups drain.
+  logic [STAMP_W-1:0]      lookup_stamp;
+  logic [STAMP_W-1:0]      fetch_stamp;
+  logic [STAMP_W-1:0]      probe_stamp;
+  logic [CHIPS-1:0]        lookup_facing;
+  logic [CHIPS-1:0]        fetch_facing;
+  logic [CHIPS-1:0]        probe_facing;
+  logic                    touch_settle;
+  logic                    lookup_busy;
+  logic                    early_done;
+
   logic                    fetch_valid;
   logic                    fetch_own;
   logic [ENTRY_ADDR_W-1:0] fetch_address;
@@ -291,11 +306,11 @@ module seam_merger
   assign item_index = lowest_item(items_left);
   assign item       = lookup_item(word_x, word_y, item_index);
 
-  assign distance   = word_stamp - map_read_data.stamp;
+  assign distance   = probe_stamp - map_read_data.stamp;
   // |distance| <= W, with W below 16
   assign in_window  = (distance[STAMP_W-1:4] == '0 && distance[3:0] <= window[3:0]) ||
                       (distance[STAMP_W-1:4] == '1 && 5'(distance[3:0]) + 5'(window[3:0]) >= 5'd16);
-  assign same_epoch = epoch_of(word_stamp) == epoch_of(map_read_data.stamp);
+  assign same_epoch = epoch_of(probe_stamp) == epoch_of(map_read_data.stamp);
   assign enterable  = !entry_live || settled;
 
   // ---------------------------------------------------------------- scrubber
@@ -333,7 +348,7 @@ module seam_merger
   assign map_write         = main_write || clear_go;
   assign map_write_address = clear_go ? clear_address : main_write_address;
   assign map_write_data    = clear_go ? '0 : main_write_data;
-  assign settle_facing     = probe_valid ? facing_held : scrub_facing;
+  assign settle_facing     = probe_valid ? probe_facing : scrub_facing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -390,6 +405,9 @@ module seam_merger
   logic [ROW_ID_W-1:0]     free_row;
   logic [ROW_ID_W-1:0]     scan_pointer;
   logic                    quiet;
+  logic                    scan_quiet;
+  logic                    applying;
+  logic                    leave_busy;
 
   logic [ROW_ID_W-1:0]     target;
   logic [ROW_ID_W-1:0]     operand_row;
@@ -460,7 +478,7 @@ module seam_merger
   // A release may come between the words of a fragment. A union that may be
   // released cannot be touched by it, because the sending engine's
   // watermark already lies past the union's last edge time + W.
-  assign release_go = release_due;
+
 
   // ==========================================================================
   // Spill store
@@ -492,26 +510,57 @@ module seam_merger
   logic [Y_W:0]            spill_dy;
   logic                    lookup_spill;
   entry_t                  lookup_spill_entry;
+  logic                    pick_valid;
+  logic                    lookup_twin;
+  logic                    fetch_twin;
+  logic                    probe_twin;
+  logic [X_W-1:0]          pick_x;
+  logic [Y_W-1:0]          pick_y;
+  logic [ROW_ID_W-1:0]     pick_row;
+  logic [STAMP_W-1:0]      pick_stamp;
+
+  // An insert is written a cycle after its probe, which keeps the settled
+  // compare off the store's enables. The slot is held as taken meanwhile.
+  logic                    insert_pending;
+  logic [SPILL_W-1:0]      insert_slot;
+  logic [ROW_ID_W-1:0]     insert_row;
+  logic [STAMP_W-1:0]      insert_stamp;
+  logic [X_W+Y_W-1:0]      insert_pixel;
+  logic [SPILL-1:0]        spill_taken;
 
   always_comb begin
+    spill_taken = spill_valid;
+    if (insert_pending) spill_taken[insert_slot] = 1'b1;
     spill_free = '0;
     spill_pick = '0;
     for (int i = SPILL - 1; i >= 0; i--) begin
-      if (!spill_valid[i]) spill_free = SPILL_W'(i);
+      if (!spill_taken[i]) spill_free = SPILL_W'(i);
       if (spill_left[i])   spill_pick = SPILL_W'(i);
     end
   end
 
-  assign spill_room     = spill_valid != '1;
-  assign spill_insert   = probe_valid && probe_own && !enterable && spill_room;
+  assign spill_room     = spill_taken != '1;
+  // The row entry of a corner pixel holds the same hit as its column entry,
+  // so only the column entry is spilled.
+  assign spill_insert   = probe_valid && probe_own && !probe_twin && !enterable && spill_room;
   assign probe_pixel    = entry_pixel(probe_address);
 
+  // The picked entry is registered before its neighbour test, which keeps
+  // the select off the subtractors.
+  always_ff @(posedge clk) begin
+    pick_valid <= step == S_SPILL && spill_valid[spill_pick];
+    pick_x     <= spill_x[spill_pick];
+    pick_y     <= spill_y[spill_pick];
+    pick_row   <= spill_row[spill_pick];
+    pick_stamp <= spill_stamp[spill_pick];
+  end
+
   // a spilled hit of another chip within one pixel
-  assign spill_dx       = {1'b0, spill_x[spill_pick]} - {1'b0, word_x};
-  assign spill_dy       = {1'b0, spill_y[spill_pick]} - {1'b0, word_y};
-  assign spill_adjacent = (spill_dx[X_W:1] == '0 || spill_dx == '1) && (spill_dy[Y_W:1] == '0 || spill_dy == '1) &&
-                          {spill_y[spill_pick][Y_W-1], spill_x[spill_pick][X_W-1 -: 2]} !=
-                          {word_y[Y_W-1], word_x[X_W-1 -: 2]};
+  assign spill_dx       = {1'b0, pick_x} - {1'b0, word_x};
+  assign spill_dy       = {1'b0, pick_y} - {1'b0, word_y};
+  assign spill_adjacent = pick_valid &&
+                          (spill_dx[X_W:1] == '0 || spill_dx == '1) && (spill_dy[Y_W:1] == '0 || spill_dy == '1) &&
+                          {pick_y[Y_W-1], pick_x[X_W-1 -: 2]} != {word_y[Y_W-1], word_x[X_W-1 -: 2]};
 
   // one entry per cycle is tested and cleared once settled
   always_comb begin
@@ -524,18 +573,24 @@ module seam_merger
   end
 
   always_ff @(posedge clk) begin
+    insert_slot  <= spill_free;
+    insert_row   <= map_read_data.row;
+    insert_stamp <= map_read_data.stamp;
+    insert_pixel <= probe_pixel;
     if (rst || spill_flush) begin
-      spill_valid <= '0;
-      spill_check <= '0;
+      spill_valid    <= '0;
+      spill_check    <= '0;
+      insert_pending <= 1'b0;
     end else begin
-      spill_check <= spill_check == SPILL_W'(SPILL - 1) ? '0 : spill_check + 1'b1;
+      insert_pending <= spill_insert;
+      spill_check    <= spill_check == SPILL_W'(SPILL - 1) ? '0 : spill_check + 1'b1;
       if (spill_valid[spill_check] && spill_settled) spill_valid[spill_check] <= 1'b0;
-      if (spill_insert) begin
-        spill_valid[spill_free] <= 1'b1;
-        spill_row[spill_free]   <= map_read_data.row;
-        spill_stamp[spill_free] <= map_read_data.stamp;
-        spill_x[spill_free]     <= probe_pixel[X_W+Y_W-1:Y_W];
-        spill_y[spill_free]     <= probe_pixel[Y_W-1:0];
+      if (insert_pending) begin
+        spill_valid[insert_slot] <= 1'b1;
+        spill_row[insert_slot]   <= insert_row;
+        spill_stamp[insert_slot] <= insert_stamp;
+        spill_x[insert_slot]     <= insert_pixel[X_W+Y_W-1:Y_W];
+        spill_y[insert_slot]     <= insert_pixel[Y_W-1:0];
       end
     end
 
@@ -585,19 +640,36 @@ module seam_merger
   logic [WORD_W-1:0]       union_ram_data;
   logic [WORD_W-1:0]       union_data;
   logic                    busy;
+  logic                    apply_flight;
+  logic                    commit_hold;
+  logic                    committing;
+  logic                    dropping;
+  logic                    background;
+  logic [X_W-1:0]          first_x;
+  logic [Y_W-1:0]          first_y;
+  logic [STAMP_W-1:0]      first_stamp;
+  logic [2:0]              fragment_chip;
+  logic [2*TIME_W-1:0]     fragment_times;
 
-  logic                    result_valid;
   logic [2:0]              result_word;
   logic                    buffer_write;
   logic                    union_write;
   logic [ROW_ID_W+2:0]     union_write_address;
   logic [WORD_W-1:0]       union_write_data;
 
-  assign buffer_write        = step == S_EDGE_DONE && !edge_count[BUFFER_W];
+  assign buffer_write        = step == S_EDGE_DONE && !edge_count[BUFFER_W] && !result_valid;
   assign union_write         = result_valid || buffer_write;
   assign union_write_address = result_valid ? {target, result_word} : {edge_count[BUFFER_W-1:0], 3'(BUFFER_WORD)};
   assign union_write_data    = result_valid ? result : WORD_W'({word_x, word_y, word_stamp});
   assign busy                = tag_issued.valid || tag_ready.valid || result_valid;
+
+  // A commit or drop waits for the release beside the words and for the
+  // writes of a fresh row still in flight.
+  assign apply_flight = (tag_issued.valid && tag_issued.kind == READ_APPLY) ||
+                        (tag_ready.valid && tag_ready.kind == READ_APPLY) || result_valid;
+  assign commit_hold  = leave_busy || applying || apply_flight || lookup_busy;
+  assign committing   = step == S_COMMIT && !commit_hold;
+  assign dropping     = step == S_DROP_NEXT && !commit_hold;
 
   merge_ram #(.WIDTH(WORD_W), .DEPTH(ROWS * 8), .ADDR_W(ROW_ID_W + 3)) union_ram (
     .clk           (clk),
@@ -644,7 +716,7 @@ module seam_merger
   assign release_row = scan_pointer;
   assign scan_flight = (tag_issued.valid && tag_issued.kind == READ_SCAN) ||
                        (tag_ready.valid && tag_ready.kind == READ_SCAN);
-  assign scan_issue  = scan_step == SCAN_STATE && quiet && !scan_flight &&
+  assign scan_issue  = scan_step == SCAN_STATE && scan_quiet && !scan_flight &&
                        (info_scan.state == ROOT_OPEN || info_scan.state == ROOT_DROPPED);
 
   always_comb begin
@@ -664,7 +736,7 @@ module seam_merger
       case (scan_step)
         SCAN_STATE:
           if (scan_issue)                     scan_step    <= SCAN_WAIT;
-          else if (quiet && !scan_flight)     scan_pointer <= scan_pointer + 1'b1;
+          else if (scan_quiet && !scan_flight) scan_pointer <= scan_pointer + 1'b1;
         SCAN_WAIT:
           if (tag_ready.valid && tag_ready.kind == READ_SCAN) begin
             scan_facing <= union_data[FACING_LSB +: CHIPS];
@@ -672,15 +744,66 @@ module seam_merger
             scan_step   <= SCAN_TEST;
           end
         default: begin
-          release_due <= scan_ready && quiet;
+          release_due <= scan_ready && scan_quiet;
           if (!scan_ready) begin
             scan_pointer <= scan_pointer + 1'b1;
             scan_step    <= SCAN_STATE;
           end
         end
       endcase
-      if (!quiet) scan_step <= SCAN_STATE;
+      if (!scan_quiet) scan_step <= SCAN_STATE;
     end
+  end
+
+  // ---------------------------------------------------------------- release beside the words
+  // A root without absorbed rows is released while the sequencer handles
+  // stream words, which use neither the union RAM nor the free list. A
+  // commit or drop waits for it. A root with absorbed rows needs the row
+  // sweep and is released by the sequencer.
+  typedef enum logic [2:0] {
+    LEAVE_IDLE, LEAVE_READ, LEAVE_WAIT, LEAVE_OUT, LEAVE_FREE
+  } leave_step_t;
+
+  leave_step_t             leave_step;
+  logic [ROW_ID_W-1:0]     leave_row;
+  logic [2:0]              leave_index;
+  logic                    leave_start;
+  logic                    leave_free;
+  logic                    release_split;
+
+  assign leave_busy  = leave_step != LEAVE_IDLE;
+  assign scan_quiet  = quiet && !leave_busy && !applying;
+  assign leave_start = release_due && quiet && !leave_busy && !applying && !busy && !info_scan.children &&
+                       !(kind == KIND_FRAG_END && (step == S_DECODE || step == S_DISPATCH)) &&
+                       (info_scan.state != ROOT_OPEN || !out_valid);
+  assign leave_free  = leave_step == LEAVE_FREE && !root_split;
+  assign release_go  = release_due && info_scan.children && !leave_busy && !lookup_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      leave_step <= LEAVE_IDLE;
+    end else begin
+      case (leave_step)
+        LEAVE_IDLE:
+          if (leave_start) begin
+            leave_row     <= scan_pointer;
+            leave_index   <= '0;
+            release_split <= info_scan.split;
+            if (info_scan.state == ROOT_OPEN) leave_step <= LEAVE_READ;
+            else                              leave_step <= LEAVE_FREE;
+          end
+        LEAVE_READ: begin
+          leave_index <= leave_index + 1'b1;
+          if (leave_index == 3'(HITS_HI_WORD)) leave_step <= LEAVE_WAIT;
+        end
+        LEAVE_WAIT:
+          if (tag_ready.valid && tag_ready.kind == READ_OUT && tag_ready.word == 3'(HITS_HI_WORD))
+            leave_step <= LEAVE_OUT;
+        LEAVE_OUT:  leave_step <= LEAVE_FREE;
+        default:    if (leave_free) leave_step <= LEAVE_IDLE;
+      endcase
+    end
+    if (step == S_RELEASE_START) release_split <= info_row.split;
   end
 
   // ==========================================================================
@@ -751,7 +874,7 @@ module seam_merger
       3'(SUMS_WORD): begin
         fragment_operand[Q_LSB +: Q_W]          = fragment_q;
         fragment_operand[SIZE_LSB +: SIZE_W]    = fragment_size;
-        fragment_operand[MEMBERS_LSB +: CHIPS]  = chip_bit(chip);
+        fragment_operand[MEMBERS_LSB +: CHIPS]  = chip_bit(fragment_chip);
       end
       3'(SX_WORD): begin
         fragment_operand[SX_W-1:0]              = fragment_sx;
@@ -762,10 +885,10 @@ module seam_merger
         fragment_operand[SY_W-1:0]              = fragment_sy;
         fragment_operand[FIRST_LSB +: STAMP_W]  = fragment_first;
       end
-      3'(TIMES_WORD): fragment_operand[2*TIME_W-1:0] = word[2*TIME_W-1:0];
+      3'(TIMES_WORD): fragment_operand[2*TIME_W-1:0] = fragment_times;
       3'(HITS_LO_WORD), 3'(HITS_HI_WORD):
         for (int lane = 0; lane < 4; lane++)
-          if (chip == {~tag_issued.word[0], 2'(lane)})
+          if (fragment_chip == {~tag_issued.word[0], 2'(lane)})
             fragment_operand[lane * LANE_W +: CHIP_HITS_W] = fragment_size;
       default: ;
     endcase
@@ -862,7 +985,7 @@ module seam_merger
     end else if (tag_issued.valid && tag_issued.kind == READ_APPLY) begin
       source_hold <= fragment_operand;
     end
-    if (step == S_COMMIT) begin
+    if (committing) begin
       st_hold    <= fragment_st;
       flags_hold <= fragment_flags | (fragment_split ? 8'(1 << FLAG_SPLIT) : 8'd0);
     end
@@ -871,7 +994,7 @@ module seam_merger
     result_valid <= !rst && tag_ready.valid && (tag_ready.kind == READ_APPLY || tag_ready.kind == READ_TARGET);
     if (tag_ready.valid && (tag_ready.kind == READ_APPLY || tag_ready.kind == READ_TARGET) && alu_saturated)
       merge_saturated <= 1'b1;
-    if (step == S_COMMIT) merge_saturated <= 1'b0;
+    if (committing) merge_saturated <= 1'b0;
   end
 
 
@@ -965,10 +1088,10 @@ module seam_merger
   // when a commit or drop takes it
   assign touched_index = root_valid ? touch_root : touched_row;
   assign touched_write = (root_valid && info_touch.state == ROOT_OPEN) ||
-                         (step == S_COMMIT && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
+                         (committing && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
                           touched_any) ||
                          (step == S_MERGE_NEXT && touched_any && !busy) ||
-                         (step == S_DROP_NEXT && touched_any);
+                         (dropping && touched_any);
 
   // The lowest touched row is found a cycle ahead, which takes the priority
   // encoder off the row enables. The set never changes in the cycle before
@@ -1019,6 +1142,13 @@ module seam_merger
 
   assign check_engine = lowest_of_eight(check_left);
   assign checking     = check_left != '0;
+
+  // An edge word with no blackout to test leaves its lookups to drain
+  // behind the next words. A commit waits for them.
+  assign early_done  = !poison_word && !checking && check_left == '0;
+  assign lookup_busy = pick_valid || lookup.valid || fetch_valid || probe_valid || touch_valid || touch_split ||
+                       root_valid || root_split || touch_settle;
+
   assign check_hit    = !later(word_stamp, table_read[STAMP_W-1:0]) &&
                         epoch_of(word_stamp) == table_read[STAMP_W+1:STAMP_W];
 
@@ -1114,12 +1244,12 @@ module seam_merger
 
     // own entries take the hit as poison at once and become union entries
     // at commit, so a repeated pixel in one fragment finds its first hit
-    if (probe_valid && probe_own && (enterable || spill_room)) begin
+    if (probe_valid && probe_own && (enterable || (probe_twin ? !word_blocked : spill_room))) begin
       main_write                 = 1'b1;
       main_write_data.valid      = 1'b1;
       main_write_data.generation = map_generation;
       main_write_data.row        = POISON_ROW;
-      main_write_data.stamp      = word_stamp;
+      main_write_data.stamp      = probe_stamp;
     end
 
     // A split found by a lookup marks the touched root. The entry is written
@@ -1150,7 +1280,7 @@ module seam_merger
       end
 
       S_COMMIT:
-        if (!(fragment_poisoned || fragment_blocked || buffer_overflow)) begin
+        if (!commit_hold && !(fragment_poisoned || fragment_blocked || buffer_overflow)) begin
           if (!touched_any && free_count != '0) begin
             free_pop        = 1'b1;
             root_write      = 1'b1;
@@ -1270,6 +1400,28 @@ module seam_merger
       issue_row  = scan_pointer;
     end
 
+    // release and fresh-row writes beside the words
+    if (leave_step == LEAVE_READ) begin
+      issue      = 1'b1;
+      issue_kind = READ_OUT;
+      issue_word = leave_index;
+      issue_row  = leave_row;
+    end
+    if (applying) begin
+      issue      = 1'b1;
+      issue_kind = READ_APPLY;
+      issue_word = apply_word(word_index);
+      issue_row  = target;
+    end
+
+    if (leave_free) begin
+      info_write      = 1'b1;
+      info_write_row  = leave_row;
+      info_write_data = '0;
+      free_push       = 1'b1;
+      free_push_row   = leave_row;
+    end
+
     // blackout drop, decided on the second check word
     if (step == S_BLACKOUT_WAIT && tag_ready.valid && tag_ready.kind == READ_CHECK && tag_ready.word == 3'(SY_WORD) &&
         blackout_hit) begin
@@ -1288,7 +1440,7 @@ module seam_merger
   logic [1:0]              hits_lost;
 
   assign size_lost = (step == S_DISPATCH && (!expected_held || stale_held) && fragment_step >= F_SUM_X) ||
-                     (step == S_COMMIT && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
+                     (committing && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
                       !touched_any && free_count == '0) ||
                      (step == S_DROP_FINISH && !busy && drop_fragment);
 
@@ -1317,7 +1469,7 @@ module seam_merger
     record_flags = out_data.flags;
     if ((release_members & (release_members - 1'b1)) != '0)         record_flags[FLAG_SEAM]     = 1'b1;
     if ((degraded & (release_members | release_facing)) != '0)      record_flags[FLAG_DEGRADED] = 1'b1;
-    if (info_row.split)                                             record_flags[FLAG_SPLIT]    = 1'b1;
+    if (release_split)                                              record_flags[FLAG_SPLIT]    = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -1325,11 +1477,20 @@ module seam_merger
     // ---------------------------------------------------------------- lookup pipeline
     // each item's address is registered before it goes to the RAM
     lookup             <= item;
-    lookup.valid       <= (step == S_LOOKUP && item.valid) ||
-                          (step == S_SPILL && spill_valid[spill_pick] && spill_adjacent);
+    lookup.valid       <= (step == S_LOOKUP && item.valid) || spill_adjacent;
     lookup.own         <= step == S_LOOKUP && item.own;
-    lookup_spill       <= step == S_SPILL;
-    lookup_spill_entry <= {1'b1, map_generation, spill_row[spill_pick], spill_stamp[spill_pick]};
+    lookup_stamp       <= word_stamp;
+    fetch_stamp        <= lookup_stamp;
+    probe_stamp        <= fetch_stamp;
+    lookup_facing      <= word_facing;
+    fetch_facing       <= lookup_facing;
+    probe_facing       <= fetch_facing;
+    touch_settle       <= root_valid || root_split;
+    lookup_twin        <= item_index == 4'd1 && on_column_seam(word_x);
+    fetch_twin         <= lookup_twin;
+    probe_twin         <= fetch_twin;
+    lookup_spill       <= spill_adjacent;
+    lookup_spill_entry <= {1'b1, map_generation, pick_row, pick_stamp};
     fetch_spill        <= lookup_spill;
     fetch_spill_entry  <= lookup_spill_entry;
     fetch_valid   <= lookup.valid;
@@ -1342,8 +1503,12 @@ module seam_merger
     touch_split   <= 1'b0;
     touch_row     <= map_read_data.row;
     if (probe_valid) begin
-      if (probe_own && !enterable && !spill_room) begin
+      if (probe_own && !probe_twin && !enterable && !spill_room) begin
         word_blocked <= 1'b1;
+        if (!poison_word) begin
+          fragment_blocked <= 1'b1;
+          if (!fragment_blocked || later(probe_stamp, block_stamp)) block_stamp <= probe_stamp;
+        end
       end
       if (!probe_own && entry_live && in_window) begin
         if (!same_epoch) begin
@@ -1439,9 +1604,14 @@ module seam_merger
     end
 
     if (out_valid && out_ready) out_valid <= 1'b0;
+    if (leave_step == LEAVE_OUT) begin
+      out_data.flags <= record_flags;
+      out_valid      <= 1'b1;
+    end
 
     // word counts of the bursts, kept apart from the other reads' conditions
-    if ((step == S_APPLY && !(word_index == 4'd6 && multiply_busy)) ||
+    if (applying && word_index == 4'd6 && !multiply_busy) applying <= 1'b0;
+    if (((step == S_APPLY || applying) && !(word_index == 4'd6 && multiply_busy)) ||
         (step == S_MERGE_READ && !(word_index == 4'd13 && multiply_busy)) || step == S_RELEASE_READ)
       word_index <= word_index + 1'b1;
 
@@ -1461,7 +1631,8 @@ module seam_merger
         end
       end
 
-      S_DECODE: step <= S_DISPATCH;
+      // fragment words wait while a fresh row still reads the fragment registers
+      S_DECODE: if (!applying || mark_word) step <= S_DISPATCH;
 
       S_DISPATCH: begin
         step          <= S_WAIT;
@@ -1496,7 +1667,11 @@ module seam_merger
             KIND_SUM_X:    fragment_sx <= word[SX_W-1:0];
             KIND_SUM_Y:    fragment_sy <= word[SY_W-1:0];
             KIND_SUM_T:    fragment_st <= word[ST_W-1:0];
-            KIND_FRAG_END: step <= S_COMMIT;
+            KIND_FRAG_END: begin
+              fragment_chip  <= chip;
+              fragment_times <= word[2*TIME_W-1:0];
+              step           <= S_COMMIT;
+            end
             // A WMARK below the last one restarts the engine's time base.
             // The first restart of a round retires the map and brings every
             // engine's floor down to the new time, and the other engines'
@@ -1522,8 +1697,9 @@ module seam_merger
         items_left[item_index] <= 1'b0;
         spill_left             <= spill_valid;
         if ((items_left & ~(ITEMS'(1) << item_index)) == '0) begin
-          if (spill_valid != '0) step <= S_SPILL;
-          else                   step <= S_DRAIN;
+          if (spill_valid != '0)  step <= S_SPILL;
+          else if (early_done)    step <= S_EDGE_DONE;
+          else                    step <= S_DRAIN;
         end
       end
 
@@ -1532,12 +1708,8 @@ module seam_merger
         if ((spill_left & ~(SPILL'(1) << spill_pick)) == '0) step <= S_DRAIN;
       end
 
-      S_DRAIN: if (!lookup.valid && !fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid &&
+      S_DRAIN: if (!pick_valid && !lookup.valid && !fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid &&
                    !root_split && !checking) begin
-        if (word_blocked) begin
-          fragment_blocked <= 1'b1;
-          block_stamp      <= (fragment_blocked && later(block_stamp, word_stamp)) ? block_stamp : word_stamp;
-        end
         if (poison_word) begin
           drop_fragment    <= 1'b0;
           fragment_blocked <= word_blocked;
@@ -1548,17 +1720,23 @@ module seam_merger
         end
       end
 
-      S_EDGE_DONE: begin
+      S_EDGE_DONE: if (!result_valid) begin
         if (edge_count[BUFFER_W]) buffer_overflow <= 1'b1;
         else                      edge_count      <= edge_count + 1'b1;
         fragment_facing <= fragment_facing | facing_held;
         if (edge_count == '0 || later(fragment_first, word_stamp)) fragment_first <= word_stamp;
         if (edge_count == '0 || later(word_stamp, fragment_last))  fragment_last  <= word_stamp;
-        step <= S_WAIT;
+        if (edge_count == '0) begin
+          first_x     <= word_x;
+          first_y     <= word_y;
+          first_stamp <= word_stamp;
+        end
+        if (accept) step <= S_DECODE;
+        else        step <= S_WAIT;
       end
 
       // ---------------------------------------------------------------- commit
-      S_COMMIT: begin
+      S_COMMIT: if (!commit_hold) begin
         word_index <= '0;
         if (fragment_poisoned || fragment_blocked || buffer_overflow) begin
           drop_fragment <= 1'b1;
@@ -1570,6 +1748,20 @@ module seam_merger
             target <= free_row;
             fresh  <= 1'b1;
             step   <= S_APPLY;
+            // A fresh row of one edge hit is written beside the next words,
+            // and its edge entries come from registers.
+            if (edge_count == (BUFFER_W + 1)'(1)) begin
+              applying       <= 1'b1;
+              background     <= 1'b1;
+              rewrite_column <= lookup_item(first_x, first_y, 4'd0);
+              rewrite_row    <= lookup_item(first_x, first_y, 4'd1);
+              rewrite_stamp  <= first_stamp;
+              rewrite_x      <= first_x;
+              rewrite_y      <= first_y;
+              rewrite_index  <= '0;
+              buffer_index   <= edge_count;
+              step           <= S_REWRITE_COLUMN;
+            end
           end
         end else begin
           target <= touched_row;
@@ -1636,7 +1828,7 @@ module seam_merger
       end
 
       // ---------------------------------------------------------------- drops
-      S_DROP_NEXT: begin
+      S_DROP_NEXT: if (!commit_hold) begin
         if (touched_any) begin
           operand_row <= touched_row;
           step        <= S_DROP_ROW;
@@ -1722,7 +1914,10 @@ module seam_merger
         if (sweep_last) step <= S_WAIT;
       end
 
-      S_SETTLE: if (!busy) step <= S_WAIT;
+      S_SETTLE: if (!busy || background) begin
+        background <= 1'b0;
+        step       <= S_WAIT;
+      end
 
       default: step <= S_WAIT;
     endcase
@@ -1738,6 +1933,8 @@ module seam_merger
       protocol_error <= 1'b0;
       restart_waiting <= '0;
       map_generation <= 1'b0;
+      applying       <= 1'b0;
+      background     <= 1'b0;
       lookup.valid   <= 1'b0;
       fetch_valid    <= 1'b0;
       probe_valid    <= 1'b0;
@@ -1770,7 +1967,7 @@ module seam_merger
   logic                    poison_passed;
 
   assign poison_left        = (step == S_DROP_FINISH && !busy) ||
-                              (step == S_COMMIT && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
+                              (committing && !(fragment_poisoned || fragment_blocked || buffer_overflow) &&
                                !touched_any && free_count == '0) ||
                               (step == S_DISPATCH && (!expected_held || stale_held) && fragment_step != F_BETWEEN);
   assign poison_left_stamp  = step == S_DROP_FINISH && !drop_fragment ? word_stamp : fragment_last;
@@ -1803,7 +2000,6 @@ module seam_merger
   // WMARK and DOWN words leave the merger idle. Any other word ends idle in
   // the cycle after it is taken, not at its decode, so idle never shows
   // while a word that has already left its engine is being worked on.
-  logic                    mark_word;
   logic                    mark_taken;
   logic                    word_steps;
 
@@ -1814,6 +2010,6 @@ module seam_merger
   always_ff @(posedge clk)
     idle <= !rst && word_steps && !(accept && !mark_taken) && fragment_step == F_BETWEEN &&
             free_count == (ROW_ID_W + 1)'(ROWS - 1) && !out_valid && blackout == '0 && !poison_pending &&
-            spill_valid == '0;
+            spill_valid == '0 && !insert_pending;
 
 endmodule
