@@ -14,9 +14,9 @@ REGS_SIM    := $(REGS_DIR)/smoke/regs_smoke
 
 RTL_FILES   += $(REGS_RTL)
 TESTS       += lint-regs test-regs-smoke test-regs-synth
-FULL        += regs-ooc
+FULL        += regs-ooc regs-ooc-seeds
 
-.PHONY: lint-regs test-regs-smoke test-regs-synth regs-ooc
+.PHONY: lint-regs test-regs-smoke test-regs-synth regs-ooc regs-ooc-seeds
 
 # ---------------------------------------------------------------- lint
 lint-regs:
@@ -82,3 +82,23 @@ regs-ooc: $(REGS_DIR)/synth/ccu_regs.json
 	@grep "Max frequency for clock" $(REGS_DIR)/ooc/pnr.log | tail -n 5
 	@! grep "Max frequency for clock" $(REGS_DIR)/ooc/pnr.log | tail -n 5 | grep -q FAIL || { echo "FAIL regs-ooc: a clock misses its target"; exit 1; }
 	@echo "PASS regs-ooc"
+
+# Seeds 1 to 3 in parallel; every clock must pass on every seed.
+REGS_SEEDS := 1 2 3
+
+regs-ooc-seeds: $(REGS_DIR)/synth/ccu_regs.json
+	@mkdir -p $(REGS_DIR)/ooc
+	@for seed in $(REGS_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $< --out-of-context \
+	        --pre-pack rtl/regs/regs_ooc.py --report $(REGS_DIR)/ooc/report_$$seed.json \
+	        --log $(REGS_DIR)/ooc/pnr_$$seed.log --seed $$seed > /dev/null 2>&1 & \
+	done; wait
+	@status=0; for seed in $(REGS_SEEDS); do \
+	    log=$(REGS_DIR)/ooc/pnr_$$seed.log; \
+	    grep -q "Max frequency for clock" $$log || { echo "FAIL regs-ooc-seeds: seed $$seed has no timing report"; status=1; continue; }; \
+	    echo "seed $$seed: $$(grep -m1 'TRELLIS_COMB:' $$log | sed 's/^Info: *//')"; \
+	    grep "Max frequency for clock" $$log | tail -n 5; \
+	    ! grep "Max frequency for clock" $$log | tail -n 5 | grep -q FAIL || status=1; \
+	done; \
+	[ $$status -eq 0 ] || { echo "FAIL regs-ooc-seeds: a clock misses its target"; exit 1; }; \
+	echo "PASS regs-ooc-seeds"

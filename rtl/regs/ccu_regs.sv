@@ -532,9 +532,18 @@ module ccu_regs
   end
 
   assign core_done          = sys_reply_valid && sys_reply[51:48] == request_tag && (core_waiting || core_clearing);
-  assign counter_done       = local_done || (core_done && core_waiting);
-  assign counter_value      = local_done ? local_value : sys_reply[47:0];
   assign counter_clear_busy = local_clear_busy || core_clearing;
+
+  // The done pulse is registered once more before it loads the register
+  // file. Both values stay put until the next request.
+  logic from_local;
+
+  always_ff @(posedge clk_sys) begin
+    counter_done <= !sys_rst && (local_done || (core_done && core_waiting));
+    from_local   <= local_done;
+  end
+
+  assign counter_value = from_local ? local_value : sys_reply[47:0];
 
   // ---------------------------------------------------------------- chip control
   logic        spi_valid, spi_busy;

@@ -148,34 +148,44 @@ module core_counters
       module_sum[k] = module_acc[k] + 8'(module_q[k]);
   end
 
-  logic [CHIPS-1:0] chip_issue;
+  // The issued entry is also held one-hot (take_group, take_slot). Each
+  // source is taken by the AND of two flops, and the taken sum is an AND-OR
+  // over the sources, which is cheaper than a multiplexer on the index.
+  logic [GROUPS-1:0]      take_group;
+  logic [10:0]            take_slot;
+  logic [CHIPS*11-1:0]    take;
+  logic [2:0]             module_take;
 
-  always_comb
+  always_comb begin
     for (int c = 0; c < CHIPS; c++)
-      chip_issue[c] = issue_valid && issue_group == 4'(c);
+      for (int k = 0; k < 11; k++)
+        take[c*11 + k] = take_group[c] && take_slot[k];
+    for (int k = 0; k < 3; k++)
+      module_take[k] = take_group[GROUPS-1] && take_slot[k];
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHIPS; c++) begin
-      if (chip_issue[c] && issue_slot == S_RECEIVED) arrived_acc[c] <= '0;
-      else                                           arrived_acc[c] <= arrived_sum[c];
-      if (chip_issue[c] && issue_slot == S_LATE)     late_acc[c] <= '0;
-      else                                           late_acc[c] <= late_sum[c];
-      if (chip_issue[c] && issue_slot == S_RANGE)    range_acc[c] <= '0;
-      else                                           range_acc[c] <= range_sum[c];
-      if (chip_issue[c] && issue_slot == S_FULL)     discard_acc[c] <= '0;
-      else                                           discard_acc[c] <= discard_sum[c];
-      if (chip_issue[c] && issue_slot == S_OVERLOAD) overload_acc[c] <= '0;
-      else                                           overload_acc[c] <= overload_sum[c];
-      if (chip_issue[c] && issue_slot == S_CLUSTERED) clustered_acc[c] <= '0;
-      else                                            clustered_acc[c] <= clustered_sum[c];
-      if (chip_issue[c] && issue_slot == S_FULL)     full_acc[c] <= '0;
-      else                                           full_acc[c] <= full_sum[c];
-      if (chip_issue[c] && issue_slot == S_RESET)    reset_acc[c] <= '0;
-      else                                           reset_acc[c] <= reset_sum[c];
+      if (take[c*11 + int'(S_RECEIVED)])  arrived_acc[c] <= '0;
+      else                      arrived_acc[c] <= arrived_sum[c];
+      if (take[c*11 + int'(S_LATE)])      late_acc[c] <= '0;
+      else                      late_acc[c] <= late_sum[c];
+      if (take[c*11 + int'(S_RANGE)])     range_acc[c] <= '0;
+      else                      range_acc[c] <= range_sum[c];
+      if (take[c*11 + int'(S_FULL)])      discard_acc[c] <= '0;
+      else                      discard_acc[c] <= discard_sum[c];
+      if (take[c*11 + int'(S_OVERLOAD)])  overload_acc[c] <= '0;
+      else                      overload_acc[c] <= overload_sum[c];
+      if (take[c*11 + int'(S_CLUSTERED)]) clustered_acc[c] <= '0;
+      else                      clustered_acc[c] <= clustered_sum[c];
+      if (take[c*11 + int'(S_FULL)])      full_acc[c] <= '0;
+      else                      full_acc[c] <= full_sum[c];
+      if (take[c*11 + int'(S_RESET)])     reset_acc[c] <= '0;
+      else                      reset_acc[c] <= reset_sum[c];
     end
     for (int k = 0; k < 3; k++) begin
-      if (issue_valid && issue_group == MODULE_GROUP && issue_slot == 4'(k)) module_acc[k] <= '0;
-      else                                                                   module_acc[k] <= module_sum[k];
+      if (module_take[k]) module_acc[k] <= '0;
+      else                module_acc[k] <= module_sum[k];
     end
   end
 
@@ -225,6 +235,8 @@ module core_counters
     issue_group   = '0;
     issue_slot    = S_LINK_ERROR;
     issue_valid   = 1'b1;
+    take_group    = GROUPS'(1);
+    take_slot     = 11'(1) << S_LINK_ERROR;
     read_pending  = 1'b0;
     read_active   = 1'b0;
     clear_waiting = 1'b0;
@@ -243,14 +255,31 @@ module core_counters
   assign next_step  = (step == LAST_STEP) ? '0 : step + 1'b1;
   assign next_group = (step != LAST_STEP) ? issue_group : next_read ? read_index[7:4] : sweep_group;
 
+  logic [3:0] next_slot;
+  logic       next_valid;
+
+  assign next_slot  = (next_group == MODULE_GROUP) ? next_step : chip_slot(next_step);
+  assign next_valid = next_group != MODULE_GROUP || next_step < 4'd3;
+
   always_ff @(posedge clk) begin
-    issue_slot  <= (next_group == MODULE_GROUP) ? next_step : chip_slot(next_step);
-    issue_valid <= next_group != MODULE_GROUP || next_step < 4'd3;
+    issue_slot  <= next_slot;
+    issue_valid <= next_valid;
+    for (int g = 0; g < GROUPS; g++)
+      take_group[g] <= next_group == 4'(g);
+    for (int k = 0; k < 11; k++)
+      take_slot[k] <= next_valid && next_slot == 4'(k);
   end
   assign request_ready = !read_pending && !clear_waiting && !reply_valid;
 
   logic reply_now;
   logic [47:0] reply_data;
+  logic [15:0] group_held_now;
+
+  always_comb begin
+    group_held_now = '0;
+    for (int c = 0; c < CHIPS; c++)
+      group_held_now = group_held_now | (held_at_reset[c] & {16{take_group[c]}});
+  end
 
   always_ff @(posedge clk) begin
     if (request_valid && request_ready) begin
@@ -278,7 +307,7 @@ module core_counters
       if (issue_group != MODULE_GROUP) begin
         armed <= loss_pending[issue_group[2:0]];
         loss_pending[issue_group[2:0]] <= 1'b0;
-        group_held_at_reset <= held_at_reset[issue_group[2:0]];
+        group_held_at_reset <= group_held_now;
       end else begin
         armed <= 1'b0;
       end
@@ -313,13 +342,10 @@ module core_counters
   entry_t stored;
   initial for (int i = 0; i < 256; i++) memory[i] = '0;
 
-  logic [2:0]                   chip_a;
   logic [CHIPS-1:0][WORD_W-1:0] error_totals, lost_totals, attempt_totals;
   logic [W-1:0]                 delta_a;
   logic [W-1:0]      side_a;
   logic [WORD_W-1:0] total_a;
-
-  assign chip_a = issue_group[2:0];
 
   always_comb
     for (int c = 0; c < CHIPS; c++) begin
@@ -332,22 +358,20 @@ module core_counters
     delta_a = '0;
     side_a  = '0;
     total_a = '0;
-    if (issue_group == MODULE_GROUP) begin
-      delta_a = W'(module_sum[issue_slot[1:0]]);
-    end else begin
-      case (issue_slot)
-        S_RECEIVED:   delta_a = W'(arrived_sum[chip_a]);
-        S_LATE:       delta_a = W'(late_sum[chip_a]);
-        S_RANGE:      delta_a = W'(range_sum[chip_a]);
-        S_OVERLOAD:   delta_a = overload_sum[chip_a];
-        S_CLUSTERED:  delta_a = clustered_sum[chip_a];
-        S_FULL:       begin delta_a = full_sum[chip_a]; side_a = W'(discard_sum[chip_a]); end
-        S_RESET:      delta_a = reset_sum[chip_a];
-        S_LINK_ERROR: total_a = error_totals[chip_a];
-        S_LINK_LOST:  total_a = lost_totals[chip_a];
-        S_ATTEMPTS:   total_a = attempt_totals[chip_a];
-        default:      ;
-      endcase
+    for (int k = 0; k < 3; k++)
+      delta_a = delta_a | (W'(module_sum[k]) & {W{module_take[k]}});
+    for (int c = 0; c < CHIPS; c++) begin
+      delta_a = delta_a | (W'(arrived_sum[c]) & {W{take[c*11 + int'(S_RECEIVED)]}})
+                        | (W'(late_sum[c])    & {W{take[c*11 + int'(S_LATE)]}})
+                        | (W'(range_sum[c])   & {W{take[c*11 + int'(S_RANGE)]}})
+                        | (overload_sum[c]    & {W{take[c*11 + int'(S_OVERLOAD)]}})
+                        | (clustered_sum[c]   & {W{take[c*11 + int'(S_CLUSTERED)]}})
+                        | (full_sum[c]        & {W{take[c*11 + int'(S_FULL)]}})
+                        | (reset_sum[c]       & {W{take[c*11 + int'(S_RESET)]}});
+      side_a  = side_a  | (W'(discard_sum[c]) & {W{take[c*11 + int'(S_FULL)]}});
+      total_a = total_a | (error_totals[c]    & {WORD_W{take[c*11 + int'(S_LINK_ERROR)]}})
+                        | (lost_totals[c]     & {WORD_W{take[c*11 + int'(S_LINK_LOST)]}})
+                        | (attempt_totals[c]  & {WORD_W{take[c*11 + int'(S_ATTEMPTS)]}});
     end
   end
 

@@ -299,7 +299,6 @@ module register_file
   logic [8:0]  index;
   logic        counter_high;
   logic        is_lane_tap;
-  logic [3:0]  lane;
   logic        is_trim, is_delay, is_down;
   logic [2:0]  chip;
   logic        is_net;
@@ -310,6 +309,10 @@ module register_file
   // address, so BUS_SELECT starts from flops.
   logic        chip_counter_next, port_counter_next, module_counter_next;
   logic        lane_tap_next, trim_next, delay_next, down_next, net_next;
+
+  // one-hot element selects for the AND-OR read of the lane and chip arrays
+  logic [LANES-1:0] lane_select;
+  logic [CHIPS-1:0] delay_select, down_select;
 
   always_comb begin
     chip_counter_next   = bus_addr[15:10] == 6'b000100 && bus_addr[6:3] < 4'd9;
@@ -332,6 +335,12 @@ module register_file
       is_delay          <= delay_next;
       is_down           <= down_next;
       is_net            <= net_next;
+      for (int l = 0; l < LANES; l++)
+        lane_select[l] <= bus_addr[5:2] == 4'(l);
+      for (int c = 0; c < CHIPS; c++) begin
+        delay_select[c] <= bus_addr[6:2] == 5'(8 + c);
+        down_select[c]  <= bus_addr[6:2] == 5'(16 + c);
+      end
     end
   end
 
@@ -348,7 +357,6 @@ module register_file
     else
       index = {4'b1000, 5'(15 + address[5:3])};
 
-    lane         = address[5:2];
     chip         = address[4:2];
     port         = address[6];
     net_register = address[5:2];
@@ -368,19 +376,22 @@ module register_file
 
   assign is_array = is_lane_tap || is_trim || is_delay || is_down;
 
-  // The chip arrays sit at 0x0200, 0x0220 and 0x0240, so address[6:5] picks
-  // one of them without a compare.
   logic [31:0] lane_value, lane_value_q;
   logic [31:0] chip_value, chip_value_q;
   logic        pick_lane;
 
-  assign lane_value = {8'h00, 1'b0, window_last[lane], 1'b0, window_first[lane], 1'b0, lane_tap[lane]};
+  always_comb begin
+    lane_value = '0;
+    for (int l = 0; l < LANES; l++)
+      lane_value = lane_value | ({8'h00, 1'b0, window_last[l], 1'b0, window_first[l], 1'b0, lane_tap[l]}
+                                 & {32{lane_select[l]}});
+  end
 
   always_comb begin
-    if (address[6])
-      chip_value = down_time[chip];
-    else
-      chip_value = {delay_valid[chip], 3'b000, delay_wait[chip], delay_fine[chip]};
+    chip_value = '0;
+    for (int c = 0; c < CHIPS; c++)
+      chip_value = chip_value | (down_time[c] & {32{down_select[c]}})
+                              | ({delay_valid[c], 3'b000, delay_wait[c], delay_fine[c]} & {32{delay_select[c]}});
   end
 
   // both ports are selected here and the port in BUS_PICK
@@ -700,11 +711,12 @@ module register_file
     end
   end
 
+  assign store_write       = loading || (write_now && from_store);
+  assign store_write_index = loading ? load_index : store_index;
+  assign store_write_value = loading ? load_value : write_reply;
+
   always_ff @(posedge clk) begin
-    from_store        <= from_store_now;
-    store_write       <= loading || (write_now && from_store);
-    store_write_index <= loading ? load_index : store_index;
-    store_write_value <= loading ? load_value : write_reply;
+    from_store <= from_store_now;
     if (store_write)
       store[store_write_index] <= store_write_value;
     store_read  <= store[store_index];
@@ -855,7 +867,7 @@ module register_file
                 bus_state <= BUS_EXEC;
               end else begin
                 counter_read  <= 1'b1;
-                counter_index <= (outcome == OUT_ATTEMPTS) ? {2'b00, lane[3:1], ATTEMPTS_SLOT} : index_q;
+                counter_index <= (outcome == OUT_ATTEMPTS) ? {2'b00, address[5:3], ATTEMPTS_SLOT} : index_q;
                 bus_state     <= BUS_COUNTER;
               end
             end

@@ -30,11 +30,13 @@ module sys_counters #(
   localparam int SLOTS = 24;
 
   logic [4:0]                 sweep;
+  logic [SLOTS-1:0]           take;
   logic [SOURCES-1:0][W-1:0]  add_q;
   logic [SOURCES-1:0][W-1:0]  accumulator;
   logic [SLOTS-1:0][W-1:0]    sum;
   initial begin
     sweep       = '0;
+    take        = SLOTS'(1);
     accumulator = '0;
   end
 
@@ -47,10 +49,11 @@ module sys_counters #(
   always_ff @(posedge clk) begin
     add_q <= add;
     for (int s = 0; s < SOURCES; s++) begin
-      if (clear || sweep == 5'(s)) accumulator[s] <= '0;
-      else                          accumulator[s] <= sum[s];
+      if (clear || take[s]) accumulator[s] <= '0;
+      else                  accumulator[s] <= sum[s];
     end
     sweep <= (sweep == 5'(SLOTS - 1)) ? '0 : sweep + 1'b1;
+    take  <= {take[SLOTS-2:0], take[SLOTS-1]};
   end
 
   // ==========================================================================
@@ -93,7 +96,16 @@ module sys_counters #(
     memory_high[i] = '0;
   end
 
-  logic [2:0][W-1:0] part_b;
+  // The taken sum is an AND-OR over the one-hot take ring, which is cheaper
+  // than a multiplexer on the binary slot number.
+  logic [2:0][W-1:0] part_b, taken;
+
+  always_comb begin
+    taken = '0;
+    for (int s = 0; s < SOURCES; s++)
+      taken[s / 8] = taken[s / 8] | (sum[s] & {W{take[s]}});
+  end
+
   logic [W-1:0] delta_b;
   logic [4:0]   index_p, index_b, index_c, index_d;
   logic         zero_p, zero_b, zero_c, zero_d;
@@ -107,14 +119,13 @@ module sys_counters #(
 
   always_ff @(posedge clk) begin
     stored_p <= {memory_high[sweep], memory_low[sweep]};
-    for (int k = 0; k < 3; k++)
-      part_b[k] <= sum[k * 8 + int'(sweep[2:0])];
+    part_b <= taken;
     index_p  <= sweep;
     zero_p   <= sweep < 5'(SOURCES) && zero_pending[sweep];
     hit_p    <= read_pending && !read_request && read_slot == sweep;
 
     stored  <= stored_p;
-    delta_b <= part_b[index_p[4:3]];
+    delta_b <= part_b[0] | part_b[1] | part_b[2];
     index_b <= index_p;
     zero_b  <= zero_p;
     hit_b   <= hit_p;

@@ -65,6 +65,29 @@ module regs_smoke_tb;
   logic [1:0][3:0][1:0] link_error = '0, link_lost = '0;
   logic [1:0][3:0] train_attempt = '0;
 
+  // distinct status per lane and chip, so a wrong element select shows
+  bit wrong_tap = 0;
+  initial wrong_tap = $test$plusargs("wrong_tap");
+
+  logic [1:0][7:0][6:0] lane_tap, window_first, window_last;
+  logic [1:0][3:0][15:0] delay_fine;
+  logic [1:0][3:0][11:0] delay_wait;
+
+  always_comb
+    for (int side = 0; side < 2; side++) begin
+      for (int l = 0; l < 8; l++) begin
+        lane_tap[side][l]     = 7'(side * 8 + l + 1);
+        window_first[side][l] = 7'(side * 8 + l + 33);
+        window_last[side][l]  = 7'(side * 8 + l + 65);
+      end
+      for (int c = 0; c < 4; c++) begin
+        delay_fine[side][c] = 16'h1000 + 16'(side * 4 + c);
+        delay_wait[side][c] = 12'h200 + 12'(side * 4 + c);
+      end
+      // planted fault: lane 5 reports the tap of lane 6
+      if (wrong_tap) lane_tap[0][5] = 7'd7;
+    end
+
   ccu_regs #(.DRAIN_CYCLES(1640), .PULSE_SPACING(800)) dut (
     .clk_sys, .sys_rst, .bus_addr, .bus_wdata, .bus_write, .bus_read, .bus_rdata, .bus_status, .bus_ack,
     .chunk_timeout, .own_mac, .own_ip, .udp_ports, .dest_mac, .dest_ip, .dest_port,
@@ -82,8 +105,8 @@ module regs_smoke_tb;
     .join_window, .pileup_threshold,
     .clk_ref, .ref_rst, .shutter_d0, .shutter_d1, .reference_d0, .reference_d1,
     .clk_word, .word_rst, .prbs_request, .mode_done, .link_error, .link_lost, .train_attempt,
-    .chip_up ('0), .lane_aligned ('0), .lane_training ('0), .lane_tap ('0), .window_first ('0),
-    .window_last ('0), .delay_valid ('1), .delay_fine ('0), .delay_wait ('0),
+    .chip_up ('0), .lane_aligned ('0), .lane_training ('0), .lane_tap, .window_first,
+    .window_last, .delay_valid ('1), .delay_fine, .delay_wait,
     .word_train_dwell (), .word_loss_errors (), .word_loss_silence (), .word_calibration_toggle ()
   );
 
@@ -402,6 +425,16 @@ module regs_smoke_tb;
     expect_access(1, 16'h0108, 9, 3'h0, 32'd9, 1);
     expect_access(0, 16'h0108, 0, 3'h0, 32'd9, 1);
     expect_access(1, 16'h0008, 32'hA5A5_0001, 3'h0, 32'hA5A5_0001, 1);
+
+    // ---------------------------------------------------------------- status arrays
+    $display("%0t: status arrays", $realtime);
+    for (int l = 0; l < 16; l++) begin
+      access(0, 16'h0040 + 16'(4 * l), 0, data, status);
+      if (status != 0 || data[23:0] != {1'b0, 7'(l + 65), 1'b0, 7'(l + 33), 1'b0, 7'(l + 1)})
+        fail($sformatf("LANE_TAP %0d reads 0x%08h with status %0d", l, data, status));
+    end
+    for (int c = 0; c < 8; c++)
+      expect_access(0, 16'h0220 + 16'(4 * c), 0, 3'h0, {1'b1, 3'b000, 12'h200 + 12'(c), 16'h1000 + 16'(c)}, 1);
 
     // ---------------------------------------------------------------- counters under resets
     $display("%0t: counters under resets", $realtime);
