@@ -71,6 +71,7 @@ record_accepted, record_dropped,          in      clk_core    module counter eve
 marker_written
 chip_down[7:0], release_time[7:0]         in      clk_core    chip state and sorter release points
 pipeline_empty                            in      clk_core    engines, merger, divider empty, close marker written
+merge_protocol_error                      in      clk_core    seam merger protocol error level (SHUTTER_STATUS bit 5)
 module_time[47:0]                         out     clk_core    module time in fine bins
 shutter_open, record_time[47:0]           out     clk_core    frame state and the time for markers
 close_valid, close_time[31:0]             out     clk_core    last close for the sorters
@@ -102,17 +103,25 @@ The time to the acknowledge is given below.
 Access                                            clk_sys cycles
 ================================================  ========================
 register read or write                            5
-port or record-path counter LOW read              10 to 34
+port or record-path counter LOW read              11 to 35
 per-chip or record counter LOW read, LANE_TAP     about 20 to 70
 counter read during a counter clear               waits for the clear, up to about 250
 COMMAND that sends a shutter or calibration step  7 plus the clk_ref handshake, about 15
+first access after a clk_sys reset                up to 264
 ================================================  ========================
 
-The read value is taken in two registered steps. The address first selects
-one value in each of three groups (the per-lane and per-chip arrays, the
-network block of the addressed port, and the remaining map registers), and
-the next cycle picks the group. The status code and the write reply are
-settled in the same first step.
+Every setting that the host writes is also written to a block RAM copy of
+256 words, at index {address[10:8], address[6:2]}, and is read back from
+there. The copy has no reset. After every clk_sys reset the register file
+rewrites all 256 words with the reset values, and a request waits in
+BUS_SELECT until that has finished. The other registers are read in two
+registered steps. The address first selects one value in each of three
+groups (the per-lane and per-chip status arrays, the status of the
+addressed port, and the remaining map registers), and the next cycle picks
+the group. The arrays are read as an AND-OR over one-hot element selects
+that are registered with the address. The status code, the write reply and
+the busy check of a write are settled before BUS_EXEC, so each load enable
+of a setting comes from two flops.
 
 The map is the one of the specification. The unit adds one register that
 the specification leaves open, listed below.
@@ -156,6 +165,11 @@ core_counters  clk_core  99       per-chip counters, training attempts, hits in 
                                   records accepted, records dropped, markers
 sys_counters   clk_sys   21       port counters, records reset, chunks written and read
 =============  ========  =======  ==========================================================
+
+The clk_core store takes two EBR. The clk_sys store keeps bits [35:0] in
+one EBR and bits [47:36] in distributed RAM. In both stores the source
+taken in a cycle is marked by one-hot flops, and the taken sum is formed as
+an AND-OR over the sources instead of a multiplexer on the slot number.
 
 The link errors, link losses and training attempts of each chip arise in
 the word clocks. Each side keeps a 10-bit running total per chip and
@@ -213,8 +227,8 @@ without reset, so a reply that a clk_sys reset left behind never answers a
 later request.
 
 The clk_sys store is swept over 24 slots in three groups of eight, one
-slot per cycle. The taken sum is picked within its group in the cycle of
-the take and between the groups one cycle later. A LOW read of a clk_sys
+slot per cycle, by a one-hot take ring. The taken sum is formed within its
+group in the cycle of the take and across the groups one cycle later. A LOW read of a clk_sys
 counter waits until the sweep reaches its entry, at most 24 cycles, and
 returns the value written there.
 
@@ -278,6 +292,7 @@ Bit                   Set while
 2 calibration busy    calibration pulses remain in clk_ref
 3 clear pending       a counter clear waits or runs
 4 frame draining      a close was sent and clk_core has not finished draining
+5 protocol error      merge_protocol_error is high, through two flops
 ====================  =======================================================================
 
 5.2 Line and times
@@ -390,7 +405,7 @@ clk_ref           clk_core          frame events with O and T_close         hand
 clk_ref           clk_core          module time, Gray count                 sync_bits
 clk_core          clk_ref           module time restart                     handshake_xfer
 clk_ref           clk_sys           shutter line, calibration busy          sync_bits
-clk_core          clk_sys           draining                                sync_bits
+clk_core          clk_sys           draining, merger protocol error         sync_bits
 clk_core          clk_sys           DOWN_TIME, degraded, offset valid       handshake_xfer
 clk_sys           clk_core          join window, pile-up, offset terms      handshake_xfer x 3
 none              clk_sys           PLL A and PLL B lock                    sync_bits

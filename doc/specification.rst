@@ -533,7 +533,8 @@ Address  Name            Type  Reset        Content
                                             bit 2 calibration start, bit 3 counter clear
 0x0014   SHUTTER_STATUS  R     0            bit 0 shutter open, bit 1 open pending, bit 2 calibration
                                             busy, bit 3 counter clear pending, bit 4 frame draining,
-                                            [31:16] frame number, counts shutter openings, wraps
+                                            bit 5 merger protocol error, [31:16] frame number, counts
+                                            shutter openings, wraps
 0x0018   CHIP_RESET      RW    0            bit c set holds chip_rst_n[c] low
 0x001C   DOMAIN_RESET    W     0            write 1 to pulse a domain reset: bit 0 clk_word_left, bit 1
                                             clk_word_right, bit 2 clk_core, bit 3 clk_ref, bit 4

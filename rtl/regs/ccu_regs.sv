@@ -79,6 +79,7 @@ module ccu_regs
   input  logic [CHIPS-1:0]                chip_down,
   input  logic [CHIPS-1:0][TIME_W-1:0]    release_time,
   input  logic                            pipeline_empty,
+  input  logic                            merge_protocol_error,
 
   output logic [MTIME_W-1:0]              module_time,
   output logic                            shutter_open,
@@ -445,11 +446,13 @@ module ccu_regs
   logic core_draining_level;
   assign core_draining_level = core_draining | core_rst;
 
-  sync_bits #(.WIDTH(1)) draining_sync (
+  logic sys_protocol_error;
+
+  sync_bits #(.WIDTH(2)) draining_sync (
     .clk (clk_sys),
     .rst (sys_rst),
-    .in  (core_draining_level),
-    .out (sys_draining)
+    .in  ({core_draining_level, merge_protocol_error}),
+    .out ({sys_draining, sys_protocol_error})
   );
 
   logic sys_shutter_line, sys_calibration_busy;
@@ -628,6 +631,7 @@ module ccu_regs
     .shutter_line       (sys_shutter_line),
     .calibration_busy   (sys_calibration_busy),
     .core_draining      (sys_draining),
+    .protocol_error     (sys_protocol_error),
     .command_open       (command_open),
     .command_close      (command_close),
     .command_calibrate  (command_calibrate),

@@ -282,16 +282,6 @@ module core_counters
   end
 
   always_ff @(posedge clk) begin
-    if (request_valid && request_ready) begin
-      if (request_clear) begin
-        clear_waiting <= 1'b1;
-        zero_pending  <= '1;
-      end else begin
-        read_pending <= 1'b1;
-        read_index   <= request_index;
-      end
-    end
-
     // a group starts at step 0
     step        <= next_step;
     issue_group <= next_group;
@@ -314,6 +304,18 @@ module core_counters
     end
     if (rst)
       loss_pending <= '1;
+
+    // A clear taken at step 0 must also mark the group being started, so it
+    // comes after the step-0 update and that group is zeroed a pass later.
+    if (request_valid && request_ready) begin
+      if (request_clear) begin
+        clear_waiting <= 1'b1;
+        zero_pending  <= '1;
+      end else begin
+        read_pending <= 1'b1;
+        read_index   <= request_index;
+      end
+    end
 
     if (reply_now) begin
       read_pending <= 1'b0;

@@ -67,6 +67,7 @@ module register_file
   input  logic                      shutter_line,
   input  logic                      calibration_busy,
   input  logic                      core_draining,
+  input  logic                      protocol_error,
   output logic                      command_open,
   output logic                      command_close,
   output logic                      command_calibrate,
@@ -241,7 +242,10 @@ module register_file
     end
   end
 
-  assign counter_clear = clear_pending && !clear_started && idle && !counter_clear_busy;
+  // counter_clear is a one-cycle pulse from a flop, because it fans out to
+  // every accumulator of the clk_sys store
+  always_ff @(posedge clk)
+    counter_clear <= !rst && clear_pending && !clear_started && !counter_clear && idle && !counter_clear_busy;
 
   // ==========================================================================
   // Settings
@@ -426,7 +430,7 @@ module register_file
         K_VERSION:        map_value = VERSION;
         K_SCRATCH:        writable_now = 1'b1;
         K_COMMAND:        writable_now = 1'b1;
-        K_SHUTTER_STATUS: map_value = {frame_number, 11'h000, draining, clear_pending,
+        K_SHUTTER_STATUS: map_value = {frame_number, 10'h000, protocol_error, draining, clear_pending,
                                        calibration_busy, open_pending, shutter_line};
         K_CHIP_RESET:     writable_now = 1'b1;
         K_DOMAIN_RESET:   writable_now = 1'b1;
@@ -506,8 +510,8 @@ module register_file
     OUT_WRITE
   } outcome_t;
 
-  outcome_t    outcome_now, outcome;
-  logic [2:0]  outcome_status_now, outcome_status;
+  outcome_t    outcome_now, outcome_first, outcome;
+  logic [2:0]  outcome_status_now, status_first, outcome_status;
   logic [31:0] write_value_now, write_value;
   logic        write_clears_now, write_clears;
   logic        write_starts_now, write_starts;
@@ -535,9 +539,6 @@ module register_file
     end else if (!writable_now) begin
       outcome_now        = OUT_VALUE;
       outcome_status_now = ST_READ_ONLY;
-    end else if (!in_range_now) begin
-      outcome_now        = OUT_VALUE;
-      outcome_status_now = ST_BAD_VALUE;
     end else begin
       outcome_now = OUT_WRITE;
     end
@@ -573,9 +574,20 @@ module register_file
 
   logic [31:0] write_reply;
 
+  // the range check joins the outcome a cycle later, in BUS_PICK
   always_ff @(posedge clk) begin
-    outcome        <= outcome_now;
-    outcome_status <= outcome_status_now;
+    if (outcome_first == OUT_WRITE && !in_range) begin
+      outcome        <= OUT_VALUE;
+      outcome_status <= ST_BAD_VALUE;
+    end else begin
+      outcome        <= outcome_first;
+      outcome_status <= status_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    outcome_first  <= outcome_now;
+    status_first   <= outcome_status_now;
     write_value    <= write_value_now;
     write_clears   <= write_clears_now;
     write_starts   <= write_starts_now;
@@ -610,7 +622,7 @@ module register_file
   always_ff @(posedge clk) begin
     if (bus_state == BUS_PICK)
       write_blocked <= (idle_only && !idle_q) || (write_spi && spi_busy_q) || (write_mdio && mdio_busy_q[port]);
-    write_now <= bus_state == BUS_PICK && outcome == OUT_WRITE &&
+    write_now <= bus_state == BUS_PICK && outcome_first == OUT_WRITE && in_range &&
                  !((idle_only && !idle_q) || (write_spi && spi_busy_q) || (write_mdio && mdio_busy_q[port]));
   end
 

@@ -615,6 +615,7 @@ module ccu_core
     .chip_down               (chip_down),
     .release_time            (release_time),
     .pipeline_empty          (pipeline_empty),
+    .merge_protocol_error    (protocol_error),
     .module_time             (module_time),
     .shutter_open            (shutter_open),
     .record_time             (record_time),

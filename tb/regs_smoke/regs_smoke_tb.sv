@@ -50,6 +50,7 @@ module regs_smoke_tb;
   logic [7:0]  chip_down = '0;
   logic [7:0][31:0] release_time = '0;
   logic        pipeline_empty = 1;
+  logic        merge_protocol_error = 0;
 
   logic [47:0] module_time, record_time;
   logic        shutter_open, close_valid;
@@ -100,7 +101,7 @@ module regs_smoke_tb;
     .lane_discard_count, .count_overload_add (overload_add), .count_accepted_add (accepted_add),
     .count_clustered_add (clustered_add), .count_buffer_full_add (buffer_full_add),
     .count_reset_add (reset_add), .record_accepted, .record_dropped, .marker_written,
-    .chip_down, .release_time, .pipeline_empty,
+    .chip_down, .release_time, .pipeline_empty, .merge_protocol_error,
     .module_time, .shutter_open, .record_time, .close_valid, .close_time, .chip_offset, .offset_valid,
     .join_window, .pileup_threshold,
     .clk_ref, .ref_rst, .shutter_d0, .shutter_d1, .reference_d0, .reference_d1,
@@ -425,6 +426,19 @@ module regs_smoke_tb;
     expect_access(1, 16'h0108, 9, 3'h0, 32'd9, 1);
     expect_access(0, 16'h0108, 0, 3'h0, 32'd9, 1);
     expect_access(1, 16'h0008, 32'hA5A5_0001, 3'h0, 32'hA5A5_0001, 1);
+
+    // ---------------------------------------------------------------- merger protocol error
+    access(0, 16'h0014, 0, data, status);
+    if (data[5]) fail("SHUTTER_STATUS bit 5 set without a protocol error");
+    // planted fault: the level never rises
+    if (!$test$plusargs("quiet_merger")) begin
+      @(posedge clk_core) merge_protocol_error <= 1;
+    end
+    #100;
+    access(0, 16'h0014, 0, data, status);
+    if (!data[5]) fail("SHUTTER_STATUS bit 5 clear with the protocol error level high");
+    @(posedge clk_core) merge_protocol_error <= 0;
+    #100;
 
     // ---------------------------------------------------------------- status arrays
     $display("%0t: status arrays", $realtime);
