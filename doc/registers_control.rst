@@ -422,17 +422,31 @@ in mid-traffic. Because the sorter holds every hit for at least 20 us, the
 model lets no hit leave within 4 us after a clk_core reset. After the drain
 it compares all 72 chip counters, the port counters and two record counters
 with the model and checks BALANCE. It reads ID in the first cycle after the
-clk_sys reset, clears the counters, opens, closes and reopens the shutter
-with one chip down and checks the 20.5 us gap and the hold on the sorter
-release points, counts the eight calibration pulses and decodes a MODE
-frame and a host frame. The case tests/cases/regs/smoke_miscount.args adds
-hits that the model does not expect, and the test must fail on it.
+clk_sys reset and then every stored setting, which must be back at its reset
+value, together with the network outputs. It writes and reads back an
+offset trim and the network registers of port 1, reads every LANE_TAP and
+MEASURED_DELAY against distinct values per lane and chip, and follows
+merge_protocol_error in SHUTTER_STATUS bit 5. It clears the counters, opens,
+closes and reopens the shutter with one chip down and checks the 20.5 us
+gap and the hold on the sorter release points, counts the eight calibration
+pulses and decodes a MODE frame and a host frame.
+
+Each case below plants one fault, and the test must fail on it.
+
+==============================  ============================================================
+Case (tests/cases/regs/)        Fault
+==============================  ============================================================
+smoke_miscount.args             hits that the model does not expect
+smoke_skip_reload.args          the settings copy is not rewritten after the clk_sys reset
+smoke_wrong_tap.args            lane 5 reports the tap of lane 6
+smoke_quiet_merger.args         the protocol error level never rises
+==============================  ============================================================
 
 The following are not covered by the smoke test: resets of clk_ref and
 clk_word_right, a reset of clk_sys during a counter clear or a counter read,
-counter reads during a clear, a second clk_core reset before the loss of
-the first is taken, the 48-bit carry of a counter, MDIO and network register
-writes and their replies, and the offsets. A clk_core reset in an open frame
+counter reads during a clear, a clear taken in every phase of the clk_core
+sweep, a second clk_core reset before the loss of the first is taken, the
+48-bit carry of a counter, MDIO, DOWN_TIME and the offsets. A clk_core reset in an open frame
 is checked only by the top-level scenario test-top-reset-core.
 
 10 Open Points

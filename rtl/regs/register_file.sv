@@ -372,7 +372,6 @@ module register_file
   logic [31:0] net_value, map_value;
   logic [6:0]  map_key;
   logic [31:0] map_value_q;
-  logic        known_now, writable_now;
   logic        is_array;
   logic        pick_array, pick_net;
   logic [31:0] value_now, value;
@@ -412,49 +411,58 @@ module register_file
 
   assign net_value = port_value_q[port];
 
-  always_ff @(posedge clk)
-    if (bus_state == BUS_IDLE)
-      map_key <= {bus_addr[15:10] == 6'd0 && bus_addr[7:6] == 2'd0, bus_addr[9:8], bus_addr[5:2]};
+  // known and writable are decoded from bus_addr and registered with it, so
+  // the outcome in BUS_SELECT starts from flops
+  logic [6:0] key_next;
+  logic       known_next, writable_next;
+  logic       known, writable;
+
+  assign key_next = {bus_addr[15:10] == 6'd0 && bus_addr[7:6] == 2'd0, bus_addr[9:8], bus_addr[5:2]};
 
   always_comb begin
-    map_value    = '0;
-    known_now    = 1'b1;
-    writable_now = 1'b0;
-    if (is_array) begin
-      writable_now = is_trim;
-    end else if (is_net) begin
-      writable_now = net_register != 4'h9;
+    known_next    = 1'b1;
+    writable_next = 1'b0;
+    if (lane_tap_next || trim_next || delay_next || down_next) begin
+      writable_next = trim_next;
+    end else if (net_next) begin
+      writable_next = bus_addr[5:2] != 4'h9;
     end else begin
-      case (map_key)
-        K_ID:             map_value = ID_VALUE;
-        K_VERSION:        map_value = VERSION;
-        K_SCRATCH:        writable_now = 1'b1;
-        K_COMMAND:        writable_now = 1'b1;
-        K_SHUTTER_STATUS: map_value = {frame_number, 10'h000, protocol_error, draining, clear_pending,
-                                       calibration_busy, open_pending, shutter_line};
-        K_CHIP_RESET:     writable_now = 1'b1;
-        K_DOMAIN_RESET:   writable_now = 1'b1;
-        K_LANE_ALIGNED:   map_value = {16'h0000, lane_aligned};
-        K_LANE_TRAINING:  map_value = {16'h0000, lane_training};
-        K_CHIP_STATUS:    map_value = {8'h00, offset_valid, degraded, chip_up};
-        K_CLOCK_STATUS:   begin
-                            map_value    = {26'h0, rx_clock_running, b_lost, a_lost, pll_b_locked, pll_a_locked};
-                            writable_now = 1'b1;
-                          end
-        K_CHIP_SPI:       begin map_value = {spi_busy, 23'h0, spi_data}; writable_now = 1'b1; end
-        K_BALANCE:        map_value = {24'h0, balanced};
-        K_JOIN_WINDOW:    writable_now = 1'b1;
-        K_TRAIN_DWELL:    writable_now = 1'b1;
-        K_LOSS_ERRORS:    writable_now = 1'b1;
-        K_LOSS_SILENCE:   writable_now = 1'b1;
-        K_PILEUP:         writable_now = 1'b1;
-        K_CHUNK_TIMEOUT:  writable_now = 1'b1;
-        K_RING_LEVEL:     map_value = {16'h0, ring_level};
-        K_RING_PEAK:      map_value = {16'h0, ring_peak};
-        K_SDRAM_STATUS:   map_value = {28'h0, record_fifo_full, full_seen, ring_full, sdram_ready};
-        default:          known_now = 1'b0;
+      case (key_next)
+        K_SCRATCH, K_COMMAND, K_CHIP_RESET, K_DOMAIN_RESET, K_CLOCK_STATUS, K_CHIP_SPI,
+        K_JOIN_WINDOW, K_TRAIN_DWELL, K_LOSS_ERRORS, K_LOSS_SILENCE, K_PILEUP,
+        K_CHUNK_TIMEOUT:  writable_next = 1'b1;
+        K_ID, K_VERSION, K_SHUTTER_STATUS, K_LANE_ALIGNED, K_LANE_TRAINING, K_CHIP_STATUS,
+        K_BALANCE, K_RING_LEVEL, K_RING_PEAK, K_SDRAM_STATUS: ;
+        default:          known_next = 1'b0;
       endcase
     end
+  end
+
+  always_ff @(posedge clk)
+    if (bus_state == BUS_IDLE) begin
+      map_key  <= key_next;
+      known    <= known_next;
+      writable <= writable_next;
+    end
+
+  always_comb begin
+    map_value = '0;
+    case (map_key)
+      K_ID:             map_value = ID_VALUE;
+      K_VERSION:        map_value = VERSION;
+      K_SHUTTER_STATUS: map_value = {frame_number, 10'h000, protocol_error, draining, clear_pending,
+                                     calibration_busy, open_pending, shutter_line};
+      K_LANE_ALIGNED:   map_value = {16'h0000, lane_aligned};
+      K_LANE_TRAINING:  map_value = {16'h0000, lane_training};
+      K_CHIP_STATUS:    map_value = {8'h00, offset_valid, degraded, chip_up};
+      K_CLOCK_STATUS:   map_value = {26'h0, rx_clock_running, b_lost, a_lost, pll_b_locked, pll_a_locked};
+      K_CHIP_SPI:       map_value = {spi_busy, 23'h0, spi_data};
+      K_BALANCE:        map_value = {24'h0, balanced};
+      K_RING_LEVEL:     map_value = {16'h0, ring_level};
+      K_RING_PEAK:      map_value = {16'h0, ring_peak};
+      K_SDRAM_STATUS:   map_value = {28'h0, record_fifo_full, full_seen, ring_full, sdram_ready};
+      default:          ;
+    endcase
   end
 
   assign value_now = pick_lane ? lane_value_q : pick_array ? chip_value_q : pick_net ? net_value : map_value_q;
@@ -531,12 +539,12 @@ module register_file
       else              outcome_now = OUT_COUNTER;
     end else if (is_lane_tap && !writing) begin
       outcome_now = OUT_ATTEMPTS;
-    end else if (!known_now) begin
+    end else if (!known) begin
       outcome_now        = OUT_ZERO;
       outcome_status_now = ST_NO_REGISTER;
     end else if (!writing) begin
       outcome_now = OUT_VALUE;
-    end else if (!writable_now) begin
+    end else if (!writable) begin
       outcome_now        = OUT_VALUE;
       outcome_status_now = ST_READ_ONLY;
     end else begin
@@ -893,8 +901,7 @@ module register_file
                   status <= ST_BUSY;
                 else if (data[2])
                   calibration_toggle <= ~calibration_toggle;
-                if (issue_open || issue_close || issue_calibrate)
-                  bus_state <= BUS_COMMAND;
+                bus_state <= BUS_COMMAND;
               end
             end
             default: ;
@@ -911,7 +918,8 @@ module register_file
           bus_state <= BUS_DONE;
         end
 
-        // the reply waits until clk_ref has taken the command
+        // The reply waits until clk_ref has taken the command. A COMMAND
+        // write that issued nothing passes here after one cycle.
         BUS_COMMAND: if (!command_valid)
           bus_state <= BUS_DONE;
 
