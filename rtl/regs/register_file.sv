@@ -67,6 +67,7 @@ module register_file
   input  logic                      shutter_line,
   input  logic                      calibration_busy,
   input  logic                      core_draining,
+  input  logic                      protocol_error,
   output logic                      command_open,
   output logic                      command_close,
   output logic                      command_calibrate,
@@ -241,7 +242,10 @@ module register_file
     end
   end
 
-  assign counter_clear = clear_pending && !clear_started && idle && !counter_clear_busy;
+  // counter_clear is a one-cycle pulse from a flop, because it fans out to
+  // every accumulator of the clk_sys store
+  always_ff @(posedge clk)
+    counter_clear <= !rst && clear_pending && !clear_started && !counter_clear && idle && !counter_clear_busy;
 
   // ==========================================================================
   // Settings
@@ -299,7 +303,6 @@ module register_file
   logic [8:0]  index;
   logic        counter_high;
   logic        is_lane_tap;
-  logic [3:0]  lane;
   logic        is_trim, is_delay, is_down;
   logic [2:0]  chip;
   logic        is_net;
@@ -310,6 +313,10 @@ module register_file
   // address, so BUS_SELECT starts from flops.
   logic        chip_counter_next, port_counter_next, module_counter_next;
   logic        lane_tap_next, trim_next, delay_next, down_next, net_next;
+
+  // one-hot element selects for the AND-OR read of the lane and chip arrays
+  logic [LANES-1:0] lane_select;
+  logic [CHIPS-1:0] delay_select, down_select;
 
   always_comb begin
     chip_counter_next   = bus_addr[15:10] == 6'b000100 && bus_addr[6:3] < 4'd9;
@@ -332,6 +339,12 @@ module register_file
       is_delay          <= delay_next;
       is_down           <= down_next;
       is_net            <= net_next;
+      for (int l = 0; l < LANES; l++)
+        lane_select[l] <= bus_addr[5:2] == 4'(l);
+      for (int c = 0; c < CHIPS; c++) begin
+        delay_select[c] <= bus_addr[6:2] == 5'(8 + c);
+        down_select[c]  <= bus_addr[6:2] == 5'(16 + c);
+      end
     end
   end
 
@@ -348,7 +361,6 @@ module register_file
     else
       index = {4'b1000, 5'(15 + address[5:3])};
 
-    lane         = address[5:2];
     chip         = address[4:2];
     port         = address[6];
     net_register = address[5:2];
@@ -360,7 +372,6 @@ module register_file
   logic [31:0] net_value, map_value;
   logic [6:0]  map_key;
   logic [31:0] map_value_q;
-  logic        known_now, writable_now;
   logic        is_array;
   logic        pick_array, pick_net;
   logic [31:0] value_now, value;
@@ -368,19 +379,22 @@ module register_file
 
   assign is_array = is_lane_tap || is_trim || is_delay || is_down;
 
-  // The chip arrays sit at 0x0200, 0x0220 and 0x0240, so address[6:5] picks
-  // one of them without a compare.
   logic [31:0] lane_value, lane_value_q;
   logic [31:0] chip_value, chip_value_q;
   logic        pick_lane;
 
-  assign lane_value = {8'h00, 1'b0, window_last[lane], 1'b0, window_first[lane], 1'b0, lane_tap[lane]};
+  always_comb begin
+    lane_value = '0;
+    for (int l = 0; l < LANES; l++)
+      lane_value = lane_value | ({8'h00, 1'b0, window_last[l], 1'b0, window_first[l], 1'b0, lane_tap[l]}
+                                 & {32{lane_select[l]}});
+  end
 
   always_comb begin
-    if (address[6])
-      chip_value = down_time[chip];
-    else
-      chip_value = {delay_valid[chip], 3'b000, delay_wait[chip], delay_fine[chip]};
+    chip_value = '0;
+    for (int c = 0; c < CHIPS; c++)
+      chip_value = chip_value | (down_time[c] & {32{down_select[c]}})
+                              | ({delay_valid[c], 3'b000, delay_wait[c], delay_fine[c]} & {32{delay_select[c]}});
   end
 
   // both ports are selected here and the port in BUS_PICK
@@ -397,49 +411,58 @@ module register_file
 
   assign net_value = port_value_q[port];
 
-  always_ff @(posedge clk)
-    if (bus_state == BUS_IDLE)
-      map_key <= {bus_addr[15:10] == 6'd0 && bus_addr[7:6] == 2'd0, bus_addr[9:8], bus_addr[5:2]};
+  // known and writable are decoded from bus_addr and registered with it, so
+  // the outcome in BUS_SELECT starts from flops
+  logic [6:0] key_next;
+  logic       known_next, writable_next;
+  logic       known, writable;
+
+  assign key_next = {bus_addr[15:10] == 6'd0 && bus_addr[7:6] == 2'd0, bus_addr[9:8], bus_addr[5:2]};
 
   always_comb begin
-    map_value    = '0;
-    known_now    = 1'b1;
-    writable_now = 1'b0;
-    if (is_array) begin
-      writable_now = is_trim;
-    end else if (is_net) begin
-      writable_now = net_register != 4'h9;
+    known_next    = 1'b1;
+    writable_next = 1'b0;
+    if (lane_tap_next || trim_next || delay_next || down_next) begin
+      writable_next = trim_next;
+    end else if (net_next) begin
+      writable_next = bus_addr[5:2] != 4'h9;
     end else begin
-      case (map_key)
-        K_ID:             map_value = ID_VALUE;
-        K_VERSION:        map_value = VERSION;
-        K_SCRATCH:        writable_now = 1'b1;
-        K_COMMAND:        writable_now = 1'b1;
-        K_SHUTTER_STATUS: map_value = {frame_number, 11'h000, draining, clear_pending,
-                                       calibration_busy, open_pending, shutter_line};
-        K_CHIP_RESET:     writable_now = 1'b1;
-        K_DOMAIN_RESET:   writable_now = 1'b1;
-        K_LANE_ALIGNED:   map_value = {16'h0000, lane_aligned};
-        K_LANE_TRAINING:  map_value = {16'h0000, lane_training};
-        K_CHIP_STATUS:    map_value = {8'h00, offset_valid, degraded, chip_up};
-        K_CLOCK_STATUS:   begin
-                            map_value    = {26'h0, rx_clock_running, b_lost, a_lost, pll_b_locked, pll_a_locked};
-                            writable_now = 1'b1;
-                          end
-        K_CHIP_SPI:       begin map_value = {spi_busy, 23'h0, spi_data}; writable_now = 1'b1; end
-        K_BALANCE:        map_value = {24'h0, balanced};
-        K_JOIN_WINDOW:    writable_now = 1'b1;
-        K_TRAIN_DWELL:    writable_now = 1'b1;
-        K_LOSS_ERRORS:    writable_now = 1'b1;
-        K_LOSS_SILENCE:   writable_now = 1'b1;
-        K_PILEUP:         writable_now = 1'b1;
-        K_CHUNK_TIMEOUT:  writable_now = 1'b1;
-        K_RING_LEVEL:     map_value = {16'h0, ring_level};
-        K_RING_PEAK:      map_value = {16'h0, ring_peak};
-        K_SDRAM_STATUS:   map_value = {28'h0, record_fifo_full, full_seen, ring_full, sdram_ready};
-        default:          known_now = 1'b0;
+      case (key_next)
+        K_SCRATCH, K_COMMAND, K_CHIP_RESET, K_DOMAIN_RESET, K_CLOCK_STATUS, K_CHIP_SPI,
+        K_JOIN_WINDOW, K_TRAIN_DWELL, K_LOSS_ERRORS, K_LOSS_SILENCE, K_PILEUP,
+        K_CHUNK_TIMEOUT:  writable_next = 1'b1;
+        K_ID, K_VERSION, K_SHUTTER_STATUS, K_LANE_ALIGNED, K_LANE_TRAINING, K_CHIP_STATUS,
+        K_BALANCE, K_RING_LEVEL, K_RING_PEAK, K_SDRAM_STATUS: ;
+        default:          known_next = 1'b0;
       endcase
     end
+  end
+
+  always_ff @(posedge clk)
+    if (bus_state == BUS_IDLE) begin
+      map_key  <= key_next;
+      known    <= known_next;
+      writable <= writable_next;
+    end
+
+  always_comb begin
+    map_value = '0;
+    case (map_key)
+      K_ID:             map_value = ID_VALUE;
+      K_VERSION:        map_value = VERSION;
+      K_SHUTTER_STATUS: map_value = {frame_number, 10'h000, protocol_error, draining, clear_pending,
+                                     calibration_busy, open_pending, shutter_line};
+      K_LANE_ALIGNED:   map_value = {16'h0000, lane_aligned};
+      K_LANE_TRAINING:  map_value = {16'h0000, lane_training};
+      K_CHIP_STATUS:    map_value = {8'h00, offset_valid, degraded, chip_up};
+      K_CLOCK_STATUS:   map_value = {26'h0, rx_clock_running, b_lost, a_lost, pll_b_locked, pll_a_locked};
+      K_CHIP_SPI:       map_value = {spi_busy, 23'h0, spi_data};
+      K_BALANCE:        map_value = {24'h0, balanced};
+      K_RING_LEVEL:     map_value = {16'h0, ring_level};
+      K_RING_PEAK:      map_value = {16'h0, ring_peak};
+      K_SDRAM_STATUS:   map_value = {28'h0, record_fifo_full, full_seen, ring_full, sdram_ready};
+      default:          ;
+    endcase
   end
 
   assign value_now = pick_lane ? lane_value_q : pick_array ? chip_value_q : pick_net ? net_value : map_value_q;
@@ -495,8 +518,8 @@ module register_file
     OUT_WRITE
   } outcome_t;
 
-  outcome_t    outcome_now, outcome;
-  logic [2:0]  outcome_status_now, outcome_status;
+  outcome_t    outcome_now, outcome_first, outcome;
+  logic [2:0]  outcome_status_now, status_first, outcome_status;
   logic [31:0] write_value_now, write_value;
   logic        write_clears_now, write_clears;
   logic        write_starts_now, write_starts;
@@ -516,17 +539,14 @@ module register_file
       else              outcome_now = OUT_COUNTER;
     end else if (is_lane_tap && !writing) begin
       outcome_now = OUT_ATTEMPTS;
-    end else if (!known_now) begin
+    end else if (!known) begin
       outcome_now        = OUT_ZERO;
       outcome_status_now = ST_NO_REGISTER;
     end else if (!writing) begin
       outcome_now = OUT_VALUE;
-    end else if (!writable_now) begin
+    end else if (!writable) begin
       outcome_now        = OUT_VALUE;
       outcome_status_now = ST_READ_ONLY;
-    end else if (!in_range_now) begin
-      outcome_now        = OUT_VALUE;
-      outcome_status_now = ST_BAD_VALUE;
     end else begin
       outcome_now = OUT_WRITE;
     end
@@ -562,9 +582,20 @@ module register_file
 
   logic [31:0] write_reply;
 
+  // the range check joins the outcome a cycle later, in BUS_PICK
   always_ff @(posedge clk) begin
-    outcome        <= outcome_now;
-    outcome_status <= outcome_status_now;
+    if (outcome_first == OUT_WRITE && !in_range) begin
+      outcome        <= OUT_VALUE;
+      outcome_status <= ST_BAD_VALUE;
+    end else begin
+      outcome        <= outcome_first;
+      outcome_status <= status_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    outcome_first  <= outcome_now;
+    status_first   <= outcome_status_now;
     write_value    <= write_value_now;
     write_clears   <= write_clears_now;
     write_starts   <= write_starts_now;
@@ -599,7 +630,7 @@ module register_file
   always_ff @(posedge clk) begin
     if (bus_state == BUS_PICK)
       write_blocked <= (idle_only && !idle_q) || (write_spi && spi_busy_q) || (write_mdio && mdio_busy_q[port]);
-    write_now <= bus_state == BUS_PICK && outcome == OUT_WRITE &&
+    write_now <= bus_state == BUS_PICK && outcome_first == OUT_WRITE && in_range &&
                  !((idle_only && !idle_q) || (write_spi && spi_busy_q) || (write_mdio && mdio_busy_q[port]));
   end
 
@@ -700,11 +731,12 @@ module register_file
     end
   end
 
+  assign store_write       = loading || (write_now && from_store);
+  assign store_write_index = loading ? load_index : store_index;
+  assign store_write_value = loading ? load_value : write_reply;
+
   always_ff @(posedge clk) begin
-    from_store        <= from_store_now;
-    store_write       <= loading || (write_now && from_store);
-    store_write_index <= loading ? load_index : store_index;
-    store_write_value <= loading ? load_value : write_reply;
+    from_store <= from_store_now;
     if (store_write)
       store[store_write_index] <= store_write_value;
     store_read  <= store[store_index];
@@ -855,7 +887,7 @@ module register_file
                 bus_state <= BUS_EXEC;
               end else begin
                 counter_read  <= 1'b1;
-                counter_index <= (outcome == OUT_ATTEMPTS) ? {2'b00, lane[3:1], ATTEMPTS_SLOT} : index_q;
+                counter_index <= (outcome == OUT_ATTEMPTS) ? {2'b00, address[5:3], ATTEMPTS_SLOT} : index_q;
                 bus_state     <= BUS_COUNTER;
               end
             end
@@ -869,8 +901,7 @@ module register_file
                   status <= ST_BUSY;
                 else if (data[2])
                   calibration_toggle <= ~calibration_toggle;
-                if (issue_open || issue_close || issue_calibrate)
-                  bus_state <= BUS_COMMAND;
+                bus_state <= BUS_COMMAND;
               end
             end
             default: ;
@@ -887,7 +918,8 @@ module register_file
           bus_state <= BUS_DONE;
         end
 
-        // the reply waits until clk_ref has taken the command
+        // The reply waits until clk_ref has taken the command. A COMMAND
+        // write that issued nothing passes here after one cycle.
         BUS_COMMAND: if (!command_valid)
           bus_state <= BUS_DONE;
 

@@ -50,6 +50,7 @@ module regs_smoke_tb;
   logic [7:0]  chip_down = '0;
   logic [7:0][31:0] release_time = '0;
   logic        pipeline_empty = 1;
+  logic        merge_protocol_error = 0;
 
   logic [47:0] module_time, record_time;
   logic        shutter_open, close_valid;
@@ -65,6 +66,29 @@ module regs_smoke_tb;
   logic [1:0][3:0][1:0] link_error = '0, link_lost = '0;
   logic [1:0][3:0] train_attempt = '0;
 
+  // distinct status per lane and chip, so a wrong element select shows
+  bit wrong_tap = 0;
+  initial wrong_tap = $test$plusargs("wrong_tap");
+
+  logic [1:0][7:0][6:0] lane_tap, window_first, window_last;
+  logic [1:0][3:0][15:0] delay_fine;
+  logic [1:0][3:0][11:0] delay_wait;
+
+  always_comb
+    for (int side = 0; side < 2; side++) begin
+      for (int l = 0; l < 8; l++) begin
+        lane_tap[side][l]     = 7'(side * 8 + l + 1);
+        window_first[side][l] = 7'(side * 8 + l + 33);
+        window_last[side][l]  = 7'(side * 8 + l + 65);
+      end
+      for (int c = 0; c < 4; c++) begin
+        delay_fine[side][c] = 16'h1000 + 16'(side * 4 + c);
+        delay_wait[side][c] = 12'h200 + 12'(side * 4 + c);
+      end
+      // planted fault: lane 5 reports the tap of lane 6
+      if (wrong_tap) lane_tap[0][5] = 7'd7;
+    end
+
   ccu_regs #(.DRAIN_CYCLES(1640), .PULSE_SPACING(800)) dut (
     .clk_sys, .sys_rst, .bus_addr, .bus_wdata, .bus_write, .bus_read, .bus_rdata, .bus_status, .bus_ack,
     .chunk_timeout, .own_mac, .own_ip, .udp_ports, .dest_mac, .dest_ip, .dest_port,
@@ -77,13 +101,13 @@ module regs_smoke_tb;
     .lane_discard_count, .count_overload_add (overload_add), .count_accepted_add (accepted_add),
     .count_clustered_add (clustered_add), .count_buffer_full_add (buffer_full_add),
     .count_reset_add (reset_add), .record_accepted, .record_dropped, .marker_written,
-    .chip_down, .release_time, .pipeline_empty,
+    .chip_down, .release_time, .pipeline_empty, .merge_protocol_error,
     .module_time, .shutter_open, .record_time, .close_valid, .close_time, .chip_offset, .offset_valid,
     .join_window, .pileup_threshold,
     .clk_ref, .ref_rst, .shutter_d0, .shutter_d1, .reference_d0, .reference_d1,
     .clk_word, .word_rst, .prbs_request, .mode_done, .link_error, .link_lost, .train_attempt,
-    .chip_up ('0), .lane_aligned ('0), .lane_training ('0), .lane_tap ('0), .window_first ('0),
-    .window_last ('0), .delay_valid ('1), .delay_fine ('0), .delay_wait ('0),
+    .chip_up ('0), .lane_aligned ('0), .lane_training ('0), .lane_tap, .window_first,
+    .window_last, .delay_valid ('1), .delay_fine, .delay_wait,
     .word_train_dwell (), .word_loss_errors (), .word_loss_silence (), .word_calibration_toggle ()
   );
 
@@ -402,6 +426,29 @@ module regs_smoke_tb;
     expect_access(1, 16'h0108, 9, 3'h0, 32'd9, 1);
     expect_access(0, 16'h0108, 0, 3'h0, 32'd9, 1);
     expect_access(1, 16'h0008, 32'hA5A5_0001, 3'h0, 32'hA5A5_0001, 1);
+
+    // ---------------------------------------------------------------- merger protocol error
+    access(0, 16'h0014, 0, data, status);
+    if (data[5]) fail("SHUTTER_STATUS bit 5 set without a protocol error");
+    // planted fault: the level never rises
+    if (!$test$plusargs("quiet_merger")) begin
+      @(posedge clk_core) merge_protocol_error <= 1;
+    end
+    #100;
+    access(0, 16'h0014, 0, data, status);
+    if (!data[5]) fail("SHUTTER_STATUS bit 5 clear with the protocol error level high");
+    @(posedge clk_core) merge_protocol_error <= 0;
+    #100;
+
+    // ---------------------------------------------------------------- status arrays
+    $display("%0t: status arrays", $realtime);
+    for (int l = 0; l < 16; l++) begin
+      access(0, 16'h0040 + 16'(4 * l), 0, data, status);
+      if (status != 0 || data[23:0] != {1'b0, 7'(l + 65), 1'b0, 7'(l + 33), 1'b0, 7'(l + 1)})
+        fail($sformatf("LANE_TAP %0d reads 0x%08h with status %0d", l, data, status));
+    end
+    for (int c = 0; c < 8; c++)
+      expect_access(0, 16'h0220 + 16'(4 * c), 0, 3'h0, {1'b1, 3'b000, 12'h200 + 12'(c), 16'h1000 + 16'(c)}, 1);
 
     // ---------------------------------------------------------------- counters under resets
     $display("%0t: counters under resets", $realtime);
