@@ -41,6 +41,17 @@ module cdc_fifo #(
     return result;
   endfunction
 
+  // Pointers are stepped in gates. nextpnr adds two feed cells to every
+  // carry chain, which costs more than a chain this short saves.
+  function automatic logic [POINTER_W-1:0] step_pointer(input logic [POINTER_W-1:0] value, input logic enable);
+    logic carry;
+    carry = enable;
+    for (int i = 0; i < POINTER_W; i++) begin
+      step_pointer[i] = value[i] ^ carry;
+      carry        = carry & value[i];
+    end
+  endfunction
+
   // ---------------------------------------------------------------- joint reset
   logic write_hold, write_clear;
   logic read_hold,  read_clear;
@@ -92,7 +103,7 @@ module cdc_fifo #(
   assign full           = (write_gray ^ read_gray_at_write) == {2'b11, {(POINTER_W-2){1'b0}}};
   assign write_ready    = ~write_hold & ~full;
   assign write_fire     = write_valid & write_ready;
-  assign write_bin_next = write_bin + POINTER_W'(1);
+  assign write_bin_next = step_pointer(write_bin, 1'b1);
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
@@ -113,7 +124,7 @@ module cdc_fifo #(
 
   assign read_valid     = filled & ~read_hold;
   assign read_fire      = read_valid & read_ready;
-  assign read_bin_next  = read_clear ? '0 : read_bin + POINTER_W'(read_fire);
+  assign read_bin_next  = read_clear ? '0 : step_pointer(read_bin, read_fire);
   assign read_gray_next = to_gray(read_bin_next);
 
   always_ff @(posedge read_clk) begin

@@ -122,6 +122,26 @@ module lane_receiver
   logic step_high;
   logic reload_pending;
 
+  // The counts of this lane are stepped in gates. nextpnr adds two feed
+  // cells to every carry chain, which costs more than a short chain saves.
+  function automatic logic [6:0] step(input logic [6:0] value, input logic down);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 7; i++) begin
+      step[i] = value[i] ^ carry;
+      carry   = carry & (value[i] ^ down);
+    end
+  endfunction
+
+  function automatic logic [15:0] count_up(input logic [15:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      count_up[i] = value[i] ^ carry;
+      carry       = carry & value[i];
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tap             <= '0;
@@ -147,7 +167,7 @@ module lane_receiver
         end else begin
           delay_move <= 1'b1;
           step_high  <= 1'b1;
-          tap        <= tap + {{6{delay_direction}}, 1'b1};
+          tap        <= step(tap, delay_direction);
         end
       end
     end
@@ -510,14 +530,14 @@ module lane_receiver
     if (rank_clear)
       error_rank <= 8'd1;
     else if (error_event)
-      error_rank <= error_rank + 8'd1;
+      error_rank <= 8'(count_up(16'(error_rank)));
 
     if (run_clear)
       good_run <= RUN_START;
     else if (good_word)
       good_run <= run_step(good_run);
 
-    silence <= silence_clear ? '0 : silence + 16'd1;
+    silence <= silence_clear ? '0 : count_up(silence);
     lost    <= !monitor_off && ((error_event && error_rank == loss_errors) || silence == loss_silence);
   end
 

@@ -61,8 +61,19 @@ module link_receiver
   logic [5:0] cycle_count;
   logic       activity_tick;
 
+  // Short counts are stepped in gates. nextpnr adds two feed cells to every
+  // carry chain, which costs more than a chain this short saves.
+  function automatic logic [5:0] next_cycle(input logic [5:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      next_cycle[i] = value[i] ^ carry;
+      carry        = carry & value[i];
+    end
+  endfunction
+
   always_ff @(posedge clk_word) begin
-    cycle_count   <= rst_word ? '0 : cycle_count + 6'd1;
+    cycle_count   <= rst_word ? '0 : next_cycle(cycle_count);
     activity_tick <= !rst_word && cycle_count == 6'd62;
   end
 

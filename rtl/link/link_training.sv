@@ -147,7 +147,18 @@ module link_training #(
   logic            record;
   logic            scan_begin;
 
-  assign scan_next = scan_tap + 7'd1;
+  // Tap counts are stepped in gates. nextpnr adds two feed cells to every
+  // carry chain, which costs more than a chain this short saves.
+  function automatic logic [6:0] next_tap(input logic [6:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 7; i++) begin
+      next_tap[i] = value[i] ^ carry;
+      carry        = carry & value[i];
+    end
+  endfunction
+
+  assign scan_next = next_tap(scan_tap);
 
   // The check results are registered before they reach the window
   // enables, so a tap is judged on its dwell less the last cycle.
@@ -163,7 +174,7 @@ module link_training #(
 
   always_comb
     for (int l = 0; l < 2; l++) begin
-      run_longer[l] = run_length[l] + 7'd1;
+      run_longer[l] = next_tap(run_length[l]);
       wider[l]      = run_length[l] == best_length[l];
     end
 

@@ -28,6 +28,17 @@ module round_trip (
   logic [1:0]  edge_bit;
   logic [11:0] since_edge;
 
+  // The count is stepped in gates. nextpnr adds two feed cells to every
+  // carry chain, which costs more than a chain this short saves.
+  function automatic logic [11:0] next_count(input logic [11:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      next_count[i] = value[i] ^ carry;
+      carry        = carry & value[i];
+    end
+  endfunction
+
   assign rising = loop_second & ~{loop_second[2:0], loop_last};
 
   always_ff @(posedge clk) begin
@@ -40,7 +51,7 @@ module round_trip (
       since_edge <= '0;
       edge_bit   <= rising[0] ? 2'd0 : rising[1] ? 2'd1 : rising[2] ? 2'd2 : 2'd3;
     end else begin
-      since_edge <= since_edge + 12'd1;
+      since_edge <= next_count(since_edge);
     end
   end
 
