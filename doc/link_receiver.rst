@@ -62,8 +62,8 @@ them only while the lanes are not training. Only the low nine bits of
 TRAIN_DWELL are read, which covers its register range of 8 to 400. The
 counter pulses are in the word clock and must be counted there or crossed as
 counts. MEASURED_DELAY is taken from ``delay_fine`` and ``delay_wait`` as
-levels, so both change only when a new answer is taken or a result is
-reported.
+levels. ``delay_wait`` changes when a confirmed answer starts its
+computation and ``delay_fine`` when the result is reported, 40 cycles later.
 
 3 Training
 ==========
@@ -210,24 +210,33 @@ clk_core.
 8 Round Trip
 ============
 
-Every rising edge on ``loop_bits`` is stamped in bit periods from a 16-bit
-word-clock count and the bit position. A calibration answer is stamped at the
-last bit of its first character, nine bits after its first bit. When the
-answer is confirmed, the one-way delay is
+Every rising edge on ``loop_bits`` restarts a 12-bit count of word-clock
+cycles and records its bit position j. The lane reports a calibration answer
+five cycles after the pick of its last character, together with the bit at
+which that character ends, and the answer is taken as n bit periods from the
+start of the edge's cycle, with n four times the count plus that bit. The
+count runs four cycles (16 bits) past the last bit of the answer, whose first
+bit lies 59 bits before its last, so the number of bit periods from the
+loopback edge to the answer's first bit is b = n - j - 75. When the answer
+is confirmed, the one-way delay is
 
 ``delay = floor((256 b - 3 t - 192 w + 192) / 384)``
 
-in fine bins, where b is the number of bit periods from the loopback edge to
-the answer's first bit (taken modulo 2^14), t the lane's tap and w the
-answer's wait field. A negative numerator gives 0. The units are 1/192 fine
-bin: a bit period is 256 of them, a fine bin 192 and an assumed 25 ps tap 3.
-An answer discarded by the hold gives no result, and a newer answer that
-arrives before the pending one is confirmed replaces it.
+in fine bins, where t is the lane's tap and w the answer's wait field. A
+negative numerator gives 0. The units are 1/192 fine bin: a bit period is 256
+of them, a fine bin 192 and an assumed 25 ps tap 3. The count wraps after
+4096 cycles (34 us), far beyond the 5 us within which a chip answers. The
+wait is read from the confirmed word in the staging register. An answer
+discarded by the hold gives no result, and a newer answer that arrives
+before the pending one is confirmed replaces it.
 
 Answers are rare, so the arithmetic is bit-serial, least significant bit
-first. The numerator over 128 (x) is summed in 23 cycles, which also leave
-x modulo 3. The division by 3 then runs over 16 cycles and is exact on x less
-that residue, so no remainder has to be carried from the top. A result is
+first. The numerator, written as 256 n - 19008 - 256 j - 3 t - 192 w, is
+summed in 23 cycles, which also leave its value over 128 (x) modulo 3. The
+constant term depends on j only in bits 8 to 10 and is decoded from the step
+count one step ahead. The division by 3 then runs over 16 cycles and is exact
+on x less that residue, so no remainder has to be carried from the top. The
+quotient bits enter the dividend register as its bits are read. A result is
 reported 40 cycles after the answer is confirmed. The loopback input is assumed to pass the same register
 stages as a lane at tap 0 and to have a board delay equal to the shutter
 output's, as the specification's error budget states.
@@ -236,43 +245,46 @@ output's, as the specification's error budget states.
 ======================
 
 The figures below are for one chip, synthesized and placed out of context
-(run record link-ooc, seed 1, with seeds 2 to 4 between 184.06 and
-191.28 MHz on clk_word).
+(run record link-ooc, seed 1, with seeds 2 and 3 at 170.94 and 182.15 MHz
+on clk_word).
 
 =====================  ================  ======================
 Item                   Result            Budget
 =====================  ================  ======================
-TRELLIS_COMB           1118              600 LUTs
-LUT4, CCU2C            792, 88
+TRELLIS_COMB           1014              600 LUTs
+LUT4, CCU2C            886, 19
+TRELLIS_FF             1258
 DPR16X4, EBR           12, 1             1 EBR
-clk_word               175.72 MHz        160 MHz asked
-clk_core               173.70 MHz        107 MHz asked
+clk_word               173.82 MHz        160 MHz asked
+clk_core               195.31 MHz        107 MHz asked
 =====================  ================  ======================
 
-The receiver meets the timing asked on all four seeds but is still almost
-twice over its LUT budget. Eight receivers take 8,944 TRELLIS_COMB against
+The receiver meets the timing asked on all three seeds but is still 414
+cells over its LUT budget. Eight receivers take 8,112 TRELLIS_COMB against
 4,800. The critical clk_word path on seed 1 is the clock-to-output of the
-decode table EBR into its first output register (5.69 ns, of which 4.26 ns
+decode table EBR into its first output register (5.75 ns, of which 4.26 ns
 is the EBR).
 
 TRELLIS_COMB counts every LUT4, two cells per CCU2C and six per DPR16X4.
-nextpnr also adds two feed CCU2C to every carry chain, which here are 76
-cells for 19 chains. A short counter in a carry chain therefore costs about
-as much as the same counter built from LUT4s.
+nextpnr also adds two feed CCU2C to every carry chain, four cells a chain.
+The counters of up to 16 bits are therefore stepped in gates, and only the
+training timer, the two window-centre adders and the FIFO's discard
+difference remain carry chains.
 
-The blocks synthesized on their own give the cells below.
+The blocks packed on their own give the cells below.
 
-=====================  ======  =====  =======
-Block                  LUT4    CCU2C  DPR16X4
-=====================  ======  =====  =======
-lane_receiver, each    227     16     0
-link_training          136     34     0
-round_trip             118     7      0
-=====================  ======  =====  =======
+=====================  ============  ==========
+Block                  TRELLIS_COMB  TRELLIS_FF
+=====================  ============  ==========
+lane_receiver, each    262           387
+link_training          206           145
+round_trip             112           150
+cdc_fifo, 47 bits      139           104
+=====================  ============  ==========
 
-The remainder of the full netlist, 84 LUT4 and 15 CCU2C, is the crossing
-FIFO with its staging register, the lane select in front of it (46 LUT4) and
-the cycle count.
+The remainder of the full netlist, about 33 cells, is the lane select in
+front of the staging register and the cycle count. Of the crossing's cells,
+72 are its twelve DPR16X4.
 
 10 Verification
 ===============
@@ -295,7 +307,8 @@ test-link-rom       the decode table computed by yosys against the RTL for all
 test-link-xcheck    no unknown control output after reset in Icarus. A forced
                     unknown must fail.
 test-link-round-    ``round_trip`` against the delay formula of Section 8 in
-trip                Verilator and Icarus: field extremes, negative and zero
+trip                Verilator and Icarus, each answer timed from a loopback
+                    edge at a random bit: field extremes, negative and zero
                     results, a replaced and a dropped answer, 3000 random
                     answers and a reset during the division. A reference that
                     weighs the tap by two must fail.

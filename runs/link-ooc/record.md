@@ -6,35 +6,192 @@ decode table, round-trip timer and the crossing FIFO) with
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context`, seed 1.
 The word clock is asked for 160 MHz, a third above its 120 MHz, and clk_core
 for 107 MHz. The target fails on a synthesis warning or on a missed clock.
-Seeds 2 to 4 were run by hand on the same netlist.
+Seeds 2 and 3 were run by hand on the same netlist.
 
 ## Result
 
-The netlist after the LUT reduction below has 1118 TRELLIS_COMB, down from
-1420, and meets 160 MHz on the word clock on all four seeds. Seeds 2 to 4
-were run by hand on the same netlist.
+The netlist after the restructuring below has 1014 TRELLIS_COMB and 1258
+flip-flops, down from 1118 and 1557, and meets both clocks on seeds 1 to 3.
+Seeds 2 and 3 were run by hand on the same netlist. The budget of 600 LUTs
+per chip is not met. Eight receivers take 8,112 TRELLIS_COMB against 4,800.
 
 | Seed | clk_word (MHz) | clk_core (MHz) |
 |---|---|---|
-| 1 | 175.72 | 173.70 |
-| 2 | 190.01 | 178.00 |
-| 3 | 191.28 | 180.31 |
-| 4 | 184.06 | 174.55 |
+| 1 | 173.82 | 195.31 |
+| 2 | 170.94 | 206.57 |
+| 3 | 182.15 | 220.22 |
 
 ```
-Info: Max frequency for clock 'clk_word': 175.72 MHz (PASS at 160.00 MHz)
-Info: Max frequency for clock 'clk_core': 173.70 MHz (PASS at 107.01 MHz)
-Info: 	          TRELLIS_FF:    1557/  83640     1%
-Info: 	        TRELLIS_COMB:    1118/  83640     1%
+Info: Max frequency for clock 'clk_core': 195.31 MHz (PASS at 107.01 MHz)
+Info: Max frequency for clock 'clk_word': 173.82 MHz (PASS at 160.00 MHz)
+Info: 	          TRELLIS_FF:    1258/  83640     1%
+Info: 	        TRELLIS_COMB:    1014/  83640     1%
 Info: 	        TRELLIS_RAMW:      12/  10455     0%
 ```
 
-The critical clk_word path on seed 1 is now the clock-to-output of the
-decode table EBR into its first output register (4.26 ns of 5.69 ns). The
-budget of 600 LUTs per chip is still not met. Eight receivers take 8,944
-TRELLIS_COMB against 4,800.
+The figures before and after are compared below for one chip. The
+yosys count is LUT4 plus two per CCU2C.
 
-## LUT reduction
+| Item | Run 29 | Run 35 |
+|---|---|---|
+| TRELLIS_COMB after packing | 1118 | 1014 |
+| LUT4, CCU2C (yosys) | 792, 88 | 886, 19 |
+| LUT4 + 2 CCU2C | 968 | 924 |
+| carry chains | 19 | 4 |
+| TRELLIS_FF | 1557 | 1258 |
+| DPR16X4, DP16KD | 12, 1 | 12, 1 |
+| clk_word, seeds 1 to 3 (MHz) | 175.72, 190.01, 191.28 | 173.82, 170.94, 182.15 |
+
+## Restructuring for size
+
+Run 29 was the starting point. About 300 of its flip-flops held copies of
+data that the receiver kept elsewhere as well, and about a fifth of its
+logic cells were carry chains with their feed cells. The changes are listed below with the seed-1
+figures after each.
+
+| Run | Change | TRELLIS_COMB | TRELLIS_FF | clk_word (MHz) |
+|---|---|---|---|---|
+| 29 | starting point | 1118 | 1557 | 175.72 |
+| 30 | answer timed by an edge counter in the round-trip timer, whole word kept in partial | 1085 | 1286 | 172.71 |
+| 31 | quotient shifted into the dividend, window centre computed into the tap target | 1079 | 1257 | 189.14 |
+| 32 | widest-run test as an equality | 1074 | 1257 | 155.74 (fail) |
+| 33 | round-trip constant registered a step ahead, dwell end on the set bits of the limit | 1072 | 1258 | 184.60 |
+| 34 | data characters into partial from the table output, not kept | 1090 | 1241 | 185.60 |
+| 35 | short counters stepped in gates, crossing FIFO pointers included | 1014 | 1258 | 173.82 |
+
+Each lane carried a 14-bit stamp through five pipeline registers for the
+rare calibration answer, and the round-trip timer subtracted two stamps.
+The timer now restarts a 12-bit cycle count at every loopback edge, and the
+lane reports only the bit at which the answer's last character ends.
+Counted in bits from the start of the edge's cycle, the answer's first bit
+lies 75 bits before the count taken with the answer and the edge lies j
+bits after the start, so the serial sum takes a constant of -19008 - 256 j,
+which depends on j only in bits 8 to 10. The wait is read from the confirmed word in the
+staging register, which removes the two answer registers of each lane. The
+partial word was widened to 48 bits, so it holds the whole word in the
+cycle after the push and the 48-bit push copy went. The quotient of the
+division enters the dividend register as its bits are read.
+
+The present run of passing taps can never outgrow the widest one and
+follows it once it has caught up, so the run is widest exactly when the two
+lengths are equal. The equality took the two compare chains out but moved
+run 32's critical path into the round-trip sum, where the new constant took
+two LUT levels ahead of the column and the residue:
+
+```
+Info:   clk-to-q  0.40  0.40 Source timing.elapsed_TRELLIS_FF_Q_12.Q
+Info:    routing  1.10  1.50 Net timing.elapsed[10] (62,12) -> (62,6)
+Info:      setup  0.00  6.42 Source timing.residue_bits_TRELLIS_FF_Q_1.DI
+ERROR: Max frequency for clock 'clk_word': 155.74 MHz (FAIL at 160.00 MHz)
+```
+
+The constant bit is now decoded from the step count one step ahead and
+registered. Run 34 shifted data characters into partial from the table
+output, a stage earlier, to drop the eight-bit character register. It saved
+16 flip-flops and cost 11 LUT4, so it was not kept.
+
+nextpnr adds two feed CCU2C, four cells, to every carry chain. The packed
+netlist of run 33 held 112 CCU2C for the 78 of yosys, 18 chains of which
+most were short counters. The counters of up to 16 bits are now written as
+gate-level increments, which yosys maps to LUT4 instead of a chain: the tap
+step of each lane, the error and silence counts, the scan and run counts of
+training, the edge count, the activity cycle count and the two pointer
+steps of `cdc_fifo`. Only the 15-bit training timer, the two window-centre
+adders and the FIFO's discard difference keep their chains, because in
+gates the timer and the difference came out 4 and 2 cells larger. The
+change to `cdc_fifo` reaches every crossing of the device.
+
+The blocks packed on their own give the cells below.
+
+| Block | TRELLIS_COMB, run 29 | TRELLIS_COMB, run 35 | TRELLIS_FF, run 29 | TRELLIS_FF, run 35 |
+|---|---|---|---|---|
+| lane_receiver, each | 273 | 262 | 521 | 387 |
+| link_training | 238 | 206 | 159 | 145 |
+| round_trip | 138 | 112 | 162 | 150 |
+| cdc_fifo, 47 bits | 151 | 139 | 104 | 104 |
+| whole receiver | 1118 | 1014 | 1557 | 1258 |
+
+The rest of the whole receiver, about 33 cells, is the lane select in
+front of the staging register and the cycle count. Each lane was also
+synthesized with one part removed to see what the part costs. At run 33
+its loss monitor was 37 LUT4 and 12 CCU2C, the error and silence counts
+with their compares against LOSS_ERRORS and LOSS_SILENCE, which are
+settings and cannot be folded into constants. The comma search over four
+bit positions was 23 LUT4 and the disparity hold 29 LUT4 and 158
+flip-flops. At run 35 the front end up to the table lookup (PRBS check,
+tap, framing, comma search and character select) is 143 LUT4 of the 260.
+
+Reaching 600 would take about 400 cells fewer. Nothing of that size is
+left in one place. The lanes hold half the logic, spread over framing,
+character select, hold and loss monitor, and training, the round trip and
+the crossing each take 110 to 210. The crossing's twelve DPR16X4 alone
+are 72 cells, because each DPR16X4 takes four RAM cells and two for its
+write port, and the 47-bit lane select in front of it is one LUT4 a bit.
+A shared training datapath and a shared character pipeline were costed
+and not built. Processing the two lanes' windows in turn saves one
+incrementer, one compare and one centre adder but needs a 2:1 select on
+each operand, which costs as much. A character pipeline shared by both
+lanes would save the decisions of stages B and C but needs an arbiter, a
+skid register per lane and selects on every per-lane state bit. The one
+EBR is taken up by the decode table (1024 entries of 16 bits on both
+ports), so neither the crossing nor the hold can move into block RAM
+within the budget of one EBR per chip.
+
+## Behaviour check against the former receiver
+
+The round-trip timer's interface changed, so `make test-link-round-trip`
+was rewritten to time every answer from its own loopback edge, at a random
+edge bit. It passes in Verilator and Icarus, and the case that weighs the
+tap by two still fails.
+
+Every change was also checked against the run-29 receiver. The former
+sources, with their modules renamed, were instantiated beside the present
+receiver in copies of the link smoke, link unit and link harness
+testbenches, with the same inputs, and every output was compared at every
+word and core clock cycle (`delay_wait` only with `delay_valid`, because it
+now changes at the confirmation instead of at the answer). The smoke copy
+sends 400 calibration pulses 3.0 to 3.05 us apart, so the edge falls on
+every bit position. The harness is not part of the repository, because it
+needs the former receiver as its reference.
+
+| Testbench | Word-clock cycles compared | Results compared | Differences |
+|---|---|---|---|
+| link smoke, 400 calibration pulses | 266,555 | 400 | 0 |
+| link unit, TRAIN_DWELL 384 | 286,962 | 0 | 0 |
+| link unit, TRAIN_DWELL 400 | 296,944 | 0 | 0 |
+| link harness, nominal | 33,003 | 1 | 0 |
+| link harness, errors | 33,003 | 1 | 0 |
+
+A copy whose round-trip timer took the answer bit one position off gave
+109,584 differences in the smoke copy, so the comparison sees a one-bit
+error of the round trip.
+
+The link targets lint-link, test-link-smoke, test-link-rom,
+test-link-xcheck, test-link-crossing, test-link-unit, test-link-round-trip
+and test-toptb-link pass on the run-35 sources, and `make lint` is clean.
+The top-level scenarios test-top-nominal, pause, errors, drift,
+reset-word-left, reset-word-right, reset-core, reset-sys, reset-rx0 and
+reset-rx1 pass, and test-top-reset-ref fails as it did before, on its known
+cause outside the link.
+
+## Loopback delay search
+
+The search of the specification, Section 13.1, is not built. It moves the
+DELAYF of the side's loopback input between the first seven calibration
+pulses until the pulse edge crosses a bit boundary, which places the edge
+to one tap instead of one bit. The loopback input and its DELAYF are shared
+by the four chips of a side, so the search itself belongs beside the I/O
+ring, once per side, with a seven-bit tap, its step logic, the bit of the
+edge at tap 0 and a successive-approximation register. It would take about
+50 cells per side. Each receiver would then add three times the side's
+crossing tap to the round-trip sum as one more serial operand, a shift
+register of eight bits and a wider column carry, about 10 cells per chip.
+That fits none of the budget, because the receiver is over it already, but
+it is below one percent of the eight receivers. It was not built because
+the calibration pulse sequence and the side-level wiring are outside the
+receiver.
+
+## LUT reduction (runs 21 to 29)
 
 One chip's receiver took 1420 TRELLIS_COMB, which puts the eight receivers
 more than twice over their share of the device. Each block was synthesized
@@ -234,8 +391,11 @@ The EBR budget of 8 is met exactly, with one decode table per chip.
 
 Hold slack was not looked at beyond nextpnr's own routed check. The crossing
 paths (Gray pointers and handshake flags into their synchronizers) carry no
-max-delay constraint in this run, and grade 7 was not run. Seed 1 now passes
-with 0.56 ns of slack on clk_word, the least of the four seeds. The figures
-move by a few cells with incidental source edits. Moving one declaration in
-the training controller gave 1123 TRELLIS_COMB and 171.32 MHz, and it was
-moved back.
+max-delay constraint in this run, and grade 7 was not run. Seed 4 was not
+run on the run-35 netlist. Seed 2 passes with 0.40 ns of slack on clk_word,
+the least of the three seeds. The yosys LUT4 count moves by up to about ten
+cells with incidental source edits, so changes of a few cells were judged
+on TRELLIS_COMB after packing. The `cdc_fifo` change was simulated in the
+link crossing test and in the top-level scenarios. The unit tests of the
+other units that use it were not all run. The whole device was not
+synthesized with the new receiver.
