@@ -8,7 +8,7 @@ package eth_pkg;
   localparam int RX_ADDR_W      = 11;
   localparam int RX_STORE_MAX   = 768;
   localparam int RX_HEAD        = 4;
-  localparam int STAMP_W        = 16;
+  localparam int STAMP_W        = 12;
   localparam int SLOT_WORDS_W   = 8;
   localparam int GROUP_WORDS_W  = 9;
   localparam int GROUP_MAX      = 120;

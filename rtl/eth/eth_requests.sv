@@ -152,11 +152,19 @@ module eth_requests
       free1 = slot_state[p][1] == SLOT_FREE && !(commit[p] &&  commit_slot[p]);
       slot_free_valid[p] = free0 || free1;
       slot_free[p]       = !free0;
-      reply_slot[p]      = (slot_state[p][older[p]] == SLOT_REPLY) ? older[p] : !older[p];
-      reply_ready[p]     = slot_state[p][reply_slot[p]] == SLOT_REPLY;
-      reply_count[p]     = slot_count[{1'(p), reply_slot[p]}];
     end
   end
+
+  // The reply offer is registered. A slot just started is offered for two
+  // more cycles, while its transmitter is already past the start.
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++) begin
+      logic offered;
+      offered        = (slot_state[p][older[p]] == SLOT_REPLY) ? older[p] : !older[p];
+      reply_slot[p]  <= offered;
+      reply_ready[p] <= !rst && slot_state[p][offered] == SLOT_REPLY;
+      reply_count[p] <= slot_count[{1'(p), offered}];
+    end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
@@ -202,35 +210,41 @@ module eth_requests
   // opened is unknown and holds the other port too. A stamp pair exactly half
   // the count apart holds neither, so two held requests never wait on each
   // other.
-  function automatic logic earlier(input logic [STAMP_W-1:0] first, input logic [STAMP_W-1:0] second);
-    logic [STAMP_W-1:0] difference;
-    difference = second - first;
-    return difference != '0 && !difference[STAMP_W-1];
-  endfunction
+  //
+  // The decision is registered. It cannot go stale, because every frame that
+  // passed its FCS check before a held request did was already seen when
+  // that request was committed, at least one minimum frame later.
+  logic [PORTS-1:0] clear_now;
+  logic [PORTS-1:0] oldest_held;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic oldest;
-      oldest        = (slot_state[p][older[p]] == SLOT_HELD) ? older[p] : !older[p];
-      held[p]       = slot_state[p][oldest] == SLOT_HELD;
-      push_slot[p]  = oldest;
-      held_stamp[p] = slot_stamp[p][oldest];
-      known[p]      = held[p] || frame_busy[p] || commit[p];
+      oldest_held[p]   = (slot_state[p][older[p]] == SLOT_HELD) ? older[p] : !older[p];
+      held[p]          = slot_state[p][oldest_held[p]] == SLOT_HELD;
+      held_stamp[p]    = slot_stamp[p][oldest_held[p]];
+      known[p]         = held[p] || frame_busy[p] || commit[p];
       waiting_stamp[p] = held[p] ? held_stamp[p] : frame_stamp[p];
     end
     for (int p = 0; p < PORTS; p++) begin
-      int q;
-      q = 1 - p;
-      push[p] = held[p] && !rst;
+      int                 q;
+      logic [STAMP_W-1:0] difference;
+      q          = 1 - p;
+      difference = held_stamp[p] - waiting_stamp[q];
+      clear_now[p] = held[p];
       if (known[q]) begin
-        if (earlier(waiting_stamp[q], held_stamp[p]) ||
-            (q < p && waiting_stamp[q] == held_stamp[p]))
-          push[p] = 1'b0;
+        if (!difference[STAMP_W-1] && (difference != '0 || q < p))
+          clear_now[p] = 1'b0;
       end else if (frame_pending[q]) begin
-        push[p] = 1'b0;
+        clear_now[p] = 1'b0;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++) begin
+      push[p]      <= !rst && clear_now[p] && !push[p];
+      push_slot[p] <= oldest_held[p];
+    end
 
   // ==========================================================================
   // Arrival order

@@ -193,7 +193,7 @@ module eth_rx_buffer
       RX_HEAD2: begin
         write_enable  = !rx_rst;
         write_address = committed[RX_ADDR_W-1:0] + RX_ADDR_W'(2);
-        write_data    = stamp[15:8];
+        write_data    = 8'(stamp >> 8);
       end
       RX_HEAD3: begin
         write_enable  = !rx_rst;
@@ -312,7 +312,7 @@ module eth_rx_buffer
           read_state   <= READ_STAMP_HIGH;
         end
         READ_STAMP_HIGH: begin
-          head_stamp[15:8] <= read_data;
+          head_stamp[STAMP_W-1:8] <= read_data[STAMP_W-9:0];
           read_pointer     <= read_pointer + 1'b1;
           read_state       <= READ_STAMP_LOW;
         end

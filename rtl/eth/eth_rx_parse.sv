@@ -322,18 +322,24 @@ module eth_rx_parse
 
   assign ip_total     = field16;
   assign frame_usable = frame_good && !frame_truncated;
-  assign ip_ok        = frame_usable && own_ok && ether_type == TYPE_IPV4 && field14[15:8] == 8'h45 &&
-                        fragment_ok && protocol_ok && destination_ok &&
-                        ip_sum_ok &&
-                        ip_total >= 16'd28 && 16'(index) >= ip_total + 16'd18;
-  assign udp_ok       = ip_ok && port_ok && udp_length == ip_total - 16'd20 &&
-                        (udp_checksum == '0 || udp_sum_ok);
-  assign well_formed  = magic == REQUEST_MAGIC && version == 8'd1 && count >= 8'd1 &&
-                        count <= 8'd64 && udp_length == 16'd16 + {5'd0, count, 3'd0};
-  assign is_pause     = frame_usable && (own_ok || pause_group_ok) && ether_type == TYPE_CONTROL &&
-                        field14 == 16'h0001 && long_pause;
-  assign is_arp       = frame_usable && (own_ok || broadcast_ok) && ether_type == TYPE_ARP &&
-                        arp_ok && long_arp;
+  assign ip_sum_ok    = ip_sum  == {15'h7FFF, !ip_carry};
+  assign udp_sum_ok   = udp_sum == {15'h7FFF, !udp_carry};
+
+  // Every field is final once the last byte is in, so the checks are taken a
+  // cycle before the decision.
+  always_ff @(posedge clk)
+    if (finish) begin
+      ip_ok       <= frame_usable && own_ok && ether_type == TYPE_IPV4 && field14[15:8] == 8'h45 &&
+                     fragment_ok && protocol_ok && destination_ok && ip_sum_ok &&
+                     ip_total >= 16'd28 && 16'(index) >= ip_total + 16'd18;
+      udp_ok      <= port_ok && udp_length == ip_total - 16'd20 && (udp_checksum == '0 || udp_sum_ok);
+      well_formed <= magic == REQUEST_MAGIC && version == 8'd1 && count >= 8'd1 &&
+                     count <= 8'd64 && udp_length == 16'd16 + {5'd0, count, 3'd0};
+      is_pause    <= frame_usable && (own_ok || pause_group_ok) && ether_type == TYPE_CONTROL &&
+                     field14 == 16'h0001 && long_pause;
+      is_arp      <= frame_usable && (own_ok || broadcast_ok) && ether_type == TYPE_ARP &&
+                     arp_ok && long_arp;
+    end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -359,19 +365,14 @@ module eth_rx_parse
       if (frame_start)
         busy <= 1'b1;
 
-      if (finish) begin
-        ip_sum_ok  <= ip_sum  == {15'h7FFF, !ip_carry};
-        udp_sum_ok <= udp_sum == {15'h7FFF, !udp_carry};
-      end
-
       if (decide) begin
         busy            <= 1'b0;
         count_good      <= frame_good;
         count_bad       <= !frame_good;
         pause_load      <= is_pause;
         arp_load        <= is_arp;
-        commit          <= udp_ok && well_formed && fill_valid;
-        count_malformed <= udp_ok && !well_formed;
+        commit          <= ip_ok && udp_ok && well_formed && fill_valid;
+        count_malformed <= ip_ok && udp_ok && !well_formed;
       end
     end
   end

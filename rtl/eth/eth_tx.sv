@@ -551,8 +551,9 @@ module eth_tx
   logic [31:0] group_hold;
   logic [31:0] word;
   logic [31:0] crc;
-  logic [31:0] crc_final;
   phase_t      out_phase;
+  logic [7:0]  out_byte;
+  logic [1:0]  out_lane;
   logic [7:0]  next_byte;
 
   // The block RAM outputs are registered before the byte select, because
@@ -586,9 +587,9 @@ module eth_tx
     stage_header    <= early_header;
     stage_from_word <= early_from_word;
     stage_payload   <= early_payload;
-    stage_sfd     <= early_sfd;
-    stage_byte    <= early_byte;
-    stage_lane    <= early_lane;
+    stage_sfd       <= early_sfd;
+    stage_byte      <= early_byte;
+    stage_lane      <= early_lane;
     if (early_word)
       group_hold <= group_read_data;
     if (early_word || early_read)
@@ -596,8 +597,6 @@ module eth_tx
   end
 
   assign word = (kind == KIND_REPLY) ? reply_hold : group_hold;
-
-  assign crc_final = (out_phase == PHASE_BODY) ? crc32_next(crc, tx_data) : crc;
 
   always_comb begin
     next_byte = 8'h00;
@@ -608,27 +607,33 @@ module eth_tx
           next_byte = stage_byte;
         else if (stage_payload || stage_from_word)
           next_byte = word_byte(word, stage_lane);
-      PHASE_FCS:
-        next_byte = ~crc_final[8 * stage_lane +: 8];
       default: ;
     endcase
   end
 
+  // The CRC takes each byte one stage before the output, so the FCS bytes
+  // leave straight from its register.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       out_phase <= PHASE_IDLE;
-      tx_en     <= 1'b0;
-      tx_data   <= 8'h00;
-    end else begin
+    else
       out_phase <= stage_phase;
-      tx_en     <= stage_phase == PHASE_PREAMBLE || stage_phase == PHASE_BODY ||
-                   stage_phase == PHASE_FCS;
-      tx_data   <= next_byte;
-    end
+    out_byte <= next_byte;
+    out_lane <= stage_lane;
     if (out_phase == PHASE_PREAMBLE)
       crc <= '1;
     else if (out_phase == PHASE_BODY)
-      crc <= crc32_next(crc, tx_data);
+      crc <= crc32_next(crc, out_byte);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_en   <= 1'b0;
+      tx_data <= 8'h00;
+    end else begin
+      tx_en   <= out_phase == PHASE_PREAMBLE || out_phase == PHASE_BODY || out_phase == PHASE_FCS;
+      tx_data <= (out_phase == PHASE_FCS) ? ~crc[8 * out_lane +: 8] : out_byte;
+    end
   end
 
   assign tx_er = 1'b0;

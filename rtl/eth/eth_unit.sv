@@ -117,9 +117,17 @@ module eth_unit
     logic [31:0] arp_ip;
 
     // Settings change only between frames of this port and while no reply is
-    // owed, so a reply leaves with the addresses its request arrived on.
+    // owed, so a reply leaves with the addresses its request arrived on. The
+    // enable is a cycle late, which is safe because port_settings changes only
+    // by a register write, and its request holds the enable low until the
+    // reply has left.
+    logic settings_open;
+
     always_ff @(posedge clk_sys)
-      if (sys_rst || (!transmit_active[p] && !parser_busy[p] && requests_idle))
+      settings_open <= !transmit_active[p] && !parser_busy[p] && requests_idle;
+
+    always_ff @(posedge clk_sys)
+      if (sys_rst || settings_open)
         settings[p] <= port_settings[p];
 
     eth_rx_buffer receive_buffer (
