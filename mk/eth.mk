@@ -3,19 +3,20 @@
 # ============================================================================
 ETH_RTL     := rtl/eth/eth_pkg.sv rtl/eth/eth_rx_buffer.sv rtl/eth/eth_rx_parse.sv \
                rtl/eth/eth_requests.sv rtl/eth/eth_tx.sv rtl/eth/eth_dispatch.sv \
-               rtl/eth/eth_unit.sv
+               rtl/eth/eth_mdio.sv rtl/eth/eth_unit.sv
 ETH_ALL     := rtl/common/sync_bits.sv rtl/common/reset_bridge.sv rtl/common/handshake_xfer.sv \
                $(ETH_RTL)
 ETH_DIR     := $(BUILD)/eth
 ETH_TB      := tb/eth_smoke/eth_smoke_tb.sv
 ETH_SIM     := $(ETH_DIR)/smoke/eth_smoke
 ETH_BAD     := $(sort $(wildcard tests/cases/eth/smoke_*.args))
+ETH_MDIO    := $(ETH_DIR)/mdio/eth_unit_tb
 
 RTL_FILES   += $(ETH_RTL)
-TESTS       += lint-eth test-eth-smoke test-eth-synth
+TESTS       += lint-eth test-eth-smoke test-eth-mdio test-eth-synth
 FULL        += eth-ooc
 
-.PHONY: lint-eth test-eth-smoke test-eth-synth eth-ooc
+.PHONY: lint-eth test-eth-smoke test-eth-mdio test-eth-synth eth-ooc
 
 # ---------------------------------------------------------------- lint
 lint-eth:
@@ -48,6 +49,25 @@ test-eth-smoke: $(ETH_SIM)
 	    echo "caught $$case"; \
 	done
 	@echo "PASS test-eth-smoke"
+
+# ---------------------------------------------------------------- management master
+# The unit testbench with its PHY models. A PHY that answers later than the
+# sampling point must make the run fail.
+$(ETH_MDIO): $(ETH_ALL) tb/eth/eth_unit_tb.sv rtl/eth/lint.vlt
+	@mkdir -p $(ETH_DIR)/mdio
+	verilator --binary --timing -Wall -Wno-fatal -O2 --top-module eth_unit_tb -Mdir $(ETH_DIR)/mdio/obj \
+	    -o ../eth_unit_tb rtl/eth/lint.vlt $(ETH_ALL) tb/eth/eth_unit_tb.sv \
+	    > $(ETH_DIR)/mdio/build.log 2>&1 || { tail -30 $(ETH_DIR)/mdio/build.log; exit 1; }
+
+test-eth-mdio: $(ETH_MDIO)
+	$< +scenario=mdio > $(ETH_DIR)/mdio/run.log 2>&1 || true
+	@grep -q '^PASS eth-mdio$$' $(ETH_DIR)/mdio/run.log \
+	    || { tail -20 $(ETH_DIR)/mdio/run.log; echo "FAIL test-eth-mdio"; exit 1; }
+	$< $$(grep -v '^#' tests/cases/eth/mdio_late_phy.args) > $(ETH_DIR)/mdio/late.log 2>&1 || true
+	@grep -q '^FAIL eth-mdio' $(ETH_DIR)/mdio/late.log \
+	    || { echo "FAIL test-eth-mdio: tests/cases/eth/mdio_late_phy.args was not caught"; exit 1; }
+	@echo "caught tests/cases/eth/mdio_late_phy.args"
+	@echo "PASS test-eth-mdio"
 
 # ---------------------------------------------------------------- synthesis
 ETH_LUT_BUDGET := 5000

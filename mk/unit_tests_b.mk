@@ -74,7 +74,7 @@ test-record-resets: $(RECORD_SIM_16)
 ETH_UNIT_SRC := rtl/eth/lint.vlt rtl/common/sync_bits.sv rtl/common/reset_bridge.sv \
                 rtl/common/handshake_xfer.sv rtl/eth/eth_pkg.sv rtl/eth/eth_rx_buffer.sv \
                 rtl/eth/eth_rx_parse.sv rtl/eth/eth_requests.sv rtl/eth/eth_tx.sv \
-                rtl/eth/eth_dispatch.sv rtl/eth/eth_unit.sv tb/eth/eth_unit_tb.sv
+                rtl/eth/eth_dispatch.sv rtl/eth/eth_mdio.sv rtl/eth/eth_unit.sv tb/eth/eth_unit_tb.sv
 ETH_UNIT_DIR := $(UNIT_B_BUILD)/eth
 ETH_UNIT_SIM := $(ETH_UNIT_DIR)/obj/eth_unit_tb
 

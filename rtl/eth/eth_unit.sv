@@ -35,6 +35,16 @@ module eth_unit
   input  logic [7:0]                 reg_status,
   input  logic                       reg_ack,
 
+  // ---------------------------------------------------------------- management
+  input  logic [PORTS-1:0]           mdio_start,
+  input  logic [31:0]                mdio_command,
+  output logic [PORTS-1:0]           mdio_busy,
+  output logic [PORTS-1:0][15:0]     mdio_data,
+  output logic [PORTS-1:0]           mdio_clock,
+  output logic [PORTS-1:0]           mdio_out,
+  output logic [PORTS-1:0]           mdio_enable,
+  input  logic [PORTS-1:0]           mdio_in,
+
   output logic [PORTS-1:0]           port_paused,
   output logic [PORTS-1:0]           rx_clock_running,
   output logic                       requests_idle,
@@ -272,6 +282,19 @@ module eth_unit
     .group_count         (group_count),
     .group_sequence      (group_sequence),
     .group_marker        (group_marker)
+  );
+
+  eth_mdio management (
+    .clk         (clk_sys),
+    .rst         (sys_rst),
+    .start       (mdio_start),
+    .command     (mdio_command),
+    .busy        (mdio_busy),
+    .read_data   (mdio_data),
+    .mdc         (mdio_clock),
+    .mdio_out    (mdio_out),
+    .mdio_enable (mdio_enable),
+    .mdio_in     (mdio_in)
   );
 
 endmodule

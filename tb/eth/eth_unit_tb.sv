@@ -67,6 +67,14 @@ module eth_unit_tb;
   logic [1:0]         count_requests;
   logic [1:0]         count_malformed;
   logic [1:0]         count_arp_replies;
+  logic [1:0]         mdio_start   = '0;
+  logic [31:0]        mdio_command = '0;
+  logic [1:0]         mdio_busy;
+  logic [1:0][15:0]   mdio_data;
+  logic [1:0]         mdio_clock;
+  logic [1:0]         mdio_out;
+  logic [1:0]         mdio_enable;
+  logic [1:0]         mdio_in;
 
   function automatic logic [47:0] own_mac(input int p);
     return 48'h0243_4355_0000 + 48'(p);
@@ -114,6 +122,14 @@ module eth_unit_tb;
     .reg_rdata          (reg_rdata),
     .reg_status         (reg_status),
     .reg_ack            (reg_ack),
+    .mdio_start         (mdio_start),
+    .mdio_command       (mdio_command),
+    .mdio_busy          (mdio_busy),
+    .mdio_data          (mdio_data),
+    .mdio_clock         (mdio_clock),
+    .mdio_out           (mdio_out),
+    .mdio_enable        (mdio_enable),
+    .mdio_in            (mdio_in),
     .port_paused        (port_paused),
     .rx_clock_running   (rx_clock_running),
     .requests_idle      (requests_idle),
@@ -549,8 +565,6 @@ module eth_unit_tb;
     end else if (feed_idle > 0 && !out_valid) begin
       feed_idle--;
     end
-    if (sys_rst && out_ready)
-      fail("out_ready high during sys_rst");
     if (feed_queue.size() > 0 && (feed_idle == 0 || (out_valid && !(out_ready && !sys_rst)))) begin
       out_record <= feed_queue[0];
       out_last   <= feed_last[0];
@@ -559,6 +573,11 @@ module eth_unit_tb;
       out_valid <= 1'b0;
     end
   end
+
+  // Checked mid-cycle, clear of the edge on which the testbench moves sys_rst.
+  always @(negedge clk_sys)
+    if (sys_rst && out_ready)
+      fail("out_ready high during sys_rst");
 
   // ==========================================================================
   // PHY transmit side (device to host)
@@ -1208,6 +1227,224 @@ module eth_unit_tb;
     check_records("receive resets");
   endtask
 
+
+  // ==========================================================================
+  // PHY management side
+  // ==========================================================================
+  // One Clause 22 PHY per port, at address 1 on port 0 and 2 on port 1. The
+  // line is pulled up. A PHY drives read data phy_delay after each rising
+  // clock edge, 300 ns by the standard at most.
+  localparam int MDIO_MIN_SETUP = 190;
+  localparam int MDIO_MIN_HOLD  = 190;
+
+  logic [15:0] phy_registers [2][32];
+  logic [1:0]  phy_drive = '0;
+  logic [1:0]  phy_value = '1;
+  logic [1:0]  mdio_line;
+  realtime     phy_delay = 300.0;
+  int          phy_frames [2] = '{0, 0};
+  realtime     line_changed [2] = '{0.0, 0.0};
+  realtime     clock_rose [2] = '{0.0, 0.0};
+  realtime     clock_fell [2] = '{0.0, 0.0};
+
+  function automatic logic [4:0] phy_address(input int p);
+    return 5'(p + 1);
+  endfunction
+
+  for (genvar p = 0; p < 2; p++) begin : g_phy
+    assign mdio_line[p] = mdio_enable[p] ? mdio_out[p] : phy_drive[p] ? phy_value[p] : 1'b1;
+    assign mdio_in[p]   = mdio_line[p];
+
+    always @(mdio_out[p] or mdio_enable[p]) begin
+      if (mdio_clock[p] === 1'b1 && mdio_enable[p] === 1'b1)
+        fail($sformatf("port %0d: MDIO driven while MDC is high", p));
+      if (clock_rose[p] > 0.0 && $realtime - clock_rose[p] < MDIO_MIN_HOLD && mdio_enable[p] !== 1'b0)
+        fail($sformatf("port %0d: MDIO changed %.0f ns after the MDC edge", p, $realtime - clock_rose[p]));
+      line_changed[p] = $realtime;
+    end
+
+    always @(posedge mdio_clock[p]) begin
+      if ($realtime - clock_fell[p] < 190.0 || (clock_rose[p] > 0.0 && $realtime - clock_rose[p] < 399.0))
+        fail($sformatf("port %0d: MDC low %.0f ns, period %.0f ns", p, $realtime - clock_fell[p],
+                       $realtime - clock_rose[p]));
+      if (mdio_enable[p] === 1'b1 && $realtime - line_changed[p] < MDIO_MIN_SETUP)
+        fail($sformatf("port %0d: MDIO set %.0f ns before the MDC edge", p, $realtime - line_changed[p]));
+      if (phy_drive[p] && mdio_enable[p])
+        fail($sformatf("port %0d: PHY and master drive MDIO together", p));
+      clock_rose[p] = $realtime;
+    end
+
+    always @(negedge mdio_clock[p]) begin
+      if ($realtime - clock_rose[p] < 190.0)
+        fail($sformatf("port %0d: MDC high %.0f ns", p, $realtime - clock_rose[p]));
+      clock_fell[p] = $realtime;
+    end
+
+    // The pins leave from registers, so they are idle from the second cycle
+    // of a reset.
+    logic reset_seen = 1'b0;
+
+    always @(posedge clk_sys) begin
+      if (sys_rst && reset_seen && (mdio_clock[p] !== 1'b0 || mdio_enable[p] !== 1'b0))
+        fail($sformatf("port %0d: MDC or MDIO active during sys_rst", p));
+      reset_seen <= sys_rst;
+    end
+
+    // frame decoder, one bit per rising edge
+    initial begin
+      for (int r = 0; r < 32; r++)
+        phy_registers[p][r] = 16'h1000 * 16'(p) + 16'(r);
+      forever begin
+        int          ones;
+        logic [13:0] head;
+        logic [1:0]  turn;
+        logic [15:0] data;
+        ones = 0;
+        forever begin
+          @(posedge mdio_clock[p]);
+          if (mdio_line[p] === 1'b1)
+            ones++;
+          else if (ones >= 32)
+            break;
+          else
+            ones = 0;
+        end
+        head[13] = 1'b0;
+        for (int i = 12; i >= 0; i--) begin
+          @(posedge mdio_clock[p]);
+          head[i] = mdio_line[p];
+        end
+        phy_frames[p]++;
+        if (head[13:12] != 2'b01)
+          fail($sformatf("port %0d: MDIO start %b", p, head[13:12]));
+        if (head[11:10] == 2'b01) begin
+          for (int i = 1; i >= 0; i--) begin
+            @(posedge mdio_clock[p]);
+            turn[i] = mdio_line[p];
+          end
+          for (int i = 15; i >= 0; i--) begin
+            @(posedge mdio_clock[p]);
+            data[i] = mdio_line[p];
+          end
+          if (turn != 2'b10)
+            fail($sformatf("port %0d: MDIO write turnaround %b", p, turn));
+          if (head[9:5] == phy_address(p))
+            phy_registers[p][head[4:0]] = data;
+        end else if (head[11:10] == 2'b10) begin
+          @(posedge mdio_clock[p]);
+          if (mdio_enable[p] !== 1'b0)
+            fail($sformatf("port %0d: master drives the read turnaround", p));
+          data = phy_registers[p][head[4:0]];
+          if (head[9:5] == phy_address(p)) begin
+            #(phy_delay);
+            phy_drive[p] = 1'b1;
+            phy_value[p] = 1'b0;
+            for (int i = 15; i >= 0; i--) begin
+              @(posedge mdio_clock[p]);
+              #(phy_delay);
+              phy_value[p] = data[i];
+            end
+            @(posedge mdio_clock[p]);
+            #(phy_delay);
+            phy_drive[p] = 1'b0;
+            phy_value[p] = 1'b1;
+          end
+        end else begin
+          fail($sformatf("port %0d: MDIO operation %b", p, head[11:10]));
+        end
+      end
+    end
+  end
+
+  // One management operation as the register file starts it: a single-cycle
+  // start with the command held until busy falls.
+  task automatic mdio_operation(input int p, input logic read, input logic [4:0] phy,
+                                input logic [4:0] register, input logic [15:0] data,
+                                output logic [15:0] result);
+    realtime start;
+    int      frames;
+    frames = phy_frames[p];
+    @(posedge clk_sys);
+    mdio_command <= {read ? 2'b10 : 2'b01, 4'b0000, phy, register, data};
+    mdio_start   <= 2'b01 << p;
+    @(posedge clk_sys);
+    mdio_start <= '0;
+    @(posedge clk_sys);
+    if (mdio_busy != 2'b11)
+      fail($sformatf("port %0d: MDIO busy %b after the start", p, mdio_busy));
+    start = $realtime;
+    while (mdio_busy != 2'b00 && $realtime - start < 40_000.0) begin
+      @(posedge clk_sys);
+      if (mdio_clock[1 - p] !== 1'b0 || mdio_enable[1 - p] !== 1'b0)
+        fail($sformatf("port %0d: management pins move during an operation on port %0d", 1 - p, p));
+    end
+    if (mdio_busy != 2'b00)
+      fail($sformatf("port %0d: MDIO busy for 40 us", p));
+    if (phy_frames[p] != frames + 1)
+      fail($sformatf("port %0d: %0d management frames for one operation", p, phy_frames[p] - frames));
+    result = mdio_data[p];
+  endtask
+
+  // Writes and reads on both ports, a read from an absent PHY, and a clk_sys
+  // reset in the middle of a read with an operation in the first cycle after.
+  task automatic run_mdio();
+    logic [15:0] value;
+    logic [15:0] other;
+    void'($value$plusargs("mdio_phy_delay=%f", phy_delay));
+    start_up();
+    for (int round = 0; round < 4; round++)
+      for (int p = 0; p < 2; p++) begin
+        logic [4:0]  register;
+        logic [15:0] written;
+        register = 5'($urandom_range(0, 31));
+        written  = 16'($urandom);
+        mdio_operation(p, 1'b0, phy_address(p), register, written, value);
+        if (phy_registers[p][register] != written)
+          fail($sformatf("port %0d: PHY register %0d holds %h after writing %h", p, register,
+                         phy_registers[p][register], written));
+        other = mdio_data[1 - p];
+        mdio_operation(p, 1'b1, phy_address(p), register, 16'h0000, value);
+        if (value != written)
+          fail($sformatf("port %0d: read %h from PHY register %0d, expected %h", p, value, register, written));
+        if (mdio_data[1 - p] != other)
+          fail($sformatf("port %0d: read data changed by a read on port %0d", 1 - p, p));
+        mdio_operation(p, 1'b1, phy_address(p), 5'd2, 16'h0000, value);
+        if (value != 16'h1000 * 16'(p) + 16'd2)
+          fail($sformatf("port %0d: read %h from PHY register 2", p, value));
+      end
+
+    for (int p = 0; p < 2; p++) begin
+      mdio_operation(p, 1'b1, 5'd9, 5'd2, 16'h0000, value);
+      if (value != 16'hFFFF)
+        fail($sformatf("port %0d: read %h from an absent PHY", p, value));
+    end
+
+    // reset in mid-read, then a write in the first cycle after the release
+    @(posedge clk_sys);
+    mdio_command <= {2'b10, 4'b0000, phy_address(0), 5'd3, 16'h0000};
+    mdio_start   <= 2'b01;
+    @(posedge clk_sys);
+    mdio_start <= '0;
+    repeat (1000) @(posedge clk_sys);
+    sys_rst <= 1'b1;
+    repeat (RESET_CYCLES) @(posedge clk_sys);
+    if (mdio_busy != 2'b00)
+      fail("MDIO busy during sys_rst");
+    sys_rst      <= 1'b0;
+    mdio_command <= {2'b01, 4'b0000, phy_address(0), 5'd4, 16'hC0DE};
+    mdio_start   <= 2'b01;
+    @(posedge clk_sys);
+    mdio_start <= '0;
+    @(posedge clk_sys);
+    if (mdio_busy != 2'b11)
+      fail("MDIO write in the first cycle after sys_rst not started");
+    while (mdio_busy != 2'b00)
+      @(posedge clk_sys);
+    if (phy_registers[0][4] != 16'hC0DE)
+      fail($sformatf("PHY register 4 holds %h after the write behind the reset", phy_registers[0][4]));
+    $display("mdio: %0d frames on port 0, %0d on port 1", phy_frames[0], phy_frames[1]);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1225,6 +1462,7 @@ module eth_unit_tb;
       "request-order": run_request_order();
       "pause":         run_pause();
       "rx-resets":     run_rx_resets();
+      "mdio":          run_mdio();
       default:         fail($sformatf("unknown scenario %s", scenario));
     endcase
 

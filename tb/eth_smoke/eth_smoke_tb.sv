@@ -61,6 +61,11 @@ module eth_smoke_tb;
   logic [1:0]        count_requests;
   logic [1:0]        count_malformed;
   logic [1:0]        count_arp_replies;
+  logic [1:0]        mdio_busy;
+  logic [1:0][15:0]  mdio_data;
+  logic [1:0]        mdio_clock;
+  logic [1:0]        mdio_out;
+  logic [1:0]        mdio_enable;
 
   for (genvar p = 0; p < 2; p++) begin : g_settings
     assign port_settings[p].own_mac       = 48'h0243_4355_0000 + 48'(p);
@@ -96,6 +101,14 @@ module eth_smoke_tb;
     .reg_rdata          (reg_rdata),
     .reg_status         (reg_status),
     .reg_ack            (reg_ack),
+    .mdio_start         (2'b00),
+    .mdio_command       (32'h0),
+    .mdio_busy          (mdio_busy),
+    .mdio_data          (mdio_data),
+    .mdio_clock         (mdio_clock),
+    .mdio_out           (mdio_out),
+    .mdio_enable        (mdio_enable),
+    .mdio_in            (2'b11),
     .port_paused        (port_paused),
     .rx_clock_running   (rx_clock_running),
     .requests_idle      (requests_idle),
