@@ -103,7 +103,6 @@ module eth_requests
   // ==========================================================================
   // Slot memories
   // ==========================================================================
-  logic [PORTS-1:0]                 read_enable;
   logic [PORTS-1:0][SLOT_WORDS_W:0] read_address;
   logic [PORTS-1:0]                 write_enable;
   logic [PORTS-1:0][SLOT_WORDS_W:0] write_address;
@@ -117,7 +116,6 @@ module eth_requests
   // the transmitter likewise owns the read port. The master takes the gaps.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      read_enable[p]   = reply_read_enable[p] || (read_granted && master_port == 1'(p));
       read_address[p]  = reply_read_enable[p] ? reply_read_address[p] : master_address;
       write_enable[p]  = slot_write_enable[p] || (write_granted && master_port == 1'(p));
       write_address[p] = slot_write_enable[p] ? slot_write_address[p] : master_address;
@@ -132,9 +130,9 @@ module eth_requests
       if (write_enable[p])
         memory[write_address[p]] <= write_data[p];
 
+    // read every cycle, each reader takes its word in the cycle after its read
     always_ff @(posedge clk)
-      if (read_enable[p])
-        reply_read_data[p] <= memory[read_address[p]];
+      reply_read_data[p] <= memory[read_address[p]];
 
     // The master takes the block RAM output only through a register, because
     // its clock-to-output delay leaves no room for the port select.

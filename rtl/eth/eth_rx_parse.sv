@@ -111,17 +111,24 @@ module eth_rx_parse
   logic [10:0] payload_left;
   logic [9:0]  payload_count;
   logic [7:0]  word_address;
-  logic        past_header;
+  logic        payload_last;
   logic [7:0]  previous;
   logic [15:0] pair;
   logic        in_payload;
   logic        long_pause;
   logic        long_arp;
 
+  logic [10:0] payload_length;
+
+  // UDP payload length, clamped so an oversized length never wraps
+  assign payload_length = (udp_length[15:11] != '0) ? '1 :
+                          (udp_length[10:0] < 11'd8) ? '0 : udp_length[10:0] - 11'd8;
   assign position   = index[5:0];
   assign early      = index[10:6] == '0;
   assign pair       = {previous, byte_data};
-  assign in_payload = past_header && payload_left != '0;
+  logic        payload_active;
+
+  assign in_payload = payload_active;
 
   function automatic logic at(input logic [63:0] mask, input logic [5:0] where, input logic low);
     return low && mask[where];
@@ -163,7 +170,7 @@ module eth_rx_parse
       udp_term = udp_length;
     end else if (in_payload && index[0]) begin
       add_udp = 1'b1;
-    end else if (in_payload && payload_left == 11'd1) begin
+    end else if (in_payload && payload_last) begin
       add_udp  = 1'b1;
       udp_term = {byte_data, 8'h00};
     end
@@ -172,7 +179,8 @@ module eth_rx_parse
   always_ff @(posedge clk) begin
     if (frame_start) begin
       index          <= '0;
-      past_header    <= 1'b0;
+      payload_active <= 1'b0;
+      payload_last   <= 1'b0;
       payload_count  <= '0;
       word_address   <= '0;
       long_pause     <= 1'b0;
@@ -242,13 +250,16 @@ module eth_rx_parse
       if (at(AT_UDP_SUM, position, early))
         udp_checksum <= {udp_checksum[7:0], byte_data};
 
-      // UDP payload length, clamped so an oversized length never wraps
+      // The payload flags are kept ahead of the count, to keep its compare
+      // off the checksum adder.
       if (early && position == 6'd41) begin
-        past_header  <= 1'b1;
-        payload_left <= (udp_length[15:11] != '0) ? '1 :
-                        (udp_length[10:0] < 11'd8) ? '0 : udp_length[10:0] - 11'd8;
+        payload_left   <= payload_length;
+        payload_active <= payload_length != '0;
+        payload_last   <= payload_length == 11'd1;
       end else if (in_payload) begin
-        payload_left <= payload_left - 1'b1;
+        payload_left   <= payload_left - 1'b1;
+        payload_active <= payload_left != 11'd1;
+        payload_last   <= payload_left == 11'd2;
       end
 
       if (add_ip)

@@ -96,7 +96,6 @@ module eth_tx
   logic [1:0]  half_marker;
   logic        fill_half;
   logic        send_half;
-  logic        group_read_enable;
   logic [GROUP_WORDS_W-1:0] group_read_address;
   logic [31:0] group_read_data;
   logic        group_release;
@@ -108,8 +107,7 @@ module eth_tx
       group_memory[{fill_half, group_write_address}] <= group_write_data;
 
   always_ff @(posedge clk)
-    if (group_read_enable)
-      group_read_data <= group_memory[{send_half, group_read_address}];
+    group_read_data <= group_memory[{send_half, group_read_address}];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -405,8 +403,9 @@ module eth_tx
   // Header bytes
   // ==========================================================================
   // A reply's addresses and tag come from the word read for them, at the
-  // lane given by the byte position.
-  logic [7:0] header;
+  // lane given by the byte position. The byte is chosen in two steps, a
+  // quarter of the positions each first, to keep the select within a cycle.
+  logic [3:0][7:0] header_quarter;
   logic       header_word;
   logic [1:0] header_lane;
   logic       slot_read;
@@ -415,95 +414,99 @@ module eth_tx
   assign header_lane = {index[1] ^ (index >= 6'd30), index[0]};
 
   always_comb begin
-    header      = 8'h00;
+    for (int q = 0; q < 4; q++) begin
+      logic [5:0] position;
+      logic [1:0] position_lane;
+      position      = {2'(q), index[3:0]};
+      position_lane = {position[1] ^ (position >= 6'd30), position[0]};
+      header_quarter[q] = 8'h00;
+      case (position)
+        6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
+          header_quarter[q] = mac_byte(is_arp ? arp_mac_copy : settings.dest_mac, position[2:0]);
+        6'd6:  header_quarter[q] = settings.own_mac[47:40];
+        6'd7:  header_quarter[q] = settings.own_mac[39:32];
+        6'd8:  header_quarter[q] = settings.own_mac[31:24];
+        6'd9:  header_quarter[q] = settings.own_mac[23:16];
+        6'd10: header_quarter[q] = settings.own_mac[15:8];
+        6'd11: header_quarter[q] = settings.own_mac[7:0];
+        6'd12: header_quarter[q] = 8'h08;
+        6'd13: header_quarter[q] = is_arp ? 8'h06 : 8'h00;
+        default:
+          if (is_arp) begin
+            case (position)
+              6'd15: header_quarter[q] = 8'h01;
+              6'd16: header_quarter[q] = 8'h08;
+              6'd18: header_quarter[q] = 8'h06;
+              6'd19: header_quarter[q] = 8'h04;
+              6'd21: header_quarter[q] = 8'h02;
+              6'd22: header_quarter[q] = settings.own_mac[47:40];
+              6'd23: header_quarter[q] = settings.own_mac[39:32];
+              6'd24: header_quarter[q] = settings.own_mac[31:24];
+              6'd25: header_quarter[q] = settings.own_mac[23:16];
+              6'd26: header_quarter[q] = settings.own_mac[15:8];
+              6'd27: header_quarter[q] = settings.own_mac[7:0];
+              6'd28: header_quarter[q] = settings.own_ip[31:24];
+              6'd29: header_quarter[q] = settings.own_ip[23:16];
+              6'd30: header_quarter[q] = settings.own_ip[15:8];
+              6'd31: header_quarter[q] = settings.own_ip[7:0];
+              6'd32: header_quarter[q] = arp_mac_copy[47:40];
+              6'd33: header_quarter[q] = arp_mac_copy[39:32];
+              6'd34: header_quarter[q] = arp_mac_copy[31:24];
+              6'd35: header_quarter[q] = arp_mac_copy[23:16];
+              6'd36: header_quarter[q] = arp_mac_copy[15:8];
+              6'd37: header_quarter[q] = arp_mac_copy[7:0];
+              6'd38: header_quarter[q] = arp_ip_copy[31:24];
+              6'd39: header_quarter[q] = arp_ip_copy[23:16];
+              6'd40: header_quarter[q] = arp_ip_copy[15:8];
+              6'd41: header_quarter[q] = arp_ip_copy[7:0];
+              default: ;
+            endcase
+          end else begin
+            case (position)
+              6'd14: header_quarter[q] = 8'h45;
+              6'd16: header_quarter[q] = ip_total[15:8];
+              6'd17: header_quarter[q] = ip_total[7:0];
+              6'd20: header_quarter[q] = 8'h40;
+              6'd22: header_quarter[q] = 8'h40;
+              6'd23: header_quarter[q] = 8'h11;
+              6'd24: header_quarter[q] = checksum[15:8];
+              6'd25: header_quarter[q] = checksum[7:0];
+              6'd26: header_quarter[q] = settings.own_ip[31:24];
+              6'd27: header_quarter[q] = settings.own_ip[23:16];
+              6'd28: header_quarter[q] = settings.own_ip[15:8];
+              6'd29: header_quarter[q] = settings.own_ip[7:0];
+              6'd30, 6'd31, 6'd32, 6'd33:
+                header_quarter[q] = word_byte(settings.dest_ip, position_lane);
+              6'd34: header_quarter[q] = is_reply ? settings.register_port[15:8] : settings.data_port[15:8];
+              6'd35: header_quarter[q] = is_reply ? settings.register_port[7:0]  : settings.data_port[7:0];
+              6'd36: header_quarter[q] = settings.dest_port[15:8];
+              6'd37: header_quarter[q] = settings.dest_port[7:0];
+              6'd38: header_quarter[q] = udp_length[15:8];
+              6'd39: header_quarter[q] = udp_length[7:0];
+              6'd42: header_quarter[q] = is_reply ? REQUEST_MAGIC[15:8] : DATA_MAGIC[15:8];
+              6'd43: header_quarter[q] = is_reply ? REQUEST_MAGIC[7:0]  : DATA_MAGIC[7:0];
+              6'd44: header_quarter[q] = 8'h01;
+              6'd45: header_quarter[q] = is_reply ? {1'b0, record_count} : PORT_NUMBER;
+              6'd46, 6'd47, 6'd48, 6'd49:
+                header_quarter[q] = word_byte(half_sequence[send_half], position_lane);
+              6'd51: header_quarter[q] = {1'b0, record_count};
+              6'd53: header_quarter[q] = {7'd0, half_marker[send_half]};
+              default: ;
+            endcase
+          end
+      endcase
+    end
+  end
+
+  always_comb begin
     header_word = 1'b0;
-    case (index)
-      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: begin
-        header      = mac_byte(is_arp ? arp_mac_copy : settings.dest_mac, index[2:0]);
-        header_word = is_reply;
-      end
-      6'd6:  header = settings.own_mac[47:40];
-      6'd7:  header = settings.own_mac[39:32];
-      6'd8:  header = settings.own_mac[31:24];
-      6'd9:  header = settings.own_mac[23:16];
-      6'd10: header = settings.own_mac[15:8];
-      6'd11: header = settings.own_mac[7:0];
-      6'd12: header = 8'h08;
-      6'd13: header = is_arp ? 8'h06 : 8'h00;
-      default:
-        if (is_arp) begin
-          case (index)
-            6'd15: header = 8'h01;
-            6'd16: header = 8'h08;
-            6'd18: header = 8'h06;
-            6'd19: header = 8'h04;
-            6'd21: header = 8'h02;
-            6'd22: header = settings.own_mac[47:40];
-            6'd23: header = settings.own_mac[39:32];
-            6'd24: header = settings.own_mac[31:24];
-            6'd25: header = settings.own_mac[23:16];
-            6'd26: header = settings.own_mac[15:8];
-            6'd27: header = settings.own_mac[7:0];
-            6'd28: header = settings.own_ip[31:24];
-            6'd29: header = settings.own_ip[23:16];
-            6'd30: header = settings.own_ip[15:8];
-            6'd31: header = settings.own_ip[7:0];
-            6'd32: header = arp_mac_copy[47:40];
-            6'd33: header = arp_mac_copy[39:32];
-            6'd34: header = arp_mac_copy[31:24];
-            6'd35: header = arp_mac_copy[23:16];
-            6'd36: header = arp_mac_copy[15:8];
-            6'd37: header = arp_mac_copy[7:0];
-            6'd38: header = arp_ip_copy[31:24];
-            6'd39: header = arp_ip_copy[23:16];
-            6'd40: header = arp_ip_copy[15:8];
-            6'd41: header = arp_ip_copy[7:0];
-            default: ;
-          endcase
-        end else begin
-          case (index)
-            6'd14: header = 8'h45;
-            6'd16: header = ip_total[15:8];
-            6'd17: header = ip_total[7:0];
-            6'd20: header = 8'h40;
-            6'd22: header = 8'h40;
-            6'd23: header = 8'h11;
-            6'd24: header = checksum[15:8];
-            6'd25: header = checksum[7:0];
-            6'd26: header = settings.own_ip[31:24];
-            6'd27: header = settings.own_ip[23:16];
-            6'd28: header = settings.own_ip[15:8];
-            6'd29: header = settings.own_ip[7:0];
-            6'd30, 6'd31, 6'd32, 6'd33: begin
-              header      = word_byte(settings.dest_ip, header_lane);
-              header_word = is_reply;
-            end
-            6'd34: header = is_reply ? settings.register_port[15:8] : settings.data_port[15:8];
-            6'd35: header = is_reply ? settings.register_port[7:0]  : settings.data_port[7:0];
-            6'd36: begin
-              header      = settings.dest_port[15:8];
-              header_word = is_reply;
-            end
-            6'd37: begin
-              header      = settings.dest_port[7:0];
-              header_word = is_reply;
-            end
-            6'd38: header = udp_length[15:8];
-            6'd39: header = udp_length[7:0];
-            6'd42: header = is_reply ? REQUEST_MAGIC[15:8] : DATA_MAGIC[15:8];
-            6'd43: header = is_reply ? REQUEST_MAGIC[7:0]  : DATA_MAGIC[7:0];
-            6'd44: header = 8'h01;
-            6'd45: header = is_reply ? {1'b0, record_count} : PORT_NUMBER;
-            6'd46, 6'd47, 6'd48, 6'd49: begin
-              header      = word_byte(half_sequence[send_half], header_lane);
-              header_word = is_reply;
-            end
-            6'd51: header = {1'b0, record_count};
-            6'd53: header = {7'd0, half_marker[send_half]};
-            default: ;
-          endcase
-        end
-    endcase
+    if (is_reply)
+      case (index)
+        6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5,
+        6'd30, 6'd31, 6'd32, 6'd33, 6'd36, 6'd37,
+        6'd46, 6'd47, 6'd48, 6'd49: header_word = 1'b1;
+        default: ;
+      endcase
   end
 
   // reply header words, each read at the position of its first byte
@@ -532,7 +535,6 @@ module eth_tx
 
   assign in_payload         = phase == PHASE_BODY && region == REGION_PAYLOAD;
   assign payload_word       = in_payload && lane == 2'd0;
-  assign group_read_enable  = payload_word && kind == KIND_DATA;
   assign group_read_address = word_address;
   assign reply_read_enable  = (payload_word && is_reply) || slot_read;
   assign reply_read_address = slot_read ? {slot, 1'b1, 4'd0, slot_word} :
@@ -566,7 +568,8 @@ module eth_tx
   logic        early_word;
   logic        early_read;
   logic        early_sfd;
-  logic [7:0]  early_byte;
+  logic [3:0][7:0] early_quarter;
+  logic [1:0]  early_half;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -582,13 +585,14 @@ module eth_tx
     early_word      <= payload_word;
     early_read      <= slot_read;
     early_sfd       <= index == 6'd7;
-    early_byte      <= header;
+    early_quarter   <= header_quarter;
+    early_half      <= index[5:4];
     early_lane      <= in_payload ? lane : (phase == PHASE_BODY) ? header_lane : index[1:0];
     stage_header    <= early_header;
     stage_from_word <= early_from_word;
     stage_payload   <= early_payload;
     stage_sfd       <= early_sfd;
-    stage_byte      <= early_byte;
+    stage_byte      <= early_quarter[early_half];
     stage_lane      <= early_lane;
     if (early_word)
       group_hold <= group_read_data;
