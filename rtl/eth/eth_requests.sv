@@ -124,7 +124,10 @@ module eth_requests
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_memory
-    logic [31:0] memory [2 << SLOT_WORDS_W];
+    // The parser fills a free slot, the master works on the executing one and
+    // the transmitter reads the one being sent, so a read never meets a write
+    // on one address and no collision logic is built.
+    (* no_rw_check *) logic [31:0] memory [2 << SLOT_WORDS_W];
 
     always_ff @(posedge clk)
       if (write_enable[p])
@@ -209,13 +212,23 @@ module eth_requests
   // the count apart holds neither, so two held requests never wait on each
   // other.
   //
-  // The decision is registered. It cannot go stale, because every frame that
-  // passed its FCS check before a held request did was already seen when
-  // that request was committed, at least one minimum frame later.
-  logic [PORTS-1:0] clear_now;
-  logic [PORTS-1:0] oldest_held;
+  // The decision takes two registered steps. It cannot go stale, because
+  // every frame that passed its FCS check before a held request did was
+  // already seen when that request was committed, at least one minimum frame
+  // later. A port waits two cycles after a push, until its slot states show
+  // it.
+  logic [PORTS-1:0]              clear;
+  logic [PORTS-1:0]              oldest_held;
+  logic [PORTS-1:0]              held_step;
+  logic [PORTS-1:0]              known_step;
+  logic [PORTS-1:0]              pending_step;
+  logic [PORTS-1:0]              oldest_step;
+  logic [PORTS-1:0][STAMP_W-1:0] held_stamp_step;
+  logic [PORTS-1:0][STAMP_W-1:0] waiting_stamp_step;
+  logic [PORTS-1:0]              pushed;
+  logic [PORTS-1:0]              pushed_before;
 
-  always_comb begin
+  always_comb
     for (int p = 0; p < PORTS; p++) begin
       oldest_held[p]   = (slot_state[p][older[p]] == SLOT_HELD) ? older[p] : !older[p];
       held[p]          = slot_state[p][oldest_held[p]] == SLOT_HELD;
@@ -223,26 +236,37 @@ module eth_requests
       known[p]         = held[p] || frame_busy[p] || commit[p];
       waiting_stamp[p] = held[p] ? held_stamp[p] : frame_stamp[p];
     end
+
+  always_ff @(posedge clk) begin
+    held_step          <= held;
+    known_step         <= known;
+    pending_step       <= frame_pending;
+    oldest_step        <= oldest_held;
+    held_stamp_step    <= held_stamp;
+    waiting_stamp_step <= waiting_stamp;
+  end
+
+  always_comb
     for (int p = 0; p < PORTS; p++) begin
       int                 q;
       logic [STAMP_W-1:0] difference;
       q          = 1 - p;
-      difference = held_stamp[p] - waiting_stamp[q];
-      clear_now[p] = held[p];
-      if (known[q]) begin
+      difference = held_stamp_step[p] - waiting_stamp_step[q];
+      clear[p]   = held_step[p] && !push[p] && !pushed[p] && !pushed_before[p];
+      if (known_step[q]) begin
         if (!difference[STAMP_W-1] && (difference != '0 || q < p))
-          clear_now[p] = 1'b0;
-      end else if (frame_pending[q]) begin
-        clear_now[p] = 1'b0;
+          clear[p] = 1'b0;
+      end else if (pending_step[q]) begin
+        clear[p] = 1'b0;
       end
     end
-  end
 
-  always_ff @(posedge clk)
-    for (int p = 0; p < PORTS; p++) begin
-      push[p]      <= !rst && clear_now[p] && !push[p];
-      push_slot[p] <= oldest_held[p];
-    end
+  always_ff @(posedge clk) begin
+    push          <= rst ? '0 : clear;
+    push_slot     <= oldest_step;
+    pushed        <= push;
+    pushed_before <= pushed;
+  end
 
   // ==========================================================================
   // Arrival order

@@ -89,7 +89,9 @@ module eth_tx
   // ==========================================================================
   // Record groups
   // ==========================================================================
-  logic [31:0] group_memory [2 << GROUP_WORDS_W];
+  // The dispatcher fills one half while the other is sent, so a read never
+  // meets a write on one address and no collision logic is built.
+  (* no_rw_check *) logic [31:0] group_memory [2 << GROUP_WORDS_W];
   logic [1:0]  half_full;
   logic [6:0]  half_count    [2];
   logic [31:0] half_sequence [2];
