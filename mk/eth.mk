@@ -13,10 +13,10 @@ ETH_BAD     := $(sort $(wildcard tests/cases/eth/smoke_*.args))
 ETH_MDIO    := $(ETH_DIR)/mdio/eth_unit_tb
 
 RTL_FILES   += $(ETH_RTL)
-TESTS       += lint-eth test-eth-smoke test-eth-mdio test-eth-synth
+TESTS       += lint-eth test-eth-smoke test-eth-mdio test-eth-synth test-eth-ooc-check
 FULL        += eth-ooc
 
-.PHONY: lint-eth test-eth-smoke test-eth-mdio test-eth-synth eth-ooc
+.PHONY: lint-eth test-eth-smoke test-eth-mdio test-eth-synth test-eth-ooc-check eth-ooc
 
 # ---------------------------------------------------------------- lint
 lint-eth:
@@ -91,11 +91,30 @@ test-eth-synth: $(ETH_DIR)/synth/eth_unit.json
 	@echo "PASS test-eth-synth"
 
 # ---------------------------------------------------------------- out-of-context timing
+# Three seeds side by side. Seed 1 and at least one other must meet every
+# clock after routing.
+ETH_SEEDS     := 1 2 3
+ETH_OOC_CHECK := python3 tb/eth/ooc_check.py
+ETH_OOC_CASES := tests/cases/eth
+
 eth-ooc: $(ETH_DIR)/synth/eth_unit.json
 	@mkdir -p $(ETH_DIR)/ooc
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context \
-	    --pre-pack rtl/eth/eth_ooc.py --report $(ETH_DIR)/ooc/report.json \
-	    --log $(ETH_DIR)/ooc/pnr.log --seed 1
-	@grep -q "Max frequency for clock" $(ETH_DIR)/ooc/pnr.log || { echo "FAIL eth-ooc: no timing report"; exit 1; }
-	@grep "Max frequency for clock" $(ETH_DIR)/ooc/pnr.log | tail -n 3
-	@echo "PASS eth-ooc"
+	@for seed in $(ETH_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context \
+	        --pre-pack rtl/eth/eth_ooc.py --report $(ETH_DIR)/ooc/report_$$seed.json \
+	        --log $(ETH_DIR)/ooc/pnr_$$seed.log --seed $$seed > /dev/null 2>&1 & \
+	done; wait
+	$(ETH_OOC_CHECK) $(foreach seed,$(ETH_SEEDS),$(ETH_DIR)/ooc/pnr_$(seed).log)
+
+# The verdict must pass a routed log that meets every clock and fail one
+# whose routed clk_sys misses, and a single seed.
+test-eth-ooc-check:
+	@mkdir -p $(ETH_DIR)
+	@$(ETH_OOC_CHECK) $(ETH_OOC_CASES)/ooc_met.log $(ETH_OOC_CASES)/ooc_met.log > $(ETH_DIR)/ooc_check.log \
+	    || { cat $(ETH_DIR)/ooc_check.log; echo "FAIL test-eth-ooc-check: a met pair failed"; exit 1; }
+	@if $(ETH_OOC_CHECK) $(ETH_OOC_CASES)/ooc_clk_sys_missed.log $(ETH_OOC_CASES)/ooc_met.log \
+	    >> $(ETH_DIR)/ooc_check.log; then echo "FAIL test-eth-ooc-check: a missed clk_sys passed"; exit 1; fi
+	@if $(ETH_OOC_CHECK) $(ETH_OOC_CASES)/ooc_met.log >> $(ETH_DIR)/ooc_check.log; then \
+	    echo "FAIL test-eth-ooc-check: one seed passed"; exit 1; fi
+	@echo "caught $(ETH_OOC_CASES)/ooc_clk_sys_missed.log"
+	@echo "PASS test-eth-ooc-check"

@@ -413,7 +413,7 @@ module eth_tx
   logic       slot_read;
   logic [2:0] slot_word;
 
-  assign header_lane = {index[1] ^ (index >= 6'd30), index[0]};
+  assign header_lane = {index[1] ^ (index[5] || index[4:1] == 4'b1111), index[0]};
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -511,22 +511,27 @@ module eth_tx
       endcase
   end
 
-  // reply header words, each read at the position of its first byte
-  always_comb begin
-    slot_read = 1'b0;
-    slot_word = META_IP;
-    if (is_reply && phase == PHASE_PREAMBLE && index == 6'd0) begin
-      slot_read = 1'b1;
+  // reply header words, each read at the position of its first byte and
+  // decided a cycle ahead
+  always_ff @(posedge clk) begin
+    slot_read <= 1'b0;
+    slot_word <= META_IP;
+    if (start && start_kind == KIND_REPLY) begin
+      slot_read <= 1'b1;
+    end else if (is_reply && phase == PHASE_PREAMBLE && index == 6'd7) begin
+      slot_read <= 1'b1;
+      slot_word <= META_MAC_HIGH;
     end else if (is_reply && phase == PHASE_BODY && region == REGION_HEADER) begin
       case (index)
-        6'd0:  begin slot_read = 1'b1; slot_word = META_MAC_HIGH; end
-        6'd4:  begin slot_read = 1'b1; slot_word = META_MAC_LOW;  end
-        6'd30: begin slot_read = 1'b1; slot_word = META_IP;       end
-        6'd36: begin slot_read = 1'b1; slot_word = META_PORT;     end
-        6'd46: begin slot_read = 1'b1; slot_word = META_TAG;      end
+        6'd3:  begin slot_read <= 1'b1; slot_word <= META_MAC_LOW; end
+        6'd29: begin slot_read <= 1'b1; slot_word <= META_IP;      end
+        6'd35: begin slot_read <= 1'b1; slot_word <= META_PORT;    end
+        6'd45: begin slot_read <= 1'b1; slot_word <= META_TAG;     end
         default: ;
       endcase
     end
+    if (rst)
+      slot_read <= 1'b0;
   end
 
   // ==========================================================================
