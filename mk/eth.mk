@@ -3,19 +3,20 @@
 # ============================================================================
 ETH_RTL     := rtl/eth/eth_pkg.sv rtl/eth/eth_rx_buffer.sv rtl/eth/eth_rx_parse.sv \
                rtl/eth/eth_requests.sv rtl/eth/eth_tx.sv rtl/eth/eth_dispatch.sv \
-               rtl/eth/eth_unit.sv
+               rtl/eth/eth_mdio.sv rtl/eth/eth_unit.sv
 ETH_ALL     := rtl/common/sync_bits.sv rtl/common/reset_bridge.sv rtl/common/handshake_xfer.sv \
                $(ETH_RTL)
 ETH_DIR     := $(BUILD)/eth
 ETH_TB      := tb/eth_smoke/eth_smoke_tb.sv
 ETH_SIM     := $(ETH_DIR)/smoke/eth_smoke
 ETH_BAD     := $(sort $(wildcard tests/cases/eth/smoke_*.args))
+ETH_MDIO    := $(ETH_DIR)/mdio/eth_unit_tb
 
 RTL_FILES   += $(ETH_RTL)
-TESTS       += lint-eth test-eth-smoke test-eth-synth
+TESTS       += lint-eth test-eth-smoke test-eth-mdio test-eth-synth test-eth-ooc-check
 FULL        += eth-ooc
 
-.PHONY: lint-eth test-eth-smoke test-eth-synth eth-ooc
+.PHONY: lint-eth test-eth-smoke test-eth-mdio test-eth-synth test-eth-ooc-check eth-ooc
 
 # ---------------------------------------------------------------- lint
 lint-eth:
@@ -49,6 +50,25 @@ test-eth-smoke: $(ETH_SIM)
 	done
 	@echo "PASS test-eth-smoke"
 
+# ---------------------------------------------------------------- management master
+# The unit testbench with its PHY models. A PHY that answers later than the
+# sampling point must make the run fail.
+$(ETH_MDIO): $(ETH_ALL) tb/eth/eth_unit_tb.sv rtl/eth/lint.vlt
+	@mkdir -p $(ETH_DIR)/mdio
+	verilator --binary --timing -Wall -Wno-fatal -O2 --top-module eth_unit_tb -Mdir $(ETH_DIR)/mdio/obj \
+	    -o ../eth_unit_tb rtl/eth/lint.vlt $(ETH_ALL) tb/eth/eth_unit_tb.sv \
+	    > $(ETH_DIR)/mdio/build.log 2>&1 || { tail -30 $(ETH_DIR)/mdio/build.log; exit 1; }
+
+test-eth-mdio: $(ETH_MDIO)
+	$< +scenario=mdio > $(ETH_DIR)/mdio/run.log 2>&1 || true
+	@grep -q '^PASS eth-mdio$$' $(ETH_DIR)/mdio/run.log \
+	    || { tail -20 $(ETH_DIR)/mdio/run.log; echo "FAIL test-eth-mdio"; exit 1; }
+	$< $$(grep -v '^#' tests/cases/eth/mdio_late_phy.args) > $(ETH_DIR)/mdio/late.log 2>&1 || true
+	@grep -q '^FAIL eth-mdio' $(ETH_DIR)/mdio/late.log \
+	    || { echo "FAIL test-eth-mdio: tests/cases/eth/mdio_late_phy.args was not caught"; exit 1; }
+	@echo "caught tests/cases/eth/mdio_late_phy.args"
+	@echo "PASS test-eth-mdio"
+
 # ---------------------------------------------------------------- synthesis
 ETH_LUT_BUDGET := 5000
 ETH_EBR_BUDGET := 12
@@ -71,11 +91,30 @@ test-eth-synth: $(ETH_DIR)/synth/eth_unit.json
 	@echo "PASS test-eth-synth"
 
 # ---------------------------------------------------------------- out-of-context timing
+# Three seeds side by side. Seed 1 and at least one other must meet every
+# clock after routing.
+ETH_SEEDS     := 1 2 3
+ETH_OOC_CHECK := python3 tb/eth/ooc_check.py
+ETH_OOC_CASES := tests/cases/eth
+
 eth-ooc: $(ETH_DIR)/synth/eth_unit.json
 	@mkdir -p $(ETH_DIR)/ooc
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context \
-	    --pre-pack rtl/eth/eth_ooc.py --report $(ETH_DIR)/ooc/report.json \
-	    --log $(ETH_DIR)/ooc/pnr.log --seed 1
-	@grep -q "Max frequency for clock" $(ETH_DIR)/ooc/pnr.log || { echo "FAIL eth-ooc: no timing report"; exit 1; }
-	@grep "Max frequency for clock" $(ETH_DIR)/ooc/pnr.log | tail -n 3
-	@echo "PASS eth-ooc"
+	@for seed in $(ETH_SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --out-of-context \
+	        --pre-pack rtl/eth/eth_ooc.py --report $(ETH_DIR)/ooc/report_$$seed.json \
+	        --log $(ETH_DIR)/ooc/pnr_$$seed.log --seed $$seed > /dev/null 2>&1 & \
+	done; wait
+	$(ETH_OOC_CHECK) $(foreach seed,$(ETH_SEEDS),$(ETH_DIR)/ooc/pnr_$(seed).log)
+
+# The verdict must pass a routed log that meets every clock and fail one
+# whose routed clk_sys misses, and a single seed.
+test-eth-ooc-check:
+	@mkdir -p $(ETH_DIR)
+	@$(ETH_OOC_CHECK) $(ETH_OOC_CASES)/ooc_met.log $(ETH_OOC_CASES)/ooc_met.log > $(ETH_DIR)/ooc_check.log \
+	    || { cat $(ETH_DIR)/ooc_check.log; echo "FAIL test-eth-ooc-check: a met pair failed"; exit 1; }
+	@if $(ETH_OOC_CHECK) $(ETH_OOC_CASES)/ooc_clk_sys_missed.log $(ETH_OOC_CASES)/ooc_met.log \
+	    >> $(ETH_DIR)/ooc_check.log; then echo "FAIL test-eth-ooc-check: a missed clk_sys passed"; exit 1; fi
+	@if $(ETH_OOC_CHECK) $(ETH_OOC_CASES)/ooc_met.log >> $(ETH_DIR)/ooc_check.log; then \
+	    echo "FAIL test-eth-ooc-check: one seed passed"; exit 1; fi
+	@echo "caught $(ETH_OOC_CASES)/ooc_clk_sys_missed.log"
+	@echo "PASS test-eth-ooc-check"

@@ -103,7 +103,6 @@ module eth_requests
   // ==========================================================================
   // Slot memories
   // ==========================================================================
-  logic [PORTS-1:0]                 read_enable;
   logic [PORTS-1:0][SLOT_WORDS_W:0] read_address;
   logic [PORTS-1:0]                 write_enable;
   logic [PORTS-1:0][SLOT_WORDS_W:0] write_address;
@@ -117,7 +116,6 @@ module eth_requests
   // the transmitter likewise owns the read port. The master takes the gaps.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      read_enable[p]   = reply_read_enable[p] || (read_granted && master_port == 1'(p));
       read_address[p]  = reply_read_enable[p] ? reply_read_address[p] : master_address;
       write_enable[p]  = slot_write_enable[p] || (write_granted && master_port == 1'(p));
       write_address[p] = slot_write_enable[p] ? slot_write_address[p] : master_address;
@@ -126,15 +124,18 @@ module eth_requests
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_memory
-    logic [31:0] memory [2 << SLOT_WORDS_W];
+    // The parser fills a free slot, the master works on the executing one and
+    // the transmitter reads the one being sent, so a read never meets a write
+    // on one address and no collision logic is built.
+    (* no_rw_check *) logic [31:0] memory [2 << SLOT_WORDS_W];
 
     always_ff @(posedge clk)
       if (write_enable[p])
         memory[write_address[p]] <= write_data[p];
 
+    // read every cycle, each reader takes its word in the cycle after its read
     always_ff @(posedge clk)
-      if (read_enable[p])
-        reply_read_data[p] <= memory[read_address[p]];
+      reply_read_data[p] <= memory[read_address[p]];
 
     // The master takes the block RAM output only through a register, because
     // its clock-to-output delay leaves no room for the port select.
@@ -152,11 +153,19 @@ module eth_requests
       free1 = slot_state[p][1] == SLOT_FREE && !(commit[p] &&  commit_slot[p]);
       slot_free_valid[p] = free0 || free1;
       slot_free[p]       = !free0;
-      reply_slot[p]      = (slot_state[p][older[p]] == SLOT_REPLY) ? older[p] : !older[p];
-      reply_ready[p]     = slot_state[p][reply_slot[p]] == SLOT_REPLY;
-      reply_count[p]     = slot_count[{1'(p), reply_slot[p]}];
     end
   end
+
+  // The reply offer is registered. A slot just started is offered for two
+  // more cycles, while its transmitter is already past the start.
+  always_ff @(posedge clk)
+    for (int p = 0; p < PORTS; p++) begin
+      logic offered;
+      offered        = (slot_state[p][older[p]] == SLOT_REPLY) ? older[p] : !older[p];
+      reply_slot[p]  <= offered;
+      reply_ready[p] <= !rst && slot_state[p][offered] == SLOT_REPLY;
+      reply_count[p] <= slot_count[{1'(p), offered}];
+    end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
@@ -202,34 +211,61 @@ module eth_requests
   // opened is unknown and holds the other port too. A stamp pair exactly half
   // the count apart holds neither, so two held requests never wait on each
   // other.
-  function automatic logic earlier(input logic [STAMP_W-1:0] first, input logic [STAMP_W-1:0] second);
-    logic [STAMP_W-1:0] difference;
-    difference = second - first;
-    return difference != '0 && !difference[STAMP_W-1];
-  endfunction
+  //
+  // The decision takes two registered steps. It cannot go stale, because
+  // every frame that passed its FCS check before a held request did was
+  // already seen when that request was committed, at least one minimum frame
+  // later. A port waits two cycles after a push, until its slot states show
+  // it.
+  logic [PORTS-1:0]              clear;
+  logic [PORTS-1:0]              oldest_held;
+  logic [PORTS-1:0]              held_step;
+  logic [PORTS-1:0]              known_step;
+  logic [PORTS-1:0]              pending_step;
+  logic [PORTS-1:0]              oldest_step;
+  logic [PORTS-1:0][STAMP_W-1:0] held_stamp_step;
+  logic [PORTS-1:0][STAMP_W-1:0] waiting_stamp_step;
+  logic [PORTS-1:0]              pushed;
+  logic [PORTS-1:0]              pushed_before;
 
-  always_comb begin
+  always_comb
     for (int p = 0; p < PORTS; p++) begin
-      logic oldest;
-      oldest        = (slot_state[p][older[p]] == SLOT_HELD) ? older[p] : !older[p];
-      held[p]       = slot_state[p][oldest] == SLOT_HELD;
-      push_slot[p]  = oldest;
-      held_stamp[p] = slot_stamp[p][oldest];
-      known[p]      = held[p] || frame_busy[p] || commit[p];
+      oldest_held[p]   = (slot_state[p][older[p]] == SLOT_HELD) ? older[p] : !older[p];
+      held[p]          = slot_state[p][oldest_held[p]] == SLOT_HELD;
+      held_stamp[p]    = slot_stamp[p][oldest_held[p]];
+      known[p]         = held[p] || frame_busy[p] || commit[p];
       waiting_stamp[p] = held[p] ? held_stamp[p] : frame_stamp[p];
     end
+
+  always_ff @(posedge clk) begin
+    held_step          <= held;
+    known_step         <= known;
+    pending_step       <= frame_pending;
+    oldest_step        <= oldest_held;
+    held_stamp_step    <= held_stamp;
+    waiting_stamp_step <= waiting_stamp;
+  end
+
+  always_comb
     for (int p = 0; p < PORTS; p++) begin
-      int q;
-      q = 1 - p;
-      push[p] = held[p] && !rst;
-      if (known[q]) begin
-        if (earlier(waiting_stamp[q], held_stamp[p]) ||
-            (q < p && waiting_stamp[q] == held_stamp[p]))
-          push[p] = 1'b0;
-      end else if (frame_pending[q]) begin
-        push[p] = 1'b0;
+      int                 q;
+      logic [STAMP_W-1:0] difference;
+      q          = 1 - p;
+      difference = held_stamp_step[p] - waiting_stamp_step[q];
+      clear[p]   = held_step[p] && !push[p] && !pushed[p] && !pushed_before[p];
+      if (known_step[q]) begin
+        if (!difference[STAMP_W-1] && (difference != '0 || q < p))
+          clear[p] = 1'b0;
+      end else if (pending_step[q]) begin
+        clear[p] = 1'b0;
       end
     end
+
+  always_ff @(posedge clk) begin
+    push          <= rst ? '0 : clear;
+    push_slot     <= oldest_step;
+    pushed        <= push;
+    pushed_before <= pushed;
   end
 
   // ==========================================================================

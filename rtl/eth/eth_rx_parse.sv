@@ -111,17 +111,24 @@ module eth_rx_parse
   logic [10:0] payload_left;
   logic [9:0]  payload_count;
   logic [7:0]  word_address;
-  logic        past_header;
+  logic        payload_last;
   logic [7:0]  previous;
   logic [15:0] pair;
   logic        in_payload;
   logic        long_pause;
   logic        long_arp;
 
+  logic [10:0] payload_length;
+
+  // UDP payload length, clamped so an oversized length never wraps
+  assign payload_length = (udp_length[15:11] != '0) ? '1 :
+                          (udp_length[10:0] < 11'd8) ? '0 : udp_length[10:0] - 11'd8;
   assign position   = index[5:0];
   assign early      = index[10:6] == '0;
   assign pair       = {previous, byte_data};
-  assign in_payload = past_header && payload_left != '0;
+  logic        payload_active;
+
+  assign in_payload = payload_active;
 
   function automatic logic at(input logic [63:0] mask, input logic [5:0] where, input logic low);
     return low && mask[where];
@@ -163,7 +170,7 @@ module eth_rx_parse
       udp_term = udp_length;
     end else if (in_payload && index[0]) begin
       add_udp = 1'b1;
-    end else if (in_payload && payload_left == 11'd1) begin
+    end else if (in_payload && payload_last) begin
       add_udp  = 1'b1;
       udp_term = {byte_data, 8'h00};
     end
@@ -172,7 +179,8 @@ module eth_rx_parse
   always_ff @(posedge clk) begin
     if (frame_start) begin
       index          <= '0;
-      past_header    <= 1'b0;
+      payload_active <= 1'b0;
+      payload_last   <= 1'b0;
       payload_count  <= '0;
       word_address   <= '0;
       long_pause     <= 1'b0;
@@ -242,13 +250,16 @@ module eth_rx_parse
       if (at(AT_UDP_SUM, position, early))
         udp_checksum <= {udp_checksum[7:0], byte_data};
 
-      // UDP payload length, clamped so an oversized length never wraps
+      // The payload flags are kept ahead of the count, to keep its compare
+      // off the checksum adder.
       if (early && position == 6'd41) begin
-        past_header  <= 1'b1;
-        payload_left <= (udp_length[15:11] != '0) ? '1 :
-                        (udp_length[10:0] < 11'd8) ? '0 : udp_length[10:0] - 11'd8;
+        payload_left   <= payload_length;
+        payload_active <= payload_length != '0;
+        payload_last   <= payload_length == 11'd1;
       end else if (in_payload) begin
-        payload_left <= payload_left - 1'b1;
+        payload_left   <= payload_left - 1'b1;
+        payload_active <= payload_left != 11'd1;
+        payload_last   <= payload_left == 11'd2;
       end
 
       if (add_ip)
@@ -322,18 +333,24 @@ module eth_rx_parse
 
   assign ip_total     = field16;
   assign frame_usable = frame_good && !frame_truncated;
-  assign ip_ok        = frame_usable && own_ok && ether_type == TYPE_IPV4 && field14[15:8] == 8'h45 &&
-                        fragment_ok && protocol_ok && destination_ok &&
-                        ip_sum_ok &&
-                        ip_total >= 16'd28 && 16'(index) >= ip_total + 16'd18;
-  assign udp_ok       = ip_ok && port_ok && udp_length == ip_total - 16'd20 &&
-                        (udp_checksum == '0 || udp_sum_ok);
-  assign well_formed  = magic == REQUEST_MAGIC && version == 8'd1 && count >= 8'd1 &&
-                        count <= 8'd64 && udp_length == 16'd16 + {5'd0, count, 3'd0};
-  assign is_pause     = frame_usable && (own_ok || pause_group_ok) && ether_type == TYPE_CONTROL &&
-                        field14 == 16'h0001 && long_pause;
-  assign is_arp       = frame_usable && (own_ok || broadcast_ok) && ether_type == TYPE_ARP &&
-                        arp_ok && long_arp;
+  assign ip_sum_ok    = ip_sum  == {15'h7FFF, !ip_carry};
+  assign udp_sum_ok   = udp_sum == {15'h7FFF, !udp_carry};
+
+  // Every field is final once the last byte is in, so the checks are taken a
+  // cycle before the decision.
+  always_ff @(posedge clk)
+    if (finish) begin
+      ip_ok       <= frame_usable && own_ok && ether_type == TYPE_IPV4 && field14[15:8] == 8'h45 &&
+                     fragment_ok && protocol_ok && destination_ok && ip_sum_ok &&
+                     ip_total >= 16'd28 && 16'(index) >= ip_total + 16'd18;
+      udp_ok      <= port_ok && udp_length == ip_total - 16'd20 && (udp_checksum == '0 || udp_sum_ok);
+      well_formed <= magic == REQUEST_MAGIC && version == 8'd1 && count >= 8'd1 &&
+                     count <= 8'd64 && udp_length == 16'd16 + {5'd0, count, 3'd0};
+      is_pause    <= frame_usable && (own_ok || pause_group_ok) && ether_type == TYPE_CONTROL &&
+                     field14 == 16'h0001 && long_pause;
+      is_arp      <= frame_usable && (own_ok || broadcast_ok) && ether_type == TYPE_ARP &&
+                     arp_ok && long_arp;
+    end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -359,19 +376,14 @@ module eth_rx_parse
       if (frame_start)
         busy <= 1'b1;
 
-      if (finish) begin
-        ip_sum_ok  <= ip_sum  == {15'h7FFF, !ip_carry};
-        udp_sum_ok <= udp_sum == {15'h7FFF, !udp_carry};
-      end
-
       if (decide) begin
         busy            <= 1'b0;
         count_good      <= frame_good;
         count_bad       <= !frame_good;
         pause_load      <= is_pause;
         arp_load        <= is_arp;
-        commit          <= udp_ok && well_formed && fill_valid;
-        count_malformed <= udp_ok && !well_formed;
+        commit          <= ip_ok && udp_ok && well_formed && fill_valid;
+        count_malformed <= ip_ok && udp_ok && !well_formed;
       end
     end
   end

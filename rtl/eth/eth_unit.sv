@@ -35,6 +35,16 @@ module eth_unit
   input  logic [7:0]                 reg_status,
   input  logic                       reg_ack,
 
+  // ---------------------------------------------------------------- management
+  input  logic [PORTS-1:0]           mdio_start,
+  input  logic [31:0]                mdio_command,
+  output logic [PORTS-1:0]           mdio_busy,
+  output logic [PORTS-1:0][15:0]     mdio_data,
+  output logic [PORTS-1:0]           mdio_clock,
+  output logic [PORTS-1:0]           mdio_out,
+  output logic [PORTS-1:0]           mdio_enable,
+  input  logic [PORTS-1:0]           mdio_in,
+
   output logic [PORTS-1:0]           port_paused,
   output logic [PORTS-1:0]           rx_clock_running,
   output logic                       requests_idle,
@@ -117,9 +127,17 @@ module eth_unit
     logic [31:0] arp_ip;
 
     // Settings change only between frames of this port and while no reply is
-    // owed, so a reply leaves with the addresses its request arrived on.
+    // owed, so a reply leaves with the addresses its request arrived on. The
+    // enable is a cycle late, which is safe because port_settings changes only
+    // by a register write, and its request holds the enable low until the
+    // reply has left.
+    logic settings_open;
+
     always_ff @(posedge clk_sys)
-      if (sys_rst || (!transmit_active[p] && !parser_busy[p] && requests_idle))
+      settings_open <= !transmit_active[p] && !parser_busy[p] && requests_idle;
+
+    always_ff @(posedge clk_sys)
+      if (sys_rst || settings_open)
         settings[p] <= port_settings[p];
 
     eth_rx_buffer receive_buffer (
@@ -264,6 +282,19 @@ module eth_unit
     .group_count         (group_count),
     .group_sequence      (group_sequence),
     .group_marker        (group_marker)
+  );
+
+  eth_mdio management (
+    .clk         (clk_sys),
+    .rst         (sys_rst),
+    .start       (mdio_start),
+    .command     (mdio_command),
+    .busy        (mdio_busy),
+    .read_data   (mdio_data),
+    .mdc         (mdio_clock),
+    .mdio_out    (mdio_out),
+    .mdio_enable (mdio_enable),
+    .mdio_in     (mdio_in)
   );
 
 endmodule
