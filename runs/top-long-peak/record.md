@@ -1,0 +1,62 @@
+# top-long-peak: all eight chips at link peak
+
+## 1. Run
+
+`make top-long-peak` generates its stimulus with `ccu_gen --seed 405 --duration-us 100 --rate 128`
+and runs the whole device on it in the top-level testbench, with the host draining both ports and
+no pause. The generator asked for 16 Mhit/s on every chip for 100 us. It sent 12,108 hits in 12,620
+words and left out 687 hits that no lane could send within 20 us of their time of arrival, so the
+chips sent 15.1 Mhit/s each on average (121.1 Mhit/s for the module). 240 hits left exactly 20 us
+after their time of arrival.
+
+At link peak records are dropped whole at the accept point, so the frame is judged as a subset. Every
+record from the ports must equal a cluster of the reference model, and the counters of every chip
+must balance (received equals clustered plus the dropped reasons).
+
+The run was made twice with the same stimulus. The first used the RTL of commit 7bcbaf5 and the
+second the RTL of commit a8aa2f3, which changes only the clk_ref reset and the close time given to
+the sorters. Both gave the same counters to the last hit. Each took 43 s and 46 s of wall time for
+699 us of simulated time, at a machine load of about 15.
+
+## 2. Result
+
+The run passes. The scoreboard lines and the module counters are below.
+
+```
+chips up 105.0 us after power-on
+frame 0 open at 399.415 us
+simulation done at 698.8 us, 0 testbench failure(s)
+frame 0: subset comparison passes
+PASS test-top-long-peak
+module accepted 2289 dropped 956 markers 23 reset 0 chunks_written 18 chunks_read 18
+```
+
+The counters of each chip are given in the table below. No hit was dropped as late, out of range or
+overload, so the sorters and engines kept up with the links and every loss fell at the accept point.
+
+| Chip | Received | Clustered | Buffer full | Balance |
+|-----:|---------:|----------:|------------:|---------|
+|    0 |    1,549 |     1,106 |         443 | yes     |
+|    1 |    1,498 |     1,014 |         484 | yes     |
+|    2 |    1,540 |     1,144 |         396 | yes     |
+|    3 |    1,441 |     1,025 |         416 | yes     |
+|    4 |    1,559 |     1,147 |         412 | yes     |
+|    5 |    1,443 |       979 |         464 | yes     |
+|    6 |    1,537 |     1,053 |         484 | yes     |
+|    7 |    1,541 |     1,088 |         453 | yes     |
+| All  |   12,108 |     8,556 |       3,552 | yes     |
+
+The model makes 3,245 clusters of the frame. The device accepted 2,289 records and dropped 956 whole,
+which adds up to the model's count. The ports sent 2,312 records and markers in 21 packets (1,112 on
+port 0 and 1,200 on port 1), and 18 chunks passed through the SDRAM ring.
+
+## 3. Not checked
+
+The scoreboard shows that every accepted record is a model cluster and that the counters balance. It
+does not match each dropped hit to a model cluster, so the rule that overload drops whole clusters is
+shown only through the totals (accepted plus dropped records equal the model's clusters). The generator
+places no photon on a seam on purpose at its default seam fraction of 0, so seams are crossed only by
+chance. No engine overload or merger drop occurred, so the quarantine path is not reached at this
+rate. The frame is 100 us long, which is far below a real
+exposure, so the record FIFO and the chunk buffers absorb part of the excess and the drop ratio is
+lower than a long frame would give.
