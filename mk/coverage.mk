@@ -4,7 +4,7 @@
 COV_DIR    := $(BUILD)/coverage
 COV_SIM    := $(COV_DIR)/top_sim
 COV_CASES  := tests/cases/toptb
-COV_VFLAGS := --binary --timing -Wall -Wno-fatal -j 8 --coverage-line tb/top/lint.vlt
+COV_VFLAGS := --binary --timing -Wall -Wno-fatal -j 3 --coverage-line tb/top/lint.vlt
 
 # ---------------------------------------------------------------- sources
 # The list of the device simulation, kept here because toptb.mk is read later.
@@ -20,18 +20,26 @@ $(COV_SIM): $(COV_SRC) tb/top/lint.vlt $(wildcard rtl/*/lint.vlt)
 	    || { grep -m 20 '%Error' $(COV_DIR)/build.log; echo "FAIL coverage: build"; exit 1; }
 
 # ---------------------------------------------------------------- scenarios
-# The scenarios of make test that pass, with the stimulus and plusargs of
-# toptb.mk. The three failing domain resets stay out until they pass.
-COV_SCENARIOS := nominal pause errors drift reset-word-left reset-word-right reset-rx0 reset-rx1
+# The scenarios of make test: counter rule, stimulus and plusargs as in toptb.mk.
+COV_SCENARIOS := nominal pause errors drift reset-word-left reset-word-right reset-core reset-ref \
+                 reset-sys reset-rx0 reset-rx1 registers link-break faults patterns peak
 
-COV_nominal          := nominal.stim +scenario=nominal
-COV_pause            := pause.stim   +scenario=pause +pause_quanta=200
-COV_errors           := errors.stim  +scenario=errors +error_chip=3
-COV_drift            := nominal.stim +scenario=drift +drift
-COV_reset-word-left  := nominal.stim +scenario=reset +reset_domain=0
-COV_reset-word-right := nominal.stim +scenario=reset +reset_domain=1
-COV_reset-rx0        := nominal.stim +scenario=reset +reset_domain=5
-COV_reset-rx1        := nominal.stim +scenario=reset +reset_domain=6
+COV_nominal          := exact   nominal.stim +scenario=nominal
+COV_pause            := exact   pause.stim   +scenario=pause +pause_quanta=200
+COV_errors           := exact   errors.stim  +scenario=errors +error_chip=3
+COV_drift            := exact   nominal.stim +scenario=drift +drift
+COV_reset-word-left  := balance nominal.stim +scenario=reset +reset_domain=0
+COV_reset-word-right := balance nominal.stim +scenario=reset +reset_domain=1
+COV_reset-core       := balance nominal.stim +scenario=reset +reset_domain=2
+COV_reset-ref        := balance nominal.stim +scenario=reset +reset_domain=3
+COV_reset-sys        := balance nominal.stim +scenario=reset +reset_domain=4
+COV_reset-rx0        := exact   nominal.stim +scenario=reset +reset_domain=5
+COV_reset-rx1        := exact   nominal.stim +scenario=reset +reset_domain=6
+COV_registers        := exact   nominal.stim +scenario=registers
+COV_link-break       := balance nominal.stim +scenario=link-break +break_chip=5
+COV_faults           := exact   faults.stim  +scenario=faults
+COV_patterns         := exact   patterns.stim +scenario=patterns
+COV_peak             := balance peak.stim    +scenario=peak +judge=subset
 
 COV_DATA := $(foreach s,$(COV_SCENARIOS),$(COV_DIR)/$(s)/coverage.dat)
 
@@ -39,12 +47,12 @@ COV_DATA := $(foreach s,$(COV_SCENARIOS),$(COV_DIR)/$(s)/coverage.dat)
 $(COV_DIR)/%/coverage.dat: $(COV_SIM)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@start=$$(date +%s); \
-	timeout 3600 $(COV_SIM) +stim=$(COV_CASES)/$(word 1,$(COV_$*)) $(wordlist 2,9,$(COV_$*)) \
+	timeout 3600 $(COV_SIM) +stim=$(COV_CASES)/$(word 2,$(COV_$*)) $(wordlist 3,9,$(COV_$*)) \
 	    +out=$(@D)/run +verilator+coverage+file+$@ > $(@D)/sim.log 2>&1; \
 	echo $$? > $(@D)/exit; echo $$(( $$(date +%s) - start )) > $(@D)/seconds; \
 	echo "coverage run $*: exit $$(cat $(@D)/exit), $$(cat $(@D)/seconds) s"
-	@tb/top/scoreboard.py --model $(BUILD)/model/ccu_model --stim $(COV_CASES)/$(word 1,$(COV_$*)) \
-	    --prefix $(@D)/run --name coverage-$* --counts $(if $(findstring reset-word,$*),balance,exact) \
+	@tb/top/scoreboard.py --model $(BUILD)/model/ccu_model --stim $(COV_CASES)/$(word 2,$(COV_$*)) \
+	    --prefix $(@D)/run --name coverage-$* --counts $(word 1,$(COV_$*)) \
 	    > $(@D)/scoreboard.log 2>&1; echo $$? > $(@D)/scoreboard
 
 # ---------------------------------------------------------------- report
@@ -58,7 +66,7 @@ coverage-runs: $(COV_DATA)
 coverage: model-build
 	@rm -rf $(addprefix $(COV_DIR)/,$(COV_SCENARIOS) merged) $(COV_DIR)/report.txt
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 8 coverage-runs || exit 1; \
+	$(MAKE) --no-print-directory -j 4 coverage-runs || exit 1; \
 	echo "coverage build and runs: $$(( $$(date +%s) - start )) s wall"
 	@scripts/coverage_report.py --dir $(COV_DIR) --scenarios $(COV_SCENARIOS) --selftest
 	@scripts/coverage_report.py --dir $(COV_DIR) --scenarios $(COV_SCENARIOS) \

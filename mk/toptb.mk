@@ -123,7 +123,7 @@ define run_top
 endef
 
 TOP_SCENARIOS := nominal pause errors drift reset-word-left reset-word-right reset-core reset-ref \
-                 reset-sys reset-rx0 reset-rx1
+                 reset-sys reset-rx0 reset-rx1 registers link-break faults patterns peak
 TESTS += $(addprefix test-top-,$(TOP_SCENARIOS))
 
 .PHONY: top-sim $(addprefix test-top-,$(TOP_SCENARIOS)) top-long-sustained top-long-peak
@@ -162,6 +162,28 @@ test-top-reset-rx0: $(TOP_SIM) model-build
 
 test-top-reset-rx1: $(TOP_SIM) model-build
 	$(call run_top,reset-rx1,$(TOPTB_CASES)/nominal.stim,+scenario=reset +reset_domain=6,exact)
+
+# Register error paths, malformed and ARP requests, counter clear, and the
+# busy answers while the shutter is open.
+test-top-registers: $(TOP_SIM) model-build
+	$(call run_top,registers,$(TOPTB_CASES)/nominal.stim,+scenario=registers,exact)
+
+# One chip loses its lanes between the frames and is trained again.
+test-top-link-break: $(TOP_SIM) model-build
+	$(call run_top,link-break,$(TOPTB_CASES)/nominal.stim,+scenario=link-break +break_chip=5,balance)
+
+# Invalid words, late hits and hits ahead of their send time.
+test-top-faults: $(TOP_SIM) model-build
+	$(call run_top,faults,$(TOPTB_CASES)/faults.stim,+scenario=faults,exact)
+
+# Saturating sums and a six-cluster merge.
+test-top-patterns: $(TOP_SIM) model-build
+	$(call run_top,patterns,$(TOPTB_CASES)/patterns.stim,+scenario=patterns,exact)
+
+# 20 us at link peak on every chip with seam photons: seam fragments
+# overload the merger, which must drop whole unions.
+test-top-peak: $(TOP_SIM) model-build
+	$(call run_top,peak,$(TOPTB_CASES)/peak.stim,+scenario=peak +judge=subset,balance)
 
 # ---------------------------------------------------------------- long runs, outside CI
 # Stimuli are generated here from fixed seeds and never committed.

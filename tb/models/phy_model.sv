@@ -54,6 +54,7 @@ module phy_model
   int markers_seen    = 0;
   int replies_seen    = 0;
   int other_frames    = 0;
+  int arp_replies     = 0;
   int record_file     = 0;
 
   always @(posedge txc) begin
@@ -129,6 +130,16 @@ module phy_model
     if (crc != 32'hDEBB_20E3 || frame_error) begin
       fcs_errors++;
       $display("phy_model %0d: frame with a bad FCS or TX_ER (at %0t ps)", PORT, $time);
+      return;
+    end
+
+    // ARP reply to the host's request
+    if (half_word(START + 12) == 16'h0806) begin
+      if ({frame[START], frame[START+1], frame[START+2], frame[START+3], frame[START+4], frame[START+5]} != HOST_MAC ||
+          half_word(START + 20) != 16'h0002 || full_word(START + 28) != DEVICE_IP ||
+          {half_word(START + 22), full_word(START + 24)} != DEVICE_MAC || full_word(START + 38) != HOST_IP)
+        fail("ARP reply fields");
+      arp_replies++;
       return;
     end
 
@@ -300,6 +311,20 @@ module phy_model
     end
     queue_frame(body);
     requests_sent++;
+  endtask
+
+  // ---------------------------------------------------------------- ARP request
+  task automatic send_arp_request();
+    logic [7:0] body [$];
+    push_bytes(body, 64'hFFFF_FFFF_FFFF, 6);
+    push_bytes(body, 64'(HOST_MAC), 6);
+    push_bytes(body, 64'h0806, 2);
+    push_bytes(body, 64'h0001_0800_0604_0001, 8);
+    push_bytes(body, 64'(HOST_MAC), 6);
+    push_bytes(body, 64'(HOST_IP), 4);
+    push_bytes(body, 64'h0, 6);
+    push_bytes(body, 64'(DEVICE_IP), 4);
+    queue_frame(body);
   endtask
 
   // ---------------------------------------------------------------- PAUSE

@@ -434,6 +434,7 @@ module top_tb;
   // Scenario hooks
   // ==========================================================================
   int  error_chip   = 3;
+  int  break_chip   = 5;
   int  pause_quanta = 0;
   int  reset_domain = -1;
   int  pause_packets_during = 0;
@@ -451,6 +452,19 @@ module top_tb;
       5: if (comma) g_chip[5].chip.arm_comma_flip(0); else g_chip[5].chip.arm_flip(0);
       6: if (comma) g_chip[6].chip.arm_comma_flip(0); else g_chip[6].chip.arm_flip(0);
       default: if (comma) g_chip[7].chip.arm_comma_flip(0); else g_chip[7].chip.arm_flip(0);
+    endcase
+  endtask
+
+  task automatic break_chip_link(input int chip, input real duration_ps);
+    case (chip)
+      0: g_chip[0].chip.break_link(duration_ps);
+      1: g_chip[1].chip.break_link(duration_ps);
+      2: g_chip[2].chip.break_link(duration_ps);
+      3: g_chip[3].chip.break_link(duration_ps);
+      4: g_chip[4].chip.break_link(duration_ps);
+      5: g_chip[5].chip.break_link(duration_ps);
+      6: g_chip[6].chip.break_link(duration_ps);
+      default: g_chip[7].chip.break_link(duration_ps);
     endcase
   endtask
 
@@ -477,8 +491,14 @@ module top_tb;
   real        reset_seen_ps;
   real        reset_released_ps;
 
+`ifdef TOPTB_NETLIST
+  // The netlist is flat, and yosys keeps the ring's nets under their full names.
+  assign ring_resets = {dut.\u_io.rst_rx1 , dut.\u_io.rst_rx0 , dut.\u_io.rst_sys , dut.\u_io.rst_ref ,
+                        dut.\u_io.rst_core , dut.\u_io.rst_word_right , dut.\u_io.rst_word_left };
+`else
   assign ring_resets = {`TOPTB_RING.rst_rx1, `TOPTB_RING.rst_rx0, `TOPTB_RING.rst_sys, `TOPTB_RING.rst_ref,
                         `TOPTB_RING.rst_core, `TOPTB_RING.rst_word_right, `TOPTB_RING.rst_word_left};
+`endif
 
   int watched_domain = -1;
 
@@ -532,6 +552,121 @@ module top_tb;
       configure();
   endtask
 
+  // ---------------------------------------------------------------- register paths
+  // One request of many operations, each with the status that the
+  // specification gives for it, then a malformed request, a counter clear
+  // and an ARP request on each port.
+  typedef struct {
+    logic [7:0]  opcode;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [7:0]  status;
+  } operation_t;
+
+  localparam logic [7:0] OK        = 8'h00;
+  localparam logic [7:0] NO_REG    = 8'h01;
+  localparam logic [7:0] BAD_VALUE = 8'h02;
+  localparam logic [7:0] READ_ONLY = 8'h03;
+  localparam logic [7:0] BUSY      = 8'h04;
+  localparam logic [7:0] BAD_OP    = 8'h05;
+  localparam logic [7:0] UNALIGNED = 8'h06;
+
+  task automatic check_operations(input string what, input operation_t operations [$]);
+    bit answered;
+    foreach (operations[k])
+      set_op(request_port, k, operations[k].opcode, operations[k].address, operations[k].data);
+    transact(request_port, operations.size(), 200.0e6, answered);
+    if (!answered) begin
+      fail({"no reply to the ", what, " request"});
+      return;
+    end
+    foreach (operations[k])
+      if (op_status[k] != operations[k].status)
+        fail($sformatf("%s: opcode %h at %h answered status %h, not %h", what, operations[k].opcode,
+                       operations[k].address, op_status[k], operations[k].status));
+  endtask
+
+  task automatic register_paths();
+    operation_t operations [$];
+    int         replies;
+    int         arp_before;
+
+    // status of every kind while idle
+    operations = '{
+      '{8'h01, 16'h0000, 32'h0,         OK},
+      '{8'h02, 16'h0008, 32'h1234_5678, OK},
+      '{8'h01, 16'h0008, 32'h0,         OK},
+      '{8'h01, 16'h0002, 32'h0,         UNALIGNED},
+      '{8'h01, 16'h7FF0, 32'h0,         NO_REG},
+      '{8'h02, 16'h0000, 32'h1,         READ_ONLY},
+      '{8'h02, 16'h1000, 32'h1,         READ_ONLY},
+      '{8'h07, 16'h0008, 32'h0,         BAD_OP},
+      '{8'h02, 16'h0100, 32'h0,         BAD_VALUE},
+      '{8'h02, 16'h0104, 32'h3,         BAD_VALUE},
+      '{8'h02, 16'h0108, 32'h0,         BAD_VALUE},
+      '{8'h02, 16'h010C, 32'h5,         BAD_VALUE},
+      '{8'h02, 16'h0300, 32'h0,         BAD_VALUE},
+      '{8'h02, 16'h002C, 32'hC,         OK},
+      '{8'h02, 16'h0018, 32'h0,         OK},
+      '{8'h02, 16'h0110, 32'h0100,      OK},
+      '{8'h02, 16'h0200, 32'h0,         OK},
+      '{8'h01, 16'h0034, 32'h0,         OK},
+      '{8'h01, 16'h0040, 32'h0,         OK},
+      '{8'h01, 16'h0240, 32'h0,         OK},
+      '{8'h01, 16'h0308, 32'h0,         OK},
+      '{8'h01, 16'h030C, 32'h0,         OK},
+      '{8'h01, 16'h0424, 32'h0,         OK},
+      '{8'h01, 16'h1500, 32'h0,         OK},
+      '{8'h02, 16'h0030, 32'h0000_8255, OK}
+    };
+    check_operations("idle", operations);
+    if (op_data[2] != 32'h1234_5678)
+      fail($sformatf("SCRATCH reads %h", op_data[2]));
+
+    // the serial frame to chip 0 ends
+    value = 32'h8000_0000;
+    for (int attempt = 0; attempt < 20 && value[31]; attempt++)
+      reg_read(16'h0030, value);
+    if (value[31])
+      fail("CHIP_SPI still busy");
+
+    // A request of no operation is malformed and gets no reply.
+    replies = phy0.replies_seen;
+    next_tag++;
+    phy0.send_request(0, next_tag);
+    #30_000_000;
+    if (phy0.replies_seen != replies)
+      fail("a malformed request was answered");
+
+    // counter clear at an idle point
+    reg_write(16'h0010, 32'h8);
+    value = 32'h8;
+    for (int attempt = 0; attempt < 20 && value[3]; attempt++)
+      reg_read(16'h0014, value);
+    if (value[3])
+      fail("counter clear still pending");
+
+    // ARP on both ports
+    arp_before = phy0.arp_replies + phy1.arp_replies;
+    phy0.send_arp_request();
+    phy1.send_arp_request();
+    #30_000_000;
+    if (phy0.arp_replies + phy1.arp_replies != arp_before + 2)
+      fail($sformatf("%0d of 2 ARP replies", phy0.arp_replies + phy1.arp_replies - arp_before));
+  endtask
+
+  // Idle-only registers and calibration answer busy while the shutter is open.
+  task automatic busy_paths();
+    operation_t operations [$];
+    operations = '{
+      '{8'h02, 16'h0100, 32'(window), BUSY},
+      '{8'h02, 16'h0200, 32'h0,       BUSY},
+      '{8'h02, 16'h0010, 32'h4,       BUSY},
+      '{8'h01, 16'h0014, 32'h0,       OK}
+    };
+    check_operations("open", operations);
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -548,6 +683,7 @@ module top_tb;
     void'($value$plusargs("pause_quanta=%d", pause_quanta));
     void'($value$plusargs("reset_domain=%d", reset_domain));
     void'($value$plusargs("error_chip=%d", error_chip));
+    void'($value$plusargs("break_chip=%d", break_chip));
     void'($value$plusargs("judge=%s", judge_all));
     if ($test$plusargs("drift")) begin
       ppm[0] = 100.0;
@@ -595,6 +731,8 @@ module top_tb;
     g_chip[4].chip.power_on(); g_chip[5].chip.power_on(); g_chip[6].chip.power_on(); g_chip[7].chip.power_on();
     wait_chips_up(2.0e9, "power-on");
     calibrate();
+    if (scenario == "registers")
+      register_paths();
 
     for (int f = 0; f < stim_open.size(); f++) begin
       judge.push_back(int'(judge_all == "subset"));
@@ -623,6 +761,10 @@ module top_tb;
           #5_000_000;
           arm_error(error_chip, 1'b0);
         end
+        if (scenario == "registers") begin
+          #2_000_000;
+          busy_paths();
+        end
         if (reset_domain >= 0) begin
           #8_000_000;
           judge[0] = (reset_domain == 5 || reset_domain == 6) ? 0 : 1;
@@ -642,6 +784,16 @@ module top_tb;
         pause_ports(16'd0);
       end
       wait_idle($sformatf("frame %0d", f));
+
+      // The lanes of one chip go quiet between the frames, long enough
+      // for the loss, and the chip is trained again before the next one.
+      if (scenario == "link-break" && f == 0) begin
+        break_chip_link(break_chip, 10.0e6);
+        #20_000_000;
+        reg_read(16'h0028, value);
+        if (value[break_chip])
+          fail($sformatf("chip %0d still up after its link broke", break_chip));
+      end
       if (f + 1 < stim_open.size())
         wait_chips_up(2.0e9, $sformatf("frame %0d", f));
     end

@@ -3,30 +3,48 @@
 ## 1. Run
 
 The device simulation was built as the top-level testbench builds it (same sources, lint
-configurations and top `top_tb`) with `--coverage-line` added, in build/coverage. The eight
-top-level scenarios that pass in `make test` ran on it with their own stimulus and plusargs, and
-the scoreboard judged each one as in CI. verilator_coverage merged the eight coverage files.
-Only points in rtl/ are counted, so the testbench, the chip, PHY and SDRAM models and the ECP5
-models of sim/ecp5 are left out. `make coverage` repeats the whole run and is part of `make full`.
+configurations and top `top_tb`) with `--coverage-line` added, in build/coverage. Every top-level
+scenario of `make test` ran on it with its own stimulus and plusargs, and the scoreboard judged each
+one as in CI. verilator_coverage merged the coverage files. Only points in rtl/ are counted, so the
+testbench, the chip, PHY and SDRAM models and the ECP5 models of sim/ecp5 are left out. `make
+coverage` repeats the whole run and is part of `make full`.
 
-The scenarios of the run are listed below. The clk_core, clk_ref and clk_sys domain resets are
-left out because they fail today (README, known issues).
+The sixteen scenarios of the run are listed below. The first eleven were the scenarios of `make
+test` before this run. The clk_core, clk_ref and clk_sys domain resets join the coverage set now that
+they pass. The last five were added to reach the lines that no scenario reached.
 
-| Scenario         | Stimulus     | Simulated | Wall time | Scoreboard |
-|------------------|--------------|-----------|-----------|------------|
-| nominal          | nominal.stim | 705.1 us  | 36 s      | pass       |
-| pause            | pause.stim   | 689.9 us  | 35 s      | pass       |
-| errors           | errors.stim  | 611.0 us  | 32 s      | pass       |
-| drift            | nominal.stim | 705.5 us  | 39 s      | pass       |
-| reset-word-left  | nominal.stim | 747.5 us  | 39 s      | pass       |
-| reset-word-right | nominal.stim | 747.5 us  | 38 s      | pass       |
-| reset-rx0        | nominal.stim | 705.1 us  | 36 s      | pass       |
-| reset-rx1        | nominal.stim | 705.1 us  | 36 s      | pass       |
+| Scenario         | Stimulus      | Counters | Reaches                                                     | Simulated | Wall time |
+|------------------|---------------|----------|-------------------------------------------------------------|-----------|-----------|
+| nominal          | nominal.stim  | exact    | two frames, seam and corner photons                         | 705.1 us  | 60 s      |
+| pause            | pause.stim    | exact    | PAUSE on both ports across the frame                        | 689.9 us  | 59 s      |
+| errors           | errors.stim   | exact    | comma and bit errors on one lane                            | 611.0 us  | 50 s      |
+| drift            | nominal.stim  | exact    | receive clocks at +100 and -100 ppm                         | 705.5 us  | 59 s      |
+| reset-word-left  | nominal.stim  | balance  | clk_word_left reset in the frame                            | 747.5 us  | 53 s      |
+| reset-word-right | nominal.stim  | balance  | clk_word_right reset in the frame                           | 747.5 us  | 50 s      |
+| reset-core       | nominal.stim  | balance  | clk_core reset in the frame                                 | 727.0 us  | 55 s      |
+| reset-ref        | nominal.stim  | balance  | clk_ref reset in the frame                                  | 704.7 us  | 49 s      |
+| reset-sys        | nominal.stim  | balance  | clk_sys reset in the frame, first request after it          | 729.0 us  | 55 s      |
+| reset-rx0        | nominal.stim  | exact    | clk_rx0 reset, first request after it                       | 705.1 us  | 49 s      |
+| reset-rx1        | nominal.stim  | exact    | clk_rx1 reset, first request after it                       | 705.1 us  | 51 s      |
+| registers        | nominal.stim  | exact    | every reply status, counter clear, malformed request, ARP   | 780.6 us  | 67 s      |
+| link-break       | nominal.stim  | balance  | one chip's lanes silent between the frames, lost, retrained | 800.3 us  | 74 s      |
+| faults           | faults.stim   | exact    | invalid words, late hits, hits ahead of their send time     | 606.4 us  | 59 s      |
+| patterns         | patterns.stim | exact    | saturating charge and size, six-cluster merge               | 646.0 us  | 59 s      |
+| peak             | peak.stim     | balance  | 20 us at link peak with seam photons, merger overload       | 742.2 us  | 55 s      |
 
-The run was made on commit b51541f with the RTL unchanged from it, on the 15-core machine of
-the project at a load of about 8 from other work. `make coverage` took 4 min 24 s of wall time:
-223 s for the Verilator build, 39 s for the eight scenarios side by side, and about 2 s for the
-merge, the report and its self-test.
+The registers scenario sends one request of 25 operations before the first frame, each with the
+status that the specification gives for it (ok, no register, bad value, read only, bad opcode,
+unaligned), and four more while the shutter is open, of which three must answer busy. The link-break
+scenario counts exactly 16 link errors on the broken chip, the loss count of 8 on each of its two
+lanes, which the reference model cannot know, so it is judged by the counter balance. Its records
+are compared exactly.
+
+The run was made on the RTL of commit a8aa2f3 with the testbench of this record's commit, on the
+15-core machine of the project at a load of 15 to 29 from other work. `make coverage` took 7 min
+58 s of wall time: about 4 min 20 s for the Verilator build and the rest for the sixteen scenarios,
+four at a time. The first run judged link-break by exact counters and failed on the 16 link
+errors. Its scoreboard was run again with the balance rule and the report was made from the same
+coverage files. `make coverage` now holds the balance rule for it.
 
 ## 2. Counting rule
 
@@ -44,33 +62,39 @@ so the record takes the fraction.
 
 ## 3. Result
 
-The sign-off target of 90 % is not met. The testbench covers 4,070 of the 4,688 RTL lines,
-which is 86.82 %. The figures per unit folder are given below. Partial lines are uncovered lines
-on which another point was reached, mostly an arm that was never taken. Return lines are
-uncovered lines that hold a return statement (Section 4).
+The sign-off target of 90 % is met. The testbench covers 4,352 of the 4,708 RTL lines, which is
+92.44 %. The figures per unit folder are given below, before the five new scenarios (the eleven
+scenarios of `make test` on the same RTL) and after. Partial lines are uncovered lines on which
+another point was reached, mostly an arm that was never taken. Return lines are uncovered lines that
+hold a return statement (Section 4).
 
-| Unit   | Covered | Lines | Coverage | Partial | Return |
-|--------|--------:|------:|---------:|--------:|-------:|
-| common |      77 |    83 |  92.77 % |       6 |      0 |
-| divide |     150 |   173 |  86.71 % |      23 |      0 |
-| engine |     475 |   566 |  83.92 % |      32 |      0 |
-| eth    |     720 |   826 |  87.17 % |      18 |     18 |
-| link   |     596 |   639 |  93.27 % |       7 |      1 |
-| merge  |     552 |   735 |  75.10 % |      32 |     15 |
-| record |     422 |   433 |  97.46 % |       4 |      0 |
-| regs   |     826 |   966 |  85.51 % |      29 |     11 |
-| sort   |     181 |   194 |  93.30 % |       5 |      0 |
-| top    |      71 |    73 |  97.26 % |       0 |      0 |
-| Total  |   4,070 | 4,688 |  86.82 % |     156 |     45 |
+| Unit   | Lines | Before covered | Before   | After covered | After    | Partial | Return |
+|--------|------:|---------------:|---------:|--------------:|---------:|--------:|-------:|
+| common |    83 |             77 |  92.77 % |            77 |  92.77 % |       6 |      0 |
+| divide |   173 |            150 |  86.71 % |           150 |  86.71 % |      23 |      0 |
+| engine |   566 |            475 |  83.92 % |           491 |  86.75 % |      27 |      0 |
+| eth    |   826 |            720 |  87.17 % |           778 |  94.19 % |      12 |     18 |
+| link   |   639 |            596 |  93.27 % |           601 |  94.05 % |       5 |      1 |
+| merge  |   756 |            562 |  74.34 % |           653 |  86.38 % |      21 |     15 |
+| record |   436 |            425 |  97.48 % |           425 |  97.48 % |       4 |      0 |
+| regs   |   963 |            830 |  86.19 % |           924 |  95.95 % |       7 |     11 |
+| sort   |   194 |            181 |  93.30 % |           181 |  93.30 % |       5 |      0 |
+| top    |    72 |             72 | 100.00 % |            72 | 100.00 % |       0 |      0 |
+| Total  | 4,708 |          4,088 |  86.83 % |         4,352 |  92.44 % |     110 |     45 |
 
-The packages and rtl/top/bretten_ccu.sv hold no statement and have no points.
+The earlier record of this run gave 86.82 % (4,070 of 4,688 lines) on commit b51541f. The merger
+and the time logic changed since, so the line count differs. The packages and
+rtl/top/bretten_ccu.sv hold no statement and have no points.
 
 ```
-total          4070     4688    86.82 %      156       45
-total with every return line taken as covered: 87.78 %
-verilator_coverage total: 4070/4688
-FAIL coverage: 86.82 % of the RTL lines covered, below the 90 % target
+total          4352     4708    92.44 %      110       45
+total with every return line taken as covered: 93.39 %
+verilator_coverage total: 4352/4708
+PASS coverage: 92.44 % of the RTL lines covered
 ```
+
+Note that the cluster engine is being rewritten for size. Its 566 lines are 12 % of the total, so
+its figure is given on its own, and the total must be measured again once the new engine lands.
 
 ## 4. Arms that end in return
 
@@ -85,36 +109,29 @@ so they have no run-time calls and their lines stay uncovered too.
 
 ## 5. Largest gaps
 
-The largest runs of uncovered lines in each unit are listed below, with return lines left out.
-Most belong to overload, error and lost-link handling that no CI scenario reaches.
+The largest runs of uncovered lines in each unit after the run are listed below, with return lines
+left out.
 
-| Unit   | Lines                                  | Count | Code not reached                                      |
-|--------|----------------------------------------|------:|-------------------------------------------------------|
-| merge  | rtl/merge/seam_merger.sv:1502-1554     |    38 | S_DROP_NEXT, whole-union drops                         |
-| merge  | rtl/merge/seam_merger.sv:1112-1134     |    18 | S_DROP_ROW and S_BLACKOUT_LOW reads                    |
-| merge  | rtl/merge/seam_merger.sv:1069-1089     |    16 | S_MERGE_READ, merging two existing unions              |
-| merge  | rtl/merge/seam_merger.sv:1400-1408     |     8 | blocked fragment word                                  |
-| engine | rtl/engine/cluster_engine.sv:725-757   |    24 | hit dropped into a quarantine region, store full       |
-| engine | rtl/engine/cluster_engine.sv:572-586   |    12 | quarantine bookkeeping at issue                        |
-| engine | rtl/engine/engine_rmw.sv:145-149       |     5 | saturating sums                                        |
-| eth    | rtl/eth/eth_tx.sv:412-439              |    28 | ARP frame header                                       |
-| eth    | rtl/eth/eth_requests.sv:285-292        |     8 | request with an unknown opcode                         |
-| regs   | rtl/regs/register_file.sv:233-239      |     7 | counter clear command                                  |
-| regs   | rtl/regs/register_file.sv:520-541      |    12 | misaligned and read-only writes                        |
-| regs   | rtl/regs/register_file.sv:687-691      |     5 | SDRAM ring full                                        |
-| divide | rtl/divide/centroid_divider.sv:67-175  |     5 | pipeline stall (`advance` low), one line per stage     |
-| link   | rtl/link/link_training.sv:347-362      |    12 | lane lost after training, retrain                      |
-| sort   | rtl/sort/time_sorter.sv:496-502        |     7 | splice into an empty free list                         |
-| sort   | rtl/sort/time_sorter.sv:267-269        |     3 | chip back up after a loss                              |
-| record | rtl/record/record_accept.sv:157-172    |     7 | record dropped at the accept point                     |
-| top    | rtl/top/ccu_core.sv:535-536            |     2 | clk_sys domain reset from the register                 |
-| common | rtl/common/handshake_xfer.sv:54-79     |     4 | handshake cleared by a domain reset                    |
+| Unit   | Lines                                  | Count | Code not reached                                        |
+|--------|----------------------------------------|------:|---------------------------------------------------------|
+| engine | rtl/engine/cluster_engine.sv:729-757   |    21 | hit dropped into a quarantine region, store full        |
+| engine | rtl/engine/cluster_engine.sv:421-430   |     9 | merge phase under quarantine                            |
+| engine | rtl/engine/engine_rmw.sv:145-149       |     5 | saturating running sums                                 |
+| merge  | rtl/merge/seam_merger.sv:1069-1089     |    16 | S_MERGE_READ, merging two existing unions               |
+| merge  | rtl/merge/seam_merger.sv:1463-1480     |    11 | S_MERGE_READ word sequence                              |
+| merge  | rtl/merge/seam_merger.sv:1150-1155     |     6 | S_FREE_SWEEP                                            |
+| link   | rtl/link/link_training.sv:353-362      |    10 | retry state, a new PRBS request after a failed attempt  |
+| sort   | rtl/sort/time_sorter.sv:496-502        |     7 | splice into an empty free list                          |
+| record | rtl/record/record_accept.sv:163-178    |     7 | record dropped at the accept point                      |
+| divide | rtl/divide/centroid_divider.sv:67-175  |     5 | pipeline stall (`advance` low), one line per stage      |
+| eth    | rtl/eth/eth_rx_buffer.sv:106-114       |     4 | frame start without a full preamble, broken preamble    |
+| common | rtl/common/handshake_xfer.sv:54-79     |     4 | handshake cleared by a domain reset                     |
 
-The merger has the largest gap, because its drop and blackout states run only on overload or
-a posted quarantine, and no top-level scenario overloads a seam. The engine gap is the same
-overload path. A scenario at link peak and one with a lost chip link would reach most of the
-engine, merger, link and record gaps, and the three failing domain resets would reach the rest
-of the reset handling.
+The peak scenario overloads the merger but no engine, because the seam fragments reach the merger
+faster than it can take them and the engines keep up at 16 Mhit/s. It drops no record at the accept
+point for the same reason, so the accept-point drop is reached only by `top-long-peak`, which is not
+part of the coverage set. The saturate pattern saturates the record's charge and size, but not the
+26-bit running sums of the engine.
 
 ## 6. Check of the counting
 
