@@ -166,6 +166,12 @@ A copy whose round-trip timer took the answer bit one position off gave
 109,584 differences in the smoke copy, so the comparison sees a one-bit
 error of the round trip.
 
+The whole-device testbench was also built from the run-29 checkout and run
+on the scenarios nominal, errors, drift, reset-word-left and reset-ref. Its
+output files (both ports' captures, the per-chip fates and the run
+summary, and the record files of reset-ref) are byte for byte those of the
+run-35 sources.
+
 The link targets lint-link, test-link-smoke, test-link-rom,
 test-link-xcheck, test-link-crossing, test-link-unit, test-link-round-trip
 and test-toptb-link pass on the run-35 sources, and `make lint` is clean.
