@@ -245,8 +245,8 @@ output's, as the specification's error budget states.
 ======================
 
 The figures below are for one chip, synthesized and placed out of context
-(run record link-ooc, seed 1, with seeds 2 and 3 at 170.94 and 182.15 MHz
-on clk_word).
+(run record link-ooc, seed 1, with seeds 2 to 4 between 170.94 and
+182.15 MHz on clk_word).
 
 =====================  ================  ======================
 Item                   Result            Budget
@@ -259,7 +259,7 @@ clk_word               173.82 MHz        160 MHz asked
 clk_core               195.31 MHz        107 MHz asked
 =====================  ================  ======================
 
-The receiver meets the timing asked on all three seeds but is still 414
+The receiver meets the timing asked on all four seeds but is still 414
 cells over its LUT budget. Eight receivers take 8,112 TRELLIS_COMB against
 4,800. The critical clk_word path on seed 1 is the clock-to-output of the
 decode table EBR into its first output register (5.75 ns, of which 4.26 ns

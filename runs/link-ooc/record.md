@@ -6,13 +6,12 @@ decode table, round-trip timer and the crossing FIFO) with
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context`, seed 1.
 The word clock is asked for 160 MHz, a third above its 120 MHz, and clk_core
 for 107 MHz. The target fails on a synthesis warning or on a missed clock.
-Seeds 2 and 3 were run by hand on the same netlist.
+Seeds 2 to 4 were run by hand on the same netlist.
 
 ## Result
 
 The netlist after the restructuring below has 1014 TRELLIS_COMB and 1258
-flip-flops, down from 1118 and 1557, and meets both clocks on seeds 1 to 3.
-Seeds 2 and 3 were run by hand on the same netlist. The budget of 600 LUTs
+flip-flops, down from 1118 and 1557, and meets both clocks on seeds 1 to 4. The budget of 600 LUTs
 per chip is not met. Eight receivers take 8,112 TRELLIS_COMB against 4,800.
 
 | Seed | clk_word (MHz) | clk_core (MHz) |
@@ -20,6 +19,7 @@ per chip is not met. Eight receivers take 8,112 TRELLIS_COMB against 4,800.
 | 1 | 173.82 | 195.31 |
 | 2 | 170.94 | 206.57 |
 | 3 | 182.15 | 220.22 |
+| 4 | 176.96 | 170.77 |
 
 ```
 Info: Max frequency for clock 'clk_core': 195.31 MHz (PASS at 107.01 MHz)
@@ -40,7 +40,7 @@ yosys count is LUT4 plus two per CCU2C.
 | carry chains | 19 | 4 |
 | TRELLIS_FF | 1557 | 1258 |
 | DPR16X4, DP16KD | 12, 1 | 12, 1 |
-| clk_word, seeds 1 to 3 (MHz) | 175.72, 190.01, 191.28 | 173.82, 170.94, 182.15 |
+| clk_word, seeds 1 to 4 (MHz) | 175.72, 190.01, 191.28, 184.06 | 173.82, 170.94, 182.15, 176.96 |
 
 ## Restructuring for size
 
@@ -397,9 +397,8 @@ The EBR budget of 8 is met exactly, with one decode table per chip.
 
 Hold slack was not looked at beyond nextpnr's own routed check. The crossing
 paths (Gray pointers and handshake flags into their synchronizers) carry no
-max-delay constraint in this run, and grade 7 was not run. Seed 4 was not
-run on the run-35 netlist. Seed 2 passes with 0.40 ns of slack on clk_word,
-the least of the three seeds. The yosys LUT4 count moves by up to about ten
+max-delay constraint in this run, and grade 7 was not run. Seed 2 passes
+with 0.40 ns of slack on clk_word, the least of the four seeds. The yosys LUT4 count moves by up to about ten
 cells with incidental source edits, so changes of a few cells were judged
 on TRELLIS_COMB after packing. The `cdc_fifo` change was simulated in the
 link crossing test and in the top-level scenarios. The unit tests of the
