@@ -58,6 +58,7 @@ figures after each.
 | 33 | round-trip constant registered a step ahead, dwell end on the set bits of the limit | 1072 | 1258 | 184.60 |
 | 34 | data characters into partial from the table output, not kept | 1090 | 1241 | 185.60 |
 | 35 | short counters stepped in gates, crossing FIFO pointers included | 1014 | 1258 | 173.82 |
+| 36 | loopback edge taken after one register instead of three, not kept | 1018 | 1250 | 170.21 |
 
 Each lane carried a 14-bit stamp through five pipeline registers for the
 rare calibration answer, and the round-trip timer subtracted two stamps.
@@ -88,7 +89,11 @@ ERROR: Max frequency for clock 'clk_word': 155.74 MHz (FAIL at 160.00 MHz)
 The constant bit is now decoded from the step count one step ahead and
 registered. Run 34 shifted data characters into partial from the table
 output, a stage earlier, to drop the eight-bit character register. It saved
-16 flip-flops and cost 11 LUT4, so it was not kept.
+16 flip-flops and cost 11 LUT4, so it was not kept. Run 36 took the
+loopback edge after its input register, with the two cycles moved into the
+constant (-21056 - 256 j). It passed the round-trip testbench and the
+comparison below, but saved 8 flip-flops for 4 more LUT4, and LUTs are the
+scarcer resource of the device, so it was not kept either.
 
 nextpnr adds two feed CCU2C, four cells, to every carry chain. The packed
 netlist of run 33 held 112 CCU2C for the 78 of yosys, 18 chains of which
