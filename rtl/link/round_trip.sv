@@ -90,7 +90,7 @@ module round_trip (
   logic [7:0]  tap_bits;
   logic        between_bit, wait_bit, wait_last, constant_bit;
 
-  // sum columns: 256 b + constant - (3 tap + 192 wait)
+  // sum columns: 256 n + constant - (3 tap + 192 wait)
   logic [2:0]  product_sum;
   logic [1:0]  product_carry;
   logic        product_bit;
@@ -108,7 +108,7 @@ module round_trip (
   // elapsed[k] is set from step k + 1 of the sum or the division
   assign last_step = state == SUM ? elapsed[SUM_W-2] : elapsed[QUOTIENT_W-2];
 
-  // b enters at weight 256 and wait at 64 and 128
+  // n enters at weight 256 and wait at 64 and 128
   assign between_bit = elapsed[7] && between[0];
   assign wait_bit    = elapsed[5] && wait_bits[0];
 
@@ -125,7 +125,7 @@ module round_trip (
   assign product_sum = 3'(tap_bits[1]) + 3'(tap_bits[0]) + 3'(wait_bit) + 3'(wait_last) + 3'(product_carry);
   assign product_bit = product_sum[0];
 
-  // column of 256 b + constant - product, with a signed carry of -1 to 1
+  // column of 256 n + constant - product, with a signed carry of -1 to 1
   always_comb begin
     logic [2:0] column;
     column          = 3'(between_bit) + 3'(constant_bit) - 3'(product_bit) + {trip_carry[1], trip_carry};
