@@ -310,8 +310,8 @@ test-link-round-    ``round_trip`` against the delay formula of Section 8 in
 trip                Verilator and Icarus, each answer timed from a loopback
                     edge at a random bit: field extremes, negative and zero
                     results, a replaced and a dropped answer, 3000 random
-                    answers and a reset during the division. A reference that
-                    weighs the tap by two must fail.
+                    answers (400 in Icarus) and a reset during the division.
+                    A reference that weighs the tap by two must fail.
 test-link-crossing  ``cdc_fifo`` and ``handshake_xfer`` under 300 random resets
                     of either side or both, in Verilator and Icarus: order
                     kept, no ready or valid in reset, every FIFO word read or

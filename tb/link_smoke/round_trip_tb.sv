@@ -47,6 +47,7 @@ module round_trip_tb;
   int failures = 0;
   int checked  = 0;
   int tap_weight = 3;
+  int measurements = 3000;
 
   task automatic fail(input string reason);
     failures++;
@@ -168,6 +169,7 @@ module round_trip_tb;
   // ==========================================================================
   initial begin
     if ($test$plusargs("tap_weight_two")) tap_weight = 2;
+    void'($value$plusargs("measurements=%d", measurements));
 
     repeat (4) @(posedge clk);
     rst <= 1'b0;
@@ -199,7 +201,7 @@ module round_trip_tb;
     measure(0, 4000, 30, 200, 1'b1);
 
     // random answers near real delays and over the whole range
-    for (int n = 0; n < 3000; n++) begin
+    for (int n = 0; n < measurements; n++) begin
       int between, tap, wait_bins;
       wait_bins = $urandom_range(0, 4095);
       tap       = $urandom_range(0, 127);
