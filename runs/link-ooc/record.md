@@ -183,23 +183,25 @@ and test-toptb-link pass on the run-35 sources, and `make lint` is clean.
 The top-level scenarios test-top-nominal, pause, errors, drift,
 reset-word-left, reset-word-right, reset-core, reset-sys, reset-rx0 and
 reset-rx1 pass, and test-top-reset-ref fails as it did before, on its known
-cause outside the link.
+cause outside the link. Of the other units that use `cdc_fifo`,
+test-record-smoke and test-record-admission were run and pass.
 
 ## Loopback delay search
 
-The search of the specification, Section 13.1, is not built. It moves the
-DELAYF of the side's loopback input between the first seven calibration
-pulses until the pulse edge crosses a bit boundary, which places the edge
-to one tap instead of one bit. The loopback input and its DELAYF are shared
-by the four chips of a side, so the search itself belongs beside the I/O
-ring, once per side, with a seven-bit tap, its step logic, the bit of the
-edge at tap 0 and a successive-approximation register. It would take about
-50 cells per side. Each receiver would then add three times the side's
-crossing tap to the round-trip sum as one more serial operand, a shift
-register of eight bits and a wider column carry, about 10 cells per chip.
-That fits none of the budget, because the receiver is over it already, but
-it is below one percent of the eight receivers. It was not built because
-the calibration pulse sequence and the side-level wiring are outside the
+The search of the specification, Section 13.1, is not built, so the
+loopback edge is placed to one bit (1.33 fine bins of round trip) instead
+of one tap. The search moves the DELAYF of the side's loopback input
+between the first seven calibration pulses until the pulse edge crosses a
+bit boundary. The loopback input and its DELAYF are shared by the four
+chips of a side, so the search belongs beside the I/O ring, once per side,
+with a seven-bit tap and its step logic, the bit of the edge at tap 0 and a
+successive-approximation register, an estimated 50 cells per side. Each
+receiver would then add three times the side's crossing tap to the
+round-trip sum as one more serial operand, with a shift register of eight
+bits and a wider column carry, an estimated 10 cells per chip. The
+receiver is over its budget already, so this adds to the excess, though
+by less than one percent of the eight receivers. It was not built because
+the calibration pulse sequence and the side-level wiring lie outside the
 receiver.
 
 ## LUT reduction (runs 21 to 29)
