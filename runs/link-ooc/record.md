@@ -6,13 +6,12 @@ decode table, round-trip timer and the crossing FIFO) with
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context`, seed 1.
 The word clock is asked for 160 MHz, a third above its 120 MHz, and clk_core
 for 107 MHz. The target fails on a synthesis warning or on a missed clock.
-Seeds 2 and 3 were run by hand on the same netlist.
+Seeds 2 to 4 were run by hand on the same netlist.
 
 ## Result
 
 The netlist after the restructuring below has 1014 TRELLIS_COMB and 1258
-flip-flops, down from 1118 and 1557, and meets both clocks on seeds 1 to 3.
-Seeds 2 and 3 were run by hand on the same netlist. The budget of 600 LUTs
+flip-flops, down from 1118 and 1557, and meets both clocks on seeds 1 to 4. The budget of 600 LUTs
 per chip is not met. Eight receivers take 8,112 TRELLIS_COMB against 4,800.
 
 | Seed | clk_word (MHz) | clk_core (MHz) |
@@ -20,6 +19,7 @@ per chip is not met. Eight receivers take 8,112 TRELLIS_COMB against 4,800.
 | 1 | 173.82 | 195.31 |
 | 2 | 170.94 | 206.57 |
 | 3 | 182.15 | 220.22 |
+| 4 | 176.96 | 170.77 |
 
 ```
 Info: Max frequency for clock 'clk_core': 195.31 MHz (PASS at 107.01 MHz)
@@ -40,7 +40,7 @@ yosys count is LUT4 plus two per CCU2C.
 | carry chains | 19 | 4 |
 | TRELLIS_FF | 1557 | 1258 |
 | DPR16X4, DP16KD | 12, 1 | 12, 1 |
-| clk_word, seeds 1 to 3 (MHz) | 175.72, 190.01, 191.28 | 173.82, 170.94, 182.15 |
+| clk_word, seeds 1 to 4 (MHz) | 175.72, 190.01, 191.28, 184.06 | 173.82, 170.94, 182.15, 176.96 |
 
 ## Restructuring for size
 
@@ -58,6 +58,7 @@ figures after each.
 | 33 | round-trip constant registered a step ahead, dwell end on the set bits of the limit | 1072 | 1258 | 184.60 |
 | 34 | data characters into partial from the table output, not kept | 1090 | 1241 | 185.60 |
 | 35 | short counters stepped in gates, crossing FIFO pointers included | 1014 | 1258 | 173.82 |
+| 36 | loopback edge taken after one register instead of three, not kept | 1018 | 1250 | 170.21 |
 
 Each lane carried a 14-bit stamp through five pipeline registers for the
 rare calibration answer, and the round-trip timer subtracted two stamps.
@@ -88,7 +89,11 @@ ERROR: Max frequency for clock 'clk_word': 155.74 MHz (FAIL at 160.00 MHz)
 The constant bit is now decoded from the step count one step ahead and
 registered. Run 34 shifted data characters into partial from the table
 output, a stage earlier, to drop the eight-bit character register. It saved
-16 flip-flops and cost 11 LUT4, so it was not kept.
+16 flip-flops and cost 11 LUT4, so it was not kept. Run 36 took the
+loopback edge after its input register, with the two cycles moved into the
+constant (-21056 - 256 j). It passed the round-trip testbench and the
+comparison below, but saved 8 flip-flops for 4 more LUT4, and LUTs are the
+scarcer resource of the device, so it was not kept either.
 
 nextpnr adds two feed CCU2C, four cells, to every carry chain. The packed
 netlist of run 33 held 112 CCU2C for the 78 of yosys, 18 chains of which
@@ -166,29 +171,37 @@ A copy whose round-trip timer took the answer bit one position off gave
 109,584 differences in the smoke copy, so the comparison sees a one-bit
 error of the round trip.
 
+The whole-device testbench was also built from the run-29 checkout and run
+on the scenarios nominal, errors, drift, reset-word-left and reset-ref. Its
+output files (both ports' captures, the per-chip fates and the run
+summary, and the record files of reset-ref) are byte for byte those of the
+run-35 sources.
+
 The link targets lint-link, test-link-smoke, test-link-rom,
 test-link-xcheck, test-link-crossing, test-link-unit, test-link-round-trip
 and test-toptb-link pass on the run-35 sources, and `make lint` is clean.
 The top-level scenarios test-top-nominal, pause, errors, drift,
 reset-word-left, reset-word-right, reset-core, reset-sys, reset-rx0 and
 reset-rx1 pass, and test-top-reset-ref fails as it did before, on its known
-cause outside the link.
+cause outside the link. Of the other units that use `cdc_fifo`,
+test-record-smoke and test-record-admission were run and pass.
 
 ## Loopback delay search
 
-The search of the specification, Section 13.1, is not built. It moves the
-DELAYF of the side's loopback input between the first seven calibration
-pulses until the pulse edge crosses a bit boundary, which places the edge
-to one tap instead of one bit. The loopback input and its DELAYF are shared
-by the four chips of a side, so the search itself belongs beside the I/O
-ring, once per side, with a seven-bit tap, its step logic, the bit of the
-edge at tap 0 and a successive-approximation register. It would take about
-50 cells per side. Each receiver would then add three times the side's
-crossing tap to the round-trip sum as one more serial operand, a shift
-register of eight bits and a wider column carry, about 10 cells per chip.
-That fits none of the budget, because the receiver is over it already, but
-it is below one percent of the eight receivers. It was not built because
-the calibration pulse sequence and the side-level wiring are outside the
+The search of the specification, Section 13.1, is not built, so the
+loopback edge is placed to one bit (1.33 fine bins of round trip) instead
+of one tap. The search moves the DELAYF of the side's loopback input
+between the first seven calibration pulses until the pulse edge crosses a
+bit boundary. The loopback input and its DELAYF are shared by the four
+chips of a side, so the search belongs beside the I/O ring, once per side,
+with a seven-bit tap and its step logic, the bit of the edge at tap 0 and a
+successive-approximation register, an estimated 50 cells per side. Each
+receiver would then add three times the side's crossing tap to the
+round-trip sum as one more serial operand, with a shift register of eight
+bits and a wider column carry, an estimated 10 cells per chip. The
+receiver is over its budget already, so this adds to the excess, though
+by less than one percent of the eight receivers. It was not built because
+the calibration pulse sequence and the side-level wiring lie outside the
 receiver.
 
 ## LUT reduction (runs 21 to 29)
@@ -391,9 +404,8 @@ The EBR budget of 8 is met exactly, with one decode table per chip.
 
 Hold slack was not looked at beyond nextpnr's own routed check. The crossing
 paths (Gray pointers and handshake flags into their synchronizers) carry no
-max-delay constraint in this run, and grade 7 was not run. Seed 4 was not
-run on the run-35 netlist. Seed 2 passes with 0.40 ns of slack on clk_word,
-the least of the three seeds. The yosys LUT4 count moves by up to about ten
+max-delay constraint in this run, and grade 7 was not run. Seed 2 passes
+with 0.40 ns of slack on clk_word, the least of the four seeds. The yosys LUT4 count moves by up to about ten
 cells with incidental source edits, so changes of a few cells were judged
 on TRELLIS_COMB after packing. The `cdc_fifo` change was simulated in the
 link crossing test and in the top-level scenarios. The unit tests of the
