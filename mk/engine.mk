@@ -70,10 +70,23 @@ engine-ooc: $(ENGINE_OOC)/engine_rmw.json $(ENGINE_OOC)/cluster_engine.json
 	@for top in engine_rmw cluster_engine; do \
 	    nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --out-of-context \
 	        --json $(ENGINE_OOC)/$$top.json --freq $(ENGINE_FREQ) --seed $(SEED) \
-	        --report $(ENGINE_OOC)/$${top}_report.json --log $(ENGINE_OOC)/$${top}_pnr.log > /dev/null 2>&1; \
+	        --report $(ENGINE_OOC)/$${top}_report.json --write $(ENGINE_OOC)/$${top}_routed.json \
+	        --log $(ENGINE_OOC)/$${top}_pnr.log > /dev/null 2>&1; \
 	    grep 'Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 1 | grep -q 'PASS at' \
 	        || { grep 'Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 1; \
 	             echo "FAIL engine-ooc: $$top routed timing missing or failed"; exit 1; }; \
 	    grep 'TRELLIS_COMB:\|DP16KD:\|MULT18X18D:\|Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 4; \
 	done
 	@echo "PASS engine-ooc"
+
+# ---------------------------------------------------------------- placement picture
+# Drawn from the routed engine of the last engine-ooc run, for the run record.
+ENGINE_GROUPS := loop='^loop\.' output='^out\.' scan='g_lane|order_|found_|near_|across_|collect|sweep' \
+                 selection='entry_|pending|select|relabel|split_|staged' rows='row_|late_|newest|popped|close' \
+                 lists='list_|node_|join|op_list|free_fifo|fresh_nodes' watermark='scan_|fold|watermark'
+
+.PHONY: engine-placement
+engine-placement:
+	@test -f $(ENGINE_OOC)/cluster_engine_routed.json \
+	    || { echo "FAIL engine-placement: run make engine-ooc first"; exit 1; }
+	scripts/placement_png.py $(ENGINE_OOC)/cluster_engine_routed.json runs/engine-ooc/placement.png $(ENGINE_GROUPS)

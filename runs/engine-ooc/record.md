@@ -173,3 +173,116 @@ Info: 	              DP16KD:     125/    208    60%
 Info: 	          MULT18X18D:      58/    156    37%
 Info: 	        TRELLIS_COMB:   96096/  83640   114%
 ```
+
+## Third attempt
+
+Runs 12 to 21 showed that the structure itself sets the size: 32 store entries searched in
+parallel, each with its own expiry test, dead flag, pick chain and free-entry encoder, and row
+flags moved by set and clear masks from six decoders. The third attempt keeps the ports, the
+merger words, the sums and the loop's merge stage, and replaces the store.
+
+The live-hit store is now a ring in arrival order. Its pixel and time fields sit in four banks
+of distributed RAM, entry k in bank k mod 4, so one read of the four banks gives a group of
+four consecutive entries. A hit is compared with one group per cycle, from the group of the
+tail to the group of the newest entry, with a 6-bit time difference and two 8-bit pixel
+differences per lane. The lane results are registered and gathered over the 32 entries a cycle
+later, and the first match in scan order is kept one-hot for the issue. Entries leave from the
+tail. The two oldest entries' ticks are read from an even and an odd bank, so the search knows
+in the same cycle whether more pops are due, and the issue waits until they are done. A jump
+of 32 ticks or more flushes every older entry. Each row keeps the index of its newest entry in
+distributed RAM, and a row closes when the entry that leaves the tail is that newest one. This
+replaces the expiry test, dead flag, pick chain and free-entry encoder of every entry, and the
+32 row compares of the old close test.
+
+The rows of entries from the other epoch get their split flag in a pass after the hit, like a
+merge pass, instead of a split bit per entry that was moved to the row at expiry. Each further
+row of a hit is picked in a search cycle of its own, which takes the priority chain out of the
+select, compare and relabel path. The loop lost its forwarding, because the issue now puts at
+least three cycles between the last access of one hit and the first of the next, and the empty
+row that an opening merges with comes from the synchronous reset of the RAM's read register
+(rows are kept exclusive-or the empty row). The output takes its capture stage from the loop's
+close register and the divider port from its held stage, and forms the re-base product while
+the close waits in capture. Closes therefore leave the issue stage at most every third cycle.
+The watermark scan has one compare, and the quarantine box keeps six bits of its last tick.
+
+Three parts of the intended direction were measured and not taken. A free-row FIFO would need
+two pushes in a cycle (rows freed by the selection and rows released by the output), and the
+priority encoder over the free mask that it would replace costs 65 COMB (synthesis with the
+encoder stubbed out). The row flags stay as vectors because the overload flag is set on every
+open row at once while a region is active and the watermark scan takes a snapshot of the rows
+with edge hits. Reading the list port a cycle after the issue, from registered row numbers,
+cost 103 LUT4 and gave 96.5 to 97.2 MHz on seeds 1 to 3, so it was not kept.
+
+```
+Info: 	              DP16KD:       8/    208     3%
+Info: 	          MULT18X18D:       5/    156     3%
+Info: 	          TRELLIS_FF:    2498/  83640     2%
+Info: 	        TRELLIS_COMB:    5307/  83640     6%
+Info: 2.02 ns logic, 7.99 ns routing
+ERROR: Max frequency for clock 'clk': 99.99 MHz (FAIL at 107.00 MHz)
+```
+
+The first version compared the item straight from the sorter port through the lanes into the
+one-hot first match in one cycle and reached 58.43 MHz (`take -> base -> lane -> near ->
+first`, 15.0 ns, 11.57 ns of it routing). Registering the lane results added a cycle to every
+hit. The worst paths of the final runs are the selection into the list port (seeds 1 and 3)
+and the quarantine decision into the row flags (seed 2), each about 10 ns with 80 % routing.
+
+The placement of seed 1 is drawn in placement.png (`make engine-placement`): the loop in red,
+the output in green, the scan lanes in yellow, the selection in blue, the row flags in orange,
+the row lists in purple and the watermark scan in cyan.
+
+The table gives run 21 and the committed state (`make engine-ooc`, seeds 2 and 3 from the same
+netlist).
+
+| Resource | Run 21 | Third attempt | Target |
+|---|---|---|---|
+| LUT4 (yosys) | 5,272 | 3,797 | |
+| CCU2C (yosys) | 534 | 403 | |
+| TRELLIS_DPR16X4 | 45 | 79 | |
+| TRELLIS_COMB (nextpnr) | 6,928 | 5,307 | 2,200 |
+| TRELLIS_FF | 4,568 | 2,498 | 2,500 |
+| DP16KD | 8 | 8 | 7 |
+| MULT18X18D | 5 | 5 | 8 |
+| Engine Fmax, seed 1 / 2 / 3 | 96.63 / 89.86 / 89.73 MHz | 99.99 / 101.66 / 97.66 MHz | 107 MHz |
+| Loop LUT4 and CCU2C | 566 and 102 | 367 and 102 | |
+| Loop TRELLIS_COMB | 770 | 601 | |
+| Loop Fmax, seed 1 / 2 / 3 | 156.27 / 152.51 / 155.26 MHz | 159.90 / 147.54 / 159.87 MHz | 107 MHz |
+
+### Rate
+
+The rate is lower than the 40 Mhit/s of runs 1 to 21, for timing and for size. A hit
+takes three cycles when the live entries fit in one group (take and compare, gather, issue),
+one cycle more for each further group, and two cycles more for each further merged or dropped
+cluster. With L live hits at a random alignment the scan spans (L + 3) / 4 groups on average.
+The link peak of 16 Mhit/s leaves five cycles per hit at 80 MHz.
+
+| W | Live hits at the link peak | Cycles per hit | Capacity | Against the link peak | Extra merges per hit covered |
+|---|---|---|---|---|---|
+| 4 | 2.4 | 3.35 | 23.9 Mhit/s | 1.49 | 0.82 |
+| 15 | 6.8 | 4.45 | 18.0 Mhit/s | 1.12 | 0.27 |
+
+At the default W = 4 the margin is half the link peak. At W = 15 it is 12 %, enough for one
+extra merged cluster in about four hits, and short excesses wait in the sorter's pool. Eight
+lanes instead of four would bring W = 15 to about 21.6 Mhit/s for an estimated 260 COMB more
+(not built).
+
+### Not met or not checked
+
+The engine is 5,307 TRELLIS_COMB against its budget of 2,200, 2.4 times over, so eight engines
+(about 42,500) still do not fit beside the other units. What remains is spread over the loop
+(601), the output (about 540 before packing), the 704 cells that packing adds for the 79
+distributed RAMs and their write ports, the four scan lanes, the per-entry gather, select and relabel logic,
+the row flags, the row lists and the watermark scan, and no single part would close the gap.
+The engine misses 107 MHz on every seed. It uses eight block RAMs against seven, the eighth
+being the free edge-node FIFO, whose 256 entries would cost 32 distributed RAMs instead.
+Grade 7 was not run. The out-of-context runs give no figure for the paths into and out of the
+engine. `make engine-ooc` fails while the engine misses 107 MHz, as intended.
+
+Every committed state passed test-engine-smoke and the cluster lists with the same failing runs
+as before (r5_epoch_seam_repeat, r8_pixel_twice_seam, seam_reuse_8, seam_reuse_20,
+time_restart). random_corners, which failed before, now passes, so test-cluster-traffic passes
+although it is listed as a known failure. The directed ring cases written from the pipeline
+model (test-cluster-ring, 45 runs, not yet in this branch) were run against the engine in a
+copy of the repository: 42 pass, and the three restart runs fail
+on the merger's protocol error, as time_restart does.
