@@ -7,7 +7,7 @@ ENGINE_ALL    := rtl/common/ccu_pkg.sv $(ENGINE_RTL)
 ENGINE_TB     := tb/engine_smoke/engine_smoke_tb.sv
 ENGINE_BUILD  := $(BUILD)/engine
 ENGINE_SIM    := $(ENGINE_BUILD)/smoke/Vengine_smoke_tb
-ENGINE_CASES  := $(addprefix tests/cases/engine_smoke_,good.stim overload.stim flip.stim)
+ENGINE_CASES  := $(addprefix tests/cases/engine_smoke_,good.stim overload.stim flip.stim ends.stim)
 
 RTL_FILES     += $(ENGINE_RTL)
 TESTS         += test-engine-smoke
@@ -17,7 +17,9 @@ FULL          += engine-ooc
 
 # ---------------------------------------------------------------- smoke test
 # The flip case inverts one charge bit of a record before the comparison,
-# and the testbench must report it.
+# and the testbench must report it. The block-ends case puts hits on both
+# ends of the chip's columns and rows at once, which a wrapped pixel test
+# would join.
 $(ENGINE_SIM): $(ENGINE_ALL) $(ENGINE_TB)
 	@mkdir -p $(ENGINE_BUILD)/smoke
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint --top-module engine_smoke_tb \
@@ -40,6 +42,10 @@ test-engine-smoke: $(ENGINE_SIM) $(ENGINE_CASES)
 	        > $(ENGINE_BUILD)/overload_$$stall.log 2>&1 || true; \
 	    grep -q '^PASS engine_smoke' $(ENGINE_BUILD)/overload_$$stall.log \
 	        || { tail -n 20 $(ENGINE_BUILD)/overload_$$stall.log; echo "FAIL test-engine-smoke: overload case, stall $$stall"; exit 1; }; \
+	    $(ENGINE_SIM) +stim=tests/cases/engine_smoke_ends.stim +stall=$$stall +seed=$$stall \
+	        > $(ENGINE_BUILD)/ends_$$stall.log 2>&1 || true; \
+	    grep -q '^PASS engine_smoke' $(ENGINE_BUILD)/ends_$$stall.log \
+	        || { tail -n 20 $(ENGINE_BUILD)/ends_$$stall.log; echo "FAIL test-engine-smoke: block-ends case, stall $$stall"; exit 1; }; \
 	done
 	! $(ENGINE_SIM) +stim=tests/cases/engine_smoke_flip.stim > $(ENGINE_BUILD)/flip.log 2>&1 \
 	    || { echo "FAIL test-engine-smoke: flipped record was not caught"; exit 1; }

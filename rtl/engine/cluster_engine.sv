@@ -96,10 +96,11 @@ module cluster_engine
     return late[AGE_W-1] && late[AGE_W-2];
   endfunction
 
+  // Nine bits, so pixel 0 of the chip's block never meets pixel 255.
   function automatic logic touches(input logic [7:0] a, input logic [7:0] b);
-    logic [7:0] difference;
-    difference = a - b;
-    return difference == 8'd0 || difference == 8'd1 || difference == 8'hFF;
+    logic [8:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return difference == 9'd0 || difference == 9'd1 || difference == 9'h1FF;
   endfunction
 
   // ==========================================================================

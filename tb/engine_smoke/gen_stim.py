@@ -103,6 +103,21 @@ def directed(stream, window):
     stream.tick = boundary + window + 3
 
 
+def block_ends(stream, window):
+    tick = stream.tick
+    # local column 0 and 255 in one row, local row 0 and 255 in one column
+    stream.hit(X_LOW, 100, tick, 300)
+    stream.hit(X_HIGH, 100, tick, 301)
+    stream.hit(400, Y_LOW, tick, 302)
+    stream.hit(400, Y_HIGH, tick, 303)
+    # the four corners of the block at once
+    stream.hit(X_LOW, Y_LOW, tick + 1, 304)
+    stream.hit(X_HIGH, Y_HIGH, tick + 1, 305)
+    stream.hit(X_LOW, Y_HIGH, tick + 1, 306)
+    stream.hit(X_HIGH, Y_LOW, tick + 1, 307)
+    stream.tick = tick + window + 3
+
+
 def live_hits(stream, tick, window):
     return sum(1 for item in stream.items[-64:] if item[0] == "hit" and tick - item[1] <= window + 1)
 
@@ -164,10 +179,13 @@ def main():
     parser.add_argument("--flip", type=int, default=-1)
     parser.add_argument("--down", action="store_true")
     parser.add_argument("--restart", action="store_true")
+    parser.add_argument("--ends", action="store_true")
     args = parser.parse_args()
     random.seed(args.seed)
 
     stream = Stream(args.start)
+    if args.ends:
+        block_ends(stream, args.window)
     directed(stream, args.window)
     if args.down:
         stream.down(stream.tick)

@@ -249,6 +249,22 @@ netlist).
 | Loop TRELLIS_COMB | 770 | 601 | |
 | Loop Fmax, seed 1 / 2 / 3 | 156.27 / 152.51 / 155.26 MHz | 159.90 / 147.54 / 159.87 MHz | 107 MHz |
 
+### Pixel test at the block ends
+
+The first committed states compared pixels with an 8-bit difference, which wraps, so column 0
+of the chip's block looked adjacent to column 255 and row 0 to row 255. No directed case put
+hits on both ends of a row or column at once. `make cluster-fuzz` found it: seed 44 (W = 15,
+36 Mhit/s, corners 0.04) gave one merger record of two corner clusters 256 pixels apart.
+
+```
+FAIL fuzz_44: record from source 8 matches no model cluster: x 40566/64 y 16376/64 t 139761/16
+charge 591 size 8 flags 01 chip_hits [0, 1, 2, 1, 0, 1, 2, 1]
+```
+
+The difference is now nine bits wide. The smoke test has a block-ends case
+(tests/cases/engine_smoke_ends.stim), which fails on the 8-bit test with three records that
+match no cluster and passes on the 9-bit one.
+
 ### Rate
 
 The rate is lower than the 40 Mhit/s of runs 1 to 21, for timing and for size. A hit
