@@ -211,22 +211,28 @@ priority encoder over the free mask that it would replace costs 65 COMB (synthes
 encoder stubbed out). The row flags stay as vectors because the overload flag is set on every
 open row at once while a region is active and the watermark scan takes a snapshot of the rows
 with edge hits. Reading the list port a cycle after the issue, from registered row numbers,
-cost 103 LUT4 and gave 96.5 to 97.2 MHz on seeds 1 to 3, so it was not kept.
+cost 103 LUT4 and gave 96.5 to 97.2 MHz on seeds 1 to 3, so it was not kept. Handing walked
+edge lists back whole as a chain threaded through their own next pointers would free the
+eighth block RAM, but the read ahead of the chain head needs a port. Taking the walk's port
+broke the rule that a fragment's words follow each other without a gap, and a read on the
+write port's address made yosys keep a second block RAM (8 DP16KD, 135 LUT4 more), so the
+free-node FIFO stays.
 
 ```
 Info: 	              DP16KD:       8/    208     3%
 Info: 	          MULT18X18D:       5/    156     3%
 Info: 	          TRELLIS_FF:    2498/  83640     2%
-Info: 	        TRELLIS_COMB:    5307/  83640     6%
-Info: 2.02 ns logic, 7.99 ns routing
-ERROR: Max frequency for clock 'clk': 99.99 MHz (FAIL at 107.00 MHz)
+Info: 	        TRELLIS_COMB:    5343/  83640     6%
+Info: 2.48 ns logic, 7.40 ns routing
+ERROR: Max frequency for clock 'clk': 101.14 MHz (FAIL at 107.00 MHz)
 ```
 
 The first version compared the item straight from the sorter port through the lanes into the
 one-hot first match in one cycle and reached 58.43 MHz (`take -> base -> lane -> near ->
 first`, 15.0 ns, 11.57 ns of it routing). Registering the lane results added a cycle to every
-hit. The worst paths of the final runs are the selection into the list port (seeds 1 and 3)
-and the quarantine decision into the row flags (seed 2), each about 10 ns with 80 % routing.
+hit. The worst paths of the final runs go from the tail's tick through the expiry test into the
+issue decision (seeds 1 and 2) and from an output release through the free-row encoder
+(seed 3), each about 9.9 ns with 70 % to 75 % routing.
 
 The placement of seed 1 is drawn in placement.png (`make engine-placement`): the loop in red,
 the output in green, the scan lanes in yellow, the selection in blue, the row flags in orange,
@@ -237,14 +243,14 @@ netlist).
 
 | Resource | Run 21 | Third attempt | Target |
 |---|---|---|---|
-| LUT4 (yosys) | 5,272 | 3,797 | |
-| CCU2C (yosys) | 534 | 403 | |
+| LUT4 (yosys) | 5,272 | 3,817 | |
+| CCU2C (yosys) | 534 | 411 | |
 | TRELLIS_DPR16X4 | 45 | 79 | |
-| TRELLIS_COMB (nextpnr) | 6,928 | 5,307 | 2,200 |
+| TRELLIS_COMB (nextpnr) | 6,928 | 5,343 | 2,200 |
 | TRELLIS_FF | 4,568 | 2,498 | 2,500 |
 | DP16KD | 8 | 8 | 7 |
 | MULT18X18D | 5 | 5 | 8 |
-| Engine Fmax, seed 1 / 2 / 3 | 96.63 / 89.86 / 89.73 MHz | 99.99 / 101.66 / 97.66 MHz | 107 MHz |
+| Engine Fmax, seed 1 / 2 / 3 | 96.63 / 89.86 / 89.73 MHz | 101.14 / 101.55 / 101.56 MHz | 107 MHz |
 | Loop LUT4 and CCU2C | 566 and 102 | 367 and 102 | |
 | Loop TRELLIS_COMB | 770 | 601 | |
 | Loop Fmax, seed 1 / 2 / 3 | 156.27 / 152.51 / 155.26 MHz | 159.90 / 147.54 / 159.87 MHz | 107 MHz |
@@ -285,11 +291,22 @@ lanes instead of four would bring W = 15 to about 21.6 Mhit/s for an estimated 2
 
 ### Not met or not checked
 
-The engine is 5,307 TRELLIS_COMB against its budget of 2,200, 2.4 times over, so eight engines
-(about 42,500) still do not fit beside the other units. What remains is spread over the loop
-(601), the output (about 540 before packing), the 704 cells that packing adds for the 79
-distributed RAMs and their write ports, the four scan lanes, the per-entry gather, select and relabel logic,
-the row flags, the row lists and the watermark scan, and no single part would close the gap.
+The engine is 5,343 TRELLIS_COMB against its budget of 2,200, 2.4 times over, so eight engines
+take about 42,700. `make synth pack` of the whole repository at the committed state packs the
+device at 99.9 % of its logic cells, which leaves no room for placement.
+
+```
+Info: 	              DP16KD:     125/    208    60%
+Info: 	          MULT18X18D:      58/    156    37%
+Info: 	          TRELLIS_FF:   62170/  83640    74%
+Info: 	        TRELLIS_COMB:   83591/  83640    99%
+```
+
+What remains of the engine is spread over the loop (601), the output (about 540 before
+packing), the 704 cells that packing adds for the 79 distributed RAMs and their write ports,
+the four scan lanes, the per-entry gather, select and relabel logic, the row flags, the row
+lists and the watermark scan, and no single part would close the gap.
+
 The engine misses 107 MHz on every seed. It uses eight block RAMs against seven, the eighth
 being the free edge-node FIFO, whose 256 entries would cost 32 distributed RAMs instead.
 Grade 7 was not run. The out-of-context runs give no figure for the paths into and out of the
@@ -300,5 +317,8 @@ as before (r5_epoch_seam_repeat, r8_pixel_twice_seam, seam_reuse_8, seam_reuse_2
 time_restart). random_corners, which failed before, now passes, so test-cluster-traffic passes
 although it is listed as a known failure. The directed ring cases written from the pipeline
 model (test-cluster-ring, 45 runs, not yet in this branch) were run against the engine in a
-copy of the repository: 42 pass, and the three restart runs fail
-on the merger's protocol error, as time_restart does.
+copy of the repository: 42 pass, and the three restart runs fail on the merger's protocol
+error, as time_restart does. `make cluster-fuzz` (48 seeds) passes 38 seeds against 37 before
+the third attempt. Every failing seed misses seam clusters that the merger dropped and counted,
+and they are a subset of the seeds that failed before. The top-level scenarios (test-top-*)
+pass but for test-top-reset-ref, which is a known failure.
