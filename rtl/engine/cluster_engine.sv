@@ -948,7 +948,7 @@ module cluster_engine
   end
 
   // ==========================================================================
-  // Close queue and dropped-row queue
+  // Close queue, dropped-row queue and dropped edge hit
   // ==========================================================================
   logic                  poison_row_valid;
   logic                  poison_row_ready;
@@ -968,19 +968,21 @@ module cluster_engine
     .full       ()
   );
 
+  // A dropped edge hit waits in one slot for its POISON word. No item is
+  // taken while the slot is full, so no second one can arrive before it
+  // leaves.
   edge_hit_t             poison_hit;
-  edge_hit_t             dropped_edge;
   logic                  poison_hit_valid;
   logic                  poison_hit_ready;
 
-  assign dropped_edge = {staged_hit.x, staged_hit.y, staged_hit.t};
+  assign poison_hit_full = poison_hit_valid;
 
-  engine_fifo #(.WIDTH($bits(edge_hit_t)), .DEPTH_LOG2(2)) poison_hit_fifo (
-    .clk, .rst,
-    .write_data (dropped_edge),            .write_valid (poison_hit_push),
-    .read_data  (poison_hit),     .read_valid  (poison_hit_valid), .read_ready (poison_hit_ready),
-    .full       (poison_hit_full)
-  );
+  always_ff @(posedge clk) begin
+    if (rst)                   poison_hit_valid <= 1'b0;
+    else if (poison_hit_push)  poison_hit_valid <= 1'b1;
+    else if (poison_hit_ready) poison_hit_valid <= 1'b0;
+    if (poison_hit_push) poison_hit <= {staged_hit.x, staged_hit.y, staged_hit.t};
+  end
 
   // ==========================================================================
   // Read-merge-write loop
