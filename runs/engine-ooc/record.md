@@ -203,7 +203,9 @@ row that an opening merges with comes from the synchronous reset of the RAM's re
 (rows are kept exclusive-or the empty row). The output takes its capture stage from the loop's
 close register and the divider port from its held stage, and forms the re-base product while
 the close waits in capture. Closes therefore leave the issue stage at most every third cycle.
-The watermark scan has one compare, and the quarantine box keeps six bits of its last tick.
+The watermark scan has one compare, and the quarantine box keeps six bits of its last tick. A
+dropped edge hit waits in one register for its POISON word instead of a four-deep queue in
+distributed RAM, because no item is taken while it waits.
 
 Three parts of the intended direction were measured and not taken. A free-row FIFO would need
 two pushes in a cycle (rows freed by the selection and rows released by the output), and the
@@ -221,18 +223,19 @@ free-node FIFO stays.
 ```
 Info: 	              DP16KD:       8/    208     3%
 Info: 	          MULT18X18D:       5/    156     3%
-Info: 	          TRELLIS_FF:    2498/  83640     2%
-Info: 	        TRELLIS_COMB:    5343/  83640     6%
-Info: 2.48 ns logic, 7.40 ns routing
-ERROR: Max frequency for clock 'clk': 101.14 MHz (FAIL at 107.00 MHz)
+Info: 	          TRELLIS_FF:    2492/  83640     2%
+Info: 	        TRELLIS_COMB:    5246/  83640     6%
+Info: 2.52 ns logic, 6.99 ns routing
+ERROR: Max frequency for clock 'clk': 105.22 MHz (FAIL at 107.00 MHz)
 ```
 
 The first version compared the item straight from the sorter port through the lanes into the
 one-hot first match in one cycle and reached 58.43 MHz (`take -> base -> lane -> near ->
 first`, 15.0 ns, 11.57 ns of it routing). Registering the lane results added a cycle to every
-hit. The worst paths of the final runs go from the tail's tick through the expiry test into the
-issue decision (seeds 1 and 2) and from an output release through the free-row encoder
-(seed 3), each about 9.9 ns with 70 % to 75 % routing.
+hit. The worst paths of the final runs go from the tail pointer through a bank read into a lane
+result (seed 1), from the pending set through the search handshake into the watermark scan
+(seed 2) and from the selection through the list port into the target's list (seed 3), each
+9.5 to 9.7 ns with about 73 % routing.
 
 The placement of seed 1 is drawn in placement.png (`make engine-placement`): the loop in red,
 the output in green, the scan lanes in yellow, the selection in blue, the row flags in orange,
@@ -243,14 +246,14 @@ netlist).
 
 | Resource | Run 21 | Third attempt | Target |
 |---|---|---|---|
-| LUT4 (yosys) | 5,272 | 3,817 | |
+| LUT4 (yosys) | 5,272 | 3,798 | |
 | CCU2C (yosys) | 534 | 411 | |
-| TRELLIS_DPR16X4 | 45 | 79 | |
-| TRELLIS_COMB (nextpnr) | 6,928 | 5,343 | 2,200 |
-| TRELLIS_FF | 4,568 | 2,498 | 2,500 |
+| TRELLIS_DPR16X4 | 45 | 66 | |
+| TRELLIS_COMB (nextpnr) | 6,928 | 5,246 | 2,200 |
+| TRELLIS_FF | 4,568 | 2,492 | 2,500 |
 | DP16KD | 8 | 8 | 7 |
 | MULT18X18D | 5 | 5 | 8 |
-| Engine Fmax, seed 1 / 2 / 3 | 96.63 / 89.86 / 89.73 MHz | 101.14 / 101.55 / 101.56 MHz | 107 MHz |
+| Engine Fmax, seed 1 / 2 / 3 | 96.63 / 89.86 / 89.73 MHz | 105.22 / 103.16 / 104.71 MHz | 107 MHz |
 | Loop LUT4 and CCU2C | 566 and 102 | 367 and 102 | |
 | Loop TRELLIS_COMB | 770 | 601 | |
 | Loop Fmax, seed 1 / 2 / 3 | 156.27 / 152.51 / 155.26 MHz | 159.90 / 147.54 / 159.87 MHz | 107 MHz |
@@ -291,19 +294,19 @@ lanes instead of four would bring W = 15 to about 21.6 Mhit/s for an estimated 2
 
 ### Not met or not checked
 
-The engine is 5,343 TRELLIS_COMB against its budget of 2,200, 2.4 times over, so eight engines
-take about 42,700. `make synth pack` of the whole repository at the committed state packs the
-device at 99.9 % of its logic cells, which leaves no room for placement.
+The engine is 5,246 TRELLIS_COMB against its budget of 2,200, 2.4 times over, so eight engines
+take about 42,000. `make synth pack` of the whole repository at the committed state packs the
+device at 99.2 % of its logic cells, which leaves no room for placement.
 
 ```
 Info: 	              DP16KD:     125/    208    60%
 Info: 	          MULT18X18D:      58/    156    37%
-Info: 	          TRELLIS_FF:   62170/  83640    74%
-Info: 	        TRELLIS_COMB:   83591/  83640    99%
+Info: 	          TRELLIS_FF:   62116/  83640    74%
+Info: 	        TRELLIS_COMB:   82989/  83640    99%
 ```
 
 What remains of the engine is spread over the loop (601), the output (about 540 before
-packing), the 704 cells that packing adds for the 79 distributed RAMs and their write ports,
+packing), the 626 cells that packing adds for the 66 distributed RAMs and their write ports,
 the four scan lanes, the per-entry gather, select and relabel logic, the row flags, the row
 lists and the watermark scan, and no single part would close the gap.
 
