@@ -1206,15 +1206,16 @@ groups on average, and a hit takes two cycles besides its groups. The
 capacity at the link peak follows from the table above.
 
 ========  =================  ==============  ==========  ================
-W         Cycles per hit     Capacity        Link peak   Merges per hit
+W         Cycles per hit     Capacity        Ratio       Merges per hit
 ========  =================  ==============  ==========  ================
 4         3.35               23.9 Mhit/s     1.49        0.82
 15        4.45               18.0 Mhit/s     1.12        0.27
 ========  =================  ==============  ==========  ================
 
-The link peak allows five cycles per hit at 80 MHz. The last column gives
-the extra merged clusters per hit, at two cycles each, that the remaining
-cycles cover. With no live hit to compare the capacity is 26.7 Mhit/s.
+The ratio is the capacity over the link peak, which allows five cycles per
+hit at 80 MHz. The last column gives the extra merged clusters per hit, at
+two cycles each, that the remaining cycles cover. With no live hit to
+compare the capacity is 26.7 Mhit/s.
 
 14.4 SDRAM bandwidth
 --------------------
