@@ -315,7 +315,7 @@ being the free edge-node FIFO, whose 256 entries would cost 32 distributed RAMs 
 Grade 7 was not run. The out-of-context runs give no figure for the paths into and out of the
 engine. `make engine-ooc` fails while the engine misses 107 MHz, as intended.
 
-Every committed state passed test-engine-smoke and the cluster lists with the same failing runs
+Every committed RTL state passed test-engine-smoke and the cluster lists with the same failing runs
 as before (r5_epoch_seam_repeat, r8_pixel_twice_seam, seam_reuse_8, seam_reuse_20,
 time_restart). random_corners, which failed before, now passes, so test-cluster-traffic passes
 although it is listed as a known failure. The directed ring cases written from the pipeline
@@ -324,4 +324,5 @@ copy of the repository: 42 pass, and the three restart runs fail on the merger's
 error, as time_restart does. `make cluster-fuzz` (48 seeds) passes 38 seeds against 37 before
 the third attempt. Every failing seed misses seam clusters that the merger dropped and counted,
 and they are a subset of the seeds that failed before. The top-level scenarios (test-top-*)
-pass but for test-top-reset-ref, which is a known failure.
+pass but for test-top-reset-ref, a known failure, which reports the same ten problems as
+before the third attempt.
