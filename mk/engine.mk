@@ -7,7 +7,7 @@ ENGINE_ALL    := rtl/common/ccu_pkg.sv $(ENGINE_RTL)
 ENGINE_TB     := tb/engine_smoke/engine_smoke_tb.sv
 ENGINE_BUILD  := $(BUILD)/engine
 ENGINE_SIM    := $(ENGINE_BUILD)/smoke/Vengine_smoke_tb
-ENGINE_CASES  := $(addprefix tests/cases/engine_smoke_,good.stim overload.stim flip.stim)
+ENGINE_CASES  := $(addprefix tests/cases/engine_smoke_,good.stim overload.stim flip.stim ends.stim)
 
 RTL_FILES     += $(ENGINE_RTL)
 TESTS         += test-engine-smoke
@@ -17,7 +17,9 @@ FULL          += engine-ooc
 
 # ---------------------------------------------------------------- smoke test
 # The flip case inverts one charge bit of a record before the comparison,
-# and the testbench must report it.
+# and the testbench must report it. The block-ends case puts hits on both
+# ends of the chip's columns and rows at once, which a wrapped pixel test
+# would join.
 $(ENGINE_SIM): $(ENGINE_ALL) $(ENGINE_TB)
 	@mkdir -p $(ENGINE_BUILD)/smoke
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint --top-module engine_smoke_tb \
@@ -40,6 +42,10 @@ test-engine-smoke: $(ENGINE_SIM) $(ENGINE_CASES)
 	        > $(ENGINE_BUILD)/overload_$$stall.log 2>&1 || true; \
 	    grep -q '^PASS engine_smoke' $(ENGINE_BUILD)/overload_$$stall.log \
 	        || { tail -n 20 $(ENGINE_BUILD)/overload_$$stall.log; echo "FAIL test-engine-smoke: overload case, stall $$stall"; exit 1; }; \
+	    $(ENGINE_SIM) +stim=tests/cases/engine_smoke_ends.stim +stall=$$stall +seed=$$stall \
+	        > $(ENGINE_BUILD)/ends_$$stall.log 2>&1 || true; \
+	    grep -q '^PASS engine_smoke' $(ENGINE_BUILD)/ends_$$stall.log \
+	        || { tail -n 20 $(ENGINE_BUILD)/ends_$$stall.log; echo "FAIL test-engine-smoke: block-ends case, stall $$stall"; exit 1; }; \
 	done
 	! $(ENGINE_SIM) +stim=tests/cases/engine_smoke_flip.stim > $(ENGINE_BUILD)/flip.log 2>&1 \
 	    || { echo "FAIL test-engine-smoke: flipped record was not caught"; exit 1; }
@@ -70,10 +76,23 @@ engine-ooc: $(ENGINE_OOC)/engine_rmw.json $(ENGINE_OOC)/cluster_engine.json
 	@for top in engine_rmw cluster_engine; do \
 	    nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --out-of-context \
 	        --json $(ENGINE_OOC)/$$top.json --freq $(ENGINE_FREQ) --seed $(SEED) \
-	        --report $(ENGINE_OOC)/$${top}_report.json --log $(ENGINE_OOC)/$${top}_pnr.log > /dev/null 2>&1; \
+	        --report $(ENGINE_OOC)/$${top}_report.json --write $(ENGINE_OOC)/$${top}_routed.json \
+	        --log $(ENGINE_OOC)/$${top}_pnr.log > /dev/null 2>&1; \
 	    grep 'Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 1 | grep -q 'PASS at' \
 	        || { grep 'Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 1; \
 	             echo "FAIL engine-ooc: $$top routed timing missing or failed"; exit 1; }; \
 	    grep 'TRELLIS_COMB:\|DP16KD:\|MULT18X18D:\|Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 4; \
 	done
 	@echo "PASS engine-ooc"
+
+# ---------------------------------------------------------------- placement picture
+# Drawn from the routed engine of the last engine-ooc run, for the run record.
+ENGINE_GROUPS := loop='^loop\.' output='^out\.' scan='g_lane|order_|found_|near_|across_|collect|sweep' \
+                 selection='entry_|pending|select|relabel|split_|staged' rows='row_|late_|newest|popped|close' \
+                 lists='list_|node_|join|op_list|free_fifo|fresh_nodes' watermark='scan_|fold|watermark'
+
+.PHONY: engine-placement
+engine-placement:
+	@test -f $(ENGINE_OOC)/cluster_engine_routed.json \
+	    || { echo "FAIL engine-placement: run make engine-ooc first"; exit 1; }
+	scripts/placement_png.py $(ENGINE_OOC)/cluster_engine_routed.json runs/engine-ooc/placement.png $(ENGINE_GROUPS)
