@@ -80,7 +80,7 @@ module seam_merger
   // State
   // ==========================================================================
   typedef enum logic [5:0] {
-    S_INIT, S_WAIT, S_DECODE, S_DISPATCH, S_LOOKUP, S_SPILL, S_DRAIN, S_EDGE_DONE,
+    S_INIT, S_WAIT, S_DECODE, S_DISPATCH, S_SUMS, S_LOOKUP, S_SPILL, S_DRAIN, S_EDGE_DONE,
     S_COMMIT, S_APPLY, S_MERGE_NEXT, S_MERGE_READ, S_REROOT, S_REROOT_INFO, S_REROOT_TARGET,
     S_REWRITE_READ, S_REWRITE_WAIT, S_REWRITE_COLUMN, S_REWRITE_ROW,
     S_DROP_NEXT, S_DROP_ROW, S_DROP_HIGH, S_DROP_FINISH, S_BLACKOUT_SET,
@@ -116,6 +116,10 @@ module seam_merger
   logic                          keep;
   logic                          release_go;
   logic                          result_valid;
+  logic                          writing;
+  logic                          sums_next;
+  logic                          sums_in_order;
+  logic                          rewrite_last;
   logic                          accept;
   logic [WORD_W-1:0]             in_word;
   logic                          keep_next;
@@ -145,7 +149,8 @@ module seam_merger
   // a word is taken, judged from the registered word, which keeps the input
   // select off the grant. No word is taken in that cycle.
   assign taking         = (step == S_WAIT || (step == S_DISPATCH && dispatch_returns) ||
-                           (step == S_EDGE_DONE && !result_valid)) && !release_go && !rst;
+                           (step == S_EDGE_DONE && !result_valid && !writing) || (step == S_SUMS && sums_next) ||
+                           rewrite_last) && !release_go && !rst;
   assign accept         = taking && engine_valid[grant];
   assign engine_ready   = taking ? chip_bit(grant) : '0;
   assign keep_next      = kind != KIND_FRAG_END && (kind == KIND_EDGE || fragment_step != F_BETWEEN);
@@ -406,7 +411,6 @@ module seam_merger
   logic [ROW_ID_W-1:0]     scan_pointer;
   logic                    quiet;
   logic                    scan_quiet;
-  logic                    applying;
   logic                    leave_busy;
 
   logic [ROW_ID_W-1:0]     target;
@@ -473,7 +477,7 @@ module seam_merger
 
   // A decision is kept only from a cycle that changes no row, so it still
   // holds when the release starts.
-  assign quiet      = step == S_WAIT || step == S_DECODE || step == S_DISPATCH || step == S_LOOKUP || step == S_SPILL || step == S_DRAIN ||
+  assign quiet      = step == S_WAIT || step == S_DECODE || step == S_DISPATCH || step == S_SUMS || step == S_LOOKUP || step == S_SPILL || step == S_DRAIN ||
                       step == S_EDGE_DONE;
   // A release may come between the words of a fragment. A union that may be
   // released cannot be touched by it, because the sending engine's
@@ -645,6 +649,10 @@ module seam_merger
   logic                    committing;
   logic                    dropping;
   logic                    background;
+  logic                    write_early;
+  logic                    drop_hold;
+  logic                    fresh_commit;
+  logic [2:0]              operand_word;
   logic [X_W-1:0]          first_x;
   logic [Y_W-1:0]          first_y;
   logic [STAMP_W-1:0]      first_stamp;
@@ -657,19 +665,8 @@ module seam_merger
   logic [ROW_ID_W+2:0]     union_write_address;
   logic [WORD_W-1:0]       union_write_data;
 
-  assign buffer_write        = step == S_EDGE_DONE && !edge_count[BUFFER_W] && !result_valid;
-  assign union_write         = result_valid || buffer_write;
-  assign union_write_address = result_valid ? {target, result_word} : {edge_count[BUFFER_W-1:0], 3'(BUFFER_WORD)};
-  assign union_write_data    = result_valid ? result : WORD_W'({word_x, word_y, word_stamp});
+  assign buffer_write        = step == S_EDGE_DONE && !edge_count[BUFFER_W] && !result_valid && !writing;
   assign busy                = tag_issued.valid || tag_ready.valid || result_valid;
-
-  // A commit or drop waits for the release beside the words and for the
-  // writes of a fresh row still in flight.
-  assign apply_flight = (tag_issued.valid && tag_issued.kind == READ_APPLY) ||
-                        (tag_ready.valid && tag_ready.kind == READ_APPLY) || result_valid;
-  assign commit_hold  = leave_busy || applying || apply_flight || lookup_busy;
-  assign committing   = step == S_COMMIT && !commit_hold;
-  assign dropping     = step == S_DROP_NEXT && !commit_hold;
 
   merge_ram #(.WIDTH(WORD_W), .DEPTH(ROWS * 8), .ADDR_W(ROW_ID_W + 3)) union_ram (
     .clk           (clk),
@@ -772,11 +769,11 @@ module seam_merger
   logic                    release_split;
 
   assign leave_busy  = leave_step != LEAVE_IDLE;
-  assign scan_quiet  = quiet && !leave_busy && !applying;
-  assign leave_start = release_due && quiet && !leave_busy && !applying && !busy && !info_scan.children &&
+  assign scan_quiet  = quiet && !leave_busy;
+  assign leave_start = release_due && quiet && !leave_busy && !busy && !info_scan.children &&
                        !(kind == KIND_FRAG_END && (step == S_DECODE || step == S_DISPATCH)) &&
                        (info_scan.state != ROOT_OPEN || !out_valid);
-  assign leave_free  = leave_step == LEAVE_FREE && !root_split;
+  assign leave_free  = leave_step == LEAVE_FREE && !root_split && !committing;
   assign release_go  = release_due && info_scan.children && !leave_busy && !lookup_busy;
 
   always_ff @(posedge clk) begin
@@ -870,7 +867,7 @@ module seam_merger
 
   always_comb begin
     fragment_operand = '0;
-    case (tag_issued.word)
+    case (operand_word)
       3'(SUMS_WORD): begin
         fragment_operand[Q_LSB +: Q_W]          = fragment_q;
         fragment_operand[SIZE_LSB +: SIZE_W]    = fragment_size;
@@ -886,9 +883,13 @@ module seam_merger
         fragment_operand[FIRST_LSB +: STAMP_W]  = fragment_first;
       end
       3'(TIMES_WORD): fragment_operand[2*TIME_W-1:0] = fragment_times;
+      3'(ST_WORD): begin
+        fragment_operand[ST_W-1:0]              = st_hold;
+        fragment_operand[FLAGS_LSB +: 8]        = flags_hold;
+      end
       3'(HITS_LO_WORD), 3'(HITS_HI_WORD):
         for (int lane = 0; lane < 4; lane++)
-          if (fragment_chip == {~tag_issued.word[0], 2'(lane)})
+          if (fragment_chip == {~operand_word[0], 2'(lane)})
             fragment_operand[lane * LANE_W +: CHIP_HITS_W] = fragment_size;
       default: ;
     endcase
@@ -1053,6 +1054,19 @@ module seam_merger
     fragment_held <= fragment_next;
   end
 
+  // The words after SUM_Q need only a kind compare, so they skip the decode
+  // cycle. A word out of order takes the full decode and is reported there.
+  always_comb
+    case (fragment_step)
+      F_SUM_X: sums_in_order = kind == KIND_SUM_X;
+      F_SUM_Y: sums_in_order = kind == KIND_SUM_Y;
+      F_SUM_T: sums_in_order = kind == KIND_SUM_T;
+      F_END:   sums_in_order = kind == KIND_FRAG_END;
+      default: sums_in_order = 1'b0;
+    endcase
+
+  assign sums_next = sums_in_order && kind != KIND_FRAG_END;
+
   assign dispatch_returns = !(expected_held && !stale_held &&
                               (kind == KIND_EDGE || kind == KIND_POISON || kind == KIND_FRAG_END));
 
@@ -1188,6 +1202,9 @@ module seam_merger
     for (int lane = 0; lane < 4; lane++)
       union_hits[lane * CHIP_HITS_W +: CHIP_HITS_W] = union_data[lane * LANE_W +: CHIP_HITS_W];
 
+  assign write_early  = writing && (word_index < 4'd3 || kind == KIND_SUM_Q);
+  assign rewrite_last = background && (step == S_REWRITE_ROW || (step == S_REWRITE_COLUMN && !rewrite_row.valid));
+
   // Times come first for the first-time difference, sums next to start the
   // product, and st last, so that it also takes every saturation.
   function automatic logic [2:0] apply_word(input logic [3:0] index);
@@ -1199,6 +1216,20 @@ module seam_merger
       4'd4:    return 3'(HITS_LO_WORD);
       4'd5:    return 3'(HITS_HI_WORD);
       default: return 3'(ST_WORD);
+    endcase
+  endfunction
+
+  // A fresh row written beside the words takes the three words that read
+  // registers of the next edge word first, so that word need not wait long.
+  function automatic logic [2:0] background_word(input logic [3:0] index);
+    case (index)
+      4'd0:    return 3'(SX_WORD);
+      4'd1:    return 3'(SY_WORD);
+      4'd2:    return 3'(ST_WORD);
+      4'd3:    return 3'(TIMES_WORD);
+      4'd4:    return 3'(HITS_LO_WORD);
+      4'd5:    return 3'(HITS_HI_WORD);
+      default: return 3'(SUMS_WORD);
     endcase
   endfunction
 
@@ -1407,12 +1438,6 @@ module seam_merger
       issue_word = leave_index;
       issue_row  = leave_row;
     end
-    if (applying) begin
-      issue      = 1'b1;
-      issue_kind = READ_APPLY;
-      issue_word = apply_word(word_index);
-      issue_row  = target;
-    end
 
     if (leave_free) begin
       info_write      = 1'b1;
@@ -1430,6 +1455,30 @@ module seam_merger
     end
 
   end
+
+  // ==========================================================================
+  // Union RAM write port and holds
+  // ==========================================================================
+  assign operand_word        = writing ? background_word(word_index) : tag_issued.word;
+  assign union_write         = result_valid || writing || buffer_write;
+  assign union_write_address = result_valid ? {target, result_word} :
+                               writing      ? {target, operand_word} : {edge_count[BUFFER_W-1:0], 3'(BUFFER_WORD)};
+  assign union_write_data    = result_valid ? result :
+                               writing      ? fragment_operand : WORD_W'({word_x, word_y, word_stamp});
+
+  // A commit or drop waits for the release beside the words, the lookups
+  // and the writes still in flight. A fresh row of one edge hit reads
+  // nothing, so it may be committed while a release reads the union RAM,
+  // only not in the cycle the release frees its row.
+  assign apply_flight = (tag_issued.valid && tag_issued.kind == READ_APPLY) ||
+                        (tag_ready.valid && tag_ready.kind == READ_APPLY) || result_valid;
+  assign fresh_commit = !(fragment_poisoned || fragment_blocked || buffer_overflow) && !touched_any &&
+                        edge_count == (BUFFER_W + 1)'(1);
+  assign drop_hold    = leave_busy || writing || apply_flight || lookup_busy;
+  assign commit_hold  = lookup_busy || writing || apply_flight ||
+                        (fresh_commit ? leave_step == LEAVE_FREE : leave_busy);
+  assign committing   = step == S_COMMIT && !commit_hold;
+  assign dropping     = step == S_DROP_NEXT && !drop_hold;
 
   // ==========================================================================
   // Overload counts
@@ -1610,8 +1659,8 @@ module seam_merger
     end
 
     // word counts of the bursts, kept apart from the other reads' conditions
-    if (applying && word_index == 4'd6 && !multiply_busy) applying <= 1'b0;
-    if (((step == S_APPLY || applying) && !(word_index == 4'd6 && multiply_busy)) ||
+    if (writing && word_index == 4'd6) writing <= 1'b0;
+    if (writing || (step == S_APPLY && !(word_index == 4'd6 && multiply_busy)) ||
         (step == S_MERGE_READ && !(word_index == 4'd13 && multiply_busy)) || step == S_RELEASE_READ)
       word_index <= word_index + 1'b1;
 
@@ -1632,11 +1681,36 @@ module seam_merger
       end
 
       // fragment words wait while a fresh row still reads the fragment registers
-      S_DECODE: if (!applying || mark_word) step <= S_DISPATCH;
+      S_DECODE: if (!write_early || mark_word) step <= S_DISPATCH;
+
+      S_SUMS:
+        if (!sums_in_order) begin
+          step <= S_DECODE;
+        end else begin
+          case (fragment_step)
+            F_SUM_X: fragment_step <= F_SUM_Y;
+            F_SUM_Y: fragment_step <= F_SUM_T;
+            F_SUM_T: fragment_step <= F_END;
+            default: fragment_step <= F_BETWEEN;
+          endcase
+          case (kind)
+            KIND_SUM_X: fragment_sx <= word[SX_W-1:0];
+            KIND_SUM_Y: fragment_sy <= word[SY_W-1:0];
+            KIND_SUM_T: fragment_st <= word[ST_W-1:0];
+            default: begin
+              fragment_chip  <= chip;
+              fragment_times <= word[2*TIME_W-1:0];
+            end
+          endcase
+          if (kind == KIND_FRAG_END) step <= S_COMMIT;
+          else if (accept)           step <= S_SUMS;
+          else                       step <= S_WAIT;
+        end
 
       S_DISPATCH: begin
         step          <= S_WAIT;
-        if (accept) step <= S_DECODE;
+        if (accept && kind == KIND_SUM_Q && expected_held) step <= S_SUMS;
+        else if (accept)                                   step <= S_DECODE;
         fragment_step <= fragment_held;
         if (!expected_held || stale_held) begin
           protocol_error <= 1'b1;
@@ -1720,7 +1794,7 @@ module seam_merger
         end
       end
 
-      S_EDGE_DONE: if (!result_valid) begin
+      S_EDGE_DONE: if (!result_valid && !writing) begin
         if (edge_count[BUFFER_W]) buffer_overflow <= 1'b1;
         else                      edge_count      <= edge_count + 1'b1;
         fragment_facing <= fragment_facing | facing_held;
@@ -1751,7 +1825,7 @@ module seam_merger
             // A fresh row of one edge hit is written beside the next words,
             // and its edge entries come from registers.
             if (edge_count == (BUFFER_W + 1)'(1)) begin
-              applying       <= 1'b1;
+              writing        <= 1'b1;
               background     <= 1'b1;
               rewrite_column <= lookup_item(first_x, first_y, 4'd0);
               rewrite_row    <= lookup_item(first_x, first_y, 4'd1);
@@ -1760,7 +1834,8 @@ module seam_merger
               rewrite_y      <= first_y;
               rewrite_index  <= '0;
               buffer_index   <= edge_count;
-              step           <= S_REWRITE_COLUMN;
+              if (on_column_seam(first_x))                 step <= S_REWRITE_COLUMN;
+              else                                            step <= S_REWRITE_ROW;
             end
           end
         end else begin
@@ -1914,13 +1989,20 @@ module seam_merger
         if (sweep_last) step <= S_WAIT;
       end
 
-      S_SETTLE: if (!busy || background) begin
+      S_SETTLE: if (!busy) begin
         background <= 1'b0;
         step       <= S_WAIT;
       end
 
       default: step <= S_WAIT;
     endcase
+
+    // the last edge entry of a fresh row takes the next word
+    if (rewrite_last) begin
+      background <= 1'b0;
+      if (accept) step <= S_DECODE;
+      else        step <= S_WAIT;
+    end
 
     if (rst) begin
       step           <= S_INIT;
@@ -1933,7 +2015,7 @@ module seam_merger
       protocol_error <= 1'b0;
       restart_waiting <= '0;
       map_generation <= 1'b0;
-      applying       <= 1'b0;
+      writing        <= 1'b0;
       background     <= 1'b0;
       lookup.valid   <= 1'b0;
       fetch_valid    <= 1'b0;
