@@ -134,6 +134,42 @@ module seam_merger
   logic                          dispatch_returns;
   logic                          taking;
 
+  // ---------------------------------------------------------------- watermark lane
+  // Every engine sends a WMARK about once a tick, far more than the
+  // sequencer could take beside the fragments. A WMARK that moves forward is
+  // therefore taken at the head of each stream at once, all engines in the
+  // same cycle, unless the sequencer still works on a word of that engine.
+  // The lane waits while a fragment is open, because the merger stays on
+  // one stream from its first EDGE word to FRAG_END. A lower WMARK restarts
+  // the time base and is left to the sequencer.
+  logic [CHIPS-1:0]              lane_take;
+  logic [CHIPS-1:0]              sequencer_valid;
+  logic [CHIPS-1:0][TICK_W-1:0]  lane_value;
+  logic [CHIPS-1:0]              lane_mark;
+  logic                          stream_open;
+  logic                          lane_open;
+
+  for (genvar e = 0; e < CHIPS; e++) begin : g_lane
+    assign lane_value[e] = engine_word[e][TICK_W-1:0];
+    assign lane_mark[e]  = engine_word[e][WORD_W-1 -: 4] == KIND_WMARK;
+  end
+
+  always_comb
+    for (int e = 0; e < CHIPS; e++) begin
+      logic [TICK_W-1:0] lane_step;
+      lane_step    = lane_value[e] - watermark[e];
+      lane_take[e] = !rst && step != S_INIT && lane_open && engine_valid[e] && lane_mark[e] &&
+                     !lane_step[TICK_W-1] && !(chip == 3'(e) && (step != S_WAIT || fragment_step != F_BETWEEN));
+    end
+
+  assign sequencer_valid = engine_valid & ~lane_take;
+  assign lane_open       = !stream_open && !(taking && engine_valid[grant] && in_word[WORD_W-1 -: 4] == KIND_EDGE);
+
+  always_ff @(posedge clk)
+    if (rst)         stream_open <= 1'b0;
+    else if (accept) stream_open <= in_word[WORD_W-1 -: 4] == KIND_EDGE ||
+                                    (stream_open && in_word[WORD_W-1 -: 4] != KIND_FRAG_END);
+
   // The word is picked with a one-hot grant, which maps to fewer LUTs than
   // an eight-way select.
   logic [CHIPS-1:0]              grant_hot;
@@ -151,13 +187,13 @@ module seam_merger
   assign taking         = (step == S_WAIT || (step == S_DISPATCH && dispatch_returns) ||
                            (step == S_EDGE_DONE && !result_valid && !writing) || (step == S_SUMS && sums_next) ||
                            rewrite_last) && !release_go && !rst;
-  assign accept         = taking && engine_valid[grant];
-  assign engine_ready   = taking ? chip_bit(grant) : '0;
+  assign accept         = taking && sequencer_valid[grant];
+  assign engine_ready   = (taking ? chip_bit(grant) : '0) | lane_take;
   assign keep_next      = kind != KIND_FRAG_END && (kind == KIND_EDGE || fragment_step != F_BETWEEN);
 
   // rotating pick, starting after the current grant
   always_comb begin
-    candidates  = engine_valid & ~(accepted ? chip_bit(grant) : '0);
+    candidates  = sequencer_valid & ~(accepted ? chip_bit(grant) : '0);
     grant_next  = grant;
     grant_found = 1'b0;
     for (int offset = 1; offset <= CHIPS; offset++)
@@ -177,7 +213,7 @@ module seam_merger
       accepted <= accept;
       if (accepted)                           keep <= keep_next;
       else if (step == S_DISPATCH && !accept) keep <= fragment_held != F_BETWEEN;
-      if (grant_found && ((accepted && !keep_next) || (!accepted && !keep && !engine_valid[grant]))) begin
+      if (grant_found && ((accepted && !keep_next) || (!accepted && !keep && !sequencer_valid[grant]))) begin
         grant     <= grant_next;
         grant_hot <= chip_bit(grant_next);
       end
@@ -336,6 +372,9 @@ module seam_merger
   logic [ENTRY_ADDR_W-1:0] clear_address;
   logic                    main_write;
   logic                    write_possible;
+  logic                    own_write;
+  logic [ENTRY_ADDR_W-1:0] own_address;
+  logic [STAMP_W-1:0]      own_stamp;
   logic                    clear_go;
   logic [ENTRY_ADDR_W-1:0] main_write_address;
   entry_t                  main_write_data;
@@ -347,7 +386,7 @@ module seam_merger
   assign map_read_address  = lookup.valid ? lookup.address : scrub_pointer;
   // The scrubber yields to any cycle in which the merger may write, which
   // keeps the settled compare of an own entry off the scrubber's logic.
-  assign write_possible    = (probe_valid && probe_own) || step == S_INIT || step == S_REWRITE_COLUMN ||
+  assign write_possible    = own_write || step == S_INIT || step == S_REWRITE_COLUMN ||
                              step == S_REWRITE_ROW;
   assign clear_go          = clear_pending && !write_possible;
   assign map_write         = main_write || clear_go;
@@ -1073,8 +1112,12 @@ module seam_merger
   // full watermarks for the order checks, cleared with the edge map
   always_ff @(posedge clk)
     if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) watermark[sweep[2:0]] <= '0;
-    else if (step == S_DISPATCH && kind == KIND_WMARK && expected_held && !stale_held)
-      watermark[chip] <= word[TICK_W-1:0];
+    else begin
+      if (step == S_DISPATCH && kind == KIND_WMARK && expected_held && !stale_held)
+        watermark[chip] <= word[TICK_W-1:0];
+      for (int e = 0; e < CHIPS; e++)
+        if (lane_take[e]) watermark[e] <= lane_value[e];
+    end
 
   assign chip_watermark = watermark[chip];
   assign restart_first  = step == S_DISPATCH && kind == KIND_WMARK && expected_held && restart_held &&
@@ -1143,8 +1186,12 @@ module seam_merger
   always_ff @(posedge clk) begin
     if (step == S_BLACKOUT_SET) blackout_table[chip] <= {raised_epoch, raised_limit};
     if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) mark_table[sweep[2:0]] <= '0;
-    else if (step == S_DISPATCH && kind == KIND_WMARK && expected_held && !stale_held)
-      mark_table[chip] <= stamp_of(word[TICK_W-1:0]);
+    else begin
+      if (step == S_DISPATCH && kind == KIND_WMARK && expected_held && !stale_held)
+        mark_table[chip] <= stamp_of(word[TICK_W-1:0]);
+      for (int e = 0; e < CHIPS; e++)
+        if (lane_take[e]) mark_table[e] <= stamp_of(lane_value[e]);
+    end
   end
 
   // An edge word is tested against the blackout of every other engine that
@@ -1153,18 +1200,21 @@ module seam_merger
   logic [2:0]              check_engine;
   logic                    checking;
   logic                    check_hit;
+  logic                    check_read;
+  logic [STAMP_W+1:0]      check_entry;
 
   assign check_engine = lowest_of_eight(check_left);
   assign checking     = check_left != '0;
 
   // An edge word with no blackout to test leaves its lookups to drain
   // behind the next words. A commit waits for them.
-  assign early_done  = !poison_word && !checking && check_left == '0;
+  assign early_done  = !poison_word && !checking && !check_read;
   assign lookup_busy = pick_valid || lookup.valid || fetch_valid || probe_valid || touch_valid || touch_split ||
-                       root_valid || root_split || touch_settle;
+                       root_valid || root_split || touch_settle || own_write;
 
-  assign check_hit    = !later(word_stamp, table_read[STAMP_W-1:0]) &&
-                        epoch_of(word_stamp) == table_read[STAMP_W+1:STAMP_W];
+  // each engine's blackout is read in one cycle and compared in the next
+  assign check_hit    = !later(word_stamp, check_entry[STAMP_W-1:0]) &&
+                        epoch_of(word_stamp) == check_entry[STAMP_W+1:STAMP_W];
 
   assign clear_pause = step == S_DROP_FINISH || step == S_BLACKOUT_SET || checking;
   assign table_read  = blackout_table[checking ? check_engine : step == S_DROP_FINISH ? chip : clear_chip];
@@ -1254,7 +1304,7 @@ module seam_merger
 
   always_comb begin
     main_write         = 1'b0;
-    main_write_address = probe_address;
+    main_write_address = own_address;
     main_write_data    = '0;
 
     issue      = 1'b0;
@@ -1275,12 +1325,12 @@ module seam_merger
 
     // own entries take the hit as poison at once and become union entries
     // at commit, so a repeated pixel in one fragment finds its first hit
-    if (probe_valid && probe_own && (enterable || (probe_twin ? !word_blocked : spill_room))) begin
+    if (own_write) begin
       main_write                 = 1'b1;
       main_write_data.valid      = 1'b1;
       main_write_data.generation = map_generation;
       main_write_data.row        = POISON_ROW;
-      main_write_data.stamp      = probe_stamp;
+      main_write_data.stamp      = own_stamp;
     end
 
     // A split found by a lookup marks the touched root. The entry is written
@@ -1535,6 +1585,12 @@ module seam_merger
     fetch_facing       <= lookup_facing;
     probe_facing       <= fetch_facing;
     touch_settle       <= root_valid || root_split;
+
+    // The own entry is written a cycle after its probe, which keeps the
+    // settled compare off the RAM's write enable.
+    own_write   <= !rst && probe_valid && probe_own && (enterable || (probe_twin ? !word_blocked : spill_room));
+    own_address <= probe_address;
+    own_stamp   <= probe_stamp;
     lookup_twin        <= item_index == 4'd1 && on_column_seam(word_x);
     fetch_twin         <= lookup_twin;
     probe_twin         <= fetch_twin;
@@ -1630,8 +1686,10 @@ module seam_merger
       check_left <= blackout & ~chip_bit(chip);
     end else if (checking) begin
       check_left[check_engine] <= 1'b0;
-      if (check_hit) fragment_poisoned <= 1'b1;
     end
+    check_read  <= checking && !rst;
+    check_entry <= table_read;
+    if (check_read && check_hit) fragment_poisoned <= 1'b1;
 
     // each pair's result is acted on a cycle after its test
     tested      <= !clear_pause;
@@ -1657,6 +1715,9 @@ module seam_merger
       out_data.flags <= record_flags;
       out_valid      <= 1'b1;
     end
+
+    for (int e = 0; e < CHIPS; e++)
+      if (lane_take[e]) mark_floor[e] <= stamp_of(lane_value[e]) - window;
 
     // word counts of the bursts, kept apart from the other reads' conditions
     if (writing && word_index == 4'd6) writing <= 1'b0;
@@ -1783,7 +1844,7 @@ module seam_merger
       end
 
       S_DRAIN: if (!pick_valid && !lookup.valid && !fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid &&
-                   !root_split && !checking) begin
+                   !root_split && !checking && !check_read) begin
         if (poison_word) begin
           drop_fragment    <= 1'b0;
           fragment_blocked <= word_blocked;
