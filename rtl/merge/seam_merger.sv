@@ -136,17 +136,26 @@ module seam_merger
 
   // ---------------------------------------------------------------- watermark lane
   // Every engine sends a WMARK about once a tick, far more than the
-  // sequencer could take beside the fragments. A WMARK that moves forward is
-  // therefore taken at the head of each stream at once, all engines in the
-  // same cycle, unless the sequencer still works on a word of that engine.
-  // The lane waits while a fragment is open, because the merger stays on
-  // one stream from its first EDGE word to FRAG_END. A lower WMARK restarts
-  // the time base and is left to the sequencer.
+  // sequencer could take beside the fragments. WMARK words are therefore
+  // taken at the head of each stream in a lane of their own, every engine in
+  // the same cycle, unless the sequencer still works on a word of that
+  // engine. The lane waits while a fragment is open, because the merger
+  // stays on one stream from its first EDGE word to FRAG_END, and a WMARK
+  // inside a fragment goes to the sequencer, which reports it. A lower WMARK
+  // restarts the engine's time base (one per cycle, sequencer waiting).
   logic [CHIPS-1:0]              lane_take;
+  logic [CHIPS-1:0]              lane_ready;
+  logic [CHIPS-1:0]              lane_forward;
+  logic [CHIPS-1:0]              lane_back;
+  logic [2:0]                    restart_chip;
+  logic                          restart_take;
+  logic [STAMP_W-1:0]            restart_floor;
   logic [CHIPS-1:0]              sequencer_valid;
   logic [CHIPS-1:0][TICK_W-1:0]  lane_value;
   logic [CHIPS-1:0]              lane_mark;
   logic                          stream_open;
+  logic                          chip_done;
+  logic                          background;
   logic                          lane_open;
 
   for (genvar e = 0; e < CHIPS; e++) begin : g_lane
@@ -154,16 +163,31 @@ module seam_merger
     assign lane_mark[e]  = engine_word[e][WORD_W-1 -: 4] == KIND_WMARK;
   end
 
-  always_comb
+  always_comb begin
     for (int e = 0; e < CHIPS; e++) begin
       logic [TICK_W-1:0] lane_step;
-      lane_step    = lane_value[e] - watermark[e];
-      lane_take[e] = !rst && step != S_INIT && lane_open && engine_valid[e] && lane_mark[e] &&
-                     !lane_step[TICK_W-1] && !(chip == 3'(e) && (step != S_WAIT || fragment_step != F_BETWEEN));
+      lane_step       = lane_value[e] - watermark[e];
+      lane_forward[e] = !lane_step[TICK_W-1];
+      lane_ready[e]   = !rst && step != S_INIT && lane_open && engine_valid[e] && lane_mark[e] &&
+                        !(chip == 3'(e) && !chip_done);
     end
+    lane_back    = lane_ready & ~lane_forward;
+    restart_chip = '0;
+    for (int e = CHIPS - 1; e >= 0; e--)
+      if (lane_back[e]) restart_chip = 3'(e);
+    restart_take  = lane_back != '0 && step == S_WAIT;
+    restart_floor = stamp_of(lane_value[restart_chip]) - window;
+    lane_take     = (lane_ready & lane_forward) | (restart_take ? chip_bit(restart_chip) : '0);
+  end
 
-  assign sequencer_valid = engine_valid & ~lane_take;
-  assign lane_open       = !stream_open && !(taking && engine_valid[grant] && in_word[WORD_W-1 -: 4] == KIND_EDGE);
+  // The engine of the last word is done once its word or fragment is, a
+  // fresh row's edge entries and background writes included.
+  assign chip_done = fragment_step == F_BETWEEN &&
+                     (step == S_WAIT || (background && (step == S_REWRITE_COLUMN || step == S_REWRITE_ROW)));
+
+  // The sequencer sees a WMARK only inside a fragment, where it is an error.
+  assign sequencer_valid = engine_valid & ~(lane_mark & {CHIPS{!stream_open}});
+  assign lane_open       = !stream_open && !(engine_valid[grant] && in_word[WORD_W-1 -: 4] == KIND_EDGE);
 
   always_ff @(posedge clk)
     if (rst)         stream_open <= 1'b0;
@@ -188,7 +212,7 @@ module seam_merger
                            (step == S_EDGE_DONE && !result_valid && !writing) || (step == S_SUMS && sums_next) ||
                            rewrite_last) && !release_go && !rst;
   assign accept         = taking && sequencer_valid[grant];
-  assign engine_ready   = (taking ? chip_bit(grant) : '0) | lane_take;
+  assign engine_ready   = (accept ? chip_bit(grant) : '0) | lane_take;
   assign keep_next      = kind != KIND_FRAG_END && (kind == KIND_EDGE || fragment_step != F_BETWEEN);
 
   // rotating pick, starting after the current grant
@@ -687,7 +711,6 @@ module seam_merger
   logic                    commit_hold;
   logic                    committing;
   logic                    dropping;
-  logic                    background;
   logic                    write_early;
   logic                    drop_hold;
   logic                    fresh_commit;
@@ -1043,10 +1066,8 @@ module seam_merger
   // ==========================================================================
   logic                    expected;
   logic                    stale;
-  logic [TICK_W-1:0]       mark_step;
   logic [ITEMS-1:0]        items_valid;
 
-  assign mark_step = word[TICK_W-1:0] - chip_watermark;
 
   always_comb begin
     case (kind)
@@ -1079,7 +1100,6 @@ module seam_merger
   // decode registered a cycle ahead of the dispatch
   logic                    expected_held;
   logic                    stale_held;
-  logic                    restart_held;
   logic                    restart_first;
   logic [CHIPS-1:0]        restart_waiting;
   logic [ITEMS-1:0]        items_held;
@@ -1088,7 +1108,6 @@ module seam_merger
     facing_held   <= word_facing;
     expected_held <= expected;
     stale_held    <= stale;
-    restart_held  <= kind == KIND_WMARK && mark_step[TICK_W-1];
     items_held    <= items_valid;
     fragment_held <= fragment_next;
   end
@@ -1112,16 +1131,12 @@ module seam_merger
   // full watermarks for the order checks, cleared with the edge map
   always_ff @(posedge clk)
     if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) watermark[sweep[2:0]] <= '0;
-    else begin
-      if (step == S_DISPATCH && kind == KIND_WMARK && expected_held && !stale_held)
-        watermark[chip] <= word[TICK_W-1:0];
+    else
       for (int e = 0; e < CHIPS; e++)
         if (lane_take[e]) watermark[e] <= lane_value[e];
-    end
 
   assign chip_watermark = watermark[chip];
-  assign restart_first  = step == S_DISPATCH && kind == KIND_WMARK && expected_held && restart_held &&
-                          restart_waiting == '0;
+  assign restart_first  = restart_take && restart_waiting == '0;
   assign spill_flush    = restart_first;
 
   // ==========================================================================
@@ -1186,12 +1201,9 @@ module seam_merger
   always_ff @(posedge clk) begin
     if (step == S_BLACKOUT_SET) blackout_table[chip] <= {raised_epoch, raised_limit};
     if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) mark_table[sweep[2:0]] <= '0;
-    else begin
-      if (step == S_DISPATCH && kind == KIND_WMARK && expected_held && !stale_held)
-        mark_table[chip] <= stamp_of(word[TICK_W-1:0]);
+    else
       for (int e = 0; e < CHIPS; e++)
         if (lane_take[e]) mark_table[e] <= stamp_of(lane_value[e]);
-    end
   end
 
   // An edge word is tested against the blackout of every other engine that
@@ -1716,8 +1728,18 @@ module seam_merger
       out_valid      <= 1'b1;
     end
 
+    // The first restart of a round retires the map and brings every floor
+    // down to the new time, and the other engines' restarts complete it.
     for (int e = 0; e < CHIPS; e++)
       if (lane_take[e]) mark_floor[e] <= stamp_of(lane_value[e]) - window;
+    if (restart_first) begin
+      for (int f = 0; f < CHIPS; f++) mark_floor[f] <= restart_floor;
+      restart_waiting <= ~chip_bit(restart_chip);
+      blackout        <= '0;
+      map_generation  <= !map_generation;
+    end else if (restart_take) begin
+      restart_waiting[restart_chip] <= 1'b0;
+    end
 
     // word counts of the bursts, kept apart from the other reads' conditions
     if (writing && word_index == 4'd6) writing <= 1'b0;
@@ -1806,21 +1828,6 @@ module seam_merger
               fragment_chip  <= chip;
               fragment_times <= word[2*TIME_W-1:0];
               step           <= S_COMMIT;
-            end
-            // A WMARK below the last one restarts the engine's time base.
-            // The first restart of a round retires the map and brings every
-            // engine's floor down to the new time, and the other engines'
-            // restarts complete the round.
-            KIND_WMARK: begin
-              if (restart_first) begin
-                for (int f = 0; f < CHIPS; f++) mark_floor[f] <= stamp_of(word[TICK_W-1:0]) - window;
-                restart_waiting <= ~chip_bit(chip);
-                blackout        <= '0;
-                map_generation  <= !map_generation;
-              end else begin
-                if (restart_held) restart_waiting[chip] <= 1'b0;
-                mark_floor[chip] <= stamp_of(word[TICK_W-1:0]) - window;
-              end
             end
             default: ;
           endcase
