@@ -144,6 +144,9 @@ module seam_merger
   // inside a fragment goes to the sequencer, which reports it. A lower WMARK
   // restarts the engine's time base (one per cycle, sequencer waiting).
   logic [CHIPS-1:0]              lane_take;
+  logic [CHIPS-1:0]              lane_held;
+  logic [CHIPS-1:0]              lane_apply;
+  logic [TICK_W-1:0]             held_value [CHIPS];
   logic [CHIPS-1:0]              lane_ready;
   logic [CHIPS-1:0]              lane_forward;
   logic [CHIPS-1:0]              lane_back;
@@ -156,6 +159,8 @@ module seam_merger
   logic                          stream_open;
   logic                          chip_done;
   logic                          background;
+  logic                          joining;
+  logic                          touched_single;
   logic                          lane_open;
 
   for (genvar e = 0; e < CHIPS; e++) begin : g_lane
@@ -163,21 +168,39 @@ module seam_merger
     assign lane_mark[e]  = engine_word[e][WORD_W-1 -: 4] == KIND_WMARK;
   end
 
+  // A WMARK is taken into a holding register in one cycle and applied from
+  // it in a later one, which keeps the compare off the ready outputs. A
+  // lower WMARK is applied only while the sequencer waits, and an engine
+  // with a WMARK held gives no other word until it is applied.
+  always_comb
+    for (int e = 0; e < CHIPS; e++)
+      lane_ready[e] = !rst && step != S_INIT && lane_open && engine_valid[e] && lane_mark[e] && !lane_held[e] &&
+                      !(chip == 3'(e) && !chip_done);
+
+  assign lane_take = lane_ready;
+
   always_comb begin
     for (int e = 0; e < CHIPS; e++) begin
       logic [TICK_W-1:0] lane_step;
-      lane_step       = lane_value[e] - watermark[e];
+      lane_step       = held_value[e] - watermark[e];
       lane_forward[e] = !lane_step[TICK_W-1];
-      lane_ready[e]   = !rst && step != S_INIT && lane_open && engine_valid[e] && lane_mark[e] &&
-                        !(chip == 3'(e) && !chip_done);
     end
-    lane_back    = lane_ready & ~lane_forward;
+    lane_back    = lane_held & ~lane_forward;
     restart_chip = '0;
     for (int e = CHIPS - 1; e >= 0; e--)
       if (lane_back[e]) restart_chip = 3'(e);
     restart_take  = lane_back != '0 && step == S_WAIT;
-    restart_floor = stamp_of(lane_value[restart_chip]) - window;
-    lane_take     = (lane_ready & lane_forward) | (restart_take ? chip_bit(restart_chip) : '0);
+    restart_floor = stamp_of(held_value[restart_chip]) - window;
+    lane_apply    = (lane_held & lane_forward) | (restart_take ? chip_bit(restart_chip) : '0);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < CHIPS; e++) begin
+      if (lane_take[e]) held_value[e] <= lane_value[e];
+      if (rst)               lane_held[e] <= 1'b0;
+      else if (lane_take[e]) lane_held[e] <= 1'b1;
+      else if (lane_apply[e]) lane_held[e] <= 1'b0;
+    end
   end
 
   // The engine of the last word is done once its word or fragment is, a
@@ -186,7 +209,7 @@ module seam_merger
                      (step == S_WAIT || (background && (step == S_REWRITE_COLUMN || step == S_REWRITE_ROW)));
 
   // The sequencer sees a WMARK only inside a fragment, where it is an error.
-  assign sequencer_valid = engine_valid & ~(lane_mark & {CHIPS{!stream_open}});
+  assign sequencer_valid = engine_valid & ~(lane_mark & {CHIPS{!stream_open}}) & ~lane_held;
   assign lane_open       = !stream_open && !(engine_valid[grant] && in_word[WORD_W-1 -: 4] == KIND_EDGE);
 
   always_ff @(posedge clk)
@@ -831,8 +854,8 @@ module seam_merger
   logic                    release_split;
 
   assign leave_busy  = leave_step != LEAVE_IDLE;
-  assign scan_quiet  = quiet && !leave_busy;
-  assign leave_start = release_due && quiet && !leave_busy && !busy && !info_scan.children &&
+  assign scan_quiet  = quiet && !leave_busy && !joining;
+  assign leave_start = release_due && quiet && !leave_busy && !joining && !busy && !info_scan.children &&
                        !(kind == KIND_FRAG_END && (step == S_DECODE || step == S_DISPATCH)) &&
                        (info_scan.state != ROOT_OPEN || !out_valid);
   assign leave_free  = leave_step == LEAVE_FREE && !root_split && !committing;
@@ -1133,7 +1156,7 @@ module seam_merger
     if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) watermark[sweep[2:0]] <= '0;
     else
       for (int e = 0; e < CHIPS; e++)
-        if (lane_take[e]) watermark[e] <= lane_value[e];
+        if (lane_apply[e]) watermark[e] <= held_value[e];
 
   assign chip_watermark = watermark[chip];
   assign restart_first  = restart_take && restart_waiting == '0;
@@ -1169,8 +1192,9 @@ module seam_merger
   // encoder off the row enables. The set never changes in the cycle before
   // it is used.
   always_ff @(posedge clk) begin
-    touched_row <= lowest_row(touched);
-    touched_any <= touched != '0;
+    touched_row    <= lowest_row(touched);
+    touched_any    <= touched != '0;
+    touched_single <= touched != '0 && (touched & (touched - 1'b1)) == '0;
   end
 
   // a blackout only ever moves to a later hit
@@ -1203,7 +1227,7 @@ module seam_merger
     if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) mark_table[sweep[2:0]] <= '0;
     else
       for (int e = 0; e < CHIPS; e++)
-        if (lane_take[e]) mark_table[e] <= stamp_of(lane_value[e]);
+        if (lane_apply[e]) mark_table[e] <= stamp_of(held_value[e]);
   end
 
   // An edge word is tested against the blackout of every other engine that
@@ -1264,7 +1288,10 @@ module seam_merger
     for (int lane = 0; lane < 4; lane++)
       union_hits[lane * CHIP_HITS_W +: CHIP_HITS_W] = union_data[lane * LANE_W +: CHIP_HITS_W];
 
-  assign write_early  = writing && (word_index < 4'd3 || kind == KIND_SUM_Q);
+  // The sums and times of a fragment joined beside the words are read
+  // before its edge registers, so the next edge word waits for four words.
+  assign write_early  = (writing && (word_index < 4'd3 || kind == KIND_SUM_Q)) ||
+                        (joining && (word_index < 4'd4 || kind == KIND_SUM_Q));
   assign rewrite_last = background && (step == S_REWRITE_ROW || (step == S_REWRITE_COLUMN && !rewrite_row.valid));
 
   // Times come first for the first-time difference, sums next to start the
@@ -1500,6 +1527,12 @@ module seam_merger
       issue_word = leave_index;
       issue_row  = leave_row;
     end
+    if (joining) begin
+      issue      = !(word_index == 4'd6 && multiply_busy);
+      issue_kind = READ_APPLY;
+      issue_word = apply_word(word_index);
+      issue_row  = target;
+    end
 
     if (leave_free) begin
       info_write      = 1'b1;
@@ -1536,8 +1569,8 @@ module seam_merger
                         (tag_ready.valid && tag_ready.kind == READ_APPLY) || result_valid;
   assign fresh_commit = !(fragment_poisoned || fragment_blocked || buffer_overflow) && !touched_any &&
                         edge_count == (BUFFER_W + 1)'(1);
-  assign drop_hold    = leave_busy || writing || apply_flight || lookup_busy;
-  assign commit_hold  = lookup_busy || writing || apply_flight ||
+  assign drop_hold    = leave_busy || writing || joining || apply_flight || lookup_busy;
+  assign commit_hold  = lookup_busy || writing || joining || apply_flight ||
                         (fresh_commit ? leave_step == LEAVE_FREE : leave_busy);
   assign committing   = step == S_COMMIT && !commit_hold;
   assign dropping     = step == S_DROP_NEXT && !drop_hold;
@@ -1731,7 +1764,7 @@ module seam_merger
     // The first restart of a round retires the map and brings every floor
     // down to the new time, and the other engines' restarts complete it.
     for (int e = 0; e < CHIPS; e++)
-      if (lane_take[e]) mark_floor[e] <= stamp_of(lane_value[e]) - window;
+      if (lane_apply[e]) mark_floor[e] <= stamp_of(held_value[e]) - window;
     if (restart_first) begin
       for (int f = 0; f < CHIPS; f++) mark_floor[f] <= restart_floor;
       restart_waiting <= ~chip_bit(restart_chip);
@@ -1743,7 +1776,8 @@ module seam_merger
 
     // word counts of the bursts, kept apart from the other reads' conditions
     if (writing && word_index == 4'd6) writing <= 1'b0;
-    if (writing || (step == S_APPLY && !(word_index == 4'd6 && multiply_busy)) ||
+    if (joining && word_index == 4'd6 && !multiply_busy) joining <= 1'b0;
+    if (writing || ((step == S_APPLY || joining) && !(word_index == 4'd6 && multiply_busy)) ||
         (step == S_MERGE_READ && !(word_index == 4'd13 && multiply_busy)) || step == S_RELEASE_READ)
       word_index <= word_index + 1'b1;
 
@@ -1910,6 +1944,20 @@ module seam_merger
           target <= touched_row;
           fresh  <= 1'b0;
           step   <= S_APPLY;
+          // one edge hit joining one union is also merged beside the words
+          if (touched_single && edge_count == (BUFFER_W + 1)'(1)) begin
+            joining        <= 1'b1;
+            background     <= 1'b1;
+            rewrite_column <= lookup_item(first_x, first_y, 4'd0);
+            rewrite_row    <= lookup_item(first_x, first_y, 4'd1);
+            rewrite_stamp  <= first_stamp;
+            rewrite_x      <= first_x;
+            rewrite_y      <= first_y;
+            rewrite_index  <= '0;
+            buffer_index   <= edge_count;
+            if (on_column_seam(first_x)) step <= S_REWRITE_COLUMN;
+            else                         step <= S_REWRITE_ROW;
+          end
         end
       end
 
@@ -2084,6 +2132,7 @@ module seam_merger
       restart_waiting <= '0;
       map_generation <= 1'b0;
       writing        <= 1'b0;
+      joining        <= 1'b0;
       background     <= 1'b0;
       lookup.valid   <= 1'b0;
       fetch_valid    <= 1'b0;
