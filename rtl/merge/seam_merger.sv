@@ -80,7 +80,7 @@ module seam_merger
   // State
   // ==========================================================================
   typedef enum logic [5:0] {
-    S_INIT, S_WAIT, S_DECODE, S_DISPATCH, S_LOOKUP, S_SPILL, S_DRAIN, S_EDGE_DONE,
+    S_INIT, S_WAIT, S_DECODE, S_DISPATCH, S_SUMS, S_LOOKUP, S_SPILL, S_DRAIN, S_EDGE_DONE,
     S_COMMIT, S_APPLY, S_MERGE_NEXT, S_MERGE_READ, S_REROOT, S_REROOT_INFO, S_REROOT_TARGET,
     S_REWRITE_READ, S_REWRITE_WAIT, S_REWRITE_COLUMN, S_REWRITE_ROW,
     S_DROP_NEXT, S_DROP_ROW, S_DROP_HIGH, S_DROP_FINISH, S_BLACKOUT_SET,
@@ -116,6 +116,10 @@ module seam_merger
   logic                          keep;
   logic                          release_go;
   logic                          result_valid;
+  logic                          writing;
+  logic                          sums_next;
+  logic                          sums_in_order;
+  logic                          rewrite_last;
   logic                          accept;
   logic [WORD_W-1:0]             in_word;
   logic                          keep_next;
@@ -129,6 +133,89 @@ module seam_merger
   logic [2:0]                    chip;
   logic                          dispatch_returns;
   logic                          taking;
+
+  // ---------------------------------------------------------------- watermark lane
+  // Every engine sends a WMARK about once a tick, far more than the
+  // sequencer could take beside the fragments. WMARK words are therefore
+  // taken at the head of each stream in a lane of their own, every engine in
+  // the same cycle, unless the sequencer still works on a word of that
+  // engine. The lane waits while a fragment is open, because the merger
+  // stays on one stream from its first EDGE word to FRAG_END, and a WMARK
+  // inside a fragment goes to the sequencer, which reports it. A lower WMARK
+  // restarts the engine's time base (one per cycle, sequencer waiting).
+  logic [CHIPS-1:0]              lane_take;
+  logic [CHIPS-1:0]              lane_held;
+  logic [CHIPS-1:0]              lane_apply;
+  logic [TICK_W-1:0]             held_value [CHIPS];
+  logic [CHIPS-1:0]              lane_ready;
+  logic [CHIPS-1:0]              lane_forward;
+  logic [CHIPS-1:0]              lane_back;
+  logic [2:0]                    restart_chip;
+  logic                          restart_take;
+  logic [STAMP_W-1:0]            restart_floor;
+  logic [CHIPS-1:0]              sequencer_valid;
+  logic [CHIPS-1:0][TICK_W-1:0]  lane_value;
+  logic [CHIPS-1:0]              lane_mark;
+  logic                          stream_open;
+  logic                          chip_done;
+  logic                          background;
+  logic                          joining;
+  logic                          touched_single;
+  logic                          lane_open;
+
+  for (genvar e = 0; e < CHIPS; e++) begin : g_lane
+    assign lane_value[e] = engine_word[e][TICK_W-1:0];
+    assign lane_mark[e]  = engine_word[e][WORD_W-1 -: 4] == KIND_WMARK;
+  end
+
+  // A WMARK is taken into a holding register in one cycle and applied from
+  // it in a later one, which keeps the compare off the ready outputs. A
+  // lower WMARK is applied only while the sequencer waits, and an engine
+  // with a WMARK held gives no other word until it is applied.
+  always_comb
+    for (int e = 0; e < CHIPS; e++)
+      lane_ready[e] = !rst && step != S_INIT && lane_open && engine_valid[e] && lane_mark[e] && !lane_held[e] &&
+                      !(chip == 3'(e) && !chip_done);
+
+  assign lane_take = lane_ready;
+
+  always_comb begin
+    for (int e = 0; e < CHIPS; e++) begin
+      logic [TICK_W-1:0] lane_step;
+      lane_step       = held_value[e] - watermark[e];
+      lane_forward[e] = !lane_step[TICK_W-1];
+    end
+    lane_back    = lane_held & ~lane_forward;
+    restart_chip = '0;
+    for (int e = CHIPS - 1; e >= 0; e--)
+      if (lane_back[e]) restart_chip = 3'(e);
+    restart_take  = lane_back != '0 && step == S_WAIT;
+    restart_floor = stamp_of(held_value[restart_chip]) - window;
+    lane_apply    = (lane_held & lane_forward) | (restart_take ? chip_bit(restart_chip) : '0);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < CHIPS; e++) begin
+      if (lane_take[e]) held_value[e] <= lane_value[e];
+      if (rst)               lane_held[e] <= 1'b0;
+      else if (lane_take[e]) lane_held[e] <= 1'b1;
+      else if (lane_apply[e]) lane_held[e] <= 1'b0;
+    end
+  end
+
+  // The engine of the last word is done once its word or fragment is, a
+  // fresh row's edge entries and background writes included.
+  assign chip_done = fragment_step == F_BETWEEN &&
+                     (step == S_WAIT || (background && (step == S_REWRITE_COLUMN || step == S_REWRITE_ROW)));
+
+  // The sequencer sees a WMARK only inside a fragment, where it is an error.
+  assign sequencer_valid = engine_valid & ~(lane_mark & {CHIPS{!stream_open}}) & ~lane_held;
+  assign lane_open       = !stream_open && !(engine_valid[grant] && in_word[WORD_W-1 -: 4] == KIND_EDGE);
+
+  always_ff @(posedge clk)
+    if (rst)         stream_open <= 1'b0;
+    else if (accept) stream_open <= in_word[WORD_W-1 -: 4] == KIND_EDGE ||
+                                    (stream_open && in_word[WORD_W-1 -: 4] != KIND_FRAG_END);
 
   // The word is picked with a one-hot grant, which maps to fewer LUTs than
   // an eight-way select.
@@ -145,14 +232,15 @@ module seam_merger
   // a word is taken, judged from the registered word, which keeps the input
   // select off the grant. No word is taken in that cycle.
   assign taking         = (step == S_WAIT || (step == S_DISPATCH && dispatch_returns) ||
-                           (step == S_EDGE_DONE && !result_valid)) && !release_go && !rst;
-  assign accept         = taking && engine_valid[grant];
-  assign engine_ready   = taking ? chip_bit(grant) : '0;
+                           (step == S_EDGE_DONE && !result_valid && !writing) || (step == S_SUMS && sums_next) ||
+                           rewrite_last) && !release_go && !rst;
+  assign accept         = taking && sequencer_valid[grant];
+  assign engine_ready   = (accept ? chip_bit(grant) : '0) | lane_take;
   assign keep_next      = kind != KIND_FRAG_END && (kind == KIND_EDGE || fragment_step != F_BETWEEN);
 
   // rotating pick, starting after the current grant
   always_comb begin
-    candidates  = engine_valid & ~(accepted ? chip_bit(grant) : '0);
+    candidates  = sequencer_valid & ~(accepted ? chip_bit(grant) : '0);
     grant_next  = grant;
     grant_found = 1'b0;
     for (int offset = 1; offset <= CHIPS; offset++)
@@ -172,7 +260,7 @@ module seam_merger
       accepted <= accept;
       if (accepted)                           keep <= keep_next;
       else if (step == S_DISPATCH && !accept) keep <= fragment_held != F_BETWEEN;
-      if (grant_found && ((accepted && !keep_next) || (!accepted && !keep && !engine_valid[grant]))) begin
+      if (grant_found && ((accepted && !keep_next) || (!accepted && !keep && !sequencer_valid[grant]))) begin
         grant     <= grant_next;
         grant_hot <= chip_bit(grant_next);
       end
@@ -331,6 +419,9 @@ module seam_merger
   logic [ENTRY_ADDR_W-1:0] clear_address;
   logic                    main_write;
   logic                    write_possible;
+  logic                    own_write;
+  logic [ENTRY_ADDR_W-1:0] own_address;
+  logic [STAMP_W-1:0]      own_stamp;
   logic                    clear_go;
   logic [ENTRY_ADDR_W-1:0] main_write_address;
   entry_t                  main_write_data;
@@ -342,7 +433,7 @@ module seam_merger
   assign map_read_address  = lookup.valid ? lookup.address : scrub_pointer;
   // The scrubber yields to any cycle in which the merger may write, which
   // keeps the settled compare of an own entry off the scrubber's logic.
-  assign write_possible    = (probe_valid && probe_own) || step == S_INIT || step == S_REWRITE_COLUMN ||
+  assign write_possible    = own_write || step == S_INIT || step == S_REWRITE_COLUMN ||
                              step == S_REWRITE_ROW;
   assign clear_go          = clear_pending && !write_possible;
   assign map_write         = main_write || clear_go;
@@ -406,7 +497,6 @@ module seam_merger
   logic [ROW_ID_W-1:0]     scan_pointer;
   logic                    quiet;
   logic                    scan_quiet;
-  logic                    applying;
   logic                    leave_busy;
 
   logic [ROW_ID_W-1:0]     target;
@@ -473,7 +563,7 @@ module seam_merger
 
   // A decision is kept only from a cycle that changes no row, so it still
   // holds when the release starts.
-  assign quiet      = step == S_WAIT || step == S_DECODE || step == S_DISPATCH || step == S_LOOKUP || step == S_SPILL || step == S_DRAIN ||
+  assign quiet      = step == S_WAIT || step == S_DECODE || step == S_DISPATCH || step == S_SUMS || step == S_LOOKUP || step == S_SPILL || step == S_DRAIN ||
                       step == S_EDGE_DONE;
   // A release may come between the words of a fragment. A union that may be
   // released cannot be touched by it, because the sending engine's
@@ -644,7 +734,10 @@ module seam_merger
   logic                    commit_hold;
   logic                    committing;
   logic                    dropping;
-  logic                    background;
+  logic                    write_early;
+  logic                    drop_hold;
+  logic                    fresh_commit;
+  logic [2:0]              operand_word;
   logic [X_W-1:0]          first_x;
   logic [Y_W-1:0]          first_y;
   logic [STAMP_W-1:0]      first_stamp;
@@ -657,19 +750,8 @@ module seam_merger
   logic [ROW_ID_W+2:0]     union_write_address;
   logic [WORD_W-1:0]       union_write_data;
 
-  assign buffer_write        = step == S_EDGE_DONE && !edge_count[BUFFER_W] && !result_valid;
-  assign union_write         = result_valid || buffer_write;
-  assign union_write_address = result_valid ? {target, result_word} : {edge_count[BUFFER_W-1:0], 3'(BUFFER_WORD)};
-  assign union_write_data    = result_valid ? result : WORD_W'({word_x, word_y, word_stamp});
+  assign buffer_write        = step == S_EDGE_DONE && !edge_count[BUFFER_W] && !result_valid && !writing;
   assign busy                = tag_issued.valid || tag_ready.valid || result_valid;
-
-  // A commit or drop waits for the release beside the words and for the
-  // writes of a fresh row still in flight.
-  assign apply_flight = (tag_issued.valid && tag_issued.kind == READ_APPLY) ||
-                        (tag_ready.valid && tag_ready.kind == READ_APPLY) || result_valid;
-  assign commit_hold  = leave_busy || applying || apply_flight || lookup_busy;
-  assign committing   = step == S_COMMIT && !commit_hold;
-  assign dropping     = step == S_DROP_NEXT && !commit_hold;
 
   merge_ram #(.WIDTH(WORD_W), .DEPTH(ROWS * 8), .ADDR_W(ROW_ID_W + 3)) union_ram (
     .clk           (clk),
@@ -772,11 +854,11 @@ module seam_merger
   logic                    release_split;
 
   assign leave_busy  = leave_step != LEAVE_IDLE;
-  assign scan_quiet  = quiet && !leave_busy && !applying;
-  assign leave_start = release_due && quiet && !leave_busy && !applying && !busy && !info_scan.children &&
+  assign scan_quiet  = quiet && !leave_busy && !joining;
+  assign leave_start = release_due && quiet && !leave_busy && !joining && !busy && !info_scan.children &&
                        !(kind == KIND_FRAG_END && (step == S_DECODE || step == S_DISPATCH)) &&
                        (info_scan.state != ROOT_OPEN || !out_valid);
-  assign leave_free  = leave_step == LEAVE_FREE && !root_split;
+  assign leave_free  = leave_step == LEAVE_FREE && !root_split && !committing;
   assign release_go  = release_due && info_scan.children && !leave_busy && !lookup_busy;
 
   always_ff @(posedge clk) begin
@@ -870,7 +952,7 @@ module seam_merger
 
   always_comb begin
     fragment_operand = '0;
-    case (tag_issued.word)
+    case (operand_word)
       3'(SUMS_WORD): begin
         fragment_operand[Q_LSB +: Q_W]          = fragment_q;
         fragment_operand[SIZE_LSB +: SIZE_W]    = fragment_size;
@@ -886,9 +968,13 @@ module seam_merger
         fragment_operand[FIRST_LSB +: STAMP_W]  = fragment_first;
       end
       3'(TIMES_WORD): fragment_operand[2*TIME_W-1:0] = fragment_times;
+      3'(ST_WORD): begin
+        fragment_operand[ST_W-1:0]              = st_hold;
+        fragment_operand[FLAGS_LSB +: 8]        = flags_hold;
+      end
       3'(HITS_LO_WORD), 3'(HITS_HI_WORD):
         for (int lane = 0; lane < 4; lane++)
-          if (fragment_chip == {~tag_issued.word[0], 2'(lane)})
+          if (fragment_chip == {~operand_word[0], 2'(lane)})
             fragment_operand[lane * LANE_W +: CHIP_HITS_W] = fragment_size;
       default: ;
     endcase
@@ -1003,10 +1089,8 @@ module seam_merger
   // ==========================================================================
   logic                    expected;
   logic                    stale;
-  logic [TICK_W-1:0]       mark_step;
   logic [ITEMS-1:0]        items_valid;
 
-  assign mark_step = word[TICK_W-1:0] - chip_watermark;
 
   always_comb begin
     case (kind)
@@ -1039,7 +1123,6 @@ module seam_merger
   // decode registered a cycle ahead of the dispatch
   logic                    expected_held;
   logic                    stale_held;
-  logic                    restart_held;
   logic                    restart_first;
   logic [CHIPS-1:0]        restart_waiting;
   logic [ITEMS-1:0]        items_held;
@@ -1048,10 +1131,22 @@ module seam_merger
     facing_held   <= word_facing;
     expected_held <= expected;
     stale_held    <= stale;
-    restart_held  <= kind == KIND_WMARK && mark_step[TICK_W-1];
     items_held    <= items_valid;
     fragment_held <= fragment_next;
   end
+
+  // The words after SUM_Q need only a kind compare, so they skip the decode
+  // cycle. A word out of order takes the full decode and is reported there.
+  always_comb
+    case (fragment_step)
+      F_SUM_X: sums_in_order = kind == KIND_SUM_X;
+      F_SUM_Y: sums_in_order = kind == KIND_SUM_Y;
+      F_SUM_T: sums_in_order = kind == KIND_SUM_T;
+      F_END:   sums_in_order = kind == KIND_FRAG_END;
+      default: sums_in_order = 1'b0;
+    endcase
+
+  assign sums_next = sums_in_order && kind != KIND_FRAG_END;
 
   assign dispatch_returns = !(expected_held && !stale_held &&
                               (kind == KIND_EDGE || kind == KIND_POISON || kind == KIND_FRAG_END));
@@ -1059,12 +1154,12 @@ module seam_merger
   // full watermarks for the order checks, cleared with the edge map
   always_ff @(posedge clk)
     if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) watermark[sweep[2:0]] <= '0;
-    else if (step == S_DISPATCH && kind == KIND_WMARK && expected_held && !stale_held)
-      watermark[chip] <= word[TICK_W-1:0];
+    else
+      for (int e = 0; e < CHIPS; e++)
+        if (lane_apply[e]) watermark[e] <= held_value[e];
 
   assign chip_watermark = watermark[chip];
-  assign restart_first  = step == S_DISPATCH && kind == KIND_WMARK && expected_held && restart_held &&
-                          restart_waiting == '0;
+  assign restart_first  = restart_take && restart_waiting == '0;
   assign spill_flush    = restart_first;
 
   // ==========================================================================
@@ -1097,8 +1192,9 @@ module seam_merger
   // encoder off the row enables. The set never changes in the cycle before
   // it is used.
   always_ff @(posedge clk) begin
-    touched_row <= lowest_row(touched);
-    touched_any <= touched != '0;
+    touched_row    <= lowest_row(touched);
+    touched_any    <= touched != '0;
+    touched_single <= touched != '0 && (touched & (touched - 1'b1)) == '0;
   end
 
   // a blackout only ever moves to a later hit
@@ -1129,8 +1225,9 @@ module seam_merger
   always_ff @(posedge clk) begin
     if (step == S_BLACKOUT_SET) blackout_table[chip] <= {raised_epoch, raised_limit};
     if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) mark_table[sweep[2:0]] <= '0;
-    else if (step == S_DISPATCH && kind == KIND_WMARK && expected_held && !stale_held)
-      mark_table[chip] <= stamp_of(word[TICK_W-1:0]);
+    else
+      for (int e = 0; e < CHIPS; e++)
+        if (lane_apply[e]) mark_table[e] <= stamp_of(held_value[e]);
   end
 
   // An edge word is tested against the blackout of every other engine that
@@ -1139,18 +1236,21 @@ module seam_merger
   logic [2:0]              check_engine;
   logic                    checking;
   logic                    check_hit;
+  logic                    check_read;
+  logic [STAMP_W+1:0]      check_entry;
 
   assign check_engine = lowest_of_eight(check_left);
   assign checking     = check_left != '0;
 
   // An edge word with no blackout to test leaves its lookups to drain
   // behind the next words. A commit waits for them.
-  assign early_done  = !poison_word && !checking && check_left == '0;
+  assign early_done  = !poison_word && !checking && !check_read;
   assign lookup_busy = pick_valid || lookup.valid || fetch_valid || probe_valid || touch_valid || touch_split ||
-                       root_valid || root_split || touch_settle;
+                       root_valid || root_split || touch_settle || own_write;
 
-  assign check_hit    = !later(word_stamp, table_read[STAMP_W-1:0]) &&
-                        epoch_of(word_stamp) == table_read[STAMP_W+1:STAMP_W];
+  // each engine's blackout is read in one cycle and compared in the next
+  assign check_hit    = !later(word_stamp, check_entry[STAMP_W-1:0]) &&
+                        epoch_of(word_stamp) == check_entry[STAMP_W+1:STAMP_W];
 
   assign clear_pause = step == S_DROP_FINISH || step == S_BLACKOUT_SET || checking;
   assign table_read  = blackout_table[checking ? check_engine : step == S_DROP_FINISH ? chip : clear_chip];
@@ -1188,6 +1288,12 @@ module seam_merger
     for (int lane = 0; lane < 4; lane++)
       union_hits[lane * CHIP_HITS_W +: CHIP_HITS_W] = union_data[lane * LANE_W +: CHIP_HITS_W];
 
+  // The sums and times of a fragment joined beside the words are read
+  // before its edge registers, so the next edge word waits for four words.
+  assign write_early  = (writing && (word_index < 4'd3 || kind == KIND_SUM_Q)) ||
+                        (joining && (word_index < 4'd4 || kind == KIND_SUM_Q));
+  assign rewrite_last = background && (step == S_REWRITE_ROW || (step == S_REWRITE_COLUMN && !rewrite_row.valid));
+
   // Times come first for the first-time difference, sums next to start the
   // product, and st last, so that it also takes every saturation.
   function automatic logic [2:0] apply_word(input logic [3:0] index);
@@ -1199,6 +1305,20 @@ module seam_merger
       4'd4:    return 3'(HITS_LO_WORD);
       4'd5:    return 3'(HITS_HI_WORD);
       default: return 3'(ST_WORD);
+    endcase
+  endfunction
+
+  // A fresh row written beside the words takes the three words that read
+  // registers of the next edge word first, so that word need not wait long.
+  function automatic logic [2:0] background_word(input logic [3:0] index);
+    case (index)
+      4'd0:    return 3'(SX_WORD);
+      4'd1:    return 3'(SY_WORD);
+      4'd2:    return 3'(ST_WORD);
+      4'd3:    return 3'(TIMES_WORD);
+      4'd4:    return 3'(HITS_LO_WORD);
+      4'd5:    return 3'(HITS_HI_WORD);
+      default: return 3'(SUMS_WORD);
     endcase
   endfunction
 
@@ -1223,7 +1343,7 @@ module seam_merger
 
   always_comb begin
     main_write         = 1'b0;
-    main_write_address = probe_address;
+    main_write_address = own_address;
     main_write_data    = '0;
 
     issue      = 1'b0;
@@ -1244,12 +1364,12 @@ module seam_merger
 
     // own entries take the hit as poison at once and become union entries
     // at commit, so a repeated pixel in one fragment finds its first hit
-    if (probe_valid && probe_own && (enterable || (probe_twin ? !word_blocked : spill_room))) begin
+    if (own_write) begin
       main_write                 = 1'b1;
       main_write_data.valid      = 1'b1;
       main_write_data.generation = map_generation;
       main_write_data.row        = POISON_ROW;
-      main_write_data.stamp      = probe_stamp;
+      main_write_data.stamp      = own_stamp;
     end
 
     // A split found by a lookup marks the touched root. The entry is written
@@ -1407,8 +1527,8 @@ module seam_merger
       issue_word = leave_index;
       issue_row  = leave_row;
     end
-    if (applying) begin
-      issue      = 1'b1;
+    if (joining) begin
+      issue      = !(word_index == 4'd6 && multiply_busy);
       issue_kind = READ_APPLY;
       issue_word = apply_word(word_index);
       issue_row  = target;
@@ -1430,6 +1550,30 @@ module seam_merger
     end
 
   end
+
+  // ==========================================================================
+  // Union RAM write port and holds
+  // ==========================================================================
+  assign operand_word        = writing ? background_word(word_index) : tag_issued.word;
+  assign union_write         = result_valid || writing || buffer_write;
+  assign union_write_address = result_valid ? {target, result_word} :
+                               writing      ? {target, operand_word} : {edge_count[BUFFER_W-1:0], 3'(BUFFER_WORD)};
+  assign union_write_data    = result_valid ? result :
+                               writing      ? fragment_operand : WORD_W'({word_x, word_y, word_stamp});
+
+  // A commit or drop waits for the release beside the words, the lookups
+  // and the writes still in flight. A fresh row of one edge hit reads
+  // nothing, so it may be committed while a release reads the union RAM,
+  // only not in the cycle the release frees its row.
+  assign apply_flight = (tag_issued.valid && tag_issued.kind == READ_APPLY) ||
+                        (tag_ready.valid && tag_ready.kind == READ_APPLY) || result_valid;
+  assign fresh_commit = !(fragment_poisoned || fragment_blocked || buffer_overflow) && !touched_any &&
+                        edge_count == (BUFFER_W + 1)'(1);
+  assign drop_hold    = leave_busy || writing || joining || apply_flight || lookup_busy;
+  assign commit_hold  = lookup_busy || writing || joining || apply_flight ||
+                        (fresh_commit ? leave_step == LEAVE_FREE : leave_busy);
+  assign committing   = step == S_COMMIT && !commit_hold;
+  assign dropping     = step == S_DROP_NEXT && !drop_hold;
 
   // ==========================================================================
   // Overload counts
@@ -1486,6 +1630,12 @@ module seam_merger
     fetch_facing       <= lookup_facing;
     probe_facing       <= fetch_facing;
     touch_settle       <= root_valid || root_split;
+
+    // The own entry is written a cycle after its probe, which keeps the
+    // settled compare off the RAM's write enable.
+    own_write   <= !rst && probe_valid && probe_own && (enterable || (probe_twin ? !word_blocked : spill_room));
+    own_address <= probe_address;
+    own_stamp   <= probe_stamp;
     lookup_twin        <= item_index == 4'd1 && on_column_seam(word_x);
     fetch_twin         <= lookup_twin;
     probe_twin         <= fetch_twin;
@@ -1581,8 +1731,10 @@ module seam_merger
       check_left <= blackout & ~chip_bit(chip);
     end else if (checking) begin
       check_left[check_engine] <= 1'b0;
-      if (check_hit) fragment_poisoned <= 1'b1;
     end
+    check_read  <= checking && !rst;
+    check_entry <= table_read;
+    if (check_read && check_hit) fragment_poisoned <= 1'b1;
 
     // each pair's result is acted on a cycle after its test
     tested      <= !clear_pause;
@@ -1609,9 +1761,23 @@ module seam_merger
       out_valid      <= 1'b1;
     end
 
+    // The first restart of a round retires the map and brings every floor
+    // down to the new time, and the other engines' restarts complete it.
+    for (int e = 0; e < CHIPS; e++)
+      if (lane_apply[e]) mark_floor[e] <= stamp_of(held_value[e]) - window;
+    if (restart_first) begin
+      for (int f = 0; f < CHIPS; f++) mark_floor[f] <= restart_floor;
+      restart_waiting <= ~chip_bit(restart_chip);
+      blackout        <= '0;
+      map_generation  <= !map_generation;
+    end else if (restart_take) begin
+      restart_waiting[restart_chip] <= 1'b0;
+    end
+
     // word counts of the bursts, kept apart from the other reads' conditions
-    if (applying && word_index == 4'd6 && !multiply_busy) applying <= 1'b0;
-    if (((step == S_APPLY || applying) && !(word_index == 4'd6 && multiply_busy)) ||
+    if (writing && word_index == 4'd6) writing <= 1'b0;
+    if (joining && word_index == 4'd6 && !multiply_busy) joining <= 1'b0;
+    if (writing || ((step == S_APPLY || joining) && !(word_index == 4'd6 && multiply_busy)) ||
         (step == S_MERGE_READ && !(word_index == 4'd13 && multiply_busy)) || step == S_RELEASE_READ)
       word_index <= word_index + 1'b1;
 
@@ -1632,11 +1798,36 @@ module seam_merger
       end
 
       // fragment words wait while a fresh row still reads the fragment registers
-      S_DECODE: if (!applying || mark_word) step <= S_DISPATCH;
+      S_DECODE: if (!write_early || mark_word) step <= S_DISPATCH;
+
+      S_SUMS:
+        if (!sums_in_order) begin
+          step <= S_DECODE;
+        end else begin
+          case (fragment_step)
+            F_SUM_X: fragment_step <= F_SUM_Y;
+            F_SUM_Y: fragment_step <= F_SUM_T;
+            F_SUM_T: fragment_step <= F_END;
+            default: fragment_step <= F_BETWEEN;
+          endcase
+          case (kind)
+            KIND_SUM_X: fragment_sx <= word[SX_W-1:0];
+            KIND_SUM_Y: fragment_sy <= word[SY_W-1:0];
+            KIND_SUM_T: fragment_st <= word[ST_W-1:0];
+            default: begin
+              fragment_chip  <= chip;
+              fragment_times <= word[2*TIME_W-1:0];
+            end
+          endcase
+          if (kind == KIND_FRAG_END) step <= S_COMMIT;
+          else if (accept)           step <= S_SUMS;
+          else                       step <= S_WAIT;
+        end
 
       S_DISPATCH: begin
         step          <= S_WAIT;
-        if (accept) step <= S_DECODE;
+        if (accept && kind == KIND_SUM_Q && expected_held) step <= S_SUMS;
+        else if (accept)                                   step <= S_DECODE;
         fragment_step <= fragment_held;
         if (!expected_held || stale_held) begin
           protocol_error <= 1'b1;
@@ -1672,21 +1863,6 @@ module seam_merger
               fragment_times <= word[2*TIME_W-1:0];
               step           <= S_COMMIT;
             end
-            // A WMARK below the last one restarts the engine's time base.
-            // The first restart of a round retires the map and brings every
-            // engine's floor down to the new time, and the other engines'
-            // restarts complete the round.
-            KIND_WMARK: begin
-              if (restart_first) begin
-                for (int f = 0; f < CHIPS; f++) mark_floor[f] <= stamp_of(word[TICK_W-1:0]) - window;
-                restart_waiting <= ~chip_bit(chip);
-                blackout        <= '0;
-                map_generation  <= !map_generation;
-              end else begin
-                if (restart_held) restart_waiting[chip] <= 1'b0;
-                mark_floor[chip] <= stamp_of(word[TICK_W-1:0]) - window;
-              end
-            end
             default: ;
           endcase
         end
@@ -1709,7 +1885,7 @@ module seam_merger
       end
 
       S_DRAIN: if (!pick_valid && !lookup.valid && !fetch_valid && !probe_valid && !touch_valid && !touch_split && !root_valid &&
-                   !root_split && !checking) begin
+                   !root_split && !checking && !check_read) begin
         if (poison_word) begin
           drop_fragment    <= 1'b0;
           fragment_blocked <= word_blocked;
@@ -1720,7 +1896,7 @@ module seam_merger
         end
       end
 
-      S_EDGE_DONE: if (!result_valid) begin
+      S_EDGE_DONE: if (!result_valid && !writing) begin
         if (edge_count[BUFFER_W]) buffer_overflow <= 1'b1;
         else                      edge_count      <= edge_count + 1'b1;
         fragment_facing <= fragment_facing | facing_held;
@@ -1751,7 +1927,7 @@ module seam_merger
             // A fresh row of one edge hit is written beside the next words,
             // and its edge entries come from registers.
             if (edge_count == (BUFFER_W + 1)'(1)) begin
-              applying       <= 1'b1;
+              writing        <= 1'b1;
               background     <= 1'b1;
               rewrite_column <= lookup_item(first_x, first_y, 4'd0);
               rewrite_row    <= lookup_item(first_x, first_y, 4'd1);
@@ -1760,13 +1936,28 @@ module seam_merger
               rewrite_y      <= first_y;
               rewrite_index  <= '0;
               buffer_index   <= edge_count;
-              step           <= S_REWRITE_COLUMN;
+              if (on_column_seam(first_x))                 step <= S_REWRITE_COLUMN;
+              else                                            step <= S_REWRITE_ROW;
             end
           end
         end else begin
           target <= touched_row;
           fresh  <= 1'b0;
           step   <= S_APPLY;
+          // one edge hit joining one union is also merged beside the words
+          if (touched_single && edge_count == (BUFFER_W + 1)'(1)) begin
+            joining        <= 1'b1;
+            background     <= 1'b1;
+            rewrite_column <= lookup_item(first_x, first_y, 4'd0);
+            rewrite_row    <= lookup_item(first_x, first_y, 4'd1);
+            rewrite_stamp  <= first_stamp;
+            rewrite_x      <= first_x;
+            rewrite_y      <= first_y;
+            rewrite_index  <= '0;
+            buffer_index   <= edge_count;
+            if (on_column_seam(first_x)) step <= S_REWRITE_COLUMN;
+            else                         step <= S_REWRITE_ROW;
+          end
         end
       end
 
@@ -1914,13 +2105,20 @@ module seam_merger
         if (sweep_last) step <= S_WAIT;
       end
 
-      S_SETTLE: if (!busy || background) begin
+      S_SETTLE: if (!busy) begin
         background <= 1'b0;
         step       <= S_WAIT;
       end
 
       default: step <= S_WAIT;
     endcase
+
+    // the last edge entry of a fresh row takes the next word
+    if (rewrite_last) begin
+      background <= 1'b0;
+      if (accept) step <= S_DECODE;
+      else        step <= S_WAIT;
+    end
 
     if (rst) begin
       step           <= S_INIT;
@@ -1933,7 +2131,8 @@ module seam_merger
       protocol_error <= 1'b0;
       restart_waiting <= '0;
       map_generation <= 1'b0;
-      applying       <= 1'b0;
+      writing        <= 1'b0;
+      joining        <= 1'b0;
       background     <= 1'b0;
       lookup.valid   <= 1'b0;
       fetch_valid    <= 1'b0;
