@@ -340,7 +340,7 @@ module core_counters
     logic [47:0]       base;
   } entry_t;
 
-  entry_t memory [256];
+  (* no_rw_check *) entry_t memory [256];
   entry_t stored;
   initial for (int i = 0; i < 256; i++) memory[i] = '0;
 

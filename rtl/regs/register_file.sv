@@ -156,6 +156,8 @@ module register_file
   // Shutter sequencing
   // ==========================================================================
   logic        frame_open;
+  logic        clear_busy;
+  logic        bus_counting;
   logic        open_pending;
   logic        close_recent;
   logic        clear_pending;
@@ -164,6 +166,7 @@ module register_file
   logic [15:0] frame_number;
   logic        draining;
   logic        idle;
+  logic        idle_q;
 
   logic        issue_open;
   logic        bus_command_open_held;
@@ -180,7 +183,7 @@ module register_file
   assign idle     = !frame_open && !draining;
 
   // A clear waits for the idle point, and an open waits for the clear.
-  assign auto_open   = open_pending && idle && !clear_pending && !counter_clear_busy && !command_valid;
+  assign auto_open   = open_pending && idle_q && !clear_pending && !clear_busy && !command_valid;
   assign force_close = shutter_line && !frame_open && !close_recent && !command_valid;
 
   always_ff @(posedge clk) begin
@@ -235,7 +238,7 @@ module register_file
         clear_pending <= 1'b1;
       if (counter_clear)
         clear_started <= 1'b1;
-      else if (clear_started && !counter_clear_busy) begin
+      else if (clear_started && !clear_busy) begin
         clear_started <= 1'b0;
         clear_pending <= 1'b0;
       end
@@ -245,7 +248,13 @@ module register_file
   // counter_clear is a one-cycle pulse from a flop, because it fans out to
   // every accumulator of the clk_sys store
   always_ff @(posedge clk)
-    counter_clear <= !rst && clear_pending && !clear_started && !counter_clear && idle && !counter_clear_busy;
+    counter_clear <= !rst && clear_pending && !clear_started && !counter_clear && idle && !clear_busy &&
+                     !bus_counting;
+
+  // clear_busy covers the cycle after the clear pulse, before the stores
+  // report busy
+  always_ff @(posedge clk)
+    clear_busy <= counter_clear_busy || counter_clear;
 
   // ==========================================================================
   // Settings
@@ -291,6 +300,9 @@ module register_file
   } bus_state_t;
 
   bus_state_t  bus_state;
+
+  // a counter read in progress, which a clear must not overtake
+  assign bus_counting = bus_state == BUS_EXEC || bus_state == BUS_COUNTER;
   logic [15:0] address;
   logic [31:0] data;
   logic        writing;
@@ -438,32 +450,100 @@ module register_file
     end
   end
 
+  // one-hot selects of the map registers that are read or range checked
+  localparam int KS_ID       = 0;
+  localparam int KS_VERSION  = 1;
+  localparam int KS_SHUTTER  = 2;
+  localparam int KS_ALIGNED  = 3;
+  localparam int KS_TRAINING = 4;
+  localparam int KS_CHIP     = 5;
+  localparam int KS_CLOCK    = 6;
+  localparam int KS_CHIP_SPI = 7;
+  localparam int KS_BALANCE  = 8;
+  localparam int KS_LEVEL    = 9;
+  localparam int KS_PEAK     = 10;
+  localparam int KS_SDRAM    = 11;
+  localparam int KS_COMMAND  = 12;
+  localparam int KS_JOIN     = 13;
+  localparam int KS_DWELL    = 14;
+  localparam int KS_ERRORS   = 15;
+  localparam int KS_SILENCE  = 16;
+  localparam int KS_CHUNK    = 17;
+  localparam int KEYS        = 18;
+
+  logic [KEYS-1:0] key_select;
+
+  // width of a writable setting, for the write reply
+  logic width_32_next, width_16_next, width_8_next, width_2_next;
+  logic width_32, width_16, width_8, width_2;
+
+  always_comb begin
+    width_32_next = 1'b0;
+    width_16_next = trim_next;
+    width_8_next  = 1'b0;
+    width_2_next  = 1'b0;
+    if (net_next) begin
+      case (bus_addr[5:2])
+        4'h0, 4'h4, 4'h7:             width_16_next = 1'b1;
+        4'h1, 4'h2, 4'h3, 4'h5, 4'h6: width_32_next = 1'b1;
+        4'h8:                         width_2_next  = 1'b1;
+        default:                      ;
+      endcase
+    end else if (!(lane_tap_next || trim_next || delay_next || down_next)) begin
+      case (key_next)
+        K_SCRATCH, K_JOIN_WINDOW, K_TRAIN_DWELL, K_LOSS_ERRORS, K_LOSS_SILENCE,
+        K_CHUNK_TIMEOUT:  width_32_next = 1'b1;
+        K_PILEUP:         width_16_next = 1'b1;
+        K_CHIP_RESET:     width_8_next  = 1'b1;
+        default:          ;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk)
     if (bus_state == BUS_IDLE) begin
       map_key  <= key_next;
       known    <= known_next;
       writable <= writable_next;
+      width_32 <= width_32_next;
+      width_16 <= width_16_next;
+      width_8  <= width_8_next;
+      width_2  <= width_2_next;
+      key_select[KS_ID]       <= key_next == K_ID;
+      key_select[KS_VERSION]  <= key_next == K_VERSION;
+      key_select[KS_SHUTTER]  <= key_next == K_SHUTTER_STATUS;
+      key_select[KS_ALIGNED]  <= key_next == K_LANE_ALIGNED;
+      key_select[KS_TRAINING] <= key_next == K_LANE_TRAINING;
+      key_select[KS_CHIP]     <= key_next == K_CHIP_STATUS;
+      key_select[KS_CLOCK]    <= key_next == K_CLOCK_STATUS;
+      key_select[KS_CHIP_SPI] <= key_next == K_CHIP_SPI;
+      key_select[KS_BALANCE]  <= key_next == K_BALANCE;
+      key_select[KS_LEVEL]    <= key_next == K_RING_LEVEL;
+      key_select[KS_PEAK]     <= key_next == K_RING_PEAK;
+      key_select[KS_SDRAM]    <= key_next == K_SDRAM_STATUS;
+      key_select[KS_COMMAND]  <= key_next == K_COMMAND;
+      key_select[KS_JOIN]     <= key_next == K_JOIN_WINDOW;
+      key_select[KS_DWELL]    <= key_next == K_TRAIN_DWELL;
+      key_select[KS_ERRORS]   <= key_next == K_LOSS_ERRORS;
+      key_select[KS_SILENCE]  <= key_next == K_LOSS_SILENCE;
+      key_select[KS_CHUNK]    <= key_next == K_CHUNK_TIMEOUT;
     end
 
-  always_comb begin
-    map_value = '0;
-    case (map_key)
-      K_ID:             map_value = ID_VALUE;
-      K_VERSION:        map_value = VERSION;
-      K_SHUTTER_STATUS: map_value = {frame_number, 10'h000, protocol_error, draining, clear_pending,
-                                     calibration_busy, open_pending, shutter_line};
-      K_LANE_ALIGNED:   map_value = {16'h0000, lane_aligned};
-      K_LANE_TRAINING:  map_value = {16'h0000, lane_training};
-      K_CHIP_STATUS:    map_value = {8'h00, offset_valid, degraded, chip_up};
-      K_CLOCK_STATUS:   map_value = {26'h0, rx_clock_running, b_lost, a_lost, pll_b_locked, pll_a_locked};
-      K_CHIP_SPI:       map_value = {spi_busy, 23'h0, spi_data};
-      K_BALANCE:        map_value = {24'h0, balanced};
-      K_RING_LEVEL:     map_value = {16'h0, ring_level};
-      K_RING_PEAK:      map_value = {16'h0, ring_peak};
-      K_SDRAM_STATUS:   map_value = {28'h0, record_fifo_full, full_seen, ring_full, sdram_ready};
-      default:          ;
-    endcase
-  end
+  always_comb
+    map_value = (ID_VALUE & {32{key_select[KS_ID]}})
+              | (VERSION  & {32{key_select[KS_VERSION]}})
+              | ({frame_number, 10'h000, protocol_error, draining, clear_pending, calibration_busy,
+                  open_pending, shutter_line} & {32{key_select[KS_SHUTTER]}})
+              | ({16'h0000, lane_aligned} & {32{key_select[KS_ALIGNED]}})
+              | ({16'h0000, lane_training} & {32{key_select[KS_TRAINING]}})
+              | ({8'h00, offset_valid, degraded, chip_up} & {32{key_select[KS_CHIP]}})
+              | ({26'h0, rx_clock_running, b_lost, a_lost, pll_b_locked, pll_a_locked}
+                 & {32{key_select[KS_CLOCK]}})
+              | ({spi_busy, 23'h0, spi_data} & {32{key_select[KS_CHIP_SPI]}})
+              | ({24'h0, balanced} & {32{key_select[KS_BALANCE]}})
+              | ({16'h0, ring_level} & {32{key_select[KS_LEVEL]}})
+              | ({16'h0, ring_peak} & {32{key_select[KS_PEAK]}})
+              | ({28'h0, record_fifo_full, full_seen, ring_full, sdram_ready} & {32{key_select[KS_SDRAM]}});
 
   assign value_now = pick_lane ? lane_value_q : pick_array ? chip_value_q : pick_net ? net_value : map_value_q;
 
@@ -480,31 +560,32 @@ module register_file
   end
 
   // ---------------------------------------------------------------- write checks
-  logic        in_range_now, idle_only_now;
-  logic        in_range, idle_only;
+  // Each range is compared in BUS_SELECT on its own, and the one of the
+  // addressed register is picked in BUS_PICK.
+  logic        command_ok, join_ok, dwell_ok, errors_ok, silence_ok, chunk_ok, spi_ok;
+  logic        range_ok, idle_only;
   logic        is_command, is_clock_status;
 
-  always_comb begin
-    in_range_now  = 1'b1;
-    idle_only_now = is_trim;
-    case (map_key)
-      K_COMMAND:       in_range_now = !(data[0] && data[1]);
-      K_JOIN_WINDOW:   begin in_range_now = data[31:4] == '0 && data[3:0] != '0; idle_only_now = 1'b1; end
-      K_TRAIN_DWELL:   in_range_now = data[31:9] == '0 && data[8:0] >= 9'd8 && data[8:0] <= 9'd400;
-      K_LOSS_ERRORS:   in_range_now = data[31:8] == '0 && data[7:0] != '0;
-      K_LOSS_SILENCE:  in_range_now = data[31:16] == '0 && data[15:0] >= 16'd12;
-      K_CHUNK_TIMEOUT: in_range_now = data[31:16] == '0 && data[15:0] != '0;
-      K_CHIP_SPI:      in_range_now = data[14:8] != 7'h01;
-      default:         in_range_now = 1'b1;
-    endcase
-  end
-
   always_ff @(posedge clk) begin
-    in_range        <= in_range_now;
-    idle_only       <= idle_only_now;
+    command_ok      <= !(data[0] && data[1]);
+    join_ok         <= data[31:4] == '0 && data[3:0] != '0;
+    dwell_ok        <= data[31:9] == '0 && data[8:0] >= 9'd8 && data[8:0] <= 9'd400;
+    errors_ok       <= data[31:8] == '0 && data[7:0] != '0;
+    silence_ok      <= data[31:16] == '0 && data[15:0] >= 16'd12;
+    chunk_ok        <= data[31:16] == '0 && data[15:0] != '0;
+    spi_ok          <= data[14:8] != 7'h01;
+    idle_only       <= is_trim || map_key == K_JOIN_WINDOW;
     is_command      <= address == A_COMMAND;
     is_clock_status <= address == A_CLOCK_STATUS;
   end
+
+  assign range_ok = !(key_select[KS_COMMAND]   && !command_ok) &&
+                    !(key_select[KS_JOIN]      && !join_ok)    &&
+                    !(key_select[KS_DWELL]     && !dwell_ok)   &&
+                    !(key_select[KS_ERRORS]    && !errors_ok)  &&
+                    !(key_select[KS_SILENCE]   && !silence_ok) &&
+                    !(key_select[KS_CHUNK]     && !chunk_ok)   &&
+                    !(key_select[KS_CHIP_SPI]  && !spi_ok);
 
   // ---------------------------------------------------------------- outcome
   // Everything that depends on the address and data alone is settled in
@@ -552,28 +633,11 @@ module register_file
     end
   end
 
-  // reply of a write, the register value after it
-  always_comb begin
-    write_value_now = '0;
-    if (is_trim) begin
-      write_value_now = {16'h0000, data[15:0]};
-    end else if (is_net) begin
-      case (net_register)
-        4'h0, 4'h4, 4'h7:             write_value_now = {16'h0000, data[15:0]};
-        4'h1, 4'h2, 4'h3, 4'h5, 4'h6: write_value_now = data;
-        4'h8:                         write_value_now = {30'h0, data[1:0]};
-        default:                      write_value_now = '0;
-      endcase
-    end else begin
-      case (map_key)
-        K_SCRATCH, K_JOIN_WINDOW, K_TRAIN_DWELL, K_LOSS_ERRORS, K_LOSS_SILENCE,
-        K_CHUNK_TIMEOUT:  write_value_now = data;
-        K_CHIP_RESET:     write_value_now = {24'h0, data[7:0]};
-        K_PILEUP:         write_value_now = {16'h0, data[15:0]};
-        default:          write_value_now = '0;
-      endcase
-    end
-  end
+  // reply of a write, the register value after it, as data masked to the
+  // register width
+  assign write_value_now = data & {{16{width_32}}, {8{width_32 || width_16}},
+                                   {6{width_32 || width_16 || width_8}},
+                                   {2{width_32 || width_16 || width_8 || width_2}}};
 
   // CLOCK_STATUS answers with the bits left after its clear, CHIP_SPI and
   // MDIO with the busy bit of the operation just started
@@ -584,7 +648,7 @@ module register_file
 
   // the range check joins the outcome a cycle later, in BUS_PICK
   always_ff @(posedge clk) begin
-    if (outcome_first == OUT_WRITE && !in_range) begin
+    if (outcome_first == OUT_WRITE && !range_ok) begin
       outcome        <= OUT_VALUE;
       outcome_status <= ST_BAD_VALUE;
     end else begin
@@ -615,7 +679,6 @@ module register_file
   // at least five cycles after a command or operation is started.
   logic       spi_busy_q;
   logic [1:0] mdio_busy_q;
-  logic       idle_q;
 
   always_ff @(posedge clk) begin
     spi_busy_q  <= spi_busy;
@@ -630,13 +693,24 @@ module register_file
   always_ff @(posedge clk) begin
     if (bus_state == BUS_PICK)
       write_blocked <= (idle_only && !idle_q) || (write_spi && spi_busy_q) || (write_mdio && mdio_busy_q[port]);
-    write_now <= bus_state == BUS_PICK && outcome_first == OUT_WRITE && in_range &&
+    write_now <= bus_state == BUS_PICK && outcome_first == OUT_WRITE && range_ok &&
                  !((idle_only && !idle_q) || (write_spi && spi_busy_q) || (write_mdio && mdio_busy_q[port]));
   end
 
+  // A COMMAND write is marked from BUS_PICK for as long as it stays in
+  // BUS_EXEC. The commands use the registered idle level, one cycle behind
+  // idle, which is within the delay of the draining crossing.
   logic calibrate_allowed;
+  logic command_write;
 
-  assign calibrate_allowed = idle && !data[0] && !calibration_busy;
+  always_ff @(posedge clk) begin
+    if (bus_state == BUS_PICK)
+      command_write <= writing && is_command && range_ok;
+    else if (!(bus_state == BUS_EXEC && command_valid))
+      command_write <= 1'b0;
+  end
+
+  assign calibrate_allowed = idle_q && !data[0] && !calibration_busy;
 
   always_comb begin
     issue_open            = 1'b0;
@@ -647,9 +721,9 @@ module register_file
     bus_command_clear     = 1'b0;
     bus_clear_a           = 1'b0;
     bus_clear_b           = 1'b0;
-    if (bus_state == BUS_EXEC && writing && is_command && in_range && !command_valid) begin
+    if (command_write && !command_valid) begin
       if (data[0] && !frame_open) begin
-        if (idle && !clear_pending && !counter_clear_busy && !command_valid)
+        if (idle_q && !clear_pending && !clear_busy)
           issue_open = 1'b1;
         else
           bus_command_open_held = 1'b1;
@@ -658,7 +732,7 @@ module register_file
         bus_command_close = 1'b1;
         issue_close       = frame_open;
       end
-      if (data[2] && calibrate_allowed && !command_valid)
+      if (data[2] && calibrate_allowed)
         issue_calibrate = 1'b1;
       if (data[3])
         bus_command_clear = 1'b1;
@@ -683,7 +757,8 @@ module register_file
   logic [31:0] load_value;
   logic [7:0]  store_index;
 
-  (* ram_style = "block" *) logic [31:0] store [256];
+  // A value read in the cycle of a write to the same word is never used.
+  (* ram_style = "block", no_rw_check *) logic [31:0] store [256];
 
   assign store_index = {address[10:8], address[6:2]};
 
@@ -883,7 +958,7 @@ module register_file
             OUT_VALUE: reply <= from_store ? store_value : value;
             OUT_COUNTER, OUT_ATTEMPTS: begin
               reply <= value;
-              if (counter_clear_busy) begin
+              if (clear_busy || counter_clear) begin
                 bus_state <= BUS_EXEC;
               end else begin
                 counter_read  <= 1'b1;

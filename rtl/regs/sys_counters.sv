@@ -87,9 +87,10 @@ module sys_counters #(
   // between groups one cycle later. An entry comes back only after 24
   // cycles, so the store needs no forwarding.
   // Bits [35:0] fill one block RAM and bits [47:36] sit in distributed RAM,
-  // which keeps the store to a single EBR.
-  (* ram_style = "block" *)       logic [35:0] memory_low  [32];
-  (* ram_style = "distributed" *) logic [11:0] memory_high [32];
+  // which keeps the store to a single EBR. A read never meets the write of
+  // its own entry, so no bypass is built around the block RAM output.
+  (* ram_style = "block", no_rw_check *)       logic [35:0] memory_low  [32];
+  (* ram_style = "distributed", no_rw_check *) logic [11:0] memory_high [32];
   logic [47:0] stored;
   initial for (int i = 0; i < 32; i++) begin
     memory_low[i]  = '0;
