@@ -455,9 +455,11 @@ is checked only by the top-level scenario test-top-reset-core.
 The points below differ from the specification or the interface
 description, or depend on other units.
 
-* The unit uses about 7,760 LUTs against the 3,000 of its budget, and
-  clk_sys reaches about 151 MHz out of context against the aim of 167 MHz
-  (see the run record of the out-of-context runs).
+* The unit uses 6,905 LUTs against the 3,000 of its budget (see the run
+  record of the out-of-context runs). Every clock meets its aim on seeds 1
+  to 3.
+* After a clk_sys reset the first register request waits up to 264 cycles
+  while the settings copy is rewritten.
 * The loss of a clk_core reset is taken up to about 2.5 us after the reset.
   It is exact only while no hit that enters after the reset leaves within
   that time, which the sorter release rule guarantees.

@@ -215,3 +215,106 @@ hit count per cycle instead of eight, and if the network and settings
 readback moved into a block RAM, which needs a fifth EBR.
 
 Not checked: seeds other than 1, grade 7, the unit inside the full design.
+
+## Size and clk_sys, runs 23 to 28
+
+From run 23 on, every run places and routes seeds 1, 2 and 3
+(`make regs-ooc-seeds`), and the size is that of `make test-regs-synth`.
+Run 22 was placed again on seeds 2 and 3 to give the starting point. It
+reached clk_sys 137.4, 131.0 and 136.9 MHz, so the spread between seeds is
+about as large as the gap to the aim.
+
+Most of the read multiplexer held settings that the unit itself had
+written. Every setting is now also written to a block RAM copy of 256 words
+and read back from there, and the network, trim and map settings left the
+multiplexer. The copy has no reset, so the register file rewrites it with
+the reset values for 256 cycles after every clk_sys reset while a request
+waits. The clk_sys counter store was moved into one EBR (bits [35:0]) and
+distributed RAM (bits [47:36]) to free the EBR for the copy. The taken sums
+of both counter stores and the lane and chip status arrays are now formed
+as an AND-OR over one-hot flops instead of a multiplexer on a binary index,
+which saves about a third of each selector.
+
+The clk_sys paths were all in the register file and the counter handshake.
+They ran from the bus state and the address through the write check into
+the load enables of every setting, from the reply tag into the reply
+register, and from the counter clear into every accumulator of the clk_sys
+store. The write and its busy check are now decided in BUS_PICK and held in
+flops, each setting loads from a target flag and one write flop, the range
+checks are compared one by one in BUS_SELECT and picked in BUS_PICK, the
+write reply is the data masked by a registered width, the counter done and
+the counter clear come from flops, and COMMAND uses the registered idle
+level. Run 27 then failed on a bypass that yosys had put around the block
+RAM outputs of both counter stores and the settings copy (4.26 ns
+clock-to-output plus one LUT). None of these reads can meet the write of
+its own word, so the memories carry no_rw_check, which also removed 134
+LUTs and 222 flip-flops.
+
+Registering the counter clear exposed a fault of the clk_core store. A
+clear taken in the cycle in which a group starts set every pending flag and
+cleared the flag of that group in the same cycle, so that chip kept its
+counts. The smoke test found it when the clear moved by one cycle (chip 5
+read 2,328 after the clear). The clear is now applied after the group
+update, so that group is zeroed one pass later.
+
+The runs are given below, with the clk_sys figures of seeds 1, 2 and 3.
+
+| Run | Change                                        | clk_sys (1, 2, 3)     | LUTs  | TRELLIS_COMB |
+|-----|-----------------------------------------------|-----------------------|-------|--------------|
+| 22  | starting point                                | 137.4, 131.0, 136.9   | 7,736 | 8,442        |
+| 23  | settings copy, AND-OR selects, done registered| 141.0, 151.3, 133.8   | 7,086 | 7,808        |
+| 24  | clear from a flop, range check in BUS_PICK    | 159.6, 164.2, 156.3   | 7,081 | 7,803        |
+| 25  | known and writable decoded with the address   | 162.7, 164.9, 163.4   | 7,044 | 7,766        |
+| 26  | one-hot map keys, range checks split          | 161.2, 163.8, 166.2   | 7,061 | 7,783        |
+| 27  | no bypass around the RAM outputs              | 149.9, 142.9, 136.5   | 6,927 | 7,649        |
+| 28  | write reply by width, commands from flops     | 172.4, 179.2, 174.2   | 6,905 | 7,627        |
+
+Run 28 reports on seed 1:
+
+    Info: Max frequency for clock 'clk_word[1]': 212.27 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock 'clk_word[0]': 222.87 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock    'clk_core': 129.27 MHz (PASS at 107.01 MHz)
+    Info: Max frequency for clock     'clk_ref': 180.51 MHz (PASS at 53.00 MHz)
+    Info: Max frequency for clock     'clk_sys': 172.41 MHz (PASS at 167.00 MHz)
+
+Its worst clk_sys path is now the round-robin choice of the serial bus,
+5.80 ns against 5.99 ns:
+
+    Info:   clk-to-q  0.40  0.40 Source serial.serving_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  5.80 Source serial.next_TRELLIS_FF_Q.DI
+
+Run 22 and run 28 are compared below for every seed.
+
+| Figure       | Target  | Run 22, seeds 1, 2, 3  | Run 28, seeds 1, 2, 3  |
+|--------------|---------|------------------------|------------------------|
+| clk_sys      | 167 MHz | 137.4, 131.0, 136.9    | 172.4, 179.2, 174.2    |
+| clk_core     | 107 MHz | 122.1, 122.5, 120.6    | 129.3, 132.9, 125.1    |
+| clk_ref      | 53 MHz  | 146.9, 127.3, 147.3    | 180.5, 158.1, 156.0    |
+| clk_word[0]  | 160 MHz | 218.9, 223.9, 186.0    | 222.9, 229.6, 196.4    |
+| clk_word[1]  | 160 MHz | 227.8, 225.0, 218.7    | 212.3, 245.3, 229.8    |
+| LUTs         | 3,000   | 7,736                  | 6,905                  |
+| LUT4, CCU2C, DPR16X4 |  | 5,142, 1,297, 0      | 4,279, 1,301, 6        |
+| TRELLIS_COMB |         | 8,442                  | 7,627                  |
+| Flip-flops   |         | 9,478                  | 9,453                  |
+| EBR          | 4       | 4                      | 4                      |
+
+The blocks, each synthesized alone with the same flow, are compared below.
+
+| Block          | Run 22 LUTs | Run 28 LUT4 | Run 28 CCU2C | Run 28 LUTs |
+|----------------|-------------|-------------|--------------|-------------|
+| core_counters  | 2,912       | 1,406       | 641          | 2,688       |
+| register_file  | 2,054       | 1,417       | 37           | 1,491       |
+| sys_counters   | 860         | 352         | 200          | 776 (6 DPR16X4) |
+| time_core      | 828         | 415         | 208          | 831         |
+| word_side (x2) | 249 each    | 129         | 60           | 249 each    |
+| time_base      | 225         | 127         | 49           | 225         |
+| serial_control | 155         | 155         | 0            | 155         |
+
+Every clock now meets its aim on all three seeds. The size still misses
+its budget by a factor of 2.3, and the floor derived under "What is still
+missed" stands. The per-chip hit-count inputs (32 of 16 bits) and the port
+inputs (18 of 16 bits) each need a 16-bit accumulator and its share of the
+selector, and time_core and time_base, which this work did not change,
+take about 1,050 LUTs. Seeds other than 1 to 3, grade 7 and the unit
+inside the full design were not run.
+
