@@ -137,7 +137,9 @@ snapshot handshake that runs all the time. The settings of one clock cross
 in a few copies of at most 68 bits, which keeps each load enable local. A
 copy carries whole fields, and the offset terms of a chip share one copy,
 so a change of one register lands in one destination cycle, within about
-250 ns. JOIN_WINDOW and OFFSET_TRIM are idle-only, so every frame runs with
+250 ns. The destination loads a word one cycle after it arrives, from a
+flop, and acknowledges it in the same cycle, so the wide load enable has a
+whole cycle to reach its flops. JOIN_WINDOW and OFFSET_TRIM are idle-only, so every frame runs with
 one value. TRAIN_DWELL, LOSS_ERRORS and LOSS_SILENCE may change between two
 tap steps. A reset of the destination returns its copy to the reset values
 until the next transfer arrives.
@@ -244,7 +246,11 @@ with zero at its next visit. At the idle point no per-chip event arrives
 in that pass. The running word totals are taken as folded at that visit.
 The open entries are left alone, because they must stay consistent with
 the hits in flight. SHUTTER_STATUS bit 3 stays set until both stores have
-finished, and counter reads wait for it.
+finished, and counter reads wait for it. A clear is not started while a
+counter read is in BUS_EXEC or BUS_COUNTER, so the clear request and a read
+request never replace each other in the crossing to clk_core. A clear taken
+by the clk_core store in the cycle in which a group starts marks that group
+too, and it is zeroed one pass later.
 
 4.5 Hits in flight and clk_core resets
 --------------------------------------

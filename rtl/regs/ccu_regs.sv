@@ -399,10 +399,10 @@ module ccu_regs
   assign sys_delay_fine_flat  = sys_delay_fine;
   assign sys_delay_wait_flat  = sys_delay_wait;
 
-  always_ff @(posedge clk_sys) begin
+  // the crossing holds the sums, so they need no register of their own
+  always_comb
     for (int c = 0; c < CHIPS; c++)
-      sys_offset_base[c] <= sys_delay_fine_flat[c] + offset_trim[c];
-  end
+      sys_offset_base[c] = sys_delay_fine_flat[c] + offset_trim[c];
 
   // The settings cross in three copies to keep each load enable local. A
   // chip's offset terms share one copy.

@@ -83,6 +83,8 @@ module core_counters
   logic [CHIPS-1:0]        late_q, range_q;
   logic [CHIPS-1:0][5:0]   arrived_q;
   logic [CHIPS-1:0][4:0]   discard_q;
+  // The per-chip hit counts go straight into their accumulators, because
+  // every source already drives them from a flop.
   logic [CHIPS-1:0][W-1:0] overload_q, clustered_q, full_q, reset_q;
   logic [CHIPS-1:0][1:0]   entered_q;
   logic [2:0]              module_q;
@@ -93,14 +95,18 @@ module core_counters
       range_q[c]     <= out_of_range[c];
       discard_q[c]   <= lane_discard_valid[c] ? lane_discard_count[c] : 5'd0;
       arrived_q[c]   <= 6'(received[c]) + 6'(lane_discard_valid[c] ? lane_discard_count[c] : 5'd0);
-      overload_q[c]  <= overload_add[c*W +: W];
       entered_q[c]   <= 2'(received[c]) - 2'(late[c]) - 2'(out_of_range[c]);
-      clustered_q[c] <= clustered_add[c*W +: W];
-      full_q[c]      <= buffer_full_add[c*W +: W];
-      reset_q[c]     <= reset_add[c*W +: W];
     end
     module_q <= {marker_written, record_dropped, record_accepted};
   end
+
+  always_comb
+    for (int c = 0; c < CHIPS; c++) begin
+      overload_q[c]  = overload_add[c*W +: W];
+      clustered_q[c] = clustered_add[c*W +: W];
+      full_q[c]      = buffer_full_add[c*W +: W];
+      reset_q[c]     = reset_add[c*W +: W];
+    end
 
   // ==========================================================================
   // Delta accumulators

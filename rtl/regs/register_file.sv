@@ -300,15 +300,14 @@ module register_file
   } bus_state_t;
 
   bus_state_t  bus_state;
-
-  // a counter read in progress, which a clear must not overtake
-  assign bus_counting = bus_state == BUS_EXEC || bus_state == BUS_COUNTER;
   logic [15:0] address;
   logic [31:0] data;
   logic        writing;
   logic [31:0] reply;
   logic [2:0]  status;
 
+  // a counter read in progress, which a clear must not overtake
+  assign bus_counting = bus_state == BUS_EXEC || bus_state == BUS_COUNTER;
 
   // ---------------------------------------------------------------- decode
   logic        is_chip_counter, is_port_counter, is_module_counter, is_counter;
@@ -775,6 +774,7 @@ module register_file
   // reset values by store index {address[10:8], address[6:2]}
   always_comb begin
     case (load_index)
+      8'h20:        load_value = 32'd4;
       8'h21:        load_value = 32'd384;
       8'h22:        load_value = 32'd8;
       8'h23:        load_value = 32'd240;
@@ -787,7 +787,6 @@ module register_file
       8'h90:        load_value = 32'h0000_0243;
       8'h91:        load_value = 32'h4355_0001;
       8'h92:        load_value = 32'hC0A8_0A0B;
-      8'h20:        load_value = 32'd4;
       default:      load_value = '0;
     endcase
   end
@@ -817,7 +816,6 @@ module register_file
     store_read  <= store[store_index];
     store_value <= store_read;
   end
-
 
   // ---------------------------------------------------------------- settings writes
   logic [CHIPS-1:0] target_trim;

@@ -16,6 +16,8 @@ module snapshot_xfer #(
 
   logic             sent;
   logic             arrived;
+  logic             take;
+  initial take = 1'b0;
   logic [WIDTH-1:0] crossing_data;
 
   handshake_xfer #(.WIDTH(WIDTH)) crossing (
@@ -28,13 +30,17 @@ module snapshot_xfer #(
     .dst_rst   (dst_rst),
     .dst_data  (crossing_data),
     .dst_valid (arrived),
-    .dst_ready (1'b1)
+    .dst_ready (take)
   );
 
+  // The word is taken one cycle after it arrives, together with the
+  // acknowledge, so the wide load enable starts at a flop. The source keeps
+  // the word until it sees the acknowledge.
   always_ff @(posedge dst_clk) begin
+    take <= !dst_rst && arrived && !take;
     if (dst_rst)
       dst_data <= RESET;
-    else if (arrived)
+    else if (take)
       dst_data <= crossing_data;
   end
 

@@ -67,13 +67,7 @@ module sys_counters #(
   initial clear_busy   = 1'b0;
 
   // clear_busy is a flop, because the shutter sequencing waits on it
-  always_comb begin
-    zero_next = zero_pending;
-    if (clear)
-      zero_next = '1;
-    else if (sweep < 5'(SOURCES))
-      zero_next[sweep] = 1'b0;
-  end
+  assign zero_next = clear ? '1 : zero_pending & ~take[SOURCES-1:0];
 
   always_ff @(posedge clk) begin
     zero_pending <= zero_next;
@@ -122,7 +116,7 @@ module sys_counters #(
     stored_p <= {memory_high[sweep], memory_low[sweep]};
     part_b <= taken;
     index_p  <= sweep;
-    zero_p   <= sweep < 5'(SOURCES) && zero_pending[sweep];
+    zero_p   <= |(zero_pending & take[SOURCES-1:0]);
     hit_p    <= read_pending && !read_request && read_slot == sweep;
 
     stored  <= stored_p;

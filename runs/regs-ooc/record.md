@@ -268,6 +268,9 @@ The runs are given below, with the clk_sys figures of seeds 1, 2 and 3.
 | 26  | one-hot map keys, range checks split          | 161.2, 163.8, 166.2   | 7,061 | 7,783        |
 | 27  | no bypass around the RAM outputs              | 149.9, 142.9, 136.5   | 6,927 | 7,649        |
 | 28  | write reply by width, commands from flops     | 172.4, 179.2, 174.2   | 6,905 | 7,627        |
+| 29  | offset sums and per-chip hit counts unregistered | 177.7, 162.6, 145.2 | 6,922 | 7,644        |
+| 30  | status copies load one cycle after arrival    | 185.3, 172.6, 167.1   | 6,941 | 7,663        |
+| 31  | clk_sys clear marks from the take ring        | 190.6, 175.4, 188.7   | 6,881 | 7,599        |
 
 Run 28 reports on seed 1:
 
@@ -283,19 +286,39 @@ Its worst clk_sys path is now the round-robin choice of the serial bus,
     Info:   clk-to-q  0.40  0.40 Source serial.serving_TRELLIS_FF_Q_1.Q
     Info:      setup  0.00  5.80 Source serial.next_TRELLIS_FF_Q.DI
 
-Run 22 and run 28 are compared below for every seed.
+Run 29 dropped two copies that only repeated other flops. The offset sums
+go into their crossing without a register, because the crossing holds
+them, and the per-chip hit counts go into their accumulators without an
+input register, because the engines, the merger and the accept point drive
+them from flops. That saved 640 flip-flops, but clk_sys and clk_word[0]
+failed on seeds 2 and 3 on the load enable of the 56-bit tap copy of the
+left side, 0.94 ns of logic and over 5 ns of routing to its fanout:
 
-| Figure       | Target  | Run 22, seeds 1, 2, 3  | Run 28, seeds 1, 2, 3  |
+    Info:   clk-to-q  0.40  0.40 Source g_side[0].crossing.tap_status.crossing.bridge.read_state_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  6.89 Source g_side[0].crossing.tap_status.crossing.acknowledge_TRELLIS_FF_Q.CE
+
+A status copy now loads one cycle after the word arrives, from a flop, and
+acknowledges in the same cycle (run 30). Run 31 removed the decode of the
+binary slot number from the clear marks of the clk_sys store. Its worst
+clk_sys paths on seeds 1 to 3 end at 5.25, 5.70 and 5.30 ns. The last one
+is the block RAM output of the clk_sys store, 4.26 ns clock-to-output, so
+that store leaves no more room. On seed 3 clk_word[0] reaches 161.9 MHz on
+the source side of the same tap copy, whose load enable is built inside
+handshake_xfer.
+
+Run 22 and run 31 are compared below for every seed.
+
+| Figure       | Target  | Run 22, seeds 1, 2, 3  | Run 31, seeds 1, 2, 3  |
 |--------------|---------|------------------------|------------------------|
-| clk_sys      | 167 MHz | 137.4, 131.0, 136.9    | 172.4, 179.2, 174.2    |
-| clk_core     | 107 MHz | 122.1, 122.5, 120.6    | 129.3, 132.9, 125.1    |
-| clk_ref      | 53 MHz  | 146.9, 127.3, 147.3    | 180.5, 158.1, 156.0    |
-| clk_word[0]  | 160 MHz | 218.9, 223.9, 186.0    | 222.9, 229.6, 196.4    |
-| clk_word[1]  | 160 MHz | 227.8, 225.0, 218.7    | 212.3, 245.3, 229.8    |
-| LUTs         | 3,000   | 7,736                  | 6,905                  |
-| LUT4, CCU2C, DPR16X4 |  | 5,142, 1,297, 0      | 4,279, 1,301, 6        |
-| TRELLIS_COMB |         | 8,442                  | 7,627                  |
-| Flip-flops   |         | 9,478                  | 9,453                  |
+| clk_sys      | 167 MHz | 137.4, 131.0, 136.9    | 190.6, 175.4, 188.7    |
+| clk_core     | 107 MHz | 122.1, 122.5, 120.6    | 125.6, 125.9, 124.0    |
+| clk_ref      | 53 MHz  | 146.9, 127.3, 147.3    | 169.3, 139.0, 172.7    |
+| clk_word[0]  | 160 MHz | 218.9, 223.9, 186.0    | 220.8, 194.3, 161.9    |
+| clk_word[1]  | 160 MHz | 227.8, 225.0, 218.7    | 227.0, 177.0, 181.7    |
+| LUTs         | 3,000   | 7,736                  | 6,881                  |
+| LUT4, CCU2C, DPR16X4 |  | 5,142, 1,297, 0      | 4,259, 1,299, 6        |
+| TRELLIS_COMB |         | 8,442                  | 7,599                  |
+| Flip-flops   |         | 9,478                  | 8,831                  |
 | EBR          | 4       | 4                      | 4                      |
 
 The blocks, each synthesized alone with the same flow, are compared below.
