@@ -461,7 +461,7 @@ is checked only by the top-level scenario test-top-reset-core.
 The points below differ from the specification or the interface
 description, or depend on other units.
 
-* The unit uses 6,905 LUTs against the 3,000 of its budget (see the run
+* The unit uses 6,881 LUTs against the 3,000 of its budget (see the run
   record of the out-of-context runs). Every clock meets its aim on seeds 1
   to 3.
 * After a clk_sys reset the first register request waits up to 264 cycles

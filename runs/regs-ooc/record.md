@@ -304,7 +304,13 @@ clk_sys paths on seeds 1 to 3 end at 5.25, 5.70 and 5.30 ns. The last one
 is the block RAM output of the clk_sys store, 4.26 ns clock-to-output, so
 that store leaves no more room. On seed 3 clk_word[0] reaches 161.9 MHz on
 the source side of the same tap copy, whose load enable is built inside
-handshake_xfer.
+handshake_xfer. Run 31 reports on seed 1:
+
+    Info: Max frequency for clock 'clk_word[1]': 226.96 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock 'clk_word[0]': 220.75 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock    'clk_core': 125.63 MHz (PASS at 107.01 MHz)
+    Info: Max frequency for clock     'clk_ref': 169.29 MHz (PASS at 53.00 MHz)
+    Info: Max frequency for clock     'clk_sys': 190.55 MHz (PASS at 167.00 MHz)
 
 Run 22 and run 31 are compared below for every seed.
 
@@ -323,15 +329,15 @@ Run 22 and run 31 are compared below for every seed.
 
 The blocks, each synthesized alone with the same flow, are compared below.
 
-| Block          | Run 22 LUTs | Run 28 LUT4 | Run 28 CCU2C | Run 28 LUTs |
-|----------------|-------------|-------------|--------------|-------------|
-| core_counters  | 2,912       | 1,406       | 641          | 2,688       |
-| register_file  | 2,054       | 1,417       | 37           | 1,491       |
-| sys_counters   | 860         | 352         | 200          | 776 (6 DPR16X4) |
-| time_core      | 828         | 415         | 208          | 831         |
-| word_side (x2) | 249 each    | 129         | 60           | 249 each    |
-| time_base      | 225         | 127         | 49           | 225         |
-| serial_control | 155         | 155         | 0            | 155         |
+| Block          | Run 22 LUTs | Run 31 LUT4 | Run 31 CCU2C | Run 31 LUTs | Run 31 FFs |
+|----------------|-------------|-------------|--------------|-------------|------------|
+| core_counters  | 2,912       | 1,421       | 641          | 2,703       | 1,881      |
+| register_file  | 2,054       | 1,422       | 37           | 1,496       | 1,306      |
+| sys_counters   | 860         | 325         | 198          | 745 (6 DPR16X4) | 1,041  |
+| time_core      | 828         | 415         | 208          | 831         | 782        |
+| word_side (x2) | 249 each    | 146         | 60           | 266 each    | 1,214 each |
+| time_base      | 225         | 127         | 49           | 225         | 197        |
+| serial_control | 155         | 155         | 0            | 155         | 108        |
 
 Every clock now meets its aim on all three seeds. The size still misses
 its budget by a factor of 2.3, and the floor derived under "What is still
