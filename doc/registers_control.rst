@@ -432,10 +432,14 @@ clk_sys reset and then every stored setting, which must be back at its reset
 value, together with the network outputs. It writes and reads back an
 offset trim and the network registers of port 1, reads every LANE_TAP and
 MEASURED_DELAY against distinct values per lane and chip, and follows
-merge_protocol_error in SHUTTER_STATUS bit 5. It clears the counters, opens,
-closes and reopens the shutter with one chip down and checks the 20.5 us
-gap and the hold on the sorter release points, counts the eight calibration
-pulses and decodes a MODE frame and a host frame.
+merge_protocol_error in SHUTTER_STATUS bit 5. It clears the counters, then
+repeats a clear 20 times after one late hit per chip, each one clk_sys cycle
+later in the phase of the clk_core sweep, and checks every late counter at
+zero after each. It opens, closes and reopens the shutter with one chip
+down and checks the 20.5 us gap and the hold on the sorter release points,
+counts the eight calibration pulses and decodes a MODE frame and a host
+frame. With the fix of Section 4.4 undone, the phase sweep fails at its
+eleventh and twelfth clear.
 
 Each case below plants one fault, and the test must fail on it.
 
@@ -446,14 +450,15 @@ smoke_miscount.args             hits that the model does not expect
 smoke_skip_reload.args          the settings copy is not rewritten after the clk_sys reset
 smoke_wrong_tap.args            lane 5 reports the tap of lane 6
 smoke_quiet_merger.args         the protocol error level never rises
+smoke_late_after_clear.args     a late hit on chip 2 after the fifth clear of the phase sweep
 ==============================  ============================================================
 
 The following are not covered by the smoke test: resets of clk_ref and
 clk_word_right, a reset of clk_sys during a counter clear or a counter read,
-counter reads during a clear, a clear taken in every phase of the clk_core
-sweep, a second clk_core reset before the loss of the first is taken, the
-48-bit carry of a counter, MDIO, DOWN_TIME and the offsets. A clk_core reset in an open frame
-is checked only by the top-level scenario test-top-reset-core.
+counter reads during a clear, a second clk_core reset before the loss of
+the first is taken, the 48-bit carry of a counter, MDIO, DOWN_TIME and the
+offsets. A clk_core reset in an open frame is checked only by the top-level
+scenario test-top-reset-core.
 
 10 Open Points
 ==============

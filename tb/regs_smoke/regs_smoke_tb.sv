@@ -206,6 +206,8 @@ module regs_smoke_tb;
   localparam int R_RECEIVED = 0, R_CLUSTERED = 1, R_LINK_ERROR = 2, R_LINK_LOST = 3, R_LATE = 4,
                  R_OUT_OF_RANGE = 5, R_OVERLOAD = 6, R_BUFFER_FULL = 7, R_RESET = 8;
 
+  logic [7:0] late_chips = '0;
+
   // clk_core events: hits enter, some drop, the rest leave in records
   always @(posedge clk_core) begin
     count_received     <= '0;
@@ -218,6 +220,13 @@ module regs_smoke_tb;
     buffer_full_add    <= '0;
     record_accepted    <= 0;
     record_dropped     <= 0;
+
+    // one late hit per chip, for the clear phase sweep
+    if (late_chips != '0) begin
+      count_received <= late_chips;
+      count_late     <= late_chips;
+      late_chips     = '0;
+    end
 
     if (core_rst) begin
       exit_after = $realtime + 4000.0;
@@ -538,6 +547,29 @@ module regs_smoke_tb;
     for (int c = 0; c < 8; c++) begin
       read_counter(16'h1000 + 16'(c * 'h80), value);
       if (value != 0) fail($sformatf("chip %0d received reads %0d after the clear", c, value));
+    end
+
+    // A clear must zero every group whatever the phase of the clk_core
+    // sweep, so it is repeated 20 times, each one clk_sys cycle later than a
+    // whole number of sweep groups would put it.
+    $display("%0t: clear phase sweep", $realtime);
+    for (int i = 0; i < 20; i++) begin
+      @(posedge clk_core) late_chips = '1;
+      #3000;
+      repeat (i) @(posedge clk_sys);
+      expect_access(1, 16'h0010, 8, 3'h0, 0, 0);
+      // planted fault: a late hit on chip 2 after the fifth clear
+      if (i == 5 && $test$plusargs("late_after_clear")) begin
+        #2000;
+        @(posedge clk_core) late_chips = 8'h04;
+      end
+      data = 32'h8;
+      while (data[3]) access(0, 16'h0014, 0, data, status);
+      #3000;
+      for (int c = 0; c < 8; c++) begin
+        read_counter(16'h1000 + 16'(c * 'h80 + R_LATE * 8), value);
+        if (value != 0) fail($sformatf("clear %0d: chip %0d late reads %0d after the clear", i, c, value));
+      end
     end
 
     // ---------------------------------------------------------------- shutter
