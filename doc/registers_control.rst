@@ -137,7 +137,9 @@ snapshot handshake that runs all the time. The settings of one clock cross
 in a few copies of at most 68 bits, which keeps each load enable local. A
 copy carries whole fields, and the offset terms of a chip share one copy,
 so a change of one register lands in one destination cycle, within about
-250 ns. JOIN_WINDOW and OFFSET_TRIM are idle-only, so every frame runs with
+250 ns. The destination loads a word one cycle after it arrives, from a
+flop, and acknowledges it in the same cycle, so the wide load enable has a
+whole cycle to reach its flops. JOIN_WINDOW and OFFSET_TRIM are idle-only, so every frame runs with
 one value. TRAIN_DWELL, LOSS_ERRORS and LOSS_SILENCE may change between two
 tap steps. A reset of the destination returns its copy to the reset values
 until the next transfer arrives.
@@ -244,7 +246,11 @@ with zero at its next visit. At the idle point no per-chip event arrives
 in that pass. The running word totals are taken as folded at that visit.
 The open entries are left alone, because they must stay consistent with
 the hits in flight. SHUTTER_STATUS bit 3 stays set until both stores have
-finished, and counter reads wait for it.
+finished, and counter reads wait for it. A clear is not started while a
+counter read is in BUS_EXEC or BUS_COUNTER, so the clear request and a read
+request never replace each other in the crossing to clk_core. A clear taken
+by the clk_core store in the cycle in which a group starts marks that group
+too, and it is zeroed one pass later.
 
 4.5 Hits in flight and clk_core resets
 --------------------------------------
@@ -428,10 +434,14 @@ clk_sys reset and then every stored setting, which must be back at its reset
 value, together with the network outputs. It writes and reads back an
 offset trim and the network registers of port 1, reads every LANE_TAP and
 MEASURED_DELAY against distinct values per lane and chip, and follows
-merge_protocol_error in SHUTTER_STATUS bit 5. It clears the counters, opens,
-closes and reopens the shutter with one chip down and checks the 20.5 us
-gap and the hold on the sorter release points, counts the eight calibration
-pulses and decodes a MODE frame and a host frame.
+merge_protocol_error in SHUTTER_STATUS bit 5. It clears the counters, then
+repeats a clear 20 times after one late hit per chip, each one clk_sys cycle
+later in the phase of the clk_core sweep, and checks every late counter at
+zero after each. It opens, closes and reopens the shutter with one chip
+down and checks the 20.5 us gap and the hold on the sorter release points,
+counts the eight calibration pulses and decodes a MODE frame and a host
+frame. With the fix of Section 4.4 undone, the phase sweep fails at its
+eleventh and twelfth clear.
 
 Each case below plants one fault, and the test must fail on it.
 
@@ -442,14 +452,15 @@ smoke_miscount.args             hits that the model does not expect
 smoke_skip_reload.args          the settings copy is not rewritten after the clk_sys reset
 smoke_wrong_tap.args            lane 5 reports the tap of lane 6
 smoke_quiet_merger.args         the protocol error level never rises
+smoke_late_after_clear.args     a late hit on chip 2 after the fifth clear of the phase sweep
 ==============================  ============================================================
 
 The following are not covered by the smoke test: resets of clk_ref and
 clk_word_right, a reset of clk_sys during a counter clear or a counter read,
-counter reads during a clear, a clear taken in every phase of the clk_core
-sweep, a second clk_core reset before the loss of the first is taken, the
-48-bit carry of a counter, MDIO, DOWN_TIME and the offsets. A clk_core reset in an open frame
-is checked only by the top-level scenario test-top-reset-core.
+counter reads during a clear, a second clk_core reset before the loss of
+the first is taken, the 48-bit carry of a counter, MDIO, DOWN_TIME and the
+offsets. A clk_core reset in an open frame is checked only by the top-level
+scenario test-top-reset-core.
 
 10 Open Points
 ==============
@@ -457,9 +468,11 @@ is checked only by the top-level scenario test-top-reset-core.
 The points below differ from the specification or the interface
 description, or depend on other units.
 
-* The unit uses about 7,760 LUTs against the 3,000 of its budget, and
-  clk_sys reaches about 151 MHz out of context against the aim of 167 MHz
-  (see the run record of the out-of-context runs).
+* The unit uses 6,881 LUTs against the 3,000 of its budget (see the run
+  record of the out-of-context runs). Every clock meets its aim on seeds 1
+  to 3.
+* After a clk_sys reset the first register request waits up to 264 cycles
+  while the settings copy is rewritten.
 * The loss of a clk_core reset is taken up to about 2.5 us after the reset.
   It is exact only while no hit that enters after the reset leaves within
   that time, which the sorter release rule guarantees.

@@ -67,13 +67,7 @@ module sys_counters #(
   initial clear_busy   = 1'b0;
 
   // clear_busy is a flop, because the shutter sequencing waits on it
-  always_comb begin
-    zero_next = zero_pending;
-    if (clear)
-      zero_next = '1;
-    else if (sweep < 5'(SOURCES))
-      zero_next[sweep] = 1'b0;
-  end
+  assign zero_next = clear ? '1 : zero_pending & ~take[SOURCES-1:0];
 
   always_ff @(posedge clk) begin
     zero_pending <= zero_next;
@@ -87,9 +81,10 @@ module sys_counters #(
   // between groups one cycle later. An entry comes back only after 24
   // cycles, so the store needs no forwarding.
   // Bits [35:0] fill one block RAM and bits [47:36] sit in distributed RAM,
-  // which keeps the store to a single EBR.
-  (* ram_style = "block" *)       logic [35:0] memory_low  [32];
-  (* ram_style = "distributed" *) logic [11:0] memory_high [32];
+  // which keeps the store to a single EBR. A read never meets the write of
+  // its own entry, so no bypass is built around the block RAM output.
+  (* ram_style = "block", no_rw_check *)       logic [35:0] memory_low  [32];
+  (* ram_style = "distributed", no_rw_check *) logic [11:0] memory_high [32];
   logic [47:0] stored;
   initial for (int i = 0; i < 32; i++) begin
     memory_low[i]  = '0;
@@ -121,7 +116,7 @@ module sys_counters #(
     stored_p <= {memory_high[sweep], memory_low[sweep]};
     part_b <= taken;
     index_p  <= sweep;
-    zero_p   <= sweep < 5'(SOURCES) && zero_pending[sweep];
+    zero_p   <= |(zero_pending & take[SOURCES-1:0]);
     hit_p    <= read_pending && !read_request && read_slot == sweep;
 
     stored  <= stored_p;
