@@ -169,10 +169,13 @@ rising edge, which leaves 30 ns after 2 ns of trace. ctl_sel_n is low from
 half a period before the first rising edge to half a period after the last,
 so a frame takes 17 periods (1.8 us).
 
-eth<p>_mdc is clk_sys divided by 50 (2.5 MHz). eth<p>_mdio is driven
-200 ns before the rising edge of eth<p>_mdc and sampled 8 ns before the
-next rising edge, against the 300 ns from the rising edge in which the
-PHY drives read data. eth<p>_rst_n is low while PLL B is unlocked, for
+eth<p>_mdc is clk_sys divided by 50 (2.5 MHz, 200 ns high and 200 ns
+low), and it runs only during a management frame. eth<p>_mdio is driven
+200 ns before the rising edge of eth<p>_mdc and held for 200 ns after it.
+Read data are sampled 8 ns before the next rising edge, against the 300 ns
+from the rising edge in which the PHY drives them. The line must be pulled
+up on the board, because it is released between frames and during the
+turnaround and data of a read. eth<p>_rst_n is low while PLL B is unlocked, for
 10 ms after it locks, and while PORT_CONTROL bit 1 is set.
 
 3 Register Behaviour
@@ -232,7 +235,11 @@ RING_LEVEL, RING_PEAK  updated after every chunk written or read
 SDRAM_STATUS           bit 2 is cleared only by a counter clear
 network registers      used from the next frame boundary of that port, after the reply to the
                        request that wrote them
-MDIO                   a write while busy answers busy
+MDIO                   a write while busy answers busy. Both ports share one management master, so a
+                       write to either MDIO register answers busy while a frame runs on either
+                       port. Bit 31 reads 1 from the write until the frame has ended (26.0 us).
+                       Bits [15:0] hold the last read on that port, and are valid while bit 31 is
+                       clear.
 counters               see Section 4
 =====================  ==============================================================================
 
@@ -268,9 +275,15 @@ given below.
 Requests                                Outcome
 ======================================  =========================================================================
 register requests on both ports         Executed one whole request at a time, in the order in which their frames
-                                        passed the FCS check. Requests completed in the same clk_sys cycle are
-                                        taken port 0 first. Each reply leaves on the port that received its
-                                        request.
+                                        passed the FCS check. A frame passes its check in the clk_sys cycle
+                                        that its receive clock sees, through a Gray-coded count, when the last
+                                        FCS byte arrives. Frames of the two ports checked in the same cycle are
+                                        taken port 0 first. The order is exact for checks less than 2048
+                                        cycles (16.4 us) apart, which covers every frame except those held in
+                                        the receive store through a clk_sys reset. Each reply leaves on the
+                                        port that received its request.
+MDIO on both ports                      One frame at a time. A write to the MDIO register of either port while
+                                        a frame runs answers busy and starts nothing.
 two writes to one register in one       Executed in order, and the last value stays. Each reply data field
 request                                 shows the value after its own operation.
 host write and hardware update          Host writes reach only settings. Hardware-updated registers are read
@@ -330,7 +343,8 @@ clk_sys               No frame starts on either port. A frame being sent   A req
                       ends with a bad FCS. SDRAM commands stop with        clk_sys cycle after the release is executed and
                       sdram_cke high and NOP, and the SDRAM is set up      answered with reset values. Data packets resume
                       again after the reset. ctl_sel_n and eth<p>_mdc      with sequence 0 once DATA_ENABLE is set again.
-                      stop high and low respectively.
+                      stop high and low respectively, and eth<p>_mdio     An MDIO write in the first cycle after the
+                      is released.                                         release starts its frame.
 clk_rx0, clk_rx1      Frames received on that port are ignored. Its        A frame whose preamble starts after the release
                       transmit side keeps running.                         is received whole.
 ====================  ===================================================  ================================================
@@ -339,3 +353,10 @@ A reset of clk_sys does not change chip_rst_n for a chip whose CHIP_RESET
 bit was clear, because the register returns to 0. A clk_sys reset in the
 middle of a MODE frame cuts the frame, and the frame is sent again for
 every chip whose prbs_request is high.
+
+A clk_sys reset in the middle of a management frame cuts it. The PHY takes
+the next clock edges as the rest of that frame, so a cut write can leave
+ones in the PHY register it addressed, and a PHY cut in the data of a read
+can drive eth<p>_mdio during the first bits of the next preamble. Each
+frame starts with one bit time in which eth<p>_mdc stays low, so its period
+never falls below 400 ns across the reset.

@@ -510,6 +510,47 @@ The device keeps no record of earlier tags. A host that repeats a request
 after a lost reply repeats its operations, so commands and counter reads are
 re-executed.
 
+7.5 Request order
+-----------------
+
+Requests from both ports are executed in the order in which their frames
+passed the FCS check (interface, Section 5). A free-running 12-bit count of
+clk_sys cycles is passed to each receive clock as a Gray code through a
+two-flop synchronizer. When the last FCS byte of a frame arrives, the count
+seen there is stored with the frame in the receive store, so each frame
+carries the clk_sys cycle of its check, at most four cycles old. A request
+that has been parsed is held until the other port has no frame with an
+earlier count that is still undecided. A frame whose count is not yet known
+on the clk_sys side, because it is still being opened, holds the other port
+as well. Equal counts are taken port 0 first.
+
+The counts are compared modulo 4096, so the order is exact for checks less
+than 2048 cycles apart. The parser reads a frame one byte per cycle, faster
+than the line delivers it, so a frame is decided within one maximum frame
+(about 800 cycles) of its check, and a held request waits at most that
+long. Only frames that wait in the receive store through a clk_sys reset
+can be further apart, and those may run out of order among themselves.
+The hold relies on the crossing delay of a frame's commit, at most about
+20 cycles from the check through the head writes and the pointer handshake.
+A request is decided at least one minimum frame (64 cycles) after its own
+commit is seen, so by then every frame that passed its check earlier is
+visible on the clk_sys side.
+
+7.6 Management frames
+---------------------
+
+One Clause 22 management master serves both ports, one frame at a time.
+A write to the MDIO register of port p (Section 8.6) starts a frame on
+eth<p>_mdc and eth<p>_mdio, and MDIO of both ports reads busy until it
+ends. The frame is one bit time with the clock low, 32 preamble ones, the
+start code 01, the operation bits [31:30] as written, the PHY address, the
+register address, the turnaround and 16 data bits, 65 bit times of 400 ns
+in all (26.0 us). A write sends turnaround 10 and bits [15:0]. A read (10)
+releases the line from the turnaround on and shifts in the 16 bits that
+the PHY drives, which then show in bits [15:0] of that port's MDIO
+register. A PHY address with no PHY reads 0xFFFF through the pull-up. The
+line timing is given in the interface document, Section 2.6.
+
 8 Register Map
 ==============
 
@@ -650,7 +691,7 @@ Offset          Name            Type  Reset            Content
 0x24            PORT_STATUS     R     0                bit 0 receive clock running, bit 1 paused now
 0x28            MDIO            RW    0                write: [31:30] 01 write or 10 read, [25:21] PHY address,
                                                        [20:16] register, [15:0] data. read: bit 31 busy,
-                                                       [15:0] data of the last read
+                                                       [15:0] data of the last read on this port
 ==============  ==============  ====  ===============  ========================================================
 
 8.7 Counters
@@ -1010,7 +1051,9 @@ clk_sys                     Every register except the counters returns to its re
                             packet being sent is cut short and fails its FCS, requests in progress
                             get no reply, and the data sequence restarts at 0. Records lost from the
                             record FIFO, chunk buffers and ring count as records reset. Chip control
-                            sends the MODE frame again for every chip whose prbs_request is high.
+                            sends the MODE frame again for every chip whose prbs_request is high. A
+                            management frame in progress is cut (interface, Section 6). A received
+                            frame whose reading had not ended is read again from its start.
 clk_rx0 or clk_rx1          The frame being received on that port is discarded and the receive FIFO
                             resets as a unit. Transmission and a running pause continue.
 ==========================  ===========================================================================

@@ -44,9 +44,22 @@ module eth_rx_buffer
   logic [RX_ADDR_W-1:0] read_address;
   logic [7:0]           read_data;
 
+  logic                 store_enable;
+  logic [RX_ADDR_W-1:0] store_address;
+  logic [7:0]           store_data;
+
+  // The write is registered in front of the RAM. The commit reaches the read
+  // side through a handshake several cycles later, so the last head byte is
+  // always in place before it is read.
+  always_ff @(posedge rx_clk) begin
+    store_enable  <= write_enable;
+    store_address <= write_address;
+    store_data    <= write_data;
+  end
+
   always_ff @(posedge rx_clk)
-    if (write_enable)
-      memory[write_address] <= write_data;
+    if (store_enable)
+      memory[store_address] <= store_data;
 
   always_ff @(posedge clk)
     read_data <= memory[read_address];

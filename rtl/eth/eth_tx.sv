@@ -355,8 +355,10 @@ module eth_tx
 
   assign done          = phase == PHASE_GAP && index == 6'(GAP_BYTES - 2);
   assign group_release = done && kind == KIND_DATA;
-  assign reply_done    = done && kind == KIND_REPLY;
   assign active        = phase != PHASE_IDLE;
+
+  always_ff @(posedge clk)
+    reply_done <= !rst && done && kind == KIND_REPLY;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -82,7 +82,7 @@ module eth_unit
   logic [PORTS-1:0][SLOT_WORDS_W:0]  reply_read_address;
   logic [PORTS-1:0][31:0]            reply_read_data;
 
-  logic [PORTS-1:0]                  port_free;
+  logic [PORTS-1:0]                  port_open;
   logic [PORTS-1:0]                  group_space;
   logic [PORTS-1:0]                  group_write_enable;
   logic [GROUP_WORDS_W-1:0]          group_write_address;
@@ -227,7 +227,7 @@ module eth_unit
 
     assign count_pause_frames[p] = pause_load;
     assign count_pause_quanta[p] = pause_load ? pause_quanta : 16'd0;
-    assign port_free[p]          = group_space[p] && settings[p].data_enable && !port_paused[p];
+    assign port_open[p]          = group_space[p] && settings[p].data_enable;
   end
 
   // ==========================================================================
@@ -274,7 +274,8 @@ module eth_unit
     .out_last            (out_last),
     .out_valid           (out_valid),
     .out_ready           (out_ready),
-    .port_free           (port_free),
+    .port_open           (port_open),
+    .port_paused         (port_paused),
     .group_write_enable  (group_write_enable),
     .group_write_address (group_write_address),
     .group_write_data    (group_write_data),

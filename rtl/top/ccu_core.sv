@@ -426,6 +426,10 @@ module ccu_core
   logic [1:0]                   count_requests;
   logic [1:0]                   count_malformed;
   logic [1:0]                   count_arp_replies;
+  logic [1:0]                   mdio_start;
+  logic [31:0]                  mdio_command;
+  logic [1:0]                   mdio_busy;
+  logic [1:0][15:0]             mdio_data;
   logic [1:0][8:0][15:0]        port_count_add;
 
   for (genvar port = 0; port < 2; port++) begin : g_port_settings
@@ -476,6 +480,14 @@ module ccu_core
     .reg_rdata          (bus_rdata),
     .reg_status         (8'(bus_status)),
     .reg_ack            (bus_ack),
+    .mdio_start         (mdio_start),
+    .mdio_command       (mdio_command),
+    .mdio_busy          (mdio_busy),
+    .mdio_data          (mdio_data),
+    .mdio_clock         (mdio_clock),
+    .mdio_out           (mdio_out),
+    .mdio_enable        (mdio_enable),
+    .mdio_in            (mdio_in),
     .port_paused        (port_paused),
     .rx_clock_running   (rx_clock_running),
     .requests_idle      (requests_idle),
@@ -489,11 +501,6 @@ module ccu_core
     .count_malformed    (count_malformed),
     .count_arp_replies  (count_arp_replies)
   );
-
-  // MDIO master not built: management pins idle
-  assign mdio_clock  = '0;
-  assign mdio_out    = '0;
-  assign mdio_enable = '0;
 
   // ==========================================================================
   // Register bus: the master holds its strobe until ack, the file takes a pulse
@@ -576,14 +583,14 @@ module ccu_core
     .dest_port               (dest_port),
     .port_control            (port_control),
     .domain_reset            (domain_reset),
-    .mdio_start              (),
-    .mdio_command            (),
+    .mdio_start              (mdio_start),
+    .mdio_command            (mdio_command),
     .pll_a_locked            (pll_a_locked),
     .pll_b_locked            (pll_b_locked),
     .rx_clock_running        (rx_clock_running),
     .port_paused             (port_paused),
-    .mdio_busy               (2'b00),
-    .mdio_data               ('0),
+    .mdio_busy               (mdio_busy),
+    .mdio_data               (mdio_data),
     .ring_level              (ring_level),
     .sdram_ready             (sdram_ready),
     .ring_full               (ring_full),
