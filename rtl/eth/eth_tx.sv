@@ -183,7 +183,8 @@ module eth_tx
   logic [31:0] arp_ip_copy;
   logic [15:0] udp_length;
   logic [15:0] ip_total;
-  logic [5:0]  header_last;
+  logic [5:0]  header_before_last;
+  logic        no_payload;
   logic [10:0] payload_bytes;
   logic        needs_pad;
   logic [6:0]  group_records;
@@ -228,26 +229,28 @@ module eth_tx
       case (start_kind)
         KIND_REPLY: begin
           udp_length    <= 16'd16 + {6'd0, reply_count, 3'd0};
-          header_last   <= 6'd49;
+          header_before_last <= 6'd48;
           payload_bytes <= {1'b0, reply_count, 3'd0};
           needs_pad     <= reply_count == 7'd1;
           record_count  <= reply_count;
         end
         KIND_ARP: begin
           udp_length    <= '0;
-          header_last   <= 6'd41;
+          header_before_last <= 6'd40;
           payload_bytes <= '0;
           needs_pad     <= 1'b1;
         end
         default: begin
           udp_length    <= 16'd24 + 16'(group_bytes);
-          header_last   <= 6'd57;
+          header_before_last <= 6'd56;
           payload_bytes <= group_bytes;
           needs_pad     <= 1'b0;
           record_count  <= group_records;
         end
       endcase
     end
+    if (start)
+      no_payload <= start_kind == KIND_ARP;
     if (start && start_kind == KIND_ARP) begin
       arp_mac_copy <= arp_target_mac;
       arp_ip_copy  <= arp_target_ip;
@@ -273,15 +276,29 @@ module eth_tx
   logic [1:0]  lane;
   logic [GROUP_WORDS_W-1:0] word_address;
   logic        body_last;
+  logic        header_final;
+  logic        payload_final;
+  logic        pad_final;
+  logic        payload_word;
 
-  // Frames shorter than the minimum are padded to byte 59. The index wraps
-  // in a long payload, where only the payload count is used.
+  // The ends of the header, payload and padding are flagged a cycle ahead,
+  // to keep their compares off the phase and read paths. Frames shorter
+  // than the minimum are padded to byte 59. The index wraps in a long
+  // payload, where only the payload count is used.
   always_comb begin
     case (region)
-      REGION_HEADER:  body_last = index == header_last && payload_bytes == '0 && !needs_pad;
-      REGION_PAYLOAD: body_last = payload_left == 11'd1 && !needs_pad;
-      default:        body_last = index == 6'(MIN_FRAME - 1);
+      REGION_HEADER:  body_last = header_final && no_payload && !needs_pad;
+      REGION_PAYLOAD: body_last = payload_final && !needs_pad;
+      default:        body_last = pad_final;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    header_final <= phase == PHASE_BODY && index == header_before_last;
+    pad_final    <= phase == PHASE_BODY && index == 6'(MIN_FRAME - 2);
+    payload_word <= phase == PHASE_BODY &&
+                    ((region == REGION_HEADER && header_final && !no_payload) ||
+                     (region == REGION_PAYLOAD && lane == 2'd3 && !payload_final));
   end
 
   always_ff @(posedge clk) begin
@@ -292,19 +309,21 @@ module eth_tx
     end else begin
       case (region)
         REGION_HEADER:
-          if (index == header_last) begin
-            payload_left <= payload_bytes;
-            if (payload_bytes != '0)
+          if (header_final) begin
+            payload_left  <= payload_bytes;
+            payload_final <= payload_bytes == 11'd1;
+            if (!no_payload)
               region <= REGION_PAYLOAD;
             else
               region <= REGION_PAD;
           end
         REGION_PAYLOAD: begin
-          payload_left <= payload_left - 1'b1;
-          lane         <= lane + 1'b1;
+          payload_left  <= payload_left - 1'b1;
+          payload_final <= payload_left == 11'd2;
+          lane          <= lane + 1'b1;
           if (lane == 2'd3)
             word_address <= word_address + 1'b1;
-          if (payload_left == 11'd1)
+          if (payload_final)
             region <= REGION_PAD;
         end
         default: ;
@@ -422,7 +441,7 @@ module eth_tx
       logic [5:0] position;
       logic [1:0] position_lane;
       position      = {2'(q), index[3:0]};
-      position_lane = {position[1] ^ (position >= 6'd30), position[0]};
+      position_lane = {position[1] ^ (position[5] || position[4:1] == 4'b1111), position[0]};
       header_quarter[q] = 8'h00;
       case (position)
         6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
@@ -539,11 +558,9 @@ module eth_tx
   // ==========================================================================
   // Payload reads
   // ==========================================================================
-  logic        payload_word;
   logic        in_payload;
 
   assign in_payload         = phase == PHASE_BODY && region == REGION_PAYLOAD;
-  assign payload_word       = in_payload && lane == 2'd0;
   assign group_read_address = word_address;
   assign reply_read_enable  = (payload_word && is_reply) || slot_read;
   assign reply_read_address = slot_read ? {slot, 1'b1, 4'd0, slot_word} :
