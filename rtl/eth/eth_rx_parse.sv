@@ -194,10 +194,6 @@ module eth_rx_parse
       destination_ok <= 1'b1;
       port_ok        <= 1'b1;
       udp_length     <= '0;
-      ip_sum         <= '0;
-      ip_carry       <= 1'b0;
-      udp_sum        <= 16'h0011;
-      udp_carry      <= 1'b0;
       fill_valid     <= slot_free_valid;
       fill_slot      <= slot_free;
     end else if (byte_valid) begin
@@ -262,11 +258,6 @@ module eth_rx_parse
         payload_last   <= payload_left == 11'd2;
       end
 
-      if (add_ip)
-        {ip_carry, ip_sum} <= 17'(ip_sum) + 17'(pair) + 17'(ip_carry);
-      if (add_udp)
-        {udp_carry, udp_sum} <= 17'(udp_sum) + 17'(udp_term) + 17'(udp_carry);
-
       // request payload
       if (in_payload) begin
         if (payload_count != '1)
@@ -280,6 +271,31 @@ module eth_rx_parse
         if (payload_count[9:3] != '0 && payload_count[1:0] == 2'b11 && !word_address[7])
           word_address <= word_address + 1'b1;
       end
+    end
+  end
+
+  // The checksum terms are registered and added a cycle later, which the
+  // decision two cycles after the last byte leaves room for.
+  logic        ip_add_step;
+  logic        udp_add_step;
+  logic [15:0] ip_term_step;
+  logic [15:0] udp_term_step;
+
+  always_ff @(posedge clk) begin
+    ip_add_step   <= byte_valid && !frame_start && add_ip;
+    udp_add_step  <= byte_valid && !frame_start && add_udp;
+    ip_term_step  <= pair;
+    udp_term_step <= udp_term;
+    if (frame_start) begin
+      ip_sum    <= '0;
+      ip_carry  <= 1'b0;
+      udp_sum   <= 16'h0011;
+      udp_carry <= 1'b0;
+    end else begin
+      if (ip_add_step)
+        {ip_carry, ip_sum} <= 17'(ip_sum) + 17'(ip_term_step) + 17'(ip_carry);
+      if (udp_add_step)
+        {udp_carry, udp_sum} <= 17'(udp_sum) + 17'(udp_term_step) + 17'(udp_carry);
     end
   end
 
@@ -307,11 +323,27 @@ module eth_rx_parse
       meta_word_end = 1'b0;
   end
 
+  // The word ends are decoded into registers first and the write follows a
+  // cycle later, well before the commit.
+  logic        write_step;
+  logic        op_end_step;
+  logic        meta_end_step;
+  logic [2:0]  meta_word_step;
+  logic [6:0]  op_address_step;
+  logic [31:0] word_step;
+
   always_ff @(posedge clk) begin
-    slot_write_enable  <= byte_valid && fill_valid && (op_word_end || meta_word_end);
-    slot_write_address <= op_word_end ? {fill_slot, 1'b0, word_address[6:0]} :
-                                        {fill_slot, 1'b1, 4'd0, meta_word};
-    slot_write_data    <= {word_head, byte_data};
+    write_step      <= byte_valid && fill_valid;
+    op_end_step     <= op_word_end;
+    meta_end_step   <= meta_word_end;
+    meta_word_step  <= meta_word;
+    op_address_step <= word_address[6:0];
+    word_step       <= {word_head, byte_data};
+
+    slot_write_enable  <= write_step && (op_end_step || meta_end_step);
+    slot_write_address <= op_end_step ? {fill_slot, 1'b0, op_address_step} :
+                                        {fill_slot, 1'b1, 4'd0, meta_word_step};
+    slot_write_data    <= word_step;
   end
 
   // ==========================================================================

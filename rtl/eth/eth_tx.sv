@@ -411,12 +411,19 @@ module eth_tx
     endcase
   end
 
+  logic [15:0] checksum_term_step;
+  logic        checksum_add;
+
+  // Each term is registered and added a cycle later. Two folds follow, at
+  // the last preamble byte and the first header byte.
   always_ff @(posedge clk) begin
+    checksum_term_step <= checksum_term;
+    checksum_add       <= phase == PHASE_PREAMBLE && index < 6'd6;
     if (phase == PHASE_IDLE)
       checksum_sum <= '0;
-    else if (phase == PHASE_PREAMBLE && index < 6'd6)
-      checksum_sum <= checksum_sum + 20'(checksum_term);
-    else if (phase == PHASE_PREAMBLE)
+    else if (checksum_add)
+      checksum_sum <= checksum_sum + 20'(checksum_term_step);
+    else if (phase == PHASE_PREAMBLE || (phase == PHASE_BODY && index == 6'd0))
       checksum_sum <= 20'(checksum_sum[15:0]) + 20'(checksum_sum[19:16]);
   end
 
