@@ -167,6 +167,20 @@ module eth_requests
       reply_count[p] <= slot_count[{1'(p), offered}];
     end
 
+  // The master's start and finish reach the slot states a cycle late, so
+  // every slot transition starts from a register.
+  logic       started;
+  logic [1:0] started_slot;
+  logic       finished;
+  logic [1:0] finished_slot;
+
+  always_ff @(posedge clk) begin
+    started       <= start;
+    started_slot  <= order[1:0];
+    finished      <= finish;
+    finished_slot <= {master_port, master_slot};
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < 2; s++) begin
@@ -176,9 +190,9 @@ module eth_requests
           slot_state[p][s] <= SLOT_HELD;
         else if (push[p] && push_slot[p] == 1'(s))
           slot_state[p][s] <= SLOT_QUEUED;
-        else if (start && order[1] == 1'(p) && order[0] == 1'(s))
+        else if (started && started_slot == {1'(p), 1'(s)})
           slot_state[p][s] <= SLOT_EXECUTE;
-        else if (finish && master_port == 1'(p) && master_slot == 1'(s))
+        else if (finished && finished_slot == {1'(p), 1'(s)})
           slot_state[p][s] <= SLOT_REPLY;
         else if (reply_start[p] && reply_started_slot[p] == 1'(s))
           slot_state[p][s] <= SLOT_SEND;
@@ -212,11 +226,11 @@ module eth_requests
   // the count apart holds neither, so two held requests never wait on each
   // other.
   //
-  // The decision takes two registered steps. It cannot go stale, because
+  // The decision takes three registered steps. It cannot go stale, because
   // every frame that passed its FCS check before a held request did was
   // already seen when that request was committed, at least one minimum frame
-  // later. A port waits two cycles after a push, until its slot states show
-  // it.
+  // later. A port waits three cycles after a push, until the steps show its
+  // slot states after it.
   logic [PORTS-1:0]              clear;
   logic [PORTS-1:0]              oldest_held;
   logic [PORTS-1:0]              held_step;
@@ -227,6 +241,9 @@ module eth_requests
   logic [PORTS-1:0][STAMP_W-1:0] waiting_stamp_step;
   logic [PORTS-1:0]              pushed;
   logic [PORTS-1:0]              pushed_before;
+  logic [PORTS-1:0]              blocked;
+  logic [PORTS-1:0]              held_ready;
+  logic [PORTS-1:0]              oldest_ready;
 
   always_comb
     for (int p = 0; p < PORTS; p++) begin
@@ -246,24 +263,27 @@ module eth_requests
     waiting_stamp_step <= waiting_stamp;
   end
 
-  always_comb
+  always_ff @(posedge clk)
     for (int p = 0; p < PORTS; p++) begin
       int                 q;
       logic [STAMP_W-1:0] difference;
       q          = 1 - p;
       difference = held_stamp_step[p] - waiting_stamp_step[q];
-      clear[p]   = held_step[p] && !push[p] && !pushed[p] && !pushed_before[p];
-      if (known_step[q]) begin
-        if (!difference[STAMP_W-1] && (difference != '0 || q < p))
-          clear[p] = 1'b0;
-      end else if (pending_step[q]) begin
-        clear[p] = 1'b0;
-      end
+      if (known_step[q])
+        blocked[p] <= !difference[STAMP_W-1] && (difference != '0 || q < p);
+      else
+        blocked[p] <= pending_step[q];
+      held_ready[p]  <= held_step[p];
+      oldest_ready[p] <= oldest_step[p];
     end
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      clear[p] = held_ready[p] && !blocked[p] && !push[p] && !pushed[p] && !pushed_before[p];
 
   always_ff @(posedge clk) begin
     push          <= rst ? '0 : clear;
-    push_slot     <= oldest_step;
+    push_slot     <= oldest_ready;
     pushed        <= push;
     pushed_before <= pushed;
   end

@@ -368,16 +368,27 @@ module eth_rx_parse
   assign ip_sum_ok    = ip_sum  == {15'h7FFF, !ip_carry};
   assign udp_sum_ok   = udp_sum == {15'h7FFF, !udp_carry};
 
-  // Every field is final once the last byte is in, so the checks are taken a
-  // cycle before the decision.
+  // Every field is final once the last byte is in. The length compares are
+  // taken at the frame end and the checks a cycle later, the cycle before
+  // the decision, after the last checksum add.
+  logic length_ok;
+  logic udp_length_ok;
+  logic request_length_ok;
+
+  always_ff @(posedge clk)
+    if (frame_end) begin
+      length_ok         <= ip_total >= 16'd28 && 16'(index) >= ip_total + 16'd18;
+      udp_length_ok     <= udp_length == ip_total - 16'd20;
+      request_length_ok <= udp_length == 16'd16 + {5'd0, count, 3'd0};
+    end
+
   always_ff @(posedge clk)
     if (finish) begin
       ip_ok       <= frame_usable && own_ok && ether_type == TYPE_IPV4 && field14[15:8] == 8'h45 &&
-                     fragment_ok && protocol_ok && destination_ok && ip_sum_ok &&
-                     ip_total >= 16'd28 && 16'(index) >= ip_total + 16'd18;
-      udp_ok      <= port_ok && udp_length == ip_total - 16'd20 && (udp_checksum == '0 || udp_sum_ok);
+                     fragment_ok && protocol_ok && destination_ok && ip_sum_ok && length_ok;
+      udp_ok      <= port_ok && udp_length_ok && (udp_checksum == '0 || udp_sum_ok);
       well_formed <= magic == REQUEST_MAGIC && version == 8'd1 && count >= 8'd1 &&
-                     count <= 8'd64 && udp_length == 16'd16 + {5'd0, count, 3'd0};
+                     count <= 8'd64 && request_length_ok;
       is_pause    <= frame_usable && (own_ok || pause_group_ok) && ether_type == TYPE_CONTROL &&
                      field14 == 16'h0001 && long_pause;
       is_arp      <= frame_usable && (own_ok || broadcast_ok) && ether_type == TYPE_ARP &&
