@@ -270,8 +270,9 @@ module eth_rx_buffer
   // ==========================================================================
   // Read side
   // ==========================================================================
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     READ_IDLE,
+    READ_PRIME,
     READ_HEAD1,
     READ_LENGTH,
     READ_STAMP_HIGH,
@@ -285,6 +286,10 @@ module eth_rx_buffer
   logic                 early_start;
   logic                 early_valid;
   logic                 early_end;
+  logic                 step_start;
+  logic                 step_valid;
+  logic                 step_end;
+  logic [7:0]           read_word;
   logic [POINTER_W-1:0] read_pointer;
   logic [1:0]           head_flags;
   logic [2:0]           head_length;
@@ -295,6 +300,12 @@ module eth_rx_buffer
 
   assign read_address = read_pointer[RX_ADDR_W-1:0];
   assign length       = {head_length, length_low};
+
+  // The block RAM output drives one register and nothing else, because its
+  // clock-to-output delay leaves no room for routing to several loads. Every
+  // byte is therefore used two cycles after its address.
+  always_ff @(posedge clk)
+    read_word <= read_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -311,31 +322,34 @@ module eth_rx_buffer
         READ_IDLE:
           if (committed_at_sys != read_pointer) begin
             read_pointer <= read_pointer + 1'b1;
-            read_state   <= READ_HEAD1;
+            read_state   <= READ_PRIME;
           end
+        READ_PRIME: begin
+          read_pointer <= read_pointer + 1'b1;
+          read_state   <= READ_HEAD1;
+        end
         READ_HEAD1: begin
-          head_flags   <= read_data[7:6];
-          head_length  <= read_data[2:0];
+          head_flags   <= read_word[7:6];
+          head_length  <= read_word[2:0];
           read_pointer <= read_pointer + 1'b1;
           read_state   <= READ_LENGTH;
         end
         READ_LENGTH: begin
-          length_low   <= read_data;
+          length_low   <= read_word;
           read_pointer <= read_pointer + 1'b1;
           read_state   <= READ_STAMP_HIGH;
         end
         READ_STAMP_HIGH: begin
-          head_stamp[STAMP_W-1:8] <= read_data[STAMP_W-9:0];
-          read_pointer     <= read_pointer + 1'b1;
-          read_state       <= READ_STAMP_LOW;
+          head_stamp[STAMP_W-1:8] <= read_word[STAMP_W-9:0];
+          read_state              <= READ_STAMP_LOW;
         end
         READ_STAMP_LOW: begin
-          head_stamp[7:0] <= read_data;
+          head_stamp[7:0] <= read_word;
           read_state      <= READ_CHECK;
         end
         READ_CHECK: begin
-          early_start     <= 1'b1;
-          remaining       <= length;
+          early_start <= 1'b1;
+          remaining   <= length;
           if (length == '0)
             read_state <= READ_FINISH;
           else
@@ -357,19 +371,25 @@ module eth_rx_buffer
     end
   end
 
-  // The block RAM output is registered before the parser sees it.
+  // frame signals in step with the bytes
   always_ff @(posedge clk) begin
     if (rst) begin
+      step_start  <= 1'b0;
+      step_valid  <= 1'b0;
+      step_end    <= 1'b0;
       frame_start <= 1'b0;
       byte_valid  <= 1'b0;
       frame_end   <= 1'b0;
     end else begin
-      frame_start <= early_start;
-      byte_valid  <= early_valid;
-      frame_end   <= early_end;
+      step_start  <= early_start;
+      step_valid  <= early_valid;
+      step_end    <= early_end;
+      frame_start <= step_start;
+      byte_valid  <= step_valid;
+      frame_end   <= step_end;
     end
-    byte_data <= read_data;
-    if (early_start) begin
+    byte_data <= read_word;
+    if (step_start) begin
       frame_good      <= head_flags[1];
       frame_truncated <= head_flags[0];
       frame_stamp     <= head_stamp;

@@ -106,7 +106,7 @@ module eth_rx_parse
   // ==========================================================================
   logic [10:0] index;
   logic [5:0]  position;
-  logic        early;
+  logic        early;  // index below 64
   logic [15:0] udp_length;
   logic [10:0] payload_left;
   logic [9:0]  payload_count;
@@ -124,7 +124,6 @@ module eth_rx_parse
   assign payload_length = (udp_length[15:11] != '0) ? '1 :
                           (udp_length[10:0] < 11'd8) ? '0 : udp_length[10:0] - 11'd8;
   assign position   = index[5:0];
-  assign early      = index[10:6] == '0;
   assign pair       = {previous, byte_data};
   logic        payload_active;
 
@@ -179,6 +178,7 @@ module eth_rx_parse
   always_ff @(posedge clk) begin
     if (frame_start) begin
       index          <= '0;
+      early          <= 1'b1;
       payload_active <= 1'b0;
       payload_last   <= 1'b0;
       payload_count  <= '0;
@@ -199,6 +199,8 @@ module eth_rx_parse
     end else if (byte_valid) begin
       if (index != '1)
         index <= index + 1'b1;
+      if (position == 6'd63)
+        early <= 1'b0;
       previous  <= byte_data;
       word_head <= {word_head[15:0], byte_data};
 
