@@ -373,15 +373,27 @@ module eth_rx_parse
   // Every field is final once the last byte is in. The length compares are
   // taken at the frame end and the checks a cycle later, the cycle before
   // the decision, after the last checksum add.
-  logic length_ok;
-  logic udp_length_ok;
-  logic request_length_ok;
+  logic        length_ok;
+  logic        udp_length_ok;
+  logic        request_length_ok;
+  logic        ip_total_ok;
+  logic [15:0] ip_frame_length;
+  logic [15:0] ip_payload_length;
+  logic [15:0] request_length;
+
+  // lengths derived from header fields, which are final long before the end
+  always_ff @(posedge clk) begin
+    ip_total_ok       <= ip_total >= 16'd28;
+    ip_frame_length   <= ip_total + 16'd18;
+    ip_payload_length <= ip_total - 16'd20;
+    request_length    <= 16'd16 + {5'd0, count, 3'd0};
+  end
 
   always_ff @(posedge clk)
     if (frame_end) begin
-      length_ok         <= ip_total >= 16'd28 && 16'(index) >= ip_total + 16'd18;
-      udp_length_ok     <= udp_length == ip_total - 16'd20;
-      request_length_ok <= udp_length == 16'd16 + {5'd0, count, 3'd0};
+      length_ok         <= ip_total_ok && 16'(index) >= ip_frame_length;
+      udp_length_ok     <= udp_length == ip_payload_length;
+      request_length_ok <= udp_length == request_length;
     end
 
   always_ff @(posedge clk)

@@ -433,9 +433,9 @@ module eth_tx
   // Header bytes
   // ==========================================================================
   // A reply's addresses and tag come from the word read for them, at the
-  // lane given by the byte position. The byte is chosen in two steps, a
-  // quarter of the positions each first, to keep the select within a cycle.
-  logic [3:0][7:0] header_quarter;
+  // lane given by the byte position. The byte is chosen in two steps, an
+  // eighth of the positions each first, to keep the select within a cycle.
+  logic [7:0][7:0] header_eighth;
   logic       header_word;
   logic [1:0] header_lane;
   logic       slot_read;
@@ -444,83 +444,83 @@ module eth_tx
   assign header_lane = {index[1] ^ (index[5] || index[4:1] == 4'b1111), index[0]};
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
+    for (int q = 0; q < 8; q++) begin
       logic [5:0] position;
       logic [1:0] position_lane;
-      position      = {2'(q), index[3:0]};
+      position      = {3'(q), index[2:0]};
       position_lane = {position[1] ^ (position[5] || position[4:1] == 4'b1111), position[0]};
-      header_quarter[q] = 8'h00;
+      header_eighth[q] = 8'h00;
       case (position)
         6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
-          header_quarter[q] = mac_byte(is_arp ? arp_mac_copy : settings.dest_mac, position[2:0]);
-        6'd6:  header_quarter[q] = settings.own_mac[47:40];
-        6'd7:  header_quarter[q] = settings.own_mac[39:32];
-        6'd8:  header_quarter[q] = settings.own_mac[31:24];
-        6'd9:  header_quarter[q] = settings.own_mac[23:16];
-        6'd10: header_quarter[q] = settings.own_mac[15:8];
-        6'd11: header_quarter[q] = settings.own_mac[7:0];
-        6'd12: header_quarter[q] = 8'h08;
-        6'd13: header_quarter[q] = is_arp ? 8'h06 : 8'h00;
+          header_eighth[q] = mac_byte(is_arp ? arp_mac_copy : settings.dest_mac, position[2:0]);
+        6'd6:  header_eighth[q] = settings.own_mac[47:40];
+        6'd7:  header_eighth[q] = settings.own_mac[39:32];
+        6'd8:  header_eighth[q] = settings.own_mac[31:24];
+        6'd9:  header_eighth[q] = settings.own_mac[23:16];
+        6'd10: header_eighth[q] = settings.own_mac[15:8];
+        6'd11: header_eighth[q] = settings.own_mac[7:0];
+        6'd12: header_eighth[q] = 8'h08;
+        6'd13: header_eighth[q] = is_arp ? 8'h06 : 8'h00;
         default:
           if (is_arp) begin
             case (position)
-              6'd15: header_quarter[q] = 8'h01;
-              6'd16: header_quarter[q] = 8'h08;
-              6'd18: header_quarter[q] = 8'h06;
-              6'd19: header_quarter[q] = 8'h04;
-              6'd21: header_quarter[q] = 8'h02;
-              6'd22: header_quarter[q] = settings.own_mac[47:40];
-              6'd23: header_quarter[q] = settings.own_mac[39:32];
-              6'd24: header_quarter[q] = settings.own_mac[31:24];
-              6'd25: header_quarter[q] = settings.own_mac[23:16];
-              6'd26: header_quarter[q] = settings.own_mac[15:8];
-              6'd27: header_quarter[q] = settings.own_mac[7:0];
-              6'd28: header_quarter[q] = settings.own_ip[31:24];
-              6'd29: header_quarter[q] = settings.own_ip[23:16];
-              6'd30: header_quarter[q] = settings.own_ip[15:8];
-              6'd31: header_quarter[q] = settings.own_ip[7:0];
-              6'd32: header_quarter[q] = arp_mac_copy[47:40];
-              6'd33: header_quarter[q] = arp_mac_copy[39:32];
-              6'd34: header_quarter[q] = arp_mac_copy[31:24];
-              6'd35: header_quarter[q] = arp_mac_copy[23:16];
-              6'd36: header_quarter[q] = arp_mac_copy[15:8];
-              6'd37: header_quarter[q] = arp_mac_copy[7:0];
-              6'd38: header_quarter[q] = arp_ip_copy[31:24];
-              6'd39: header_quarter[q] = arp_ip_copy[23:16];
-              6'd40: header_quarter[q] = arp_ip_copy[15:8];
-              6'd41: header_quarter[q] = arp_ip_copy[7:0];
+              6'd15: header_eighth[q] = 8'h01;
+              6'd16: header_eighth[q] = 8'h08;
+              6'd18: header_eighth[q] = 8'h06;
+              6'd19: header_eighth[q] = 8'h04;
+              6'd21: header_eighth[q] = 8'h02;
+              6'd22: header_eighth[q] = settings.own_mac[47:40];
+              6'd23: header_eighth[q] = settings.own_mac[39:32];
+              6'd24: header_eighth[q] = settings.own_mac[31:24];
+              6'd25: header_eighth[q] = settings.own_mac[23:16];
+              6'd26: header_eighth[q] = settings.own_mac[15:8];
+              6'd27: header_eighth[q] = settings.own_mac[7:0];
+              6'd28: header_eighth[q] = settings.own_ip[31:24];
+              6'd29: header_eighth[q] = settings.own_ip[23:16];
+              6'd30: header_eighth[q] = settings.own_ip[15:8];
+              6'd31: header_eighth[q] = settings.own_ip[7:0];
+              6'd32: header_eighth[q] = arp_mac_copy[47:40];
+              6'd33: header_eighth[q] = arp_mac_copy[39:32];
+              6'd34: header_eighth[q] = arp_mac_copy[31:24];
+              6'd35: header_eighth[q] = arp_mac_copy[23:16];
+              6'd36: header_eighth[q] = arp_mac_copy[15:8];
+              6'd37: header_eighth[q] = arp_mac_copy[7:0];
+              6'd38: header_eighth[q] = arp_ip_copy[31:24];
+              6'd39: header_eighth[q] = arp_ip_copy[23:16];
+              6'd40: header_eighth[q] = arp_ip_copy[15:8];
+              6'd41: header_eighth[q] = arp_ip_copy[7:0];
               default: ;
             endcase
           end else begin
             case (position)
-              6'd14: header_quarter[q] = 8'h45;
-              6'd16: header_quarter[q] = ip_total[15:8];
-              6'd17: header_quarter[q] = ip_total[7:0];
-              6'd20: header_quarter[q] = 8'h40;
-              6'd22: header_quarter[q] = 8'h40;
-              6'd23: header_quarter[q] = 8'h11;
-              6'd24: header_quarter[q] = checksum[15:8];
-              6'd25: header_quarter[q] = checksum[7:0];
-              6'd26: header_quarter[q] = settings.own_ip[31:24];
-              6'd27: header_quarter[q] = settings.own_ip[23:16];
-              6'd28: header_quarter[q] = settings.own_ip[15:8];
-              6'd29: header_quarter[q] = settings.own_ip[7:0];
+              6'd14: header_eighth[q] = 8'h45;
+              6'd16: header_eighth[q] = ip_total[15:8];
+              6'd17: header_eighth[q] = ip_total[7:0];
+              6'd20: header_eighth[q] = 8'h40;
+              6'd22: header_eighth[q] = 8'h40;
+              6'd23: header_eighth[q] = 8'h11;
+              6'd24: header_eighth[q] = checksum[15:8];
+              6'd25: header_eighth[q] = checksum[7:0];
+              6'd26: header_eighth[q] = settings.own_ip[31:24];
+              6'd27: header_eighth[q] = settings.own_ip[23:16];
+              6'd28: header_eighth[q] = settings.own_ip[15:8];
+              6'd29: header_eighth[q] = settings.own_ip[7:0];
               6'd30, 6'd31, 6'd32, 6'd33:
-                header_quarter[q] = word_byte(settings.dest_ip, position_lane);
-              6'd34: header_quarter[q] = is_reply ? settings.register_port[15:8] : settings.data_port[15:8];
-              6'd35: header_quarter[q] = is_reply ? settings.register_port[7:0]  : settings.data_port[7:0];
-              6'd36: header_quarter[q] = settings.dest_port[15:8];
-              6'd37: header_quarter[q] = settings.dest_port[7:0];
-              6'd38: header_quarter[q] = udp_length[15:8];
-              6'd39: header_quarter[q] = udp_length[7:0];
-              6'd42: header_quarter[q] = is_reply ? REQUEST_MAGIC[15:8] : DATA_MAGIC[15:8];
-              6'd43: header_quarter[q] = is_reply ? REQUEST_MAGIC[7:0]  : DATA_MAGIC[7:0];
-              6'd44: header_quarter[q] = 8'h01;
-              6'd45: header_quarter[q] = is_reply ? {1'b0, record_count} : PORT_NUMBER;
+                header_eighth[q] = word_byte(settings.dest_ip, position_lane);
+              6'd34: header_eighth[q] = is_reply ? settings.register_port[15:8] : settings.data_port[15:8];
+              6'd35: header_eighth[q] = is_reply ? settings.register_port[7:0]  : settings.data_port[7:0];
+              6'd36: header_eighth[q] = settings.dest_port[15:8];
+              6'd37: header_eighth[q] = settings.dest_port[7:0];
+              6'd38: header_eighth[q] = udp_length[15:8];
+              6'd39: header_eighth[q] = udp_length[7:0];
+              6'd42: header_eighth[q] = is_reply ? REQUEST_MAGIC[15:8] : DATA_MAGIC[15:8];
+              6'd43: header_eighth[q] = is_reply ? REQUEST_MAGIC[7:0]  : DATA_MAGIC[7:0];
+              6'd44: header_eighth[q] = 8'h01;
+              6'd45: header_eighth[q] = is_reply ? {1'b0, record_count} : PORT_NUMBER;
               6'd46, 6'd47, 6'd48, 6'd49:
-                header_quarter[q] = word_byte(half_sequence[send_half], position_lane);
-              6'd51: header_quarter[q] = {1'b0, record_count};
-              6'd53: header_quarter[q] = {7'd0, half_marker[send_half]};
+                header_eighth[q] = word_byte(half_sequence[send_half], position_lane);
+              6'd51: header_eighth[q] = {1'b0, record_count};
+              6'd53: header_eighth[q] = {7'd0, half_marker[send_half]};
               default: ;
             endcase
           end
@@ -601,8 +601,8 @@ module eth_tx
   logic        early_word;
   logic        early_read;
   logic        early_sfd;
-  logic [3:0][7:0] early_quarter;
-  logic [1:0]  early_half;
+  logic [7:0][7:0] early_eighth;
+  logic [2:0]  early_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -618,14 +618,14 @@ module eth_tx
     early_word      <= payload_word;
     early_read      <= slot_read;
     early_sfd       <= index == 6'd7;
-    early_quarter   <= header_quarter;
-    early_half      <= index[5:4];
+    early_eighth    <= header_eighth;
+    early_high      <= index[5:3];
     early_lane      <= in_payload ? lane : (phase == PHASE_BODY) ? header_lane : index[1:0];
     stage_header    <= early_header;
     stage_from_word <= early_from_word;
     stage_payload   <= early_payload;
     stage_sfd       <= early_sfd;
-    stage_byte      <= early_quarter[early_half];
+    stage_byte      <= early_eighth[early_high];
     stage_lane      <= early_lane;
     if (early_word)
       group_hold <= group_read_data;

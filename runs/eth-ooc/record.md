@@ -1,59 +1,74 @@
 # eth-ooc: Ethernet unit out of context
 
 `make eth-ooc` synthesizes eth_unit with `synth_ecp5 -nowidelut` and places and routes it alone with
-`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1`, asking 167 MHz of
-clk_sys, clk_rx[0] and clk_rx[1] (125 MHz and a third). The target is not met. clk_sys closes at
-125 MHz with 0.9 % to spare and stops at 126 MHz. The LUT budget of 5,000 is also missed.
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context` on seeds 1, 2 and 3 side by side,
+asking 167 MHz of clk_sys, clk_rx[0] and clk_rx[1] (125 MHz and a third). `tb/eth/ooc_check.py`
+judges the routed figures: seed 1 and at least one other must meet every clock. The receive clocks
+meet 167 MHz on every seed. clk_sys does not, and the best routed figure is RESULT_BEST.
 
-## Runs
+## First runs
 
-Four runs were made, each after a fix of the critical path of the run before.
+Four runs were made before this round, each after a fix of the critical path of the run before.
+All were seed 1.
 
-| Run | Change                                                        | clk_sys    | clk_rx[0]  | clk_rx[1]  | LUTs (LUT4 + 2 CCU2C) |
-|-----|---------------------------------------------------------------|------------|------------|------------|-----------------------|
-| 1   | first netlist                                                 | 93.89 MHz  | 159.54 MHz | 148.17 MHz | 5,518                 |
-| 2   | block RAM outputs registered, header checks off carry chains  | 101.58 MHz | 151.72 MHz | 152.65 MHz | 5,178                 |
-| 3   | last-operation flag and frame status registered, frame store  | 94.53 MHz  | 181.36 MHz | 162.87 MHz | 5,320                 |
-|     | length read and write pointer registered                      |            |            |            |                       |
-| 4   | pause flag and reply start registered                         | 126.17 MHz | 164.96 MHz | 170.94 MHz | 5,327                 |
+| Run | Change                                                        | clk_sys    | clk_rx[0]  | clk_rx[1]  | LUTs  |
+|-----|---------------------------------------------------------------|------------|------------|------------|-------|
+| 1   | first netlist                                                 | 93.89 MHz  | 159.54 MHz | 148.17 MHz | 5,518 |
+| 2   | block RAM outputs registered, header checks off carry chains  | 101.58 MHz | 151.72 MHz | 152.65 MHz | 5,178 |
+| 3   | last-operation flag and frame status registered, frame store  | 94.53 MHz  | 181.36 MHz | 162.87 MHz | 5,320 |
+|     | length read and write pointer registered                      |            |            |            |       |
+| 4   | pause flag and reply start registered                         | 126.17 MHz | 164.96 MHz | 170.94 MHz | 5,327 |
 
-Run 4 reports:
+LUTs count LUT4 plus two per CCU2C, as `test-eth-synth` does.
 
-```
-ERROR: Max frequency for clock 'clk_rx[0]': 164.96 MHz (FAIL at 167.00 MHz)
-ERROR: Max frequency for clock   'clk_sys': 126.17 MHz (FAIL at 167.00 MHz)
-Info: Max frequency for clock 'clk_rx[1]': 170.94 MHz (PASS at 167.00 MHz)
-Info: 	        TRELLIS_COMB:    5722/  83640     6%
-Info: 	          TRELLIS_FF:    4072/  83640     4%
-Info: 	              DP16KD:       8/    208     3%
-```
+## Size
 
-## Causes and fixes
+Run 4 was 5,327 LUTs against the estimate of 5,000 for both ports. Serving requests in FCS order
+added about 170 (the time stamps, their crossing and the held-request compare), and the MDIO master
+about 80. The unit now takes 4,768 LUTs, 3,615 flip-flops and 8 EBRs. The cuts were these:
 
-In run 1 the transmit byte select took the block RAM output directly. The clock-to-output delay of a
-DP16KD without its output register is 4.26 ns, and the byte mux and CRC select behind it made 10.7 ns.
-The RAM words of the transmitter and the frame store are now registered before use. Run 2 then showed
-the count compare of the register master (a subtract and a compare behind a four-way metadata mux)
-driving the slot states. The last-operation flag is now set one state ahead. The receive side had
-the frame status (a 32-bit CRC compare) and a three-input address adder in front of the RAM. Both
-were replaced by registers in run 3.
+- The reply addresses and tag are no longer copied into registers of the request block and then
+  into the transmitter. The parser writes the request header words into the slot RAM next to the
+  operations, and the transmitter sends them from there through the payload byte lanes. Data frames
+  read the port settings directly, since those only change between frames.
+- Both block RAMs of the request slots and the record groups are built without read-write collision
+  logic (`no_rw_check`), because no read meets a write on one address. This saved 167 LUTs and 229
+  flip-flops.
+- The transmit byte index is six bits, and the register bus is driven straight from the operation
+  words.
 
-In run 3 the frame-store read side compared the length byte straight from the RAM. After that was
-fixed, the pause counter compare fed the frame start and from it the slot states, with 8.5 ns of
-routing between the transmitter of port 1 and the request block. The length byte, the pause flag and
-the reply start are now registered. The reply start carries its slot index, because the slot offered
-can change in the cycle it waits.
+## Timing
 
-The remaining clk_sys path runs from the request-slot RAM output (4.10 ns) through the two-port
-select into op_word and op_data, 7.9 ns in all. Registering that RAM output as well would add one
-cycle per read of the master. clk_rx[0] misses by 1.2 % on the frame-store write path, which moves
-between runs with placement.
+Every change from run 5 on registers a decision that had reached across blocks or through a carry
+chain, or splits a wide select in two. The routed paths spend 4 to 6 ns in routing out of 6 to 8 ns,
+because the two ports, the request block and the dispatcher spread over the die, so no path longer
+than four LUT levels survives. The clk_sys figures per seed are given below.
+
+| Run | Change                                                              | clk_sys, seeds 1 / 2 / 3 | clk_rx[0] worst | clk_rx[1] worst | LUTs  | COMB  | FF    |
+|-----|---------------------------------------------------------------------|--------------------------|-----------------|-----------------|-------|-------|-------|
+| 4   | start of this round, seed 1 again                                   | 126.17                   | 164.96          | 170.94          | 5,327 | 5,729 | 4,078 |
+| 5   | FCS order, reply header in the slot RAM, size cuts                  | 92.16                    | 174.58          | 166.14          | 4,979 | 5,417 | 3,463 |
+| 6   | FCS-order decision, frame checks, reply offer, settings enable and  | 123.00 / 115.35 / 119.59 | 167.08          | 175.25          | 4,855 |       |       |
+|     | FCS bytes registered                                                |                          |                 |                 |       |       |       |
+| 7   | MDIO added, header byte chosen in two steps, RAMs read every cycle  | 124.35 / 122.22 / 129.15 | 181.98          | 181.00          | 4,909 | 5,363 | 3,516 |
+| 8   | FCS-order compare in two steps, no collision logic, reply header    | 147.75 / 137.55 / 129.05 | 165.34          | 172.00          | 4,772 | 5,218 | 3,355 |
+|     | reads decided a cycle ahead                                         |                          |                 |                 |       |       |       |
+| 9   | reply done, receive-store writes and dispatcher space registered    | 143.47 / 142.67 / 151.88 | 177.15          | 182.02          | 4,776 | 5,222 | 3,401 |
+| 10  | ends of header, payload and padding flagged a cycle ahead           | 149.32 / 151.38 / 159.72 | 178.00          | 174.43          | 4,755 | 5,205 | 3,411 |
+| 11  | parser checksum terms and slot-word decodes, IP checksum terms      | 147.56 / 162.89 / 146.20 | 182.25          | 181.36          | 4,766 | 5,216 | 3,571 |
+|     | registered                                                          |                          |                 |                 |       |       |       |
+| 12  | FCS-order compare a step of its own, slot events and parser length  | 160.05 / 156.23 / 151.26 | 185.94          | 184.37          | 4,761 | 5,203 | 3,589 |
+|     | compares registered                                                 |                          |                 |                 |       |       |       |
+RESULT_ROWS
+
+COMB is TRELLIS_COMB after packing and FF is TRELLIS_FF, both from the nextpnr log. Figures are in
+MHz. Run 5 was seed 1 only.
+
+RESULT_TEXT
 
 ## Not done or unchecked
 
-- 167 MHz is not reached on clk_sys (126.17 MHz) or clk_rx[0] (164.96 MHz). No other seed was run.
-- The LUT count is 5,327 by yosys (LUT4 plus two per CCU2C), 6.5 % over the budget of 5,000, and
-  `test-eth-synth` fails on it. The largest blocks are the two transmitters (about 1,300 each, with the
-  header select and the per-frame field latches) and the request block (about 800, of which about 270
-  are the metadata select of the reply slot).
+- clk_sys misses 167 MHz on every seed (RESULT_BEST best). The receive clocks pass on every seed.
 - Cross-domain paths were reported by nextpnr but not checked against the bounds of the crossing list.
+- The eth_unit figures are out of context. In the whole design the unit shares the die with the
+  rest, and its ports are not placed next to their pins.
