@@ -175,8 +175,10 @@ low), and it runs only during a management frame. eth<p>_mdio is driven
 Read data are sampled 8 ns before the next rising edge, against the 300 ns
 from the rising edge in which the PHY drives them. The line must be pulled
 up on the board, because it is released between frames and during the
-turnaround and data of a read. eth<p>_rst_n is low while PLL B is unlocked, for
-10 ms after it locks, and while PORT_CONTROL bit 1 is set.
+turnaround and data of a read.
+
+eth<p>_rst_n is low while PLL B is unlocked, for 10 ms after it locks, and
+while PORT_CONTROL bit 1 is set.
 
 3 Register Behaviour
 ====================
@@ -343,7 +345,7 @@ clk_sys               No frame starts on either port. A frame being sent   A req
                       ends with a bad FCS. SDRAM commands stop with        clk_sys cycle after the release is executed and
                       sdram_cke high and NOP, and the SDRAM is set up      answered with reset values. Data packets resume
                       again after the reset. ctl_sel_n and eth<p>_mdc      with sequence 0 once DATA_ENABLE is set again.
-                      stop high and low respectively, and eth<p>_mdio     An MDIO write in the first cycle after the
+                      stop high and low respectively, and eth<p>_mdio      An MDIO write in the first cycle after the
                       is released.                                         release starts its frame.
 clk_rx0, clk_rx1      Frames received on that port are ignored. Its        A frame whose preamble starts after the release
                       transmit side keeps running.                         is received whole.

@@ -518,7 +518,7 @@ passed the FCS check (interface, Section 5). A free-running 12-bit count of
 clk_sys cycles is passed to each receive clock as a Gray code through a
 two-flop synchronizer. When the last FCS byte of a frame arrives, the count
 seen there is stored with the frame in the receive store, so each frame
-carries the clk_sys cycle of its check, at most four cycles old. A request
+carries the clk_sys cycle of its check, about five cycles old. A request
 that has been parsed is held until the other port has no frame with an
 earlier count that is still undecided. A frame whose count is not yet known
 on the clk_sys side, because it is still being opened, holds the other port

@@ -600,6 +600,7 @@ module eth_tx
   logic        early_payload;
   logic        early_word;
   logic        early_read;
+  logic        stage_fresh;
   logic        early_sfd;
   logic [7:0][7:0] early_eighth;
   logic [2:0]  early_high;
@@ -629,11 +630,14 @@ module eth_tx
     stage_lane      <= early_lane;
     if (early_word)
       group_hold <= group_read_data;
-    if (early_word || early_read)
+    stage_fresh <= early_word || early_read;
+    if (stage_fresh)
       reply_hold <= reply_read_data;
   end
 
-  assign word = (kind == KIND_REPLY) ? reply_hold : group_hold;
+  // A slot word arrives two cycles after its read, in time for its first
+  // byte, and is held for the rest.
+  assign word = (kind != KIND_REPLY) ? group_hold : stage_fresh ? reply_read_data : reply_hold;
 
   always_comb begin
     next_byte = 8'h00;
