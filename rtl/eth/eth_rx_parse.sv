@@ -106,7 +106,7 @@ module eth_rx_parse
   // ==========================================================================
   logic [10:0] index;
   logic [5:0]  position;
-  logic        early;
+  logic        early;  // index below 64
   logic [15:0] udp_length;
   logic [10:0] payload_left;
   logic [9:0]  payload_count;
@@ -124,7 +124,6 @@ module eth_rx_parse
   assign payload_length = (udp_length[15:11] != '0) ? '1 :
                           (udp_length[10:0] < 11'd8) ? '0 : udp_length[10:0] - 11'd8;
   assign position   = index[5:0];
-  assign early      = index[10:6] == '0;
   assign pair       = {previous, byte_data};
   logic        payload_active;
 
@@ -179,6 +178,7 @@ module eth_rx_parse
   always_ff @(posedge clk) begin
     if (frame_start) begin
       index          <= '0;
+      early          <= 1'b1;
       payload_active <= 1'b0;
       payload_last   <= 1'b0;
       payload_count  <= '0;
@@ -194,15 +194,13 @@ module eth_rx_parse
       destination_ok <= 1'b1;
       port_ok        <= 1'b1;
       udp_length     <= '0;
-      ip_sum         <= '0;
-      ip_carry       <= 1'b0;
-      udp_sum        <= 16'h0011;
-      udp_carry      <= 1'b0;
       fill_valid     <= slot_free_valid;
       fill_slot      <= slot_free;
     end else if (byte_valid) begin
       if (index != '1)
         index <= index + 1'b1;
+      if (position == 6'd63)
+        early <= 1'b0;
       previous  <= byte_data;
       word_head <= {word_head[15:0], byte_data};
 
@@ -262,11 +260,6 @@ module eth_rx_parse
         payload_last   <= payload_left == 11'd2;
       end
 
-      if (add_ip)
-        {ip_carry, ip_sum} <= 17'(ip_sum) + 17'(pair) + 17'(ip_carry);
-      if (add_udp)
-        {udp_carry, udp_sum} <= 17'(udp_sum) + 17'(udp_term) + 17'(udp_carry);
-
       // request payload
       if (in_payload) begin
         if (payload_count != '1)
@@ -280,6 +273,31 @@ module eth_rx_parse
         if (payload_count[9:3] != '0 && payload_count[1:0] == 2'b11 && !word_address[7])
           word_address <= word_address + 1'b1;
       end
+    end
+  end
+
+  // The checksum terms are registered and added a cycle later, which the
+  // decision two cycles after the last byte leaves room for.
+  logic        ip_add_step;
+  logic        udp_add_step;
+  logic [15:0] ip_term_step;
+  logic [15:0] udp_term_step;
+
+  always_ff @(posedge clk) begin
+    ip_add_step   <= byte_valid && !frame_start && add_ip;
+    udp_add_step  <= byte_valid && !frame_start && add_udp;
+    ip_term_step  <= pair;
+    udp_term_step <= udp_term;
+    if (frame_start) begin
+      ip_sum    <= '0;
+      ip_carry  <= 1'b0;
+      udp_sum   <= 16'h0011;
+      udp_carry <= 1'b0;
+    end else begin
+      if (ip_add_step)
+        {ip_carry, ip_sum} <= 17'(ip_sum) + 17'(ip_term_step) + 17'(ip_carry);
+      if (udp_add_step)
+        {udp_carry, udp_sum} <= 17'(udp_sum) + 17'(udp_term_step) + 17'(udp_carry);
     end
   end
 
@@ -307,11 +325,27 @@ module eth_rx_parse
       meta_word_end = 1'b0;
   end
 
+  // The word ends are decoded into registers first and the write follows a
+  // cycle later, well before the commit.
+  logic        write_step;
+  logic        op_end_step;
+  logic        meta_end_step;
+  logic [2:0]  meta_word_step;
+  logic [6:0]  op_address_step;
+  logic [31:0] word_step;
+
   always_ff @(posedge clk) begin
-    slot_write_enable  <= byte_valid && fill_valid && (op_word_end || meta_word_end);
-    slot_write_address <= op_word_end ? {fill_slot, 1'b0, word_address[6:0]} :
-                                        {fill_slot, 1'b1, 4'd0, meta_word};
-    slot_write_data    <= {word_head, byte_data};
+    write_step      <= byte_valid && fill_valid;
+    op_end_step     <= op_word_end;
+    meta_end_step   <= meta_word_end;
+    meta_word_step  <= meta_word;
+    op_address_step <= word_address[6:0];
+    word_step       <= {word_head, byte_data};
+
+    slot_write_enable  <= write_step && (op_end_step || meta_end_step);
+    slot_write_address <= op_end_step ? {fill_slot, 1'b0, op_address_step} :
+                                        {fill_slot, 1'b1, 4'd0, meta_word_step};
+    slot_write_data    <= word_step;
   end
 
   // ==========================================================================
@@ -336,16 +370,39 @@ module eth_rx_parse
   assign ip_sum_ok    = ip_sum  == {15'h7FFF, !ip_carry};
   assign udp_sum_ok   = udp_sum == {15'h7FFF, !udp_carry};
 
-  // Every field is final once the last byte is in, so the checks are taken a
-  // cycle before the decision.
+  // Every field is final once the last byte is in. The length compares are
+  // taken at the frame end and the checks a cycle later, the cycle before
+  // the decision, after the last checksum add.
+  logic        length_ok;
+  logic        udp_length_ok;
+  logic        request_length_ok;
+  logic        ip_total_ok;
+  logic [15:0] ip_frame_length;
+  logic [15:0] ip_payload_length;
+  logic [15:0] request_length;
+
+  // lengths derived from header fields, which are final long before the end
+  always_ff @(posedge clk) begin
+    ip_total_ok       <= ip_total >= 16'd28;
+    ip_frame_length   <= ip_total + 16'd18;
+    ip_payload_length <= ip_total - 16'd20;
+    request_length    <= 16'd16 + {5'd0, count, 3'd0};
+  end
+
+  always_ff @(posedge clk)
+    if (frame_end) begin
+      length_ok         <= ip_total_ok && 16'(index) >= ip_frame_length;
+      udp_length_ok     <= udp_length == ip_payload_length;
+      request_length_ok <= udp_length == request_length;
+    end
+
   always_ff @(posedge clk)
     if (finish) begin
       ip_ok       <= frame_usable && own_ok && ether_type == TYPE_IPV4 && field14[15:8] == 8'h45 &&
-                     fragment_ok && protocol_ok && destination_ok && ip_sum_ok &&
-                     ip_total >= 16'd28 && 16'(index) >= ip_total + 16'd18;
-      udp_ok      <= port_ok && udp_length == ip_total - 16'd20 && (udp_checksum == '0 || udp_sum_ok);
+                     fragment_ok && protocol_ok && destination_ok && ip_sum_ok && length_ok;
+      udp_ok      <= port_ok && udp_length_ok && (udp_checksum == '0 || udp_sum_ok);
       well_formed <= magic == REQUEST_MAGIC && version == 8'd1 && count >= 8'd1 &&
-                     count <= 8'd64 && udp_length == 16'd16 + {5'd0, count, 3'd0};
+                     count <= 8'd64 && request_length_ok;
       is_pause    <= frame_usable && (own_ok || pause_group_ok) && ether_type == TYPE_CONTROL &&
                      field14 == 16'h0001 && long_pause;
       is_arp      <= frame_usable && (own_ok || broadcast_ok) && ether_type == TYPE_ARP &&

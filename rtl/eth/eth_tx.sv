@@ -183,7 +183,8 @@ module eth_tx
   logic [31:0] arp_ip_copy;
   logic [15:0] udp_length;
   logic [15:0] ip_total;
-  logic [5:0]  header_last;
+  logic [5:0]  header_before_last;
+  logic        no_payload;
   logic [10:0] payload_bytes;
   logic        needs_pad;
   logic [6:0]  group_records;
@@ -228,26 +229,28 @@ module eth_tx
       case (start_kind)
         KIND_REPLY: begin
           udp_length    <= 16'd16 + {6'd0, reply_count, 3'd0};
-          header_last   <= 6'd49;
+          header_before_last <= 6'd48;
           payload_bytes <= {1'b0, reply_count, 3'd0};
           needs_pad     <= reply_count == 7'd1;
           record_count  <= reply_count;
         end
         KIND_ARP: begin
           udp_length    <= '0;
-          header_last   <= 6'd41;
+          header_before_last <= 6'd40;
           payload_bytes <= '0;
           needs_pad     <= 1'b1;
         end
         default: begin
           udp_length    <= 16'd24 + 16'(group_bytes);
-          header_last   <= 6'd57;
+          header_before_last <= 6'd56;
           payload_bytes <= group_bytes;
           needs_pad     <= 1'b0;
           record_count  <= group_records;
         end
       endcase
     end
+    if (start)
+      no_payload <= start_kind == KIND_ARP;
     if (start && start_kind == KIND_ARP) begin
       arp_mac_copy <= arp_target_mac;
       arp_ip_copy  <= arp_target_ip;
@@ -273,15 +276,29 @@ module eth_tx
   logic [1:0]  lane;
   logic [GROUP_WORDS_W-1:0] word_address;
   logic        body_last;
+  logic        header_final;
+  logic        payload_final;
+  logic        pad_final;
+  logic        payload_word;
 
-  // Frames shorter than the minimum are padded to byte 59. The index wraps
-  // in a long payload, where only the payload count is used.
+  // The ends of the header, payload and padding are flagged a cycle ahead,
+  // to keep their compares off the phase and read paths. Frames shorter
+  // than the minimum are padded to byte 59. The index wraps in a long
+  // payload, where only the payload count is used.
   always_comb begin
     case (region)
-      REGION_HEADER:  body_last = index == header_last && payload_bytes == '0 && !needs_pad;
-      REGION_PAYLOAD: body_last = payload_left == 11'd1 && !needs_pad;
-      default:        body_last = index == 6'(MIN_FRAME - 1);
+      REGION_HEADER:  body_last = header_final && no_payload && !needs_pad;
+      REGION_PAYLOAD: body_last = payload_final && !needs_pad;
+      default:        body_last = pad_final;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    header_final <= phase == PHASE_BODY && index == header_before_last;
+    pad_final    <= phase == PHASE_BODY && index == 6'(MIN_FRAME - 2);
+    payload_word <= phase == PHASE_BODY &&
+                    ((region == REGION_HEADER && header_final && !no_payload) ||
+                     (region == REGION_PAYLOAD && lane == 2'd3 && !payload_final));
   end
 
   always_ff @(posedge clk) begin
@@ -292,19 +309,21 @@ module eth_tx
     end else begin
       case (region)
         REGION_HEADER:
-          if (index == header_last) begin
-            payload_left <= payload_bytes;
-            if (payload_bytes != '0)
+          if (header_final) begin
+            payload_left  <= payload_bytes;
+            payload_final <= payload_bytes == 11'd1;
+            if (!no_payload)
               region <= REGION_PAYLOAD;
             else
               region <= REGION_PAD;
           end
         REGION_PAYLOAD: begin
-          payload_left <= payload_left - 1'b1;
-          lane         <= lane + 1'b1;
+          payload_left  <= payload_left - 1'b1;
+          payload_final <= payload_left == 11'd2;
+          lane          <= lane + 1'b1;
           if (lane == 2'd3)
             word_address <= word_address + 1'b1;
-          if (payload_left == 11'd1)
+          if (payload_final)
             region <= REGION_PAD;
         end
         default: ;
@@ -355,8 +374,10 @@ module eth_tx
 
   assign done          = phase == PHASE_GAP && index == 6'(GAP_BYTES - 2);
   assign group_release = done && kind == KIND_DATA;
-  assign reply_done    = done && kind == KIND_REPLY;
   assign active        = phase != PHASE_IDLE;
+
+  always_ff @(posedge clk)
+    reply_done <= !rst && done && kind == KIND_REPLY;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -390,12 +411,19 @@ module eth_tx
     endcase
   end
 
+  logic [15:0] checksum_term_step;
+  logic        checksum_add;
+
+  // Each term is registered and added a cycle later. Two folds follow, at
+  // the last preamble byte and the first header byte.
   always_ff @(posedge clk) begin
+    checksum_term_step <= checksum_term;
+    checksum_add       <= phase == PHASE_PREAMBLE && index < 6'd6;
     if (phase == PHASE_IDLE)
       checksum_sum <= '0;
-    else if (phase == PHASE_PREAMBLE && index < 6'd6)
-      checksum_sum <= checksum_sum + 20'(checksum_term);
-    else if (phase == PHASE_PREAMBLE)
+    else if (checksum_add)
+      checksum_sum <= checksum_sum + 20'(checksum_term_step);
+    else if (phase == PHASE_PREAMBLE || (phase == PHASE_BODY && index == 6'd0))
       checksum_sum <= 20'(checksum_sum[15:0]) + 20'(checksum_sum[19:16]);
   end
 
@@ -405,9 +433,9 @@ module eth_tx
   // Header bytes
   // ==========================================================================
   // A reply's addresses and tag come from the word read for them, at the
-  // lane given by the byte position. The byte is chosen in two steps, a
-  // quarter of the positions each first, to keep the select within a cycle.
-  logic [3:0][7:0] header_quarter;
+  // lane given by the byte position. The byte is chosen in two steps, an
+  // eighth of the positions each first, to keep the select within a cycle.
+  logic [7:0][7:0] header_eighth;
   logic       header_word;
   logic [1:0] header_lane;
   logic       slot_read;
@@ -416,83 +444,83 @@ module eth_tx
   assign header_lane = {index[1] ^ (index[5] || index[4:1] == 4'b1111), index[0]};
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
+    for (int q = 0; q < 8; q++) begin
       logic [5:0] position;
       logic [1:0] position_lane;
-      position      = {2'(q), index[3:0]};
-      position_lane = {position[1] ^ (position >= 6'd30), position[0]};
-      header_quarter[q] = 8'h00;
+      position      = {3'(q), index[2:0]};
+      position_lane = {position[1] ^ (position[5] || position[4:1] == 4'b1111), position[0]};
+      header_eighth[q] = 8'h00;
       case (position)
         6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
-          header_quarter[q] = mac_byte(is_arp ? arp_mac_copy : settings.dest_mac, position[2:0]);
-        6'd6:  header_quarter[q] = settings.own_mac[47:40];
-        6'd7:  header_quarter[q] = settings.own_mac[39:32];
-        6'd8:  header_quarter[q] = settings.own_mac[31:24];
-        6'd9:  header_quarter[q] = settings.own_mac[23:16];
-        6'd10: header_quarter[q] = settings.own_mac[15:8];
-        6'd11: header_quarter[q] = settings.own_mac[7:0];
-        6'd12: header_quarter[q] = 8'h08;
-        6'd13: header_quarter[q] = is_arp ? 8'h06 : 8'h00;
+          header_eighth[q] = mac_byte(is_arp ? arp_mac_copy : settings.dest_mac, position[2:0]);
+        6'd6:  header_eighth[q] = settings.own_mac[47:40];
+        6'd7:  header_eighth[q] = settings.own_mac[39:32];
+        6'd8:  header_eighth[q] = settings.own_mac[31:24];
+        6'd9:  header_eighth[q] = settings.own_mac[23:16];
+        6'd10: header_eighth[q] = settings.own_mac[15:8];
+        6'd11: header_eighth[q] = settings.own_mac[7:0];
+        6'd12: header_eighth[q] = 8'h08;
+        6'd13: header_eighth[q] = is_arp ? 8'h06 : 8'h00;
         default:
           if (is_arp) begin
             case (position)
-              6'd15: header_quarter[q] = 8'h01;
-              6'd16: header_quarter[q] = 8'h08;
-              6'd18: header_quarter[q] = 8'h06;
-              6'd19: header_quarter[q] = 8'h04;
-              6'd21: header_quarter[q] = 8'h02;
-              6'd22: header_quarter[q] = settings.own_mac[47:40];
-              6'd23: header_quarter[q] = settings.own_mac[39:32];
-              6'd24: header_quarter[q] = settings.own_mac[31:24];
-              6'd25: header_quarter[q] = settings.own_mac[23:16];
-              6'd26: header_quarter[q] = settings.own_mac[15:8];
-              6'd27: header_quarter[q] = settings.own_mac[7:0];
-              6'd28: header_quarter[q] = settings.own_ip[31:24];
-              6'd29: header_quarter[q] = settings.own_ip[23:16];
-              6'd30: header_quarter[q] = settings.own_ip[15:8];
-              6'd31: header_quarter[q] = settings.own_ip[7:0];
-              6'd32: header_quarter[q] = arp_mac_copy[47:40];
-              6'd33: header_quarter[q] = arp_mac_copy[39:32];
-              6'd34: header_quarter[q] = arp_mac_copy[31:24];
-              6'd35: header_quarter[q] = arp_mac_copy[23:16];
-              6'd36: header_quarter[q] = arp_mac_copy[15:8];
-              6'd37: header_quarter[q] = arp_mac_copy[7:0];
-              6'd38: header_quarter[q] = arp_ip_copy[31:24];
-              6'd39: header_quarter[q] = arp_ip_copy[23:16];
-              6'd40: header_quarter[q] = arp_ip_copy[15:8];
-              6'd41: header_quarter[q] = arp_ip_copy[7:0];
+              6'd15: header_eighth[q] = 8'h01;
+              6'd16: header_eighth[q] = 8'h08;
+              6'd18: header_eighth[q] = 8'h06;
+              6'd19: header_eighth[q] = 8'h04;
+              6'd21: header_eighth[q] = 8'h02;
+              6'd22: header_eighth[q] = settings.own_mac[47:40];
+              6'd23: header_eighth[q] = settings.own_mac[39:32];
+              6'd24: header_eighth[q] = settings.own_mac[31:24];
+              6'd25: header_eighth[q] = settings.own_mac[23:16];
+              6'd26: header_eighth[q] = settings.own_mac[15:8];
+              6'd27: header_eighth[q] = settings.own_mac[7:0];
+              6'd28: header_eighth[q] = settings.own_ip[31:24];
+              6'd29: header_eighth[q] = settings.own_ip[23:16];
+              6'd30: header_eighth[q] = settings.own_ip[15:8];
+              6'd31: header_eighth[q] = settings.own_ip[7:0];
+              6'd32: header_eighth[q] = arp_mac_copy[47:40];
+              6'd33: header_eighth[q] = arp_mac_copy[39:32];
+              6'd34: header_eighth[q] = arp_mac_copy[31:24];
+              6'd35: header_eighth[q] = arp_mac_copy[23:16];
+              6'd36: header_eighth[q] = arp_mac_copy[15:8];
+              6'd37: header_eighth[q] = arp_mac_copy[7:0];
+              6'd38: header_eighth[q] = arp_ip_copy[31:24];
+              6'd39: header_eighth[q] = arp_ip_copy[23:16];
+              6'd40: header_eighth[q] = arp_ip_copy[15:8];
+              6'd41: header_eighth[q] = arp_ip_copy[7:0];
               default: ;
             endcase
           end else begin
             case (position)
-              6'd14: header_quarter[q] = 8'h45;
-              6'd16: header_quarter[q] = ip_total[15:8];
-              6'd17: header_quarter[q] = ip_total[7:0];
-              6'd20: header_quarter[q] = 8'h40;
-              6'd22: header_quarter[q] = 8'h40;
-              6'd23: header_quarter[q] = 8'h11;
-              6'd24: header_quarter[q] = checksum[15:8];
-              6'd25: header_quarter[q] = checksum[7:0];
-              6'd26: header_quarter[q] = settings.own_ip[31:24];
-              6'd27: header_quarter[q] = settings.own_ip[23:16];
-              6'd28: header_quarter[q] = settings.own_ip[15:8];
-              6'd29: header_quarter[q] = settings.own_ip[7:0];
+              6'd14: header_eighth[q] = 8'h45;
+              6'd16: header_eighth[q] = ip_total[15:8];
+              6'd17: header_eighth[q] = ip_total[7:0];
+              6'd20: header_eighth[q] = 8'h40;
+              6'd22: header_eighth[q] = 8'h40;
+              6'd23: header_eighth[q] = 8'h11;
+              6'd24: header_eighth[q] = checksum[15:8];
+              6'd25: header_eighth[q] = checksum[7:0];
+              6'd26: header_eighth[q] = settings.own_ip[31:24];
+              6'd27: header_eighth[q] = settings.own_ip[23:16];
+              6'd28: header_eighth[q] = settings.own_ip[15:8];
+              6'd29: header_eighth[q] = settings.own_ip[7:0];
               6'd30, 6'd31, 6'd32, 6'd33:
-                header_quarter[q] = word_byte(settings.dest_ip, position_lane);
-              6'd34: header_quarter[q] = is_reply ? settings.register_port[15:8] : settings.data_port[15:8];
-              6'd35: header_quarter[q] = is_reply ? settings.register_port[7:0]  : settings.data_port[7:0];
-              6'd36: header_quarter[q] = settings.dest_port[15:8];
-              6'd37: header_quarter[q] = settings.dest_port[7:0];
-              6'd38: header_quarter[q] = udp_length[15:8];
-              6'd39: header_quarter[q] = udp_length[7:0];
-              6'd42: header_quarter[q] = is_reply ? REQUEST_MAGIC[15:8] : DATA_MAGIC[15:8];
-              6'd43: header_quarter[q] = is_reply ? REQUEST_MAGIC[7:0]  : DATA_MAGIC[7:0];
-              6'd44: header_quarter[q] = 8'h01;
-              6'd45: header_quarter[q] = is_reply ? {1'b0, record_count} : PORT_NUMBER;
+                header_eighth[q] = word_byte(settings.dest_ip, position_lane);
+              6'd34: header_eighth[q] = is_reply ? settings.register_port[15:8] : settings.data_port[15:8];
+              6'd35: header_eighth[q] = is_reply ? settings.register_port[7:0]  : settings.data_port[7:0];
+              6'd36: header_eighth[q] = settings.dest_port[15:8];
+              6'd37: header_eighth[q] = settings.dest_port[7:0];
+              6'd38: header_eighth[q] = udp_length[15:8];
+              6'd39: header_eighth[q] = udp_length[7:0];
+              6'd42: header_eighth[q] = is_reply ? REQUEST_MAGIC[15:8] : DATA_MAGIC[15:8];
+              6'd43: header_eighth[q] = is_reply ? REQUEST_MAGIC[7:0]  : DATA_MAGIC[7:0];
+              6'd44: header_eighth[q] = 8'h01;
+              6'd45: header_eighth[q] = is_reply ? {1'b0, record_count} : PORT_NUMBER;
               6'd46, 6'd47, 6'd48, 6'd49:
-                header_quarter[q] = word_byte(half_sequence[send_half], position_lane);
-              6'd51: header_quarter[q] = {1'b0, record_count};
-              6'd53: header_quarter[q] = {7'd0, half_marker[send_half]};
+                header_eighth[q] = word_byte(half_sequence[send_half], position_lane);
+              6'd51: header_eighth[q] = {1'b0, record_count};
+              6'd53: header_eighth[q] = {7'd0, half_marker[send_half]};
               default: ;
             endcase
           end
@@ -537,11 +565,9 @@ module eth_tx
   // ==========================================================================
   // Payload reads
   // ==========================================================================
-  logic        payload_word;
   logic        in_payload;
 
   assign in_payload         = phase == PHASE_BODY && region == REGION_PAYLOAD;
-  assign payload_word       = in_payload && lane == 2'd0;
   assign group_read_address = word_address;
   assign reply_read_enable  = (payload_word && is_reply) || slot_read;
   assign reply_read_address = slot_read ? {slot, 1'b1, 4'd0, slot_word} :
@@ -574,9 +600,10 @@ module eth_tx
   logic        early_payload;
   logic        early_word;
   logic        early_read;
+  logic        stage_fresh;
   logic        early_sfd;
-  logic [3:0][7:0] early_quarter;
-  logic [1:0]  early_half;
+  logic [7:0][7:0] early_eighth;
+  logic [2:0]  early_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -592,22 +619,25 @@ module eth_tx
     early_word      <= payload_word;
     early_read      <= slot_read;
     early_sfd       <= index == 6'd7;
-    early_quarter   <= header_quarter;
-    early_half      <= index[5:4];
+    early_eighth    <= header_eighth;
+    early_high      <= index[5:3];
     early_lane      <= in_payload ? lane : (phase == PHASE_BODY) ? header_lane : index[1:0];
     stage_header    <= early_header;
     stage_from_word <= early_from_word;
     stage_payload   <= early_payload;
     stage_sfd       <= early_sfd;
-    stage_byte      <= early_quarter[early_half];
+    stage_byte      <= early_eighth[early_high];
     stage_lane      <= early_lane;
     if (early_word)
       group_hold <= group_read_data;
-    if (early_word || early_read)
+    stage_fresh <= early_word || early_read;
+    if (stage_fresh)
       reply_hold <= reply_read_data;
   end
 
-  assign word = (kind == KIND_REPLY) ? reply_hold : group_hold;
+  // A slot word arrives two cycles after its read, in time for its first
+  // byte, and is held for the rest.
+  assign word = (kind != KIND_REPLY) ? group_hold : stage_fresh ? reply_read_data : reply_hold;
 
   always_comb begin
     next_byte = 8'h00;
