@@ -26,7 +26,7 @@ Id     Failing case                                        Severity  Fix        
 =====  ==================================================  ========  ============================================  ============================================
 R1     At link peak on all chips, 384 MB/s of records      serious   One accept point at the record FIFO input     test-record-seam-balance and
        meet 237 MB/s of drain. The backed-up FIFO stalls             drops whole records, and nothing before it    test-record-admission: pass. top-long-peak:
-       the sorters, which drop single hits as late and               waits (9.6).                                  not run.
+       the sorters, which drop single hits as late and               waits (9.6).                                  passes.
        leave partial clusters.
 R2     A 0.8 s host stall drops the epoch markers with     serious   Markers are never dropped, and an after-drop  test-record-stall-wrap: passes.
        the records, and later records unwrap one 419 ms              marker precedes the next record (6.2).
@@ -66,8 +66,7 @@ R13    A chip returns inside a missed attempt and is back  serious   Attempts st
                                                                      (3.4, 3.5).
 R14    A reset of clk_sys alone restarts one FIFO pointer  serious   Crossing FIFOs reset as one unit by           test-link-crossing, test-record-resets and
        and sends 13 records twice, and clears the                    handshake, and counters ignore domain resets  test-top-reset-word-left, -right, -core,
-       counters mid-frame.                                           (12).                                         -sys, -rx0 and -rx1: pass.
-                                                                                                                   test-top-reset-ref: fails (known issue).
+       counters mid-frame.                                           (12).                                         -ref, -sys, -rx0 and -rx1: pass.
 R15    With no commas at link peak, one bit error makes a  serious   A comma at least every 256 words, commas      test-link-unit (D28.5-to-K28.5 flip) and
        false comma, and every later word is garbage with             only at word boundaries, reframing on two     test-top-errors: pass.
        no error count.                                               agreeing commas (3.2).

@@ -253,13 +253,26 @@ test-top-drift           nominal.stim       receive clocks at +100 and -100 ppm 
 test-top-reset-<domain>  nominal.stim       DOMAIN_RESET of one domain 8 us into the first       subset,
                                             frame, then a register request as soon as the        then
                                             domain leaves reset (clk_sys, clk_rx0, clk_rx1)      exact
+test-top-registers       nominal.stim       25 operations with every reply status before the     exact
+                                            first frame, a malformed request, a counter clear,
+                                            ARP on both ports, busy answers in the frame
+test-top-link-break      nominal.stim       lanes of chip 5 silent for 10 us between the         exact,
+                                            frames, chip lost and trained again                  balance
+test-top-faults          faults.stim        invalid words, late hits, hits ahead of their send   exact
+                                            time
+test-top-patterns        patterns.stim      saturating charge and size, six-cluster merge,       exact
+                                            60 us frame
+test-top-peak            peak.stim          20 us at link peak with seam photons, merger         subset,
+                                            overload                                             balance
 =======================  =================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
 After a reset of clk_word, clk_core, clk_ref or clk_sys the first frame is
 judged as a subset and the counters only for balance, and the second frame
 must be exact. After a reset of clk_sys the host sets the ports up again.
-A receive-clock reset loses no record, so both frames are exact.
+A receive-clock reset loses no record, so both frames are exact. The link
+break counts the 16 link errors that declare both lanes lost (8 per lane),
+which the model cannot know, so its counters are judged for balance only.
 
 The long runs below are part of the full-size work. Their stimuli are
 generated from fixed seeds at run time.
@@ -318,6 +331,33 @@ and the pacing removed (commit 624d609), after which top-long-sustained
 clustered 6,627 hits, dropping 7,850 as out_of_range and 9,481 as overload.
 The SDRAM controller now skips the power-up wait after a clk_sys reset,
 after which test-top-reset-sys passes.
+
+5.2 Results after the clk_ref change
+------------------------------------
+
+Module time now runs on through a reset of clk_ref, and the close that the
+reset makes reaches clk_core at once (clocks and resets, Section 3.1). All
+sixteen CI scenarios were then run with ``make -j3`` on the RTL of commit
+a8aa2f3 and the testbench of commit 9c14a87, and all pass. The simulations
+took 29 to 45 s each at a machine load of about 20. The figures of the
+added scenarios are given below.
+
+=========================  ======  ====  ======================================================
+Target                     Result  Time  Figures
+=========================  ======  ====  ======================================================
+test-top-reset-ref         pass    40 s  the reset at 409.3 us closes frame 0, hits at or after
+                                         T_close count as out_of_range
+test-top-registers         pass    45 s  every reply status as specified, two ARP replies
+test-top-link-break        pass    42 s  chip 5 lost and trained again before frame 1, 16 link
+                                         errors
+test-top-faults            pass    32 s  counters equal the model's
+test-top-patterns          pass    33 s  counters equal the model's
+test-top-peak              pass    30 s  1,917 of 2,644 hits dropped whole as overload by the
+                                         merger
+=========================  ======  ====  ======================================================
+
+top-long-peak passes on the same RTL (runs/top-long-peak). The line
+coverage of these sixteen scenarios is 92.44 % (runs/coverage).
 
 6 Model Checks
 ==============
