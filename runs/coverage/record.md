@@ -39,12 +39,13 @@ scenario counts exactly 16 link errors on the broken chip, the loss count of 8 o
 lanes, which the reference model cannot know, so it is judged by the counter balance. Its records
 are compared exactly.
 
-The run was made on the RTL of commit a8aa2f3 with the testbench of this record's commit, on the
-15-core machine of the project at a load of 15 to 29 from other work. `make coverage` took 7 min
-58 s of wall time: about 4 min 20 s for the Verilator build and the rest for the sixteen scenarios,
-four at a time. The first run judged link-break by exact counters and failed on the 16 link
-errors. Its scoreboard was run again with the balance rule and the report was made from the same
-coverage files. `make coverage` now holds the balance rule for it.
+The run was made on the RTL of commit a8aa2f3 with the testbench of commit 9c14a87, on the
+15-core machine of the project at a load of 15 to 29 from other work. The first `make coverage`
+took 7 min 58 s of wall time: about 4 min 20 s for the Verilator build and the rest for the
+sixteen scenarios, four at a time. It judged link-break by exact counters and failed on the 16
+link errors. With the balance rule for link-break in `make coverage`, a second run reused the
+build, passed all sixteen scoreboards and gave the same figures in 4 min 3 s. The wall times in
+the table are those of the first run.
 
 ## 2. Counting rule
 
