@@ -11,7 +11,10 @@ MURPHI_RUNS := murphi-seam-corner murphi-seam-chain \
                murphi-engine-early-mark \
                murphi-ring murphi-ring-wrap murphi-ring-origin murphi-ring-region-close murphi-ring-relabel-matched \
                murphi-ring-full-drop murphi-ring-row-drop murphi-ring-free-push \
-               murphi-ring-no-forward
+               murphi-ring-no-forward \
+               murphi-ring3 murphi-ring3-lanes murphi-ring3-finish murphi-ring3-retry \
+               murphi-ring3-held-row murphi-ring3-issue-wait murphi-ring3-two-cycle \
+               murphi-ring3-close-direct
 
 # ---------------------------------------------------------------- seam protocol
 murphi-seam-corner:
@@ -76,6 +79,36 @@ murphi-ring-free-push:
 
 murphi-ring-no-forward:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/ring.m ring-no-forward "stale read" HITS=4 ROWS=2 STORE=3 VARIANT=5
+
+# ---------------------------------------------------------------- four-lane ring engine
+# A finished run starts again, so stuttering detection finds a pipeline that
+# only repeats its state.
+RING3_RUN := MURPHI_DEADLOCK=stuttering $(MURPHI_RUN) $(MURPHI_DIR)/ring3.m
+
+murphi-ring3:
+	@$(RING3_RUN) ring3 pass HITS=5 ROWS=2 STORE=3 BANKS=1 HELD_CHECK=0 FINISH=0
+
+murphi-ring3-lanes:
+	@$(RING3_RUN) ring3-lanes pass HITS=4 ROWS=3 STORE=4 BANKS=2 HELD_CHECK=0 FINISH=0
+
+murphi-ring3-finish:
+	@$(RING3_RUN) ring3-finish pass HITS=4 ROWS=2 STORE=3 BANKS=1 HELD_CHECK=0
+
+murphi-ring3-retry:
+	@$(RING3_RUN) ring3-retry pass HITS=4 ROWS=2 STORE=3 BANKS=1 VARIANT=3
+
+murphi-ring3-held-row:
+	@$(RING3_RUN) ring3-held-row "hit dropped for a row while a row is held" \
+	    HITS=3 ROWS=2 STORE=3 BANKS=1
+
+murphi-ring3-issue-wait:
+	@$(RING3_RUN) ring3-issue-wait "deadlock" HITS=3 ROWS=2 STORE=3 BANKS=1 VARIANT=4 FINISH=0
+
+murphi-ring3-two-cycle:
+	@$(RING3_RUN) ring3-two-cycle "stale read" HITS=3 ROWS=2 STORE=3 BANKS=1 HELD_CHECK=0 VARIANT=1
+
+murphi-ring3-close-direct:
+	@$(RING3_RUN) ring3-close-direct "stale read" HITS=3 ROWS=2 STORE=3 BANKS=1 HELD_CHECK=0 VARIANT=2
 
 # ---------------------------------------------------------------- all
 .PHONY: model $(MURPHI_RUNS)

@@ -4,6 +4,7 @@
 # ============================================================================
 # usage: run.sh <model.m> <run name> <pass | "expected error text"> [CONST=value ...]
 # MURPHI_THREADS sets the verifier threads, 0 for every hardware thread.
+# MURPHI_DEADLOCK sets rumur's deadlock detection, stuck unless given.
 set -u
 model=$1
 name=$2
@@ -26,7 +27,7 @@ for setting in "$@"; do
 done
 
 # generate and compile
-if ! rumur --threads "${MURPHI_THREADS:-0}" --deadlock-detection stuck --output "$out/$name.c" "$out/$name.m" >"$out/rumur.log" 2>&1; then
+if ! rumur --threads "${MURPHI_THREADS:-0}" --deadlock-detection "${MURPHI_DEADLOCK:-stuck}" --output "$out/$name.c" "$out/$name.m" >"$out/rumur.log" 2>&1; then
     echo "FAIL murphi-$name: rumur rejected the model"
     cat "$out/rumur.log"
     exit 1
