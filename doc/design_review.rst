@@ -139,6 +139,21 @@ MR-6   All 32 rows are open, the first pop after a time    moderate  A hit that 
        jump closes one, and the next hit finds no free               is held and none is free (15.9.1).            found as expected. test-cluster-ring
        row while that row is two stages from the FIFO. It                                                          (ring_jump_full fast runs): fails on the
        is dropped.                                                                                                 current engine (RS-1).
+MR-7   On the four-lane ring engine a closing row stays    moderate  None yet in the engine. A hit that finds no   make model ring3-held-row: counterexample
+       held until the output has passed the close on. A              free row while one is held goes back to the   found as expected, ring3-retry: passes.
+       hit that opens a cluster while the other 31 rows              search and issues again (15.9.3).             test-cluster-ring3: 7 of 9 runs fail on the
+       are open finds no free row and is dropped, with                                                             current engine.
+       the 31 records flagged overload neighbour.
+MR-8   A hit that waits for a held row in the issue stage  serious   The wait is made from the search, not in the  make model ring3-issue-wait: counterexample
+       stops the search cycles in which the close of that            issue stage (15.9.3).                         found as expected. test-cluster-ring3 must
+       row would be issued, so the row never comes back.                                                           end once MR-7 is fixed.
+MR-9   Without forwarding, a hit issued two cycles after   serious   The lane results stay registered, so hits     make model ring3-two-cycle: counterexample
+       the hit that opened its row reads the row without             issue three cycles apart (15.9.3).            found as expected. test-cluster-mb1: passes.
+       that hit (MB-1 on the four-lane schedule).
+MR-10  Without forwarding, a close issued in the cycle     serious   Closes pass through the close queue, which    make model ring3-close-direct:
+       after its pop reads the row at the edge of its                puts four cycles between the open and the     counterexample found as expected.
+       first write and sends an empty row (MB-2 on the               close read (15.9.3).                          test-cluster-mb2: passes.
+       four-lane schedule).
 RS-1   On the current engine, 10 hits refill a store       moderate  None yet in the current engine. The ring      test-cluster-ring: 16 runs fail on the
        whose 10 oldest entries expire at that tick. The              store waits for the pop (MR-1, MR-6).         current engine.
        full flag is registered before the hit's own

@@ -419,6 +419,106 @@ and W = 15, on a store of 32 entries and 32 rows.
 * MR-6, no row while one is held: the case of MR-1, whose first pop after
   the jump holds one row while all others are open.
 
+15.9.3 Four-lane ring engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring engine as built compares a hit with one group of four store
+entries per cycle, read from distributed-RAM banks, and registers the lane
+results before they are gathered. An item is taken in a search cycle, its
+groups are gathered one per cycle from the next cycle on, and a hit issues
+its first access in the cycle after its last group. Each further touched
+row is picked in a search cycle of its own and read in the following
+merge or drop cycle. A pop is tested for a close in the cycle after it,
+and a close enters a close queue and is issued from it in a later search
+cycle, no more often than every third cycle and only while one of two
+credits is free. A closing row stays held until the output has passed the
+close on, and a dropped row with an edge hit until its POISON words are
+written. The loop has no forwarding.
+
+An access issued in cycle k writes its row at the end of cycle k + 2, so a
+read of that row is correct when it is issued in cycle k + 3 or later. The
+fewest cycles from the last access of one operation to the next read of
+the same row are listed below.
+
+======================================  ======  ==========================================
+Next read of the row                    Cycles  Path
+======================================  ======  ==========================================
+first access of the next hit            3       take, one group gathered, issue
+further row of the next hit             5       two more cycles for its first row
+close of the row                        4       pop at the next item's take, close test,
+                                                queue, issue
+reopened row                            none    an opening reads no row
+======================================  ======  ==========================================
+
+This schedule was checked with formal/murphi/ring3.m, in the geometry and
+time steps of Section 15.10 with W = 1. The model follows the engine cycle
+by cycle with the registered free row and full flag, the row flags that
+change a cycle after the selection, the close queue and its credits, and an
+output that may hold a close or a dropped row for any number of cycles. A
+lane of the model compares one entry a cycle, so a search takes one to
+three cycles with one lane and three entries, one or two with two lanes
+and four entries, and always one with three lanes, as in the engine while
+its live entries fit one group. The runs are listed below, at three verifier
+threads.
+
+==================  ============================================  ==========  =====  ==========
+Run                 Configuration                                 States      Time   Result
+==================  ============================================  ==========  =====  ==========
+ring3               5 hits, 2 rows, 3 entries, one lane           5,251,231   72 s   no error
+ring3-lanes         5 hits, 3 rows, 4 entries, two lanes          7,667,695   130 s  no error
+ring3-group         5 hits, 2 rows, 3 entries, three lanes        5,258,111   78 s   no error
+ring3-finish        ring3 with 4 hits and the liveness check      887,071     42 s   no error
+ring3-retry         a hit without a row goes back to the search   774,991     33 s   no error
+ring3-held-row      the engine as built, held-row check on        counterex.  0 s    MR-7
+ring3-issue-wait    a hit without a row waits in the issue stage  counterex.  0 s    MR-8
+ring3-two-cycle     lane results gathered as they are read        counterex.  0 s    MR-9
+ring3-close-direct  a close issued in the cycle after its pop     counterex.  0 s    MR-10
+==================  ============================================  ==========  =====  ==========
+
+The model checks that every read of the table equals the row of a
+zero-latency table, that every write equals that table, that no two hits
+share the accumulator, and the checks of Section 15.9.2 except the free
+FIFO, which the engine replaces by the lowest free row. No run found a
+stale read. Probes with temporary assertions reached a first read and a
+drop read issued in the cycle after the row's write, an opening of a row
+released in the cycle before, a merge read right after a close read, and
+a close read between the reads of a merge. A close read or a merge read
+issued in the cycle after the row's write was never reached, as the table
+above gives. The runs that must pass leave the
+held-row check off, because the engine as built fails it (MR-7), except
+ring3-retry, which has it on. A finished run starts again, so a state that
+only repeats itself is reported as a deadlock. ring3, ring3-lanes and
+ring3-group leave out the liveness check, whose proof would take them past
+300 s, and ring3-finish keeps it at four hits.
+
+The model leaves out the time jump of 32 ticks or more and the flush that
+follows it, time restarts, the epoch rule and the split pass, the
+edge-hit lists and node pool, the watermark scan, the output's close
+register, and the sorter's hold on a full dropped-hit queue. It stores the
+row flags of a selected row a cycle late, as the engine does, but applies
+a merge's relabel in the merge cycle, since nothing reads the row fields in
+the cycle between.
+
+The counterexamples below are directed tests of test-cluster-ring3, on a
+store of 32 entries and 32 rows.
+
+* MR-7, a new cluster beside a held row: a hit at (200, 100) at tick t, 31
+  single hits at t + W + 1, and a hit at (230, 100) at t + W + 2. The item
+  at t + W + 2 closes the first row, which is still held when the new hit
+  issues after its eight groups. Every hit must be clustered, 33 records
+  (ring3_held_row, at W = 1 and W = 15, and ring3_held_row_pair with a
+  second new cluster a tick later). The same holds when 32 rows close on a
+  time jump while the divider stalls (ring3_held_rows_jump_w1_stall).
+* MR-8, the wait in the issue stage: the close of the held row is issued
+  only in search cycles, so a hit that waits in the issue stage holds the
+  row back for good. A hit that finds no free row while one is held must
+  go back to the search and issue again. Its test is the MR-7 list, which
+  must end.
+* MR-9 and MR-10 repeat MB-1 and MB-2 on this schedule. A join two cycles
+  after the open, or a close read at the edge of the row's first write,
+  reads the old row, so the registered lane results and the close queue
+  must stay unless forwarding returns (test-cluster-mb1, test-cluster-mb2).
+
 15.10 Model checking
 --------------------
 

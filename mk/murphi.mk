@@ -12,7 +12,7 @@ MURPHI_RUNS := murphi-seam-corner murphi-seam-chain \
                murphi-ring murphi-ring-wrap murphi-ring-origin murphi-ring-region-close murphi-ring-relabel-matched \
                murphi-ring-full-drop murphi-ring-row-drop murphi-ring-free-push \
                murphi-ring-no-forward \
-               murphi-ring3 murphi-ring3-lanes murphi-ring3-finish murphi-ring3-retry \
+               murphi-ring3 murphi-ring3-lanes murphi-ring3-group murphi-ring3-finish murphi-ring3-retry \
                murphi-ring3-held-row murphi-ring3-issue-wait murphi-ring3-two-cycle \
                murphi-ring3-close-direct
 
@@ -89,7 +89,10 @@ murphi-ring3:
 	@$(RING3_RUN) ring3 pass HITS=5 ROWS=2 STORE=3 BANKS=1 HELD_CHECK=0 FINISH=0
 
 murphi-ring3-lanes:
-	@$(RING3_RUN) ring3-lanes pass HITS=4 ROWS=3 STORE=4 BANKS=2 HELD_CHECK=0 FINISH=0
+	@$(RING3_RUN) ring3-lanes pass HITS=5 ROWS=3 STORE=4 BANKS=2 HELD_CHECK=0 FINISH=0
+
+murphi-ring3-group:
+	@$(RING3_RUN) ring3-group pass HITS=5 ROWS=2 STORE=3 BANKS=3 HELD_CHECK=0 FINISH=0
 
 murphi-ring3-finish:
 	@$(RING3_RUN) ring3-finish pass HITS=4 ROWS=2 STORE=3 BANKS=1 HELD_CHECK=0
