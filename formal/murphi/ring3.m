@@ -364,8 +364,7 @@ begin
   return now = LAST_TICK & drained();
 end;
 
--- A hit that opens a cluster waits in the issue stage while no row is free
--- and one is held, in the alternative schedule.
+-- hit without a row beside a held one, variants 3 and 4
 function row_wait() : boolean;
 begin
   return (VARIANT = 3 | VARIANT = 4) & phase = ISSUE & !first.valid & rows_full & !staged_region &

@@ -201,6 +201,98 @@ The directed restart cases cover it. It also leaves out the epoch rule,
 the edge-hit lists, the watermark scan as the RTL builds it (the model
 takes every live edge hit) and output back-pressure, like engine.m.
 
+## Four-lane ring engine (formal/murphi/ring3.m)
+
+The ring engine as built searches one group of four entries per cycle with
+registered lane results, picks each further row in a search cycle of its
+own, sends closes through a queue and has no forwarding. ring3.m follows it
+cycle by cycle with the same geometry and W = 1. Its verifiers were
+generated with `--deadlock-detection stuttering` and run on three threads.
+
+**Staged hit not counted.** The first run stopped after three states.
+
+    invariant "every live hit in exactly one open row or close" failed
+
+A hit is taken from the sorter two or more cycles before it issues, and the
+invariant did not allow for it. This was a fault of the model. The hit is
+now counted as searching until its issue.
+
+**Held row.** With that fixed, the engine as built failed the check that
+no hit is dropped for want of a row while one is held.
+
+    Assertion failed: ring3.m:679.9-680.58: hit dropped for a row while a row is held
+    2085 states, 3210 rules fired in 0s.
+
+A hit on the left pixel opens row 0, a time advance of W + 2 ticks pops it
+and the close test holds row 0, a second left hit opens row 1, and a right
+hit in the same tick finds both rows taken. Row 0 stays held until the
+output has passed its close on, for at least ten cycles after the pop, and
+the quarantine counts held rows as full. This is MR-7. On the engine it is a
+new single hit beside 31 open clusters while a 32nd closes. test-cluster-ring3
+fails there in 7 of its 9 runs, with the hit dropped as overload and the 31
+other records flagged overload neighbour.
+
+    FAIL ring3_held_row_w1: record from source 0 matches no model cluster: ... size 1 flags 10
+    overload 0 1 0                     (ring3_held_row_w1, 32 records of 33)
+    overload 0 22 0                    (ring3_held_rows_jump_w1_stall, 42 records of 64)
+
+The two runs that close 32 rows on a time jump without a stall pass,
+because the rows come back as fast as the new hits arrive.
+
+**Wait in the issue stage.** The first fix tried in the model let such a hit
+wait in the issue stage. The run could then no longer finish.
+
+    liveness property "run can always finish" violated
+    833145 states, 1895687 rules fired in 42s.
+
+Closes are issued only in search cycles, so a hit that holds the issue
+stage also holds back the close of the row it waits for. This is MR-8. The
+hit now goes back to the search and issues again, which passes with the
+held-row check on (ring3-retry).
+
+**Run time.** With five hits the search itself took 65 s on three threads,
+but the proof of the liveness property still had 2.9 M constraints left at
+about 15,000 per second and would have passed 300 s. A finished run now
+starts again, so stuttering detection reports a pipeline that only repeats
+its state, as it did for MR-8 in 2,611 states. The five-hit runs leave the
+liveness property out, and ring3-finish keeps it at four hits.
+
+**No stale read.** No run found a read that differs from the zero-latency
+table. Two rejected schedules show that the check works and where the
+margin lies. Gathering the lane results in the cycle of their read puts a
+join two cycles after the open (ring3-two-cycle, MB-1 again, MR-9), and
+issuing a close in the cycle after its pop reads the row at the edge of its
+first write (ring3-close-direct, MB-2 again, MR-10). Both stop at the stale
+read assertion within 200 states. Probes with temporary assertions reached
+a first read and a drop read one cycle after the row's write (238 and 3,451
+states, the drop only with the whole store in one group), an opening of a
+row released the cycle before (3,439), a merge read right after a close read
+(115,088) and a close read between the reads of a merge (280,769). A close
+read or a merge read one cycle after the row's write was not reached in
+1.1 M to 1.2 M states.
+
+| Run | Before | After |
+|---|---|---|
+| ring3, 5 hits, 2 rows, 3 entries, one lane | liveness proof past 300 s | 5,251,231 states, 12,250,745 rules, 72 s, no error |
+| ring3-lanes, 5 hits, 3 rows, 4 entries, two lanes | not run | 7,667,695 states, 18,147,457 rules, 130 s, no error |
+| ring3-group, 5 hits, 2 rows, 3 entries, three lanes | not run | 5,258,111 states, 12,522,809 rules, 78 s, no error |
+| ring3-finish, 4 hits with liveness | not run | 887,071 states, 2,078,317 rules, 42 s, no error |
+| ring3-retry, hit without a row retries | deadlock when it waits in the issue stage (MR-8) | 774,991 states, 1,781,941 rules, 33 s, no error |
+| ring3-held-row, engine as built | not run | counterexample MR-7 as expected |
+
+The cluster tests were run against the engine's current RTL, copied into the
+build folder. test-cluster-mb1, mb2 and mb3 pass, and test-cluster-ring3
+fails as above, on that RTL and on the RTL of this checkout alike.
+
+The model leaves out the time jump of 32 ticks or more with its flush, time
+restarts, the epoch rule and split pass, the edge-hit lists and node pool,
+the watermark scan, the output's close register and the sorter's hold on a
+full dropped-hit queue. It lets the divider and merger stall for any number
+of cycles but gives an edge row no longer path to the output than any
+other. Its largest store has four entries, so the eight-group search of a
+full 32-entry store was not modelled, and a drop read one cycle after a
+write is reached only with a store of one group.
+
 ## Results
 
 | Run | Before | After |
