@@ -453,13 +453,13 @@ reopened row                            none    an opening reads no row
 This schedule was checked with formal/murphi/ring3.m, in the geometry and
 time steps of Section 15.10 with W = 1. The model follows the engine cycle
 by cycle with the registered free row and full flag, the row flags that
-change a cycle after the selection, the close queue and its credits, and an
-output that may hold a close or a dropped row for any number of cycles. A
-lane of the model compares one entry a cycle, so a search takes one to
+change a cycle after the selection, the close queue and its credits, and
+an output that may hold a close or a dropped row for any number of cycles.
+A lane of the model compares one entry a cycle, so a search takes one to
 three cycles with one lane and three entries, one or two with two lanes
 and four entries, and always one with three lanes, as in the engine while
-its live entries fit one group. The runs are listed below, at three verifier
-threads.
+its live entries fit one group. The runs are listed below, at three
+verifier threads.
 
 ==================  ============================================  ==========  =====  ==========
 Run                 Configuration                                 States      Time   Result
@@ -481,15 +481,15 @@ share the accumulator, and the checks of Section 15.9.2 except the free
 FIFO, which the engine replaces by the lowest free row. No run found a
 stale read. Probes with temporary assertions reached a first read and a
 drop read issued in the cycle after the row's write, an opening of a row
-released in the cycle before, a merge read right after a close read, and
-a close read between the reads of a merge. A close read or a merge read
+released in the cycle before, a merge read right after a close read, and a
+close read between the reads of a merge. A close read or a merge read
 issued in the cycle after the row's write was never reached, as the table
-above gives. The runs that must pass leave the
-held-row check off, because the engine as built fails it (MR-7), except
-ring3-retry, which has it on. A finished run starts again, so a state that
-only repeats itself is reported as a deadlock. ring3, ring3-lanes and
-ring3-group leave out the liveness check, whose proof would take them past
-300 s, and ring3-finish keeps it at four hits.
+above gives. The runs that must pass leave the held-row check off, because
+the engine as built fails it (MR-7), except ring3-retry, which has it on.
+A finished run starts again, so a state that only repeats itself is
+reported as a deadlock. ring3, ring3-lanes and ring3-group leave out the
+liveness check, whose proof would take them past 300 s, and ring3-finish
+keeps it at four hits.
 
 The model leaves out the time jump of 32 ticks or more and the flush that
 follows it, time restarts, the epoch rule and the split pass, the
