@@ -10,7 +10,7 @@ RTL_FILES  += $(COMMON_RTL) $(LINK_RTL)
 .PHONY: lint-link
 
 # ---------------------------------------------------------------- lint
-LINK_TOPS  := cdc_fifo handshake_xfer reset_sync link_receiver
+LINK_TOPS  := cdc_fifo handshake_xfer reset_sync link_receiver loop_search round_trip
 
 lint-link:
 	@mkdir -p $(LINK_DIR)
@@ -149,21 +149,21 @@ test-link-crossing:
 
 # ---------------------------------------------------------------- round-trip timer
 RTT_DIR    := $(LINK_DIR)/round_trip
-RTT_SRC    := rtl/link/round_trip.sv tb/link_smoke/round_trip_tb.sv
+RTT_SRC    := rtl/link/loop_search.sv rtl/link/round_trip.sv tb/link_smoke/round_trip_tb.sv
 
 TESTS      += test-link-round-trip
 
 .PHONY: test-link-round-trip
 
 # The case that weighs the tap by two must fail, or the formula check is blind.
-# Every answer waits for its own round trip, so Icarus runs fewer of them.
+# Every calibration takes eight pulses, so Icarus runs fewer of them.
 test-link-round-trip:
 	@mkdir -p $(RTT_DIR)
 	verilator --binary --timing -Wall -Wno-fatal -Mdir $(RTT_DIR)/obj --top-module round_trip_tb \
 	    -o ../round_trip $(RTT_SRC) > $(RTT_DIR)/build.log 2>&1
 	iverilog -g2012 -o $(RTT_DIR)/round_trip.vvp -s round_trip_tb $(RTT_SRC) >> $(RTT_DIR)/build.log 2>&1
 	$(RTT_DIR)/round_trip > $(RTT_DIR)/verilator.log 2>&1 || true
-	vvp -n $(RTT_DIR)/round_trip.vvp +measurements=400 > $(RTT_DIR)/icarus.log 2>&1 || true
+	vvp -n $(RTT_DIR)/round_trip.vvp +calibrations=60 +sweep_step=125 > $(RTT_DIR)/icarus.log 2>&1 || true
 	$(RTT_DIR)/round_trip $$(grep -v '^#' tests/cases/round_trip_tap_weight_two.args) > $(RTT_DIR)/weight.log 2>&1 || true
 	@grep -h '^round trip\|^error\|PASS\|FAIL' $(RTT_DIR)/verilator.log $(RTT_DIR)/icarus.log
 	@grep -q '^PASS round-trip' $(RTT_DIR)/verilator.log || { echo "FAIL test-link-round-trip: Verilator"; exit 1; }

@@ -18,7 +18,6 @@ module link_receiver
   output logic [1:0]               delay_move,
   output logic [1:0]               delay_direction,
   input  logic [1:0]               delay_cflag,
-  input  logic [3:0]               loop_bits,
 
   // chip control
   output logic                     prbs_request,
@@ -43,10 +42,12 @@ module link_receiver
   output logic [1:0]               link_lost,
   output logic [1:0]               overflow,
 
-  // calibration round trip
-  output logic                     delay_valid,
-  output logic [15:0]              delay_fine,
-  output logic [11:0]              delay_wait,
+  // calibration answers, timed by the side's round trip
+  output logic [1:0]               answer_valid,
+  output logic [1:0][1:0]          answer_bit,
+  output logic [1:0]               answer_confirmed,
+  output logic [1:0]               answer_dropped,
+  output logic [11:0]              answer_wait,
 
   // words in clk_core
   output link_word_t               core_word,
@@ -119,8 +120,6 @@ module link_receiver
   // ---------------------------------------------------------------- lanes
   link_word_t       word [2];
   logic [1:0]       word_valid, word_ready;
-  logic [1:0]       answer_valid, answer_confirmed, answer_dropped;
-  logic [1:0][1:0]  answer_bit;
   logic [1:0][9:0]  symbol;
   logic [1:0][15:0] entry;
 
@@ -232,22 +231,8 @@ module link_receiver
                               core_code_word[CODE_W-1:CODE_W-2] == 2'b10};
   assign core_word.payload = core_code_word[CODE_W-3:0];
 
-  // ---------------------------------------------------------------- round trip
   // A confirmed answer sits in the staging register in the cycle that
   // answer_confirmed is high, so its wait is read there.
-  round_trip timing (
-    .clk              (clk_word),
-    .rst              (rst_word),
-    .loop_bits        (loop_bits),
-    .answer_valid     (answer_valid),
-    .answer_bit       (answer_bit),
-    .answer_tap       (lane_tap),
-    .answer_confirmed (answer_confirmed),
-    .answer_dropped   (answer_dropped),
-    .confirmed_wait   (staged_word[43:32]),
-    .delay_valid      (delay_valid),
-    .delay_fine       (delay_fine),
-    .delay_wait       (delay_wait)
-  );
+  assign answer_wait = staged_word[43:32];
 
 endmodule

@@ -1,87 +1,123 @@
 // ============================================================================
-// round_trip.sv  --  shutter loopback to calibration answer delay
+// round_trip.sv  --  loopback to calibration answer delay, one side
 // ============================================================================
-module round_trip (
-  input  logic            clk,
-  input  logic            rst,
+module round_trip #(
+  parameter int CHIPS = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst,
 
-  input  logic [3:0]      loop_bits,
+  // loopback edge of the side
+  input  logic [11:0]                since_edge,
+  input  logic [1:0]                 edge_bit,
+  input  logic [6:0]                 edge_tap,
+  input  logic                       measure,
 
-  input  logic [1:0]      answer_valid,
-  input  logic [1:0][1:0] answer_bit,
-  input  logic [1:0][6:0] answer_tap,
-  input  logic [1:0]      answer_confirmed,
-  input  logic [1:0]      answer_dropped,
-  input  logic [11:0]     confirmed_wait,
+  // answers of each chip
+  input  logic [CHIPS-1:0][1:0]      answer_valid,
+  input  logic [CHIPS-1:0][1:0][1:0] answer_bit,
+  input  logic [CHIPS-1:0][1:0][6:0] answer_tap,
+  input  logic [CHIPS-1:0][1:0]      answer_confirmed,
+  input  logic [CHIPS-1:0][1:0]      answer_dropped,
+  input  logic [CHIPS-1:0][11:0]     answer_wait,
 
-  output logic            delay_valid,
-  output logic [15:0]     delay_fine,
-  output logic [11:0]     delay_wait
+  output logic [CHIPS-1:0]           delay_valid,
+  output logic [CHIPS-1:0][15:0]     delay_fine,
+  output logic [CHIPS-1:0][11:0]     delay_wait
 );
 
-  // ---------------------------------------------------------------- loopback edge
-  // Three registers match the lane path from lane_bits to the framing
-  // stage, so the edge and the answer are seen at the same depth.
-  logic [3:0]  loop_first, loop_middle, loop_second;
-  logic        loop_last;
-  logic [3:0]  rising;
-  logic [1:0]  edge_bit;
-  logic [11:0] since_edge;
+  localparam int CHIP_W = CHIPS > 1 ? $clog2(CHIPS) : 1;
 
-  // The count is stepped in gates. nextpnr adds two feed cells to every
-  // carry chain, which costs more than a chain this short saves.
-  function automatic logic [11:0] next_count(input logic [11:0] value);
-    logic carry;
-    carry = 1'b1;
-    for (int i = 0; i < 12; i++) begin
-      next_count[i] = value[i] ^ carry;
-      carry        = carry & value[i];
-    end
-  endfunction
+  // ==========================================================================
+  // Answers held per chip
+  // ==========================================================================
+  // An answer is taken only while the side measures, which is after the
+  // eighth pulse of a calibration. Its count is held until it is confirmed
+  // and then waits for the shared arithmetic.
+  logic [CHIPS-1:0]       pending;
+  logic [CHIPS-1:0]       ready;
+  logic [CHIPS-1:0]       answer_lane;
+  logic [CHIPS-1:0][13:0] stamp;
+  logic                   finished;
+  logic [CHIP_W-1:0]      chip;
 
-  assign rising = loop_second & ~{loop_second[2:0], loop_last};
+  for (genvar c = 0; c < CHIPS; c++) begin : g_chip
+    logic lane;
+    logic taken;
+    logic dropped;
+    logic confirmed;
 
-  always_ff @(posedge clk) begin
-    loop_first  <= loop_bits;
-    loop_middle <= loop_first;
-    loop_second <= loop_middle;
-    loop_last   <= loop_second[3];
+    assign lane      = answer_lane[c];
+    assign dropped   = pending[c] && answer_dropped[c][lane];
+    assign taken     = measure && !ready[c] && !dropped && |answer_valid[c];
+    assign confirmed = pending[c] && !dropped && !(|answer_valid[c]) && answer_confirmed[c][lane];
 
-    if (|rising) begin
-      since_edge <= '0;
-      edge_bit   <= rising[0] ? 2'd0 : rising[1] ? 2'd1 : rising[2] ? 2'd2 : 2'd3;
-    end else begin
-      since_edge <= next_count(since_edge);
+    // the confirmed word sits in the staging register in this cycle
+    always_ff @(posedge clk) begin
+      if (taken) begin
+        answer_lane[c] <= answer_valid[c][1];
+        stamp[c]       <= {since_edge, answer_bit[c][answer_valid[c][1]]};
+      end
+      if (confirmed)
+        delay_wait[c] <= answer_wait[c];
+
+      if (rst) begin
+        pending[c] <= 1'b0;
+        ready[c]   <= 1'b0;
+      end else begin
+        pending[c] <= taken || (pending[c] && !dropped && !confirmed);
+        ready[c]   <= confirmed || (ready[c] && !(finished && chip == CHIP_W'(c)));
+      end
     end
   end
 
-  // ---------------------------------------------------------------- round trip
+  // ==========================================================================
+  // Serial arithmetic
+  // ==========================================================================
   // Units of 1/192 fine bin: one bit period (2.083 ns) is 256, one fine bin
   // 192 and one 25 ps tap 3. The answer is taken at n = 4 since_edge +
-  // answer_bit, which counts from the edge bit j to the last bit of the
-  // answer's sixth character, four cycles up the lane pipeline. With b the
-  // bit periods from the edge to the last bit of the first character,
-  // b = n - 50 - 16 - j and
-  //   trip  = 256 b - 9 * 256 + 192 - 3 tap - 192 wait
-  //         = 256 n - 19008 - 256 j - 3 tap - 192 wait
-  //   delay = trip < 0 ? 0 : floor(trip / 384).
-  // The counter wraps after 4096 cycles (34 us), far beyond the 5 us in
-  // which a chip answers.
+  // answer_bit, four cycles up the lane pipeline from the last bit of its
+  // sixth character, so its first bit lies at bit n - 75 of the edge's
+  // cycle. With the reference bit j, the loopback tap r and the lane tap t,
+  //   trip  = 256 (n - 75 - j) - 128 - 3 t + 3 r + 1.5
+  //   delay = floor((trip - 192 wait - 96 + 192) / 384)
+  //         = floor((256 n - 256 j - 3 t - 3 (127 - r) - 192 wait - 18850) / 384)
+  // and a negative numerator gives 0.
   //
-  // The answers are rare, so both steps are bit-serial, least significant
-  // bit first. The sum takes 23 cycles. The division by 3 of x = trip / 128
-  // takes 16 more and is exact on x less its residue, which the sum leaves.
+  // The sum is bit-serial, least significant bit first, over 23 cycles.
+  // The division by 3 of x = trip / 128 takes 16 more and is exact on x less
+  // its residue, which the sum leaves.
   localparam int SUM_W      = 23;
   localparam int QUOTIENT_W = SUM_W - 7;
 
-  typedef enum logic [1:0] {IDLE, PENDING, SUM, DIVIDE} state_t;
+  typedef enum logic [1:0] {IDLE, SUM, DIVIDE} state_t;
 
-  state_t           state;
-  logic             lane;
-  logic             start;
-  logic             last_step;
-  logic [SUM_W-2:0] elapsed;
-  logic             odd;
+  state_t            state;
+  logic              start;
+  logic [CHIP_W-1:0] pick;
+  logic              last_step;
+  logic [SUM_W-2:0]  elapsed;
+  logic              odd;
+
+  // lowest ready chip first
+  logic [CHIPS-1:0][6:0] chip_tap;
+  logic [6:0]            pick_tap;
+
+  for (genvar c = 0; c < CHIPS; c++) begin : g_tap
+    assign chip_tap[c] = answer_lane[c] ? answer_tap[c][1] : answer_tap[c][0];
+  end
+
+  always_comb begin
+    pick = '0;
+    for (int c = CHIPS - 1; c >= 0; c--)
+      if (ready[c])
+        pick = CHIP_W'(c);
+  end
+
+  assign pick_tap = chip_tap[pick];
+
+  assign start    = state == IDLE && |ready;
+  assign finished = state == DIVIDE && last_step;
 
   // operand streams
   logic [13:0] between;
@@ -89,10 +125,11 @@ module round_trip (
   logic [11:0] wait_bits;
   logic [7:0]  tap_bits;
   logic        between_bit, wait_bit, wait_last, constant_bit;
+  logic        loop_bit, loop_last;
 
-  // sum columns: 256 n + constant - (3 tap + 192 wait)
-  logic [2:0]  product_sum;
-  logic [1:0]  product_carry;
+  // sum columns: 256 n + constant - (3 t + 3 (127 - r) + 192 wait)
+  logic [3:0]  product_sum;
+  logic [2:0]  product_carry;
   logic        product_bit;
   logic [1:0]  trip_carry, trip_carry_next;
   logic        trip_bit;
@@ -112,17 +149,27 @@ module round_trip (
   assign between_bit = elapsed[7] && between[0];
   assign wait_bit    = elapsed[5] && wait_bits[0];
 
-  // -19008 - 256 j in 23 bits: bits 6, 7, 12, 13 and 15 up are set, bit 8
-  // for even j, bit 9 for j of 2 or 3 and bit 10 for j of 0 or 1. Each bit
-  // is registered a step ahead, to keep its decode out of the sum column.
+  // bit k of 127 - r in step k
+  always_comb begin
+    loop_bit = !elapsed[0] && !edge_tap[0];
+    for (int k = 1; k < 7; k++)
+      if (elapsed[k-1] && !elapsed[k])
+        loop_bit = !edge_tap[k];
+  end
+
+  // -18850 - 256 j in 23 bits: bits 1 to 4, 6, 12, 13 and 15 up are set,
+  // bit 8 for odd j, bit 9 for j of 0 or 3 and bit 10 for j below 3. Each
+  // bit is registered a step ahead, to keep its decode out of the sum column.
   logic constant_next;
 
-  assign constant_next = elapsed[4] && !(elapsed[9] && !elapsed[10]) && !(elapsed[12] && !elapsed[13]) &&
-                         !(elapsed[6] && !elapsed[7] && between_edge[0]) &&
-                         !(elapsed[7] && !elapsed[8] && !between_edge[1]) &&
-                         !(elapsed[8] && !elapsed[9] && between_edge[1]);
+  assign constant_next = !elapsed[3] || (elapsed[4] && !elapsed[5]) ||
+                         (elapsed[10] && !elapsed[12]) || elapsed[13] ||
+                         (elapsed[6] && !elapsed[7] && between_edge[0]) ||
+                         (elapsed[7] && !elapsed[8] && (between_edge == 2'd0 || between_edge == 2'd3)) ||
+                         (elapsed[8] && !elapsed[9] && between_edge != 2'd3);
 
-  assign product_sum = 3'(tap_bits[1]) + 3'(tap_bits[0]) + 3'(wait_bit) + 3'(wait_last) + 3'(product_carry);
+  assign product_sum = 4'(tap_bits[1]) + 4'(tap_bits[0]) + 4'(loop_bit) + 4'(loop_last) +
+                       4'(wait_bit) + 4'(wait_last) + 4'(product_carry);
   assign product_bit = product_sum[0];
 
   // column of 256 n + constant - product, with a signed carry of -1 to 1
@@ -146,26 +193,19 @@ module round_trip (
   assign quotient_bit   = difference_bit ^ quotient_last ^ quotient_carry;
   assign quotient_kept  = quotient_bit && !negative;
 
-  assign start = state == PENDING && !answer_dropped[lane] && !(|answer_valid) && answer_confirmed[lane];
-
   always_ff @(posedge clk) begin
-    delay_valid <= 1'b0;
+    delay_valid <= '0;
 
-    // answer taken
-    if (!rst && (state == IDLE || (state == PENDING && !answer_dropped[lane])) && |answer_valid) begin
-      lane         <= answer_valid[1];
-      between      <= {since_edge, answer_bit[answer_valid[1]]};
-      between_edge <= edge_bit;
-    end else if (state == SUM && elapsed[7]) begin
-      between <= {1'b0, between[13:1]};
-    end
-
-    // operands loaded, the wait from the confirmed word itself
+    // operands of the picked chip
     if (start) begin
-      wait_bits  <= confirmed_wait;
-      delay_wait <= confirmed_wait;
-      tap_bits  <= {answer_tap[lane], 1'b0};
+      chip         <= pick;
+      between      <= stamp[pick];
+      between_edge <= edge_bit;
+      wait_bits    <= delay_wait[pick];
+      tap_bits     <= {pick_tap, 1'b0};
     end else begin
+      if (state == SUM && elapsed[7])
+        between <= {1'b0, between[13:1]};
       if (elapsed[5])
         wait_bits <= {1'b0, wait_bits[11:1]};
       tap_bits <= {1'b0, tap_bits[7:1]};
@@ -186,11 +226,13 @@ module round_trip (
       trip_carry    <= '0;
       residue       <= '0;
       wait_last     <= 1'b0;
+      loop_last     <= 1'b0;
     end else if (state == SUM) begin
-      product_carry <= product_sum[2:1];
+      product_carry <= product_sum[3:1];
       trip_carry    <= trip_carry_next;
       residue       <= residue_next;
       wait_last     <= wait_bit;
+      loop_last     <= loop_bit;
       negative      <= trip_bit;
     end
 
@@ -214,19 +256,15 @@ module round_trip (
     if (state == SUM || state == DIVIDE)
       dividend <= {state == SUM ? trip_bit : quotient_kept, dividend[QUOTIENT_W-1:1]};
 
+    if (finished)
+      delay_fine[chip] <= {quotient_kept, dividend[QUOTIENT_W-1:1]};
+
     if (rst) begin
       state <= IDLE;
     end else begin
       case (state)
         IDLE:
-          if (|answer_valid)
-            state <= PENDING;
-
-        // the pending answer never left the hold when a newer one comes
-        PENDING:
-          if (answer_dropped[lane])
-            state <= IDLE;
-          else if (start)
+          if (start)
             state <= SUM;
 
         SUM:
@@ -235,9 +273,8 @@ module round_trip (
 
         default:
           if (last_step) begin
-            delay_fine  <= {quotient_kept, dividend[QUOTIENT_W-1:1]};
-            delay_valid <= 1'b1;
-            state       <= IDLE;
+            delay_valid[chip] <= 1'b1;
+            state             <= IDLE;
           end
       endcase
     end

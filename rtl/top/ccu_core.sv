@@ -115,9 +115,7 @@ module ccu_core
   assign clk_word = {clk_word_right, clk_word_left};
   assign rst_word = {rst_word_right, rst_word_left};
 
-  // loopback delay taps stay at zero; the calibration uses word, bit and lane tap
-  assign loop_delay_load_n    = '1;
-  assign loop_delay_move      = '0;
+  // the loopback search only ever steps up from tap 0
   assign loop_delay_direction = '0;
 
   // ==========================================================================
@@ -129,13 +127,18 @@ module ccu_core
   logic [CHIPS-1:0]             core_ready;
   logic [CHIPS-1:0]             lane_discard_valid;
   logic [CHIPS-1:0][4:0]        lane_discard_count;
+  logic [1:0][3:0][1:0]         answer_valid;
+  logic [1:0][3:0][1:0][1:0]    answer_bit;
+  logic [1:0][3:0][1:0]         answer_confirmed;
+  logic [1:0][3:0][1:0]         answer_dropped;
+  logic [1:0][3:0][11:0]        answer_wait;
+  logic [1:0][3:0]              delay_pulse;
 
   for (genvar chip = 0; chip < CHIPS; chip++) begin : g_link
     localparam int SIDE = chip / 4;
     localparam int SLOT = chip % 4;
 
     logic [1:0] overflow;
-    logic       delay_pulse;
 
     // local reset copies keep the reset nets of one chip short
     (* keep *) logic word_reset;
@@ -153,7 +156,7 @@ module ccu_core
     initial delay_level = 1'b0;
 
     always_ff @(posedge clk_word[SIDE])
-      if (delay_pulse)
+      if (delay_pulse[SIDE][SLOT])
         delay_level <= 1'b1;
 
     assign delay_valid[SIDE][SLOT] = delay_level;
@@ -168,7 +171,6 @@ module ccu_core
       .delay_move         (lane_delay_move[2*chip +: 2]),
       .delay_direction    (lane_delay_direction[2*chip +: 2]),
       .delay_cflag        (lane_delay_cflag[2*chip +: 2]),
-      .loop_bits          (loop_bits[SIDE]),
       .prbs_request       (prbs_request[SIDE][SLOT]),
       .mode_done          (mode_done[SIDE][SLOT]),
       .train_dwell        (train_dwell[SIDE]),
@@ -184,15 +186,61 @@ module ccu_core
       .link_error         (link_error[SIDE][SLOT]),
       .link_lost          (link_lost[SIDE][SLOT]),
       .overflow           (overflow),
-      .delay_valid        (delay_pulse),
-      .delay_fine         (delay_fine[SIDE][SLOT]),
-      .delay_wait         (delay_wait[SIDE][SLOT]),
+      .answer_valid       (answer_valid[SIDE][SLOT]),
+      .answer_bit         (answer_bit[SIDE][SLOT]),
+      .answer_confirmed   (answer_confirmed[SIDE][SLOT]),
+      .answer_dropped     (answer_dropped[SIDE][SLOT]),
+      .answer_wait        (answer_wait[SIDE][SLOT]),
       .core_word          (core_word[chip]),
       .core_lane          (core_lane[chip]),
       .core_valid         (core_valid[chip]),
       .core_ready         (core_ready[chip]),
       .core_discard_valid (lane_discard_valid[chip]),
       .core_discard_count (lane_discard_count[chip])
+    );
+  end
+
+  // ==========================================================================
+  // Loopback search and round trip, one per side
+  // ==========================================================================
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    logic [11:0] since_edge;
+    logic [1:0]  edge_bit;
+    logic [6:0]  edge_tap;
+    logic        measure;
+
+    (* keep *) logic word_reset;
+
+    always_ff @(posedge clk_word[side]) word_reset <= rst_word[side];
+
+    loop_search u_search (
+      .clk          (clk_word[side]),
+      .rst          (word_reset),
+      .loop_bits    (loop_bits[side]),
+      .delay_load_n (loop_delay_load_n[side]),
+      .delay_move   (loop_delay_move[side]),
+      .since_edge   (since_edge),
+      .edge_bit     (edge_bit),
+      .edge_tap     (edge_tap),
+      .measure      (measure)
+    );
+
+    round_trip u_round_trip (
+      .clk              (clk_word[side]),
+      .rst              (word_reset),
+      .since_edge       (since_edge),
+      .edge_bit         (edge_bit),
+      .edge_tap         (edge_tap),
+      .measure          (measure),
+      .answer_valid     (answer_valid[side]),
+      .answer_bit       (answer_bit[side]),
+      .answer_tap       (lane_tap[side]),
+      .answer_confirmed (answer_confirmed[side]),
+      .answer_dropped   (answer_dropped[side]),
+      .answer_wait      (answer_wait[side]),
+      .delay_valid      (delay_pulse[side]),
+      .delay_fine       (delay_fine[side]),
+      .delay_wait       (delay_wait[side])
     );
   end
 

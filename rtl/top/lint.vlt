@@ -6,14 +6,15 @@
 // The package serves every unit; constants that only testbenches use stay.
 lint_off -rule UNUSEDPARAM -file "*/ccu_pkg.sv"
 
-// The loopback taps stay at zero, so their end flags are not read.
+// The loopback search steps its taps from 0 and never past 127, so their
+// end flags are not read.
 lint_off -rule UNUSEDSIGNAL -file "*/ccu_core.sv" -match "*'loop_delay_cflag'*"
 
 // MDIO master not built: the pin inputs and the command outputs are not used.
 lint_off -rule UNUSEDSIGNAL -file "*/ccu_core.sv" -match "*'mdio_in'*"
 lint_off -rule PINCONNECTEMPTY -file "*/ccu_core.sv" -match "*'mdio_*'*"
 
-// The link receivers time the loopback edge themselves.
+// The loopback search tells a calibration by its pulses alone.
 lint_off -rule UNUSEDSIGNAL -file "*/ccu_core.sv" -match "*'calibration_toggle'*"
 
 // Reserved for the second-moment change.

@@ -43,9 +43,9 @@ module link_unit_tb;
   logic [1:0][6:0] lane_tap, window_first, window_last;
   logic            train_attempt;
   logic [1:0]      link_error, link_lost, overflow;
-  logic            delay_valid;
-  logic [15:0]     delay_fine;
-  logic [11:0]     delay_wait;
+  logic [1:0]      answer_valid, answer_confirmed, answer_dropped;
+  logic [1:0][1:0] answer_bit;
+  logic [11:0]     answer_wait;
   link_word_t      core_word;
   logic            core_lane, core_valid, core_ready = 1'b1;
   logic            core_discard_valid;
@@ -61,7 +61,6 @@ module link_unit_tb;
     .delay_move         (delay_move),
     .delay_direction    (delay_direction),
     .delay_cflag        (delay_cflag),
-    .loop_bits          (4'b0000),
     .prbs_request       (prbs_request),
     .mode_done          (mode_done),
     .train_dwell        (train_dwell),
@@ -77,9 +76,11 @@ module link_unit_tb;
     .link_error         (link_error),
     .link_lost          (link_lost),
     .overflow           (overflow),
-    .delay_valid        (delay_valid),
-    .delay_fine         (delay_fine),
-    .delay_wait         (delay_wait),
+    .answer_valid       (answer_valid),
+    .answer_bit         (answer_bit),
+    .answer_confirmed   (answer_confirmed),
+    .answer_dropped     (answer_dropped),
+    .answer_wait        (answer_wait),
     .core_word          (core_word),
     .core_lane          (core_lane),
     .core_valid         (core_valid),

@@ -16,9 +16,17 @@ module link_reset_tb;
 
   logic [1:0][3:0] lane_bits = '0;
   logic [1:0]      delay_load_n, delay_move, delay_direction;
-  logic            prbs_request, chip_up, train_attempt, delay_valid;
+  logic            prbs_request, chip_up, train_attempt;
   logic [1:0]      lane_aligned, lane_training, link_error, link_lost, overflow;
   logic [1:0][6:0] lane_tap, window_first, window_last;
+  logic [1:0]      answer_valid, answer_confirmed, answer_dropped;
+  logic [1:0][1:0] answer_bit;
+  logic [11:0]     answer_wait;
+  logic [3:0]      loop_bits = '0;
+  logic            loop_load_n, loop_move, measure, delay_valid;
+  logic [11:0]     since_edge;
+  logic [1:0]      edge_bit;
+  logic [6:0]      edge_tap;
   logic [15:0]     delay_fine;
   logic [11:0]     delay_wait;
   link_word_t      core_word;
@@ -36,7 +44,6 @@ module link_reset_tb;
     .delay_move         (delay_move),
     .delay_direction    (delay_direction),
     .delay_cflag        (2'b00),
-    .loop_bits          (4'b0000),
     .prbs_request       (prbs_request),
     .mode_done          (1'b0),
     .train_dwell        (16'd384),
@@ -52,9 +59,11 @@ module link_reset_tb;
     .link_error         (link_error),
     .link_lost          (link_lost),
     .overflow           (overflow),
-    .delay_valid        (delay_valid),
-    .delay_fine         (delay_fine),
-    .delay_wait         (delay_wait),
+    .answer_valid       (answer_valid),
+    .answer_bit         (answer_bit),
+    .answer_confirmed   (answer_confirmed),
+    .answer_dropped     (answer_dropped),
+    .answer_wait        (answer_wait),
     .core_word          (core_word),
     .core_lane          (core_lane),
     .core_valid         (core_valid),
@@ -63,16 +72,56 @@ module link_reset_tb;
     .core_discard_count (core_discard_count)
   );
 
+  loop_search search (
+    .clk          (clk_word),
+    .rst          (rst_word),
+    .loop_bits    (loop_bits),
+    .delay_load_n (loop_load_n),
+    .delay_move   (loop_move),
+    .since_edge   (since_edge),
+    .edge_bit     (edge_bit),
+    .edge_tap     (edge_tap),
+    .measure      (measure)
+  );
+
+  round_trip #(.CHIPS(1)) timing (
+    .clk              (clk_word),
+    .rst              (rst_word),
+    .since_edge       (since_edge),
+    .edge_bit         (edge_bit),
+    .edge_tap         (edge_tap),
+    .measure          (measure),
+    .answer_valid     (answer_valid),
+    .answer_bit       (answer_bit),
+    .answer_tap       (lane_tap),
+    .answer_confirmed (answer_confirmed),
+    .answer_dropped   (answer_dropped),
+    .answer_wait      (answer_wait),
+    .delay_valid      (delay_valid),
+    .delay_fine       (delay_fine),
+    .delay_wait       (delay_wait)
+  );
+
   // A reduction XOR of the outputs is x as soon as one bit is x or z.
 
   // the lanes toggle, so an attempt starts and PRBS-7 is requested
   always @(posedge clk_word)
     lane_bits <= {2{4'b0101}};
 
+  // a loopback pulse every 400 cycles, so the search moves its taps
+  int loop_count = 0;
+
+  always @(posedge clk_word) begin
+    loop_count <= loop_count == 399 ? 0 : loop_count + 1;
+    loop_bits  <= loop_count < 3 ? 4'b1110 : 4'b0000;
+  end
+
   always @(negedge clk_word)
     if (!rst_word && ^{delay_load_n, delay_move, delay_direction, prbs_request, chip_up,
                        lane_aligned, lane_training, train_attempt, link_error, link_lost,
-                       overflow, delay_valid, lane_tap} === 1'bx) begin
+                       overflow, answer_valid, answer_confirmed, answer_dropped, lane_tap,
+                       loop_load_n, loop_move, measure, since_edge, edge_bit, edge_tap,
+                       delay_valid} === 1'bx) begin
       unknown++;
       if (unknown < 5) $display("unknown word-clock control output at %0t", $time);
     end

@@ -16,10 +16,10 @@ module link_smoke_tb;
   localparam int  JITTER_PS   = 350;
   localparam int  FINE_PS10   = 15625;
   localparam int  DOWN_PS     = 7300;
-  localparam int  LOOP_PS     = 1200;
   localparam int  COMMA_EVERY = 40;
 
   int line_ps [2] = '{3100, 4450};
+  int loop_ps = 1200;
   int reference_skew = 0;
 
   logic clk_word = 1'b0;
@@ -36,6 +36,14 @@ module link_smoke_tb;
   logic [1:0][3:0] lane_bits = '0;
   logic [1:0]      delay_load_n, delay_move, delay_direction, delay_cflag;
   logic [3:0]      loop_bits = '0;
+  logic            loop_load_n, loop_move;
+  logic [11:0]     since_edge;
+  logic [1:0]      edge_bit;
+  logic [6:0]      edge_tap;
+  logic            measure;
+  logic [1:0]      answer_valid, answer_confirmed, answer_dropped;
+  logic [1:0][1:0] answer_bit;
+  logic [11:0]     answer_wait;
   logic            prbs_request, mode_done = 1'b0;
   logic            chip_up;
   logic [1:0]      lane_aligned, lane_training;
@@ -60,7 +68,6 @@ module link_smoke_tb;
     .delay_move         (delay_move),
     .delay_direction    (delay_direction),
     .delay_cflag        (delay_cflag),
-    .loop_bits          (loop_bits),
     .prbs_request       (prbs_request),
     .mode_done          (mode_done),
     .train_dwell        (16'd384),
@@ -76,15 +83,47 @@ module link_smoke_tb;
     .link_error         (link_error),
     .link_lost          (link_lost),
     .overflow           (overflow),
-    .delay_valid        (delay_valid),
-    .delay_fine         (delay_fine),
-    .delay_wait         (delay_wait),
+    .answer_valid       (answer_valid),
+    .answer_bit         (answer_bit),
+    .answer_confirmed   (answer_confirmed),
+    .answer_dropped     (answer_dropped),
+    .answer_wait        (answer_wait),
     .core_word          (core_word),
     .core_lane          (core_lane),
     .core_valid         (core_valid),
     .core_ready         (core_ready),
     .core_discard_valid (core_discard_valid),
     .core_discard_count (core_discard_count)
+  );
+
+  loop_search search (
+    .clk          (clk_word),
+    .rst          (rst_word),
+    .loop_bits    (loop_bits),
+    .delay_load_n (loop_load_n),
+    .delay_move   (loop_move),
+    .since_edge   (since_edge),
+    .edge_bit     (edge_bit),
+    .edge_tap     (edge_tap),
+    .measure      (measure)
+  );
+
+  round_trip #(.CHIPS(1)) timing (
+    .clk              (clk_word),
+    .rst              (rst_word),
+    .since_edge       (since_edge),
+    .edge_bit         (edge_bit),
+    .edge_tap         (edge_tap),
+    .measure          (measure),
+    .answer_valid     (answer_valid),
+    .answer_bit       (answer_bit),
+    .answer_tap       (lane_tap),
+    .answer_confirmed (answer_confirmed),
+    .answer_dropped   (answer_dropped),
+    .answer_wait      (answer_wait),
+    .delay_valid      (delay_valid),
+    .delay_fine       (delay_fine),
+    .delay_wait       (delay_wait)
   );
 
   int failures = 0;
@@ -291,7 +330,9 @@ module link_smoke_tb;
   // Input delay and deserializer
   // ==========================================================================
   int tap [2] = '{0, 0};
+  int loop_tap = 0;
   logic [1:0] move_last = '0;
+  logic loop_move_last = 1'b0;
 
   assign delay_cflag[0] = tap[0] == 127 || tap[0] == 0;
   assign delay_cflag[1] = tap[1] == 127 || tap[1] == 0;
@@ -304,6 +345,12 @@ module link_smoke_tb;
         tap[l] <= delay_direction[l] ? (tap[l] > 0 ? tap[l] - 1 : 0) : (tap[l] < 127 ? tap[l] + 1 : 127);
     end
     move_last <= delay_move;
+
+    if (!loop_load_n)
+      loop_tap <= 0;
+    else if (loop_move && !loop_move_last && loop_tap < 127)
+      loop_tap <= loop_tap + 1;
+    loop_move_last <= loop_move;
   end
 
   always @(posedge clk_word) begin : sampler
@@ -327,7 +374,7 @@ module link_smoke_tb;
       end
     end
     for (int j = 0; j < 4; j++) begin
-      at = edge_ps + j * BIT_PS - LOOP_PS;
+      at = edge_ps + j * BIT_PS - loop_ps - loop_tap * TAP_PS;
       loop_bits[j] <= shutter_at(at);
     end
   end
@@ -341,11 +388,32 @@ module link_smoke_tb;
     return pulse_ps >= 0 && at >= pulse_ps && at < pulse_ps + 25000;
   endfunction
 
-  task automatic calibration_pulse();
-    pulse_ps         = $time + 20000;
-    pulse_arrival_ps = pulse_ps + DOWN_PS;
-    #(DOWN_PS + 20000);
-    answer_pending = 1'b1;
+  // Eight pulses 2400 word cycles (20 us) apart, each answered by the chip.
+  // The device sends them from clk_ref, which shares the PLL of the word
+  // clock, so every pulse arrives at the same phase of the word clock.
+  task automatic calibration();
+    for (int p = 0; p < 8; p++) begin
+      pulse_ps         = $time + 20000;
+      pulse_arrival_ps = pulse_ps + DOWN_PS;
+      #(DOWN_PS + 20000);
+      answer_pending = 1'b1;
+      #(2400 * WORD_PS - DOWN_PS - 20000);
+    end
+  endtask
+
+  // The measured one-way delay must lie within one fine bin of
+  // (shutter path + return path - loopback path) / 2.
+  task automatic check_round_trip();
+    real true_ps, error_ps;
+    true_ps  = real'(DOWN_PS + line_ps[0] - loop_ps + reference_skew) / 2.0;
+    error_ps = real'(delay_fine) * FINE_PS10 / 10.0 - true_ps;
+    $display("round trip: loopback %0d ps, loop tap %0d, lane tap %0d, wait %0d, measured %0d fine bins, true %0.2f, error %0.0f ps",
+             loop_ps, edge_tap, lane_tap[0], delay_wait, delay_fine, true_ps * 10.0 / FINE_PS10, error_ps);
+    if (!delay_valid_seen)
+      fail("round trip gave no result");
+    else if (error_ps > FINE_PS10 / 10.0 || error_ps < -FINE_PS10 / 10.0)
+      fail("round trip off by more than one fine bin");
+    delay_valid_seen = 1'b0;
   endtask
 
   logic request_seen = 1'b0;
@@ -388,6 +456,11 @@ module link_smoke_tb;
 
   int  refused_words = 0;
   int  discarded_words = 0;
+  bit  delay_valid_seen = 1'b0;
+
+  always @(posedge clk_word)
+    if (delay_valid)
+      delay_valid_seen <= 1'b1;
 
   always @(posedge clk_word) begin
     error_words   += int'(link_error[0]) + int'(link_error[1]);
@@ -429,7 +502,7 @@ module link_smoke_tb;
   endtask
 
   initial begin
-    int skipped_before, errors_before, expected_delay, count_before;
+    int skipped_before, errors_before, count_before;
     if ($value$plusargs("reference_skew=%d", reference_skew))
       $display("reference skew %0d ps", reference_skew);
 
@@ -483,13 +556,12 @@ module link_smoke_tb;
       fail($sformatf("clk_core reset lost %0d words, reported %0d discarded and %0d refused",
                      skipped[0] + skipped[1] - skipped_before, discarded_words, refused_words));
 
-    // calibration round trip
-    calibration_pulse();
-    #10_000_000;
-    expected_delay = int'((longint'(DOWN_PS + line_ps[0] - LOOP_PS + reference_skew) * 10 / 2 + FINE_PS10 / 2) / FINE_PS10);
-    $display("round trip: measured %0d fine bins, expected %0d, wait %0d", delay_fine, expected_delay, delay_wait);
-    if (!(delay_fine <= 16'(expected_delay + 1) && delay_fine + 16'd1 >= 16'(expected_delay)))
-      fail("round trip off by more than one fine bin");
+    // calibration round trip, at two loopback delays
+    calibration();
+    check_round_trip();
+    loop_ps = 1900;
+    calibration();
+    check_round_trip();
 
     // power cycle and retraining
     power_cycle(64'd30_000_000);

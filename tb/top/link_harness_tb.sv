@@ -63,7 +63,7 @@ module link_harness_tb;
     .domain_reset_request (7'd0),
     .lane_bits (lane_bits), .lane_delay_load_n (lane_delay_load_n), .lane_delay_move (lane_delay_move),
     .lane_delay_direction (lane_delay_direction), .lane_delay_cflag (lane_delay_cflag),
-    .loop_bits (loop_bits), .loop_delay_load_n (2'b11), .loop_delay_move (2'b00),
+    .loop_bits (loop_bits), .loop_delay_load_n ({1'b1, loop_load_n}), .loop_delay_move ({1'b0, loop_move}),
     .loop_delay_direction (2'b00), .loop_delay_cflag (loop_delay_cflag),
     .ref_bits (ref_bits), .shutter_bits (shutter_bits),
     .chip_sclk (chip_sclk), .chip_mosi (chip_mosi), .chip_miso (chip_miso), .chip_sel_n (chip_sel_n),
@@ -84,6 +84,13 @@ module link_harness_tb;
   logic            prbs_request, chip_up, train_attempt;
   logic [1:0]      lane_aligned, lane_training, link_error, link_lost, overflow;
   logic [1:0][6:0] lane_tap, window_first, window_last;
+  logic [1:0]      answer_valid, answer_confirmed, answer_dropped;
+  logic [1:0][1:0] answer_bit;
+  logic [11:0]     answer_wait;
+  logic            loop_load_n, loop_move, measure;
+  logic [11:0]     since_edge;
+  logic [1:0]      edge_bit;
+  logic [6:0]      edge_tap;
   logic            delay_valid;
   logic [15:0]     delay_fine;
   logic [11:0]     delay_wait;
@@ -100,15 +107,31 @@ module link_harness_tb;
     .clk_word (clk_word_left), .rst_word (rst_word_left), .clk_core (clk_core), .rst_core (rst_core),
     .lane_bits (lane_bits[2*CHIP +: 2]), .delay_load_n (lane_delay_load_n[2*CHIP +: 2]),
     .delay_move (lane_delay_move[2*CHIP +: 2]), .delay_direction (lane_delay_direction[2*CHIP +: 2]),
-    .delay_cflag (lane_delay_cflag[2*CHIP +: 2]), .loop_bits (loop_bits[0]),
+    .delay_cflag (lane_delay_cflag[2*CHIP +: 2]),
     .prbs_request (prbs_request), .mode_done (mode_done_word),
     .train_dwell (16'd64), .loss_errors (8'd8), .loss_silence (16'd240),
     .chip_up (chip_up), .lane_aligned (lane_aligned), .lane_training (lane_training),
     .lane_tap (lane_tap), .window_first (window_first), .window_last (window_last),
     .train_attempt (train_attempt), .link_error (link_error), .link_lost (link_lost),
-    .overflow (overflow), .delay_valid (delay_valid), .delay_fine (delay_fine), .delay_wait (delay_wait),
+    .overflow (overflow), .answer_valid (answer_valid), .answer_bit (answer_bit),
+    .answer_confirmed (answer_confirmed), .answer_dropped (answer_dropped), .answer_wait (answer_wait),
     .core_word (core_word), .core_lane (core_lane), .core_valid (core_valid), .core_ready (1'b1),
     .core_discard_valid (core_discard_valid), .core_discard_count (core_discard_count)
+  );
+
+  // ---------------------------------------------------------------- loopback search and round trip
+  loop_search search (
+    .clk (clk_word_left), .rst (rst_word_left), .loop_bits (loop_bits[0]),
+    .delay_load_n (loop_load_n), .delay_move (loop_move),
+    .since_edge (since_edge), .edge_bit (edge_bit), .edge_tap (edge_tap), .measure (measure)
+  );
+
+  round_trip #(.CHIPS(1)) timing (
+    .clk (clk_word_left), .rst (rst_word_left),
+    .since_edge (since_edge), .edge_bit (edge_bit), .edge_tap (edge_tap), .measure (measure),
+    .answer_valid (answer_valid), .answer_bit (answer_bit), .answer_tap (lane_tap),
+    .answer_confirmed (answer_confirmed), .answer_dropped (answer_dropped), .answer_wait (answer_wait),
+    .delay_valid (delay_valid), .delay_fine (delay_fine), .delay_wait (delay_wait)
   );
 
   // unused lanes are tied off in the ring's inputs only
@@ -293,10 +316,14 @@ module link_harness_tb;
     wait_up(1.0e9, "power-on");
 
     // calibration round trip: (forward + return - loopback) / 2
-    pulse_shutter(1);
-    #6_000_000;
+    // eight pulses 20 us apart, searched on the first seven, measured on the eighth
+    for (int p = 0; p < 8; p++) begin
+      pulse_shutter(1);
+      repeat (799) @(posedge clk_ref);
+    end
     expected_delay = (SHUTTER_PATH_PS + RETURN_PATH_PS - LOOP_PATH_PS) / 2.0 / FINE_PS;
-    $display("round trip valid %0d, %0d fine bins, expected %0.2f, wait %0d", delay_seen, delay_fine, expected_delay, delay_wait);
+    $display("round trip valid %0d, %0d fine bins, expected %0.2f, wait %0d, loop tap %0d", delay_seen, delay_fine,
+             expected_delay, delay_wait, edge_tap);
     if (!delay_seen || real'(delay_fine) - expected_delay > 1.0 || expected_delay - real'(delay_fine) > 1.0)
       fail("round trip off by more than one fine bin");
 
