@@ -14,9 +14,10 @@ on PRBS-7, frames each lane on K28.5 commas, decodes 8b/10b with running
 disparity, holds each word until its disparity is confirmed, and writes the
 words of both lanes into one ``cdc_fifo`` towards clk_core. The 8b/10b decode
 is a table of 1024 entries in one EBR, read by both lanes through its two
-ports. The receiver also times the looped-back shutter edge and the chip's
-calibration answers to report the one-way path delay. Everything except the
-FIFO read side runs in the word clock of the chip's side (120 MHz).
+ports. It also marks the chip's calibration answers for the round trip of
+its side, which times them against the looped-back shutter edge (Section 8).
+Everything except the FIFO read side runs in the word clock of the chip's
+side (120 MHz).
 
 2 Ports
 =======
@@ -31,7 +32,6 @@ delay_load_n[1:0]           out  word      DELAYF LOADN, tap 0 when low
 delay_move[1:0]             out  word      DELAYF MOVE, one tap per rising edge
 delay_direction[1:0]        out  word      DELAYF DIRECTION, 1 decreases the delay
 delay_cflag[1:0]            in   word      DELAYF CFLAG
-loop_bits[3:0]              in   word      shutter loopback of the side, sampled as a lane at tap 0
 prbs_request                out  word      level, high asks chip control for PRBS-7 mode
 mode_done                   in   sys       toggle from chip control, synchronized inside
 train_dwell[15:0]           in   static    TRAIN_DWELL, word-clock cycles per tap, [8:0] read
@@ -47,9 +47,11 @@ train_attempt               out  word      pulse per training attempt
 link_error[1:0]             out  word      pulse per word discarded as link error
 link_lost[1:0]              out  word      pulse per word discarded as link lost
 overflow[1:0]               out  word      pulse per word refused because the crossing was full
-delay_valid                 out  word      pulse, new one-way delay
-delay_fine[15:0]            out  word      one-way delay in fine bins (MEASURED_DELAY [15:0])
-delay_wait[11:0]            out  word      wait field of that answer (MEASURED_DELAY [27:16])
+answer_valid[1:0]           out  word      pulse per calibration answer, five cycles after its last pick
+answer_bit[1:0][1:0]        out  word      bit of the cycle at which the answer's last character ends
+answer_confirmed[1:0]       out  word      pulse, the answer is confirmed and sits in the staging register
+answer_dropped[1:0]         out  word      pulse, the held answer was discarded
+answer_wait[11:0]           out  word      wait field of the word in the staging register
 core_word                   out  core      link_word_t
 core_lane                   out  core      lane within the chip
 core_valid, core_ready      -    core      word transfer
@@ -61,9 +63,8 @@ The settings are sampled without synchronizers, so chip control must change
 them only while the lanes are not training. Only the low nine bits of
 TRAIN_DWELL are read, which covers its register range of 8 to 400. The
 counter pulses are in the word clock and must be counted there or crossed as
-counts. MEASURED_DELAY is taken from ``delay_fine`` and ``delay_wait`` as
-levels. ``delay_wait`` changes when a confirmed answer starts its
-computation and ``delay_fine`` when the result is reported, 40 cycles later.
+counts. ``answer_wait`` is valid only in the cycle in which
+``answer_confirmed`` is high.
 
 3 Training
 ==========
@@ -207,63 +208,119 @@ the sorter stalls. A reset of either side clears the FIFO as one unit through
 the handshake of ``reset_bridge`` and reports the discarded words once in
 clk_core.
 
-8 Round Trip
-============
+8 Loopback Search and Round Trip
+================================
 
-Every rising edge on ``loop_bits`` restarts a 12-bit count of word-clock
-cycles and records its bit position j. The lane reports a calibration answer
-five cycles after the pick of its last character, together with the bit at
-which that character ends, and the answer is taken as n bit periods from the
-start of the edge's cycle, with n four times the count plus that bit. The
-count runs four cycles (16 bits) past the last bit of the answer, whose first
-bit lies 59 bits before its last, so the number of bit periods from the
-loopback edge to the answer's first bit is b = n - j - 75. When the answer
-is confirmed, the one-way delay is
+Each side has one ``loop_search`` on its shutter loopback input and one
+``round_trip`` that serves the four chips of the side, both in the side's
+word clock. The ports that are not those of a lane or a receiver are listed
+below.
 
-``delay = floor((256 b - 3 t - 192 w + 192) / 384)``
+==========================  ===  ====================================================
+Port                        Dir  Function
+==========================  ===  ====================================================
+loop_bits[3:0]              in   IDDRX2F Q0 to Q3 of the loopback input
+delay_load_n, delay_move    out  DELAYF LOADN and MOVE of the loopback input
+since_edge[11:0]            out  word-clock cycles since the reference bit's cycle
+edge_bit[1:0]               out  reference bit j of the loopback edge
+edge_tap[6:0]               out  search result r
+measure                     out  high while answers to the measured pulse are taken
+delay_valid[3:0]            out  pulse per chip, new one-way delay
+delay_fine[3:0][15:0]       out  one-way delay in fine bins (MEASURED_DELAY [15:0])
+delay_wait[3:0][11:0]       out  wait of the measured answer (MEASURED_DELAY [27:16])
+==========================  ===  ====================================================
 
-in fine bins, where t is the lane's tap and w the answer's wait field. A
-negative numerator gives 0. The units are 1/192 fine bin: a bit period is 256
-of them, a fine bin 192 and an assumed 25 ps tap 3. The count wraps after
-4096 cycles (34 us), far beyond the 5 us within which a chip answers. The
-wait is read from the confirmed word in the staging register. An answer
-discarded by the hold gives no result, and a newer answer that arrives
-before the pending one is confirmed replaces it.
+``loop_search`` drives DELAYF DIRECTION low, so it only steps up from tap 0.
+``delay_wait`` changes when an answer is confirmed and ``delay_fine`` when
+its result is reported.
+
+8.1 Search
+----------
+
+The loopback input passes three registers, as a lane does before framing,
+and every rising edge on it restarts a 12-bit count of word-clock cycles. A
+calibration sends eight pulses 2400 word-clock cycles apart, so every pulse
+reaches the input at the same phase of the word clock. The first pulse of a
+calibration is taken at tap 0, and the first bit that sees its edge is the
+reference bit j. Each of the next seven pulses tries one tap of a successive
+approximation, most significant bit first. At every pulse the delay is
+loaded to tap 0 and then stepped up to the next trial tap, one step per two
+cycles, so a trial is set within 256 cycles. A trial bit is kept when the
+edge is still seen in the reference bit. The result r is the last tap at
+which it is, so the edge lies between r and r + 1 taps before the sampling
+instant of the reference bit.
+
+At a trial tap the edge may be seen one or two bits after the reference
+bit, which falls into the next cycle when it passes bit 3. The count then
+starts at 1 instead of 0, and ``edge_bit`` gives the reference bit, so the
+count always refers to the reference bit's cycle. An edge seen one bit
+before the reference bit can only be noise on an edge at a bit boundary. It
+counts as not crossed, and when it falls into the previous cycle the count
+is held for one cycle.
+
+The eighth pulse is the last trial and is also the measured one. ``measure``
+rises with its edge and falls 1152 cycles (9.6 us) later or at the next
+edge. A sequence starts again at tap 0 when no edge has come for 3072 cycles
+(25.6 us), which separates two calibrations, or when the line is still high
+six cycles after its edge, which marks a shutter opening. The delay returns
+to tap 0 after the eighth pulse and in both of these cases. A word-clock
+reset clears the search, so the first calibration after it searches again.
+
+8.2 Round trip
+--------------
+
+While ``measure`` is high, the first calibration answer of each chip is
+held as n = 4 since_edge + answer_bit, with its lane. A newer answer that
+arrives before the held one is confirmed replaces it, and an answer that the
+disparity hold discards is dropped. A confirmed answer's wait is stored in
+``delay_wait``, and the chip then waits for the shared arithmetic, which
+serves the lowest ready chip first and takes 40 cycles per answer.
+
+The answer's first bit lies 75 bits before n. The answer is taken half a bit
+before the trained sampling instant of its lane, the loopback edge r + 0.5
+taps before the sampling instant of the reference bit, and half a fine bin
+is added to the wait before the trip is halved and rounded, as the
+specification's formula states. In units of 1/192 fine bin this gives
+
+``delay = floor((256 n - 256 j - 3 t - 3 (127 - r) - 192 w - 18850) / 384)``
+
+where t is the lane's tap and w the wait. A negative numerator gives 0. A
+bit period is 256 units, a fine bin 192 and a tap 3 (24.41 ps against the
+assumed 25 ps). The count wraps after 4096 cycles, far beyond the window of
+``measure``.
 
 Answers are rare, so the arithmetic is bit-serial, least significant bit
-first. The numerator, written as 256 n - 19008 - 256 j - 3 t - 192 w, is
-summed in 23 cycles, which also leave its value over 128 (x) modulo 3. The
+first. The numerator is summed in 23 cycles, which also leave its value over
+128 (x) modulo 3. The terms 3 t and 3 (127 - r) enter one column as each
+bit and its predecessor, the second selected from r by the step count. The
 constant term depends on j only in bits 8 to 10 and is decoded from the step
-count one step ahead. The division by 3 then runs over 16 cycles and is exact
-on x less that residue, so no remainder has to be carried from the top. The
-quotient bits enter the dividend register as its bits are read. A result is
-reported 40 cycles after the answer is confirmed. The loopback input is assumed to pass the same register
-stages as a lane at tap 0 and to have a board delay equal to the shutter
-output's, as the specification's error budget states.
+count one step ahead. The division by 3 then runs over 16 cycles and is
+exact on x less that residue, so no remainder has to be carried from the
+top. The quotient bits enter the dividend register as its bits are read.
+The loopback input is assumed to pass the same register stages as a lane.
+Its board delay enters every chip of the side alike, and the
+specification's error budget states what the board must match.
 
 9 Resources and Timing
 ======================
 
 The figures below are for one chip, synthesized and placed out of context
-(run record link-ooc, seed 1, with seeds 2 to 4 between 170.94 and
-182.15 MHz on clk_word).
+(run record link-ooc, seed 1). Seeds 2 to 4 were not run on this netlist.
 
 =====================  ================  ======================
 Item                   Result            Budget
 =====================  ================  ======================
-TRELLIS_COMB           1014              600 LUTs
-LUT4, CCU2C            886, 19
-TRELLIS_FF             1258
+TRELLIS_COMB           910               600 LUTs
+LUT4, CCU2C            782, 19
+TRELLIS_FF             1108
 DPR16X4, EBR           12, 1             1 EBR
-clk_word               173.82 MHz        160 MHz asked
-clk_core               195.31 MHz        107 MHz asked
+clk_word               180.44 MHz        160 MHz asked
+clk_core               188.86 MHz        107 MHz asked
 =====================  ================  ======================
 
-The receiver meets the timing asked on all four seeds but is still 414
-cells over its LUT budget. Eight receivers take 8,112 TRELLIS_COMB against
-4,800. The critical clk_word path on seed 1 is the clock-to-output of the
-decode table EBR into its first output register (5.75 ns, of which 4.26 ns
-is the EBR).
+The receiver meets the timing asked but is still 310 cells over its LUT
+budget. The critical clk_word path is the clock-to-output of the decode
+table EBR into its first output register, of which 4.26 ns is the EBR.
 
 TRELLIS_COMB counts every LUT4, two cells per CCU2C and six per DPR16X4.
 nextpnr also adds two feed CCU2C to every carry chain, four cells a chain.
@@ -271,20 +328,26 @@ The counters of up to 16 bits are therefore stepped in gates, and only the
 training timer, the two window-centre adders and the FIFO's discard
 difference remain carry chains.
 
-The blocks packed on their own give the cells below.
+The blocks packed on their own give the cells below. The last two are
+counted once per side (``make link-side-pack``) and were placed and routed
+out of context once, at 215.24 MHz and 180.21 MHz against 160 MHz asked.
 
 =====================  ============  ==========
 Block                  TRELLIS_COMB  TRELLIS_FF
 =====================  ============  ==========
 lane_receiver, each    262           387
 link_training          206           145
-round_trip             112           150
 cdc_fifo, 47 bits      139           104
+loop_search, per side  79            55
+round_trip, per side   240           280
 =====================  ============  ==========
 
-The remainder of the full netlist, about 33 cells, is the lane select in
-front of the staging register and the cycle count. Of the crossing's cells,
-72 are its twelve DPR16X4.
+Eight receivers and both sides take 7,918 TRELLIS_COMB against 4,800. Of
+the round trip's cells, about 43 per chip hold and select that chip's
+answer, and the rest is the shared arithmetic. The remainder of the
+receiver's netlist, about 33 cells, is the lane select in front of the
+staging register and the cycle count. Of the crossing's cells, 72 are its
+twelve DPR16X4.
 
 10 Verification
 ===============
@@ -298,20 +361,26 @@ Target              Content
 lint-link           Verilator -Wall on the crossing blocks and the receiver
 test-link-smoke     serial PRBS-7 and 8b/10b source, training at the default
                     dwell, alignment, words out, a late disparity error, a
-                    comma inside a word, a clk_core reset in mid-traffic, the
-                    round trip and a power cycle. A wrong reference delay must
+                    comma inside a word, a clk_core reset in mid-traffic, two
+                    calibrations through the search at loopback delays of 1.2
+                    and 1.9 ns, each within one fine bin of half the round
+                    trip, and a power cycle. A wrong reference delay must
                     fail.
 test-link-rom       the decode table computed by yosys against the RTL for all
                     1024 symbols. A table that flags codes in a default arm
                     must fail.
 test-link-xcheck    no unknown control output after reset in Icarus. A forced
                     unknown must fail.
-test-link-round-    ``round_trip`` against the delay formula of Section 8 in
-trip                Verilator and Icarus, each answer timed from a loopback
-                    edge at a random bit: field extremes, negative and zero
-                    results, a replaced and a dropped answer, 3000 random
-                    answers (400 in Icarus) and a reset during the division.
-                    A reference that weighs the tap by two must fail.
+test-link-round-    ``loop_search`` and ``round_trip`` of one side in Verilator
+trip                and Icarus: the search result and reference bit for edges
+                    at every tap position of a cycle (every fifth in Icarus),
+                    no answer taken before the eighth pulse, a calibration cut
+                    by a gap or a shutter opening, field extremes, negative
+                    and zero results, a replaced and a dropped answer, four
+                    chips in one cycle, 600 calibrations with four random
+                    answers each (60 in Icarus) and a reset during the
+                    division. A reference that weighs the tap by two must
+                    fail.
 test-link-crossing  ``cdc_fifo`` and ``handshake_xfer`` under 300 random resets
                     of either side or both, in Verilator and Icarus: order
                     kept, no ready or valid in reset, every FIFO word read or

@@ -602,7 +602,7 @@ Address          Name             Type  Reset  Content
 0x0200 + 4 c     OFFSET_TRIM      RW    0      [15:0] signed trim in fine bins, added to the measured delay,
                                                idle-only
 0x0220 + 4 c     MEASURED_DELAY   R     0      [15:0] one-way delay in fine bins, [27:16] chip wait of the
-                                               last calibration answer, bit 31 valid
+                                               measured calibration answer, bit 31 valid
 0x0240 + 4 c     DOWN_TIME        R     0      time t at which the chip was last declared down in this
                                                frame, 0 when it has not been down
 ===============  ===============  ====  =====  =============================================================
@@ -1062,44 +1062,74 @@ to 40 fine bins to the offset. The board loopback delay enters every chip
 of a side equally, and OFFSET_TRIM takes up the difference between the
 sides.
 
-A lane's trained tap places the answer's bit edges to within a tap. The
-loopback input has no training pattern, so its DELAYF is moved by binary
-search between the first seven pulses until the pulse edge is placed to one
-tap, and the answers to the eighth pulse give A_c and w_c. Every pulse
-leaves on a clk_ref edge, whose phase against the word clock is fixed
-while the clocks run.
+A lane's trained tap places the answer's bits to within a tap, and A_c is
+taken half a bit before the trained sampling instant. The loopback input
+has no training pattern, so its DELAYF is searched over the pulses of the
+calibration. Every pulse leaves on a clk_ref edge, and the pulses are 800
+clk_ref cycles (2400 word-clock cycles) apart, so each one reaches the
+loopback input at the same phase of the word clock. The first pulse is
+taken at tap 0, and the first bit that sees it is the reference bit. The
+other seven each try one tap of a binary search, most significant bit
+first, and keep it when the edge is still seen in the reference bit. The
+search ends with r, the last tap at which it is, and L is taken r + 0.5 taps
+before the sampling instant of the reference bit. The eighth pulse is the
+last step of the search and also the measured one, and the answers to it
+give A_c and w_c. MEASURED_DELAY therefore changes only after the eighth
+answer.
 
 The two arrival times share one word clock, so neither the phase of CLKDIVF
 nor the clk_ref crossing enters the result. The loopback also gives the
 word-clock phase of module time. A reset of the word clock can move that
 phase by whole bits only, so the first shutter edge or calibration pulse
-after the reset restores it at bit resolution. A chip that does not answer
-within 10 us of a pulse keeps its previous MEASURED_DELAY and valid bit.
+after the reset restores it at bit resolution. A word-clock reset also
+clears the search, so a calibration must follow it. Answers are taken for
+1152 word-clock cycles (9.6 us) after the eighth pulse. A chip that does not
+answer within that time keeps its previous MEASURED_DELAY and valid bit. A
+calibration cut short, for example by a word-clock reset, is abandoned when
+no pulse follows within 3072 word-clock cycles (25.6 us), and the next pulse
+starts a new search.
 
 13.2 Error budget
 -----------------
 
 The error of an offset against the true shutter edge is given below as a
 worst-case sum of the terms. Figures marked assumed are not measured and
-must be confirmed on the board.
+must be confirmed on the board. The tap is weighed in the arithmetic as
+3/192 fine bin (24.41 ps), against an assumed step of 25 ps, so the weight
+error acts on the lane tap t less the loopback tap r. The lane tap lies
+between 4 and 123, because a window is at least 8 taps wide, and r is at
+most one bit of taps, so t - r lies between -88 and 123 taps. The tap term
+is taken at the extremes of the assumed step, 22.5 and 27.5 ps, of which
+27.5 ps over 123 taps is the larger.
 
 ==========================================================  ==========  ===========
 Term                                                        Round trip  Offset
 ==========================================================  ==========  ===========
-edge timing, 2 taps per edge, 25 ps per tap (assumed)       +/-100 ps   +/-50 ps
-tap step spread +/-10 % over 83 taps, one bit (assumed)     +/-210 ps   +/-105 ps
+edge placement, one tap per edge, 25 ps per tap (assumed)   +/-50 ps    +/-25 ps
+tap step 25 ps +/-10 % (assumed), weighed as 24.41 ps       +/-380 ps   +/-190 ps
 chip wait in whole fine bins, half a bin added              +/-781 ps   +/-391 ps
 forward and return path mismatch, 0.2 ns (assumed)          +/-200 ps   +/-100 ps
 loopback mismatch between the sides, 0.2 ns (assumed)       +/-200 ps   +/-100 ps
 rounding of the offset to whole fine bins                               +/-781 ps
-total                                                                   +/-1527 ps
+total                                                                   +/-1587 ps
 limit, one fine bin                                                     1562.5 ps
 ==========================================================  ==========  ===========
 
-The budget closes with 35 ps to spare, so the assumed figures must hold.
-The root-sum-square of the same terms is 0.89 ns. Tap nonuniformity of
-delay lines is discussed in *Towards pico-seconds Time Digitization in
+The worst-case sum exceeds the limit by 25 ps, so it closes only for a
+narrower tap step than assumed. With the other terms as listed, the tap
+term may take 165.5 ps of offset, or 331 ps of round trip, which holds for a
+step between 21.7 ps and 27.1 ps (25 ps, -13 % to +8 %). The step of the
+DELAYF and the eye of each lane must therefore be confirmed on the board.
+The root-sum-square of the terms in the table is 0.91 ns. Tap nonuniformity
+of delay lines is discussed in *Towards pico-seconds Time Digitization in
 FPGAs*, in its part on nonlinearity and bin-by-bin calibration.
+
+The edge placement term holds only while the trained tap is the middle of
+the lane's eye. A window that the scan cuts short, at tap 0 or where the
+pattern started part way through the scan, moves the trained tap off the
+middle by up to half the missing part. In the top-level testbench, windows
+cut this way give offsets up to 0.16 fine bin (242 ps) away from half the
+round trip, still within one fine bin.
 
 13.3 Offset after a retrain
 ---------------------------

@@ -71,6 +71,32 @@ link-ooc:
 	[ $$rc -eq 0 ] || { echo "FAIL link-ooc: nextpnr exit $$rc, timing not met"; exit 1; }
 	@echo "PASS link-ooc"
 
+# ---------------------------------------------------------------- per-side timing size
+# The loopback search and the round trip of one side, each synthesized and
+# packed on its own, out of context.
+SIDE_DIR   := $(LINK_DIR)/side
+
+FULL       += link-side-pack
+
+.PHONY: link-side-pack
+
+link-side-pack:
+	@mkdir -p $(SIDE_DIR)
+	@for top in loop_search round_trip; do \
+	    yosys -l $(SIDE_DIR)/$$top.synth.log -p "read_slang rtl/link/$$top.sv --top $$top; \
+	        synth_ecp5 -top $$top -nowidelut -json $(SIDE_DIR)/$$top.json" > /dev/null || \
+	        { echo "FAIL link-side-pack: synthesis of $$top"; exit 1; }; \
+	    ! grep -v 'The network is combinational' $(SIDE_DIR)/$$top.synth.log | grep -q '^Warning' || \
+	        { echo "FAIL link-side-pack: synthesis warnings in $$top"; exit 1; }; \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pack-only \
+	        --json $(SIDE_DIR)/$$top.json --log $(SIDE_DIR)/$$top.pack.log > /dev/null 2>&1 || \
+	        { echo "FAIL link-side-pack: packing of $$top"; exit 1; }; \
+	    grep -q 'TRELLIS_COMB: *[0-9]*/' $(SIDE_DIR)/$$top.pack.log || \
+	        { echo "FAIL link-side-pack: no cell count for $$top"; exit 1; }; \
+	    echo "$$top:"; grep -E 'TRELLIS_(COMB|FF):' $(SIDE_DIR)/$$top.pack.log; \
+	done
+	@echo "PASS link-side-pack"
+
 # ---------------------------------------------------------------- decode table netlist
 # The table is built by a function at elaboration, so the contents that yosys
 # computes are checked entry by entry against the simulated RTL. The check

@@ -42,6 +42,73 @@ yosys count is LUT4 plus two per CCU2C.
 | DPR16X4, DP16KD | 12, 1 | 12, 1 |
 | clk_word, seeds 1 to 4 (MHz) | 175.72, 190.01, 191.28, 184.06 | 173.82, 170.94, 182.15, 176.96 |
 
+## Loopback search and one round trip per side
+
+The loopback edge was placed to the nearest bit, so the round trip carried
+up to a bit (1.33 fine bins) of error on its own, and `test-link-smoke`
+measured 4 fine bins against a true 2.94. Each receiver also carried its
+own round-trip timer with its own loopback edge counter, four copies per
+side of the same loopback input.
+
+The loopback edge now has its own block, `loop_search`, once per side. It
+takes the first of the eight calibration pulses at tap 0 as the reference
+bit and spends the other seven on a binary search of the DELAYF tap, so the
+edge is placed to one tap. The eighth pulse is measured. The round trip
+became one `round_trip` per side, which holds each chip's answer count, lane
+and wait and runs one shared bit-serial sum and division, with the
+loopback tap as one more serial operand. The receiver only marks its
+answers. The smoke test at first measured 2 fine bins, because its pulses
+were 20 us apart on a word clock of 8.332 ns, which moved the pulse phase
+from one pulse to the next. On the device the pulses are 2400 word-clock
+cycles apart and arrive at one phase, so the testbench now spaces them the
+same way, and then measured 3.
+
+```
+round trip: loopback 1200 ps, loop tap 16, lane tap 84, wait 56, measured 3 fine bins, true 2.94, error 88 ps
+round trip: loopback 1900 ps, loop tap 71, lane tap 84, wait 3, measured 2 fine bins, true 2.72, error -1125 ps
+Info: Max frequency for clock 'clk_word': 180.44 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'clk_core': 188.86 MHz (PASS at 107.01 MHz)
+Info: 	        TRELLIS_COMB:     910/  83640     1%
+```
+
+The second calibration of the smoke test is 1125 ps off, which is the chip
+wait truncated to a whole fine bin (-370 ps) and the rounding of the offset
+(-755 ps). Both are terms of the specification's error budget. The sizes
+before and after are compared below, packed with `--pack-only`, the
+receiver at commit f18e1f0 and now.
+
+| Item | Before | After |
+|---|---|---|
+| link_receiver, TRELLIS_COMB | 1014 | 910 |
+| link_receiver, TRELLIS_FF | 1258 | 1108 |
+| round_trip, packed alone | 112 per chip | 240 per side |
+| round_trip, TRELLIS_FF | 150 per chip | 280 per side |
+| loop_search | none | 79 per side, 55 FF |
+| one side, four receivers with timing, TRELLIS_COMB | 4056 | 3959 |
+| one side, four receivers with timing, TRELLIS_FF | 5032 | 4767 |
+
+The device saves 194 cells and 530 flip-flops, far less than the four
+timers' 448 cells per side suggested. The shared timer still holds each
+chip's answer count (14 bits), wait and result, and selects one chip's
+operands into the serial sum, which takes about 43 cells per chip. The
+search is 79 cells against the estimate of 50.
+
+In the top-level testbench all eight chips measure within one fine bin of
+half their round trip. The chips whose lane window the scan cut short, at
+tap 0 or where the PRBS-7 pattern started during the scan, come out up to
+242 ps lower or 159 ps higher than half the round trip, because their
+trained tap is not the middle of the eye. The top-level testbench first
+compared each delay with the forward path alone, without the half of the
+0.5 ns loopback trace that the measurement takes off every chip of a side,
+and `test-top-drift` failed on chip 5 (2 fine bins against 3.01). The
+comparison now takes that half off.
+
+Not checked: seeds 2 to 4 of `link-ooc` were not run on the new netlist,
+`loop_search` and `round_trip` were placed and routed out of context on
+seed 1 only, and the whole device was not synthesized or packed with the
+change. `test-top-peak` fails on the same record with and without the
+change. No board tap step or eye width was measured.
+
 ## Restructuring for size
 
 Run 29 was the starting point. About 300 of its flip-flops held copies of
@@ -188,7 +255,10 @@ test-record-smoke and test-record-admission were run and pass.
 
 ## Loopback delay search
 
-The search of the specification, Section 13.1, is not built, so the
+This estimate was written before the search was built. The section on the
+loopback search and one round trip per side gives the result.
+
+The search of the specification, Section 13.1, was not built, so the
 loopback edge is placed to one bit (1.33 fine bins of round trip) instead
 of one tap. The search moves the DELAYF of the side's loopback input
 between the first seven calibration pulses until the pulse edge crosses a
