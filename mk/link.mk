@@ -10,7 +10,7 @@ RTL_FILES  += $(COMMON_RTL) $(LINK_RTL)
 .PHONY: lint-link
 
 # ---------------------------------------------------------------- lint
-LINK_TOPS  := cdc_fifo handshake_xfer reset_sync link_receiver
+LINK_TOPS  := cdc_fifo handshake_xfer reset_sync link_receiver loop_search round_trip
 
 lint-link:
 	@mkdir -p $(LINK_DIR)
@@ -70,6 +70,32 @@ link-ooc:
 	grep 'Max frequency for clock' $(OOC_DIR)/pnr.log | tail -n 2; \
 	[ $$rc -eq 0 ] || { echo "FAIL link-ooc: nextpnr exit $$rc, timing not met"; exit 1; }
 	@echo "PASS link-ooc"
+
+# ---------------------------------------------------------------- per-side timing size
+# The loopback search and the round trip of one side, each synthesized and
+# packed on its own, out of context.
+SIDE_DIR   := $(LINK_DIR)/side
+
+FULL       += link-side-pack
+
+.PHONY: link-side-pack
+
+link-side-pack:
+	@mkdir -p $(SIDE_DIR)
+	@for top in loop_search round_trip; do \
+	    yosys -l $(SIDE_DIR)/$$top.synth.log -p "read_slang rtl/link/$$top.sv --top $$top; \
+	        synth_ecp5 -top $$top -nowidelut -json $(SIDE_DIR)/$$top.json" > /dev/null || \
+	        { echo "FAIL link-side-pack: synthesis of $$top"; exit 1; }; \
+	    ! grep -v 'The network is combinational' $(SIDE_DIR)/$$top.synth.log | grep -q '^Warning' || \
+	        { echo "FAIL link-side-pack: synthesis warnings in $$top"; exit 1; }; \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pack-only \
+	        --json $(SIDE_DIR)/$$top.json --log $(SIDE_DIR)/$$top.pack.log > /dev/null 2>&1 || \
+	        { echo "FAIL link-side-pack: packing of $$top"; exit 1; }; \
+	    grep -q 'TRELLIS_COMB: *[0-9]*/' $(SIDE_DIR)/$$top.pack.log || \
+	        { echo "FAIL link-side-pack: no cell count for $$top"; exit 1; }; \
+	    echo "$$top:"; grep -E 'TRELLIS_(COMB|FF):' $(SIDE_DIR)/$$top.pack.log; \
+	done
+	@echo "PASS link-side-pack"
 
 # ---------------------------------------------------------------- decode table netlist
 # The table is built by a function at elaboration, so the contents that yosys
@@ -149,21 +175,21 @@ test-link-crossing:
 
 # ---------------------------------------------------------------- round-trip timer
 RTT_DIR    := $(LINK_DIR)/round_trip
-RTT_SRC    := rtl/link/round_trip.sv tb/link_smoke/round_trip_tb.sv
+RTT_SRC    := rtl/link/loop_search.sv rtl/link/round_trip.sv tb/link_smoke/round_trip_tb.sv
 
 TESTS      += test-link-round-trip
 
 .PHONY: test-link-round-trip
 
 # The case that weighs the tap by two must fail, or the formula check is blind.
-# Every answer waits for its own round trip, so Icarus runs fewer of them.
+# Every calibration takes eight pulses, so Icarus runs fewer of them.
 test-link-round-trip:
 	@mkdir -p $(RTT_DIR)
 	verilator --binary --timing -Wall -Wno-fatal -Mdir $(RTT_DIR)/obj --top-module round_trip_tb \
 	    -o ../round_trip $(RTT_SRC) > $(RTT_DIR)/build.log 2>&1
 	iverilog -g2012 -o $(RTT_DIR)/round_trip.vvp -s round_trip_tb $(RTT_SRC) >> $(RTT_DIR)/build.log 2>&1
 	$(RTT_DIR)/round_trip > $(RTT_DIR)/verilator.log 2>&1 || true
-	vvp -n $(RTT_DIR)/round_trip.vvp +measurements=400 > $(RTT_DIR)/icarus.log 2>&1 || true
+	vvp -n $(RTT_DIR)/round_trip.vvp +calibrations=60 +sweep_step=125 > $(RTT_DIR)/icarus.log 2>&1 || true
 	$(RTT_DIR)/round_trip $$(grep -v '^#' tests/cases/round_trip_tap_weight_two.args) > $(RTT_DIR)/weight.log 2>&1 || true
 	@grep -h '^round trip\|^error\|PASS\|FAIL' $(RTT_DIR)/verilator.log $(RTT_DIR)/icarus.log
 	@grep -q '^PASS round-trip' $(RTT_DIR)/verilator.log || { echo "FAIL test-link-round-trip: Verilator"; exit 1; }
