@@ -519,6 +519,13 @@ store of 32 entries and 32 rows.
   reads the old row, so the registered lane results and the close queue
   must stay unless forwarding returns (test-cluster-mb1, test-cluster-mb2).
 
+The drop read in the cycle after a row's write, which the probes reached,
+has a directed test of its own. Sixteen pairs fill the store, a hit beside
+(200, 100) finds it full and opens the quarantine box, and once the pairs
+have expired a hit at (202, 100) opens a row that last held a pair, and a
+hit at (201, 100) touches it and the box. The overload count must be 3,
+and a drop read of the row's old contents gives 4 (ring3_drop_margin).
+
 15.10 Model checking
 --------------------
 

@@ -51,10 +51,32 @@ def held_rows_jump(window):
     return case
 
 
+# ================================================================ drop read margin
+# A hit opens a row, and the next hit touches that row and the quarantine
+# box, so its drop read comes three cycles after the opening, the fewest
+# the engine allows without forwarding. The store is filled with pairs, so
+# the row's earlier cluster had two hits, and the overload count shows
+# whether the read saw the opening hit or the row's old contents.
+def drop_margin(window):
+    case = Case("ring3_drop_margin_w%d" % window, window,
+                "Drop read of a row three cycles after the row's first write")
+    for number in range(ROWS // 2):
+        case.hit(10 + 4 * number, 20, START, tot=20 + number)
+        case.hit(11 + 4 * number, 20, START, tot=60 + number)
+    case.hit(200, 100, START + window + 1)
+    case.hit(202, 100, START + window + 2)
+    case.hit(201, 100, START + window + 2, fine=1)
+    case.expect("mode overload")
+    case.expect("overload 0 3")
+    case.expect("records %d" % (ROWS // 2))
+    return case
+
+
 def ring3_cases():
     cases = []
     for window in (1, 15):
-        cases += [held_row(window), held_row_pair(window), held_rows_jump(window)]
+        cases += [held_row(window), held_row_pair(window), held_rows_jump(window),
+                  drop_margin(window)]
     return cases
 
 

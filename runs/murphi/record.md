@@ -284,6 +284,16 @@ The cluster tests were run against the engine's current RTL, copied into the
 build folder. test-cluster-mb1, mb2 and mb3 pass, and test-cluster-ring3
 fails as above, on that RTL and on the RTL of this checkout alike.
 
+The drop read one cycle after a write had no RTL test, so ring3_drop_margin
+was added. Its first version filled the store with single hits and passed
+on a copy of the loop whose drop reads see every write a cycle late,
+because the reused row's old contents also had one hit. With the store
+filled by pairs the same copy fails, while test-cluster-mb1, r10, overload
+and ring still pass on it.
+
+    FAIL ring3_drop_margin_w1: chip 0: 3 hits of model clusters missing, 4 counted as overload
+    PASS ring3_drop_margin_w1 (16 records, 3 hits dropped)          (engine RTL)
+
 The model leaves out the time jump of 32 ticks or more with its flush, time
 restarts, the epoch rule and split pass, the edge-hit lists and node pool,
 the watermark scan, the output's close register and the sorter's hold on a
