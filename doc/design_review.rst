@@ -141,8 +141,8 @@ MR-6   All 32 rows are open, the first pop after a time    moderate  A hit that 
        is dropped.                                                                                                 current engine (RS-1).
 MR-7   On the four-lane ring engine a closing row stays    moderate  None yet in the engine. A hit that finds no   make model ring3-held-row: counterexample
        held until the output has passed the close on. A              free row while one is held goes back to the   found as expected, ring3-retry: passes.
-       hit that opens a cluster while the other 31 rows              search and issues again (15.9.3).             test-cluster-ring3: 7 of 9 runs fail on the
-       are open finds no free row and is dropped, with                                                             current engine.
+       hit that opens a cluster while the other 31 rows              search and issues again (15.9.3).             test-cluster-ring3: the 7 held-row runs fail
+       are open finds no free row and is dropped, with                                                             on the current engine.
        the 31 records flagged overload neighbour.
 MR-8   A hit that waits for a held row in the issue stage  serious   The wait is made from the search, not in the  make model ring3-issue-wait: counterexample
        stops the search cycles in which the close of that            issue stage (15.9.3).                         found as expected. test-cluster-ring3 must

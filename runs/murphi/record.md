@@ -229,8 +229,8 @@ hit in the same tick finds both rows taken. Row 0 stays held until the
 output has passed its close on, for at least ten cycles after the pop, and
 the quarantine counts held rows as full. This is MR-7. On the engine it is a
 new single hit beside 31 open clusters while a 32nd closes. test-cluster-ring3
-fails there in 7 of its 9 runs, with the hit dropped as overload and the 31
-other records flagged overload neighbour.
+fails there in 7 of its 9 held-row runs, with the hit dropped as overload and
+the 31 other records flagged overload neighbour.
 
     FAIL ring3_held_row_w1: record from source 0 matches no model cluster: ... size 1 flags 10
     overload 0 1 0                     (ring3_held_row_w1, 32 records of 33)
