@@ -229,8 +229,8 @@ hit in the same tick finds both rows taken. Row 0 stays held until the
 output has passed its close on, for at least ten cycles after the pop, and
 the quarantine counts held rows as full. This is MR-7. On the engine it is a
 new single hit beside 31 open clusters while a 32nd closes. test-cluster-ring3
-fails there in 7 of its 9 runs, with the hit dropped as overload and the 31
-other records flagged overload neighbour.
+fails there in 7 of its 9 held-row runs, with the hit dropped as overload and
+the 31 other records flagged overload neighbour.
 
     FAIL ring3_held_row_w1: record from source 0 matches no model cluster: ... size 1 flags 10
     overload 0 1 0                     (ring3_held_row_w1, 32 records of 33)
@@ -283,6 +283,16 @@ read or a merge read one cycle after the row's write was not reached in
 The cluster tests were run against the engine's current RTL, copied into the
 build folder. test-cluster-mb1, mb2 and mb3 pass, and test-cluster-ring3
 fails as above, on that RTL and on the RTL of this checkout alike.
+
+The drop read one cycle after a write had no RTL test, so ring3_drop_margin
+was added. Its first version filled the store with single hits and passed
+on a copy of the loop whose drop reads see every write a cycle late,
+because the reused row's old contents also had one hit. With the store
+filled by pairs the same copy fails, while test-cluster-mb1, r10, overload
+and ring still pass on it.
+
+    FAIL ring3_drop_margin_w1: chip 0: 3 hits of model clusters missing, 4 counted as overload
+    PASS ring3_drop_margin_w1 (16 records, 3 hits dropped)          (engine RTL)
 
 The model leaves out the time jump of 32 ticks or more with its flush, time
 restarts, the epoch rule and split pass, the edge-hit lists and node pool,
