@@ -13,7 +13,7 @@ The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. Rows R1 to R15 come from that review and
 rows S1 to S6 from a second pass over the same plan. Rows MA-1 to MB-4 are
 the counterexamples of the protocol models, described in the specification,
-Section 15.11. Rows MR-1 to MR-6 are the counterexamples of the ring-store
+Section 15.11. Rows MR-1 to MR-10 are the counterexamples of the ring-store
 model of the restructured engine and rows RS-1 to RS-4 come from working
 cases through that restructure, both described in the specification,
 Section 15.9.1. MR-5 repeats MB-1 and has no row of its own. Each row
