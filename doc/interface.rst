@@ -193,9 +193,9 @@ exactly one clk_sys cycle (bus_read or bus_write). The acknowledge
 of the specification, Section 7.4 (0x00 ok to 0x04 busy from the register
 file). A write returns the value of the register after the write. No new
 request is issued before the acknowledge. After a clk_sys reset the
-register file restores the read-back copy of its settings before it
-answers, so the first operation is acknowledged at most 264 clk_sys cycles
-(2.2 us) after the release.
+register file restores the read-back copy of its settings first, so an
+operation that arrives in that time is carried out up to 258 clk_sys
+cycles (2.1 us) after the release.
 
 When each access takes effect is given below.
 
@@ -212,8 +212,7 @@ COMMAND                acts in the order open, close, calibration start, counter
                        while closed do nothing.
 SHUTTER_STATUS         read in clk_sys, up to 4 clk_sys cycles behind the shutter line. Bit 5
                        follows the seam merger's protocol error through sync_bits. The merger
-                       holds the error until a clk_core reset, so the bit is never cleared by
-                       the host.
+                       holds the error until a reset of clk_core, and a write cannot clear it.
 CHIP_RESET             chip_rst_n follows within 2 clk_sys cycles
 DOMAIN_RESET           each reset is held for 16 cycles of its clock. Bit 4 resets clk_sys after
                        the reply has left.

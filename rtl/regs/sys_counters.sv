@@ -114,7 +114,7 @@ module sys_counters #(
 
   always_ff @(posedge clk) begin
     stored_p <= {memory_high[sweep], memory_low[sweep]};
-    part_b <= taken;
+    part_b   <= taken;
     index_p  <= sweep;
     zero_p   <= |(zero_pending & take[SOURCES-1:0]);
     hit_p    <= read_pending && !read_request && read_slot == sweep;
