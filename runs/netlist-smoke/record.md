@@ -1,0 +1,77 @@
+# netlist-smoke: nominal scenario on the synthesized netlist
+
+## 1. Run
+
+`make test-netlist-smoke` takes the whole design from `make synth` (build/synth/bretten_ccu.json,
+yosys `synth_ecp5 -nowidelut`), writes it as a flat Verilog netlist with `write_verilog -noattr`,
+and runs the top-level nominal scenario on it under Verilator with the unchanged testbench, chip,
+PHY and SDRAM models and the scoreboard. The target is in FULL. The netlist came from the RTL of
+commit a8aa2f3 and holds the cells below.
+
+| Cell             | Count  | Model                                                        |
+|------------------|-------:|--------------------------------------------------------------|
+| LUT4             | 68,514 | yosys library, common_sim.vh, read in place                  |
+| TRELLIS_FF       | 78,674 | yosys library, common_sim.vh                                 |
+| CCU2C            |  9,428 | yosys library, ccu2c_sim.vh                                  |
+| TRELLIS_DPR16X4  |    592 | yosys library, common_sim.vh                                 |
+| DP16KD           |    125 | own, sim/ecp5/netlist (a blackbox in the yosys library)      |
+| MULT18X18D       |     58 | own, sim/ecp5/netlist (a blackbox in the yosys library)      |
+| TRELLIS_IO       |     34 | own, sim/ecp5/netlist                                        |
+| I/O primitives   |     85 | own, sim/ecp5, as in the RTL simulation                      |
+
+The library's TRELLIS_IO compares T with z, which Verilator takes for a tristate top-level port and
+refuses (`Unsupported: tristate in top-level IO: 'T'`). The own model is read first and takes the
+name, with MODDUP waived. Of the block RAMs, 78 are 36-bit write and read pairs, 31 are 18-bit
+(nine of them ROMs with INITVAL contents), 10 are 9-bit and 6 are 4-bit, all without output
+registers.
+
+Before the smoke test, `make test-netlist-cells` synthesizes a small design with the same RAM and
+multiplier uses (tests/cases/top_netlist_cells.sv) and compares it with its own RTL for 100,000
+cycles of random stimulus. It passes, and the same netlist with the 36-bit RAM read at width 18
+(tests/cases/top_netlist_cells_fault.sed) fails as it must.
+
+## 2. Result
+
+The smoke test passes. The netlist gives the same records as the RTL simulation, byte for byte and
+in the same packets at the same times, and the same counters for every chip.
+
+```
+netlist simulation: exit 0, 156 s
+chips up 105.0 us after power-on
+frame 0 open at 399.415 us
+chips up 7.0 us after frame 0
+frame 1 open at 498.815 us
+simulation done at 705.1 us, 0 testbench failure(s)
+frame 0: exact comparison passes
+frame 1: exact comparison passes
+PASS netlist-nominal
+damage_run: record 3 of build/netlist/nominal/run, bit 40 changed
+caught damaged record
+PASS test-netlist-smoke
+```
+
+The cost of the netlist against the RTL is given below, on the 15-core machine at a load of about
+20 from other work, with the C++ build on three cores.
+
+| Step                                  | RTL         | Netlist                              |
+|---------------------------------------|-------------|--------------------------------------|
+| Verilator build, verilation and C++   | 4 min 59 s  | about 46 min (10 min and 36 min)     |
+| Nominal scenario, 705 us simulated    | 34 s        | 156 s                                |
+
+The run-once code is compiled at -O0 and the evaluation code at -Os. One of the three evaluation
+units (67 MB of C++) took 35 min of the C++ build alone.
+
+## 3. Attempts and checks
+
+The first build stopped on the tristate error above. The second was stopped by hand during the C++
+build, because the DP16KD model did not yet take width 36 and would have stopped the run at time 0.
+The third is the one recorded here. The scoreboard is shown to fail on this run's outputs with one
+record bit changed (tests/cases/top_netlist_damage.args).
+
+## 4. Not checked
+
+Only the nominal scenario runs on the netlist. The simulation has zero delay and two-state values,
+so it shows the logic of the netlist and nothing of its timing, and the four-state behaviour is
+left to the Icarus run of the RTL (runs/xcheck). The DP16KD model covers the configurations that
+synthesis writes and stops on any other. The netlist is that of synthesis, not of place and route,
+because the whole design does not yet fit the device.
