@@ -374,7 +374,21 @@ test-toptb-link            chip model through ccu_io into link_receiver and seri
 test-toptb-phy             PHY models at +100 and -100 ppm through ccu_io into eth_unit:    a damaged frame
                            register requests on both ports, data packets, PAUSE
 test-toptb-scoreboard      scoreboard on files built from the model                         one changed record
+test-netlist-cells         block RAM and multiplier models of the netlist against the RTL   36-bit RAM read at
+                           that synthesis mapped onto them, 100,000 random cycles           width 18
 =========================  ===============================================================  =====================
+
+6.1 Netlist smoke test
+----------------------
+
+``make test-netlist-smoke`` (FULL) writes the netlist of ``make synth``
+with yosys and runs the nominal scenario on it with the same bench and
+scoreboard. The logic cells are the yosys library models, read where
+yosys is installed. DP16KD, MULT18X18D and TRELLIS_IO are the project's
+own (sim/ecp5/netlist), and the I/O primitives are those of the RTL
+simulation. The test first runs test-netlist-cells, and it must also
+fail on its own outputs with one record bit changed. The result is in
+runs/netlist-smoke.
 
 7 Limits of the Testbench
 =========================
@@ -384,7 +398,8 @@ between words is damaged. The chip model counts its time from the received
 opening edge but does not restart it on chip_rst_n. The scoreboard does
 not yet align stimuli with link outages or power cycles, so the scenarios
 that need them (a chip lost and retrained inside a frame) are not part of
-the CI list. The PHY model ignores eth<p>_rst_n and MDIO.
+the CI list. test-top-link-break breaks a link only between two frames.
+The PHY model ignores eth<p>_rst_n and MDIO.
 
 The cuts of a word-clock reset are taken by send time for all lanes of a
 side together. Two words of one chip sent within the lane skew (450 ps) of
