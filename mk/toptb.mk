@@ -69,7 +69,8 @@ test-toptb-phy: $(PHY_HARNESS)
 
 # ---------------------------------------------------------------- scoreboard check
 # Files that a device matching the model would give must pass, and the same
-# files with one record bit changed must fail.
+# files with one record bit changed must fail. A record left out with its
+# hits counted as dropped must pass, and one hit more must fail.
 TESTS += test-toptb-scoreboard
 
 .PHONY: test-toptb-scoreboard
@@ -89,7 +90,19 @@ test-toptb-scoreboard: model-build
 	    || { cat $(TOPTB_DIR)/fake/good.log; echo "FAIL test-toptb-scoreboard: matching run rejected"; exit 1; }; \
 	grep -q '^FAIL scoreboard-damaged' $(TOPTB_DIR)/fake/damaged.log \
 	    || { echo "FAIL test-toptb-scoreboard: damaged record not caught"; exit 1; }; \
-	echo "caught damaged record"; echo "PASS test-toptb-scoreboard"
+	echo "caught damaged record"
+	@for run in whole partial; do \
+	    tb/top/fake_run.py --model $(BUILD)/model/ccu_model --stim $(TOPTB_CASES)/nominal.stim \
+	        --prefix $(TOPTB_DIR)/fake/$$run $$(grep -v '^#' $(TOPTB_CASES)/scoreboard_$$run.args); \
+	    tb/top/scoreboard.py --model $(BUILD)/model/ccu_model --stim $(TOPTB_CASES)/nominal.stim \
+	        --prefix $(TOPTB_DIR)/fake/$$run --name scoreboard-$$run --counts balance \
+	        > $(TOPTB_DIR)/fake/$$run.log 2>&1; \
+	done; \
+	grep -q '^PASS scoreboard-whole' $(TOPTB_DIR)/fake/whole.log \
+	    || { cat $(TOPTB_DIR)/fake/whole.log; echo "FAIL test-toptb-scoreboard: whole drop rejected"; exit 1; }; \
+	grep -q 'hits dropped as overload or buffer full' $(TOPTB_DIR)/fake/partial.log \
+	    || { echo "FAIL test-toptb-scoreboard: partial drop not caught"; exit 1; }; \
+	echo "caught partial drop"; echo "PASS test-toptb-scoreboard"
 
 # ---------------------------------------------------------------- top-level scenarios
 # The whole device with eight chips, two PHYs and the SDRAM. Each scenario

@@ -16,6 +16,11 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--shift", type=int, default=5000, help="device opening minus stimulus opening")
     parser.add_argument("--damage", action="store_true", help="change one bit of the first record")
+    parser.add_argument("--subset", action="store_true", help="judge every frame as a subset")
+    parser.add_argument("--drop-record", type=int, default=0,
+                        help="leave out this record (from 1) and count its hits as buffer full on chip 0")
+    parser.add_argument("--miscount", action="store_true",
+                        help="count one more hit of chip 0 as buffer full and one fewer as clustered")
     args = parser.parse_args()
 
     # stimulus shifted by the device's time origin
@@ -60,6 +65,17 @@ def main():
             if item[0] == "record":
                 item[1] = item[1][:-1] + format(int(item[1][-1], 16) ^ 1, "x")
                 break
+    moved = 1 if args.miscount else 0
+    if args.drop_record:
+        records = [index for index, item in enumerate(items) if item[0] == "record"]
+        dropped = items.pop(records[args.drop_record - 1])
+        moved += (int(dropped[1], 16) >> 8) & 0xFF
+    if moved:
+        fields = counts[0].split()
+        values = {fields[k]: int(fields[k + 1]) for k in range(2, len(fields), 2)}
+        values["clustered"] -= moved
+        values["buffer_full"] += moved
+        counts[0] = " ".join(fields[:2] + [f"{name} {value}" for name, value in values.items()])
     ports = [open(f"{args.prefix}.port{port}", "w") for port in (0, 1)]
     for sequence, start in enumerate(range(0, len(items), 120)):
         group = items[start:start + 120]
@@ -76,7 +92,7 @@ def main():
                 delays = handle.read().split()
             for chip in range(CHIPS):
                 info.write(f"measured {frame} {chip} {delays[chip]} 0\n")
-            info.write(f"judge {frame} exact\n")
+            info.write(f"judge {frame} {'subset' if args.subset else 'exact'}\n")
         for text in counts:
             info.write(text[len("count "):].join(["count ", "\n"]))
         info.write("result pass\n")

@@ -4,6 +4,7 @@
 # ============================================================================
 import argparse
 import os
+from collections import Counter
 import subprocess
 import sys
 
@@ -253,6 +254,38 @@ def read_counts(path):
     return counts
 
 
+# ---------------------------------------------------------------- whole drops
+SUBSET_MASK = 0x12
+SIZE_FULL = 255
+
+
+def record_values(path):
+    values = []
+    with open(path) as handle:
+        for text in handle:
+            fields = text.split()
+            if fields[:1] == ["record"]:
+                values.append(int(fields[1], 16) & ~SUBSET_MASK)
+    return values
+
+
+def dropped_hits(stem):
+    """Hits of the model clusters that the device did not send, and the
+    number of those clusters, from the subset files of one frame."""
+    missing = Counter(record_values(f"{stem}.model.rec"))
+    missing.subtract(Counter(record_values(f"{stem}.dut.rec")))
+    hits, clusters = 0, 0
+    for value, count in missing.items():
+        if count <= 0:
+            continue
+        size = (value >> 8) & 0xFF
+        if size == SIZE_FULL:
+            raise Failure(f"{stem}: a dropped cluster of saturated size, its hits cannot be counted")
+        hits += size * count
+        clusters += count
+    return hits, clusters
+
+
 # ---------------------------------------------------------------- main
 def main():
     parser = argparse.ArgumentParser(description="Compare a top testbench run with the reference model.")
@@ -280,6 +313,7 @@ def main():
             raise Failure(f"{len(frames)} frames in the stimulus, {len(dut_frames)} opening markers from the device")
 
         extra = [chip for chip, fate in answers if fate == "error"]
+        whole_drops = 0
         model_total = {chip: {name: 0 for name in COUNTERS} for chip in range(CHIPS)}
         for index, (frame, dut_frame) in enumerate(zip(frames, dut_frames)):
             if dut_frame["close"] is None:
@@ -319,6 +353,23 @@ def main():
                 failures.append(f"frame {index} ({judge}): " + "; ".join(lines[:6]))
             else:
                 print(f"frame {index}: {judge} comparison passes")
+                if judge == "subset" and cuts == [None]:
+                    hits, clusters = dropped_hits(stem)
+                    whole_drops += hits
+                    print(f"frame {index}: {clusters} model clusters of {hits} hits not sent")
+
+        # Without a domain reset every loss of a subset run is an overload or
+        # buffer-full drop, and the hits so dropped must be exactly those of
+        # the model clusters that the device did not send.
+        judged = [info["judge"].get(index, "exact") for index in range(len(frames))]
+        if args.counts == "balance" and not info["resets"] and set(judged) == {"subset"}:
+            dropped = sum(info["counters"][chip]["overload"] + info["counters"][chip]["buffer_full"]
+                          for chip in range(CHIPS))
+            if dropped != whole_drops:
+                failures.append(f"{dropped} hits dropped as overload or buffer full, {whole_drops} hits "
+                                f"in the model clusters not sent")
+            else:
+                print(f"whole drops: {dropped} hits dropped, all in model clusters not sent")
 
         # counters
         for chip in range(CHIPS):

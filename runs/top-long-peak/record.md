@@ -13,10 +13,11 @@ At link peak records are dropped whole at the accept point, so the frame is judg
 record from the ports must equal a cluster of the reference model, and the counters of every chip
 must balance (received equals clustered plus the dropped reasons).
 
-The run was made twice with the same stimulus. The first used the RTL of commit 7bcbaf5 and the
-second the RTL of commit a8aa2f3, which changes only the clk_ref reset and the close time given to
-the sorters. Both gave the same counters to the last hit. Each took 43 s and 46 s of wall time for
-699 us of simulated time, at a machine load of about 15.
+The run was made three times with the same stimulus. The first used the RTL of commit 7bcbaf5 and
+the others the RTL of commit a8aa2f3, which changes only the clk_ref reset and the close time given
+to the sorters. All gave the same counters to the last hit. They took 43 s, 46 s and 27 s of wall
+time for 699 us of simulated time, at machine loads of 15 to 20. The third run, with `make
+top-long-peak`, also had the whole-drop check of the scoreboard described below.
 
 ## 2. Result
 
@@ -27,6 +28,8 @@ chips up 105.0 us after power-on
 frame 0 open at 399.415 us
 simulation done at 698.8 us, 0 testbench failure(s)
 frame 0: subset comparison passes
+frame 0: 956 model clusters of 3552 hits not sent
+whole drops: 3552 hits dropped, all in model clusters not sent
 PASS test-top-long-peak
 module accepted 2289 dropped 956 markers 23 reset 0 chunks_written 18 chunks_read 18
 ```
@@ -47,14 +50,16 @@ overload, so the sorters and engines kept up with the links and every loss fell 
 | All  |   12,108 |     8,556 |       3,552 | yes     |
 
 The model makes 3,245 clusters of the frame. The device accepted 2,289 records and dropped 956 whole,
-which adds up to the model's count. The ports sent 2,312 records and markers in 21 packets (1,112 on
+which adds up to the model's count. The 956 model clusters that the device did not send hold 3,552
+hits, exactly the hits counted as buffer full, so every dropped hit belongs to a cluster that was
+dropped whole. The ports sent 2,312 records and markers in 21 packets (1,112 on
 port 0 and 1,200 on port 1), and 18 chunks passed through the SDRAM ring.
 
 ## 3. Not checked
 
-The scoreboard shows that every accepted record is a model cluster and that the counters balance. It
-does not match each dropped hit to a model cluster, so the rule that overload drops whole clusters is
-shown only through the totals (accepted plus dropped records equal the model's clusters). The generator
+The whole-drop check compares totals of hits over the module, because the model's records carry no
+hit count per chip. A partial drop on one chip that another chip's surplus offsets would pass it,
+although the partial record would then fail the subset comparison. The generator
 places no photon on a seam on purpose at its default seam fraction of 0, so seams are crossed only by
 chance. No engine overload or merger drop occurred, so the quarantine path is not reached at this
 rate. The frame is 100 us long, which is far below a real
