@@ -98,7 +98,8 @@ Figure                              Value                    Source
 ==================================  =======================  =========================
 bit period                          reference period / 12    480 Mb/s
 lane delay, serializer to pin       equal to the shutter     assumed
-                                    path, lane 1 450 ps more
+                                    path, lane 1 longer by
+                                    450 ps
 edge jitter                         uniform, +/-120 ps       assumed
 mode switch after the MODE frame    2 us                     assumed, within 10 us
 calibration answer turnaround       0.4 us                   assumed, within 5 us
@@ -368,9 +369,9 @@ device runs. Each check also runs a bad case that must fail.
 =========================  ===============================================================  =====================
 Target                     Content                                                          Bad case
 =========================  ===============================================================  =====================
-test-toptb-link            chip model through ccu_io into link_receiver and serial_control:  a bit flip hidden
-                           training, round trip, one frame of words, power cycle, and a     from the receiver
-                           run with one comma flip and two bit flips                        view
+test-toptb-link            chip model through ccu_io into link_receiver and                 a bit flip hidden
+                           serial_control: training, round trip, one frame of words, power  from the receiver
+                           cycle, and a run with one comma flip and two bit flips           view
 test-toptb-phy             PHY models at +100 and -100 ppm through ccu_io into eth_unit:    a damaged frame
                            register requests on both ports, data packets, PAUSE
 test-toptb-scoreboard      scoreboard on files built from the model                         one changed record
