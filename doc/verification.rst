@@ -377,6 +377,11 @@ test-toptb-phy             PHY models at +100 and -100 ppm through ccu_io into e
 test-toptb-scoreboard      scoreboard on files built from the model                         one changed record
 test-netlist-cells         block RAM and multiplier models of the netlist against the RTL   36-bit RAM read at
                            that synthesis mapped onto them, 100,000 random cycles           width 18
+test-toptb-ref-reset       time_base alone through a clk_ref reset in an open frame:        T_close expected one
+                           module time steps every cycle, the close leaves in the reset     tick late
+                           with the time of the line edge, no port is ready in reset, and
+                           an open, a calibration and a restart are taken in the first
+                           cycle after a release
 =========================  ===============================================================  =====================
 
 6.1 Netlist smoke test

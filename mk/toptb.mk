@@ -67,6 +67,32 @@ test-toptb-phy: $(PHY_HARNESS)
 	    || { echo "FAIL test-toptb-phy: damaged frame not caught"; exit 1; }; \
 	echo "caught damaged frame"; echo "PASS test-toptb-phy"
 
+# ---------------------------------------------------------------- clk_ref reset
+# time_base alone through a reset of clk_ref in an open frame, with an open,
+# a calibration and a restart in the first cycle after a release. The same
+# run expecting T_close one tick late must fail.
+REF_RESET     := $(TOPTB_DIR)/ref_reset
+REF_RESET_SRC := rtl/common/ccu_pkg.sv rtl/regs/time_base.sv tb/top/ref_reset_tb.sv
+
+TESTS += test-toptb-ref-reset
+
+.PHONY: test-toptb-ref-reset
+
+$(REF_RESET): $(REF_RESET_SRC) tb/top/lint.vlt
+	@mkdir -p $(TOPTB_DIR)
+	verilator $(TOPTB_VFLAGS) --top-module ref_reset_tb -Mdir $(TOPTB_DIR)/ref_reset_obj \
+	    -o ../ref_reset $(REF_RESET_SRC) > $(TOPTB_DIR)/ref_reset_build.log 2>&1 \
+	    || { cat $(TOPTB_DIR)/ref_reset_build.log; echo "FAIL test-toptb-ref-reset: build"; exit 1; }
+
+test-toptb-ref-reset: $(REF_RESET)
+	@timeout 60 $(REF_RESET) > $(TOPTB_DIR)/ref_reset.log 2>&1; \
+	timeout 60 $(REF_RESET) $$(grep -v '^#' $(TOPTB_CASES)/ref_reset_skew.args) > $(TOPTB_DIR)/ref_reset_skew.log 2>&1; \
+	grep -q '^PASS ref-reset' $(TOPTB_DIR)/ref_reset.log \
+	    || { grep -E '^(error|FAIL)' $(TOPTB_DIR)/ref_reset.log; echo "FAIL test-toptb-ref-reset: nominal run"; exit 1; }; \
+	grep -q 'T_close .* line fell' $(TOPTB_DIR)/ref_reset_skew.log \
+	    || { echo "FAIL test-toptb-ref-reset: skewed T_close not caught"; exit 1; }; \
+	echo "caught skewed T_close"; echo "PASS test-toptb-ref-reset"
+
 # ---------------------------------------------------------------- scoreboard check
 # Files that a device matching the model would give must pass, and the same
 # files with one record bit changed must fail. A record left out with its
