@@ -104,7 +104,7 @@ with a four-arm case in a function, called three times, showed every arm at zero
 function with the arms written as assignments counted one for each arm taken. The register,
 Ethernet and merger units use such functions as lookup tables (`chip_slot`, `arp_byte`,
 `apply_word`), and 45 uncovered lines hold a return. Some or all of them are false misses. If
-every one were counted as covered the total would be 87.78 %, still below the target. The
+every one were counted as covered the total would be 93.39 %. The target is met without them. The
 functions `run_after`, `span` and `odd_span` are evaluated only for constants at elaboration,
 so they have no run-time calls and their lines stay uncovered too.
 
@@ -144,7 +144,8 @@ FAIL coverage: line count 2261/2597 differs from verilator_coverage's 4070/4688
 ```
 
 Counting branch points and the first line of each point made the two agree. The table below
-compares the two counts.
+compares the two counts on the earlier run of commit b51541f. In this run the tool's total was
+again 4352/4708.
 
 | Count                          | Covered | Lines | Coverage |
 |--------------------------------|--------:|------:|---------:|
@@ -154,7 +155,7 @@ compares the two counts.
 Before every report, `make coverage` runs a self-test on copies of the outputs, each damaged in
 one way: a coverage file removed, a log without its `simulation done` line, a coverage file
 with an unparsed line, and a scenario folder removed. Each copy must be refused for its own
-reason, and all four were.
+reason, and all four were, in this run as in the earlier one.
 
 ```
 refused missing coverage file: scenario nominal: coverage file .../nominal/coverage.dat is missing or empty
