@@ -98,7 +98,8 @@ Figure                              Value                    Source
 ==================================  =======================  =========================
 bit period                          reference period / 12    480 Mb/s
 lane delay, serializer to pin       equal to the shutter     assumed
-                                    path, lane 1 450 ps more
+                                    path, lane 1 longer by
+                                    450 ps
 edge jitter                         uniform, +/-120 ps       assumed
 mode switch after the MODE frame    2 us                     assumed, within 10 us
 calibration answer turnaround       0.4 us                   assumed, within 5 us
@@ -368,13 +369,32 @@ device runs. Each check also runs a bad case that must fail.
 =========================  ===============================================================  =====================
 Target                     Content                                                          Bad case
 =========================  ===============================================================  =====================
-test-toptb-link            chip model through ccu_io into link_receiver and serial_control:  a bit flip hidden
-                           training, round trip, one frame of words, power cycle, and a     from the receiver
-                           run with one comma flip and two bit flips                        view
+test-toptb-link            chip model through ccu_io into link_receiver and                 a bit flip hidden
+                           serial_control: training, round trip, one frame of words, power  from the receiver
+                           cycle, and a run with one comma flip and two bit flips           view
 test-toptb-phy             PHY models at +100 and -100 ppm through ccu_io into eth_unit:    a damaged frame
                            register requests on both ports, data packets, PAUSE
 test-toptb-scoreboard      scoreboard on files built from the model                         one changed record
+test-netlist-cells         block RAM and multiplier models of the netlist against the RTL   36-bit RAM read at
+                           that synthesis mapped onto them, 100,000 random cycles           width 18
+test-toptb-ref-reset       time_base alone through a clk_ref reset in an open frame:        T_close expected one
+                           module time steps every cycle, the close leaves in the reset     tick late
+                           with the time of the line edge, no port is ready in reset, and
+                           an open, a calibration and a restart are taken in the first
+                           cycle after a release
 =========================  ===============================================================  =====================
+
+6.1 Netlist smoke test
+----------------------
+
+``make test-netlist-smoke`` (FULL) writes the netlist of ``make synth``
+with yosys and runs the nominal scenario on it with the same bench and
+scoreboard. The logic cells are the yosys library models, read where
+yosys is installed. DP16KD, MULT18X18D and TRELLIS_IO are the project's
+own (sim/ecp5/netlist), and the I/O primitives are those of the RTL
+simulation. The test first runs test-netlist-cells, and it must also
+fail on its own outputs with one record bit changed. The result is in
+runs/netlist-smoke.
 
 7 Limits of the Testbench
 =========================
@@ -384,7 +404,8 @@ between words is damaged. The chip model counts its time from the received
 opening edge but does not restart it on chip_rst_n. The scoreboard does
 not yet align stimuli with link outages or power cycles, so the scenarios
 that need them (a chip lost and retrained inside a frame) are not part of
-the CI list. The PHY model ignores eth<p>_rst_n and MDIO.
+the CI list. test-top-link-break breaks a link only between two frames.
+The PHY model ignores eth<p>_rst_n and MDIO.
 
 The cuts of a word-clock reset are taken by send time for all lanes of a
 side together. Two words of one chip sent within the lane skew (450 ps) of

@@ -67,9 +67,36 @@ test-toptb-phy: $(PHY_HARNESS)
 	    || { echo "FAIL test-toptb-phy: damaged frame not caught"; exit 1; }; \
 	echo "caught damaged frame"; echo "PASS test-toptb-phy"
 
+# ---------------------------------------------------------------- clk_ref reset
+# time_base alone through a reset of clk_ref in an open frame, with an open,
+# a calibration and a restart in the first cycle after a release. The same
+# run expecting T_close one tick late must fail.
+REF_RESET     := $(TOPTB_DIR)/ref_reset
+REF_RESET_SRC := rtl/common/ccu_pkg.sv rtl/regs/time_base.sv tb/top/ref_reset_tb.sv
+
+TESTS += test-toptb-ref-reset
+
+.PHONY: test-toptb-ref-reset
+
+$(REF_RESET): $(REF_RESET_SRC) tb/top/lint.vlt
+	@mkdir -p $(TOPTB_DIR)
+	verilator $(TOPTB_VFLAGS) --top-module ref_reset_tb -Mdir $(TOPTB_DIR)/ref_reset_obj \
+	    -o ../ref_reset $(REF_RESET_SRC) > $(TOPTB_DIR)/ref_reset_build.log 2>&1 \
+	    || { cat $(TOPTB_DIR)/ref_reset_build.log; echo "FAIL test-toptb-ref-reset: build"; exit 1; }
+
+test-toptb-ref-reset: $(REF_RESET)
+	@timeout 60 $(REF_RESET) > $(TOPTB_DIR)/ref_reset.log 2>&1; \
+	timeout 60 $(REF_RESET) $$(grep -v '^#' $(TOPTB_CASES)/ref_reset_skew.args) > $(TOPTB_DIR)/ref_reset_skew.log 2>&1; \
+	grep -q '^PASS ref-reset' $(TOPTB_DIR)/ref_reset.log \
+	    || { grep -E '^(error|FAIL)' $(TOPTB_DIR)/ref_reset.log; echo "FAIL test-toptb-ref-reset: nominal run"; exit 1; }; \
+	grep -q 'T_close .* line fell' $(TOPTB_DIR)/ref_reset_skew.log \
+	    || { echo "FAIL test-toptb-ref-reset: skewed T_close not caught"; exit 1; }; \
+	echo "caught skewed T_close"; echo "PASS test-toptb-ref-reset"
+
 # ---------------------------------------------------------------- scoreboard check
 # Files that a device matching the model would give must pass, and the same
-# files with one record bit changed must fail.
+# files with one record bit changed must fail. A record left out with its
+# hits counted as dropped must pass, and one hit more must fail.
 TESTS += test-toptb-scoreboard
 
 .PHONY: test-toptb-scoreboard
@@ -89,7 +116,19 @@ test-toptb-scoreboard: model-build
 	    || { cat $(TOPTB_DIR)/fake/good.log; echo "FAIL test-toptb-scoreboard: matching run rejected"; exit 1; }; \
 	grep -q '^FAIL scoreboard-damaged' $(TOPTB_DIR)/fake/damaged.log \
 	    || { echo "FAIL test-toptb-scoreboard: damaged record not caught"; exit 1; }; \
-	echo "caught damaged record"; echo "PASS test-toptb-scoreboard"
+	echo "caught damaged record"
+	@for run in whole partial; do \
+	    tb/top/fake_run.py --model $(BUILD)/model/ccu_model --stim $(TOPTB_CASES)/nominal.stim \
+	        --prefix $(TOPTB_DIR)/fake/$$run $$(grep -v '^#' $(TOPTB_CASES)/scoreboard_$$run.args); \
+	    tb/top/scoreboard.py --model $(BUILD)/model/ccu_model --stim $(TOPTB_CASES)/nominal.stim \
+	        --prefix $(TOPTB_DIR)/fake/$$run --name scoreboard-$$run --counts balance \
+	        > $(TOPTB_DIR)/fake/$$run.log 2>&1; \
+	done; \
+	grep -q '^PASS scoreboard-whole' $(TOPTB_DIR)/fake/whole.log \
+	    || { cat $(TOPTB_DIR)/fake/whole.log; echo "FAIL test-toptb-scoreboard: whole drop rejected"; exit 1; }; \
+	grep -q 'hits dropped as overload or buffer full' $(TOPTB_DIR)/fake/partial.log \
+	    || { echo "FAIL test-toptb-scoreboard: partial drop not caught"; exit 1; }; \
+	echo "caught partial drop"; echo "PASS test-toptb-scoreboard"
 
 # ---------------------------------------------------------------- top-level scenarios
 # The whole device with eight chips, two PHYs and the SDRAM. Each scenario
