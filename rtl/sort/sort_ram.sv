@@ -15,6 +15,7 @@ module sort_ram #(
   output logic [DATA_W-1:0] read_data
 );
 
+  (* ram_style = "block", no_rw_check *)
   logic [DATA_W-1:0] memory [0:(1 << ADDR_W) - 1];
 
   // The read port has no enable because holding the output costs a LUT

@@ -54,9 +54,17 @@ module time_sorter
   typedef struct packed {
     logic [X_W-1:0]    x;
     logic [Y_W-1:0]    y;
+    logic              coarse_low;
     logic [FINE_W-1:0] fine;
     logic [TOT_W-1:0]  tot;
   } entry_t;
+
+  // bit 0 of the bucket time travels with each hit, which keeps the queue
+  // word within one EBR row of 36 bits
+  typedef struct packed {
+    logic [TICK_W-1:1] coarse;
+    logic [POOL_W-1:0] head;
+  } queued_t;
 
   // valid marks a bucket with a list, or a link with a successor
   typedef struct packed {
@@ -166,7 +174,6 @@ module time_sorter
   logic [TICK_W-1:0]     chk_behind;
   logic [TICK_W-1:0]     chk_distance;
   logic [TIME_W-1:0]     chk_after_close;
-  logic [TIME_W-1:0]     trusted_step;
   logic                  chk_late;
   logic                  chk_beyond;
   logic                  chk_closed;
@@ -182,19 +189,15 @@ module time_sorter
   assign chk_behind      = chk_coarse - release_point;
   assign chk_distance    = chk_coarse - release_coarse;
   assign chk_after_close = close_time - chk_time;
-  assign trusted_step    = chk_time - trusted_time;
 
   assign chk_late    = chk_behind[TICK_W-1];
   assign chk_beyond  = chk_distance[TICK_W-1:BUCKET_W] != '0;
   assign chk_closed  = close_valid && chk_after_close[TIME_W-1];
   assign chk_hit     = chk_valid && (chk_kind == WORD_HIT);
   assign chk_marker  = chk_valid && (chk_kind == WORD_MARKER);
-  // Any trusted time is taken while the module term of the release point
-  // governs, so a latest time left behind by a silent chip can never wrap
-  // round and look newer than the words that follow.
-  assign chk_newer   = (chk_hit || chk_marker) && !chk_ahead
-                    && (term_choice[TICK_W-1]
-                        || (!trusted_step[TIME_W-1] && (trusted_step != '0)));
+  // Every trusted time is taken, newer or not. An older one cannot pull the
+  // release point back because the point only moves up.
+  assign chk_newer   = (chk_hit || chk_marker) && !chk_ahead;
   assign pool_ready  = (free_count >= COUNT_W'(2)) ? free_second_valid
                                                    : (free_count == COUNT_W'(1));
 
@@ -229,7 +232,7 @@ module time_sorter
   logic [TICK_W-1:0]     term_larger;
   logic [TICK_W-1:0]     point_gain;
   logic [TICK_W-1:0]     floor_gain;
-  logic [TICK_W-1:0]     walk_gap;
+  logic                  floor_take;
   logic                  walk_want;
   logic                  walk_issue;
 
@@ -238,8 +241,8 @@ module time_sorter
   assign term_choice    = term_trusted - term_module;
   assign point_gain     = term_larger - release_point;
   assign floor_gain     = release_floor[TIME_W-1:FINE_W] - release_point;
-  assign walk_gap       = release_point - release_coarse;
-  assign walk_want      = !walk_gap[TICK_W-1] && (walk_gap != '0);
+  assign floor_take     = down_previous && !chip_down && !floor_gain[TICK_W-1] && !settle;
+  assign walk_want      = release_point != release_coarse;
 
   always_ff @(posedge clk) begin
     module_previous <= module_time;
@@ -262,12 +265,8 @@ module time_sorter
     term_module  <= module_lagged[TIME_W-1:FINE_W];
     term_larger  <= term_choice[TICK_W-1] ? term_module : term_trusted;
 
-    if (settle)
-      release_point <= term_larger;
-    else if (down_previous && !chip_down && !floor_gain[TICK_W-1])
-      release_point <= release_floor[TIME_W-1:FINE_W];
-    else if (!point_gain[TICK_W-1])
-      release_point <= term_larger;
+    if (settle || floor_take || !point_gain[TICK_W-1])
+      release_point <= floor_take ? release_floor[TIME_W-1:FINE_W] : term_larger;
   end
 
   always_ff @(posedge clk) begin
@@ -289,14 +288,13 @@ module time_sorter
   logic                  s1_walk;
   logic [BUCKET_W-1:0]   s1_bucket;
   logic [POOL_W-1:0]     s1_entry;
-  logic [TICK_W-1:0]     s1_coarse;
+  logic [TICK_W-1:1]     s1_coarse;
   logic                  s1_forward;
   link_t                 s1_forward_head;
 
   logic                  s2_insert;
   logic                  s2_walk;
   logic [POOL_W-1:0]     s2_entry;
-  logic [TICK_W-1:0]     s2_coarse;
   link_t                 s2_head;
 
   logic [BUCKET_W-1:0]   bucket_read_address;
@@ -329,7 +327,7 @@ module time_sorter
     end
     s1_bucket       <= bucket_read_address;
     s1_entry        <= free_head;
-    s1_coarse       <= release_coarse;
+    s1_coarse       <= release_coarse[TICK_W-1:1];
     s1_forward      <= (s1_insert || s1_walk) && (bucket_read_address == s1_bucket);
     s1_forward_head <= {s1_insert, s1_entry};
   end
@@ -344,7 +342,6 @@ module time_sorter
       s2_walk   <= s1_walk;
     end
     s2_entry  <= s1_entry;
-    s2_coarse <= s1_coarse;
     s2_head   <= bucket_head;
   end
 
@@ -370,14 +367,9 @@ module time_sorter
   // ==========================================================================
   // Head queue
   // ==========================================================================
-  typedef struct packed {
-    logic [POOL_W-1:0] head;
-    logic [TICK_W-1:0] coarse;
-  } queued_t;
-
-  queued_t               queue_store [0:15];
   queued_t               queue_front;
   logic [3:0]            queue_write_pointer;
+  logic [3:0]            queue_slot;
   logic [3:0]            queue_read_pointer;
   logic                  queue_push;
   logic                  queue_pop;
@@ -387,8 +379,21 @@ module time_sorter
   logic                  splice_pending;
 
   assign queue_push  = s2_walk && s2_head.valid;
-  assign queue_front = queue_store[queue_read_pointer];
-  assign queue_pop  = !list_active && (queue_count != '0) && !splice_pending;
+  assign queue_pop   = !list_active && (queue_count != '0) && !splice_pending;
+
+  // Every walked bucket is written to the next free slot in stage 1, before
+  // its valid bit is known, so the EBR read latency is hidden by the time the
+  // push is counted in stage 2. The slot is overwritten if the bucket is empty.
+  assign queue_slot  = queue_write_pointer + {3'd0, queue_push};
+
+  sort_ram #(.ADDR_W(4), .DATA_W($bits(queued_t))) queue_table (
+    .clk           (clk),
+    .write_enable  (s1_walk),
+    .write_address (queue_slot),
+    .write_data    ({s1_coarse, bucket_head.index}),
+    .read_address  (queue_read_pointer),
+    .read_data     (queue_front)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -400,7 +405,6 @@ module time_sorter
       if (queue_push) queue_write_pointer <= queue_write_pointer + 4'd1;
       if (queue_pop)  queue_read_pointer  <= queue_read_pointer + 4'd1;
     end
-    if (queue_push) queue_store[queue_write_pointer] <= {s2_head.index, s2_coarse};
   end
 
   // ==========================================================================
@@ -413,7 +417,7 @@ module time_sorter
   logic [POOL_W-1:0]     list_pointer;
   logic [POOL_W-1:0]     list_first;
   logic [POOL_W-1:0]     list_second;
-  logic [TICK_W-1:0]     list_coarse;
+  logic [TICK_W-1:1]     list_coarse;
   logic [COUNT_W-1:0]    list_length;
   logic                  list_issue;
   logic                  out_free;
@@ -461,7 +465,7 @@ module time_sorter
     .read_data     (link_read_data)
   );
 
-  assign entry_write_data = {chk_x, chk_y, chk_time[FINE_W-1:0], chk_tot};
+  assign entry_write_data = {chk_x, chk_y, chk_time[FINE_W], chk_time[FINE_W-1:0], chk_tot};
 
   sort_ram #(.ADDR_W(POOL_W), .DATA_W(ENTRY_W)) entry_table (
     .clk           (clk),
@@ -553,8 +557,8 @@ module time_sorter
   logic [TICK_W-1:0]     advance_coarse;
 
   // A bucket still in the walk pipeline may yet hold hits, so the advance
-  // stops at the oldest one.
-  assign advance_coarse = s2_walk ? s2_coarse : s1_walk ? s1_coarse : release_coarse;
+  // stops at the oldest one, one tick back for each walk in flight.
+  assign advance_coarse = release_coarse - TICK_W'({1'b0, s1_walk} + {1'b0, s2_walk});
   assign load_advance   = advance_due && !settle && !list_active && !list_wait
                        && (queue_count == '0) && out_free;
 
@@ -574,7 +578,7 @@ module time_sorter
       sort_data.kind    <= SORT_HIT;
       sort_data.hit.x   <= entry_read_data.x;
       sort_data.hit.y   <= entry_read_data.y;
-      sort_data.hit.t   <= {list_coarse, entry_read_data.fine};
+      sort_data.hit.t   <= {list_coarse, entry_read_data.coarse_low, entry_read_data.fine};
       sort_data.hit.tot <= entry_read_data.tot;
     end else if (load_advance) begin
       sort_data.kind    <= SORT_ADVANCE;
