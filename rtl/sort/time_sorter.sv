@@ -50,6 +50,7 @@ module time_sorter
   localparam int COUNT_W       = POOL_W + 1;
   localparam int POOL_SIZE     = 1 << POOL_W;
   localparam int LINK_W        = POOL_W + 1;
+  localparam int GAIN_W        = 16;
 
   typedef struct packed {
     logic [X_W-1:0]    x;
@@ -106,11 +107,14 @@ module time_sorter
   logic [1:0]            lane_fire;
   logic                  in_valid;
   link_word_t            in_word;
+  link_word_t            lane_chosen;
+  logic [CHIP_TIME_W-1:0] in_time;
 
   assign accept_open   = !rst && !settle && !in_valid;
   assign lane_ready[0] = accept_open && (!lane_priority || !lane_valid[1]);
   assign lane_ready[1] = accept_open && ( lane_priority || !lane_valid[0]);
   assign lane_fire     = lane_valid & lane_ready;
+  assign lane_chosen   = lane_fire[1] ? lane_word[1] : lane_word[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,7 +124,8 @@ module time_sorter
       in_valid <= |lane_fire;
       if (|lane_fire) lane_priority <= lane_fire[0];
     end
-    in_word <= lane_fire[1] ? lane_word[1] : lane_word[0];
+    in_word <= lane_chosen;
+    in_time <= lane_chosen.payload[27:10] + chip_offset;
   end
 
   // ==========================================================================
@@ -131,6 +136,7 @@ module time_sorter
   logic                   ext_valid;
   logic [3:0]             ext_kind;
   logic [CHIP_TIME_W-1:0] ext_delta;
+  logic                   ext_offset_valid;
   logic [TIME_W-1:0]      ext_base;
   logic [X_W-1:0]         ext_x;
   logic [Y_W-1:0]         ext_y;
@@ -140,7 +146,8 @@ module time_sorter
     if (rst) ext_valid <= 1'b0;
     else     ext_valid <= in_valid;
     ext_kind  <= in_word.kind;
-    ext_delta <= in_word.payload[27:10] + chip_offset - module_time[CHIP_TIME_W-1:0];
+    ext_delta <= in_time - module_time[CHIP_TIME_W-1:0];
+    ext_offset_valid <= offset_valid;
     ext_base  <= module_time[TIME_W-1:0];
     ext_x     <= module_x(CHIP, in_word.payload[43:36]);
     ext_y     <= module_y(CHIP, in_word.payload[35:28]);
@@ -160,7 +167,7 @@ module time_sorter
     else     chk_valid <= ext_valid;
     chk_kind  <= ext_kind;
     chk_time  <= ext_base + {{(TIME_W - CHIP_TIME_W){ext_delta[CHIP_TIME_W-1]}}, ext_delta};
-    chk_ahead <= !offset_valid
+    chk_ahead <= !ext_offset_valid
               || (!ext_delta[CHIP_TIME_W-1] && (ext_delta > CHIP_TIME_W'(AHEAD_FINE)));
     chk_x     <= ext_x;
     chk_y     <= ext_y;
@@ -230,7 +237,7 @@ module time_sorter
   logic [TICK_W-1:0]     term_trusted;
   logic [TICK_W-1:0]     term_module;
   logic [TICK_W-1:0]     term_larger;
-  logic [TICK_W-1:0]     point_gain;
+  logic [GAIN_W-1:0]     point_gain;
   logic [TICK_W-1:0]     floor_gain;
   logic                  floor_take;
   logic                  walk_want;
@@ -239,7 +246,7 @@ module time_sorter
   assign trusted_lagged = trusted_time - TIME_W'(LAG_FINE);
   assign module_lagged  = module_time[TIME_W-1:0] - TIME_W'(SILENT_FINE);
   assign term_choice    = term_trusted - term_module;
-  assign point_gain     = term_larger - release_point;
+  assign point_gain     = term_larger[GAIN_W-1:0] - release_point[GAIN_W-1:0];
   assign floor_gain     = release_floor[TIME_W-1:FINE_W] - release_point;
   assign floor_take     = down_previous && !chip_down && !floor_gain[TICK_W-1] && !settle;
   assign walk_want      = release_point != release_coarse;
@@ -265,7 +272,7 @@ module time_sorter
     term_module  <= module_lagged[TIME_W-1:FINE_W];
     term_larger  <= term_choice[TICK_W-1] ? term_module : term_trusted;
 
-    if (settle || floor_take || !point_gain[TICK_W-1])
+    if (settle || floor_take || !point_gain[GAIN_W-1])
       release_point <= floor_take ? release_floor[TIME_W-1:FINE_W] : term_larger;
   end
 
