@@ -87,7 +87,7 @@ module time_sorter
   logic [TICK_W-1:0]     release_coarse;
   logic [TICK_W-1:0]     release_point;
   logic [TIME_W-1:0]     trusted_time;
-  logic [TICK_W-1:0]     term_choice;
+  logic [GAIN_W-1:0]     term_choice;
 
   logic [POOL_W-1:0]     free_head;
   logic [POOL_W-1:0]     free_second;
@@ -178,7 +178,7 @@ module time_sorter
   // Admission
   // ==========================================================================
   logic [TICK_W-1:0]     chk_coarse;
-  logic [TICK_W-1:0]     chk_behind;
+  logic [GAIN_W-1:0]     chk_behind;
   logic [TICK_W-1:0]     chk_distance;
   logic [TIME_W-1:0]     chk_after_close;
   logic                  chk_late;
@@ -193,11 +193,11 @@ module time_sorter
   logic                  drop_range;
 
   assign chk_coarse      = chk_time[TIME_W-1:FINE_W];
-  assign chk_behind      = chk_coarse - release_point;
+  assign chk_behind      = chk_coarse[GAIN_W-1:0] - release_point[GAIN_W-1:0];
   assign chk_distance    = chk_coarse - release_coarse;
   assign chk_after_close = close_time - chk_time;
 
-  assign chk_late    = chk_behind[TICK_W-1];
+  assign chk_late    = chk_behind[GAIN_W-1];
   assign chk_beyond  = chk_distance[TICK_W-1:BUCKET_W] != '0;
   assign chk_closed  = close_valid && chk_after_close[TIME_W-1];
   assign chk_hit     = chk_valid && (chk_kind == WORD_HIT);
@@ -237,6 +237,10 @@ module time_sorter
   logic [TICK_W-1:0]     term_trusted;
   logic [TICK_W-1:0]     term_module;
   logic [TICK_W-1:0]     term_larger;
+  logic                  trusted_valid;
+  logic                  term_valid;
+  logic                  trusted_moved;
+  logic                  module_governs;
   logic [GAIN_W-1:0]     point_gain;
   logic [TICK_W-1:0]     floor_gain;
   logic                  floor_take;
@@ -245,7 +249,8 @@ module time_sorter
 
   assign trusted_lagged = trusted_time - TIME_W'(LAG_FINE);
   assign module_lagged  = module_time[TIME_W-1:0] - TIME_W'(SILENT_FINE);
-  assign term_choice    = term_trusted - term_module;
+  assign term_choice    = term_trusted[GAIN_W-1:0] - term_module[GAIN_W-1:0];
+  assign module_governs = !term_valid || term_choice[GAIN_W-1];
   assign point_gain     = term_larger[GAIN_W-1:0] - release_point[GAIN_W-1:0];
   assign floor_gain     = release_floor[TIME_W-1:FINE_W] - release_point;
   assign floor_take     = down_previous && !chip_down && !floor_gain[TICK_W-1] && !settle;
@@ -264,13 +269,21 @@ module time_sorter
     else if (rebase_count != 3'd0) rebase_count <= rebase_count - 3'd1;
   end
 
+  // The latest time is dropped once the module term has passed it, so it
+  // never ages far enough to leave the 16-bit compare. The drop waits a cycle
+  // after a new time is taken, because the compare still holds the old one.
   always_ff @(posedge clk) begin
     if (settle)         trusted_time <= module_time[TIME_W-1:0];
     else if (chk_newer) trusted_time <= chk_time;
 
+    if (settle || chk_newer)                   trusted_valid <= 1'b1;
+    else if (module_governs && !trusted_moved) trusted_valid <= 1'b0;
+    trusted_moved <= settle || chk_newer;
+
     term_trusted <= trusted_lagged[TIME_W-1:FINE_W];
+    term_valid   <= trusted_valid;
     term_module  <= module_lagged[TIME_W-1:FINE_W];
-    term_larger  <= term_choice[TICK_W-1] ? term_module : term_trusted;
+    term_larger  <= module_governs ? term_module : term_trusted;
 
     if (settle || floor_take || !point_gain[GAIN_W-1])
       release_point <= floor_take ? release_floor[TIME_W-1:FINE_W] : term_larger;
