@@ -19,17 +19,20 @@ as the specification defines it, and a walk releases every bucket that it
 has passed. Time advance items tell the engine how far the release point
 has come when no hit is waiting.
 
-The calendar queue is built from three block RAMs. The bucket table holds
+The calendar queue is built from four block RAMs. The bucket table holds
 the head of a linked list for each of 1024 coarse ticks. The link table and
 the entry table form a pool of 512 hits that every bucket shares. A hit is
 pushed at the front of its bucket's list, so the order inside one coarse
 tick is not kept, which the clustering rule does not need. Free entries are
 kept as one more linked list in the link table, and a released bucket's
-list is returned to it in a single write.
+list is returned to it in a single write. The list queue holds the walked
+buckets whose lists wait to be read.
 
 The module is ``time_sorter`` in rtl/sort/time_sorter.sv. Its block RAMs
 are instances of ``sort_ram`` (rtl/sort/sort_ram.sv), which synthesis maps
-to DP16KD cells.
+to DP16KD cells. No port of these RAMs relies on the data read from an
+address written in the same cycle (Section 3.5), so ``sort_ram`` marks the
+collision as undefined and synthesis adds no bypass logic.
 
 2 Interface
 ===========
@@ -98,6 +101,10 @@ c + offset that lies nearest to M, and only T mod 2^32 is kept. A word with
 T more than AHEAD_FINE ahead of M is not trusted. The pixel is converted to
 module coordinates on the way in.
 
+The offset is added in the cycle the word is taken and M is subtracted in
+the next one, where offset_valid is sampled. A change of chip_offset or
+offset_valid therefore applies to words taken from the cycle after it.
+
 3.2 Admission
 -------------
 
@@ -130,23 +137,61 @@ The release point follows the rule of the specification, in coarse ticks::
     R = max(T_latest - 20 us - G, M - 23.5 us)
 
 T_latest is the latest trusted hit or marker time. R never decreases
-within a frame. The walk reads the bucket at W, clears it, queues its list
-if it holds one, and moves W up by one tick while W < R. It reads one
-bucket per cycle when the input stage holds no word and the list queue has
-room, against the half tick per cycle that R advances by.
+within a frame, so every trusted time is taken as T_latest, newer or not,
+because an older one cannot move R. T_latest is dropped once the module
+term governs and counts again from the next trusted word. This keeps both
+terms within a few microseconds of M, and the choice between them, the
+gain of R and the late check are decided on the low 16 bits of the coarse
+times. These compares are exact while module time moves forward by less
+than 2^15 ticks (819 us) from one cycle to the next, which the time base
+guarantees (a restart, where module time moves back, is handled by
+Section 4.2). The raise to release_floor is compared on all 28 bits,
+because release_floor stops moving while every chip is down.
+
+The walk reads the bucket at W, clears it, queues its list if it holds
+one, and moves W up by one tick while W differs from R. It reads one bucket
+per cycle when the input stage holds no word and the list queue has room,
+against the half tick per cycle that R advances by.
 
 Queued lists are read one entry every two cycles, each entry becoming one
-hit of the output. Each list is then spliced onto the free list.
+hit of the output. Each list is then spliced onto the free list. The list
+queue is written in stage 1 of the walk, before the bucket's valid bit is
+known, into the slot that the next push will take, and the push is counted
+in stage 2. The slot is simply overwritten when the bucket was empty. In
+this way the read latency of the EBR is spent before the entry can be
+popped.
 
 3.4 Output stream
 -----------------
 
 A hit leaves with kind SORT_HIT, its module pixel and its time
-t = {bucket coarse time, fine bits}. A time advance leaves with kind
-SORT_ADVANCE, zero pixel and charge, and t equal to the oldest bucket still
-in the walk, with bits [3:0] zero. No hit that leaves later has a smaller
-coarse time. An advance is sent whenever W has moved, no list is queued or
-being read, and the output register is free. Hits take precedence.
+t = {bucket coarse time, fine bits}. Bits [27:1] of the bucket time come
+from the list queue and bit 0 from the entry, which keeps the queue word
+within 36 bits. A time advance leaves with kind SORT_ADVANCE, zero pixel
+and charge, and t equal to the oldest bucket still in the walk, with bits
+[3:0] zero. That bucket is W less the number of walks in the two pipeline
+stages. No hit that leaves later has a smaller coarse time. An advance is
+sent whenever W has moved, no list is queued or being read, and the output
+register is free. Hits take precedence.
+
+3.5 RAM access
+--------------
+
+Each RAM has one write port and one read port. The table below shows why
+no read depends on a write to the same address in the same cycle.
+
+==============  =====================================================================
+RAM             Reason
+==============  =====================================================================
+bucket table    a read of the bucket written in stage 1 takes the forwarded head
+link table      the list walk reads an entry of a released list, which is never
+                written. The prefetch reads the second free entry, which is not the
+                entry being linked, and its result is unused when a splice writes
+entry table     the write goes to the free head, the read to an entry of a released
+                list
+list queue      the read slot equals the written slot only while the queue is
+                empty, and the data are read again before the entry can be popped
+==============  =====================================================================
 
 4 Special Cases
 ===============
@@ -170,7 +215,10 @@ clk_ref leaves reset (specification, Section 2.1). The sorter detects module
 time moving backwards, holds lane_ready low for six cycles, and restarts
 T_latest, R and W from the new module time. The first advance after such a
 restart is therefore smaller than the last one before it, and hits still in
-the store are not cleared.
+the store are not cleared. Up to three words can still be in the input
+pipeline when module time moves back. They are judged against the release
+point of the old frame, and release_time is not meaningful during the six
+cycles.
 
 4.3 Reset and initialisation
 ----------------------------
@@ -212,31 +260,32 @@ The pool holds 512.
 
 The memories are listed below.
 
-==============  ============  =====  ======================================
+==============  ============  =====  ===============================================
 Memory          Words x bits  EBRs   Content
-==============  ============  =====  ======================================
+==============  ============  =====  ===============================================
 bucket table    1024 x 10     1      list head and valid, per coarse tick
 link table      512 x 10      1      next entry and valid, per entry
-entry table     512 x 33      1      x, y, fine time, ToT, per entry
-list queue      16 x 37       0      LUT RAM, head and coarse time
-==============  ============  =====  ======================================
+entry table     512 x 34      1      x, y, bit 0 of the coarse time, fine time, ToT
+list queue      16 x 36       1      head and bits [27:1] of the bucket time
+==============  ============  =====  ===============================================
 
 6 Results
 =========
 
 The results of one sorter placed and routed out of context are listed
-below (``make sort-ooc``, CHIP = 0, constrained to 107 MHz). The budget is
-1,400 LUTs and 6 EBRs.
+below (``make sort-ooc``, CHIP = 0, constrained to 107 MHz). The cell
+counts come from the packer. The budget is 1,400 LUTs and 6 EBRs.
 
-==========================  ==========  ==========  ==========  ==========
-Figure                      Seed 1      Seed 2      Seed 3      Seed 4
-==========================  ==========  ==========  ==========  ==========
-LUTs (TRELLIS_COMB)         1293        1293        1293        1293
-flip-flops                  830         830         830         830
-EBRs                        3           3           3           3
-Fmax, grade 8               131.56 MHz  127.02 MHz  136.84 MHz  145.39 MHz
-Fmax, grade 7               113.16 MHz  115.77 MHz  113.39 MHz  117.27 MHz
-==========================  ==========  ==========  ==========  ==========
+==========================  ==========  ==========  ==========
+Figure                      Seed 1      Seed 2      Seed 3
+==========================  ==========  ==========  ==========
+logic cells (TRELLIS_COMB)  993         993         993
+LUT4 + 2 x CCU2C            903         903         903
+flip-flops                  680         680         680
+EBRs                        4           4           4
+Fmax, grade 8               130.79 MHz  144.05 MHz  139.66 MHz
+Fmax, grade 7               115.26 MHz  108.61 MHz  118.93 MHz
+==========================  ==========  ==========  ==========
 
 7 Verification
 ==============
@@ -248,6 +297,8 @@ was sent, the order of all items, the received, late and out-of-range
 counts, the drain after chip_down, the raise to release_floor and the
 restart at a shutter opening. It runs once with module time crossing
 2^32, once with a 278-hit bucket and a full pool, and once with hits sent
-24 us after their ToA, which it must report as a failure. It does not cover
-offset_valid, a reset in mid-traffic, or a splice onto a free list of one
-entry.
+24 us after their ToA, which it must report as a failure. The unit test
+(``make test-sort-unit``) checks the release rules against the
+specification, including a reset in mid-traffic. Neither covers a change
+of chip_offset or offset_valid while words are in flight, a forward jump
+of module time, or a splice onto a free list of one entry.

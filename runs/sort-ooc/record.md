@@ -58,3 +58,105 @@ queue and stays within the budget of 1,400. Three EBRs are used against a budget
 Grade 6 was tried once for information and failed 107 MHz (95.52 MHz). The run times the sorter
 alone, with its ports unconstrained, so paths to the lane FIFOs and the engine in the whole design
 are not covered, and nextpnr reports no hold analysis for this run.
+
+## Logic cell reduction
+
+The whole design packs to 80,817 of the 83,640 logic cells of the device,
+so the sorter was reworked for cells rather than speed, since every cell
+saved counts eight times. Cells are counted as TRELLIS_COMB after
+`nextpnr-ecp5 --pack-only` of the sorter alone, from the same netlist that
+`make sort-ooc` places. Timing was run on grade 8 with seeds 1 to 3 and
+then on grade 7 with the final netlist.
+
+The largest single loss was in the RAMs. The read of each `sort_ram` was
+written as read-first, and yosys built that with address compares, bypass
+registers and output muxes around every EBR. No port of the sorter reads an
+address that is written in the same cycle (the datasheet lists why for
+each RAM), so the memory is now marked `no_rw_check` and the emulation is
+gone. On the former RTL alone this gives 1,216 cells instead of 1,293 and
+116 fewer flip-flops. The synthesis log of the former netlist shows the
+cells it added:
+
+```
+Adding SRST signal on $auto$mem.cc:1646:emulate_read_first$1130 ($dff) from module time_sorter
+Removing always-active EN on $auto$mem.cc:1169:emulate_transparency$1164 ($dffe) from module time_sorter.
+```
+
+The list queue of 16 x 37 bits took ten TRELLIS_DPR16X4 cells, six logic
+cells each. It moved into one EBR. Bit 0 of the bucket time now travels
+with each entry, so the queue word fits in 36 bits. The queue slot is
+written in stage 1 of the walk, before the valid bit of the bucket is
+known, which hides the EBR read latency and keeps the hit timing of the
+former design.
+
+Most of the rest is the 28 and 32-bit time arithmetic, at about one cell
+per bit for every carry chain. Each trusted word is now taken as the
+latest time, newer or not, because the release point only moves up, and
+this removed the 32-bit step compare. The latest time is dropped once the
+module term governs, so the term choice, the gain of the release point and
+the late check compare on 16 bits. The raise to release_floor keeps all 28
+bits, because the floor stops moving while every chip is down. The walk
+stops on equality, the advance is W less the walks in flight instead of a
+three-way mux of stage registers, and the chip offset is added as the word
+is taken instead of in a three-operand sum one stage later.
+
+## Results of the reduction
+
+The steps are listed below, one per commit, with the cells counted by the
+packer and the yosys cells of the same netlist (Fmax of the routed design,
+MHz, grade 8).
+
+| Step | TRELLIS_COMB | LUT4 | CCU2C | LUT4 + 2 x CCU2C | DPR16X4 | FF | EBR | Seeds 1 / 2 / 3 |
+|---|---|---|---|---|---|---|---|---|
+| former design | 1293 | 633 | 251 | 1135 | 10 | 830 | 3 | 131.56 / 127.02 / 136.84 |
+| no collision logic, queue in EBR, no step compare | 1054 | 502 | 231 | 964 | 0 | 676 | 4 | 136.61 / 124.05 / 136.35 |
+| offset in the input stage, 16-bit gain | 1016 | 468 | 229 | 926 | 0 | 677 | 4 | 123.55 / 123.82 / 123.23 |
+| latest time dropped, 16-bit choice and late check | 993 | 469 | 217 | 903 | 0 | 680 | 4 | 130.79 / 144.05 / 139.66 |
+
+Grade 7 gives 115.26 / 108.61 / 118.93 MHz on seeds 1 to 3 for the final
+netlist, against 113.16 / 115.77 / 113.39 MHz before. Synthesized as it is
+instantiated in the core (lane 1 idle, module time bits [3:0] zero), the
+sorter packs to 926 cells instead of 1,222, which is 2,368 cells fewer for
+the eight sorters.
+
+Lines from the final run (grade 8, seed 1):
+
+```
+Info: 	              DP16KD:       4/    208     1%
+Info: 	          TRELLIS_FF:     680/  83640     0%
+Info: 	        TRELLIS_COMB:     993/  83640     1%
+Info:   clk-to-q  0.40  0.40 Source chk_time_TRELLIS_FF_Q_13.Q
+Info:      setup  0.20  7.65 Source link_table.memory.0.0.ADA0
+Info: Max frequency for clock 'clk': 130.79 MHz (PASS at 107.00 MHz)
+```
+
+The critical path runs from the check-stage time through the close compare
+and the admission decision into the read address of the link RAM.
+
+## Behaviour against the former design
+
+The former and the final sorter were run side by side in a Verilator bench
+with random hits, markers, calibration answers and invalid words on both
+lanes, engine stalls, chip-down edges, shutter closes, offset changes and
+module-time restarts, comparing every port in every cycle (chips 0 and 5,
+ten seeds of 400,000 cycles each). The former design was fed chip_offset
+and offset_valid one cycle late, which is the intended change. The ports
+agreed in every cycle except these two cases, both within six cycles of a
+reset or a module-time restart:
+
+- release_time during the settle cycles, where both designs show a value
+  left over from the old frame,
+- a word that was already in the input pipeline when module time moved
+  back, which can be counted as late instead of out of range.
+
+The bench is not kept in the repository, because it needs a copy of the
+former RTL.
+
+## Not checked after the reduction
+
+The whole design was not synthesized, packed or placed with the new
+sorter, so the device total is estimated from the sorter alone. The
+16-bit compares assume that module time moves forward by less than 2^15
+ticks between two cycles. The time base never does, but a forward jump of
+module time without a reset (in a testbench, for example) would leave the
+release point behind until the low bits wrap. Seed 4 was not rerun.
