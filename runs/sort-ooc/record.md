@@ -64,8 +64,8 @@ are not covered, and nextpnr reports no hold analysis for this run.
 The whole design packs to 80,817 of the 83,640 logic cells of the device,
 so the sorter was reworked for cells rather than speed, since every cell
 saved counts eight times. Cells are counted as TRELLIS_COMB after
-`nextpnr-ecp5 --pack-only` of the sorter alone, from the same netlist that
-`make sort-ooc` places. Timing was run on grade 8 with seeds 1 to 3 and
+`nextpnr-ecp5 --pack-only` of the sorter alone (`make sort-cells`), from
+the same netlist that `make sort-ooc` places. Timing was run on grade 8 with seeds 1 to 3 and
 then on grade 7 with the final netlist.
 
 The largest single loss was in the RAMs. The read of each `sort_ram` was
