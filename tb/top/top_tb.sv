@@ -401,7 +401,8 @@ module top_tb;
       fail("calibration still busy");
     for (int c = 0; c < CHIPS; c++) begin
       reg_read(16'h0220 + 16'(4 * c), value);
-      expected = shutter_ps(c) / FINE_PS;
+      // the loopback trace takes half its delay off every chip of the side
+      expected = (shutter_ps(c) - LOOP_PS / 2.0) / FINE_PS;
       if (!value[31])
         fail($sformatf("chip %0d: MEASURED_DELAY not valid", c));
       else if (real'($signed(value[15:0])) - expected > 1.0 || expected - real'($signed(value[15:0])) > 1.0)
