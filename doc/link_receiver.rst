@@ -274,27 +274,27 @@ held as n = 4 since_edge + answer_bit, with its lane. A newer answer that
 arrives before the held one is confirmed replaces it, and an answer that the
 disparity hold discards is dropped. A confirmed answer's wait is stored in
 ``delay_wait``, and the chip then waits for the shared arithmetic, which
-serves the lowest ready chip first and takes 40 cycles per answer.
+serves the lowest ready chip first and takes 44 cycles per answer.
 
 The answer's first bit lies 75 bits before n. The answer is taken half a bit
 before the trained sampling instant of its lane, the loopback edge r + 0.5
 taps before the sampling instant of the reference bit, and half a fine bin
 is added to the wait before the trip is halved and rounded, as the
-specification's formula states. In units of 1/192 fine bin this gives
+specification's formula states. In units of 1/3072 fine bin this gives
 
-``delay = floor((256 n - 256 j - 3 t - 3 (127 - r) - 192 w - 18850) / 384)``
+``delay = floor((4096 n - 4096 j - 49 t - 49 (127 - r) - 3072 w - 301465) / 6144)``
 
 where t is the lane's tap and w the wait. A negative numerator gives 0. A
-bit period is 256 units, a fine bin 192 and a tap 3 (24.41 ps against the
-assumed 25 ps). The count wraps after 4096 cycles, far beyond the window of
-``measure``.
+bit period is 4096 units, a fine bin 3072 and a tap 49 (24.92 ps against
+the assumed 25 ps). The count wraps after 4096 cycles, far beyond the
+window of ``measure``.
 
 Answers are rare, so the arithmetic is bit-serial, least significant bit
-first. The numerator is summed in 23 cycles, which also leave its value over
-128 (x) modulo 3. The terms 3 t and 3 (127 - r) enter one column as each
-bit and its predecessor, the second selected from r by the step count. The
-constant term depends on j only in bits 8 to 10 and is decoded from the step
-count one step ahead. The division by 3 then runs over 16 cycles and is
+first. The numerator is summed in 27 cycles, which also leave its value over
+2048 (x) modulo 3. The terms 49 t and 49 (127 - r) enter one column as each
+bit and the bits four and five places below it, the second selected from r
+by the step count one step ahead. The constant term depends on j only in
+bits 12 to 14 and is also decoded from the step count one step ahead. The division by 3 then runs over 16 cycles and is
 exact on x less that residue, so no remainder has to be carried from the
 top. The quotient bits enter the dividend register as its bits are read.
 The loopback input is assumed to pass the same register stages as a lane.
@@ -330,7 +330,7 @@ difference remain carry chains.
 
 The blocks packed on their own give the cells below. The last two are
 counted once per side (``make link-side-pack``) and were placed and routed
-out of context once, at 215.24 MHz and 180.21 MHz against 160 MHz asked.
+out of context once, at 215.24 MHz and 195.69 MHz against 160 MHz asked.
 
 =====================  ============  ==========
 Block                  TRELLIS_COMB  TRELLIS_FF
@@ -339,10 +339,10 @@ lane_receiver, each    262           387
 link_training          206           145
 cdc_fifo, 47 bits      139           104
 loop_search, per side  79            55
-round_trip, per side   240           280
+round_trip, per side   246           294
 =====================  ============  ==========
 
-Eight receivers and both sides take 7,918 TRELLIS_COMB against 4,800. Of
+Eight receivers and both sides take 7,930 TRELLIS_COMB against 4,800. Of
 the round trip's cells, about 43 per chip hold and select that chip's
 answer, and the rest is the shared arithmetic. The remainder of the
 receiver's netlist, about 33 cells, is the lane select in front of the
@@ -379,8 +379,8 @@ trip                and Icarus: the search result and reference bit for edges
                     and zero results, a replaced and a dropped answer, four
                     chips in one cycle, 600 calibrations with four random
                     answers each (60 in Icarus) and a reset during the
-                    division. A reference that weighs the tap by two must
-                    fail.
+                    division. A reference that weighs the tap as 48 units
+                    instead of 49 must fail.
 test-link-crossing  ``cdc_fifo`` and ``handshake_xfer`` under 300 random resets
                     of either side or both, in Verilator and Icarus: order
                     kept, no ready or valid in reset, every FIFO word read or

@@ -1095,7 +1095,7 @@ starts a new search.
 The error of an offset against the true shutter edge is given below as a
 worst-case sum of the terms. Figures marked assumed are not measured and
 must be confirmed on the board. The tap is weighed in the arithmetic as
-3/192 fine bin (24.41 ps), against an assumed step of 25 ps, so the weight
+49/3072 fine bin (24.92 ps), against an assumed step of 25 ps, so the weight
 error acts on the lane tap t less the loopback tap r. The lane tap lies
 between 4 and 123, because a window is at least 8 taps wide, and r is at
 most one bit of taps, so t - r lies between -88 and 123 taps. The tap term
@@ -1106,30 +1106,28 @@ is taken at the extremes of the assumed step, 22.5 and 27.5 ps, of which
 Term                                                        Round trip  Offset
 ==========================================================  ==========  ===========
 edge placement, one tap per edge, 25 ps per tap (assumed)   +/-50 ps    +/-25 ps
-tap step 25 ps +/-10 % (assumed), weighed as 24.41 ps       +/-380 ps   +/-190 ps
+tap step 25 ps +/-10 % (assumed), weighed as 24.92 ps       +/-317 ps   +/-159 ps
 chip wait in whole fine bins, half a bin added              +/-781 ps   +/-391 ps
 forward and return path mismatch, 0.2 ns (assumed)          +/-200 ps   +/-100 ps
 loopback mismatch between the sides, 0.2 ns (assumed)       +/-200 ps   +/-100 ps
 rounding of the offset to whole fine bins                               +/-781 ps
-total                                                                   +/-1587 ps
+total                                                                   +/-1556 ps
 limit, one fine bin                                                     1562.5 ps
 ==========================================================  ==========  ===========
 
-The worst-case sum exceeds the limit by 25 ps, so it closes only for a
-narrower tap step than assumed. With the other terms as listed, the tap
-term may take 165.5 ps of offset, or 331 ps of round trip, which holds for a
-step between 21.7 ps and 27.1 ps (25 ps, -13 % to +8 %). The step of the
-DELAYF and the eye of each lane must therefore be confirmed on the board.
-The root-sum-square of the terms in the table is 0.91 ns. Tap nonuniformity
-of delay lines is discussed in *Towards pico-seconds Time Digitization in
-FPGAs*, in its part on nonlinearity and bin-by-bin calibration.
+The budget closes with 6.5 ps to spare, so the assumed figures must hold.
+The tap term may take up to 165.5 ps of offset, which a step between 22.2
+and 27.6 ps keeps. The root-sum-square of the terms is 0.90 ns. Tap
+nonuniformity of delay lines is discussed in *Towards pico-seconds Time
+Digitization in FPGAs*, in its part on nonlinearity and bin-by-bin
+calibration.
 
 The edge placement term holds only while the trained tap is the middle of
 the lane's eye. A window that the scan cuts short, at tap 0 or where the
 pattern started part way through the scan, moves the trained tap off the
 middle by up to half the missing part. In the top-level testbench, windows
-cut this way give offsets up to 0.16 fine bin (242 ps) away from half the
-round trip, still within one fine bin.
+cut this way give offsets up to about 0.15 fine bin (240 ps) away from half
+the round trip, still within one fine bin.
 
 13.3 Offset after a retrain
 ---------------------------

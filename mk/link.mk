@@ -181,7 +181,7 @@ TESTS      += test-link-round-trip
 
 .PHONY: test-link-round-trip
 
-# The case that weighs the tap by two must fail, or the formula check is blind.
+# The case that weighs the tap one unit light must fail, or the formula check is blind.
 # Every calibration takes eight pulses, so Icarus runs fewer of them.
 test-link-round-trip:
 	@mkdir -p $(RTT_DIR)
@@ -190,7 +190,7 @@ test-link-round-trip:
 	iverilog -g2012 -o $(RTT_DIR)/round_trip.vvp -s round_trip_tb $(RTT_SRC) >> $(RTT_DIR)/build.log 2>&1
 	$(RTT_DIR)/round_trip > $(RTT_DIR)/verilator.log 2>&1 || true
 	vvp -n $(RTT_DIR)/round_trip.vvp +calibrations=60 +sweep_step=125 > $(RTT_DIR)/icarus.log 2>&1 || true
-	$(RTT_DIR)/round_trip $$(grep -v '^#' tests/cases/round_trip_tap_weight_two.args) > $(RTT_DIR)/weight.log 2>&1 || true
+	$(RTT_DIR)/round_trip $$(grep -v '^#' tests/cases/round_trip_tap_weight_wrong.args) > $(RTT_DIR)/weight.log 2>&1 || true
 	@grep -h '^round trip\|^error\|PASS\|FAIL' $(RTT_DIR)/verilator.log $(RTT_DIR)/icarus.log
 	@grep -q '^PASS round-trip' $(RTT_DIR)/verilator.log || { echo "FAIL test-link-round-trip: Verilator"; exit 1; }
 	@grep -q '^PASS round-trip' $(RTT_DIR)/icarus.log || { echo "FAIL test-link-round-trip: Icarus"; exit 1; }

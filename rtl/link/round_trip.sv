@@ -74,21 +74,22 @@ module round_trip #(
   // ==========================================================================
   // Serial arithmetic
   // ==========================================================================
-  // Units of 1/192 fine bin: one bit period (2.083 ns) is 256, one fine bin
-  // 192 and one 25 ps tap 3. The answer is taken at n = 4 since_edge +
-  // answer_bit, four cycles up the lane pipeline from the last bit of its
-  // sixth character, so its first bit lies at bit n - 75 of the edge's
-  // cycle. With the reference bit j, the loopback tap r and the lane tap t,
-  //   trip  = 256 (n - 75 - j) - 128 - 3 t + 3 r + 1.5
-  //   delay = floor((trip - 192 wait - 96 + 192) / 384)
-  //         = floor((256 n - 256 j - 3 t - 3 (127 - r) - 192 wait - 18850) / 384)
+  // Units of 1/3072 fine bin: one bit period (2.083 ns) is 4096, one fine
+  // bin 3072 and one tap 49 (24.92 ps against an assumed 25 ps). The answer
+  // is taken at n = 4 since_edge + answer_bit, four cycles up the lane
+  // pipeline from the last bit of its sixth character, so its first bit lies
+  // at bit n - 75 of the edge's cycle. With the reference bit j, the
+  // loopback tap r and the lane tap t,
+  //   trip  = 4096 (n - 75 - j) - 2048 - 49 t + 49 r + 24.5
+  //   delay = floor((trip - 3072 wait - 1536 + 3072) / 6144)
+  //         = floor((4096 n - 4096 j - 49 t - 49 (127 - r) - 3072 wait - 301465) / 6144)
   // and a negative numerator gives 0.
   //
-  // The sum is bit-serial, least significant bit first, over 23 cycles.
-  // The division by 3 of x = trip / 128 takes 16 more and is exact on x less
-  // its residue, which the sum leaves.
-  localparam int SUM_W      = 23;
-  localparam int QUOTIENT_W = SUM_W - 7;
+  // The sum is bit-serial, least significant bit first, over 27 cycles.
+  // The division by 3 of x = trip / 2048 takes 16 more and is exact on x
+  // less its residue, which the sum leaves.
+  localparam int SUM_W      = 27;
+  localparam int QUOTIENT_W = SUM_W - 11;
 
   typedef enum logic [1:0] {IDLE, SUM, DIVIDE} state_t;
 
@@ -123,13 +124,14 @@ module round_trip #(
   logic [13:0] between;
   logic [1:0]  between_edge;
   logic [11:0] wait_bits;
-  logic [7:0]  tap_bits;
+  logic [11:0] tap_bits;
   logic        between_bit, wait_bit, wait_last, constant_bit;
-  logic        loop_bit, loop_last;
+  logic        loop_bit;
+  logic [4:0]  loop_history;
 
-  // sum columns: 256 n + constant - (3 t + 3 (127 - r) + 192 wait)
-  logic [3:0]  product_sum;
-  logic [2:0]  product_carry;
+  // sum columns: 4096 n + constant - (49 t + 49 (127 - r) + 3072 wait)
+  logic [4:0]  product_sum;
+  logic [3:0]  product_carry;
   logic        product_bit;
   logic [1:0]  trip_carry, trip_carry_next;
   logic        trip_bit;
@@ -145,31 +147,36 @@ module round_trip #(
   // elapsed[k] is set from step k + 1 of the sum or the division
   assign last_step = state == SUM ? elapsed[SUM_W-2] : elapsed[QUOTIENT_W-2];
 
-  // n enters at weight 256 and wait at 64 and 128
-  assign between_bit = elapsed[7] && between[0];
-  assign wait_bit    = elapsed[5] && wait_bits[0];
+  // n enters at weight 4096 and wait at 1024 and 2048
+  assign between_bit = elapsed[11] && between[0];
+  assign wait_bit    = elapsed[9] && wait_bits[0];
 
-  // bit k of 127 - r in step k
+  // bit k of 127 - r in step k, registered a step ahead
+  logic loop_next;
+
   always_comb begin
-    loop_bit = !elapsed[0] && !edge_tap[0];
-    for (int k = 1; k < 7; k++)
-      if (elapsed[k-1] && !elapsed[k])
-        loop_bit = !edge_tap[k];
+    loop_next = !elapsed[0] && !edge_tap[1];
+    for (int k = 2; k < 7; k++)
+      if (elapsed[k-2] && !elapsed[k-1])
+        loop_next = !edge_tap[k];
   end
 
-  // -18850 - 256 j in 23 bits: bits 1 to 4, 6, 12, 13 and 15 up are set,
-  // bit 8 for odd j, bit 9 for j of 0 or 3 and bit 10 for j below 3. Each
-  // bit is registered a step ahead, to keep its decode out of the sum column.
+  // -301465 - 4096 j in 27 bits: bits 0 to 2, 5, 6, 9, 10, 16, 17 and 19
+  // up are set, bit 12 for odd j, bit 13 for j of 0 or 3 and bit 14 for j
+  // below 3. Each bit is registered a step ahead, to keep its decode out of
+  // the sum column.
   logic constant_next;
 
-  assign constant_next = !elapsed[3] || (elapsed[4] && !elapsed[5]) ||
-                         (elapsed[10] && !elapsed[12]) || elapsed[13] ||
-                         (elapsed[6] && !elapsed[7] && between_edge[0]) ||
-                         (elapsed[7] && !elapsed[8] && (between_edge == 2'd0 || between_edge == 2'd3)) ||
-                         (elapsed[8] && !elapsed[9] && between_edge != 2'd3);
+  assign constant_next = !elapsed[1] || (elapsed[3] && !elapsed[5]) ||
+                         (elapsed[7] && !elapsed[9]) || (elapsed[14] && !elapsed[16]) || elapsed[17] ||
+                         (elapsed[10] && !elapsed[11] && between_edge[0]) ||
+                         (elapsed[11] && !elapsed[12] && (between_edge == 2'd0 || between_edge == 2'd3)) ||
+                         (elapsed[12] && !elapsed[13] && between_edge != 2'd3);
 
-  assign product_sum = 4'(tap_bits[1]) + 4'(tap_bits[0]) + 4'(loop_bit) + 4'(loop_last) +
-                       4'(wait_bit) + 4'(wait_last) + 4'(product_carry);
+  // 49 = 32 + 16 + 1, so each tap enters as bits k, k - 4 and k - 5
+  assign product_sum = 5'(tap_bits[5]) + 5'(tap_bits[1]) + 5'(tap_bits[0]) +
+                       5'(loop_bit) + 5'(loop_history[3]) + 5'(loop_history[4]) +
+                       5'(wait_bit) + 5'(wait_last) + 5'(product_carry);
   assign product_bit = product_sum[0];
 
   // column of 256 n + constant - product, with a signed carry of -1 to 1
@@ -183,7 +190,7 @@ module round_trip #(
   // residue of x modulo 3: bit k of x weighs 1 when k is even
   always_comb begin
     logic [2:0] weight;
-    weight       = !trip_bit || !elapsed[6] ? 3'd0 : odd ? 3'd1 : 3'd2;
+    weight       = !trip_bit || !elapsed[10] ? 3'd0 : odd ? 3'd1 : 3'd2;
     residue_next = 2'((3'(residue) + weight) % 3'd3);
   end
 
@@ -202,16 +209,18 @@ module round_trip #(
       between      <= stamp[pick];
       between_edge <= edge_bit;
       wait_bits    <= delay_wait[pick];
-      tap_bits     <= {pick_tap, 1'b0};
+      tap_bits     <= {pick_tap, 5'd0};
     end else begin
-      if (state == SUM && elapsed[7])
+      if (state == SUM && elapsed[11])
         between <= {1'b0, between[13:1]};
-      if (elapsed[5])
+      if (elapsed[9])
         wait_bits <= {1'b0, wait_bits[11:1]};
-      tap_bits <= {1'b0, tap_bits[7:1]};
+      tap_bits <= {1'b0, tap_bits[11:1]};
     end
 
-    constant_bit <= !start && constant_next;
+    // bit 0 of the constant is set for every j
+    constant_bit <= start || constant_next;
+    loop_bit     <= start ? !edge_tap[0] : loop_next;
 
     // step count
     if (start || last_step)
@@ -226,13 +235,13 @@ module round_trip #(
       trip_carry    <= '0;
       residue       <= '0;
       wait_last     <= 1'b0;
-      loop_last     <= 1'b0;
+      loop_history  <= '0;
     end else if (state == SUM) begin
-      product_carry <= product_sum[3:1];
+      product_carry <= product_sum[4:1];
       trip_carry    <= trip_carry_next;
       residue       <= residue_next;
       wait_last     <= wait_bit;
-      loop_last     <= loop_bit;
+      loop_history  <= {loop_history[3:0], loop_bit};
       negative      <= trip_bit;
     end
 

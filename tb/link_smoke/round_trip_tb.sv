@@ -76,7 +76,7 @@ module round_trip_tb;
   int failures   = 0;
   int checked    = 0;
   int searches   = 0;
-  int tap_weight = 3;
+  int tap_weight = 49;
   int calibrations = 600;
   int sweep_step   = 25;
 
@@ -149,9 +149,9 @@ module round_trip_tb;
   // ==========================================================================
   function automatic int expected(input longint n, input int lane_tap, input int wait_bins);
     longint trip;
-    trip = 256 * n - 256 * longint'(reference_slot % 4) - tap_weight * lane_tap
-         - 3 * (127 - reference_tap) - 192 * wait_bins - 18850;
-    return trip < 0 ? 0 : int'(trip / 384);
+    trip = 4096 * n - 4096 * longint'(reference_slot % 4) - tap_weight * lane_tap
+         - 49 * (127 - reference_tap) - 3072 * wait_bins - 301465;
+    return trip < 0 ? 0 : int'(trip / 6144);
   endfunction
 
   // answer n counted in bits from the start of the reference cycle
@@ -236,7 +236,7 @@ module round_trip_tb;
   localparam int N_MAX = 4 * 1100;
 
   initial begin
-    if ($test$plusargs("tap_weight_two")) tap_weight = 2;
+    void'($value$plusargs("tap_weight=%d", tap_weight));
     void'($value$plusargs("calibrations=%d", calibrations));
     void'($value$plusargs("sweep_step=%d", sweep_step));
 

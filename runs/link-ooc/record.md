@@ -81,23 +81,35 @@ receiver at commit f18e1f0 and now.
 |---|---|---|
 | link_receiver, TRELLIS_COMB | 1014 | 910 |
 | link_receiver, TRELLIS_FF | 1258 | 1108 |
-| round_trip, packed alone | 112 per chip | 240 per side |
-| round_trip, TRELLIS_FF | 150 per chip | 280 per side |
+| round_trip, packed alone | 112 per chip | 246 per side |
+| round_trip, TRELLIS_FF | 150 per chip | 294 per side |
 | loop_search | none | 79 per side, 55 FF |
-| one side, four receivers with timing, TRELLIS_COMB | 4056 | 3959 |
-| one side, four receivers with timing, TRELLIS_FF | 5032 | 4767 |
+| one side, four receivers with timing, TRELLIS_COMB | 4056 | 3965 |
+| one side, four receivers with timing, TRELLIS_FF | 5032 | 4781 |
 
-The device saves 194 cells and 530 flip-flops, far less than the four
+The device saves 182 cells and 502 flip-flops, far less than the four
 timers' 448 cells per side suggested. The shared timer still holds each
 chip's answer count (14 bits), wait and result, and selects one chip's
 operands into the serial sum, which takes about 43 cells per chip. The
 search is 79 cells against the estimate of 50.
 
+The tap was first weighed as 3/192 fine bin (24.41 ps). At a step of 27.5
+ps, the top of the assumed range, over the 123 taps that the lane and
+loopback taps can differ by, that left the worst-case budget 25 ps over one
+fine bin. The tap is now weighed as 49/3072 fine bin (24.92 ps), with the
+sum four bits wider and 44 cycles per answer, and the budget closes with 6.5
+ps to spare. This cost the round trip 6 cells and 14 flip-flops. The wider
+column first routed at 166.31 MHz, through the select of the loopback tap
+bit, which is now registered a step ahead (195.69 MHz, seed 1, 160 MHz
+asked).
+
 In the top-level testbench all eight chips measure within one fine bin of
 half their round trip. The chips whose lane window the scan cut short, at
-tap 0 or where the PRBS-7 pattern started during the scan, come out up to
+tap 0 or where the PRBS-7 pattern started during the scan, came out up to
 242 ps lower or 159 ps higher than half the round trip, because their
-trained tap is not the middle of the eye. The top-level testbench first
+trained tap is not the middle of the eye. These figures were taken with the
+earlier tap weight, from a testbench build with extra prints that was not
+kept. The top-level testbench first
 compared each delay with the forward path alone, without the half of the
 0.5 ns loopback trace that the measurement takes off every chip of a side,
 and `test-top-drift` failed on chip 5 (2 fine bins against 3.01). The
