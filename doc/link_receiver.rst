@@ -24,9 +24,9 @@ side (120 MHz).
 
 The ports are listed below. Lane 0 of chip n is lane 2n of the module.
 
-==========================  ===  ========  ===================================================
+==========================  ===  ========  ================================================================
 Port                        Dir  Clock     Function
-==========================  ===  ========  ===================================================
+==========================  ===  ========  ================================================================
 lane_bits[1:0][3:0]         in   word      IDDRX2F Q0 to Q3 of each lane, Q0 received first
 delay_load_n[1:0]           out  word      DELAYF LOADN, tap 0 when low
 delay_move[1:0]             out  word      DELAYF MOVE, one tap per rising edge
@@ -57,7 +57,7 @@ core_lane                   out  core      lane within the chip
 core_valid, core_ready      -    core      word transfer
 core_discard_valid          out  core      pulse after a crossing reset
 core_discard_count[4:0]     out  core      words thrown away by that reset (reason reset)
-==========================  ===  ========  ===================================================
+==========================  ===  ========  ================================================================
 
 The settings are sampled without synchronizers, so chip control must change
 them only while the lanes are not training. Only the low nine bits of
