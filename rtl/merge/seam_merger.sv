@@ -151,6 +151,8 @@ module seam_merger
   logic [CHIPS-1:0]              lane_forward;
   logic [CHIPS-1:0]              lane_back;
   logic [2:0]                    restart_chip;
+  logic [2:0]                    restart_next;
+  logic                          restart_seen;
   logic                          restart_take;
   logic [STAMP_W-1:0]            restart_floor;
   logic [CHIPS-1:0]              sequencer_valid;
@@ -186,12 +188,18 @@ module seam_merger
       lane_forward[e] = !lane_step[TICK_W-1];
     end
     lane_back    = lane_held & ~lane_forward;
-    restart_chip = '0;
+    restart_next = '0;
     for (int e = CHIPS - 1; e >= 0; e--)
-      if (lane_back[e]) restart_chip = 3'(e);
-    restart_take  = lane_back != '0 && step == S_WAIT;
-    restart_floor = stamp_of(held_value[restart_chip]) - window;
-    lane_apply    = (lane_held & lane_forward) | (restart_take ? chip_bit(restart_chip) : '0);
+      if (lane_back[e]) restart_next = 3'(e);
+    restart_take = restart_seen && step == S_WAIT;
+    lane_apply   = (lane_held & lane_forward) | (restart_take ? chip_bit(restart_chip) : '0);
+  end
+
+  // a lower WMARK stays held, so its pick can be registered
+  always_ff @(posedge clk) begin
+    restart_seen  <= !rst && lane_back != '0 && !restart_take;
+    restart_chip  <= restart_next;
+    restart_floor <= stamp_of(held_value[restart_next]) - window;
   end
 
   always_ff @(posedge clk) begin

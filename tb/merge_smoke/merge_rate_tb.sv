@@ -80,7 +80,7 @@ module merge_rate_tb;
     int most_cycles;
 
     if (!$value$plusargs("rate_records=%d", need_records)) need_records = 30;
-    if (!$value$plusargs("rate_cycles=%d", most_cycles))   most_cycles  = 70;
+    if (!$value$plusargs("rate_cycles=%d", most_cycles))   most_cycles  = 16;
     repeat (4) @(posedge clk);
     #1 rst = 1'b0;
     wait (idle);
