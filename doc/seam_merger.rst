@@ -17,12 +17,19 @@ those of the Engine-to-Merger Protocol section of the specification (Section
 15), and this datasheet gives the implementation.
 
 The state is split by how it is accessed. The edge map is one block RAM entry
-per seam-edge pixel and side of the ten seams. The union table has 64 rows.
-Each row's root, state and two flags sit in distributed RAM, and its sums sit
-in a second block RAM as eight 72-bit words, of which seven hold the union and
-the eighth serves as one slot of the fragment buffer. Unions are merged one
-word at a time through a single 72-bit adder, so no register holds a whole
-union.
+per seam-edge pixel and side of the ten seams, and a spill store of four
+registers keeps earlier hits of pixels that fired again. The union table has
+63 rows. Each row's root, state and two flags sit in distributed RAM, and its
+sums sit in a second block RAM as eight 72-bit words, of which seven hold the
+union and the eighth serves as one slot of the fragment buffer. Unions are
+merged one word at a time through a single 72-bit adder, so no register holds
+a whole union.
+
+Three pieces of work run beside the sequencer so that a noisy seam pixel pair
+costs 16 cycles per fragment: a watermark lane takes the WMARK words of every
+engine, a fresh or single-union row of a one-hit fragment is written while the
+next words arrive, and a union without absorbed rows is released while the
+sequencer handles stream words.
 
 2 Ports
 =======
@@ -57,28 +64,44 @@ after reset (Section 5).
 ----------------
 
 A registered one-hot grant points at one engine. While the sequencer waits and
-no release is due, ready is raised for that engine and its word is taken into a
-holding register. After the first EDGE word of a fragment the grant stays on
-that engine until FRAG_END. A word is decoded in the cycle after it is taken
-and acted on in the one after that. The next word is taken in that same cycle
-unless a lookup or a commit follows.
+no release with absorbed rows is due, ready is raised for that engine when its
+word is not a WMARK, and the word is taken into a holding register. After the
+first EDGE word of a fragment the grant stays on that engine until FRAG_END. A
+word is decoded in the cycle after it is taken and acted on in the one after
+that, and the next word is taken in that same cycle unless a lookup or a
+commit follows. SUM_X, SUM_Y, SUM_T and FRAG_END need only a kind compare and
+are acted on in the cycle after they are taken. An EDGE word takes the next
+word when its last lookup is issued, and its lookups drain behind the words
+that follow. A commit waits for them.
 
-The cycle costs measured in simulation with one-hit fragments are listed
-below.
+WMARK words never reach the sequencer outside a fragment. The watermark lane
+raises ready for every engine whose head word is a WMARK, in the same cycle,
+while no fragment is open and the sequencer is done with that engine's last
+word. The WMARK is held for one cycle and then applied. A WMARK below the
+engine's watermark is a time-base restart (Section 3.9), applied only while
+the sequencer waits. An engine with a held WMARK gives the sequencer no word
+until it is applied, so the order of every stream is kept.
+
+The cycle costs of the sequencer measured in simulation with one-hit fragments
+are listed below.
 
 ====================================  ==============
 Work                                  Cycles
 ====================================  ==============
-WMARK, DOWN, SUM_Q to SUM_T           2
-EDGE or POISON                        n + 9, n edge-map reads (3 to 9)
-one-hit fragment, new union           37
-one-hit fragment joining a union      43
-release of one union                  about 19
+WMARK                                 0 (lane)
+DOWN, SUM_Q                           2
+SUM_X, SUM_Y, SUM_T, FRAG_END         1
+EDGE or POISON                        n + 3, n edge-map reads (3 to 9)
+commit of a one-hit fragment          2 to 3, its row written beside the words
+release of one union                  0, 10 cycles beside the words
+noisy seam pixel pair, per fragment   16
 ====================================  ==============
 
-A merge of two existing unions adds 14 union-RAM reads and a 64-cycle sweep
-(Section 3.3). A release adds the same sweep when the union has absorbed other
-rows.
+A fragment with more than one edge hit, or one that touches two or more
+unions, is committed by the sequencer alone as before. A merge of two existing
+unions adds 14 union-RAM reads and a 64-cycle sweep (Section 3.3). A release
+of a union with absorbed rows is done by the sequencer and adds the same
+sweep.
 
 3.2 Lookup
 ----------
@@ -92,11 +115,17 @@ seams. The entry holds valid, poison, the union row and coarse time bits
 [15:0] (the stamp).
 
 The lookup is a pipeline of six stages: item address, RAM read, RAM output
-register, compare, root read and root state read. An own entry that is valid
-and not settled cannot be entered, and the word is marked blocked. Otherwise
-the hit is written at once as a poison entry, so a pixel that repeats within
-the fragment finds its own first hit, and the commit rewrites the entry under
-the union row. A facing entry touches the word when the stamps lie within W
+register, compare, root read and root state read. The word's stamp and facing
+chips travel with its items. An own entry that is live and not settled is
+moved to the spill store, and the hit is then written as a poison entry in
+the cycle after its compare, so a pixel that repeats within the fragment
+finds its own first hit. The commit rewrites the entry under the union row
+and gives a spilled hit of the same fragment the union row too. Only with the
+spill store full is the word marked blocked. The row entry of a corner pixel
+holds the same hit as its column entry and is never spilled. After the map
+items, every spilled entry is read in turn and looked up like a facing entry
+when its pixel lies beside the word's pixel on another chip, which costs one
+cycle per spilled entry and one more. A facing entry touches the word when the stamps lie within W
 and in the same epoch (stamp bits [15:14]). A poison entry, or a row whose
 root is DROPPED, poisons the fragment. A touched OPEN root is added to a
 64-bit touched mask. A facing entry within W in another epoch sets the split
@@ -124,6 +153,14 @@ first times is known, and the sums word second, which starts the product of
 Section 3.4. The st word goes last and also takes every saturation of the
 merge into the flags. A new union is written as a fresh row, whose old RAM
 contents are replaced by zeros at the RAM output register.
+
+A fragment of one edge hit takes a shorter path. A fresh row is written from
+the fragment registers straight into the union RAM, one word per cycle, and a
+fragment that touches exactly one union is merged into it through the adder.
+Both run beside the stream words. The edge entries come from registers kept
+at the edge word, so the sequencer takes the next word after two or three
+cycles. The words that read registers a later edge word changes are written
+first, and that word waits at its decode until they are.
 
 After the words, every row that named the absorbed root is pointed at the
 target by a sweep over the 64 entries of the root table, one per cycle, and
@@ -181,7 +218,11 @@ engine's watermark already lies past the root's last edge stamp + W.
 
 An OPEN root is read, flagged and registered at out_data once the previous
 record has been taken. Its row, and through a sweep every row under it, returns
-to the free list. A DROPPED root is freed the same way without a record.
+to the free list. A DROPPED root is freed the same way without a record. A
+root without absorbed rows is released beside the stream words, because words
+use neither the union RAM nor the free list. A commit or drop waits for that
+release, except a fresh one-hit row, which waits only for the cycle in which
+the release frees its row.
 
 The record flags are set as listed below.
 
@@ -215,8 +256,8 @@ a round over all blackouts takes 64 such cycles.
 3.7 Unexpected words
 --------------------
 
-A word outside the order of Section 15.8, an EDGE or POISON below its engine's
-watermark, or a WMARK below it sets protocol_error. A fragment in progress is
+A word outside the order of Section 15.8, or an EDGE or POISON below its
+engine's watermark, sets protocol_error. A fragment in progress is
 abandoned, with its size counted as overload once SUM_Q has arrived. The hits
 that it had already entered stay as poison and no union it touched is dropped.
 A DOWN word always sets the degraded bit.
@@ -238,6 +279,7 @@ no fragment            between fragments, and the sequencer waits or decodes or
 no word taken          no word other than WMARK or DOWN is taken in that cycle
 no blackout            no engine has a blackout
 no poison              every poison entry left behind is settled
+no spill               the spill store is empty
 =====================  ===============================================================
 
 A WMARK or DOWN word never leaves the word steps, so the steady watermarks of
@@ -261,14 +303,16 @@ The stores and their sizes are listed below.
 =================  ==============================  =============  ===============
 Store              Contents                        Size           Cell
 =================  ==============================  =============  ===============
-edge map           valid, poison, row, stamp       5120 x 24      8 block RAMs
+edge map           valid, generation, row, stamp   5120 x 24      8 block RAMs
+spill store        pixel, row, stamp               4 x 41         registers
 union words        Section 3.4                     512 x 72       2 block RAMs
 root table         root row                        64 x 6         distributed
 row table          state, absorbed rows, split     64 x 4         distributed
 free list          free rows in order of release   64 x 6         distributed
-watermarks         coarse ticks                    8 x 28         distributed
+watermarks         coarse ticks                    8 x 28         registers
+held WMARKs        coarse ticks                    8 x 28         registers
 watermark stamps   low 16 bits less W              8 x 16         registers
-watermark stamps   low 16 bits, for clearing       8 x 16         distributed
+watermark stamps   low 16 bits, for clearing       8 x 16         registers
 blackouts          active, limit, epoch            8 x 19         registers, dist.
 touched mask       roots touched by a fragment     64             registers
 poison left        latest stamp, facing chips      16 + 8         registers
@@ -298,6 +342,19 @@ above its stamp, both within the 32,768 ticks of a modular compare. Stamp
 compares take the sign of the difference only, which differs from a strict
 compare only at a distance of exactly 32,768 ticks.
 
+3.9 Time-base restart
+---------------------
+
+A WMARK below the engine's watermark restarts that engine's time base as
+Section 15.12 specifies. The first one of a round flips the generation bit
+against which every map entry is compared, so every entry turns empty at once
+and the scrubber clears them in its next pass. It also empties the spill
+store, ends every blackout and poison left, and lowers every engine's floor to
+the new time. The other engines' lower WMARKs only clear their bits of the
+round. A second restart must not come before the scrubber has passed every
+entry once (at most about 56,000 cycles), or an old entry of the same
+generation would become live again.
+
 5 Reset and frame start
 =======================
 
@@ -319,9 +376,11 @@ as stated.
 
 * The seam flag is set only for unions of two or more chips, as in the
   reference model. A single fragment that touched nothing leaves without it.
-* Own entries are entered as poison during the lookup and rewritten at commit,
-  so a pixel that fires twice within one fragment is blocked (step 2 of
-  Section 15.4).
+* Own entries are entered as poison during the lookup and rewritten at commit.
+  A pixel that fires twice within one fragment spills its first hit, which
+  joins the union at commit.
+* Poison is row code 63, so the union table has 63 rows and the entry keeps
+  24 bits with the generation bit.
 * The watermarks keep 28 bits, and compares use their low 16 bits.
 * An abandoned fragment after a protocol error is counted as overload from its
   SUM_Q size, and its entries stay as poison.
@@ -332,12 +391,16 @@ as stated.
   free row.
 * Section 9.3 still describes an unlimited watermark after a lost chip has
   drained. The merger follows Section 15.7, which keeps the ordinary watermark.
+* The spill store has four entries, which the re-fired and corner pixels of
+  the cluster testbench lists need. A fifth unsettled hit on spilled pixels
+  is blocked and dropped whole.
 
 7 Verification
 ==============
 
 The smoke testbench ``tb/merge_smoke`` runs the cases below in Verilator and
-Icarus with W = 4 (``make test-merge-smoke``). Each case checks charge, size,
+Icarus with W = 4 (``make test-merge-smoke``). Its merger has a spill store of
+one entry, so that the third unsettled firing of a pixel is blocked. Each case checks charge, size,
 st, t_first, flags and chip_hits of the record, and the overload counts where
 the case drops hits.
 
@@ -352,8 +415,10 @@ down                   DOWN of chip 3, fragment of chip 2 at (767, 20)       deg
 chain                  chips 0, 1 and 0 again, three first times             one record
 two unions             a two-hit fragment joins two unions of chip 1         one record
 earlier fragment       a fragment that starts before the union it joins      re-based st
-blackout pass          a blocked hit drops an open union of another chip     own union kept
+blackout pass          a third firing is blocked and drops another chip's    own unions kept
+                       open union
 blackout touch         a word of another chip under the blackout             no record, cleared
+re-fire                a pixel fires again before its first hit settles      first hit joined
 epoch end              a pair 4 ticks before an epoch boundary               full product
 protocol error         SUM_Q between fragments                               flag set
 =====================  ====================================================  ==============
@@ -367,7 +432,7 @@ list.
 A second bench (``merge_rate_tb``) sends a noisy seam pixel pair, 40 one-hit
 fragments of chips 0 and 1 at (255, 100) and (256, 100), 8 ticks apart, each
 followed by its engine's WMARK. It passes when at least 30 unions are released
-while the fragments still arrive, each fragment takes at most 70 cycles, and
+while the fragments still arrive, each fragment takes at most 16 cycles, and
 all 40 records leave with no drop. The same run asking for 41 releases must
 fail (tests/cases/merge_rate_strict.args).
 

@@ -91,15 +91,18 @@ The merger holds the state below.
 Item                Size      Contents
 ==================  ========  ===========================================================
 edge map            5120      one entry per edge pixel and side of the 10 seams: valid,
-                              poison, union row (6 bits), coarse time bits [15:0]
-union table         64 rows   per row in registers: state (FREE, OPEN, DROPPED), root
-                              (6 bits), facing chips (8 bits), t_edge_first, t_edge_last,
-                              flags; per row in EBR: q, sx, sy, st, size, t_first, t_last,
-                              chip_hits
+                              generation, union row (6 bits, 63 marks poison), coarse
+                              time bits [15:0]
+spill store         4         entries moved out of the edge map by a pixel that fired
+                              again: pixel, union row, coarse time bits [15:0]
+union table         63 rows   per row: state (FREE, OPEN, DROPPED), root (6 bits), facing
+                              chips (8 bits), t_edge_first, t_edge_last, flags, q, sx, sy,
+                              st, size, t_first, t_last, chip_hits
 fragment buffer     64        edge hits of the fragment being received
-watermark           8 x 28    last WMARK of each engine, 0 at shutter open
+watermark           8 x 28    last WMARK of each engine
 degraded            8 x 1     set by DOWN, cleared at shutter open
 blackout            8         active, coarse time b
+restart round       8 x 1     engines whose time base has not restarted yet
 ==================  ========  ===========================================================
 
 Union-find is kept flat. Every row holds its root, and a merge rewrites the
@@ -110,9 +113,11 @@ the union of that row's root.
 The facing chips of an edge hit are the chips across its seam, and at the
 three four-chip corner pixels also the diagonally opposite chip. An entry
 is settled when every facing chip has a watermark above its time + W. A
-settled entry can never be touched again, so it counts as empty. A
-background scrubber clears settled entries and visits every entry at least
-once per epoch, so the 16 time bits never alias.
+settled entry can never be touched again, so it counts as empty, and so does
+an entry of the other generation (Section 15.12). A background scrubber
+clears such entries and visits every entry at least once per epoch, so the
+16 time bits never alias. Spilled entries are tested one per cycle and leave
+the spill store once settled.
 
 Two edge hits touch when they are neighbours by the rule of Section 4:
 adjacent module pixels, coarse times within W, and the same epoch.
@@ -145,8 +150,17 @@ A merge adds the sums with the re-base of Section 5.1, adds chip_hits, ORs
 the flags and the facing masks, and keeps the earliest t_edge_first and the
 latest t_edge_last. The absorbed rows stay allocated under the new root
 until the union leaves. The fragment's edge hits are then entered in the
-edge map under the target row. An entry whose pixel holds an unsettled
-entry cannot be entered, which is step 2.
+edge map under the target row.
+
+A pixel can fire again while the facing engine's watermark has not yet
+settled its earlier entry, for example a noisy pixel or a seam pixel pair
+hit twice within a few ticks. The earlier entry is then moved to the spill
+store, where every later lookup of a facing pixel still finds it, and the
+new hit takes the map entry. A pixel that fires twice in one fragment is
+handled the same way, and the spilled hit joins the fragment's union at
+commit. Only when the spill store is full is the hit one that cannot be
+entered, which is step 2. The earlier union is then kept, and the blackout
+of Section 15.5 covers the hit that was not entered.
 
 A dropped fragment's hits are counted as overload for its chip. Its edge
 hits are entered as poison, and any that cannot be entered set the blackout
@@ -160,8 +174,9 @@ entry that names it, and it returns to FREE by the release rule of Section
 
 A POISON word is looked up like an edge hit. Every union that it touches is
 dropped, because a poison can arrive after a fragment that lies beside it.
-The poison is then entered in the edge map with the poison bit set. If its
-pixel holds an unsettled entry, the blackout of its engine is set instead.
+The poison is then entered in the edge map with row code 63. If its pixel
+holds an unsettled entry, that entry is spilled as in Section 15.4, and only
+with the spill store full is the blackout of its engine set instead.
 
 The blackout of engine e keeps the latest coarse time b of an edge hit of e
 that could not be entered. While it is active, an EDGE or POISON word of
@@ -220,8 +235,10 @@ after an EDGE                    anything except EDGE or SUM_Q
 after SUM_Q to SUM_T             anything except the next word of the order
 any                              an invalid kind
 any                              EDGE or POISON older than the engine's watermark
-any                              WMARK below the engine's watermark
 ===============================  ==============================================
+
+A WMARK below the engine's watermark is not an error. It restarts that
+engine's time base (Section 15.12).
 
 15.9 Engine pipeline
 --------------------
@@ -349,8 +366,10 @@ The message model leaves out the following: more than two chips and more
 than one corner pixel, the sums other than the charge, the split and
 saturated flags, the engine's cycle timing, the word order inside a
 fragment (a fragment is one atomic message), per-pixel edge-map depth (the
-edge map is a pool of three entries), the scrubber, shutter opening and
-closing, and more than one link loss. The merger releases a union as soon
+edge map is a pool of three entries, which stands for the map and the spill
+store together, so a pixel that fires again is modelled as the RTL handles
+it while the spill store has room), the scrubber, shutter opening and
+closing, restarts of the time base, and more than one link loss. The merger releases a union as soon
 as it may, which is the earliest and hardest case, and engines send a
 watermark with every time step. Hits arrive at the engine's current tick,
 in ticks 0 to 3 with W = 1.
@@ -436,3 +455,24 @@ reached the merger behind the watermark. The fix is to hold the WMARK while
 a close is between S1 and the output (Section 15.2). The test sends the hit
 at (255, 100) and the time advance on chip 0 with a touching hit at
 (256, 100) on chip 1, and expects one seam record and no protocol error.
+
+15.12 Time-base restart
+-----------------------
+
+Module time restarts at 0 after a reset of clk_ref alone (Section 12). Each
+engine sees its sorter's time move backwards, restarts its watermark at 0
+and then sends a WMARK below the last one it sent. The merger takes such a
+WMARK as the restart of that engine's time base. The first restart of a
+round retires every edge-map entry by flipping the map generation, empties
+the spill store, ends every blackout and lowers the watermark of every
+engine to the new value. Each later engine's own lower WMARK completes the
+round for that engine, and a shutter opening closes the round. No union may
+be held across a restart, which the drain of the frame that the reset ends
+normally gives. A union of the old time base that is still held waits until
+the new time passes its last time + W.
+
+The engine must send its lower WMARK before any EDGE or POISON word of the
+new time base. An EDGE or POISON below the engine's watermark is still a
+protocol error, so an engine that skips its restart WMARK is reported. The
+list ``restart`` of the cluster testbench covers a restart under running
+engines.

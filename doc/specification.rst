@@ -851,8 +851,12 @@ still add to it reports a watermark past its last time + W. The epoch rule
 applies as in the engines.
 
 The merger never holds back an engine. A union that does not fit in its
-tables is dropped whole, counted as overload. Released unions go to the
-divider with the seam flag. The messages between the engines and the
+tables is dropped whole, counted as overload. A seam pixel that fires again
+before the facing engine's watermark has passed its earlier hit keeps both
+hits visible, so a noisy pixel needs no drop while the merger has room.
+Released unions go to the divider with the seam flag. A restart of module
+time without a clk_core reset is a defined event for the merger, signalled
+by each engine's lower watermark. The messages between the engines and the
 merger and their order are specified in Section 15.
 
 9.6 Accept point

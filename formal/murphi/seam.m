@@ -621,6 +621,8 @@ begin
     endfor;
     poison_edges(e, m.hits);
   case WATERMARK:
+    -- The engines of the model never restart their time base, so a lower
+    -- watermark, which the merger takes as a restart, stays an error here.
     assert m.time >= mark[e] "watermark moved back";
     mark[e] := m.time;
   case LINK_DOWN:

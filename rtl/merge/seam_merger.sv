@@ -740,6 +740,8 @@ module seam_merger
   logic                    busy;
   logic                    apply_flight;
   logic                    commit_hold;
+  logic                    commit_clear;
+  logic                    drop_clear;
   logic                    committing;
   logic                    dropping;
   logic                    write_early;
@@ -864,7 +866,8 @@ module seam_merger
   assign leave_busy  = leave_step != LEAVE_IDLE;
   assign scan_quiet  = quiet && !leave_busy && !joining;
   assign leave_start = release_due && quiet && !leave_busy && !joining && !busy && !info_scan.children &&
-                       !(kind == KIND_FRAG_END && (step == S_DECODE || step == S_DISPATCH)) &&
+                       !(kind == KIND_FRAG_END && (step == S_DECODE || step == S_DISPATCH || step == S_SUMS)) &&
+                       step != S_DRAIN &&
                        (info_scan.state != ROOT_OPEN || !out_valid);
   assign leave_free  = leave_step == LEAVE_FREE && !root_split && !committing;
   assign release_go  = release_due && info_scan.children && !leave_busy && !lookup_busy;
@@ -1408,7 +1411,7 @@ module seam_merger
       end
 
       S_COMMIT:
-        if (!commit_hold && !(fragment_poisoned || fragment_blocked || buffer_overflow)) begin
+        if (commit_clear && !(fragment_poisoned || fragment_blocked || buffer_overflow)) begin
           if (!touched_any && free_count != '0) begin
             free_pop        = 1'b1;
             root_write      = 1'b1;
@@ -1580,8 +1583,16 @@ module seam_merger
   assign drop_hold    = leave_busy || writing || joining || apply_flight || lookup_busy;
   assign commit_hold  = lookup_busy || writing || joining || apply_flight ||
                         (fresh_commit ? leave_step == LEAVE_FREE : leave_busy);
-  assign committing   = step == S_COMMIT && !commit_hold;
-  assign dropping     = step == S_DROP_NEXT && !drop_hold;
+  // The holds are registered, which keeps them off the row-table writes of a
+  // commit. Nothing that sets a hold can start in the cycle before a commit
+  // or drop, because a release does not start then.
+  always_ff @(posedge clk) begin
+    commit_clear <= !commit_hold;
+    drop_clear   <= !drop_hold;
+  end
+
+  assign committing   = step == S_COMMIT && commit_clear;
+  assign dropping     = step == S_DROP_NEXT && drop_clear;
 
   // ==========================================================================
   // Overload counts
@@ -1920,7 +1931,7 @@ module seam_merger
       end
 
       // ---------------------------------------------------------------- commit
-      S_COMMIT: if (!commit_hold) begin
+      S_COMMIT: if (commit_clear) begin
         word_index <= '0;
         if (fragment_poisoned || fragment_blocked || buffer_overflow) begin
           drop_fragment <= 1'b1;
@@ -2027,7 +2038,7 @@ module seam_merger
       end
 
       // ---------------------------------------------------------------- drops
-      S_DROP_NEXT: if (!commit_hold) begin
+      S_DROP_NEXT: if (drop_clear) begin
         if (touched_any) begin
           operand_row <= touched_row;
           step        <= S_DROP_ROW;
