@@ -139,10 +139,11 @@ module seam_merger
   // sequencer could take beside the fragments. WMARK words are therefore
   // taken at the head of each stream in a lane of their own, every engine in
   // the same cycle, unless the sequencer still works on a word of that
-  // engine. The lane waits while a fragment is open, because the merger
-  // stays on one stream from its first EDGE word to FRAG_END, and a WMARK
-  // inside a fragment goes to the sequencer, which reports it. A lower WMARK
-  // restarts the engine's time base (one per cycle, sequencer waiting).
+  // engine. It also runs while another engine's fragment is open, because
+  // an engine only starts a fragment in the cycle after its WMARK is taken.
+  // A WMARK inside a fragment goes to the sequencer, which reports it. A
+  // lower WMARK restarts the engine's time base (one per cycle, sequencer
+  // waiting).
   logic [CHIPS-1:0]              lane_take;
   logic [CHIPS-1:0]              lane_held;
   logic [CHIPS-1:0]              lane_apply;
@@ -152,6 +153,8 @@ module seam_merger
   logic [CHIPS-1:0]              lane_back;
   logic [2:0]                    restart_chip;
   logic [2:0]                    restart_next;
+  logic [CHIPS-1:0]              back_seen;
+  logic [CHIPS-1:0]              restart_left;
   logic                          restart_seen;
   logic                          restart_take;
   logic [STAMP_W-1:0]            restart_floor;
@@ -163,7 +166,6 @@ module seam_merger
   logic                          background;
   logic                          joining;
   logic                          touched_single;
-  logic                          lane_open;
 
   for (genvar e = 0; e < CHIPS; e++) begin : g_lane
     assign lane_value[e] = engine_word[e][TICK_W-1:0];
@@ -176,7 +178,7 @@ module seam_merger
   // with a WMARK held gives no other word until it is applied.
   always_comb
     for (int e = 0; e < CHIPS; e++)
-      lane_ready[e] = !rst && step != S_INIT && lane_open && engine_valid[e] && lane_mark[e] && !lane_held[e] &&
+      lane_ready[e] = !rst && step != S_INIT && engine_valid[e] && lane_mark[e] && !lane_held[e] &&
                       !(chip == 3'(e) && !chip_done);
 
   assign lane_take = lane_ready;
@@ -188,16 +190,19 @@ module seam_merger
       lane_forward[e] = !lane_step[TICK_W-1];
     end
     lane_back    = lane_held & ~lane_forward;
-    restart_next = '0;
-    for (int e = CHIPS - 1; e >= 0; e--)
-      if (lane_back[e]) restart_next = 3'(e);
     restart_take = restart_seen && step == S_WAIT;
     lane_apply   = (lane_held & lane_forward) | (restart_take ? chip_bit(restart_chip) : '0);
+    restart_left = back_seen & lane_held & ~(restart_take ? chip_bit(restart_chip) : '0);
+    restart_next = '0;
+    for (int e = CHIPS - 1; e >= 0; e--)
+      if (restart_left[e]) restart_next = 3'(e);
   end
 
-  // a lower WMARK stays held, so its pick can be registered
+  // A lower WMARK stays held until it is applied, so its compare and its
+  // pick are registered in turn.
   always_ff @(posedge clk) begin
-    restart_seen  <= !rst && lane_back != '0 && !restart_take;
+    back_seen     <= rst ? '0 : lane_back;
+    restart_seen  <= !rst && restart_left != '0 && !restart_take;
     restart_chip  <= restart_next;
     restart_floor <= stamp_of(held_value[restart_next]) - window;
   end
@@ -218,7 +223,6 @@ module seam_merger
 
   // The sequencer sees a WMARK only inside a fragment, where it is an error.
   assign sequencer_valid = engine_valid & ~(lane_mark & {CHIPS{!stream_open}}) & ~lane_held;
-  assign lane_open       = !stream_open && !(engine_valid[grant] && in_word[WORD_W-1 -: 4] == KIND_EDGE);
 
   always_ff @(posedge clk)
     if (rst)         stream_open <= 1'b0;
@@ -377,6 +381,8 @@ module seam_merger
   logic [CHIPS-1:0]        fetch_facing;
   logic [CHIPS-1:0]        probe_facing;
   logic                    touch_settle;
+  logic                    blocked_hit;
+  logic [STAMP_W-1:0]      blocked_stamp;
   logic                    lookup_busy;
   logic                    early_done;
 
@@ -1257,7 +1263,7 @@ module seam_merger
   // behind the next words. A commit waits for them.
   assign early_done  = !poison_word && !checking && !check_read;
   assign lookup_busy = pick_valid || lookup.valid || fetch_valid || probe_valid || touch_valid || touch_split ||
-                       root_valid || root_split || touch_settle || own_write;
+                       root_valid || root_split || touch_settle || own_write || blocked_hit;
 
   // each engine's blackout is read in one cycle and compared in the next
   assign check_hit    = !later(word_stamp, check_entry[STAMP_W-1:0]) &&
@@ -1650,6 +1656,15 @@ module seam_merger
     probe_facing       <= fetch_facing;
     touch_settle       <= root_valid || root_split;
 
+    // A blocked hit of an edge word reaches the fragment a cycle later, which
+    // keeps the stamp compare behind the settled compare.
+    blocked_hit   <= !rst && probe_valid && probe_own && !probe_twin && !enterable && !spill_room && !poison_word;
+    blocked_stamp <= probe_stamp;
+    if (blocked_hit) begin
+      fragment_blocked <= 1'b1;
+      if (!fragment_blocked || later(blocked_stamp, block_stamp)) block_stamp <= blocked_stamp;
+    end
+
     // The own entry is written a cycle after its probe, which keeps the
     // settled compare off the RAM's write enable.
     own_write   <= !rst && probe_valid && probe_own && (enterable || (probe_twin ? !word_blocked : spill_room));
@@ -1672,13 +1687,7 @@ module seam_merger
     touch_split   <= 1'b0;
     touch_row     <= map_read_data.row;
     if (probe_valid) begin
-      if (probe_own && !probe_twin && !enterable && !spill_room) begin
-        word_blocked <= 1'b1;
-        if (!poison_word) begin
-          fragment_blocked <= 1'b1;
-          if (!fragment_blocked || later(probe_stamp, block_stamp)) block_stamp <= probe_stamp;
-        end
-      end
+      if (probe_own && !probe_twin && !enterable && !spill_room) word_blocked <= 1'b1;
       if (!probe_own && entry_live && in_window) begin
         if (!same_epoch) begin
           fragment_split <= 1'b1;

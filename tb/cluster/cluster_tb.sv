@@ -350,13 +350,14 @@ module cluster_tb;
       $fwrite(result_file, "stream_error cycle %0d: ready high during reset (sort %b, merger %b)\n",
               cycle, sort_ready, merger_ready);
 
-  // The merger must stay on a stream from its first EDGE word to FRAG_END.
+  // The merger must stay on a stream from its first EDGE word to FRAG_END,
+  // apart from the WMARK words of other engines.
   always @(posedge clk)
     if (!rst)
       for (int chip = 0; chip < CHIPS; chip++)
         for (int other = 0; other < CHIPS; other++)
           if (other != chip && (in_fragment[other] || (corrupt_grant && other == CHIPS - 1))
-              && merger_valid[chip] && merger_ready[chip])
+              && merger_valid[chip] && merger_ready[chip] && word_kind(chip) != WORD_WMARK)
             $fwrite(result_file, "stream_error cycle %0d: merger took a word of engine %0d inside a fragment of engine %0d\n",
                     cycle, chip, other);
 
