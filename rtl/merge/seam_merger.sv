@@ -192,7 +192,7 @@ module seam_merger
     lane_back    = lane_held & ~lane_forward;
     restart_take = restart_seen && step == S_WAIT;
     lane_apply   = (lane_held & lane_forward) | (restart_take ? chip_bit(restart_chip) : '0);
-    restart_left = back_seen & lane_held & ~(restart_take ? chip_bit(restart_chip) : '0);
+    restart_left = back_seen & lane_held;
     restart_next = '0;
     for (int e = CHIPS - 1; e >= 0; e--)
       if (restart_left[e]) restart_next = 3'(e);
