@@ -191,6 +191,8 @@ module eth_tx
   logic [10:0] group_bytes;
   logic [6:0]  record_count;
   logic        slot;
+  logic [31:0] sequence_number;
+  logic        marker;
   logic [31:0] reply_hold;
   logic        is_reply;
   logic        is_arp;
@@ -249,8 +251,11 @@ module eth_tx
         end
       endcase
     end
-    if (start)
-      no_payload <= start_kind == KIND_ARP;
+    if (start) begin
+      no_payload      <= start_kind == KIND_ARP;
+      sequence_number <= half_sequence[send_half];
+      marker          <= half_marker[send_half];
+    end
     if (start && start_kind == KIND_ARP) begin
       arp_mac_copy <= arp_target_mac;
       arp_ip_copy  <= arp_target_ip;
@@ -518,9 +523,9 @@ module eth_tx
               6'd44: header_eighth[q] = 8'h01;
               6'd45: header_eighth[q] = is_reply ? {1'b0, record_count} : PORT_NUMBER;
               6'd46, 6'd47, 6'd48, 6'd49:
-                header_eighth[q] = word_byte(half_sequence[send_half], position_lane);
+                header_eighth[q] = word_byte(sequence_number, position_lane);
               6'd51: header_eighth[q] = {1'b0, record_count};
-              6'd53: header_eighth[q] = {7'd0, half_marker[send_half]};
+              6'd53: header_eighth[q] = {7'd0, marker};
               default: ;
             endcase
           end
