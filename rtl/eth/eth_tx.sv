@@ -193,6 +193,10 @@ module eth_tx
   logic        slot;
   logic [31:0] sequence_number;
   logic        marker;
+  logic [15:0] source_port;
+  logic [6:0]  send_count;
+  logic [10:0] send_bytes;
+  logic        send_settled;
   logic [31:0] reply_hold;
   logic        is_reply;
   logic        is_arp;
@@ -210,7 +214,7 @@ module eth_tx
       end else if (arp_pending) begin
         start      = 1'b1;
         start_kind = KIND_ARP;
-      end else if (half_full[send_half]) begin
+      end else if (half_full[send_half] && send_settled) begin
         start = 1'b1;
       end
     end
@@ -224,6 +228,15 @@ module eth_tx
   end
   assign group_records = half_count[send_half];
   assign group_bytes   = {1'b0, group_records, 3'd0} + {2'b00, group_records, 2'd0};
+
+  // The size of the group on offer is registered, so a data frame does not
+  // start in the cycle after its half was filled or the other half released.
+
+  always_ff @(posedge clk) begin
+    send_count   <= group_records;
+    send_bytes   <= group_bytes;
+    send_settled <= !group_close && !group_release;
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -243,16 +256,17 @@ module eth_tx
           needs_pad     <= 1'b1;
         end
         default: begin
-          udp_length    <= 16'd24 + 16'(group_bytes);
+          udp_length    <= 16'd24 + 16'(send_bytes);
           header_before_last <= 6'd56;
-          payload_bytes <= group_bytes;
+          payload_bytes <= send_bytes;
           needs_pad     <= 1'b0;
-          record_count  <= group_records;
+          record_count  <= send_count;
         end
       endcase
     end
     if (start) begin
       no_payload      <= start_kind == KIND_ARP;
+      source_port     <= (start_kind == KIND_REPLY) ? settings.register_port : settings.data_port;
       sequence_number <= half_sequence[send_half];
       marker          <= half_marker[send_half];
     end
@@ -512,8 +526,8 @@ module eth_tx
               6'd29: header_eighth[q] = settings.own_ip[7:0];
               6'd30, 6'd31, 6'd32, 6'd33:
                 header_eighth[q] = word_byte(settings.dest_ip, position_lane);
-              6'd34: header_eighth[q] = is_reply ? settings.register_port[15:8] : settings.data_port[15:8];
-              6'd35: header_eighth[q] = is_reply ? settings.register_port[7:0]  : settings.data_port[7:0];
+              6'd34: header_eighth[q] = source_port[15:8];
+              6'd35: header_eighth[q] = source_port[7:0];
               6'd36: header_eighth[q] = settings.dest_port[15:8];
               6'd37: header_eighth[q] = settings.dest_port[7:0];
               6'd38: header_eighth[q] = udp_length[15:8];
