@@ -99,7 +99,6 @@ module eth_dispatch
           held_valid <= 1'b0;
           if (held_closing) begin
             target_valid        <= 1'b0;
-            last_served         <= target;
             group_write_address <= '0;
             records             <= '0;
             marker_seen         <= 1'b0;
@@ -111,16 +110,15 @@ module eth_dispatch
         end
       end
 
-      // The target follows the choice until a group starts, which keeps the
-      // accept off its enable.
-      if (!target_valid)
-        target <= choice;
-
       if (accept) begin
         held         <= out_record;
         held_closing <= out_last || position == 7'(GROUP_MAX - 1);
         held_valid   <= 1'b1;
-        target_valid <= 1'b1;
+        if (!target_valid) begin
+          target_valid <= 1'b1;
+          target       <= choice;
+          last_served  <= choice;
+        end
       end
     end
   end

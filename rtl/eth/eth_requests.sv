@@ -97,7 +97,6 @@ module eth_requests
   logic             stage_valid;
   logic             stage_data;
   logic [PORTS-1:0][31:0] read_stage;
-  logic [PORTS-1:0][31:0] slot_read_data;
   logic             start;
   logic             finish;
 
@@ -134,17 +133,14 @@ module eth_requests
       if (write_enable[p])
         memory[write_address[p]] <= write_data[p];
 
-    // read every cycle, each reader takes its word two cycles after its read
+    // read every cycle, each reader takes its word in the cycle after its read
     always_ff @(posedge clk)
-      slot_read_data[p] <= memory[read_address[p]];
+      reply_read_data[p] <= memory[read_address[p]];
 
-    // The block RAM output drives one register and nothing else, because its
-    // clock-to-output delay leaves no room for routing to several loads. The
-    // master and the transmitter both read that register.
+    // The master takes the block RAM output only through a register, because
+    // its clock-to-output delay leaves no room for the port select.
     always_ff @(posedge clk)
-      read_stage[p] <= slot_read_data[p];
-
-    assign reply_read_data[p] = read_stage[p];
+      read_stage[p] <= reply_read_data[p];
   end
 
   // ==========================================================================

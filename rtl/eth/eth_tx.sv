@@ -191,12 +191,6 @@ module eth_tx
   logic [10:0] group_bytes;
   logic [6:0]  record_count;
   logic        slot;
-  logic [31:0] sequence_number;
-  logic        marker;
-  logic [15:0] source_port;
-  logic [6:0]  send_count;
-  logic [10:0] send_bytes;
-  logic        send_settled;
   logic [31:0] reply_hold;
   logic        is_reply;
   logic        is_arp;
@@ -214,7 +208,7 @@ module eth_tx
       end else if (arp_pending) begin
         start      = 1'b1;
         start_kind = KIND_ARP;
-      end else if (half_full[send_half] && send_settled) begin
+      end else if (half_full[send_half]) begin
         start = 1'b1;
       end
     end
@@ -228,15 +222,6 @@ module eth_tx
   end
   assign group_records = half_count[send_half];
   assign group_bytes   = {1'b0, group_records, 3'd0} + {2'b00, group_records, 2'd0};
-
-  // The size of the group on offer is registered, so a data frame does not
-  // start in the cycle after its half was filled or the other half released.
-
-  always_ff @(posedge clk) begin
-    send_count   <= group_records;
-    send_bytes   <= group_bytes;
-    send_settled <= !group_close && !group_release;
-  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -256,20 +241,16 @@ module eth_tx
           needs_pad     <= 1'b1;
         end
         default: begin
-          udp_length    <= 16'd24 + 16'(send_bytes);
+          udp_length    <= 16'd24 + 16'(group_bytes);
           header_before_last <= 6'd56;
-          payload_bytes <= send_bytes;
+          payload_bytes <= group_bytes;
           needs_pad     <= 1'b0;
-          record_count  <= send_count;
+          record_count  <= group_records;
         end
       endcase
     end
-    if (start) begin
-      no_payload      <= start_kind == KIND_ARP;
-      source_port     <= (start_kind == KIND_REPLY) ? settings.register_port : settings.data_port;
-      sequence_number <= half_sequence[send_half];
-      marker          <= half_marker[send_half];
-    end
+    if (start)
+      no_payload <= start_kind == KIND_ARP;
     if (start && start_kind == KIND_ARP) begin
       arp_mac_copy <= arp_target_mac;
       arp_ip_copy  <= arp_target_ip;
@@ -526,8 +507,8 @@ module eth_tx
               6'd29: header_eighth[q] = settings.own_ip[7:0];
               6'd30, 6'd31, 6'd32, 6'd33:
                 header_eighth[q] = word_byte(settings.dest_ip, position_lane);
-              6'd34: header_eighth[q] = source_port[15:8];
-              6'd35: header_eighth[q] = source_port[7:0];
+              6'd34: header_eighth[q] = is_reply ? settings.register_port[15:8] : settings.data_port[15:8];
+              6'd35: header_eighth[q] = is_reply ? settings.register_port[7:0]  : settings.data_port[7:0];
               6'd36: header_eighth[q] = settings.dest_port[15:8];
               6'd37: header_eighth[q] = settings.dest_port[7:0];
               6'd38: header_eighth[q] = udp_length[15:8];
@@ -537,9 +518,9 @@ module eth_tx
               6'd44: header_eighth[q] = 8'h01;
               6'd45: header_eighth[q] = is_reply ? {1'b0, record_count} : PORT_NUMBER;
               6'd46, 6'd47, 6'd48, 6'd49:
-                header_eighth[q] = word_byte(sequence_number, position_lane);
+                header_eighth[q] = word_byte(half_sequence[send_half], position_lane);
               6'd51: header_eighth[q] = {1'b0, record_count};
-              6'd53: header_eighth[q] = {7'd0, marker};
+              6'd53: header_eighth[q] = {7'd0, half_marker[send_half]};
               default: ;
             endcase
           end
@@ -619,7 +600,6 @@ module eth_tx
   logic        early_payload;
   logic        early_word;
   logic        early_read;
-  logic        stage_fresh;
   logic        early_sfd;
   logic [7:0][7:0] early_eighth;
   logic [2:0]  early_high;
@@ -649,14 +629,11 @@ module eth_tx
     stage_lane      <= early_lane;
     if (early_word)
       group_hold <= group_read_data;
-    stage_fresh <= early_word || early_read;
-    if (stage_fresh)
+    if (early_word || early_read)
       reply_hold <= reply_read_data;
   end
 
-  // A slot word arrives two cycles after its read, in time for its first
-  // byte, and is held for the rest.
-  assign word = (kind != KIND_REPLY) ? group_hold : stage_fresh ? reply_read_data : reply_hold;
+  assign word = (kind == KIND_REPLY) ? reply_hold : group_hold;
 
   always_comb begin
     next_byte = 8'h00;
