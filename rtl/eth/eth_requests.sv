@@ -273,7 +273,7 @@ module eth_requests
         blocked[p] <= !difference[STAMP_W-1] && (difference != '0 || q < p);
       else
         blocked[p] <= pending_step[q];
-      held_ready[p]  <= held_step[p];
+      held_ready[p]   <= held_step[p];
       oldest_ready[p] <= oldest_step[p];
     end
 
