@@ -59,6 +59,7 @@ module cluster_engine
   logic                  box_stale;
 
   phase_t                phase;
+  logic                  retry;
   logic [TICK_W-1:0]     now;
   logic [STORE-1:0]      pending;
   logic [STORE-1:0]      pending_first;
@@ -394,6 +395,8 @@ module cluster_engine
       if (take && (!take_hit || jump)) settling <= due_after || jump;
       else if (collect && collect_last)  settling <= due_after;
       else if (settling && !due_after)   settling <= 1'b0;
+    end else if (retry) begin
+      settling <= 1'b1;
     end
   end
 
@@ -502,12 +505,15 @@ module cluster_engine
   logic [ROWS-1:0]       free_row_mask;
   logic [ROW_ID_W-1:0]   free_row;
   logic                  rows_full;
+  logic                  rows_held;
   logic [ROWS-1:0]       release_mask;
+  logic [ROWS-1:0]       hold_clear, hold_set;
 
   always_ff @(posedge clk) begin
     logic [ROWS-1:0]  row_free;
     row_free      = ~(row_open | row_hold) | release_mask;
     rows_full     <= ~|row_free;
+    rows_held     <= |((row_hold & ~hold_clear) | hold_set);
     free_row_mask <= row_free & (~row_free + 1'b1);
     free_row      <= row_index(row_free & (~row_free + 1'b1));
   end
@@ -532,8 +538,14 @@ module cluster_engine
   logic [ROW_ID_W-1:0]   close_push_row;
 
   // quarantine and target
-  assign quarantine  = store_full || staged_region || (!select_any && rows_full) ||
-                       (staged_edge && !node_available);
+  // A hit that needs a row while every free row is still held by a close or
+  // a drop goes back to the search and is issued again. Waiting in the issue
+  // phase would deadlock, because closes are taken only in search cycles.
+  logic                  blocked;
+
+  assign blocked     = store_full || staged_region || (staged_edge && !node_available);
+  assign retry       = phase == PHASE_ISSUE && !blocked && !select_any && rows_full && rows_held;
+  assign quarantine  = blocked || (!select_any && rows_full && !rows_held);
   assign target      = select_any ? select_row : free_row;
   assign target_edge = select_any && row_edge[select_row];
 
@@ -583,7 +595,7 @@ module cluster_engine
     issue.row    = target;
     case (phase)
       PHASE_ISSUE: begin
-        issue.valid = 1'b1;
+        issue.valid = !retry;
         if (quarantine) begin
           issue.valid = select_any;
           issue.role  = ROLE_DROP;
@@ -636,7 +648,7 @@ module cluster_engine
   end
   assign hit_dropped     = phase == PHASE_ISSUE && quarantine;
   assign poison_hit_push = hit_dropped && staged_edge;
-  assign node_take       = phase == PHASE_ISSUE && !quarantine && staged_edge;
+  assign node_take       = phase == PHASE_ISSUE && !quarantine && !retry && staged_edge;
 
   // Each row keeps the index of its newest entry. A row closes when the
   // entry that leaves the tail is its newest, tested a cycle after the pop.
@@ -670,7 +682,7 @@ module cluster_engine
   // by a cycle. Changes to the target use op_target itself, which no merge
   // cycle changes.
   logic [ROWS-1:0]       late_mask, popped_mask, op_target_mask;
-  logic [ROWS-1:0]       open_set, open_clear, hold_set, hold_clear, edge_set, edge_clear;
+  logic [ROWS-1:0]       open_set, open_clear, edge_set, edge_clear;
   logic [ROWS-1:0]       split_set, split_clear, over_set, over_clear;
   logic [ROW_ID_W-1:0]   late_row;
   logic                  late_open_clear, late_hold_set, late_edge_clear, late_edge_set, late_split_set;
@@ -702,7 +714,7 @@ module cluster_engine
       open_clear = open_clear | popped_mask;
       hold_set   = hold_set | popped_mask;
     end
-    if (phase == PHASE_ISSUE && !quarantine && !select_any) begin
+    if (phase == PHASE_ISSUE && !quarantine && !retry && !select_any) begin
       open_set    = free_row_mask;
       split_clear = free_row_mask;
       over_clear  = free_row_mask;
@@ -803,7 +815,7 @@ module cluster_engine
   logic [ROW_ID_W-1:0]   row_label;
   logic [STORE-1:0]      row_write;
 
-  assign insert      = phase == PHASE_ISSUE && (!quarantine || !store_full);
+  assign insert      = phase == PHASE_ISSUE && !retry && (!quarantine || !store_full);
   assign order_write = {staged_tick[AGE_W-1:0], target};
   assign row_label   = phase == PHASE_ISSUE ? target : op_target;
   assign row_write   = relabel | (insert ? head_slot : '0);
@@ -894,7 +906,9 @@ module cluster_engine
           pending       <= select_rest;
           pending_first <= '0;
           pending_phase <= phase_t'(quarantine ? PHASE_DROP : PHASE_MERGE);
-          if (!quarantine) begin
+          if (retry) begin
+            split_wanted <= 1'b0;
+          end else if (!quarantine) begin
             entry_region <= entry_region & ~head_slot;
             op_target   <= target;
             op_list     <= sel_list;
