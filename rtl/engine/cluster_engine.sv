@@ -107,11 +107,11 @@ module cluster_engine
   // ==========================================================================
   // Row lists, edge nodes and node allocation
   // ==========================================================================
+  (* ram_style = "block", no_rw_check *)
   list_t                 list_ram [ROWS];
   logic                  list_write;
   logic [ROW_ID_W-1:0]   list_write_row;
   list_t                 list_write_data;
-  list_t                 sel_list;
   logic [ROW_ID_W-1:0]   out_list_row;
   logic [NODE_W-1:0]     out_head;
   logic [NODE_W-1:0]     out_tail;
@@ -123,8 +123,10 @@ module cluster_engine
   logic [ROW_ID_W-1:0]   list_read_row;
   list_t                 list_read;
 
+  // Every user takes the list a cycle after naming its row.
   always_ff @(posedge clk) begin
     if (list_write) list_ram[list_write_row] <= list_write_data;
+    list_read <= list_ram[list_read_row];
   end
 
   // Lane 0 holds the next pointer and offset bit 0, so a link rewrites lane 0
@@ -209,6 +211,7 @@ module cluster_engine
   logic                  staged_box;
   logic                  staged_across;
   logic                  staged_region;
+  logic                  staged_opens;
   logic [7:0]            staged_x_from, staged_y_from;
 
   logic                  sweeping;
@@ -440,6 +443,7 @@ module cluster_engine
       staged_y_from  <= hit_y == 8'd0 ? 8'd0 : hit_y_before;
     end
     if (to_issue) begin
+      staged_opens   <= ~|match_now;
       staged_across  <= |across_now;
       staged_region  <= |(near_now & entry_region) || staged_box;
     end
@@ -480,12 +484,11 @@ module cluster_engine
   // One read port serves the issue, the output and the watermark scan, in
   // that order. Issue and merge cycles read the selected row. In search
   // cycles the output may start a list, and the scan reads whenever the
-  // output does not want the port.
+  // output does not want the port and no list is written, because a read
+  // and a write of one row at the same edge give no defined data.
   assign list_free     = phase == PHASE_SEARCH;
-  assign scan_served   = list_free && !out_list_wanted;
+  assign scan_served   = list_free && !out_list_wanted && !list_write;
   assign list_read_row = !list_free ? select_row : out_list_wanted ? out_list_row : scan_index;
-  assign list_read     = list_ram[list_read_row];
-  assign sel_list      = list_read;
   assign out_head      = list_read.head;
   assign out_tail      = list_read.tail;
   assign out_first     = list_read.first;
@@ -544,8 +547,8 @@ module cluster_engine
   logic                  blocked;
 
   assign blocked     = store_full || staged_region || (staged_edge && !node_available);
-  assign retry       = phase == PHASE_ISSUE && !blocked && !select_any && rows_full && rows_held;
-  assign quarantine  = blocked || (!select_any && rows_full && !rows_held);
+  assign retry       = phase == PHASE_ISSUE && !blocked && staged_opens && rows_full && rows_held;
+  assign quarantine  = blocked || (staged_opens && rows_full && !rows_held);
   assign target      = select_any ? select_row : free_row;
   assign target_edge = select_any && row_edge[select_row];
 
@@ -563,7 +566,7 @@ module cluster_engine
   assign join_tick   = staged_tick;
 
   always_comb begin
-    joined_list      = op_list;
+    joined_list      = list_read;
     joined_list.head = join_node;
     if (!op_edge) begin
       joined_list.tail     = join_node;
@@ -635,6 +638,8 @@ module cluster_engine
   logic                  hit_dropped;
   logic                  poison_hit_push;
   logic                  absorbed_valid;
+  logic                  op_fresh;
+  logic                  absorbed_wanted;
   list_t                 absorbed_list;
   logic [STORE-1:0]      relabel;
   list_t                 linked_list;
@@ -779,7 +784,8 @@ module cluster_engine
     end
   end
 
-  // A merged row's list is joined to the target's a cycle after its read.
+  // A merged row's list is joined to the target's two cycles after its
+  // read, from a register, which keeps the time compare off the RAM output.
   always_comb begin
     linked_list = absorbed_list;
     if (op_edge) begin
@@ -802,7 +808,7 @@ module cluster_engine
       list_write_data    = joined_list;
       node_write         = 1'b1;
       node_write_address = join_node;
-      node_write_data    = {join_code, join_offset, op_list.head};
+      node_write_data    = {join_code, join_offset, list_read.head};
     end else if (absorbed_valid) begin
       list_write = 1'b1;
       node_link  = op_edge;
@@ -856,14 +862,20 @@ module cluster_engine
       pending        <= '0;
       pending_first  <= '0;
       split_wanted   <= 1'b0;
+      absorbed_wanted <= 1'b0;
       absorbed_valid <= 1'b0;
       join_valid     <= 1'b0;
+      op_fresh       <= 1'b0;
       relabel        <= '0;
     end else begin
-      absorbed_valid <= 1'b0;
+      absorbed_wanted <= 1'b0;
+      absorbed_valid <= absorbed_wanted;
       join_valid     <= 1'b0;
+      op_fresh       <= 1'b0;
       relabel        <= '0;
 
+      if (absorbed_wanted) absorbed_list <= list_read;
+      if (op_fresh) op_list <= list_read;
       if (join_valid) begin
         op_list <= joined_list;
         op_edge <= 1'b1;
@@ -911,7 +923,7 @@ module cluster_engine
           end else if (!quarantine) begin
             entry_region <= entry_region & ~head_slot;
             op_target   <= target;
-            op_list     <= sel_list;
+            op_fresh    <= 1'b1;
             op_edge     <= target_edge;
             join_valid  <= staged_edge;
             join_node   <= new_node;
@@ -934,8 +946,7 @@ module cluster_engine
         PHASE_MERGE: begin
           phase          <= PHASE_SEARCH;
           relabel        <= select_mates;
-          absorbed_valid <= row_edge[select_row];
-          absorbed_list  <= sel_list;
+          absorbed_wanted <= row_edge[select_row];
           pending        <= select_rest;
           pending_first  <= '0;
         end
@@ -1033,34 +1044,29 @@ module cluster_engine
   // a few cycles after it starts when few rows have edge hits. A row merged
   // away mid-scan folds its first edge time in a cycle later, and a new scan
   // starts only after such a fold. New edge hits are never older than
-  // now, so the minimum bounds every edge hit still to be sent. The first
-  // time read from the shared list port is registered before its compare,
-  // because the port address also carries the selected row.
+  // now, so the minimum bounds every edge hit still to be sent. A fold and
+  // a scan read both take the first time from the list port's output.
   typedef enum logic { SCAN_START, SCAN_RUN } scan_state_t;
 
   scan_state_t           scan_state;
   logic [ROWS-1:0]       scan_todo;
   logic                  scan_read;
   logic                  scan_taken;
-  logic [TICK_W-1:0]     scan_first;
   logic [TICK_W-1:0]     scan_min;
   logic                  scan_done;
   logic [TICK_W-1:0]     watermark;
-  logic [TICK_W-1:0]     fold_time;
   logic                  fold_use;
 
   always_ff @(posedge clk) begin
     logic [TICK_W-1:0] found;
     logic [ROWS-1:0]   pick;
     // a fold follows a merge cycle and a scan read a search cycle, never both
-    found = earlier(scan_min, fold_use ? fold_time : scan_first);
+    found = earlier(scan_min, list_read.first);
     pick  = scan_todo & (~scan_todo + 1'b1);
 
     fold_use  <= phase == PHASE_MERGE && row_edge[select_row];
-    fold_time <= sel_list.first;
 
     scan_taken <= scan_state == SCAN_RUN && scan_read && scan_served;
-    scan_first <= list_read.first;
 
     if (rst) begin
       scan_state <= SCAN_START;

@@ -220,9 +220,9 @@ module engine_output
   assign walk_last = walk_node == walk_tail;
 
   // list walk
-  // The head is read a cycle after the start, which keeps the list port off
-  // the node address.
-  assign node_address = walk_valid && load && !walk_last ? node_next : walk_node;
+  // The list port answers a cycle after the start, and its head is the
+  // first node address.
+  assign node_address = !walk_valid ? list_head : load && !walk_last ? node_next : walk_node;
 
   assign free_valid = out_state == OUT_WALK && walk_valid && load;
   assign free_node  = walk_node;
@@ -266,11 +266,7 @@ module engine_output
           end else if (start_poison || start_fragment) begin
             walk_fragment <= start_fragment;
             walk_valid    <= 1'b0;
-            walk_node     <= list_head;
-            walk_tail     <= list_tail;
             walk_row      <= list_row;
-            walk_epoch    <= start_fragment ? held_close.data.t_first[TIME_W-1:OFFSET_W]
-                                            : list_epoch;
             out_state     <= OUT_WALK;
           end
         end
@@ -278,6 +274,9 @@ module engine_output
         OUT_WALK: begin
           if (!walk_valid) begin
             walk_valid <= 1'b1;
+            walk_node  <= list_head;
+            walk_tail  <= list_tail;
+            walk_epoch <= walk_fragment ? held_close.data.t_first[TIME_W-1:OFFSET_W] : list_epoch;
           end else if (load) begin
             merge_word  <= {walk_fragment ? WORD_EDGE : WORD_POISON,
                             edge_payload(node_x, node_y, {walk_epoch, node.offset})};
