@@ -87,8 +87,15 @@ receiver at commit f18e1f0 and now.
 | one side, four receivers with timing, TRELLIS_COMB | 4056 | 3965 |
 | one side, four receivers with timing, TRELLIS_FF | 5032 | 4781 |
 
-The device saves 182 cells and 502 flip-flops, far less than the four
-timers' 448 cells per side suggested. The shared timer still holds each
+By these counts the device saves 182 cells and 502 flip-flops, far less
+than the four timers' 448 cells per side suggested. The whole device,
+synthesized with `make synth` and packed with `make pack`, gives the
+figures below, at commit f18e1f0 and with the change.
+
+| Whole device | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 80,817 | 80,533 |
+| TRELLIS_FF | 59,628 | 59,216 | The shared timer still holds each
 chip's answer count (14 bits), wait and result, and selects one chip's
 operands into the serial sum, which takes about 43 cells per chip. The
 search is 79 cells against the estimate of 50.
@@ -117,9 +124,10 @@ comparison now takes that half off.
 
 Not checked: seeds 2 to 4 of `link-ooc` were not run on the new netlist,
 `loop_search` and `round_trip` were placed and routed out of context on
-seed 1 only, and the whole device was not synthesized or packed with the
-change. `test-top-peak` fails on the same record with and without the
-change. No board tap step or eye width was measured.
+seed 1 only, and the whole device was packed but not placed. The four-state
+Icarus run of the whole device (`make test-device-xcheck`) passes.
+`test-top-peak` fails on the same record with and without the change. No
+board tap step or eye width was measured.
 
 ## Restructuring for size
 
