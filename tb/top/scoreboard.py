@@ -226,7 +226,9 @@ def reset_cuts(frame, fates, resets):
         times = []
         for number, chip, _lane, _send, _value in frame["words"]:
             fate, sent_ps = fates.get(number, ("pending", 0.0))
-            if chip in chips and fate in ("delivered", "error") and sent_ps >= seen_ps - RESET_GUARD_PS:
+            # A word sent after the reset that the retraining cut unconfirmed is lost as well.
+            if chip in chips and sent_ps >= seen_ps - RESET_GUARD_PS and (
+                    fate in ("delivered", "error") or (fate == "held" and sent_ps >= seen_ps)):
                 times.append((sent_ps, number))
         if not times:
             continue
