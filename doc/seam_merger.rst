@@ -76,8 +76,10 @@ that follow. A commit waits for them.
 
 WMARK words never reach the sequencer outside a fragment. The watermark lane
 raises ready for every engine whose head word is a WMARK, in the same cycle,
-while no fragment is open and the sequencer is done with that engine's last
-word. The WMARK is held for one cycle and then applied. A WMARK below the
+once the sequencer is done with that engine's last word, also while another
+engine's fragment is open. An engine starts a fragment only in the cycle after
+its WMARK is taken, so a lane that waited for the fragments of other engines
+would hold its fragments back. The WMARK is held for one cycle and then applied. A WMARK below the
 engine's watermark is a time-base restart (Section 3.9), applied only while
 the sequencer waits. An engine with a held WMARK gives the sequencer no word
 until it is applied, so the order of every stream is kept.
@@ -454,13 +456,27 @@ mid-traffic is not part of these tests.
 ``make merge-ooc`` synthesizes the merger alone and places and routes it out
 of context on the LFE5U-85F, grade 8, at 80 MHz with seed 1, then checks the
 figures against the budget and a routed frequency of 106.7 MHz. The figures
-of each run are kept in the out-of-context run record. The merger reaches
-106.7 MHz on seed 1 and on four other seeds, and misses the LUT budget of
-2,500 and the block RAM budget of 6 (Section 4).
+of each run are kept in the out-of-context run record. The merger meets the
+80 MHz clock on seed 1 and on four other seeds, and misses the 106.7 MHz
+margin, the LUT budget of 2,500 and the block RAM budget of 6 (Section 4).
+The figures of the last run are listed below.
 
-The split of the LUTs below was estimated from the synthesized netlist by
-tracing each LUT to the registers that it feeds. A carry cell counts as two
-LUTs and a distributed RAM cell as six.
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+routed fmax, seed 1                    91.55 MHz
+routed fmax, seeds 2 to 5              100.69, 99.28, 82.54, 85.61 MHz
+LUT4                                   6,333
+flip-flops                             3,225
+block RAMs                             10
+multipliers                            0
+=====================================  ==========================================
+
+A LUT split has not been traced for the last run. Before the spill store, the
+watermark lane and the paths beside the sequencer were added, the 4,073 LUT4
+of an earlier run split as follows, by tracing each LUT to the registers that
+it feeds, with a carry cell counted as two LUTs and a distributed RAM cell as
+six.
 
 =====================================  ==========
 Part                                   LUT4

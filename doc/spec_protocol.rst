@@ -37,7 +37,8 @@ Kind   Name        Payload
 A fragment is one or more EDGE words followed by SUM_Q, SUM_X, SUM_Y, SUM_T
 and FRAG_END in that order. Once its first EDGE word is accepted, the engine
 keeps valid high on every following cycle until FRAG_END, and the merger
-stays on that stream until FRAG_END. A fragment carries no per-chip hit
+takes no other engine's word until FRAG_END except WMARK words, which it may
+take from every other engine at any time. A fragment carries no per-chip hit
 counts, because all its hits belong to its own chip and their number is
 size.
 

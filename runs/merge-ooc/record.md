@@ -232,28 +232,135 @@ listed below. Both runs balance the counters over the 23,958 hits.
 The run 30 figures were taken on a working tree that also held uncommitted
 changes to the record path and the time base.
 
+## Re-fired pixels, time-base restart and rate (runs 31 to 45)
+
+The merger that run 30 describes dropped a seam or corner pixel that fired
+again while the facing engine's watermark had not yet settled its earlier
+edge-map entry, because each pixel had one entry and an unsettled one could
+not be replaced. The hit was blocked, and the blackout then dropped the
+earlier union too. The cluster lists r5, r8, reuse and traffic failed on it.
+An unsettled entry now moves to a spill store of four registers, where the
+facing lookups still find it, and only a full store blocks a hit. A pixel
+that fires twice in one fragment spills its first hit, which joins the union
+at commit. Poison became row code 63, which frees the bit for a map
+generation.
+
+A restart of module time without a clk_core reset made every engine send a
+WMARK below its last one, which the merger reported as a protocol error, and
+the next hits were then lost uncounted. A lower WMARK is now a time-base
+restart. The first of a round flips the map generation, so every entry turns
+empty at once, and lowers every engine's floor to the new time. The cluster
+monitor accepts one lower WMARK after an engine's input time steps back, and
+the protocol section gained a section on the restart.
+
+The rate bench of a noisy seam pixel pair took 52 cycles per fragment. The
+reads of the release, the seven word writes of a commit, the four-cycle drain
+of each lookup and the two cycles of every word were all spent in series. The
+merger now releases a root without absorbed rows beside the stream words,
+writes a fresh one-hit row straight from registers and merges a one-hit
+fragment into a single union beside the next words, skips the decode cycle of
+SUM_X to FRAG_END, and takes the next word while the lookups drain. In the
+whole-device sustained run the engines' WMARK words, about one per engine and
+tick, then filled the sequencer, so a lane now takes the WMARK words of every
+engine in one cycle beside it. The rate bench gives 16 cycles per fragment.
+
+Each step of this work cost timing, and the run that gave 16 cycles per
+fragment also lost the 106.7 MHz margin. Runs 33 to 45 moved the lane's
+compares, the commit holds, the blackout reads, the own-entry writes and the
+blocked-hit stamps a cycle later each, which took the worst paths from the
+lane's ready outputs and from the settled compare. The last run still misses
+the margin, with a path that is mostly routing.
+
+    clk-to-q  0.40  0.40 Source free_count_TRELLIS_FF_Q_2.Q
+    setup     0.00 10.92 Source watermark[1]_TRELLIS_FF_Q.CE
+    2.19 ns logic, 8.73 ns routing
+
+    Info:     Total LUT4s:      6333/83640     7%
+    Info:               DP16KD:      10/    208     4%
+    Info:           TRELLIS_FF:    3225/  83640     3%
+    Info: Max frequency for clock 'clk': 91.55 MHz (PASS at 80.00 MHz)
+
+The table below compares run 30 with run 45. Cycle counts are from the rate
+bench and the smoke bench with W = 4.
+
+| Figure | Run 30 | Run 45 | Limit |
+|---|---|---|---|
+| Routed fmax, seed 1 | 116.75 MHz | 91.55 MHz | 80 MHz clock, 106.7 MHz margin |
+| Routed fmax, seeds 2 to 5 | 118.93, 118.84, 120.58, 120.88 MHz | 100.69, 99.28, 82.54, 85.61 MHz | |
+| LUT4 | 4,258 | 6,333 | 2,500 |
+| Block RAM | 10 | 10 | 6 |
+| Flip-flops | 2,167 | 3,225 | |
+| Noisy pair bench, per fragment | 52 cycles | 16 cycles | 16 cycles |
+| One-hit fragment, new union | 37 cycles | 8 sequencer cycles, 16 with its release | |
+| Release of one union | about 19 cycles | none in the sequencer, 10 beside it | |
+| Cluster lists failing | r5, r8, reuse, restart, traffic | none | |
+
+The runs of this round are listed below. Runs 31 to 45 were made with
+`make merge-ooc` on the working tree of the commit named.
+
+| Run | Change before the run | Routed fmax | LUT4 | EBR | FF |
+|---|---|---|---|---|---|
+| 31 | spill store of eight, restart, generation bit | 97.51 MHz | 5,397 | 10 | 2,574 |
+| 32 | spill store of four, picked entry registered | 110.29 MHz | 4,967 | 10 | 2,446 |
+| 33 | release beside the words, fresh row in the background | 99.27 MHz | 5,196 | 10 | 2,583 |
+| 34 | next word taken while lookups drain, spill insert a cycle late | 107.78 MHz | 5,274 | 10 | 2,686 |
+| 35 | sum words without decode, fresh row written from registers | 105.83 MHz | 5,396 | 10 | 2,687 |
+| 36 | blackout read a cycle before its compare | 100.34 MHz | 5,399 | 10 | 2,706 |
+| 37 | own entry written a cycle after its probe | 103.54 MHz | 5,384 | 10 | 2,736 |
+| 38 | watermark lane, compare before ready | 81.43 MHz | 6,635 | 10 | 2,961 |
+| 39 | every WMARK in the lane, restart in the lane | 74.58 MHz | 6,235 | 10 | 2,960 |
+| 40 | WMARK held a cycle before its compare, single-union join beside the words | 91.35 MHz | 6,422 | 10 | 3,194 |
+| 41 | restart pick registered | 91.52 MHz | 6,347 | 10 | 3,214 |
+| 42 | commit and drop holds registered | 97.11 MHz | 6,354 | 10 | 3,216 |
+| 43 | blocked-hit stamp a cycle after its probe | 96.57 MHz | 6,341 | 10 | 3,217 |
+| 44 | restart compare registered, lane open during fragments | 86.84 MHz | 6,326 | 10 | 3,225 |
+| 45 | restart pick no longer waits on the restart it follows | 91.55 MHz | 6,333 | 10 | 3,225 |
+
+`make top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam photons, 23,958
+hits) was run on four states of this round, each build with
+`TOPTB_VFLAGS` set to three Verilator jobs. It still fails, and the counters
+balance in every run. The clustered counts per state are listed below.
+
+| State | Rate bench | Clustered | Out of range | Overload |
+|---|---|---|---|---|
+| run 30 (before) | 52 cycles | 6,627 | 7,850 | 9,481 |
+| release beside words, sum fast path (7717bec) | 16 cycles | 8,576 | 6,909 | 8,473 |
+| WMARK lane outside fragments (43c24af) | 16 cycles | 11,575 | 5,623 | 6,760 |
+| single-union join beside the words (d8e907a) | 16 cycles | 13,637 | 5,195 | 5,126 |
+| lane open during fragments (520de5a) | 16 cycles | 12,539 | 6,993 | 4,426 |
+
+A probe of the cluster stage on the state with the single-union join, which
+is not part of the repository, showed every engine with a merger word waiting in about 70 % of
+the cycles while the merger took about two words per cycle, nearly all of
+them WMARK words. An engine starts a fragment only in the cycle after its
+WMARK is taken and sends a new WMARK about once a tick, so the engines spend
+most cycles offering watermarks. The chips with two or three seams (1, 2, 5
+and 6) lose the most hits. The remaining loss was not traced further. The
+sequencer's slow paths, a fragment of two or more edge hits and a merge of
+two unions, are the next candidates on the merger side, and the engine's
+watermark policy on the engine side.
+
+Not checked in this round: the merger's Icarus run of the cluster lists beyond
+`test-cluster-icarus`, the top-level scenarios other than
+`top-long-sustained`, and a clk_ref reset at the top level (test-top-reset-ref
+still fails for its sorter cause).
+
 ## Open
 
-The merger meets the clock with its margin on all five seeds of run 30 (116.75
-MHz at the lowest) and still misses two limits.
+The merger passes every cluster list, the protocol scenarios and its smoke,
+rate and random benches, and the rate bench meets 16 cycles per fragment. It
+misses three limits. The routed frequency of run 45 is 91.55 MHz on seed 1
+against the 106.7 MHz margin, with paths that are mostly routing. The size is
+6,333 LUT4 against 2,500, of which about 2,000 came in this round with the
+spill store, the watermark lane, the holding registers and the paths beside
+the sequencer. The block RAM count is 10 against 6. The edge map alone needs
+7 block RAMs by capacity and 8 in any layout that reads one entry per access,
+and the union words need two more, as derived in the datasheet.
 
-The size is 4,258 LUT4 against 2,500, of which about 185 are the idle logic of
-run 30 and the rest were split as follows on run 29. Tracing every LUT to the
-registers it feeds gives about 1,210 for the word datapath and the product,
-760 for the edge-map lookup and scrubber, 290 for the input select, 380 for
-watermarks, blackouts and order checks, 240 for the row tables, 140 for the
-overload counts and 1,060 for the sequencer, the release scan and logic shared
-between them. No single part is large enough that removing it would reach the
-budget.
+`make top-long-sustained` still fails. The merger meets the noisy-pair rate,
+but the engines still back up in the whole device, as described above.
 
-The block RAM count is 10 against 6. The edge map of the protocol section
-alone needs 7 block RAMs by capacity and 8 in any layout that reads one entry
-per access, and the union words need two more, as derived in the datasheet.
+After reset the edge map is still cleared in 5120 cycles (64 us). The
+generation bit would allow a lazy clear, but it is used for the time-base
+restart only.
 
-A one-hit fragment takes 37 cycles and a release about 19, against the 16
-cycles per fragment of a noisy seam pixel pair, so such a pair backs up into
-its two engines. Reaching 16 would need the intake of one fragment to overlap
-the commit of the one before. The edge map still takes 5120 cycles (64 us) to
-clear after reset. The scrubber and the blackout clearing are not visible at
-the ports and are covered only by the smoke bench's internal check of the
-blackout bits.
