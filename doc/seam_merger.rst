@@ -224,7 +224,9 @@ to the free list. A DROPPED root is freed the same way without a record. A
 root without absorbed rows is released beside the stream words, because words
 use neither the union RAM nor the free list. A commit or drop waits for that
 release, except a fresh one-hit row, which waits only for the cycle in which
-the release frees its row.
+the release frees its row. A release does not start while a row is written
+or merged beside the words, because the scan may find that row due before
+its last word is written.
 
 The record flags are set as listed below.
 

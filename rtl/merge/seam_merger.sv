@@ -871,7 +871,7 @@ module seam_merger
 
   assign leave_busy  = leave_step != LEAVE_IDLE;
   assign scan_quiet  = quiet && !leave_busy && !joining;
-  assign leave_start = release_due && quiet && !leave_busy && !joining && !busy && !info_scan.children &&
+  assign leave_start = release_due && quiet && !leave_busy && !joining && !writing && !busy && !info_scan.children &&
                        !(kind == KIND_FRAG_END && (step == S_DECODE || step == S_DISPATCH || step == S_SUMS)) &&
                        step != S_DRAIN &&
                        (info_scan.state != ROOT_OPEN || !out_valid);
