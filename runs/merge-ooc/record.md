@@ -232,7 +232,7 @@ listed below. Both runs balance the counters over the 23,958 hits.
 The run 30 figures were taken on a working tree that also held uncommitted
 changes to the record path and the time base.
 
-## Re-fired pixels, time-base restart and rate (runs 31 to 45)
+## Re-fired pixels, time-base restart and rate (runs 31 to 46)
 
 The merger that run 30 describes dropped a seam or corner pixel that fired
 again while the facing engine's watermark had not yet settled its earlier
@@ -269,25 +269,26 @@ fragment also lost the 106.7 MHz margin. Runs 33 to 45 moved the lane's
 compares, the commit holds, the blackout reads, the own-entry writes and the
 blocked-hit stamps a cycle later each, which took the worst paths from the
 lane's ready outputs and from the settled compare. The last run still misses
-the margin, with a path that is mostly routing.
+the margin, with a path from the free-row count into the enables of the
+watermark floors that is mostly routing.
 
-    clk-to-q  0.40  0.40 Source free_count_TRELLIS_FF_Q_2.Q
-    setup     0.00 10.92 Source watermark[1]_TRELLIS_FF_Q.CE
-    2.19 ns logic, 8.73 ns routing
+    clk-to-q  0.40  0.40 Source free_count_TRELLIS_FF_Q_1.Q
+    setup     0.00  9.78 Source mark_floor_TRELLIS_FF_Q_73.CE
+    2.19 ns logic, 7.59 ns routing
 
-    Info:     Total LUT4s:      6333/83640     7%
+    Info:     Total LUT4s:      6330/83640     7%
     Info:               DP16KD:      10/    208     4%
     Info:           TRELLIS_FF:    3225/  83640     3%
-    Info: Max frequency for clock 'clk': 91.55 MHz (PASS at 80.00 MHz)
+    Info: Max frequency for clock 'clk': 102.24 MHz (PASS at 80.00 MHz)
 
-The table below compares run 30 with run 45. Cycle counts are from the rate
+The table below compares run 30 with run 46. Cycle counts are from the rate
 bench and the smoke bench with W = 4.
 
-| Figure | Run 30 | Run 45 | Limit |
+| Figure | Run 30 | Run 46 | Limit |
 |---|---|---|---|
-| Routed fmax, seed 1 | 116.75 MHz | 91.55 MHz | 80 MHz clock, 106.7 MHz margin |
-| Routed fmax, seeds 2 to 5 | 118.93, 118.84, 120.58, 120.88 MHz | 100.69, 99.28, 82.54, 85.61 MHz | |
-| LUT4 | 4,258 | 6,333 | 2,500 |
+| Routed fmax, seed 1 | 116.75 MHz | 102.24 MHz | 80 MHz clock, 106.7 MHz margin |
+| Routed fmax, seeds 2 to 4 | 118.93, 118.84, 120.58 MHz | 102.60, 107.90, 107.85 MHz | |
+| LUT4 | 4,258 | 6,330 | 2,500 |
 | Block RAM | 10 | 10 | 6 |
 | Flip-flops | 2,167 | 3,225 | |
 | Noisy pair bench, per fragment | 52 cycles | 16 cycles | 16 cycles |
@@ -295,8 +296,8 @@ bench and the smoke bench with W = 4.
 | Release of one union | about 19 cycles | none in the sequencer, 10 beside it | |
 | Cluster lists failing | r5, r8, reuse, restart, traffic | none | |
 
-The runs of this round are listed below. Runs 31 to 45 were made with
-`make merge-ooc` on the working tree of the commit named.
+The runs of this round are listed below. Each was made with
+`make merge-ooc` on the working tree after the change named.
 
 | Run | Change before the run | Routed fmax | LUT4 | EBR | FF |
 |---|---|---|---|---|---|
@@ -314,7 +315,8 @@ The runs of this round are listed below. Runs 31 to 45 were made with
 | 42 | commit and drop holds registered | 97.11 MHz | 6,354 | 10 | 3,216 |
 | 43 | blocked-hit stamp a cycle after its probe | 96.57 MHz | 6,341 | 10 | 3,217 |
 | 44 | restart compare registered, lane open during fragments | 86.84 MHz | 6,326 | 10 | 3,225 |
-| 45 | restart pick no longer waits on the restart it follows | 91.55 MHz | 6,333 | 10 | 3,225 |
+| 45 | restart pick no longer waits on the restart it follows (seeds 2 to 5: 100.69, 99.28, 82.54, 85.61 MHz) | 91.55 MHz | 6,333 | 10 | 3,225 |
+| 46 | no release while a fresh row is written | 102.24 MHz | 6,330 | 10 | 3,225 |
 
 `make top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam photons, 23,958
 hits) was run on four states of this round, each build with
@@ -328,6 +330,7 @@ balance in every run. The clustered counts per state are listed below.
 | WMARK lane outside fragments (43c24af) | 16 cycles | 11,575 | 5,623 | 6,760 |
 | single-union join beside the words (d8e907a) | 16 cycles | 13,637 | 5,195 | 5,126 |
 | lane open during fragments (520de5a) | 16 cycles | 12,539 | 6,993 | 4,426 |
+| no release while a fresh row is written (58bf442) | 16 cycles | 12,539 | 6,991 | 4,428 |
 
 A probe of the cluster stage on the state with the single-union join, which
 is not part of the repository, showed every engine with a merger word waiting in about 70 % of
@@ -340,6 +343,15 @@ sequencer's slow paths, a fragment of two or more edge hits and a merge of
 two unions, are the next candidates on the merger side, and the engine's
 watermark policy on the engine side.
 
+test-top-nominal failed on 916bae2. An extra record with q = 0 and size 0
+reached the host, which read it as a marker, so six later records of frame 0
+were unwrapped against a wrong time. A release had started while a fresh
+row was still written beside the words, and it read the sums word in the
+cycle of its write, which returns the old contents. No release now starts
+while a row is written, and test-top-nominal, test-top-pause and
+test-top-reset-word-left pass on 58bf442. The sustained-run counts above
+before that commit may include such records.
+
 Not checked in this round: the merger's Icarus run of the cluster lists beyond
 `test-cluster-icarus`, the top-level scenarios other than
 `top-long-sustained`, and a clk_ref reset at the top level (test-top-reset-ref
@@ -349,9 +361,12 @@ still fails for its sorter cause).
 
 The merger passes every cluster list, the protocol scenarios and its smoke,
 rate and random benches, and the rate bench meets 16 cycles per fragment. It
-misses three limits. The routed frequency of run 45 is 91.55 MHz on seed 1
-against the 106.7 MHz margin, with paths that are mostly routing. The size is
-6,333 LUT4 against 2,500, of which about 2,000 came in this round with the
+misses three limits. The routed frequency of run 46 is 102.24 MHz on seed 1
+against the 106.7 MHz margin, with paths that are mostly routing. The same
+netlist reaches 102.60, 107.90 and 107.85 MHz on seeds 2 to 4, so the margin
+is met on two of the three other seeds but not on the seed that the check
+uses. The size is
+6,330 LUT4 against 2,500, of which about 2,000 came in this round with the
 spill store, the watermark lane, the holding registers and the paths beside
 the sequencer. The block RAM count is 10 against 6. The edge map alone needs
 7 block RAMs by capacity and 8 in any layout that reads one entry per access,
