@@ -459,7 +459,7 @@ mid-traffic is not part of these tests.
 of context on the LFE5U-85F, grade 8, at 80 MHz with seed 1, then checks the
 figures against the budget and a routed frequency of 106.7 MHz. The figures
 of each run are kept in the out-of-context run record. The merger meets the
-80 MHz clock on seed 1 and on three other seeds and the 106.7 MHz margin on
+80 MHz clock on seed 1 and on four other seeds and the 106.7 MHz margin on
 seeds 3 and 4. It misses the margin on seed 1, which the check uses, the LUT
 budget of 2,500 and the block RAM budget of 6 (Section 4).
 The figures of the last run are listed below.
@@ -468,7 +468,7 @@ The figures of the last run are listed below.
 Figure                                 Value
 =====================================  ==========================================
 routed fmax, seed 1                    102.24 MHz
-routed fmax, seeds 2 to 4              102.60, 107.90, 107.85 MHz
+routed fmax, seeds 2 to 5              102.60, 107.90, 107.85, 84.90 MHz
 LUT4                                   6,330
 flip-flops                             3,225
 block RAMs                             10

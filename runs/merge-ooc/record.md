@@ -287,7 +287,7 @@ bench and the smoke bench with W = 4.
 | Figure | Run 30 | Run 46 | Limit |
 |---|---|---|---|
 | Routed fmax, seed 1 | 116.75 MHz | 102.24 MHz | 80 MHz clock, 106.7 MHz margin |
-| Routed fmax, seeds 2 to 4 | 118.93, 118.84, 120.58 MHz | 102.60, 107.90, 107.85 MHz | |
+| Routed fmax, seeds 2 to 5 | 118.93, 118.84, 120.58, 120.88 MHz | 102.60, 107.90, 107.85, 84.90 MHz | |
 | LUT4 | 4,258 | 6,330 | 2,500 |
 | Block RAM | 10 | 10 | 6 |
 | Flip-flops | 2,167 | 3,225 | |
@@ -363,8 +363,8 @@ The merger passes every cluster list, the protocol scenarios and its smoke,
 rate and random benches, and the rate bench meets 16 cycles per fragment. It
 misses three limits. The routed frequency of run 46 is 102.24 MHz on seed 1
 against the 106.7 MHz margin, with paths that are mostly routing. The same
-netlist reaches 102.60, 107.90 and 107.85 MHz on seeds 2 to 4, so the margin
-is met on two of the three other seeds but not on the seed that the check
+netlist reaches 102.60, 107.90, 107.85 and 84.90 MHz on seeds 2 to 5, so the margin
+is met on two of the four other seeds but not on the seed that the check
 uses. The size is
 6,330 LUT4 against 2,500, of which about 2,000 came in this round with the
 spill store, the watermark lane, the holding registers and the paths beside
