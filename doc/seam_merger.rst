@@ -76,8 +76,10 @@ that follow. A commit waits for them.
 
 WMARK words never reach the sequencer outside a fragment. The watermark lane
 raises ready for every engine whose head word is a WMARK, in the same cycle,
-while no fragment is open and the sequencer is done with that engine's last
-word. The WMARK is held for one cycle and then applied. A WMARK below the
+once the sequencer is done with that engine's last word, also while another
+engine's fragment is open. An engine starts a fragment only in the cycle after
+its WMARK is taken, so a lane that waited for the fragments of other engines
+would hold its fragments back. The WMARK is held for one cycle and then applied. A WMARK below the
 engine's watermark is a time-base restart (Section 3.9), applied only while
 the sequencer waits. An engine with a held WMARK gives the sequencer no word
 until it is applied, so the order of every stream is kept.
@@ -222,7 +224,9 @@ to the free list. A DROPPED root is freed the same way without a record. A
 root without absorbed rows is released beside the stream words, because words
 use neither the union RAM nor the free list. A commit or drop waits for that
 release, except a fresh one-hit row, which waits only for the cycle in which
-the release frees its row.
+the release frees its row. A release does not start while a row is written
+or merged beside the words, because the scan may find that row due before
+its last word is written.
 
 The record flags are set as listed below.
 
@@ -454,13 +458,28 @@ mid-traffic is not part of these tests.
 ``make merge-ooc`` synthesizes the merger alone and places and routes it out
 of context on the LFE5U-85F, grade 8, at 80 MHz with seed 1, then checks the
 figures against the budget and a routed frequency of 106.7 MHz. The figures
-of each run are kept in the out-of-context run record. The merger reaches
-106.7 MHz on seed 1 and on four other seeds, and misses the LUT budget of
-2,500 and the block RAM budget of 6 (Section 4).
+of each run are kept in the out-of-context run record. The merger meets the
+80 MHz clock on seed 1 and on four other seeds and the 106.7 MHz margin on
+seeds 3 and 4. It misses the margin on seed 1, which the check uses, the LUT
+budget of 2,500 and the block RAM budget of 6 (Section 4).
+The figures of the last run are listed below.
 
-The split of the LUTs below was estimated from the synthesized netlist by
-tracing each LUT to the registers that it feeds. A carry cell counts as two
-LUTs and a distributed RAM cell as six.
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+routed fmax, seed 1                    102.24 MHz
+routed fmax, seeds 2 to 5              102.60, 107.90, 107.85, 84.90 MHz
+LUT4                                   6,330
+flip-flops                             3,225
+block RAMs                             10
+multipliers                            0
+=====================================  ==========================================
+
+A LUT split has not been traced for the last run. Before the spill store, the
+watermark lane and the paths beside the sequencer were added, the 4,073 LUT4
+of an earlier run split as follows, by tracing each LUT to the registers that
+it feeds, with a carry cell counted as two LUTs and a distributed RAM cell as
+six.
 
 =====================================  ==========
 Part                                   LUT4
