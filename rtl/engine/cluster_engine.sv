@@ -60,6 +60,7 @@ module cluster_engine
 
   phase_t                phase;
   logic                  retry;
+  logic                  popped_valid;
   logic [TICK_W-1:0]     now;
   logic [STORE-1:0]      pending;
   logic [STORE-1:0]      pending_first;
@@ -544,11 +545,15 @@ module cluster_engine
   // A hit that needs a row while every free row is still held by a close or
   // a drop goes back to the search and is issued again. Waiting in the issue
   // phase would deadlock, because closes are taken only in search cycles.
+  // A pop in the cycle before may close a row that the registered flags do
+  // not show yet, so it also counts as a row on its way.
   logic                  blocked;
+  logic                  row_coming;
 
   assign blocked     = store_full || staged_region || (staged_edge && !node_available);
-  assign retry       = phase == PHASE_ISSUE && !blocked && staged_opens && rows_full && rows_held;
-  assign quarantine  = blocked || (staged_opens && rows_full && !rows_held);
+  assign row_coming  = rows_held || popped_valid;
+  assign retry       = phase == PHASE_ISSUE && !blocked && staged_opens && rows_full && row_coming;
+  assign quarantine  = blocked || (staged_opens && rows_full && !row_coming);
   assign target      = select_any ? select_row : free_row;
   assign target_edge = select_any && row_edge[select_row];
 
@@ -661,7 +666,6 @@ module cluster_engine
   // merged away since then no longer names the entry as newest, and the test
   // of a row that was opened again fails because its newest is still live.
   logic [ENTRY_W-1:0]    newest_ram [ROWS];
-  logic                  popped_valid;
   logic [ENTRY_W-1:0]    popped_index;
   logic [ROW_ID_W-1:0]   popped_row;
 

@@ -21,8 +21,9 @@ module engine_fifo #(
   localparam int DEPTH = 1 << DEPTH_LOG2;
 
   // The owner never pushes into a full FIFO, because every user holds
-  // fewer items than the depth.
-  (* no_rw_check *)
+  // fewer items than the depth. Even the 32-entry row queues go into block
+  // RAM, because the device is short of logic cells and not of block RAM.
+  (* no_rw_check, ram_style = "block" *)
   logic [WIDTH-1:0]        ram [DEPTH];
   logic [DEPTH_LOG2:0]     write_pointer;
   logic [DEPTH_LOG2:0]     read_pointer;
