@@ -98,11 +98,16 @@ module cluster_engine
     return late[AGE_W-1] && late[AGE_W-2];
   endfunction
 
-  // Nine bits, so pixel 0 of the chip's block never meets pixel 255.
-  function automatic logic touches(input logic [7:0] a, input logic [7:0] b);
-    logic [8:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return difference == 9'd0 || difference == 9'd1 || difference == 9'h1FF;
+  // A pixel touches the pair it shares with its neighbour (2k, 2k + 1) and
+  // the one pixel outside that pair, which the probe side gives in nine bits
+  // so that pixel 0 of the chip's block never meets pixel 255. The lane side
+  // is then two equalities and no carry chain.
+  function automatic logic [8:0] partner(input logic [7:0] b);
+    return b[0] ? {1'b0, b} + 1'b1 : {1'b0, b} - 1'b1;
+  endfunction
+
+  function automatic logic touches(input logic [7:0] a, input logic [6:0] pair, input logic [8:0] outside);
+    return a[7:1] == pair || {1'b0, a} == outside;
   endfunction
 
   // ==========================================================================
@@ -205,6 +210,7 @@ module cluster_engine
   logic [AGE_W-1:0]      item_base, now_base, base;
   logic                  parity;
   logic [7:0]            probe_x, probe_y;
+  logic [8:0]            outside_x, outside_y;
 
   hit_t                  staged_hit;
   logic [TICK_W-1:0]     staged_tick;
@@ -262,6 +268,8 @@ module cluster_engine
   assign parity     = busy ? now[COARSE_W] : item_tick[COARSE_W];
   assign probe_x    = busy ? staged_hit.x[7:0] : hit.x[7:0];
   assign probe_y    = busy ? staged_hit.y[7:0] : hit.y[7:0];
+  assign outside_x  = partner(probe_x);
+  assign outside_y  = partner(probe_y);
 
   // ---------------------------------------------------------------- ring pointers
   assign nonempty   = head != tail;
@@ -320,7 +328,8 @@ module cluster_engine
     end
 
     assign entry             = bank[group];
-    assign near              = recent(base, entry.tick) && touches(entry.x, probe_x) && touches(entry.y, probe_y);
+    assign near              = recent(base, entry.tick) && touches(entry.x, probe_x[7:1], outside_x) &&
+                               touches(entry.y, probe_y[7:1], outside_y);
     assign lane_near[lane]   = near && entry.parity == parity;
     assign lane_across[lane] = near && entry.parity != parity;
   end
