@@ -17,10 +17,11 @@ closed cluster with no seam-edge hit goes to the divider array. One with a
 seam-edge hit goes to the seam merger as a fragment, followed later by
 watermarks, in the protocol of the specification's Section 15.
 
-The engine keeps three structures. The live-hit store is a register file of
-32 entries that is searched in parallel for every hit. The open-cluster
-table is a block RAM of 32 rows with the running sums, read, merged and
-written back by a four-stage loop with forwarding. The edge lists hold every
+The engine keeps three structures. The live-hit store is a ring of 32
+entries in arrival order, held in four lanes of distributed RAM so that a
+hit is compared with a group of four consecutive entries per cycle. The
+open-cluster table is a block RAM of 32 rows with the running sums, read,
+merged and written back by a three-stage loop without forwarding. The edge lists hold every
 seam-edge hit of each open row as a linked list in a block RAM pool of 256
 nodes, so a fragment or a dropped row can list all of its edge hits,
 including those that have left the store.
@@ -68,131 +69,124 @@ accept point.
 2.2 Rates
 ---------
 
-A hit takes a search cycle and an issue cycle, plus one merge cycle for
-each touched cluster beyond the first, which gives 40 Mhit/s at 80 MHz
-against the 16 Mhit/s link peak. A time advance takes one cycle. Back
-pressure reaches the sorter only through sort_ready, which stays low while a
-hit is issued or merged and while the queue of dropped edge hits is full.
-The output takes one close every cycle while the divider is ready, and the
-loop holds at most three closes between the table read and the divider
-port.
+A hit takes three cycles while the live hits it is compared with fit in one
+group of four store entries: a take cycle that compares the tail's group, a
+cycle that gathers the lane results, and an issue cycle. Each further group
+adds one cycle. Each touched cluster beyond the first, merged or dropped,
+adds two cycles, one to select it and one for its access, and so does each
+row of the other epoch that takes the split flag. A time advance takes one
+cycle. An item waits while more than one entry at the tail has expired,
+because the tail gives up one entry per cycle. The capacity at the link
+peak is derived in the specification's Section 14.3.
+
+Back pressure reaches the sorter only through sort_ready, which is high in
+a search cycle with no hit in flight, no row left to merge, drop or flag,
+and no dropped edge hit waiting. A hit that needs a new row while every
+row is open or held goes back to the search and is issued again every
+second cycle until a held row comes back. Closes leave the issue stage at
+most every third cycle, and at most two are between the issue stage and
+the divider port.
 
 3 Pipeline
 ==========
 
-The issue stage of the specification's Section 15.9 is split into a search
-cycle and an issue cycle, and the loop stages S2 to S4 follow it. The table
-write is taken one stage earlier, as described below. The stages are listed
-below.
+The stages are listed below. The search stages and the issue stages never
+overlap, so every issue sees the store and the rows as the previous hit
+left them.
 
 ==========  ===========================================================================
 Stage       Work
 ==========  ===========================================================================
-search      takes a sorter item, compares the hit with every store entry, marks expired
-            entries, loads the matches into the pending set, removes one expired entry
-            and issues one close read
-issue       decides quarantine, writes the store entry, allocates or picks the target row,
-            issues the first table access of the hit
-merge       one cycle per further touched row, relabels its store entries to the target and
-            issues its read
-drop        one cycle per further touched row of a quarantined hit
-S2 read     takes the table data with forwarding from S4
-S3 merge    adds the row into the accumulator and writes the result into the table, or
-            passes a closing row to the output
-S4 write    holds the last write for forwarding
+take        takes a sorter item and compares it with the tail's group of entries
+sweep       compares the following groups, one per cycle, up to the newest entry
+gather      collects the registered lane results over the store and keeps the first
+            match in scan order one-hot
+settle      waits until at most one expired entry is left at the tail
+issue       decides quarantine or retry, writes the store entry, opens or picks the
+            target row and issues the first table access
+merge       selects a further touched row in a search cycle, then relabels its entries
+            to the target and issues its read
+drop        selects and reads a further touched row of a quarantined hit
+split       selects a row of the other epoch and sets its split flag
+close       in a search cycle, reads a closed row at most every third cycle
+S2 read     takes the table data
+S3 merge    adds the row into the accumulator and writes the last result into the
+            table, or passes a closing or dropped row on
 ==========  ===========================================================================
 
-The search registers its results, so the issue starts from registers and no
-carry chain or phase multiplexer lies ahead of the target row. A search and
-an issue never overlap, so the issue always sees the store as the previous
-hit left it. The access that a phase issues learns whether it was the last
-of its hit one cycle later, from the phase that follows, and the loop takes
-the flag at S2.
+Every search cycle with an item in flight removes the tail entry when it
+has expired. The close test runs a cycle after the removal: the row named
+in the entry's order record closes when it is open and its newest entry is
+the one removed. A row merged away since then no longer names that entry,
+and a row opened again names a newer one.
 
-The table is written from the merge result at the edge that loads S4, one
-cycle ahead of the specification's S4 write. Every write that the
-specification serves from its history register is then already in the
-RAM, and the one write that a read can meet at the same edge is held in
-S4. The data seen by every read are those of the specification's rule, with
-one forwarding source instead of two. The cases MB-2 and MB-3 of the
-cluster testbench cover both collisions. A read sampled at the edge of a
-write to the same row never uses the RAM data, so the RAM is declared
-without a defined collision behaviour. A new hit preloads
-the accumulator, and a new row is merged with an empty row whose first time
-is the latest of the epoch, so S3 has one form for every role.
+The loop has no forwarding. The issue puts at least three cycles between
+the last access of one hit and the first of the next, and a close is read
+no earlier than the fourth cycle after its row's last write, because the
+close queue adds two cycles. The pipeline model of the specification's
+Section 15.9 finds no read of stale data under these rules, and the tests
+MB-1 to MB-3 of the cluster testbench cover the closest cases. A new hit
+preloads the accumulator, and a new row is merged with the empty row that
+the RAM's read register gives at its synchronous reset, so S3 has one form
+for every role.
 
-The changes to the schedule of Section 15.9 are listed below, each with the
-reason it is safe.
+The row lists have one block RAM read port, and every user takes the list a
+cycle after it names the row. Issue and merge cycles read the selected row.
+In search cycles the output may start a list walk, and the watermark scan
+reads when neither the output nor a list write uses the port, because a
+read and a write of one row at the same edge give no defined data. An
+absorbed row's list is joined to the target's two cycles after its read,
+from a register.
 
-* The target of a merge is the row of the lowest-index matching store entry,
-  not the lowest touched row, and the further rows follow in entry order.
-  Every touched row is still read once, and the target is still read first.
-* A row is freed at the end of its output, not when its close is issued,
-  so no row in flight can be allocated again.
-* The close test of an expired entry runs two cycles after its removal. No
-  hit can join the row in that time unless another entry still names it, in
-  which case the row stays open. A row whose last two entries leave in
-  consecutive cycles is tested twice, and the second test finds it closed.
-* The store entries of a merged row take the target's number a cycle after
-  the merge. The next merge selects only among rows not yet merged, and an
-  issue never follows a merge directly, so no selection sees the old number.
-* Flags of a row named by the selection (freed by a merge, dropped, or
-  joined by an edge hit) change a cycle late. A row freed this way is not
-  offered for allocation until its flags have moved, and the close test
-  skips a row whose open flag is about to clear.
-* The free store entry, the free row and both full flags are registered in
-  the search cycle from the state that the following issue will see, that
-  is after the search's own expiry and the output's releases.
-* The row lists have one read port. Issue and merge cycles read the
-  selected row, the output starts a list walk only in a search cycle, and
-  the watermark scan reads in the search cycles that the output leaves
-  free.
-* A WMARK is sent on the due test of the cycle before and carries the
-  watermark that passed it, so it can be one cycle older than the current
-  watermark.
+A row that closes, or is dropped with edge hits, is held from the close
+test until the output has passed it on. A hit that opens a cluster while no
+row is free and some row is held, or a removal in the cycle before may
+close one, is not quarantined. It returns to the search, where closes can
+be taken, and is issued again (counterexample MR-7). Waiting in the issue
+cycle instead would never let the held row come back.
 
 4 Live-Hit Store
 ================
 
-Each store entry holds the fields below.
+The store is a ring of 32 entries written at the head in arrival order and
+removed at the tail, so entries leave in time order. Its fields are listed
+below.
 
 ============  =====  ============================================================
 Field         Bits   Content
 ============  =====  ============================================================
-x pair        7      x div 2, with x the column inside the chip's block
-x shift       8      (x + 1) div 2
-y pair        7      y div 2, with y the row inside the chip's block
-y shift       8      (y + 1) div 2
-time          6      coarse time, low bits
-parity        1      coarse time bit 14, the epoch parity
-row           5      open-cluster row
-valid         1      entry in use
-dead          1      the entry has expired and waits for removal
-region        1      the entry belongs to the quarantine region
-split         1      a neighbour of the other epoch was seen
+x             8      column inside the chip's block, lane RAM
+y             8      row inside the chip's block, lane RAM
+time          6      coarse time, low bits, lane RAM and order record
+parity        1      coarse time bit 14, the epoch parity, lane RAM
+row           5      row at insertion, order record
+row           5      current row, register, relabelled on a merge
+valid         1      entry in use, register
+region        1      entry of the quarantine region, register
 ============  =====  ============================================================
 
+Entry k sits in lane k mod 4, so one read of the four lanes gives a group
+of four consecutive entries. The order records sit in an even and an odd
+bank, so the ticks of the two oldest entries are read at once and the
+search knows whether more than one removal is due. Each row keeps the index
+of its newest entry for the close test.
+
 Six time bits suffice because a live entry is never more than W + 1 ticks
-old. An item that moves the time by less than 32 ticks keeps every age
-below 48 and exact, and an item that moves it further marks the whole store
-dead. A hit and an entry are neighbours when the pixels differ by at most
-one in x and y, the age is at most W, the parities agree and the entry is
-neither dead nor a region entry. An entry expires when its age exceeds
-W + 1, which is the specification's rule, and one expired entry is removed
-in every search cycle. A hit can never join an entry that has expired, so a
-removal that waits does not change any cluster.
+old. Each lane takes one 6-bit subtraction per item, of its entry's time
+from the item's coarse time less W + 1. The true value lies between -16
+and 46, so it is read modulo 64, with 48 to 63 inside the window, 1 to 46
+expired and 0 neither. An item that moves the time by 32 ticks or more
+flushes every older entry without a time test.
 
-Each entry takes one 6-bit subtraction per item, of its time from the item's
-coarse time less W + 1. The true value of that difference lies between -16
-and 45, so it is read modulo 64, with 48 to 63 inside the window, 1 to 47
-expired and 0 neither. A jump of 32 ticks or more clears the search results
-at their registers.
-
-Two coordinates differ by at most one exactly when they fall in the same
-pair {2k, 2k + 1} or in the same shifted pair {2k - 1, 2k}. The entry keeps
-both pair numbers of x and y, so the pixel test is two equalities per axis
-and needs no adder. Pixel 255 of one chip column never looks adjacent to
-pixel 0, because the coordinates are never wrapped.
+Two coordinates differ by at most one exactly when they share the pair
+{2k, 2k + 1} or when one is the single neighbour of the other outside that
+pair. The probe side forms that neighbour once in nine bits, so the pixel
+test in each lane is a 7-bit and a 9-bit equality per axis with no adder.
+Pixel 255 of one chip column never looks adjacent to pixel 0, because the
+coordinates are never wrapped. A hit and an entry are neighbours when the
+pixels touch, the age is at most W, the parities agree and the entry is no
+region entry. A match with a different parity marks the entry's row for
+the split flag.
 
 5 Open-Cluster Table
 ====================
@@ -249,9 +243,9 @@ cycle later, which keeps the decoder off the selection path.
 5.4 Flags
 ---------
 
-The split flag of a row collects the split bits of its store entries as
-they leave and is set on a new entry whose hit saw a neighbour of the other
-epoch. The overload neighbour flag is set on every open row in every cycle
+The split flag is set on the row of a hit that saw a neighbour of the other
+epoch, and on the row of every such neighbour in the split pass after the
+hit. The overload neighbour flag is set on every open row in every cycle
 in which a quarantine region exists, and on a new row that opens during
 one. Merges OR both flags into the target.
 
@@ -269,7 +263,7 @@ output rebuilds module x and y with the chip's position. The epoch comes
 from the row's first edge time or t_first.
 
 A row keeps the head, the tail, the tail's offset bit 0 and the first edge
-time of its list in a distributed RAM. A new node is pushed at the head. A
+time of its list in a block RAM, read a cycle after its row is named. A new node is pushed at the head. A
 merge links the target's tail to the absorbed row's head by rewriting lane 0
 of the tail node alone, which holds the next pointer and offset bit 0, with
 that bit restored from the copy kept for the row. New nodes come first from
@@ -284,8 +278,8 @@ current word waits, so merge_valid stays high from the first EDGE word to
 FRAG_END as the protocol requires. Each node is returned to the pool as its
 word is loaded. A fragment is the row's EDGE words followed by SUM_Q,
 SUM_X, SUM_Y, SUM_T and FRAG_END. A dropped row with edge hits is walked the
-same way as POISON words. A dropped hit on a seam edge is posted directly
-from a four-entry queue.
+same way as POISON words. A dropped hit on a seam edge waits in one
+register for its POISON word, and no item is taken while it waits.
 
 6.3 Watermark
 -------------
@@ -294,8 +288,8 @@ The watermark is min(E, C - 1) of the specification. C is the coarse time
 of the latest sorter item. E is found by a scan that visits, one per cycle,
 the rows that hold an edge hit, whether open, closing or dropped, and reads
 each row's first edge time. The scan shares the list read port and waits
-in cycles that the issue or the output takes. The time it reads is
-registered before the compare. With one such row and no other use of the
+in cycles that the issue, the output or a list write takes. The compare
+takes the first time from the port's output register. With one such row and no other use of the
 port a scan takes four cycles. A
 row merged away during a scan folds its first edge time in, and the start
 and the result of a scan take in a fold from the cycle before. Edge hits
@@ -320,7 +314,7 @@ unlimited watermark.
 ==========
 
 A hit is quarantined when the store has no free entry, when it opens a new
-cluster and no row is free, when it is a seam-edge hit and the node pool is
+cluster and no row is free or held, when it is a seam-edge hit and the node pool is
 empty, or when it touches the quarantine region. The hit and every row it
 touches are dropped, the rows' store entries become region entries, and the
 rows' edge lists are posted as POISON words. A dropped row without edge
@@ -344,8 +338,8 @@ itself, and the size of each dropped row as its read passes S3.
 
 The figures below come from yosys synth_ecp5 -nowidelut and nextpnr-ecp5 on
 grade 8 out of context, target ``engine-ooc``. TRELLIS_COMB is the count
-after packing, in which a CCU2C and a distributed RAM cell take more than
-one. The run record gives the paths and the history.
+after packing, in which a CCU2C takes two cells and a distributed RAM six.
+The run record gives the paths and the history.
 
 The resources and the routed maximum frequency of seeds 1, 2 and 3 are
 listed below, against the budget of one engine.
@@ -353,44 +347,31 @@ listed below, against the budget of one engine.
 ==================  ==========================  ===========================  ==========
 Figure              engine_rmw                  cluster_engine               Budget
 ==================  ==========================  ===========================  ==========
-LUT4                566                         5,272
-CCU2C               102                         534
-TRELLIS_COMB        800                         6,928                        2,200
-TRELLIS_DPR16X4     0                           45
-DP16KD              6                           8                            7
+LUT4                367                         3,809
+CCU2C               102                         391
+TRELLIS_COMB        601                         5,009                        2,200
+TRELLIS_DPR16X4     0                           34
+DP16KD              6                           12                           7
 MULT18X18D          3                           5                            8
-TRELLIS_FF          952                         4,568
-Fmax                156.3, 152.5, 155.3 MHz     96.6, 89.9, 89.7 MHz         107 MHz
+TRELLIS_FF          752                         2,458
+Fmax                159.9, 147.5, 159.9 MHz     104.6, 103.2, 101.6 MHz      107 MHz
 ==================  ==========================  ===========================  ==========
 
-The loop meets its aim with almost half to spare. The whole engine meets
-clk_core on every seed with 12 % to 21 % of margin and misses the 107 MHz
-aim. Its worst path is the selection loop, from the selected store entry
-through its row number and the 32 row compares to the next selected entry.
+The engine meets clk_core on every seed with 27 % to 31 % of margin and
+misses the 107 MHz aim. The worst paths, 9.6 to 9.9 ns, run from the
+dropped-row queue's block RAM output into the list RAM address (seed 1),
+from the order record at the tail through the expiry test into the store's
+valid bits (seed 2), and from the gathered lane results into the one-hot
+first match (seed 3).
 
-The cost of each structure was measured by synthesizing the engine with 16
-store entries, with 16 rows, and without the row lists, and the loop alone.
-The results are listed below. The row and list figures overlap, because
-the list RAM grows with the rows.
-
-==========================================  ==============  ==================
-Structure                                   TRELLIS_COMB    Per unit
-==========================================  ==============  ==================
-live-hit store, 32 entries                  2,870           90 per entry
-open-cluster rows, 32 rows                  1,930           60 per row
-row lists, joins, links and scan reads      800
-read-merge-write loop                       800
-==========================================  ==============  ==================
-
-About a third of the 90 per entry is the search itself (one 6-bit
-subtraction and four equalities), and the rest is the selection, relabel,
-close test, expiry and free-entry logic. The loop alone needs 800 for its
-210-bit row. With 32 entries searched in one cycle, the search and the loop
-already take about 1,900 of the 2,200, so the budget cannot be met by
-trimming this structure. The engine stays about three times over it, and
-eight engines take about 55,400 of the device's 83,640 LUTs. The block RAM
-count is one over its budget, with six blocks for the table, one for the
-node pool and one for the FIFO of returned nodes.
+The twelve block RAMs are six for the table, one for the node pool, one
+for the FIFO of returned nodes, two for the row lists and one each for the
+close queue and the dropped-row queue. The row lists and both queues were
+moved out of distributed RAM because the device is short of logic cells and
+not of block RAM. The 34 distributed RAMs left are the four store lanes
+(24), the order records (6) and the newest-entry indices (4), which are
+read in the cycle in which they are addressed. The engine stays more than
+twice over its LUT budget, and eight engines take about 40,000 logic cells.
 
 9 Verification
 ==============
@@ -421,11 +402,10 @@ The good and overload cases run at 0, 20 and 50 % stall in Verilator and
 once each in Icarus. The Murphi counterexample tests of the
 specification's Section 15.11 belong to the unit testbench and are not
 part of the smoke test. They run in the cluster testbench of the eight
-engines and the seam merger (tests/cases/unit_c), where 72 runs pass. Five
-runs fail, each with a seam-edge pixel that fires again a few ticks after
-its first cluster. The merger receives the second fragment before the
-facing engine's watermark has settled the first entry of that pixel and
-drops both as overload, while the reference model keeps them.
+engines and the seam merger (tests/cases/unit_c), where every list passes
+except two runs of test-cluster-ring3. Those two (ring3_held_row_pair) ask
+for a hit to be kept at a tick when the store holds 32 live hits, which
+Section 7 quarantines.
 
 The smoke test checks that DOWN comes once and that
 at most one watermark, already in the output register, passes it. It does

@@ -856,9 +856,12 @@ The engine takes one hit every three clk_core cycles while the live hits it
 compares fit in one group of four store entries, and one cycle more for
 each further group. Each cluster beyond the first that the hit merges or
 drops takes two cycles more (Section 14.3). It merges every cluster that
-the hit touches, whatever their number. When the live-hit store has no
-free entry for a hit, or the hit opens a cluster and no table row is free,
-the engine never stores part of a cluster. It opens a quarantine region
+the hit touches, whatever their number. A closed or dropped cluster keeps
+its table row until the engine's output has passed it on. A hit that opens
+a cluster while every row is open or kept this way waits for a row to come
+back, and is issued again from the search (counterexample MR-7). When the
+live-hit store has no free entry for a hit, or the hit opens a cluster and
+every row is open, the engine never stores part of a cluster. It opens a quarantine region
 that covers the pixel and time of that hit, drops the hit and every open
 cluster that touches the region, takes the live hits of the dropped
 clusters into the region, and extends the region while later hits touch

@@ -869,23 +869,23 @@ module cluster_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      box_active     <= 1'b0;
-      phase          <= PHASE_SEARCH;
-      now            <= '0;
-      pending        <= '0;
-      pending_first  <= '0;
-      split_wanted   <= 1'b0;
+      box_active      <= 1'b0;
+      phase           <= PHASE_SEARCH;
+      now             <= '0;
+      pending         <= '0;
+      pending_first   <= '0;
+      split_wanted    <= 1'b0;
       absorbed_wanted <= 1'b0;
-      absorbed_valid <= 1'b0;
-      join_valid     <= 1'b0;
-      op_fresh       <= 1'b0;
-      relabel        <= '0;
+      absorbed_valid  <= 1'b0;
+      join_valid      <= 1'b0;
+      op_fresh        <= 1'b0;
+      relabel         <= '0;
     end else begin
       absorbed_wanted <= 1'b0;
-      absorbed_valid <= absorbed_wanted;
-      join_valid     <= 1'b0;
-      op_fresh       <= 1'b0;
-      relabel        <= '0;
+      absorbed_valid  <= absorbed_wanted;
+      join_valid      <= 1'b0;
+      op_fresh        <= 1'b0;
+      relabel         <= '0;
 
       if (absorbed_wanted) absorbed_list <= list_read;
       if (op_fresh) op_list <= list_read;
@@ -957,11 +957,11 @@ module cluster_engine
 
         // ------------------------------------------------------------ merge
         PHASE_MERGE: begin
-          phase          <= PHASE_SEARCH;
-          relabel        <= select_mates;
+          phase           <= PHASE_SEARCH;
+          relabel         <= select_mates;
           absorbed_wanted <= row_edge[select_row];
-          pending        <= select_rest;
-          pending_first  <= '0;
+          pending         <= select_rest;
+          pending_first   <= '0;
         end
 
         // ------------------------------------------------------------ drop

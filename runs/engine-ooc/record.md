@@ -326,3 +326,119 @@ the third attempt. Every failing seed misses seam clusters that the merger dropp
 and they are a subset of the seeds that failed before. The top-level scenarios (test-top-*)
 pass but for test-top-reset-ref, a known failure, which reports the same ten problems as
 before the third attempt.
+
+## Fixes and device fit
+
+### Held row (MR-7)
+
+A closing row stays held from its close test until the output has passed
+the close on, at least nine cycles and longer while the divider or the
+merger stalls. The issue treated a table with every row open or held as
+full and quarantined a hit that needed a new row. A hit that opens a
+cluster while no row is free, and some row is held or a removal in the
+cycle before may close one, now returns to the search and is issued again.
+Closes are taken only in search cycles, so the hit alternates between a
+search and an issue cycle until a row comes back. A table with every row
+open and none on its way back is still full.
+
+```
+before  FAIL ring3_held_row_w1: record from source 0 matches no model cluster: x 672/64 y 1312/64 ... flags 10
+after   PASS ring3_held_row_w1 (33 records, 0 hits dropped)
+after   PASS ring3_held_rows_jump_w1_stall (64 records, 0 hits dropped)
+```
+
+Seven of the nine runs of test-cluster-ring3 pass. The two
+ring3_held_row_pair runs still fail. Their second new hit comes at a tick
+when 31 fillers and the first new hit are live, so the 32-entry store is
+full and the specification's Section 9.4 quarantines it, while the case
+expects 34 records. The expectation, not the engine, needs a change.
+
+### Top-level peak
+
+The stimulus of test-top-peak was run through the cluster testbench, whose
+engines and merger see the sorted streams without the link and the record
+path. The engine before the fix dropped 190 of 2,644 hits as overload
+(1,702 with the sorter unpaced), every drop a whole cluster. The fixed
+engine drops none and gives all 668 model records, paced and unpaced.
+
+On the current main the subset comparison of test-top-peak passes with the
+engine before and after the fix (225 and 741 record lines in the DUT file),
+and the test fails on a calibration check that does not involve the engine.
+The record reported earlier, a chip-4 part of a seam union with no seam
+flag, was therefore not reproduced, and its mechanism was not isolated.
+The overload that fed it no longer occurs on this stimulus.
+
+```
+error: chip 5: measured delay 2 fine bins, path 3.01 (at 364.600 us)
+frame 0: subset comparison passes
+FAIL test-top-peak: 1 problem(s)
+```
+
+test-cluster-restart passed before and after, so the restart watermark
+needed no change.
+
+### Logic cells
+
+The device packs at 99 % of its logic cells, and logic cells rather than
+flip-flops or block RAM are short. Each of the engine's distributed RAMs
+costs six cells, so RAMs whose reads can wait a cycle went into block RAM.
+The row lists are read a cycle after their row is named, and every user
+already registered the read. The join of a merged list moved a cycle later,
+from a register, which keeps the list RAM's 4.1 ns output off the time
+compare that precedes its own write. The close and dropped-row queues have
+registered reads and went into block RAM unchanged. The pixel test became
+a pair equality and an equality with the one neighbour outside the pair,
+formed once on the probe side, which replaces the eight carry chains of the
+lanes by two on the probe side.
+
+The counts are listed below. Every state was synthesized with the flow of
+`make engine-ooc`. Counts of the same RTL moved by up to 60 cells between
+small unrelated edits, because the logic mapping is not stable, so only
+differences well above that are taken as real.
+
+| State | LUT4 | CCU2C | DPR16X4 | TRELLIS_COMB | FF | DP16KD | Fmax, seed 1 / 2 / 3 |
+|---|---|---|---|---|---|---|---|
+| Third attempt, as recorded | 3,798 | 411 | 66 | 5,246 | 2,492 | 8 | 105.22 / 103.16 / 104.71 MHz |
+| Third attempt with the held-row fix | 3,839 | 411 | 66 | 5,287 | 2,493 | 8 | |
+| Row lists in block RAM | 3,751 | 411 | 42 | 5,055 | 2,468 | 10 | 103.51 / 103.75 / 100.75 MHz |
+| Queues in block RAM | 3,786 | 411 | 34 | 5,042 | 2,458 | 12 | 101.95 / 102.63 / 104.03 MHz |
+| Pixel test without carry chains | 3,809 | 391 | 34 | 5,009 | 2,458 | 12 | 104.56 / 103.22 / 101.56 MHz |
+
+The first list version fed the merged list's time compare straight from
+the RAM output and fell to 95.8 to 99.8 MHz. The held-row test first used
+the selection's any-match signal and put it in front of the store's write
+enables (98.5 MHz). Both were registered before the figures above.
+
+```
+Info: 	              DP16KD:      12/    208     5%
+Info: 	          MULT18X18D:       5/    156     3%
+Info: 	          TRELLIS_FF:    2458/  83640     2%
+Info: 	        TRELLIS_COMB:    5009/  83640     5%
+Info: 2.48 ns logic, 7.20 ns routing
+ERROR: Max frequency for clock 'clk': 103.22 MHz (FAIL at 107.00 MHz)
+```
+
+Three further steps were measured and not kept.
+
+* The four store lanes in block RAM, read a cycle ahead at the next
+  group, with a hit written at the head in the last cycles of its search:
+  4,869 to 4,951 cells with 16 block RAMs, 100.1 to 104.0 MHz once the read
+  address no longer waited for the removal. test-cluster-overload then
+  failed in burst_seam_3. The engine's words were those of the passing run,
+  three cycles later, yet the merger emitted the one-hit union as a record
+  with charge 0 and size 0. The fault lies in the merger's handling of that
+  timing and is not fixed here.
+* The split flag in the table row, set by a split access of the loop,
+  saved 6 cells.
+* The newest-entry indices in block RAM put the RAM output in front of the
+  close test and the row flags (77.7 to 81.3 MHz).
+
+### Not met or not checked
+
+The engine is 5,009 cells against the aim of 4,300 and the budget of 2,200,
+so eight engines take about 40,100, about 1,900 fewer than before. The
+whole device was not packed again at this state. The engine uses 12 block
+RAMs against its estimate of 7, 32 more on the device than before (157 of
+208 if nothing else changes). It misses 107 MHz on every seed and meets
+clk_core with 27 % to 31 % of margin. The loop was not changed and keeps
+its figures of the third attempt. Grade 7 was not run.
