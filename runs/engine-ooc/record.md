@@ -433,6 +433,28 @@ Three further steps were measured and not kept.
 * The newest-entry indices in block RAM put the RAM output in front of the
   close test and the row flags (77.7 to 81.3 MHz).
 
+### Top-level scenarios
+
+All sixteen top-level scenarios were run on the final state. Fifteen fail
+on the calibration check quoted above, and test-top-drift passes. The
+record comparisons pass in every scenario but three. test-top-reset-sys
+(one extra record in frame 0) and test-top-reset-word-right (a held word)
+fail the same way with the engine before this work. test-top-reset-rx0
+fails its exact comparison in frame 1, which passes with the engine of the
+held-row fix alone. There the merger sends the one-hit seam union that the
+earlier run gives as record 3ca03fe000506d9000110100 with charge 0 and size
+0, so the host reads it as a marker and places the later records outside
+the frame. The engine's words for that fragment are well formed. The same
+empty union appeared in burst_seam_3 with the store lanes in block RAM
+(above), so the merger loses the charge and size of a fragment under some
+word timings, and the one-cycle later list walk of this engine meets that
+timing in test-top-reset-rx0.
+
+```
+frame 1 (exact): outside every frame: record 1b55359500517d6200f40300 (x 109.3281 y 214.3281 ...)
+marker ffffffff00506d9000000000
+```
+
 ### Not met or not checked
 
 The engine is 5,009 cells against the aim of 4,300 and the budget of 2,200,
