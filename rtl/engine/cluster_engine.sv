@@ -60,6 +60,7 @@ module cluster_engine
 
   phase_t                phase;
   logic                  retry;
+  logic                  popped_valid;
   logic [TICK_W-1:0]     now;
   logic [STORE-1:0]      pending;
   logic [STORE-1:0]      pending_first;
@@ -97,11 +98,16 @@ module cluster_engine
     return late[AGE_W-1] && late[AGE_W-2];
   endfunction
 
-  // Nine bits, so pixel 0 of the chip's block never meets pixel 255.
-  function automatic logic touches(input logic [7:0] a, input logic [7:0] b);
-    logic [8:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return difference == 9'd0 || difference == 9'd1 || difference == 9'h1FF;
+  // A pixel touches the pair it shares with its neighbour (2k, 2k + 1) and
+  // the one pixel outside that pair, which the probe side gives in nine bits
+  // so that pixel 0 of the chip's block never meets pixel 255. The lane side
+  // is then two equalities and no carry chain.
+  function automatic logic [8:0] partner(input logic [7:0] b);
+    return b[0] ? {1'b0, b} + 1'b1 : {1'b0, b} - 1'b1;
+  endfunction
+
+  function automatic logic touches(input logic [7:0] a, input logic [6:0] pair, input logic [8:0] outside);
+    return a[7:1] == pair || {1'b0, a} == outside;
   endfunction
 
   // ==========================================================================
@@ -204,6 +210,7 @@ module cluster_engine
   logic [AGE_W-1:0]      item_base, now_base, base;
   logic                  parity;
   logic [7:0]            probe_x, probe_y;
+  logic [8:0]            outside_x, outside_y;
 
   hit_t                  staged_hit;
   logic [TICK_W-1:0]     staged_tick;
@@ -261,6 +268,8 @@ module cluster_engine
   assign parity     = busy ? now[COARSE_W] : item_tick[COARSE_W];
   assign probe_x    = busy ? staged_hit.x[7:0] : hit.x[7:0];
   assign probe_y    = busy ? staged_hit.y[7:0] : hit.y[7:0];
+  assign outside_x  = partner(probe_x);
+  assign outside_y  = partner(probe_y);
 
   // ---------------------------------------------------------------- ring pointers
   assign nonempty   = head != tail;
@@ -319,7 +328,8 @@ module cluster_engine
     end
 
     assign entry             = bank[group];
-    assign near              = recent(base, entry.tick) && touches(entry.x, probe_x) && touches(entry.y, probe_y);
+    assign near              = recent(base, entry.tick) && touches(entry.x, probe_x[7:1], outside_x) &&
+                               touches(entry.y, probe_y[7:1], outside_y);
     assign lane_near[lane]   = near && entry.parity == parity;
     assign lane_across[lane] = near && entry.parity != parity;
   end
@@ -544,11 +554,15 @@ module cluster_engine
   // A hit that needs a row while every free row is still held by a close or
   // a drop goes back to the search and is issued again. Waiting in the issue
   // phase would deadlock, because closes are taken only in search cycles.
+  // A pop in the cycle before may close a row that the registered flags do
+  // not show yet, so it also counts as a row on its way.
   logic                  blocked;
+  logic                  row_coming;
 
   assign blocked     = store_full || staged_region || (staged_edge && !node_available);
-  assign retry       = phase == PHASE_ISSUE && !blocked && staged_opens && rows_full && rows_held;
-  assign quarantine  = blocked || (staged_opens && rows_full && !rows_held);
+  assign row_coming  = rows_held || popped_valid;
+  assign retry       = phase == PHASE_ISSUE && !blocked && staged_opens && rows_full && row_coming;
+  assign quarantine  = blocked || (staged_opens && rows_full && !row_coming);
   assign target      = select_any ? select_row : free_row;
   assign target_edge = select_any && row_edge[select_row];
 
@@ -661,7 +675,6 @@ module cluster_engine
   // merged away since then no longer names the entry as newest, and the test
   // of a row that was opened again fails because its newest is still live.
   logic [ENTRY_W-1:0]    newest_ram [ROWS];
-  logic                  popped_valid;
   logic [ENTRY_W-1:0]    popped_index;
   logic [ROW_ID_W-1:0]   popped_row;
 
@@ -856,23 +869,23 @@ module cluster_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      box_active     <= 1'b0;
-      phase          <= PHASE_SEARCH;
-      now            <= '0;
-      pending        <= '0;
-      pending_first  <= '0;
-      split_wanted   <= 1'b0;
+      box_active      <= 1'b0;
+      phase           <= PHASE_SEARCH;
+      now             <= '0;
+      pending         <= '0;
+      pending_first   <= '0;
+      split_wanted    <= 1'b0;
       absorbed_wanted <= 1'b0;
-      absorbed_valid <= 1'b0;
-      join_valid     <= 1'b0;
-      op_fresh       <= 1'b0;
-      relabel        <= '0;
+      absorbed_valid  <= 1'b0;
+      join_valid      <= 1'b0;
+      op_fresh        <= 1'b0;
+      relabel         <= '0;
     end else begin
       absorbed_wanted <= 1'b0;
-      absorbed_valid <= absorbed_wanted;
-      join_valid     <= 1'b0;
-      op_fresh       <= 1'b0;
-      relabel        <= '0;
+      absorbed_valid  <= absorbed_wanted;
+      join_valid      <= 1'b0;
+      op_fresh        <= 1'b0;
+      relabel         <= '0;
 
       if (absorbed_wanted) absorbed_list <= list_read;
       if (op_fresh) op_list <= list_read;
@@ -944,11 +957,11 @@ module cluster_engine
 
         // ------------------------------------------------------------ merge
         PHASE_MERGE: begin
-          phase          <= PHASE_SEARCH;
-          relabel        <= select_mates;
+          phase           <= PHASE_SEARCH;
+          relabel         <= select_mates;
           absorbed_wanted <= row_edge[select_row];
-          pending        <= select_rest;
-          pending_first  <= '0;
+          pending         <= select_rest;
+          pending_first   <= '0;
         end
 
         // ------------------------------------------------------------ drop
