@@ -116,8 +116,16 @@ MHz, grade 8).
 Grade 7 gives 115.26 / 108.61 / 118.93 MHz on seeds 1 to 3 for the final
 netlist, against 113.16 / 115.77 / 113.39 MHz before. Synthesized as it is
 instantiated in the core (lane 1 idle, module time bits [3:0] zero), the
-sorter packs to 926 cells instead of 1,222, which is 2,368 cells fewer for
-the eight sorters.
+sorter packs to 926 cells instead of 1,222.
+
+The whole design was synthesized and packed with `make pack` on this branch
+and on the commit it started from. The table below lists the packer's
+figures.
+
+| Design | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|
+| former sorter | 80,817 / 83,640 (96.6 %) | 59,628 | 125 |
+| reworked sorter | 78,612 / 83,640 (94.0 %) | 58,428 | 133 |
 
 Lines from the final run (grade 8, seed 1):
 
@@ -154,9 +162,8 @@ former RTL.
 
 ## Not checked after the reduction
 
-The whole design was not synthesized, packed or placed with the new
-sorter, so the device total is estimated from the sorter alone. The
-16-bit compares assume that module time moves forward by less than 2^15
+The whole design was packed but not placed, so it is not known whether
+nextpnr can now legalise it. The 16-bit compares assume that module time moves forward by less than 2^15
 ticks between two cycles. The time base never does, but a forward jump of
 module time without a reset (in a testbench, for example) would leave the
 release point behind until the low bits wrap. Seed 4 was not rerun.
