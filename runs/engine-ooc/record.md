@@ -458,9 +458,20 @@ marker ffffffff00506d9000000000
 ### Not met or not checked
 
 The engine is 5,009 cells against the aim of 4,300 and the budget of 2,200,
-so eight engines take about 40,100, about 1,900 fewer than before. The
-whole device was not packed again at this state. The engine uses 12 block
-RAMs against its estimate of 7, 32 more on the device than before (157 of
-208 if nothing else changes). It misses 107 MHz on every seed and meets
+so eight engines take about 40,100, about 1,900 fewer than before.
+`make synth pack` of the whole tree at the final state gives the lines
+below. The tree also holds the other units' latest work, so the drop from
+82,989 is not the engine's alone. At 95 % the device may still be too full
+to place, which was not tried.
+
+```
+Info: 	              DP16KD:     157/    208    75%
+Info: 	          MULT18X18D:      58/    156    37%
+Info: 	          TRELLIS_FF:   59194/  83640    70%
+Info: 	        TRELLIS_COMB:   79389/  83640    94%
+```
+
+The engine uses 12 block RAMs against its estimate of 7, 32 more on the
+device than before. It misses 107 MHz on every seed and meets
 clk_core with 27 % to 31 % of margin. The loop was not changed and keeps
 its figures of the third attempt. Grade 7 was not run.
