@@ -65,8 +65,8 @@ The whole design packs to 80,817 of the 83,640 logic cells of the device,
 so the sorter was reworked for cells rather than speed, since every cell
 saved counts eight times. Cells are counted as TRELLIS_COMB after
 `nextpnr-ecp5 --pack-only` of the sorter alone (`make sort-cells`), from
-the same netlist that `make sort-ooc` places. Timing was run on grade 8 with seeds 1 to 3 and
-then on grade 7 with the final netlist.
+the same netlist that `make sort-ooc` places. Timing was run on grade 8
+with seeds 1 to 3 and then on grade 7 with the final netlist.
 
 The largest single loss was in the RAMs. The read of each `sort_ram` was
 written as read-first, and yosys built that with address compares, bypass
@@ -160,10 +160,20 @@ reset or a module-time restart:
 The bench is not kept in the repository, because it needs a copy of the
 former RTL.
 
+On the final RTL, test-sort-smoke, test-sort-unit, test-device-xcheck and
+the top-level scenarios nominal, pause, errors, drift, reset-word-left,
+reset-core, reset-ref, reset-sys, registers, link-break, faults and
+patterns pass. test-top-peak fails with one record (x 185.45, y 256.5,
+size 3) that the model does not form, and it fails in the same way on the
+commit this work started from. `make lint` reports the same eight warnings
+in rtl/top/ccu_core.sv before and after, and none in rtl/sort.
+
 ## Not checked after the reduction
 
 The whole design was packed but not placed, so it is not known whether
-nextpnr can now legalise it. The 16-bit compares assume that module time moves forward by less than 2^15
-ticks between two cycles. The time base never does, but a forward jump of
-module time without a reset (in a testbench, for example) would leave the
-release point behind until the low bits wrap. Seed 4 was not rerun.
+nextpnr can now legalise it. The 16-bit compares assume that module time
+moves forward by less than 2^15 ticks between two cycles. The time base
+never does, but a forward jump of module time without a reset (in a
+testbench, for example) would leave the release point behind until the
+low bits wrap. Seed 4 was not rerun. The remaining scenarios reset-word-right,
+reset-rx0 and reset-rx1 were not run.
