@@ -161,19 +161,29 @@ The bench is not kept in the repository, because it needs a copy of the
 former RTL.
 
 On the final RTL, test-sort-smoke, test-sort-unit, test-device-xcheck and
-the top-level scenarios nominal, pause, errors, drift, reset-word-left,
-reset-core, reset-ref, reset-sys, registers, link-break, faults and
-patterns pass. test-top-peak fails with one record (x 185.45, y 256.5,
+every top-level scenario except peak pass (nominal, pause, errors, drift,
+reset-word-left, reset-word-right, reset-core, reset-ref, reset-sys,
+reset-rx0, reset-rx1, registers, link-break, faults and patterns). test-top-peak fails with one record (x 185.45, y 256.5,
 size 3) that the model does not form, and it fails in the same way on the
 commit this work started from. `make lint` reports the same eight warnings
 in rtl/top/ccu_core.sv before and after, and none in rtl/sort.
 
 ## Not checked after the reduction
 
-The whole design was packed but not placed, so it is not known whether
-nextpnr can now legalise it. The 16-bit compares assume that module time
+A whole-device placement (`nextpnr-ecp5 --placer static --seed 1`, the
+options of `make pnr`) reached strict legalisation with 91,567 cells,
+against 120,434 in runs/device-g8, and had not finished after 35 minutes
+in all when it was stopped. It is therefore not known whether the design
+now fits.
+
+```
+Info: 	        TRELLIS_COMB:   78612/  83640    93%
+Info: overlap: COMB=11.5%, FF=2.2%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 91567 cells...
+```
+
+The 16-bit compares assume that module time
 moves forward by less than 2^15 ticks between two cycles. The time base
 never does, but a forward jump of module time without a reset (in a
 testbench, for example) would leave the release point behind until the
-low bits wrap. Seed 4 was not rerun. The remaining scenarios reset-word-right,
-reset-rx0 and reset-rx1 were not run.
+low bits wrap. Seed 4 was not rerun.
