@@ -171,10 +171,10 @@ in rtl/top/ccu_core.sv before and after, and none in rtl/sort.
 ## Not checked after the reduction
 
 A whole-device placement (`nextpnr-ecp5 --placer static --seed 1`, the
-options of `make pnr`) reached strict legalisation with 91,567 cells,
-against 120,434 in runs/device-g8, and had not finished after 35 minutes
-in all when it was stopped. It is therefore not known whether the design
-now fits.
+options of `make pnr`) reached strict legalisation of 91,567 cells and
+had not finished after 35 minutes in all when it was stopped. The starting
+commit was not placed for comparison, and it is not known whether the
+design now fits.
 
 ```
 Info: 	        TRELLIS_COMB:   78612/  83640    93%
