@@ -244,6 +244,11 @@ engine's time base (Section 15.12).
 15.9 Engine pipeline
 --------------------
 
+This section gives the pipeline as it was planned and first model-checked,
+with a 32-entry store searched in one cycle. The engine as built keeps its
+loop but replaces the store and the issue schedule (Sections 15.9.1 to
+15.9.3), and its rate is given in the specification, Section 14.3.
+
 The read-merge-write loop on the open-cluster table has four stages. The
 table is a pseudo-dual-port EBR with one read and one write port, the read
 address is sampled at a clock edge and the data appear in the next cycle,

@@ -43,3 +43,43 @@ succeed, and the register unit and link receiver must move towards their estimat
 also leaves an unused carry-out at the top of most carry chains, for which nextpnr adds a CCU2C;
 cutting those in the flow saves two cells per chain in every unit. Routing, timing per clock, hold
 and the placement picture wait for a design that fits.
+
+## Second round: units cut for the fit
+
+The engines were restructured around a ring store, and the link receiver, sorter, register unit
+and Ethernet unit were cut. The flow also opens every CCU2C carry output that nothing reads before
+packing (scripts/flow/prepack.py), because nextpnr adds a whole feed-out CCU2C for each connected
+top carry output, even one that drives nothing. On the old netlist that removed 1,942 such
+pairs (3,884 logic cells), and on the final one 880. Every pack below was made from a fresh clone
+with `make synth pack` (yosys `synth_ecp5 -nowidelut`, nextpnr `--pack-only`).
+
+| Commit | Engine (cells) | Logic cells | Flip-flops | DP16KD | Result |
+|---|---|---|---|---|---|
+| 0b468a9 | 6,928 | 96,213 (115 %) | 78,493 (93 %) | 125 | placer stopped in legalisation |
+| ff98f3f | about 5,800 | 85,381 (102 %) | 66,976 (80 %) | 125 | not placed |
+| 5edcf55 | about 5,300 | 80,817 (96 %) | 59,628 (71 %) | 125 | static placer, seed 1: strict legalisation for 26 min, stopped |
+| c17a5e6 | 5,055 | 77,362 (92 %) | 58,131 (69 %) | 149 | static, seed 1: strict legalisation for more than 60 min; analytical placer, seed 1: no first legalisation in 25 min |
+| 7c3a670 | 5,009 | 77,144 (92 %) | 58,051 (69 %) | 165 | static, seeds 1 to 3, and analytical placer (density 0.95), seed 2: see below |
+
+A synthesis of 7c3a670 without `-nowidelut` packed to 78,189 cells, more than with it, so the
+flag stays.
+
+```
+Info: 	              DP16KD:     165/    208    79%
+Info: 	          MULT18X18D:      58/    156    37%
+Info: 	          TRELLIS_FF:   58051/  83640    69%
+Info: 	        TRELLIS_COMB:   77144/  83640    92%
+Info: overlap: COMB=10.0%, FF=2.0%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 92164 cells...
+```
+
+The global placement leaves about a tenth of the logic sites overfilled, and with 8 % of the
+sites free the legaliser has to carry those cells far, past carry chains and distributed RAMs
+that need whole slices. PLACEMENT_RESULT
+
+## Not done
+
+No routing, clock frequency, hold check, routed crossing delay, placement picture or bitstream
+exists for the whole device. Grade 7 was not attempted. About 10,000 more logic cells must go
+(the engines are 8 x 5,009 against 8 x 2,200 estimated, the merger 6,330 LUT4 against 2,500 and
+the register unit 6,881 against 3,000) before a placement can be expected.
