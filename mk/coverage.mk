@@ -22,7 +22,7 @@ $(COV_SIM): $(COV_SRC) tb/top/lint.vlt $(wildcard rtl/*/lint.vlt)
 # ---------------------------------------------------------------- scenarios
 # The scenarios of make test: counter rule, stimulus and plusargs as in toptb.mk.
 COV_SCENARIOS := nominal pause errors drift reset-word-left reset-word-right reset-core reset-ref \
-                 reset-sys reset-rx0 reset-rx1 registers link-break faults patterns peak
+                 reset-sys reset-rx0 reset-rx1 registers link-break faults patterns peak overload
 
 COV_nominal          := exact   nominal.stim +scenario=nominal
 COV_pause            := exact   pause.stim   +scenario=pause +pause_quanta=200
@@ -40,6 +40,7 @@ COV_link-break       := balance nominal.stim +scenario=link-break +break_chip=5
 COV_faults           := exact   faults.stim  +scenario=faults
 COV_patterns         := exact   patterns.stim +scenario=patterns
 COV_peak             := balance peak.stim    +scenario=peak +judge=subset
+COV_overload         := balance overload.stim +scenario=overload +judge=subset
 
 COV_DATA := $(foreach s,$(COV_SCENARIOS),$(COV_DIR)/$(s)/coverage.dat)
 

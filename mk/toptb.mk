@@ -162,7 +162,7 @@ define run_top
 endef
 
 TOP_SCENARIOS := nominal pause errors drift reset-word-left reset-word-right reset-core reset-ref \
-                 reset-sys reset-rx0 reset-rx1 registers link-break faults patterns peak
+                 reset-sys reset-rx0 reset-rx1 registers link-break faults patterns peak overload
 TESTS += $(addprefix test-top-,$(TOP_SCENARIOS))
 
 .PHONY: top-sim $(addprefix test-top-,$(TOP_SCENARIOS)) top-long-sustained top-long-peak
@@ -223,6 +223,13 @@ test-top-patterns: $(TOP_SIM) model-build
 # overload the merger, which must drop whole unions.
 test-top-peak: $(TOP_SIM) model-build
 	$(call run_top,peak,$(TOPTB_CASES)/peak.stim,+scenario=peak +judge=subset,balance)
+
+# A burst of 45 hits in two ticks at the chip 0|1 seam fills the live-hit
+# store of engine 1, whose quarantine the merger must honour by dropping the
+# seam union whole. The same frame crosses an epoch boundary and merges
+# clusters in an engine and unions in the merger.
+test-top-overload: $(TOP_SIM) model-build
+	$(call run_top,overload,$(TOPTB_CASES)/overload.stim,+scenario=overload +judge=subset,balance)
 
 # ---------------------------------------------------------------- long runs, outside CI
 # Stimuli are generated here from fixed seeds and never committed.
