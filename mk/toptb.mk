@@ -162,7 +162,8 @@ define run_top
 endef
 
 TOP_SCENARIOS := nominal pause errors drift reset-word-left reset-word-right reset-core reset-ref \
-                 reset-sys reset-rx0 reset-rx1 registers link-break faults patterns peak overload
+                 reset-sys reset-rx0 reset-rx1 registers link-break faults patterns peak overload \
+                 overload-engines
 TESTS += $(addprefix test-top-,$(TOP_SCENARIOS))
 
 .PHONY: top-sim $(addprefix test-top-,$(TOP_SCENARIOS)) top-long-sustained top-long-peak
@@ -230,6 +231,12 @@ test-top-peak: $(TOP_SIM) model-build
 # clusters in an engine and unions in the merger.
 test-top-overload: $(TOP_SIM) model-build
 	$(call run_top,overload,$(TOPTB_CASES)/overload.stim,+scenario=overload +judge=subset,balance)
+
+# The straddle, the merge and an overload in each of the eight engines. Each
+# overload is two blocks that fill the store, a hit that joins them and a
+# later hit that meets the region after the first block has left.
+test-top-overload-engines: $(TOP_SIM) model-build
+	$(call run_top,overload-engines,$(TOPTB_CASES)/overload_engines.stim,+scenario=overload +judge=subset,balance)
 
 # ---------------------------------------------------------------- long runs, outside CI
 # Stimuli are generated here from fixed seeds and never committed.
