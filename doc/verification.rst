@@ -242,30 +242,35 @@ marker or an unknown control output fails it.
 The CI scenarios are listed below. Each runs one or two frames of 20 to
 25 us of beam.
 
-=======================  =================  ===================================================  ========
-Target                   Stimulus           Disturbance                                          Judge
-=======================  =================  ===================================================  ========
-test-top-nominal         nominal.stim       none, two frames with seam and corner photons        exact
-test-top-pause           pause.stim         both ports paused for 200 quanta from 2 us into      exact
-                                            the frame until 30 us after the close
-test-top-errors          errors.stim        on lane 0 of chip 3, a D28.5-to-K28.5 flip and a     exact
-                                            single bit flip 5 us later
-test-top-drift           nominal.stim       receive clocks at +100 and -100 ppm                  exact
-test-top-reset-<domain>  nominal.stim       DOMAIN_RESET of one domain 8 us into the first       subset,
-                                            frame, then a register request as soon as the        then
-                                            domain leaves reset (clk_sys, clk_rx0, clk_rx1)      exact
-test-top-registers       nominal.stim       25 operations with every reply status before the     exact
-                                            first frame, a malformed request, a counter clear,
-                                            ARP on both ports, busy answers in the frame
-test-top-link-break      nominal.stim       lanes of chip 5 silent for 10 us between the         exact,
-                                            frames, chip lost and trained again                  balance
-test-top-faults          faults.stim        invalid words, late hits, hits ahead of their send   exact
-                                            time
-test-top-patterns        patterns.stim      saturating charge and size, six-cluster merge,       exact
-                                            60 us frame
-test-top-peak            peak.stim          20 us at link peak with seam photons, merger         subset,
-                                            overload                                             balance
-=======================  =================  ===================================================  ========
+=========================  =====================  ===================================================  ========
+Target                     Stimulus               Disturbance                                          Judge
+=========================  =====================  ===================================================  ========
+test-top-nominal           nominal.stim           none, two frames with seam and corner photons        exact
+test-top-pause             pause.stim             both ports paused for 200 quanta from 2 us into      exact
+                                                  the frame until 30 us after the close
+test-top-errors            errors.stim            on lane 0 of chip 3, a D28.5-to-K28.5 flip and a     exact
+                                                  single bit flip 5 us later
+test-top-drift             nominal.stim           receive clocks at +100 and -100 ppm                  exact
+test-top-reset-<domain>    nominal.stim           DOMAIN_RESET of one domain 8 us into the first       subset,
+                                                  frame, then a register request as soon as the        then
+                                                  domain leaves reset (clk_sys, clk_rx0, clk_rx1)      exact
+test-top-registers         nominal.stim           25 operations with every reply status before the     exact
+                                                  first frame, a malformed request, a counter clear,
+                                                  ARP on both ports, busy answers in the frame
+test-top-link-break        nominal.stim           lanes of chip 5 silent for 10 us between the         exact,
+                                                  frames, chip lost and trained again                  balance
+test-top-faults            faults.stim            invalid words, late hits, hits ahead of their send   exact
+                                                  time
+test-top-patterns          patterns.stim          saturating charge and size, six-cluster merge,       exact
+                                                  60 us frame
+test-top-peak              peak.stim              20 us at link peak with seam photons, merger         subset,
+                                                  overload                                             balance
+test-top-overload          overload.stim          42 hits in two ticks on chip 1 at the chip 0|1       subset,
+                                                  seam, an epoch straddle, an engine merge and a       balance
+                                                  two-union merge
+test-top-overload-engines  overload_engines.stim  an epoch straddle, a merge and a two-block           subset,
+                                                  overload in each of the eight engines                balance
+=========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
 After a reset of clk_word, clk_core, clk_ref or clk_sys the first frame is
@@ -274,6 +279,17 @@ must be exact. After a reset of clk_sys the host sets the ports up again.
 A receive-clock reset loses no record, so both frames are exact. The link
 break counts the 16 link errors that declare both lanes lost (8 per lane),
 which the model cannot know, so its counters are judged for balance only.
+
+The overload stimuli are written by tests/cases/toptb/overload_gen.py. It
+assumes that the testbench opens the first frame at module time 258,304
+fine bins and measures a path delay of 2 fine bins on every chip, so the
+epoch boundary at 2^18 fine bins lies 6 us into the frame. In
+test-top-overload the burst fills the 32-entry live-hit store of engine 1,
+which drops the cluster and posts its region, and the merger then drops the
+union that holds the cluster's three hits on chip 0. Each overload of
+test-top-overload-engines is a block of 16 hits, a second block of 16 hits
+two ticks later, a hit that joins both, and a hit that meets the second
+block after the first has left the store.
 
 The long runs below are part of the full-size work. Their stimuli are
 generated from fixed seeds at run time.
@@ -359,6 +375,45 @@ test-top-peak              pass    30 s  1,917 of 2,644 hits dropped whole as ov
 
 top-long-peak passes on the same RTL (runs/top-long-peak). The line
 coverage of these sixteen scenarios is 92.44 % (runs/coverage).
+
+5.3 Overload scenarios
+----------------------
+
+The two overload scenarios were run on the RTL of commit cc6c75a, and
+test-top-nominal, test-top-patterns and test-top-peak were run again on the
+same build. The results are listed below.
+
+=========================  ======  ====  ======================================================
+Target                     Result  Time  Figures
+=========================  ======  ====  ======================================================
+test-top-overload          pass    30 s  45 hits of one model cluster dropped whole as overload,
+                                         42 by engine 1 and 3 by the merger
+test-top-overload-engines  fail    33 s  five records of one hit each, from the second blocks
+                                         of chips 0, 2 (two), 4 and 7, whose 34-hit model
+                                         clusters were otherwise dropped as overload
+test-top-nominal           pass    32 s  counters equal the model's
+test-top-patterns          pass    45 s  counters equal the model's
+test-top-peak              pass    57 s  no hit dropped
+=========================  ======  ====  ======================================================
+
+The records that test-top-overload-engines rejects are given below as the
+scoreboard prints them. The overload counters are 36, 34, 32, 34, 33, 34,
+34 and 33 for chips 0 to 7 against 37, 34, 34, 34, 34, 34, 34 and 34 hits
+of the model clusters, so every rejected record holds a hit of a cluster
+that was otherwise dropped. This is a partial drop, which the
+specification forbids. Its cause was not traced.
+
+::
+
+    record 1a203e6000414470004b0100 (x 104.5000 y 249.5000 charge 75 size 1)
+    record 9a203e200041067000290100 (x 616.5000 y 248.5000 charge 41 size 1)
+    record 9a203fe00041064000540100 (x 616.5000 y 255.5000 charge 84 size 1)
+    record 26a041e0004106b000140100 (x 154.5000 y 263.5000 charge 20 size 1)
+    record e6a041a00041063000180100 (x 922.5000 y 262.5000 charge 24 size 1)
+
+The line coverage of the seventeen scenarios with test-top-overload is
+91.84 % (runs/coverage). test-top-overload-engines is not part of it,
+because the coverage report refuses a scenario that fails.
 
 6 Model Checks
 ==============

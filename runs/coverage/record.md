@@ -172,3 +172,78 @@ as files. Toggle and expression coverage were not measured. The unit testbenches
 top-level runs (`top-long-*`) were not included, because the sign-off figure is that of the
 top-level testbench. Because instances share their points, the figures cannot show a line that
 only some of the eight chips' instances reach.
+
+## 8. Overload scenario
+
+The cluster engine and the seam merger were restructured after the run of Section 3, and
+`make coverage` on commit cc6c75a gave 89.40 % (4,875 of 5,453 lines). The new overload and
+quarantine paths of both units were not reached, because no scenario filled an engine's
+live-hit store. The largest gaps were the merger's union drop (`S_DROP_ROW`,
+`S_BLACKOUT_LOW`), its merge of two unions (`S_MERGE_READ`) and the engine's quarantine,
+merge and split phases.
+
+The scenario overload was added (tests/cases/toptb/overload.stim, written by
+overload_gen.py with seed 409). It is one 20 us frame. A burst of 42 hits in two ticks at the
+chip 0|1 seam fills the store of engine 1, whose cluster joins three hits on chip 0. Engine 1
+drops its part and posts the region, and the merger drops the union with the chip 0 part. The
+same frame holds a 2 x 2 block across the epoch boundary on chip 2 and across the 0|1 seam, two
+clusters on chip 3 joined by a later hit, and a fragment on chip 3 that joins two open unions of
+chip 2. The scoreboard judges it by the subset rule with balanced counters, and it passes.
+
+```
+coverage run overload: exit 0, 32 s
+frame 0: 1 model clusters of 45 hits not sent
+whole drops: 45 hits dropped, all in model clusters not sent
+```
+
+`make coverage` was run on commit b0ca803 (RTL of cc6c75a) with the seventeen scenarios, four at
+a time, and every scoreboard passed. The runs took 207 s of wall time on a coverage build made
+just before. The figures per unit before (the sixteen scenarios of the same run) and after are
+given below.
+
+| Unit   | Lines | Before covered | Before   | After covered | After    |
+|--------|------:|---------------:|---------:|--------------:|---------:|
+| common |    89 |             83 |  93.26 % |            83 |  93.26 % |
+| divide |   173 |            150 |  86.71 % |           150 |  86.71 % |
+| engine |   632 |            529 |  83.70 % |           531 |  84.02 % |
+| eth    | 1,066 |            974 |  91.37 % |           974 |  91.37 % |
+| link   |   737 |            699 |  94.84 % |           699 |  94.84 % |
+| merge  | 1,004 |            748 |  74.50 % |           879 |  87.55 % |
+| record |   436 |            425 |  97.48 % |           425 |  97.48 % |
+| regs   | 1,048 |          1,010 |  96.37 % |         1,010 |  96.37 % |
+| sort   |   194 |            183 |  94.33 % |           183 |  94.33 % |
+| top    |    74 |             74 | 100.00 % |            74 | 100.00 % |
+| Total  | 5,453 |          4,875 |  89.40 % |         5,008 |  91.84 % |
+
+```
+merge           879     1004    87.55 %       36       21
+total          5008     5453    91.84 %      201       62
+verilator_coverage total: 5008/5453
+PASS coverage: 91.84 % of the RTL lines covered
+```
+
+The engine gained only two lines. Each of the eight engines is now its own parameterisation
+(pages `cluster_engine` to `cluster_engine__C7`), so an engine line counts as covered only when
+every engine reaches it, unlike the shared points that Section 2 describes. A second scenario,
+overload-engines (overload_engines.stim, `--every-engine`), therefore puts a block across the
+epoch boundary, a merge and an overload into every engine. Each overload is a block of 16 hits
+at the row seam, a second block of 16 hits two ticks later, a hit that joins both and a hit that
+meets the second block after the first has left the store. It fails. Five records of one hit
+each come from the second blocks of chips 0, 2 (two), 4 and 7, whose 34-hit model clusters were
+otherwise dropped as overload, so these are partial drops. Its cause was not traced.
+
+```
+record 9a203e200041067000290100 (x 616.5000 y 248.5000 t 266343.0000 charge 41 size 1 flags 0x00)
+count 2 received 45 clustered 13 ... overload 32 buffer_full 0 reset 0
+270 hits dropped as overload or buffer full, 0 hits in the model clusters not sent
+FAIL test-top-overload-engines: 2 problem(s)
+```
+
+The report refuses a failing scenario, so overload-engines is in `make test` but not in `make
+coverage`. Its coverage file, merged by hand with the seventeen of this run through the report
+script's own merge and counting, gives 93.16 % (5,080 lines, engine 600 of 632). That figure
+is given for information only. The merger's blackout (`S_BLACKOUT_SET` onwards, an edge map
+that is full) and `restart_first` (a watermark that goes back) are still not reached. The
+straddling hits rely on the testbench opening the first frame at module time 258,304 and
+measuring a path delay of 2 fine bins, so a change of the bring-up would move them off the
+epoch boundary without failing the scenario.
