@@ -163,7 +163,7 @@ endef
 
 TOP_SCENARIOS := nominal pause errors drift reset-word-left reset-word-right reset-core reset-ref \
                  reset-sys reset-rx0 reset-rx1 registers link-break faults patterns peak overload \
-                 overload-engines
+                 overload-engines store-full
 TESTS += $(addprefix test-top-,$(TOP_SCENARIOS))
 
 .PHONY: top-sim $(addprefix test-top-,$(TOP_SCENARIOS)) top-long-sustained top-long-peak
@@ -237,6 +237,11 @@ test-top-overload: $(TOP_SIM) model-build
 # later hit that meets the region after the first block has left.
 test-top-overload-engines: $(TOP_SIM) model-build
 	$(call run_top,overload-engines,$(TOPTB_CASES)/overload_engines.stim,+scenario=overload +judge=subset,balance)
+
+# The same blocks without the joining hits. They fill every store to exactly
+# 32 entries and drop nothing, so the records must be exact.
+test-top-store-full: $(TOP_SIM) model-build
+	$(call run_top,store-full,$(TOPTB_CASES)/store_full.stim,+scenario=store-full,exact)
 
 # ---------------------------------------------------------------- long runs, outside CI
 # Stimuli are generated here from fixed seeds and never committed.
