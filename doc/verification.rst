@@ -270,6 +270,8 @@ test-top-overload          overload.stim          42 hits in two ticks on chip 1
                                                   two-union merge
 test-top-overload-engines  overload_engines.stim  an epoch straddle, a merge and a two-block           subset,
                                                   overload in each of the eight engines                balance
+test-top-store-full        store_full.stim        the blocks of test-top-overload-engines without      exact
+                                                  the joining hits, every store filled to 32 entries
 =========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
@@ -290,6 +292,8 @@ union that holds the cluster's three hits on chip 0. Each overload of
 test-top-overload-engines is a block of 16 hits, a second block of 16 hits
 two ticks later, a hit that joins both, and a hit that meets the second
 block after the first has left the store.
+test-top-store-full uses the same blocks without the two joining hits, so
+nothing is dropped and the records must be exact.
 
 The long runs below are part of the full-size work. Their stimuli are
 generated from fixed seeds at run time.
@@ -391,6 +395,9 @@ test-top-overload          pass    30 s  45 hits of one model cluster dropped wh
 test-top-overload-engines  fail    33 s  five records of one hit each, from the second blocks
                                          of chips 0, 2 (two), 4 and 7, whose 34-hit model
                                          clusters were otherwise dropped as overload
+test-top-store-full        fail    33 s  the second 16-hit block of chips 0, 2, 4, 5, 6 and 7
+                                         comes out as two or three records, with no hit
+                                         dropped
 test-top-nominal           pass    32 s  counters equal the model's
 test-top-patterns          pass    45 s  counters equal the model's
 test-top-peak              pass    57 s  no hit dropped
@@ -401,7 +408,11 @@ scoreboard prints them. The overload counters are 36, 34, 32, 34, 33, 34,
 34 and 33 for chips 0 to 7 against 37, 34, 34, 34, 34, 34, 34 and 34 hits
 of the model clusters, so every rejected record holds a hit of a cluster
 that was otherwise dropped. This is a partial drop, which the
-specification forbids. Its cause was not traced.
+specification forbids. test-top-store-full shows the same split of the
+second block with no overload at all, when that block brings the store to
+exactly 32 entries, so the partial drops are likely a consequence of it. A
+run with 8 hits in the first block of every engine but chip 1 (24 entries)
+passed exactly. The cause was not traced further.
 
 ::
 
@@ -412,8 +423,9 @@ specification forbids. Its cause was not traced.
     record e6a041a00041063000180100 (x 922.5000 y 262.5000 charge 24 size 1)
 
 The line coverage of the seventeen scenarios with test-top-overload is
-91.84 % (runs/coverage). test-top-overload-engines is not part of it,
-because the coverage report refuses a scenario that fails.
+91.84 % (runs/coverage). test-top-overload-engines and test-top-store-full
+are not part of it, because the coverage report refuses a scenario that
+fails.
 
 6 Model Checks
 ==============

@@ -230,7 +230,15 @@ epoch boundary, a merge and an overload into every engine. Each overload is a bl
 at the row seam, a second block of 16 hits two ticks later, a hit that joins both and a hit that
 meets the second block after the first has left the store. It fails. Five records of one hit
 each come from the second blocks of chips 0, 2 (two), 4 and 7, whose 34-hit model clusters were
-otherwise dropped as overload, so these are partial drops. Its cause was not traced.
+otherwise dropped as overload, so these are partial drops.
+
+A third scenario, store-full (store_full.stim, `--every-engine --no-join`), leaves out the
+joining and the late hits, so the two blocks bring each store to exactly 32 entries and nothing
+is dropped. It fails too. On chips 0, 2, 4, 5, 6 and 7 the second 16-hit block comes out as two
+or three records (for example sizes 15 and 1 on chip 0), with every counter equal to the model's.
+The same stimulus with 8 hits in the first block of those engines (24 entries) passed exactly in
+a trial run that was not kept. The partial drops of overload-engines are therefore likely a
+consequence of this split at a full store. The cause in the engine was not traced.
 
 ```
 record 9a203e200041067000290100 (x 616.5000 y 248.5000 t 266343.0000 charge 41 size 1 flags 0x00)
@@ -239,8 +247,8 @@ count 2 received 45 clustered 13 ... overload 32 buffer_full 0 reset 0
 FAIL test-top-overload-engines: 2 problem(s)
 ```
 
-The report refuses a failing scenario, so overload-engines is in `make test` but not in `make
-coverage`. Its coverage file, merged by hand with the seventeen of this run through the report
+The report refuses a failing scenario, so overload-engines and store-full are in `make test`
+but not in `make coverage`. Its coverage file, merged by hand with the seventeen of this run through the report
 script's own merge and counting, gives 93.16 % (5,080 lines, engine 600 of 632). That figure
 is given for information only. The merger's blackout (`S_BLACKOUT_SET` onwards, an edge map
 that is full) and `restart_first` (a watermark that goes back) are still not reached. The
