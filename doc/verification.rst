@@ -383,7 +383,7 @@ coverage of these sixteen scenarios is 92.44 % (runs/coverage).
 5.3 Overload scenarios
 ----------------------
 
-The two overload scenarios were run on the RTL of commit cc6c75a, and
+The three overload scenarios were run on the RTL of commit cc6c75a, and
 test-top-nominal, test-top-patterns and test-top-peak were run again on the
 same build. The results are listed below.
 
@@ -395,7 +395,7 @@ test-top-overload          pass    30 s  45 hits of one model cluster dropped wh
 test-top-overload-engines  fail    33 s  five records of one hit each, from the second blocks
                                          of chips 0, 2 (two), 4 and 7, whose 34-hit model
                                          clusters were otherwise dropped as overload
-test-top-store-full        fail    33 s  the second 16-hit block of chips 0, 2, 4, 5, 6 and 7
+test-top-store-full        fail    26 s  the second 16-hit block of chips 0, 2, 4, 5, 6 and 7
                                          comes out as two or three records, with no hit
                                          dropped
 test-top-nominal           pass    32 s  counters equal the model's
