@@ -45,7 +45,7 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the two listed below. The table below gives what is met and what is open, with the run record that
+the four listed below. The table below gives what is met and what is open, with the run record that
 holds the figures and the commit that last changed that record. The unit timing runs are out of
 context on grade 8.
 
@@ -63,8 +63,8 @@ context on grade 8.
 | Cluster engine at 80 MHz (101.6 to 104.6 MHz), ring store | met; 107 MHz aim, size and block RAM open | runs/engine-ooc | 1f00bd2 |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, clk_sys 175 to 191 MHz on seeds 1 to 3 | timing met; size open | runs/regs-ooc | 5125a39 |
-| Sixteen top-level scenarios against the reference model | all pass | `make test` | |
-| Line coverage by the top-level scenarios | COVERAGE | runs/coverage | COVCOMMIT |
+| Nineteen top-level scenarios against the reference model | 17 pass; the two engine overload scenarios fail | `make test` | |
+| Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario) | met | runs/netlist-smoke | 1795443 |
 | All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 8d51872 |
 | Sustained rate for 0.5 ms (`top-long-sustained`) | open, 12,539 of 23,958 hits clustered | runs/merge-ooc | de8f32c |
@@ -111,11 +111,10 @@ known failures; a listed target that starts to pass fails the run until it is ta
    per fragment. It routes at 102.24, 102.60, 107.90, 107.85 and 84.90 MHz on seeds 1 to 5 against
    the 106.7 MHz aim. The edge map alone needs 7 block RAMs by capacity.
 8. The block RAMs total 165 against the estimate of 144, because the engines use 12 each.
-9. COVERAGE_ITEM
-10. The stated sustained rate is not shown: `top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam
+9. The stated sustained rate is not shown: `top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam
     photons) clusters 12,539 of 23,958 hits at de8f32c, with every counter balanced, because the
     engines still back up behind the merger in about 70 % of cycles (runs/merge-ooc).
-11. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
+10. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
     are not built.
 
 ### Failing tests
@@ -123,6 +122,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
 | Target | Reason |
 |---|---|
 | test-regs-synth | the register unit is over its LUT estimate |
+| test-top-overload-engines | with a block pair, a joining hit and an overload on every engine, five single-hit records escape clusters that are otherwise dropped as overload, a partial drop |
+| test-top-store-full | a 16-hit block that fills an engine's 32-entry store exactly comes out as two or three records on six chips, though every counter matches the model |
 | test-cluster-ring3 | two held_row_pair runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and the expectation and the rule have not been reconciled |
 
 ### Unbuilt parts and weaknesses
