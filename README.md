@@ -67,7 +67,7 @@ context on grade 8.
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario) | met | runs/netlist-smoke | 1795443 |
 | All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 8d51872 |
-| Sustained rate for 0.5 ms (`top-long-sustained`) | open, 12,539 of 23,958 hits clustered | runs/merge-ooc | de8f32c |
+| Sustained rate for 0.5 ms (`top-long-sustained`) | open, 19,842 of 23,958 hits clustered | runs/top-long-sustained | RECCOMMIT |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset | met on an idle board | runs/xcheck | 3538428 |
 | Whole device placed and routed on grade 8 | DEVICE | runs/device-g8 | DEVCOMMIT |
@@ -112,8 +112,9 @@ known failures; a listed target that starts to pass fails the run until it is ta
    the 106.7 MHz aim. The edge map alone needs 7 block RAMs by capacity.
 8. The block RAMs total 165 against the estimate of 144, because the engines use 12 each.
 9. The stated sustained rate is not shown: `top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam
-    photons) clusters 12,539 of 23,958 hits at de8f32c, with every counter balanced, because the
-    engines still back up behind the merger in about 70 % of cycles (runs/merge-ooc).
+   photons) clusters 19,842 of 23,958 hits at 9bc54f1, with every counter balanced; the other 4,116
+   are dropped as out of range in sorters that back up behind their engines while seam fragments
+   wait for the merger (runs/top-long-sustained).
 10. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
     are not built.
 
