@@ -65,3 +65,15 @@ chance. No engine overload or merger drop occurred, so the quarantine path is no
 rate. The frame is 100 us long, which is far below a real
 exposure, so the record FIFO and the chunk buffers absorb part of the excess and the drop ratio is
 lower than a long frame would give.
+
+## 4. Rerun with the restructured units
+
+The same target was run again from a fresh clone of 9bc54f1, with the ring-store engines, the
+faster seam merger, the smaller sorters and the loopback delay search. It passes in 127 s.
+
+```
+frame 0: subset comparison passes
+frame 0: 941 model clusters of 3502 hits not sent
+whole drops: 3502 hits dropped, all in model clusters not sent
+PASS test-top-long-peak
+```
