@@ -66,7 +66,7 @@ context on grade 8.
 | Nineteen top-level scenarios against the reference model | 17 pass; the two engine overload scenarios fail | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario) | met | runs/netlist-smoke | 1795443 |
-| All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 8d51872 |
+| All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 804783a |
 | Sustained rate for 0.5 ms (`top-long-sustained`) | open, 19,842 of 23,958 hits clustered | runs/top-long-sustained | 03322d4 |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset | met on an idle board | runs/xcheck | 3538428 |
