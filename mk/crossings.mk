@@ -29,3 +29,20 @@ test-crossings: $(CROSSINGS_BUILD)/direct.json $(CROSSINGS_BUILD)/synced.json
 	@grep -q 'MISSES' $(CROSSINGS_BUILD)/slow.out \
 	    || { cat $(CROSSINGS_BUILD)/slow.out; echo "FAIL test-crossings: slow report not caught"; exit 1; }
 	@echo "PASS test-crossings"
+
+# ---------------------------------------------------------------- run judge
+# A log whose clocks all pass must pass, one with clk_core below 80 MHz must
+# fail, and so must a run folder without a log.
+TESTS += test-pnr-summary
+.PHONY: test-pnr-summary
+
+test-pnr-summary:
+	@rm -rf $(CROSSINGS_BUILD)/pnr && mkdir -p $(CROSSINGS_BUILD)/pnr/empty
+	cp -r tests/cases/pnr/good tests/cases/pnr/slow $(CROSSINGS_BUILD)/pnr/
+	scripts/pnr_summary.py $(CROSSINGS_BUILD)/pnr/good > $(CROSSINGS_BUILD)/pnr/good.out \
+	    || { cat $(CROSSINGS_BUILD)/pnr/good.out; echo "FAIL test-pnr-summary: good case"; exit 1; }
+	! scripts/pnr_summary.py $(CROSSINGS_BUILD)/pnr/slow > $(CROSSINGS_BUILD)/pnr/slow.out
+	@grep -q 'clk_core at 75.50 MHz misses' $(CROSSINGS_BUILD)/pnr/slow.out \
+	    || { cat $(CROSSINGS_BUILD)/pnr/slow.out; echo "FAIL test-pnr-summary: slow case not caught"; exit 1; }
+	! scripts/pnr_summary.py $(CROSSINGS_BUILD)/pnr/empty > $(CROSSINGS_BUILD)/pnr/empty.out
+	@echo "PASS test-pnr-summary"
