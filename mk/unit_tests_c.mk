@@ -28,7 +28,7 @@ cluster-tb-build: $(CLUSTER_TB_SIM) model-build
 # ---------------------------------------------------------------- case lists
 # Each target runs one list of tests/cases/unit_c. The bad-case list must end
 # with every run failing for the reason it names.
-CLUSTER_LISTS := bad mb1 mb2 mb3 mb4 ma1 ma2 ma3 ma4 r4 r5 r8 r10 r11 review5 window reuse reset restart overload traffic refire ring ring3
+CLUSTER_LISTS := bad mb1 mb2 mb3 mb4 ma1 ma2 ma3 ma4 r4 r5 r8 r10 r11 review5 window reuse reset restart overload traffic refire ring ring3 wrap
 CLUSTER_TESTS := $(addprefix test-cluster-,$(CLUSTER_LISTS))
 
 TESTS += $(CLUSTER_TESTS)

@@ -312,10 +312,21 @@ module cluster_engine
   logic [BANKS-1:0]      lane_near, lane_across;
   logic [BANKS-1:0]      near_group, across_group;
 
+  // A ring of more than 28 entries can wrap into the tail's own group, and
+  // the newest entry then shares that group with the tail. The sweep must go
+  // once around every group, or it stops after the tail's group.
+  logic [ENTRY_W:0]      occupancy;
+  logic [GROUP_W-1:0]    tail_group, newest_group;
+  logic                  wrapped;
+
+  assign occupancy    = head - tail;
+  assign tail_group   = tail[ENTRY_W-1:BANK_W];
+  assign newest_group = GROUP_W'((head[ENTRY_W-1:0] - 1'b1) >> BANK_W);
+  assign wrapped      = newest_group == tail_group && occupancy > (ENTRY_W+1)'(BANKS);
+
   assign probing    = take_hit || sweeping;
-  assign group      = sweeping ? sweep_group : tail[ENTRY_W-1:BANK_W];
-  assign last_group = store_full ? tail[ENTRY_W-1:BANK_W] - 1'b1
-                                 : GROUP_W'((head[ENTRY_W-1:0] - 1'b1) >> BANK_W);
+  assign group      = sweeping ? sweep_group : tail_group;
+  assign last_group = wrapped ? tail_group - 1'b1 : newest_group;
   assign sweep_done = sweeping ? sweep_group == sweep_last : !nonempty || group == last_group;
 
   for (genvar lane = 0; lane < BANKS; lane++) begin : g_lane
