@@ -312,17 +312,24 @@ module cluster_engine
   logic [BANKS-1:0]      lane_near, lane_across;
   logic [BANKS-1:0]      near_group, across_group;
 
-  // A ring of more than 28 entries can wrap into the tail's own group, and
-  // the newest entry then shares that group with the tail. The sweep must go
-  // once around every group, or it stops after the tail's group.
-  logic [ENTRY_W:0]      occupancy;
+  // A ring of 30 to 32 entries can wrap into the tail's own group, and the
+  // newest entry then sits below the tail. The sweep must go once round
+  // every group, or it ends after the tail's group. The flag follows the
+  // inserts and pops, which keeps a subtraction off the take.
   logic [GROUP_W-1:0]    tail_group, newest_group;
   logic                  wrapped;
 
-  assign occupancy    = head - tail;
   assign tail_group   = tail[ENTRY_W-1:BANK_W];
   assign newest_group = GROUP_W'((head[ENTRY_W-1:0] - 1'b1) >> BANK_W);
-  assign wrapped      = newest_group == tail_group && occupancy > (ENTRY_W+1)'(BANKS);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      wrapped <= 1'b0;
+    else if (pop && tail_next[BANK_W-1:0] == '0)
+      wrapped <= 1'b0;
+    else if (insert && head[ENTRY_W-1:BANK_W] == tail_group && head[BANK_W-1:0] < tail[BANK_W-1:0])
+      wrapped <= 1'b1;
+  end
 
   assign probing    = take_hit || sweeping;
   assign group      = sweeping ? sweep_group : tail_group;
