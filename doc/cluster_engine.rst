@@ -171,6 +171,16 @@ bank, so the ticks of the two oldest entries are read at once and the
 search knows whether more than one removal is due. Each row keeps the index
 of its newest entry for the close test.
 
+The sweep runs from the tail's group to the newest entry's group. A ring of
+30 to 32 entries can wrap into the tail's own group (31 entries from index
+2 end at index 0), and the newest entry then shares that group. Such a
+sweep visits every group once and ends with the group before the tail's.
+Ending it at the newest entry's group would stop it after one group, and a
+hit would miss neighbours and open a cluster of its own. A register marks
+the wrapped ring. An insert below the tail in the tail's group sets it, and
+a removal that moves the tail to the start of a group clears it, which
+keeps a subtraction of the pointers out of the take cycle.
+
 Six time bits suffice because a live entry is never more than W + 1 ticks
 old. Each lane takes one 6-bit subtraction per item, of its entry's time
 from the item's coarse time less W + 1. The true value lies between -16
@@ -347,22 +357,22 @@ listed below, against the budget of one engine.
 ==================  ==========================  ===========================  ==========
 Figure              engine_rmw                  cluster_engine               Budget
 ==================  ==========================  ===========================  ==========
-LUT4                367                         3,809
+LUT4                367                         3,797
 CCU2C               102                         391
-TRELLIS_COMB        601                         5,009                        2,200
+TRELLIS_COMB        601                         4,997                        2,200
 TRELLIS_DPR16X4     0                           34
 DP16KD              6                           12                           7
 MULT18X18D          3                           5                            8
-TRELLIS_FF          752                         2,458
-Fmax                159.9, 147.5, 159.9 MHz     104.6, 103.2, 101.6 MHz      107 MHz
+TRELLIS_FF          752                         2,459
+Fmax                159.9, 147.5, 159.9 MHz     102.8, 104.9, 106.2 MHz      107 MHz
 ==================  ==========================  ===========================  ==========
 
-The engine meets clk_core on every seed with 27 % to 31 % of margin and
-misses the 107 MHz aim. The worst paths, 9.6 to 9.9 ns, run from the
-dropped-row queue's block RAM output into the list RAM address (seed 1),
-from the order record at the tail through the expiry test into the store's
-valid bits (seed 2), and from the gathered lane results into the one-hot
-first match (seed 3).
+The engine meets clk_core on every seed with 28 % to 33 % of margin and
+misses the 107 MHz aim. The worst paths, 9.4 to 9.7 ns, run from the
+order record at the tail through the expiry test into the issue decision
+(seed 1), from the row released by the output through the free-row
+encoder (seed 2), and from the selected entry through the row select into
+the table address (seed 3).
 
 The twelve block RAMs are six for the table, one for the node pool, one
 for the FIFO of returned nodes, two for the row lists and one each for the
@@ -405,7 +415,10 @@ part of the smoke test. They run in the cluster testbench of the eight
 engines and the seam merger (tests/cases/unit_c), where every list passes
 except two runs of test-cluster-ring3. Those two (ring3_held_row_pair) ask
 for a hit to be kept at a tick when the store holds 32 live hits, which
-Section 7 quarantines.
+Section 7 quarantines. The list test-cluster-wrap stores 30 and 31 entries
+from a tail inside its group at W = 1, 4 and 15. A hit must join a
+cluster outside the tail's group, and a later hit that finds the store full
+must drop that cluster whole.
 
 The smoke test checks that DOWN comes once and that
 at most one watermark, already in the output register, passes it. It does

@@ -1282,9 +1282,10 @@ The store is a ring in arrival order, so its entries leave from the tail
 in time order. Each table row keeps the index of its newest entry, and a
 cluster closes when that entry leaves. A hit is compared with one group of
 four consecutive entries per cycle, from the group of the tail to the group
-of the newest entry. L live hits at a random alignment span (L + 3) / 4
-groups on average, and a hit takes two cycles besides its groups. The
-capacity at the link peak follows from the table above.
+of the newest entry. When 30 to 32 live hits wrap the ring into the tail's
+own group, every group is compared. L live hits at a random alignment span
+(L + 3) / 4 groups on average, and a hit takes two cycles besides its
+groups. The capacity at the link peak follows from the table above.
 
 ========  =================  ==============  ==========  ================
 W         Cycles per hit     Capacity        Ratio       Merges per hit

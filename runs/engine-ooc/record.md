@@ -475,3 +475,93 @@ The engine uses 12 block RAMs against its estimate of 7, 32 more on the
 device than before. It misses 107 MHz on every seed and meets
 clk_core with 27 % to 31 % of margin. The loop was not changed and keeps
 its figures of the third attempt. Grade 7 was not run.
+
+## Sweep of a wrapped ring
+
+### Cause
+
+The sweep ran from the tail's group to the newest entry's group, taken
+from head - 1, and treated only a full store as a ring that wraps. A
+store of 31 entries from a tail at offset 2 or 3 in its group, or of 30
+from offset 3, also ends in the tail's own group. The take cycle then saw
+its group equal to the last one and ended the sweep after four entries,
+so the hit missed its cluster and opened a row of its own.
+
+test-top-store-full shows it directly. The 31st or 32nd entry of a store
+filled by two 16-hit blocks split off its block on the six chips whose
+tail offset allowed it. test-top-overload-engines had the same cause. The
+split-off hit did not touch the hit that joined the blocks, so when the
+full store dropped both blocks the small row survived and left as a
+single-hit record, and the overload count fell short by its size.
+
+```
+store-full, before       frame 0: record 19e03f600041443000450100 (x 103.5000 y 253.5000 ... size 1 ...): 1 in ...dut.rec, 0 in ...model.rec
+overload-engines, before frame 0: record 1a203e6000414470004b0100 (x 104.5000 y 249.5000 ... size 1 ...): 1 in ...dut.rec, 0 in ...model.rec
+```
+
+### Fix
+
+A register marks a ring that has wrapped into the tail's group. An insert
+below the tail in the tail's group sets it, and a removal that moves the
+tail to the start of a group clears it. A wrapped sweep ends at the group
+before the tail's. The first version formed the same condition from
+head - tail in the take cycle, which cost 69 cells and about 7 MHz on
+seeds 1 and 2, so it was replaced. For the register a simulation check compared
+it with the subtraction in every cycle, over every cluster list, the two
+top-level stimuli run through the cluster testbench and 48 fuzz seeds. It
+found no difference and was removed before the commit.
+
+The new list test-cluster-wrap (24 runs, W = 1, 4 and 15, paced and at the
+full rate) stores 30 or 31 entries from tail offsets 2 and 3. A hit must
+join a cluster in the next group, and a later hit that finds the store full
+must drop that cluster whole. Every run fails on the engine before the fix.
+
+```
+before  FAIL wrap_drop_2_31_w4: record from source 0 matches no model cluster: x 12896/64 y 6432/64 ... size 1 flags 10
+after   PASS wrap_drop_2_31_w4 (32 records, 3 hits dropped)
+```
+
+All nineteen top-level scenarios pass on the committed state, among them
+test-top-store-full with an exact comparison and test-top-overload-engines
+with 275 hits dropped, every one in a model cluster that was not sent.
+
+The table gives the engine before the fix, the first version and the
+committed one (`make engine-ooc` flow, seeds 2 and 3 from the same
+netlist).
+
+| State | LUT4 | CCU2C | TRELLIS_COMB | FF | Fmax, seed 1 / 2 / 3 |
+|---|---|---|---|---|---|
+| Before the fix | 3,809 | 391 | 5,009 | 2,458 | 104.56 / 103.22 / 101.56 MHz |
+| Pointer subtraction at the take | 3,868 | 394 | 5,078 | 2,458 | 97.21 / 96.26 / 101.34 MHz |
+| Registered wrap flag | 3,797 | 391 | 4,997 | 2,459 | 102.76 / 104.91 / 106.16 MHz |
+
+```
+Info: 	              DP16KD:      12/    208     5%
+Info: 	          TRELLIS_FF:    2459/  83640     2%
+Info: 	        TRELLIS_COMB:    4997/  83640     5%
+Info: 2.48 ns logic, 7.25 ns routing
+ERROR: Max frequency for clock 'clk': 102.76 MHz (FAIL at 107.00 MHz)
+```
+
+The worst path of seed 1 runs from the order record at the tail through
+the expiry test into the issue decision, 9.7 ns with 75 % routing. The
+12-cell drop against the state before lies within the mapping noise noted
+above.
+
+### Held rows at a full store
+
+The two ring3_held_row_pair runs still fail, and their cause is not the
+sweep. The second new hit comes at S + W + 3, while the 31 fillers of
+S + W + 1 stay live up to S + 2W + 2 and the first new hit is live too. The
+store holds 32 live hits, so the hit has no free entry and the
+specification's Section 9.4 requires the drop. The same stimulus judged in
+overload mode passes with that hit alone dropped (33 records, 1 hit
+dropped). The case's expectation of 34 records is what needs the change,
+and the list stays a known failure.
+
+### Not checked
+
+The loop is unchanged and was not run again. `make synth pack` of the
+whole tree and grade 7 were not run. The 48 fuzz seeds, run with three
+jobs, pass 47. fuzz_29 misses four seam records that the merger dropped and
+counted, and it fails the same way on the engine before the fix.
