@@ -312,10 +312,28 @@ module cluster_engine
   logic [BANKS-1:0]      lane_near, lane_across;
   logic [BANKS-1:0]      near_group, across_group;
 
+  // A ring of 30 to 32 entries can wrap into the tail's own group, and the
+  // newest entry then sits below the tail. The sweep must go once round
+  // every group, or it ends after the tail's group. The flag follows the
+  // inserts and pops, which keeps a subtraction off the take.
+  logic [GROUP_W-1:0]    tail_group, newest_group;
+  logic                  wrapped;
+
+  assign tail_group   = tail[ENTRY_W-1:BANK_W];
+  assign newest_group = GROUP_W'((head[ENTRY_W-1:0] - 1'b1) >> BANK_W);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      wrapped <= 1'b0;
+    else if (pop && tail_next[BANK_W-1:0] == '0)
+      wrapped <= 1'b0;
+    else if (insert && head[ENTRY_W-1:BANK_W] == tail_group && head[BANK_W-1:0] < tail[BANK_W-1:0])
+      wrapped <= 1'b1;
+  end
+
   assign probing    = take_hit || sweeping;
-  assign group      = sweeping ? sweep_group : tail[ENTRY_W-1:BANK_W];
-  assign last_group = store_full ? tail[ENTRY_W-1:BANK_W] - 1'b1
-                                 : GROUP_W'((head[ENTRY_W-1:0] - 1'b1) >> BANK_W);
+  assign group      = sweeping ? sweep_group : tail_group;
+  assign last_group = wrapped ? tail_group - 1'b1 : newest_group;
   assign sweep_done = sweeping ? sweep_group == sweep_last : !nonempty || group == last_group;
 
   for (genvar lane = 0; lane < BANKS; lane++) begin : g_lane
