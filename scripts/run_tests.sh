@@ -16,7 +16,7 @@ rm -f "$results"
 
 declare -A reason
 if [ -f "$known_list" ]; then
-    while IFS=$'\t' read -r target why; do
+    while IFS=$'\t' read -r target why || [ -n "$target" ]; do
         case "$target" in ''|'#'*) continue ;; esac
         [ -n "$why" ] || { echo "unparsed line in $known_list: $target"; exit 1; }
         reason[$target]=$why
