@@ -45,7 +45,7 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the four listed below. The table below gives what is met and what is open, with the run record that
+the two listed below. The table below gives what is met and what is open, with the run record that
 holds the figures and the commit that last changed that record. The unit timing runs are out of
 context on grade 8.
 
@@ -60,10 +60,10 @@ context on grade 8.
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | de8f32c |
-| Cluster engine at 80 MHz (101.6 to 104.6 MHz), ring store | met; 107 MHz aim, size and block RAM open | runs/engine-ooc | 1f00bd2 |
+| Cluster engine at 80 MHz (102.8 to 106.2 MHz), ring store | met; 107 MHz aim, size and block RAM open | runs/engine-ooc | c8e618f |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, clk_sys 175 to 191 MHz on seeds 1 to 3 | timing met; size open | runs/regs-ooc | 5125a39 |
-| Nineteen top-level scenarios against the reference model | 17 pass; the two engine overload scenarios fail | `make test` | |
+| Nineteen top-level scenarios against the reference model, overload at a seam and full stores included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario) | met | runs/netlist-smoke | 1795443 |
 | All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 804783a |
@@ -88,13 +88,13 @@ known failures; a listed target that starts to pass fails the run until it is ta
    (runs/device-g8). No whole-device routing, clock figure, hold check, routed crossing delay,
    placement picture or bitstream exists yet, so grade 8 closure is open. About 10,000 more cells
    must go before a placement can be expected.
-2. The cluster engine is 5,009 logic cells against its estimate of 2,200, with 12 block RAMs against
+2. The cluster engine is 4,997 logic cells against its estimate of 2,200, with 12 block RAMs against
    7 (runs/engine-ooc). Three attempts were made: the one-cycle 32-entry search with per-row
    control (8,832), the narrowed compares and shared list RAM (6,928), and the ring store searched
-   four entries per cycle, with the row lists and queues in block RAM (5,009). The rest is spread
+   four entries per cycle, with the row lists and queues in block RAM (4,997). The rest is spread
    over the loop (601), the output (about 540), the scan lanes, the per-entry gather and relabel,
    the row flags and the watermark scan, and no single part closes the gap.
-3. The engine routes out of context at 101.6 to 104.6 MHz on seeds 1 to 3 against the 107 MHz aim
+3. The engine routes out of context at 102.76, 104.91 and 106.16 MHz on seeds 1 to 3 against the 107 MHz aim
    (clk_core is 80 MHz and is met). Its rate is three cycles a hit plus one per further group of
    four live entries and two per further merged cluster: 23.9 Mhit/s at W = 4 and 18.0 Mhit/s at
    W = 15 against the 16 Mhit/s link peak, below the plan's 40 Mhit/s (review rows RS-3, RS-4).
@@ -123,9 +123,7 @@ known failures; a listed target that starts to pass fails the run until it is ta
 | Target | Reason |
 |---|---|
 | test-regs-synth | the register unit is over its LUT estimate |
-| test-top-overload-engines | with a block pair, a joining hit and an overload on every engine, five single-hit records escape clusters that are otherwise dropped as overload, a partial drop |
-| test-top-store-full | a 16-hit block that fills an engine's 32-entry store exactly comes out as two or three records on six chips, though every counter matches the model |
-| test-cluster-ring3 | two held_row_pair runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and the expectation and the rule have not been reconciled |
+| test-cluster-ring3 | two held_row_pair runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
 
 ### Unbuilt parts and weaknesses
 
