@@ -58,8 +58,8 @@ with `make synth pack` (yosys `synth_ecp5 -nowidelut`, nextpnr `--pack-only`).
 | 0b468a9 | 6,928 | 96,213 (115 %) | 78,493 (93 %) | 125 | placer stopped in legalisation |
 | ff98f3f | about 5,800 | 85,381 (102 %) | 66,976 (80 %) | 125 | not placed |
 | 5edcf55 | about 5,300 | 80,817 (96 %) | 59,628 (71 %) | 125 | static placer, seed 1: strict legalisation for 26 min, stopped |
-| c17a5e6 | 5,055 | 77,362 (92 %) | 58,131 (69 %) | 149 | static, seed 1: strict legalisation for more than 60 min; analytical placer, seed 1: no first legalisation in 25 min |
-| 7c3a670 | 5,009 | 77,144 (92 %) | 58,051 (69 %) | 165 | static, seeds 1 to 3, and analytical placer (density 0.95), seed 2: see below |
+| c17a5e6 | 5,055 | 77,362 (92 %) | 58,131 (69 %) | 149 | no legal placement, below |
+| 7c3a670 | 5,009 | 77,144 (92 %) | 58,051 (69 %) | 165 | static, seeds 1 to 3, and analytical placer (density 0.95), seed 2: no legal placement, below |
 
 A synthesis of 7c3a670 without `-nowidelut` packed to 78,189 cells, more than with it, so the
 flag stays.
@@ -75,7 +75,16 @@ Info: Strict legalising 92164 cells...
 
 The global placement leaves about a tenth of the logic sites overfilled, and with 8 % of the
 sites free the legaliser has to carry those cells far, past carry chains and distributed RAMs
-that need whole slices. PLACEMENT_RESULT
+that need whole slices. The runs below were stopped by hand, none of them having left that step.
+
+| Netlist | Placer | Seed | Time in the step when stopped |
+|---|---|---|---|
+| c17a5e6 | static | 1 | 90 min in strict legalisation |
+| 7c3a670 | static | 1 | 50 min in strict legalisation |
+| 7c3a670 | static | 2 | 34 min in strict legalisation |
+| 7c3a670 | static | 3 | 34 min in strict legalisation |
+| 7c3a670 | analytical (`--placer-heap-beta 0.95`) | 2 | 54 min in its first legalisation |
+| c17a5e6 | analytical (default) | 1 | 25 min in its first legalisation |
 
 ## Not done
 
