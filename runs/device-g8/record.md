@@ -60,6 +60,7 @@ with `make synth pack` (yosys `synth_ecp5 -nowidelut`, nextpnr `--pack-only`).
 | 5edcf55 | about 5,300 | 80,817 (96 %) | 59,628 (71 %) | 125 | static placer, seed 1: strict legalisation for 26 min, stopped |
 | c17a5e6 | 5,055 | 77,362 (92 %) | 58,131 (69 %) | 149 | no legal placement, below |
 | 7c3a670 | 5,009 | 77,144 (92 %) | 58,051 (69 %) | 165 | static, seeds 1 to 3, and analytical placer (density 0.95), seed 2: no legal placement, below |
+| 8398d7f | 4,997 | 76,936 (92 %) | 58,059 (69 %) | 165 | packed by the CI run of that commit, not placed |
 
 A synthesis of 7c3a670 without `-nowidelut` packed to 78,189 cells, more than with it, so the
 flag stays.
