@@ -45,7 +45,7 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the two listed below. The table below gives what is met and what is open, with the run record that
+the two listed below; `.ci/run` passed on a clean clone of 8398d7f in 23 minutes. The table below gives what is met and what is open, with the run record that
 holds the figures and the commit that last changed that record. The unit timing runs are out of
 context on grade 8.
 
@@ -70,7 +70,7 @@ context on grade 8.
 | Sustained rate for 0.5 ms (`top-long-sustained`) | open, 19,842 of 23,958 hits clustered | runs/top-long-sustained | 03322d4 |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset | met on an idle board | runs/xcheck | 3538428 |
-| Whole device placed and routed on grade 8 | DEVICE | runs/device-g8 | DEVCOMMIT |
+| Whole device placed and routed on grade 8 | open: packs to 76,936 of 83,640 logic cells (92 %), no placement legalised | runs/device-g8 | 3c2074f |
 | Grade 7 image, second moments and pile-up flag | not built | | |
 
 ## Known issues
@@ -81,8 +81,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
 
 ### Missed targets
 
-1. The whole design does not yet place on the LFE5U-85F. At commit DEVCOMMIT it packs to 77,144 of
-   83,640 logic cells (92 %), 58,051 flip-flops (69 %) and 165 of 208 block RAMs, against 96,213
+1. The whole design does not yet place on the LFE5U-85F. At commit 8398d7f it packs to 76,936 of
+   83,640 logic cells (92 %), 58,059 flip-flops (69 %) and 165 of 208 block RAMs, against 96,213
    cells (115 %) at 0b468a9. nextpnr's static placer stayed in its strict legalisation on seeds 1
    to 3 for more than an hour, and its analytical placer did not leave its first legalisation
    (runs/device-g8). No whole-device routing, clock figure, hold check, routed crossing delay,
