@@ -86,8 +86,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
    cells (115 %) at 0b468a9. nextpnr's static placer stayed in its strict legalisation on seeds 1
    to 3 for more than an hour, and its analytical placer did not leave its first legalisation
    (runs/device-g8). No whole-device routing, clock figure, hold check, routed crossing delay,
-   placement picture or bitstream exists yet, so grade 8 closure is open. About 10,000 more cells
-   must go before a placement can be expected.
+   placement picture or bitstream exists yet, so grade 8 closure is open. An estimated 10,000 more
+   cells must go before a placement can be expected.
 2. The cluster engine is 4,997 logic cells against its estimate of 2,200, with 12 block RAMs against
    7 (runs/engine-ooc). Three attempts were made: the one-cycle 32-entry search with per-row
    control (8,832), the narrowed compares and shared list RAM (6,928), and the ring store searched

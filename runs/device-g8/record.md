@@ -76,7 +76,8 @@ Info: Strict legalising 92164 cells...
 
 The global placement leaves about a tenth of the logic sites overfilled, and with 8 % of the
 sites free the legaliser has to carry those cells far, past carry chains and distributed RAMs
-that need whole slices. The runs below were stopped by hand, none of them having left that step.
+that need whole slices. The runs below were stopped by hand, none of them having left that step. They shared the
+machine with other work at a load of 5 to 46 on 15 cores.
 
 | Netlist | Placer | Seed | Time in the step when stopped |
 |---|---|---|---|
@@ -90,6 +91,6 @@ that need whole slices. The runs below were stopped by hand, none of them having
 ## Not done
 
 No routing, clock frequency, hold check, routed crossing delay, placement picture or bitstream
-exists for the whole device. Grade 7 was not attempted. About 10,000 more logic cells must go
-(the engines are 8 x 5,009 against 8 x 2,200 estimated, the merger 6,330 LUT4 against 2,500 and
+exists for the whole device. Grade 7 was not attempted. An estimated 10,000 more logic cells must
+go (the engines are 8 x 4,997 against 8 x 2,200 estimated, the merger 6,330 LUT4 against 2,500 and
 the register unit 6,881 against 3,000) before a placement can be expected.
