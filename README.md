@@ -70,7 +70,7 @@ context on grade 8.
 | Sustained rate for 0.5 ms (`top-long-sustained`) | open, 19,842 of 23,958 hits clustered | runs/top-long-sustained | 03322d4 |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset | met on an idle board | runs/xcheck | 3538428 |
-| Whole device placed and routed on grade 8 | open: packs to 76,936 of 83,640 logic cells (92 %), no placement legalised | runs/device-g8 | 3c2074f |
+| Whole device placed and routed on grade 8 | open: packs to 76,936 of 83,640 logic cells (92 %), no placement legalised | runs/device-g8 | 5d761a9 |
 | Grade 7 image, second moments and pile-up flag | not built | | |
 
 ## Known issues
