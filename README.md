@@ -45,16 +45,16 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the two listed below; `.ci/run` passed on a clean clone of 8398d7f in 23 minutes. The table below gives what is met and what is open, with the run record that
-holds the figures and the commit that last changed that record. The unit timing runs are out of
-context on grade 8.
+the two listed below; `.ci/run` passed on a clean clone of 8398d7f in 23 minutes. The table below
+gives what is met and what is open, with the run record that holds the figures and the commit that
+last changed that record. The unit timing runs are out of context on grade 8.
 
 | Item | State | Record | Commit |
 |---|---|---|---|
 | Pinout, 134 ports on 161 pins, I/O ring placed and routed on grade 8 with every clock met | met | runs/pins-ring | d1f4230 |
 | Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 0f90e82 |
 | Reference model with 78 ctest unit tests | met | `make test-model-unit` | |
-| Link receiver at 160 MHz on seeds 1 to 4, 910 logic cells per chip | timing met; size open | runs/link-ooc | 01bc159 |
+| Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 910 cells per chip) | timing met; size open | runs/link-ooc | 01bc159 |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
 | Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7), 993 logic cells and 4 EBR | met | runs/sort-ooc | e4031ef |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
@@ -68,7 +68,7 @@ context on grade 8.
 | Smoke test on the synthesized netlist (nominal scenario) | met | runs/netlist-smoke | 1795443 |
 | All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 804783a |
 | Sustained rate for 0.5 ms (`top-long-sustained`) | open, 19,842 of 23,958 hits clustered | runs/top-long-sustained | 03322d4 |
-| Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met | doc/clocks_resets.rst | |
+| Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset | met on an idle board | runs/xcheck | 3538428 |
 | Whole device placed and routed on grade 8 | open: packs to 76,936 of 83,640 logic cells (92 %), no placement legalised | runs/device-g8 | 5d761a9 |
 | Grade 7 image, second moments and pile-up flag | not built | | |
@@ -83,8 +83,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
 
 1. The whole design does not yet place on the LFE5U-85F. At commit 8398d7f it packs to 76,936 of
    83,640 logic cells (92 %), 58,059 flip-flops (69 %) and 165 of 208 block RAMs, against 96,213
-   cells (115 %) at 0b468a9. nextpnr's static placer stayed in its strict legalisation on seeds 1
-   to 3 for more than an hour, and its analytical placer did not leave its first legalisation
+   cells (115 %) at 0b468a9. nextpnr's static placer stayed in its strict legalisation for 34 to 90
+   minutes on seeds 1 to 3 until stopped, and its analytical placer did not leave its first legalisation
    (runs/device-g8). No whole-device routing, clock figure, hold check, routed crossing delay,
    placement picture or bitstream exists yet, so grade 8 closure is open. An estimated 10,000 more
    cells must go before a placement can be expected.
@@ -94,8 +94,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
    four entries per cycle, with the row lists and queues in block RAM (4,997). The rest is spread
    over the loop (601), the output (about 540), the scan lanes, the per-entry gather and relabel,
    the row flags and the watermark scan, and no single part closes the gap.
-3. The engine routes out of context at 102.76, 104.91 and 106.16 MHz on seeds 1 to 3 against the 107 MHz aim
-   (clk_core is 80 MHz and is met). Its rate is three cycles a hit plus one per further group of
+3. The engine routes out of context at 102.76, 104.91 and 106.16 MHz on seeds 1 to 3 against the
+   107 MHz aim (clk_core is 80 MHz and is met). Its rate is three cycles a hit plus one per further group of
    four live entries and two per further merged cluster: 23.9 Mhit/s at W = 4 and 18.0 Mhit/s at
    W = 15 against the 16 Mhit/s link peak, below the plan's 40 Mhit/s (review rows RS-3, RS-4).
 4. The link receiver is 910 logic cells per chip against 600 after three attempts (1,118, 1,014,
