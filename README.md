@@ -134,6 +134,9 @@ known failures; a listed target that starts to pass fails the run until it is ta
 - The ring engine's retry of a hit that needs a row while a closing row is still held (model rule of
   MR-7) counts a row removed in the cycle before the issue as on its way; that term is not in the
   Murphi model, which also leaves out time jumps, epochs, edge lists and stores above four entries.
+- The seam Murphi model does not model the merger's time-base restart (protocol section 15.12),
+  the re-fire spill store or the watermark lane, and its seam-corner run was not repeated after
+  them because it passed 300 s on three cores.
 - At W = 15 and the link peak the live hits reach 36 against the 32-entry store, so such traffic
   drops whole clusters as overload (review row RS-4).
 - The merger's spill store holds four re-fired seam entries; a fifth unsettled firing is dropped
