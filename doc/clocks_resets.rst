@@ -207,8 +207,10 @@ the row's bound.
 
 Each domain has its own reset, asserted asynchronously and released by
 reset_sync in that domain. Every source of a domain's reset is listed
-below. A domain held by a DOMAIN_RESET bit stays in reset for 16 cycles of
-its own clock. What a reset of each domain alone does is given in the
+below. A DOMAIN_RESET request is held for 16 clk_sys cycles (one for
+clk_sys, which its own synchronizer stretches), so clk_ref stays in reset
+for about 7 to 8 of its cycles, clk_core for 12 to 13, clk_sys for about 4,
+and the receive and word clocks for 16 or more. What a reset of each domain alone does is given in the
 specification, Section 12.
 
 ===================  =============================================================  ===================================

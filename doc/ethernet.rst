@@ -165,11 +165,8 @@ cycles (4.8 us).
 4.3 Order
 ---------
 
-Requests are executed in the order in which their parsing ends. Because a
-frame is parsed only after its FCS has been checked, this is the order in
-which the frames passed the FCS check, except that a short frame on one
-port can overtake a longer one on the other port by up to its own parse
-time (at most 570 cycles).
+Requests of both ports are executed in the order in which their frames
+passed the FCS check.
 
 5 Transmit
 ==========

@@ -212,18 +212,22 @@ SCRATCH                stored, no effect
 COMMAND                acts in the order open, close, calibration start, counter clear within one
                        write. Setting both bit 0 and bit 1 answers bad value and does nothing.
                        Calibration start answers busy while the shutter is open or a frame
-                       drains. An open while a frame drains or a clear waits is held (open
+                       drains, and also while a calibration runs. A write whose calibration
+                       start is refused answers busy, and its other bits still act. An open while a frame drains or a clear waits is held (open
                        pending). A close cancels a pending open. An open while open and a close
                        while closed do nothing.
 SHUTTER_STATUS         read in clk_sys, up to 4 clk_sys cycles behind the shutter line. Bit 5
                        follows the seam merger's protocol error through sync_bits. The merger
                        holds the error until a reset of clk_core, and a write cannot clear it.
 CHIP_RESET             chip_rst_n follows within 2 clk_sys cycles
-DOMAIN_RESET           each reset is held for 16 cycles of its clock. Bit 4 resets clk_sys after
-                       the reply has left.
+DOMAIN_RESET           the request is held for 16 clk_sys cycles (one for clk_sys, which its own
+                       synchronizer stretches), so clk_ref stays in reset for about 7 to 8 of its
+                       cycles, clk_core for 12 to 13, clk_sys for about 4, and the receive and
+                       word clocks for 16 or more. Bit 4 resets clk_sys after the reply has left.
 BALANCE                set by the counter sweep, exact at an idle point, read through sync_bits
-CHIP_SPI               a write while busy answers busy. A write to chip register 0x01 answers bad
-                       value, because the training controllers own MODE. The frame waits behind
+CHIP_SPI               a write while busy answers busy. A frame that names chip register 0x01, read
+                       or write, answers bad value and sends nothing, because the training
+                       controllers own MODE. The frame waits behind
                        MODE frames already queued.
 LANE_ALIGNED to        read through a sync_bits crossing, at most 4 cycles of the source clock
 LANE_TAP               and 3 clk_sys cycles old

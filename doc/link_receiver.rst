@@ -92,9 +92,11 @@ framed.
 An attempt fails when either window is narrower than MIN_WINDOW, when chip
 control does not answer within 2^14 cycles, or when the lanes are not framed
 within 100 us of the MODE = 0 frame. After a failed scan the request is
-dropped for 32 cycles and raised again, which chip control turns into a new
-MODE = 1 frame without a MODE = 0 frame before it. If neither lane is active
-at that point, the controller waits for activity instead.
+dropped for 32 cycles and raised again. Each MODE frame carries the level of
+``prbs_request`` at its start, so when the serial bus is free during the drop
+a MODE = 0 frame goes out first and the new MODE = 1 frame follows. The
+controller restarts its switch wait on the second ``mode_done``. If neither
+lane is active at that point, the controller waits for activity instead.
 
 The training parameters are listed below.
 
@@ -123,6 +125,7 @@ Step                                                   Time
 =====================================================  ====================
 switch wait and scan of the missed attempt             10.1 us + 128 D
 request drop                                           0.3 us
+MODE = 0 frame sent during the drop                    1.8 us
 MODE = 1 frame behind seven others                     14.4 us
 switch wait                                            10.0 us
 scan                                                   128 D
@@ -130,12 +133,12 @@ centring, 255 cycles at most                           2.1 us
 MODE = 0 frame behind seven others                     14.4 us
 chip switch to data mode                               10.0 us
 framing, two commas at link peak                       64.3 us
-total                                                  256 D + 125.6 us
+total                                                  256 D + 127.4 us
 =====================================================  ====================
 
-At the largest TRAIN_DWELL of 400 cycles (D = 3.33 us) this gives 978.9 us,
-and at the default of 384 it gives 944.8 us, both inside 1 ms. The
-specification's own timeline is 256 D + 117.2 us (971 us at 400 cycles).
+At the largest TRAIN_DWELL of 400 cycles (D = 3.33 us) this gives 980.7 us,
+and at the default of 384 it gives 946.6 us, both inside 1 ms. The
+specification's own timeline is 256 D + 119.0 us (972.3 us at 400 cycles).
 Note that it does not carry the 10 us switch wait of the missed attempt,
 which the same specification requires before every scan, and it allows
 2.2 us for the return to tap 0, which LOADN does in one cycle. The unit

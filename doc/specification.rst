@@ -135,6 +135,7 @@ code error (a character not in the code)      the word it falls in, the next one
 disparity error                               the word it falls in, the next one and every
                                               unconfirmed word
 comma inside a word                           that word, the next one and every unconfirmed word
+error in a comma between words                every unconfirmed word and the next word
 invalid type code                             that word
 ============================================  ==================================================
 
@@ -145,7 +146,9 @@ A single bit error can turn a character into another valid character of the
 wrong disparity. The running disparity then disagrees with the sender, and
 the error shows only at the next sub-block that is unbalanced or has a
 disparity-specific form. The receiver therefore holds every word until the
-running disparity is confirmed, and discards held words on an error.
+running disparity is confirmed, and discards held words on an error. After
+a character with a code or disparity error, the running disparity is taken
+from the received character.
 
 A word is confirmed when a later sub-block on the same lane is unbalanced
 or disparity-specific and decodes without error. Every hit word begins with
@@ -216,6 +219,7 @@ given below, with D the dwell per tap.
 Step                                                   Time
 =====================================================  ====================
 rest of the missed attempt, with return to tap 0       128 D + 2.2 us
+MODE = 0 frame sent while the request is dropped       1.8 us
 MODE = 1 frame behind seven others (8 x 1.8 us)        14.4 us
 chip switch to PRBS-7 (assumed)                        10 us
 scan of both lanes                                     128 D
@@ -223,12 +227,12 @@ taps set to the window middle                          2.2 us
 MODE = 0 frame behind seven others                     14.4 us
 chip switch to data mode (assumed)                     10 us
 framing, two commas at link peak (2 x 32.0 us)         64.0 us
-total                                                  256 D + 117.2 us
+total                                                  256 D + 119.0 us
 =====================================================  ====================
 
-The limit of 1 ms allows D up to 3.45 us, so TRAIN_DWELL is limited to 400
-cycles (3.33 us, 971 us in total). The default of 384 cycles (3.2 us) gives
-936 us.
+The limit of 1 ms allows D up to 3.44 us, so TRAIN_DWELL is limited to 400
+cycles (3.33 us, 972.3 us in total). The default of 384 cycles (3.2 us) gives
+938.2 us.
 
 3.6 Shutter line and calibration pulse
 --------------------------------------
@@ -337,8 +341,9 @@ No floor is taken before or during accumulation::
 
 A pixel centre sits at x + 0.5, so the largest x is 1023.5 pixels, or 65504
 in U10.6. For q = 0 the centroids are x = y = 0xFFFF and t = 16 * t_first.
-The record carries min(q, 65535) as charge and min(size, 255) as size, and
-either limit sets the saturated flag.
+The record carries min(q, 65535) as charge and min(size, 255) as size. The
+saturated flag is set when a sum, the charge or the size passed its field
+maximum, so it stays clear at exactly 65535 and 255.
 
 The time offset floor((32 * st + q) / (2 * q)) is formed in 23 bits (U19.4
 fine bins). An offset of 2^23 or more is held at 2^23 - 1 and sets the
@@ -374,7 +379,7 @@ Bit    Flag                  Set when
 0      seam                  the cluster holds hits of two or more chips
 1      chip link degraded    a seam union holds hits of, or faces, a chip that was lost (Section 9.3)
 2      split                 the cluster was cut at an epoch boundary
-3      saturated             a sum, the charge or the size reached its limit
+3      saturated             a sum, the charge or the size passed its field maximum
 4      overload neighbour    a touching cluster or region was dropped for overload
 5      pile-up               reserved for the second moments, 0
 6, 7   spare                 0
@@ -548,8 +553,9 @@ register address, the turnaround and 16 data bits, 65 bit times of 400 ns
 in all (26.0 us). A write sends turnaround 10 and bits [15:0]. A read (10)
 releases the line from the turnaround on and shifts in the 16 bits that
 the PHY drives, which then show in bits [15:0] of that port's MDIO
-register. A PHY address with no PHY reads 0xFFFF through the pull-up. The
-line timing is given in the interface document, Section 2.6.
+register. A PHY address with no PHY reads 0xFFFF through the pull-up.
+Operation codes 00 and 11 are sent as written and drive the line as a write
+does. The line timing is given in the interface document, Section 2.6.
 
 8 Register Map
 ==============
@@ -558,6 +564,8 @@ Registers are 32 bits wide at 16-bit byte addresses. Unused bits read 0 and
 ignore writes. Type R is read only, RW read and write, and W a command
 register that reads 0. Registers marked idle-only answer busy to a write
 while the shutter is open or a frame is still draining (Section 11).
+LANE_TAP, MEASURED_DELAY and the MDIO read data take their power-up value of
+0 from configuration.
 
 8.1 Identification and control
 ------------------------------
@@ -607,11 +615,15 @@ Address            Name            Type  Reset  Content
                                                 (saturating, cleared by counter clear)
 =================  ==============  ====  =====  ==========================================================
 
+A chip that is not up when clk_core leaves reset counts as declared down at
+that moment, for CHIP_STATUS [15:8] and for DOWN_TIME.
+
 8.3 Link and clustering settings
 --------------------------------
 
 The link and clustering settings are listed below. A write outside the
-range answers bad value and leaves the register unchanged.
+range answers bad value, also while the register is locked, and leaves the
+register unchanged.
 
 =======  =================  ====  =======  ===========  ==================================================
 Address  Name               Type  Reset    Range        Content
@@ -733,7 +745,7 @@ k     Counter                 Counted
 ====  ======================  ================================================
 0     data packets            data packets sent
 1     records                 records sent, markers included
-2     frames received         frames with a good FCS
+2     frames received         every frame with a good FCS, whatever its length
 3     FCS errors              frames discarded for a bad FCS
 4     PAUSE frames            PAUSE frames received
 5     PAUSE quanta            pause quanta requested, 512 bit times each
@@ -898,7 +910,8 @@ still add to it reports a watermark past its last time + W. The epoch rule
 applies as in the engines.
 
 The merger never holds back an engine. A union that does not fit in its
-tables is dropped whole, counted as overload. A seam pixel that fires again
+tables is dropped whole, counted as overload. The merger holds at most 64
+unions and four re-fired seam-edge entries at once. A seam pixel that fires again
 before the facing engine's watermark has passed its earlier hit keeps both
 hits visible, so a noisy pixel needs no drop while the merger has room.
 Released unions go to the divider with the seam flag. A restart of module
@@ -1018,12 +1031,15 @@ last record of the frame. SHUTTER_STATUS bit 4 is set while
 the frame drains. The release point passes T_close within 23.5 us, the last
 live hits expire within W + 2 ticks (0.43 us at W = 15), and the merger,
 divider and accept pipeline take less than 1 us (assumed), so draining
-ends within 25 us of the close. This is the minimum reopen gap. An open
+ends within 25 us of the close when the engines and the merger have no
+backlog at the close. This is the minimum reopen gap. A backlog adds its own
+drain time. An open
 command issued earlier sets bit 1 (open pending) and is carried out when
 draining ends.
 
 A calibration start command is carried out only while the shutter is
-closed and no frame drains, and it answers busy otherwise. It sends eight
+closed and no frame drains, and it answers busy otherwise. Calibration
+start also answers busy while a calibration runs. It sends eight
 calibration pulses 20 us apart and is busy for 160 us (Section 13). Shutter
 commands never wait for a chip that is down or training. A chip that
 misses the opening edge while it is powered down rebuilds its offset as

@@ -358,9 +358,10 @@ module link_training #(
           if (|lane_lost)
             state <= WAIT_ACTIVITY;
 
-        // The request drops for a few cycles and rises again, which chip
-        // control turns into a new MODE = 1 frame without a MODE = 0 frame
-        // before it. A lane that has gone quiet waits for activity instead.
+        // The request drops for a few cycles and rises again. A MODE frame
+        // carries the request level at its start, so a MODE = 0 frame can go
+        // out during the drop, and the switch wait restarts on the second
+        // mode_done. A lane that has gone quiet waits for activity instead.
         default: begin
           prbs_request <= 1'b0;
           if (retry_done) begin

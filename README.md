@@ -169,7 +169,7 @@ known failures; a listed target that starts to pass fails the run until it is ta
 - Records lost after the accept point by a clk_sys reset are counted as records reset, not per
   chip, and words refused by a link crossing while the sorter initialises after a clk_core reset
   (12.8 us) are counted under no drop reason.
-- The link retrain takes 256 D + 125.6 us in the RTL against the specification's 256 D + 117.2 us;
+- The link retrain takes 256 D + 127.4 us in the RTL against the specification's 256 D + 119.0 us;
   both stay within 1 ms at the largest dwell of 400 cycles (965.1 us measured).
 - Under overload nearly every accepted record follows a drop and so brings its own after-drop
   marker, as the specification's admission rule asks.
