@@ -156,7 +156,12 @@ candidate sets the running disparity from the adopting comma. Words are six
 data characters counted from the boundary, most significant byte first.
 
 A character with a code error, a disparity error or a comma inside a word
-makes its word errored. An errored word and the following word are discarded
+makes its word errored. A code error is a character that is not in the
+8b/10b code at either running disparity. This includes a D.x.7 character
+whose 4b sub-block is the primary form where the code uses the alternate
+form, or the reverse, although both sub-blocks are valid on their own. The
+chip sends no control character other than K28.5, so the table flags every
+other one as a code error. An errored word and the following word are discarded
 and counted as link error. A word with a type other than hit, time marker or
 calibration answer is discarded and counted as link error alone.
 
@@ -369,6 +374,9 @@ test-link-smoke     serial PRBS-7 and 8b/10b source, training at the default
 test-link-rom       the decode table computed by yosys against the RTL for all
                     1024 symbols. A table that flags codes in a default arm
                     must fail.
+test-link-code      the decode table against a table built from the 8b/10b
+                    code, for all 1024 symbols at both running disparities.
+                    A reference that allows D.x.P7 for every x must fail.
 test-link-xcheck    no unknown control output after reset in Icarus. A forced
                     unknown must fail.
 test-link-round-    ``loop_search`` and ``round_trip`` of one side in Verilator

@@ -128,6 +128,27 @@ test-link-rom:
 	    { echo "FAIL test-link-rom: default-arm case was not caught"; exit 1; }
 	@echo "PASS test-link-rom"
 
+# ---------------------------------------------------------------- decode table against the code
+CODE_DIR   := $(LINK_DIR)/code
+
+TESTS      += test-link-code
+
+.PHONY: test-link-code
+
+# Every ten-bit pattern at both running disparities. The reference that
+# allows D.x.P7 for every x must fail, or the check is blind.
+test-link-code:
+	@mkdir -p $(CODE_DIR)
+	iverilog -g2012 -o $(CODE_DIR)/code.vvp -s decode_code_tb rtl/link/decode_rom.sv \
+	    tb/link_smoke/decode_code_tb.sv > $(CODE_DIR)/build.log 2>&1
+	vvp -n $(CODE_DIR)/code.vvp > $(CODE_DIR)/code.log
+	vvp -n $(CODE_DIR)/code.vvp +primary_only > $(CODE_DIR)/primary_only.log
+	@cat $(CODE_DIR)/code.log
+	@grep -q '^PASS decode-code' $(CODE_DIR)/code.log || { echo "FAIL test-link-code"; exit 1; }
+	@grep -q '^FAIL decode-code' $(CODE_DIR)/primary_only.log || \
+	    { echo "FAIL test-link-code: primary-only reference was not caught"; exit 1; }
+	@echo "PASS test-link-code"
+
 # ---------------------------------------------------------------- four-state reset check
 XCHECK_DIR := $(LINK_DIR)/xcheck
 

@@ -111,21 +111,34 @@ module decode_rom (
     return {four_ones != 3'd2 ? four_ones > 3'd2 : middle, wrong};
   endfunction
 
+  // D.x.A7 follows D.17, D.18 and D.20 at negative disparity and D.11, D.13
+  // and D.14 at positive, and D.x.P7 follows every other x. Each form is
+  // therefore a code error after the wrong 6b sub-block, even where both
+  // sub-blocks are valid on their own.
+  function automatic logic misplaced_seven(input logic [9:0] symbol);
+    logic after_minus_set, after_plus_set;
+    after_minus_set = symbol[9:4] == 6'b100011 || symbol[9:4] == 6'b010011 || symbol[9:4] == 6'b001011;
+    after_plus_set  = symbol[9:4] == 6'b110100 || symbol[9:4] == 6'b101100 || symbol[9:4] == 6'b011100;
+    return ((symbol[3:0] == 4'b0111 || symbol[3:0] == 4'b1110) && after_minus_set != (symbol[3:0] == 4'b0111)) ||
+           ((symbol[3:0] == 4'b1000 || symbol[3:0] == 4'b0001) && after_plus_set != (symbol[3:0] == 4'b1000));
+  endfunction
+
   function automatic logic [15:0] entry(input logic [9:0] symbol);
     logic [5:0] low;
     logic [3:0] high;
     logic [1:0] negative, positive;
-    logic       comma, unbalanced;
+    logic       comma, unbalanced, code_error;
     low        = six_value(symbol[9:4]);
     high       = four_value(symbol[3:0]);
     negative   = after(symbol, 1'b0);
     positive   = after(symbol, 1'b1);
     comma      = symbol == 10'b0011111010 || symbol == 10'b1100000101;
+    code_error = !comma && (!(low[5] && high[3]) || misplaced_seven(symbol));
     unbalanced = (3'(symbol[4]) + 3'(symbol[5]) + 3'(symbol[6]) + 3'(symbol[7]) + 3'(symbol[8]) +
                   3'(symbol[9])) != 3'd3 ||
                  (3'(symbol[0]) + 3'(symbol[1]) + 3'(symbol[2]) + 3'(symbol[3])) != 3'd2;
     return {unbalanced, positive[1], negative[1], positive[0], negative[0],
-             !comma && !(low[5] && high[3]), symbol == 10'b1100000101, comma, high[2:0], low[4:0]};
+             code_error, symbol == 10'b1100000101, comma, high[2:0], low[4:0]};
   endfunction
 
   // ---------------------------------------------------------------- table

@@ -146,6 +146,7 @@ module link_unit_tb;
   localparam int INJECT_FALSE_K    = 1;
   localparam int INJECT_LATE_HIT   = 2;
   localparam int INJECT_LATE_CALIB = 3;
+  localparam int INJECT_BAD_SEVEN  = 4;
 
   bit         powered   = 1'b1;
   bit         prbs_mode = 1'b0;
@@ -196,8 +197,9 @@ module link_unit_tb;
     w = next_hit(lane);
     case (inject_stage)
       1: begin
-        if (inject_kind == INJECT_FALSE_K) w = {48'h91_23_BC_45_67_89};
-        else                               w = {48'h9A_5C_71_0E_42_35};
+        if (inject_kind == INJECT_FALSE_K)        w = {48'h91_23_BC_45_67_89};
+        else if (inject_kind == INJECT_BAD_SEVEN) w = {48'h9A_5C_F4_0E_42_35};
+        else                                      w = {48'h9A_5C_71_0E_42_35};
       end
       2: if (inject_kind == INJECT_LATE_CALIB) w = {48'hC3_4A_0B_C3_4A_03};
       default: ;
@@ -253,8 +255,20 @@ module link_unit_tb;
       end
     end
 
+    // D20.A7 at negative disparity arrives with the primary D.x.7 sub-block,
+    // which is valid on its own and of the same disparity
+    if (inject_stage == 1 && inject_lane == lane && inject_kind == INJECT_BAD_SEVEN && char_index[lane] == 2) begin
+      if (symbol == 10'b0010110111) begin
+        symbol[3:0]  = 4'b1110;
+        inject_stage = 2;
+      end else begin
+        injected_at = -1;
+      end
+    end
+
     // D21.1 at negative disparity arrives as a legal D21.0 of the wrong disparity
-    if (inject_stage == 1 && inject_lane == lane && inject_kind != INJECT_FALSE_K && char_index[lane] == 5) begin
+    if (inject_stage == 1 && inject_lane == lane && (inject_kind == INJECT_LATE_HIT || inject_kind == INJECT_LATE_CALIB) &&
+        char_index[lane] == 5) begin
       if (symbol == 10'b1010101001 && !rd_before) begin
         symbol[1]    = 1'b1;
         inject_stage = 2;
@@ -612,6 +626,7 @@ module link_unit_tb;
     inject(INJECT_FALSE_K, 1, 2, "D28.5 read as K28.5");
     inject(INJECT_LATE_HIT, 0, 3, "late disparity error, hit next");
     inject(INJECT_LATE_CALIB, 1, 3, "late disparity error, neutral answer next");
+    inject(INJECT_BAD_SEVEN, 0, 2, "D20.P7 at negative disparity");
     if (stray != 0) fail($sformatf("%0d words delivered out of order or corrupted", stray));
 
     // ---------------------------------------------------------------- clk_core reset
