@@ -151,8 +151,12 @@ wherever the ring has its bit among the four newest positions. Once framed,
 a comma is accepted only where a word may start. A comma anywhere else, or
 inside a word, seeds a candidate framing one cycle later, and the lane moves
 to it only when a second comma lands on the candidate framing at a word
-start. The first framing after training uses the same rule. Adopting a
-candidate sets the running disparity from the adopting comma. Words are six
+start. The first framing after training uses the same rule. A comma in the
+last character of a word gives a candidate equal to the present framing.
+The next comma on a word boundary then drops that candidate and confirms
+the held words like any boundary comma. Adopting a candidate that differs
+from the present framing is a reframe, and it sets the running disparity
+from the adopting comma. Words are six
 data characters counted from the boundary, most significant byte first.
 
 A character with a code error, a disparity error or a comma inside a word

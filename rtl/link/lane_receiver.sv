@@ -232,7 +232,11 @@ module lane_receiver
   assign candidate_age   = age_of(candidate_ring[3:1]);
   assign candidate_comma = |(candidate_ring[3:0] & comma_here);
   assign boundary_comma  = char_end && end_comma && position[0];
-  assign agree           = candidate_end && candidate_comma && candidate_position[0];
+
+  // A comma in the last character of a word seeds a candidate equal to the
+  // present framing. The next boundary comma then confirms the held words
+  // as any boundary comma does, and is not taken as a reframe.
+  assign agree           = candidate_end && candidate_comma && candidate_position[0] && !boundary_comma;
 
   // A comma anywhere but a word boundary of the present framing seeds a new
   // candidate one cycle later, eight bits on in the ring. Its first boundary

@@ -170,6 +170,12 @@ module link_unit_tb;
   int         inject_stage = 0;
   int         injected_at = -1;
 
+  // A burst sends its words back to back between idle commas, with K28.5
+  // in the sixth character of its second word.
+  int         burst_left [2] = '{0, 0};
+  int         burst_sent [2] = '{0, 0};
+  int         comma_char [2] = '{-1, -1};
+
   function automatic link_word_t next_hit(input int lane);
     link_word_t w;
     int         n;
@@ -228,12 +234,18 @@ module link_unit_tb;
 
     // word boundary: a comma every 256 words, or commas while idle
     if (char_index[lane] == 6) begin
-      if (!traffic || since_comma[lane] >= COMMA_WORDS) begin
+      if ((!traffic && burst_left[lane] == 0) || since_comma[lane] >= COMMA_WORDS) begin
         since_comma[lane] = 0;
         put(lane, encode(8'hBC, 1'b1, chip_rd[lane]));
         return;
       end
       since_comma[lane]++;
+      comma_char[lane] = -1;
+      if (burst_left[lane] > 0) begin
+        if (burst_sent[lane] == 1) comma_char[lane] = 5;
+        burst_left[lane]--;
+        burst_sent[lane]++;
+      end
       armed = inject_kind != INJECT_NONE && inject_lane == lane && inject_stage > 0;
       current[lane] = armed ? inject_word(lane) : next_hit(lane);
       char_index[lane] = 0;
@@ -243,7 +255,7 @@ module link_unit_tb;
 
     data      = current[lane][47 - 8 * char_index[lane] -: 8];
     rd_before = chip_rd[lane];
-    symbol    = encode(data, 1'b0, chip_rd[lane]);
+    symbol    = encode(data, char_index[lane] == comma_char[lane], chip_rd[lane]);
 
     // D28.5 at negative disparity becomes K28.5 with one bit flipped
     if (inject_stage == 1 && inject_lane == lane && inject_kind == INJECT_FALSE_K && char_index[lane] == 2) begin
@@ -582,6 +594,38 @@ module link_unit_tb;
     if (!chip_up) fail({what, ": the chip went down"});
   endtask
 
+  // Spec rule: a comma inside a word discards that word and the next, and
+  // the word confirmed by the following idle comma is kept. More than 256
+  // words at link peak separate the bursts, so the errors never add up to
+  // a loss.
+  task automatic comma_bursts(input int lane, input int bursts);
+    int first, errors_before, failed;
+    failed  = 0;
+    for (int b = 0; b < bursts; b++) begin
+      traffic = 1'b1;
+      run_ns(40_000);
+      traffic = 1'b0;
+      run_ns(2_000 + $urandom_range(400));
+      errors_before    = errors_counted[lane];
+      first            = sent_count[lane];
+      burst_sent[lane] = 0;
+      burst_left[lane] = 5;
+      while (burst_left[lane] > 0 || char_index[lane] != 6) @(posedge clk_word);
+      run_ns(3_000);
+      if (!delivered[lane][first] || !delivered[lane][first + 3] || !delivered[lane][first + 4] ||
+          delivered[lane][first + 1] || delivered[lane][first + 2] || errors_counted[lane] - errors_before != 2) begin
+        string gone = "";
+        for (int k = 0; k < 5; k++)
+          if (!delivered[lane][first + k]) gone = {gone, $sformatf(" %0d", k)};
+        failed++;
+        fail($sformatf("comma in the last character of burst word 1 on lane %0d: burst words%s missing, link_error %0d",
+                       lane, gone, errors_counted[lane] - errors_before));
+      end
+    end
+    $display("comma in the last character of a word: %0d of %0d bursts on lane %0d wrong", failed, bursts, lane);
+    traffic = 1'b1;
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -627,6 +671,8 @@ module link_unit_tb;
     inject(INJECT_LATE_HIT, 0, 3, "late disparity error, hit next");
     inject(INJECT_LATE_CALIB, 1, 3, "late disparity error, neutral answer next");
     inject(INJECT_BAD_SEVEN, 0, 2, "D20.P7 at negative disparity");
+    comma_bursts(0, 16);
+    comma_bursts(1, 16);
     if (stray != 0) fail($sformatf("%0d words delivered out of order or corrupted", stray));
 
     // ---------------------------------------------------------------- clk_core reset
