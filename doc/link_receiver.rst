@@ -71,8 +71,9 @@ counts. ``answer_wait`` is valid only in the cycle in which
 
 Training is joint for the two lanes of a chip. An attempt starts when either
 lane shows activity, which means a transition in each of the last two
-64-cycle windows. The activity history is cleared when a lane is lost, so a
-chip that has just died starts no attempt at once. The controller raises
+64-cycle windows. The activity history of both lanes is cleared when either
+lane is lost, so a chip that has just died starts no attempt until its lines
+show new activity. The controller raises
 ``prbs_request``, waits for ``mode_done`` and then waits a further 10 us
 (1200 cycles) for the chip to switch to PRBS-7. A ``mode_done`` toggle that
 arrives during this wait or during the scan restarts the wait and the scan,
@@ -198,7 +199,7 @@ word. Both limits are compared for equality, so a setting lowered below a
 running count takes effect only after the count wraps. Loss of either lane ends the up state of the chip. Words still held
 unconfirmed are then discarded and counted as link lost. Words already
 confirmed, and words in the crossing, go on to the sorter. The controller
-then waits for activity and starts a new attempt.
+then waits for new activity on either lane and starts a new attempt.
 
 7 Crossing
 ==========

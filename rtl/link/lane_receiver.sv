@@ -26,6 +26,7 @@ module lane_receiver
   input  logic        check_clear,
   output logic        check_pass,
   output logic        active,
+  input  logic        activity_clear,
   input  logic        words_enable,
   input  logic        loss_enable,
   output logic        aligned,
@@ -92,13 +93,14 @@ module lane_receiver
 
   assign check_pass = check_clean & check_toggled;
 
-  // activity over two 64-cycle windows, forgotten on loss so that a chip
-  // that has just died does not start the next attempt
+  // Activity over two 64-cycle windows. The history is cleared when either
+  // lane of the chip is lost, so a chip that has just died does not start
+  // the next attempt on the history of its other lane.
   logic [1:0] activity_windows;
   logic       activity_seen;
 
   always_ff @(posedge clk) begin
-    if (rst || lost) begin
+    if (rst || activity_clear) begin
       activity_windows <= '0;
       activity_seen    <= 1'b0;
     end else begin

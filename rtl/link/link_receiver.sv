@@ -149,6 +149,7 @@ module link_receiver
       .check_clear      (check_clear),
       .check_pass       (check_pass[l]),
       .active           (lane_active[l]),
+      .activity_clear   (|lost),
       .words_enable     (words_enable),
       .loss_enable      (loss_enable),
       .aligned          (aligned[l]),

@@ -38,6 +38,7 @@ module link_unit_tb;
   logic [1:0]      delay_load_n, delay_move, delay_direction, delay_cflag;
   logic            prbs_request, mode_done = 1'b0;
   logic [15:0]     train_dwell = 16'd384;
+  logic [7:0]      loss_errors = 8'd8;
   logic            chip_up;
   logic [1:0]      lane_aligned, lane_training;
   logic [1:0][6:0] lane_tap, window_first, window_last;
@@ -64,7 +65,7 @@ module link_unit_tb;
     .prbs_request       (prbs_request),
     .mode_done          (mode_done),
     .train_dwell        (train_dwell),
-    .loss_errors        (8'd8),
+    .loss_errors        (loss_errors),
     .loss_silence       (16'd240),
     .chip_up            (chip_up),
     .lane_aligned       (lane_aligned),
@@ -149,6 +150,7 @@ module link_unit_tb;
   localparam int INJECT_BAD_SEVEN  = 4;
 
   bit         powered   = 1'b1;
+  bit         silent    = 1'b0;
   bit         prbs_mode = 1'b0;
   bit         traffic   = 1'b1;
   bit         line [2][$];
@@ -219,7 +221,7 @@ module link_unit_tb;
     bit         armed;
     logic       rd_before;
     if (!powered) begin
-      for (int i = 0; i < 10; i++) line[lane].push_back(1'($urandom));
+      for (int i = 0; i < 10; i++) line[lane].push_back(silent ? 1'b0 : 1'($urandom));
       return;
     end
     if (prbs_mode) begin
@@ -379,6 +381,14 @@ module link_unit_tb;
   longint mode_frame_end_ps = -1;
   bit     frame_missed = 1'b0;
   logic   request_before = 1'b0;
+
+  int attempts = 0;
+  int training_cycles = 0;
+
+  always @(posedge clk_word) begin
+    attempts        += int'(train_attempt);
+    training_cycles += int'(|lane_training);
+  end
 
   always @(posedge clk_word) begin
     if (prbs_request && !request_before) requests_raised++;
@@ -632,7 +642,7 @@ module link_unit_tb;
   initial begin
     longint took, returned_ps, reset_ps;
     int     first [2], last [2], before_errors, before_lost, before_refused, before_discarded;
-    int     firm, counted, lost_words;
+    int     firm, counted, lost_words, before_attempts, before_training;
 
     if ($value$plusargs("wrong_word=%d", wrong_word)) $display("word %0d of lane 0 recorded wrongly", wrong_word);
     if ($value$plusargs("dwell=%d", train_dwell)) $display("TRAIN_DWELL %0d", train_dwell);
@@ -753,6 +763,28 @@ module link_unit_tb;
     for (int l = 0; l < 2; l++)
       if (delivered_count[l] == 0 || next_index[l] < sent_count[l] - 60)
         fail($sformatf("lane %0d delivers no words after the power cycle", l));
+
+    // ---------------------------------------------------------------- silent power-off
+    // Spec rule: a chip that has just lost its link starts no attempt until
+    // a lane shows new activity. The first code error declares a lane lost.
+    loss_errors = 8'd1;
+    run_ns(5_000);
+    silent = 1'b1;
+    power_off();
+    while (chip_up) @(posedge clk_word);
+    before_attempts = attempts;
+    before_training = training_cycles;
+    run_ns(20_000);
+    $display("silent power-off: %0d attempts and %0d training cycles in the 20 us after the loss",
+             attempts - before_attempts, training_cycles - before_training);
+    if (attempts != before_attempts || training_cycles != before_training || prbs_request)
+      fail("a training attempt started on silent lanes after the loss");
+    silent = 1'b0;
+    power_on();
+    wait_up(64'd1_500_000_000, "after a silent power-off", took);
+    if (took > 64'd1_000_000_000)
+      fail($sformatf("chip back in data mode %0d ns after its return, the limit is 1 ms", took / 1000));
+    loss_errors = 8'd8;
 
     $display("delivered %0d %0d, link_error %0d %0d, link_lost %0d %0d, refused %0d %0d, reset %0d",
              delivered_count[0], delivered_count[1], errors_counted[0], errors_counted[1],
