@@ -254,8 +254,9 @@ reaches the input at the same phase of the word clock. The first pulse of a
 calibration is taken at tap 0, and the first bit that sees its edge is the
 reference bit j. Each of the next seven pulses tries one tap of a successive
 approximation, most significant bit first. At every pulse the delay is
-loaded to tap 0 and then stepped up to the next trial tap, one step per two
-cycles, so a trial is set within 256 cycles. A trial bit is kept when the
+loaded to tap 0. It stays there until 272 cycles before the next pulse is
+due and is then stepped up to the next trial tap, one step per two cycles,
+so a trial is set within 256 cycles. A trial bit is kept when the
 edge is still seen in the reference bit. The result r is the last tap at
 which it is, so the edge lies between r and r + 1 taps before the sampling
 instant of the reference bit.
@@ -270,11 +271,25 @@ is held for one cycle.
 
 The eighth pulse is the last trial and is also the measured one. ``measure``
 rises with its edge and falls 1152 cycles (9.6 us) later or at the next
-edge. A sequence starts again at tap 0 when no edge has come for 3072 cycles
-(25.6 us), which separates two calibrations, or when the line is still high
-six cycles after its edge, which marks a shutter opening. The delay returns
-to tap 0 after the eighth pulse and in both of these cases. A word-clock
-reset clears the search, so the first calibration after it searches again.
+edge.
+
+The pulses of one calibration follow each other at exactly 2400 cycles, so
+a pulse continues the search only when the count reads 2397 to 2402 at its
+edge. An earlier pulse starts a new search, and the search is abandoned when
+the count passes 2402 without an edge. The pulses of a calibration cut short,
+for example by a word-clock reset, therefore never share a search with the
+calibration that follows. A search also starts again when the line is still
+high six cycles after its edge, which marks a shutter opening. The delay
+returns to tap 0 after the eighth pulse and in both of these cases. A
+word-clock reset clears the search, so the first pulse after it starts a new
+one.
+
+A first pulse is taken at tap 0 only if the delay was at tap 0 in the four
+cycles before its edge. Otherwise, which needs a calibration to begin within
+272 cycles before a trial pulse of a cut one is due or within four cycles
+after the search gives up, the search runs to its eighth pulse without
+raising ``measure``, and every chip of the side keeps its previous
+MEASURED_DELAY.
 
 8.2 Round trip
 --------------

@@ -1134,10 +1134,17 @@ phase by whole bits only, so the first shutter edge or calibration pulse
 after the reset restores it at bit resolution. A word-clock reset also
 clears the search, so a calibration must follow it. Answers are taken for
 1152 word-clock cycles (9.6 us) after the eighth pulse. A chip that does not
-answer within that time keeps its previous MEASURED_DELAY and valid bit. A
-calibration cut short, for example by a word-clock reset, is abandoned when
-no pulse follows within 3072 word-clock cycles (25.6 us), and the next pulse
-starts a new search.
+answer within that time keeps its previous MEASURED_DELAY and valid bit.
+
+A calibration's search starts at its own first pulse. A pulse continues a
+search only when it comes 2400 word-clock cycles after the previous one,
+within two cycles of slip, and any other pulse starts a new search. A
+calibration cut short, for example by a word-clock reset, thus never shares
+a search with the next one, and its remaining pulses give no measurement.
+The first pulse must be taken at tap 0. When the next calibration begins so
+soon after a cut one that the delay may already have left tap 0 for a
+trial (up to 2.3 us before a trial pulse is due), that calibration gives no
+measurement either, and MEASURED_DELAY keeps its previous value.
 
 13.2 Error budget
 -----------------

@@ -212,7 +212,7 @@ test-link-round-trip:
 	$(RTT_DIR)/round_trip > $(RTT_DIR)/verilator.log 2>&1 || true
 	vvp -n $(RTT_DIR)/round_trip.vvp +calibrations=60 +sweep_step=125 > $(RTT_DIR)/icarus.log 2>&1 || true
 	$(RTT_DIR)/round_trip $$(grep -v '^#' tests/cases/round_trip_tap_weight_wrong.args) > $(RTT_DIR)/weight.log 2>&1 || true
-	@grep -h '^round trip\|^error\|PASS\|FAIL' $(RTT_DIR)/verilator.log $(RTT_DIR)/icarus.log
+	@grep -h '^round trip\|^calibration after\|^error\|PASS\|FAIL' $(RTT_DIR)/verilator.log $(RTT_DIR)/icarus.log
 	@grep -q '^PASS round-trip' $(RTT_DIR)/verilator.log || { echo "FAIL test-link-round-trip: Verilator"; exit 1; }
 	@grep -q '^PASS round-trip' $(RTT_DIR)/icarus.log || { echo "FAIL test-link-round-trip: Icarus"; exit 1; }
 	@grep -q '^FAIL round-trip' $(RTT_DIR)/weight.log || \

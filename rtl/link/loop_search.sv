@@ -1,7 +1,9 @@
 // ============================================================================
 // loop_search.sv  --  shutter loopback edge timed to one tap
 // ============================================================================
-module loop_search (
+module loop_search #(
+  parameter int PULSE_SPACING = 2400
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -59,6 +61,18 @@ module loop_search (
   // bit first, and keeps the bit when the edge stays in the reference bit.
   // edge_tap ends as the last tap that keeps it there. The eighth pulse is
   // the one that is measured.
+  //
+  // Only the pulses of one calibration follow each other at exactly
+  // PULSE_SPACING cycles. A pulse that comes earlier than that starts a new
+  // search, and so does any pulse after the count has passed it, so a
+  // search never runs over the pulses of two calibrations.
+  //
+  // The delay stays at tap 0 until STEP_LEAD cycles before the next pulse
+  // is due, so that an early first pulse is still taken at tap 0. A first
+  // pulse that the input may have sampled at another tap spoils its search,
+  // which then runs to its end without a measurement.
+  localparam int STEP_LEAD = 272;
+
   logic [1:0] reference_bit;
   logic [6:0] trial_bit;
   logic [6:0] tap;
@@ -71,17 +85,26 @@ module loop_search (
   logic       late;
   logic       level;
   logic       abandon;
+  logic       early;
+  logic       trial_due;
+  logic       spoiled;
+  logic [3:0] zero_history;
 
   // A slip of 3 is the edge seen one bit early, which only noise on an
   // edge at a bit boundary can do, so it counts as not crossed.
   assign slip     = rising_bit - reference_bit;
-  assign starting = trial_bit == '0;
+  assign early    = since_edge < 12'(PULSE_SPACING - 3);
+  assign starting = trial_bit == '0 || early;
   assign crossed  = slip == 2'd1 || slip == 2'd2;
-  assign target   = starting ? 7'd0 : edge_tap | trial_bit;
+  assign target   = trial_bit == '0 ? 7'd0 : edge_tap | trial_bit;
 
-  // 9.6 us for an answer, 25.6 us to the next pulse of the same calibration
+  // 9.6 us for an answer, two cycles of slip either side of the spacing
   assign late    = since_edge[10] && since_edge[7];
-  assign abandon = since_edge[11] && since_edge[10];
+  assign abandon = since_edge == 12'(PULSE_SPACING + 2);
+
+  // tap 0 over the input registers in front of the edge detection
+  always_ff @(posedge clk)
+    zero_history <= rst ? '0 : {zero_history[2:0], tap == '0};
 
   // a line still high six cycles on is a shutter opening, not a pulse
   assign level   = since_edge[2] && since_edge[1] && loop_second[3];
@@ -94,6 +117,8 @@ module loop_search (
       trial_bit    <= '0;
       edge_tap     <= '0;
       measure      <= 1'b0;
+      trial_due    <= 1'b0;
+      spoiled      <= 1'b0;
       tap          <= '0;
       loading      <= 1'b1;
       delay_load_n <= 1'b0;
@@ -107,10 +132,12 @@ module loop_search (
       hold          <= !starting && slip == 2'd3 && rising_bit > reference_bit;
       edge_bit      <= starting ? rising_bit : reference_bit;
       trial_bit     <= starting ? 7'h40 : trial_bit >> 1;
-      measure       <= !starting && trial_bit[0];
+      measure       <= !starting && trial_bit[0] && !spoiled;
+      trial_due     <= 1'b0;
       if (starting) begin
         reference_bit <= rising_bit;
         edge_tap      <= '0;
+        spoiled       <= !(&zero_history);
       end else if (!crossed) begin
         edge_tap      <= edge_tap | trial_bit;
       end
@@ -124,12 +151,15 @@ module loop_search (
       since_edge <= next_count(since_edge, !hold);
       hold       <= 1'b0;
 
-      if (late)
+      if (late || level)
         measure <= 1'b0;
+
+      if (since_edge == 12'(PULSE_SPACING - STEP_LEAD))
+        trial_due <= 1'b1;
 
       if (abandon || level) begin
         trial_bit    <= '0;
-        measure      <= 1'b0;
+        trial_due    <= 1'b0;
         tap          <= '0;
         loading      <= 1'b1;
         delay_load_n <= 1'b0;
@@ -143,7 +173,7 @@ module loop_search (
         // delay_load_n itself acts asynchronously in the DELAYF.
         if (delay_move) begin
           delay_move <= 1'b0;
-        end else if (!loading && tap != target) begin
+        end else if (!loading && trial_due && tap != target) begin
           delay_move <= 1'b1;
           tap        <= next_tap(tap);
         end

@@ -43,7 +43,7 @@ module round_trip_tb;
   logic [16*CHIPS-1:0]        delay_fine;
   logic [12*CHIPS-1:0]        delay_wait;
 
-  loop_search search (
+  loop_search #(.PULSE_SPACING(SPACING)) search (
     .clk          (clk),
     .rst          (rst),
     .loop_bits    (loop_bits),
@@ -144,6 +144,39 @@ module round_trip_tb;
       fail($sformatf("edge slot %0d seen as bit %0d, %0d cycles ago", reference_slot, edge_bit, since_edge));
   endtask
 
+  // Spec rule: a calibration's search starts at its own first pulse. The
+  // word clock is reset after pulse cut_after of a calibration at another
+  // phase, and the next calibration begins gap cycles after its last pulse.
+  // A first pulse that comes while the delay may be off tap 0 must give no
+  // measurement at all.
+  task automatic cut_calibration(input int cut_offset_ps, input int cut_after, input int gap, input int offset_ps,
+                                 input bit spoiled);
+    longint first;
+    @(negedge clk);
+    first = cycle + 2;
+    for (int p = 0; p < 8; p++) begin
+      pulse_ps = (first + p * SPACING) * WORD_PS + cut_offset_ps;
+      while (cycle < first + p * SPACING + 10) @(negedge clk);
+      if (p == cut_after) begin
+        rst <= 1'b1;
+        repeat (16) @(negedge clk);
+        rst <= 1'b0;
+      end
+    end
+    while (cycle < first + 7 * SPACING + gap - 2) @(negedge clk);
+    if (!spoiled) begin
+      calibration(offset_ps);
+      return;
+    end
+    first = cycle + 2;
+    for (int p = 0; p < 8; p++) begin
+      pulse_ps = (first + p * SPACING) * WORD_PS + offset_ps;
+      while (cycle < first + p * SPACING + 10) @(negedge clk);
+      if (measure) fail($sformatf("a first pulse %0d cycles after a trial pulse was taken off tap 0", gap));
+    end
+    repeat (1200) @(posedge clk);
+  endtask
+
   // ==========================================================================
   // Reference of the round trip
   // ==========================================================================
@@ -236,6 +269,8 @@ module round_trip_tb;
   localparam int N_MAX = 4 * 1100;
 
   initial begin
+    int wrong;
+    int checked_before [CHIPS];
     void'($value$plusargs("tap_weight=%d", tap_weight));
     void'($value$plusargs("calibrations=%d", calibrations));
     void'($value$plusargs("sweep_step=%d", sweep_step));
@@ -356,6 +391,25 @@ module round_trip_tb;
     calibration(5555);
     measured(1, 1, 3000, 40, 300, 1'b1);
     drain();
+
+    // calibrations that follow one cut by a word-clock reset
+    repeat (3200) @(posedge clk);
+    wrong = 0;
+    for (int k = 0; k < 12; k++) begin
+      int gap, failures_before;
+      failures_before = failures;
+      gap = k % 3 == 0 ? 60 + 5 * k : k % 3 == 1 ? SPACING + 10 + k : 2 * SPACING + k;
+      cut_calibration($urandom_range(0, WORD_PS - 1), 1 + k % 6, gap, $urandom_range(0, WORD_PS - 1), 1'b0);
+      measured(k % CHIPS, k % 2, 2000 + 8 * k, 64, 100 + k, 1'b1);
+      drain();
+      if (failures != failures_before) wrong++;
+    end
+    $display("calibration after one cut by a reset: %0d of 12 searched or measured wrongly", wrong);
+    foreach (results[c]) checked_before[c] = results[c];
+    cut_calibration(1000, 2, SPACING - 100, 300, 1'b1);
+    cut_calibration(1000, 4, SPACING + 4, 300, 1'b1);
+    foreach (results[c])
+      if (results[c] != checked_before[c]) fail("a result from a calibration whose first pulse was off tap 0");
 
     $display("round trip: %0d searches, %0d results checked", searches, checked);
     if (failures == 0) $display("PASS round-trip");

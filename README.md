@@ -147,8 +147,9 @@ known failures; a listed target that starts to pass fails the run until it is ta
 - The time alignment closes its one-fine-bin budget with 6.5 ps to spare, on an assumed tap step of
   25 ps +/- 10 % and assumed board mismatches. A lane whose training window was cut short sits off
   the centre of its eye, which can add about 240 ps. The search needs the calibration pulses
-  exactly 2400 word-clock cycles apart, nothing recalibrates after a word-clock reset until the host
-  starts a calibration, and a negative round trip becomes 0.
+  exactly 2400 word-clock cycles apart, and it takes a first pulse that comes 2397 to 2402 cycles
+  after a pulse of a cut calibration as that calibration's next trial. Nothing recalibrates after a
+  word-clock reset until the host starts a calibration, and a negative round trip becomes 0.
 - A close command that reaches clk_ref after a clk_ref reset has closed the frame closes it again
   with a later time. A close handed to the clk_ref to clk_core crossing in the few cycles before a
   clk_core reset is dropped by the crossing's joint reset.
