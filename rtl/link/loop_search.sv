@@ -55,6 +55,12 @@ module loop_search #(
     end
   endfunction
 
+  // The count runs up from below every limit, so it first holds all set
+  // bits of a limit at the limit itself.
+  function automatic logic reached(input logic [11:0] count, input logic [11:0] limit);
+    return (count & limit) == limit;
+  endfunction
+
   // ---------------------------------------------------------------- search
   // The first pulse of a calibration is taken at tap 0 and gives the
   // reference bit. Each of the next seven tries one tap, most significant
@@ -87,20 +93,21 @@ module loop_search #(
   logic       abandon;
   logic       early;
   logic       trial_due;
+  logic       window_open;
   logic       spoiled;
   logic [3:0] zero_history;
 
   // A slip of 3 is the edge seen one bit early, which only noise on an
   // edge at a bit boundary can do, so it counts as not crossed.
   assign slip     = rising_bit - reference_bit;
-  assign early    = since_edge < 12'(PULSE_SPACING - 3);
+  assign early    = !window_open && !reached(since_edge, 12'(PULSE_SPACING - 3));
   assign starting = trial_bit == '0 || early;
   assign crossed  = slip == 2'd1 || slip == 2'd2;
   assign target   = trial_bit == '0 ? 7'd0 : edge_tap | trial_bit;
 
   // 9.6 us for an answer, two cycles of slip either side of the spacing
   assign late    = since_edge[10] && since_edge[7];
-  assign abandon = since_edge == 12'(PULSE_SPACING + 2);
+  assign abandon = reached(since_edge, 12'(PULSE_SPACING + 2));
 
   // tap 0 over the input registers in front of the edge detection
   always_ff @(posedge clk)
@@ -118,6 +125,7 @@ module loop_search #(
       edge_tap     <= '0;
       measure      <= 1'b0;
       trial_due    <= 1'b0;
+      window_open  <= 1'b0;
       spoiled      <= 1'b0;
       tap          <= '0;
       loading      <= 1'b1;
@@ -134,6 +142,7 @@ module loop_search #(
       trial_bit     <= starting ? 7'h40 : trial_bit >> 1;
       measure       <= !starting && trial_bit[0] && !spoiled;
       trial_due     <= 1'b0;
+      window_open   <= 1'b0;
       if (starting) begin
         reference_bit <= rising_bit;
         edge_tap      <= '0;
@@ -154,8 +163,10 @@ module loop_search #(
       if (late || level)
         measure <= 1'b0;
 
-      if (since_edge == 12'(PULSE_SPACING - STEP_LEAD))
+      if (reached(since_edge, 12'(PULSE_SPACING - STEP_LEAD)))
         trial_due <= 1'b1;
+      if (reached(since_edge, 12'(PULSE_SPACING - 3)))
+        window_open <= 1'b1;
 
       if (abandon || level) begin
         trial_bit    <= '0;
