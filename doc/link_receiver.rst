@@ -330,22 +330,23 @@ specification's error budget states what the board must match.
 ======================
 
 The figures below are for one chip, synthesized and placed out of context
-(run record link-ooc, seed 1). Seeds 2 to 4 were not run on this netlist.
+at commit 2b9c372 (run record link-ooc, seed 1). Seeds 2 to 4 reach 169.15,
+180.05 and 184.09 MHz on clk_word.
 
 =====================  ================  ======================
 Item                   Result            Budget
 =====================  ================  ======================
-TRELLIS_COMB           910               600 LUTs
-LUT4, CCU2C            782, 19
+TRELLIS_COMB           908               600 LUTs
+LUT4, CCU2C            780, 19
 TRELLIS_FF             1108
 DPR16X4, EBR           12, 1             1 EBR
-clk_word               180.44 MHz        160 MHz asked
-clk_core               188.86 MHz        107 MHz asked
+clk_word               169.06 MHz        160 MHz asked
+clk_core               186.74 MHz        107 MHz asked
 =====================  ================  ======================
 
-The receiver meets the timing asked but is still 310 cells over its LUT
+The receiver meets the timing asked but is still 308 cells over its LUT
 budget. The critical clk_word path is the clock-to-output of the decode
-table EBR into its first output register, of which 4.26 ns is the EBR.
+table EBR into its first output register, of which 4.10 ns is the EBR.
 
 TRELLIS_COMB counts every LUT4, two cells per CCU2C and six per DPR16X4.
 nextpnr also adds two feed CCU2C to every carry chain, four cells a chain.
@@ -355,19 +356,20 @@ difference remain carry chains.
 
 The blocks packed on their own give the cells below. The last two are
 counted once per side (``make link-side-pack``) and were placed and routed
-out of context once, at 215.24 MHz and 195.69 MHz against 160 MHz asked.
+out of context once, at 212.09 MHz (commit 2b9c372) and 195.69 MHz against
+160 MHz asked.
 
 =====================  ============  ==========
 Block                  TRELLIS_COMB  TRELLIS_FF
 =====================  ============  ==========
-lane_receiver, each    262           387
+lane_receiver, each    266           387
 link_training          206           145
 cdc_fifo, 47 bits      139           104
-loop_search, per side  79            55
+loop_search, per side  95            62
 round_trip, per side   246           294
 =====================  ============  ==========
 
-Eight receivers and both sides take 7,930 TRELLIS_COMB against 4,800. Of
+Eight receivers and both sides take 7,946 TRELLIS_COMB against 4,800. Of
 the round trip's cells, about 43 per chip hold and select that chip's
 answer, and the rest is the shared arithmetic. The remainder of the
 receiver's netlist, about 33 cells, is the lane select in front of the

@@ -129,6 +129,47 @@ Icarus run of the whole device (`make test-device-xcheck`) passes.
 `test-top-peak` fails on the same record with and without the change. No
 board tap step or eye width was measured.
 
+## Decode, reframe, search and training-start mends
+
+Four defects of the receiver were mended at commit 2b9c372. The decode
+table now flags a D.x.7 character whose 4b sub-block does not fit its 6b
+sub-block. A comma on the boundary of a candidate equal to the present
+framing confirms the held words instead of reframing. Both lanes clear
+their activity history when either lane is lost. The loopback search
+starts at a calibration's own first pulse, holds the delay at tap 0 until
+272 cycles before a trial pulse is due, and voids a search whose first
+pulse may have been sampled off tap 0. `make link-ooc` and
+`make link-side-pack` were run on that commit and on main (8f84aad), the
+other seeds by hand on the same netlists.
+
+| Item | 8f84aad | 2b9c372 |
+|---|---|---|
+| link_receiver, TRELLIS_COMB | 910 | 908 |
+| link_receiver, LUT4 and CCU2C (yosys) | 782, 19 | 780, 19 |
+| link_receiver, TRELLIS_FF | 1108 | 1108 |
+| lane_receiver packed alone, TRELLIS_COMB | 262 | 266 |
+| loop_search packed alone, TRELLIS_COMB and FF | 79, 55 | 95, 62 |
+| clk_word, seed 1 (MHz) | 180.44 | 169.06 |
+| clk_word, seeds 2 to 4 (MHz) | not run | 169.15, 180.05, 184.09 |
+| clk_core, seeds 1 to 4 (MHz) | 188.86 (seed 1) | 186.74, 172.50, 186.22, 185.19 |
+
+The critical clk_word path is still the decode table's EBR output into its
+first register. On seed 1 the register was placed 17 rows from the EBR:
+
+```
+Info:   clk-to-q  4.10  4.10 Source decode_table.table_rom.0.0.DOA14
+Info:    routing  1.82  5.91 Net decode_table.read_a[14] (44,22) -> (43,5)
+Info: Max frequency for clock 'clk_word': 169.06 MHz (PASS at 160.00 MHz)
+Info: 	        TRELLIS_COMB:     908/  83640     1%
+```
+
+The table change only alters EBR contents. The search first used a
+magnitude compare and two equality compares for its limits and packed at
+105 cells, and then found each limit as the first count that holds all of
+its set bits (95 cells). Placed and routed alone on seed 1 with its clock
+asked at 160 MHz, it reaches 212.09 MHz (215.24 MHz before). Not checked: seeds 2 to 4 of main, hold beyond
+nextpnr's own routed check, and the whole device with these changes.
+
 ## Restructuring for size
 
 Run 29 was the starting point. About 300 of its flip-flops held copies of
