@@ -408,12 +408,23 @@ trip                and Icarus: the search result and reference bit for edges
                     by a gap or a shutter opening, field extremes, negative
                     and zero results, a replaced and a dropped answer, four
                     chips in one cycle, 600 calibrations with four random
-                    answers each (60 in Icarus) and a reset during the
-                    division. A reference that weighs the tap as 48 units
-                    instead of 49 must fail.
+                    answers each (60 in Icarus), a reset during the
+                    division, twelve calibrations that follow one cut by a
+                    reset, and two whose first pulse comes while the delay
+                    may be off tap 0, which must give no result. A reference
+                    that weighs the tap as 48 units instead of 49 must fail.
 test-link-crossing  ``cdc_fifo`` and ``handshake_xfer`` under 300 random resets
                     of either side or both, in Verilator and Icarus: order
                     kept, no ready or valid in reset, every FIFO word read or
                     reported. A run that ignores the reports must fail.
+test-link-unit      one receiver against a chip model at link peak, at
+                    TRAIN_DWELL 384 and 400: joint training to the window
+                    centres, D28.5 read as K28.5, late disparity errors, D20.A7
+                    sent with the primary sub-block, 16 bursts per lane with
+                    K28.5 in the sixth character of a word, clk_core and
+                    clk_word resets, a return just after a missed MODE frame,
+                    and a silent power-off at LOSS_ERRORS 1 that must start no
+                    attempt in the 20 us after the loss. A word recorded
+                    wrongly must fail.
 link-ooc            out-of-context place and route, outside CI
 ==================  ============================================================
