@@ -284,12 +284,12 @@ returns to tap 0 after the eighth pulse and in both of these cases. A
 word-clock reset clears the search, so the first pulse after it starts a new
 one.
 
-A first pulse is taken at tap 0 only if the delay was at tap 0 in the four
-cycles before its edge. Otherwise, which needs a calibration to begin within
-272 cycles before a trial pulse of a cut one is due or within four cycles
-after the search gives up, the search runs to its eighth pulse without
-raising ``measure``, and every chip of the side keeps its previous
-MEASURED_DELAY.
+A search whose first pulse finds the delay off tap 0 in any of the four
+cycles before its edge runs to its eighth pulse without raising
+``measure``, and every chip of the side keeps its previous MEASURED_DELAY.
+This happens only when a calibration begins within 272 cycles before a
+trial pulse of a cut one is due, or within four cycles after that search
+gives up.
 
 8.2 Round trip
 --------------
