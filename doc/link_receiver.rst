@@ -71,8 +71,9 @@ counts. ``answer_wait`` is valid only in the cycle in which
 
 Training is joint for the two lanes of a chip. An attempt starts when either
 lane shows activity, which means a transition in each of the last two
-64-cycle windows. The activity history is cleared when a lane is lost, so a
-chip that has just died starts no attempt at once. The controller raises
+64-cycle windows. The activity history of both lanes is cleared when either
+lane is lost, so a chip that has just died starts no attempt until its lines
+show new activity. The controller raises
 ``prbs_request``, waits for ``mode_done`` and then waits a further 10 us
 (1200 cycles) for the chip to switch to PRBS-7. A ``mode_done`` toggle that
 arrives during this wait or during the scan restarts the wait and the scan,
@@ -154,12 +155,21 @@ wherever the ring has its bit among the four newest positions. Once framed,
 a comma is accepted only where a word may start. A comma anywhere else, or
 inside a word, seeds a candidate framing one cycle later, and the lane moves
 to it only when a second comma lands on the candidate framing at a word
-start. The first framing after training uses the same rule. Adopting a
-candidate sets the running disparity from the adopting comma. Words are six
+start. The first framing after training uses the same rule. A comma in the
+last character of a word gives a candidate equal to the present framing.
+The next comma on a word boundary then drops that candidate and confirms
+the held words like any boundary comma. Adopting a candidate that differs
+from the present framing is a reframe, and it sets the running disparity
+from the adopting comma. Words are six
 data characters counted from the boundary, most significant byte first.
 
 A character with a code error, a disparity error or a comma inside a word
-makes its word errored. An errored word and the following word are discarded
+makes its word errored. A code error is a character that is not in the
+8b/10b code at either running disparity. This includes a D.x.7 character
+whose 4b sub-block is the primary form where the code uses the alternate
+form, or the reverse, although both sub-blocks are valid on their own. The
+chip sends no control character other than K28.5, so the table flags every
+other one as a code error. An errored word and the following word are discarded
 and counted as link error. A word with a type other than hit, time marker or
 calibration answer is discarded and counted as link error alone.
 
@@ -192,7 +202,7 @@ word. Both limits are compared for equality, so a setting lowered below a
 running count takes effect only after the count wraps. Loss of either lane ends the up state of the chip. Words still held
 unconfirmed are then discarded and counted as link lost. Words already
 confirmed, and words in the crossing, go on to the sorter. The controller
-then waits for activity and starts a new attempt.
+then waits for new activity on either lane and starts a new attempt.
 
 7 Crossing
 ==========
@@ -247,8 +257,9 @@ reaches the input at the same phase of the word clock. The first pulse of a
 calibration is taken at tap 0, and the first bit that sees its edge is the
 reference bit j. Each of the next seven pulses tries one tap of a successive
 approximation, most significant bit first. At every pulse the delay is
-loaded to tap 0 and then stepped up to the next trial tap, one step per two
-cycles, so a trial is set within 256 cycles. A trial bit is kept when the
+loaded to tap 0. It stays there until 272 cycles before the next pulse is
+due and is then stepped up to the next trial tap, one step per two cycles,
+so a trial is set within 256 cycles. A trial bit is kept when the
 edge is still seen in the reference bit. The result r is the last tap at
 which it is, so the edge lies between r and r + 1 taps before the sampling
 instant of the reference bit.
@@ -263,11 +274,25 @@ is held for one cycle.
 
 The eighth pulse is the last trial and is also the measured one. ``measure``
 rises with its edge and falls 1152 cycles (9.6 us) later or at the next
-edge. A sequence starts again at tap 0 when no edge has come for 3072 cycles
-(25.6 us), which separates two calibrations, or when the line is still high
-six cycles after its edge, which marks a shutter opening. The delay returns
-to tap 0 after the eighth pulse and in both of these cases. A word-clock
-reset clears the search, so the first calibration after it searches again.
+edge.
+
+The pulses of one calibration follow each other at exactly 2400 cycles, so
+a pulse continues the search only when the count reads 2397 to 2402 at its
+edge. An earlier pulse starts a new search, and the search is abandoned when
+the count passes 2402 without an edge. The pulses of a calibration cut short,
+for example by a word-clock reset, therefore never share a search with the
+calibration that follows. A search also starts again when the line is still
+high six cycles after its edge, which marks a shutter opening. The delay
+returns to tap 0 after the eighth pulse and in both of these cases. A
+word-clock reset clears the search, so the first pulse after it starts a new
+one.
+
+A search whose first pulse finds the delay off tap 0 in any of the four
+cycles before its edge runs to its eighth pulse without raising
+``measure``, and every chip of the side keeps its previous MEASURED_DELAY.
+This happens only when a calibration begins within 272 cycles before a
+trial pulse of a cut one is due, or within four cycles after that search
+gives up.
 
 8.2 Round trip
 --------------
@@ -308,22 +333,23 @@ specification's error budget states what the board must match.
 ======================
 
 The figures below are for one chip, synthesized and placed out of context
-(run record link-ooc, seed 1). Seeds 2 to 4 were not run on this netlist.
+at commit 2b9c372 (run record link-ooc, seed 1). Seeds 2 to 4 reach 169.15,
+180.05 and 184.09 MHz on clk_word.
 
 =====================  ================  ======================
 Item                   Result            Budget
 =====================  ================  ======================
-TRELLIS_COMB           910               600 LUTs
-LUT4, CCU2C            782, 19
+TRELLIS_COMB           908               600 LUTs
+LUT4, CCU2C            780, 19
 TRELLIS_FF             1108
 DPR16X4, EBR           12, 1             1 EBR
-clk_word               180.44 MHz        160 MHz asked
-clk_core               188.86 MHz        107 MHz asked
+clk_word               169.06 MHz        160 MHz asked
+clk_core               186.74 MHz        107 MHz asked
 =====================  ================  ======================
 
-The receiver meets the timing asked but is still 310 cells over its LUT
+The receiver meets the timing asked but is still 308 cells over its LUT
 budget. The critical clk_word path is the clock-to-output of the decode
-table EBR into its first output register, of which 4.26 ns is the EBR.
+table EBR into its first output register, of which 4.10 ns is the EBR.
 
 TRELLIS_COMB counts every LUT4, two cells per CCU2C and six per DPR16X4.
 nextpnr also adds two feed CCU2C to every carry chain, four cells a chain.
@@ -333,19 +359,20 @@ difference remain carry chains.
 
 The blocks packed on their own give the cells below. The last two are
 counted once per side (``make link-side-pack``) and were placed and routed
-out of context once, at 215.24 MHz and 195.69 MHz against 160 MHz asked.
+out of context once, at 212.09 MHz (commit 2b9c372) and 195.69 MHz against
+160 MHz asked.
 
 =====================  ============  ==========
 Block                  TRELLIS_COMB  TRELLIS_FF
 =====================  ============  ==========
-lane_receiver, each    262           387
+lane_receiver, each    266           387
 link_training          206           145
 cdc_fifo, 47 bits      139           104
-loop_search, per side  79            55
+loop_search, per side  95            62
 round_trip, per side   246           294
 =====================  ============  ==========
 
-Eight receivers and both sides take 7,930 TRELLIS_COMB against 4,800. Of
+Eight receivers and both sides take 7,946 TRELLIS_COMB against 4,800. Of
 the round trip's cells, about 43 per chip hold and select that chip's
 answer, and the rest is the shared arithmetic. The remainder of the
 receiver's netlist, about 33 cells, is the lane select in front of the
@@ -372,6 +399,9 @@ test-link-smoke     serial PRBS-7 and 8b/10b source, training at the default
 test-link-rom       the decode table computed by yosys against the RTL for all
                     1024 symbols. A table that flags codes in a default arm
                     must fail.
+test-link-code      the decode table against a table built from the 8b/10b
+                    code, for all 1024 symbols at both running disparities.
+                    A reference that allows D.x.P7 for every x must fail.
 test-link-xcheck    no unknown control output after reset in Icarus. A forced
                     unknown must fail.
 test-link-round-    ``loop_search`` and ``round_trip`` of one side in Verilator
@@ -381,12 +411,23 @@ trip                and Icarus: the search result and reference bit for edges
                     by a gap or a shutter opening, field extremes, negative
                     and zero results, a replaced and a dropped answer, four
                     chips in one cycle, 600 calibrations with four random
-                    answers each (60 in Icarus) and a reset during the
-                    division. A reference that weighs the tap as 48 units
-                    instead of 49 must fail.
+                    answers each (60 in Icarus), a reset during the
+                    division, twelve calibrations that follow one cut by a
+                    reset, and two whose first pulse comes while the delay
+                    may be off tap 0, which must give no result. A reference
+                    that weighs the tap as 48 units instead of 49 must fail.
 test-link-crossing  ``cdc_fifo`` and ``handshake_xfer`` under 300 random resets
                     of either side or both, in Verilator and Icarus: order
                     kept, no ready or valid in reset, every FIFO word read or
                     reported. A run that ignores the reports must fail.
+test-link-unit      one receiver against a chip model at link peak, at
+                    TRAIN_DWELL 384 and 400: joint training to the window
+                    centres, D28.5 read as K28.5, late disparity errors, D20.A7
+                    sent with the primary sub-block, 16 bursts per lane with
+                    K28.5 in the sixth character of a word, clk_core and
+                    clk_word resets, a return just after a missed MODE frame,
+                    and a silent power-off at LOSS_ERRORS 1 that must start no
+                    attempt in the 20 us after the loss. A word recorded
+                    wrongly must fail.
 link-ooc            out-of-context place and route, outside CI
 ==================  ============================================================

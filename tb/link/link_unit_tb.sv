@@ -38,6 +38,7 @@ module link_unit_tb;
   logic [1:0]      delay_load_n, delay_move, delay_direction, delay_cflag;
   logic            prbs_request, mode_done = 1'b0;
   logic [15:0]     train_dwell = 16'd384;
+  logic [7:0]      loss_errors = 8'd8;
   logic            chip_up;
   logic [1:0]      lane_aligned, lane_training;
   logic [1:0][6:0] lane_tap, window_first, window_last;
@@ -64,7 +65,7 @@ module link_unit_tb;
     .prbs_request       (prbs_request),
     .mode_done          (mode_done),
     .train_dwell        (train_dwell),
-    .loss_errors        (8'd8),
+    .loss_errors        (loss_errors),
     .loss_silence       (16'd240),
     .chip_up            (chip_up),
     .lane_aligned       (lane_aligned),
@@ -146,8 +147,10 @@ module link_unit_tb;
   localparam int INJECT_FALSE_K    = 1;
   localparam int INJECT_LATE_HIT   = 2;
   localparam int INJECT_LATE_CALIB = 3;
+  localparam int INJECT_BAD_SEVEN  = 4;
 
   bit         powered   = 1'b1;
+  bit         silent    = 1'b0;
   bit         prbs_mode = 1'b0;
   bit         traffic   = 1'b1;
   bit         line [2][$];
@@ -168,6 +171,12 @@ module link_unit_tb;
   int         inject_lane = 0;
   int         inject_stage = 0;
   int         injected_at = -1;
+
+  // A burst sends its words back to back between idle commas, with K28.5
+  // in the sixth character of its second word.
+  int         burst_left [2] = '{0, 0};
+  int         burst_sent [2] = '{0, 0};
+  int         comma_char [2] = '{-1, -1};
 
   function automatic link_word_t next_hit(input int lane);
     link_word_t w;
@@ -196,8 +205,9 @@ module link_unit_tb;
     w = next_hit(lane);
     case (inject_stage)
       1: begin
-        if (inject_kind == INJECT_FALSE_K) w = {48'h91_23_BC_45_67_89};
-        else                               w = {48'h9A_5C_71_0E_42_35};
+        if (inject_kind == INJECT_FALSE_K)        w = {48'h91_23_BC_45_67_89};
+        else if (inject_kind == INJECT_BAD_SEVEN) w = {48'h9A_5C_F4_0E_42_35};
+        else                                      w = {48'h9A_5C_71_0E_42_35};
       end
       2: if (inject_kind == INJECT_LATE_CALIB) w = {48'hC3_4A_0B_C3_4A_03};
       default: ;
@@ -211,7 +221,7 @@ module link_unit_tb;
     bit         armed;
     logic       rd_before;
     if (!powered) begin
-      for (int i = 0; i < 10; i++) line[lane].push_back(1'($urandom));
+      for (int i = 0; i < 10; i++) line[lane].push_back(silent ? 1'b0 : 1'($urandom));
       return;
     end
     if (prbs_mode) begin
@@ -226,12 +236,18 @@ module link_unit_tb;
 
     // word boundary: a comma every 256 words, or commas while idle
     if (char_index[lane] == 6) begin
-      if (!traffic || since_comma[lane] >= COMMA_WORDS) begin
+      if ((!traffic && burst_left[lane] == 0) || since_comma[lane] >= COMMA_WORDS) begin
         since_comma[lane] = 0;
         put(lane, encode(8'hBC, 1'b1, chip_rd[lane]));
         return;
       end
       since_comma[lane]++;
+      comma_char[lane] = -1;
+      if (burst_left[lane] > 0) begin
+        if (burst_sent[lane] == 1) comma_char[lane] = 5;
+        burst_left[lane]--;
+        burst_sent[lane]++;
+      end
       armed = inject_kind != INJECT_NONE && inject_lane == lane && inject_stage > 0;
       current[lane] = armed ? inject_word(lane) : next_hit(lane);
       char_index[lane] = 0;
@@ -241,7 +257,7 @@ module link_unit_tb;
 
     data      = current[lane][47 - 8 * char_index[lane] -: 8];
     rd_before = chip_rd[lane];
-    symbol    = encode(data, 1'b0, chip_rd[lane]);
+    symbol    = encode(data, char_index[lane] == comma_char[lane], chip_rd[lane]);
 
     // D28.5 at negative disparity becomes K28.5 with one bit flipped
     if (inject_stage == 1 && inject_lane == lane && inject_kind == INJECT_FALSE_K && char_index[lane] == 2) begin
@@ -253,8 +269,20 @@ module link_unit_tb;
       end
     end
 
+    // D20.A7 at negative disparity arrives with the primary D.x.7 sub-block,
+    // which is valid on its own and of the same disparity
+    if (inject_stage == 1 && inject_lane == lane && inject_kind == INJECT_BAD_SEVEN && char_index[lane] == 2) begin
+      if (symbol == 10'b0010110111) begin
+        symbol[3:0]  = 4'b1110;
+        inject_stage = 2;
+      end else begin
+        injected_at = -1;
+      end
+    end
+
     // D21.1 at negative disparity arrives as a legal D21.0 of the wrong disparity
-    if (inject_stage == 1 && inject_lane == lane && inject_kind != INJECT_FALSE_K && char_index[lane] == 5) begin
+    if (inject_stage == 1 && inject_lane == lane && (inject_kind == INJECT_LATE_HIT || inject_kind == INJECT_LATE_CALIB) &&
+        char_index[lane] == 5) begin
       if (symbol == 10'b1010101001 && !rd_before) begin
         symbol[1]    = 1'b1;
         inject_stage = 2;
@@ -353,6 +381,14 @@ module link_unit_tb;
   longint mode_frame_end_ps = -1;
   bit     frame_missed = 1'b0;
   logic   request_before = 1'b0;
+
+  int attempts = 0;
+  int training_cycles = 0;
+
+  always @(posedge clk_word) begin
+    attempts        += int'(train_attempt);
+    training_cycles += int'(|lane_training);
+  end
 
   always @(posedge clk_word) begin
     if (prbs_request && !request_before) requests_raised++;
@@ -568,13 +604,45 @@ module link_unit_tb;
     if (!chip_up) fail({what, ": the chip went down"});
   endtask
 
+  // Spec rule: a comma inside a word discards that word and the next, and
+  // the word confirmed by the following idle comma is kept. More than 256
+  // words at link peak separate the bursts, so the errors never add up to
+  // a loss.
+  task automatic comma_bursts(input int lane, input int bursts);
+    int first, errors_before, failed;
+    failed  = 0;
+    for (int b = 0; b < bursts; b++) begin
+      traffic = 1'b1;
+      run_ns(40_000);
+      traffic = 1'b0;
+      run_ns(2_000 + $urandom_range(400));
+      errors_before    = errors_counted[lane];
+      first            = sent_count[lane];
+      burst_sent[lane] = 0;
+      burst_left[lane] = 5;
+      while (burst_left[lane] > 0 || char_index[lane] != 6) @(posedge clk_word);
+      run_ns(3_000);
+      if (!delivered[lane][first] || !delivered[lane][first + 3] || !delivered[lane][first + 4] ||
+          delivered[lane][first + 1] || delivered[lane][first + 2] || errors_counted[lane] - errors_before != 2) begin
+        string gone = "";
+        for (int k = 0; k < 5; k++)
+          if (!delivered[lane][first + k]) gone = {gone, $sformatf(" %0d", k)};
+        failed++;
+        fail($sformatf("comma in the last character of burst word 1 on lane %0d: burst words%s missing, link_error %0d",
+                       lane, gone, errors_counted[lane] - errors_before));
+      end
+    end
+    $display("comma in the last character of a word: %0d of %0d bursts on lane %0d wrong", failed, bursts, lane);
+    traffic = 1'b1;
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
     longint took, returned_ps, reset_ps;
     int     first [2], last [2], before_errors, before_lost, before_refused, before_discarded;
-    int     firm, counted, lost_words;
+    int     firm, counted, lost_words, before_attempts, before_training;
 
     if ($value$plusargs("wrong_word=%d", wrong_word)) $display("word %0d of lane 0 recorded wrongly", wrong_word);
     if ($value$plusargs("dwell=%d", train_dwell)) $display("TRAIN_DWELL %0d", train_dwell);
@@ -612,6 +680,9 @@ module link_unit_tb;
     inject(INJECT_FALSE_K, 1, 2, "D28.5 read as K28.5");
     inject(INJECT_LATE_HIT, 0, 3, "late disparity error, hit next");
     inject(INJECT_LATE_CALIB, 1, 3, "late disparity error, neutral answer next");
+    inject(INJECT_BAD_SEVEN, 0, 2, "D20.P7 at negative disparity");
+    comma_bursts(0, 16);
+    comma_bursts(1, 16);
     if (stray != 0) fail($sformatf("%0d words delivered out of order or corrupted", stray));
 
     // ---------------------------------------------------------------- clk_core reset
@@ -692,6 +763,28 @@ module link_unit_tb;
     for (int l = 0; l < 2; l++)
       if (delivered_count[l] == 0 || next_index[l] < sent_count[l] - 60)
         fail($sformatf("lane %0d delivers no words after the power cycle", l));
+
+    // ---------------------------------------------------------------- silent power-off
+    // Spec rule: a chip that has just lost its link starts no attempt until
+    // a lane shows new activity. The first code error declares a lane lost.
+    loss_errors = 8'd1;
+    run_ns(5_000);
+    silent = 1'b1;
+    power_off();
+    while (chip_up) @(posedge clk_word);
+    before_attempts = attempts;
+    before_training = training_cycles;
+    run_ns(20_000);
+    $display("silent power-off: %0d attempts and %0d training cycles in the 20 us after the loss",
+             attempts - before_attempts, training_cycles - before_training);
+    if (attempts != before_attempts || training_cycles != before_training || prbs_request)
+      fail("a training attempt started on silent lanes after the loss");
+    silent = 1'b0;
+    power_on();
+    wait_up(64'd1_500_000_000, "after a silent power-off", took);
+    if (took > 64'd1_000_000_000)
+      fail($sformatf("chip back in data mode %0d ns after its return, the limit is 1 ms", took / 1000));
+    loss_errors = 8'd8;
 
     $display("delivered %0d %0d, link_error %0d %0d, link_lost %0d %0d, refused %0d %0d, reset %0d",
              delivered_count[0], delivered_count[1], errors_counted[0], errors_counted[1],
