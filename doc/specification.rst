@@ -619,11 +619,19 @@ Address  Name               Type  Reset    Range        Content
 0x0100   JOIN_WINDOW        RW    4        1 to 15      [3:0] join window W in coarse ticks, idle-only
 0x0104   TRAIN_DWELL        RW    384      8 to 400     [15:0] dwell per tap in word-clock cycles (8.33 ns)
 0x0108   LOSS_ERRORS        RW    8        1 to 255     [7:0] link errors that declare a lane lost
-0x010C   LOSS_SILENCE       RW    240      12 to 65535  [15:0] word-clock cycles without a comma or valid
+0x010C   LOSS_SILENCE       RW    240      17 to 65535  [15:0] word-clock cycles without a comma or valid
                                                         word that declare a lane lost
 0x0110   PILEUP_THRESHOLD   RW    0        any          reserved for the second moments, [15:0] U8.8
                                                         square pixels, 0 disables the pile-up flag
 =======  =================  ====  =======  ===========  ==================================================
+
+A word takes 15 word-clock cycles on its lane (60 bits at 4 bits a
+cycle), so a lane that carries words back to back completes one every 15
+cycles, and the cycles counted since its last comma or valid word reach
+14. The comma that frames a lane is not counted, and the loss monitor
+starts one cycle before that comma leaves the decoder, so the count
+reaches 16 at the first word after framing. LOSS_SILENCE therefore starts
+at 17.
 
 The error count of a lane is cleared after 256 consecutive words without a
 link error. PILEUP_THRESHOLD stores its value and has no effect until the

@@ -77,13 +77,17 @@ $(LINK_UNIT_SIM): $(LINK_UNIT_SRC)
 	    $(LINK_UNIT_SRC) > $(LINK_UNIT_DIR)/build.log 2>&1 \
 	    || { tail -n 20 $(LINK_UNIT_DIR)/build.log; echo "FAIL test-link-unit: build"; exit 1; }
 
-# The second run repeats the sequence at the largest TRAIN_DWELL.
+# The second run repeats the sequence at the largest TRAIN_DWELL, the third
+# at the least LOSS_SILENCE, which one below it must fail.
 test-link-unit: $(LINK_UNIT_SIM)
 	$(call unit_a_expect_fail,$(LINK_UNIT_SIM),$(UNIT_A_CASES)/link_wrong_word.args,$(LINK_UNIT_DIR)/wrong_word.log,link-unit,test-link-unit,delivered a word that was not sent)
+	$(call unit_a_expect_fail,$(LINK_UNIT_SIM),$(UNIT_A_CASES)/link_silence_16.args,$(LINK_UNIT_DIR)/silence_16.log,link-unit,test-link-unit,link_lost 1)
 	$(LINK_UNIT_SIM) > $(LINK_UNIT_DIR)/default_dwell.log 2>&1 || true
 	$(LINK_UNIT_SIM) $$(grep -v '^#' $(UNIT_A_CASES)/link_dwell_400.args) > $(LINK_UNIT_DIR)/dwell_400.log 2>&1 || true
 	@grep -v '^- ' $(LINK_UNIT_DIR)/default_dwell.log
 	@grep -v '^- ' $(LINK_UNIT_DIR)/dwell_400.log | grep 'power cycle\|^error\|^PASS\|^FAIL'
 	@grep -q '^PASS link-unit' $(LINK_UNIT_DIR)/default_dwell.log || { echo "FAIL test-link-unit: run at TRAIN_DWELL 384"; exit 1; }
+	$(LINK_UNIT_SIM) $$(grep -v '^#' $(UNIT_A_CASES)/link_silence_17.args) > $(LINK_UNIT_DIR)/silence_17.log 2>&1 || true
 	@grep -q '^PASS link-unit' $(LINK_UNIT_DIR)/dwell_400.log || { echo "FAIL test-link-unit: run at TRAIN_DWELL 400"; exit 1; }
+	@grep -q '^PASS link-unit' $(LINK_UNIT_DIR)/silence_17.log || { grep '^error' $(LINK_UNIT_DIR)/silence_17.log | cut -c1-200; echo "FAIL test-link-unit: run at LOSS_SILENCE 17"; exit 1; }
 	@echo "PASS test-link-unit"

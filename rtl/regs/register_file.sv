@@ -570,7 +570,7 @@ module register_file
     join_ok         <= data[31:4] == '0 && data[3:0] != '0;
     dwell_ok        <= data[31:9] == '0 && data[8:0] >= 9'd8 && data[8:0] <= 9'd400;
     errors_ok       <= data[31:8] == '0 && data[7:0] != '0;
-    silence_ok      <= data[31:16] == '0 && data[15:0] >= 16'd12;
+    silence_ok      <= data[31:16] == '0 && data[15:0] >= 16'd17;
     chunk_ok        <= data[31:16] == '0 && data[15:0] != '0;
     spi_ok          <= data[14:8] != 7'h01;
     idle_only       <= is_trim || map_key == K_JOIN_WINDOW;

@@ -38,6 +38,7 @@ module link_unit_tb;
   logic [1:0]      delay_load_n, delay_move, delay_direction, delay_cflag;
   logic            prbs_request, mode_done = 1'b0;
   logic [15:0]     train_dwell = 16'd384;
+  logic [15:0]     loss_silence = 16'd240;
   logic            chip_up;
   logic [1:0]      lane_aligned, lane_training;
   logic [1:0][6:0] lane_tap, window_first, window_last;
@@ -65,7 +66,7 @@ module link_unit_tb;
     .mode_done          (mode_done),
     .train_dwell        (train_dwell),
     .loss_errors        (8'd8),
-    .loss_silence       (16'd240),
+    .loss_silence       (loss_silence),
     .chip_up            (chip_up),
     .lane_aligned       (lane_aligned),
     .lane_training      (lane_training),
@@ -578,6 +579,8 @@ module link_unit_tb;
 
     if ($value$plusargs("wrong_word=%d", wrong_word)) $display("word %0d of lane 0 recorded wrongly", wrong_word);
     if ($value$plusargs("dwell=%d", train_dwell)) $display("TRAIN_DWELL %0d", train_dwell);
+    if ($value$plusargs("loss_silence=%d", loss_silence)) $display("LOSS_SILENCE %0d", loss_silence);
+    if ($test$plusargs("no_injections")) $display("no error injections");
     if ($value$plusargs("lane1_line_ps=%d", line_ps[1])) $display("lane 1 line delay %0d ps", line_ps[1]);
     expected_windows();
     $display("error-free windows: lane 0 %0d-%0d, lane 1 %0d-%0d", expected_first[0], expected_last[0],
@@ -601,17 +604,19 @@ module link_unit_tb;
     run_ns(100_000);
     last  = '{sent_count[0] - 40, sent_count[1] - 40};
     for (int l = 0; l < 2; l++) begin
-      if (missing(l, first[l], last[l]) != 0 || errors_counted[l] != 0)
-        fail($sformatf("clean lane %0d lost words%s, link_error %0d", l, missing_list(l, first[l], last[l]),
-                       errors_counted[l]));
+      if (missing(l, first[l], last[l]) != 0 || errors_counted[l] != 0 || lost_counted[l] != 0)
+        fail($sformatf("clean lane %0d lost words%s, link_error %0d, link_lost %0d", l,
+                       missing_list(l, first[l], last[l]), errors_counted[l], lost_counted[l]));
       $display("lane %0d: words %0d to %0d delivered", l, first[l], last[l]);
     end
 
     // ---------------------------------------------------------------- errors
-    inject(INJECT_FALSE_K, 0, 2, "D28.5 read as K28.5");
-    inject(INJECT_FALSE_K, 1, 2, "D28.5 read as K28.5");
-    inject(INJECT_LATE_HIT, 0, 3, "late disparity error, hit next");
-    inject(INJECT_LATE_CALIB, 1, 3, "late disparity error, neutral answer next");
+    if (!$test$plusargs("no_injections")) begin
+      inject(INJECT_FALSE_K, 0, 2, "D28.5 read as K28.5");
+      inject(INJECT_FALSE_K, 1, 2, "D28.5 read as K28.5");
+      inject(INJECT_LATE_HIT, 0, 3, "late disparity error, hit next");
+      inject(INJECT_LATE_CALIB, 1, 3, "late disparity error, neutral answer next");
+    end
     if (stray != 0) fail($sformatf("%0d words delivered out of order or corrupted", stray));
 
     // ---------------------------------------------------------------- clk_core reset

@@ -434,6 +434,9 @@ module regs_smoke_tb;
     expect_access(1, 16'h0108, 0, 3'h2, 32'd8, 1);
     expect_access(1, 16'h0108, 9, 3'h0, 32'd9, 1);
     expect_access(0, 16'h0108, 0, 3'h0, 32'd9, 1);
+    expect_access(1, 16'h010C, 16, 3'h2, 32'd240, 1);
+    expect_access(1, 16'h010C, 17, 3'h0, 32'd17, 1);
+    expect_access(1, 16'h010C, 240, 3'h0, 32'd240, 1);
     expect_access(1, 16'h0008, 32'hA5A5_0001, 3'h0, 32'hA5A5_0001, 1);
 
     // ---------------------------------------------------------------- merger protocol error
