@@ -349,9 +349,9 @@ clk_ref               shutter_p is low. ref_p keeps toggling.              A cal
 clk_sys               No frame starts on either port. A frame being sent   A request frame whose FCS completes in the first
                       ends with a bad FCS. SDRAM commands stop with        clk_sys cycle after the release is executed and
                       sdram_cke high and NOP, and the SDRAM is set up      answered with reset values. Data packets resume
-                      again after the reset. ctl_sel_n and eth<p>_mdc      with sequence 0 once DATA_ENABLE is set again.
-                      stop high and low respectively, and eth<p>_mdio      An MDIO write in the first cycle after the
-                      is released.                                         release starts its frame.
+                      again after the reset. ctl_sel_n stops high, and     with sequence 0 once DATA_ENABLE is set again.
+                      eth<p>_mdc stops low once a high phase in progress   An MDIO write in the first cycle after the
+                      has lasted its 200 ns. eth<p>_mdio is released.      release starts its frame.
 clk_rx0, clk_rx1      Frames received on that port are ignored. Its        A frame whose preamble starts after the release
                       transmit side keeps running.                         is received whole.
 ====================  ===================================================  ================================================
@@ -364,6 +364,8 @@ every chip whose prbs_request is high.
 A clk_sys reset in the middle of a management frame cuts it. The PHY takes
 the next clock edges as the rest of that frame, so a cut write can leave
 ones in the PHY register it addressed, and a PHY cut in the data of a read
-can drive eth<p>_mdio during the first bits of the next preamble. Each
-frame starts with one bit time in which eth<p>_mdc stays low, so its period
-never falls below 400 ns across the reset.
+can drive eth<p>_mdio during the first bits of the next preamble. A high
+phase of eth<p>_mdc that the reset falls in runs its full 200 ns, and each
+frame starts with one bit time in which eth<p>_mdc stays low, so neither
+phase falls below 200 ns and the period stays at 400 ns or more across the
+reset.

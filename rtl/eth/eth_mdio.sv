@@ -110,17 +110,24 @@ module eth_mdio
   // ==========================================================================
   // Pins
   // ==========================================================================
-  // Every pin leaves from a register, one cycle after the sequence.
+  // Every pin leaves from a register, one cycle after the sequence. A high
+  // phase of MDC is held for its full half period on its own count, also
+  // through a reset, so a cut frame never leaves a phase below the 160 ns of
+  // IEEE 802.3 22.2.2.11. MDC starts low from configuration.
+  logic [4:0] high_count;
+
+  initial mdc = '0;
+
   always_ff @(posedge clk) begin
+    high_count <= (mdc != '0) ? high_count + 1'b1 : '0;
     for (int p = 0; p < PORTS; p++) begin
-      mdc[p]         <= running && !lead && port == 1'(p) && count >= 6'(HALF_PERIOD);
+      mdc[p]         <= (!rst && running && !lead && port == 1'(p) && count >= 6'(HALF_PERIOD))
+                        || (mdc[p] && high_count != 5'(HALF_PERIOD - 1));
       mdio_out[p]    <= frame_bit;
       mdio_enable[p] <= running && !lead && port == 1'(p) && (!reading || bit_index < 7'(DRIVEN_READ));
     end
-    if (rst) begin
-      mdc         <= '0;
+    if (rst)
       mdio_enable <= '0;
-    end
   end
 
   assign busy = {PORTS{running}};

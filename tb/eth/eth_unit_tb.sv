@@ -1275,19 +1275,21 @@ module eth_unit_tb;
     end
 
     always @(negedge mdio_clock[p]) begin
-      if ($realtime - clock_rose[p] < 190.0)
+      if ($realtime - clock_rose[p] < 190.0 || $realtime - clock_rose[p] > 210.0)
         fail($sformatf("port %0d: MDC high %.0f ns", p, $realtime - clock_rose[p]));
       clock_fell[p] = $realtime;
     end
 
-    // The pins leave from registers, so they are idle from the second cycle
-    // of a reset.
+    // The pins leave from registers, so MDIO is released from the second
+    // cycle of a reset. MDC only finishes a high phase there.
     logic reset_seen = 1'b0;
+    logic clock_before = 1'b0;
 
     always @(posedge clk_sys) begin
-      if (sys_rst && reset_seen && (mdio_clock[p] !== 1'b0 || mdio_enable[p] !== 1'b0))
-        fail($sformatf("port %0d: MDC or MDIO active during sys_rst", p));
-      reset_seen <= sys_rst;
+      if (sys_rst && reset_seen && (mdio_enable[p] !== 1'b0 || (mdio_clock[p] !== 1'b0 && clock_before !== 1'b1)))
+        fail($sformatf("port %0d: MDC rose or MDIO driven during sys_rst", p));
+      reset_seen   <= sys_rst;
+      clock_before <= mdio_clock[p];
     end
 
     // frame decoder, one bit per rising edge
@@ -1385,11 +1387,13 @@ module eth_unit_tb;
     result = mdio_data[p];
   endtask
 
-  // Writes and reads on both ports, a read from an absent PHY, and a clk_sys
-  // reset in the middle of a read with an operation in the first cycle after.
+  // Writes and reads on both ports, a read from an absent PHY, a clk_sys
+  // reset in the middle of a read with an operation in the first cycle after,
+  // and resets in every cycle of a bit time.
   task automatic run_mdio();
     logic [15:0] value;
     logic [15:0] other;
+    int          cut_high;
     void'($value$plusargs("mdio_phy_delay=%f", phy_delay));
     start_up();
     for (int round = 0; round < 4; round++)
@@ -1442,6 +1446,30 @@ module eth_unit_tb;
       @(posedge clk_sys);
     if (phy_registers[0][4] != 16'hC0DE)
       fail($sformatf("PHY register 4 holds %h after the write behind the reset", phy_registers[0][4]));
+
+    // A reset in each clk_sys cycle of one bit time, in the preamble of a
+    // read on port 1. Half of them fall in a high phase of MDC.
+    cut_high = 0;
+    for (int phase = 0; phase < 50; phase++) begin
+      @(posedge clk_sys);
+      mdio_command <= {2'b10, 4'b0000, phy_address(1), 5'd3, 16'h0000};
+      mdio_start   <= 2'b10;
+      @(posedge clk_sys);
+      mdio_start <= '0;
+      repeat (500 + phase) @(posedge clk_sys);
+      if (mdio_clock[1] === 1'b1)
+        cut_high++;
+      sys_rst <= 1'b1;
+      repeat (RESET_CYCLES) @(posedge clk_sys);
+      sys_rst <= 1'b0;
+      repeat (60) @(posedge clk_sys);
+    end
+    if (cut_high < 20)
+      fail($sformatf("only %0d of 50 resets fell in a high phase of MDC", cut_high));
+    mdio_operation(1, 1'b1, phy_address(1), 5'd2, 16'h0000, value);
+    if (value != 16'h1002)
+      fail($sformatf("port 1: read %h from PHY register 2 after the cut frames", value));
+    $display("mdio: %0d of 50 resets in a high phase of MDC", cut_high);
     $display("mdio: %0d frames on port 0, %0d on port 1", phy_frames[0], phy_frames[1]);
   endtask
 
