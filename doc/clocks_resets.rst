@@ -178,7 +178,8 @@ No.   From                            To                              Signals   
                                                                       edge start sequence (ccu_io)
 28    pll_lock, clk_sys               clk_core, clk_ref, clk_rx0,     resets of clk_core, clk_ref and the receive         reset_sync       none
                                       clk_rx1                         clocks from lock and DOMAIN_RESET (ccu_io)
-29    pll_lock                        clk_sys                         clk_sys reset from PLL B lock (ccu_io)              reset_sync       none
+29    pll_lock                        clk_sys                         clk_sys reset and PHY reset hold from PLL B lock    reset_sync       none
+                                                                      (ccu_io, phy_reset)
 30    clk_sys, osc_25m                clk_word_left, clk_word_right   word-clock resets from DOMAIN_RESET and the edge    reset_sync       none
                                                                       start sequence (ccu_io)
 ====  ==============================  ==============================  ==================================================  ===============  ==========

@@ -178,7 +178,8 @@ up on the board, because it is released between frames and during the
 turnaround and data of a read.
 
 eth<p>_rst_n is low while PLL B is unlocked, for 10 ms after it locks, and
-while PORT_CONTROL bit 1 is set.
+while PORT_CONTROL bit 1 is set. The hold is counted in clk_sys from the
+lock alone, so a reset of clk_sys does not assert the pins.
 
 3 Register Behaviour
 ====================

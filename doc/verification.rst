@@ -122,8 +122,9 @@ Towards the device the model sends register requests and PAUSE frames on
 its own receive clock, which runs at a set offset of up to +/-100 ppm from
 125 MHz. Data change a quarter period ahead of each clock edge, as from a
 PHY with its receive clock delay set. The model does not follow
-eth<p>_rst_n, because the 10 ms reset hold is far beyond any simulated
-run, and it has no MDIO.
+eth<p>_rst_n and has no MDIO. The bench cuts the PHY reset hold to 2,500
+clk_sys cycles (20 us) and checks in every RTL scenario that both pins stay low
+until PLL B has held its lock that long and are high after it.
 
 2.3 SDRAM and board
 -------------------
@@ -449,6 +450,9 @@ test-toptb-ref-reset       time_base alone through a clk_ref reset in an open fr
                            with the time of the line edge, no port is ready in reset, and
                            an open, a calibration and a restart are taken in the first
                            cycle after a release
+test-toptb-phy-reset       phy_reset alone at its 10 ms hold: both pins low from power-up   a hold expected
+                           until 10 ms after the lock, PORT_CONTROL bit 1 of each port,     100 ns longer
+                           and a loss of lock with clk_sys stopped, then a new lock
 =========================  ===============================================================  =====================
 
 6.1 Netlist smoke test

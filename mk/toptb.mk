@@ -93,6 +93,33 @@ test-toptb-ref-reset: $(REF_RESET)
 	    || { echo "FAIL test-toptb-ref-reset: skewed T_close not caught"; exit 1; }; \
 	echo "caught skewed T_close"; echo "PASS test-toptb-ref-reset"
 
+# ---------------------------------------------------------------- PHY reset
+# phy_reset alone at its full 10 ms hold, through power-up, PORT_CONTROL
+# bit 1 and a loss of lock with clk_sys stopped. The same run expecting a
+# longer hold must fail.
+PHY_RESET     := $(TOPTB_DIR)/phy_reset
+PHY_RESET_SRC := rtl/common/reset_sync.sv rtl/top/phy_reset.sv tb/top/phy_reset_tb.sv
+
+TESTS += test-toptb-phy-reset
+
+.PHONY: test-toptb-phy-reset
+
+$(PHY_RESET): $(PHY_RESET_SRC) tb/top/lint.vlt
+	@mkdir -p $(TOPTB_DIR)
+	verilator $(TOPTB_VFLAGS) --top-module phy_reset_tb -Mdir $(TOPTB_DIR)/phy_reset_obj \
+	    -o ../phy_reset $(PHY_RESET_SRC) > $(TOPTB_DIR)/phy_reset_build.log 2>&1 \
+	    || { cat $(TOPTB_DIR)/phy_reset_build.log; echo "FAIL test-toptb-phy-reset: build"; exit 1; }
+
+test-toptb-phy-reset: $(PHY_RESET)
+	@timeout 60 $(PHY_RESET) > $(TOPTB_DIR)/phy_reset.log 2>&1; \
+	timeout 60 $(PHY_RESET) $$(grep -v '^#' $(TOPTB_CASES)/phy_reset_long.args) > $(TOPTB_DIR)/phy_reset_long.log 2>&1; \
+	grep -q '^PASS phy-reset' $(TOPTB_DIR)/phy_reset.log \
+	    || { grep -E '^(error|FAIL)' $(TOPTB_DIR)/phy_reset.log; echo "FAIL test-toptb-phy-reset: nominal run"; exit 1; }; \
+	grep -q 'reset released .* after the lock' $(TOPTB_DIR)/phy_reset_long.log \
+	    || { echo "FAIL test-toptb-phy-reset: longer hold not caught"; exit 1; }; \
+	grep -E 'released [0-9.]+ us' $(TOPTB_DIR)/phy_reset.log; \
+	echo "caught longer hold"; echo "PASS test-toptb-phy-reset"
+
 # ---------------------------------------------------------------- scoreboard check
 # Files that a device matching the model would give must pass, and the same
 # files with one record bit changed must fail. A record left out with its

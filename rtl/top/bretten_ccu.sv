@@ -1,7 +1,9 @@
 // ============================================================================
 // bretten_ccu.sv  --  device top: I/O ring and core
 // ============================================================================
-module bretten_ccu (
+module bretten_ccu #(
+  parameter int PHY_RESET_CYCLES = 1_250_000
+) (
   input  wire                   osc_25m,
   input  wire  [15:0]           lane_p,
   output wire  [7:0]            ref_p,
@@ -201,7 +203,9 @@ module bretten_ccu (
     .mem_dq_in            (mem_dq_in)
   );
 
-  ccu_core u_core (
+  ccu_core #(
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
+  ) u_core (
     .clk_word_left        (clk_word_left),
     .rst_word_left        (rst_word_left),
     .clk_word_right       (clk_word_right),

@@ -5,8 +5,9 @@ module ccu_core
   import ccu_pkg::*;
   import eth_pkg::*;
 #(
-  parameter int RING_LOG2   = 15,
-  parameter int INIT_CYCLES = 25000
+  parameter int RING_LOG2        = 15,
+  parameter int INIT_CYCLES      = 25000,
+  parameter int PHY_RESET_CYCLES = 1_250_000
 ) (
   // ---------------------------------------------------------------- clocks and resets
   input  logic                  clk_word_left,
@@ -490,8 +491,6 @@ module ccu_core
     assign port_settings[port].dest_port     = dest_port[port];
     assign port_settings[port].data_enable   = port_control[port][0];
 
-    assign phy_reset_n[port] = !port_control[port][1];
-
     assign port_count_add[port] = {
       16'(count_arp_replies[port]),
       16'(count_malformed[port]),
@@ -504,6 +503,15 @@ module ccu_core
       16'(count_data_packets[port])
     };
   end
+
+  phy_reset #(
+    .HOLD_CYCLES (PHY_RESET_CYCLES)
+  ) u_phy_reset (
+    .clk         (clk_sys),
+    .pll_locked  (pll_b_locked),
+    .port_reset  ({port_control[1][1], port_control[0][1]}),
+    .phy_reset_n (phy_reset_n)
+  );
 
   eth_unit u_eth (
     .clk_sys            (clk_sys),

@@ -62,7 +62,15 @@ module top_tb;
   wire [31:0] sdram_dq;
   wire [3:0]  sdram_dqm;
 
+  // The PHY reset hold is cut to 20 us, because 10 ms is beyond every run.
+  // The netlist keeps the 10 ms of its synthesis.
+  localparam int PHY_RESET_CYCLES = 2500;
+
+`ifdef TOPTB_NETLIST
   bretten_ccu dut (
+`else
+  bretten_ccu #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) dut (
+`endif
     .osc_25m        (osc_25m),
     .lane_p         (lane_p),
     .ref_p          (ref_p),
@@ -212,6 +220,38 @@ module top_tb;
                                         sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n})))
       fail("unknown value on a control output");
   end
+
+`ifndef TOPTB_NETLIST
+  // PHY reset pins: low until PLL B has held its lock for the hold, then high,
+  // since no scenario sets PORT_CONTROL bit 1
+  real pll_b_lock_ps = -1.0;
+  bit  phy_reset_wrong = 1'b0;
+  bit  phy_reset_seen  = 1'b0;
+
+  always @(posedge `TOPTB_RING.pll_b_locked)
+    if (pll_b_lock_ps < 0.0)
+      pll_b_lock_ps = $realtime;
+
+  always @(posedge osc_25m) begin
+    real release_ps;
+    release_ps = pll_b_lock_ps + real'(PHY_RESET_CYCLES) * 8000.0;
+    if (!phy_reset_wrong && (pll_b_lock_ps < 0.0 || $realtime < release_ps)
+                         && (eth0_rst_n !== 1'b0 || eth1_rst_n !== 1'b0)) begin
+      phy_reset_wrong = 1'b1;
+      fail($sformatf("PHY reset pins %b%b before PLL B held its lock for %0d cycles", eth1_rst_n, eth0_rst_n,
+                     PHY_RESET_CYCLES));
+    end
+    if (!phy_reset_wrong && pll_b_lock_ps >= 0.0 && $realtime > release_ps + 100_000.0
+                         && (eth0_rst_n !== 1'b1 || eth1_rst_n !== 1'b1)) begin
+      phy_reset_wrong = 1'b1;
+      fail($sformatf("PHY reset pins %b%b after the hold", eth1_rst_n, eth0_rst_n));
+    end
+    if (!phy_reset_seen && eth0_rst_n === 1'b1 && eth1_rst_n === 1'b1) begin
+      phy_reset_seen = 1'b1;
+      $display("PHY reset pins high %0.3f us after PLL B lock", ($realtime - pll_b_lock_ps) / 1.0e6);
+    end
+  end
+`endif
 
   // ==========================================================================
   // Register access through the PHY models
