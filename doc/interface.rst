@@ -236,7 +236,8 @@ TRAIN_DWELL,           used from the next tap step, so a scan in progress may mi
 LOSS_ERRORS,
 LOSS_SILENCE
 PILEUP_THRESHOLD       stored, no effect
-MEASURED_DELAY         updated after the eighth answer of a calibration
+MEASURED_DELAY         updated after the eighth answer of a calibration, before SHUTTER_STATUS bit 2
+                       clears
 DOWN_TIME              set when the chip is declared down, cleared at the shutter opening
 CHUNK_TIMEOUT          used from the next chunk
 RING_LEVEL, RING_PEAK  updated after every chunk written or read

@@ -295,7 +295,8 @@ Bit                   Set while
 ====================  =======================================================================
 0 shutter open        the shutter line in clk_ref is high, through two flops
 1 open pending        an open waits for the drain or a clear
-2 calibration busy    calibration pulses remain in clk_ref
+2 calibration busy    a calibration runs in clk_ref, from its start to 800 cycles after its
+                      eighth pulse, through two flops
 3 clear pending       a counter clear waits or runs
 4 frame draining      a close was sent and clk_core has not finished draining
 5 protocol error      merge_protocol_error is high, through two flops
@@ -309,8 +310,10 @@ output cell adds one clk_ref cycle. The opening time O and the close time
 T_close are therefore taken one tick after the edge that changes the
 register, so they are the module time of the pin edge. The data must reach
 ODDRX1F with no register between. A calibration sends eight pulses of one
-clk_ref cycle, 800 cycles (20 us) apart, and is busy for 160 us. An open
-cancels the pulses that remain.
+clk_ref cycle, 800 cycles (20 us) apart, and is busy for 160 us from its
+first pulse. Busy is a register that clears 800 cycles after the eighth
+pulse, past the answer window of that pulse. An open cancels the
+calibration.
 
 5.3 Drain and reopening
 -----------------------

@@ -273,6 +273,10 @@ test-top-overload-engines  overload_engines.stim  an epoch straddle, a merge and
                                                   overload in each of the eight engines                balance
 test-top-store-full        store_full.stim        the blocks of test-top-overload-engines without      exact
                                                   the joining hits, every store filled to 32 entries
+test-top-calibration-busy  nominal.stim           the first calibration polled with SHUTTER_STATUS     exact
+                                                  and the eight MEASURED_DELAY in one request, which
+                                                  must hold the new delays once busy has cleared,
+                                                  160 to 175 us after the first pulse
 =========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.

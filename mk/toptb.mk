@@ -270,6 +270,16 @@ test-top-overload-engines: $(TOP_SIM) model-build
 test-top-store-full: $(TOP_SIM) model-build
 	$(call run_top,store-full,$(TOPTB_CASES)/store_full.stim,+scenario=store-full,exact)
 
+# ---------------------------------------------------------------- calibration busy
+# The first calibration is polled until SHUTTER_STATUS bit 2 clears, and the
+# request that finds it clear must hold every new MEASURED_DELAY.
+TESTS += test-top-calibration-busy
+
+.PHONY: test-top-calibration-busy
+
+test-top-calibration-busy: $(TOP_SIM) model-build
+	$(call run_top,calibration-busy,$(TOPTB_CASES)/nominal.stim,+scenario=calibration-busy,exact)
+
 # ---------------------------------------------------------------- long runs, outside CI
 # Stimuli are generated here from fixed seeds and never committed.
 FULL += top-long-sustained top-long-peak

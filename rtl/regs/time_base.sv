@@ -68,6 +68,7 @@ module time_base
   // O and T_close are taken at the edge that changes the line register, plus
   // the latency of the output cell, so they give the time of the pin edge.
   logic                        opened;
+  logic                        calibrating;
   logic [$clog2(PULSES+1)-1:0] pulses_left;
   logic [9:0]                  spacing;
   logic                        pulse;
@@ -86,6 +87,7 @@ module time_base
   always_ff @(posedge clk) begin
     if (rst) begin
       opened      <= 1'b0;
+      calibrating <= 1'b0;
       pulse       <= 1'b0;
       pulses_left <= '0;
       spacing     <= '0;
@@ -94,6 +96,7 @@ module time_base
     end else begin
       if (open_now) begin
         opened      <= 1'b1;
+        calibrating <= 1'b0;
         pulses_left <= '0;
         open_time   <= {ticks_next + TICK_W'(OUTPUT_TICKS), 4'b0};
       end else if (close_now) begin
@@ -102,19 +105,25 @@ module time_base
       end
 
       // calibration pulses, one cycle high each while closed
+      // The calibration stays busy for the interval after its last pulse,
+      // which covers the answer window of that pulse.
       pulse <= 1'b0;
-      if (command_valid && command_calibrate && !opened && !open_now && pulses_left == '0) begin
+      if (command_valid && command_calibrate && !opened && !open_now && !calibrating) begin
+        calibrating <= 1'b1;
         pulses_left <= ($clog2(PULSES+1))'(PULSES);
         spacing     <= '0;
-      end else if (pulses_left != '0 && !open_now && !restart) begin
-        if (spacing == '0) begin
+      end else if (calibrating && !open_now && !restart) begin
+        if (spacing != '0) begin
+          spacing <= spacing - 1'b1;
+        end else if (pulses_left != '0) begin
           pulse       <= 1'b1;
           pulses_left <= pulses_left - 1'b1;
           spacing     <= 10'(PULSE_SPACING - 1);
         end else begin
-          spacing <= spacing - 1'b1;
+          calibrating <= 1'b0;
         end
       end else if (restart) begin
+        calibrating <= 1'b0;
         pulses_left <= '0;
       end
     end
@@ -158,7 +167,7 @@ module time_base
 
   // ---------------------------------------------------------------- outputs
   assign shutter_line     = opened;
-  assign calibration_busy = pulses_left != '0;
+  assign calibration_busy = calibrating;
 
   assign shutter_d0 = opened || pulse;
   assign shutter_d1 = opened || pulse;

@@ -382,6 +382,7 @@ module regs_smoke_tb;
   // Sequence
   // ==========================================================================
   initial begin
+    realtime     calibration_start;
     logic [31:0] data;
     logic [2:0]  status;
     logic [47:0] value;
@@ -608,8 +609,15 @@ module regs_smoke_tb;
     $display("%0t: calibration", $realtime);
     pulses = 0;
     expect_access(1, 16'h0010, 4, 3'h0, 0, 0);
-    #170000;
+    wait (shutter_d0);
+    calibration_start = $realtime;
+    data = 32'h4;
+    while (data[2] && $realtime - calibration_start < 200000) access(0, 16'h0014, 0, data, status);
     if (pulses != 8) fail($sformatf("%0d calibration pulses, expected 8", pulses));
+    if ($realtime - calibration_start < 160000 || $realtime - calibration_start > 160300)
+      fail($sformatf("calibration busy for %0.3f us after its first pulse, not 160 us",
+                     ($realtime - calibration_start) / 1000.0));
+    #10000;
 
     // ---------------------------------------------------------------- serial bus
     $display("%0t: serial bus", $realtime);

@@ -450,6 +450,55 @@ module top_tb;
     end
   endtask
 
+  // SHUTTER_STATUS and the eight MEASURED_DELAY registers are read in one
+  // request, so the request that first finds the calibration done must also
+  // find the delays it measured. Busy lasts the 160 us of eight intervals.
+  real pulse_rises [$];
+
+  always @(posedge shutter_p)
+    pulse_rises.push_back($realtime);
+
+  task automatic calibrate_watched();
+    bit  answered;
+    real first_ps, done_ps, expected;
+    pulse_rises.delete();
+    reg_write(16'h0010, 32'h4);
+    #20_000_000;
+    if (pulse_rises.size() == 0) begin
+      fail("no calibration pulse within 20 us of the command reply");
+      return;
+    end
+    first_ps = pulse_rises[0];
+    done_ps  = -1.0;
+    while (done_ps < 0.0 && $realtime - first_ps < 400.0e6) begin
+      set_op(0, 0, 8'h01, 16'h0014, 32'h0);
+      for (int c = 0; c < CHIPS; c++)
+        set_op(0, 1 + c, 8'h01, 16'h0220 + 16'(4 * c), 32'h0);
+      transact(0, 1 + CHIPS, 20.0e6, answered);
+      if (answered && !op_data[0][2])
+        done_ps = $realtime;
+    end
+    if (done_ps < 0.0) begin
+      fail("calibration still busy");
+      return;
+    end
+    $display("calibration done %0.1f us after the first pulse", (done_ps - first_ps) / 1.0e6);
+    if (pulse_rises.size() != 8)
+      fail($sformatf("%0d calibration pulses", pulse_rises.size()));
+    if (done_ps - first_ps < 160.0e6 || done_ps - first_ps > 175.0e6)
+      fail($sformatf("calibration busy seen clear %0.1f us after the first pulse, not 160 us",
+                     (done_ps - first_ps) / 1.0e6));
+    for (int c = 0; c < CHIPS; c++) begin
+      expected = (shutter_ps(c) - LOOP_PS / 2.0) / FINE_PS;
+      if (!op_data[1 + c][31])
+        fail($sformatf("chip %0d: MEASURED_DELAY not valid when busy cleared", c));
+      else if (real'($signed(op_data[1 + c][15:0])) - expected > 1.0
+               || expected - real'($signed(op_data[1 + c][15:0])) > 1.0)
+        fail($sformatf("chip %0d: measured delay %0d fine bins when busy cleared, path %0.2f", c,
+                       $signed(op_data[1 + c][15:0]), expected));
+    end
+  endtask
+
   task automatic note_offsets();
     for (int c = 0; c < CHIPS; c++) begin
       reg_read(16'h0220 + 16'(4 * c), value);
@@ -771,7 +820,10 @@ module top_tb;
     g_chip[0].chip.power_on(); g_chip[1].chip.power_on(); g_chip[2].chip.power_on(); g_chip[3].chip.power_on();
     g_chip[4].chip.power_on(); g_chip[5].chip.power_on(); g_chip[6].chip.power_on(); g_chip[7].chip.power_on();
     wait_chips_up(2.0e9, "power-on");
-    calibrate();
+    if (scenario == "calibration-busy")
+      calibrate_watched();
+    else
+      calibrate();
     if (scenario == "registers")
       register_paths();
 
