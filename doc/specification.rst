@@ -1034,10 +1034,9 @@ A calibration start command is carried out only while the shutter is
 closed and no frame drains, and it answers busy otherwise. It sends eight
 calibration pulses 20 us apart and is busy for 160 us from the first, so
 busy ends 20 us after the eighth pulse, when MEASURED_DELAY already holds
-the result (Section 13). Shutter
-commands never wait for a chip that is down or training. A chip that
-misses the opening edge while it is powered down rebuilds its offset as
-described in Section 13.3.
+the result (Section 13). Shutter commands never wait for a chip that is
+down or training. A chip that misses the opening edge while it is powered
+down rebuilds its offset as described in Section 13.3.
 
 12 Resets
 =========
