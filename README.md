@@ -63,7 +63,7 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | Cluster engine at 80 MHz (102.8 to 106.2 MHz), ring store | met; 107 MHz aim, size and block RAM open | runs/engine-ooc | c8e618f |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, clk_sys 175 to 191 MHz on seeds 1 to 3 | timing met; size open | runs/regs-ooc | 5125a39 |
-| Nineteen top-level scenarios against the reference model, overload at a seam and full stores included | all pass | `make test` | |
+| Twenty top-level scenarios against the reference model, overload at a seam and full stores included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario) | met | runs/netlist-smoke | 1795443 |
 | All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 804783a |
@@ -169,6 +169,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
 - Records lost after the accept point by a clk_sys reset are counted as records reset, not per
   chip, and words refused by a link crossing while the sorter initialises after a clk_core reset
   (12.8 us) are counted under no drop reason.
+- A LOSS_SILENCE of 44 or less can declare a lane lost at a single link error, because the words
+  that the error discards count as silence (44 cycles seen, runs/loss-silence).
 - The link retrain takes 256 D + 125.6 us in the RTL against the specification's 256 D + 117.2 us;
   both stay within 1 ms at the largest dwell of 400 cycles (965.1 us measured).
 - Under overload nearly every accepted record follows a drop and so brings its own after-drop
