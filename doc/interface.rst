@@ -178,7 +178,8 @@ up on the board, because it is released between frames and during the
 turnaround and data of a read.
 
 eth<p>_rst_n is low while PLL B is unlocked, for 10 ms after it locks, and
-while PORT_CONTROL bit 1 is set.
+while PORT_CONTROL bit 1 is set. The hold is counted in clk_sys from the
+lock alone, so a reset of clk_sys does not assert the pins.
 
 3 Register Behaviour
 ====================
@@ -239,7 +240,8 @@ TRAIN_DWELL,           used from the next tap step, so a scan in progress may mi
 LOSS_ERRORS,
 LOSS_SILENCE
 PILEUP_THRESHOLD       stored, no effect
-MEASURED_DELAY         updated after the eighth answer of a calibration
+MEASURED_DELAY         updated after the eighth answer of a calibration, before SHUTTER_STATUS bit 2
+                       clears
 DOWN_TIME              set when the chip is declared down, cleared at the shutter opening
 CHUNK_TIMEOUT          used from the next chunk
 RING_LEVEL, RING_PEAK  updated after every chunk written or read
@@ -353,9 +355,9 @@ clk_ref               shutter_p is low. ref_p keeps toggling.              A cal
 clk_sys               No frame starts on either port. A frame being sent   A request frame whose FCS completes in the first
                       ends with a bad FCS. SDRAM commands stop with        clk_sys cycle after the release is executed and
                       sdram_cke high and NOP, and the SDRAM is set up      answered with reset values. Data packets resume
-                      again after the reset. ctl_sel_n and eth<p>_mdc      with sequence 0 once DATA_ENABLE is set again.
-                      stop high and low respectively, and eth<p>_mdio      An MDIO write in the first cycle after the
-                      is released.                                         release starts its frame.
+                      again after the reset. ctl_sel_n stops high, and     with sequence 0 once DATA_ENABLE is set again.
+                      eth<p>_mdc stops low once a high phase in progress   An MDIO write in the first cycle after the
+                      has lasted its 200 ns. eth<p>_mdio is released.      release starts its frame.
 clk_rx0, clk_rx1      Frames received on that port are ignored. Its        A frame whose preamble starts after the release
                       transmit side keeps running.                         is received whole.
 ====================  ===================================================  ================================================
@@ -368,6 +370,8 @@ every chip whose prbs_request is high.
 A clk_sys reset in the middle of a management frame cuts it. The PHY takes
 the next clock edges as the rest of that frame, so a cut write can leave
 ones in the PHY register it addressed, and a PHY cut in the data of a read
-can drive eth<p>_mdio during the first bits of the next preamble. Each
-frame starts with one bit time in which eth<p>_mdc stays low, so its period
-never falls below 400 ns across the reset.
+can drive eth<p>_mdio during the first bits of the next preamble. A high
+phase of eth<p>_mdc that the reset falls in runs its full 200 ns, and each
+frame starts with one bit time in which eth<p>_mdc stays low, so neither
+phase falls below 200 ns and the period stays at 400 ns or more across the
+reset.

@@ -62,7 +62,15 @@ module top_tb;
   wire [31:0] sdram_dq;
   wire [3:0]  sdram_dqm;
 
+  // The PHY reset hold is cut to 20 us, because 10 ms is beyond every run.
+  // The netlist keeps the 10 ms of its synthesis.
+  localparam int PHY_RESET_CYCLES = 2500;
+
+`ifdef TOPTB_NETLIST
   bretten_ccu dut (
+`else
+  bretten_ccu #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) dut (
+`endif
     .osc_25m        (osc_25m),
     .lane_p         (lane_p),
     .ref_p          (ref_p),
@@ -212,6 +220,38 @@ module top_tb;
                                         sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n})))
       fail("unknown value on a control output");
   end
+
+`ifndef TOPTB_NETLIST
+  // PHY reset pins: low until PLL B has held its lock for the hold, then high,
+  // since no scenario sets PORT_CONTROL bit 1
+  real pll_b_lock_ps = -1.0;
+  bit  phy_reset_wrong = 1'b0;
+  bit  phy_reset_seen  = 1'b0;
+
+  always @(posedge `TOPTB_RING.pll_b_locked)
+    if (pll_b_lock_ps < 0.0)
+      pll_b_lock_ps = $realtime;
+
+  always @(posedge osc_25m) begin
+    real release_ps;
+    release_ps = pll_b_lock_ps + real'(PHY_RESET_CYCLES) * 8000.0;
+    if (!phy_reset_wrong && (pll_b_lock_ps < 0.0 || $realtime < release_ps)
+                         && (eth0_rst_n !== 1'b0 || eth1_rst_n !== 1'b0)) begin
+      phy_reset_wrong = 1'b1;
+      fail($sformatf("PHY reset pins %b%b before PLL B held its lock for %0d cycles", eth1_rst_n, eth0_rst_n,
+                     PHY_RESET_CYCLES));
+    end
+    if (!phy_reset_wrong && pll_b_lock_ps >= 0.0 && $realtime > release_ps + 100_000.0
+                         && (eth0_rst_n !== 1'b1 || eth1_rst_n !== 1'b1)) begin
+      phy_reset_wrong = 1'b1;
+      fail($sformatf("PHY reset pins %b%b after the hold", eth1_rst_n, eth0_rst_n));
+    end
+    if (!phy_reset_seen && eth0_rst_n === 1'b1 && eth1_rst_n === 1'b1) begin
+      phy_reset_seen = 1'b1;
+      $display("PHY reset pins high %0.3f us after PLL B lock", ($realtime - pll_b_lock_ps) / 1.0e6);
+    end
+  end
+`endif
 
   // ==========================================================================
   // Register access through the PHY models
@@ -407,6 +447,55 @@ module top_tb;
         fail($sformatf("chip %0d: MEASURED_DELAY not valid", c));
       else if (real'($signed(value[15:0])) - expected > 1.0 || expected - real'($signed(value[15:0])) > 1.0)
         fail($sformatf("chip %0d: measured delay %0d fine bins, path %0.2f", c, $signed(value[15:0]), expected));
+    end
+  endtask
+
+  // SHUTTER_STATUS and the eight MEASURED_DELAY registers are read in one
+  // request, so the request that first finds the calibration done must also
+  // find the delays it measured. Busy lasts the 160 us of eight intervals.
+  real pulse_rises [$];
+
+  always @(posedge shutter_p)
+    pulse_rises.push_back($realtime);
+
+  task automatic calibrate_watched();
+    bit  answered;
+    real first_ps, done_ps, expected;
+    pulse_rises.delete();
+    reg_write(16'h0010, 32'h4);
+    #20_000_000;
+    if (pulse_rises.size() == 0) begin
+      fail("no calibration pulse within 20 us of the command reply");
+      return;
+    end
+    first_ps = pulse_rises[0];
+    done_ps  = -1.0;
+    while (done_ps < 0.0 && $realtime - first_ps < 400.0e6) begin
+      set_op(0, 0, 8'h01, 16'h0014, 32'h0);
+      for (int c = 0; c < CHIPS; c++)
+        set_op(0, 1 + c, 8'h01, 16'h0220 + 16'(4 * c), 32'h0);
+      transact(0, 1 + CHIPS, 20.0e6, answered);
+      if (answered && !op_data[0][2])
+        done_ps = $realtime;
+    end
+    if (done_ps < 0.0) begin
+      fail("calibration still busy");
+      return;
+    end
+    $display("calibration done %0.1f us after the first pulse", (done_ps - first_ps) / 1.0e6);
+    if (pulse_rises.size() != 8)
+      fail($sformatf("%0d calibration pulses", pulse_rises.size()));
+    if (done_ps - first_ps < 160.0e6 || done_ps - first_ps > 175.0e6)
+      fail($sformatf("calibration busy seen clear %0.1f us after the first pulse, not 160 us",
+                     (done_ps - first_ps) / 1.0e6));
+    for (int c = 0; c < CHIPS; c++) begin
+      expected = (shutter_ps(c) - LOOP_PS / 2.0) / FINE_PS;
+      if (!op_data[1 + c][31])
+        fail($sformatf("chip %0d: MEASURED_DELAY not valid when busy cleared", c));
+      else if (real'($signed(op_data[1 + c][15:0])) - expected > 1.0
+               || expected - real'($signed(op_data[1 + c][15:0])) > 1.0)
+        fail($sformatf("chip %0d: measured delay %0d fine bins when busy cleared, path %0.2f", c,
+                       $signed(op_data[1 + c][15:0]), expected));
     end
   endtask
 
@@ -731,7 +820,10 @@ module top_tb;
     g_chip[0].chip.power_on(); g_chip[1].chip.power_on(); g_chip[2].chip.power_on(); g_chip[3].chip.power_on();
     g_chip[4].chip.power_on(); g_chip[5].chip.power_on(); g_chip[6].chip.power_on(); g_chip[7].chip.power_on();
     wait_chips_up(2.0e9, "power-on");
-    calibrate();
+    if (scenario == "calibration-busy")
+      calibrate_watched();
+    else
+      calibrate();
     if (scenario == "registers")
       register_paths();
 
