@@ -152,10 +152,9 @@ margin                                              0.85 ns   0.75 ns
 For a READ loaded into the controller at clk_sys edge E, the command leaves
 after edge E + 1, and the SDRAM registers it on the clock edge that E + 1
 launches. Word 0 is due at the clock edge that E + 4 launches, so it is
-captured in the input register at E + 5 and appears on mem_dq_in at E + 6.
-Note that the record path datasheet (Section 7) and the SDRAM model of the
-testbench drive word 0 from its due edge and capture it at E + 6, one clock
-later than this budget.
+captured in the input register at E + 5 and appears on mem_dq_in at E + 6,
+where the record path takes it (READ_LATENCY 6 in the record path datasheet,
+Section 6.3).
 
 2.6 Serial control and MDIO
 ---------------------------

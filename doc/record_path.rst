@@ -101,7 +101,7 @@ RESUME_LEVEL     511      FIFO occupancy below which records enter again after a
 CLOCK_MHZ        125      clk_sys cycles per microsecond of CHUNK_TIMEOUT
 INIT_CYCLES      25000    power-up wait before the first command, 200 us
 REFRESH_CYCLES   960      cycles between refresh requests, 7.68 us
-READ_LATENCY     7        clk_sys edges from a READ to the capture of its first word
+READ_LATENCY     6        clk_sys edges from a READ to the capture of its first word
 T_RCD, T_RP      3, 3     ACTIVE to READ or WRITE, PRECHARGE to ACTIVE, cycles
 T_RFC            9        REFRESH to the next command, cycles
 T_WR, T_MRD      2, 2     last write data to PRECHARGE, MODE to the next command, cycles
@@ -197,7 +197,7 @@ Transfer               Sequence                                                 
 =====================  =======================================================  ======
 chunk write            ACTIVE, 3, WRITE, 513, PRECHARGE, 4                      520
 chunk read             ACTIVE, 3, READ, 512, PRECHARGE, 4                       519
-read after a read      waits for the last word to be captured                   522
+read after a read      waits for the last word to be captured                   521
 refresh                REFRESH, 10                                              10
 =====================  =======================================================  ======
 
@@ -282,9 +282,13 @@ in 64 ms.
 ----------------
 
 A READ command loaded at clk_sys edge E reaches the SDRAM pins after edge
-E + 1. The controller writes word k of the burst from sdram_dq_in into the
-read buffer at edge E + READ_LATENCY + k, so the I/O ring must capture word
-0 in its input register at edge E + 6. Section 7 shows where that edge lies.
+E + 1, and the SDRAM registers it on the clock edge that E + 1 launches. At
+CAS latency 3 word 0 is due at the clock edge that E + 4 launches. The
+SDRAM drives it from the clock edge before and holds it past the due edge,
+and the I/O ring captures it in its input register at E + 5. The
+controller writes word k of the burst from sdram_dq_in into the read buffer
+at edge E + READ_LATENCY + k, one edge after the input register. Section 7
+shows where the capture edge lies.
 
 7 SDRAM Interface Timing
 ========================
@@ -305,26 +309,29 @@ SDRAM tIS and tIH (assumed)                         -1.50 ns  -0.80 ns
 margin                                              1.35 ns   3.55 ns
 ==================================================  ========  ========
 
-With a clock-to-pin delay t_co of 2.5 to 4.5 ns (assumed), 0.5 ns of trace
-for the read data (assumed), tAC of at most 5.4 ns and tOH of at least
-2.5 ns at CAS latency 3 (assumed), word 0 of a READ loaded at E is valid at
-the device pins from 5 cycles + phi + t_co - 2.1 ns after E to 6 cycles +
-phi + t_co - 5.0 ns after E. Over the range of t_co that window always
-contains edge E + 6. The capture budget is given below.
+Let L be the clk_sys edge that launches the SDRAM clock edge at which a
+word is due (L = E + 4 for word 0). The SDRAM drives the word tAC after the
+clock edge before and holds it tOH after the due edge. With a clock-to-pin
+delay t_co of 2.5 to 4.5 ns (assumed), 0.5 ns of trace each way (assumed),
+tAC of at most 5.4 ns and tOH of at least 2.5 ns at CAS latency 3
+(assumed), the word is valid at the device pins from L + phi + t_co - 1.6 ns
+to L + phi + t_co + 3.5 ns. Over the range of t_co that is 6.15 ns to
+9.25 ns after L, which contains edge L + 1 at 8.0 ns. The capture budget is
+given below.
 
 ==================================================  ========  ========
 Item                                                Setup     Hold
 ==================================================  ========  ========
-edge E + 6 within the valid window, worst t_co      2.35 ns   0.75 ns
+edge L + 1 within the valid window, worst t_co      1.85 ns   1.25 ns
 input register requirement (assumed)                -1.00 ns  -0.50 ns
-margin                                              1.35 ns   0.25 ns
+margin                                              0.85 ns   0.75 ns
 ==================================================  ========  ========
 
-Note that the hold margin is thin. Three more phase steps (phi = 4.0 ns)
-would give 0.60 ns of setup and 1.00 ns of hold on the capture, and
-2.10 ns of setup and 2.80 ns of hold on the commands. The SDRAM model (``tb/models/sdram_model.sv``) takes
-tAC, tOH, tIS, tIH and the array timings as parameters and reports every
-violation.
+The capture margins are 4.1 ns - phi of setup and phi - 2.5 ns of hold, so
+the phase of 3.25 ns lies within 0.05 ns of the balance point. The SDRAM
+model of the testbench drives read data the same way, from the clock edge
+before the due edge. It takes tAC, tOH, tIS, tIH and the array timings as
+parameters and reports every violation.
 
 8 Resets and Counting
 =====================

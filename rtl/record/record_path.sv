@@ -10,7 +10,7 @@ module record_path
   parameter int CLOCK_MHZ      = 125,
   parameter int INIT_CYCLES    = 25000,
   parameter int REFRESH_CYCLES = 960,
-  parameter int READ_LATENCY   = 7
+  parameter int READ_LATENCY   = 6
 ) (
   // ---------------------------------------------------------------- clk_core
   input  logic                         clk_core,

@@ -6,7 +6,7 @@ module sdram_ctrl
 #(
   parameter int INIT_CYCLES    = 25000,
   parameter int REFRESH_CYCLES = 960,
-  parameter int READ_LATENCY   = 7,
+  parameter int READ_LATENCY   = 6,
   parameter int T_RCD          = 3,
   parameter int T_RP           = 3,
   parameter int T_RFC          = 9,

@@ -77,7 +77,7 @@ module sdram_model #(
   // read pipeline, index 0 leaves first
   logic [31:0] pipe_data  [8];
   logic        pipe_valid [8];
-  logic [3:0]  mask_delay [2];
+  logic [3:0]  mask_previous;
 
   logic [3:0]  drive_enable;
   logic [31:0] drive_data;
@@ -98,8 +98,7 @@ module sdram_model #(
       pipe_data[i]  = '0;
       pipe_valid[i] = 1'b0;
     end
-    mask_delay[0]   = '0;
-    mask_delay[1]   = '0;
+    mask_previous   = '0;
     mode_set        = 1'b0;
     cas_latency     = 3;
     burst_length    = 512;
@@ -167,20 +166,22 @@ module sdram_model #(
     end
 
     // read data leaves the pipeline
+    // A word due at the next edge is driven from this one, tAC after it, and
+    // the previous word holds until tOH after it. DQM masks the word due two
+    // edges after it is registered.
     for (int i = 0; i < 7; i++) begin
       pipe_data[i]  = pipe_data[i+1];
       pipe_valid[i] = pipe_valid[i+1];
     end
     pipe_valid[7] = 1'b0;
-    if (pipe_valid[7 - cas_latency]) begin
-      drive_enable <= #(T_OH + T_BOARD_OUT) ~mask_delay[0];
+    if (pipe_valid[8 - cas_latency]) begin
+      drive_enable <= #(T_OH + T_BOARD_OUT) ~mask_previous;
       drive_data   <= #(T_OH + T_BOARD_OUT) 'x;
-      drive_data   <= #(T_AC + T_BOARD_OUT) pipe_data[7 - cas_latency];
+      drive_data   <= #(T_AC + T_BOARD_OUT) pipe_data[8 - cas_latency];
     end else begin
       drive_enable <= #(T_OH + T_BOARD_OUT) 4'b0000;
     end
-    mask_delay[0] = mask_delay[1];
-    mask_delay[1] = dqm;
+    mask_previous = dqm;
 
     if (cke === 1'b1) begin
       if (now - control_changed < T_IS)

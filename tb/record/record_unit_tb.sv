@@ -63,7 +63,7 @@ module record_unit_tb;
     .RING_LOG2      (RING_LOG2),
     .INIT_CYCLES    (200),
     .REFRESH_CYCLES (960),
-    .READ_LATENCY   (7)
+    .READ_LATENCY   (6)
   ) dut (
     .clk_core              (clk_core),
     .core_rst              (core_rst),

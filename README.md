@@ -160,9 +160,6 @@ known failures; a listed target that starts to pass fails the run until it is ta
   per cycle, which the time base guarantees but a preset in a testbench would not.
 - The chip link degraded flag follows a rule that differs from the reference model's; frames with
   a lost chip are compared with that flag masked.
-- The SDRAM model drives read data from the CAS-latency edge, while a real SDR device drives it
-  from the edge before, so READ_LATENCY 7 may capture one clock late on hardware; the interface
-  budget gives 6. The simulation cannot show this because controller and model agree.
 - The reset bridge of the crossing FIFOs feeds its synchronizers from decoded state logic, not a
   register, so a glitch can be sampled. The crossing check accepts any path into a synchronizer
   stage and does not catch this.
