@@ -70,6 +70,20 @@ test-record-partial: $(RECORD_SIM_16)
 test-record-resets: $(RECORD_SIM_16)
 	$(call unit_b_run,$<,+scenario=resets,$(RECORD_UNIT_DIR)/resets.log,record-resets,$@)
 
+# Chunk time-out at its least value and group ends at a low record rate
+TESTS += test-record-short-timeout test-record-short-backlog test-record-low-rate
+
+.PHONY: test-record-short-timeout test-record-short-backlog test-record-low-rate
+
+test-record-short-timeout: $(RECORD_SIM_16)
+	$(call unit_b_run,$<,+scenario=short-timeout,$(RECORD_UNIT_DIR)/short_timeout.log,record-short-timeout,$@)
+
+test-record-short-backlog: $(RECORD_SIM_256)
+	$(call unit_b_run,$<,+scenario=short-backlog,$(RECORD_UNIT_DIR)/short_backlog.log,record-short-backlog,$@)
+
+test-record-low-rate: $(RECORD_SIM_16)
+	$(call unit_b_run,$<,+scenario=low-rate,$(RECORD_UNIT_DIR)/low_rate.log,record-low-rate,$@)
+
 # ---------------------------------------------------------------- Ethernet unit
 ETH_UNIT_SRC := rtl/eth/lint.vlt rtl/common/sync_bits.sv rtl/common/reset_bridge.sv \
                 rtl/common/handshake_xfer.sv rtl/eth/eth_pkg.sv rtl/eth/eth_rx_buffer.sv \

@@ -452,6 +452,12 @@ module record_unit_tb;
   realtime     first_output_after = 0.0;
   logic        watch_first_output = 1'b0;
 
+  realtime     latency_limit = 0.0;
+  realtime     worst_latency = 0.0;
+  int          late_records = 0;
+  string       group_sizes = "";
+  logic        log_groups = 1'b0;
+
   logic        marker_seen = 1'b0;
   int          core_resets = 0;
   int          core_resets_used = 0;
@@ -477,7 +483,37 @@ module record_unit_tb;
     return base + difference;
   endfunction
 
+  // A chunk is complete once the precharge that ends its write burst is
+  // issued. The reader learns of it a few cycles later, so here a write
+  // counts four cycles after its precharge.
+  logic   write_burst = 1'b0;
+  longint writes_done = 0;
+  longint writes_settled [4] = '{0, 0, 0, 0};
+  longint reads_started = 0;
+  longint complete_at_decision = 0;
+  logic   output_free = 1'b1;
+
   always @(posedge clk_sys) begin
+    if (sys_rst) begin
+      write_burst    = 1'b0;
+      writes_done    = 0;
+      writes_settled = '{0, 0, 0, 0};
+      reads_started  = 0;
+    end else begin
+      if ({cs_n, ras_n, cas_n, we_n} == 4'b0100)
+        write_burst = 1'b1;
+      if ({cs_n, ras_n, cas_n, we_n} == 4'b0010 && write_burst) begin
+        write_burst = 1'b0;
+        writes_done++;
+      end
+      if (chunk_read)
+        reads_started++;
+      writes_settled = '{writes_settled[1], writes_settled[2], writes_settled[3], writes_done};
+    end
+    if (out_valid && output_free)
+      complete_at_decision = writes_settled[0] - reads_started;
+    output_free = !out_valid || out_ready;
+
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
     case (ready_mode)
       0:       out_ready <= 1'b0;
@@ -499,11 +535,13 @@ module record_unit_tb;
         watch_first_output = 1'b0;
       end
       group_length++;
-      // a group ends short of 120 records only when the ring has run dry;
-      // a chunk written in the same cycles may show in the level
-      if (out_last && group_length < 120 && int'(ring_level) >= 1)
-        fail($sformatf("group of %0d records ended with %0d chunks in the ring",
-                       group_length, ring_level));
+      // a group ends short of 120 records only when the ring holds no
+      // complete chunk at the time the reader decides
+      if (out_last && group_length < 120 && complete_at_decision >= 1)
+        fail($sformatf("group of %0d records ended with %0d complete chunks in the ring",
+                       group_length, complete_at_decision));
+      if (out_last && log_groups)
+        group_sizes = $sformatf("%s %0d", group_sizes, group_length);
       if (out_last)
         group_length = 0;
       else if (group_length >= 120)
@@ -571,6 +609,19 @@ module record_unit_tb;
             end
           end else begin
             void'(accepted_list.pop_front());
+          end
+
+          if (latency_limit > 0.0) begin
+            realtime latency;
+            latency = $realtime - expected.accepted_at;
+            if (latency > worst_latency)
+              worst_latency = latency;
+            if (latency > latency_limit) begin
+              late_records++;
+              if (late_records <= 3)
+                fail($sformatf("record %0d out %.2f us after it was accepted", expected.index,
+                               latency / 1000.0));
+            end
           end
 
           // the host view of the record
@@ -834,6 +885,84 @@ module record_unit_tb;
     check_balance("partial");
   endtask
 
+  // Records at 13.3 M/s, above the sustained 12 M/s, for 250 us with the
+  // least CHUNK_TIMEOUT. The ring never fills, so nothing may be dropped.
+  task automatic run_short_timeout();
+    chunk_timeout = 16'd1;
+    start_up();
+    open_shutter();
+    ready_mode     = 1;
+    check_no_drops = 1'b1;
+    offer(3333, 6);
+    wait_offers();
+    drain("sustained, CHUNK_TIMEOUT 1", 500_000.0);
+    check_no_drops = 1'b0;
+    close_shutter();
+    repeat (125 * 20 + 3000) @(posedge clk_sys);
+    $display("short timeout: %0d chunks written for %0d records and %0d markers", writes_done,
+             records_out, markers_out);
+    check_balance("short timeout");
+  endtask
+
+  // 20 M records/s for 100 us with the output stalled and the least
+  // CHUNK_TIMEOUT, then the output runs. The ring must deliver at least the
+  // 237 MB/s that both ports take after a stall.
+  task automatic run_short_backlog();
+    longint  out_before;
+    realtime start;
+    real     rate;
+    chunk_timeout = 16'd1;
+    start_up();
+    open_shutter();
+    ready_mode     = 0;
+    check_no_drops = 1'b1;
+    offer(2000, 4);
+    wait_offers();
+    close_shutter();
+    repeat (125 * 40) @(posedge clk_sys);
+    $display("backlog: %0d records and %0d markers in %0d chunks", accepted_records, markers_in,
+             ring_level);
+    out_before = records_out + markers_out;
+    start      = $realtime;
+    ready_mode = 1;
+    repeat (125 * 60) @(posedge clk_sys);
+    rate = 12.0 * real'(records_out + markers_out - out_before) / (($realtime - start) / 1000.0);
+    $display("backlog: %.1f MB/s over the first 60 us of output", rate);
+    if (rate < 237.0)
+      fail($sformatf("backlog drained at %.1f MB/s, below 237 MB/s", rate));
+    drain("backlog", 500_000.0);
+    check_no_drops = 1'b0;
+    repeat (3000) @(posedge clk_sys);
+    check_balance("short backlog");
+  endtask
+
+  // Single records at 0.4 M/s for 160 us with CHUNK_TIMEOUT 2. A group must
+  // close after each chunk read that leaves no complete chunk in the ring.
+  // A record then waits for the longer of its time-out and the write and
+  // read of the chunk before (4.2 us per burst), then for the write and read
+  // of its own chunk, with 1 us for refresh and output.
+  task automatic run_low_rate();
+    chunk_timeout = 16'd2;
+    start_up();
+    open_shutter();
+    ready_mode    = 1;
+    repeat (125 * 20) @(posedge clk_sys);
+    latency_limit = 1000.0 * real'(chunk_timeout);
+    if (latency_limit < 2.0 * 4200.0)
+      latency_limit = 2.0 * 4200.0;
+    latency_limit += 2.0 * 4200.0 + 1000.0;
+    log_groups    = 1'b1;
+    offer(64, 200);
+    wait_offers();
+    drain("low rate", 500_000.0);
+    $display("low rate: groups of%s records, worst latency %.2f us, %0d records later than %.2f us",
+             group_sizes, worst_latency / 1000.0, late_records, latency_limit / 1000.0);
+    latency_limit = 0.0;
+    close_shutter();
+    repeat (125 * 20 + 3000) @(posedge clk_sys);
+    check_balance("low rate");
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -981,13 +1110,16 @@ module record_unit_tb;
     corrupt_expected = $test$plusargs("corrupt_expected");
 
     case (scenario)
-      "balance":   run_balance();
-      "admission": run_admission();
-      "wrap":      run_wrap();
-      "stall":     run_stall();
-      "partial":   run_partial();
-      "resets":    run_resets();
-      default:     fail($sformatf("unknown scenario %s", scenario));
+      "balance":       run_balance();
+      "admission":     run_admission();
+      "wrap":          run_wrap();
+      "stall":         run_stall();
+      "partial":       run_partial();
+      "resets":        run_resets();
+      "short-timeout": run_short_timeout();
+      "short-backlog": run_short_backlog();
+      "low-rate":      run_low_rate();
+      default:         fail($sformatf("unknown scenario %s", scenario));
     endcase
 
     if (sdram.errors != 0)
