@@ -132,8 +132,13 @@ Word            Content
 3n + 1 to 511   not written, undefined
 ==============  ======================================================================
 
-A chunk closes when it holds 170 records, or CHUNK_TIMEOUT after its first
-record entered it. 170 records use 2040 of the 2048 bytes.
+A chunk closes when it holds 170 records, which use 2040 of the 2048 bytes.
+A partial chunk closes once CHUNK_TIMEOUT has passed since its first record
+entered it, no record waits at the FIFO output, and the ring holds no chunk
+and none is being read. Its write would wait for those chunks in any case,
+and the records that arrive meanwhile still join it. At a steady rate a
+chunk therefore holds what arrives during one write and one read, and
+behind a stalled output every chunk after the first is full.
 
 3.3 Ring addressing
 -------------------

@@ -922,8 +922,11 @@ holds 512 records and carries them into clk_sys.
 
 Records are packed into chunks of at most 170 whole records, and each chunk
 is written to the ring as one full-row burst of 2 KB. A partial chunk is
-written CHUNK_TIMEOUT after its first record, so latency stays bounded at
-low rates. The ring holds 32768 chunks (64 MB). A full ring stops the
+closed and written once CHUNK_TIMEOUT has passed since its first record, no
+record waits in the record FIFO, and no other chunk is in the ring or being
+read. Latency thus stays bounded at low rates, and a chunk is never cut
+short while records wait for it, so every CHUNK_TIMEOUT keeps the rates
+below. The ring holds 32768 chunks (64 MB). A full ring stops the
 writes, the record FIFO then fills, and records are dropped at the accept
 point.
 

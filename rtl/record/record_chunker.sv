@@ -15,6 +15,7 @@ module record_chunker
   output logic                        fifo_ready,
 
   input  logic [15:0]                 chunk_timeout,
+  input  logic                        ring_idle,
 
   output logic                        chunk_ready,
   input  logic                        chunk_granted,
@@ -55,8 +56,11 @@ module record_chunker
   // The FIFO output goes to a register before any decision, and read_ready
   // comes straight from a register, because the FIFO turns it into its next
   // read pointer and fill flag in the same cycle.
+  // A timed-out chunk stays open while a record waits in the FIFO, or while
+  // the ring holds a chunk or one is being read. Its write would wait for
+  // those anyway, and the records that arrive meanwhile can still join it.
   assign close_now    = state == GATHER && phase == IDLE &&
-                        (record_count == 8'(CHUNK_RECORDS) || timed_out);
+                        (record_count == 8'(CHUNK_RECORDS) || (timed_out && !fifo_valid && ring_idle));
   assign fifo_ready   = gather_open && !rst;
   assign take         = fifo_valid && fifo_ready;
   assign chunk_ready  = state == FULL;
@@ -159,7 +163,7 @@ module record_chunker
       age          <= age_next;
       timed_out    <= timed_out_next;
       gather_open  <= state_next == GATHER && (phase_next == IDLE || phase_next == WORD2) &&
-                      count_next != 8'(CHUNK_RECORDS) && !timed_out_next;
+                      count_next != 8'(CHUNK_RECORDS);
       if (take)
         entry <= fifo_data;
     end

@@ -206,6 +206,8 @@ module record_path
   logic [CHUNK_WORDS_LOG2-1:0] fetch_address;
   logic [31:0]                 fetch_data;
 
+  logic                        ring_idle;
+
   record_chunker #(.CLOCK_MHZ(CLOCK_MHZ)) chunker (
     .clk           (clk_sys),
     .rst           (sys_rst),
@@ -213,6 +215,7 @@ module record_path
     .fifo_valid    (read_valid),
     .fifo_ready    (read_ready),
     .chunk_timeout (chunk_timeout),
+    .ring_idle     (ring_idle),
     .chunk_ready   (chunk_ready),
     .chunk_granted (write_grant),
     .fetch_enable  (fetch_enable),
@@ -227,6 +230,8 @@ module record_path
   logic [RING_LOG2:0] read_pointer;
   logic [RING_LOG2:0] level;
   logic               ring_empty;
+  logic               reading;
+  logic               capture_done;
   logic               buffer_free;
   logic               write_request;
   logic               read_request;
@@ -236,12 +241,15 @@ module record_path
 
   // Requests are registered. The controller spends at least T_RCD cycles away
   // from its idle state after a grant, so it never sees a stale request.
+  // ring_idle holds while no chunk is in the ring or being read.
   always_ff @(posedge clk_sys) begin
     if (sys_rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       level         <= '0;
+      reading       <= 1'b0;
       ring_empty    <= 1'b1;
+      ring_idle     <= 1'b1;
       write_request <= 1'b0;
       read_request  <= 1'b0;
       chunk_written <= 1'b0;
@@ -252,7 +260,9 @@ module record_path
       if (read_grant)
         read_pointer <= read_pointer + 1'b1;
       level      <= level + (RING_LOG2 + 1)'(write_grant) - (RING_LOG2 + 1)'(read_grant);
+      reading    <= read_grant || (reading && !capture_done);
       ring_empty <= level == '0;
+      ring_idle  <= level == '0 && !reading;
       write_request <= chunk_ready && !level[RING_LOG2] && !write_grant;
       read_request  <= buffer_free && level != '0 && !read_grant;
       chunk_written <= write_grant;
@@ -265,7 +275,6 @@ module record_path
   // ==========================================================================
   logic                        capture_valid;
   logic [CHUNK_WORDS_LOG2-1:0] capture_address;
-  logic                        capture_done;
 
   sdram_ctrl #(
     .INIT_CYCLES    (INIT_CYCLES),
