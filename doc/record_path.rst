@@ -25,7 +25,9 @@ A record passes the blocks below in order.
 4. The SDRAM controller (``sdram_ctrl``) writes each chunk into the ring as
    one full-row burst and reads chunks back into two read buffers.
 5. The reader (``record_reader``) turns the read buffers into the output
-   stream, in groups of at most 120 records.
+   stream, in groups of at most 120 records. A group ends early at the end
+   of a chunk when no chunk is being read and the ring holds no chunk whose
+   write burst has ended.
 
 The accept point decides in the cycle a record arrives, so the divider never
 waits for the output. Nothing after the accept point drops a record except a

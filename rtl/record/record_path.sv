@@ -230,6 +230,8 @@ module record_path
   logic [RING_LOG2:0] read_pointer;
   logic [RING_LOG2:0] level;
   logic               ring_empty;
+  logic               writing;
+  logic               write_done;
   logic               reading;
   logic               capture_done;
   logic               buffer_free;
@@ -241,12 +243,15 @@ module record_path
 
   // Requests are registered. The controller spends at least T_RCD cycles away
   // from its idle state after a grant, so it never sees a stale request.
-  // ring_idle holds while no chunk is in the ring or being read.
+  // The level counts a chunk from its write grant, ring_empty only once its
+  // burst has ended. ring_idle holds while no chunk is in the ring or being
+  // read.
   always_ff @(posedge clk_sys) begin
     if (sys_rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       level         <= '0;
+      writing       <= 1'b0;
       reading       <= 1'b0;
       ring_empty    <= 1'b1;
       ring_idle     <= 1'b1;
@@ -260,8 +265,9 @@ module record_path
       if (read_grant)
         read_pointer <= read_pointer + 1'b1;
       level      <= level + (RING_LOG2 + 1)'(write_grant) - (RING_LOG2 + 1)'(read_grant);
+      writing    <= write_grant || (writing && !write_done);
       reading    <= read_grant || (reading && !capture_done);
-      ring_empty <= level == '0;
+      ring_empty <= level == (RING_LOG2 + 1)'(writing);
       ring_idle  <= level == '0 && !reading;
       write_request <= chunk_ready && !level[RING_LOG2] && !write_grant;
       read_request  <= buffer_free && level != '0 && !read_grant;
@@ -290,6 +296,7 @@ module record_path
     .read_request    (read_request),
     .read_chunk      (15'(read_pointer[RING_LOG2-1:0])),
     .read_grant      (read_grant),
+    .write_done      (write_done),
     .fetch_enable    (fetch_enable),
     .fetch_address   (fetch_address),
     .fetch_data      (fetch_data),

@@ -167,8 +167,8 @@ module record_reader
   // ==========================================================================
   // Output groups
   // ==========================================================================
-  // The last record of a chunk waits while the ring still holds a chunk, so
-  // a group runs on into the next chunk and ends early only on an empty ring.
+  // The last record of a chunk waits while a complete chunk is in the ring or
+  // being read, so a group ends early only when neither is.
   logic [6:0]  group_count;
   logic        group_full;
   logic        next_chunk_ready;

@@ -23,6 +23,7 @@ module sdram_ctrl
   input  logic                        read_request,
   input  logic [14:0]                 read_chunk,
   output logic                        read_grant,
+  output logic                        write_done,
 
   output logic                        fetch_enable,
   output logic [CHUNK_WORDS_LOG2-1:0] fetch_address,
@@ -145,6 +146,7 @@ module sdram_ctrl
       last_was_read  <= 1'b0;
       write_grant    <= 1'b0;
       read_grant     <= 1'b0;
+      write_done     <= 1'b0;
       fetch_enable   <= 1'b0;
       fetch_address  <= '0;
       command        <= CMD_INHIBIT;
@@ -157,6 +159,7 @@ module sdram_ctrl
       command     <= CMD_NOP;
       write_grant <= 1'b0;
       read_grant  <= 1'b0;
+      write_done  <= 1'b0;
 
       // write data fetch, two cycles ahead of the data register
       if (fetch_enable) begin
@@ -245,6 +248,7 @@ module sdram_ctrl
               command     <= CMD_PRECHARGE;
               sdram_a[10] <= 1'b1;
               sdram_dq_oe <= 1'b0;
+              write_done  <= 1'b1;
               timer       <= 16'(T_RP - 1);
               state       <= WAIT;
               after_wait  <= IDLE;
