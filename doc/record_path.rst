@@ -448,3 +448,23 @@ reader without the reset of out_valid.
 
 The smoke test does not run the full-size ring, an access in the first cycle
 after each reset, or the timing budget of Section 7 on the routed I/O ring.
+
+The SDRAM model drives each read word from the clock edge before its due
+edge and holds it tOH past that edge, as Section 7 assumes. Every test of
+the unit reads its records back through it, so a capture one edge early or
+late corrupts every chunk.
+
+The unit testbench (``record_unit_tb``) adds the scenarios below on the
+chunk time-out and the group ends. Its output monitor fails any group that
+ends short of 120 records while a complete chunk is in the ring.
+
+=========================  =====================================================================
+Target                     Checked
+=========================  =====================================================================
+test-record-short-timeout  13.3 M records/s for 250 us at CHUNK_TIMEOUT 1 with the output
+                           running, no record dropped
+test-record-short-backlog  20 M records/s for 100 us at CHUNK_TIMEOUT 1 with the output
+                           stalled, then at least 237 MB/s over the first 60 us of output
+test-record-low-rate       0.4 M records/s for 160 us at CHUNK_TIMEOUT 2, every record out
+                           within the longer of the time-out and 8.4 us, plus 9.4 us
+=========================  =====================================================================
