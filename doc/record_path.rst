@@ -451,8 +451,8 @@ after each reset, or the timing budget of Section 7 on the routed I/O ring.
 
 The SDRAM model drives each read word from the clock edge before its due
 edge and holds it tOH past that edge, as Section 7 assumes. Every test of
-the unit reads its records back through it, so a capture one edge early or
-late corrupts every chunk.
+the unit reads its records back through it. With READ_LATENCY 7, one edge
+late, test-record-seam-balance brought out no record.
 
 The unit testbench (``record_unit_tb``) adds the scenarios below on the
 chunk time-out and the group ends. Its output monitor fails any group that
