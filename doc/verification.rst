@@ -247,7 +247,7 @@ Target                     Stimulus               Disturbance                   
 =========================  =====================  ===================================================  ========
 test-top-nominal           nominal.stim           none, two frames with seam and corner photons        exact
 test-top-pause             pause.stim             both ports paused for 200 quanta from 2 us into      exact
-                                                  the frame until 30 us after the close
+                                                  the frame, which hold the close request's reply
 test-top-errors            errors.stim            on lane 0 of chip 3, a D28.5-to-K28.5 flip and a     exact
                                                   single bit flip 5 us later
 test-top-drift             nominal.stim           receive clocks at +100 and -100 ppm                  exact

@@ -439,6 +439,7 @@ module top_tb;
   int  pause_quanta = 0;
   int  reset_domain = -1;
   int  pause_packets_during = 0;
+  int  pause_packets_after  = 0;
   string reset_info [$];
 
   // Errors go to lane 0 of one chip: a D28.5 turned into K28.5, then one
@@ -755,6 +756,15 @@ module top_tb;
           #2_000_000;
           pause_ports(16'(pause_quanta));
           pause_packets_during = phy0.data_packets + phy1.data_packets;
+          pause_packets_after  = -1;
+          // The pause runs out before the close, whose reply it holds, so
+          // the packets are counted when its quanta have passed.
+          fork
+            begin
+              #(real'(pause_quanta) * 512_000.0);
+              pause_packets_after = phy0.data_packets + phy1.data_packets;
+            end
+          join_none
         end
         if (scenario == "errors") begin
           #2_000_000;
@@ -780,7 +790,7 @@ module top_tb;
       if (shutter_p) wait (!shutter_p);
       #30_000_000;
       if (f == 0 && pause_quanta > 0) begin
-        if (phy0.data_packets + phy1.data_packets > pause_packets_during + 2)
+        if (pause_packets_after < 0 || pause_packets_after > pause_packets_during + 2)
           fail("data packets sent during the pause");
         pause_ports(16'd0);
       end
