@@ -56,14 +56,16 @@ module record_chunker
   // The FIFO output goes to a register before any decision, and read_ready
   // comes straight from a register, because the FIFO turns it into its next
   // read pointer and fill flag in the same cycle.
+  assign fifo_ready   = gather_open && !rst;
+  assign take         = fifo_valid && fifo_ready;
+  assign chunk_ready  = state == FULL;
+
   // A timed-out chunk stays open while a record waits in the FIFO, or while
   // the ring holds a chunk or one is being read. Its write would wait for
   // those anyway, and the records that arrive meanwhile can still join it.
   assign close_now    = state == GATHER && phase == IDLE &&
-                        (record_count == 8'(CHUNK_RECORDS) || (timed_out && !fifo_valid && ring_idle));
-  assign fifo_ready   = gather_open && !rst;
-  assign take         = fifo_valid && fifo_ready;
-  assign chunk_ready  = state == FULL;
+                        (record_count == 8'(CHUNK_RECORDS) ||
+                         (timed_out && !fifo_valid && ring_idle));
 
   always_comb begin
     state_next     = state;
