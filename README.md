@@ -163,6 +163,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
 - The reset bridge of the crossing FIFOs feeds its synchronizers from decoded state logic, not a
   register, so a glitch can be sampled. The crossing check accepts any path into a synchronizer
   stage and does not catch this.
+- A timed-out chunk stays open while another chunk is in the ring or being read, so with no port
+  taking packets up to 169 records wait in the chunk buffer, where RING_LEVEL does not count them.
 - Records lost after the accept point by a clk_sys reset are counted as records reset, not per
   chip, and words refused by a link crossing while the sorter initialises after a clk_core reset
   (12.8 us) are counted under no drop reason.

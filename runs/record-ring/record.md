@@ -39,8 +39,8 @@ The targets before and after are listed below.
 | Target | Before | After |
 |---|---|---|
 | test-record-seam-balance, model corrected, READ_LATENCY 7 | 0 of 9768 records out, 91 malformed markers | all out in order (READ_LATENCY 6) |
-| test-record-short-timeout | 2187 of 3333 records dropped, ring peak 1 | none dropped, 33 chunks |
-| test-record-short-backlog | 1082 of 2000 dropped, 37.2 MB/s | none dropped, 10 chunks, 299.2 MB/s |
+| test-record-short-timeout | 2187 of 3333 records dropped, ring peak 1 | none dropped, 32 chunks |
+| test-record-short-backlog | 1082 of 2000 dropped, 37.2 MB/s | none dropped, 9 chunks, 299.2 MB/s |
 | test-record-low-rate | groups of 1, 1, 31, 29, 2; worst wait 30.42 us | groups of 1 to 6; worst wait 16.89 us |
 
 With the time-out mend alone, test-record-low-rate still sent groups of 1, 11, 50 and 2 records
@@ -49,7 +49,20 @@ held no complete chunk. It passed the first two targets but left a worst wait of
 low rate, because a chunk closed during the previous chunk's write then waited for that chunk's
 read while later records piled up behind it. The rule that waits for an idle ring replaced it.
 
+`make test-record-synth` and `make record-ooc` (seed 1, grade 8) at 42fbe4c give 1290 LUTs
+(924 LUT4, 183 CCU2C), 1458 flip-flops and 6 EBR, and after routing:
+
+    Info: Max frequency for clock  'clk_sys': 154.92 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock 'clk_core': 103.22 MHz (PASS at 80.00 MHz)
+
+The planted fault of record_reader.sv line 181 (`||` turned into `&&`) was applied by hand to a
+copy of 42fbe4c. test-record-short-timeout and test-record-stall-resume each fail on it with one
+group that ended while a complete chunk was in the ring. The other record unit targets and the
+smoke test pass on it.
+
 ## Not checked
+
+Seeds 2 to 4 and grade 7 were not run again. The whole `make plant-check` was not run.
 
 The capture budget is not checked on a routed I/O ring. The low-rate bound is taken from the
 burst arithmetic of the datasheet (4.2 us per burst), with 1 us left for refresh and output.
