@@ -138,9 +138,10 @@ A chunk closes when it holds 170 records, which use 2040 of the 2048 bytes.
 A partial chunk closes once CHUNK_TIMEOUT has passed since its first record
 entered it, no record waits at the FIFO output, and the ring holds no chunk
 and none is being read. Its write would wait for those chunks in any case,
-and the records that arrive meanwhile still join it. At a steady rate a
-chunk therefore holds what arrives during one write and one read, and
-behind a stalled output every chunk after the first is full.
+and the records that arrive meanwhile still join it. At a steady rate and a
+CHUNK_TIMEOUT below 8.4 us a chunk therefore holds about what arrives
+during one write and one read, and every chunk that is written while
+another waits in the ring is full.
 
 3.3 Ring addressing
 -------------------
@@ -452,7 +453,7 @@ after each reset, or the timing budget of Section 7 on the routed I/O ring.
 The SDRAM model drives each read word from the clock edge before its due
 edge and holds it tOH past that edge, as Section 7 assumes. Every test of
 the unit reads its records back through it. With READ_LATENCY 7, one edge
-late, test-record-seam-balance brought out no record.
+late, test-record-seam-balance brought out no record (runs/record-ring).
 
 The unit testbench (``record_unit_tb``) adds the scenarios below on the
 chunk time-out and the group ends. Its output monitor fails any group that
