@@ -26,8 +26,8 @@ A record passes the blocks below in order.
    one full-row burst and reads chunks back into two read buffers.
 5. The reader (``record_reader``) turns the read buffers into the output
    stream, in groups of at most 120 records. A group ends early at the end
-   of a chunk when no chunk is being read and the ring holds no chunk whose
-   write burst has ended.
+   of a chunk when no further chunk is in the read buffers or being read
+   into them, and the ring holds no chunk whose write burst has ended.
 
 The accept point decides in the cycle a record arrives, so the divider never
 waits for the output. Nothing after the accept point drops a record except a

@@ -956,8 +956,8 @@ starve the ports until the ring filled, for about 0.18 s.
 --------------------------
 
 The reader takes records from the ring in order and forms packets of up to
-120 records. A packet closes early at the end of a chunk when no further
-chunk is being read and the ring holds no complete chunk. A chunk counts
+120 records. A packet closes early at the end of a chunk when the reader
+holds no further chunk and the ring holds no complete chunk. A chunk counts
 as complete once its write burst has ended.
 The two ports take packets in turn when free. A port whose DATA_ENABLE is
 clear, or that is paused, takes none, and with no port taking packets the
