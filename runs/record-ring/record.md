@@ -60,6 +60,9 @@ copy of 42fbe4c. test-record-short-timeout and test-record-stall-resume each fai
 group that ended while a complete chunk was in the ring. The other record unit targets and the
 smoke test pass on it.
 
+`JOBS=2 make test` at 008cce4 passed 94 targets, with the two known failures of the README
+(test-regs-synth, test-cluster-ring3), the 19 top-level scenarios among the passes.
+
 ## Not checked
 
 Seeds 2 to 4 and grade 7 were not run again. The whole `make plant-check` was not run.
