@@ -681,7 +681,8 @@ The record path registers are listed below. The ring holds 32768 chunks of
 =======  ================  ====  =====  ===========  ======================================================
 Address  Name              Type  Reset  Range        Content
 =======  ================  ====  =====  ===========  ======================================================
-0x0300   CHUNK_TIMEOUT     RW    100    1 to 65535   [15:0] microseconds before a partial chunk is written
+0x0300   CHUNK_TIMEOUT     RW    100    1 to 65535   [15:0] least microseconds before a partial chunk is
+                                                     written (Section 9.7)
 0x0304   RING_LEVEL        R     0                   [15:0] chunks held in the ring, 0 to 32768
 0x0308   RING_PEAK         R     0                   [15:0] highest ring level since the last counter clear
 0x030C   SDRAM_STATUS      R     0                   bit 0 SDRAM initialised, bit 1 ring full, bit 2 ring
