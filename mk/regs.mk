@@ -68,7 +68,9 @@ test-regs-synth: $(REGS_DIR)/synth/ccu_regs.json
 	    END { if (lut4 == "" || ff == "") { print "FAIL test-regs-synth: no cell counts"; exit 1 } \
 	          total = lut4 + 2 * carry + 4 * lutram; \
 	          printf "register unit: %d LUTs (%d LUT4, %d CCU2C, %d DPR16X4), %d FFs, %d EBR\n", total, lut4, carry, lutram, ff, ebr; \
-	          if (total > luts || ebr + 0 > ebrs) { print "FAIL test-regs-synth: over budget"; exit 1 } }' \
+	          if (total > luts) { printf "LUTs %d over %d\n", total, luts; over = over " luts" } \
+	          if (ebr + 0 > ebrs) { printf "EBR %d over %d\n", ebr, ebrs; over = over " ebr" } \
+	          if (over != "") { print "FAIL test-regs-synth:" over; exit 1 } }' \
 	    $(REGS_DIR)/synth/stat.txt
 	@echo "PASS test-regs-synth"
 

@@ -36,7 +36,22 @@ TESTS += $(CLUSTER_TESTS)
 .PHONY: $(CLUSTER_TESTS)
 
 $(CLUSTER_TESTS): test-cluster-%: $(CLUSTER_TB_SIM) model-build
-	@tb/cluster/run_list.sh $@ $(UNIT_C_CASES)/$*.runs $(CLUSTER_TB_SIM) $(UNIT_C_MODEL) $(CLUSTER_TB_DIR)/$*
+	@tb/cluster/run_list.sh $@ $(or $(CLUSTER_RUNS_$*),$(UNIT_C_CASES)/$*.runs) $(CLUSTER_TB_SIM) $(UNIT_C_MODEL) \
+	    $(CLUSTER_TB_DIR)/$*
+
+# ---------------------------------------------------------------- known-failure judgement
+# The test runner on test-cluster-ring3 with one passing run made to fail
+# must fail and name that run, although the target is a listed one.
+TESTS += test-cluster-known
+
+.PHONY: test-cluster-known
+test-cluster-known: $(CLUSTER_TB_SIM) model-build
+	@rm -rf $(CLUSTER_TB_DIR)/known && mkdir -p $(CLUSTER_TB_DIR)/known
+	@! CLUSTER_RUNS_ring3=$(UNIT_C_CASES)/ring3_planted.runs TEST_LOGS=$(CLUSTER_TB_DIR)/known JOBS=1 \
+	    scripts/run_tests.sh test-cluster-ring3 > $(CLUSTER_TB_DIR)/known/runner.log 2>&1
+	@grep '^FAIL test-cluster-ring3: ring3_drop_margin_w1 fails beyond' $(CLUSTER_TB_DIR)/known/runner.log \
+	    || { cat $(CLUSTER_TB_DIR)/known/runner.log; echo "FAIL test-cluster-known: planted failure not reported"; exit 1; }
+	@echo "PASS test-cluster-known"
 
 # ---------------------------------------------------------------- case files
 .PHONY: cluster-cases

@@ -5,29 +5,56 @@
 # Targets of one unit (test-<unit>-*, lint-<unit>) share build folders, so
 # they run in order within their group while groups run side by side.
 #
-# A target listed in tests/known_failures.txt still runs. Its failure is
-# reported as a known failure and does not fail the run; its passing does,
-# so the list and the README's known issues are kept current.
-known_list=tests/known_failures.txt
+# tests/known_failures.txt lists single cases or bounds of a target, not the
+# target. A listed target is a known failure only when the last line
+# "FAIL <target>: <case>..." of its log names exactly its listed cases. Any
+# other case that fails, and a listed case or target that passes, fail the
+# run, so the list and the README's known issues are kept current.
+known_list=${KNOWN_FAILURES:-tests/known_failures.txt}
 jobs=${JOBS:-6}
-results=build/logs/results
-mkdir -p build/logs
+logs=${TEST_LOGS:-build/logs}
+results=$logs/results
+mkdir -p "$logs"
 rm -f "$results"
 
-declare -A reason
+declare -A cases reason
 if [ -f "$known_list" ]; then
-    while IFS=$'\t' read -r target why || [ -n "$target" ]; do
+    while IFS=$'\t' read -r target name why || [ -n "$target" ]; do
         case "$target" in ''|'#'*) continue ;; esac
-        [ -n "$why" ] || { echo "unparsed line in $known_list: $target"; exit 1; }
-        reason[$target]=$why
+        [ -n "$name" ] && [ -n "$why" ] || { echo "unparsed line in $known_list: $target"; exit 1; }
+        cases[$target]="${cases[$target]:-} $name"
+        reason[$target/$name]=$why
     done < "$known_list"
 fi
 
 [ $# -gt 0 ] || { echo "no test target was given"; exit 1; }
 
 # ---------------------------------------------------------------- shared tools
-make --no-print-directory model-build >build/logs/model-build.log 2>&1 \
-    || { echo "FAIL model-build (log: build/logs/model-build.log)"; exit 1; }
+make --no-print-directory model-build >"$logs/model-build.log" 2>&1 \
+    || { echo "FAIL model-build (log: $logs/model-build.log)"; exit 1; }
+
+# ---------------------------------------------------------------- judgement
+# One result line per target: name, outcome, cases. A failing listed target
+# is a known failure only when the cases it names are the listed ones.
+sorted_words() { tr ' ' '\n' | sed '/^$/d' | sort -u | tr '\n' ' ' | sed 's/ $//'; }
+
+judge() {
+    local target=$1 status=$2 log="$logs/$1.log"
+    local listed named extra fixed
+    listed=$(echo "${cases[$target]:-}" | sorted_words)
+    if [ "$status" -eq 0 ]; then
+        if [ -n "$listed" ]; then echo "$target listed-pass $listed"; else echo "$target pass"; fi
+        return
+    fi
+    if [ -z "$listed" ]; then echo "$target fail"; return; fi
+    named=$(grep "^FAIL $target: " "$log" | tail -n 1 | sed "s/^FAIL $target: //" | sorted_words)
+    if [ -z "$named" ]; then echo "$target unnamed"; return; fi
+    extra=$(comm -13 <(echo "$listed" | tr ' ' '\n') <(echo "$named" | tr ' ' '\n') | tr '\n' ' ')
+    fixed=$(comm -23 <(echo "$listed" | tr ' ' '\n') <(echo "$named" | tr ' ' '\n') | tr '\n' ' ')
+    if [ -n "$extra" ]; then echo "$target extra $extra"
+    elif [ -n "$fixed" ]; then echo "$target fixed $fixed"
+    else echo "$target known $listed"; fi
+}
 
 # ---------------------------------------------------------------- groups
 declare -A group
@@ -39,16 +66,16 @@ for target in "$@"; do
 done
 
 run_group() {
+    local target status outcome
     for target in "$@"; do
-        log="build/logs/${target}.log"
-        if make --no-print-directory "$target" >"$log" 2>&1; then
-            echo "$target pass" >>"$results"
-        else
-            echo "$target fail" >>"$results"
-            if [ -n "${STOP_ON_FAIL:-}" ] && [ -z "${reason[$target]:-}" ]; then
-                return
-            fi
-        fi
+        make --no-print-directory "$target" >"$logs/$target.log" 2>&1
+        status=$?
+        outcome=$(judge "$target" "$status")
+        echo "$outcome" >>"$results"
+        case "$outcome" in
+            "$target pass"|"$target known "*) ;;
+            *) [ -z "${STOP_ON_FAIL:-}" ] || return ;;
+        esac
     done
 }
 
@@ -63,26 +90,37 @@ passed=0
 failed=0
 known=0
 for target in "$@"; do
-    outcome=$(awk -v t="$target" '$1 == t {print $2}' "$results")
-    log="build/logs/${target}.log"
+    outcome=""
+    named=""
+    read -r outcome named < <(awk -v t="$target" '$1 == t {$1 = ""; print}' "$results")
+    log="$logs/$target.log"
     case "$outcome" in
     pass)
-        if [ -n "${reason[$target]:-}" ]; then
-            failed=$((failed + 1))
-            echo "FAIL $target: passes but is listed as a known failure in $known_list"
-        else
-            passed=$((passed + 1))
-            echo "PASS $target"
-        fi ;;
-    fail)
-        if [ -n "${reason[$target]:-}" ]; then
+        passed=$((passed + 1))
+        echo "PASS $target" ;;
+    known)
+        for name in $named; do
             known=$((known + 1))
-            echo "KNOWN FAILURE $target: ${reason[$target]} (log: $log)"
-        else
-            failed=$((failed + 1))
-            echo "FAIL $target (log: $log)"
-            tail -n 20 "$log" | sed 's/^/    /'
-        fi ;;
+            echo "KNOWN FAILURE $target $name: ${reason[$target/$name]} (log: $log)"
+        done ;;
+    listed-pass)
+        failed=$((failed + 1))
+        echo "FAIL $target: passes but $named is listed in $known_list" ;;
+    fixed)
+        failed=$((failed + 1))
+        echo "FAIL $target: $named passes but is listed in $known_list (log: $log)" ;;
+    extra)
+        failed=$((failed + 1))
+        echo "FAIL $target: $named fails beyond the cases listed in $known_list (log: $log)"
+        tail -n 20 "$log" | sed 's/^/    /' ;;
+    unnamed)
+        failed=$((failed + 1))
+        echo "FAIL $target: fails without naming its failing cases (log: $log)"
+        tail -n 20 "$log" | sed 's/^/    /' ;;
+    fail)
+        failed=$((failed + 1))
+        echo "FAIL $target (log: $log)"
+        tail -n 20 "$log" | sed 's/^/    /' ;;
     *)
         if [ -z "${STOP_ON_FAIL:-}" ]; then
             failed=$((failed + 1))
@@ -91,6 +129,6 @@ for target in "$@"; do
     esac
 done
 
-echo "known failures, listed in README.md: $known"
+echo "known failures, listed in README.md: $known cases"
 echo "tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
