@@ -73,17 +73,30 @@ $(ENGINE_OOC)/%.json: $(ENGINE_ALL)
 	    synth_ecp5 -top $* -nowidelut -json $@; tee -o $(ENGINE_OOC)/$*_stat.txt stat" > /dev/null
 
 engine-ooc: $(ENGINE_OOC)/engine_rmw.json $(ENGINE_OOC)/cluster_engine.json
-	@for top in engine_rmw cluster_engine; do \
+	@failed=""; for top in engine_rmw cluster_engine; do \
+	    rm -f $(ENGINE_OOC)/$${top}_pnr.log; \
 	    nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --out-of-context \
 	        --json $(ENGINE_OOC)/$$top.json --freq $(ENGINE_FREQ) --seed $(SEED) \
 	        --report $(ENGINE_OOC)/$${top}_report.json --write $(ENGINE_OOC)/$${top}_routed.json \
 	        --log $(ENGINE_OOC)/$${top}_pnr.log > /dev/null 2>&1; \
-	    grep 'Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 1 | grep -q 'PASS at' \
-	        || { grep 'Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 1; \
-	             echo "FAIL engine-ooc: $$top routed timing missing or failed"; exit 1; }; \
-	    grep 'TRELLIS_COMB:\|DP16KD:\|MULT18X18D:\|Max frequency for clock' $(ENGINE_OOC)/$${top}_pnr.log | tail -n 4; \
-	done
+	    status=$$?; \
+	    scripts/check_routed.py engine-ooc-$$top $$status $(ENGINE_OOC)/$${top}_pnr.log clk || failed="$$failed $$top"; \
+	done; \
+	[ -z "$$failed" ] || { echo "FAIL engine-ooc:$$failed"; exit 1; }
 	@echo "PASS engine-ooc"
+
+# ---------------------------------------------------------------- routed-log check
+# A log cut off after placement, with its estimated frequencies, must fail.
+TESTS += test-engine-ooc-check
+
+.PHONY: test-engine-ooc-check
+test-engine-ooc-check:
+	@mkdir -p $(ENGINE_BUILD)
+	@! scripts/check_routed.py engine-ooc-unrouted 0 tests/cases/engine_ooc_unrouted.log clk \
+	    > $(ENGINE_BUILD)/unrouted.log
+	@grep '^FAIL engine-ooc-unrouted: .*no completed routing' $(ENGINE_BUILD)/unrouted.log \
+	    || { cat $(ENGINE_BUILD)/unrouted.log; echo "FAIL test-engine-ooc-check: an unrouted log passed"; exit 1; }
+	@echo "PASS test-engine-ooc-check"
 
 # ---------------------------------------------------------------- placement picture
 # Drawn from the routed engine of the last engine-ooc run, for the run record.

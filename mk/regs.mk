@@ -75,32 +75,48 @@ test-regs-synth: $(REGS_DIR)/synth/ccu_regs.json
 	@echo "PASS test-regs-synth"
 
 # ---------------------------------------------------------------- out-of-context timing
+REGS_CLOCKS := clk_sys clk_core clk_ref 'clk_word[0]' 'clk_word[1]'
+
 regs-ooc: $(REGS_DIR)/synth/ccu_regs.json
 	@mkdir -p $(REGS_DIR)/ooc
-	nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $< --out-of-context \
+	@rm -f $(REGS_DIR)/ooc/pnr.log
+	@nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $< --out-of-context \
 	    --pre-pack rtl/regs/regs_ooc.py --report $(REGS_DIR)/ooc/report.json \
-	    --log $(REGS_DIR)/ooc/pnr.log --seed $(SEED) > /dev/null 2>&1 || true
-	@grep -q "Max frequency for clock" $(REGS_DIR)/ooc/pnr.log || { tail -20 $(REGS_DIR)/ooc/pnr.log; echo "FAIL regs-ooc: no timing report"; exit 1; }
-	@grep "Max frequency for clock" $(REGS_DIR)/ooc/pnr.log | tail -n 5
-	@! grep "Max frequency for clock" $(REGS_DIR)/ooc/pnr.log | tail -n 5 | grep -q FAIL || { echo "FAIL regs-ooc: a clock misses its target"; exit 1; }
-	@echo "PASS regs-ooc"
+	    --log $(REGS_DIR)/ooc/pnr.log --seed $(SEED) > /dev/null 2>&1; \
+	status=$$?; \
+	scripts/check_routed.py regs-ooc $$status $(REGS_DIR)/ooc/pnr.log $(REGS_CLOCKS)
 
-# Seeds 1 to 3 in parallel; every clock must pass on every seed.
-REGS_SEEDS := 1 2 3
+# Seeds 1 to 3, REGS_OOC_JOBS at a time; every clock must pass on every seed.
+REGS_SEEDS    := 1 2 3
+REGS_OOC_JOBS ?= 3
 
 regs-ooc-seeds: $(REGS_DIR)/synth/ccu_regs.json
 	@mkdir -p $(REGS_DIR)/ooc
+	@rm -f $(REGS_DIR)/ooc/pnr_*.log $(REGS_DIR)/ooc/status_*.txt
 	@for seed in $(REGS_SEEDS); do \
-	    nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $< --out-of-context \
+	    while [ $$(jobs -rp | wc -l) -ge $(REGS_OOC_JOBS) ]; do sleep 5; done; \
+	    { nextpnr-ecp5 --85k --package CABGA381 --speed $(SPEED) --json $< --out-of-context \
 	        --pre-pack rtl/regs/regs_ooc.py --report $(REGS_DIR)/ooc/report_$$seed.json \
-	        --log $(REGS_DIR)/ooc/pnr_$$seed.log --seed $$seed > /dev/null 2>&1 & \
+	        --log $(REGS_DIR)/ooc/pnr_$$seed.log --seed $$seed > /dev/null 2>&1; \
+	      echo $$? > $(REGS_DIR)/ooc/status_$$seed.txt; } & \
 	done; wait
-	@status=0; for seed in $(REGS_SEEDS); do \
-	    log=$(REGS_DIR)/ooc/pnr_$$seed.log; \
-	    grep -q "Max frequency for clock" $$log || { echo "FAIL regs-ooc-seeds: seed $$seed has no timing report"; status=1; continue; }; \
-	    echo "seed $$seed: $$(grep -m1 'TRELLIS_COMB:' $$log | sed 's/^Info: *//')"; \
-	    grep "Max frequency for clock" $$log | tail -n 5; \
-	    ! grep "Max frequency for clock" $$log | tail -n 5 | grep -q FAIL || status=1; \
+	@failed=""; for seed in $(REGS_SEEDS); do \
+	    echo "seed $$seed"; \
+	    scripts/check_routed.py regs-ooc-seed$$seed "$$(cat $(REGS_DIR)/ooc/status_$$seed.txt)" \
+	        $(REGS_DIR)/ooc/pnr_$$seed.log $(REGS_CLOCKS) || failed="$$failed $$seed"; \
 	done; \
-	[ $$status -eq 0 ] || { echo "FAIL regs-ooc-seeds: a clock misses its target"; exit 1; }; \
+	[ -z "$$failed" ] || { echo "FAIL regs-ooc-seeds: seeds$$failed"; exit 1; }; \
 	echo "PASS regs-ooc-seeds"
+
+# ---------------------------------------------------------------- routed-log check
+# A log cut off after placement, with its estimated frequencies, must fail.
+TESTS += test-regs-ooc-check
+
+.PHONY: test-regs-ooc-check
+test-regs-ooc-check:
+	@mkdir -p $(REGS_DIR)
+	@! scripts/check_routed.py regs-ooc-unrouted 0 tests/cases/regs_ooc_unrouted.log $(REGS_CLOCKS) \
+	    > $(REGS_DIR)/unrouted.log
+	@grep '^FAIL regs-ooc-unrouted: .*no completed routing' $(REGS_DIR)/unrouted.log \
+	    || { cat $(REGS_DIR)/unrouted.log; echo "FAIL test-regs-ooc-check: an unrouted log passed"; exit 1; }
+	@echo "PASS test-regs-ooc-check"
