@@ -565,3 +565,36 @@ The loop is unchanged and was not run again. `make synth pack` of the
 whole tree and grade 7 were not run. The 48 fuzz seeds, run with three
 jobs, pass 47. fuzz_29 misses four seam records that the merger dropped and
 counted, and it fails the same way on the engine before the fix.
+
+## Routed check and rerun at 8f84aad
+
+`make engine-ooc` discarded nextpnr's exit status and passed when the last
+"Max frequency" line of a log said PASS. nextpnr prints that line after
+placement too, as an estimate, so a run stopped before routing passed on
+it. Each top is now judged by scripts/check_routed.py, which needs exit
+status 0, a completed routing and the routed frequency of clk.
+test-engine-ooc-check feeds it the placement part of the engine_rmw log of
+seed 1 (tests/cases/engine_ooc_unrouted.log), whose estimate of 140.41 MHz
+passed the old check. The new check rejects it:
+
+    FAIL engine-ooc-unrouted: no completed routing in the log, no routed frequency for clk
+
+`make engine-ooc` was run on the RTL of commit 8f84aad with SEED 1, 2 and
+3, one run at a time. Every run completed its routing, and the figures are
+those recorded above for the registered wrap flag, so those figures were
+routed ones. The engine_rmw runs exit with status 0 and the cluster_engine
+runs with status 1 on the 107 MHz aim.
+
+    routed clock clk              102.76 MHz  target  107.00 MHz  FAIL
+    FAIL engine-ooc-cluster_engine: nextpnr exit status 1, clock clk at 102.76 MHz misses 107.00 MHz
+
+| Top            | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | DP16KD | Aim     |
+|----------------|--------|--------|--------|--------------|--------|---------|
+| engine_rmw     | 159.90 | 147.54 | 159.87 | 601          | 6      | 107 MHz |
+| cluster_engine | 102.76 | 104.91 | 106.16 | 4,997        | 12     | 107 MHz |
+
+Frequencies are routed, in MHz. clk_core (80 MHz) is met on every seed
+with 28 % to 33 % of margin, and the 107 MHz aim is missed, so
+`make engine-ooc` fails. The worst path of seed 1 is unchanged, from the
+order record at the tail to the pending entry, 9.73 ns with 7.25 ns of
+routing. Grade 7 was not run.

@@ -347,3 +347,51 @@ selector, and time_core and time_base, which this work did not change,
 take about 1,050 LUTs. Seeds other than 1 to 3, grade 7 and the unit
 inside the full design were not run.
 
+
+## Routed check and rerun at 8f84aad
+
+`make regs-ooc` and `make regs-ooc-seeds` ran nextpnr with `|| true` and
+failed only on a FAIL among the last five "Max frequency" lines. nextpnr
+prints those lines after placement as well, as estimates, so a run that
+stopped before routing passed on them. Both targets now pass the exit
+status and the log to scripts/check_routed.py, which needs status 0, a
+completed routing and a routed frequency for each of the five clocks.
+test-regs-ooc-check feeds it the placement part of the seed 1 log below
+(tests/cases/regs_ooc_unrouted.log), and it fails as it must:
+
+    FAIL regs-ooc-unrouted: no completed routing in the log, no routed frequency for clk_sys, ...
+
+Both targets were then run on the RTL of commit 8f84aad, with two seeds
+side by side (`REGS_OOC_JOBS=2`). The unit has grown since run 31, and
+clk_sys now misses its aim on seeds 1 and 2. Seed 1 of `regs-ooc` and of
+`regs-ooc-seeds` gave the same figures.
+
+    routed clock clk_sys          157.21 MHz  target  167.00 MHz  FAIL
+    FAIL regs-ooc-seed1: nextpnr exit status 1, clock clk_sys at 157.21 MHz misses 167.00 MHz
+    routed clock clk_sys          166.06 MHz  target  167.00 MHz  FAIL
+    FAIL regs-ooc-seed2: nextpnr exit status 1, clock clk_sys at 166.06 MHz misses 167.00 MHz
+    PASS regs-ooc-seed3
+
+| Figure       | Target  | Run 31, seeds 1, 2, 3  | 8f84aad, seeds 1, 2, 3 |
+|--------------|---------|------------------------|------------------------|
+| clk_sys      | 167 MHz | 190.6, 175.4, 188.7    | 157.2, 166.1, 173.6    |
+| clk_core     | 107 MHz | 125.6, 125.9, 124.0    | 147.0, 144.0, 150.4    |
+| clk_ref      | 53 MHz  | 169.3, 139.0, 172.7    | 172.0, 168.4, 155.1    |
+| clk_word[0]  | 160 MHz | 220.8, 194.3, 161.9    | 177.2, 233.4, 181.9    |
+| clk_word[1]  | 160 MHz | 227.0, 177.0, 181.7    | 188.9, 196.2, 240.3    |
+| LUTs (test-regs-synth) | 3,000 | 6,881          | 6,934                  |
+| TRELLIS_COMB |         | 7,599                  | 7,652                  |
+| Flip-flops   |         | 8,831                  | 8,827                  |
+| EBR          | 4       | 4                      | 4                      |
+
+The worst clk_sys paths are the round-robin choice of the serial bus on
+seed 1 and the load enable of a time-offset crossing request on seed 2:
+
+    seed 1  serial.serving -> serial.next                           6.36 ns, 4.53 ns routing
+    seed 2  g_offset[1].core_offsets.crossing.request (CE)          6.02 ns, 5.27 ns routing
+
+The RTL changes since run 31 are in time_base, time_core, sys_counters and
+the common crossing FIFO. Which of them moved clk_sys was not traced, and
+no change was made to the unit. Whether the figures of runs 23 to 31 were
+routed or placement estimates cannot be told from the record. Grade 7 was
+not run.
