@@ -45,7 +45,7 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the two listed below; `.ci/run` passed on a clean clone of 8398d7f in 23 minutes. The table below
+the cases listed below; `.ci/run` passed on a clean clone of 8398d7f in 23 minutes. The table below
 gives what is met and what is open, with the run record that holds the figures and the commit that
 last changed that record. The unit timing runs are out of context on grade 8.
 
@@ -60,9 +60,9 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | de8f32c |
-| Cluster engine at 80 MHz (102.8 to 106.2 MHz), ring store | met; 107 MHz aim, size and block RAM open | runs/engine-ooc | c8e618f |
+| Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met; 107 MHz aim, size and block RAM open | runs/engine-ooc | aacbc89 |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
-| Register unit, clk_sys 175 to 191 MHz on seeds 1 to 3 | timing met; size open | runs/regs-ooc | 5125a39 |
+| Register unit, clk_sys routed at 157.2, 166.1 and 173.6 MHz on seeds 1 to 3 at 8f84aad | clk_sys 125 MHz and the other clocks met; 167 MHz aim open on two of three seeds; size open | runs/regs-ooc | aacbc89 |
 | Nineteen top-level scenarios against the reference model, overload at a seam and full stores included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario) | met | runs/netlist-smoke | 1795443 |
@@ -75,9 +75,10 @@ last changed that record. The unit timing runs are out of context on grade 8.
 
 ## Known issues
 
-Every missed target, failing test and unbuilt part is listed here with its reason. Test targets that
-fail are also listed in tests/known_failures.txt, so they keep running in CI and are reported as
-known failures; a listed target that starts to pass fails the run until it is taken off the list.
+Every missed target, failing test and unbuilt part is listed here with its reason. Failing test
+cases and bounds are also listed in tests/known_failures.txt with their target, so they keep running
+in CI and are reported as known failures. Any other failure inside a listed target fails the run, and
+so does a listed case that starts to pass, until it is taken off the list.
 
 ### Missed targets
 
@@ -101,9 +102,11 @@ known failures; a listed target that starts to pass fails the run until it is ta
 4. The link receiver is 910 logic cells per chip against 600 after three attempts (1,118, 1,014,
    910; runs/link-ooc). The two lanes (262 each), training (206) and crossing FIFO (139) leave no
    single part large enough to close the gap.
-5. The register unit is 6,881 LUTs against 3,000 after three attempts (runs/regs-ooc). The 32
+5. The register unit is 6,934 LUTs against 3,000 after three attempts (runs/regs-ooc). The 32
    per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and
-   time_base take about 1,056.
+   time_base take about 1,056. At 8f84aad its clk_sys routes at 157.21, 166.06 and 173.55 MHz on
+   seeds 1 to 3 against the 167 MHz aim, on the serial bus choice and a time-offset crossing. The
+   cause of the drop from 175 to 191 MHz at run 31 was not traced.
 6. The Ethernet unit meets 167 MHz on clk_sys on one seed at a time at best (167.36, 163.40 and
    166.61 MHz on seeds 1 to 3; runs/eth-ooc); 125 MHz is met on every seed.
 7. The seam merger is 6,330 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). About
@@ -120,10 +123,10 @@ known failures; a listed target that starts to pass fails the run until it is ta
 
 ### Failing tests
 
-| Target | Reason |
-|---|---|
-| test-regs-synth | the register unit is over its LUT estimate |
-| test-cluster-ring3 | two held_row_pair runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
+| Target | Case or bound | Reason |
+|---|---|---|
+| test-regs-synth | luts | the register unit is over its LUT estimate (6,934 against 3,000); its bound of 4 block RAMs is met |
+| test-cluster-ring3 | ring3_held_row_pair_w1, ring3_held_row_pair_w15_fast | the two runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
 
 ### Unbuilt parts and weaknesses
 
