@@ -483,5 +483,42 @@ board has, and only the lowest t_co of the budget is simulated.
 
 The bench runs in Verilator only. The chip, PHY and code-table models use
 functions with output and ref arguments and queues of arrays, which
-Icarus 13 does not accept. The device itself compiles in Icarus, so the
-four-state run needs a smaller bench of its own or reworked models.
+Icarus 13 does not accept. The four-state run of the device
+(``make test-device-xcheck``, FULL) therefore has a bench of its own
+(tb/xcheck/device_xcheck_tb.sv) with an idle board and no chip, PHY or
+SDRAM traffic. Its result is in runs/xcheck.
+
+8 Test Runner
+=============
+
+``make test`` runs the targets of TESTS through scripts/run_tests.sh. The
+targets of one unit run in order and the units run side by side.
+tests/known_failures.txt lists each failing case or bound with its target
+and a reason. A listed target must name its failing cases on its last
+``FAIL <target>:`` line, as the cluster case lists and test-regs-synth
+(bounds ``luts`` and ``ebr``) do. The runner judges each target as given
+below.
+
+==========================================  ===============
+Target                                      Outcome
+==========================================  ===============
+passes, nothing listed                      pass
+fails, nothing listed                       fail
+fails and names exactly the listed cases    known failure
+fails and names a case that is not listed   fail
+fails without a listed case                 fail
+fails and names no case                     fail
+passes with a case listed                   fail
+==========================================  ===============
+
+test-cluster-known runs the runner on test-cluster-ring3 with one passing
+run given a corrupted charge (tests/cases/unit_c/ring3_planted.runs). The
+runner must fail and name that run.
+
+The out-of-context timing targets engine-ooc, regs-ooc and regs-ooc-seeds
+are judged by scripts/check_routed.py. It needs nextpnr's exit status 0, a
+completed routing and a routed frequency for every clock, and it reads the
+frequencies after the last ``Routing complete`` line only, because nextpnr
+prints the same lines after placement as estimates. test-engine-ooc-check
+and test-regs-ooc-check show it rejecting logs cut after placement
+(tests/cases/engine_ooc_unrouted.log and regs_ooc_unrouted.log).
