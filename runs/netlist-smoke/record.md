@@ -75,3 +75,53 @@ so it shows the logic of the netlist and nothing of its timing, and the four-sta
 left to the Icarus run of the RTL (runs/xcheck). The DP16KD model covers the configurations that
 synthesis writes and stops on any other. The netlist is that of synthesis, not of place and route,
 because the whole design does not yet fit the device.
+
+## 5. Rerun at 8f84aad
+
+`make test-netlist-smoke` was run again on the design of commit 8f84aad,
+whose RTL holds the ring-store engine, the merger's watermark lane and
+spill store and the reworked Ethernet unit and sorter. The netlist came
+from a fresh `make synth` and holds the cells below.
+
+| Cell             | a8aa2f3 | 8f84aad |
+|------------------|--------:|--------:|
+| LUT4             | 68,514  | 56,342  |
+| TRELLIS_FF       | 78,674  | 58,179  |
+| CCU2C            |  9,428  |  7,855  |
+| TRELLIS_DPR16X4  |    592  |    419  |
+| DP16KD           |    125  |    165  |
+| MULT18X18D       |     58  |     58  |
+| TRELLIS_IO       |     34  |     34  |
+| I/O primitives   |     85  |     85  |
+
+test-netlist-cells passed first, and the smoke test passed. The port
+files of the netlist run (every packet with its arrival time, records and
+markers) are identical to those of test-top-nominal on the RTL of the same
+commit, as are the frame files that the scoreboard compares.
+
+```
+netlist simulation: exit 0, 338 s
+chips up 106.5 us after power-on
+frame 0 open at 406.015 us
+chips up 7.1 us after frame 0
+frame 1 open at 507.615 us
+simulation done at 718.0 us, 0 testbench failure(s)
+frame 0: exact comparison passes
+frame 1: exact comparison passes
+PASS netlist-nominal
+damage_run: record 3 of build/netlist/nominal/run, bit 40 changed
+caught damaged record
+PASS test-netlist-smoke
+```
+
+The run took longer than the first one, at a machine load of 13 to 27 from
+other work, with the C++ build on three cores.
+
+| Step                                  | a8aa2f3                        | 8f84aad                         |
+|---------------------------------------|--------------------------------|---------------------------------|
+| Synthesis (`make synth`)              | not recorded                   | 16 min 33 s                     |
+| Verilator build of the netlist        | about 46 min (10 min and 36 min) | 67 min 41 s (11 min and 56 min) |
+| Nominal scenario, 718 us simulated    | 156 s (705 us)                 | 338 s                           |
+
+The limits of section 4 still apply. Only the nominal scenario ran, with
+zero delay and two-state values.

@@ -96,3 +96,27 @@ are not checked by it:
   single-domain reset was not checked.
 - The lanes carried a toggle pattern only, so no link trained and the core
   domains saw no hits.
+
+## 5. Rerun at 8f84aad
+
+`make test-device-xcheck` was run again on the design of commit 8f84aad
+with the same bench and board. It passed, with the same sample count, reset
+release times and activity as the first run, and both negative cases
+failed for their reasons.
+
+```
+xcheck wall time 510 s
+xcheck: resets released at rst_sys 10156000 ps, rst_ref 10190000 ps, rst_core 0, rst_word 00, rst_rx 00
+xcheck: 959375 samples, 0 unknown samples, stopped at 250000000 ps
+xcheck: activity 9 SDRAM commands, 16 select edges, 19184 ref_p[0] edges, 0 tx_ctl edges
+pass nominal run
+caught forced sdram_cke
+caught undriven oscillator
+PASS test-device-xcheck
+```
+
+The wall time of 510 s against 217 to 236 s before was taken at a machine
+load of about 14 from other work. The board is still idle, so every item of
+section 4 stays unchecked. The MDIO master is now built and its pins are
+sampled, but no host request reached the device, so no MDIO access was
+made.
