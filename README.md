@@ -65,11 +65,11 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | Register unit, clk_sys routed at 157.2, 166.1 and 173.6 MHz on seeds 1 to 3 at 8f84aad | clk_sys 125 MHz and the other clocks met; 167 MHz aim open on two of three seeds; size open | runs/regs-ooc | aacbc89 |
 | Nineteen top-level scenarios against the reference model, overload at a seam and full stores included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
-| Smoke test on the synthesized netlist (nominal scenario) | met | runs/netlist-smoke | 1795443 |
+| Smoke test on the synthesized netlist (nominal scenario), run at 8f84aad | met | runs/netlist-smoke | 5e34035 |
 | All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 804783a |
 | Sustained rate for 0.5 ms (`top-long-sustained`) | open, 19,842 of 23,958 hits clustered | runs/top-long-sustained | 03322d4 |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
-| Four-state Icarus run, no unknown control output after reset | met on an idle board | runs/xcheck | 3538428 |
+| Four-state Icarus run, no unknown control output after reset, run at 8f84aad | met on an idle board | runs/xcheck | 5e34035 |
 | Whole device placed and routed on grade 8 | open: packs to 76,936 of 83,640 logic cells (92 %), no placement legalised | runs/device-g8 | 5d761a9 |
 | Grade 7 image, second moments and pile-up flag | not built | | |
 
@@ -182,4 +182,4 @@ so does a listed case that starts to pass, until it is taken off the list.
   as if they always matched; test-link-rom guards the one table built that way.
 - With time-ordered input one hit can touch at most four clusters, so the six-cluster case of R8 is
   tested as a four-row merge plus later joins.
-- The netlist smoke test needs about 46 minutes to build the netlist simulation on three cores.
+- The netlist smoke test needs about 68 minutes to build the netlist simulation on three cores.
