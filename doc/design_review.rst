@@ -21,16 +21,17 @@ gives the failing case, its severity, the fix and the make target that
 covers it. The fixes are specified in the
 specification at the sections named.
 
-The results below are those of ``make test`` and ``make model`` on the
-committed design. The full-size targets were not run for this table and are
-marked not run. A target marked planned does not exist yet.
+The results below are those of ``make test`` and ``make model`` on commit
+8f84aad, with the Murphi verifiers on two threads. A full-size target that
+was not run again for this table is marked not rerun. A target marked
+planned does not exist yet.
 
 =====  ==================================================  ========  ============================================  ============================================
 Id     Failing case                                        Severity  Fix                                           Covered by
 =====  ==================================================  ========  ============================================  ============================================
 R1     At link peak on all chips, 384 MB/s of records      serious   One accept point at the record FIFO input     test-record-seam-balance and
        meet 237 MB/s of drain. The backed-up FIFO stalls             drops whole records, and nothing before it    test-record-admission: pass. top-long-peak:
-       the sorters, which drop single hits as late and               waits (9.6).                                  passes.
+       the sorters, which drop single hits as late and               waits (9.6).                                  not rerun (runs/top-long-peak).
        leave partial clusters.
 R2     A 0.8 s host stall drops the epoch markers with     serious   Markers are never dropped, and an after-drop  test-record-stall-wrap: passes.
        the records, and later records unwrap one 419 ms              marker precedes the next record (6.2).
@@ -41,18 +42,16 @@ R3     A hit sent 20 us after its ToA on the slower lane   moderate  The release
 R4     A corner photon fires (255,255) on chip 0 and       moderate  The merger also looks up the diagonal corner  test-cluster-r4, test-merge-smoke (corner
        (256,256) on chip 5, and no seam lookup joins                 pixel (9.5).                                  case) and test-model-unit: pass.
        them.
-R5     A size limit closes a cluster at a hit that         moderate  No size limit. Clusters are cut at epochs     test-model-unit (epoch and saturation
-       depends on arrival order, which the model cannot              and flagged split, and sums saturate (4,      cases): passes. test-cluster-r5: fails on a
-       follow.                                                       5.1).                                         re-fired seam pixel (known issue).
+R5     A size limit closes a cluster at a hit that         moderate  No size limit. Clusters are cut at epochs     test-model-unit (epoch and saturation cases)
+       depends on arrival order, which the model cannot              and flagged split, and sums saturate (4,      and test-cluster-r5: pass.
+       follow.                                                       5.1).
 R6     Two noisy pixels facing across a seam make a union  serious   The epoch rule bounds unions, and a union     test-merge-smoke (noisy pair rate bench):
-       that grows forever and backs the merger into two              that does not fit is dropped whole (9.5).     passes; the merger takes 37 cycles per
-       healthy engines.                                                                                            fragment against 16 (known issue).
+       that grows forever and backs the merger into two              that does not fit is dropped whole (9.5).     passes at 16 cycles per fragment.
+       healthy engines.
 R7     A dropped seam record carries only its saturating   moderate  Unsaturated per-chip hit counts travel to     test-record-seam-balance: passes.
        size, so the per-chip balance cannot close.                   the accept point (9.6, 10).
-R8     One hit touches six clusters, and the engine        moderate  Every touched cluster is merged, one cycle    test-engine-smoke (merge cases) and
-       merges four.                                                  each beyond the first (9.4).                  test-model-unit: pass. test-cluster-r8:
-                                                                                                                   fails on a pixel firing twice at a seam
-                                                                                                                   (known issue).
+R8     One hit touches six clusters, and the engine        moderate  Every touched cluster is merged, one cycle    test-engine-smoke (merge cases),
+       merges four.                                                  each beyond the first (9.4).                  test-model-unit and test-cluster-r8: pass.
 R9     Timing the answer in clk_word against a pulse from  serious   Both ends are timed in one word clock         test-top-nominal (calibration): passes.
        clk_ref gives up to 2.7 fine bins of offset error.            through a board loopback (13.1).
 R10    A quarantine drops one chip's part of a seam        serious   Regions end one tick later and take in the    test-cluster-r10 and test-engine-smoke
@@ -60,8 +59,9 @@ R10    A quarantine drops one chip's part of a seam        serious   Regions end
        region one tick short lets a neighbour through.               edge hit is sent as POISON (9.4).             seam-no-edge-list: counterexample found as
                                                                                                                    expected.
 R11    A fragment closes before its neighbour's cluster,   serious   The watermark is the earlier of the first     test-cluster-r11 and test-merge-smoke (chain
-       and the merger releases it alone.                             held edge-hit time and the current time less  case): pass. make model seam-corner and
-                                                                     one tick (9.5).                               seam-chain: no error.
+       and the merger releases it alone.                             held edge-hit time and the current time less  case): pass. make model seam-chain: no
+                                                                     one tick (9.5).                               error. seam-corner: no result within 300 s
+                                                                                                                   on two threads.
 R12    The shutter reopens 2 us after a close, and an old  moderate  The opening waits until the frame has         test-regs-smoke (reopen gap): passes.
        hit is extended against the new frame and dropped.            drained (11).
 R13    A chip returns inside a missed attempt and is back  serious   Attempts start on activity and resend the     test-link-unit (power cycle at TRAIN_DWELL
@@ -86,8 +86,8 @@ S3     One lane's PRBS-7 command knocks out the other      serious   One control
        lanes can alternate past 1 ms.
 S4     The answer's wait for a free word slot, up to 125   serious   The answer carries the chip's wait, which is  test-link-round-trip and test-top-nominal:
        ns, adds up to 40 fine bins to the offset.                    subtracted before halving, and a marker's     pass. The round trip is timed to the nearest
-                                                                     time is its first transmitted bit (3.1, 13).  bit, 1.06 fine bins off in the link smoke
-                                                                                                                   test (known issue).
+                                                                     time is its first transmitted bit (3.1, 13).  bit, 3 fine bins against 2.94 in the link
+                                                                                                                   smoke test.
 S5     A dropped cluster's expired edge hit is forgotten,  serious   Every edge hit of a dropped cluster goes to   test-cluster-review5 and test-cluster-ma2:
        and the neighbour chip's part leaves as a whole               the merger as POISON before a later           pass.
        cluster.                                                      watermark, and touched unions are dropped
@@ -96,17 +96,17 @@ S6     A bit error that makes a valid character of the     serious   Words are h
        wrong disparity is found one word later, so the               confirms the running disparity, at most two   and with a neutral answer next): passes.
        bad word is kept and two good ones dropped.                   words, which the sorter guard covers (3.3,
                                                                      14.2).
-MA-1   The merger takes a fragment before the POISON       serious   Every POISON word is looked up and drops the  make model seam-corner and seam-chain: no
-       beside it and releases the union beside a dropped             unions it touches (15.5).                     error. test-cluster-ma1: passes.
-       hit.
+MA-1   The merger takes a fragment before the POISON       serious   Every POISON word is looked up and drops the  make model seam-chain: no error.
+       beside it and releases the union beside a dropped             unions it touches (15.5).                     seam-corner: no result within 300 s on two
+       hit.                                                                                                        threads. test-cluster-ma1: passes.
 MA-2   An edge hit that left the store before its cluster  serious   The whole edge-hit list of a dropped cluster  make model seam-no-edge-list: counterexample
        was dropped is never posted, and the neighbour's              is sent as POISON (15.2).                     found as expected. test-cluster-ma2: passes.
        hit leaves as a whole record.
 MA-3   DOWN is sent only once the engine has drained, so   serious   DOWN is sent as soon as the link is lost      make model seam-late-down: counterexample
        a record beside a lost hit leaves unflagged.                  (15.2).                                       found as expected. test-cluster-ma3: passes.
 MA-4   An unlimited watermark from a drained engine lets   serious   Ordinary watermarks continue while the chip   make model seam-raised-return:
-       a union leave before the hit of a chip that                   is down (15.7).                               counterexample found in 1 of 4 runs on
-       returns at once.                                                                                            another assertion. test-cluster-ma4: passes.
+       a union leave before the hit of a chip that                   is down (15.7).                               counterexample found as expected.
+       returns at once.                                                                                            test-cluster-ma4: passes.
 MB-1   A hit joins a row opened two cycles earlier, and    serious   S2 forwards from S4 and from the history      make model engine-no-forward: counterexample
        the read returns the row without the first hit.               register (15.9).                              found as expected. test-cluster-mb1: passes.
 MB-2   A close is read on the edge of the row's first      serious   Forwarding from the history register (15.9).  make model engine-write-forward:
@@ -120,32 +120,31 @@ MB-4   A close frees its row, the watermark passes the     serious   No WMARK wh
        behind it.
 MR-1   A full ring whose tail has expired meets a hit in   serious   The hit waits with sort_ready low until the   make model ring-full-drop: counterexample
        the cycle before the slot pops it, and the hit is             tail pops (15.9.1).                           found as expected. test-cluster-ring
-       dropped although the store has room by the expiry                                                           (ring_jump_full, ring_full_wrap): fails on
-       rule.                                                                                                       the current engine (RS-1).
+       dropped although the store has room by the expiry                                                           (ring_jump_full, ring_full_wrap): passes.
+       rule.
 MR-2   A dropped row's entry reaches the tail as a region  serious   A region entry never closes a row (15.9.1).   make model ring-region-close: counterexample
        entry, and the freed row's newest index still                                                               found as expected. test-cluster-ring
-       names it, so a free row is closed and freed twice.                                                          (ring_region_tail): fails on the current
-                                                                                                                   engine (RS-1).
+       names it, so a free row is closed and freed twice.                                                          (ring_region_tail): passes.
 MR-3   A merge relabels only the entries that matched the  serious   Every entry whose row field names the merged  make model ring-relabel-matched:
        hit, so an older entry of the merged row names a              row is relabelled (15.9.1).                   counterexample found as expected.
        freed row that a later hit joins.                                                                           test-cluster-ring (ring_relabel_unmatched):
-                                                                                                                   passes on the current engine.
+                                                                                                                   passes.
 MR-4   A close issued in a slot is followed by a merge of  serious   Every row returns when its last read passes   make model ring-free-push: counterexample
        two rows, and both rows go back to the free FIFO              S3, one per cycle (15.9.1).                   found as expected. test-cluster-ring
-       in one cycle. A FIFO with one write port loses a                                                            (ring_close_merge): passes on the current
-       row for good.                                                                                               engine.
+       in one cycle. A FIFO with one write port loses a                                                            (ring_close_merge): passes.
+       row for good.
 MR-6   All 32 rows are open, the first pop after a time    moderate  A hit that opens a cluster waits while a row  make model ring-row-drop: counterexample
        jump closes one, and the next hit finds no free               is held and none is free (15.9.1).            found as expected. test-cluster-ring
-       row while that row is two stages from the FIFO. It                                                          (ring_jump_full fast runs): fails on the
-       is dropped.                                                                                                 current engine (RS-1).
-MR-7   On the four-lane ring engine a closing row stays    moderate  None yet in the engine. A hit that finds no   make model ring3-held-row: counterexample
-       held until the output has passed the close on. A              free row while one is held goes back to the   found as expected, ring3-retry: passes.
-       hit that opens a cluster while the other 31 rows              search and issues again (15.9.3).             test-cluster-ring3: the 7 held-row runs fail
-       are open finds no free row and is dropped, with                                                             on the current engine.
-       the 31 records flagged overload neighbour.
+       row while that row is two stages from the FIFO. It                                                          (ring_jump_full fast runs): passes.
+       is dropped.
+MR-7   On the four-lane ring engine a closing row stays    moderate  A hit that finds no free row while one is     make model ring3-held-row: counterexample
+       held until the output has passed the close on. A              held goes back to the search and issues       found as expected, ring3-retry: passes.
+       hit that opens a cluster while the other 31 rows              again (15.9.3).                               test-cluster-ring3: 7 of the 9 held-row runs
+       are open finds no free row and is dropped, with                                                             pass, and the two held_row_pair runs fail on
+       the 31 records flagged overload neighbour.                                                                  their expectation (known issue).
 MR-8   A hit that waits for a held row in the issue stage  serious   The wait is made from the search, not in the  make model ring3-issue-wait: counterexample
-       stops the search cycles in which the close of that            issue stage (15.9.3).                         found as expected. test-cluster-ring3 must
-       row would be issued, so the row never comes back.                                                           end once MR-7 is fixed.
+       stops the search cycles in which the close of that            issue stage (15.9.3).                         found as expected. test-cluster-ring3: every
+       row would be issued, so the row never comes back.                                                           held-row run ends.
 MR-9   Without forwarding, a hit issued two cycles after   serious   The lane results stay registered, so hits     make model ring3-two-cycle: counterexample
        the hit that opened its row reads the row without             issue three cycles apart (15.9.3).            found as expected. test-cluster-mb1: passes.
        that hit (MB-1 on the four-lane schedule).
@@ -153,15 +152,15 @@ MR-10  Without forwarding, a close issued in the cycle     serious   Closes pass
        after its pop reads the row at the edge of its                puts four cycles between the open and the     counterexample found as expected.
        first write and sends an empty row (MB-2 on the               close read (15.9.3).                          test-cluster-mb2: passes.
        four-lane schedule).
-RS-1   On the current engine, 10 hits refill a store       moderate  None yet in the current engine. The ring      test-cluster-ring: 16 runs fail on the
-       whose 10 oldest entries expire at that tick. The              store waits for the pop (MR-1, MR-6).         current engine.
+RS-1   On the current engine, 10 hits refill a store       moderate  The ring store waits for the pop (MR-1,       test-cluster-ring: passes.
+       whose 10 oldest entries expire at that tick. The              MR-6).
        full flag is registered before the hit's own
        expiry, so 7 hits are dropped, and each drop
        widens the region box over the next.
 RS-2   Module time restarts while the ring holds 32 live   serious   An item behind the tail entry's time, or      test-cluster-ring (ring_restart_full):
-       entries. The tail's time is then ahead of the                 beyond the age range, expires every entry     records and counts match on the current
-       current time, so it never expires, and every later            (15.9.1).                                     engine, which fails on the known watermark
-       hit meets a full ring.                                                                                      error after a restart.
+       entries. The tail's time is then ahead of the                 beyond the age range, expires every entry     passes.
+       current time, so it never expires, and every later            (15.9.1).
+       hit meets a full ring.
 RS-3   One chip at 15.9 Mhit/s with W = 15 (ccu_gen seed   serious   None chosen. The scan width and the ring      planned: a rate run of ring_peak_w15 that
        5, 307 hits in 1,538 cycles of traffic) takes                 depth are to be sized together so that a      compares engine cycles with the traffic's
        1,561 engine cycles when the ring is searched four            full ring is searched within the five cycles  duration.
@@ -180,13 +179,20 @@ The ordering of the engine-to-merger messages and the engine's
 read-merge-write pipeline were checked with two Murphi models before their
 RTL was written, and ``make model`` repeats every run. Their findings are
 recorded with the protocol in the specification, Section 15, and each
-counterexample is to become a directed test of the RTL testbenches. Of the
-nine runs, eight gave their expected result. seam-raised-return stopped on
-the assertion of a record beside a dropped hit in one of four runs instead
-of the expected split, so its expected-error check depends on the thread
-interleaving.
+counterexample is to become a directed test of the RTL testbenches. At
+commit 8f84aad on two verifier threads, seven of the nine runs gave their
+expected result. seam-corner and engine gave no result within the limit of
+300 s, which both met on 15 threads when they were written (about 100 s,
+runs/murphi). seam-raised-return found the expected split. Its check
+depends on the thread interleaving, because the run stops on whichever of
+two assertions a thread reaches first.
 
 The restructured engine's ring store was checked with a third model before
-its RTL was merged. Its nine runs, three that must pass and six with a
-rejected rule that must fail, all gave their expected result
-(specification, Section 15.9.2).
+its RTL was merged, and the four-lane ring engine with a fourth
+(specification, Sections 15.9.2 and 15.9.3). Each has nine runs. At commit
+8f84aad on two threads, ring-wrap passed in 283 s and its six rejected
+rules failed as expected, while ring and ring-origin gave no result within
+300 s (191 s and 205 s on three threads before). ring3, ring3-group,
+ring3-finish and ring3-retry passed in 68 to 184 s and the four rejected
+rules failed as expected, while ring3-lanes gave no result within 300 s
+(130 s on three threads before).
