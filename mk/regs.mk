@@ -115,8 +115,7 @@ TESTS += test-regs-ooc-check
 .PHONY: test-regs-ooc-check
 test-regs-ooc-check:
 	@mkdir -p $(REGS_DIR)
-	@! scripts/check_routed.py regs-ooc-unrouted 0 tests/cases/regs_ooc_unrouted.log $(REGS_CLOCKS) \
-	    > $(REGS_DIR)/unrouted.log
-	@grep '^FAIL regs-ooc-unrouted: .*no completed routing' $(REGS_DIR)/unrouted.log \
+	@scripts/check_routed.py regs-ooc-unrouted 0 tests/cases/regs_ooc_unrouted.log $(REGS_CLOCKS) > $(REGS_DIR)/unrouted.log; \
+	grep '^FAIL regs-ooc-unrouted: .*no completed routing' $(REGS_DIR)/unrouted.log \
 	    || { cat $(REGS_DIR)/unrouted.log; echo "FAIL test-regs-ooc-check: an unrouted log passed"; exit 1; }
 	@echo "PASS test-regs-ooc-check"

@@ -47,8 +47,9 @@ TESTS += test-cluster-known
 .PHONY: test-cluster-known
 test-cluster-known: $(CLUSTER_TB_SIM) model-build
 	@rm -rf $(CLUSTER_TB_DIR)/known && mkdir -p $(CLUSTER_TB_DIR)/known
-	@! CLUSTER_RUNS_ring3=$(UNIT_C_CASES)/ring3_planted.runs TEST_LOGS=$(CLUSTER_TB_DIR)/known JOBS=1 \
-	    scripts/run_tests.sh test-cluster-ring3 > $(CLUSTER_TB_DIR)/known/runner.log 2>&1
+	@if CLUSTER_RUNS_ring3=$(UNIT_C_CASES)/ring3_planted.runs TEST_LOGS=$(CLUSTER_TB_DIR)/known JOBS=1 \
+	    scripts/run_tests.sh test-cluster-ring3 > $(CLUSTER_TB_DIR)/known/runner.log 2>&1; then \
+	    cat $(CLUSTER_TB_DIR)/known/runner.log; echo "FAIL test-cluster-known: the runner passed"; exit 1; fi
 	@grep '^FAIL test-cluster-ring3: ring3_drop_margin_w1 fails beyond' $(CLUSTER_TB_DIR)/known/runner.log \
 	    || { cat $(CLUSTER_TB_DIR)/known/runner.log; echo "FAIL test-cluster-known: planted failure not reported"; exit 1; }
 	@echo "PASS test-cluster-known"
