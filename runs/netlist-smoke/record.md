@@ -114,7 +114,7 @@ caught damaged record
 PASS test-netlist-smoke
 ```
 
-The run took longer than the first one, at a machine load of 13 to 27 from
+The run took longer than the first one, at a machine load of 11 to 27 from
 other work, with the C++ build on three cores.
 
 | Step                                  | a8aa2f3                        | 8f84aad                         |
