@@ -262,3 +262,14 @@ top-long-sustained: $(TOP_SIM) $(TOPTB_DIR)/long_sustained.stim
 # so every record must be a model cluster and the counters must balance.
 top-long-peak: $(TOP_SIM) $(TOPTB_DIR)/long_peak.stim
 	$(call run_top,long-peak,$(TOPTB_DIR)/long_peak.stim,+scenario=long +judge=subset +limit_us=20000,balance)
+
+# ---------------------------------------------------------------- frame close and drain
+TESTS += test-top-close-order
+
+.PHONY: test-top-close-order
+
+# A short frame of three photons and two loaded ones, each next open sent
+# while the frame before drains. Every record must lie between the opening
+# and closing markers of its own frame.
+test-top-close-order: $(TOP_SIM) model-build
+	$(call run_top,close-order,$(TOPTB_CASES)/close_order.stim,+scenario=close-order,exact)

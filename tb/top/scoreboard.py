@@ -146,16 +146,33 @@ def split_frames(items, info):
         word = int(value, 16)
         reason = (word >> 16) & 0xFF
         if kind == "marker" and reason & 0x01:
-            frames.append({"open": word >> 48, "close": None, "lines": []})
+            if frames and frames[-1]["close"] is None:
+                frames[-1]["order"].append("the next opening marker comes ahead of the closing marker")
+            frames.append({"open": word >> 48, "close": None, "lines": [], "order": [], "late": 0,
+                           "early": 0, "records": 0, "reference": word >> 48})
         if not frames:
             if not sys_reset:
                 if kind == "record":
                     raise Failure("record before the first opening marker")
                 continue
-            frames.append({"open": None, "close": None, "lines": []})
+            frames.append({"open": None, "close": None, "lines": [], "order": [], "late": 0, "early": 0,
+                           "records": 0, "reference": None})
+        frame = frames[-1]
+        if kind == "marker":
+            frame["reference"] = word >> 48
+        else:
+            frame["records"] += 1
+            if frame["close"] is not None:
+                frame["late"] += 1
+            elif frame["open"] is not None and frame["reference"] is not None:
+                delta = ((word >> 32) - 16 * frame["reference"]) & 0xFFFFFFFF
+                if delta >= 1 << 31:
+                    delta -= 1 << 32
+                if 16 * frame["reference"] + delta < 16 * frame["open"]:
+                    frame["early"] += 1
         if kind == "marker" and reason & 0x08:
-            frames[-1]["close"] = word >> 48
-        frames[-1]["lines"].append(f"{kind} {value}")
+            frame["close"] = word >> 48
+        frame["lines"].append(f"{kind} {value}")
     if frames and frames[0]["open"] is None:
         known = [index for index, frame in enumerate(frames) if frame["open"] is not None]
         if not known or 0 not in info["opened"] or known[0] not in info["opened"]:
@@ -311,6 +328,15 @@ def main():
         items, problems = read_packets(args.prefix)
         failures += problems
         dut_frames = split_frames(items, info)
+        # A host that splits the stream at markers must give every record to its own frame.
+        for index, frame in enumerate(dut_frames):
+            if frame["late"]:
+                failures.append(f"frame {index}: {frame['late']} of {frame['records']} records after its "
+                                f"closing marker")
+            if frame["early"]:
+                failures.append(f"frame {index}: {frame['early']} of {frame['records']} records timed before "
+                                f"its opening marker")
+            failures += [f"frame {index}: {text}" for text in frame["order"]]
         if len(dut_frames) != len(frames):
             raise Failure(f"{len(frames)} frames in the stimulus, {len(dut_frames)} opening markers from the device")
 

@@ -440,6 +440,7 @@ module top_tb;
   int  reset_domain = -1;
   int  pause_packets_during = 0;
   string reset_info [$];
+  bit  open_sent = 1'b0;
 
   // Errors go to lane 0 of one chip: a D28.5 turned into K28.5, then one
   // random bit.
@@ -740,9 +741,15 @@ module top_tb;
       reg_read(16'h0220, value);
       if (value == 32'h0)
         calibrate();
-      note_offsets();
-
-      reg_write(16'h0010, 32'h1);
+      if (!open_sent) begin
+        note_offsets();
+        // close-order opens every later frame in a drain, with these delays
+        if (scenario == "close-order")
+          for (int later = 1; later < stim_open.size(); later++)
+            note_offsets();
+        reg_write(16'h0010, 32'h1);
+      end
+      open_sent = 1'b0;
       wait (shutter_p);
       open_ps      = shutter_rise_ps;
       opened_ps.push_back(open_ps);
@@ -778,6 +785,15 @@ module top_tb;
       if (shutter_p)
         reg_write(16'h0010, 32'h2);
       if (shutter_p) wait (!shutter_p);
+
+      // The next open is sent at once and must wait for the drain.
+      if (scenario == "close-order" && f + 1 < stim_open.size()) begin
+        reg_write(16'h0010, 32'h1);
+        reg_read(16'h0014, value);
+        if (!value[1] || !value[4])
+          fail($sformatf("frame %0d: SHUTTER_STATUS %h while the open waits for the drain", f, value));
+        open_sent = 1'b1;
+      end
       #30_000_000;
       if (f == 0 && pause_quanta > 0) begin
         if (phy0.data_packets + phy1.data_packets > pause_packets_during + 2)
