@@ -50,9 +50,12 @@ in_rec (rec_t)                 in     record and chip_hits from the divider arra
 in_valid                       in     record offered
 in_ready                       out    low in reset, until the FIFO has left its reset, and in a
                                       cycle that writes an after-drop marker
-record_time[47:0]              in     module time, or O and T_close in the cycle of the shutter edge
+record_time[47:0]              in     module time, O in the cycle of the opening, T_close in the
+                                      cycle of frame_close
 shutter_open                   in     shutter state, from the time base
-marker_pending                 out    a shutter or periodic marker waits for the FIFO
+frame_close                    in     one cycle when the closed frame has drained
+marker_pending                 out    a shutter or periodic marker waits for the FIFO, or
+                                      frame_close is high
 count_clustered_add[127:0]     out    per-chip hits of the record accepted in the previous cycle
 count_buffer_full_add[127:0]   out    per-chip hits of the record dropped in the previous cycle
 record_accepted                out    a cluster record entered the FIFO
@@ -168,8 +171,9 @@ change.
 -----------
 
 A marker falls due at the shutter opening, at every multiple of 2^26 fine
-bins of record_time while the shutter is open, at the shutter close, and
-with every drop. The first three wait in the marker slot and enter the FIFO
+bins of record_time while the shutter is open, at frame_close, and with
+every drop. The time base raises frame_close once the closed frame has
+drained, so the closing marker follows the last record of its frame. The first three wait in the marker slot and enter the FIFO
 ahead of any record. An after-drop marker waits until the next cluster record
 fits, enters in that cycle with in_ready low, and the record follows in the
 next cycle. A marker that falls due while the slot is occupied merges into
@@ -399,7 +403,8 @@ little time for the buffer select behind it.
 ``make test-record-smoke`` drives records through the whole unit, the SDRAM
 model and a stand-in of the I/O ring with the same registers and clock
 phase as ``ccu_io``. It uses a ring of 16 chunks and CHUNK_TIMEOUT = 16 us.
-The phases and checks are given below.
+The testbench raises frame_close in the first cycle after the shutter
+closes. The phases and checks are given below.
 
 =============================  ================================================================
 Phase                          Checked

@@ -70,10 +70,11 @@ count_accepted_add                        in      clk_core    not used (clustere
 record_accepted, record_dropped,          in      clk_core    module counter events
 marker_written
 chip_down[7:0], release_time[7:0]         in      clk_core    chip state and sorter release points
-pipeline_empty                            in      clk_core    engines, merger, divider empty, close marker written
+pipeline_empty                            in      clk_core    sorters, engines, merger, divider empty, no marker pending
 merge_protocol_error                      in      clk_core    seam merger protocol error level (SHUTTER_STATUS bit 5)
 module_time[47:0]                         out     clk_core    module time in fine bins
 shutter_open, record_time[47:0]           out     clk_core    frame state and the time for markers
+frame_close                               out     clk_core    one-cycle request for the closing marker
 close_valid, close_time[31:0]             out     clk_core    last close for the sorters
 chip_offset[7:0][17:0], offset_valid      out     clk_core    chip offsets for the sorters
 join_window, pileup_threshold             out     clk_core    settings
@@ -315,17 +316,30 @@ cancels the pulses that remain.
 5.3 Drain and reopening
 -----------------------
 
-clk_core drains a frame after each close. Draining ends when all of these
-hold:
+clk_core drains a frame after each close. The frame has drained when all
+of these hold:
 
 * 1640 clk_core cycles (20.5 us, 20 us plus the guard) have passed,
 * the release point of every chip that is not down has passed T_close,
 * pipeline_empty is high.
 
+pipeline_empty is formed in ccu_core. It needs every sorter store, engine
+and the merger idle, no record in the divider pipeline or at its output,
+and no marker waiting at the accept point. The divider records are counted
+in ccu_core as they enter and leave, because the divider has no idle
+output.
+
+When a frame that was open has drained, time_core raises frame_close for
+one cycle with T_close on record_time. The accept point writes the closing
+marker behind the last record of the frame, and frame_close counts as a
+pending marker in its own cycle. The drain ends once pipeline_empty is
+high again, so the marker is in the record FIFO before SHUTTER_STATUS
+bit 4 clears. A close that finds no open frame drains without a marker.
+
 A chip that is down never holds the opening. An open command during the
-drain sets open pending and is carried out when the drain ends. A close
-that clk_ref never saw still produces a close event there, so the drain
-always completes.
+drain sets open pending and is carried out when the drain ends, so the
+next opening marker follows the closing marker. A close that clk_ref never
+saw still produces a close event there, so the drain always completes.
 
 5.4 Resets
 ----------
@@ -344,10 +358,13 @@ edge and sends a close with T_close in the count of the frame, just before
 the restart. shutter_open in clk_core has no reset and stays high until that
 close arrives, and record_time stays at 0 meanwhile, so no periodic marker
 falls due. The accept point keeps its copy of shutter_open through the reset
-as well and writes the closing marker with this T_close on the falling
-edge. The sorters restart with module time, so close_time is set to 0 for
-them, which is where the new count began as the line fell. Their release
-points pass it after the 20 us hold of the sorter.
+as well, so the frame gets no second opening marker. The sorters restart
+with module time, so close_time is set to 0 for them, which is where the
+new count began as the line fell. Their release points pass it after the
+20 us hold of the sorter. The closing marker then carries T_close of the old
+count. A closing marker that is due keeps its T_close in registers without
+reset, and if a clk_core reset clears the accept point after frame_close,
+the drain after the reset requests the marker again.
 
 6 Module Time
 =============
@@ -362,10 +379,10 @@ clk_ref cycle for the Gray register, one clk_core cycle of sampling and
 five clk_core cycles of flops and decode).
 
 record_time equals module_time except in the cycle in which shutter_open
-changes, where it carries O or T_close, and while a frame cut by a clk_core
-reset waits for its close, where it is 0. The record path takes its marker
-time from record_time, so the opening and closing markers hold the exact
-times.
+rises, where it carries O, in the cycle of frame_close, where it carries
+T_close, and while a frame cut by a clk_core reset waits for its close,
+where it is 0. The record path takes its marker time from record_time, so
+the opening and closing markers hold the exact times.
 
 The chip offset O + MEASURED_DELAY + OFFSET_TRIM is formed modulo 2^18 for
 one chip per clk_core cycle. offset_valid of every chip drops at an opening

@@ -1020,7 +1020,9 @@ live hits expire within W + 2 ticks (0.43 us at W = 15), and the merger,
 divider and accept pipeline take less than 1 us (assumed), so draining
 ends within 25 us of the close. This is the minimum reopen gap. An open
 command issued earlier sets bit 1 (open pending) and is carried out when
-draining ends.
+draining ends, so the next opening marker follows the closing marker. A
+host that splits the record stream at the markers therefore gives every
+record to its own frame.
 
 A calibration start command is carried out only while the shutter is
 closed and no frame drains, and it answers busy otherwise. It sends eight

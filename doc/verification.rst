@@ -226,6 +226,12 @@ model once for every cut between the words sent in the last 2 us before
 the reset, leaves out all later words of the side, and accepts a device
 record that equals a model record of any cut.
 
+Before the comparison the scoreboard checks the stream as a host splits it
+at the markers. A record must follow the opening marker of its frame and
+precede the closing marker, its time unwrapped against the last marker
+before it must not lie before the opening time, and every opening marker
+must follow the closing marker of the frame before.
+
 The counters are checked once for the whole run. Every chip must balance,
 with received equal to clustered plus the seven drop counters. Where the
 scenario allows no loss, each counter must also equal the sum of the
@@ -239,7 +245,7 @@ marker or an unknown control output fails it.
 5 Scenarios
 ===========
 
-The CI scenarios are listed below. Each runs one or two frames of 20 to
+The CI scenarios are listed below. Most run one or two frames of 20 to
 25 us of beam.
 
 =========================  =====================  ===================================================  ========
@@ -272,6 +278,8 @@ test-top-overload-engines  overload_engines.stim  an epoch straddle, a merge and
                                                   overload in each of the eight engines                balance
 test-top-store-full        store_full.stim        the blocks of test-top-overload-engines without      exact
                                                   the joining hits, every store filled to 32 entries
+test-top-close-order       close_order.stim       three frames, each next open sent while the frame    exact
+                                                  before drains
 =========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
@@ -294,6 +302,17 @@ two ticks later, a hit that joins both, and a hit that meets the second
 block after the first has left the store.
 test-top-store-full uses the same blocks without the two joining hits, so
 nothing is dropped and the records must be exact.
+
+The frame close stimulus is written by tests/cases/toptb/close_order_gen.py.
+Its first frame holds a single hit at 2 us, a pair across the chip 0|1 seam
+two fine bins apart at 3 us and a pair across the chip 2|6 seam one fine
+bin apart at 4 us, each sent 2 to 5 us after its time, and closes about
+10 us after the opening. The two loaded frames hold the same photons,
+56 random photons sent 2 to 19 us after their time, the last 1 us before
+the close, and a train of pairs across the chip 2|3 seam every 50 ns
+across T_close, so that the last union leaves the merger at the end of
+the drain. The open of the next frame is written as soon as the line has
+fallen and must read back as open pending.
 
 The long runs below are part of the full-size work. Their stimuli are
 generated from fixed seeds at run time.

@@ -16,6 +16,7 @@ module record_accept
 
   input  logic [MTIME_W-1:0]           record_time,
   input  logic                         shutter_open,
+  input  logic                         frame_close,
 
   output logic [RECORD_W-1:0]          fifo_data,
   output logic                         fifo_valid,
@@ -122,15 +123,16 @@ module record_accept
   logic                period_event;
   logic [REASON_W-1:0] new_events;
 
+  // The closing marker falls due when the frame has drained, so it enters
+  // behind the last record of the frame.
   assign marker_done  = write_marker && transfer;
   assign open_event   = shutter_open && !shutter_last;
-  assign close_event  = !shutter_open && shutter_last;
+  assign close_event  = frame_close;
   assign period_event = shutter_open && shutter_last && record_time[PERIOD_LOG2] != period_last;
   assign new_events   = {close_event, 1'b0, period_event, open_event};
 
-  // shutter_last has no reset. The frame stays open across a reset of this
-  // domain until its close arrives, and the closing marker is written on that
-  // falling edge.
+  // shutter_last has no reset, so a frame that stays open across a reset of
+  // this domain gets no second opening marker.
   initial shutter_last = 1'b0;
 
   always_ff @(posedge clk)
@@ -184,6 +186,7 @@ module record_accept
     end
   end
 
-  assign marker_pending = event_pending;
+  // the request counts as pending in its own cycle, so the drain waits for it
+  assign marker_pending = event_pending || frame_close;
 
 endmodule

@@ -22,6 +22,7 @@ module record_path
 
   input  logic [MTIME_W-1:0]           record_time,
   input  logic                         shutter_open,
+  input  logic                         frame_close,
 
   output logic                         marker_pending,
   output logic [CHIPS*CHIP_HITS_W-1:0] count_clustered_add,
@@ -80,6 +81,7 @@ module record_path
     .in_ready              (in_ready),
     .record_time           (record_time),
     .shutter_open          (shutter_open),
+    .frame_close           (frame_close),
     .fifo_data             (write_data),
     .fifo_valid            (write_valid),
     .fifo_ready            (write_ready),

@@ -83,6 +83,7 @@ module ccu_regs
 
   output logic [MTIME_W-1:0]              module_time,
   output logic                            shutter_open,
+  output logic                            frame_close,
   output logic [MTIME_W-1:0]              record_time,
   output logic                            close_valid,
   output logic [TIME_W-1:0]               close_time,
@@ -374,6 +375,7 @@ module ccu_regs
     .pipeline_empty (pipeline_empty),
     .module_time    (module_time),
     .shutter_open   (shutter_open),
+    .frame_close    (frame_close),
     .record_time    (record_time),
     .close_valid    (close_valid),
     .close_time     (close_time),

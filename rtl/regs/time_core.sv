@@ -33,6 +33,7 @@ module time_core
   // outputs in clk_core
   output logic [MTIME_W-1:0]            module_time,
   output logic                          shutter_open,
+  output logic                          frame_close,
   output logic [MTIME_W-1:0]            record_time,
   output logic                          close_valid,
   output logic [TIME_W-1:0]             close_time,
@@ -123,6 +124,10 @@ module time_core
   logic [10:0]       drain_timer;
   logic              check_release;
   logic [CHIPS-1:0]  released;
+  logic              drained;
+  logic              marker_due;
+  logic              marker_asked;
+  logic [MTIME_W-1:0] marker_time;
 
   assign event_ready = ~rst;
   assign event_close = event_data[MTIME_W];
@@ -136,14 +141,17 @@ module time_core
       released[c] <= chip_down[c] || $signed(release_time[c] - close_time) > 0;
   end
 
+  assign drained = draining && !apply_open && !apply_close && drain_timer == '0 &&
+                   pipeline_empty && !closing && (!check_release || &released);
+
   // The sorters keep hits up to close_time, so it is the last fine bin
   // before T_close, which the frame no longer holds.
   //
   // A reset of this domain in an open frame leaves shutter_open high until
-  // the close from clk_ref arrives, so the accept point sees the falling edge
-  // and writes the closing marker with T_close of the old count. record_time
-  // stays at 0 meanwhile to avoid a periodic marker. The restarted sorters
-  // are compared with 0, where the new count began as the line fell.
+  // the close from clk_ref arrives. record_time stays at 0 meanwhile to avoid
+  // a periodic marker. The restarted sorters are compared with 0, where the
+  // new count began as the line fell, and the closing marker keeps T_close of
+  // the old count.
   initial shutter_open = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -156,7 +164,10 @@ module time_core
       drain_timer   <= '0;
       check_release <= 1'b0;
       record_time   <= '0;
+      frame_close   <= 1'b0;
+      marker_asked  <= 1'b0;
     end else begin
+      frame_close <= 1'b0;
       if (!closing)
         record_time <= {ticks, 4'b0};
 
@@ -172,16 +183,35 @@ module time_core
         shutter_open  <= 1'b0;
         close_valid   <= 1'b1;
         close_time    <= closing ? '0 : event_time[TIME_W-1:0] - 1'b1;
-        record_time   <= event_time;
         draining      <= 1'b1;
         drain_timer   <= 11'(DRAIN_CYCLES);
         check_release <= 1'b1;
-      end else if (draining) begin
-        if (drain_timer != '0)
-          drain_timer <= drain_timer - 1'b1;
-        else if (pipeline_empty && !closing && (!check_release || &released))
-          draining <= 1'b0;
+      end else if (draining && drain_timer != '0) begin
+        drain_timer <= drain_timer - 1'b1;
       end
+
+      // closing marker, then the end of the drain once it has entered
+      if (drained && marker_due && !marker_asked) begin
+        frame_close  <= 1'b1;
+        marker_asked <= 1'b1;
+        record_time  <= marker_time;
+      end else if (drained) begin
+        draining     <= 1'b0;
+        marker_asked <= 1'b0;
+      end
+    end
+  end
+
+  // The closing marker stays due through a reset of this domain, which
+  // would clear a request already made, so the drain after it asks again.
+  initial marker_due = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (apply_close && shutter_open) begin
+      marker_due  <= 1'b1;
+      marker_time <= event_time;
+    end else if (drained && marker_asked && !rst) begin
+      marker_due  <= 1'b0;
     end
   end
 

@@ -104,6 +104,7 @@ module ccu_core
 
   logic [MTIME_W-1:0]           module_time;
   logic                         shutter_open;
+  logic                         frame_close;
   logic [MTIME_W-1:0]           record_time;
   logic                         close_valid;
   logic [TIME_W-1:0]            close_time;
@@ -409,6 +410,7 @@ module ccu_core
     .in_ready              (divided_ready),
     .record_time           (record_time),
     .shutter_open          (shutter_open),
+    .frame_close           (frame_close),
     .marker_pending        (marker_pending),
     .count_clustered_add   (count_clustered_add),
     .count_buffer_full_add (count_buffer_full_add),
@@ -608,8 +610,18 @@ module ccu_core
   logic             pipeline_empty;
   logic [CHIPS-1:0] reference_low;
   logic [CHIPS-1:0] reference_high;
+  logic [4:0]       divider_held;
 
-  assign pipeline_empty = clusters_idle && (&store_empty) && !divided_valid
+  // records inside the divider pipeline, its output register included
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      divider_held <= '0;
+    else
+      divider_held <= divider_held + 5'(|(cluster_valid & cluster_ready))
+                      - 5'(divided_valid && divided_ready);
+  end
+
+  assign pipeline_empty = clusters_idle && (&store_empty) && divider_held == '0
                           && !marker_pending;
 
   ccu_regs u_regs (
@@ -673,6 +685,7 @@ module ccu_core
     .merge_protocol_error    (protocol_error),
     .module_time             (module_time),
     .shutter_open            (shutter_open),
+    .frame_close             (frame_close),
     .record_time             (record_time),
     .close_valid             (close_valid),
     .close_time              (close_time),

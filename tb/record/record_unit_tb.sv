@@ -33,6 +33,14 @@ module record_unit_tb;
   logic                         in_ready;
   logic [MTIME_W-1:0]           module_time;
   logic                         shutter_open = 1'b0;
+  logic                         shutter_was = 1'b0;
+  logic                         frame_close;
+
+  // the closing marker falls due in the cycle after the shutter closes
+  always @(posedge clk_core)
+    shutter_was <= shutter_open;
+
+  assign frame_close = shutter_was && !shutter_open;
   logic [15:0]                  chunk_timeout = 16'd16;
   logic [CHIPS*CHIP_HITS_W-1:0] count_clustered_add;
   logic [CHIPS*CHIP_HITS_W-1:0] count_buffer_full_add;
@@ -72,6 +80,7 @@ module record_unit_tb;
     .in_ready              (in_ready),
     .record_time           (module_time),
     .shutter_open          (shutter_open),
+    .frame_close           (frame_close),
     .marker_pending        (marker_pending),
     .count_clustered_add   (count_clustered_add),
     .count_buffer_full_add (count_buffer_full_add),

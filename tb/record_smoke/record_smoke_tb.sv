@@ -30,6 +30,14 @@ module record_smoke_tb;
   logic                         in_ready;
   logic [MTIME_W-1:0]           module_time;
   logic                         shutter_open;
+  logic                         shutter_was = 1'b0;
+  logic                         frame_close;
+
+  // the closing marker falls due in the cycle after the shutter closes
+  always @(posedge clk_core)
+    shutter_was <= shutter_open;
+
+  assign frame_close = shutter_was && !shutter_open;
   logic [CHIPS*CHIP_HITS_W-1:0] count_clustered_add;
   logic [CHIPS*CHIP_HITS_W-1:0] count_buffer_full_add;
   logic                         marker_pending;
@@ -68,6 +76,7 @@ module record_smoke_tb;
     .in_ready              (in_ready),
     .record_time           (module_time),
     .shutter_open          (shutter_open),
+    .frame_close           (frame_close),
     .count_clustered_add   (count_clustered_add),
     .count_buffer_full_add (count_buffer_full_add),
     .marker_pending        (marker_pending),

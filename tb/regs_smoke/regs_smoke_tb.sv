@@ -53,7 +53,7 @@ module regs_smoke_tb;
   logic        merge_protocol_error = 0;
 
   logic [47:0] module_time, record_time;
-  logic        shutter_open, close_valid;
+  logic        shutter_open, frame_close, close_valid;
   logic [31:0] close_time;
   logic [7:0][17:0] chip_offset;
   logic [7:0]  offset_valid;
@@ -102,7 +102,7 @@ module regs_smoke_tb;
     .count_clustered_add (clustered_add), .count_buffer_full_add (buffer_full_add),
     .count_reset_add (reset_add), .record_accepted, .record_dropped, .marker_written,
     .chip_down, .release_time, .pipeline_empty, .merge_protocol_error,
-    .module_time, .shutter_open, .record_time, .close_valid, .close_time, .chip_offset, .offset_valid,
+    .module_time, .shutter_open, .frame_close, .record_time, .close_valid, .close_time, .chip_offset, .offset_valid,
     .join_window, .pileup_threshold,
     .clk_ref, .ref_rst, .shutter_d0, .shutter_d1, .reference_d0, .reference_d1,
     .clk_word, .word_rst, .prbs_request, .mode_done, .link_error, .link_lost, .train_attempt,
