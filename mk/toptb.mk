@@ -264,12 +264,17 @@ top-long-peak: $(TOP_SIM) $(TOPTB_DIR)/long_peak.stim
 	$(call run_top,long-peak,$(TOPTB_DIR)/long_peak.stim,+scenario=long +judge=subset +limit_us=20000,balance)
 
 # ---------------------------------------------------------------- frame close and drain
-TESTS += test-top-close-order
+TESTS += test-top-close-order test-top-reset-core-ref
 
-.PHONY: test-top-close-order
+.PHONY: test-top-close-order test-top-reset-core-ref
 
 # A short frame of three photons and two loaded ones, each next open sent
 # while the frame before drains. Every record must lie between the opening
 # and closing markers of its own frame.
 test-top-close-order: $(TOP_SIM) model-build
 	$(call run_top,close-order,$(TOPTB_CASES)/close_order.stim,+scenario=close-order,exact)
+
+# clk_core and clk_ref reset by one DOMAIN_RESET write in an open frame,
+# then the next frame.
+test-top-reset-core-ref: $(TOP_SIM) model-build
+	$(call run_top,reset-core-ref,$(TOPTB_CASES)/nominal.stim,+scenario=reset-pair +reset_mask=0C,balance)

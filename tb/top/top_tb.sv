@@ -440,6 +440,7 @@ module top_tb;
   int  reset_domain = -1;
   int  pause_packets_during = 0;
   string reset_info [$];
+  logic [6:0] reset_mask = 7'h0C;
   bit  open_sent = 1'b0;
 
   // Errors go to lane 0 of one chip: a D28.5 turned into K28.5, then one
@@ -687,6 +688,7 @@ module top_tb;
     void'($value$plusargs("error_chip=%d", error_chip));
     void'($value$plusargs("break_chip=%d", break_chip));
     void'($value$plusargs("judge=%s", judge_all));
+    void'($value$plusargs("reset_mask=%h", reset_mask));
     if ($test$plusargs("drift")) begin
       ppm[0] = 100.0;
       ppm[1] = -100.0;
@@ -772,6 +774,21 @@ module top_tb;
         if (scenario == "registers") begin
           #2_000_000;
           busy_paths();
+        end
+        // clk_core and clk_ref together from one DOMAIN_RESET write
+        if (scenario == "reset-pair") begin
+          #12_000_000;
+          judge[0] = 1;
+          watch_reset(2);
+          reg_write(16'h001C, 32'(reset_mask));
+          while (reset_released_ps < 0.0 && $realtime - open_ps < 150.0e6)
+            #1_000;
+          if (reset_released_ps < 0.0)
+            fail($sformatf("DOMAIN_RESET %h: clk_core reset not seen", reset_mask));
+          $display("domain reset %h from %0.3f us to %0.3f us", reset_mask, reset_seen_ps / 1.0e6,
+                   reset_released_ps / 1.0e6);
+          reset_info.push_back($sformatf("reset 2 %0d %0d", longint'(reset_seen_ps),
+                                         longint'(reset_released_ps)));
         end
         if (reset_domain >= 0) begin
           #8_000_000;
