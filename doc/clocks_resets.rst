@@ -229,8 +229,12 @@ entries discarded is reported on the read side for counting with the
 reason reset. A handshake_xfer in flight when either side resets is
 cancelled on both sides. Paths that must not lose an event therefore send
 running totals, as the counter events do (interface description,
-Section 4). The handshake flops of the common blocks take their initial
-value from configuration and have no reset.
+Section 4). The frame events from clk_ref to clk_core and the module time
+restart from clk_core to clk_ref are sent once, so neither crossing resets
+on its destination side, and the event crossing has no reset at all. A
+transfer waits there while its destination is in reset and is taken in
+the first cycle after it. The handshake flops of the common blocks take
+their initial value from configuration and have no reset.
 
 3.1 Reset of clk_ref alone
 --------------------------
@@ -243,12 +247,12 @@ clk_core, after a reset of clk_core or a loss of lock of PLL A.
 
 A reset in an open frame lowers the shutter line at the first clk_ref edge
 of the reset, and T_close is taken at that edge exactly as for a close
-command. The frame events and the source side of their crossing to
-clk_core have no reset either, so the close reaches clk_core about 0.1 us
-after the line falls, as a commanded close does. The open frame then
-drains and ends with its closing marker as after a close command. Hits
-with an extended time at or after T_close are dropped as out_of_range,
-and the chips receive no shutter edge until the host opens the next frame.
+command. The frame events and their crossing to clk_core have no reset
+either, so the close reaches clk_core about 0.1 us after the line falls,
+as a commanded close does. The open frame then drains and ends with its
+closing marker as after a close command. Hits with an extended time at or
+after T_close are dropped as out_of_range, and the chips receive no
+shutter edge until the host opens the next frame.
 
 Note that a close held back by the reset of its crossing would arrive
 about 0.6 us late, and a hit timed just past T_close could then reach its
@@ -264,3 +268,17 @@ frame events to clk_core    calibration pulses in progress cut
 references (constant data)  shutter, calibration and restart commands refused
                             while in reset
 ==========================  =====================================================
+
+3.2 Resets of clk_core and clk_ref together
+-------------------------------------------
+
+A loss of lock of PLL A, or a DOMAIN_RESET write with bits 2 and 3 set,
+resets clk_core and clk_ref in either order and with any overlap. The frame
+is closed in clk_ref once, by the clk_ref reset or by the restart that
+clk_core asks for, whichever comes first. The close waits in the event
+crossing while clk_core is in reset, and the restart request waits in its
+own crossing while clk_ref is in reset, because neither crossing resets on
+its destination side. shutter_open in clk_core has no reset, so time_core
+takes the close after its reset and the frame drains and ends with its
+closing marker as after a reset of clk_core alone. The next open is carried
+out when the drain ends.

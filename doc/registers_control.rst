@@ -347,8 +347,8 @@ saw still produces a close event there, so the drain always completes.
 A reset of clk_ref lowers the line and leaves module time running. A frame
 that it cuts is closed at the first edge of the reset as by a close
 command, and the close event is sent at once, because the events and their
-crossing have no reset on the clk_ref side. The sorters take close_time as
-T_close - 1, the last fine bin of the frame. A reset of clk_sys returns
+crossing have no reset. The sorters take close_time as T_close - 1, the
+last fine bin of the frame. A reset of clk_sys returns
 the settings to their reset values and sends a close to clk_ref when the line
 is still high.
 
@@ -365,6 +365,12 @@ new count began as the line fell. Their release points pass it after the
 count. A closing marker that is due keeps its T_close in registers without
 reset, and if a clk_core reset clears the accept point after frame_close,
 the drain after the reset requests the marker again.
+
+A close sent before or during a clk_core reset waits in the event crossing
+until time_core leaves its reset, and a restart sent before or during a
+clk_ref reset waits in its own crossing. A frame cut by resets of clk_core
+and clk_ref therefore ends as after a close, whatever the order and overlap
+of the two resets.
 
 6 Module Time
 =============
@@ -511,10 +517,6 @@ description, or depend on other units.
   block a write. mdio_busy must therefore rise within two clk_sys cycles
   of mdio_start.
 * BALANCE at 0x0034 is not in the register map of the specification.
-* After a clk_core reset in an open frame, clk_core waits for the close
-  from clk_ref. A close handed to the crossing in the few cycles before the
-  reset is cleared by its joint reset and is not sent again, and the frame
-  then stays open in clk_core until the next close command.
 * After a clk_core reset, pipeline_empty stays low for about 64 us while
   the seam merger clears its edge map, so the drain ends about 64 us after
   the reset instead of within the 25 us of the specification. The sorter

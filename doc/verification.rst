@@ -280,6 +280,9 @@ test-top-store-full        store_full.stim        the blocks of test-top-overloa
                                                   the joining hits, every store filled to 32 entries
 test-top-close-order       close_order.stim       three frames, each next open sent while the frame    exact
                                                   before drains
+test-top-reset-core-ref    nominal.stim           DOMAIN_RESET = 0x0C 12 us into the first frame,      subset,
+                                                  clk_core and clk_ref together                        then
+                                                                                                       exact
 =========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
@@ -313,6 +316,12 @@ the close, and a train of pairs across the chip 2|3 seam every 50 ns
 across T_close, so that the last union leaves the merger at the end of
 the drain. The open of the next frame is written as soon as the line has
 fallen and must read back as open pending.
+
+test-toptb-close-reset runs ccu_regs alone with a stand-in for the sorters
+and the accept point. In each of 121 frames clk_ref and clk_core are reset
+for 16 cycles each, the clk_core reset from 600 ns before to 600 ns after
+the clk_ref reset in steps of 10 ns. Each frame must end with one closing
+marker and module time restarted, and the next open must be carried out.
 
 The long runs below are part of the full-size work. Their stimuli are
 generated from fixed seeds at run time.

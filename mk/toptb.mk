@@ -264,9 +264,33 @@ top-long-peak: $(TOP_SIM) $(TOPTB_DIR)/long_peak.stim
 	$(call run_top,long-peak,$(TOPTB_DIR)/long_peak.stim,+scenario=long +judge=subset +limit_us=20000,balance)
 
 # ---------------------------------------------------------------- frame close and drain
-TESTS += test-top-close-order test-top-reset-core-ref
+# ccu_regs with clk_ref and clk_core reset in an open frame, the clk_core
+# reset from 600 ns before to 600 ns after the clk_ref reset. Every frame
+# must end with one closing marker, restart module time and let the next
+# one open.
+CLOSE_RESET     := $(TOPTB_DIR)/close_reset
+CLOSE_RESET_SRC := rtl/common/ccu_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_bridge.sv \
+                   rtl/common/handshake_xfer.sv rtl/regs/counter_totals.sv rtl/regs/snapshot_xfer.sv \
+                   rtl/regs/core_counters.sv rtl/regs/sys_counters.sv rtl/regs/time_base.sv \
+                   rtl/regs/time_core.sv rtl/regs/serial_control.sv rtl/regs/register_file.sv \
+                   rtl/regs/word_side.sv rtl/regs/ccu_regs.sv tb/top/close_reset_tb.sv
 
-.PHONY: test-top-close-order test-top-reset-core-ref
+TESTS += test-toptb-close-reset test-top-close-order test-top-reset-core-ref
+
+.PHONY: test-toptb-close-reset test-top-close-order test-top-reset-core-ref
+
+$(CLOSE_RESET): $(CLOSE_RESET_SRC)
+	@mkdir -p $(TOPTB_DIR)
+	verilator --binary --timing -Wall -Wno-fatal -O2 --top-module close_reset_tb -Mdir $(TOPTB_DIR)/close_reset_obj \
+	    -o ../close_reset rtl/regs/lint.vlt $(CLOSE_RESET_SRC) > $(TOPTB_DIR)/close_reset_build.log 2>&1 \
+	    || { tail -30 $(TOPTB_DIR)/close_reset_build.log; echo "FAIL test-toptb-close-reset: build"; exit 1; }
+
+test-toptb-close-reset: $(CLOSE_RESET)
+	@timeout 600 $(CLOSE_RESET) > $(TOPTB_DIR)/close_reset.log 2>&1; \
+	grep -E '^(error|PASS|FAIL|[0-9]+ of)' $(TOPTB_DIR)/close_reset.log | head -24; \
+	grep -q '^PASS close-reset' $(TOPTB_DIR)/close_reset.log \
+	    || { echo "FAIL test-toptb-close-reset"; exit 1; }; \
+	echo "PASS test-toptb-close-reset"
 
 # A short frame of three photons and two loaded ones, each next open sent
 # while the frame before drains. Every record must lie between the opening

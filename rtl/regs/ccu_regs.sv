@@ -301,6 +301,8 @@ module ccu_regs
     .dst_ready (ref_command_ready)
   );
 
+  // A restart sent just before a clk_ref reset waits through it, because
+  // the sorters have already restarted and expect the new count.
   handshake_xfer #(.WIDTH(1)) restart_crossing (
     .src_clk   (clk_core),
     .src_rst   (core_rst),
@@ -308,7 +310,7 @@ module ccu_regs
     .src_valid (core_restart_valid),
     .src_ready (core_restart_ready),
     .dst_clk   (clk_ref),
-    .dst_rst   (ref_rst),
+    .dst_rst   (1'b0),
     .dst_data  (restart_unused),
     .dst_valid (ref_restart_valid),
     .dst_ready (ref_restart_ready)
@@ -336,6 +338,9 @@ module ccu_regs
     .reference_d1      (reference_d1)
   );
 
+  // Neither side resets, so an event sent before or during a clk_core reset
+  // waits in the crossing until time_core leaves its reset. A joint reset
+  // would lose a close that clk_ref has already counted as sent.
   handshake_xfer #(.WIDTH(MTIME_W + 1)) event_crossing (
     .src_clk   (clk_ref),
     .src_rst   (1'b0),
@@ -343,7 +348,7 @@ module ccu_regs
     .src_valid (ref_event_valid),
     .src_ready (ref_event_ready),
     .dst_clk   (clk_core),
-    .dst_rst   (core_rst),
+    .dst_rst   (1'b0),
     .dst_data  (core_event_data),
     .dst_valid (core_event_valid),
     .dst_ready (core_event_ready)
@@ -443,8 +448,8 @@ module ccu_regs
     .dst_data ({sys_down_time, sys_degraded, sys_offset_valid})
   );
 
-  // core_draining is high through a clk_core reset, so a close that the
-  // reset swallows still ends in a drain seen here.
+  // core_draining is high through a clk_core reset, so an open waits until
+  // the drain that follows the reset has ended.
   logic core_draining_level;
   assign core_draining_level = core_draining | core_rst;
 

@@ -150,8 +150,7 @@ known failures; a listed target that starts to pass fails the run until it is ta
   exactly 2400 word-clock cycles apart, nothing recalibrates after a word-clock reset until the host
   starts a calibration, and a negative round trip becomes 0.
 - A close command that reaches clk_ref after a clk_ref reset has closed the frame closes it again
-  with a later time. A close handed to the clk_ref to clk_core crossing in the few cycles before a
-  clk_core reset is dropped by the crossing's joint reset.
+  with a later time.
 - The Ethernet FCS-order stamp is 12 bits, so requests stay in order only for checks less than
   16.4 us apart. Both ports share one MDIO engine, and a clk_sys reset in mid-frame can leave a cut
   MDIO write. Each Ethernet port holds two register requests; a third that arrives while both are
