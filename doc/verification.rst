@@ -455,6 +455,32 @@ The line coverage of the seventeen scenarios with test-top-overload is
 are not part of it, because the coverage report refuses a scenario that
 fails.
 
+5.4 Frame close and drain
+-------------------------
+
+With the closing marker written when the frame has drained and the event
+and restart crossings kept through domain resets, all 21 CI scenarios
+were run on the RTL and testbench of commit 95937b4, two at a time, and all
+pass in 63 to 91 s each (runs/frame-close). The figures of the added
+targets are given below, with those of the RTL of commit 8f84aad.
+
+=========================  ======  ====  ======================================================
+Target                     Result  Time  Figures
+=========================  ======  ====  ======================================================
+test-top-close-order       pass    85 s  every record between the markers of its frame, all
+                                         three frames exact. On 8f84aad 3 of 3, 49 of 82 and
+                                         50 of 85 records followed their closing marker, and
+                                         one union of frame 1 followed the opening of frame 2
+test-top-reset-core-ref    pass    70 s  frame 1 exact. On 8f84aad the frame was still draining
+                                         200 us after the reset and the run hit its time limit
+test-top-nominal           pass    79 s  on 8f84aad the order check fails with 60 of 60 and 42
+                                         of 42 records after the closing marker
+test-toptb-close-reset     pass    2 s   121 of 121 frames closed with one marker each, 57 s
+                                         with the build
+=========================  ======  ====  ======================================================
+
+The coverage run was not repeated with these scenarios.
+
 6 Model Checks
 ==============
 

@@ -151,6 +151,11 @@ known failures; a listed target that starts to pass fails the run until it is ta
   starts a calibration, and a negative round trip becomes 0.
 - A close command that reaches clk_ref after a clk_ref reset has closed the frame closes it again
   with a later time.
+- After a loaded frame of test-top-close-order the next opening marker comes about 36 us after
+  T_close, against the specification's 25 us drain (runs/frame-close); the cause was not traced.
+- An open still in the clk_ref to clk_core crossing when clk_core resets is taken after the reset,
+  and the close from the restart then carries T_close in the old count, so the drain waits until
+  the restarted sorters' release points pass it. This was found by reading and has no test.
 - The Ethernet FCS-order stamp is 12 bits, so requests stay in order only for checks less than
   16.4 us apart. Both ports share one MDIO engine, and a clk_sys reset in mid-frame can leave a cut
   MDIO write. Each Ethernet port holds two register requests; a third that arrives while both are
