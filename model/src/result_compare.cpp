@@ -90,8 +90,8 @@ struct Placed {
     int64_t time;       // record: full time in 1/16 fine bins, marker: module time
 };
 
-// Records are placed by their own time, unwrapped against the last marker before them,
-// because a result stream from the design may carry a frame's records after its close marker.
+// Records are placed by their own time, unwrapped against the last marker before them, so the
+// comparison does not depend on where the markers fall in the stream.
 std::vector<Placed> place(const ResultFile& file, const CompareOptions& options)
 {
     struct Span {
