@@ -53,7 +53,9 @@ test-toptb-close-reset was also run on the RTL of 95937b4 with one crossing rese
 
 All 21 top-level scenarios pass on 95937b4, in 63 to 91 s of simulation each. top-long-peak passes
 too (940 model clusters of 3,500 hits not sent, all dropped whole). lint, lint-regs, lint-record,
-test-regs-smoke, test-record-smoke, the seven test-record unit targets and test-toptb-scoreboard pass.
+test-regs-smoke, test-record-smoke, the seven test-record unit targets, test-toptb-scoreboard and
+test-toptb-ref-reset pass. `make synth crossings pack` passes on the same RTL (56,325 LUT4 after
+synthesis, every listed crossing found, 134 ports on their sites and standards).
 
 ## 3. Not run or not resolved
 
