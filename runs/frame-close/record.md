@@ -59,8 +59,9 @@ synthesis, every listed crossing found, 134 ports on their sites and standards).
 
 ## 3. Not run or not resolved
 
-A full `make test`, top-long-sustained, the netlist smoke test, place and route and the coverage run
-were not made. After each loaded frame of test-top-close-order the next opening marker comes about
+`JOBS=2 make test` on the RTL of 95937b4 took 37 min and reports 94 targets passed, none failed
+and the two known failures of tests/known_failures.txt (test-regs-synth, test-cluster-ring3).
+top-long-sustained, the netlist smoke test, place and route and the coverage run were not made. After each loaded frame of test-top-close-order the next opening marker comes about
 36 us after T_close (567.1 us to 603.0 us of module time for frame 1), against the 25 us that the
 specification gives for the drain. The RTL of 8f84aad takes the same time, and the cause was not
 traced.
