@@ -1049,7 +1049,9 @@ ends within 25 us of the close when the engines and the merger have no
 backlog at the close. This is the minimum reopen gap. A backlog adds its own
 drain time. An open
 command issued earlier sets bit 1 (open pending) and is carried out when
-draining ends.
+draining ends, so the next opening marker follows the closing marker. A
+host that splits the record stream at the markers therefore gives every
+record to its own frame.
 
 A calibration start command is carried out only while the shutter is
 closed and no frame drains, and it answers busy otherwise. Calibration

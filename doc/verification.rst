@@ -227,6 +227,12 @@ model once for every cut between the words sent in the last 2 us before
 the reset, leaves out all later words of the side, and accepts a device
 record that equals a model record of any cut.
 
+Before the comparison the scoreboard checks the stream as a host splits it
+at the markers. A record must follow the opening marker of its frame and
+precede the closing marker, its time unwrapped against the last marker
+before it must not lie before the opening time, and every opening marker
+must follow the closing marker of the frame before.
+
 The counters are checked once for the whole run. Every chip must balance,
 with received equal to clustered plus the seven drop counters. Where the
 scenario allows no loss, each counter must also equal the sum of the
@@ -240,7 +246,7 @@ marker or an unknown control output fails it.
 5 Scenarios
 ===========
 
-The CI scenarios are listed below. Each runs one or two frames of 20 to
+The CI scenarios are listed below. Most run one or two frames of 20 to
 25 us of beam.
 
 =========================  =====================  ===================================================  ========
@@ -277,6 +283,11 @@ test-top-calibration-busy  nominal.stim           the first calibration polled w
                                                   and the eight MEASURED_DELAY in one request, which
                                                   must hold the new delays once busy has cleared,
                                                   160 to 175 us after the first pulse
+test-top-close-order       close_order.stim       three frames, each next open sent while the frame    exact
+                                                  before drains
+test-top-reset-core-ref    nominal.stim           DOMAIN_RESET = 0x0C 12 us into the first frame,      subset,
+                                                  clk_core and clk_ref together                        then
+                                                                                                       exact
 =========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
@@ -299,6 +310,23 @@ two ticks later, a hit that joins both, and a hit that meets the second
 block after the first has left the store.
 test-top-store-full uses the same blocks without the two joining hits, so
 nothing is dropped and the records must be exact.
+
+The frame close stimulus is written by tests/cases/toptb/close_order_gen.py.
+Its first frame holds a single hit at 2 us, a pair across the chip 0|1 seam
+two fine bins apart at 3 us and a pair across the chip 2|6 seam one fine
+bin apart at 4 us, each sent 2 to 5 us after its time, and closes about
+10 us after the opening. The two loaded frames hold the same photons,
+56 random photons sent 2 to 19 us after their time, the last 1 us before
+the close, and a train of pairs across the chip 2|3 seam every 50 ns
+across T_close, so that the last union leaves the merger at the end of
+the drain. The open of the next frame is written as soon as the line has
+fallen and must read back as open pending.
+
+test-toptb-close-reset runs ccu_regs alone with a stand-in for the sorters
+and the accept point. In each of 121 frames clk_ref and clk_core are reset
+for 16 cycles each, the clk_core reset from 600 ns before to 600 ns after
+the clk_ref reset in steps of 10 ns. Each frame must end with one closing
+marker and module time restarted, and the next open must be carried out.
 
 The long runs below are part of the full-size work. Their stimuli are
 generated from fixed seeds at run time.
@@ -431,6 +459,32 @@ The line coverage of the seventeen scenarios with test-top-overload is
 91.84 % (runs/coverage). test-top-overload-engines and test-top-store-full
 are not part of it, because the coverage report refuses a scenario that
 fails.
+
+5.4 Frame close and drain
+-------------------------
+
+With the closing marker written when the frame has drained and the event
+and restart crossings kept through domain resets, all 21 CI scenarios
+were run on the RTL and testbench of commit 95937b4, two at a time, and all
+pass in 63 to 91 s each (runs/frame-close). The figures of the added
+targets are given below, with those of the RTL of commit 8f84aad.
+
+=========================  ======  ====  ======================================================
+Target                     Result  Time  Figures
+=========================  ======  ====  ======================================================
+test-top-close-order       pass    85 s  every record between the markers of its frame, all
+                                         three frames exact. On 8f84aad 3 of 3, 49 of 82 and
+                                         50 of 85 records followed their closing marker, and
+                                         one union of frame 1 followed the opening of frame 2
+test-top-reset-core-ref    pass    70 s  frame 1 exact. On 8f84aad the frame was still draining
+                                         200 us after the reset and the run hit its time limit
+test-top-nominal           pass    79 s  on 8f84aad the order check fails with 60 of 60 and 42
+                                         of 42 records after the closing marker
+test-toptb-close-reset     pass    2 s   121 of 121 frames closed with one marker each, 57 s
+                                         with the build
+=========================  ======  ====  ======================================================
+
+The coverage run was not repeated with these scenarios.
 
 6 Model Checks
 ==============

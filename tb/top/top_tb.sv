@@ -530,6 +530,8 @@ module top_tb;
   int  pause_packets_during = 0;
   int  pause_packets_after  = 0;
   string reset_info [$];
+  logic [6:0] reset_mask = 7'h0C;
+  bit  open_sent = 1'b0;
 
   // Errors go to lane 0 of one chip: a D28.5 turned into K28.5, then one
   // random bit.
@@ -776,6 +778,7 @@ module top_tb;
     void'($value$plusargs("error_chip=%d", error_chip));
     void'($value$plusargs("break_chip=%d", break_chip));
     void'($value$plusargs("judge=%s", judge_all));
+    void'($value$plusargs("reset_mask=%h", reset_mask));
     if ($test$plusargs("drift")) begin
       ppm[0] = 100.0;
       ppm[1] = -100.0;
@@ -833,9 +836,15 @@ module top_tb;
       reg_read(16'h0220, value);
       if (value == 32'h0)
         calibrate();
-      note_offsets();
-
-      reg_write(16'h0010, 32'h1);
+      if (!open_sent) begin
+        note_offsets();
+        // close-order opens every later frame in a drain, with these delays
+        if (scenario == "close-order")
+          for (int later = 1; later < stim_open.size(); later++)
+            note_offsets();
+        reg_write(16'h0010, 32'h1);
+      end
+      open_sent = 1'b0;
       wait (shutter_p);
       open_ps      = shutter_rise_ps;
       opened_ps.push_back(open_ps);
@@ -868,6 +877,21 @@ module top_tb;
           #2_000_000;
           busy_paths();
         end
+        // clk_core and clk_ref together from one DOMAIN_RESET write
+        if (scenario == "reset-pair") begin
+          #12_000_000;
+          judge[0] = 1;
+          watch_reset(2);
+          reg_write(16'h001C, 32'(reset_mask));
+          while (reset_released_ps < 0.0 && $realtime - open_ps < 150.0e6)
+            #1_000;
+          if (reset_released_ps < 0.0)
+            fail($sformatf("DOMAIN_RESET %h: clk_core reset not seen", reset_mask));
+          $display("domain reset %h from %0.3f us to %0.3f us", reset_mask, reset_seen_ps / 1.0e6,
+                   reset_released_ps / 1.0e6);
+          reset_info.push_back($sformatf("reset 2 %0d %0d", longint'(reset_seen_ps),
+                                         longint'(reset_released_ps)));
+        end
         if (reset_domain >= 0) begin
           #8_000_000;
           judge[0] = (reset_domain == 5 || reset_domain == 6) ? 0 : 1;
@@ -880,6 +904,15 @@ module top_tb;
       if (shutter_p)
         reg_write(16'h0010, 32'h2);
       if (shutter_p) wait (!shutter_p);
+
+      // The next open is sent at once and must wait for the drain.
+      if (scenario == "close-order" && f + 1 < stim_open.size()) begin
+        reg_write(16'h0010, 32'h1);
+        reg_read(16'h0014, value);
+        if (!value[1] || !value[4])
+          fail($sformatf("frame %0d: SHUTTER_STATUS %h while the open waits for the drain", f, value));
+        open_sent = 1'b1;
+      end
       #30_000_000;
       if (f == 0 && pause_quanta > 0) begin
         if (pause_packets_after < 0 || pause_packets_after > pause_packets_during + 2)
