@@ -128,7 +128,19 @@ test-toptb-scoreboard: model-build
 	    || { cat $(TOPTB_DIR)/fake/whole.log; echo "FAIL test-toptb-scoreboard: whole drop rejected"; exit 1; }; \
 	grep -q 'hits dropped as overload or buffer full' $(TOPTB_DIR)/fake/partial.log \
 	    || { echo "FAIL test-toptb-scoreboard: partial drop not caught"; exit 1; }; \
-	echo "caught partial drop"; echo "PASS test-toptb-scoreboard"
+	echo "caught partial drop"
+	@for run in range foreign; do \
+	    tb/top/fake_run.py --model $(BUILD)/model/ccu_model --stim $(TOPTB_CASES)/nominal.stim \
+	        --prefix $(TOPTB_DIR)/fake/$$run $$(grep -v '^#' $(TOPTB_CASES)/scoreboard_$$run.args); \
+	    tb/top/scoreboard.py --model $(BUILD)/model/ccu_model --stim $(TOPTB_CASES)/nominal.stim \
+	        --prefix $(TOPTB_DIR)/fake/$$run --name scoreboard-$$run --counts balance \
+	        > $(TOPTB_DIR)/fake/$$run.log 2>&1; \
+	done; \
+	grep -q 'hits dropped as overload or buffer full' $(TOPTB_DIR)/fake/range.log \
+	    || { echo "FAIL test-toptb-scoreboard: out-of-range drop not caught"; exit 1; }; \
+	grep -q '^FAIL scoreboard-foreign' $(TOPTB_DIR)/fake/foreign.log \
+	    || { echo "FAIL test-toptb-scoreboard: record that is no model cluster not caught"; exit 1; }; \
+	echo "caught out-of-range drop and foreign record"; echo "PASS test-toptb-scoreboard"
 
 # ---------------------------------------------------------------- top-level scenarios
 # The whole device with eight chips, two PHYs and the SDRAM. Each scenario
@@ -242,6 +254,21 @@ test-top-overload-engines: $(TOP_SIM) model-build
 # 32 entries and drop nothing, so the records must be exact.
 test-top-store-full: $(TOP_SIM) model-build
 	$(call run_top,store-full,$(TOPTB_CASES)/store_full.stim,+scenario=store-full,exact)
+
+# ---------------------------------------------------------------- seam peak
+# 80 us with every chip at about its link peak and 5 % of the photons on a
+# seam edge, each hit sent at most 2 us after its time. Seam fragments come
+# faster than the merger takes them, which must never hold an engine back:
+# every record is a model cluster, the drops are whole clusters counted as
+# overload or buffer full, and no hit is late or out of range.
+TESTS         += test-top-seam-peak
+
+.PHONY: test-top-seam-peak
+
+test-top-seam-peak: $(TOP_SIM) model-build
+	$(call run_top,seam-peak,$(TOPTB_CASES)/seam_peak.stim,+scenario=seam-peak +judge=subset,balance)
+	@grep '^count' $(TOPTB_DIR)/seam-peak/run.info | awk '$$12 + $$14 > 0 { bad = 1; print "  chip " $$2 ": late " $$12 ", out_of_range " $$14 } \
+	    END { if (bad) { print "FAIL test-top-seam-peak: hits dropped as late or out of range"; exit 1 } }'
 
 # ---------------------------------------------------------------- long runs, outside CI
 # Stimuli are generated here from fixed seeds and never committed.

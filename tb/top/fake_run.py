@@ -18,9 +18,11 @@ def main():
     parser.add_argument("--damage", action="store_true", help="change one bit of the first record")
     parser.add_argument("--subset", action="store_true", help="judge every frame as a subset")
     parser.add_argument("--drop-record", type=int, default=0,
-                        help="leave out this record (from 1) and count its hits as buffer full on chip 0")
+                        help="leave out this record (from 1) and count its hits on chip 0")
     parser.add_argument("--miscount", action="store_true",
                         help="count one more hit of chip 0 as buffer full and one fewer as clustered")
+    parser.add_argument("--drop-reason", choices=["buffer_full", "out_of_range"], default="buffer_full",
+                        help="counter that takes the hits of the left-out record")
     args = parser.parse_args()
 
     # stimulus shifted by the device's time origin
@@ -74,7 +76,7 @@ def main():
         fields = counts[0].split()
         values = {fields[k]: int(fields[k + 1]) for k in range(2, len(fields), 2)}
         values["clustered"] -= moved
-        values["buffer_full"] += moved
+        values[args.drop_reason] += moved
         counts[0] = " ".join(fields[:2] + [f"{name} {value}" for name, value in values.items()])
     ports = [open(f"{args.prefix}.port{port}", "w") for port in (0, 1)]
     for sequence, start in enumerate(range(0, len(items), 120)):
