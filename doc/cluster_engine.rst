@@ -29,8 +29,8 @@ including those that have left the store.
 The top module is ``cluster_engine`` in rtl/engine/cluster_engine.sv, with
 its CHIP parameter set to the chip number. The loop is ``engine_rmw``
 (rtl/engine/engine_rmw.sv), the close pipeline and both output streams are
-``engine_output`` (rtl/engine/engine_output.sv), and the small queues are
-``engine_fifo``. The row, access and word types are in ``engine_pkg``.
+``engine_output`` (rtl/engine/engine_output.sv), the queue of merger words
+is ``engine_stream``, and the small queues are ``engine_fifo``. The row, access and word types are in ``engine_pkg``.
 
 2 Interface
 ===========
@@ -54,11 +54,11 @@ sort_ready          out    1       item taken, low during reset and outside the 
 div_data            out    359     cluster_t of a closed cluster with no seam-edge hit
 div_valid           out    1       cluster valid
 div_ready           in     1       cluster taken
-merge_word          out    72      engine-to-merger word, kind in [71:68]
+merge_word          out    72      engine-to-merger word from the queue, kind in [71:68]
 merge_valid         out    1       word valid, held high from the first EDGE word to FRAG_END
 merge_ready         in     1       word taken
 overload_valid      out    1       overload_hits holds a count for this cycle
-overload_hits       out    17      hits dropped for overload in this cycle
+overload_hits       out    17      hits dropped for overload in this cycle, lost fragments included
 idle                out    1       store, table, queues and output empty
 ==================  =====  ======  ==============================================================
 
@@ -283,13 +283,27 @@ output.
 6.2 Fragments and dropped rows
 ------------------------------
 
-The output walks a list one node per cycle, reading the next node while the
-current word waits, so merge_valid stays high from the first EDGE word to
-FRAG_END as the protocol requires. Each node is returned to the pool as its
-word is loaded. A fragment is the row's EDGE words followed by SUM_Q,
-SUM_X, SUM_Y, SUM_T and FRAG_END. A dropped row with edge hits is walked the
-same way as POISON words. A dropped hit on a seam edge waits in one
-register for its POISON word, and no item is taken while it waits.
+The output writes every merger word into a queue of 512 words in two block
+RAMs and never waits for the merger. It walks a list one node per cycle and
+returns each node to the pool as it is walked. A fragment is the row's EDGE
+words followed by SUM_Q, SUM_X, SUM_Y, SUM_T and FRAG_END. Its words stay
+behind the queue's commit pointer until FRAG_END is written, so the merger
+sees the fragment whole and merge_valid stays high from the first EDGE word
+to FRAG_END, as the protocol requires. A dropped row with edge hits is
+walked the same way as POISON words, each committed at once. A dropped hit
+on a seam edge waits in one register for its POISON word, and no item is
+taken while it waits, which is one cycle unless a list walk is under way.
+
+A fragment that finds the queue full at any of its words is cancelled back
+to the commit pointer, the rest of its list is walked without writing, and
+its size is reported on overload_hits when its FRAG_END would have been
+written. A POISON word that finds the queue full is not written, and
+neither is the rest of its dropped row's list. Each such
+loss raises a pending BLACKOUT to the latest time lost, the fragment's
+t_last or the POISON hit's time, and the BLACKOUT is written as soon as the
+queue has room. The words in order of priority are a dropped edge hit's
+POISON word, DOWN, BLACKOUT, WMARK and then the walk of a dropped row or a
+fragment.
 
 6.3 Watermark
 -------------
@@ -308,9 +322,12 @@ edge hit still to be sent. Closing and dropped rows keep their edge time in
 the scan until their last word has been loaded, which gives the order that
 Section 15.2 asks for without holding the watermark while a close is in the
 pipeline. For the same reason a due WMARK may go ahead of a waiting
-fragment or dropped row. It never goes ahead of DOWN or of a dropped edge
-hit, whose time the scan does not see, and never inside a fragment. A WMARK
-is sent only when it exceeds the last one sent.
+fragment or dropped row. It never goes ahead of DOWN, of a pending
+BLACKOUT or of a dropped edge hit, whose time the scan does not see, and
+never inside a fragment. A WMARK is sent only when it exceeds the last one
+sent. While the last WMARK is still in the queue, a due WMARK waits unless a
+fragment or dropped row is waiting too, so a busy merger finds one WMARK
+between two stretches of other words rather than one for every tick.
 
 The engine restarts its watermark at 0 when the sorter's time moves
 backwards, which the sorter guarantees at each shutter opening.
@@ -341,7 +358,8 @@ hits that the exact region would not, always together with every cluster
 they touch.
 
 The hits dropped in a cycle are reported on overload_hits: one for the hit
-itself, and the size of each dropped row as its read passes S3.
+itself, the size of each dropped row as its read passes S3, and the size of
+a fragment lost to a full merger queue (Section 6.2).
 
 8 Resources and Timing
 ======================
@@ -374,9 +392,14 @@ order record at the tail through the expiry test into the issue decision
 encoder (seed 2), and from the selected entry through the row select into
 the table address (seed 3).
 
+The figures above were taken before the merger queue of Section 6.2. In
+synthesis the queue adds 212 LUT4, 36 CCU2C, 22 flip-flops and two block
+RAMs (runs/engine-ooc, section Merger queue), and the engine with it has not
+been placed or routed.
+
 The twelve block RAMs are six for the table, one for the node pool, one
 for the FIFO of returned nodes, two for the row lists and one each for the
-close queue and the dropped-row queue. The row lists and both queues were
+close queue and the dropped-row queue, and the merger queue takes two more. The row lists and both queues were
 moved out of distributed RAM because the device is short of logic cells and
 not of block RAM. The 34 distributed RAMs left are the four store lanes
 (24), the order records (6) and the newest-entry indices (4), which are
@@ -421,6 +444,10 @@ cluster outside the tail's group, and a later hit that finds the store full
 must drop that cluster whole.
 
 The smoke test checks that DOWN comes once and that
-at most one watermark, already in the output register, passes it. It does
+at most one watermark, already in the output register, passes it. Its
+stalls never fill the merger queue, so the loss of a fragment to a full
+queue and the BLACKOUT word are tested in the cluster testbench
+(queue_loss in test-cluster-overload), which holds one engine's stream
+until its queue overflows. It does
 not check fragments against a merger model, and it runs no grade 7 or
 top-level timing.

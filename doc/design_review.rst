@@ -16,7 +16,9 @@ the counterexamples of the protocol models, described in the specification,
 Section 15.11. Rows MR-1 to MR-10 are the counterexamples of the ring-store
 model of the restructured engine and rows RS-1 to RS-4 come from working
 cases through that restructure, both described in the specification,
-Section 15.9.1. MR-5 repeats MB-1 and has no row of its own. Each row
+Section 15.9.1. MR-5 repeats MB-1 and has no row of its own. Row RM-1
+comes from the top-level seam-peak case, which changed the hand-over from
+the engines to the merger. Each row
 gives the failing case, its severity, the fix and the make target that
 covers it. The fixes are specified in the
 specification at the sections named.
@@ -171,6 +173,13 @@ RS-4   The same traffic holds 36 live entries at its peak  moderate  None chosen
        against 32, and 8 hits (2 clusters of 77) are                 RAM and scan cycles (RS-3). Drops stay whole  drops whole and balanced.
        dropped as overload. One of eight generated 20 us             and counted.
        frames passes 32 entries.
+RM-1   All chips at link peak for 80 us with 5 % of the    serious   Each engine writes its merger words into a    test-top-seam-peak: passes, no late or
+       photons on a seam edge (seam_peak.stim). The                  512-word queue and never waits. A fragment    out-of-range hit. test-cluster-overload
+       merger takes one engine's fragment at a time and              or POISON word that does not fit is dropped   (queue_loss): passes. test-merge-smoke
+       holds the engines through merger_ready, so the                whole and counted as overload, and a          (engine blackout, blackout across an
+       sorters drop 2,762 hits as out_of_range and                   BLACKOUT word ahead of any later WMARK        epoch): passes.
+       records of one hit leave three-hit clusters.                  drops every union it could touch (9.5,
+                                                                     15.2, 15.5).
 =====  ==================================================  ========  ============================================  ============================================
 
 2 Protocol Models

@@ -92,6 +92,7 @@ Work                                  Cycles
 ====================================  ==============
 WMARK                                 0 (lane)
 DOWN, SUM_Q                           2
+BLACKOUT                              3, then the pass of Section 3.6
 SUM_X, SUM_Y, SUM_T, FRAG_END         1
 EDGE or POISON                        n + 3, n edge-map reads (3 to 9)
 commit of a one-hit fragment          2 to 3, its row written beside the words
@@ -248,13 +249,17 @@ A POISON word is looked up like an EDGE word, every touched union is dropped,
 and the hit is entered as poison. A dropped union's chip_hits are sent to
 overload_add from words 5 and 6 as they are read, four chips at a time.
 
-A blocked poison, or a dropped fragment with a blocked hit, sets or raises the
-blackout of its engine. Each blackout is kept as its limit (stamp + W) and
-epoch in distributed RAM. A raise is followed by a pass over every OPEN root,
-reading words 0 and 2, which drops those holding another chip's fragment with
-a first edge stamp at most the limit in the same epoch. An EDGE word is tested
-against the blackout of each other engine that has one, one engine per cycle
-while its lookups run. Clearing tests one pair of engines per free cycle, so
+A blocked poison, a dropped fragment with a blocked hit, or a BLACKOUT word
+sets or raises the blackout of its engine. A BLACKOUT word goes straight to
+the raise, without a lookup or a count, because the engine has already
+counted the hits it lost. Each blackout is kept as its limit (stamp + W) in
+distributed RAM. A raise is followed by a pass over all 64 rows, two cycles
+for each row and about four more for each OPEN root, whose words 0 and 2 are
+read. The pass drops every OPEN root that holds another chip's fragment with
+a first edge stamp at most the limit. The epoch is not compared, because the
+hits of one BLACKOUT can lie on both sides of an epoch boundary. An EDGE word
+is tested against the blackout of each other engine that has one, one engine
+per cycle while its lookups run. Clearing tests one pair of engines per free cycle, so
 a round over all blackouts takes 64 such cycles.
 
 3.7 Unexpected words
@@ -317,7 +322,7 @@ watermarks         coarse ticks                    8 x 28         registers
 held WMARKs        coarse ticks                    8 x 28         registers
 watermark stamps   low 16 bits less W              8 x 16         registers
 watermark stamps   low 16 bits, for clearing       8 x 16         registers
-blackouts          active, limit, epoch            8 x 19         registers, dist.
+blackouts          active, limit                   8 x 17         registers, dist.
 touched mask       roots touched by a fragment     64             registers
 poison left        latest stamp, facing chips      16 + 8         registers
 =================  ==============================  =============  ===============
@@ -422,8 +427,12 @@ earlier fragment       a fragment that starts before the union it joins      re-
 blackout pass          a third firing is blocked and drops another chip's    own unions kept
                        open union
 blackout touch         a word of another chip under the blackout             no record, cleared
+engine blackout        a BLACKOUT beside another chip's open union, then a   own union kept, two
+                       word of that chip under it                            dropped, cleared
 re-fire                a pixel fires again before its first hit settles      first hit joined
 epoch end              a pair 4 ticks before an epoch boundary               full product
+blackout across an     a BLACKOUT just past an epoch boundary beside a       no record
+epoch                  union just before it
 protocol error         SUM_Q between fragments                               flag set
 =====================  ====================================================  ==============
 

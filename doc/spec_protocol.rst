@@ -7,17 +7,19 @@ engine sends the fragments of clusters that hold a seam-edge hit, the edge
 hits of everything it drops, and a watermark that bounds the time of every
 edge hit it can still send. The merger joins fragments that touch into
 unions and releases a union only when no engine can still add to it. The
-merger never waits for table space, so it never holds back an engine. The
-rules of this section were model-checked with Murphi (Section 15.10), and
-the engine and merger RTL implement them as written.
+merger never waits for table space, and an engine never waits for the
+merger, because it drops what its queue cannot take and reports the loss
+(Section 15.2). The rules of this section were model-checked with Murphi
+(Section 15.10), and the engine and merger RTL implement them as written.
 
 15.1 Stream and words
 ---------------------
 
-Each engine drives one valid/ready stream into the merger in clk_core. The
-stream carries 72-bit words, a 4-bit kind in bits [71:68] and a payload in
-bits [67:0]. Words are taken in the order sent. The chip number is implied
-by the stream. Unused payload bits are 0. The word kinds are listed below.
+Each engine drives one valid/ready stream into the merger in clk_core,
+from a queue of 512 words in the engine. The stream carries 72-bit words, a
+4-bit kind in bits [71:68] and a payload in bits [67:0]. Words are taken in
+the order sent. The chip number is implied by the stream. Unused payload
+bits are 0. The word kinds are listed below.
 
 =====  ==========  ==============================================================
 Kind   Name        Payload
@@ -32,11 +34,13 @@ Kind   Name        Payload
 0x8    POISON      dropped edge hit, same layout as EDGE
 0x9    WMARK       watermark, coarse ticks [27:0]
 0xA    DOWN        none, the chip's link was lost
+0xB    BLACKOUT    edge hits lost in the engine: latest time t [31:0], x and y 0
 =====  ==========  ==============================================================
 
 A fragment is one or more EDGE words followed by SUM_Q, SUM_X, SUM_Y, SUM_T
-and FRAG_END in that order. Once its first EDGE word is accepted, the engine
-keeps valid high on every following cycle until FRAG_END, and the merger
+and FRAG_END in that order. A fragment enters the engine's queue whole, so
+once its first EDGE word is accepted, valid stays high on every following
+cycle until FRAG_END, and the merger
 takes no other engine's word until FRAG_END except WMARK words, which it may
 take from every other engine at any time. A fragment carries no per-chip hit
 counts, because all its hits belong to its own chip and their number is
@@ -60,6 +64,21 @@ word for each of them that lies on a seam-edge pixel:
 The POISON words are written before any later WMARK. A hit at one pixel from
 the edge needs no word, because it can reach another chip only through an
 edge hit of its own chip, and that hit is posted when it is dropped.
+
+The engine never waits for the merger. Its words are written into its
+queue, and the queue holds a fragment back from the merger until its
+FRAG_END is written. A fragment that finds no room for one of its words is
+taken back from the queue and dropped, and its hits are counted as
+overload for the chip. A POISON word that finds the queue full is not
+written. In both cases the engine keeps the latest time of the edge hits
+so lost, and writes one BLACKOUT word with it as soon as the queue has room
+again, before any later WMARK. Further losses before that word is written
+raise its time. The merger takes the BLACKOUT as the blackout of Section
+15.5, so every union that a lost edge hit could have joined is dropped, and
+so is every later word of another engine that could touch one. The
+watermark of the engine keeps a dropped fragment's edge hits until its row
+is freed, which happens after the loss is recorded, so no WMARK can pass a
+lost hit ahead of its BLACKOUT.
 
 The watermark of an engine, in coarse ticks, is::
 
@@ -180,11 +199,13 @@ holds an unsettled entry, that entry is spilled as in Section 15.4, and only
 with the spill store full is the blackout of its engine set instead.
 
 The blackout of engine e keeps the latest coarse time b of an edge hit of e
-that could not be entered. While it is active, an EDGE or POISON word of
-another engine with a coarse time at most b + W, in the epoch of b, counts
-as touching poison. Setting or raising it drops every OPEN union that holds
-an edge hit of another chip with t_edge_first at most b + W in the same
-epoch. It is cleared when every other engine's watermark exceeds b + W. A
+that could not be entered, in the merger or in the engine's own queue
+(BLACKOUT, Section 15.2). While it is active, an EDGE or POISON word of
+another engine with a coarse time at most b + W counts as touching poison.
+Setting or raising it drops every OPEN union that holds an edge hit of
+another chip with t_edge_first at most b + W. The epoch is not compared,
+because the hits that an engine lost can lie on both sides of an epoch
+boundary. It is cleared when every other engine's watermark exceeds b + W. A
 blackout can drop a union that did not touch the lost hit, which is allowed
 because only whole unions are dropped and each is counted.
 
@@ -232,7 +253,7 @@ are listed below.
 State                            Unexpected word
 ===============================  ==============================================
 between fragments                SUM_Q, SUM_X, SUM_Y, SUM_T, FRAG_END
-after an EDGE                    anything except EDGE or SUM_Q
+after an EDGE                    anything except EDGE or SUM_Q, BLACKOUT included
 after SUM_Q to SUM_T             anything except the next word of the order
 any                              an invalid kind
 any                              EDGE or POISON older than the engine's watermark
@@ -563,7 +584,10 @@ and both use W = 1 with ticks 0 to 6.
 Run                    Configuration                           States        Time      Result
 =====================  ======================================  ============  ========  ====================
 seam-corner            3 + 2 hits, epoch boundary at tick 2    67,944,338    100 s     no error
-seam-chain             4 + 1 hits, one epoch, no link loss     4,059,888     5 s       no error
+seam-chain             4 + 1 hits, one epoch, no link loss     4,059,888     96 s      no error
+seam-loss              2 + 1 hits, one message lost to a full  4,239,505     89 s      no error
+                       queue, no link loss
+seam-loss-no-blackout  seam-loss, lost words not reported      counterex.    58 s      MA-5
 seam-no-edge-list      seam-chain, live hits posted only       counterex.    1 s       MA-2
 seam-late-down         DOWN once drained, no return            counterex.    0 s       MA-3
 seam-raised-return     unlimited watermark, raised return      counterex.    1 s       MA-4
@@ -572,6 +596,12 @@ engine-no-forward      no forwarding                           counterex.    0 s
 engine-write-forward   forwarding from S4 only                 counterex.    0 s       MB-2, MB-3
 engine-early-mark      WMARK with a close in the pipeline      counterex.    0 s       MB-4
 =====================  ======================================  ============  ========  ====================
+
+The seam-chain and seam-loss runs above were made with one verifier thread
+on a loaded machine, after the engine queue and the BLACKOUT word were
+added to the model. seam-chain gave the same state count as before. The
+seam-corner run, whose model without losses did not change, was not repeated,
+because at the verifier rate of that machine it would run past 300 s.
 
 The message model (seam.m) checks, in every state:
 
@@ -583,6 +613,8 @@ The message model (seam.m) checks, in every state:
 * a record beside a hit lost with its link, or holding a hit of a returned
   chip, is flagged chip link degraded,
 * every word is expected in the merger's state, as listed in Section 15.8,
+* no BLACKOUT reports a lost hit below a watermark that the merger already
+  holds,
 * the run can always reach its end (no deadlock), and the merger accepts
   every word without condition.
 
@@ -603,7 +635,11 @@ store together, so a pixel that fires again is modelled as the RTL handles
 it while the spill store has room), the scrubber, shutter opening and
 closing, restarts of the time base, and more than one link loss. The merger releases a union as soon
 as it may, which is the earliest and hardest case, and engines send a
-watermark with every time step. Hits arrive at the engine's current tick,
+watermark with every time step. The engine queue holds two messages. A run
+loses at most LOSSES messages to a full queue (none in seam-corner and
+seam-chain, one in seam-loss), and once they are spent the engine waits for
+room as an engine without losses would. A watermark that finds no room or a
+BLACKOUT due is sent by a later rule, where the RTL keeps only the newest. Hits arrive at the engine's current tick,
 in ticks 0 to 3 with W = 1.
 
 The pipeline model leaves out the edge-hit list storage and the word order
@@ -658,6 +694,17 @@ ordinary watermark while down (Section 15.7). The test brings chip 1 back
 before its release point passes tick 1, delays chip 1's stream into the
 merger by 20 cycles after the return, and expects one record holding the
 four accepted hits, flagged degraded.
+
+**MA-5, POISON lost to a full queue.** Chip 0 has an edge hit at (255, 100)
+at tick 2. Chip 1's queue is full of watermarks when its edge hit at
+(256, 100) at tick 3 finds the store full, so its POISON word is lost.
+Without a BLACKOUT the merger released chip 0's fragment as a record beside
+the dropped hit. The fix is the BLACKOUT of Section 15.2 ahead of any later
+WMARK. The test holds chip 0's stream into the merger until its queue
+overflows while it closes 120 seam fragments, five of them beside chip 1
+hits, and expects at least one BLACKOUT, records that each equal a model
+cluster, and every missing cluster counted as overload (queue_loss in
+test-cluster-overload).
 
 **MB-1, back-to-back join.** A hit opens a row at cycle 0, and the next hit
 joins it at cycle 2. Without forwarding, the read of cycle 2 returned the

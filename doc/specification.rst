@@ -874,7 +874,9 @@ to the merger. These are the hit that opened or extended the region and
 every entry of the edge-hit list of every cluster dropped with it, expired
 edge hits included. The POISON words are written before any later
 watermark. A dropped hit one pixel from the edge needs no word, because it
-can reach another chip only through an edge hit of its own chip. The
+can reach another chip only through an edge hit of its own chip. A POISON
+word that finds the engine's merger queue full is replaced by a BLACKOUT
+(Section 9.5). The
 merger drops whole every union that a POISON word touches (Section 15.5).
 The expired edge hits of a dropped cluster thus stay in view, and the part
 of a seam cluster on the neighbouring chip is never sent as if it were
@@ -897,7 +899,14 @@ current time less one tick. A union is released when every engine that can
 still add to it reports a watermark past its last time + W. The epoch rule
 applies as in the engines.
 
-The merger never holds back an engine. A union that does not fit in its
+The merger never holds back an engine. Each engine writes its words into a
+queue of its own, 512 words deep, which the merger drains at its own rate.
+A fragment enters the queue whole at its FRAG_END. A fragment that does
+not fit, or a POISON word that finds the queue full, is dropped by the
+engine, and its hits are counted as overload. The engine then writes one
+BLACKOUT word with the latest time of the edge hits it lost, ahead of any
+later watermark, and the merger drops every union that those hits could
+have joined (Section 15.5). A union that does not fit in the merger's
 tables is dropped whole, counted as overload. A seam pixel that fires again
 before the facing engine's watermark has passed its earlier hit keeps both
 hits visible, so a noisy pixel needs no drop while the merger has room.

@@ -272,6 +272,9 @@ test-top-overload-engines  overload_engines.stim  an epoch straddle, a merge and
                                                   overload in each of the eight engines                balance
 test-top-store-full        store_full.stim        the blocks of test-top-overload-engines without      exact
                                                   the joining hits, every store filled to 32 entries
+test-top-seam-peak         seam_peak.stim         80 us with every chip near its link peak and 5 %     subset,
+                                                  of the photons on a seam edge, no late or            balance
+                                                  out-of-range hit allowed
 =========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
@@ -293,7 +296,10 @@ test-top-overload-engines is a block of 16 hits, a second block of 16 hits
 two ticks later, a hit that joins both, and a hit that meets the second
 block after the first has left the store.
 test-top-store-full uses the same blocks without the two joining hits, so
-nothing is dropped and the records must be exact.
+nothing is dropped and the records must be exact. The seam-peak stimulus is
+written by tests/cases/toptb/seam_peak_gen.py, which leaves out a hit that
+finds no lane slot within 2 us of its time (450 of 9,221 with seed 413), so
+every chip keeps the properties of the specification's Section 3.7.
 
 The long runs below are part of the full-size work. Their stimuli are
 generated from fixed seeds at run time.

@@ -1,8 +1,8 @@
 # ============================================================================
 # engine.mk  --  cluster engine smoke test and out-of-context timing
 # ============================================================================
-ENGINE_RTL    := rtl/engine/engine_pkg.sv rtl/engine/engine_fifo.sv rtl/engine/engine_rmw.sv \
-                 rtl/engine/engine_output.sv rtl/engine/cluster_engine.sv
+ENGINE_RTL    := rtl/engine/engine_pkg.sv rtl/engine/engine_fifo.sv rtl/engine/engine_stream.sv \
+                 rtl/engine/engine_rmw.sv rtl/engine/engine_output.sv rtl/engine/cluster_engine.sv
 ENGINE_ALL    := rtl/common/ccu_pkg.sv $(ENGINE_RTL)
 ENGINE_TB     := tb/engine_smoke/engine_smoke_tb.sv
 ENGINE_BUILD  := $(BUILD)/engine

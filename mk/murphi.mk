@@ -7,6 +7,7 @@ MURPHI_DIR := formal/murphi
 # ---------------------------------------------------------------- runs
 MURPHI_RUNS := murphi-seam-corner murphi-seam-chain \
                murphi-seam-no-edge-list murphi-seam-late-down murphi-seam-raised-return \
+               murphi-seam-loss murphi-seam-loss-no-blackout \
                murphi-engine murphi-engine-no-forward murphi-engine-write-forward \
                murphi-engine-early-mark \
                murphi-ring murphi-ring-wrap murphi-ring-origin murphi-ring-region-close murphi-ring-relabel-matched \
@@ -33,6 +34,15 @@ murphi-seam-late-down:
 
 murphi-seam-raised-return:
 	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-raised-return "split" VARIANT=3
+
+# One message lost to a full engine queue, reported by a BLACKOUT.
+murphi-seam-loss:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-loss pass \
+	    HITS_A=2 HITS_B=1 HITS=3 CHARGE_MAX=6 LINK_LOSS=0 LOSSES=1
+
+murphi-seam-loss-no-blackout:
+	@$(MURPHI_RUN) $(MURPHI_DIR)/seam.m seam-loss-no-blackout "beside a dropped hit" \
+	    HITS_A=2 HITS_B=1 HITS=3 CHARGE_MAX=6 LINK_LOSS=0 LOSSES=1 VARIANT=4
 
 # ---------------------------------------------------------------- engine pipeline
 murphi-engine:

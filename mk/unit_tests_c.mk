@@ -6,7 +6,7 @@ UNIT_C_CASES := tests/cases/unit_c
 UNIT_C_MODEL := $(BUILD)/model/ccu_model
 
 # ---------------------------------------------------------------- engines and merger
-CLUSTER_TB_SRC := rtl/common/ccu_pkg.sv rtl/engine/engine_pkg.sv rtl/engine/engine_fifo.sv \
+CLUSTER_TB_SRC := rtl/common/ccu_pkg.sv rtl/engine/engine_pkg.sv rtl/engine/engine_fifo.sv rtl/engine/engine_stream.sv \
                   rtl/engine/engine_rmw.sv rtl/engine/engine_output.sv rtl/engine/cluster_engine.sv \
                   rtl/merge/merge_pkg.sv rtl/merge/merge_ram.sv rtl/merge/seam_merger.sv \
                   tb/cluster/cluster_tb.sv
@@ -64,7 +64,8 @@ MERGE_PROTOCOL_SRC := rtl/common/ccu_pkg.sv rtl/merge/merge_pkg.sv rtl/merge/mer
 MERGE_PROTOCOL_DIR := $(UNIT_C_BUILD)/merge
 MERGE_PROTOCOL_SIM := $(MERGE_PROTOCOL_DIR)/obj/merge_protocol_tb
 MERGE_SCENARIOS    := legal sum-between end-between mark-after-edge sums-out-of-order invalid-kind \
-                      edge-below-mark poison-below-mark mark-below-mark edge-at-mark
+                      edge-below-mark poison-below-mark mark-below-mark edge-at-mark \
+                      blackout-after-edge blackout-between
 
 $(MERGE_PROTOCOL_SIM): $(MERGE_PROTOCOL_SRC)
 	rm -rf $(MERGE_PROTOCOL_DIR)/obj && mkdir -p $(MERGE_PROTOCOL_DIR)/obj

@@ -17,6 +17,7 @@ const
   OPEN_ROWS  : 2;      -- engine open-cluster table rows
   QUEUE      : 2;      -- engine to merger channel depth
   OVERLOADS  : 1;      -- store-full events per run
+  LOSSES     : 0;      -- messages lost to a full engine queue per run
   LINK_LOSS  : 1;      -- link losses per run
   LINK_BACK  : 1;      -- 1 if a lost link may come back
   CHARGE_MAX : 15;     -- sum of every hit charge (1 + 2 + ... + HITS)
@@ -24,7 +25,8 @@ const
   -- Rejected rules, kept to show their counterexamples: 1 no dropped-cluster
   -- edge list, 2 down reported only once drained, with an unlimited watermark,
   -- 3 down reported at once, an unlimited watermark once drained, and the
-  -- returning chip raised to the latest time of the chips that are up.
+  -- returning chip raised to the latest time of the chips that are up, 4
+  -- words lost to a full queue reported by no BLACKOUT.
   VARIANT    : 0;
 
 -- ---------------------------------------------------------------- types
@@ -52,7 +54,7 @@ type
     fate     : fate_t;
   end;
 
-  kind_t    : enum { FRAGMENT, POISON, WATERMARK, LINK_DOWN, DRAINED, LINK_UP };
+  kind_t    : enum { FRAGMENT, POISON, WATERMARK, LINK_DOWN, DRAINED, LINK_UP, BLACKOUT };
 
   message_t : record
     kind   : kind_t;
@@ -79,6 +81,9 @@ type
                 end;
     queue     : array [slot_t] of message_t;
     depth     : depth_t;
+    lost      : boolean;                -- a BLACKOUT is due
+    lost_time : tick_t;
+    skipped   : boolean;                -- a watermark found no room
   end;
 
   owner_t   : enum { NO_ENTRY, IN_UNION, POISONED };
@@ -94,6 +99,7 @@ var
   hit        : array [hit_t] of hit_rec_t;
   used       : array [engine_t] of count_t;
   overloads  : 0..OVERLOADS;
+  lost_count : 0..LOSSES;
   losses     : 0..LINK_LOSS;
   engine     : array [engine_t] of engine_rec_t;
 
@@ -232,6 +238,27 @@ begin
   engine[e].depth := engine[e].depth + 1;
 end;
 
+-- A fragment or POISON message that finds the queue full is dropped by the
+-- engine, which keeps the latest time lost for its BLACKOUT.
+procedure send_or_lose(e : engine_t; m : message_t);
+begin
+  if engine[e].depth < QUEUE then
+    send(e, m);
+  else
+    assert lost_count < LOSSES "more losses than the run allows";
+    lost_count := lost_count + 1;
+    for h : hit_t do
+      if m.hits[h] then
+        if m.kind = FRAGMENT then drop_hit(h); endif;
+        if VARIANT != 4 & (!engine[e].lost | engine[e].lost_time < hit[h].time) then
+          engine[e].lost_time := hit[h].time;
+          engine[e].lost := true;
+        endif;
+      endif;
+    endfor;
+  endif;
+end;
+
 function free_slots(e : engine_t) : depth_t;
 begin
   return QUEUE - engine[e].depth;
@@ -297,7 +324,7 @@ begin
     m.kind    := FRAGMENT;
     m.hits    := engine[e].open[r].members;
     m.charge  := charge_sum(m.hits);
-    send(e, m);
+    send_or_lose(e, m);
   else
     check_record(engine[e].open[r].members, charge_sum(engine[e].open[r].members),
                  engine[e].ever_down);
@@ -306,6 +333,7 @@ begin
   engine[e].open[r].valid := false;
 end;
 
+-- Rows with an edge hit that the next time step closes, each a fragment.
 function closes_after_tick(e : engine_t) : 0..OPEN_ROWS;
 var
   n : 0..OPEN_ROWS;
@@ -387,6 +415,20 @@ begin
   undefine urow[r]; urow[r].valid := false;
 end;
 
+function under_blackout(f : engine_t; t : tick_t) : boolean;
+begin
+  return blackout[f].active & t <= blackout[f].time + WINDOW;
+end;
+
+procedure blackout_pass(e : engine_t);
+begin
+  for g : hit_t do
+    if edge_map[g].owner = IN_UNION & hit[g].chip != e & under_blackout(e, hit[g].time) then
+      drop_union(root(edge_map[g].row));
+    endif;
+  endfor;
+end;
+
 -- A poison that arrives after a fragment beside it must still drop that
 -- fragment's union, so every new poison is looked up like an edge hit.
 procedure poison_edges(e : engine_t; s : hitset_t);
@@ -412,12 +454,7 @@ begin
       endfor;
     endif;
   endfor;
-  for g : hit_t do
-    if edge_map[g].owner = IN_UNION & hit[g].chip != e & blackout[e].active &
-       hit[g].time <= blackout[e].time + WINDOW & epoch(hit[g].time) = epoch(blackout[e].time) then
-      drop_union(root(edge_map[g].row));
-    endif;
-  endfor;
+  blackout_pass(e);
 end;
 
 procedure drop_fragment(e : engine_t; s : hitset_t);
@@ -469,8 +506,7 @@ begin
         endif;
       endfor;
       for f : engine_t do
-        if f != e & blackout[f].active & hit[h].time <= blackout[f].time + WINDOW &
-           epoch(hit[h].time) = epoch(blackout[f].time) then
+        if f != e & under_blackout(f, hit[h].time) then
           poisoned := true;
         endif;
       endfor;
@@ -562,7 +598,8 @@ end;
 function engines_idle() : boolean;
 begin
   return forall e : engine_t do
-           engine[e].now = LAST_TICK & engine[e].depth = 0 & !mark_pending(e)
+           engine[e].now = LAST_TICK & engine[e].depth = 0 & !mark_pending(e) & !engine[e].lost &
+           !engine[e].skipped
          endforall;
 end;
 
@@ -641,6 +678,13 @@ begin
     assert link[e] = LINK_DRAINED "link up while not drained";
     mark[e] := m.time;
     link[e] := LINK_OK;
+  case BLACKOUT:
+    assert m.time >= mark[e] "lost hit behind the watermark";
+    if !blackout[e].active | blackout[e].time < m.time then
+      blackout[e].time := m.time;
+    endif;
+    blackout[e].active := true;
+    blackout_pass(e);
   else
     error "unknown message";
   endswitch;
@@ -657,6 +701,7 @@ begin
   endfor;
   for e : engine_t do used[e] := 0; endfor;
   overloads := 0;
+  lost_count := 0;
   losses := 0;
 
   for e : engine_t do
@@ -670,6 +715,9 @@ begin
     for r : row_t do engine[e].open[r].valid := false; endfor;
     engine[e].region.active := false;
     engine[e].depth     := 0;
+    engine[e].lost      := false;
+    engine[e].lost_time := 0;
+    engine[e].skipped   := false;
     mark[e]     := 0;
     degraded[e] := false;
     link[e]     := LINK_OK;
@@ -691,7 +739,7 @@ end;
 ruleset e : engine_t; p : pixel_t; overload : boolean do
   rule "hit arrives"
     used[e] < quota(e) & engine[e].link_up & engine[e].now <= LAST_HIT &
-    free_slots(e) >= 1 & (!overload | overloads < OVERLOADS)
+    (free_slots(e) >= 1 | lost_count < LOSSES) & (!overload | overloads < OVERLOADS)
   ==>
   var
     h        : hit_t;
@@ -779,7 +827,7 @@ ruleset e : engine_t; p : pixel_t; overload : boolean do
         for g : hit_t do
           if posted[g] then m.hits[g] := hit[g].pixel = EDGE; endif;
         endfor;
-        send(e, m);
+        send_or_lose(e, m);
       endif;
     else
       -- join or open, merging into the lowest row
@@ -803,7 +851,7 @@ endruleset;
 
 ruleset e : engine_t do
   rule "time advances"
-    engine[e].now < LAST_TICK & closes_after_tick(e) + 1 <= free_slots(e)
+    engine[e].now < LAST_TICK & closes_after_tick(e) + 1 <= free_slots(e) + LOSSES - lost_count
   ==>
   var
     m : message_t;
@@ -816,6 +864,25 @@ ruleset e : engine_t do
       undefine engine[e].region;
       engine[e].region.active := false;
     endif;
+    if mark_pending(e) & !engine[e].lost & free_slots(e) >= 1 then
+      undefine m;
+      m.kind := WATERMARK;
+      m.time := watermark(e);
+      engine[e].mark_sent := m.time;
+      send(e, m);
+    elsif mark_pending(e) then
+      engine[e].skipped := true;
+    endif;
+  end;
+
+  -- A watermark that found the queue full or a BLACKOUT due is sent later.
+  rule "engine sends a waiting watermark"
+    engine[e].skipped & !engine[e].lost & free_slots(e) >= 1
+  ==>
+  var
+    m : message_t;
+  begin
+    engine[e].skipped := false;
     if mark_pending(e) then
       undefine m;
       m.kind := WATERMARK;
@@ -823,6 +890,22 @@ ruleset e : engine_t do
       engine[e].mark_sent := m.time;
       send(e, m);
     endif;
+  end;
+
+  -- The BLACKOUT goes ahead of any later watermark.
+  rule "engine reports lost words"
+    engine[e].lost & free_slots(e) >= 1
+  ==>
+  var
+    m : message_t;
+  begin
+    undefine m;
+    m.kind := BLACKOUT;
+    clear m.hits;
+    m.time := engine[e].lost_time;
+    send(e, m);
+    engine[e].lost := false;
+    engine[e].lost_time := 0;
   end;
 
   -- The DOWN message goes ahead of any later watermark, so every union that a

@@ -1140,6 +1140,8 @@ module cluster_engine
   // Output
   // ==========================================================================
   logic                  output_idle;
+  logic                  lost_valid;
+  logic [SIZE_W-1:0]     lost_hits;
 
   engine_output #(.CHIP(CHIP)) out (
     .clk, .rst,
@@ -1162,6 +1164,7 @@ module cluster_engine
     .watermark,
     .div_data, .div_valid, .div_ready,
     .merge_word, .merge_valid, .merge_ready,
+    .lost_valid, .lost_hits,
     .idle              (output_idle)
   );
 
@@ -1172,9 +1175,10 @@ module cluster_engine
     if (rst) begin
       overload_valid <= 1'b0;
     end else begin
-      overload_valid <= hit_dropped || drop_valid;
+      overload_valid <= hit_dropped || drop_valid || lost_valid;
     end
-    overload_hits <= DROP_W'(hit_dropped) + (drop_valid ? DROP_W'(drop_size) : '0);
+    overload_hits <= DROP_W'(hit_dropped) + (drop_valid ? DROP_W'(drop_size) : '0) +
+                     (lost_valid ? DROP_W'(lost_hits) : '0);
   end
 
   assign idle = ~|entry_valid && ~|row_open && ~|row_hold && !loop_busy && !close_pending &&

@@ -57,6 +57,9 @@ module engine_output
   output logic                     merge_valid,
   input  logic                     merge_ready,
 
+  output logic                     lost_valid,
+  output logic [SIZE_W-1:0]        lost_hits,
+
   output logic                     idle
 );
 
@@ -155,18 +158,24 @@ module engine_output
   // ==========================================================================
   // Merger stream
   // ==========================================================================
+  // Words go into a queue that the merger drains at its own pace, so the
+  // output never waits for the merger. A fragment is committed to the queue
+  // at FRAG_END. One that finds the queue full is cancelled and dropped
+  // whole, and so is a POISON word. Each such loss raises a pending BLACKOUT
+  // to the latest time lost, which the merger must see before any later
+  // WMARK.
   typedef enum logic [2:0] {
     OUT_IDLE, OUT_WALK, OUT_SUM_Q, OUT_SUM_X, OUT_SUM_Y, OUT_SUM_T, OUT_END
   } out_state_t;
 
   out_state_t            out_state;
-  logic                  load;
   logic                  down_seen;
   logic                  down_pending;
   logic [TICK_W-1:0]     mark_sent;
   logic                  mark_due;
   logic [TICK_W-1:0]     mark_step;
   logic [TICK_W-1:0]     mark_value;
+  logic                  mark_last;
 
   logic                  walk_fragment;
   logic                  walk_valid;
@@ -178,14 +187,52 @@ module engine_output
   logic                  start_poison;
   logic                  start_fragment;
   logic                  send_mark;
+  logic                  send_down;
+  logic                  send_blackout;
+  logic                  item_waiting;
   logic [EPOCH_W-1:0]    list_epoch;
   node_data_t            node;
   logic [NODE_W-1:0]     node_next;
   logic [X_W-1:0]        node_x;
   logic [Y_W-1:0]        node_y;
+  logic [TIME_W-1:0]     node_time;
 
-  // word sources
-  assign load      = !merge_valid || merge_ready;
+  logic [MERGE_WORD_W-1:0] queue_word;
+  logic                  queue_write;
+  logic                  queue_commit;
+  logic                  queue_cancel;
+  logic                  queue_room;
+  logic                  queue_unfetched;
+  logic                  queue_held;
+  logic                  queue_hit_word;
+
+  logic                  dropping;
+  logic                  fragment_lost;
+  logic                  blackout_pending;
+  logic [TIME_W-1:0]     blackout_time;
+  logic                  fold;
+  logic [TIME_W-1:0]     fold_time;
+  logic [TIME_W-1:0]     fold_step;
+
+  // Icarus gives the kind of a WMARK as Z when this compare sits in the port
+  // list, so it is a net of its own.
+  assign queue_hit_word = queue_word[MERGE_WORD_W-1 -: 4] != WORD_WMARK;
+
+  engine_stream #(.WIDTH(MERGE_WORD_W), .DEPTH_LOG2(STREAM_LOG2)) queue (
+    .clk, .rst,
+    .write_data  (queue_word),
+    .write_valid (queue_write),
+    .write_held  (queue_hit_word),
+    .commit      (queue_commit),
+    .cancel      (queue_cancel),
+    .room        (queue_room),
+    .read_data   (merge_word),
+    .read_valid  (merge_valid),
+    .read_ready  (merge_ready),
+    .unfetched   (queue_unfetched),
+    .held        (queue_held)
+  );
+
   assign mark_step = watermark - mark_sent;
 
   // The due test is registered together with the value it passed, which
@@ -197,19 +244,28 @@ module engine_output
     else     mark_due <= !mark_step[TICK_W-1] && mark_step != '0 && !send_mark && !frame_start;
   end
 
+  // word sources in order of priority
+  assign item_waiting   = poison_row_valid || (held_valid && held_edge);
+  assign send_down      = out_state == OUT_IDLE && !poison_hit_valid && down_pending && queue_room;
+  assign send_blackout  = out_state == OUT_IDLE && !poison_hit_valid && !down_pending && blackout_pending &&
+                          queue_room;
+
   // A due watermark goes ahead of dropped rows and fragments, whose rows
-  // still hold it back, but never ahead of a dropped edge hit.
-  assign send_mark      = out_state == OUT_IDLE && load && !down_pending && !poison_hit_valid &&
-                          mark_due;
-  assign start_poison   = out_state == OUT_IDLE && load && list_free && !down_pending && !poison_hit_valid &&
-                          !mark_due && poison_row_valid;
-  assign start_fragment = out_state == OUT_IDLE && load && list_free && !down_pending && !poison_hit_valid &&
-                          !mark_due && !poison_row_valid && held_valid && held_edge;
+  // still hold it back. Otherwise it waits while the last WMARK is still in
+  // the queue, so a busy merger finds one WMARK per stretch of words rather
+  // than one per tick.
+  assign send_mark      = out_state == OUT_IDLE && queue_room && mark_due && !down_pending &&
+                          !blackout_pending && !poison_hit_valid &&
+                          !(mark_last && queue_unfetched && !item_waiting);
+  assign start_poison   = out_state == OUT_IDLE && list_free && !poison_hit_valid && !send_down &&
+                          !send_blackout && !send_mark && poison_row_valid;
+  assign start_fragment = out_state == OUT_IDLE && list_free && !poison_hit_valid && !send_down &&
+                          !send_blackout && !send_mark && !poison_row_valid && held_valid && held_edge;
 
   assign list_row          = poison_row_valid && out_state == OUT_IDLE ? poison_row : held_row;
   assign list_wanted       = out_state == OUT_IDLE && (poison_row_valid || (held_valid && held_edge));
   assign poison_row_ready  = start_poison;
-  assign poison_hit_ready  = out_state == OUT_IDLE && load && !down_pending && poison_hit_valid;
+  assign poison_hit_ready  = out_state == OUT_IDLE && poison_hit_valid;
 
   assign list_epoch = epoch_of(list_first);
 
@@ -217,33 +273,112 @@ module engine_output
   assign node_next = node_data[NODE_W-1:0];
   assign node_x    = code_x(COLUMN, node.code);
   assign node_y    = code_y(ROW, node.code[9], node.code[7:0]);
+  assign node_time = {walk_epoch, node.offset};
   assign walk_last = walk_node == walk_tail;
 
-  // list walk
+  // list walk, one node per cycle
   // The list port answers a cycle after the start, and its head is the
   // first node address.
-  assign node_address = !walk_valid ? list_head : load && !walk_last ? node_next : walk_node;
+  assign node_address = !walk_valid ? list_head : !walk_last ? node_next : walk_node;
 
-  assign free_valid = out_state == OUT_WALK && walk_valid && load;
+  assign free_valid = out_state == OUT_WALK && walk_valid;
   assign free_node  = walk_node;
+
+  // queue writes
+  assign fragment_lost = dropping || !queue_room;
+
+  always_comb begin
+    queue_word   = '0;
+    queue_write  = 1'b0;
+    queue_commit = 1'b0;
+    queue_cancel = 1'b0;
+    fold         = 1'b0;
+    fold_time    = poison_hit.t;
+    case (out_state)
+      OUT_IDLE:
+        if (poison_hit_valid) begin
+          queue_word   = {WORD_POISON, edge_payload(poison_hit.x, poison_hit.y, poison_hit.t)};
+          queue_write  = queue_room;
+          queue_commit = queue_room;
+          fold         = !queue_room;
+        end else if (send_down) begin
+          queue_word   = {WORD_DOWN, 68'd0};
+          queue_write  = 1'b1;
+          queue_commit = 1'b1;
+        end else if (send_blackout) begin
+          queue_word   = {WORD_BLACKOUT, edge_payload('0, '0, blackout_time)};
+          queue_write  = 1'b1;
+          queue_commit = 1'b1;
+        end else if (send_mark) begin
+          queue_word   = {WORD_WMARK, 40'd0, mark_value};
+          queue_write  = 1'b1;
+          queue_commit = 1'b1;
+        end
+
+      OUT_WALK: begin
+        queue_word   = {walk_fragment ? WORD_EDGE : WORD_POISON, edge_payload(node_x, node_y, node_time)};
+        queue_write  = walk_valid && !dropping && queue_room;
+        queue_commit = queue_write && !walk_fragment;
+        queue_cancel = walk_valid && !dropping && !queue_room && walk_fragment;
+        fold         = walk_valid && !walk_fragment && (dropping || !queue_room);
+        fold_time    = node_time;
+      end
+
+      OUT_SUM_Q, OUT_SUM_X, OUT_SUM_Y, OUT_SUM_T: begin
+        case (out_state)
+          OUT_SUM_Q: queue_word = {WORD_SUM_Q, 18'd0, cluster.flags, cluster.size, cluster.q};
+          OUT_SUM_X: queue_word = {WORD_SUM_X, 31'd0, cluster.sx};
+          OUT_SUM_Y: queue_word = {WORD_SUM_Y, 32'd0, cluster.sy};
+          default:   queue_word = {WORD_SUM_T, 24'd0, cluster.st};
+        endcase
+        queue_write  = !dropping && queue_room;
+        queue_cancel = !dropping && !queue_room;
+      end
+
+      OUT_END: begin
+        queue_word   = {WORD_FRAG_END, 4'd0, cluster.t_last, cluster.t_first};
+        queue_write  = !fragment_lost;
+        queue_commit = !fragment_lost;
+        queue_cancel = !dropping && !queue_room;
+        fold         = fragment_lost;
+        fold_time    = cluster.t_last;
+      end
+
+      default: ;
+    endcase
+  end
+
+  // the blackout keeps the latest time lost
+  assign fold_step = fold_time - blackout_time;
 
   always_ff @(posedge clk) begin
     down_seen <= chip_down;
     if (rst) begin
-      down_seen      <= 1'b0;
-      down_pending   <= 1'b0;
-      out_state      <= OUT_IDLE;
-      merge_valid    <= 1'b0;
-      walk_valid     <= 1'b0;
-      mark_sent      <= '0;
-      release_close  <= 1'b0;
-      release_poison <= 1'b0;
+      down_seen        <= 1'b0;
+      down_pending     <= 1'b0;
+      blackout_pending <= 1'b0;
+      out_state        <= OUT_IDLE;
+      walk_valid       <= 1'b0;
+      dropping         <= 1'b0;
+      mark_sent        <= '0;
+      mark_last        <= 1'b0;
+      release_close    <= 1'b0;
+      release_poison   <= 1'b0;
+      lost_valid       <= 1'b0;
     end else begin
       release_close  <= 1'b0;
       release_poison <= 1'b0;
+      lost_valid     <= out_state == OUT_END && fragment_lost;
       if (chip_down && !down_seen) down_pending <= 1'b1;
       if (frame_start)             mark_sent    <= '0;
-      if (merge_valid && merge_ready) merge_valid <= 1'b0;
+      if (queue_write)             mark_last    <= queue_word[MERGE_WORD_W-1 -: 4] == WORD_WMARK;
+
+      if (fold) begin
+        blackout_pending <= 1'b1;
+        if (!blackout_pending || !fold_step[TIME_W-1]) blackout_time <= fold_time;
+      end else if (send_blackout) begin
+        blackout_pending <= 1'b0;
+      end
 
       if (close_leave) begin
         release_close     <= 1'b1;
@@ -252,21 +387,15 @@ module engine_output
 
       case (out_state)
         OUT_IDLE: begin
-          if (load && down_pending) begin
-            merge_word   <= {WORD_DOWN, 68'd0};
-            merge_valid  <= 1'b1;
+          if (send_down) begin
             down_pending <= 1'b0;
-          end else if (poison_hit_ready) begin
-            merge_word  <= {WORD_POISON, edge_payload(poison_hit.x, poison_hit.y, poison_hit.t)};
-            merge_valid <= 1'b1;
           end else if (send_mark) begin
-            merge_word  <= {WORD_WMARK, 40'd0, mark_value};
-            merge_valid <= 1'b1;
-            mark_sent   <= mark_value;
+            mark_sent <= mark_value;
           end else if (start_poison || start_fragment) begin
             walk_fragment <= start_fragment;
             walk_valid    <= 1'b0;
             walk_row      <= list_row;
+            dropping      <= 1'b0;
             out_state     <= OUT_WALK;
           end
         end
@@ -277,11 +406,9 @@ module engine_output
             walk_node  <= list_head;
             walk_tail  <= list_tail;
             walk_epoch <= walk_fragment ? held_close.data.t_first[TIME_W-1:OFFSET_W] : list_epoch;
-          end else if (load) begin
-            merge_word  <= {walk_fragment ? WORD_EDGE : WORD_POISON,
-                            edge_payload(node_x, node_y, {walk_epoch, node.offset})};
-            merge_valid <= 1'b1;
-            walk_node   <= node_next;
+          end else begin
+            if (!queue_room) dropping <= 1'b1;
+            walk_node <= node_next;
             if (walk_last) begin
               walk_valid <= 1'b0;
               if (walk_fragment) begin
@@ -295,48 +422,28 @@ module engine_output
           end
         end
 
-        OUT_SUM_Q: if (load) begin
-          merge_word  <= {WORD_SUM_Q, 18'd0, cluster.flags, cluster.size, cluster.q};
-          merge_valid <= 1'b1;
-          out_state   <= OUT_SUM_X;
+        OUT_SUM_Q, OUT_SUM_X, OUT_SUM_Y, OUT_SUM_T: begin
+          if (!queue_room) dropping <= 1'b1;
+          out_state <= out_state_t'(out_state + 1'b1);
         end
 
-        OUT_SUM_X: if (load) begin
-          merge_word  <= {WORD_SUM_X, 31'd0, cluster.sx};
-          merge_valid <= 1'b1;
-          out_state   <= OUT_SUM_Y;
-        end
-
-        OUT_SUM_Y: if (load) begin
-          merge_word  <= {WORD_SUM_Y, 32'd0, cluster.sy};
-          merge_valid <= 1'b1;
-          out_state   <= OUT_SUM_T;
-        end
-
-        OUT_SUM_T: if (load) begin
-          merge_word  <= {WORD_SUM_T, 24'd0, cluster.st};
-          merge_valid <= 1'b1;
-          out_state   <= OUT_END;
-        end
-
-        OUT_END: if (load) begin
-          merge_word    <= {WORD_FRAG_END, 4'd0, cluster.t_last, cluster.t_first};
-          merge_valid   <= 1'b1;
-          out_state     <= OUT_IDLE;
-        end
+        OUT_END: out_state <= OUT_IDLE;
 
         default: out_state <= OUT_IDLE;
       endcase
     end
+    if (out_state == OUT_END) lost_hits <= held_close.data.size;
   end
 
-  assign held_leave = held_edge ? (out_state == OUT_END && load) : div_ready;
+  assign held_leave = held_edge ? out_state == OUT_END : div_ready;
 
-  // A waiting watermark word carries no hit, so it leaves the engine idle.
-  // Counting it as busy kept the pipeline from ever being empty, because the
-  // watermarks of eight engines keep the merger busy as module time runs.
-  assign idle = out_state == OUT_IDLE && !(merge_valid && merge_word[MERGE_WORD_W-1 -: 4] != WORD_WMARK) &&
+  // A WMARK carries no hit, so a queue that holds nothing else leaves the
+  // engine idle. Counting it as busy kept the pipeline from ever being
+  // empty, because the watermarks of eight engines keep the merger busy as
+  // module time runs.
+  assign idle = out_state == OUT_IDLE && !queue_held &&
+                !(merge_valid && merge_word[MERGE_WORD_W-1 -: 4] != WORD_WMARK) &&
                 !capture_valid && !product_valid && !held_valid &&
-                !down_pending && !poison_row_valid && !poison_hit_valid;
+                !down_pending && !blackout_pending && !poison_row_valid && !poison_hit_valid;
 
 endmodule

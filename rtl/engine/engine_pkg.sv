@@ -92,8 +92,10 @@ package engine_pkg;
   localparam logic [3:0] WORD_POISON   = 4'h8;
   localparam logic [3:0] WORD_WMARK    = 4'h9;
   localparam logic [3:0] WORD_DOWN     = 4'hA;
+  localparam logic [3:0] WORD_BLACKOUT = 4'hB;
 
   localparam int MERGE_WORD_W = 72;
+  localparam int STREAM_LOG2  = 9;
 
   function automatic logic [67:0] edge_payload(input logic [X_W-1:0] x, input logic [Y_W-1:0] y,
                                                input logic [TIME_W-1:0] t);

@@ -27,6 +27,7 @@ package merge_pkg;
   localparam logic [3:0] KIND_POISON   = 4'h8;
   localparam logic [3:0] KIND_WMARK    = 4'h9;
   localparam logic [3:0] KIND_DOWN     = 4'hA;
+  localparam logic [3:0] KIND_BLACKOUT = 4'hB;
 
   // ---------------------------------------------------------------- edge map
   // A poison entry names no union, so it takes the row code that is never

@@ -1112,7 +1112,8 @@ module seam_merger
   always_comb begin
     case (kind)
       KIND_EDGE:                           expected = fragment_step == F_BETWEEN || fragment_step == F_EDGES;
-      KIND_POISON, KIND_WMARK, KIND_DOWN:  expected = fragment_step == F_BETWEEN;
+      KIND_POISON, KIND_WMARK, KIND_DOWN,
+      KIND_BLACKOUT:                       expected = fragment_step == F_BETWEEN;
       KIND_SUM_Q:                          expected = fragment_step == F_EDGES;
       KIND_SUM_X:                          expected = fragment_step == F_SUM_X;
       KIND_SUM_Y:                          expected = fragment_step == F_SUM_Y;
@@ -1166,7 +1167,8 @@ module seam_merger
   assign sums_next = sums_in_order && kind != KIND_FRAG_END;
 
   assign dispatch_returns = !(expected_held && !stale_held &&
-                              (kind == KIND_EDGE || kind == KIND_POISON || kind == KIND_FRAG_END));
+                              (kind == KIND_EDGE || kind == KIND_POISON || kind == KIND_FRAG_END ||
+                               kind == KIND_BLACKOUT));
 
   // full watermarks for the order checks, cleared with the edge map
   always_ff @(posedge clk)
@@ -1184,7 +1186,6 @@ module seam_merger
   // ==========================================================================
   logic [2:0]              blackout_chip;
   logic [STAMP_W-1:0]      blackout_limit;
-  logic [1:0]              blackout_epoch;
   logic [2:0]              clear_chip;
   logic [3:0]              word_index;
   logic [CHIPS-1:0]        check_members;
@@ -1217,16 +1218,14 @@ module seam_merger
   // a blackout only ever moves to a later hit
   logic [STAMP_W-1:0]      block_limit;
   logic [STAMP_W-1:0]      held_limit;
-  logic [1:0]              held_epoch;
   logic                    held_active;
   logic                    blackout_keep;
   logic [STAMP_W-1:0]      raised_limit;
-  logic [1:0]              raised_epoch;
 
   // Blackout clearing tests one pair of engines per cycle, so a round over
   // all blackouts takes 64 cycles. The blackout limits and a copy of the
   // watermark stamps are also kept in distributed RAM for these reads.
-  logic [STAMP_W+1:0]      blackout_table [CHIPS];
+  logic [STAMP_W-1:0]      blackout_table [CHIPS];
   logic [STAMP_W-1:0]      mark_table     [CHIPS];
   logic [2:0]              clear_other;
   logic                    clear_failed;
@@ -1236,11 +1235,11 @@ module seam_merger
   logic                    tested_miss;
   logic                    tested_last;
   logic [2:0]              tested_chip;
-  logic [STAMP_W+1:0]      table_read;
+  logic [STAMP_W-1:0]      table_read;
   logic [STAMP_W-1:0]      other_mark;
 
   always_ff @(posedge clk) begin
-    if (step == S_BLACKOUT_SET) blackout_table[chip] <= {raised_epoch, raised_limit};
+    if (step == S_BLACKOUT_SET) blackout_table[chip] <= raised_limit;
     if (step == S_INIT && sweep < (ENTRY_ADDR_W + 1)'(CHIPS)) mark_table[sweep[2:0]] <= '0;
     else
       for (int e = 0; e < CHIPS; e++)
@@ -1254,7 +1253,7 @@ module seam_merger
   logic                    checking;
   logic                    check_hit;
   logic                    check_read;
-  logic [STAMP_W+1:0]      check_entry;
+  logic [STAMP_W-1:0]      check_entry;
 
   assign check_engine = lowest_of_eight(check_left);
   assign checking     = check_left != '0;
@@ -1265,18 +1264,18 @@ module seam_merger
   assign lookup_busy = pick_valid || lookup.valid || fetch_valid || probe_valid || touch_valid || touch_split ||
                        root_valid || root_split || touch_settle || own_write || blocked_hit;
 
-  // each engine's blackout is read in one cycle and compared in the next
-  assign check_hit    = !later(word_stamp, check_entry[STAMP_W-1:0]) &&
-                        epoch_of(word_stamp) == check_entry[STAMP_W+1:STAMP_W];
+  // Each engine's blackout is read in one cycle and compared in the next.
+  // The epoch is not compared, because the hits an engine lost can lie on
+  // both sides of an epoch boundary.
+  assign check_hit    = !later(word_stamp, check_entry);
 
   assign clear_pause = step == S_DROP_FINISH || step == S_BLACKOUT_SET || checking;
   assign table_read  = blackout_table[checking ? check_engine : step == S_DROP_FINISH ? chip : clear_chip];
   assign other_mark  = mark_table[clear_other];
-  assign clear_miss  = clear_other != clear_chip && !later(other_mark, table_read[STAMP_W-1:0]);
+  assign clear_miss  = clear_other != clear_chip && !later(other_mark, table_read);
 
   assign blackout_keep = held_active && later(held_limit, block_limit);
   assign raised_limit  = blackout_keep ? held_limit : block_limit;
-  assign raised_epoch  = blackout_keep ? held_epoch : epoch_of(block_stamp);
 
   // edge hits of the fragment, entered under the union row at commit
   logic [BUFFER_W:0]       rewrite_index;
@@ -1287,14 +1286,13 @@ module seam_merger
   item_t                   rewrite_row;
 
   // A blackout drops an open union that holds another chip's fragment with
-  // its first edge hit at most W after the blackout, in the same epoch.
+  // its first edge hit at most W after the blackout.
   logic                    blackout_hit;
   logic [STAMP_W-1:0]      check_first;
 
   assign check_first  = union_data[FIRST_LSB +: STAMP_W];
   assign blackout_hit = (check_members & ~chip_bit(blackout_chip)) != '0 &&
-                        !later(check_first, blackout_limit) &&
-                        epoch_of(check_first) == blackout_epoch;
+                        !later(check_first, blackout_limit);
 
   assign {buffer_x, buffer_y} = union_data[STAMP_W +: X_W + Y_W];
 
@@ -1891,6 +1889,14 @@ module seam_merger
               fragment_times <= word[2*TIME_W-1:0];
               step           <= S_COMMIT;
             end
+            // an engine lost words of its own, so its blackout is raised
+            // as for a hit that could not be entered
+            KIND_BLACKOUT: begin
+              drop_fragment    <= 1'b0;
+              fragment_blocked <= 1'b1;
+              block_stamp      <= word_stamp;
+              step             <= S_DROP_FINISH;
+            end
             default: ;
           endcase
         end
@@ -2061,8 +2067,7 @@ module seam_merger
 
       S_DROP_FINISH: if (!busy) begin
         block_limit <= block_stamp + window;
-        held_limit  <= table_read[STAMP_W-1:0];
-        held_epoch  <= table_read[STAMP_W+1:STAMP_W];
+        held_limit  <= table_read;
         held_active <= blackout[chip];
         if (fragment_blocked) step <= S_BLACKOUT_SET;
         else                  step <= S_WAIT;
@@ -2071,7 +2076,6 @@ module seam_merger
       S_BLACKOUT_SET: begin
         blackout[chip]        <= 1'b1;
         blackout_limit        <= raised_limit;
-        blackout_epoch        <= raised_epoch;
         blackout_chip         <= chip;
         clear_other           <= '0;
         clear_failed          <= 1'b0;

@@ -416,6 +416,14 @@ module cluster_tb;
                 mark_seen[chip] = 1'b1;
               end
             end
+            // lost edge hits are never older than the watermark already sent
+            WORD_BLACKOUT: begin
+              if (monitor_state[chip] != EXPECT_ANY) stream_error(chip, "BLACKOUT inside a fragment");
+              step = word[31:4] - last_mark[chip];
+              if (mark_seen[chip] && step[27])
+                stream_error(chip, $sformatf("BLACKOUT at tick %0d is below the watermark %0d", word[31:4],
+                                             last_mark[chip]));
+            end
             default: stream_error(chip, $sformatf("invalid kind %h", kind));
           endcase
         end
@@ -518,6 +526,10 @@ module cluster_tb;
       hold_delay[arg[0]]   = int'(arg[2]);
     end
     else if (name == "holdup") hold_up_delay[arg[0]] = int'(arg[1]);
+    else if (name == "holdfor") begin
+      link_hold[arg[0]]    = 1'b1;
+      hold_release[arg[0]] = cycle + longint'(arg[1]);
+    end
     else if (name == "reset") apply_reset(int'(arg[0]));
     else if (name != "end") begin
       $display("FAIL cluster-tb: unknown schedule command %s", name);

@@ -465,6 +465,26 @@ def burst(seed):
     return case
 
 
+def queue_loss():
+    case = Case("queue_loss", 1,
+                "chip 0's merger stream held while it closes 120 seam fragments and drops a seam cluster, "
+                "so its queue overflows")
+    case.tb("hold 0 for 20000")
+    for number in range(120):
+        case.hit(255, 8 + 2 * number, START + 3 * number, tot=20 + number)
+    for number in (5, 6, 110, 111, 115):
+        case.hit(256, 8 + 2 * number, START + 3 * number, tot=30)
+    # a quarantine at the seam while the queue is still full loses its POISON words
+    tick = START + 370
+    case.hit(255, 252, tick)
+    case.fillers(0, tick, 31)
+    case.hit(254, 252, tick)
+    case.hit(256, 252, tick)
+    case.expect("mode overload")
+    case.expect("words 0 b 1")
+    return case
+
+
 def time_restart():
     first, restart = 20000, 20400
     case = Case("time_restart", 4,
@@ -506,7 +526,7 @@ CASES = (mb1, mb2, mb2_far, time_wrap, mb3, mb3_corners, mb4, ma1, ma2, ma3, ma4
          lambda: r11("r11_chip0_longer", 0), lambda: window("window_4", 4),
          lambda: window("window_15", 15), lambda: seam_reuse(8), lambda: seam_reuse(20),
          lambda: seam_reuse(60), lambda: seam_reuse(100), reset_mid_traffic, time_restart, lambda: burst(1),
-         lambda: burst(2), lambda: burst(3), bad_expectation, bad_down_expectation)
+         lambda: burst(2), lambda: burst(3), queue_loss, bad_expectation, bad_down_expectation)
 
 # ================================================================ generated traffic
 RANDOM = (

@@ -85,6 +85,8 @@ def build(stim, options):
             lines.append("holdfrag %s %s %s" % (values[0], values[2], values[3]))
         elif values[1] == "after-up":
             lines.append("holdup %s %s" % (values[0], values[2]))
+        elif values[1] == "for":
+            lines.append("holdfor %s %s" % (values[0], values[2]))
         else:
             ccu_case.fatal("FAIL schedule: unknown hold %s" % " ".join(values))
 

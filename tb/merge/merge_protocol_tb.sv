@@ -174,6 +174,15 @@ module merge_protocol_tb;
       mark(0, TICK + 10);
       mark(0, TICK + 9);
     end
+    // a BLACKOUT belongs between fragments
+    else if (name == "blackout-after-edge") begin
+      edge_hit(0, 255, 100, TICK);
+      send(0, word(KIND_BLACKOUT, hit_payload(0, 0, TICK)));
+    end
+    else if (name == "blackout-between") begin
+      want_error = 1'b0;
+      send(0, word(KIND_BLACKOUT, hit_payload(0, 0, TICK)));
+    end
     else if (name == "edge-at-mark") begin
       want_error   = 1'b0;
       want_records = 2;

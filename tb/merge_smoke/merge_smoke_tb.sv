@@ -175,6 +175,7 @@ module merge_smoke_tb;
     logic [TIME_W-1:0] a;
     logic [TIME_W-1:0] b;
     logic [TIME_W-1:0] c;
+    int                previous;
 
     if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = 0;
     for (int i = 0; i < CHIPS; i++) overload[i] = 0;
@@ -302,6 +303,25 @@ module merge_smoke_tb;
       errors++;
     end
 
+    // An engine that lost words sends a BLACKOUT, which drops another chip's
+    // open union beside the lost time and a later word under it, and keeps
+    // a union of its own chip.
+    previous = overload[1];
+    a = fine(2300, 0);
+    b = fine(2301, 0);
+    single(1, 256, 190, a, 5);
+    single(0, 255, 300, a, 6);
+    send(0, {KIND_BLACKOUT, 17'd0, 10'd0, 9'd0, b});
+    single(1, 256, 192, b, 7);
+    for (int i = 0; i < CHIPS; i++) mark(i, 2320);
+    expect_record("engine blackout", 6, 1, 0, a, 8'd0, hits_of(0, 1, 0, 0));
+    repeat (200) @(posedge clk);
+    if (overload[1] - previous != 2 || dut.blackout != '0) begin
+      $display("error: engine blackout: overload of chip 1 up by %0d, expected 2, blackouts %b",
+               overload[1] - previous, dut.blackout);
+      errors++;
+    end
+
     // late in an epoch, so the start-time products use every offset bit
     a = fine(16380, 5);
     b = fine(16382, 1);
@@ -309,6 +329,20 @@ module merge_smoke_tb;
     single(1, 256, 220, b, 1000);
     for (int i = 0; i < CHIPS; i++) mark(i, 16400);
     expect_record("epoch end", 1900, 2, longint'(1000) * (b - a), a, SEAM, hits_of(0, 1, 1, 1));
+
+    // the times an engine lost may straddle an epoch boundary
+    previous = overload[1];
+    a = fine(32766, 0);
+    b = fine(32769, 0);
+    single(1, 256, 210, a, 5);
+    send(0, {KIND_BLACKOUT, 17'd0, 10'd0, 9'd0, b});
+    for (int i = 0; i < CHIPS; i++) mark(i, 32800);
+    expect_none("blackout across an epoch");
+    if (overload[1] - previous != 1) begin
+      $display("error: blackout across an epoch: overload of chip 1 up by %0d, expected 1",
+               overload[1] - previous);
+      errors++;
+    end
 
     // a sum word between fragments is a protocol error
     if (protocol_error) begin

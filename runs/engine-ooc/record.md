@@ -565,3 +565,27 @@ The loop is unchanged and was not run again. `make synth pack` of the
 whole tree and grade 7 were not run. The 48 fuzz seeds, run with three
 jobs, pass 47. fuzz_29 misses four seam records that the merger dropped and
 counted, and it fails the same way on the engine before the fix.
+
+## Merger queue
+
+The output now writes its merger words into a 512-word queue with a
+commit pointer (engine_stream) and drops a fragment or POISON word that does
+not fit, reporting it by a BLACKOUT word (specification, Section 15.2). The
+engine was synthesized before and after with the yosys of this machine
+(`synth_ecp5 -nowidelut`, stat of cluster_engine). It was not placed or
+routed, because the queue sits beside the output and away from the loop.
+
+| Figure | Before (8f84aad) | After |
+|---|---|---|
+| LUT4 | 3,797 | 4,009 |
+| CCU2C | 391 | 427 |
+| TRELLIS_DPR16X4 | 34 | 34 |
+| DP16KD | 12 | 14 |
+| MULT18X18D | 5 | 5 |
+| TRELLIS_FF | 2,459 | 2,481 |
+
+The two block RAMs are the 512 x 72 queue. The added 212 LUT4 and 36 CCU2C
+were not traced to their parts. The queue brings three 10-bit pointers with
+their compares, and the output a 32-bit blackout time with its compare and
+the changed word decisions. Eight engines add about 1,700 LUT4 and 290 CCU2C
+to a device that is already short of logic cells.

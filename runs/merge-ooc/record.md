@@ -379,3 +379,19 @@ After reset the edge map is still cleared in 5120 cycles (64 us). The
 generation bit would allow a lazy clear, but it is used for the time-base
 restart only.
 
+
+## BLACKOUT word
+
+The merger takes the engines' BLACKOUT word as a raise of the sender's
+blackout, and blackouts no longer keep or compare an epoch (specification,
+Section 15.5). Synthesis alone before and after, with the yosys of this
+machine (`synth_ecp5 -nowidelut`, stat of seam_merger), gives the figures
+below. The merger was not placed or routed again.
+
+| Figure | Before (8f84aad) | After |
+|---|---|---|
+| LUT4 | 4,666 | 4,642 |
+| CCU2C | 745 | 745 |
+| TRELLIS_DPR16X4 | 29 | 28 |
+| DP16KD | 10 | 10 |
+| TRELLIS_FF | 3,225 | 3,219 |

@@ -319,3 +319,48 @@ word order inside a fragment, per-pixel edge-map depth, the scrubber and the
 shutter. The pipeline model has no edge-hit list storage, fragment word order or
 epoch rule, and its output never stalls. The union table and edge map sizes of the
 specification were not checked against the merger's EBR estimate.
+
+## Engine queue and BLACKOUT (formal/murphi/seam.m)
+
+The message model was changed with the hand-over of the seam-peak case
+(runs/top-seam-peak). An engine no longer waits for room in its queue: a
+fragment or POISON message that finds the queue full is lost, its hits are
+dropped, and the engine sends a BLACKOUT with the latest lost time before
+any later watermark. A watermark that finds no room, or a BLACKOUT due, is
+sent by a later rule. The merger takes the BLACKOUT as a raise of the
+blackout, and no blackout compares the epoch. To keep the runs within 300 s
+a run loses at most LOSSES messages, after which its engine waits for room
+as before. With LOSSES at 0 the model behaves as before the change.
+
+The runs were made with one verifier thread on a machine whose other users
+kept it fully loaded, at about 45,000 states per second.
+
+| Run | Configuration | States | Time | Result |
+|---|---|---|---|---|
+| seam-chain | 4 + 1 hits, no losses | 4,059,888 | 96 s | no error, same count as before |
+| seam-loss | 2 + 1 hits, one loss, no link loss | 4,239,505 | 89 s | no error |
+| seam-loss-no-blackout | seam-loss without the BLACKOUT | 2,964,953 | 58 s | record beside a dropped hit (MA-5) |
+
+```
+MODEL seam-loss: 4239505 states, 13878441 rules fired in 89s. no error
+MODEL seam-loss-no-blackout: 2964953 states, 8637279 rules fired in 58s. Assertion failed: ... record beside a dropped hit
+```
+
+Runs that failed or were cut:
+
+| Run | Configuration | Result |
+|---|---|---|
+| seam-chain, losses unbounded | 4 + 1 hits, every full queue loses | no result in 300 s, 14.9 M states explored, 5.3 M queued |
+| seam-chain, watermarks skipped freely | 4 + 1 hits, no losses | no result in 300 s, 12.7 M states explored |
+| corner, one loss | 3 + 2 hits, queue of 2 | no result in 300 s, 11.4 M states explored |
+| 2 + 2 hits, one loss | queue of 2 | no result in 300 s, 9.7 M states explored |
+| 3 + 2 hits, queue of 1 | one loss | deadlock, because a time step needs room for a fragment and a watermark |
+| blackout with the epoch compare | 2 + 1 hits, two and three losses | no error, 5.3 M states; the lost hits never straddled the boundary in so small a run |
+
+The epoch compare was therefore taken out of the blackout on the argument
+of the specification's Section 15.5, and its directed test is the merger
+smoke case "blackout across an epoch", which fails on the merger before
+the change. seam-corner, which has the link loss and the corner, was not
+repeated, because at this rate it would run past 300 s. The model still
+has no merger rate: it cannot show that the queue of 512 words is deep
+enough, only that a loss is handled whole.
