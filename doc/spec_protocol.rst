@@ -76,9 +76,11 @@ again, before any later WMARK. Further losses before that word is written
 raise its time. The merger takes the BLACKOUT as the blackout of Section
 15.5, so every union that a lost edge hit could have joined is dropped, and
 so is every later word of another engine that could touch one. The
-watermark of the engine keeps a dropped fragment's edge hits until its row
-is freed, which happens after the loss is recorded, so no WMARK can pass a
-lost hit ahead of its BLACKOUT.
+watermark of the engine keeps a lost fragment's or dropped row's edge hits
+until the row is freed, which happens after the loss is recorded, and a
+dropped edge hit holds every WMARK back until its POISON word is written or
+its loss is recorded. No WMARK can therefore pass a lost hit ahead of its
+BLACKOUT.
 
 The watermark of an engine, in coarse ticks, is::
 

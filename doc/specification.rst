@@ -902,10 +902,11 @@ applies as in the engines.
 The merger never holds back an engine. Each engine writes its words into a
 queue of its own, 512 words deep, which the merger drains at its own rate.
 A fragment enters the queue whole at its FRAG_END. A fragment that does
-not fit, or a POISON word that finds the queue full, is dropped by the
-engine, and its hits are counted as overload. The engine then writes one
-BLACKOUT word with the latest time of the edge hits it lost, ahead of any
-later watermark, and the merger drops every union that those hits could
+not fit is dropped by the engine, and its hits are counted as overload. A
+POISON word that finds the queue full is not written. The engine then
+writes one BLACKOUT word with the latest time of the hits it lost, ahead of
+any later watermark. The merger then drops every open union of another chip
+up to that time and W, which includes every union that those hits could
 have joined (Section 15.5). A union that does not fit in the merger's
 tables is dropped whole, counted as overload. A seam pixel that fires again
 before the facing engine's watermark has passed its earlier hit keeps both

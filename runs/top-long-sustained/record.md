@@ -42,3 +42,43 @@ the engine's rate at W = 4 (23.9 Mhit/s against the chip's 6 Mhit/s here) leaves
 wait lies in the hand-over of seam fragments, either the engine's output policy or the merger's
 slower paths for fragments with several edge hits. The stated sustained rate is therefore not
 shown.
+
+## After the merger queues
+
+The run was repeated with the engines' merger queues and the BLACKOUT word
+(runs/top-seam-peak), from the worktree of that change. It failed again,
+after 146 s of simulation, in a different way. No hit is dropped as out of
+range any more, every counter balances, and the hits that are not clustered
+are dropped whole as overload. The testbench also reports that the frame
+was still draining 200 us after its close, although every record came out
+before the run ended.
+
+| Chip | Clustered | Model | Overload, before | Out of range, before | Overload, after |
+|---|---|---|---|---|---|
+| 0 | 2,817 | 2,988 | 0 | 70 | 171 |
+| 1 | 2,861 | 3,151 | 0 | 1,197 | 290 |
+| 2 | 2,706 | 2,964 | 0 | 889 | 258 |
+| 3 | 2,937 | 3,053 | 0 | 2 | 116 |
+| 4 | 2,676 | 2,789 | 0 | 124 | 113 |
+| 5 | 2,902 | 3,186 | 0 | 1,156 | 284 |
+| 6 | 2,686 | 2,930 | 0 | 667 | 244 |
+| 7 | 2,775 | 2,897 | 0 | 11 | 122 |
+| All | 22,360 | 23,958 | 0 | 4,116 | 1,598 |
+
+```
+simulation of long-sustained: exit 0, 146 s
+error: frame still draining after frame 0 (at 1143.415 us)
+  chip 1: clustered 2861, model 3151
+  chip 1: overload 290, model 0
+FAIL test-top-long-sustained: 18 problem(s)
+```
+
+The engines no longer wait, so the merger's own rate now decides. At this
+traffic the fragments come faster than the merger takes them, the queues
+fill, and each loss raises a blackout that drops every open union of the
+other chips up to its time and every queued word of theirs under it. The
+backlog of up to 512 words per engine also makes the drain after the close
+longer than the 200 us that the testbench allows. The merger's cycles per
+fragment for this traffic were not measured, and the run was not repeated
+with a blackout narrowed to the facing chips. The stated sustained rate is
+still not shown.
