@@ -370,7 +370,6 @@ module engine_output
       release_poison <= 1'b0;
       lost_valid     <= out_state == OUT_END && fragment_lost;
       if (chip_down && !down_seen) down_pending <= 1'b1;
-      if (frame_start)             mark_sent    <= '0;
       if (queue_write)             mark_last    <= queue_word[MERGE_WORD_W-1 -: 4] == WORD_WMARK;
 
       if (fold) begin
@@ -431,6 +430,10 @@ module engine_output
 
         default: out_state <= OUT_IDLE;
       endcase
+
+      // A WMARK of the old time base may still go out in the cycle of a
+      // restart, so the restart is applied after it.
+      if (frame_start) mark_sent <= '0;
     end
     if (out_state == OUT_END) lost_hits <= held_close.data.size;
   end
