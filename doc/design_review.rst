@@ -178,8 +178,8 @@ RM-1   All chips at link peak for 80 us with 5 % of the    serious   Each engine
        merger takes one engine's fragment at a time and              or POISON word that does not fit is dropped   (queue_loss): passes. test-merge-smoke
        holds the engines through merger_ready, so the                whole and counted as overload, and a          (engine blackout, blackout across an
        sorters drop 2,762 hits as out_of_range and                   BLACKOUT word ahead of any later WMARK        epoch): passes.
-       records of one hit leave three-hit clusters.                  drops every union it could touch (9.5,
-                                                                     15.2, 15.5).
+       records of one hit leave three-hit clusters.                  drops every union it could touch (9.5,        murphi-seam-loss: no error.
+                                                                     15.2, 15.5).                                  murphi-seam-loss-no-blackout: MA-5 found.
 =====  ==================================================  ========  ============================================  ============================================
 
 2 Protocol Models
@@ -193,7 +193,9 @@ counterexample is to become a directed test of the RTL testbenches. Of the
 nine runs, eight gave their expected result. seam-raised-return stopped on
 the assertion of a record beside a dropped hit in one of four runs instead
 of the expected split, so its expected-error check depends on the thread
-interleaving.
+interleaving. The message model later gained the engine queue's losses and
+the BLACKOUT word for row RM-1, and its runs seam-loss and
+seam-loss-no-blackout gave their expected results.
 
 The restructured engine's ring store was checked with a third model before
 its RTL was merged. Its nine runs, three that must pass and six with a

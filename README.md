@@ -52,22 +52,22 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | Item | State | Record | Commit |
 |---|---|---|---|
 | Pinout, 134 ports on 161 pins, I/O ring placed and routed on grade 8 with every clock met | met | runs/pins-ring | d1f4230 |
-| Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 0f90e82 |
+| Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 50ef48a |
 | Reference model with 78 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 910 cells per chip) | timing met; size open | runs/link-ooc | 01bc159 |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
 | Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7), 993 logic cells and 4 EBR | met | runs/sort-ooc | e4031ef |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
-| Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | de8f32c |
-| Cluster engine at 80 MHz (102.8 to 106.2 MHz), ring store | met; 107 MHz aim, size and block RAM open | runs/engine-ooc | c8e618f |
+| Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
+| Cluster engine at 80 MHz (102.8 to 106.2 MHz), ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | 50ef48a |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, clk_sys 175 to 191 MHz on seeds 1 to 3 | timing met; size open | runs/regs-ooc | 5125a39 |
-| Nineteen top-level scenarios against the reference model, overload at a seam and full stores included | all pass | `make test` | |
+| Twenty top-level scenarios against the reference model, overload at a seam, full stores and seam fragments at link peak included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario) | met | runs/netlist-smoke | 1795443 |
 | All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 804783a |
-| Sustained rate for 0.5 ms (`top-long-sustained`) | open, 19,842 of 23,958 hits clustered | runs/top-long-sustained | 03322d4 |
+| Sustained rate for 0.5 ms (`top-long-sustained`) | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | 4554904 |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset | met on an idle board | runs/xcheck | 3538428 |
 | Whole device placed and routed on grade 8 | open: packs to 76,936 of 83,640 logic cells (92 %), no placement legalised | runs/device-g8 | 5d761a9 |
@@ -93,7 +93,9 @@ known failures; a listed target that starts to pass fails the run until it is ta
    control (8,832), the narrowed compares and shared list RAM (6,928), and the ring store searched
    four entries per cycle, with the row lists and queues in block RAM (4,997). The rest is spread
    over the loop (601), the output (about 540), the scan lanes, the per-entry gather and relabel,
-   the row flags and the watermark scan, and no single part closes the gap.
+   the row flags and the watermark scan, and no single part closes the gap. The merger queue
+   adds 212 LUT4, 36 CCU2C and 2 block RAMs per engine in synthesis (runs/engine-ooc), and the
+   engine with it has not been placed or routed.
 3. The engine routes out of context at 102.76, 104.91 and 106.16 MHz on seeds 1 to 3 against the
    107 MHz aim (clk_core is 80 MHz and is met). Its rate is three cycles a hit plus one per further group of
    four live entries and two per further merged cluster: 23.9 Mhit/s at W = 4 and 18.0 Mhit/s at
@@ -110,11 +112,14 @@ known failures; a listed target that starts to pass fails the run until it is ta
    2,000 LUT4 came with the re-fire spill store and the watermark lane that bring it to 16 cycles
    per fragment. It routes at 102.24, 102.60, 107.90, 107.85 and 84.90 MHz on seeds 1 to 5 against
    the 106.7 MHz aim. The edge map alone needs 7 block RAMs by capacity.
-8. The block RAMs total 165 against the estimate of 144, because the engines use 12 each.
+8. The block RAMs total 165 against the estimate of 144, because the engines use 12 each. The
+   engines' merger queues add two each (14 per engine in synthesis, runs/engine-ooc), so the design
+   needs about 181, which the whole-device pack of item 1 predates.
 9. The stated sustained rate is not shown: `top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam
-   photons) clusters 19,842 of 23,958 hits at 9bc54f1, with every counter balanced; the other 4,116
-   are dropped as out of range in sorters that back up behind their engines while seam fragments
-   wait for the merger (runs/top-long-sustained).
+   photons) clusters 22,360 of 23,958 hits with the engines' merger queues, with every counter
+   balanced and no hit out of range; the other 1,598 are dropped whole as overload, because the
+   seam fragments come faster than the merger takes them, and the frame is still draining 200 us
+   after its close (runs/top-long-sustained). Before the queues it clustered 19,842 at 9bc54f1.
 10. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
     are not built.
 
@@ -136,7 +141,13 @@ known failures; a listed target that starts to pass fails the run until it is ta
   Murphi model, which also leaves out time jumps, epochs, edge lists and stores above four entries.
 - The seam Murphi model does not model the merger's time-base restart (protocol section 15.12),
   the re-fire spill store or the watermark lane, and its seam-corner run was not repeated after
-  them because it passed 300 s on three cores.
+  them because it passed 300 s on three cores. The engine queue's losses and the BLACKOUT word are
+  checked only in the small seam-loss run (two hits on one chip, one on the other, one lost
+  message, no link loss), and seam-corner was not repeated after they were added either.
+- A BLACKOUT drops every open union that holds another chip's edge hit up to its time, also on
+  seams that do not face the engine that lost the words, so a merger that falls behind drops many
+  more whole unions than the lost hits could touch. The seam-peak scenario fills no engine queue,
+  so the loss path runs only in the cluster and merger unit tests.
 - At W = 15 and the link peak the live hits reach 36 against the 32-entry store, so such traffic
   drops whole clusters as overload (review row RS-4).
 - The merger's spill store holds four re-fired seam entries; a fifth unsettled firing is dropped

@@ -46,8 +46,9 @@ shown.
 ## After the merger queues
 
 The run was repeated with the engines' merger queues and the BLACKOUT word
-(runs/top-seam-peak), from the worktree of that change. It failed again,
-after 146 s of simulation, in a different way. No hit is dropped as out of
+(runs/top-seam-peak) at 50ef48a, and again at f069808, which changes only the
+time-base restart, with the same figures. It failed again, after 146 s and
+130 s of simulation, in a different way. No hit is dropped as out of
 range any more, every counter balances, and the hits that are not clustered
 are dropped whole as overload. The testbench also reports that the frame
 was still draining 200 us after its close, although every record came out
