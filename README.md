@@ -67,7 +67,7 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario) | met | runs/netlist-smoke | 1795443 |
 | All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 804783a |
-| Sustained rate for 0.5 ms (`top-long-sustained`) | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | 4554904 |
+| Sustained rate for 0.5 ms (`top-long-sustained`) | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | cf5c436 |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset | met on an idle board | runs/xcheck | 3538428 |
 | Whole device placed and routed on grade 8 | open: packs to 76,936 of 83,640 logic cells (92 %), no placement legalised | runs/device-g8 | 5d761a9 |
