@@ -340,6 +340,9 @@ kept it fully loaded, at about 45,000 states per second.
 | seam-chain | 4 + 1 hits, no losses | 4,059,888 | 96 s | no error, same count as before |
 | seam-loss | 2 + 1 hits, one loss, no link loss | 4,239,505 | 89 s | no error |
 | seam-loss-no-blackout | seam-loss without the BLACKOUT | 2,964,953 | 58 s | record beside a dropped hit (MA-5) |
+| seam-no-edge-list | as before | 720,091 | 14 s | record beside a dropped hit (MA-2), as before |
+| seam-late-down | as before | 746,134 | 14 s | record beside a lost hit is not flagged (MA-3), as before |
+| seam-raised-return | as before | 824,214 | 15 s | cluster split (MA-4), as before |
 
 ```
 MODEL seam-loss: 4239505 states, 13878441 rules fired in 89s. no error
