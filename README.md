@@ -52,7 +52,7 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | Item | State | Record | Commit |
 |---|---|---|---|
 | Pinout, 134 ports on 161 pins, I/O ring placed and routed on grade 8 with every clock met | met | runs/pins-ring | d1f4230 |
-| Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 50ef48a |
+| Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 4a12251 |
 | Reference model with 78 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 910 cells per chip) | timing met; size open | runs/link-ooc | 01bc159 |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
