@@ -262,3 +262,15 @@ top-long-sustained: $(TOP_SIM) $(TOPTB_DIR)/long_sustained.stim
 # so every record must be a model cluster and the counters must balance.
 top-long-peak: $(TOP_SIM) $(TOPTB_DIR)/long_peak.stim
 	$(call run_top,long-peak,$(TOPTB_DIR)/long_peak.stim,+scenario=long +judge=subset +limit_us=20000,balance)
+
+# ---------------------------------------------------------------- power cycle in a frame
+# Chip 1 is switched off and on inside the frame, retrains at a dwell of 24
+# and sends twelve photons once it is up. Its offset is rebuilt from its first
+# marker, so the records must match the model for an offset within 2 fine bins
+# of the true one. The stimulus comes from retrain_gen.py --up-us 112.
+TESTS += test-top-retrain
+
+.PHONY: test-top-retrain
+
+test-top-retrain: $(TOP_SIM) model-build
+	$(call run_top,retrain,$(TOPTB_CASES)/retrain.stim,+scenario=retrain +dwell=24,balance)

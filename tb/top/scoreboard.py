@@ -3,6 +3,7 @@
 # scoreboard.py  --  top testbench outputs against the reference model
 # ============================================================================
 import argparse
+import itertools
 import os
 from collections import Counter
 import subprocess
@@ -35,7 +36,7 @@ def read_stimulus(path):
                 pending_offsets[int(fields[1])] = int(fields[2])
             elif fields[0] == "shutter" and fields[1] == "open":
                 current = {"open": int(fields[2]), "close": None, "offsets": dict(pending_offsets),
-                           "words": [], "events": []}
+                           "words": [], "events": [], "restarts": {}}
                 if current["offsets"].keys() != set(range(CHIPS)):
                     raise Failure(f"{path}:{number}: opening without an offset for every chip")
                 pending_offsets = {}
@@ -45,12 +46,18 @@ def read_stimulus(path):
             elif fields[0] == "word":
                 if current is None:
                     raise Failure(f"{path}:{number}: word before the first opening")
-                if pending_offsets:
-                    raise Failure(f"{path}:{number}: offset outside an opening (power cycle) is not supported")
                 chip, lane, send, value = int(fields[1]), int(fields[2]), int(fields[3]), fields[4]
+                if chip in pending_offsets:
+                    raise Failure(f"{path}:{number}: offset of chip {chip} outside an opening and without an up")
                 current["words"].append((number, chip, lane, send, value))
             elif fields[0] in ("down", "up"):
-                raise Failure(f"{path}:{number}: link events are not supported by the scoreboard")
+                if current is None or current["close"] is not None:
+                    raise Failure(f"{path}:{number}: link events outside a frame are not supported")
+                chip, time = int(fields[1]), int(fields[2])
+                current["events"].append((fields[0], chip, time))
+                if fields[0] == "up" and chip in pending_offsets:
+                    # words of the chip from here on count from its power-up
+                    current["restarts"][chip] = (pending_offsets.pop(chip), len(current["words"]))
     return window, frames
 
 
@@ -106,7 +113,8 @@ def read_packets(prefix):
 
 
 def read_info(prefix):
-    info = {"measured": {}, "trim": {}, "judge": {}, "counters": {}, "resets": [], "opened": {}}
+    info = {"measured": {}, "trim": {}, "judge": {}, "counters": {}, "resets": [], "opened": {},
+            "repowered": {}}
     path = f"{prefix}.info"
     if not os.path.exists(path):
         raise Failure(f"missing {path}")
@@ -123,6 +131,8 @@ def read_info(prefix):
                 info["opened"][int(fields[1])] = int(fields[2])
             elif fields[0] == "reset":
                 info["resets"].append((int(fields[1]), int(fields[2]), int(fields[3])))
+            elif fields[0] == "repowered":
+                info["repowered"][(int(fields[1]), int(fields[2]))] = float(fields[3])
             elif fields[0] == "judge":
                 info["judge"][int(fields[1])] = fields[2]
             elif fields[0] == "count":
@@ -173,11 +183,12 @@ def split_frames(items, info):
 
 
 # ---------------------------------------------------------------- aligned stimulus
-def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors, lost=None):
+def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors, lost=None, rebuilt=None):
     """The stimulus frame as the device saw it: its own opening and closing
     times, its own offsets, no word that the chip could not send, and every
     word that the link rules discard turned into an invalid type. Words in
-    lost (stimulus line numbers) are left out."""
+    lost (stimulus line numbers) are left out. A chip that restarts its time
+    in the frame takes the offset given for it in rebuilt from then on."""
     opening, closing = dut_frame["open"], dut_frame["close"]
     lines = [f"# aligned from the stimulus for the device's frame at {opening}", f"window {window}"]
     offsets = {}
@@ -188,24 +199,51 @@ def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors,
         offsets[chip] = opening + info["measured"][key] + info["trim"][key]
         lines.append(f"offset {chip} {offsets[chip]}")
     lines.append(f"shutter open {opening}")
-    words = []
-    for number, chip, lane, send, value in frame["words"]:
+    shift = opening - frame["open"]
+    items = [(time + shift, 0, f"{kind} {chip} {time + shift}") for kind, chip, time in frame["events"]]
+    for chip, (_stim_offset, _first) in frame["restarts"].items():
+        up = next(time for kind, event_chip, time in frame["events"] if kind == "up" and event_chip == chip)
+        items.append((up + shift, -1, f"offset {chip} {rebuilt[chip]}"))
+    for position, (number, chip, lane, send, value) in enumerate(frame["words"]):
         fate = fates.get(number, ("pending", 0.0))[0]
         if fate in ("unsent", "cut", "pending") or (lost and number in lost):
             continue
         if fate not in ("delivered", "error"):
             raise Failure(f"stimulus line {number}: word left {fate}")
-        shifted = send - frame["offsets"][chip] + offsets[chip]
+        restart = frame["restarts"].get(chip)
+        if restart and position >= restart[1]:
+            shifted = send - restart[0] + rebuilt[chip]
+        else:
+            shifted = send - frame["offsets"][chip] + offsets[chip]
         if fate == "error":
             value = "0" + value[1:]
-        words.append((shifted, chip, lane, value))
+        items.append((shifted, 1, f"word {chip} {lane} {shifted} {value}"))
     for chip in extra_errors:
-        words.append((opening, chip, 0, "000000000000"))
-    words.sort(key=lambda word: word[0])
-    for shifted, chip, lane, value in words:
-        lines.append(f"word {chip} {lane} {shifted} {value}")
+        items.append((opening, 1, f"word {chip} 0 {opening} 000000000000"))
+    items.sort(key=lambda item: item[:2])
+    lines += [text for _time, _order, text in items]
     lines.append(f"shutter close {closing}")
     return "\n".join(lines) + "\n"
+
+
+# A chip power-cycled in a frame gets an offset rebuilt from its first marker,
+# which the specification places within 2 fine bins of the true one. Each
+# whole value in that range is tried, and the records must match exactly for
+# one of them.
+REBUILD_LIMIT = 2.0
+
+
+def rebuilt_candidates(index, frame, dut_frame, info):
+    """Offsets to try for each restarted chip, nearest to the true one first."""
+    choices = {}
+    for chip in frame["restarts"]:
+        key = (index, chip)
+        if key not in info["repowered"]:
+            raise Failure(f"frame {index}: no power-up time of chip {chip} from the testbench")
+        true = dut_frame["open"] + info["repowered"][key]
+        values = [value for value in range(int(true) - 3, int(true) + 4) if abs(value - true) <= REBUILD_LIMIT]
+        choices[chip] = (true, sorted(values, key=lambda value: abs(value - true)))
+    return choices
 
 
 # A word-clock reset discards what the side's lanes hold and everything that
@@ -323,33 +361,57 @@ def main():
             judge = info["judge"].get(index, "exact")
             stem = f"{args.prefix}.frame{index}"
             cuts = reset_cuts(frame, fates, info["resets"]) if judge == "subset" else [None]
-            model_lines = []
-            for cut_index, lost in enumerate(cuts):
-                cut_stem = stem if lost is None else f"{stem}.cut{cut_index}"
-                with open(f"{cut_stem}.stim", "w") as handle:
-                    handle.write(aligned_stimulus(index, window, frame, dut_frame, info, fates,
-                                                  extra if index == 0 else [], lost))
-                result = run([args.model, "-o", f"{cut_stem}.model.rec", f"{cut_stem}.stim"])
-                if result.returncode != 0:
-                    raise Failure(f"frame {index}: ccu_model exited {result.returncode}: {result.stderr.strip()}")
-                with open(f"{cut_stem}.model.rec") as handle:
-                    model_lines += [text for text in handle if text.split()[:1] in (["record"], ["marker"])]
-                if cut_index == 0:
-                    for chip, values in read_counts(f"{cut_stem}.model.rec").items():
-                        for name in COUNTERS:
-                            model_total[chip][name] += values[name]
-            if cuts != [None]:
-                print(f"frame {index}: model run for {len(cuts)} cuts ahead of the word-clock reset")
-                with open(f"{stem}.model.rec", "w") as handle:
-                    handle.write(f"# model records of frame {index} under every cut\n")
-                    handle.writelines(model_lines)
+            choices = rebuilt_candidates(index, frame, dut_frame, info)
+            restarted = sorted(choices)
+            trials = list(itertools.product(*(choices[chip][1] for chip in restarted))) or [()]
             with open(f"{stem}.dut.rec", "w") as handle:
                 handle.write(f"# device records of frame {index}\n")
                 handle.write("\n".join(dut_frame["lines"]) + "\n")
             options = ["--ignore-counts"]
             if judge == "subset":
                 options += ["--subset", "--mask-flags", "12", "--skip-reasons", "04"]
-            result = run([args.model, "--compare", f"{stem}.dut.rec", f"{stem}.model.rec"] + options)
+            elif frame["events"]:
+                # the chip link degraded flag follows another rule in the model
+                options += ["--mask-flags", "02"]
+            for trial_index, trial in enumerate(trials):
+                rebuilt = dict(zip(restarted, trial))
+                model_lines = []
+                trial_total = {chip: {name: 0 for name in COUNTERS} for chip in range(CHIPS)}
+                for cut_index, lost in enumerate(cuts):
+                    cut_stem = stem if lost is None else f"{stem}.cut{cut_index}"
+                    with open(f"{cut_stem}.stim", "w") as handle:
+                        handle.write(aligned_stimulus(index, window, frame, dut_frame, info, fates,
+                                                      extra if index == 0 else [], lost, rebuilt))
+                    result = run([args.model, "-o", f"{cut_stem}.model.rec", f"{cut_stem}.stim"])
+                    if result.returncode != 0:
+                        raise Failure(f"frame {index}: ccu_model exited {result.returncode}: "
+                                      f"{result.stderr.strip()}")
+                    with open(f"{cut_stem}.model.rec") as handle:
+                        model_lines += [text for text in handle if text.split()[:1] in (["record"], ["marker"])]
+                    if cut_index == 0:
+                        for chip, values in read_counts(f"{cut_stem}.model.rec").items():
+                            for name in COUNTERS:
+                                trial_total[chip][name] += values[name]
+                if cuts != [None]:
+                    print(f"frame {index}: model run for {len(cuts)} cuts ahead of the word-clock reset")
+                    with open(f"{stem}.model.rec", "w") as handle:
+                        handle.write(f"# model records of frame {index} under every cut\n")
+                        handle.writelines(model_lines)
+                result = run([args.model, "--compare", f"{stem}.dut.rec", f"{stem}.model.rec"] + options)
+                if trial_index == 0:
+                    nearest = (rebuilt, result)
+                if result.returncode == 0 or trial_index == len(trials) - 1:
+                    break
+            for chip in range(CHIPS):
+                for name in COUNTERS:
+                    model_total[chip][name] += trial_total[chip][name]
+            if result.returncode != 0:
+                rebuilt, result = nearest
+            for chip, value in rebuilt.items():
+                true = choices[chip][0]
+                verdict = "matches" if result.returncode == 0 else "fails, as does every offset within 2 fine bins"
+                print(f"frame {index}: chip {chip} offset {value} after its power-up, {value - true:+.2f} "
+                      f"fine bins from the true one, {verdict}")
             if result.returncode != 0:
                 lines = (result.stdout + result.stderr).strip().splitlines()
                 failures.append(f"frame {index} ({judge}): " + "; ".join(lines[:6]))

@@ -469,6 +469,50 @@ module top_tb;
     endcase
   endtask
 
+  // ---------------------------------------------------------------- power cycle
+  // One chip is switched off and on inside the first frame. Its time then
+  // restarts from 0, so the device must rebuild its offset from its first
+  // marker after the retrain.
+  int    retrain_chip = 1;
+  real   retrain_off_us = 46.0;
+  real   retrain_on_us  = 66.0;
+  string power_info [$];
+
+  task automatic power_chip(input int chip, input bit on);
+    case (chip)
+      0: if (on) g_chip[0].chip.power_on(); else g_chip[0].chip.power_off();
+      1: if (on) g_chip[1].chip.power_on(); else g_chip[1].chip.power_off();
+      2: if (on) g_chip[2].chip.power_on(); else g_chip[2].chip.power_off();
+      3: if (on) g_chip[3].chip.power_on(); else g_chip[3].chip.power_off();
+      4: if (on) g_chip[4].chip.power_on(); else g_chip[4].chip.power_off();
+      5: if (on) g_chip[5].chip.power_on(); else g_chip[5].chip.power_off();
+      6: if (on) g_chip[6].chip.power_on(); else g_chip[6].chip.power_off();
+      default: if (on) g_chip[7].chip.power_on(); else g_chip[7].chip.power_off();
+    endcase
+  endtask
+
+  // The expected offset is taken like the measured delays, with half the
+  // loopback trace off.
+  task automatic power_cycle(input int frame, input int chip);
+    real start;
+    #(open_ps + retrain_off_us * 1.0e6 - $realtime);
+    power_chip(chip, 1'b0);
+    #(retrain_on_us * 1.0e6 - retrain_off_us * 1.0e6);
+    power_chip(chip, 1'b1);
+    start = $realtime;
+    power_info.push_back($sformatf("repowered %0d %0d %0.3f", frame, chip,
+                                   ($realtime - open_ps - LOOP_PS / 2.0) / FINE_PS));
+    value = '0;
+    while (!value[chip] && $realtime - start < 1.0e9) begin
+      #1_000_000;
+      reg_read(16'h0028, value);
+    end
+    if (!value[chip])
+      fail($sformatf("chip %0d not up within 1 ms of its power-on", chip));
+    else
+      $display("chip %0d up %0.1f us after the opening", chip, ($realtime - open_ps) / 1.0e6);
+  endtask
+
   function automatic int injected();
     int total;
     total = g_chip[0].chip.comma_flips + g_chip[0].chip.flips_done + g_chip[1].chip.comma_flips +
@@ -685,6 +729,7 @@ module top_tb;
     void'($value$plusargs("reset_domain=%d", reset_domain));
     void'($value$plusargs("error_chip=%d", error_chip));
     void'($value$plusargs("break_chip=%d", break_chip));
+    void'($value$plusargs("retrain_chip=%d", retrain_chip));
     void'($value$plusargs("judge=%s", judge_all));
     if ($test$plusargs("drift")) begin
       ppm[0] = 100.0;
@@ -704,7 +749,8 @@ module top_tb;
         6: segments = g_chip[6].chip.load_stimulus(stim_file);
         default: segments = g_chip[7].chip.load_stimulus(stim_file);
       endcase
-      if (segments != stim_open.size())
+      // a chip power-cycled in a frame starts one segment more
+      if (segments != stim_open.size() + int'(scenario == "retrain" && c == retrain_chip))
         fail($sformatf("chip %0d: %0d segments for %0d frames", c, segments, stim_open.size()));
     end
     phy0.open_records({out_prefix, ".port0"});
@@ -766,6 +812,8 @@ module top_tb;
           #2_000_000;
           busy_paths();
         end
+        if (scenario == "retrain")
+          power_cycle(f, retrain_chip);
         if (reset_domain >= 0) begin
           #8_000_000;
           judge[0] = (reset_domain == 5 || reset_domain == 6) ? 0 : 1;
@@ -817,6 +865,8 @@ module top_tb;
       $fdisplay(info_file, "opened %0d %0d", k, longint'(opened_ps[k]));
     foreach (reset_info[k])
       $fdisplay(info_file, "%s", reset_info[k]);
+    foreach (power_info[k])
+      $fdisplay(info_file, "%s", power_info[k]);
     for (int f = 0; f < judge.size(); f++)
       if (judge[f] != 0)
         $fdisplay(info_file, "judge %0d subset", f);
