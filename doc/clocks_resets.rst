@@ -132,9 +132,9 @@ in parentheses.
 ====  ==============================  ==============================  ==================================================  ===============  ==========
 No.   From                            To                              Signals                                             Synchronizer     Bound
 ====  ==============================  ==============================  ==================================================  ===============  ==========
-1     clk_word_left                   clk_core                        words of chips 0 to 3, one FIFO of 16 x 49 per      cdc_fifo x 4     8.33 ns
+1     clk_word_left                   clk_core                        words of chips 0 to 3, one FIFO of 16 x 48 per      cdc_fifo x 4     8.33 ns
                                                                       chip (link_receiver)
-2     clk_word_right                  clk_core                        words of chips 4 to 7, one FIFO of 16 x 49 per      cdc_fifo x 4     8.33 ns
+2     clk_word_right                  clk_core                        words of chips 4 to 7, one FIFO of 16 x 48 per      cdc_fifo x 4     8.33 ns
                                                                       chip (link_receiver)
 3     clk_word_left, clk_word_right   clk_core                        chip_up per chip, which gives chip_down to the      sync_bits        12.5 ns
                                                                       sorter, engine and merger (ccu_core)

@@ -52,9 +52,17 @@ answer_bit[1:0][1:0]        out  word      bit of the cycle at which the answer'
 answer_confirmed[1:0]       out  word      pulse, the answer is confirmed and sits in the staging register
 answer_dropped[1:0]         out  word      pulse, the held answer was discarded
 answer_wait[11:0]           out  word      wait field of the word in the staging register
+phase_valid                 in   word      the side's frame phase runs from the last opening
+phase_bins[17:0]            in   word      fine bins since the opening edge, modulo 2^18
+phase_third[1:0]            in   word      thirds of a fine bin beyond phase_bins
+reference_bit[1:0]          in   word      reference bit j of the opening edge
+reference_tap[6:0]          in   word      loopback tap r of the last calibration
+delay_valid                 in   word      MEASURED_DELAY of the chip is valid
+delay_fine[15:0]            in   word      MEASURED_DELAY of the chip in fine bins
 core_word                   out  core      link_word_t
 core_lane                   out  core      lane within the chip
 core_valid, core_ready      -    core      word transfer
+core_rebuild                out  core      the word is the first marker after a retrain
 core_discard_valid          out  core      pulse after a crossing reset
 core_discard_count[4:0]     out  core      words thrown away by that reset (reason reset)
 ==========================  ===  ========  ================================================================
@@ -195,11 +203,11 @@ then waits for activity and starts a new attempt.
 ==========
 
 The words of both lanes pass a staging register into one ``cdc_fifo`` of 16
-entries and 47 bits in distributed RAM, with lane 0 served first. Only hits,
+entries and 48 bits in distributed RAM, with lane 0 served first. Only hits,
 markers and calibration answers leave the lanes, and their type codes (0x9,
 0x6 and 0xC) differ in the upper two bits. The FIFO therefore carries the
-lane, these two bits and the 44-bit payload, and the full type code is
-restored on the clk_core side. Each lane
+rebuild flag of Section 8.3, the lane, these two bits and the 44-bit
+payload, and the full type code is restored on the clk_core side. Each lane
 offers at most one word in 15 cycles, so the staging register, which takes a
 word every other cycle, never holds a lane back while the FIFO has room. A
 word that finds the hold full because the FIFO refuses it is dropped with an
@@ -211,10 +219,10 @@ clk_core.
 8 Loopback Search and Round Trip
 ================================
 
-Each side has one ``loop_search`` on its shutter loopback input and one
-``round_trip`` that serves the four chips of the side, both in the side's
-word clock. The ports that are not those of a lane or a receiver are listed
-below.
+Each side has one ``loop_search`` on its shutter loopback input, one
+``round_trip`` that serves the four chips of the side and one
+``frame_phase`` (Section 8.3), all in the side's word clock. The ports that
+are not those of a lane or a receiver are listed below.
 
 ==========================  ===  ====================================================
 Port                        Dir  Function
@@ -301,6 +309,51 @@ The loopback input is assumed to pass the same register stages as a lane.
 Its board delay enters every chip of the side alike, and the
 specification's error budget states what the board must match.
 
+8.3 First marker after a retrain
+--------------------------------
+
+A chip that retrains within a frame gets its offset rebuilt from its first
+marker (specification, Section 13.3). Each side has one ``frame_phase`` that
+counts fine bins and thirds of a bin from the opening edge at the loopback
+input, a word cycle being 16/3 fine bins. It uses the three input registers
+and the cycle convention of ``since_edge``, and it moves an edge seen one
+bit early or late back to the reference bit's cycle as the search does.
+phase_valid is set when the line is still high eight cycles after the edge,
+and a word-clock reset or the next rising edge clears it. The reference bit
+j and the loopback tap r are kept from the last calibration, and j comes
+from the opening edge when the word clock was reset after it.
+
+Every lane times its markers like the calibration answers. A marker's first
+bit lies 75 bits before n = 4 cycles + bit, so in fine bins since the
+opening edge
+
+``A = bins + floor((third + 4 bit - 4 j - 302 + k) / 3)``, with
+``k = floor((98 (r - t) + 49) / 2048)``
+
+where t is the lane's tap. No rounding term enters, because the half bin of
+the rounding cancels the half bin that the chip's truncated marker time
+lacks. The taps change only while the chip trains, so the lane constant
+82 - 4 j + k is formed for the two lanes in turn, with k as
+floor(49 (2 (r - t) + 1) / 2048) in two registered adders and no
+multiplier. The arrival takes three steps after marker_valid. The first
+stamps the phase and adds 4 bit + third to the lane constant, which gives
+the sum of the formula plus 3 x 128, between 63 and 102. The second
+divides it by 3 in gates, one
+remainder step a bit, and the third adds the quotient less 128, which is
+the quotient with its upper bits set, to the stamped phase. A marker leaves
+a hold of two words three cycles after marker_valid at the earliest, when
+the arrival is ready, and a marker that leaves sooner is not taken.
+
+Each lane keeps the arrival of its last marker and counts the markers that
+completed since a marker of the lane last left the hold. The first marker
+that reaches the staging register after the chip is up takes the arrival
+when that count is 1. A marker that the hold discards leaves the count at
+2 for the next one, which is then skipped. The reserved bits [43:28] and
+[9:8] of the marker taken carry A - MEASURED_DELAY modulo 2^18, and the
+FIFO carries the rebuild flag with it. The flag is set only while
+phase_valid and the chip's MEASURED_DELAY are valid. Every later marker of
+the chip leaves unchanged until the chip is up again.
+
 9 Resources and Timing
 ======================
 
@@ -310,16 +363,17 @@ The figures below are for one chip, synthesized and placed out of context
 =====================  ================  ======================
 Item                   Result            Budget
 =====================  ================  ======================
-TRELLIS_COMB           910               600 LUTs
-LUT4, CCU2C            782, 19
-TRELLIS_FF             1108
+TRELLIS_COMB           1141              600 LUTs
+LUT4, CCU2C            873, 71
+TRELLIS_FF             1265
 DPR16X4, EBR           12, 1             1 EBR
-clk_word               180.44 MHz        160 MHz asked
-clk_core               188.86 MHz        107 MHz asked
+clk_word               166.78 MHz        160 MHz asked
+clk_core               191.35 MHz        107 MHz asked
 =====================  ================  ======================
 
-The receiver meets the timing asked but is still 310 cells over its LUT
-budget. The critical clk_word path is the clock-to-output of the decode
+The receiver meets the timing asked but is still 541 cells over its LUT
+budget. The marker timing of Section 8.3 takes 231 of them and 157
+flip-flops. The critical clk_word path is the clock-to-output of the decode
 table EBR into its first output register, of which 4.26 ns is the EBR.
 
 TRELLIS_COMB counts every LUT4, two cells per CCU2C and six per DPR16X4.
@@ -328,25 +382,27 @@ The counters of up to 16 bits are therefore stepped in gates, and only the
 training timer, the two window-centre adders and the FIFO's discard
 difference remain carry chains.
 
-The blocks packed on their own give the cells below. The last two are
-counted once per side (``make link-side-pack``) and were placed and routed
-out of context once, at 215.24 MHz and 195.69 MHz against 160 MHz asked.
+The blocks packed on their own give the cells below. The last three are
+counted once per side. loop_search and round_trip (``make link-side-pack``)
+were placed and routed out of context once, at 215.24 MHz and 195.69 MHz
+against 160 MHz asked, and frame_phase was only packed.
 
 =====================  ============  ==========
 Block                  TRELLIS_COMB  TRELLIS_FF
 =====================  ============  ==========
 lane_receiver, each    262           387
 link_training          206           145
-cdc_fifo, 47 bits      139           104
+cdc_fifo, 48 bits      137           105
 loop_search, per side  79            55
 round_trip, per side   246           294
+frame_phase, per side  102           49
 =====================  ============  ==========
 
-Eight receivers and both sides take 7,930 TRELLIS_COMB against 4,800. Of
+Eight receivers and both sides take 9,982 TRELLIS_COMB against 4,800. Of
 the round trip's cells, about 43 per chip hold and select that chip's
 answer, and the rest is the shared arithmetic. The remainder of the
-receiver's netlist, about 33 cells, is the lane select in front of the
-staging register and the cycle count. Of the crossing's cells, 72 are its
+receiver's netlist, about 270 cells, is the marker timing, the lane select
+in front of the staging register and the cycle count. Of the crossing's cells, 72 are its
 twelve DPR16X4.
 
 10 Verification

@@ -70,6 +70,7 @@ count_accepted_add                        in      clk_core    not used (clustere
 record_accepted, record_dropped,          in      clk_core    module counter events
 marker_written
 chip_down[7:0], release_time[7:0]         in      clk_core    chip state and sorter release points
+rebuild_valid[7:0], rebuild_delta[7:0]    in      clk_core    first marker after a retrain, offset less O
 pipeline_empty                            in      clk_core    engines, merger, divider empty, close marker written
 merge_protocol_error                      in      clk_core    seam merger protocol error level (SHUTTER_STATUS bit 5)
 module_time[47:0]                         out     clk_core    module time in fine bins
@@ -369,7 +370,14 @@ times.
 
 The chip offset O + MEASURED_DELAY + OFFSET_TRIM is formed modulo 2^18 for
 one chip per clk_core cycle. offset_valid of every chip drops at an opening
-and returns within eight cycles when MEASURED_DELAY is valid. DOWN_TIME and
+and returns within eight cycles when MEASURED_DELAY is valid. A chip that
+comes up while the shutter is open or the frame drains loses its offset
+and offset_valid, and the round of offsets passes over it until its sorter
+reports the first marker after the retrain. The offset is then
+O + rebuild_delta, modulo 2^18, for the rest of the frame. The up edge
+reaches time_core through the two synchronizer stages of chip_up in a
+few clk_core cycles, before the chip's first word can pass its lane hold
+and the crossing. DOWN_TIME and
 the degraded bits are kept in clk_core and read through a snapshot.
 
 7 Serial Control Bus

@@ -650,7 +650,8 @@ Address          Name             Type  Reset  Content
 
 The offset of chip c is O + MEASURED_DELAY + OFFSET_TRIM, with O the module
 time of the shutter opening, and module time equals
-chip time plus the offset.
+chip time plus the offset. A chip that retrains within a frame gets the
+offset of Section 13.3 instead.
 
 8.5 Record path
 ---------------
@@ -1189,6 +1190,24 @@ arrival of that bit in module time, taken from the side's word-clock phase
 measured at the shutter opening, the rebuilt offset is::
 
     offset_c = (A_m - MEASURED_DELAY_c - marker time) mod 2^18
+
+Within a frame means from the opening until the frame has drained
+(Section 11). A chip that was down at the opening and comes up within the
+frame is rebuilt the same way. From the moment the chip is up until the
+rebuild, its offset is not valid and its hits are dropped as out_of_range.
+OFFSET_TRIM does not enter a rebuilt offset.
+
+A_m is timed like the answer of Section 13.1, from the word, bit and lane
+tap of the marker's first bit, against the opening edge at the loopback
+input. The edge is placed with the reference bit and the loopback tap r of
+the last calibration, and with the reference bit of the opening edge itself
+when the word clock was reset after that calibration. The chip truncates
+the marker time to whole fine bins, so half a bin is added back, and the
+offset is rounded once to whole fine bins. The first marker is the first
+one that leaves the disparity hold after the chip is up and is the only
+marker completed on its lane since the lane's previous marker left the
+hold. A marker that fails this is skipped and the next one is used,
+because a marker that the hold discards leaves its arrival time behind.
 
 The chip's wait does not enter, so the budget of Section 13.2 holds with
 the wait term replaced by the marker's own rounding to a fine bin (up to

@@ -49,6 +49,7 @@ Port                  Dir    Width   Function
 clk                   in     1       clk_core
 rst                   in     1       synchronous reset, active high
 lane_word             in     2 x 48  link_word_t of lane 0 and lane 1
+lane_rebuild          in     2       the lane's word is the first marker after a retrain
 lane_valid            in     2       word valid per lane
 lane_ready            out    2       word taken per lane, low during reset and initialisation
 module_time           in     48      module time in fine bins, bits [47:32] serve restart detection only
@@ -58,6 +59,8 @@ chip_down             in     1       chip declared down, its falling edge applie
 release_floor         in     32      largest release point among the chips that are up, fine bins
 close_valid           in     1       the shutter has closed in this frame
 close_time            in     32      module time t of the close, fine bins
+rebuild_valid         out    1       one pulse per first marker after a retrain
+rebuild_delta         out    18      rebuilt offset less O, fine bins modulo 2^18
 sort_data             out    62      sort_t item, a hit or a time advance
 sort_valid            out    1       item valid
 sort_ready            in     1       item taken
@@ -110,8 +113,11 @@ offset_valid therefore applies to words taken from the cycle after it.
 
 A hit word is counted as received and then stored or dropped by the first
 rule below that applies. Markers and calibration answers are taken and
-discarded, because the arrival time that the time alignment needs exists
-only on the link side.
+discarded. A marker that comes with lane_rebuild holds A_m - MEASURED_DELAY
+from the link receiver in its reserved bits [43:28] and [9:8], and the
+sorter reports that value less the marker time on rebuild_delta. The chip
+offset that time_core forms from it applies to the next word, because the
+input waits one cycle more after such a marker.
 
 ===============================================  ===============
 Condition                                        Result

@@ -10,7 +10,7 @@ RTL_FILES  += $(COMMON_RTL) $(LINK_RTL)
 .PHONY: lint-link
 
 # ---------------------------------------------------------------- lint
-LINK_TOPS  := cdc_fifo handshake_xfer reset_sync link_receiver loop_search round_trip
+LINK_TOPS  := cdc_fifo handshake_xfer reset_sync link_receiver loop_search round_trip frame_phase
 
 lint-link:
 	@mkdir -p $(LINK_DIR)

@@ -53,6 +53,9 @@ module lane_receiver
   output logic        answer_confirmed,
   output logic        answer_dropped,
 
+  // time markers, timed like the answers
+  output logic        marker_valid,
+
   // counter pulses
   output logic        link_error,
   output logic        link_lost,
@@ -485,6 +488,9 @@ module lane_receiver
   // calibration answer of the word just completed
   always_ff @(posedge clk)
     answer_valid <= push && !push_error && complete_type == WORD_CALIB;
+
+  always_ff @(posedge clk)
+    marker_valid <= push && !push_error && complete_type == WORD_MARKER;
 
   // loss monitor
   // error_rank holds the count that the next error will reach, so the limit

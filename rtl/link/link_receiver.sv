@@ -49,10 +49,20 @@ module link_receiver
   output logic [1:0]               answer_dropped,
   output logic [11:0]              answer_wait,
 
+  // frame phase of the side and the chip's delay, for the offset rebuild
+  input  logic                     phase_valid,
+  input  logic [17:0]              phase_bins,
+  input  logic [1:0]               phase_third,
+  input  logic [1:0]               reference_bit,
+  input  logic [6:0]               reference_tap,
+  input  logic                     delay_valid,
+  input  logic [15:0]              delay_fine,
+
   // words in clk_core
   output link_word_t               core_word,
   output logic                     core_lane,
   output logic                     core_valid,
+  output logic                     core_rebuild,
   input  logic                     core_ready,
   output logic                     core_discard_valid,
   output logic [FIFO_DEPTH_LOG2:0] core_discard_count
@@ -120,6 +130,7 @@ module link_receiver
   // ---------------------------------------------------------------- lanes
   link_word_t       word [2];
   logic [1:0]       word_valid, word_ready;
+  logic [1:0]       marker_valid;
   logic [1:0][9:0]  symbol;
   logic [1:0][15:0] entry;
 
@@ -165,6 +176,7 @@ module link_receiver
       .answer_bit       (answer_bit[l]),
       .answer_confirmed (answer_confirmed[l]),
       .answer_dropped   (answer_dropped[l]),
+      .marker_valid     (marker_valid[l]),
       .link_error       (link_error[l]),
       .link_lost        (link_lost[l]),
       .overflow         (overflow[l])
@@ -178,7 +190,8 @@ module link_receiver
   //
   // Only hits, markers and calibration answers leave the lanes, and their
   // type codes (9, 6 and C) differ in the upper two bits. Those two bits
-  // cross alone, which keeps the FIFO at 47 bits and twelve DPR16X4.
+  // cross alone, which keeps the FIFO at 48 bits with the rebuild flag, in
+  // twelve DPR16X4.
   localparam int CODE_W = $bits(link_word_t) - 2;
 
   logic              write_ready;
@@ -196,30 +209,152 @@ module link_receiver
   assign word_ready[0] = !staged;
   assign word_ready[1] = !staged && pick;
 
+  // ---------------------------------------------------------------- first marker after a retrain
+  // A marker is timed like a calibration answer, its first bit 75 bits
+  // before n = 4 cycles + bit, with 3 bins + third = 16 cycles. In fine bins
+  // since the opening edge,
+  //   A = bins + floor((third + 4 bit - 4 j - 302 + k) / 3)
+  //   k = floor((98 (r - t) + 49) / 2048)
+  // with no rounding term, because the half bin that rounding adds cancels
+  // the half bin that the truncated marker time lacks. The quotient is taken
+  // of the sum plus 3 x 128, which keeps it positive and below 128, so that
+  // less 128 it is {1, quotient} with no adder.
+  //
+  // A lane keeps the arrival of its last marker. The marker that leaves the
+  // hold next takes it only when no other marker of the lane completed in
+  // between, because a marker that the hold discards leaves its arrival.
+  logic [1:0][17:0] stamp_bins;
+  logic [1:0][6:0]  stamp_sum;
+  logic [1:0][6:0]  stamp_quotient;
+  logic [1:0][17:0] arrival;
+  logic [1:0][1:0]  arrival_age;
+  logic [1:0][1:0]  markers_seen;
+  logic [1:0][6:0]  lane_constant;
+  logic             up_last;
+  logic             armed;
+
+  // floor(v / 3) by long division in gates, one remainder step a bit, so
+  // that it maps to LUTs rather than to compare chains
+  function automatic logic [6:0] third_of(input logic [6:0] value);
+    logic [1:0] remainder;
+    remainder = 2'd0;
+    for (int i = 6; i >= 0; i--) begin
+      third_of[i] = remainder[1] || (remainder[0] && value[i]);
+      remainder   = {(!remainder[1] && remainder[0] && !value[i]) || (remainder[1] && value[i]),
+                     (!remainder[1] && !remainder[0] && value[i]) || (remainder[1] && !value[i])};
+    end
+  endfunction
+
+  // The taps only change while the chip trains, so the lane constant
+  // 82 - 4 j + k is formed for the two lanes in turn. 98 (r - t) + 49 = 49 e
+  // with e = 2 (r - t) + 1, and 49 e = 17 e + 32 e, one registered adder
+  // each, keeps the multiply out of the DSP blocks.
+  logic [1:0]        constant_lane;
+  logic [8:0]        tap_odd;
+  logic [8:0]        tap_odd_last;
+  logic [14:0]       tap_partial;
+  logic [14:0]       tap_scaled;
+  logic              unused_bits;
+
+  initial constant_lane = 2'b00;
+
+  assign unused_bits = ^tap_scaled[10:0];
+
+  always_ff @(posedge clk_word) begin
+    constant_lane <= {constant_lane[0], !constant_lane[0]};
+    tap_odd       <= {{1'b0, reference_tap} - {1'b0, lane_tap[constant_lane[0]]}, 1'b1};
+    tap_odd_last  <= tap_odd;
+    tap_partial   <= {{6{tap_odd[8]}}, tap_odd} + {{2{tap_odd[8]}}, tap_odd, 4'b0000};
+    tap_scaled    <= tap_partial + {tap_odd_last[8], tap_odd_last, 5'b00000};
+    lane_constant[constant_lane[1]] <= 7'd82 - {3'b000, reference_bit, 2'b00}
+                                     + {{3{tap_scaled[14]}}, tap_scaled[14:11]};
+  end
+
+  // Three steps: the stamp with its sum, the quotient, the arrival. A marker
+  // leaves the hold three cycles after marker_valid at the earliest, when
+  // its arrival is ready, and arrival_age guards this for a shorter hold.
+  for (genvar l = 0; l < 2; l++) begin : g_marker
+    always_ff @(posedge clk_word) begin
+      if (marker_valid[l]) begin
+        stamp_bins[l] <= phase_bins;
+        stamp_sum[l]  <= {3'b000, answer_bit[l], phase_third} + lane_constant[l];
+      end
+      stamp_quotient[l] <= third_of(stamp_sum[l]);
+      arrival[l]        <= stamp_bins[l] + {11'h7FF, stamp_quotient[l]};
+
+      if (rst_word || marker_valid[l])
+        arrival_age[l] <= '0;
+      else if (arrival_age[l] != 2'd3)
+        arrival_age[l] <= arrival_age[l] + 2'd1;
+    end
+  end
+
+  // The retrain ends when the chip comes up, and its next timed marker
+  // carries A - MEASURED_DELAY in its reserved bits.
+  logic              staged_rebuild;
+  logic [CODE_W-1:0] picked_word;
+  logic              take_marker;
+  logic              rebuild_next;
+  logic              picked_ready;
+  logic [1:0]        taken_lane;
+  logic [17:0]       marker_time;
+
+  assign taken_lane   = pick ? 2'b10 : 2'b01;
+  assign picked_word  = pick ? compact(word[1]) : compact(word[0]);
+  assign take_marker  = !staged && |word_valid && picked_word[CODE_W-1 -: 2] == WORD_MARKER[3:2];
+  assign picked_ready = arrival_age[pick] >= 2'd2;
+  assign rebuild_next = armed && phase_valid && delay_valid && markers_seen[pick] == 2'd1 && picked_ready;
+  assign marker_time  = arrival[pick] - {2'b00, delay_fine};
+
+  always_ff @(posedge clk_word) begin
+    up_last <= chip_up;
+
+    if (rst_word)
+      armed <= 1'b0;
+    else if (chip_up && !up_last)
+      armed <= 1'b1;
+    else if (take_marker && rebuild_next)
+      armed <= 1'b0;
+
+    for (int l = 0; l < 2; l++) begin
+      logic [1:0] seen;
+      seen = (take_marker && taken_lane[l]) ? 2'd0 : markers_seen[l];
+      if (rst_word || !chip_up)
+        markers_seen[l] <= '0;
+      else
+        markers_seen[l] <= (seen == 2'd2) ? 2'd2 : seen + 2'(marker_valid[l]);
+    end
+  end
+
   always_ff @(posedge clk_word) begin
     if (rst_word) begin
       staged <= 1'b0;
     end else if (!staged && |word_valid) begin
-      staged      <= 1'b1;
-      staged_lane <= pick;
-      staged_word <= pick ? compact(word[1]) : compact(word[0]);
+      staged         <= 1'b1;
+      staged_lane    <= pick;
+      staged_word    <= picked_word;
+      staged_rebuild <= take_marker && rebuild_next;
+      if (take_marker && rebuild_next) begin
+        staged_word[43:28] <= marker_time[17:2];
+        staged_word[9:8]   <= marker_time[1:0];
+      end
     end else if (write_ready) begin
       staged <= 1'b0;
     end
   end
 
   cdc_fifo #(
-    .WIDTH      (CODE_W + 1),
+    .WIDTH      (CODE_W + 2),
     .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
   ) crossing (
     .write_clk     (clk_word),
     .write_rst     (rst_word),
-    .write_data    ({staged_lane, staged_word}),
+    .write_data    ({staged_rebuild, staged_lane, staged_word}),
     .write_valid   (staged),
     .write_ready   (write_ready),
     .read_clk      (clk_core),
     .read_rst      (rst_core),
-    .read_data     ({core_lane, core_code_word}),
+    .read_data     ({core_rebuild, core_lane, core_code_word}),
     .read_valid    (core_valid),
     .read_ready    (core_ready),
     .discard_valid (core_discard_valid),

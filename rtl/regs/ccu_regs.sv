@@ -77,6 +77,8 @@ module ccu_regs
   input  logic                            marker_written,
 
   input  logic [CHIPS-1:0]                chip_down,
+  input  logic [CHIPS-1:0]                rebuild_valid,
+  input  logic [CHIPS-1:0][17:0]          rebuild_delta,
   input  logic [CHIPS-1:0][TIME_W-1:0]    release_time,
   input  logic                            pipeline_empty,
   input  logic                            merge_protocol_error,
@@ -369,6 +371,8 @@ module ccu_regs
     .restart_ready  (core_restart_ready),
     .offset_base    (offset_base),
     .offset_known   (offset_known),
+    .rebuild_valid  (rebuild_valid),
+    .rebuild_delta  (rebuild_delta),
     .chip_down      (chip_down),
     .release_time   (release_time),
     .pipeline_empty (pipeline_empty),

@@ -24,6 +24,8 @@ module time_core
   // settings from clk_sys
   input  logic [CHIPS-1:0][15:0]        offset_base,
   input  logic [CHIPS-1:0]              offset_known,
+  input  logic [CHIPS-1:0]              rebuild_valid,
+  input  logic [CHIPS-1:0][17:0]        rebuild_delta,
 
   // pipeline state
   input  logic [CHIPS-1:0]              chip_down,
@@ -210,24 +212,58 @@ module time_core
   // ==========================================================================
   // Chip offsets
   // ==========================================================================
-  // One chip per cycle: offset = O + measured delay + trim, modulo 2^18.
-  logic [2:0]  offset_chip;
-  logic [15:0] offset_selected;
+  // One chip per cycle: offset = O + measured delay + trim, modulo 2^18. A
+  // chip that comes up again while a frame is open or drains has restarted
+  // its time, so its offset stays invalid until its first marker rebuilds
+  // it as O + (A - MEASURED_DELAY - marker time).
+  //
+  // The up edge arrives here through two synchronizer stages, well before
+  // the chip's first word has passed its lane hold and the crossing.
+  logic [2:0]       offset_chip;
+  logic [15:0]      offset_selected;
+  logic [CHIPS-1:0] up_last;
+  logic [CHIPS-1:0] awaiting;
+  logic [CHIPS-1:0] rebuilt;
+  logic             frame_active;
 
   assign offset_selected = offset_base[offset_chip];
+  assign frame_active    = shutter_open || draining;
 
   always_ff @(posedge clk) begin
+    up_last <= ~chip_down;
+
     if (rst) begin
       offset_chip  <= '0;
       chip_offset  <= '0;
       offset_valid <= '0;
+      awaiting     <= '0;
+      rebuilt      <= '0;
     end else begin
       offset_chip <= offset_chip + 1'b1;
-      chip_offset[offset_chip] <= open_time + {{2{offset_selected[15]}}, offset_selected};
-      if (apply_open)
+      if (!awaiting[offset_chip] && !rebuilt[offset_chip])
+        chip_offset[offset_chip] <= open_time + {{2{offset_selected[15]}}, offset_selected};
+
+      if (apply_open) begin
         offset_valid <= '0;
-      else
-        offset_valid[offset_chip] <= offset_known[offset_chip];
+        awaiting     <= '0;
+        rebuilt      <= '0;
+      end else begin
+        if (!awaiting[offset_chip] && !rebuilt[offset_chip])
+          offset_valid[offset_chip] <= offset_known[offset_chip];
+
+        for (int c = 0; c < CHIPS; c++) begin
+          if (frame_active && !chip_down[c] && !up_last[c]) begin
+            awaiting[c]     <= 1'b1;
+            rebuilt[c]      <= 1'b0;
+            offset_valid[c] <= 1'b0;
+          end else if (awaiting[c] && rebuild_valid[c]) begin
+            awaiting[c]     <= 1'b0;
+            rebuilt[c]      <= 1'b1;
+            chip_offset[c]  <= open_time + rebuild_delta[c];
+            offset_valid[c] <= 1'b1;
+          end
+        end
+      end
     end
   end
 

@@ -12,6 +12,7 @@ module time_sorter
   input  logic               rst,
 
   input  link_word_t [1:0]   lane_word,
+  input  logic [1:0]         lane_rebuild,
   input  logic [1:0]         lane_valid,
   output logic [1:0]         lane_ready,
 
@@ -22,6 +23,9 @@ module time_sorter
   input  logic [TIME_W-1:0]  release_floor,
   input  logic               close_valid,
   input  logic [TIME_W-1:0]  close_time,
+
+  output logic               rebuild_valid,
+  output logic [17:0]        rebuild_delta,
 
   output sort_t              sort_data,
   output logic               sort_valid,
@@ -101,16 +105,19 @@ module time_sorter
   // Lane arbitration
   // ==========================================================================
   // One word is taken every other cycle at most, which leaves the free-list
-  // prefetch a cycle between two allocations.
+  // prefetch a cycle between two allocations. After the first marker of a
+  // retrain one more cycle passes, so the next word meets the offset that
+  // the marker rebuilds.
   logic                  accept_open;
   logic                  lane_priority;
   logic [1:0]            lane_fire;
   logic                  in_valid;
+  logic                  in_rebuild;
   link_word_t            in_word;
   link_word_t            lane_chosen;
   logic [CHIP_TIME_W-1:0] in_time;
 
-  assign accept_open   = !rst && !settle && !in_valid;
+  assign accept_open   = !rst && !settle && !in_valid && !rebuild_valid;
   assign lane_ready[0] = accept_open && (!lane_priority || !lane_valid[1]);
   assign lane_ready[1] = accept_open && ( lane_priority || !lane_valid[0]);
   assign lane_fire     = lane_valid & lane_ready;
@@ -124,8 +131,17 @@ module time_sorter
       in_valid <= |lane_fire;
       if (|lane_fire) lane_priority <= lane_fire[0];
     end
-    in_word <= lane_chosen;
-    in_time <= lane_chosen.payload[27:10] + chip_offset;
+    in_word    <= lane_chosen;
+    in_rebuild <= lane_fire[1] ? lane_rebuild[1] : lane_rebuild[0];
+    in_time    <= lane_chosen.payload[27:10] + chip_offset;
+  end
+
+  // rebuilt offset less O: A - MEASURED_DELAY from the reserved bits, less
+  // the marker time
+  always_ff @(posedge clk) begin
+    if (rst) rebuild_valid <= 1'b0;
+    else     rebuild_valid <= in_valid && in_rebuild && in_word.kind == WORD_MARKER;
+    rebuild_delta <= {in_word.payload[43:28], in_word.payload[9:8]} - in_word.payload[27:10];
   end
 
   // ==========================================================================

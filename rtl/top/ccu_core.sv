@@ -109,6 +109,13 @@ module ccu_core
   logic [TIME_W-1:0]            close_time;
   logic [CHIPS-1:0][17:0]       chip_offset;
   logic [CHIPS-1:0]             offset_valid;
+  logic [CHIPS-1:0]             rebuild_valid;
+  logic [CHIPS-1:0][17:0]       rebuild_delta;
+  logic [1:0]                   phase_valid;
+  logic [1:0][17:0]             phase_bins;
+  logic [1:0][1:0]              phase_third;
+  logic [1:0][1:0]              reference_bit;
+  logic [1:0][6:0]              reference_tap;
   logic [3:0]                   join_window;
   logic [15:0]                  pileup_threshold;
 
@@ -124,6 +131,7 @@ module ccu_core
   link_word_t [CHIPS-1:0]       core_word;
   logic [CHIPS-1:0]             core_lane;
   logic [CHIPS-1:0]             core_valid;
+  logic [CHIPS-1:0]             core_rebuild;
   logic [CHIPS-1:0]             core_ready;
   logic [CHIPS-1:0]             lane_discard_valid;
   logic [CHIPS-1:0][4:0]        lane_discard_count;
@@ -191,9 +199,17 @@ module ccu_core
       .answer_confirmed   (answer_confirmed[SIDE][SLOT]),
       .answer_dropped     (answer_dropped[SIDE][SLOT]),
       .answer_wait        (answer_wait[SIDE][SLOT]),
+      .phase_valid        (phase_valid[SIDE]),
+      .phase_bins         (phase_bins[SIDE]),
+      .phase_third        (phase_third[SIDE]),
+      .reference_bit      (reference_bit[SIDE]),
+      .reference_tap      (reference_tap[SIDE]),
+      .delay_valid        (delay_level),
+      .delay_fine         (delay_fine[SIDE][SLOT]),
       .core_word          (core_word[chip]),
       .core_lane          (core_lane[chip]),
       .core_valid         (core_valid[chip]),
+      .core_rebuild       (core_rebuild[chip]),
       .core_ready         (core_ready[chip]),
       .core_discard_valid (lane_discard_valid[chip]),
       .core_discard_count (lane_discard_count[chip])
@@ -223,6 +239,20 @@ module ccu_core
       .edge_bit     (edge_bit),
       .edge_tap     (edge_tap),
       .measure      (measure)
+    );
+
+    frame_phase u_phase (
+      .clk           (clk_word[side]),
+      .rst           (word_reset),
+      .loop_bits     (loop_bits[side]),
+      .edge_bit      (edge_bit),
+      .edge_tap      (edge_tap),
+      .measure       (measure),
+      .phase_valid   (phase_valid[side]),
+      .phase_bins    (phase_bins[side]),
+      .phase_third   (phase_third[side]),
+      .reference_bit (reference_bit[side]),
+      .reference_tap (reference_tap[side])
     );
 
     round_trip u_round_trip (
@@ -295,11 +325,13 @@ module ccu_core
 
   for (genvar chip = 0; chip < CHIPS; chip++) begin : g_sort
     link_word_t [1:0] lane_word;
+    logic [1:0]       lane_rebuild;
     logic [1:0]       lane_valid;
     logic [1:0]       lane_ready;
 
     // both lanes of a chip share one crossing, so the sorter sees one stream
     assign lane_word        = {core_word[chip], core_word[chip]};
+    assign lane_rebuild     = {1'b0, core_rebuild[chip]};
     assign lane_valid       = {1'b0, core_valid[chip]};
     assign core_ready[chip] = lane_ready[0];
 
@@ -311,6 +343,7 @@ module ccu_core
       .clk                (clk_core),
       .rst                (sort_reset),
       .lane_word          (lane_word),
+      .lane_rebuild       (lane_rebuild),
       .lane_valid         (lane_valid),
       .lane_ready         (lane_ready),
       .module_time        (module_time),
@@ -320,6 +353,8 @@ module ccu_core
       .release_floor      (release_floor),
       .close_valid        (close_valid),
       .close_time         (close_time),
+      .rebuild_valid      (rebuild_valid[chip]),
+      .rebuild_delta      (rebuild_delta[chip]),
       .sort_data          (sort_data[chip]),
       .sort_valid         (sort_valid[chip]),
       .sort_ready         (sort_ready[chip]),
@@ -668,6 +703,8 @@ module ccu_core
     .record_dropped          (record_dropped),
     .marker_written          (marker_written),
     .chip_down               (chip_down),
+    .rebuild_valid           (rebuild_valid),
+    .rebuild_delta           (rebuild_delta),
     .release_time            (release_time),
     .pipeline_empty          (pipeline_empty),
     .merge_protocol_error    (protocol_error),

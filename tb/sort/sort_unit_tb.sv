@@ -40,6 +40,8 @@ module sort_unit_tb;
   logic [TIME_W-1:0]  release_floor = '0;
   logic               close_valid = 1'b0;
   logic [TIME_W-1:0]  close_time = '0;
+  logic               rebuild_valid;
+  logic [17:0]        rebuild_delta;
   sort_t              sort_data;
   logic               sort_valid;
   logic               sort_ready = 1'b1;
@@ -54,6 +56,7 @@ module sort_unit_tb;
     .clk                (clk),
     .rst                (rst),
     .lane_word          (lane_word),
+    .lane_rebuild       ('0),
     .lane_valid         (lane_valid),
     .lane_ready         (lane_ready),
     .module_time        (module_time),
@@ -63,6 +66,8 @@ module sort_unit_tb;
     .release_floor      (release_floor),
     .close_valid        (close_valid),
     .close_time         (close_time),
+    .rebuild_valid      (rebuild_valid),
+    .rebuild_delta      (rebuild_delta),
     .sort_data          (sort_data),
     .sort_valid         (sort_valid),
     .sort_ready         (sort_ready),
@@ -80,6 +85,10 @@ module sort_unit_tb;
     if (failures <= 15)
       $display("error: %s (%0t)", reason, $time);
   endtask
+
+  always @(posedge clk)
+    if (rebuild_valid)
+      fail($sformatf("offset rebuild %h without a rebuild marker", rebuild_delta));
 
   // ==========================================================================
   // Chip model

@@ -43,6 +43,8 @@ module sort_smoke_tb;
   logic [TIME_W-1:0] release_floor;
   logic              close_valid;
   logic [TIME_W-1:0] close_time;
+  logic              rebuild_valid;
+  logic [17:0]       rebuild_delta;
   sort_t             sort_data;
   logic              sort_valid;
   logic              sort_ready;
@@ -56,6 +58,7 @@ module sort_smoke_tb;
     .clk                (clk),
     .rst                (rst),
     .lane_word          (lane_word),
+    .lane_rebuild       ('0),
     .lane_valid         (lane_valid),
     .lane_ready         (lane_ready),
     .module_time        (module_time),
@@ -65,6 +68,8 @@ module sort_smoke_tb;
     .release_floor      (release_floor),
     .close_valid        (close_valid),
     .close_time         (close_time),
+    .rebuild_valid      (rebuild_valid),
+    .rebuild_delta      (rebuild_delta),
     .sort_data          (sort_data),
     .sort_valid         (sort_valid),
     .sort_ready         (sort_ready),
@@ -175,6 +180,10 @@ module sort_smoke_tb;
       if (lane_valid[lane] && lane_ready[lane]) lane_next[lane] = lane_next[lane] + 1;
     if (rst && lane_ready != 2'b00) begin
       $display("ERROR lane ready during reset");
+      errors = errors + 1;
+    end
+    if (rebuild_valid) begin
+      $display("ERROR offset rebuild %h without a rebuild marker", rebuild_delta);
       errors = errors + 1;
     end
     // reduction rather than $isunknown, which misreads wide vectors in Icarus

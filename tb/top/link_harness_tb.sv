@@ -115,7 +115,10 @@ module link_harness_tb;
     .train_attempt (train_attempt), .link_error (link_error), .link_lost (link_lost),
     .overflow (overflow), .answer_valid (answer_valid), .answer_bit (answer_bit),
     .answer_confirmed (answer_confirmed), .answer_dropped (answer_dropped), .answer_wait (answer_wait),
-    .core_word (core_word), .core_lane (core_lane), .core_valid (core_valid), .core_ready (1'b1),
+    .phase_valid (1'b0), .phase_bins ('0), .phase_third ('0), .reference_bit ('0), .reference_tap ('0),
+    .delay_valid (1'b0), .delay_fine ('0),
+    .core_word (core_word), .core_lane (core_lane), .core_valid (core_valid), .core_rebuild (),
+    .core_ready (1'b1),
     .core_discard_valid (core_discard_valid), .core_discard_count (core_discard_count)
   );
 

@@ -501,3 +501,39 @@ on TRELLIS_COMB after packing. The `cdc_fifo` change was simulated in the
 link crossing test and in the top-level scenarios. The unit tests of the
 other units that use it were not all run. The whole device was not
 synthesized with the new receiver.
+
+## Marker timing for the offset rebuild
+
+The receiver now times every marker on its lane and gives the first one
+after a retrain its arrival less MEASURED_DELAY (link receiver datasheet,
+Section 8.3). Four `make link-ooc` runs on seed 1, R1 to R4, led to the final form.
+
+| Run | Form of the marker arithmetic | clk_word (MHz) | TRELLIS_COMB | Result |
+|---|---|---|---|---|
+| R1 | sum, divide-by-3 as fifteen compares and the 18-bit add in one step at capture | 95.21 | not kept | fail |
+| R2 | three registered steps, k formed by a `*` | 149.25 | 1356 | fail, yosys used a MULT18X18D |
+| R3 | k as two registered adders for the two lanes in turn | 151.70 | 1370 | fail |
+| R4 | sum at capture, divide-by-3 as long division in gates, quotient less 128 with no adder | 166.78 | 1141 | pass |
+
+Runs R1 to R3 missed on the divide-by-3, which yosys built from compare
+chains. In run R4 the critical clk_word path is again the decode table's
+EBR output (4.26 ns) into its first register.
+
+```
+Info: Max frequency for clock 'clk_core': 191.35 MHz (PASS at 107.01 MHz)
+Info: Max frequency for clock 'clk_word': 166.78 MHz (PASS at 160.00 MHz)
+Info: 	          TRELLIS_FF:    1265/  83640     1%
+Info: 	        TRELLIS_COMB:    1141/  83640     1%
+```
+
+| Item | Before, after the loopback search | Run R4 |
+|---|---|---|
+| TRELLIS_COMB | 910 | 1141 |
+| LUT4, CCU2C (yosys) | 782, 19 | 873, 71 |
+| TRELLIS_FF | 1108 | 1265 |
+| DPR16X4, DP16KD | 12, 1 | 12, 1 |
+
+The per-side `frame_phase` packs on its own to 102 TRELLIS_COMB and 49
+flip-flops, and the crossing FIFO at 48 bits to 137 and 105 (139 and 104 at
+47 bits). frame_phase was not placed and routed, and seeds 2 to 4 were not
+run on the R4 netlist.
