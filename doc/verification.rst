@@ -196,6 +196,18 @@ removed, and words that the link rules discard get an invalid type code,
 which the model counts as link_error as the device does. Calibration
 answers that were discarded are added as invalid words.
 
+A chip that is power-cycled in a frame restarts its time at its power-up,
+and its later words take an offset of their own in the aligned frame. The
+testbench writes the time of the power-up, and the true offset is the
+opening time plus the time since the opening less half the loopback trace,
+as for the measured delays. The specification places the rebuilt offset
+within 2 fine bins of it (Section 13.3), so the scoreboard tries every
+whole offset in that range, nearest first, and the frame compares when the
+records equal the model's for one of them. The link events enter the
+aligned frame, and a frame with a link loss is compared with flag bit 1
+masked, because the model flags by another rule (specification,
+Section 9.3).
+
 A clk_sys reset empties the ring, so the opening marker of the frame that
 was open can be lost. The opening time of that frame is then taken from
 the marker of another frame and the times at which the testbench saw the
@@ -272,6 +284,11 @@ test-top-overload-engines  overload_engines.stim  an epoch straddle, a merge and
                                                   overload in each of the eight engines                balance
 test-top-store-full        store_full.stim        the blocks of test-top-overload-engines without      exact
                                                   the joining hits, every store filled to 32 entries
+test-top-retrain           retrain.stim           chip 1 off 46 us after the opening and on 20 us      exact,
+                                                  later, retrained at TRAIN_DWELL 24, twelve photons   balance
+                                                  from 5 us after it is up
+test-top-retrain-right     retrain_right.stim     the same on chip 6, switched on 66.37 us after the   exact,
+                                                  opening                                              balance
 =========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
@@ -281,6 +298,10 @@ must be exact. After a reset of clk_sys the host sets the ports up again.
 A receive-clock reset loses no record, so both frames are exact. The link
 break counts the 16 link errors that declare both lanes lost (8 per lane),
 which the model cannot know, so its counters are judged for balance only.
+The retrain stimuli are written by tests/cases/toptb/retrain_gen.py for a
+chip that the testbench sees up about 112 us after the opening, which a
+dwell of 24 cycles gives. The chip's link errors while it trains are not
+in the model either, so these runs are also judged for balance.
 
 The overload stimuli are written by tests/cases/toptb/overload_gen.py. It
 assumes that the testbench opens the first frame at module time 258,304
@@ -468,10 +489,13 @@ runs/netlist-smoke.
 
 The receiver view assumes that the lane is framed and that no comma
 between words is damaged. The chip model counts its time from the received
-opening edge but does not restart it on chip_rst_n. The scoreboard does
-not yet align stimuli with link outages or power cycles, so the scenarios
-that need them (a chip lost and retrained inside a frame) are not part of
-the CI list. test-top-link-break breaks a link only between two frames.
+opening edge but does not restart it on chip_rst_n. The scoreboard aligns
+a power cycle inside a frame but not a link outage that keeps the chip's
+time, so test-top-link-break breaks a link only between two frames.
+The retrain scenarios power-cycle one chip on each side, and the edge
+cases of the offset rebuild (an opening edge seen one bit early or late, a
+word-clock reset after the calibration, a skipped marker) are not covered
+by a test.
 The PHY model ignores eth<p>_rst_n and MDIO.
 
 The cuts of a word-clock reset are taken by send time for all lanes of a

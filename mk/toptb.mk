@@ -274,3 +274,13 @@ TESTS += test-top-retrain
 
 test-top-retrain: $(TOP_SIM) model-build
 	$(call run_top,retrain,$(TOPTB_CASES)/retrain.stim,+scenario=retrain +dwell=24,balance)
+
+# The same on chip 6 of the right side, switched on 66.37 us after the
+# opening so that its time starts at another phase of the fine bin. The
+# stimulus comes from retrain_gen.py --chip 6 --on-us 66.37 --up-us 112.4.
+TESTS += test-top-retrain-right
+
+.PHONY: test-top-retrain-right
+
+test-top-retrain-right: $(TOP_SIM) model-build
+	$(call run_top,retrain-right,$(TOPTB_CASES)/retrain_right.stim,+scenario=retrain +dwell=24 +retrain_chip=6 +retrain_on_us=66.37,balance)

@@ -730,6 +730,8 @@ module top_tb;
     void'($value$plusargs("error_chip=%d", error_chip));
     void'($value$plusargs("break_chip=%d", break_chip));
     void'($value$plusargs("retrain_chip=%d", retrain_chip));
+    void'($value$plusargs("retrain_off_us=%f", retrain_off_us));
+    void'($value$plusargs("retrain_on_us=%f", retrain_on_us));
     void'($value$plusargs("judge=%s", judge_all));
     if ($test$plusargs("drift")) begin
       ppm[0] = 100.0;

@@ -54,7 +54,7 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | Pinout, 134 ports on 161 pins, I/O ring placed and routed on grade 8 with every clock met | met | runs/pins-ring | d1f4230 |
 | Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 0f90e82 |
 | Reference model with 78 ctest unit tests | met | `make test-model-unit` | |
-| Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 910 cells per chip) | timing met; size open | runs/link-ooc | 01bc159 |
+| Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip) | timing met; size open | runs/link-ooc | d9883a4 |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
 | Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7), 993 logic cells and 4 EBR | met | runs/sort-ooc | e4031ef |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
@@ -63,7 +63,7 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | Cluster engine at 80 MHz (102.8 to 106.2 MHz), ring store | met; 107 MHz aim, size and block RAM open | runs/engine-ooc | c8e618f |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, clk_sys 175 to 191 MHz on seeds 1 to 3 | timing met; size open | runs/regs-ooc | 5125a39 |
-| Nineteen top-level scenarios against the reference model, overload at a seam and full stores included | all pass | `make test` | |
+| Twenty-one top-level scenarios against the reference model, overload at a seam, full stores and a chip power-cycled in a frame included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario) | met | runs/netlist-smoke | 1795443 |
 | All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 804783a |
@@ -98,8 +98,9 @@ known failures; a listed target that starts to pass fails the run until it is ta
    107 MHz aim (clk_core is 80 MHz and is met). Its rate is three cycles a hit plus one per further group of
    four live entries and two per further merged cluster: 23.9 Mhit/s at W = 4 and 18.0 Mhit/s at
    W = 15 against the 16 Mhit/s link peak, below the plan's 40 Mhit/s (review rows RS-3, RS-4).
-4. The link receiver is 910 logic cells per chip against 600 after three attempts (1,118, 1,014,
-   910; runs/link-ooc). The two lanes (262 each), training (206) and crossing FIFO (139) leave no
+4. The link receiver is 1,141 logic cells per chip against 600 (runs/link-ooc). Three attempts
+   brought it to 910 (1,118, 1,014, 910), and the marker timing of the offset rebuild after a
+   retrain added 231. The two lanes (262 each), training (206) and crossing FIFO (137) leave no
    single part large enough to close the gap.
 5. The register unit is 6,881 LUTs against 3,000 after three attempts (runs/regs-ooc). The 32
    per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and
@@ -158,6 +159,11 @@ known failures; a listed target that starts to pass fails the run until it is ta
   busy is dropped with no reply and no count.
 - The sorter's 16-bit release compares are exact while module time moves by less than 2^15 ticks
   per cycle, which the time base guarantees but a preset in a testbench would not.
+- An offset rebuilt after a retrain in a frame leaves out OFFSET_TRIM, as the specification's
+  Section 13.3 gives, so with a trim set a returning chip's times move by its trim. The retrain
+  scenarios power-cycle one chip on each side; an opening edge seen a bit off the calibration's
+  reference bit, a word-clock reset after the calibration and a skipped marker are not tested.
+  Hits that a returning chip sends before its first marker are dropped as out of range.
 - The chip link degraded flag follows a rule that differs from the reference model's; frames with
   a lost chip are compared with that flag masked.
 - The SDRAM model drives read data from the CAS-latency edge, while a real SDR device drives it
