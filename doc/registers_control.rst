@@ -371,10 +371,11 @@ times.
 The chip offset O + MEASURED_DELAY + OFFSET_TRIM is formed modulo 2^18 for
 one chip per clk_core cycle. offset_valid of every chip drops at an opening
 and returns within eight cycles when MEASURED_DELAY is valid. A chip that
-comes up while the shutter is open or the frame drains loses its offset
-and offset_valid, and the round of offsets passes over it until its sorter
-reports the first marker after the retrain. The offset is then
-O + rebuild_delta, modulo 2^18, for the rest of the frame. The up edge
+comes up while the shutter is open or the frame drains loses offset_valid
+until its sorter reports the first marker after the retrain. The round
+then forms its offset as O + rebuild_delta, modulo 2^18, for the rest of
+the frame, and sets offset_valid again within ten cycles of the report,
+which the sorter waits for. The up edge
 reaches time_core through the two synchronizer stages of chip_up in a
 few clk_core cycles, before the chip's first word can pass its lane hold
 and the crossing. DOWN_TIME and

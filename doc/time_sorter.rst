@@ -60,7 +60,7 @@ release_floor         in     32      largest release point among the chips that 
 close_valid           in     1       the shutter has closed in this frame
 close_time            in     32      module time t of the close, fine bins
 rebuild_valid         out    1       one pulse per first marker after a retrain
-rebuild_delta         out    18      rebuilt offset less O, fine bins modulo 2^18
+rebuild_delta         out    18      rebuilt offset less O, fine bins modulo 2^18, held
 sort_data             out    62      sort_t item, a hit or a time advance
 sort_valid            out    1       item valid
 sort_ready            in     1       item taken
@@ -115,9 +115,11 @@ A hit word is counted as received and then stored or dropped by the first
 rule below that applies. Markers and calibration answers are taken and
 discarded. A marker that comes with lane_rebuild holds A_m - MEASURED_DELAY
 from the link receiver in its reserved bits [43:28] and [9:8], and the
-sorter reports that value less the marker time on rebuild_delta. The chip
-offset that time_core forms from it applies to the next word, because the
-input waits one cycle more after such a marker.
+sorter reports that value less the marker time on rebuild_delta, which
+holds until the next such marker. time_core forms the chip offset from it
+on its round of the eight chips, so the input takes no word for
+CHIPS + 2 = 10 cycles after such a marker, and the next word meets the
+rebuilt offset.
 
 ===============================================  ===============
 Condition                                        Result
@@ -292,6 +294,11 @@ EBRs                        4           4           4
 Fmax, grade 8               130.79 MHz  144.05 MHz  139.66 MHz
 Fmax, grade 7               115.26 MHz  108.61 MHz  118.93 MHz
 ==========================  ==========  ==========  ==========
+
+The offset rebuild adds the held rebuild_delta, its subtraction and the
+input wait. With it the sorter packs to 1,036 logic cells (LUT4 + 2 x CCU2C
+938) and 722 flip-flops, and seed 1 routes at 116.16 MHz on grade 8 (run
+record sort-ooc). The other seeds and grade 7 were not run again.
 
 7 Verification
 ==============

@@ -214,8 +214,10 @@ module time_core
   // ==========================================================================
   // One chip per cycle: offset = O + measured delay + trim, modulo 2^18. A
   // chip that comes up again while a frame is open or drains has restarted
-  // its time, so its offset stays invalid until its first marker rebuilds
-  // it as O + (A - MEASURED_DELAY - marker time).
+  // its time, so its offset stays invalid until its first marker arrives.
+  // From then on the round forms O + rebuild_delta for it, A - MEASURED_DELAY
+  // less the marker time, which its sorter holds. The sorter waits for the
+  // round to pass the chip before it takes the next word.
   //
   // The up edge arrives here through two synchronizer stages, well before
   // the chip's first word has passed its lane hold and the crossing.
@@ -240,15 +242,15 @@ module time_core
       rebuilt      <= '0;
     end else begin
       offset_chip <= offset_chip + 1'b1;
-      if (!awaiting[offset_chip] && !rebuilt[offset_chip])
-        chip_offset[offset_chip] <= open_time + {{2{offset_selected[15]}}, offset_selected};
+      chip_offset[offset_chip] <= open_time + (rebuilt[offset_chip] ? rebuild_delta[offset_chip]
+                                                                    : {{2{offset_selected[15]}}, offset_selected});
 
       if (apply_open) begin
         offset_valid <= '0;
         awaiting     <= '0;
         rebuilt      <= '0;
       end else begin
-        if (!awaiting[offset_chip] && !rebuilt[offset_chip])
+        if (!awaiting[offset_chip])
           offset_valid[offset_chip] <= offset_known[offset_chip];
 
         for (int c = 0; c < CHIPS; c++) begin
@@ -257,10 +259,8 @@ module time_core
             rebuilt[c]      <= 1'b0;
             offset_valid[c] <= 1'b0;
           end else if (awaiting[c] && rebuild_valid[c]) begin
-            awaiting[c]     <= 1'b0;
-            rebuilt[c]      <= 1'b1;
-            chip_offset[c]  <= open_time + rebuild_delta[c];
-            offset_valid[c] <= 1'b1;
+            awaiting[c] <= 1'b0;
+            rebuilt[c]  <= 1'b1;
           end
         end
       end

@@ -106,8 +106,12 @@ module time_sorter
   // ==========================================================================
   // One word is taken every other cycle at most, which leaves the free-list
   // prefetch a cycle between two allocations. After the first marker of a
-  // retrain one more cycle passes, so the next word meets the offset that
-  // the marker rebuilds.
+  // retrain the input waits REBUILD_CYCLES, the longest that the round of
+  // offsets in time_core takes to reach this chip, so the next word meets
+  // the rebuilt offset.
+  localparam int REBUILD_CYCLES = CHIPS + 2;
+
+  logic [3:0]            rebuild_wait;
   logic                  accept_open;
   logic                  lane_priority;
   logic [1:0]            lane_fire;
@@ -117,7 +121,7 @@ module time_sorter
   link_word_t            lane_chosen;
   logic [CHIP_TIME_W-1:0] in_time;
 
-  assign accept_open   = !rst && !settle && !in_valid && !rebuild_valid;
+  assign accept_open   = !rst && !settle && !in_valid && rebuild_wait == '0;
   assign lane_ready[0] = accept_open && (!lane_priority || !lane_valid[1]);
   assign lane_ready[1] = accept_open && ( lane_priority || !lane_valid[0]);
   assign lane_fire     = lane_valid & lane_ready;
@@ -137,11 +141,24 @@ module time_sorter
   end
 
   // rebuilt offset less O: A - MEASURED_DELAY from the reserved bits, less
-  // the marker time
+  // the marker time, held until the next retrain
+  logic in_marker_rebuild;
+
+  assign in_marker_rebuild = in_valid && in_rebuild && in_word.kind == WORD_MARKER;
+
   always_ff @(posedge clk) begin
-    if (rst) rebuild_valid <= 1'b0;
-    else     rebuild_valid <= in_valid && in_rebuild && in_word.kind == WORD_MARKER;
-    rebuild_delta <= {in_word.payload[43:28], in_word.payload[9:8]} - in_word.payload[27:10];
+    if (rst) begin
+      rebuild_valid <= 1'b0;
+      rebuild_wait  <= '0;
+    end else begin
+      rebuild_valid <= in_marker_rebuild;
+      if (in_marker_rebuild)
+        rebuild_wait <= 4'(REBUILD_CYCLES);
+      else if (rebuild_wait != '0)
+        rebuild_wait <= rebuild_wait - 4'd1;
+    end
+    if (in_marker_rebuild)
+      rebuild_delta <= {in_word.payload[43:28], in_word.payload[9:8]} - in_word.payload[27:10];
   end
 
   // ==========================================================================

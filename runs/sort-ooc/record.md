@@ -187,3 +187,28 @@ moves forward by less than 2^15 ticks between two cycles. The time base
 never does, but a forward jump of module time without a reset (in a
 testbench, for example) would leave the release point behind until the
 low bits wrap. Seed 4 was not rerun.
+
+## Offset rebuild
+
+The sorter now reports the first marker after a retrain as the rebuilt
+offset less O, holds that value, and takes no word for ten cycles after it
+(specification, Section 13.3). `make sort-ooc` and `make sort-cells` were
+run once on the new RTL, seed 1, grade 8.
+
+| Figure | Before | With the rebuild |
+|---|---|---|
+| logic cells (TRELLIS_COMB) | 993 | 1,036 |
+| LUT4 + 2 x CCU2C | 903 | 938 |
+| flip-flops | 680 | 722 |
+| EBRs | 4 | 4 |
+| Fmax, grade 8, seed 1 | 130.79 MHz | 116.16 MHz |
+
+```
+Info: Max frequency for clock 'clk': 116.16 MHz (PASS at 107.00 MHz)
+Info: 	          TRELLIS_FF:     722/  83640     0%
+Info: 	        TRELLIS_COMB:    1036/  83640     1%
+```
+
+The critical path starts at the check stage's hit time (chk_time) and runs
+through the close-time compare chain, which the change does not touch.
+Seeds 2 and 3 and grade 7 were not run again.

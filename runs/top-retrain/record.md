@@ -38,9 +38,9 @@ from the opening edge at the loopback input. Every lane times its markers
 as the round trip times calibration answers, and the first marker after
 the chip is up carries A - MEASURED_DELAY in its reserved bits and a flag
 in the spare bit of the link crossing. The sorter turns it into the
-rebuilt offset less O and holds its input one cycle, and time_core sets
-the chip's offset to O plus that value. From the chip's return until then
-its offset is not valid. The rules are in the specification, Section 13.3,
+rebuilt offset less O and holds its input ten cycles, while the round of
+offsets in time_core sets the chip's offset to O plus that value. From the
+chip's return until then its offset is not valid. The rules are in the specification, Section 13.3,
 and the link receiver datasheet, Section 8.3.
 
 ## 4. Result
