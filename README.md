@@ -56,7 +56,7 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | Reference model with 78 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip) | timing met; size open | runs/link-ooc | d9883a4 |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
-| Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7), 993 logic cells and 4 EBR | met | runs/sort-ooc | e4031ef |
+| Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7) at 993 logic cells, seed 1 on grade 8 at the final 1,036 cells and 4 EBR | met; grade 7 not run on the final netlist | runs/sort-ooc | 5a2d89f |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | de8f32c |

@@ -46,7 +46,9 @@ and the link receiver datasheet, Section 8.3.
 ## 4. Result
 
 The run before the fix used the RTL of 8f84aad with the testbench of
-55b563f, and the runs after it the RTL of d9883a4. test-top-retrain-right
+55b563f, and the runs after it the RTL of d9883a4. Both scenarios gave the
+same offsets again on 5a2d89f, where the rebuilt offset is formed on the
+round of offsets in time_core. test-top-retrain-right
 was not run before the fix, because its power-up time needs a testbench
 option added with it.
 
@@ -60,7 +62,10 @@ option added with it.
 Two more runs were made by hand on stimuli from the same generator and
 are not part of the test list: chip 6 switched on at 66 us came out
 -0.84 fine bin from its true offset, and chip 2 switched on at 66.37 us
-+0.36. The nineteen earlier top-level scenarios pass with the fix as well.
++0.36. The nineteen earlier top-level scenarios pass with the fix as well,
+on d9883a4 and on 5a2d89f. On 5a2d89f the first attempt of
+test-top-reset-sys ended with make reporting Terminated before its
+simulation finished, and the second attempt passed.
 
 ```
 chips up 63.9 us after power-on
