@@ -163,7 +163,10 @@ known failures; a listed target that starts to pass fails the run until it is ta
   Section 13.3 gives, so with a trim set a returning chip's times move by its trim. The retrain
   scenarios power-cycle one chip on each side; an opening edge seen a bit off the calibration's
   reference bit, a word-clock reset after the calibration and a skipped marker are not tested.
-  Hits that a returning chip sends before its first marker are dropped as out of range.
+  Hits that a returning chip sends before its first marker are dropped as out of range. With the
+  rebuild the whole device packs to 79,190 of 83,640 logic cells (94 %) at 5a2d89f (`make pack`),
+  with the receivers (231 cells each), the two frame_phase blocks (102 each), the sorters (43 each)
+  and the register unit (165 LUTs) larger.
 - The chip link degraded flag follows a rule that differs from the reference model's; frames with
   a lost chip are compared with that flag masked.
 - The SDRAM model drives read data from the CAS-latency edge, while a real SDR device drives it
