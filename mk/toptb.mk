@@ -366,3 +366,25 @@ test-top-close-order: $(TOP_SIM) model-build
 # then the next frame.
 test-top-reset-core-ref: $(TOP_SIM) model-build
 	$(call run_top,reset-core-ref,$(TOPTB_CASES)/nominal.stim,+scenario=reset-pair +reset_mask=0C,balance)
+
+# ---------------------------------------------------------------- power cycle in a frame
+# Chip 1 is switched off and on inside the frame, retrains at a dwell of 24
+# and sends twelve photons once it is up. Its offset is rebuilt from its first
+# marker, so the records must match the model for an offset within 2 fine bins
+# of the true one. The stimulus comes from retrain_gen.py --up-us 112.
+TESTS += test-top-retrain
+
+.PHONY: test-top-retrain
+
+test-top-retrain: $(TOP_SIM) model-build
+	$(call run_top,retrain,$(TOPTB_CASES)/retrain.stim,+scenario=retrain +dwell=24,balance)
+
+# The same on chip 6 of the right side, switched on 66.37 us after the
+# opening so that its time starts at another phase of the fine bin. The
+# stimulus comes from retrain_gen.py --chip 6 --on-us 66.37 --up-us 112.4.
+TESTS += test-top-retrain-right
+
+.PHONY: test-top-retrain-right
+
+test-top-retrain-right: $(TOP_SIM) model-build
+	$(call run_top,retrain-right,$(TOPTB_CASES)/retrain_right.stim,+scenario=retrain +dwell=24 +retrain_chip=6 +retrain_on_us=66.37,balance)

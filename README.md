@@ -54,16 +54,16 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | Pinout, 134 ports on 161 pins, I/O ring placed and routed on grade 8 with every clock met | met | runs/pins-ring | d1f4230 |
 | Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 4a12251 |
 | Reference model with 78 ctest unit tests | met | `make test-model-unit` | |
-| Link receiver at 160 MHz (seeds 1 to 4 at 908 cells per chip) | timing met; size open | runs/link-ooc | 2b9c372 |
+| Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip) | timing met; size open | runs/link-ooc | d9883a4 |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
-| Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7), 993 logic cells and 4 EBR | met | runs/sort-ooc | e4031ef |
+| Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7) at 993 logic cells, seed 1 on grade 8 at the final 1,036 cells and 4 EBR | met; grade 7 not run on the final netlist | runs/sort-ooc | 5a2d89f |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
 | Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | aacbc89 |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, clk_sys routed at 157.2, 166.1 and 173.6 MHz on seeds 1 to 3 at 8f84aad | clk_sys 125 MHz and the other clocks met; 167 MHz aim open on two of three seeds; size open | runs/regs-ooc | aacbc89 |
-| Twenty-three top-level scenarios against the reference model, overload at a seam, full stores and seam fragments at link peak included | all pass | `make test` | |
+| Twenty-five top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak and a chip power-cycled in a frame included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario), run at 8f84aad | met | runs/netlist-smoke | 217ff5b |
 | All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 804783a |
@@ -101,9 +101,10 @@ so does a listed case that starts to pass, until it is taken off the list.
    107 MHz aim (clk_core is 80 MHz and is met). Its rate is three cycles a hit plus one per further group of
    four live entries and two per further merged cluster: 23.9 Mhit/s at W = 4 and 18.0 Mhit/s at
    W = 15 against the 16 Mhit/s link peak, below the plan's 40 Mhit/s (review rows RS-3, RS-4).
-4. The link receiver is 908 logic cells per chip against 600 (runs/link-ooc, 2b9c372), after three
-   attempts at 1,118, 1,014 and 910. The two lanes (266 each), training (206) and crossing FIFO (139)
-   leave no single part large enough to close the gap.
+4. The link receiver is 1,141 logic cells per chip against 600 (runs/link-ooc). Three attempts
+   brought it to 910 (1,118, 1,014, 910), and the marker timing of the offset rebuild after a
+   retrain added 231. The two lanes (262 each), training (206) and crossing FIFO (137) leave no
+   single part large enough to close the gap.
 5. The register unit is 6,934 LUTs against 3,000 after three attempts (runs/regs-ooc). The 32
    per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and
    time_base take about 1,056. At 8f84aad its clk_sys routes at 157.21, 166.06 and 173.55 MHz on
@@ -180,6 +181,14 @@ so does a listed case that starts to pass, until it is taken off the list.
   busy is dropped with no reply and no count.
 - The sorter's 16-bit release compares are exact while module time moves by less than 2^15 ticks
   per cycle, which the time base guarantees but a preset in a testbench would not.
+- An offset rebuilt after a retrain in a frame leaves out OFFSET_TRIM, as the specification's
+  Section 13.3 gives, so with a trim set a returning chip's times move by its trim. The retrain
+  scenarios power-cycle one chip on each side; an opening edge seen a bit off the calibration's
+  reference bit, a word-clock reset after the calibration and a skipped marker are not tested.
+  Hits that a returning chip sends before its first marker are dropped as out of range. With the
+  rebuild the whole device packs to 79,190 of 83,640 logic cells (94 %) at 5a2d89f (`make pack`),
+  with the receivers (231 cells each), the two frame_phase blocks (102 each), the sorters (43 each)
+  and the register unit (165 LUTs) larger.
 - The chip link degraded flag follows a rule that differs from the reference model's; frames with
   a lost chip are compared with that flag masked.
 - The reset bridge of the crossing FIFOs feeds its synchronizers from decoded state logic, not a
