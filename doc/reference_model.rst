@@ -153,8 +153,10 @@ The flags of a cluster record are set as follows.
 Bit  Flag                         Set by the model when
 ===  ===========================  ==============================================================
 0    seam                         the cluster holds hits of two or more chips
-1    chip link degraded           a hit's chip had a ``down`` at or before the hit's send time,
-                                  whose ``up`` came after the opening of the hit's frame
+1    chip link degraded           a chip that owns a hit's pixel or a pixel next to it had a
+                                  ``down`` at most 12,160 fine bins after the cluster's last hit,
+                                  whose ``up`` came after the frame's opening (specification,
+                                  Section 9.3)
 2    split                        Section 4
 3    saturated                    Section 5
 4    overload neighbour           never

@@ -7,11 +7,21 @@ import sys
 SPAN = 1 << 18
 LIMIT = 12800
 PERIOD = 1 << 26
+REACH = 12160
 
 
 def module_pixel(chip, column, row):
     base = 256 * (chip % 4)
     return (base + column, row) if chip < 4 else (base + 255 - column, 511 - row)
+
+
+def chip_of(x, y):
+    return (y // 256) * 4 + x // 256
+
+
+def touched(x, y):
+    return {chip_of(x + dx, y + dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+            if 0 <= x + dx < 1024 and 0 <= y + dy < 512}
 
 
 def read_stimulus(path):
@@ -74,8 +84,7 @@ def main(stim_path, out_path):
             counts[chip]['out_of_range'] += 1
         else:
             x, y = module_pixel(chip, (bits >> 36) & 0xFF, (bits >> 28) & 0xFF)
-            degraded = any(c == chip and d <= send and u > frames[frame][0] for c, d, u in outages)
-            hits.append((t, x, y, bits & 0x3FF, chip, frame, degraded))
+            hits.append((t, x, y, bits & 0x3FF, chip, frame))
             counts[chip]['clustered'] += 1
 
     # all pairs
@@ -107,6 +116,10 @@ def main(stim_path, out_path):
     for members in groups.values():
         hs = [hits[i] for i in members]
         t_first = min(h[0] for h in hs)
+        t_last = max(h[0] for h in hs)
+        chips_near = set().union(*(touched(h[1], h[2]) for h in hs))
+        opened = frames[hs[0][5]][0]
+        lost = any(c in chips_near and u > opened and d <= t_last + REACH for c, d, u in outages)
         q = sum(h[3] for h in hs)
         sx = sum(h[3] * (2 * h[1] + 1) for h in hs)
         sy = sum(h[3] * (2 * h[2] + 1) for h in hs)
@@ -123,7 +136,7 @@ def main(stim_path, out_path):
             y = min((64 * sy + q) // (2 * q), 0xFFFF)
             full = 16 * t_first + (32 * st + q) // (2 * q)
         saturated = saturated or q > 0xFFFF or size > 0xFF
-        flags = (len({h[4] for h in hs}) > 1) | any(h[6] for h in hs) << 1 \
+        flags = (len({h[4] for h in hs}) > 1) | lost << 1 \
             | any(split[i] for i in members) << 2 | saturated << 3
         bits = x << 80 | y << 64 | (full % (1 << 32)) << 32 | min(q, 0xFFFF) << 16 | min(size, 0xFF) << 8 | flags
         items[hs[0][5]].append((full, 1, bits))

@@ -35,7 +35,7 @@ int frame_of(const std::vector<Frame>& frames, int64_t time)
 
 Classified classify_word(const Stimulus& stim, const LinkWord& word)
 {
-    Classified result{Fate::ignored, 0, -1, false};
+    Classified result{Fate::ignored, 0, -1};
     unsigned type = word_type(word.bits);
     bool counted = type != word_marker && type != word_calib;
 
@@ -65,12 +65,6 @@ Classified classify_word(const Stimulus& stim, const LinkWord& word)
         return result;
     }
 
-    // link lost earlier in this exposure
-    int64_t open = stim.frames[result.frame].open;
-    for (const Outage& outage : stim.outages)
-        if (outage.chip == word.chip && outage.down <= word.send && outage.up > open)
-            result.degraded = true;
-
     result.fate = Fate::accepted;
     return result;
 }
@@ -88,7 +82,6 @@ struct Hit {
     int     tot;
     int     chip;
     int     frame;
-    bool    degraded;
 };
 
 struct DisjointSets {
@@ -127,7 +120,7 @@ struct Sums {
     int64_t  t_first = 0;
     int64_t  t_last  = 0;
     unsigned chip_set = 0;
-    bool     degraded = false;
+    unsigned touched  = 0;
     bool     split    = false;
     int      frame    = -1;
 };
@@ -141,7 +134,32 @@ constexpr int64_t size_max = (int64_t(1) << 16) - 1;
 
 i128 rounded_ratio(i128 numerator, i128 q) { return (2 * numerator + q) / (2 * q); }
 
-OutputItem make_record(const Sums& s)
+// Chips that own a pixel on or next to the hit.
+unsigned touched_chips(int x, int y)
+{
+    unsigned chips_near = 0;
+    for (int dx = -1; dx <= 1; ++dx)
+        for (int dy = -1; dy <= 1; ++dy) {
+            int nx = x + dx;
+            int ny = y + dy;
+            if (nx >= 0 && nx < module_columns && ny >= 0 && ny < module_rows)
+                chips_near |= 1u << chip_pixel(nx, ny).chip;
+        }
+    return chips_near;
+}
+
+// A touched chip flags the cluster when its link was down at the frame's
+// opening or was lost in the frame no later than lost_reach after the last hit.
+bool degraded(const Stimulus& stim, const Sums& s)
+{
+    int64_t open = stim.frames[size_t(s.frame)].open;
+    for (const Outage& outage : stim.outages)
+        if ((s.touched >> outage.chip & 1u) && outage.up > open && outage.down <= s.t_last + lost_reach)
+            return true;
+    return false;
+}
+
+OutputItem make_record(const Sums& s, bool lost)
 {
     bool saturated = false;
     auto clamp = [&](i128 value, i128 limit) {
@@ -176,7 +194,7 @@ OutputItem make_record(const Sums& s)
     r.size = unsigned(std::min<int64_t>(size, 0xFF));
     r.flags = 0;
     if (__builtin_popcount(s.chip_set) > 1) r.flags |= flag_seam;
-    if (s.degraded) r.flags |= flag_degraded;
+    if (lost) r.flags |= flag_degraded;
     if (s.split) r.flags |= flag_split;
     if (saturated) r.flags |= flag_saturated;
     return OutputItem{false, pack_record(r), key};
@@ -209,8 +227,7 @@ ModelResult run_model(const Stimulus& stim)
         case Fate::accepted: {
             HitWord h = decode_hit(word.bits);
             hits.push_back(Hit{c.module_time, module_x(word.chip, int(h.column)),
-                               module_y(word.chip, int(h.row)), int(h.tot), word.chip, c.frame,
-                               c.degraded});
+                               module_y(word.chip, int(h.row)), int(h.tot), word.chip, c.frame});
             count.clustered++;
             break;
         }
@@ -272,7 +289,7 @@ ModelResult run_model(const Stimulus& stim)
         s.t_first = std::min(s.t_first, h.t);
         s.t_last = std::max(s.t_last, h.t);
         s.chip_set |= 1u << h.chip;
-        s.degraded |= h.degraded;
+        s.touched |= touched_chips(h.x, h.y);
         s.split |= split[j] != 0;
     }
     result.clusters = clusters.size();
@@ -287,7 +304,8 @@ ModelResult run_model(const Stimulus& stim)
         }
         result.frames.push_back(std::move(fr));
     }
-    for (const Sums& s : clusters) result.frames[size_t(s.frame)].items.push_back(make_record(s));
+    for (const Sums& s : clusters)
+        result.frames[size_t(s.frame)].items.push_back(make_record(s, degraded(stim, s)));
     for (FrameResult& fr : result.frames) {
         std::sort(fr.items.begin(), fr.items.end(), canonical_order);
         unsigned open_reason = reason_open | (fr.frame.open % marker_period == 0 ? reason_periodic : 0);

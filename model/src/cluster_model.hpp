@@ -19,7 +19,6 @@ struct Classified {
     Fate    fate;
     int64_t module_time;
     int     frame;
-    bool    degraded;
 };
 
 int64_t extend_time(int64_t chip_time, int64_t send, int64_t offset);

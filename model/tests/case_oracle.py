@@ -18,6 +18,7 @@ PERIODIC_BINS  = 1 << 26
 RECORD_MOD     = 1 << 32
 DEFAULT_WINDOW = 4
 CHIPS          = 8
+LOST_REACH     = 12160
 
 WORD_HIT       = 0x9
 WORD_MARKER    = 0x6
@@ -336,10 +337,18 @@ class Case:
                 return True
         return False
 
-    def _degraded(self, chip, send, frame):
-        open_time = self.frames[frame][0]
+    def _degraded(self, members):
+        """A chip on or next to a hit flags the cluster when its link was down
+        at the opening or was lost no later than LOST_REACH after the last hit."""
+        open_time = self.frames[members[0].frame][0]
+        t_last = max(hit.time for hit in members)
+        near = set()
+        for hit in members:
+            for x in range(max(hit.x - 1, 0), min(hit.x + 2, 1024)):
+                for y in range(max(hit.y - 1, 0), min(hit.y + 2, 512)):
+                    near.add(y // 256 * 4 + x // 256)
         for link_chip, down, up in self.links:
-            if link_chip == chip and down <= send and (up is None or up > open_time):
+            if link_chip in near and (up is None or up > open_time) and down <= t_last + LOST_REACH:
                 return True
         return False
 
@@ -479,7 +488,7 @@ class Case:
             flags |= FLAG_SATURATED
         if len({hit.chip for hit in members}) > 1:
             flags |= FLAG_SEAM
-        if any(self._degraded(hit.chip, hit.send, hit.frame) for hit in members):
+        if self._degraded(members):
             flags |= FLAG_DEGRADED
         if split:
             flags |= FLAG_SPLIT

@@ -599,8 +599,8 @@ def balance_case():
 
     # chip 4: link down over [15000, 25000)
     case.link(4, 15000, 25000)
-    settled = case.chip_hit(4, 235, 211, 10000, 30)
-    case.chip_hit(4, 234, 211, 10010, 30)
+    settled = case.chip_hit(4, 235, 211, 2500, 30)
+    case.chip_hit(4, 234, 211, 2510, 30)
     before = case.chip_hit(4, 215, 211, 14950, 30, send=14990)
     case.chip_hit(4, 214, 211, 14960, 30, send=15000, fate="link_lost")
     after = case.chip_hit(4, 213, 211, 14970, 30, send=25000)
@@ -611,8 +611,10 @@ def balance_case():
     case.chip_hit(4, 150, 150, 17000, 30, send=17000 + 13000, fate="late")
     case.chip_hit(4, 160, 150, 19000, 30, send=19000 + 13000, fate="late")
     case.chip_hit(4, 170, 150, 12000, 30, send=16000, fate="link_lost")
-    case.expect("hits before the down are not degraded",
-                lambda c: record_with(c, settled)["flags"] == 0 and record_with(c, before)["flags"] == 0)
+    case.expect("a cluster ending more than 19 us before the down is not degraded",
+                lambda c: record_with(c, settled)["flags"] == 0)
+    case.expect("a cluster ending less than 19 us before the down is degraded",
+                lambda c: record_with(c, before)["flags"] == FLAG_DEGRADED)
     case.expect("lost hit breaks the chain, the later part is degraded",
                 lambda c: before.record != after.record
                 and record_with(c, after)["flags"] == FLAG_DEGRADED
@@ -625,9 +627,9 @@ def balance_case():
 
     # chip 7: down without an up
     case.link(7, 40000)
-    kept = case.chip_hit(7, 100, 100, 35000, 30, send=35100)
+    kept = case.chip_hit(7, 100, 100, 27000, 30, send=27100)
     case.chip_hit(7, 101, 100, 39500, 30, send=40010, fate="link_lost")
-    case.expect("hit before a down without up is not degraded",
+    case.expect("hit more than 19 us before a down without up is not degraded",
                 lambda c: record_with(c, kept)["flags"] == 0)
 
     def counts_hold(c):
@@ -661,9 +663,17 @@ def degraded_case():
     case.link(1, 10000, 20000)
     inside = case.chip_hit(1, 50, 50, 25000, 30)
     next_frame = case.chip_hit(1, 50, 50, 90000, 30)
-    case.expect("outage inside the first frame flags its later hits only",
+    reach = case.chip_hit(1, 80, 80, 3000, 30)
+    beside = case.chip_hit(0, 255, 40, 26000, 30)
+    apart = case.chip_hit(0, 254, 60, 27000, 30)
+    case.expect("outage inside the first frame flags that frame only",
                 lambda c: record_with(c, inside)["flags"] == FLAG_DEGRADED
                 and record_with(c, next_frame)["flags"] == 0)
+    case.expect("a cluster ending within 19 us before the down is flagged",
+                lambda c: record_with(c, reach)["flags"] == FLAG_DEGRADED)
+    case.expect("a cluster next to the lost chip is flagged, one a pixel further is not",
+                lambda c: record_with(c, beside)["flags"] == FLAG_DEGRADED
+                and record_with(c, apart)["flags"] == 0)
 
     case.link(2, 60000, 85000)
     earlier = case.chip_hit(2, 60, 60, 30000, 30)

@@ -7,6 +7,7 @@ TICK = 16
 EPOCH_FINE = 1 << 18
 CHIP_SPAN = 1 << 18
 LATE_LIMIT = 12800
+LOST_REACH = 12160
 
 # ---------------------------------------------------------------- field limits
 Q_MAX = (1 << 26) - 1
@@ -169,11 +170,20 @@ class Stimulus:
             x, y = module_pixel(chip, (word >> 36) & 0xFF, (word >> 28) & 0xFF)
             self.hits.append(Hit(index, chip, x, y, time, word & 0x3FF, send, frame))
 
-    def degraded(self, hit):
-        opened = self.opens[hit.frame]
-        for start, stop in self.down_intervals(hit.chip):
-            if start <= hit.send and stop > opened:
-                return True
+    def degraded(self, members):
+        """A chip on or next to a hit flags the cluster when its link was down
+        at the opening or was lost no later than LOST_REACH after the last hit."""
+        opened = self.opens[members[0].frame]
+        t_last = max(hit.t for hit in members)
+        near = set()
+        for hit in members:
+            for x in range(max(hit.x - 1, 0), min(hit.x + 2, 1024)):
+                for y in range(max(hit.y - 1, 0), min(hit.y + 2, 512)):
+                    near.add(chip_pixel(x, y)[0])
+        for chip in near:
+            for start, stop in self.down_intervals(chip):
+                if stop > opened and start <= t_last + LOST_REACH:
+                    return True
         return False
 
 
@@ -224,7 +234,7 @@ class Cluster:
         flags = FLAG_SPLIT if split else 0
         if len({hit.chip for hit in members}) > 1:
             flags |= FLAG_SEAM
-        if any(stim.degraded(hit) for hit in members):
+        if stim.degraded(members):
             flags |= FLAG_DEGRADED
         self.sums = saturate(dict(
             q=sum(hit.tot for hit in members),
