@@ -196,6 +196,15 @@ removed, and words that the link rules discard get an invalid type code,
 which the model counts as link_error as the device does. Calibration
 answers that were discarded are added as invalid words.
 
+A chip lost in a frame shows in CHIP_STATUS [15:8], which the host reads
+after the frame has drained, with the chip's DOWN_TIME. The scoreboard
+gives the model a ``down`` at DOWN_TIME, or just before the opening when
+DOWN_TIME is 0, and an ``up`` at the moment the chip model went back to
+data mode, when that falls inside the frame. Every word of the outage is
+passed to the model, which discards it as link_lost. A clk_core reset marks
+every chip lost as it ends, after the last record of its frame, so no
+outage is given for a frame with that reset.
+
 A clk_sys reset empties the ring, so the opening marker of the frame that
 was open can be lost. The opening time of that frame is then taken from
 the marker of another frame and the times at which the testbench saw the
@@ -213,8 +222,8 @@ is judged in one of two ways.
 Judge   Rule
 ======  ========================================================================
 exact   every record and marker equal, counters excluded
-subset  every device record is a model record with the overload and degraded
-        flags masked, after-drop markers skipped
+subset  every device record is a model record with the overload flag masked,
+        after-drop markers skipped
 ======  ========================================================================
 
 A word-clock reset discards the words held in the lanes of its side and
@@ -272,6 +281,11 @@ test-top-overload-engines  overload_engines.stim  an epoch straddle, a merge and
                                                   overload in each of the eight engines                balance
 test-top-store-full        store_full.stim        the blocks of test-top-overload-engines without      exact
                                                   the joining hits, every store filled to 32 entries
+test-top-lost-in-frame     lost_in_frame.stim     LOSS_ERRORS 1 and a bit flip on lane 0 of chip 4,    exact,
+                                                  30 us into a 300 us frame, chip 4 retrained in the   balance
+                                                  frame
+test-top-lost-at-opening   lost_at_opening.stim   lanes of chip 4 silent from 20 us before the         exact,
+                                                  opening for 40 us, chip 4 retrained in the frame     balance
 =========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
@@ -468,10 +482,13 @@ runs/netlist-smoke.
 
 The receiver view assumes that the lane is framed and that no comma
 between words is damaged. The chip model counts its time from the received
-opening edge but does not restart it on chip_rst_n. The scoreboard does
-not yet align stimuli with link outages or power cycles, so the scenarios
-that need them (a chip lost and retrained inside a frame) are not part of
-the CI list. test-top-link-break breaks a link only between two frames.
+opening edge but does not restart it on chip_rst_n. The scoreboard takes
+a link outage from DOWN_TIME and the moment the chip model returned to data
+mode, not word by word, so the lost-chip stimuli keep the lost chip's hits
+well away from both ends of the outage, and those scenarios judge the
+counters for balance only. A chip that is down at the opening and lost
+again in the frame would be given the later loss. Power cycles are not
+aligned.
 The PHY model ignores eth<p>_rst_n and MDIO.
 
 The cuts of a word-clock reset are taken by send time for all lanes of a

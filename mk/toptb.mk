@@ -243,6 +243,20 @@ test-top-overload-engines: $(TOP_SIM) model-build
 test-top-store-full: $(TOP_SIM) model-build
 	$(call run_top,store-full,$(TOPTB_CASES)/store_full.stim,+scenario=store-full,exact)
 
+# ---------------------------------------------------------------- lost chip
+# Chip 4 lost in the frame by one corrupted character, and chip 4 down at
+# the opening. Both return in the frame, and every cluster that touches
+# chip 4 from 19 us before its loss on must carry the degraded flag.
+TESTS += test-top-lost-in-frame test-top-lost-at-opening
+
+.PHONY: test-top-lost-in-frame test-top-lost-at-opening
+
+test-top-lost-in-frame: $(TOP_SIM) model-build
+	$(call run_top,lost-in-frame,$(TOPTB_CASES)/lost_in_frame.stim,+scenario=lost-chip +lost_mode=error,balance)
+
+test-top-lost-at-opening: $(TOP_SIM) model-build
+	$(call run_top,lost-at-opening,$(TOPTB_CASES)/lost_at_opening.stim,+scenario=lost-chip +lost_mode=open,balance)
+
 # ---------------------------------------------------------------- long runs, outside CI
 # Stimuli are generated here from fixed seeds and never committed.
 FULL += top-long-sustained top-long-peak

@@ -47,6 +47,7 @@ module chip_model
   bit     powered      = 1'b0;
   bit     prbs_mode    = 1'b0;
   bit     broken       = 1'b0;
+  real    data_since   = -1.0;
   real    origin_ps    = 0.0;
   int     openings     = 0;
   int     errors       = 0;
@@ -597,6 +598,8 @@ module chip_model
             #(MODE_SWITCH_PS);
             if (powered && prbs_mode != level) begin
               prbs_mode = level;
+              if (!level)
+                data_since = $realtime;
               note(level ? "PRBS-7" : "data");
             end
           end

@@ -106,7 +106,7 @@ def read_packets(prefix):
 
 
 def read_info(prefix):
-    info = {"measured": {}, "trim": {}, "judge": {}, "counters": {}, "resets": [], "opened": {}}
+    info = {"measured": {}, "trim": {}, "judge": {}, "counters": {}, "resets": [], "opened": {}, "lost": {}}
     path = f"{prefix}.info"
     if not os.path.exists(path):
         raise Failure(f"missing {path}")
@@ -123,6 +123,8 @@ def read_info(prefix):
                 info["opened"][int(fields[1])] = int(fields[2])
             elif fields[0] == "reset":
                 info["resets"].append((int(fields[1]), int(fields[2]), int(fields[3])))
+            elif fields[0] == "lost":
+                info["lost"].setdefault(int(fields[1]), []).append((int(fields[2]), int(fields[3]), int(fields[4])))
             elif fields[0] == "judge":
                 info["judge"][int(fields[1])] = fields[2]
             elif fields[0] == "count":
@@ -172,12 +174,44 @@ def split_frames(items, info):
     return frames
 
 
+# ---------------------------------------------------------------- link outages
+# DOWN_TIME holds the low 32 bits of the module time of the loss, and 0 for a
+# chip that was down at the opening and not lost again. The chip is taken as
+# up again from the moment its model went back to data mode, when that falls
+# in the frame. No word of the chip that the scenarios judge lies near either
+# end, so the outage need not match the device's own to the word.
+PS_PER_FINE = 1562.5
+
+
+def outages(index, dut_frame, info):
+    """(chip, down, up) in module time for each chip lost in the frame, up
+    None when the chip did not return in it. A clk_core reset ends the frame
+    and marks every chip lost as it is released, after the last record of the
+    frame, so such marks flag nothing and are left out."""
+    if any(domain == 2 for domain, _seen, _released in info["resets"]):
+        return []
+    opening = dut_frame["open"]
+    result = []
+    for chip, down_time, data_ps in info["lost"].get(index, []):
+        if down_time == 0:
+            down = opening - 1
+        else:
+            down = opening + ((down_time - opening + (1 << 31)) % (1 << 32)) - (1 << 31)
+        up = None
+        if data_ps >= 0 and index in info["opened"]:
+            up = opening + -(-(data_ps - info["opened"][index]) * 2 // 3125)
+            if up <= down:
+                up = None
+        result.append((chip, down, up))
+    return result
+
+
 # ---------------------------------------------------------------- aligned stimulus
 def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors, lost=None):
     """The stimulus frame as the device saw it: its own opening and closing
-    times, its own offsets, no word that the chip could not send, and every
-    word that the link rules discard turned into an invalid type. Words in
-    lost (stimulus line numbers) are left out."""
+    times, its own offsets, its link outages, no word that the chip could not
+    send, and every word that the link rules discard turned into an invalid
+    type. Words in lost (stimulus line numbers) are left out."""
     opening, closing = dut_frame["open"], dut_frame["close"]
     lines = [f"# aligned from the stimulus for the device's frame at {opening}", f"window {window}"]
     offsets = {}
@@ -188,14 +222,23 @@ def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors,
         offsets[chip] = opening + info["measured"][key] + info["trim"][key]
         lines.append(f"offset {chip} {offsets[chip]}")
     lines.append(f"shutter open {opening}")
+    down_lines = outages(index, dut_frame, info)
+    for chip, down, up in down_lines:
+        lines.append(f"down {chip} {down}")
+        if up is not None:
+            lines.append(f"up {chip} {up}")
     words = []
     for number, chip, lane, send, value in frame["words"]:
         fate = fates.get(number, ("pending", 0.0))[0]
         if fate in ("unsent", "cut", "pending") or (lost and number in lost):
             continue
+        shifted = send - frame["offsets"][chip] + offsets[chip]
+        # the model discards every word of an outage whatever its fate
+        if any(c == chip and down <= shifted and (up is None or shifted < up) for c, down, up in down_lines):
+            words.append((shifted, chip, lane, value))
+            continue
         if fate not in ("delivered", "error"):
             raise Failure(f"stimulus line {number}: word left {fate}")
-        shifted = send - frame["offsets"][chip] + offsets[chip]
         if fate == "error":
             value = "0" + value[1:]
         words.append((shifted, chip, lane, value))
@@ -257,7 +300,7 @@ def read_counts(path):
 
 
 # ---------------------------------------------------------------- whole drops
-SUBSET_MASK = 0x12
+SUBSET_MASK = 0x10
 SIZE_FULL = 255
 
 
@@ -348,7 +391,7 @@ def main():
                 handle.write("\n".join(dut_frame["lines"]) + "\n")
             options = ["--ignore-counts"]
             if judge == "subset":
-                options += ["--subset", "--mask-flags", "12", "--skip-reasons", "04"]
+                options += ["--subset", "--mask-flags", "10", "--skip-reasons", "04"]
             result = run([args.model, "--compare", f"{stem}.dut.rec", f"{stem}.model.rec"] + options)
             if result.returncode != 0:
                 lines = (result.stdout + result.stderr).strip().splitlines()

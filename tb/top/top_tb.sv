@@ -440,6 +440,11 @@ module top_tb;
   int  reset_domain = -1;
   int  pause_packets_during = 0;
   string reset_info [$];
+  string lost_info [$];
+  int    lost_chip     = 4;
+  string lost_mode     = "error";
+  int    lost_after_us = 30;
+  int    break_us      = 40;
 
   // Errors go to lane 0 of one chip: a D28.5 turned into K28.5, then one
   // random bit.
@@ -467,6 +472,31 @@ module top_tb;
       6: g_chip[6].chip.break_link(duration_ps);
       default: g_chip[7].chip.break_link(duration_ps);
     endcase
+  endtask
+
+  function automatic real data_since(input int chip);
+    case (chip)
+      0: return g_chip[0].chip.data_since;
+      1: return g_chip[1].chip.data_since;
+      2: return g_chip[2].chip.data_since;
+      3: return g_chip[3].chip.data_since;
+      4: return g_chip[4].chip.data_since;
+      5: return g_chip[5].chip.data_since;
+      6: return g_chip[6].chip.data_since;
+      default: return g_chip[7].chip.data_since;
+    endcase
+  endfunction
+
+  // Chips lost in the frame, with DOWN_TIME and the time the chip last went
+  // back to data mode, for the scoreboard's link outages.
+  task automatic note_lost(input int frame);
+    logic [31:0] status;
+    reg_read(16'h0028, status);
+    for (int c = 0; c < CHIPS; c++)
+      if (status[8 + c]) begin
+        reg_read(16'h0240 + 16'(4 * c), value);
+        lost_info.push_back($sformatf("lost %0d %0d %0d %0d", frame, c, value, longint'(data_since(c))));
+      end
   endtask
 
   function automatic int injected();
@@ -686,6 +716,10 @@ module top_tb;
     void'($value$plusargs("error_chip=%d", error_chip));
     void'($value$plusargs("break_chip=%d", break_chip));
     void'($value$plusargs("judge=%s", judge_all));
+    void'($value$plusargs("lost_chip=%d", lost_chip));
+    void'($value$plusargs("lost_mode=%s", lost_mode));
+    void'($value$plusargs("lost_after_us=%d", lost_after_us));
+    void'($value$plusargs("break_us=%d", break_us));
     if ($test$plusargs("drift")) begin
       ppm[0] = 100.0;
       ppm[1] = -100.0;
@@ -734,6 +768,8 @@ module top_tb;
     calibrate();
     if (scenario == "registers")
       register_paths();
+    if (scenario == "lost-chip" && lost_mode == "error")
+      reg_write(16'h0108, 32'h1);
 
     for (int f = 0; f < stim_open.size(); f++) begin
       judge.push_back(int'(judge_all == "subset"));
@@ -741,6 +777,18 @@ module top_tb;
       if (value == 32'h0)
         calibrate();
       note_offsets();
+
+      // The chip's lanes go quiet before the first opening and come back in
+      // the frame, so the chip is down at the opening and returns.
+      if (scenario == "lost-chip" && lost_mode == "open" && f == 0) begin
+        fork
+          break_chip_link(lost_chip, real'(break_us) * 1.0e6);
+        join_none
+        #20_000_000;
+        reg_read(16'h0028, value);
+        if (value[lost_chip])
+          fail($sformatf("chip %0d still up before the opening", lost_chip));
+      end
 
       reg_write(16'h0010, 32'h1);
       wait (shutter_p);
@@ -766,6 +814,11 @@ module top_tb;
           #2_000_000;
           busy_paths();
         end
+        // one corrupted character declares the chip lost with LOSS_ERRORS 1
+        if (scenario == "lost-chip" && lost_mode == "error") begin
+          #(real'(lost_after_us) * 1.0e6);
+          arm_error(lost_chip, 1'b0);
+        end
         if (reset_domain >= 0) begin
           #8_000_000;
           judge[0] = (reset_domain == 5 || reset_domain == 6) ? 0 : 1;
@@ -785,6 +838,7 @@ module top_tb;
         pause_ports(16'd0);
       end
       wait_idle($sformatf("frame %0d", f));
+      note_lost(f);
 
       // The lanes of one chip go quiet between the frames, long enough
       // for the loss, and the chip is trained again before the next one.
@@ -817,6 +871,8 @@ module top_tb;
       $fdisplay(info_file, "opened %0d %0d", k, longint'(opened_ps[k]));
     foreach (reset_info[k])
       $fdisplay(info_file, "%s", reset_info[k]);
+    foreach (lost_info[k])
+      $fdisplay(info_file, "%s", lost_info[k]);
     for (int f = 0; f < judge.size(); f++)
       if (judge[f] != 0)
         $fdisplay(info_file, "judge %0d subset", f);
