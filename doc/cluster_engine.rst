@@ -63,8 +63,8 @@ idle                out    1       store, table, queues and output empty
 ==================  =====  ======  ==============================================================
 
 Only slot CHIP of chip_hits is filled, with the hit count of the cluster.
-The seam and chip link degraded flags are left at 0 for the merger and the
-accept point.
+The seam flag is left at 0 for the merger, and the chip link degraded flag
+for the cluster stage (specification, Section 9.3).
 
 2.2 Rates
 ---------

@@ -43,6 +43,7 @@ clk                in     logic                clk_core
 rst                in     logic                synchronous reset, active high
 join_window        in     [3:0]                W in coarse ticks (JOIN_WINDOW)
 frame_start        in     logic                one-cycle pulse at a shutter opening
+lost               in     [7:0]                chips whose loss flags the union on out_data
 engine_word        in     [7:0][71:0]          stream word of each engine (Section 15.1)
 engine_valid       in     [7:0]                word valid, one per engine
 engine_ready       out    [7:0]                word taken, one per engine
@@ -234,8 +235,9 @@ The record flags are set as listed below.
 Flag                Set when
 ==================  =========================================================
 seam                the union holds fragments of two or more chips
-chip link degraded  a chip that holds hits or faces the union has sent DOWN
-                    since the last frame_start
+chip link degraded  a chip that holds hits in the union or faces it is set in
+                    lost, which the cluster stage forms from the union's last
+                    time (specification, Section 9.3)
 split               a fragment carried it, or an edge lookup met another epoch
 saturated           a fragment carried it, or a merge add saturated
 overload neighbour  a fragment carried it
@@ -264,7 +266,6 @@ A word outside the order of Section 15.8, or an EDGE or POISON below its
 engine's watermark, sets protocol_error. A fragment in progress is
 abandoned, with its size counted as overload once SUM_Q has arrived. The hits
 that it had already entered stay as poison and no union it touched is dropped.
-A DOWN word always sets the degraded bit.
 
 3.8 Idle
 --------
@@ -365,9 +366,8 @@ generation would become live again.
 After rst the sequencer writes every edge-map entry to zero, one per cycle,
 which takes 5120 cycles (64 us), and only then raises ready. In the first 64
 of these cycles it also clears the row tables, fills the free list and clears
-the watermarks. Degraded bits, blackouts and the touched mask are cleared by
-rst. frame_start clears the degraded bits. Watermarks are not cleared at a
-frame start because module time runs on across frames and every compare is
+the watermarks. Blackouts and the touched mask are cleared by rst.
+Watermarks are not cleared at a frame start because module time runs on across frames and every compare is
 modular. join_window must not change while unions or blackouts are held,
 because each watermark and each blackout keeps the W with which it was taken
 or raised.
@@ -415,7 +415,8 @@ pair                   one-hit fragments at (255, 100) and (256, 101)        one
 lone                   one fragment at (511, 50), nothing beside it          no seam flag
 corner                 (255, 255) on chip 0 and (256, 256) on chip 5         one record
 poison after fragment  fragment at (256, 150), then POISON at (255, 150)      no record
-down                   DOWN of chip 3, fragment of chip 2 at (767, 20)       degraded
+down                   DOWN and lost of chip 3, fragment of chip 2 at        degraded
+                       (767, 20)
 chain                  chips 0, 1 and 0 again, three first times             one record
 two unions             a two-hit fragment joins two unions of chip 1         one record
 earlier fragment       a fragment that starts before the union it joins      re-based st

@@ -101,7 +101,6 @@ union table         63 rows   per row: state (FREE, OPEN, DROPPED), root (6 bits
                               st, size, t_first, t_last, chip_hits
 fragment buffer     64        edge hits of the fragment being received
 watermark           8 x 28    last WMARK of each engine
-degraded            8 x 1     set by DOWN, cleared at shutter open
 blackout            8         active, coarse time b
 restart round       8 x 1     engines whose time base has not restarted yet
 ==================  ========  ===========================================================
@@ -197,8 +196,9 @@ A root in state OPEN is released when, for every chip in its facing mask::
 
 The release rule does not use the epoch, so a cross-epoch neighbour is
 always looked up in time to set the split flag. The released record gets
-the seam flag, and the chip link degraded flag when the degraded bit is set
-for any chip that holds hits in the union or is in its facing mask. Its
+the seam flag, and the chip link degraded flag when the cluster stage marks
+lost any chip that holds hits in the union or is in its facing mask
+(Section 9.3). Its
 sums go to the divider, and every row under the root becomes FREE. A
 DROPPED root becomes FREE by the same condition. Its edge-map entries are
 settled by then and need no clearing. A union may be released later than
@@ -208,11 +208,12 @@ that cycle.
 15.7 Link loss
 --------------
 
-DOWN sets the degraded bit of the engine, and the merger handles the engine
-as before. Because DOWN precedes every later WMARK, a union that a lost hit
-could have joined is still waiting when DOWN arrives and is flagged at its
-release. The bit stays set until the next shutter opening, so every later
-union of the returned chip, or facing it, is flagged.
+After DOWN the merger handles the engine as before. Because DOWN precedes
+every later WMARK, a union that a lost hit could have joined is still
+waiting when DOWN arrives. It is flagged at its release when the loss came
+no later than 19 us after its last hit (Section 9.3), and every later union
+of the returned chip, or facing it, is flagged until the next shutter
+opening.
 
 An unlimited watermark after the engine has drained was rejected. The
 merger would see it some cycles after the chip had come back, and in that

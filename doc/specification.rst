@@ -372,7 +372,7 @@ The flag bits are listed below.
 Bit    Flag                  Set when
 =====  ====================  ===========================================================
 0      seam                  the cluster holds hits of two or more chips
-1      chip link degraded    a seam union holds hits of, or faces, a chip that was lost (Section 9.3)
+1      chip link degraded    the cluster touches a chip that was lost in the frame (Section 9.3)
 2      split                 the cluster was cut at an epoch boundary
 3      saturated             a sum, the charge or the size reached its limit
 4      overload neighbour    a touching cluster or region was dropped for overload
@@ -817,37 +817,31 @@ among the chips that are up. Its hits resume at or after that point, which
 its engine's watermark has never passed. The next shutter opening never
 waits for a down chip.
 
-The chip link degraded flag is set by the merger alone. It keeps a degraded
-bit per chip, which DOWN sets and the shutter opening clears. A seam record
-gets the flag when, at its release, the bit is set for a chip that holds
-hits in the union or faces one of its edge hits. Because DOWN precedes
-every later watermark of its engine, a union that a lost hit could have
-joined is still open when DOWN arrives, and it is flagged (counterexample
-MA-3). A record that leaves an engine without a seam-edge hit never carries
-the flag. CHIP_STATUS [15:8] shows the chips lost in the frame and
-DOWN_TIME the time of the last loss of each.
-Note that a cluster of a returned chip that stays inside that chip is
-therefore not flagged, although the requirements ask for every cluster that
-touches a lost chip to be flagged.
+A cluster touches a chip when one of its hits lies on a pixel of that chip
+or next to one, across a seam or a four-chip corner. It carries the chip
+link degraded flag when it touches a chip that was down at the frame's
+opening, or whose first loss in the frame came no later than 19 us
+(12,160 fine bins) after the cluster's last hit. The loss counts at the
+module time at which clk_core sees the chip go down. A lost chip stays
+degraded for the rest of the frame whether it returns or not, and each
+opening clears the state of every chip that is up.
 
-The reference model sets the flag by another rule. A model record is
-flagged when it holds a hit whose chip had a ``down`` at or before the hit's
-send time, with the matching ``up`` after the opening of the hit's frame.
-The two rules give different flags in the cases below.
+The reach of 19 us follows from the release of clusters. No cluster leaves
+the cluster stage before the sorter has released its last hit, and the
+sorter holds every hit for at least 19.5 us (Section 9.2, with a trusted
+time at most 1 us ahead of M), so every loss that the rule counts is known
+when the flag is set, with 0.5 us to spare. A cluster that left before a loss is never flagged
+afterwards. Note that a
+loss can take hits up to 20 us older than itself, so a cluster that ended
+19 to 20.4 us before the loss can lose a hit without being flagged.
 
-=========================================================  ===========  ===========
-Case                                                       Design       Model
-=========================================================  ===========  ===========
-cluster of a returned chip with no seam-edge hit           clear        set
-seam union facing a lost chip, holding no hit of it        set          clear
-seam union with hits of the lost chip sent before the      set          clear
-loss, released after DOWN
-chip down at the opening and back within the frame         clear        set
-=========================================================  ===========  ===========
-
-Every frame in which a chip was down, or whose word clock was reset, must
-therefore be compared with flag bit 1 masked (``--mask-flags 02``). Frames
-without a link loss carry the flag in neither, and are compared on all bits.
+The flag is set where the clusters leave the cluster stage. An engine's
+own cluster touches its chip only. The merger passes on the chips that a
+seam union holds or faces, so a union beside a lost chip is flagged
+although it holds no hit of it, as when its part on that chip was lost
+with the link (counterexample MA-3). The reference model applies the same
+rule to the outages of its stimulus. CHIP_STATUS [15:8] shows the chips
+lost in the frame and DOWN_TIME the time of the last loss of each.
 
 9.4 Engine overload
 -------------------

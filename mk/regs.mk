@@ -50,6 +50,30 @@ test-regs-smoke: $(REGS_SIM)
 	done
 	@echo "PASS test-regs-smoke"
 
+# ---------------------------------------------------------------- lost chips over a long frame
+# time_core alone, with module time run past the signed range of the
+# cluster stage's 32-bit compare after a loss.
+LOST_TIME_DIR := $(REGS_DIR)/lost_time
+LOST_TIME_SRC := rtl/common/ccu_pkg.sv rtl/common/sync_bits.sv rtl/regs/time_core.sv \
+                 tb/regs_smoke/lost_time_tb.sv
+LOST_TIME_SIM := $(LOST_TIME_DIR)/lost_time_tb
+
+TESTS += test-regs-lost-time
+
+.PHONY: test-regs-lost-time
+
+$(LOST_TIME_SIM): $(LOST_TIME_SRC)
+	@mkdir -p $(LOST_TIME_DIR)
+	verilator --binary --timing -Wall -Wno-fatal -O2 --top-module lost_time_tb -Mdir $(LOST_TIME_DIR) \
+	    -o lost_time_tb rtl/regs/lint.vlt $(LOST_TIME_SRC) > $(LOST_TIME_DIR)/build.log 2>&1 \
+	    || { tail -30 $(LOST_TIME_DIR)/build.log; echo "FAIL test-regs-lost-time: build"; exit 1; }
+
+test-regs-lost-time: $(LOST_TIME_SIM)
+	@timeout 600 $(LOST_TIME_SIM) > $(LOST_TIME_DIR)/run.log 2>&1 || true
+	@grep -E '^(error|PASS|FAIL)' $(LOST_TIME_DIR)/run.log | head -12
+	@grep -q '^PASS lost-time' $(LOST_TIME_DIR)/run.log || { echo "FAIL test-regs-lost-time"; exit 1; }
+	@echo "PASS test-regs-lost-time"
+
 # ---------------------------------------------------------------- synthesis
 REGS_LUT_BUDGET := 3000
 REGS_EBR_BUDGET := 4

@@ -12,6 +12,7 @@ module seam_merger
 
   input  logic [WINDOW_W-1:0]             join_window,
   input  logic                            frame_start,
+  input  logic [CHIPS-1:0]                lost,
 
   input  logic [CHIPS-1:0][WORD_W-1:0]    engine_word,
   input  logic [CHIPS-1:0]                engine_valid,
@@ -104,7 +105,6 @@ module seam_merger
   logic [TICK_W-1:0]             watermark [CHIPS];
   logic [CHIPS-1:0][STAMP_W-1:0] mark_floor;
   logic [TICK_W-1:0]             chip_watermark;
-  logic [CHIPS-1:0]              degraded;
   logic [CHIPS-1:0]              blackout;
 
   always_ff @(posedge clk) window <= STAMP_W'(join_window);
@@ -1637,7 +1637,7 @@ module seam_merger
   always_comb begin
     record_flags = out_data.flags;
     if ((release_members & (release_members - 1'b1)) != '0)         record_flags[FLAG_SEAM]     = 1'b1;
-    if ((degraded & (release_members | release_facing)) != '0)      record_flags[FLAG_DEGRADED] = 1'b1;
+    if ((lost & (release_members | release_facing)) != '0)          record_flags[FLAG_DEGRADED] = 1'b1;
     if (release_split)                                              record_flags[FLAG_SPLIT]    = 1'b1;
   end
 
@@ -1779,7 +1779,6 @@ module seam_merger
     end
 
     if (frame_start) begin
-      degraded        <= '0;
       restart_waiting <= '0;
     end
 
@@ -1860,7 +1859,6 @@ module seam_merger
         if (!expected_held || stale_held) begin
           protocol_error <= 1'b1;
         end
-        if (kind == KIND_DOWN) degraded[chip] <= 1'b1;
         if (expected_held && !stale_held) begin
           case (kind)
             KIND_EDGE, KIND_POISON: begin
@@ -2153,7 +2151,6 @@ module seam_merger
       fragment_step  <= F_BETWEEN;
       sweep          <= '0;
       for (int f = 0; f < CHIPS; f++) mark_floor[f] <= STAMP_W'(0) - window;
-      degraded       <= '0;
       blackout       <= '0;
       out_valid      <= 1'b0;
       protocol_error <= 1'b0;

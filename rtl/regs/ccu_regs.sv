@@ -90,6 +90,8 @@ module ccu_regs
   output logic [CHIPS-1:0]                offset_valid,
   output logic [3:0]                      join_window,
   output logic [15:0]                     pileup_threshold,
+  output logic [CHIPS-1:0]                chip_lost,
+  output logic [CHIPS-1:0][TIME_W-1:0]    lost_time,
 
   // ==========================================================================
   // clk_ref
@@ -381,8 +383,11 @@ module ccu_regs
     .offset_valid   (offset_valid),
     .draining       (core_draining),
     .down_time      (down_time),
-    .degraded       (degraded)
+    .degraded       (degraded),
+    .lost_time      (lost_time)
   );
+
+  assign chip_lost = degraded;
 
   // ==========================================================================
   // clk_sys

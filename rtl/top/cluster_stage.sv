@@ -11,6 +11,8 @@ module cluster_stage
   input  logic [WINDOW_W-1:0]          join_window,
   input  logic                         shutter_open,
   input  logic [CHIPS-1:0]             chip_down,
+  input  logic [CHIPS-1:0]             chip_lost,
+  input  logic [CHIPS-1:0][TIME_W-1:0] lost_time,
 
   input  sort_t [CHIPS-1:0]            sort_data,
   input  logic [CHIPS-1:0]             sort_valid,
@@ -34,6 +36,7 @@ module cluster_stage
   logic [CHIPS-1:0]                   overload_valid;
   logic [CHIPS-1:0][DROP_W-1:0]       overload_hits;
   logic [CHIPS-1:0]                   engine_idle;
+  cluster_t [CHIPS-1:0]               engine_data;
 
   for (genvar chip = 0; chip < CHIPS; chip++) begin : g_engine
     (* keep *) logic engine_reset;
@@ -48,7 +51,7 @@ module cluster_stage
       .sort_data      (sort_data[chip]),
       .sort_valid     (sort_valid[chip]),
       .sort_ready     (sort_ready[chip]),
-      .div_data       (cluster_data[chip]),
+      .div_data       (engine_data[chip]),
       .div_valid      (cluster_valid[chip]),
       .div_ready      (cluster_ready[chip]),
       .merge_word     (merge_word[chip]),
@@ -59,6 +62,38 @@ module cluster_stage
       .idle           (engine_idle[chip])
     );
   end
+
+  // ==========================================================================
+  // Chip link degraded flag
+  // ==========================================================================
+  // A cluster is flagged when it touches a chip whose first loss in the frame
+  // came no later than LOST_REACH after its last hit. No cluster gets here
+  // before the sorter has released its last hit, at least 19.5 us after it,
+  // so every such loss is already known. The merger applies the same mask to
+  // the chips that a union holds or faces.
+  localparam logic [TIME_W-1:0] LOST_REACH = TIME_W'(12160);   // 19 us
+
+  logic [CHIPS-1:0] engine_lost;
+  logic [CHIPS-1:0] merger_lost;
+  cluster_t         merger_data;
+
+  function automatic cluster_t with_lost(input cluster_t cluster, input logic lost);
+    with_lost = cluster;
+    with_lost.flags[FLAG_DEGRADED] = cluster.flags[FLAG_DEGRADED] | lost;
+  endfunction
+
+  for (genvar chip = 0; chip < CHIPS; chip++) begin : g_lost
+    logic [TIME_W-1:0] engine_margin;
+    logic [TIME_W-1:0] merger_margin;
+
+    assign engine_margin      = engine_data[chip].t_last + LOST_REACH - lost_time[chip];
+    assign merger_margin      = merger_data.t_last + LOST_REACH - lost_time[chip];
+    assign engine_lost[chip]  = chip_lost[chip] && !engine_margin[TIME_W-1];
+    assign merger_lost[chip]  = chip_lost[chip] && !merger_margin[TIME_W-1];
+    assign cluster_data[chip] = with_lost(engine_data[chip], engine_lost[chip]);
+  end
+
+  assign cluster_data[CHIPS] = merger_data;
 
   // ==========================================================================
   // Seam merger
@@ -77,10 +112,11 @@ module cluster_stage
     .rst            (rst),
     .join_window    (join_window),
     .frame_start    (frame_start),
+    .lost           (merger_lost),
     .engine_word    (merge_word),
     .engine_valid   (merge_valid),
     .engine_ready   (merge_ready),
-    .out_data       (cluster_data[CHIPS]),
+    .out_data       (merger_data),
     .out_valid      (cluster_valid[CHIPS]),
     .out_ready      (cluster_ready[CHIPS]),
     .overload_add   (merger_overload_add),

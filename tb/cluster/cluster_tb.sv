@@ -24,6 +24,9 @@ module cluster_tb;
   logic [WINDOW_W-1:0]                join_window = 4'd4;
   logic                               frame_start = 1'b0;
   logic [CHIPS-1:0]                   chip_down   = '0;
+  // The bench has no cluster stage to weigh a loss against each union's
+  // last hit, so a lost chip counts for every union until the next frame.
+  logic [CHIPS-1:0]                   chip_lost   = '0;
 
   sort_t                              sort_data      [CHIPS];
   logic [CHIPS-1:0]                   sort_valid;
@@ -69,6 +72,7 @@ module cluster_tb;
     .rst            (rst),
     .join_window    (join_window),
     .frame_start    (frame_start),
+    .lost           (chip_lost),
     .engine_word    (merge_word),
     .engine_valid   (merger_valid),
     .engine_ready   (merger_ready),
@@ -468,6 +472,7 @@ module cluster_tb;
     for (int chip = 0; chip < CHIPS; chip++) begin
       stream_head[chip]     = stream_tail[chip];
       chip_down[chip]       = 1'b0;
+      chip_lost[chip]       = 1'b0;
       in_fragment[chip]     = 1'b0;
       monitor_state[chip]   = EXPECT_ANY;
       mark_seen[chip]       = 1'b0;
@@ -501,10 +506,14 @@ module cluster_tb;
     end
     else if (name == "frame") begin
       frame_start = 1'b1;
+      chip_lost   = chip_down;
       @(negedge clk);
       frame_start = 1'b0;
     end
-    else if (name == "down") chip_down[arg[0]] = 1'b1;
+    else if (name == "down") begin
+      chip_down[arg[0]] = 1'b1;
+      chip_lost[arg[0]] = 1'b1;
+    end
     else if (name == "up") begin
       chip_down[arg[0]] = 1'b0;
       if (hold_up_delay[arg[0]] > 0) begin

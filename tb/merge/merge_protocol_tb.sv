@@ -32,6 +32,7 @@ module merge_protocol_tb;
     .rst            (rst),
     .join_window    (4'd1),
     .frame_start    (1'b0),
+    .lost           ('0),
     .engine_word    (engine_word),
     .engine_valid   (engine_valid),
     .engine_ready   (engine_ready),

@@ -25,6 +25,7 @@ module merge_rate_tb;
     .rst            (rst),
     .join_window    (4'd4),
     .frame_start    (1'b0),
+    .lost           ('0),
     .engine_word    (engine_word),
     .engine_valid   (engine_valid),
     .engine_ready   (engine_ready),

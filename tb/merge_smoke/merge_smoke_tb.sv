@@ -10,6 +10,7 @@ module merge_smoke_tb;
   logic                         clk = 1'b0;
   logic                         rst = 1'b1;
   logic                         frame_start = 1'b0;
+  logic [CHIPS-1:0]             lost = '0;
   logic [CHIPS-1:0][WORD_W-1:0] engine_word = '0;
   logic [CHIPS-1:0]             engine_valid = '0;
   logic [CHIPS-1:0]             engine_ready;
@@ -27,6 +28,7 @@ module merge_smoke_tb;
     .rst            (rst),
     .join_window    (4'd4),
     .frame_start    (frame_start),
+    .lost           (lost),
     .engine_word    (engine_word),
     .engine_valid   (engine_valid),
     .engine_ready   (engine_ready),
@@ -217,8 +219,9 @@ module merge_smoke_tb;
       errors++;
     end
 
-    // a union facing a chip that went down is flagged
+    // a union facing a lost chip is flagged
     send(3, {KIND_DOWN, 68'd0});
+    lost[3] = 1'b1;
     a = fine(1400, 7);
     single(2, 767, 20, a, 3);
     for (int i = 0; i < CHIPS; i++) mark(i, 1410);

@@ -158,8 +158,17 @@ known failures; a listed target that starts to pass fails the run until it is ta
   busy is dropped with no reply and no count.
 - The sorter's 16-bit release compares are exact while module time moves by less than 2^15 ticks
   per cycle, which the time base guarantees but a preset in a testbench would not.
-- The chip link degraded flag follows a rule that differs from the reference model's; frames with
-  a lost chip are compared with that flag masked.
+- The chip link degraded flag reaches 19 us back from a loss, while a loss can take hits up to
+  20.4 us older than itself, so a cluster that ended in between can lose a hit without the flag
+  (specification, Section 9.3). The seam Murphi model flags a union by the DOWN bit at its release
+  and has no such reach.
+- The scoreboard takes a link outage from DOWN_TIME and the chip model's return to data mode, not
+  word by word, so the lost-chip scenarios keep the lost chip's hits away from both ends of the
+  outage and judge the counters for balance only.
+- After a loss declared by a link error, words that still arrive before the chip switches to
+  PRBS-7 are not counted: in test-top-lost-in-frame two markers of chip 4 that the model counts as
+  link_lost are missing from received and link_lost. The balance still closes. The cause was not
+  traced.
 - The SDRAM model drives read data from the CAS-latency edge, while a real SDR device drives it
   from the edge before, so READ_LATENCY 7 may capture one clock late on hardware; the interface
   budget gives 6. The simulation cannot show this because controller and model agree.
