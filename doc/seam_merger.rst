@@ -365,12 +365,12 @@ generation would become live again.
 
 After rst the sequencer writes every edge-map entry to zero, one per cycle,
 which takes 5120 cycles (64 us), and only then raises ready. In the first 64
-of these cycles it also clears the row tables, fills the free list and clears
-the watermarks. Blackouts and the touched mask are cleared by rst.
-Watermarks are not cleared at a frame start because module time runs on across frames and every compare is
-modular. join_window must not change while unions or blackouts are held,
-because each watermark and each blackout keeps the W with which it was taken
-or raised.
+of these cycles it also clears the row tables, fills the free list and
+clears the watermarks. Blackouts and the touched mask are cleared by rst.
+Watermarks are not cleared at a frame start because module time runs on
+across frames and every compare is modular. join_window must not change
+while unions or blackouts are held, because each watermark and each blackout
+keeps the W with which it was taken or raised.
 
 6 Decisions beyond the protocol
 ===============================

@@ -830,16 +830,16 @@ The reach of 19 us follows from the release of clusters. No cluster leaves
 the cluster stage before the sorter has released its last hit, and the
 sorter holds every hit for at least 19.5 us (Section 9.2, with a trusted
 time at most 1 us ahead of M), so every loss that the rule counts is known
-when the flag is set, with 0.5 us to spare. A cluster that left before a loss is never flagged
-afterwards. Note that a
-loss can take hits up to 20 us older than itself, so a cluster that ended
-19 to 20.4 us before the loss can lose a hit without being flagged.
+when the flag is set, with 0.5 us to spare. A cluster that left before a
+loss is never flagged afterwards. Note that a loss can take hits up to
+20 us older than itself, so a cluster that ended 19 to 20.4 us before the
+loss can lose a hit without being flagged.
 
 The flag is set where the clusters leave the cluster stage. An engine's
-own cluster touches its chip only. The merger passes on the chips that a
-seam union holds or faces, so a union beside a lost chip is flagged
-although it holds no hit of it, as when its part on that chip was lost
-with the link (counterexample MA-3). The reference model applies the same
+own cluster touches its chip only. The merger applies the same test to
+every chip that a seam union holds or faces, so a union beside a lost chip
+is flagged although it holds no hit of it, as when its part on that chip
+was lost with the link (counterexample MA-3). The reference model applies the same
 rule to the outages of its stimulus. CHIP_STATUS [15:8] shows the chips
 lost in the frame and DOWN_TIME the time of the last loss of each.
 

@@ -103,7 +103,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
    single part large enough to close the gap.
 5. The register unit is 6,881 LUTs against 3,000 after three attempts (runs/regs-ooc). The 32
    per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and
-   time_base take about 1,056.
+   time_base take about 1,056. The first-loss time of each chip for the chip link degraded flag
+   brings it to 7,129 LUTs and 9,059 flip-flops at commit d7e55e9 (`make test-regs-synth`).
 6. The Ethernet unit meets 167 MHz on clk_sys on one seed at a time at best (167.36, 163.40 and
    166.61 MHz on seeds 1 to 3; runs/eth-ooc); 125 MHz is met on every seed.
 7. The seam merger is 6,330 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). About
