@@ -77,7 +77,7 @@ shutter_open, record_time[47:0]           out     clk_core    frame state and th
 close_valid, close_time[31:0]             out     clk_core    last close for the sorters
 chip_offset[7:0][17:0], offset_valid      out     clk_core    chip offsets for the sorters
 join_window, pileup_threshold             out     clk_core    settings
-chip_lost[7:0], lost_time[7:0][31:0]      out     clk_core    chips lost in the frame and the first loss of each
+chip_lost[7:0], lost_from[7:0][31:0]      out     clk_core    chips lost in the frame, earliest last time flagged
 shutter_d0, shutter_d1                    out     clk_ref     ODDRX1F data of shutter_p
 reference_d0, reference_d1                out     clk_ref     ODDRX1F data of ref_p, constant 1 and 0
 prbs_request, mode_done                   io      clk_word    MODE handshake, one level and toggle per chip
@@ -373,13 +373,14 @@ one chip per clk_core cycle. offset_valid of every chip drops at an opening
 and returns within eight cycles when MEASURED_DELAY is valid. DOWN_TIME and
 the degraded bits are kept in clk_core and read through a snapshot.
 
-chip_lost is the degraded bit of each chip, and lost_time the module time
-of its first loss in the frame, or the opening time for a chip that was
-down at the opening. The cluster stage compares lost_time with each
-cluster's last time in 32 bits (specification, Section 9.3). Once a
-lost_time is about 2^30 fine bins (1.7 s) old, it is moved up by 2^29, so
-that compare never wraps in a long frame while it still flags every later
-cluster.
+chip_lost is the degraded bit of each chip. lost_from is the earliest
+last-hit time of a cluster that the chip's loss flags, which is the module
+time of its first loss in the frame less 12,160 fine bins, or the opening
+time for a chip that was down at the opening. The cluster stage compares
+each cluster's last time with lost_from in 32 bits (specification, Section
+9.3). Once a lost_from is about 2^30 fine bins (1.7 s) old, it is moved up
+by 2^29, so that compare never wraps in a long frame while it still flags
+every later cluster.
 
 7 Serial Control Bus
 ====================

@@ -91,7 +91,7 @@ module ccu_regs
   output logic [3:0]                      join_window,
   output logic [15:0]                     pileup_threshold,
   output logic [CHIPS-1:0]                chip_lost,
-  output logic [CHIPS-1:0][TIME_W-1:0]    lost_time,
+  output logic [CHIPS-1:0][TIME_W-1:0]    lost_from,
 
   // ==========================================================================
   // clk_ref
@@ -384,7 +384,7 @@ module ccu_regs
     .draining       (core_draining),
     .down_time      (down_time),
     .degraded       (degraded),
-    .lost_time      (lost_time)
+    .lost_from      (lost_from)
   );
 
   assign chip_lost = degraded;

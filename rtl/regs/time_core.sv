@@ -41,7 +41,7 @@ module time_core
   output logic                          draining,
   output logic [CHIPS-1:0][TIME_W-1:0]  down_time,
   output logic [CHIPS-1:0]              degraded,
-  output logic [CHIPS-1:0][TIME_W-1:0]  lost_time
+  output logic [CHIPS-1:0][TIME_W-1:0]  lost_from
 );
 
   localparam int TICK_W  = MTIME_W - 4;
@@ -187,18 +187,25 @@ module time_core
   end
 
   // ---------------------------------------------------------------- lost chips
-  // lost_time is the first loss in the frame, or the opening for a chip that
-  // is down at the opening. Once it is about 2^30 fine bins old it moves up
-  // by 2^29, so the 32-bit compare against a cluster's last time never wraps
-  // in a long frame. Every cluster still to come is far younger than that,
-  // so it is flagged either way. The age is taken in steps of 2^24.
-  logic [CHIPS-1:0] down_last;
-  logic [CHIPS-1:0] lost_old;
+  // lost_from is the earliest last-hit time that a chip's loss flags: its
+  // first loss in the frame less the reach of 19 us, or the opening for a
+  // chip that is down at the opening. Once it is about 2^30 fine bins old
+  // it moves up by 2^29, so the 32-bit compare against a cluster's last time
+  // never wraps in a long frame. Every cluster still to come is far younger
+  // than that, so it is flagged either way. The age is taken in steps of
+  // 2^24.
+  localparam logic [TIME_W-1:0] LOST_REACH = TIME_W'(12160);
+
+  logic [CHIPS-1:0]  down_last;
+  logic [CHIPS-1:0]  lost_old;
+  logic [TIME_W-1:0] reach_start;
+
+  assign reach_start = {ticks[TIME_W-5:0], 4'b0} - LOST_REACH;
 
   for (genvar c = 0; c < CHIPS; c++) begin : g_lost_age
     logic [7:0] age;
 
-    assign age         = ticks[TIME_W-5:TIME_W-12] - lost_time[c][TIME_W-1:TIME_W-8];
+    assign age         = ticks[TIME_W-5:TIME_W-12] - lost_from[c][TIME_W-1:TIME_W-8];
     assign lost_old[c] = age >= 8'h40 && age < 8'h80;
   end
 
@@ -207,21 +214,21 @@ module time_core
       down_last <= '0;
       down_time <= '0;
       degraded  <= '0;
-      lost_time <= '0;
+      lost_from <= '0;
     end else begin
       down_last <= chip_down;
       for (int c = 0; c < CHIPS; c++) begin
         if (apply_open) begin
           down_time[c] <= '0;
           degraded[c]  <= chip_down[c];
-          lost_time[c] <= event_time[TIME_W-1:0];
+          lost_from[c] <= event_time[TIME_W-1:0];
         end else if (chip_down[c] && !down_last[c]) begin
           down_time[c] <= {ticks[TIME_W-5:0], 4'b0};
           degraded[c]  <= 1'b1;
           if (!degraded[c])
-            lost_time[c] <= {ticks[TIME_W-5:0], 4'b0};
+            lost_from[c] <= reach_start;
         end else if (degraded[c] && lost_old[c]) begin
-          lost_time[c] <= lost_time[c] + TIME_W'(1 << 29);
+          lost_from[c] <= lost_from[c] + TIME_W'(1 << 29);
         end
       end
     end

@@ -112,7 +112,7 @@ module ccu_core
   logic [3:0]                   join_window;
   logic [15:0]                  pileup_threshold;
   logic [CHIPS-1:0]             chip_lost;
-  logic [CHIPS-1:0][TIME_W-1:0] lost_time;
+  logic [CHIPS-1:0][TIME_W-1:0] lost_from;
 
   assign clk_word = {clk_word_right, clk_word_left};
   assign rst_word = {rst_word_right, rst_word_left};
@@ -350,7 +350,7 @@ module ccu_core
     .shutter_open       (shutter_open),
     .chip_down          (chip_down),
     .chip_lost          (chip_lost),
-    .lost_time          (lost_time),
+    .lost_from          (lost_from),
     .sort_data          (sort_data),
     .sort_valid         (sort_valid),
     .sort_ready         (sort_ready),
@@ -685,7 +685,7 @@ module ccu_core
     .join_window             (join_window),
     .pileup_threshold        (pileup_threshold),
     .chip_lost               (chip_lost),
-    .lost_time               (lost_time),
+    .lost_from               (lost_from),
     .clk_ref                 (clk_ref),
     .ref_rst                 (rst_ref),
     .shutter_d0              (shutter_bits[0]),

@@ -12,7 +12,7 @@ module cluster_stage
   input  logic                         shutter_open,
   input  logic [CHIPS-1:0]             chip_down,
   input  logic [CHIPS-1:0]             chip_lost,
-  input  logic [CHIPS-1:0][TIME_W-1:0] lost_time,
+  input  logic [CHIPS-1:0][TIME_W-1:0] lost_from,
 
   input  sort_t [CHIPS-1:0]            sort_data,
   input  logic [CHIPS-1:0]             sort_valid,
@@ -67,12 +67,10 @@ module cluster_stage
   // Chip link degraded flag
   // ==========================================================================
   // A cluster is flagged when it touches a chip whose first loss in the frame
-  // came no later than LOST_REACH after its last hit. No cluster gets here
-  // before the sorter has released its last hit, at least 19.5 us after it,
-  // so every such loss is already known. The merger applies the same mask to
-  // the chips that a union holds or faces.
-  localparam logic [TIME_W-1:0] LOST_REACH = TIME_W'(12160);   // 19 us
-
+  // came no later than 19 us after its last hit, which time_core keeps as
+  // lost_from. No cluster gets here before the sorter has released its last
+  // hit, at least 19.5 us after it, so every such loss is already known. The
+  // merger applies the same mask to the chips that a union holds or faces.
   logic [CHIPS-1:0] engine_lost;
   logic [CHIPS-1:0] merger_lost;
   cluster_t         merger_data;
@@ -86,8 +84,8 @@ module cluster_stage
     logic [TIME_W-1:0] engine_margin;
     logic [TIME_W-1:0] merger_margin;
 
-    assign engine_margin      = engine_data[chip].t_last + LOST_REACH - lost_time[chip];
-    assign merger_margin      = merger_data.t_last + LOST_REACH - lost_time[chip];
+    assign engine_margin      = engine_data[chip].t_last - lost_from[chip];
+    assign merger_margin      = merger_data.t_last - lost_from[chip];
     assign engine_lost[chip]  = chip_lost[chip] && !engine_margin[TIME_W-1];
     assign merger_lost[chip]  = chip_lost[chip] && !merger_margin[TIME_W-1];
     assign cluster_data[chip] = with_lost(engine_data[chip], engine_lost[chip]);

@@ -25,7 +25,7 @@ module lost_time_tb;
   logic [CHIPS-1:0]             chip_down   = '0;
   logic [MTIME_W-1:0]           module_time;
   logic [CHIPS-1:0]             degraded;
-  logic [CHIPS-1:0][TIME_W-1:0] lost_time;
+  logic [CHIPS-1:0][TIME_W-1:0] lost_from;
 
   time_core dut (
     .clk            (clk),
@@ -51,16 +51,16 @@ module lost_time_tb;
     .draining       (),
     .down_time      (),
     .degraded       (degraded),
-    .lost_time      (lost_time)
+    .lost_from      (lost_from)
   );
 
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // The cluster stage's compare for a cluster whose last hit is CLUSTER old.
+  // the cluster stage's compare
   function automatic logic flagged(input int chip, input logic [TIME_W-1:0] t_last);
     logic [TIME_W-1:0] margin;
-    margin = t_last + LOST_REACH - lost_time[chip];
+    margin = t_last - lost_from[chip];
     return degraded[chip] && !margin[TIME_W-1];
   endfunction
 
@@ -72,8 +72,8 @@ module lost_time_tb;
     if (flagged(chip, t_last) !== wanted) begin
       errors++;
       if (errors <= 10)
-        $display("error: chip %0d %s: flag %0b at module time %0d, lost_time %0d", chip, what,
-                 flagged(chip, t_last), module_time, lost_time[chip]);
+        $display("error: chip %0d %s: flag %0b at module time %0d, lost_from %0d", chip, what,
+                 flagged(chip, t_last), module_time, lost_from[chip]);
     end
     checks++;
   endtask
@@ -99,9 +99,19 @@ module lost_time_tb;
     event_valid <= 1'b0;
     repeat (20) @(posedge clk);
 
+    // chip 3 lost a few ticks after the opening
+    repeat (4) begin
+      ticks <= ticks + TICK_W'(3);
+      @(posedge clk);
+    end
+    repeat (10) @(posedge clk);
+    loss = module_time[TIME_W-1:0];
     chip_down[3] <= 1'b1;
     repeat (10) @(posedge clk);
-    loss = lost_time[3];
+    if (lost_from[3] + LOST_REACH != loss) begin
+      errors++;
+      $display("error: chip 3 lost_from %0d for a loss at %0d", lost_from[3], loss);
+    end
     expect_flag(3, loss - LOST_REACH, 1'b1, "cluster at the reach");
     expect_flag(3, loss - LOST_REACH - 16, 1'b0, "cluster before the reach");
 

@@ -103,7 +103,7 @@ module regs_smoke_tb;
     .count_reset_add (reset_add), .record_accepted, .record_dropped, .marker_written,
     .chip_down, .release_time, .pipeline_empty, .merge_protocol_error,
     .module_time, .shutter_open, .record_time, .close_valid, .close_time, .chip_offset, .offset_valid,
-    .join_window, .pileup_threshold, .chip_lost (), .lost_time (),
+    .join_window, .pileup_threshold, .chip_lost (), .lost_from (),
     .clk_ref, .ref_rst, .shutter_d0, .shutter_d1, .reference_d0, .reference_d1,
     .clk_word, .word_rst, .prbs_request, .mode_done, .link_error, .link_lost, .train_attempt,
     .chip_up ('0), .lane_aligned ('0), .lane_training ('0), .lane_tap, .window_first,
