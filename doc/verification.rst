@@ -446,17 +446,17 @@ fails.
 
 The two lost-chip scenarios were run on the RTL of commit 8f84aad with the
 testbench and model of commit 7f98873, where both fail, and then with every
-other CI scenario on the RTL of commit d7e55e9 with ``make -j2``, where all
-21 pass in 62 to 97 s each (runs/top-lost-chip). The figures of the
-scenarios that judge the flag are given below.
+other CI scenario on the RTL of commits d7e55e9 and 0248653, where all 21
+pass in 54 to 97 s each (runs/top-lost-chip). The figures of the scenarios
+that judge the flag are given below, with the times on 0248653.
 
 =========================  ======  ====  ======================================================
 Target                     Result  Time  Figures
 =========================  ======  ====  ======================================================
-test-top-lost-in-frame     pass    97 s  16 of 195 records flagged, 3 on commit 8f84aad
-test-top-lost-at-opening   pass    95 s  15 of 184 records flagged, none on commit 8f84aad
-test-top-reset-word-left   pass    76 s  11 of 32 records of the subset frame flagged
-test-top-reset-word-right  pass    78 s  14 of 41 records of the subset frame flagged
+test-top-lost-in-frame     pass    70 s  16 of 195 records flagged, 3 on commit 8f84aad
+test-top-lost-at-opening   pass    70 s  15 of 184 records flagged, none on commit 8f84aad
+test-top-reset-word-left   pass    71 s  11 of 32 records of the subset frame flagged
+test-top-reset-word-right  pass    76 s  14 of 41 records of the subset frame flagged
 =========================  ======  ====  ======================================================
 
 6 Model Checks

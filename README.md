@@ -87,7 +87,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
    minutes on seeds 1 to 3 until stopped, and its analytical placer did not leave its first legalisation
    (runs/device-g8). No whole-device routing, clock figure, hold check, routed crossing delay,
    placement picture or bitstream exists yet, so grade 8 closure is open. An estimated 10,000 more
-   cells must go before a placement can be expected.
+   cells must go before a placement can be expected. The chip link degraded flag of every cluster
+   adds 709 cells (77,645 at commit 0248653 against 76,936 at 8f84aad, runs/top-lost-chip).
 2. The cluster engine is 4,997 logic cells against its estimate of 2,200, with 12 block RAMs against
    7 (runs/engine-ooc). Three attempts were made: the one-cycle 32-entry search with per-row
    control (8,832), the narrowed compares and shared list RAM (6,928), and the ring store searched
@@ -103,8 +104,8 @@ known failures; a listed target that starts to pass fails the run until it is ta
    single part large enough to close the gap.
 5. The register unit is 6,881 LUTs against 3,000 after three attempts (runs/regs-ooc). The 32
    per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and
-   time_base take about 1,056. The first-loss time of each chip for the chip link degraded flag
-   brings it to 7,129 LUTs and 9,059 flip-flops at commit d7e55e9 (`make test-regs-synth`).
+   time_base take about 1,056. The loss time of each chip for the chip link degraded flag takes
+   it from 6,934 LUTs at commit 8f84aad to 7,117 at commit 0248653 (runs/top-lost-chip).
 6. The Ethernet unit meets 167 MHz on clk_sys on one seed at a time at best (167.36, 163.40 and
    166.61 MHz on seeds 1 to 3; runs/eth-ooc); 125 MHz is met on every seed.
 7. The seam merger is 6,330 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). About

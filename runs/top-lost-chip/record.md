@@ -12,8 +12,9 @@ chip is down at the opening and back in data mode 103 us into a 220 us frame, wi
 after its return. Both stimuli come from tests/cases/toptb/lost_chip_gen.py (seed 411).
 
 Both were run first on the RTL of commit 8f84aad with the testbench, scoreboard and reference
-model of commit 7f98873, and then on the RTL of commit d7e55e9. Each simulation took 94 to 97 s of
-wall time for about 840 us of simulated time, two at a time on a machine with a load of about 13.
+model of commit 7f98873, then on the RTL of commit d7e55e9, and last on commit 0248653, which only
+keeps the loss time less the reach so that each compare is one subtract. Each simulation took 70
+to 97 s of wall time for about 840 us of simulated time, at a machine load of about 13.
 
 ## 2. Cause and fix
 
@@ -42,7 +43,7 @@ FAIL test-top-lost-at-opening: 1 problem(s)
 
 The records with flag bit 1 are counted below.
 
-| Scenario | Records | Flagged, model | Flagged, 8f84aad | Flagged, d7e55e9 | Result after |
+| Scenario | Records | Flagged, model | Flagged, 8f84aad | Flagged, d7e55e9 and 0248653 | Result after |
 |---|---|---|---|---|---|
 | lost-in-frame | 195 | 16 | 3 | 16 | pass |
 | lost-at-opening | 184 | 15 | 0 | 15 | pass |
@@ -51,10 +52,23 @@ Before the fix the three flagged records of lost-in-frame were the seam union an
 beside chip 4's edges, which the merger flagged, and the 13 others were the 12 photons after the
 return and the photon 10 us before the loss. The photon 26 us before the loss is unflagged in both.
 
-With the mask removed, test-top-reset-word-left and test-top-reset-word-right pass on commit
-d7e55e9 with 11 of 32 and 14 of 41 records flagged in their subset frames, and the other 17 CI
-scenarios pass on the same build, test-top-link-break and test-top-reset-core among them. A clk_core reset releases nothing of its frame after it, so no outage is
+With the mask removed, test-top-reset-word-left and test-top-reset-word-right pass on commits
+d7e55e9 and 0248653 with 11 of 32 and 14 of 41 records flagged in their subset frames, and the
+other 17 CI scenarios pass on both builds, test-top-link-break and test-top-reset-core among them. A clk_core reset releases nothing of its frame after it, so no outage is
 given there.
+
+The state costs logic. `make synth pack` gives the figures below, and `make test-regs-synth` the
+register unit's.
+
+| Commit | TRELLIS_COMB | TRELLIS_FF | Register unit LUTs | Register unit FFs |
+|---|---|---|---|---|
+| 8f84aad | 76,936 | 58,059 | 6,934 | 8,827 |
+| d7e55e9 | 78,211 | 58,315 | 7,129 | 9,059 |
+| 0248653 | 77,645 | 58,315 | 7,117 | 9,059 |
+
+test-regs-lost-time runs time_core alone for 1.5 times the signed range of the 32-bit compare after
+a loss. Without the move of an old loss time it fails from module time 2,147,503,696 (2^31 and
+20,048 fine bins, 3.4 s), with 44,738,835 wrong checks, and with it all 201,325,595 checks pass.
 
 ## 4. Not checked
 
