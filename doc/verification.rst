@@ -204,10 +204,18 @@ opening time plus the time since the opening less half the loopback trace,
 as for the measured delays. The specification places the rebuilt offset
 within 2 fine bins of it (Section 13.3), so the scoreboard tries every
 whole offset in that range, nearest first, and the frame compares when the
-records equal the model's for one of them. The link events enter the
-aligned frame, and a frame with a link loss is compared with flag bit 1
-masked, because the model flags by another rule (specification,
-Section 9.3).
+records equal the model's for one of them. The link events of the stimulus
+enter the aligned frame.
+
+A chip lost in a frame shows in CHIP_STATUS [15:8], which the host reads
+after the frame has drained, with the chip's DOWN_TIME. The scoreboard
+gives the model a ``down`` at DOWN_TIME, or just before the opening when
+DOWN_TIME is 0, and an ``up`` at the moment the chip model went back to
+data mode, when that falls inside the frame, unless the stimulus gives the
+chip's outage itself. Every word of the outage is passed to the model,
+which discards it as link_lost. A clk_core reset marks every chip lost as
+it ends, after the last record of its frame, so no outage is given for a
+frame with that reset.
 
 A clk_sys reset empties the ring, so the opening marker of the frame that
 was open can be lost. The opening time of that frame is then taken from
@@ -226,8 +234,8 @@ is judged in one of two ways.
 Judge   Rule
 ======  ========================================================================
 exact   every record and marker equal, counters excluded
-subset  every device record is a model record with the overload and degraded
-        flags masked, after-drop markers skipped
+subset  every device record is a model record with the overload flag masked,
+        after-drop markers skipped
 ======  ========================================================================
 
 A word-clock reset discards the words held in the lanes of its side and
@@ -308,6 +316,11 @@ test-top-retrain           retrain.stim           chip 1 off 46 us after the ope
                                                   from 5 us after it is up
 test-top-retrain-right     retrain_right.stim     the same on chip 6, switched on 66.37 us after the   exact,
                                                   opening                                              balance
+test-top-lost-in-frame     lost_in_frame.stim     LOSS_ERRORS 1 and a bit flip on lane 0 of chip 4,    exact,
+                                                  30 us into a 300 us frame, chip 4 retrained in the   balance
+                                                  frame
+test-top-lost-at-opening   lost_at_opening.stim   lanes of chip 4 silent from 20 us before the         exact,
+                                                  opening for 40 us, chip 4 retrained in the frame     balance
 =========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
@@ -513,6 +526,23 @@ test-toptb-close-reset     pass    2 s   121 of 121 frames closed with one marke
 
 The coverage run was not repeated with these scenarios.
 
+5.5 Lost chip
+-------------
+
+The two lost-chip scenarios were run on the RTL of commit 8f84aad with the
+testbench and model of commit 7f98873, where both fail, and then with every
+other CI scenario on the RTL of commits d7e55e9 and 0248653, where all 21
+pass in 54 to 97 s each (runs/top-lost-chip). The figures of the scenarios
+that judge the flag are given below, with the times on 0248653.
+
+=========================  ======  ====  ======================================================
+Target                     Result  Time  Figures
+=========================  ======  ====  ======================================================
+test-top-lost-in-frame     pass    70 s  16 of 195 records flagged, 3 on commit 8f84aad
+test-top-lost-at-opening   pass    70 s  15 of 184 records flagged, none on commit 8f84aad
+test-top-reset-word-left   pass    71 s  11 of 32 records of the subset frame flagged
+test-top-reset-word-right  pass    76 s  14 of 41 records of the subset frame flagged
+=========================  ======  ====  ======================================================
 6 Model Checks
 ==============
 
@@ -557,13 +587,15 @@ runs/netlist-smoke.
 
 The receiver view assumes that the lane is framed and that no comma
 between words is damaged. The chip model counts its time from the received
-opening edge but does not restart it on chip_rst_n. The scoreboard aligns
-a power cycle inside a frame but not a link outage that keeps the chip's
-time, so test-top-link-break breaks a link only between two frames.
-The retrain scenarios power-cycle one chip on each side, and the edge
-cases of the offset rebuild (an opening edge seen one bit early or late, a
-word-clock reset after the calibration, a skipped marker) are not covered
-by a test.
+opening edge but does not restart it on chip_rst_n. The scoreboard takes
+a link outage from DOWN_TIME and the moment the chip model returned to data
+mode, not word by word, so the lost-chip stimuli keep the lost chip's hits
+well away from both ends of the outage, and those scenarios judge the
+counters for balance only. A chip that is down at the opening and lost
+again in the frame would be given the later loss. The retrain scenarios
+power-cycle one chip on each side, and the edge cases of the offset
+rebuild (an opening edge seen one bit early or late, a word-clock reset
+after the calibration, a skipped marker) are not covered by a test.
 The PHY model ignores eth<p>_rst_n and MDIO.
 
 The cuts of a word-clock reset are taken by send time for all lanes of a

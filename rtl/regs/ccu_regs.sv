@@ -93,6 +93,8 @@ module ccu_regs
   output logic [CHIPS-1:0]                offset_valid,
   output logic [3:0]                      join_window,
   output logic [15:0]                     pileup_threshold,
+  output logic [CHIPS-1:0]                chip_lost,
+  output logic [CHIPS-1:0][TIME_W-1:0]    lost_from,
 
   // ==========================================================================
   // clk_ref
@@ -392,8 +394,11 @@ module ccu_regs
     .offset_valid   (offset_valid),
     .draining       (core_draining),
     .down_time      (down_time),
-    .degraded       (degraded)
+    .degraded       (degraded),
+    .lost_from      (lost_from)
   );
+
+  assign chip_lost = degraded;
 
   // ==========================================================================
   // clk_sys

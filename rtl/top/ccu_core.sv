@@ -120,6 +120,8 @@ module ccu_core
   logic [1:0][6:0]              reference_tap;
   logic [3:0]                   join_window;
   logic [15:0]                  pileup_threshold;
+  logic [CHIPS-1:0]             chip_lost;
+  logic [CHIPS-1:0][TIME_W-1:0] lost_from;
 
   assign clk_word = {clk_word_right, clk_word_left};
   assign rst_word = {rst_word_right, rst_word_left};
@@ -384,6 +386,8 @@ module ccu_core
     .join_window        (join_window),
     .shutter_open       (shutter_open),
     .chip_down          (chip_down),
+    .chip_lost          (chip_lost),
+    .lost_from          (lost_from),
     .sort_data          (sort_data),
     .sort_valid         (sort_valid),
     .sort_ready         (sort_ready),
@@ -738,6 +742,8 @@ module ccu_core
     .offset_valid            (offset_valid),
     .join_window             (join_window),
     .pileup_threshold        (pileup_threshold),
+    .chip_lost               (chip_lost),
+    .lost_from               (lost_from),
     .clk_ref                 (clk_ref),
     .ref_rst                 (rst_ref),
     .shutter_d0              (shutter_bits[0]),

@@ -114,7 +114,7 @@ def read_packets(prefix):
 
 def read_info(prefix):
     info = {"measured": {}, "trim": {}, "judge": {}, "counters": {}, "resets": [], "opened": {},
-            "repowered": {}}
+            "repowered": {}, "lost": {}}
     path = f"{prefix}.info"
     if not os.path.exists(path):
         raise Failure(f"missing {path}")
@@ -133,6 +133,8 @@ def read_info(prefix):
                 info["resets"].append((int(fields[1]), int(fields[2]), int(fields[3])))
             elif fields[0] == "repowered":
                 info["repowered"][(int(fields[1]), int(fields[2]))] = float(fields[3])
+            elif fields[0] == "lost":
+                info["lost"].setdefault(int(fields[1]), []).append((int(fields[2]), int(fields[3]), int(fields[4])))
             elif fields[0] == "judge":
                 info["judge"][int(fields[1])] = fields[2]
             elif fields[0] == "count":
@@ -199,13 +201,46 @@ def split_frames(items, info):
     return frames
 
 
+# ---------------------------------------------------------------- link outages
+# DOWN_TIME holds the low 32 bits of the module time of the loss, and 0 for a
+# chip that was down at the opening and not lost again. The chip is taken as
+# up again from the moment its model went back to data mode, when that falls
+# in the frame. No word of the chip that the scenarios judge lies near either
+# end, so the outage need not match the device's own to the word.
+PS_PER_FINE = 1562.5
+
+
+def outages(index, dut_frame, info):
+    """(chip, down, up) in module time for each chip lost in the frame, up
+    None when the chip did not return in it. A clk_core reset ends the frame
+    and marks every chip lost as it is released, after the last record of the
+    frame, so such marks flag nothing and are left out."""
+    if any(domain == 2 for domain, _seen, _released in info["resets"]):
+        return []
+    opening = dut_frame["open"]
+    result = []
+    for chip, down_time, data_ps in info["lost"].get(index, []):
+        if down_time == 0:
+            down = opening - 1
+        else:
+            down = opening + ((down_time - opening + (1 << 31)) % (1 << 32)) - (1 << 31)
+        up = None
+        if data_ps >= 0 and index in info["opened"]:
+            up = opening + -(-(data_ps - info["opened"][index]) * 2 // 3125)
+            if up <= down:
+                up = None
+        result.append((chip, down, up))
+    return result
+
+
 # ---------------------------------------------------------------- aligned stimulus
 def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors, lost=None, rebuilt=None):
     """The stimulus frame as the device saw it: its own opening and closing
-    times, its own offsets, no word that the chip could not send, and every
-    word that the link rules discard turned into an invalid type. Words in
-    lost (stimulus line numbers) are left out. A chip that restarts its time
-    in the frame takes the offset given for it in rebuilt from then on."""
+    times, its own offsets, its link outages, no word that the chip could not
+    send, and every word that the link rules discard turned into an invalid
+    type. Words in lost (stimulus line numbers) are left out. A chip that
+    restarts its time in the frame takes the offset given for it in rebuilt
+    from then on, and its outage is the one that the stimulus gives."""
     opening, closing = dut_frame["open"], dut_frame["close"]
     lines = [f"# aligned from the stimulus for the device's frame at {opening}", f"window {window}"]
     offsets = {}
@@ -221,17 +256,27 @@ def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors,
     for chip, (_stim_offset, _first) in frame["restarts"].items():
         up = next(time for kind, event_chip, time in frame["events"] if kind == "up" and event_chip == chip)
         items.append((up + shift, -1, f"offset {chip} {rebuilt[chip]}"))
+    given = {chip for _kind, chip, _time in frame["events"]}
+    down_lines = [outage for outage in outages(index, dut_frame, info) if outage[0] not in given]
+    for chip, down, up in down_lines:
+        lines.append(f"down {chip} {down}")
+        if up is not None:
+            lines.append(f"up {chip} {up}")
     for position, (number, chip, lane, send, value) in enumerate(frame["words"]):
         fate = fates.get(number, ("pending", 0.0))[0]
         if fate in ("unsent", "cut", "pending") or (lost and number in lost):
             continue
-        if fate not in ("delivered", "error"):
-            raise Failure(f"stimulus line {number}: word left {fate}")
         restart = frame["restarts"].get(chip)
         if restart and position >= restart[1]:
             shifted = send - restart[0] + rebuilt[chip]
         else:
             shifted = send - frame["offsets"][chip] + offsets[chip]
+        # the model discards every word of an outage whatever its fate
+        if any(c == chip and down <= shifted and (up is None or shifted < up) for c, down, up in down_lines):
+            items.append((shifted, 1, f"word {chip} {lane} {shifted} {value}"))
+            continue
+        if fate not in ("delivered", "error"):
+            raise Failure(f"stimulus line {number}: word left {fate}")
         if fate == "error":
             value = "0" + value[1:]
         items.append((shifted, 1, f"word {chip} {lane} {shifted} {value}"))
@@ -312,7 +357,7 @@ def read_counts(path):
 
 
 # ---------------------------------------------------------------- whole drops
-SUBSET_MASK = 0x12
+SUBSET_MASK = 0x10
 SIZE_FULL = 255
 
 
@@ -395,10 +440,7 @@ def main():
                 handle.write("\n".join(dut_frame["lines"]) + "\n")
             options = ["--ignore-counts"]
             if judge == "subset":
-                options += ["--subset", "--mask-flags", "12", "--skip-reasons", "04"]
-            elif frame["events"]:
-                # the chip link degraded flag follows another rule in the model
-                options += ["--mask-flags", "02"]
+                options += ["--subset", "--mask-flags", "10", "--skip-reasons", "04"]
             for trial_index, trial in enumerate(trials):
                 rebuilt = dict(zip(restarted, trial))
                 model_lines = []

@@ -88,7 +88,8 @@ so does a listed case that starts to pass, until it is taken off the list.
    minutes on seeds 1 to 3 until stopped, and its analytical placer did not leave its first legalisation
    (runs/device-g8). No whole-device routing, clock figure, hold check, routed crossing delay,
    placement picture or bitstream exists yet, so grade 8 closure is open. An estimated 10,000 more
-   cells must go before a placement can be expected.
+   cells must go before a placement can be expected. The chip link degraded flag of every cluster
+   adds 709 cells (77,645 at commit 0248653 against 76,936 at 8f84aad, runs/top-lost-chip).
 2. The cluster engine is 4,997 logic cells against its estimate of 2,200, with 12 block RAMs against
    7 (runs/engine-ooc). Three attempts were made: the one-cycle 32-entry search with per-row
    control (8,832), the narrowed compares and shared list RAM (6,928), and the ring store searched
@@ -110,6 +111,8 @@ so does a listed case that starts to pass, until it is taken off the list.
    time_base take about 1,056. At 8f84aad its clk_sys routes at 157.21, 166.06 and 173.55 MHz on
    seeds 1 to 3 against the 167 MHz aim, on the serial bus choice and a time-offset crossing. The
    drop from the 175 to 191 MHz of the earlier record was not traced.
+   The loss time of each chip for the chip link degraded flag takes the unit from 6,934 LUTs at
+   commit 8f84aad to 7,117 at commit 0248653 (runs/top-lost-chip).
 6. The Ethernet unit meets 167 MHz on clk_sys on one seed at a time at best (167.36, 163.40 and
    166.61 MHz on seeds 1 to 3; runs/eth-ooc); 125 MHz is met on every seed.
 7. The seam merger is 6,330 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). About
@@ -189,8 +192,17 @@ so does a listed case that starts to pass, until it is taken off the list.
   rebuild the whole device packs to 79,190 of 83,640 logic cells (94 %) at 5a2d89f (`make pack`),
   with the receivers (231 cells each), the two frame_phase blocks (102 each), the sorters (43 each)
   and the register unit (165 LUTs) larger.
-- The chip link degraded flag follows a rule that differs from the reference model's; frames with
-  a lost chip are compared with that flag masked.
+- The chip link degraded flag reaches 19 us back from a loss, while a loss can take hits up to
+  20.4 us older than itself, so a cluster that ended in between can lose a hit without the flag
+  (specification, Section 9.3). The seam Murphi model flags a union by the DOWN bit at its release
+  and has no such reach.
+- The scoreboard takes a link outage from DOWN_TIME and the chip model's return to data mode, not
+  word by word, so the lost-chip scenarios keep the lost chip's hits away from both ends of the
+  outage and judge the counters for balance only.
+- After a loss declared by a link error, words that still arrive before the chip switches to
+  PRBS-7 are not counted: in test-top-lost-in-frame two markers of chip 4 that the model counts as
+  link_lost are missing from received and link_lost. The balance still closes. The cause was not
+  traced.
 - The reset bridge of the crossing FIFOs feeds its synchronizers from decoded state logic, not a
   register, so a glitch can be sampled. The crossing check accepts any path into a synchronizer
   stage and does not catch this.
