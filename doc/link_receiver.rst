@@ -386,29 +386,25 @@ the chip leaves unchanged until the chip is up again.
 ======================
 
 The figures below are for one chip, synthesized and placed out of context
-at commit 2b9c372 (run record link-ooc, seed 1). Seeds 2 to 4 reach 169.15,
-180.05 and 184.09 MHz on clk_word.
+at commit 5945aea (run record link-ooc, seed 1). Before the marker timing,
+at commit 2b9c372, seeds 2 to 4 reached 169.15, 180.05 and 184.09 MHz on
+clk_word.
 
 =====================  ================  ======================
 Item                   Result            Budget
 =====================  ================  ======================
-
-The receiver meets the timing asked but is still 308 cells over its LUT
-budget. The critical clk_word path is the clock-to-output of the decode
-table EBR into its first output register, of which 4.10 ns is the EBR.
-=======
 TRELLIS_COMB           1141              600 LUTs
 LUT4, CCU2C            873, 71
 TRELLIS_FF             1265
 DPR16X4, EBR           12, 1             1 EBR
-clk_word               166.78 MHz        160 MHz asked
-clk_core               191.35 MHz        107 MHz asked
+clk_word               179.28 MHz        160 MHz asked
+clk_core               195.66 MHz        107 MHz asked
 =====================  ================  ======================
 
 The receiver meets the timing asked but is still 541 cells over its LUT
-budget. The marker timing of Section 8.3 takes 231 of them and 157
+budget. The marker timing of Section 8.3 takes about 231 of them and 157
 flip-flops. The critical clk_word path is the clock-to-output of the decode
-table EBR into its first output register, of which 4.26 ns is the EBR.
+table EBR into its first output register.
 
 TRELLIS_COMB counts every LUT4, two cells per CCU2C and six per DPR16X4.
 nextpnr also adds two feed CCU2C to every carry chain, four cells a chain.
@@ -432,7 +428,7 @@ round_trip, per side   246           294
 frame_phase, per side  102           49
 =====================  ============  ==========
 
-Eight receivers and both sides take 9,982 TRELLIS_COMB against 4,800. Of
+Eight receivers and both sides take 10,014 TRELLIS_COMB against 4,800. Of
 the round trip's cells, about 43 per chip hold and select that chip's
 answer, and the rest is the shared arithmetic. The remainder of the
 receiver's netlist, about 270 cells, is the marker timing, the lane select

@@ -54,7 +54,7 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | Pinout, 134 ports on 161 pins, I/O ring placed and routed on grade 8 with every clock met | met | runs/pins-ring | d1f4230 |
 | Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 4a12251 |
 | Reference model with 78 ctest unit tests | met | `make test-model-unit` | |
-| Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip) | timing met; size open | runs/link-ooc | d9883a4 |
+| Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip, 179.28 MHz at 5945aea) | timing met; size open | runs/link-ooc | (this commit) |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
 | Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7) at 993 logic cells, seed 1 on grade 8 at the final 1,036 cells and 4 EBR | met; grade 7 not run on the final netlist | runs/sort-ooc | 5a2d89f |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
@@ -102,9 +102,9 @@ so does a listed case that starts to pass, until it is taken off the list.
    107 MHz aim (clk_core is 80 MHz and is met). Its rate is three cycles a hit plus one per further group of
    four live entries and two per further merged cluster: 23.9 Mhit/s at W = 4 and 18.0 Mhit/s at
    W = 15 against the 16 Mhit/s link peak, below the plan's 40 Mhit/s (review rows RS-3, RS-4).
-4. The link receiver is 1,141 logic cells per chip against 600 (runs/link-ooc). Three attempts
+4. The link receiver is 1,141 logic cells per chip against 600 (runs/link-ooc, 5945aea). Three attempts
    brought it to 910 (1,118, 1,014, 910), and the marker timing of the offset rebuild after a
-   retrain added 231. The two lanes (262 each), training (206) and crossing FIFO (137) leave no
+   retrain added 231. The two lanes (266 each), training (206) and crossing FIFO (137) leave no
    single part large enough to close the gap.
 5. The register unit is 6,934 LUTs against 3,000 after three attempts (runs/regs-ooc). The 32
    per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and

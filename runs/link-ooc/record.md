@@ -578,3 +578,26 @@ The per-side `frame_phase` packs on its own to 102 TRELLIS_COMB and 49
 flip-flops, and the crossing FIFO at 48 bits to 137 and 105 (139 and 104 at
 47 bits). frame_phase was not placed and routed, and seeds 2 to 4 were not
 run on the R4 netlist.
+
+## Both link mends together, commit 5945aea
+
+The four link mends and the marker timing were first timed on their own
+branches. On the merged RTL of commit 5945aea, `make link-ooc` (seed 1,
+grade 8) and `make link-side-pack` give:
+
+```
+Info: Max frequency for clock 'clk_core': 195.66 MHz (PASS at 107.01 MHz)
+Info: Max frequency for clock 'clk_word': 179.28 MHz (PASS at 160.00 MHz)
+Info: 	          TRELLIS_FF:    1265/  83640     1%
+Info: 	        TRELLIS_COMB:    1141/  83640     1%
+loop_search:  TRELLIS_COMB 95    round_trip:  TRELLIS_COMB 246
+```
+
+| Item | 2b9c372 (link mends) | d9883a4 (marker timing) | 5945aea (both) |
+|---|---|---|---|
+| TRELLIS_COMB per chip | 908 | 1141 | 1141 |
+| LUT4, CCU2C (yosys) | 780, 19 | 873, 71 | 873, 71 |
+| clk_word, seed 1 | 169.06 MHz | 166.78 MHz | 179.28 MHz |
+| loop_search per side | 95 | 79 | 95 |
+
+Seeds 2 to 4 were not run on this netlist.
