@@ -120,3 +120,23 @@ load of about 14 from other work. The board is still idle, so every item of
 section 4 stays unchecked. The MDIO master is now built and its pins are
 sampled, but no host request reached the device, so no MDIO access was
 made.
+
+## 6. Rerun at 8d36a0b
+
+`make test-device-xcheck` was run on the design of commit 8d36a0b, which
+holds the mends of the PHY reset hold, calibration busy, the closing marker,
+the merger queue, the offset rebuild and the degraded flag. It passed with
+the figures of section 5.
+
+```
+xcheck wall time 537 s
+xcheck: resets released at rst_sys 10156000 ps, rst_ref 10190000 ps, rst_core 0, rst_word 00, rst_rx 00
+xcheck: 959375 samples, 0 unknown samples, stopped at 250000000 ps
+xcheck: activity 9 SDRAM commands, 16 select edges, 19184 ref_p[0] edges, 0 tx_ctl edges
+pass nominal run
+caught forced sdram_cke
+caught undriven oscillator
+PASS test-device-xcheck
+```
+
+The board is still idle, so every item of section 4 stays unchecked.
