@@ -69,7 +69,7 @@ last changed that record. The unit timing runs are out of context on grade 8.
 | All eight chips at link peak for 100 us (`top-long-peak`) | met | runs/top-long-peak | 804783a |
 | Sustained rate for 0.5 ms (`top-long-sustained`) | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | cf5c436 |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
-| Four-state Icarus run, no unknown control output after reset, run at 8f84aad | met on an idle board | runs/xcheck | 5e34035 |
+| Four-state Icarus run, no unknown control output after reset, run at 8d36a0b | met on an idle board | runs/xcheck | 7a47e13 |
 | Whole device placed and routed on grade 8 | open: packs to 76,936 of 83,640 logic cells (92 %), no placement legalised | runs/device-g8 | 5d761a9 |
 | Grade 7 image, second moments and pile-up flag | not built | | |
 
