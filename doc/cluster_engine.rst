@@ -59,7 +59,7 @@ merge_valid         out    1       word valid, held high from the first EDGE wor
 merge_ready         in     1       word taken
 overload_valid      out    1       overload_hits holds a count for this cycle
 overload_hits       out    17      hits dropped for overload in this cycle, lost fragments included
-idle                out    1       store, table, queues and output empty
+idle                out    1       no hit offered or in the search, store, table, queues and output empty
 ==================  =====  ======  ==============================================================
 
 Only slot CHIP of chip_hits is filled, with the hit count of the cluster.

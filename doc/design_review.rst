@@ -18,7 +18,9 @@ model of the restructured engine and rows RS-1 to RS-4 come from working
 cases through that restructure, both described in the specification,
 Section 15.9.1. MR-5 repeats MB-1 and has no row of its own. Row RM-1
 comes from the top-level seam-peak case, which changed the hand-over from
-the engines to the merger. Each row
+the engines to the merger. Rows RV-1 to RV-6 come from working cases through
+the offset rebuild after a retrain, the degraded flag of a lost chip, the
+merger queue, the frame close and the chunk time-out. Each row
 gives the failing case, its severity, the fix and the make target that
 covers it. The fixes are specified in the
 specification at the sections named.
@@ -179,6 +181,36 @@ RM-1   All chips at link peak for 80 us with 5 % of the    serious   Each engine
        sorters drop 2,762 hits as out_of_range and                   BLACKOUT word ahead of any later WMARK        epoch): passes.
        records of one hit leave three-hit clusters.                  drops every union it could touch (9.5,        murphi-seam-loss: no error.
                                                                      15.2, 15.5).                                  murphi-seam-loss-no-blackout: MA-5 found.
+RV-1   Frame 0 of nominal.stim with its hits from chip     serious   The engine's idle also needs no hit offered   test-top-close-last: passes. On 8d36a0b the
+       time 10,398 removed and one lone hit 8 fine bins              or in the search (11).                        same stimulus put 1 of 50 records after the
+       ahead of T_close (close_last.stim). The hit is in                                                           closing marker on each of the eight chips.
+       its engine's search when the sorters pass
+       T_close, the engine reports idle, and the closing
+       marker enters ahead of its record (1 of 50).
+RV-2   A chip rebuilt after a retrain on the assumed       moderate  None yet. The one-bin requirement is missed   None. test-top-retrain and
+       figures of 13.2. MEASURED_DELAY keeps its wait                for a rebuilt chip, listed in the README.     test-top-retrain-right stay within 2 bins on
+       term, the marker time and the offset are each                                                               the testbench's figures.
+       rounded once, and the marker lane's tap need not
+       be the calibration tap, so the rebuilt offset can
+       be 2.2 fine bins off.
+RV-3   OFFSET_TRIM of +1 bin set on the right side as      moderate  None yet, listed in the README.               None.
+       13.1 intends, chip 6 power-cycled in a frame. The
+       rebuilt offset of 13.3 leaves the trim out, so
+       chip 6 moves by 1 bin against its neighbours.
+RV-4   Chip 2 powered off at P with LOSS_SILENCE 240. A    moderate  None yet. The reach of 9.3 leaves out the     None.
+       hit of time P - 19.8 us due at P + 0.1 us is lost,            detection delay, listed in the README.
+       the loss is declared at P + 2 us and the flag
+       reaches back to P - 17 us, so the cluster leaves
+       unflagged. The gap grows with LOSS_SILENCE.
+RV-5   test-top-reset-core: after the clk_core reset       minor     None yet, listed in the README.               test-top-reset-core records the lost chips in
+       every chip shows a down edge, so CHIP_STATUS                                                                its info file and does not judge them.
+       [15:8] and DOWN_TIME mark all eight chips lost
+       and their offsets stay invalid until the next
+       opening.
+RV-6   record_chunker alone, CHUNK_TIMEOUT 1, one record   minor     The age must pass CHUNK_TIMEOUT, so the wait  test-record-chunk-age: passes. The old
+       as the microsecond prescaler is at 124. The chunk             is between CHUNK_TIMEOUT and CHUNK_TIMEOUT +  chunker failed 127 of its 131 runs.
+       closes 32 ns after the record, because the first              1 us (record path 3.2).
+       tick can follow in the next cycle.
 =====  ==================================================  ========  ============================================  ============================================
 
 2 Protocol Models

@@ -140,7 +140,10 @@ Word            Content
 A chunk closes when it holds 170 records, which use 2040 of the 2048 bytes.
 A partial chunk closes once CHUNK_TIMEOUT has passed since its first record
 entered it, no record waits at the FIFO output, and the ring holds no chunk
-and none is being read. Its write would wait for those chunks in any case,
+and none is being read. The age counts the ticks of a free-running
+microsecond prescaler, and the first tick can come in the cycle after the
+first record, so the chunk waits for CHUNK_TIMEOUT + 1 ticks, between
+CHUNK_TIMEOUT and CHUNK_TIMEOUT + 1 us. Its write would wait for those chunks in any case,
 and the records that arrive meanwhile still join it. At a steady rate and a
 CHUNK_TIMEOUT below 8.4 us a chunk therefore holds about what arrives
 during one write and one read, and every chunk that is written while
@@ -473,4 +476,7 @@ test-record-short-backlog  20 M records/s for 100 us at CHUNK_TIMEOUT 1 with the
                            stalled, then at least 237 MB/s over the first 60 us of output
 test-record-low-rate       0.4 M records/s for 160 us at CHUNK_TIMEOUT 2, every record out
                            within the longer of the time-out and 8.4 us, plus 9.4 us
+test-record-chunk-age      record_chunker alone, one record at each of the 125 prescaler phases
+                           at CHUNK_TIMEOUT 1, and at 3 and 65535, the chunk closed no sooner
+                           than CHUNK_TIMEOUT after it and at most 1 us later
 =========================  =====================================================================

@@ -381,6 +381,17 @@ test-top-close-order: $(TOP_SIM) model-build
 test-top-reset-core-ref: $(TOP_SIM) model-build
 	$(call run_top,reset-core-ref,$(TOPTB_CASES)/nominal.stim,+scenario=reset-pair +reset_mask=0C,balance)
 
+# ---------------------------------------------------------------- last hit at the close
+# The last hit of frame 0 lands eight fine bins ahead of T_close, so it is
+# still in its engine's search when the sorters pass T_close. Its record
+# must come before the closing marker.
+TESTS += test-top-close-last
+
+.PHONY: test-top-close-last
+
+test-top-close-last: $(TOP_SIM) model-build
+	$(call run_top,close-last,$(TOPTB_CASES)/close_last.stim,+scenario=nominal,exact)
+
 # ---------------------------------------------------------------- power cycle in a frame
 # Chip 1 is switched off and on inside the frame, retrains at a dwell of 24
 # and sends twelve photons once it is up. Its offset is rebuilt from its first

@@ -84,6 +84,24 @@ test-record-short-backlog: $(RECORD_SIM_256)
 test-record-low-rate: $(RECORD_SIM_16)
 	$(call unit_b_run,$<,+scenario=low-rate,$(RECORD_UNIT_DIR)/low_rate.log,record-low-rate,$@)
 
+# Chunk time-out at every phase of the microsecond prescaler
+CHUNK_AGE_SIM := $(RECORD_UNIT_DIR)/chunk_age/chunk_age_tb
+TESTS += test-record-chunk-age
+
+.PHONY: test-record-chunk-age
+
+$(CHUNK_AGE_SIM): rtl/common/ccu_pkg.sv rtl/record/record_pkg.sv rtl/record/record_chunker.sv \
+                  rtl/record/record_ram.sv tb/record/chunk_age_tb.sv
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -Wall -Wno-fatal rtl/record/lint.vlt --top-module chunk_age_tb \
+	    -Mdir $(dir $@)obj -o ../chunk_age_tb $^ > $(dir $@)build.log 2>&1 \
+	    || { tail -20 $(dir $@)build.log; echo "FAIL test-record-chunk-age: build"; exit 1; }
+
+test-record-chunk-age: $(CHUNK_AGE_SIM)
+	@timeout 600 $< > $(dir $<)run.log 2>&1; grep -E '^(error|PASS|FAIL)' $(dir $<)run.log | head -8; \
+	grep -q '^PASS chunk-age' $(dir $<)run.log || { echo "FAIL test-record-chunk-age"; exit 1; }; \
+	echo "PASS test-record-chunk-age"
+
 # ---------------------------------------------------------------- Ethernet unit
 ETH_UNIT_SRC := rtl/eth/lint.vlt rtl/common/sync_bits.sv rtl/common/reset_bridge.sv \
                 rtl/common/handshake_xfer.sv rtl/eth/eth_pkg.sv rtl/eth/eth_rx_buffer.sv \

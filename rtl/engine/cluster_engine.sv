@@ -1181,7 +1181,10 @@ module cluster_engine
                      (lost_valid ? DROP_W'(lost_hits) : '0);
   end
 
+  // A hit offered or in the search is not yet an entry, so it keeps the
+  // engine busy too.
   assign idle = ~|entry_valid && ~|row_open && ~|row_hold && !loop_busy && !close_pending &&
-                close_credits == 2'd2 && output_idle && !box_active;
+                close_credits == 2'd2 && output_idle && !box_active &&
+                !(sort_valid && sort_data.kind == SORT_HIT) && !busy && phase == PHASE_SEARCH && ~|pending;
 
 endmodule

@@ -36,7 +36,7 @@ module record_chunker
   logic [RECORD_W-1:0]         entry;
   logic [6:0]                  prescaler;
   logic                        microsecond;
-  logic [15:0]                 age;
+  logic [16:0]                 age;
   logic                        timed_out;
   logic                        gather_open;
 
@@ -44,7 +44,7 @@ module record_chunker
   phase_t                      phase_next;
   logic [7:0]                  count_next;
   logic [CHUNK_WORDS_LOG2-1:0] address_next;
-  logic [15:0]                 age_next;
+  logic [16:0]                 age_next;
   logic                        timed_out_next;
 
   logic                        close_now;
@@ -73,7 +73,9 @@ module record_chunker
     count_next     = record_count;
     address_next   = word_address;
     age_next       = age;
-    timed_out_next = state == GATHER && record_count != 8'd0 && age >= chunk_timeout;
+    // The first microsecond tick can come one cycle after the first record,
+    // so the age must pass the time-out for a full CHUNK_TIMEOUT to be sure.
+    timed_out_next = state == GATHER && record_count != 8'd0 && age > {1'b0, chunk_timeout};
     case (state)
       GATHER: begin
         if (close_now)
