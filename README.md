@@ -185,7 +185,12 @@ so does a listed case that starts to pass, until it is taken off the list.
 - The sorter's 16-bit release compares are exact while module time moves by less than 2^15 ticks
   per cycle, which the time base guarantees but a preset in a testbench would not.
 - An offset rebuilt after a retrain in a frame leaves out OFFSET_TRIM, as the specification's
-  Section 13.3 gives, so with a trim set a returning chip's times move by its trim. The retrain
+  Section 13.3 gives, so with a trim set a returning chip's times move by its trim, which undoes
+  the side correction of Section 13.1 (review row RV-3). On the assumed figures of Section 13.2 a
+  rebuilt offset can be 2.2 fine bins off, because MEASURED_DELAY keeps its wait term, the marker
+  time and the offset are each rounded, and the marker lane's tap need not be the calibration
+  tap. The one-fine-bin requirement is therefore missed for a rebuilt chip, and the 2-bin figure
+  of Section 13.3 does not hold (review row RV-2). The retrain
   scenarios power-cycle one chip on each side; an opening edge seen a bit off the calibration's
   reference bit, a word-clock reset after the calibration and a skipped marker are not tested.
   Hits that a returning chip sends before its first marker are dropped as out of range. With the
@@ -194,8 +199,13 @@ so does a listed case that starts to pass, until it is taken off the list.
   and the register unit (165 LUTs) larger.
 - The chip link degraded flag reaches 19 us back from a loss, while a loss can take hits up to
   20.4 us older than itself, so a cluster that ended in between can lose a hit without the flag
-  (specification, Section 9.3). The seam Murphi model flags a union by the DOWN bit at its release
-  and has no such reach.
+  (specification, Section 9.3). The reach also leaves out the time from the chip's last word to
+  the declared loss, up to LOSS_SILENCE word-clock cycles (2 us at the default of 240, 546 us at
+  65535), so a cluster that ended up to that much earlier can lose a hit unflagged (review row
+  RV-4). The seam Murphi model flags a union by the DOWN bit at its release and has no such reach.
+- After a clk_core reset every chip shows a down edge, because the chip-up synchronizer restarts
+  at 0, so CHIP_STATUS [15:8] and DOWN_TIME mark all eight chips lost and their offsets stay
+  invalid until the next opening (review row RV-5).
 - The scoreboard takes a link outage from DOWN_TIME and the chip model's return to data mode, not
   word by word, so the lost-chip scenarios keep the lost chip's hits away from both ends of the
   outage and judge the counters for balance only.
