@@ -252,12 +252,20 @@ def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors,
         lines.append(f"offset {chip} {offsets[chip]}")
     lines.append(f"shutter open {opening}")
     shift = opening - frame["open"]
-    items = [(time + shift, 0, f"{kind} {chip} {time + shift}") for kind, chip, time in frame["events"]]
+    # A loss counts from when the device declared it (DOWN_TIME), also for a
+    # chip whose outage the stimulus gives, because the flag reaches back
+    # from that moment.
+    measured = outages(index, dut_frame, info)
+    declared = {chip: down for chip, down, _up in measured}
+    items = []
+    for kind, chip, time in frame["events"]:
+        when = declared.get(chip, time + shift) if kind == "down" else time + shift
+        items.append((when, 0, f"{kind} {chip} {when}"))
     for chip, (_stim_offset, _first) in frame["restarts"].items():
         up = next(time for kind, event_chip, time in frame["events"] if kind == "up" and event_chip == chip)
         items.append((up + shift, -1, f"offset {chip} {rebuilt[chip]}"))
     given = {chip for _kind, chip, _time in frame["events"]}
-    down_lines = [outage for outage in outages(index, dut_frame, info) if outage[0] not in given]
+    down_lines = [outage for outage in measured if outage[0] not in given]
     for chip, down, up in down_lines:
         lines.append(f"down {chip} {down}")
         if up is not None:
