@@ -77,3 +77,17 @@ frame 0: 941 model clusters of 3502 hits not sent
 whole drops: 3502 hits dropped, all in model clusters not sent
 PASS test-top-long-peak
 ```
+
+## 5. Rerun after the defect mends
+
+The same target was run from a clone of a544d6a, which holds the merger
+queue, the closing marker written at the end of the drain, the offset
+rebuild and the degraded flag for every cluster of a lost chip. It passes
+in 76 s of simulation.
+
+```
+frame 0: subset comparison passes
+frame 0: 660 model clusters of 2459 hits not sent
+whole drops: 2459 hits dropped, all in model clusters not sent
+PASS test-top-long-peak
+```

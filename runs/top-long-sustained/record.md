@@ -83,3 +83,17 @@ longer than the 200 us that the testbench allows. The merger's cycles per
 fragment for this traffic were not measured, and the run was not repeated
 with a blackout narrowed to the facing chips. The stated sustained rate is
 still not shown.
+
+## Rerun at a544d6a
+
+The same target on a clone of a544d6a, with the closing marker written at
+the end of the drain and the degraded flag of lost chips, gives the
+figures above again: 22,360 of 23,958 hits clustered, 1,598 dropped whole
+as overload, none out of range, and the frame still draining when the
+testbench gives up.
+
+```
+simulation of long-sustained: exit 0, 128 s
+error: frame still draining after frame 0 (at 1148.115 us)
+FAIL test-top-long-sustained: 18 problem(s)
+```
