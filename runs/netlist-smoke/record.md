@@ -125,3 +125,24 @@ other work, with the C++ build on three cores.
 
 The limits of section 4 still apply. Only the nominal scenario ran, with
 zero delay and two-state values.
+
+## Rerun at 8d36a0b
+
+`make test-netlist-smoke` was run again from a clone of commit 8d36a0b,
+which holds the mends of the PHY reset hold, calibration busy, the closing
+marker, the merger queue, the offset rebuild and the degraded flag. It
+passes. The netlist was written at 14:50 and its Verilator build ended
+about 70 minutes later, at a machine load of 6 to 16.
+
+```
+netlist simulation: exit 0, 250 s
+simulation done at 718.0 us, 0 testbench failure(s)
+frame 0: exact comparison passes
+frame 1: exact comparison passes
+PASS netlist-nominal
+damage_run: record 3 of build/netlist/nominal/run, bit 40 changed
+caught damaged record
+PASS test-netlist-smoke
+```
+
+The limits of section 4 still apply.
