@@ -131,8 +131,7 @@ zero delay and two-state values.
 `make test-netlist-smoke` was run again from a clone of commit 8d36a0b,
 which holds the mends of the PHY reset hold, calibration busy, the closing
 marker, the merger queue, the offset rebuild and the degraded flag. It
-passes. The netlist was written at 14:50 and its Verilator build ended
-about 70 minutes later, at a machine load of 6 to 16.
+passes. The build time was not recorded.
 
 ```
 netlist simulation: exit 0, 250 s
