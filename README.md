@@ -45,9 +45,10 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the cases listed below; `.ci/run` passed on a clean clone of 8398d7f in 23 minutes. The table below
-gives what is met and what is open, with the run record that holds the figures and the commit that
-last changed that record. The unit timing runs are out of context on grade 8.
+the cases listed below; `.ci/run` passed on a clean clone of e932312 in 48 minutes, beside a
+netlist build on the same machine, and later commits change only the README and run records. The
+table below gives what is met and what is open, with the run record that holds the figures and the
+commit that last changed that record. The unit timing runs are out of context on grade 8.
 
 | Item | State | Record | Commit |
 |---|---|---|---|
@@ -82,14 +83,15 @@ so does a listed case that starts to pass, until it is taken off the list.
 
 ### Missed targets
 
-1. The whole design does not yet place on the LFE5U-85F. At commit 8398d7f it packs to 76,936 of
-   83,640 logic cells (92 %), 58,059 flip-flops (69 %) and 165 of 208 block RAMs, against 96,213
-   cells (115 %) at 0b468a9. nextpnr's static placer stayed in its strict legalisation for 34 to 90
-   minutes on seeds 1 to 3 until stopped, and its analytical placer did not leave its first legalisation
-   (runs/device-g8). No whole-device routing, clock figure, hold check, routed crossing delay,
-   placement picture or bitstream exists yet, so grade 8 closure is open. An estimated 10,000 more
-   cells must go before a placement can be expected. The chip link degraded flag of every cluster
-   adds 709 cells (77,645 at commit 0248653 against 76,936 at 8f84aad, runs/top-lost-chip).
+1. The whole design does not yet place on the LFE5U-85F. At commit e932312 it packs to 82,190 of
+   83,640 logic cells (98 %), 60,275 flip-flops (72 %) and 181 of 208 block RAMs (runs/device-g8).
+   At 8398d7f it packed to 76,936 cells (92 %), and nextpnr's static placer stayed in its strict
+   legalisation for 34 to 90 minutes on seeds 1 to 3 until stopped, while its analytical placer did
+   not leave its first legalisation. The mends of this landing added the merger queues, the marker
+   timing of the offset rebuild and the per-chip loss times of the degraded flag. No whole-device
+   routing, clock figure, hold check, routed crossing delay, placement picture or bitstream exists
+   yet, so grade 8 closure is open. An estimated 15,000 cells must go before a placement can be
+   expected.
 2. The cluster engine is 4,997 logic cells against its estimate of 2,200, with 12 block RAMs against
    7 (runs/engine-ooc). Three attempts were made: the one-cycle 32-entry search with per-row
    control (8,832), the narrowed compares and shared list RAM (6,928), and the ring store searched
@@ -106,22 +108,23 @@ so does a listed case that starts to pass, until it is taken off the list.
    brought it to 910 (1,118, 1,014, 910), and the marker timing of the offset rebuild after a
    retrain added 231. The two lanes (266 each), training (206) and crossing FIFO (137) leave no
    single part large enough to close the gap.
-5. The register unit is 6,934 LUTs against 3,000 after three attempts (runs/regs-ooc). The 32
+5. The register unit is 7,399 LUTs against 3,000 at e932312 (test-regs-synth in CI), 6,934 at
+   8f84aad after three attempts (runs/regs-ooc). The 32
    per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and
    time_base take about 1,056. At 8f84aad its clk_sys routes at 157.21, 166.06 and 173.55 MHz on
    seeds 1 to 3 against the 167 MHz aim, on the serial bus choice and a time-offset crossing. The
    drop from the 175 to 191 MHz of the earlier record was not traced.
-   The loss time of each chip for the chip link degraded flag takes the unit from 6,934 LUTs at
-   commit 8f84aad to 7,117 at commit 0248653 (runs/top-lost-chip).
+   The loss time of each chip for the chip link degraded flag took it to 7,117 at commit 0248653
+   (runs/top-lost-chip), and the calibration busy register, the offset rebuild and the frame close
+   add the rest. The unit was not timed again after these mends.
 6. The Ethernet unit meets 167 MHz on clk_sys on one seed at a time at best (167.36, 163.40 and
    166.61 MHz on seeds 1 to 3; runs/eth-ooc); 125 MHz is met on every seed.
 7. The seam merger is 6,330 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). About
    2,000 LUT4 came with the re-fire spill store and the watermark lane that bring it to 16 cycles
    per fragment. It routes at 102.24, 102.60, 107.90, 107.85 and 84.90 MHz on seeds 1 to 5 against
    the 106.7 MHz aim. The edge map alone needs 7 block RAMs by capacity.
-8. The block RAMs total 165 against the estimate of 144, because the engines use 12 each. The
-   engines' merger queues add two each (14 per engine in synthesis, runs/engine-ooc), so the design
-   needs about 181, which the whole-device pack of item 1 predates.
+8. The block RAMs total 181 against the estimate of 144 (runs/device-g8, e932312), because the
+   engines use 14 each with their merger queues.
 9. The stated sustained rate is not shown: `top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam
    photons) clusters 22,360 of 23,958 hits with the engines' merger queues, with every counter
    balanced and no hit out of range; the other 1,598 are dropped whole as overload, because the

@@ -94,3 +94,28 @@ No routing, clock frequency, hold check, routed crossing delay, placement pictur
 exists for the whole device. Grade 7 was not attempted. An estimated 10,000 more logic cells must
 go (the engines are 8 x 4,997 against 8 x 2,200 estimated, the merger 6,330 LUT4 against 2,500 and
 the register unit 6,881 against 3,000) before a placement can be expected.
+
+## Pack after the defect mends
+
+The CI pack of commit e932312 (`make pack`, from the clean clone that ran
+`.ci/run`) holds the merger queues, the marker timing of the offset rebuild,
+the per-chip loss times of the degraded flag and the other mends.
+
+```
+Info: 	              DP16KD:     181/    208    87%
+Info: 	          MULT18X18D:      58/    156    37%
+Info: 	          TRELLIS_FF:   60275/  83640    72%
+Info: 	        TRELLIS_COMB:   82190/  83640    98%
+```
+
+| Item | 8398d7f | e932312 |
+|---|---|---|
+| TRELLIS_COMB | 76,936 (92 %) | 82,190 (98 %) |
+| TRELLIS_FF | 58,059 (69 %) | 60,275 (72 %) |
+| DP16KD | 165 | 181 |
+| MULT18X18D | 58 | 58 |
+
+No placement was tried on this netlist. With 2 % of the logic sites free
+the legalisation that did not finish at 92 % can be expected to fare no
+better, so about 15,000 logic cells must now go before a placement can be
+expected.
