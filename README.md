@@ -71,7 +71,7 @@ commit that last changed that record. The unit timing runs are out of context on
 | Sustained rate for 0.5 ms (`top-long-sustained`), run at a544d6a | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | 38ed76e |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset, run at 8d36a0b | met on an idle board | runs/xcheck | 7a47e13 |
-| Whole device placed and routed on grade 8 | open: packs to 76,936 of 83,640 logic cells (92 %), no placement legalised | runs/device-g8 | 5d761a9 |
+| Whole device placed and routed on grade 8 | open: packs to 82,190 of 83,640 logic cells (98 %) at e932312, no placement legalised | runs/device-g8 | 66322ff |
 | Grade 7 image, second moments and pile-up flag | not built | | |
 
 ## Known issues
@@ -137,7 +137,7 @@ so does a listed case that starts to pass, until it is taken off the list.
 
 | Target | Case or bound | Reason |
 |---|---|---|
-| test-regs-synth | luts | the register unit is over its LUT estimate (6,934 against 3,000); its bound of 4 block RAMs is met |
+| test-regs-synth | luts | the register unit is over its LUT estimate (7,399 against 3,000 at e932312); its bound of 4 block RAMs is met |
 | test-cluster-ring3 | ring3_held_row_pair_w1, ring3_held_row_pair_w15_fast | the two runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
 
 ### Unbuilt parts and weaknesses
