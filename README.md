@@ -185,6 +185,10 @@ so does a listed case that starts to pass, until it is taken off the list.
   16.4 us apart. Both ports share one MDIO engine, and a clk_sys reset in mid-frame can leave a cut
   MDIO write. Each Ethernet port holds two register requests; a third that arrives while both are
   busy is dropped with no reply and no count.
+- A word is confirmed by a later unbalanced sub-block only. Specification 3.3 also counts the
+  balanced disparity-specific forms, such as the 1100 or 0011 of a marker's D.x.3 type byte, so a
+  word followed by a marker can wait longer for its confirmation than the specification gives. This
+  was found by reading and not examined further.
 - The sorter's 16-bit release compares are exact while module time moves by less than 2^15 ticks
   per cycle, which the time base guarantees but a preset in a testbench would not.
 - An offset rebuilt after a retrain in a frame leaves out OFFSET_TRIM, as the specification's
