@@ -29,5 +29,8 @@ test-model-cases: model-build
 test-model-unit: model-build
 	@if [ ! -f model/tests/CMakeLists.txt ]; then echo "FAIL test-model-unit: model/tests/CMakeLists.txt missing"; exit 1; fi
 	@cd $(MODEL_DIR) && ctest --output-on-failure > ctest.log 2>&1 \
-	    && echo "PASS test-model-unit ($$(grep -o '[0-9]* tests passed' ctest.log || echo 'tests passed'))" \
 	    || { tail -n 30 ctest.log; echo "FAIL test-model-unit: ctest failed"; exit 1; }
+	@count=$$(sed -n 's/.* 0 tests failed out of \([0-9][0-9]*\)$$/\1/p' $(MODEL_DIR)/ctest.log); \
+	if [ -z "$$count" ] || [ "$$count" -eq 0 ]; then \
+	    echo "FAIL test-model-unit: no passing test count in $(MODEL_DIR)/ctest.log"; exit 1; fi; \
+	echo "PASS test-model-unit ($$count tests passed)"
