@@ -45,8 +45,8 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the cases listed below; `.ci/run` passed on a clean clone of e932312 in 48 minutes, beside a
-netlist build on the same machine, and later commits change only the README and run records. The
+the cases listed below; `.ci/run` passed on a clean clone of d36d351 in 49 minutes, and later
+commits change only the README. The
 table below gives what is met and what is open, with the run record that holds the figures and the
 commit that last changed that record. The unit timing runs are out of context on grade 8.
 
@@ -132,6 +132,9 @@ so does a listed case that starts to pass, until it is taken off the list.
    after its close (runs/top-long-sustained). Before the queues it clustered 19,842 at 9bc54f1.
 10. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
     are not built.
+11. `.ci/run` takes 49 minutes against the twenty-minute aim (d36d351, on an otherwise idle
+    machine). The 27 top-level scenarios share one simulation build and run one after another at
+    about 70 s each, which is most of that time.
 
 ### Failing tests
 
