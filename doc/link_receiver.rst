@@ -146,11 +146,7 @@ total                                                  256 D + 127.4 us
 =====================================================  ====================
 
 At the largest TRAIN_DWELL of 400 cycles (D = 3.33 us) this gives 980.7 us,
-and at the default of 384 it gives 946.6 us, both inside 1 ms. The
-specification's own timeline is 256 D + 119.0 us (972.3 us at 400 cycles).
-Note that it does not carry the 10 us switch wait of the missed attempt,
-which the same specification requires before every scan, and it allows
-2.2 us for the return to tap 0, which LOADN does in one cycle. The unit
+and at the default of 384 it gives 946.6 us, both inside 1 ms. The unit
 testbench measures 965.1 us at 400 cycles and 916.0 us at 384.
 
 4 Framing and Decoding

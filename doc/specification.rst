@@ -148,10 +148,13 @@ the error shows only at the next sub-block that is unbalanced or has a
 disparity-specific form. The receiver therefore holds every word until the
 running disparity is confirmed, and discards held words on an error. After
 a character with a code or disparity error, the running disparity is taken
-from the received character.
+from the received character's unbalanced sub-blocks, and a balanced
+sub-block keeps it.
 
 A word is confirmed when a later sub-block on the same lane is unbalanced
-or disparity-specific and decodes without error. Every hit word begins with
+or disparity-specific and decodes without error. A character with a code or
+disparity error confirms no word, although one of its sub-blocks may be
+valid on its own. Every hit word begins with
 a type byte of the form 0x9X, coded as D.x.4 with the unbalanced 4-bit
 sub-block 1101 or 0010. Every marker begins with 0x6X, coded as D.x.3 with
 the disparity-specific sub-block 1100 or 0011, and K28.5 is unbalanced.
@@ -218,21 +221,22 @@ given below, with D the dwell per tap.
 =====================================================  ====================
 Step                                                   Time
 =====================================================  ====================
-rest of the missed attempt, with return to tap 0       128 D + 2.2 us
-MODE = 0 frame sent while the request is dropped       1.8 us
-MODE = 1 frame behind seven others (8 x 1.8 us)        14.4 us
-chip switch to PRBS-7 (assumed)                        10 us
-scan of both lanes                                     128 D
-taps set to the window middle                          2.2 us
+switch wait (assumed) and scan of the missed attempt   10.1 us + 128 D
+request drop                                           0.3 us
+MODE = 0 frame sent during the drop                    1.8 us
+MODE = 1 frame behind seven others                     14.4 us
+chip switch to PRBS-7 (assumed)                        10.0 us
+scan                                                   128 D
+centring, 255 cycles at most                           2.1 us
 MODE = 0 frame behind seven others                     14.4 us
-chip switch to data mode (assumed)                     10 us
-framing, two commas at link peak (2 x 32.0 us)         64.0 us
-total                                                  256 D + 119.0 us
+chip switch to data mode (assumed)                     10.0 us
+framing, two commas at link peak                       64.3 us
+total                                                  256 D + 127.4 us
 =====================================================  ====================
 
-The limit of 1 ms allows D up to 3.44 us, so TRAIN_DWELL is limited to 400
-cycles (3.33 us, 972.3 us in total). The default of 384 cycles (3.2 us) gives
-938.2 us.
+The limit of 1 ms allows D up to 3.41 us, so TRAIN_DWELL is limited to 400
+cycles (3.33 us, 980.7 us in total). The default of 384 cycles (3.2 us) gives
+946.6 us.
 
 3.6 Shutter line and calibration pulse
 --------------------------------------
@@ -615,8 +619,9 @@ Address            Name            Type  Reset  Content
                                                 (saturating, cleared by counter clear)
 =================  ==============  ====  =====  ==========================================================
 
-A chip that is not up when clk_core leaves reset counts as declared down at
-that moment, for CHIP_STATUS [15:8] and for DOWN_TIME.
+Every chip counts as declared down when clk_core leaves reset, for
+CHIP_STATUS [15:8] and DOWN_TIME, and its offset is not valid until the next
+opening.
 
 8.3 Link and clustering settings
 --------------------------------
@@ -1050,9 +1055,11 @@ last record of the frame. SHUTTER_STATUS bit 4 is set while
 the frame drains. The release point passes T_close within 23.5 us, the last
 live hits expire within W + 2 ticks (0.43 us at W = 15), and the merger,
 divider and accept pipeline take less than 1 us (assumed), so draining
-ends within 25 us of the close when the engines and the merger have no
-backlog at the close. This is the minimum reopen gap. A backlog adds its own
-drain time. An open
+ends within 25 us of the close when the engines and the merger keep up with
+the hits that the sorters release after it. This is the minimum reopen gap.
+Seam traffic near the close can queue in the merger and add its own time
+(25.5 us seen after 42 Mhit/s with 10 % seam photons, 83 us after the
+sustained rate). An open
 command issued earlier sets bit 1 (open pending) and is carried out when
 draining ends, so the next opening marker follows the closing marker. A
 host that splits the record stream at the markers therefore gives every
@@ -1255,7 +1262,7 @@ because a marker that the hold discards leaves its arrival time behind.
 
 The chip's wait does not enter, so the budget of Section 13.2 holds with
 the wait term replaced by the marker's own rounding to a fine bin (up to
-+/-781 ps), and the rebuilt offset is within 2 fine bins. The chip stays
++/-781 ps), and the rebuilt offset is within 2.2 fine bins. The chip stays
 marked degraded for the rest of the frame, and its records are flagged by
 the rule of Section 9.3. When
 the side's word clock was reset after the opening, no phase is valid, and

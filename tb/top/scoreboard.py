@@ -297,9 +297,9 @@ def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors,
 
 
 # A chip power-cycled in a frame gets an offset rebuilt from its first marker,
-# which the specification places within 2 fine bins of the true one. Each
-# whole value in that range is tried, and the records must match exactly for
-# one of them.
+# which the specification places within 2.2 fine bins of the true one. Each
+# whole value within 2 fine bins is tried, and the records must match exactly
+# for one of them.
 REBUILD_LIMIT = 2.0
 
 

@@ -233,8 +233,6 @@ so does a listed case that starts to pass, until it is taken off the list.
   (12.8 us) are counted under no drop reason.
 - A LOSS_SILENCE of 44 or less can declare a lane lost at a single link error, because the words
   that the error discards count as silence (44 cycles seen, runs/loss-silence).
-- The link retrain takes 256 D + 127.4 us in the RTL against the specification's 256 D + 119.0 us;
-  both stay within 1 ms at the largest dwell of 400 cycles (965.1 us measured).
 - Under overload nearly every accepted record follows a drop and so brings its own after-drop
   marker, as the specification's admission rule asks.
 - The divider clamps the time offset at 2^23 - 1 with the saturated flag, where the reference
