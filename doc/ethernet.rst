@@ -47,6 +47,14 @@ reg_addr, reg_wdata       out   clk_sys      register bus address and write data
 reg_write, reg_read       out   clk_sys      strobes, held until reg_ack
 reg_rdata, reg_status     in    clk_sys      read data and status with reg_ack
 reg_ack                   in    clk_sys      one-cycle acknowledge
+mdio_start[p]             in    clk_sys      starts a management frame on port p
+mdio_command[31:0]        in    clk_sys      MDIO register value, held while busy
+mdio_busy[p]              out   clk_sys      a management frame runs on either port
+mdio_data[p][15:0]        out   clk_sys      data of the last read on port p
+mdio_clock[p]             out   clk_sys      eth<p>_mdc, from a register
+mdio_out[p]               out   clk_sys      level driven on eth<p>_mdio, from a register
+mdio_enable[p]            out   clk_sys      drives eth<p>_mdio while high, from a register
+mdio_in[p]                in    none         eth<p>_mdio at the pin, not synchronized
 port_paused[p]            out   clk_sys      PORT_STATUS bit 1
 rx_clock_running[p]       out   clk_sys      PORT_STATUS bit 0
 requests_idle             out   clk_sys      no request executing and no reply owed
@@ -260,7 +268,10 @@ sys_rst       tx_en and out_ready fall at once, so a frame being sent is cut sho
               fails its FCS. Slots, the arrival list, the pause time, ARP and group
               buffers are cleared and the sequence restarts at 0. Frames already in the
               frame store are parsed after the reset, starting again at the frame that
-              was being parsed.
+              was being parsed. A management frame is cut. A high phase of mdio_clock
+              runs on to its 25 cycles, and mdio_out and mdio_enable keep their value
+              until it ends, so mdio_enable falls with mdio_clock, or at once if
+              mdio_clock is low.
 rx_rst[p]     The frame being received is discarded and the receive side waits for the
               next rising rx_dv. Frames already committed are kept. Transmission and a
               running pause continue.

@@ -356,7 +356,8 @@ clk_sys               No frame starts on either port. A frame being sent   A req
                       sdram_cke high and NOP, and the SDRAM is set up      answered with reset values. Data packets resume
                       again after the reset. ctl_sel_n stops high, and     with sequence 0 once DATA_ENABLE is set again.
                       eth<p>_mdc stops low once a high phase in progress   An MDIO write in the first cycle after the
-                      has lasted its 200 ns. eth<p>_mdio is released.      release starts its frame.
+                      has lasted its 200 ns. eth<p>_mdio is released as    release starts its frame.
+                      eth<p>_mdc falls, or at once if it is low.
 clk_rx0, clk_rx1      Frames received on that port are ignored. Its        A frame whose preamble starts after the release
                       transmit side keeps running.                         is received whole.
 ====================  ===================================================  ================================================
@@ -366,11 +367,8 @@ bit was clear, because the register returns to 0. A clk_sys reset in the
 middle of a MODE frame cuts the frame, and the frame is sent again for
 every chip whose prbs_request is high.
 
-A clk_sys reset in the middle of a management frame cuts it. The PHY takes
-the next clock edges as the rest of that frame, so a cut write can leave
-ones in the PHY register it addressed, and a PHY cut in the data of a read
-can drive eth<p>_mdio during the first bits of the next preamble. A high
-phase of eth<p>_mdc that the reset falls in runs its full 200 ns, and each
-frame starts with one bit time in which eth<p>_mdc stays low, so neither
-phase falls below 200 ns and the period stays at 400 ns or more across the
-reset.
+A clk_sys reset in the middle of a management frame cuts it, and the line
+timing holds across the reset as the specification gives in Section 7.6.
+The PHY takes the next clock edges as the rest of that frame, so a cut write
+can leave ones in the PHY register it addressed, and a PHY cut in the data
+of a read can drive eth<p>_mdio during the first bits of the next preamble.

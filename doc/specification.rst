@@ -557,6 +557,15 @@ register. A PHY address with no PHY reads 0xFFFF through the pull-up.
 Operation codes 00 and 11 are sent as written and drive the line as a write
 does. The line timing is given in the interface document, Section 2.6.
 
+A clk_sys reset cuts a frame in progress without breaking the line timing.
+A high phase of eth<p>_mdc that the reset falls in runs its full 200 ns,
+and eth<p>_mdio keeps its level and its drive until that phase ends, so the
+line is released no earlier than 200 ns after the last rising edge. Each
+frame starts with its bit time of low clock, so across the reset neither
+phase falls below 200 ns, the period stays at 400 ns or more, and no rising
+edge comes within 200 ns of a change of eth<p>_mdio. What the PHY makes of
+a cut frame is given in the interface document, Section 6.
+
 8 Register Map
 ==============
 

@@ -39,7 +39,8 @@ module eth_mdio
   assign bit_end = count == 6'(PERIOD - 1);
 
   // Every frame starts with one bit time of idle line, so a frame cut by a
-  // reset is never followed by a clock period shorter than the standard's.
+  // reset is never followed by a clock period shorter than the standard's,
+  // nor by a rising edge of MDC within 200 ns of the release of MDIO.
   assign lead    = bit_index[6];
 
   // Read data are taken one clk_sys cycle before the clock pin rises, since
@@ -110,24 +111,33 @@ module eth_mdio
   // ==========================================================================
   // Pins
   // ==========================================================================
-  // Every pin leaves from a register, one cycle after the sequence. A high
-  // phase of MDC is held for its full half period on its own count, also
-  // through a reset, so a cut frame never leaves a phase below the 160 ns of
-  // IEEE 802.3 22.2.2.11. MDC starts low from configuration.
-  logic [4:0] high_count;
+  // Every pin leaves from a register, one cycle after the sequence. MDC
+  // starts low from configuration.
+  //
+  // A high phase of MDC is held for its full half period on its own count,
+  // also through a reset, so a cut frame never leaves a phase below the
+  // 160 ns of IEEE 802.3 22.2.2.11. MDIO and its enable are held with it, so
+  // a reset releases the data pin no earlier than MDC falls, 200 ns after the
+  // rising edge, against the 10 ns hold of IEEE 802.3 22.3.4.
+  logic [4:0]       high_count;
+  logic [PORTS-1:0] phase_held;
 
   initial mdc = '0;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_held
+    assign phase_held[p] = mdc[p] && high_count != 5'(HALF_PERIOD - 1);
+  end
 
   always_ff @(posedge clk) begin
     high_count <= (mdc != '0) ? high_count + 1'b1 : '0;
     for (int p = 0; p < PORTS; p++) begin
-      mdc[p]         <= (!rst && running && !lead && port == 1'(p) && count >= 6'(HALF_PERIOD))
-                        || (mdc[p] && high_count != 5'(HALF_PERIOD - 1));
-      mdio_out[p]    <= frame_bit;
-      mdio_enable[p] <= running && !lead && port == 1'(p) && (!reading || bit_index < 7'(DRIVEN_READ));
+      mdc[p] <= (!rst && running && !lead && port == 1'(p) && count >= 6'(HALF_PERIOD)) || phase_held[p];
+      if (!phase_held[p]) begin
+        mdio_out[p]    <= frame_bit;
+        mdio_enable[p] <= !rst && running && !lead && port == 1'(p)
+                          && (!reading || bit_index < 7'(DRIVEN_READ));
+      end
     end
-    if (rst)
-      mdio_enable <= '0;
   end
 
   assign busy = {PORTS{running}};

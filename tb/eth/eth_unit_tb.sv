@@ -1280,14 +1280,15 @@ module eth_unit_tb;
       clock_fell[p] = $realtime;
     end
 
-    // The pins leave from registers, so MDIO is released from the second
-    // cycle of a reset. MDC only finishes a high phase there.
+    // The pins leave from registers. From the second cycle of a reset MDC
+    // only finishes a high phase, and MDIO is released once MDC is low.
     logic reset_seen = 1'b0;
     logic clock_before = 1'b0;
 
     always @(posedge clk_sys) begin
-      if (sys_rst && reset_seen && (mdio_enable[p] !== 1'b0 || (mdio_clock[p] !== 1'b0 && clock_before !== 1'b1)))
-        fail($sformatf("port %0d: MDC rose or MDIO driven during sys_rst", p));
+      if (sys_rst && reset_seen && ((mdio_clock[p] !== 1'b0 && clock_before !== 1'b1)
+                                    || (mdio_clock[p] === 1'b0 && mdio_enable[p] !== 1'b0)))
+        fail($sformatf("port %0d: MDC rose or MDIO driven with MDC low during sys_rst", p));
       reset_seen   <= sys_rst;
       clock_before <= mdio_clock[p];
     end
