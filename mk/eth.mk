@@ -13,10 +13,10 @@ ETH_BAD     := $(sort $(wildcard tests/cases/eth/smoke_*.args))
 ETH_MDIO    := $(ETH_DIR)/mdio/eth_unit_tb
 
 RTL_FILES   += $(ETH_RTL)
-TESTS       += lint-eth test-eth-smoke test-eth-mdio test-eth-synth test-eth-ooc-check
+TESTS       += lint-eth test-eth-smoke test-eth-mdio test-eth-mdio-hold test-eth-synth test-eth-ooc-check
 FULL        += eth-ooc
 
-.PHONY: lint-eth test-eth-smoke test-eth-mdio test-eth-synth test-eth-ooc-check eth-ooc
+.PHONY: lint-eth test-eth-smoke test-eth-mdio test-eth-mdio-hold test-eth-synth test-eth-ooc-check eth-ooc
 
 # ---------------------------------------------------------------- lint
 lint-eth:
@@ -68,6 +68,15 @@ test-eth-mdio: $(ETH_MDIO)
 	    || { echo "FAIL test-eth-mdio: tests/cases/eth/mdio_late_phy.args was not caught"; exit 1; }
 	@echo "caught tests/cases/eth/mdio_late_phy.args"
 	@echo "PASS test-eth-mdio"
+
+# A clk_sys reset at every cycle of a write frame. MDIO must hold still from
+# 10 ns before to 10 ns after each rising edge of MDC.
+test-eth-mdio-hold: $(ETH_MDIO)
+	$< +scenario=mdio-hold +limit_ms=80 > $(ETH_DIR)/mdio/hold.log 2>&1 || true
+	@grep -E 'ERROR|^mdio|port [01]: MDIO' $(ETH_DIR)/mdio/hold.log | head -14
+	@if grep -q '^PASS eth-mdio-hold$$' $(ETH_DIR)/mdio/hold.log; then echo "PASS test-eth-mdio-hold"; \
+	else cases=$$(sed -n 's/^FAIL eth-mdio-hold: *//p' $(ETH_DIR)/mdio/hold.log | tail -n 1); \
+	    echo "FAIL test-eth-mdio-hold: $${cases:-no verdict}"; exit 1; fi
 
 # ---------------------------------------------------------------- synthesis
 ETH_LUT_BUDGET := 5000

@@ -1247,6 +1247,20 @@ module eth_unit_tb;
   realtime     clock_rose [2] = '{0.0, 0.0};
   realtime     clock_fell [2] = '{0.0, 0.0};
 
+  // Frames cut at any bit cannot be decoded, and their pins are judged by
+  // the hold and setup watch below instead.
+  bit          frames_cut = 1'b0;
+
+  // IEEE 802.3 22.3.4: the master's MDIO (level and output enable) holds
+  // still from 10 ns before to 10 ns after every rising edge of MDC.
+  localparam real MDIO_HOLD  = 10.0;
+  localparam real MDIO_SETUP = 10.0;
+
+  int          hold_violations [2]  = '{0, 0};
+  int          setup_violations [2] = '{0, 0};
+  realtime     pin_moved [2] = '{-1.0e9, -1.0e9};
+  realtime     edge_rose [2] = '{-1.0e9, -1.0e9};
+
   function automatic logic [4:0] phy_address(input int p);
     return 5'(p + 1);
   endfunction
@@ -1280,13 +1294,35 @@ module eth_unit_tb;
       clock_fell[p] = $realtime;
     end
 
+    // hold and setup watch
+    always @(mdio_enable[p] or mdio_line[p]) begin
+      if ($realtime - edge_rose[p] < MDIO_HOLD) begin
+        hold_violations[p]++;
+        if (hold_violations[p] <= 5)
+          $display("%.1f ns port %0d: MDIO enable %b line %b %.1f ns after the rising MDC edge", $realtime, p,
+                   mdio_enable[p], mdio_line[p], $realtime - edge_rose[p]);
+      end
+      pin_moved[p] = $realtime;
+    end
+
+    always @(posedge mdio_clock[p]) begin
+      if ($realtime - pin_moved[p] < MDIO_SETUP) begin
+        setup_violations[p]++;
+        if (setup_violations[p] <= 5)
+          $display("%.1f ns port %0d: MDIO moved %.1f ns before the rising MDC edge", $realtime, p,
+                   $realtime - pin_moved[p]);
+      end
+      edge_rose[p] = $realtime;
+    end
+
     // The pins leave from registers, so MDIO is released from the second
     // cycle of a reset. MDC only finishes a high phase there.
     logic reset_seen = 1'b0;
     logic clock_before = 1'b0;
 
     always @(posedge clk_sys) begin
-      if (sys_rst && reset_seen && (mdio_enable[p] !== 1'b0 || (mdio_clock[p] !== 1'b0 && clock_before !== 1'b1)))
+      if (sys_rst && reset_seen && !frames_cut
+                  && (mdio_enable[p] !== 1'b0 || (mdio_clock[p] !== 1'b0 && clock_before !== 1'b1)))
         fail($sformatf("port %0d: MDC rose or MDIO driven during sys_rst", p));
       reset_seen   <= sys_rst;
       clock_before <= mdio_clock[p];
@@ -1317,7 +1353,7 @@ module eth_unit_tb;
           head[i] = mdio_line[p];
         end
         phy_frames[p]++;
-        if (head[13:12] != 2'b01)
+        if (head[13:12] != 2'b01 && !frames_cut)
           fail($sformatf("port %0d: MDIO start %b", p, head[13:12]));
         if (head[11:10] == 2'b01) begin
           for (int i = 1; i >= 0; i--) begin
@@ -1328,7 +1364,7 @@ module eth_unit_tb;
             @(posedge mdio_clock[p]);
             data[i] = mdio_line[p];
           end
-          if (turn != 2'b10)
+          if (turn != 2'b10 && !frames_cut)
             fail($sformatf("port %0d: MDIO write turnaround %b", p, turn));
           if (head[9:5] == phy_address(p))
             phy_registers[p][head[4:0]] = data;
@@ -1351,7 +1387,7 @@ module eth_unit_tb;
             phy_drive[p] = 1'b0;
             phy_value[p] = 1'b1;
           end
-        end else begin
+        end else if (!frames_cut) begin
           fail($sformatf("port %0d: MDIO operation %b", p, head[11:10]));
         end
       end
@@ -1473,6 +1509,43 @@ module eth_unit_tb;
     $display("mdio: %0d frames on port 0, %0d on port 1", phy_frames[0], phy_frames[1]);
   endtask
 
+  // A clk_sys reset at every cycle offset of a write frame on port 1, from
+  // its start to one bit time past its end, then a write that must land.
+  // The write sends ones and zeros in turn, so the line moves at most bit
+  // times and a release shows in the pin level as well.
+  int hold_resets_high = 0;
+
+  task automatic run_mdio_hold();
+    localparam int FRAME_CYCLES = 66 * 50;
+    logic [15:0] value;
+    start_up();
+    frames_cut = 1'b1;
+    for (int offset = 0; offset < FRAME_CYCLES + 50; offset++) begin
+      @(posedge clk_sys);
+      mdio_command <= {2'b01, 4'b0000, phy_address(1), 5'd5, 16'h5AA5};
+      mdio_start   <= 2'b10;
+      @(posedge clk_sys);
+      mdio_start <= '0;
+      repeat (offset) @(posedge clk_sys);
+      if (mdio_clock[1] === 1'b1)
+        hold_resets_high++;
+      sys_rst <= 1'b1;
+      repeat (RESET_CYCLES) @(posedge clk_sys);
+      sys_rst <= 1'b0;
+      repeat (60) @(posedge clk_sys);
+    end
+    frames_cut = 1'b0;
+
+    // The PHY decoder may still be in a cut frame, so two frames follow.
+    mdio_operation(1, 1'b0, phy_address(1), 5'd6, 16'h1234, value);
+    mdio_operation(1, 1'b0, phy_address(1), 5'd6, 16'h4321, value);
+    if (phy_registers[1][6] != 16'h4321)
+      fail($sformatf("port 1: PHY register 6 holds %h after the cut frames", phy_registers[1][6]));
+    $display("mdio: %0d resets, %0d in a high phase of MDC", FRAME_CYCLES + 50, hold_resets_high);
+    $display("mdio: %0d hold and %0d setup violations on port 1, %0d and %0d on port 0", hold_violations[1],
+             setup_violations[1], hold_violations[0], setup_violations[0]);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1491,10 +1564,25 @@ module eth_unit_tb;
       "pause":         run_pause();
       "rx-resets":     run_rx_resets();
       "mdio":          run_mdio();
+      "mdio-hold":     run_mdio_hold();
       default:         fail($sformatf("unknown scenario %s", scenario));
     endcase
 
-    if (errors == 0)
+    // The hold run names its failing cases.
+    if (scenario == "mdio-hold") begin
+      string cases;
+      cases = "";
+      if (hold_violations[0] + hold_violations[1] != 0)
+        cases = {cases, " hold"};
+      if (setup_violations[0] + setup_violations[1] != 0)
+        cases = {cases, " setup"};
+      if (errors != 0)
+        cases = {cases, " other"};
+      if (cases != "")
+        $display("FAIL eth-mdio-hold:%s", cases);
+      else
+        $display("PASS eth-mdio-hold");
+    end else if (errors == 0)
       $display("PASS eth-%s", scenario);
     else
       $display("FAIL eth-%s: %0d errors, first: %s", scenario, errors, first_error);
@@ -1502,7 +1590,10 @@ module eth_unit_tb;
   end
 
   initial begin
-    #20ms;
+    real limit_ms;
+    if (!$value$plusargs("limit_ms=%f", limit_ms))
+      limit_ms = 20.0;
+    #(limit_ms * 1.0e6);
     $display("FAIL eth-%s: time-out", scenario);
     $finish;
   end

@@ -141,6 +141,7 @@ so does a listed case that starts to pass, until it is taken off the list.
 | Target | Case or bound | Reason |
 |---|---|---|
 | test-regs-synth | luts | the register unit is over its LUT estimate (7,399 against 3,000 at e932312); its bound of 4 block RAMs is met |
+| test-eth-mdio-hold | hold | a clk_sys reset in the cycle after a rising edge of MDC releases MDIO 8 ns after that edge, because eth_mdio clears the output enable at once while MDC finishes its high phase. IEEE 802.3 22.3.4 asks for 10 ns of hold, and 64 of the 3,350 resets of the run break it (one per rising edge of the frame) |
 | test-cluster-ring3 | ring3_held_row_pair_w1, ring3_held_row_pair_w15_fast | the two runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
 
 ### Unbuilt parts and weaknesses
