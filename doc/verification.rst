@@ -35,6 +35,7 @@ tb/models/sdram_model.sv       the SDRAM with its timing checks (record path)
 tb/top/top_tb.sv               board, device and host sequence
 tb/top/scoreboard.py           alignment, model runs, comparison and counter checks
 tb/top/fake_run.py             run files built from the model, for the scoreboard check
+tb/top/record_check.py         records checked against a rule without the model
 tb/top/link_harness_tb.sv      chip model through ccu_io into one link_receiver
 tb/top/phy_harness_tb.sv       PHY models through ccu_io into eth_unit
 =============================  ==============================================================
@@ -321,6 +322,10 @@ test-top-lost-in-frame     lost_in_frame.stim     LOSS_ERRORS 1 and a bit flip o
                                                   frame
 test-top-lost-at-opening   lost_at_opening.stim   lanes of chip 4 silent from 20 us before the         exact,
                                                   opening for 40 us, chip 4 retrained in the frame     balance
+test-top-lost-held         lost_held.stim         chip 4 powered off 49 us into the frame, 19 us       exact,
+                                                  after six photons whose third hits it still holds    balance
+test-top-lost-held-slow    lost_held_slow.stim    the same with LOSS_SILENCE 65535 and LOSS_ERRORS     exact,
+                                                  255 in a 620 us frame                                balance
 =========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
@@ -334,6 +339,17 @@ The retrain stimuli are written by tests/cases/toptb/retrain_gen.py for a
 chip that the testbench sees up about 112 us after the opening, which a
 dwell of 24 cycles gives. The chip's link errors while it trains are not
 in the model either, so these runs are also judged for balance.
+
+The lost-held stimuli are written by tests/cases/toptb/lost_held_gen.py.
+Six photons of three hits fall inside chip 4, 0.3 us apart from 30 us after
+the opening. Two hits of each leave the chip 0.5 and 0.6 us after their
+time and the third is due 19.5 us after it, so the power-off at 49 us takes
+every third hit. Besides the model comparison, tb/top/record_check.py
+requires exactly six records on chip 4, each of two hits and each with the
+chip link degraded flag, because each lacks a hit that the loss took. The
+powered-off lanes decode as link errors, so the loss is declared by
+LOSS_ERRORS before LOSS_SILENCE runs out, about 1 us after the power-off at
+the reset values and about 32 us after it in the slow run.
 
 The overload stimuli are written by tests/cases/toptb/overload_gen.py. It
 assumes that the testbench opens the first frame at module time 258,304

@@ -186,18 +186,33 @@ $(TOP_SIM): $(TOP_SIM_SRC) tb/top/lint.vlt
 	    -o ../top_sim $(TOP_SIM_SRC) > $(TOPTB_DIR)/top_build.log 2>&1 \
 	    || { grep -m 20 '%Error' $(TOPTB_DIR)/top_build.log; echo "FAIL top-sim: build"; exit 1; }
 
-# run_top,<name>,<stimulus>,<plusargs>,<counter rule>
-define run_top
+# simulate_top,<name>,<stimulus>,<plusargs>
+define simulate_top
 	@mkdir -p $(TOPTB_DIR)/$(1)
 	@rm -f $(TOPTB_DIR)/$(1)/run.*
 	@start=$$(date +%s); \
 	timeout 1800 $(TOP_SIM) +stim=$(2) +out=$(TOPTB_DIR)/$(1)/run $(3) > $(TOPTB_DIR)/$(1)/sim.log 2>&1; \
 	status=$$?; echo "simulation of $(1): exit $$status, $$(( $$(date +%s) - start )) s"; \
-	grep -E '^(error|FAIL|simulation done|chips up|frame|domain)' $(TOPTB_DIR)/$(1)/sim.log | head -40; \
+	grep -E '^(error|FAIL|simulation done|chips up|chip|frame|domain)' $(TOPTB_DIR)/$(1)/sim.log | head -40; \
 	if [ $$status -ne 0 ] || ! grep -q '^simulation done' $(TOPTB_DIR)/$(1)/sim.log; then \
 	    echo "FAIL test-top-$(1): simulation did not end normally"; exit 1; fi
+endef
+
+# run_top,<name>,<stimulus>,<plusargs>,<counter rule>
+define run_top
+	$(call simulate_top,$(1),$(2),$(3))
 	@tb/top/scoreboard.py --model $(TOP_MODEL) --stim $(2) --prefix $(TOPTB_DIR)/$(1)/run \
 	    --name test-top-$(1) --counts $(4)
+endef
+
+# judge_top,<name>,<stimulus>,<counter rule>,<record check>
+# The model comparison and a direct check of the records against the rule
+# both run, and the last line names the cases that failed.
+define judge_top
+	@failed=""; \
+	tb/top/scoreboard.py --model $(TOP_MODEL) --stim $(2) --prefix $(TOPTB_DIR)/$(1)/run \
+	    --name test-top-$(1)/model --counts $(3) || failed=model; \
+	tb/top/record_check.py --prefix $(TOPTB_DIR)/$(1)/run --name test-top-$(1) --failed "$$failed" $(4)
 endef
 
 TOP_SCENARIOS := nominal pause errors drift reset-word-left reset-word-right reset-core reset-ref \
@@ -413,3 +428,24 @@ TESTS += test-top-retrain-right
 
 test-top-retrain-right: $(TOP_SIM) model-build
 	$(call run_top,retrain-right,$(TOPTB_CASES)/retrain_right.stim,+scenario=retrain +dwell=24 +retrain_chip=6 +retrain_on_us=66.37,balance)
+
+# ---------------------------------------------------------------- lost with hits held
+# Chip 4 loses power 19 us after six photons whose third hits it still holds,
+# so it never sends them. Every record of the six must carry the chip link
+# degraded flag, whatever the delay of the loss. The slow run takes that
+# delay to its longest with LOSS_SILENCE 65535 and LOSS_ERRORS 255. The
+# stimuli come from lost_held_gen.py.
+TESTS += test-top-lost-held test-top-lost-held-slow
+
+.PHONY: test-top-lost-held test-top-lost-held-slow
+
+LOST_HELD_CHECK := degraded --chip 4 --records 6 --size 2
+
+test-top-lost-held: $(TOP_SIM) model-build
+	$(call simulate_top,lost-held,$(TOPTB_CASES)/lost_held.stim,+scenario=lost-chip +lost_mode=power +lost_after_us=49)
+	$(call judge_top,lost-held,$(TOPTB_CASES)/lost_held.stim,balance,$(LOST_HELD_CHECK))
+
+test-top-lost-held-slow: $(TOP_SIM) model-build
+	$(call simulate_top,lost-held-slow,$(TOPTB_CASES)/lost_held_slow.stim,+scenario=lost-chip +lost_mode=power +lost_after_us=49 +loss_silence=65535 +loss_errors=255 +limit_us=3000)
+	$(call judge_top,lost-held-slow,$(TOPTB_CASES)/lost_held_slow.stim,balance,$(LOST_HELD_CHECK))
+

@@ -537,6 +537,8 @@ module top_tb;
   string lost_mode     = "error";
   int    lost_after_us = 30;
   int    break_us      = 40;
+  int    loss_errors   = 0;
+  int    loss_silence  = 0;
 
   // Errors go to lane 0 of one chip: a D28.5 turned into K28.5, then one
   // random bit.
@@ -860,6 +862,8 @@ module top_tb;
     void'($value$plusargs("lost_mode=%s", lost_mode));
     void'($value$plusargs("lost_after_us=%d", lost_after_us));
     void'($value$plusargs("break_us=%d", break_us));
+    void'($value$plusargs("loss_errors=%d", loss_errors));
+    void'($value$plusargs("loss_silence=%d", loss_silence));
     if ($test$plusargs("drift")) begin
       ppm[0] = 100.0;
       ppm[1] = -100.0;
@@ -914,6 +918,10 @@ module top_tb;
       register_paths();
     if (scenario == "lost-chip" && lost_mode == "error")
       reg_write(16'h0108, 32'h1);
+    if (loss_errors > 0)
+      reg_write(16'h0108, 32'(loss_errors));
+    if (loss_silence > 0)
+      reg_write(16'h010C, 32'(loss_silence));
 
     for (int f = 0; f < stim_open.size(); f++) begin
       judge.push_back(int'(judge_all == "subset"));
@@ -995,6 +1003,12 @@ module top_tb;
         if (scenario == "lost-chip" && lost_mode == "error") begin
           #(real'(lost_after_us) * 1.0e6);
           arm_error(lost_chip, 1'b0);
+        end
+        // the chip loses power for the rest of the run
+        if (scenario == "lost-chip" && lost_mode == "power") begin
+          #(open_ps + real'(lost_after_us) * 1.0e6 - $realtime);
+          power_chip(lost_chip, 1'b0);
+          $display("chip %0d powered off %0d us after the opening", lost_chip, lost_after_us);
         end
         if (reset_domain >= 0) begin
           #8_000_000;
