@@ -326,6 +326,9 @@ test-top-lost-held         lost_held.stim         chip 4 powered off 49 us into 
                                                   after six photons whose third hits it still holds    balance
 test-top-lost-held-slow    lost_held_slow.stim    the same with LOSS_SILENCE 65535 and LOSS_ERRORS     exact,
                                                   255 in a 620 us frame                                balance
+test-top-retrain-trim      retrain_trim.stim      OFFSET_TRIM +6 on chips 1 and 5, chip 1 off 46 us    exact,
+                                                  and on 67 us after the opening, twelve single hits   balance
+                                                  on each of the two chips once chip 1 is up
 =========================  =====================  ===================================================  ========
 
 The reset targets cover word-left, word-right, core, ref, sys, rx0 and rx1.
@@ -350,6 +353,21 @@ chip link degraded flag, because each lacks a hit that the loss took. The
 powered-off lanes decode as link errors, so the loss is declared by
 LOSS_ERRORS before LOSS_SILENCE runs out, about 1 us after the power-off at
 the reset values and about 32 us after it in the slow run.
+
+The stimulus of test-top-retrain-trim is written by retrain_gen.py with
+--single-chip 5. Chip 1 is switched on 20 us after its loss is declared,
+and from 118 us after the opening each of chips 1 and 5 gets a single hit
+every 1.2 us. record_check.py times takes each hit's true time as its chip
+time plus the time at which the chip's time started, seen like the
+measured delays with half the loopback trace off, and requires the record
+at that time plus the chip's trim. The bound is one fine bin for chip 5,
+as the budget of the specification's Section 13.2 gives a calibrated
+offset, and 2 fine bins for the rebuilt offset of chip 1, the figure of
+Section 13.3. On the assumed figures a rebuilt offset can be 2.2 bins off
+(review row RV-2), but on the figures of the testbench the retrain
+scenarios stay within 2 bins, so a trim left out (6 bins) is told apart
+from the rebuild's own error. The scoreboard tries the rebuilt offsets
+around the true one plus the trim.
 
 The overload stimuli are written by tests/cases/toptb/overload_gen.py. It
 assumes that the testbench opens the first frame at module time 258,304

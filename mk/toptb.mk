@@ -449,3 +449,17 @@ test-top-lost-held-slow: $(TOP_SIM) model-build
 	$(call simulate_top,lost-held-slow,$(TOPTB_CASES)/lost_held_slow.stim,+scenario=lost-chip +lost_mode=power +lost_after_us=49 +loss_silence=65535 +loss_errors=255 +limit_us=3000)
 	$(call judge_top,lost-held-slow,$(TOPTB_CASES)/lost_held_slow.stim,balance,$(LOST_HELD_CHECK))
 
+# ---------------------------------------------------------------- trim after a retrain
+# OFFSET_TRIM +6 on chip 1 and chip 5, chip 1 off 46 us after the opening
+# and on 21 us later, 20 us after its loss. Twelve single hits on each chip
+# once chip 1 is up must come out at their photon time plus the trim, within
+# one fine bin on chip 5 and within the 2 fine bins of a rebuilt offset on
+# chip 1. The stimulus comes from retrain_gen.py --on-us 67 --up-us 113
+# --single-chip 5.
+TESTS += test-top-retrain-trim
+
+.PHONY: test-top-retrain-trim
+
+test-top-retrain-trim: $(TOP_SIM) model-build
+	$(call simulate_top,retrain-trim,$(TOPTB_CASES)/retrain_trim.stim,+scenario=retrain +dwell=24 +retrain_on_us=67 +trim=6 +trim_chips=22)
+	$(call judge_top,retrain-trim,$(TOPTB_CASES)/retrain_trim.stim,balance,times --stim $(TOPTB_CASES)/retrain_trim.stim --chips 1 5 --rebuilt 1 --rebuilt-limit 2 --hits 12)

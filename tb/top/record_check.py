@@ -10,12 +10,19 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scoreboard import Failure, read_info, read_packets, split_frames  # noqa: E402
 
 FLAG_DEGRADED = 0x02
+CHIP_TIME     = 1 << 18
 
 
 # ---------------------------------------------------------------- records
 def chip_of(x, y):
     column, row = x // 256, y // 256
     return column if row == 0 else 4 + column
+
+
+def module_pixel(chip, column, row):
+    if chip < 4:
+        return 256 * chip + column, row
+    return 256 * (chip - 4) + 255 - column, 511 - row
 
 
 def frame_records(prefix):
@@ -73,6 +80,81 @@ def check_degraded(args):
     return problems, cases
 
 
+# ---------------------------------------------------------------- hit times
+def stimulus_hits(path, chips):
+    """Single hits of the given chips after each one's last power-up, as
+    (chip, module x, module y, chip time, powered up)."""
+    hits = []
+    restarted = set()
+    with open(path) as handle:
+        for text in handle:
+            fields = text.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "up":
+                restarted.add(int(fields[1]))
+            elif fields[0] == "word" and int(fields[1]) in chips:
+                chip, word = int(fields[1]), int(fields[4], 16)
+                if word >> 44 != 0x9:
+                    continue
+                column, row = word >> 36 & 0xFF, word >> 28 & 0xFF
+                chip_time = (word >> 14 & 0x3FFF) << 4 | (word >> 10 & 0xF)
+                x, y = module_pixel(chip, column, row)
+                hits.append((chip, x, y, chip_time, chip in restarted))
+    return hits
+
+
+def check_times(args):
+    """Each single hit of the given chips after the return comes out at the
+    true time of its chip's time origin plus its chip time and trim, within
+    one fine bin for a calibrated chip and within the rebuild bound for a
+    chip whose offset was rebuilt after a retrain."""
+    info, frames = frame_records(args.prefix)
+    if len(frames) != 1:
+        raise Failure(f"{len(frames)} frames, the check takes one")
+    opening, records = frames[0]
+    paths = {}
+    with open(f"{args.prefix}.info") as handle:
+        for text in handle:
+            fields = text.split()
+            if fields[:1] == ["path"]:
+                paths[int(fields[1])] = float(fields[2])
+    hits = [hit for hit in stimulus_hits(args.stim, args.chips) if hit[0] != args.rebuilt or hit[4]]
+    singles = {(record["x"], record["y"]): record for record in records if record["size"] == 1}
+    problems, cases = [], set()
+    worst = {}
+    for chip, x, y, chip_time, _up in hits:
+        if (x, y) not in singles:
+            continue
+        trim = info["trim"].get((0, chip))
+        if trim is None or chip not in paths:
+            raise Failure(f"no trim or path delay of chip {chip} in the testbench output")
+        if chip == args.rebuilt:
+            if (0, chip) not in info["repowered"]:
+                raise Failure(f"no power-up time of chip {chip} from the testbench")
+            origin, limit, case = info["repowered"][(0, chip)], args.rebuilt_limit, "rebuilt"
+        else:
+            origin, limit, case = paths[chip], 1.0, "calibrated"
+        true = opening + origin + chip_time + trim
+        record = singles.pop((x, y))
+        # chip time wraps every 2^18 bins, the record time does not
+        error = (record["time"] - true + CHIP_TIME / 2) % CHIP_TIME - CHIP_TIME / 2
+        worst.setdefault(chip, []).append(error)
+        if abs(error) > limit:
+            problems.append(f"chip {chip} hit at ({x}, {y}) {error:+.2f} fine bins from its photon time plus "
+                            f"its trim of {trim}, limit {limit:g}")
+            cases.add(case)
+    for chip in args.chips:
+        errors = worst.get(chip, [])
+        if len(errors) < args.hits:
+            problems.append(f"{len(errors)} single-hit records of chip {chip} found, {args.hits} expected")
+            cases.add("records")
+        elif errors:
+            print(f"chip {chip}: {len(errors)} hits from {min(errors):+.2f} to {max(errors):+.2f} fine bins "
+                  f"of the photon time plus the trim")
+    return problems, sorted(cases)
+
+
 # ---------------------------------------------------------------- main
 def main():
     parser = argparse.ArgumentParser(description="Check device records against a rule of the specification.")
@@ -84,10 +166,16 @@ def main():
     degraded.add_argument("--chip", type=int, required=True)
     degraded.add_argument("--records", type=int, required=True)
     degraded.add_argument("--size", type=int, required=True)
+    times = sub.add_parser("times", help="single-hit times against photon time plus trim")
+    times.add_argument("--stim", required=True)
+    times.add_argument("--chips", type=int, nargs="+", required=True)
+    times.add_argument("--rebuilt", type=int, required=True, help="chip whose offset is rebuilt")
+    times.add_argument("--rebuilt-limit", type=float, required=True)
+    times.add_argument("--hits", type=int, required=True, help="single hits expected per chip")
     args = parser.parse_args()
 
     try:
-        problems, cases = check_degraded(args)
+        problems, cases = check_degraded(args) if args.check == "degraded" else check_times(args)
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:
         problems, cases = [str(error)], ["unreadable"]
     cases = sorted(set(args.failed.split()) | set(cases))

@@ -297,9 +297,9 @@ def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors,
 
 
 # A chip power-cycled in a frame gets an offset rebuilt from its first marker,
-# which the specification places within 2 fine bins of the true one. Each
-# whole value in that range is tried, and the records must match exactly for
-# one of them.
+# which the specification places within 2 fine bins of the true one plus the
+# chip's OFFSET_TRIM. Each whole value in that range is tried, and the
+# records must match exactly for one of them.
 REBUILD_LIMIT = 2.0
 
 
@@ -310,7 +310,7 @@ def rebuilt_candidates(index, frame, dut_frame, info):
         key = (index, chip)
         if key not in info["repowered"]:
             raise Failure(f"frame {index}: no power-up time of chip {chip} from the testbench")
-        true = dut_frame["open"] + info["repowered"][key]
+        true = dut_frame["open"] + info["repowered"][key] + info["trim"].get(key, 0)
         values = [value for value in range(int(true) - 3, int(true) + 4) if abs(value - true) <= REBUILD_LIMIT]
         choices[chip] = (true, sorted(values, key=lambda value: abs(value - true)))
     return choices

@@ -384,6 +384,8 @@ module top_tb;
   // ==========================================================================
   int          dwell      = 64;
   int          chunk_us   = 4;
+  int          trim       = 0;
+  logic [7:0]  trim_chips = 8'h00;
   real         ppm [2]    = '{0.0, 0.0};
   int          judge [$];
   real         opened_ps [$];
@@ -410,6 +412,9 @@ module top_tb;
     reg_write(16'h0100, 32'(window));
     reg_write(16'h0104, 32'(dwell));
     reg_write(16'h0300, 32'(chunk_us));
+    for (int c = 0; c < CHIPS; c++)
+      if (trim_chips[c])
+        reg_write(16'h0200 + 16'(4 * c), 32'(trim));
   endtask
 
   task automatic wait_chips_up(input real limit_ps, input string what);
@@ -864,6 +869,8 @@ module top_tb;
     void'($value$plusargs("break_us=%d", break_us));
     void'($value$plusargs("loss_errors=%d", loss_errors));
     void'($value$plusargs("loss_silence=%d", loss_silence));
+    void'($value$plusargs("trim=%d", trim));
+    void'($value$plusargs("trim_chips=%h", trim_chips));
     if ($test$plusargs("drift")) begin
       ppm[0] = 100.0;
       ppm[1] = -100.0;
@@ -1069,6 +1076,8 @@ module top_tb;
       $fdisplay(info_file, "measured %0d %0d %0d %0d", k / CHIPS, k % CHIPS, measured[k], trims[k]);
     foreach (opened_ps[k])
       $fdisplay(info_file, "opened %0d %0d", k, longint'(opened_ps[k]));
+    for (int c = 0; c < CHIPS; c++)
+      $fdisplay(info_file, "path %0d %0.3f", c, (shutter_ps(c) - LOOP_PS / 2.0) / FINE_PS);
     foreach (reset_info[k])
       $fdisplay(info_file, "%s", reset_info[k]);
     foreach (power_info[k])
