@@ -133,8 +133,11 @@ so does a listed case that starts to pass, until it is taken off the list.
 10. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
     are not built.
 11. `.ci/run` takes 49 minutes against the twenty-minute aim (d36d351, on an otherwise idle
-    machine). The 27 top-level scenarios share one simulation build and run one after another at
-    about 70 s each, which is most of that time.
+    machine). The 27 top-level scenarios of that run share one simulation build and run one after
+    another at about 70 s each, which is most of that time. The three added since
+    (test-top-lost-held, test-top-lost-held-slow, test-top-retrain-trim) took 50 to 98 s each,
+    and test-eth-mdio-hold takes 3 minutes beside them (runs/defect-tests). CI has not been timed
+    again with them.
 
 ### Failing tests
 
