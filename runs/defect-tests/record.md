@@ -8,8 +8,9 @@ whose third hits the chip still holds, and `test-top-lost-held-slow` does the sa
 LOSS_SILENCE 65535 and LOSS_ERRORS 255 in a 620 us frame. `test-top-retrain-trim` sets OFFSET_TRIM
 +6 on chips 1 and 5, power-cycles chip 1 in the frame and sends twelve single hits on each chip once
 chip 1 is up. `test-eth-mdio-hold` resets clk_sys at each of 3,350 cycle offsets of an MDIO write
-frame on port 1. All were run once by make and again by `scripts/run_tests.sh` with two jobs, with the same results, at a machine
-load of about 10, and each simulation took 50 to 98 s. The eth run took 176 s.
+frame on port 1. All were run once by make and again by `scripts/run_tests.sh` with two jobs,
+with the same results, at a machine load of about 10. Each top-level simulation took 50 to 98 s,
+and the eth run 176 s.
 
 ## 2. Results
 
