@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+# ============================================================================
+# record_check.py  --  device records checked against a rule, not the model
+# ============================================================================
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scoreboard import Failure, read_info, read_packets, split_frames  # noqa: E402
+
+FLAG_DEGRADED = 0x02
+CHIP_TIME     = 1 << 18
+
+
+# ---------------------------------------------------------------- records
+def chip_of(x, y):
+    column, row = x // 256, y // 256
+    return column if row == 0 else 4 + column
+
+
+def module_pixel(chip, column, row):
+    if chip < 4:
+        return 256 * chip + column, row
+    return 256 * (chip - 4) + 255 - column, 511 - row
+
+
+def frame_records(prefix):
+    """Records of every frame, each with its pixel centroid, its time in
+    fine bins unwrapped against the frame's opening, its size and flags."""
+    info = read_info(prefix)
+    items, problems = read_packets(prefix)
+    if problems:
+        raise Failure("; ".join(problems[:4]))
+    frames = split_frames(items, info)
+    result = []
+    for frame in frames:
+        if frame["open"] is None or frame["close"] is None:
+            raise Failure("a frame without its opening or closing marker")
+        records = []
+        for text in frame["lines"]:
+            kind, value = text.split()[:2]
+            if kind != "record":
+                continue
+            word = int(value, 16)
+            delta = ((word >> 32) - 16 * frame["open"]) & 0xFFFFFFFF
+            if delta >= 1 << 31:
+                delta -= 1 << 32
+            records.append({"x": (word >> 80) >> 6, "y": (word >> 64 & 0xFFFF) >> 6,
+                            "time": (16 * frame["open"] + delta) / 16.0,
+                            "size": word >> 8 & 0xFF, "flags": word & 0xFF})
+        result.append((frame["open"], records))
+    return info, result
+
+
+# ---------------------------------------------------------------- degraded flag
+def check_degraded(args):
+    """Every record of the lost chip carries the chip link degraded flag, and
+    there are exactly the given number of them, each of the given size."""
+    _info, frames = frame_records(args.prefix)
+    problems = []
+    own = [record for _open, records in frames for record in records
+           if chip_of(record["x"], record["y"]) == args.chip]
+    if len(own) != args.records:
+        problems.append(f"{len(own)} records on chip {args.chip}, {args.records} expected")
+    for record in own:
+        if record["size"] != args.size:
+            problems.append(f"record at {record['time']:.1f} of size {record['size']}, {args.size} expected")
+    unflagged = [record for record in own if not record["flags"] & FLAG_DEGRADED]
+    for record in own:
+        print(f"chip {args.chip} record at {record['time'] - frames[0][0]:.1f} fine bins after the opening, "
+              f"size {record['size']}, flags {record['flags']:02x}")
+    cases = []
+    if problems:
+        cases.append("records")
+    if unflagged:
+        problems.append(f"{len(unflagged)} of {len(own)} records of chip {args.chip} without the chip link "
+                        f"degraded flag")
+        cases.append("degraded_flag")
+    return problems, cases
+
+
+# ---------------------------------------------------------------- hit times
+def stimulus_hits(path, chips):
+    """Single hits of the given chips after each one's last power-up, as
+    (chip, module x, module y, chip time, powered up)."""
+    hits = []
+    restarted = set()
+    with open(path) as handle:
+        for text in handle:
+            fields = text.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "up":
+                restarted.add(int(fields[1]))
+            elif fields[0] == "word" and int(fields[1]) in chips:
+                chip, word = int(fields[1]), int(fields[4], 16)
+                if word >> 44 != 0x9:
+                    continue
+                column, row = word >> 36 & 0xFF, word >> 28 & 0xFF
+                chip_time = (word >> 14 & 0x3FFF) << 4 | (word >> 10 & 0xF)
+                x, y = module_pixel(chip, column, row)
+                hits.append((chip, x, y, chip_time, chip in restarted))
+    return hits
+
+
+def check_times(args):
+    """Each single hit of the given chips after the return comes out at the
+    true time of its chip's time origin plus its chip time and trim, within
+    one fine bin for a calibrated chip and within the rebuild bound for a
+    chip whose offset was rebuilt after a retrain."""
+    info, frames = frame_records(args.prefix)
+    if len(frames) != 1:
+        raise Failure(f"{len(frames)} frames, the check takes one")
+    opening, records = frames[0]
+    paths = {}
+    with open(f"{args.prefix}.info") as handle:
+        for text in handle:
+            fields = text.split()
+            if fields[:1] == ["path"]:
+                paths[int(fields[1])] = float(fields[2])
+    hits = [hit for hit in stimulus_hits(args.stim, args.chips) if hit[0] != args.rebuilt or hit[4]]
+    singles = {(record["x"], record["y"]): record for record in records if record["size"] == 1}
+    problems, cases = [], set()
+    worst = {}
+    for chip, x, y, chip_time, _up in hits:
+        if (x, y) not in singles:
+            continue
+        trim = info["trim"].get((0, chip))
+        if trim is None or chip not in paths:
+            raise Failure(f"no trim or path delay of chip {chip} in the testbench output")
+        if chip == args.rebuilt:
+            if (0, chip) not in info["repowered"]:
+                raise Failure(f"no power-up time of chip {chip} from the testbench")
+            origin, limit, case = info["repowered"][(0, chip)], args.rebuilt_limit, "rebuilt"
+        else:
+            origin, limit, case = paths[chip], 1.0, "calibrated"
+        true = opening + origin + chip_time + trim
+        record = singles.pop((x, y))
+        # chip time wraps every 2^18 bins, the record time does not
+        error = (record["time"] - true + CHIP_TIME / 2) % CHIP_TIME - CHIP_TIME / 2
+        worst.setdefault(chip, []).append(error)
+        if abs(error) > limit:
+            problems.append(f"chip {chip} hit at ({x}, {y}) {error:+.2f} fine bins from its photon time plus "
+                            f"its trim of {trim}, limit {limit:g}")
+            cases.add(case)
+    for chip in args.chips:
+        errors = worst.get(chip, [])
+        if len(errors) < args.hits:
+            problems.append(f"{len(errors)} single-hit records of chip {chip} found, {args.hits} expected")
+            cases.add("records")
+        elif errors:
+            print(f"chip {chip}: {len(errors)} hits from {min(errors):+.2f} to {max(errors):+.2f} fine bins "
+                  f"of the photon time plus the trim")
+    return problems, sorted(cases)
+
+
+# ---------------------------------------------------------------- main
+def main():
+    parser = argparse.ArgumentParser(description="Check device records against a rule of the specification.")
+    parser.add_argument("--prefix", required=True, help="output prefix of the testbench run")
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--failed", default="", help="cases that failed in an earlier step of the target")
+    sub = parser.add_subparsers(dest="check", required=True)
+    degraded = sub.add_parser("degraded", help="records of a lost chip and their flag")
+    degraded.add_argument("--chip", type=int, required=True)
+    degraded.add_argument("--records", type=int, required=True)
+    degraded.add_argument("--size", type=int, required=True)
+    times = sub.add_parser("times", help="single-hit times against photon time plus trim")
+    times.add_argument("--stim", required=True)
+    times.add_argument("--chips", type=int, nargs="+", required=True)
+    times.add_argument("--rebuilt", type=int, required=True, help="chip whose offset is rebuilt")
+    times.add_argument("--rebuilt-limit", type=float, required=True)
+    times.add_argument("--hits", type=int, required=True, help="single hits expected per chip")
+    args = parser.parse_args()
+
+    try:
+        problems, cases = check_degraded(args) if args.check == "degraded" else check_times(args)
+    except (Failure, OSError, ValueError, KeyError, IndexError) as error:
+        problems, cases = [str(error)], ["unreadable"]
+    cases = sorted(set(args.failed.split()) | set(cases))
+    for text in problems[:30]:
+        print(f"  {text}")
+    if cases:
+        print(f"FAIL {args.name}: {' '.join(cases)}")
+        return 1
+    print(f"PASS {args.name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
