@@ -144,7 +144,6 @@ so does a listed case that starts to pass, until it is taken off the list.
 | Target | Case or bound | Reason |
 |---|---|---|
 | test-regs-synth | luts | the register unit is over its LUT estimate (7,399 against 3,000 at e932312); its bound of 4 block RAMs is met |
-| test-eth-mdio-hold | hold | a clk_sys reset in the cycle after a rising edge of MDC releases MDIO 8 ns after that edge, because eth_mdio clears the output enable at once while MDC finishes its high phase. IEEE 802.3 22.3.4 asks for 10 ns of hold, and 64 of the 3,350 resets of the run break it (one per rising edge of the frame) |
 | test-top-lost-held | degraded_flag | chip 4 loses power 19 us after six photons whose third hits it still holds. The loss is declared 1 us later, and only the two records that ended within 19 us of it carry the chip link degraded flag, although all six lack a hit that the loss took (specification, Section 9.3) |
 | test-top-lost-held-slow | degraded_flag | the same with LOSS_SILENCE 65535 and LOSS_ERRORS 255, where the dead lanes' errors declare the loss 32 us after the power-off and none of the six records carries the flag |
 | test-top-retrain-trim | model, rebuilt | OFFSET_TRIM +6 on chips 1 and 5, chip 1 power-cycled and retrained in the frame. The rebuilt offset of chip 1 leaves out the trim (specification, Section 13.3), so its hits come out 6.84 fine bins before their photon time plus the trim, against the 2-bin bound of a rebuilt offset, and the records match no rebuilt offset within 2 bins of the true one plus the trim. The hits of chip 5 lie 0.85 bins before it, within one bin |
