@@ -357,15 +357,15 @@ the reset values and about 32 us after it in the slow run.
 The stimulus of test-top-retrain-trim is written by retrain_gen.py with
 --single-chip 5. Chip 1 is switched on 20 us after its loss is declared,
 and from 118 us after the opening each of chips 1 and 5 gets a single hit
-every 1.2 us. record_check.py times takes each hit's true time as its chip
+every 1.2 us. record_check.py takes each hit's true time as its chip
 time plus the time at which the chip's time started, seen like the
 measured delays with half the loopback trace off, and requires the record
 at that time plus the chip's trim. The bound is one fine bin for chip 5,
 as the budget of the specification's Section 13.2 gives a calibrated
-offset, and 2 fine bins for the rebuilt offset of chip 1, the figure of
-Section 13.3. On the assumed figures a rebuilt offset can be 2.2 bins off
-(review row RV-2), but on the figures of the testbench the retrain
-scenarios stay within 2 bins, so a trim left out (6 bins) is told apart
+offset, and 2 fine bins for the rebuilt offset of chip 1. Section 13.3
+allows a rebuilt offset 2.2 bins on the assumed figures (review row RV-2),
+but on the figures of the testbench the retrain scenarios stay within 2
+bins, so a trim left out (6 bins) is told apart
 from the rebuild's own error. The scoreboard tries the rebuilt offsets
 around the true one plus the trim.
 
