@@ -5,9 +5,10 @@ SHELL      := /bin/bash
 BUILD      ?= build
 export TMPDIR ?= /tmp
 
-RTL_FILES  := rtl/common/ccu_pkg.sv
-TESTS      :=
-FULL       :=
+RTL_FILES    := rtl/common/ccu_pkg.sv
+TESTS        :=
+FULL         :=
+SHARED_UNITS :=
 
 include $(sort $(wildcard mk/*.mk))
 
@@ -17,6 +18,13 @@ all: test
 # --------------------------------------------------------------- tests
 test:
 	@scripts/run_tests.sh $(TESTS)
+
+# A unit in SHARED_UNITS names in SHARED_<unit> the builds that its test
+# targets only read. scripts/run_tests.sh makes them once and then runs the
+# unit's targets side by side, so each target keeps its outputs in its own folder.
+.PHONY: shared-units
+shared-units:
+	@$(foreach unit,$(SHARED_UNITS),echo '$(unit) $(SHARED_$(unit))';)
 
 # --------------------------------------------------------------- CI
 ci: lint test synth pack crossings plant-check

@@ -616,7 +616,12 @@ SDRAM traffic. Its result is in runs/xcheck.
 =============
 
 ``make test`` runs the targets of TESTS through scripts/run_tests.sh. The
-targets of one unit run in order and the units run side by side.
+targets of one unit run in order and the units run side by side. The
+top-level scenarios (test-top-*) and the cluster case lists
+(test-cluster-*) only read one simulation build each, which the Makefile
+names in SHARED_UNITS. That build is made first, and the unit's targets then
+run side by side, each in its own output folder. If the build fails, every
+target of the unit fails without running.
 tests/known_failures.txt lists each failing case or bound with its target
 and a reason. A listed target must name its failing cases on its last
 ``FAIL <target>:`` line, as the cluster case lists and test-regs-synth

@@ -171,13 +171,18 @@ test-toptb-scoreboard: model-build
 
 # ---------------------------------------------------------------- top-level scenarios
 # The whole device with eight chips, two PHYs and the SDRAM. Each scenario
-# runs the bench on its stimulus and then the scoreboard on its outputs.
+# runs the bench on its stimulus and then the scoreboard on its outputs. The
+# scenarios run side by side on one simulation build, so each one writes only
+# into its own folder.
 TOP_PKGS    := rtl/common/ccu_pkg.sv $(filter-out rtl/common/ccu_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 TOP_RTL     := $(filter-out $(TOP_PKGS),$(sort $(wildcard rtl/*/*.sv)))
 TOP_SIM_SRC := $(TOP_PKGS) tb/models/line_code_pkg.sv $(TOPTB_ECP5) $(TOP_RTL) \
                tb/models/chip_model.sv tb/models/phy_model.sv tb/models/sdram_model.sv tb/top/top_tb.sv
 TOP_SIM     := $(TOPTB_DIR)/top_sim
 TOP_MODEL   := $(BUILD)/model/ccu_model
+
+SHARED_UNITS += top
+SHARED_top   := $(TOP_SIM) model-build
 
 $(TOP_SIM): $(TOP_SIM_SRC) tb/top/lint.vlt
 	@mkdir -p $(TOPTB_DIR)

@@ -26,8 +26,12 @@ $(CLUSTER_TB_SIM): $(CLUSTER_TB_SRC)
 cluster-tb-build: $(CLUSTER_TB_SIM) model-build
 
 # ---------------------------------------------------------------- case lists
-# Each target runs one list of tests/cases/unit_c. The bad-case list must end
+# Each target runs one list of tests/cases/unit_c into its own folder, and the
+# lists run side by side on one testbench build. The bad-case list must end
 # with every run failing for the reason it names.
+SHARED_UNITS   += cluster
+SHARED_cluster := $(CLUSTER_TB_SIM) model-build
+
 CLUSTER_LISTS := bad mb1 mb2 mb3 mb4 ma1 ma2 ma3 ma4 r4 r5 r8 r10 r11 review5 window reuse reset restart overload traffic refire ring ring3 wrap
 CLUSTER_TESTS := $(addprefix test-cluster-,$(CLUSTER_LISTS))
 
@@ -37,17 +41,19 @@ TESTS += $(CLUSTER_TESTS)
 
 $(CLUSTER_TESTS): test-cluster-%: $(CLUSTER_TB_SIM) model-build
 	@tb/cluster/run_list.sh $@ $(or $(CLUSTER_RUNS_$*),$(UNIT_C_CASES)/$*.runs) $(CLUSTER_TB_SIM) $(UNIT_C_MODEL) \
-	    $(CLUSTER_TB_DIR)/$*
+	    $(or $(CLUSTER_OUT_$*),$(CLUSTER_TB_DIR)/$*)
 
 # ---------------------------------------------------------------- known-failure judgement
 # The test runner on test-cluster-ring3 with one passing run made to fail
-# must fail and name that run, although the target is a listed one.
+# must fail and name that run, although the target is a listed one. Its runs
+# go to a folder of their own, because test-cluster-ring3 may run alongside.
 TESTS += test-cluster-known
 
 .PHONY: test-cluster-known
 test-cluster-known: $(CLUSTER_TB_SIM) model-build
 	@rm -rf $(CLUSTER_TB_DIR)/known && mkdir -p $(CLUSTER_TB_DIR)/known
-	@if CLUSTER_RUNS_ring3=$(UNIT_C_CASES)/ring3_planted.runs TEST_LOGS=$(CLUSTER_TB_DIR)/known JOBS=1 \
+	@if CLUSTER_RUNS_ring3=$(UNIT_C_CASES)/ring3_planted.runs CLUSTER_OUT_ring3=$(CLUSTER_TB_DIR)/known/ring3 \
+	    TEST_LOGS=$(CLUSTER_TB_DIR)/known JOBS=1 \
 	    scripts/run_tests.sh test-cluster-ring3 > $(CLUSTER_TB_DIR)/known/runner.log 2>&1; then \
 	    cat $(CLUSTER_TB_DIR)/known/runner.log; echo "FAIL test-cluster-known: the runner passed"; exit 1; fi
 	@grep '^FAIL test-cluster-ring3: ring3_drop_margin_w1 fails beyond' $(CLUSTER_TB_DIR)/known/runner.log \

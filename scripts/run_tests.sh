@@ -3,7 +3,9 @@
 # run_tests.sh  --  run make test targets and count the outcome
 # ============================================================================
 # Targets of one unit (test-<unit>-*, lint-<unit>) share build folders, so
-# they run in order within their group while groups run side by side.
+# they run in order within their group while groups run side by side. A unit
+# listed in make's SHARED_UNITS shares only builds that it reads, and its
+# targets run side by side once those are made.
 #
 # tests/known_failures.txt lists single cases or bounds of a target, not the
 # target. A listed target is a known failure only when the last line
@@ -57,31 +59,103 @@ judge() {
 }
 
 # ---------------------------------------------------------------- groups
+# The builds of a unit in SHARED_UNITS are made first, ahead of every group.
+# Each target of that unit then runs as a group of its own once they are
+# made, with make told not to remake them while its neighbours read them.
+unit_of() { echo "$1" | sed -E 's/^(test|lint)-//; s/-.*//'; }
+
+declare -A shared
+listing=$(make --no-print-directory shared-units) || { echo "FAIL shared-units: make failed"; exit 1; }
+while read -r unit builds; do
+    [ -n "$unit" ] || continue
+    [ -n "$builds" ] || { echo "FAIL shared-units: unit $unit names no build"; exit 1; }
+    shared[$unit]=$builds
+done <<<"$listing"
+
 declare -A group
 order=()
+prepare=()
+single=()
 for target in "$@"; do
-    unit=$(echo "$target" | sed -E 's/^(test|lint)-//; s/-.*//')
-    [ -n "${group[$unit]:-}" ] || order+=("$unit")
+    unit=$(unit_of "$target")
+    if [ -n "${shared[$unit]:-}" ]; then
+        [ -n "${group[$unit]:-}" ] || prepare+=("$unit")
+        single+=("$target")
+    else
+        [ -n "${group[$unit]:-}" ] || order+=("$unit")
+    fi
     group[$unit]="${group[$unit]:-} $target"
 done
 
+# run_group "<make options>" <target>...
 run_group() {
-    local target status outcome
+    local options=$1 target status outcome
+    shift
     for target in "$@"; do
-        make --no-print-directory "$target" >"$logs/$target.log" 2>&1
+        make --no-print-directory $options "$target" >"$logs/$target.log" 2>&1
         status=$?
         outcome=$(judge "$target" "$status")
         echo "$outcome" >>"$results"
         case "$outcome" in
             "$target pass"|"$target known "*) ;;
-            *) [ -z "${STOP_ON_FAIL:-}" ] || return ;;
+            *) [ -z "${STOP_ON_FAIL:-}" ] || { touch "$logs/stopped-$(unit_of "$target")"; return; } ;;
         esac
     done
 }
 
-for unit in "${order[@]}"; do
+# The status file appears only once make has ended, so a reader never sees
+# a build that is still running as made.
+build_shared() {
+    local unit=$1
+    make --no-print-directory ${shared[$unit]} >"$logs/shared-$unit.log" 2>&1
+    echo $? >"$logs/shared-$unit.status.new"
+    mv "$logs/shared-$unit.status.new" "$logs/shared-$unit.status"
+}
+
+wait_for_slot() {
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
-    run_group ${group[$unit]} &
+}
+
+declare -A builder
+for unit in "${prepare[@]}"; do
+    rm -f "$logs/shared-$unit.status" "$logs/stopped-$unit"
+    wait_for_slot
+    build_shared "$unit" &
+    builder[$unit]=$!
+done
+
+for unit in "${order[@]}"; do
+    wait_for_slot
+    run_group "" ${group[$unit]} &
+done
+
+# A target whose shared build failed is not run, because make would build
+# it again in every target at once. It fails with the build's log.
+pending=("${single[@]}")
+while [ ${#pending[@]} -gt 0 ]; do
+    waiting=()
+    for target in "${pending[@]}"; do
+        unit=$(unit_of "$target")
+        status_file="$logs/shared-$unit.status"
+        if [ ! -f "$status_file" ] && kill -0 "${builder[$unit]}" 2>/dev/null; then
+            waiting+=("$target")
+            continue
+        fi
+        if [ "$(cat "$status_file" 2>/dev/null)" != 0 ]; then
+            { tail -n 20 "$logs/shared-$unit.log"
+              echo "FAIL shared build of unit $unit: ${shared[$unit]} (log: $logs/shared-$unit.log)"
+            } >"$logs/$target.log" 2>&1
+            judge "$target" 1 >>"$results"
+            continue
+        fi
+        options=""
+        for build in ${shared[$unit]}; do options+=" -o $build"; done
+        wait_for_slot
+        [ ! -f "$logs/stopped-$unit" ] || continue
+        run_group "$options" "$target" &
+    done
+    pending=("${waiting[@]}")
+    [ ${#pending[@]} -eq 0 ] || sleep 1
 done
 wait
 
