@@ -27,7 +27,10 @@ shared-units:
 	@$(foreach unit,$(SHARED_UNITS),echo '$(unit) $(SHARED_$(unit))';)
 
 # --------------------------------------------------------------- CI
-ci: lint test synth pack crossings plant-check
+# lint, test, synth, pack, crossings and plant-check, with synthesis run
+# beside the tests
+ci:
+	@scripts/ci_stages.sh
 
 # --------------------------------------------------------------- outside CI
 full: $(FULL)

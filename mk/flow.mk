@@ -11,7 +11,7 @@ SYNTH_DIR  := $(BUILD)/synth
 PNR_DIR    := $(BUILD)/pnr-g$(SPEED)
 FLOW_FILES  = $(ECP5_MODELS) $(RTL_FILES) scripts/flow/synth.sh
 
-.PHONY: FORCE synth pack pnr pnr-seeds lint plant-check
+.PHONY: FORCE synth pack pnr pnr-seeds lint plant-check plant-check-rtl plant-check-flow
 
 # ---------------------------------------------------------------- lint
 lint:
@@ -72,5 +72,12 @@ pnr-seeds: $(SYNTH_DIR)/$(TOP).json $(LPF)
 	echo "PASS pnr-seeds: $$passed of $(words $(SEEDS)) seeds"
 
 # ---------------------------------------------------------------- planted faults
-plant-check: synth
-	scripts/plant_faults.py check
+# The constraint and flow rows take the netlist into their copies, so only
+# they wait for synthesis.
+plant-check: plant-check-rtl plant-check-flow
+
+plant-check-rtl:
+	scripts/plant_faults.py check --kind rtl
+
+plant-check-flow: synth
+	scripts/plant_faults.py check --kind constraints --kind flow

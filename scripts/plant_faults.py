@@ -4,7 +4,7 @@
 # ============================================================================
 """usage:
   plant_faults.py draw --kind rtl|constraints|flow --seed N   add one row to the table
-  plant_faults.py check [ID ...]                              every row must be caught
+  plant_faults.py check [--kind KIND ...] [ID ...]            every row must be caught
 
 The table (tests/cases/planted_faults.tsv) is committed before any check runs.
 A row leaves it only when its copy does not build or its line is gone; later
@@ -141,10 +141,11 @@ def unit_tests(copy, relative):
     return chosen
 
 
-def check(ids):
-    rows = [row for row in read_table() if not ids or row["id"] in ids]
+def check(ids, kinds):
+    rows = [row for row in read_table()
+            if (not ids or row["id"] in ids) and (not kinds or row["kind"] in kinds)]
     if not rows:
-        sys.exit("check: the planted-fault table is empty")
+        sys.exit("check: no row of the planted-fault table is selected")
     missed = []
     for row in rows:
         if row["status"] == "equivalent":
@@ -198,12 +199,13 @@ def main():
     draw_parser.add_argument("--kind", choices=sorted(KINDS), required=True)
     draw_parser.add_argument("--seed", type=int, required=True)
     check_parser = sub.add_parser("check")
+    check_parser.add_argument("--kind", action="append", choices=sorted(KINDS), default=[])
     check_parser.add_argument("ids", nargs="*")
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments.kind, arguments.seed)
     else:
-        check(arguments.ids)
+        check(arguments.ids, arguments.kind)
 
 
 if __name__ == "__main__":
