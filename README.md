@@ -17,12 +17,14 @@ make ci
 (`make test`), synthesizes the whole design with yosys, packs it for the LFE5U-85F with the
 committed pinout, checks every port against the LPF in the packed netlist, checks every clock
 crossing of the netlist against the crossing table (`make crossings`), and runs the planted-fault
-check. `.ci/run` installs the packages it needs, checks the FPGA tools and calls it. Outside CI,
-`make full` runs the out-of-context timing runs, the pinout proof, the long top-level runs, the
-line coverage, the netlist smoke test, the four-state Icarus run of the device, the divider sweep
-and the whole-device place and route on four seeds (`make pnr-seeds`). `make pnr` places and
-routes one seed (`SPEED`, `SEED`) and judges its clocks, hold and routed crossings, and `make model`
-runs the Murphi models.
+check. Synthesis runs beside the tests, and the checks of its netlist follow it side by side. Each
+stage writes its log to build/ci, and the logs are printed in stage order with a table of stage
+times at the end. `.ci/run` installs the packages it needs, checks the FPGA tools and calls it.
+Outside CI, `make full` runs the out-of-context timing runs, the pinout proof, the long top-level
+runs, the line coverage, the netlist smoke test, the four-state Icarus run of the device, the
+divider sweep and the whole-device place and route on four seeds (`make pnr-seeds`). `make pnr`
+places and routes one seed (`SPEED`, `SEED`) and judges its clocks, hold and routed crossings, and
+`make model` runs the Murphi models.
 
 `build/` holds every result and is never committed. One command rebuilds each result from the
 committed files; synthesis reruns only when the content of its inputs changes.
@@ -45,8 +47,8 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the cases listed below; `.ci/run` passed on a clean clone of d36d351 in 49 minutes, and later
-commits change only the README. The
+the cases listed below; `.ci/run` passed on a clean clone of 8d5a8c0 in 15.5 minutes, and later
+commits change only the README and the run record. The
 table below gives what is met and what is open, with the run record that holds the figures and the
 commit that last changed that record. The unit timing runs are out of context on grade 8.
 
@@ -64,7 +66,8 @@ commit that last changed that record. The unit timing runs are out of context on
 | Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | aacbc89 |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, clk_sys routed at 157.2, 166.1 and 173.6 MHz on seeds 1 to 3 at 8f84aad | clk_sys 125 MHz and the other clocks met; 167 MHz aim open on two of three seeds; size open | runs/regs-ooc | aacbc89 |
-| Twenty-seven top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass | `make test` | |
+| CI (`.ci/run` on a clean clone), 930 s against the twenty-minute aim, run at 8d5a8c0 | met | runs/ci-time | 5fabc54 |
+| Twenty-eight top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario), run at 8d36a0b | met | runs/netlist-smoke | b1c9bad |
 | All eight chips at link peak for 100 us (`top-long-peak`), run at a544d6a | met | runs/top-long-peak | 38ed76e |
@@ -132,9 +135,6 @@ so does a listed case that starts to pass, until it is taken off the list.
    after its close (runs/top-long-sustained). Before the queues it clustered 19,842 at 9bc54f1.
 10. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
     are not built.
-11. `.ci/run` takes 49 minutes against the twenty-minute aim (d36d351, on an otherwise idle
-    machine). The 27 top-level scenarios share one simulation build and run one after another at
-    about 70 s each, which is most of that time.
 
 ### Failing tests
 
