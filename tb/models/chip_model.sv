@@ -31,6 +31,7 @@ module chip_model
 
   localparam real FINE_PS  = 1562.5;
   localparam int  UNKNOWN  = -1;
+  localparam int  FILLER   = -2;
 
   // word fates written to the log
   localparam int FATE_PENDING   = 0;
@@ -278,7 +279,7 @@ module chip_model
   function automatic void settle(input int index, input int fate);
     if (index >= 0)
       word_fate[index] = fate;
-    else
+    else if (index == UNKNOWN)
       answer_fates.push_back(fate);
   endfunction
 
@@ -348,6 +349,26 @@ module chip_model
   int          sent_words [2] = '{0, 0};
   bit          last_was_answer [2] = '{1'b0, 1'b0};
 
+  // Once the words of its segment are used up the chip sends a marker of
+  // its own every 1.5 us on lane 0, as a chip that keeps the marker interval
+  // does between frames and after the last one.
+  localparam real FILL_PS = 1_500_000.0;
+
+  real         last_marker_ps = 0.0;
+  int          fillers_sent   = 0;
+
+  function automatic bit segment_done();
+    int k;
+    k = next_word[0] < next_word[1] ? next_word[0] : next_word[1];
+    for (; k < words_loaded; k++) begin
+      if (word_seg[k] > active_seg)
+        break;
+      if (word_fate[k] == FATE_PENDING)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // calibration answer, on lane 0
   bit          answer_pending = 1'b0;
   real         answer_arrival = 0.0;
@@ -406,11 +427,20 @@ module chip_model
           note($sformatf("answer wait %0d", wait_bins));
         end else begin
           index = due_word(lane_index, now_ps);
-          if (index >= 0) begin
+          if (index < 0 && lane_index == 0 && active_seg >= 0 && now_ps - last_marker_ps >= FILL_PS
+              && segment_done()) begin
+            current_word[0] = {4'h6, 16'h0000, chip_time(now_ps), 10'h000};
+            last_marker_ps   = now_ps;
+            fillers_sent++;
+            char_position[0] = 0;
+            char_word[0]     = FILLER;
+            last_was_answer[0] = 1'b0;
+          end else if (index >= 0) begin
             current_word[lane_index] = word_value[index];
             if (word_value[index][47:44] == 4'h6) begin
               current_word[lane_index][27:10] = chip_time(now_ps);
               word_value[index] = current_word[lane_index];
+              last_marker_ps = now_ps;
             end
             word_sent_ps[index] = now_ps;
             word_fate[index]    = FATE_SENDING;
