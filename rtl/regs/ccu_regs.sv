@@ -80,6 +80,8 @@ module ccu_regs
   input  logic [CHIPS-1:0]                rebuild_valid,
   input  logic [CHIPS-1:0][17:0]          rebuild_delta,
   input  logic [CHIPS-1:0][TIME_W-1:0]    release_time,
+  input  logic [CHIPS-1:0]                unproven,
+  input  logic [CHIPS-1:0][TIME_W-1:0]    proven_time,
   input  logic                            pipeline_empty,
   input  logic                            merge_protocol_error,
 
@@ -383,6 +385,9 @@ module ccu_regs
     .rebuild_delta  (rebuild_delta),
     .chip_down      (chip_down),
     .release_time   (release_time),
+    .unproven       (unproven),
+    .proven_time    (proven_time),
+    .join_window    (join_window),
     .pipeline_empty (pipeline_empty),
     .module_time    (module_time),
     .shutter_open   (shutter_open),
@@ -395,10 +400,9 @@ module ccu_regs
     .draining       (core_draining),
     .down_time      (down_time),
     .degraded       (degraded),
+    .chip_lost      (chip_lost),
     .lost_from      (lost_from)
   );
-
-  assign chip_lost = degraded;
 
   // ==========================================================================
   // clk_sys

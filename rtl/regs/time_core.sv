@@ -30,6 +30,9 @@ module time_core
   // pipeline state
   input  logic [CHIPS-1:0]              chip_down,
   input  logic [CHIPS-1:0][TIME_W-1:0]  release_time,
+  input  logic [CHIPS-1:0]              unproven,
+  input  logic [CHIPS-1:0][TIME_W-1:0]  proven_time,
+  input  logic [3:0]                    join_window,
   input  logic                          pipeline_empty,
 
   // outputs in clk_core
@@ -44,6 +47,7 @@ module time_core
   output logic                          draining,
   output logic [CHIPS-1:0][TIME_W-1:0]  down_time,
   output logic [CHIPS-1:0]              degraded,
+  output logic [CHIPS-1:0]              chip_lost,
   output logic [CHIPS-1:0][TIME_W-1:0]  lost_from
 );
 
@@ -219,20 +223,30 @@ module time_core
   end
 
   // ---------------------------------------------------------------- lost chips
-  // lost_from is the earliest last-hit time that a chip's loss flags: its
-  // first loss in the frame less the reach of 19 us, or the opening for a
-  // chip that is down at the opening. Once it is about 2^30 fine bins old
-  // it moves up by 2^29, so the 32-bit compare against a cluster's last time
-  // never wraps in a long frame. Every cluster still to come is far younger
-  // than that, so it is flagged either way. The age is taken in steps of
-  // 2^24.
-  localparam logic [TIME_W-1:0] LOST_REACH = TIME_W'(12160);
+  // lost_from is the earliest last-hit time that is flagged for a chip: the
+  // opening for a chip down at the opening, the first loss less 19 us, or,
+  // once its sorter is unproven, the proof point less W + 1 ticks. The
+  // unproven value replaces the other two and is kept through a later loss,
+  // because it never lies after them.
+  //
+  // Once lost_from is about 2^30 fine bins old it moves up by 2^29, so the
+  // 32-bit compare against a cluster's last time never wraps in a long
+  // frame. Every cluster still to come is far younger than that, so it is
+  // flagged either way. The age is taken in steps of 2^24.
+  localparam logic [TIME_W-1:0] LOST_REACH     = TIME_W'(12160);
+  localparam logic [TIME_W-1:0] UNPROVEN_REACH = TIME_W'(12816);
 
   logic [CHIPS-1:0]  down_last;
+  logic [CHIPS-1:0]  unproven_last;
   logic [CHIPS-1:0]  lost_old;
   logic [TIME_W-1:0] reach_start;
+  logic [TIME_W-1:0] unproven_reach;
 
   assign reach_start = {ticks[TIME_W-5:0], 4'b0} - LOST_REACH;
+  assign chip_lost   = degraded | unproven_last;
+
+  always_ff @(posedge clk)
+    unproven_reach <= UNPROVEN_REACH + {24'd0, join_window, 4'b0};
 
   for (genvar c = 0; c < CHIPS; c++) begin : g_lost_age
     logic [7:0] age;
@@ -243,24 +257,31 @@ module time_core
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      down_last <= '0;
-      down_time <= '0;
-      degraded  <= '0;
-      lost_from <= '0;
+      down_last     <= '0;
+      unproven_last <= '0;
+      down_time     <= '0;
+      degraded      <= '0;
+      lost_from     <= '0;
     end else begin
-      down_last <= chip_down;
+      down_last     <= chip_down;
+      unproven_last <= unproven;
       for (int c = 0; c < CHIPS; c++) begin
         if (apply_open) begin
           down_time[c] <= '0;
           degraded[c]  <= chip_down[c];
           lost_from[c] <= event_time[TIME_W-1:0];
-        end else if (chip_down[c] && !down_last[c]) begin
-          down_time[c] <= {ticks[TIME_W-5:0], 4'b0};
-          degraded[c]  <= 1'b1;
-          if (!degraded[c])
+        end else begin
+          if (chip_down[c] && !down_last[c]) begin
+            down_time[c] <= {ticks[TIME_W-5:0], 4'b0};
+            degraded[c]  <= 1'b1;
+          end
+
+          if (unproven[c] && !unproven_last[c])
+            lost_from[c] <= proven_time[c] - unproven_reach;
+          else if (chip_down[c] && !down_last[c] && !degraded[c] && !unproven_last[c])
             lost_from[c] <= reach_start;
-        end else if (degraded[c] && lost_old[c]) begin
-          lost_from[c] <= lost_from[c] + TIME_W'(1 << 29);
+          else if (chip_lost[c] && lost_old[c])
+            lost_from[c] <= lost_from[c] + TIME_W'(1 << 29);
         end
       end
     end

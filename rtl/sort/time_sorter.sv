@@ -36,7 +36,9 @@ module time_sorter
   output logic               count_out_of_range,
 
   output logic [TIME_W-1:0]  release_time,
-  output logic               store_empty
+  output logic               store_empty,
+  output logic               unproven,
+  output logic [TIME_W-1:0]  proven_time
 );
 
   // ==========================================================================
@@ -46,6 +48,7 @@ module time_sorter
   localparam int LATENCY_FINE  = 640;
   localparam int MARKER_FINE   = 1280;
   localparam int LAG_FINE      = DISORDER_FINE + GUARD_FINE;
+  localparam int QUIET_TICKS   = (LATENCY_FINE + MARKER_FINE + GUARD_FINE) >> FINE_W;
   localparam int SILENT_FINE   = LAG_FINE + LATENCY_FINE + MARKER_FINE;
   localparam int CHIP_TIME_W   = COARSE_W + FINE_W;
   localparam int TICK_W        = TIME_W - FINE_W;
@@ -328,6 +331,45 @@ module time_sorter
   end
 
   assign release_time = {release_coarse, {FINE_W{1'b0}}};
+
+  // ==========================================================================
+  // Proof point
+  // ==========================================================================
+  // The latest trusted time proves that the chip has sent every hit up to
+  // 20 us before it. Once module time runs more than 3.5 us past it, the
+  // module term is about to release hits that the chip may still hold, so
+  // unproven is set and the proven time is kept for the rest of the frame.
+  // The compare reads module time directly and is two cycles ahead of the
+  // release point, which takes it through term_module and term_larger.
+  //
+  // A shutter opening and a restart count as a trusted time at the module
+  // time of their arrival. A chip that was quiet before the opening is then
+  // judged afresh, and one that is down at the opening is unproven 3.5 us
+  // later with a proven time before the opening.
+  logic              close_previous;
+  logic              frame_start;
+  logic [TICK_W-1:0] proven_coarse;
+  logic [GAIN_W-1:0] proven_gain;
+  logic [GAIN_W-1:0] proven_age;
+
+  assign frame_start = close_previous && !close_valid;
+  assign proven_gain = chk_coarse[GAIN_W-1:0] - proven_coarse[GAIN_W-1:0];
+  assign proven_age  = module_time[FINE_W +: GAIN_W] - proven_coarse[GAIN_W-1:0];
+  assign proven_time = {proven_coarse, {FINE_W{1'b0}}};
+
+  always_ff @(posedge clk) begin
+    close_previous <= close_valid;
+
+    if (settle || frame_start)
+      proven_coarse <= module_time[TIME_W-1:FINE_W];
+    else if (chk_newer && !proven_gain[GAIN_W-1] && !unproven)
+      proven_coarse <= chk_coarse;
+
+    if (settle || frame_start)
+      unproven <= 1'b0;
+    else if (!proven_age[GAIN_W-1] && proven_age > GAIN_W'(QUIET_TICKS))
+      unproven <= 1'b1;
+  end
 
   // ==========================================================================
   // Bucket table

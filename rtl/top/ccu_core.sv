@@ -292,6 +292,8 @@ module ccu_core
   logic [CHIPS-1:0][TIME_W-1:0] release_time;
   logic [CHIPS-1:0]             store_empty;
   logic [TIME_W-1:0]            release_floor;
+  logic [CHIPS-1:0]             unproven;
+  logic [CHIPS-1:0][TIME_W-1:0] proven_time;
 
   sync_bits #(.WIDTH(CHIPS)) u_chip_up_sync (
     .clk (clk_core),
@@ -366,7 +368,9 @@ module ccu_core
       .count_late         (count_late[chip]),
       .count_out_of_range (count_out_of_range[chip]),
       .release_time       (release_time[chip]),
-      .store_empty        (store_empty[chip])
+      .store_empty        (store_empty[chip]),
+      .unproven           (unproven[chip]),
+      .proven_time        (proven_time[chip])
     );
   end
 
@@ -730,6 +734,8 @@ module ccu_core
     .rebuild_valid           (rebuild_valid),
     .rebuild_delta           (rebuild_delta),
     .release_time            (release_time),
+    .unproven                (unproven),
+    .proven_time             (proven_time),
     .pipeline_empty          (pipeline_empty),
     .merge_protocol_error    (protocol_error),
     .module_time             (module_time),

@@ -48,6 +48,8 @@ module sort_unit_tb;
   logic               count_received, count_late, count_out_of_range;
   logic [TIME_W-1:0]  release_time;
   logic               store_empty;
+  logic               unproven;
+  logic [TIME_W-1:0]  proven_time;
 
   // module time in clk_core lags the clk_ref count by up to three ticks
   always_comb module_time = MTIME_W'(((now_fine() >> 4) - lag_ticks) << 4);
@@ -75,7 +77,9 @@ module sort_unit_tb;
     .count_late         (count_late),
     .count_out_of_range (count_out_of_range),
     .release_time       (release_time),
-    .store_empty        (store_empty)
+    .store_empty        (store_empty),
+    .unproven           (unproven),
+    .proven_time        (proven_time)
   );
 
   int failures = 0;
@@ -118,6 +122,8 @@ module sort_unit_tb;
   int     disorder_fine = WINDOW_FINE;
   bit     sending = 1'b0;
   longint last_marker [2] = '{0, 0};
+  int     marker_period = 1200;
+  bit     marker_lane [2] = '{1'b1, 1'b1};
   int     serial = 0;
 
   function automatic logic [17:0] chip_time(input longint module_fine);
@@ -159,7 +165,7 @@ module sort_unit_tb;
     longint at, toa;
     int     pick;
     at = now_fine();
-    if (at - last_marker[lane] >= 1200) begin
+    if (marker_lane[lane] && at - last_marker[lane] >= marker_period) begin
       push(lane, MARKER, marker_word(at), at);
       last_marker[lane] = at;
       return;
@@ -296,6 +302,41 @@ module sort_unit_tb;
   end
 
   // ==========================================================================
+  // Proof point checks
+  // ==========================================================================
+  // unproven rises exactly one cycle after module time has run more than 140
+  // ticks past the proven time, and while it is low nothing leaves past the
+  // proof point 800 ticks before the proven time.
+  logic [27:0] proven_age;
+  logic [27:0] age_before;
+  logic        unproven_before = 1'b0;
+  logic        clear_before = 1'b1;
+  int          age_peak = 0;
+  int          rises = 0;
+
+  assign proven_age = module_time[31:4] - proven_time[31:4];
+
+  always @(posedge clk) begin
+    if (!rst && !clear_before && !unproven_before) begin
+      if (unproven && !($signed(age_before) > 140))
+        fail($sformatf("unproven set at an age of %0d ticks", $signed(age_before)));
+      if (!unproven && $signed(age_before) > 140)
+        fail($sformatf("unproven not set at an age of %0d ticks", $signed(age_before)));
+    end
+    if (!rst && unproven && !unproven_before) rises++;
+    if (!rst && !unproven && $signed(proven_age) > age_peak) age_peak = $signed(proven_age);
+
+    if (!rst && sort_valid && sort_ready && !unproven
+        && $signed(sort_data.hit.t[31:4] - (proven_time[31:4] - 28'd800)) > 0)
+      fail($sformatf("output at %h past the proof point of proven time %h while proven",
+                     sort_data.hit.t, proven_time));
+
+    age_before      <= proven_age;
+    unproven_before <= unproven;
+    clear_before    <= rst || dut.settle || dut.frame_start;
+  end
+
+  // ==========================================================================
   // Sequence helpers
   // ==========================================================================
   task automatic run_us(input int us);
@@ -334,12 +375,41 @@ module sort_unit_tb;
       fail($sformatf("%s: store not empty when idle", phase));
   endtask
 
+  // A shutter opening, seen by the sorter as close_valid falling.
+  task automatic open_frame();
+    close_valid = 1'b1;
+    repeat (2) @(posedge clk);
+    close_valid = 1'b0;
+    repeat (4) @(posedge clk);
+    if (unproven) fail("opening: unproven not cleared");
+    if ($signed(proven_age) < 0 || $signed(proven_age) > 3)
+      fail($sformatf("opening: proven time %h not the module time %h", proven_time, module_time));
+  endtask
+
+  // Markers alone on lane 0 every 2 us with the given latency, for 12 us.
+  task automatic marker_run(input int latency, output bit rose, output int peak);
+    int rises_before;
+    open_frame();
+    latency_cycles[0] = latency;
+    rises_before = rises;
+    age_peak = 0;
+    sending = 1'b1;
+    run_us(12);
+    rose = rises != rises_before;
+    peak = age_peak;
+    sending = 1'b0;
+    while (queue_head[0] != queue_tail[0] || lane_valid != '0) @(posedge clk);
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
     longint down_at, floor_fine;
     int     first_delay;
+    int     quiet_latency, peak, proven_peak;
+    bit     rose;
+    longint last_marker_time;
     void'($value$plusargs("disorder_fine=%d", disorder_fine));
 
     repeat (8) @(posedge clk);
@@ -428,6 +498,50 @@ module sort_unit_tb;
     close_valid = 1'b0;
     ahead_percent = 0;
 
+    // proof point: a chip whose markers lag module time by up to 140 ticks
+    // stays proven, and one tick more makes it unproven
+    busy_percent      = 0;
+    marker_period     = 1280;
+    marker_lane       = '{1'b1, 1'b0};
+    last_marker       = '{0, 0};
+    quiet_latency     = 0;
+    proven_peak       = 0;
+    for (int latency = 100; latency <= 140; latency += 2) begin
+      marker_run(latency, rose, peak);
+      if (rose) break;
+      quiet_latency = latency;
+      proven_peak   = peak;
+    end
+    $display("proof point: proven up to a latency of %0d cycles at a peak age of %0d ticks, unproven at %0d",
+             quiet_latency, proven_peak, peak);
+    if (!rose || quiet_latency == 0 || proven_peak != 140 || peak != 141)
+      fail("proof point: the 140-tick bound is not where unproven starts");
+
+    // a chip that falls quiet keeps its latest marker as the proven time,
+    // and a later marker changes nothing until the next opening
+    latency_cycles[0] = 80;
+    open_frame();
+    sending = 1'b1;
+    run_us(10);
+    sending = 1'b0;
+    last_marker_time = last_marker[0];
+    while (!unproven) @(posedge clk);
+    if (proven_time != 32'((last_marker_time >> 4) << 4))
+      fail($sformatf("quiet chip: proven time %h, last marker at %h", proven_time, 32'(last_marker_time)));
+    push(0, MARKER, marker_word(now_fine()), now_fine());
+    run_us(3);
+    if (!unproven || proven_time != 32'((last_marker_time >> 4) << 4))
+      fail("quiet chip: a marker after the unproven start moved the proven time");
+    open_frame();
+    busy_percent  = 90;
+    marker_period = 1200;
+    marker_lane   = '{1'b1, 1'b1};
+    latency_cycles[0] = 32;
+    sending = 1'b1;
+    run_us(30);
+    settle();
+    check_balance("proof point");
+
     // clk_core reset in mid-traffic; module time restarts and the chip has a
     // new offset. A word offered in the first cycle after the reset must come out.
     sending = 1'b1;
@@ -466,6 +580,7 @@ module sort_unit_tb;
       first_delay++;
     end
     $display("reset: word offered in the first cycle after the reset taken after %0d cycles", first_delay);
+    if (unproven) fail("reset: unproven after the restart");
     @(posedge clk);
     sending = 1'b1;
     run_us(40);

@@ -53,6 +53,8 @@ module sort_smoke_tb;
   logic              count_out_of_range;
   logic [TIME_W-1:0] release_time;
   logic              store_empty;
+  logic              unproven;
+  logic [TIME_W-1:0] proven_time;
 
   time_sorter #(.CHIP(CHIP)) dut (
     .clk                (clk),
@@ -77,7 +79,9 @@ module sort_smoke_tb;
     .count_late         (count_late),
     .count_out_of_range (count_out_of_range),
     .release_time       (release_time),
-    .store_empty        (store_empty)
+    .store_empty        (store_empty),
+    .unproven           (unproven),
+    .proven_time        (proven_time)
   );
 
   // ==========================================================================
