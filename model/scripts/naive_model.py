@@ -87,6 +87,35 @@ def main(stim_path, out_path):
             hits.append((t, x, y, bits & 0x3FF, chip, frame))
             counts[chip]['clustered'] += 1
 
+    # unproven sorters: a trusted word more than 140 ticks after the latest
+    # trusted time, the opening counting as one, or an outage after the last
+    # trusted word, up to the next opening
+    starts = {}
+    for index, (opened, _closed) in enumerate(frames):
+        end = frames[index + 1][0] if index + 1 < len(frames) else 1 << 62
+        for chip in range(8):
+            latest, last_send, quiet = opened, opened, False
+            for word_chip, send, bits, offset in words:
+                kind = bits >> 44
+                if word_chip != chip or not opened <= send < end or kind not in (6, 9):
+                    continue
+                if any(c == chip and d <= send < u for c, d, u in outages):
+                    continue
+                chip_time = (bits >> 10) & (SPAN - 1)
+                reference = send - offset
+                candidates = [reference + ((chip_time - reference) % SPAN) - k * SPAN for k in (0, 1)]
+                t = min(candidates, key=lambda v: (abs(v - reference), v)) + offset
+                if t > send:
+                    continue
+                if (send >> 4) - (latest >> 4) > 140:
+                    quiet = True
+                    break
+                latest, last_send = max(latest, t), send
+            if any(c == chip and u > last_send and d < end for c, d, u in outages):
+                quiet = True
+            if quiet:
+                starts[(index, chip)] = ((latest >> 4) - 800 - window - 1) << 4
+
     # all pairs
     parent = list(range(len(hits)))
 
@@ -119,7 +148,8 @@ def main(stim_path, out_path):
         t_last = max(h[0] for h in hs)
         chips_near = set().union(*(touched(h[1], h[2]) for h in hs))
         opened = frames[hs[0][5]][0]
-        lost = any(c in chips_near and u > opened and d <= t_last + REACH for c, d, u in outages)
+        lost = any(c in chips_near and u > opened and d <= t_last + REACH for c, d, u in outages) \
+            or any(t_last >= starts.get((hs[0][5], c), 1 << 62) for c in chips_near)
         q = sum(h[3] for h in hs)
         sx = sum(h[3] * (2 * h[1] + 1) for h in hs)
         sy = sum(h[3] * (2 * h[2] + 1) for h in hs)

@@ -4,6 +4,8 @@
 #include "cluster_model.hpp"
 
 #include <algorithm>
+#include <array>
+#include <cstdint>
 #include <numeric>
 
 namespace ccu {
@@ -148,14 +150,67 @@ unsigned touched_chips(int x, int y)
     return chips_near;
 }
 
+// Time of a hit or marker that the sorter trusts, or -1 for any other word.
+int64_t trusted_time(const Stimulus& stim, const LinkWord& word)
+{
+    unsigned type = word_type(word.bits);
+    if (type != word_hit && type != word_marker) return -1;
+    Classified c = classify_word(stim, word);
+    if (c.fate == Fate::link_lost) return -1;
+    int64_t time = type == word_hit ? c.module_time
+                                    : extend_time(int64_t(word.bits >> 10) & (chip_time_span - 1), word.send,
+                                                  word.offset);
+    return time <= word.send ? time : -1;
+}
+
+constexpr int64_t never = INT64_MAX;
+
+// Earliest last-hit time flagged for each chip of each frame by its sorter
+// going unproven, or never. The frame's span runs to the next opening. The
+// opening counts as a trusted time, and the chip goes unproven at the first
+// trusted word that comes more than quiet_ticks after the latest trusted
+// time, or at an outage after its last trusted word.
+std::vector<std::array<int64_t, chips>> unproven_starts(const Stimulus& stim)
+{
+    std::vector<std::array<int64_t, chips>> starts(stim.frames.size());
+    for (size_t f = 0; f < stim.frames.size(); ++f) {
+        int64_t open = stim.frames[f].open;
+        int64_t end = f + 1 < stim.frames.size() ? stim.frames[f + 1].open : never;
+        for (int chip = 0; chip < chips; ++chip) {
+            int64_t latest = open;
+            int64_t last_send = open;
+            bool quiet = false;
+            for (const LinkWord& word : stim.words) {
+                if (word.chip != chip || word.send < open || word.send >= end) continue;
+                int64_t time = trusted_time(stim, word);
+                if (time < 0) continue;
+                if ((word.send >> coarse_shift) - (latest >> coarse_shift) > quiet_ticks) {
+                    quiet = true;
+                    break;
+                }
+                latest = std::max(latest, time);
+                last_send = word.send;
+            }
+            for (const Outage& outage : stim.outages)
+                if (outage.chip == chip && outage.up > last_send && outage.down < end) quiet = true;
+            starts[f][size_t(chip)] =
+                quiet ? ((latest >> coarse_shift) - proof_ticks - stim.window - 1) << coarse_shift : never;
+        }
+    }
+    return starts;
+}
+
 // A touched chip flags the cluster when its link was down at the frame's
-// opening or was lost in the frame no later than lost_reach after the last hit.
-bool degraded(const Stimulus& stim, const Sums& s)
+// opening, was lost in the frame no later than lost_reach after the last
+// hit, or went unproven no later than the cluster's closing tick.
+bool degraded(const Stimulus& stim, const std::vector<std::array<int64_t, chips>>& starts, const Sums& s)
 {
     int64_t open = stim.frames[size_t(s.frame)].open;
     for (const Outage& outage : stim.outages)
         if ((s.touched >> outage.chip & 1u) && outage.up > open && outage.down <= s.t_last + lost_reach)
             return true;
+    for (int chip = 0; chip < chips; ++chip)
+        if ((s.touched >> chip & 1u) && s.t_last >= starts[size_t(s.frame)][size_t(chip)]) return true;
     return false;
 }
 
@@ -304,8 +359,9 @@ ModelResult run_model(const Stimulus& stim)
         }
         result.frames.push_back(std::move(fr));
     }
+    std::vector<std::array<int64_t, chips>> starts = unproven_starts(stim);
     for (const Sums& s : clusters)
-        result.frames[size_t(s.frame)].items.push_back(make_record(s, degraded(stim, s)));
+        result.frames[size_t(s.frame)].items.push_back(make_record(s, degraded(stim, starts, s)));
     for (FrameResult& fr : result.frames) {
         std::sort(fr.items.begin(), fr.items.end(), canonical_order);
         unsigned open_reason = reason_open | (fr.frame.open % marker_period == 0 ? reason_periodic : 0);

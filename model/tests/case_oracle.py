@@ -19,6 +19,8 @@ RECORD_MOD     = 1 << 32
 DEFAULT_WINDOW = 4
 CHIPS          = 8
 LOST_REACH     = 12160
+QUIET_TICKS    = 140
+PROOF_TICKS    = 800
 
 WORD_HIT       = 0x9
 WORD_MARKER    = 0x6
@@ -337,10 +339,46 @@ class Case:
                 return True
         return False
 
+    def _trusted(self, word):
+        """Time of a hit or marker that the sorter trusts, else None."""
+        if word.value >> 44 not in (WORD_HIT, WORD_MARKER) or self._lost(word.chip, word.send):
+            return None
+        time = extend(word.value, word.send, self.offset_at(word.chip, word.send))
+        return time if time <= word.send else None
+
+    def _unproven_starts(self):
+        """Earliest last-hit time flagged for a chip of a frame by its sorter
+        going unproven: a trusted word more than QUIET_TICKS after the latest
+        trusted time, the opening counting as one, or an outage after the
+        chip's last trusted word, within the span up to the next opening."""
+        starts = {}
+        for index, (open_time, _close_time) in enumerate(self.frames):
+            end = self.frames[index + 1][0] if index + 1 < len(self.frames) else None
+            for chip in range(CHIPS):
+                latest, last_send, quiet = open_time, open_time, False
+                for word in self.words:
+                    if word.chip != chip or word.send < open_time or (end is not None and word.send >= end):
+                        continue
+                    time = self._trusted(word)
+                    if time is None:
+                        continue
+                    if (word.send >> 4) - (latest >> 4) > QUIET_TICKS:
+                        quiet = True
+                        break
+                    latest, last_send = max(latest, time), word.send
+                for link_chip, down, up in self.links:
+                    if link_chip == chip and (up is None or up > last_send) and (end is None or down < end):
+                        quiet = True
+                if quiet:
+                    starts[(index, chip)] = ((latest >> 4) - PROOF_TICKS - self.window - 1) << 4
+        return starts
+
     def _degraded(self, members):
         """A chip on or next to a hit flags the cluster when its link was down
-        at the opening or was lost no later than LOST_REACH after the last hit."""
-        open_time = self.frames[members[0].frame][0]
+        at the opening, was lost no later than LOST_REACH after the last hit,
+        or went unproven no later than the cluster's closing tick."""
+        frame = members[0].frame
+        open_time = self.frames[frame][0]
         t_last = max(hit.time for hit in members)
         near = set()
         for hit in members:
@@ -350,7 +388,7 @@ class Case:
         for link_chip, down, up in self.links:
             if link_chip in near and (up is None or up > open_time) and down <= t_last + LOST_REACH:
                 return True
-        return False
+        return any((frame, chip) in self.starts and t_last >= self.starts[(frame, chip)] for chip in near)
 
     def fate(self, word):
         kind = word.value >> 44
@@ -370,6 +408,7 @@ class Case:
     def expected(self, command):
         counts = {chip: dict.fromkeys(COUNTERS, 0) for chip in range(CHIPS)}
         accepted = []
+        self.starts = self._unproven_starts()
         for word in self.words:
             fate, time = self.fate(word)
             if fate != word.fate:

@@ -611,8 +611,8 @@ def balance_case():
     case.chip_hit(4, 150, 150, 17000, 30, send=17000 + 13000, fate="late")
     case.chip_hit(4, 160, 150, 19000, 30, send=19000 + 13000, fate="late")
     case.chip_hit(4, 170, 150, 12000, 30, send=16000, fate="link_lost")
-    case.expect("a cluster ending more than 19 us before the down is not degraded",
-                lambda c: record_with(c, settled)["flags"] == 0)
+    case.expect("a cluster ending within 20 us and W + 1 ticks of the last proof before the down is degraded",
+                lambda c: record_with(c, settled)["flags"] == FLAG_DEGRADED)
     case.expect("a cluster ending less than 19 us before the down is degraded",
                 lambda c: record_with(c, before)["flags"] == FLAG_DEGRADED)
     case.expect("lost hit breaks the chain, the later part is degraded",
@@ -627,10 +627,12 @@ def balance_case():
 
     # chip 7: down without an up
     case.link(7, 40000)
-    kept = case.chip_hit(7, 100, 100, 27000, 30, send=27100)
+    kept = case.chip_hit(7, 100, 100, 26000, 30, send=26100)
+    reached = case.chip_hit(7, 110, 100, 26400, 30, send=26500)
     case.chip_hit(7, 101, 100, 39500, 30, send=40010, fate="link_lost")
-    case.expect("hit more than 19 us before a down without up is not degraded",
-                lambda c: record_with(c, kept)["flags"] == 0)
+    case.expect("hit more than 20 us and W + 1 ticks before the last proof ahead of a down without up "
+                "is not degraded", lambda c: record_with(c, kept)["flags"] == 0)
+    case.expect("hit within that reach is degraded", lambda c: record_with(c, reached)["flags"] == FLAG_DEGRADED)
 
     def counts_hold(c):
         wanted = {0: {"late": 3, "out_of_range": 1, "clustered": 3},
@@ -639,7 +641,7 @@ def balance_case():
                   3: {"link_error": 4, "clustered": 2},
                   4: {"link_lost": 2 + 2 + 9, "late": 2, "clustered": 7},
                   5: {"clustered": 2},
-                  7: {"link_lost": 1 + 13, "clustered": 1}}
+                  7: {"link_lost": 1 + 13, "clustered": 2}}
         for chip, values in wanted.items():
             for name, value in values.items():
                 if c.counts[chip][name] != value:
