@@ -384,6 +384,8 @@ module top_tb;
   // ==========================================================================
   int          dwell      = 64;
   int          chunk_us   = 4;
+  int          trim       = 0;
+  logic [7:0]  trim_chips = 8'h00;
   real         ppm [2]    = '{0.0, 0.0};
   int          judge [$];
   real         opened_ps [$];
@@ -410,6 +412,9 @@ module top_tb;
     reg_write(16'h0100, 32'(window));
     reg_write(16'h0104, 32'(dwell));
     reg_write(16'h0300, 32'(chunk_us));
+    for (int c = 0; c < CHIPS; c++)
+      if (trim_chips[c])
+        reg_write(16'h0200 + 16'(4 * c), 32'(trim));
   endtask
 
   task automatic wait_chips_up(input real limit_ps, input string what);
@@ -537,6 +542,8 @@ module top_tb;
   string lost_mode     = "error";
   int    lost_after_us = 30;
   int    break_us      = 40;
+  int    loss_errors   = 0;
+  int    loss_silence  = 0;
 
   // Errors go to lane 0 of one chip: a D28.5 turned into K28.5, then one
   // random bit.
@@ -860,6 +867,10 @@ module top_tb;
     void'($value$plusargs("lost_mode=%s", lost_mode));
     void'($value$plusargs("lost_after_us=%d", lost_after_us));
     void'($value$plusargs("break_us=%d", break_us));
+    void'($value$plusargs("loss_errors=%d", loss_errors));
+    void'($value$plusargs("loss_silence=%d", loss_silence));
+    void'($value$plusargs("trim=%d", trim));
+    void'($value$plusargs("trim_chips=%h", trim_chips));
     if ($test$plusargs("drift")) begin
       ppm[0] = 100.0;
       ppm[1] = -100.0;
@@ -914,6 +925,10 @@ module top_tb;
       register_paths();
     if (scenario == "lost-chip" && lost_mode == "error")
       reg_write(16'h0108, 32'h1);
+    if (loss_errors > 0)
+      reg_write(16'h0108, 32'(loss_errors));
+    if (loss_silence > 0)
+      reg_write(16'h010C, 32'(loss_silence));
 
     for (int f = 0; f < stim_open.size(); f++) begin
       judge.push_back(int'(judge_all == "subset"));
@@ -996,6 +1011,12 @@ module top_tb;
           #(real'(lost_after_us) * 1.0e6);
           arm_error(lost_chip, 1'b0);
         end
+        // the chip loses power for the rest of the run
+        if (scenario == "lost-chip" && lost_mode == "power") begin
+          #(open_ps + real'(lost_after_us) * 1.0e6 - $realtime);
+          power_chip(lost_chip, 1'b0);
+          $display("chip %0d powered off %0d us after the opening", lost_chip, lost_after_us);
+        end
         if (reset_domain >= 0) begin
           #8_000_000;
           judge[0] = (reset_domain == 5 || reset_domain == 6) ? 0 : 1;
@@ -1055,6 +1076,8 @@ module top_tb;
       $fdisplay(info_file, "measured %0d %0d %0d %0d", k / CHIPS, k % CHIPS, measured[k], trims[k]);
     foreach (opened_ps[k])
       $fdisplay(info_file, "opened %0d %0d", k, longint'(opened_ps[k]));
+    for (int c = 0; c < CHIPS; c++)
+      $fdisplay(info_file, "path %0d %0.3f", c, (shutter_ps(c) - LOOP_PS / 2.0) / FINE_PS);
     foreach (reset_info[k])
       $fdisplay(info_file, "%s", reset_info[k]);
     foreach (power_info[k])
