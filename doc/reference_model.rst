@@ -155,13 +155,29 @@ Bit  Flag                         Set by the model when
 0    seam                         the cluster holds hits of two or more chips
 1    chip link degraded           a chip that owns a hit's pixel or a pixel next to it had a
                                   ``down`` at most 12,160 fine bins after the cluster's last hit,
-                                  whose ``up`` came after the frame's opening (specification,
-                                  Section 9.3)
+                                  whose ``up`` came after the frame's opening, or went unproven
+                                  in the frame at a proof point no later than the cluster's
+                                  closing tick (below and specification, Section 9.3)
 2    split                        Section 4
 3    saturated                    Section 5
 4    overload neighbour           never
 5    pile-up                      never
 ===  ===========================  ==============================================================
+
+A chip goes unproven in a frame as its sorter does. The span of the frame
+runs from its opening to the next opening, the opening counts as a trusted
+time, and the trusted words are the hits and markers of the chip that are
+not lost to an outage and whose time is no later than their send time.
+The chip goes unproven at the first trusted word whose send time lies more
+than 140 ticks after the latest (largest) trusted time T_max, in coarse
+ticks, or at an outage after its last trusted word in the span. Its
+clusters are then flagged from the last-hit time
+16 ((T_max >> 4) - 800 - W - 1) on. The send time stands for the arrival
+at the sorter, so a stimulus with a gap within the link latency of
+140 ticks can differ from the device. One that keeps the time-marker rule
+below never comes near it outside an outage. After its last word the chip
+is taken to keep sending markers, as the chip model of the top-level
+testbench does.
 
 7. Result file
 ==============

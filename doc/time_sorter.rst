@@ -31,7 +31,7 @@ buckets whose lists wait to be read.
 The module is ``time_sorter`` in rtl/sort/time_sorter.sv. Its block RAMs
 are instances of ``sort_ram`` (rtl/sort/sort_ram.sv), which synthesis maps
 to DP16KD cells. No port of these RAMs relies on the data read from an
-address written in the same cycle (Section 3.5), so ``sort_ram`` marks the
+address written in the same cycle (Section 3.6), so ``sort_ram`` marks the
 collision as undefined and synthesis adds no bypass logic.
 
 2 Interface
@@ -69,6 +69,8 @@ count_late            out    1       one pulse per hit dropped as late
 count_out_of_range    out    1       one pulse per hit dropped as out of range
 release_time          out    32      walked release point, fine bins, bits [3:0] zero
 store_empty           out    1       no hit is held in the sorter
+unproven              out    1       the chip has gone unproven in this frame (Section 3.5)
+proven_time           out    32      largest trusted time of the frame, fine bins, bits [3:0] zero
 ====================  =====  ======  ==================================================================
 
 2.2 Parameters
@@ -182,7 +184,23 @@ stages. No hit that leaves later has a smaller coarse time. An advance is
 sent whenever W has moved, no list is queued or being read, and the output
 register is free. Hits take precedence.
 
-3.5 RAM access
+3.5 Proof point
+---------------
+
+The sorter keeps the coarse time of the largest trusted hit or marker time
+of the frame for the proof rule of the specification, Section 9.3. A
+shutter opening (close_valid falling) and a restart set it to the coarse
+module time. unproven is set in the cycle after module time first runs
+more than 140 ticks (3.5 us) past it, and from then on the proven time is
+frozen until the next opening or restart clears unproven. The compare
+takes module time directly, while R takes it through term_module,
+term_larger and release_point, so unproven is set two cycles before R can
+pass the proof point 800 ticks before the proven time. While unproven is
+low, no item leaves with a coarse time past that point. Both compares use
+the low 16 bits of the coarse times, and the age is taken as signed, so a
+trusted time up to 1 us ahead of module time is no fault.
+
+3.6 RAM access
 --------------
 
 Each RAM has one write port and one read port. The table below shows why
@@ -312,6 +330,10 @@ restart at a shutter opening. It runs once with module time crossing
 2^32, once with a 278-hit bucket and a full pool, and once with hits sent
 24 us after their ToA, which it must report as a failure. The unit test
 (``make test-sort-unit``) checks the release rules against the
-specification, including a reset in mid-traffic. Neither covers a change
+specification, including a reset in mid-traffic. It also checks in every
+cycle that unproven rises exactly one cycle after the age passes 140 ticks
+and that nothing leaves past the proof point while the chip is proven, and
+it sweeps the marker latency of a chip that sends markers every 2 us to find
+the last latency that stays proven at a peak age of exactly 140 ticks. Neither covers a change
 of chip_offset or offset_valid while words are in flight, a forward jump
 of module time, or a splice onto a free list of one entry.

@@ -57,7 +57,11 @@ stimulus word starts at the first character boundary at or after its send
 time, so it leaves at most one character (13.3 fine bins) late. A K28.5 is
 sent whenever no word is due and after 256 words without one. A time
 marker carries the chip time of its own first bit, which the model writes
-into the word when it starts. A calibration pulse is answered on lane 0
+into the word when it starts. Once the stimulus words of the current
+segment are all sent, the model sends a marker of its own on lane 0 every
+1.5 us, so that it keeps the marker interval of specification Section 3.7
+after each frame's words and after the last frame. These markers take no
+part in the word fates. A calibration pulse is answered on lane 0
 with a calibration answer that holds the chip time of the pulse and the
 wait from the pulse to the first bit of the answer. Two answers never
 follow each other. In training mode both lanes carry raw PRBS-7.

@@ -335,8 +335,8 @@ module time_sorter
   // ==========================================================================
   // Proof point
   // ==========================================================================
-  // The latest trusted time proves that the chip has sent every hit up to
-  // 20 us before it. Once module time runs more than 3.5 us past it, the
+  // The largest trusted time of the frame proves that the chip has sent
+  // every hit up to 20 us before it. Once module time runs more than 3.5 us past it, the
   // module term is about to release hits that the chip may still hold, so
   // unproven is set and the proven time is kept for the rest of the frame.
   // The compare reads module time directly and is two cycles ahead of the
@@ -345,7 +345,7 @@ module time_sorter
   // A shutter opening and a restart count as a trusted time at the module
   // time of their arrival. A chip that was quiet before the opening is then
   // judged afresh, and one that is down at the opening is unproven 3.5 us
-  // later with a proven time before the opening.
+  // later with its proof point 20 us before the opening.
   logic              close_previous;
   logic              frame_start;
   logic [TICK_W-1:0] proven_coarse;

@@ -66,11 +66,11 @@ module cluster_stage
   // ==========================================================================
   // Chip link degraded flag
   // ==========================================================================
-  // A cluster is flagged when it touches a chip whose first loss in the frame
-  // came no later than 19 us after its last hit, which time_core keeps as
-  // lost_from. No cluster gets here before the sorter has released its last
-  // hit, at least 19.5 us after it, so every such loss is already known. The
-  // merger applies the same mask to the chips that a union holds or faces.
+  // A cluster is flagged when it touches a lost chip and its last hit is at
+  // or after the chip's lost_from from time_core. A cluster that lost_from
+  // reaches gets here only after its chip's sorter has released its closing
+  // tick, by which time the loss or the unproven start is known. The merger
+  // applies the same mask to the chips that a union holds or faces.
   logic [CHIPS-1:0] engine_lost;
   logic [CHIPS-1:0] merger_lost;
   cluster_t         merger_data;

@@ -64,7 +64,7 @@ commit that last changed that record. The unit timing runs are out of context on
 | Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | aacbc89 |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, clk_sys routed at 157.2, 166.1 and 173.6 MHz on seeds 1 to 3 at 8f84aad | clk_sys 125 MHz and the other clocks met; 167 MHz aim open on two of three seeds; size open | runs/regs-ooc | aacbc89 |
-| Thirty top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass but test-top-lost-held, test-top-lost-held-slow and test-top-retrain-trim, which are listed failing tests | `make test` | |
+| Thirty top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass but test-top-retrain-trim, a listed failing test | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario), run at 8d36a0b | met | runs/netlist-smoke | b1c9bad |
 | All eight chips at link peak for 100 us (`top-long-peak`), run at a544d6a | met | runs/top-long-peak | 38ed76e |
@@ -145,8 +145,6 @@ so does a listed case that starts to pass, until it is taken off the list.
 |---|---|---|
 | test-regs-synth | luts | the register unit is over its LUT estimate (7,399 against 3,000 at e932312); its bound of 4 block RAMs is met |
 | test-eth-mdio-hold | hold | a clk_sys reset in the cycle after a rising edge of MDC releases MDIO 8 ns after that edge, because eth_mdio clears the output enable at once while MDC finishes its high phase. IEEE 802.3 22.3.4 asks for 10 ns of hold, and 64 of the 3,350 resets of the run break it (one per rising edge of the frame) |
-| test-top-lost-held | degraded_flag | chip 4 loses power 19 us after six photons whose third hits it still holds. The loss is declared 1 us later, and only the two records that ended within 19 us of it carry the chip link degraded flag, although all six lack a hit that the loss took (specification, Section 9.3) |
-| test-top-lost-held-slow | degraded_flag | the same with LOSS_SILENCE 65535 and LOSS_ERRORS 255, where the dead lanes' errors declare the loss 32 us after the power-off and none of the six records carries the flag |
 | test-top-retrain-trim | model, rebuilt | OFFSET_TRIM +6 on chips 1 and 5, chip 1 power-cycled and retrained in the frame. The rebuilt offset of chip 1 leaves out the trim (specification, Section 13.3), so its hits come out 6.84 fine bins before their photon time plus the trim, against the 2-bin bound of a rebuilt offset, and the records match no rebuilt offset within 2 bins of the true one plus the trim. The hits of chip 5 lie 0.85 bins before it, within one bin |
 | test-cluster-ring3 | ring3_held_row_pair_w1, ring3_held_row_pair_w15_fast | the two runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
 
@@ -214,15 +212,13 @@ so does a listed case that starts to pass, until it is taken off the list.
   rebuild the whole device packs to 79,190 of 83,640 logic cells (94 %) at 5a2d89f (`make pack`),
   with the receivers (231 cells each), the two frame_phase blocks (102 each), the sorters (43 each)
   and the register unit (165 LUTs) larger.
-- The chip link degraded flag reaches 19 us back from a loss, while a loss can take hits up to
-  20.4 us older than itself, so a cluster that ended in between can lose a hit without the flag
-  (specification, Section 9.3). The reach also leaves out the time from the chip's last word to
-  the declared loss, up to LOSS_SILENCE word-clock cycles (2 us at the default of 240, 546 us at
-  65535), so a cluster that ended up to that much earlier can lose a hit unflagged (review row
-  RV-4). The seam Murphi model flags a union by the DOWN bit at its release and has no such reach.
-  The lanes of a powered-off chip decode as link errors, so LOSS_ERRORS declares such a loss
-  before LOSS_SILENCE runs out, 1 us after the power-off at the reset values and 32 us after it
-  at 255. test-top-lost-held and test-top-lost-held-slow fail on this shortfall.
+- A chip whose trusted times trail module time by more than 3.5 us without a loss, as when a link
+  error discards a marker while the markers come 2 us apart, goes unproven, and its clusters are
+  flagged chip link degraded from its proof point for the rest of the frame (specification,
+  Section 9.3). The reference model takes a word's send time for its arrival at the sorter, so a
+  stimulus with a gap between trusted words of about 3 to 3.5 us can differ from the device by
+  one unproven start. The seam Murphi model flags a union by the DOWN bit at its release and
+  models neither the loss reach nor the unproven start.
 - After a clk_core reset every chip shows a down edge, because the chip-up synchronizer restarts
   at 0, so CHIP_STATUS [15:8] and DOWN_TIME mark all eight chips lost and their offsets stay
   invalid until the next opening (review row RV-5).
