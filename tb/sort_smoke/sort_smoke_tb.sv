@@ -226,6 +226,10 @@ module sort_smoke_tb;
         $display("ERROR item at coarse %0d follows coarse %0d", coarse, last_coarse);
         errors = errors + 1;
       end
+      if (!unproven && $signed(coarse - (proven_time[31:4] - 28'd800)) > 0) begin
+        $display("ERROR item at coarse %0d past the proof point of proven time %0d", coarse, proven_time);
+        errors = errors + 1;
+      end
       any_item    = 1'b1;
       last_coarse = coarse;
       if (sort_data.kind == SORT_ADVANCE) begin
