@@ -365,14 +365,18 @@ another C library may move a hit across a threshold.
 
 The commands and their exit status are listed below.
 
-==============================================  ======================================================
-Command                                         Exit status
-==============================================  ======================================================
-``ccu_model [-o OUT.rec] [--stats] IN.stim``    0 written, 2 unreadable input
-``ccu_model --check IN.stim``                   0 rules obeyed, 1 violations, 2 unreadable input
-``ccu_model --compare A.rec B.rec [options]``   0 equal, 1 differences, 2 unreadable input
-``ccu_gen [options] [-o OUT.stim]``             0 written, 2 bad option or impossible request
-==============================================  ======================================================
+===========================================================  ======================================================
+Command                                                      Exit status
+===========================================================  ======================================================
+``ccu_model [-o OUT.rec] [--stats] [--no-proof] IN.stim``    0 written, 2 unreadable input
+``ccu_model --check IN.stim``                                0 rules obeyed, 1 violations, 2 unreadable input
+``ccu_model --compare A.rec B.rec [options]``                0 equal, 1 differences, 2 unreadable input
+``ccu_gen [options] [-o OUT.stim]``                          0 written, 2 bad option or impossible request
+===========================================================  ======================================================
+
+``--no-proof`` leaves out the unproven start of Section 6. The cluster
+testbench uses it, because it gives its stimuli to the engines without a
+sorter, and its stimuli carry no time markers.
 
 The make targets below build and test the model.
 

@@ -264,7 +264,7 @@ bool canonical_order(const OutputItem& a, const OutputItem& b)
 
 }  // namespace
 
-ModelResult run_model(const Stimulus& stim)
+ModelResult run_model(const Stimulus& stim, bool proof)
 {
     ModelResult result;
     std::vector<Hit> hits;
@@ -359,7 +359,10 @@ ModelResult run_model(const Stimulus& stim)
         }
         result.frames.push_back(std::move(fr));
     }
-    std::vector<std::array<int64_t, chips>> starts = unproven_starts(stim);
+    std::vector<std::array<int64_t, chips>> starts =
+        proof ? unproven_starts(stim) : std::vector<std::array<int64_t, chips>>(stim.frames.size());
+    if (!proof)
+        for (auto& frame : starts) frame.fill(never);
     for (const Sums& s : clusters)
         result.frames[size_t(s.frame)].items.push_back(make_record(s, degraded(stim, starts, s)));
     for (FrameResult& fr : result.frames) {

@@ -42,7 +42,9 @@ struct ModelResult {
     uint64_t                       clusters = 0;
 };
 
-ModelResult run_model(const Stimulus& stim);
+// proof applies the sorters' proof rule, which a stimulus that drives the
+// engines directly leaves out
+ModelResult run_model(const Stimulus& stim, bool proof = true);
 void write_result(std::ostream& out, const ModelResult& result, const std::string& header);
 
 }  // namespace ccu

@@ -166,6 +166,7 @@ class Case:
         self.links = []
         self.sequences = []
         self.checks = []
+        self.garbled = set()
         self.words = None
 
     # ------------------------------------------------------------ building
@@ -189,6 +190,10 @@ class Case:
 
     def link(self, chip, down, up=None):
         self.links.append((chip, down, up))
+
+    def garble_marker(self, chip, send):
+        """The marker of the chip due at send arrives as a word of an invalid type."""
+        self.garbled.add((chip, send))
 
     def in_order(self, hits, start):
         self.sequences.append((list(hits), start))
@@ -245,7 +250,10 @@ class Case:
                     offset = self.offset_at(chip, send)
                     lane = self._place_exact(chip, send, 0)
                     fate = "link_lost" if self._lost(chip, send) else "not_counted"
-                    words.append(Word(chip, send, marker_word(send - offset), fate, lane))
+                    value = marker_word(send - offset)
+                    if (chip, send) in self.garbled:
+                        value, fate = value & ((1 << 44) - 1), "link_error"
+                    words.append(Word(chip, send, value, fate, lane))
                     send += MARKER_PERIOD
 
         # words at fixed send times

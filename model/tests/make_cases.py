@@ -701,6 +701,38 @@ def degraded_case():
     return case
 
 
+# ============================================================================
+# Unproven sorter
+# ============================================================================
+def unproven_case():
+    case = Case("unproven", "a marker lost to a link error leaves a chip unproven for the rest of the frame")
+    case.frame(2000, 42000)
+    case.frame(80000, 120000)
+
+    # chip 2 loses its marker at 26000, so from its marker at 24800 the next
+    # trusted word comes 150 ticks later
+    case.garble_marker(2, 26000)
+    early = case.chip_hit(2, 40, 40, 11800, 30)
+    proof = case.chip_hit(2, 60, 40, 11920, 30)
+    later = case.chip_hit(2, 80, 40, 35000, 30)
+    next_frame = case.chip_hit(2, 80, 40, 90000, 30)
+    other = case.chip_hit(3, 80, 40, 35000, 30)
+    case.expect("a cluster closing before the proof point of the marker before the gap is not degraded",
+                lambda c: record_with(c, early)["flags"] == 0)
+    case.expect("a cluster closing at the proof point and every later one in the frame are degraded",
+                lambda c: record_with(c, proof)["flags"] == FLAG_DEGRADED
+                and record_with(c, later)["flags"] == FLAG_DEGRADED)
+    case.expect("the next frame and the other chips are not degraded",
+                lambda c: record_with(c, next_frame)["flags"] == 0 and record_with(c, other)["flags"] == 0)
+
+    # chip 5 loses the same marker, but a hit sent in the gap keeps it proven
+    case.garble_marker(5, 26000)
+    case.chip_hit(5, 200, 200, 25900, 30, send=26100)
+    kept = case.chip_hit(5, 80, 40, 35000, 30)
+    case.expect("a hit in the gap keeps the chip proven", lambda c: record_with(c, kept)["flags"] == 0)
+    return case
+
+
 def wrong_degraded(text, case):
     hit = [h for h in case.hits if h.chip == 3 and h.col == 70][0]
     return replace_record(text, case, hit, flags=FLAG_DEGRADED), \
@@ -869,7 +901,7 @@ def all_cases():
     cases += [(six_merge_case(n), wrong_six_merge if n == 1 else None) for n in range(1, 7)]
     cases += [(window_case(1), None), (window_case(4), wrong_window), (window_case(15), None)]
     cases += [(orientation_case(), wrong_orientation), (balance_case(), wrong_balance),
-              (degraded_case(), wrong_degraded)]
+              (degraded_case(), wrong_degraded), (unproven_case(), None)]
     cases += [(order_case(n), wrong_order if n == 1 else None) for n in range(1, 7)]
     cases += [(dense_case(n), wrong_dense if n == 1 else None) for n in range(1, 4)]
     return cases

@@ -14,7 +14,7 @@
 namespace {
 
 const char* usage =
-    "usage: ccu_model [-o OUT.rec] [--stats] IN.stim\n"
+    "usage: ccu_model [-o OUT.rec] [--stats] [--no-proof] IN.stim\n"
     "       ccu_model --check IN.stim\n"
     "       ccu_model --compare A.rec B.rec [--mask-flags HEX] [--skip-reasons HEX]\n"
     "                 [--marker-tolerance FINE] [--subset] [--ignore-counts]\n";
@@ -124,9 +124,11 @@ int main(int argc, char** argv)
     // model mode
     std::string input, output;
     bool stats = false;
+    bool proof = true;
     for (size_t i = 0; i < args.size(); ++i) {
         if (args[i] == "-o" && i + 1 < args.size()) output = args[++i];
         else if (args[i] == "--stats") stats = true;
+        else if (args[i] == "--no-proof") proof = false;
         else if (args[i] == "-h" || args[i] == "--help") {
             std::cout << usage;
             return 0;
@@ -144,7 +146,7 @@ int main(int argc, char** argv)
         auto start = std::chrono::steady_clock::now();
         auto in = open_input(input);
         ccu::Stimulus stim = ccu::read_stimulus(in, input);
-        ccu::ModelResult result = ccu::run_model(stim);
+        ccu::ModelResult result = ccu::run_model(stim, proof);
         double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
 
         if (output.empty()) {

@@ -22,7 +22,9 @@ runner=("$sim")
 [[ "$sim" == *.vvp ]] && runner=(vvp -n "$sim")
 [ -f "$stim" ] || { echo "FAIL $name: $stim missing"; exit 1; }
 
-"$model" -o "$out/$name.rec" "$stim" > "$out/$name.model.log" 2>&1 \
+# The engines take the stimulus without a sorter, so the sorters' proof rule
+# is left out of the model.
+"$model" --no-proof -o "$out/$name.rec" "$stim" > "$out/$name.model.log" 2>&1 \
     || { echo "FAIL $name: model run failed"; exit 1; }
 python3 "$here/schedule.py" "$stim" -o "$out/$name.sched" "${directives[@]}" \
     || { echo "FAIL $name: no schedule"; exit 1; }
