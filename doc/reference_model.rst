@@ -153,11 +153,11 @@ The flags of a cluster record are set as follows.
 Bit  Flag                         Set by the model when
 ===  ===========================  ==============================================================
 0    seam                         the cluster holds hits of two or more chips
-1    chip link degraded           a chip that owns a hit's pixel or a pixel next to it had a
-                                  ``down`` at most 12,160 fine bins after the cluster's last hit,
-                                  whose ``up`` came after the frame's opening, or went unproven
-                                  in the frame at a proof point no later than the cluster's
-                                  closing tick (below and specification, Section 9.3)
+1    chip link degraded           a chip that owns a hit's pixel or a pixel next to it was down
+                                  at the frame's opening (a ``down`` at or before it whose ``up``
+                                  came after it), or went unproven in the frame at a proof point
+                                  no later than the cluster's closing tick (below and
+                                  specification, Section 9.3)
 2    split                        Section 4
 3    saturated                    Section 5
 4    overload neighbour           never

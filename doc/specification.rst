@@ -843,49 +843,45 @@ waits for a down chip.
 A cluster touches a chip when one of its hits lies on a pixel of that chip
 or next to one, across a seam or a four-chip corner. It carries the chip
 link degraded flag when it touches a chip that was down at the frame's
-opening, whose first loss in the frame came no later than 19 us
-(12,160 fine bins) after the cluster's last hit, or whose sorter went
-unproven in the frame at a proof point P no later than the cluster's
-closing tick (its last coarse time + W + 1). The loss counts at the module
-time at which clk_core sees the chip go down. A lost or unproven chip stays
-so for the rest of the frame whether it returns or not, and each opening
-clears the state of every chip that is up.
+opening, or whose sorter went unproven in the frame at a proof point P no
+later than the cluster's closing tick (its last coarse time + W + 1). An
+unproven chip stays so for the rest of the frame whether it sends again or
+not, and each opening clears the state of every chip that is up.
 
-The proof rule flags every cluster that can have lost a hit to a loss,
-whatever LOSS_SILENCE and LOSS_ERRORS are. A chip sends each hit within
-20 us of its time (Section 3.7), so a trusted hit or marker of time T
-proves that every hit up to T - 20 us has left the chip. Each sorter keeps
-T_max, the largest trusted time of the frame, with the opening counting as
-one, and P = T_max - 20 us. While the first term of Section 9.2 governs,
-R stays G below P, so no hit that the chip may still hold is released. The
-sorter goes unproven when M runs more than 3.5 us (140 ticks) past T_max,
-just before the second term takes R past P, and it keeps P as its unproven
-start for the rest of the frame. A hit that a loss takes lies after P, and
-it can join a cluster only within W ticks of the cluster's last hit, so
-only a cluster whose closing tick lies at or after P can lack it. A chip
-that keeps its properties trails M by 3 us at most and never goes
-unproven. A chip that falls silent goes unproven 3.5 us after its last
-trusted word, before any hit that it may still hold is released, and at
-LOSS_SILENCE above its reset value well before its loss is declared.
+This flags every cluster that can have lost a hit to a loss, whatever
+LOSS_SILENCE and LOSS_ERRORS are. A chip sends each hit within 20 us of its
+time (Section 3.7), so a trusted hit or marker of time T proves that every
+hit up to T - 20 us has left the chip. Each sorter keeps T_max, the largest
+trusted time of the frame, with the opening counting as one, and
+P = T_max - 20 us. While the first term of Section 9.2 governs, R stays
+G below P, so no hit that the chip may still hold is released. The sorter
+goes unproven when M runs more than 3.5 us (140 ticks) past T_max, just
+before the second term takes R past P, and it keeps P as its unproven start
+for the rest of the frame. A hit that a loss takes lies after P, and it can
+join a cluster only within W ticks of the cluster's last hit, so only a
+cluster whose closing tick lies at or after P can lack it. A chip that keeps
+its properties trails M by 3 us at most and never goes unproven.
+
+A loss needs no rule of its own. No word of a down chip is accepted, so a
+lost chip goes unproven 3.5 us after its last trusted word, before any hit
+that it may still hold is released. This comes after the loss at
+LOSS_SILENCE 240, and well before it at larger settings. As a trusted time
+leads M by at most 1 us (Section 9.1), P then lies at least 19 us before the
+loss. A chip that is down at the opening goes unproven 3.5 us later with P
+20 us before the opening, and the opening rule flags its clusters from the
+start.
 
 The flag state is complete before a cluster that it flags can leave. The
 sorter sets unproven one clk_core cycle after M passes T_max + 3.5 us, and
 time_core shows the chip lost with lost_from = P - (W + 1) ticks one cycle
 later. The release point takes M through three registers, so this is one
 cycle before R passes P, and a cluster closing at or after P leaves only
-after R has passed its closing tick. The unproven start replaces the value
-of the opening or the loss rule in lost_from and is kept through a later
-loss. It never lies after them, because a trusted time leads M by at most
-1 us (Section 9.1), which puts P at least 19 us before any later loss, and
-because a chip down at the opening goes unproven with P 20 us before the
-opening. For the loss rule, no cluster leaves the cluster stage before the
-sorter has released its last hit, at least 19.5 us after it, so every loss
-that the rule counts is known when the flag is set.
+after R has passed its closing tick.
 
-Note that a chip whose trusted times trail M by more than 3.5 us for a
-while, for example because a link error discards a marker when the markers
-come 2 us apart, goes unproven without a loss, and its clusters from P on
-are flagged for the rest of the frame.
+Note that a chip whose trusted times trail M by more than 3.5 us without a
+loss, for example because a link error discards a marker when the markers
+come 2 us apart, also goes unproven, and its clusters from P on are flagged
+for the rest of the frame.
 
 The flag is set where the clusters leave the cluster stage. An engine's
 own cluster touches its chip only. The merger applies the same test to
@@ -894,8 +890,8 @@ is flagged although it holds no hit of it, as when its part on that chip
 was lost with the link (counterexample MA-3). The reference model applies the same
 rules to its stimulus, with the send time of a word for its arrival at the
 sorter. CHIP_STATUS [15:8] shows the chips lost in the frame and DOWN_TIME
-the time of the last loss of each. An unproven chip that is not lost shows
-in neither.
+the time of the last loss of each. A chip that goes unproven without a loss
+shows in neither.
 
 9.4 Engine overload
 -------------------

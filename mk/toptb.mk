@@ -325,7 +325,8 @@ test-top-seam-peak: $(TOP_SIM) model-build
 # ---------------------------------------------------------------- lost chip
 # Chip 4 lost in the frame by one corrupted character, and chip 4 down at
 # the opening. Both return in the frame, and every cluster that touches
-# chip 4 from 19 us before its loss on must carry the degraded flag.
+# chip 4 from 20 us and W + 1 ticks before its last trusted time ahead of
+# the loss on must carry the degraded flag.
 TESTS += test-top-lost-in-frame test-top-lost-at-opening
 
 .PHONY: test-top-lost-in-frame test-top-lost-at-opening

@@ -7,7 +7,6 @@ import sys
 SPAN = 1 << 18
 LIMIT = 12800
 PERIOD = 1 << 26
-REACH = 12160
 
 
 def module_pixel(chip, column, row):
@@ -148,7 +147,7 @@ def main(stim_path, out_path):
         t_last = max(h[0] for h in hs)
         chips_near = set().union(*(touched(h[1], h[2]) for h in hs))
         opened = frames[hs[0][5]][0]
-        lost = any(c in chips_near and u > opened and d <= t_last + REACH for c, d, u in outages) \
+        lost = any(c in chips_near and d <= opened < u for c, d, u in outages) \
             or any(t_last >= starts.get((hs[0][5], c), 1 << 62) for c in chips_near)
         q = sum(h[3] for h in hs)
         sx = sum(h[3] * (2 * h[1] + 1) for h in hs)

@@ -201,14 +201,13 @@ std::vector<std::array<int64_t, chips>> unproven_starts(const Stimulus& stim)
 }
 
 // A touched chip flags the cluster when its link was down at the frame's
-// opening, was lost in the frame no later than lost_reach after the last
-// hit, or went unproven no later than the cluster's closing tick.
+// opening or it went unproven no later than the cluster's closing tick. A
+// chip lost in the frame goes unproven at its outage.
 bool degraded(const Stimulus& stim, const std::vector<std::array<int64_t, chips>>& starts, const Sums& s)
 {
     int64_t open = stim.frames[size_t(s.frame)].open;
     for (const Outage& outage : stim.outages)
-        if ((s.touched >> outage.chip & 1u) && outage.up > open && outage.down <= s.t_last + lost_reach)
-            return true;
+        if ((s.touched >> outage.chip & 1u) && outage.down <= open && outage.up > open) return true;
     for (int chip = 0; chip < chips; ++chip)
         if ((s.touched >> chip & 1u) && s.t_last >= starts[size_t(s.frame)][size_t(chip)]) return true;
     return false;

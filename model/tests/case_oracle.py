@@ -18,7 +18,6 @@ PERIODIC_BINS  = 1 << 26
 RECORD_MOD     = 1 << 32
 DEFAULT_WINDOW = 4
 CHIPS          = 8
-LOST_REACH     = 12160
 QUIET_TICKS    = 140
 PROOF_TICKS    = 800
 
@@ -383,8 +382,8 @@ class Case:
 
     def _degraded(self, members):
         """A chip on or next to a hit flags the cluster when its link was down
-        at the opening, was lost no later than LOST_REACH after the last hit,
-        or went unproven no later than the cluster's closing tick."""
+        at the opening or it went unproven no later than the cluster's closing
+        tick, as a chip lost in the frame does at its outage."""
         frame = members[0].frame
         open_time = self.frames[frame][0]
         t_last = max(hit.time for hit in members)
@@ -394,7 +393,7 @@ class Case:
                 for y in range(max(hit.y - 1, 0), min(hit.y + 2, 512)):
                     near.add(y // 256 * 4 + x // 256)
         for link_chip, down, up in self.links:
-            if link_chip in near and (up is None or up > open_time) and down <= t_last + LOST_REACH:
+            if link_chip in near and down <= open_time and (up is None or up > open_time):
                 return True
         return any((frame, chip) in self.starts and t_last >= self.starts[(frame, chip)] for chip in near)
 

@@ -613,7 +613,7 @@ def balance_case():
     case.chip_hit(4, 170, 150, 12000, 30, send=16000, fate="link_lost")
     case.expect("a cluster ending within 20 us and W + 1 ticks of the last proof before the down is degraded",
                 lambda c: record_with(c, settled)["flags"] == FLAG_DEGRADED)
-    case.expect("a cluster ending less than 19 us before the down is degraded",
+    case.expect("a cluster ending just before the down is degraded",
                 lambda c: record_with(c, before)["flags"] == FLAG_DEGRADED)
     case.expect("lost hit breaks the chain, the later part is degraded",
                 lambda c: before.record != after.record
@@ -671,7 +671,7 @@ def degraded_case():
     case.expect("outage inside the first frame flags that frame only",
                 lambda c: record_with(c, inside)["flags"] == FLAG_DEGRADED
                 and record_with(c, next_frame)["flags"] == 0)
-    case.expect("a cluster ending within 19 us before the down is flagged",
+    case.expect("a cluster ending before the down within the proof reach is flagged",
                 lambda c: record_with(c, reach)["flags"] == FLAG_DEGRADED)
     case.expect("a cluster next to the lost chip is flagged, one a pixel further is not",
                 lambda c: record_with(c, beside)["flags"] == FLAG_DEGRADED

@@ -223,27 +223,25 @@ module time_core
   end
 
   // ---------------------------------------------------------------- lost chips
-  // lost_from is the earliest last-hit time that is flagged for a chip: the
-  // opening for a chip down at the opening, the first loss less 19 us, or,
-  // once its sorter is unproven, the proof point less W + 1 ticks. The
-  // unproven value replaces the other two and is kept through a later loss,
-  // because it never lies after them.
+  // A chip is lost for the flag when it was down at the opening, with
+  // lost_from at the opening, or once its sorter is unproven, with lost_from
+  // at the proof point less W + 1 ticks. A loss in the frame needs no rule of
+  // its own, because the sorter of a down chip goes unproven 3.5 us after its
+  // last trusted time, before it releases any hit that the chip may have held.
   //
   // Once lost_from is about 2^30 fine bins old it moves up by 2^29, so the
   // 32-bit compare against a cluster's last time never wraps in a long
   // frame. Every cluster still to come is far younger than that, so it is
   // flagged either way. The age is taken in steps of 2^24.
-  localparam logic [TIME_W-1:0] LOST_REACH     = TIME_W'(12160);
   localparam logic [TIME_W-1:0] UNPROVEN_REACH = TIME_W'(12816);
 
   logic [CHIPS-1:0]  down_last;
   logic [CHIPS-1:0]  unproven_last;
+  logic [CHIPS-1:0]  opened_down;
   logic [CHIPS-1:0]  lost_old;
-  logic [TIME_W-1:0] reach_start;
   logic [TIME_W-1:0] unproven_reach;
 
-  assign reach_start = {ticks[TIME_W-5:0], 4'b0} - LOST_REACH;
-  assign chip_lost   = degraded | unproven_last;
+  assign chip_lost = opened_down | unproven_last;
 
   always_ff @(posedge clk)
     unproven_reach <= UNPROVEN_REACH + {24'd0, join_window, 4'b0};
@@ -259,6 +257,7 @@ module time_core
     if (rst) begin
       down_last     <= '0;
       unproven_last <= '0;
+      opened_down   <= '0;
       down_time     <= '0;
       degraded      <= '0;
       lost_from     <= '0;
@@ -267,9 +266,10 @@ module time_core
       unproven_last <= unproven;
       for (int c = 0; c < CHIPS; c++) begin
         if (apply_open) begin
-          down_time[c] <= '0;
-          degraded[c]  <= chip_down[c];
-          lost_from[c] <= event_time[TIME_W-1:0];
+          down_time[c]   <= '0;
+          degraded[c]    <= chip_down[c];
+          opened_down[c] <= chip_down[c];
+          lost_from[c]   <= event_time[TIME_W-1:0];
         end else begin
           if (chip_down[c] && !down_last[c]) begin
             down_time[c] <= {ticks[TIME_W-5:0], 4'b0};
@@ -278,8 +278,6 @@ module time_core
 
           if (unproven[c] && !unproven_last[c])
             lost_from[c] <= proven_time[c] - unproven_reach;
-          else if (chip_down[c] && !down_last[c] && !degraded[c] && !unproven_last[c])
-            lost_from[c] <= reach_start;
           else if (chip_lost[c] && lost_old[c])
             lost_from[c] <= lost_from[c] + TIME_W'(1 << 29);
         end

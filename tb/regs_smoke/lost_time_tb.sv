@@ -7,7 +7,6 @@ module lost_time_tb;
   import ccu_pkg::*;
 
   localparam int                TICK_W     = MTIME_W - 4;
-  localparam logic [TIME_W-1:0] LOST_REACH = TIME_W'(12160);
   localparam int                WINDOW     = 7;
   localparam logic [TIME_W-1:0] PROOF_REACH = TIME_W'(12816 + 16 * WINDOW);
   localparam logic [TIME_W-1:0] CLUSTER    = TIME_W'(16000);
@@ -116,8 +115,8 @@ module lost_time_tb;
   // ==========================================================================
   // Sequence
   // ==========================================================================
-  // Chip 5 is down at the opening, chip 3 is lost in the frame and chip 0
-  // stays up. Module time then runs 3 ticks a cycle, the most that time_core
+  // Chip 5 is down at the opening, chip 3 is lost in the frame, chip 6 goes
+  // unproven while up and chip 0 stays up. Module time then runs 3 ticks a cycle, the most that time_core
   // takes, for 1.5 times the signed range of the 32-bit compare.
   logic [TIME_W-1:0] loss;
   logic [TIME_W-1:0] opening;
@@ -145,22 +144,22 @@ module lost_time_tb;
     loss = module_time[TIME_W-1:0];
     chip_down[3] <= 1'b1;
     repeat (10) @(posedge clk);
-    if (lost_from[3] + LOST_REACH != loss) begin
+    if (!degraded[3] || chip_lost[3]) begin
       errors++;
-      $display("error: chip 3 lost_from %0d for a loss at %0d", lost_from[3], loss);
+      $display("error: chip 3 degraded %0b, lost %0b after a loss with its sorter proven", degraded[3],
+               chip_lost[3]);
     end
-    expect_flag(3, loss - LOST_REACH, 1'b1, "cluster at the reach");
-    expect_flag(3, loss - LOST_REACH - 16, 1'b0, "cluster before the reach");
+    expect_flag(3, loss, 1'b0, "cluster at the loss while its sorter is proven");
 
     // Chip 3 then goes unproven, with its latest trusted time 1 us before
-    // the loss. The proof point less W + 1 ticks replaces the reach.
+    // the loss, and is flagged from the proof point less W + 1 ticks on.
     check_unproven(3, loss - TIME_W'(640), "after a loss");
 
-    // chip 6 goes unproven while up and keeps that start through a loss
+    // chip 6 goes unproven while up and keeps its start through a loss
     check_unproven(6, module_time[TIME_W-1:0] - TIME_W'(2000), "while up");
     chip_down[6] <= 1'b1;
     repeat (4) @(posedge clk);
-    if (lost_from[6] != proven_time[6] - PROOF_REACH || !degraded[6]) begin
+    if (lost_from[6] != proven_time[6] - PROOF_REACH || !degraded[6] || !chip_lost[6]) begin
       errors++;
       $display("error: chip 6 lost_from %0d after a loss that followed its unproven start", lost_from[6]);
     end

@@ -253,8 +253,8 @@ def aligned_stimulus(index, window, frame, dut_frame, info, fates, extra_errors,
     lines.append(f"shutter open {opening}")
     shift = opening - frame["open"]
     # A loss counts from when the device declared it (DOWN_TIME), also for a
-    # chip whose outage the stimulus gives, because the flag reaches back
-    # from that moment.
+    # chip whose outage the stimulus gives, because the device takes no word
+    # of the chip from that moment.
     measured = outages(index, dut_frame, info)
     declared = {chip: down for chip, down, _up in measured}
     items = []

@@ -54,7 +54,7 @@ commit that last changed that record. The unit timing runs are out of context on
 |---|---|---|---|
 | Pinout, 134 ports on 161 pins, I/O ring placed and routed on grade 8 with every clock met | met | runs/pins-ring | d1f4230 |
 | Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 4a12251 |
-| Reference model with 78 ctest unit tests | met | `make test-model-unit` | |
+| Reference model with 80 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip, 179.28 MHz at 5945aea) | timing met; size open | runs/link-ooc | 997722d |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
 | Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7) at 993 logic cells, seed 1 on grade 8 at the final 1,036 cells and 4 EBR | met; grade 7 not run on the final netlist | runs/sort-ooc | 5a2d89f |
@@ -217,8 +217,8 @@ so does a listed case that starts to pass, until it is taken off the list.
   flagged chip link degraded from its proof point for the rest of the frame (specification,
   Section 9.3). The reference model takes a word's send time for its arrival at the sorter, so a
   stimulus with a gap between trusted words of about 3 to 3.5 us can differ from the device by
-  one unproven start. The seam Murphi model flags a union by the DOWN bit at its release and
-  models neither the loss reach nor the unproven start.
+  one unproven start. The seam Murphi model flags a union by the DOWN bit at its release and has
+  no unproven start.
 - After a clk_core reset every chip shows a down edge, because the chip-up synchronizer restarts
   at 0, so CHIP_STATUS [15:8] and DOWN_TIME mark all eight chips lost and their offsets stay
   invalid until the next opening (review row RV-5).
