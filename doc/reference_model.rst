@@ -374,7 +374,9 @@ Command                                                      Exit status
 ``ccu_gen [options] [-o OUT.stim]``                          0 written, 2 bad option or impossible request
 ===========================================================  ======================================================
 
-``--no-proof`` leaves out the unproven start of Section 6. The cluster
+``--no-proof`` leaves out the unproven start of Section 6, and a ``down``
+then flags the clusters whose last hit lies at most 12,160 fine bins before
+it, as the reference clustering of the cluster testbench does. That
 testbench uses it, because it gives its stimuli to the engines without a
 sorter, and its stimuli carry no time markers.
 

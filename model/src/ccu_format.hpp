@@ -22,6 +22,7 @@ constexpr int64_t chip_time_span  = int64_t(1) << 18;
 constexpr int64_t module_time_end = int64_t(1) << 48;
 constexpr int64_t disorder_limit  = 12800;
 constexpr int64_t marker_period   = int64_t(1) << 26;
+constexpr int64_t lost_reach      = 12160;
 constexpr int64_t quiet_ticks     = 140;
 constexpr int64_t proof_ticks     = 800;
 constexpr int     default_window  = 4;

@@ -202,12 +202,15 @@ std::vector<std::array<int64_t, chips>> unproven_starts(const Stimulus& stim)
 
 // A touched chip flags the cluster when its link was down at the frame's
 // opening or it went unproven no later than the cluster's closing tick. A
-// chip lost in the frame goes unproven at its outage.
-bool degraded(const Stimulus& stim, const std::vector<std::array<int64_t, chips>>& starts, const Sums& s)
+// chip lost in the frame goes unproven at its outage. Without the proof rule
+// a loss flags the clusters that end at most lost_reach before it instead.
+bool degraded(const Stimulus& stim, const std::vector<std::array<int64_t, chips>>& starts, const Sums& s,
+              bool proof)
 {
     int64_t open = stim.frames[size_t(s.frame)].open;
+    int64_t reach = proof ? open : s.t_last + lost_reach;
     for (const Outage& outage : stim.outages)
-        if ((s.touched >> outage.chip & 1u) && outage.down <= open && outage.up > open) return true;
+        if ((s.touched >> outage.chip & 1u) && outage.down <= reach && outage.up > open) return true;
     for (int chip = 0; chip < chips; ++chip)
         if ((s.touched >> chip & 1u) && s.t_last >= starts[size_t(s.frame)][size_t(chip)]) return true;
     return false;
@@ -363,7 +366,7 @@ ModelResult run_model(const Stimulus& stim, bool proof)
     if (!proof)
         for (auto& frame : starts) frame.fill(never);
     for (const Sums& s : clusters)
-        result.frames[size_t(s.frame)].items.push_back(make_record(s, degraded(stim, starts, s)));
+        result.frames[size_t(s.frame)].items.push_back(make_record(s, degraded(stim, starts, s, proof)));
     for (FrameResult& fr : result.frames) {
         std::sort(fr.items.begin(), fr.items.end(), canonical_order);
         unsigned open_reason = reason_open | (fr.frame.open % marker_period == 0 ? reason_periodic : 0);

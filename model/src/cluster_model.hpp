@@ -42,8 +42,9 @@ struct ModelResult {
     uint64_t                       clusters = 0;
 };
 
-// proof applies the sorters' proof rule, which a stimulus that drives the
-// engines directly leaves out
+// proof applies the sorters' proof rule. Without it, for a stimulus that
+// drives the engines directly, a loss flags the clusters that end at most
+// lost_reach before it.
 ModelResult run_model(const Stimulus& stim, bool proof = true);
 void write_result(std::ostream& out, const ModelResult& result, const std::string& header);
 
