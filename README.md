@@ -57,7 +57,7 @@ commit that last changed that record. The unit timing runs are out of context on
 | Reference model with 80 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip, 179.28 MHz at 5945aea) | timing met; size open | runs/link-ooc | 997722d |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
-| Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7) at 993 logic cells, seed 1 on grade 8 at the final 1,036 cells and 4 EBR | met; grade 7 not run on the final netlist | runs/sort-ooc | 5a2d89f |
+| Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7) at 993 logic cells, seed 1 on grade 8 at 1,036 cells and 4 EBR before the proof point, which adds 81 LUTs and 30 flip-flops by synthesis | met; not placed with the proof point, grade 7 not run on the final netlist | runs/sort-ooc, runs/proof-flag | 5a2d89f |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
@@ -71,7 +71,7 @@ commit that last changed that record. The unit timing runs are out of context on
 | Sustained rate for 0.5 ms (`top-long-sustained`), run at a544d6a | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | 38ed76e |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset, run at 8d36a0b | met on an idle board | runs/xcheck | 7a47e13 |
-| Whole device placed and routed on grade 8 | open: packs to 82,190 of 83,640 logic cells (98 %) at e932312, no placement legalised | runs/device-g8 | 66322ff |
+| Whole device placed and routed on grade 8 | open: packs to 83,088 of 83,640 logic cells (99 %) with the proof point, 82,190 at e932312, no placement legalised | runs/device-g8, runs/proof-flag | 66322ff |
 | Grade 7 image, second moments and pile-up flag | not built | | |
 
 ## Known issues
@@ -84,7 +84,8 @@ so does a listed case that starts to pass, until it is taken off the list.
 ### Missed targets
 
 1. The whole design does not yet place on the LFE5U-85F. At commit e932312 it packs to 82,190 of
-   83,640 logic cells (98 %), 60,275 flip-flops (72 %) and 181 of 208 block RAMs (runs/device-g8).
+   83,640 logic cells (98 %), 60,275 flip-flops (72 %) and 181 of 208 block RAMs (runs/device-g8),
+   and with the sorters' proof point to 83,088 cells (99 %) and 60,529 flip-flops (runs/proof-flag).
    At 8398d7f it packed to 76,936 cells (92 %), and nextpnr's static placer stayed in its strict
    legalisation for 34 to 90 minutes on seeds 1 to 3 until stopped, while its analytical placer did
    not leave its first legalisation. The mends of this landing added the merger queues, the marker
@@ -143,7 +144,7 @@ so does a listed case that starts to pass, until it is taken off the list.
 
 | Target | Case or bound | Reason |
 |---|---|---|
-| test-regs-synth | luts | the register unit is over its LUT estimate (7,399 against 3,000 at e932312); its bound of 4 block RAMs is met |
+| test-regs-synth | luts | the register unit is over its LUT estimate (7,800 against 3,000 with the proof point, 7,399 at e932312); its bound of 4 block RAMs is met |
 | test-eth-mdio-hold | hold | a clk_sys reset in the cycle after a rising edge of MDC releases MDIO 8 ns after that edge, because eth_mdio clears the output enable at once while MDC finishes its high phase. IEEE 802.3 22.3.4 asks for 10 ns of hold, and 64 of the 3,350 resets of the run break it (one per rising edge of the frame) |
 | test-top-retrain-trim | model, rebuilt | OFFSET_TRIM +6 on chips 1 and 5, chip 1 power-cycled and retrained in the frame. The rebuilt offset of chip 1 leaves out the trim (specification, Section 13.3), so its hits come out 6.84 fine bins before their photon time plus the trim, against the 2-bin bound of a rebuilt offset, and the records match no rebuilt offset within 2 bins of the true one plus the trim. The hits of chip 5 lie 0.85 bins before it, within one bin |
 | test-cluster-ring3 | ring3_held_row_pair_w1, ring3_held_row_pair_w15_fast | the two runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
