@@ -197,11 +197,11 @@ RV-3   OFFSET_TRIM of +1 bin set on the right side as      moderate  None yet, l
        13.1 intends, chip 6 power-cycled in a frame. The
        rebuilt offset of 13.3 leaves the trim out, so
        chip 6 moves by 1 bin against its neighbours.
-RV-4   Chip 2 powered off at P with LOSS_SILENCE 240. A    moderate  Proof rule of 9.3: the sorter goes unproven  test-top-lost-held and test-top-lost-held-slow
-       hit of time P - 19.8 us due at P + 0.1 us is lost,            3.5 us after the chip's last trusted time T    (LOSS_SILENCE 65535) pass; test-sort-unit
+RV-4   Chip 2 powered off at P with LOSS_SILENCE 240. A    moderate  Proof rule of 9.3: the sorter goes unproven   test-top-lost-held and test-top-lost-held-slow
+       hit of time P - 19.8 us due at P + 0.1 us is lost,            3.5 us after the chip's last trusted time T   (LOSS_SILENCE 65535) pass; test-sort-unit
        the loss is declared at P + 2 us and the flag                 and flags every cluster closing at or after   checks the 140-tick bound and that nothing
        reaches back to P - 17 us, so the cluster leaves              T - 20 us, whatever LOSS_SILENCE is.          leaves past the proof point while proven,
-       unflagged. The gap grows with LOSS_SILENCE.                                                                 test-regs-lost-time the lost_from fold.
+       unflagged. The gap grows with LOSS_SILENCE.                                                                 test-regs-lost-time the lost_from rule.
 RV-5   test-top-reset-core: after the clk_core reset       minor     None yet, listed in the README.               test-top-reset-core records the lost chips in
        every chip shows a down edge, so CHIP_STATUS                                                                its info file and does not judge them.
        [15:8] and DOWN_TIME mark all eight chips lost
