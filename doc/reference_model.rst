@@ -153,15 +153,31 @@ The flags of a cluster record are set as follows.
 Bit  Flag                         Set by the model when
 ===  ===========================  ==============================================================
 0    seam                         the cluster holds hits of two or more chips
-1    chip link degraded           a chip that owns a hit's pixel or a pixel next to it had a
-                                  ``down`` at most 12,160 fine bins after the cluster's last hit,
-                                  whose ``up`` came after the frame's opening (specification,
-                                  Section 9.3)
+1    chip link degraded           a chip that owns a hit's pixel or a pixel next to it was down
+                                  at the frame's opening (a ``down`` at or before it whose ``up``
+                                  came after it), or went unproven in the frame at a proof point
+                                  no later than the cluster's closing tick (below and
+                                  specification, Section 9.3)
 2    split                        Section 4
 3    saturated                    Section 5
 4    overload neighbour           never
 5    pile-up                      never
 ===  ===========================  ==============================================================
+
+A chip goes unproven in a frame as its sorter does. The span of the frame
+runs from its opening to the next opening, the opening counts as a trusted
+time, and the trusted words are the hits and markers of the chip that are
+not lost to an outage and whose time is no later than their send time.
+The chip goes unproven at the first trusted word whose send time lies more
+than 140 ticks after the latest (largest) trusted time T_max, in coarse
+ticks, or at an outage after its last trusted word in the span. Its
+clusters are then flagged from the last-hit time
+16 ((T_max >> 4) - 800 - W - 1) on. The send time stands for the arrival
+at the sorter, so a stimulus with a gap within the link latency of
+140 ticks can differ from the device. One that keeps the time-marker rule
+below never comes near it outside an outage. After its last word the chip
+is taken to keep sending markers, as the chip model of the top-level
+testbench does.
 
 7. Result file
 ==============
@@ -349,14 +365,20 @@ another C library may move a hit across a threshold.
 
 The commands and their exit status are listed below.
 
-==============================================  ======================================================
-Command                                         Exit status
-==============================================  ======================================================
-``ccu_model [-o OUT.rec] [--stats] IN.stim``    0 written, 2 unreadable input
-``ccu_model --check IN.stim``                   0 rules obeyed, 1 violations, 2 unreadable input
-``ccu_model --compare A.rec B.rec [options]``   0 equal, 1 differences, 2 unreadable input
-``ccu_gen [options] [-o OUT.stim]``             0 written, 2 bad option or impossible request
-==============================================  ======================================================
+===========================================================  ======================================================
+Command                                                      Exit status
+===========================================================  ======================================================
+``ccu_model [-o OUT.rec] [--stats] [--no-proof] IN.stim``    0 written, 2 unreadable input
+``ccu_model --check IN.stim``                                0 rules obeyed, 1 violations, 2 unreadable input
+``ccu_model --compare A.rec B.rec [options]``                0 equal, 1 differences, 2 unreadable input
+``ccu_gen [options] [-o OUT.stim]``                          0 written, 2 bad option or impossible request
+===========================================================  ======================================================
+
+``--no-proof`` leaves out the unproven start of Section 6, and a ``down``
+then flags the clusters whose last hit lies at most 12,160 fine bins before
+it, as the reference clustering of the cluster testbench does. That
+testbench uses it, because it gives its stimuli to the engines without a
+sorter, and its stimuli carry no time markers.
 
 The make targets below build and test the model.
 

@@ -611,9 +611,9 @@ def balance_case():
     case.chip_hit(4, 150, 150, 17000, 30, send=17000 + 13000, fate="late")
     case.chip_hit(4, 160, 150, 19000, 30, send=19000 + 13000, fate="late")
     case.chip_hit(4, 170, 150, 12000, 30, send=16000, fate="link_lost")
-    case.expect("a cluster ending more than 19 us before the down is not degraded",
-                lambda c: record_with(c, settled)["flags"] == 0)
-    case.expect("a cluster ending less than 19 us before the down is degraded",
+    case.expect("a cluster ending within 20 us and W + 1 ticks of the last proof before the down is degraded",
+                lambda c: record_with(c, settled)["flags"] == FLAG_DEGRADED)
+    case.expect("a cluster ending just before the down is degraded",
                 lambda c: record_with(c, before)["flags"] == FLAG_DEGRADED)
     case.expect("lost hit breaks the chain, the later part is degraded",
                 lambda c: before.record != after.record
@@ -627,10 +627,12 @@ def balance_case():
 
     # chip 7: down without an up
     case.link(7, 40000)
-    kept = case.chip_hit(7, 100, 100, 27000, 30, send=27100)
+    kept = case.chip_hit(7, 100, 100, 26000, 30, send=26100)
+    reached = case.chip_hit(7, 110, 100, 26400, 30, send=26500)
     case.chip_hit(7, 101, 100, 39500, 30, send=40010, fate="link_lost")
-    case.expect("hit more than 19 us before a down without up is not degraded",
-                lambda c: record_with(c, kept)["flags"] == 0)
+    case.expect("hit more than 20 us and W + 1 ticks before the last proof ahead of a down without up "
+                "is not degraded", lambda c: record_with(c, kept)["flags"] == 0)
+    case.expect("hit within that reach is degraded", lambda c: record_with(c, reached)["flags"] == FLAG_DEGRADED)
 
     def counts_hold(c):
         wanted = {0: {"late": 3, "out_of_range": 1, "clustered": 3},
@@ -639,7 +641,7 @@ def balance_case():
                   3: {"link_error": 4, "clustered": 2},
                   4: {"link_lost": 2 + 2 + 9, "late": 2, "clustered": 7},
                   5: {"clustered": 2},
-                  7: {"link_lost": 1 + 13, "clustered": 1}}
+                  7: {"link_lost": 1 + 13, "clustered": 2}}
         for chip, values in wanted.items():
             for name, value in values.items():
                 if c.counts[chip][name] != value:
@@ -669,7 +671,7 @@ def degraded_case():
     case.expect("outage inside the first frame flags that frame only",
                 lambda c: record_with(c, inside)["flags"] == FLAG_DEGRADED
                 and record_with(c, next_frame)["flags"] == 0)
-    case.expect("a cluster ending within 19 us before the down is flagged",
+    case.expect("a cluster ending before the down within the proof reach is flagged",
                 lambda c: record_with(c, reach)["flags"] == FLAG_DEGRADED)
     case.expect("a cluster next to the lost chip is flagged, one a pixel further is not",
                 lambda c: record_with(c, beside)["flags"] == FLAG_DEGRADED
@@ -696,6 +698,38 @@ def degraded_case():
     case.expect("lost markers are counted",
                 lambda c: c.counts[2]["link_lost"] == 5 and c.counts[6]["link_lost"] == 1
                 and c.counts[1]["link_lost"] == 8 and c.counts[3]["link_lost"] == 0)
+    return case
+
+
+# ============================================================================
+# Unproven sorter
+# ============================================================================
+def unproven_case():
+    case = Case("unproven", "a marker lost to a link error leaves a chip unproven for the rest of the frame")
+    case.frame(2000, 42000)
+    case.frame(80000, 120000)
+
+    # chip 2 loses its marker at 26000, so from its marker at 24800 the next
+    # trusted word comes 150 ticks later
+    case.garble_marker(2, 26000)
+    early = case.chip_hit(2, 40, 40, 11800, 30)
+    proof = case.chip_hit(2, 60, 40, 11920, 30)
+    later = case.chip_hit(2, 80, 40, 35000, 30)
+    next_frame = case.chip_hit(2, 80, 40, 90000, 30)
+    other = case.chip_hit(3, 80, 40, 35000, 30)
+    case.expect("a cluster closing before the proof point of the marker before the gap is not degraded",
+                lambda c: record_with(c, early)["flags"] == 0)
+    case.expect("a cluster closing at the proof point and every later one in the frame are degraded",
+                lambda c: record_with(c, proof)["flags"] == FLAG_DEGRADED
+                and record_with(c, later)["flags"] == FLAG_DEGRADED)
+    case.expect("the next frame and the other chips are not degraded",
+                lambda c: record_with(c, next_frame)["flags"] == 0 and record_with(c, other)["flags"] == 0)
+
+    # chip 5 loses the same marker, but a hit sent in the gap keeps it proven
+    case.garble_marker(5, 26000)
+    case.chip_hit(5, 200, 200, 25900, 30, send=26100)
+    kept = case.chip_hit(5, 80, 40, 35000, 30)
+    case.expect("a hit in the gap keeps the chip proven", lambda c: record_with(c, kept)["flags"] == 0)
     return case
 
 
@@ -867,7 +901,7 @@ def all_cases():
     cases += [(six_merge_case(n), wrong_six_merge if n == 1 else None) for n in range(1, 7)]
     cases += [(window_case(1), None), (window_case(4), wrong_window), (window_case(15), None)]
     cases += [(orientation_case(), wrong_orientation), (balance_case(), wrong_balance),
-              (degraded_case(), wrong_degraded)]
+              (degraded_case(), wrong_degraded), (unproven_case(), None)]
     cases += [(order_case(n), wrong_order if n == 1 else None) for n in range(1, 7)]
     cases += [(dense_case(n), wrong_dense if n == 1 else None) for n in range(1, 4)]
     return cases

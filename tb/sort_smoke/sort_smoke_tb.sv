@@ -53,6 +53,8 @@ module sort_smoke_tb;
   logic              count_out_of_range;
   logic [TIME_W-1:0] release_time;
   logic              store_empty;
+  logic              unproven;
+  logic [TIME_W-1:0] proven_time;
 
   time_sorter #(.CHIP(CHIP)) dut (
     .clk                (clk),
@@ -77,7 +79,9 @@ module sort_smoke_tb;
     .count_late         (count_late),
     .count_out_of_range (count_out_of_range),
     .release_time       (release_time),
-    .store_empty        (store_empty)
+    .store_empty        (store_empty),
+    .unproven           (unproven),
+    .proven_time        (proven_time)
   );
 
   // ==========================================================================
@@ -220,6 +224,10 @@ module sort_smoke_tb;
       step   = coarse - last_coarse;
       if (any_item && $signed(step) < 0) begin
         $display("ERROR item at coarse %0d follows coarse %0d", coarse, last_coarse);
+        errors = errors + 1;
+      end
+      if (!unproven && $signed(coarse - (proven_time[31:4] - 28'd800)) > 0) begin
+        $display("ERROR item at coarse %0d past the proof point of proven time %0d", coarse, proven_time);
         errors = errors + 1;
       end
       any_item    = 1'b1;

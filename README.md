@@ -56,10 +56,10 @@ commit that last changed that record. The unit timing runs are out of context on
 |---|---|---|---|
 | Pinout, 134 ports on 161 pins, I/O ring placed and routed on grade 8 with every clock met | met | runs/pins-ring | d1f4230 |
 | Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 4a12251 |
-| Reference model with 78 ctest unit tests | met | `make test-model-unit` | |
+| Reference model with 80 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip, 179.28 MHz at 5945aea) | timing met; size open | runs/link-ooc | 997722d |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
-| Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7) at 993 logic cells, seed 1 on grade 8 at the final 1,036 cells and 4 EBR | met; grade 7 not run on the final netlist | runs/sort-ooc | 5a2d89f |
+| Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7) at 993 logic cells, seed 1 on grade 8 at 1,036 cells and 4 EBR before the proof point, which adds 81 LUTs and 30 flip-flops by synthesis | met; not placed with the proof point, grade 7 not run on the final netlist | runs/sort-ooc, runs/proof-flag | 5a2d89f |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
@@ -67,14 +67,14 @@ commit that last changed that record. The unit timing runs are out of context on
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, clk_sys routed at 157.2, 166.1 and 173.6 MHz on seeds 1 to 3 at 8f84aad | clk_sys 125 MHz and the other clocks met; 167 MHz aim open on two of three seeds; size open | runs/regs-ooc | aacbc89 |
 | CI (`.ci/run` on a clean clone), 930 s against the twenty-minute aim, run at 8d5a8c0 | met | runs/ci-time | 5fabc54 |
-| Thirty top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass but test-top-lost-held, test-top-lost-held-slow and test-top-retrain-trim, which are listed failing tests | `make test` | |
+| Thirty top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass but test-top-retrain-trim, a listed failing test | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario), run at 8d36a0b | met | runs/netlist-smoke | b1c9bad |
 | All eight chips at link peak for 100 us (`top-long-peak`), run at a544d6a | met | runs/top-long-peak | 38ed76e |
 | Sustained rate for 0.5 ms (`top-long-sustained`), run at a544d6a | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | 38ed76e |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset, run at 8d36a0b | met on an idle board | runs/xcheck | 7a47e13 |
-| Whole device placed and routed on grade 8 | open: packs to 82,190 of 83,640 logic cells (98 %) at e932312, no placement legalised | runs/device-g8 | 66322ff |
+| Whole device placed and routed on grade 8 | open: packs to 83,088 of 83,640 logic cells (99 %) with the proof point, 82,190 at e932312, no placement legalised | runs/device-g8, runs/proof-flag | 66322ff |
 | Grade 7 image, second moments and pile-up flag | not built | | |
 
 ## Known issues
@@ -87,7 +87,8 @@ so does a listed case that starts to pass, until it is taken off the list.
 ### Missed targets
 
 1. The whole design does not yet place on the LFE5U-85F. At commit e932312 it packs to 82,190 of
-   83,640 logic cells (98 %), 60,275 flip-flops (72 %) and 181 of 208 block RAMs (runs/device-g8).
+   83,640 logic cells (98 %), 60,275 flip-flops (72 %) and 181 of 208 block RAMs (runs/device-g8),
+   and with the sorters' proof point to 83,088 cells (99 %) and 60,529 flip-flops (runs/proof-flag).
    At 8398d7f it packed to 76,936 cells (92 %), and nextpnr's static placer stayed in its strict
    legalisation for 34 to 90 minutes on seeds 1 to 3 until stopped, while its analytical placer did
    not leave its first legalisation. The mends of this landing added the merger queues, the marker
@@ -140,9 +141,7 @@ so does a listed case that starts to pass, until it is taken off the list.
 
 | Target | Case or bound | Reason |
 |---|---|---|
-| test-regs-synth | luts | the register unit is over its LUT estimate (7,399 against 3,000 at e932312); its bound of 4 block RAMs is met |
-| test-top-lost-held | degraded_flag | chip 4 loses power 19 us after six photons whose third hits it still holds. The loss is declared 1 us later, and only the two records that ended within 19 us of it carry the chip link degraded flag, although all six lack a hit that the loss took (specification, Section 9.3) |
-| test-top-lost-held-slow | degraded_flag | the same with LOSS_SILENCE 65535 and LOSS_ERRORS 255, where the dead lanes' errors declare the loss 32 us after the power-off and none of the six records carries the flag |
+| test-regs-synth | luts | the register unit is over its LUT estimate (7,800 against 3,000 with the proof point, 7,399 at e932312); its bound of 4 block RAMs is met |
 | test-top-retrain-trim | model, rebuilt | OFFSET_TRIM +6 on chips 1 and 5, chip 1 power-cycled and retrained in the frame. The rebuilt offset of chip 1 leaves out the trim (specification, Section 13.3), so its hits come out 6.84 fine bins before their photon time plus the trim, against the 2-bin bound of a rebuilt offset, and the records match no rebuilt offset within 2 bins of the true one plus the trim. The hits of chip 5 lie 0.85 bins before it, within one bin |
 | test-cluster-ring3 | ring3_held_row_pair_w1, ring3_held_row_pair_w15_fast | the two runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
 
@@ -210,15 +209,13 @@ so does a listed case that starts to pass, until it is taken off the list.
   rebuild the whole device packs to 79,190 of 83,640 logic cells (94 %) at 5a2d89f (`make pack`),
   with the receivers (231 cells each), the two frame_phase blocks (102 each), the sorters (43 each)
   and the register unit (165 LUTs) larger.
-- The chip link degraded flag reaches 19 us back from a loss, while a loss can take hits up to
-  20.4 us older than itself, so a cluster that ended in between can lose a hit without the flag
-  (specification, Section 9.3). The reach also leaves out the time from the chip's last word to
-  the declared loss, up to LOSS_SILENCE word-clock cycles (2 us at the default of 240, 546 us at
-  65535), so a cluster that ended up to that much earlier can lose a hit unflagged (review row
-  RV-4). The seam Murphi model flags a union by the DOWN bit at its release and has no such reach.
-  The lanes of a powered-off chip decode as link errors, so LOSS_ERRORS declares such a loss
-  before LOSS_SILENCE runs out, 1 us after the power-off at the reset values and 32 us after it
-  at 255. test-top-lost-held and test-top-lost-held-slow fail on this shortfall.
+- A chip whose trusted times trail module time by more than 3.5 us without a loss, as when a link
+  error discards a marker while the markers come 2 us apart, goes unproven, and its clusters are
+  flagged chip link degraded from its proof point for the rest of the frame (specification,
+  Section 9.3). The reference model takes a word's send time for its arrival at the sorter, so a
+  stimulus with a gap between trusted words of about 3 to 3.5 us can differ from the device by
+  one unproven start. The seam Murphi model flags a union by the DOWN bit at its release and has
+  no unproven start.
 - After a clk_core reset every chip shows a down edge, because the chip-up synchronizer restarts
   at 0, so CHIP_STATUS [15:8] and DOWN_TIME mark all eight chips lost and their offsets stay
   invalid until the next opening (review row RV-5).
