@@ -264,8 +264,8 @@ module time_sorter
   // ==========================================================================
   // Release point
   // ==========================================================================
-  // Module time restarts at every shutter opening and the release point
-  // restarts with it. The frame has drained by then, so nothing is stored.
+  // Module time restarts only when clk_core or clk_ref leaves reset, and the
+  // release point restarts with it. Hits still stored are not cleared.
   logic [MTIME_W-1:0]    module_previous;
   logic                  down_previous;
   logic [TIME_W-1:0]     trusted_lagged;
