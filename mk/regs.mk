@@ -74,6 +74,31 @@ test-regs-lost-time: $(LOST_TIME_SIM)
 	@grep -q '^PASS lost-time' $(LOST_TIME_DIR)/run.log || { echo "FAIL test-regs-lost-time"; exit 1; }
 	@echo "PASS test-regs-lost-time"
 
+# ---------------------------------------------------------------- offsets with a trim
+# time_core alone, with chips rebuilt after a retrain at every phase of the
+# round of offsets.
+REBUILD_TRIM_DIR := $(REGS_DIR)/rebuild_trim
+REBUILD_TRIM_SRC := rtl/common/ccu_pkg.sv rtl/common/sync_bits.sv rtl/regs/time_core.sv \
+                    tb/regs_smoke/rebuild_trim_tb.sv
+REBUILD_TRIM_SIM := $(REBUILD_TRIM_DIR)/rebuild_trim_tb
+
+TESTS += test-regs-rebuild-trim
+
+.PHONY: test-regs-rebuild-trim
+
+$(REBUILD_TRIM_SIM): $(REBUILD_TRIM_SRC)
+	@mkdir -p $(REBUILD_TRIM_DIR)
+	verilator --binary --timing -Wall -Wno-fatal -O2 --top-module rebuild_trim_tb -Mdir $(REBUILD_TRIM_DIR) \
+	    -o rebuild_trim_tb rtl/regs/lint.vlt $(REBUILD_TRIM_SRC) > $(REBUILD_TRIM_DIR)/build.log 2>&1 \
+	    || { tail -30 $(REBUILD_TRIM_DIR)/build.log; echo "FAIL test-regs-rebuild-trim: build"; exit 1; }
+
+test-regs-rebuild-trim: $(REBUILD_TRIM_SIM)
+	@timeout 300 $(REBUILD_TRIM_SIM) > $(REBUILD_TRIM_DIR)/run.log 2>&1 || true
+	@grep -E '^(error|PASS|FAIL)' $(REBUILD_TRIM_DIR)/run.log | head -24
+	@grep -q '^PASS rebuild-trim' $(REBUILD_TRIM_DIR)/run.log || \
+	    { grep -q '^FAIL test-regs-rebuild-trim: ' $(REBUILD_TRIM_DIR)/run.log || echo "FAIL test-regs-rebuild-trim: no result"; exit 1; }
+	@echo "PASS test-regs-rebuild-trim"
+
 # ---------------------------------------------------------------- synthesis
 REGS_LUT_BUDGET := 3000
 REGS_EBR_BUDGET := 4

@@ -1,0 +1,209 @@
+// ============================================================================
+// rebuild_trim_tb.sv  --  time_core offsets with a trim set
+// ============================================================================
+`timescale 1ns / 1ps
+
+module rebuild_trim_tb;
+  import ccu_pkg::*;
+
+  localparam int TICK_W = MTIME_W - 4;
+
+  // the sorter takes its next word REBUILD_CYCLES after the report
+  localparam int REBUILD_CYCLES = CHIPS + 2;
+
+  logic clk = 1'b0;
+  always #6.25 clk = ~clk;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  // Chip 0 stays up with a trim, chips 2 and 5 are power-cycled in the frame
+  // and chip 7 is down at the opening. Chip 7's trim takes its rebuilt
+  // offset below 0, and chip 2's rebuild delta takes it past 2^18.
+  int        delay [CHIPS] = '{40, 41, 43, 44, 46, 47, 49, 50};
+  int        trim  [CHIPS] = '{6, 0, 6, 0, 0, -3, 0, -200};
+  int        delta [CHIPS] = '{0, 0, 262130, 0, 0, 1234, 0, 5};
+
+  logic [CHIPS-1:0][15:0] offset_base;
+
+  always_comb
+    for (int c = 0; c < CHIPS; c++)
+      offset_base[c] = 16'(delay[c] + trim[c]);
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic                          rst           = 1'b1;
+  logic [TICK_W-1:0]             ticks         = TICK_W'(16380 + 3 * 16384);
+  logic [MTIME_W:0]              event_data    = '0;
+  logic                          event_valid   = 1'b0;
+  logic [CHIPS-1:0]              chip_down     = '0;
+  logic [CHIPS-1:0]              rebuild_valid = '0;
+  logic [CHIPS-1:0][17:0]        rebuild_delta = '0;
+  logic [CHIPS-1:0][TIME_W-1:0]  release_time;
+  logic [CHIPS-1:0][17:0]        chip_offset;
+  logic [CHIPS-1:0]              offset_valid;
+  logic                          shutter_open;
+  logic                          draining;
+
+  assign release_time = {CHIPS{32'h4000_0000}};
+
+  time_core dut (
+    .clk            (clk),
+    .rst            (rst),
+    .time_gray      (ticks ^ (ticks >> 1)),
+    .event_data     (event_data),
+    .event_valid    (event_valid),
+    .event_ready    (),
+    .restart_valid  (),
+    .restart_ready  (1'b1),
+    .offset_base    (offset_base),
+    .offset_known   ('1),
+    .rebuild_valid  (rebuild_valid),
+    .rebuild_delta  (rebuild_delta),
+    .chip_down      (chip_down),
+    .release_time   (release_time),
+    .pipeline_empty (1'b1),
+    .module_time    (),
+    .shutter_open   (shutter_open),
+    .frame_close    (),
+    .record_time    (),
+    .close_valid    (),
+    .close_time     (),
+    .chip_offset    (chip_offset),
+    .offset_valid   (offset_valid),
+    .draining       (draining),
+    .down_time      (),
+    .degraded       (),
+    .lost_from      ()
+  );
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  int          errors = 0;
+  int          checks = 0;
+  string       failed [$];
+  logic [17:0] opening;
+
+  task automatic fail_case(input string name, input string text);
+    errors++;
+    if (errors <= 20)
+      $display("error: %s: %s", name, text);
+    foreach (failed[k])
+      if (failed[k] == name)
+        return;
+    failed.push_back(name);
+  endtask
+
+  task automatic expect_offset(input string name, input int chip, input int term);
+    logic [17:0] wanted;
+    wanted = opening + 18'(term) + 18'(trim[chip]);
+    checks++;
+    if (!offset_valid[chip])
+      fail_case(name, $sformatf("chip %0d offset not valid", chip));
+    else if (chip_offset[chip] !== wanted)
+      fail_case(name, $sformatf("chip %0d offset %0d, expected %0d (term %0d, trim %0d)", chip,
+                                chip_offset[chip], wanted, term, trim[chip]));
+  endtask
+
+  task automatic expect_steady(input string name);
+    for (int c = 0; c < CHIPS; c++)
+      if (c != 2 && c != 5 && c != 7)
+        expect_offset(name, c, delay[c]);
+  endtask
+
+  task automatic open_frame();
+    @(posedge clk);
+    event_data  <= {1'b0, ticks, 4'b0};
+    event_valid <= 1'b1;
+    opening      = {ticks[13:0], 4'b0};
+    @(posedge clk);
+    event_valid <= 1'b0;
+    repeat (20) @(posedge clk);
+    #1;
+  endtask
+
+  task automatic close_frame();
+    @(posedge clk);
+    event_data  <= {1'b1, ticks, 4'b0};
+    event_valid <= 1'b1;
+    @(posedge clk);
+    event_valid <= 1'b0;
+    while (draining || shutter_open) @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic power_cycle(input int chip);
+    @(posedge clk);
+    chip_down[chip] <= 1'b1;
+    repeat (12) @(posedge clk);
+    chip_down[chip] <= 1'b0;
+  endtask
+
+  // The report comes at a given phase of the round of offsets, and the
+  // offset must be in place REBUILD_CYCLES after it.
+  task automatic rebuild(input string name, input int chip, input int phase);
+    repeat (6 + phase) @(posedge clk);
+    #1;
+    checks++;
+    if (offset_valid[chip])
+      fail_case("invalid_until_rebuilt", $sformatf("chip %0d offset valid before its first marker", chip));
+    @(posedge clk);
+    rebuild_valid[chip] <= 1'b1;
+    rebuild_delta[chip] <= 18'(delta[chip]);
+    @(posedge clk);
+    rebuild_valid[chip] <= 1'b0;
+    repeat (REBUILD_CYCLES - 1) @(posedge clk);
+    #1;
+    expect_offset(name, chip, delta[chip]);
+    expect_steady("steady_trim");
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    chip_down[7] = 1'b1;
+    repeat (10) @(posedge clk);
+    rst <= 1'b0;
+    repeat (10) @(posedge clk);
+
+    open_frame();
+    expect_steady("steady_trim");
+    expect_offset("steady_trim", 2, delay[2]);
+    expect_offset("steady_trim", 5, delay[5]);
+
+    for (int phase = 0; phase < CHIPS; phase++) begin
+      power_cycle(2);
+      rebuild("rebuilt_positive_trim", 2, phase);
+    end
+
+    power_cycle(5);
+    rebuild("rebuilt_negative_trim", 5, 3);
+
+    @(posedge clk);
+    chip_down[7] <= 1'b0;
+    rebuild("rebuilt_down_at_opening", 7, 5);
+
+    // every chip takes its measured delay again at the next opening
+    close_frame();
+    ticks <= ticks + TICK_W'(70000);
+    repeat (10) @(posedge clk);
+    open_frame();
+    for (int c = 0; c < CHIPS; c++)
+      expect_offset("next_frame", c, delay[c]);
+
+    if (errors == 0) begin
+      $display("PASS rebuild-trim (%0d checks)", checks);
+    end else begin
+      string names;
+      names = "";
+      foreach (failed[k])
+        names = {names, " ", failed[k]};
+      $display("FAIL test-regs-rebuild-trim:%s", names);
+    end
+    $finish;
+  end
+
+endmodule

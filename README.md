@@ -141,6 +141,7 @@ so does a listed case that starts to pass, until it is taken off the list.
 | Target | Case or bound | Reason |
 |---|---|---|
 | test-regs-synth | luts | the register unit is over its LUT estimate (7,399 against 3,000 at e932312); its bound of 4 block RAMs is met |
+| test-regs-rebuild-trim | rebuilt_positive_trim, rebuilt_negative_trim, rebuilt_down_at_opening | time_core forms a rebuilt offset without OFFSET_TRIM (review row RV-3) |
 | test-cluster-ring3 | ring3_held_row_pair_w1, ring3_held_row_pair_w15_fast | the two runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
 
 ### Unbuilt parts and weaknesses
