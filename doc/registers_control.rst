@@ -70,7 +70,7 @@ count_accepted_add                        in      clk_core    not used (clustere
 record_accepted, record_dropped,          in      clk_core    module counter events
 marker_written
 chip_down[7:0], release_time[7:0]         in      clk_core    chip state and sorter release points
-rebuild_valid[7:0], rebuild_delta[7:0]    in      clk_core    first marker after a retrain, offset less O
+rebuild_valid[7:0], rebuild_delta[7:0]    in      clk_core    first marker after a retrain, offset less O and trim
 pipeline_empty                            in      clk_core    sorters, engines, merger, divider empty, no marker pending
 merge_protocol_error                      in      clk_core    seam merger protocol error level (SHUTTER_STATUS bit 5)
 module_time[47:0]                         out     clk_core    module time in fine bins
@@ -400,8 +400,8 @@ one chip per clk_core cycle. offset_valid of every chip drops at an opening
 and returns within eight cycles when MEASURED_DELAY is valid. A chip that
 comes up while the shutter is open or the frame drains loses offset_valid
 until its sorter reports the first marker after the retrain. The round
-then forms its offset as O + rebuild_delta, modulo 2^18, for the rest of
-the frame, and sets offset_valid again within ten cycles of the report,
+then takes rebuild_delta in place of MEASURED_DELAY for the rest of the
+frame, and sets offset_valid again within ten cycles of the report,
 which the sorter waits for. The up edge
 reaches time_core through the two synchronizer stages of chip_up in a
 few clk_core cycles, before the chip's first word can pass its lane hold
@@ -460,7 +460,7 @@ clk_core          clk_ref           module time restart                     hand
 clk_ref           clk_sys           shutter line, calibration busy          sync_bits
 clk_core          clk_sys           draining, merger protocol error         sync_bits
 clk_core          clk_sys           DOWN_TIME, degraded, offset valid       handshake_xfer
-clk_sys           clk_core          join window, pile-up, offset terms      handshake_xfer x 3
+clk_sys           clk_core          join window, pile-up, offset terms      handshake_xfer x 5
 none              clk_sys           PLL A and PLL B lock                    sync_bits
 ================  ================  ======================================  ==================
 
@@ -506,6 +506,14 @@ counter reads during a clear, a second clk_core reset before the loss of
 the first is taken, the 48-bit carry of a counter, MDIO, DOWN_TIME and the
 offsets. A clk_core reset in an open frame is checked only by the top-level
 scenario test-top-reset-core.
+
+test-regs-rebuild-trim runs time_core alone with OFFSET_TRIM set on four
+chips, two of them negative. It checks the offsets of the chips that stay
+up, of two chips power-cycled in a frame and of one that is down at the
+opening, each rebuilt with its trim, and of every chip at the next
+opening. One chip is rebuilt at each of the eight phases of the round, and
+its offset must be in place ten cycles after the sorter's report, one
+cycle before the sorter takes its next word.
 
 10 Open Points
 ==============

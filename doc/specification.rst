@@ -660,7 +660,7 @@ The time alignment registers are listed below, one per chip c.
 ===============  ===============  ====  =====  =============================================================
 Address          Name             Type  Reset  Content
 ===============  ===============  ====  =====  =============================================================
-0x0200 + 4 c     OFFSET_TRIM      RW    0      [15:0] signed trim in fine bins, added to the measured delay,
+0x0200 + 4 c     OFFSET_TRIM      RW    0      [15:0] signed trim in fine bins, added to the chip offset,
                                                idle-only
 0x0220 + 4 c     MEASURED_DELAY   R     0      [15:0] one-way delay in fine bins, [27:16] chip wait of the
                                                measured calibration answer, bit 31 valid
@@ -668,10 +668,9 @@ Address          Name             Type  Reset  Content
                                                frame, 0 when it has not been down
 ===============  ===============  ====  =====  =============================================================
 
-The offset of chip c is O + MEASURED_DELAY + OFFSET_TRIM, with O the module
-time of the shutter opening, and module time equals
-chip time plus the offset. A chip that retrains within a frame gets the
-offset of Section 13.3 instead.
+Module time equals chip time plus the chip offset. The offset is formed
+from MEASURED_DELAY at the shutter opening (Section 13.1), and again from
+the first marker of a chip that retrains within a frame (Section 13.3).
 
 8.5 Record path
 ---------------
@@ -1233,19 +1232,20 @@ marker, whose time is that of its first transmitted bit. With A_m the
 arrival of that bit in module time, taken from the side's word-clock phase
 measured at the shutter opening, the rebuilt offset is::
 
-    offset_c = (A_m - MEASURED_DELAY_c - marker time) mod 2^18
+    offset_c = (A_m - MEASURED_DELAY_c - marker time + OFFSET_TRIM_c) mod 2^18
 
 Within a frame means from the opening until the frame has drained
 (Section 11). A chip that was down at the opening and comes up within the
 frame is rebuilt the same way. From the moment the chip is up until the
 rebuild, its offset is not valid and its hits are dropped as out_of_range.
-OFFSET_TRIM does not enter a rebuilt offset.
 
 A_m is timed like the answer of Section 13.1, from the word, bit and lane
 tap of the marker's first bit, against the opening edge at the loopback
-input. The edge is placed with the reference bit and the loopback tap r of
-the last calibration, and with the reference bit of the opening edge itself
-when the word clock was reset after that calibration. The chip truncates
+input. The rebuilt offset therefore carries the difference between the
+sides like a calibrated one, and OFFSET_TRIM takes it up. The edge is
+placed with the reference bit and the loopback tap r of the last
+calibration, and with the reference bit of the opening edge itself when
+the word clock was reset after that calibration. The chip truncates
 the marker time to whole fine bins, so half a bin is added back, and the
 offset is rounded once to whole fine bins. The first marker is the first
 one that leaves the disparity hold after the chip is up and is the only

@@ -60,7 +60,7 @@ release_floor         in     32      largest release point among the chips that 
 close_valid           in     1       the shutter has closed in this frame
 close_time            in     32      module time t of the close, fine bins
 rebuild_valid         out    1       one pulse per first marker after a retrain
-rebuild_delta         out    18      rebuilt offset less O, fine bins modulo 2^18, held
+rebuild_delta         out    18      rebuilt offset less O and OFFSET_TRIM, fine bins modulo 2^18, held
 sort_data             out    62      sort_t item, a hit or a time advance
 sort_valid            out    1       item valid
 sort_ready            in     1       item taken

@@ -201,7 +201,7 @@ A chip that is power-cycled in a frame restarts its time at its power-up,
 and its later words take an offset of their own in the aligned frame. The
 testbench writes the time of the power-up, and the true offset is the
 opening time plus the time since the opening less half the loopback trace,
-as for the measured delays. The specification places the rebuilt offset
+as for the measured delays, plus the chip's OFFSET_TRIM. The specification places the rebuilt offset
 within 2 fine bins of it (Section 13.3), so the scoreboard tries every
 whole offset in that range, nearest first, and the frame compares when the
 records equal the model's for one of them. The link events of the stimulus

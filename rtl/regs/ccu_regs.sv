@@ -359,7 +359,8 @@ module ccu_regs
   );
 
   // ---------------------------------------------------------------- clk_core
-  logic [CHIPS-1:0][15:0]       offset_base;
+  logic [CHIPS-1:0][15:0]       measured_delay;
+  logic [CHIPS-1:0][15:0]       core_offset_trim;
   logic [CHIPS-1:0]             offset_known;
   logic                         core_draining;
   logic [CHIPS-1:0][TIME_W-1:0] down_time;
@@ -377,7 +378,8 @@ module ccu_regs
     .event_ready    (core_event_ready),
     .restart_valid  (core_restart_request),
     .restart_ready  (core_restart_ready),
-    .offset_base    (offset_base),
+    .measured_delay (measured_delay),
+    .offset_trim    (core_offset_trim),
     .offset_known   (offset_known),
     .rebuild_valid  (rebuild_valid),
     .rebuild_delta  (rebuild_delta),
@@ -404,7 +406,6 @@ module ccu_regs
   // clk_sys
   // ==========================================================================
   logic [CHIPS-1:0][15:0]        offset_trim;
-  logic [CHIPS-1:0][15:0]        sys_offset_base;
   logic [CHIPS-1:0]              sys_delay_valid_flat;
   logic [CHIPS-1:0][15:0]        sys_delay_fine_flat;
   logic [CHIPS-1:0][11:0]        sys_delay_wait_flat;
@@ -415,12 +416,7 @@ module ccu_regs
   assign sys_delay_fine_flat  = sys_delay_fine;
   assign sys_delay_wait_flat  = sys_delay_wait;
 
-  // the crossing holds the sums, so they need no register of their own
-  always_comb
-    for (int c = 0; c < CHIPS; c++)
-      sys_offset_base[c] = sys_delay_fine_flat[c] + offset_trim[c];
-
-  // The settings cross in three copies to keep each load enable local. A
+  // The settings cross in five copies to keep each load enable local. A
   // chip's offset terms share one copy.
   snapshot_xfer #(.WIDTH(4 + 16), .RESET({4'd4, 16'd0})) core_settings (
     .src_clk  (clk_sys),
@@ -431,14 +427,16 @@ module ccu_regs
     .dst_data ({join_window, pileup_threshold})
   );
 
-  for (genvar half = 0; half < 2; half++) begin : g_offset
-    snapshot_xfer #(.WIDTH(CHIPS / 2 * 17)) core_offsets (
+  for (genvar pair = 0; pair < CHIPS / 2; pair++) begin : g_offset
+    snapshot_xfer #(.WIDTH(2 * 33)) core_offsets (
       .src_clk  (clk_sys),
       .src_rst  (sys_rst),
-      .src_data ({sys_offset_base[half*4 +: 4], sys_delay_valid_flat[half*4 +: 4]}),
+      .src_data ({sys_delay_fine_flat[pair*2 +: 2], offset_trim[pair*2 +: 2],
+                  sys_delay_valid_flat[pair*2 +: 2]}),
       .dst_clk  (clk_core),
       .dst_rst  (core_rst),
-      .dst_data ({offset_base[half*4 +: 4], offset_known[half*4 +: 4]})
+      .dst_data ({measured_delay[pair*2 +: 2], core_offset_trim[pair*2 +: 2],
+                  offset_known[pair*2 +: 2]})
     );
   end
 

@@ -22,7 +22,8 @@ module time_core
   input  logic                          restart_ready,
 
   // settings from clk_sys
-  input  logic [CHIPS-1:0][15:0]        offset_base,
+  input  logic [CHIPS-1:0][15:0]        measured_delay,
+  input  logic [CHIPS-1:0][15:0]        offset_trim,
   input  logic [CHIPS-1:0]              offset_known,
   input  logic [CHIPS-1:0]              rebuild_valid,
   input  logic [CHIPS-1:0][17:0]        rebuild_delta,
@@ -272,20 +273,26 @@ module time_core
   // One chip per cycle: offset = O + measured delay + trim, modulo 2^18. A
   // chip that comes up again while a frame is open or drains has restarted
   // its time, so its offset stays invalid until its first marker arrives.
-  // From then on the round forms O + rebuild_delta for it, A - MEASURED_DELAY
-  // less the marker time, which its sorter holds. The sorter waits for the
-  // round to pass the chip before it takes the next word.
+  // From then on rebuild_delta, A - MEASURED_DELAY less the marker time,
+  // which its sorter holds, takes the place of the measured delay. The
+  // sorter waits for the round to pass the chip before it takes the next
+  // word.
   //
   // The up edge arrives here through two synchronizer stages, well before
   // the chip's first word has passed its lane hold and the crossing.
   logic [2:0]       offset_chip;
-  logic [15:0]      offset_selected;
+  logic [15:0]      delay_selected;
+  logic [15:0]      trim_selected;
+  logic [17:0]      term_selected;
   logic [CHIPS-1:0] up_last;
   logic [CHIPS-1:0] awaiting;
   logic [CHIPS-1:0] rebuilt;
   logic             frame_active;
 
-  assign offset_selected = offset_base[offset_chip];
+  assign delay_selected  = measured_delay[offset_chip];
+  assign trim_selected   = offset_trim[offset_chip];
+  assign term_selected   = rebuilt[offset_chip] ? rebuild_delta[offset_chip]
+                                                : {{2{delay_selected[15]}}, delay_selected};
   assign frame_active    = shutter_open || draining;
 
   always_ff @(posedge clk) begin
@@ -299,8 +306,7 @@ module time_core
       rebuilt      <= '0;
     end else begin
       offset_chip <= offset_chip + 1'b1;
-      chip_offset[offset_chip] <= open_time + (rebuilt[offset_chip] ? rebuild_delta[offset_chip]
-                                                                    : {{2{offset_selected[15]}}, offset_selected});
+      chip_offset[offset_chip] <= open_time + term_selected + {{2{trim_selected[15]}}, trim_selected};
 
       if (apply_open) begin
         offset_valid <= '0;

@@ -24,11 +24,14 @@ module rebuild_trim_tb;
   int        trim  [CHIPS] = '{6, 0, 6, 0, 0, -3, 0, -200};
   int        delta [CHIPS] = '{0, 0, 262130, 0, 0, 1234, 0, 5};
 
-  logic [CHIPS-1:0][15:0] offset_base;
+  logic [CHIPS-1:0][15:0] measured_delay;
+  logic [CHIPS-1:0][15:0] offset_trim;
 
   always_comb
-    for (int c = 0; c < CHIPS; c++)
-      offset_base[c] = 16'(delay[c] + trim[c]);
+    for (int c = 0; c < CHIPS; c++) begin
+      measured_delay[c] = 16'(delay[c]);
+      offset_trim[c]    = 16'(trim[c]);
+    end
 
   // ==========================================================================
   // Device under test
@@ -57,7 +60,8 @@ module rebuild_trim_tb;
     .event_ready    (),
     .restart_valid  (),
     .restart_ready  (1'b1),
-    .offset_base    (offset_base),
+    .measured_delay (measured_delay),
+    .offset_trim    (offset_trim),
     .offset_known   ('1),
     .rebuild_valid  (rebuild_valid),
     .rebuild_delta  (rebuild_delta),
@@ -113,49 +117,55 @@ module rebuild_trim_tb;
         expect_offset(name, c, delay[c]);
   endtask
 
+  // Inputs change on the falling edge, so the rising edge that takes them
+  // is never in doubt.
   task automatic open_frame();
-    @(posedge clk);
-    event_data  <= {1'b0, ticks, 4'b0};
-    event_valid <= 1'b1;
-    opening      = {ticks[13:0], 4'b0};
-    @(posedge clk);
-    event_valid <= 1'b0;
-    repeat (20) @(posedge clk);
-    #1;
+    @(negedge clk);
+    event_data  = {1'b0, ticks, 4'b0};
+    event_valid = 1'b1;
+    opening     = {ticks[13:0], 4'b0};
+    @(negedge clk);
+    event_valid = 1'b0;
+    repeat (20) @(negedge clk);
   endtask
 
   task automatic close_frame();
-    @(posedge clk);
-    event_data  <= {1'b1, ticks, 4'b0};
-    event_valid <= 1'b1;
-    @(posedge clk);
-    event_valid <= 1'b0;
-    while (draining || shutter_open) @(posedge clk);
-    repeat (4) @(posedge clk);
+    @(negedge clk);
+    event_data  = {1'b1, ticks, 4'b0};
+    event_valid = 1'b1;
+    @(negedge clk);
+    event_valid = 1'b0;
+    while (draining || shutter_open) @(negedge clk);
+    repeat (4) @(negedge clk);
   endtask
 
   task automatic power_cycle(input int chip);
-    @(posedge clk);
-    chip_down[chip] <= 1'b1;
-    repeat (12) @(posedge clk);
-    chip_down[chip] <= 1'b0;
+    @(negedge clk);
+    chip_down[chip] = 1'b1;
+    repeat (12) @(negedge clk);
+    chip_down[chip] = 1'b0;
   endtask
 
-  // The report comes at a given phase of the round of offsets, and the
-  // offset must be in place REBUILD_CYCLES after it.
+  // The round of offsets steps once a cycle from the reset, and phase is the
+  // chip that it serves at the edge that takes the report. The sorter takes
+  // its next word at the edge REBUILD_CYCLES after that one, so the offset
+  // must be in place one edge earlier.
+  int unsigned cycle = 0;
+
+  always @(posedge clk)
+    cycle <= rst ? 0 : cycle + 1;
+
   task automatic rebuild(input string name, input int chip, input int phase);
-    repeat (6 + phase) @(posedge clk);
-    #1;
+    repeat (10) @(negedge clk);
+    while (cycle % CHIPS != phase) @(negedge clk);
     checks++;
     if (offset_valid[chip])
       fail_case("invalid_until_rebuilt", $sformatf("chip %0d offset valid before its first marker", chip));
-    @(posedge clk);
-    rebuild_valid[chip] <= 1'b1;
-    rebuild_delta[chip] <= 18'(delta[chip]);
-    @(posedge clk);
-    rebuild_valid[chip] <= 1'b0;
-    repeat (REBUILD_CYCLES - 1) @(posedge clk);
-    #1;
+    rebuild_valid[chip] = 1'b1;
+    rebuild_delta[chip] = 18'(delta[chip]);
+    @(negedge clk);
+    rebuild_valid[chip] = 1'b0;
+    repeat (REBUILD_CYCLES - 1) @(negedge clk);
     expect_offset(name, chip, delta[chip]);
     expect_steady("steady_trim");
   endtask
@@ -165,9 +175,9 @@ module rebuild_trim_tb;
   // ==========================================================================
   initial begin
     chip_down[7] = 1'b1;
-    repeat (10) @(posedge clk);
-    rst <= 1'b0;
-    repeat (10) @(posedge clk);
+    repeat (10) @(negedge clk);
+    rst = 1'b0;
+    repeat (10) @(negedge clk);
 
     open_frame();
     expect_steady("steady_trim");
@@ -182,14 +192,14 @@ module rebuild_trim_tb;
     power_cycle(5);
     rebuild("rebuilt_negative_trim", 5, 3);
 
-    @(posedge clk);
-    chip_down[7] <= 1'b0;
+    @(negedge clk);
+    chip_down[7] = 1'b0;
     rebuild("rebuilt_down_at_opening", 7, 5);
 
     // every chip takes its measured delay again at the next opening
     close_frame();
-    ticks <= ticks + TICK_W'(70000);
-    repeat (10) @(posedge clk);
+    ticks = ticks + TICK_W'(70000);
+    repeat (10) @(negedge clk);
     open_frame();
     for (int c = 0; c < CHIPS; c++)
       expect_offset("next_frame", c, delay[c]);

@@ -141,7 +141,6 @@ so does a listed case that starts to pass, until it is taken off the list.
 | Target | Case or bound | Reason |
 |---|---|---|
 | test-regs-synth | luts | the register unit is over its LUT estimate (7,399 against 3,000 at e932312); its bound of 4 block RAMs is met |
-| test-regs-rebuild-trim | rebuilt_positive_trim, rebuilt_negative_trim, rebuilt_down_at_opening | time_core forms a rebuilt offset without OFFSET_TRIM (review row RV-3) |
 | test-cluster-ring3 | ring3_held_row_pair_w1, ring3_held_row_pair_w15_fast | the two runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
 
 ### Unbuilt parts and weaknesses
@@ -195,10 +194,8 @@ so does a listed case that starts to pass, until it is taken off the list.
   was found by reading and not examined further.
 - The sorter's 16-bit release compares are exact while module time moves by less than 2^15 ticks
   per cycle, which the time base guarantees but a preset in a testbench would not.
-- An offset rebuilt after a retrain in a frame leaves out OFFSET_TRIM, as the specification's
-  Section 13.3 gives, so with a trim set a returning chip's times move by its trim, which undoes
-  the side correction of Section 13.1 (review row RV-3). On the assumed figures of Section 13.2 a
-  rebuilt offset can be 2.2 fine bins off, because MEASURED_DELAY keeps its wait term, the marker
+- On the assumed figures of the specification's Section 13.2 an offset rebuilt after a retrain in
+  a frame can be 2.2 fine bins off, because MEASURED_DELAY keeps its wait term, the marker
   time and the offset are each rounded, and the marker lane's tap need not be the calibration
   tap. The one-fine-bin requirement is therefore missed for a rebuilt chip, and the 2-bin figure
   of Section 13.3 does not hold (review row RV-2). The retrain
