@@ -193,10 +193,10 @@ RV-2   A chip rebuilt after a retrain on the assumed       moderate  None yet. T
        rounded once, and the marker lane's tap need not
        be the calibration tap, so the rebuilt offset can
        be 2.2 fine bins off.
-RV-3   OFFSET_TRIM of +1 bin set on the right side as      moderate  A rebuilt offset takes OFFSET_TRIM like a     test-regs-rebuild-trim: passes. Before the
-       13.1 intends, chip 6 power-cycled in a frame. The             calibrated one (13.3).                        fix the three rebuilt chips were off by
-       rebuilt offset of 13.3 leaves the trim out, so                                                              exactly their trim.
-       chip 6 moves by 1 bin against its neighbours.
+RV-3   OFFSET_TRIM of +1 bin set on the right side as      moderate  A rebuilt offset takes OFFSET_TRIM like a     test-regs-rebuild-trim and
+       13.1 intends, chip 6 power-cycled in a frame. The             calibrated one (13.3).                        test-top-retrain-trim: pass. Before the fix
+       rebuilt offset of 13.3 leaves the trim out, so                                                              the rebuilt chips were off by exactly their
+       chip 6 moves by 1 bin against its neighbours.                                                               trim.
 RV-4   Chip 2 powered off at P with LOSS_SILENCE 240. A    moderate  None yet. The reach of 9.3 leaves out the     None.
        hit of time P - 19.8 us due at P + 0.1 us is lost,            detection delay, listed in the README.
        the loss is declared at P + 2 us and the flag
