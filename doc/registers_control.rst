@@ -396,17 +396,18 @@ where it is 0. The record path takes its marker time from record_time, so
 the opening and closing markers hold the exact times.
 
 The chip offset O + MEASURED_DELAY + OFFSET_TRIM is formed modulo 2^18 for
-one chip per clk_core cycle. offset_valid of every chip drops at an opening
-and returns within eight cycles when MEASURED_DELAY is valid. A chip that
-comes up while the shutter is open or the frame drains loses offset_valid
-until its sorter reports the first marker after the retrain. The round
-then takes rebuild_delta in place of MEASURED_DELAY for the rest of the
-frame, and sets offset_valid again within ten cycles of the report,
-which the sorter waits for. The up edge
-reaches time_core through the two synchronizer stages of chip_up in a
-few clk_core cycles, before the chip's first word can pass its lane hold
-and the crossing. DOWN_TIME and
-the degraded bits are kept in clk_core and read through a snapshot.
+one chip per clk_core cycle, in two stages (the term with the trim, then
+the sum with O), and offset_valid is set with the second. offset_valid of
+every chip drops at an opening and returns within nine cycles when
+MEASURED_DELAY is valid. A chip that comes up while the shutter is open or
+the frame drains loses offset_valid until its sorter reports the first
+marker after the retrain. The round then takes rebuild_delta in place of
+MEASURED_DELAY for the rest of the frame, and sets offset_valid again
+within ten cycles of the report, which the sorter waits for. The up edge
+reaches time_core through the two synchronizer stages of chip_up in a few
+clk_core cycles, before the chip's first word can pass its lane hold and
+the crossing. DOWN_TIME and the degraded bits are kept in clk_core and read
+through a snapshot.
 
 chip_lost is the degraded bit of each chip. lost_from is the earliest
 last-hit time of a cluster that the chip's loss flags, which is the module
@@ -513,7 +514,9 @@ up, of two chips power-cycled in a frame and of one that is down at the
 opening, each rebuilt with its trim, and of every chip at the next
 opening. One chip is rebuilt at each of the eight phases of the round, and
 its offset must be in place ten cycles after the sorter's report, one
-cycle before the sorter takes its next word.
+cycle before the sorter takes its next word. Every cycle, each valid offset
+must equal the one that the chip's state gives, so a valid bit that runs
+ahead of its offset fails.
 
 10 Open Points
 ==============

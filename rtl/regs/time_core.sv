@@ -278,12 +278,20 @@ module time_core
   // sorter waits for the round to pass the chip before it takes the next
   // word.
   //
+  // The round takes two stages, the term with its trim and then the sum with
+  // O, so its longest path holds clk_core. offset_valid follows the second
+  // stage, and a term picked at an opening or while the chip awaits its
+  // marker never sets it.
+  //
   // The up edge arrives here through two synchronizer stages, well before
   // the chip's first word has passed its lane hold and the crossing.
   logic [2:0]       offset_chip;
   logic [15:0]      delay_selected;
   logic [15:0]      trim_selected;
   logic [17:0]      term_selected;
+  logic [2:0]       offset_target;
+  logic [17:0]      offset_term;
+  logic             target_ready;
   logic [CHIPS-1:0] up_last;
   logic [CHIPS-1:0] awaiting;
   logic [CHIPS-1:0] rebuilt;
@@ -296,25 +304,32 @@ module time_core
   assign frame_active    = shutter_open || draining;
 
   always_ff @(posedge clk) begin
+    offset_target <= offset_chip;
+    offset_term   <= term_selected + {{2{trim_selected[15]}}, trim_selected};
+  end
+
+  always_ff @(posedge clk) begin
     up_last <= ~chip_down;
 
     if (rst) begin
       offset_chip  <= '0;
+      target_ready <= 1'b0;
       chip_offset  <= '0;
       offset_valid <= '0;
       awaiting     <= '0;
       rebuilt      <= '0;
     end else begin
-      offset_chip <= offset_chip + 1'b1;
-      chip_offset[offset_chip] <= open_time + term_selected + {{2{trim_selected[15]}}, trim_selected};
+      offset_chip  <= offset_chip + 1'b1;
+      target_ready <= !apply_open && !awaiting[offset_chip] && offset_known[offset_chip];
+      chip_offset[offset_target] <= open_time + offset_term;
 
       if (apply_open) begin
         offset_valid <= '0;
         awaiting     <= '0;
         rebuilt      <= '0;
       end else begin
-        if (!awaiting[offset_chip])
-          offset_valid[offset_chip] <= offset_known[offset_chip];
+        if (!awaiting[offset_target])
+          offset_valid[offset_target] <= target_ready;
 
         for (int c = 0; c < CHIPS; c++) begin
           if (frame_active && !chip_down[c] && !up_last[c]) begin

@@ -88,7 +88,7 @@ module rebuild_trim_tb;
   int          errors = 0;
   int          checks = 0;
   string       failed [$];
-  logic [17:0] opening;
+  logic [17:0] opening = 18'd0;
 
   task automatic fail_case(input string name, input string text);
     errors++;
@@ -111,6 +111,29 @@ module rebuild_trim_tb;
                                 chip_offset[chip], wanted, term, trim[chip]));
   endtask
 
+  // Whenever a chip's offset is valid it must be the one its state gives:
+  // the measured delay, or the rebuild delta once the report is taken. The
+  // state changes on the falling edge after the rising edge that takes an
+  // event, and the check looks 2 ns after every rising edge.
+  int term    [CHIPS];
+  bit waiting [CHIPS];
+
+  always @(posedge clk) begin
+    #2;
+    if (!rst)
+      for (int c = 0; c < CHIPS; c++) begin
+        if (!offset_valid[c])
+          continue;
+        checks++;
+        if (waiting[c])
+          fail_case("valid_offsets", $sformatf("chip %0d offset valid at %0t while it awaits its marker",
+                                               c, $realtime));
+        else if (chip_offset[c] !== opening + 18'(term[c]) + 18'(trim[c]))
+          fail_case("valid_offsets", $sformatf("chip %0d valid offset %0d at %0t, expected %0d", c,
+                                               chip_offset[c], $realtime, opening + 18'(term[c]) + 18'(trim[c])));
+      end
+  end
+
   task automatic expect_steady(input string name);
     for (int c = 0; c < CHIPS; c++)
       if (c != 2 && c != 5 && c != 7)
@@ -123,9 +146,13 @@ module rebuild_trim_tb;
     @(negedge clk);
     event_data  = {1'b0, ticks, 4'b0};
     event_valid = 1'b1;
-    opening     = {ticks[13:0], 4'b0};
     @(negedge clk);
     event_valid = 1'b0;
+    opening     = {ticks[13:0], 4'b0};
+    for (int c = 0; c < CHIPS; c++) begin
+      term[c]    = delay[c];
+      waiting[c] = 1'b0;
+    end
     repeat (20) @(negedge clk);
   endtask
 
@@ -144,6 +171,8 @@ module rebuild_trim_tb;
     chip_down[chip] = 1'b1;
     repeat (12) @(negedge clk);
     chip_down[chip] = 1'b0;
+    @(negedge clk);
+    waiting[chip] = 1'b1;
   endtask
 
   // The round of offsets steps once a cycle from the reset, and phase is the
@@ -165,6 +194,8 @@ module rebuild_trim_tb;
     rebuild_delta[chip] = 18'(delta[chip]);
     @(negedge clk);
     rebuild_valid[chip] = 1'b0;
+    term[chip]          = delta[chip];
+    waiting[chip]       = 1'b0;
     repeat (REBUILD_CYCLES - 1) @(negedge clk);
     expect_offset(name, chip, delta[chip]);
     expect_steady("steady_trim");
@@ -174,6 +205,8 @@ module rebuild_trim_tb;
   // Sequence
   // ==========================================================================
   initial begin
+    for (int c = 0; c < CHIPS; c++)
+      term[c] = delay[c];
     chip_down[7] = 1'b1;
     repeat (10) @(negedge clk);
     rst = 1'b0;
@@ -194,6 +227,8 @@ module rebuild_trim_tb;
 
     @(negedge clk);
     chip_down[7] = 1'b0;
+    @(negedge clk);
+    waiting[7] = 1'b1;
     rebuild("rebuilt_down_at_opening", 7, 5);
 
     // every chip takes its measured delay again at the next opening

@@ -108,8 +108,8 @@ so does a listed case that starts to pass, until it is taken off the list.
    brought it to 910 (1,118, 1,014, 910), and the marker timing of the offset rebuild after a
    retrain added 231. The two lanes (266 each), training (206) and crossing FIFO (137) leave no
    single part large enough to close the gap.
-5. The register unit is 7,399 LUTs against 3,000 at e932312 (test-regs-synth in CI), 6,934 at
-   8f84aad after three attempts (runs/regs-ooc). The 32
+5. The register unit is 7,394 LUTs against 3,000 (test-regs-synth in CI), 7,399 at e932312 and
+   6,934 at 8f84aad after three attempts (runs/regs-ooc). The 32
    per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and
    time_base take about 1,056. At 8f84aad its clk_sys routes at 157.21, 166.06 and 173.55 MHz on
    seeds 1 to 3 against the 167 MHz aim, on the serial bus choice and a time-offset crossing. The
@@ -140,7 +140,7 @@ so does a listed case that starts to pass, until it is taken off the list.
 
 | Target | Case or bound | Reason |
 |---|---|---|
-| test-regs-synth | luts | the register unit is over its LUT estimate (7,399 against 3,000 at e932312); its bound of 4 block RAMs is met |
+| test-regs-synth | luts | the register unit is over its LUT estimate (7,394 against 3,000); its bound of 4 block RAMs is met |
 | test-eth-mdio-hold | hold | a clk_sys reset in the cycle after a rising edge of MDC releases MDIO 8 ns after that edge, because eth_mdio clears the output enable at once while MDC finishes its high phase. IEEE 802.3 22.3.4 asks for 10 ns of hold, and 64 of the 3,350 resets of the run break it (one per rising edge of the frame) |
 | test-top-lost-held | degraded_flag | chip 4 loses power 19 us after six photons whose third hits it still holds. The loss is declared 1 us later, and only the two records that ended within 19 us of it carry the chip link degraded flag, although all six lack a hit that the loss took (specification, Section 9.3) |
 | test-top-lost-held-slow | degraded_flag | the same with LOSS_SILENCE 65535 and LOSS_ERRORS 255, where the dead lanes' errors declare the loss 32 us after the power-off and none of the six records carries the flag |

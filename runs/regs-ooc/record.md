@@ -395,3 +395,57 @@ the common crossing FIFO. Which of them moved clk_sys was not traced, and
 no change was made to the unit. Whether the figures of runs 23 to 31 were
 routed or placement estimates cannot be told from the record. Grade 7 was
 not run.
+
+## Trim in the rebuilt offset
+
+An offset rebuilt after a retrain in a frame left out OFFSET_TRIM, because
+clk_core received only the sum MEASURED_DELAY + OFFSET_TRIM. The two values
+now cross as separate fields, in four copies of two chips (66 bits each),
+and the round of offsets in time_core forms O + term + OFFSET_TRIM, the
+term being MEASURED_DELAY or the rebuild delta. The eight 16-bit sums in
+clk_sys are gone.
+
+With the selection, the trim and O added in one cycle, the round became the
+clk_core critical path and missed the 107 MHz aim on seed 2:
+
+    FAIL regs-ooc-seed2: nextpnr exit status 1, clock clk_core at 102.21 MHz misses 107.01 MHz, ...
+    Info:   clk-to-q  0.40  0.40 Source core_time.offset_chip_TRELLIS_FF_Q_2.Q
+    Info:      setup  0.00  9.78 Source core_time.chip_offset_TRELLIS_FF_Q_39.M
+
+The round now takes two stages, the term with its trim and then the sum
+with O, and offset_valid is set with the second stage. A rebuilt offset is
+then in place exactly when the sorter takes its next word, ten cycles after
+its report, which test-regs-rebuild-trim checks at every phase of the
+round. The worst clk_core path of the two-stage round ends in the first
+stage on seed 1:
+
+    Info:   clk-to-q  0.40  0.40 Source core_time.rebuilt_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  7.18 Source core_time.offset_term_TRELLIS_FF_Q_17.DI
+
+On seeds 2 and 3 the worst clk_core path is in the counter store again.
+The design before the change (commit 7ea3969), the one-stage round and the
+two-stage round are compared below. All runs used the same flow with
+`--threads 2`.
+
+| Figure       | Target  | 7ea3969, seeds 1, 2, 3 | One stage, seeds 1, 2, 3 | Two stages, seeds 1, 2, 3 |
+|--------------|---------|------------------------|--------------------------|---------------------------|
+| clk_sys      | 167 MHz | 178.2, 165.3, 163.5    | 164.9, 161.6, 170.4      | 169.5, 181.8, 179.2       |
+| clk_core     | 107 MHz | 142.3, 138.3, 131.9    | 120.3, 102.2, 118.1      | 139.4, 134.4, 146.7       |
+| clk_ref      | 53 MHz  | 155.0, 157.4, 126.1    | 132.2, 166.8, 126.2      | 150.2, 129.2, 161.1       |
+| clk_word[0]  | 160 MHz | 212.0, 202.8, 154.6    | 182.9, 193.6, 261.0      | 256.9, 264.5, 179.0       |
+| clk_word[1]  | 160 MHz | 188.9, 211.5, 179.7    | 210.4, 189.1, 244.6      | 253.9, 219.3, 185.3       |
+| LUTs (test-regs-synth) | 3,000 | 7,399          | 7,435                    | 7,394                     |
+| Flip-flops   |         | 9,131                  | 9,425                    | 9,447                     |
+| EBR          | 4       | 4                      | 4                        | 4                         |
+
+Every clock meets its aim on all three seeds with the two-stage round. At
+7ea3969 clk_sys missed on seed 2 at the block RAM output of the clk_sys
+counter store and on seed 3 at the load enable of the request of an offset
+crossing copy, and clk_word[0] missed on seed 3 at the request enable of a
+word-side crossing. The offset copies are now half as wide, which may
+account for part of the clk_sys gain, but the figures move by several MHz
+between seeds, as noted above, and this was not traced further. The worst
+clk_sys paths of the two-stage round are in the register file (seeds 1 and
+3) and the serial bus choice (seed 2), 5.90, 5.50 and 5.58 ns against
+5.99 ns. The size still misses its budget. Grade 7, other seeds and the unit inside
+the whole device were not run, and the device was not packed again.
