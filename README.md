@@ -45,10 +45,12 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the cases listed below; `.ci/run` passed on a clean clone of d36d351 in 49 minutes, and later
-commits change only the README. The
-table below gives what is met and what is open, with the run record that holds the figures and the
-commit that last changed that record. The unit timing runs are out of context on grade 8.
+the cases listed below; `.ci/run` passed on a clean clone of d36d351 in 49 minutes. It was not
+run after OFFSET_TRIM entered the rebuilt offset. For that change the whole-design lint,
+synthesis, pack and crossing check, the register unit, model and top-level targets and three
+top-level testbench checks were run, and the other unit targets and the planted-fault check were
+not. The table below gives what is met and what is open, with the run record that holds the
+figures and the commit that last changed that record. The unit timing runs are out of context on grade 8.
 
 | Item | State | Record | Commit |
 |---|---|---|---|
@@ -63,7 +65,7 @@ commit that last changed that record. The unit timing runs are out of context on
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
 | Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | aacbc89 |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
-| Register unit, clk_sys routed at 157.2, 166.1 and 173.6 MHz on seeds 1 to 3 at 8f84aad | clk_sys 125 MHz and the other clocks met; 167 MHz aim open on two of three seeds; size open | runs/regs-ooc | aacbc89 |
+| Register unit, every clock routed at its aim on seeds 1 to 3 at 64a62c6 (clk_sys 169.5 to 181.8 MHz, clk_core 134.4 to 146.7 MHz) | timing met; size open | runs/regs-ooc | 64a62c6 |
 | Thirty top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass but test-top-lost-held and test-top-lost-held-slow, which are listed failing tests | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario), run at 8d36a0b | met | runs/netlist-smoke | b1c9bad |
@@ -85,7 +87,9 @@ so does a listed case that starts to pass, until it is taken off the list.
 
 1. The whole design does not yet place on the LFE5U-85F. At commit e932312 it packs to 82,190 of
    83,640 logic cells (98 %), 60,275 flip-flops (72 %) and 181 of 208 block RAMs (runs/device-g8).
-   At 8398d7f it packed to 76,936 cells (92 %), and nextpnr's static placer stayed in its strict
+   With OFFSET_TRIM crossing to clk_core on its own it packs to 82,151 cells and 60,591
+   flip-flops (`make pack`, not recorded in runs/device-g8). At 8398d7f it packed to 76,936
+   cells (92 %), and nextpnr's static placer stayed in its strict
    legalisation for 34 to 90 minutes on seeds 1 to 3 until stopped, while its analytical placer did
    not leave its first legalisation. The mends of this landing added the merger queues, the marker
    timing of the offset rebuild and the per-chip loss times of the degraded flag. No whole-device
@@ -111,12 +115,12 @@ so does a listed case that starts to pass, until it is taken off the list.
 5. The register unit is 7,394 LUTs against 3,000 (test-regs-synth in CI), 7,399 at e932312 and
    6,934 at 8f84aad after three attempts (runs/regs-ooc). The 32
    per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and
-   time_base take about 1,056. At 8f84aad its clk_sys routes at 157.21, 166.06 and 173.55 MHz on
-   seeds 1 to 3 against the 167 MHz aim, on the serial bus choice and a time-offset crossing. The
-   drop from the 175 to 191 MHz of the earlier record was not traced.
-   The loss time of each chip for the chip link degraded flag took it to 7,117 at commit 0248653
-   (runs/top-lost-chip), and the calibration busy register, the offset rebuild and the frame close
-   add the rest. The unit was not timed again after these mends.
+   time_base take about 1,056. The loss time of each chip for the chip link degraded flag took it
+   to 7,117 at commit 0248653 (runs/top-lost-chip), and the calibration busy register, the offset
+   rebuild and the frame close add the rest. Its clocks meet their aims on seeds 1 to 3 at 64a62c6
+   (runs/regs-ooc), while at 7ea3969 clk_sys missed 167 MHz on seeds 2 and 3 and clk_word[0]
+   missed 160 MHz on seed 3, so the clk_sys margin of 2.5 MHz on seed 1 is within the spread
+   between seeds.
 6. The Ethernet unit meets 167 MHz on clk_sys on one seed at a time at best (167.36, 163.40 and
    166.61 MHz on seeds 1 to 3; runs/eth-ooc); 125 MHz is met on every seed.
 7. The seam merger is 6,330 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). About
