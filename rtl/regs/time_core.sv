@@ -22,7 +22,8 @@ module time_core
   input  logic                          restart_ready,
 
   // settings from clk_sys
-  input  logic [CHIPS-1:0][15:0]        offset_base,
+  input  logic [CHIPS-1:0][15:0]        measured_delay,
+  input  logic [CHIPS-1:0][15:0]        offset_trim,
   input  logic [CHIPS-1:0]              offset_known,
   input  logic [CHIPS-1:0]              rebuild_valid,
   input  logic [CHIPS-1:0][17:0]        rebuild_delta,
@@ -291,43 +292,63 @@ module time_core
   // One chip per cycle: offset = O + measured delay + trim, modulo 2^18. A
   // chip that comes up again while a frame is open or drains has restarted
   // its time, so its offset stays invalid until its first marker arrives.
-  // From then on the round forms O + rebuild_delta for it, A - MEASURED_DELAY
-  // less the marker time, which its sorter holds. The sorter waits for the
-  // round to pass the chip before it takes the next word.
+  // From then on rebuild_delta, A - MEASURED_DELAY less the marker time,
+  // which its sorter holds, takes the place of the measured delay. The
+  // sorter waits for the round to pass the chip before it takes the next
+  // word.
+  //
+  // The round takes two stages, the term with its trim and then the sum with
+  // O, so its longest path holds clk_core. offset_valid follows the second
+  // stage, and a term picked at an opening or while the chip awaits its
+  // marker never sets it.
   //
   // The up edge arrives here through two synchronizer stages, well before
   // the chip's first word has passed its lane hold and the crossing.
   logic [2:0]       offset_chip;
-  logic [15:0]      offset_selected;
+  logic [15:0]      delay_selected;
+  logic [15:0]      trim_selected;
+  logic [17:0]      term_selected;
+  logic [2:0]       offset_target;
+  logic [17:0]      offset_term;
+  logic             target_ready;
   logic [CHIPS-1:0] up_last;
   logic [CHIPS-1:0] awaiting;
   logic [CHIPS-1:0] rebuilt;
   logic             frame_active;
 
-  assign offset_selected = offset_base[offset_chip];
+  assign delay_selected  = measured_delay[offset_chip];
+  assign trim_selected   = offset_trim[offset_chip];
+  assign term_selected   = rebuilt[offset_chip] ? rebuild_delta[offset_chip]
+                                                : {{2{delay_selected[15]}}, delay_selected};
   assign frame_active    = shutter_open || draining;
+
+  always_ff @(posedge clk) begin
+    offset_target <= offset_chip;
+    offset_term   <= term_selected + {{2{trim_selected[15]}}, trim_selected};
+  end
 
   always_ff @(posedge clk) begin
     up_last <= ~chip_down;
 
     if (rst) begin
       offset_chip  <= '0;
+      target_ready <= 1'b0;
       chip_offset  <= '0;
       offset_valid <= '0;
       awaiting     <= '0;
       rebuilt      <= '0;
     end else begin
-      offset_chip <= offset_chip + 1'b1;
-      chip_offset[offset_chip] <= open_time + (rebuilt[offset_chip] ? rebuild_delta[offset_chip]
-                                                                    : {{2{offset_selected[15]}}, offset_selected});
+      offset_chip  <= offset_chip + 1'b1;
+      target_ready <= !apply_open && !awaiting[offset_chip] && offset_known[offset_chip];
+      chip_offset[offset_target] <= open_time + offset_term;
 
       if (apply_open) begin
         offset_valid <= '0;
         awaiting     <= '0;
         rebuilt      <= '0;
       end else begin
-        if (!awaiting[offset_chip])
-          offset_valid[offset_chip] <= offset_known[offset_chip];
+        if (!awaiting[offset_target])
+          offset_valid[offset_target] <= target_ready;
 
         for (int c = 0; c < CHIPS; c++) begin
           if (frame_active && !chip_down[c] && !up_last[c]) begin

@@ -65,9 +65,9 @@ commit that last changed that record. The unit timing runs are out of context on
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
 | Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | aacbc89 |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
-| Register unit, clk_sys routed at 157.2, 166.1 and 173.6 MHz on seeds 1 to 3 at 8f84aad | clk_sys 125 MHz and the other clocks met; 167 MHz aim open on two of three seeds; size open | runs/regs-ooc | aacbc89 |
+| Register unit, every clock routed at its aim on seeds 1 to 3 at 64a62c6 (clk_sys 169.5 to 181.8 MHz, clk_core 134.4 to 146.7 MHz) | timing met; size open | runs/regs-ooc | 64a62c6 |
 | CI (`.ci/run` on a clean clone), 930 s against the twenty-minute aim, run at 8d5a8c0 | met | runs/ci-time | 5fabc54 |
-| Thirty top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass but test-top-retrain-trim, a listed failing test | `make test` | |
+| Thirty top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
 | Smoke test on the synthesized netlist (nominal scenario), run at 8d36a0b | met | runs/netlist-smoke | b1c9bad |
 | All eight chips at link peak for 100 us (`top-long-peak`), run at a544d6a | met | runs/top-long-peak | 38ed76e |
@@ -112,15 +112,15 @@ so does a listed case that starts to pass, until it is taken off the list.
    brought it to 910 (1,118, 1,014, 910), and the marker timing of the offset rebuild after a
    retrain added 231. The two lanes (266 each), training (206) and crossing FIFO (137) leave no
    single part large enough to close the gap.
-5. The register unit is 7,399 LUTs against 3,000 at e932312 (test-regs-synth in CI), 6,934 at
-   8f84aad after three attempts (runs/regs-ooc). The 32
+5. The register unit is 7,394 LUTs against 3,000 (test-regs-synth in CI), 7,399 at e932312 and
+   6,934 at 8f84aad after three attempts (runs/regs-ooc). The 32
    per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and
-   time_base take about 1,056. At 8f84aad its clk_sys routes at 157.21, 166.06 and 173.55 MHz on
-   seeds 1 to 3 against the 167 MHz aim, on the serial bus choice and a time-offset crossing. The
-   drop from the 175 to 191 MHz of the earlier record was not traced.
-   The loss time of each chip for the chip link degraded flag took it to 7,117 at commit 0248653
-   (runs/top-lost-chip), and the calibration busy register, the offset rebuild and the frame close
-   add the rest. The unit was not timed again after these mends.
+   time_base take about 1,056. The loss time of each chip for the chip link degraded flag took it
+   to 7,117 at commit 0248653 (runs/top-lost-chip), and the calibration busy register, the offset
+   rebuild and the frame close add the rest. Its clocks meet their aims on seeds 1 to 3 at 64a62c6
+   (runs/regs-ooc), while at 7ea3969 clk_sys missed 167 MHz on seeds 2 and 3 and clk_word[0]
+   missed 160 MHz on seed 3, so the clk_sys margin of 2.5 MHz on seed 1 is within the spread
+   between seeds.
 6. The Ethernet unit meets 167 MHz on clk_sys on one seed at a time at best (167.36, 163.40 and
    166.61 MHz on seeds 1 to 3; runs/eth-ooc); 125 MHz is met on every seed.
 7. The seam merger is 6,330 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). About
@@ -142,7 +142,6 @@ so does a listed case that starts to pass, until it is taken off the list.
 | Target | Case or bound | Reason |
 |---|---|---|
 | test-regs-synth | luts | the register unit is over its LUT estimate (7,800 against 3,000 with the proof point, 7,399 at e932312); its bound of 4 block RAMs is met |
-| test-top-retrain-trim | model, rebuilt | OFFSET_TRIM +6 on chips 1 and 5, chip 1 power-cycled and retrained in the frame. The rebuilt offset of chip 1 leaves out the trim (specification, Section 13.3), so its hits come out 6.84 fine bins before their photon time plus the trim, against the 2-bin bound of a rebuilt offset, and the records match no rebuilt offset within 2 bins of the true one plus the trim. The hits of chip 5 lie 0.85 bins before it, within one bin |
 | test-cluster-ring3 | ring3_held_row_pair_w1, ring3_held_row_pair_w15_fast | the two runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
 
 ### Unbuilt parts and weaknesses
@@ -196,10 +195,8 @@ so does a listed case that starts to pass, until it is taken off the list.
   was found by reading and not examined further.
 - The sorter's 16-bit release compares are exact while module time moves by less than 2^15 ticks
   per cycle, which the time base guarantees but a preset in a testbench would not.
-- An offset rebuilt after a retrain in a frame leaves out OFFSET_TRIM, as the specification's
-  Section 13.3 gives, so with a trim set a returning chip's times move by its trim, which undoes
-  the side correction of Section 13.1 (review row RV-3), and test-top-retrain-trim fails on it.
-  On the assumed figures of Section 13.2 a rebuilt offset can be 2.2 fine bins off, because MEASURED_DELAY keeps its wait term, the marker
+- On the assumed figures of the specification's Section 13.2 an offset rebuilt after a retrain in
+  a frame can be 2.2 fine bins off, because MEASURED_DELAY keeps its wait term, the marker
   time and the offset are each rounded, and the marker lane's tap need not be the calibration
   tap. The one-fine-bin requirement is therefore missed for a rebuilt chip, and the 2-bin figure
   of Section 13.3 does not hold (review row RV-2). The retrain
