@@ -30,10 +30,12 @@ $(NETLIST_V): $(SYNTH_DIR)/$(TOP).json
 # project's own models of the I/O primitives take their names. The run-once
 # code is compiled without optimisation to shorten the build of the flat
 # netlist.
+NETLIST_JOBS ?= 3
+
 $(NETLIST_SIM): $(NETLIST_V) $(NETLIST_MODELS) $(NETLIST_TB) tb/top/lint.vlt
 	@for cells in $(NETLIST_CELLS); do \
 	    test -f $$cells || { echo "FAIL test-netlist-smoke: $$cells is missing"; exit 1; }; done
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -j 3 -MAKEFLAGS OPT_SLOW=-O0 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -j $(NETLIST_JOBS) -MAKEFLAGS OPT_SLOW=-O0 \
 	    +define+NO_INCLUDES \
 	    +define+TOPTB_NETLIST -I$(YOSYS_ECP5) tb/top/lint.vlt --top-module top_tb \
 	    -Mdir $(NETLIST_DIR)/obj -o ../netlist_sim $(NETLIST_MODELS) $(NETLIST_CELLS) $(NETLIST_V) \
