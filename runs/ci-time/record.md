@@ -75,3 +75,23 @@ the netlist rows then reported as not run) and when crossings fails.
 Each figure comes from one run. CI itself was not run with more than six groups at a time, and
 the Ethernet unit still runs its eleven targets in order (434 s), which is the longest serial
 group left.
+
+## 6. Run at 4f4e647
+
+`.ci/run` on a clean clone of 4f4e647, with the three defect tests, the sorters' proof point and
+the two-stage offset round, passed with the stage times below. The machine carried the netlist
+smoke build, `make model` and the four-state run beside it, a load of about 10 to 15.
+
+```
+lint               exit 0      12 s
+test               exit 0     887 s
+synth              exit 0     785 s
+pack               exit 0      41 s
+crossings          exit 0       8 s
+plant-check-rtl    exit 0     218 s
+plant-check-flow   exit 0      20 s
+make ci: 887 s wall
+tests: 116 passed, 0 failed
+known failures, listed in README.md: 3 cases
+```
+

@@ -119,3 +119,25 @@ No placement was tried on this netlist. With 2 % of the logic sites free
 the legalisation that did not finish at 92 % can be expected to fare no
 better, so about 15,000 logic cells must now go before a placement can be
 expected.
+
+## Pack at 4f4e647
+
+The CI pack of commit 4f4e647 adds the sorters' proof point for the chip
+link degraded flag and OFFSET_TRIM crossing to clk_core beside
+MEASURED_DELAY. The sorter grew by about 81 LUTs and the register unit to
+7,821 LUTs (test-regs-synth).
+
+```
+Info: 	              DP16KD:     181/    208    87%
+Info: 	          TRELLIS_FF:   60846/  83640    72%
+Info: 	        TRELLIS_COMB:   83070/  83640    99%
+```
+
+| Item | e932312 | 4f4e647 |
+|---|---|---|
+| TRELLIS_COMB | 82,190 (98 %) | 83,070 (99 %) |
+| TRELLIS_FF | 60,275 (72 %) | 60,846 (72 %) |
+| DP16KD | 181 | 181 |
+| MULT18X18D | 58 | 58 |
+
+No placement was tried on this netlist either.

@@ -140,3 +140,23 @@ PASS test-device-xcheck
 ```
 
 The board is still idle, so every item of section 4 stays unchecked.
+
+## 7. Rerun at 4f4e647
+
+`make test-device-xcheck` was run on a clean clone of commit 4f4e647, which
+holds the sorters' proof point, OFFSET_TRIM in the rebuilt offset, the MDIO
+hold through a clk_sys reset, the engine's idle term and the chunk age. It
+passed with the figures of section 5.
+
+```
+xcheck wall time 517 s
+xcheck: resets released at rst_sys 10156000 ps, rst_ref 10190000 ps, rst_core 0, rst_word 00, rst_rx 00
+xcheck: 959375 samples, 0 unknown samples, stopped at 250000000 ps
+xcheck: activity 9 SDRAM commands, 16 select edges, 19184 ref_p[0] edges, 0 tx_ctl edges
+caught forced sdram_cke
+caught undriven oscillator
+PASS test-device-xcheck
+```
+
+The board is still idle, so every item of section 4 stays unchecked.
+
