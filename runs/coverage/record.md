@@ -255,3 +255,33 @@ that is full) and `restart_first` (a watermark that goes back) are still not rea
 straddling hits rely on the testbench opening the first frame at module time 258,304 and
 measuring a path delay of 2 fine bins, so a change of the bring-up would move them off the
 epoch boundary without failing the scenario.
+
+## Rerun at 4f4e647
+
+`make coverage` was run on a clean clone of commit 4f4e647, which holds the sorters' proof
+point, OFFSET_TRIM in the rebuilt offset, the MDIO hold through a clk_sys reset and the other
+mends since ce22fcb. The same seventeen scenarios passed their scoreboards (52 to 69 s each, four
+at a time, 8 min 46 s in all at a machine load of about 10 from other runs).
+
+```
+unit        covered    lines   coverage   partial   return
+common           83       89    93.26 %        6        0
+divide          150      173    86.71 %       23        0
+engine          581      701    82.88 %       93        1
+eth             973     1067    91.19 %       18       28
+link            808      852    94.84 %        8        1
+merge           882     1003    87.94 %       35       21
+record          433      444    97.52 %        4        0
+regs           1055     1099    96.00 %       20       11
+sort            206      217    94.93 %        5        0
+top              89       89   100.00 %        0        0
+total          5260     5734    91.73 %      212       62
+verilator_coverage total: 5260/5734
+PASS coverage: 91.73 % of the RTL lines covered
+```
+
+The RTL grew by 281 counted lines and the covered lines by 252, so the figure moved from
+91.84 % to 91.73 %. `make coverage` runs the seventeen scenarios of COV_SCENARIOS only. The
+later top-level scenarios of `make test` (lost chips, retrains, frame closes, seam peak and the
+defect scenarios among them) are not in it, so lines that only they reach count as uncovered.
+
