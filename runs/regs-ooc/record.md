@@ -316,11 +316,11 @@ Run 22 and run 31 are compared below for every seed.
 
 | Figure       | Target  | Run 22, seeds 1, 2, 3  | Run 31, seeds 1, 2, 3  |
 |--------------|---------|------------------------|------------------------|
-| clk_sys      | 167 MHz | 137.4, 131.0, 136.9    | 190.6, 175.4, 188.7    |
-| clk_core     | 107 MHz | 122.1, 122.5, 120.6    | 125.6, 125.9, 124.0    |
-| clk_ref      | 53 MHz  | 146.9, 127.3, 147.3    | 169.3, 139.0, 172.7    |
-| clk_word[0]  | 160 MHz | 218.9, 223.9, 186.0    | 220.8, 194.3, 161.9    |
-| clk_word[1]  | 160 MHz | 227.8, 225.0, 218.7    | 227.0, 177.0, 181.7    |
+| clk_sys      | 167 MHz | 137.4, 131.0, 136.9    | 190.6, 175.4, 188.7 |
+| clk_core     | 107 MHz | 122.1, 122.5, 120.6    | 125.6, 125.9, 124.0 |
+| clk_ref      | 53 MHz  | 146.9, 127.3, 147.3    | 169.3, 139.0, 172.7 |
+| clk_word[0]  | 160 MHz | 218.9, 223.9, 186.0    | 220.8, 194.3, 161.9 |
+| clk_word[1]  | 160 MHz | 227.8, 225.0, 218.7    | 227.0, 177.0, 181.7 |
 | LUTs         | 3,000   | 7,736                  | 6,881                  |
 | LUT4, CCU2C, DPR16X4 |  | 5,142, 1,297, 0      | 4,259, 1,299, 6        |
 | TRELLIS_COMB |         | 8,442                  | 7,599                  |
@@ -374,11 +374,11 @@ clk_sys now misses its aim on seeds 1 and 2. Seed 1 of `regs-ooc` and of
 
 | Figure       | Target  | Run 31, seeds 1, 2, 3  | 8f84aad, seeds 1, 2, 3 |
 |--------------|---------|------------------------|------------------------|
-| clk_sys      | 167 MHz | 190.6, 175.4, 188.7    | 157.2, 166.1, 173.6    |
-| clk_core     | 107 MHz | 125.6, 125.9, 124.0    | 147.0, 144.0, 150.4    |
-| clk_ref      | 53 MHz  | 169.3, 139.0, 172.7    | 172.0, 168.4, 155.1    |
-| clk_word[0]  | 160 MHz | 220.8, 194.3, 161.9    | 177.2, 233.4, 181.9    |
-| clk_word[1]  | 160 MHz | 227.0, 177.0, 181.7    | 188.9, 196.2, 240.3    |
+| clk_sys      | 167 MHz | 190.6, 175.4, 188.7    | 157.2, 166.1, 173.6 |
+| clk_core     | 107 MHz | 125.6, 125.9, 124.0    | 147.0, 144.0, 150.4 |
+| clk_ref      | 53 MHz  | 169.3, 139.0, 172.7    | 172.0, 168.4, 155.1 |
+| clk_word[0]  | 160 MHz | 220.8, 194.3, 161.9    | 177.2, 233.4, 181.9 |
+| clk_word[1]  | 160 MHz | 227.0, 177.0, 181.7    | 188.9, 196.2, 240.3 |
 | LUTs (test-regs-synth) | 3,000 | 6,881          | 6,934                  |
 | TRELLIS_COMB |         | 7,599                  | 7,652                  |
 | Flip-flops   |         | 8,831                  | 8,827                  |
@@ -449,3 +449,29 @@ clk_sys paths of the two-stage round are in the register file (seeds 1 and
 3) and the serial bus choice (seed 2), 5.90, 5.50 and 5.58 ns against
 5.99 ns. The size still misses its budget. Grade 7, other seeds and the unit inside
 the whole device were not run, and the device was not packed again.
+
+## Seeds 1 to 3 at 4f4e647
+
+`make regs-ooc-seeds` was run on a clean clone of commit 4f4e647, where time_core also keeps
+the sorters' unproven start for the chip link degraded flag (lost_from from the proof point less
+the join window). Every clock meets its aim on every seed.
+
+| Figure       | Target  | 4f4e647, seeds 1, 2, 3 |
+|--------------|---------|------------------------|
+| clk_sys      | 167 MHz | 169.49, 183.15, 180.28 |
+| clk_core     | 107 MHz | 146.50, 142.84, 141.22 |
+| clk_ref      | 53 MHz  | 136.93, 145.75, 141.40 |
+| clk_word[0]  | 160 MHz | 187.48, 168.80, 209.51 |
+| clk_word[1]  | 160 MHz | 265.39, 230.57, 221.29 |
+| LUTs (test-regs-synth) | 3,000 | 7,821          |
+| Flip-flops   |         | 9,492                  |
+| EBR          | 4       | 4                      |
+
+```
+routed clock clk_sys          169.49 MHz  target  167.00 MHz  PASS
+routed clock clk_core         146.50 MHz  target  107.01 MHz  PASS
+PASS regs-ooc-seeds
+```
+
+The size still misses its budget, now by 4,821 LUTs. Grade 7 was not run.
+
