@@ -59,22 +59,22 @@ commit that last changed that record. The unit timing runs are out of context on
 | Reference model with 80 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip, 179.28 MHz at 5945aea) | timing met; size open | runs/link-ooc | 997722d |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
-| Time sorter at 107 MHz on seeds 1 to 3 (grades 8 and 7) at 993 logic cells, seed 1 on grade 8 at 1,036 cells and 4 EBR before the proof point, which adds 81 LUTs and 30 flip-flops by synthesis | met; not placed with the proof point, grade 7 not run on the final netlist | runs/sort-ooc, runs/proof-flag | 5a2d89f |
+| Time sorter at 107 MHz on seeds 1 to 3 at 4f4e647, 131.3 to 139.2 MHz at 1,129 logic cells and 4 EBR with the proof point | met; grade 7 not run on the final netlist | runs/sort-ooc | SORTREC |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
 | Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | aacbc89 |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
-| Register unit, every clock routed at its aim on seeds 1 to 3 at 64a62c6 (clk_sys 169.5 to 181.8 MHz, clk_core 134.4 to 146.7 MHz) | timing met; size open | runs/regs-ooc | 64a62c6 |
-| CI (`.ci/run` on a clean clone), 930 s against the twenty-minute aim, run at 8d5a8c0 | met | runs/ci-time | 5fabc54 |
-| Thirty top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass | `make test` | |
-| Line coverage by the top-level scenarios, 91.84 % (5,008 of 5,453 lines) | met | runs/coverage | ce22fcb |
+| Register unit, every clock routed at its aim on seeds 1 to 3 at 4f4e647 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz) | timing met; size open | runs/regs-ooc | REGSREC |
+| CI (`.ci/run` on a clean clone), `make ci` 887 s of wall time against the twenty-minute aim, run at 4f4e647 | met | runs/ci-time | CIREC |
+| Thirty-one top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass | `make test` | |
+| Line coverage by the top-level scenarios, 91.73 % (5,260 of 5,734 lines), run at 4f4e647 | met | runs/coverage | COVREC |
 | Smoke test on the synthesized netlist (nominal scenario), run at 8d36a0b | met | runs/netlist-smoke | b1c9bad |
 | All eight chips at link peak for 100 us (`top-long-peak`), run at a544d6a | met | runs/top-long-peak | 38ed76e |
 | Sustained rate for 0.5 ms (`top-long-sustained`), run at a544d6a | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | 38ed76e |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
-| Four-state Icarus run, no unknown control output after reset, run at 8d36a0b | met on an idle board | runs/xcheck | 7a47e13 |
-| Whole device placed and routed on grade 8 | open: packs to 83,088 of 83,640 logic cells (99 %) with the proof point, 82,190 at e932312, no placement legalised | runs/device-g8, runs/proof-flag | 66322ff |
+| Four-state Icarus run, no unknown control output after reset, run at 4f4e647 | met on an idle board | runs/xcheck | CIREC |
+| Whole device placed and routed on grade 8 | open: packs to 83,070 of 83,640 logic cells (99 %) at 4f4e647, no placement legalised | runs/device-g8 | CIREC |
 | Grade 7 image, second moments and pile-up flag | not built | | |
 
 ## Known issues
@@ -86,13 +86,13 @@ so does a listed case that starts to pass, until it is taken off the list.
 
 ### Missed targets
 
-1. The whole design does not yet place on the LFE5U-85F. At commit e932312 it packs to 82,190 of
-   83,640 logic cells (98 %), 60,275 flip-flops (72 %) and 181 of 208 block RAMs (runs/device-g8),
-   and with the sorters' proof point to 83,088 cells (99 %) and 60,529 flip-flops (runs/proof-flag).
+1. The whole design does not yet place on the LFE5U-85F. At commit 4f4e647 it packs to 83,070 of
+   83,640 logic cells (99 %), 60,846 flip-flops (72 %) and 181 of 208 block RAMs (runs/device-g8).
    At 8398d7f it packed to 76,936 cells (92 %), and nextpnr's static placer stayed in its strict
    legalisation for 34 to 90 minutes on seeds 1 to 3 until stopped, while its analytical placer did
-   not leave its first legalisation. The mends of this landing added the merger queues, the marker
-   timing of the offset rebuild and the per-chip loss times of the degraded flag. No whole-device
+   not leave its first legalisation. The merger queues, the marker timing of the offset rebuild,
+   the per-chip loss times and then the sorters' proof point of the degraded flag were added since.
+   No whole-device
    routing, clock figure, hold check, routed crossing delay, placement picture or bitstream exists
    yet, so grade 8 closure is open. An estimated 15,000 cells must go before a placement can be
    expected.
@@ -112,15 +112,15 @@ so does a listed case that starts to pass, until it is taken off the list.
    brought it to 910 (1,118, 1,014, 910), and the marker timing of the offset rebuild after a
    retrain added 231. The two lanes (266 each), training (206) and crossing FIFO (137) leave no
    single part large enough to close the gap.
-5. The register unit is 7,394 LUTs against 3,000 (test-regs-synth in CI), 7,399 at e932312 and
-   6,934 at 8f84aad after three attempts (runs/regs-ooc). The 32
+5. The register unit is 7,821 LUTs against 3,000 at 4f4e647 (test-regs-synth in CI), 7,399 at
+   e932312 and 6,934 at 8f84aad after three attempts (runs/regs-ooc). The 32
    per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and
    time_base take about 1,056. The loss time of each chip for the chip link degraded flag took it
    to 7,117 at commit 0248653 (runs/top-lost-chip), and the calibration busy register, the offset
-   rebuild and the frame close add the rest. Its clocks meet their aims on seeds 1 to 3 at 64a62c6
-   (runs/regs-ooc), while at 7ea3969 clk_sys missed 167 MHz on seeds 2 and 3 and clk_word[0]
-   missed 160 MHz on seed 3, so the clk_sys margin of 2.5 MHz on seed 1 is within the spread
-   between seeds.
+   rebuild, the frame close and the sorters' unproven start add the rest. Its clocks meet their
+   aims on seeds 1 to 3 at 4f4e647 (runs/regs-ooc), while at 7ea3969 clk_sys missed 167 MHz on
+   seeds 2 and 3 and clk_word[0] missed 160 MHz on seed 3, so the clk_sys margin of 2.5 MHz on
+   seed 1 is within the spread between seeds.
 6. The Ethernet unit meets 167 MHz on clk_sys on one seed at a time at best (167.36, 163.40 and
    166.61 MHz on seeds 1 to 3; runs/eth-ooc); 125 MHz is met on every seed.
 7. The seam merger is 6,330 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). About
@@ -141,7 +141,7 @@ so does a listed case that starts to pass, until it is taken off the list.
 
 | Target | Case or bound | Reason |
 |---|---|---|
-| test-regs-synth | luts | the register unit is over its LUT estimate (7,800 against 3,000 with the proof point, 7,399 at e932312); its bound of 4 block RAMs is met |
+| test-regs-synth | luts | the register unit is over its LUT estimate (7,821 against 3,000 at 4f4e647); its bound of 4 block RAMs is met |
 | test-cluster-ring3 | ring3_held_row_pair_w1, ring3_held_row_pair_w15_fast | the two runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
 
 ### Unbuilt parts and weaknesses
@@ -198,8 +198,8 @@ so does a listed case that starts to pass, until it is taken off the list.
 - On the assumed figures of the specification's Section 13.2 an offset rebuilt after a retrain in
   a frame can be 2.2 fine bins off, because MEASURED_DELAY keeps its wait term, the marker
   time and the offset are each rounded, and the marker lane's tap need not be the calibration
-  tap. The one-fine-bin requirement is therefore missed for a rebuilt chip, and the 2-bin figure
-  of Section 13.3 does not hold (review row RV-2). The retrain
+  tap. The one-fine-bin requirement is therefore missed for a rebuilt chip (specification, Section
+  13.3, review row RV-2). The retrain
   scenarios power-cycle one chip on each side; an opening edge seen a bit off the calibration's
   reference bit, a word-clock reset after the calibration and a skipped marker are not tested.
   Hits that a returning chip sends before its first marker are dropped as out of range. With the
@@ -215,7 +215,7 @@ so does a listed case that starts to pass, until it is taken off the list.
   no unproven start.
 - After a clk_core reset every chip shows a down edge, because the chip-up synchronizer restarts
   at 0, so CHIP_STATUS [15:8] and DOWN_TIME mark all eight chips lost and their offsets stay
-  invalid until the next opening (review row RV-5).
+  invalid until the next opening, as the specification's Section 8.2 states (review row RV-5).
 - The scoreboard takes a link outage from DOWN_TIME and the chip model's return to data mode, not
   word by word, so the lost-chip scenarios keep the lost chip's hits away from both ends of the
   outage and judge the counters for balance only.

@@ -212,3 +212,28 @@ Info: 	        TRELLIS_COMB:    1036/  83640     1%
 The critical path starts at the check stage's hit time (chk_time) and runs
 through the close-time compare chain, which the change does not touch.
 Seeds 2 and 3 and grade 7 were not run again.
+
+## Proof point, seeds 1 to 3 at 4f4e647
+
+The sorter now keeps the largest trusted time of the frame and sets unproven
+once module time runs more than 140 ticks past it (specification, Section
+9.3). `make sort-ooc` was run on a clean clone of commit 4f4e647 on seeds 1,
+2 and 3, grade 8. Every seed meets 107 MHz.
+
+| Figure | Offset rebuild, seed 1 | 4f4e647, seeds 1, 2, 3 |
+|---|---|---|
+| logic cells (TRELLIS_COMB) | 1,036 | 1,129 |
+| flip-flops | 722 | 752 |
+| EBRs | 4 | 4 |
+| Fmax, grade 8 | 116.16 MHz | 135.65, 139.24, 131.25 MHz |
+
+```
+Info: 	          TRELLIS_FF:     752/  83640     0%
+Info: 	        TRELLIS_COMB:    1129/  83640     1%
+Info: Routing complete.
+Info: Max frequency for clock 'clk': 135.65 MHz (PASS at 107.00 MHz)
+```
+
+The figures move by several MHz between seeds, and the rise from 116.16 MHz
+was not traced. Grade 7 and seed 4 were not run.
+
