@@ -47,10 +47,11 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the cases listed below; `.ci/run` passed on a clean clone of 8d5a8c0 in 15.5 minutes, and later
-commits change only the README and the run record. The
-table below gives what is met and what is open, with the run record that holds the figures and the
-commit that last changed that record. The unit timing runs are out of context on grade 8.
+the cases listed below; `.ci/run` passed on a clean clone of 4f4e647 (`make ci` 887 s of wall
+time), and later commits change only documents and run records. The figures below come from runs
+at 4f4e647 where the row says so. The table gives what is met and what is open, with the run
+record that holds the figures and the commit that last changed that record. The unit timing runs
+are out of context on grade 8.
 
 | Item | State | Record | Commit |
 |---|---|---|---|
