@@ -26,9 +26,9 @@ covers it. The fixes are specified in the
 specification at the sections named.
 
 The results below are those of ``make test`` and ``make model`` on commit
-8f84aad, with the Murphi verifiers on two threads. A full-size target that
-was not run again for this table is marked not rerun. A target marked
-planned does not exist yet.
+4f4e647, with the Murphi verifiers on two threads. A full-size target that
+was not run at that commit is marked not rerun. A target marked planned
+does not exist yet.
 
 =====  ==================================================  ========  ============================================  ============================================
 Id     Failing case                                        Severity  Fix                                           Covered by
@@ -83,8 +83,9 @@ S1     After a 100 ms stall, read priority leaves 113      serious   Reads and w
        as buffer full.                                               MB/s and reads at least 206 MB/s (9.7).       passes.
 S2     A lost chip's release point freezes, seam halves    serious   The release point advances from module time,  test-sort-unit (chip down drain),
        leave as two records, and the next opening waits              DOWN is sent at once, and the watermark       test-cluster-ma3 and -ma4, test-regs-smoke
-       forever.                                                      stays ordinary while the chip is down (9.2,   (reopen with a chip down): pass. Top
-                                                                     9.3).                                         scenario with a lost chip: planned.
+       forever.                                                      stays ordinary while the chip is down (9.2,   (reopen with a chip down),
+                                                                     9.3).                                         test-top-lost-in-frame and
+                                                                                                                   test-top-lost-at-opening: pass.
 S3     One lane's PRBS-7 command knocks out the other      serious   One controller trains both lanes of a chip    test-link-unit (joint training, window
        lane, whose scan then ends off centre, and the two            with one command and one scan (3.4).          centre): passes.
        lanes can alternate past 1 ms.
@@ -143,9 +144,11 @@ MR-6   All 32 rows are open, the first pop after a time    moderate  A hit that 
        is dropped.
 MR-7   On the four-lane ring engine a closing row stays    moderate  A hit that finds no free row while one is     make model ring3-held-row: counterexample
        held until the output has passed the close on. A              held goes back to the search and issues       found as expected, ring3-retry: passes.
-       hit that opens a cluster while the other 31 rows              again (15.9.3).                               test-cluster-ring3: 7 of the 9 held-row runs
-       are open finds no free row and is dropped, with                                                             pass, and the two held_row_pair runs fail on
-       the 31 records flagged overload neighbour.                                                                  their expectation (known issue).
+       hit that opens a cluster while the other 31 rows              again (15.9.3).                               test-cluster-ring3: known failure, cases
+       are open finds no free row and is dropped, with                                                             ring3_held_row_pair_w1 and
+       the 31 records flagged overload neighbour.                                                                  ring3_held_row_pair_w15_fast fail on their
+                                                                                                                   expectation. The other 7 of the 9 held-row
+                                                                                                                   runs pass.
 MR-8   A hit that waits for a held row in the issue stage  serious   The wait is made from the search, not in the  make model ring3-issue-wait: counterexample
        stops the search cycles in which the close of that            issue stage (15.9.3).                         found as expected. test-cluster-ring3: every
        row would be issued, so the row never comes back.                                                           held-row run ends.
@@ -178,9 +181,9 @@ RM-1   All chips at link peak for 80 us with 5 % of the    serious   Each engine
        photons on a seam edge (seam_peak.stim). The                  512-word queue and never waits. A fragment    out-of-range hit. test-cluster-overload
        merger takes one engine's fragment at a time and              or POISON word that does not fit is dropped   (queue_loss): passes. test-merge-smoke
        holds the engines through merger_ready, so the                whole and counted as overload, and a          (engine blackout, blackout across an
-       sorters drop 2,762 hits as out_of_range and                   BLACKOUT word ahead of any later WMARK        epoch): passes.
-       records of one hit leave three-hit clusters.                  drops every union it could touch (9.5,        murphi-seam-loss: no error.
-                                                                     15.2, 15.5).                                  murphi-seam-loss-no-blackout: MA-5 found.
+       sorters drop 2,762 hits as out_of_range and                   BLACKOUT word ahead of any later WMARK        epoch): passes. make model seam-loss: no
+       records of one hit leave three-hit clusters.                  drops every union it could touch (9.5,        error. seam-loss-no-blackout:
+                                                                     15.2, 15.5).                                  counterexample found as expected (MA-5).
 RV-1   Frame 0 of nominal.stim with its hits from chip     serious   The engine's idle also needs no hit offered   test-top-close-last: passes. On 8d36a0b the
        time 10,398 removed and one lone hit 8 fine bins              or in the search (11).                        same stimulus put 1 of 50 records after the
        ahead of T_close (close_last.stim). The hit is in                                                           closing marker on each of the eight chips.
@@ -188,9 +191,9 @@ RV-1   Frame 0 of nominal.stim with its hits from chip     serious   The engine'
        T_close, the engine reports idle, and the closing
        marker enters ahead of its record (1 of 50).
 RV-2   A chip rebuilt after a retrain on the assumed       moderate  None yet. The one-bin requirement is missed   None. test-top-retrain and
-       figures of 13.2. MEASURED_DELAY keeps its wait                for a rebuilt chip, listed in the README.     test-top-retrain-right stay within 2 bins on
-       term, the marker time and the offset are each                                                               the testbench's figures.
-       rounded once, and the marker lane's tap need not
+       figures of 13.2. MEASURED_DELAY keeps its wait                for a rebuilt chip, listed in the README.     test-top-retrain-right pass, their rebuilt
+       term, the marker time and the offset are each                                                               offsets +0.16 and -0.64 fine bins off on the
+       rounded once, and the marker lane's tap need not                                                            testbench's figures (2 allowed).
        be the calibration tap, so the rebuilt offset can
        be 2.2 fine bins off.
 RV-3   OFFSET_TRIM of +1 bin set on the right side as      moderate  A rebuilt offset takes OFFSET_TRIM like a     test-regs-rebuild-trim and
@@ -202,9 +205,9 @@ RV-4   Chip 2 powered off at P with LOSS_SILENCE 240. A    moderate  Proof rule 
        the loss is declared at P + 2 us and the flag                 and flags every cluster closing at or after   checks the 140-tick bound and that nothing
        reaches back to P - 17 us, so the cluster leaves              T - 20 us, whatever LOSS_SILENCE is.          leaves past the proof point while proven,
        unflagged. The gap grows with LOSS_SILENCE.                                                                 test-regs-lost-time the lost_from rule.
-RV-5   test-top-reset-core: after the clk_core reset       minor     None yet, listed in the README.               test-top-reset-core records the lost chips in
-       every chip shows a down edge, so CHIP_STATUS                                                                its info file and does not judge them.
-       [15:8] and DOWN_TIME mark all eight chips lost
+RV-5   test-top-reset-core: after the clk_core reset       minor     None yet, listed in the README.               test-top-reset-core: passes. It records the
+       every chip shows a down edge, so CHIP_STATUS                                                                lost chips in its info file and does not
+       [15:8] and DOWN_TIME mark all eight chips lost                                                              judge them.
        and their offsets stay invalid until the next
        opening.
 RV-6   record_chunker alone, CHUNK_TIMEOUT 1, one record   minor     The age must pass CHUNK_TIMEOUT, so the wait  test-record-chunk-age: passes. The old
@@ -221,22 +224,26 @@ read-merge-write pipeline were checked with two Murphi models before their
 RTL was written, and ``make model`` repeats every run. Their findings are
 recorded with the protocol in the specification, Section 15, and each
 counterexample is to become a directed test of the RTL testbenches. At
-commit 8f84aad on two verifier threads, seven of the nine runs gave their
-expected result. seam-corner and engine gave no result within the limit of
-300 s, which both met on 15 threads when they were written (about 100 s,
-runs/murphi). seam-raised-return found the expected split. Its check
-depends on the thread interleaving, because the run stops on whichever of
-two assertions a thread reaches first.
+commit 4f4e647 on two verifier threads, seven of the nine runs gave their
+expected result, each within 53 s. seam-corner and engine gave no result
+within the limit of 300 s, which both met on 15 threads when they were
+written (about 100 s, runs/murphi). seam-corner was still exploring at
+24.6 M states. engine had explored all of its 14.4 M states in 168 s
+without an error and was still proving its liveness property.
+seam-raised-return found the expected split. Its check depends on the
+thread interleaving, because the run stops on whichever of two assertions
+a thread reaches first.
 The message model also covers the engine queue's losses and the BLACKOUT
-word for row RM-1, and its runs seam-loss and seam-loss-no-blackout gave
-their expected results (runs/murphi).
+word for row RM-1. At the same commit seam-loss gave no error in 47 s and
+seam-loss-no-blackout found its counterexample in 3 s.
 
 The restructured engine's ring store was checked with a third model before
 its RTL was merged, and the four-lane ring engine with a fourth
 (specification, Sections 15.9.2 and 15.9.3). Each has nine runs. At commit
-8f84aad on two threads, ring-wrap passed in 283 s and its six rejected
+4f4e647 on two threads, ring-wrap passed in 202 s and its six rejected
 rules failed as expected, while ring and ring-origin gave no result within
-300 s (191 s and 205 s on three threads before). ring3, ring3-group,
-ring3-finish and ring3-retry passed in 68 to 184 s and the four rejected
-rules failed as expected, while ring3-lanes gave no result within 300 s
-(130 s on three threads before).
+300 s (191 s and 205 s on three threads when they were written). Both had
+explored all of their 14.2 M states without an error, in 214 s and 225 s,
+and were still proving their liveness property. ring3, ring3-group,
+ring3-finish and ring3-retry passed in 55 to 146 s, ring3-lanes passed in
+287 s, close to the limit, and the four rejected rules failed as expected.

@@ -367,3 +367,41 @@ the change. seam-corner, which has the link loss and the corner, was not
 repeated, because at this rate it would run past 300 s. The model still
 has no merger rate: it cannot show that the queue of 512 words is deep
 enough, only that a loss is handled whole.
+
+## make model at 4f4e647 on two threads
+
+`make -j2 model MURPHI_THREADS=2` was run on the release RTL at 4f4e647,
+two runs side by side with two verifier threads each, and its results are
+those of the design review table. It ends with status 2, because four runs
+gave no result within 300 s.
+
+| Run | States | Time | Result |
+|---|---|---|---|
+| seam-corner | 24.6 M explored, 3.4 M queued | 300 s | no result, still exploring |
+| seam-chain | 4,059,888 | 53 s | no error |
+| seam-no-edge-list | 1,026,549 | 13 s | record beside a dropped hit, as expected |
+| seam-late-down | 895,161 | 9 s | record beside a lost hit is not flagged, as expected |
+| seam-raised-return | 1,458,616 | 16 s | cluster split over two records, as expected |
+| seam-loss | 4,239,505 | 47 s | no error |
+| seam-loss-no-blackout | 453,861 | 3 s | record beside a dropped hit, as expected |
+| engine | 14.4 M, all explored by 168 s | 300 s | no result, liveness proof cut with 7.4 M constraints left |
+| engine-no-forward, -write-forward, -early-mark | 74 to 292 | 0 s | expected error each |
+| ring | 14.2 M, all explored by 214 s | 300 s | no result, liveness proof cut with 8.7 M constraints left |
+| ring-wrap | 10,822,216 | 202 s | no error |
+| ring-origin | 14.2 M, all explored by 225 s | 300 s | no result, liveness proof cut with 8.7 M constraints left |
+| six rejected ring rules | 82 to 28,498 | 0 s | expected error each |
+| ring3 | 5,251,231 | 141 s | no error |
+| ring3-lanes | 7,667,695 | 287 s | no error |
+| ring3-group | 5,258,111 | 146 s | no error |
+| ring3-finish | 887,071 | 63 s | no error |
+| ring3-retry | 774,991 | 55 s | no error |
+| four rejected ring3 rules | 135 to 10,283 | 0 s | expected error each (ring3-issue-wait a deadlock) |
+
+```
+MODEL ring3-lanes: 7667695 states, 18147457 rules fired in 287s. no error
+FAIL murphi-ring: no result within 300 s
+```
+
+No assertion or invariant failed in the states that the four cut runs
+explored, but a cut run is not a pass. ring3-lanes finished 13 s inside
+the limit, so on a busier machine it can be cut too.
