@@ -200,11 +200,12 @@ RV-3   OFFSET_TRIM of +1 bin set on the right side as      moderate  A rebuilt o
        13.1 intends, chip 6 power-cycled in a frame. The             calibrated one (13.3).                        test-top-retrain-trim: pass. Before the fix
        rebuilt offset of 13.3 leaves the trim out, so                                                              the rebuilt chips were off by exactly their
        chip 6 moves by 1 bin against its neighbours.                                                               trim.
-RV-4   Chip 2 powered off at P with LOSS_SILENCE 240. A    moderate  Proof rule of 9.3: the sorter goes unproven   test-top-lost-held and test-top-lost-held-slow
-       hit of time P - 19.8 us due at P + 0.1 us is lost,            3.5 us after the chip's last trusted time T   (LOSS_SILENCE 65535) pass; test-sort-unit
-       the loss is declared at P + 2 us and the flag                 and flags every cluster closing at or after   checks the 140-tick bound and that nothing
-       reaches back to P - 17 us, so the cluster leaves              T - 20 us, whatever LOSS_SILENCE is.          leaves past the proof point while proven,
-       unflagged. The gap grows with LOSS_SILENCE.                                                                 test-regs-lost-time the lost_from rule.
+RV-4   Chip 2 powered off at P with LOSS_SILENCE 240. A    moderate  Proof rule of 9.3: the sorter goes unproven   test-top-lost-held and
+       hit of time P - 19.8 us due at P + 0.1 us is lost,            3.5 us after the chip's last trusted time T   test-top-lost-held-slow (LOSS_SILENCE 65535)
+       the loss is declared at P + 2 us and the flag                 and flags every cluster closing at or after   pass. test-sort-unit checks the 140-tick
+       reaches back to P - 17 us, so the cluster leaves              T - 20 us, whatever LOSS_SILENCE is.          bound and that nothing leaves past the proof
+       unflagged. The gap grows with LOSS_SILENCE.                                                                 point while proven, test-regs-lost-time the
+                                                                                                                   lost_from rule.
 RV-5   test-top-reset-core: after the clk_core reset       minor     None yet, listed in the README.               test-top-reset-core: passes. It records the
        every chip shows a down edge, so CHIP_STATUS                                                                lost chips in its info file and does not
        [15:8] and DOWN_TIME mark all eight chips lost                                                              judge them.
