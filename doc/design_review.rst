@@ -184,9 +184,9 @@ RM-1   All chips at link peak for 80 us with 5 % of the    serious   Each engine
        sorters drop 2,762 hits as out_of_range and                   BLACKOUT word ahead of any later WMARK        epoch): passes. make model seam-loss: no
        records of one hit leave three-hit clusters.                  drops every union it could touch (9.5,        error. seam-loss-no-blackout:
                                                                      15.2, 15.5).                                  counterexample found as expected (MA-5).
-RV-1   Frame 0 of nominal.stim with its hits from chip     serious   The engine's idle also needs no hit offered   test-top-close-last: passes. On 8d36a0b the
-       time 10,398 removed and one lone hit 8 fine bins              or in the search (11).                        same stimulus put 1 of 50 records after the
-       ahead of T_close (close_last.stim). The hit is in                                                           closing marker on each of the eight chips.
+RV-1   Frame 0 of nominal.stim with its hits from chip     serious   The engine's idle also needs no hit offered   test-top-close-last: passes.
+       time 10,398 removed and one lone hit 8 fine bins              or in the search (11).
+       ahead of T_close (close_last.stim). The hit is in
        its engine's search when the sorters pass
        T_close, the engine reports idle, and the closing
        marker enters ahead of its record (1 of 50).
@@ -197,9 +197,9 @@ RV-2   A chip rebuilt after a retrain on the assumed       moderate  None yet. T
        be the calibration tap, so the rebuilt offset can
        be 2.2 fine bins off.
 RV-3   OFFSET_TRIM of +1 bin set on the right side as      moderate  A rebuilt offset takes OFFSET_TRIM like a     test-regs-rebuild-trim and
-       13.1 intends, chip 6 power-cycled in a frame. The             calibrated one (13.3).                        test-top-retrain-trim: pass. Before the fix
-       rebuilt offset of 13.3 leaves the trim out, so                                                              the rebuilt chips were off by exactly their
-       chip 6 moves by 1 bin against its neighbours.                                                               trim.
+       13.1 intends, chip 6 power-cycled in a frame. The             calibrated one (13.3).                        test-top-retrain-trim: pass.
+       rebuilt offset of 13.3 leaves the trim out, so
+       chip 6 moves by 1 bin against its neighbours.
 RV-4   Chip 2 powered off at P with LOSS_SILENCE 240. A    moderate  Proof rule of 9.3: the sorter goes unproven   test-top-lost-held and
        hit of time P - 19.8 us due at P + 0.1 us is lost,            3.5 us after the chip's last trusted time T   test-top-lost-held-slow (LOSS_SILENCE 65535)
        the loss is declared at P + 2 us and the flag                 and flags every cluster closing at or after   pass. test-sort-unit checks the 140-tick
@@ -211,8 +211,8 @@ RV-5   test-top-reset-core: after the clk_core reset       minor     None yet, l
        [15:8] and DOWN_TIME mark all eight chips lost                                                              judge them.
        and their offsets stay invalid until the next
        opening.
-RV-6   record_chunker alone, CHUNK_TIMEOUT 1, one record   minor     The age must pass CHUNK_TIMEOUT, so the wait  test-record-chunk-age: passes. The old
-       as the microsecond prescaler is at 124. The chunk             is between CHUNK_TIMEOUT and CHUNK_TIMEOUT +  chunker failed 127 of its 131 runs.
+RV-6   record_chunker alone, CHUNK_TIMEOUT 1, one record   minor     The age must pass CHUNK_TIMEOUT, so the wait  test-record-chunk-age: passes.
+       as the microsecond prescaler is at 124. The chunk             is between CHUNK_TIMEOUT and CHUNK_TIMEOUT +
        closes 32 ns after the record, because the first              1 us (record path 3.2).
        tick can follow in the next cycle.
 =====  ==================================================  ========  ============================================  ============================================
