@@ -370,7 +370,7 @@ enough, only that a loss is handled whole.
 
 ## make model at 4f4e647 on two threads
 
-`make -j2 model MURPHI_THREADS=2` was run on the release RTL at 4f4e647,
+`make -j2 model MURPHI_THREADS=2` was run on a clean clone of commit 4f4e647,
 two runs side by side with two verifier threads each, and its results are
 those of the design review table. It ends with status 2, because four runs
 gave no result within 300 s.
