@@ -145,3 +145,33 @@ PASS test-netlist-smoke
 ```
 
 The limits of section 4 still apply.
+
+## Rerun at 4f4e647
+
+`make test-netlist-smoke NETLIST_JOBS=6` was run on a clean clone of commit 4f4e647, which holds
+the sorters' proof point, OFFSET_TRIM in the rebuilt offset, the MDIO hold through a clk_sys
+reset, the engine's idle term and the chunk age. The netlist came from the synthesis of that
+clone and holds 59,370 LUT4, 60,966 TRELLIS_FF, 9,223 CCU2C, 418 TRELLIS_DPR16X4, 181 DP16KD, 58
+MULT18X18D and 34 TRELLIS_IO. test-netlist-cells ran first and caught its narrowed read again.
+The smoke test passes.
+
+```
+netlist simulation: exit 0, 233 s
+chips up 106.5 us after power-on
+frame 0 open at 406.015 us
+chips up 7.1 us after frame 0
+frame 1 open at 509.715 us
+simulation done at 722.0 us, 0 testbench failure(s)
+frame 0: exact comparison passes
+frame 1: exact comparison passes
+PASS netlist-nominal
+damage_run: record 3 of build/netlist/nominal/run, bit 40 changed
+caught damaged record
+PASS test-netlist-smoke
+```
+
+The whole target took 58 min of wall time (synthesis about 13 min, the netlist build on six jobs
+most of the rest) at a machine load of about 10 from other runs. The opening times differ from
+the first run because the chip model now sends a marker of its own every 1.5 us once its
+stimulus words run out.
+
