@@ -56,26 +56,26 @@ are out of context on grade 8.
 | Item | State | Record | Commit |
 |---|---|---|---|
 | Pinout, 134 ports on 161 pins, I/O ring placed and routed on grade 8 with every clock met | met | runs/pins-ring | d1f4230 |
-| Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 4a12251 |
+| Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 11f76f3 |
 | Reference model with 80 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip, 179.28 MHz at 5945aea) | timing met; size open | runs/link-ooc | 997722d |
-| Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 01bc159 |
-| Time sorter at 107 MHz on seeds 1 to 3 at 4f4e647, 131.3 to 139.2 MHz at 1,129 logic cells and 4 EBR with the proof point | met; grade 7 not run on the final netlist | runs/sort-ooc | SORTREC |
+| Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 997722d |
+| Time sorter at 107 MHz on seeds 1 to 3 at 4f4e647, 131.3 to 139.2 MHz at 1,129 logic cells and 4 EBR with the proof point | met; grade 7 not run on the final netlist | runs/sort-ooc | 71299d4 |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
-| Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | aacbc89 |
+| Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | 0ccc4bd |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
-| Register unit, every clock routed at its aim on seeds 1 to 3 at 4f4e647 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz) | timing met; size open | runs/regs-ooc | REGSREC |
-| CI (`.ci/run` on a clean clone), `make ci` 887 s of wall time against the twenty-minute aim, run at 4f4e647 | met | runs/ci-time | CIREC |
+| Register unit, every clock routed at its aim on seeds 1 to 3 at 4f4e647 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz) | timing met; size open | runs/regs-ooc | adfe4c0 |
+| CI (`.ci/run` on a clean clone), `make ci` 887 s of wall time against the twenty-minute aim, run at 4f4e647 | met | runs/ci-time | e20cad6 |
 | Thirty-one top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass | `make test` | |
-| Line coverage by the top-level scenarios, 91.73 % (5,260 of 5,734 lines), run at 4f4e647 | met | runs/coverage | COVREC |
-| Smoke test on the synthesized netlist (nominal scenario), run at 4f4e647 | met | runs/netlist-smoke | SMOKEREC |
+| Line coverage by the top-level scenarios, 91.73 % (5,260 of 5,734 lines), run at 4f4e647 | met | runs/coverage | 6262169 |
+| Smoke test on the synthesized netlist (nominal scenario), run at 4f4e647 | met | runs/netlist-smoke | 89053b9 |
 | All eight chips at link peak for 100 us (`top-long-peak`), run at a544d6a | met | runs/top-long-peak | 38ed76e |
 | Sustained rate for 0.5 ms (`top-long-sustained`), run at a544d6a | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | 38ed76e |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
-| Four-state Icarus run, no unknown control output after reset, run at 4f4e647 | met on an idle board | runs/xcheck | CIREC |
-| Whole device placed and routed on grade 8 | open: packs to 83,070 of 83,640 logic cells (99 %) at 4f4e647, no placement legalised | runs/device-g8 | CIREC |
+| Four-state Icarus run, no unknown control output after reset, run at 4f4e647 | met on an idle board | runs/xcheck | e20cad6 |
+| Whole device placed and routed on grade 8 | open: packs to 83,070 of 83,640 logic cells (99 %) at 4f4e647, no placement legalised | runs/device-g8 | e20cad6 |
 | Grade 7 image, second moments and pile-up flag | not built | | |
 
 ## Known issues
