@@ -71,8 +71,8 @@ are out of context on grade 8.
 | Thirty-one top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.73 % (5,260 of 5,734 lines), run at 4f4e647 | met | runs/coverage | 6262169 |
 | Smoke test on the synthesized netlist (nominal scenario), run at 4f4e647 | met | runs/netlist-smoke | 89053b9 |
-| All eight chips at link peak for 100 us (`top-long-peak`), run at a544d6a | met | runs/top-long-peak | 38ed76e |
-| Sustained rate for 0.5 ms (`top-long-sustained`), run at a544d6a | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | 38ed76e |
+| All eight chips at link peak for 100 us (`top-long-peak`), run at 4f4e647 | met | runs/top-long-peak | LPREC |
+| Sustained rate for 0.5 ms (`top-long-sustained`), run at 4f4e647 | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | LSREC |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset, run at 4f4e647 | met on an idle board | runs/xcheck | e20cad6 |
 | Whole device placed and routed on grade 8 | open: packs to 83,070 of 83,640 logic cells (99 %) at 4f4e647, no placement legalised | runs/device-g8 | e20cad6 |
@@ -131,10 +131,12 @@ so does a listed case that starts to pass, until it is taken off the list.
 8. The block RAMs total 181 against the estimate of 144 (runs/device-g8, e932312), because the
    engines use 14 each with their merger queues.
 9. The stated sustained rate is not shown: `top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam
-   photons) clusters 22,360 of 23,958 hits with the engines' merger queues, with every counter
-   balanced and no hit out of range; the other 1,598 are dropped whole as overload, because the
-   seam fragments come faster than the merger takes them, and the frame is still draining 200 us
-   after its close (runs/top-long-sustained). Before the queues it clustered 19,842 at 9bc54f1.
+   photons) clusters 22,360 of 23,958 hits at 4f4e647 with no hit out of range; the other 1,598
+   are dropped whole as overload, because the seam fragments come faster than the merger takes
+   them, and the frame is still draining 200 us after its close (runs/top-long-sustained). At
+   that moment the counters of chip 0 do not balance by one hit (2,988 received against 2,817
+   clustered and 170 dropped), which they did at a544d6a; this was not traced. Before the queues
+   it clustered 19,842 at 9bc54f1.
 10. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
     are not built.
 

@@ -91,3 +91,20 @@ frame 0: 660 model clusters of 2459 hits not sent
 whole drops: 2459 hits dropped, all in model clusters not sent
 PASS test-top-long-peak
 ```
+
+## 6. Rerun at 4f4e647
+
+The same target was run from a clean clone of 4f4e647, which adds the
+sorters' proof point for the degraded flag, OFFSET_TRIM in the rebuilt
+offset and the chip model's own markers after its stimulus. It passes in
+50 s of simulation.
+
+```
+frame 0: subset comparison passes
+frame 0: 661 model clusters of 2488 hits not sent
+whole drops: 2488 hits dropped, all in model clusters not sent
+PASS test-top-long-peak
+```
+
+The 29 more hits dropped whole than at a544d6a were not traced.
+

@@ -97,3 +97,21 @@ simulation of long-sustained: exit 0, 128 s
 error: frame still draining after frame 0 (at 1148.115 us)
 FAIL test-top-long-sustained: 18 problem(s)
 ```
+
+## Rerun at 4f4e647
+
+The same target on a clean clone of 4f4e647 again clusters 22,360 of
+23,958 hits, with the same overload drops per chip and none out of range,
+and the frame is still draining when the testbench gives up. One problem
+is new: the counters of chip 0 do not balance by one hit at that moment
+(2,988 received against 2,817 clustered and 170 dropped). The frame had
+not drained, so a hit may still have been inside the cluster stage, but
+this was not traced.
+
+```
+simulation of long-sustained: exit 0, 86 s
+error: frame still draining after frame 0 (at 1139.515 us)
+  chip 0: received 2988 != clustered 2817 + dropped 170
+FAIL test-top-long-sustained: 19 problem(s)
+```
+
