@@ -71,8 +71,8 @@ are out of context on grade 8.
 | Thirty-one top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.73 % (5,260 of 5,734 lines), run at 4f4e647 | met | runs/coverage | 6262169 |
 | Smoke test on the synthesized netlist (nominal scenario), run at 4f4e647 | met | runs/netlist-smoke | 89053b9 |
-| All eight chips at link peak for 100 us (`top-long-peak`), run at 4f4e647 | met | runs/top-long-peak | LPREC |
-| Sustained rate for 0.5 ms (`top-long-sustained`), run at 4f4e647 | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | LSREC |
+| All eight chips at link peak for 100 us (`top-long-peak`), run at 4f4e647 | met | runs/top-long-peak | ef5311b |
+| Sustained rate for 0.5 ms (`top-long-sustained`), run at 4f4e647 | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | ef5311b |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset, run at 4f4e647 | met on an idle board | runs/xcheck | e20cad6 |
 | Whole device placed and routed on grade 8 | open: packs to 83,070 of 83,640 logic cells (99 %) at 4f4e647, no placement legalised | runs/device-g8 | e20cad6 |
