@@ -95,3 +95,7 @@ tests: 116 passed, 0 failed
 known failures, listed in README.md: 3 cases
 ```
 
+On a clean clone of 1041e47, which changes only documents and run records after 4f4e647,
+`.ci/run` passed again with `make ci` at 753 s of wall time (test 753 s, synth 691 s beside it),
+116 targets passing and the same 3 known failure cases.
+
