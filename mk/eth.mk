@@ -70,8 +70,13 @@ test-eth-mdio: $(ETH_MDIO)
 	@echo "PASS test-eth-mdio"
 
 # A clk_sys reset at every cycle of a write frame. MDIO must hold still from
-# 10 ns before to 10 ns after each rising edge of MDC.
+# 10 ns before to 10 ns after each rising edge of MDC. The watch widened to
+# 250 ns must find setup violations in normal bits.
 test-eth-mdio-hold: $(ETH_MDIO)
+	$< $$(grep -v '^#' tests/cases/eth/mdio_hold_wide.args) > $(ETH_DIR)/mdio/hold_wide.log 2>&1 || true
+	@grep -q '^FAIL eth-mdio-hold:.* setup' $(ETH_DIR)/mdio/hold_wide.log \
+	    || { echo "FAIL test-eth-mdio-hold: wide_window"; exit 1; }
+	@echo "caught tests/cases/eth/mdio_hold_wide.args"
 	$< +scenario=mdio-hold +limit_ms=80 > $(ETH_DIR)/mdio/hold.log 2>&1 || true
 	@grep -E 'ERROR|^mdio|port [01]: MDIO' $(ETH_DIR)/mdio/hold.log | head -14
 	@if grep -q '^PASS eth-mdio-hold$$' $(ETH_DIR)/mdio/hold.log; then echo "PASS test-eth-mdio-hold"; \

@@ -1253,8 +1253,8 @@ module eth_unit_tb;
 
   // IEEE 802.3 22.3.4: the master's MDIO (level and output enable) holds
   // still from 10 ns before to 10 ns after every rising edge of MDC.
-  localparam real MDIO_HOLD  = 10.0;
-  localparam real MDIO_SETUP = 10.0;
+  real         mdio_hold  = 10.0;
+  real         mdio_setup = 10.0;
 
   int          hold_violations [2]  = '{0, 0};
   int          setup_violations [2] = '{0, 0};
@@ -1296,7 +1296,7 @@ module eth_unit_tb;
 
     // hold and setup watch
     always @(mdio_enable[p] or mdio_line[p]) begin
-      if ($realtime - edge_rose[p] < MDIO_HOLD) begin
+      if ($realtime - edge_rose[p] < mdio_hold) begin
         hold_violations[p]++;
         if (hold_violations[p] <= 5)
           $display("%.1f ns port %0d: MDIO enable %b line %b %.1f ns after the rising MDC edge", $realtime, p,
@@ -1306,7 +1306,7 @@ module eth_unit_tb;
     end
 
     always @(posedge mdio_clock[p]) begin
-      if ($realtime - pin_moved[p] < MDIO_SETUP) begin
+      if ($realtime - pin_moved[p] < mdio_setup) begin
         setup_violations[p]++;
         if (setup_violations[p] <= 5)
           $display("%.1f ns port %0d: MDIO moved %.1f ns before the rising MDC edge", $realtime, p,
@@ -1518,9 +1518,14 @@ module eth_unit_tb;
   task automatic run_mdio_hold();
     localparam int FRAME_CYCLES = 66 * 50;
     logic [15:0] value;
+    int          offsets;
+    offsets = FRAME_CYCLES + 50;
+    void'($value$plusargs("hold_offsets=%d", offsets));
+    void'($value$plusargs("mdio_hold=%f", mdio_hold));
+    void'($value$plusargs("mdio_setup=%f", mdio_setup));
     start_up();
     frames_cut = 1'b1;
-    for (int offset = 0; offset < FRAME_CYCLES + 50; offset++) begin
+    for (int offset = 0; offset < offsets; offset++) begin
       @(posedge clk_sys);
       mdio_command <= {2'b01, 4'b0000, phy_address(1), 5'd5, 16'h5AA5};
       mdio_start   <= 2'b10;
@@ -1541,7 +1546,7 @@ module eth_unit_tb;
     mdio_operation(1, 1'b0, phy_address(1), 5'd6, 16'h4321, value);
     if (phy_registers[1][6] != 16'h4321)
       fail($sformatf("port 1: PHY register 6 holds %h after the cut frames", phy_registers[1][6]));
-    $display("mdio: %0d resets, %0d in a high phase of MDC", FRAME_CYCLES + 50, hold_resets_high);
+    $display("mdio: %0d resets, %0d in a high phase of MDC", offsets, hold_resets_high);
     $display("mdio: %0d hold and %0d setup violations on port 1, %0d and %0d on port 0", hold_violations[1],
              setup_violations[1], hold_violations[0], setup_violations[0]);
   endtask

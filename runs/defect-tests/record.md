@@ -49,6 +49,8 @@ test-top-lost-in-frame and test-top-lost-at-opening pass with the changed bench 
 
 No test has been seen to pass, because the design is not mended here. The degraded check passed
 on a copy of the first run's records with flag bit 1 set on chip 4, and failed when asked for
-seven records. The time check was not run on records with the trim in place. The MDIO run cuts
+seven records. The time check was not run on records with the trim in place. The MDIO watch widened to 250 ns
+on both sides of the edge reports 124 hold and 163 setup violations over the first 200 reset
+offsets, which test-eth-mdio-hold requires as its bad case, so both halves of the watch fire. The MDIO run cuts
 write frames only, because a read cut while the PHY model drives would leave the model driving into
 the next frame.
