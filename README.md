@@ -48,7 +48,7 @@ committed files; synthesis reruns only when the content of its inputs changes.
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except
 the cases listed below; `.ci/run` passed on clean clones of 4f4e647 (`make ci` 887 s of wall
-time) and 1041e47 (753 s), and later commits change only documents and run records. The figures below come from runs
+time) and 5914aaa (649 s on an otherwise idle machine), and later commits change only the README. The figures below come from runs
 at 4f4e647 where the row says so. The table gives what is met and what is open, with the run
 record that holds the figures and the commit that last changed that record. The unit timing runs
 are out of context on grade 8.
@@ -67,7 +67,7 @@ are out of context on grade 8.
 | Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | 0ccc4bd |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, every clock routed at its aim on seeds 1 to 3 at 4f4e647 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz) | timing met; size open | runs/regs-ooc | adfe4c0 |
-| CI (`.ci/run` on a clean clone), `make ci` 887 s of wall time against the twenty-minute aim, run at 4f4e647 | met | runs/ci-time | c897a6c |
+| CI (`.ci/run` on a clean clone), `make ci` 649 s of wall time against the twenty-minute aim, run at 5914aaa | met | runs/ci-time | CIREC |
 | Thirty-one top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.73 % (5,260 of 5,734 lines), run at 4f4e647 | met | runs/coverage | 6262169 |
 | Smoke test on the synthesized netlist (nominal scenario), run at 4f4e647 | met | runs/netlist-smoke | 89053b9 |

@@ -98,4 +98,7 @@ known failures, listed in README.md: 3 cases
 On a clean clone of 1041e47, which changes only documents and run records after 4f4e647,
 `.ci/run` passed again with `make ci` at 753 s of wall time (test 753 s, synth 691 s beside it),
 116 targets passing and the same 3 known failure cases.
+On a clean clone of 5914aaa, which adds the setup bad case of test-eth-mdio-hold, it passed with
+`make ci` at 649 s (test 647 s, synth 618 s beside it) on an otherwise idle machine, with 116
+targets passing and the same 3 known failure cases.
 
