@@ -67,7 +67,7 @@ are out of context on grade 8.
 | Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | 0ccc4bd |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, every clock routed at its aim on seeds 1 to 3 at 4f4e647 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz) | timing met; size open | runs/regs-ooc | adfe4c0 |
-| CI (`.ci/run` on a clean clone), `make ci` 649 s of wall time against the twenty-minute aim, run at 5914aaa | met | runs/ci-time | CIREC |
+| CI (`.ci/run` on a clean clone), `make ci` 649 s of wall time against the twenty-minute aim, run at 5914aaa | met | runs/ci-time | 4818ca6 |
 | Thirty-one top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.73 % (5,260 of 5,734 lines), run at 4f4e647 | met | runs/coverage | 6262169 |
 | Smoke test on the synthesized netlist (nominal scenario), run at 4f4e647 | met | runs/netlist-smoke | 89053b9 |
