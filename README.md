@@ -46,12 +46,12 @@ committed files; synthesis reruns only when the content of its inputs changes.
 
 ## Status
 
-The whole design lints clean, synthesizes and packs, and `make test` passes every target except
-the cases listed below; `.ci/run` passed on clean clones of 4f4e647 (`make ci` 887 s of wall
-time) and 5914aaa (649 s on an otherwise idle machine), and later commits change only the README
-and the CI run record. The figures below come from runs at 4f4e647 where the row says so. The table gives what is met and what is open, with the run
-record that holds the figures and the commit that last changed that record. The unit timing runs
-are out of context on grade 8.
+The whole design lints clean, synthesizes and packs, and `make test` passes every target except the
+cases listed below; `.ci/run` passed on clean clones of 4f4e647 (`make ci` 887 s of wall time) and
+5914aaa (649 s on an otherwise idle machine), and later commits change only the README and the CI
+run record. The figures below come from runs at 4f4e647 where the row says so. The table gives what
+is met and what is open, with the run record that holds the figures and the commit that last changed
+that record. The unit timing runs are out of context on grade 8.
 
 | Item | State | Record | Commit |
 |---|---|---|---|
