@@ -35,7 +35,7 @@ Id     Failing case                                        Severity  Fix        
 =====  ==================================================  ========  ============================================  ============================================
 R1     At link peak on all chips, 384 MB/s of records      serious   One accept point at the record FIFO input     test-record-seam-balance and
        meet 237 MB/s of drain. The backed-up FIFO stalls             drops whole records, and nothing before it    test-record-admission: pass. top-long-peak:
-       the sorters, which drop single hits as late and               waits (9.6).                                  not rerun (runs/top-long-peak).
+       the sorters, which drop single hits as late and               waits (9.6).                                  passes (runs/top-long-peak).
        leave partial clusters.
 R2     A 0.8 s host stall drops the epoch markers with     serious   Markers are never dropped, and an after-drop  test-record-stall-wrap: passes.
        the records, and later records unwrap one 419 ms              marker precedes the next record (6.2).
