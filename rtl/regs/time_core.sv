@@ -225,10 +225,12 @@ module time_core
 
   // ---------------------------------------------------------------- lost chips
   // A chip is lost for the flag when it was down at the opening, with
-  // lost_from at the opening, or once its sorter is unproven, with lost_from
-  // at the proof point less W + 1 ticks. A loss in the frame needs no rule of
-  // its own, because the sorter of a down chip goes unproven 3.5 us after its
-  // last trusted time, before it releases any hit that the chip may have held.
+  // lost_from at the opening, or while its sorter is unproven, with
+  // lost_from at the proof point less W + 1 ticks, taken afresh at each
+  // unproven start. A loss in the frame needs no rule of its own, because the
+  // sorter of a down chip goes unproven 3.5 us after its last trusted time,
+  // before it releases any hit that the chip may have held, and stays so
+  // until the next opening.
   //
   // Once lost_from is about 2^30 fine bins old it moves up by 2^29, so the
   // 32-bit compare against a cluster's last time never wraps in a long

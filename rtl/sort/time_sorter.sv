@@ -335,12 +335,16 @@ module time_sorter
   // ==========================================================================
   // Proof point
   // ==========================================================================
-  // The largest trusted time of the frame proves that the chip has sent
-  // every hit up to 20 us before it. Once module time runs more than 3.5 us past it, the
+  // The largest trusted time proves that the chip has sent every hit up to
+  // 20 us before it. Once module time runs more than 3.5 us past it, the
   // module term is about to release hits that the chip may still hold, so
-  // unproven is set and the proven time is kept for the rest of the frame.
-  // The compare reads module time directly and is two cycles ahead of the
-  // release point, which takes it through term_module and term_larger.
+  // unproven is set and the proven time is held. The compare reads module
+  // time directly and is two cycles ahead of the release point, which takes
+  // it through term_module and term_larger.
+  //
+  // A trusted time less than 3.5 us behind module time proves the chip
+  // again, unless the chip has been down since the opening. The age bound
+  // keeps an old hit time from clearing unproven for a cycle or two only.
   //
   // A shutter opening and a restart count as a trusted time at the module
   // time of their arrival. A chip that was quiet before the opening is then
@@ -348,24 +352,35 @@ module time_sorter
   // later with its proof point 20 us before the opening.
   logic              close_previous;
   logic              frame_start;
+  logic              down_seen;
+  logic              reprove;
   logic [TICK_W-1:0] proven_coarse;
   logic [GAIN_W-1:0] proven_gain;
   logic [GAIN_W-1:0] proven_age;
+  logic [GAIN_W-1:0] chk_age;
 
   assign frame_start = close_previous && !close_valid;
   assign proven_gain = chk_coarse[GAIN_W-1:0] - proven_coarse[GAIN_W-1:0];
   assign proven_age  = module_time[FINE_W +: GAIN_W] - proven_coarse[GAIN_W-1:0];
+  assign chk_age     = module_time[FINE_W +: GAIN_W] - chk_coarse[GAIN_W-1:0];
+  assign reprove     = unproven && chk_newer && !down_seen && !chip_down
+                    && (chk_age[GAIN_W-1] || chk_age < GAIN_W'(QUIET_TICKS));
   assign proven_time = {proven_coarse, {FINE_W{1'b0}}};
 
   always_ff @(posedge clk) begin
     close_previous <= close_valid;
 
     if (settle || frame_start)
-      proven_coarse <= module_time[TIME_W-1:FINE_W];
-    else if (chk_newer && !proven_gain[GAIN_W-1] && !unproven)
-      proven_coarse <= chk_coarse;
+      down_seen <= chip_down;
+    else if (chip_down)
+      down_seen <= 1'b1;
 
     if (settle || frame_start)
+      proven_coarse <= module_time[TIME_W-1:FINE_W];
+    else if (reprove || (chk_newer && !proven_gain[GAIN_W-1] && !unproven))
+      proven_coarse <= chk_coarse;
+
+    if (settle || frame_start || reprove)
       unproven <= 1'b0;
     else if (!proven_age[GAIN_W-1] && proven_age > GAIN_W'(QUIET_TICKS))
       unproven <= 1'b1;

@@ -518,7 +518,7 @@ module sort_unit_tb;
       fail("proof point: the 140-tick bound is not where unproven starts");
 
     // a chip that falls quiet keeps its latest marker as the proven time,
-    // and a later marker changes nothing until the next opening
+    // a marker 5 us old changes nothing, and a fresh one proves it again
     latency_cycles[0] = 80;
     open_frame();
     sending = 1'b1;
@@ -528,10 +528,28 @@ module sort_unit_tb;
     while (!unproven) @(posedge clk);
     if (proven_time != 32'((last_marker_time >> 4) << 4))
       fail($sformatf("quiet chip: proven time %h, last marker at %h", proven_time, 32'(last_marker_time)));
-    push(0, MARKER, marker_word(now_fine()), now_fine());
+    push(0, MARKER, marker_word(now_fine() - 4 * US), now_fine() - 4 * US);
     run_us(3);
     if (!unproven || proven_time != 32'((last_marker_time >> 4) << 4))
-      fail("quiet chip: a marker after the unproven start moved the proven time");
+      fail("quiet chip: a marker older than 3.5 us moved the proven time");
+    last_marker_time = now_fine();
+    push(0, MARKER, marker_word(last_marker_time), last_marker_time);
+    run_us(2);
+    if (unproven || proven_time != 32'((last_marker_time >> 4) << 4))
+      fail($sformatf("quiet chip: a fresh marker at %h left unproven %0d, proven time %h",
+                     32'(last_marker_time), unproven, proven_time));
+    while (!unproven) @(posedge clk);
+
+    // a chip that was down in the frame stays unproven until the next opening
+    chip_down = 1'b1;
+    repeat (4) @(posedge clk);
+    chip_down = 1'b0;
+    repeat (200) @(posedge clk);
+    last_marker_time = now_fine();
+    push(0, MARKER, marker_word(last_marker_time), last_marker_time);
+    run_us(3);
+    if (!unproven)
+      fail("down chip: a marker after the loss proved the chip again");
     open_frame();
     busy_percent  = 90;
     marker_period = 1200;
