@@ -25,6 +25,7 @@ constexpr int64_t marker_period   = int64_t(1) << 26;
 constexpr int64_t lost_reach      = 12160;
 constexpr int64_t quiet_ticks     = 140;
 constexpr int64_t proof_ticks     = 800;
+constexpr int64_t silent_fine     = 15040;
 constexpr int     default_window  = 4;
 
 // ---------------------------------------------------------------- link word

@@ -165,54 +165,91 @@ int64_t trusted_time(const Stimulus& stim, const LinkWord& word)
 
 constexpr int64_t never = INT64_MAX;
 
-// Earliest last-hit time flagged for each chip of each frame by its sorter
-// going unproven, or never. The frame's span runs to the next opening. The
-// opening counts as a trusted time, and the chip goes unproven at the first
-// trusted word that comes more than quiet_ticks after the latest trusted
-// time, or at an outage after its last trusted word.
-std::vector<std::array<int64_t, chips>> unproven_starts(const Stimulus& stim)
+// Clusters whose last hit is at or after start and that leave before end
+struct Window {
+    int64_t start;
+    int64_t end;
+};
+
+using ChipWindows = std::array<std::vector<Window>, chips>;
+
+// Unproven windows of each chip of each frame, as its sorter has them. The
+// frame's span runs to the next opening, and the opening counts as a
+// trusted time. The chip goes unproven at the first trusted word that comes
+// more than quiet_ticks after the latest trusted time, or at an outage after
+// its last trusted word, and the window starts at that time's proof point
+// less W + 1 ticks. The first trusted word whose time is less than
+// quiet_ticks before its send time ends the window, unless the chip was
+// down at any time since the opening.
+std::vector<ChipWindows> unproven_windows(const Stimulus& stim)
 {
-    std::vector<std::array<int64_t, chips>> starts(stim.frames.size());
+    std::vector<ChipWindows> windows(stim.frames.size());
     for (size_t f = 0; f < stim.frames.size(); ++f) {
         int64_t open = stim.frames[f].open;
         int64_t end = f + 1 < stim.frames.size() ? stim.frames[f + 1].open : never;
         for (int chip = 0; chip < chips; ++chip) {
+            std::vector<Window>& list = windows[f][size_t(chip)];
+            auto start_from = [&](int64_t latest) {
+                return ((latest >> coarse_shift) - proof_ticks - stim.window - 1) << coarse_shift;
+            };
+            int64_t lost = never;
+            for (const Outage& outage : stim.outages)
+                if (outage.chip == chip && outage.up > open && outage.down < end) lost = std::min(lost, outage.down);
+
             int64_t latest = open;
             int64_t last_send = open;
-            bool quiet = false;
+            bool proven = true;
             for (const LinkWord& word : stim.words) {
                 if (word.chip != chip || word.send < open || word.send >= end) continue;
                 int64_t time = trusted_time(stim, word);
                 if (time < 0) continue;
-                if ((word.send >> coarse_shift) - (latest >> coarse_shift) > quiet_ticks) {
-                    quiet = true;
-                    break;
+                int64_t tick = word.send >> coarse_shift;
+                if (proven && tick - (latest >> coarse_shift) > quiet_ticks) {
+                    list.push_back(Window{start_from(latest), never});
+                    proven = false;
                 }
-                latest = std::max(latest, time);
-                last_send = word.send;
+                if (proven) {
+                    latest = std::max(latest, time);
+                    last_send = word.send;
+                    continue;
+                }
+                if (word.send >= lost) break;
+                if (tick - (time >> coarse_shift) < quiet_ticks) {
+                    list.back().end = word.send;
+                    latest = time;
+                    last_send = word.send;
+                    proven = true;
+                }
             }
+
+            bool quiet = false;
             for (const Outage& outage : stim.outages)
                 if (outage.chip == chip && outage.up > last_send && outage.down < end) quiet = true;
-            starts[f][size_t(chip)] =
-                quiet ? ((latest >> coarse_shift) - proof_ticks - stim.window - 1) << coarse_shift : never;
+            if (proven && quiet) list.push_back(Window{start_from(latest), never});
         }
     }
-    return starts;
+    return windows;
 }
 
 // A touched chip flags the cluster when its link was down at the frame's
-// opening or it went unproven no later than the cluster's closing tick. A
-// chip lost in the frame goes unproven at its outage. Without the proof rule
-// a loss flags the clusters that end at most lost_reach before it instead.
-bool degraded(const Stimulus& stim, const std::vector<std::array<int64_t, chips>>& starts, const Sums& s,
-              bool proof)
+// opening, or when the cluster's last hit is at or after the start of one of
+// the chip's unproven windows and the cluster leaves before the window ends.
+// A cluster leaves once the module term of the release point passes its
+// closing tick, and the send time of the word that ends the window stands
+// for its arrival. Without the proof rule a loss flags the clusters that end
+// at most lost_reach before it instead.
+bool degraded(const Stimulus& stim, const std::vector<ChipWindows>& windows, const Sums& s, bool proof)
 {
     int64_t open = stim.frames[size_t(s.frame)].open;
     int64_t reach = proof ? open : s.t_last + lost_reach;
     for (const Outage& outage : stim.outages)
         if ((s.touched >> outage.chip & 1u) && outage.down <= reach && outage.up > open) return true;
-    for (int chip = 0; chip < chips; ++chip)
-        if ((s.touched >> chip & 1u) && s.t_last >= starts[size_t(s.frame)][size_t(chip)]) return true;
+    int64_t leave = (((s.t_last >> coarse_shift) + stim.window + 1) << coarse_shift) + silent_fine;
+    for (int chip = 0; chip < chips; ++chip) {
+        if (!(s.touched >> chip & 1u)) continue;
+        for (const Window& window : windows[size_t(s.frame)][size_t(chip)])
+            if (s.t_last >= window.start && leave < window.end) return true;
+    }
     return false;
 }
 
@@ -361,12 +398,9 @@ ModelResult run_model(const Stimulus& stim, bool proof)
         }
         result.frames.push_back(std::move(fr));
     }
-    std::vector<std::array<int64_t, chips>> starts =
-        proof ? unproven_starts(stim) : std::vector<std::array<int64_t, chips>>(stim.frames.size());
-    if (!proof)
-        for (auto& frame : starts) frame.fill(never);
+    std::vector<ChipWindows> windows = proof ? unproven_windows(stim) : std::vector<ChipWindows>(stim.frames.size());
     for (const Sums& s : clusters)
-        result.frames[size_t(s.frame)].items.push_back(make_record(s, degraded(stim, starts, s, proof)));
+        result.frames[size_t(s.frame)].items.push_back(make_record(s, degraded(stim, windows, s, proof)));
     for (FrameResult& fr : result.frames) {
         std::sort(fr.items.begin(), fr.items.end(), canonical_order);
         unsigned open_reason = reason_open | (fr.frame.open % marker_period == 0 ? reason_periodic : 0);

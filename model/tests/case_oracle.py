@@ -20,6 +20,7 @@ DEFAULT_WINDOW = 4
 CHIPS          = 8
 QUIET_TICKS    = 140
 PROOF_TICKS    = 800
+SILENT_FINE    = 15040
 
 WORD_HIT       = 0x9
 WORD_MARKER    = 0x6
@@ -353,40 +354,55 @@ class Case:
         time = extend(word.value, word.send, self.offset_at(word.chip, word.send))
         return time if time <= word.send else None
 
-    def _unproven_starts(self):
-        """Earliest last-hit time flagged for a chip of a frame by its sorter
-        going unproven: a trusted word more than QUIET_TICKS after the latest
-        trusted time, the opening counting as one, or an outage after the
-        chip's last trusted word, within the span up to the next opening."""
-        starts = {}
+    def _unproven_windows(self):
+        """Unproven windows (start, end) of a chip of a frame, within the span
+        up to the next opening. The chip goes unproven at a trusted word more
+        than QUIET_TICKS after the latest trusted time, the opening counting
+        as one, or at an outage after its last trusted word. A window flags
+        clusters from that time's proof point less W + 1 ticks, and it ends
+        at the first trusted word less than QUIET_TICKS behind its send time
+        unless the chip has been down since the opening."""
+        windows = {}
         for index, (open_time, _close_time) in enumerate(self.frames):
             end = self.frames[index + 1][0] if index + 1 < len(self.frames) else None
             for chip in range(CHIPS):
-                latest, last_send, quiet = open_time, open_time, False
+                spans = [(down, up) for link_chip, down, up in self.links
+                         if link_chip == chip and (up is None or up > open_time) and (end is None or down < end)]
+                lost = min((down for down, _up in spans), default=None)
+                found = []
+                latest, last_send, unproven = open_time, open_time, False
                 for word in self.words:
                     if word.chip != chip or word.send < open_time or (end is not None and word.send >= end):
                         continue
                     time = self._trusted(word)
                     if time is None:
                         continue
-                    if (word.send >> 4) - (latest >> 4) > QUIET_TICKS:
-                        quiet = True
+                    if not unproven and (word.send >> 4) - (latest >> 4) > QUIET_TICKS:
+                        found.append([((latest >> 4) - PROOF_TICKS - self.window - 1) << 4, None])
+                        unproven = True
+                    if not unproven:
+                        latest, last_send = max(latest, time), word.send
+                    elif lost is not None and word.send >= lost:
                         break
-                    latest, last_send = max(latest, time), word.send
-                for link_chip, down, up in self.links:
-                    if link_chip == chip and (up is None or up > last_send) and (end is None or down < end):
-                        quiet = True
-                if quiet:
-                    starts[(index, chip)] = ((latest >> 4) - PROOF_TICKS - self.window - 1) << 4
-        return starts
+                    elif (word.send >> 4) - (time >> 4) < QUIET_TICKS:
+                        found[-1][1] = word.send
+                        latest, last_send, unproven = time, word.send, False
+                if not unproven and any(up is None or up > last_send for _down, up in spans):
+                    found.append([((latest >> 4) - PROOF_TICKS - self.window - 1) << 4, None])
+                if found:
+                    windows[(index, chip)] = found
+        return windows
 
     def _degraded(self, members):
         """A chip on or next to a hit flags the cluster when its link was down
-        at the opening or it went unproven no later than the cluster's closing
-        tick, as a chip lost in the frame does at its outage."""
+        at the opening, or when the cluster ends at or after the start of one
+        of the chip's unproven windows and leaves before the window ends. It
+        leaves 23.5 us after its closing tick, when the module term of the
+        release point passes it."""
         frame = members[0].frame
         open_time = self.frames[frame][0]
         t_last = max(hit.time for hit in members)
+        leave = ((t_last >> 4) + self.window + 1) * 16 + SILENT_FINE
         near = set()
         for hit in members:
             for x in range(max(hit.x - 1, 0), min(hit.x + 2, 1024)):
@@ -395,7 +411,8 @@ class Case:
         for link_chip, down, up in self.links:
             if link_chip in near and down <= open_time and (up is None or up > open_time):
                 return True
-        return any((frame, chip) in self.starts and t_last >= self.starts[(frame, chip)] for chip in near)
+        return any(t_last >= start and (end is None or leave < end)
+                   for chip in near for start, end in self.windows.get((frame, chip), []))
 
     def fate(self, word):
         kind = word.value >> 44
@@ -415,7 +432,7 @@ class Case:
     def expected(self, command):
         counts = {chip: dict.fromkeys(COUNTERS, 0) for chip in range(CHIPS)}
         accepted = []
-        self.starts = self._unproven_starts()
+        self.windows = self._unproven_windows()
         for word in self.words:
             fate, time = self.fate(word)
             if fate != word.fate:

@@ -705,23 +705,26 @@ def degraded_case():
 # Unproven sorter
 # ============================================================================
 def unproven_case():
-    case = Case("unproven", "a marker lost to a link error leaves a chip unproven for the rest of the frame")
+    case = Case("unproven", "a marker lost to a link error leaves a chip unproven until its next marker")
     case.frame(2000, 42000)
     case.frame(80000, 120000)
 
     # chip 2 loses its marker at 26000, so from its marker at 24800 the next
-    # trusted word comes 150 ticks later
+    # trusted word comes 150 ticks later, and that marker at 27200 proves the
+    # chip again
     case.garble_marker(2, 26000)
     early = case.chip_hit(2, 40, 40, 11800, 30)
     proof = case.chip_hit(2, 60, 40, 11920, 30)
+    after = case.chip_hit(2, 100, 40, 12200, 30)
     later = case.chip_hit(2, 80, 40, 35000, 30)
     next_frame = case.chip_hit(2, 80, 40, 90000, 30)
     other = case.chip_hit(3, 80, 40, 35000, 30)
     case.expect("a cluster closing before the proof point of the marker before the gap is not degraded",
                 lambda c: record_with(c, early)["flags"] == 0)
-    case.expect("a cluster closing at the proof point and every later one in the frame are degraded",
-                lambda c: record_with(c, proof)["flags"] == FLAG_DEGRADED
-                and record_with(c, later)["flags"] == FLAG_DEGRADED)
+    case.expect("a cluster closing at the proof point that leaves in the gap is degraded",
+                lambda c: record_with(c, proof)["flags"] == FLAG_DEGRADED)
+    case.expect("clusters that leave after the next marker are not degraded",
+                lambda c: record_with(c, after)["flags"] == 0 and record_with(c, later)["flags"] == 0)
     case.expect("the next frame and the other chips are not degraded",
                 lambda c: record_with(c, next_frame)["flags"] == 0 and record_with(c, other)["flags"] == 0)
 
@@ -730,6 +733,14 @@ def unproven_case():
     case.chip_hit(5, 200, 200, 25900, 30, send=26100)
     kept = case.chip_hit(5, 80, 40, 35000, 30)
     case.expect("a hit in the gap keeps the chip proven", lambda c: record_with(c, kept)["flags"] == 0)
+
+    # chip 6 loses the same marker and is down for a moment in the gap, so
+    # its next marker does not prove it again
+    case.garble_marker(6, 26000)
+    case.link(6, 27100, 27150)
+    held = case.chip_hit(6, 80, 40, 35000, 30)
+    case.expect("a chip down in the gap stays unproven for the rest of the frame",
+                lambda c: record_with(c, held)["flags"] == FLAG_DEGRADED)
     return case
 
 
