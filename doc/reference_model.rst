@@ -155,9 +155,9 @@ Bit  Flag                         Set by the model when
 0    seam                         the cluster holds hits of two or more chips
 1    chip link degraded           a chip that owns a hit's pixel or a pixel next to it was down
                                   at the frame's opening (a ``down`` at or before it whose ``up``
-                                  came after it), or went unproven in the frame at a proof point
-                                  no later than the cluster's closing tick (below and
-                                  specification, Section 9.3)
+                                  came after it), or was unproven as the cluster left, with a
+                                  proof point no later than the cluster's closing tick (below
+                                  and specification, Section 9.3)
 2    split                        Section 4
 3    saturated                    Section 5
 4    overload neighbour           never
@@ -170,14 +170,25 @@ time, and the trusted words are the hits and markers of the chip that are
 not lost to an outage and whose time is no later than their send time.
 The chip goes unproven at the first trusted word whose send time lies more
 than 140 ticks after the latest (largest) trusted time T_max, in coarse
-ticks, or at an outage after its last trusted word in the span. Its
-clusters are then flagged from the last-hit time
-16 ((T_max >> 4) - 800 - W - 1) on. The send time stands for the arrival
-at the sorter, so a stimulus with a gap within the link latency of
-140 ticks can differ from the device. One that keeps the time-marker rule
-below never comes near it outside an outage. After its last word the chip
-is taken to keep sending markers, as the chip model of the top-level
-testbench does.
+ticks, or at an outage after its last trusted word in the span. The window
+that this opens flags clusters whose last-hit time is at or after
+16 ((T_max >> 4) - 800 - W - 1). The first trusted word whose time lies
+fewer than 140 ticks before its send time, again in coarse ticks, closes
+the window and becomes T_max, unless the chip was down at any time in the
+span before it, in which case the window stays open to the span's end. A
+cluster that a window reaches is flagged when it leaves before the window
+closes, and it is taken to leave at 16 ((t_last >> 4) + W + 1) + 15,040
+fine bins, when the module term of the sorter's release point passes its
+closing tick.
+
+The send time stands for the arrival at the sorter, so a stimulus with a
+gap between trusted words within the link latency of 140 ticks can differ
+from the device by one window. A word that closes a window within the link
+latency of a cluster's leave time, or an engine that holds a cluster back
+after the release point has passed it, can likewise change that cluster's
+flag. A stimulus that keeps the time-marker rule below never comes near a
+window outside an outage. After its last word the chip is taken to keep
+sending markers, as the chip model of the top-level testbench does.
 
 7. Result file
 ==============
@@ -374,7 +385,7 @@ Command                                                      Exit status
 ``ccu_gen [options] [-o OUT.stim]``                          0 written, 2 bad option or impossible request
 ===========================================================  ======================================================
 
-``--no-proof`` leaves out the unproven start of Section 6, and a ``down``
+``--no-proof`` leaves out the unproven windows of Section 6, and a ``down``
 then flags the clusters whose last hit lies at most 12,160 fine bins before
 it, as the reference clustering of the cluster testbench does. That
 testbench uses it, because it gives its stimuli to the engines without a

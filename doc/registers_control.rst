@@ -79,7 +79,7 @@ frame_close                               out     clk_core    one-cycle request 
 close_valid, close_time[31:0]             out     clk_core    last close for the sorters
 chip_offset[7:0][17:0], offset_valid      out     clk_core    chip offsets for the sorters
 join_window, pileup_threshold             out     clk_core    settings
-chip_lost[7:0], lost_from[7:0][31:0]      out     clk_core    chips lost in the frame, earliest last time flagged
+chip_lost[7:0], lost_from[7:0][31:0]      out     clk_core    chips taken as lost, earliest last time flagged
 shutter_d0, shutter_d1                    out     clk_ref     ODDRX1F data of shutter_p
 reference_d0, reference_d1                out     clk_ref     ODDRX1F data of ref_p, constant 1 and 0
 prbs_request, mode_done                   io      clk_word    MODE handshake, one level and toggle per chip
@@ -409,14 +409,16 @@ clk_core cycles, before the chip's first word can pass its lane hold and
 the crossing. DOWN_TIME and the degraded bits are kept in clk_core and read
 through a snapshot.
 
-chip_lost is the degraded bit of each chip. lost_from is the earliest
-last-hit time of a cluster that the chip's loss flags, which is the module
-time of its first loss in the frame less 12,160 fine bins, or the opening
-time for a chip that was down at the opening. The cluster stage compares
-each cluster's last time with lost_from in 32 bits (specification, Section
-9.3). Once a lost_from is about 2^30 fine bins (1.7 s) old, it is moved up
-by 2^29, so that compare never wraps in a long frame while it still flags
-every later cluster.
+chip_lost of a chip is high for the whole frame when the chip was down at
+the opening, and otherwise while its sorter is unproven, one cycle behind
+the sorter. lost_from is the earliest last-hit time of a cluster that the
+flag reaches. It is set to the opening time at an opening, and at each rise
+of unproven to the sorter's proven time less 12,816 fine bins and W ticks,
+which is the proof point less W + 1 ticks. The cluster stage compares each
+cluster's last time with lost_from in 32 bits (specification, Section 9.3).
+Once a lost_from is about 2^30 fine bins (1.7 s) old while chip_lost is
+high, it is moved up by 2^29, so that compare never wraps in a long frame
+while it still flags every later cluster.
 
 7 Serial Control Bus
 ====================

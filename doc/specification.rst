@@ -381,7 +381,8 @@ The flag bits are listed below.
 Bit    Flag                  Set when
 =====  ====================  ===========================================================
 0      seam                  the cluster holds hits of two or more chips
-1      chip link degraded    the cluster touches a chip that was lost in the frame (Section 9.3)
+1      chip link degraded    a touched chip was down at the opening or unproven as the
+                             cluster left (Section 9.3)
 2      split                 the cluster was cut at an epoch boundary
 3      saturated             a sum, the charge or the size passed its field maximum
 4      overload neighbour    a touching cluster or region was dropped for overload
@@ -856,45 +857,56 @@ waits for a down chip.
 A cluster touches a chip when one of its hits lies on a pixel of that chip
 or next to one, across a seam or a four-chip corner. It carries the chip
 link degraded flag when it touches a chip that was down at the frame's
-opening, or whose sorter went unproven in the frame at a proof point P no
-later than the cluster's closing tick (its last coarse time + W + 1). An
-unproven chip stays so for the rest of the frame whether it sends again or
-not, and each opening clears the state of every chip that is up.
+opening, or when it leaves while the sorter of a chip that it touches is
+unproven with a proof point P no later than the cluster's closing tick (its
+last coarse time + W + 1). Each opening clears the state of every chip that
+is up.
 
 This flags every cluster that can have lost a hit to a loss, whatever
 LOSS_SILENCE and LOSS_ERRORS are. A chip sends each hit within 20 us of its
 time (Section 3.7), so a trusted hit or marker of time T proves that every
 hit up to T - 20 us has left the chip. Each sorter keeps T_max, the largest
-trusted time of the frame, with the opening counting as one, and
+trusted time since the opening, which counts as one, and
 P = T_max - 20 us. While the first term of Section 9.2 governs, R stays
 G below P, so no hit that the chip may still hold is released. The sorter
 goes unproven when M runs more than 3.5 us (140 ticks) past T_max, just
-before the second term takes R past P, and it keeps P as its unproven start
-for the rest of the frame. A hit that a loss takes lies after P, and it can
-join a cluster only within W ticks of the cluster's last hit, so only a
-cluster whose closing tick lies at or after P can lack it. A chip that keeps
-its properties trails M by 3 us at most and never goes unproven.
+before the second term takes R past P, and it keeps T_max while unproven.
+A hit that a loss takes lies after P, and it can join a cluster only within
+W ticks of the cluster's last hit, so only a cluster whose closing tick lies
+at or after P can lack it. A chip that keeps its properties trails M by 3 us
+at most and never goes unproven.
+
+An unproven chip that has not been down since the opening is proven again
+by the first trusted time T less than 3.5 us behind M, which becomes T_max.
+R is then below the new P, because it has followed M - 23.5 us and older
+trusted times only, so every cluster that leaves from then on is complete
+as far as this chip goes. Nor does a live chip lose a hit to the second
+term, because a chip that keeps its properties delivers each hit within
+21 us of its time. Should the chip be lost later, it goes unproven again
+with P from its newer T_max. The age bound keeps an old hit time, whose
+proof point R has already passed, from ending the state. A chip whose trusted times trail M by more than 3.5 us
+without a loss, as when a link error discards a marker while the markers
+come 2 us apart, therefore flags only the clusters that close at or after
+P and leave before its next marker arrives.
 
 A loss needs no rule of its own. No word of a down chip is accepted, so a
 lost chip goes unproven 3.5 us after its last trusted word, before any hit
 that it may still hold is released. This comes after the loss at
 LOSS_SILENCE 240, and well before it at larger settings. As a trusted time
 leads M by at most 1 us (Section 9.1), P then lies at least 19 us before the
-loss. A chip that is down at the opening goes unproven 3.5 us later with P
-20 us before the opening, and the opening rule flags its clusters from the
-start.
+loss. A chip that has been down in the frame is never proven again before
+the next opening, because hits that it held when it went down can be
+missing from clusters that leave after it returns. A chip that is down at
+the opening goes unproven 3.5 us later with P 20 us before the opening, and
+the opening rule flags its clusters from the start.
 
 The flag state is complete before a cluster that it flags can leave. The
 sorter sets unproven one clk_core cycle after M passes T_max + 3.5 us, and
 time_core shows the chip lost with lost_from = P - (W + 1) ticks one cycle
 later. The release point takes M through three registers, so this is one
 cycle before R passes P, and a cluster closing at or after P leaves only
-after R has passed its closing tick.
-
-Note that a chip whose trusted times trail M by more than 3.5 us without a
-loss, for example because a link error discards a marker when the markers
-come 2 us apart, also goes unproven, and its clusters from P on are flagged
-for the rest of the frame.
+after R has passed its closing tick. This holds at every unproven start,
+as lost_from is taken afresh at each.
 
 The flag is set where the clusters leave the cluster stage. An engine's
 own cluster touches its chip only. The merger applies the same test to
@@ -902,7 +914,8 @@ every chip that a seam union holds or faces, so a union beside a lost chip
 is flagged although it holds no hit of it, as when its part on that chip
 was lost with the link (counterexample MA-3). The reference model applies the same
 rules to its stimulus, with the send time of a word for its arrival at the
-sorter. CHIP_STATUS [15:8] shows the chips lost in the frame and DOWN_TIME
+sorter and the closing tick + 23.5 us for the time that a cluster leaves
+while its chip is unproven. CHIP_STATUS [15:8] shows the chips lost in the frame and DOWN_TIME
 the time of the last loss of each. A chip that goes unproven without a loss
 shows in neither.
 

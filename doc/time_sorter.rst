@@ -55,7 +55,7 @@ lane_ready            out    2       word taken per lane, low during reset and i
 module_time           in     48      module time in fine bins, bits [47:32] serve restart detection only
 chip_offset           in     18      chip offset in fine bins, modulo 2^18
 offset_valid          in     1       offset is valid, otherwise every hit is out of range
-chip_down             in     1       chip declared down, its falling edge applies release_floor
+chip_down             in     1       chip declared down, its falling edge applies release_floor (Section 3.5)
 release_floor         in     32      largest release point among the chips that are up, fine bins
 close_valid           in     1       the shutter has closed in this frame
 close_time            in     32      module time t of the close, fine bins
@@ -69,8 +69,8 @@ count_late            out    1       one pulse per hit dropped as late
 count_out_of_range    out    1       one pulse per hit dropped as out of range
 release_time          out    32      walked release point, fine bins, bits [3:0] zero
 store_empty           out    1       no hit is held in the sorter
-unproven              out    1       the chip has gone unproven in this frame (Section 3.5)
-proven_time           out    32      largest trusted time of the frame, fine bins, bits [3:0] zero
+unproven              out    1       module time is more than 3.5 us past the proven time (Section 3.5)
+proven_time           out    32      largest trusted time while proven, fine bins, bits [3:0] zero
 ====================  =====  ======  ==================================================================
 
 2.2 Parameters
@@ -188,17 +188,23 @@ register is free. Hits take precedence.
 ---------------
 
 The sorter keeps the coarse time of the largest trusted hit or marker time
-of the frame for the proof rule of the specification, Section 9.3. A
-shutter opening (close_valid falling) and a restart set it to the coarse
-module time. unproven is set in the cycle after module time first runs
-more than 140 ticks (3.5 us) past it, and from then on the proven time is
-frozen until the next opening or restart clears unproven. The compare
-takes module time directly, while R takes it through term_module,
-term_larger and release_point, so unproven is set two cycles before R can
-pass the proof point 800 ticks before the proven time. While unproven is
-low, no item leaves with a coarse time past that point. Both compares use
-the low 16 bits of the coarse times, and the age is taken as signed, so a
-trusted time up to 1 us ahead of module time is no fault.
+for the proof rule of the specification, Section 9.3. A shutter opening
+(close_valid falling) and a restart set it to the coarse module time.
+unproven is set in the cycle after module time first runs more than 140
+ticks (3.5 us) past it, and the proven time is held while unproven is high.
+The compare takes module time directly, while R takes it through
+term_module, term_larger and release_point, so unproven is set two cycles
+before R can pass the proof point 800 ticks before the proven time. While
+unproven is low, no item leaves with a coarse time past that point. Both
+compares use the low 16 bits of the coarse times, and the age is taken as
+signed, so a trusted time up to 1 us ahead of module time is no fault.
+
+A trusted time that is fewer than 140 ticks behind module time clears
+unproven and becomes the proven time, unless chip_down has been high at any
+time since the last opening or restart. The bound is strict so that the age
+cannot pass 140 ticks again in the next cycle. The older times that R has
+followed while unproven all lie below the new proof point, so the rule
+above holds from that cycle on.
 
 3.6 RAM access
 --------------
@@ -321,19 +327,22 @@ record sort-ooc). The other seeds and grade 7 were not run again.
 7 Verification
 ==============
 
-The smoke test (``make test-sort-smoke``) drives both lanes from a
-stimulus file near link peak, with lane 1 trailing lane 0 by 375 ns and a
-random engine stall. It checks every hit that leaves against the one that
-was sent, the order of all items, the received, late and out-of-range
-counts, the drain after chip_down, the raise to release_floor and the
-restart at a shutter opening. It runs once with module time crossing
-2^32, once with a 278-hit bucket and a full pool, and once with hits sent
-24 us after their ToA, which it must report as a failure. The unit test
-(``make test-sort-unit``) checks the release rules against the
-specification, including a reset in mid-traffic. It also checks in every
-cycle that unproven rises exactly one cycle after the age passes 140 ticks
-and that nothing leaves past the proof point while the chip is proven, and
-it sweeps the marker latency of a chip that sends markers every 2 us to find
-the last latency that stays proven at a peak age of exactly 140 ticks. Neither covers a change
-of chip_offset or offset_valid while words are in flight, a forward jump
-of module time, or a splice onto a free list of one entry.
+The smoke test (``make test-sort-smoke``) drives both lanes from a stimulus
+file near link peak, with lane 1 trailing lane 0 by 375 ns and a random
+engine stall. It checks every hit that leaves against the one that was
+sent, the order of all items, the received, late and out-of-range counts,
+the drain after chip_down, the raise to release_floor and the restart at a
+shutter opening. It runs once with module time crossing 2^32, once with a
+278-hit bucket and a full pool, and once with hits sent 24 us after their
+ToA, which it must report as a failure. The unit test (``make
+test-sort-unit``) checks the release rules against the specification,
+including a reset in mid-traffic. It also checks in every cycle that
+unproven rises exactly one cycle after the age passes 140 ticks and that
+nothing leaves past the proof point while the chip is proven. A quiet chip
+stays unproven after a marker 5 us old, is proven again by a fresh one, and
+stays unproven after a fresh marker once chip_down has pulsed. The test
+also sweeps the marker latency of a chip that sends markers every 2 us to
+find the last latency that stays proven at a peak age of exactly 140 ticks.
+Neither covers a change of chip_offset or offset_valid while words are in
+flight, a forward jump of module time, or a splice onto a free list of one
+entry.

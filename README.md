@@ -212,12 +212,16 @@ so does a listed case that starts to pass, until it is taken off the list.
   with the receivers (231 cells each), the two frame_phase blocks (102 each), the sorters (43 each)
   and the register unit (165 LUTs) larger.
 - A chip whose trusted times trail module time by more than 3.5 us without a loss, as when a link
-  error discards a marker while the markers come 2 us apart, goes unproven, and its clusters are
-  flagged chip link degraded from its proof point for the rest of the frame (specification,
-  Section 9.3). The reference model takes a word's send time for its arrival at the sorter, so a
-  stimulus with a gap between trusted words of about 3 to 3.5 us can differ from the device by
-  one unproven start. The seam Murphi model flags a union by the DOWN bit at its release and has
-  no unproven start.
+  error discards a marker while the markers come 2 us apart, goes unproven until a trusted time
+  less than 3.5 us old arrives, usually its next marker. The few clusters at or after its proof
+  point that leave in that gap are flagged chip link degraded although none lacks a hit, because
+  the sorter cannot tell a live chip from a dying one then (specification, Section 9.3). The
+  reference model takes a word's send time for its arrival at the sorter and a cluster's closing
+  tick plus 23.5 us for the time it leaves, so a stimulus with a gap between trusted words of
+  about 3 to 3.5 us can differ from the device by one unproven window, and a cluster that leaves
+  within the link latency of the word that proves the chip again, or that an engine holds back, by
+  its flag. The seam Murphi model flags a union by the DOWN bit at its release and has no unproven
+  start.
 - After a clk_core reset every chip shows a down edge, because the chip-up synchronizer restarts
   at 0, so CHIP_STATUS [15:8] and DOWN_TIME mark all eight chips lost and their offsets stay
   invalid until the next opening, as the specification's Section 8.2 states (review row RV-5).
