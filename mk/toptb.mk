@@ -455,6 +455,28 @@ test-top-lost-held-slow: $(TOP_SIM) model-build
 	$(call simulate_top,lost-held-slow,$(TOPTB_CASES)/lost_held_slow.stim,+scenario=lost-chip +lost_mode=power +lost_after_us=49 +loss_silence=65535 +loss_errors=255 +limit_us=3000)
 	$(call judge_top,lost-held-slow,$(TOPTB_CASES)/lost_held_slow.stim,balance,$(LOST_HELD_CHECK))
 
+# ---------------------------------------------------------------- marker lost to a link error
+# A code error in the second character of one marker of chip 2, 30 us after
+# the opening, discards the marker and the hit after it on its lane. The
+# markers on either side are 3.96 us apart, so the sorter of chip 2 goes
+# unproven before the next one arrives, while LOSS_ERRORS 255 keeps the chip
+# up. The chip's hits leave 3.6 to 8 us after their times, so only that next
+# marker can prove it again. From then on no record of chip 2 may carry the
+# chip link degraded flag. Only records whose last hit lies before the
+# release point at the next marker (its send time - 23.5 us) + 1 us may
+# carry it, at most two of them, and no record of another chip. The 1 us
+# covers the link latency that the model leaves out, and no photon of chip 2
+# ends within 1 us of that point. The stimulus comes from marker_lost_gen.py.
+TESTS += test-top-marker-lost
+
+.PHONY: test-top-marker-lost
+
+MARKER_LOST_CHECK := reproven --chip 2 --limit 2 --margin-us 1 --least-gap-us 3.8 --least-records 20
+
+test-top-marker-lost: $(TOP_SIM) model-build
+	$(call simulate_top,marker-lost,$(TOPTB_CASES)/marker_lost.stim,+scenario=marker-lost +error_chip=2 +flip_line=265 +loss_errors=255)
+	$(call judge_top,marker-lost,$(TOPTB_CASES)/marker_lost.stim,exact,$(MARKER_LOST_CHECK))
+
 # ---------------------------------------------------------------- trim after a retrain
 # OFFSET_TRIM +6 on chip 1 and chip 5, chip 1 off 46 us after the opening
 # and on 21 us later, 20 us after its loss. Twelve single hits on each chip

@@ -220,12 +220,23 @@ module chip_model
   int  blind_flips     = 0;
   int  comma_flips     = 0;
 
+  // A word flip waits for one character of the word on one stimulus line
+  // and flips the lowest bit that leaves no character of the code.
+  int  flip_line       = -1;
+  int  flip_position   = 0;
+  int  word_flips      = 0;
+
   task automatic arm_flip(input int lane_index);
     flip_armed[lane_index] = 1'b1;
   endtask
 
   task automatic arm_comma_flip(input int lane_index);
     comma_armed[lane_index] = 1'b1;
+  endtask
+
+  task automatic arm_word_flip(input int line_number, input int position);
+    flip_line     = line_number;
+    flip_position = position;
   endtask
 
   // A blind flip is hidden from the receiver view, so the checks that follow
@@ -235,7 +246,8 @@ module chip_model
   endtask
 
   function automatic logic [9:0] corrupt(input int lane_index, input logic [7:0] data,
-                                         input logic [9:0] symbol, input int word);
+                                         input logic [9:0] symbol, input int word, input int character,
+                                         input logic disparity);
     logic [9:0] flipped;
     int         position;
     if (comma_armed[lane_index] && data == 8'hBC) begin
@@ -246,6 +258,19 @@ module chip_model
           comma_flips++;
           note($sformatf("comma flip lane %0d line %0d: D28.5 %b to %b", lane_index,
                          word >= 0 ? word_line[word] : 0, symbol, flipped));
+          return flipped;
+        end
+      end
+    end
+    if (flip_line >= 0 && word >= 0 && word_line[word] == flip_line &&
+        character == flip_position) begin
+      for (int b = 0; b < 10; b++) begin
+        flipped = symbol ^ (10'd1 << b);
+        if (classify(flipped, disparity) == CHAR_CODE) begin
+          flip_line = -1;
+          word_flips++;
+          note($sformatf("word flip lane %0d line %0d character %0d: %b to %b", lane_index,
+                         word_line[word], flip_position, symbol, flipped));
           return flipped;
         end
       end
@@ -461,7 +486,8 @@ module chip_model
     end else begin
       data   = current_word[lane_index][47 - 8 * char_position[lane_index] -: 8];
       symbol = encode(data, 1'b0, tx_disparity[lane_index]);
-      line   = corrupt(lane_index, data, symbol, char_word[lane_index]);
+      line   = corrupt(lane_index, data, symbol, char_word[lane_index], char_position[lane_index],
+                       rx_disparity[lane_index]);
       receive(lane_index, line, char_position[lane_index], char_word[lane_index],
               current_word[lane_index][47:44]);
       if (blind_armed[lane_index] && char_position[lane_index] == 2 && char_word[lane_index] >= 0) begin

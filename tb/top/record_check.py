@@ -7,10 +7,13 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scoreboard import Failure, read_info, read_packets, split_frames  # noqa: E402
+from scoreboard import Failure, read_fates, read_info, read_packets, split_frames  # noqa: E402
 
 FLAG_DEGRADED = 0x02
 CHIP_TIME     = 1 << 18
+FINE_PS       = 1562.5
+FINE_PER_US   = 640
+RELEASE_LAG   = 23.5 * FINE_PER_US
 
 
 # ---------------------------------------------------------------- records
@@ -78,6 +81,113 @@ def check_degraded(args):
                         f"degraded flag")
         cases.append("degraded_flag")
     return problems, cases
+
+
+# ---------------------------------------------------------------- proven again
+def chip_words(prefix, chip):
+    """(line, fate, sent ps, lane, value) of every stimulus word of the chip."""
+    words = []
+    with open(f"{prefix}.fates{chip}") as handle:
+        for text in handle:
+            fields = text.split()
+            if fields[0] == "word":
+                words.append((int(fields[2]), fields[3], float(fields[4]), int(fields[5]), int(fields[6], 16)))
+    return words
+
+
+def register_state(prefix, chip):
+    """CHIP_STATUS and the chip's DOWN_TIME after each frame."""
+    status, down_time = {}, {}
+    with open(f"{prefix}.info") as handle:
+        for text in handle:
+            fields = text.split()
+            if fields[:1] == ["status"]:
+                status[int(fields[1])] = int(fields[2], 16)
+            elif fields[:1] == ["down_time"] and int(fields[2]) == chip:
+                down_time[int(fields[1])] = int(fields[3])
+    return status, down_time
+
+
+def check_reproven(args):
+    """One marker of the chip and the word after it are discarded by a code
+    error, and the chip is never declared down. Only records of the chip whose
+    last hit lies before the release point at the next marker, T_next -
+    23.5 us plus the margin, may carry the chip link degraded flag, at most
+    the given number of them, and no record of another chip."""
+    info, frames = frame_records(args.prefix)
+    if len(frames) != 1:
+        raise Failure(f"{len(frames)} frames, the check takes one")
+    opening, records = frames[0]
+    fates, _answers = read_fates(args.prefix)
+    problems, cases = [], set()
+
+    # discarded words and the markers around them
+    words = chip_words(args.prefix, args.chip)
+    discarded = [word for word in words if word[1] == "error"]
+    others = sorted(line for line, (fate, _sent) in fates.items() if fate == "error"
+                    and all(word[0] != line for word in words))
+    if len(discarded) != 2 or discarded[0][4] >> 44 != 0x6 or discarded[1][3] != discarded[0][3]:
+        raise Failure(f"chip {args.chip}: discarded words on lines {[word[0] for word in discarded]}, "
+                      f"a marker and the next word on its lane expected")
+    if others:
+        problems.append(f"words of other chips discarded on lines {others[:8]}")
+        cases.add("discarded")
+    lost_line, lost_sent = discarded[0][0], discarded[0][2]
+    markers = [word for word in words if word[4] >> 44 == 0x6 and word[1] == "delivered"]
+    before = max((word for word in markers if word[2] < lost_sent), key=lambda word: word[2])
+    after = min((word for word in markers if word[2] > lost_sent), key=lambda word: word[2])
+    open_ps = info["opened"][0]
+    next_marker = (after[2] - open_ps) / FINE_PS
+    gap = (after[2] - before[2]) / 1.0e6
+    boundary = next_marker - RELEASE_LAG + args.margin_us * FINE_PER_US
+    print(f"chip {args.chip}: marker on line {lost_line} discarded, next marker {next_marker / FINE_PER_US:.3f} us "
+          f"after the opening and {gap:.3f} us after the one before; records ending after "
+          f"{boundary / FINE_PER_US:.3f} us must be unflagged")
+    if gap < args.least_gap_us:
+        problems.append(f"markers {gap:.3f} us apart around the lost one, {args.least_gap_us:g} us at least "
+                        f"so that the chip goes unproven")
+        cases.add("stimulus")
+
+    # never declared down
+    status, down_time = register_state(args.prefix, args.chip)
+    if 0 not in status or 0 not in down_time:
+        raise Failure("no CHIP_STATUS or DOWN_TIME from the testbench")
+    counters = info["counters"].get(args.chip)
+    if counters is None:
+        raise Failure(f"no counters of chip {args.chip}")
+    if info["lost"].get(0) and any(lost[0] == args.chip for lost in info["lost"][0]) \
+            or status[0] >> (8 + args.chip) & 1 or not status[0] >> args.chip & 1 \
+            or down_time[0] != 0 or counters["link_lost"] != 0:
+        problems.append(f"chip {args.chip} declared down: CHIP_STATUS {status[0]:08x}, DOWN_TIME {down_time[0]}, "
+                        f"link_lost {counters['link_lost']}")
+        cases.add("declared_down")
+
+    # flags
+    own = [record for record in records if chip_of(record["x"], record["y"]) == args.chip]
+    flagged = [record for record in own if record["flags"] & FLAG_DEGRADED]
+    late = [record for record in flagged if record["time"] - opening > boundary]
+    foreign = [record for record in records if chip_of(record["x"], record["y"]) != args.chip
+               and record["flags"] & FLAG_DEGRADED]
+    later = [record for record in own if record["time"] - opening > boundary]
+    print(f"chip {args.chip}: {len(flagged)} of {len(own)} records flagged, {len(late)} of the {len(later)} "
+          f"ending after {boundary / FINE_PER_US:.3f} us")
+    for record in flagged[:40]:
+        print(f"  flagged record at {(record['time'] - opening) / FINE_PER_US:.3f} us, size {record['size']}")
+    if len(later) < args.least_records:
+        problems.append(f"{len(later)} records of chip {args.chip} after the release point, "
+                        f"{args.least_records} at least")
+        cases.add("records")
+    if late:
+        problems.append(f"{len(late)} records of chip {args.chip} ending after {boundary / FINE_PER_US:.3f} us "
+                        f"with the chip link degraded flag")
+        cases.add("flagged_after")
+    if len(flagged) > args.limit:
+        problems.append(f"{len(flagged)} records of chip {args.chip} flagged, {args.limit} at most")
+        cases.add("flagged_count")
+    if foreign:
+        problems.append(f"{len(foreign)} records of other chips with the chip link degraded flag")
+        cases.add("flagged_other")
+    return problems, sorted(cases)
 
 
 # ---------------------------------------------------------------- hit times
@@ -172,10 +282,20 @@ def main():
     times.add_argument("--rebuilt", type=int, required=True, help="chip whose offset is rebuilt")
     times.add_argument("--rebuilt-limit", type=float, required=True)
     times.add_argument("--hits", type=int, required=True, help="single hits expected per chip")
+    reproven = sub.add_parser("reproven", help="flags of a chip proven again after a lost marker")
+    reproven.add_argument("--chip", type=int, required=True)
+    reproven.add_argument("--limit", type=int, required=True, help="flagged records of the chip at most")
+    reproven.add_argument("--margin-us", type=float, required=True,
+                          help="past the release point at the next marker")
+    reproven.add_argument("--least-gap-us", type=float, required=True,
+                          help="between the markers on both sides of the lost one")
+    reproven.add_argument("--least-records", type=int, required=True,
+                          help="records of the chip after the release point")
     args = parser.parse_args()
 
+    checks = {"degraded": check_degraded, "times": check_times, "reproven": check_reproven}
     try:
-        problems, cases = check_degraded(args) if args.check == "degraded" else check_times(args)
+        problems, cases = checks[args.check](args)
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:
         problems, cases = [str(error)], ["unreadable"]
     cases = sorted(set(args.failed.split()) | set(cases))

@@ -560,6 +560,40 @@ module top_tb;
     endcase
   endtask
 
+  // One character of the word on one stimulus line turned into a code error
+  int    flip_line     = -1;
+  string status_info [$];
+
+  task automatic arm_word_flip(input int chip, input int line_number, input int position);
+    case (chip)
+      0: g_chip[0].chip.arm_word_flip(line_number, position);
+      1: g_chip[1].chip.arm_word_flip(line_number, position);
+      2: g_chip[2].chip.arm_word_flip(line_number, position);
+      3: g_chip[3].chip.arm_word_flip(line_number, position);
+      4: g_chip[4].chip.arm_word_flip(line_number, position);
+      5: g_chip[5].chip.arm_word_flip(line_number, position);
+      6: g_chip[6].chip.arm_word_flip(line_number, position);
+      default: g_chip[7].chip.arm_word_flip(line_number, position);
+    endcase
+  endtask
+
+  function automatic int word_flips();
+    return g_chip[0].chip.word_flips + g_chip[1].chip.word_flips + g_chip[2].chip.word_flips +
+           g_chip[3].chip.word_flips + g_chip[4].chip.word_flips + g_chip[5].chip.word_flips +
+           g_chip[6].chip.word_flips + g_chip[7].chip.word_flips;
+  endfunction
+
+  // CHIP_STATUS and every DOWN_TIME after the drain
+  task automatic note_status(input int frame);
+    logic [31:0] status;
+    reg_read(16'h0028, status);
+    status_info.push_back($sformatf("status %0d %h", frame, status));
+    for (int c = 0; c < CHIPS; c++) begin
+      reg_read(16'h0240 + 16'(4 * c), value);
+      status_info.push_back($sformatf("down_time %0d %0d %0d", frame, c, value));
+    end
+  endtask
+
   task automatic break_chip_link(input int chip, input real duration_ps);
     case (chip)
       0: g_chip[0].chip.break_link(duration_ps);
@@ -869,6 +903,7 @@ module top_tb;
     void'($value$plusargs("break_us=%d", break_us));
     void'($value$plusargs("loss_errors=%d", loss_errors));
     void'($value$plusargs("loss_silence=%d", loss_silence));
+    void'($value$plusargs("flip_line=%d", flip_line));
     void'($value$plusargs("trim=%d", trim));
     void'($value$plusargs("trim_chips=%h", trim_chips));
     if ($test$plusargs("drift")) begin
@@ -929,6 +964,8 @@ module top_tb;
       reg_write(16'h0108, 32'(loss_errors));
     if (loss_silence > 0)
       reg_write(16'h010C, 32'(loss_silence));
+    if (scenario == "marker-lost")
+      arm_word_flip(error_chip, flip_line, 1);
 
     for (int f = 0; f < stim_open.size(); f++) begin
       judge.push_back(int'(judge_all == "subset"));
@@ -1046,6 +1083,8 @@ module top_tb;
       end
       wait_idle($sformatf("frame %0d", f));
       note_lost(f);
+      if (scenario == "marker-lost")
+        note_status(f);
 
       // The lanes of one chip go quiet between the frames, long enough
       // for the loss, and the chip is trained again before the next one.
@@ -1084,6 +1123,8 @@ module top_tb;
       $fdisplay(info_file, "%s", power_info[k]);
     foreach (lost_info[k])
       $fdisplay(info_file, "%s", lost_info[k]);
+    foreach (status_info[k])
+      $fdisplay(info_file, "%s", status_info[k]);
     for (int f = 0; f < judge.size(); f++)
       if (judge[f] != 0)
         $fdisplay(info_file, "judge %0d subset", f);
@@ -1124,6 +1165,9 @@ module top_tb;
       fail("SDRAM model reported timing errors");
     if (scenario == "errors" && injected() != 2)
       fail($sformatf("%0d of 2 errors injected", injected()));
+    if (scenario == "marker-lost" && (word_flips() != 1 || injected() != 0))
+      fail($sformatf("%0d word flips and %0d other errors injected, one word flip expected", word_flips(),
+                     injected()));
 
     g_chip[0].chip.write_fates({out_prefix, ".fates0"}); g_chip[1].chip.write_fates({out_prefix, ".fates1"});
     g_chip[2].chip.write_fates({out_prefix, ".fates2"}); g_chip[3].chip.write_fates({out_prefix, ".fates3"});
