@@ -61,6 +61,19 @@ test-sort-unit: $(SORT_UNIT_SIM)
 	@grep -q '^PASS sort-unit' $(SORT_UNIT_DIR)/verilator.log || { echo "FAIL test-sort-unit: Verilator run"; exit 1; }
 	@echo "PASS test-sort-unit"
 
+# A chip that falls quiet without a loss is proven again by a marker within
+# 140 ticks of module time, one declared down in the frame stays unproven.
+TESTS += test-sort-reproof
+
+.PHONY: test-sort-reproof
+
+test-sort-reproof: $(SORT_UNIT_SIM)
+	$(call unit_a_expect_fail,$(SORT_UNIT_SIM),$(UNIT_A_CASES)/sort_reproof_opened.args,$(SORT_UNIT_DIR)/reproof_opened.log,sort-reproof,test-sort-reproof,down chip: unproven cleared)
+	$(SORT_UNIT_SIM) +reproof > $(SORT_UNIT_DIR)/reproof.log 2>&1 || true
+	@grep -v '^- ' $(SORT_UNIT_DIR)/reproof.log
+	@grep -q '^PASS sort-reproof' $(SORT_UNIT_DIR)/reproof.log || { echo "FAIL test-sort-reproof: Verilator run"; exit 1; }
+	@echo "PASS test-sort-reproof"
+
 # ---------------------------------------------------------------- link receiver
 LINK_UNIT_SRC := rtl/common/ccu_pkg.sv $(filter-out rtl/common/ccu_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                  $(sort $(wildcard rtl/link/*.sv)) tb/link/link_unit_tb.sv

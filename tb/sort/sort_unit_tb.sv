@@ -401,6 +401,105 @@ module sort_unit_tb;
     while (queue_head[0] != queue_tail[0] || lane_valid != '0) @(posedge clk);
   endtask
 
+  // Markers alone on lane 0 every 2 us for 10 us, then none until unproven.
+  // Returns the time of the last marker.
+  task automatic fall_quiet(output longint last_marker_time);
+    open_frame();
+    sending = 1'b1;
+    run_us(10);
+    sending = 1'b0;
+    last_marker_time = last_marker[0];
+    while (!unproven) @(posedge clk);
+    if (proven_time != 32'((last_marker_time >> 4) << 4))
+      fail($sformatf("quiet chip: proven time %h, last marker at %h", proven_time, 32'(last_marker_time)));
+  endtask
+
+  // One marker of the given time, taken by the sorter 1 us after it is sent.
+  task automatic late_marker(input longint at);
+    push(0, MARKER, marker_word(at), at);
+    while (queue_head[0] != queue_tail[0] || lane_valid != '0) @(posedge clk);
+    repeat (8) @(posedge clk);
+  endtask
+
+  // Markers every 2 us for the given time. Returns whether unproven was low
+  // in any cycle of it.
+  task automatic markers_watched(input int us, output bit cleared);
+    cleared = 1'b0;
+    sending = 1'b1;
+    repeat (us * 80) begin
+      @(posedge clk);
+      if (!unproven) cleared = 1'b1;
+    end
+    sending = 1'b0;
+  endtask
+
+  // A chip that is not declared down is proven again by a trusted time no
+  // more than 140 ticks behind module time, and by no older one. A chip
+  // declared down in the frame stays unproven until the next opening.
+  task automatic reproof_cases(input bit open_between);
+    longint last_marker_time, fresh;
+    bit     cleared;
+    busy_percent      = 0;
+    marker_period     = 1280;
+    marker_lane       = '{1'b1, 1'b0};
+    last_marker       = '{0, 0};
+    latency_cycles[0] = 80;
+
+    // older than 140 ticks at arrival
+    fall_quiet(last_marker_time);
+    run_us(2);
+    fresh = last_marker_time + US;
+    late_marker(fresh);
+    if (!unproven)
+      fail($sformatf("stale marker: unproven cleared by a marker %0d ticks behind module time",
+                     (now_fine() - fresh) >> 4));
+
+    // within 140 ticks
+    fresh = now_fine();
+    late_marker(fresh);
+    if (unproven)
+      fail($sformatf("live chip: unproven still set after a marker %0d ticks behind module time",
+                     (now_fine() - fresh) >> 4));
+    if (proven_time != 32'((fresh >> 4) << 4))
+      fail($sformatf("live chip: proven time %h, marker at %h", proven_time, 32'(fresh)));
+    sending = 1'b1;
+    run_us(8);
+    sending = 1'b0;
+    if (unproven)
+      fail("live chip: unproven again under markers every 2 us");
+
+    // declared down after the unproven start
+    fall_quiet(last_marker_time);
+    chip_down = 1'b1;
+    run_us(2);
+    release_floor = 32'(now_fine() - 21 * US);
+    chip_down = 1'b0;
+    run_us(1);
+    if (open_between) open_frame();
+    late_marker(now_fine());
+    markers_watched(6, cleared);
+    if (cleared)
+      fail("down chip: unproven cleared by markers after a loss in the frame");
+
+    // declared down before the unproven start
+    open_frame();
+    sending = 1'b1;
+    run_us(10);
+    sending = 1'b0;
+    chip_down = 1'b1;
+    while (!unproven) @(posedge clk);
+    run_us(2);
+    release_floor = 32'(now_fine() - 21 * US);
+    chip_down = 1'b0;
+    run_us(1);
+    late_marker(now_fine());
+    markers_watched(6, cleared);
+    if (cleared)
+      fail("lost chip: unproven cleared by markers after its return");
+
+    open_frame();
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -415,6 +514,13 @@ module sort_unit_tb;
     repeat (8) @(posedge clk);
     rst <= 1'b0;
     while (lane_ready != 2'b11) @(posedge clk);
+
+    if ($test$plusargs("reproof")) begin
+      reproof_cases($test$plusargs("reproof_open"));
+      if (failures == 0) $display("PASS sort-reproof");
+      else               $display("FAIL sort-reproof: %0d check(s) failed", failures);
+      $finish;
+    end
 
     // lane 1 is 350 ns slower, and a third of its hits leave exactly 20 us
     // after their time of arrival
