@@ -20,6 +20,7 @@ DEFAULT_WINDOW = 4
 CHIPS          = 8
 QUIET_TICKS    = 140
 PROOF_TICKS    = 800
+RELEASE_TICKS  = 940
 
 WORD_HIT       = 0x9
 WORD_MARKER    = 0x6
@@ -154,8 +155,9 @@ class Word:
 
 
 class Case:
-    def __init__(self, name, title, window=DEFAULT_WINDOW, write_window=True, seed=1):
+    def __init__(self, name, title, window=DEFAULT_WINDOW, write_window=True, seed=1, reproof=False):
         self.name, self.title = name, title
+        self.reproof = reproof
         self.window, self.write_window = window, write_window
         self.rng = Rng(seed)
         self.frames = []
@@ -380,6 +382,44 @@ class Case:
                     starts[(index, chip)] = ((latest >> 4) - PROOF_TICKS - self.window - 1) << 4
         return starts
 
+    def _proof_spans(self):
+        """Spans of last-hit times flagged for a chip of a frame, each from a
+        proof point P to the last closing tick that leaves before the chip is
+        proven again, or to the end of the frame (None). A chip goes unproven
+        at a trusted word more than QUIET_TICKS after the latest trusted time
+        and is proven again by a trusted word no more than QUIET_TICKS behind
+        its own send time, unless it was declared down in the frame. From a
+        loss on, it stays unproven for the rest of the frame."""
+        spans = {}
+        for index, (open_time, _close_time) in enumerate(self.frames):
+            end = self.frames[index + 1][0] if index + 1 < len(self.frames) else None
+            for chip in range(CHIPS):
+                downs = [down for link_chip, down, up in self.links
+                         if link_chip == chip and open_time <= down and (end is None or down < end)]
+                lost_at = min(downs) if downs else None
+                latest, start, found = open_time, None, []
+                for word in self.words:
+                    if word.chip != chip or word.send < open_time or (end is not None and word.send >= end):
+                        continue
+                    if lost_at is not None and word.send >= lost_at:
+                        break
+                    time = self._trusted(word)
+                    if time is None:
+                        continue
+                    if start is None and (word.send >> 4) - (latest >> 4) > QUIET_TICKS:
+                        start = ((latest >> 4) - PROOF_TICKS - self.window - 1) << 4
+                    if start is not None and (word.send >> 4) - (time >> 4) <= QUIET_TICKS:
+                        found.append((start, (word.send >> 4) - RELEASE_TICKS))
+                        start = None
+                    latest = max(latest, time)
+                if lost_at is not None and start is None:
+                    start = ((latest >> 4) - PROOF_TICKS - self.window - 1) << 4
+                if start is not None:
+                    found.append((start, None))
+                if found:
+                    spans[(index, chip)] = found
+        return spans
+
     def _degraded(self, members):
         """A chip on or next to a hit flags the cluster when its link was down
         at the opening or it went unproven no later than the cluster's closing
@@ -395,6 +435,10 @@ class Case:
         for link_chip, down, up in self.links:
             if link_chip in near and down <= open_time and (up is None or up > open_time):
                 return True
+        if self.reproof:
+            closing = (t_last >> 4) + self.window + 1
+            return any(t_last >= start and (last is None or closing <= last)
+                       for chip in near for start, last in self.starts.get((frame, chip), []))
         return any((frame, chip) in self.starts and t_last >= self.starts[(frame, chip)] for chip in near)
 
     def fate(self, word):
@@ -415,7 +459,7 @@ class Case:
     def expected(self, command):
         counts = {chip: dict.fromkeys(COUNTERS, 0) for chip in range(CHIPS)}
         accepted = []
-        self.starts = self._unproven_starts()
+        self.starts = self._proof_spans() if self.reproof else self._unproven_starts()
         for word in self.words:
             fate, time = self.fate(word)
             if fate != word.fate:

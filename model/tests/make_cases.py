@@ -733,6 +733,71 @@ def unproven_case():
     return case
 
 
+# ============================================================================
+# Chip proven again
+# ============================================================================
+def reproven_case():
+    case = Case("reproven", "a chip that is not declared down is proven again by its next marker",
+                reproof=True)
+    case.frame(2000, 42000)
+    case.frame(80000, 120000)
+
+    # Chip 2 loses its marker at 26000 and is proven again by the one at
+    # 27200. The clusters that leave while it is unproven end within 10 ticks
+    # after P = 11920, so no hit of the chip is placed there.
+    case.garble_marker(2, 26000)
+    early = case.chip_hit(2, 40, 40, 11800, 30)
+    after = case.chip_hit(2, 60, 40, 14000, 30)
+    later = case.chip_hit(2, 80, 40, 35000, 30)
+    next_frame = case.chip_hit(2, 80, 40, 90000, 30)
+    case.expect("a cluster closing before the proof point is not degraded",
+                lambda c: record_with(c, early)["flags"] == 0)
+    case.expect("clusters leaving after the next marker are not degraded",
+                lambda c: record_with(c, after)["flags"] == 0 and record_with(c, later)["flags"] == 0
+                and record_with(c, next_frame)["flags"] == 0)
+
+    # Chip 6 loses two markers and is unproven from M = 27056 to the marker
+    # at 28400. A cluster with its last hit at 12600 leaves at M = 27712.
+    case.garble_marker(6, 26000)
+    case.garble_marker(6, 27200)
+    inside = case.chip_hit(6, 40, 40, 12600, 30)
+    past = case.chip_hit(6, 60, 40, 15000, 30)
+    case.expect("a cluster leaving while the chip is unproven is degraded",
+                lambda c: record_with(c, inside)["flags"] == FLAG_DEGRADED)
+    case.expect("a cluster leaving after the chip is proven again is not degraded",
+                lambda c: record_with(c, past)["flags"] == 0)
+
+    # Chip 5 loses the same two markers and sends a hit at 27300 that lies
+    # 187 ticks behind its send time, too old to prove the chip again.
+    case.garble_marker(5, 26000)
+    case.garble_marker(5, 27200)
+    stale = case.chip_hit(5, 200, 200, 24300, 30, send=27300)
+    held = case.chip_hit(5, 40, 40, 12800, 30)
+    case.expect("a trusted hit more than 140 ticks behind its arrival does not prove the chip again",
+                lambda c: record_with(c, held)["flags"] == FLAG_DEGRADED
+                and record_with(c, stale)["flags"] == 0)
+
+    # Chip 4 is declared down from 26000 to 27000 and stays unproven for the
+    # rest of the frame.
+    case.link(4, 26000, 27000)
+    before_loss = case.chip_hit(4, 40, 40, 11800, 30)
+    lost = [case.chip_hit(4, 60, 40, 14000, 30), case.chip_hit(4, 80, 40, 35000, 30)]
+    case.expect("a chip lost in the frame flags its clusters from its proof point to the end of the frame",
+                lambda c: record_with(c, before_loss)["flags"] == 0
+                and all(record_with(c, hit)["flags"] == FLAG_DEGRADED for hit in lost))
+
+    others = [case.chip_hit(3, 80, 40, 14000, 30), case.chip_hit(3, 100, 40, 35000, 30)]
+    case.expect("other chips are not degraded",
+                lambda c: all(record_with(c, hit)["flags"] == 0 for hit in others))
+    return case
+
+
+def wrong_reproven(text, case):
+    hit = [h for h in case.hits if h.chip == 6 and h.time == 12600][0]
+    return replace_record(text, case, hit, flags=0), \
+        "chip 6 cluster that leaves while the chip is unproven given without the flag"
+
+
 def wrong_degraded(text, case):
     hit = [h for h in case.hits if h.chip == 3 and h.col == 70][0]
     return replace_record(text, case, hit, flags=FLAG_DEGRADED), \
@@ -901,7 +966,7 @@ def all_cases():
     cases += [(six_merge_case(n), wrong_six_merge if n == 1 else None) for n in range(1, 7)]
     cases += [(window_case(1), None), (window_case(4), wrong_window), (window_case(15), None)]
     cases += [(orientation_case(), wrong_orientation), (balance_case(), wrong_balance),
-              (degraded_case(), wrong_degraded), (unproven_case(), None)]
+              (degraded_case(), wrong_degraded), (unproven_case(), None), (reproven_case(), wrong_reproven)]
     cases += [(order_case(n), wrong_order if n == 1 else None) for n in range(1, 7)]
     cases += [(dense_case(n), wrong_dense if n == 1 else None) for n in range(1, 4)]
     return cases
