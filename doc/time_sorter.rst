@@ -334,6 +334,11 @@ specification, including a reset in mid-traffic. It also checks in every
 cycle that unproven rises exactly one cycle after the age passes 140 ticks
 and that nothing leaves past the proof point while the chip is proven, and
 it sweeps the marker latency of a chip that sends markers every 2 us to find
-the last latency that stays proven at a peak age of exactly 140 ticks. Neither covers a change
+the last latency that stays proven at a peak age of exactly 140 ticks. A
+second run of the same testbench (``make test-sort-reproof``) lets a chip
+fall quiet until it is unproven. A marker that arrives within 140 ticks of
+module time must then clear unproven and move the proven time to it, an
+older one must not, and a chip for which chip_down was asserted in the
+frame must stay unproven until the next opening. None of these runs covers a change
 of chip_offset or offset_valid while words are in flight, a forward jump
 of module time, or a splice onto a free list of one entry.

@@ -90,7 +90,10 @@ cut           cut short by a power-down or a mode change
 
 Errors are injected on request. A comma flip waits for the next data
 character D28.5 on the lane and flips the single bit that makes it K28.5.
-A bit flip changes one random bit of the next data character. Only data
+A bit flip changes one random bit of the next data character. A word flip
+waits for one character of the word on a given stimulus line and flips the
+lowest bit that leaves no character of the code, so the receiver sees a
+code error in exactly that character. Only data
 characters inside words are changed, because a damaged comma between words
 shifts the framing in a way that the link rules do not define. The model
 can also be powered down and up (its time restarts) or go quiet for a
@@ -330,6 +333,9 @@ test-top-lost-held         lost_held.stim         chip 4 powered off 49 us into 
                                                   after six photons whose third hits it still holds    balance
 test-top-lost-held-slow    lost_held_slow.stim    the same with LOSS_SILENCE 65535 and LOSS_ERRORS     exact,
                                                   255 in a 620 us frame                                balance
+test-top-marker-lost       marker_lost.stim       LOSS_ERRORS 255 and a code error in the second       exact
+                                                  character of one chip 2 marker 30 us into the
+                                                  frame, which discards it and the hit after it
 test-top-retrain-trim      retrain_trim.stim      OFFSET_TRIM +6 on chips 1 and 5, chip 1 off 46 us    exact,
                                                   and on 67 us after the opening, twelve single hits   balance
                                                   on each of the two chips once chip 1 is up
@@ -357,6 +363,18 @@ chip link degraded flag, because each lacks a hit that the loss took. The
 powered-off lanes decode as link errors, so the loss is declared by
 LOSS_ERRORS before LOSS_SILENCE runs out, about 1 us after the power-off at
 the reset values and about 32 us after it in the slow run.
+
+The marker-lost stimulus is written by tests/cases/toptb/marker_lost_gen.py.
+Chip 2 sends a marker every 1.7 to 2.0 us and each hit 3.6 to 8 us after
+its time, so no hit can prove the chip. The markers on either side of the
+lost one are 3.94 us apart, and the sorter of chip 2 goes unproven before
+the next one arrives, while the chip is never declared down. Besides the
+model comparison, record_check.py requires that CHIP_STATUS shows chip 2
+up and not lost, that its DOWN_TIME and link_lost are 0, that no record of
+another chip is flagged, and that at most two records of chip 2 are
+flagged, none of them ending more than 1 us after the next marker's send
+time minus 23.5 us. No photon of chip 2 ends within 1 us of that point,
+because the model takes the send time of a word for its arrival.
 
 The stimulus of test-top-retrain-trim is written by retrain_gen.py with
 --single-chip 5. Chip 1 is switched on 20 us after its loss is declared,
