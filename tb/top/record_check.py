@@ -113,7 +113,9 @@ def check_reproven(args):
     error, and the chip is never declared down. Only records of the chip whose
     last hit lies before the release point at the next marker, T_next -
     23.5 us plus the margin, may carry the chip link degraded flag, at most
-    the given number of them, and no record of another chip."""
+    the given number of them, and no record of another chip. A record is
+    placed by its time centroid, which lies at most the spread of its hits
+    (12 fine bins in the stimulus) before its last hit."""
     info, frames = frame_records(args.prefix)
     if len(frames) != 1:
         raise Failure(f"{len(frames)} frames, the check takes one")
