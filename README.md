@@ -48,8 +48,9 @@ committed files; synthesis reruns only when the content of its inputs changes.
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except the
 cases listed below; `.ci/run` passed on clean clones of 4f4e647 (`make ci` 887 s of wall time) and
-5914aaa (649 s on an otherwise idle machine), and later commits change only the README and the CI
-run record. The figures below come from runs at 4f4e647 where the row says so. The table gives what
+5914aaa (649 s on an otherwise idle machine). Later commits change the README and the CI run record,
+and add the sorters' re-proof of a chip that is not lost, with its tests, which `make test` passes
+but CI has not run (runs/flag-reproof). The figures below come from runs at 4f4e647 where the row says so. The table gives what
 is met and what is open, with the run record that holds the figures and the commit that last changed
 that record. The unit timing runs are out of context on grade 8.
 
@@ -57,7 +58,7 @@ that record. The unit timing runs are out of context on grade 8.
 |---|---|---|---|
 | Pinout, 134 ports on 161 pins, I/O ring placed and routed on grade 8 with every clock met | met | runs/pins-ring | d1f4230 |
 | Murphi models of the engine-to-merger protocol and of the engine pipeline, as planned, as a ring store and as built | met, with what they leave out listed | runs/murphi | 11f76f3 |
-| Reference model with 80 ctest unit tests | met | `make test-model-unit` | |
+| Reference model with 83 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip, 179.28 MHz at 5945aea) | timing met; size open | runs/link-ooc | 997722d |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 997722d |
 | Time sorter at 107 MHz on seeds 1 to 3 at 4f4e647, 131.3 to 139.2 MHz at 1,129 logic cells and 4 EBR with the proof point | met; grade 7 not run on the final netlist | runs/sort-ooc | 71299d4 |
@@ -68,7 +69,7 @@ that record. The unit timing runs are out of context on grade 8.
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, every clock routed at its aim on seeds 1 to 3 at 4f4e647 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz) | timing met; size open | runs/regs-ooc | adfe4c0 |
 | CI (`.ci/run` on a clean clone), `make ci` 649 s of wall time against the twenty-minute aim, run at 5914aaa | met | runs/ci-time | 4818ca6 |
-| Thirty-one top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame and the frame close order included | all pass | `make test` | |
+| Thirty-two top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame, a marker lost to a link error and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.73 % (5,260 of 5,734 lines), run at 4f4e647 | met | runs/coverage | 6262169 |
 | Smoke test on the synthesized netlist (nominal scenario), run at 4f4e647 | met | runs/netlist-smoke | 89053b9 |
 | All eight chips at link peak for 100 us (`top-long-peak`), run at 4f4e647 | met | runs/top-long-peak | ef5311b |
