@@ -221,8 +221,10 @@ so does a listed case that starts to pass, until it is taken off the list.
   tick plus 23.5 us for the time it leaves, so a stimulus with a gap between trusted words of
   about 3 to 3.5 us can differ from the device by one unproven window, and a cluster that leaves
   within the link latency of the word that proves the chip again, or that an engine holds back, by
-  its flag. The seam Murphi model flags a union by the DOWN bit at its release and has no unproven
-  start.
+  its flag. A word that the lanes of a dying chip decode without error as a trusted time less than
+  3.5 us old proves the chip again, as it would move the proof point of a proven chip. This was
+  found by reading and has no test. The seam Murphi model flags a union by the DOWN bit at its
+  release and has no unproven start.
 - After a clk_core reset every chip shows a down edge, because the chip-up synchronizer restarts
   at 0, so CHIP_STATUS [15:8] and DOWN_TIME mark all eight chips lost and their offsets stay
   invalid until the next opening, as the specification's Section 8.2 states (review row RV-5).
