@@ -876,18 +876,18 @@ W ticks of the cluster's last hit, so only a cluster whose closing tick lies
 at or after P can lack it. A chip that keeps its properties trails M by 3 us
 at most and never goes unproven.
 
-An unproven chip that has not been down since the opening is proven again
-by the first trusted time T less than 3.5 us behind M, which becomes T_max.
-R is then below the new P, because it has followed M - 23.5 us and older
-trusted times only, so every cluster that leaves from then on is complete
-as far as this chip goes. Nor does a live chip lose a hit to the second
-term, because a chip that keeps its properties delivers each hit within
-21 us of its time. Should the chip be lost later, it goes unproven again
-with P from its newer T_max. The age bound keeps an old hit time, whose
-proof point R has already passed, from ending the state. A chip whose trusted times trail M by more than 3.5 us
-without a loss, as when a link error discards a marker while the markers
-come 2 us apart, therefore flags only the clusters that close at or after
-P and leave before its next marker arrives.
+An unproven chip that has not been down since the opening is proven again by
+the first trusted time T less than 3.5 us behind M, which becomes T_max. R
+is then below the new P, because it has followed M - 23.5 us and older
+trusted times only, so every cluster that leaves from then on is complete as
+far as this chip goes. Nor does a live chip lose a hit to the second term,
+because a chip that keeps its properties delivers each hit within 21 us of
+its time. Should the chip be lost later, it goes unproven again with P from
+its newer T_max. The age bound keeps an old hit time, whose proof point R
+has already passed, from ending the state. A chip whose trusted times trail
+M by more than 3.5 us without a loss, as when a link error discards a marker
+while the markers come 2 us apart, therefore flags only the clusters that
+close at or after P and leave before its next marker arrives.
 
 A loss needs no rule of its own. No word of a down chip is accepted, so a
 lost chip goes unproven 3.5 us after its last trusted word, before any hit
@@ -908,16 +908,16 @@ cycle before R passes P, and a cluster closing at or after P leaves only
 after R has passed its closing tick. This holds at every unproven start,
 as lost_from is taken afresh at each.
 
-The flag is set where the clusters leave the cluster stage. An engine's
-own cluster touches its chip only. The merger applies the same test to
-every chip that a seam union holds or faces, so a union beside a lost chip
-is flagged although it holds no hit of it, as when its part on that chip
-was lost with the link (counterexample MA-3). The reference model applies the same
-rules to its stimulus, with the send time of a word for its arrival at the
-sorter and the closing tick + 23.5 us for the time that a cluster leaves
-while its chip is unproven. CHIP_STATUS [15:8] shows the chips lost in the frame and DOWN_TIME
-the time of the last loss of each. A chip that goes unproven without a loss
-shows in neither.
+The flag is set where the clusters leave the cluster stage. An engine's own
+cluster touches its chip only. The merger applies the same test to every
+chip that a seam union holds or faces, so a union beside a lost chip is
+flagged although it holds no hit of it, as when its part on that chip was
+lost with the link (counterexample MA-3). The reference model applies the
+same rules to its stimulus, with the send time of a word for its arrival at
+the sorter and the closing tick + 23.5 us for the time that a cluster leaves
+while its chip is unproven. CHIP_STATUS [15:8] shows the chips lost in the
+frame and DOWN_TIME the time of the last loss of each. A chip that goes
+unproven without a loss shows in neither.
 
 9.4 Engine overload
 -------------------
