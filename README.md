@@ -61,22 +61,22 @@ that record. The unit timing runs are out of context on grade 8.
 | Reference model with 83 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip, 179.28 MHz at 5945aea) | timing met; size open | runs/link-ooc | 997722d |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 997722d |
-| Time sorter at 107 MHz on seeds 1 to 3 at 4f4e647, 131.3 to 139.2 MHz at 1,129 logic cells and 4 EBR with the proof point | met; grade 7 not run on the final netlist | runs/sort-ooc | 71299d4 |
+| Time sorter at 107 MHz on seeds 1 to 3 at d883cb5, 134.3 to 142.1 MHz at 1,175 logic cells and 4 EBR with the proof point and the re-proof | met; grade 7 not run on the final netlist | runs/sort-ooc | 71299d4 |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
-| Cluster engine at 80 MHz, routed at 102.8 to 106.2 MHz on seeds 1 to 3 at 8f84aad, ring store | met before the merger queue; 107 MHz aim, size and block RAM open | runs/engine-ooc | 0ccc4bd |
+| Cluster engine at 80 MHz with the merger queue, routed at 92.6 to 96.0 MHz on seeds 1 to 3 (d883cb5, seed 1; d6919e4, seeds 2 and 3), 5,319 logic cells, 14 EBR | clk_core met; 107 MHz aim, size and block RAM open | runs/engine-ooc | 0ccc4bd |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
-| Register unit, every clock routed at its aim on seeds 1 to 3 at 4f4e647 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz) | timing met; size open | runs/regs-ooc | adfe4c0 |
+| Register unit, every clock routed at its aim on seeds 1 to 3 at d883cb5 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz) | timing met; size open | runs/regs-ooc | adfe4c0 |
 | CI (`.ci/run` on a clean clone), `make ci` 649 s of wall time against the twenty-minute aim, run at 5914aaa | met | runs/ci-time | 4818ca6 |
 | Thirty-two top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame, a marker lost to a link error and the frame close order included | all pass | `make test` | |
-| Line coverage by the top-level scenarios, 91.73 % (5,260 of 5,734 lines), run at 4f4e647 | met | runs/coverage | 6262169 |
+| Line coverage by the top-level scenarios, 91.74 % (5,264 of 5,738 lines), run at d883cb5 | met | runs/coverage | 6262169 |
 | Smoke test on the synthesized netlist (nominal scenario), run at 4f4e647 | met | runs/netlist-smoke | 89053b9 |
-| All eight chips at link peak for 100 us (`top-long-peak`), run at 4f4e647 | met | runs/top-long-peak | ef5311b |
-| Sustained rate for 0.5 ms (`top-long-sustained`), run at 4f4e647 | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | ef5311b |
+| All eight chips at link peak for 100 us (`top-long-peak`), run at d883cb5 | met | runs/top-long-peak | ef5311b |
+| Sustained rate for 0.5 ms (`top-long-sustained`), run at d883cb5 | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | ef5311b |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
-| Four-state Icarus run, no unknown control output after reset, run at 4f4e647 | met on an idle board | runs/xcheck | e20cad6 |
-| Whole device placed and routed on grade 8 | open: packs to 83,070 of 83,640 logic cells (99 %) at 4f4e647, no placement legalised | runs/device-g8 | e20cad6 |
+| Four-state Icarus run, no unknown control output after reset, run at d883cb5 | met on an idle board | runs/xcheck | e20cad6 |
+| Whole device placed and routed on grade 8 | open: packs to 83,557 of 83,640 logic cells (99.9 %) at d883cb5, no placement legalised | runs/device-g8 | e20cad6 |
 | Grade 7 image, second moments and pile-up flag | not built | | |
 
 ## Known issues
@@ -88,26 +88,31 @@ so does a listed case that starts to pass, until it is taken off the list.
 
 ### Missed targets
 
-1. The whole design does not yet place on the LFE5U-85F. At commit 4f4e647 it packs to 83,070 of
-   83,640 logic cells (99 %), 60,846 flip-flops (72 %) and 181 of 208 block RAMs (runs/device-g8).
-   At 8398d7f it packed to 76,936 cells (92 %), and nextpnr's static placer stayed in its strict
-   legalisation for 34 to 90 minutes on seeds 1 to 3 until stopped, while its analytical placer did
-   not leave its first legalisation. The merger queues, the marker timing of the offset rebuild,
-   the per-chip loss times and then the sorters' proof point of the degraded flag were added since.
-   No whole-device
-   routing, clock figure, hold check, routed crossing delay, placement picture or bitstream exists
-   yet, so grade 8 closure is open. An estimated 15,000 cells must go before a placement can be
-   expected.
+1. The whole design does not yet place on the LFE5U-85F. At commit d883cb5 it packs to 83,557 of
+   83,640 logic cells (99.9 %), 60,854 flip-flops (72 %) and 181 of 208 block RAMs
+   (runs/device-g8). At 8398d7f it packed to 76,936 cells (92 %), and nextpnr's static placer stayed
+   in its strict legalisation for 34 to 90 minutes on seeds 1 to 3 until stopped, while its
+   analytical placer did not leave its first legalisation. The merger queues, the marker timing of
+   the offset rebuild, the per-chip loss times and the sorters' proof point and re-proof were added
+   since. No whole-device routing, clock figure, hold check, routed crossing delay, placement
+   picture or bitstream exists yet, so grade 8 closure is open. An estimated 15,000 cells must go
+   before a placement can be expected. A deeper ABC9 mapping script packs the netlist of 4f4e647
+   to 80,829 cells (96 %) instead of 83,070 and speeds the engine up by about 6 MHz out of
+   context. The flow keeps the default mapping for now, because the script adds about 6.5 minutes
+   to each synthesis and every unit timing run would have to be repeated under it.
 2. The cluster engine is 4,997 logic cells against its estimate of 2,200, with 12 block RAMs against
    7 (runs/engine-ooc). Three attempts were made: the one-cycle 32-entry search with per-row
    control (8,832), the narrowed compares and shared list RAM (6,928), and the ring store searched
    four entries per cycle, with the row lists and queues in block RAM (4,997). The rest is spread
    over the loop (601), the output (about 540), the scan lanes, the per-entry gather and relabel,
    the row flags and the watermark scan, and no single part closes the gap. The merger queue
-   adds 212 LUT4, 36 CCU2C and 2 block RAMs per engine in synthesis (runs/engine-ooc), and the
-   engine with it has not been placed or routed.
-3. The engine routes out of context at 102.76, 104.91 and 106.16 MHz on seeds 1 to 3 against the
-   107 MHz aim (clk_core is 80 MHz and is met). Its rate is three cycles a hit plus one per further group of
+   adds 212 LUT4, 36 CCU2C and 2 block RAMs per engine in synthesis, and with it the engine places
+   out of context in 5,319 logic cells and 14 block RAMs (runs/engine-ooc).
+3. With its merger queue the engine routes out of context at 92.58, 96.00 and 93.65 MHz on seeds 1
+   to 3 against the 107 MHz aim (runs/engine-ooc; 102.76 to 106.16 MHz before the queue). clk_core
+   is 80 MHz and is met with 16 % to 20 % of margin. The worst path runs from the edge-list node
+   RAM, read without the block RAM's output register, through the choice of the lost time into the
+   enable of the blackout time. Its rate is three cycles a hit plus one per further group of
    four live entries and two per further merged cluster: 23.9 Mhit/s at W = 4 and 18.0 Mhit/s at
    W = 15 against the 16 Mhit/s link peak, below the plan's 40 Mhit/s (review rows RS-3, RS-4).
 4. The link receiver is 1,141 logic cells per chip against 600 (runs/link-ooc, 5945aea). Three attempts
@@ -120,7 +125,7 @@ so does a listed case that starts to pass, until it is taken off the list.
    time_base take about 1,056. The loss time of each chip for the chip link degraded flag took it
    to 7,117 at commit 0248653 (runs/top-lost-chip), and the calibration busy register, the offset
    rebuild, the frame close and the sorters' unproven start add the rest. Its clocks meet their
-   aims on seeds 1 to 3 at 4f4e647 (runs/regs-ooc), while at 7ea3969 clk_sys missed 167 MHz on
+   aims on seeds 1 to 3 at 4f4e647 and d883cb5 (runs/regs-ooc), while at 7ea3969 clk_sys missed 167 MHz on
    seeds 2 and 3 and clk_word[0] missed 160 MHz on seed 3, so the clk_sys margin of 2.5 MHz on
    seed 1 is within the spread between seeds.
 6. The Ethernet unit meets 167 MHz on clk_sys on one seed at a time at best (167.36, 163.40 and
@@ -132,7 +137,7 @@ so does a listed case that starts to pass, until it is taken off the list.
 8. The block RAMs total 181 against the estimate of 144 (runs/device-g8, e932312), because the
    engines use 14 each with their merger queues.
 9. The stated sustained rate is not shown: `top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam
-   photons) clusters 22,360 of 23,958 hits at 4f4e647 with no hit out of range; the other 1,598
+   photons) clusters 22,360 of 23,958 hits at 4f4e647 and d883cb5 with no hit out of range; the other 1,598
    are dropped whole as overload, because the seam fragments come faster than the merger takes
    them, and the frame is still draining 200 us after its close (runs/top-long-sustained). At
    that moment the counters of chip 0 do not balance by one hit (2,988 received against 2,817

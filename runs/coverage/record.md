@@ -285,3 +285,18 @@ The RTL grew by 281 counted lines and the covered lines by 252, so the figure mo
 later top-level scenarios of `make test` (lost chips, retrains, frame closes, seam peak and the
 defect scenarios among them) are not in it, so lines that only they reach count as uncovered.
 
+
+## Rerun at d883cb5
+
+`make coverage` on a clean clone of d883cb5, which adds the sorters' re-proof
+of a chip that is not lost, took 8 min 25 s at a machine load of about 20
+from other runs.
+
+```
+sort            210      221    95.02 %        5        0
+total          5264     5738    91.74 %      212       62
+PASS coverage: 91.74 % of the RTL lines covered
+```
+
+The four new sorter lines are covered. The scenarios are the seventeen of
+COV_SCENARIOS, so the marker-lost scenario is not among them.

@@ -141,3 +141,61 @@ Info: 	        TRELLIS_COMB:   83070/  83640    99%
 | MULT18X18D | 58 | 58 |
 
 No placement was tried on this netlist either.
+
+## Mapping scripts
+
+Before more logic is cut, the LUT mapping was tried on the netlist of
+d6919e4, whose RTL is that of 4f4e647. Each row was synthesized from a fresh
+clone with `make synth pack`, the mapping given to yosys by
+`scratchpad -set abc9.script` ahead of `synth_ecp5 -nowidelut`. The yosys
+of this machine maps with ABC9 by default, so `-abc9` gave the default
+netlist cell for cell.
+
+| Mapping | LUT4 | CCU2C | TRELLIS_COMB packed | Synthesis and pack |
+|---|---|---|---|---|
+| default, and `-abc9` | 59,370 | 9,223 | 83,070 (99 %) | 9.5 min |
+| default script with `&if -a` | 59,351 | 9,223 | 83,051 (99 %) | 11.4 min |
+| deep script, below | 57,167 | 9,210 | 80,829 (96 %) | 16.0 min |
+| `-abc9 -dff` | | | | stopped after 50 min in one ABC call |
+
+The flip-flops pack to 60,846 in every finished row. The deep script repeats
+rounds of restructuring and remapping with `&mfs` after each:
+
+```
++&scorr; &sweep;&dch -C 500;&unmap; &if {W} {D} {R} -v; &save; &load; &mfs;&st; &dsdb;&unmap;
+&if {W} {D} {R} -v; &save; &load; &mfs;&st; &syn2 -m -R 10; &dsdb;&blut -a -K 6;&unmap;
+&if {W} {D} {R} -v; &save; &load; &mfs;&st; &sopb;&unmap; &if {W} {D} {R} -v; &save; &load;
+&mfs;&st; &dsdb;&unmap; &if {W} {D} {R} -v; &save; &load; &mfs;&st; &syn2 -m -R 10; &dsdb;
+&blut -a -K 6;&unmap; &if {W} {D} {R} -v; &save; &load; &mfs;&unmap; &if {W} {D} {R} -v;
+&save; &load; &mfs;&st; &dsdb;&unmap; &if {W} {D} {R} -v; &save; &load; &mfs;&st;
+&syn2 -m -R 10; &dsdb;&blut -a -K 6;&unmap; &if {W} {D} {R} -v; &save; &load; &mfs;
+```
+
+(one line in use, broken here for width). It saves 2,241 logic cells, 2.7 %
+of the device, and on the engine alone it also gains speed (runs/engine-ooc,
+"Routed with the merger queue"):
+
+| cluster_engine, out of context | Default | Deep script |
+|---|---|---|
+| LUT4 | 4,027 | 3,779 |
+| TRELLIS_COMB | 5,319 | 5,071 |
+| Seeds 1, 2, 3 (MHz, aim 107) | 92.58, 96.00, 93.65 | 98.90, 103.27, 100.50 |
+
+The flow keeps the default mapping for now. The deep script adds about
+6.5 minutes to every synthesis, the CI run's included, every unit timing
+run would have to be repeated under it, and 96 % still leaves the device
+short of the room that placement needs.
+
+## Pack at d883cb5
+
+The pack of d883cb5 (`make synth pack` from a fresh clone) adds the
+sorters' re-proof of a chip that is not lost, about 46 logic cells per
+sorter.
+
+```
+Info: 	              DP16KD:     181/    208    87%
+Info: 	          TRELLIS_FF:   60854/  83640    72%
+Info: 	        TRELLIS_COMB:   83557/  83640    99%
+```
+
+83 logic cells are left free.

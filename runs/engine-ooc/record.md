@@ -622,3 +622,31 @@ were not traced to their parts. The queue brings three 10-bit pointers with
 their compares, and the output a 32-bit blackout time with its compare and
 the changed word decisions. Eight engines add about 1,700 LUT4 and 290 CCU2C
 to a device that is already short of logic cells.
+
+## Routed with the merger queue
+
+The engine with its merger queue was placed and routed out of context from
+a fresh clone of d883cb5 with `make engine-ooc SEED=1` and
+`make engine-placement`, and on seeds 2 and 3 with the same yosys and
+nextpnr commands by hand from a fresh clone of d6919e4. The engine's RTL is
+the same at both commits.
+
+    routed clock clk               92.58 MHz  target  107.00 MHz  FAIL
+    FAIL engine-ooc-cluster_engine: nextpnr exit status 1, clock clk at 92.58 MHz misses 107.00 MHz
+
+| Top            | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | DP16KD | Aim     |
+|----------------|--------|--------|--------|--------------|--------|---------|
+| engine_rmw     | 159.90 |        |        | 601          | 6      | 107 MHz |
+| cluster_engine | 92.58  | 96.00  | 93.65  | 5,319        | 14     | 107 MHz |
+
+clk_core (80 MHz) is met on every seed with 16 % to 20 % of margin, against
+28 % to 33 % before the queue. The worst path of seed 1 now starts at the
+edge-list node RAM, read without the block RAM's output register (4.26 ns
+from clock to output), and runs
+through the choice of the lost time (fold_time) and its 32-bit difference
+to the blackout time (engine_output.sv, line 352) into the enable of
+blackout_time, 10.80 ns in all. The placement picture is runs/engine-ooc/placement.png.
+
+The same engine mapped with a deeper ABC9 script (runs/device-g8, "Mapping
+scripts") routes at 98.90, 103.27 and 100.50 MHz on seeds 1 to 3 at 5,071
+logic cells, with 3,779 LUT4 against 4,027. Grade 7 was not run.

@@ -475,3 +475,15 @@ PASS regs-ooc-seeds
 
 The size still misses its budget, now by 4,821 LUTs. Grade 7 was not run.
 
+
+## Seeds 1 to 3 at d883cb5
+
+`make regs-ooc-seeds` was run again on a clean clone of d883cb5. The register
+unit's RTL differs from 4f4e647 in one comment of time_core only, and every
+clock routes at the figures of 4f4e647 on every seed (clk_sys 169.49, 183.15
+and 180.28 MHz).
+
+```
+routed clock clk_sys          169.49 MHz  target  167.00 MHz  PASS
+PASS regs-ooc-seeds
+```

@@ -237,3 +237,25 @@ Info: Max frequency for clock 'clk': 135.65 MHz (PASS at 107.00 MHz)
 The figures move by several MHz between seeds, and the rise from 116.16 MHz
 was not traced. Grade 7 and seed 4 were not run.
 
+
+## Re-proof, seeds 1 to 3 at d883cb5
+
+A fresh trusted time now proves a chip that is not lost again (specification,
+Section 9.3), which adds a 16-bit age and its compare, the down-since-opening
+bit and a second load condition of the proven time. `make sort-ooc` was run on a clean
+clone of d883cb5 on seeds 1, 2 and 3, grade 8. Every seed meets 107 MHz.
+
+| Figure | 4f4e647, seeds 1, 2, 3 | d883cb5, seeds 1, 2, 3 |
+|---|---|---|
+| logic cells (TRELLIS_COMB) | 1,129 | 1,175 |
+| flip-flops | 752 | 753 |
+| EBRs | 4 | 4 |
+| Fmax, grade 8 | 135.65, 139.24, 131.25 MHz | 136.33, 142.13, 134.28 MHz |
+
+```
+Info: 	        TRELLIS_COMB:    1175/  83640     1%
+Info: Routing complete.
+Info: Max frequency for clock 'clk': 136.33 MHz (PASS at 107.00 MHz)
+```
+
+Grade 7 and seed 4 were not run.

@@ -108,3 +108,16 @@ PASS test-top-long-peak
 
 The 29 more hits dropped whole than at a544d6a were not traced.
 
+
+## 7. Rerun at d883cb5
+
+The same target from a clean clone of d883cb5, which adds the sorters'
+re-proof of a chip that is not lost, passes in 44 s of simulation with the
+figures of 4f4e647.
+
+```
+frame 0: subset comparison passes
+frame 0: 661 model clusters of 2488 hits not sent
+whole drops: 2488 hits dropped, all in model clusters not sent
+PASS test-top-long-peak
+```

@@ -115,3 +115,19 @@ error: frame still draining after frame 0 (at 1139.515 us)
 FAIL test-top-long-sustained: 19 problem(s)
 ```
 
+
+## Rerun at d883cb5
+
+On a clean clone of d883cb5, which adds the sorters' re-proof, the target
+gives the figures of 4f4e647 again: 22,360 of 23,958 hits clustered, the
+same overload drops per chip, none out of range, the frame still draining
+when the testbench gives up, and chip 0 one hit short of balance at that
+moment. Each of the 5,842 device records is among the model's, and none of
+either carries the chip link degraded flag.
+
+```
+simulation of long-sustained: exit 0, 91 s
+error: frame still draining after frame 0 (at 1139.515 us)
+  chip 0: received 2988 != clustered 2817 + dropped 170
+FAIL test-top-long-sustained: 19 problem(s)
+```

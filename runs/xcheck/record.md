@@ -160,3 +160,19 @@ PASS test-device-xcheck
 
 The board is still idle, so every item of section 4 stays unchecked.
 
+
+## 8. Rerun at d883cb5
+
+`make test-device-xcheck` on a clean clone of d883cb5, which adds the
+sorters' re-proof, passed with the figures of section 5.
+
+```
+xcheck wall time 338 s
+xcheck: 959375 samples, 0 unknown samples, stopped at 250000000 ps
+xcheck: activity 9 SDRAM commands, 16 select edges, 19184 ref_p[0] edges, 0 tx_ctl edges
+caught forced sdram_cke
+caught undriven oscillator
+PASS test-device-xcheck
+```
+
+The board is still idle, so every item of section 4 stays unchecked.
