@@ -26,7 +26,7 @@ covers it. The fixes are specified in the
 specification at the sections named.
 
 The results below are those of ``make test`` and ``make model`` on commit
-4f4e647, with the Murphi verifiers on two threads. A full-size target that
+d883cb5, with the Murphi verifiers on two threads. A full-size target that
 was not run at that commit is marked not rerun. A target marked planned
 does not exist yet.
 
@@ -225,26 +225,26 @@ read-merge-write pipeline were checked with two Murphi models before their
 RTL was written, and ``make model`` repeats every run. Their findings are
 recorded with the protocol in the specification, Section 15, and each
 counterexample is to become a directed test of the RTL testbenches. At
-commit 4f4e647 on two verifier threads, seven of the nine runs gave their
-expected result, each within 53 s. seam-corner and engine gave no result
-within the limit of 300 s, which both met on 15 threads when they were
-written (about 100 s, runs/murphi). seam-corner was still exploring at
-24.6 M states. engine had explored all of its 14.4 M states in 168 s
-without an error and was still proving its liveness property.
-seam-raised-return found the expected split. Its check depends on the
-thread interleaving, because the run stops on whichever of two assertions
-a thread reaches first.
+commit d883cb5 on two verifier threads, eight of the nine runs gave their
+expected result, engine without an error in 244 s and the others within
+41 s. seam-corner gave no result within the limit of 300 s, which it met on
+15 threads when it was written (about 100 s, runs/murphi), and was still
+exploring at 28.7 M states. At 4f4e647 engine had been cut while proving
+its liveness property. seam-raised-return found the expected split. Its
+check depends on the thread interleaving, because the run stops on
+whichever of two assertions a thread reaches first.
 The message model also covers the engine queue's losses and the BLACKOUT
-word for row RM-1. At the same commit seam-loss gave no error in 47 s and
+word for row RM-1. At the same commit seam-loss gave no error in 38 s and
 seam-loss-no-blackout found its counterexample in 3 s.
 
 The restructured engine's ring store was checked with a third model before
 its RTL was merged, and the four-lane ring engine with a fourth
 (specification, Sections 15.9.2 and 15.9.3). Each has nine runs. At commit
-4f4e647 on two threads, ring-wrap passed in 202 s and its six rejected
+d883cb5 on two threads, ring-wrap passed in 214 s and its six rejected
 rules failed as expected, while ring and ring-origin gave no result within
 300 s (191 s and 205 s on three threads when they were written). Both had
-explored all of their 14.2 M states without an error, in 214 s and 225 s,
-and were still proving their liveness property. ring3, ring3-group,
-ring3-finish and ring3-retry passed in 55 to 146 s, ring3-lanes passed in
-287 s, close to the limit, and the four rejected rules failed as expected.
+explored all of their 14.2 M states without an error and were still
+proving their liveness property. ring3, ring3-group, ring3-finish and
+ring3-retry passed in 71 to 190 s, and the four rejected rules failed as
+expected. ring3-lanes gave no result within 300 s with about 6.95 M of its
+7.67 M states explored, where at 4f4e647 it had passed in 287 s.

@@ -162,11 +162,12 @@ so does a listed case that starts to pass, until it is taken off the list.
 - The ring engine's retry of a hit that needs a row while a closing row is still held (model rule of
   MR-7) counts a row removed in the cycle before the issue as on its way; that term is not in the
   Murphi model, which also leaves out time jumps, epochs, edge lists and stores above four entries.
-- On two verifier threads, `make model` at 4f4e647 gives no result within its 300 s limit for
-  seam-corner, engine, ring and ring-origin, which passed on three or 15 threads when they were
-  written (runs/murphi). engine, ring and ring-origin explore every state without an error and are
-  cut while proving their liveness property. The other 25 runs give their expected result,
-  ring3-lanes in 287 s.
+- On two verifier threads, `make model` at d883cb5 gives no result within its 300 s limit for
+  seam-corner, ring, ring-origin and ring3-lanes, which passed on three or 15 threads when they
+  were written (runs/murphi). ring and ring-origin explore every state without an error and are
+  cut while proving their liveness property. The other 25 runs give their expected result. Which
+  runs finish depends on the machine's load: at 4f4e647 engine was cut and ring3-lanes passed in
+  287 s.
 - The seam Murphi model does not model the merger's time-base restart (protocol section 15.12),
   the re-fire spill store or the watermark lane, and its seam-corner run was not repeated after
   them because it passed 300 s on three cores. The engine queue's losses and the BLACKOUT word are

@@ -405,3 +405,28 @@ FAIL murphi-ring: no result within 300 s
 No assertion or invariant failed in the states that the four cut runs
 explored, but a cut run is not a pass. ring3-lanes finished 13 s inside
 the limit, so on a busier machine it can be cut too.
+
+## Rerun at d883cb5
+
+`make -j2 model MURPHI_THREADS=2` was run on a clean clone of d883cb5 (43 min
+of wall time) at a machine load of about 15 to 25 from other runs. The
+models are those of 4f4e647. 25 of the 29 runs gave their expected result,
+and four were cut at 300 s. engine now finished in 244 s, and ring3-lanes
+was cut with about 6.95 M of its 7.67 M states explored.
+
+| Run | At 4f4e647 | At d883cb5 |
+|---|---|---|
+| seam-corner | cut, 24.6 M states explored | cut, 28.7 M states explored |
+| engine | cut while proving liveness | no error, 14,386,113 states, 244 s |
+| ring | cut while proving liveness | cut, 8.7 M constraints left |
+| ring-origin | cut while proving liveness | cut, 9.1 M constraints left |
+| ring3-lanes | no error, 287 s | cut at about 6.95 M states |
+| every other run | expected result | expected result |
+
+```
+MODEL engine: 14386113 states, 21312785 rules fired in 244s. no error
+FAIL murphi-ring3-lanes: no result within 300 s
+```
+
+No assertion or invariant failed in what the cut runs explored, but a cut
+run is not a pass.
