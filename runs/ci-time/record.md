@@ -102,3 +102,23 @@ On a clean clone of 5914aaa, which adds the setup bad case of test-eth-mdio-hold
 `make ci` at 649 s (test 647 s, synth 618 s beside it) on an otherwise idle machine, with 116
 targets passing and the same 3 known failure cases.
 
+
+## 7. Run at 0f8688d
+
+`.ci/run` on a clean clone of 0f8688d, which adds the sorters' re-proof with
+test-top-marker-lost, test-sort-reproof and the model case `reproven`,
+passed with the stage times below. The netlist smoke build, `make model`
+and a whole-device placement ran beside it.
+
+```
+lint               exit 0      11 s
+test               exit 0     895 s
+synth              exit 0     794 s
+pack               exit 0      38 s
+crossings          exit 0       9 s
+plant-check-rtl    exit 0     221 s
+plant-check-flow   exit 0      18 s
+make ci: 895 s wall
+tests: 118 passed, 0 failed
+known failures, listed in README.md: 3 cases
+```

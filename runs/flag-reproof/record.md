@@ -70,12 +70,28 @@ records.
 | EBRs | 4 | 4 |
 | Fmax, seeds 1, 2, 3 | 135.65, 139.24, 131.25 MHz | 136.33, 142.13, 134.28 MHz |
 
-## 4. Not checked
+## 4. Release checks after the merge
 
-Whole-device synthesis and packing were not run. Eight sorters add about 370 logic cells, against
-570 left free at 4f4e647. Coverage, the netlist smoke test, the four-state run, the long runs and
-CI were not run on the mend, and grade 7 timing was not run either. The model takes a word's send
-time for its arrival and the closing tick plus 23.5 us for a cluster's departure, so a cluster that
-leaves within the link latency of the word that proves its chip again, or that an engine holds
-back, can be flagged by one and not the other. marker_lost.stim keeps every chip 2 photon at least
-1 us from that point. The seam Murphi model was not changed.
+The mend was merged as d883cb5, and the release checks were run on clean clones of it (CI on
+0f8688d, which adds run records only). Each has its own run record.
+
+| Check | Result at d883cb5 |
+|---|---|
+| `.ci/run` (0f8688d) | pass, 118 targets, the 3 listed failure cases, `make ci` 895 s |
+| `make synth pack` | 83,557 of 83,640 logic cells, 487 more than at 4f4e647 (runs/device-g8) |
+| `make coverage` | 91.74 % (runs/coverage) |
+| `make test-device-xcheck` | pass (runs/xcheck) |
+| `make top-long-peak` | pass (runs/top-long-peak) |
+| `make top-long-sustained` | the figures of 4f4e647, no flag differing from the model (runs/top-long-sustained) |
+| `make sort-ooc`, seeds 1 to 3 | 136.33, 142.13, 134.28 MHz at 1,175 cells (runs/sort-ooc) |
+| `make regs-ooc-seeds` | every clock met, as at 4f4e647 (runs/regs-ooc) |
+| `make -j2 model MURPHI_THREADS=2` | 25 of 29 runs, four cut at 300 s (runs/murphi) |
+
+## 5. Not checked
+
+Grade 7 timing was not run. The model takes a word's send time for its arrival and the closing
+tick plus 23.5 us for a cluster's departure, so a cluster that leaves within the link latency of
+the word that proves its chip again, or that an engine holds back, can be flagged by one and not
+the other. marker_lost.stim keeps every chip 2 photon at least 1 us from that point. The seam
+Murphi model was not changed. Only the one case of a discarded marker was run at the top level;
+random link errors with markers 1.3 to 1.5 us apart were not.
