@@ -71,7 +71,7 @@ that record. The unit timing runs are out of context on grade 8.
 | CI (`.ci/run` on a clean clone), `make ci` 649 s of wall time against the twenty-minute aim, run at 5914aaa | met | runs/ci-time | 4818ca6 |
 | Thirty-two top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame, a marker lost to a link error and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.74 % (5,264 of 5,738 lines), run at d883cb5 | met | runs/coverage | 6262169 |
-| Smoke test on the synthesized netlist (nominal scenario), run at 4f4e647 | met | runs/netlist-smoke | 89053b9 |
+| Smoke test on the synthesized netlist (nominal scenario), run at d883cb5 | met | runs/netlist-smoke | 89053b9 |
 | All eight chips at link peak for 100 us (`top-long-peak`), run at d883cb5 | met | runs/top-long-peak | ef5311b |
 | Sustained rate for 0.5 ms (`top-long-sustained`), run at d883cb5 | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | ef5311b |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |

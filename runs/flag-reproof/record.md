@@ -81,6 +81,7 @@ The mend was merged as d883cb5, and the release checks were run on clean clones 
 | `make synth pack` | 83,557 of 83,640 logic cells, 487 more than at 4f4e647 (runs/device-g8) |
 | `make coverage` | 91.74 % (runs/coverage) |
 | `make test-device-xcheck` | pass (runs/xcheck) |
+| `make test-netlist-smoke` | pass, both frames exact (runs/netlist-smoke) |
 | `make top-long-peak` | pass (runs/top-long-peak) |
 | `make top-long-sustained` | the figures of 4f4e647, no flag differing from the model (runs/top-long-sustained) |
 | `make sort-ooc`, seeds 1 to 3 | 136.33, 142.13, 134.28 MHz at 1,175 cells (runs/sort-ooc) |

@@ -175,3 +175,24 @@ most of the rest) at a machine load of about 10 from other runs. The opening tim
 the first run because the chip model now sends a marker of its own every 1.5 us once its
 stimulus words run out.
 
+
+## Rerun at d883cb5
+
+`make synth pack crossings` and then `make test-netlist-smoke NETLIST_JOBS=5`
+were run on a clean clone of d883cb5, which adds the sorters' re-proof. The
+netlist holds 59,579 LUT4, 60,974 TRELLIS_FF, 9,340 CCU2C, 418
+TRELLIS_DPR16X4, 181 DP16KD, 58 MULT18X18D and 34 TRELLIS_IO.
+test-netlist-cells caught its narrowed read again, and the smoke test
+passes.
+
+```
+netlist simulation: exit 0, 241 s
+frame 0: exact comparison passes
+frame 1: exact comparison passes
+PASS netlist-nominal
+caught damaged record
+PASS test-netlist-smoke
+```
+
+The smoke target took 59 min 40 s of wall time after synthesis, pack and
+crossings (11 min 21 s), beside `make model`, CI and a whole-device placement.
