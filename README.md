@@ -115,19 +115,19 @@ so does a listed case that starts to pass, until it is taken off the list.
    enable of the blackout time. Its rate is three cycles a hit plus one per further group of
    four live entries and two per further merged cluster: 23.9 Mhit/s at W = 4 and 18.0 Mhit/s at
    W = 15 against the 16 Mhit/s link peak, below the plan's 40 Mhit/s (review rows RS-3, RS-4).
-4. The link receiver is 1,141 logic cells per chip against 600 (runs/link-ooc, 5945aea). Three attempts
-   brought it to 910 (1,118, 1,014, 910), and the marker timing of the offset rebuild after a
-   retrain added 231. The two lanes (266 each), training (206) and crossing FIFO (137) leave no
+4. The link receiver is 1,141 logic cells per chip against 600 (runs/link-ooc, 5945aea). Three
+   attempts brought it to 910 (1,118, 1,014, 910), and the marker timing of the offset rebuild after
+   a retrain added 231. The two lanes (266 each), training (206) and crossing FIFO (137) leave no
    single part large enough to close the gap.
 5. The register unit is 7,821 LUTs against 3,000 at 4f4e647 (test-regs-synth in CI), 7,399 at
-   e932312 and 6,934 at 8f84aad after three attempts (runs/regs-ooc). The 32
-   per-chip and 18 per-port counter inputs need a 16-bit accumulator each, and time_core and
-   time_base take about 1,056. The loss time of each chip for the chip link degraded flag took it
-   to 7,117 at commit 0248653 (runs/top-lost-chip), and the calibration busy register, the offset
-   rebuild, the frame close and the sorters' unproven start add the rest. Its clocks meet their
-   aims on seeds 1 to 3 at 4f4e647 and d883cb5 (runs/regs-ooc), while at 7ea3969 clk_sys missed 167 MHz on
-   seeds 2 and 3 and clk_word[0] missed 160 MHz on seed 3, so the clk_sys margin of 2.5 MHz on
-   seed 1 is within the spread between seeds.
+   e932312 and 6,934 at 8f84aad after three attempts (runs/regs-ooc). The 32 per-chip and 18
+   per-port counter inputs need a 16-bit accumulator each, and time_core and time_base take about
+   1,056. The loss time of each chip for the chip link degraded flag took it to 7,117 at commit
+   0248653 (runs/top-lost-chip), and the calibration busy register, the offset rebuild, the frame
+   close and the sorters' unproven start add the rest. Its clocks meet their aims on seeds 1 to 3 at
+   4f4e647 and d883cb5 (runs/regs-ooc), while at 7ea3969 clk_sys missed 167 MHz on seeds 2 and 3 and
+   clk_word[0] missed 160 MHz on seed 3, so the clk_sys margin of 2.5 MHz on seed 1 is within the
+   spread between seeds.
 6. The Ethernet unit meets 167 MHz on clk_sys on one seed at a time at best (167.36, 163.40 and
    166.61 MHz on seeds 1 to 3; runs/eth-ooc); 125 MHz is met on every seed.
 7. The seam merger is 6,330 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). About
@@ -137,12 +137,12 @@ so does a listed case that starts to pass, until it is taken off the list.
 8. The block RAMs total 181 against the estimate of 144 (runs/device-g8, e932312), because the
    engines use 14 each with their merger queues.
 9. The stated sustained rate is not shown: `top-long-sustained` (0.5 ms at 48 Mhit/s, 10 % seam
-   photons) clusters 22,360 of 23,958 hits at 4f4e647 and d883cb5 with no hit out of range; the other 1,598
-   are dropped whole as overload, because the seam fragments come faster than the merger takes
-   them, and the frame is still draining 200 us after its close (runs/top-long-sustained). At
+   photons) clusters 22,360 of 23,958 hits at 4f4e647 and d883cb5 with no hit out of range; the
+   other 1,598 are dropped whole as overload, because the seam fragments come faster than the merger
+   takes them, and the frame is still draining 200 us after its close (runs/top-long-sustained). At
    that moment the counters of chip 0 do not balance by one hit (2,988 received against 2,817
-   clustered and 170 dropped), which they did at a544d6a; this was not traced. Before the queues
-   it clustered 19,842 at 9bc54f1.
+   clustered and 170 dropped), which they did at a544d6a; this was not traced. Before the queues it
+   clustered 19,842 at 9bc54f1.
 10. The grade 7 image, the restructured loop for it, and the second moments with the pile-up flag
     are not built.
 
