@@ -220,11 +220,20 @@ module chip_model
   int  blind_flips     = 0;
   int  comma_flips     = 0;
 
-  // A word flip waits for one character of the word on one stimulus line
-  // and flips the lowest bit that leaves no character of the code.
-  int  flip_line       = -1;
-  int  flip_position   = 0;
-  int  word_flips      = 0;
+  // A line error waits for one character of the word on one stimulus line.
+  // A code error flips the lowest bit that leaves no character of the code, a
+  // disparity error sends the character's form of the other disparity, and a
+  // comma error sends K28.5 in its place. A disparity error moves on to the
+  // next character of the word when the character has one form only.
+  typedef enum int {LINE_CODE, LINE_DISPARITY, LINE_COMMA} line_error_t;
+
+  int          error_lines [$];
+  int          error_positions [$];
+  line_error_t error_kinds [$];
+  int          word_flips      = 0;
+  int          disparity_flips = 0;
+  int          comma_inserts   = 0;
+  int          errors_missed   = 0;
 
   task automatic arm_flip(input int lane_index);
     flip_armed[lane_index] = 1'b1;
@@ -235,9 +244,28 @@ module chip_model
   endtask
 
   task automatic arm_word_flip(input int line_number, input int position);
-    flip_line     = line_number;
-    flip_position = position;
+    arm_line_error(line_number, position, int'(LINE_CODE));
   endtask
+
+  task automatic arm_line_error(input int line_number, input int position, input int kind);
+    error_lines.push_back(line_number);
+    error_positions.push_back(position);
+    error_kinds.push_back(line_error_t'(kind));
+  endtask
+
+  function automatic int line_error_at(input int line_number, input int character);
+    foreach (error_lines[k])
+      if (error_lines[k] == line_number && (character == error_positions[k] ||
+          (error_kinds[k] == LINE_DISPARITY && character > error_positions[k])))
+        return k;
+    return -1;
+  endfunction
+
+  function automatic void line_error_done(input int entry);
+    error_lines.delete(entry);
+    error_positions.delete(entry);
+    error_kinds.delete(entry);
+  endfunction
 
   // A blind flip is hidden from the receiver view, so the checks that follow
   // the link rules must see words go missing.
@@ -250,6 +278,8 @@ module chip_model
                                          input logic disparity);
     logic [9:0] flipped;
     int         position;
+    int         entry;
+    logic       other;
     if (comma_armed[lane_index] && data == 8'hBC) begin
       for (int b = 0; b < 10; b++) begin
         flipped = symbol ^ (10'd1 << b);
@@ -262,18 +292,42 @@ module chip_model
         end
       end
     end
-    if (flip_line >= 0 && word >= 0 && word_line[word] == flip_line &&
-        character == flip_position) begin
+    entry = word >= 0 ? line_error_at(word_line[word], character) : -1;
+    if (entry >= 0 && error_kinds[entry] == LINE_CODE) begin
       for (int b = 0; b < 10; b++) begin
         flipped = symbol ^ (10'd1 << b);
         if (classify(flipped, disparity) == CHAR_CODE) begin
-          flip_line = -1;
+          line_error_done(entry);
           word_flips++;
           note($sformatf("word flip lane %0d line %0d character %0d: %b to %b", lane_index,
-                         word_line[word], flip_position, symbol, flipped));
+                         word_line[word], character, symbol, flipped));
           return flipped;
         end
       end
+    end
+    if (entry >= 0 && error_kinds[entry] == LINE_DISPARITY) begin
+      other    = !disparity;
+      flipped  = encode(data, 1'b0, other);
+      if (classify(flipped, disparity) == CHAR_DISPARITY) begin
+        line_error_done(entry);
+        disparity_flips++;
+        note($sformatf("disparity error lane %0d line %0d character %0d: %b to %b", lane_index,
+                       word_line[word], character, symbol, flipped));
+        return flipped;
+      end
+      if (character == 5) begin
+        line_error_done(entry);
+        errors_missed++;
+        note($sformatf("no disparity error possible on line %0d", word_line[word]));
+      end
+    end
+    if (entry >= 0 && error_kinds[entry] == LINE_COMMA) begin
+      flipped = disparity ? K28_5_PLUS : K28_5_MINUS;
+      line_error_done(entry);
+      comma_inserts++;
+      note($sformatf("comma inside a word lane %0d line %0d character %0d: %b to %b", lane_index,
+                     word_line[word], character, symbol, flipped));
+      return flipped;
     end
     if (flip_armed[lane_index]) begin
       position = $urandom_range(9, 0);

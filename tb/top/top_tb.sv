@@ -221,6 +221,24 @@ module top_tb;
       fail("unknown value on a control output");
   end
 
+  // Unproven windows of every sorter, as (chip, start ps, end ps)
+  string      unproven_info [$];
+  real        unproven_since [8];
+  logic [7:0] unproven_seen = '0;
+
+`ifndef TOPTB_NETLIST
+  always @(dut.u_core.unproven) begin
+    for (int c = 0; c < 8; c++) begin
+      if (dut.u_core.unproven[c] === 1'b1 && !unproven_seen[c])
+        unproven_since[c] = $realtime;
+      if (dut.u_core.unproven[c] !== 1'b1 && unproven_seen[c])
+        unproven_info.push_back($sformatf("unproven %0d %0d %0d", c, longint'(unproven_since[c]),
+                                          longint'($realtime)));
+    end
+    unproven_seen = dut.u_core.unproven;
+  end
+`endif
+
 `ifndef TOPTB_NETLIST
   // PHY reset pins: low until PLL B has held its lock for the hold, then high,
   // since no scenario sets PORT_CONTROL bit 1
@@ -577,6 +595,72 @@ module top_tb;
     endcase
   endtask
 
+  // Line errors from a file of lines: error <chip> <line> <character> <kind>
+  string line_errors = "";
+  int    line_errors_armed = 0;
+
+  task automatic arm_line_error(input int chip, input int line_number, input int position, input int kind);
+    case (chip)
+      0: g_chip[0].chip.arm_line_error(line_number, position, kind);
+      1: g_chip[1].chip.arm_line_error(line_number, position, kind);
+      2: g_chip[2].chip.arm_line_error(line_number, position, kind);
+      3: g_chip[3].chip.arm_line_error(line_number, position, kind);
+      4: g_chip[4].chip.arm_line_error(line_number, position, kind);
+      5: g_chip[5].chip.arm_line_error(line_number, position, kind);
+      6: g_chip[6].chip.arm_line_error(line_number, position, kind);
+      default: g_chip[7].chip.arm_line_error(line_number, position, kind);
+    endcase
+  endtask
+
+  task automatic read_line_errors(input string file_name);
+    int    file, chip, line_number, position, code;
+    string text, kind;
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      fail({"cannot open ", file_name});
+      return;
+    end
+    while (!$feof(file)) begin
+      text = "";
+      code = $fgets(text, file);
+      if (code == 0)
+        break;
+      code = $sscanf(text, "error %d %d %d %s", chip, line_number, position, kind);
+      if (code != 4)
+        continue;
+      case (kind)
+        "code":      arm_line_error(chip, line_number, position, 0);
+        "disparity": arm_line_error(chip, line_number, position, 1);
+        "comma":     arm_line_error(chip, line_number, position, 2);
+        default:     fail({"unknown line error kind ", kind});
+      endcase
+      line_errors_armed++;
+    end
+    $fclose(file);
+  endtask
+
+  function automatic int disparity_total();
+    return g_chip[0].chip.disparity_flips + g_chip[1].chip.disparity_flips + g_chip[2].chip.disparity_flips +
+           g_chip[3].chip.disparity_flips + g_chip[4].chip.disparity_flips + g_chip[5].chip.disparity_flips +
+           g_chip[6].chip.disparity_flips + g_chip[7].chip.disparity_flips;
+  endfunction
+
+  function automatic int line_errors_done();
+    return word_flips() + disparity_total() + comma_total() + missed_total();
+  endfunction
+
+  function automatic int comma_total();
+    return g_chip[0].chip.comma_inserts + g_chip[1].chip.comma_inserts + g_chip[2].chip.comma_inserts +
+           g_chip[3].chip.comma_inserts + g_chip[4].chip.comma_inserts + g_chip[5].chip.comma_inserts +
+           g_chip[6].chip.comma_inserts + g_chip[7].chip.comma_inserts;
+  endfunction
+
+  function automatic int missed_total();
+    return g_chip[0].chip.errors_missed + g_chip[1].chip.errors_missed + g_chip[2].chip.errors_missed +
+           g_chip[3].chip.errors_missed + g_chip[4].chip.errors_missed + g_chip[5].chip.errors_missed +
+           g_chip[6].chip.errors_missed + g_chip[7].chip.errors_missed;
+  endfunction
+
   function automatic int word_flips();
     return g_chip[0].chip.word_flips + g_chip[1].chip.word_flips + g_chip[2].chip.word_flips +
            g_chip[3].chip.word_flips + g_chip[4].chip.word_flips + g_chip[5].chip.word_flips +
@@ -904,6 +988,7 @@ module top_tb;
     void'($value$plusargs("loss_errors=%d", loss_errors));
     void'($value$plusargs("loss_silence=%d", loss_silence));
     void'($value$plusargs("flip_line=%d", flip_line));
+    void'($value$plusargs("line_errors=%s", line_errors));
     void'($value$plusargs("trim=%d", trim));
     void'($value$plusargs("trim_chips=%h", trim_chips));
     if ($test$plusargs("drift")) begin
@@ -966,6 +1051,8 @@ module top_tb;
       reg_write(16'h010C, 32'(loss_silence));
     if (scenario == "marker-lost")
       arm_word_flip(error_chip, flip_line, 1);
+    if (line_errors != "")
+      read_line_errors(line_errors);
 
     for (int f = 0; f < stim_open.size(); f++) begin
       judge.push_back(int'(judge_all == "subset"));
@@ -1083,7 +1170,7 @@ module top_tb;
       end
       wait_idle($sformatf("frame %0d", f));
       note_lost(f);
-      if (scenario == "marker-lost")
+      if (scenario == "marker-lost" || scenario == "marker-errors")
         note_status(f);
 
       // The lanes of one chip go quiet between the frames, long enough
@@ -1125,6 +1212,11 @@ module top_tb;
       $fdisplay(info_file, "%s", lost_info[k]);
     foreach (status_info[k])
       $fdisplay(info_file, "%s", status_info[k]);
+    foreach (unproven_since[c])
+      if (unproven_seen[c])
+        unproven_info.push_back($sformatf("unproven %0d %0d -1", c, longint'(unproven_since[c])));
+    foreach (unproven_info[k])
+      $fdisplay(info_file, "%s", unproven_info[k]);
     for (int f = 0; f < judge.size(); f++)
       if (judge[f] != 0)
         $fdisplay(info_file, "judge %0d subset", f);
@@ -1168,6 +1260,14 @@ module top_tb;
     if (scenario == "marker-lost" && (word_flips() != 1 || injected() != 0))
       fail($sformatf("%0d word flips and %0d other errors injected, one word flip expected", word_flips(),
                      injected()));
+
+    if (scenario == "marker-errors" && (line_errors_armed == 0 || line_errors_done() != line_errors_armed
+                                        || injected() != 0))
+      fail($sformatf("%0d of %0d line errors injected, %0d other errors", line_errors_done(), line_errors_armed,
+                     injected()));
+    if (line_errors != "")
+      $display("line errors: %0d armed, %0d code, %0d disparity, %0d commas, %0d without a disparity form",
+               line_errors_armed, word_flips(), disparity_total(), comma_total(), missed_total());
 
     g_chip[0].chip.write_fates({out_prefix, ".fates0"}); g_chip[1].chip.write_fates({out_prefix, ".fates1"});
     g_chip[2].chip.write_fates({out_prefix, ".fates2"}); g_chip[3].chip.write_fates({out_prefix, ".fates3"});
