@@ -477,6 +477,27 @@ test-top-marker-lost: $(TOP_SIM) model-build
 	$(call simulate_top,marker-lost,$(TOPTB_CASES)/marker_lost.stim,+scenario=marker-lost +error_chip=2 +flip_line=265 +loss_errors=255)
 	$(call judge_top,marker-lost,$(TOPTB_CASES)/marker_lost.stim,exact,$(MARKER_LOST_CHECK))
 
+# ---------------------------------------------------------------- link errors on live chips
+# Chips 0, 2, 3, 5 and 6 take 53 code errors, disparity errors and commas
+# inside words in one 80 us frame, on single markers, on two markers in a
+# row and on hits, with markers every 1.3 to 1.5 us on every chip and
+# LOSS_ERRORS 255, so no chip is declared down. A record may carry the chip
+# link degraded flag only where its chip was unproven: it must end between
+# the proof point of an unproven window, predicted from the delivered words,
+# less W + 1 ticks and the point that the word ending the window releases,
+# each widened by 1 us of link latency. That span is W + 1 ticks longer
+# than the window, the windows of this stimulus last 2.4 us at most, and the
+# photons of a chip come 1.5 us apart at least, so one window can flag two
+# records at most. The stimulus and its list of errors come from
+# marker_errors_gen.py.
+MARKER_ERRORS_CHECK := live --frame-us 80 --limit 2 --margin-us 1 --least-windows 4
+
+.PHONY: test-top-marker-errors
+
+test-top-marker-errors: $(TOP_SIM) model-build
+	$(call simulate_top,marker-errors,$(TOPTB_CASES)/marker_errors.stim,+scenario=marker-errors +loss_errors=255 +line_errors=$(TOPTB_CASES)/marker_errors.errors)
+	$(call judge_top,marker-errors,$(TOPTB_CASES)/marker_errors.stim,exact,$(MARKER_ERRORS_CHECK))
+
 # ---------------------------------------------------------------- trim after a retrain
 # OFFSET_TRIM +6 on chip 1 and chip 5, chip 1 off 46 us after the opening
 # and on 21 us later, 20 us after its loss. Twelve single hits on each chip

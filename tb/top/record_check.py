@@ -14,6 +14,7 @@ CHIP_TIME     = 1 << 18
 FINE_PS       = 1562.5
 FINE_PER_US   = 640
 RELEASE_LAG   = 23.5 * FINE_PER_US
+WINDOW_TICKS  = 4
 
 
 # ---------------------------------------------------------------- records
@@ -192,6 +193,125 @@ def check_reproven(args):
     return problems, sorted(cases)
 
 
+# ---------------------------------------------------------------- live chips under link errors
+PROOF_AGE = 140 * 16
+PROOF_LAG = 20 * FINE_PER_US
+
+
+def predicted_windows(words, path, open_ps, close, width):
+    """Unproven windows of one chip from the delivered words, each as (start,
+    proof point, end) in fine bins after the opening. Module time is taken
+    as the send time, and the sorter's rule of Section 9.3 is followed: the
+    chip goes unproven 140 ticks past its largest trusted time and is proven
+    again by a trusted time fewer than 140 ticks behind module time."""
+    delivered = sorted((sent, value) for _line, fate, sent, _lane, value in words if fate == "delivered"
+                       and value >> 44 in (0x6, 0x9))
+    windows, largest, start = [], 0.0, None
+    for sent, value in delivered:
+        arrival = (sent - open_ps) / FINE_PS
+        time = path + (value >> 10 & (CHIP_TIME - 1))
+        if start is None and arrival > largest + PROOF_AGE:
+            start = largest + PROOF_AGE
+        if start is not None and arrival - time < PROOF_AGE:
+            if start < close + width:
+                windows.append((start, largest - PROOF_LAG, arrival))
+            start = None
+        if start is None:
+            largest = max(largest, time)
+    return windows
+
+
+def check_live(args):
+    """Chips with link errors and LOSS_ERRORS 255 are never declared down, and
+    a record carries the chip link degraded flag only where its chip was
+    unproven. Each flagged record must end between the proof point of one of
+    its chip's predicted windows, less W + 1 ticks and the margin, and the
+    release point at the word that ends the window (its arrival - 23.5 us)
+    plus the margin, and no window may flag more than the limit."""
+    info, frames = frame_records(args.prefix)
+    if len(frames) != 1:
+        raise Failure(f"{len(frames)} frames, the check takes one")
+    opening, records = frames[0]
+    problems, cases = [], set()
+    open_ps = info["opened"][0]
+    paths, seen = {}, {}
+    with open(f"{args.prefix}.info") as handle:
+        for text in handle:
+            fields = text.split()
+            if fields[:1] == ["path"]:
+                paths[int(fields[1])] = float(fields[2])
+            elif fields[:1] == ["unproven"]:
+                seen.setdefault(int(fields[1]), []).append(
+                    ((int(fields[2]) - open_ps) / FINE_PS,
+                     (int(fields[3]) - open_ps) / FINE_PS if int(fields[3]) >= 0 else None))
+    close = args.frame_us * FINE_PER_US
+    margin = args.margin_us * FINE_PER_US
+
+    # never declared down
+    status, _down = register_state(args.prefix, 0)
+    if 0 not in status:
+        raise Failure("no CHIP_STATUS from the testbench")
+    for chip in range(8):
+        _status, down_time = register_state(args.prefix, chip)
+        counters = info["counters"].get(chip)
+        if counters is None or 0 not in down_time:
+            raise Failure(f"no counters or DOWN_TIME of chip {chip}")
+        if status[0] >> (8 + chip) & 1 or not status[0] >> chip & 1 or down_time[0] != 0 \
+                or counters["link_lost"] != 0:
+            problems.append(f"chip {chip} declared down: CHIP_STATUS {status[0]:08x}, DOWN_TIME {down_time[0]}, "
+                            f"link_lost {counters['link_lost']}")
+            cases.add("declared_down")
+    if info["lost"].get(0):
+        problems.append(f"chips lost in the frame: {sorted(lost[0] for lost in info['lost'][0])}")
+        cases.add("declared_down")
+
+    # windows and flags per chip
+    total_windows, total_seen, total_flagged, total_records = 0, 0, 0, 0
+    for chip in range(8):
+        words = chip_words(args.prefix, chip)
+        discarded = [word for word in words if word[1] == "error"]
+        markers = sum(1 for word in discarded if word[4] >> 44 == 0x6)
+        windows = predicted_windows(words, paths[chip], open_ps, close, PROOF_LAG)
+        own = [record for record in records if chip_of(record["x"], record["y"]) == chip]
+        flagged = [record for record in own if record["flags"] & FLAG_DEGRADED]
+        # the state left from before the opening is cleared by it
+        device = [window for window in seen.get(chip, []) if window[0] >= 0]
+        total_seen += len(device)
+        total_windows += len(windows)
+        total_flagged += len(flagged)
+        total_records += len(own)
+        print(f"chip {chip}: {len(discarded)} words discarded, {markers} of them markers; {len(windows)} "
+              f"unproven windows predicted, {len(device)} seen; {len(flagged)} of {len(own)} records flagged")
+        for start, proof, end in windows:
+            print(f"  predicted {start / FINE_PER_US:8.3f} to {end / FINE_PER_US:8.3f} us, proof point "
+                  f"{proof / FINE_PER_US:8.3f} us")
+        for start, end in device:
+            print(f"  seen      {start / FINE_PER_US:8.3f} to "
+                  f"{'open' if end is None else f'{end / FINE_PER_US:8.3f}'} us")
+        counts = [0] * len(windows)
+        for record in flagged:
+            time = record["time"] - opening
+            place = next((k for k, (_start, proof, end) in enumerate(windows)
+                          if proof - (WINDOW_TICKS + 1) * 16 - margin <= time <= end - RELEASE_LAG + margin), None)
+            print(f"  flagged record at {time / FINE_PER_US:8.3f} us, size {record['size']}, "
+                  f"{'window ' + str(place) if place is not None else 'in no window'}")
+            if place is None:
+                problems.append(f"chip {chip}: flagged record at {time / FINE_PER_US:.3f} us in no unproven window")
+                cases.add("flagged_outside")
+            else:
+                counts[place] += 1
+        for k, count in enumerate(counts):
+            if count > args.limit:
+                problems.append(f"chip {chip}: {count} records flagged in window {k}, {args.limit} at most")
+                cases.add("flagged_count")
+    print(f"all chips: {total_windows} unproven windows predicted, {total_seen} seen, {total_flagged} of "
+          f"{total_records} records flagged")
+    if total_windows < args.least_windows:
+        problems.append(f"{total_windows} unproven windows predicted, {args.least_windows} at least")
+        cases.add("stimulus")
+    return problems, sorted(cases)
+
+
 # ---------------------------------------------------------------- hit times
 def stimulus_hits(path, chips):
     """Single hits of the given chips after each one's last power-up, as
@@ -293,9 +413,16 @@ def main():
                           help="between the markers on both sides of the lost one")
     reproven.add_argument("--least-records", type=int, required=True,
                           help="records of the chip after the release point")
+    live = sub.add_parser("live", help="flags of live chips under link errors")
+    live.add_argument("--frame-us", type=float, required=True, help="frame length")
+    live.add_argument("--limit", type=int, required=True, help="flagged records per unproven window at most")
+    live.add_argument("--margin-us", type=float, required=True,
+                      help="slack on either side of a window for the link latency")
+    live.add_argument("--least-windows", type=int, required=True,
+                      help="unproven windows that the stimulus must give")
     args = parser.parse_args()
 
-    checks = {"degraded": check_degraded, "times": check_times, "reproven": check_reproven}
+    checks = {"degraded": check_degraded, "times": check_times, "reproven": check_reproven, "live": check_live}
     try:
         problems, cases = checks[args.check](args)
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:
