@@ -490,6 +490,8 @@ test-top-marker-lost: $(TOP_SIM) model-build
 # photons of a chip come 1.5 us apart at least, so one window can flag two
 # records at most. The stimulus and its list of errors come from
 # marker_errors_gen.py.
+TESTS += test-top-marker-errors
+
 MARKER_ERRORS_CHECK := live --frame-us 80 --limit 2 --margin-us 1 --least-windows 4
 
 .PHONY: test-top-marker-errors
