@@ -90,10 +90,13 @@ cut           cut short by a power-down or a mode change
 
 Errors are injected on request. A comma flip waits for the next data
 character D28.5 on the lane and flips the single bit that makes it K28.5.
-A bit flip changes one random bit of the next data character. A word flip
-waits for one character of the word on a given stimulus line and flips the
-lowest bit that leaves no character of the code, so the receiver sees a
-code error in exactly that character. Only data
+A bit flip changes one random bit of the next data character. Line errors
+come as a list, and each waits for one character of the word on a given
+stimulus line. A code error flips the lowest bit that leaves no character
+of the code, so the receiver sees a code error in exactly that character.
+A disparity error sends the character's form of the other running
+disparity, or that of the first later character of the word that has two
+forms. A comma error sends K28.5 in place of the character. Only data
 characters inside words are changed, because a damaged comma between words
 shifts the framing in a way that the link rules do not define. The model
 can also be powered down and up (its time restarts) or go quiet for a
@@ -336,6 +339,9 @@ test-top-lost-held-slow    lost_held_slow.stim    the same with LOSS_SILENCE 655
 test-top-marker-lost       marker_lost.stim       LOSS_ERRORS 255 and a code error in the second       exact
                                                   character of one chip 2 marker 30 us into the
                                                   frame, which discards it and the hit after it
+test-top-marker-errors     marker_errors.stim     LOSS_ERRORS 255 and 53 code errors, disparity        exact
+                                                  errors and commas inside words on markers and hits
+                                                  of chips 0, 2, 3, 5 and 6 in an 80 us frame
 test-top-retrain-trim      retrain_trim.stim      OFFSET_TRIM +6 on chips 1 and 5, chip 1 off 46 us    exact,
                                                   and on 67 us after the opening, twelve single hits   balance
                                                   on each of the two chips once chip 1 is up
@@ -375,6 +381,22 @@ another chip is flagged, and that at most two records of chip 2 are
 flagged, none of them ending more than 1 us after the next marker's send
 time minus 23.5 us. No photon of chip 2 ends within 1 us of that point,
 because the model takes the send time of a word for its arrival.
+
+The marker-errors stimulus and its list of line errors are written by
+tests/cases/toptb/marker_errors_gen.py. Every chip sends a marker every 1.3
+to 1.5 us and isolated photons of one to three hits 1.5 to 3 us apart, each
+hit 0.3 to 3 us or 4 to 8 us after its time. Each of the five chips with
+errors takes eight error events, on one marker, on two markers in a row or
+on a hit, so its sorter goes unproven whenever the discarded words leave
+more than 3.5 us between trusted times. The testbench notes each window in
+which a sorter's unproven output is high. Besides the model comparison,
+record_check.py requires that no chip is declared down and predicts the
+unproven windows from the delivered words, taking the send time of a word
+for module time. A flagged record must end between the proof point of one
+of its chip's windows less W + 1 ticks and the release point of the word
+that ends the window, each widened by 1 us, and no window may flag more
+than two records. The windows of the stimulus last 2.4 us at most and the
+photons of a chip come 1.5 us apart at least, which gives that bound.
 
 The stimulus of test-top-retrain-trim is written by retrain_gen.py with
 --single-chip 5. Chip 1 is switched on 20 us after its loss is declared,
