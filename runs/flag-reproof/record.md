@@ -93,5 +93,42 @@ Grade 7 timing was not run. The model takes a word's send time for its arrival a
 tick plus 23.5 us for a cluster's departure, so a cluster that leaves within the link latency of
 the word that proves its chip again, or that an engine holds back, can be flagged by one and not
 the other. marker_lost.stim keeps every chip 2 photon at least 1 us from that point. The seam
-Murphi model was not changed. Only the one case of a discarded marker was run at the top level;
-random link errors with markers 1.3 to 1.5 us apart were not.
+Murphi model was not changed. Random link errors with markers 1.3 to 1.5 us apart were run
+afterwards (Section 6).
+
+## 6. Random link errors on live chips
+
+`test-top-marker-errors` runs one 80 us frame with markers every 1.3 to 1.5 us on every chip,
+isolated photons of one to three hits and LOSS_ERRORS 255. Chips 0, 2, 3, 5 and 6 take 53 line
+errors on single markers, on two markers in a row and on hits: 24 code errors, 13 disparity errors
+and 16 commas inside words (marker_errors_gen.py, seed 29). The chip model takes the errors as a
+list of stimulus lines, and the testbench notes the windows in which each sorter's unproven output
+is high. The record check predicts the windows from the delivered words and allows at most two
+flagged records in each, each ending between the window's proof point less W + 1 ticks and the
+release point of the word that ends it, with 1 us of slack.
+
+The same test files were run on main (32151fe plus the test commits) and, uncommitted, on a
+detached checkout of d6919e4, the code before the re-proof. Both runs compare exactly with their
+own model, and no chip is declared down in either.
+
+| Run | Windows predicted / seen | Flagged records of never-lost chips | Model | Record check |
+|---|---|---|---|---|
+| d6919e4, before the re-proof | 17 / 5, none of the 5 ending | 149 of 258 (chips 0, 2, 3, 5, 6: 26 of 31, 33 of 33, 30 of 32, 29 of 29, 31 of 31) | exact | fail, flagged_outside |
+| main, after | 17 / 18 | 6 of 258 (chips 3, 5, 6: 3, 2, 1), each in a predicted window | exact | pass |
+
+```
+d6919e4:  all chips: 17 unproven windows predicted, 5 seen, 149 of 258 records flagged
+          FAIL test-top-marker-errors: flagged_outside
+main:     all chips: 17 unproven windows predicted, 18 seen, 6 of 258 records flagged
+          PASS test-top-marker-errors
+```
+
+Before the re-proof the first window of each chip never ends, so every record of the chip from
+its proof point on is flagged, far more than the few per frame that had been estimated for this
+case. On main each seen window starts about 0.1 us and ends 0.32 to 0.34 us after the predicted one,
+which is the link latency that the prediction leaves out. The one window seen and not predicted lasts 62 ns on chip
+3 at 53.5 us: its trusted words came 3.35 us apart by send time, so the latency takes the gap past
+3.5 us on the device only, as the known model approximation allows. No cluster left in it, so the
+comparison stays exact. `test-top-marker-lost` passes on main with the list plumbing and fails on
+d6919e4 as in Section 3 (22 of 25 chip 2 records flagged). Only this one seed was run.
+
