@@ -69,7 +69,7 @@ that record. The unit timing runs are out of context on grade 8.
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, every clock routed at its aim on seeds 1 to 3 at d883cb5 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz) | timing met; size open | runs/regs-ooc | adfe4c0 |
 | CI (`.ci/run` on a clean clone), `make ci` 649 s of wall time against the twenty-minute aim, run at 5914aaa | met | runs/ci-time | 4818ca6 |
-| Thirty-two top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame, a marker lost to a link error and the frame close order included | all pass | `make test` | |
+| Thirty-three top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame, a marker lost to a link error, random link errors on live chips and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.74 % (5,264 of 5,738 lines), run at d883cb5 | met | runs/coverage | 6262169 |
 | Smoke test on the synthesized netlist (nominal scenario), run at d883cb5 | met | runs/netlist-smoke | 89053b9 |
 | All eight chips at link peak for 100 us (`top-long-peak`), run at d883cb5 | met | runs/top-long-peak | ef5311b |
@@ -219,18 +219,19 @@ so does a listed case that starts to pass, until it is taken off the list.
   with the receivers (231 cells each), the two frame_phase blocks (102 each), the sorters (43 each)
   and the register unit (165 LUTs) larger.
 - A chip whose trusted times trail module time by more than 3.5 us without a loss, as when a link
-  error discards a marker while the markers come 2 us apart, goes unproven until a trusted time
-  less than 3.5 us old arrives, usually its next marker. The few clusters at or after its proof
-  point that leave in that gap are flagged chip link degraded although none lacks a hit, because
-  the sorter cannot tell a live chip from a dying one then (specification, Section 9.3). The
-  reference model takes a word's send time for its arrival at the sorter and a cluster's closing
-  tick plus 23.5 us for the time it leaves, so a stimulus with a gap between trusted words of
-  about 3 to 3.5 us can differ from the device by one unproven window, and a cluster that leaves
-  within the link latency of the word that proves the chip again, or that an engine holds back, by
-  its flag. A word that the lanes of a dying chip decode without error as a trusted time less than
-  3.5 us old proves the chip again, as it would move the proof point of a proven chip. This was
-  found by reading and has no test. The seam Murphi model flags a union by the DOWN bit at its
-  release and has no unproven start.
+  error discards a marker while the markers come 2 us apart, goes unproven until a trusted time less
+  than 3.5 us old arrives, usually its next marker. The few clusters at or after its proof point
+  that leave in that gap are flagged chip link degraded although none lacks a hit, because the
+  sorter cannot tell a live chip from a dying one then (specification, Section 9.3). In
+  test-top-marker-errors, 53 random link errors on five live chips leave 6 of 258 records flagged,
+  each in a window in which its chip was unproven. The reference model takes a word's send time for
+  its arrival at the sorter and a cluster's closing tick plus 23.5 us for the time it leaves, so a
+  stimulus with a gap between trusted words of about 3 to 3.5 us can differ from the device by one
+  unproven window, and a cluster that leaves within the link latency of the word that proves the
+  chip again, or that an engine holds back, by its flag. A word that the lanes of a dying chip
+  decode without error as a trusted time less than 3.5 us old proves the chip again, as it would
+  move the proof point of a proven chip. This was found by reading and has no test. The seam Murphi
+  model flags a union by the DOWN bit at its release and has no unproven start.
 - After a clk_core reset every chip shows a down edge, because the chip-up synchronizer restarts
   at 0, so CHIP_STATUS [15:8] and DOWN_TIME mark all eight chips lost and their offsets stay
   invalid until the next opening, as the specification's Section 8.2 states (review row RV-5).
