@@ -25,10 +25,11 @@ gives the failing case, its severity, the fix and the make target that
 covers it. The fixes are specified in the
 specification at the sections named.
 
-The results below are those of ``make test`` and ``make model`` on commit
-d883cb5, with the Murphi verifiers on two threads. A full-size target that
-was not run at that commit is marked not rerun. A target marked planned
-does not exist yet.
+The results below are those of ``make test`` on commit 5f6a65b and of
+``make model`` and the full-size targets on commit d883cb5, with the Murphi
+verifiers on two threads. The RTL and the models are the same at both
+commits. A full-size target that was not run at d883cb5 is marked not
+rerun. A target marked planned does not exist yet.
 
 =====  ==================================================  ========  ============================================  ============================================
 Id     Failing case                                        Severity  Fix                                           Covered by

@@ -47,12 +47,12 @@ committed files; synthesis reruns only when the content of its inputs changes.
 ## Status
 
 The whole design lints clean, synthesizes and packs, and `make test` passes every target except the
-cases listed below; `.ci/run` passed on clean clones of 4f4e647 (`make ci` 887 s of wall time) and
-5914aaa (649 s on an otherwise idle machine). Later commits change the README and the CI run record,
-and add the sorters' re-proof of a chip that is not lost, with its tests, which `make test` passes
-but CI has not run (runs/flag-reproof). The figures below come from runs at 4f4e647 where the row says so. The table gives what
-is met and what is open, with the run record that holds the figures and the commit that last changed
-that record. The unit timing runs are out of context on grade 8.
+cases listed below. `.ci/run` passed on clean clones of 0f8688d (`make ci` 895 s of wall time beside
+other runs) and 5f6a65b (761 s), and later commits change only documents and run records. The
+figures below come from runs at d883cb5 where the row says so, and d883cb5 has the RTL and the
+models of every later commit. The table gives what is met and what is open, with the run record that
+holds the figures and the commit that last changed that record. The unit timing runs are out of
+context on grade 8.
 
 | Item | State | Record | Commit |
 |---|---|---|---|
@@ -68,7 +68,7 @@ that record. The unit timing runs are out of context on grade 8.
 | Cluster engine at 80 MHz with the merger queue, routed at 92.6 to 96.0 MHz on seeds 1 to 3 (d883cb5, seed 1; d6919e4, seeds 2 and 3), 5,319 logic cells, 14 EBR | clk_core met; 107 MHz aim, size and block RAM open | runs/engine-ooc | 0ccc4bd |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
 | Register unit, every clock routed at its aim on seeds 1 to 3 at d883cb5 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz) | timing met; size open | runs/regs-ooc | adfe4c0 |
-| CI (`.ci/run` on a clean clone), `make ci` 649 s of wall time against the twenty-minute aim, run at 5914aaa | met | runs/ci-time | 4818ca6 |
+| CI (`.ci/run` on a clean clone), `make ci` 761 s of wall time against the twenty-minute aim, run at 5f6a65b | met | runs/ci-time | 4818ca6 |
 | Thirty-three top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame, a marker lost to a link error, random link errors on live chips and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.74 % (5,264 of 5,738 lines), run at d883cb5 | met | runs/coverage | 6262169 |
 | Smoke test on the synthesized netlist (nominal scenario), run at d883cb5 | met | runs/netlist-smoke | 89053b9 |

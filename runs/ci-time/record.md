@@ -122,3 +122,8 @@ make ci: 895 s wall
 tests: 118 passed, 0 failed
 known failures, listed in README.md: 3 cases
 ```
+
+On a clean clone of 5f6a65b, which adds test-top-marker-errors with its chip model and testbench
+plumbing and otherwise changes documents and run records, `.ci/run` passed with `make ci` at 761 s
+(test 761 s, synth 723 s beside it) while only a whole-device placement ran beside it, with 119
+targets passing and the same 3 known failure cases.
