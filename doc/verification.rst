@@ -621,6 +621,7 @@ test-top-lost-at-opening   pass    70 s  15 of 184 records flagged, none on comm
 test-top-reset-word-left   pass    71 s  11 of 32 records of the subset frame flagged
 test-top-reset-word-right  pass    76 s  14 of 41 records of the subset frame flagged
 =========================  ======  ====  ======================================================
+
 6 Model Checks
 ==============
 
