@@ -259,3 +259,20 @@ Info: Max frequency for clock 'clk': 136.33 MHz (PASS at 107.00 MHz)
 ```
 
 Grade 7 and seed 4 were not run.
+
+## Grade 7 at d883cb5
+
+The same clone was run with `make sort-ooc SPEED=7` on seeds 1, 2 and 3. Every
+seed meets the 107 MHz aim on grade 7 as well.
+
+| Seed | 1 | 2 | 3 |
+|---|---|---|---|
+| Fmax, grade 7 | 122.29 MHz | 117.55 MHz | 109.67 MHz |
+
+```
+Info: Max frequency for clock 'clk': 109.67 MHz (PASS at 107.00 MHz)
+PASS sort-ooc
+```
+
+Seed 3 passes the aim by 2.5 %, so the grade 7 figure depends on the seed
+more than the grade 8 one does.
