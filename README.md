@@ -61,7 +61,7 @@ context on grade 8.
 | Reference model with 83 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip, 179.28 MHz at 5945aea) | timing met; size open | runs/link-ooc | 997722d |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 997722d |
-| Time sorter at 107 MHz on seeds 1 to 3 at d883cb5, 134.3 to 142.1 MHz at 1,175 logic cells and 4 EBR with the proof point and the re-proof, 109.7 to 122.3 MHz on grade 7 | met | runs/sort-ooc | 0f8688d |
+| Time sorter at 107 MHz on seeds 1 to 3 at d883cb5, 134.3 to 142.1 MHz at 1,175 logic cells and 4 EBR with the proof point and the re-proof, 109.7 to 122.3 MHz on grade 7 | met | runs/sort-ooc | 7527684 |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
