@@ -67,7 +67,7 @@ context on grade 8.
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
 | Cluster engine at 80 MHz with the merger queue, routed at 92.6 to 96.0 MHz on seeds 1 to 3 (d883cb5, seed 1; d6919e4, seeds 2 and 3), 5,319 logic cells, 14 EBR | clk_core met; 107 MHz aim, size and block RAM open | runs/engine-ooc | 0f8688d |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
-| Register unit, every clock routed at its aim on seeds 1 to 3 at d883cb5 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz) | timing met; size open | runs/regs-ooc | 0f8688d |
+| Register unit, every clock routed at its aim on seeds 1 to 3 at d883cb5 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz), clk_sys 141.6 to 146.7 MHz on grade 7 | grade 8 timing met; size and the grade 7 clk_sys aim open | runs/regs-ooc | 0f8688d |
 | CI (`.ci/run` on a clean clone), `make ci` 761 s of wall time against the twenty-minute aim, run at 5f6a65b | met | runs/ci-time | 60aa5ae |
 | Thirty-three top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame, a marker lost to a link error, random link errors on live chips and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.74 % (5,264 of 5,738 lines), run at d883cb5 | met | runs/coverage | 0f8688d |
@@ -119,15 +119,16 @@ so does a listed case that starts to pass, until it is taken off the list.
    attempts brought it to 910 (1,118, 1,014, 910), and the marker timing of the offset rebuild after
    a retrain added 231. The two lanes (266 each), training (206) and crossing FIFO (137) leave no
    single part large enough to close the gap.
-5. The register unit is 7,821 LUTs against 3,000 at 4f4e647 (test-regs-synth in CI), 7,399 at
-   e932312 and 6,934 at 8f84aad after three attempts (runs/regs-ooc). The 32 per-chip and 18
-   per-port counter inputs need a 16-bit accumulator each, and time_core and time_base take about
+5. The register unit is 7,821 LUTs against 3,000 at 4f4e647 and 5f6a65b (test-regs-synth in CI),
+   7,399 at e932312 and 6,934 at 8f84aad after three attempts (runs/regs-ooc). The 32 per-chip and
+   18 per-port counter inputs need a 16-bit accumulator each, and time_core and time_base take about
    1,056. The loss time of each chip for the chip link degraded flag took it to 7,117 at commit
    0248653 (runs/top-lost-chip), and the calibration busy register, the offset rebuild, the frame
    close and the sorters' unproven start add the rest. Its clocks meet their aims on seeds 1 to 3 at
    4f4e647 and d883cb5 (runs/regs-ooc), while at 7ea3969 clk_sys missed 167 MHz on seeds 2 and 3 and
    clk_word[0] missed 160 MHz on seed 3, so the clk_sys margin of 2.5 MHz on seed 1 is within the
-   spread between seeds.
+   spread between seeds. On grade 7 clk_sys routes at 141.60 to 146.65 MHz on seeds 1 to 3 at
+   d883cb5 against its 167 MHz aim (125 MHz is met), and every other clock meets its aim.
 6. The Ethernet unit meets 167 MHz on clk_sys on one seed at a time at best (167.36, 163.40 and
    166.61 MHz on seeds 1 to 3; runs/eth-ooc); 125 MHz is met on every seed.
 7. The seam merger is 6,330 LUT4 against 2,500 and 10 block RAMs against 6 (runs/merge-ooc). About
@@ -150,7 +151,7 @@ so does a listed case that starts to pass, until it is taken off the list.
 
 | Target | Case or bound | Reason |
 |---|---|---|
-| test-regs-synth | luts | the register unit is over its LUT estimate (7,821 against 3,000 at 4f4e647); its bound of 4 block RAMs is met |
+| test-regs-synth | luts | the register unit is over its LUT estimate (7,821 against 3,000 at 5f6a65b); its bound of 4 block RAMs is met |
 | test-cluster-ring3 | ring3_held_row_pair_w1, ring3_held_row_pair_w15_fast | the two runs expect a hit to be kept while the 32-entry store holds 32 live hits; the engine quarantines it as the specification's Section 9.4 says, and judged as an overload case the same stimulus passes with that hit dropped (33 records against the 34 expected). The expectation has not been changed |
 
 ### Unbuilt parts and weaknesses

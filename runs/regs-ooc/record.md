@@ -487,3 +487,24 @@ and 180.28 MHz).
 routed clock clk_sys          169.49 MHz  target  167.00 MHz  PASS
 PASS regs-ooc-seeds
 ```
+
+## Grade 7 at d883cb5
+
+`make regs-ooc-seeds SPEED=7` on the same clone meets every aim but that of
+clk_sys, which misses 167 MHz on all three seeds while it still clears the
+125 MHz of the clock itself by 13 % to 17 %.
+
+| Figure       | Target  | Grade 7, seeds 1, 2, 3 |
+|--------------|---------|------------------------|
+| clk_sys      | 167 MHz | 146.65, 145.65, 141.60 |
+| clk_core     | 107 MHz | 125.94, 124.12, 132.96 |
+| clk_ref      | 53 MHz  | 127.80, 125.69, 146.80 |
+| clk_word[0]  | 160 MHz | 178.73, 196.12, 196.58 |
+| clk_word[1]  | 160 MHz | 180.08, 196.16, 197.67 |
+
+```
+routed clock clk_sys          146.65 MHz  target  167.00 MHz  FAIL
+FAIL regs-ooc-seeds: seeds 1 2 3
+```
+
+The clk_sys paths were not traced for grade 7.
