@@ -67,7 +67,7 @@ context on grade 8.
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
 | Cluster engine at 80 MHz with the merger queue, routed at 92.6 to 96.0 MHz on seeds 1 to 3 (d883cb5, seed 1; d6919e4, seeds 2 and 3), 5,319 logic cells, 14 EBR | clk_core met; 107 MHz aim, size and block RAM open | runs/engine-ooc | 0f8688d |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
-| Register unit, every clock routed at its aim on seeds 1 to 3 at d883cb5 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz), clk_sys 141.6 to 146.7 MHz on grade 7 | grade 8 timing met; size and the grade 7 clk_sys aim open | runs/regs-ooc | 0f8688d |
+| Register unit, every clock routed at its aim on seeds 1 to 3 at d883cb5 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz), clk_sys 141.6 to 146.7 MHz on grade 7 | grade 8 timing met; size and the grade 7 clk_sys aim open | runs/regs-ooc | aa5477e |
 | CI (`.ci/run` on a clean clone), `make ci` 761 s of wall time against the twenty-minute aim, run at 5f6a65b | met | runs/ci-time | 60aa5ae |
 | Thirty-three top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame, a marker lost to a link error, random link errors on live chips and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.74 % (5,264 of 5,738 lines), run at d883cb5 | met | runs/coverage | 0f8688d |
