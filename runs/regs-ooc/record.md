@@ -508,3 +508,9 @@ FAIL regs-ooc-seeds: seeds 1 2 3
 ```
 
 The clk_sys paths were not traced for grade 7.
+
+runs/regs-ooc/placement.png shows seed 1 on grade 8 at d883cb5, placed again
+with the command of `make regs-ooc` and `--write`, which gave the same
+figures (clk_sys 169.49 MHz), and drawn by scripts/placement_png.py with the
+groups counters (core_store, sys_store), time (core_time, base, unproven),
+registers, sides (g_side) and serial.

@@ -276,3 +276,9 @@ PASS sort-ooc
 
 Seed 3 passes the aim by 2.5 %, so the grade 7 figure depends on the seed
 more than the grade 8 one does.
+
+runs/sort-ooc/placement.png shows seed 1 on grade 8, placed again with the
+command of `make sort-ooc` and `--write`, which gave the same 136.33 MHz, and
+drawn by scripts/placement_png.py with the groups check (chk, in, ext,
+trusted), release (release, term, module, close, down), queue (s1, s2, list,
+free) and output (sort).
