@@ -98,8 +98,9 @@ so does a listed case that starts to pass, until it is taken off the list.
    picture or bitstream exists yet, so grade 8 closure is open. An estimated 15,000 cells must go
    before a placement can be expected. A deeper ABC9 mapping script packs the netlist of 4f4e647
    to 80,829 cells (96 %) instead of 83,070 and speeds the engine up by about 6 MHz out of
-   context. The flow keeps the default mapping for now, because the script adds about 6.5 minutes
-   to each synthesis and every unit timing run would have to be repeated under it.
+   context, but nextpnr's static placer stayed in strict legalisation of that netlist for 2 h 31
+   min until stopped. The flow keeps the default mapping for now, because the script adds about 6.5
+   minutes to each synthesis and every unit timing run would have to be repeated under it.
 2. The cluster engine is 4,997 logic cells against its estimate of 2,200, with 12 block RAMs against
    7 (runs/engine-ooc). Three attempts were made: the one-cycle 32-entry search with per-row
    control (8,832), the narrowed compares and shared list RAM (6,928), and the ring store searched

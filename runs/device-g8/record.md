@@ -186,6 +186,24 @@ The flow keeps the default mapping for now. The deep script adds about
 run would have to be repeated under it, and 96 % still leaves the device
 short of the room that placement needs.
 
+## Placement of the deep-mapped netlist
+
+The netlist of the deep script (80,829 logic cells, 96 %) was given to
+`scripts/flow/pnr.sh 8 1`, the command of `make pnr SEED=1` (static placer),
+from the fresh clone of d6919e4, beside the other runs described here. The
+global placement ended with about a tenth of the logic sites overfilled, as
+at 92 %, and the strict legalisation of all cells then ran for 2 h 31 min
+without an end, after which the run was stopped.
+
+```
+Info: 	        TRELLIS_COMB:   80829/  83640    96%
+Info: overlap: COMB=11.9%, FF=2.9%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 94576 cells...
+```
+
+So the deep mapping alone does not make the device placeable. No placement
+picture exists, because nextpnr writes none before it legalises.
+
 ## Pack at d883cb5
 
 The pack of d883cb5 (`make synth pack` from a fresh clone) adds the
