@@ -61,13 +61,13 @@ context on grade 8.
 | Reference model with 83 ctest unit tests | met | `make test-model-unit` | |
 | Link receiver at 160 MHz (seeds 1 to 4 at 1,014 cells, seed 1 at the final 1,141 cells per chip, 179.28 MHz at 5945aea) | timing met; size open | runs/link-ooc | 997722d |
 | Loopback delay search, round trip within one fine bin in the link smoke test (3 against 2.94) | met on assumed board figures | runs/link-ooc | 997722d |
-| Time sorter at 107 MHz on seeds 1 to 3 at d883cb5, 134.3 to 142.1 MHz at 1,175 logic cells and 4 EBR with the proof point and the re-proof, 109.7 to 122.3 MHz on grade 7 | met | runs/sort-ooc | 7527684 |
+| Time sorter at 107 MHz on seeds 1 to 3 at d883cb5, 134.3 to 142.1 MHz at 1,175 logic cells and 4 EBR with the proof point and the re-proof, 109.7 to 122.3 MHz on grade 7 | met | runs/sort-ooc | 92d70cc |
 | Centroid divider, exact over every q, 126 to 134 MHz, 2,935 LUT4 | met | runs/divide-ooc | 3889262 |
 | Record path at 125 and 80 MHz on seeds 1 to 4, 1,283 LUTs and 6 EBR | met | runs/record-ooc | 1409ff1 |
 | Seam merger, re-fired seam pixels and time-base restarts, 16 cycles per fragment | met; size and 107 MHz aim open | runs/merge-ooc | 50ef48a |
 | Cluster engine at 80 MHz with the merger queue, routed at 92.6 to 96.0 MHz on seeds 1 to 3 (d883cb5, seed 1; d6919e4, seeds 2 and 3), 5,319 logic cells, 14 EBR | clk_core met; 107 MHz aim, size and block RAM open | runs/engine-ooc | 0f8688d |
 | Ethernet unit, 4,763 LUTs, requests in FCS order, MDIO master | met; clk_sys 167 MHz aim open on two of three seeds | runs/eth-ooc | 380b6bd |
-| Register unit, every clock routed at its aim on seeds 1 to 3 at d883cb5 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz), clk_sys 141.6 to 146.7 MHz on grade 7 | grade 8 timing met; size and the grade 7 clk_sys aim open | runs/regs-ooc | aa5477e |
+| Register unit, every clock routed at its aim on seeds 1 to 3 at d883cb5 (clk_sys 169.5 to 183.2 MHz, clk_core 141.2 to 146.5 MHz), clk_sys 141.6 to 146.7 MHz on grade 7 | grade 8 timing met; size and the grade 7 clk_sys aim open | runs/regs-ooc | 92d70cc |
 | CI (`.ci/run` on a clean clone), `make ci` 761 s of wall time against the twenty-minute aim, run at 5f6a65b | met | runs/ci-time | 60aa5ae |
 | Thirty-three top-level scenarios against the reference model, overload at a seam, full stores, seam fragments at link peak, a chip power-cycled or lost in a frame, a marker lost to a link error, random link errors on live chips and the frame close order included | all pass | `make test` | |
 | Line coverage by the top-level scenarios, 91.74 % (5,264 of 5,738 lines), run at d883cb5 | met | runs/coverage | 0f8688d |
@@ -76,7 +76,7 @@ context on grade 8.
 | Sustained rate for 0.5 ms (`top-long-sustained`), run at d883cb5 | open, 22,360 of 23,958 hits clustered, the rest dropped whole | runs/top-long-sustained | 0f8688d |
 | Every clock crossing of the netlist synchronized and listed (`make crossings`, in CI) | met; routed delays not checked, no routing | doc/clocks_resets.rst | |
 | Four-state Icarus run, no unknown control output after reset, run at d883cb5 | met on an idle board | runs/xcheck | 0f8688d |
-| Whole device placed and routed on grade 8 | open: packs to 83,557 of 83,640 logic cells (99.9 %) at d883cb5, no placement legalised | runs/device-g8 | 0f8688d |
+| Whole device placed and routed on grade 8 | open: packs to 83,557 of 83,640 logic cells (99.9 %) at d883cb5, no placement legalised | runs/device-g8 | c94d452 |
 | Grade 7 image, second moments and pile-up flag | not built | | |
 
 ## Known issues
